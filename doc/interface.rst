@@ -352,8 +352,12 @@ Type  Field
 ----------
 
 ``exp_tdata`` bits 95:0 hold the header and bits 351:96 the 32 field bytes,
-field byte ``i`` on bits 96+8i+7:96+8i. Bytes past the byte count and bits
-511:352 are zero. There is no ``tlast``: each transfer is one record. The
+field byte ``i`` on bits 96+8i+7:96+8i. Bits 415:384 hold the export time
+stamp, which is the merger's core cycle count (modulo 2^32, from 0 at the
+release of the core reset) in the cycle the record entered the FIFO. Bytes past
+the byte count, bits 383:352 and bits 511:416 are zero. Because the FIFO takes
+at most one record every 2 cycles, the time stamp grows by 2 or more from each
+record to the next, modulo 2^32. There is no ``tlast``: each transfer is one record. The
 consumer joins the records of a field by lane, flow and field type, in chain
 order.
 

@@ -39,4 +39,415 @@ module ame_engine
   output logic [7:0]   scan_out
 );
 
+
+  // ==========================================================================
+  // Reset, registered once more for fanout
+  // ==========================================================================
+  logic rst;
+
+  always_ff @(posedge core_clk) begin
+    rst <= !core_rst_n;
+  end
+
+  // Chains are stitched in the layout.
+  assign scan_out = '0;
+
+  // ==========================================================================
+  // Keyword table
+  // ==========================================================================
+  logic [KW_COUNT*32-1:0] pattern;
+  logic [KW_COUNT*32-1:0] mask;
+  logic [KW_COUNT*2-1:0]  kind;
+  logic [31:0]            delimiters;
+
+  ame_keyword_table u_keyword_table (
+    .clk        (core_clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .cfg_valid  (cfg_valid),
+    .cfg_addr   (cfg_addr),
+    .cfg_data   (cfg_data),
+    .pattern    (pattern),
+    .mask       (mask),
+    .kind       (kind),
+    .delimiters (delimiters)
+  );
+
+  // ==========================================================================
+  // Ingress, restore and write-back buffer
+  // ==========================================================================
+  logic                                 beat_valid;
+  logic [255:0]                         beat_data;
+  logic [5:0]                           beat_count;
+  logic                                 beat_first;
+  logic                                 beat_last;
+  logic                                 beat_http;
+  logic [SEGMENT_BITS-1:0]              beat_segment;
+  logic [5:0]                           beat_index;
+  logic [BEAT_BITS-1:0]                 beat_slot;
+  logic                                 hand_valid;
+  logic [2:0]                           hand_unit;
+  logic [SEGMENT_BITS-1:0]              hand_segment;
+  logic                                 edge_valid;
+  logic                                 edge_http;
+  logic [23:0]                          edge_carry;
+  logic [1:0]                           edge_carry_count;
+  logic [23:0]                          edge_head;
+  logic [5:0]                           edge_head_count;
+  logic                                 edge_count;
+  logic [2:0]                           edge_method;
+  logic [2:0]                           edge_host;
+  logic [2:0]                           edge_status;
+  logic                                 count_hit;
+  logic                                 beat_freed;
+  logic                                 hits_freed;
+  logic                                 segment_event;
+  logic                                 count_event;
+  logic                                 restart_event;
+  logic                                 store_select;
+  logic                                 store_write;
+  logic [7:0]                           store_address;
+  logic [CONTEXT_BITS-1:0]              context_write;
+  logic [CAPTURE_BITS-1:0]              capture_write;
+  logic [CONTEXT_BITS-1:0]              context_read;
+  logic [CAPTURE_BITS-1:0]              capture_read;
+  logic [UNITS-1:0][SEGMENT_BITS-1:0]   view_segment;
+  unit_view_t [UNITS-1:0]               view;
+  logic [READERS-1:0][SEGMENT_BITS-1:0] slot_segment;
+  logic [READERS-1:0][BEAT_BITS-1:0]    slot_first;
+  logic [UNITS-1:0]                     state_valid;
+  logic [UNITS-1:0][SEGMENT_BITS-1:0]   state_segment;
+  logic [UNITS-1:0][STATE_BITS-1:0]     state_value;
+  logic [SEGMENT_BITS-1:0]              build_segment;
+  build_view_t                          build_view;
+  logic [CAPTURE_BITS-1:0]              build_capture;
+  logic                                 retire_allowed;
+  logic                                 retire_valid;
+  logic                                 retire_capture_valid;
+  logic [CAPTURE_BITS-1:0]              retire_capture;
+
+  ame_ingress u_ingress (
+    .clk                  (core_clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .in_tdata             (in_tdata),
+    .in_tkeep             (in_tkeep),
+    .in_tlast             (in_tlast),
+    .in_flow              (in_flow),
+    .in_dir               (in_dir),
+    .in_seq               (in_seq),
+    .in_hint              (in_hint),
+    .in_tvalid            (in_tvalid),
+    .in_tready            (in_tready),
+    .beat_valid           (beat_valid),
+    .beat_data            (beat_data),
+    .beat_count           (beat_count),
+    .beat_first           (beat_first),
+    .beat_last            (beat_last),
+    .beat_http            (beat_http),
+    .beat_segment         (beat_segment),
+    .beat_index           (beat_index),
+    .beat_slot            (beat_slot),
+    .hand_valid           (hand_valid),
+    .hand_unit            (hand_unit),
+    .hand_segment         (hand_segment),
+    .edge_valid           (edge_valid),
+    .edge_http            (edge_http),
+    .edge_carry           (edge_carry),
+    .edge_carry_count     (edge_carry_count),
+    .edge_head            (edge_head),
+    .edge_head_count      (edge_head_count),
+    .edge_count_hit       (edge_count),
+    .match_count_hit      (count_hit),
+    .beat_freed           (beat_freed),
+    .http_freed           (hits_freed),
+    .segment_event        (segment_event),
+    .count_event          (count_event),
+    .restart_event        (restart_event),
+    .store_select         (store_select),
+    .store_write          (store_write),
+    .store_address        (store_address),
+    .context_write        (context_write),
+    .capture_write        (capture_write),
+    .context_read         (context_read),
+    .capture_read         (capture_read),
+    .view_segment         (view_segment),
+    .view                 (view),
+    .slot_segment         (slot_segment),
+    .slot_first           (slot_first),
+    .state_valid          (state_valid),
+    .state_segment        (state_segment),
+    .state_value          (state_value),
+    .build_segment        (build_segment),
+    .build_view           (build_view),
+    .build_capture        (build_capture),
+    .retire_allowed       (retire_allowed),
+    .retire_valid         (retire_valid),
+    .retire_capture_valid (retire_capture_valid),
+    .retire_capture       (retire_capture)
+  );
+
+  // ==========================================================================
+  // Flow stores
+  // ==========================================================================
+  ame_context_store u_context_store (
+    .clk          (core_clk),
+    .select       (store_select),
+    .write_enable (store_write),
+    .address      (store_address),
+    .write_data   (context_write),
+    .read_data    (context_read)
+  );
+
+  ame_capture_store u_capture_store (
+    .clk          (core_clk),
+    .select       (store_select),
+    .write_enable (store_write),
+    .address      (store_address),
+    .write_data   (capture_write),
+    .read_data    (capture_read)
+  );
+
+  // ==========================================================================
+  // Matcher
+  // ==========================================================================
+  hits_t hits;
+  logic  hits_valid;
+  logic  hits_first;
+
+  ame_matcher u_matcher (
+    .clk              (core_clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .pattern          (pattern),
+    .mask             (mask),
+    .kind             (kind),
+    .delimiters       (delimiters),
+    .beat_valid       (beat_valid),
+    .beat_data        (beat_data),
+    .beat_count       (beat_count),
+    .beat_first       (beat_first),
+    .beat_last        (beat_last),
+    .hits             (hits),
+    .count_hit        (count_hit),
+    .edge_carry       (edge_carry),
+    .edge_carry_count (edge_carry_count),
+    .edge_head        (edge_head),
+    .edge_head_count  (edge_head_count),
+    .edge_method      (edge_method),
+    .edge_host        (edge_host),
+    .edge_status      (edge_status),
+    .edge_count       (edge_count)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      hits_valid <= 1'b0;
+    end else begin
+      hits_valid <= beat_valid && beat_http;
+    end
+    hits_first <= beat_first;
+  end
+
+  // ==========================================================================
+  // Beat buffer
+  // ==========================================================================
+  logic [READERS-1:0]                   read_request;
+  logic [READERS-1:0][BEAT_BITS-1:0]    read_slot;
+  logic [READERS-1:0][SEGMENT_BITS-1:0] read_segment;
+  logic [READERS-1:0][5:0]              read_index;
+  logic [READERS-1:0]                   read_grant;
+  beat_t                                read_beat;
+  logic [BEAT_BITS-1:0]                 build_slot;
+  logic [5:0]                           build_index;
+  logic                                 build_present;
+  beat_t                                build_beat;
+  logic [6:0]                           free_limit;
+  logic                                 kill_valid;
+
+  ame_beat_buffer u_beat_buffer (
+    .clk           (core_clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .write_valid   (beat_valid),
+    .write_data    (beat_data),
+    .write_count   (beat_count),
+    .write_last    (beat_last),
+    .write_segment (beat_segment),
+    .write_index   (beat_index),
+    .write_slot    (beat_slot),
+    .read_request  (read_request),
+    .read_slot     (read_slot),
+    .read_segment  (read_segment),
+    .read_index    (read_index),
+    .read_grant    (read_grant),
+    .read_beat     (read_beat),
+    .build_slot    (build_slot),
+    .build_segment (build_segment),
+    .build_index   (build_index),
+    .build_present (build_present),
+    .build_beat    (build_beat),
+    .free_segment  (build_segment),
+    .free_limit    (free_limit),
+    .kill_valid    (kill_valid),
+    .kill_segment  (build_segment),
+    .beat_freed    (beat_freed)
+  );
+
+  // ==========================================================================
+  // Parse units
+  // ==========================================================================
+  localparam int TLS_READER = 3;
+
+  logic [UNITS-1:0]                   event_valid;
+  field_event_t [UNITS-1:0]           event_head;
+  logic [UNITS-1:0]                   event_pop;
+  logic [UNITS-1:0]                   progress_valid;
+  logic [UNITS-1:0][SEGMENT_BITS-1:0] progress_segment;
+  logic [UNITS-1:0][6:0]              progress_passed;
+
+  for (genvar w = 0; w < 3; w++) begin : g_dns
+    ame_dns_walker #(
+      .UNIT (3'(w))
+    ) u_dns_walker (
+      .clk              (core_clk),
+      .rst              (rst),
+      .scan_en          (scan_en),
+      .hand_valid       (hand_valid),
+      .hand_unit        (hand_unit),
+      .hand_segment     (hand_segment),
+      .view_segment     (view_segment[w]),
+      .view             (view[w]),
+      .slot_segment     (slot_segment[w]),
+      .slot_first       (slot_first[w]),
+      .read_request     (read_request[w]),
+      .read_slot        (read_slot[w]),
+      .read_segment     (read_segment[w]),
+      .read_index       (read_index[w]),
+      .read_grant       (read_grant[w]),
+      .read_beat        (read_beat),
+      .state_valid      (state_valid[w]),
+      .state_segment    (state_segment[w]),
+      .state_value      (state_value[w]),
+      .event_pop        (event_pop[w]),
+      .event_valid      (event_valid[w]),
+      .event_head       (event_head[w]),
+      .progress_valid   (progress_valid[w]),
+      .progress_segment (progress_segment[w]),
+      .progress_passed  (progress_passed[w])
+    );
+  end
+
+  ame_tls_walker u_tls_walker (
+    .clk              (core_clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .hand_valid       (hand_valid),
+    .hand_unit        (hand_unit),
+    .hand_segment     (hand_segment),
+    .view_segment     (view_segment[UNIT_TLS]),
+    .view             (view[UNIT_TLS]),
+    .slot_segment     (slot_segment[TLS_READER]),
+    .slot_first       (slot_first[TLS_READER]),
+    .read_request     (read_request[TLS_READER]),
+    .read_slot        (read_slot[TLS_READER]),
+    .read_segment     (read_segment[TLS_READER]),
+    .read_index       (read_index[TLS_READER]),
+    .read_grant       (read_grant[TLS_READER]),
+    .read_beat        (read_beat),
+    .state_valid      (state_valid[UNIT_TLS]),
+    .state_segment    (state_segment[UNIT_TLS]),
+    .state_value      (state_value[UNIT_TLS]),
+    .event_pop        (event_pop[UNIT_TLS]),
+    .event_valid      (event_valid[UNIT_TLS]),
+    .event_head       (event_head[UNIT_TLS]),
+    .progress_valid   (progress_valid[UNIT_TLS]),
+    .progress_segment (progress_segment[UNIT_TLS]),
+    .progress_passed  (progress_passed[UNIT_TLS])
+  );
+
+  ame_http_scanner u_http_scanner (
+    .clk              (core_clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .hand_valid       (hand_valid),
+    .hand_unit        (hand_unit),
+    .hand_segment     (hand_segment),
+    .view_segment     (view_segment[UNIT_HTTP]),
+    .view             (view[UNIT_HTTP]),
+    .hits_valid       (hits_valid),
+    .hits_first       (hits_first),
+    .hits             (hits),
+    .hits_freed       (hits_freed),
+    .edge_valid       (edge_valid),
+    .edge_http        (edge_http),
+    .edge_method      (edge_method),
+    .edge_host        (edge_host),
+    .edge_status      (edge_status),
+    .state_valid      (state_valid[UNIT_HTTP]),
+    .state_segment    (state_segment[UNIT_HTTP]),
+    .state_value      (state_value[UNIT_HTTP]),
+    .event_pop        (event_pop[UNIT_HTTP]),
+    .event_valid      (event_valid[UNIT_HTTP]),
+    .event_head       (event_head[UNIT_HTTP]),
+    .progress_valid   (progress_valid[UNIT_HTTP]),
+    .progress_segment (progress_segment[UNIT_HTTP]),
+    .progress_passed  (progress_passed[UNIT_HTTP])
+  );
+
+  // ==========================================================================
+  // Record builder
+  // ==========================================================================
+  logic record_event;
+  logic dns_event;
+  logic tls_event;
+  logic http_event;
+  logic bad_event;
+
+  ame_record_builder u_record_builder (
+    .clk                  (core_clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .build_segment        (build_segment),
+    .view                 (build_view),
+    .carried              (build_capture),
+    .retire_allowed       (retire_allowed),
+    .retire_valid         (retire_valid),
+    .retire_capture_valid (retire_capture_valid),
+    .retire_capture       (retire_capture),
+    .event_valid          (event_valid),
+    .event_head           (event_head),
+    .event_pop            (event_pop),
+    .progress_valid       (progress_valid),
+    .progress_segment     (progress_segment),
+    .progress_passed      (progress_passed),
+    .read_slot            (build_slot),
+    .read_index           (build_index),
+    .read_present         (build_present),
+    .read_beat            (build_beat),
+    .free_limit           (free_limit),
+    .kill_valid           (kill_valid),
+    .rec_tdata            (rec_tdata),
+    .rec_tlast            (rec_tlast),
+    .rec_tvalid           (rec_tvalid),
+    .rec_tready           (rec_tready),
+    .record_event         (record_event),
+    .dns_event            (dns_event),
+    .tls_event            (tls_event),
+    .http_event           (http_event),
+    .bad_event            (bad_event)
+  );
+
+  // ==========================================================================
+  // Event pulses
+  // ==========================================================================
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      evt_pulse <= '0;
+    end else begin
+      evt_pulse <= {bad_event, http_event, tls_event, dns_event,
+                    restart_event, count_event, record_event, segment_event};
+    end
+  end
+
 endmodule

@@ -77,4 +77,399 @@ module ame_top
   output logic [39:0]  scan_out
 );
 
+  // ==========================================================================
+  // Signals
+  // ==========================================================================
+  logic                  core_reset_sync_n;
+  logic                  core_reset_stage_n;
+  logic                  core_reset_n;
+  logic [3:0]            engine_reset_n;
+  logic                  fabric_reset_sync_n;
+  logic                  fabric_reset_stage_n;
+  logic                  fabric_reset_n;
+
+  logic [3:0][255:0]     engine_tdata;
+  logic [3:0][31:0]      engine_tkeep;
+  logic [3:0]            engine_tlast;
+  logic [3:0][7:0]       engine_flow;
+  logic [3:0]            engine_dir;
+  logic [3:0][31:0]      engine_seq;
+  logic [3:0][2:0]       engine_hint;
+  logic [3:0]            engine_tvalid;
+  logic [3:0]            engine_tready;
+
+  logic [3:0][191:0]     rec_tdata;
+  logic [3:0]            rec_tlast;
+  logic [3:0]            rec_tvalid;
+  logic [3:0]            rec_tready;
+  logic [3:0][7:0]       engine_events;
+
+  logic                  cfg_valid;
+  logic [5:0]            cfg_addr;
+  logic [31:0]           cfg_data;
+
+  logic [3:0]            slice_tready;
+  logic                  export_valid;
+  logic                  slave_ready;
+  logic                  slave_response;
+
+  logic                  merged_valid;
+  logic [415:0]          merged_data;
+  logic                  merged_ready;
+  logic                  fifo_valid;
+  logic                  fifo_room;
+  logic [415:0]          export_data;
+  logic                  exported;
+
+  // Record bits 511:352 are zero by the record format, so bank 3 and the top
+  // of bank 2 are written with zero and their read data is not used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [511:0]          fifo_data;
+  logic [7:0]            top_scan_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic                  request;
+  logic [9:0]            held_address;
+  logic                  held_write;
+  logic [31:0]           held_write_data;
+  logic                  acknowledge;
+  logic [31:0]           read_data;
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  // Each synchronized reset passes two more flops before it fans out, so an
+  // asynchronous assertion reaches every synchronous flop on the same edge.
+  ame_reset_sync u_core_reset_sync (
+    .clk         (core_clk),
+    .async_rst_n (core_rst_n),
+    .sync_rst_n  (core_reset_sync_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    core_reset_stage_n <= core_reset_sync_n;
+    core_reset_n       <= core_reset_stage_n;
+    engine_reset_n     <= {4{core_reset_stage_n}};
+  end
+
+  ame_reset_sync u_fabric_reset_sync (
+    .clk         (fabric_clk),
+    .async_rst_n (fabric_rst_n),
+    .sync_rst_n  (fabric_reset_sync_n)
+  );
+
+  always_ff @(posedge fabric_clk) begin
+    fabric_reset_stage_n <= fabric_reset_sync_n;
+    fabric_reset_n       <= fabric_reset_stage_n;
+  end
+
+  // ==========================================================================
+  // Port handshakes in reset
+  // ==========================================================================
+  // The synchronized resets reach the port registers three cycles after the
+  // pins fall. Until then the handshakes are forced idle from the reset
+  // synchronizer (core) and from the pin itself (fabric). The fabric side
+  // uses the pin because a transfer may start in the first cycle after it
+  // rises, when the slave registers already hold their idle values.
+  assign lane0_tready  = slice_tready[0] & core_reset_sync_n;
+  assign lane1_tready  = slice_tready[1] & core_reset_sync_n;
+  assign lane2_tready  = slice_tready[2] & core_reset_sync_n;
+  assign lane3_tready  = slice_tready[3] & core_reset_sync_n;
+  assign exp_tvalid    = export_valid & core_reset_sync_n;
+  assign ahb_hreadyout = slave_ready | ~fabric_rst_n;
+  assign ahb_hresp     = slave_response & fabric_rst_n;
+
+  // ==========================================================================
+  // Ingress slices
+  // ==========================================================================
+  ame_ingress_slice u_ingress0 (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .in_tdata   (lane0_tdata),
+    .in_tkeep   (lane0_tkeep),
+    .in_tlast   (lane0_tlast),
+    .in_flow    (lane0_flow),
+    .in_dir     (lane0_dir),
+    .in_seq     (lane0_seq),
+    .in_hint    (lane0_hint),
+    .in_tvalid  (lane0_tvalid),
+    .in_tready  (slice_tready[0]),
+    .out_tdata  (engine_tdata[0]),
+    .out_tkeep  (engine_tkeep[0]),
+    .out_tlast  (engine_tlast[0]),
+    .out_flow   (engine_flow[0]),
+    .out_dir    (engine_dir[0]),
+    .out_seq    (engine_seq[0]),
+    .out_hint   (engine_hint[0]),
+    .out_tvalid (engine_tvalid[0]),
+    .out_tready (engine_tready[0])
+  );
+
+  ame_ingress_slice u_ingress1 (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .in_tdata   (lane1_tdata),
+    .in_tkeep   (lane1_tkeep),
+    .in_tlast   (lane1_tlast),
+    .in_flow    (lane1_flow),
+    .in_dir     (lane1_dir),
+    .in_seq     (lane1_seq),
+    .in_hint    (lane1_hint),
+    .in_tvalid  (lane1_tvalid),
+    .in_tready  (slice_tready[1]),
+    .out_tdata  (engine_tdata[1]),
+    .out_tkeep  (engine_tkeep[1]),
+    .out_tlast  (engine_tlast[1]),
+    .out_flow   (engine_flow[1]),
+    .out_dir    (engine_dir[1]),
+    .out_seq    (engine_seq[1]),
+    .out_hint   (engine_hint[1]),
+    .out_tvalid (engine_tvalid[1]),
+    .out_tready (engine_tready[1])
+  );
+
+  ame_ingress_slice u_ingress2 (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .in_tdata   (lane2_tdata),
+    .in_tkeep   (lane2_tkeep),
+    .in_tlast   (lane2_tlast),
+    .in_flow    (lane2_flow),
+    .in_dir     (lane2_dir),
+    .in_seq     (lane2_seq),
+    .in_hint    (lane2_hint),
+    .in_tvalid  (lane2_tvalid),
+    .in_tready  (slice_tready[2]),
+    .out_tdata  (engine_tdata[2]),
+    .out_tkeep  (engine_tkeep[2]),
+    .out_tlast  (engine_tlast[2]),
+    .out_flow   (engine_flow[2]),
+    .out_dir    (engine_dir[2]),
+    .out_seq    (engine_seq[2]),
+    .out_hint   (engine_hint[2]),
+    .out_tvalid (engine_tvalid[2]),
+    .out_tready (engine_tready[2])
+  );
+
+  ame_ingress_slice u_ingress3 (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .in_tdata   (lane3_tdata),
+    .in_tkeep   (lane3_tkeep),
+    .in_tlast   (lane3_tlast),
+    .in_flow    (lane3_flow),
+    .in_dir     (lane3_dir),
+    .in_seq     (lane3_seq),
+    .in_hint    (lane3_hint),
+    .in_tvalid  (lane3_tvalid),
+    .in_tready  (slice_tready[3]),
+    .out_tdata  (engine_tdata[3]),
+    .out_tkeep  (engine_tkeep[3]),
+    .out_tlast  (engine_tlast[3]),
+    .out_flow   (engine_flow[3]),
+    .out_dir    (engine_dir[3]),
+    .out_seq    (engine_seq[3]),
+    .out_hint   (engine_hint[3]),
+    .out_tvalid (engine_tvalid[3]),
+    .out_tready (engine_tready[3])
+  );
+
+  // ==========================================================================
+  // Engines
+  // ==========================================================================
+  ame_engine u_engine0 (
+    .core_clk   (core_clk),
+    .core_rst_n (engine_reset_n[0]),
+    .in_tdata   (engine_tdata[0]),
+    .in_tkeep   (engine_tkeep[0]),
+    .in_tlast   (engine_tlast[0]),
+    .in_flow    (engine_flow[0]),
+    .in_dir     (engine_dir[0]),
+    .in_seq     (engine_seq[0]),
+    .in_hint    (engine_hint[0]),
+    .in_tvalid  (engine_tvalid[0]),
+    .in_tready  (engine_tready[0]),
+    .rec_tdata  (rec_tdata[0]),
+    .rec_tlast  (rec_tlast[0]),
+    .rec_tvalid (rec_tvalid[0]),
+    .rec_tready (rec_tready[0]),
+    .cfg_valid  (cfg_valid),
+    .cfg_addr   (cfg_addr),
+    .cfg_data   (cfg_data),
+    .evt_pulse  (engine_events[0]),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[7:0]),
+    .scan_out   (scan_out[7:0])
+  );
+
+  ame_engine u_engine1 (
+    .core_clk   (core_clk),
+    .core_rst_n (engine_reset_n[1]),
+    .in_tdata   (engine_tdata[1]),
+    .in_tkeep   (engine_tkeep[1]),
+    .in_tlast   (engine_tlast[1]),
+    .in_flow    (engine_flow[1]),
+    .in_dir     (engine_dir[1]),
+    .in_seq     (engine_seq[1]),
+    .in_hint    (engine_hint[1]),
+    .in_tvalid  (engine_tvalid[1]),
+    .in_tready  (engine_tready[1]),
+    .rec_tdata  (rec_tdata[1]),
+    .rec_tlast  (rec_tlast[1]),
+    .rec_tvalid (rec_tvalid[1]),
+    .rec_tready (rec_tready[1]),
+    .cfg_valid  (cfg_valid),
+    .cfg_addr   (cfg_addr),
+    .cfg_data   (cfg_data),
+    .evt_pulse  (engine_events[1]),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[15:8]),
+    .scan_out   (scan_out[15:8])
+  );
+
+  ame_engine u_engine2 (
+    .core_clk   (core_clk),
+    .core_rst_n (engine_reset_n[2]),
+    .in_tdata   (engine_tdata[2]),
+    .in_tkeep   (engine_tkeep[2]),
+    .in_tlast   (engine_tlast[2]),
+    .in_flow    (engine_flow[2]),
+    .in_dir     (engine_dir[2]),
+    .in_seq     (engine_seq[2]),
+    .in_hint    (engine_hint[2]),
+    .in_tvalid  (engine_tvalid[2]),
+    .in_tready  (engine_tready[2]),
+    .rec_tdata  (rec_tdata[2]),
+    .rec_tlast  (rec_tlast[2]),
+    .rec_tvalid (rec_tvalid[2]),
+    .rec_tready (rec_tready[2]),
+    .cfg_valid  (cfg_valid),
+    .cfg_addr   (cfg_addr),
+    .cfg_data   (cfg_data),
+    .evt_pulse  (engine_events[2]),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[23:16]),
+    .scan_out   (scan_out[23:16])
+  );
+
+  ame_engine u_engine3 (
+    .core_clk   (core_clk),
+    .core_rst_n (engine_reset_n[3]),
+    .in_tdata   (engine_tdata[3]),
+    .in_tkeep   (engine_tkeep[3]),
+    .in_tlast   (engine_tlast[3]),
+    .in_flow    (engine_flow[3]),
+    .in_dir     (engine_dir[3]),
+    .in_seq     (engine_seq[3]),
+    .in_hint    (engine_hint[3]),
+    .in_tvalid  (engine_tvalid[3]),
+    .in_tready  (engine_tready[3]),
+    .rec_tdata  (rec_tdata[3]),
+    .rec_tlast  (rec_tlast[3]),
+    .rec_tvalid (rec_tvalid[3]),
+    .rec_tready (rec_tready[3]),
+    .cfg_valid  (cfg_valid),
+    .cfg_addr   (cfg_addr),
+    .cfg_data   (cfg_data),
+    .evt_pulse  (engine_events[3]),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[31:24]),
+    .scan_out   (scan_out[31:24])
+  );
+
+  // ==========================================================================
+  // Record merger, FIFO and export
+  // ==========================================================================
+  ame_merger u_merger (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .rec_tdata   (rec_tdata),
+    .rec_tlast   (rec_tlast),
+    .rec_tvalid  (rec_tvalid),
+    .rec_tready  (rec_tready),
+    .write_valid (merged_valid),
+    .write_data  (merged_data),
+    .write_ready (merged_ready)
+  );
+
+  ame_record_fifo u_record_fifo (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .write_valid (merged_valid),
+    .write_data  ({96'd0, merged_data}),
+    .write_ready (merged_ready),
+    .read_room   (fifo_room),
+    .read_valid  (fifo_valid),
+    .read_data   (fifo_data)
+  );
+
+  ame_export_slice #(
+    .WIDTH (416)
+  ) u_export_slice (
+    .clk       (core_clk),
+    .rst_n     (core_reset_n),
+    .in_valid  (fifo_valid),
+    .in_data   (fifo_data[415:0]),
+    .in_ready  (fifo_room),
+    .out_valid (export_valid),
+    .out_data  (export_data),
+    .out_ready (exp_tready),
+    .exported  (exported)
+  );
+
+  assign exp_tdata = {96'd0, export_data};
+
+  // ==========================================================================
+  // Registers and crossing
+  // ==========================================================================
+  ame_ahb_regs u_ahb_regs (
+    .clk             (fabric_clk),
+    .rst_n           (fabric_reset_n),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (slave_ready),
+    .ahb_hresp       (slave_response),
+    .ahb_hrdata      (ahb_hrdata),
+    .core_rst_n      (core_reset_n),
+    .request         (request),
+    .held_address    (held_address),
+    .held_write      (held_write),
+    .held_write_data (held_write_data),
+    .acknowledge     (acknowledge),
+    .read_data       (read_data)
+  );
+
+  ame_core_regs u_core_regs (
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .fabric_rst_n    (fabric_reset_n),
+    .request         (request),
+    .held_address    (held_address),
+    .held_write      (held_write),
+    .held_write_data (held_write_data),
+    .acknowledge     (acknowledge),
+    .read_data       (read_data),
+    .engine_events   (engine_events),
+    .exported        (exported),
+    .cfg_valid       (cfg_valid),
+    .cfg_addr        (cfg_addr),
+    .cfg_data        (cfg_data)
+  );
+
+  // ==========================================================================
+  // Scan
+  // ==========================================================================
+  // The top's own chains 32 to 39 are stitched in the layout.
+  assign top_scan_in     = scan_in[39:32];
+  assign scan_out[39:32] = 8'd0;
+
 endmodule

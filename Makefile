@@ -1,0 +1,113 @@
+# ============================================================================
+# Makefile : Labuan-AME build, flow and check targets
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DEFAULT_GOAL := place-engine
+.DELETE_ON_ERROR:
+
+include flow/common/platform.mk
+include flow/common/stages.mk
+
+# ============================================================================
+# Platform
+# ============================================================================
+PLATFORM_SOURCE  := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LISTING := $(shell find $(PLATFORM_SOURCE) -type f -printf '%P %s\n' 2>/dev/null | sort | sha256sum)
+
+.PHONY: platform
+platform: $(PLATFORM_DIR)/config.mk
+
+$(PLATFORM_STAMP): FORCE
+	@$(STAMP) $@ scripts/make_platform.sh --text "$(PLATFORM_SOURCE)" --text "$(PLATFORM_LISTING)"
+
+$(PLATFORM_DIR)/config.mk: $(PLATFORM_STAMP)
+	scripts/make_platform.sh $(PLATFORM_DIR)
+	touch $@
+
+# ============================================================================
+# ame_engine
+# ============================================================================
+ENGINE_DIR     := build/flow/ame_engine
+ENGINE_RTL     ?= $(sort $(wildcard rtl/*.sv))
+ENGINE_SDC     ?= flow/sdc/ame_engine.sdc
+ENGINE_NETLIST := $(ENGINE_DIR)/1_synth.v
+ENGINE_ORFS    := $(ENGINE_DIR)/orfs
+ENGINE_YOSYS   := $(ENGINE_ORFS)/results/asap7/ame_engine/base/1_2_yosys.v
+ENGINE_INPUTS  := flow/ame_engine/settings.tcl $(ENGINE_SDC)
+ENGINE_ENV     := SDC_FILE=$(abspath $(ENGINE_SDC)) NETLIST=$(abspath $(ENGINE_NETLIST))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Only the netlist is taken from ORFS. Its own database step copies the SDC
+# away from the files that the SDC sources.
+.PHONY: synth-engine
+synth-engine: $(ENGINE_NETLIST)
+
+$(ENGINE_DIR)/stamps/1_synth.sha256: $(PLATFORM_STAMP) FORCE
+	@$(STAMP) $@ $(PLATFORM_STAMP) flow/ame_engine/config.mk $(ENGINE_RTL) $(ENGINE_SDC) \
+	  scripts/count_cells.tcl --text "$(ASAP7_USE_VT)" --text "$(ASAP7_DONT_USE)" --text "$(TOOL_VERSIONS)"
+
+$(ENGINE_NETLIST): $(ENGINE_DIR)/stamps/1_synth.sha256 | $(PLATFORM_DIR)/config.mk
+	@mkdir -p $(ENGINE_DIR)/logs $(ENGINE_DIR)/reports
+	rm -rf $(ENGINE_ORFS)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(CURDIR)/$(ENGINE_YOSYS) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/ame_engine/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ENGINE_ORFS) \
+	  ENGINE_RTL="$(abspath $(ENGINE_RTL))" \
+	  ENGINE_SDC=$(abspath $(ENGINE_SDC)) \
+	  DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
+	  2>&1 | tee $(ENGINE_DIR)/logs/1_synth.log
+	cp $(ENGINE_YOSYS) $@.partial
+	FLOW_ROOT=$(CURDIR) NETLIST=$(abspath $@.partial) TOP=ame_engine \
+	  $(OPENROAD) scripts/count_cells.tcl 2>&1 | tee $(ENGINE_DIR)/reports/1_synth_units.rpt
+	mv $@.partial $@
+
+# ----------------------------------------------------------------------------
+# Floorplan through detailed placement
+# ----------------------------------------------------------------------------
+.PHONY: place-engine floorplan-engine
+floorplan-engine: $(ENGINE_DIR)/2_pdn.odb
+place-engine: $(ENGINE_DIR)/3_place.odb
+
+$(eval $(call openroad_stage,$(ENGINE_DIR),2_floorplan,flow/ame_engine/floorplan.tcl,1_synth,$(ENGINE_NETLIST),$(ENGINE_INPUTS),$(ENGINE_ENV)))
+$(eval $(call openroad_stage,$(ENGINE_DIR),2_macros,flow/ame_engine/macros.tcl,2_floorplan,$(ENGINE_DIR)/2_floorplan.odb,$(ENGINE_INPUTS),$(ENGINE_ENV)))
+$(eval $(call openroad_stage,$(ENGINE_DIR),2_pins,flow/ame_engine/pins.tcl,2_macros,$(ENGINE_DIR)/2_macros.odb,$(ENGINE_INPUTS),$(ENGINE_ENV)))
+$(eval $(call openroad_stage,$(ENGINE_DIR),2_pdn,flow/ame_engine/pdn.tcl,2_pins,$(ENGINE_DIR)/2_pins.odb,$(ENGINE_INPUTS),$(ENGINE_ENV)))
+$(eval $(call openroad_stage,$(ENGINE_DIR),2_scan,flow/ame_engine/scan.tcl,2_pdn,$(ENGINE_DIR)/2_pdn.odb,$(ENGINE_INPUTS),$(ENGINE_ENV)))
+$(eval $(call openroad_stage,$(ENGINE_DIR),3_gpl,flow/ame_engine/global_place.tcl,2_scan,$(ENGINE_DIR)/2_scan.odb,$(ENGINE_INPUTS),$(ENGINE_ENV)))
+$(eval $(call openroad_stage,$(ENGINE_DIR),3_place,flow/ame_engine/detail_place.tcl,3_gpl,$(ENGINE_DIR)/3_gpl.odb,$(ENGINE_INPUTS),$(ENGINE_ENV)))
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+.PHONY: image-engine
+image-engine: $(ENGINE_DIR)/reports/ame_engine_placed.png
+
+$(ENGINE_DIR)/reports/ame_engine_placed.png: $(ENGINE_DIR)/3_place.odb flow/common/save_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(ENGINE_DIR) \
+	  ODB=$(abspath $<) IMAGE=$(abspath $@) \
+	  openroad -no_init -no_splash -exit flow/common/save_image.tcl 2>&1 | tee $(ENGINE_DIR)/logs/image.log
+
+# ============================================================================
+# Checks
+# ============================================================================
+.PHONY: check-no-256x64 check-floorplan-engine
+
+# Every LEF of the platform copy and every netlist that the flow reads
+FLOW_LEFS     = $(wildcard $(PLATFORM_DIR)/lef/*.lef)
+FLOW_NETLISTS = $(ENGINE_NETLIST) $(wildcard $(PLATFORM_DIR)/verilog/*.v)
+
+check-no-256x64: $(ENGINE_NETLIST) $(PLATFORM_DIR)/config.mk
+	scripts/check_no_256x64.sh $(FLOW_LEFS) $(FLOW_NETLISTS)
+
+check-floorplan-engine: $(ENGINE_DIR)/3_place.odb
+	FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(ENGINE_DIR) ODB=$(abspath $<) \
+	  $(OPENROAD) flow/ame_engine/check_floorplan.tcl 2>&1 | tee $(ENGINE_DIR)/logs/check_floorplan.log
+
+# ============================================================================
+# Top level
+# ============================================================================
+-include flow/ame_top/top.mk

@@ -1,0 +1,194 @@
+.. ============================================================================
+.. constraints.rst : clocks, modes, port budgets and exceptions
+.. ============================================================================
+
+==================
+Timing constraints
+==================
+
+1 Clocks and modes
+==================
+
+Both levels are constrained in three variants that share one common part
+each: the flow variant, used by every stage from synthesis to routing, and
+one variant for each sign-off mode. Times are in ps and loads in fF, as in
+the ASAP7 Liberty. SDC clock names equal the clock port names.
+
+The clocks are given in the following table.
+
+============  ==========  ==========  ==============  =============  ======
+Clock         func        scan_shift  Setup uncert.   Hold uncert.   Level
+============  ==========  ==========  ==============  =============  ======
+core_clk      960         10000       30              8              both
+fabric_clk    4000        10000       120             8              top
+============  ==========  ==========  ==============  =============  ======
+
+The two clocks are asynchronous to each other. They are not placed in clock
+groups, because every path between them keeps a bound (section 4).
+
+The modes hold the test inputs as given in the following table.
+
+============  =========  ===========  ===================================================
+Mode          scan_en    test_mode    Use
+============  =========  ===========  ===================================================
+func          0          0            Sign-off, functional operation
+scan_shift    1          1            Sign-off, shift through the chains at 100 MHz
+flow          free       free         Synthesis and layout, so that shift paths get hold
+                                      repair at the functional clock
+============  =========  ===========  ===================================================
+
+The following settings are common to every mode of both levels:
+
+* every input, the clock ports included, is driven by BUFx4_ASAP7_75t_R,
+  and every output drives 5 fF,
+* cell and net delays carry derates of 0.95 early and 1.05 late, and the
+  fakeram macros, whose views are typical only, carry 0.90 and 1.10,
+* port delays count from the mean clock arrival at the registers (before
+  the clock tree this is the ideal clock edge),
+* after the clock tree the flow reads the SDC again with the clocks
+  propagated, so that the reference register is taken from the built tree.
+
+The engine's timing model is written from the engine SDC without the input
+drivers, because write_timing_model would otherwise add the clock port's
+driver to every arc of the model.
+
+2 Top-level port budgets
+========================
+
+The top's port budgets are those of the specification. The maximum delays
+are given in the following table. Every minimum delay is 0.
+
+==============================  ==========  =========  ===========  ==============
+Ports                           Clock       Direction  func         scan_shift
+==============================  ==========  =========  ===========  ==============
+laneN_tdata to laneN_tvalid     core_clk    in         384          4000
+laneN_tready                    core_clk    out        384          4000
+exp_tdata, exp_tvalid           core_clk    out        432          4000
+exp_tready                      core_clk    in         432          4000
+ahb_* inputs                    fabric_clk  in         2000         4000
+ahb_* outputs                   fabric_clk  out        2000         4000
+scan_en, test_mode              core_clk    in         384          4000
+scan_in[38:0], scan_out[38:0]   core_clk    in, out    384          4000
+scan_in[39], scan_out[39]       fabric_clk  in, out    1600         4000
+core_rst_n                      core_clk    in         0, bounded   0, bounded
+fabric_rst_n                    fabric_clk  in         0, bounded   0, bounded
+==============================  ==========  =========  ===========  ==============
+
+Scan budgets are 40% of the period of the chain's clock. Chains 0 to 31 are
+the engines' own, chains 32 to 38 hold the top's core_clk registers, and
+chain 39 holds every fabric_clk register, so that no chain crosses clocks.
+The resets are referred to their own clock at 0 ps and are bounded by the
+exceptions of section 4.
+
+3 Engine port budgets
+=====================
+
+3.1 Paths on the top's side
+---------------------------
+
+The engine's budgets follow from the top's floorplan. Each lane is
+registered in a slice in the 14 um south strip directly under its engine.
+Record beats leave from registers at the engine's north edge and cross the
+36 um north strip, with repeaters, to the merger register at the east end.
+The keyword table and the event counters sit at the west end of the same
+strip. Each engine's reset comes from a register of its own in the north
+strip above it. The top's test pins for an engine's chains lie on the north
+edge straight above the engine, and scan_en and test_mode enter at the
+middle of the north edge.
+
+The wire estimates in the following table were timed at SS (0.63 V, 100 C)
+with RVT cells, a DFFHQNx2 at each end and BUFx4 repeaters every 80 to
+100 um, with the platform's M4 resistance and capacitance from placement.
+Each figure runs from the launching clock edge to the capturing register's
+D pin, and the capturing register's setup time is listed apart.
+
+============  ===========  ==========
+Distance      Arrival      Setup
+============  ===========  ==========
+20 um         93           30
+40 um         111          33
+100 um        163          43
+150 um        244          33
+240 um        346          33
+400 um        505          35
+============  ===========  ==========
+
+The same 400 um with LVT cells arrives at 386 ps. The figures hold no clock
+tree, so each budget adds a 30 ps allowance for the offset between the two
+levels' mean clock arrivals, which is the spread that the port registers
+are held to at ASAP7, and the 5% late derate.
+
+3.2 Budgets
+-----------
+
+Each budget is the top's share of the period, written as the engine's port
+delay. The engine keeps the rest of the 960 ps period less the 30 ps setup
+uncertainty. The budgets and their derivation are given in the following
+table. All minimum delays are 0, and in scan_shift every budget keeps its
+fraction of the 10 ns period.
+
+=======================  =====  ===============================================  ==========  ===========  ========
+Engine ports             Dir    Top's path                                       Top's need  Budget       Engine
+=======================  =====  ===============================================  ==========  ===========  ========
+in_tdata to in_tvalid    in     Slice register, up to 40 um                      147         192 (20%)    738
+in_tready                out    20 um, load enable of the slice's 670 flops      about 240   384 (40%)    546
+rec_tdata to rec_tvalid  out    400 um to the merger register, with setup        500         576 (60%)    354
+rec_tready               in     Merger register, 400 um                          560         576 (60%)    354
+cfg_valid to cfg_data    in     Table register at the west end, up to 400 um     560         576 (60%)    354
+evt_pulse                out    Up to 400 um to the counters, with setup         500         576 (60%)    354
+core_rst_n               in     Engine's reset register, up to 100 um            201         384 (40%)    546
+scan_in, scan_out        both   Port budget of 384 and 36 um straight up         456         576 (60%)    354
+scan_en, test_mode       in     Port budget of 384 and up to 200 um              635         672 (70%)    258
+=======================  =====  ===============================================  ==========  ===========  ========
+
+The top's need is the arrival of the table in section 3.1 times 1.05, plus
+30 ps, plus the capturing register's setup where the top captures. The
+in_tready figure is an estimate for a buffer tree of four levels and has not
+been timed. The reset budget leaves room for the engine's own reset tree,
+and holds the top's register for an engine within about 200 um of its pin.
+
+Two rules follow for the engine. An input must not reach an output through
+logic alone, because the two budgets then sum to more than the period (for
+example rec_tready at 576 and in_tready at 384). Every rec_, evt_pulse and
+scan_out output must come from a register next to its pin, because only
+354 ps remain for it. scan_en and test_mode are held constant in both
+sign-off modes, so their 258 ps is judged only in the flow.
+
+4 Exceptions
+============
+
+Only the top has timing exceptions beyond case analysis. There is no
+multicycle path, no false path inside one clock and no clock group. The
+exceptions are listed in the following table.
+
+=================================================  ======  ==============================================
+Exception                                          Level   Reason
+=================================================  ======  ==============================================
+case analysis, scan_en and test_mode at 0          both    func mode: scan muxes pass functional data
+                                                           and test bypasses are off
+case analysis, scan_en and test_mode at 1          both    scan_shift mode: every scan mux passes
+                                                           scan_in and test bypasses are on
+max delay 960, ignoring clock latency, from        top     Asynchronous assertion at the reset
+core_rst_n and from fabric_rst_n                           synchronizer, release through its two stages
+false path for hold from core_rst_n and            top     As above; removal is not checked at an
+fabric_rst_n                                               asynchronous input
+max delay 960, ignoring clock latency, from        top     Four-phase handshakes with held data and
+core_clk to fabric_clk and back                            two-flop synchronizers (below)
+false path for hold from core_clk to fabric_clk    top     Asynchronous clocks, no hold relation
+and back
+=================================================  ======  ==============================================
+
+The crossing bound is one core period, 960 ps. Handshake data is held from
+before the request until the acknowledge returns, and the receiving side
+samples it only after the request has passed a two-flop synchronizer, that
+is after two receiving cycles (1.92 ns in the core domain and 8 ns in the
+fabric domain). Bounding every crossing path to 960 ps keeps the skew
+between the held data and its request under one core cycle, so the data
+has settled when it is sampled in either direction. The same bound holds
+the synchronizers' first stages and the reset-state synchronizers, where it
+only limits the wire between the domains.
+
+The crossing bounds start at every startpoint of the launching clock, input
+ports included, so a core_clk input that reaches a fabric_clk register (for
+example scan_en in the flow) has its input delay counted against the
+960 ps.

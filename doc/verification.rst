@@ -1,0 +1,248 @@
+.. ============================================================================
+.. verification.rst : testbench, runs and what each one checks
+.. ============================================================================
+
+=====================================================
+Labuan-AME metadata extractor: verification test plan
+=====================================================
+
+1 Testbench
+===========
+
+The self-checking testbench ``ame_tb`` drives ``ame_top`` (instance ``dut``)
+at its ports only. It is written from the interface specification, and its
+expected results come from the reference model ``model/ame_model.py``, which
+implements the parse rules, records, events and keyword table of that
+specification. ``model/make_vectors.py`` builds the traffic of every run,
+passes it through the model and writes the vectors in ``tb/vectors``. The
+vectors are generated files and are rebuilt with::
+
+    python3 model/make_vectors.py
+
+The testbench is made of the units below, one module per file.
+
+==================  ===============  ==========================================================
+File                Module           Function
+==================  ===============  ==========================================================
+tb/ame_tb.sv        ame_tb           Clocks, resets, program sequencer, register procedures
+tb/ame_tb_lane.sv   ame_tb_lane      One ingress lane: segments, gaps, holds, handshake checks
+tb/ame_tb_export.sv ame_tb_export    Export sink, record checker, time stamps, expected counters
+tb/ame_tb_ahb.sv    ame_tb_ahb       AHB-Lite master with pipelined transfers and response checks
+==================  ===============  ==========================================================
+
+The vectors hold one library of segments shared by all runs, and a program
+and table sets for each run. They are listed in the following table.
+
+===========================  ================================================================
+File                         Content
+===========================  ================================================================
+segments.hex                 Descriptor, payload offset, gap, hold, expected records and events
+payload.hex                  Payload bytes of all segments, 32 bytes a line
+records.hex                  Expected records, header and field bytes (352 bits a line)
+RUN_program.hex              Steps of run RUN: play, wait, reset, table, counter, export
+RUN_tables.hex               Keyword tables that run RUN loads, 64 words each
+===========================  ================================================================
+
+Segments of plain payload are not stored: the lane driver and the model build
+them from the same 32-bit xorshift generator.
+
+2 Checking
+==========
+
+2.1 Records
+-----------
+
+Each lane driver issues a token for every segment whose first beat it hands
+over, outside the discard that follows a core reset. The token carries the
+segment's expected records, in the model's order, and its events. The export
+checker keeps one token queue a lane and compares every exported record, all
+352 bits, against the next expected record of its lane, so records of one
+lane must arrive in order while the lanes interleave freely. A record with no
+token, a differing record and a token whose records never arrive (after the
+traffic has drained) are failures. Bits 383:352 and 511:416 must be zero.
+
+The time stamp on bits 415:384 must grow by 2 or more from record to record,
+must be lower than the number of core cycles since the core reset was
+released at the port, and must not be more than 16 cycles below the cycle in
+which the record's segment was accepted. The 16 cycles allow for the reset
+synchronizer inside the block.
+
+A core reset drops every token, since the records of segments accepted before
+it may or may not have left. Records that did leave must still match.
+
+2.2 Table writes during traffic
+-------------------------------
+
+A segment whose outcome depends on the table carries the records and events
+of both tables. The bench notes the core cycle in which a live table write is
+queued and the cycle in which its transfer ends. A segment accepted before
+the first is checked against the old table, one accepted more than 16 cycles
+after the second against the new, and one in between against either, as
+section 6.3 of the specification allows. The segments of such phases are
+single-beat HTTP requests, each a new stream, so one table applies to each.
+
+2.3 Counters
+------------
+
+The bench adds the events of each segment when its records are complete, and
+counts exported records itself. A counter check reads all 32 event counters
+and EXPORTED after the traffic has drained and compares them exactly. A core
+reset and a write to COUNT_CLEAR set the expected values to zero. EXPORTED is
+also read during traffic, and its value must lie between the bench's count at
+the request (less 4, for the counter's own latency) and at the end of the
+transfer.
+
+2.4 Ports
+---------
+
+The checks below apply in every run.
+
+=====================================================================  =======================
+Check                                                                  Specification section
+=====================================================================  =======================
+``laneN_tready`` low in the cycle after every accepted ``tlast``       3.2
+``laneN_tready`` low at every core edge while ``core_rst_n`` is low    3.2, 7.1
+``laneN_tready`` high by the 9th core edge after the core reset ends   3.2
+``exp_tvalid`` low at every core edge while ``core_rst_n`` is low      7.1
+``exp_tvalid`` and ``exp_tdata`` held while ``exp_tready`` is low      5.2 (AXI4-Stream)
+``ahb_hreadyout`` high and ``ahb_hresp`` low outside a data phase      6.1, 7.2
+ERROR in two cycles, the first with ``ahb_hreadyout`` low              6.1
+Every AHB transfer ends within 2,000 fabric cycles                     6.1
+Extra stall cycles within the rate limits, where a run states them     3.2, table 1
+=====================================================================  =======================
+
+The lane drivers hold the descriptor on every beat of a segment, or drive
+random values on all beats but the first and random bytes past ``tkeep`` in
+the ``random`` run. After a core reset each lane finishes the segment it had
+started, which the block discards, or sends a one-beat DNS query as a flush
+segment. No token is issued for either, so a record from them fails.
+
+Core resets and their releases fall 0.1 ns after a falling core clock edge.
+The fabric clock runs 0.13 ns behind, so no reset edge meets a clock edge.
+
+3 Runs
+======
+
+Each run is one set of plusargs, with ``+period_ns=0.96`` added last. Every
+run begins with a power-up reset of 100 ns and ends with ``BENCH PASS`` when
+all its checks passed, and ``BENCH FAIL`` otherwise. A watchdog ends a run
+that outlives its program's time limit. The runs are listed in the following
+table, with the findings of the design review that they cover.
+
+==================  =============================================================  ===============  ========
+Plusargs            What is driven and checked                                     Specification    Review
+==================  =============================================================  ===============  ========
++test=workload      Mixed traffic on all lanes within table 1 (DNS over UDP at     3.2, 4, 5.2,     R1, R4
+                    the label limits, DNS over TCP, TLS, HTTP, plain), back-to-    6.4
+                    back segments of one flow, export always ready, played 16
+                    times; one lane of one-beat queries at 6 steps with the
+                    others idle; a pile of 160 records behind a held export,
+                    then released. Prints both figures of section 4.
++test=dns           Back-to-back queries at 6, 9, 12, 15 and 21 steps in 1 to 6    3.2, 4.3         R1, R3
+                    beats, no extra stall; IPv6 reverse names and one-beat names
+                    of 8 steps beyond the limits, stall reported, no loss; names
+                    of 1 to 255 bytes, pointers, bad labels, names ending at the
+                    message end, messages of 12 bytes or less, a 2,000-byte
+                    message; DNS over TCP with lengths and names cut at random
+                    places, several flows interleaved, a UDP query inside a TCP
+                    stream, a gap and a changed hint; a two-beat PTR query of 7
+                    steps followed by one-beat HTTP segments of four flows.
++test=tls           ClientHellos cut after a beat of five to seven short           4.4, 4.6         R2
+                    extensions, B directly behind A and with another flow's
+                    segment between; one ClientHello cut at every third byte;
+                    F1, G1, F2, G2 with the export held; a 1,440-byte ClientHello
+                    with 327 empty extensions ahead of server_name, with queries
+                    behind it; names of 1 to 200 bytes, an empty name, no
+                    server_name, a bad record type, a bad handshake type, the
+                    name past the extensions' end, two ClientHellos in one
+                    stream, a continuation after a gap.
++test=http          Requests with every method of the table, targets of 1 to       4.2, 4.5, 4.6    R5
+                    121 bytes, Host headers in any case, after other headers,
+                    with spaces, empty, after the header section, ``Hostname``;
+                    responses; a request cut at 23 places; chained fields on
+                    two lanes at once on the same flow ID; the two directions of
+                    a connection on two flow IDs; count keywords across segment
+                    boundaries and across a gap.
++test=flows         Back-to-back 32-byte segments of one flow; a real gap, a       4.1              R2, R6
+                    reused flow ID, a changed hint, a sequence number wrapping
+                    past 2^32; one-beat and one-byte segments of one flow back to
+                    back; every flow ID of a lane first unwritten, then written;
+                    a 64-beat segment.
++test=export        Mixed traffic with exp_tready random at 30% and 75%; 280       5.2              R4
+                    one-beat queries at 50%; the same behind a held export, more
+                    than the FIFO holds.
++test=core_reset    First segments of unwritten flows with the power-up table;     7.1, 3.1         R6, R7
+                    a core reset with two lanes held in mid-segment and two
+                    idle, checks during it (STATUS, ERROR on counters, table and
+                    COUNT_CLEAR, ID and unmapped reads), an access in the first
+                    fabric cycle after it, table and counters read back as
+                    zero; old flows continue as new streams; HTTP with the empty
+                    table; a reset at 32 ns in mid-traffic; records held in the
+                    FIFO dropped by a reset.
++test=fabric_reset  Three table rewrites during traffic, then a fabric reset of    7.2              R7
+                    32 ns with an access in the first fabric cycle after it; one
+                    more rewrite and a reset of 200 ns; table, traffic and
+                    counters untouched.
++test=reset_sweep   Fabric, core and both resets at 32 ns, asserted at every core  7.1, 7.2, 7.3    R7
+                    cycle across one table write or counter read crossing to the
+                    core domain, after random traffic; both resets 10 ns apart
+                    in either order; after each: the transfer ends, the first
+                    access after the release, the write applied whole or not at
+                    all, the table cleared by a core reset.
++test=ahb           Every register, writes to read-only registers, unmapped        6.1, 6.2, 6.4
+                    addresses, every hsize but 2 at four addresses, all 64 table
+                    words in three patterns written and read back to back, a
+                    read behind a write, SEQ transfers, a transfer for another
+                    slave with wait states, an IDLE transfer, COUNT_CLEAR.
++test=table         Other delimiters, masks and classes, 16 enabled entries,       4.2, 6.2, 6.3
+                    disabled entries; single-beat requests while the Host entry
+                    is disabled and enabled again during traffic, once with the
+                    export holding records back.
++test=random        Mixed traffic with random tvalid gaps, random descriptors on   3.1, 3.2
+  +seed=7           later beats and random bytes past tkeep, export ready at 60%.
+==================  =============================================================  ===============  ========
+
+4 Figures
+=========
+
+The workload run prints the two figures below, which signoff compares with
+the goals in the block's limits. Every run also prints ``FIGURE cycles`` with
+its length in core cycles.
+
+==========================================  ============================================================
+Figure                                      Measurement
+==========================================  ============================================================
+ingress_extra_stall_cycles                  Cycles with tvalid high and tready low, over all lanes,
+                                            less the cycle after each accepted tlast, during the
+                                            single-lane and mixed phases (goal 0)
+export_cycles_per_record                    Cycles from the first to the last record after a held
+                                            export with 160 records is released, over the records
+                                            less one (goal 2.0)
+==========================================  ============================================================
+
+5 Readings of the specification
+===============================
+
+Where the specification leaves room, the model takes the readings below, and
+the tests avoid the cases where another reading would give other results.
+
+* A DNS name whose walk jumps past the message end is cut at the message's
+  last byte. Tests only end names exactly at the message end.
+* The truncated flag is set on the last record of a name. Truncated names in
+  the tests fit one record.
+* A record is sent as soon as the walk shows that the field goes on past it,
+  without waiting for the next byte. This only decides which segment
+  completes the record.
+* A TLS stream whose byte 0 is not 0x16 raises event 7 as soon as that byte
+  arrives. Every TLS test stream has six bytes or more in its first segment.
+* Beats discarded after a core reset raise no event.
+* A field whose bytes pass stream offset 65,535 gives no record. No test
+  reaches that offset.
+* Unmapped addresses answer OKAY also during a core reset. The read value of
+  COUNT_CLEAR is not checked.
+
+6 Not covered
+=============
+
+Scan shift, the restore latency inside the engine and the four-state start of
+the design are outside this testbench.

@@ -1,0 +1,119 @@
+# ============================================================================
+# global_place.tcl : timing-driven placement, scan stitching, CI checks
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/common/stage.tcl
+source $::env(FLOW_ROOT)/flow/common/checks.tcl
+source $::env(FLOW_ROOT)/flow/ame_engine/settings.tcl
+
+load_stage 2_scan.odb $design_macros
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Global placement
+# ============================================================================
+set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
+set_global_routing_layer_adjustment M2-$routing_top_layer 0.25
+
+global_placement -timing_driven -routability_driven -density $placement_density
+
+# Timing-driven placement keeps the buffers of its own repair
+global_connect
+
+# ============================================================================
+# Scan stitching by location
+# ============================================================================
+# The flops are cut into vertical strips of equal count, one a chain.
+# Each chain runs south down the strip's west half and back north up its
+# east half, so both ends lie near the test pins on the north edge.
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+set flops      [lsort -integer -index 0 $flops]
+set flop_count [llength $flops]
+
+proc connect_pin { inst pin net } {
+  [$inst findITerm $pin] connect $net
+}
+
+proc output_net { inst } {
+  global block
+  set iterm [$inst findITerm QN]
+  if { [$iterm getNet] eq "NULL" } {
+    $iterm connect [odb::dbNet_create $block [$inst getName]__qn]
+  }
+  return [$iterm getNet]
+}
+
+for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
+  set first [expr { $chain * $flop_count / $scan_chain_count }]
+  set last  [expr { ($chain + 1) * $flop_count / $scan_chain_count - 1 }]
+  set strip [lrange $flops $first $last]
+  set half  [expr { [llength $strip] / 2 }]
+  set order [concat \
+    [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr { $half - 1 }]]] \
+    [lsort -integer -increasing -index 1 [lrange $strip $half end]]]
+
+  # A chain must not end on a synchronizer's first stage
+  set members {}
+  foreach entry $order {
+    lappend members [lindex $entry 2]
+  }
+  set tail [llength $members]
+  while { $tail > 0 && [string match *sync* [[lindex $members [expr { $tail - 1 }]] getName]] } {
+    incr tail -1
+  }
+  if { $tail > 0 && $tail < [llength $members] } {
+    set moved   [lindex $members [expr { $tail - 1 }]]
+    set members [concat [lreplace $members [expr { $tail - 1 }] [expr { $tail - 1 }]] [list $moved]]
+  }
+
+  # scan_in, then each QN into the next SI, then scan_out
+  set scan_in_net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+  set previous    $scan_in_net
+  foreach flop $members {
+    connect_pin $flop SI $previous
+    set previous [output_net $flop]
+  }
+
+  set scan_out     [$block findBTerm "$scan_out_port\[$chain\]"]
+  set old_net      [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+
+  # Drop the tie cell that held scan_out low in the RTL
+  if { [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1 } {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if { [string match TIE* [[$driver getMaster] getName]] } {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+  puts [format "  chain %d: %4d flops, %s to %s" $chain [llength $members] \
+    "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"]
+}
+
+# ============================================================================
+# Timing
+# ============================================================================
+estimate_parasitics -placement
+report_stage_timing 3_gpl
+
+# ============================================================================
+# Checks
+# ============================================================================
+set failures 0
+incr failures [check_constraints]
+incr failures [check_macros 0]
+incr failures [check_supplies {VDD VSS} 0]
+incr failures [check_tap_reach $tap_reach_limit]
+if { $failures > 0 } {
+  utl::error FLW 50 "global placement checks found $failures failures"
+}
+
+save_stage 3_gpl

@@ -1,0 +1,53 @@
+# ============================================================================
+# global_route.tcl : global route, overflow by layer, routed timing
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/common/stage.tcl
+source $::env(FLOW_ROOT)/flow/ame_top/settings.tcl
+
+read_liberty $::env(ENGINE_LIB)
+load_stage 3_place.odb $design_macros
+
+# ============================================================================
+# Global route
+# ============================================================================
+# Over the engines only M7 is free, since their abstracts block M1 to M6.
+set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
+set_global_routing_layer_adjustment M2-$routing_top_layer $layer_adjustment
+
+# The route finishes despite overflow, so that the report shows where it lies.
+set report_dir $::env(DESIGN_DIR)/reports
+utl::redirectStringBegin
+global_route \
+  -congestion_iterations    50 \
+  -congestion_report_file   $report_dir/5_grt_congestion.rpt \
+  -allow_congestion \
+  -verbose
+set output [utl::redirectStringEnd]
+puts -nonewline $output
+
+# ============================================================================
+# Overflow by layer
+# ============================================================================
+set table [open $report_dir/5_grt_overflow.rpt w]
+set keep  0
+foreach line [split $output "\n"] {
+  if { [string match "*Final congestion report*" $line] } {
+    set keep 1
+  }
+  if { $keep } {
+    puts $table $line
+  }
+  if { $keep && [regexp {^Total\s} [string trim $line]] } {
+    set keep 0
+  }
+}
+close $table
+
+# ============================================================================
+# Timing
+# ============================================================================
+estimate_parasitics -global_routing
+report_stage_timing 5_grt
+
+save_stage 5_grt

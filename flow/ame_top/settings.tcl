@@ -1,0 +1,110 @@
+# ============================================================================
+# settings.tcl : ame_top physical settings by flow stage
+# ============================================================================
+
+set design_name   ame_top
+set design_macros {fakeram_256x128}
+set engine_master ame_engine
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+set core_margin           1.08
+set site_name             asap7sc7p5t
+set row_pair              0.54
+
+# Engines sit on a grid shared by the sites (0.054) and the M5 tracks
+# (0.048), so the engines' M5 pins land on the top's tracks. Their y grid
+# of 2.16 also holds the M4 tracks.
+set engine_x_grid         0.432
+set engine_y_grid         2.16
+
+set south_strip           14.0
+set north_strip           36.0
+set engine_channel        10.0
+set engine_channel_max    12.0
+set west_edge             4.0
+set merger_channel        10.0
+set east_edge             4.0
+set merger_column_min     50.0
+set merger_column_max     80.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+set sram_master           fakeram_256x128
+set fifo_pattern          *u_fifo*
+set sram_pin_channel      10.0
+set sram_pair_gap         10.0
+set macro_halo            1.08
+set engine_halo           1.08
+set channel_max_density   60
+set tap_distance          25.0
+set tap_master            TAPCELL_ASAP7_75t_R
+set tap_reach_limit       30.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+set lane_pin_layer        M5
+set export_pin_layers     {M3 M5}
+set north_pin_layer       M5
+set pin_width             0.024
+set pin_depth             0.240
+set pin_edge_keepout      1.0
+
+# South edge, west to east: each lane under its own engine, then the export
+set lane_fields           {tdata tkeep tlast flow dir seq hint tvalid tready}
+set export_ports          {exp_tdata exp_tvalid exp_tready}
+
+# North edge: the AHB-Lite block at the west end, each engine's chains
+# above it, clocks, resets and the shared test pins at the middle
+set ahb_ports             {fabric_clk fabric_rst_n ahb_hsel ahb_haddr ahb_htrans ahb_hwrite
+                           ahb_hsize ahb_hwdata ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata}
+set middle_ports          {core_clk core_rst_n scan_en test_mode}
+set chains_per_engine     8
+set top_chains            {32 33 34 35 36 37 38 39}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set rail_width            0.018
+set rail_pitch            0.540
+set strap_m5_width        0.120
+set strap_m5_spacing      0.072
+set strap_m5_pitch        5.400
+set strap_m5_offset       0.300
+set strap_m6_width        0.288
+set strap_m6_spacing      0.096
+set strap_m6_pitch        5.400
+set strap_m6_offset       0.513
+set macro_strap_pitch     2.160
+
+# M7 is also the only signal layer over the engines, so its straps stay sparse.
+set strap_m7_width        0.544
+set strap_m7_spacing      0.256
+set strap_m7_pitch        21.6
+set strap_m7_offset       2.0
+set strap_m8_width        1.600
+set strap_m8_spacing      0.800
+set strap_m8_pitch        21.6
+set strap_m8_offset       4.0
+set strap_m9_width        1.600
+set strap_m9_spacing      0.800
+set strap_m9_pitch        21.6
+set strap_m9_offset       6.0
+
+# The deck's V6 and V8 spacing needs wider via pitches than pdngen's default.
+set cut_pitch_m6_m7       {0.34 0.08}
+set cut_pitch_m8_m9       {0.114 0.114}
+
+# The platform gives M8 and M9 no resistance, so the extraction rules' values are set.
+set m8_resistance         8.4e-3
+set m9_resistance         8.9e-3
+
+# ============================================================================
+# Placement
+# ============================================================================
+set routing_top_layer     M7
+set placement_density     0.60
+set layer_adjustment      0.25

@@ -1,0 +1,215 @@
+// ============================================================================
+// ame_core_regs.sv : keyword table, event counters, core side of the crossing
+// ============================================================================
+module ame_core_regs
+  import ame_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // crossing from the fabric domain
+  input  logic            fabric_rst_n,
+  input  logic            request,
+  input  logic [9:0]      held_address,
+  input  logic            held_write,
+  input  logic [31:0]     held_write_data,
+  output logic            acknowledge,
+  output logic [31:0]     read_data,
+
+  // counted events
+  input  logic [3:0][7:0] engine_events,
+  input  logic            exported,
+
+  // keyword table broadcast
+  output logic            cfg_valid,
+  output logic [5:0]      cfg_addr,
+  output logic [31:0]     cfg_data
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    LOAD,
+    EXECUTE,
+    DONE
+  } state_t;
+
+  state_t       state;
+  logic         fabric_active;
+  logic         request_sync;
+  logic         start;
+  logic [9:0]   command_address;
+  logic [3:0]   command_page;
+  logic [5:0]   command_word;
+  logic         command_write;
+  logic [31:0]  command_data;
+  logic         clear_counters;
+  logic [63:0]  word_present;
+  logic [31:0]  table_read   [0:63];
+  logic [31:0]  counter_read [0:63];
+  logic [31:0]  read_value;
+  logic [32:0]  event_q;
+
+  // ==========================================================================
+  // Synchronizers from the fabric domain
+  // ==========================================================================
+  ame_sync u_fabric_reset_sync (
+    .clk (clk),
+    .d   (fabric_rst_n),
+    .q   (fabric_active)
+  );
+
+  ame_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  // ==========================================================================
+  // Access sequence
+  // ==========================================================================
+  assign start = (state == IDLE) & request_sync & fabric_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      acknowledge    <= 1'b0;
+      cfg_valid      <= 1'b0;
+      clear_counters <= 1'b0;
+    end else begin
+      cfg_valid      <= 1'b0;
+      clear_counters <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= LOAD;
+          end
+        end
+
+        LOAD: begin
+          state          <= EXECUTE;
+          cfg_valid      <= command_write & (command_page == 4'h0) & word_present[command_word];
+          clear_counters <= command_write & (command_address == 10'h0C0);
+        end
+
+        EXECUTE: begin
+          state       <= DONE;
+          acknowledge <= 1'b1;
+        end
+
+        DONE: begin
+          if (!request_sync) begin
+            state       <= IDLE;
+            acknowledge <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The held address and data are stable while the request is up, so they
+  // are taken straight into core registers when it is seen.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      command_address <= held_address;
+      command_write   <= held_write;
+      command_data    <= held_write_data;
+    end
+  end
+
+  assign cfg_addr = command_word;
+  assign cfg_data = command_data;
+
+  // Read data has no reset and changes only between acknowledges, because
+  // the fabric side may still be sampling it when a core reset asserts.
+  always_ff @(posedge clk) begin
+    if (state == LOAD) begin
+      read_data <= read_value;
+    end
+  end
+
+  assign command_page = command_address[9:6];
+  assign command_word = command_address[5:0];
+
+  always_comb begin
+    case (command_page)
+      4'h0:    read_value = table_read[command_word];
+      4'h2:    read_value = counter_read[command_word];
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Keyword table master copy
+  // ==========================================================================
+  function automatic logic [31:0] word_bits(int word);
+    if (word < KW_COUNT) begin
+      return '1;
+    end
+    if (word >= 24 && word < 24 + KW_COUNT) begin
+      return '1;
+    end
+    if (word == 48) begin
+      return (KW_COUNT >= 16) ? '1 : 32'((64'd1 << (2 * KW_COUNT)) - 64'd1);
+    end
+    if (word == 49) begin
+      return (KW_COUNT > 16) ? 32'((64'd1 << (2 * (KW_COUNT - 16))) - 64'd1) : '0;
+    end
+    if (word == 50) begin
+      return '1;
+    end
+    return '0;
+  endfunction
+
+  for (genvar w = 0; w < 64; w++) begin : g_word
+    localparam logic [31:0] BITS = word_bits(w);
+
+    if (BITS != 32'd0) begin : g_stored
+      logic [31:0] value;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          value <= 32'd0;
+        end else if (cfg_valid && cfg_addr == 6'(w)) begin
+          value <= cfg_data & BITS;
+        end
+      end
+
+      assign table_read[w]   = value;
+      assign word_present[w] = 1'b1;
+    end else begin : g_reserved
+      assign table_read[w]   = 32'd0;
+      assign word_present[w] = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Event counters
+  // ==========================================================================
+  // counter 8e+v counts event v of engine e, counter 32 counts exports
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_q <= 33'd0;
+    end else begin
+      event_q <= {exported, engine_events};
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_counter
+    if (i < 33) begin : g_stored
+      logic [31:0] value;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || clear_counters) begin
+          value <= 32'd0;
+        end else if (event_q[i]) begin
+          value <= value + 32'd1;
+        end
+      end
+
+      assign counter_read[i] = value;
+    end else begin : g_reserved
+      assign counter_read[i] = 32'd0;
+    end
+  end
+
+endmodule

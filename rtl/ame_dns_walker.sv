@@ -1,0 +1,444 @@
+// ============================================================================
+// ame_dns_walker.sv : DNS query name walker, one label a cycle
+// ============================================================================
+module ame_dns_walker
+  import ame_pkg::*;
+#(
+  parameter logic [2:0] UNIT = UNIT_DNS0
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+
+  // segments handed out
+  input  logic                    hand_valid,
+  input  logic [2:0]              hand_unit,
+  input  logic [SEGMENT_BITS-1:0] hand_segment,
+
+  // segment view
+  output logic [SEGMENT_BITS-1:0] view_segment,
+  input  unit_view_t              view,
+
+  // beat buffer port
+  output logic [SEGMENT_BITS-1:0] slot_segment,
+  input  logic [BEAT_BITS-1:0]    slot_first,
+  output logic                    read_request,
+  output logic [BEAT_BITS-1:0]    read_slot,
+  output logic [SEGMENT_BITS-1:0] read_segment,
+  output logic [5:0]              read_index,
+  input  logic                    read_grant,
+  input  beat_t                   read_beat,
+
+  // parse state at retire
+  output logic                    state_valid,
+  output logic [SEGMENT_BITS-1:0] state_segment,
+  output logic [STATE_BITS-1:0]   state_value,
+
+  // field events
+  input  logic                    event_pop,
+  output logic                    event_valid,
+  output field_event_t            event_head,
+
+  // progress
+  output logic                    progress_valid,
+  output logic [SEGMENT_BITS-1:0] progress_segment,
+  output logic [6:0]              progress_passed
+);
+
+  typedef logic signed [18:0] position_t;
+
+  localparam logic [1:0] PHASE_LENGTH = 2'd0;
+  localparam logic [1:0] PHASE_LOW    = 2'd1;
+  localparam logic [1:0] PHASE_NAME   = 2'd2;
+  localparam logic [1:0] PHASE_STOP   = 2'd3;
+
+  // ==========================================================================
+  // Window
+  // ==========================================================================
+  logic                    head_valid;
+  logic [SEGMENT_BITS-1:0] head_segment;
+  logic                    next_valid;
+  logic [SEGMENT_BITS-1:0] next_segment;
+  logic                    low_valid;
+  beat_t                   low_beat;
+  logic                    high_valid;
+  beat_t                   high_beat;
+  logic [6:0]              passed;
+  logic                    pop;
+  logic                    retire;
+
+  ame_beat_window #(
+    .UNIT (UNIT)
+  ) u_window (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .hand_valid   (hand_valid),
+    .hand_unit    (hand_unit),
+    .hand_segment (hand_segment),
+    .slot_segment (slot_segment),
+    .slot_first   (slot_first),
+    .read_request (read_request),
+    .read_slot    (read_slot),
+    .read_segment (read_segment),
+    .read_index   (read_index),
+    .read_grant   (read_grant),
+    .read_beat    (read_beat),
+    .head_valid   (head_valid),
+    .head_segment (head_segment),
+    .next_valid   (next_valid),
+    .next_segment (next_segment),
+    .low_valid    (low_valid),
+    .low_beat     (low_beat),
+    .high_valid   (high_valid),
+    .high_beat    (high_beat),
+    .passed       (passed),
+    .pop          (pop),
+    .retire       (retire)
+  );
+
+  // ==========================================================================
+  // Walk registers
+  // ==========================================================================
+  logic        active;
+  logic        udp;
+  logic        opened;
+  logic [1:0]  phase;
+  logic [16:0] start;
+  position_t   read_at;
+  position_t   name_at;
+  position_t   end_at;
+  position_t   limit_at;
+  logic [7:0]  high_byte;
+
+  // ==========================================================================
+  // Window positions
+  // ==========================================================================
+  position_t   low_base;
+  position_t   segment_end;
+  logic        end_known;
+
+  assign low_base    = position_t'({low_beat.index, 5'd0});
+  assign end_known   = (low_valid && low_beat.last) || (high_valid && high_beat.last);
+  assign segment_end = low_beat.last ? low_base + position_t'(low_beat.count)
+                                     : low_base + 19'sd32 + position_t'(high_beat.count);
+
+  function automatic logic present(input position_t at);
+    logic in_low;
+    logic in_high;
+
+    in_low  = low_valid && at[18:5] == 14'(low_beat.index)
+           && (!low_beat.last || at[4:0] < low_beat.count[4:0] || low_beat.count[5]);
+    in_high = high_valid && at[18:5] == 14'(low_beat.index) + 14'd1
+           && (!high_beat.last || at[4:0] < high_beat.count[4:0] || high_beat.count[5]);
+    present = !at[18] && (in_low || in_high);
+  endfunction
+
+  function automatic logic [7:0] byte_at(input position_t at);
+    if (at[5] == low_beat.index[0]) begin
+      byte_at = low_beat.data[8*at[4:0] +: 8];
+    end else begin
+      byte_at = high_beat.data[8*at[4:0] +: 8];
+    end
+  endfunction
+
+  function automatic logic beyond(input position_t at);
+    beyond = end_known && at >= segment_end;
+  endfunction
+
+  function automatic logic passable(input position_t at);
+    passable = low_valid && !low_beat.last && at >= low_base + 19'sd32;
+  endfunction
+
+  // ==========================================================================
+  // Step
+  // ==========================================================================
+  logic         room;
+  logic         push;
+  field_event_t step_event;
+  logic [7:0]   read_byte;
+  logic [7:0]   second_byte;
+  logic [7:0]   name_byte;
+  logic         read_present;
+  logic         second_present;
+  logic         name_present;
+  logic [15:0]  message_length;
+  position_t    close_at;
+  position_t    step_to;
+  logic         past;
+  logic         closable;
+  logic         name_here;
+
+  logic         next_opened;
+  logic [1:0]   next_phase;
+  position_t    next_read_at;
+  position_t    next_name_at;
+  position_t    next_end_at;
+  logic [7:0]   next_high_byte;
+
+  assign read_byte      = byte_at(read_at);
+  assign second_byte    = byte_at(read_at + 19'sd1);
+  assign name_byte      = byte_at(read_at + 19'sd14);
+  assign read_present   = present(read_at);
+  assign second_present = present(read_at + 19'sd1);
+  assign name_present   = present(read_at + 19'sd14);
+  assign message_length = (phase == PHASE_LOW) ? {high_byte, read_byte} : {read_byte, second_byte};
+  assign close_at       = udp ? segment_end - 19'sd1 : end_at - 19'sd1;
+  assign step_to        = read_at + position_t'(read_byte) + 19'sd1;
+  assign past           = udp ? beyond(read_at) : read_at >= end_at;
+  assign closable       = udp || present(close_at) || close_at < low_base || (end_known && close_at < segment_end);
+  assign name_here      = name_at < (end_known ? segment_end : low_base + 19'sd32);
+
+  always_comb begin
+    step_event             = '0;
+    step_event.kind        = 3'(FIELD_DNS_QNAME);
+    step_event.cont        = name_at < 0;
+    step_event.prior      = 17'(-name_at);
+    step_event.start       = name_at[10:0];
+    step_event.passed      = passed;
+    step_event.open        = !opened;
+
+    push           = 1'b0;
+    pop            = 1'b0;
+    retire         = 1'b0;
+    next_opened    = opened;
+    next_phase     = phase;
+    next_read_at   = read_at;
+    next_name_at   = name_at;
+    next_end_at    = end_at;
+    next_high_byte = high_byte;
+
+    if (active && room) begin
+      case (phase)
+        PHASE_NAME: begin
+          if (past) begin
+            if (closable) begin
+              push             = 1'b1;
+              step_event.close = 1'b1;
+              step_event.last  = close_at[11:0];
+              step_event.trunc = 1'b1;
+              next_opened      = 1'b0;
+              next_phase       = PHASE_LENGTH;
+              next_read_at     = end_at;
+              if (udp) begin
+                step_event.finish = 1'b1;
+                retire            = 1'b1;
+              end
+            end else if (end_known) begin
+              push              = 1'b1;
+              step_event.open   = !opened && name_here;
+              step_event.finish = 1'b1;
+              retire            = 1'b1;
+            end else if (passable(close_at)) begin
+              push            = !opened;
+              pop             = 1'b1;
+              next_opened     = 1'b1;
+            end
+          end else if (read_present) begin
+            if (read_byte == 8'h00 || read_byte >= 8'd64) begin
+              push             = 1'b1;
+              step_event.close = 1'b1;
+              step_event.last  = read_at[11:0];
+              step_event.trunc = read_byte != 8'h00;
+              next_opened      = 1'b0;
+              next_phase       = PHASE_LENGTH;
+              next_read_at     = end_at;
+              if (udp) begin
+                step_event.finish = 1'b1;
+                retire            = 1'b1;
+              end
+            end else if (step_to >= limit_at) begin
+              push            = opened;
+              step_event.open = 1'b0;
+              step_event.drop = 1'b1;
+              next_phase      = PHASE_STOP;
+            end else begin
+              push         = !opened;
+              next_opened  = 1'b1;
+              next_read_at = step_to;
+              pop          = passable(step_to);
+            end
+          end else if (beyond(read_at)) begin
+            push              = 1'b1;
+            step_event.open   = !opened && name_here;
+            step_event.finish = 1'b1;
+            retire            = 1'b1;
+          end else if (passable(read_at)) begin
+            push        = !opened && name_at < low_base + 19'sd32;
+            next_opened = opened || name_at < low_base + 19'sd32;
+            pop         = 1'b1;
+          end
+        end
+
+        PHASE_LENGTH, PHASE_LOW: begin
+          step_event.open = 1'b0;
+          if (phase == PHASE_LENGTH && read_at >= limit_at) begin
+            next_phase = PHASE_STOP;
+          end else if (read_present && (phase == PHASE_LOW || second_present)) begin
+            next_end_at  = read_at + position_t'(message_length) + ((phase == PHASE_LOW) ? 19'sd1 : 19'sd2);
+            next_name_at = read_at + ((phase == PHASE_LOW) ? 19'sd13 : 19'sd14);
+            next_opened  = 1'b0;
+            if (message_length <= 16'd12) begin
+              next_phase   = PHASE_LENGTH;
+              next_read_at = next_end_at;
+            end else if (phase == PHASE_LENGTH && name_present) begin
+              // length and first label in one step
+              push            = 1'b1;
+              step_event.open = 1'b1;
+              step_event.cont = 1'b0;
+              step_event.start = next_name_at[10:0];
+              if (name_byte == 8'h00 || name_byte >= 8'd64) begin
+                step_event.close = 1'b1;
+                step_event.last  = next_name_at[11:0];
+                step_event.trunc = name_byte != 8'h00;
+                next_phase       = PHASE_LENGTH;
+                next_read_at     = next_end_at;
+              end else begin
+                next_phase   = PHASE_NAME;
+                next_opened  = 1'b1;
+                next_read_at = next_name_at + position_t'(name_byte) + 19'sd1;
+                pop          = passable(next_read_at);
+              end
+            end else begin
+              next_phase   = PHASE_NAME;
+              next_read_at = next_name_at;
+            end
+          end else if (phase == PHASE_LENGTH && read_present && beyond(read_at + 19'sd1)) begin
+            next_high_byte    = read_byte;
+            next_phase        = PHASE_LOW;
+            next_read_at      = read_at + 19'sd1;
+            push              = 1'b1;
+            step_event.finish = 1'b1;
+            retire            = 1'b1;
+          end else if (beyond(read_at)) begin
+            push              = 1'b1;
+            step_event.finish = 1'b1;
+            retire            = 1'b1;
+          end else if (passable(read_at)) begin
+            pop = 1'b1;
+          end
+        end
+
+        default: begin
+          step_event.open   = 1'b0;
+          push              = 1'b1;
+          step_event.finish = 1'b1;
+          retire            = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Segment start and retire
+  // ==========================================================================
+  logic [16:0] save_message;
+  logic [15:0] save_length;
+  logic [16:0] save_position;
+  logic [16:0] restored_message;
+  logic [15:0] restored_length;
+  logic [16:0] restored_position;
+  logic [1:0]  restored_phase;
+  logic        begin_udp;
+  logic        begin_any;
+
+  assign view_segment = active ? next_segment : head_segment;
+
+  assign {restored_phase, restored_message, restored_length, restored_position} = view.state;
+
+  assign begin_udp = active && retire && next_valid && view.ready && view.udp;
+  assign begin_any = !active && head_valid && view.ready;
+
+  always_comb begin
+    save_message  = '0;
+    save_length   = '0;
+    save_position = '0;
+    case (next_phase)
+      PHASE_NAME: begin
+        save_message  = 17'(start + 17'(next_name_at) - 17'd14);
+        save_length   = 16'(next_end_at - next_name_at + 19'sd12);
+        save_position = 17'(start + 17'(next_read_at));
+      end
+      PHASE_LOW: begin
+        save_message  = 17'(start + 17'(next_read_at) - 17'd1);
+        save_length   = {next_high_byte, 8'h00};
+      end
+      default: begin
+        save_message  = 17'(start + 17'(next_read_at));
+      end
+    endcase
+  end
+
+  assign state_valid   = retire && !udp;
+  assign state_segment = head_segment;
+  assign state_value   = {next_phase, save_message, save_length, save_position};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+    end else if (begin_udp || (begin_any && view.udp)) begin
+      active    <= 1'b1;
+      udp       <= 1'b1;
+      opened    <= 1'b0;
+      phase     <= PHASE_NAME;
+      start     <= '0;
+      read_at   <= 19'sd12;
+      name_at   <= 19'sd12;
+      end_at    <= '0;
+      limit_at  <= 19'sd65536;
+      high_byte <= '0;
+    end else if (begin_any) begin
+      active    <= 1'b1;
+      udp       <= 1'b0;
+      opened    <= 1'b0;
+      start     <= view.start;
+      limit_at  <= 19'sd65536 - position_t'(view.start);
+      high_byte <= restored_length[15:8];
+      if (view.start[16]) begin
+        phase <= PHASE_STOP;
+      end else if (view.fresh) begin
+        phase   <= PHASE_LENGTH;
+        read_at <= '0;
+        name_at <= 19'sd14;
+        end_at  <= '0;
+      end else begin
+        phase   <= restored_phase;
+        name_at <= position_t'(restored_message) + 19'sd14 - position_t'(view.start);
+        end_at  <= position_t'(restored_message) + position_t'(restored_length) + 19'sd2 - position_t'(view.start);
+        case (restored_phase)
+          PHASE_NAME:   read_at <= position_t'(restored_position) - position_t'(view.start);
+          PHASE_LOW:    read_at <= position_t'(restored_message) + 19'sd1 - position_t'(view.start);
+          default:      read_at <= position_t'(restored_message) - position_t'(view.start);
+        endcase
+      end
+    end else if (retire) begin
+      active <= 1'b0;
+    end else begin
+      opened    <= next_opened;
+      phase     <= next_phase;
+      read_at   <= next_read_at;
+      name_at   <= next_name_at;
+      end_at    <= next_end_at;
+      high_byte <= next_high_byte;
+    end
+  end
+
+  // ==========================================================================
+  // Events and progress
+  // ==========================================================================
+  ame_event_queue u_events (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (push),
+    .push_event (step_event),
+    .room       (room),
+    .pop        (event_pop),
+    .head_valid (event_valid),
+    .head_event (event_head)
+  );
+
+  assign progress_valid   = active;
+  assign progress_segment = head_segment;
+  assign progress_passed  = passed;
+
+endmodule

@@ -1,0 +1,45 @@
+// ============================================================================
+// ame_event_queue.sv : field events from a parse unit to the builder
+// ============================================================================
+module ame_event_queue
+  import ame_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         push,
+  input  field_event_t push_event,
+  output logic         room,
+  input  logic         pop,
+  output logic         head_valid,
+  output field_event_t head_event
+);
+
+  field_event_t entry [EVENT_SLOTS];
+  logic [1:0]   read_pointer;
+  logic [1:0]   write_pointer;
+  logic [2:0]   count;
+
+  assign room       = count < 3'(EVENT_SLOTS);
+  assign head_valid = count != 3'd0;
+  assign head_event = entry[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        entry[write_pointer] <= push_event;
+        write_pointer        <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+  queue_overflow : assert property (@(posedge clk) disable iff (rst) !(push && !room));
+
+endmodule

@@ -1,0 +1,79 @@
+// ============================================================================
+// ame_ingress_slice.sv : register slice on one ingress lane
+// ============================================================================
+module ame_ingress_slice (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // lane from the port
+  input  logic [255:0] in_tdata,
+  input  logic [31:0]  in_tkeep,
+  input  logic         in_tlast,
+  input  logic [7:0]   in_flow,
+  input  logic         in_dir,
+  input  logic [31:0]  in_seq,
+  input  logic [2:0]   in_hint,
+  input  logic         in_tvalid,
+  output logic         in_tready,
+
+  // lane to the engine
+  output logic [255:0] out_tdata,
+  output logic [31:0]  out_tkeep,
+  output logic         out_tlast,
+  output logic [7:0]   out_flow,
+  output logic         out_dir,
+  output logic [31:0]  out_seq,
+  output logic [2:0]   out_hint,
+  output logic         out_tvalid,
+  input  logic         out_tready
+);
+
+  localparam int WIDTH = 333;
+
+  logic [WIDTH-1:0] in_beat;
+  logic [WIDTH-1:0] main_beat;
+  logic [WIDTH-1:0] skid_beat;
+  logic             main_valid;
+  logic             skid_valid;
+  logic             skid_next;
+  logic             accept;
+  logic             advance;
+
+  assign in_beat = {in_tdata, in_tkeep, in_tlast, in_flow, in_dir, in_seq, in_hint};
+  assign accept  = in_tvalid & in_tready;
+  assign advance = out_tready | ~main_valid;
+
+  // occupancy and tready
+  assign skid_next = ~advance & (skid_valid | accept);
+
+  // The slice drops tready for the cycle after it takes a tlast, so that the
+  // lane's idle cycle lines up with the engine's and costs no second cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_tready  <= 1'b0;
+    end else begin
+      main_valid <= ~advance | skid_valid | accept;
+      skid_valid <= skid_next;
+      in_tready  <= ~skid_next & ~(accept & in_tlast);
+    end
+  end
+
+  // beat registers
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      main_beat <= skid_valid ? skid_beat : in_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_beat <= in_beat;
+    end
+  end
+
+  assign {out_tdata, out_tkeep, out_tlast, out_flow, out_dir, out_seq, out_hint} = main_beat;
+  assign out_tvalid = main_valid;
+
+endmodule

@@ -1,0 +1,502 @@
+// ============================================================================
+// ame_record_builder.sv : field bytes to records, in segment order
+// ============================================================================
+module ame_record_builder
+  import ame_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                scan_en,
+
+  // segment in build
+  output logic [SEGMENT_BITS-1:0]             build_segment,
+  input  build_view_t                         view,
+  input  logic [CAPTURE_BITS-1:0]             carried,
+  input  logic                                retire_allowed,
+  output logic                                retire_valid,
+  output logic                                retire_capture_valid,
+  output logic [CAPTURE_BITS-1:0]             retire_capture,
+
+  // field events and progress of the parse units
+  input  logic [UNITS-1:0]                    event_valid,
+  input  field_event_t [UNITS-1:0]            event_head,
+  output logic [UNITS-1:0]                    event_pop,
+  input  logic [UNITS-1:0]                    progress_valid,
+  input  logic [UNITS-1:0][SEGMENT_BITS-1:0]  progress_segment,
+  input  logic [UNITS-1:0][6:0]               progress_passed,
+
+  // beat buffer
+  output logic [BEAT_BITS-1:0]                read_slot,
+  output logic [5:0]                          read_index,
+  input  logic                                read_present,
+  input  beat_t                               read_beat,
+  output logic [6:0]                          free_limit,
+  output logic                                kill_valid,
+
+  // record port
+  output logic [191:0]                        rec_tdata,
+  output logic                                rec_tlast,
+  output logic                                rec_tvalid,
+  input  logic                                rec_tready,
+
+  // events
+  output logic                                record_event,
+  output logic                                dns_event,
+  output logic                                tls_event,
+  output logic                                http_event,
+  output logic                                bad_event
+);
+
+  typedef logic signed [13:0] span_t;
+
+  // ==========================================================================
+  // Field in build
+  // ==========================================================================
+  logic        active;
+  logic [2:0]  kind;
+  span_t       position;
+  logic        closed;
+  span_t       last_byte;
+  logic        trunc;
+  logic [11:0] sent;
+  logic [10:0] prev_length;
+  logic        prev_dir;
+  logic        finished;
+  logic [6:0]  taken_passed;
+
+  // ==========================================================================
+  // Event taken this cycle
+  // ==========================================================================
+  logic         owned;
+  logic         ready;
+  logic         event_here;
+  field_event_t event_now;
+  logic         take;
+  logic [5:0]   carry_count;
+  logic [11:0]  carry_sent;
+  logic         dns_or_tls;
+
+  logic         field_active;
+  logic [2:0]   field_kind;
+  span_t        field_position;
+  logic         field_closed;
+  span_t        field_last;
+  logic         field_trunc;
+  logic [11:0]  field_sent;
+  logic [10:0]  field_prev_length;
+  logic         field_prev_dir;
+  logic         field_finished;
+  logic [6:0]   field_passed;
+
+  assign owned      = view.unit != UNIT_NONE;
+  assign ready      = view.valid && view.ready;
+  assign event_here = owned && event_valid[view.unit];
+  assign event_now  = event_head[view.unit];
+  assign take       = ready && event_here && !finished && !(active && closed);
+  assign dns_or_tls = event_now.kind == 3'(FIELD_DNS_QNAME) || event_now.kind == 3'(FIELD_TLS_SNI);
+
+  // A DNS or TLS field is known to go on, so 32 carried bytes were already
+  // sent. An HTTP field may carry all 32.
+  always_comb begin
+    logic [16:0] before_less;
+
+    before_less = event_now.prior - 17'd1;
+    if (!event_now.cont) begin
+      carry_count = '0;
+      carry_sent  = '0;
+    end else if (dns_or_tls) begin
+      carry_count = {1'b0, event_now.prior[4:0]};
+      carry_sent  = event_now.prior[16:5];
+    end else if (event_now.prior == 17'd0) begin
+      carry_count = '0;
+      carry_sent  = '0;
+    end else begin
+      carry_count = {1'b0, before_less[4:0]} + 6'd1;
+      carry_sent  = before_less[16:5];
+    end
+  end
+
+  always_comb begin
+    field_active      = active;
+    field_kind        = kind;
+    field_position    = position;
+    field_closed      = closed;
+    field_last        = last_byte;
+    field_trunc       = trunc;
+    field_sent        = sent;
+    field_prev_length = prev_length;
+    field_prev_dir    = prev_dir;
+    field_finished    = finished || !owned;
+    field_passed      = taken_passed;
+
+    if (take) begin
+      if (event_now.open) begin
+        field_active      = 1'b1;
+        field_kind        = event_now.kind;
+        field_position    = event_now.cont ? -span_t'(carry_count) : span_t'(event_now.start);
+        field_closed      = 1'b0;
+        field_trunc       = 1'b0;
+        field_sent        = carry_sent;
+        field_prev_length = event_now.prev_length;
+        field_prev_dir    = event_now.prev_dir;
+      end
+      if (event_now.close) begin
+        field_closed = 1'b1;
+        field_last   = span_t'(signed'(event_now.last));
+        field_trunc  = event_now.trunc;
+      end
+      if (event_now.drop) begin
+        field_active = 1'b0;
+      end
+      if (event_now.finish) begin
+        field_finished = 1'b1;
+      end
+      if (event_now.passed > taken_passed) begin
+        field_passed = event_now.passed;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Next record or carried tail
+  // ==========================================================================
+  logic [6:0]  passed_limit;
+  span_t       extent;
+  span_t       remaining;
+  span_t       threshold;
+  span_t       tail_position;
+  span_t       operation;
+  logic        want_record;
+  logic        want_tail;
+  logic        empty_field;
+  logic [5:0]  count;
+  logic        record_last;
+  logic        need_high;
+  span_t       want_low;
+  logic        can_retire;
+
+  always_comb begin
+    passed_limit = field_passed;
+    if (owned && !event_valid[view.unit] && progress_valid[view.unit]
+        && progress_segment[view.unit] == build_segment
+        && progress_passed[view.unit] > passed_limit) begin
+      passed_limit = progress_passed[view.unit];
+    end
+
+    extent        = field_finished ? span_t'(view.length) - 14'sd1 : span_t'({passed_limit, 5'd0}) - 14'sd1;
+    remaining     = (field_closed ? field_last : extent) - field_position + 14'sd1;
+    threshold     = (field_kind == 3'(FIELD_DNS_QNAME) || field_kind == 3'(FIELD_TLS_SNI)) ? 14'sd32 : 14'sd33;
+    tail_position = span_t'(view.length) - 14'sd32;
+
+    want_record = field_active && (field_closed ? remaining > 0 : remaining >= threshold);
+    want_tail   = field_active && !field_closed && field_finished && remaining > 0 && remaining < threshold;
+    empty_field = field_active && field_closed && remaining <= 0;
+
+    count       = (remaining >= 14'sd32) ? 6'd32 : 6'(remaining);
+    record_last = field_closed && remaining <= 14'sd32;
+    operation   = want_tail ? tail_position : field_position;
+    want_low    = operation >>> 5;
+    need_high   = want_tail ? view.length[4:0] != 5'd0
+                            : 14'(count) > 14'sd32 - span_t'(operation[4:0]);
+    can_retire  = view.received && (view.udp || (view.finished && retire_allowed));
+  end
+
+  // ==========================================================================
+  // Window of two beats, the low one possibly the carried bytes
+  // ==========================================================================
+  logic [255:0] low_data;
+  logic [255:0] high_data;
+  logic         low_valid;
+  logic         high_valid;
+  logic [6:0]   low_index;
+  logic [6:0]   high_index;
+  logic         window_ready;
+  logic         low_clk;
+  logic         high_clk;
+  logic         load_low;
+  logic         load_high;
+  logic [255:0] low_next;
+  logic [6:0]   fetch_index;
+  logic         queue_room;
+  logic         issue_record;
+  logic         issue_tail;
+  logic         retire_now;
+
+  assign window_ready = low_valid && low_index == 7'(want_low)
+                     && (!need_high || (high_valid && high_index == 7'(want_low + 14'sd1)));
+
+  assign issue_record = ready && want_record && window_ready && queue_room;
+  assign issue_tail   = ready && want_tail && window_ready && can_retire;
+
+  // Beats for the next operation are loaded in cycles that issue nothing.
+  // The low beat comes from the buffer, from the high beat or, before the
+  // segment start, from the carried bytes.
+  logic [6:0] wanted;
+  logic       wanted_high;
+  logic       low_from_high;
+  logic       low_from_carried;
+  logic       low_from_buffer;
+
+  assign wanted      = 7'(want_low);
+  assign wanted_high = (want_record || want_tail) && need_high;
+
+  always_comb begin
+    low_from_high    = 1'b0;
+    low_from_carried = 1'b0;
+    low_from_buffer  = 1'b0;
+    load_high        = 1'b0;
+    fetch_index      = wanted;
+
+    if (ready && field_active && !issue_record && !issue_tail) begin
+      if (!(low_valid && low_index == wanted)) begin
+        if (high_valid && high_index == wanted) begin
+          low_from_high = 1'b1;
+          load_high     = wanted_high;
+          fetch_index   = wanted + 7'd1;
+        end else if (wanted == 7'h7f) begin
+          low_from_carried = 1'b1;
+          load_high        = wanted_high;
+          fetch_index      = 7'd0;
+        end else begin
+          low_from_buffer = 1'b1;
+        end
+      end else if (wanted_high && !(high_valid && high_index == wanted + 7'd1)) begin
+        load_high   = 1'b1;
+        fetch_index = wanted + 7'd1;
+      end
+    end
+
+    load_low = low_from_high || low_from_carried || low_from_buffer;
+    if (low_from_high) begin
+      low_next = high_data;
+    end else if (low_from_carried) begin
+      low_next = carried;
+    end else begin
+      low_next = read_beat.data;
+    end
+  end
+
+  assign read_index = fetch_index[5:0];
+  assign read_slot  = view.first_slot + BEAT_BITS'(fetch_index);
+
+  ame_clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (load_low),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  ame_clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (load_high && read_present),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_data <= low_next;
+  end
+
+  always_ff @(posedge high_clk) begin
+    high_data <= read_beat.data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || retire_now) begin
+      low_valid  <= 1'b0;
+      high_valid <= 1'b0;
+    end else begin
+      if (load_low) begin
+        low_valid <= !low_from_buffer || read_present;
+        low_index <= wanted;
+      end
+      if (load_high && read_present) begin
+        high_valid <= 1'b1;
+        high_index <= fetch_index;
+      end else if (low_from_high) begin
+        high_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Aligner
+  // ==========================================================================
+  logic [255:0] aligned;
+  logic [255:0] masked;
+
+  ame_aligner u_aligner (
+    .low_beat  (low_data),
+    .high_beat (high_data),
+    .shift     (operation[4:0]),
+    .aligned   (aligned)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      masked[8*i +: 8] = (6'(i) < count) ? aligned[8*i +: 8] : 8'h00;
+    end
+  end
+
+  // ==========================================================================
+  // Segment retire
+  // ==========================================================================
+  logic field_done;
+
+  assign field_done = !field_active || empty_field || (issue_record && record_last) || issue_tail;
+  assign retire_now = ready && field_finished && field_done && can_retire
+                   && !(want_tail && !issue_tail);
+
+  assign retire_valid         = retire_now;
+  assign retire_capture_valid = issue_tail;
+  assign retire_capture       = aligned;
+  assign kill_valid           = retire_now;
+
+  // beats below the first byte still wanted may be released
+  always_comb begin
+    logic [6:0] need_limit;
+
+    need_limit = 7'd64;
+    if (field_active) begin
+      need_limit = (field_position < 0) ? 7'd0 : 7'(field_position >>> 5);
+    end
+    if (!owned || field_finished) begin
+      free_limit = need_limit;
+    end else begin
+      free_limit = (passed_limit < need_limit) ? passed_limit : need_limit;
+    end
+    if (!ready) begin
+      free_limit = '0;
+    end
+  end
+
+  // ==========================================================================
+  // Builder state
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      build_segment <= '0;
+      active        <= 1'b0;
+      finished      <= 1'b0;
+      taken_passed  <= '0;
+    end else if (retire_now) begin
+      build_segment <= (build_segment == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : build_segment + 1'b1;
+      active        <= 1'b0;
+      finished      <= 1'b0;
+      taken_passed  <= '0;
+    end else begin
+      active       <= field_active && !field_done;
+      kind         <= field_kind;
+      closed       <= field_closed;
+      last_byte    <= field_last;
+      trunc        <= field_trunc;
+      prev_length  <= field_prev_length;
+      prev_dir     <= field_prev_dir;
+      finished     <= field_finished && owned;
+      taken_passed <= field_passed;
+      position     <= issue_record ? field_position + 14'sd32 : field_position;
+      sent         <= issue_record ? field_sent + 12'd1 : field_sent;
+    end
+  end
+
+  always_comb begin
+    event_pop = '0;
+    if (take) begin
+      event_pop[view.unit] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Record queue and port
+  // ==========================================================================
+  logic [95:0]  header;
+  logic         carried_record;
+  logic [31:0]  record_seq;
+  logic         record_dir;
+
+  logic [351:0] record [RECORD_SLOTS];
+  logic         record_clk [RECORD_SLOTS];
+  logic [1:0]   record_count;
+  logic         record_write;
+  logic         record_read;
+  logic         half;
+  logic         take_out;
+
+  // a record whose last byte came in the previous segment takes its label
+  assign carried_record = field_position + span_t'(count) - 14'sd1 < 0;
+  assign record_seq     = carried_record ? view.seq - 32'(field_prev_length) - 32'd1 : view.seq;
+  assign record_dir     = carried_record ? field_prev_dir : view.dir;
+
+  assign header = {35'd0,
+                   field_trunc && record_last,
+                   record_last,
+                   count,
+                   field_sent[5:0],
+                   {1'b0, field_kind},
+                   record_seq,
+                   record_dir,
+                   view.flow,
+                   2'b00};
+
+  assign queue_room = record_count < 2'(RECORD_SLOTS);
+
+  for (genvar r = 0; r < RECORD_SLOTS; r++) begin : g_record
+    ame_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (issue_record && record_write == 1'(r)),
+      .scan_en   (scan_en),
+      .gated_clk (record_clk[r])
+    );
+
+    logic [351:0] stored;
+
+    always_ff @(posedge record_clk[r]) begin
+      stored <= {masked, header};
+    end
+
+    assign record[r] = stored;
+  end
+
+  assign take_out = !rec_tvalid || rec_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_count <= '0;
+      record_write <= 1'b0;
+      record_read  <= 1'b0;
+      half         <= 1'b0;
+      rec_tvalid   <= 1'b0;
+      rec_tlast    <= 1'b0;
+    end else begin
+      if (issue_record) begin
+        record_write <= !record_write;
+      end
+      record_count <= record_count + 2'(issue_record) - 2'(take_out && record_count != 2'd0 && half);
+      if (take_out) begin
+        if (record_count != 2'd0) begin
+          rec_tvalid <= 1'b1;
+          rec_tlast  <= half;
+          half       <= !half;
+          if (half) begin
+            rec_tdata   <= {32'd0, record[record_read][351:192]};
+            record_read <= !record_read;
+          end else begin
+            rec_tdata <= record[record_read][191:0];
+          end
+        end else begin
+          rec_tvalid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign record_event = rec_tvalid && rec_tready && rec_tlast;
+  assign dns_event    = issue_record && field_sent == 12'd0 && field_kind == 3'(FIELD_DNS_QNAME);
+  assign tls_event    = issue_record && field_sent == 12'd0 && field_kind == 3'(FIELD_TLS_SNI);
+  assign http_event   = issue_record && field_sent == 12'd0 && field_kind >= 3'(FIELD_HTTP_METHOD);
+  assign bad_event    = take && event_now.bad;
+
+  open_on_open : assert property (@(posedge clk) disable iff (rst)
+    !(take && event_now.open && active && !closed));
+
+endmodule

@@ -1,0 +1,22 @@
+// ============================================================================
+// ame_sram_256x32.sv : wrapper of the 256 x 32 single-port macro
+// ============================================================================
+module ame_sram_256x32 (
+  input  logic        clk,
+  input  logic        select,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (select),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

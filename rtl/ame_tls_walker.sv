@@ -1,0 +1,442 @@
+// ============================================================================
+// ame_tls_walker.sv : ClientHello walker up to the server name
+// ============================================================================
+module ame_tls_walker
+  import ame_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+
+  // segments handed out
+  input  logic                    hand_valid,
+  input  logic [2:0]              hand_unit,
+  input  logic [SEGMENT_BITS-1:0] hand_segment,
+
+  // segment view
+  output logic [SEGMENT_BITS-1:0] view_segment,
+  input  unit_view_t              view,
+
+  // beat buffer port
+  output logic [SEGMENT_BITS-1:0] slot_segment,
+  input  logic [BEAT_BITS-1:0]    slot_first,
+  output logic                    read_request,
+  output logic [BEAT_BITS-1:0]    read_slot,
+  output logic [SEGMENT_BITS-1:0] read_segment,
+  output logic [5:0]              read_index,
+  input  logic                    read_grant,
+  input  beat_t                   read_beat,
+
+  // parse state at retire
+  output logic                    state_valid,
+  output logic [SEGMENT_BITS-1:0] state_segment,
+  output logic [STATE_BITS-1:0]   state_value,
+
+  // field events
+  input  logic                    event_pop,
+  output logic                    event_valid,
+  output field_event_t            event_head,
+
+  // progress
+  output logic                    progress_valid,
+  output logic [SEGMENT_BITS-1:0] progress_segment,
+  output logic [6:0]              progress_passed
+);
+
+  typedef logic signed [18:0] position_t;
+
+  localparam logic [3:0] PHASE_RECORD     = 4'd0;
+  localparam logic [3:0] PHASE_HANDSHAKE  = 4'd1;
+  localparam logic [3:0] PHASE_SESSION    = 4'd2;
+  localparam logic [3:0] PHASE_SUITES     = 4'd3;
+  localparam logic [3:0] PHASE_METHODS    = 4'd4;
+  localparam logic [3:0] PHASE_EXTENSIONS = 4'd5;
+  localparam logic [3:0] PHASE_EXTENSION  = 4'd6;
+  localparam logic [3:0] PHASE_NAME_SIZE  = 4'd7;
+  localparam logic [3:0] PHASE_NAME       = 4'd8;
+  localparam logic [3:0] PHASE_DONE       = 4'd9;
+
+  // ==========================================================================
+  // Window
+  // ==========================================================================
+  logic                    head_valid;
+  logic [SEGMENT_BITS-1:0] head_segment;
+  logic                    next_valid;
+  logic [SEGMENT_BITS-1:0] next_segment;
+  logic                    low_valid;
+  beat_t                   low_beat;
+  logic                    high_valid;
+  beat_t                   high_beat;
+  logic [6:0]              passed;
+  logic                    pop;
+  logic                    retire;
+
+  ame_beat_window #(
+    .UNIT (UNIT_TLS)
+  ) u_window (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .hand_valid   (hand_valid),
+    .hand_unit    (hand_unit),
+    .hand_segment (hand_segment),
+    .slot_segment (slot_segment),
+    .slot_first   (slot_first),
+    .read_request (read_request),
+    .read_slot    (read_slot),
+    .read_segment (read_segment),
+    .read_index   (read_index),
+    .read_grant   (read_grant),
+    .read_beat    (read_beat),
+    .head_valid   (head_valid),
+    .head_segment (head_segment),
+    .next_valid   (next_valid),
+    .next_segment (next_segment),
+    .low_valid    (low_valid),
+    .low_beat     (low_beat),
+    .high_valid   (high_valid),
+    .high_beat    (high_beat),
+    .passed       (passed),
+    .pop          (pop),
+    .retire       (retire)
+  );
+
+  // ==========================================================================
+  // Walk registers
+  // ==========================================================================
+  logic        active;
+  logic        opened;
+  logic [3:0]  phase;
+  logic [16:0] start;
+  position_t   read_at;
+  position_t   end_at;
+  position_t   name_at;
+  position_t   limit_at;
+  logic [1:0]  got;
+  logic [7:0]  saved;
+  logic        type_set;
+
+  // ==========================================================================
+  // Window positions
+  // ==========================================================================
+  position_t   low_base;
+  position_t   segment_end;
+  logic        end_known;
+
+  assign low_base    = position_t'({low_beat.index, 5'd0});
+  assign end_known   = (low_valid && low_beat.last) || (high_valid && high_beat.last);
+  assign segment_end = low_beat.last ? low_base + position_t'(low_beat.count)
+                                     : low_base + 19'sd32 + position_t'(high_beat.count);
+
+  function automatic logic present(input position_t at);
+    logic in_low;
+    logic in_high;
+
+    in_low  = low_valid && at[18:5] == 14'(low_beat.index)
+           && (!low_beat.last || at[4:0] < low_beat.count[4:0] || low_beat.count[5]);
+    in_high = high_valid && at[18:5] == 14'(low_beat.index) + 14'd1
+           && (!high_beat.last || at[4:0] < high_beat.count[4:0] || high_beat.count[5]);
+    present = !at[18] && (in_low || in_high);
+  endfunction
+
+  function automatic logic [7:0] byte_at(input position_t at);
+    if (at[5] == low_beat.index[0]) begin
+      byte_at = low_beat.data[8*at[4:0] +: 8];
+    end else begin
+      byte_at = high_beat.data[8*at[4:0] +: 8];
+    end
+  endfunction
+
+  function automatic logic passable(input position_t at);
+    passable = low_valid && !low_beat.last && at >= low_base + 19'sd32;
+  endfunction
+
+  // ==========================================================================
+  // Field read: up to four bytes, split across a segment end
+  // ==========================================================================
+  position_t   fetch_at;
+  logic [7:0]  fresh_byte [4];
+  logic [3:0]  fresh_present;
+  logic [2:0]  width;
+  logic [2:0]  need;
+  logic [2:0]  ready_count;
+  logic [7:0]  field [4];
+  logic        type_nonzero;
+  logic [15:0] value;
+  logic [15:0] size;
+
+  always_comb begin
+    case (phase)
+      PHASE_SUITES, PHASE_EXTENSIONS, PHASE_NAME_SIZE: width = 3'd2;
+      PHASE_EXTENSION:                                 width = 3'd4;
+      default:                                         width = 3'd1;
+    endcase
+
+    fetch_at = read_at + position_t'(got);
+    need     = width - 3'(got);
+    for (int i = 0; i < 4; i++) begin
+      fresh_byte[i]    = byte_at(fetch_at + position_t'(i));
+      fresh_present[i] = present(fetch_at + position_t'(i));
+    end
+
+    if (!fresh_present[0]) begin
+      ready_count = 3'd0;
+    end else if (!fresh_present[1]) begin
+      ready_count = 3'd1;
+    end else if (!fresh_present[2]) begin
+      ready_count = 3'd2;
+    end else if (!fresh_present[3]) begin
+      ready_count = 3'd3;
+    end else begin
+      ready_count = 3'd4;
+    end
+
+    // field bytes with the part saved from the previous segment
+    for (int i = 0; i < 4; i++) begin
+      field[i] = fresh_byte[(i - int'(got)) & 3];
+    end
+    if (got != 2'd0) begin
+      field[0] = saved;
+    end
+    if (got == 2'd3) begin
+      field[2] = saved;
+    end
+
+    type_nonzero = (got >= 2'd1 ? type_set : field[0] != 8'h00)
+                || (got >= 2'd2 ? type_set : field[1] != 8'h00);
+    value        = (width == 3'd1) ? {8'h00, field[0]} : {field[0], field[1]};
+    size         = {field[2], field[3]};
+  end
+
+  // ==========================================================================
+  // Step
+  // ==========================================================================
+  logic         room;
+  logic         push;
+  field_event_t step_event;
+  logic         complete;
+  position_t    last_at;
+
+  logic         next_opened;
+  logic [3:0]   next_phase;
+  position_t    next_read_at;
+  position_t    next_end_at;
+  position_t    next_name_at;
+  logic [1:0]   next_got;
+  logic [7:0]   next_saved;
+  logic         next_type_set;
+
+  assign complete = ready_count >= need;
+  assign last_at  = end_at;
+
+  always_comb begin
+    step_event        = '0;
+    step_event.kind   = 3'(FIELD_TLS_SNI);
+    step_event.cont   = name_at < 0;
+    step_event.prior = 17'(-name_at);
+    step_event.start  = name_at[10:0];
+    step_event.passed = passed;
+
+    push          = 1'b0;
+    pop           = 1'b0;
+    retire        = 1'b0;
+    next_opened   = opened;
+    next_phase    = phase;
+    next_read_at  = read_at;
+    next_end_at   = end_at;
+    next_name_at  = name_at;
+    next_got      = got;
+    next_saved    = saved;
+    next_type_set = type_set;
+
+    if (active && room) begin
+      if (phase == PHASE_DONE) begin
+        push              = 1'b1;
+        step_event.finish = 1'b1;
+        retire            = 1'b1;
+      end else if (phase == PHASE_NAME) begin
+        if (present(last_at) || last_at < low_base || (end_known && last_at < segment_end)) begin
+          push              = 1'b1;
+          step_event.open   = !opened;
+          step_event.close  = 1'b1;
+          step_event.last   = last_at[11:0];
+          step_event.finish = 1'b1;
+          next_phase        = PHASE_DONE;
+          retire            = 1'b1;
+        end else if (end_known) begin
+          push              = 1'b1;
+          step_event.open   = !opened && name_at < segment_end;
+          step_event.finish = 1'b1;
+          retire            = 1'b1;
+        end else if (passable(last_at)) begin
+          push        = !opened && name_at < low_base + 19'sd32;
+          step_event.open = 1'b1;
+          next_opened = opened || name_at < low_base + 19'sd32;
+          pop         = 1'b1;
+        end
+      end else if (phase == PHASE_EXTENSION && got == 2'd0 && read_at + 19'sd4 > end_at) begin
+        next_phase = PHASE_DONE;
+      end else if (complete) begin
+        next_got      = '0;
+        next_type_set = 1'b0;
+        case (phase)
+          PHASE_RECORD: begin
+            next_read_at = read_at + 19'sd5;
+            next_phase   = PHASE_HANDSHAKE;
+          end
+          PHASE_HANDSHAKE: begin
+            next_read_at = read_at + 19'sd38;
+            next_phase   = PHASE_SESSION;
+          end
+          PHASE_SESSION: begin
+            next_read_at = read_at + 19'sd1 + position_t'(value);
+            next_phase   = PHASE_SUITES;
+          end
+          PHASE_SUITES: begin
+            next_read_at = read_at + 19'sd2 + position_t'(value);
+            next_phase   = PHASE_METHODS;
+          end
+          PHASE_METHODS: begin
+            next_read_at = read_at + 19'sd1 + position_t'(value);
+            next_phase   = PHASE_EXTENSIONS;
+          end
+          PHASE_EXTENSIONS: begin
+            next_end_at  = read_at + 19'sd2 + position_t'(value);
+            next_read_at = read_at + 19'sd2;
+            next_phase   = PHASE_EXTENSION;
+          end
+          PHASE_EXTENSION: begin
+            if (type_nonzero) begin
+              next_read_at = read_at + 19'sd4 + position_t'(size);
+            end else begin
+              next_read_at = read_at + 19'sd7;
+              next_phase   = PHASE_NAME_SIZE;
+            end
+          end
+          default: begin
+            next_name_at = read_at + 19'sd2;
+            next_end_at  = read_at + 19'sd1 + position_t'(value);
+            next_opened  = 1'b0;
+            next_phase   = (value == 16'd0) ? PHASE_DONE : PHASE_NAME;
+          end
+        endcase
+
+        // a bad start ends the stream's parse at once
+        if ((phase == PHASE_RECORD && value[7:0] != 8'h16)
+         || (phase == PHASE_HANDSHAKE && value[7:0] != 8'h01)) begin
+          push              = 1'b1;
+          step_event.bad    = 1'b1;
+          step_event.finish = 1'b1;
+          next_phase        = PHASE_DONE;
+          retire            = 1'b1;
+        end else if (next_read_at >= limit_at || (next_phase == PHASE_NAME && next_end_at >= limit_at)) begin
+          next_phase = PHASE_DONE;
+        end
+      end else if (end_known && fetch_at + position_t'(ready_count) >= segment_end) begin
+        // the field continues in the next segment
+        next_got = got + 2'(ready_count);
+        if (ready_count != 3'd0) begin
+          if (got == 2'd0) begin
+            next_saved = fresh_byte[0];
+          end
+          if (got + 2'(ready_count) == 2'd3) begin
+            next_saved = (got == 2'd2) ? fresh_byte[0] : (got == 2'd1 ? fresh_byte[1] : fresh_byte[2]);
+          end
+          next_type_set = type_set
+                       || (got == 2'd0 && fresh_byte[0] != 8'h00)
+                       || (got == 2'd0 && ready_count >= 3'd2 && fresh_byte[1] != 8'h00)
+                       || (got == 2'd1 && fresh_byte[0] != 8'h00);
+        end
+        push              = 1'b1;
+        step_event.finish = 1'b1;
+        retire            = 1'b1;
+      end else if (passable(fetch_at)) begin
+        pop = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Segment start and retire
+  // ==========================================================================
+  logic [3:0]  restored_phase;
+  logic [16:0] restored_position;
+  logic [16:0] restored_end;
+  logic [1:0]  restored_got;
+  logic [7:0]  restored_saved;
+  logic        restored_type_set;
+  logic [16:0] save_position;
+  logic [16:0] save_end;
+
+  assign view_segment = head_segment;
+
+  assign {restored_phase, restored_position, restored_end, restored_got,
+          restored_saved, restored_type_set} = view.state[STATE_BITS-1:3];
+
+  assign save_position = 17'(start + 17'((next_phase == PHASE_NAME) ? next_name_at : next_read_at));
+  assign save_end      = 17'(start + 17'(next_end_at));
+
+  assign state_valid   = retire;
+  assign state_segment = head_segment;
+  assign state_value   = {next_phase, save_position, save_end, next_got, next_saved, next_type_set, 3'b000};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+    end else if (!active && head_valid && view.ready) begin
+      active   <= 1'b1;
+      opened   <= 1'b0;
+      start    <= view.start;
+      limit_at <= 19'sd65536 - position_t'(view.start);
+      if (view.start[16]) begin
+        phase <= PHASE_DONE;
+      end else if (view.fresh) begin
+        phase    <= PHASE_RECORD;
+        read_at  <= '0;
+        end_at   <= '0;
+        name_at  <= '0;
+        got      <= '0;
+        saved    <= '0;
+        type_set <= 1'b0;
+      end else begin
+        phase    <= restored_phase;
+        read_at  <= position_t'(restored_position) - position_t'(view.start);
+        name_at  <= position_t'(restored_position) - position_t'(view.start);
+        end_at   <= position_t'(restored_end) - position_t'(view.start);
+        got      <= restored_got;
+        saved    <= restored_saved;
+        type_set <= restored_type_set;
+      end
+    end else if (retire) begin
+      active <= 1'b0;
+    end else begin
+      opened   <= next_opened;
+      phase    <= next_phase;
+      read_at  <= next_read_at;
+      end_at   <= next_end_at;
+      name_at  <= next_name_at;
+      got      <= next_got;
+      saved    <= next_saved;
+      type_set <= next_type_set;
+    end
+  end
+
+  // ==========================================================================
+  // Events and progress
+  // ==========================================================================
+  ame_event_queue u_events (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (push),
+    .push_event (step_event),
+    .room       (room),
+    .pop        (event_pop),
+    .head_valid (event_valid),
+    .head_event (event_head)
+  );
+
+  assign progress_valid   = active;
+  assign progress_segment = head_segment;
+  assign progress_passed  = passed;
+
+endmodule

@@ -1,0 +1,960 @@
+// ============================================================================
+// ame_tb.sv : self-checking testbench of the metadata extractor
+// ============================================================================
+`timescale 1ns/1ps
+
+module ame_tb;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  localparam real FABRIC_PERIOD_NS = 4.0;
+  localparam real FABRIC_PHASE_NS  = 0.13;
+  localparam real RESET_MINIMUM_NS = 32.0;
+
+  logic core_clk     = 1'b0;
+  logic fabric_clk   = 1'b0;
+  logic core_rst_n   = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  real  core_period_ns;
+
+  logic [63:0] cycle = '0;
+
+  // The fabric clock is offset so that its edges never meet the core edges
+  // or the reset edges, which are placed 0.1 ns after a core falling edge.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.96;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(FABRIC_PHASE_NS);
+    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic [255:0] lane_tdata  [4];
+  logic [31:0]  lane_tkeep  [4];
+  logic         lane_tlast  [4];
+  logic [7:0]   lane_flow   [4];
+  logic         lane_dir    [4];
+  logic [31:0]  lane_seq    [4];
+  logic [2:0]   lane_hint   [4];
+  logic         lane_tvalid [4];
+  logic         lane_tready [4];
+
+  logic [3:0]       token_valid;
+  logic [3:0][15:0] token_segment;
+  logic [3:0][63:0] token_cycle;
+
+  logic [511:0] exp_tdata;
+  logic         exp_tvalid;
+  logic         exp_tready;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  logic [39:0]  scan_out;
+
+  ame_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .lane0_tdata   (lane_tdata[0]),
+    .lane0_tkeep   (lane_tkeep[0]),
+    .lane0_tlast   (lane_tlast[0]),
+    .lane0_flow    (lane_flow[0]),
+    .lane0_dir     (lane_dir[0]),
+    .lane0_seq     (lane_seq[0]),
+    .lane0_hint    (lane_hint[0]),
+    .lane0_tvalid  (lane_tvalid[0]),
+    .lane0_tready  (lane_tready[0]),
+    .lane1_tdata   (lane_tdata[1]),
+    .lane1_tkeep   (lane_tkeep[1]),
+    .lane1_tlast   (lane_tlast[1]),
+    .lane1_flow    (lane_flow[1]),
+    .lane1_dir     (lane_dir[1]),
+    .lane1_seq     (lane_seq[1]),
+    .lane1_hint    (lane_hint[1]),
+    .lane1_tvalid  (lane_tvalid[1]),
+    .lane1_tready  (lane_tready[1]),
+    .lane2_tdata   (lane_tdata[2]),
+    .lane2_tkeep   (lane_tkeep[2]),
+    .lane2_tlast   (lane_tlast[2]),
+    .lane2_flow    (lane_flow[2]),
+    .lane2_dir     (lane_dir[2]),
+    .lane2_seq     (lane_seq[2]),
+    .lane2_hint    (lane_hint[2]),
+    .lane2_tvalid  (lane_tvalid[2]),
+    .lane2_tready  (lane_tready[2]),
+    .lane3_tdata   (lane_tdata[3]),
+    .lane3_tkeep   (lane_tkeep[3]),
+    .lane3_tlast   (lane_tlast[3]),
+    .lane3_flow    (lane_flow[3]),
+    .lane3_dir     (lane_dir[3]),
+    .lane3_seq     (lane_seq[3]),
+    .lane3_hint    (lane_hint[3]),
+    .lane3_tvalid  (lane_tvalid[3]),
+    .lane3_tready  (lane_tready[3]),
+    .exp_tdata     (exp_tdata),
+    .exp_tvalid    (exp_tvalid),
+    .exp_tready    (exp_tready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (40'h0),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Testbench units
+  // ==========================================================================
+
+  for (genvar n = 0; n < 4; n++) begin : g_lane
+    ame_tb_lane #(.LANE(n)) u_lane (
+      .core_clk      (core_clk),
+      .core_rst_n    (core_rst_n),
+      .cycle         (cycle),
+      .tdata         (lane_tdata[n]),
+      .tkeep         (lane_tkeep[n]),
+      .tlast         (lane_tlast[n]),
+      .flow          (lane_flow[n]),
+      .dir           (lane_dir[n]),
+      .seq           (lane_seq[n]),
+      .hint          (lane_hint[n]),
+      .tvalid        (lane_tvalid[n]),
+      .tready        (lane_tready[n]),
+      .token_valid   (token_valid[n]),
+      .token_segment (token_segment[n]),
+      .token_cycle   (token_cycle[n])
+    );
+  end
+
+  ame_tb_export u_export (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .cycle         (cycle),
+    .exp_tdata     (exp_tdata),
+    .exp_tvalid    (exp_tvalid),
+    .exp_tready    (exp_tready),
+    .token_valid   (token_valid),
+    .token_segment (token_segment),
+    .token_cycle   (token_cycle)
+  );
+
+  ame_tb_ahb u_ahb (
+    .fabric_clk   (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .core_rst_n   (core_rst_n),
+    .cycle        (cycle),
+    .hsel         (ahb_hsel),
+    .haddr        (ahb_haddr),
+    .htrans       (ahb_htrans),
+    .hwrite       (ahb_hwrite),
+    .hsize        (ahb_hsize),
+    .hwdata       (ahb_hwdata),
+    .hready       (ahb_hready),
+    .hreadyout    (ahb_hreadyout),
+    .hresp        (ahb_hresp),
+    .hrdata       (ahb_hrdata)
+  );
+
+  // ==========================================================================
+  // Vectors and results
+  // ==========================================================================
+
+  localparam int PROGRAM_LIMIT = 4096;
+  localparam int TABLE_SETS    = 16;
+
+  logic [31:0] program_memory [0:4*PROGRAM_LIMIT-1];
+  logic [31:0] table_memory   [0:64*TABLE_SETS-1];
+  string       test;
+  int          errors = 0;
+
+  task automatic fail(string message);
+    $display("ERROR %s at %0t", message, $realtime);
+    errors++;
+  endtask
+
+  function automatic int all_errors();
+    return errors + u_export.errors + u_ahb.errors
+         + g_lane[0].u_lane.errors + g_lane[1].u_lane.errors
+         + g_lane[2].u_lane.errors + g_lane[3].u_lane.errors;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = all_errors();
+    $display("NOTE test %s: %0d records checked, %0d AHB transfers, %0d errors",
+             test, u_export.records_checked, u_ahb.transfers, total);
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0) $display("BENCH PASS");
+    else            $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  localparam logic [11:0] ADDR_ID          = 12'h100;
+  localparam logic [11:0] ADDR_CONFIG      = 12'h104;
+  localparam logic [11:0] ADDR_STATUS      = 12'h108;
+  localparam logic [11:0] ADDR_COUNT       = 12'h200;
+  localparam logic [11:0] ADDR_EXPORTED    = 12'h280;
+  localparam logic [11:0] ADDR_COUNT_CLEAR = 12'h300;
+
+  localparam logic [31:0] ID_VALUE     = 32'h414D_4531;
+  localparam logic [31:0] CONFIG_VALUE = 32'h0000_0410;
+
+  localparam int KIND_SLAVE = 0;
+  localparam int KIND_OTHER = 1;
+  localparam int KIND_IDLE  = 2;
+
+  localparam int ARM_NONE   = 0;
+  localparam int ARM_FABRIC = 1;
+  localparam int ARM_CORE   = 2;
+
+  localparam int RESP_OKAY    = 0;
+  localparam int RESP_ERROR   = 1;
+  localparam int RESP_ABORTED = 2;
+
+  localparam int TRANSFER_TIMEOUT = 2000;
+
+  task automatic wait_transfer(int id, output int resp, output logic [31:0] rdata);
+    int waited;
+    waited = 0;
+    while (!u_ahb.done(id) && waited < TRANSFER_TIMEOUT) begin
+      @(posedge fabric_clk);
+      waited++;
+    end
+    if (!u_ahb.done(id)) begin
+      fail($sformatf("AHB transfer %0d never ended", id));
+      resp  = RESP_ABORTED;
+      rdata = '0;
+    end else begin
+      resp  = u_ahb.results[id].resp;
+      rdata = u_ahb.results[id].rdata;
+    end
+  endtask
+
+  task automatic access(logic write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size,
+                        output int resp, output logic [31:0] rdata);
+    int id;
+    id = u_ahb.push(KIND_SLAVE, write, addr, wdata, size);
+    wait_transfer(id, resp, rdata);
+  endtask
+
+  task automatic read_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    int          resp;
+    logic [31:0] rdata;
+    access(1'b0, addr, '0, 3'd2, resp, rdata);
+    if (resp != RESP_OKAY)
+      fail($sformatf("%s: read of %03h answered %0d, expected OKAY", what, addr, resp));
+    else if (rdata !== expected)
+      fail($sformatf("%s: read of %03h gave %08h, expected %08h", what, addr, rdata, expected));
+  endtask
+
+  task automatic write_expect(logic [11:0] addr, logic [31:0] wdata, string what);
+    int          resp;
+    logic [31:0] rdata;
+    access(1'b1, addr, wdata, 3'd2, resp, rdata);
+    if (resp != RESP_OKAY)
+      fail($sformatf("%s: write of %03h answered %0d, expected OKAY", what, addr, resp));
+  endtask
+
+  task automatic access_expect_error(logic write, logic [11:0] addr, logic [2:0] size, string what);
+    int          resp;
+    logic [31:0] rdata;
+    access(write, addr, 32'hDEAD_BEEF, size, resp, rdata);
+    if (resp != RESP_ERROR)
+      fail($sformatf("%s: %s of %03h with hsize %0d answered %0d, expected ERROR",
+                     what, write ? "write" : "read", addr, size, resp));
+  endtask
+
+  task automatic wait_core_ready();
+    int          resp;
+    logic [31:0] rdata;
+    for (int i = 0; i < 64; i++) begin
+      access(1'b0, ADDR_STATUS, '0, 3'd2, resp, rdata);
+      if (resp == RESP_OKAY && rdata === 32'h0) return;
+      if (resp != RESP_OKAY || rdata[31:1] !== '0)
+        fail($sformatf("STATUS read answered %0d with %08h", resp, rdata));
+    end
+    fail("STATUS bit 0 still set 64 reads after the core reset ended");
+  endtask
+
+  // ==========================================================================
+  // Keyword table shadow
+  // ==========================================================================
+
+  logic [31:0] shadow [64];
+
+  function automatic logic [31:0] table_word_mask(int word);
+    if (word < 16) return '1;
+    if (word < 24) return '0;
+    if (word < 40) return '1;
+    if (word < 48) return '0;
+    if (word == 48) return '1;
+    if (word == 50) return '1;
+    return '0;
+  endfunction
+
+  function automatic void shadow_clear();
+    for (int w = 0; w < 64; w++) shadow[w] = '0;
+  endfunction
+
+  task automatic table_check(string what);
+    int          resp;
+    logic [31:0] rdata;
+    int          ids [64];
+    for (int w = 0; w < 64; w++) ids[w] = u_ahb.push(KIND_SLAVE, 1'b0, 12'(4 * w), '0);
+    for (int w = 0; w < 64; w++) begin
+      wait_transfer(ids[w], resp, rdata);
+      if (resp != RESP_OKAY)
+        fail($sformatf("%s: TABLE[%0d] read answered %0d", what, w, resp));
+      else if (rdata !== shadow[w])
+        fail($sformatf("%s: TABLE[%0d] is %08h, expected %08h", what, w, rdata, shadow[w]));
+    end
+  endtask
+
+  task automatic table_load(int set);
+    int          resp;
+    logic [31:0] rdata;
+    int          ids[$];
+    int          words[$];
+    for (int w = 0; w < 64; w++) begin
+      logic [31:0] value;
+      value = table_memory[64 * set + w] & table_word_mask(w);
+      if (value !== shadow[w]) begin
+        ids.push_back(u_ahb.push(KIND_SLAVE, 1'b1, 12'(4 * w), value));
+        words.push_back(w);
+        shadow[w] = value;
+      end
+    end
+    foreach (ids[i]) begin
+      wait_transfer(ids[i], resp, rdata);
+      if (resp != RESP_OKAY) fail($sformatf("TABLE[%0d] write answered %0d", words[i], resp));
+    end
+  endtask
+
+  // A write during traffic opens the window of section 6.3 at its first
+  // transfer and closes it 16 core cycles after its last.
+  task automatic table_write_live(int set);
+    int          resp;
+    logic [31:0] rdata;
+    int          id;
+    bit          opened;
+    opened = 1'b0;
+    for (int w = 0; w < 64; w++) begin
+      logic [31:0] value;
+      value = table_memory[64 * set + w] & table_word_mask(w);
+      if (value !== shadow[w]) begin
+        if (!opened) u_export.window_open(cycle);
+        opened = 1'b1;
+        id = u_ahb.push(KIND_SLAVE, 1'b1, 12'(4 * w), value);
+        wait_transfer(id, resp, rdata);
+        if (resp != RESP_OKAY) fail($sformatf("live TABLE[%0d] write answered %0d", w, resp));
+        shadow[w] = value;
+      end
+    end
+    if (opened) u_export.window_finish(cycle);
+    else fail("live table write found no word to change");
+  endtask
+
+  task automatic table_rewrite(int count);
+    int words[3] = '{0, 24, 48};
+    for (int i = 0; i < count; i++)
+      write_expect(12'(4 * words[i % 3]), shadow[words[i % 3]], "table rewrite");
+  endtask
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  task automatic counter_check(string what);
+    int          resp;
+    logic [31:0] rdata;
+    int          ids [33];
+    for (int i = 0; i < 32; i++) ids[i] = u_ahb.push(KIND_SLAVE, 1'b0, ADDR_COUNT + 12'(4 * i), '0);
+    ids[32] = u_ahb.push(KIND_SLAVE, 1'b0, ADDR_EXPORTED, '0);
+    for (int i = 0; i < 33; i++) begin
+      logic [31:0] expected;
+      expected = (i == 32) ? 32'(u_export.exported) : 32'(u_export.expected_count[i / 8][i % 8]);
+      wait_transfer(ids[i], resp, rdata);
+      if (resp != RESP_OKAY)
+        fail($sformatf("%s: counter %0d read answered %0d", what, i, resp));
+      else if (rdata !== expected)
+        fail($sformatf("%s: %s is %0d, expected %0d", what,
+                       i == 32 ? "EXPORTED" : $sformatf("COUNT[%0d][%0d]", i / 8, i % 8),
+                       rdata, expected));
+    end
+  endtask
+
+  task automatic counter_clear();
+    write_expect(ADDR_COUNT_CLEAR, 32'h1, "COUNT_CLEAR");
+    u_export.clear_counts();
+  endtask
+
+  // An EXPORTED read during traffic must lie between the counts of the bench
+  // before and after the transfer.
+  task automatic exported_live();
+    int          resp;
+    logic [31:0] rdata;
+    int          first_count;
+    int          id;
+    first_count = u_export.exported;
+    id = u_ahb.push(KIND_SLAVE, 1'b0, ADDR_EXPORTED, '0);
+    wait_transfer(id, resp, rdata);
+    if (resp != RESP_OKAY)
+      fail($sformatf("live EXPORTED read answered %0d", resp));
+    else if (int'(rdata) < first_count - 4 || int'(rdata) > u_export.exported)
+      fail($sformatf("live EXPORTED read %0d outside %0d to %0d", rdata, first_count, u_export.exported));
+    else
+      $display("NOTE live EXPORTED %0d between %0d and %0d", rdata, first_count, u_export.exported);
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  localparam int WAIT_TIMEOUT = 12000;
+  localparam int SETTLE       = 100;
+
+  task automatic play(int phase, int repeats, bit swapped);
+    @(negedge core_clk);
+    u_export.set_swapped(swapped);
+    g_lane[0].u_lane.play(phase, repeats);
+    g_lane[1].u_lane.play(phase, repeats);
+    g_lane[2].u_lane.play(phase, repeats);
+    g_lane[3].u_lane.play(phase, repeats);
+  endtask
+
+  function automatic bit lanes_busy();
+    return g_lane[0].u_lane.busy() || g_lane[1].u_lane.busy()
+        || g_lane[2].u_lane.busy() || g_lane[3].u_lane.busy();
+  endfunction
+
+  task automatic wait_lanes();
+    int waited;
+    waited = 0;
+    @(negedge core_clk);
+    while (lanes_busy() && waited < WAIT_TIMEOUT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (lanes_busy()) fail("lanes still busy after the wait limit");
+  endtask
+
+  task automatic wait_idle();
+    logic [63:0] start;
+    logic [63:0] quiet;
+    wait_lanes();
+    start = cycle;
+    quiet = cycle;
+    while (cycle - start < 64'(WAIT_TIMEOUT)) begin
+      @(negedge core_clk);
+      if (u_export.last_record_cycle > quiet) quiet = u_export.last_record_cycle;
+      if (lanes_busy()) quiet = cycle;
+      if (u_export.outstanding() == 0 && cycle - quiet > 64'(SETTLE)) break;
+    end
+    if (u_export.settle() != 0) fail("records missing after traffic drained");
+  endtask
+
+  task automatic bubbles(int percent, bit scramble);
+    @(negedge core_clk);
+    g_lane[0].u_lane.set_bubbles(percent, scramble);
+    g_lane[1].u_lane.set_bubbles(percent, scramble);
+    g_lane[2].u_lane.set_bubbles(percent, scramble);
+    g_lane[3].u_lane.set_bubbles(percent, scramble);
+  endtask
+
+  task automatic stall_start();
+    @(negedge core_clk);
+    g_lane[0].u_lane.stall_start();
+    g_lane[1].u_lane.stall_start();
+    g_lane[2].u_lane.stall_start();
+    g_lane[3].u_lane.stall_start();
+  endtask
+
+  task automatic stall_stop(int report);
+    int total;
+    @(negedge core_clk);
+    g_lane[0].u_lane.stall_stop();
+    g_lane[1].u_lane.stall_stop();
+    g_lane[2].u_lane.stall_stop();
+    g_lane[3].u_lane.stall_stop();
+    total = g_lane[0].u_lane.stall_cycles + g_lane[1].u_lane.stall_cycles
+          + g_lane[2].u_lane.stall_cycles + g_lane[3].u_lane.stall_cycles;
+    $display("NOTE stall cycles by lane %0d %0d %0d %0d",
+             g_lane[0].u_lane.stall_cycles, g_lane[1].u_lane.stall_cycles,
+             g_lane[2].u_lane.stall_cycles, g_lane[3].u_lane.stall_cycles);
+    case (report)
+      0: $display("NOTE ingress_extra_stall_cycles %0d beyond the rate limits", total);
+      1: if (total != 0) fail($sformatf("%0d extra stall cycles within the rate limits", total));
+      default: begin
+        $display("FIGURE ingress_extra_stall_cycles %0d", total);
+        if (total != 0) fail($sformatf("%0d extra stall cycles within the rate limits", total));
+      end
+    endcase
+  endtask
+
+  task automatic export_mode(int mode, int percent);
+    @(negedge core_clk);
+    u_export.set_mode(mode, percent);
+  endtask
+
+  // Released after records have piled up, the export must give one record
+  // every 2 cycles while its FIFO holds records.
+  task automatic export_rate();
+    real per_record;
+    @(negedge core_clk);
+    u_export.rate_start();
+    u_export.set_mode(0, 100);
+    while (u_export.rate_records == 0 || cycle - u_export.rate_last < 64) @(negedge core_clk);
+    u_export.rate_active = 1'b0;
+    if (u_export.rate_records < 2) begin
+      fail("too few records piled up to measure the export rate");
+      return;
+    end
+    per_record = real'(u_export.rate_last - u_export.rate_first) / real'(u_export.rate_records - 1);
+    $display("FIGURE export_cycles_per_record %0.3f", per_record);
+    $display("NOTE export rate over %0d records", u_export.rate_records);
+    if (per_record > 2.0) fail($sformatf("export took %0.3f cycles a record", per_record));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic reset_edge_time();
+    @(negedge core_clk);
+    #0.1;
+  endtask
+
+  // Core reset with access checks while it is held and right after it ends
+  task automatic core_reset(int length_ps, int flags);
+    int          resp;
+    logic [31:0] rdata;
+    int          id;
+    realtime     asserted;
+    reset_edge_time();
+    core_rst_n = 1'b0;
+    asserted   = $realtime;
+    shadow_clear();
+
+    if (flags[0]) begin
+      repeat (4) @(posedge fabric_clk);
+      read_expect(ADDR_STATUS, 32'h1, "STATUS during core reset");
+      access_expect_error(1'b0, ADDR_COUNT + 12'h24, 3'd2, "counter read during core reset");
+      access_expect_error(1'b0, ADDR_EXPORTED, 3'd2, "EXPORTED read during core reset");
+      access_expect_error(1'b0, 12'h000, 3'd2, "table read during core reset");
+      access_expect_error(1'b1, 12'h0C4, 3'd2, "table write during core reset");
+      access_expect_error(1'b1, ADDR_COUNT_CLEAR, 3'd2, "COUNT_CLEAR during core reset");
+      read_expect(ADDR_ID, ID_VALUE, "ID during core reset");
+      read_expect(12'h10C, 32'h0, "unmapped read during core reset");
+    end
+
+    while ($realtime - asserted < real'(length_ps) / 1000.0 - 0.001) #0.001;
+    if (flags[1]) id = u_ahb.push(KIND_SLAVE, 1'b0, 12'h000, '0, 3'd2, 2'd2, ARM_CORE);
+    core_rst_n = 1'b1;
+
+    if (flags[1]) begin
+      wait_transfer(id, resp, rdata);
+      if (resp == RESP_ABORTED || (resp == RESP_OKAY && rdata !== 32'h0))
+        fail($sformatf("first access after core reset answered %0d with %08h", resp, rdata));
+    end
+    wait_core_ready();
+  endtask
+
+  task automatic fabric_reset(int length_ps, int flags);
+    int          resp;
+    logic [31:0] rdata;
+    int          id;
+    reset_edge_time();
+    fabric_rst_n = 1'b0;
+    if (flags[1]) id = u_ahb.push(KIND_SLAVE, 1'b0, ADDR_ID, '0, 3'd2, 2'd2, ARM_FABRIC);
+    #(real'(length_ps) / 1000.0);
+    fabric_rst_n = 1'b1;
+    if (flags[1]) begin
+      wait_transfer(id, resp, rdata);
+      if (resp != RESP_OKAY || rdata !== ID_VALUE)
+        fail($sformatf("first access after fabric reset answered %0d with %08h", resp, rdata));
+      if (u_ahb.results[id].start_cycle == 0)
+        fail("first access after fabric reset did not start");
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset sweep over one crossing transfer
+  // ==========================================================================
+
+  localparam int SWEEP_CORE    = 0;
+  localparam int SWEEP_FABRIC  = 1;
+  localparam int SWEEP_BOTH    = 2;
+  localparam int SWEEP_ORDERED = 3;
+
+  localparam int SWEEP_WORD = 15;
+
+  // Both resets of kind, at their minimum length, core_lead ns apart
+  task automatic reset_pulse(int kind, real core_lead);
+    real length;
+    length = RESET_MINIMUM_NS;
+    case (kind)
+      SWEEP_CORE: begin
+        core_rst_n = 1'b0;
+        #(length);
+        core_rst_n = 1'b1;
+      end
+      SWEEP_FABRIC: begin
+        fabric_rst_n = 1'b0;
+        #(length);
+        fabric_rst_n = 1'b1;
+      end
+      SWEEP_BOTH: begin
+        core_rst_n   = 1'b0;
+        fabric_rst_n = 1'b0;
+        #(length);
+        core_rst_n   = 1'b1;
+        fabric_rst_n = 1'b1;
+      end
+      default: begin
+        if (core_lead >= 0.0) begin
+          core_rst_n = 1'b0;
+          #(core_lead);
+          fabric_rst_n = 1'b0;
+          #(length - core_lead);
+          core_rst_n = 1'b1;
+          #(core_lead);
+          fabric_rst_n = 1'b1;
+        end else begin
+          fabric_rst_n = 1'b0;
+          #(-core_lead);
+          core_rst_n = 1'b0;
+          #(length + core_lead);
+          fabric_rst_n = 1'b1;
+          #(-core_lead);
+          core_rst_n = 1'b1;
+        end
+      end
+    endcase
+  endtask
+
+  task automatic reset_sweep(int kind);
+    int          resp;
+    logic [31:0] rdata;
+    int          id;
+    int          first_id;
+    int          span;
+    int          points;
+    bit          core_hit;
+    bit          fabric_hit;
+
+    if (shadow[24 + SWEEP_WORD] !== 32'h0) fail("sweep word belongs to an enabled entry");
+
+    // length of one crossing transfer in core cycles
+    @(posedge fabric_clk);
+    id = u_ahb.push(KIND_SLAVE, 1'b1, 12'(4 * SWEEP_WORD), 32'h5A5A_0000);
+    wait_transfer(id, resp, rdata);
+    if (resp != RESP_OKAY) fail("sweep reference write failed");
+    shadow[SWEEP_WORD] = 32'h5A5A_0000;
+    span   = int'(u_ahb.results[id].end_cycle - u_ahb.results[id].start_cycle);
+    points = span + 2 * int'(FABRIC_PERIOD_NS / core_period_ns) + 2;
+    if (kind == SWEEP_ORDERED) points = 8;
+    $display("NOTE reset sweep %0d: crossing transfer of %0d core cycles, %0d points", kind, span, points);
+
+    core_hit   = (kind != SWEEP_FABRIC);
+    fabric_hit = (kind != SWEEP_CORE);
+    for (int point = 0; point < points; point++) begin
+      logic [31:0] value;
+      logic [31:0] old;
+      bit          is_write;
+      int          arm_id;
+      real         lead;
+
+      value    = 32'hC0DE_0000 | 32'(point);
+      old      = shadow[SWEEP_WORD];
+      is_write = (point % 2 == 0) || kind == SWEEP_ORDERED;
+      lead     = (point % 2 == 0) ? 10.0 : -10.0;
+
+      // transfer, then the reset point cycles after it was queued
+      @(posedge fabric_clk);
+      if (is_write) id = u_ahb.push(KIND_SLAVE, 1'b1, 12'(4 * SWEEP_WORD), value);
+      else          id = u_ahb.push(KIND_SLAVE, 1'b0, ADDR_COUNT, '0);
+      repeat (kind == SWEEP_ORDERED ? 3 * point : point) @(negedge core_clk);
+      #0.1;
+      fork
+        reset_pulse(kind, lead);
+        begin
+          if (fabric_hit) begin
+            wait (!fabric_rst_n);
+            #1.0;
+            arm_id = u_ahb.push(KIND_SLAVE, 1'b0, ADDR_ID, '0, 3'd2, 2'd2, ARM_FABRIC);
+          end else begin
+            #1.0;
+            arm_id = u_ahb.push(KIND_SLAVE, 1'b0, 12'(4 * SWEEP_WORD), '0, 3'd2, 2'd2, ARM_CORE);
+          end
+        end
+      join
+      if (core_hit) shadow_clear();
+
+      // the crossing transfer ends, and the first one after the release works
+      wait_transfer(id, resp, rdata);
+      if (!fabric_hit && resp == RESP_ABORTED)
+        fail($sformatf("sweep point %0d: transfer lost in a core reset", point));
+      if (!core_hit && resp == RESP_ERROR)
+        fail($sformatf("sweep point %0d: ERROR with the core running", point));
+      wait_transfer(arm_id, resp, rdata);
+      if (fabric_hit && (resp != RESP_OKAY || rdata !== ID_VALUE))
+        fail($sformatf("sweep point %0d: first access after fabric reset answered %0d with %08h",
+                       point, resp, rdata));
+      if (!fabric_hit && (resp == RESP_ABORTED || (resp == RESP_OKAY && rdata !== 32'h0)))
+        fail($sformatf("sweep point %0d: first access after core reset answered %0d with %08h",
+                       point, resp, rdata));
+
+      // the write is applied whole or not at all
+      wait_core_ready();
+      if (core_hit) begin
+        read_expect(12'(4 * SWEEP_WORD), 32'h0, $sformatf("sweep point %0d after core reset", point));
+        read_expect(12'h0C8, 32'h0, $sformatf("sweep point %0d delimiters after core reset", point));
+      end else begin
+        access(1'b0, 12'(4 * SWEEP_WORD), '0, 3'd2, resp, rdata);
+        if (resp != RESP_OKAY || (rdata !== old && rdata !== value) || (!is_write && rdata !== old))
+          fail($sformatf("sweep point %0d: TABLE[%0d] is %08h after fabric reset, expected %08h or %08h",
+                         point, SWEEP_WORD, rdata, old, value));
+        if (is_write && u_ahb.results[id].resp == RESP_OKAY && rdata !== value)
+          fail($sformatf("sweep point %0d: completed write lost", point));
+        shadow[SWEEP_WORD] = rdata;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  task automatic register_test();
+    int          resp;
+    logic [31:0] rdata;
+    int          ids[$];
+    logic [11:0] unmapped [9] = '{12'h10C, 12'h110, 12'h1FC, 12'h284, 12'h2FC, 12'h304,
+                                  12'h400, 12'h800, 12'hFFC};
+    logic [11:0] targets [4] = '{ADDR_ID, 12'h000, ADDR_COUNT, 12'h400};
+    logic [2:0]  sizes [7] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
+
+    // fabric registers, read-only
+    read_expect(ADDR_ID, ID_VALUE, "ID");
+    read_expect(ADDR_CONFIG, CONFIG_VALUE, "CONFIG");
+    read_expect(ADDR_STATUS, 32'h0, "STATUS");
+    write_expect(ADDR_ID, 32'hFFFF_FFFF, "ID write");
+    write_expect(ADDR_CONFIG, 32'hFFFF_FFFF, "CONFIG write");
+    write_expect(ADDR_STATUS, 32'hFFFF_FFFF, "STATUS write");
+    read_expect(ADDR_ID, ID_VALUE, "ID after write");
+    read_expect(ADDR_CONFIG, CONFIG_VALUE, "CONFIG after write");
+    read_expect(ADDR_STATUS, 32'h0, "STATUS after write");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      write_expect(unmapped[i], 32'hFFFF_FFFF, "unmapped write");
+      read_expect(unmapped[i], 32'h0, "unmapped read");
+    end
+
+    // transfer sizes other than a word
+    foreach (sizes[s])
+      foreach (targets[t]) begin
+        access_expect_error(1'b0, targets[t], sizes[s], "size");
+        access_expect_error(1'b1, targets[t], sizes[s], "size");
+      end
+    table_check("table after refused writes");
+
+    // counters are read-only, and COUNT_CLEAR clears them all
+    counter_check("counters before writes");
+    write_expect(ADDR_COUNT, 32'hFFFF_FFFF, "COUNT write");
+    write_expect(ADDR_COUNT + 12'h7C, 32'hFFFF_FFFF, "COUNT write");
+    write_expect(ADDR_EXPORTED, 32'hFFFF_FFFF, "EXPORTED write");
+    counter_check("counters after writes");
+    counter_clear();
+    counter_check("counters after COUNT_CLEAR");
+
+    // every table word, written back to back, then read back to back
+    for (int pass = 0; pass < 3; pass++) begin
+      ids.delete();
+      for (int w = 0; w < 64; w++) begin
+        logic [31:0] value;
+        case (pass)
+          0:       value = {8'(w), ~8'(w), 8'(3 * w + 1), 8'hA5};
+          1:       value = ~{8'(w), ~8'(w), 8'(3 * w + 1), 8'hA5};
+          default: value = 32'h0;
+        endcase
+        ids.push_back(u_ahb.push(KIND_SLAVE, 1'b1, 12'(4 * w), value));
+        shadow[w] = value & table_word_mask(w);
+      end
+      foreach (ids[i]) begin
+        wait_transfer(ids[i], resp, rdata);
+        if (resp != RESP_OKAY) fail($sformatf("TABLE[%0d] write answered %0d", i, resp));
+      end
+      table_check($sformatf("table pass %0d", pass));
+    end
+
+    // a read directly behind a write sees it, also as a SEQ transfer
+    ids.delete();
+    ids.push_back(u_ahb.push(KIND_SLAVE, 1'b1, 12'h004, 32'h1234_5678));
+    ids.push_back(u_ahb.push(KIND_SLAVE, 1'b0, 12'h004, '0));
+    ids.push_back(u_ahb.push(KIND_SLAVE, 1'b1, 12'h008, 32'h9ABC_DEF0, 3'd2, 2'd3));
+    ids.push_back(u_ahb.push(KIND_SLAVE, 1'b0, 12'h008, '0, 3'd2, 2'd3));
+    ids.push_back(u_ahb.push(KIND_SLAVE, 1'b0, ADDR_ID, '0));
+    ids.push_back(u_ahb.push(KIND_SLAVE, 1'b0, 12'h004, '0, 3'd1));
+    ids.push_back(u_ahb.push(KIND_SLAVE, 1'b0, ADDR_CONFIG, '0));
+    foreach (ids[i]) wait_transfer(ids[i], resp, rdata);
+    shadow[1] = 32'h1234_5678;
+    shadow[2] = 32'h9ABC_DEF0;
+    if (u_ahb.results[ids[1]].rdata !== 32'h1234_5678 || u_ahb.results[ids[1]].resp != RESP_OKAY)
+      fail("read behind a write did not see it");
+    if (u_ahb.results[ids[3]].rdata !== 32'h9ABC_DEF0 || u_ahb.results[ids[3]].resp != RESP_OKAY)
+      fail("SEQ read behind a SEQ write did not see it");
+    if (u_ahb.results[ids[4]].rdata !== ID_VALUE || u_ahb.results[ids[4]].resp != RESP_OKAY)
+      fail("pipelined ID read failed");
+    if (u_ahb.results[ids[5]].resp != RESP_ERROR)
+      fail("pipelined halfword read not refused");
+    if (u_ahb.results[ids[6]].rdata !== CONFIG_VALUE || u_ahb.results[ids[6]].resp != RESP_OKAY)
+      fail("CONFIG read behind an ERROR failed");
+
+    // transfers that are not for this slave, or not transfers, change nothing
+    ids.delete();
+    ids.push_back(u_ahb.push(KIND_OTHER, 1'b1, 12'h004, 32'hFFFF_0000, 3'd2, 2'd2, ARM_NONE, 3));
+    ids.push_back(u_ahb.push(KIND_SLAVE, 1'b0, 12'h004, '0));
+    ids.push_back(u_ahb.push(KIND_IDLE, 1'b1, 12'h008, 32'h0000_FFFF));
+    ids.push_back(u_ahb.push(KIND_OTHER, 1'b0, ADDR_ID, '0, 3'd2, 2'd2, ARM_NONE, 5));
+    ids.push_back(u_ahb.push(KIND_SLAVE, 1'b0, 12'h008, '0));
+    foreach (ids[i]) wait_transfer(ids[i], resp, rdata);
+    if (u_ahb.results[ids[1]].rdata !== 32'h1234_5678)
+      fail("a write for another slave changed TABLE[1]");
+    if (u_ahb.results[ids[4]].rdata !== 32'h9ABC_DEF0)
+      fail("an IDLE transfer changed TABLE[2]");
+
+    // leave the table empty
+    write_expect(12'h004, 32'h0, "table clear");
+    write_expect(12'h008, 32'h0, "table clear");
+    shadow_clear();
+    table_check("table at the end of the register test");
+  endtask
+
+  // ==========================================================================
+  // Program
+  // ==========================================================================
+
+  localparam int OP_END            = 0;
+  localparam int OP_PLAY           = 1;
+  localparam int OP_WAIT_LANES     = 2;
+  localparam int OP_WAIT_IDLE      = 3;
+  localparam int OP_WAIT_CYCLES    = 4;
+  localparam int OP_CORE_RESET     = 6;
+  localparam int OP_FABRIC_RESET   = 7;
+  localparam int OP_TABLE_LOAD     = 8;
+  localparam int OP_TABLE_CHECK    = 9;
+  localparam int OP_COUNTER_CHECK  = 10;
+  localparam int OP_COUNTER_CLEAR  = 11;
+  localparam int OP_EXPORT         = 12;
+  localparam int OP_EXPORT_RATE    = 13;
+  localparam int OP_STALL_START    = 14;
+  localparam int OP_STALL_STOP     = 15;
+  localparam int OP_TABLE_LIVE     = 16;
+  localparam int OP_REGISTERS      = 17;
+  localparam int OP_RESET_SWEEP    = 18;
+  localparam int OP_EXPORTED_LIVE  = 19;
+  localparam int OP_TABLE_REWRITE  = 20;
+  localparam int OP_BUBBLES        = 21;
+  localparam int OP_WATCHDOG       = 22;
+
+  realtime watchdog_limit = 200000.0;
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_limit) begin
+        fail($sformatf("watchdog: run still going at %0t", $realtime));
+        finish_run();
+      end
+    end
+  end
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    for (int i = 0; i < 4 * PROGRAM_LIMIT; i++) program_memory[i] = '0;
+    for (int i = 0; i < 64 * TABLE_SETS; i++) table_memory[i] = '0;
+    $readmemh($sformatf("tb/vectors/%s_program.hex", test), program_memory);
+    $readmemh($sformatf("tb/vectors/%s_tables.hex", test), table_memory);
+    shadow_clear();
+
+    // power-up reset
+    #100.0;
+    reset_edge_time();
+    fabric_rst_n = 1'b1;
+    core_rst_n   = 1'b1;
+    wait_core_ready();
+
+    for (int pc = 0; pc < PROGRAM_LIMIT; pc++) begin
+      int op;
+      int a;
+      int b;
+      int c;
+      op = int'(program_memory[4 * pc]);
+      a  = int'(program_memory[4 * pc + 1]);
+      b  = int'(program_memory[4 * pc + 2]);
+      c  = int'(program_memory[4 * pc + 3]);
+      if (op == OP_END) break;
+      case (op)
+        OP_PLAY:          play(a, b, c[0]);
+        OP_WAIT_LANES:    wait_lanes();
+        OP_WAIT_IDLE:     wait_idle();
+        OP_WAIT_CYCLES:   repeat (a) @(negedge core_clk);
+        OP_CORE_RESET:    core_reset(a, b);
+        OP_FABRIC_RESET:  fabric_reset(a, b);
+        OP_TABLE_LOAD:    table_load(a);
+        OP_TABLE_CHECK:   table_check("table check");
+        OP_COUNTER_CHECK: counter_check($sformatf("counter check %0d", pc));
+        OP_COUNTER_CLEAR: counter_clear();
+        OP_EXPORT:        export_mode(a, b);
+        OP_EXPORT_RATE:   export_rate();
+        OP_STALL_START:   stall_start();
+        OP_STALL_STOP:    stall_stop(a);
+        OP_TABLE_LIVE:    table_write_live(a);
+        OP_REGISTERS:     register_test();
+        OP_RESET_SWEEP:   reset_sweep(a);
+        OP_EXPORTED_LIVE: exported_live();
+        OP_TABLE_REWRITE: table_rewrite(a);
+        OP_BUBBLES:       bubbles(a, b[0]);
+        OP_WATCHDOG:      watchdog_limit = real'(a);
+        default:          fail($sformatf("unknown program step %0d", op));
+      endcase
+    end
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram_256x128.sv : simulation model of the 256 x 128 macro
+// ============================================================================
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [0:255];
+
+  // The kit's model ORs write data into the old word. This model replaces
+  // the word, as the macro does, and leaves unwritten words unknown.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
