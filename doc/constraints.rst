@@ -172,6 +172,9 @@ max delay 960, ignoring clock latency, from        top     Asynchronous assertio
 core_rst_n and from fabric_rst_n                           synchronizer, release through its two stages
 false path for hold from core_rst_n and            top     As above; removal is not checked at an
 fabric_rst_n                                               asynchronous input
+max delay of the AHB output budget plus 960,       top     fabric_rst_n forces ahb_hreadyout and
+from fabric_rst_n to ahb_hreadyout and ahb_hresp           ahb_hresp idle through one gate, and the
+                                                           output delay counts inside the bound
 max delay 960, ignoring clock latency, from        top     Four-phase handshakes with held data and
 core_clk to fabric_clk and back                            two-flop synchronizers (below)
 false path for hold from core_clk to fabric_clk    top     Asynchronous clocks, no hold relation

@@ -182,7 +182,8 @@ last three bytes of the stream. DNS over UDP segments neither read nor write
 the context.
 
 Stream offsets count from 0 at the stream's first byte. A parser stops for the
-rest of the stream when an offset it needs passes 65,535.
+rest of the stream when an offset it needs passes 65,535, and a field still
+open then is dropped without a record.
 
 Segments of one flow may be in the engine together, back to back. Each is
 parsed with the state left by the one before it, exactly as if they had
@@ -230,8 +231,8 @@ The query name starts at message byte 12 (stream offset ``m_j + 14`` over
 TCP). A message whose length is 12 bytes or less has no name. The walk starts
 with ``p`` at the name's first byte and repeats:
 
-1. If ``p`` is at or past the message end, the name ends at the byte before
-   ``p`` and is flagged truncated.
+1. If ``p`` is at or past the message end, the name ends at the message's
+   last byte and is flagged truncated.
 2. Otherwise let ``b`` be the byte at ``p``. If ``b`` is 0, the name ends at
    ``p``.
 3. If ``b`` is 64 or more (a compression pointer or a bad label), the name ends
@@ -248,7 +249,8 @@ steps. Each message gives at most one name.
 
 With hint 2 the stream must start with a TLS handshake record holding a
 ClientHello: stream byte 0 is 0x16 and stream byte 5 is 0x01. Otherwise the
-stream raises event 7 and gives no record. Two-byte numbers are big-endian.
+stream raises event 7 once, when the mismatch is seen, and gives no record.
+Two-byte numbers are big-endian.
 The walk reads one field a step:
 
 1. ``p = 43``. The session ID length ``s`` is the byte at 43, and ``p``
@@ -308,8 +310,13 @@ only once it is known whether it is the field's last, so a field of exactly
 32 bytes is one record. A field open at the end of a segment waits, with up to
 32 bytes, for the next segment of its stream.
 
-An engine sends its records in the order of the segments that complete them,
-and within a segment in the order of the fields' first bytes. Records of
+A record is complete when the byte that decides it has arrived. For a record
+that is not its field's last, that is the field's next byte. For a field's last
+record it is the byte that ends the field: the terminating label byte of a DNS
+name (or the message's last byte), the SP or CR after an HTTP field, and the
+field's own last byte for a TLS server name and an HTTP status. An engine sends
+its records in the order of the segments that complete them, and within a
+segment in the order of the fields' first bytes. Records of
 different lanes interleave at the export in any order.
 
 5 Records
@@ -331,7 +338,7 @@ Bits    Width  Field
 52:47   6      Chain index
 58:53   6      Byte count, 1 to 32
 59      1      Last of field
-60      1      Truncated (DNS names only, section 4.3)
+60      1      Truncated, on a DNS name's last record only (section 4.3)
 95:61   35     Zero
 ======  =====  ============================================================
 
@@ -394,8 +401,9 @@ A transfer ends with a two-cycle ERROR response when:
 * it addresses a core-domain register while the core domain is in reset, as
   seen by the fabric domain through its synchronizer (STATUS bit 0).
 
-Other addresses read 0 and ignore writes, with an OKAY response. Writes to
-read-only registers are ignored with OKAY.
+Other addresses read 0 and ignore writes, with an OKAY response, also during
+a core reset. Writes to read-only registers are ignored with OKAY, and a read of
+COUNT_CLEAR returns 0.
 
 6.2 Register map
 ----------------

@@ -21,14 +21,14 @@ vectors are generated files and are rebuilt with::
 
 The testbench is made of the units below, one module per file.
 
-==================  ===============  ==========================================================
-File                Module           Function
-==================  ===============  ==========================================================
-tb/ame_tb.sv        ame_tb           Clocks, resets, program sequencer, register procedures
-tb/ame_tb_lane.sv   ame_tb_lane      One ingress lane: segments, gaps, holds, handshake checks
-tb/ame_tb_export.sv ame_tb_export    Export sink, record checker, time stamps, expected counters
-tb/ame_tb_ahb.sv    ame_tb_ahb       AHB-Lite master with pipelined transfers and response checks
-==================  ===============  ==========================================================
+====================  ===============  ============================================================
+File                  Module           Function
+====================  ===============  ============================================================
+tb/ame_tb.sv          ame_tb           Clocks, resets, program sequencer, register procedures
+tb/ame_tb_lane.sv     ame_tb_lane      One ingress lane: segments, gaps, holds, handshake checks
+tb/ame_tb_export.sv   ame_tb_export    Export sink, record checker, time stamps, expected counters
+tb/ame_tb_ahb.sv      ame_tb_ahb       AHB-Lite master with pipelined transfers and response checks
+====================  ===============  ============================================================
 
 The vectors hold one library of segments shared by all runs, and a program
 and table sets for each run. They are listed in the following table.
@@ -127,7 +127,8 @@ Each run is one set of plusargs, with ``+period_ns=0.96`` added last. Every
 run begins with a power-up reset of 100 ns and ends with ``BENCH PASS`` when
 all its checks passed, and ``BENCH FAIL`` otherwise. A watchdog ends a run
 that outlives its program's time limit. The runs are listed in the following
-table, with the findings of the design review that they cover.
+table, with the findings of the review (section 1 of the review document)
+that they cover.
 
 ==================  =============================================================  ===============  ========
 Plusargs            What is driven and checked                                     Specification    Review

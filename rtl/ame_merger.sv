@@ -13,7 +13,8 @@ module ame_merger (
 
   // record FIFO write
   output logic                  write_valid,
-  output logic [415:0]          write_data,
+  output logic [351:0]          write_data,
+  output logic [31:0]           write_stamp,
   input  logic                  write_ready
 );
 
@@ -136,9 +137,12 @@ module ame_merger (
     end
   end
 
+  // The stamp is the cycle count of the FIFO write itself, not of the grant.
+  assign write_stamp = cycle_count;
+
   always_ff @(posedge clk) begin
     if (|grant) begin
-      write_data <= {cycle_count, 32'd0, candidate[0] | candidate[1] | candidate[2] | candidate[3]};
+      write_data <= candidate[0] | candidate[1] | candidate[2] | candidate[3];
     end
   end
 

@@ -114,7 +114,8 @@ module ame_top
   logic                  slave_response;
 
   logic                  merged_valid;
-  logic [415:0]          merged_data;
+  logic [351:0]          merged_data;
+  logic [31:0]           merged_stamp;
   logic                  merged_ready;
   logic                  fifo_valid;
   logic                  fifo_room;
@@ -393,6 +394,7 @@ module ame_top
     .rec_tready  (rec_tready),
     .write_valid (merged_valid),
     .write_data  (merged_data),
+    .write_stamp (merged_stamp),
     .write_ready (merged_ready)
   );
 
@@ -400,7 +402,7 @@ module ame_top
     .clk         (core_clk),
     .rst_n       (core_reset_n),
     .write_valid (merged_valid),
-    .write_data  ({96'd0, merged_data}),
+    .write_data  ({96'd0, merged_stamp, 32'd0, merged_data}),
     .write_ready (merged_ready),
     .read_room   (fifo_room),
     .read_valid  (fifo_valid),

@@ -17,6 +17,9 @@ set_global_routing_layer_adjustment M2-$routing_top_layer $layer_adjustment
 
 global_placement -timing_driven -routability_driven -density $placement_density
 
+# Timing-driven placement adds buffers, whose supply pins are still open.
+global_connect
+
 # ============================================================================
 # Timing
 # ============================================================================
