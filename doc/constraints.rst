@@ -149,9 +149,9 @@ and holds the top's register for an engine within about 200 um of its pin.
 
 Two rules follow for the engine. An input must not reach an output through
 logic alone, because the two budgets then sum to more than the period (for
-example rec_tready at 576 and in_tready at 384). Every rec_, evt_pulse and
-scan_out output must come from a register next to its pin, because only
-354 ps remain for it. scan_en and test_mode are held constant in both
+example rec_tready at 576 and in_tready at 384). Every record output, every
+evt_pulse bit and every scan_out bit must come from a register next to its
+pin, because only 354 ps remain for it. scan_en and test_mode are held constant in both
 sign-off modes, so their 258 ps is judged only in the flow.
 
 4 Exceptions

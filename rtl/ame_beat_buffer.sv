@@ -40,7 +40,7 @@ module ame_beat_buffer
   output logic                                beat_freed
 );
 
-  beat_t                  slot [BEAT_SLOTS];
+  beat_t [BEAT_SLOTS-1:0] slot;
   logic [BEAT_SLOTS-1:0]  occupied;
   logic [BEAT_SLOTS-1:0]  dead;
   logic [BEAT_BITS-1:0]   oldest;

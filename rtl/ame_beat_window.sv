@@ -51,7 +51,7 @@ module ame_beat_window
   logic                    fetch_valid;
 
   logic [1:0]              held;
-  beat_t                   entry [2];
+  beat_t [1:0]             entry;
   logic                    entry_clk [2];
   logic [1:0]              load;
   beat_t                   load_beat [2];

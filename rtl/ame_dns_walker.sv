@@ -134,11 +134,17 @@ module ame_dns_walker
     present = !at[18] && (in_low || in_high);
   endfunction
 
+  logic [255:0] low_data;
+  logic [255:0] high_data;
+
+  assign low_data  = low_beat.data;
+  assign high_data = high_beat.data;
+
   function automatic logic [7:0] byte_at(input position_t at);
     if (at[5] == low_beat.index[0]) begin
-      byte_at = low_beat.data[8*at[4:0] +: 8];
+      byte_at = low_data[8*at[4:0] +: 8];
     end else begin
-      byte_at = high_beat.data[8*at[4:0] +: 8];
+      byte_at = high_data[8*at[4:0] +: 8];
     end
   endfunction
 
@@ -186,7 +192,8 @@ module ame_dns_walker
   assign close_at       = udp ? segment_end - 19'sd1 : end_at - 19'sd1;
   assign step_to        = read_at + position_t'(read_byte) + 19'sd1;
   assign past           = udp ? beyond(read_at) : read_at >= end_at;
-  assign closable       = udp || present(close_at) || close_at < low_base || (end_known && close_at < segment_end);
+  assign closable       = udp || present(close_at) || (low_valid && close_at < low_base)
+                      || (end_known && close_at < segment_end);
   assign name_here      = name_at < (end_known ? segment_end : low_base + 19'sd32);
 
   always_comb begin
@@ -256,7 +263,7 @@ module ame_dns_walker
               push         = !opened;
               next_opened  = 1'b1;
               next_read_at = step_to;
-              pop          = passable(step_to);
+              pop          = passable((udp || step_to < end_at) ? step_to : end_at);
             end
           end else if (beyond(read_at)) begin
             push              = 1'b1;
@@ -297,7 +304,7 @@ module ame_dns_walker
                 next_phase   = PHASE_NAME;
                 next_opened  = 1'b1;
                 next_read_at = next_name_at + position_t'(name_byte) + 19'sd1;
-                pop          = passable(next_read_at);
+                pop          = passable((next_read_at < next_end_at) ? next_read_at : next_end_at);
               end
             end else begin
               next_phase   = PHASE_NAME;

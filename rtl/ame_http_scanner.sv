@@ -128,6 +128,19 @@ module ame_http_scanner
 
   assign head_present = count != '0;
   assign head         = entry[read_pointer];
+
+  logic        head_last;
+  logic [5:0]  head_count;
+  logic [3:0]  head_status;
+  logic [3:0]  head_method;
+  logic [31:0] head_host;
+  logic [31:0] head_colon;
+  logic [31:0] head_lf;
+  logic [31:0] head_cr;
+  logic [31:0] head_sp;
+
+  assign {head_last, head_count, head_status, head_method, head_host,
+          head_colon, head_lf, head_cr, head_sp} = head;
   assign hits_freed   = pop;
 
   // ==========================================================================
@@ -221,32 +234,32 @@ module ame_http_scanner
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      valid_lanes[i] = 6'(i) < head.count;
+      valid_lanes[i] = 6'(i) < head_count;
     end
 
     mark_lane    = mark - base;
-    beat_end     = base + position_t'(head.count);
+    beat_end     = base + position_t'(head_count);
     offset_three = 19'sd3 - position_t'(start) - base;
     from_mark    = lanes_from(mark_lane);
     from_host    = lanes_from(mark_lane + 19'sd4);
-    lf_wide      = {head.lf, lf_history};
-    host_wide    = {head.host, host_before};
+    lf_wide      = {head_lf, lf_history};
+    host_wide    = {head_host, host_before};
 
     // Host header: name match ending before the colon, LF before the name
     for (int c = 0; c < 32; c++) begin
-      candidates[c]  = head.colon[c] && host_wide[c] && lf_wide[c];
-      header_ends[c] = head.cr[c] && lf_wide[c+4];
+      candidates[c]  = head_colon[c] && host_wide[c] && lf_wide[c];
+      header_ends[c] = head_cr[c] && lf_wide[c+4];
     end
     candidates  = candidates & from_host;
     header_ends = header_ends & from_mark;
-    text        = valid_lanes & ~head.sp & from_mark;
+    text        = valid_lanes & ~head_sp & from_mark;
 
-    {space_found, space_lane} = first_of(head.sp);
-    {stop_found, stop_lane}   = first_of((head.sp | head.cr) & from_mark);
+    {space_found, space_lane} = first_of(head_sp);
+    {stop_found, stop_lane}   = first_of((head_sp | head_cr) & from_mark);
     {host_found, host_lane}   = first_of(candidates);
     {end_found, end_lane}     = first_of(header_ends);
     {text_found, text_lane}   = first_of(text);
-    {cr_found, cr_lane}       = first_of(head.cr & from_mark);
+    {cr_found, cr_lane}       = first_of(head_cr & from_mark);
   end
 
   // ==========================================================================
@@ -281,9 +294,9 @@ module ame_http_scanner
     endcase
   end
 
-  assign check_here = offset_three >= 0 && offset_three < position_t'(head.count);
-  assign check_pass = (phase == PHASE_REQUEST) ? head.method_low[offset_three[1:0]]
-                                               : head.status_low[offset_three[1:0]];
+  assign check_here = offset_three >= 0 && offset_three < position_t'(head_count);
+  assign check_pass = (phase == PHASE_REQUEST) ? head_method[offset_three[1:0]]
+                                               : head_status[offset_three[1:0]];
 
   always_comb begin
     position_t field_at;
@@ -443,7 +456,7 @@ module ame_http_scanner
 
   // The segment's parse ends with its last beat, or at once when done.
   assign finish_now = active && !finished && head_present && room
-                   && ((advance && head.last) || (next_phase == PHASE_DONE && !push));
+                   && ((advance && head_last) || (next_phase == PHASE_DONE && !push));
 
   // An open field is reported at the finish so that its bytes are carried.
   always_comb begin
@@ -458,14 +471,14 @@ module ame_http_scanner
 
   assign drain_pop = active && finished && head_present;
   assign pop       = (active && !finished && head_present && room && advance) || drain_pop;
-  assign retire    = (finish_now && head.last && advance) || (drain_pop && head.last);
+  assign retire    = (finish_now && head_last && advance) || (drain_pop && head_last);
 
   // last five LF flags of the stream
-  assign tail_count = head.count;
+  assign tail_count = head_count;
   always_comb begin
     logic [36:0] wide;
 
-    wide    = {head.lf, lf_history};
+    wide    = {head_lf, lf_history};
     lf_next = wide[tail_count +: 5];
   end
 
@@ -488,8 +501,8 @@ module ame_http_scanner
   assign state_valid   = finish_now;
   assign state_segment = view_segment;
   assign state_value   = {next_phase, save_mark, pop ? lf_next : lf_history,
-                          pop ? head.host[5'(tail_count - 6'd1)] : host_before,
-                          next_space_seen, 11'(base + position_t'(head.count) - 19'sd1), dir,
+                          pop ? head_host[5'(tail_count - 6'd1)] : host_before,
+                          next_space_seen, 11'(base + position_t'(head_count) - 19'sd1), dir,
                           12'd0};
 
   always_ff @(posedge clk) begin
@@ -536,7 +549,7 @@ module ame_http_scanner
         base        <= base + 19'sd32;
         passed      <= passed + 7'd1;
         lf_history  <= lf_next;
-        host_before <= head.host[5'(tail_count - 6'd1)];
+        host_before <= head_host[5'(tail_count - 6'd1)];
       end
     end
   end

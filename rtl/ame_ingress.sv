@@ -476,25 +476,20 @@ module ame_ingress
   // ==========================================================================
   // Views
   // ==========================================================================
-  always_comb begin
-    for (int u = 0; u < UNITS; u++) begin
-      logic [SEGMENT_BITS-1:0] index;
-      logic [SEGMENT_BITS-1:0] origin;
+  for (genvar u = 0; u < UNITS; u++) begin : g_view
+    logic [SEGMENT_BITS-1:0] index;
+    logic [SEGMENT_BITS-1:0] origin;
 
-      index  = view_segment[u];
-      origin = entry_pred_valid[index] ? entry_pred[index] : index;
+    assign index  = view_segment[u];
+    assign origin = entry_pred_valid[index] ? entry_pred[index] : index;
 
-      view[u].ready = entry_ready[index];
-      view[u].udp   = entry_udp[index];
-      view[u].dir   = entry_dir[index];
-      view[u].fresh = entry_fresh[index];
-      view[u].start = entry_start[index];
-      view[u].state = entry_state[origin];
-    end
+    // fields in the order of unit_view_t
+    assign view[u] = {entry_ready[index], entry_udp[index], entry_dir[index],
+                      entry_fresh[index], entry_start[index], entry_state[origin]};
+  end
 
-    for (int r = 0; r < READERS; r++) begin
-      slot_first[r] = entry_slot[slot_segment[r]];
-    end
+  for (genvar r = 0; r < READERS; r++) begin : g_slot
+    assign slot_first[r] = entry_slot[slot_segment[r]];
   end
 
   always_comb begin

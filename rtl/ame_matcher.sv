@@ -45,6 +45,7 @@ module ame_matcher
   logic                   partial_valid;
   logic [31:0]            lane_valid;
   logic [31:0]            class_hit [4];
+  logic [31:0]            role_hit [4];
   hits_t                  hits_next;
   logic                   hits_clk;
 
@@ -86,8 +87,10 @@ module ame_matcher
 
       for (int e = 0; e < 3; e++) begin
         partial_next[k][e] = 1'b1;
-        for (int j = 0; j < 3 - e; j++) begin
-          partial_next[k][e] = partial_next[k][e] & equal[k][j][29+e+j];
+        for (int j = 0; j < 3; j++) begin
+          if (j + e < 3) begin
+            partial_next[k][e] = partial_next[k][e] & equal[k][j][29+e+j];
+          end
         end
       end
     end
@@ -111,11 +114,17 @@ module ame_matcher
     hits_next.status_low = class_hit[3][3:0];
     hits_next.method_low = class_hit[1][3:0];
     hits_next.host       = class_hit[2];
-    for (int i = 0; i < 32; i++) begin
-      hits_next.sp[i]    = lane_valid[i] && lane_byte[i] == delimiters[7:0];
-      hits_next.cr[i]    = lane_valid[i] && lane_byte[i] == delimiters[15:8];
-      hits_next.lf[i]    = lane_valid[i] && lane_byte[i] == delimiters[23:16];
-      hits_next.colon[i] = lane_valid[i] && lane_byte[i] == delimiters[31:24];
+    hits_next.sp         = role_hit[0];
+    hits_next.cr         = role_hit[1];
+    hits_next.lf         = role_hit[2];
+    hits_next.colon      = role_hit[3];
+  end
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int i = 0; i < 32; i++) begin
+        role_hit[r][i] = lane_valid[i] && lane_byte[i] == delimiters[8*r +: 8];
+      end
     end
   end
 

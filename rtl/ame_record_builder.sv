@@ -88,7 +88,7 @@ module ame_record_builder
   logic         field_finished;
   logic [6:0]   field_passed;
 
-  assign owned      = view.unit != UNIT_NONE;
+  assign owned      = ready && view.unit != UNIT_NONE;
   assign ready      = view.valid && view.ready;
   assign event_here = owned && event_valid[view.unit];
   assign event_now  = event_head[view.unit];
@@ -222,7 +222,12 @@ module ame_record_builder
   logic         issue_tail;
   logic         retire_now;
 
-  assign window_ready = low_valid && low_index == 7'(want_low)
+  // The carried tail keeps only the bytes from the field's first pending
+  // byte, so its low beat may be one already released.
+  logic low_needed;
+
+  assign low_needed   = !want_tail || (field_position >>> 5) == want_low;
+  assign window_ready = (!low_needed || (low_valid && low_index == 7'(want_low)))
                      && (!need_high || (high_valid && high_index == 7'(want_low + 14'sd1)));
 
   assign issue_record = ready && want_record && window_ready && queue_room;
@@ -248,7 +253,7 @@ module ame_record_builder
     fetch_index      = wanted;
 
     if (ready && field_active && !issue_record && !issue_tail) begin
-      if (!(low_valid && low_index == wanted)) begin
+      if (low_needed && !(low_valid && low_index == wanted)) begin
         if (high_valid && high_index == wanted) begin
           low_from_high = 1'b1;
           load_high     = wanted_high;
@@ -343,7 +348,8 @@ module ame_record_builder
   // ==========================================================================
   logic field_done;
 
-  assign field_done = !field_active || empty_field || (issue_record && record_last) || issue_tail;
+  assign field_done = !field_active || empty_field || (issue_record && record_last) || issue_tail
+                   || (field_finished && !field_closed && !want_record && remaining <= 0);
   assign retire_now = ready && field_finished && field_done && can_retire
                    && !(want_tail && !issue_tail);
 
@@ -377,6 +383,7 @@ module ame_record_builder
     if (rst) begin
       build_segment <= '0;
       active        <= 1'b0;
+      closed        <= 1'b0;
       finished      <= 1'b0;
       taken_passed  <= '0;
     end else if (retire_now) begin
@@ -384,7 +391,7 @@ module ame_record_builder
       active        <= 1'b0;
       finished      <= 1'b0;
       taken_passed  <= '0;
-    end else begin
+    end else if (ready) begin
       active       <= field_active && !field_done;
       kind         <= field_kind;
       closed       <= field_closed;

@@ -139,11 +139,17 @@ module ame_tls_walker
     present = !at[18] && (in_low || in_high);
   endfunction
 
+  logic [255:0] low_data;
+  logic [255:0] high_data;
+
+  assign low_data  = low_beat.data;
+  assign high_data = high_beat.data;
+
   function automatic logic [7:0] byte_at(input position_t at);
     if (at[5] == low_beat.index[0]) begin
-      byte_at = low_beat.data[8*at[4:0] +: 8];
+      byte_at = low_data[8*at[4:0] +: 8];
     end else begin
-      byte_at = high_beat.data[8*at[4:0] +: 8];
+      byte_at = high_data[8*at[4:0] +: 8];
     end
   endfunction
 
@@ -255,7 +261,7 @@ module ame_tls_walker
         step_event.finish = 1'b1;
         retire            = 1'b1;
       end else if (phase == PHASE_NAME) begin
-        if (present(last_at) || last_at < low_base || (end_known && last_at < segment_end)) begin
+        if (present(last_at) || (low_valid && last_at < low_base) || (end_known && last_at < segment_end)) begin
           push              = 1'b1;
           step_event.open   = !opened;
           step_event.close  = 1'b1;

@@ -16,10 +16,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
 set_global_routing_layer_adjustment M2-$routing_top_layer 0.25
 
-global_placement -timing_driven -routability_driven -density $placement_density
-
-# Timing-driven placement keeps the buffers of its own repair
-global_connect
+# Repair inside timing-driven placement stays virtual. Kept, it is
+# followed by a rebuffering pass that took hours at 180,000 cells, and
+# repair_design runs before legalization anyway.
+global_placement -timing_driven -routability_driven -density $placement_density \
+  -keep_resize_below_overflow 0
 
 # ============================================================================
 # Scan stitching by location
@@ -36,10 +37,6 @@ foreach inst [$block getInsts] {
 }
 set flops      [lsort -integer -index 0 $flops]
 set flop_count [llength $flops]
-
-proc connect_pin { inst pin net } {
-  [$inst findITerm $pin] connect $net
-}
 
 proc output_net { inst } {
   global block
@@ -77,7 +74,7 @@ for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
   set scan_in_net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
   set previous    $scan_in_net
   foreach flop $members {
-    connect_pin $flop SI $previous
+    [$flop findITerm SI] connect $previous
     set previous [output_net $flop]
   }
 

@@ -109,10 +109,14 @@ foreach name $srams slot [lrange $slots 0 [expr { [llength $srams] - 1 }]] {
 # Pin channel blockages
 # ============================================================================
 # The channels take the FIFO macros' hold buffers after the clock tree,
-# so the global placer may fill them only partly.
+# so the global placer may fill them only partly. The blockage stops short
+# of the end caps, which the placement check rejects inside one.
+set cap_width [um [[$db findMaster $tap_master] getWidth]]
+set inset     [expr { $macro_halo + 2 * $cap_width }]
 foreach y [list $lower_y $upper_y] {
   create_blockage \
-    -region      [list [expr { $west_x + $sram_width }] $y $east_x [expr { $y + $sram_height }]] \
+    -region      [list [expr { $west_x + $sram_width + $inset }] $y \
+                       [expr { $east_x - $inset }] [expr { $y + $sram_height }]] \
     -max_density $channel_max_density
 }
 

@@ -5,6 +5,7 @@
 TOP_DIR      := build/flow/ame_top
 TOP_RTL      ?= $(sort $(wildcard rtl/*.sv))
 TOP_SDC      ?= flow/sdc/ame_top.sdc
+TOP_SDC_ALL  := $(TOP_SDC) flow/sdc/ame_top_common.sdc
 TOP_NETLIST  := $(TOP_DIR)/1_synth.v
 TOP_ORFS     := $(TOP_DIR)/orfs
 TOP_YOSYS    := $(TOP_ORFS)/results/asap7/ame_top/base/1_2_yosys.v
@@ -24,11 +25,11 @@ ENGINE_VIEW_ENV  = FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(ENGINE_DIR) ODB=$(
 .PHONY: engine-views
 engine-views: $(ENGINE_LEF) $(ENGINE_LIB) $(ENGINE_VIEWS)/ame_engine_BC.lib
 
-$(ENGINE_VIEWS)/ame_engine.lef $(ENGINE_VIEWS)/ame_engine_WC.lib &: $(ENGINE_ABSTRACT) flow/ame_top/engine_views.tcl $(ENGINE_SDC)
+$(ENGINE_VIEWS)/ame_engine.lef $(ENGINE_VIEWS)/ame_engine_WC.lib &: $(ENGINE_ABSTRACT) flow/ame_top/engine_views.tcl $(ENGINE_SDC) flow/sdc/ame_engine_common.sdc
 	@mkdir -p $(ENGINE_VIEWS) $(TOP_DIR)/logs
 	$(ENGINE_VIEW_ENV) CORNER=WC $(OPENROAD) flow/ame_top/engine_views.tcl 2>&1 | tee $(TOP_DIR)/logs/engine_views_WC.log
 
-$(ENGINE_VIEWS)/ame_engine_BC.lib: $(ENGINE_ABSTRACT) flow/ame_top/engine_views.tcl $(ENGINE_SDC)
+$(ENGINE_VIEWS)/ame_engine_BC.lib: $(ENGINE_ABSTRACT) flow/ame_top/engine_views.tcl $(ENGINE_SDC) flow/sdc/ame_engine_common.sdc
 	@mkdir -p $(ENGINE_VIEWS) $(TOP_DIR)/logs
 	$(ENGINE_VIEW_ENV) CORNER=BC $(OPENROAD) flow/ame_top/engine_views.tcl 2>&1 | tee $(TOP_DIR)/logs/engine_views_BC.log
 
@@ -41,7 +42,7 @@ $(ENGINE_VIEWS)/ame_engine_BC.lib: $(ENGINE_ABSTRACT) flow/ame_top/engine_views.
 synth-top: $(TOP_NETLIST)
 
 $(TOP_DIR)/stamps/1_synth.sha256: $(PLATFORM_STAMP) FORCE
-	@$(STAMP) $@ $(PLATFORM_STAMP) flow/ame_top/config.mk $(TOP_RTL) $(TOP_SDC) \
+	@$(STAMP) $@ $(PLATFORM_STAMP) flow/ame_top/config.mk $(TOP_RTL) $(TOP_SDC_ALL) \
 	  --text "$(ASAP7_USE_VT)" --text "$(ASAP7_DONT_USE)" --text "$(TOOL_VERSIONS)"
 
 $(TOP_NETLIST): $(TOP_DIR)/stamps/1_synth.sha256 | $(PLATFORM_DIR)/config.mk
@@ -59,7 +60,7 @@ $(TOP_NETLIST): $(TOP_DIR)/stamps/1_synth.sha256 | $(PLATFORM_DIR)/config.mk
 # ----------------------------------------------------------------------------
 # Floorplan through global route
 # ----------------------------------------------------------------------------
-TOP_INPUTS := flow/ame_top/settings.tcl $(TOP_SDC) $(ENGINE_LEF) $(ENGINE_LIB)
+TOP_INPUTS := flow/ame_top/settings.tcl $(TOP_SDC_ALL) $(ENGINE_LEF) $(ENGINE_LIB)
 TOP_ENV    := SDC_FILE=$(abspath $(TOP_SDC)) NETLIST=$(abspath $(TOP_NETLIST)) \
               ENGINE_LEF=$(abspath $(ENGINE_LEF)) ENGINE_LIB=$(abspath $(ENGINE_LIB))
 
@@ -81,7 +82,7 @@ $(eval $(call openroad_stage,$(TOP_DIR),5_grt,flow/ame_top/global_route.tcl,3_pl
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-$(TOP_DIR)/reports/ame_top_grt.png: $(TOP_DIR)/5_grt.odb flow/common/save_image.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(TOP_DIR) \
-	  ODB=$(abspath $<) IMAGE=$(abspath $@) \
-	  openroad -no_init -no_splash -gui -exit flow/common/save_image.tcl 2>&1 | tee $(TOP_DIR)/logs/image.log
+$(TOP_DIR)/reports/ame_top_grt.png: $(TOP_DIR)/5_grt.odb flow/ame_top/image.tcl
+	QT_QPA_PLATFORM=offscreen ODB=$(abspath $<) IMAGE=$(abspath $@) \
+	  $(OPENROAD) flow/ame_top/image.tcl 2>&1 | tee $(TOP_DIR)/logs/image.log
+	test -s $@

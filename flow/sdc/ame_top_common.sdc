@@ -133,13 +133,16 @@ set_input_delay {*}$core_outside   0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
 
 # core_rst_n asserts the core reset synchronizer asynchronously and is
-# released through its two stages, so it is bounded to one core period and
-# has no hold or removal check.
+# released through its two stages, so it is bounded to one core period.
 set_max_delay 960 -ignore_clock_latency -from [get_ports core_rst_n]
+
+# Removal is not checked at an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # fabric_rst_n enters the fabric reset synchronizer in the same way.
 set_max_delay 960 -ignore_clock_latency -from [get_ports fabric_rst_n]
+
+# Removal is not checked at an asynchronous input.
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # fabric_rst_n also forces ahb_hreadyout and ahb_hresp idle through one
@@ -152,13 +155,17 @@ set_max_delay [expr {$ahb_delay + 960}] -ignore_clock_latency \
 # core_clk and fabric_clk crossings
 # ============================================================================
 
-# Core to fabric: handshake data is held until the acknowledge returns and
-# requests pass two-flop synchronizers, so the path is bounded to one core
-# period to keep its skew below one receiving cycle. No hold check applies.
+# Handshake data is held until the acknowledge returns, and each request
+# passes a two-flop synchronizer. One core period bounds the data's skew
+# against its request to less than one receiving cycle.
 set_max_delay 960 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+
+# The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
-# Fabric to core: the same handshakes and reset-state synchronizers in the
-# other direction, with the same bound.
+# The same handshakes and the reset-state synchronizers in the other
+# direction, with the same bound.
 set_max_delay 960 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
