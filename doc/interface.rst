@@ -193,7 +193,7 @@ arrived with long gaps between them.
 ----------------------------------
 
 The keyword table (section 6.2) holds ``KW_COUNT`` entries of 4 pattern bytes
-with a bit mask and a class, and four delimiter bytes. ``KW_COUNT`` is 16. An
+with a bit mask and a class, and four delimiter bytes. ``KW_COUNT`` is 8. An
 entry whose mask is zero is disabled.
 
 Entry ``k`` matches at stream position ``s`` when positions ``s`` to ``s+3``

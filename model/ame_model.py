@@ -11,7 +11,7 @@ from dataclasses import dataclass
 # Sizes and codes
 # ============================================================================
 
-KW_COUNT      = 16
+KW_COUNT      = 8
 LANES         = 4
 TABLE_WORDS   = 64
 OFFSET_LIMIT  = 65535
@@ -664,4 +664,17 @@ def standard_table():
         ("User", 0xFF, CLASS_COUNT),
         ("adm\0", bytes([0xFF, 0xFF, 0xFF, 0x00]), CLASS_COUNT),
         ("DELE", 0xFF, CLASS_METHOD),
+    ])
+
+
+def sweep_table():
+    """The standard table without its last entries, so that entry 7 is free."""
+    return KeywordTable.build([
+        ("GET ", 0xFF, CLASS_METHOD),
+        ("POST", 0xFF, CLASS_METHOD),
+        ("HEAD", 0xFF, CLASS_METHOD),
+        ("PUT ", 0xFF, CLASS_METHOD),
+        ("Host", 0xDF, CLASS_HOST),
+        ("HTTP", 0xFF, CLASS_STATUS),
+        ("User", 0xFF, CLASS_COUNT),
     ])

@@ -123,37 +123,52 @@ module ame_dns_walker
   assign segment_end = low_beat.last ? low_base + position_t'(low_beat.count)
                                      : low_base + 19'sd32 + position_t'(high_beat.count);
 
-  function automatic logic present(input position_t at);
-    logic in_low;
-    logic in_high;
+  // window as seen by the step functions
+  typedef struct packed {
+    logic       low_valid;
+    logic       high_valid;
+    logic [5:0] low_index;
+    logic       low_last;
+    logic [5:0] low_count;
+    logic       high_last;
+    logic [5:0] high_count;
+  } window_t;
 
-    in_low  = low_valid && at[18:5] == 14'(low_beat.index)
-           && (!low_beat.last || at[4:0] < low_beat.count[4:0] || low_beat.count[5]);
-    in_high = high_valid && at[18:5] == 14'(low_beat.index) + 14'd1
-           && (!high_beat.last || at[4:0] < high_beat.count[4:0] || high_beat.count[5]);
-    present = !at[18] && (in_low || in_high);
-  endfunction
-
+  window_t      window;
   logic [255:0] low_data;
   logic [255:0] high_data;
 
+  assign window    = {low_valid, high_valid, low_beat.index, low_beat.last, low_beat.count,
+                      high_beat.last, high_beat.count};
   assign low_data  = low_beat.data;
   assign high_data = high_beat.data;
 
-  function automatic logic [7:0] byte_at(input position_t at);
-    if (at[5] == low_beat.index[0]) begin
-      byte_at = low_data[8*at[4:0] +: 8];
+  function automatic logic present(input window_t w, input position_t at);
+    logic in_low;
+    logic in_high;
+
+    in_low  = w.low_valid && at[18:5] == 14'(w.low_index)
+           && (!w.low_last || at[4:0] < w.low_count[4:0] || w.low_count[5]);
+    in_high = w.high_valid && at[18:5] == 14'(w.low_index) + 14'd1
+           && (!w.high_last || at[4:0] < w.high_count[4:0] || w.high_count[5]);
+    present = !at[18] && (in_low || in_high);
+  endfunction
+
+  function automatic logic [7:0] byte_at(input logic [5:0] low_index, input logic [255:0] low,
+                                         input logic [255:0] high, input position_t at);
+    if (at[5] == low_index[0]) begin
+      byte_at = low[8*at[4:0] +: 8];
     end else begin
-      byte_at = high_data[8*at[4:0] +: 8];
+      byte_at = high[8*at[4:0] +: 8];
     end
   endfunction
 
-  function automatic logic beyond(input position_t at);
-    beyond = end_known && at >= segment_end;
+  function automatic logic beyond(input logic known, input position_t finish, input position_t at);
+    beyond = known && at >= finish;
   endfunction
 
-  function automatic logic passable(input position_t at);
-    passable = low_valid && !low_beat.last && at >= low_base + 19'sd32;
+  function automatic logic passable(input window_t w, input position_t at);
+    passable = w.low_valid && !w.low_last && at >= position_t'({w.low_index, 5'd0}) + 19'sd32;
   endfunction
 
   // ==========================================================================
@@ -182,17 +197,17 @@ module ame_dns_walker
   position_t    next_end_at;
   logic [7:0]   next_high_byte;
 
-  assign read_byte      = byte_at(read_at);
-  assign second_byte    = byte_at(read_at + 19'sd1);
-  assign name_byte      = byte_at(read_at + 19'sd14);
-  assign read_present   = present(read_at);
-  assign second_present = present(read_at + 19'sd1);
-  assign name_present   = present(read_at + 19'sd14);
+  assign read_byte      = byte_at(low_beat.index, low_data, high_data, read_at);
+  assign second_byte    = byte_at(low_beat.index, low_data, high_data, read_at + 19'sd1);
+  assign name_byte      = byte_at(low_beat.index, low_data, high_data, read_at + 19'sd14);
+  assign read_present   = present(window, read_at);
+  assign second_present = present(window, read_at + 19'sd1);
+  assign name_present   = present(window, read_at + 19'sd14);
   assign message_length = (phase == PHASE_LOW) ? {high_byte, read_byte} : {read_byte, second_byte};
   assign close_at       = udp ? segment_end - 19'sd1 : end_at - 19'sd1;
   assign step_to        = read_at + position_t'(read_byte) + 19'sd1;
-  assign past           = udp ? beyond(read_at) : read_at >= end_at;
-  assign closable       = udp || present(close_at) || (low_valid && close_at < low_base)
+  assign past           = udp ? beyond(end_known, segment_end, read_at) : read_at >= end_at;
+  assign closable       = udp || present(window, close_at) || (low_valid && close_at < low_base)
                       || (end_known && close_at < segment_end);
   assign name_here      = name_at < (end_known ? segment_end : low_base + 19'sd32);
 
@@ -236,7 +251,7 @@ module ame_dns_walker
               step_event.open   = !opened && name_here;
               step_event.finish = 1'b1;
               retire            = 1'b1;
-            end else if (passable(close_at)) begin
+            end else if (passable(window, close_at)) begin
               push            = !opened;
               pop             = 1'b1;
               next_opened     = 1'b1;
@@ -263,14 +278,14 @@ module ame_dns_walker
               push         = !opened;
               next_opened  = 1'b1;
               next_read_at = step_to;
-              pop          = passable((udp || step_to < end_at) ? step_to : end_at);
+              pop          = passable(window, (udp || step_to < end_at) ? step_to : end_at);
             end
-          end else if (beyond(read_at)) begin
+          end else if (beyond(end_known, segment_end, read_at)) begin
             push              = 1'b1;
             step_event.open   = !opened && name_here;
             step_event.finish = 1'b1;
             retire            = 1'b1;
-          end else if (passable(read_at)) begin
+          end else if (passable(window, read_at)) begin
             push        = !opened && name_at < low_base + 19'sd32;
             next_opened = opened || name_at < low_base + 19'sd32;
             pop         = 1'b1;
@@ -304,24 +319,24 @@ module ame_dns_walker
                 next_phase   = PHASE_NAME;
                 next_opened  = 1'b1;
                 next_read_at = next_name_at + position_t'(name_byte) + 19'sd1;
-                pop          = passable((next_read_at < next_end_at) ? next_read_at : next_end_at);
+                pop          = passable(window, (next_read_at < next_end_at) ? next_read_at : next_end_at);
               end
             end else begin
               next_phase   = PHASE_NAME;
               next_read_at = next_name_at;
             end
-          end else if (phase == PHASE_LENGTH && read_present && beyond(read_at + 19'sd1)) begin
+          end else if (phase == PHASE_LENGTH && read_present && beyond(end_known, segment_end, read_at + 19'sd1)) begin
             next_high_byte    = read_byte;
             next_phase        = PHASE_LOW;
             next_read_at      = read_at + 19'sd1;
             push              = 1'b1;
             step_event.finish = 1'b1;
             retire            = 1'b1;
-          end else if (beyond(read_at)) begin
+          end else if (beyond(end_known, segment_end, read_at)) begin
             push              = 1'b1;
             step_event.finish = 1'b1;
             retire            = 1'b1;
-          end else if (passable(read_at)) begin
+          end else if (passable(window, read_at)) begin
             pop = 1'b1;
           end
         end

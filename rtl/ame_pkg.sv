@@ -4,7 +4,7 @@
 package ame_pkg;
 
   // sizing
-  localparam int KW_COUNT     = 16;
+  localparam int KW_COUNT     = 8;
   localparam int LANES        = 32;
   localparam int FLOWS        = 256;
 

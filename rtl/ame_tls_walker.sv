@@ -128,33 +128,48 @@ module ame_tls_walker
   assign segment_end = low_beat.last ? low_base + position_t'(low_beat.count)
                                      : low_base + 19'sd32 + position_t'(high_beat.count);
 
-  function automatic logic present(input position_t at);
-    logic in_low;
-    logic in_high;
+  // window as seen by the step functions
+  typedef struct packed {
+    logic       low_valid;
+    logic       high_valid;
+    logic [5:0] low_index;
+    logic       low_last;
+    logic [5:0] low_count;
+    logic       high_last;
+    logic [5:0] high_count;
+  } window_t;
 
-    in_low  = low_valid && at[18:5] == 14'(low_beat.index)
-           && (!low_beat.last || at[4:0] < low_beat.count[4:0] || low_beat.count[5]);
-    in_high = high_valid && at[18:5] == 14'(low_beat.index) + 14'd1
-           && (!high_beat.last || at[4:0] < high_beat.count[4:0] || high_beat.count[5]);
-    present = !at[18] && (in_low || in_high);
-  endfunction
-
+  window_t      window;
   logic [255:0] low_data;
   logic [255:0] high_data;
 
+  assign window    = {low_valid, high_valid, low_beat.index, low_beat.last, low_beat.count,
+                      high_beat.last, high_beat.count};
   assign low_data  = low_beat.data;
   assign high_data = high_beat.data;
 
-  function automatic logic [7:0] byte_at(input position_t at);
-    if (at[5] == low_beat.index[0]) begin
-      byte_at = low_data[8*at[4:0] +: 8];
+  function automatic logic present(input window_t w, input position_t at);
+    logic in_low;
+    logic in_high;
+
+    in_low  = w.low_valid && at[18:5] == 14'(w.low_index)
+           && (!w.low_last || at[4:0] < w.low_count[4:0] || w.low_count[5]);
+    in_high = w.high_valid && at[18:5] == 14'(w.low_index) + 14'd1
+           && (!w.high_last || at[4:0] < w.high_count[4:0] || w.high_count[5]);
+    present = !at[18] && (in_low || in_high);
+  endfunction
+
+  function automatic logic [7:0] byte_at(input logic [5:0] low_index, input logic [255:0] low,
+                                         input logic [255:0] high, input position_t at);
+    if (at[5] == low_index[0]) begin
+      byte_at = low[8*at[4:0] +: 8];
     end else begin
-      byte_at = high_data[8*at[4:0] +: 8];
+      byte_at = high[8*at[4:0] +: 8];
     end
   endfunction
 
-  function automatic logic passable(input position_t at);
-    passable = low_valid && !low_beat.last && at >= low_base + 19'sd32;
+  function automatic logic passable(input window_t w, input position_t at);
+    passable = w.low_valid && !w.low_last && at >= position_t'({w.low_index, 5'd0}) + 19'sd32;
   endfunction
 
   // ==========================================================================
@@ -181,8 +196,8 @@ module ame_tls_walker
     fetch_at = read_at + position_t'(got);
     need     = width - 3'(got);
     for (int i = 0; i < 4; i++) begin
-      fresh_byte[i]    = byte_at(fetch_at + position_t'(i));
-      fresh_present[i] = present(fetch_at + position_t'(i));
+      fresh_byte[i]    = byte_at(low_beat.index, low_data, high_data, fetch_at + position_t'(i));
+      fresh_present[i] = present(window, fetch_at + position_t'(i));
     end
 
     if (!fresh_present[0]) begin
@@ -261,7 +276,7 @@ module ame_tls_walker
         step_event.finish = 1'b1;
         retire            = 1'b1;
       end else if (phase == PHASE_NAME) begin
-        if (present(last_at) || (low_valid && last_at < low_base) || (end_known && last_at < segment_end)) begin
+        if (present(window, last_at) || (low_valid && last_at < low_base) || (end_known && last_at < segment_end)) begin
           push              = 1'b1;
           step_event.open   = !opened;
           step_event.close  = 1'b1;
@@ -274,7 +289,7 @@ module ame_tls_walker
           step_event.open   = !opened && name_at < segment_end;
           step_event.finish = 1'b1;
           retire            = 1'b1;
-        end else if (passable(last_at)) begin
+        end else if (passable(window, last_at)) begin
           push        = !opened && name_at < low_base + 19'sd32;
           step_event.open = 1'b1;
           next_opened = opened || name_at < low_base + 19'sd32;
@@ -356,7 +371,7 @@ module ame_tls_walker
         push              = 1'b1;
         step_event.finish = 1'b1;
         retire            = 1'b1;
-      end else if (passable(fetch_at)) begin
+      end else if (passable(window, fetch_at)) begin
         pop = 1'b1;
       end
     end

@@ -229,7 +229,7 @@ module ame_tb;
   localparam logic [11:0] ADDR_COUNT_CLEAR = 12'h300;
 
   localparam logic [31:0] ID_VALUE     = 32'h414D_4531;
-  localparam logic [31:0] CONFIG_VALUE = 32'h0000_0410;
+  localparam logic [31:0] CONFIG_VALUE = 32'h0000_0408;
 
   localparam int KIND_SLAVE = 0;
   localparam int KIND_OTHER = 1;
@@ -314,12 +314,14 @@ module ame_tb;
 
   logic [31:0] shadow [64];
 
+  localparam int KW_COUNT = 8;
+
   function automatic logic [31:0] table_word_mask(int word);
-    if (word < 16) return '1;
+    if (word < KW_COUNT) return '1;
     if (word < 24) return '0;
-    if (word < 40) return '1;
+    if (word < 24 + KW_COUNT) return '1;
     if (word < 48) return '0;
-    if (word == 48) return '1;
+    if (word == 48) return 32'((64'd1 << (2 * KW_COUNT)) - 64'd1);
     if (word == 50) return '1;
     return '0;
   endfunction
@@ -618,7 +620,7 @@ module ame_tb;
   localparam int SWEEP_BOTH    = 2;
   localparam int SWEEP_ORDERED = 3;
 
-  localparam int SWEEP_WORD = 15;
+  localparam int SWEEP_WORD = 7;
 
   // Both resets of kind, at their minimum length, core_lead ns apart
   task automatic reset_pulse(int kind, real core_lead);

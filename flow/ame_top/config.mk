@@ -14,8 +14,11 @@ export SYNTH_HDL_FRONTEND = slang
 # The engines are hardened apart and enter the top as black boxes.
 export SYNTH_BLACKBOXES   = ame_engine
 
+# The engine's SRAM view is read too, so that the engine's own wrappers,
+# which come with the rest of the RTL, elaborate. No top cell uses it.
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis

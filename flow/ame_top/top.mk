@@ -37,7 +37,9 @@ $(ENGINE_VIEWS)/ame_engine_BC.lib: $(ENGINE_ABSTRACT) flow/ame_top/engine_views.
 # Synthesis
 # ----------------------------------------------------------------------------
 # Only the netlist is made here, since ORFS's own database would need the
-# engine's LEF before the engine is placed.
+# engine's LEF before the engine is placed. The black-boxed engines come out
+# with the engine's local parameters as overrides, which OpenSTA cannot read,
+# so they are dropped from the copy.
 .PHONY: synth-top
 synth-top: $(TOP_NETLIST)
 
@@ -55,7 +57,8 @@ $(TOP_NETLIST): $(TOP_DIR)/stamps/1_synth.sha256 | $(PLATFORM_DIR)/config.mk
 	  TOP_SDC=$(abspath $(TOP_SDC)) \
 	  DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
 	  2>&1 | tee $(TOP_DIR)/logs/1_synth.log
-	cp $(TOP_YOSYS) $@
+	perl -0pe 's/\bame_engine #\(\n.*?\n  \) (u_engine\d+) \(/ame_engine $$1 (/gs' $(TOP_YOSYS) > $@.partial
+	mv $@.partial $@
 
 # ----------------------------------------------------------------------------
 # Floorplan through global route
