@@ -35,8 +35,9 @@ ENGINE_SDC     ?= flow/sdc/ame_engine.sdc
 ENGINE_NETLIST := $(ENGINE_DIR)/1_synth.v
 ENGINE_ORFS    := $(ENGINE_DIR)/orfs
 ENGINE_YOSYS   := $(ENGINE_ORFS)/results/asap7/ame_engine/base/1_2_yosys.v
-ENGINE_INPUTS  := flow/ame_engine/settings.tcl $(ENGINE_SDC)
-ENGINE_ENV     := SDC_FILE=$(abspath $(ENGINE_SDC)) NETLIST=$(abspath $(ENGINE_NETLIST))
+PLACE_QUICK    ?= 0
+ENGINE_INPUTS  := flow/ame_engine/settings.tcl $(ENGINE_SDC) --text place_quick=$(PLACE_QUICK)
+ENGINE_ENV     := SDC_FILE=$(abspath $(ENGINE_SDC)) NETLIST=$(abspath $(ENGINE_NETLIST)) PLACE_QUICK=$(PLACE_QUICK)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -94,7 +95,7 @@ $(ENGINE_DIR)/reports/ame_engine_placed.png: $(ENGINE_DIR)/3_place.odb flow/comm
 # ============================================================================
 # Checks
 # ============================================================================
-.PHONY: check-no-256x64 check-floorplan-engine
+.PHONY: check-no-256x64 check-floorplan-engine check-floorplan-engine-gpl
 
 # Every LEF of the platform copy and every netlist that the flow reads
 FLOW_LEFS     = $(wildcard $(PLATFORM_DIR)/lef/*.lef)
@@ -107,7 +108,24 @@ check-floorplan-engine: $(ENGINE_DIR)/3_place.odb
 	FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(ENGINE_DIR) ODB=$(abspath $<) \
 	  $(OPENROAD) flow/ame_engine/check_floorplan.tcl 2>&1 | tee $(ENGINE_DIR)/logs/check_floorplan.log
 
+check-floorplan-engine-gpl: $(ENGINE_DIR)/3_gpl.odb
+	FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(ENGINE_DIR) ODB=$(abspath $<) \
+	  $(OPENROAD) flow/ame_engine/check_floorplan.tcl 2>&1 | tee $(ENGINE_DIR)/logs/check_floorplan_gpl.log
+
 # ============================================================================
 # Top level
 # ============================================================================
 -include flow/ame_top/top.mk
+
+# ============================================================================
+# Function, early sign-off and continuous integration
+# ============================================================================
+.PHONY: vectors ci
+
+vectors:
+	python3 model/make_vectors.py
+
+# The CI run places without the timing-driven passes (PLACE_QUICK) to stay
+# within its time, into its own build folder.
+ci:
+	scripts/ci.sh

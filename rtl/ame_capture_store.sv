@@ -1,5 +1,5 @@
 // ============================================================================
-// ame_capture_store.sv : open field bytes, 256 x 256 on eight bit-slice banks
+// ame_capture_store.sv : open field bytes on eight bit-slice banks
 // ============================================================================
 module ame_capture_store (
   input  logic         clk,

@@ -1,5 +1,5 @@
 // ============================================================================
-// ame_context_store.sv : flow contexts, 256 x 128 on four bit-slice banks
+// ame_context_store.sv : flow contexts on four bit-slice banks
 // ============================================================================
 module ame_context_store (
   input  logic         clk,

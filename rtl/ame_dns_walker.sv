@@ -143,6 +143,8 @@ module ame_dns_walker
   assign low_data  = low_beat.data;
   assign high_data = high_beat.data;
 
+  // The helpers take whole positions and windows and use part of them.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic present(input window_t w, input position_t at);
     logic in_low;
     logic in_high;
@@ -170,6 +172,7 @@ module ame_dns_walker
   function automatic logic passable(input window_t w, input position_t at);
     passable = w.low_valid && !w.low_last && at >= position_t'({w.low_index, 5'd0}) + 19'sd32;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ==========================================================================
   // Step
@@ -458,6 +461,11 @@ module ame_dns_walker
     .head_valid (event_valid),
     .head_event (event_head)
   );
+
+  // beat tags are checked in the window
+  logic unused_tags;
+
+  assign unused_tags = ^{view.dir, low_beat.segment, high_beat.segment, high_beat.index};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;

@@ -49,8 +49,11 @@ module ame_engine
     rst <= !core_rst_n;
   end
 
-  // Chains are stitched in the layout.
-  assign scan_out = '0;
+  // Chains are stitched in the layout, and test_mode has no use in the RTL.
+  logic unused_test;
+
+  assign scan_out    = '0;
+  assign unused_test = ^{test_mode, scan_in};
 
   // ==========================================================================
   // Keyword table

@@ -568,6 +568,10 @@ module ame_http_scanner
     .head_event (event_head)
   );
 
+  logic unused_view;
+
+  assign unused_view = view.udp;
+
   assign progress_valid   = active && !finished;
   assign progress_segment = view_segment;
   assign progress_passed  = passed;

@@ -230,7 +230,7 @@ module ame_ingress
   logic [5:0]              current_index;
   logic [31:0]             current_seq;
   logic                    current_http;
-  logic [23:0]             current_tail;
+  logic [15:0]             current_tail;
   logic [5:0]              port_count;
   logic [2:0]              port_unit;
   logic [1:0]              rotation;
@@ -243,7 +243,7 @@ module ame_ingress
 
   always_comb begin
     port_count = '0;
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       port_count = port_count + 6'(port_keep[i]);
       lane_byte[i] = port_data[8*i +: 8];
     end
@@ -259,6 +259,7 @@ module ame_ingress
       HINT_TLS:     port_unit = UNIT_TLS;
       HINT_DNS_UDP: port_unit = {1'b0, rotation};
       HINT_DNS_TCP: port_unit = 3'(port_flow % 8'd3);
+      HINT_NONE:    port_unit = UNIT_NONE;
       default:      port_unit = UNIT_NONE;
     endcase
   end
@@ -284,9 +285,9 @@ module ame_ingress
     if (port_count >= 6'd3) begin
       port_tail = {lane_byte[5'(port_count - 6'd1)], lane_byte[5'(port_count - 6'd2)], lane_byte[5'(port_count - 6'd3)]};
     end else if (port_count == 6'd2) begin
-      port_tail = {lane_byte[1], lane_byte[0], current_tail[23:16]};
+      port_tail = {lane_byte[1], lane_byte[0], current_tail[15:8]};
     end else begin
-      port_tail = {lane_byte[0], current_tail[23:8]};
+      port_tail = {lane_byte[0], current_tail};
     end
   end
 
@@ -295,7 +296,7 @@ module ame_ingress
       rotation <= '0;
     end else begin
       if (port_valid) begin
-        current_tail  <= port_tail;
+        current_tail  <= port_tail[23:8];
         current_index <= beat_index + 6'd1;
         if (port_first) begin
           current_segment <= tail;
@@ -380,8 +381,11 @@ module ame_ingress
   logic [23:0]             select_head;
   logic [5:0]              select_head_count;
   logic                    select_count_hit;
-  context_t                store_context;
-  context_t                source;
+  logic [75:0]             store_fields;
+  logic [31:0]             source_expected;
+  logic [2:0]              source_hint;
+  logic [16:0]             source_offset;
+  logic [23:0]             source_tail;
   logic                    written;
   logic                    continuing;
   logic [16:0]             start_offset;
@@ -405,23 +409,23 @@ module ame_ingress
     select_head_count <= read_head_count;
     select_count_hit  <= match_count_hit;
     if (read_valid && read_first && !read_udp) begin
-      store_context <= context_read;
+      store_fields <= context_read[75:0];
     end
   end
 
   always_comb begin
+    // store word below the parse state, as context_t
     if (select_pred_found) begin
-      source.expected = entry_expected[select_pred];
-      source.hint     = entry_hint[select_pred];
-      source.offset   = entry_offset[select_pred];
-      source.tail     = entry_tail[select_pred];
-      source.state    = '0;
+      source_expected = entry_expected[select_pred];
+      source_hint     = entry_hint[select_pred];
+      source_offset   = entry_offset[select_pred];
+      source_tail     = entry_tail[select_pred];
     end else begin
-      source = store_context;
+      {source_tail, source_offset, source_hint, source_expected} = store_fields;
     end
     written      = select_pred_found || select_written;
-    continuing   = !select_udp && written && source.expected == select_seq && source.hint == select_hint;
-    start_offset = continuing ? source.offset : 17'd0;
+    continuing   = !select_udp && written && source_expected == select_seq && source_hint == select_hint;
+    start_offset = continuing ? source_offset : 17'd0;
   end
 
   assign restart_event = select_valid && select_first && !select_udp && written && !continuing;
@@ -451,13 +455,13 @@ module ame_ingress
     edge_http        <= select_http;
     edge_head        <= select_head;
     edge_head_count  <= select_head_count;
-    edge_carry       <= continuing ? source.tail : 24'd0;
+    edge_carry       <= continuing ? source_tail : 24'd0;
     if (!continuing) begin
       edge_carry_count <= 2'd0;
-    end else if (source.offset >= 17'd3) begin
+    end else if (source_offset >= 17'd3) begin
       edge_carry_count <= 2'd3;
     end else begin
-      edge_carry_count <= source.offset[1:0];
+      edge_carry_count <= source_offset[1:0];
     end
   end
 

@@ -38,8 +38,6 @@ package ame_pkg;
   localparam int         UNITS     = 5;
   localparam int         READERS   = 4;
   localparam logic [2:0] UNIT_DNS0 = 3'd0;
-  localparam logic [2:0] UNIT_DNS1 = 3'd1;
-  localparam logic [2:0] UNIT_DNS2 = 3'd2;
   localparam logic [2:0] UNIT_TLS  = 3'd3;
   localparam logic [2:0] UNIT_HTTP = 3'd4;
   localparam logic [2:0] UNIT_NONE = 3'd7;

@@ -503,6 +503,11 @@ module ame_record_builder
   assign http_event   = issue_record && field_sent == 12'd0 && field_kind >= 3'(FIELD_HTTP_METHOD);
   assign bad_event    = take && event_now.bad;
 
+  // the slot tag is checked by the buffer
+  logic unused_beat;
+
+  assign unused_beat = ^{view.fresh, read_beat.segment, read_beat.index, read_beat.count, read_beat.last};
+
   open_on_open : assert property (@(posedge clk) disable iff (rst)
     !(take && event_now.open && active && !closed));
 

@@ -61,8 +61,8 @@ module ame_tls_walker
   // ==========================================================================
   logic                    head_valid;
   logic [SEGMENT_BITS-1:0] head_segment;
-  logic                    next_valid;
-  logic [SEGMENT_BITS-1:0] next_segment;
+  logic                    unused_next_valid;
+  logic [SEGMENT_BITS-1:0] unused_next_segment;
   logic                    low_valid;
   beat_t                   low_beat;
   logic                    high_valid;
@@ -90,8 +90,8 @@ module ame_tls_walker
     .read_beat    (read_beat),
     .head_valid   (head_valid),
     .head_segment (head_segment),
-    .next_valid   (next_valid),
-    .next_segment (next_segment),
+    .next_valid   (unused_next_valid),
+    .next_segment (unused_next_segment),
     .low_valid    (low_valid),
     .low_beat     (low_beat),
     .high_valid   (high_valid),
@@ -148,6 +148,8 @@ module ame_tls_walker
   assign low_data  = low_beat.data;
   assign high_data = high_beat.data;
 
+  // The helpers take whole positions and windows and use part of them.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic present(input window_t w, input position_t at);
     logic in_low;
     logic in_high;
@@ -171,6 +173,7 @@ module ame_tls_walker
   function automatic logic passable(input window_t w, input position_t at);
     passable = w.low_valid && !w.low_last && at >= position_t'({w.low_index, 5'd0}) + 19'sd32;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ==========================================================================
   // Field read: up to four bytes, split across a segment end
@@ -455,6 +458,11 @@ module ame_tls_walker
     .head_valid (event_valid),
     .head_event (event_head)
   );
+
+  // beat tags are checked in the window
+  logic unused_tags;
+
+  assign unused_tags = ^{view.udp, view.dir, low_beat.segment, high_beat.segment, high_beat.index};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;

@@ -36,3 +36,52 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the engine, derived in the constraints document
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["in_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.192]
+output_ns = [0.0, 0.384]
+
+[[timing.port]]
+name     = ["core_rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.384]
+
+[[timing.port]]
+name      = ["cfg_*", "rec_*", "evt_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.576]
+output_ns = [0.0, 0.576]
+
+[[timing.port]]
+name       = ["scan_*", "test_mode"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["in_*"]
+modes      = ["scan_shift"]
+input_pct  = [0.0, 20.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name      = ["core_rst_n", "scan_*", "test_mode"]
+modes     = ["scan_shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["cfg_*", "rec_*", "evt_*"]
+modes      = ["scan_shift"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -33,7 +33,6 @@ set merger_column_max     80.0
 # Macros
 # ============================================================================
 set sram_master           fakeram_256x128
-set fifo_pattern          *u_fifo*
 set sram_pin_channel      10.0
 set sram_pair_gap         10.0
 set macro_halo            1.08

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : sign-off function checks, engine flow, early sign-off
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+mkdir -p build/ci
+
+step() {
+  local name="$1"
+  shift
+  echo "=== ${name}: $*"
+  if "$@" > "build/ci/${name}.log" 2>&1; then
+    echo "ok   ${name}"
+    passed=$((passed + 1))
+  else
+    echo "FAIL ${name} (build/ci/${name}.log)"
+    tail -30 "build/ci/${name}.log"
+    failed=$((failed + 1))
+  fi
+  grep -E "^(PASS|FAIL|OPEN|SIGNOFF) " "build/ci/${name}.log" || true
+}
+
+# function: lock, design, bench
+step function_top    signoff run signoff/ame_top.toml --only lock,design,bench
+step function_engine signoff run signoff/ame_engine.toml --only lock,design,bench
+
+# engine flow through global placement, with its checks
+step platform        make platform
+step engine_gpl      make PLACE_QUICK=1 build/flow/ame_engine/3_gpl.odb
+step no_256x64       make check-no-256x64
+step floorplan       make PLACE_QUICK=1 check-floorplan-engine-gpl
+
+# early sign-off of both levels
+step synth_top       make synth-top
+step early_engine    signoff run signoff/ame_engine.toml --early build/flow/ame_engine/3_gpl.odb
+step early_top       signoff run signoff/ame_top.toml --early build/flow/ame_top/1_synth.v
+
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
