@@ -1,0 +1,102 @@
+.. ============================================================================
+.. index.rst : table of runs and their records
+.. ============================================================================
+
+==============================
+Labuan-AME metadata extractor: runs
+==============================
+
+1 Table of runs
+===============
+
+The runs that decided something are listed in the following table. Slack is
+at SS (WC libraries) with 5% OCV and the clock uncertainty, with ideal clocks
+before the clock tree. A dash means the stage did not produce the figure.
+
+.. table:: Table 1: runs
+
+   ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
+   Run  Level       Stage reached           Source       WNS ps   TNS ns   Hold  Overflow  DRC  Cell area um2 Note
+   ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
+   1    ame_engine  synthesis               after        .        .        .     .         .    22,399        KW_COUNT 16, 178,153 cells
+                                            6e2a61b
+   2    ame_engine  floorplan, grid, scan   after        .        .        .     .         .    26,612        Outline 162.4 x 335.3 um
+                                            6e2a61b                                                           (instances, after scan swap)
+   3    ame_top     global route            after        .        .        .     0         .    4,977 own     Engine abstracts of the first
+                                            6e2a61b                                                           estimate; timing not judged
+   ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
+
+"After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
+whose RTL was then committed with further fixes in 7bb795d.
+
+2 Records
+=========
+
+2.1 Run 1: first synthesis of the engine
+----------------------------------------
+
+The engine was synthesized through ORFS (Yosys, hierarchical, WC libraries,
+LVT, RVT and SLVT cells) at ``KW_COUNT`` 16. It came to 178,153 cells and
+22,399 um2, against 27,000 cells planned. The count by unit is in
+``001_engine_synth_units.txt``. Its main lines are these:
+
+.. code-block:: text
+
+   u_ingress          ame_ingress          55504   6918   6359.10
+   u_matcher          ame_matcher          38022    226   5346.94
+   u_beat_buffer      ame_beat_buffer      20396   4429   2911.19
+   u_http_scanner     ame_http_scanner     13500   1871   1614.53
+   u_record_builder   ame_record_builder   10171   1429   1257.42
+   total              ame_engine          178153  20154  22399.02
+   SLVT cells 41050 of 178153 (23.0%)
+
+The matcher scales with ``KW_COUNT`` (about 2,400 cells an entry), so the
+lowest accepted count, 8, brings the engine nearest the plan, at about
+159,000 cells by that rate. ``KW_COUNT`` was set to 8 in f7a7558. The engine
+still stands at about six times the plan. Most of the excess lies in the
+write-back buffer of the ingress unit (12 segment entries, each holding the
+128-bit context and 256-bit capture parts, all searched), the 16-beat shared
+beat buffer with four read ports, and the walkers' private beat windows. The
+size is open in ``signoff/pending``. Its fix is a smaller write-back buffer
+that holds the capture part once a flow rather than once a segment, and a
+beat buffer read through the aligner instead of a port a unit. That is an
+architecture change and needs the same review as the plan.
+
+2.2 Run 2: engine floorplan at 53%
+----------------------------------
+
+The floorplan stage derived the outline from the synthesized area, the scan
+flop swap and room for five hold buffers on each of the 504 SRAM inputs:
+
+.. code-block:: text
+
+   standard cells, scan flops counted    23862.1 um2
+   hold buffers,  504 SRAM inputs x 5      183.7 um2
+   12 macros                              4213.4 um2
+   core at 53% utilization              53319.4 um2
+   core   160.272 x 333.180 um, 52.9% utilization
+
+Timing-driven global placement of this netlist had not finished after more
+than an hour on 8 threads, and no placed timing of the engine is recorded.
+CI therefore places without the timing-driven passes.
+
+2.3 Run 3: top global-route trial
+---------------------------------
+
+The top was synthesized with the engines as black boxes and placed around
+engine abstracts of the first-estimate size (87.3 x 184.1 um), with a timing
+model that stood in for the engine's. The outline derived from them was
+473.0 x 236.5 um. Global routing of the top's own nets found no overflow:
+
+.. code-block:: text
+
+   M2   1231294   185277   15.05%   0 / 0 / 0
+   M4   1186659   144983   12.22%   0 / 0 / 0
+   M6    805776    83594   10.37%   0 / 0 / 0
+   M7    839180     8719    1.04%   0 / 0 / 0
+
+The north strip carried the record buses on M2 to M6 without overflow, which
+is the case of review finding R9, but only for engines of the estimated size.
+Its slack was not judged, because the engine's timing model was a stand-in.
+The picture ``ame_top_grt.png`` is of this run. With the real engine of run 2
+the top grows to about twice the width, and the run must be repeated.

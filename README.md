@@ -1,0 +1,95 @@
+# Labuan-AME application metadata extractor
+
+The application metadata extractor (AME) of a packet broker chip takes
+reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
+query names, TLS ClientHellos up to the server name and HTTP request lines,
+Host headers and status codes, and exports 64-byte metadata records on one
+512-bit AXI4-Stream bus. Parse state is kept for 256 flows a lane in SRAM. It
+is built on ASAP7 for a 960 ps core clock (1.042 GHz) and a 4 ns AHB-Lite
+fabric clock, as four hardened engine partitions (`ame_engine`, 12 x
+fakeram7_256x32 each) under a top (`ame_top`, 4 x fakeram_256x128). The
+withdrawn 256x64 macro is used nowhere.
+
+![Placed top with the four engine partitions](runs/ame_top_grt.png)
+
+The picture is the top's global-route trial (run 3 in runs/index.rst),
+placed around engine abstracts of the first-estimate size; the real engine
+is twice as wide (run 2).
+
+## Status
+
+The design is **not signed off**. The RTL of both levels, the testbench and
+reference model, the constraints by mode and the flow through placement exist
+at full size. No level has been routed, and no whole `signoff run` has been
+made. What is closed and what is open is listed below; every miss stands in
+`signoff/pending`.
+
+The following table gives the targets against what was measured, with the run
+and commit of each figure. Runs are recorded in `runs/index.rst`.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Bench, 12 runs on RTL | all pass | 9 of 12 pass | bench, f7a7558 | open: 3 runs stall the lane (signoff/pending) |
+| Ingress extra stall cycles (workload) | 0 | 479 | bench, f7a7558 | open |
+| Export cycles per record | 2.0 | 1.994 | bench, f7a7558 | met |
+| Engine cells | 27,000 planned, 54,000 ceiling | 178,153 at KW_COUNT 16 | run 1, tree after 6e2a61b | open: 6.6 times the plan |
+| KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
+| Top own cells | 17,000 planned | 16,988 (typical cells, engines as black boxes, before the time stamp) | top RTL check, 1f1c612 | near plan |
+| Engine outline at 53% | derived | 162.4 x 335.3 um (KW_COUNT 16 netlist) | run 2, tree after 6e2a61b | derived, to be redone at KW_COUNT 8 |
+| Top outline, 2:1 | derived | 473.0 x 236.5 um on first-estimate engines | run 3, tree after 6e2a61b | to be derived again from the real engine |
+| Top global-route overflow | 0 | 0 on M2 to M7 | run 3, tree after 6e2a61b | met on the trial only |
+| Placed WNS, both levels | -48 ps or better | not measured on a complete engine | | open |
+| SLVT share | 32% of cells | 23.0% of synthesized engine cells | run 1 | met at synthesis |
+| Early sign-off, top | PARTIAL | PARTIAL (lock, sdc, constrained, exceptions pass) | early, 7bb795d tree | met |
+| Setup, hold, routing, DRC, LVS, IR, power | signoff | not run | | open |
+| Context restore latency | 4 cycles | not measured | | open |
+| No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI | met |
+
+## Building and testing
+
+The test command is
+
+    make ci
+
+which runs `scripts/ci.sh`: `signoff run --only lock,design,bench` on both
+levels, the engine's technology set-up, synthesis and stages through global
+placement with their checks, the 256x64 check, the floorplan check, synthesis
+of the top, and `signoff run --early` on both levels. It ends with a line of
+passed and failed steps. CI places the engine without the timing-driven and
+routability passes (`PLACE_QUICK=1`), which take over an hour at the engine's
+present size. A failing bench run that is listed in `signoff/pending` leaves the
+verdict OPEN, which passes.
+
+Other targets:
+
+| Target | Does |
+|---|---|
+| `make platform` | Run-time copy of the ASAP7 platform in build/platform without the 256x64 macro |
+| `make synth-engine`, `make place-engine` | Engine synthesis (ORFS) and own stages through detailed placement |
+| `make synth-top`, `make place-top`, `make groute-top` | Top synthesis, placement and global route around the engine views |
+| `make vectors` | Regenerates the bench's vectors from the reference model |
+| `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
+
+Every stage reruns when the content of its inputs changes, not their dates.
+`build/` may be a link to a cache folder.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off,
+OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
+Yosys with `read_slang`, Verilator and Python 3. Only SIGNOFF PASS counts as
+signed off.
+
+## Layout of the repository
+
+| Folder | Holds |
+|---|---|
+| rtl/ | SystemVerilog of both levels, one module per file |
+| tb/ | Testbench, macro and clock-gate models, generated vectors |
+| model/ | Reference model and vector generator |
+| doc/ | Specification (interface.rst), plan, constraints, verification plan, review table |
+| flow/ | SDC by mode, ORFS settings, own OpenROAD stages of both levels |
+| signoff/ | Locked limits, sign-off configurations, pending list |
+| scripts/ | Platform copy, stamps, checks, CI |
+| runs/ | Table of runs, run records, layout pictures |
+| tests/cases/ | Inputs the project's own checks are shown failing on |
