@@ -17,6 +17,11 @@ gds   = "build/flow/ame_engine/6_final.gds"
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# the top's FIFO macro, for the bench that tests the engine where it stands
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
