@@ -22,8 +22,14 @@ remove_buffers
 # Repair inside timing-driven placement stays virtual, and it runs once.
 # Each pass rebuffers every driver, about an hour at 180,000 cells, and
 # repair_design runs before legalization anyway.
-global_placement -timing_driven -routability_driven -density $placement_density \
-  -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {64}
+# CI places without the timing-driven and routability passes, which take
+# over an hour at this size; its checks below do not depend on them.
+if { [info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK) } {
+  global_placement -density $placement_density
+} else {
+  global_placement -timing_driven -routability_driven -density $placement_density \
+    -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {64}
+}
 
 # ============================================================================
 # Scan stitching by location
