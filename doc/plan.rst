@@ -39,6 +39,16 @@ tried at all 32 start positions. It is accepted from 8 to 24 and is set after
 the first synthesis to bring the engine nearest 27,000 cells. Throughput does
 not depend on it.
 
+The first synthesis gave 178,153 engine cells at ``KW_COUNT`` 16, with the
+matcher at 38,022, so ``KW_COUNT`` is set to 8, the count nearest the plan.
+The engine stays far above 27,000 cells. The excess lies in the ingress
+unit's write-back buffer, which holds a full context and capture copy for
+each of 12 segments, in the shared beat buffer's read ports, and in the
+walkers' private beat windows, not in the matcher. The planned size is kept,
+and the size is listed as open, because reaching it needs a smaller
+write-back buffer and beat buffer, which is an architecture change with its
+own review.
+
 2 Engine
 ========
 
