@@ -141,11 +141,20 @@ scan_in, scan_out        both   Port budget of 384 and 36 um straight up        
 scan_en, test_mode       in     Port budget of 384 and up to 200 um              635         672 (70%)    258
 =======================  =====  ===============================================  ==========  ===========  ========
 
-The top's need is the arrival of the table in section 3.1 times 1.05, plus
-30 ps, plus the capturing register's setup where the top captures. The
+The top's need is the arrival from the table in section 3.1 times 1.05,
+plus 30 ps. Where the engine launches, the launching register's own share
+(93 ps, the 20 um figure) is taken off, and the top's capturing register's
+setup is added. The
 in_tready figure is an estimate for a buffer tree of four levels and has not
 been timed. The reset budget leaves room for the engine's own reset tree,
 and holds the top's register for an engine within about 200 um of its pin.
+
+The budgets hold for the planned outline of about 470 x 236 um, in which no
+run along the north strip is longer than about 400 um. With LVT repeaters
+the same chain reaches 469 ps over 500 um and 559 ps over 600 um, so
+rec_tready and the cfg bus, which are launched at the far end of the strip,
+fit in 576 ps up to about 500 um. A larger engine that stretches the strip
+further needs a register stage in the strip or new budgets.
 
 Two rules follow for the engine. An input must not reach an output through
 logic alone, because the two budgets then sum to more than the period (for
@@ -195,3 +204,17 @@ The crossing bounds start at every startpoint of the launching clock, input
 ports included, so a core_clk input that reaches a fabric_clk register (for
 example scan_en in the flow) has its input delay counted against the
 960 ps.
+
+5 Checking the constraints
+==========================
+
+Each level's SDCs are read on its synthesized netlist, the top with the
+engine's timing model, and must give no warning for a name that matches
+nothing, a clean check_setup and no unconstrained endpoint in any mode. The
+sign-off command's early run then holds them to the specification's limits
+in both modes.
+
+In scan_shift, plain OpenSTA reports the registers behind the engines'
+clock gates as unconstrained, because an ICG cell whose SE input is held at
+1 passes no rising edge there. The sign-off command times those registers,
+so this report is not a gap in the constraints.

@@ -127,7 +127,10 @@ foreach entry $srams {
 }
 verdict $halos_ok "every SRAM keeps a $macro_halo um keep-out"
 
-verdict [expr { [check_macros 1] == 0 }] "macros legal and keep-outs clear"
+# Global placement leaves cells over the keep-outs until legalization, so
+# cells are held to them only in a detailed-placed database.
+set legalized [expr { ![string match *3_gpl.odb $::env(ODB)] }]
+verdict [expr { [check_macros $legalized] == 0 }] "macros legal and keep-outs clear"
 verdict [expr { [check_tap_reach $tap_reach_limit] == 0 }] "taps within $tap_reach_limit um"
 
 # ============================================================================
