@@ -24,6 +24,22 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|SIGNOFF) " "build/ci/${name}.log" || true
 }
 
+# own check seen to fail on its bad input
+expect_failure() {
+  local name="$1"
+  shift
+  echo "=== ${name}: $* (must fail)"
+  if "$@" > "build/ci/${name}.log" 2>&1; then
+    echo "FAIL ${name}: passed on a bad input"
+    failed=$((failed + 1))
+  else
+    echo "ok   ${name}"
+    passed=$((passed + 1))
+  fi
+}
+
+expect_failure no_256x64_bad_input scripts/check_no_256x64.sh tests/cases/netlist_with_256x64.v
+
 # function: lock, design, bench
 step function_top    signoff run signoff/ame_top.toml --only lock,design,bench
 step function_engine signoff run signoff/ame_engine.toml --only lock,design,bench
