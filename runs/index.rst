@@ -24,6 +24,8 @@ before the clock tree. A dash means the stage did not produce the figure.
                                             6e2a61b                                                           (instances, after scan swap)
    3    ame_top     global route            after        .        .        .     0         .    4,977 own     Engine abstracts of the first
                                             6e2a61b                                                           estimate; timing not judged
+   4    ame_engine  global placement,       b8e3b4f      .        .        .     .         .    19,809        KW_COUNT 8, 161,789 cells;
+                    quick (CI)                                                                                placed without repair
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -100,3 +102,25 @@ is the case of review finding R9, but only for engines of the estimated size.
 Its slack was not judged, because the engine's timing model was a stand-in.
 The picture ``ame_top_grt.png`` is of this run. With the real engine of run 2
 the top grows to about twice the width, and the run must be repeated.
+
+2.4 Run 4: engine at KW_COUNT 8 in the CI flow
+----------------------------------------------
+
+The CI trial on a clean clone of b8e3b4f synthesized the engine at
+``KW_COUNT`` 8 in 11 minutes and placed it without the timing-driven passes:
+
+.. code-block:: text
+
+   u_ingress          ame_ingress          54746   6918   6315.74
+   u_matcher          ame_matcher          19937    202   2833.70
+   u_beat_buffer      ame_beat_buffer      23527   4429   2993.07
+   total              ame_engine          161789  19586   19809.16
+   SLVT cells 35277 of 161789 (21.8%)
+   core   152.496 x 317.520 um, 52.9% utilization
+
+The matcher halved as expected, and the engine's outline shrank to
+154.7 x 319.7 um. This placement runs no repair, so its slack (WNS of
+-120 ns on the unbuffered scan_en net) is no figure of the design. The
+floorplan check held every target on it: 12 macros in facing pairs with
+keep-outs, 53% utilization, lane pins in port order on the south edge, no
+signal pin above M6, and 8 chains holding all 19,518 scan flops.

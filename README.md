@@ -29,18 +29,19 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, 12 runs on RTL | all pass | 9 of 12 pass | bench, f7a7558 | open: 3 runs stall the lane (signoff/pending) |
-| Ingress extra stall cycles (workload) | 0 | 479 | bench, f7a7558 | open |
-| Export cycles per record | 2.0 | 1.994 | bench, f7a7558 | met |
-| Engine cells | 27,000 planned, 54,000 ceiling | 178,153 at KW_COUNT 16 | run 1, tree after 6e2a61b | open: 6.6 times the plan |
+| Bench, 12 runs on RTL | all pass | 9 of 12 pass | CI trial, b8e3b4f | open: 3 runs stall the lane (signoff/pending) |
+| Ingress extra stall cycles (workload) | 0 | 479 | CI trial, b8e3b4f | open |
+| Export cycles per record | 2.0 | 1.994 | CI trial, b8e3b4f | met |
 | KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
+| Engine cells | 27,000 planned, 54,000 ceiling | 178,153 at KW_COUNT 16; 161,789 at 8 | runs 1 and 4, b8e3b4f for run 4 | open: six times the plan |
 | Top own cells | 17,000 planned | 16,988 (typical cells, engines as black boxes, before the time stamp) | top RTL check, 1f1c612 | near plan |
-| Engine outline at 53% | derived | 162.4 x 335.3 um (KW_COUNT 16 netlist) | run 2, tree after 6e2a61b | derived, to be redone at KW_COUNT 8 |
+| Engine outline at 53% | derived | 154.7 x 319.7 um die, 52.9% | run 4, b8e3b4f | derived; follows the size |
 | Top outline, 2:1 | derived | 473.0 x 236.5 um on first-estimate engines | run 3, tree after 6e2a61b | to be derived again from the real engine |
 | Top global-route overflow | 0 | 0 on M2 to M7 | run 3, tree after 6e2a61b | met on the trial only |
-| Placed WNS, both levels | -48 ps or better | not measured on a complete engine | | open |
-| SLVT share | 32% of cells | 23.0% of synthesized engine cells | run 1 | met at synthesis |
-| Early sign-off, top | PARTIAL | PARTIAL (lock, sdc, constrained, exceptions pass) | early, 7bb795d tree | met |
+| Placed WNS, both levels | -48 ps or better | not measured with repair on a complete engine | | open |
+| SLVT share | 32% of cells | 21.8% of synthesized engine cells | run 4, b8e3b4f | met at synthesis |
+| Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI trial, b8e3b4f | met |
+| Floorplan targets (own check) | all | all held on the placed engine | CI trial, 93946e8 check on b8e3b4f database | met |
 | Setup, hold, routing, DRC, LVS, IR, power | signoff | not run | | open |
 | Context restore latency | 4 cycles | not measured | | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI | met |
