@@ -124,3 +124,22 @@ The matcher halved as expected, and the engine's outline shrank to
 floorplan check held every target on it: 12 macros in facing pairs with
 keep-outs, 53% utilization, lane pins in port order on the south edge, no
 signal pin above M6, and 8 chains holding all 19,518 scan flops.
+
+2.5 Run 5: write-back buffer of 8 entries (not kept)
+----------------------------------------------------
+
+The write-back buffer was cut from 12 to 8 segment entries to reduce the
+ingress unit, which brought the engine from about 162,000 to 142,051 cells in
+a synthesis of the engine alone. The bench on RTL then gave:
+
+.. code-block:: text
+
+   fail run/test=table: BENCH FAIL, after: ERROR export: segment 1827 record 2
+        expected lane 1 flow 70 dir 0 seq 9bb10c68 type 5 chain 0 bytes 2 last 1
+   fail run/test=workload: ERROR 545 extra stall cycles within the rate limits
+
+The ``table`` run, which passes with 12 entries, lost an HTTP Host record, and
+the workload's stalls rose from 479 to 545 cycles. The change was not kept.
+Why a smaller buffer loses a record, rather than only stalling, is not yet
+known: it points at a hazard in the buffer-full path that 12 entries hide,
+and it is listed as open.
