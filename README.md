@@ -59,7 +59,9 @@ of the top, and `signoff run --early` on both levels. It ends with a line of
 passed and failed steps. CI places the engine without the timing-driven and
 routability passes (`PLACE_QUICK=1`), which take over an hour at the engine's
 present size. A failing bench run that is listed in `signoff/pending` leaves the
-verdict OPEN, which passes.
+verdict OPEN, which passes. On a clean clone of 1d2980f the whole run gave
+`10 passed, 0 failed` in about 30 minutes, most of it the engine's
+synthesis (11 minutes) and the early sign-off runs.
 
 Other targets:
 
