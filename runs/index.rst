@@ -143,3 +143,27 @@ the workload's stalls rose from 479 to 545 cycles. The change was not kept.
 Why a smaller buffer loses a record, rather than only stalling, is not yet
 known: it points at a hazard in the buffer-full path that 12 entries hide,
 and it is listed as open.
+
+2.6 Run 6: engine through detailed placement
+--------------------------------------------
+
+With the RTL and scripts of 2828ae8, ``make place-engine`` took the engine
+from synthesis through timing-driven global placement (synthesis buffers
+removed first, one virtual timing pass, about 9 minutes), repair_design and
+detailed placement, in about 37 minutes on 8 threads. Placed utilization is
+56%, and the floorplan check passed all 16 items. Slack at SS with 5% OCV
+and the uncertainty, ideal clocks:
+
+.. code-block:: text
+
+   3_place timing at SS with OCV: WNS -3466.0 ps, TNS -42953455.9 ps
+   register to register WNS  -3466.0 ps
+   input to register    WNS  -2736.2 ps
+   register to output   WNS    -10.6 ps
+
+The worst path runs inside ``u_record_builder`` from ``build_segment`` to
+``high_index``, about 60 stages and 4.7 ns of arrival, so the builder's
+segment selection needs pipelining in the RTL. repair_design also strings
+BUFx16f chains on high-fanout nets. A fanout limit of 24, tried once and not
+kept, improved input-to-register slack to -614 ps but worsened
+register-to-register slack to -3,808 ps.

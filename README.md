@@ -38,7 +38,8 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Engine outline at 53% | derived | 154.7 x 319.7 um die, 52.9% | run 4, b8e3b4f | derived; follows the size |
 | Top outline, 2:1 | derived | 473.0 x 236.5 um on first-estimate engines | run 3, tree after 6e2a61b | to be derived again from the real engine |
 | Top global-route overflow | 0 | 0 on M2 to M7 | run 3, tree after 6e2a61b | met on the trial only |
-| Placed WNS, both levels | -48 ps or better | not measured with repair on a complete engine | | open |
+| Placed WNS, engine | -48 ps or better | -3,466 ps (TNS -42,953 ns), worst path inside u_record_builder | run 6, 2828ae8 scripts and RTL | open: needs RTL pipelining |
+| Placed WNS, top | -48 ps or better | not measured around the real engine | | open |
 | SLVT share | 32% of cells | 21.8% of synthesized engine cells | run 4, b8e3b4f | met at synthesis |
 | Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI trial, b8e3b4f | met |
 | Floorplan targets (own check) | all | all held on the placed engine | CI trial, 93946e8 check on b8e3b4f database | met |
