@@ -66,6 +66,12 @@ $(ENGINE_NETLIST): $(ENGINE_DIR)/stamps/1_synth.sha256 | $(PLATFORM_DIR)/config.
 	  $(OPENROAD) scripts/count_cells.tcl 2>&1 | tee $(ENGINE_DIR)/reports/1_synth_units.rpt
 	mv $@.partial $@
 
+# Setup paths of the netlist without wires, to find deep logic early
+.PHONY: synth-timing-engine
+synth-timing-engine: $(ENGINE_NETLIST)
+	FLOW_ROOT=$(CURDIR) NETLIST=$(abspath $(ENGINE_NETLIST)) TOP=ame_engine SDC=flow/sdc/ame_engine_func.sdc \
+	  $(OPENROAD) scripts/synth_timing.tcl 2>&1 | tee $(ENGINE_DIR)/reports/1_synth_timing.rpt
+
 # ----------------------------------------------------------------------------
 # Floorplan through detailed placement
 # ----------------------------------------------------------------------------
