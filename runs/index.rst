@@ -167,3 +167,31 @@ segment selection needs pipelining in the RTL. repair_design also strings
 BUFx16f chains on high-fanout nets. A fanout limit of 24, tried once and not
 kept, improved input-to-register slack to -614 ps but worsened
 register-to-register slack to -3,808 ps.
+
+2.7 Run 7: setup paths of the synthesized engine by unit
+--------------------------------------------------------
+
+Run 6 showed the record builder's worst path, but not how widely the RTL
+misses the clock. ``make synth-timing-engine`` times the synthesized
+netlist at SS with 5% OCV and the uncertainty, without wires, and counts the
+failing endpoints by unit. On the RTL of 768a0a8 (161,789 cells):
+
+.. code-block:: text
+
+   unit                           worst_ps    failing
+   g_dns[0].u_dns_walker           -1040.8        961
+   u_beat_buffer                    -994.6         41
+   u_capture_store                 -1111.7        264
+   u_http_scanner                   -785.5        380
+   u_ingress                        -888.8       4005
+   u_matcher                         -85.9         19
+   u_record_builder                -1242.0       1215
+   u_tls_walker                     -917.1        969
+   tns max -6019471.00
+
+Every unit but the matcher misses by 0.8 to 1.2 ns before any wire, so the
+miss is in the structure of the whole engine and not in one path. The sign-off
+size check on the same netlist counts 144,830 cells without buffers and ties,
+against at most 81,000. Both are taken up together: each unit is pipelined
+and reduced to a budget of cells, with every endpoint at +150 ps or better at
+this stage.
