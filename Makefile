@@ -119,6 +119,31 @@ check-floorplan-engine-gpl: $(ENGINE_DIR)/3_gpl.odb
 	  $(OPENROAD) flow/ame_engine/check_floorplan.tcl 2>&1 | tee $(ENGINE_DIR)/logs/check_floorplan_gpl.log
 
 # ============================================================================
+# Own simulations
+# ============================================================================
+.PHONY: four-state scan-shift
+
+# Reset simulation of the RTL from unknown flops, in Icarus
+FOUR_STATE_ARGS ?=
+
+four-state:
+	scripts/four_state.sh $(FOUR_STATE_ARGS)
+
+# Shift through the engine's chains. The netlist is written from the placed
+# database unless SCAN_NETLIST names one.
+SCAN_ODB     ?= $(ENGINE_DIR)/3_place.odb
+SCAN_NETLIST ?= build/scan_shift/ame_engine_placed.v
+SCAN_ARGS    ?=
+
+scan-shift:
+ifeq ($(origin SCAN_NETLIST),file)
+	@mkdir -p $(dir $(SCAN_NETLIST))
+	ODB=$(abspath $(SCAN_ODB)) NETLIST=$(abspath $(SCAN_NETLIST)) \
+	  $(OPENROAD) scripts/write_netlist.tcl
+endif
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_ARGS)
+
+# ============================================================================
 # Top level
 # ============================================================================
 -include flow/ame_top/top.mk

@@ -242,8 +242,96 @@ the tests avoid the cases where another reading would give other results.
 * Unmapped addresses answer OKAY also during a core reset. The read value of
   COUNT_CLEAR is not checked.
 
-6 Not covered
+6 Own simulations
+=================
+
+Sign-off runs no four-state simulation and does not trace scan chains, so the
+project runs two short simulations of its own in Icarus Verilog
+(``iverilog -g2012``). Each ends with a PASS or FAIL line and exits non-zero
+on FAIL or when no verdict is printed. Each has been seen to fail on a bad
+input, given below.
+
+6.1 Four-state reset
+--------------------
+
+``make four-state`` runs ``scripts/four_state.sh``. It builds the RTL of
+``ame_top`` from the file list in design.json, with the macro and clock gate
+models of tb/models, and runs ``ame_four_state_tb`` (tb/ame_four_state_tb.sv).
+Every register and SRAM word starts unknown. Both clocks run from time zero.
+Both resets are held low for the 32 ns minimum of the interface
+specification (section 7) and released together 0.1 ns after a falling core edge, at
+32.74 ns, so that 34 core and 8 fabric rising edges fall inside them.
+
+After the release the inputs stay idle for 300 core cycles. The keyword table
+is then written over AHB (GET, Host in any case, HTTP and the standard
+delimiters), and each lane gets ten segments: a flush, DNS over UDP and over
+TCP, an HTTP request cut inside the Host keyword, a response, a ClientHello, a
+stream that is not TLS and plain payload. The export is held for 60 cycles
+during the traffic.
+
+The outputs in the following table are sampled at every falling edge of
+their clock from the release on and must never be unknown. The first cycle
+of each unknown output is printed, and the FAIL line names the first one.
+
+===================================  ===========================================  ======
+Level                                Outputs                                      Clock
+===================================  ===========================================  ======
+``ame_top``                          ``laneN_tready``, ``exp_tvalid``             core
+``ame_top``                          ``ahb_hreadyout``, ``ahb_hresp``             fabric
+``ame_engine``, all four instances   ``in_tready``, ``rec_tvalid``,               core
+                                     ``rec_tlast``, ``evt_pulse``
+===================================  ===========================================  ======
+
+The run must also export the 28 records (seven a lane) that the reference
+model gives for this traffic and end every register transfer with OKAY, so
+that a stalled run cannot pass. It takes about 3 s. Icarus has no concurrent
+assertions, so the RTL's assertions are left out of this run. The reset
+lengths can be changed with ``FOUR_STATE_ARGS="+core_reset_ns=N
++fabric_reset_ns=N"``. A length of 0 never asserts that reset: with
+``+core_reset_ns=0`` the run fails on ``lane0_tready`` in the first core
+cycle.
+
+6.2 Scan shift
+--------------
+
+``make scan-shift`` writes the Verilog netlist of the placed engine
+(``SCAN_ODB``, by default build/flow/ame_engine/3_place.odb) with OpenROAD's
+``write_verilog``, or takes the netlist named by ``SCAN_NETLIST``, and runs
+``scripts/scan_shift.sh`` on it. ``scripts/trace_scan_chains.py`` first traces
+each chain from ``scan_in[i]`` through the SI and QN pins of the SDFH flops,
+and through any buffer or inverter on the way, to ``scan_out[i]``. It fails
+on a broken or forked chain and on a scan flop that is on no chain. Its
+lengths and inversion counts are the expected values of
+``ame_scan_shift_tb`` (tb/ame_scan_shift_tb.sv).
+
+The testbench holds ``scan_en`` and ``test_mode`` high, the reset inactive
+and the function inputs low, and clocks ``core_clk`` at 100 MHz. Every chain
+is filled with zeros, then given its own 64-bit pseudo-random pattern, then
+flushed with zeros, for twice the longest chain plus 64 shifts. Because every
+flop starts unknown, the shift after which ``scan_out[i]`` first becomes
+known measures the chain's length, which must equal the traced length. From
+then on each output bit must equal the bit shifted in one chain length
+earlier, inverted when the chain has an odd number of inversions. Every SDFH
+inverts, since it has only QN.
+
+The cells are the kit's Verilog models in
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``, read where they lie. The kit
+gives Verilog for its RVT cells only, so the build copy of the netlist maps
+LVT and SLVT cells onto their RVT names, which have the same function. The
+SRAMs and the clock gate use the models of tb/models, and the kit's ICG
+modules are filtered out as its file is read. Like the kit's cell, the
+project's ICG model latches ``ENA | SE`` while the clock is low, so every
+clock gate is open in shift.
+
+At 19,518 scan flops in 8 chains the run takes about 4 minutes, most of it
+in simulation. Two bad inputs make it fail: the netlist
+tests/cases/scan_flop_without_enable.v, whose chain 5 holds a flop with SE
+tied low, and a wrong expected value on the command line, for example
+``SCAN_ARGS="+length3=2441"``, which comes ahead of the traced values.
+Capture mode and fault coverage are not simulated.
+
+7 Not covered
 =============
 
-Scan shift, the restore latency inside the engine and the four-state start of
-the design are outside this testbench.
+The restore latency inside the engine is outside this testbench and the
+simulations of section 6.

@@ -43,6 +43,8 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | SLVT share | 32% of cells | 21.8% of synthesized engine cells | run 4, b8e3b4f | met at synthesis |
 | Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI trial, b8e3b4f | met |
 | Floorplan targets (own check) | all | all held on the placed engine | CI trial, 93946e8 check on b8e3b4f database | met |
+| Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, RTL of 768a0a8 | met |
+| Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass, 2,439 to 2,440 flops a chain | `make scan-shift`, placed engine of the RTL of 768a0a8 | met |
 | Setup, hold, routing, DRC, LVS, IR, power | signoff | not run | | open |
 | Context restore latency | 4 cycles | not measured | | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI | met |
@@ -73,6 +75,8 @@ Other targets:
 | `make synth-top`, `make place-top`, `make groute-top` | Top synthesis, placement and global route around the engine views |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
+| `make four-state` | Four-state reset simulation of the RTL in Icarus (verification plan, section 6.1) |
+| `make scan-shift` | Shift through the placed engine's scan chains in Icarus (verification plan, section 6.2) |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder.
