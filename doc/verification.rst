@@ -291,6 +291,10 @@ lengths can be changed with ``FOUR_STATE_ARGS="+core_reset_ns=N
 ``+core_reset_ns=0`` the run fails on ``lane0_tready`` in the first core
 cycle.
 
+Note that RTL simulation is optimistic where an unknown condition selects an
+``if`` branch, so an unknown can be hidden there. A gate-level start from
+unknown values is not run.
+
 6.2 Scan shift
 --------------
 
