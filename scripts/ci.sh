@@ -39,6 +39,11 @@ expect_failure() {
 }
 
 expect_failure no_256x64_bad_input scripts/check_no_256x64.sh tests/cases/netlist_with_256x64.v
+expect_failure four_state_bad_input make four-state FOUR_STATE_ARGS=+core_reset_ns=0
+expect_failure scan_shift_bad_input make scan-shift SCAN_NETLIST=tests/cases/scan_flop_without_enable.v
+
+# four-state simulation after both resets
+step four_state      make four-state
 
 # function: lock, design, bench
 step function_top    signoff run signoff/ame_top.toml --only lock,design,bench
@@ -49,6 +54,7 @@ step platform        make platform
 step engine_gpl      make PLACE_QUICK=1 build/flow/ame_engine/3_gpl.odb
 step no_256x64       make check-no-256x64
 step floorplan       make PLACE_QUICK=1 check-floorplan-engine-gpl
+step scan_shift      make PLACE_QUICK=1 SCAN_ODB=build/flow/ame_engine/3_gpl.odb scan-shift
 
 # early sign-off of both levels
 step synth_top       make synth-top
