@@ -111,9 +111,7 @@ module ame_engine
   logic                                 store_write;
   logic [7:0]                           store_address;
   logic [CONTEXT_BITS-1:0]              context_write;
-  logic [CAPTURE_BITS-1:0]              capture_write;
   logic [CONTEXT_BITS-1:0]              context_read;
-  logic [CAPTURE_BITS-1:0]              capture_read;
   logic [UNITS-1:0][SEGMENT_BITS-1:0]   view_segment;
   unit_view_t [UNITS-1:0]               view;
   logic [READERS-1:0][SEGMENT_BITS-1:0] slot_segment;
@@ -123,11 +121,15 @@ module ame_engine
   logic [UNITS-1:0][STATE_BITS-1:0]     state_value;
   logic [SEGMENT_BITS-1:0]              build_segment;
   build_view_t                          build_view;
-  logic [CAPTURE_BITS-1:0]              build_capture;
-  logic                                 retire_allowed;
+  logic                                 build_next_valid;
+  logic                                 build_next_udp;
+  logic [7:0]                           build_next_flow;
   logic                                 retire_valid;
-  logic                                 retire_capture_valid;
-  logic [CAPTURE_BITS-1:0]              retire_capture;
+  logic                                 capture_select;
+  logic                                 capture_write;
+  logic [7:0]                           capture_address;
+  logic [CAPTURE_BITS-1:0]              capture_data;
+  logic [CAPTURE_BITS-1:0]              capture_read;
 
   ame_ingress u_ingress (
     .clk                  (core_clk),
@@ -171,9 +173,7 @@ module ame_engine
     .store_write          (store_write),
     .store_address        (store_address),
     .context_write        (context_write),
-    .capture_write        (capture_write),
     .context_read         (context_read),
-    .capture_read         (capture_read),
     .view_segment         (view_segment),
     .view                 (view),
     .slot_segment         (slot_segment),
@@ -183,11 +183,10 @@ module ame_engine
     .state_value          (state_value),
     .build_segment        (build_segment),
     .build_view           (build_view),
-    .build_capture        (build_capture),
-    .retire_allowed       (retire_allowed),
-    .retire_valid         (retire_valid),
-    .retire_capture_valid (retire_capture_valid),
-    .retire_capture       (retire_capture)
+    .build_next_valid     (build_next_valid),
+    .build_next_udp       (build_next_udp),
+    .build_next_flow      (build_next_flow),
+    .retire_valid         (retire_valid)
   );
 
   // ==========================================================================
@@ -204,10 +203,10 @@ module ame_engine
 
   ame_capture_store u_capture_store (
     .clk          (core_clk),
-    .select       (store_select),
-    .write_enable (store_write),
-    .address      (store_address),
-    .write_data   (capture_write),
+    .select       (capture_select),
+    .write_enable (capture_write),
+    .address      (capture_address),
+    .write_data   (capture_data),
     .read_data    (capture_read)
   );
 
@@ -413,11 +412,15 @@ module ame_engine
     .scan_en              (scan_en),
     .build_segment        (build_segment),
     .view                 (build_view),
-    .carried              (build_capture),
-    .retire_allowed       (retire_allowed),
+    .next_valid           (build_next_valid),
+    .next_udp             (build_next_udp),
+    .next_flow            (build_next_flow),
     .retire_valid         (retire_valid),
-    .retire_capture_valid (retire_capture_valid),
-    .retire_capture       (retire_capture),
+    .capture_select       (capture_select),
+    .capture_write        (capture_write),
+    .capture_address      (capture_address),
+    .capture_data         (capture_data),
+    .capture_read         (capture_read),
     .event_valid          (event_valid),
     .event_head           (event_head),
     .event_pop            (event_pop),

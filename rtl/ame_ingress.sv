@@ -54,14 +54,12 @@ module ame_ingress
   output logic                                 count_event,
   output logic                                 restart_event,
 
-  // flow stores
+  // context store
   output logic                                 store_select,
   output logic                                 store_write,
   output logic [7:0]                           store_address,
   output logic [CONTEXT_BITS-1:0]              context_write,
-  output logic [CAPTURE_BITS-1:0]              capture_write,
   input  logic [CONTEXT_BITS-1:0]              context_read,
-  input  logic [CAPTURE_BITS-1:0]              capture_read,
 
   // parse unit views
   input  logic [UNITS-1:0][SEGMENT_BITS-1:0]   view_segment,
@@ -77,44 +75,40 @@ module ame_ingress
   // record builder
   input  logic [SEGMENT_BITS-1:0]              build_segment,
   output build_view_t                          build_view,
-  output logic [CAPTURE_BITS-1:0]              build_capture,
-  output logic                                 retire_allowed,
-  input  logic                                 retire_valid,
-  input  logic                                 retire_capture_valid,
-  input  logic [CAPTURE_BITS-1:0]              retire_capture
+  output logic                                 build_next_valid,
+  output logic                                 build_next_udp,
+  output logic [7:0]                           build_next_flow,
+  input  logic                                 retire_valid
 );
 
   localparam int LAST_SLOT = SEGMENT_SLOTS - 1;
 
+  typedef logic [SEGMENT_SLOTS-1:0] entry_set_t;
+
   // ==========================================================================
   // Write-back buffer, one entry per segment in arrival order
   // ==========================================================================
-  logic [SEGMENT_SLOTS-1:0]   entry_valid;
-  logic [7:0]                 entry_flow        [SEGMENT_SLOTS];
-  logic                       entry_dir         [SEGMENT_SLOTS];
-  logic [31:0]                entry_seq         [SEGMENT_SLOTS];
-  logic [2:0]                 entry_hint        [SEGMENT_SLOTS];
-  logic [2:0]                 entry_unit        [SEGMENT_SLOTS];
-  logic [BEAT_BITS-1:0]       entry_slot        [SEGMENT_SLOTS];
-  logic [SEGMENT_SLOTS-1:0]   entry_udp;
-  logic [SEGMENT_SLOTS-1:0]   entry_received;
-  logic [11:0]                entry_length      [SEGMENT_SLOTS];
-  logic [31:0]                entry_expected    [SEGMENT_SLOTS];
-  logic [SEGMENT_SLOTS-1:0]   entry_ready;
-  logic [SEGMENT_SLOTS-1:0]   entry_fresh;
-  logic [16:0]                entry_start       [SEGMENT_SLOTS];
-  logic [SEGMENT_SLOTS-1:0]   entry_pred_valid;
-  logic [SEGMENT_BITS-1:0]    entry_pred        [SEGMENT_SLOTS];
-  logic [SEGMENT_SLOTS-1:0]   entry_held;
-  logic [SEGMENT_SLOTS-1:0]   entry_finished;
-  logic [16:0]                entry_offset      [SEGMENT_SLOTS];
-  logic [23:0]                entry_tail        [SEGMENT_SLOTS];
-  logic [STATE_BITS-1:0]      entry_state       [SEGMENT_SLOTS];
-  logic [CAPTURE_BITS-1:0]    entry_capture     [SEGMENT_SLOTS];
-  logic [SEGMENT_SLOTS-1:0]   entry_built;
-  logic [SEGMENT_SLOTS-1:0]   entry_written;
-  logic [1:0]                 entry_age         [SEGMENT_SLOTS];
-  logic [SEGMENT_SLOTS-1:0]   entry_older       [SEGMENT_SLOTS];
+  entry_set_t                 entry_valid;
+  entry_set_t                 entry_latest;
+  entry_set_t                 entry_held;
+  entry_set_t                 entry_built;
+  entry_set_t                 entry_written;
+  entry_set_t                 entry_received;
+  entry_set_t                 entry_ready;
+  logic [7:0]                 entry_flow   [SEGMENT_SLOTS];
+  logic                       entry_dir    [SEGMENT_SLOTS];
+  logic [31:0]                entry_seq    [SEGMENT_SLOTS];
+  logic [2:0]                 entry_hint   [SEGMENT_SLOTS];
+  logic [2:0]                 entry_unit   [SEGMENT_SLOTS];
+  logic                       entry_udp    [SEGMENT_SLOTS];
+  logic [BEAT_BITS-1:0]       entry_slot   [SEGMENT_SLOTS];
+  entry_set_t                 entry_linked;
+  logic [SEGMENT_BITS-1:0]    entry_origin [SEGMENT_SLOTS];
+  logic [11:0]                entry_length [SEGMENT_SLOTS];
+  logic [23:0]                entry_tail   [SEGMENT_SLOTS];
+  logic                       entry_fresh  [SEGMENT_SLOTS];
+  logic [16:0]                entry_start  [SEGMENT_SLOTS];
+  logic [STATE_BITS-1:0]      entry_state  [SEGMENT_SLOTS];
 
   logic [SEGMENT_BITS-1:0]    head;
   logic [SEGMENT_BITS-1:0]    tail;
@@ -224,11 +218,10 @@ module ame_ingress
   end
 
   // ==========================================================================
-  // Lookup stage: beat out, entry allocated, store read
+  // Lookup stage: beat out, entry allocated, store read, buffer search
   // ==========================================================================
   logic [SEGMENT_BITS-1:0] current_segment;
   logic [5:0]              current_index;
-  logic [31:0]             current_seq;
   logic                    current_http;
   logic [15:0]             current_tail;
   logic [5:0]              port_count;
@@ -236,10 +229,13 @@ module ame_ingress
   logic [1:0]              rotation;
   logic                    port_udp;
   logic                    port_read;
+  logic                    allocate;
   logic [11:0]             port_length;
-  logic [31:0]             port_expected;
   logic [23:0]             port_tail;
   logic [7:0]              lane_byte [32];
+  entry_set_t              match;
+  logic                    match_found;
+  logic [SEGMENT_BITS-1:0] match_index;
 
   always_comb begin
     port_count = '0;
@@ -250,7 +246,8 @@ module ame_ingress
   end
 
   assign port_udp  = port_hint == HINT_DNS_UDP;
-  assign port_read = port_valid && port_first && !port_udp;
+  assign allocate  = port_valid && port_first;
+  assign port_read = allocate && !port_udp;
 
   // A UDP query takes the next DNS walker in turn, a TCP flow always the same.
   always_comb begin
@@ -273,13 +270,12 @@ module ame_ingress
   assign beat_segment = port_first ? tail : current_segment;
   assign beat_index   = port_first ? 6'd0 : current_index;
 
-  assign hand_valid   = port_valid && port_first && port_unit != UNIT_NONE;
+  assign hand_valid   = allocate && port_unit != UNIT_NONE;
   assign hand_unit    = port_unit;
   assign hand_segment = tail;
 
-  // segment length, expected sequence and last three bytes at the last beat
-  assign port_length   = {beat_index, 5'd0} + 12'(port_count);
-  assign port_expected = (port_first ? port_seq : current_seq) + 32'(port_length);
+  // segment length and last three bytes at the last beat
+  assign port_length = {beat_index, 5'd0} + 12'(port_count);
 
   always_comb begin
     if (port_count >= 6'd3) begin
@@ -300,7 +296,6 @@ module ame_ingress
         current_index <= beat_index + 6'd1;
         if (port_first) begin
           current_segment <= tail;
-          current_seq     <= port_seq;
           current_http    <= port_hint == HINT_HTTP;
         end
       end
@@ -312,23 +307,42 @@ module ame_ingress
 
   assign segment_event = port_valid && port_last;
 
+  // Only the newest entry of a flow is marked latest, so the search finds at
+  // most one entry, and that entry is the one whose parts are newest.
+  always_comb begin
+    for (int i = 0; i < SEGMENT_SLOTS; i++) begin
+      match[i] = entry_valid[i] && entry_latest[i] && entry_flow[i] == port_flow;
+    end
+    match_found = port_read && |match;
+    match_index = tail;
+    for (int i = 0; i < SEGMENT_SLOTS; i++) begin
+      if (match[i]) begin
+        match_index = SEGMENT_BITS'(i);
+      end
+    end
+  end
+
   // ==========================================================================
-  // Read stage: pred search, store data
+  // Read stage: store data, fields of the older entry of the flow
   // ==========================================================================
   logic                    read_valid;
   logic                    read_first;
+  logic                    read_single;
   logic                    read_udp;
+  logic                    read_http;
   logic [SEGMENT_BITS-1:0] read_segment;
-  logic [7:0]              read_flow;
   logic [31:0]             read_seq;
   logic [2:0]              read_hint;
   logic                    read_written;
   logic [23:0]             read_head;
   logic [5:0]              read_head_count;
-  logic                    read_http;
-  logic [SEGMENT_SLOTS-1:0] candidate;
-  logic                    pred_found;
-  logic [SEGMENT_BITS-1:0] pred_index;
+  logic                    read_linked;
+  logic [SEGMENT_BITS-1:0] read_origin;
+  logic [31:0]             pred_seq;
+  logic [11:0]             pred_length;
+  logic [16:0]             pred_start;
+  logic [2:0]              pred_hint;
+  logic [23:0]             pred_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -337,39 +351,33 @@ module ame_ingress
       read_valid <= port_valid;
     end
     read_first      <= port_first;
+    read_single     <= port_first && port_last;
     read_udp        <= port_udp;
+    read_http       <= port_hint == HINT_HTTP;
     read_segment    <= tail;
-    read_flow       <= port_flow;
     read_seq        <= port_seq;
     read_hint       <= port_hint;
     read_written    <= flow_valid[port_flow];
     read_head       <= port_data[23:0];
     read_head_count <= port_count;
-    read_http       <= port_hint == HINT_HTTP;
+    read_linked     <= match_found;
+    read_origin     <= match_index;
   end
 
-  // The newest older entry of the flow is the one no other candidate is
-  // newer than.
-  always_comb begin
-    for (int i = 0; i < SEGMENT_SLOTS; i++) begin
-      candidate[i] = entry_valid[i] && !entry_udp[i] && entry_flow[i] == read_flow
-                  && SEGMENT_BITS'(i) != read_segment;
-    end
-    pred_found = 1'b0;
-    pred_index = '0;
-    for (int i = 0; i < SEGMENT_SLOTS; i++) begin
-      if (candidate[i] && !(|(candidate & entry_older[i]))) begin
-        pred_found = 1'b1;
-        pred_index = SEGMENT_BITS'(i);
-      end
-    end
-  end
+  // The older entry is final here: its last beat and its select lie at least
+  // one cycle back.
+  assign pred_seq    = entry_seq[read_origin];
+  assign pred_length = entry_length[read_origin];
+  assign pred_start  = entry_start[read_origin];
+  assign pred_hint   = entry_hint[read_origin];
+  assign pred_tail   = entry_tail[read_origin];
 
   // ==========================================================================
   // Select stage: continuity and the restored context
   // ==========================================================================
   logic                    select_valid;
   logic                    select_first;
+  logic                    select_single;
   logic                    select_udp;
   logic                    select_http;
   logic [SEGMENT_BITS-1:0] select_segment;
@@ -377,11 +385,11 @@ module ame_ingress
   logic [2:0]              select_hint;
   logic                    select_written;
   logic                    select_pred_found;
-  logic [SEGMENT_BITS-1:0] select_pred;
   logic [23:0]             select_head;
   logic [5:0]              select_head_count;
   logic                    select_count_hit;
   logic [75:0]             store_fields;
+  logic [75:0]             pred_fields;
   logic [31:0]             source_expected;
   logic [2:0]              source_hint;
   logic [16:0]             source_offset;
@@ -389,6 +397,8 @@ module ame_ingress
   logic                    written;
   logic                    continuing;
   logic [16:0]             start_offset;
+  logic [23:0]             carry;
+  logic [23:0]             short_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -397,49 +407,51 @@ module ame_ingress
       select_valid <= read_valid;
     end
     select_first      <= read_first;
+    select_single     <= read_single;
     select_udp        <= read_udp;
     select_http       <= read_http;
     select_segment    <= read_segment;
     select_seq        <= read_seq;
     select_hint       <= read_hint;
     select_written    <= read_written;
-    select_pred_found <= pred_found && read_first && !read_udp;
-    select_pred       <= pred_index;
+    select_pred_found <= read_linked;
     select_head       <= read_head;
     select_head_count <= read_head_count;
     select_count_hit  <= match_count_hit;
     if (read_valid && read_first && !read_udp) begin
       store_fields <= context_read[75:0];
+      pred_fields  <= {pred_tail, offset_add(pred_start, pred_length), pred_hint, pred_seq + 32'(pred_length)};
     end
   end
 
   always_comb begin
     // store word below the parse state, as context_t
     if (select_pred_found) begin
-      source_expected = entry_expected[select_pred];
-      source_hint     = entry_hint[select_pred];
-      source_offset   = entry_offset[select_pred];
-      source_tail     = entry_tail[select_pred];
+      {source_tail, source_offset, source_hint, source_expected} = pred_fields;
     end else begin
       {source_tail, source_offset, source_hint, source_expected} = store_fields;
     end
     written      = select_pred_found || select_written;
     continuing   = !select_udp && written && source_expected == select_seq && source_hint == select_hint;
     start_offset = continuing ? source_offset : 17'd0;
+    carry        = continuing ? source_tail : 24'd0;
+
+    // last three bytes of a segment shorter than three bytes
+    if (select_head_count == 6'd1) begin
+      short_tail = {select_head[7:0], carry[23:8]};
+    end else begin
+      short_tail = {select_head[15:0], carry[23:16]};
+    end
   end
 
   assign restart_event = select_valid && select_first && !select_udp && written && !continuing;
 
   // ==========================================================================
-  // Walker input stage: carried bytes and the first finish
+  // Walker input stage: carried bytes
   // ==========================================================================
-  logic                    walker_valid;
-  logic                    walker_first;
-  logic                    walker_udp;
-  logic [SEGMENT_BITS-1:0] walker_segment;
-  logic [16:0]             walker_start;
-  logic                    walker_count_hit;
-  logic [23:0]             walker_tail;
+  logic walker_valid;
+  logic walker_first;
+  logic walker_count_hit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -448,14 +460,11 @@ module ame_ingress
       walker_valid <= select_valid;
     end
     walker_first     <= select_first;
-    walker_udp       <= select_udp;
-    walker_segment   <= select_segment;
-    walker_start     <= start_offset;
     walker_count_hit <= select_count_hit;
     edge_http        <= select_http;
     edge_head        <= select_head;
     edge_head_count  <= select_head_count;
-    edge_carry       <= continuing ? source_tail : 24'd0;
+    edge_carry       <= carry;
     if (!continuing) begin
       edge_carry_count <= 2'd0;
     end else if (source_offset >= 17'd3) begin
@@ -468,191 +477,404 @@ module ame_ingress
   assign edge_valid  = walker_valid && walker_first;
   assign count_event = walker_valid && (walker_count_hit || (walker_first && edge_count_hit));
 
-  // last three bytes of a segment shorter than three bytes
-  always_comb begin
-    if (edge_head_count == 6'd1) begin
-      walker_tail = {edge_head[7:0], edge_carry[23:8]};
+  // ==========================================================================
+  // Parse state results, registered on arrival
+  // ==========================================================================
+  logic [UNITS-1:0]                   result_valid;
+  logic [UNITS-1:0][SEGMENT_BITS-1:0] result_segment;
+  logic [UNITS-1:0][STATE_BITS-1:0]   result_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid <= '0;
     end else begin
-      walker_tail = {edge_head[15:0], edge_carry[23:16]};
+      result_valid <= state_valid;
+    end
+    for (int u = 0; u < UNITS; u++) begin
+      if (state_valid[u]) begin
+        result_segment[u] <= state_segment[u];
+        result_value[u]   <= state_value[u];
+      end
     end
   end
 
   // ==========================================================================
-  // Views
+  // Entry fields, one clock gate a group
   // ==========================================================================
+  logic                    select_write;
+  logic                    restore_write;
+  logic                    last_write;
+
+  assign last_write    = port_valid && port_last;
+  assign select_write  = select_valid && select_first;
+  assign restore_write = read_valid && read_first && !read_udp;
+
+  for (genvar e = 0; e < SEGMENT_SLOTS; e++) begin : g_entry
+    logic                  here_allocate;
+    logic                  here_last;
+    logic                  here_select;
+    logic                  here_short;
+    logic                  here_restore;
+    logic [UNITS-1:0]      here_result;
+    logic                  allocate_clk;
+    logic                  tail_clk;
+    logic                  select_clk;
+    logic                  state_clk;
+    logic                  length_clk;
+    logic [STATE_BITS-1:0] state_next;
+    logic [7:0]            flow;
+    logic                  dir;
+    logic [31:0]           seq;
+    logic [2:0]            hint;
+    logic [2:0]            unit;
+    logic                  udp;
+    logic [BEAT_BITS-1:0]  slot;
+    logic [SEGMENT_BITS-1:0] origin;
+    logic [11:0]           length;
+    logic [23:0]           tail_bytes;
+    logic                  fresh;
+    logic [16:0]           start;
+    logic [STATE_BITS-1:0] state;
+
+    assign here_allocate = allocate && tail == SEGMENT_BITS'(e);
+    assign here_last     = last_write && beat_segment == SEGMENT_BITS'(e);
+    assign here_select   = select_write && select_segment == SEGMENT_BITS'(e);
+    assign here_short    = here_select && select_single && !select_udp && select_head_count < 6'd3;
+    assign here_restore  = restore_write && read_segment == SEGMENT_BITS'(e);
+
+    for (genvar u = 0; u < UNITS; u++) begin : g_result
+      assign here_result[u] = result_valid[u] && result_segment[u] == SEGMENT_BITS'(e);
+    end
+
+    // descriptor at allocation
+    ame_clock_gate u_allocate_gate (
+      .clk       (clk),
+      .enable    (here_allocate),
+      .scan_en   (scan_en),
+      .gated_clk (allocate_clk)
+    );
+
+    always_ff @(posedge allocate_clk) begin
+      flow <= port_flow;
+      dir  <= port_dir;
+      seq  <= port_seq;
+      hint <= port_hint;
+      unit <= port_unit;
+      udp  <= port_udp;
+      slot <= beat_slot;
+      origin <= match_found ? match_index : SEGMENT_BITS'(e);
+    end
+
+    // length at the last beat
+    ame_clock_gate u_length_gate (
+      .clk       (clk),
+      .enable    (here_last),
+      .scan_en   (scan_en),
+      .gated_clk (length_clk)
+    );
+
+    always_ff @(posedge length_clk) begin
+      length <= port_length;
+    end
+
+    // tail at the last beat, or at select for a segment under three bytes
+    ame_clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    ((here_last && port_length >= 12'd3) || here_short),
+      .scan_en   (scan_en),
+      .gated_clk (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail_bytes <= here_short ? short_tail : port_tail;
+    end
+
+    // start offset at select
+    ame_clock_gate u_select_gate (
+      .clk       (clk),
+      .enable    (here_select),
+      .scan_en   (scan_en),
+      .gated_clk (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      fresh <= !continuing;
+      start <= start_offset;
+    end
+
+    // parse state, restored or retired by its unit, never both in a cycle
+    always_comb begin
+      state_next = here_restore ? context_read[CONTEXT_BITS-1 -: STATE_BITS] : '0;
+      for (int u = 0; u < UNITS; u++) begin
+        state_next = state_next | (here_result[u] ? result_value[u] : '0);
+      end
+    end
+
+    ame_clock_gate u_state_gate (
+      .clk       (clk),
+      .enable    (here_restore || |here_result),
+      .scan_en   (scan_en),
+      .gated_clk (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      state <= state_next;
+    end
+
+    assign entry_flow[e]   = flow;
+    assign entry_dir[e]    = dir;
+    assign entry_seq[e]    = seq;
+    assign entry_hint[e]   = hint;
+    assign entry_unit[e]   = unit;
+    assign entry_udp[e]    = udp;
+    assign entry_slot[e]   = slot;
+    assign entry_origin[e] = origin;
+    assign entry_length[e] = length;
+    assign entry_tail[e]   = tail_bytes;
+    assign entry_fresh[e]  = fresh;
+    assign entry_start[e]  = start;
+    assign entry_state[e]  = state;
+  end
+
+  // ==========================================================================
+  // Unit views
+  // ==========================================================================
+  // A segment with an older entry of its flow takes that entry's state. The
+  // state a unit returned last cycle is not yet in the entry, so it is passed
+  // around.
   for (genvar u = 0; u < UNITS; u++) begin : g_view
     logic [SEGMENT_BITS-1:0] index;
     logic [SEGMENT_BITS-1:0] origin;
+    logic                    bypass;
 
     assign index  = view_segment[u];
-    assign origin = entry_pred_valid[index] ? entry_pred[index] : index;
+    assign origin = entry_origin[index];
+    assign bypass = result_valid[u] && result_segment[u] == origin;
 
     // fields in the order of unit_view_t
     assign view[u] = {entry_ready[index], entry_udp[index], entry_dir[index],
-                      entry_fresh[index], entry_start[index], entry_state[origin]};
+                      entry_fresh[index], entry_start[index],
+                      bypass ? result_value[u] : entry_state[origin]};
   end
 
   for (genvar r = 0; r < READERS; r++) begin : g_slot
     assign slot_first[r] = entry_slot[slot_segment[r]];
   end
 
-  always_comb begin
-    logic [SEGMENT_BITS-1:0] origin;
-
-    origin = entry_pred_valid[build_segment] ? entry_pred[build_segment] : build_segment;
-
-    build_view.valid      = entry_valid[build_segment];
-    build_view.ready      = entry_ready[build_segment];
-    build_view.received   = entry_received[build_segment];
-    build_view.finished   = entry_finished[build_segment];
-    build_view.udp        = entry_udp[build_segment];
-    build_view.fresh      = entry_fresh[build_segment];
-    build_view.unit       = entry_unit[build_segment];
-    build_view.flow       = entry_flow[build_segment];
-    build_view.dir        = entry_dir[build_segment];
-    build_view.seq        = entry_seq[build_segment];
-    build_view.length     = entry_length[build_segment];
-    build_view.first_slot = entry_slot[build_segment];
-    build_capture         = entry_capture[origin];
-  end
-
   // ==========================================================================
-  // Store port: reads at the lookup stage, write-backs in free cycles
+  // Builder view, registered for this segment and the next
   // ==========================================================================
-  context_t write_context;
+  // The builder moves on in the cycle after a retire, so both views are kept
+  // and the registered retire picks one. Each view takes this cycle's entry
+  // updates, so it equals the entry in the cycle it is used.
+  build_view_t              view_here;
+  build_view_t              view_after;
+  logic                     moved;
+  logic [SEGMENT_BITS-1:0]  build_after;
+  logic [SEGMENT_BITS-1:0]  build_later;
+  logic                     later_valid;
+  logic                     later_udp;
+  logic [7:0]               later_flow;
 
-  assign retire_allowed = !port_read;
+  assign build_after = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
+  assign build_later = (build_after == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_after + 1'b1;
 
-  always_comb begin
-    write_context.expected = entry_expected[build_segment];
-    write_context.hint     = entry_hint[build_segment];
-    write_context.offset   = entry_offset[build_segment];
-    write_context.tail     = entry_tail[build_segment];
-    write_context.state    = (entry_unit[build_segment] == UNIT_NONE) ? '0 : entry_state[build_segment];
-  end
+  function automatic build_view_t entry_view(input logic [SEGMENT_BITS-1:0] index);
+    logic here_allocate;
+    logic here_last;
+    logic here_select;
 
-  assign store_select  = port_read || (retire_valid && !entry_udp[build_segment]);
-  assign store_write   = !port_read;
-  assign store_address = port_read ? port_flow : entry_flow[build_segment];
-  assign context_write = write_context;
-  assign capture_write = retire_capture;
+    here_allocate = allocate && tail == index;
+    here_last     = last_write && beat_segment == index;
+    here_select   = select_write && select_segment == index;
 
-  // ==========================================================================
-  // Entry updates
-  // ==========================================================================
-  logic finish_late;
-  logic finish_early;
-
-  // A segment whose last beat came before its select finishes at the walker
-  // input stage, any other one at its last beat.
-  assign finish_early = walker_valid && walker_first && !walker_udp && entry_received[walker_segment];
-  assign finish_late  = port_valid && port_last && !port_first && entry_ready[current_segment];
-
-  assign free_now = entry_valid[head] && entry_built[head] && !entry_held[head]
-                 && (entry_udp[head] || (entry_written[head] && entry_age[head] == 2'd2))
-                 && !(read_valid && read_first && !read_udp && pred_found && pred_index == head)
-                 && !(select_valid && select_pred_found && select_pred == head);
+    entry_view.valid      = entry_valid[index] || here_allocate;
+    entry_view.ready      = (entry_ready[index] && !here_allocate) || here_select;
+    entry_view.received   = (entry_received[index] && !here_allocate) || here_last;
+    entry_view.finished   = entry_view.received && entry_view.ready;
+    entry_view.fresh      = here_select ? !continuing : entry_fresh[index];
+    entry_view.length     = here_last ? port_length : entry_length[index];
+    if (here_allocate) begin
+      entry_view.udp        = port_udp;
+      entry_view.unit       = port_unit;
+      entry_view.flow       = port_flow;
+      entry_view.dir        = port_dir;
+      entry_view.seq        = port_seq;
+      entry_view.first_slot = beat_slot;
+    end else begin
+      entry_view.udp        = entry_udp[index];
+      entry_view.unit       = entry_unit[index];
+      entry_view.flow       = entry_flow[index];
+      entry_view.dir        = entry_dir[index];
+      entry_view.seq        = entry_seq[index];
+      entry_view.first_slot = entry_slot[index];
+    end
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= '0;
-      head        <= '0;
-      tail        <= '0;
-      flow_valid  <= '0;
+      moved      <= 1'b0;
+      view_here  <= '0;
+      view_after <= '0;
+      later_valid <= 1'b0;
     end else begin
+      moved       <= retire_valid;
+      view_here   <= entry_view(build_segment);
+      view_after  <= entry_view(build_after);
+      later_valid <= entry_valid[build_later] || (allocate && tail == build_later);
+      later_udp   <= (allocate && tail == build_later) ? port_udp : entry_udp[build_later];
+      later_flow  <= (allocate && tail == build_later) ? port_flow : entry_flow[build_later];
+    end
+  end
+
+  assign build_view       = moved ? view_after : view_here;
+  // the segment after next, for the builder's read of carried bytes
+  assign build_next_valid = moved ? later_valid : view_after.valid;
+  assign build_next_udp   = moved ? later_udp : view_after.udp;
+  assign build_next_flow  = moved ? later_flow : view_after.flow;
+
+  // ==========================================================================
+  // Write-back in build order, one store write at a time
+  // ==========================================================================
+  logic                    built_valid;
+  logic [SEGMENT_BITS-1:0] built_segment;
+  logic [SEGMENT_BITS-1:0] write_pointer;
+  logic                    write_load;
+  logic                    write_skip;
+  logic                    write_pending;
+  logic                    write_done;
+  logic [SEGMENT_BITS-1:0] write_entry;
+  logic [7:0]              write_flow;
+  context_t                write_context;
+  logic [SEGMENT_BITS-1:0] write_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      built_valid <= 1'b0;
+    end else begin
+      built_valid <= retire_valid;
+    end
+    built_segment <= build_segment;
+  end
+
+  logic write_ready;
+
+  assign write_next  = (write_pointer == SEGMENT_BITS'(LAST_SLOT)) ? '0 : write_pointer + 1'b1;
+  assign write_ready = !entry_written[write_pointer]
+                    && (entry_built[write_pointer] || (built_valid && built_segment == write_pointer));
+  assign write_done  = write_pending && !port_read;
+  assign write_skip  = write_ready && entry_udp[write_pointer];
+  assign write_load  = write_ready && !entry_udp[write_pointer] && (!write_pending || write_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      write_pending <= 1'b0;
+    end else begin
+      if (write_skip || write_load) begin
+        write_pointer <= write_next;
+      end
+      if (write_load) begin
+        write_pending <= 1'b1;
+      end else if (write_done) begin
+        write_pending <= 1'b0;
+      end
+    end
+    if (write_load) begin
+      write_entry            <= write_pointer;
+      write_flow             <= entry_flow[write_pointer];
+      write_context.expected <= entry_seq[write_pointer] + 32'(entry_length[write_pointer]);
+      write_context.hint     <= entry_hint[write_pointer];
+      write_context.offset   <= offset_add(entry_start[write_pointer], entry_length[write_pointer]);
+      write_context.tail     <= entry_tail[write_pointer];
+      write_context.state    <= (entry_unit[write_pointer] == UNIT_NONE) ? '0 : entry_state[write_pointer];
+    end
+  end
+
+  // Port reads take the store first. A write waits in its register.
+  assign store_select  = port_read || write_pending;
+  assign store_write   = !port_read;
+  assign store_address = port_read ? port_flow : write_flow;
+  assign context_write = write_context;
+
+  // ==========================================================================
+  // Entry status
+  // ==========================================================================
+  // An entry leaves in the cycle of its store write, and a search in the
+  // same cycle keeps it.
+  entry_set_t tail_set;
+  entry_set_t latest_next;
+  entry_set_t held_next;
+
+  assign tail_set = entry_set_t'(1) << tail;
+  assign free_now = entry_valid[head] && !entry_held[head] && !(port_read && match[head])
+                 && (entry_written[head] || (write_done && write_entry == head)
+                  || (write_skip && write_pointer == head));
+
+  // the older entry is held until this segment is built
+  always_comb begin
+    latest_next = entry_latest;
+    held_next   = entry_held;
+    if (allocate) begin
+      latest_next = (latest_next & ~tail_set) | (port_udp ? '0 : tail_set);
+      held_next   = held_next & ~tail_set;
+    end
+    if (port_read) begin
+      latest_next = latest_next & ~match;
+      held_next   = held_next | match;
+    end
+    if (built_valid) begin
+      held_next = held_next & ~(entry_linked[built_segment] ? entry_set_t'(1) << entry_origin[built_segment] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid    <= '0;
+      entry_linked   <= '0;
+      entry_latest   <= '0;
+      entry_held     <= '0;
+      entry_built    <= '0;
+      entry_written  <= '0;
+      entry_received <= '0;
+      entry_ready    <= '0;
+      head           <= '0;
+      tail           <= '0;
+      flow_valid     <= '0;
+    end else begin
+      entry_latest <= latest_next;
+      entry_held   <= held_next;
+
       // allocation at the first beat
-      if (port_valid && port_first) begin
-        entry_valid[tail]      <= 1'b1;
-        entry_flow[tail]       <= port_flow;
-        entry_dir[tail]        <= port_dir;
-        entry_seq[tail]        <= port_seq;
-        entry_hint[tail]       <= port_hint;
-        entry_unit[tail]       <= port_unit;
-        entry_udp[tail]        <= port_udp;
-        entry_slot[tail]       <= beat_slot;
-        entry_received[tail]   <= 1'b0;
-        entry_ready[tail]      <= 1'b0;
-        entry_pred_valid[tail] <= 1'b0;
-        entry_held[tail]       <= 1'b0;
-        entry_finished[tail]   <= 1'b0;
-        entry_built[tail]      <= 1'b0;
-        entry_written[tail]    <= 1'b0;
-        entry_age[tail]        <= '0;
-        entry_older[tail]      <= '0;
-        for (int i = 0; i < SEGMENT_SLOTS; i++) begin
-          if (i != int'(tail)) begin
-            entry_older[i][tail] <= entry_valid[i];
-          end
-        end
-        tail <= (tail == SEGMENT_BITS'(LAST_SLOT)) ? '0 : tail + 1'b1;
+      if (allocate) begin
+        entry_valid[tail]    <= 1'b1;
+        entry_linked[tail]   <= match_found;
+        entry_built[tail]    <= 1'b0;
+        entry_written[tail]  <= 1'b0;
+        entry_received[tail] <= 1'b0;
+        entry_ready[tail]    <= 1'b0;
+        tail                 <= (tail == SEGMENT_BITS'(LAST_SLOT)) ? '0 : tail + 1'b1;
       end
 
-      // length and expected sequence at the last beat
-      if (port_valid && port_last) begin
+      if (last_write) begin
         entry_received[beat_segment] <= 1'b1;
-        entry_length[beat_segment]   <= port_length;
-        entry_expected[beat_segment] <= port_expected;
-        if (port_length >= 12'd3) begin
-          entry_tail[beat_segment] <= port_tail;
-        end
       end
 
-      // restored state
-      if (read_valid && read_first && !read_udp) begin
-        entry_state[read_segment] <= context_read[CONTEXT_BITS-1 -: STATE_BITS];
+      if (select_write) begin
+        entry_ready[select_segment] <= 1'b1;
       end
 
-      // select
-      if (select_valid && select_first) begin
-        entry_ready[select_segment]      <= 1'b1;
-        entry_fresh[select_segment]      <= !continuing;
-        entry_start[select_segment]      <= start_offset;
-        entry_pred_valid[select_segment] <= select_pred_found;
-        entry_pred[select_segment]       <= select_pred;
+      if (built_valid) begin
+        entry_built[built_segment] <= 1'b1;
       end
 
-      // new stream offset and tail
-      if (finish_early) begin
-        entry_finished[walker_segment] <= 1'b1;
-        entry_offset[walker_segment]   <= offset_add(walker_start, entry_length[walker_segment]);
-        if (entry_length[walker_segment] < 12'd3) begin
-          entry_tail[walker_segment] <= walker_tail;
-        end
-      end
-      if (finish_late) begin
-        entry_finished[current_segment] <= 1'b1;
-        entry_offset[current_segment]   <= offset_add(entry_start[current_segment], port_length);
+      if (write_skip) begin
+        entry_written[write_pointer] <= 1'b1;
       end
 
-      // parse state results
-      for (int u = 0; u < UNITS; u++) begin
-        if (state_valid[u]) begin
-          entry_state[state_segment[u]]      <= state_value[u];
-        end
-      end
-
-      // write-back ages
-      for (int i = 0; i < SEGMENT_SLOTS; i++) begin
-        if (entry_written[i] && entry_age[i] != 2'd2) begin
-          entry_age[i] <= entry_age[i] + 2'd1;
-        end
-      end
-
-      // retire by the builder, with the store write in the same cycle
-      if (retire_valid) begin
-        entry_built[build_segment] <= 1'b1;
-        if (!entry_udp[build_segment]) begin
-          entry_written[build_segment]         <= 1'b1;
-          flow_valid[entry_flow[build_segment]] <= 1'b1;
-        end
-        if (entry_pred_valid[build_segment]) begin
-          entry_held[entry_pred[build_segment]] <= 1'b0;
-        end
-      end
-
-      // hold the pred until this segment retires
-      if (select_valid && select_pred_found) begin
-        entry_held[select_pred] <= 1'b1;
+      if (write_done) begin
+        entry_written[write_entry] <= 1'b1;
+        flow_valid[write_flow]     <= 1'b1;
       end
 
       // release in order
@@ -671,42 +893,15 @@ module ame_ingress
   endfunction
 
   // ==========================================================================
-  // Captured field bytes, one clock gate an entry
-  // ==========================================================================
-  for (genvar e = 0; e < SEGMENT_SLOTS; e++) begin : g_capture
-    logic gated_clk;
-    logic restore;
-    logic retire;
-
-    assign restore = read_valid && read_first && !read_udp && read_segment == SEGMENT_BITS'(e);
-    assign retire  = retire_valid && retire_capture_valid && build_segment == SEGMENT_BITS'(e);
-
-    ame_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (restore || retire),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
-    );
-
-    logic [CAPTURE_BITS-1:0] stored;
-
-    always_ff @(posedge gated_clk) begin
-      stored <= retire ? retire_capture : capture_read;
-    end
-
-    assign entry_capture[e] = stored;
-  end
-
-  // ==========================================================================
   // Checks
   // ==========================================================================
   buffer_overflow : assert property (@(posedge clk) disable iff (rst)
-    !(port_valid && port_first && entry_valid[tail]));
+    !(allocate && entry_valid[tail]));
+
+  pred_once : assert property (@(posedge clk) disable iff (rst)
+    !(port_read && |(match & entry_held)));
 
   pred_finished : assert property (@(posedge clk) disable iff (rst)
-    !(select_valid && select_pred_found && continuing && !entry_finished[select_pred]));
-
-  write_in_read_cycle : assert property (@(posedge clk) disable iff (rst)
-    !(retire_valid && !entry_udp[build_segment] && port_read));
+    !(read_linked && !(entry_received[read_origin] && entry_ready[read_origin])));
 
 endmodule

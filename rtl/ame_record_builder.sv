@@ -11,11 +11,17 @@ module ame_record_builder
   // segment in build
   output logic [SEGMENT_BITS-1:0]             build_segment,
   input  build_view_t                         view,
-  input  logic [CAPTURE_BITS-1:0]             carried,
-  input  logic                                retire_allowed,
+  input  logic                                next_valid,
+  input  logic                                next_udp,
+  input  logic [7:0]                          next_flow,
   output logic                                retire_valid,
-  output logic                                retire_capture_valid,
-  output logic [CAPTURE_BITS-1:0]             retire_capture,
+
+  // capture store, the open field's bytes at the end of a segment
+  output logic                                capture_select,
+  output logic                                capture_write,
+  output logic [7:0]                          capture_address,
+  output logic [CAPTURE_BITS-1:0]             capture_data,
+  input  logic [CAPTURE_BITS-1:0]             capture_read,
 
   // field events and progress of the parse units
   input  logic [UNITS-1:0]                    event_valid,
@@ -198,7 +204,7 @@ module ame_record_builder
     want_low    = operation >>> 5;
     need_high   = want_tail ? view.length[4:0] != 5'd0
                             : 14'(count) > 14'sd32 - span_t'(operation[4:0]);
-    can_retire  = view.received && (view.udp || (view.finished && retire_allowed));
+    can_retire  = view.received && (view.udp || view.finished);
   end
 
   // ==========================================================================
@@ -221,6 +227,14 @@ module ame_record_builder
   logic         issue_record;
   logic         issue_tail;
   logic         retire_now;
+  logic         capture_pending;
+  logic         tail_kept;
+  logic         carried_valid;
+  logic         forward;
+  logic         tail_here;
+  logic         preload;
+  logic         carried_wanted;
+  logic [7:0]   capture_flow;
 
   // The carried tail keeps only the bytes from the field's first pending
   // byte, so its low beat may be one already released.
@@ -230,8 +244,8 @@ module ame_record_builder
   assign window_ready = (!low_needed || (low_valid && low_index == 7'(want_low)))
                      && (!need_high || (high_valid && high_index == 7'(want_low + 14'sd1)));
 
-  assign issue_record = ready && want_record && window_ready && queue_room;
-  assign issue_tail   = ready && want_tail && window_ready && can_retire;
+  assign issue_record = ready && want_record && window_ready && queue_room && !tail_kept;
+  assign issue_tail   = ready && want_tail && window_ready && can_retire && !tail_kept;
 
   // Beats for the next operation are loaded in cycles that issue nothing.
   // The low beat comes from the buffer, from the high beat or, before the
@@ -240,6 +254,7 @@ module ame_record_builder
   logic       wanted_high;
   logic       low_from_high;
   logic       low_from_carried;
+  logic       low_from_tail;
   logic       low_from_buffer;
 
   assign wanted      = 7'(want_low);
@@ -248,7 +263,9 @@ module ame_record_builder
   always_comb begin
     low_from_high    = 1'b0;
     low_from_carried = 1'b0;
+    low_from_tail    = 1'b0;
     low_from_buffer  = 1'b0;
+    carried_wanted   = 1'b0;
     load_high        = 1'b0;
     fetch_index      = wanted;
 
@@ -259,8 +276,10 @@ module ame_record_builder
           load_high     = wanted_high;
           fetch_index   = wanted + 7'd1;
         end else if (wanted == 7'h7f) begin
-          low_from_carried = 1'b1;
-          load_high        = wanted_high;
+          low_from_tail    = tail_here;
+          low_from_carried = carried_valid && !tail_here;
+          carried_wanted   = !carried_valid && !tail_here;
+          load_high        = wanted_high && (carried_valid || tail_here);
           fetch_index      = 7'd0;
         end else begin
           low_from_buffer = 1'b1;
@@ -271,11 +290,13 @@ module ame_record_builder
       end
     end
 
-    load_low = low_from_high || low_from_carried || low_from_buffer;
-    if (low_from_high) begin
+    load_low = low_from_high || low_from_carried || low_from_tail || low_from_buffer;
+    if (forward || low_from_tail) begin
+      low_next = aligned;
+    end else if (low_from_high) begin
       low_next = high_data;
-    end else if (low_from_carried) begin
-      low_next = carried;
+    end else if (low_from_carried || preload) begin
+      low_next = capture_read;
     end else begin
       low_next = read_beat.data;
     end
@@ -286,7 +307,7 @@ module ame_record_builder
 
   ame_clock_gate u_low_gate (
     .clk       (clk),
-    .enable    (load_low),
+    .enable    (load_low || forward || preload),
     .scan_en   (scan_en),
     .gated_clk (low_clk)
   );
@@ -311,7 +332,10 @@ module ame_record_builder
       low_valid  <= 1'b0;
       high_valid <= 1'b0;
     end else begin
-      if (load_low) begin
+      if (forward || preload) begin
+        low_valid <= 1'b1;
+        low_index <= 7'h7f;
+      end else if (load_low) begin
         low_valid <= !low_from_buffer || read_present;
         low_index <= wanted;
       end
@@ -330,10 +354,12 @@ module ame_record_builder
   logic [255:0] aligned;
   logic [255:0] masked;
 
+  logic [4:0] capture_shift;
+
   ame_aligner u_aligner (
     .low_beat  (low_data),
     .high_beat (high_data),
-    .shift     (operation[4:0]),
+    .shift     (tail_kept ? capture_shift : operation[4:0]),
     .aligned   (aligned)
   );
 
@@ -353,10 +379,79 @@ module ame_record_builder
   assign retire_now = ready && field_finished && field_done && can_retire
                    && !(want_tail && !issue_tail);
 
-  assign retire_valid         = retire_now;
-  assign retire_capture_valid = issue_tail;
-  assign retire_capture       = aligned;
-  assign kill_valid           = retire_now;
+  assign retire_valid = retire_now;
+  assign kill_valid   = retire_now;
+
+  // ==========================================================================
+  // Carried bytes through the capture store
+  // ==========================================================================
+  // A tail is written in the cycle after its retire, from the window that
+  // still holds it, and no record issues in that cycle. While a segment is
+  // built, the next segment's carried bytes are read in every free cycle, so
+  // the read of the retire cycle serves the next segment at once. The
+  // macro's output is valid for one cycle only, so the bytes go into the
+  // empty low beat as beat -1. A next segment of the same flow takes the
+  // tail itself, since its read came before the write.
+  logic       prefetch_pending;
+  logic       current_read;
+  logic       next_read;
+  logic       same_flow_tail;
+
+  // The window keeps the last tail until it takes a beat, so a later
+  // segment of that flow takes the tail from the window.
+  assign capture_write  = capture_pending;
+  assign current_read   = !capture_pending && prefetch_pending && view.valid && !view.udp;
+  assign next_read      = !capture_pending && !current_read && next_valid && !next_udp;
+  assign same_flow_tail = issue_tail && next_flow == view.flow;
+  assign tail_here      = tail_kept && view.valid && !view.udp && view.flow == capture_flow;
+  assign forward        = tail_here && !load_low && !low_valid;
+  assign preload        = carried_valid && !load_low && !low_valid && !forward;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_pending  <= 1'b0;
+      tail_kept        <= 1'b0;
+      prefetch_pending <= 1'b1;
+      carried_valid    <= 1'b0;
+    end else begin
+      capture_pending <= issue_tail && !view.udp;
+      if (issue_tail && !view.udp) begin
+        tail_kept <= 1'b1;
+      end else if (load_low || load_high || forward) begin
+        tail_kept <= 1'b0;
+      end
+      if (retire_now) begin
+        prefetch_pending <= !(next_valid && (next_read || same_flow_tail));
+        carried_valid    <= next_read && !same_flow_tail;
+      end else begin
+        carried_valid <= current_read;
+        if (current_read) begin
+          prefetch_pending <= 1'b0;
+        end else if (carried_wanted) begin
+          prefetch_pending <= 1'b1;
+        end else if (prefetch_pending && view.valid && view.udp) begin
+          prefetch_pending <= 1'b0;
+        end
+      end
+    end
+    if (issue_tail) begin
+      capture_flow  <= view.flow;
+      capture_shift <= view.length[4:0];
+    end
+  end
+
+  assign capture_select  = capture_write || current_read || next_read;
+  assign capture_data    = aligned;
+
+  always_comb begin
+    if (capture_write) begin
+      capture_address = capture_flow;
+    end else if (current_read) begin
+      capture_address = view.flow;
+    end else begin
+      capture_address = next_flow;
+    end
+  end
 
   // beats below the first byte still wanted may be released
   always_comb begin
