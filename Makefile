@@ -118,6 +118,12 @@ check-floorplan-engine-gpl: $(ENGINE_DIR)/3_gpl.odb
 	FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(ENGINE_DIR) ODB=$(abspath $<) \
 	  $(OPENROAD) flow/ame_engine/check_floorplan.tcl 2>&1 | tee $(ENGINE_DIR)/logs/check_floorplan_gpl.log
 
+# Context restore latency, measured for every segment by the engine's own
+# testbench; fails above 4 cycles
+.PHONY: restore-latency
+restore-latency:
+	scripts/restore_latency.sh build/restore
+
 # ============================================================================
 # Top level
 # ============================================================================

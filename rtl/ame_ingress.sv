@@ -127,14 +127,23 @@ module ame_ingress
   logic          port_valid;
   logic          port_first;
   logic [255:0]  port_data;
-  logic [31:0]   port_keep;
+  logic [5:0]    port_count;
   logic          port_last;
   logic [7:0]    port_flow;
   logic          port_dir;
   logic [31:0]   port_seq;
   logic [2:0]    port_hint;
 
+  logic [5:0] in_count;
+
   assign accept = in_tvalid && in_tready;
+
+  always_comb begin
+    in_count = '0;
+    for (int i = 0; i < LANES; i++) begin
+      in_count = in_count + 6'(in_tkeep[i]);
+    end
+  end
 
   ame_clock_gate u_port_gate (
     .clk       (clk),
@@ -145,7 +154,7 @@ module ame_ingress
 
   always_ff @(posedge port_clk) begin
     port_data <= in_tdata;
-    port_keep <= in_tkeep;
+    port_count <= in_count;
     port_last <= in_tlast;
     port_flow <= in_flow;
     port_dir  <= in_dir;
@@ -188,6 +197,8 @@ module ame_ingress
   logic [3:0]  http_held_next;
   logic        take;
   logic        take_http;
+  logic [3:0]  http_taken;
+  logic        http_room;
   logic        in_segment_next;
   logic        http_next;
 
@@ -197,8 +208,13 @@ module ame_ingress
   assign beats_held_next    = beats_held + 5'(take) - 5'(beat_freed);
   assign segments_held_next = segments_held + 4'(take && !in_segment) - 4'(free_now);
   assign http_held_next     = http_held + 4'(take_http) - 4'(http_freed);
+  assign http_taken         = http_held + 4'(take_http);
   assign in_segment_next    = accept ? !in_tlast : in_segment;
   assign http_next          = (accept && !in_segment) ? in_hint == HINT_HTTP : accept_http;
+
+  // The scanner's release comes late in the cycle, so it picks between two
+  // precomputed room checks.
+  assign http_room = http_freed ? http_taken <= 4'(HTTP_SLOTS) : http_taken < 4'(HTTP_SLOTS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -213,7 +229,7 @@ module ame_ingress
       in_tready     <= !(accept && in_tlast)
                     && beats_held_next < 5'(BEAT_SLOTS)
                     && (in_segment_next || segments_held_next < 4'(SEGMENT_SLOTS))
-                    && ((in_segment_next && !http_next) || http_held_next < 4'(HTTP_SLOTS));
+                    && ((in_segment_next && !http_next) || http_room);
     end
   end
 
@@ -224,7 +240,6 @@ module ame_ingress
   logic [5:0]              current_index;
   logic                    current_http;
   logic [15:0]             current_tail;
-  logic [5:0]              port_count;
   logic [2:0]              port_unit;
   logic [1:0]              rotation;
   logic                    port_udp;
@@ -238,9 +253,7 @@ module ame_ingress
   logic [SEGMENT_BITS-1:0] match_index;
 
   always_comb begin
-    port_count = '0;
     for (int i = 0; i < LANES; i++) begin
-      port_count = port_count + 6'(port_keep[i]);
       lane_byte[i] = port_data[8*i +: 8];
     end
   end

@@ -39,10 +39,12 @@ expect_failure() {
 }
 
 expect_failure no_256x64_bad_input scripts/check_no_256x64.sh tests/cases/netlist_with_256x64.v
+expect_failure restore_bad_input  scripts/restore_latency.sh build/restore_bad -GCONTEXT_DELAY=1
 
 # function: lock, design, bench
 step function_top    signoff run signoff/ame_top.toml --only lock,design,bench
 step function_engine signoff run signoff/ame_engine.toml --only lock,design,bench
+step restore_latency make restore-latency
 
 # engine flow through global placement, with its checks
 step platform        make platform
