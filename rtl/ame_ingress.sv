@@ -517,6 +517,9 @@ module ame_ingress
   logic                    select_write;
   logic                    restore_write;
   logic                    last_write;
+  logic [STATE_BITS-1:0]   linked_state;
+
+  assign linked_state = entry_state[read_origin];
 
   assign last_write    = port_valid && port_last;
   assign select_write  = select_valid && select_first;
@@ -556,7 +559,9 @@ module ame_ingress
     assign here_restore  = restore_write && read_segment == SEGMENT_BITS'(e);
 
     for (genvar u = 0; u < UNITS; u++) begin : g_result
-      assign here_result[u] = result_valid[u] && result_segment[u] == SEGMENT_BITS'(e);
+      assign here_result[u] = result_valid[u]
+                           && (result_segment[u] == SEGMENT_BITS'(e)
+                            || (entry_linked[e] && result_segment[u] == origin && unit == 3'(u)));
     end
 
     // descriptor at allocation
@@ -615,11 +620,21 @@ module ame_ingress
       start <= start_offset;
     end
 
-    // parse state, restored or retired by its unit, never both in a cycle
+    // Parse state: restored, taken from the older entry of the flow, or
+    // returned by the unit. A unit's result for the older entry is written
+    // here too, so a view reads one entry only. That result comes before this
+    // segment starts, because one unit works through its segments in order.
     always_comb begin
-      state_next = here_restore ? context_read[CONTEXT_BITS-1 -: STATE_BITS] : '0;
-      for (int u = 0; u < UNITS; u++) begin
-        state_next = state_next | (here_result[u] ? result_value[u] : '0);
+      if (read_linked) begin
+        state_next = linked_state;
+      end else begin
+        state_next = context_read[CONTEXT_BITS-1 -: STATE_BITS];
+      end
+      if (|here_result) begin
+        state_next = '0;
+        for (int u = 0; u < UNITS; u++) begin
+          state_next = state_next | (here_result[u] ? result_value[u] : '0);
+        end
       end
     end
 
@@ -652,9 +667,8 @@ module ame_ingress
   // ==========================================================================
   // Unit views
   // ==========================================================================
-  // A segment with an older entry of its flow takes that entry's state. The
-  // state a unit returned last cycle is not yet in the entry, so it is passed
-  // around.
+  // Each entry holds the state its unit starts from. The state a unit
+  // returned last cycle is not yet in the entry, so it is passed around.
   for (genvar u = 0; u < UNITS; u++) begin : g_view
     logic [SEGMENT_BITS-1:0] index;
     logic [SEGMENT_BITS-1:0] origin;
@@ -667,7 +681,7 @@ module ame_ingress
     // fields in the order of unit_view_t
     assign view[u] = {entry_ready[index], entry_udp[index], entry_dir[index],
                       entry_fresh[index], entry_start[index],
-                      bypass ? result_value[u] : entry_state[origin]};
+                      bypass ? result_value[u] : entry_state[index]};
   end
 
   for (genvar r = 0; r < READERS; r++) begin : g_slot

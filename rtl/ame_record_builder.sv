@@ -244,8 +244,14 @@ module ame_record_builder
   assign window_ready = (!low_needed || (low_valid && low_index == 7'(want_low)))
                      && (!need_high || (high_valid && high_index == 7'(want_low + 14'sd1)));
 
-  assign issue_record = ready && want_record && window_ready && queue_room && !tail_kept;
-  assign issue_tail   = ready && want_tail && window_ready && can_retire && !tail_kept;
+  logic [4:0] shift;
+
+  // The aligner shifts by last cycle's offset, so an operation waits a cycle
+  // when its offset has just changed.
+  assign issue_record = ready && want_record && window_ready && queue_room && !tail_kept
+                     && shift == operation[4:0];
+  assign issue_tail   = ready && want_tail && window_ready && can_retire && !tail_kept
+                     && shift == operation[4:0];
 
   // Beats for the next operation are loaded in cycles that issue nothing.
   // The low beat comes from the buffer, from the high beat or, before the
@@ -354,12 +360,10 @@ module ame_record_builder
   logic [255:0] aligned;
   logic [255:0] masked;
 
-  logic [4:0] capture_shift;
-
   ame_aligner u_aligner (
     .low_beat  (low_data),
     .high_beat (high_data),
-    .shift     (tail_kept ? capture_shift : operation[4:0]),
+    .shift     (shift),
     .aligned   (aligned)
   );
 
@@ -407,6 +411,13 @@ module ame_record_builder
   assign forward        = tail_here && !load_low && !low_valid;
   assign preload        = carried_valid && !load_low && !low_valid && !forward;
 
+  // a kept tail holds its offset
+  always_ff @(posedge clk) begin
+    if (issue_tail || !tail_kept || load_low || load_high || forward) begin
+      shift <= operation[4:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_pending  <= 1'b0;
@@ -436,7 +447,6 @@ module ame_record_builder
     end
     if (issue_tail) begin
       capture_flow  <= view.flow;
-      capture_shift <= view.length[4:0];
     end
   end
 
