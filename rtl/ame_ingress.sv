@@ -194,27 +194,27 @@ module ame_ingress
   logic [3:0]  segments_held;
   logic [3:0]  segments_held_next;
   logic [3:0]  http_held;
-  logic [3:0]  http_held_next;
   logic        take;
   logic        take_http;
   logic [3:0]  http_taken;
-  logic        http_room;
   logic        in_segment_next;
   logic        http_next;
+  logic        ready_other;
+  logic        http_free_room;
 
   assign take      = accept && !syncing;
   assign take_http = take && (in_segment ? accept_http : in_hint == HINT_HTTP);
 
   assign beats_held_next    = beats_held + 5'(take) - 5'(beat_freed);
   assign segments_held_next = segments_held + 4'(take && !in_segment) - 4'(free_now);
-  assign http_held_next     = http_held + 4'(take_http) - 4'(http_freed);
   assign http_taken         = http_held + 4'(take_http);
   assign in_segment_next    = accept ? !in_tlast : in_segment;
   assign http_next          = (accept && !in_segment) ? in_hint == HINT_HTTP : accept_http;
 
-  // The scanner's release comes late in the cycle, so it picks between two
-  // precomputed room checks.
-  assign http_room = http_freed ? http_taken <= 4'(HTTP_SLOTS) : http_taken < 4'(HTTP_SLOTS);
+  assign ready_other    = !(accept && in_tlast)
+                       && beats_held_next < 5'(BEAT_SLOTS)
+                       && (in_segment_next || segments_held_next < 4'(SEGMENT_SLOTS));
+  assign http_free_room = in_segment_next && !http_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -225,11 +225,15 @@ module ame_ingress
     end else begin
       beats_held    <= beats_held_next;
       segments_held <= segments_held_next;
-      http_held     <= http_held_next;
-      in_tready     <= !(accept && in_tlast)
-                    && beats_held_next < 5'(BEAT_SLOTS)
-                    && (in_segment_next || segments_held_next < 4'(SEGMENT_SLOTS))
-                    && ((in_segment_next && !http_next) || http_room);
+      // The scanner's release comes late in the cycle, so it only picks
+      // between values worked out without it.
+      if (http_freed) begin
+        http_held <= http_taken - 4'd1;
+        in_tready <= ready_other && (http_free_room || http_taken <= 4'(HTTP_SLOTS));
+      end else begin
+        http_held <= http_taken;
+        in_tready <= ready_other && (http_free_room || http_taken < 4'(HTTP_SLOTS));
+      end
     end
   end
 
@@ -692,8 +696,10 @@ module ame_ingress
   // Builder view, registered for this segment and the next
   // ==========================================================================
   // The builder moves on in the cycle after a retire, so both views are kept
-  // and the registered retire picks one. Each view takes this cycle's entry
-  // updates, so it equals the entry in the cycle it is used.
+  // and the registered retire picks one. Each view takes this cycle's ready,
+  // length and received updates, so it equals the entry in the cycle it is
+  // used. A segment allocated in this cycle is seen a cycle later, which
+  // costs nothing, since it is not ready before its select.
   build_view_t              view_here;
   build_view_t              view_after;
   logic                     moved;
@@ -707,35 +713,24 @@ module ame_ingress
   assign build_later = (build_after == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_after + 1'b1;
 
   function automatic build_view_t entry_view(input logic [SEGMENT_BITS-1:0] index);
-    logic here_allocate;
     logic here_last;
     logic here_select;
 
-    here_allocate = allocate && tail == index;
-    here_last     = last_write && beat_segment == index;
-    here_select   = select_write && select_segment == index;
+    here_last   = last_write && beat_segment == index;
+    here_select = select_write && select_segment == index;
 
-    entry_view.valid      = entry_valid[index] || here_allocate;
-    entry_view.ready      = (entry_ready[index] && !here_allocate) || here_select;
-    entry_view.received   = (entry_received[index] && !here_allocate) || here_last;
+    entry_view.valid      = entry_valid[index];
+    entry_view.ready      = entry_ready[index] || here_select;
+    entry_view.received   = entry_received[index] || here_last;
     entry_view.finished   = entry_view.received && entry_view.ready;
     entry_view.fresh      = here_select ? !continuing : entry_fresh[index];
     entry_view.length     = here_last ? port_length : entry_length[index];
-    if (here_allocate) begin
-      entry_view.udp        = port_udp;
-      entry_view.unit       = port_unit;
-      entry_view.flow       = port_flow;
-      entry_view.dir        = port_dir;
-      entry_view.seq        = port_seq;
-      entry_view.first_slot = beat_slot;
-    end else begin
-      entry_view.udp        = entry_udp[index];
-      entry_view.unit       = entry_unit[index];
-      entry_view.flow       = entry_flow[index];
-      entry_view.dir        = entry_dir[index];
-      entry_view.seq        = entry_seq[index];
-      entry_view.first_slot = entry_slot[index];
-    end
+    entry_view.udp        = entry_udp[index];
+    entry_view.unit       = entry_unit[index];
+    entry_view.flow       = entry_flow[index];
+    entry_view.dir        = entry_dir[index];
+    entry_view.seq        = entry_seq[index];
+    entry_view.first_slot = entry_slot[index];
   endfunction
 
   always_ff @(posedge clk) begin
@@ -748,9 +743,9 @@ module ame_ingress
       moved       <= retire_valid;
       view_here   <= entry_view(build_segment);
       view_after  <= entry_view(build_after);
-      later_valid <= entry_valid[build_later] || (allocate && tail == build_later);
-      later_udp   <= (allocate && tail == build_later) ? port_udp : entry_udp[build_later];
-      later_flow  <= (allocate && tail == build_later) ? port_flow : entry_flow[build_later];
+      later_valid <= entry_valid[build_later];
+      later_udp   <= entry_udp[build_later];
+      later_flow  <= entry_flow[build_later];
     end
   end
 
