@@ -69,3 +69,22 @@ resolution in the design.
    S6    A write-back leaves the buffer between a same-flow store read and   high      A write-back entry stays searchable for two cycles after its SRAM    ``flows``
          the buffer search, so the later segment keeps the old data                   write
    ====  ==================================================================  ========  ===================================================================  =====================================
+
+3 Write-back buffer change
+==========================
+
+The write-back buffer was rebuilt without a capture copy per segment (plan,
+sections 2.4 and 2.5). The case it must handle is entered in the following
+table.
+
+.. table:: Table 3: case of the write-back buffer change
+
+   ====  ==================================================================  ========  ===================================================================  =====================================
+   ID    Failing case                                                        Severity  Fix                                                                  Covered by
+   ====  ==================================================================  ========  ===================================================================  =====================================
+   W1    Flow F sends F1 and F2 back to back. When F2 is looked up, F1 may   high      The buffer is searched at the lookup stage, where one latest         ``flows``, ``tls``, ``dns``,
+         still be parsed, retired but not written, or leaving the buffer,              entry per flow is marked, and an entry leaves only in the cycle of   restore latency testbench
+         and no entry keeps F1's tail bytes. F2 must start from F1's state             its store write. The builder writes a tail from its window, takes
+         and carried bytes in every case                                               it from there for a next segment of the same flow, and reads other
+                                                                                       flows' tails from the capture store after any waiting write
+   ====  ==================================================================  ========  ===================================================================  =====================================

@@ -42,12 +42,12 @@ not depend on it.
 The first synthesis gave 178,153 engine cells at ``KW_COUNT`` 16, with the
 matcher at 38,022, so ``KW_COUNT`` is set to 8, the count nearest the plan.
 The engine stays far above 27,000 cells. The excess lies in the ingress
-unit's write-back buffer, which holds a full context and capture copy for
-each of 12 segments, in the shared beat buffer's read ports, and in the
-walkers' private beat windows, not in the matcher. The planned size is kept,
-and the size is listed as open, because reaching it needs a smaller
-write-back buffer and beat buffer, which is an architecture change with its
-own review.
+unit's write-back buffer, in the shared beat buffer's read ports, and in the
+walkers' private beat windows, not in the matcher. The write-back buffer no
+longer holds a capture copy for each of its 12 segments (section 2.4), but
+its per-segment state and the five unit views still make it the largest
+unit. The planned size is kept, and the size is listed
+as open.
 
 2 Engine
 ========
@@ -64,7 +64,7 @@ The engine contains the units below, one module per file.
    ===============================  ======================  ====================================================================
    Ingress and restore              ame_ingress             Port register, store read, flow-valid vector, write-back buffer
    Context store                    ame_context_store       256 flows x 128 bits on 4 x fakeram7_256x32
-   Capture store                    ame_capture_store       256 flows x 256 bits on 8 x fakeram7_256x32
+   Capture store                    ame_capture_store       256 flows x 256 bits on 8 x fakeram7_256x32, the builder's own
    Segment aligner                  ame_aligner             Five-stage byte funnel shifter over a two-beat window
    Keyword and delimiter matcher    ame_matcher             ``KW_COUNT`` keywords and 4 delimiters at 32 start positions
    DNS walkers                      ame_dns_walker (3)      Query name labels, one a cycle each
@@ -121,14 +121,88 @@ the engine port, with one SRAM read cycle, as the following table gives.
    4      Walker input  Context valid at the walkers, scanner and builder
    =====  ============  ===================================================================
 
-Per-flow state can be newer than the store in the write-back buffer, in a unit
-still working on an earlier segment of the flow, and in a unit's input queue.
-One write-back entry is allocated per segment in arrival order, each unit
-stores its part in it on retiring the segment, and a later segment of the same
-flow takes each part from the newest earlier entry that holds it. An entry is
-written to the SRAMs only when all its parts are complete, and it stays
-searchable for two cycles after that write. The sequence number is compared
-when the owning unit starts the segment, against the state just selected.
+The context store has one port. Reads of the lookup stage take it first, and
+a write-back waits in its own register for the next free cycle. Since
+``in_tready`` is low in the cycle after every ``tlast``, a read comes at most
+every second cycle.
+
+2.4 Write-back buffer
+---------------------
+
+Per-flow state can be newer than the store, in the write-back buffer or in a
+unit still working on an earlier segment of the flow. The buffer holds one
+entry per segment in arrival order. An entry holds the descriptor, the
+length and last three bytes, the start offset chosen at select and the
+52-bit parse state its unit starts from. It holds no capture bytes, which
+only the builder uses (section 2.5). The fields of an entry are given in the
+following table.
+
+.. table:: Table 5: write-back buffer entry
+
+   ===================  ======  =====================  ==========================================
+   Field                Bits    Written at             Used by
+   ===================  ======  =====================  ==========================================
+   Descriptor, slot     52      Lookup                 Views, write-back, buffer search
+   Origin, linked       5       Lookup                 Views, hold release
+   Length, received     13      Last beat              Builder view, write-back, next segment
+   Tail bytes           24      Last beat, or select   Write-back, carried match bytes
+                                below three bytes
+   Start, fresh, ready  19      Select                 Views, write-back
+   Parse state          52      Read stage, results    Unit view, write-back
+   Latest, held,        4       Lookup, build,         Buffer search, release
+   built, written               write-back
+   ===================  ======  =====================  ==========================================
+
+The buffer is searched once a segment, at the lookup stage, in the same
+cycle as the store read. Only the newest entry of each flow is marked
+latest, so the search compares the flow ID of the marked entries and finds
+one entry at most. The new segment takes that entry as its origin, clears
+its mark and holds it until the new segment is built. A segment without an
+origin takes the store's word.
+
+The parse state of an entry is the state its unit starts from. It is
+loaded at the read stage, from the store or from the origin entry, and the
+origin's unit result is written to it as well when it comes later. The
+expected sequence number and the next stream offset are not stored. They
+are added from the sequence number, start and length where they are used,
+at the read stage of the next segment and at the write-back. A unit's
+result is registered on arrival and written a cycle later, and a view of
+that cycle takes the registered result directly.
+
+A segment is written back when the builder has retired it, in build order,
+one at a time, and the entry is released in the cycle of its store write.
+The hazards and their handling are given in the following table.
+
+.. table:: Table 6: write-back buffer hazards
+
+   ===============================================  ==============================================================
+   Case                                             Handling
+   ===============================================  ==============================================================
+   Segment of flow F looked up in the cycle that    The release waits a cycle, so the segment still finds the
+   F's last entry would be released                 entry. A release one cycle earlier has written the store
+   Origin's result arrives in the new segment's     The result is written to both entries and takes priority
+   read stage, or later                             over the copy from the origin
+   Unit starts in the cycle its own result for      The view takes the registered result instead of the entry
+   the origin is being written
+   Origin and new segment taken by different units  Not continuing, since the hint differs. The new segment starts
+                                                    fresh and its state is never copied
+   Store write waiting behind port reads            The entry stays searchable until the write is made, and the
+                                                    flow-valid bit is set in the same cycle
+   ===============================================  ==============================================================
+
+2.5 Carried bytes
+-----------------
+
+An open field's last bytes at the end of a segment (the tail, up to 32
+bytes) are the only capture data. The builder writes a tail to the capture
+store in the cycle after its retire, from its two-beat window, which keeps
+the tail until it loads a beat. While it builds a segment, the builder reads
+the capture word of the next segment's flow in every cycle that the store is
+free, so the read of the retire cycle serves the next segment at once. The
+macro's output is valid for one cycle after a read only, so the word is taken
+into the window's empty low beat as beat -1. A next segment of the same flow
+as the tail takes the tail from the window instead, since its read came
+before the write. A segment that wants beat -1 without it reads its flow again.
 
 3 Clocks, resets and modes
 ==========================
@@ -136,7 +210,7 @@ when the owning unit starts the segment, against the state just selected.
 The clocks are listed in the following table. SDC clock names equal the port
 names in both modes.
 
-.. table:: Table 5: clocks
+.. table:: Table 7: clocks
 
    ===========  ==========  ====================  ===========================
    Clock        Period      Uncertainty (setup)   Relation

@@ -44,7 +44,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI trial, b8e3b4f | met |
 | Floorplan targets (own check) | all | all held on the placed engine | CI trial, 93946e8 check on b8e3b4f database | met |
 | Setup, hold, routing, DRC, LVS, IR, power | signoff | not run | | open |
-| Context restore latency | 4 cycles | not measured | | open |
+| Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | own testbench | met |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI | met |
 
 ## Building and testing
@@ -72,6 +72,7 @@ Other targets:
 | `make synth-engine`, `make place-engine` | Engine synthesis (ORFS) and own stages through detailed placement |
 | `make synth-top`, `make place-top`, `make groute-top` | Top synthesis, placement and global route around the engine views |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
+| `make restore-latency` | Restore latency of every segment, from the engine's own testbench in tb/restore |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
 
 Every stage reruns when the content of its inputs changes, not their dates.
