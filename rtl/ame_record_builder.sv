@@ -405,7 +405,7 @@ module ame_record_builder
   // segment of that flow takes the tail from the window.
   assign capture_write  = capture_pending;
   assign current_read   = !capture_pending && prefetch_pending && view.valid && !view.udp;
-  assign next_read      = !capture_pending && !current_read && next_valid && !next_udp;
+  assign next_read      = !capture_pending && !prefetch_pending && next_valid && !next_udp;
   assign same_flow_tail = issue_tail && next_flow == view.flow;
   assign tail_here      = tail_kept && view.valid && !view.udp && view.flow == capture_flow;
   assign forward        = tail_here && !load_low && !low_valid;
@@ -432,7 +432,7 @@ module ame_record_builder
         tail_kept <= 1'b0;
       end
       if (retire_now) begin
-        prefetch_pending <= !(next_valid && (next_read || same_flow_tail));
+        prefetch_pending <= !(next_valid && (next_read || same_flow_tail || next_udp));
         carried_valid    <= next_read && !same_flow_tail;
       end else begin
         carried_valid <= current_read;
@@ -450,13 +450,15 @@ module ame_record_builder
     end
   end
 
-  assign capture_select  = capture_write || current_read || next_read;
+  // A read whose segment is not yet known, or is a UDP query, is not used.
+  assign capture_select  = capture_pending || prefetch_pending || (next_valid && !next_udp);
   assign capture_data    = aligned;
 
+  // the address is picked by registers only
   always_comb begin
-    if (capture_write) begin
+    if (capture_pending) begin
       capture_address = capture_flow;
-    end else if (current_read) begin
+    end else if (prefetch_pending) begin
       capture_address = view.flow;
     end else begin
       capture_address = next_flow;
