@@ -409,7 +409,7 @@ module ame_record_builder
   assign same_flow_tail = issue_tail && next_flow == view.flow;
   assign tail_here      = tail_kept && view.valid && !view.udp && view.flow == capture_flow;
   assign forward        = tail_here && !load_low && !low_valid;
-  assign preload        = carried_valid && !load_low && !low_valid && !forward;
+  assign preload        = carried_valid && !load_low && !low_valid && !forward && !tail_kept;
 
   // a kept tail holds its offset
   always_ff @(posedge clk) begin
