@@ -200,9 +200,10 @@ the tail until it loads a beat. While it builds a segment, the builder reads
 the capture word of the next segment's flow in every cycle that the store is
 free, so the read of the retire cycle serves the next segment at once. The
 macro's output is valid for one cycle after a read only, so the word is taken
-into the window's empty low beat as beat -1. A next segment of the same flow
-as the tail takes the tail from the window instead, since its read came
-before the write. A segment that wants beat -1 without it reads its flow again.
+into the window's empty low beat as beat -1, unless the window still keeps a
+tail. A next segment of the same flow as the tail takes the tail from the
+window instead, since its read came before the write. A segment that wants
+beat -1 without it reads its flow again.
 
 3 Clocks, resets and modes
 ==========================
