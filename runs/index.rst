@@ -26,6 +26,8 @@ before the clock tree. A dash means the stage did not produce the figure.
                                             6e2a61b                                                           estimate; timing not judged
    4    ame_engine  global placement,       b8e3b4f      .        .        .     .         .    19,809        KW_COUNT 8, 161,789 cells;
                     quick (CI)                                                                                placed without repair
+   7    ame_engine  synthesis, netlist      852e55d      -926     -2,011   .     .         .    17,463        141,163 cells; write-back
+                    timing without wires                                                                      buffer without capture copies
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -167,3 +169,71 @@ segment selection needs pipelining in the RTL. repair_design also strings
 BUFx16f chains on high-fanout nets. A fanout limit of 24, tried once and not
 kept, improved input-to-register slack to -614 ps but worsened
 register-to-register slack to -3,808 ps.
+
+2.7 Run 7: write-back buffer without capture copies
+---------------------------------------------------
+
+The ingress unit's write-back buffer was rebuilt (plan, sections 2.4 and
+2.5). Its entries no longer hold a 256-bit capture part each, the capture
+store became the record builder's own, the buffer is searched at the lookup
+stage, a unit view reads one entry, and the builder's view, the unit results
+and the store writes are registered. The engine was synthesized with
+``make synth-engine`` and its netlist timed without wires with
+``make synth-timing-engine``, against the figures of the CI trial on
+b8e3b4f. Cells by unit are given in the following table.
+
+.. table:: Table 2: cells of run 7 against the CI trial
+
+   ==================  ========  =======  ============================
+   Unit                b8e3b4f   852e55d  Change
+   ==================  ========  =======  ============================
+   u_ingress           54,746    33,562   capture copies and views
+   u_record_builder    10,044    10,825   capture store port, window
+   u_beat_buffer       23,527    23,039   unchanged RTL
+   Engine              161,789   141,163
+   ==================  ========  =======  ============================
+
+The worst setup slack by unit is given in the following table. The capture
+and context stores no longer appear: their inputs come from registers, and
+every one of them has 150 ps or more.
+
+.. table:: Table 3: worst slack of run 7, netlist without wires
+
+   ==================  ============  ============  ===========================
+   Unit                b8e3b4f, ps   852e55d, ps   Failing endpoints, 852e55d
+   ==================  ============  ============  ===========================
+   u_record_builder    -1,242        -926          1,216
+   u_ingress           -889          -387          263
+   u_capture_store     -1,112        150 or more   0
+   u_context_store     -1,112        150 or more   0
+   ==================  ============  ============  ===========================
+
+Every failing ingress endpoint is a register that takes a unit's output as it
+arrives: the parse state results of the walkers and scanner, the HTTP
+scanner's release in the ready and count registers, and the builder's retire.
+The logic of those paths lies in the units. The builder's worst path runs
+from the HTTP scanner's event queue through the builder's field arithmetic
+(about 1 ns) and the beat buffer's builder port (about 0.4 ns) back into the
+builder's window registers:
+
+.. code-block:: text
+
+   Startpoint: u_http_scanner/_22495_
+   Endpoint: u_record_builder/high_index[3]$_DFFE_PP_
+   -916.5 slack (VIOLATED)
+
+The builder takes one event, issues or loads, and may retire in one cycle. A
+trial in which its operation used the field as registered, one cycle after
+each event, passed every record but raised the workload's stall figure from
+476 to between 1,332 and 1,552 cycles, and was not kept. The builder's timing
+needs a structure that keeps one event a cycle.
+
+The bench gave 9 of 12 runs passing, and the listed runs fail only on their
+stall figures: workload 476 (was 479), dns 69, tls 100. The same 12 runs
+with ``+seed=1`` to 6 and 8 to 13 and assertions on fail only on those
+figures. These seeds found a lost DNS record in the dns run (segment 647 on
+lane 2), where a carried word replaced a tail the builder still kept, which
+852e55d fixes. ``make restore-latency`` gave ``FIGURE restore_latency_max 4``
+over 410 segments. The buffer was also tried with 8 entries: the ``table``
+run then lost the same HTTP Host record as run 5, so that hazard is probably
+not in the buffer itself. The engine was not placed in this run.
