@@ -186,6 +186,8 @@ The hazards and their handling are given in the following table.
    the origin is being written
    Origin and new segment taken by different units  Not continuing, since the hint differs. The new segment starts
                                                     fresh and its state is never copied
+   Origin entry reused after the new segment is     Results reach the new segment only until it is built, which is
+   built, before its write-back                     before the origin can leave the buffer
    Store write waiting behind port reads            The entry stays searchable until the write is made, and the
                                                     flow-valid bit is set in the same cycle
    ===============================================  ==============================================================

@@ -565,7 +565,8 @@ module ame_ingress
     for (genvar u = 0; u < UNITS; u++) begin : g_result
       assign here_result[u] = result_valid[u]
                            && (result_segment[u] == SEGMENT_BITS'(e)
-                            || (entry_linked[e] && result_segment[u] == origin && unit == 3'(u)));
+                            || (entry_linked[e] && !entry_built[e] && result_segment[u] == origin
+                             && unit == 3'(u)));
     end
 
     // descriptor at allocation
@@ -628,6 +629,8 @@ module ame_ingress
     // returned by the unit. A unit's result for the older entry is written
     // here too, so a view reads one entry only. That result comes before this
     // segment starts, because one unit works through its segments in order.
+    // Once this segment is built, the older entry may be reused by another
+    // segment, whose results must not reach this one.
     always_comb begin
       if (read_linked) begin
         state_next = linked_state;
