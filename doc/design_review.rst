@@ -73,9 +73,9 @@ resolution in the design.
 3 Write-back buffer change
 ==========================
 
-The write-back buffer was rebuilt without a capture copy per segment (plan,
-sections 2.4 and 2.5). The case it must handle is entered in the following
-table.
+The write-back buffer was rebuilt without a capture copy per segment
+(implementation plan, sections 2.4 and 2.5). The case it must handle is
+entered in the following table.
 
 .. table:: Table 3: case of the write-back buffer change
 

@@ -251,11 +251,11 @@ same simulator with ``make restore-latency``. It sends 410 segments back to
 back on random flows and hints, with one flow three times in a row and flows
 that return while their write-back is still in the buffer. For every segment
 it counts the cycles from the accept edge of its first beat to the first edge
-at which its context is ready at the unit views. It prints
-``FIGURE restore_latency_max`` and fails above 4 cycles (plan, section 2.3),
-or when a segment is never restored. Run with ``-GCONTEXT_DELAY=1``, which
-sees the ready flags a cycle late, it reports 5 and fails, and CI checks that
-it does.
+at which its context is ready at the unit views. It prints ``FIGURE
+restore_latency_max`` and fails above 4 cycles (implementation plan, section
+2.3), or when a segment is never restored. Run with ``-GCONTEXT_DELAY=1``,
+which sees the ready flags a cycle late, it reports 5 and fails, and CI checks
+that it does.
 
 7 Not covered
 =============

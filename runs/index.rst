@@ -173,14 +173,14 @@ register-to-register slack to -3,808 ps.
 2.7 Run 7: write-back buffer without capture copies
 ---------------------------------------------------
 
-The ingress unit's write-back buffer was rebuilt (plan, sections 2.4 and
-2.5). Its entries no longer hold a 256-bit capture part each, the capture
-store became the record builder's own, the buffer is searched at the lookup
-stage, a unit view reads one entry, and the builder's view, the unit results
-and the store writes are registered. The engine was synthesized with
-``make synth-engine`` and its netlist timed without wires with
-``make synth-timing-engine``, against the figures of the CI trial on
-b8e3b4f. Cells by unit are given in the following table.
+The ingress unit's write-back buffer was rebuilt (implementation plan,
+sections 2.4 and 2.5). Its entries no longer hold a 256-bit capture part each,
+the capture store became the record builder's own, the buffer is searched at
+the lookup stage, a unit view reads one entry, and the builder's view, the
+unit results and the store writes are registered. The engine was synthesized
+with ``make synth-engine`` and its netlist timed without wires with ``make
+synth-timing-engine``, against the figures of the CI trial on b8e3b4f. Cells
+by unit are given in the following table.
 
 .. table:: Table 2: cells of run 7 against the CI trial
 

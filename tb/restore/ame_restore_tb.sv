@@ -75,7 +75,7 @@ module ame_restore_tb
     int          length;
   } segment_t;
 
-  segment_t    plan [$];
+  segment_t    schedule [$];
   logic [31:0] next_seq [256];
 
   function automatic void add(input logic [7:0] flow, input logic [2:0] hint, input int length);
@@ -84,7 +84,7 @@ module ame_restore_tb
     item.flow   = flow;
     item.hint   = hint;
     item.length = length;
-    plan.push_back(item);
+    schedule.push_back(item);
   endfunction
 
   initial begin
@@ -117,12 +117,12 @@ module ame_restore_tb
   always_comb begin
     int remaining;
 
-    remaining = (segment < plan.size()) ? plan[segment].length - offset : 0;
-    in_tvalid = rst_n && segment < plan.size();
+    remaining = (segment < schedule.size()) ? schedule[segment].length - offset : 0;
+    in_tvalid = rst_n && segment < schedule.size();
     in_tlast  = remaining <= 32;
     in_tkeep  = (remaining >= 32) ? '1 : (32'd1 << remaining) - 32'd1;
-    in_flow   = (segment < plan.size()) ? plan[segment].flow : '0;
-    in_hint   = (segment < plan.size()) ? plan[segment].hint : '0;
+    in_flow   = (segment < schedule.size()) ? schedule[segment].flow : '0;
+    in_hint   = (segment < schedule.size()) ? schedule[segment].hint : '0;
     in_dir    = 1'b0;
     in_seq    = next_seq[in_flow];
     for (int i = 0; i < 32; i++) begin
@@ -136,7 +136,7 @@ module ame_restore_tb
       offset  <= 0;
     end else if (in_tvalid && in_tready) begin
       if (in_tlast) begin
-        next_seq[in_flow] <= next_seq[in_flow] + 32'(plan[segment].length);
+        next_seq[in_flow] <= next_seq[in_flow] + 32'(schedule[segment].length);
         segment <= segment + 1;
         offset  <= 0;
       end else begin
@@ -212,13 +212,13 @@ module ame_restore_tb
     end
     repeat (8) @(posedge clk);
     #0.1 rst_n = 1'b1;
-    wait (segment == plan.size());
+    wait (segment == schedule.size());
     repeat (200) @(posedge clk);
-    $display("NOTE %0d segments sent, %0d measured", plan.size() - 1, measured);
+    $display("NOTE %0d segments sent, %0d measured", schedule.size() - 1, measured);
     $display("NOTE %0d segments took the state of an older entry of their flow", linked);
     $display("NOTE restore latency at least %0d cycles, run ended at cycle %0d", best, cycle);
     $display("FIGURE restore_latency_max %0d", worst);
-    if (measured != plan.size() - 1 || worst > LIMIT || waiting != '0) begin
+    if (measured != schedule.size() - 1 || worst > LIMIT || waiting != '0) begin
       $display("ERROR restore latency above %0d cycles or segments never restored", LIMIT);
       $display("FAIL");
       $fatal(1);
