@@ -26,7 +26,7 @@ before the clock tree. A dash means the stage did not produce the figure.
                                             6e2a61b                                                           estimate; timing not judged
    4    ame_engine  global placement,       b8e3b4f      .        .        .     .         .    19,809        KW_COUNT 8, 161,789 cells;
                     quick (CI)                                                                                placed without repair
-   7    ame_engine  synthesis, netlist      852e55d      -926     -2,011   .     .         .    17,463        141,163 cells; write-back
+   7    ame_engine  synthesis, netlist      0156067      -926     -2,095   .     .         .    17,384        140,931 cells; write-back
                     timing without wires                                                                      buffer without capture copies
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
@@ -185,12 +185,12 @@ by unit are given in the following table.
 .. table:: Table 2: cells of run 7 against the CI trial
 
    ==================  ========  =======  ============================
-   Unit                b8e3b4f   852e55d  Change
+   Unit                b8e3b4f   0156067  Change
    ==================  ========  =======  ============================
-   u_ingress           54,746    33,562   capture copies and views
+   u_ingress           54,746    33,593   capture copies and views
    u_record_builder    10,044    10,825   capture store port, window
    u_beat_buffer       23,527    23,039   unchanged RTL
-   Engine              161,789   141,163
+   Engine              161,789   140,931
    ==================  ========  =======  ============================
 
 The worst setup slack by unit is given in the following table. The capture
@@ -200,10 +200,10 @@ every one of them has 150 ps or more.
 .. table:: Table 3: worst slack of run 7, netlist without wires
 
    ==================  ============  ============  ===========================
-   Unit                b8e3b4f, ps   852e55d, ps   Failing endpoints, 852e55d
+   Unit                b8e3b4f, ps   0156067, ps   Failing endpoints, 0156067
    ==================  ============  ============  ===========================
    u_record_builder    -1,242        -926          1,216
-   u_ingress           -889          -387          263
+   u_ingress           -889          -385          278
    u_capture_store     -1,112        150 or more   0
    u_context_store     -1,112        150 or more   0
    ==================  ============  ============  ===========================
@@ -218,9 +218,9 @@ builder's window registers:
 
 .. code-block:: text
 
-   Startpoint: u_http_scanner/_22495_
+   Startpoint: u_http_scanner/_21567_
    Endpoint: u_record_builder/high_index[3]$_DFFE_PP_
-   -916.5 slack (VIOLATED)
+   -925.8 slack (VIOLATED)
 
 The builder takes one event, issues or loads, and may retire in one cycle. A
 trial in which its operation used the field as registered, one cycle after
@@ -233,7 +233,9 @@ stall figures: workload 476 (was 479), dns 69, tls 100. The same 12 runs
 with ``+seed=1`` to 6 and 8 to 13 and assertions on fail only on those
 figures. These seeds found a lost DNS record in the dns run (segment 647 on
 lane 2), where a carried word replaced a tail the builder still kept, which
-852e55d fixes. ``make restore-latency`` gave ``FIGURE restore_latency_max 4``
+852e55d fixes. 0156067 also stops a unit's result from reaching a built
+entry whose origin entry was reused, a case no run had reached. ``make
+restore-latency`` gave ``FIGURE restore_latency_max 4``
 over 410 segments. The buffer was also tried with 8 entries: the ``table``
 run then lost the same HTTP Host record as run 5, so that hazard is probably
 not in the buffer itself. The engine was not placed in this run.
