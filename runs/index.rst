@@ -229,13 +229,13 @@ each event, passed every record but raised the workload's stall figure from
 needs a structure that keeps one event a cycle.
 
 The bench gave 9 of 12 runs passing, and the listed runs fail only on their
-stall figures: workload 476 (was 479), dns 69, tls 100. The same 12 runs
-with ``+seed=1`` to 6 and 8 to 13 and assertions on fail only on those
-figures. These seeds found a lost DNS record in the dns run (segment 647 on
-lane 2), where a carried word replaced a tail the builder still kept, which
-852e55d fixes. 0156067 also stops a unit's result from reaching a built
-entry whose origin entry was reused, a case no run had reached. ``make
-restore-latency`` gave ``FIGURE restore_latency_max 4``
-over 410 segments. The buffer was also tried with 8 entries: the ``table``
-run then lost the same HTTP Host record as run 5, so that hazard is probably
-not in the buffer itself. The engine was not placed in this run.
+stall figures: workload 476 (was 479), dns 69, tls 100. The same 12 runs with
+``+seed=1`` to 6 and 8 to 13 and assertions on fail only on those figures.
+These seeds found a lost DNS record in the dns run (segment 647 on lane 2),
+where a carried word replaced a tail the builder still kept, which 852e55d
+fixes. 0156067 also stops a unit's result from reaching a built entry whose
+origin entry was reused, a case no run had reached. ``make restore-latency``
+gave ``FIGURE restore_latency_max 4`` over 410 segments. The buffer was also
+tried with 8 entries: the ``table`` run then lost the same HTTP Host record as
+run 5, so that hazard is probably not in the buffer itself. The engine was not
+placed in this run.
