@@ -74,10 +74,10 @@ resolution in the design.
 ==========================
 
 The write-back buffer was rebuilt without a capture copy per segment
-(implementation plan, sections 2.4 and 2.5). The case it must handle is
+(implementation plan, sections 2.4 and 2.5). The cases it must handle are
 entered in the following table.
 
-.. table:: Table 3: case of the write-back buffer change
+.. table:: Table 3: cases of the write-back buffer change
 
    ====  ==================================================================  ========  ===================================================================  =====================================
    ID    Failing case                                                        Severity  Fix                                                                  Covered by
@@ -87,4 +87,7 @@ entered in the following table.
          and no entry keeps F1's tail bytes. F2 must start from F1's state             its store write. The builder writes a tail from its window, takes
          and carried bytes in every case                                               it from there for a next segment of the same flow, and reads other
                                                                                        flows' tails from the capture store after any waiting write
+   W2    A slow PTR query holds a DNS walker while later segments arrive,    medium    10 entries, with ``in_tready`` low while the buffer is full. An      ``flows``, ``workload``, ``table``
+         as in R3, and a buffer smaller than the backlog holds                         entry leaves in the cycle of its store write, not two cycles after
+         ``in_tready`` low                                                             it, and 10 entries give the stall figures of 12 in every run
    ====  ==================================================================  ========  ===================================================================  =====================================

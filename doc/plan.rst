@@ -44,7 +44,7 @@ matcher at 38,022, so ``KW_COUNT`` is set to 8, the count nearest the plan.
 The engine stays far above 27,000 cells. The excess lies in the ingress
 unit's write-back buffer, in the shared beat buffer's read ports, and in the
 walkers' private beat windows, not in the matcher. The write-back buffer no
-longer holds a capture copy for each of its 12 segments (section 2.4), but
+longer holds a capture copy for each of its segments (section 2.4), but
 its per-segment state and the five unit views still make it the largest
 unit. The planned size is kept, and the size is listed
 as open.
@@ -171,6 +171,12 @@ that cycle takes the registered result directly.
 
 A segment is written back when the builder has retired it, in build order,
 one at a time, and the entry is released in the cycle of its store write.
+The earlier buffer had the walkers' backlog plus two entries (review finding
+R3) and kept a written entry searchable for two more cycles (finding S6).
+The rebuilt buffer has 10 entries. With 10 and with 9 entries every bench
+run gives the results and stall figures of 12, and with 8 the ``table`` run
+loses an HTTP Host record, as in run 5.
+
 The hazards and their handling are given in the following table.
 
 .. table:: Table 6: write-back buffer hazards
