@@ -28,6 +28,8 @@ before the clock tree. A dash means the stage did not produce the figure.
                     quick (CI)                                                                                placed without repair
    7    ame_engine  synthesis, netlist      0156067      -926     -2,095   .     .         .    17,384        140,931 cells; write-back
                     timing without wires                                                                      buffer without capture copies
+   8    ame_engine  synthesis, netlist      5050dc9      -890     -2,103   .     .         .    16,994        137,156 cells; write-back
+                    timing without wires                                                                      buffer of 10 entries
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -239,3 +241,25 @@ gave ``FIGURE restore_latency_max 4`` over 410 segments. The buffer was also
 tried with 8 entries: the ``table`` run then lost the same HTTP Host record as
 run 5, so that hazard is probably not in the buffer itself. The engine was not
 placed in this run.
+
+2.8 Run 8: write-back buffer of 10 entries
+------------------------------------------
+
+The rebuilt buffer releases an entry in the cycle of its store write, and
+with 10 entries every bench run gave the results and stall figures of 12
+(workload 476, dns 69, tls 100), also with ``+seed=1`` to 6 and 8 to 13 and
+assertions on, so 5050dc9 sets 10. The same synthesis and netlist timing as
+run 7 gave the figures below:
+
+.. code-block:: text
+
+   u_ingress          ame_ingress          29999   3316   3436.33
+   u_record_builder   ame_record_builder   11017   1446   1328.79
+   total              ame_engine          137156  16001  16994.07
+   u_ingress          worst -384.7 ps, 279 failing endpoints
+   u_record_builder   worst -870.4 ps, 1216 failing endpoints
+
+The capture and context stores again have 150 ps or more at every input.
+The failing endpoints of the ingress unit are the same registers as in run
+7, which take the units' outputs as they arrive. Engine WNS is -889.6 ps, in
+a DNS walker.
