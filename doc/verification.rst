@@ -243,7 +243,7 @@ the tests avoid the cases where another reading would give other results.
   COUNT_CLEAR is not checked.
 
 6 Own simulations
-=================
+==========
 
 Sign-off runs no four-state simulation and does not trace scan chains, so the
 project runs two short simulations of its own in Icarus Verilog
@@ -333,9 +333,27 @@ tests/cases/scan_flop_without_enable.v, whose chain 5 holds a flop with SE
 tied low, and a wrong expected value on the command line, for example
 ``SCAN_ARGS="+length3=2441"``, which comes ahead of the traced values.
 Capture mode and fault coverage are not simulated.
+=======
+7 Restore latency
+=================
 
-7 Not covered
+The restore latency inside the engine is measured by its own testbench,
+``ame_restore_tb`` in tb/restore, which drives one ``ame_engine`` under the
+same simulator with ``make restore-latency``. It sends 410 segments back to
+back on random flows and hints, with one flow three times in a row and flows
+that return while their write-back is still in the buffer. For every segment
+it counts the cycles from the accept edge of its first beat to the first edge
+at which its context is ready at the unit views. It prints ``FIGURE
+restore_latency_max`` and fails above 4 cycles (implementation plan, section
+2.3), or when a segment is never restored. Run with ``-GCONTEXT_DELAY=1``,
+which sees the ready flags a cycle late, it reports 5 and fails, and CI checks
+that it does.
+
+8 Not covered
 =============
 
 The restore latency inside the engine is outside this testbench and the
 simulations of section 6.
+
+Scan shift and the four-state start of the design are outside these
+testbenches.

@@ -39,6 +39,7 @@ expect_failure() {
 }
 
 expect_failure no_256x64_bad_input scripts/check_no_256x64.sh tests/cases/netlist_with_256x64.v
+expect_failure restore_bad_input  scripts/restore_latency.sh build/restore_bad -GCONTEXT_DELAY=1
 expect_failure four_state_bad_input make four-state FOUR_STATE_ARGS=+core_reset_ns=0
 expect_failure scan_shift_bad_input make scan-shift SCAN_NETLIST=tests/cases/scan_flop_without_enable.v
 
@@ -48,6 +49,7 @@ step four_state      make four-state
 # function: lock, design, bench
 step function_top    signoff run signoff/ame_top.toml --only lock,design,bench
 step function_engine signoff run signoff/ame_engine.toml --only lock,design,bench
+step restore_latency make restore-latency
 
 # engine flow through global placement, with its checks
 step platform        make platform

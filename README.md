@@ -33,7 +33,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Ingress extra stall cycles (workload) | 0 | 479 | CI trial, b8e3b4f | open |
 | Export cycles per record | 2.0 | 1.994 | CI trial, b8e3b4f | met |
 | KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
-| Engine cells | 27,000 planned, 54,000 ceiling | 178,153 at KW_COUNT 16; 161,789 at 8 | runs 1 and 4, b8e3b4f for run 4 | open: six times the plan |
+| Engine cells | 27,000 planned, 54,000 ceiling | 178,153 at KW_COUNT 16; 161,789 at 8; 137,156 with the rebuilt write-back buffer of 10 entries | runs 1, 4 and 9, 5050dc9 for run 9 | open: five times the plan |
 | Top own cells | 17,000 planned | 16,988 (typical cells, engines as black boxes, before the time stamp) | top RTL check, 1f1c612 | near plan |
 | Engine outline at 53% | derived | 154.7 x 319.7 um die, 52.9% | run 4, b8e3b4f | derived; follows the size |
 | Top outline, 2:1 | derived | 473.0 x 236.5 um on first-estimate engines | run 3, tree after 6e2a61b | to be derived again from the real engine |
@@ -46,7 +46,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, RTL of 768a0a8 | met |
 | Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass, 2,439 to 2,440 flops a chain | `make scan-shift`, placed engine of the RTL of 768a0a8 | met |
 | Setup, hold, routing, DRC, LVS, IR, power | signoff | not run | | open |
-| Context restore latency | 4 cycles | not measured | | open |
+| Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | run 8, 0156067 | met |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI | met |
 
 ## Building and testing
@@ -74,6 +74,7 @@ Other targets:
 | `make synth-engine`, `make place-engine` | Engine synthesis (ORFS) and own stages through detailed placement |
 | `make synth-top`, `make place-top`, `make groute-top` | Top synthesis, placement and global route around the engine views |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
+| `make restore-latency` | Restore latency of every segment, from the engine's own testbench in tb/restore |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
 | `make four-state` | Four-state reset simulation of the RTL in Icarus (verification plan, section 6.1) |
 | `make scan-shift` | Shift through the placed engine's scan chains in Icarus (verification plan, section 6.2) |
