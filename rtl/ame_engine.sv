@@ -58,22 +58,22 @@ module ame_engine
   // ==========================================================================
   // Keyword table
   // ==========================================================================
-  logic [KW_COUNT*32-1:0] pattern;
-  logic [KW_COUNT*32-1:0] mask;
-  logic [KW_COUNT*2-1:0]  kind;
+  logic [KW_COUNT*32-1:0] must_one;
+  logic [KW_COUNT*32-1:0] must_zero;
+  logic [4*KW_COUNT-1:0]  class_select;
   logic [31:0]            delimiters;
 
   ame_keyword_table u_keyword_table (
-    .clk        (core_clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
-    .pattern    (pattern),
-    .mask       (mask),
-    .kind       (kind),
-    .delimiters (delimiters)
+    .clk          (core_clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .cfg_valid    (cfg_valid),
+    .cfg_addr     (cfg_addr),
+    .cfg_data     (cfg_data),
+    .must_one     (must_one),
+    .must_zero    (must_zero),
+    .class_select (class_select),
+    .delimiters   (delimiters)
   );
 
   // ==========================================================================
@@ -222,9 +222,9 @@ module ame_engine
     .clk              (core_clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .pattern          (pattern),
-    .mask             (mask),
-    .kind             (kind),
+    .must_one         (must_one),
+    .must_zero        (must_zero),
+    .class_select     (class_select),
     .delimiters       (delimiters),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
@@ -235,8 +235,6 @@ module ame_engine
     .count_hit        (count_hit),
     .edge_carry       (edge_carry),
     .edge_carry_count (edge_carry_count),
-    .edge_head        (edge_head),
-    .edge_head_count  (edge_head_count),
     .edge_method      (edge_method),
     .edge_host        (edge_host),
     .edge_status      (edge_status),
@@ -444,12 +442,28 @@ module ame_engine
   // ==========================================================================
   // Event pulses
   // ==========================================================================
+  // Field events are taken from the first beat of a field's first record on
+  // the record port, whose header is registered, rather than from the
+  // builder's issue decision.
+  logic       header_beat;
+  logic [3:0] header_field;
+  logic       header_first;
+  logic       unused_found;
+
+  assign header_beat  = rec_tvalid && rec_tready && !rec_tlast;
+  assign header_field = rec_tdata[46:43];
+  assign header_first = rec_tdata[52:47] == 6'd0;
+  assign unused_found = ^{dns_event, tls_event, http_event, edge_head, edge_head_count};
+
   always_ff @(posedge core_clk) begin
     if (rst) begin
       evt_pulse <= '0;
     end else begin
-      evt_pulse <= {bad_event, http_event, tls_event, dns_event,
-                    restart_event, count_event, record_event, segment_event};
+      evt_pulse[3:0] <= {restart_event, count_event, record_event, segment_event};
+      evt_pulse[4]   <= header_beat && header_first && header_field == FIELD_DNS_QNAME;
+      evt_pulse[5]   <= header_beat && header_first && header_field == FIELD_TLS_SNI;
+      evt_pulse[6]   <= header_beat && header_first && header_field >= FIELD_HTTP_METHOD;
+      evt_pulse[7]   <= bad_event;
     end
   end
 

@@ -59,50 +59,150 @@ module ame_http_scanner
   localparam logic [3:0] PHASE_STATUS   = 4'd8;
   localparam logic [3:0] PHASE_DONE     = 4'd9;
 
+  // Parallel-prefix sum, used where a ripple carry would not fit the cycle
+  function automatic position_t add(input position_t a, input position_t b, input logic carry);
+    logic [19:0] generate_term;
+    logic [19:0] propagate_term;
+    logic [18:0] half;
+
+    half           = a ^ b;
+    generate_term  = {a & b, carry};
+    propagate_term = {half, 1'b0};
+    for (int span = 1; span < 20; span = span * 2) begin
+      for (int i = 19; i >= span; i--) begin
+        generate_term[i]  = generate_term[i] | (propagate_term[i] & generate_term[i-span]);
+        propagate_term[i] = propagate_term[i] & propagate_term[i-span];
+      end
+    end
+    add = half ^ generate_term[18:0];
+  endfunction
+
+  // Inclusive prefix OR, lane i set when any lane up to i is set
+  function automatic logic [31:0] prefix_or(input logic [31:0] vector);
+    prefix_or = vector;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 31; i >= span; i--) begin
+        prefix_or[i] = prefix_or[i] | prefix_or[i-span];
+      end
+    end
+  endfunction
+
+  function automatic logic [4:0] lane_of(input logic [31:0] first);
+    lane_of = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (first[i]) begin
+        lane_of = lane_of | 5'(i);
+      end
+    end
+  endfunction
+
+  // The head register holds one beat, so the queue takes one fewer than the
+  // ingress allows in flight.
+  localparam int QUEUE_DEPTH = HTTP_SLOTS - 1;
+
+  // Carried-byte hits only touch these bits of a first beat.
+  typedef struct packed {
+    logic [2:0] method;
+    logic [2:0] status;
+    logic [3:1] host_colon;
+    logic       host_last;
+  } edge_bits_t;
+
+  function automatic edge_bits_t edge_bits(input hits_t value);
+    edge_bits.method     = value.method_low[2:0];
+    edge_bits.status     = value.status_low[2:0];
+    edge_bits.host_colon = value.host_colon[3:1];
+    edge_bits.host_last  = value.host_last;
+  endfunction
+
+  function automatic edge_bits_t merged(input edge_bits_t bits, input hits_t value, input logic [2:0] method,
+                                        input logic [2:0] host, input logic [2:0] status);
+    merged        = bits;
+    merged.method = bits.method | method;
+    merged.status = bits.status | status;
+    for (int c = 1; c < 4; c++) begin
+      merged.host_colon[c] = bits.host_colon[c] | (value.colon_low[c] & host[c-1]);
+    end
+    for (int e = 0; e < 3; e++) begin
+      if (value.count == 6'(e + 1)) begin
+        merged.host_last = bits.host_last | host[e];
+      end
+    end
+  endfunction
+
+  function automatic hits_t with_edge(input hits_t value, input edge_bits_t bits);
+    with_edge                  = value;
+    with_edge.method_low[2:0]  = bits.method;
+    with_edge.status_low[2:0]  = bits.status;
+    with_edge.host_colon[3:1]  = bits.host_colon;
+    with_edge.host_last        = bits.host_last;
+  endfunction
+
   // ==========================================================================
-  // Hits queue, with the carried-byte hits merged into a first beat
+  // Hits queue
   // ==========================================================================
-  hits_t                entry [HTTP_SLOTS];
-  logic [HTTP_BITS-1:0] write_pointer;
-  logic [HTTP_BITS-1:0] read_pointer;
-  logic [HTTP_BITS:0]   count;
-  logic                 first_pending;
-  logic [HTTP_BITS-1:0] first_slot_read;
-  logic                 first_ready;
-  logic [HTTP_BITS-1:0] first_slot;
-  logic                 head_present;
-  hits_t                head;
-  logic                 pop;
+  hits_t                  entry [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_first;
+  logic [HTTP_BITS-1:0]   write_pointer;
+  logic [HTTP_BITS-1:0]   read_pointer;
+  logic [HTTP_BITS:0]     count;
+  logic                   first_pending;
+  logic [HTTP_BITS-1:0]   first_slot_read;
+  logic                   first_ready;
+  logic [HTTP_BITS-1:0]   first_slot;
+  logic                   merge;
+  logic                   load;
+  logic                   pop;
 
-  for (genvar e = 0; e < HTTP_SLOTS; e++) begin : g_entry
-    logic gated_clk;
-    logic load;
-    logic merge;
+  assign merge = edge_valid && edge_http && first_ready;
 
-    assign load  = hits_valid && write_pointer == HTTP_BITS'(e);
-    assign merge = edge_valid && edge_http && first_ready && first_slot == HTTP_BITS'(e);
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    logic       write;
+    logic       merge_here;
+    logic       write_clk;
+    logic       edge_clk;
+    hits_t      stored;
+    edge_bits_t stored_edge;
+    logic       first;
 
-    ame_clock_gate u_gate (
+    assign write      = hits_valid && write_pointer == HTTP_BITS'(e);
+    assign merge_here = merge && first_slot == HTTP_BITS'(e);
+
+    ame_clock_gate u_write_gate (
       .clk       (clk),
-      .enable    (load || merge),
+      .enable    (write),
       .scan_en   (scan_en),
-      .gated_clk (gated_clk)
+      .gated_clk (write_clk)
     );
 
-    hits_t stored;
+    ame_clock_gate u_edge_gate (
+      .clk       (clk),
+      .enable    (write || merge_here),
+      .scan_en   (scan_en),
+      .gated_clk (edge_clk)
+    );
 
-    always_ff @(posedge gated_clk) begin
-      if (load) begin
-        stored <= hits;
+    always_ff @(posedge write_clk) begin
+      stored <= hits;
+    end
+
+    always_ff @(posedge edge_clk) begin
+      if (write) begin
+        stored_edge <= edge_bits(hits);
+        first       <= hits_first;
       end else begin
-        stored.method_low[2:0] <= stored.method_low[2:0] | edge_method;
-        stored.host[2:0]       <= stored.host[2:0] | edge_host;
-        stored.status_low[2:0] <= stored.status_low[2:0] | edge_status;
+        stored_edge <= merged(stored_edge, stored, edge_method, edge_host, edge_status);
+        first       <= 1'b0;
       end
     end
 
-    assign entry[e] = stored;
+    assign entry[e]       = with_edge(stored, stored_edge);
+    assign entry_first[e] = first;
   end
+
+  function automatic logic [HTTP_BITS-1:0] next_slot(input logic [HTTP_BITS-1:0] slot);
+    next_slot = (slot == HTTP_BITS'(QUEUE_DEPTH - 1)) ? '0 : slot + 1'b1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -113,64 +213,123 @@ module ame_http_scanner
       first_ready   <= 1'b0;
     end else begin
       if (hits_valid) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= next_slot(write_pointer);
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+      if (load) begin
+        read_pointer <= next_slot(read_pointer);
       end
-      count           <= count + (HTTP_BITS+1)'(hits_valid) - (HTTP_BITS+1)'(pop);
-      first_pending   <= hits_valid && hits_first;
-      first_slot_read <= write_pointer;
-      first_ready     <= first_pending;
-      first_slot      <= first_slot_read;
+      count         <= count + (HTTP_BITS+1)'(hits_valid) - (HTTP_BITS+1)'(load);
+      first_pending <= hits_valid && hits_first;
+      first_ready   <= first_pending;
+    end
+    first_slot_read <= write_pointer;
+    first_slot      <= first_slot_read;
+  end
+
+  // ==========================================================================
+  // Head beat
+  // ==========================================================================
+  // Carried-byte hits reach a first beat in the queue, in the head register
+  // or on its way between them. A first beat awaits them until merged, so a
+  // reused slot number cannot take another beat's hits.
+  hits_t                head;
+  hits_t                head_bulk;
+  edge_bits_t           head_edge;
+  logic                 head_first;
+  logic                 head_present;
+  logic [HTTP_BITS-1:0] head_slot;
+  hits_t                queue_head;
+  logic                 head_merge;
+  logic                 head_clk;
+  logic                 head_edge_clk;
+
+  assign load       = count != '0 && (!head_present || pop);
+  assign queue_head = entry[read_pointer];
+  assign head_merge = merge && first_slot == head_slot && head_present && head_first;
+
+  ame_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  ame_clock_gate u_head_edge_gate (
+    .clk       (clk),
+    .enable    (load || head_merge),
+    .scan_en   (scan_en),
+    .gated_clk (head_edge_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_bulk <= queue_head;
+    head_slot <= read_pointer;
+  end
+
+  always_ff @(posedge head_edge_clk) begin
+    if (!load) begin
+      head_edge  <= merged(head_edge, head_bulk, edge_method, edge_host, edge_status);
+      head_first <= 1'b0;
+    end else if (merge && first_slot == read_pointer) begin
+      head_edge  <= merged(edge_bits(queue_head), queue_head, edge_method, edge_host, edge_status);
+      head_first <= 1'b0;
+    end else begin
+      head_edge  <= edge_bits(queue_head);
+      head_first <= entry_first[read_pointer];
     end
   end
 
-  assign head_present = count != '0;
-  assign head         = entry[read_pointer];
+  assign head = with_edge(head_bulk, head_edge);
 
-  logic        head_last;
-  logic [5:0]  head_count;
-  logic [3:0]  head_status;
-  logic [3:0]  head_method;
-  logic [31:0] head_host;
-  logic [31:0] head_colon;
-  logic [31:0] head_lf;
-  logic [31:0] head_cr;
-  logic [31:0] head_sp;
-
-  assign {head_last, head_count, head_status, head_method, head_host,
-          head_colon, head_lf, head_cr, head_sp} = head;
-  assign hits_freed   = pop;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_present <= 1'b0;
+      hits_freed   <= 1'b0;
+    end else begin
+      head_present <= load || (head_present && !pop);
+      hits_freed   <= pop;
+    end
+  end
 
   // ==========================================================================
   // Segment queue
   // ==========================================================================
   logic [SEGMENT_BITS-1:0] queue [QUEUE_SLOTS];
-  logic [3:0]              queue_head;
+  logic [3:0]              queue_head_index;
   logic [3:0]              queue_tail;
+  logic [3:0]              queue_head_next;
+  logic                    hand_http;
   logic                    retire;
 
+  assign hand_http       = hand_valid && hand_unit == UNIT_HTTP;
+  assign queue_head_next = queue_head_index + 4'(retire);
+
+  // The head segment is registered, so the view lookup starts at a flop.
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_head <= '0;
-      queue_tail <= '0;
+      queue_head_index <= '0;
+      queue_tail       <= '0;
     end else begin
-      if (hand_valid && hand_unit == UNIT_HTTP) begin
+      if (hand_http) begin
         queue[queue_tail] <= hand_segment;
         queue_tail        <= queue_tail + 4'd1;
       end
-      if (retire) begin
-        queue_head <= queue_head + 4'd1;
-      end
+      queue_head_index <= queue_head_next;
+    end
+    if (hand_http && queue_tail == queue_head_next) begin
+      view_segment <= hand_segment;
+    end else begin
+      view_segment <= queue[queue_head_next];
     end
   end
-
-  assign view_segment = queue[queue_head];
 
   // ==========================================================================
   // Scan registers
   // ==========================================================================
+  // The mark is the segment position where the current search starts. Near
+  // holds lanes at or past the mark relative to the head beat, from four
+  // lanes before it to four lanes past its end, so no search needs the
+  // mark's value.
   logic        active;
   logic        finished;
   logic        opened;
@@ -178,7 +337,8 @@ module ame_http_scanner
   logic [3:0]  phase;
   logic [16:0] start;
   position_t   mark;
-  position_t   base;
+  logic [40:0] near;
+  logic        first_beat;
   logic [4:0]  lf_history;
   logic        host_before;
   logic        space_seen;
@@ -192,334 +352,416 @@ module ame_http_scanner
   logic [31:0] valid_lanes;
   logic [31:0] from_mark;
   logic [31:0] from_host;
-  logic [36:0] lf_wide;
-  logic [32:0] host_wide;
-  logic [31:0] candidates;
-  logic [31:0] header_ends;
-  logic [31:0] text;
-  logic        space_found;
-  logic [4:0]  space_lane;
-  logic        stop_found;
-  logic [4:0]  stop_lane;
-  logic        host_found;
-  logic [4:0]  host_lane;
+  logic [31:0] from_status;
+  logic [31:0] host_colon;
+  logic [31:0] header_end;
+  logic [31:0] search;
+  logic [31:0] search_upto;
+  logic [31:0] end_upto;
+  logic        found;
+  logic [4:0]  lane;
   logic        end_found;
-  logic [4:0]  end_lane;
-  logic        text_found;
-  logic [4:0]  text_lane;
-  logic        cr_found;
-  logic [4:0]  cr_lane;
-  position_t   mark_lane;
-  position_t   beat_end;
-  position_t   offset_three;
-
-  function automatic logic [31:0] lanes_from(input position_t at);
-    if (at <= 0) begin
-      lanes_from = '1;
-    end else if (at >= 32) begin
-      lanes_from = '0;
-    end else begin
-      lanes_from = ~((32'd1 << at[4:0]) - 32'd1);
-    end
-  endfunction
-
-  function automatic logic [5:0] first_of(input logic [31:0] vector);
-    first_of = '0;
-    for (int i = 31; i >= 0; i--) begin
-      if (vector[i]) begin
-        first_of = {1'b1, 5'(i)};
-      end
-    end
-  endfunction
+  logic        host_ok;
+  logic        mark_here;
+  logic        status_here;
+  logic        space_found;
+  logic        check_here;
+  logic        check_pass;
+  logic [1:0]  check_lane;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      valid_lanes[i] = 6'(i) < head_count;
+      valid_lanes[i] = 6'(i) < head.count;
     end
 
-    mark_lane    = mark - base;
-    beat_end     = base + position_t'(head_count);
-    offset_three = 19'sd3 - position_t'(start) - base;
-    from_mark    = lanes_from(mark_lane);
-    from_host    = lanes_from(mark_lane + 19'sd4);
-    lf_wide      = {head_lf, lf_history};
-    host_wide    = {head_host, host_before};
+    from_mark   = near[35:4];
+    from_host   = near[31:0];
+    from_status = near[33:2];
 
-    // Host header: name match ending before the colon, LF before the name
-    for (int c = 0; c < 32; c++) begin
-      candidates[c]  = head_colon[c] && host_wide[c] && lf_wide[c];
-      header_ends[c] = head_cr[c] && lf_wide[c+4];
+    // the first beat looks back into the stream's history
+    host_colon = head.host_colon;
+    header_end = head.header_end;
+    if (first_beat) begin
+      host_colon[0]   = host_colon[0] && host_before && lf_history[0];
+      host_colon[4:1] = host_colon[4:1] & lf_history[4:1];
+      header_end[0]   = header_end[0] && lf_history[4];
     end
-    candidates  = candidates & from_host;
-    header_ends = header_ends & from_mark;
-    text        = valid_lanes & ~head_sp & from_mark;
 
-    {space_found, space_lane} = first_of(head_sp);
-    {stop_found, stop_lane}   = first_of((head_sp | head_cr) & from_mark);
-    {host_found, host_lane}   = first_of(candidates);
-    {end_found, end_lane}     = first_of(header_ends);
-    {text_found, text_lane}   = first_of(text);
-    {cr_found, cr_lane}       = first_of(head_cr & from_mark);
+    case (phase)
+      PHASE_TARGET:  search = (head.sp | head.cr) & from_mark;
+      PHASE_VALUE:   search = head.cr & from_mark;
+      PHASE_HEADERS: search = host_colon & from_host;
+      PHASE_SKIP:    search = valid_lanes & ~head.sp & from_mark;
+      default:       search = head.sp;
+    endcase
+
+    search_upto = prefix_or(search);
+    found       = search_upto[31];
+    lane        = lane_of(search & ~{search_upto[30:0], 1'b0});
+    space_found = |head.sp;
+
+    // a Host header counts when its name starts before the header end
+    end_upto  = prefix_or(header_end & from_mark);
+    end_found = end_upto[31];
+    host_ok   = |(search & ~{end_upto[27:0], 4'd0});
+
+    mark_here   = |(valid_lanes & from_mark);
+    status_here = |(valid_lanes & from_status);
+
+    check_lane = 2'd3 - start[1:0];
+    check_here = first_beat && start < 17'd4 && head.count > {4'd0, check_lane};
+    check_pass = (phase == PHASE_REQUEST) ? head.method_low[check_lane] : head.status_low[check_lane];
   end
 
   // ==========================================================================
   // Step, one event a cycle
   // ==========================================================================
+  localparam logic [1:0] MOVE_KEEP   = 2'd0;
+  localparam logic [1:0] MOVE_AFTER  = 2'd1;
+  localparam logic [1:0] MOVE_AT     = 2'd2;
+  localparam logic [1:0] MOVE_NEXT   = 2'd3;
+
   logic         room;
+  logic         go;
   logic         push;
   logic         advance;
-  field_event_t step_event;
-  logic [2:0]   field_kind;
-  logic         field_here;
-  logic         check_here;
-  logic         check_pass;
-
   logic [3:0]   next_phase;
-  position_t    next_mark;
   logic         next_opened;
   logic         next_space_seen;
+  logic [1:0]   move;
+  logic [1:0]   last_kind;
+  logic         open_event;
+  logic         close_event;
+  logic         bad_event;
+  logic         field_here;
+  logic         field_start_here;
 
-  // field open in the current phase
+  localparam logic [1:0] LAST_LANE   = 2'd0;
+  localparam logic [1:0] LAST_MARK   = 2'd1;
+  localparam logic [1:0] LAST_STATUS = 2'd2;
+
+  assign go = active && !finished && head_present && room;
+
   always_comb begin
-    case (phase)
-      PHASE_REQUEST, PHASE_METHOD: field_kind = 3'(FIELD_HTTP_METHOD);
-      PHASE_TARGET:                field_kind = 3'(FIELD_HTTP_TARGET);
-      PHASE_VALUE:                 field_kind = 3'(FIELD_HTTP_HOST);
-      default:                     field_kind = 3'(FIELD_HTTP_STATUS);
-    endcase
-
     case (phase)
       PHASE_REQUEST, PHASE_METHOD, PHASE_TARGET, PHASE_VALUE, PHASE_STATUS: field_here = 1'b1;
       default:                                                              field_here = 1'b0;
     endcase
+    field_start_here = (phase == PHASE_REQUEST || phase == PHASE_METHOD) || mark_here;
   end
 
-  assign check_here = offset_three >= 0 && offset_three < position_t'(head_count);
-  assign check_pass = (phase == PHASE_REQUEST) ? head_method[offset_three[1:0]]
-                                               : head_status[offset_three[1:0]];
-
   always_comb begin
-    position_t field_at;
-
-    field_at = (phase == PHASE_REQUEST || phase == PHASE_METHOD) ? -position_t'(start) : mark;
-
-    step_event             = '0;
-    step_event.kind        = field_kind;
-    step_event.cont        = field_at < 0;
-    step_event.prior      = 17'(-field_at);
-    step_event.start       = field_at[10:0];
-    step_event.passed      = passed;
-    step_event.prev_length = prev_length;
-    step_event.prev_dir    = prev_dir;
-
     push            = 1'b0;
     advance         = 1'b0;
+    open_event      = 1'b0;
+    close_event     = 1'b0;
+    bad_event       = 1'b0;
+    last_kind       = LAST_LANE;
+    move            = MOVE_KEEP;
     next_phase      = phase;
-    next_mark       = mark;
     next_opened     = opened;
     next_space_seen = space_seen;
 
-    if (active && !finished && head_present && room) begin
-      case (phase)
-        PHASE_REQUEST, PHASE_RESPONSE: begin
-          if (check_here && !check_pass) begin
-            push              = 1'b1;
-            step_event.bad    = 1'b1;
-            next_phase        = PHASE_DONE;
-          end else if (check_here && phase == PHASE_REQUEST) begin
-            push            = 1'b1;
-            step_event.open = 1'b1;
-            next_opened     = 1'b0;
-            if (space_seen || space_found) begin
-              step_event.close = 1'b1;
-              step_event.last  = space_seen ? 12'(mark - 19'sd1) : 12'(base + position_t'(space_lane) - 19'sd1);
-              next_mark        = space_seen ? mark + 19'sd1 : base + position_t'(space_lane) + 19'sd1;
-              next_phase       = PHASE_TARGET;
-            end else begin
-              next_opened = 1'b1;
-              next_phase  = PHASE_METHOD;
-              advance     = 1'b1;
-            end
-          end else if (check_here) begin
-            if (space_seen) begin
-              next_phase = PHASE_STATUS;
-            end else if (space_found) begin
-              next_mark  = base + position_t'(space_lane) + 19'sd1;
-              next_phase = PHASE_STATUS;
-            end else begin
-              next_phase = PHASE_SEEK;
-              advance    = 1'b1;
-            end
+    case (phase)
+      PHASE_REQUEST, PHASE_RESPONSE: begin
+        if (check_here && !check_pass) begin
+          push       = 1'b1;
+          bad_event  = 1'b1;
+          next_phase = PHASE_DONE;
+        end else if (check_here && phase == PHASE_REQUEST) begin
+          push        = 1'b1;
+          open_event  = 1'b1;
+          next_opened = 1'b0;
+          if (space_seen) begin
+            close_event = 1'b1;
+            last_kind   = LAST_MARK;
+            move        = MOVE_NEXT;
+            next_phase  = PHASE_TARGET;
+          end else if (space_found) begin
+            close_event = 1'b1;
+            move        = MOVE_AFTER;
+            next_phase  = PHASE_TARGET;
           end else begin
-            // stream still shorter than four bytes
-            if (!space_seen && space_found) begin
-              next_space_seen = 1'b1;
-              next_mark       = base + position_t'(space_lane) + ((phase == PHASE_RESPONSE) ? 19'sd1 : 19'sd0);
-            end
-            advance = 1'b1;
+            next_opened = 1'b1;
+            next_phase  = PHASE_METHOD;
+            advance     = 1'b1;
           end
-        end
-
-        PHASE_METHOD: begin
-          push            = !opened || space_found;
-          step_event.open = !opened;
-          next_opened     = 1'b1;
-          if (space_found) begin
-            step_event.close = 1'b1;
-            step_event.last  = 12'(base + position_t'(space_lane) - 19'sd1);
-            next_mark        = base + position_t'(space_lane) + 19'sd1;
-            next_opened      = 1'b0;
-            next_phase       = PHASE_TARGET;
-          end else begin
-            advance = 1'b1;
-          end
-        end
-
-        PHASE_TARGET, PHASE_VALUE: begin
-          step_event.open = !opened;
-          next_opened     = 1'b1;
-          if ((phase == PHASE_TARGET) ? stop_found : cr_found) begin
-            push             = 1'b1;
-            step_event.close = 1'b1;
-            step_event.last  = 12'(base + position_t'((phase == PHASE_TARGET) ? {14'd0, stop_lane} : {14'd0, cr_lane}) - 19'sd1);
-            next_mark        = base + position_t'(stop_lane);
-            next_opened      = 1'b0;
-            next_phase       = (phase == PHASE_TARGET) ? PHASE_HEADERS : PHASE_DONE;
-          end else begin
-            push    = !opened && mark < beat_end;
-            advance = 1'b1;
-          end
-        end
-
-        PHASE_HEADERS: begin
-          if (host_found && (!end_found || 6'(host_lane) < 6'(end_lane) + 6'd4)) begin
-            next_mark  = base + position_t'(host_lane) + 19'sd1;
-            next_phase = PHASE_SKIP;
-          end else if (end_found) begin
-            next_phase = PHASE_DONE;
-          end else begin
-            advance = 1'b1;
-          end
-        end
-
-        PHASE_SKIP: begin
-          if (text_found) begin
-            next_mark  = base + position_t'(text_lane);
-            next_phase = PHASE_VALUE;
-          end else begin
-            advance = 1'b1;
-          end
-        end
-
-        PHASE_SEEK: begin
-          if (space_found) begin
-            next_mark  = base + position_t'(space_lane) + 19'sd1;
+        end else if (check_here) begin
+          if (space_seen) begin
+            next_phase = PHASE_STATUS;
+          end else if (space_found) begin
+            move       = MOVE_AFTER;
             next_phase = PHASE_STATUS;
           end else begin
-            advance = 1'b1;
+            next_phase = PHASE_SEEK;
+            advance    = 1'b1;
           end
-        end
-
-        PHASE_STATUS: begin
-          step_event.open = !opened;
-          next_opened     = 1'b1;
-          if (mark + 19'sd2 < beat_end) begin
-            push             = 1'b1;
-            step_event.close = 1'b1;
-            step_event.last  = 12'(mark + 19'sd2);
-            next_opened      = 1'b0;
-            next_phase       = PHASE_DONE;
-          end else begin
-            push    = !opened && mark < beat_end;
-            advance = 1'b1;
+        end else begin
+          // stream still shorter than four bytes
+          if (!space_seen && space_found) begin
+            next_space_seen = 1'b1;
+            move            = (phase == PHASE_RESPONSE) ? MOVE_AFTER : MOVE_AT;
           end
-        end
-
-        default: begin
           advance = 1'b1;
         end
-      endcase
-    end
+      end
+
+      PHASE_METHOD: begin
+        push        = !opened || space_found;
+        open_event  = !opened;
+        next_opened = 1'b1;
+        if (space_found) begin
+          close_event = 1'b1;
+          move        = MOVE_AFTER;
+          next_opened = 1'b0;
+          next_phase  = PHASE_TARGET;
+        end else begin
+          advance = 1'b1;
+        end
+      end
+
+      PHASE_TARGET, PHASE_VALUE: begin
+        open_event  = !opened;
+        next_opened = 1'b1;
+        if (found) begin
+          push        = 1'b1;
+          close_event = 1'b1;
+          move        = MOVE_AT;
+          next_opened = 1'b0;
+          next_phase  = (phase == PHASE_TARGET) ? PHASE_HEADERS : PHASE_DONE;
+        end else begin
+          push    = !opened && mark_here;
+          advance = 1'b1;
+        end
+      end
+
+      PHASE_HEADERS: begin
+        if (host_ok) begin
+          move       = MOVE_AFTER;
+          next_phase = PHASE_SKIP;
+        end else if (end_found) begin
+          next_phase = PHASE_DONE;
+        end else begin
+          advance = 1'b1;
+        end
+      end
+
+      PHASE_SKIP: begin
+        if (found) begin
+          move       = MOVE_AT;
+          next_phase = PHASE_VALUE;
+        end else begin
+          advance = 1'b1;
+        end
+      end
+
+      PHASE_SEEK: begin
+        if (space_found) begin
+          move       = MOVE_AFTER;
+          next_phase = PHASE_STATUS;
+        end else begin
+          advance = 1'b1;
+        end
+      end
+
+      PHASE_STATUS: begin
+        open_event  = !opened;
+        next_opened = 1'b1;
+        if (status_here) begin
+          push        = 1'b1;
+          close_event = 1'b1;
+          last_kind   = LAST_STATUS;
+          next_opened = 1'b0;
+          next_phase  = PHASE_DONE;
+        end else begin
+          push    = !opened && mark_here;
+          advance = 1'b1;
+        end
+      end
+
+      default: begin
+        advance = 1'b1;
+      end
+    endcase
   end
 
   // ==========================================================================
   // Advance, finish and drain
   // ==========================================================================
-  logic         finish_now;
-  logic         drain_pop;
-  field_event_t finish_event;
-  logic         field_start_here;
-  logic [4:0]   lf_next;
-  logic [5:0]   tail_count;
-
-  assign field_start_here = (phase == PHASE_REQUEST || phase == PHASE_METHOD) ? 1'b1 : mark < beat_end;
+  logic finish_now;
+  logic drain;
 
   // The segment's parse ends with its last beat, or at once when done.
-  assign finish_now = active && !finished && head_present && room
-                   && ((advance && head_last) || (next_phase == PHASE_DONE && !push));
+  assign finish_now = go && ((advance && head.last) || (next_phase == PHASE_DONE && !push));
+  assign drain      = active && finished && head_present;
+  assign pop        = (go && advance) || drain;
+  assign retire     = (finish_now && head.last && advance) || (drain && head.last);
 
-  // An open field is reported at the finish so that its bytes are carried.
+  // ==========================================================================
+  // Mark and near lanes
+  // ==========================================================================
+  position_t   next_mark;
+  logic [11:0] lane_after;
+  logic [11:0] lane_before;
+  logic [40:0] near_moved;
+  logic [40:0] near_next;
+
+  // positions next to a lane, without a carry chain through the beat count
+  assign lane_after  = (lane == 5'd31) ? {passed + 7'd1, 5'd0} : {passed, lane + 5'd1};
+  assign lane_before = (lane == 5'd0) ? {passed - 7'd1, 5'd31} : {passed, lane - 5'd1};
+
   always_comb begin
-    finish_event        = step_event;
-    finish_event.finish = 1'b1;
-    if (push) begin
-      finish_event.open = step_event.open;
+    case (move)
+      MOVE_AFTER: begin
+        next_mark  = position_t'(lane_after);
+        near_moved = {4'hf, search_upto, 5'd0};
+      end
+      MOVE_AT: begin
+        next_mark  = position_t'({passed, lane});
+        near_moved = {5'h1f, search_upto, 4'd0};
+      end
+      MOVE_NEXT: begin
+        next_mark  = mark + 19'sd1;
+        near_moved = {near[39:0], near[0]};
+      end
+      default: begin
+        next_mark  = mark;
+        near_moved = near;
+      end
+    endcase
+
+    near_next = advance ? {32'hffffffff, near_moved[40:32]} : near_moved;
+  end
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+  field_event_t step_event;
+  field_event_t push_event;
+  logic [11:0]  mark_last;
+
+  always_comb begin
+    case (phase)
+      PHASE_REQUEST, PHASE_METHOD: step_event.kind = 3'(FIELD_HTTP_METHOD);
+      PHASE_TARGET:                step_event.kind = 3'(FIELD_HTTP_TARGET);
+      PHASE_VALUE:                 step_event.kind = 3'(FIELD_HTTP_HOST);
+      default:                     step_event.kind = 3'(FIELD_HTTP_STATUS);
+    endcase
+
+    mark_last = 12'(mark) + ((last_kind == LAST_STATUS) ? 12'd2 : 12'hfff);
+
+    step_event.open        = open_event;
+    step_event.close       = close_event;
+    step_event.drop        = 1'b0;
+    step_event.finish      = 1'b0;
+    step_event.bad         = bad_event;
+    // the method starts at stream offset 0, the other fields at the mark
+    if (phase == PHASE_REQUEST || phase == PHASE_METHOD) begin
+      step_event.cont  = start != '0;
+      step_event.prior = start;
+      step_event.start = '0;
     end else begin
-      finish_event.open = next_phase != PHASE_DONE && field_here && !opened && field_start_here;
+      step_event.cont  = mark < 0;
+      step_event.prior = 17'(-mark);
+      step_event.start = mark[10:0];
+    end
+    step_event.last        = (last_kind == LAST_LANE) ? lane_before : mark_last;
+    step_event.trunc       = 1'b0;
+    step_event.passed      = passed;
+    step_event.prev_length = prev_length;
+    step_event.prev_dir    = prev_dir;
+
+    // an open field is reported at the finish so that its bytes are carried
+    push_event = step_event;
+    if (finish_now) begin
+      push_event.finish = 1'b1;
+      if (!push) begin
+        push_event.open = next_phase != PHASE_DONE && field_here && !opened && field_start_here;
+      end
     end
   end
 
-  assign drain_pop = active && finished && head_present;
-  assign pop       = (active && !finished && head_present && room && advance) || drain_pop;
-  assign retire    = (finish_now && head_last && advance) || (drain_pop && head_last);
+  ame_event_queue u_events (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (go && (push || finish_now)),
+    .push_event (push_event),
+    .room       (room),
+    .pop        (event_pop),
+    .head_valid (event_valid),
+    .head_event (event_head)
+  );
 
-  // last five LF flags of the stream
-  assign tail_count = head_count;
+  // ==========================================================================
+  // Stream history and saved state
+  // ==========================================================================
+  // The mark is saved relative to the segment end, which is where the next
+  // segment of the stream starts.
+  logic [4:0]  lf_next;
+  logic [5:0]  last_lane;
+  logic [11:0] segment_end;
+  position_t   saved_mark;
+  logic [3:0]  saved_near;
+  logic [40:0] near_final;
+
+  assign lf_next     = (first_beat && head.count < 6'd5) ? head.lf_tail | (lf_history >> head.count) : head.lf_tail;
+  assign last_lane   = head.count - 6'd1;
+  assign segment_end = head.count[5] ? {passed + 7'd1, 5'd0} : {passed, head.count[4:0]};
+  assign near_final  = (move == MOVE_KEEP) ? near : near_moved;
+  assign saved_near  = near_final[head.count +: 4];
+
+  // A finish either keeps the mark or sets it in the last beat.
   always_comb begin
-    logic [36:0] wide;
+    logic signed [7:0] short_mark;
 
-    wide    = {head_lf, lf_history};
-    lf_next = wide[tail_count +: 5];
+    short_mark = signed'({3'd0, lane}) + ((move == MOVE_AFTER) ? 8'sd1 : 8'sd0) - signed'({2'd0, head.count});
+    if (move == MOVE_KEEP) begin
+      saved_mark = add(mark, ~position_t'({7'd0, segment_end}), 1'b1);
+    end else begin
+      saved_mark = position_t'(short_mark);
+    end
   end
 
+  assign state_valid   = finish_now;
+  assign state_segment = view_segment;
+  assign state_value   = {next_phase, saved_mark[17:0], saved_near,
+                          pop ? lf_next : lf_history,
+                          pop ? head.host_last : host_before,
+                          next_space_seen, passed[5:0], last_lane[4:0], dir,
+                          7'd0};
+
   // ==========================================================================
-  // Segment start and state
+  // Segment start and step registers
   // ==========================================================================
   logic [3:0]  restored_phase;
-  logic [16:0] restored_mark;
+  logic [17:0] restored_mark;
+  logic [3:0]  restored_near;
   logic [4:0]  restored_history;
   logic        restored_host;
   logic        restored_space;
   logic [10:0] restored_length;
   logic        restored_dir;
-  logic [16:0] save_mark;
+  logic [6:0]  restored_unused;
 
-  assign {restored_phase, restored_mark, restored_history, restored_host,
-          restored_space, restored_length, restored_dir} = view.state[STATE_BITS-1:12];
-
-  assign save_mark     = 17'(start + 17'(next_mark));
-  assign state_valid   = finish_now;
-  assign state_segment = view_segment;
-  assign state_value   = {next_phase, save_mark, pop ? lf_next : lf_history,
-                          pop ? head_host[5'(tail_count - 6'd1)] : host_before,
-                          next_space_seen, 11'(base + position_t'(head_count) - 19'sd1), dir,
-                          12'd0};
+  assign {restored_phase, restored_mark, restored_near, restored_history, restored_host,
+          restored_space, restored_length, restored_dir, restored_unused} = view.state;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active   <= 1'b0;
       finished <= 1'b0;
-    end else if (!active && queue_head != queue_tail && view.ready) begin
+    end else if (!active && queue_head_index != queue_tail && view.ready) begin
       active     <= 1'b1;
       finished   <= 1'b0;
       opened     <= 1'b0;
+      first_beat <= 1'b1;
       dir        <= view.dir;
       start      <= view.start;
-      base       <= '0;
       passed     <= '0;
       if (view.fresh) begin
         phase       <= view.dir ? PHASE_RESPONSE : PHASE_REQUEST;
         mark        <= '0;
+        near        <= {37'h1fffffffff, 4'd0};
         lf_history  <= '0;
         host_before <= 1'b0;
         space_seen  <= 1'b0;
@@ -527,7 +769,8 @@ module ame_http_scanner
         prev_dir    <= 1'b0;
       end else begin
         phase       <= view.start[16] ? PHASE_DONE : restored_phase;
-        mark        <= position_t'(restored_mark) - position_t'(view.start);
+        mark        <= position_t'(signed'(restored_mark));
+        near        <= {37'h1fffffffff, restored_near};
         lf_history  <= restored_history;
         host_before <= restored_host;
         space_seen  <= restored_space;
@@ -541,42 +784,34 @@ module ame_http_scanner
       if (finish_now) begin
         finished <= 1'b1;
       end
-      phase       <= next_phase;
-      mark        <= next_mark;
-      opened      <= next_opened;
-      space_seen  <= next_space_seen;
+      if (go) begin
+        phase      <= next_phase;
+        mark       <= next_mark;
+        near       <= near_next;
+        opened     <= next_opened;
+        space_seen <= next_space_seen;
+      end
       if (pop) begin
-        base        <= base + 19'sd32;
+        first_beat  <= 1'b0;
         passed      <= passed + 7'd1;
         lf_history  <= lf_next;
-        host_before <= head_host[5'(tail_count - 6'd1)];
+        host_before <= head.host_last;
       end
     end
   end
 
   // ==========================================================================
-  // Events and progress
+  // Progress
   // ==========================================================================
-  ame_event_queue u_events (
-    .clk        (clk),
-    .rst        (rst),
-    .push       (push || finish_now),
-    .push_event (finish_now ? finish_event : step_event),
-    .room       (room),
-    .pop        (event_pop),
-    .head_valid (event_valid),
-    .head_event (event_head)
-  );
-
   logic unused_view;
 
-  assign unused_view = view.udp;
+  assign unused_view = ^{view.udp, restored_unused};
 
   assign progress_valid   = active && !finished;
   assign progress_segment = view_segment;
   assign progress_passed  = passed;
 
   hits_overflow : assert property (@(posedge clk) disable iff (rst)
-    !(hits_valid && count == (HTTP_BITS+1)'(HTTP_SLOTS) && !pop));
+    !(hits_valid && count == (HTTP_BITS+1)'(QUEUE_DEPTH) && !load));
 
 endmodule

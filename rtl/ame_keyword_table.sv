@@ -10,9 +10,9 @@ module ame_keyword_table
   input  logic                     cfg_valid,
   input  logic [5:0]               cfg_addr,
   input  logic [31:0]              cfg_data,
-  output logic [KW_COUNT*32-1:0]   pattern,
-  output logic [KW_COUNT*32-1:0]   mask,
-  output logic [KW_COUNT*2-1:0]    kind,
+  output logic [KW_COUNT*32-1:0]   must_one,
+  output logic [KW_COUNT*32-1:0]   must_zero,
+  output logic [4*KW_COUNT-1:0]    class_select,
   output logic [31:0]              delimiters
 );
 
@@ -93,16 +93,29 @@ module ame_keyword_table
   assign class_word[0] = word[2 * KW_COUNT];
 
   // ==========================================================================
-  // Outputs
+  // Compare terms and class selects
   // ==========================================================================
+  // A pattern bit under a zero mask bit gives neither term, so the matcher
+  // needs no mask of its own.
   always_comb begin
     for (int k = 0; k < KW_COUNT; k++) begin
-      pattern[32*k +: 32] = word[k];
-      mask[32*k +: 32]    = word[KW_COUNT + k];
+      logic [31:0] pattern;
+      logic [31:0] mask;
+      logic [1:0]  kind;
+
+      pattern = word[k];
+      mask    = word[KW_COUNT + k];
       if (k < 16) begin
-        kind[2*k +: 2] = class_word[0][2*k +: 2];
+        kind = class_word[0][2*k +: 2];
       end else begin
-        kind[2*k +: 2] = class_word[1][2*(k-16) +: 2];
+        kind = class_word[1][2*(k-16) +: 2];
+      end
+
+      must_one[32*k +: 32]  = pattern & mask;
+      must_zero[32*k +: 32] = ~pattern & mask;
+
+      for (int c = 0; c < 4; c++) begin
+        class_select[c*KW_COUNT + k] = (|mask) && kind == 2'(c);
       end
     end
     delimiters = word[2 * KW_COUNT + 1];

@@ -9,9 +9,9 @@ module ame_matcher
   input  logic                   scan_en,
 
   // keyword table
-  input  logic [KW_COUNT*32-1:0] pattern,
-  input  logic [KW_COUNT*32-1:0] mask,
-  input  logic [KW_COUNT*2-1:0]  kind,
+  input  logic [KW_COUNT*32-1:0] must_one,
+  input  logic [KW_COUNT*32-1:0] must_zero,
+  input  logic [4*KW_COUNT-1:0]  class_select,
   input  logic [31:0]            delimiters,
 
   // beat at the lookup stage
@@ -28,42 +28,66 @@ module ame_matcher
   // matches that start in the carried bytes, at the walker input stage
   input  logic [23:0]            edge_carry,
   input  logic [1:0]             edge_carry_count,
-  input  logic [23:0]            edge_head,
-  input  logic [5:0]             edge_head_count,
   output logic [2:0]             edge_method,
   output logic [2:0]             edge_host,
   output logic [2:0]             edge_status,
   output logic                   edge_count
 );
 
-  logic [7:0]             lane_byte [32];
-  logic [KW_COUNT-1:0]    enabled;
-  logic [31:0]            equal [KW_COUNT][4];
-  logic [31:0]            match [KW_COUNT];
-  logic [2:0]             partial_next [KW_COUNT];
-  logic [2:0]             partial [KW_COUNT];
-  logic                   partial_valid;
-  logic [31:0]            lane_valid;
-  logic [31:0]            class_hit [4];
-  logic [31:0]            role_hit [4];
-  hits_t                  hits_next;
-  logic                   hits_clk;
+  localparam int WALKER_DELAY = 3;
 
-  // ==========================================================================
-  // Byte compares
-  // ==========================================================================
+  logic [31:0]         lane_valid;
+  logic [KW_COUNT-1:0] select [4];
+  logic [31:0]         equal [KW_COUNT][4];
+  logic [31:0]         match [KW_COUNT];
+  logic [2:0]          partial_next [KW_COUNT];
+  logic [2:0]          partial [KW_COUNT];
+  logic                partial_valid;
+  logic [2:0]          suffix [KW_COUNT];
+  logic [31:0]         class_hit [4];
+  logic [31:0]         role_hit [4];
+  logic [31:0]         delimiters_n;
+
   always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      select[c] = class_select[c*KW_COUNT +: KW_COUNT];
+    end
     for (int i = 0; i < 32; i++) begin
-      lane_byte[i]  = beat_data[8*i +: 8];
       lane_valid[i] = 6'(i) < beat_count;
     end
+  end
 
-    for (int k = 0; k < KW_COUNT; k++) begin
-      enabled[k] = |mask[32*k +: 32];
-      for (int j = 0; j < 4; j++) begin
-        for (int i = 0; i < 32; i++) begin
-          equal[k][j][i] = ((lane_byte[i] ^ pattern[32*k+8*j +: 8]) & mask[32*k+8*j +: 8]) == 8'h00;
+  assign delimiters_n = ~delimiters;
+
+  // ==========================================================================
+  // Byte compares, one unit a lane
+  // ==========================================================================
+  for (genvar i = 0; i < 32; i++) begin : g_lane
+    logic [KW_COUNT*4-1:0] lane_equal;
+    logic [3:0]            lane_role;
+
+    ame_lane_match #(
+      .BYTES (4),
+      .ROLES (1'b1)
+    ) u_lane (
+      .value        (beat_data[8*i +: 8]),
+      .value_n      (~beat_data[8*i +: 8]),
+      .must_one     (must_one),
+      .must_zero    (must_zero),
+      .delimiters   (delimiters),
+      .delimiters_n (delimiters_n),
+      .equal        (lane_equal),
+      .role         (lane_role)
+    );
+
+    always_comb begin
+      for (int k = 0; k < KW_COUNT; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          equal[k][j][i] = lane_equal[4*k+j];
         end
+      end
+      for (int r = 0; r < 4; r++) begin
+        role_hit[r][i] = lane_valid[i] && lane_role[r];
       end
     end
   end
@@ -81,7 +105,8 @@ module ame_matcher
           end
         end
         if (e < 3) begin
-          match[k][e] = match[k][e] & partial[k][e] & partial_valid & !beat_first;
+          suffix[k][e] = match[k][e];
+          match[k][e]  = match[k][e] & partial[k][e] & partial_valid & !beat_first;
         end
       end
 
@@ -94,43 +119,55 @@ module ame_matcher
         end
       end
     end
-  end
 
-  // ==========================================================================
-  // Hits by class and delimiter role
-  // ==========================================================================
-  always_comb begin
     for (int c = 0; c < 4; c++) begin
       class_hit[c] = '0;
       for (int k = 0; k < KW_COUNT; k++) begin
-        if (enabled[k] && kind[2*k +: 2] == 2'(c)) begin
-          class_hit[c] = class_hit[c] | match[k];
-        end
+        class_hit[c] = class_hit[c] | (match[k] & {32{select[c][k]}});
       end
+    end
+  end
+
+  // ==========================================================================
+  // Host header and header end candidates
+  // ==========================================================================
+  // Lanes that look back into the previous beat use its flags when the beat
+  // continues a segment. A first beat leaves them to the scanner, which holds
+  // the stream's history.
+  logic [4:0]  before_lf;
+  logic        before_host;
+  logic [36:0] lf_wide;
+  logic [32:0] host_wide;
+  hits_t       hits_next;
+
+  always_comb begin
+    logic [36:0] lf_stream;
+
+    lf_stream = {role_hit[2], beat_first ? 5'h00 : before_lf};
+    lf_wide   = {role_hit[2], beat_first ? 5'h1f : before_lf};
+    host_wide = {class_hit[2], beat_first || before_host};
+
+    for (int c = 0; c < 32; c++) begin
+      hits_next.host_colon[c] = role_hit[3][c] && host_wide[c] && lf_wide[c];
+      hits_next.header_end[c] = role_hit[1][c] && lf_wide[c+4];
     end
 
     hits_next.last       = beat_last;
     hits_next.count      = beat_count;
     hits_next.status_low = class_hit[3][3:0];
     hits_next.method_low = class_hit[1][3:0];
-    hits_next.host       = class_hit[2];
-    hits_next.sp         = role_hit[0];
+    hits_next.colon_low  = role_hit[3][3:1];
+    hits_next.host_last  = class_hit[2][5'(beat_count - 6'd1)];
+    hits_next.lf_tail    = lf_stream[beat_count +: 5];
     hits_next.cr         = role_hit[1];
-    hits_next.lf         = role_hit[2];
-    hits_next.colon      = role_hit[3];
-  end
-
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      for (int i = 0; i < 32; i++) begin
-        role_hit[r][i] = lane_valid[i] && lane_byte[i] == delimiters[8*r +: 8];
-      end
-    end
+    hits_next.sp         = role_hit[0];
   end
 
   // ==========================================================================
   // Stage registers
   // ==========================================================================
+  logic hits_clk;
+
   ame_clock_gate u_hits_gate (
     .clk       (clk),
     .enable    (beat_valid),
@@ -139,7 +176,9 @@ module ame_matcher
   );
 
   always_ff @(posedge hits_clk) begin
-    hits <= hits_next;
+    hits        <= hits_next;
+    before_lf   <= role_hit[2][31:27];
+    before_host <= class_hit[2][31];
     for (int k = 0; k < KW_COUNT; k++) begin
       partial[k] <= partial_next[k];
     end
@@ -160,25 +199,58 @@ module ame_matcher
   // ==========================================================================
   // Matches across a segment boundary
   // ==========================================================================
-  logic [7:0]          window [6];
-  logic [5:0]          window_valid;
-  logic [2:0]          edge_match [KW_COUNT];
-  logic [2:0]          edge_class [4];
+  // The head bytes were compared at the lookup stage. Their results follow the
+  // beat to the walker input stage, where the carried bytes are known.
+  logic [2:0] suffix_delay [WALKER_DELAY][KW_COUNT];
+
+  always_ff @(posedge clk) begin
+    suffix_delay[0] <= suffix;
+    for (int s = 1; s < WALKER_DELAY; s++) begin
+      suffix_delay[s] <= suffix_delay[s-1];
+    end
+  end
+
+  logic [2:0] carry_valid;
+  logic [2:0] carry_equal [KW_COUNT][3];
+  logic [2:0] edge_match [KW_COUNT];
+  logic [2:0] edge_class [4];
+
+  // carried byte i can only be pattern bytes 0 to i of a match
+  for (genvar i = 0; i < 3; i++) begin : g_carry
+    logic [KW_COUNT*4-1:0] carry_lane;
+    logic [3:0]            unused_role;
+
+    ame_lane_match #(
+      .BYTES (i + 1),
+      .ROLES (1'b0)
+    ) u_lane (
+      .value        (edge_carry[8*i +: 8]),
+      .value_n      (~edge_carry[8*i +: 8]),
+      .must_one     (must_one),
+      .must_zero    (must_zero),
+      .delimiters   (delimiters),
+      .delimiters_n (delimiters_n),
+      .equal        (carry_lane),
+      .role         (unused_role)
+    );
+
+    always_comb begin
+      for (int k = 0; k < KW_COUNT; k++) begin
+        carry_equal[k][i] = carry_lane[4*k +: 3];
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      window[i]         = edge_carry[8*i +: 8];
-      window[i+3]       = edge_head[8*i +: 8];
-      window_valid[i]   = 2'(i) >= 2'd3 - edge_carry_count;
-      window_valid[i+3] = 6'(i) < edge_head_count;
+      carry_valid[i] = 2'(i) >= 2'd3 - edge_carry_count;
     end
 
     for (int k = 0; k < KW_COUNT; k++) begin
       for (int e = 0; e < 3; e++) begin
-        edge_match[k][e] = enabled[k];
-        for (int j = 0; j < 4; j++) begin
-          edge_match[k][e] = edge_match[k][e] & window_valid[e+j]
-                           & (((window[e+j] ^ pattern[32*k+8*j +: 8]) & mask[32*k+8*j +: 8]) == 8'h00);
+        edge_match[k][e] = suffix_delay[WALKER_DELAY-1][k][e];
+        for (int j = 0; j < 3 - e; j++) begin
+          edge_match[k][e] = edge_match[k][e] && carry_valid[e+j] && carry_equal[k][e+j][j];
         end
       end
     end
@@ -186,9 +258,7 @@ module ame_matcher
     for (int c = 0; c < 4; c++) begin
       edge_class[c] = '0;
       for (int k = 0; k < KW_COUNT; k++) begin
-        if (kind[2*k +: 2] == 2'(c)) begin
-          edge_class[c] = edge_class[c] | edge_match[k];
-        end
+        edge_class[c] = edge_class[c] | (edge_match[k] & {3{select[c][k]}});
       end
     end
 

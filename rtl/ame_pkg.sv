@@ -110,15 +110,18 @@ package ame_pkg;
     logic [255:0]            data;
   } beat_t;
 
-  // delimiter and keyword hits of one beat for the HTTP scanner
+  // delimiter and keyword hits of one beat for the HTTP scanner; lanes that
+  // look back past a segment's first byte are completed by the scanner
   typedef struct packed {
     logic        last;
     logic [5:0]  count;
     logic [3:0]  status_low;
     logic [3:0]  method_low;
-    logic [31:0] host;
-    logic [31:0] colon;
-    logic [31:0] lf;
+    logic [3:1]  colon_low;
+    logic        host_last;
+    logic [4:0]  lf_tail;
+    logic [31:0] header_end;
+    logic [31:0] host_colon;
     logic [31:0] cr;
     logic [31:0] sp;
   } hits_t;
