@@ -67,6 +67,7 @@ The engine contains the units below, one module per file.
    Capture store                    ame_capture_store       256 flows x 256 bits on 8 x fakeram7_256x32
    Segment aligner                  ame_aligner             Five-stage byte funnel shifter over a two-beat window
    Keyword and delimiter matcher    ame_matcher             ``KW_COUNT`` keywords and 4 delimiters at 32 start positions
+   Lane compare                     ame_lane_match (35)     One byte against the table, for 32 beat lanes and 3 carried bytes
    DNS walkers                      ame_dns_walker (3)      Query name labels, one a cycle each
    TLS walker                       ame_tls_walker          ClientHello fields up to server_name, one a cycle
    HTTP scanner                     ame_http_scanner        Method, target, Host value, status code
@@ -79,6 +80,27 @@ gate (``ame_clock_gate`` on ICGx1, SE on ``scan_en``), synchronizer
 (``ame_sync``) and reset synchronizer (``ame_reset_sync``). Simulation uses the
 project's own models of the two macros, in which a write replaces the word,
 because the kit's models OR the write data into the old word.
+
+The keyword table copy gives the matcher two terms for every pattern bit,
+must-be-one (pattern and mask) and must-be-zero (inverted pattern and mask),
+and a select for each class. A masked bit test in a lane compare unit is then
+one AND-OR term of the lane bit and its inverse. The matcher also forms the
+HTTP scanner's Host header candidates (a colon after a Host name with LF
+before the name) and header ends (CR after LF). A beat that continues a
+segment takes the previous beat's flags for its first lanes, and the scanner
+completes those lanes of a segment's first beat from the stream's history.
+
+The HTTP scanner reads its beats from a head register behind a queue of seven
+hits entries, so the eight beats that the ingress allows in flight are held.
+The mark is kept as a thermometer of the head beat's lanes at or past it, so
+every search is a masked pick of the first set lane. The mark is saved
+relative to the segment end, which lets the next segment of the stream start
+from the context view without an adder. Carried-byte matches are merged into
+a first beat wherever it is held when they arrive at the walker input stage.
+
+Events 4 to 6 are taken from the header beat of a record with chain index 0
+on the record port. A field of more than 64 records (2,048 bytes) would
+therefore count again at every 64th record.
 
 2.2 Store banking
 -----------------

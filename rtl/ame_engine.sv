@@ -235,6 +235,7 @@ module ame_engine
     .count_hit        (count_hit),
     .edge_carry       (edge_carry),
     .edge_carry_count (edge_carry_count),
+    .edge_head_count  (edge_head_count),
     .edge_method      (edge_method),
     .edge_host        (edge_host),
     .edge_status      (edge_status),
@@ -453,7 +454,7 @@ module ame_engine
   assign header_beat  = rec_tvalid && rec_tready && !rec_tlast;
   assign header_field = rec_tdata[46:43];
   assign header_first = rec_tdata[52:47] == 6'd0;
-  assign unused_found = ^{dns_event, tls_event, http_event, edge_head, edge_head_count};
+  assign unused_found = ^{dns_event, tls_event, http_event, edge_head};
 
   always_ff @(posedge core_clk) begin
     if (rst) begin

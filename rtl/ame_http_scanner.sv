@@ -746,13 +746,27 @@ module ame_http_scanner
   assign {restored_phase, restored_mark, restored_near, restored_history, restored_host,
           restored_space, restored_length, restored_dir, restored_unused} = view.state;
 
+  // An idle scanner loads the head segment's view every cycle, so only the
+  // active flag waits for the view to be ready.
   always_ff @(posedge clk) begin
     if (rst) begin
       active   <= 1'b0;
       finished <= 1'b0;
-    end else if (!active && queue_head_index != queue_tail && view.ready) begin
-      active     <= 1'b1;
-      finished   <= 1'b0;
+    end else if (!active) begin
+      active   <= queue_head_index != queue_tail && view.ready;
+      finished <= 1'b0;
+    end else begin
+      if (retire) begin
+        active <= 1'b0;
+      end
+      if (finish_now) begin
+        finished <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!active) begin
       opened     <= 1'b0;
       first_beat <= 1'b1;
       dir        <= view.dir;
@@ -777,13 +791,7 @@ module ame_http_scanner
         prev_length <= restored_length;
         prev_dir    <= restored_dir;
       end
-    end else if (active) begin
-      if (retire) begin
-        active <= 1'b0;
-      end
-      if (finish_now) begin
-        finished <= 1'b1;
-      end
+    end else begin
       if (go) begin
         phase      <= next_phase;
         mark       <= next_mark;

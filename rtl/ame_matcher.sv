@@ -28,6 +28,7 @@ module ame_matcher
   // matches that start in the carried bytes, at the walker input stage
   input  logic [23:0]            edge_carry,
   input  logic [1:0]             edge_carry_count,
+  input  logic [5:0]             edge_head_count,
   output logic [2:0]             edge_method,
   output logic [2:0]             edge_host,
   output logic [2:0]             edge_status,
@@ -51,9 +52,6 @@ module ame_matcher
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       select[c] = class_select[c*KW_COUNT +: KW_COUNT];
-    end
-    for (int i = 0; i < 32; i++) begin
-      lane_valid[i] = 6'(i) < beat_count;
     end
   end
 
@@ -87,7 +85,7 @@ module ame_matcher
         end
       end
       for (int r = 0; r < 4; r++) begin
-        role_hit[r][i] = lane_valid[i] && lane_role[r];
+        role_hit[r][i] = lane_role[r];
       end
     end
   end
@@ -98,7 +96,7 @@ module ame_matcher
   always_comb begin
     for (int k = 0; k < KW_COUNT; k++) begin
       for (int e = 0; e < 32; e++) begin
-        match[k][e] = lane_valid[e];
+        match[k][e] = 1'b1;
         for (int j = 0; j < 4; j++) begin
           if (e - 3 + j >= 0) begin
             match[k][e] = match[k][e] & equal[k][j][e-3+j];
@@ -134,39 +132,45 @@ module ame_matcher
   // Lanes that look back into the previous beat use its flags when the beat
   // continues a segment. A first beat leaves them to the scanner, which holds
   // the stream's history.
-  logic [4:0]  before_lf;
-  logic        before_host;
+  logic [31:0] lf_stage;
+  logic [31:0] host_stage;
   logic [36:0] lf_wide;
   logic [32:0] host_wide;
-  hits_t       hits_next;
+  logic [31:0] host_colon_next;
+  logic [31:0] header_end_next;
+  logic [31:0] count_lanes_next;
 
   always_comb begin
-    logic [36:0] lf_stream;
-
-    lf_stream = {role_hit[2], beat_first ? 5'h00 : before_lf};
-    lf_wide   = {role_hit[2], beat_first ? 5'h1f : before_lf};
-    host_wide = {class_hit[2], beat_first || before_host};
+    lf_wide   = {role_hit[2], beat_first ? 5'h1f : lf_stage[31:27]};
+    host_wide = {class_hit[2], beat_first || host_stage[31]};
 
     for (int c = 0; c < 32; c++) begin
-      hits_next.host_colon[c] = role_hit[3][c] && host_wide[c] && lf_wide[c];
-      hits_next.header_end[c] = role_hit[1][c] && lf_wide[c+4];
+      host_colon_next[c] = role_hit[3][c] && host_wide[c] && lf_wide[c];
+      header_end_next[c] = role_hit[1][c] && lf_wide[c+4];
     end
 
-    hits_next.last       = beat_last;
-    hits_next.count      = beat_count;
-    hits_next.status_low = class_hit[3][3:0];
-    hits_next.method_low = class_hit[1][3:0];
-    hits_next.colon_low  = role_hit[3][3:1];
-    hits_next.host_last  = class_hit[2][5'(beat_count - 6'd1)];
-    hits_next.lf_tail    = lf_stream[beat_count +: 5];
-    hits_next.cr         = role_hit[1];
-    hits_next.sp         = role_hit[0];
+    count_lanes_next = class_hit[0];
   end
 
   // ==========================================================================
   // Stage registers
   // ==========================================================================
-  logic hits_clk;
+  // Flags are registered for all 32 lanes and cut to the beat's byte count
+  // behind the registers, because the count comes late from the port's keep.
+  logic        hits_clk;
+  logic        stage_valid;
+  logic        stage_first;
+  logic        stage_last;
+  logic [5:0]  stage_count;
+  logic [4:0]  stage_before_lf;
+  logic [31:0] sp_stage;
+  logic [31:0] cr_stage;
+  logic [31:0] colon_stage;
+  logic [31:0] host_colon_stage;
+  logic [31:0] header_end_stage;
+  logic [31:0] count_lanes_stage;
+  logic [3:0]  method_stage;
+  logic [3:0]  status_stage;
 
   ame_clock_gate u_hits_gate (
     .clk       (clk),
@@ -176,9 +180,20 @@ module ame_matcher
   );
 
   always_ff @(posedge hits_clk) begin
-    hits        <= hits_next;
-    before_lf   <= role_hit[2][31:27];
-    before_host <= class_hit[2][31];
+    stage_first       <= beat_first;
+    stage_last        <= beat_last;
+    stage_count       <= beat_count;
+    stage_before_lf   <= lf_stage[31:27];
+    sp_stage          <= role_hit[0];
+    cr_stage          <= role_hit[1];
+    lf_stage          <= role_hit[2];
+    colon_stage       <= role_hit[3];
+    host_stage        <= class_hit[2];
+    host_colon_stage  <= host_colon_next;
+    header_end_stage  <= header_end_next;
+    count_lanes_stage <= count_lanes_next;
+    method_stage      <= class_hit[1][3:0];
+    status_stage      <= class_hit[3][3:0];
     for (int k = 0; k < KW_COUNT; k++) begin
       partial[k] <= partial_next[k];
     end
@@ -186,14 +201,41 @@ module ame_matcher
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count_hit     <= 1'b0;
+      stage_valid   <= 1'b0;
       partial_valid <= 1'b0;
     end else begin
-      count_hit <= beat_valid && (|class_hit[0]);
+      stage_valid <= beat_valid;
       if (beat_valid) begin
         partial_valid <= 1'b1;
       end
     end
+  end
+
+  // ==========================================================================
+  // Hits at the read stage
+  // ==========================================================================
+  always_comb begin
+    logic [36:0] lf_stream;
+
+    for (int i = 0; i < 32; i++) begin
+      lane_valid[i] = 6'(i) < stage_count;
+    end
+
+    lf_stream = {lf_stage, stage_first ? 5'h00 : stage_before_lf};
+
+    hits.last       = stage_last;
+    hits.count      = stage_count;
+    hits.status_low = status_stage;
+    hits.method_low = method_stage;
+    hits.colon_low  = colon_stage[3:1] & lane_valid[3:1];
+    hits.host_last  = host_stage[5'(stage_count - 6'd1)];
+    hits.lf_tail    = lf_stream[stage_count +: 5];
+    hits.header_end = header_end_stage & lane_valid;
+    hits.host_colon = host_colon_stage & lane_valid;
+    hits.cr         = cr_stage & lane_valid;
+    hits.sp         = sp_stage & lane_valid;
+
+    count_hit = stage_valid && (|(count_lanes_stage & lane_valid));
   end
 
   // ==========================================================================
@@ -248,7 +290,7 @@ module ame_matcher
 
     for (int k = 0; k < KW_COUNT; k++) begin
       for (int e = 0; e < 3; e++) begin
-        edge_match[k][e] = suffix_delay[WALKER_DELAY-1][k][e];
+        edge_match[k][e] = suffix_delay[WALKER_DELAY-1][k][e] && 6'(e) < edge_head_count;
         for (int j = 0; j < 3 - e; j++) begin
           edge_match[k][e] = edge_match[k][e] && carry_valid[e+j] && carry_equal[k][e+j][j];
         end
