@@ -8,9 +8,8 @@ module ame_http_scanner
   input  logic                    rst,
   input  logic                    scan_en,
 
-  // segments handed out
+  // HTTP segments handed out
   input  logic                    hand_valid,
-  input  logic [2:0]              hand_unit,
   input  logic [SEGMENT_BITS-1:0] hand_segment,
 
   // segment view
@@ -298,10 +297,8 @@ module ame_http_scanner
   logic [3:0]              queue_head_index;
   logic [3:0]              queue_tail;
   logic [3:0]              queue_head_next;
-  logic                    hand_http;
   logic                    retire;
 
-  assign hand_http       = hand_valid && hand_unit == UNIT_HTTP;
   assign queue_head_next = queue_head_index + 4'(retire);
 
   // The head segment is registered, so the view lookup starts at a flop.
@@ -310,13 +307,13 @@ module ame_http_scanner
       queue_head_index <= '0;
       queue_tail       <= '0;
     end else begin
-      if (hand_http) begin
+      if (hand_valid) begin
         queue[queue_tail] <= hand_segment;
         queue_tail        <= queue_tail + 4'd1;
       end
       queue_head_index <= queue_head_next;
     end
-    if (hand_http && queue_tail == queue_head_next) begin
+    if (hand_valid && queue_tail == queue_head_next) begin
       view_segment <= hand_segment;
     end else begin
       view_segment <= queue[queue_head_next];
