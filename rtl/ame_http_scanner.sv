@@ -58,7 +58,7 @@ module ame_http_scanner
   localparam logic [3:0] PHASE_STATUS   = 4'd8;
   localparam logic [3:0] PHASE_DONE     = 4'd9;
 
-  // Parallel-prefix sum, used where a ripple carry would not fit the cycle
+  // Parallel-prefix sum
   function automatic position_t add(input position_t a, input position_t b, input logic carry);
     logic [19:0] generate_term;
     logic [19:0] propagate_term;
@@ -76,7 +76,7 @@ module ame_http_scanner
     add = half ^ generate_term[18:0];
   endfunction
 
-  // Inclusive prefix OR, lane i set when any lane up to i is set
+  // Inclusive prefix OR
   function automatic logic [31:0] prefix_or(input logic [31:0] vector);
     prefix_or = vector;
     for (int span = 1; span < 32; span = span * 2) begin
@@ -99,7 +99,7 @@ module ame_http_scanner
   // ingress allows in flight.
   localparam int QUEUE_DEPTH = HTTP_SLOTS - 1;
 
-  // Carried-byte hits only touch these bits of a first beat.
+  // Bits that carried-byte hits can set
   typedef struct packed {
     logic [2:0] method;
     logic [2:0] status;
@@ -323,10 +323,8 @@ module ame_http_scanner
   // ==========================================================================
   // Scan registers
   // ==========================================================================
-  // The mark is the segment position where the current search starts. Near
-  // holds lanes at or past the mark relative to the head beat, from four
-  // lanes before it to four lanes past its end, so no search needs the
-  // mark's value.
+  // Near marks the lanes at or past the mark, from four lanes before the head
+  // beat to four past it, so that no search needs the mark's value.
   logic        active;
   logic        finished;
   logic        opened;
