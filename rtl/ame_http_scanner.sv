@@ -341,6 +341,32 @@ module ame_http_scanner
   logic        prev_dir;
   logic [6:0]  passed;
 
+  // A new stream or a stream past offset 65,535 replaces the restored state
+  // until the first step writes it back. The view is loaded as it comes, so
+  // nothing but a flop follows the ingress's view multiplexers.
+  logic        initial_pending;
+  logic        fresh_pending;
+  logic [3:0]  initial_phase;
+  logic [3:0]  phase_now;
+  position_t   mark_now;
+  logic [40:0] near_now;
+  logic [4:0]  lf_now;
+  logic        host_now;
+  logic        space_now;
+  logic [10:0] prev_length_now;
+  logic        prev_dir_now;
+
+  always_comb begin
+    phase_now       = initial_pending ? initial_phase : phase;
+    mark_now        = fresh_pending ? '0 : mark;
+    near_now        = {near[40:4], fresh_pending ? 4'd0 : near[3:0]};
+    lf_now          = fresh_pending ? '0 : lf_history;
+    host_now        = host_before && !fresh_pending;
+    space_now       = space_seen && !fresh_pending;
+    prev_length_now = fresh_pending ? '0 : prev_length;
+    prev_dir_now    = prev_dir && !fresh_pending;
+  end
+
   // ==========================================================================
   // Searches within the head beat
   // ==========================================================================
@@ -369,20 +395,20 @@ module ame_http_scanner
       valid_lanes[i] = 6'(i) < head.count;
     end
 
-    from_mark   = near[35:4];
-    from_host   = near[31:0];
-    from_status = near[33:2];
+    from_mark   = near_now[35:4];
+    from_host   = near_now[31:0];
+    from_status = near_now[33:2];
 
     // the first beat looks back into the stream's history
     host_colon = head.host_colon;
     header_end = head.header_end;
     if (first_beat) begin
-      host_colon[0]   = host_colon[0] && host_before && lf_history[0];
-      host_colon[4:1] = host_colon[4:1] & lf_history[4:1];
-      header_end[0]   = header_end[0] && lf_history[4];
+      host_colon[0]   = host_colon[0] && host_now && lf_now[0];
+      host_colon[4:1] = host_colon[4:1] & lf_now[4:1];
+      header_end[0]   = header_end[0] && lf_now[4];
     end
 
-    case (phase)
+    case (phase_now)
       PHASE_TARGET:  search = (head.sp | head.cr) & from_mark;
       PHASE_VALUE:   search = head.cr & from_mark;
       PHASE_HEADERS: search = host_colon & from_host;
@@ -405,7 +431,7 @@ module ame_http_scanner
 
     check_lane = 2'd3 - start[1:0];
     check_here = first_beat && start < 17'd4 && head.count > {4'd0, check_lane};
-    check_pass = (phase == PHASE_REQUEST) ? head.method_low[check_lane] : head.status_low[check_lane];
+    check_pass = (phase_now == PHASE_REQUEST) ? head.method_low[check_lane] : head.status_low[check_lane];
   end
 
   // ==========================================================================
@@ -438,11 +464,11 @@ module ame_http_scanner
   assign go = active && !finished && head_present && room;
 
   always_comb begin
-    case (phase)
+    case (phase_now)
       PHASE_REQUEST, PHASE_METHOD, PHASE_TARGET, PHASE_VALUE, PHASE_STATUS: field_here = 1'b1;
       default:                                                              field_here = 1'b0;
     endcase
-    field_start_here = (phase == PHASE_REQUEST || phase == PHASE_METHOD) || mark_here;
+    field_start_here = (phase_now == PHASE_REQUEST || phase_now == PHASE_METHOD) || mark_here;
   end
 
   always_comb begin
@@ -453,21 +479,21 @@ module ame_http_scanner
     bad_event       = 1'b0;
     last_kind       = LAST_LANE;
     move            = MOVE_KEEP;
-    next_phase      = phase;
+    next_phase      = phase_now;
     next_opened     = opened;
-    next_space_seen = space_seen;
+    next_space_seen = space_now;
 
-    case (phase)
+    case (phase_now)
       PHASE_REQUEST, PHASE_RESPONSE: begin
         if (check_here && !check_pass) begin
           push       = 1'b1;
           bad_event  = 1'b1;
           next_phase = PHASE_DONE;
-        end else if (check_here && phase == PHASE_REQUEST) begin
+        end else if (check_here && phase_now == PHASE_REQUEST) begin
           push        = 1'b1;
           open_event  = 1'b1;
           next_opened = 1'b0;
-          if (space_seen) begin
+          if (space_now) begin
             close_event = 1'b1;
             last_kind   = LAST_MARK;
             move        = MOVE_NEXT;
@@ -482,7 +508,7 @@ module ame_http_scanner
             advance     = 1'b1;
           end
         end else if (check_here) begin
-          if (space_seen) begin
+          if (space_now) begin
             next_phase = PHASE_STATUS;
           end else if (space_found) begin
             move       = MOVE_AFTER;
@@ -493,9 +519,9 @@ module ame_http_scanner
           end
         end else begin
           // stream still shorter than four bytes
-          if (!space_seen && space_found) begin
+          if (!space_now && space_found) begin
             next_space_seen = 1'b1;
-            move            = (phase == PHASE_RESPONSE) ? MOVE_AFTER : MOVE_AT;
+            move            = (phase_now == PHASE_RESPONSE) ? MOVE_AFTER : MOVE_AT;
           end
           advance = 1'b1;
         end
@@ -523,7 +549,7 @@ module ame_http_scanner
           close_event = 1'b1;
           move        = MOVE_AT;
           next_opened = 1'b0;
-          next_phase  = (phase == PHASE_TARGET) ? PHASE_HEADERS : PHASE_DONE;
+          next_phase  = (phase_now == PHASE_TARGET) ? PHASE_HEADERS : PHASE_DONE;
         end else begin
           push    = !opened && mark_here;
           advance = 1'b1;
@@ -593,7 +619,7 @@ module ame_http_scanner
   assign retire     = (finish_now && head.last && advance) || (drain && head.last);
 
   // ==========================================================================
-  // Mark and near lanes
+  // Mark and near_now lanes
   // ==========================================================================
   position_t   next_mark;
   logic [11:0] lane_after;
@@ -616,12 +642,12 @@ module ame_http_scanner
         near_moved = {5'h1f, search_upto, 4'd0};
       end
       MOVE_NEXT: begin
-        next_mark  = mark + 19'sd1;
-        near_moved = {near[39:0], near[0]};
+        next_mark  = mark_now + 19'sd1;
+        near_moved = {near_now[39:0], near_now[0]};
       end
       default: begin
-        next_mark  = mark;
-        near_moved = near;
+        next_mark  = mark_now;
+        near_moved = near_now;
       end
     endcase
 
@@ -636,35 +662,35 @@ module ame_http_scanner
   logic [11:0]  mark_last;
 
   always_comb begin
-    case (phase)
+    case (phase_now)
       PHASE_REQUEST, PHASE_METHOD: step_event.kind = 3'(FIELD_HTTP_METHOD);
       PHASE_TARGET:                step_event.kind = 3'(FIELD_HTTP_TARGET);
       PHASE_VALUE:                 step_event.kind = 3'(FIELD_HTTP_HOST);
       default:                     step_event.kind = 3'(FIELD_HTTP_STATUS);
     endcase
 
-    mark_last = 12'(mark) + ((last_kind == LAST_STATUS) ? 12'd2 : 12'hfff);
+    mark_last = 12'(mark_now) + ((last_kind == LAST_STATUS) ? 12'd2 : 12'hfff);
 
     step_event.open        = open_event;
     step_event.close       = close_event;
     step_event.drop        = 1'b0;
     step_event.finish      = 1'b0;
     step_event.bad         = bad_event;
-    // the method starts at stream offset 0, the other fields at the mark
-    if (phase == PHASE_REQUEST || phase == PHASE_METHOD) begin
+    // the method starts at stream offset 0, the other fields at the mark_now
+    if (phase_now == PHASE_REQUEST || phase_now == PHASE_METHOD) begin
       step_event.cont  = start != '0;
       step_event.prior = start;
       step_event.start = '0;
     end else begin
-      step_event.cont  = mark < 0;
-      step_event.prior = 17'(-mark);
-      step_event.start = mark[10:0];
+      step_event.cont  = mark_now < 0;
+      step_event.prior = 17'(-mark_now);
+      step_event.start = mark_now[10:0];
     end
     step_event.last        = (last_kind == LAST_LANE) ? lane_before : mark_last;
     step_event.trunc       = 1'b0;
     step_event.passed      = passed;
-    step_event.prev_length = prev_length;
-    step_event.prev_dir    = prev_dir;
+    step_event.prev_length = prev_length_now;
+    step_event.prev_dir    = prev_dir_now;
 
     // an open field is reported at the finish so that its bytes are carried
     push_event = step_event;
@@ -690,7 +716,7 @@ module ame_http_scanner
   // ==========================================================================
   // Stream history and saved state
   // ==========================================================================
-  // The mark is saved relative to the segment end, which is where the next
+  // The mark_now is saved relative to the segment end, which is where the next
   // segment of the stream starts.
   logic [4:0]  lf_next;
   logic [5:0]  last_lane;
@@ -699,19 +725,19 @@ module ame_http_scanner
   logic [3:0]  saved_near;
   logic [40:0] near_final;
 
-  assign lf_next     = (first_beat && head.count < 6'd5) ? head.lf_tail | (lf_history >> head.count) : head.lf_tail;
+  assign lf_next     = (first_beat && head.count < 6'd5) ? head.lf_tail | (lf_now >> head.count) : head.lf_tail;
   assign last_lane   = head.count - 6'd1;
   assign segment_end = head.count[5] ? {passed + 7'd1, 5'd0} : {passed, head.count[4:0]};
-  assign near_final  = (move == MOVE_KEEP) ? near : near_moved;
+  assign near_final  = (move == MOVE_KEEP) ? near_now : near_moved;
   assign saved_near  = near_final[head.count +: 4];
 
-  // A finish either keeps the mark or sets it in the last beat.
+  // A finish either keeps the mark_now or sets it in the last beat.
   always_comb begin
     logic signed [7:0] short_mark;
 
     short_mark = signed'({3'd0, lane}) + ((move == MOVE_AFTER) ? 8'sd1 : 8'sd0) - signed'({2'd0, head.count});
     if (move == MOVE_KEEP) begin
-      saved_mark = add(mark, ~position_t'({7'd0, segment_end}), 1'b1);
+      saved_mark = add(mark_now, ~position_t'({7'd0, segment_end}), 1'b1);
     end else begin
       saved_mark = position_t'(short_mark);
     end
@@ -720,8 +746,8 @@ module ame_http_scanner
   assign state_valid   = finish_now;
   assign state_segment = view_segment;
   assign state_value   = {next_phase, saved_mark[17:0], saved_near,
-                          pop ? lf_next : lf_history,
-                          pop ? head.host_last : host_before,
+                          pop ? lf_next : lf_now,
+                          pop ? head.host_last : host_now,
                           next_space_seen, passed[5:0], last_lane[4:0], dir,
                           7'd0};
 
@@ -762,37 +788,35 @@ module ame_http_scanner
 
   always_ff @(posedge clk) begin
     if (!active) begin
-      opened     <= 1'b0;
-      first_beat <= 1'b1;
-      dir        <= view.dir;
-      start      <= view.start;
-      passed     <= '0;
-      if (view.fresh) begin
-        phase       <= view.dir ? PHASE_RESPONSE : PHASE_REQUEST;
-        mark        <= '0;
-        near        <= {37'h1fffffffff, 4'd0};
-        lf_history  <= '0;
-        host_before <= 1'b0;
-        space_seen  <= 1'b0;
-        prev_length <= '0;
-        prev_dir    <= 1'b0;
-      end else begin
-        phase       <= view.start[16] ? PHASE_DONE : restored_phase;
-        mark        <= position_t'(signed'(restored_mark));
-        near        <= {37'h1fffffffff, restored_near};
-        lf_history  <= restored_history;
-        host_before <= restored_host;
-        space_seen  <= restored_space;
-        prev_length <= restored_length;
-        prev_dir    <= restored_dir;
-      end
+      opened          <= 1'b0;
+      first_beat      <= 1'b1;
+      dir             <= view.dir;
+      start           <= view.start;
+      passed          <= '0;
+      initial_pending <= view.fresh || view.start[16];
+      fresh_pending   <= view.fresh;
+      initial_phase   <= !view.fresh ? PHASE_DONE : view.dir ? PHASE_RESPONSE : PHASE_REQUEST;
+      phase           <= restored_phase;
+      mark            <= position_t'(signed'(restored_mark));
+      near            <= {37'h1fffffffff, restored_near};
+      lf_history      <= restored_history;
+      host_before     <= restored_host;
+      space_seen      <= restored_space;
+      prev_length     <= restored_length;
+      prev_dir        <= restored_dir;
     end else begin
       if (go) begin
-        phase      <= next_phase;
-        mark       <= next_mark;
-        near       <= near_next;
-        opened     <= next_opened;
-        space_seen <= next_space_seen;
+        initial_pending <= 1'b0;
+        fresh_pending   <= 1'b0;
+        phase           <= next_phase;
+        mark            <= next_mark;
+        near            <= near_next;
+        opened          <= next_opened;
+        space_seen      <= next_space_seen;
+        lf_history      <= lf_now;
+        host_before     <= host_now;
+        prev_length     <= prev_length_now;
+        prev_dir        <= prev_dir_now;
       end
       if (pop) begin
         first_beat  <= 1'b0;
