@@ -243,7 +243,15 @@ module ame_http_scanner
   logic                 head_edge_clk;
 
   assign load       = count != '0 && (!head_present || pop);
-  assign queue_head = entry[read_pointer];
+  // one-hot read, an AND-OR per bit
+  always_comb begin
+    queue_head = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (read_pointer == HTTP_BITS'(e)) begin
+        queue_head = queue_head | entry[e];
+      end
+    end
+  end
   assign head_merge = merge && first_slot == head_slot && head_present && head_first;
 
   ame_clock_gate u_head_gate (
@@ -316,7 +324,12 @@ module ame_http_scanner
     if (hand_valid && queue_tail == queue_head_next) begin
       view_segment <= hand_segment;
     end else begin
-      view_segment <= queue[queue_head_next];
+      view_segment <= '0;
+      for (int q = 0; q < QUEUE_SLOTS; q++) begin
+        if (queue_head_next == 4'(q)) begin
+          view_segment <= queue[q];
+        end
+      end
     end
   end
 
@@ -729,7 +742,15 @@ module ame_http_scanner
   assign last_lane   = head.count - 6'd1;
   assign segment_end = head.count[5] ? {passed + 7'd1, 5'd0} : {passed, head.count[4:0]};
   assign near_final  = (move == MOVE_KEEP) ? near_now : near_moved;
-  assign saved_near  = near_final[head.count +: 4];
+
+  always_comb begin
+    saved_near = '0;
+    for (int c = 1; c <= 32; c++) begin
+      if (head.count == 6'(c)) begin
+        saved_near = saved_near | near_final[c +: 4];
+      end
+    end
+  end
 
   // A finish either keeps the mark_now or sets it in the last beat.
   always_comb begin

@@ -228,8 +228,14 @@ module ame_matcher
     hits.status_low = status_stage;
     hits.method_low = method_stage;
     hits.colon_low  = colon_stage[3:1] & lane_valid[3:1];
-    hits.host_last  = host_stage[5'(stage_count - 6'd1)];
-    hits.lf_tail    = lf_stream[stage_count +: 5];
+    hits.host_last  = 1'b0;
+    hits.lf_tail    = '0;
+    for (int c = 1; c <= 32; c++) begin
+      if (stage_count == 6'(c)) begin
+        hits.host_last = hits.host_last | host_stage[c-1];
+        hits.lf_tail   = hits.lf_tail | lf_stream[c +: 5];
+      end
+    end
     hits.header_end = header_end_stage & lane_valid;
     hits.host_colon = host_colon_stage & lane_valid;
     hits.cr         = cr_stage & lane_valid;
