@@ -359,6 +359,9 @@ module ame_http_scanner
   // nothing but a flop follows the ingress's view multiplexers.
   logic        initial_pending;
   logic        fresh_pending;
+  logic        first_step;
+  logic [17:0] view_mark;
+  logic        view_clk;
   logic [3:0]  initial_phase;
   logic [3:0]  phase_now;
   position_t   mark_now;
@@ -371,7 +374,7 @@ module ame_http_scanner
 
   always_comb begin
     phase_now       = initial_pending ? initial_phase : phase;
-    mark_now        = fresh_pending ? '0 : mark;
+    mark_now        = !first_step ? mark : fresh_pending ? '0 : position_t'(signed'(view_mark));
     near_now        = {near[40:4], fresh_pending ? 4'd0 : near[3:0]};
     lf_now          = fresh_pending ? '0 : lf_history;
     host_now        = host_before && !fresh_pending;
@@ -807,6 +810,19 @@ module ame_http_scanner
     end
   end
 
+  // The restored mark has its own clock gate, so no multiplexer follows the
+  // ingress's view on its way to the flops.
+  ame_clock_gate u_view_gate (
+    .clk       (clk),
+    .enable    (!active),
+    .scan_en   (scan_en),
+    .gated_clk (view_clk)
+  );
+
+  always_ff @(posedge view_clk) begin
+    view_mark <= restored_mark;
+  end
+
   always_ff @(posedge clk) begin
     if (!active) begin
       opened          <= 1'b0;
@@ -817,8 +833,8 @@ module ame_http_scanner
       initial_pending <= view.fresh || view.start[16];
       fresh_pending   <= view.fresh;
       initial_phase   <= !view.fresh ? PHASE_DONE : view.dir ? PHASE_RESPONSE : PHASE_REQUEST;
+      first_step      <= 1'b1;
       phase           <= restored_phase;
-      mark            <= position_t'(signed'(restored_mark));
       near            <= {37'h1fffffffff, restored_near};
       lf_history      <= restored_history;
       host_before     <= restored_host;
@@ -829,6 +845,7 @@ module ame_http_scanner
       if (go) begin
         initial_pending <= 1'b0;
         fresh_pending   <= 1'b0;
+        first_step      <= 1'b0;
         phase           <= next_phase;
         mark            <= next_mark;
         near            <= near_next;
