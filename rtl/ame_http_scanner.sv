@@ -361,6 +361,11 @@ module ame_http_scanner
   logic        fresh_pending;
   logic        first_step;
   logic [17:0] view_mark;
+  logic [4:0]  view_history;
+  logic        view_host;
+  logic [10:0] view_length;
+  logic        view_dir;
+  logic        check_enable;
   logic        view_clk;
   logic [3:0]  initial_phase;
   logic [3:0]  phase_now;
@@ -376,11 +381,11 @@ module ame_http_scanner
     phase_now       = initial_pending ? initial_phase : phase;
     mark_now        = !first_step ? mark : fresh_pending ? '0 : position_t'(signed'(view_mark));
     near_now        = {near[40:4], fresh_pending ? 4'd0 : near[3:0]};
-    lf_now          = fresh_pending ? '0 : lf_history;
-    host_now        = host_before && !fresh_pending;
+    lf_now          = !first_step ? lf_history : fresh_pending ? '0 : view_history;
+    host_now        = !first_step ? host_before : view_host && !fresh_pending;
     space_now       = space_seen && !fresh_pending;
-    prev_length_now = fresh_pending ? '0 : prev_length;
-    prev_dir_now    = prev_dir && !fresh_pending;
+    prev_length_now = !first_step ? prev_length : fresh_pending ? '0 : view_length;
+    prev_dir_now    = !first_step ? prev_dir : view_dir && !fresh_pending;
   end
 
   // ==========================================================================
@@ -446,7 +451,7 @@ module ame_http_scanner
     status_here = |(valid_lanes & from_status);
 
     check_lane = 2'd3 - start[1:0];
-    check_here = first_beat && start < 17'd4 && head.count > {4'd0, check_lane};
+    check_here = first_beat && check_enable && head.count > {4'd0, check_lane};
     check_pass = (phase_now == PHASE_REQUEST) ? head.method_low[check_lane] : head.status_low[check_lane];
   end
 
@@ -810,8 +815,8 @@ module ame_http_scanner
     end
   end
 
-  // The restored mark has its own clock gate, so no multiplexer follows the
-  // ingress's view on its way to the flops.
+  // Restored fields that the step does not test at once have their own
+  // clock gate, so no multiplexer follows the ingress's view to their flops.
   ame_clock_gate u_view_gate (
     .clk       (clk),
     .enable    (!active),
@@ -820,7 +825,11 @@ module ame_http_scanner
   );
 
   always_ff @(posedge view_clk) begin
-    view_mark <= restored_mark;
+    view_mark    <= restored_mark;
+    view_history <= restored_history;
+    view_host    <= restored_host;
+    view_length  <= restored_length;
+    view_dir     <= restored_dir;
   end
 
   always_ff @(posedge clk) begin
@@ -836,11 +845,8 @@ module ame_http_scanner
       first_step      <= 1'b1;
       phase           <= restored_phase;
       near            <= {37'h1fffffffff, restored_near};
-      lf_history      <= restored_history;
-      host_before     <= restored_host;
+      check_enable    <= view.start < 17'd4;
       space_seen      <= restored_space;
-      prev_length     <= restored_length;
-      prev_dir        <= restored_dir;
     end else begin
       if (go) begin
         initial_pending <= 1'b0;
