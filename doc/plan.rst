@@ -95,8 +95,10 @@ hits entries, so the eight beats that the ingress allows in flight are held.
 The mark is kept as a thermometer of the head beat's lanes at or past it, so
 every search is a masked pick of the first set lane. The mark is saved
 relative to the segment end, which lets the next segment of the stream start
-from the context view without an adder. Carried-byte matches are merged into
-a first beat wherever it is held when they arrive at the walker input stage.
+from the context view without an adder. The view reaches the scanner's flops
+without further logic, and the first step of a new stream reads the initial
+state in place of the restored one. Carried-byte matches are merged into a
+first beat wherever it is held when they arrive at the walker input stage.
 
 Events 4 to 6 are taken from the header beat of a record with chain index 0
 on the record port. A field of more than 64 records (2,048 bytes) would
