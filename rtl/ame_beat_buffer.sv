@@ -4,51 +4,53 @@
 module ame_beat_buffer
   import ame_pkg::*;
 (
-  input  logic                                clk,
-  input  logic                                rst,
-  input  logic                                scan_en,
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 scan_en,
 
   // write at the lookup stage
-  input  logic                                write_valid,
-  input  logic [255:0]                        write_data,
-  input  logic [5:0]                          write_count,
-  input  logic                                write_last,
-  input  logic [SEGMENT_BITS-1:0]             write_segment,
-  input  logic [5:0]                          write_index,
-  output logic [BEAT_BITS-1:0]                write_slot,
+  input  logic                                 write_valid,
+  input  logic [255:0]                         write_data,
+  input  logic [5:0]                           write_count,
+  input  logic                                 write_last,
+  input  logic [SEGMENT_BITS-1:0]              write_segment,
+  input  logic [5:0]                           write_index,
+  output logic [BEAT_BITS-1:0]                 write_slot,
 
-  // walker read port, one grant a cycle
-  input  logic [READERS-1:0]                  read_request,
-  input  logic [READERS-1:0][BEAT_BITS-1:0]   read_slot,
+  // walker read port, one grant a cycle, beat delivered in the next cycle
+  input  logic [READERS-1:0]                   read_request,
+  input  logic [READERS-1:0][BEAT_BITS-1:0]    read_slot,
   input  logic [READERS-1:0][SEGMENT_BITS-1:0] read_segment,
-  input  logic [READERS-1:0][5:0]             read_index,
-  output logic [READERS-1:0]                  read_grant,
-  output beat_t                               read_beat,
+  input  logic [READERS-1:0][5:0]              read_index,
+  output logic [READERS-1:0]                   read_grant,
+  output logic                                 read_grant_last,
+  output logic [READERS-1:0]                   read_valid,
+  output beat_t                                read_beat,
 
   // builder read port
-  input  logic [BEAT_BITS-1:0]                build_slot,
-  input  logic [SEGMENT_BITS-1:0]             build_segment,
-  input  logic [5:0]                          build_index,
-  output logic                                build_present,
-  output beat_t                               build_beat,
+  input  logic [BEAT_BITS-1:0]                 build_slot,
+  input  logic [SEGMENT_BITS-1:0]              build_segment,
+  input  logic [5:0]                           build_index,
+  output logic                                 build_present,
+  output beat_t                                build_beat,
 
   // release by the builder
-  input  logic [SEGMENT_BITS-1:0]             free_segment,
-  input  logic [6:0]                          free_limit,
-  input  logic                                kill_valid,
-  input  logic [SEGMENT_BITS-1:0]             kill_segment,
-  output logic                                beat_freed
+  input  logic [SEGMENT_BITS-1:0]              free_segment,
+  input  logic [6:0]                           free_limit,
+  input  logic                                 kill_valid,
+  input  logic [SEGMENT_BITS-1:0]              kill_segment,
+  output logic                                 beat_freed
 );
 
-  beat_t [BEAT_SLOTS-1:0] slot;
-  logic [BEAT_SLOTS-1:0]  occupied;
-  logic [BEAT_SLOTS-1:0]  dead;
-  logic [BEAT_BITS-1:0]   oldest;
-  logic [READERS-1:0]     present;
-  logic [READERS-1:0]     priority_mask;
-  logic [READERS-1:0]     masked;
-  logic [BEAT_BITS-1:0]   granted_slot;
-  logic                   free_now;
+  logic [255:0]            slot_data    [BEAT_SLOTS];
+  logic [5:0]              slot_count   [BEAT_SLOTS];
+  logic                    slot_last    [BEAT_SLOTS];
+  logic [SEGMENT_BITS-1:0] slot_segment [BEAT_SLOTS];
+  logic [5:0]              slot_index   [BEAT_SLOTS];
+  logic [BEAT_SLOTS-1:0]   occupied;
+  logic [BEAT_SLOTS-1:0]   dead;
+  logic [BEAT_BITS-1:0]    oldest;
+  logic                    free_now;
 
   // ==========================================================================
   // Slot storage, one clock gate each
@@ -73,15 +75,21 @@ module ame_beat_buffer
       stored.index   <= write_index;
     end
 
-    assign slot[s] = stored;
+    assign slot_data[s]    = stored.data;
+    assign slot_count[s]   = stored.count;
+    assign slot_last[s]    = stored.last;
+    assign slot_segment[s] = stored.segment;
+    assign slot_index[s]   = stored.index;
   end
 
   // ==========================================================================
   // Occupancy, written in order and released in order
   // ==========================================================================
+  // A slot of a segment killed in this cycle is released at once.
   assign free_now = occupied[oldest]
                  && (dead[oldest]
-                  || (slot[oldest].segment == free_segment && 7'(slot[oldest].index) < free_limit));
+                  || (kill_valid && slot_segment[oldest] == kill_segment)
+                  || (slot_segment[oldest] == free_segment && 7'(slot_index[oldest]) < free_limit));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,7 +102,7 @@ module ame_beat_buffer
       beat_freed <= free_now;
 
       for (int s = 0; s < BEAT_SLOTS; s++) begin
-        if (kill_valid && occupied[s] && slot[s].segment == kill_segment) begin
+        if (kill_valid && occupied[s] && slot_segment[s] == kill_segment) begin
           dead[s] <= 1'b1;
         end
       end
@@ -114,42 +122,71 @@ module ame_beat_buffer
   end
 
   // ==========================================================================
-  // Walker port, round robin among readers whose beat is present
+  // Walker port: round robin among readers whose beat is present
   // ==========================================================================
+  logic [READERS-1:0]    present;
+  logic [READERS-1:0]    last_tag;
+  logic [READERS-1:0]    priority_mask;
+  logic [READERS-1:0]    masked;
+  logic [BEAT_BITS-1:0]  granted_slot;
+  logic [BEAT_SLOTS-1:0] select;
+
   always_comb begin
     for (int r = 0; r < READERS; r++) begin
-      present[r] = read_request[r]
-                && occupied[read_slot[r]]
-                && !dead[read_slot[r]]
-                && slot[read_slot[r]].segment == read_segment[r]
-                && slot[read_slot[r]].index == read_index[r];
+      present[r]  = read_request[r]
+                 && occupied[read_slot[r]]
+                 && !dead[read_slot[r]]
+                 && slot_segment[read_slot[r]] == read_segment[r]
+                 && slot_index[read_slot[r]] == read_index[r];
+      last_tag[r] = slot_last[read_slot[r]];
     end
 
-    masked       = present & priority_mask;
-    read_grant   = '0;
-    granted_slot = '0;
+    masked          = present & priority_mask;
+    read_grant      = '0;
+    granted_slot    = '0;
+    read_grant_last = 1'b0;
     for (int r = READERS - 1; r >= 0; r--) begin
       if (present[r]) begin
-        read_grant   = READERS'(1) << r;
-        granted_slot = read_slot[r];
+        read_grant      = READERS'(1) << r;
+        granted_slot    = read_slot[r];
+        read_grant_last = last_tag[r];
       end
     end
     for (int r = READERS - 1; r >= 0; r--) begin
       if (masked[r]) begin
-        read_grant   = READERS'(1) << r;
-        granted_slot = read_slot[r];
+        read_grant      = READERS'(1) << r;
+        granted_slot    = read_slot[r];
+        read_grant_last = last_tag[r];
       end
     end
-
-    read_beat = slot[granted_slot];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       priority_mask <= '1;
-    end else if (|read_grant) begin
-      for (int r = 0; r < READERS; r++) begin
-        priority_mask[r] <= (READERS'(1) << r) > read_grant;
+      read_valid    <= '0;
+      select        <= '0;
+    end else begin
+      read_valid <= read_grant;
+      select     <= (|read_grant) ? BEAT_SLOTS'(1) << granted_slot : '0;
+      if (|read_grant) begin
+        for (int r = 0; r < READERS; r++) begin
+          priority_mask[r] <= (READERS'(1) << r) > read_grant;
+        end
+      end
+    end
+  end
+
+  // The delivery multiplexer is an AND-OR over a registered one-hot select.
+  always_comb begin
+    read_beat = '0;
+    for (int s = 0; s < BEAT_SLOTS; s++) begin
+      if (select[s]) begin
+        read_beat.data    = read_beat.data    | slot_data[s];
+        read_beat.count   = read_beat.count   | slot_count[s];
+        read_beat.last    = read_beat.last    | slot_last[s];
+        read_beat.segment = read_beat.segment | slot_segment[s];
+        read_beat.index   = read_beat.index   | slot_index[s];
       end
     end
   end
@@ -157,9 +194,24 @@ module ame_beat_buffer
   // ==========================================================================
   // Builder port
   // ==========================================================================
-  assign build_beat    = slot[build_slot];
+  logic [BEAT_SLOTS-1:0] build_select;
+
+  always_comb begin
+    build_select = BEAT_SLOTS'(1) << build_slot;
+    build_beat   = '0;
+    for (int s = 0; s < BEAT_SLOTS; s++) begin
+      if (build_select[s]) begin
+        build_beat.data    = build_beat.data    | slot_data[s];
+        build_beat.count   = build_beat.count   | slot_count[s];
+        build_beat.last    = build_beat.last    | slot_last[s];
+        build_beat.segment = build_beat.segment | slot_segment[s];
+        build_beat.index   = build_beat.index   | slot_index[s];
+      end
+    end
+  end
+
   assign build_present = occupied[build_slot]
-                      && slot[build_slot].segment == build_segment
-                      && slot[build_slot].index == build_index;
+                      && slot_segment[build_slot] == build_segment
+                      && slot_index[build_slot] == build_index;
 
 endmodule

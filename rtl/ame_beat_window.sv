@@ -14,15 +14,16 @@ module ame_beat_window
   input  logic                    hand_valid,
   input  logic [2:0]              hand_unit,
   input  logic [SEGMENT_BITS-1:0] hand_segment,
+  input  logic [BEAT_BITS-1:0]    hand_slot,
 
   // beat buffer port
-  output logic [SEGMENT_BITS-1:0] slot_segment,
-  input  logic [BEAT_BITS-1:0]    slot_first,
   output logic                    read_request,
   output logic [BEAT_BITS-1:0]    read_slot,
   output logic [SEGMENT_BITS-1:0] read_segment,
   output logic [5:0]              read_index,
   input  logic                    read_grant,
+  input  logic                    read_grant_last,
+  input  logic                    read_valid,
   input  beat_t                   read_beat,
 
   // segment at the head of the queue
@@ -31,11 +32,16 @@ module ame_beat_window
   output logic                    next_valid,
   output logic [SEGMENT_BITS-1:0] next_segment,
 
-  // window on the head segment
+  // window on the head segment, entries in a ring of two
+  output logic [1:0][255:0]       entry_data,
+  output logic                    low_pointer,
   output logic                    low_valid,
-  output beat_t                   low_beat,
+  output logic [5:0]              low_index,
+  output logic                    low_last,
+  output logic [5:0]              low_count,
   output logic                    high_valid,
-  output beat_t                   high_beat,
+  output logic                    high_last,
+  output logic [5:0]              high_count,
   output logic [6:0]              passed,
 
   // walker controls
@@ -43,22 +49,16 @@ module ame_beat_window
   input  logic                    retire
 );
 
-  logic [SEGMENT_BITS-1:0] queue [QUEUE_SLOTS];
+  logic [SEGMENT_BITS-1:0] queue       [QUEUE_SLOTS];
+  logic [BEAT_BITS-1:0]    queue_slot  [QUEUE_SLOTS];
   logic [3:0]              queue_head;
   logic [3:0]              queue_tail;
-  logic [3:0]              fetch_position;
-  logic [5:0]              fetch_index;
-  logic                    fetch_valid;
-
-  logic [1:0]              held;
-  beat_t [1:0]             entry;
-  logic                    entry_clk [2];
-  logic [1:0]              load;
-  beat_t                   load_beat [2];
+  logic                    hand_in;
 
   // ==========================================================================
-  // Segment queue
+  // Segment queue, with the slot of each segment's first beat
   // ==========================================================================
+  assign hand_in      = hand_valid && hand_unit == UNIT;
   assign head_valid   = queue_head != queue_tail;
   assign head_segment = queue[queue_head];
   assign next_valid   = head_valid && (queue_head + 4'd1) != queue_tail;
@@ -69,9 +69,10 @@ module ame_beat_window
       queue_head <= '0;
       queue_tail <= '0;
     end else begin
-      if (hand_valid && hand_unit == UNIT) begin
-        queue[queue_tail] <= hand_segment;
-        queue_tail        <= queue_tail + 4'd1;
+      if (hand_in) begin
+        queue[queue_tail]      <= hand_segment;
+        queue_slot[queue_tail] <= hand_slot;
+        queue_tail             <= queue_tail + 4'd1;
       end
       if (retire) begin
         queue_head <= queue_head + 4'd1;
@@ -80,71 +81,108 @@ module ame_beat_window
   end
 
   // ==========================================================================
+  // Entries
+  // ==========================================================================
+  logic [1:0]              filled;
+  logic [1:0]              owned;
+  logic [5:0]              tag_index   [2];
+  logic                    tag_last    [2];
+  logic [5:0]              tag_count   [2];
+  logic [SEGMENT_BITS-1:0] tag_segment [2];
+  logic [1:0]              held;
+  logic                    tail_pointer;
+  logic                    load;
+  logic [1:0]              drop;
+
+  assign held         = {1'b0, filled[0]} + {1'b0, filled[1]};
+  assign tail_pointer = low_pointer ^ filled[low_pointer];
+
+  // ==========================================================================
   // Fetch in segment order, while the window has room
   // ==========================================================================
-  assign fetch_valid  = fetch_position != queue_tail;
-  assign slot_segment = queue[fetch_position];
-  assign read_segment = queue[fetch_position];
-  assign read_index   = fetch_index;
-  assign read_slot    = slot_first + BEAT_BITS'(fetch_index);
-  assign read_request = fetch_valid && !(held[0] && held[1]);
+  logic [3:0]              fetch_position;
+  logic [3:0]              fetch_following;
+  logic [5:0]              fetch_index;
+  logic [BEAT_BITS-1:0]    fetch_slot;
+  logic [SEGMENT_BITS-1:0] fetch_segment;
+  logic                    skip;
+  logic                    arriving;
 
+  assign fetch_following = fetch_position + 4'd1;
+  assign skip            = retire && fetch_position == queue_head;
+  assign arriving        = hand_in && fetch_following == queue_tail;
+  assign read_slot       = fetch_slot;
+  assign read_segment    = fetch_segment;
+  assign read_index      = fetch_index;
+
+  // Room counts the beat in flight and the entries dropped in this cycle.
+  assign read_request = fetch_position != queue_tail
+                     && 3'(held) + 3'(read_valid) < 3'd2 + 3'(drop[0]) + 3'(drop[1]);
+
+  // The request is kept in registers, so a segment handed out while the
+  // fetch waits for it is loaded from the hand-out.
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_position <= '0;
       fetch_index    <= '0;
-    end else if (retire && fetch_position == queue_head) begin
-      fetch_position <= queue_head + 4'd1;
+    end else if (skip || (read_grant && read_grant_last)) begin
+      fetch_position <= fetch_following;
       fetch_index    <= '0;
+      fetch_slot     <= arriving ? hand_slot : queue_slot[fetch_following];
+      fetch_segment  <= arriving ? hand_segment : queue[fetch_following];
     end else if (read_grant) begin
-      if (read_beat.last) begin
-        fetch_position <= fetch_position + 4'd1;
-        fetch_index    <= '0;
-      end else begin
-        fetch_index <= fetch_index + 6'd1;
-      end
+      fetch_index <= fetch_index + 6'd1;
+      fetch_slot  <= fetch_slot + 1'b1;
+    end else if (hand_in && fetch_position == queue_tail) begin
+      fetch_slot    <= hand_slot;
+      fetch_segment <= hand_segment;
     end
   end
 
   // ==========================================================================
-  // Window: drop, pop, then append the fetched beat
+  // Window: drop, then load the delivered beat at the tail
   // ==========================================================================
-  logic stay_low;
-  logic stay_high;
-  logic incoming;
+  logic                    retired;
+  logic [SEGMENT_BITS-1:0] retired_segment;
+  logic [SEGMENT_BITS-1:0] owner;
+  logic                    stale;
 
-  assign stay_low  = held[0] && !pop && !(retire && entry[0].segment == head_segment);
-  assign stay_high = held[1] && !(retire && entry[1].segment == head_segment);
-  assign incoming  = read_grant && !(retire && read_beat.segment == head_segment);
+  // A beat granted before its segment retired is dropped on delivery.
+  assign stale = (retire && read_beat.segment == head_segment)
+              || (retired && read_beat.segment == retired_segment);
+  assign load  = read_valid && !stale;
+  assign owner = retire ? next_segment : head_segment;
 
   always_comb begin
-    load         = 2'b00;
-    load_beat[0] = read_beat;
-    load_beat[1] = read_beat;
-    case ({stay_high, stay_low})
-      2'b01: begin
-        load[1] = incoming;
-      end
-      2'b10: begin
-        load[0]      = 1'b1;
-        load_beat[0] = entry[1];
-        load[1]      = incoming;
-      end
-      2'b00: begin
-        load[0] = incoming;
-      end
-      default: begin
-      end
-    endcase
+    drop              = '0;
+    drop[low_pointer] = filled[low_pointer] && (pop || (retire && owned[low_pointer]));
+    drop[!low_pointer] = filled[!low_pointer] && retire && owned[!low_pointer];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      held   <= '0;
-      passed <= '0;
+      filled      <= '0;
+      owned       <= '0;
+      low_pointer <= 1'b0;
+      retired     <= 1'b0;
+      passed      <= '0;
     end else begin
-      held[0] <= stay_low || stay_high || incoming;
-      held[1] <= (stay_low && stay_high) || ((stay_low || stay_high) && incoming);
+      retired         <= retire;
+      retired_segment <= head_segment;
+      low_pointer     <= low_pointer ^ (drop[0] ^ drop[1]);
+
+      for (int e = 0; e < 2; e++) begin
+        if (load && tail_pointer == 1'(e)) begin
+          filled[e] <= 1'b1;
+          owned[e]  <= read_beat.segment == owner;
+        end else if (drop[e]) begin
+          filled[e] <= 1'b0;
+          owned[e]  <= 1'b0;
+        end else if (retire) begin
+          owned[e] <= filled[e] && tag_segment[e] == next_segment;
+        end
+      end
+
       if (retire) begin
         passed <= '0;
       end else if (pop) begin
@@ -153,26 +191,38 @@ module ame_beat_window
     end
   end
 
-  for (genvar w = 0; w < 2; w++) begin : g_entry
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic gated_clk;
+
     ame_clock_gate u_gate (
       .clk       (clk),
-      .enable    (load[w]),
+      .enable    (read_valid && tail_pointer == 1'(e)),
       .scan_en   (scan_en),
-      .gated_clk (entry_clk[w])
+      .gated_clk (gated_clk)
     );
 
     beat_t stored;
 
-    always_ff @(posedge entry_clk[w]) begin
-      stored <= load_beat[w];
+    always_ff @(posedge gated_clk) begin
+      stored <= read_beat;
     end
 
-    assign entry[w] = stored;
+    assign entry_data[e]  = stored.data;
+    assign tag_index[e]   = stored.index;
+    assign tag_last[e]    = stored.last;
+    assign tag_count[e]   = stored.count;
+    assign tag_segment[e] = stored.segment;
   end
 
-  assign low_valid  = held[0] && entry[0].segment == head_segment && head_valid;
-  assign low_beat   = entry[0];
-  assign high_valid = held[1] && entry[1].segment == head_segment && head_valid;
-  assign high_beat  = entry[1];
+  // ==========================================================================
+  // Window as seen by the walker
+  // ==========================================================================
+  assign low_valid  = filled[low_pointer] && owned[low_pointer];
+  assign low_index  = tag_index[low_pointer];
+  assign low_last   = tag_last[low_pointer];
+  assign low_count  = tag_count[low_pointer];
+  assign high_valid = filled[!low_pointer] && owned[!low_pointer];
+  assign high_last  = tag_last[!low_pointer];
+  assign high_count = tag_count[!low_pointer];
 
 endmodule

@@ -14,19 +14,20 @@ module ame_dns_walker
   input  logic                    hand_valid,
   input  logic [2:0]              hand_unit,
   input  logic [SEGMENT_BITS-1:0] hand_segment,
+  input  logic [BEAT_BITS-1:0]    hand_slot,
 
   // segment view
   output logic [SEGMENT_BITS-1:0] view_segment,
   input  unit_view_t              view,
 
   // beat buffer port
-  output logic [SEGMENT_BITS-1:0] slot_segment,
-  input  logic [BEAT_BITS-1:0]    slot_first,
   output logic                    read_request,
   output logic [BEAT_BITS-1:0]    read_slot,
   output logic [SEGMENT_BITS-1:0] read_segment,
   output logic [5:0]              read_index,
   input  logic                    read_grant,
+  input  logic                    read_grant_last,
+  input  logic                    read_valid,
   input  beat_t                   read_beat,
 
   // parse state at retire
@@ -59,10 +60,15 @@ module ame_dns_walker
   logic [SEGMENT_BITS-1:0] head_segment;
   logic                    next_valid;
   logic [SEGMENT_BITS-1:0] next_segment;
+  logic [1:0][255:0]       entry_data;
+  logic                    low_pointer;
   logic                    low_valid;
-  beat_t                   low_beat;
+  logic [5:0]              low_index;
+  logic                    low_last;
+  logic [5:0]              low_count;
   logic                    high_valid;
-  beat_t                   high_beat;
+  logic                    high_last;
+  logic [5:0]              high_count;
   logic [6:0]              passed;
   logic                    pop;
   logic                    retire;
@@ -70,31 +76,37 @@ module ame_dns_walker
   ame_beat_window #(
     .UNIT (UNIT)
   ) u_window (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .hand_valid   (hand_valid),
-    .hand_unit    (hand_unit),
-    .hand_segment (hand_segment),
-    .slot_segment (slot_segment),
-    .slot_first   (slot_first),
-    .read_request (read_request),
-    .read_slot    (read_slot),
-    .read_segment (read_segment),
-    .read_index   (read_index),
-    .read_grant   (read_grant),
-    .read_beat    (read_beat),
-    .head_valid   (head_valid),
-    .head_segment (head_segment),
-    .next_valid   (next_valid),
-    .next_segment (next_segment),
-    .low_valid    (low_valid),
-    .low_beat     (low_beat),
-    .high_valid   (high_valid),
-    .high_beat    (high_beat),
-    .passed       (passed),
-    .pop          (pop),
-    .retire       (retire)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .hand_valid      (hand_valid),
+    .hand_unit       (hand_unit),
+    .hand_segment    (hand_segment),
+    .hand_slot       (hand_slot),
+    .read_request    (read_request),
+    .read_slot       (read_slot),
+    .read_segment    (read_segment),
+    .read_index      (read_index),
+    .read_grant      (read_grant),
+    .read_grant_last (read_grant_last),
+    .read_valid      (read_valid),
+    .read_beat       (read_beat),
+    .head_valid      (head_valid),
+    .head_segment    (head_segment),
+    .next_valid      (next_valid),
+    .next_segment    (next_segment),
+    .entry_data      (entry_data),
+    .low_pointer     (low_pointer),
+    .low_valid       (low_valid),
+    .low_index       (low_index),
+    .low_last        (low_last),
+    .low_count       (low_count),
+    .high_valid      (high_valid),
+    .high_last       (high_last),
+    .high_count      (high_count),
+    .passed          (passed),
+    .pop             (pop),
+    .retire          (retire)
   );
 
   // ==========================================================================
@@ -115,13 +127,15 @@ module ame_dns_walker
   // Window positions
   // ==========================================================================
   position_t   low_base;
+  position_t   high_base;
   position_t   segment_end;
   logic        end_known;
 
-  assign low_base    = position_t'({low_beat.index, 5'd0});
-  assign end_known   = (low_valid && low_beat.last) || (high_valid && high_beat.last);
-  assign segment_end = low_beat.last ? low_base + position_t'(low_beat.count)
-                                     : low_base + 19'sd32 + position_t'(high_beat.count);
+  assign low_base    = position_t'({low_index, 5'd0});
+  assign high_base   = position_t'({7'(low_index) + 7'd1, 5'd0});
+  assign end_known   = (low_valid && low_last) || (high_valid && high_last);
+  assign segment_end = low_last ? low_base + position_t'(low_count)
+                                : high_base + position_t'(high_count);
 
   // window as seen by the step functions
   typedef struct packed {
@@ -134,14 +148,9 @@ module ame_dns_walker
     logic [5:0] high_count;
   } window_t;
 
-  window_t      window;
-  logic [255:0] low_data;
-  logic [255:0] high_data;
+  window_t window;
 
-  assign window    = {low_valid, high_valid, low_beat.index, low_beat.last, low_beat.count,
-                      high_beat.last, high_beat.count};
-  assign low_data  = low_beat.data;
-  assign high_data = high_beat.data;
+  assign window = {low_valid, high_valid, low_index, low_last, low_count, high_last, high_count};
 
   // The helpers take whole positions and windows and use part of them.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -156,21 +165,17 @@ module ame_dns_walker
     present = !at[18] && (in_low || in_high);
   endfunction
 
-  function automatic logic [7:0] byte_at(input logic [5:0] low_index, input logic [255:0] low,
-                                         input logic [255:0] high, input position_t at);
-    if (at[5] == low_index[0]) begin
-      byte_at = low[8*at[4:0] +: 8];
-    end else begin
-      byte_at = high[8*at[4:0] +: 8];
-    end
-  endfunction
-
   function automatic logic beyond(input logic known, input position_t finish, input position_t at);
     beyond = known && at >= finish;
   endfunction
 
   function automatic logic passable(input window_t w, input position_t at);
     passable = w.low_valid && !w.low_last && at >= position_t'({w.low_index, 5'd0}) + 19'sd32;
+  endfunction
+
+  // A step to at + byte + 1 reaches a position gap bytes ahead of at.
+  function automatic logic reaches(input position_t gap, input logic [7:0] value);
+    reaches = gap <= 19'sd0 || (gap <= 19'sd256 && 9'(value) + 9'd1 >= gap[8:0]);
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -181,17 +186,19 @@ module ame_dns_walker
   logic         push;
   field_event_t step_event;
   logic [7:0]   read_byte;
-  logic [7:0]   second_byte;
-  logic [7:0]   name_byte;
   logic         read_present;
-  logic         second_present;
-  logic         name_present;
   logic [15:0]  message_length;
   position_t    close_at;
   position_t    step_to;
+  position_t    limit_gap;
+  position_t    end_gap;
+  position_t    cross_gap;
   logic         past;
   logic         closable;
   logic         name_here;
+  logic         step_limit;
+  logic         step_inside;
+  logic         step_cross;
 
   logic         next_opened;
   logic [1:0]   next_phase;
@@ -200,28 +207,64 @@ module ame_dns_walker
   position_t    next_end_at;
   logic [7:0]   next_high_byte;
 
-  assign read_byte      = byte_at(low_beat.index, low_data, high_data, read_at);
-  assign second_byte    = byte_at(low_beat.index, low_data, high_data, read_at + 19'sd1);
-  assign name_byte      = byte_at(low_beat.index, low_data, high_data, read_at + 19'sd14);
+  // byte at read_at from the ring of two entries
+  logic [511:0] ring;
+  logic [5:0]   ring_at;
+  logic [5:0]   second_at;
+  logic [7:0]   second_byte;
+  logic         second_present;
+  logic [5:0]   name_ring;
+  logic [7:0]   name_byte;
+  logic         name_present;
+  logic         name_inside;
+  logic         name_cross;
+  logic         end_cross;
+  logic         length_cross;
+  logic         name_start_cross;
+  logic         end_passable;
+
+  assign ring        = {entry_data[1], entry_data[0]};
+  assign ring_at     = {low_pointer ^ read_at[5] ^ low_index[0], read_at[4:0]};
+  assign second_at   = ring_at + 6'd1;
+  assign name_ring   = ring_at + 6'd14;
+  assign read_byte   = ring[8*ring_at +: 8];
+  assign second_byte = ring[8*second_at +: 8];
+  assign name_byte   = ring[8*name_ring +: 8];
+
+  // Compares against the step's target use gaps taken from the registers,
+  // so that only the byte and one short compare lie on the walk loop.
+  assign limit_gap   = limit_at - read_at;
+  assign end_gap     = end_at - read_at;
+  assign cross_gap   = high_base - read_at;
+  assign step_limit  = reaches(limit_gap, read_byte);
+  assign step_inside = !reaches(end_gap, read_byte);
+  assign step_cross  = low_valid && !low_last && reaches(cross_gap, read_byte);
+
   assign read_present   = present(window, read_at);
   assign second_present = present(window, read_at + 19'sd1);
   assign name_present   = present(window, read_at + 19'sd14);
+  assign name_inside    = 17'(name_byte) + 17'd13 < 17'(message_length);
+  assign name_cross     = reaches(cross_gap - 19'sd14, name_byte);
+  assign end_cross      = position_t'(message_length) + 19'sd2 >= cross_gap;
+  assign length_cross   = position_t'(message_length) + ((phase == PHASE_LOW) ? 19'sd1 : 19'sd2) >= cross_gap;
+  assign name_start_cross = ((phase == PHASE_LOW) ? 19'sd13 : 19'sd14) >= cross_gap;
+  assign end_passable   = !udp && passable(window, end_at);
   assign message_length = (phase == PHASE_LOW) ? {high_byte, read_byte} : {read_byte, second_byte};
   assign close_at       = udp ? segment_end - 19'sd1 : end_at - 19'sd1;
   assign step_to        = read_at + position_t'(read_byte) + 19'sd1;
   assign past           = udp ? beyond(end_known, segment_end, read_at) : read_at >= end_at;
   assign closable       = udp || present(window, close_at) || (low_valid && close_at < low_base)
                       || (end_known && close_at < segment_end);
-  assign name_here      = name_at < (end_known ? segment_end : low_base + 19'sd32);
+  assign name_here      = name_at < (end_known ? segment_end : high_base);
 
   always_comb begin
-    step_event             = '0;
-    step_event.kind        = 3'(FIELD_DNS_QNAME);
-    step_event.cont        = name_at < 0;
-    step_event.prior      = 17'(-name_at);
-    step_event.start       = name_at[10:0];
-    step_event.passed      = passed;
-    step_event.open        = !opened;
+    step_event        = '0;
+    step_event.kind   = 3'(FIELD_DNS_QNAME);
+    step_event.cont   = name_at < 0;
+    step_event.prior  = 17'(-name_at);
+    step_event.start  = name_at[10:0];
+    step_event.passed = passed;
+    step_event.open   = !opened;
 
     push           = 1'b0;
     pop            = 1'b0;
@@ -245,6 +288,7 @@ module ame_dns_walker
               next_opened      = 1'b0;
               next_phase       = PHASE_LENGTH;
               next_read_at     = end_at;
+              pop              = end_passable;
               if (udp) begin
                 step_event.finish = 1'b1;
                 retire            = 1'b1;
@@ -255,9 +299,9 @@ module ame_dns_walker
               step_event.finish = 1'b1;
               retire            = 1'b1;
             end else if (passable(window, close_at)) begin
-              push            = !opened;
-              pop             = 1'b1;
-              next_opened     = 1'b1;
+              push        = !opened;
+              pop         = 1'b1;
+              next_opened = 1'b1;
             end
           end else if (read_present) begin
             if (read_byte == 8'h00 || read_byte >= 8'd64) begin
@@ -268,11 +312,12 @@ module ame_dns_walker
               next_opened      = 1'b0;
               next_phase       = PHASE_LENGTH;
               next_read_at     = end_at;
+              pop              = end_passable;
               if (udp) begin
                 step_event.finish = 1'b1;
                 retire            = 1'b1;
               end
-            end else if (step_to >= limit_at) begin
+            end else if (step_limit) begin
               push            = opened;
               step_event.open = 1'b0;
               step_event.drop = 1'b1;
@@ -281,7 +326,7 @@ module ame_dns_walker
               push         = !opened;
               next_opened  = 1'b1;
               next_read_at = step_to;
-              pop          = passable(window, (udp || step_to < end_at) ? step_to : end_at);
+              pop          = (udp || step_inside) ? step_cross : passable(window, end_at);
             end
           end else if (beyond(end_known, segment_end, read_at)) begin
             push              = 1'b1;
@@ -289,8 +334,8 @@ module ame_dns_walker
             step_event.finish = 1'b1;
             retire            = 1'b1;
           end else if (passable(window, read_at)) begin
-            push        = !opened && name_at < low_base + 19'sd32;
-            next_opened = opened || name_at < low_base + 19'sd32;
+            push        = !opened && name_at < high_base;
+            next_opened = opened || name_at < high_base;
             pop         = 1'b1;
           end
         end
@@ -306,11 +351,12 @@ module ame_dns_walker
             if (message_length <= 16'd12) begin
               next_phase   = PHASE_LENGTH;
               next_read_at = next_end_at;
+              pop          = low_valid && !low_last && length_cross;
             end else if (phase == PHASE_LENGTH && name_present) begin
               // length and first label in one step
-              push            = 1'b1;
-              step_event.open = 1'b1;
-              step_event.cont = 1'b0;
+              push             = 1'b1;
+              step_event.open  = 1'b1;
+              step_event.cont  = 1'b0;
               step_event.start = next_name_at[10:0];
               if (name_byte == 8'h00 || name_byte >= 8'd64) begin
                 step_event.close = 1'b1;
@@ -322,11 +368,12 @@ module ame_dns_walker
                 next_phase   = PHASE_NAME;
                 next_opened  = 1'b1;
                 next_read_at = next_name_at + position_t'(name_byte) + 19'sd1;
-                pop          = passable(window, (next_read_at < next_end_at) ? next_read_at : next_end_at);
+                pop          = low_valid && !low_last && (name_inside ? name_cross : end_cross);
               end
             end else begin
               next_phase   = PHASE_NAME;
               next_read_at = next_name_at;
+              pop          = low_valid && !low_last && name_start_cross;
             end
           end else if (phase == PHASE_LENGTH && read_present && beyond(end_known, segment_end, read_at + 19'sd1)) begin
             next_high_byte    = read_byte;
@@ -365,14 +412,31 @@ module ame_dns_walker
   logic [16:0] restored_position;
   logic [1:0]  restored_phase;
   logic        begin_udp;
-  logic        begin_any;
+  logic        begin_idle;
+  logic        begin_tcp;
+  unit_view_t  taken;
+  logic        taken_valid;
 
   assign view_segment = active ? next_segment : head_segment;
 
-  assign {restored_phase, restored_message, restored_length, restored_position} = view.state;
+  // A TCP segment starts from a view taken one cycle earlier, so the restore
+  // arithmetic starts from registers. A view read while the queue was empty
+  // or in the cycle of a retire may belong to an older segment or predate
+  // the walker's own state write, and is not used.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= !active && head_valid;
+    end
+    taken <= view;
+  end
 
-  assign begin_udp = active && retire && next_valid && view.ready && view.udp;
-  assign begin_any = !active && head_valid && view.ready;
+  assign {restored_phase, restored_message, restored_length, restored_position} = taken.state;
+
+  assign begin_udp  = active && retire && next_valid && view.ready && view.udp;
+  assign begin_idle = !active && head_valid && view.ready && view.udp;
+  assign begin_tcp  = !active && head_valid && taken_valid && taken.ready && !taken.udp;
 
   always_comb begin
     save_message  = '0;
@@ -401,7 +465,7 @@ module ame_dns_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-    end else if (begin_udp || (begin_any && view.udp)) begin
+    end else if (begin_udp || begin_idle) begin
       active    <= 1'b1;
       udp       <= 1'b1;
       opened    <= 1'b0;
@@ -412,28 +476,28 @@ module ame_dns_walker
       end_at    <= '0;
       limit_at  <= 19'sd65536;
       high_byte <= '0;
-    end else if (begin_any) begin
+    end else if (begin_tcp) begin
       active    <= 1'b1;
       udp       <= 1'b0;
       opened    <= 1'b0;
-      start     <= view.start;
-      limit_at  <= 19'sd65536 - position_t'(view.start);
+      start     <= taken.start;
+      limit_at  <= 19'sd65536 - position_t'(taken.start);
       high_byte <= restored_length[15:8];
-      if (view.start[16]) begin
+      if (taken.start[16]) begin
         phase <= PHASE_STOP;
-      end else if (view.fresh) begin
+      end else if (taken.fresh) begin
         phase   <= PHASE_LENGTH;
         read_at <= '0;
         name_at <= 19'sd14;
         end_at  <= '0;
       end else begin
         phase   <= restored_phase;
-        name_at <= position_t'(restored_message) + 19'sd14 - position_t'(view.start);
-        end_at  <= position_t'(restored_message) + position_t'(restored_length) + 19'sd2 - position_t'(view.start);
+        name_at <= position_t'(restored_message) + 19'sd14 - position_t'(taken.start);
+        end_at  <= position_t'(restored_message) + position_t'(restored_length) + 19'sd2 - position_t'(taken.start);
         case (restored_phase)
-          PHASE_NAME:   read_at <= position_t'(restored_position) - position_t'(view.start);
-          PHASE_LOW:    read_at <= position_t'(restored_message) + 19'sd1 - position_t'(view.start);
-          default:      read_at <= position_t'(restored_message) - position_t'(view.start);
+          PHASE_NAME:   read_at <= position_t'(restored_position) - position_t'(taken.start);
+          PHASE_LOW:    read_at <= position_t'(restored_message) + 19'sd1 - position_t'(taken.start);
+          default:      read_at <= position_t'(restored_message) - position_t'(taken.start);
         endcase
       end
     end else if (retire) begin
@@ -451,9 +515,12 @@ module ame_dns_walker
   // ==========================================================================
   // Events and progress
   // ==========================================================================
-  ame_event_queue u_events (
+  ame_walker_events #(
+    .KIND (3'(FIELD_DNS_QNAME))
+  ) u_events (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push       (push),
     .push_event (step_event),
     .room       (room),
@@ -462,10 +529,10 @@ module ame_dns_walker
     .head_event (event_head)
   );
 
-  // beat tags are checked in the window
+  // the direction label is the builder's
   logic unused_tags;
 
-  assign unused_tags = ^{view.dir, low_beat.segment, high_beat.segment, high_beat.index};
+  assign unused_tags = ^{view.dir, view.state, view.start, view.fresh, taken.dir};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;

@@ -190,6 +190,13 @@ module ame_engine
     .retire_capture       (retire_capture)
   );
 
+  // Walkers keep each segment's first slot from the hand-out, so the ingress
+  // slot lookup is not used.
+  logic unused_slot;
+
+  assign slot_segment = '0;
+  assign unused_slot  = ^slot_first;
+
   // ==========================================================================
   // Flow stores
   // ==========================================================================
@@ -260,6 +267,8 @@ module ame_engine
   logic [READERS-1:0][SEGMENT_BITS-1:0] read_segment;
   logic [READERS-1:0][5:0]              read_index;
   logic [READERS-1:0]                   read_grant;
+  logic                                 read_grant_last;
+  logic [READERS-1:0]                   read_valid;
   beat_t                                read_beat;
   logic [BEAT_BITS-1:0]                 build_slot;
   logic [5:0]                           build_index;
@@ -269,32 +278,34 @@ module ame_engine
   logic                                 kill_valid;
 
   ame_beat_buffer u_beat_buffer (
-    .clk           (core_clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .write_valid   (beat_valid),
-    .write_data    (beat_data),
-    .write_count   (beat_count),
-    .write_last    (beat_last),
-    .write_segment (beat_segment),
-    .write_index   (beat_index),
-    .write_slot    (beat_slot),
-    .read_request  (read_request),
-    .read_slot     (read_slot),
-    .read_segment  (read_segment),
-    .read_index    (read_index),
-    .read_grant    (read_grant),
-    .read_beat     (read_beat),
-    .build_slot    (build_slot),
-    .build_segment (build_segment),
-    .build_index   (build_index),
-    .build_present (build_present),
-    .build_beat    (build_beat),
-    .free_segment  (build_segment),
-    .free_limit    (free_limit),
-    .kill_valid    (kill_valid),
-    .kill_segment  (build_segment),
-    .beat_freed    (beat_freed)
+    .clk             (core_clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .write_valid     (beat_valid),
+    .write_data      (beat_data),
+    .write_count     (beat_count),
+    .write_last      (beat_last),
+    .write_segment   (beat_segment),
+    .write_index     (beat_index),
+    .write_slot      (beat_slot),
+    .read_request    (read_request),
+    .read_slot       (read_slot),
+    .read_segment    (read_segment),
+    .read_index      (read_index),
+    .read_grant      (read_grant),
+    .read_grant_last (read_grant_last),
+    .read_valid      (read_valid),
+    .read_beat       (read_beat),
+    .build_slot      (build_slot),
+    .build_segment   (build_segment),
+    .build_index     (build_index),
+    .build_present   (build_present),
+    .build_beat      (build_beat),
+    .free_segment    (build_segment),
+    .free_limit      (free_limit),
+    .kill_valid      (kill_valid),
+    .kill_segment    (build_segment),
+    .beat_freed      (beat_freed)
   );
 
   // ==========================================================================
@@ -319,15 +330,16 @@ module ame_engine
       .hand_valid       (hand_valid),
       .hand_unit        (hand_unit),
       .hand_segment     (hand_segment),
+      .hand_slot        (beat_slot),
       .view_segment     (view_segment[w]),
       .view             (view[w]),
-      .slot_segment     (slot_segment[w]),
-      .slot_first       (slot_first[w]),
       .read_request     (read_request[w]),
       .read_slot        (read_slot[w]),
       .read_segment     (read_segment[w]),
       .read_index       (read_index[w]),
       .read_grant       (read_grant[w]),
+      .read_grant_last  (read_grant_last),
+      .read_valid       (read_valid[w]),
       .read_beat        (read_beat),
       .state_valid      (state_valid[w]),
       .state_segment    (state_segment[w]),
@@ -348,15 +360,16 @@ module ame_engine
     .hand_valid       (hand_valid),
     .hand_unit        (hand_unit),
     .hand_segment     (hand_segment),
+    .hand_slot        (beat_slot),
     .view_segment     (view_segment[UNIT_TLS]),
     .view             (view[UNIT_TLS]),
-    .slot_segment     (slot_segment[TLS_READER]),
-    .slot_first       (slot_first[TLS_READER]),
     .read_request     (read_request[TLS_READER]),
     .read_slot        (read_slot[TLS_READER]),
     .read_segment     (read_segment[TLS_READER]),
     .read_index       (read_index[TLS_READER]),
     .read_grant       (read_grant[TLS_READER]),
+    .read_grant_last  (read_grant_last),
+    .read_valid       (read_valid[TLS_READER]),
     .read_beat        (read_beat),
     .state_valid      (state_valid[UNIT_TLS]),
     .state_segment    (state_segment[UNIT_TLS]),

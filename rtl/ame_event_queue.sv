@@ -23,15 +23,19 @@ module ame_event_queue
   assign head_valid = count != 3'd0;
   assign head_event = entry[read_pointer];
 
+  // The free entry at the write pointer takes the event in every cycle, so
+  // a late push only moves the pointer.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer  <= '0;
       write_pointer <= '0;
       count         <= '0;
     end else begin
-      if (push) begin
+      if (room) begin
         entry[write_pointer] <= push_event;
-        write_pointer        <= write_pointer + 2'd1;
+      end
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;

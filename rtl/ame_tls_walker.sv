@@ -12,19 +12,20 @@ module ame_tls_walker
   input  logic                    hand_valid,
   input  logic [2:0]              hand_unit,
   input  logic [SEGMENT_BITS-1:0] hand_segment,
+  input  logic [BEAT_BITS-1:0]    hand_slot,
 
   // segment view
   output logic [SEGMENT_BITS-1:0] view_segment,
   input  unit_view_t              view,
 
   // beat buffer port
-  output logic [SEGMENT_BITS-1:0] slot_segment,
-  input  logic [BEAT_BITS-1:0]    slot_first,
   output logic                    read_request,
   output logic [BEAT_BITS-1:0]    read_slot,
   output logic [SEGMENT_BITS-1:0] read_segment,
   output logic [5:0]              read_index,
   input  logic                    read_grant,
+  input  logic                    read_grant_last,
+  input  logic                    read_valid,
   input  beat_t                   read_beat,
 
   // parse state at retire
@@ -63,10 +64,15 @@ module ame_tls_walker
   logic [SEGMENT_BITS-1:0] head_segment;
   logic                    unused_next_valid;
   logic [SEGMENT_BITS-1:0] unused_next_segment;
+  logic [1:0][255:0]       entry_data;
+  logic                    low_pointer;
   logic                    low_valid;
-  beat_t                   low_beat;
+  logic [5:0]              low_index;
+  logic                    low_last;
+  logic [5:0]              low_count;
   logic                    high_valid;
-  beat_t                   high_beat;
+  logic                    high_last;
+  logic [5:0]              high_count;
   logic [6:0]              passed;
   logic                    pop;
   logic                    retire;
@@ -74,31 +80,37 @@ module ame_tls_walker
   ame_beat_window #(
     .UNIT (UNIT_TLS)
   ) u_window (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .hand_valid   (hand_valid),
-    .hand_unit    (hand_unit),
-    .hand_segment (hand_segment),
-    .slot_segment (slot_segment),
-    .slot_first   (slot_first),
-    .read_request (read_request),
-    .read_slot    (read_slot),
-    .read_segment (read_segment),
-    .read_index   (read_index),
-    .read_grant   (read_grant),
-    .read_beat    (read_beat),
-    .head_valid   (head_valid),
-    .head_segment (head_segment),
-    .next_valid   (unused_next_valid),
-    .next_segment (unused_next_segment),
-    .low_valid    (low_valid),
-    .low_beat     (low_beat),
-    .high_valid   (high_valid),
-    .high_beat    (high_beat),
-    .passed       (passed),
-    .pop          (pop),
-    .retire       (retire)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .hand_valid      (hand_valid),
+    .hand_unit       (hand_unit),
+    .hand_segment    (hand_segment),
+    .hand_slot       (hand_slot),
+    .read_request    (read_request),
+    .read_slot       (read_slot),
+    .read_segment    (read_segment),
+    .read_index      (read_index),
+    .read_grant      (read_grant),
+    .read_grant_last (read_grant_last),
+    .read_valid      (read_valid),
+    .read_beat       (read_beat),
+    .head_valid      (head_valid),
+    .head_segment    (head_segment),
+    .next_valid      (unused_next_valid),
+    .next_segment    (unused_next_segment),
+    .entry_data      (entry_data),
+    .low_pointer     (low_pointer),
+    .low_valid       (low_valid),
+    .low_index       (low_index),
+    .low_last        (low_last),
+    .low_count       (low_count),
+    .high_valid      (high_valid),
+    .high_last       (high_last),
+    .high_count      (high_count),
+    .passed          (passed),
+    .pop             (pop),
+    .retire          (retire)
   );
 
   // ==========================================================================
@@ -120,13 +132,31 @@ module ame_tls_walker
   // Window positions
   // ==========================================================================
   position_t   low_base;
+  position_t   high_base;
   position_t   segment_end;
   logic        end_known;
+  logic [6:0]  available;
 
-  assign low_base    = position_t'({low_beat.index, 5'd0});
-  assign end_known   = (low_valid && low_beat.last) || (high_valid && high_beat.last);
-  assign segment_end = low_beat.last ? low_base + position_t'(low_beat.count)
-                                     : low_base + 19'sd32 + position_t'(high_beat.count);
+  assign low_base    = position_t'({low_index, 5'd0});
+  assign high_base   = position_t'({7'(low_index) + 7'd1, 5'd0});
+  assign end_known   = (low_valid && low_last) || (high_valid && high_last);
+  assign segment_end = low_last ? low_base + position_t'(low_count)
+                                : high_base + position_t'(high_count);
+
+  // bytes present from the low beat's first byte
+  always_comb begin
+    if (!low_valid) begin
+      available = '0;
+    end else if (low_last) begin
+      available = 7'(low_count);
+    end else if (!high_valid) begin
+      available = 7'd32;
+    end else if (high_last) begin
+      available = 7'd32 + 7'(high_count);
+    end else begin
+      available = 7'd64;
+    end
+  end
 
   // window as seen by the step functions
   typedef struct packed {
@@ -139,14 +169,9 @@ module ame_tls_walker
     logic [5:0] high_count;
   } window_t;
 
-  window_t      window;
-  logic [255:0] low_data;
-  logic [255:0] high_data;
+  window_t window;
 
-  assign window    = {low_valid, high_valid, low_beat.index, low_beat.last, low_beat.count,
-                      high_beat.last, high_beat.count};
-  assign low_data  = low_beat.data;
-  assign high_data = high_beat.data;
+  assign window = {low_valid, high_valid, low_index, low_last, low_count, high_last, high_count};
 
   // The helpers take whole positions and windows and use part of them.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -161,15 +186,6 @@ module ame_tls_walker
     present = !at[18] && (in_low || in_high);
   endfunction
 
-  function automatic logic [7:0] byte_at(input logic [5:0] low_index, input logic [255:0] low,
-                                         input logic [255:0] high, input position_t at);
-    if (at[5] == low_index[0]) begin
-      byte_at = low[8*at[4:0] +: 8];
-    end else begin
-      byte_at = high[8*at[4:0] +: 8];
-    end
-  endfunction
-
   function automatic logic passable(input window_t w, input position_t at);
     passable = w.low_valid && !w.low_last && at >= position_t'({w.low_index, 5'd0}) + 19'sd32;
   endfunction
@@ -179,8 +195,10 @@ module ame_tls_walker
   // Field read: up to four bytes, split across a segment end
   // ==========================================================================
   position_t   fetch_at;
+  position_t   fetch_offset;
+  logic [511:0] ring;
+  logic [5:0]  ring_at [4];
   logic [7:0]  fresh_byte [4];
-  logic [3:0]  fresh_present;
   logic [2:0]  width;
   logic [2:0]  need;
   logic [2:0]  ready_count;
@@ -189,6 +207,10 @@ module ame_tls_walker
   logic [15:0] value;
   logic [15:0] size;
 
+  assign ring = {entry_data[1], entry_data[0]};
+
+  // Field byte i is read at read_at + i, where the part saved from the
+  // previous segment is replaced below.
   always_comb begin
     case (phase)
       PHASE_SUITES, PHASE_EXTENSIONS, PHASE_NAME_SIZE: width = 3'd2;
@@ -196,28 +218,24 @@ module ame_tls_walker
       default:                                         width = 3'd1;
     endcase
 
-    fetch_at = read_at + position_t'(got);
-    need     = width - 3'(got);
+    fetch_at     = read_at + position_t'(got);
+    fetch_offset = fetch_at - low_base;
+    need         = width - 3'(got);
     for (int i = 0; i < 4; i++) begin
-      fresh_byte[i]    = byte_at(low_beat.index, low_data, high_data, fetch_at + position_t'(i));
-      fresh_present[i] = present(window, fetch_at + position_t'(i));
+      ring_at[i]    = 6'(read_at[5:0] + 6'(i)) ^ {low_pointer ^ low_index[0], 5'd0};
+      fresh_byte[i] = ring[8*ring_at[i] +: 8];
     end
 
-    if (!fresh_present[0]) begin
+    if (fetch_offset < 0 || fetch_offset >= position_t'(available)) begin
       ready_count = 3'd0;
-    end else if (!fresh_present[1]) begin
-      ready_count = 3'd1;
-    end else if (!fresh_present[2]) begin
-      ready_count = 3'd2;
-    end else if (!fresh_present[3]) begin
-      ready_count = 3'd3;
-    end else begin
+    end else if (fetch_offset + 19'sd4 <= position_t'(available)) begin
       ready_count = 3'd4;
+    end else begin
+      ready_count = 3'(position_t'(available) - fetch_offset);
     end
 
-    // field bytes with the part saved from the previous segment
     for (int i = 0; i < 4; i++) begin
-      field[i] = fresh_byte[(i - int'(got)) & 3];
+      field[i] = fresh_byte[i];
     end
     if (got != 2'd0) begin
       field[0] = saved;
@@ -239,6 +257,7 @@ module ame_tls_walker
   logic         push;
   field_event_t step_event;
   logic         complete;
+  logic         beyond_limit;
   position_t    last_at;
 
   logic         next_opened;
@@ -252,6 +271,11 @@ module ame_tls_walker
 
   assign complete = ready_count >= need;
   assign last_at  = end_at;
+
+  // A step past offset 65,535 is stopped in the step that follows it, so the
+  // limit compare starts from registers.
+  assign beyond_limit = phase != PHASE_DONE
+                     && (phase == PHASE_NAME ? end_at >= limit_at : read_at >= limit_at);
 
   always_comb begin
     step_event        = '0;
@@ -278,6 +302,8 @@ module ame_tls_walker
         push              = 1'b1;
         step_event.finish = 1'b1;
         retire            = 1'b1;
+      end else if (beyond_limit) begin
+        next_phase = PHASE_DONE;
       end else if (phase == PHASE_NAME) begin
         if (present(window, last_at) || (low_valid && last_at < low_base) || (end_known && last_at < segment_end)) begin
           push              = 1'b1;
@@ -345,6 +371,9 @@ module ame_tls_walker
           end
         endcase
 
+        // the low beat is left behind when the next field starts past it
+        pop = low_valid && !low_last && next_read_at >= high_base;
+
         // a bad start ends the stream's parse at once
         if ((phase == PHASE_RECORD && value[7:0] != 8'h16)
          || (phase == PHASE_HANDSHAKE && value[7:0] != 8'h01)) begin
@@ -353,8 +382,6 @@ module ame_tls_walker
           step_event.finish = 1'b1;
           next_phase        = PHASE_DONE;
           retire            = 1'b1;
-        end else if (next_read_at >= limit_at || (next_phase == PHASE_NAME && next_end_at >= limit_at)) begin
-          next_phase = PHASE_DONE;
         end
       end else if (end_known && fetch_at + position_t'(ready_count) >= segment_end) begin
         // the field continues in the next segment
@@ -364,12 +391,12 @@ module ame_tls_walker
             next_saved = fresh_byte[0];
           end
           if (got + 2'(ready_count) == 2'd3) begin
-            next_saved = (got == 2'd2) ? fresh_byte[0] : (got == 2'd1 ? fresh_byte[1] : fresh_byte[2]);
+            next_saved = fresh_byte[2];
           end
           next_type_set = type_set
                        || (got == 2'd0 && fresh_byte[0] != 8'h00)
                        || (got == 2'd0 && ready_count >= 3'd2 && fresh_byte[1] != 8'h00)
-                       || (got == 2'd1 && fresh_byte[0] != 8'h00);
+                       || (got == 2'd1 && fresh_byte[1] != 8'h00);
         end
         push              = 1'b1;
         step_event.finish = 1'b1;
@@ -389,32 +416,53 @@ module ame_tls_walker
   logic [1:0]  restored_got;
   logic [7:0]  restored_saved;
   logic        restored_type_set;
+  logic [3:0]  save_phase;
   logic [16:0] save_position;
   logic [16:0] save_end;
 
+  logic        begin_walk;
+  unit_view_t  taken;
+  logic        taken_valid;
+
   assign view_segment = head_segment;
 
+  // A segment starts from a view taken one cycle earlier, so the restore
+  // arithmetic starts from registers. A view read while the queue was empty
+  // or in the cycle of a retire may belong to an older segment or predate
+  // the walker's own state write, and is not used.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= !active && head_valid;
+    end
+    taken <= view;
+  end
+
+  assign begin_walk = !active && head_valid && taken_valid && taken.ready;
+
   assign {restored_phase, restored_position, restored_end, restored_got,
-          restored_saved, restored_type_set} = view.state[STATE_BITS-1:3];
+          restored_saved, restored_type_set} = taken.state[STATE_BITS-1:3];
 
   assign save_position = 17'(start + 17'((next_phase == PHASE_NAME) ? next_name_at : next_read_at));
   assign save_end      = 17'(start + 17'(next_end_at));
 
+  assign save_phase    = beyond_limit ? PHASE_DONE : next_phase;
   assign state_valid   = retire;
   assign state_segment = head_segment;
-  assign state_value   = {next_phase, save_position, save_end, next_got, next_saved, next_type_set, 3'b000};
+  assign state_value   = {save_phase, save_position, save_end, next_got, next_saved, next_type_set, 3'b000};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-    end else if (!active && head_valid && view.ready) begin
+    end else if (begin_walk) begin
       active   <= 1'b1;
       opened   <= 1'b0;
-      start    <= view.start;
-      limit_at <= 19'sd65536 - position_t'(view.start);
-      if (view.start[16]) begin
+      start    <= taken.start;
+      limit_at <= 19'sd65536 - position_t'(taken.start);
+      if (taken.start[16]) begin
         phase <= PHASE_DONE;
-      end else if (view.fresh) begin
+      end else if (taken.fresh) begin
         phase    <= PHASE_RECORD;
         read_at  <= '0;
         end_at   <= '0;
@@ -424,9 +472,9 @@ module ame_tls_walker
         type_set <= 1'b0;
       end else begin
         phase    <= restored_phase;
-        read_at  <= position_t'(restored_position) - position_t'(view.start);
-        name_at  <= position_t'(restored_position) - position_t'(view.start);
-        end_at   <= position_t'(restored_end) - position_t'(view.start);
+        read_at  <= position_t'(restored_position) - position_t'(taken.start);
+        name_at  <= position_t'(restored_position) - position_t'(taken.start);
+        end_at   <= position_t'(restored_end) - position_t'(taken.start);
         got      <= restored_got;
         saved    <= restored_saved;
         type_set <= restored_type_set;
@@ -448,9 +496,12 @@ module ame_tls_walker
   // ==========================================================================
   // Events and progress
   // ==========================================================================
-  ame_event_queue u_events (
+  ame_walker_events #(
+    .KIND (3'(FIELD_TLS_SNI))
+  ) u_events (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push       (push),
     .push_event (step_event),
     .room       (room),
@@ -459,10 +510,10 @@ module ame_tls_walker
     .head_event (event_head)
   );
 
-  // beat tags are checked in the window
+  // the direction label is the builder's
   logic unused_tags;
 
-  assign unused_tags = ^{view.udp, view.dir, low_beat.segment, high_beat.segment, high_beat.index};
+  assign unused_tags = ^{view.udp, view.dir, taken.udp, taken.dir, taken.state[2:0], unused_next_valid, unused_next_segment};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;

@@ -1,0 +1,117 @@
+// ============================================================================
+// ame_walker_events.sv : field event queue of a walker
+// ============================================================================
+module ame_walker_events
+  import ame_pkg::*;
+#(
+  parameter logic [2:0] KIND = 3'(FIELD_DNS_QNAME)
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         push,
+  input  field_event_t push_event,
+  output logic         room,
+  input  logic         pop,
+  output logic         head_valid,
+  output field_event_t head_event
+);
+
+  // event bits that a walker sets
+  typedef struct packed {
+    logic        open;
+    logic        close;
+    logic        drop;
+    logic        finish;
+    logic        bad;
+    logic        cont;
+    logic [16:0] prior;
+    logic [10:0] start;
+    logic [11:0] last;
+    logic        trunc;
+    logic [6:0]  passed;
+  } stored_t;
+
+  stored_t    entry [EVENT_SLOTS];
+  stored_t    incoming;
+  stored_t    head;
+  logic [1:0] read_pointer;
+  logic [1:0] write_pointer;
+  logic [2:0] count;
+
+  assign room       = count < 3'(EVENT_SLOTS);
+  assign head_valid = count != 3'd0;
+
+  assign incoming = {push_event.open, push_event.close, push_event.drop, push_event.finish,
+                     push_event.bad, push_event.cont, push_event.prior, push_event.start,
+                     push_event.last, push_event.trunc, push_event.passed};
+
+  // ==========================================================================
+  // Entries, one clock gate each
+  // ==========================================================================
+  // The free entry at the write pointer takes the event in every cycle, so
+  // the late push decision only moves the pointer.
+  for (genvar e = 0; e < EVENT_SLOTS; e++) begin : g_entry
+    logic gated_clk;
+
+    ame_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (room && write_pointer == 2'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    stored_t stored;
+
+    always_ff @(posedge gated_clk) begin
+      stored <= incoming;
+    end
+
+    assign entry[e] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // ==========================================================================
+  // Head, with the walker's constant fields
+  // ==========================================================================
+  assign head = entry[read_pointer];
+
+  always_comb begin
+    head_event        = '0;
+    head_event.open   = head.open;
+    head_event.close  = head.close;
+    head_event.drop   = head.drop;
+    head_event.finish = head.finish;
+    head_event.bad    = head.bad;
+    head_event.kind   = KIND;
+    head_event.cont   = head.cont;
+    head_event.prior  = head.prior;
+    head_event.start  = head.start;
+    head_event.last   = head.last;
+    head_event.trunc  = head.trunc;
+    head_event.passed = head.passed;
+  end
+
+  // a walker leaves the HTTP fields at zero
+  logic unused_event;
+
+  assign unused_event = ^{push_event.kind, push_event.prev_length, push_event.prev_dir};
+
+  queue_overflow : assert property (@(posedge clk) disable iff (rst) !(push && !room));
+
+endmodule
