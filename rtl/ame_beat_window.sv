@@ -115,9 +115,9 @@ module ame_beat_window
   assign read_segment    = fetch_segment;
   assign read_index      = fetch_index;
 
-  // Room counts the beat in flight and the entries dropped in this cycle.
+  // Room counts the landing register and the beat in flight.
   assign read_request = fetch_position != queue_tail
-                     && 3'(held) + 3'(read_valid) < 3'd2 + 3'(drop[0]) + 3'(drop[1]);
+                     && 2'(held) + 2'(landed) + 2'(read_valid) < 2'd3;
 
   // The request is kept in registers, so a segment handed out while the
   // fetch waits for it is loaded from the hand-out.
@@ -146,12 +146,28 @@ module ame_beat_window
   logic [SEGMENT_BITS-1:0] retired_segment;
   logic [SEGMENT_BITS-1:0] owner;
   logic                    stale;
+  logic                    landed;
+  logic                    land;
+  logic                    move;
+  logic                    direct;
+  beat_t                   landing;
+  beat_t                   source;
+  logic                    landing_clk;
 
   // A beat granted before its segment retired is dropped on delivery.
   assign stale = (retire && read_beat.segment == head_segment)
               || (retired && read_beat.segment == retired_segment);
-  assign load  = read_valid && !stale;
   assign owner = retire ? next_segment : head_segment;
+
+  // A delivered beat goes to a free entry, or waits in the landing register
+  // while both entries are held. Room is taken from registers only, so an
+  // entry dropped in this cycle is filled from the landing register in the
+  // next one.
+  assign move   = landed && held != 2'd2;
+  assign direct = read_valid && !landed && held != 2'd2;
+  assign land   = read_valid && !direct;
+  assign load   = move || (direct && !stale);
+  assign source = move ? landing : read_beat;
 
   always_comb begin
     drop              = '0;
@@ -164,6 +180,7 @@ module ame_beat_window
       filled      <= '0;
       owned       <= '0;
       low_pointer <= 1'b0;
+      landed      <= 1'b0;
       retired     <= 1'b0;
       passed      <= '0;
     end else begin
@@ -171,10 +188,16 @@ module ame_beat_window
       retired_segment <= head_segment;
       low_pointer     <= low_pointer ^ (drop[0] ^ drop[1]);
 
+      if (land) begin
+        landed <= !stale;
+      end else if (move || (retire && landing.segment == head_segment)) begin
+        landed <= 1'b0;
+      end
+
       for (int e = 0; e < 2; e++) begin
         if (load && tail_pointer == 1'(e)) begin
-          filled[e] <= 1'b1;
-          owned[e]  <= read_beat.segment == owner;
+          filled[e] <= !(retire && source.segment == head_segment);
+          owned[e]  <= source.segment == owner;
         end else if (drop[e]) begin
           filled[e] <= 1'b0;
           owned[e]  <= 1'b0;
@@ -191,12 +214,23 @@ module ame_beat_window
     end
   end
 
+  ame_clock_gate u_landing_gate (
+    .clk       (clk),
+    .enable    (land),
+    .scan_en   (scan_en),
+    .gated_clk (landing_clk)
+  );
+
+  always_ff @(posedge landing_clk) begin
+    landing <= read_beat;
+  end
+
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic gated_clk;
 
     ame_clock_gate u_gate (
       .clk       (clk),
-      .enable    (read_valid && tail_pointer == 1'(e)),
+      .enable    ((move || direct) && tail_pointer == 1'(e)),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -204,7 +238,7 @@ module ame_beat_window
     beat_t stored;
 
     always_ff @(posedge gated_clk) begin
-      stored <= read_beat;
+      stored <= source;
     end
 
     assign entry_data[e]  = stored.data;
