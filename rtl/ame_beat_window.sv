@@ -90,6 +90,7 @@ module ame_beat_window
   logic [5:0]              tag_count   [2];
   logic [SEGMENT_BITS-1:0] tag_segment [2];
   logic [1:0]              held;
+  logic                    landed;
   logic                    tail_pointer;
   logic                    load;
   logic [1:0]              drop;
@@ -146,7 +147,6 @@ module ame_beat_window
   logic [SEGMENT_BITS-1:0] retired_segment;
   logic [SEGMENT_BITS-1:0] owner;
   logic                    stale;
-  logic                    landed;
   logic                    land;
   logic                    move;
   logic                    direct;

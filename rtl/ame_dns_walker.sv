@@ -173,9 +173,10 @@ module ame_dns_walker
     passable = w.low_valid && !w.low_last && at >= position_t'({w.low_index, 5'd0}) + 19'sd32;
   endfunction
 
-  // A step to at + byte + 1 reaches a position gap bytes ahead of at.
-  function automatic logic reaches(input position_t gap, input logic [7:0] value);
-    reaches = gap <= 19'sd0 || (gap <= 19'sd256 && 9'(value) + 9'd1 >= gap[8:0]);
+  // A step to at + byte + 1 reaches a position that lies short + 1 bytes
+  // ahead of at.
+  function automatic logic reaches(input position_t short, input logic [7:0] value);
+    reaches = short < 19'sd0 || (short < 19'sd256 && value >= short[7:0]);
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -190,8 +191,9 @@ module ame_dns_walker
   logic [15:0]  message_length;
   position_t    close_at;
   position_t    step_to;
-  position_t    limit_gap;
-  position_t    end_gap;
+  position_t    limit_short;
+  position_t    end_short;
+  position_t    cross_short;
   position_t    cross_gap;
   logic         past;
   logic         closable;
@@ -213,12 +215,6 @@ module ame_dns_walker
   logic [5:0]   second_at;
   logic [7:0]   second_byte;
   logic         second_present;
-  logic [5:0]   name_ring;
-  logic [7:0]   name_byte;
-  logic         name_present;
-  logic         name_inside;
-  logic         name_cross;
-  logic         end_cross;
   logic         length_cross;
   logic         name_start_cross;
   logic         end_passable;
@@ -226,26 +222,22 @@ module ame_dns_walker
   assign ring        = {entry_data[1], entry_data[0]};
   assign ring_at     = {low_pointer ^ read_at[5] ^ low_index[0], read_at[4:0]};
   assign second_at   = ring_at + 6'd1;
-  assign name_ring   = ring_at + 6'd14;
   assign read_byte   = ring[8*ring_at +: 8];
   assign second_byte = ring[8*second_at +: 8];
-  assign name_byte   = ring[8*name_ring +: 8];
 
-  // Compares against the step's target use gaps taken from the registers,
-  // so that only the byte and one short compare lie on the walk loop.
-  assign limit_gap   = limit_at - read_at;
-  assign end_gap     = end_at - read_at;
+  // Compares against the step's target use distances taken from the
+  // registers (a + ~b is a - b - 1), so that only the byte and one 8-bit
+  // compare lie on the walk loop.
+  assign limit_short = limit_at + ~read_at;
+  assign end_short   = end_at + ~read_at;
+  assign cross_short = high_base + ~read_at;
   assign cross_gap   = high_base - read_at;
-  assign step_limit  = reaches(limit_gap, read_byte);
-  assign step_inside = !reaches(end_gap, read_byte);
-  assign step_cross  = low_valid && !low_last && reaches(cross_gap, read_byte);
+  assign step_limit  = reaches(limit_short, read_byte);
+  assign step_inside = !reaches(end_short, read_byte);
+  assign step_cross  = low_valid && !low_last && reaches(cross_short, read_byte);
 
   assign read_present   = present(window, read_at);
   assign second_present = present(window, read_at + 19'sd1);
-  assign name_present   = present(window, read_at + 19'sd14);
-  assign name_inside    = 17'(name_byte) + 17'd13 < 17'(message_length);
-  assign name_cross     = reaches(cross_gap - 19'sd14, name_byte);
-  assign end_cross      = position_t'(message_length) + 19'sd2 >= cross_gap;
   assign length_cross   = position_t'(message_length) + ((phase == PHASE_LOW) ? 19'sd1 : 19'sd2) >= cross_gap;
   assign name_start_cross = ((phase == PHASE_LOW) ? 19'sd13 : 19'sd14) >= cross_gap;
   assign end_passable   = !udp && passable(window, end_at);
@@ -352,24 +344,6 @@ module ame_dns_walker
               next_phase   = PHASE_LENGTH;
               next_read_at = next_end_at;
               pop          = low_valid && !low_last && length_cross;
-            end else if (phase == PHASE_LENGTH && name_present) begin
-              // length and first label in one step
-              push             = 1'b1;
-              step_event.open  = 1'b1;
-              step_event.cont  = 1'b0;
-              step_event.start = next_name_at[10:0];
-              if (name_byte == 8'h00 || name_byte >= 8'd64) begin
-                step_event.close = 1'b1;
-                step_event.last  = next_name_at[11:0];
-                step_event.trunc = name_byte != 8'h00;
-                next_phase       = PHASE_LENGTH;
-                next_read_at     = next_end_at;
-              end else begin
-                next_phase   = PHASE_NAME;
-                next_opened  = 1'b1;
-                next_read_at = next_name_at + position_t'(name_byte) + 19'sd1;
-                pop          = low_valid && !low_last && (name_inside ? name_cross : end_cross);
-              end
             end else begin
               next_phase   = PHASE_NAME;
               next_read_at = next_name_at;
