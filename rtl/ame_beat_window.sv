@@ -17,6 +17,8 @@ module ame_beat_window
   input  logic [BEAT_BITS-1:0]    hand_slot,
 
   // beat buffer port
+  output logic [SEGMENT_BITS-1:0] slot_segment,
+  input  logic [BEAT_BITS-1:0]    slot_first,
   output logic                    read_request,
   output logic [BEAT_BITS-1:0]    read_slot,
   output logic [SEGMENT_BITS-1:0] read_segment,
@@ -49,14 +51,13 @@ module ame_beat_window
   input  logic                    retire
 );
 
-  logic [SEGMENT_BITS-1:0] queue       [QUEUE_SLOTS];
-  logic [BEAT_BITS-1:0]    queue_slot  [QUEUE_SLOTS];
+  logic [SEGMENT_BITS-1:0] queue [QUEUE_SLOTS];
   logic [3:0]              queue_head;
   logic [3:0]              queue_tail;
   logic                    hand_in;
 
   // ==========================================================================
-  // Segment queue, with the slot of each segment's first beat
+  // Segment queue
   // ==========================================================================
   assign hand_in      = hand_valid && hand_unit == UNIT;
   assign head_valid   = queue_head != queue_tail;
@@ -70,9 +71,8 @@ module ame_beat_window
       queue_tail <= '0;
     end else begin
       if (hand_in) begin
-        queue[queue_tail]      <= hand_segment;
-        queue_slot[queue_tail] <= hand_slot;
-        queue_tail             <= queue_tail + 4'd1;
+        queue[queue_tail] <= hand_segment;
+        queue_tail        <= queue_tail + 4'd1;
       end
       if (retire) begin
         queue_head <= queue_head + 4'd1;
@@ -112,6 +112,7 @@ module ame_beat_window
   assign fetch_following = fetch_position + 4'd1;
   assign skip            = retire && fetch_position == queue_head;
   assign arriving        = hand_in && fetch_following == queue_tail;
+  assign slot_segment    = queue[fetch_following];
   assign read_slot       = fetch_slot;
   assign read_segment    = fetch_segment;
   assign read_index      = fetch_index;
@@ -120,8 +121,8 @@ module ame_beat_window
   assign read_request = fetch_position != queue_tail
                      && 2'(held) + 2'(landed) + 2'(read_valid) < 2'd3;
 
-  // The request is kept in registers, so a segment handed out while the
-  // fetch waits for it is loaded from the hand-out.
+  // The request is kept in registers. The next segment's first slot comes
+  // from the ingress, or from the hand-out while the fetch waits for it.
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_position <= '0;
@@ -129,7 +130,7 @@ module ame_beat_window
     end else if (skip || (read_grant && read_grant_last)) begin
       fetch_position <= fetch_following;
       fetch_index    <= '0;
-      fetch_slot     <= arriving ? hand_slot : queue_slot[fetch_following];
+      fetch_slot     <= arriving ? hand_slot : slot_first;
       fetch_segment  <= arriving ? hand_segment : queue[fetch_following];
     end else if (read_grant) begin
       fetch_index <= fetch_index + 6'd1;

@@ -21,6 +21,8 @@ module ame_dns_walker
   input  unit_view_t              view,
 
   // beat buffer port
+  output logic [SEGMENT_BITS-1:0] slot_segment,
+  input  logic [BEAT_BITS-1:0]    slot_first,
   output logic                    read_request,
   output logic [BEAT_BITS-1:0]    read_slot,
   output logic [SEGMENT_BITS-1:0] read_segment,
@@ -83,6 +85,8 @@ module ame_dns_walker
     .hand_unit       (hand_unit),
     .hand_segment    (hand_segment),
     .hand_slot       (hand_slot),
+    .slot_segment    (slot_segment),
+    .slot_first      (slot_first),
     .read_request    (read_request),
     .read_slot       (read_slot),
     .read_segment    (read_segment),

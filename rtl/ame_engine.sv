@@ -190,13 +190,6 @@ module ame_engine
     .retire_capture       (retire_capture)
   );
 
-  // Walkers keep each segment's first slot from the hand-out, so the ingress
-  // slot lookup is not used.
-  logic unused_slot;
-
-  assign slot_segment = '0;
-  assign unused_slot  = ^slot_first;
-
   // ==========================================================================
   // Flow stores
   // ==========================================================================
@@ -333,6 +326,8 @@ module ame_engine
       .hand_slot        (beat_slot),
       .view_segment     (view_segment[w]),
       .view             (view[w]),
+      .slot_segment     (slot_segment[w]),
+      .slot_first       (slot_first[w]),
       .read_request     (read_request[w]),
       .read_slot        (read_slot[w]),
       .read_segment     (read_segment[w]),
@@ -363,6 +358,8 @@ module ame_engine
     .hand_slot        (beat_slot),
     .view_segment     (view_segment[UNIT_TLS]),
     .view             (view[UNIT_TLS]),
+    .slot_segment     (slot_segment[TLS_READER]),
+    .slot_first       (slot_first[TLS_READER]),
     .read_request     (read_request[TLS_READER]),
     .read_slot        (read_slot[TLS_READER]),
     .read_segment     (read_segment[TLS_READER]),

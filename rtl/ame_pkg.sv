@@ -31,6 +31,7 @@ package ame_pkg;
   localparam int HTTP_SLOTS    = 8;
   localparam int HTTP_BITS     = 3;
   localparam int EVENT_SLOTS   = 4;
+  localparam int WALKER_EVENTS = 2;
   localparam int QUEUE_SLOTS   = 16;
   localparam int RECORD_SLOTS  = 2;
 

@@ -32,15 +32,15 @@ module ame_walker_events
     logic [6:0]  passed;
   } stored_t;
 
-  stored_t    entry [EVENT_SLOTS];
+  stored_t    entry [WALKER_EVENTS];
   stored_t    incoming;
   stored_t    head;
-  logic [1:0] read_pointer;
-  logic [1:0] write_pointer;
-  logic [2:0] count;
+  logic       read_pointer;
+  logic       write_pointer;
+  logic [1:0] count;
 
-  assign room       = count < 3'(EVENT_SLOTS);
-  assign head_valid = count != 3'd0;
+  assign room       = count < 2'(WALKER_EVENTS);
+  assign head_valid = count != 2'd0;
 
   assign incoming = {push_event.open, push_event.close, push_event.drop, push_event.finish,
                      push_event.bad, push_event.cont, push_event.prior, push_event.start,
@@ -51,12 +51,12 @@ module ame_walker_events
   // ==========================================================================
   // The free entry at the write pointer takes the event in every cycle, so
   // the late push decision only moves the pointer.
-  for (genvar e = 0; e < EVENT_SLOTS; e++) begin : g_entry
+  for (genvar e = 0; e < WALKER_EVENTS; e++) begin : g_entry
     logic gated_clk;
 
     ame_clock_gate u_gate (
       .clk       (clk),
-      .enable    (room && write_pointer == 2'(e)),
+      .enable    (room && write_pointer == 1'(e)),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -77,12 +77,12 @@ module ame_walker_events
       count         <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= !write_pointer;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= !read_pointer;
       end
-      count <= count + 3'(push) - 3'(pop);
+      count <= count + 2'(push) - 2'(pop);
     end
   end
 
