@@ -34,9 +34,10 @@ module ame_beat_window
   output logic                    next_valid,
   output logic [SEGMENT_BITS-1:0] next_segment,
 
-  // window on the head segment, entries in a ring of two
+  // window on the head segment, entries in a ring of two, position p held
+  // in entry p[5] ^ ring_flip
   output logic [1:0][255:0]       entry_data,
-  output logic                    low_pointer,
+  output logic                    ring_flip,
   output logic                    low_valid,
   output logic [5:0]              low_index,
   output logic                    low_last,
@@ -83,6 +84,7 @@ module ame_beat_window
   // ==========================================================================
   // Entries
   // ==========================================================================
+  logic                    low_pointer;
   logic [1:0]              filled;
   logic [1:0]              owned;
   logic [5:0]              tag_index   [2];
@@ -176,6 +178,40 @@ module ame_beat_window
     drop[!low_pointer] = filled[!low_pointer] && retire && owned[!low_pointer];
   end
 
+  // next state of the entries
+  logic [1:0] filled_next;
+  logic [1:0] owned_next;
+  logic       pointer_next;
+  logic [5:0] index_next [2];
+  logic       last_next  [2];
+  logic [5:0] count_next [2];
+
+  assign pointer_next = low_pointer ^ (drop[0] ^ drop[1]);
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      filled_next[e] = filled[e];
+      owned_next[e]  = owned[e];
+      index_next[e]  = tag_index[e];
+      last_next[e]   = tag_last[e];
+      count_next[e]  = tag_count[e];
+      if ((move || direct) && tail_pointer == 1'(e)) begin
+        index_next[e] = source.index;
+        last_next[e]  = source.last;
+        count_next[e] = source.count;
+      end
+      if (load && tail_pointer == 1'(e)) begin
+        filled_next[e] = !(retire && source.segment == head_segment);
+        owned_next[e]  = source.segment == owner;
+      end else if (drop[e]) begin
+        filled_next[e] = 1'b0;
+        owned_next[e]  = 1'b0;
+      end else if (retire) begin
+        owned_next[e] = filled[e] && tag_segment[e] == next_segment;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       filled      <= '0;
@@ -187,24 +223,14 @@ module ame_beat_window
     end else begin
       retired         <= retire;
       retired_segment <= head_segment;
-      low_pointer     <= low_pointer ^ (drop[0] ^ drop[1]);
+      low_pointer     <= pointer_next;
+      filled          <= filled_next;
+      owned           <= owned_next;
 
       if (land) begin
         landed <= !stale;
       end else if (move || (retire && landing.segment == head_segment)) begin
         landed <= 1'b0;
-      end
-
-      for (int e = 0; e < 2; e++) begin
-        if (load && tail_pointer == 1'(e)) begin
-          filled[e] <= !(retire && source.segment == head_segment);
-          owned[e]  <= source.segment == owner;
-        end else if (drop[e]) begin
-          filled[e] <= 1'b0;
-          owned[e]  <= 1'b0;
-        end else if (retire) begin
-          owned[e] <= filled[e] && tag_segment[e] == next_segment;
-        end
       end
 
       if (retire) begin
@@ -213,6 +239,24 @@ module ame_beat_window
         passed <= passed + 7'd1;
       end
     end
+  end
+
+  // The walker's view of the window is registered from the next state, so
+  // the walk loop does not pass through the ring pointer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_valid  <= 1'b0;
+      high_valid <= 1'b0;
+    end else begin
+      low_valid  <= filled_next[pointer_next] && owned_next[pointer_next];
+      high_valid <= filled_next[!pointer_next] && owned_next[!pointer_next];
+    end
+    low_index  <= index_next[pointer_next];
+    low_last   <= last_next[pointer_next];
+    low_count  <= count_next[pointer_next];
+    high_last  <= last_next[!pointer_next];
+    high_count <= count_next[!pointer_next];
+    ring_flip  <= pointer_next ^ index_next[pointer_next][0];
   end
 
   ame_clock_gate u_landing_gate (
@@ -248,16 +292,5 @@ module ame_beat_window
     assign tag_count[e]   = stored.count;
     assign tag_segment[e] = stored.segment;
   end
-
-  // ==========================================================================
-  // Window as seen by the walker
-  // ==========================================================================
-  assign low_valid  = filled[low_pointer] && owned[low_pointer];
-  assign low_index  = tag_index[low_pointer];
-  assign low_last   = tag_last[low_pointer];
-  assign low_count  = tag_count[low_pointer];
-  assign high_valid = filled[!low_pointer] && owned[!low_pointer];
-  assign high_last  = tag_last[!low_pointer];
-  assign high_count = tag_count[!low_pointer];
 
 endmodule

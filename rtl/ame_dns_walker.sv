@@ -63,7 +63,7 @@ module ame_dns_walker
   logic                    next_valid;
   logic [SEGMENT_BITS-1:0] next_segment;
   logic [1:0][255:0]       entry_data;
-  logic                    low_pointer;
+  logic                    ring_flip;
   logic                    low_valid;
   logic [5:0]              low_index;
   logic                    low_last;
@@ -100,7 +100,7 @@ module ame_dns_walker
     .next_valid      (next_valid),
     .next_segment    (next_segment),
     .entry_data      (entry_data),
-    .low_pointer     (low_pointer),
+    .ring_flip       (ring_flip),
     .low_valid       (low_valid),
     .low_index       (low_index),
     .low_last        (low_last),
@@ -224,7 +224,7 @@ module ame_dns_walker
   logic         end_passable;
 
   assign ring        = {entry_data[1], entry_data[0]};
-  assign ring_at     = {low_pointer ^ read_at[5] ^ low_index[0], read_at[4:0]};
+  assign ring_at     = {ring_flip ^ read_at[5], read_at[4:0]};
   assign second_at   = ring_at + 6'd1;
   assign read_byte   = ring[8*ring_at +: 8];
   assign second_byte = ring[8*second_at +: 8];

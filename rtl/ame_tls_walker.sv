@@ -67,7 +67,7 @@ module ame_tls_walker
   logic                    unused_next_valid;
   logic [SEGMENT_BITS-1:0] unused_next_segment;
   logic [1:0][255:0]       entry_data;
-  logic                    low_pointer;
+  logic                    ring_flip;
   logic                    low_valid;
   logic [5:0]              low_index;
   logic                    low_last;
@@ -104,7 +104,7 @@ module ame_tls_walker
     .next_valid      (unused_next_valid),
     .next_segment    (unused_next_segment),
     .entry_data      (entry_data),
-    .low_pointer     (low_pointer),
+    .ring_flip       (ring_flip),
     .low_valid       (low_valid),
     .low_index       (low_index),
     .low_last        (low_last),
@@ -226,7 +226,7 @@ module ame_tls_walker
     fetch_offset = fetch_at - low_base;
     need         = width - 3'(got);
     for (int i = 0; i < 4; i++) begin
-      ring_at[i]    = 6'(read_at[5:0] + 6'(i)) ^ {low_pointer ^ low_index[0], 5'd0};
+      ring_at[i]    = 6'(read_at[5:0] + 6'(i)) ^ {ring_flip, 5'd0};
       fresh_byte[i] = ring[8*ring_at[i] +: 8];
     end
 
