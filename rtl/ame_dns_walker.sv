@@ -385,6 +385,9 @@ module ame_dns_walker
   logic [16:0] save_message;
   logic [15:0] save_length;
   logic [16:0] save_position;
+  logic [16:0] read_sum;
+  logic [16:0] name_sum;
+  position_t   message_at;
   logic [16:0] restored_message;
   logic [15:0] restored_length;
   logic [16:0] restored_position;
@@ -411,27 +414,31 @@ module ame_dns_walker
   end
 
   assign {restored_phase, restored_message, restored_length, restored_position} = taken.state;
+  assign message_at = position_t'(restored_message) - position_t'(taken.start);
 
   assign begin_udp  = active && retire && next_valid && view.ready && view.udp;
   assign begin_idle = !active && head_valid && view.ready && view.udp;
   assign begin_tcp  = !active && head_valid && taken_valid && taken.ready && !taken.udp;
 
+  // Positions do not move in a step that retires, so the saved state is
+  // taken from the registers.
+  assign read_sum = start + read_at[16:0];
+  assign name_sum = start + name_at[16:0] - 17'd14;
+
   always_comb begin
-    save_message  = '0;
+    save_message  = (phase == PHASE_LOW) ? read_sum - 17'd1 : read_sum;
     save_length   = '0;
     save_position = '0;
     case (next_phase)
       PHASE_NAME: begin
-        save_message  = 17'(start + 17'(next_name_at) - 17'd14);
-        save_length   = 16'(next_end_at - next_name_at + 19'sd12);
-        save_position = 17'(start + 17'(next_read_at));
+        save_message  = name_sum;
+        save_length   = 16'(end_at - name_at + 19'sd12);
+        save_position = read_sum;
       end
       PHASE_LOW: begin
-        save_message  = 17'(start + 17'(next_read_at) - 17'd1);
-        save_length   = {next_high_byte, 8'h00};
+        save_length = {next_high_byte, 8'h00};
       end
       default: begin
-        save_message  = 17'(start + 17'(next_read_at));
       end
     endcase
   end
@@ -470,12 +477,12 @@ module ame_dns_walker
         end_at  <= '0;
       end else begin
         phase   <= restored_phase;
-        name_at <= position_t'(restored_message) + 19'sd14 - position_t'(taken.start);
-        end_at  <= position_t'(restored_message) + position_t'(restored_length) + 19'sd2 - position_t'(taken.start);
+        name_at <= message_at + 19'sd14;
+        end_at  <= message_at + position_t'(restored_length) + 19'sd2;
         case (restored_phase)
           PHASE_NAME:   read_at <= position_t'(restored_position) - position_t'(taken.start);
-          PHASE_LOW:    read_at <= position_t'(restored_message) + 19'sd1 - position_t'(taken.start);
-          default:      read_at <= position_t'(restored_message) - position_t'(taken.start);
+          PHASE_LOW:    read_at <= message_at + 19'sd1;
+          default:      read_at <= message_at;
         endcase
       end
     end else if (retire) begin

@@ -448,8 +448,10 @@ module ame_tls_walker
   assign {restored_phase, restored_position, restored_end, restored_got,
           restored_saved, restored_type_set} = taken.state[STATE_BITS-1:3];
 
-  assign save_position = 17'(start + 17'((next_phase == PHASE_NAME) ? next_name_at : next_read_at));
-  assign save_end      = 17'(start + 17'(next_end_at));
+  // Positions do not move in a step that retires, or the walk is done, so
+  // the saved state is taken from the registers.
+  assign save_position = 17'(start + 17'((phase == PHASE_NAME) ? name_at : read_at));
+  assign save_end      = 17'(start + 17'(end_at));
 
   assign save_phase    = beyond_limit ? PHASE_DONE : next_phase;
   assign state_valid   = retire;
