@@ -35,16 +35,17 @@ module ame_beat_window
   output logic [SEGMENT_BITS-1:0] next_segment,
 
   // window on the head segment, entries in a ring of two, position p held
-  // in entry p[5] ^ ring_flip
+  // in entry p[5] ^ ring_flip, bytes from low_base up to present_end held
   output logic [1:0][255:0]       entry_data,
   output logic                    ring_flip,
   output logic                    low_valid,
-  output logic [5:0]              low_index,
   output logic                    low_last,
-  output logic [5:0]              low_count,
   output logic                    high_valid,
-  output logic                    high_last,
-  output logic [5:0]              high_count,
+  output logic                    end_known,
+  output logic [11:0]             low_base,
+  output logic [11:0]             high_base,
+  output logic [11:0]             segment_end,
+  output logic [11:0]             present_end,
   output logic [6:0]              passed,
 
   // walker controls
@@ -89,8 +90,8 @@ module ame_beat_window
   logic [1:0]              owned;
   logic [5:0]              tag_index   [2];
   logic                    tag_last    [2];
-  logic [5:0]              tag_count   [2];
   logic [SEGMENT_BITS-1:0] tag_segment [2];
+  logic [11:0]             tag_end     [2];
   logic [1:0]              held;
   logic                    landed;
   logic                    tail_pointer;
@@ -182,11 +183,16 @@ module ame_beat_window
   logic [1:0] filled_next;
   logic [1:0] owned_next;
   logic       pointer_next;
+  logic [6:0] passed_next;
   logic [5:0] index_next [2];
   logic       last_next  [2];
-  logic [5:0] count_next [2];
+  logic [11:0] end_next  [2];
+  logic [11:0] source_end;
+
+  assign source_end = {source.index, 5'd0} + 12'(source.count);
 
   assign pointer_next = low_pointer ^ (drop[0] ^ drop[1]);
+  assign passed_next  = passed + 7'd1;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -194,11 +200,11 @@ module ame_beat_window
       owned_next[e]  = owned[e];
       index_next[e]  = tag_index[e];
       last_next[e]   = tag_last[e];
-      count_next[e]  = tag_count[e];
+      end_next[e]    = tag_end[e];
       if ((move || direct) && tail_pointer == 1'(e)) begin
         index_next[e] = source.index;
         last_next[e]  = source.last;
-        count_next[e] = source.count;
+        end_next[e]   = source_end;
       end
       if (load && tail_pointer == 1'(e)) begin
         filled_next[e] = !(retire && source.segment == head_segment);
@@ -236,27 +242,52 @@ module ame_beat_window
       if (retire) begin
         passed <= '0;
       end else if (pop) begin
-        passed <= passed + 7'd1;
+        passed <= passed_next;
       end
     end
   end
 
   // The walker's view of the window is registered from the next state, so
-  // the walk loop does not pass through the ring pointer.
+  // the walk loop passes through neither the ring pointer nor an adder.
+  logic        low_valid_next;
+  logic        high_valid_next;
+  logic [11:0] low_base_next;
+  logic [11:0] high_base_next;
+
+  always_comb begin
+    low_valid_next  = filled_next[pointer_next] && owned_next[pointer_next];
+    high_valid_next = filled_next[!pointer_next] && owned_next[!pointer_next];
+    low_base_next   = {1'b0, index_next[pointer_next], 5'd0};
+    high_base_next  = {7'(index_next[pointer_next]) + 7'd1, 5'd0};
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       low_valid  <= 1'b0;
       high_valid <= 1'b0;
+      end_known  <= 1'b0;
     end else begin
-      low_valid  <= filled_next[pointer_next] && owned_next[pointer_next];
-      high_valid <= filled_next[!pointer_next] && owned_next[!pointer_next];
+      low_valid  <= low_valid_next;
+      high_valid <= high_valid_next;
+      end_known  <= (low_valid_next && last_next[pointer_next])
+                 || (high_valid_next && last_next[!pointer_next]);
     end
-    low_index  <= index_next[pointer_next];
-    low_last   <= last_next[pointer_next];
-    low_count  <= count_next[pointer_next];
-    high_last  <= last_next[!pointer_next];
-    high_count <= count_next[!pointer_next];
-    ring_flip  <= pointer_next ^ index_next[pointer_next][0];
+    low_last    <= last_next[pointer_next];
+    low_base    <= low_base_next;
+    high_base   <= high_base_next;
+    segment_end <= last_next[pointer_next] ? end_next[pointer_next] : end_next[!pointer_next];
+    ring_flip   <= pointer_next ^ index_next[pointer_next][0];
+    if (!low_valid_next) begin
+      present_end <= low_base_next;
+    end else if (last_next[pointer_next]) begin
+      present_end <= end_next[pointer_next];
+    end else if (!high_valid_next) begin
+      present_end <= high_base_next;
+    end else if (last_next[!pointer_next]) begin
+      present_end <= end_next[!pointer_next];
+    end else begin
+      present_end <= high_base_next + 12'd32;
+    end
   end
 
   ame_clock_gate u_landing_gate (
@@ -280,17 +311,25 @@ module ame_beat_window
       .gated_clk (gated_clk)
     );
 
-    beat_t stored;
+    logic [255:0]            stored_data;
+    logic [5:0]              stored_index;
+    logic                    stored_last;
+    logic [SEGMENT_BITS-1:0] stored_segment;
+    logic [11:0]             stored_end;
 
     always_ff @(posedge gated_clk) begin
-      stored <= source;
+      stored_data    <= source.data;
+      stored_index   <= source.index;
+      stored_last    <= source.last;
+      stored_segment <= source.segment;
+      stored_end     <= source_end;
     end
 
-    assign entry_data[e]  = stored.data;
-    assign tag_index[e]   = stored.index;
-    assign tag_last[e]    = stored.last;
-    assign tag_count[e]   = stored.count;
-    assign tag_segment[e] = stored.segment;
+    assign entry_data[e]  = stored_data;
+    assign tag_index[e]   = stored_index;
+    assign tag_last[e]    = stored_last;
+    assign tag_segment[e] = stored_segment;
+    assign tag_end[e]     = stored_end;
   end
 
 endmodule

@@ -65,12 +65,13 @@ module ame_dns_walker
   logic [1:0][255:0]       entry_data;
   logic                    ring_flip;
   logic                    low_valid;
-  logic [5:0]              low_index;
   logic                    low_last;
-  logic [5:0]              low_count;
   logic                    high_valid;
-  logic                    high_last;
-  logic [5:0]              high_count;
+  logic                    end_known;
+  logic [11:0]             low_offset;
+  logic [11:0]             high_offset;
+  logic [11:0]             end_offset;
+  logic [11:0]             present_offset;
   logic [6:0]              passed;
   logic                    pop;
   logic                    retire;
@@ -102,12 +103,13 @@ module ame_dns_walker
     .entry_data      (entry_data),
     .ring_flip       (ring_flip),
     .low_valid       (low_valid),
-    .low_index       (low_index),
     .low_last        (low_last),
-    .low_count       (low_count),
     .high_valid      (high_valid),
-    .high_last       (high_last),
-    .high_count      (high_count),
+    .end_known       (end_known),
+    .low_base        (low_offset),
+    .high_base       (high_offset),
+    .segment_end     (end_offset),
+    .present_end     (present_offset),
     .passed          (passed),
     .pop             (pop),
     .retire          (retire)
@@ -133,48 +135,19 @@ module ame_dns_walker
   position_t   low_base;
   position_t   high_base;
   position_t   segment_end;
-  logic        end_known;
+  position_t   present_end;
 
-  assign low_base    = position_t'({low_index, 5'd0});
-  assign high_base   = position_t'({7'(low_index) + 7'd1, 5'd0});
-  assign end_known   = (low_valid && low_last) || (high_valid && high_last);
-  assign segment_end = low_last ? low_base + position_t'(low_count)
-                                : high_base + position_t'(high_count);
+  assign low_base    = position_t'(low_offset);
+  assign high_base   = position_t'(high_offset);
+  assign segment_end = position_t'(end_offset);
+  assign present_end = position_t'(present_offset);
 
-  // window as seen by the step functions
-  typedef struct packed {
-    logic       low_valid;
-    logic       high_valid;
-    logic [5:0] low_index;
-    logic       low_last;
-    logic [5:0] low_count;
-    logic       high_last;
-    logic [5:0] high_count;
-  } window_t;
-
-  window_t window;
-
-  assign window = {low_valid, high_valid, low_index, low_last, low_count, high_last, high_count};
-
-  // The helpers take whole positions and windows and use part of them.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic present(input window_t w, input position_t at);
-    logic in_low;
-    logic in_high;
-
-    in_low  = w.low_valid && at[18:5] == 14'(w.low_index)
-           && (!w.low_last || at[4:0] < w.low_count[4:0] || w.low_count[5]);
-    in_high = w.high_valid && at[18:5] == 14'(w.low_index) + 14'd1
-           && (!w.high_last || at[4:0] < w.high_count[4:0] || w.high_count[5]);
-    present = !at[18] && (in_low || in_high);
+  function automatic logic present(input position_t at);
+    present = low_valid && at >= low_base && at < present_end;
   endfunction
 
-  function automatic logic beyond(input logic known, input position_t finish, input position_t at);
-    beyond = known && at >= finish;
-  endfunction
-
-  function automatic logic passable(input window_t w, input position_t at);
-    passable = w.low_valid && !w.low_last && at >= position_t'({w.low_index, 5'd0}) + 19'sd32;
+  function automatic logic passable(input position_t at);
+    passable = low_valid && !low_last && at >= high_base;
   endfunction
 
   // A step to at + byte + 1 reaches a position that lies short + 1 bytes
@@ -182,7 +155,6 @@ module ame_dns_walker
   function automatic logic reaches(input position_t short, input logic [7:0] value);
     reaches = short < 19'sd0 || (short < 19'sd256 && value >= short[7:0]);
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // ==========================================================================
   // Step
@@ -193,7 +165,7 @@ module ame_dns_walker
   logic [7:0]   read_byte;
   logic         read_present;
   logic [15:0]  message_length;
-  position_t    close_at;
+  logic [11:0]  close_last;
   position_t    step_to;
   position_t    limit_short;
   position_t    end_short;
@@ -219,6 +191,11 @@ module ame_dns_walker
   logic [5:0]   second_at;
   logic [7:0]   second_byte;
   logic         second_present;
+  position_t    present_short;
+  position_t    segment_short;
+  logic         at_end;
+  logic         next_at_end;
+  logic         close_passable;
   logic         length_cross;
   logic         name_start_cross;
   logic         end_passable;
@@ -240,17 +217,23 @@ module ame_dns_walker
   assign step_inside = !reaches(end_short, read_byte);
   assign step_cross  = low_valid && !low_last && reaches(cross_short, read_byte);
 
-  assign read_present   = present(window, read_at);
-  assign second_present = present(window, read_at + 19'sd1);
-  assign length_cross   = position_t'(message_length) + ((phase == PHASE_LOW) ? 19'sd1 : 19'sd2) >= cross_gap;
+  // Presence of the byte after read_at, and the segment end, are taken
+  // from distances in the same way.
+  assign present_short  = present_end + ~read_at;
+  assign segment_short  = segment_end + ~read_at;
+  assign read_present   = low_valid && read_at >= low_base && present_short >= 19'sd0;
+  assign second_present = read_present && present_short >= 19'sd1;
+  assign at_end         = end_known && segment_short < 19'sd0;
+  assign next_at_end    = end_known && segment_short < 19'sd1;
+  assign length_cross   = position_t'(message_length) >= ((phase == PHASE_LOW) ? cross_short : cross_short - 19'sd1);
   assign name_start_cross = ((phase == PHASE_LOW) ? 19'sd13 : 19'sd14) >= cross_gap;
-  assign end_passable   = !udp && passable(window, end_at);
+  assign end_passable   = !udp && passable(end_at);
   assign message_length = (phase == PHASE_LOW) ? {high_byte, read_byte} : {read_byte, second_byte};
-  assign close_at       = udp ? segment_end - 19'sd1 : end_at - 19'sd1;
+  assign close_last     = udp ? 12'(segment_end - 19'sd1) : 12'(end_at - 19'sd1);
   assign step_to        = read_at + position_t'(read_byte) + 19'sd1;
-  assign past           = udp ? beyond(end_known, segment_end, read_at) : read_at >= end_at;
-  assign closable       = udp || present(window, close_at) || (low_valid && close_at < low_base)
-                      || (end_known && close_at < segment_end);
+  assign past           = udp ? at_end : read_at >= end_at;
+  assign closable       = udp || (low_valid && end_at <= present_end) || (end_known && end_at <= segment_end);
+  assign close_passable = low_valid && !low_last && end_at > high_base;
   assign name_here      = name_at < (end_known ? segment_end : high_base);
 
   always_comb begin
@@ -279,7 +262,7 @@ module ame_dns_walker
             if (closable) begin
               push             = 1'b1;
               step_event.close = 1'b1;
-              step_event.last  = close_at[11:0];
+              step_event.last  = close_last;
               step_event.trunc = 1'b1;
               next_opened      = 1'b0;
               next_phase       = PHASE_LENGTH;
@@ -294,7 +277,7 @@ module ame_dns_walker
               step_event.open   = !opened && name_here;
               step_event.finish = 1'b1;
               retire            = 1'b1;
-            end else if (passable(window, close_at)) begin
+            end else if (close_passable) begin
               push        = !opened;
               pop         = 1'b1;
               next_opened = 1'b1;
@@ -322,14 +305,14 @@ module ame_dns_walker
               push         = !opened;
               next_opened  = 1'b1;
               next_read_at = step_to;
-              pop          = (udp || step_inside) ? step_cross : passable(window, end_at);
+              pop          = (udp || step_inside) ? step_cross : passable(end_at);
             end
-          end else if (beyond(end_known, segment_end, read_at)) begin
+          end else if (at_end) begin
             push              = 1'b1;
             step_event.open   = !opened && name_here;
             step_event.finish = 1'b1;
             retire            = 1'b1;
-          end else if (passable(window, read_at)) begin
+          end else if (passable(read_at)) begin
             push        = !opened && name_at < high_base;
             next_opened = opened || name_at < high_base;
             pop         = 1'b1;
@@ -353,18 +336,18 @@ module ame_dns_walker
               next_read_at = next_name_at;
               pop          = low_valid && !low_last && name_start_cross;
             end
-          end else if (phase == PHASE_LENGTH && read_present && beyond(end_known, segment_end, read_at + 19'sd1)) begin
+          end else if (phase == PHASE_LENGTH && read_present && next_at_end) begin
             next_high_byte    = read_byte;
             next_phase        = PHASE_LOW;
             next_read_at      = read_at + 19'sd1;
             push              = 1'b1;
             step_event.finish = 1'b1;
             retire            = 1'b1;
-          end else if (beyond(end_known, segment_end, read_at)) begin
+          end else if (at_end) begin
             push              = 1'b1;
             step_event.finish = 1'b1;
             retire            = 1'b1;
-          end else if (passable(window, read_at)) begin
+          end else if (passable(read_at)) begin
             pop = 1'b1;
           end
         end
@@ -517,7 +500,7 @@ module ame_dns_walker
   // the direction label is the builder's
   logic unused_tags;
 
-  assign unused_tags = ^{view.dir, view.state, view.start, view.fresh, taken.dir};
+  assign unused_tags = ^{view.dir, view.state, view.start, view.fresh, taken.dir, high_valid};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;

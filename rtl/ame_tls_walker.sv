@@ -69,12 +69,13 @@ module ame_tls_walker
   logic [1:0][255:0]       entry_data;
   logic                    ring_flip;
   logic                    low_valid;
-  logic [5:0]              low_index;
   logic                    low_last;
-  logic [5:0]              low_count;
   logic                    high_valid;
-  logic                    high_last;
-  logic [5:0]              high_count;
+  logic                    end_known;
+  logic [11:0]             low_offset;
+  logic [11:0]             high_offset;
+  logic [11:0]             end_offset;
+  logic [11:0]             present_offset;
   logic [6:0]              passed;
   logic                    pop;
   logic                    retire;
@@ -106,12 +107,13 @@ module ame_tls_walker
     .entry_data      (entry_data),
     .ring_flip       (ring_flip),
     .low_valid       (low_valid),
-    .low_index       (low_index),
     .low_last        (low_last),
-    .low_count       (low_count),
     .high_valid      (high_valid),
-    .high_last       (high_last),
-    .high_count      (high_count),
+    .end_known       (end_known),
+    .low_base        (low_offset),
+    .high_base       (high_offset),
+    .segment_end     (end_offset),
+    .present_end     (present_offset),
     .passed          (passed),
     .pop             (pop),
     .retire          (retire)
@@ -138,68 +140,28 @@ module ame_tls_walker
   position_t   low_base;
   position_t   high_base;
   position_t   segment_end;
-  logic        end_known;
-  logic [6:0]  available;
+  position_t   present_end;
 
-  assign low_base    = position_t'({low_index, 5'd0});
-  assign high_base   = position_t'({7'(low_index) + 7'd1, 5'd0});
-  assign end_known   = (low_valid && low_last) || (high_valid && high_last);
-  assign segment_end = low_last ? low_base + position_t'(low_count)
-                                : high_base + position_t'(high_count);
+  assign low_base    = position_t'(low_offset);
+  assign high_base   = position_t'(high_offset);
+  assign segment_end = position_t'(end_offset);
+  assign present_end = position_t'(present_offset);
 
-  // bytes present from the low beat's first byte
-  always_comb begin
-    if (!low_valid) begin
-      available = '0;
-    end else if (low_last) begin
-      available = 7'(low_count);
-    end else if (!high_valid) begin
-      available = 7'd32;
-    end else if (high_last) begin
-      available = 7'd32 + 7'(high_count);
-    end else begin
-      available = 7'd64;
-    end
-  end
-
-  // window as seen by the step functions
-  typedef struct packed {
-    logic       low_valid;
-    logic       high_valid;
-    logic [5:0] low_index;
-    logic       low_last;
-    logic [5:0] low_count;
-    logic       high_last;
-    logic [5:0] high_count;
-  } window_t;
-
-  window_t window;
-
-  assign window = {low_valid, high_valid, low_index, low_last, low_count, high_last, high_count};
-
-  // The helpers take whole positions and windows and use part of them.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic present(input window_t w, input position_t at);
-    logic in_low;
-    logic in_high;
-
-    in_low  = w.low_valid && at[18:5] == 14'(w.low_index)
-           && (!w.low_last || at[4:0] < w.low_count[4:0] || w.low_count[5]);
-    in_high = w.high_valid && at[18:5] == 14'(w.low_index) + 14'd1
-           && (!w.high_last || at[4:0] < w.high_count[4:0] || w.high_count[5]);
-    present = !at[18] && (in_low || in_high);
+  // A step of value bytes, plus a constant already taken off gap, reaches a
+  // position gap bytes ahead.
+  function automatic logic covers(input logic [15:0] value, input position_t gap);
+    covers = gap <= 19'sd0 || (gap <= 19'sd65535 && value >= gap[15:0]);
   endfunction
 
-  function automatic logic passable(input window_t w, input position_t at);
-    passable = w.low_valid && !w.low_last && at >= position_t'({w.low_index, 5'd0}) + 19'sd32;
+  function automatic logic passable(input position_t at);
+    passable = low_valid && !low_last && at >= high_base;
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // ==========================================================================
   // Field read: up to four bytes, split across a segment end
   // ==========================================================================
   position_t   fetch_at;
-  position_t   fetch_offset;
+  position_t   fetch_left;
   logic [511:0] ring;
   logic [5:0]  ring_at [4];
   logic [7:0]  fresh_byte [4];
@@ -223,19 +185,19 @@ module ame_tls_walker
     endcase
 
     fetch_at     = read_at + position_t'(got);
-    fetch_offset = fetch_at - low_base;
+    fetch_left   = present_end - fetch_at;
     need         = width - 3'(got);
     for (int i = 0; i < 4; i++) begin
       ring_at[i]    = 6'(read_at[5:0] + 6'(i)) ^ {ring_flip, 5'd0};
       fresh_byte[i] = ring[8*ring_at[i] +: 8];
     end
 
-    if (fetch_offset < 0 || fetch_offset >= position_t'(available)) begin
+    if (!low_valid || fetch_at < low_base || fetch_left <= 19'sd0) begin
       ready_count = 3'd0;
-    end else if (fetch_offset + 19'sd4 <= position_t'(available)) begin
+    end else if (fetch_left >= 19'sd4) begin
       ready_count = 3'd4;
     end else begin
-      ready_count = 3'(position_t'(available) - fetch_offset);
+      ready_count = 3'(fetch_left);
     end
 
     for (int i = 0; i < 4; i++) begin
@@ -262,6 +224,8 @@ module ame_tls_walker
   field_event_t step_event;
   logic         complete;
   logic         beyond_limit;
+  logic         leave;
+  position_t    cross_gap;
   position_t    last_at;
 
   logic         next_opened;
@@ -273,7 +237,8 @@ module ame_tls_walker
   logic [7:0]   next_saved;
   logic         next_type_set;
 
-  assign complete = ready_count >= need;
+  assign complete  = ready_count >= need;
+  assign cross_gap = high_base - read_at;
   assign last_at  = end_at;
 
   // A step past offset 65,535 is stopped in the step that follows it, so the
@@ -300,6 +265,7 @@ module ame_tls_walker
     next_got      = got;
     next_saved    = saved;
     next_type_set = type_set;
+    leave         = 1'b0;
 
     if (active && room) begin
       if (phase == PHASE_DONE) begin
@@ -309,7 +275,7 @@ module ame_tls_walker
       end else if (beyond_limit) begin
         next_phase = PHASE_DONE;
       end else if (phase == PHASE_NAME) begin
-        if (present(window, last_at) || (low_valid && last_at < low_base) || (end_known && last_at < segment_end)) begin
+        if ((low_valid && last_at < present_end) || (end_known && last_at < segment_end)) begin
           push              = 1'b1;
           step_event.open   = !opened;
           step_event.close  = 1'b1;
@@ -322,10 +288,10 @@ module ame_tls_walker
           step_event.open   = !opened && name_at < segment_end;
           step_event.finish = 1'b1;
           retire            = 1'b1;
-        end else if (passable(window, last_at)) begin
-          push        = !opened && name_at < low_base + 19'sd32;
+        end else if (passable(last_at)) begin
+          push        = !opened && name_at < high_base;
           step_event.open = 1'b1;
-          next_opened = opened || name_at < low_base + 19'sd32;
+          next_opened = opened || name_at < high_base;
           pop         = 1'b1;
         end
       end else if (phase == PHASE_EXTENSION && got == 2'd0 && read_at + 19'sd4 > end_at) begin
@@ -337,34 +303,42 @@ module ame_tls_walker
           PHASE_RECORD: begin
             next_read_at = read_at + 19'sd5;
             next_phase   = PHASE_HANDSHAKE;
+            leave        = cross_gap <= 19'sd5;
           end
           PHASE_HANDSHAKE: begin
             next_read_at = read_at + 19'sd38;
             next_phase   = PHASE_SESSION;
+            leave        = cross_gap <= 19'sd38;
           end
           PHASE_SESSION: begin
             next_read_at = read_at + 19'sd1 + position_t'(value);
             next_phase   = PHASE_SUITES;
+            leave        = covers(value, cross_gap - 19'sd1);
           end
           PHASE_SUITES: begin
             next_read_at = read_at + 19'sd2 + position_t'(value);
             next_phase   = PHASE_METHODS;
+            leave        = covers(value, cross_gap - 19'sd2);
           end
           PHASE_METHODS: begin
             next_read_at = read_at + 19'sd1 + position_t'(value);
             next_phase   = PHASE_EXTENSIONS;
+            leave        = covers(value, cross_gap - 19'sd1);
           end
           PHASE_EXTENSIONS: begin
             next_end_at  = read_at + 19'sd2 + position_t'(value);
             next_read_at = read_at + 19'sd2;
             next_phase   = PHASE_EXTENSION;
+            leave        = cross_gap <= 19'sd2;
           end
           PHASE_EXTENSION: begin
             if (type_nonzero) begin
               next_read_at = read_at + 19'sd4 + position_t'(size);
+              leave        = covers(size, cross_gap - 19'sd4);
             end else begin
               next_read_at = read_at + 19'sd7;
               next_phase   = PHASE_NAME_SIZE;
+              leave        = cross_gap <= 19'sd7;
             end
           end
           default: begin
@@ -372,11 +346,12 @@ module ame_tls_walker
             next_end_at  = read_at + 19'sd1 + position_t'(value);
             next_opened  = 1'b0;
             next_phase   = (value == 16'd0) ? PHASE_DONE : PHASE_NAME;
+            leave        = cross_gap <= 19'sd0;
           end
         endcase
 
         // the low beat is left behind when the next field starts past it
-        pop = low_valid && !low_last && next_read_at >= high_base;
+        pop = low_valid && !low_last && leave;
 
         // a bad start ends the stream's parse at once
         if ((phase == PHASE_RECORD && value[7:0] != 8'h16)
@@ -405,7 +380,7 @@ module ame_tls_walker
         push              = 1'b1;
         step_event.finish = 1'b1;
         retire            = 1'b1;
-      end else if (passable(window, fetch_at)) begin
+      end else if (passable(fetch_at)) begin
         pop = 1'b1;
       end
     end
@@ -519,7 +494,7 @@ module ame_tls_walker
   // the direction label is the builder's
   logic unused_tags;
 
-  assign unused_tags = ^{view.udp, view.dir, taken.udp, taken.dir, taken.state[2:0], unused_next_valid, unused_next_segment};
+  assign unused_tags = ^{view.udp, view.dir, taken.udp, taken.dir, taken.state[2:0], unused_next_valid, unused_next_segment, high_valid};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;
