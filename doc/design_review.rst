@@ -68,4 +68,13 @@ resolution in the design.
          and one expected sequence                                                      (interface specification, section 4.1)
    S6    A write-back leaves the buffer between a same-flow store read and   high      A write-back entry stays searchable for two cycles after its SRAM    ``flows``
          the buffer search, so the later segment keeps the old data                   write
+   S7    A walker that leaves its low beat needs the next one within two     high      The walker port grants from registered requests and delivers a       ``dns``, ``tls``, ``workload``
+         cycles, since one-beat queries at six steps leave it no idle                  cycle later. Each walker has a landing register that takes a beat
+         cycle. A walker port that takes the request after the pop refills             while both window entries are held and fills the dropped entry in
+         in three, and one that counts the pop in the request ties the walk            the next cycle
+         loop through the shared grant into every reader's fetch registers
+   S8    A TCP or TLS walker that takes the view of its next segment in the  high      A view is used only when it was taken while the walker was idle      ``tls``, ``flows``, ``dns``
+         cycle of its own retire reads the state before its write-back                 with a segment queued
+         reaches the entry, and a view taken while its queue is empty
+         belongs to an older segment
    ====  ==================================================================  ========  ===================================================================  =====================================

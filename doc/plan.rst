@@ -67,8 +67,11 @@ The engine contains the units below, one module per file.
    Capture store                    ame_capture_store       256 flows x 256 bits on 8 x fakeram7_256x32
    Segment aligner                  ame_aligner             Five-stage byte funnel shifter over a two-beat window
    Keyword and delimiter matcher    ame_matcher             ``KW_COUNT`` keywords and 4 delimiters at 32 start positions
+   Beat buffer                      ame_beat_buffer         16 beats in arrival order, a builder port and a walker port
    DNS walkers                      ame_dns_walker (3)      Query name labels, one a cycle each
    TLS walker                       ame_tls_walker          ClientHello fields up to server_name, one a cycle
+   Walker window                    ame_beat_window         Segment queue, beat fetch and two-beat window of a walker
+   Walker event queue               ame_walker_events       Field events of a walker, two entries
    HTTP scanner                     ame_http_scanner        Method, target, Host value, status code
    Capture and record builder       ame_record_builder      Field bytes to records, chained records, record queue
    Keyword table copy               ame_keyword_table       The engine's copy, written by the ``cfg_`` broadcast
@@ -130,13 +133,62 @@ written to the SRAMs only when all its parts are complete, and it stays
 searchable for two cycles after that write. The sequence number is compared
 when the owning unit starts the segment, against the state just selected.
 
+2.4 Beat buffer and walkers
+---------------------------
+
+Each beat is written at the lookup stage into the beat buffer, which holds 16
+beats in arrival order. Beats are freed in order once the record builder has
+passed them or has retired their segment, and a beat of a segment retired in a
+cycle is freed in that cycle. The builder reads the buffer through its own
+port. The four walkers share a second port, which grants one request a cycle
+in round robin among the readers whose beat is present and delivers the beat in
+the next cycle from a registered one-hot select. Both ports are AND-OR
+multiplexers over the 16 slots.
+
+Each walker holds the beats it walks in two entries, used as a ring, and a
+landing register. A walker asks for the next beat of its segment queue while
+its entries, its landing register and the beat in flight leave room, so the
+request is formed from registers alone. A delivered beat goes to a free entry,
+or to the landing register while both entries are held, and an entry dropped
+by a pop is filled from the landing register in the next cycle. A beat left
+behind is therefore replaced two cycles after the pop, as it would be by a
+request made in the pop's own cycle. A beat granted before its segment retired
+is dropped on delivery.
+
+The walk takes one field a cycle. The following table gives what is done in
+the step and what is kept out of it.
+
+.. table:: Table 5: walker step
+
+   ==============  ==========================================================================
+   Part            Work
+   ==============  ==========================================================================
+   Window view     Beat bases, segment end, end of the present bytes, valid flags and ring
+                   select, registered from the window's next state
+   Step            Byte at the current position from the 64 bytes of the ring, compared with
+                   the distances to the limit, the message end and the next beat, which are
+                   formed from registers beside the multiplexer; next position
+   Pop, retire     Register inputs only: window entries, segment queue, fetch pointer, beats
+                   passed, state write-back
+   Field events    Written in every cycle into the free entry of a two-entry queue, so the
+                   push only moves the pointer
+   Segment start   UDP queries from the view's flags in the retire cycle; TCP and TLS segments
+                   from a view registered one cycle after the walker goes idle
+   ==============  ==========================================================================
+
+A DNS walker reads a two-byte TCP message length in one step and the first
+label of the name in the next. A TLS walker reads up to four field bytes a
+step and pops its low beat in the same step when the next field starts past
+it. The state a walker writes back is taken from its registers, because no
+position moves in a step that retires the segment.
+
 3 Clocks, resets and modes
 ==========================
 
 The clocks are listed in the following table. SDC clock names equal the port
 names in both modes.
 
-.. table:: Table 5: clocks
+.. table:: Table 6: clocks
 
    ===========  ==========  ====================  ===========================
    Clock        Period      Uncertainty (setup)   Relation

@@ -196,16 +196,14 @@ module ame_beat_buffer
   // ==========================================================================
   logic [BEAT_SLOTS-1:0] build_select;
 
+  // The builder takes the data alone and checks the tags through
+  // build_present, so the tags are left at zero.
   always_comb begin
     build_select = BEAT_SLOTS'(1) << build_slot;
     build_beat   = '0;
     for (int s = 0; s < BEAT_SLOTS; s++) begin
       if (build_select[s]) begin
-        build_beat.data    = build_beat.data    | slot_data[s];
-        build_beat.count   = build_beat.count   | slot_count[s];
-        build_beat.last    = build_beat.last    | slot_last[s];
-        build_beat.segment = build_beat.segment | slot_segment[s];
-        build_beat.index   = build_beat.index   | slot_index[s];
+        build_beat.data = build_beat.data | slot_data[s];
       end
     end
   end
