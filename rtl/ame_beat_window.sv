@@ -247,18 +247,40 @@ module ame_beat_window
     end
   end
 
-  // The walker's view of the window is registered from the next state, so
-  // the walk loop passes through neither the ring pointer nor an adder.
-  logic        low_valid_next;
-  logic        high_valid_next;
-  logic [11:0] low_base_next;
-  logic [11:0] high_base_next;
+  // ==========================================================================
+  // Walker's view of the window
+  // ==========================================================================
+  // The view is registered from the next state, so the walk loop passes
+  // through neither the ring pointer nor an adder. Every sum is formed for
+  // both entries ahead of the pointer and valid flags, which come late.
+  logic [11:0] start_of   [2];
+  logic [11:0] after_of   [2];
+  logic [11:0] beyond_of  [2];
+  logic        low_keep;
+  logic        high_keep;
+  logic [11:0] present_next;
 
   always_comb begin
-    low_valid_next  = filled_next[pointer_next] && owned_next[pointer_next];
-    high_valid_next = filled_next[!pointer_next] && owned_next[!pointer_next];
-    low_base_next   = {1'b0, index_next[pointer_next], 5'd0};
-    high_base_next  = {7'(index_next[pointer_next]) + 7'd1, 5'd0};
+    for (int e = 0; e < 2; e++) begin
+      start_of[e]  = {1'b0, index_next[e], 5'd0};
+      after_of[e]  = {7'(index_next[e]) + 7'd1, 5'd0};
+      beyond_of[e] = {7'(index_next[e]) + 7'd2, 5'd0};
+    end
+
+    low_keep  = filled_next[pointer_next] && owned_next[pointer_next];
+    high_keep = filled_next[!pointer_next] && owned_next[!pointer_next];
+
+    if (!low_keep) begin
+      present_next = start_of[pointer_next];
+    end else if (last_next[pointer_next]) begin
+      present_next = end_next[pointer_next];
+    end else if (!high_keep) begin
+      present_next = after_of[pointer_next];
+    end else if (last_next[!pointer_next]) begin
+      present_next = end_next[!pointer_next];
+    end else begin
+      present_next = beyond_of[pointer_next];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -267,27 +289,16 @@ module ame_beat_window
       high_valid <= 1'b0;
       end_known  <= 1'b0;
     end else begin
-      low_valid  <= low_valid_next;
-      high_valid <= high_valid_next;
-      end_known  <= (low_valid_next && last_next[pointer_next])
-                 || (high_valid_next && last_next[!pointer_next]);
+      low_valid  <= low_keep;
+      high_valid <= high_keep;
+      end_known  <= (low_keep && last_next[pointer_next]) || (high_keep && last_next[!pointer_next]);
     end
     low_last    <= last_next[pointer_next];
-    low_base    <= low_base_next;
-    high_base   <= high_base_next;
+    low_base    <= start_of[pointer_next];
+    high_base   <= after_of[pointer_next];
     segment_end <= last_next[pointer_next] ? end_next[pointer_next] : end_next[!pointer_next];
+    present_end <= present_next;
     ring_flip   <= pointer_next ^ index_next[pointer_next][0];
-    if (!low_valid_next) begin
-      present_end <= low_base_next;
-    end else if (last_next[pointer_next]) begin
-      present_end <= end_next[pointer_next];
-    end else if (!high_valid_next) begin
-      present_end <= high_base_next;
-    end else if (last_next[!pointer_next]) begin
-      present_end <= end_next[!pointer_next];
-    end else begin
-      present_end <= high_base_next + 12'd32;
-    end
   end
 
   ame_clock_gate u_landing_gate (

@@ -378,8 +378,10 @@ module ame_dns_walker
   logic        begin_udp;
   logic        begin_idle;
   logic        begin_tcp;
-  unit_view_t  taken;
-  logic        taken_valid;
+  unit_view_t              taken;
+  logic                    taken_valid;
+  logic                    taken_queued;
+  logic [SEGMENT_BITS-1:0] taken_segment;
 
   assign view_segment = active ? next_segment : head_segment;
 
@@ -387,20 +389,27 @@ module ame_dns_walker
   // arithmetic starts from registers. A view read while the queue was empty
   // or in the cycle of a retire may belong to an older segment or predate
   // the walker's own state write, and is not used.
+  // UDP queries need only the view's flags, which are used from the same
+  // registered view once it is known to be that of the segment to start.
   always_ff @(posedge clk) begin
     if (rst) begin
-      taken_valid <= 1'b0;
+      taken_valid   <= 1'b0;
+      taken_queued  <= 1'b0;
     end else begin
-      taken_valid <= !active && head_valid;
+      taken_valid  <= !active && head_valid;
+      taken_queued <= active ? next_valid : head_valid;
     end
-    taken <= view;
+    taken         <= view;
+    taken_segment <= view_segment;
   end
 
   assign {restored_phase, restored_message, restored_length, restored_position} = taken.state;
   assign message_at = position_t'(restored_message) - position_t'(taken.start);
 
-  assign begin_udp  = active && retire && next_valid && view.ready && view.udp;
-  assign begin_idle = !active && head_valid && view.ready && view.udp;
+  assign begin_udp  = active && retire && next_valid && taken_queued && taken_segment == next_segment
+                   && taken.ready && taken.udp;
+  assign begin_idle = !active && head_valid && taken_queued && taken_segment == head_segment
+                   && taken.ready && taken.udp;
   assign begin_tcp  = !active && head_valid && taken_valid && taken.ready && !taken.udp;
 
   // Positions do not move in a step that retires, so the saved state is
@@ -500,7 +509,7 @@ module ame_dns_walker
   // the direction label is the builder's
   logic unused_tags;
 
-  assign unused_tags = ^{view.dir, view.state, view.start, view.fresh, taken.dir, high_valid};
+  assign unused_tags = ^{taken.dir, high_valid};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;
