@@ -251,14 +251,26 @@ module ame_beat_window
   // Walker's view of the window
   // ==========================================================================
   // The view is registered from the next state, so the walk loop passes
-  // through neither the ring pointer nor an adder. Every sum is formed for
-  // both entries ahead of the pointer and valid flags, which come late.
-  logic [11:0] start_of   [2];
-  logic [11:0] after_of   [2];
-  logic [11:0] beyond_of  [2];
-  logic        low_keep;
-  logic        high_keep;
-  logic [11:0] present_next;
+  // through neither the ring pointer nor an adder. Pop and retire come late
+  // in the cycle, so the view is formed for each of their values and chosen
+  // by them at the end.
+  typedef struct packed {
+    logic        low_valid;
+    logic        high_valid;
+    logic        end_known;
+    logic        low_last;
+    logic [11:0] low_base;
+    logic [11:0] high_base;
+    logic [11:0] segment_end;
+    logic [11:0] present_end;
+    logic        ring_flip;
+  } view_t;
+
+  logic [11:0] start_of  [2];
+  logic [11:0] after_of  [2];
+  logic [11:0] beyond_of [2];
+  view_t       view_next [4];
+  view_t       view_taken;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -267,20 +279,58 @@ module ame_beat_window
       beyond_of[e] = {7'(index_next[e]) + 7'd2, 5'd0};
     end
 
-    low_keep  = filled_next[pointer_next] && owned_next[pointer_next];
-    high_keep = filled_next[!pointer_next] && owned_next[!pointer_next];
+    for (int c = 0; c < 4; c++) begin
+      logic       popping;
+      logic       retiring;
+      logic [1:0] gone;
+      logic [1:0] kept;
+      logic       low;
+      logic       taken_in;
 
-    if (!low_keep) begin
-      present_next = start_of[pointer_next];
-    end else if (last_next[pointer_next]) begin
-      present_next = end_next[pointer_next];
-    end else if (!high_keep) begin
-      present_next = after_of[pointer_next];
-    end else if (last_next[!pointer_next]) begin
-      present_next = end_next[!pointer_next];
-    end else begin
-      present_next = beyond_of[pointer_next];
+      popping            = c[1];
+      retiring           = c[0];
+      gone               = '0;
+      gone[low_pointer]  = filled[low_pointer] && (popping || (retiring && owned[low_pointer]));
+      gone[!low_pointer] = filled[!low_pointer] && retiring && owned[!low_pointer];
+      low                = low_pointer ^ (gone[0] ^ gone[1]);
+      taken_in           = move || (direct && !(retiring && read_beat.segment == head_segment)
+                                           && !(retired && read_beat.segment == retired_segment));
+
+      for (int e = 0; e < 2; e++) begin
+        if (taken_in && tail_pointer == 1'(e)) begin
+          kept[e] = !(retiring && source.segment == head_segment)
+                 && source.segment == (retiring ? next_segment : head_segment);
+        end else if (gone[e]) begin
+          kept[e] = 1'b0;
+        end else if (retiring) begin
+          kept[e] = filled[e] && tag_segment[e] == next_segment;
+        end else begin
+          kept[e] = filled[e] && owned[e];
+        end
+      end
+
+      view_next[c].low_valid   = kept[low];
+      view_next[c].high_valid  = kept[!low];
+      view_next[c].end_known   = (kept[low] && last_next[low]) || (kept[!low] && last_next[!low]);
+      view_next[c].low_last    = last_next[low];
+      view_next[c].low_base    = start_of[low];
+      view_next[c].high_base   = after_of[low];
+      view_next[c].segment_end = last_next[low] ? end_next[low] : end_next[!low];
+      view_next[c].ring_flip   = low ^ index_next[low][0];
+      if (!kept[low]) begin
+        view_next[c].present_end = start_of[low];
+      end else if (last_next[low]) begin
+        view_next[c].present_end = end_next[low];
+      end else if (!kept[!low]) begin
+        view_next[c].present_end = after_of[low];
+      end else if (last_next[!low]) begin
+        view_next[c].present_end = end_next[!low];
+      end else begin
+        view_next[c].present_end = beyond_of[low];
+      end
     end
+
+    view_taken = view_next[{pop, retire}];
   end
 
   always_ff @(posedge clk) begin
@@ -289,16 +339,16 @@ module ame_beat_window
       high_valid <= 1'b0;
       end_known  <= 1'b0;
     end else begin
-      low_valid  <= low_keep;
-      high_valid <= high_keep;
-      end_known  <= (low_keep && last_next[pointer_next]) || (high_keep && last_next[!pointer_next]);
+      low_valid  <= view_taken.low_valid;
+      high_valid <= view_taken.high_valid;
+      end_known  <= view_taken.end_known;
     end
-    low_last    <= last_next[pointer_next];
-    low_base    <= start_of[pointer_next];
-    high_base   <= after_of[pointer_next];
-    segment_end <= last_next[pointer_next] ? end_next[pointer_next] : end_next[!pointer_next];
-    present_end <= present_next;
-    ring_flip   <= pointer_next ^ index_next[pointer_next][0];
+    low_last    <= view_taken.low_last;
+    low_base    <= view_taken.low_base;
+    high_base   <= view_taken.high_base;
+    segment_end <= view_taken.segment_end;
+    present_end <= view_taken.present_end;
+    ring_flip   <= view_taken.ring_flip;
   end
 
   ame_clock_gate u_landing_gate (

@@ -191,8 +191,8 @@ module ame_dns_walker
   logic [5:0]   second_at;
   logic [7:0]   second_byte;
   logic         second_present;
-  position_t    present_short;
-  position_t    segment_short;
+  position_t    present_last;
+  position_t    segment_last;
   logic         at_end;
   logic         next_at_end;
   logic         close_passable;
@@ -217,14 +217,14 @@ module ame_dns_walker
   assign step_inside = !reaches(end_short, read_byte);
   assign step_cross  = low_valid && !low_last && reaches(cross_short, read_byte);
 
-  // Presence of the byte after read_at, and the segment end, are taken
-  // from distances in the same way.
-  assign present_short  = present_end + ~read_at;
-  assign segment_short  = segment_end + ~read_at;
-  assign read_present   = low_valid && read_at >= low_base && present_short >= 19'sd0;
-  assign second_present = read_present && present_short >= 19'sd1;
-  assign at_end         = end_known && segment_short < 19'sd0;
-  assign next_at_end    = end_known && segment_short < 19'sd1;
+  // Presence of the byte after read_at, and the segment end, are compared
+  // with registers or their decrements.
+  assign present_last   = present_end - 19'sd1;
+  assign segment_last   = segment_end - 19'sd1;
+  assign read_present   = low_valid && read_at >= low_base && read_at < present_end;
+  assign second_present = read_present && read_at != present_last;
+  assign at_end         = end_known && read_at >= segment_end;
+  assign next_at_end    = end_known && read_at >= segment_last;
   assign length_cross   = position_t'(message_length) >= ((phase == PHASE_LOW) ? cross_short : cross_short - 19'sd1);
   assign name_start_cross = ((phase == PHASE_LOW) ? 19'sd13 : 19'sd14) >= cross_gap;
   assign end_passable   = !udp && passable(end_at);
