@@ -160,8 +160,9 @@ module ame_tls_walker
   // ==========================================================================
   // Field read: up to four bytes, split across a segment end
   // ==========================================================================
-  position_t   fetch_at;
   position_t   fetch_left;
+  logic        fetch_inside;
+  logic        fetch_passed;
   logic [511:0] ring;
   logic [5:0]  ring_at [4];
   logic [7:0]  fresh_byte [4];
@@ -184,15 +185,16 @@ module ame_tls_walker
       default:                                         width = 3'd1;
     endcase
 
-    fetch_at     = read_at + position_t'(got);
-    fetch_left   = present_end - fetch_at;
+    fetch_left   = (present_end - position_t'(got)) - read_at;
+    fetch_inside = read_at >= low_base - position_t'(got);
+    fetch_passed = low_valid && !low_last && read_at >= high_base - position_t'(got);
     need         = width - 3'(got);
     for (int i = 0; i < 4; i++) begin
       ring_at[i]    = 6'(read_at[5:0] + 6'(i)) ^ {ring_flip, 5'd0};
       fresh_byte[i] = ring[8*ring_at[i] +: 8];
     end
 
-    if (!low_valid || fetch_at < low_base || fetch_left <= 19'sd0) begin
+    if (!low_valid || !fetch_inside || fetch_left <= 19'sd0) begin
       ready_count = 3'd0;
     end else if (fetch_left >= 19'sd4) begin
       ready_count = 3'd4;
@@ -362,8 +364,9 @@ module ame_tls_walker
           next_phase        = PHASE_DONE;
           retire            = 1'b1;
         end
-      end else if (end_known && fetch_at + position_t'(ready_count) >= segment_end) begin
-        // the field continues in the next segment
+      end else if (end_known && fetch_inside && fetch_left <= 19'sd4) begin
+        // The field continues in the next segment. With the segment end in
+        // the window, the present bytes run up to it.
         next_got = got + 2'(ready_count);
         if (ready_count != 3'd0) begin
           if (got == 2'd0) begin
@@ -380,7 +383,7 @@ module ame_tls_walker
         push              = 1'b1;
         step_event.finish = 1'b1;
         retire            = 1'b1;
-      end else if (passable(fetch_at)) begin
+      end else if (fetch_passed) begin
         pop = 1'b1;
       end
     end
