@@ -365,19 +365,19 @@ module ame_dns_walker
   // ==========================================================================
   // Segment start and retire
   // ==========================================================================
-  logic [16:0] save_message;
-  logic [15:0] save_length;
-  logic [16:0] save_position;
-  logic [16:0] read_sum;
-  logic [16:0] name_sum;
-  position_t   message_at;
-  logic [16:0] restored_message;
-  logic [15:0] restored_length;
-  logic [16:0] restored_position;
-  logic [1:0]  restored_phase;
-  logic        begin_udp;
-  logic        begin_idle;
-  logic        begin_tcp;
+  logic [16:0]             save_message;
+  logic [15:0]             save_length;
+  logic [16:0]             save_position;
+  logic [16:0]             read_sum;
+  logic [16:0]             name_sum;
+  position_t               message_at;
+  logic [16:0]             restored_message;
+  logic [15:0]             restored_length;
+  logic [16:0]             restored_position;
+  logic [1:0]              restored_phase;
+  logic                    begin_udp;
+  logic                    begin_idle;
+  logic                    begin_tcp;
   unit_view_t              taken;
   logic                    taken_valid;
   logic                    taken_queued;
@@ -388,13 +388,12 @@ module ame_dns_walker
   // A TCP segment starts from a view taken one cycle earlier, so the restore
   // arithmetic starts from registers. A view read while the queue was empty
   // or in the cycle of a retire may belong to an older segment or predate
-  // the walker's own state write, and is not used.
-  // UDP queries need only the view's flags, which are used from the same
-  // registered view once it is known to be that of the segment to start.
+  // the walker's own state write, and is not used. UDP queries need only the
+  // view's flags, taken from the same register once its segment matches.
   always_ff @(posedge clk) begin
     if (rst) begin
-      taken_valid   <= 1'b0;
-      taken_queued  <= 1'b0;
+      taken_valid  <= 1'b0;
+      taken_queued <= 1'b0;
     end else begin
       taken_valid  <= !active && head_valid;
       taken_queued <= active ? next_valid : head_valid;
@@ -506,7 +505,7 @@ module ame_dns_walker
     .head_event (event_head)
   );
 
-  // the direction label is the builder's
+  // view fields and window flags this walker does not read
   logic unused_tags;
 
   assign unused_tags = ^{taken.dir, high_valid};

@@ -494,7 +494,7 @@ module ame_tls_walker
     .head_event (event_head)
   );
 
-  // the direction label is the builder's
+  // view fields and window flags this walker does not read
   logic unused_tags;
 
   assign unused_tags = ^{view.udp, view.dir, taken.udp, taken.dir, taken.state[2:0], unused_next_valid, unused_next_segment, high_valid};
