@@ -38,8 +38,12 @@ module ame_walker_events
   logic       read_pointer;
   logic       write_pointer;
   logic [1:0] count;
+  logic [1:0] count_up;
+  logic [1:0] count_down;
 
   assign room       = count < 2'(WALKER_EVENTS);
+  assign count_up   = count + 2'd1;
+  assign count_down = count - 2'd1;
   assign head_valid = count != 2'd0;
 
   assign incoming = {push_event.open, push_event.close, push_event.drop, push_event.finish,
@@ -82,7 +86,11 @@ module ame_walker_events
       if (pop) begin
         read_pointer <= !read_pointer;
       end
-      count <= count + 2'(push) - 2'(pop);
+      case ({push, pop})
+        2'b10:   count <= count_up;
+        2'b01:   count <= count_down;
+        default: count <= count;
+      endcase
     end
   end
 
