@@ -383,7 +383,11 @@ module ame_dns_walker
   logic                    taken_queued;
   logic [SEGMENT_BITS-1:0] taken_segment;
 
-  assign view_segment = active ? next_segment : head_segment;
+  // The segment whose view is read is registered, so the ingress lookup
+  // starts from a register, and every view taken is tagged with it.
+  always_ff @(posedge clk) begin
+    view_segment <= active ? next_segment : head_segment;
+  end
 
   // A TCP segment starts from a view taken one cycle earlier, so the restore
   // arithmetic starts from registers. A view read while the queue was empty
@@ -395,8 +399,9 @@ module ame_dns_walker
       taken_valid  <= 1'b0;
       taken_queued <= 1'b0;
     end else begin
-      taken_valid  <= !active && head_valid;
-      taken_queued <= active ? next_valid : head_valid;
+      taken_valid  <= !active && head_valid && view_segment == head_segment;
+      taken_queued <= (next_valid && view_segment == next_segment)
+                   || (head_valid && view_segment == head_segment);
     end
     taken         <= view;
     taken_segment <= view_segment;

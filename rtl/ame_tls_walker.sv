@@ -160,7 +160,7 @@ module ame_tls_walker
   // ==========================================================================
   // Field read: up to four bytes, split across a segment end
   // ==========================================================================
-  position_t   fetch_left;
+  logic [4:0]  fetch_reach;
   logic        fetch_inside;
   logic        fetch_passed;
   logic [511:0] ring;
@@ -185,7 +185,11 @@ module ame_tls_walker
       default:                                         width = 3'd1;
     endcase
 
-    fetch_left   = (present_end - position_t'(got)) - read_at;
+    // bytes present from read_at + got, against thresholds formed from
+    // registers beside the compare
+    for (int k = 0; k < 5; k++) begin
+      fetch_reach[k] = read_at < present_end - position_t'(got) - position_t'(k);
+    end
     fetch_inside = read_at >= low_base - position_t'(got);
     fetch_passed = low_valid && !low_last && read_at >= high_base - position_t'(got);
     need         = width - 3'(got);
@@ -194,12 +198,16 @@ module ame_tls_walker
       fresh_byte[i] = ring[8*ring_at[i] +: 8];
     end
 
-    if (!low_valid || !fetch_inside || fetch_left <= 19'sd0) begin
+    if (!low_valid || !fetch_inside || !fetch_reach[0]) begin
       ready_count = 3'd0;
-    end else if (fetch_left >= 19'sd4) begin
+    end else if (fetch_reach[3]) begin
       ready_count = 3'd4;
+    end else if (fetch_reach[2]) begin
+      ready_count = 3'd3;
+    end else if (fetch_reach[1]) begin
+      ready_count = 3'd2;
     end else begin
-      ready_count = 3'(fetch_left);
+      ready_count = 3'd1;
     end
 
     for (int i = 0; i < 4; i++) begin
@@ -364,7 +372,7 @@ module ame_tls_walker
           next_phase        = PHASE_DONE;
           retire            = 1'b1;
         end
-      end else if (end_known && fetch_inside && fetch_left <= 19'sd4) begin
+      end else if (end_known && fetch_inside && !fetch_reach[4]) begin
         // The field continues in the next segment. With the segment end in
         // the window, the present bytes run up to it.
         next_got = got + 2'(ready_count);
