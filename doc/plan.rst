@@ -168,12 +168,13 @@ the step and what is kept out of it.
    Step            Byte at the current position from the 64 bytes of the ring, compared with
                    the distances to the limit, the message end and the next beat, which are
                    formed from registers beside the multiplexer; next position
-   Pop, retire     Register inputs only: window entries, segment queue, fetch pointer, beats
-                   passed, state write-back
+   Pop, retire     Drive register inputs (window entries and view, segment queue, fetch
+                   pointer, beats passed) and the state write-back to the ingress
    Field events    Written in every cycle into the free entry of a two-entry queue, so the
                    push only moves the pointer
-   Segment start   UDP queries from the view's flags in the retire cycle; TCP and TLS segments
-                   from a view registered one cycle after the walker goes idle
+   Segment start   From a view registered a cycle earlier and tagged with its segment; a UDP
+                   query starts in the cycle of the previous retire, a TCP or TLS segment from
+                   a view taken after the walker went idle
    ==============  ==========================================================================
 
 A DNS walker reads a two-byte TCP message length in one step and the first
