@@ -57,11 +57,24 @@ module ame_beat_window
   logic [3:0]              queue_head;
   logic [3:0]              queue_tail;
   logic                    hand_in;
+  logic [SEGMENT_BITS-1:0] handed_segment;
+  logic [BEAT_BITS-1:0]    handed_slot;
 
   // ==========================================================================
   // Segment queue
   // ==========================================================================
-  assign hand_in      = hand_valid && hand_unit == UNIT;
+  // A hand-out enters the queue a cycle after the lookup stage, still ahead
+  // of the segment's restored view.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hand_in <= 1'b0;
+    end else begin
+      hand_in <= hand_valid && hand_unit == UNIT;
+    end
+    handed_segment <= hand_segment;
+    handed_slot    <= hand_slot;
+  end
+
   assign head_valid   = queue_head != queue_tail;
   assign head_segment = queue[queue_head];
   assign next_valid   = head_valid && (queue_head + 4'd1) != queue_tail;
@@ -73,7 +86,7 @@ module ame_beat_window
       queue_tail <= '0;
     end else begin
       if (hand_in) begin
-        queue[queue_tail] <= hand_segment;
+        queue[queue_tail] <= handed_segment;
         queue_tail        <= queue_tail + 4'd1;
       end
       if (retire) begin
@@ -133,14 +146,14 @@ module ame_beat_window
     end else if (skip || (read_grant && read_grant_last)) begin
       fetch_position <= fetch_following;
       fetch_index    <= '0;
-      fetch_slot     <= arriving ? hand_slot : slot_first;
-      fetch_segment  <= arriving ? hand_segment : queue[fetch_following];
+      fetch_slot     <= arriving ? handed_slot : slot_first;
+      fetch_segment  <= arriving ? handed_segment : queue[fetch_following];
     end else if (read_grant) begin
       fetch_index <= fetch_index + 6'd1;
       fetch_slot  <= fetch_slot + 1'b1;
     end else if (hand_in && fetch_position == queue_tail) begin
-      fetch_slot    <= hand_slot;
-      fetch_segment <= hand_segment;
+      fetch_slot    <= handed_slot;
+      fetch_segment <= handed_segment;
     end
   end
 
@@ -192,7 +205,6 @@ module ame_beat_window
   assign source_end = {source.index, 5'd0} + 12'(source.count);
 
   assign pointer_next = low_pointer ^ (drop[0] ^ drop[1]);
-  assign passed_next  = passed + 7'd1;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -226,6 +238,7 @@ module ame_beat_window
       landed      <= 1'b0;
       retired     <= 1'b0;
       passed      <= '0;
+      passed_next <= 7'd1;
     end else begin
       retired         <= retire;
       retired_segment <= head_segment;
@@ -239,10 +252,13 @@ module ame_beat_window
         landed <= 1'b0;
       end
 
+      // the count and its increment are both kept, so a late pop only selects
       if (retire) begin
-        passed <= '0;
+        passed      <= '0;
+        passed_next <= 7'd1;
       end else if (pop) begin
-        passed <= passed_next;
+        passed      <= passed_next;
+        passed_next <= passed_next + 7'd1;
       end
     end
   end
