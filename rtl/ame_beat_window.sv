@@ -196,7 +196,7 @@ module ame_beat_window
   logic [1:0] filled_next;
   logic [1:0] owned_next;
   logic       pointer_next;
-  logic [6:0] passed_next;
+  logic       popped;
   logic [5:0] index_next [2];
   logic       last_next  [2];
   logic [11:0] end_next  [2];
@@ -238,7 +238,7 @@ module ame_beat_window
       landed      <= 1'b0;
       retired     <= 1'b0;
       passed      <= '0;
-      passed_next <= 7'd1;
+      popped      <= 1'b0;
     end else begin
       retired         <= retire;
       retired_segment <= head_segment;
@@ -252,13 +252,13 @@ module ame_beat_window
         landed <= 1'b0;
       end
 
-      // the count and its increment are both kept, so a late pop only selects
+      // A pop is counted a cycle late, which only holds the builder back.
+      // A retire clears the count at once, and a pop just before it is lost.
+      popped <= pop;
       if (retire) begin
-        passed      <= '0;
-        passed_next <= 7'd1;
-      end else if (pop) begin
-        passed      <= passed_next;
-        passed_next <= passed_next + 7'd1;
+        passed <= '0;
+      end else if (popped && !retired) begin
+        passed <= passed + 7'd1;
       end
     end
   end
