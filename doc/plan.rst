@@ -181,7 +181,9 @@ A DNS walker reads a two-byte TCP message length in one step and the first
 label of the name in the next. A TLS walker reads up to four field bytes a
 step and pops its low beat in the same step when the next field starts past
 it. The state a walker writes back is taken from its registers, because no
-position moves in a step that retires the segment.
+position moves in a step that retires the segment. The count of beats passed,
+which the builder uses to release beats and issue records, takes a pop one
+cycle late, which only holds the builder back.
 
 3 Clocks, resets and modes
 ==========================
