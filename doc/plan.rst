@@ -68,8 +68,11 @@ The engine contains the units below, one module per file.
    Segment aligner                  ame_aligner             Five-stage byte funnel shifter over a two-beat window
    Keyword and delimiter matcher    ame_matcher             ``KW_COUNT`` keywords and 4 delimiters at 32 start positions
    Lane compare                     ame_lane_match (35)     One byte against the table, for 32 beat lanes and 3 carried bytes
+   Beat buffer                      ame_beat_buffer         16 beats in arrival order, a builder port and a walker port
    DNS walkers                      ame_dns_walker (3)      Query name labels, one a cycle each
    TLS walker                       ame_tls_walker          ClientHello fields up to server_name, one a cycle
+   Walker window                    ame_beat_window         Segment queue, beat fetch and two-beat window of a walker
+   Walker event queue               ame_walker_events       Field events of a walker, two entries
    HTTP scanner                     ame_http_scanner        Method, target, Host value, status code
    Capture and record builder       ame_record_builder      Field bytes to records, chained records, record queue
    Keyword table copy               ame_keyword_table       The engine's copy, written by the ``cfg_`` broadcast
@@ -237,13 +240,65 @@ tail. A next segment of the same flow as the tail takes the tail from the
 window instead, since its read came before the write. A segment that wants
 beat -1 without it reads its flow again.
 
+2.6 Beat buffer and walkers
+---------------------------
+
+Each beat is written at the lookup stage into the beat buffer, which holds 16
+beats in arrival order. Beats are freed in order once the record builder has
+passed them or has retired their segment, and a beat of a segment retired in a
+cycle is freed in that cycle. The builder reads the buffer through its own
+port. The four walkers share a second port, which grants one request a cycle
+in round robin among the readers whose beat is present and delivers the beat in
+the next cycle from a registered one-hot select. Both ports are AND-OR
+multiplexers over the 16 slots.
+
+Each walker holds the beats it walks in two entries, used as a ring, and a
+landing register. A walker asks for the next beat of its segment queue while
+its entries, its landing register and the beat in flight leave room, so the
+request is formed from registers alone. A delivered beat goes to a free entry,
+or to the landing register while both entries are held, and an entry dropped
+by a pop is filled from the landing register in the next cycle. A beat left
+behind is therefore replaced two cycles after the pop, as it would be by a
+request made in the pop's own cycle. A beat granted before its segment retired
+is dropped on delivery.
+
+The walk takes one field a cycle. The following table gives what is done in
+the step and what is kept out of it.
+
+.. table:: Table 7: walker step
+
+   ==============  ==========================================================================
+   Part            Work
+   ==============  ==========================================================================
+   Window view     Beat bases, segment end, end of the present bytes, valid flags and ring
+                   select, registered from the window's next state
+   Step            Byte at the current position from the 64 bytes of the ring, compared with
+                   the distances to the limit, the message end and the next beat, which are
+                   formed from registers beside the multiplexer; next position
+   Pop, retire     Drive register inputs (window entries and view, segment queue, fetch
+                   pointer, beats passed) and the state write-back to the ingress
+   Field events    Written in every cycle into the free entry of a two-entry queue, so the
+                   push only moves the pointer
+   Segment start   From a view registered a cycle earlier and tagged with its segment; a UDP
+                   query starts in the cycle of the previous retire, a TCP or TLS segment from
+                   a view taken after the walker went idle
+   ==============  ==========================================================================
+
+A DNS walker reads a two-byte TCP message length in one step and the first
+label of the name in the next. A TLS walker reads up to four field bytes a
+step and pops its low beat in the same step when the next field starts past
+it. The state a walker writes back is taken from its registers, because no
+position moves in a step that retires the segment. The count of beats passed,
+which the builder uses to release beats and issue records, takes a pop one
+cycle late, which only holds the builder back.
+
 3 Clocks, resets and modes
 ==========================
 
 The clocks are listed in the following table. SDC clock names equal the port
 names in both modes.
 
-.. table:: Table 7: clocks
+.. table:: Table 8: clocks
 
    ===========  ==========  ====================  ===========================
    Clock        Period      Uncertainty (setup)   Relation

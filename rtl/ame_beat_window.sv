@@ -14,6 +14,7 @@ module ame_beat_window
   input  logic                    hand_valid,
   input  logic [2:0]              hand_unit,
   input  logic [SEGMENT_BITS-1:0] hand_segment,
+  input  logic [BEAT_BITS-1:0]    hand_slot,
 
   // beat buffer port
   output logic [SEGMENT_BITS-1:0] slot_segment,
@@ -23,6 +24,8 @@ module ame_beat_window
   output logic [SEGMENT_BITS-1:0] read_segment,
   output logic [5:0]              read_index,
   input  logic                    read_grant,
+  input  logic                    read_grant_last,
+  input  logic                    read_valid,
   input  beat_t                   read_beat,
 
   // segment at the head of the queue
@@ -31,11 +34,18 @@ module ame_beat_window
   output logic                    next_valid,
   output logic [SEGMENT_BITS-1:0] next_segment,
 
-  // window on the head segment
+  // window on the head segment, entries in a ring of two, position p held
+  // in entry p[5] ^ ring_flip, bytes from low_base up to present_end held
+  output logic [1:0][255:0]       entry_data,
+  output logic                    ring_flip,
   output logic                    low_valid,
-  output beat_t                   low_beat,
+  output logic                    low_last,
   output logic                    high_valid,
-  output beat_t                   high_beat,
+  output logic                    end_known,
+  output logic [11:0]             low_base,
+  output logic [11:0]             high_base,
+  output logic [11:0]             segment_end,
+  output logic [11:0]             present_end,
   output logic [6:0]              passed,
 
   // walker controls
@@ -46,19 +56,25 @@ module ame_beat_window
   logic [SEGMENT_BITS-1:0] queue [QUEUE_SLOTS];
   logic [3:0]              queue_head;
   logic [3:0]              queue_tail;
-  logic [3:0]              fetch_position;
-  logic [5:0]              fetch_index;
-  logic                    fetch_valid;
-
-  logic [1:0]              held;
-  beat_t [1:0]             entry;
-  logic                    entry_clk [2];
-  logic [1:0]              load;
-  beat_t                   load_beat [2];
+  logic                    hand_in;
+  logic [SEGMENT_BITS-1:0] handed_segment;
+  logic [BEAT_BITS-1:0]    handed_slot;
 
   // ==========================================================================
   // Segment queue
   // ==========================================================================
+  // A hand-out enters the queue a cycle after the lookup stage, still ahead
+  // of the segment's restored view.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hand_in <= 1'b0;
+    end else begin
+      hand_in <= hand_valid && hand_unit == UNIT;
+    end
+    handed_segment <= hand_segment;
+    handed_slot    <= hand_slot;
+  end
+
   assign head_valid   = queue_head != queue_tail;
   assign head_segment = queue[queue_head];
   assign next_valid   = head_valid && (queue_head + 4'd1) != queue_tail;
@@ -69,8 +85,8 @@ module ame_beat_window
       queue_head <= '0;
       queue_tail <= '0;
     end else begin
-      if (hand_valid && hand_unit == UNIT) begin
-        queue[queue_tail] <= hand_segment;
+      if (hand_in) begin
+        queue[queue_tail] <= handed_segment;
         queue_tail        <= queue_tail + 4'd1;
       end
       if (retire) begin
@@ -80,99 +96,317 @@ module ame_beat_window
   end
 
   // ==========================================================================
+  // Entries
+  // ==========================================================================
+  logic                    low_pointer;
+  logic [1:0]              filled;
+  logic [1:0]              owned;
+  logic [5:0]              tag_index   [2];
+  logic                    tag_last    [2];
+  logic [SEGMENT_BITS-1:0] tag_segment [2];
+  logic [11:0]             tag_end     [2];
+  logic [1:0]              held;
+  logic                    landed;
+  logic                    tail_pointer;
+  logic                    load;
+  logic [1:0]              drop;
+
+  assign held         = {1'b0, filled[0]} + {1'b0, filled[1]};
+  assign tail_pointer = low_pointer ^ filled[low_pointer];
+
+  // ==========================================================================
   // Fetch in segment order, while the window has room
   // ==========================================================================
-  assign fetch_valid  = fetch_position != queue_tail;
-  assign slot_segment = queue[fetch_position];
-  assign read_segment = queue[fetch_position];
-  assign read_index   = fetch_index;
-  assign read_slot    = slot_first + BEAT_BITS'(fetch_index);
-  assign read_request = fetch_valid && !(held[0] && held[1]);
+  logic [3:0]              fetch_position;
+  logic [3:0]              fetch_following;
+  logic [5:0]              fetch_index;
+  logic [BEAT_BITS-1:0]    fetch_slot;
+  logic [SEGMENT_BITS-1:0] fetch_segment;
+  logic                    skip;
+  logic                    arriving;
 
+  assign fetch_following = fetch_position + 4'd1;
+  assign skip            = retire && fetch_position == queue_head;
+  assign arriving        = hand_in && fetch_following == queue_tail;
+  assign slot_segment    = queue[fetch_following];
+  assign read_slot       = fetch_slot;
+  assign read_segment    = fetch_segment;
+  assign read_index      = fetch_index;
+
+  // Room counts the landing register and the beat in flight.
+  assign read_request = fetch_position != queue_tail
+                     && 2'(held) + 2'(landed) + 2'(read_valid) < 2'd3;
+
+  // The request is kept in registers. The next segment's first slot comes
+  // from the ingress, or from the hand-out while the fetch waits for it.
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_position <= '0;
       fetch_index    <= '0;
-    end else if (retire && fetch_position == queue_head) begin
-      fetch_position <= queue_head + 4'd1;
+    end else if (skip || (read_grant && read_grant_last)) begin
+      fetch_position <= fetch_following;
       fetch_index    <= '0;
+      fetch_slot     <= arriving ? handed_slot : slot_first;
+      fetch_segment  <= arriving ? handed_segment : queue[fetch_following];
     end else if (read_grant) begin
-      if (read_beat.last) begin
-        fetch_position <= fetch_position + 4'd1;
-        fetch_index    <= '0;
-      end else begin
-        fetch_index <= fetch_index + 6'd1;
-      end
+      fetch_index <= fetch_index + 6'd1;
+      fetch_slot  <= fetch_slot + 1'b1;
+    end else if (hand_in && fetch_position == queue_tail) begin
+      fetch_slot    <= handed_slot;
+      fetch_segment <= handed_segment;
     end
   end
 
   // ==========================================================================
-  // Window: drop, pop, then append the fetched beat
+  // Window: drop, then load the delivered beat at the tail
   // ==========================================================================
-  logic stay_low;
-  logic stay_high;
-  logic incoming;
+  logic                    retired;
+  logic [SEGMENT_BITS-1:0] retired_segment;
+  logic [SEGMENT_BITS-1:0] owner;
+  logic                    stale;
+  logic                    land;
+  logic                    move;
+  logic                    direct;
+  beat_t                   landing;
+  beat_t                   source;
+  logic                    landing_clk;
 
-  assign stay_low  = held[0] && !pop && !(retire && entry[0].segment == head_segment);
-  assign stay_high = held[1] && !(retire && entry[1].segment == head_segment);
-  assign incoming  = read_grant && !(retire && read_beat.segment == head_segment);
+  // A beat granted before its segment retired is dropped on delivery.
+  assign stale = (retire && read_beat.segment == head_segment)
+              || (retired && read_beat.segment == retired_segment);
+  assign owner = retire ? next_segment : head_segment;
+
+  // A delivered beat goes to a free entry, or waits in the landing register
+  // while both entries are held. Room is taken from registers only, so an
+  // entry dropped in this cycle is filled from the landing register in the
+  // next one.
+  assign move   = landed && held != 2'd2;
+  assign direct = read_valid && !landed && held != 2'd2;
+  assign land   = read_valid && !direct;
+  assign load   = move || (direct && !stale);
+  assign source = move ? landing : read_beat;
 
   always_comb begin
-    load         = 2'b00;
-    load_beat[0] = read_beat;
-    load_beat[1] = read_beat;
-    case ({stay_high, stay_low})
-      2'b01: begin
-        load[1] = incoming;
+    drop              = '0;
+    drop[low_pointer] = filled[low_pointer] && (pop || (retire && owned[low_pointer]));
+    drop[!low_pointer] = filled[!low_pointer] && retire && owned[!low_pointer];
+  end
+
+  // next state of the entries
+  logic [1:0] filled_next;
+  logic [1:0] owned_next;
+  logic       pointer_next;
+  logic       popped;
+  logic [5:0] index_next [2];
+  logic       last_next  [2];
+  logic [11:0] end_next  [2];
+  logic [11:0] source_end;
+
+  assign source_end = {source.index, 5'd0} + 12'(source.count);
+
+  assign pointer_next = low_pointer ^ (drop[0] ^ drop[1]);
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      filled_next[e] = filled[e];
+      owned_next[e]  = owned[e];
+      index_next[e]  = tag_index[e];
+      last_next[e]   = tag_last[e];
+      end_next[e]    = tag_end[e];
+      if ((move || direct) && tail_pointer == 1'(e)) begin
+        index_next[e] = source.index;
+        last_next[e]  = source.last;
+        end_next[e]   = source_end;
       end
-      2'b10: begin
-        load[0]      = 1'b1;
-        load_beat[0] = entry[1];
-        load[1]      = incoming;
+      if (load && tail_pointer == 1'(e)) begin
+        filled_next[e] = !(retire && source.segment == head_segment);
+        owned_next[e]  = source.segment == owner;
+      end else if (drop[e]) begin
+        filled_next[e] = 1'b0;
+        owned_next[e]  = 1'b0;
+      end else if (retire) begin
+        owned_next[e] = filled[e] && tag_segment[e] == next_segment;
       end
-      2'b00: begin
-        load[0] = incoming;
-      end
-      default: begin
-      end
-    endcase
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      held   <= '0;
-      passed <= '0;
+      filled      <= '0;
+      owned       <= '0;
+      low_pointer <= 1'b0;
+      landed      <= 1'b0;
+      retired     <= 1'b0;
+      passed      <= '0;
+      popped      <= 1'b0;
     end else begin
-      held[0] <= stay_low || stay_high || incoming;
-      held[1] <= (stay_low && stay_high) || ((stay_low || stay_high) && incoming);
+      retired         <= retire;
+      retired_segment <= head_segment;
+      low_pointer     <= pointer_next;
+      filled          <= filled_next;
+      owned           <= owned_next;
+
+      if (land) begin
+        landed <= !stale;
+      end else if (move || (retire && landing.segment == head_segment)) begin
+        landed <= 1'b0;
+      end
+
+      // A pop is counted a cycle late, which only holds the builder back.
+      // A retire clears the count at once, and a pop just before it is lost.
+      popped <= pop;
       if (retire) begin
         passed <= '0;
-      end else if (pop) begin
+      end else if (popped && !retired) begin
         passed <= passed + 7'd1;
       end
     end
   end
 
-  for (genvar w = 0; w < 2; w++) begin : g_entry
-    ame_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load[w]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk[w])
-    );
+  // ==========================================================================
+  // Walker's view of the window
+  // ==========================================================================
+  // The view is registered from the next state, so the walk loop passes
+  // through neither the ring pointer nor an adder. Pop and retire come late
+  // in the cycle, so the view is formed for each of their values and chosen
+  // by them at the end.
+  typedef struct packed {
+    logic        low_valid;
+    logic        high_valid;
+    logic        end_known;
+    logic        low_last;
+    logic [11:0] low_base;
+    logic [11:0] high_base;
+    logic [11:0] segment_end;
+    logic [11:0] present_end;
+    logic        ring_flip;
+  } view_t;
 
-    beat_t stored;
+  logic [11:0] start_of  [2];
+  logic [11:0] after_of  [2];
+  logic [11:0] beyond_of [2];
+  view_t       view_next [4];
+  view_t       view_taken;
 
-    always_ff @(posedge entry_clk[w]) begin
-      stored <= load_beat[w];
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      start_of[e]  = {1'b0, index_next[e], 5'd0};
+      after_of[e]  = {7'(index_next[e]) + 7'd1, 5'd0};
+      beyond_of[e] = {7'(index_next[e]) + 7'd2, 5'd0};
     end
 
-    assign entry[w] = stored;
+    for (int c = 0; c < 4; c++) begin
+      logic       popping;
+      logic       retiring;
+      logic [1:0] gone;
+      logic [1:0] kept;
+      logic       low;
+      logic       taken_in;
+
+      popping            = c[1];
+      retiring           = c[0];
+      gone               = '0;
+      gone[low_pointer]  = filled[low_pointer] && (popping || (retiring && owned[low_pointer]));
+      gone[!low_pointer] = filled[!low_pointer] && retiring && owned[!low_pointer];
+      low                = low_pointer ^ (gone[0] ^ gone[1]);
+      taken_in           = move || (direct && !(retiring && read_beat.segment == head_segment)
+                                           && !(retired && read_beat.segment == retired_segment));
+
+      for (int e = 0; e < 2; e++) begin
+        if (taken_in && tail_pointer == 1'(e)) begin
+          kept[e] = !(retiring && source.segment == head_segment)
+                 && source.segment == (retiring ? next_segment : head_segment);
+        end else if (gone[e]) begin
+          kept[e] = 1'b0;
+        end else if (retiring) begin
+          kept[e] = filled[e] && tag_segment[e] == next_segment;
+        end else begin
+          kept[e] = filled[e] && owned[e];
+        end
+      end
+
+      view_next[c].low_valid   = kept[low];
+      view_next[c].high_valid  = kept[!low];
+      view_next[c].end_known   = (kept[low] && last_next[low]) || (kept[!low] && last_next[!low]);
+      view_next[c].low_last    = last_next[low];
+      view_next[c].low_base    = start_of[low];
+      view_next[c].high_base   = after_of[low];
+      view_next[c].segment_end = last_next[low] ? end_next[low] : end_next[!low];
+      view_next[c].ring_flip   = low ^ index_next[low][0];
+      if (!kept[low]) begin
+        view_next[c].present_end = start_of[low];
+      end else if (last_next[low]) begin
+        view_next[c].present_end = end_next[low];
+      end else if (!kept[!low]) begin
+        view_next[c].present_end = after_of[low];
+      end else if (last_next[!low]) begin
+        view_next[c].present_end = end_next[!low];
+      end else begin
+        view_next[c].present_end = beyond_of[low];
+      end
+    end
+
+    view_taken = view_next[{pop, retire}];
   end
 
-  assign low_valid  = held[0] && entry[0].segment == head_segment && head_valid;
-  assign low_beat   = entry[0];
-  assign high_valid = held[1] && entry[1].segment == head_segment && head_valid;
-  assign high_beat  = entry[1];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_valid  <= 1'b0;
+      high_valid <= 1'b0;
+      end_known  <= 1'b0;
+    end else begin
+      low_valid  <= view_taken.low_valid;
+      high_valid <= view_taken.high_valid;
+      end_known  <= view_taken.end_known;
+    end
+    low_last    <= view_taken.low_last;
+    low_base    <= view_taken.low_base;
+    high_base   <= view_taken.high_base;
+    segment_end <= view_taken.segment_end;
+    present_end <= view_taken.present_end;
+    ring_flip   <= view_taken.ring_flip;
+  end
+
+  ame_clock_gate u_landing_gate (
+    .clk       (clk),
+    .enable    (land),
+    .scan_en   (scan_en),
+    .gated_clk (landing_clk)
+  );
+
+  always_ff @(posedge landing_clk) begin
+    landing <= read_beat;
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic gated_clk;
+
+    ame_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((move || direct) && tail_pointer == 1'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    logic [255:0]            stored_data;
+    logic [5:0]              stored_index;
+    logic                    stored_last;
+    logic [SEGMENT_BITS-1:0] stored_segment;
+    logic [11:0]             stored_end;
+
+    always_ff @(posedge gated_clk) begin
+      stored_data    <= source.data;
+      stored_index   <= source.index;
+      stored_last    <= source.last;
+      stored_segment <= source.segment;
+      stored_end     <= source_end;
+    end
+
+    assign entry_data[e]  = stored_data;
+    assign tag_index[e]   = stored_index;
+    assign tag_last[e]    = stored_last;
+    assign tag_segment[e] = stored_segment;
+    assign tag_end[e]     = stored_end;
+  end
 
 endmodule

@@ -14,6 +14,7 @@ module ame_dns_walker
   input  logic                    hand_valid,
   input  logic [2:0]              hand_unit,
   input  logic [SEGMENT_BITS-1:0] hand_segment,
+  input  logic [BEAT_BITS-1:0]    hand_slot,
 
   // segment view
   output logic [SEGMENT_BITS-1:0] view_segment,
@@ -27,6 +28,8 @@ module ame_dns_walker
   output logic [SEGMENT_BITS-1:0] read_segment,
   output logic [5:0]              read_index,
   input  logic                    read_grant,
+  input  logic                    read_grant_last,
+  input  logic                    read_valid,
   input  beat_t                   read_beat,
 
   // parse state at retire
@@ -59,10 +62,16 @@ module ame_dns_walker
   logic [SEGMENT_BITS-1:0] head_segment;
   logic                    next_valid;
   logic [SEGMENT_BITS-1:0] next_segment;
+  logic [1:0][255:0]       entry_data;
+  logic                    ring_flip;
   logic                    low_valid;
-  beat_t                   low_beat;
+  logic                    low_last;
   logic                    high_valid;
-  beat_t                   high_beat;
+  logic                    end_known;
+  logic [11:0]             low_offset;
+  logic [11:0]             high_offset;
+  logic [11:0]             end_offset;
+  logic [11:0]             present_offset;
   logic [6:0]              passed;
   logic                    pop;
   logic                    retire;
@@ -70,31 +79,40 @@ module ame_dns_walker
   ame_beat_window #(
     .UNIT (UNIT)
   ) u_window (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .hand_valid   (hand_valid),
-    .hand_unit    (hand_unit),
-    .hand_segment (hand_segment),
-    .slot_segment (slot_segment),
-    .slot_first   (slot_first),
-    .read_request (read_request),
-    .read_slot    (read_slot),
-    .read_segment (read_segment),
-    .read_index   (read_index),
-    .read_grant   (read_grant),
-    .read_beat    (read_beat),
-    .head_valid   (head_valid),
-    .head_segment (head_segment),
-    .next_valid   (next_valid),
-    .next_segment (next_segment),
-    .low_valid    (low_valid),
-    .low_beat     (low_beat),
-    .high_valid   (high_valid),
-    .high_beat    (high_beat),
-    .passed       (passed),
-    .pop          (pop),
-    .retire       (retire)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .hand_valid      (hand_valid),
+    .hand_unit       (hand_unit),
+    .hand_segment    (hand_segment),
+    .hand_slot       (hand_slot),
+    .slot_segment    (slot_segment),
+    .slot_first      (slot_first),
+    .read_request    (read_request),
+    .read_slot       (read_slot),
+    .read_segment    (read_segment),
+    .read_index      (read_index),
+    .read_grant      (read_grant),
+    .read_grant_last (read_grant_last),
+    .read_valid      (read_valid),
+    .read_beat       (read_beat),
+    .head_valid      (head_valid),
+    .head_segment    (head_segment),
+    .next_valid      (next_valid),
+    .next_segment    (next_segment),
+    .entry_data      (entry_data),
+    .ring_flip       (ring_flip),
+    .low_valid       (low_valid),
+    .low_last        (low_last),
+    .high_valid      (high_valid),
+    .end_known       (end_known),
+    .low_base        (low_offset),
+    .high_base       (high_offset),
+    .segment_end     (end_offset),
+    .present_end     (present_offset),
+    .passed          (passed),
+    .pop             (pop),
+    .retire          (retire)
   );
 
   // ==========================================================================
@@ -115,64 +133,28 @@ module ame_dns_walker
   // Window positions
   // ==========================================================================
   position_t   low_base;
+  position_t   high_base;
   position_t   segment_end;
-  logic        end_known;
+  position_t   present_end;
 
-  assign low_base    = position_t'({low_beat.index, 5'd0});
-  assign end_known   = (low_valid && low_beat.last) || (high_valid && high_beat.last);
-  assign segment_end = low_beat.last ? low_base + position_t'(low_beat.count)
-                                     : low_base + 19'sd32 + position_t'(high_beat.count);
+  assign low_base    = position_t'(low_offset);
+  assign high_base   = position_t'(high_offset);
+  assign segment_end = position_t'(end_offset);
+  assign present_end = position_t'(present_offset);
 
-  // window as seen by the step functions
-  typedef struct packed {
-    logic       low_valid;
-    logic       high_valid;
-    logic [5:0] low_index;
-    logic       low_last;
-    logic [5:0] low_count;
-    logic       high_last;
-    logic [5:0] high_count;
-  } window_t;
-
-  window_t      window;
-  logic [255:0] low_data;
-  logic [255:0] high_data;
-
-  assign window    = {low_valid, high_valid, low_beat.index, low_beat.last, low_beat.count,
-                      high_beat.last, high_beat.count};
-  assign low_data  = low_beat.data;
-  assign high_data = high_beat.data;
-
-  // The helpers take whole positions and windows and use part of them.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic present(input window_t w, input position_t at);
-    logic in_low;
-    logic in_high;
-
-    in_low  = w.low_valid && at[18:5] == 14'(w.low_index)
-           && (!w.low_last || at[4:0] < w.low_count[4:0] || w.low_count[5]);
-    in_high = w.high_valid && at[18:5] == 14'(w.low_index) + 14'd1
-           && (!w.high_last || at[4:0] < w.high_count[4:0] || w.high_count[5]);
-    present = !at[18] && (in_low || in_high);
+  function automatic logic present(input position_t at);
+    present = low_valid && at >= low_base && at < present_end;
   endfunction
 
-  function automatic logic [7:0] byte_at(input logic [5:0] low_index, input logic [255:0] low,
-                                         input logic [255:0] high, input position_t at);
-    if (at[5] == low_index[0]) begin
-      byte_at = low[8*at[4:0] +: 8];
-    end else begin
-      byte_at = high[8*at[4:0] +: 8];
-    end
+  function automatic logic passable(input position_t at);
+    passable = low_valid && !low_last && at >= high_base;
   endfunction
 
-  function automatic logic beyond(input logic known, input position_t finish, input position_t at);
-    beyond = known && at >= finish;
+  // A step to at + byte + 1 reaches a position that lies short + 1 bytes
+  // ahead of at.
+  function automatic logic reaches(input position_t short, input logic [7:0] value);
+    reaches = short < 19'sd0 || (short < 19'sd256 && value >= short[7:0]);
   endfunction
-
-  function automatic logic passable(input window_t w, input position_t at);
-    passable = w.low_valid && !w.low_last && at >= position_t'({w.low_index, 5'd0}) + 19'sd32;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // ==========================================================================
   // Step
@@ -181,17 +163,20 @@ module ame_dns_walker
   logic         push;
   field_event_t step_event;
   logic [7:0]   read_byte;
-  logic [7:0]   second_byte;
-  logic [7:0]   name_byte;
   logic         read_present;
-  logic         second_present;
-  logic         name_present;
   logic [15:0]  message_length;
-  position_t    close_at;
+  logic [11:0]  close_last;
   position_t    step_to;
+  position_t    limit_short;
+  position_t    end_short;
+  position_t    cross_short;
+  position_t    cross_gap;
   logic         past;
   logic         closable;
   logic         name_here;
+  logic         step_limit;
+  logic         step_inside;
+  logic         step_cross;
 
   logic         next_opened;
   logic [1:0]   next_phase;
@@ -200,28 +185,65 @@ module ame_dns_walker
   position_t    next_end_at;
   logic [7:0]   next_high_byte;
 
-  assign read_byte      = byte_at(low_beat.index, low_data, high_data, read_at);
-  assign second_byte    = byte_at(low_beat.index, low_data, high_data, read_at + 19'sd1);
-  assign name_byte      = byte_at(low_beat.index, low_data, high_data, read_at + 19'sd14);
-  assign read_present   = present(window, read_at);
-  assign second_present = present(window, read_at + 19'sd1);
-  assign name_present   = present(window, read_at + 19'sd14);
+  // byte at read_at from the ring of two entries
+  logic [511:0] ring;
+  logic [5:0]   ring_at;
+  logic [5:0]   second_at;
+  logic [7:0]   second_byte;
+  logic         second_present;
+  position_t    present_last;
+  position_t    segment_last;
+  logic         at_end;
+  logic         next_at_end;
+  logic         close_passable;
+  logic         length_cross;
+  logic         name_start_cross;
+  logic         end_passable;
+
+  assign ring        = {entry_data[1], entry_data[0]};
+  assign ring_at     = {ring_flip ^ read_at[5], read_at[4:0]};
+  assign second_at   = ring_at + 6'd1;
+  assign read_byte   = ring[8*ring_at +: 8];
+  assign second_byte = ring[8*second_at +: 8];
+
+  // Compares against the step's target use distances taken from the
+  // registers (a + ~b is a - b - 1), so that only the byte and one 8-bit
+  // compare lie on the walk loop.
+  assign limit_short = limit_at + ~read_at;
+  assign end_short   = end_at + ~read_at;
+  assign cross_short = high_base + ~read_at;
+  assign cross_gap   = high_base - read_at;
+  assign step_limit  = reaches(limit_short, read_byte);
+  assign step_inside = !reaches(end_short, read_byte);
+  assign step_cross  = low_valid && !low_last && reaches(cross_short, read_byte);
+
+  // Presence of the byte after read_at, and the segment end, are compared
+  // with registers or their decrements.
+  assign present_last   = present_end - 19'sd1;
+  assign segment_last   = segment_end - 19'sd1;
+  assign read_present   = low_valid && read_at >= low_base && read_at < present_end;
+  assign second_present = read_present && read_at != present_last;
+  assign at_end         = end_known && read_at >= segment_end;
+  assign next_at_end    = end_known && read_at >= segment_last;
+  assign length_cross   = position_t'(message_length) >= ((phase == PHASE_LOW) ? cross_short : cross_short - 19'sd1);
+  assign name_start_cross = ((phase == PHASE_LOW) ? 19'sd13 : 19'sd14) >= cross_gap;
+  assign end_passable   = !udp && passable(end_at);
   assign message_length = (phase == PHASE_LOW) ? {high_byte, read_byte} : {read_byte, second_byte};
-  assign close_at       = udp ? segment_end - 19'sd1 : end_at - 19'sd1;
+  assign close_last     = udp ? 12'(segment_end - 19'sd1) : 12'(end_at - 19'sd1);
   assign step_to        = read_at + position_t'(read_byte) + 19'sd1;
-  assign past           = udp ? beyond(end_known, segment_end, read_at) : read_at >= end_at;
-  assign closable       = udp || present(window, close_at) || (low_valid && close_at < low_base)
-                      || (end_known && close_at < segment_end);
-  assign name_here      = name_at < (end_known ? segment_end : low_base + 19'sd32);
+  assign past           = udp ? at_end : read_at >= end_at;
+  assign closable       = udp || (low_valid && end_at <= present_end) || (end_known && end_at <= segment_end);
+  assign close_passable = low_valid && !low_last && end_at > high_base;
+  assign name_here      = name_at < (end_known ? segment_end : high_base);
 
   always_comb begin
-    step_event             = '0;
-    step_event.kind        = 3'(FIELD_DNS_QNAME);
-    step_event.cont        = name_at < 0;
-    step_event.prior      = 17'(-name_at);
-    step_event.start       = name_at[10:0];
-    step_event.passed      = passed;
-    step_event.open        = !opened;
+    step_event        = '0;
+    step_event.kind   = 3'(FIELD_DNS_QNAME);
+    step_event.cont   = name_at < 0;
+    step_event.prior  = 17'(-name_at);
+    step_event.start  = name_at[10:0];
+    step_event.passed = passed;
+    step_event.open   = !opened;
 
     push           = 1'b0;
     pop            = 1'b0;
@@ -240,11 +262,12 @@ module ame_dns_walker
             if (closable) begin
               push             = 1'b1;
               step_event.close = 1'b1;
-              step_event.last  = close_at[11:0];
+              step_event.last  = close_last;
               step_event.trunc = 1'b1;
               next_opened      = 1'b0;
               next_phase       = PHASE_LENGTH;
               next_read_at     = end_at;
+              pop              = end_passable;
               if (udp) begin
                 step_event.finish = 1'b1;
                 retire            = 1'b1;
@@ -254,10 +277,10 @@ module ame_dns_walker
               step_event.open   = !opened && name_here;
               step_event.finish = 1'b1;
               retire            = 1'b1;
-            end else if (passable(window, close_at)) begin
-              push            = !opened;
-              pop             = 1'b1;
-              next_opened     = 1'b1;
+            end else if (close_passable) begin
+              push        = !opened;
+              pop         = 1'b1;
+              next_opened = 1'b1;
             end
           end else if (read_present) begin
             if (read_byte == 8'h00 || read_byte >= 8'd64) begin
@@ -268,11 +291,12 @@ module ame_dns_walker
               next_opened      = 1'b0;
               next_phase       = PHASE_LENGTH;
               next_read_at     = end_at;
+              pop              = end_passable;
               if (udp) begin
                 step_event.finish = 1'b1;
                 retire            = 1'b1;
               end
-            end else if (step_to >= limit_at) begin
+            end else if (step_limit) begin
               push            = opened;
               step_event.open = 1'b0;
               step_event.drop = 1'b1;
@@ -281,16 +305,16 @@ module ame_dns_walker
               push         = !opened;
               next_opened  = 1'b1;
               next_read_at = step_to;
-              pop          = passable(window, (udp || step_to < end_at) ? step_to : end_at);
+              pop          = (udp || step_inside) ? step_cross : passable(end_at);
             end
-          end else if (beyond(end_known, segment_end, read_at)) begin
+          end else if (at_end) begin
             push              = 1'b1;
             step_event.open   = !opened && name_here;
             step_event.finish = 1'b1;
             retire            = 1'b1;
-          end else if (passable(window, read_at)) begin
-            push        = !opened && name_at < low_base + 19'sd32;
-            next_opened = opened || name_at < low_base + 19'sd32;
+          end else if (passable(read_at)) begin
+            push        = !opened && name_at < high_base;
+            next_opened = opened || name_at < high_base;
             pop         = 1'b1;
           end
         end
@@ -306,40 +330,24 @@ module ame_dns_walker
             if (message_length <= 16'd12) begin
               next_phase   = PHASE_LENGTH;
               next_read_at = next_end_at;
-            end else if (phase == PHASE_LENGTH && name_present) begin
-              // length and first label in one step
-              push            = 1'b1;
-              step_event.open = 1'b1;
-              step_event.cont = 1'b0;
-              step_event.start = next_name_at[10:0];
-              if (name_byte == 8'h00 || name_byte >= 8'd64) begin
-                step_event.close = 1'b1;
-                step_event.last  = next_name_at[11:0];
-                step_event.trunc = name_byte != 8'h00;
-                next_phase       = PHASE_LENGTH;
-                next_read_at     = next_end_at;
-              end else begin
-                next_phase   = PHASE_NAME;
-                next_opened  = 1'b1;
-                next_read_at = next_name_at + position_t'(name_byte) + 19'sd1;
-                pop          = passable(window, (next_read_at < next_end_at) ? next_read_at : next_end_at);
-              end
+              pop          = low_valid && !low_last && length_cross;
             end else begin
               next_phase   = PHASE_NAME;
               next_read_at = next_name_at;
+              pop          = low_valid && !low_last && name_start_cross;
             end
-          end else if (phase == PHASE_LENGTH && read_present && beyond(end_known, segment_end, read_at + 19'sd1)) begin
+          end else if (phase == PHASE_LENGTH && read_present && next_at_end) begin
             next_high_byte    = read_byte;
             next_phase        = PHASE_LOW;
             next_read_at      = read_at + 19'sd1;
             push              = 1'b1;
             step_event.finish = 1'b1;
             retire            = 1'b1;
-          end else if (beyond(end_known, segment_end, read_at)) begin
+          end else if (at_end) begin
             push              = 1'b1;
             step_event.finish = 1'b1;
             retire            = 1'b1;
-          end else if (passable(window, read_at)) begin
+          end else if (passable(read_at)) begin
             pop = 1'b1;
           end
         end
@@ -357,39 +365,76 @@ module ame_dns_walker
   // ==========================================================================
   // Segment start and retire
   // ==========================================================================
-  logic [16:0] save_message;
-  logic [15:0] save_length;
-  logic [16:0] save_position;
-  logic [16:0] restored_message;
-  logic [15:0] restored_length;
-  logic [16:0] restored_position;
-  logic [1:0]  restored_phase;
-  logic        begin_udp;
-  logic        begin_any;
+  logic [16:0]             save_message;
+  logic [15:0]             save_length;
+  logic [16:0]             save_position;
+  logic [16:0]             read_sum;
+  logic [16:0]             name_sum;
+  position_t               message_at;
+  logic [16:0]             restored_message;
+  logic [15:0]             restored_length;
+  logic [16:0]             restored_position;
+  logic [1:0]              restored_phase;
+  logic                    begin_udp;
+  logic                    begin_idle;
+  logic                    begin_tcp;
+  unit_view_t              taken;
+  logic                    taken_valid;
+  logic                    taken_queued;
+  logic [SEGMENT_BITS-1:0] taken_segment;
 
-  assign view_segment = active ? next_segment : head_segment;
+  // The segment whose view is read is registered, so the ingress lookup
+  // starts from a register, and every view taken is tagged with it.
+  always_ff @(posedge clk) begin
+    view_segment <= active ? next_segment : head_segment;
+  end
 
-  assign {restored_phase, restored_message, restored_length, restored_position} = view.state;
+  // A TCP segment starts from a view taken one cycle earlier, so the restore
+  // arithmetic starts from registers. A view read while the queue was empty
+  // or in the cycle of a retire may belong to an older segment or predate
+  // the walker's own state write, and is not used. UDP queries need only the
+  // view's flags, taken from the same register once its segment matches.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_valid  <= 1'b0;
+      taken_queued <= 1'b0;
+    end else begin
+      taken_valid  <= !active && head_valid && view_segment == head_segment;
+      taken_queued <= (next_valid && view_segment == next_segment)
+                   || (head_valid && view_segment == head_segment);
+    end
+    taken         <= view;
+    taken_segment <= view_segment;
+  end
 
-  assign begin_udp = active && retire && next_valid && view.ready && view.udp;
-  assign begin_any = !active && head_valid && view.ready;
+  assign {restored_phase, restored_message, restored_length, restored_position} = taken.state;
+  assign message_at = position_t'(restored_message) - position_t'(taken.start);
+
+  assign begin_udp  = active && retire && next_valid && taken_queued && taken_segment == next_segment
+                   && taken.ready && taken.udp;
+  assign begin_idle = !active && head_valid && taken_queued && taken_segment == head_segment
+                   && taken.ready && taken.udp;
+  assign begin_tcp  = !active && head_valid && taken_valid && taken.ready && !taken.udp;
+
+  // Positions do not move in a step that retires, so the saved state is
+  // taken from the registers.
+  assign read_sum = start + read_at[16:0];
+  assign name_sum = start + name_at[16:0] - 17'd14;
 
   always_comb begin
-    save_message  = '0;
+    save_message  = (phase == PHASE_LOW) ? read_sum - 17'd1 : read_sum;
     save_length   = '0;
     save_position = '0;
     case (next_phase)
       PHASE_NAME: begin
-        save_message  = 17'(start + 17'(next_name_at) - 17'd14);
-        save_length   = 16'(next_end_at - next_name_at + 19'sd12);
-        save_position = 17'(start + 17'(next_read_at));
+        save_message  = name_sum;
+        save_length   = 16'(end_at - name_at + 19'sd12);
+        save_position = read_sum;
       end
       PHASE_LOW: begin
-        save_message  = 17'(start + 17'(next_read_at) - 17'd1);
-        save_length   = {next_high_byte, 8'h00};
+        save_length = {next_high_byte, 8'h00};
       end
       default: begin
-        save_message  = 17'(start + 17'(next_read_at));
       end
     endcase
   end
@@ -401,7 +446,7 @@ module ame_dns_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-    end else if (begin_udp || (begin_any && view.udp)) begin
+    end else if (begin_udp || begin_idle) begin
       active    <= 1'b1;
       udp       <= 1'b1;
       opened    <= 1'b0;
@@ -412,28 +457,28 @@ module ame_dns_walker
       end_at    <= '0;
       limit_at  <= 19'sd65536;
       high_byte <= '0;
-    end else if (begin_any) begin
+    end else if (begin_tcp) begin
       active    <= 1'b1;
       udp       <= 1'b0;
       opened    <= 1'b0;
-      start     <= view.start;
-      limit_at  <= 19'sd65536 - position_t'(view.start);
+      start     <= taken.start;
+      limit_at  <= 19'sd65536 - position_t'(taken.start);
       high_byte <= restored_length[15:8];
-      if (view.start[16]) begin
+      if (taken.start[16]) begin
         phase <= PHASE_STOP;
-      end else if (view.fresh) begin
+      end else if (taken.fresh) begin
         phase   <= PHASE_LENGTH;
         read_at <= '0;
         name_at <= 19'sd14;
         end_at  <= '0;
       end else begin
         phase   <= restored_phase;
-        name_at <= position_t'(restored_message) + 19'sd14 - position_t'(view.start);
-        end_at  <= position_t'(restored_message) + position_t'(restored_length) + 19'sd2 - position_t'(view.start);
+        name_at <= message_at + 19'sd14;
+        end_at  <= message_at + position_t'(restored_length) + 19'sd2;
         case (restored_phase)
-          PHASE_NAME:   read_at <= position_t'(restored_position) - position_t'(view.start);
-          PHASE_LOW:    read_at <= position_t'(restored_message) + 19'sd1 - position_t'(view.start);
-          default:      read_at <= position_t'(restored_message) - position_t'(view.start);
+          PHASE_NAME:   read_at <= position_t'(restored_position) - position_t'(taken.start);
+          PHASE_LOW:    read_at <= message_at + 19'sd1;
+          default:      read_at <= message_at;
         endcase
       end
     end else if (retire) begin
@@ -451,9 +496,12 @@ module ame_dns_walker
   // ==========================================================================
   // Events and progress
   // ==========================================================================
-  ame_event_queue u_events (
+  ame_walker_events #(
+    .KIND (3'(FIELD_DNS_QNAME))
+  ) u_events (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push       (push),
     .push_event (step_event),
     .room       (room),
@@ -462,10 +510,10 @@ module ame_dns_walker
     .head_event (event_head)
   );
 
-  // beat tags are checked in the window
+  // view fields and window flags this walker does not read
   logic unused_tags;
 
-  assign unused_tags = ^{view.dir, low_beat.segment, high_beat.segment, high_beat.index};
+  assign unused_tags = ^{taken.dir, high_valid};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;
