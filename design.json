@@ -18,6 +18,7 @@
     "rtl/ame_ingress.sv",
     "rtl/ame_ingress_slice.sv",
     "rtl/ame_keyword_table.sv",
+    "rtl/ame_lane_match.sv",
     "rtl/ame_matcher.sv",
     "rtl/ame_merger.sv",
     "rtl/ame_record_builder.sv",
@@ -27,7 +28,8 @@
     "rtl/ame_sram_256x32.sv",
     "rtl/ame_sync.sv",
     "rtl/ame_tls_walker.sv",
-    "rtl/ame_top.sv"
+    "rtl/ame_top.sv",
+    "rtl/ame_walker_events.sv"
   ],
   "inc": [],
   "clocks": [

@@ -14,11 +14,13 @@
     "rtl/ame_http_scanner.sv",
     "rtl/ame_ingress.sv",
     "rtl/ame_keyword_table.sv",
+    "rtl/ame_lane_match.sv",
     "rtl/ame_matcher.sv",
     "rtl/ame_record_builder.sv",
     "rtl/ame_sram_256x32.sv",
     "rtl/ame_sync.sv",
-    "rtl/ame_tls_walker.sv"
+    "rtl/ame_tls_walker.sv",
+    "rtl/ame_walker_events.sv"
   ],
   "inc": [],
   "clocks": [
