@@ -26,10 +26,19 @@ before the clock tree. A dash means the stage did not produce the figure.
                                             6e2a61b                                                           estimate; timing not judged
    4    ame_engine  global placement,       b8e3b4f      .        .        .     .         .    19,809        KW_COUNT 8, 161,789 cells;
                     quick (CI)                                                                                placed without repair
+   5    ame_engine  synthesis               not kept     .        .        .     .         .    .             8 write-back entries, 142,051
+                                                                                                              cells; table run lost a record
+   6    ame_engine  detailed placement      2828ae8      -3,466   -42,953  .     .         .    26,907        Worst path in u_record_builder
+   7    ame_engine  synthesis, netlist      768a0a8      -1,242   -6,019   .     .         .    19,809        Every unit but the matcher
+                    timing without wires                                                                      misses by 0.8 to 1.2 ns
    8    ame_engine  synthesis, netlist      0156067      -926     -2,095   .     .         .    17,384        140,931 cells; write-back
                     timing without wires                                                                      buffer without capture copies
    9    ame_engine  synthesis, netlist      5050dc9      -890     -2,103   .     .         .    16,994        137,156 cells; write-back
                     timing without wires                                                                      buffer of 10 entries
+   10   ame_engine  synthesis, netlist      b927d7f      -804     -476     .     .         .    15,583        123,665 cells; units reworked
+                    timing without wires                                                                      for size and timing
+   11   ame_engine  detailed placement      b927d7f      -2,747   -22,594  .     .         .    22,270        Reg to reg -2,434 ps through
+                                                                                                              the builder; 56% utilization
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -291,3 +300,48 @@ The capture and context stores again have 150 ps or more at every input.
 The failing endpoints of the ingress unit are the same registers as in run
 7, which take the units' outputs as they arrive. Engine WNS is -889.6 ps, in
 a DNS walker.
+
+2.10 Runs 10 and 11: the reworked units together
+------------------------------------------------
+
+The ingress, matcher and scanner, and walker changes were merged in b927d7f
+and the engine synthesized and placed with ``make place-engine``. Cells and
+slack without wires, by unit:
+
+.. table:: Table 4: reworked engine against run 7
+
+   ==================  ============  ============  ==============  ==============
+   Unit                Cells run 7   Cells run 10  Worst ps run 7  Worst ps run 10
+   ==================  ============  ============  ==============  ==============
+   Ingress             54,746        29,991        -889            -278
+   Beat buffer         23,527        14,155        -995            -534
+   DNS walker (each)   9,633         about 10,200  -1,041          -77
+   TLS walker          9,504         11,376        -917            -182
+   HTTP scanner        13,466        7,497         -786            above 0
+   Matcher             19,937        17,030        -86             above 0
+   Record builder      10,044        12,404        -1,242          -804
+   Engine              161,789       123,665       -1,242          -804
+   ==================  ============  ============  ==============  ==============
+
+TNS fell from -6,019 ns to -476 ns, and the sign-off size check now counts
+112,330 cells without buffers and ties, against at most 81,000. The SLVT
+share at synthesis rose to 30.9%, near the 32% limit. The bench gave the
+results of before, with fewer stalls (workload 437, dns 68, tls 96), and the
+restore latency testbench gave a maximum of 4 cycles over 410 segments.
+
+Placed (run 11), the worst register path runs from ``built_valid`` in the
+ingress through the record builder's field arithmetic and the beat buffer's
+builder port to the builder's ``low_data``, with two fanouts of 35 to 60:
+
+.. code-block:: text
+
+   3_place timing at SS with OCV: WNS -2747.4 ps, TNS -22593914.9 ps
+     register to register WNS  -2433.9 ps
+     input to register    WNS  -2747.4 ps
+     register to output   WNS    -55.2 ps
+   Design area 22270 um^2 56% utilization.
+
+The input-to-register figure is ``scan_en``, which the flow leaves free and
+which reaches every scan flop before any buffering. The record builder is the
+next unit to restructure, so that the late event signals select among results
+made a cycle ahead.
