@@ -88,6 +88,89 @@ $(eval $(call openroad_stage,$(ENGINE_DIR),3_gpl,flow/ame_engine/global_place.tc
 $(eval $(call openroad_stage,$(ENGINE_DIR),3_place,flow/ame_engine/detail_place.tcl,3_gpl,$(ENGINE_DIR)/3_gpl.odb,$(ENGINE_INPUTS),$(ENGINE_ENV)))
 
 # ----------------------------------------------------------------------------
+# Clock tree through final
+# ----------------------------------------------------------------------------
+# REPAIR_ITERATIONS bounds setup repair in trial runs; empty is the flow.
+REPAIR_ITERATIONS ?=
+ROUTE_INPUTS := $(ENGINE_INPUTS) flow/ame_engine/settings_route.tcl flow/common/corners.tcl \
+                --text repair_iterations=$(REPAIR_ITERATIONS)
+ROUTE_ENV    := $(ENGINE_ENV) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS)
+
+.PHONY: cts-engine groute-engine route-engine final-engine
+cts-engine: $(ENGINE_DIR)/4_cts.odb
+groute-engine: $(ENGINE_DIR)/5_grt.odb
+route-engine: $(ENGINE_DIR)/5_route.odb
+final-engine: $(ENGINE_DIR)/6_final.gds
+
+$(eval $(call openroad_stage,$(ENGINE_DIR),4_cts,flow/ame_engine/clock_tree.tcl,3_place,$(ENGINE_DIR)/3_place.odb,$(ROUTE_INPUTS) flow/ame_engine/clock_figures.tcl,$(ROUTE_ENV)))
+$(eval $(call openroad_stage,$(ENGINE_DIR),5_grt,flow/ame_engine/global_route.tcl,4_cts,$(ENGINE_DIR)/4_cts.odb,$(ROUTE_INPUTS),$(ROUTE_ENV)))
+$(eval $(call openroad_stage,$(ENGINE_DIR),5_route,flow/ame_engine/detail_route.tcl,5_grt,$(ENGINE_DIR)/5_grt.odb,$(ROUTE_INPUTS),$(ROUTE_ENV)))
+$(eval $(call openroad_stage,$(ENGINE_DIR),6_final,flow/ame_engine/final.tcl,5_route,$(ENGINE_DIR)/5_route.odb,$(ROUTE_INPUTS),$(ROUTE_ENV)))
+
+# The final stage writes the DEF, netlist and SPEF beside its database
+$(ENGINE_DIR)/6_final.def $(ENGINE_DIR)/6_final.v $(ENGINE_DIR)/6_final.spef: $(ENGINE_DIR)/6_final.odb
+
+# The platform has no fakeram GDS, so those cells keep their LEF pins
+$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --top ame_engine --def $< \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+	  --gds $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --abstract fakeram7_ --out $@.partial 2>&1 | tee $(ENGINE_DIR)/logs/6_gds.log
+	mv $@.partial $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each view is written in a session of its own, one corner a session, so
+# that the fast model does not take the slow clock-to-output.
+ENGINE_VIEW_DIR := $(ENGINE_DIR)/views
+VIEW_SDC        := flow/sdc/ame_engine_view.sdc
+VIEW_ENV         = FLOW_ROOT=$(CURDIR) ODB=$(abspath $(ENGINE_DIR)/6_final.odb) \
+                   SPEF=$(abspath $(ENGINE_DIR)/6_final.spef) VIEW_DIR=$(CURDIR)/$(ENGINE_VIEW_DIR)
+ENGINE_VIEWS_ALL := $(addprefix $(ENGINE_VIEW_DIR)/ame_engine, .lef _slow.lib _fast.lib _typical.lib .v .spef .sdc)
+
+.PHONY: views-engine
+views-engine: $(ENGINE_VIEWS_ALL)
+
+$(ENGINE_VIEW_DIR)/ame_engine.lef: $(ENGINE_DIR)/6_final.odb flow/ame_engine/views.tcl
+	@mkdir -p $(ENGINE_VIEW_DIR)
+	$(VIEW_ENV) VIEW=lef $(OPENROAD) flow/ame_engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/logs/view_lef.log
+
+$(ENGINE_VIEW_DIR)/ame_engine_%.lib: $(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.spef flow/ame_engine/views.tcl \
+                                     $(VIEW_SDC) flow/sdc/ame_engine_common.sdc
+	@mkdir -p $(ENGINE_VIEW_DIR)
+	$(VIEW_ENV) VIEW=lib ROLE=$* SDC_FILE=$(abspath $(VIEW_SDC)) \
+	  $(OPENROAD) flow/ame_engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/logs/view_$*.log
+
+$(ENGINE_VIEW_DIR)/ame_engine.sdc: $(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.spef flow/ame_engine/views.tcl \
+                                   $(ENGINE_SDC) flow/sdc/ame_engine_common.sdc
+	@mkdir -p $(ENGINE_VIEW_DIR)
+	$(VIEW_ENV) VIEW=sdc ROLE=slow SDC_FILE=$(abspath $(ENGINE_SDC)) \
+	  $(OPENROAD) flow/ame_engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/logs/view_sdc.log
+
+$(ENGINE_VIEW_DIR)/ame_engine.v: $(ENGINE_DIR)/6_final.v
+	@mkdir -p $(ENGINE_VIEW_DIR)
+	cp $< $@
+
+$(ENGINE_VIEW_DIR)/ame_engine.spef: $(ENGINE_DIR)/6_final.spef
+	@mkdir -p $(ENGINE_VIEW_DIR)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# SRAM bank map
+# ----------------------------------------------------------------------------
+.PHONY: bank-map-engine
+bank-map-engine: $(ENGINE_DIR)/reports/bank_map.rpt
+
+$(ENGINE_DIR)/reports/bank_map.rpt: $(ENGINE_NETLIST) scripts/bank_map.py
+	@mkdir -p $(ENGINE_DIR)/reports
+	python3 scripts/bank_map.py $< --top ame_engine --stores ame_context_store ame_capture_store > $@.partial
+	mv $@.partial $@
+	cat $@
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 .PHONY: image-engine
@@ -117,6 +200,29 @@ check-floorplan-engine: $(ENGINE_DIR)/3_place.odb
 check-floorplan-engine-gpl: $(ENGINE_DIR)/3_gpl.odb
 	FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(ENGINE_DIR) ODB=$(abspath $<) \
 	  $(OPENROAD) flow/ame_engine/check_floorplan.tcl 2>&1 | tee $(ENGINE_DIR)/logs/check_floorplan_gpl.log
+
+# Limits of the back-end checks may be set on the command line to see them fail
+UTILIZATION_ODB ?= $(ENGINE_DIR)/2_scan.odb
+CLOCK_ODB       ?= $(ENGINE_DIR)/6_final.odb
+CHECK_ENV        = FLOW_ROOT=$(CURDIR) SDC_FILE=$(abspath $(ENGINE_SDC)) \
+                   SLVT_LIMIT=$(SLVT_LIMIT) UTILIZATION_MARGIN=$(UTILIZATION_MARGIN) \
+                   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) SRAM_OFFSET_LIMIT=$(SRAM_OFFSET_LIMIT) \
+                   INSERTION_LIMIT=$(INSERTION_LIMIT)
+
+.PHONY: check-slvt-engine check-utilization-engine check-clock-engine
+
+check-slvt-engine: $(ENGINE_DIR)/6_final.odb
+	$(CHECK_ENV) ODB=$(abspath $<) $(OPENROAD) flow/ame_engine/check_slvt.tcl 2>&1 | tee $(ENGINE_DIR)/logs/check_slvt.log
+
+# Judged on the last floorplan stage, with scan flops and taps in
+check-utilization-engine: $(UTILIZATION_ODB)
+	$(CHECK_ENV) ODB=$(abspath $<) $(OPENROAD) flow/ame_engine/check_utilization.tcl 2>&1 | tee $(ENGINE_DIR)/logs/check_utilization.log
+
+# The final database is timed on its SPEF, earlier ones on estimates
+check-clock-engine: $(CLOCK_ODB)
+	$(CHECK_ENV) DESIGN_DIR=$(CURDIR)/$(dir $<) ODB=$(abspath $<) REPORT=$(abspath $(ENGINE_DIR)/reports/clock_tree.rpt) \
+	  SPEF=$(if $(filter %6_final.odb,$<),$(abspath $(ENGINE_DIR)/6_final.spef)) \
+	  $(OPENROAD) flow/ame_engine/check_clock.tcl 2>&1 | tee $(ENGINE_DIR)/logs/check_clock.log
 
 # ============================================================================
 # Top level

@@ -1,0 +1,48 @@
+# ============================================================================
+# settings_route.tcl : ame_engine settings from clock tree to views
+# ============================================================================
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The platform estimates clock wires at 51 ohm/um, while M5 has 19
+set clock_wire_layer      M5
+set clock_root_buffer     BUFx24_ASAP7_75t_L
+set clock_buffers         {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_trunk_rule      root_only
+set sram_clock_pin        clk
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+set setup_margin          0
+set hold_margin           5
+set hold_buffer_percent   20
+
+# ============================================================================
+# Routing
+# ============================================================================
+set signal_layers         M2-M6
+set clock_layers          M4-M6
+set layer_adjustment      0.25
+set antenna_iterations    5
+set route_end_iteration   64
+
+# ============================================================================
+# Fill and extraction
+# ============================================================================
+set filler_masters {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
+set extraction_rules      rcx_patterns.rules
+
+# ============================================================================
+# Own checks
+# ============================================================================
+set slvt_share_limit      0.32
+set utilization_target    0.53
+set utilization_margin    0.03
+set clock_skew_limit      50
+set sram_offset_limit     50
+set insertion_limit       400
