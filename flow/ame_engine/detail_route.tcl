@@ -1,0 +1,54 @@
+# ============================================================================
+# detail_route.tcl : decap and filler, detailed route, antennas
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/common/stage.tcl
+source $::env(FLOW_ROOT)/flow/ame_engine/settings.tcl
+source $::env(FLOW_ROOT)/flow/ame_engine/settings_route.tcl
+
+load_stage 5_grt.odb $design_macros
+
+set report_dir $::env(DESIGN_DIR)/reports
+
+# ============================================================================
+# Decap and filler
+# ============================================================================
+# Decap placed after routing can break spacing to wires, so every gap is
+# filled here and the router sees the cells.
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+
+set route_args [list \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer    $top_layer \
+  -droute_end_iter      $route_end_iteration \
+  -output_drc           $report_dir/5_route_drc.rpt \
+  -output_maze          $report_dir/5_route_maze.log \
+  -drc_report_iter_step 5 \
+  -verbose              1]
+detailed_route {*}$route_args
+
+# ============================================================================
+# Antennas
+# ============================================================================
+for { set round 0 } { $round < $antenna_iterations } { incr round } {
+  if { ![check_antennas] || ![repair_antennas] } {
+    break
+  }
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $report_dir/5_route_antennas.rpt
+
+if { ![design_is_routed -verbose] } {
+  utl::error FLW 91 "detailed route left nets unrouted"
+}
+
+report_design_area
+save_stage 5_route

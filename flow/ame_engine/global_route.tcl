@@ -1,0 +1,88 @@
+# ============================================================================
+# global_route.tcl : global route, repair on routed wires, antennas
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/common/stage.tcl
+source $::env(FLOW_ROOT)/flow/common/corners.tcl
+source $::env(FLOW_ROOT)/flow/ame_engine/settings.tcl
+source $::env(FLOW_ROOT)/flow/ame_engine/settings_route.tcl
+
+load_stage_corners 4_cts.odb $design_macros
+read_built_tree_sdc
+
+set report_dir $::env(DESIGN_DIR)/reports
+
+# ============================================================================
+# Global route
+# ============================================================================
+# Nothing is routed above M6, the engine's top layer under the top's grid
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+utl::redirectStringBegin
+set failed [catch {
+  global_route \
+    -congestion_iterations  50 \
+    -congestion_report_file $report_dir/5_grt_congestion.rpt \
+    -verbose
+} message]
+set output [utl::redirectStringEnd]
+puts -nonewline $output
+
+# Overflow by layer
+set table [open $report_dir/5_grt_overflow.rpt w]
+set keep  0
+foreach line [split $output "\n"] {
+  if { [string match "*Final congestion report*" $line] } {
+    set keep 1
+  }
+  if { $keep } {
+    puts $table $line
+  }
+  if { $keep && [regexp {^Total\s} [string trim $line]] } {
+    set keep 0
+  }
+}
+close $table
+if { $failed } {
+  utl::error FLW 90 "global route failed: $message"
+}
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+# REPAIR_ITERATIONS bounds the setup iterations of a trial run, as at the tree
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+set setup_limit {}
+if { [info exists ::env(REPAIR_ITERATIONS)] && $::env(REPAIR_ITERATIONS) ne "" } {
+  set setup_limit [list -max_iterations $::env(REPAIR_ITERATIONS)]
+}
+repair_timing -setup -setup_margin $setup_margin -verbose {*}$setup_limit
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_repair_timing.rpt
+check_placement -verbose
+
+# ============================================================================
+# Antennas
+# ============================================================================
+repair_antennas -iterations $antenna_iterations
+check_placement -verbose
+check_antennas -report_file $report_dir/5_grt_antennas.rpt
+
+# ============================================================================
+# Timing and save
+# ============================================================================
+estimate_parasitics -global_routing
+report_stage_timing 5_grt
+
+save_stage 5_grt
