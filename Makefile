@@ -90,11 +90,11 @@ $(eval $(call openroad_stage,$(ENGINE_DIR),3_place,flow/ame_engine/detail_place.
 # ----------------------------------------------------------------------------
 # Clock tree through final
 # ----------------------------------------------------------------------------
-# REPAIR_ITERATIONS bounds setup repair in trial runs; empty is the flow.
-REPAIR_ITERATIONS ?=
+# REPAIR_TNS is the percentage of failing endpoints that setup repair takes in trial runs; empty repairs them all.
+REPAIR_TNS ?=
 ROUTE_INPUTS := $(ENGINE_INPUTS) flow/ame_engine/settings_route.tcl flow/common/corners.tcl \
-                --text repair_iterations=$(REPAIR_ITERATIONS)
-ROUTE_ENV    := $(ENGINE_ENV) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS)
+                --text repair_tns=$(REPAIR_TNS)
+ROUTE_ENV    := $(ENGINE_ENV) REPAIR_TNS=$(REPAIR_TNS)
 
 .PHONY: cts-engine groute-engine route-engine final-engine
 cts-engine: $(ENGINE_DIR)/4_cts.odb

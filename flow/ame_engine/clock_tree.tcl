@@ -119,15 +119,15 @@ detailed_placement
 # Setup and hold repair
 # ============================================================================
 # Port budgets now count from the tree's mean arrival.
-# REPAIR_ITERATIONS bounds the setup iterations of a trial run on a netlist that is
-# far from timing; the flow runs without it.
+# REPAIR_TNS bounds the share of failing endpoints that a trial run
+# repairs on a netlist far from timing. The flow repairs them all.
 read_built_tree_sdc
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 set setup_limit {}
-if { [info exists ::env(REPAIR_ITERATIONS)] && $::env(REPAIR_ITERATIONS) ne "" } {
-  set setup_limit [list -max_iterations $::env(REPAIR_ITERATIONS)]
+if { [info exists ::env(REPAIR_TNS)] && $::env(REPAIR_TNS) ne "" } {
+  set setup_limit [list -repair_tns $::env(REPAIR_TNS)]
 }
 repair_timing -setup -setup_margin $setup_margin -verbose {*}$setup_limit
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
