@@ -90,11 +90,13 @@ $(eval $(call openroad_stage,$(ENGINE_DIR),3_place,flow/ame_engine/detail_place.
 # ----------------------------------------------------------------------------
 # Clock tree through final
 # ----------------------------------------------------------------------------
-# REPAIR_TNS is the percentage of failing endpoints that setup repair takes in trial runs; empty repairs them all.
-REPAIR_TNS ?=
+# Trial runs bound setup repair by the percentage of failing endpoints
+# (REPAIR_TNS) and the passes on each (REPAIR_PASSES). The flow leaves both empty.
+REPAIR_TNS    ?=
+REPAIR_PASSES ?=
 ROUTE_INPUTS := $(ENGINE_INPUTS) flow/ame_engine/settings_route.tcl flow/common/corners.tcl \
-                --text repair_tns=$(REPAIR_TNS)
-ROUTE_ENV    := $(ENGINE_ENV) REPAIR_TNS=$(REPAIR_TNS)
+                --text repair_tns=$(REPAIR_TNS) --text repair_passes=$(REPAIR_PASSES)
+ROUTE_ENV    := $(ENGINE_ENV) REPAIR_TNS=$(REPAIR_TNS) REPAIR_PASSES=$(REPAIR_PASSES)
 
 .PHONY: cts-engine groute-engine route-engine final-engine
 cts-engine: $(ENGINE_DIR)/4_cts.odb

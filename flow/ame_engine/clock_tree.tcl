@@ -119,15 +119,17 @@ detailed_placement
 # Setup and hold repair
 # ============================================================================
 # Port budgets now count from the tree's mean arrival.
-# REPAIR_TNS bounds the share of failing endpoints that a trial run
-# repairs on a netlist far from timing. The flow repairs them all.
+# REPAIR_TNS and REPAIR_PASSES bound the endpoints and the passes on each
+# in a trial run on a netlist far from timing. The flow leaves them free.
 read_built_tree_sdc
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 set setup_limit {}
-if { [info exists ::env(REPAIR_TNS)] && $::env(REPAIR_TNS) ne "" } {
-  set setup_limit [list -repair_tns $::env(REPAIR_TNS)]
+foreach { name option } {REPAIR_TNS -repair_tns REPAIR_PASSES -max_passes} {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    lappend setup_limit $option $::env($name)
+  }
 }
 repair_timing -setup -setup_margin $setup_margin -verbose {*}$setup_limit
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose

@@ -51,7 +51,7 @@ if { $failed } {
 # ============================================================================
 # Repair on global-route parasitics
 # ============================================================================
-# REPAIR_TNS bounds setup repair in a trial run, as at the tree
+# REPAIR_TNS and REPAIR_PASSES bound setup repair in a trial run
 estimate_parasitics -global_routing
 repair_design
 
@@ -61,8 +61,10 @@ global_route -end_incremental -congestion_report_file $report_dir/5_grt_congesti
 
 estimate_parasitics -global_routing
 set setup_limit {}
-if { [info exists ::env(REPAIR_TNS)] && $::env(REPAIR_TNS) ne "" } {
-  set setup_limit [list -repair_tns $::env(REPAIR_TNS)]
+foreach { name option } {REPAIR_TNS -repair_tns REPAIR_PASSES -max_passes} {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    lappend setup_limit $option $::env($name)
+  }
 }
 repair_timing -setup -setup_margin $setup_margin -verbose {*}$setup_limit
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose

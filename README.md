@@ -73,6 +73,10 @@ Other targets:
 | `make synth-top`, `make place-top`, `make groute-top` | Top synthesis, placement and global route around the engine views |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
+| `make cts-engine`, `make groute-engine`, `make route-engine`, `make final-engine` | Engine clock tree, global route, detailed route, and final database with SPEF and GDS (doc/engine_backend.rst) |
+| `make views-engine` | Engine abstract, Liberty at WC, BC and TC, netlist, SPEF and SDC in build/flow/ame_engine/views |
+| `make bank-map-engine` | Which SRAM instance holds which bits of the context and capture words |
+| `make check-slvt-engine`, `make check-utilization-engine`, `make check-clock-engine` | Own back-end checks |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder.
