@@ -91,12 +91,15 @@ $(eval $(call openroad_stage,$(ENGINE_DIR),3_place,flow/ame_engine/detail_place.
 # Clock tree through final
 # ----------------------------------------------------------------------------
 # Trial runs bound setup repair by the percentage of failing endpoints
-# (REPAIR_TNS) and the passes on each (REPAIR_PASSES). The flow leaves both empty.
-REPAIR_TNS    ?=
-REPAIR_PASSES ?=
+# (REPAIR_TNS) and the passes on each (REPAIR_PASSES), and may stop detailed
+# routing early (ROUTE_ITERATIONS). The flow leaves all three empty.
+REPAIR_TNS       ?=
+REPAIR_PASSES    ?=
+ROUTE_ITERATIONS ?=
 ROUTE_INPUTS := $(ENGINE_INPUTS) flow/ame_engine/settings_route.tcl flow/common/corners.tcl \
                 --text repair_tns=$(REPAIR_TNS) --text repair_passes=$(REPAIR_PASSES)
-ROUTE_ENV    := $(ENGINE_ENV) REPAIR_TNS=$(REPAIR_TNS) REPAIR_PASSES=$(REPAIR_PASSES)
+ROUTE_ENV    := $(ENGINE_ENV) REPAIR_TNS=$(REPAIR_TNS) REPAIR_PASSES=$(REPAIR_PASSES) \
+                ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 .PHONY: cts-engine groute-engine route-engine final-engine
 cts-engine: $(ENGINE_DIR)/4_cts.odb
@@ -106,7 +109,7 @@ final-engine: $(ENGINE_DIR)/6_final.gds
 
 $(eval $(call openroad_stage,$(ENGINE_DIR),4_cts,flow/ame_engine/clock_tree.tcl,3_place,$(ENGINE_DIR)/3_place.odb,$(ROUTE_INPUTS) flow/ame_engine/clock_figures.tcl,$(ROUTE_ENV)))
 $(eval $(call openroad_stage,$(ENGINE_DIR),5_grt,flow/ame_engine/global_route.tcl,4_cts,$(ENGINE_DIR)/4_cts.odb,$(ROUTE_INPUTS),$(ROUTE_ENV)))
-$(eval $(call openroad_stage,$(ENGINE_DIR),5_route,flow/ame_engine/detail_route.tcl,5_grt,$(ENGINE_DIR)/5_grt.odb,$(ROUTE_INPUTS),$(ROUTE_ENV)))
+$(eval $(call openroad_stage,$(ENGINE_DIR),5_route,flow/ame_engine/detail_route.tcl,5_grt,$(ENGINE_DIR)/5_grt.odb,$(ROUTE_INPUTS) --text route_iterations=$(ROUTE_ITERATIONS),$(ROUTE_ENV)))
 $(eval $(call openroad_stage,$(ENGINE_DIR),6_final,flow/ame_engine/final.tcl,5_route,$(ENGINE_DIR)/5_route.odb,$(ROUTE_INPUTS),$(ROUTE_ENV)))
 
 # The final stage writes the DEF, netlist and SPEF beside its database

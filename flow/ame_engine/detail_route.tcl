@@ -25,6 +25,11 @@ check_placement -verbose
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
+# ROUTE_ITERATIONS cuts a trial run short, leaving its violations in the report
+if { [info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne "" } {
+  set route_end_iteration $::env(ROUTE_ITERATIONS)
+}
+
 set route_args [list \
   -bottom_routing_layer $bottom_layer \
   -top_routing_layer    $top_layer \

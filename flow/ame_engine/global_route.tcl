@@ -66,6 +66,9 @@ foreach { name option } {REPAIR_TNS -repair_tns REPAIR_PASSES -max_passes} {
     lappend setup_limit $option $::env($name)
   }
 }
+if { [llength $setup_limit] > 0 } {
+  lappend setup_limit -skip_last_gasp
+}
 repair_timing -setup -setup_margin $setup_margin -verbose {*}$setup_limit
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 
