@@ -91,15 +91,18 @@ $(eval $(call openroad_stage,$(ENGINE_DIR),3_place,flow/ame_engine/detail_place.
 # Clock tree through final
 # ----------------------------------------------------------------------------
 # Trial runs bound setup repair by the percentage of failing endpoints
-# (REPAIR_TNS) and the passes on each (REPAIR_PASSES), and may stop detailed
-# routing early (ROUTE_ITERATIONS). The flow leaves all three empty.
-REPAIR_TNS       ?=
-REPAIR_PASSES    ?=
-ROUTE_ITERATIONS ?=
+# (REPAIR_TNS) and the passes on each (REPAIR_PASSES), cap the hold buffers
+# (HOLD_BUFFER_PERCENT) and may stop detailed routing early (ROUTE_ITERATIONS).
+# The flow leaves all four empty.
+REPAIR_TNS          ?=
+REPAIR_PASSES       ?=
+HOLD_BUFFER_PERCENT ?=
+ROUTE_ITERATIONS    ?=
 ROUTE_INPUTS := $(ENGINE_INPUTS) flow/ame_engine/settings_route.tcl flow/common/corners.tcl \
-                --text repair_tns=$(REPAIR_TNS) --text repair_passes=$(REPAIR_PASSES)
+                --text repair_tns=$(REPAIR_TNS) --text repair_passes=$(REPAIR_PASSES) \
+                --text hold_buffer_percent=$(HOLD_BUFFER_PERCENT)
 ROUTE_ENV    := $(ENGINE_ENV) REPAIR_TNS=$(REPAIR_TNS) REPAIR_PASSES=$(REPAIR_PASSES) \
-                ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+                HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 .PHONY: cts-engine groute-engine route-engine final-engine
 cts-engine: $(ENGINE_DIR)/4_cts.odb

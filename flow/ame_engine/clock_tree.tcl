@@ -119,24 +119,11 @@ detailed_placement
 # Setup and hold repair
 # ============================================================================
 # Port budgets now count from the tree's mean arrival.
-# REPAIR_TNS and REPAIR_PASSES bound the endpoints and the passes on each
-# in a trial run on a netlist far from timing, which also skips the last
-# gasp over every failing endpoint. The flow leaves them free.
 read_built_tree_sdc
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-set setup_limit {}
-foreach { name option } {REPAIR_TNS -repair_tns REPAIR_PASSES -max_passes} {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    lappend setup_limit $option $::env($name)
-  }
-}
-if { [llength $setup_limit] > 0 } {
-  lappend setup_limit -skip_last_gasp
-}
-repair_timing -setup -setup_margin $setup_margin -verbose {*}$setup_limit
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_setup_hold $setup_margin $hold_margin $hold_buffer_percent
 
 detailed_placement
 optimize_mirroring

@@ -51,7 +51,6 @@ if { $failed } {
 # ============================================================================
 # Repair on global-route parasitics
 # ============================================================================
-# REPAIR_TNS and REPAIR_PASSES bound setup repair in a trial run
 estimate_parasitics -global_routing
 repair_design
 
@@ -60,17 +59,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-set setup_limit {}
-foreach { name option } {REPAIR_TNS -repair_tns REPAIR_PASSES -max_passes} {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    lappend setup_limit $option $::env($name)
-  }
-}
-if { [llength $setup_limit] > 0 } {
-  lappend setup_limit -skip_last_gasp
-}
-repair_timing -setup -setup_margin $setup_margin -verbose {*}$setup_limit
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_setup_hold $setup_margin $hold_margin $hold_buffer_percent
 
 global_route -start_incremental
 detailed_placement

@@ -26,3 +26,38 @@ proc read_built_tree_sdc { } {
   set ::clock_tree_built 1
   read_flow_sdc
 }
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+# Trial runs on a netlist far from timing bound setup repair by the share
+# of failing endpoints (REPAIR_TNS) and the passes on each (REPAIR_PASSES),
+# and skip the last gasp over every failing endpoint. They may also cap the
+# hold buffers (HOLD_BUFFER_PERCENT). Reaching that cap ends hold repair
+# with RSZ-0060, which a trial reports and passes over.
+proc repair_setup_hold { setup_margin hold_margin hold_percent } {
+  set setup_limit {}
+  foreach { name option } {REPAIR_TNS -repair_tns REPAIR_PASSES -max_passes} {
+    if { [info exists ::env($name)] && $::env($name) ne "" } {
+      lappend setup_limit $option $::env($name)
+    }
+  }
+  if { [llength $setup_limit] > 0 } {
+    lappend setup_limit -skip_last_gasp
+  }
+  repair_timing -setup -setup_margin $setup_margin -verbose {*}$setup_limit
+
+  set trial [expr { [info exists ::env(HOLD_BUFFER_PERCENT)] && $::env(HOLD_BUFFER_PERCENT) ne "" }]
+  if { $trial } {
+    set hold_percent $::env(HOLD_BUFFER_PERCENT)
+  }
+  set failed [catch {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_percent -verbose
+  } message]
+  if { $failed && !$trial } {
+    error $message
+  }
+  if { $failed } {
+    puts "trial hold repair stopped at its cap of $hold_percent% buffers: $message"
+  }
+}

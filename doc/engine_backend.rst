@@ -1,0 +1,151 @@
+.. ============================================================================
+.. engine_backend.rst : engine flow from clock tree to hand-off views
+.. ============================================================================
+
+=================================================
+Labuan-AME metadata extractor: engine back end
+=================================================
+
+1 Flow
+======
+
+The engine's back end continues from the detailed-placed database through
+clock tree, routing and extraction to the views that the top reads. Each stage
+is a plain OpenROAD script in flow/ame_engine, opens the previous stage's
+database and saves its own, and reruns when the content of its inputs changes.
+Setup is repaired at WC and hold at WC and BC, with the derates that the SDC
+sets. Settings from the clock tree onwards are kept apart from the placement
+settings, so that changing them leaves placement untouched.
+
+The stages are listed in the following table.
+
+.. table:: Table 1: stages
+
+   ==========  ====================  ==============================================
+   Stage       Script                Work
+   ==========  ====================  ==============================================
+   4_cts       clock_tree.tcl        Tree, SRAM clock pins, setup and hold repair
+   5_grt       global_route.tcl      Global route, repair on routed wires, antennas
+   5_route     detail_route.tcl      Decap and filler, detailed route, antennas
+   6_final     final.tcl             Database, DEF, netlist, SPEF, final timing
+   6_final     scripts/merge_gds.py  GDS streamed by KLayout
+   ==========  ====================  ==============================================
+
+2 Clock tree
+============
+
+The tree is built from BUFx12f and BUFx16f under a BUFx24 root, all LVT, with
+the platform's double-spacing rule on the root nets. Clock wires are estimated
+on M5 (19 ohm/um), since the platform's default of 51 ohm/um overstates the
+insertion delay.
+
+The tree builder puts macros on a tree of their own, which clocks them well
+ahead of the flops. The SRAM clock pins are therefore taken off the clock net
+before the tree is built. Afterwards each pin joins the nearest leaf net that
+clocks flops and descends from the same clock net, so the SRAMs are clocked
+with the flops around them. The SDC is then read again with the built tree, so
+that port budgets count from the mean arrival at the registers, and setup and
+hold are repaired.
+
+The repair settings are given in the following table.
+
+.. table:: Table 2: repair settings
+
+   =========================  =========  ===========================================
+   Setting                    Value      Reason
+   =========================  =========  ===========================================
+   Setup margin               0 ps       Uncertainty and derates are in the SDC
+   Hold margin                5 ps       Block hold reads 4 to 6 ps worse flat
+   Hold buffers               20%        Of the cell count, at most
+   =========================  =========  ===========================================
+
+Trial runs on a netlist that is far from timing can bound setup repair on
+make's command line, by the percentage of failing endpoints (``REPAIR_TNS``)
+and the passes on each (``REPAIR_PASSES``). Either one also skips the last
+gasp, which visits every failing endpoint again. ``ROUTE_ITERATIONS`` stops
+detailed routing early, and its violations then stand in the router's report.
+The flow leaves all three empty.
+
+3 Routing and final
+===================
+
+Signals route on M2 to M6 and clocks on M4 to M6. M1 carries only cell pins
+and rails, and nothing is routed above M6, which the top keeps for its own
+grid. Global routing reduces every layer's capacity by 25%, as placement
+assumed. It stops on overflow, and detailed routing starts only from a
+global route without it.
+
+Decap and filler cells fill every free site before detailed routing, because
+decap placed after routing can break spacing to the wires. The database, DEF
+and netlist are written before extraction, which drops the router's patches.
+Parasitics are extracted with the platform's rules (rcx_patterns.rules) into
+one SPEF, which both corners read.
+
+The GDS is streamed from the final DEF with the platform's layer map. The
+standard cells come from the platform's GDS. The platform has no GDS of
+fakeram7_256x32, so its cells keep the pins of its LEF and stand as black
+boxes.
+
+4 Hand-off views
+================
+
+Each view is written from the final database in a session of its own, and
+each timing model with one corner loaded. With several corners loaded the fast
+model took the slow corner's clock-to-output. The models are written from an
+SDC without input drivers (ame_engine_view.sdc), because write_timing_model
+adds the clock port's driving cell to every arc.
+
+The views in build/flow/ame_engine/views are listed in the following table.
+
+.. table:: Table 3: hand-off views
+
+   ======================  ======  =================================================
+   File                    Corner  Content
+   ======================  ======  =================================================
+   ame_engine.lef                  Abstract, occupied layers blocked
+   ame_engine_slow.lib     WC      Timing model, SS at 0.63 V and 100 C
+   ame_engine_fast.lib     BC      Timing model, FF
+   ame_engine_typical.lib  TC      Timing model, TT
+   ame_engine.v                    Final netlist without physical-only cells
+   ame_engine.spef                 Extracted parasitics
+   ame_engine.sdc          WC      Flow constraints with the tree built
+   ======================  ======  =================================================
+
+``make bank-map-engine`` writes reports/bank_map.rpt, which names the macro
+instance that holds each bit range of the context and capture words. It is
+traced through the synthesized netlist's hierarchy, and fails if a word bit
+has no macro.
+
+5 Checks
+========
+
+Three checks that sign-off does not make are run by make targets. A limit can
+be set on make's command line, which is how each is shown failing.
+
+.. table:: Table 4: back-end checks
+
+   ===========================  ==============  ==================  ===================
+   Target                       Database        Limit               Command-line limit
+   ===========================  ==============  ==================  ===================
+   check-slvt-engine            6_final         SLVT at most 32%    SLVT_LIMIT
+   check-utilization-engine     2_scan          53% within 3 points UTILIZATION_MARGIN
+   check-clock-engine           6_final         See below           See below
+   ===========================  ==============  ==================  ===================
+
+The SLVT share counts logic cells and leaves out macros, taps, decap and
+filler. Utilization counts cells, taps and macros over the core, on the last
+floorplan stage, where scan flops and taps are in and hold buffers are not.
+
+The clock check times the database with both corners and reports the
+insertion delay at the flops and at each SRAM clock pin, late at WC and early
+at BC. Its limits are given in the following table.
+
+.. table:: Table 5: clock limits
+
+   ============================================  ======  ===================
+   Figure                                        Limit   Command-line limit
+   ============================================  ======  ===================
+   Spread of flop arrivals, either corner        50 ps   CLOCK_SKEW_LIMIT
+   SRAM arrival from the flops' mean             50 ps   SRAM_OFFSET_LIMIT
+   Latest insertion delay                        400 ps  INSERTION_LIMIT
+   ============================================  ======  ===================
