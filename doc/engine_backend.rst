@@ -62,9 +62,10 @@ The repair settings are given in the following table.
 Trial runs on a netlist that is far from timing can bound setup repair on
 make's command line, by the percentage of failing endpoints (``REPAIR_TNS``)
 and the passes on each (``REPAIR_PASSES``). Either one also skips the last
-gasp, which visits every failing endpoint again. ``ROUTE_ITERATIONS`` stops
-detailed routing early, and its violations then stand in the router's report.
-The flow leaves all three empty.
+gasp, which visits every failing endpoint again. ``HOLD_BUFFER_PERCENT`` caps
+the hold buffers of a trial, whose repair then stops at the cap.
+``ROUTE_ITERATIONS`` stops detailed routing early, and its violations then
+stand in the router's report. The flow leaves all four empty.
 
 3 Routing and final
 ===================
@@ -119,8 +120,9 @@ has no macro.
 5 Checks
 ========
 
-Three checks that sign-off does not make are run by make targets. A limit can
-be set on make's command line, which is how each is shown failing.
+Three checks that sign-off does not make are run by make targets, with their
+limits in check_limits.tcl. A limit can also be set on make's command line,
+which is how each is shown failing.
 
 .. table:: Table 4: back-end checks
 
@@ -138,14 +140,16 @@ floorplan stage, where scan flops and taps are in and hold buffers are not.
 
 The clock check times the database with both corners and reports the
 insertion delay at the flops and at each SRAM clock pin, late at WC and early
-at BC. Its limits are given in the following table.
+at BC. Spread and offset are held to 5% of the period, as sign-off holds the
+registers on port paths, and insertion delay to half the period. The limits
+are given in the following table.
 
 .. table:: Table 5: clock limits
 
    ============================================  ======  ===================
    Figure                                        Limit   Command-line limit
    ============================================  ======  ===================
-   Spread of flop arrivals, either corner        50 ps   CLOCK_SKEW_LIMIT
-   SRAM arrival from the flops' mean             50 ps   SRAM_OFFSET_LIMIT
-   Latest insertion delay                        400 ps  INSERTION_LIMIT
+   Spread of flop arrivals, either corner        48 ps   CLOCK_SKEW_LIMIT
+   SRAM arrival from the flops' mean             48 ps   SRAM_OFFSET_LIMIT
+   Latest insertion delay                        480 ps  INSERTION_LIMIT
    ============================================  ======  ===================

@@ -6,6 +6,7 @@ source $::env(FLOW_ROOT)/flow/common/stage.tcl
 source $::env(FLOW_ROOT)/flow/common/corners.tcl
 source $::env(FLOW_ROOT)/flow/ame_engine/settings.tcl
 source $::env(FLOW_ROOT)/flow/ame_engine/settings_route.tcl
+source $::env(FLOW_ROOT)/flow/ame_engine/check_limits.tcl
 source $::env(FLOW_ROOT)/flow/ame_engine/clock_figures.tcl
 
 foreach { name variable } {CLOCK_SKEW_LIMIT clock_skew_limit SRAM_OFFSET_LIMIT sram_offset_limit

@@ -2,7 +2,7 @@
 # check_slvt.tcl : SLVT share of the engine's logic cells
 # ============================================================================
 
-source $::env(FLOW_ROOT)/flow/ame_engine/settings_route.tcl
+source $::env(FLOW_ROOT)/flow/ame_engine/check_limits.tcl
 
 if { [info exists ::env(SLVT_LIMIT)] && $::env(SLVT_LIMIT) ne "" } {
   set slvt_share_limit $::env(SLVT_LIMIT)

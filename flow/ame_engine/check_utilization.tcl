@@ -2,7 +2,7 @@
 # check_utilization.tcl : engine utilization against its target
 # ============================================================================
 
-source $::env(FLOW_ROOT)/flow/ame_engine/settings_route.tcl
+source $::env(FLOW_ROOT)/flow/ame_engine/check_limits.tcl
 
 if { [info exists ::env(UTILIZATION_MARGIN)] && $::env(UTILIZATION_MARGIN) ne "" } {
   set utilization_margin $::env(UTILIZATION_MARGIN)

@@ -37,12 +37,3 @@ set filler_masters {
 }
 set extraction_rules      rcx_patterns.rules
 
-# ============================================================================
-# Own checks
-# ============================================================================
-set slvt_share_limit      0.32
-set utilization_target    0.53
-set utilization_margin    0.03
-set clock_skew_limit      50
-set sram_offset_limit     50
-set insertion_limit       400
