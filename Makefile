@@ -135,29 +135,19 @@ $(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.def scripts/merge_gds.py
 # that the fast model does not take the slow clock-to-output.
 ENGINE_VIEW_DIR := $(ENGINE_DIR)/views
 VIEW_SDC        := flow/sdc/ame_engine_view.sdc
-VIEW_ENV         = FLOW_ROOT=$(CURDIR) ODB=$(abspath $(ENGINE_DIR)/6_final.odb) \
-                   SPEF=$(abspath $(ENGINE_DIR)/6_final.spef) VIEW_DIR=$(CURDIR)/$(ENGINE_VIEW_DIR)
 ENGINE_VIEWS_ALL := $(addprefix $(ENGINE_VIEW_DIR)/ame_engine, .lef _slow.lib _fast.lib _typical.lib .v .spef .sdc)
 
 .PHONY: views-engine
 views-engine: $(ENGINE_VIEWS_ALL)
 
+# Abstract, models and constraints
 $(ENGINE_VIEW_DIR)/ame_engine.lef: $(ENGINE_DIR)/6_final.odb flow/ame_engine/views.tcl
-	@mkdir -p $(ENGINE_VIEW_DIR)
-	$(VIEW_ENV) VIEW=lef $(OPENROAD) flow/ame_engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/logs/view_lef.log
-
 $(ENGINE_VIEW_DIR)/ame_engine_%.lib: $(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.spef flow/ame_engine/views.tcl \
                                      $(VIEW_SDC) flow/sdc/ame_engine_common.sdc
-	@mkdir -p $(ENGINE_VIEW_DIR)
-	$(VIEW_ENV) VIEW=lib ROLE=$* SDC_FILE=$(abspath $(VIEW_SDC)) \
-	  $(OPENROAD) flow/ame_engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/logs/view_$*.log
-
 $(ENGINE_VIEW_DIR)/ame_engine.sdc: $(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.spef flow/ame_engine/views.tcl \
                                    $(ENGINE_SDC) flow/sdc/ame_engine_common.sdc
-	@mkdir -p $(ENGINE_VIEW_DIR)
-	$(VIEW_ENV) VIEW=sdc ROLE=slow SDC_FILE=$(abspath $(ENGINE_SDC)) \
-	  $(OPENROAD) flow/ame_engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/logs/view_sdc.log
 
+# Netlist and parasitics as the final stage wrote them
 $(ENGINE_VIEW_DIR)/ame_engine.v: $(ENGINE_DIR)/6_final.v
 	@mkdir -p $(ENGINE_VIEW_DIR)
 	cp $< $@
@@ -165,6 +155,37 @@ $(ENGINE_VIEW_DIR)/ame_engine.v: $(ENGINE_DIR)/6_final.v
 $(ENGINE_VIEW_DIR)/ame_engine.spef: $(ENGINE_DIR)/6_final.spef
 	@mkdir -p $(ENGINE_VIEW_DIR)
 	cp $< $@
+
+# Early abstract and models of the globally routed engine, on estimated
+# wires, in their own folder, so the top can start before routing ends.
+EARLY_VIEW_DIR := $(ENGINE_DIR)/views_5_grt
+
+.PHONY: early-views-engine
+early-views-engine: $(addprefix $(EARLY_VIEW_DIR)/ame_engine, .lef _slow.lib _fast.lib _typical.lib .sdc)
+
+$(EARLY_VIEW_DIR)/ame_engine.lef: $(ENGINE_DIR)/5_grt.odb flow/ame_engine/views.tcl
+$(EARLY_VIEW_DIR)/ame_engine_%.lib: $(ENGINE_DIR)/5_grt.odb flow/ame_engine/views.tcl $(VIEW_SDC) flow/sdc/ame_engine_common.sdc
+$(EARLY_VIEW_DIR)/ame_engine.sdc: $(ENGINE_DIR)/5_grt.odb flow/ame_engine/views.tcl $(ENGINE_SDC) flow/sdc/ame_engine_common.sdc
+
+# One rule a view, for either source
+define engine_views
+$(1)/ame_engine.lef:
+	@mkdir -p $(1)
+	FLOW_ROOT=$(CURDIR) ODB=$(abspath $(2)) VIEW_DIR=$(CURDIR)/$(1) VIEW=lef \
+	  $(OPENROAD) flow/ame_engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/logs/$(notdir $(1))_lef.log
+
+$(1)/ame_engine_%.lib:
+	@mkdir -p $(1)
+	FLOW_ROOT=$(CURDIR) ODB=$(abspath $(2)) SPEF=$(3) VIEW_DIR=$(CURDIR)/$(1) VIEW=lib ROLE=$$* \
+	  SDC_FILE=$(abspath $(VIEW_SDC)) $(OPENROAD) flow/ame_engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/logs/$(notdir $(1))_$$*.log
+
+$(1)/ame_engine.sdc:
+	@mkdir -p $(1)
+	FLOW_ROOT=$(CURDIR) ODB=$(abspath $(2)) SPEF=$(3) VIEW_DIR=$(CURDIR)/$(1) VIEW=sdc ROLE=slow \
+	  SDC_FILE=$(abspath $(ENGINE_SDC)) $(OPENROAD) flow/ame_engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/logs/$(notdir $(1))_sdc.log
+endef
+$(eval $(call engine_views,$(ENGINE_VIEW_DIR),$(ENGINE_DIR)/6_final.odb,$(abspath $(ENGINE_DIR)/6_final.spef)))
+$(eval $(call engine_views,$(EARLY_VIEW_DIR),$(ENGINE_DIR)/5_grt.odb,))
 
 # ----------------------------------------------------------------------------
 # SRAM bank map

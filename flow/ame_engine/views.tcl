@@ -28,7 +28,14 @@ read_db $::env(ODB)
 apply_dont_use
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $::env(SPEF)
+
+# Early views of a database before routing take estimated wires
+if { $::env(SPEF) ne "" } {
+  read_spef $::env(SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+}
 
 if { $view eq "sdc" } {
   write_sdc -no_timestamp $view_dir/ame_engine.sdc
