@@ -15,6 +15,12 @@ set report_dir $::env(DESIGN_DIR)/reports
 # ============================================================================
 # Decap placed after routing can break spacing to wires, so every gap is
 # filled here and the router sees the cells.
+set filler_masters {}
+foreach vt $vt_list {
+  foreach cell $filler_cells {
+    lappend filler_masters ${cell}_ASAP7_75t_[string map {VT ""} $vt]
+  }
+}
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
@@ -23,7 +29,6 @@ check_placement -verbose
 # Detailed route
 # ============================================================================
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [split $signal_layers -] bottom_layer top_layer
 
 # ROUTE_ITERATIONS cuts a trial run short, leaving its violations in the report
 if { [info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne "" } {
@@ -31,8 +36,6 @@ if { [info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne "" } {
 }
 
 set route_args [list \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer    $top_layer \
   -droute_end_iter      $route_end_iteration \
   -output_drc           $report_dir/5_route_drc.rpt \
   -output_maze          $report_dir/5_route_maze.log \

@@ -31,9 +31,7 @@ set route_end_iteration   64
 # ============================================================================
 # Fill and extraction
 # ============================================================================
-set filler_masters {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-}
+# Each row needs fill of every Vt implant, so these come in all three
+set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 set extraction_rules      rcx_patterns.rules
 
