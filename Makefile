@@ -231,6 +231,7 @@ check-floorplan-engine-gpl: $(ENGINE_DIR)/3_gpl.odb
 	  $(OPENROAD) flow/ame_engine/check_floorplan.tcl 2>&1 | tee $(ENGINE_DIR)/logs/check_floorplan_gpl.log
 
 # Limits of the back-end checks may be set on the command line to see them fail
+SLVT_ODB        ?= $(ENGINE_DIR)/6_final.odb
 UTILIZATION_ODB ?= $(ENGINE_DIR)/2_scan.odb
 CLOCK_ODB       ?= $(ENGINE_DIR)/6_final.odb
 CHECK_ENV        = FLOW_ROOT=$(CURDIR) SDC_FILE=$(abspath $(ENGINE_SDC)) \
@@ -240,7 +241,7 @@ CHECK_ENV        = FLOW_ROOT=$(CURDIR) SDC_FILE=$(abspath $(ENGINE_SDC)) \
 
 .PHONY: check-slvt-engine check-utilization-engine check-clock-engine
 
-check-slvt-engine: $(ENGINE_DIR)/6_final.odb
+check-slvt-engine: $(SLVT_ODB)
 	$(CHECK_ENV) ODB=$(abspath $<) $(OPENROAD) flow/ame_engine/check_slvt.tcl 2>&1 | tee $(ENGINE_DIR)/logs/check_slvt.log
 
 # Judged on the last floorplan stage, with scan flops and taps in

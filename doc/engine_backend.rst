@@ -153,3 +153,25 @@ are given in the following table.
    SRAM arrival from the flops' mean             48 ps   SRAM_OFFSET_LIMIT
    Latest insertion delay                        480 ps  INSERTION_LIMIT
    ============================================  ======  ===================
+
+6 Status
+========
+
+The stages through global route, the early views, the bank map and the three
+checks have run on the 161,789-cell netlist, with setup repair bounded and
+hold buffers capped as section 2 allows for trial runs. That netlist misses
+timing by more than 3 ns, so its slack says nothing about the flow.
+
+Detailed routing of that netlist was stopped in its first pass, because the
+router's memory grew with the routed share and would have exceeded the
+machine's. The final stage, the GDS of a routed database and the views from
+6_final have therefore not run. The GDS script was run on the globally routed
+database's DEF, where the standard cells came from the platform's GDS and the
+SRAMs from their LEF. The smaller netlist is expected to route within the
+machine's memory.
+
+The clock check fails on the trial database. The flops' arrivals spread by
+more than 5% of the period, and the SRAMs that hang on a leaf net some 40 um
+away are clocked up to 58 ps after the flops' mean. Hanging those SRAMs one
+level higher in the tree, or on a buffer of their own near each pair, is the
+next step.

@@ -3,6 +3,7 @@
 # merge_gds.py : final DEF streamed to GDS with the kit's cells
 # ============================================================================
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -20,12 +21,18 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # LEF paths are given whole, since the .lyt counts them from the DEF's folder
+    # KLayout counts LEF paths from the DEF's folder, so they are made whole
     tech = db.Technology()
     tech.load(args.tech)
     options = tech.load_layout_options
-    options.lefdef_config.lef_files = args.lef
-    options.lefdef_config.read_lef_with_def = False
+    config = options.lefdef_config.dup()
+    config.lef_files = [os.path.abspath(lef) for lef in args.lef]
+    config.read_lef_with_def = False
+    # Cells are drawn from their LEF, so a macro without GDS keeps its
+    # outline and pins, and the others are replaced from GDS below
+    config.macro_resolution_mode = 1
+    config.produce_lef_pins = True
+    options.lefdef_config = config
 
     layout = db.Layout()
     layout.read(args.def_file, options)
