@@ -41,8 +41,11 @@ clock_tree_synthesis \
 # ============================================================================
 # SRAM clock pins on the register tree
 # ============================================================================
-# Each pin joins the nearest leaf net that clocks flops and descends from
-# the pin's own clock net.
+# Each facing pair gets a clock buffer of its own in its pin channel, fed
+# from the net above the nearest leaf that clocks flops under the same
+# clock. The buffer stands in for a leaf buffer, so the pair is clocked with
+# the flops around it. Hung straight on a leaf net tens of microns away, the
+# SRAMs were clocked up to 60 ps after the flops.
 proc clock_root { net } {
   while { 1 } {
     set driver [$net getFirstOutput]
@@ -72,42 +75,96 @@ proc clocks_flops { net } {
   return 0
 }
 
+proc pin_distance { a b } {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr { abs($ax - $bx) + abs($ay - $by) }]
+}
+
+# Leaf buffers and the clock net each descends from
 set leaves {}
 foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" && ![clocks_flops $net] } {
-    continue
-  }
   set driver [$net getFirstOutput]
-  if { $driver eq "NULL" || ![clocks_flops $net] } {
+  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+       ![clocks_flops $net] } {
     continue
   }
   lassign [[$driver getInst] getLocation] x y
-  lappend leaves [list $net [clock_root $net] $x $y]
+  lappend leaves [list [$driver getInst] [clock_root $net] $x $y]
 }
 
-foreach entry $sram_pins {
-  lassign $entry iterm old_net
-  lassign [$iterm getAvgXY] found x y
+# Pairs by their clock pins, which face each other across the channel
+set dbu    [$block getDbUnitsPerMicron]
+set reach  [expr { round($sram_pair_pin_distance * $dbu) }]
+set groups {}
+set free   $sram_pins
+while { [llength $free] > 0 } {
+  set first   [lindex $free 0]
+  set free    [lrange $free 1 end]
+  set partner -1
+  set nearest -1
+  for { set i 0 } { $i < [llength $free] } { incr i } {
+    set distance [pin_distance [lindex $first 0] [lindex [lindex $free $i] 0]]
+    if { $nearest < 0 || $distance < $nearest } {
+      set partner $i
+      set nearest $distance
+    }
+  }
+  if { $partner >= 0 && $nearest <= $reach } {
+    lappend groups [list $first [lindex $free $partner]]
+    set free [lreplace $free $partner $partner]
+  } else {
+    lappend groups [list $first]
+  }
+}
+
+set index 0
+foreach group $groups {
+  set old_net [lindex [lindex $group 0] 1]
+  set x 0
+  set y 0
+  foreach entry $group {
+    lassign [[lindex $entry 0] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr { $x / [llength $group] }]
+  set y [expr { $y / [llength $group] }]
+
   set best    ""
   set nearest -1
   foreach leaf $leaves {
-    lassign $leaf net root leaf_x leaf_y
+    lassign $leaf leaf_buffer root leaf_x leaf_y
     if { $root ne $old_net } {
       continue
     }
     set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
     if { $nearest < 0 || $distance < $nearest } {
-      set best    $net
+      set best    $leaf_buffer
       set nearest $distance
     }
   }
   if { $best eq "" } {
-    utl::error FLW 70 "no register leaf under [$old_net getName] for [[$iterm getInst] getName]"
+    utl::error FLW 70 "no register leaf under [$old_net getName] for [[[lindex [lindex $group 0] 0] getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "  %s on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
-    [expr { double($nearest) / [$block getDbUnitsPerMicron] }]]
+  set feed [[$best findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clkbuf_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach entry $group {
+    [lindex $entry 0] connect $net
+    puts [format "  %s on sram_clk_%d, fed from %s beside %s %.1f um away" \
+      [[[lindex $entry 0] getInst] getName] $index [$feed getName] [$best getName] \
+      [expr { double($nearest) / $dbu }]]
+  }
+  incr index
 }
+global_connect
 
 # ============================================================================
 # Legal placement
