@@ -41,9 +41,12 @@ insertion delay.
 
 The tree builder puts macros on a tree of their own, which clocks them well
 ahead of the flops. The SRAM clock pins are therefore taken off the clock net
-before the tree is built. Afterwards each pin joins the nearest leaf net that
-clocks flops and descends from the same clock net, so the SRAMs are clocked
-with the flops around them. The SDC is then read again with the built tree, so
+before the tree is built. Afterwards each facing pair of SRAMs gets a
+BUFx12f of its own in its pin channel, fed from the net above the nearest
+leaf buffer that clocks flops under the same clock. That buffer stands at the
+depth of a leaf buffer, so the pair is clocked with the flops around it. A
+pin hung straight on a leaf net tens of microns away was clocked up to 60 ps
+late. The SDC is then read again with the built tree, so
 that port budgets count from the mean arrival at the registers, and setup and
 hold are repaired.
 
@@ -112,6 +115,11 @@ The views in build/flow/ame_engine/views are listed in the following table.
    ame_engine.sdc          WC      Flow constraints with the tree built
    ======================  ======  =================================================
 
+``make early-views-engine`` writes the abstract, the three models and the SDC
+of the globally routed database into views_5_grt, on estimated wires, so that
+the top can start before the engine is routed. The top's clock tree must then
+allow for a later change of the engine's clock latency.
+
 ``make bank-map-engine`` writes reports/bank_map.rpt, which names the macro
 instance that holds each bit range of the context and capture words. It is
 traced through the synthesized netlist's hierarchy, and fails if a word bit
@@ -167,11 +175,9 @@ router's memory grew with the routed share and would have exceeded the
 machine's. The final stage, the GDS of a routed database and the views from
 6_final have therefore not run. The GDS script was run on the globally routed
 database's DEF, where the standard cells came from the platform's GDS and the
-SRAMs from their LEF. The smaller netlist is expected to route within the
-machine's memory.
+SRAMs from their LEF. Whether the halved netlist routes within the machine's
+memory is still to be seen.
 
-The clock check fails on the trial database. The flops' arrivals spread by
-more than 5% of the period, and the SRAMs that hang on a leaf net some 40 um
-away are clocked up to 58 ps after the flops' mean. Hanging those SRAMs one
-level higher in the tree, or on a buffer of their own near each pair, is the
-next step.
+The clock check fails on the trial database, because the flops' arrivals
+spread by more than 5% of the period. The SRAMs are clocked within 30 ps of
+the flops' mean.
