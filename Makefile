@@ -140,13 +140,6 @@ ENGINE_VIEWS_ALL := $(addprefix $(ENGINE_VIEW_DIR)/ame_engine, .lef _slow.lib _f
 .PHONY: views-engine
 views-engine: $(ENGINE_VIEWS_ALL)
 
-# Abstract, models and constraints
-$(ENGINE_VIEW_DIR)/ame_engine.lef: $(ENGINE_DIR)/6_final.odb flow/ame_engine/views.tcl
-$(ENGINE_VIEW_DIR)/ame_engine_%.lib: $(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.spef flow/ame_engine/views.tcl \
-                                     $(VIEW_SDC) flow/sdc/ame_engine_common.sdc
-$(ENGINE_VIEW_DIR)/ame_engine.sdc: $(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.spef flow/ame_engine/views.tcl \
-                                   $(ENGINE_SDC) flow/sdc/ame_engine_common.sdc
-
 # Netlist and parasitics as the final stage wrote them
 $(ENGINE_VIEW_DIR)/ame_engine.v: $(ENGINE_DIR)/6_final.v
 	@mkdir -p $(ENGINE_VIEW_DIR)
@@ -163,28 +156,24 @@ EARLY_VIEW_DIR := $(ENGINE_DIR)/views_5_grt
 .PHONY: early-views-engine
 early-views-engine: $(addprefix $(EARLY_VIEW_DIR)/ame_engine, .lef _slow.lib _fast.lib _typical.lib .sdc)
 
-$(EARLY_VIEW_DIR)/ame_engine.lef: $(ENGINE_DIR)/5_grt.odb flow/ame_engine/views.tcl
-$(EARLY_VIEW_DIR)/ame_engine_%.lib: $(ENGINE_DIR)/5_grt.odb flow/ame_engine/views.tcl $(VIEW_SDC) flow/sdc/ame_engine_common.sdc
-$(EARLY_VIEW_DIR)/ame_engine.sdc: $(ENGINE_DIR)/5_grt.odb flow/ame_engine/views.tcl $(ENGINE_SDC) flow/sdc/ame_engine_common.sdc
-
-# One rule a view, for either source
+# One rule a view: $(call engine_views,FOLDER,DATABASE,SPEF or empty)
 define engine_views
-$(1)/ame_engine.lef:
+$(1)/ame_engine.lef: $(2) flow/ame_engine/views.tcl
 	@mkdir -p $(1)
 	FLOW_ROOT=$(CURDIR) ODB=$(abspath $(2)) VIEW_DIR=$(CURDIR)/$(1) VIEW=lef \
 	  $(OPENROAD) flow/ame_engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/logs/$(notdir $(1))_lef.log
 
-$(1)/ame_engine_%.lib:
+$(1)/ame_engine_%.lib: $(2) $(3) flow/ame_engine/views.tcl $(VIEW_SDC) flow/sdc/ame_engine_common.sdc
 	@mkdir -p $(1)
-	FLOW_ROOT=$(CURDIR) ODB=$(abspath $(2)) SPEF=$(3) VIEW_DIR=$(CURDIR)/$(1) VIEW=lib ROLE=$$* \
+	FLOW_ROOT=$(CURDIR) ODB=$(abspath $(2)) SPEF=$(if $(3),$(abspath $(3))) VIEW_DIR=$(CURDIR)/$(1) VIEW=lib ROLE=$$* \
 	  SDC_FILE=$(abspath $(VIEW_SDC)) $(OPENROAD) flow/ame_engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/logs/$(notdir $(1))_$$*.log
 
-$(1)/ame_engine.sdc:
+$(1)/ame_engine.sdc: $(2) $(3) flow/ame_engine/views.tcl $(ENGINE_SDC) flow/sdc/ame_engine_common.sdc
 	@mkdir -p $(1)
-	FLOW_ROOT=$(CURDIR) ODB=$(abspath $(2)) SPEF=$(3) VIEW_DIR=$(CURDIR)/$(1) VIEW=sdc ROLE=slow \
+	FLOW_ROOT=$(CURDIR) ODB=$(abspath $(2)) SPEF=$(if $(3),$(abspath $(3))) VIEW_DIR=$(CURDIR)/$(1) VIEW=sdc ROLE=slow \
 	  SDC_FILE=$(abspath $(ENGINE_SDC)) $(OPENROAD) flow/ame_engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/logs/$(notdir $(1))_sdc.log
 endef
-$(eval $(call engine_views,$(ENGINE_VIEW_DIR),$(ENGINE_DIR)/6_final.odb,$(abspath $(ENGINE_DIR)/6_final.spef)))
+$(eval $(call engine_views,$(ENGINE_VIEW_DIR),$(ENGINE_DIR)/6_final.odb,$(ENGINE_DIR)/6_final.spef))
 $(eval $(call engine_views,$(EARLY_VIEW_DIR),$(ENGINE_DIR)/5_grt.odb,))
 
 # ----------------------------------------------------------------------------

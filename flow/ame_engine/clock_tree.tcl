@@ -95,7 +95,7 @@ foreach net [$block getNets] {
 
 # Pairs by their clock pins, which face each other across the channel
 set dbu    [$block getDbUnitsPerMicron]
-set reach  [expr { round($sram_pair_pin_distance * $dbu) }]
+set reach  [expr { round($sram_pair_distance * $dbu) }]
 set groups {}
 set free   $sram_pins
 while { [llength $free] > 0 } {

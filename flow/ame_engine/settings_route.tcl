@@ -12,7 +12,7 @@ set clock_buffers         {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_trunk_rule      root_only
 set sram_clock_pin        clk
 set sram_clock_buffer     BUFx12f_ASAP7_75t_L
-set sram_pair_pin_distance 15.0
+set sram_pair_distance    15.0
 
 # ============================================================================
 # Timing repair
