@@ -46,9 +46,10 @@ BUFx12f of its own in its pin channel, fed from the net above the nearest
 leaf buffer that clocks flops under the same clock. That buffer stands at the
 depth of a leaf buffer, so the pair is clocked with the flops around it. A
 pin hung straight on a leaf net tens of microns away was clocked up to 60 ps
-late. The SDC is then read again with the built tree, so
-that port budgets count from the mean arrival at the registers, and setup and
-hold are repaired.
+late.
+
+The SDC is then read again with the built tree, so that port budgets count
+from the mean arrival at the registers, and setup and hold are repaired.
 
 The repair settings are given in the following table.
 
@@ -94,8 +95,8 @@ boxes.
 ================
 
 Each view is written from the final database in a session of its own, and
-each timing model with one corner loaded. With several corners loaded the fast
-model took the slow corner's clock-to-output. The models are written from an
+each timing model with one corner loaded, because with several corners loaded
+the fast model takes the slow corner's clock-to-output. The models are written from an
 SDC without input drivers (ame_engine_view.sdc), because write_timing_model
 adds the clock port's driving cell to every arc.
 
