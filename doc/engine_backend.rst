@@ -173,7 +173,8 @@ timing by more than 3 ns, so its slack says nothing about the flow.
 
 Detailed routing of that netlist was stopped in its first pass, because the
 router's memory grew with the routed share and would have exceeded the
-machine's. The final stage, the GDS of a routed database and the views from
+machine's. It grew at the same rate on two threads as on eight, so fewer
+threads do not help. The final stage, the GDS of a routed database and the views from
 6_final have therefore not run. The GDS script was run on the globally routed
 database's DEF, where the standard cells came from the platform's GDS and the
 SRAMs from their LEF. Whether the halved netlist routes within the machine's
