@@ -1,0 +1,63 @@
+# ============================================================================
+# corners.tcl : open a stage with the slow and fast corners
+# ============================================================================
+
+# Setup is repaired at WC, hold at WC and BC. The fakeram view is typical
+# only, so both corners take the same one and the SDC derates it.
+proc load_stage_corners { odb macros } {
+  global platform_dir
+  define_corners WC BC
+  foreach corner {WC BC} {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+    }
+  }
+  read_db $::env(DESIGN_DIR)/$odb
+  apply_dont_use
+  read_flow_sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# The SDC counts port budgets from the built tree once this is set
+proc read_built_tree_sdc { } {
+  set ::clock_tree_built 1
+  read_flow_sdc
+}
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+# Trial runs on a netlist far from timing bound setup repair by the share
+# of failing endpoints (REPAIR_TNS) and the passes on each (REPAIR_PASSES),
+# and skip the last gasp over every failing endpoint. They may also cap the
+# hold buffers (HOLD_BUFFER_PERCENT). Reaching that cap ends hold repair
+# with RSZ-0060, which a trial reports and passes over.
+proc repair_setup_hold { setup_margin hold_margin hold_percent } {
+  set setup_limit {}
+  foreach { name option } {REPAIR_TNS -repair_tns REPAIR_PASSES -max_passes} {
+    if { [info exists ::env($name)] && $::env($name) ne "" } {
+      lappend setup_limit $option $::env($name)
+    }
+  }
+  if { [llength $setup_limit] > 0 } {
+    lappend setup_limit -skip_last_gasp
+  }
+  repair_timing -setup -setup_margin $setup_margin -verbose {*}$setup_limit
+
+  set trial [expr { [info exists ::env(HOLD_BUFFER_PERCENT)] && $::env(HOLD_BUFFER_PERCENT) ne "" }]
+  if { $trial } {
+    set hold_percent $::env(HOLD_BUFFER_PERCENT)
+  }
+  set failed [catch {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_percent -verbose
+  } message]
+  if { $failed && !$trial } {
+    error $message
+  }
+  if { $failed } {
+    puts "trial hold repair stopped at its cap of $hold_percent% buffers: $message"
+  }
+}

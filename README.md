@@ -78,6 +78,10 @@ Other targets:
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
 | `make four-state` | Four-state reset simulation of the RTL in Icarus (verification plan, section 6.1) |
 | `make scan-shift` | Shift through the placed engine's scan chains in Icarus (verification plan, section 6.2) |
+| `make cts-engine`, `make groute-engine`, `make route-engine`, `make final-engine` | Engine clock tree, global route, detailed route, and final database with SPEF and GDS (doc/engine_backend.rst) |
+| `make views-engine` | Engine abstract, Liberty at WC, BC and TC, netlist, SPEF and SDC in build/flow/ame_engine/views |
+| `make bank-map-engine` | Which SRAM instance holds which bits of the context and capture words |
+| `make check-slvt-engine`, `make check-utilization-engine`, `make check-clock-engine` | Own back-end checks |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder.
