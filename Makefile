@@ -225,7 +225,7 @@ check-floorplan-engine-gpl: $(ENGINE_DIR)/3_gpl.odb
 restore-latency:
 	scripts/restore_latency.sh build/restore
 
-# =====================================================================
+# ============================================================================
 # Own simulations
 # ============================================================================
 .PHONY: four-state scan-shift
@@ -249,7 +249,6 @@ ifeq ($(origin SCAN_NETLIST),file)
 	  $(OPENROAD) scripts/write_netlist.tcl
 endif
 	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_ARGS)
-=======
 # Limits of the back-end checks may be set on the command line to see them fail
 SLVT_ODB        ?= $(ENGINE_DIR)/6_final.odb
 UTILIZATION_ODB ?= $(ENGINE_DIR)/2_scan.odb

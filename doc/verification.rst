@@ -333,7 +333,6 @@ tests/cases/scan_flop_without_enable.v, whose chain 5 holds a flop with SE
 tied low, and a wrong expected value on the command line, for example
 ``SCAN_ARGS="+length3=2441"``, which comes ahead of the traced values.
 Capture mode and fault coverage are not simulated.
-=======
 7 Restore latency
 =================
 
