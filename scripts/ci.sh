@@ -46,6 +46,7 @@ step function_engine signoff run signoff/ame_engine.toml --only lock,design,benc
 
 # engine flow through global placement, with its checks
 step platform        make platform
+expect_failure channels_bad_input make check-channels-bad-input
 step engine_gpl      make PLACE_QUICK=1 build/flow/ame_engine/3_gpl.odb
 step no_256x64       make check-no-256x64
 step floorplan       make PLACE_QUICK=1 check-floorplan-engine-gpl

@@ -107,3 +107,31 @@ set m9_resistance         8.9e-3
 set routing_top_layer     M7
 set placement_density     0.60
 set layer_adjustment      0.25
+
+# Congestion is summed over bins of 2 um, narrower than a channel.
+set congestion_bin        2.0
+set congestion_layers     {M2 M3 M4 M5 M6 M7}
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+# The platform's clock wire estimate (51 ohm/um) is far above M5's 19.
+set sram_clock_pin        clk
+set engine_clock_pin      core_clk
+set clock_wire_layer      M5
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer     BUFx24_ASAP7_75t_L
+set clock_cluster_size    20
+set clock_cluster_diameter 50
+
+# Hold is kept 10 ps clear, because the engines' views read hold up to
+# 25 ps better than flat timing.
+set setup_margin          0
+set hold_margin           10
+set hold_buffer_percent   10
+
+# ============================================================================
+# Detailed route, fill and views
+# ============================================================================
+set route_end_iteration   64
+set fill_masters          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -61,26 +61,39 @@ $(TOP_NETLIST): $(TOP_DIR)/stamps/1_synth.sha256 | $(PLATFORM_DIR)/config.mk
 	mv $@.partial $@
 
 # ----------------------------------------------------------------------------
-# Floorplan through global route
+# Floorplan through the final database
 # ----------------------------------------------------------------------------
-TOP_INPUTS := flow/ame_top/settings.tcl $(TOP_SDC_ALL) $(ENGINE_LEF) $(ENGINE_LIB)
+# From the clock tree on, stages open both corners and need the engine's
+# fast view too.
+ENGINE_LIB_BC := $(ENGINE_VIEWS)/ame_engine_BC.lib
+TOP_INPUTS := flow/ame_top/settings.tcl flow/ame_top/corners.tcl $(TOP_SDC_ALL) $(ENGINE_LEF) $(ENGINE_LIB) $(ENGINE_LIB_BC)
 TOP_ENV    := SDC_FILE=$(abspath $(TOP_SDC)) NETLIST=$(abspath $(TOP_NETLIST)) \
-              ENGINE_LEF=$(abspath $(ENGINE_LEF)) ENGINE_LIB=$(abspath $(ENGINE_LIB))
+              ENGINE_LEF=$(abspath $(ENGINE_LEF)) ENGINE_LIB=$(abspath $(ENGINE_LIB)) \
+              ENGINE_LIB_WC=$(abspath $(ENGINE_LIB)) ENGINE_LIB_BC=$(abspath $(ENGINE_LIB_BC))
 
-.PHONY: floorplan-top place-top groute-top
+.PHONY: floorplan-top place-top cts-top repair-top groute-top route-top final-top
 floorplan-top: $(TOP_DIR)/2_pdn.odb
 place-top: $(TOP_DIR)/3_place.odb
+cts-top: $(TOP_DIR)/4_cts.odb
+repair-top: $(TOP_DIR)/4_repair.odb
 groute-top: $(TOP_DIR)/5_grt.odb $(TOP_DIR)/reports/ame_top_grt.png
+route-top: $(TOP_DIR)/5_route.odb
+final-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds top-views
 
 $(eval $(call openroad_stage,$(TOP_DIR),2_floorplan,flow/ame_top/floorplan.tcl,1_synth,$(TOP_NETLIST),$(TOP_INPUTS),$(TOP_ENV)))
-$(TOP_DIR)/stamps/2_floorplan.sha256: $(ENGINE_LEF) $(ENGINE_LIB)
+$(TOP_DIR)/stamps/2_floorplan.sha256: $(ENGINE_LEF) $(ENGINE_LIB) $(ENGINE_LIB_BC)
 
 $(eval $(call openroad_stage,$(TOP_DIR),2_macros,flow/ame_top/macros.tcl,2_floorplan,$(TOP_DIR)/2_floorplan.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),2_pins,flow/ame_top/pins.tcl,2_macros,$(TOP_DIR)/2_macros.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),2_pdn,flow/ame_top/pdn.tcl,2_pins,$(TOP_DIR)/2_pins.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),3_gpl,flow/ame_top/global_place.tcl,2_pdn,$(TOP_DIR)/2_pdn.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),3_place,flow/ame_top/detail_place.tcl,3_gpl,$(TOP_DIR)/3_gpl.odb,$(TOP_INPUTS),$(TOP_ENV)))
-$(eval $(call openroad_stage,$(TOP_DIR),5_grt,flow/ame_top/global_route.tcl,3_place,$(TOP_DIR)/3_place.odb,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),4_cts,flow/ame_top/cts.tcl,3_place,$(TOP_DIR)/3_place.odb,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),4_repair,flow/ame_top/repair.tcl,4_cts,$(TOP_DIR)/4_cts.odb,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),5_grt,flow/ame_top/global_route.tcl,4_repair,$(TOP_DIR)/4_repair.odb,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),5_route,flow/ame_top/detail_route.tcl,5_grt,$(TOP_DIR)/5_grt.odb,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),5_fill,flow/ame_top/fill.tcl,5_route,$(TOP_DIR)/5_route.odb,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),6_final,flow/ame_top/final.tcl,5_fill,$(TOP_DIR)/5_fill.odb,$(TOP_INPUTS),$(TOP_ENV)))
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -89,3 +102,88 @@ $(TOP_DIR)/reports/ame_top_grt.png: $(TOP_DIR)/5_grt.odb flow/ame_top/image.tcl
 	QT_QPA_PLATFORM=offscreen ODB=$(abspath $<) IMAGE=$(abspath $@) \
 	  $(OPENROAD) flow/ame_top/image.tcl 2>&1 | tee $(TOP_DIR)/logs/image.log
 	test -s $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The engines' GDS comes from the engine's own flow. Until it exists the
+# engines stay empty cells, and the merge says so. The fakeram macros
+# have no GDS in the kit.
+ENGINE_GDS := $(ENGINE_DIR)/6_final.gds
+TOP_LYT    := $(TOP_DIR)/ame_top.lyt
+TOP_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(ENGINE_LEF))
+TOP_GDS_IN := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_LYT): $(ENGINE_LEF) $(PLATFORM_DIR)/config.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ \
+	  --lef-files $(TOP_LEFS) \
+	  --reference-dir $(TOP_DIR)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_LYT) $(wildcard $(ENGINE_GDS))
+	@if [ -f $(ENGINE_GDS) ]; then \
+	  echo "engine GDS merged from $(ENGINE_GDS)"; \
+	else \
+	  echo "engine GDS absent ($(ENGINE_GDS)): ame_engine stays an empty cell"; \
+	fi
+	GDS_ALLOW_EMPTY='fakeram_256x128$(if $(wildcard $(ENGINE_GDS)),,|ame_engine)' \
+	  klayout -zz \
+	  -rd design_name=ame_top \
+	  -rd in_def=$(abspath $(TOP_DIR)/6_final.def) \
+	  -rd in_files="$(TOP_GDS_IN) $(abspath $(wildcard $(ENGINE_GDS)))" \
+	  -rd seal_file= \
+	  -rd out_file=$(abspath $@).partial \
+	  -rd tech_file=$(abspath $(TOP_LYT)) \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/logs/6_gds.log
+	mv $@.partial $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# One Liberty model a corner, each in a session of its own, and the
+# abstract, from the final database and its SPEF.
+TOP_VIEWS    := $(TOP_DIR)/views
+TOP_VIEW_ENV  = FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(TOP_DIR) VIEW_DIR=$(CURDIR)/$(TOP_VIEWS) \
+                SDC_FILE=$(abspath $(TOP_SDC)) ENGINE_LIB_WC=$(abspath $(ENGINE_LIB)) ENGINE_LIB_BC=$(abspath $(ENGINE_LIB_BC))
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/ame_top.lef $(TOP_VIEWS)/ame_top_WC.lib $(TOP_VIEWS)/ame_top_BC.lib
+
+$(TOP_VIEWS)/ame_top.lef $(TOP_VIEWS)/ame_top_WC.lib &: $(TOP_DIR)/6_final.odb flow/ame_top/top_views.tcl
+	@mkdir -p $(TOP_VIEWS)
+	$(TOP_VIEW_ENV) CORNER=WC $(OPENROAD) flow/ame_top/top_views.tcl 2>&1 | tee $(TOP_DIR)/logs/top_views_WC.log
+
+$(TOP_VIEWS)/ame_top_BC.lib: $(TOP_DIR)/6_final.odb flow/ame_top/top_views.tcl
+	@mkdir -p $(TOP_VIEWS)
+	$(TOP_VIEW_ENV) CORNER=BC $(OPENROAD) flow/ame_top/top_views.tcl 2>&1 | tee $(TOP_DIR)/logs/top_views_BC.log
+
+# ============================================================================
+# Top checks
+# ============================================================================
+# Engine row against the plan, on any database from the macro stage on.
+CHANNEL_ODB ?= $(TOP_DIR)/2_macros.odb
+CLOCK_ODB   ?= $(TOP_DIR)/4_cts.odb
+
+.PHONY: check-channels-top check-channels-bad-input report-clock-top
+check-channels-top: $(CHANNEL_ODB)
+	FLOW_ROOT=$(CURDIR) ODB=$(abspath $<) \
+	  $(OPENROAD) flow/ame_top/check_channels.tcl 2>&1 | tee $(TOP_DIR)/logs/check_channels.log
+
+check-channels-bad-input: $(PLATFORM_DIR)/config.mk
+	FLOW_ROOT=$(CURDIR) DEF=$(CURDIR)/tests/cases/top_wide_channel.def LEF=$(CURDIR)/tests/cases/engine_block.lef \
+	  $(OPENROAD) flow/ame_top/check_channels.tcl
+
+# Clock arrival at the top's registers, FIFO macros and engines, one
+# corner a session as sign-off times them.
+report-clock-top: $(CLOCK_ODB)
+	@mkdir -p $(TOP_DIR)/reports
+	for corner in WC BC; do \
+	  FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(TOP_DIR) ODB=$(abspath $<) CORNER=$$corner \
+	    SDC_FILE=$(abspath $(TOP_SDC)) ENGINE_LIB_WC=$(abspath $(ENGINE_LIB)) ENGINE_LIB_BC=$(abspath $(ENGINE_LIB_BC)) \
+	    SPEF=$(if $(filter %6_final.odb,$<),$(abspath $(TOP_DIR)/6_final.spef)) \
+	    $(OPENROAD) flow/ame_top/clock_report.tcl || exit 1; \
+	done 2>&1 | tee $(TOP_DIR)/reports/clock_$(basename $(notdir $<)).rpt

@@ -30,7 +30,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Drive, load and derates
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing model is written without a driver, because write_timing_model
+# would add the clock port's driver to every arc of the view.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set_timing_derate -cell_delay -early 0.95

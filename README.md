@@ -70,9 +70,12 @@ Other targets:
 |---|---|
 | `make platform` | Run-time copy of the ASAP7 platform in build/platform without the 256x64 macro |
 | `make synth-engine`, `make place-engine` | Engine synthesis (ORFS) and own stages through detailed placement |
-| `make synth-top`, `make place-top`, `make groute-top` | Top synthesis, placement and global route around the engine views |
+| `make synth-top`, `make place-top`, `make cts-top`, `make groute-top` | Top synthesis, placement, clock tree with repair at WC and BC, and global route around the engine views |
+| `make route-top`, `make final-top` | Top detailed route, fill, final database, DEF, netlist, SPEF, GDS and the top's own views |
+| `make check-channels-top`, `make report-clock-top` | Engine row against the plan, clock insertion delay and skew by sink group |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
+| `make check-channels-bad-input` | Row check on its bad input, which must fail |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder.
