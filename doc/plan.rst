@@ -187,6 +187,58 @@ wires, with the AHB-Lite block, table and counters at its west end. Top
 signals route on M1 to M7, with M7 alone over the engines. M8 and M9 carry
 power.
 
+4.3 Top back end
+----------------
+
+The top is laid out around an abstract of the placed engine and one Liberty
+model of it a corner. Its outline follows from the abstract, so it moves
+with the engine's size. The height is the south strip, the engine and the
+north strip with the core margins, and the width is twice the height. The
+engines stand at a pitch of their width plus the channel, snapped to a grid
+of 0.432 um that both the sites and the M5 tracks hold, and the merger column
+takes what the row leaves at the east end, from 50 to 80 um.
+
+The stages after placement are given in the following table.
+
+.. table:: Table 6: top stages after placement
+
+   ===========  ===================================================================
+   Stage        Work
+   ===========  ===================================================================
+   4_cts        Clock trees; the FIFO macros are taken off the tree builder and
+                hung on the nearest leaf of the register tree
+   4_repair     Design repair, setup repair at WC, hold repair at WC and BC
+   5_grt        Global route, overflow by layer, usage by region
+   5_route      Detailed route on M2 to M7, started only without overflow
+   5_fill       Filler cells
+   6_final      Final database, DEF, netlist, SPEF and routed timing at WC and BC
+   ===========  ===================================================================
+
+The engines are macro sinks of the core clock tree, balanced against the
+minimum and maximum clock tree paths that their models give. This balance
+means something only once the engine has a tree of its own, because a model
+written from a database without one shows the whole clock net's load at the
+pin. Clock wires are estimated on M5. Hold is repaired to 10 ps, because a
+model written with input drivers reads hold up to 25 ps better than flat
+timing, and hold buffers may add at most 10% to the instances.
+
+Over the engines the abstracts block M1 to M6, so only M7 passes. Fill uses
+filler cells alone, since decaps added after routing can break spacing to the
+wires. The GDS is merged in KLayout from the DEF, the cells' GDS and the
+engine's GDS once the engine flow has written it. Until then the engines
+stay empty cells, and the merge says so. The fakeram macros have no GDS in
+the kit. The top's own views are an abstract and one Liberty model a corner,
+each written in a session of its own from the final database and its SPEF,
+with the input drivers left out of the SDC.
+
+The row check measures each channel between engines and engine 0's distance
+from the core's west edge against 12 um, and reports the strips. The clock
+report gives the insertion delay and skew of the top's registers, FIFO macros
+and engines at WC and BC, each corner in a session of its own. The congestion
+report sums the global route's guides by layer over the north and south
+strips, each channel, the merger column and the engines, against every track
+of the region.
+
 5 Power grid
 ============
 

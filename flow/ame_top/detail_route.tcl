@@ -6,6 +6,7 @@ source $::env(FLOW_ROOT)/flow/common/stage.tcl
 source $::env(FLOW_ROOT)/flow/ame_top/settings.tcl
 source $::env(FLOW_ROOT)/flow/ame_top/corners.tcl
 
+set ::clock_tree_built 1
 load_stage_corners 5_grt.odb $design_macros
 
 set report_dir $::env(DESIGN_DIR)/reports

@@ -168,7 +168,7 @@ $(TOP_VIEWS)/ame_top_BC.lib: $(TOP_DIR)/6_final.odb flow/ame_top/top_views.tcl
 CHANNEL_ODB ?= $(TOP_DIR)/2_macros.odb
 CLOCK_ODB   ?= $(TOP_DIR)/4_cts.odb
 
-.PHONY: check-channels-top check-channels-bad-input report-clock-top
+.PHONY: check-channels-top check-channels-bad-input report-clock-top report-congestion-top
 check-channels-top: $(CHANNEL_ODB)
 	FLOW_ROOT=$(CURDIR) ODB=$(abspath $<) \
 	  $(OPENROAD) flow/ame_top/check_channels.tcl 2>&1 | tee $(TOP_DIR)/logs/check_channels.log
@@ -176,6 +176,11 @@ check-channels-top: $(CHANNEL_ODB)
 check-channels-bad-input: $(PLATFORM_DIR)/config.mk
 	FLOW_ROOT=$(CURDIR) DEF=$(CURDIR)/tests/cases/top_wide_channel.def LEF=$(CURDIR)/tests/cases/engine_block.lef \
 	  $(OPENROAD) flow/ame_top/check_channels.tcl
+
+# Global route usage in the strips, channels and merger column
+report-congestion-top: $(TOP_DIR)/5_grt.odb
+	FLOW_ROOT=$(CURDIR) ODB=$(abspath $<) REPORT=$(abspath $(TOP_DIR)/reports/5_grt_regions.rpt) \
+	  $(OPENROAD) flow/ame_top/congestion.tcl 2>&1 | tee $(TOP_DIR)/logs/congestion.log
 
 # Clock arrival at the top's registers, FIFO macros and engines, one
 # corner a session as sign-off times them.

@@ -18,6 +18,7 @@ apply_dont_use
 # driver to every arc.
 set ::timing_model_view 1
 set ::clock_tree_built  1
+read_spef $::env(DESIGN_DIR)/6_final.spef
 read_sdc $::env(SDC_FILE)
 read_spef $::env(DESIGN_DIR)/6_final.spef
 

@@ -72,7 +72,7 @@ Other targets:
 | `make synth-engine`, `make place-engine` | Engine synthesis (ORFS) and own stages through detailed placement |
 | `make synth-top`, `make place-top`, `make cts-top`, `make groute-top` | Top synthesis, placement, clock tree with repair at WC and BC, and global route around the engine views |
 | `make route-top`, `make final-top` | Top detailed route, fill, final database, DEF, netlist, SPEF, GDS and the top's own views |
-| `make check-channels-top`, `make report-clock-top` | Engine row against the plan, clock insertion delay and skew by sink group |
+| `make check-channels-top`, `make report-clock-top`, `make report-congestion-top` | Engine row against the plan, clock insertion delay and skew by sink group, global route usage by region |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
 | `make check-channels-bad-input` | Row check on its bad input, which must fail |
