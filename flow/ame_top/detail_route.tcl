@@ -44,8 +44,6 @@ set_propagated_clock [all_clocks]
 detailed_route \
   -output_drc          $report_dir/5_route_drc.rpt \
   -output_maze         $::env(DESIGN_DIR)/logs/5_route_maze.log \
-  -bottom_routing_layer M2 \
-  -top_routing_layer   $routing_top_layer \
   -droute_end_iter     $route_end_iteration \
   -drc_report_iter_step 5 \
   -verbose             1
