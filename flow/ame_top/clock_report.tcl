@@ -59,23 +59,55 @@ lassign [view_clock_pin $::env(ENGINE_LIB_$corner) $engine_clock_pin] engine_min
 # ============================================================================
 # The rising edge is taken, since every sink of the top is clocked on it.
 proc rise_arrival { pin min_max } {
-  set vertex [lindex [$pin vertices] 0]
-  set path   [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
-  if { $path eq "NULL" } {
+  set vertex  [lindex [$pin vertices] 0]
+  set paths   [$vertex path_iterator rise $min_max]
+  set arrival ""
+  while { [$paths has_next] } {
+    set time [[$paths next] arrival]
+    if { $arrival eq "" || ($min_max eq "max" ? $time > $arrival : $time < $arrival) } {
+      set arrival $time
+    }
+  }
+  $paths finish
+  if { $arrival eq "" } {
     return ""
   }
-  return [sta::time_sta_ui [$path arrival]]
+  return [sta::time_sta_ui $arrival]
 }
 
+# Each sink's clock is the port that its tree starts from.
+proc clock_port { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set ports [$net getBTerms]
+    if { [llength $ports] > 0 } {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set net "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        set net [$input getNet]
+        break
+      }
+    }
+  }
+  return ""
+}
+
+# Arrivals exist only once a timing update has run.
+sta::worst_slack -max
 set groups [dict create]
 foreach pin [sta::all_registers -clock_pins] {
-  set inst   [$pin instance]
-  set cell   [[$inst cell] name]
-  set clocks [sta::pin_clocks $pin]
-  if { [llength $clocks] != 1 } {
+  set inst  [$pin instance]
+  set cell  [[$inst cell] name]
+  set clock [clock_port [sta::sta_to_db_pin $pin]]
+  if { $clock eq "" } {
     continue
   }
-  set clock [[lindex $clocks 0] name]
   if { $cell eq $engine_master } {
     set group "engines"
     set inner_min $engine_min

@@ -108,8 +108,7 @@ set routing_top_layer     M7
 set placement_density     0.60
 set layer_adjustment      0.25
 
-# Congestion is summed over bins of 2 um, narrower than a channel.
-set congestion_bin        2.0
+# Layers whose route usage is summed by region
 set congestion_layers     {M2 M3 M4 M5 M6 M7}
 
 # ============================================================================
