@@ -4,9 +4,10 @@
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl
 source $::env(FLOW_ROOT)/flow/ame_top/settings.tcl
+source $::env(FLOW_ROOT)/flow/ame_top/corners.tcl
 
-read_liberty $::env(ENGINE_LIB)
-load_stage 3_place.odb $design_macros
+set ::clock_tree_built 1
+load_stage_corners 4_repair.odb $design_macros
 
 # ============================================================================
 # Global route
@@ -48,6 +49,6 @@ close $table
 # Timing
 # ============================================================================
 estimate_parasitics -global_routing
-report_stage_timing 5_grt
+report_corner_timing 5_grt
 
 save_stage 5_grt

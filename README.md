@@ -72,7 +72,9 @@ Other targets:
 |---|---|
 | `make platform` | Run-time copy of the ASAP7 platform in build/platform without the 256x64 macro |
 | `make synth-engine`, `make place-engine` | Engine synthesis (ORFS) and own stages through detailed placement |
-| `make synth-top`, `make place-top`, `make groute-top` | Top synthesis, placement and global route around the engine views |
+| `make synth-top`, `make place-top`, `make cts-top`, `make groute-top` | Top synthesis, placement, clock tree with repair at WC and BC, and global route around the engine views |
+| `make route-top`, `make final-top` | Top detailed route, fill, final database, DEF, netlist, SPEF, GDS and the top's own views |
+| `make check-channels-top`, `make report-clock-top`, `make report-congestion-top` | Engine row against the plan, clock insertion delay and skew by sink group, global route usage by region |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make restore-latency` | Restore latency of every segment, from the engine's own testbench in tb/restore |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
@@ -82,6 +84,7 @@ Other targets:
 | `make views-engine` | Engine abstract, Liberty at WC, BC and TC, netlist, SPEF and SDC in build/flow/ame_engine/views |
 | `make bank-map-engine` | Which SRAM instance holds which bits of the context and capture words |
 | `make check-slvt-engine`, `make check-utilization-engine`, `make check-clock-engine` | Own back-end checks |
+| `make check-channels-bad-input` | Row check on its bad input, which must fail |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder.
