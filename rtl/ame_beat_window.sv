@@ -302,6 +302,7 @@ module ame_beat_window
       logic [1:0] kept;
       logic       low;
       logic       taken_in;
+      view_t      formed;
 
       popping            = c[1];
       retiring           = c[0];
@@ -325,25 +326,26 @@ module ame_beat_window
         end
       end
 
-      view_next[c].low_valid   = kept[low];
-      view_next[c].high_valid  = kept[!low];
-      view_next[c].end_known   = (kept[low] && last_next[low]) || (kept[!low] && last_next[!low]);
-      view_next[c].low_last    = last_next[low];
-      view_next[c].low_base    = start_of[low];
-      view_next[c].high_base   = after_of[low];
-      view_next[c].segment_end = last_next[low] ? end_next[low] : end_next[!low];
-      view_next[c].ring_flip   = low ^ index_next[low][0];
+      formed.low_valid   = kept[low];
+      formed.high_valid  = kept[!low];
+      formed.end_known   = (kept[low] && last_next[low]) || (kept[!low] && last_next[!low]);
+      formed.low_last    = last_next[low];
+      formed.low_base    = start_of[low];
+      formed.high_base   = after_of[low];
+      formed.segment_end = last_next[low] ? end_next[low] : end_next[!low];
+      formed.ring_flip   = low ^ index_next[low][0];
       if (!kept[low]) begin
-        view_next[c].present_end = start_of[low];
+        formed.present_end = start_of[low];
       end else if (last_next[low]) begin
-        view_next[c].present_end = end_next[low];
+        formed.present_end = end_next[low];
       end else if (!kept[!low]) begin
-        view_next[c].present_end = after_of[low];
+        formed.present_end = after_of[low];
       end else if (last_next[!low]) begin
-        view_next[c].present_end = end_next[!low];
+        formed.present_end = end_next[!low];
       end else begin
-        view_next[c].present_end = beyond_of[low];
+        formed.present_end = beyond_of[low];
       end
+      view_next[c] = formed;
     end
 
     view_taken = view_next[{pop, retire}];

@@ -119,9 +119,7 @@ module ame_http_scanner
     merged        = bits;
     merged.method = bits.method | method;
     merged.status = bits.status | status;
-    for (int c = 1; c < 4; c++) begin
-      merged.host_colon[c] = bits.host_colon[c] | (value.colon_low[c] & host[c-1]);
-    end
+    merged.host_colon = bits.host_colon | (value.colon_low[3:1] & host);
     for (int e = 0; e < 3; e++) begin
       if (value.count == 6'(e + 1)) begin
         merged.host_last = bits.host_last | host[e];
@@ -410,6 +408,7 @@ module ame_http_scanner
   logic        check_here;
   logic        check_pass;
   logic [1:0]  check_lane;
+  logic [3:0]  check_bits;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -452,7 +451,8 @@ module ame_http_scanner
 
     check_lane = 2'd3 - start[1:0];
     check_here = first_beat && check_enable && head.count > {4'd0, check_lane};
-    check_pass = (phase_now == PHASE_REQUEST) ? head.method_low[check_lane] : head.status_low[check_lane];
+    check_bits = (phase_now == PHASE_REQUEST) ? head.method_low : head.status_low;
+    check_pass = check_bits[check_lane];
   end
 
   // ==========================================================================

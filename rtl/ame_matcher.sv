@@ -252,9 +252,11 @@ module ame_matcher
   logic [2:0] suffix_delay [WALKER_DELAY][KW_COUNT];
 
   always_ff @(posedge clk) begin
-    suffix_delay[0] <= suffix;
-    for (int s = 1; s < WALKER_DELAY; s++) begin
-      suffix_delay[s] <= suffix_delay[s-1];
+    for (int k = 0; k < KW_COUNT; k++) begin
+      suffix_delay[0][k] <= suffix[k];
+      for (int s = 1; s < WALKER_DELAY; s++) begin
+        suffix_delay[s][k] <= suffix_delay[s-1][k];
+      end
     end
   end
 
