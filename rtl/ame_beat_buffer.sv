@@ -27,8 +27,8 @@ module ame_beat_buffer
   output logic [READERS-1:0]                   read_valid,
   output beat_t                                read_beat,
 
-  // builder read port
-  input  logic [BEAT_BITS-1:0]                 build_slot,
+  // builder read port, beats counted from the segment's first slot
+  input  logic [BEAT_BITS-1:0]                 build_first,
   input  logic [SEGMENT_BITS-1:0]              build_segment,
   input  logic [5:0]                           build_index,
   output logic                                 build_present,
@@ -194,22 +194,24 @@ module ame_beat_buffer
   // ==========================================================================
   // Builder port
   // ==========================================================================
+  // Each slot compares its distance from the segment's first slot with the
+  // beat index, so no adder lies ahead of the select. The builder takes the
+  // data alone and checks the tags through build_present, so the tags are
+  // left at zero.
   logic [BEAT_SLOTS-1:0] build_select;
+  logic [BEAT_SLOTS-1:0] build_held;
 
-  // The builder takes the data alone and checks the tags through
-  // build_present, so the tags are left at zero.
   always_comb begin
-    build_select = BEAT_SLOTS'(1) << build_slot;
-    build_beat   = '0;
+    build_beat = '0;
     for (int s = 0; s < BEAT_SLOTS; s++) begin
+      build_select[s] = BEAT_BITS'(BEAT_BITS'(s) - build_first) == build_index[BEAT_BITS-1:0];
+      build_held[s]   = occupied[s] && slot_segment[s] == build_segment && slot_index[s] == build_index;
       if (build_select[s]) begin
         build_beat.data = build_beat.data | slot_data[s];
       end
     end
   end
 
-  assign build_present = occupied[build_slot]
-                      && slot_segment[build_slot] == build_segment
-                      && slot_index[build_slot] == build_index;
+  assign build_present = |(build_select & build_held);
 
 endmodule

@@ -261,7 +261,6 @@ module ame_engine
   logic                                 read_grant_last;
   logic [READERS-1:0]                   read_valid;
   beat_t                                read_beat;
-  logic [BEAT_BITS-1:0]                 build_slot;
   logic [5:0]                           build_index;
   logic                                 build_present;
   beat_t                                build_beat;
@@ -287,7 +286,7 @@ module ame_engine
     .read_grant_last (read_grant_last),
     .read_valid      (read_valid),
     .read_beat       (read_beat),
-    .build_slot      (build_slot),
+    .build_first     (build_view.first_slot),
     .build_segment   (build_segment),
     .build_index     (build_index),
     .build_present   (build_present),
@@ -435,7 +434,6 @@ module ame_engine
     .progress_valid       (progress_valid),
     .progress_segment     (progress_segment),
     .progress_passed      (progress_passed),
-    .read_slot            (build_slot),
     .read_index           (build_index),
     .read_present         (build_present),
     .read_beat            (build_beat),

@@ -32,7 +32,6 @@ module ame_record_builder
   input  logic [UNITS-1:0][6:0]               progress_passed,
 
   // beat buffer
-  output logic [BEAT_BITS-1:0]                read_slot,
   output logic [5:0]                          read_index,
   input  logic                                read_present,
   input  beat_t                               read_beat,
@@ -78,10 +77,48 @@ module ame_record_builder
   logic         event_here;
   field_event_t event_now;
   logic         take;
+  logic         open_take;
+  logic         close_take;
   logic [5:0]   carry_count;
   logic [11:0]  carry_sent;
   logic         dns_or_tls;
+  logic         carry_full;
+  span_t        start_position;
+  span_t        event_last;
 
+  assign owned      = ready && view.unit != UNIT_NONE;
+  assign ready      = view.valid && view.ready;
+  assign event_here = owned && event_valid[view.unit];
+  assign event_now  = event_head[view.unit];
+  assign take       = ready && event_here && !finished && !(active && closed);
+  assign open_take  = take && event_now.open;
+  assign close_take = take && event_now.close;
+  assign dns_or_tls = event_now.kind == 3'(FIELD_DNS_QNAME) || event_now.kind == 3'(FIELD_TLS_SNI);
+  assign event_last = span_t'(signed'(event_now.last));
+
+  // A DNS or TLS field is known to go on, so 32 carried bytes were already
+  // sent. An HTTP field may carry all 32, which a prior of a whole number of
+  // records shows as zero low bits.
+  assign carry_full = event_now.prior[4:0] == 5'd0 && event_now.prior != 17'd0;
+
+  always_comb begin
+    if (!event_now.cont) begin
+      carry_count = '0;
+      carry_sent  = '0;
+    end else if (dns_or_tls) begin
+      carry_count = {1'b0, event_now.prior[4:0]};
+      carry_sent  = event_now.prior[16:5];
+    end else begin
+      carry_count = carry_full ? 6'd32 : {1'b0, event_now.prior[4:0]};
+      carry_sent  = event_now.prior[16:5] - 12'(carry_full);
+    end
+  end
+
+  assign start_position = event_now.cont ? -span_t'(carry_count) : span_t'(event_now.start);
+
+  // ==========================================================================
+  // Next field state
+  // ==========================================================================
   logic         field_active;
   logic [2:0]   field_kind;
   span_t        field_position;
@@ -93,34 +130,6 @@ module ame_record_builder
   logic         field_prev_dir;
   logic         field_finished;
   logic [6:0]   field_passed;
-
-  assign owned      = ready && view.unit != UNIT_NONE;
-  assign ready      = view.valid && view.ready;
-  assign event_here = owned && event_valid[view.unit];
-  assign event_now  = event_head[view.unit];
-  assign take       = ready && event_here && !finished && !(active && closed);
-  assign dns_or_tls = event_now.kind == 3'(FIELD_DNS_QNAME) || event_now.kind == 3'(FIELD_TLS_SNI);
-
-  // A DNS or TLS field is known to go on, so 32 carried bytes were already
-  // sent. An HTTP field may carry all 32.
-  always_comb begin
-    logic [16:0] before_less;
-
-    before_less = event_now.prior - 17'd1;
-    if (!event_now.cont) begin
-      carry_count = '0;
-      carry_sent  = '0;
-    end else if (dns_or_tls) begin
-      carry_count = {1'b0, event_now.prior[4:0]};
-      carry_sent  = event_now.prior[16:5];
-    end else if (event_now.prior == 17'd0) begin
-      carry_count = '0;
-      carry_sent  = '0;
-    end else begin
-      carry_count = {1'b0, before_less[4:0]} + 6'd1;
-      carry_sent  = before_less[16:5];
-    end
-  end
 
   always_comb begin
     field_active      = active;
@@ -139,7 +148,7 @@ module ame_record_builder
       if (event_now.open) begin
         field_active      = 1'b1;
         field_kind        = event_now.kind;
-        field_position    = event_now.cont ? -span_t'(carry_count) : span_t'(event_now.start);
+        field_position    = start_position;
         field_closed      = 1'b0;
         field_trunc       = 1'b0;
         field_sent        = carry_sent;
@@ -148,7 +157,7 @@ module ame_record_builder
       end
       if (event_now.close) begin
         field_closed = 1'b1;
-        field_last   = span_t'(signed'(event_now.last));
+        field_last   = event_last;
         field_trunc  = event_now.trunc;
       end
       if (event_now.drop) begin
@@ -164,47 +173,117 @@ module ame_record_builder
   end
 
   // ==========================================================================
+  // Record bounds against the position register
+  // ==========================================================================
+  // A field opened in this cycle issues nothing before the next cycle, so
+  // every bound below is taken against the registered position. Each end
+  // the field may have is compared with these thresholds in parallel, and
+  // the event only selects among the results.
+  span_t      position_end;
+  span_t      position_after;
+  span_t      high_start;
+  span_t      wanted_end;
+  logic [6:0] position_beat;
+
+  assign position_end   = position + 14'sd31;
+  assign position_after = position + 14'sd32;
+  assign high_start     = {position[13:5] + 9'd1, 5'd0};
+  assign wanted_end     = (kind == 3'(FIELD_DNS_QNAME) || kind == 3'(FIELD_TLS_SNI)) ? position_end : position_after;
+  assign position_beat  = 7'(position >>> 5);
+
+  // closed field, last byte kept or from the event
+  logic  kept_some;
+  logic  kept_full;
+  logic  kept_over;
+  logic  kept_high;
+  logic  event_some;
+  logic  event_full;
+  logic  event_over;
+  logic  event_high;
+
+  assign kept_some  = last_byte >= position;
+  assign kept_full  = last_byte >= position_end;
+  assign kept_over  = last_byte >= position_after;
+  assign kept_high  = last_byte >= high_start;
+  assign event_some = event_last >= position;
+  assign event_full = event_last >= position_end;
+  assign event_over = event_last >= position_after;
+  assign event_high = event_last >= high_start;
+
+  // open field, up to the segment end or to the beats passed
+  span_t      length_span;
+  logic       length_some;
+  logic       length_wanted;
+  logic       kept_passed;
+  logic       event_passed;
+  logic       unit_passed;
+  logic       progress_here;
+  logic [6:0] progress_now;
+
+  assign length_span   = span_t'(view.length);
+  assign length_some   = length_span > position;
+  assign length_wanted = length_span > wanted_end;
+  assign progress_now  = progress_passed[view.unit];
+  assign progress_here = owned && !event_valid[view.unit] && progress_valid[view.unit]
+                      && progress_segment[view.unit] == build_segment;
+  assign kept_passed   = span_t'({taken_passed, 5'd0}) > wanted_end;
+  assign event_passed  = span_t'({event_now.passed, 5'd0}) > wanted_end;
+  assign unit_passed   = span_t'({progress_now, 5'd0}) > wanted_end;
+
+  // ==========================================================================
   // Next record or carried tail
   // ==========================================================================
-  logic [6:0]  passed_limit;
-  span_t       extent;
-  span_t       remaining;
-  span_t       threshold;
-  span_t       tail_position;
-  span_t       operation;
+  logic        now_active;
+  logic        now_closed;
+  logic        now_some;
+  logic        now_full;
+  logic        now_over;
+  logic        now_high;
+  logic        now_negative;
+  logic [5:0]  closed_count;
   logic        want_record;
   logic        want_tail;
   logic        empty_field;
+  logic        ends_empty;
   logic [5:0]  count;
   logic        record_last;
   logic        need_high;
-  span_t       want_low;
+  logic        record_high;
+  span_t       tail_position;
+  logic [6:0]  tail_beat;
+  logic        tail_high;
   logic        can_retire;
 
   always_comb begin
-    passed_limit = field_passed;
-    if (owned && !event_valid[view.unit] && progress_valid[view.unit]
-        && progress_segment[view.unit] == build_segment
-        && progress_passed[view.unit] > passed_limit) begin
-      passed_limit = progress_passed[view.unit];
+    now_active   = active && !(take && event_now.drop) && !open_take;
+    now_closed   = closed || close_take;
+    now_some     = close_take ? event_some : kept_some;
+    now_full     = close_take ? event_full : kept_full;
+    now_over     = close_take ? event_over : kept_over;
+    now_high     = close_take ? event_high : kept_high;
+    now_negative = close_take ? event_now.last[11] : last_byte[13];
+    closed_count = (close_take ? event_now.last[5:0] : last_byte[5:0]) - position[5:0] + 6'd1;
+
+    if (now_closed) begin
+      want_record = now_active && now_some;
+    end else if (field_finished) begin
+      want_record = now_active && length_wanted;
+    end else begin
+      want_record = now_active && (kept_passed || (take && event_passed) || (progress_here && unit_passed));
     end
+    want_tail   = now_active && !now_closed && field_finished && length_some && !length_wanted;
+    empty_field = now_active && now_closed && !now_some;
+    ends_empty  = field_finished && !now_closed && !length_some;
 
-    extent        = field_finished ? span_t'(view.length) - 14'sd1 : span_t'({passed_limit, 5'd0}) - 14'sd1;
-    remaining     = (field_closed ? field_last : extent) - field_position + 14'sd1;
-    threshold     = (field_kind == 3'(FIELD_DNS_QNAME) || field_kind == 3'(FIELD_TLS_SNI)) ? 14'sd32 : 14'sd33;
-    tail_position = span_t'(view.length) - 14'sd32;
+    count       = (!now_closed || now_full) ? 6'd32 : closed_count;
+    record_last = now_closed && !now_over;
+    record_high = position[4:0] != 5'd0 && (!now_closed || now_high);
 
-    want_record = field_active && (field_closed ? remaining > 0 : remaining >= threshold);
-    want_tail   = field_active && !field_closed && field_finished && remaining > 0 && remaining < threshold;
-    empty_field = field_active && field_closed && remaining <= 0;
-
-    count       = (remaining >= 14'sd32) ? 6'd32 : 6'(remaining);
-    record_last = field_closed && remaining <= 14'sd32;
-    operation   = want_tail ? tail_position : field_position;
-    want_low    = operation >>> 5;
-    need_high   = want_tail ? view.length[4:0] != 5'd0
-                            : 14'(count) > 14'sd32 - span_t'(operation[4:0]);
-    can_retire  = view.received && (view.udp || view.finished);
+    tail_position = length_span - 14'sd32;
+    tail_beat     = 7'(tail_position >>> 5);
+    tail_high     = view.length[4:0] != 5'd0;
+    need_high     = want_tail ? tail_high : record_high;
+    can_retire    = view.received && (view.udp || view.finished);
   end
 
   // ==========================================================================
@@ -216,7 +295,6 @@ module ame_record_builder
   logic         high_valid;
   logic [6:0]   low_index;
   logic [6:0]   high_index;
-  logic         window_ready;
   logic         low_clk;
   logic         high_clk;
   logic         load_low;
@@ -235,36 +313,115 @@ module ame_record_builder
   logic         preload;
   logic         carried_wanted;
   logic [7:0]   capture_flow;
+  logic [4:0]   shift;
+
+  // beats of the three operations against the window
+  logic [6:0] start_beat;
+  logic       start_carried;
+  logic [6:0] position_next;
+  logic [6:0] tail_next;
+  logic [6:0] start_next;
+  logic       low_at_position;
+  logic       low_at_tail;
+  logic       low_at_start;
+  logic       high_at_position;
+  logic       high_at_tail;
+  logic       high_at_start;
+  logic       next_at_position;
+  logic       next_at_tail;
+  logic       next_at_start;
+
+  assign start_carried = event_now.cont && (dns_or_tls ? event_now.prior[4:0] != 5'd0 : event_now.prior != 17'd0);
+  assign start_beat    = event_now.cont ? {7{start_carried}} : {1'b0, event_now.start[10:5]};
+  assign position_next = position_beat + 7'd1;
+  assign tail_next     = tail_beat + 7'd1;
+  assign start_next    = start_beat + 7'd1;
+
+  assign low_at_position  = low_valid && low_index == position_beat;
+  assign low_at_tail      = low_valid && low_index == tail_beat;
+  assign low_at_start     = low_valid && low_index == start_beat;
+  assign high_at_position = high_valid && high_index == position_beat;
+  assign high_at_tail     = high_valid && high_index == tail_beat;
+  assign high_at_start    = high_valid && high_index == start_beat;
+  assign next_at_position = high_valid && high_index == position_next;
+  assign next_at_tail     = high_valid && high_index == tail_next;
+  assign next_at_start    = high_valid && high_index == start_next;
 
   // The carried tail keeps only the bytes from the field's first pending
   // byte, so its low beat may be one already released.
-  logic low_needed;
+  logic tail_low_needed;
+  logic record_ready;
+  logic tail_ready;
 
-  assign low_needed   = !want_tail || (field_position >>> 5) == want_low;
-  assign window_ready = (!low_needed || (low_valid && low_index == 7'(want_low)))
-                     && (!need_high || (high_valid && high_index == 7'(want_low + 14'sd1)));
-
-  logic [4:0] shift;
+  assign tail_low_needed = position_beat == tail_beat;
+  assign record_ready    = low_at_position && (!record_high || next_at_position);
+  assign tail_ready      = (!tail_low_needed || low_at_tail) && (!tail_high || next_at_tail);
 
   // The aligner shifts by last cycle's offset, so an operation waits a cycle
   // when its offset has just changed.
-  assign issue_record = ready && want_record && window_ready && queue_room && !tail_kept
-                     && shift == operation[4:0];
-  assign issue_tail   = ready && want_tail && window_ready && can_retire && !tail_kept
-                     && shift == operation[4:0];
+  assign issue_record = ready && want_record && record_ready && queue_room && !tail_kept
+                     && shift == position[4:0];
+  assign issue_tail   = ready && want_tail && tail_ready && can_retire && !tail_kept
+                     && shift == tail_position[4:0];
+
+  // A field opened in this cycle that ends the segment short of a record
+  // loads the tail's beats at once.
+  span_t length_tail;
+  logic  open_tail;
+
+  assign length_tail = length_span - (dns_or_tls ? 14'sd31 : 14'sd32);
+  assign open_tail   = event_now.finish && !event_now.close && !event_now.drop
+                    && start_position < length_span && start_position >= length_tail;
 
   // Beats for the next operation are loaded in cycles that issue nothing.
   // The low beat comes from the buffer, from the high beat or, before the
-  // segment start, from the carried bytes.
+  // segment start, from the carried bytes. Any other field opened in this
+  // cycle loads its high beat whenever its first byte is not beat aligned.
   logic [6:0] wanted;
+  logic [6:0] wanted_next;
   logic       wanted_high;
+  logic       wanted_carried;
+  logic       low_needed;
+  logic       low_fits;
+  logic       high_fits;
+  logic       next_fits;
+  logic [4:0] operation;
   logic       low_from_high;
   logic       low_from_carried;
   logic       low_from_tail;
   logic       low_from_buffer;
 
-  assign wanted      = 7'(want_low);
-  assign wanted_high = (want_record || want_tail) && need_high;
+  always_comb begin
+    if (open_take && !open_tail) begin
+      wanted      = start_beat;
+      wanted_next = start_next;
+      wanted_high = start_position[4:0] != 5'd0;
+      low_needed  = 1'b1;
+      low_fits    = low_at_start;
+      high_fits   = high_at_start;
+      next_fits   = next_at_start;
+      operation   = start_position[4:0];
+    end else if (open_take || want_tail) begin
+      wanted      = tail_beat;
+      wanted_next = tail_next;
+      wanted_high = tail_high;
+      low_needed  = open_take ? start_beat == tail_beat : tail_low_needed;
+      low_fits    = low_at_tail;
+      high_fits   = high_at_tail;
+      next_fits   = next_at_tail;
+      operation   = tail_position[4:0];
+    end else begin
+      wanted      = position_beat;
+      wanted_next = position_next;
+      wanted_high = want_record && record_high;
+      low_needed  = 1'b1;
+      low_fits    = low_at_position;
+      high_fits   = high_at_position;
+      next_fits   = next_at_position;
+      operation   = position[4:0];
+    end
+    wanted_carried = wanted == 7'h7f;
+  end
 
   always_comb begin
     low_from_high    = 1'b0;
@@ -276,12 +433,12 @@ module ame_record_builder
     fetch_index      = wanted;
 
     if (ready && field_active && !issue_record && !issue_tail) begin
-      if (low_needed && !(low_valid && low_index == wanted)) begin
-        if (high_valid && high_index == wanted) begin
+      if (low_needed && !low_fits) begin
+        if (high_fits) begin
           low_from_high = 1'b1;
           load_high     = wanted_high;
-          fetch_index   = wanted + 7'd1;
-        end else if (wanted == 7'h7f) begin
+          fetch_index   = wanted_next;
+        end else if (wanted_carried) begin
           low_from_tail    = tail_here;
           low_from_carried = carried_valid && !tail_here;
           carried_wanted   = !carried_valid && !tail_here;
@@ -290,9 +447,9 @@ module ame_record_builder
         end else begin
           low_from_buffer = 1'b1;
         end
-      end else if (wanted_high && !(high_valid && high_index == wanted + 7'd1)) begin
+      end else if (wanted_high && !next_fits) begin
         load_high   = 1'b1;
-        fetch_index = wanted + 7'd1;
+        fetch_index = wanted_next;
       end
     end
 
@@ -309,7 +466,6 @@ module ame_record_builder
   end
 
   assign read_index = fetch_index[5:0];
-  assign read_slot  = view.first_slot + BEAT_BITS'(fetch_index);
 
   ame_clock_gate u_low_gate (
     .clk       (clk),
@@ -379,12 +535,13 @@ module ame_record_builder
   logic field_done;
 
   assign field_done = !field_active || empty_field || (issue_record && record_last) || issue_tail
-                   || (field_finished && !field_closed && !want_record && remaining <= 0);
+                   || (ends_empty && !open_take);
   assign retire_now = ready && field_finished && field_done && can_retire
                    && !(want_tail && !issue_tail);
 
   assign retire_valid = retire_now;
   assign kill_valid   = retire_now;
+
 
   // ==========================================================================
   // Carried bytes through the capture store
@@ -466,12 +623,18 @@ module ame_record_builder
   end
 
   // beats below the first byte still wanted may be released
+  logic [6:0] passed_limit;
+
+  assign passed_limit = (progress_here && progress_now > field_passed) ? progress_now : field_passed;
+
   always_comb begin
     logic [6:0] need_limit;
 
     need_limit = 7'd64;
-    if (field_active) begin
-      need_limit = (field_position < 0) ? 7'd0 : 7'(field_position >>> 5);
+    if (field_active && open_take) begin
+      need_limit = event_now.cont ? 7'd0 : {1'b0, event_now.start[10:5]};
+    end else if (field_active) begin
+      need_limit = (position < 0) ? 7'd0 : position_beat;
     end
     if (!owned || field_finished) begin
       free_limit = need_limit;
@@ -508,8 +671,8 @@ module ame_record_builder
       prev_dir     <= field_prev_dir;
       finished     <= field_finished && owned;
       taken_passed <= field_passed;
-      position     <= issue_record ? field_position + 14'sd32 : field_position;
-      sent         <= issue_record ? field_sent + 12'd1 : field_sent;
+      position     <= issue_record ? position_after : field_position;
+      sent         <= issue_record ? sent + 12'd1 : field_sent;
     end
   end
 
@@ -537,16 +700,16 @@ module ame_record_builder
   logic         take_out;
 
   // a record whose last byte came in the previous segment takes its label
-  assign carried_record = field_position + span_t'(count) - 14'sd1 < 0;
-  assign record_seq     = carried_record ? view.seq - 32'(field_prev_length) - 32'd1 : view.seq;
-  assign record_dir     = carried_record ? field_prev_dir : view.dir;
+  assign carried_record = position_end < 0 || (now_closed && now_negative);
+  assign record_seq     = carried_record ? view.seq - 32'(prev_length) - 32'd1 : view.seq;
+  assign record_dir     = carried_record ? prev_dir : view.dir;
 
   assign header = {35'd0,
                    field_trunc && record_last,
                    record_last,
                    count,
-                   field_sent[5:0],
-                   {1'b0, field_kind},
+                   sent[5:0],
+                   {1'b0, kind},
                    record_seq,
                    record_dir,
                    view.flow,
@@ -605,9 +768,9 @@ module ame_record_builder
   end
 
   assign record_event = rec_tvalid && rec_tready && rec_tlast;
-  assign dns_event    = issue_record && field_sent == 12'd0 && field_kind == 3'(FIELD_DNS_QNAME);
-  assign tls_event    = issue_record && field_sent == 12'd0 && field_kind == 3'(FIELD_TLS_SNI);
-  assign http_event   = issue_record && field_sent == 12'd0 && field_kind >= 3'(FIELD_HTTP_METHOD);
+  assign dns_event    = issue_record && sent == 12'd0 && kind == 3'(FIELD_DNS_QNAME);
+  assign tls_event    = issue_record && sent == 12'd0 && kind == 3'(FIELD_TLS_SNI);
+  assign http_event   = issue_record && sent == 12'd0 && kind >= 3'(FIELD_HTTP_METHOD);
   assign bad_event    = take && event_now.bad;
 
   // the slot tag is checked by the buffer
