@@ -36,7 +36,8 @@ module ame_beat_buffer
 
   // release by the builder
   input  logic [SEGMENT_BITS-1:0]              free_segment,
-  input  logic [6:0]                           free_limit,
+  output logic [5:0]                           oldest_index,
+  input  logic                                 free_valid,
   input  logic                                 kill_valid,
   input  logic [SEGMENT_BITS-1:0]              kill_segment,
   output logic                                 beat_freed
@@ -85,11 +86,14 @@ module ame_beat_buffer
   // ==========================================================================
   // Occupancy, written in order and released in order
   // ==========================================================================
-  // A slot of a segment killed in this cycle is released at once.
-  assign free_now = occupied[oldest]
-                 && (dead[oldest]
-                  || (kill_valid && slot_segment[oldest] == kill_segment)
-                  || (slot_segment[oldest] == free_segment && 7'(slot_index[oldest]) < free_limit));
+  // A slot of a segment killed in this cycle is released at once. The
+  // builder decides a release from the oldest index alone, and the segment
+  // is checked here.
+  assign oldest_index = slot_index[oldest];
+  assign free_now     = occupied[oldest]
+                     && (dead[oldest]
+                      || (kill_valid && slot_segment[oldest] == kill_segment)
+                      || (free_valid && slot_segment[oldest] == free_segment));
 
   always_ff @(posedge clk) begin
     if (rst) begin

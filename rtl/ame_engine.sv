@@ -264,7 +264,8 @@ module ame_engine
   logic [5:0]                           build_index;
   logic                                 build_present;
   beat_t                                build_beat;
-  logic [6:0]                           free_limit;
+  logic [5:0]                           oldest_index;
+  logic                                 free_valid;
   logic                                 kill_valid;
 
   ame_beat_buffer u_beat_buffer (
@@ -292,7 +293,8 @@ module ame_engine
     .build_present   (build_present),
     .build_beat      (build_beat),
     .free_segment    (build_segment),
-    .free_limit      (free_limit),
+    .oldest_index    (oldest_index),
+    .free_valid      (free_valid),
     .kill_valid      (kill_valid),
     .kill_segment    (build_segment),
     .beat_freed      (beat_freed)
@@ -437,7 +439,8 @@ module ame_engine
     .read_index           (build_index),
     .read_present         (build_present),
     .read_beat            (build_beat),
-    .free_limit           (free_limit),
+    .oldest_index         (oldest_index),
+    .free_valid           (free_valid),
     .kill_valid           (kill_valid),
     .rec_tdata            (rec_tdata),
     .rec_tlast            (rec_tlast),

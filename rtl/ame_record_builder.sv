@@ -35,7 +35,8 @@ module ame_record_builder
   output logic [5:0]                          read_index,
   input  logic                                read_present,
   input  beat_t                               read_beat,
-  output logic [6:0]                          free_limit,
+  input  logic [5:0]                          oldest_index,
+  output logic                                free_valid,
   output logic                                kill_valid,
 
   // record port
@@ -86,11 +87,25 @@ module ame_record_builder
   span_t        start_position;
   span_t        event_last;
 
+  logic [UNITS-1:0] unit_select;
+  logic             take_ready;
+
   assign owned      = ready && view.unit != UNIT_NONE;
   assign ready      = view.valid && view.ready;
-  assign event_here = owned && event_valid[view.unit];
-  assign event_now  = event_head[view.unit];
-  assign take       = ready && event_here && !finished && !(active && closed);
+  assign take_ready = ready && !finished && !(active && closed);
+
+  always_comb begin
+    event_now = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      unit_select[u] = view.unit == 3'(u);
+      if (unit_select[u]) begin
+        event_now = event_now | event_head[u];
+      end
+    end
+  end
+
+  assign event_here = |(unit_select & event_valid);
+  assign take       = take_ready && event_here;
   assign open_take  = take && event_now.open;
   assign close_take = take && event_now.close;
   assign dns_or_tls = event_now.kind == 3'(FIELD_DNS_QNAME) || event_now.kind == 3'(FIELD_TLS_SNI);
@@ -375,8 +390,9 @@ module ame_record_builder
 
   // Beats for the next operation are loaded in cycles that issue nothing.
   // The low beat comes from the buffer, from the high beat or, before the
-  // segment start, from the carried bytes. Any other field opened in this
-  // cycle loads its high beat whenever its first byte is not beat aligned.
+  // segment start, from the carried bytes. A record loads its high beat
+  // whenever its first byte is not beat aligned, before its bytes are known
+  // to reach it.
   logic [6:0] wanted;
   logic [6:0] wanted_next;
   logic       wanted_high;
@@ -413,7 +429,7 @@ module ame_record_builder
     end else begin
       wanted      = position_beat;
       wanted_next = position_next;
-      wanted_high = want_record && record_high;
+      wanted_high = position[4:0] != 5'd0;
       low_needed  = 1'b1;
       low_fits    = low_at_position;
       high_fits   = high_at_position;
@@ -622,28 +638,35 @@ module ame_record_builder
     end
   end
 
-  // beats below the first byte still wanted may be released
-  logic [6:0] passed_limit;
-
-  assign passed_limit = (progress_here && progress_now > field_passed) ? progress_now : field_passed;
+  // The oldest beat is released when it lies below the first byte still
+  // wanted and below the beats passed. Every limit is compared with the
+  // oldest index on its own, so the event only selects among the results.
+  logic [UNITS-1:0] passed_frees;
+  logic [UNITS-1:0] start_frees;
+  logic [UNITS-1:0] progress_frees;
+  logic             below_need;
+  logic             below_passed;
 
   always_comb begin
-    logic [6:0] need_limit;
+    for (int u = 0; u < UNITS; u++) begin
+      passed_frees[u]   = 7'(oldest_index) < event_head[u].passed;
+      start_frees[u]    = !event_head[u].cont && oldest_index < event_head[u].start[10:5];
+      progress_frees[u] = 7'(oldest_index) < progress_passed[u];
+    end
 
-    need_limit = 7'd64;
-    if (field_active && open_take) begin
-      need_limit = event_now.cont ? 7'd0 : {1'b0, event_now.start[10:5]};
-    end else if (field_active) begin
-      need_limit = (position < 0) ? 7'd0 : position_beat;
-    end
-    if (!owned || field_finished) begin
-      free_limit = need_limit;
+    if (!field_active) begin
+      below_need = 1'b1;
+    end else if (open_take) begin
+      below_need = |(unit_select & start_frees);
     end else begin
-      free_limit = (passed_limit < need_limit) ? passed_limit : need_limit;
+      below_need = position >= 0 && 7'(oldest_index) < position_beat;
     end
-    if (!ready) begin
-      free_limit = '0;
-    end
+
+    below_passed = 7'(oldest_index) < taken_passed
+                || (take && |(unit_select & passed_frees))
+                || (progress_here && |(unit_select & progress_frees));
+
+    free_valid = ready && below_need && (!owned || field_finished || below_passed);
   end
 
   // ==========================================================================
