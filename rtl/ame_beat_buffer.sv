@@ -89,11 +89,28 @@ module ame_beat_buffer
   // A slot of a segment killed in this cycle is released at once. The
   // builder decides a release from the oldest index alone, and the segment
   // is checked here.
-  assign oldest_index = slot_index[oldest];
-  assign free_now     = occupied[oldest]
-                     && (dead[oldest]
-                      || (kill_valid && slot_segment[oldest] == kill_segment)
-                      || (free_valid && slot_segment[oldest] == free_segment));
+  assign free_now = occupied[oldest]
+                 && (dead[oldest]
+                  || (kill_valid && slot_segment[oldest] == kill_segment)
+                  || (free_valid && slot_segment[oldest] == free_segment));
+
+  // The oldest index is registered for the builder's compares, from the
+  // slot that is oldest in the next cycle or the beat written into it.
+  logic [BEAT_BITS-1:0] oldest_after;
+  logic [5:0]           index_here;
+  logic [5:0]           index_after;
+
+  assign oldest_after = oldest + 1'b1;
+  assign index_here   = (write_valid && write_slot == oldest) ? write_index : slot_index[oldest];
+  assign index_after  = (write_valid && write_slot == oldest_after) ? write_index : slot_index[oldest_after];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest_index <= '0;
+    end else begin
+      oldest_index <= free_now ? index_after : index_here;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -199,23 +216,30 @@ module ame_beat_buffer
   // Builder port
   // ==========================================================================
   // Each slot compares its distance from the segment's first slot with the
-  // beat index, so no adder lies ahead of the select. The builder takes the
-  // data alone and checks the tags through build_present, so the tags are
-  // left at zero.
+  // beat index, so no adder lies ahead of the select. The low index bits of
+  // a selected slot equal that distance, so only the high bits are compared
+  // with the late index. The builder takes the data alone and checks the
+  // tags through build_present, so the tags are left at zero.
   logic [BEAT_SLOTS-1:0] build_select;
   logic [BEAT_SLOTS-1:0] build_held;
+  logic [BEAT_SLOTS-1:0] build_round;
 
   always_comb begin
     build_beat = '0;
     for (int s = 0; s < BEAT_SLOTS; s++) begin
-      build_select[s] = BEAT_BITS'(BEAT_BITS'(s) - build_first) == build_index[BEAT_BITS-1:0];
-      build_held[s]   = occupied[s] && slot_segment[s] == build_segment && slot_index[s] == build_index;
+      logic [BEAT_BITS-1:0] distance;
+
+      distance        = BEAT_BITS'(s) - build_first;
+      build_select[s] = distance == build_index[BEAT_BITS-1:0];
+      build_held[s]   = occupied[s] && slot_segment[s] == build_segment
+                     && slot_index[s][BEAT_BITS-1:0] == distance;
+      build_round[s]  = slot_index[s][5:BEAT_BITS] == build_index[5:BEAT_BITS];
       if (build_select[s]) begin
         build_beat.data = build_beat.data | slot_data[s];
       end
     end
   end
 
-  assign build_present = |(build_select & build_held);
+  assign build_present = |(build_select & build_held & build_round);
 
 endmodule

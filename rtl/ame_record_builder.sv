@@ -262,7 +262,6 @@ module ame_record_builder
   logic        ends_empty;
   logic [5:0]  count;
   logic        record_last;
-  logic        need_high;
   logic        record_high;
   span_t       tail_position;
   logic [6:0]  tail_beat;
@@ -297,7 +296,6 @@ module ame_record_builder
     tail_position = length_span - 14'sd32;
     tail_beat     = 7'(tail_position >>> 5);
     tail_high     = view.length[4:0] != 5'd0;
-    need_high     = want_tail ? tail_high : record_high;
     can_retire    = view.received && (view.udp || view.finished);
   end
 
@@ -332,7 +330,6 @@ module ame_record_builder
 
   // beats of the three operations against the window
   logic [6:0] start_beat;
-  logic       start_carried;
   logic [6:0] position_next;
   logic [6:0] tail_next;
   logic [6:0] start_next;
@@ -346,21 +343,76 @@ module ame_record_builder
   logic       next_at_tail;
   logic       next_at_start;
 
-  assign start_carried = event_now.cont && (dns_or_tls ? event_now.prior[4:0] != 5'd0 : event_now.prior != 17'd0);
-  assign start_beat    = event_now.cont ? {7{start_carried}} : {1'b0, event_now.start[10:5]};
   assign position_next = position_beat + 7'd1;
   assign tail_next     = tail_beat + 7'd1;
-  assign start_next    = start_beat + 7'd1;
 
   assign low_at_position  = low_valid && low_index == position_beat;
   assign low_at_tail      = low_valid && low_index == tail_beat;
-  assign low_at_start     = low_valid && low_index == start_beat;
   assign high_at_position = high_valid && high_index == position_beat;
   assign high_at_tail     = high_valid && high_index == tail_beat;
-  assign high_at_start    = high_valid && high_index == start_beat;
   assign next_at_position = high_valid && high_index == position_next;
   assign next_at_tail     = high_valid && high_index == tail_next;
-  assign next_at_start    = high_valid && high_index == start_next;
+
+  // The first beat of every unit's head event is compared with the window
+  // before the unit is selected.
+  // A field opened in this cycle that ends the segment short of a record
+  // loads the tail's beats at once. This is decided for every unit too.
+  logic [UNITS-1:0][6:0] head_beat;
+  logic [UNITS-1:0][6:0] head_next;
+  logic [UNITS-1:0]      head_low;
+  logic [UNITS-1:0]      head_high;
+  logic [UNITS-1:0]      head_above;
+  logic [UNITS-1:0]      head_carried;
+  logic [UNITS-1:0]      head_at_tail;
+  logic [UNITS-1:0]      head_tail;
+  span_t                 length_tail_kept;
+  span_t                 length_tail_open;
+  logic                  start_carried;
+  logic                  start_at_tail;
+  logic                  open_tail;
+
+  assign length_tail_kept = length_span - 14'sd31;
+  assign length_tail_open = length_span - 14'sd32;
+
+  always_comb begin
+    start_beat    = '0;
+    start_next    = '0;
+    low_at_start  = 1'b0;
+    high_at_start = 1'b0;
+    next_at_start = 1'b0;
+    start_carried = 1'b0;
+    start_at_tail = 1'b0;
+    open_tail     = 1'b0;
+    for (int u = 0; u < UNITS; u++) begin
+      logic  kept;
+      logic  full;
+      span_t first;
+
+      kept            = event_head[u].kind == 3'(FIELD_DNS_QNAME) || event_head[u].kind == 3'(FIELD_TLS_SNI);
+      full            = !kept && event_head[u].prior[4:0] == 5'd0 && event_head[u].prior != 17'd0;
+      first           = event_head[u].cont ? -span_t'({full, full ? 5'd0 : event_head[u].prior[4:0]})
+                                           : span_t'(event_head[u].start);
+      head_carried[u] = event_head[u].cont && first != 14'sd0;
+      head_beat[u]    = event_head[u].cont ? {7{head_carried[u]}} : {1'b0, event_head[u].start[10:5]};
+      head_next[u]    = head_beat[u] + 7'd1;
+      head_low[u]     = low_valid && low_index == head_beat[u];
+      head_high[u]    = high_valid && high_index == head_beat[u];
+      head_above[u]   = high_valid && high_index == head_next[u];
+      head_at_tail[u] = head_beat[u] == tail_beat;
+      head_tail[u]    = event_head[u].finish && !event_head[u].close && !event_head[u].drop
+                     && first < length_span && first >= (kept ? length_tail_kept : length_tail_open);
+      if (unit_select[u]) begin
+        start_beat    = start_beat | head_beat[u];
+        start_next    = start_next | head_next[u];
+        low_at_start  = low_at_start | head_low[u];
+        high_at_start = high_at_start | head_high[u];
+        next_at_start = next_at_start | head_above[u];
+        start_carried = start_carried | head_carried[u];
+        start_at_tail = start_at_tail | head_at_tail[u];
+        open_tail     = open_tail | head_tail[u];
+      end
+    end
+  end
 
   // The carried tail keeps only the bytes from the field's first pending
   // byte, so its low beat may be one already released.
@@ -379,97 +431,101 @@ module ame_record_builder
   assign issue_tail   = ready && want_tail && tail_ready && can_retire && !tail_kept
                      && shift == tail_position[4:0];
 
-  // A field opened in this cycle that ends the segment short of a record
-  // loads the tail's beats at once.
-  span_t length_tail;
-  logic  open_tail;
-
-  assign length_tail = length_span - (dns_or_tls ? 14'sd31 : 14'sd32);
-  assign open_tail   = event_now.finish && !event_now.close && !event_now.drop
-                    && start_position < length_span && start_position >= length_tail;
-
   // Beats for the next operation are loaded in cycles that issue nothing.
   // The low beat comes from the buffer, from the high beat or, before the
   // segment start, from the carried bytes. A record loads its high beat
   // whenever its first byte is not beat aligned, before its bytes are known
   // to reach it.
+  typedef struct packed {
+    logic [6:0] index;
+    logic       low_high;
+    logic       low_carried;
+    logic       low_buffer;
+    logic       high;
+  } fetch_t;
+
+  function automatic fetch_t plan_fetch(input logic       low_needed,
+                                        input logic       low_fits,
+                                        input logic       high_fits,
+                                        input logic       next_fits,
+                                        input logic       carried,
+                                        input logic       wanted_high,
+                                        input logic [6:0] wanted,
+                                        input logic [6:0] wanted_next);
+    plan_fetch       = '0;
+    plan_fetch.index = wanted;
+    if (low_needed && !low_fits) begin
+      if (high_fits) begin
+        plan_fetch.low_high = 1'b1;
+        plan_fetch.high     = wanted_high;
+        plan_fetch.index    = wanted_next;
+      end else if (carried) begin
+        plan_fetch.low_carried = 1'b1;
+        plan_fetch.high        = wanted_high;
+        plan_fetch.index       = 7'd0;
+      end else begin
+        plan_fetch.low_buffer = 1'b1;
+      end
+    end else if (wanted_high && !next_fits) begin
+      plan_fetch.high  = 1'b1;
+      plan_fetch.index = wanted_next;
+    end
+  endfunction
+
+  // one plan for each operation, the late signals pick one
+  fetch_t     start_plan;
+  fetch_t     open_tail_plan;
+  fetch_t     tail_plan;
+  fetch_t     position_plan;
+  fetch_t     plan;
   logic [6:0] wanted;
-  logic [6:0] wanted_next;
-  logic       wanted_high;
-  logic       wanted_carried;
-  logic       low_needed;
-  logic       low_fits;
-  logic       high_fits;
-  logic       next_fits;
   logic [4:0] operation;
+  logic       fetch_go;
   logic       low_from_high;
   logic       low_from_carried;
   logic       low_from_tail;
   logic       low_from_buffer;
 
+  assign start_plan     = plan_fetch(1'b1, low_at_start, high_at_start, next_at_start, start_carried,
+                                     start_position[4:0] != 5'd0, start_beat, start_next);
+  assign open_tail_plan = plan_fetch(start_at_tail, low_at_tail, high_at_tail, next_at_tail, tail_beat == 7'h7f,
+                                     tail_high, tail_beat, tail_next);
+  assign tail_plan      = plan_fetch(tail_low_needed, low_at_tail, high_at_tail, next_at_tail, tail_beat == 7'h7f,
+                                     tail_high, tail_beat, tail_next);
+  assign position_plan  = plan_fetch(1'b1, low_at_position, high_at_position, next_at_position, position_beat == 7'h7f,
+                                     position[4:0] != 5'd0, position_beat, position_next);
+
   always_comb begin
     if (open_take && !open_tail) begin
-      wanted      = start_beat;
-      wanted_next = start_next;
-      wanted_high = start_position[4:0] != 5'd0;
-      low_needed  = 1'b1;
-      low_fits    = low_at_start;
-      high_fits   = high_at_start;
-      next_fits   = next_at_start;
-      operation   = start_position[4:0];
-    end else if (open_take || want_tail) begin
-      wanted      = tail_beat;
-      wanted_next = tail_next;
-      wanted_high = tail_high;
-      low_needed  = open_take ? start_beat == tail_beat : tail_low_needed;
-      low_fits    = low_at_tail;
-      high_fits   = high_at_tail;
-      next_fits   = next_at_tail;
-      operation   = tail_position[4:0];
+      plan      = start_plan;
+      wanted    = start_beat;
+      operation = start_position[4:0];
+    end else if (open_take) begin
+      plan      = open_tail_plan;
+      wanted    = tail_beat;
+      operation = tail_position[4:0];
+    end else if (want_tail) begin
+      plan      = tail_plan;
+      wanted    = tail_beat;
+      operation = tail_position[4:0];
     end else begin
-      wanted      = position_beat;
-      wanted_next = position_next;
-      wanted_high = position[4:0] != 5'd0;
-      low_needed  = 1'b1;
-      low_fits    = low_at_position;
-      high_fits   = high_at_position;
-      next_fits   = next_at_position;
-      operation   = position[4:0];
+      plan      = position_plan;
+      wanted    = position_beat;
+      operation = position[4:0];
     end
-    wanted_carried = wanted == 7'h7f;
   end
 
+  assign fetch_go         = ready && field_active && !issue_record && !issue_tail;
+  assign fetch_index      = plan.index;
+  assign low_from_high    = fetch_go && plan.low_high;
+  assign low_from_buffer  = fetch_go && plan.low_buffer;
+  assign low_from_tail    = fetch_go && plan.low_carried && tail_here;
+  assign low_from_carried = fetch_go && plan.low_carried && carried_valid && !tail_here;
+  assign carried_wanted   = fetch_go && plan.low_carried && !carried_valid && !tail_here;
+  assign load_high        = fetch_go && plan.high && (!plan.low_carried || carried_valid || tail_here);
+  assign load_low         = low_from_high || low_from_carried || low_from_tail || low_from_buffer;
+
   always_comb begin
-    low_from_high    = 1'b0;
-    low_from_carried = 1'b0;
-    low_from_tail    = 1'b0;
-    low_from_buffer  = 1'b0;
-    carried_wanted   = 1'b0;
-    load_high        = 1'b0;
-    fetch_index      = wanted;
-
-    if (ready && field_active && !issue_record && !issue_tail) begin
-      if (low_needed && !low_fits) begin
-        if (high_fits) begin
-          low_from_high = 1'b1;
-          load_high     = wanted_high;
-          fetch_index   = wanted_next;
-        end else if (wanted_carried) begin
-          low_from_tail    = tail_here;
-          low_from_carried = carried_valid && !tail_here;
-          carried_wanted   = !carried_valid && !tail_here;
-          load_high        = wanted_high && (carried_valid || tail_here);
-          fetch_index      = 7'd0;
-        end else begin
-          low_from_buffer = 1'b1;
-        end
-      end else if (wanted_high && !next_fits) begin
-        load_high   = 1'b1;
-        fetch_index = wanted_next;
-      end
-    end
-
-    load_low = low_from_high || low_from_carried || low_from_tail || low_from_buffer;
     if (forward || low_from_tail) begin
       low_next = aligned;
     end else if (low_from_high) begin
@@ -699,12 +755,7 @@ module ame_record_builder
     end
   end
 
-  always_comb begin
-    event_pop = '0;
-    if (take) begin
-      event_pop[view.unit] = 1'b1;
-    end
-  end
+  assign event_pop = take_ready ? unit_select & event_valid : '0;
 
   // ==========================================================================
   // Record queue and port
@@ -799,7 +850,7 @@ module ame_record_builder
   // the slot tag is checked by the buffer
   logic unused_beat;
 
-  assign unused_beat = ^{view.fresh, read_beat.segment, read_beat.index, read_beat.count, read_beat.last};
+  assign unused_beat = ^{view.fresh, view.first_slot, read_beat.segment, read_beat.index, read_beat.count, read_beat.last};
 
   open_on_open : assert property (@(posedge clk) disable iff (rst)
     !(take && event_now.open && active && !closed));
