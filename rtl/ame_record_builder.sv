@@ -196,34 +196,25 @@ module ame_record_builder
   // the event only selects among the results.
   span_t      position_end;
   span_t      position_after;
-  span_t      high_start;
   span_t      wanted_end;
   logic [6:0] position_beat;
 
   assign position_end   = position + 14'sd31;
   assign position_after = position + 14'sd32;
-  assign high_start     = {position[13:5] + 9'd1, 5'd0};
   assign wanted_end     = (kind == 3'(FIELD_DNS_QNAME) || kind == 3'(FIELD_TLS_SNI)) ? position_end : position_after;
   assign position_beat  = 7'(position >>> 5);
 
-  // closed field, last byte kept or from the event
+  // Closed field, last byte kept or from the event. A field of one to 32
+  // bytes left is measured by the low bits of its byte count alone.
   logic  kept_some;
-  logic  kept_full;
   logic  kept_over;
-  logic  kept_high;
   logic  event_some;
-  logic  event_full;
   logic  event_over;
-  logic  event_high;
 
   assign kept_some  = last_byte >= position;
-  assign kept_full  = last_byte >= position_end;
   assign kept_over  = last_byte >= position_after;
-  assign kept_high  = last_byte >= high_start;
   assign event_some = event_last >= position;
-  assign event_full = event_last >= position_end;
   assign event_over = event_last >= position_after;
-  assign event_high = event_last >= high_start;
 
   // open field, up to the segment end or to the beats passed
   span_t      length_span;
@@ -251,9 +242,8 @@ module ame_record_builder
   logic        now_active;
   logic        now_closed;
   logic        now_some;
-  logic        now_full;
   logic        now_over;
-  logic        now_high;
+  logic [5:0]  closed_reach;
   logic        now_negative;
   logic [5:0]  closed_count;
   logic        want_record;
@@ -272,11 +262,10 @@ module ame_record_builder
     now_active   = active && !(take && event_now.drop) && !open_take;
     now_closed   = closed || close_take;
     now_some     = close_take ? event_some : kept_some;
-    now_full     = close_take ? event_full : kept_full;
     now_over     = close_take ? event_over : kept_over;
-    now_high     = close_take ? event_high : kept_high;
     now_negative = close_take ? event_now.last[11] : last_byte[13];
     closed_count = (close_take ? event_now.last[5:0] : last_byte[5:0]) - position[5:0] + 6'd1;
+    closed_reach = closed_count + {1'b0, position[4:0]};
 
     if (now_closed) begin
       want_record = now_active && now_some;
@@ -289,9 +278,9 @@ module ame_record_builder
     empty_field = now_active && now_closed && !now_some;
     ends_empty  = field_finished && !now_closed && !length_some;
 
-    count       = (!now_closed || now_full) ? 6'd32 : closed_count;
+    count       = (!now_closed || now_over) ? 6'd32 : closed_count;
     record_last = now_closed && !now_over;
-    record_high = position[4:0] != 5'd0 && (!now_closed || now_high);
+    record_high = position[4:0] != 5'd0 && (!now_closed || now_over || closed_reach > 6'd32);
 
     tail_position = length_span - 14'sd32;
     tail_beat     = 7'(tail_position >>> 5);
@@ -330,6 +319,7 @@ module ame_record_builder
 
   // beats of the three operations against the window
   logic [6:0] start_beat;
+  logic       start_carried;
   logic [6:0] position_next;
   logic [6:0] tail_next;
   logic [6:0] start_next;
@@ -343,76 +333,21 @@ module ame_record_builder
   logic       next_at_tail;
   logic       next_at_start;
 
+  assign start_carried = event_now.cont && (dns_or_tls ? event_now.prior[4:0] != 5'd0 : event_now.prior != 17'd0);
+  assign start_beat    = event_now.cont ? {7{start_carried}} : {1'b0, event_now.start[10:5]};
   assign position_next = position_beat + 7'd1;
   assign tail_next     = tail_beat + 7'd1;
+  assign start_next    = start_beat + 7'd1;
 
   assign low_at_position  = low_valid && low_index == position_beat;
   assign low_at_tail      = low_valid && low_index == tail_beat;
+  assign low_at_start     = low_valid && low_index == start_beat;
   assign high_at_position = high_valid && high_index == position_beat;
   assign high_at_tail     = high_valid && high_index == tail_beat;
+  assign high_at_start    = high_valid && high_index == start_beat;
   assign next_at_position = high_valid && high_index == position_next;
   assign next_at_tail     = high_valid && high_index == tail_next;
-
-  // The first beat of every unit's head event is compared with the window
-  // before the unit is selected.
-  // A field opened in this cycle that ends the segment short of a record
-  // loads the tail's beats at once. This is decided for every unit too.
-  logic [UNITS-1:0][6:0] head_beat;
-  logic [UNITS-1:0][6:0] head_next;
-  logic [UNITS-1:0]      head_low;
-  logic [UNITS-1:0]      head_high;
-  logic [UNITS-1:0]      head_above;
-  logic [UNITS-1:0]      head_carried;
-  logic [UNITS-1:0]      head_at_tail;
-  logic [UNITS-1:0]      head_tail;
-  span_t                 length_tail_kept;
-  span_t                 length_tail_open;
-  logic                  start_carried;
-  logic                  start_at_tail;
-  logic                  open_tail;
-
-  assign length_tail_kept = length_span - 14'sd31;
-  assign length_tail_open = length_span - 14'sd32;
-
-  always_comb begin
-    start_beat    = '0;
-    start_next    = '0;
-    low_at_start  = 1'b0;
-    high_at_start = 1'b0;
-    next_at_start = 1'b0;
-    start_carried = 1'b0;
-    start_at_tail = 1'b0;
-    open_tail     = 1'b0;
-    for (int u = 0; u < UNITS; u++) begin
-      logic  kept;
-      logic  full;
-      span_t first;
-
-      kept            = event_head[u].kind == 3'(FIELD_DNS_QNAME) || event_head[u].kind == 3'(FIELD_TLS_SNI);
-      full            = !kept && event_head[u].prior[4:0] == 5'd0 && event_head[u].prior != 17'd0;
-      first           = event_head[u].cont ? -span_t'({full, full ? 5'd0 : event_head[u].prior[4:0]})
-                                           : span_t'(event_head[u].start);
-      head_carried[u] = event_head[u].cont && first != 14'sd0;
-      head_beat[u]    = event_head[u].cont ? {7{head_carried[u]}} : {1'b0, event_head[u].start[10:5]};
-      head_next[u]    = head_beat[u] + 7'd1;
-      head_low[u]     = low_valid && low_index == head_beat[u];
-      head_high[u]    = high_valid && high_index == head_beat[u];
-      head_above[u]   = high_valid && high_index == head_next[u];
-      head_at_tail[u] = head_beat[u] == tail_beat;
-      head_tail[u]    = event_head[u].finish && !event_head[u].close && !event_head[u].drop
-                     && first < length_span && first >= (kept ? length_tail_kept : length_tail_open);
-      if (unit_select[u]) begin
-        start_beat    = start_beat | head_beat[u];
-        start_next    = start_next | head_next[u];
-        low_at_start  = low_at_start | head_low[u];
-        high_at_start = high_at_start | head_high[u];
-        next_at_start = next_at_start | head_above[u];
-        start_carried = start_carried | head_carried[u];
-        start_at_tail = start_at_tail | head_at_tail[u];
-        open_tail     = open_tail | head_tail[u];
-      end
-    end
-  end
+  assign next_at_start    = high_valid && high_index == start_next;
 
   // The carried tail keeps only the bytes from the field's first pending
   // byte, so its low beat may be one already released.
@@ -431,101 +366,97 @@ module ame_record_builder
   assign issue_tail   = ready && want_tail && tail_ready && can_retire && !tail_kept
                      && shift == tail_position[4:0];
 
+  // A field opened in this cycle that ends the segment short of a record
+  // loads the tail's beats at once.
+  span_t length_tail;
+  logic  open_tail;
+
+  assign length_tail = length_span - (dns_or_tls ? 14'sd31 : 14'sd32);
+  assign open_tail   = event_now.finish && !event_now.close && !event_now.drop
+                    && start_position < length_span && start_position >= length_tail;
+
   // Beats for the next operation are loaded in cycles that issue nothing.
   // The low beat comes from the buffer, from the high beat or, before the
   // segment start, from the carried bytes. A record loads its high beat
   // whenever its first byte is not beat aligned, before its bytes are known
   // to reach it.
-  typedef struct packed {
-    logic [6:0] index;
-    logic       low_high;
-    logic       low_carried;
-    logic       low_buffer;
-    logic       high;
-  } fetch_t;
-
-  function automatic fetch_t plan_fetch(input logic       low_needed,
-                                        input logic       low_fits,
-                                        input logic       high_fits,
-                                        input logic       next_fits,
-                                        input logic       carried,
-                                        input logic       wanted_high,
-                                        input logic [6:0] wanted,
-                                        input logic [6:0] wanted_next);
-    plan_fetch       = '0;
-    plan_fetch.index = wanted;
-    if (low_needed && !low_fits) begin
-      if (high_fits) begin
-        plan_fetch.low_high = 1'b1;
-        plan_fetch.high     = wanted_high;
-        plan_fetch.index    = wanted_next;
-      end else if (carried) begin
-        plan_fetch.low_carried = 1'b1;
-        plan_fetch.high        = wanted_high;
-        plan_fetch.index       = 7'd0;
-      end else begin
-        plan_fetch.low_buffer = 1'b1;
-      end
-    end else if (wanted_high && !next_fits) begin
-      plan_fetch.high  = 1'b1;
-      plan_fetch.index = wanted_next;
-    end
-  endfunction
-
-  // one plan for each operation, the late signals pick one
-  fetch_t     start_plan;
-  fetch_t     open_tail_plan;
-  fetch_t     tail_plan;
-  fetch_t     position_plan;
-  fetch_t     plan;
   logic [6:0] wanted;
+  logic [6:0] wanted_next;
+  logic       wanted_high;
+  logic       wanted_carried;
+  logic       low_needed;
+  logic       low_fits;
+  logic       high_fits;
+  logic       next_fits;
   logic [4:0] operation;
-  logic       fetch_go;
   logic       low_from_high;
   logic       low_from_carried;
   logic       low_from_tail;
   logic       low_from_buffer;
 
-  assign start_plan     = plan_fetch(1'b1, low_at_start, high_at_start, next_at_start, start_carried,
-                                     start_position[4:0] != 5'd0, start_beat, start_next);
-  assign open_tail_plan = plan_fetch(start_at_tail, low_at_tail, high_at_tail, next_at_tail, tail_beat == 7'h7f,
-                                     tail_high, tail_beat, tail_next);
-  assign tail_plan      = plan_fetch(tail_low_needed, low_at_tail, high_at_tail, next_at_tail, tail_beat == 7'h7f,
-                                     tail_high, tail_beat, tail_next);
-  assign position_plan  = plan_fetch(1'b1, low_at_position, high_at_position, next_at_position, position_beat == 7'h7f,
-                                     position[4:0] != 5'd0, position_beat, position_next);
-
   always_comb begin
     if (open_take && !open_tail) begin
-      plan      = start_plan;
-      wanted    = start_beat;
-      operation = start_position[4:0];
-    end else if (open_take) begin
-      plan      = open_tail_plan;
-      wanted    = tail_beat;
-      operation = tail_position[4:0];
-    end else if (want_tail) begin
-      plan      = tail_plan;
-      wanted    = tail_beat;
-      operation = tail_position[4:0];
+      wanted      = start_beat;
+      wanted_next = start_next;
+      wanted_high = start_position[4:0] != 5'd0;
+      low_needed  = 1'b1;
+      low_fits    = low_at_start;
+      high_fits   = high_at_start;
+      next_fits   = next_at_start;
+      operation   = start_position[4:0];
+    end else if (open_take || want_tail) begin
+      wanted      = tail_beat;
+      wanted_next = tail_next;
+      wanted_high = tail_high;
+      low_needed  = open_take ? start_beat == tail_beat : tail_low_needed;
+      low_fits    = low_at_tail;
+      high_fits   = high_at_tail;
+      next_fits   = next_at_tail;
+      operation   = tail_position[4:0];
     end else begin
-      plan      = position_plan;
-      wanted    = position_beat;
-      operation = position[4:0];
+      wanted      = position_beat;
+      wanted_next = position_next;
+      wanted_high = position[4:0] != 5'd0;
+      low_needed  = 1'b1;
+      low_fits    = low_at_position;
+      high_fits   = high_at_position;
+      next_fits   = next_at_position;
+      operation   = position[4:0];
     end
+    wanted_carried = wanted == 7'h7f;
   end
 
-  assign fetch_go         = ready && field_active && !issue_record && !issue_tail;
-  assign fetch_index      = plan.index;
-  assign low_from_high    = fetch_go && plan.low_high;
-  assign low_from_buffer  = fetch_go && plan.low_buffer;
-  assign low_from_tail    = fetch_go && plan.low_carried && tail_here;
-  assign low_from_carried = fetch_go && plan.low_carried && carried_valid && !tail_here;
-  assign carried_wanted   = fetch_go && plan.low_carried && !carried_valid && !tail_here;
-  assign load_high        = fetch_go && plan.high && (!plan.low_carried || carried_valid || tail_here);
-  assign load_low         = low_from_high || low_from_carried || low_from_tail || low_from_buffer;
-
   always_comb begin
+    low_from_high    = 1'b0;
+    low_from_carried = 1'b0;
+    low_from_tail    = 1'b0;
+    low_from_buffer  = 1'b0;
+    carried_wanted   = 1'b0;
+    load_high        = 1'b0;
+    fetch_index      = wanted;
+
+    if (ready && field_active && !issue_record && !issue_tail) begin
+      if (low_needed && !low_fits) begin
+        if (high_fits) begin
+          low_from_high = 1'b1;
+          load_high     = wanted_high;
+          fetch_index   = wanted_next;
+        end else if (wanted_carried) begin
+          low_from_tail    = tail_here;
+          low_from_carried = carried_valid && !tail_here;
+          carried_wanted   = !carried_valid && !tail_here;
+          load_high        = wanted_high && (carried_valid || tail_here);
+          fetch_index      = 7'd0;
+        end else begin
+          low_from_buffer = 1'b1;
+        end
+      end else if (wanted_high && !next_fits) begin
+        load_high   = 1'b1;
+        fetch_index = wanted_next;
+      end
+    end
+
+    load_low = low_from_high || low_from_carried || low_from_tail || low_from_buffer;
     if (forward || low_from_tail) begin
       low_next = aligned;
     end else if (low_from_high) begin
