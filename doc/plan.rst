@@ -292,13 +292,50 @@ position moves in a step that retires the segment. The count of beats passed,
 which the builder uses to release beats and issue records, takes a pop one
 cycle late, which only holds the builder back.
 
+2.7 Record builder
+------------------
+
+The record builder takes at most one field event a cycle from the unit that
+owns the segment in build, and in the same cycle may issue a record or a
+carried tail, load a beat into its window, release a beat and retire the
+segment. The event is the late input of that cycle. Its work is therefore
+prepared from the builder's registers, and the taken event only selects among
+the results. The following table gives the parts of the cycle.
+
+.. table:: Table 8: record builder cycle
+
+   ==============  ==========================================================================
+   Part            Work
+   ==============  ==========================================================================
+   Record bounds   Each end a field can have (the kept last byte, the event's last byte,
+                   the segment end, the beats passed by the unit or its events) is compared
+                   with the registered position and with the position plus 31 and 32. A
+                   closed field with 32 bytes or fewer left is measured by the low bits of
+                   its byte count. The results give the issue, the byte count, the last
+                   record of the field and the need for the high beat
+   Window fetch    The window's beats are compared with the first beat of each operation
+                   (opened field, tail, record) before the operation is chosen
+   Beat release    The beat buffer registers its oldest beat index. The builder compares it
+                   with every release limit and sends one release bit, and the buffer
+                   checks the segment
+   Builder port    Each slot compares its distance from the segment's first slot with the
+                   beat index, so no adder lies ahead of the AND-OR multiplexer. Only the
+                   high index bits of a selected slot are compared with the late index
+   ==============  ==========================================================================
+
+A field opened in a cycle issues no record in that cycle, because every
+bound is taken against the registered position. Its first beat is loaded in
+the opening cycle, or the tail's beats if the event also finishes the segment
+short of a record. A record loads its high beat whenever its first byte is
+not beat aligned, before its bytes are known to reach it.
+
 3 Clocks, resets and modes
 ==========================
 
 The clocks are listed in the following table. SDC clock names equal the port
 names in both modes.
 
-.. table:: Table 8: clocks
+.. table:: Table 9: clocks
 
    ===========  ==========  ====================  ===========================
    Clock        Period      Uncertainty (setup)   Relation

@@ -30,6 +30,8 @@ before the clock tree. A dash means the stage did not produce the figure.
                     timing without wires                                                                      buffer without capture copies
    9    ame_engine  synthesis, netlist      5050dc9      -890     -2,103   .     .         .    16,994        137,156 cells; write-back
                     timing without wires                                                                      buffer of 10 entries
+   10   ame_engine  synthesis, netlist      0980b0d      -491     -245     .     .         .    15,666        124,182 cells; record builder
+                    timing without wires                                                                      bounds and beat release
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -291,3 +293,82 @@ The capture and context stores again have 150 ps or more at every input.
 The failing endpoints of the ingress unit are the same registers as in run
 7, which take the units' outputs as they arrive. Engine WNS is -889.6 ps, in
 a DNS walker.
+
+2.10 Run 10: record builder bounds and beat release
+---------------------------------------------------
+
+On b927d7f the engine's worst setup path ran from the units' event queues
+through the record builder's field arithmetic and the beat buffer's builder
+port into the builder's window registers. The builder's release limit and
+its retire reached the buffer's occupancy registers late as well. The builder
+now compares each end a field can have with thresholds formed from its
+position register, so the taken event only selects among the results
+(implementation plan, section 2.7). The beat buffer registers its oldest beat
+index, the builder decides a release from that index, and the builder port
+selects a slot by its distance from the segment's first slot. The builder
+keeps one field event a cycle.
+
+Both netlists were made with ``make synth-engine synth-timing-engine``. Cells
+by unit are given in the following table.
+
+.. table:: Table 4: cells of run 10
+
+   ==================  ========  ========  ==========================================
+   Unit                b927d7f   0980b0d   Change
+   ==================  ========  ========  ==========================================
+   u_record_builder    12,404    11,610    bounds by compare, closed fields by 6 bits
+   u_beat_buffer       14,155    15,059    slot distances, registered oldest index
+   u_tls_walker        11,376    11,783    unchanged RTL
+   Engine              123,665   124,182
+   ==================  ========  ========  ==========================================
+
+The worst setup slack by unit, without wires, is given in the following
+table with the failing endpoints of each unit.
+
+.. table:: Table 5: worst slack of run 10, netlist without wires
+
+   ==================  ============  ============  =========  =========
+   Unit                b927d7f, ps   0980b0d, ps   Failing    Failing
+                                                   b927d7f    0980b0d
+   ==================  ============  ============  =========  =========
+   u_record_builder    -804          -491          1,208      848
+   u_beat_buffer       -534          -205          37         43
+   u_ingress           -278          -43           1          1
+   u_tls_walker        -182          -110          56         28
+   g_dns[0]            -77           -77           16         16
+   ==================  ============  ============  =========  =========
+
+The builder's remaining misses are its window loads (low and high beat, their
+indices, valid bits and clock gate, 522 endpoints at -427 to -491 ps) and the
+registers that take a new field (position, byte counts, record queue) at up
+to -63 ps. The window path still runs from the ingress's view select through
+the event multiplexer, the opened field's first beat and the fetch decision
+into the buffer's builder port:
+
+.. code-block:: text
+
+   Startpoint: u_ingress/built_valid$_SDFF_PP0_
+   Endpoint: u_record_builder/high_index[0]$_DFFE_PP_
+   -490.9 slack (VIOLATED)
+
+The buffer's misses are its occupancy registers, reached through the builder's
+retire and release. The walker misses start at the walkers' own read
+registers and do not pass the builder.
+
+The bench gave 9 of 12 runs passing, with the listed runs failing only on
+their stall figures, which fell for workload (437 to 429) and dns (68 to 62)
+and stayed at 96 for tls. The export ran at 2.000 cycles a record, and
+every record matched the reference model. The same 12 runs with ``+seed=1``
+to 3 and assertions on also failed only on those figures. The gain comes from loading
+a record's high beat before its bytes are known to reach it.
+
+Three trials were not kept because they exceeded the builder's budget of
+12,404 cells. Comparing every unit's head event with the window before the
+unit select, with a fetch plan for each operation, gave -301 ps in the
+builder and +21 ps in the buffer at 13,641 cells. Selecting the fields that
+only reach registers apart from the others gave -393 ps and -56 ps at 12,462
+cells, and the same with a six-bit chain index gave -405 ps and -128 ps at
+12,585 cells. The synthesized cell count moves by several hundred cells
+between such small changes, so the budget was judged on the full engine
+synthesis only. The engine was not placed in this run.
+
