@@ -261,11 +261,11 @@ module ame_engine
   logic                                 read_grant_last;
   logic [READERS-1:0]                   read_valid;
   beat_t                                read_beat;
-  logic [BEAT_BITS-1:0]                 build_slot;
   logic [5:0]                           build_index;
   logic                                 build_present;
   beat_t                                build_beat;
-  logic [6:0]                           free_limit;
+  logic [5:0]                           oldest_index;
+  logic                                 free_valid;
   logic                                 kill_valid;
 
   ame_beat_buffer u_beat_buffer (
@@ -287,13 +287,14 @@ module ame_engine
     .read_grant_last (read_grant_last),
     .read_valid      (read_valid),
     .read_beat       (read_beat),
-    .build_slot      (build_slot),
+    .build_first     (build_view.first_slot),
     .build_segment   (build_segment),
     .build_index     (build_index),
     .build_present   (build_present),
     .build_beat      (build_beat),
     .free_segment    (build_segment),
-    .free_limit      (free_limit),
+    .oldest_index    (oldest_index),
+    .free_valid      (free_valid),
     .kill_valid      (kill_valid),
     .kill_segment    (build_segment),
     .beat_freed      (beat_freed)
@@ -435,11 +436,11 @@ module ame_engine
     .progress_valid       (progress_valid),
     .progress_segment     (progress_segment),
     .progress_passed      (progress_passed),
-    .read_slot            (build_slot),
     .read_index           (build_index),
     .read_present         (build_present),
     .read_beat            (build_beat),
-    .free_limit           (free_limit),
+    .oldest_index         (oldest_index),
+    .free_valid           (free_valid),
     .kill_valid           (kill_valid),
     .rec_tdata            (rec_tdata),
     .rec_tlast            (rec_tlast),
