@@ -115,6 +115,8 @@ module ame_ingress
   logic                       free_now;
 
   logic [FLOWS-1:0]           flow_valid;
+  logic [15:0]                flow_row;
+  logic                       flow_written;
 
   // ==========================================================================
   // Port register
@@ -251,6 +253,7 @@ module ame_ingress
   logic                    allocate;
   logic [11:0]             port_length;
   logic [23:0]             port_tail;
+  logic [LANES-1:0]        last_lane;
   logic [7:0]              lane_byte [32];
   entry_set_t              match;
   logic                    match_found;
@@ -294,13 +297,24 @@ module ame_ingress
   // segment length and last three bytes at the last beat
   assign port_length = {beat_index, 5'd0} + 12'(port_count);
 
+  // The last lane is picked one-hot, and a beat of one byte or none counts
+  // as lane 0, so bytes of the previous beat fill the rest of the tail.
   always_comb begin
-    if (port_count >= 6'd3) begin
-      port_tail = {lane_byte[5'(port_count - 6'd1)], lane_byte[5'(port_count - 6'd2)], lane_byte[5'(port_count - 6'd3)]};
-    end else if (port_count == 6'd2) begin
-      port_tail = {lane_byte[1], lane_byte[0], current_tail[15:8]};
-    end else begin
-      port_tail = {lane_byte[0], current_tail};
+    last_lane[0] = port_count <= 6'd1;
+    for (int i = 1; i < LANES; i++) begin
+      last_lane[i] = port_count == 6'(i + 1);
+    end
+
+    port_tail = {8'd0, last_lane[0] ? current_tail : 16'd0};
+    port_tail[7:0] = port_tail[7:0] | (last_lane[1] ? current_tail[15:8] : 8'd0);
+    for (int i = 0; i < LANES; i++) begin
+      port_tail[23:16] = port_tail[23:16] | (last_lane[i] ? lane_byte[i] : 8'd0);
+    end
+    for (int i = 1; i < LANES; i++) begin
+      port_tail[15:8] = port_tail[15:8] | (last_lane[i] ? lane_byte[i-1] : 8'd0);
+    end
+    for (int i = 2; i < LANES; i++) begin
+      port_tail[7:0] = port_tail[7:0] | (last_lane[i] ? lane_byte[i-2] : 8'd0);
     end
   end
 
@@ -347,47 +361,64 @@ module ame_ingress
   logic                    read_single;
   logic                    read_udp;
   logic                    read_http;
+  logic                    read_tail_write;
   logic [SEGMENT_BITS-1:0] read_segment;
   logic [31:0]             read_seq;
   logic [2:0]              read_hint;
   logic                    read_written;
   logic [23:0]             read_head;
   logic [5:0]              read_head_count;
+  logic [23:0]             read_tail;
   logic                    read_linked;
-  logic [SEGMENT_BITS-1:0] read_origin;
+  entry_set_t              read_match;
   logic [31:0]             pred_seq;
   logic [11:0]             pred_length;
   logic [16:0]             pred_start;
   logic [2:0]              pred_hint;
   logic [23:0]             pred_tail;
+  logic [STATE_BITS-1:0]   pred_state;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_valid <= 1'b0;
+      read_valid      <= 1'b0;
+      read_tail_write <= 1'b0;
     end else begin
-      read_valid <= port_valid;
+      read_valid      <= port_valid;
+      read_tail_write <= last_write && port_length >= 12'd3;
     end
     read_first      <= port_first;
     read_single     <= port_first && port_last;
     read_udp        <= port_udp;
     read_http       <= port_hint == HINT_HTTP;
-    read_segment    <= tail;
+    read_segment    <= beat_segment;
     read_seq        <= port_seq;
     read_hint       <= port_hint;
-    read_written    <= flow_valid[port_flow];
+    read_written    <= flow_written;
     read_head       <= port_data[23:0];
     read_head_count <= port_count;
+    read_tail       <= port_tail;
     read_linked     <= match_found;
-    read_origin     <= match_index;
+    read_match      <= match;
   end
 
   // The older entry is final here: its last beat and its select lie at least
   // one cycle back.
-  assign pred_seq    = entry_seq[read_origin];
-  assign pred_length = entry_length[read_origin];
-  assign pred_start  = entry_start[read_origin];
-  assign pred_hint   = entry_hint[read_origin];
-  assign pred_tail   = entry_tail[read_origin];
+  always_comb begin
+    pred_seq    = '0;
+    pred_length = '0;
+    pred_start  = '0;
+    pred_hint   = '0;
+    pred_tail   = '0;
+    pred_state  = '0;
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      pred_seq    = pred_seq | (read_match[e] ? entry_seq[e] : '0);
+      pred_length = pred_length | (read_match[e] ? entry_length[e] : '0);
+      pred_start  = pred_start | (read_match[e] ? entry_start[e] : '0);
+      pred_hint   = pred_hint | (read_match[e] ? entry_hint[e] : '0);
+      pred_tail   = pred_tail | (read_match[e] ? entry_tail[e] : '0);
+      pred_state  = pred_state | (read_match[e] ? entry_state[e] : '0);
+    end
+  end
 
   // ==========================================================================
   // Select stage: continuity and the restored context
@@ -405,6 +436,8 @@ module ame_ingress
   logic [23:0]             select_head;
   logic [5:0]              select_head_count;
   logic                    select_count_hit;
+  logic                    restore_write;
+  logic                    restore_clk;
   logic [75:0]             store_fields;
   logic [75:0]             pred_fields;
   logic [31:0]             source_expected;
@@ -416,6 +449,8 @@ module ame_ingress
   logic [16:0]             start_offset;
   logic [23:0]             carry;
   logic [23:0]             short_tail;
+
+  assign restore_write = read_valid && read_first && !read_udp;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -435,10 +470,18 @@ module ame_ingress
     select_head       <= read_head;
     select_head_count <= read_head_count;
     select_count_hit  <= match_count_hit;
-    if (read_valid && read_first && !read_udp) begin
-      store_fields <= context_read[75:0];
-      pred_fields  <= {pred_tail, offset_add(pred_start, pred_length), pred_hint, pred_seq + 32'(pred_length)};
-    end
+  end
+
+  ame_clock_gate u_restore_gate (
+    .clk       (clk),
+    .enable    (restore_write),
+    .scan_en   (scan_en),
+    .gated_clk (restore_clk)
+  );
+
+  always_ff @(posedge restore_clk) begin
+    store_fields <= context_read[75:0];
+    pred_fields  <= {pred_tail, offset_add(pred_start, pred_length), pred_hint, pred_seq + 32'(pred_length)};
   end
 
   always_comb begin
@@ -497,69 +540,92 @@ module ame_ingress
   // ==========================================================================
   // Parse state results, registered on arrival
   // ==========================================================================
-  logic [UNITS-1:0]                   result_valid;
-  logic [UNITS-1:0][SEGMENT_BITS-1:0] result_segment;
-  logic [UNITS-1:0][STATE_BITS-1:0]   result_value;
+  logic                    result_valid   [UNITS];
+  logic [SEGMENT_BITS-1:0] result_segment [UNITS];
+  logic [STATE_BITS-1:0]   result_value   [UNITS];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      result_valid <= '0;
-    end else begin
-      result_valid <= state_valid;
-    end
-    for (int u = 0; u < UNITS; u++) begin
-      if (state_valid[u]) begin
-        result_segment[u] <= state_segment[u];
-        result_value[u]   <= state_value[u];
+  for (genvar u = 0; u < UNITS; u++) begin : g_result
+    logic                    arrived;
+    logic                    result_clk;
+    logic [SEGMENT_BITS-1:0] segment;
+    logic [STATE_BITS-1:0]   value;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        arrived <= 1'b0;
+      end else begin
+        arrived <= state_valid[u];
       end
     end
+
+    ame_clock_gate u_result_gate (
+      .clk       (clk),
+      .enable    (state_valid[u]),
+      .scan_en   (scan_en),
+      .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      segment <= state_segment[u];
+      value   <= state_value[u];
+    end
+
+    assign result_valid[u]   = arrived;
+    assign result_segment[u] = segment;
+    assign result_value[u]   = value;
   end
 
   // ==========================================================================
   // Entry fields, one clock gate a group
   // ==========================================================================
   logic                    select_write;
-  logic                    restore_write;
+  logic                    short_write;
   logic                    last_write;
-  logic [STATE_BITS-1:0]   linked_state;
-
-  assign linked_state = entry_state[read_origin];
+  logic [23:0]             tail_next;
+  logic [STATE_BITS-1:0]   restore_state;
 
   assign last_write    = port_valid && port_last;
   assign select_write  = select_valid && select_first;
-  assign restore_write = read_valid && read_first && !read_udp;
+  assign short_write   = select_write && select_single && !select_udp && select_head_count < 6'd3;
+  assign restore_state = read_linked ? pred_state : context_read[CONTEXT_BITS-1 -: STATE_BITS];
+
+  // A tail of three bytes or more is written at the read stage of the last
+  // beat, a shorter one at select. The two never meet in one cycle, because
+  // the lane holds tready low for a cycle after every tlast.
+  assign tail_next = short_write ? short_tail : read_tail;
 
   for (genvar e = 0; e < SEGMENT_SLOTS; e++) begin : g_entry
-    logic                  here_allocate;
-    logic                  here_last;
-    logic                  here_select;
-    logic                  here_short;
-    logic                  here_restore;
-    logic [UNITS-1:0]      here_result;
-    logic                  allocate_clk;
-    logic                  tail_clk;
-    logic                  select_clk;
-    logic                  state_clk;
-    logic                  length_clk;
-    logic [STATE_BITS-1:0] state_next;
-    logic [7:0]            flow;
-    logic                  dir;
-    logic [31:0]           seq;
-    logic [2:0]            hint;
-    logic [2:0]            unit;
-    logic                  udp;
-    logic [BEAT_BITS-1:0]  slot;
+    logic                    here_allocate;
+    logic                    here_last;
+    logic                    here_select;
+    logic                    here_tail;
+    logic                    here_restore;
+    logic [UNITS-1:0]        here_result;
+    logic                    allocate_clk;
+    logic                    tail_clk;
+    logic                    select_clk;
+    logic                    state_clk;
+    logic                    length_clk;
+    logic [STATE_BITS-1:0]   state_next;
+    logic [7:0]              flow;
+    logic                    dir;
+    logic [31:0]             seq;
+    logic [2:0]              hint;
+    logic [2:0]              unit;
+    logic                    udp;
+    logic [BEAT_BITS-1:0]    slot;
     logic [SEGMENT_BITS-1:0] origin;
-    logic [11:0]           length;
-    logic [23:0]           tail_bytes;
-    logic                  fresh;
-    logic [16:0]           start;
-    logic [STATE_BITS-1:0] state;
+    logic [11:0]             length;
+    logic [23:0]             tail_bytes;
+    logic                    fresh;
+    logic [16:0]             start;
+    logic [STATE_BITS-1:0]   state;
 
     assign here_allocate = allocate && tail == SEGMENT_BITS'(e);
     assign here_last     = last_write && beat_segment == SEGMENT_BITS'(e);
     assign here_select   = select_write && select_segment == SEGMENT_BITS'(e);
-    assign here_short    = here_select && select_single && !select_udp && select_head_count < 6'd3;
+    assign here_tail     = (read_tail_write && read_segment == SEGMENT_BITS'(e))
+                        || (short_write && select_segment == SEGMENT_BITS'(e));
     assign here_restore  = restore_write && read_segment == SEGMENT_BITS'(e);
 
     for (genvar u = 0; u < UNITS; u++) begin : g_result
@@ -578,13 +644,13 @@ module ame_ingress
     );
 
     always_ff @(posedge allocate_clk) begin
-      flow <= port_flow;
-      dir  <= port_dir;
-      seq  <= port_seq;
-      hint <= port_hint;
-      unit <= port_unit;
-      udp  <= port_udp;
-      slot <= beat_slot;
+      flow   <= port_flow;
+      dir    <= port_dir;
+      seq    <= port_seq;
+      hint   <= port_hint;
+      unit   <= port_unit;
+      udp    <= port_udp;
+      slot   <= beat_slot;
       origin <= match_found ? match_index : SEGMENT_BITS'(e);
     end
 
@@ -600,16 +666,16 @@ module ame_ingress
       length <= port_length;
     end
 
-    // tail at the last beat, or at select for a segment under three bytes
+    // tail bytes
     ame_clock_gate u_tail_gate (
       .clk       (clk),
-      .enable    ((here_last && port_length >= 12'd3) || here_short),
+      .enable    (here_tail),
       .scan_en   (scan_en),
       .gated_clk (tail_clk)
     );
 
     always_ff @(posedge tail_clk) begin
-      tail_bytes <= here_short ? short_tail : port_tail;
+      tail_bytes <= tail_next;
     end
 
     // start offset at select
@@ -632,16 +698,9 @@ module ame_ingress
     // Once this segment is built, the older entry may be reused by another
     // segment, whose results must not reach this one.
     always_comb begin
-      if (read_linked) begin
-        state_next = linked_state;
-      end else begin
-        state_next = context_read[CONTEXT_BITS-1 -: STATE_BITS];
-      end
-      if (|here_result) begin
-        state_next = '0;
-        for (int u = 0; u < UNITS; u++) begin
-          state_next = state_next | (here_result[u] ? result_value[u] : '0);
-        end
+      state_next = (|here_result) ? '0 : restore_state;
+      for (int u = 0; u < UNITS; u++) begin
+        state_next = state_next | (here_result[u] ? result_value[u] : '0);
       end
     end
 
@@ -674,25 +733,58 @@ module ame_ingress
   // ==========================================================================
   // Unit views
   // ==========================================================================
-  // Each entry holds the state its unit starts from. The state a unit
-  // returned last cycle is not yet in the entry, so it is passed around.
+  // Every view is an AND-OR select over the entries. Each entry holds the
+  // state its unit starts from. The state a unit returned last cycle is not
+  // yet in the entry, so it is passed around.
   for (genvar u = 0; u < UNITS; u++) begin : g_view
-    logic [SEGMENT_BITS-1:0] index;
+    entry_set_t              select;
     logic [SEGMENT_BITS-1:0] origin;
+    logic                    ready;
+    logic                    udp;
+    logic                    dir;
+    logic                    fresh;
+    logic [16:0]             start;
+    logic [STATE_BITS-1:0]   state;
     logic                    bypass;
 
-    assign index  = view_segment[u];
-    assign origin = entry_origin[index];
+    assign select = entry_select(view_segment[u]);
+
+    always_comb begin
+      origin = '0;
+      ready  = 1'b0;
+      udp    = 1'b0;
+      dir    = 1'b0;
+      fresh  = 1'b0;
+      start  = '0;
+      state  = '0;
+      for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+        origin = origin | (select[e] ? entry_origin[e] : '0);
+        ready  = ready || (select[e] && entry_ready[e]);
+        udp    = udp || (select[e] && entry_udp[e]);
+        dir    = dir || (select[e] && entry_dir[e]);
+        fresh  = fresh || (select[e] && entry_fresh[e]);
+        start  = start | (select[e] ? entry_start[e] : '0);
+        state  = state | (select[e] ? entry_state[e] : '0);
+      end
+    end
+
     assign bypass = result_valid[u] && result_segment[u] == origin;
 
     // fields in the order of unit_view_t
-    assign view[u] = {entry_ready[index], entry_udp[index], entry_dir[index],
-                      entry_fresh[index], entry_start[index],
-                      bypass ? result_value[u] : entry_state[index]};
+    assign view[u] = {ready, udp, dir, fresh, start, bypass ? result_value[u] : state};
   end
 
   for (genvar r = 0; r < READERS; r++) begin : g_slot
-    assign slot_first[r] = entry_slot[slot_segment[r]];
+    entry_set_t select;
+
+    assign select = entry_select(slot_segment[r]);
+
+    always_comb begin
+      slot_first[r] = '0;
+      for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+        slot_first[r] = slot_first[r] | (select[e] ? entry_slot[e] : '0);
+      end
+    end
   end
 
   // ==========================================================================
@@ -707,49 +799,71 @@ module ame_ingress
   build_view_t              view_after;
   logic                     moved;
   logic [SEGMENT_BITS-1:0]  build_after;
-  logic [SEGMENT_BITS-1:0]  build_later;
+  entry_set_t               build_select;
+  entry_set_t               after_select;
+  entry_set_t               later_select;
+  build_view_t              later_view;
   logic                     later_valid;
   logic                     later_udp;
   logic [7:0]               later_flow;
 
-  assign build_after = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
-  assign build_later = (build_after == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_after + 1'b1;
+  assign build_after  = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
+  assign build_select = entry_select(build_segment);
+  assign after_select = {build_select[SEGMENT_SLOTS-2:0], build_select[LAST_SLOT]};
+  assign later_select = {after_select[SEGMENT_SLOTS-2:0], after_select[LAST_SLOT]};
 
-  function automatic build_view_t entry_view(input logic [SEGMENT_BITS-1:0] index);
+  function automatic build_view_t entry_view(input entry_set_t select, input logic [SEGMENT_BITS-1:0] index);
     logic here_last;
     logic here_select;
 
     here_last   = last_write && beat_segment == index;
     here_select = select_write && select_segment == index;
 
-    entry_view.valid      = entry_valid[index];
-    entry_view.ready      = entry_ready[index] || here_select;
-    entry_view.received   = entry_received[index] || here_last;
+    entry_view            = '0;
+    entry_view.valid      = |(select & entry_valid);
+    entry_view.ready      = |(select & entry_ready) || here_select;
+    entry_view.received   = |(select & entry_received) || here_last;
     entry_view.finished   = entry_view.received && entry_view.ready;
-    entry_view.fresh      = here_select ? !continuing : entry_fresh[index];
-    entry_view.length     = here_last ? port_length : entry_length[index];
-    entry_view.udp        = entry_udp[index];
-    entry_view.unit       = entry_unit[index];
-    entry_view.flow       = entry_flow[index];
-    entry_view.dir        = entry_dir[index];
-    entry_view.seq        = entry_seq[index];
-    entry_view.first_slot = entry_slot[index];
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      entry_view.fresh      = entry_view.fresh || (select[e] && entry_fresh[e]);
+      entry_view.length     = entry_view.length | (select[e] ? entry_length[e] : '0);
+      entry_view.udp        = entry_view.udp || (select[e] && entry_udp[e]);
+      entry_view.unit       = entry_view.unit | (select[e] ? entry_unit[e] : '0);
+      entry_view.flow       = entry_view.flow | (select[e] ? entry_flow[e] : '0);
+      entry_view.dir        = entry_view.dir || (select[e] && entry_dir[e]);
+      entry_view.seq        = entry_view.seq | (select[e] ? entry_seq[e] : '0);
+      entry_view.first_slot = entry_view.first_slot | (select[e] ? entry_slot[e] : '0);
+    end
+    if (here_select) begin
+      entry_view.fresh = !continuing;
+    end
+    if (here_last) begin
+      entry_view.length = port_length;
+    end
   endfunction
+
+  always_comb begin
+    later_view = '0;
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      later_view.udp  = later_view.udp || (later_select[e] && entry_udp[e]);
+      later_view.flow = later_view.flow | (later_select[e] ? entry_flow[e] : '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      moved      <= 1'b0;
-      view_here  <= '0;
-      view_after <= '0;
+      moved       <= 1'b0;
+      view_here   <= '0;
+      view_after  <= '0;
       later_valid <= 1'b0;
     end else begin
       moved       <= retire_valid;
-      view_here   <= entry_view(build_segment);
-      view_after  <= entry_view(build_after);
-      later_valid <= entry_valid[build_later];
-      later_udp   <= entry_udp[build_later];
-      later_flow  <= entry_flow[build_later];
+      view_here   <= entry_view(build_select, build_segment);
+      view_after  <= entry_view(after_select, build_after);
+      later_valid <= |(later_select & entry_valid);
     end
+    later_udp  <= later_view.udp;
+    later_flow <= later_view.flow;
   end
 
   assign build_view       = moved ? view_after : view_here;
@@ -764,14 +878,26 @@ module ame_ingress
   logic                    built_valid;
   logic [SEGMENT_BITS-1:0] built_segment;
   logic [SEGMENT_BITS-1:0] write_pointer;
+  entry_set_t              write_select;
   logic                    write_load;
   logic                    write_skip;
   logic                    write_pending;
   logic                    write_done;
+  logic                    write_ready;
   logic [SEGMENT_BITS-1:0] write_entry;
   logic [7:0]              write_flow;
   context_t                write_context;
   logic [SEGMENT_BITS-1:0] write_next;
+  logic                    pointer_udp;
+  logic                    pointer_written;
+  logic                    pointer_built;
+  logic [7:0]              pointer_flow;
+  logic [31:0]             pointer_seq;
+  logic [11:0]             pointer_length;
+  logic [2:0]              pointer_hint;
+  logic [16:0]             pointer_start;
+  logic [23:0]             pointer_tail;
+  logic [STATE_BITS-1:0]   pointer_state;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -782,14 +908,37 @@ module ame_ingress
     built_segment <= build_segment;
   end
 
-  logic write_ready;
+  // An entry without a unit writes back an empty parse state.
+  assign write_select = entry_select(write_pointer);
+
+  always_comb begin
+    pointer_udp     = 1'b0;
+    pointer_written = |(write_select & entry_written);
+    pointer_built   = |(write_select & entry_built);
+    pointer_flow    = '0;
+    pointer_seq     = '0;
+    pointer_length  = '0;
+    pointer_hint    = '0;
+    pointer_start   = '0;
+    pointer_tail    = '0;
+    pointer_state   = '0;
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      pointer_udp    = pointer_udp || (write_select[e] && entry_udp[e]);
+      pointer_flow   = pointer_flow | (write_select[e] ? entry_flow[e] : '0);
+      pointer_seq    = pointer_seq | (write_select[e] ? entry_seq[e] : '0);
+      pointer_length = pointer_length | (write_select[e] ? entry_length[e] : '0);
+      pointer_hint   = pointer_hint | (write_select[e] ? entry_hint[e] : '0);
+      pointer_start  = pointer_start | (write_select[e] ? entry_start[e] : '0);
+      pointer_tail   = pointer_tail | (write_select[e] ? entry_tail[e] : '0);
+      pointer_state  = pointer_state | ((write_select[e] && entry_unit[e] != UNIT_NONE) ? entry_state[e] : '0);
+    end
+  end
 
   assign write_next  = (write_pointer == SEGMENT_BITS'(LAST_SLOT)) ? '0 : write_pointer + 1'b1;
-  assign write_ready = !entry_written[write_pointer]
-                    && (entry_built[write_pointer] || (built_valid && built_segment == write_pointer));
+  assign write_ready = !pointer_written && (pointer_built || (built_valid && built_segment == write_pointer));
   assign write_done  = write_pending && !port_read;
-  assign write_skip  = write_ready && entry_udp[write_pointer];
-  assign write_load  = write_ready && !entry_udp[write_pointer] && (!write_pending || write_done);
+  assign write_skip  = write_ready && pointer_udp;
+  assign write_load  = write_ready && !pointer_udp && (!write_pending || write_done);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -807,12 +956,12 @@ module ame_ingress
     end
     if (write_load) begin
       write_entry            <= write_pointer;
-      write_flow             <= entry_flow[write_pointer];
-      write_context.expected <= entry_seq[write_pointer] + 32'(entry_length[write_pointer]);
-      write_context.hint     <= entry_hint[write_pointer];
-      write_context.offset   <= offset_add(entry_start[write_pointer], entry_length[write_pointer]);
-      write_context.tail     <= entry_tail[write_pointer];
-      write_context.state    <= (entry_unit[write_pointer] == UNIT_NONE) ? '0 : entry_state[write_pointer];
+      write_flow             <= pointer_flow;
+      write_context.expected <= pointer_seq + 32'(pointer_length);
+      write_context.hint     <= pointer_hint;
+      write_context.offset   <= offset_add(pointer_start, pointer_length);
+      write_context.tail     <= pointer_tail;
+      write_context.state    <= pointer_state;
     end
   end
 
@@ -821,6 +970,46 @@ module ame_ingress
   assign store_write   = !port_read;
   assign store_address = port_read ? port_flow : write_flow;
   assign context_write = write_context;
+
+  // ==========================================================================
+  // Flow-valid vector, set at the store write
+  // ==========================================================================
+  // Each group of 16 flows has its own clock gate, so a bit only ORs in its
+  // low address decode. The gate also opens for the reset.
+  localparam int FLOW_GROUPS = FLOWS / 16;
+
+  for (genvar g = 0; g < FLOW_GROUPS; g++) begin : g_flow
+    logic        group_clk;
+    logic [15:0] marked;
+
+    ame_clock_gate u_flow_gate (
+      .clk       (clk),
+      .enable    (rst || (write_done && write_flow[7:4] == 4'(g))),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int i = 0; i < 16; i++) begin
+        if (rst) begin
+          marked[i] <= 1'b0;
+        end else if (write_flow[3:0] == 4'(i)) begin
+          marked[i] <= 1'b1;
+        end
+      end
+    end
+
+    assign flow_valid[16*g +: 16] = marked;
+  end
+
+  // row by the high address bits, then the bit
+  always_comb begin
+    flow_row = '0;
+    for (int g = 0; g < FLOW_GROUPS; g++) begin
+      flow_row = flow_row | ((port_flow[7:4] == 4'(g)) ? flow_valid[16*g +: 16] : 16'd0);
+    end
+    flow_written = flow_row[port_flow[3:0]];
+  end
 
   // ==========================================================================
   // Entry status
@@ -865,7 +1054,6 @@ module ame_ingress
       entry_ready    <= '0;
       head           <= '0;
       tail           <= '0;
-      flow_valid     <= '0;
     end else begin
       entry_latest <= latest_next;
       entry_held   <= held_next;
@@ -899,7 +1087,6 @@ module ame_ingress
 
       if (write_done) begin
         entry_written[write_entry] <= 1'b1;
-        flow_valid[write_flow]     <= 1'b1;
       end
 
       // release in order
@@ -909,6 +1096,12 @@ module ame_ingress
       end
     end
   end
+
+  function automatic entry_set_t entry_select(input logic [SEGMENT_BITS-1:0] index);
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      entry_select[e] = index == SEGMENT_BITS'(e);
+    end
+  endfunction
 
   function automatic logic [16:0] offset_add(input logic [16:0] offset, input logic [11:0] length);
     logic [17:0] sum;
@@ -927,6 +1120,9 @@ module ame_ingress
     !(port_read && |(match & entry_held)));
 
   pred_finished : assert property (@(posedge clk) disable iff (rst)
-    !(read_linked && !(entry_received[read_origin] && entry_ready[read_origin])));
+    !(read_linked && !(|(read_match & entry_received & entry_ready))));
+
+  tail_once : assert property (@(posedge clk) disable iff (rst)
+    !(read_tail_write && short_write));
 
 endmodule
