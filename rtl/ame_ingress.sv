@@ -113,6 +113,8 @@ module ame_ingress
   logic [SEGMENT_BITS-1:0]    head;
   logic [SEGMENT_BITS-1:0]    tail;
   logic                       free_now;
+  logic [SEGMENT_BITS-1:0]    write_pointer;
+  entry_set_t                 write_select;
 
   logic [FLOWS-1:0]           flow_valid;
   logic [15:0]                flow_row;
@@ -140,10 +142,16 @@ module ame_ingress
 
   assign accept = in_tvalid && in_tready;
 
+  // tkeep is contiguous from bit 0, so the count is where its ones end.
   always_comb begin
     in_count = '0;
-    for (int i = 0; i < LANES; i++) begin
-      in_count = in_count + 6'(in_tkeep[i]);
+    for (int i = 0; i < LANES - 1; i++) begin
+      if (in_tkeep[i] && !in_tkeep[i+1]) begin
+        in_count = in_count | 6'(i + 1);
+      end
+    end
+    if (in_tkeep[LANES-1]) begin
+      in_count = 6'd32;
     end
   end
 
@@ -371,12 +379,6 @@ module ame_ingress
   logic [23:0]             read_tail;
   logic                    read_linked;
   entry_set_t              read_match;
-  logic [31:0]             pred_seq;
-  logic [11:0]             pred_length;
-  logic [16:0]             pred_start;
-  logic [2:0]              pred_hint;
-  logic [23:0]             pred_tail;
-  logic [STATE_BITS-1:0]   pred_state;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -401,24 +403,47 @@ module ame_ingress
     read_match      <= match;
   end
 
-  // The older entry is final here: its last beat and its select lie at least
-  // one cycle back.
+  // ==========================================================================
+  // Entry read port, shared by the read stage and the write-back
+  // ==========================================================================
+  // A segment with an older entry of its flow reads that entry at the read
+  // stage, and a write-back load in the same cycle waits for the next. The
+  // older entry is final here: its last beat and its select lie at least one
+  // cycle back. An entry without a unit writes back an empty parse state.
+  entry_set_t              access_select;
+  logic [7:0]              access_flow;
+  logic [31:0]             access_seq;
+  logic [11:0]             access_length;
+  logic [2:0]              access_hint;
+  logic [16:0]             access_start;
+  logic [23:0]             access_tail;
+  logic [STATE_BITS-1:0]   access_state;
+  logic [31:0]             access_expected;
+  logic [16:0]             access_offset;
+
+  assign access_select = read_linked ? read_match : write_select;
+
   always_comb begin
-    pred_seq    = '0;
-    pred_length = '0;
-    pred_start  = '0;
-    pred_hint   = '0;
-    pred_tail   = '0;
-    pred_state  = '0;
+    access_flow   = '0;
+    access_seq    = '0;
+    access_length = '0;
+    access_hint   = '0;
+    access_start  = '0;
+    access_tail   = '0;
+    access_state  = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
-      pred_seq    = pred_seq | (read_match[e] ? entry_seq[e] : '0);
-      pred_length = pred_length | (read_match[e] ? entry_length[e] : '0);
-      pred_start  = pred_start | (read_match[e] ? entry_start[e] : '0);
-      pred_hint   = pred_hint | (read_match[e] ? entry_hint[e] : '0);
-      pred_tail   = pred_tail | (read_match[e] ? entry_tail[e] : '0);
-      pred_state  = pred_state | (read_match[e] ? entry_state[e] : '0);
+      access_flow   = access_flow | (access_select[e] ? entry_flow[e] : '0);
+      access_seq    = access_seq | (access_select[e] ? entry_seq[e] : '0);
+      access_length = access_length | (access_select[e] ? entry_length[e] : '0);
+      access_hint   = access_hint | (access_select[e] ? entry_hint[e] : '0);
+      access_start  = access_start | (access_select[e] ? entry_start[e] : '0);
+      access_tail   = access_tail | (access_select[e] ? entry_tail[e] : '0);
+      access_state  = access_state | ((access_select[e] && entry_unit[e] != UNIT_NONE) ? entry_state[e] : '0);
     end
   end
+
+  assign access_expected = access_seq + 32'(access_length);
+  assign access_offset   = offset_add(access_start, access_length);
 
   // ==========================================================================
   // Select stage: continuity and the restored context
@@ -429,8 +454,6 @@ module ame_ingress
   logic                    select_udp;
   logic                    select_http;
   logic [SEGMENT_BITS-1:0] select_segment;
-  logic [31:0]             select_seq;
-  logic [2:0]              select_hint;
   logic                    select_written;
   logic                    select_pred_found;
   logic [23:0]             select_head;
@@ -438,10 +461,11 @@ module ame_ingress
   logic                    select_count_hit;
   logic                    restore_write;
   logic                    restore_clk;
-  logic [75:0]             store_fields;
-  logic [75:0]             pred_fields;
-  logic [31:0]             source_expected;
-  logic [2:0]              source_hint;
+  logic [31:0]             read_expected;
+  logic [2:0]              read_source_hint;
+  logic [16:0]             read_offset;
+  logic [23:0]             read_source_tail;
+  logic                    source_match;
   logic [16:0]             source_offset;
   logic [23:0]             source_tail;
   logic                    written;
@@ -463,8 +487,6 @@ module ame_ingress
     select_udp        <= read_udp;
     select_http       <= read_http;
     select_segment    <= read_segment;
-    select_seq        <= read_seq;
-    select_hint       <= read_hint;
     select_written    <= read_written;
     select_pred_found <= read_linked;
     select_head       <= read_head;
@@ -479,20 +501,28 @@ module ame_ingress
     .gated_clk (restore_clk)
   );
 
+  // The older entry of the flow, else the store word below the parse state
+  // as context_t, compared with the new descriptor before it is registered.
+  always_comb begin
+    if (read_linked) begin
+      read_expected    = access_expected;
+      read_source_hint = access_hint;
+      read_offset      = access_offset;
+      read_source_tail = access_tail;
+    end else begin
+      {read_source_tail, read_offset, read_source_hint, read_expected} = context_read[75:0];
+    end
+  end
+
   always_ff @(posedge restore_clk) begin
-    store_fields <= context_read[75:0];
-    pred_fields  <= {pred_tail, offset_add(pred_start, pred_length), pred_hint, pred_seq + 32'(pred_length)};
+    source_match  <= read_expected == read_seq && read_source_hint == read_hint;
+    source_offset <= read_offset;
+    source_tail   <= read_source_tail;
   end
 
   always_comb begin
-    // store word below the parse state, as context_t
-    if (select_pred_found) begin
-      {source_tail, source_offset, source_hint, source_expected} = pred_fields;
-    end else begin
-      {source_tail, source_offset, source_hint, source_expected} = store_fields;
-    end
     written      = select_pred_found || select_written;
-    continuing   = !select_udp && written && source_expected == select_seq && source_hint == select_hint;
+    continuing   = !select_udp && written && source_match;
     start_offset = continuing ? source_offset : 17'd0;
     carry        = continuing ? source_tail : 24'd0;
 
@@ -583,11 +613,13 @@ module ame_ingress
   logic                    last_write;
   logic [23:0]             tail_next;
   logic [STATE_BITS-1:0]   restore_state;
+  logic                    restore_store;
 
   assign last_write    = port_valid && port_last;
   assign select_write  = select_valid && select_first;
   assign short_write   = select_write && select_single && !select_udp && select_head_count < 6'd3;
-  assign restore_state = read_linked ? pred_state : context_read[CONTEXT_BITS-1 -: STATE_BITS];
+  assign restore_state = context_read[CONTEXT_BITS-1 -: STATE_BITS];
+  assign restore_store = restore_write && !read_linked;
 
   // A tail of three bytes or more is written at the read stage of the last
   // beat, a shorter one at select. The two never meet in one cycle, because
@@ -626,13 +658,10 @@ module ame_ingress
     assign here_select   = select_write && select_segment == SEGMENT_BITS'(e);
     assign here_tail     = (read_tail_write && read_segment == SEGMENT_BITS'(e))
                         || (short_write && select_segment == SEGMENT_BITS'(e));
-    assign here_restore  = restore_write && read_segment == SEGMENT_BITS'(e);
+    assign here_restore  = restore_store && read_segment == SEGMENT_BITS'(e);
 
     for (genvar u = 0; u < UNITS; u++) begin : g_result
-      assign here_result[u] = result_valid[u]
-                           && (result_segment[u] == SEGMENT_BITS'(e)
-                            || (entry_linked[e] && !entry_built[e] && result_segment[u] == origin
-                             && unit == 3'(u)));
+      assign here_result[u] = result_valid[u] && result_segment[u] == SEGMENT_BITS'(e);
     end
 
     // descriptor at allocation
@@ -691,14 +720,12 @@ module ame_ingress
       start <= start_offset;
     end
 
-    // Parse state: restored, taken from the older entry of the flow, or
-    // returned by the unit. A unit's result for the older entry is written
-    // here too, so a view reads one entry only. That result comes before this
-    // segment starts, because one unit works through its segments in order.
-    // Once this segment is built, the older entry may be reused by another
-    // segment, whose results must not reach this one.
+    // Parse state: restored from the store, then the unit's result. A
+    // segment with an older entry of its flow starts from that entry's state
+    // and keeps nothing here until its own result. The restore comes before
+    // the unit can start the segment, so the two never meet.
     always_comb begin
-      state_next = (|here_result) ? '0 : restore_state;
+      state_next = here_restore ? restore_state : '0;
       for (int u = 0; u < UNITS; u++) begin
         state_next = state_next | (here_result[u] ? result_value[u] : '0);
       end
@@ -733,11 +760,14 @@ module ame_ingress
   // ==========================================================================
   // Unit views
   // ==========================================================================
-  // Every view is an AND-OR select over the entries. Each entry holds the
-  // state its unit starts from. The state a unit returned last cycle is not
-  // yet in the entry, so it is passed around.
+  // A view takes its parse state from the segment's origin, which is the
+  // older entry of its flow or the segment itself. The origin is held until
+  // the segment is built, and its unit has returned its result before it
+  // starts this segment. The state a unit returned last cycle is not yet in
+  // the entry, so it is passed around.
   for (genvar u = 0; u < UNITS; u++) begin : g_view
     entry_set_t              select;
+    entry_set_t              origin_select;
     logic [SEGMENT_BITS-1:0] origin;
     logic                    ready;
     logic                    udp;
@@ -764,7 +794,10 @@ module ame_ingress
         dir    = dir || (select[e] && entry_dir[e]);
         fresh  = fresh || (select[e] && entry_fresh[e]);
         start  = start | (select[e] ? entry_start[e] : '0);
-        state  = state | (select[e] ? entry_state[e] : '0);
+      end
+      origin_select = entry_select(origin);
+      for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+        state = state | (origin_select[e] ? entry_state[e] : '0);
       end
     end
 
@@ -850,20 +883,33 @@ module ame_ingress
     end
   end
 
+  // Only the flags are reset, since no field is used while its segment is
+  // not valid.
+  always_ff @(posedge clk) begin
+    view_here   <= entry_view(build_select, build_segment);
+    view_after  <= entry_view(after_select, build_after);
+    later_valid <= |(later_select & entry_valid);
+    later_udp   <= later_view.udp;
+    later_flow  <= later_view.flow;
+    if (rst) begin
+      view_here.valid     <= 1'b0;
+      view_here.ready     <= 1'b0;
+      view_here.received  <= 1'b0;
+      view_here.finished  <= 1'b0;
+      view_after.valid    <= 1'b0;
+      view_after.ready    <= 1'b0;
+      view_after.received <= 1'b0;
+      view_after.finished <= 1'b0;
+      later_valid         <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      moved       <= 1'b0;
-      view_here   <= '0;
-      view_after  <= '0;
-      later_valid <= 1'b0;
+      moved <= 1'b0;
     end else begin
-      moved       <= retire_valid;
-      view_here   <= entry_view(build_select, build_segment);
-      view_after  <= entry_view(after_select, build_after);
-      later_valid <= |(later_select & entry_valid);
+      moved <= retire_valid;
     end
-    later_udp  <= later_view.udp;
-    later_flow <= later_view.flow;
   end
 
   assign build_view       = moved ? view_after : view_here;
@@ -877,8 +923,6 @@ module ame_ingress
   // ==========================================================================
   logic                    built_valid;
   logic [SEGMENT_BITS-1:0] built_segment;
-  logic [SEGMENT_BITS-1:0] write_pointer;
-  entry_set_t              write_select;
   logic                    write_load;
   logic                    write_skip;
   logic                    write_pending;
@@ -891,13 +935,6 @@ module ame_ingress
   logic                    pointer_udp;
   logic                    pointer_written;
   logic                    pointer_built;
-  logic [7:0]              pointer_flow;
-  logic [31:0]             pointer_seq;
-  logic [11:0]             pointer_length;
-  logic [2:0]              pointer_hint;
-  logic [16:0]             pointer_start;
-  logic [23:0]             pointer_tail;
-  logic [STATE_BITS-1:0]   pointer_state;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -908,29 +945,14 @@ module ame_ingress
     built_segment <= build_segment;
   end
 
-  // An entry without a unit writes back an empty parse state.
   assign write_select = entry_select(write_pointer);
 
   always_comb begin
     pointer_udp     = 1'b0;
     pointer_written = |(write_select & entry_written);
     pointer_built   = |(write_select & entry_built);
-    pointer_flow    = '0;
-    pointer_seq     = '0;
-    pointer_length  = '0;
-    pointer_hint    = '0;
-    pointer_start   = '0;
-    pointer_tail    = '0;
-    pointer_state   = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
-      pointer_udp    = pointer_udp || (write_select[e] && entry_udp[e]);
-      pointer_flow   = pointer_flow | (write_select[e] ? entry_flow[e] : '0);
-      pointer_seq    = pointer_seq | (write_select[e] ? entry_seq[e] : '0);
-      pointer_length = pointer_length | (write_select[e] ? entry_length[e] : '0);
-      pointer_hint   = pointer_hint | (write_select[e] ? entry_hint[e] : '0);
-      pointer_start  = pointer_start | (write_select[e] ? entry_start[e] : '0);
-      pointer_tail   = pointer_tail | (write_select[e] ? entry_tail[e] : '0);
-      pointer_state  = pointer_state | ((write_select[e] && entry_unit[e] != UNIT_NONE) ? entry_state[e] : '0);
+      pointer_udp = pointer_udp || (write_select[e] && entry_udp[e]);
     end
   end
 
@@ -938,7 +960,7 @@ module ame_ingress
   assign write_ready = !pointer_written && (pointer_built || (built_valid && built_segment == write_pointer));
   assign write_done  = write_pending && !port_read;
   assign write_skip  = write_ready && pointer_udp;
-  assign write_load  = write_ready && !pointer_udp && (!write_pending || write_done);
+  assign write_load  = write_ready && !pointer_udp && (!write_pending || write_done) && !read_linked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -956,12 +978,12 @@ module ame_ingress
     end
     if (write_load) begin
       write_entry            <= write_pointer;
-      write_flow             <= pointer_flow;
-      write_context.expected <= pointer_seq + 32'(pointer_length);
-      write_context.hint     <= pointer_hint;
-      write_context.offset   <= offset_add(pointer_start, pointer_length);
-      write_context.tail     <= pointer_tail;
-      write_context.state    <= pointer_state;
+      write_flow             <= access_flow;
+      write_context.expected <= access_expected;
+      write_context.hint     <= access_hint;
+      write_context.offset   <= access_offset;
+      write_context.tail     <= access_tail;
+      write_context.state    <= access_state;
     end
   end
 
