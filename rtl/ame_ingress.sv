@@ -371,6 +371,10 @@ module ame_ingress
   logic                    read_http;
   logic                    read_tail_write;
   logic [SEGMENT_BITS-1:0] read_segment;
+  logic [7:0]              read_flow;
+  logic                    read_dir;
+  logic [2:0]              read_unit;
+  logic [BEAT_BITS-1:0]    read_slot;
   logic [31:0]             read_seq;
   logic [2:0]              read_hint;
   logic                    read_written;
@@ -393,6 +397,10 @@ module ame_ingress
     read_udp        <= port_udp;
     read_http       <= port_hint == HINT_HTTP;
     read_segment    <= beat_segment;
+    read_flow       <= port_flow;
+    read_dir        <= port_dir;
+    read_unit       <= port_unit;
+    read_slot       <= beat_slot;
     read_seq        <= port_seq;
     read_hint       <= port_hint;
     read_written    <= flow_written;
@@ -409,7 +417,7 @@ module ame_ingress
   // A segment with an older entry of its flow reads that entry at the read
   // stage, and a write-back load in the same cycle waits for the next. The
   // older entry is final here: its last beat and its select lie at least one
-  // cycle back. An entry without a unit writes back an empty parse state.
+  // cycle back.
   entry_set_t              access_select;
   logic [7:0]              access_flow;
   logic [31:0]             access_seq;
@@ -417,7 +425,6 @@ module ame_ingress
   logic [2:0]              access_hint;
   logic [16:0]             access_start;
   logic [23:0]             access_tail;
-  logic [STATE_BITS-1:0]   access_state;
   logic [31:0]             access_expected;
   logic [16:0]             access_offset;
 
@@ -430,7 +437,6 @@ module ame_ingress
     access_hint   = '0;
     access_start  = '0;
     access_tail   = '0;
-    access_state  = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
       access_flow   = access_flow | (access_select[e] ? entry_flow[e] : '0);
       access_seq    = access_seq | (access_select[e] ? entry_seq[e] : '0);
@@ -438,7 +444,6 @@ module ame_ingress
       access_hint   = access_hint | (access_select[e] ? entry_hint[e] : '0);
       access_start  = access_start | (access_select[e] ? entry_start[e] : '0);
       access_tail   = access_tail | (access_select[e] ? entry_tail[e] : '0);
-      access_state  = access_state | ((access_select[e] && entry_unit[e] != UNIT_NONE) ? entry_state[e] : '0);
     end
   end
 
@@ -830,6 +835,9 @@ module ame_ingress
   // costs nothing, since it is not ready before its select.
   build_view_t              view_here;
   build_view_t              view_after;
+  build_view_t              here_next;
+  logic                     freed_last;
+  logic [SEGMENT_BITS-1:0]  freed_entry;
   logic                     moved;
   logic [SEGMENT_BITS-1:0]  build_after;
   entry_set_t               build_select;
@@ -883,10 +891,41 @@ module ame_ingress
     end
   end
 
+  // The view of the segment being built needs no select. It is taken from
+  // the next segment's view after a move, and follows the writes to its
+  // entry. An allocation is seen a cycle late from the read stage, and a
+  // release from a register, as both would be seen from the entry.
+  always_comb begin
+    here_next = moved ? view_after : view_here;
+    if (read_valid && read_first && read_segment == build_segment) begin
+      here_next.valid      = 1'b1;
+      here_next.ready      = 1'b0;
+      here_next.received   = read_single;
+      here_next.udp        = read_udp;
+      here_next.unit       = read_unit;
+      here_next.flow       = read_flow;
+      here_next.dir        = read_dir;
+      here_next.seq        = read_seq;
+      here_next.first_slot = read_slot;
+    end
+    if (freed_last && freed_entry == build_segment) begin
+      here_next.valid = 1'b0;
+    end
+    if (select_write && select_segment == build_segment) begin
+      here_next.ready = 1'b1;
+      here_next.fresh = !continuing;
+    end
+    if (last_write && beat_segment == build_segment) begin
+      here_next.received = 1'b1;
+      here_next.length   = port_length;
+    end
+    here_next.finished = here_next.received && here_next.ready;
+  end
+
   // Only the flags are reset, since no field is used while its segment is
   // not valid.
   always_ff @(posedge clk) begin
-    view_here   <= entry_view(build_select, build_segment);
+    view_here   <= here_next;
     view_after  <= entry_view(after_select, build_after);
     later_valid <= |(later_select & entry_valid);
     later_udp   <= later_view.udp;
@@ -906,10 +945,13 @@ module ame_ingress
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      moved <= 1'b0;
+      moved      <= 1'b0;
+      freed_last <= 1'b0;
     end else begin
-      moved <= retire_valid;
+      moved      <= retire_valid;
+      freed_last <= free_now;
     end
+    freed_entry <= head;
   end
 
   assign build_view       = moved ? view_after : view_here;
@@ -929,8 +971,14 @@ module ame_ingress
   logic                    write_done;
   logic                    write_ready;
   logic [SEGMENT_BITS-1:0] write_entry;
+  entry_set_t              write_entry_select;
+  logic                    write_clk;
   logic [7:0]              write_flow;
-  context_t                write_context;
+  logic [31:0]             write_expected;
+  logic [2:0]              write_hint;
+  logic [16:0]             write_offset;
+  logic [23:0]             write_tail;
+  logic [STATE_BITS-1:0]   write_state;
   logic [SEGMENT_BITS-1:0] write_next;
   logic                    pointer_udp;
   logic                    pointer_written;
@@ -976,14 +1024,34 @@ module ame_ingress
         write_pending <= 1'b0;
       end
     end
-    if (write_load) begin
-      write_entry            <= write_pointer;
-      write_flow             <= access_flow;
-      write_context.expected <= access_expected;
-      write_context.hint     <= access_hint;
-      write_context.offset   <= access_offset;
-      write_context.tail     <= access_tail;
-      write_context.state    <= access_state;
+  end
+
+  ame_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_load),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_entry    <= write_pointer;
+    write_flow     <= access_flow;
+    write_expected <= access_expected;
+    write_hint     <= access_hint;
+    write_offset   <= access_offset;
+    write_tail     <= access_tail;
+  end
+
+  // The parse state is read from the entry at the store write, since
+  // nothing writes it after the unit's result and the entry is released no
+  // earlier than that cycle. An entry without a unit writes back an empty
+  // parse state.
+  assign write_entry_select = entry_select(write_entry);
+
+  always_comb begin
+    write_state = '0;
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      write_state = write_state | ((write_entry_select[e] && entry_unit[e] != UNIT_NONE) ? entry_state[e] : '0);
     end
   end
 
@@ -991,7 +1059,7 @@ module ame_ingress
   assign store_select  = port_read || write_pending;
   assign store_write   = !port_read;
   assign store_address = port_read ? port_flow : write_flow;
-  assign context_write = write_context;
+  assign context_write = {write_state, write_tail, write_offset, write_hint, write_expected};
 
   // ==========================================================================
   // Flow-valid vector, set at the store write
