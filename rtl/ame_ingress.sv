@@ -259,23 +259,22 @@ module ame_ingress
   logic                    port_udp;
   logic                    port_read;
   logic                    allocate;
+  logic                    last_write;
   logic [11:0]             port_length;
   logic [23:0]             port_tail;
-  logic [LANES-1:0]        last_lane;
-  logic [7:0]              lane_byte [32];
+  logic [4:0]              last_byte;
+  logic [LANES/4-1:0]      last_word;
+  logic [31:0]             high_word;
+  logic [31:0]             low_word;
+  logic [63:0]             tail_window;
   entry_set_t              match;
   logic                    match_found;
   logic [SEGMENT_BITS-1:0] match_index;
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      lane_byte[i] = port_data[8*i +: 8];
-    end
-  end
-
   assign port_udp  = port_hint == HINT_DNS_UDP;
   assign allocate  = port_valid && port_first;
   assign port_read = allocate && !port_udp;
+  assign last_write = port_valid && port_last;
 
   // A UDP query takes the next DNS walker in turn, a TCP flow always the same.
   always_comb begin
@@ -305,25 +304,27 @@ module ame_ingress
   // segment length and last three bytes at the last beat
   assign port_length = {beat_index, 5'd0} + 12'(port_count);
 
-  // The last lane is picked one-hot, and a beat of one byte or none counts
-  // as lane 0, so bytes of the previous beat fill the rest of the tail.
+  // The word of the last byte and the word below it are picked one-hot,
+  // then three bytes by the last byte's place in its word. Below word 0
+  // stand the last two bytes of the previous beat, and a beat of one byte or
+  // none counts as one byte.
   always_comb begin
-    last_lane[0] = port_count <= 6'd1;
-    for (int i = 1; i < LANES; i++) begin
-      last_lane[i] = port_count == 6'(i + 1);
+    last_byte = (port_count == 6'd0) ? 5'd0 : 5'(port_count - 6'd1);
+    for (int w = 0; w < LANES / 4; w++) begin
+      last_word[w] = last_byte[4:2] == 3'(w);
     end
 
-    port_tail = {8'd0, last_lane[0] ? current_tail : 16'd0};
-    port_tail[7:0] = port_tail[7:0] | (last_lane[1] ? current_tail[15:8] : 8'd0);
-    for (int i = 0; i < LANES; i++) begin
-      port_tail[23:16] = port_tail[23:16] | (last_lane[i] ? lane_byte[i] : 8'd0);
+    high_word = '0;
+    low_word  = last_word[0] ? {current_tail, 16'd0} : 32'd0;
+    for (int w = 0; w < LANES / 4; w++) begin
+      high_word = high_word | (last_word[w] ? port_data[32*w +: 32] : 32'd0);
     end
-    for (int i = 1; i < LANES; i++) begin
-      port_tail[15:8] = port_tail[15:8] | (last_lane[i] ? lane_byte[i-1] : 8'd0);
+    for (int w = 1; w < LANES / 4; w++) begin
+      low_word = low_word | (last_word[w] ? port_data[32*(w-1) +: 32] : 32'd0);
     end
-    for (int i = 2; i < LANES; i++) begin
-      port_tail[7:0] = port_tail[7:0] | (last_lane[i] ? lane_byte[i-2] : 8'd0);
-    end
+
+    tail_window = {high_word, low_word};
+    port_tail   = tail_window[8*(32'(last_byte[1:0]) + 2) +: 24];
   end
 
   always_ff @(posedge clk) begin
@@ -573,17 +574,17 @@ module ame_ingress
   assign count_event = walker_valid && (walker_count_hit || (walker_first && edge_count_hit));
 
   // ==========================================================================
-  // Parse state results, registered on arrival
+  // Parse state results, registered on arrival with a one-hot entry
   // ==========================================================================
-  logic                    result_valid   [UNITS];
-  logic [SEGMENT_BITS-1:0] result_segment [UNITS];
-  logic [STATE_BITS-1:0]   result_value   [UNITS];
+  logic                    result_valid  [UNITS];
+  entry_set_t              result_target [UNITS];
+  logic [STATE_BITS-1:0]   result_value  [UNITS];
 
   for (genvar u = 0; u < UNITS; u++) begin : g_result
-    logic                    arrived;
-    logic                    result_clk;
-    logic [SEGMENT_BITS-1:0] segment;
-    logic [STATE_BITS-1:0]   value;
+    logic                  arrived;
+    logic                  result_clk;
+    entry_set_t            target;
+    logic [STATE_BITS-1:0] value;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -601,13 +602,13 @@ module ame_ingress
     );
 
     always_ff @(posedge result_clk) begin
-      segment <= state_segment[u];
-      value   <= state_value[u];
+      target <= entry_select(state_segment[u]);
+      value  <= state_value[u];
     end
 
-    assign result_valid[u]   = arrived;
-    assign result_segment[u] = segment;
-    assign result_value[u]   = value;
+    assign result_valid[u]  = arrived;
+    assign result_target[u] = target;
+    assign result_value[u]  = value;
   end
 
   // ==========================================================================
@@ -615,12 +616,10 @@ module ame_ingress
   // ==========================================================================
   logic                    select_write;
   logic                    short_write;
-  logic                    last_write;
   logic [23:0]             tail_next;
   logic [STATE_BITS-1:0]   restore_state;
   logic                    restore_store;
 
-  assign last_write    = port_valid && port_last;
   assign select_write  = select_valid && select_first;
   assign short_write   = select_write && select_single && !select_udp && select_head_count < 6'd3;
   assign restore_state = context_read[CONTEXT_BITS-1 -: STATE_BITS];
@@ -666,7 +665,7 @@ module ame_ingress
     assign here_restore  = restore_store && read_segment == SEGMENT_BITS'(e);
 
     for (genvar u = 0; u < UNITS; u++) begin : g_result
-      assign here_result[u] = result_valid[u] && result_segment[u] == SEGMENT_BITS'(e);
+      assign here_result[u] = result_valid[u] && result_target[u][e];
     end
 
     // descriptor at allocation
@@ -806,7 +805,7 @@ module ame_ingress
       end
     end
 
-    assign bypass = result_valid[u] && result_segment[u] == origin;
+    assign bypass = result_valid[u] && |(result_target[u] & origin_select);
 
     // fields in the order of unit_view_t
     assign view[u] = {ready, udp, dir, fresh, start, bypass ? result_value[u] : state};
@@ -943,14 +942,17 @@ module ame_ingress
     end
   end
 
+  // The registered retire has no reset, which keeps a gate out of the
+  // builder's retire loop. The views' flags are reset, so the builder
+  // retires nothing from the second cycle of a reset, and the engine's reset
+  // lasts at least two cycles.
   always_ff @(posedge clk) begin
     if (rst) begin
-      moved      <= 1'b0;
       freed_last <= 1'b0;
     end else begin
-      moved      <= retire_valid;
       freed_last <= free_now;
     end
+    moved       <= retire_valid;
     freed_entry <= head;
   end
 
@@ -963,7 +965,6 @@ module ame_ingress
   // ==========================================================================
   // Write-back in build order, one store write at a time
   // ==========================================================================
-  logic                    built_valid;
   logic [SEGMENT_BITS-1:0] built_segment;
   logic                    write_load;
   logic                    write_skip;
@@ -984,12 +985,8 @@ module ame_ingress
   logic                    pointer_written;
   logic                    pointer_built;
 
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      built_valid <= 1'b0;
-    end else begin
-      built_valid <= retire_valid;
-    end
     built_segment <= build_segment;
   end
 
@@ -1005,7 +1002,7 @@ module ame_ingress
   end
 
   assign write_next  = (write_pointer == SEGMENT_BITS'(LAST_SLOT)) ? '0 : write_pointer + 1'b1;
-  assign write_ready = !pointer_written && (pointer_built || (built_valid && built_segment == write_pointer));
+  assign write_ready = !pointer_written && (pointer_built || (moved && built_segment == write_pointer));
   assign write_done  = write_pending && !port_read;
   assign write_skip  = write_ready && pointer_udp;
   assign write_load  = write_ready && !pointer_udp && (!write_pending || write_done) && !read_linked;
@@ -1127,7 +1124,7 @@ module ame_ingress
       latest_next = latest_next & ~match;
       held_next   = held_next | match;
     end
-    if (built_valid) begin
+    if (moved) begin
       held_next = held_next & ~(entry_linked[built_segment] ? entry_set_t'(1) << entry_origin[built_segment] : '0);
     end
   end
@@ -1167,7 +1164,7 @@ module ame_ingress
         entry_ready[select_segment] <= 1'b1;
       end
 
-      if (built_valid) begin
+      if (moved) begin
         entry_built[built_segment] <= 1'b1;
       end
 
