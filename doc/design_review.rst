@@ -96,7 +96,7 @@ entered in the following table.
          and no entry keeps F1's tail bytes. F2 must start from F1's state             its store write. The builder writes a tail from its window, takes
          and carried bytes in every case                                               it from there for a next segment of the same flow, and reads other
                                                                                        flows' tails from the capture store after any waiting write
-   W2    A slow PTR query holds a DNS walker while later segments arrive,    medium    10 entries, with ``in_tready`` low while the buffer is full. An      ``flows``, ``workload``, ``table``
+   W2    A slow PTR query holds a DNS walker while later segments arrive,    medium    9 entries, with ``in_tready`` low while the buffer is full. An       ``flows``, ``workload``, ``table``
          as in R3, and a buffer smaller than the backlog holds                         entry leaves in the cycle of its store write, not two cycles after
-         ``in_tready`` low                                                             it, and 10 entries give the stall figures of 12 in every run
+         ``in_tready`` low                                                             it, and 9 entries give the stall figures of 10 in every run
    ====  ==================================================================  ========  ===================================================================  =====================================

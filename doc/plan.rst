@@ -41,13 +41,12 @@ not depend on it.
 
 The first synthesis gave 178,153 engine cells at ``KW_COUNT`` 16, with the
 matcher at 38,022, so ``KW_COUNT`` is set to 8, the count nearest the plan.
-The engine stays far above 27,000 cells. The excess lies in the ingress
-unit's write-back buffer, in the shared beat buffer's read ports, and in the
-walkers' private beat windows, not in the matcher. The write-back buffer no
-longer holds a capture copy for each of its segments (section 2.4), but
-its per-segment state and the five unit views still make it the largest
-unit. The planned size is kept, and the size is listed
-as open.
+The engine stays far above 27,000 cells. The excess lies in the matcher,
+in the shared beat buffer's read ports, in the walkers' private beat
+windows and in the ingress unit. The ingress unit's write-back buffer holds
+no capture copies, and its five unit views and per-entry parse state remain
+its largest parts (section 2.4). The planned size is kept, and the size is
+listed as open.
 
 2 Engine
 ========
@@ -159,10 +158,9 @@ every second cycle.
 Per-flow state can be newer than the store, in the write-back buffer or in a
 unit still working on an earlier segment of the flow. The buffer holds one
 entry per segment in arrival order. An entry holds the descriptor, the
-length and last three bytes, the start offset chosen at select and the
-52-bit parse state its unit starts from. It holds no capture bytes, which
-only the builder uses (section 2.5). The fields of an entry are given in the
-following table.
+length and last three bytes, the start offset chosen at select and a 52-bit
+parse state. It holds no capture bytes, which only the builder uses
+(section 2.5). The fields of an entry are given in the following table.
 
 .. table:: Table 5: write-back buffer entry
 
@@ -172,10 +170,11 @@ following table.
    Descriptor, slot     52      Lookup                 Views, write-back, buffer search
    Origin, linked       5       Lookup                 Views, hold release
    Length, received     13      Last beat              Builder view, write-back, next segment
-   Tail bytes           24      Last beat, or select   Write-back, carried match bytes
+   Tail bytes           24      Read stage of the      Write-back, carried match bytes
+                                last beat, or select
                                 below three bytes
    Start, fresh, ready  19      Select                 Views, write-back
-   Parse state          52      Read stage, results    Unit view, write-back
+   Parse state          52      Read stage, result     Unit view, write-back
    Latest, held,        4       Lookup, build,         Buffer search, release
    built, written               write-back
    ===================  ======  =====================  ==========================================
@@ -185,24 +184,42 @@ cycle as the store read. Only the newest entry of each flow is marked
 latest, so the search compares the flow ID of the marked entries and finds
 one entry at most. The new segment takes that entry as its origin, clears
 its mark and holds it until the new segment is built. A segment without an
-origin takes the store's word.
+origin is its own origin and takes the store's word.
 
-The parse state of an entry is the state its unit starts from. It is
-loaded at the read stage, from the store or from the origin entry, and the
-origin's unit result is written to it as well when it comes later. The
-expected sequence number and the next stream offset are not stored. They
-are added from the sequence number, start and length where they are used,
-at the read stage of the next segment and at the write-back. A unit's
-result is registered on arrival and written a cycle later, and a view of
-that cycle takes the registered result directly.
+The parse state of a segment without an origin is restored from the store
+at the read stage. A segment with an origin keeps no parse state until its
+unit's result. Its unit view reads the parse state of the origin, which
+its unit has returned before it starts this segment, because one unit
+works through its segments in order. A result is registered on arrival
+with a one-hot entry select and written a cycle later, and a view of that
+cycle takes the registered result directly.
+
+The expected sequence number and the next stream offset are not stored.
+They are added from the sequence number, start and length by one adder pair
+behind a single entry read port, which serves the read stage of a segment
+with an origin and the write-back. The read stage has priority, and a
+write-back load in the same cycle waits one cycle. The expected sequence
+number and the hint are compared with the new descriptor at the read stage,
+so only the match, the offset and the tail are registered for select.
+
+Every unit view is an AND-OR select over the entries, decoded from the
+unit's segment number. The builder's view of the segment after the one
+being built is selected in the same way. The view of the segment being
+built is not selected. It is taken from the other view after a move and
+follows the writes to its entry as they are made, with an allocation seen
+from the read stage a cycle late, so it equals a select of the entry in
+every cycle.
 
 A segment is written back when the builder has retired it, in build order,
 one at a time, and the entry is released in the cycle of its store write.
-The earlier buffer had the walkers' backlog plus two entries (review finding
-R3) and kept a written entry searchable for two more cycles (finding S6).
-The rebuilt buffer has 10 entries. With 10 and with 9 entries every bench
-run gives the results and stall figures of 12, and with 8 the ``table`` run
-loses an HTTP Host record, as in run 5.
+The write register holds the flow, expected sequence number, hint, offset
+and tail. The parse state goes to the store from the entry itself, which is
+not written after the unit's result. The earlier buffer had the walkers'
+backlog plus two entries (review finding R3) and kept a written entry
+searchable for two more cycles (finding S6). The buffer has 9 entries. With
+9 entries every bench run gives the results and stall figures of 10 entries
+(437, 68 and 96 extra stall cycles in the workload, dns and tls runs), and
+with 8 the ``table`` run loses an HTTP Host record, as in run 5.
 
 The hazards and their handling are given in the following table.
 
@@ -213,14 +230,16 @@ The hazards and their handling are given in the following table.
    ===============================================  ==============================================================
    Segment of flow F looked up in the cycle that    The release waits a cycle, so the segment still finds the
    F's last entry would be released                 entry. A release one cycle earlier has written the store
-   Origin's result arrives in the new segment's     The result is written to both entries and takes priority
-   read stage, or later                             over the copy from the origin
+   Origin's result arrives in the new segment's     The new segment's view reads the origin's entry, so it sees
+   read stage, or later                             the result once it is written
    Unit starts in the cycle its own result for      The view takes the registered result instead of the entry
    the origin is being written
    Origin and new segment taken by different units  Not continuing, since the hint differs. The new segment starts
-                                                    fresh and its state is never copied
-   Origin entry reused after the new segment is     Results reach the new segment only until it is built, which is
-   built, before its write-back                     before the origin can leave the buffer
+                                                    fresh and the origin's state is not used
+   Origin entry reused after the new segment is     The origin is held until the new segment is built, and the
+   built, before its write-back                     view is read only before the segment starts
+   Write-back load in the cycle of a read-stage     The load waits a cycle, since the read stage has priority on
+   access to the entry read port                    the entry read port
    Store write waiting behind port reads            The entry stays searchable until the write is made, and the
                                                     flow-valid bit is set in the same cycle
    ===============================================  ==============================================================
@@ -229,16 +248,24 @@ The hazards and their handling are given in the following table.
 -----------------
 
 An open field's last bytes at the end of a segment (the tail, up to 32
-bytes) are the only capture data. The builder writes a tail to the capture
-store in the cycle after its retire, from its two-beat window, which keeps
-the tail until it loads a beat. While it builds a segment, the builder reads
-the capture word of the next segment's flow in every cycle that the store is
-free, so the read of the retire cycle serves the next segment at once. The
-macro's output is valid for one cycle after a read only, so the word is taken
-into the window's empty low beat as beat -1, unless the window still keeps a
-tail. A next segment of the same flow as the tail takes the tail from the
-window instead, since its read came before the write. A segment that wants
-beat -1 without it reads its flow again.
+bytes) are the only capture data. The ingress keeps the last three bytes of
+each segment for matches across the segment start. They are picked from the
+last beat by a one-hot last lane and written to the entry at the read stage
+of that beat. A segment under three bytes takes them at select, together
+with the carried bytes of its flow. Both writes share one input, since
+``in_tready`` is low for a cycle after every ``tlast`` and the two never
+fall in one cycle.
+
+The builder writes a tail to the capture store in the cycle after its
+retire, from its two-beat window, which keeps the tail until it loads a
+beat. While it builds a segment, the builder reads the capture word of the
+next segment's flow in every cycle that the store is free, so the read of
+the retire cycle serves the next segment at once. The macro's output is
+valid for one cycle after a read only, so the word is taken into the
+window's empty low beat as beat -1, unless the window still keeps a tail. A
+next segment of the same flow as the tail takes the tail from the window
+instead, since its read came before the write. A segment that wants beat -1
+without it reads its flow again.
 
 2.6 Beat buffer and walkers
 ---------------------------
