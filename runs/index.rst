@@ -30,6 +30,8 @@ before the clock tree. A dash means the stage did not produce the figure.
                     timing without wires                                                                      buffer without capture copies
    9    ame_engine  synthesis, netlist      5050dc9      -890     -2,103   .     .         .    16,994        137,156 cells; write-back
                     timing without wires                                                                      buffer of 10 entries
+   10   ame_engine  synthesis, netlist      a534203      -841     -482     .     .         .    14,348        108,493 cells; ingress 14,991,
+                    timing without wires                                                                      write-back buffer of 9 entries
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -291,3 +293,82 @@ The capture and context stores again have 150 ps or more at every input.
 The failing endpoints of the ingress unit are the same registers as in run
 7, which take the units' outputs as they arrive. Engine WNS is -889.6 ps, in
 a DNS walker.
+
+2.10 Run 10: ingress unit without wide selects
+----------------------------------------------
+
+The ingress unit was reduced from 29,991 to 14,991 cells, against a goal of
+15,000. Its cells were traced to the registers they feed. The five unit
+views took 7,236 cells, the per-entry parse state writes 3,868, the
+write-back load 2,469, the older entry's fields 1,639, the two builder views
+2,094 and the tail select about 1,850, at up to 20 cells a selected bit.
+The rebuilt unit uses
+AND-OR selects over one-hot entry lines, reads the origin's parse state in
+the unit views instead of copying it, shares one entry read port and adder
+pair between the read stage and the write-back, lets the builder's current
+view follow its entry, and takes the tail from a two-word window
+(implementation plan, section 2.4). The buffer has 9 entries. Cells by unit
+from ``make synth-engine`` are given in the following table.
+
+.. table:: Table 4: cells of run 10 against b927d7f
+
+   ==================  ========  =======  ===============================
+   Unit                b927d7f   a534203  Change
+   ==================  ========  =======  ===============================
+   u_ingress           29,991    14,991   ingress rebuilt, 9 entries
+   u_record_builder    12,404    12,068   unchanged RTL but the count
+   u_matcher           17,030    17,019   unchanged RTL
+   u_beat_buffer       14,155    14,097   unchanged RTL
+   u_http_scanner      7,497     7,337    unchanged RTL
+   u_tls_walker        11,376    11,466   unchanged RTL
+   Engine              123,665   108,493
+   ==================  ========  =======  ===============================
+
+Without buffers and ties the engine has 98,818 cells (112,334 on b927d7f)
+and the ingress 13,340. The counts of units whose own RTL did not change
+moved by up to 336 cells, and in trial syntheses of this work the ingress
+itself moved by about 450 cells for changes of a few gates, so the margin
+to 15,000 is within that spread. The worst setup slack by unit from ``make
+synth-timing-engine`` is given in the following table.
+
+.. table:: Table 5: worst slack of run 10, netlist without wires
+
+   =====================  ============  ============  ===================
+   Unit                   b927d7f, ps   a534203, ps   Failing endpoints
+   =====================  ============  ============  ===================
+   u_record_builder       -804.3        -841.2        1,208 to 1,214
+   u_beat_buffer          -533.9        -490.0        37 to 37
+   u_ingress              -277.9        -265.3        1 to 1
+   u_tls_walker           -181.8        -38.6         56 to 18
+   g_dns[0].u_dns_walker  -76.7         -51.2         16 to 21
+   =====================  ============  ============  ===================
+
+The one failing ingress endpoint is still the registered retire, at the end
+of the builder's retire loop. The ingress part of that loop was shortened
+from 262 ps to 218 ps by taking the reset gate out of the register. Every
+other ingress endpoint has 220 ps or more. The engine's worst path starts at
+the same register and runs through the builder:
+
+.. code-block:: text
+
+   Startpoint: u_ingress/moved$_DFF_P_
+   Endpoint: u_record_builder/high_index[5]$_DFFE_PP_
+   218.3 ^ u_ingress/_14813_/Y (OA21x2_ASAP7_75t_R)
+   -841.2 slack (VIOLATED)
+
+The builder's part of these paths grew by 50 to 65 ps with its own netlist,
+so bits 53, 54, 56 and 57 of ``stored`` in both records now fail by 1 to
+20 ps, although their ingress part is 16 ps shorter than before. The DNS walkers'
+newly failing endpoints lie inside the walkers' windows and do not pass
+through the ingress.
+
+The bench gave 9 of 12 runs passing, with the listed runs failing only on
+their stall figures: workload 437, dns 68, tls 96, as on b927d7f. The same
+runs with assertions on and the random run at ``+seed=1`` to 6 and 8 to 13
+pass or fail alike. With 10 and with 9 entries every result and figure was
+the same. ``make restore-latency`` gave ``FIGURE restore_latency_max 4``
+over 410 segments, also with assertions on. ``make four-state`` does not
+compile in Icarus, because of constructs in the beat window, matcher and HTTP
+scanner, so the reset behaviour of the ingress without the reset on its
+retire register was checked only in the bench's core reset and reset sweep
+runs. The engine was not placed in this run.
