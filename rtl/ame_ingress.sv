@@ -113,8 +113,12 @@ module ame_ingress
   logic [SEGMENT_BITS-1:0]    head;
   logic [SEGMENT_BITS-1:0]    tail;
   logic                       free_now;
+  logic [SEGMENT_BITS-1:0]    write_pointer;
+  entry_set_t                 write_select;
 
   logic [FLOWS-1:0]           flow_valid;
+  logic [15:0]                flow_row;
+  logic                       flow_written;
 
   // ==========================================================================
   // Port register
@@ -138,10 +142,16 @@ module ame_ingress
 
   assign accept = in_tvalid && in_tready;
 
+  // tkeep is contiguous from bit 0, so the count is where its ones end.
   always_comb begin
     in_count = '0;
-    for (int i = 0; i < LANES; i++) begin
-      in_count = in_count + 6'(in_tkeep[i]);
+    for (int i = 0; i < LANES - 1; i++) begin
+      if (in_tkeep[i] && !in_tkeep[i+1]) begin
+        in_count = in_count | 6'(i + 1);
+      end
+    end
+    if (in_tkeep[LANES-1]) begin
+      in_count = 6'd32;
     end
   end
 
@@ -249,22 +259,22 @@ module ame_ingress
   logic                    port_udp;
   logic                    port_read;
   logic                    allocate;
+  logic                    last_write;
   logic [11:0]             port_length;
   logic [23:0]             port_tail;
-  logic [7:0]              lane_byte [32];
+  logic [4:0]              last_byte;
+  logic [LANES/4-1:0]      last_word;
+  logic [31:0]             high_word;
+  logic [31:0]             low_word;
+  logic [63:0]             tail_window;
   entry_set_t              match;
   logic                    match_found;
   logic [SEGMENT_BITS-1:0] match_index;
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      lane_byte[i] = port_data[8*i +: 8];
-    end
-  end
-
   assign port_udp  = port_hint == HINT_DNS_UDP;
   assign allocate  = port_valid && port_first;
   assign port_read = allocate && !port_udp;
+  assign last_write = port_valid && port_last;
 
   // A UDP query takes the next DNS walker in turn, a TCP flow always the same.
   always_comb begin
@@ -294,14 +304,27 @@ module ame_ingress
   // segment length and last three bytes at the last beat
   assign port_length = {beat_index, 5'd0} + 12'(port_count);
 
+  // The word of the last byte and the word below it are picked one-hot,
+  // then three bytes by the last byte's place in its word. Below word 0
+  // stand the last two bytes of the previous beat, and a beat of one byte or
+  // none counts as one byte.
   always_comb begin
-    if (port_count >= 6'd3) begin
-      port_tail = {lane_byte[5'(port_count - 6'd1)], lane_byte[5'(port_count - 6'd2)], lane_byte[5'(port_count - 6'd3)]};
-    end else if (port_count == 6'd2) begin
-      port_tail = {lane_byte[1], lane_byte[0], current_tail[15:8]};
-    end else begin
-      port_tail = {lane_byte[0], current_tail};
+    last_byte = (port_count == 6'd0) ? 5'd0 : 5'(port_count - 6'd1);
+    for (int w = 0; w < LANES / 4; w++) begin
+      last_word[w] = last_byte[4:2] == 3'(w);
     end
+
+    high_word = '0;
+    low_word  = last_word[0] ? {current_tail, 16'd0} : 32'd0;
+    for (int w = 0; w < LANES / 4; w++) begin
+      high_word = high_word | (last_word[w] ? port_data[32*w +: 32] : 32'd0);
+    end
+    for (int w = 1; w < LANES / 4; w++) begin
+      low_word = low_word | (last_word[w] ? port_data[32*(w-1) +: 32] : 32'd0);
+    end
+
+    tail_window = {high_word, low_word};
+    port_tail   = tail_window[8*(32'(last_byte[1:0]) + 2) +: 24];
   end
 
   always_ff @(posedge clk) begin
@@ -347,47 +370,86 @@ module ame_ingress
   logic                    read_single;
   logic                    read_udp;
   logic                    read_http;
+  logic                    read_tail_write;
   logic [SEGMENT_BITS-1:0] read_segment;
+  logic [7:0]              read_flow;
+  logic                    read_dir;
+  logic [2:0]              read_unit;
+  logic [BEAT_BITS-1:0]    read_slot;
   logic [31:0]             read_seq;
   logic [2:0]              read_hint;
   logic                    read_written;
   logic [23:0]             read_head;
   logic [5:0]              read_head_count;
+  logic [23:0]             read_tail;
   logic                    read_linked;
-  logic [SEGMENT_BITS-1:0] read_origin;
-  logic [31:0]             pred_seq;
-  logic [11:0]             pred_length;
-  logic [16:0]             pred_start;
-  logic [2:0]              pred_hint;
-  logic [23:0]             pred_tail;
+  entry_set_t              read_match;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_valid <= 1'b0;
+      read_valid      <= 1'b0;
+      read_tail_write <= 1'b0;
     end else begin
-      read_valid <= port_valid;
+      read_valid      <= port_valid;
+      read_tail_write <= last_write && port_length >= 12'd3;
     end
     read_first      <= port_first;
     read_single     <= port_first && port_last;
     read_udp        <= port_udp;
     read_http       <= port_hint == HINT_HTTP;
-    read_segment    <= tail;
+    read_segment    <= beat_segment;
+    read_flow       <= port_flow;
+    read_dir        <= port_dir;
+    read_unit       <= port_unit;
+    read_slot       <= beat_slot;
     read_seq        <= port_seq;
     read_hint       <= port_hint;
-    read_written    <= flow_valid[port_flow];
+    read_written    <= flow_written;
     read_head       <= port_data[23:0];
     read_head_count <= port_count;
+    read_tail       <= port_tail;
     read_linked     <= match_found;
-    read_origin     <= match_index;
+    read_match      <= match;
   end
 
-  // The older entry is final here: its last beat and its select lie at least
-  // one cycle back.
-  assign pred_seq    = entry_seq[read_origin];
-  assign pred_length = entry_length[read_origin];
-  assign pred_start  = entry_start[read_origin];
-  assign pred_hint   = entry_hint[read_origin];
-  assign pred_tail   = entry_tail[read_origin];
+  // ==========================================================================
+  // Entry read port, shared by the read stage and the write-back
+  // ==========================================================================
+  // A segment with an older entry of its flow reads that entry at the read
+  // stage, and a write-back load in the same cycle waits for the next. The
+  // older entry is final here: its last beat and its select lie at least one
+  // cycle back.
+  entry_set_t              access_select;
+  logic [7:0]              access_flow;
+  logic [31:0]             access_seq;
+  logic [11:0]             access_length;
+  logic [2:0]              access_hint;
+  logic [16:0]             access_start;
+  logic [23:0]             access_tail;
+  logic [31:0]             access_expected;
+  logic [16:0]             access_offset;
+
+  assign access_select = read_linked ? read_match : write_select;
+
+  always_comb begin
+    access_flow   = '0;
+    access_seq    = '0;
+    access_length = '0;
+    access_hint   = '0;
+    access_start  = '0;
+    access_tail   = '0;
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      access_flow   = access_flow | (access_select[e] ? entry_flow[e] : '0);
+      access_seq    = access_seq | (access_select[e] ? entry_seq[e] : '0);
+      access_length = access_length | (access_select[e] ? entry_length[e] : '0);
+      access_hint   = access_hint | (access_select[e] ? entry_hint[e] : '0);
+      access_start  = access_start | (access_select[e] ? entry_start[e] : '0);
+      access_tail   = access_tail | (access_select[e] ? entry_tail[e] : '0);
+    end
+  end
+
+  assign access_expected = access_seq + 32'(access_length);
+  assign access_offset   = offset_add(access_start, access_length);
 
   // ==========================================================================
   // Select stage: continuity and the restored context
@@ -398,17 +460,18 @@ module ame_ingress
   logic                    select_udp;
   logic                    select_http;
   logic [SEGMENT_BITS-1:0] select_segment;
-  logic [31:0]             select_seq;
-  logic [2:0]              select_hint;
   logic                    select_written;
   logic                    select_pred_found;
   logic [23:0]             select_head;
   logic [5:0]              select_head_count;
   logic                    select_count_hit;
-  logic [75:0]             store_fields;
-  logic [75:0]             pred_fields;
-  logic [31:0]             source_expected;
-  logic [2:0]              source_hint;
+  logic                    restore_write;
+  logic                    restore_clk;
+  logic [31:0]             read_expected;
+  logic [2:0]              read_source_hint;
+  logic [16:0]             read_offset;
+  logic [23:0]             read_source_tail;
+  logic                    source_match;
   logic [16:0]             source_offset;
   logic [23:0]             source_tail;
   logic                    written;
@@ -416,6 +479,8 @@ module ame_ingress
   logic [16:0]             start_offset;
   logic [23:0]             carry;
   logic [23:0]             short_tail;
+
+  assign restore_write = read_valid && read_first && !read_udp;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -428,28 +493,42 @@ module ame_ingress
     select_udp        <= read_udp;
     select_http       <= read_http;
     select_segment    <= read_segment;
-    select_seq        <= read_seq;
-    select_hint       <= read_hint;
     select_written    <= read_written;
     select_pred_found <= read_linked;
     select_head       <= read_head;
     select_head_count <= read_head_count;
     select_count_hit  <= match_count_hit;
-    if (read_valid && read_first && !read_udp) begin
-      store_fields <= context_read[75:0];
-      pred_fields  <= {pred_tail, offset_add(pred_start, pred_length), pred_hint, pred_seq + 32'(pred_length)};
+  end
+
+  ame_clock_gate u_restore_gate (
+    .clk       (clk),
+    .enable    (restore_write),
+    .scan_en   (scan_en),
+    .gated_clk (restore_clk)
+  );
+
+  // The older entry of the flow, else the store word below the parse state
+  // as context_t, compared with the new descriptor before it is registered.
+  always_comb begin
+    if (read_linked) begin
+      read_expected    = access_expected;
+      read_source_hint = access_hint;
+      read_offset      = access_offset;
+      read_source_tail = access_tail;
+    end else begin
+      {read_source_tail, read_offset, read_source_hint, read_expected} = context_read[75:0];
     end
   end
 
+  always_ff @(posedge restore_clk) begin
+    source_match  <= read_expected == read_seq && read_source_hint == read_hint;
+    source_offset <= read_offset;
+    source_tail   <= read_source_tail;
+  end
+
   always_comb begin
-    // store word below the parse state, as context_t
-    if (select_pred_found) begin
-      {source_tail, source_offset, source_hint, source_expected} = pred_fields;
-    end else begin
-      {source_tail, source_offset, source_hint, source_expected} = store_fields;
-    end
     written      = select_pred_found || select_written;
-    continuing   = !select_udp && written && source_expected == select_seq && source_hint == select_hint;
+    continuing   = !select_udp && written && source_match;
     start_offset = continuing ? source_offset : 17'd0;
     carry        = continuing ? source_tail : 24'd0;
 
@@ -495,78 +574,98 @@ module ame_ingress
   assign count_event = walker_valid && (walker_count_hit || (walker_first && edge_count_hit));
 
   // ==========================================================================
-  // Parse state results, registered on arrival
+  // Parse state results, registered on arrival with a one-hot entry
   // ==========================================================================
-  logic [UNITS-1:0]                   result_valid;
-  logic [UNITS-1:0][SEGMENT_BITS-1:0] result_segment;
-  logic [UNITS-1:0][STATE_BITS-1:0]   result_value;
+  logic                    result_valid  [UNITS];
+  entry_set_t              result_target [UNITS];
+  logic [STATE_BITS-1:0]   result_value  [UNITS];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      result_valid <= '0;
-    end else begin
-      result_valid <= state_valid;
-    end
-    for (int u = 0; u < UNITS; u++) begin
-      if (state_valid[u]) begin
-        result_segment[u] <= state_segment[u];
-        result_value[u]   <= state_value[u];
+  for (genvar u = 0; u < UNITS; u++) begin : g_result
+    logic                  arrived;
+    logic                  result_clk;
+    entry_set_t            target;
+    logic [STATE_BITS-1:0] value;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        arrived <= 1'b0;
+      end else begin
+        arrived <= state_valid[u];
       end
     end
+
+    ame_clock_gate u_result_gate (
+      .clk       (clk),
+      .enable    (state_valid[u]),
+      .scan_en   (scan_en),
+      .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      target <= entry_select(state_segment[u]);
+      value  <= state_value[u];
+    end
+
+    assign result_valid[u]  = arrived;
+    assign result_target[u] = target;
+    assign result_value[u]  = value;
   end
 
   // ==========================================================================
   // Entry fields, one clock gate a group
   // ==========================================================================
   logic                    select_write;
-  logic                    restore_write;
-  logic                    last_write;
-  logic [STATE_BITS-1:0]   linked_state;
+  logic                    short_write;
+  logic [23:0]             tail_next;
+  logic [STATE_BITS-1:0]   restore_state;
+  logic                    restore_store;
 
-  assign linked_state = entry_state[read_origin];
-
-  assign last_write    = port_valid && port_last;
   assign select_write  = select_valid && select_first;
-  assign restore_write = read_valid && read_first && !read_udp;
+  assign short_write   = select_write && select_single && !select_udp && select_head_count < 6'd3;
+  assign restore_state = context_read[CONTEXT_BITS-1 -: STATE_BITS];
+  assign restore_store = restore_write && !read_linked;
+
+  // A tail of three bytes or more is written at the read stage of the last
+  // beat, a shorter one at select. The two never meet in one cycle, because
+  // the lane holds tready low for a cycle after every tlast.
+  assign tail_next = short_write ? short_tail : read_tail;
 
   for (genvar e = 0; e < SEGMENT_SLOTS; e++) begin : g_entry
-    logic                  here_allocate;
-    logic                  here_last;
-    logic                  here_select;
-    logic                  here_short;
-    logic                  here_restore;
-    logic [UNITS-1:0]      here_result;
-    logic                  allocate_clk;
-    logic                  tail_clk;
-    logic                  select_clk;
-    logic                  state_clk;
-    logic                  length_clk;
-    logic [STATE_BITS-1:0] state_next;
-    logic [7:0]            flow;
-    logic                  dir;
-    logic [31:0]           seq;
-    logic [2:0]            hint;
-    logic [2:0]            unit;
-    logic                  udp;
-    logic [BEAT_BITS-1:0]  slot;
+    logic                    here_allocate;
+    logic                    here_last;
+    logic                    here_select;
+    logic                    here_tail;
+    logic                    here_restore;
+    logic [UNITS-1:0]        here_result;
+    logic                    allocate_clk;
+    logic                    tail_clk;
+    logic                    select_clk;
+    logic                    state_clk;
+    logic                    length_clk;
+    logic [STATE_BITS-1:0]   state_next;
+    logic [7:0]              flow;
+    logic                    dir;
+    logic [31:0]             seq;
+    logic [2:0]              hint;
+    logic [2:0]              unit;
+    logic                    udp;
+    logic [BEAT_BITS-1:0]    slot;
     logic [SEGMENT_BITS-1:0] origin;
-    logic [11:0]           length;
-    logic [23:0]           tail_bytes;
-    logic                  fresh;
-    logic [16:0]           start;
-    logic [STATE_BITS-1:0] state;
+    logic [11:0]             length;
+    logic [23:0]             tail_bytes;
+    logic                    fresh;
+    logic [16:0]             start;
+    logic [STATE_BITS-1:0]   state;
 
     assign here_allocate = allocate && tail == SEGMENT_BITS'(e);
     assign here_last     = last_write && beat_segment == SEGMENT_BITS'(e);
     assign here_select   = select_write && select_segment == SEGMENT_BITS'(e);
-    assign here_short    = here_select && select_single && !select_udp && select_head_count < 6'd3;
-    assign here_restore  = restore_write && read_segment == SEGMENT_BITS'(e);
+    assign here_tail     = (read_tail_write && read_segment == SEGMENT_BITS'(e))
+                        || (short_write && select_segment == SEGMENT_BITS'(e));
+    assign here_restore  = restore_store && read_segment == SEGMENT_BITS'(e);
 
     for (genvar u = 0; u < UNITS; u++) begin : g_result
-      assign here_result[u] = result_valid[u]
-                           && (result_segment[u] == SEGMENT_BITS'(e)
-                            || (entry_linked[e] && !entry_built[e] && result_segment[u] == origin
-                             && unit == 3'(u)));
+      assign here_result[u] = result_valid[u] && result_target[u][e];
     end
 
     // descriptor at allocation
@@ -578,13 +677,13 @@ module ame_ingress
     );
 
     always_ff @(posedge allocate_clk) begin
-      flow <= port_flow;
-      dir  <= port_dir;
-      seq  <= port_seq;
-      hint <= port_hint;
-      unit <= port_unit;
-      udp  <= port_udp;
-      slot <= beat_slot;
+      flow   <= port_flow;
+      dir    <= port_dir;
+      seq    <= port_seq;
+      hint   <= port_hint;
+      unit   <= port_unit;
+      udp    <= port_udp;
+      slot   <= beat_slot;
       origin <= match_found ? match_index : SEGMENT_BITS'(e);
     end
 
@@ -600,16 +699,16 @@ module ame_ingress
       length <= port_length;
     end
 
-    // tail at the last beat, or at select for a segment under three bytes
+    // tail bytes
     ame_clock_gate u_tail_gate (
       .clk       (clk),
-      .enable    ((here_last && port_length >= 12'd3) || here_short),
+      .enable    (here_tail),
       .scan_en   (scan_en),
       .gated_clk (tail_clk)
     );
 
     always_ff @(posedge tail_clk) begin
-      tail_bytes <= here_short ? short_tail : port_tail;
+      tail_bytes <= tail_next;
     end
 
     // start offset at select
@@ -625,23 +724,14 @@ module ame_ingress
       start <= start_offset;
     end
 
-    // Parse state: restored, taken from the older entry of the flow, or
-    // returned by the unit. A unit's result for the older entry is written
-    // here too, so a view reads one entry only. That result comes before this
-    // segment starts, because one unit works through its segments in order.
-    // Once this segment is built, the older entry may be reused by another
-    // segment, whose results must not reach this one.
+    // Parse state: restored from the store, then the unit's result. A
+    // segment with an older entry of its flow starts from that entry's state
+    // and keeps nothing here until its own result. The restore comes before
+    // the unit can start the segment, so the two never meet.
     always_comb begin
-      if (read_linked) begin
-        state_next = linked_state;
-      end else begin
-        state_next = context_read[CONTEXT_BITS-1 -: STATE_BITS];
-      end
-      if (|here_result) begin
-        state_next = '0;
-        for (int u = 0; u < UNITS; u++) begin
-          state_next = state_next | (here_result[u] ? result_value[u] : '0);
-        end
+      state_next = here_restore ? restore_state : '0;
+      for (int u = 0; u < UNITS; u++) begin
+        state_next = state_next | (here_result[u] ? result_value[u] : '0);
       end
     end
 
@@ -674,25 +764,64 @@ module ame_ingress
   // ==========================================================================
   // Unit views
   // ==========================================================================
-  // Each entry holds the state its unit starts from. The state a unit
-  // returned last cycle is not yet in the entry, so it is passed around.
+  // A view takes its parse state from the segment's origin, which is the
+  // older entry of its flow or the segment itself. The origin is held until
+  // the segment is built, and its unit has returned its result before it
+  // starts this segment. The state a unit returned last cycle is not yet in
+  // the entry, so it is passed around.
   for (genvar u = 0; u < UNITS; u++) begin : g_view
-    logic [SEGMENT_BITS-1:0] index;
+    entry_set_t              select;
+    entry_set_t              origin_select;
     logic [SEGMENT_BITS-1:0] origin;
+    logic                    ready;
+    logic                    udp;
+    logic                    dir;
+    logic                    fresh;
+    logic [16:0]             start;
+    logic [STATE_BITS-1:0]   state;
     logic                    bypass;
 
-    assign index  = view_segment[u];
-    assign origin = entry_origin[index];
-    assign bypass = result_valid[u] && result_segment[u] == origin;
+    assign select = entry_select(view_segment[u]);
+
+    always_comb begin
+      origin = '0;
+      ready  = 1'b0;
+      udp    = 1'b0;
+      dir    = 1'b0;
+      fresh  = 1'b0;
+      start  = '0;
+      state  = '0;
+      for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+        origin = origin | (select[e] ? entry_origin[e] : '0);
+        ready  = ready || (select[e] && entry_ready[e]);
+        udp    = udp || (select[e] && entry_udp[e]);
+        dir    = dir || (select[e] && entry_dir[e]);
+        fresh  = fresh || (select[e] && entry_fresh[e]);
+        start  = start | (select[e] ? entry_start[e] : '0);
+      end
+      origin_select = entry_select(origin);
+      for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+        state = state | (origin_select[e] ? entry_state[e] : '0);
+      end
+    end
+
+    assign bypass = result_valid[u] && |(result_target[u] & origin_select);
 
     // fields in the order of unit_view_t
-    assign view[u] = {entry_ready[index], entry_udp[index], entry_dir[index],
-                      entry_fresh[index], entry_start[index],
-                      bypass ? result_value[u] : entry_state[index]};
+    assign view[u] = {ready, udp, dir, fresh, start, bypass ? result_value[u] : state};
   end
 
   for (genvar r = 0; r < READERS; r++) begin : g_slot
-    assign slot_first[r] = entry_slot[slot_segment[r]];
+    entry_set_t select;
+
+    assign select = entry_select(slot_segment[r]);
+
+    always_comb begin
+      slot_first[r] = '0;
+      for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+        slot_first[r] = slot_first[r] | (select[e] ? entry_slot[e] : '0);
+      end
+    end
   end
 
   // ==========================================================================
@@ -705,51 +834,126 @@ module ame_ingress
   // costs nothing, since it is not ready before its select.
   build_view_t              view_here;
   build_view_t              view_after;
+  build_view_t              here_next;
+  logic                     freed_last;
+  logic [SEGMENT_BITS-1:0]  freed_entry;
   logic                     moved;
   logic [SEGMENT_BITS-1:0]  build_after;
-  logic [SEGMENT_BITS-1:0]  build_later;
+  entry_set_t               build_select;
+  entry_set_t               after_select;
+  entry_set_t               later_select;
+  build_view_t              later_view;
   logic                     later_valid;
   logic                     later_udp;
   logic [7:0]               later_flow;
 
-  assign build_after = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
-  assign build_later = (build_after == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_after + 1'b1;
+  assign build_after  = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
+  assign build_select = entry_select(build_segment);
+  assign after_select = {build_select[SEGMENT_SLOTS-2:0], build_select[LAST_SLOT]};
+  assign later_select = {after_select[SEGMENT_SLOTS-2:0], after_select[LAST_SLOT]};
 
-  function automatic build_view_t entry_view(input logic [SEGMENT_BITS-1:0] index);
+  function automatic build_view_t entry_view(input entry_set_t select, input logic [SEGMENT_BITS-1:0] index);
     logic here_last;
     logic here_select;
 
     here_last   = last_write && beat_segment == index;
     here_select = select_write && select_segment == index;
 
-    entry_view.valid      = entry_valid[index];
-    entry_view.ready      = entry_ready[index] || here_select;
-    entry_view.received   = entry_received[index] || here_last;
+    entry_view            = '0;
+    entry_view.valid      = |(select & entry_valid);
+    entry_view.ready      = |(select & entry_ready) || here_select;
+    entry_view.received   = |(select & entry_received) || here_last;
     entry_view.finished   = entry_view.received && entry_view.ready;
-    entry_view.fresh      = here_select ? !continuing : entry_fresh[index];
-    entry_view.length     = here_last ? port_length : entry_length[index];
-    entry_view.udp        = entry_udp[index];
-    entry_view.unit       = entry_unit[index];
-    entry_view.flow       = entry_flow[index];
-    entry_view.dir        = entry_dir[index];
-    entry_view.seq        = entry_seq[index];
-    entry_view.first_slot = entry_slot[index];
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      entry_view.fresh      = entry_view.fresh || (select[e] && entry_fresh[e]);
+      entry_view.length     = entry_view.length | (select[e] ? entry_length[e] : '0);
+      entry_view.udp        = entry_view.udp || (select[e] && entry_udp[e]);
+      entry_view.unit       = entry_view.unit | (select[e] ? entry_unit[e] : '0);
+      entry_view.flow       = entry_view.flow | (select[e] ? entry_flow[e] : '0);
+      entry_view.dir        = entry_view.dir || (select[e] && entry_dir[e]);
+      entry_view.seq        = entry_view.seq | (select[e] ? entry_seq[e] : '0);
+      entry_view.first_slot = entry_view.first_slot | (select[e] ? entry_slot[e] : '0);
+    end
+    if (here_select) begin
+      entry_view.fresh = !continuing;
+    end
+    if (here_last) begin
+      entry_view.length = port_length;
+    end
   endfunction
 
+  always_comb begin
+    later_view = '0;
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      later_view.udp  = later_view.udp || (later_select[e] && entry_udp[e]);
+      later_view.flow = later_view.flow | (later_select[e] ? entry_flow[e] : '0);
+    end
+  end
+
+  // The view of the segment being built needs no select. It is taken from
+  // the next segment's view after a move, and follows the writes to its
+  // entry. An allocation is seen a cycle late from the read stage, and a
+  // release from a register, as both would be seen from the entry.
+  always_comb begin
+    here_next = moved ? view_after : view_here;
+    if (read_valid && read_first && read_segment == build_segment) begin
+      here_next.valid      = 1'b1;
+      here_next.ready      = 1'b0;
+      here_next.received   = read_single;
+      here_next.udp        = read_udp;
+      here_next.unit       = read_unit;
+      here_next.flow       = read_flow;
+      here_next.dir        = read_dir;
+      here_next.seq        = read_seq;
+      here_next.first_slot = read_slot;
+    end
+    if (freed_last && freed_entry == build_segment) begin
+      here_next.valid = 1'b0;
+    end
+    if (select_write && select_segment == build_segment) begin
+      here_next.ready = 1'b1;
+      here_next.fresh = !continuing;
+    end
+    if (last_write && beat_segment == build_segment) begin
+      here_next.received = 1'b1;
+      here_next.length   = port_length;
+    end
+    here_next.finished = here_next.received && here_next.ready;
+  end
+
+  // Only the flags are reset, since no field is used while its segment is
+  // not valid.
+  always_ff @(posedge clk) begin
+    view_here   <= here_next;
+    view_after  <= entry_view(after_select, build_after);
+    later_valid <= |(later_select & entry_valid);
+    later_udp   <= later_view.udp;
+    later_flow  <= later_view.flow;
+    if (rst) begin
+      view_here.valid     <= 1'b0;
+      view_here.ready     <= 1'b0;
+      view_here.received  <= 1'b0;
+      view_here.finished  <= 1'b0;
+      view_after.valid    <= 1'b0;
+      view_after.ready    <= 1'b0;
+      view_after.received <= 1'b0;
+      view_after.finished <= 1'b0;
+      later_valid         <= 1'b0;
+    end
+  end
+
+  // The registered retire has no reset, which keeps a gate out of the
+  // builder's retire loop. The views' flags are reset, so the builder
+  // retires nothing from the second cycle of a reset, and the engine's reset
+  // lasts at least two cycles.
   always_ff @(posedge clk) begin
     if (rst) begin
-      moved      <= 1'b0;
-      view_here  <= '0;
-      view_after <= '0;
-      later_valid <= 1'b0;
+      freed_last <= 1'b0;
     end else begin
-      moved       <= retire_valid;
-      view_here   <= entry_view(build_segment);
-      view_after  <= entry_view(build_after);
-      later_valid <= entry_valid[build_later];
-      later_udp   <= entry_udp[build_later];
-      later_flow  <= entry_flow[build_later];
+      freed_last <= free_now;
     end
+    moved       <= retire_valid;
+    freed_entry <= head;
   end
 
   assign build_view       = moved ? view_after : view_here;
@@ -761,35 +965,47 @@ module ame_ingress
   // ==========================================================================
   // Write-back in build order, one store write at a time
   // ==========================================================================
-  logic                    built_valid;
   logic [SEGMENT_BITS-1:0] built_segment;
-  logic [SEGMENT_BITS-1:0] write_pointer;
   logic                    write_load;
   logic                    write_skip;
   logic                    write_pending;
   logic                    write_done;
+  logic                    write_ready;
   logic [SEGMENT_BITS-1:0] write_entry;
+  entry_set_t              write_entry_select;
+  logic                    write_clk;
   logic [7:0]              write_flow;
-  context_t                write_context;
+  logic [31:0]             write_expected;
+  logic [2:0]              write_hint;
+  logic [16:0]             write_offset;
+  logic [23:0]             write_tail;
+  logic [STATE_BITS-1:0]   write_state;
   logic [SEGMENT_BITS-1:0] write_next;
+  logic                    pointer_udp;
+  logic                    pointer_written;
+  logic                    pointer_built;
+
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      built_valid <= 1'b0;
-    end else begin
-      built_valid <= retire_valid;
-    end
     built_segment <= build_segment;
   end
 
-  logic write_ready;
+  assign write_select = entry_select(write_pointer);
+
+  always_comb begin
+    pointer_udp     = 1'b0;
+    pointer_written = |(write_select & entry_written);
+    pointer_built   = |(write_select & entry_built);
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      pointer_udp = pointer_udp || (write_select[e] && entry_udp[e]);
+    end
+  end
 
   assign write_next  = (write_pointer == SEGMENT_BITS'(LAST_SLOT)) ? '0 : write_pointer + 1'b1;
-  assign write_ready = !entry_written[write_pointer]
-                    && (entry_built[write_pointer] || (built_valid && built_segment == write_pointer));
+  assign write_ready = !pointer_written && (pointer_built || (moved && built_segment == write_pointer));
   assign write_done  = write_pending && !port_read;
-  assign write_skip  = write_ready && entry_udp[write_pointer];
-  assign write_load  = write_ready && !entry_udp[write_pointer] && (!write_pending || write_done);
+  assign write_skip  = write_ready && pointer_udp;
+  assign write_load  = write_ready && !pointer_udp && (!write_pending || write_done) && !read_linked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -805,14 +1021,34 @@ module ame_ingress
         write_pending <= 1'b0;
       end
     end
-    if (write_load) begin
-      write_entry            <= write_pointer;
-      write_flow             <= entry_flow[write_pointer];
-      write_context.expected <= entry_seq[write_pointer] + 32'(entry_length[write_pointer]);
-      write_context.hint     <= entry_hint[write_pointer];
-      write_context.offset   <= offset_add(entry_start[write_pointer], entry_length[write_pointer]);
-      write_context.tail     <= entry_tail[write_pointer];
-      write_context.state    <= (entry_unit[write_pointer] == UNIT_NONE) ? '0 : entry_state[write_pointer];
+  end
+
+  ame_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_load),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_entry    <= write_pointer;
+    write_flow     <= access_flow;
+    write_expected <= access_expected;
+    write_hint     <= access_hint;
+    write_offset   <= access_offset;
+    write_tail     <= access_tail;
+  end
+
+  // The parse state is read from the entry at the store write, since
+  // nothing writes it after the unit's result and the entry is released no
+  // earlier than that cycle. An entry without a unit writes back an empty
+  // parse state.
+  assign write_entry_select = entry_select(write_entry);
+
+  always_comb begin
+    write_state = '0;
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      write_state = write_state | ((write_entry_select[e] && entry_unit[e] != UNIT_NONE) ? entry_state[e] : '0);
     end
   end
 
@@ -820,7 +1056,47 @@ module ame_ingress
   assign store_select  = port_read || write_pending;
   assign store_write   = !port_read;
   assign store_address = port_read ? port_flow : write_flow;
-  assign context_write = write_context;
+  assign context_write = {write_state, write_tail, write_offset, write_hint, write_expected};
+
+  // ==========================================================================
+  // Flow-valid vector, set at the store write
+  // ==========================================================================
+  // Each group of 16 flows has its own clock gate, so a bit only ORs in its
+  // low address decode. The gate also opens for the reset.
+  localparam int FLOW_GROUPS = FLOWS / 16;
+
+  for (genvar g = 0; g < FLOW_GROUPS; g++) begin : g_flow
+    logic        group_clk;
+    logic [15:0] marked;
+
+    ame_clock_gate u_flow_gate (
+      .clk       (clk),
+      .enable    (rst || (write_done && write_flow[7:4] == 4'(g))),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int i = 0; i < 16; i++) begin
+        if (rst) begin
+          marked[i] <= 1'b0;
+        end else if (write_flow[3:0] == 4'(i)) begin
+          marked[i] <= 1'b1;
+        end
+      end
+    end
+
+    assign flow_valid[16*g +: 16] = marked;
+  end
+
+  // row by the high address bits, then the bit
+  always_comb begin
+    flow_row = '0;
+    for (int g = 0; g < FLOW_GROUPS; g++) begin
+      flow_row = flow_row | ((port_flow[7:4] == 4'(g)) ? flow_valid[16*g +: 16] : 16'd0);
+    end
+    flow_written = flow_row[port_flow[3:0]];
+  end
 
   // ==========================================================================
   // Entry status
@@ -848,7 +1124,7 @@ module ame_ingress
       latest_next = latest_next & ~match;
       held_next   = held_next | match;
     end
-    if (built_valid) begin
+    if (moved) begin
       held_next = held_next & ~(entry_linked[built_segment] ? entry_set_t'(1) << entry_origin[built_segment] : '0);
     end
   end
@@ -865,7 +1141,6 @@ module ame_ingress
       entry_ready    <= '0;
       head           <= '0;
       tail           <= '0;
-      flow_valid     <= '0;
     end else begin
       entry_latest <= latest_next;
       entry_held   <= held_next;
@@ -889,7 +1164,7 @@ module ame_ingress
         entry_ready[select_segment] <= 1'b1;
       end
 
-      if (built_valid) begin
+      if (moved) begin
         entry_built[built_segment] <= 1'b1;
       end
 
@@ -899,7 +1174,6 @@ module ame_ingress
 
       if (write_done) begin
         entry_written[write_entry] <= 1'b1;
-        flow_valid[write_flow]     <= 1'b1;
       end
 
       // release in order
@@ -909,6 +1183,12 @@ module ame_ingress
       end
     end
   end
+
+  function automatic entry_set_t entry_select(input logic [SEGMENT_BITS-1:0] index);
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      entry_select[e] = index == SEGMENT_BITS'(e);
+    end
+  endfunction
 
   function automatic logic [16:0] offset_add(input logic [16:0] offset, input logic [11:0] length);
     logic [17:0] sum;
@@ -927,6 +1207,9 @@ module ame_ingress
     !(port_read && |(match & entry_held)));
 
   pred_finished : assert property (@(posedge clk) disable iff (rst)
-    !(read_linked && !(entry_received[read_origin] && entry_ready[read_origin])));
+    !(read_linked && !(|(read_match & entry_received & entry_ready))));
+
+  tail_once : assert property (@(posedge clk) disable iff (rst)
+    !(read_tail_write && short_write));
 
 endmodule
