@@ -33,7 +33,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Ingress extra stall cycles (workload) | 0 | 479 | CI trial, b8e3b4f | open |
 | Export cycles per record | 2.0 | 1.994 | CI trial, b8e3b4f | met |
 | KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
-| Engine cells | 27,000 planned, 54,000 ceiling | 178,153 at KW_COUNT 16; 161,789 at 8; 108,493 with the rebuilt ingress and 9 write-back entries | runs 1, 4 and 10, a534203 for run 10 | open: four times the plan |
+| Engine cells | 27,000 planned, 54,000 ceiling | 178,153 at KW_COUNT 16; 161,789 at 8; 108,493 with the rebuilt ingress and 9 write-back entries | runs 1, 4 and 13, a534203 for run 13 | open: four times the plan |
 | Top own cells | 17,000 planned | 16,988 (typical cells, engines as black boxes, before the time stamp) | top RTL check, 1f1c612 | near plan |
 | Engine outline at 53% | derived | 154.7 x 319.7 um die, 52.9% | run 4, b8e3b4f | derived; follows the size |
 | Top outline, 2:1 | derived | 473.0 x 236.5 um on first-estimate engines | run 3, tree after 6e2a61b | to be derived again from the real engine |
