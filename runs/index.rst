@@ -2,9 +2,9 @@
 .. index.rst : table of runs and their records
 .. ============================================================================
 
-==============================
+===================================
 Labuan-AME metadata extractor: runs
-==============================
+===================================
 
 1 Table of runs
 ===============
@@ -16,7 +16,7 @@ before the clock tree. A dash means the stage did not produce the figure.
 .. table:: Table 1: runs
 
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
-   Run  Level       Stage reached           Source       WNS ps   TNS ns   Hold  Overflow  DRC  Cell area um2 Note
+   Run  Level       Stage reached           Source       WNS ps   TNS ns   Hold  Overflow  DRC  Area um2      Note
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
    1    ame_engine  synthesis               after        .        .        .     .         .    22,399        KW_COUNT 16, 178,153 cells
                                             6e2a61b
@@ -43,6 +43,8 @@ before the clock tree. A dash means the stage did not produce the figure.
                     timing without wires                                                                      bounds and beat release
    13   ame_engine  synthesis, netlist      a534203      -841     -482     .     .         .    14,348        108,493 cells; ingress 14,991,
                     timing without wires                                                                      write-back buffer of 9 entries
+   14   ame_engine  global route; detailed  b927d7f      -2,413   -21,661  fail  0         .    23,159        Repair bounded; detailed route
+                    route stopped                                                                             killed at 39 GB, 80% of pass 0
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -507,3 +509,48 @@ compile in Icarus, because of constructs in the beat window, matcher and HTTP
 scanner, so the reset behaviour of the ingress without the reset on its
 retire register was checked only in the bench's core reset and reset sweep
 runs. The engine was not placed in this run.
+
+2.13 Run 14: engine clock tree, global route and detailed route
+----------------------------------------------------------------
+
+The placed engine of run 11 (RTL of b927d7f) was taken through the clock
+tree and global route with ``make groute-engine`` and the bounded repair of a
+trial (``REPAIR_TNS=0 REPAIR_PASSES=10 HOLD_BUFFER_PERCENT=0.3``: one failing
+endpoint repaired for setup and at most 0.3% hold buffers), since full repair
+on a netlist that misses by 2.4 ns would take hours and change nothing that
+the RTL does not. The tree put the SRAM pairs on the register tree:
+
+.. code-block:: text
+
+   Clock arrival (ps)              min     mean      max   spread
+   flops, late (16981)           407.5    449.2    489.7     82.2
+   SRAMs, late (12)              472.6    484.2    495.3     22.8
+   flops, early (16981)          226.9    253.5    287.8     60.9
+
+Global route found no overflow (37.9% of the resources used on M1 to M6,
+1,307,656 um of wire). Slack after it, with 398 hold buffers at the cap and
+9,408 hold endpoints still failing, most of them scan inputs and ``scan_en``:
+
+.. code-block:: text
+
+   5_grt timing at SS with OCV: WNS -2413.4 ps, TNS -21660791.5 ps
+     register to register WNS  -2413.4 ps
+     input to register    WNS  -2262.5 ps
+
+Detailed routing on 8 threads was killed by the system when the machine ran
+out of memory, 28 minutes into the first pass:
+
+.. code-block:: text
+
+   Completing 70% with 25737 violations.
+   elapsed time = 00:25:46, memory = 35897.23 (MB).
+   Completing 80% with 37654 violations.
+   elapsed time = 00:28:28, memory = 39182.96 (MB).
+
+An earlier trial of the 161,789-cell netlist reached 31 GB at 20% of the
+same pass. The router's memory grows with the routed share and not with the
+thread count, at about 0.3 MB a cell, so the engine must come down in size
+before it can be routed on this 47 GB machine beside other work. No routed
+database, SPEF, GDS or hand-off view of the engine exists yet, and the top's
+views of the engine are written from the globally routed database
+(``make early-views-engine``), on estimated wires.
