@@ -12,6 +12,7 @@ mkdir -p build/ci
 step() {
   local name="$1"
   shift
+  mkdir -p build/ci
   echo "=== ${name}: $*"
   if "$@" > "build/ci/${name}.log" 2>&1; then
     echo "ok   ${name}"
@@ -28,9 +29,13 @@ step() {
 expect_failure() {
   local name="$1"
   shift
+  mkdir -p build/ci
   echo "=== ${name}: $* (must fail)"
   if "$@" > "build/ci/${name}.log" 2>&1; then
     echo "FAIL ${name}: passed on a bad input"
+    failed=$((failed + 1))
+  elif [ ! -s "build/ci/${name}.log" ]; then
+    echo "FAIL ${name}: no output, so the failure was not the check's"
     failed=$((failed + 1))
   else
     echo "ok   ${name}"
