@@ -25,21 +25,21 @@ runs of the verification plan (``+test=NAME``).
    R2    A ClientHello split after a beat of short extensions: segment B     high      Each unit selects per-flow state again when it starts a segment,     ``tls``
          selects before A's walker has finished, and starts from old                   and write-back waits until the segment is retired
          offsets
-   R3    After a slow PTR query the walker retires four segments in four     high      Write-back buffer sized to the walkers' backlog plus two, all         ``flows``
-         cycles while writes get one slot in two, and the buffer overflows            entries searched, ``in_tready`` low while it is full
+   R3    After a slow PTR query the walker retires four segments in four     high      Write-back buffer sized to the walkers' backlog plus two, all        ``flows``
+         cycles while writes get one slot in two, and the buffer overflows             entries searched, ``in_tready`` low while it is full
    R4    A 128-bit record port gives a quarter record a cycle against the    medium    Records of two 192-bit beats, so an engine can fill the export       ``export``
          export's half
-   R5    Round robin interleaves chained records of two lanes between        high      No export ``tlast``. Every record carries lane, flow, field,          ``export``
+   R5    Round robin interleaves chained records of two lanes between        high      No export ``tlast``. Every record carries lane, flow, field,         ``export``
          ``tlast`` marks, and identical engines cannot name their lane                 chain index and last-of-field
-   R6    A first segment reads an unwritten word, and a reset in             high      A flow-valid vector in flops, own SRAM models in which a write        ``core_reset``
+   R6    A first segment reads an unwritten word, and a reset in             high      A flow-valid vector in flops, own SRAM models in which a write       ``core_reset``
          mid-segment lets a middle beat pass as a first beat                           replaces the word, and a discard through the first ``tlast``
-   R7    A counter read during core reset hangs the bus, a fabric reset      high      Four-phase handshakes whose idle state is the reset state, each       ``fabric_reset``, ``reset_sweep``,
-         after odd table writes makes a false write, a core reset alone               domain's reset state crossed to the other, ERROR during core          ``core_reset``
-         leaves old readback                                                          reset, master table in the core domain
-   R8    16 keywords at 32 positions need about 2,000 byte compares, and    medium    Engine outline from the first synthesis, ``KW_COUNT`` set from the    First synthesis record in runs/
-         the matcher alone fills the 27,000-cell engine                                 cell count, planned size corrected if still off
-   R9    East of engine 3 the record buses need more tracks than a 20 um    medium    North strip height derived from its wires (about 36 um), outline      Top global-route record in runs/
-         strip has on M4 and M6                                                         derived again
+   R7    A counter read during core reset hangs the bus, a fabric reset      high      Four-phase handshakes whose idle state is the reset state, each      ``fabric_reset``, ``reset_sweep``,
+         after odd table writes makes a false write, a core reset alone                domain's reset state crossed to the other, ERROR during core         ``core_reset``
+         leaves old readback                                                           reset, master table in the core domain
+   R8    16 keywords at 32 positions need about 2,000 byte compares, and     medium    Engine outline from the first synthesis, ``KW_COUNT`` set from the   First synthesis record in runs/
+         the matcher alone fills the 27,000-cell engine                                cell count, planned size corrected if still off
+   R9    East of engine 3 the record buses need more tracks than a 20 um     medium    North strip height derived from its wires (about 36 um), outline     Top global-route record in runs/
+         strip has on M4 and M6                                                        derived again
    ====  ==================================================================  ========  ===================================================================  =====================================
 
 2 Second review
@@ -57,17 +57,17 @@ resolution in the design.
          retired state is G's and F1 is not yet in the buffer, so F2                   stores its part on retiring, later segments search the parts
          starts from state older than F1
    S2    Back-to-back segments of one flow: the second is compared against   high      The sequence is compared when the owning unit starts the segment,    ``flows``
-         an expected number that the first has not updated, and after a               against the state it has just selected, and a mismatch takes the
+         an expected number that the first has not updated, and after a                against the state it has just selected, and a mismatch takes the
          real gap the walker keeps its own old state                                   initial state
    S3    A 45-beat ClientHello of empty extensions needs eight steps a       medium    The beat buffer's fill is part of the ``in_tready`` conditions,      ``tls``
-         beat, and the beat buffer overflows while ``in_tready`` stays high           with room for beats already accepted
+         beat, and the beat buffer overflows while ``in_tready`` stays high            with room for beats already accepted
    S4    An asynchronous reset assertion lands inside the setup window of    high      Each reset synchronizer's output passes two ordinary flops, and      ``reset_sweep``
-         synchronous-reset flops, so a request flop keeps a request whose             every synchronous reset comes from the second
+         synchronous-reset flops, so a request flop keeps a request whose              every synchronous reset comes from the second
          data was cleared
    S5    Both directions of a connection on one flow ID share one context    medium    Each direction has its own flow ID, and ``dir`` only labels          ``flows``
-         and one expected sequence                                                      (interface specification, section 4.1)
+         and one expected sequence                                                     (interface specification, section 4.1)
    S6    A write-back leaves the buffer between a same-flow store read and   high      A write-back entry stays searchable for two cycles after its SRAM    ``flows``
-         the buffer search, so the later segment keeps the old data                   write
+         the buffer search, so the later segment keeps the old data                    write
    S7    A walker that leaves its low beat needs the next one within two     high      The walker port grants from registered requests and delivers a       ``dns``, ``tls``, ``workload``
          cycles, since one-beat queries at six steps leave it no idle                  cycle later. Each walker has a landing register that takes a beat
          cycle. A walker port that takes the request after the pop refills             while both window entries are held and fills the dropped entry in

@@ -135,13 +135,13 @@ which is how each is shown failing.
 
 .. table:: Table 4: back-end checks
 
-   ===========================  ==============  ==================  ===================
-   Target                       Database        Limit               Command-line limit
-   ===========================  ==============  ==================  ===================
-   check-slvt-engine            6_final         SLVT at most 32%    SLVT_LIMIT
-   check-utilization-engine     2_scan          53% within 3 points UTILIZATION_MARGIN
-   check-clock-engine           6_final         See below           See below
-   ===========================  ==============  ==================  ===================
+   ===========================  ==============  ===================  ===================
+   Target                       Database        Limit                Command-line limit
+   ===========================  ==============  ===================  ===================
+   check-slvt-engine            6_final         SLVT at most 32%     SLVT_LIMIT
+   check-utilization-engine     2_scan          53% within 3 points  UTILIZATION_MARGIN
+   check-clock-engine           6_final         See below            See below
+   ===========================  ==============  ===================  ===================
 
 The SLVT share counts logic cells and leaves out macros, taps, decap and
 filler. Utilization counts cells, taps and macros over the core, on the last

@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers, records and parse rules
 .. ============================================================================
 
-=====================================================
+======================================================
 Labuan-AME metadata extractor: interface specification
-=====================================================
+======================================================
 
 1 Function
 ==========
@@ -80,25 +80,25 @@ chains 8e to 8e+7 in engine ``e`` and chains 32 to 39 at the top.
 The engine ``ame_engine`` has the ports below, all on ``core_clk``. Its reset
 is synchronous: the top drives it from a register.
 
-=====================  =====  ======  ===============================================
-Port                   Dir    Width   Function
-=====================  =====  ======  ===============================================
-core_clk               in     1       Core clock
-core_rst_n             in     1       Synchronous reset, active low
-in_tdata ... in_tready        335     The ingress lane, as ``laneN_`` at the top
-rec_tdata              out    192     Record beat (section 5.3)
-rec_tlast              out    1       Second beat of a record
-rec_tvalid             out    1       Record beat valid
-rec_tready             in     1       Record beat taken
-cfg_valid              in     1       Keyword table write
-cfg_addr               in     6       Table word address (section 6.2)
-cfg_data               in     32      Table word data
-evt_pulse              out    8       Event pulses, one cycle each (section 6.4)
-scan_en                in     1       Scan shift enable
-test_mode              in     1       Test mode
-scan_in                in     8       Scan chain inputs
-scan_out               out    8       Scan chain outputs
-=====================  =====  ======  ===============================================
+======================  =====  ======  ===============================================
+Port                    Dir    Width   Function
+======================  =====  ======  ===============================================
+core_clk                in     1       Core clock
+core_rst_n              in     1       Synchronous reset, active low
+in_tdata ... in_tready         335     The ingress lane, as ``laneN_`` at the top
+rec_tdata               out    192     Record beat (section 5.3)
+rec_tlast               out    1       Second beat of a record
+rec_tvalid              out    1       Record beat valid
+rec_tready              in     1       Record beat taken
+cfg_valid               in     1       Keyword table write
+cfg_addr                in     6       Table word address (section 6.2)
+cfg_data                in     32      Table word data
+evt_pulse               out    8       Event pulses, one cycle each (section 6.4)
+scan_en                 in     1       Scan shift enable
+test_mode               in     1       Test mode
+scan_in                 in     8       Scan chain inputs
+scan_out                out    8       Scan chain outputs
+======================  =====  ======  ===============================================
 
 3 Ingress lanes
 ===============

@@ -2,9 +2,9 @@
 .. plan.rst : implementation plan, floorplan and clocking
 .. ============================================================================
 
-=================================================
+==================================================
 Labuan-AME metadata extractor: implementation plan
-=================================================
+==================================================
 
 1 Design
 ========
@@ -117,16 +117,16 @@ pins against 138. The bank map is given in the following table.
 
 .. table:: Table 3: bank map
 
-   ==================  =======================  ==========  =============
+   ==================  =======================  ==========  =========================
    Store               Instance                 Macro       Bits
-   ==================  =======================  ==========  =============
+   ==================  =======================  ==========  =========================
    Context             u_context_store.u_bank0  256x32      31:0
    Context             u_context_store.u_bank1  256x32      63:32
    Context             u_context_store.u_bank2  256x32      95:64
    Context             u_context_store.u_bank3  256x32      127:96
    Capture             u_capture_store.u_bankB  256x32      32B+31:32B, B = 0 to 7
-   FIFO (top)          u_record_fifo.u_bankB           256x128     128B+127:128B, B = 0 to 3
-   ==================  =======================  ==========  =============
+   FIFO (top)          u_record_fifo.u_bankB    256x128     128B+127:128B, B = 0 to 3
+   ==================  =======================  ==========  =========================
 
 2.3 Restore pipeline
 --------------------

@@ -243,7 +243,7 @@ the tests avoid the cases where another reading would give other results.
   COUNT_CLEAR is not checked.
 
 6 Own simulations
-==========
+=================
 
 Sign-off runs no four-state simulation and does not trace scan chains, so the
 project runs two short simulations of its own in Icarus Verilog
@@ -333,6 +333,7 @@ tests/cases/scan_flop_without_enable.v, whose chain 5 holds a flop with SE
 tied low, and a wrong expected value on the command line, for example
 ``SCAN_ARGS="+length3=2441"``, which comes ahead of the traced values.
 Capture mode and fault coverage are not simulated.
+
 7 Restore latency
 =================
 
