@@ -352,8 +352,9 @@ that it does.
 8 Not covered
 =============
 
-The restore latency inside the engine is outside this testbench and the
-simulations of section 6.
-
-Scan shift and the four-state start of the design are outside these
-testbenches.
+The top-level testbench cannot see inside the engine, so the restore latency
+is measured by the engine's own testbench of section 7, and scan shift and
+the four-state start by the simulations of section 6. Scan capture, fault
+coverage and a gate-level start from unknown flops are not simulated. The
+four-state run passes also without a fabric reset, since the AHB-Lite outputs
+settle once the bus is idle, so it does not show a missing fabric reset.
