@@ -155,6 +155,55 @@ endif
 -include flow/ame_top/top.mk
 
 # ============================================================================
+# Flat timing
+# ============================================================================
+# The top and its four engines in one OpenSTA session a corner and mode,
+# from the netlists and SPEF that each level's final stage writes.
+FLAT_DIR              ?= build/flat_timing
+FLAT_ENGINE_NETLIST   ?= $(ENGINE_DIR)/6_final.v
+FLAT_ENGINE_SPEF      ?= $(ENGINE_DIR)/6_final.spef
+FLAT_TOP_NETLIST      ?= $(TOP_DIR)/6_final.v
+FLAT_TOP_SPEF         ?= $(TOP_DIR)/6_final.spef
+FLAT_MAX_UNANNOTATED  ?= 10
+FLAT_CLOCK_TREE_BUILT ?= 1
+
+# A level given as a database gets its netlist and SPEF written here.
+# PARASITICS is extract on a routed database, or placement or
+# global_routing for estimates.
+FLAT_ENGINE_ODB ?=
+FLAT_TOP_ODB    ?=
+FLAT_PARASITICS ?= extract
+FLAT_PREPARE     = FLOW_ROOT=$(CURDIR) PARASITICS=$(FLAT_PARASITICS) $(OPENROAD) scripts/flat_prepare.tcl
+
+ifneq ($(FLAT_ENGINE_ODB),)
+FLAT_ENGINE_NETLIST := $(FLAT_DIR)/inputs/ame_engine.v
+FLAT_ENGINE_SPEF    := $(FLAT_DIR)/inputs/ame_engine.spef
+
+$(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) &: $(FLAT_ENGINE_ODB) scripts/flat_prepare.tcl | $(PLATFORM_DIR)/config.mk
+	@mkdir -p $(FLAT_DIR)/inputs
+	ODB=$(abspath $<) NETLIST=$(abspath $(FLAT_ENGINE_NETLIST)) SPEF=$(abspath $(FLAT_ENGINE_SPEF)) \
+	  MACROS=fakeram7_256x32 $(FLAT_PREPARE) 2>&1 | tee $(FLAT_DIR)/inputs/ame_engine.log
+endif
+
+ifneq ($(FLAT_TOP_ODB),)
+FLAT_TOP_NETLIST := $(FLAT_DIR)/inputs/ame_top.v
+FLAT_TOP_SPEF    := $(FLAT_DIR)/inputs/ame_top.spef
+
+$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) &: $(FLAT_TOP_ODB) scripts/flat_prepare.tcl | $(PLATFORM_DIR)/config.mk
+	@mkdir -p $(FLAT_DIR)/inputs
+	ODB=$(abspath $<) NETLIST=$(abspath $(FLAT_TOP_NETLIST)) SPEF=$(abspath $(FLAT_TOP_SPEF)) \
+	  MACROS=fakeram_256x128 $(FLAT_PREPARE) 2>&1 | tee $(FLAT_DIR)/inputs/ame_top.log
+endif
+
+# Missing inputs are left to the script, which fails on them by name.
+.PHONY: flat-timing
+flat-timing: $(filter $(FLAT_DIR)/%,$(FLAT_ENGINE_NETLIST) $(FLAT_TOP_NETLIST)) | $(PLATFORM_DIR)/config.mk
+	FLAT_ENGINE_NETLIST=$(abspath $(FLAT_ENGINE_NETLIST)) FLAT_ENGINE_SPEF=$(abspath $(FLAT_ENGINE_SPEF)) \
+	  FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
+	  FLAT_MAX_UNANNOTATED=$(FLAT_MAX_UNANNOTATED) FLAT_CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) \
+	  scripts/flat_timing.sh $(FLAT_DIR) 2>&1 | tee $(FLAT_DIR).log
+
+# ============================================================================
 # Function, early sign-off and continuous integration
 # ============================================================================
 .PHONY: vectors ci

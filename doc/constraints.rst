@@ -218,3 +218,87 @@ In scan_shift, plain OpenSTA reports the registers behind the engines'
 clock gates as unconstrained, because an ICG cell whose SE input is held at
 1 passes no rising edge there. The sign-off command times those registers,
 so this report is not a gap in the constraints.
+
+6 Flat timing
+=============
+
+Sign-off times the top with the engine's Liberty model, so it does not see
+paths inside an engine, nor the engine's real clock tree against the top's.
+``make flat-timing`` runs ``scripts/flat_timing.sh``, which times the whole
+block flat in OpenSTA. The top's netlist is linked with the engine's routed
+netlist under u_engine0 to u_engine3, the top's SPEF is read, and then the
+engine's SPEF once for each copy with ``read_spef -path``. The top's SPEF
+is read first, because OpenSTA clears every network that the top's SPEF
+names, including the parts that the engines' SPEF joins at their pins.
+
+Each corner and mode is timed in an OpenSTA session of its own, as given in
+the following table. The derates and uncertainties are those of the top's
+SDC for the mode.
+
+==========  ============  ==========  ==============
+Corner      Liberty       Mode        Checks judged
+==========  ============  ==========  ==============
+WC          SS, 0.63 V    func        setup, hold
+WC          SS, 0.63 V    scan_shift  setup, hold
+BC          FF            func        hold
+BC          FF            scan_shift  hold
+==========  ============  ==========  ==============
+
+The SDC is read between two reads of the parasitics. The first read gives
+the mean clock arrival its wire delays, and the second makes the SDC's
+output loads count. The SDC names only ports, clocks, library cells and,
+through the reference pin of its port delays, the clock pin of one
+register, so it reads unchanged on the flat netlist. The mean clock arrival
+is taken over every register of the flat design, the engines' included, so
+port paths are referred to another register than in the top's own sign-off
+and are judged there, not here. The reference pin of each clock is listed
+in the summary.
+
+The inputs are make variables, given in the following table.
+
+=========================  ====================================  ==============================================
+Variable                   Default                               Use
+=========================  ====================================  ==============================================
+FLAT_ENGINE_NETLIST        build/flow/ame_engine/6_final.v       Engine netlist, without taps and fillers
+FLAT_ENGINE_SPEF           build/flow/ame_engine/6_final.spef    Engine parasitics
+FLAT_TOP_NETLIST           build/flow/ame_top/6_final.v          Top netlist, engines as instances of ame_engine
+FLAT_TOP_SPEF              build/flow/ame_top/6_final.spef       Top parasitics
+FLAT_ENGINE_ODB            empty                                 Engine database; replaces the first two
+FLAT_TOP_ODB               empty                                 Top database; replaces the next two
+FLAT_PARASITICS            extract                               extract, global_routing or placement
+FLAT_MAX_UNANNOTATED       10                                    Loaded drivers allowed without full parasitics
+FLAT_CLOCK_TREE_BUILT      1                                     0 for a database before the clock tree
+FLAT_DIR                   build/flat_timing                     Reports, one folder a corner and mode
+=========================  ====================================  ==============================================
+
+A level given as a database gets its netlist and SPEF written by
+``scripts/flat_prepare.tcl`` in OpenROAD. A routed database is extracted
+with the platform's rules (rcx_patterns.rules). A database that is only
+placed or globally routed must be named with FLAT_PARASITICS set to
+``placement`` or ``global_routing``, and its slack is an estimate only.
+
+The run fails, with a FAIL line and a non-zero exit, in the cases below:
+
+* an input file is missing or empty, or a SPEF's ``*DESIGN`` names the
+  other level,
+* link_design warns, or u_engine0 to u_engine3 are not hierarchical
+  instances of the engine's netlist,
+* read_spef or read_sdc gives an error or a warning,
+* more than FLAT_MAX_UNANNOTATED drivers with a load lack full parasitics
+  (drivers without a load, such as clock-tree dummy loads and unused inputs,
+  are counted apart),
+* a line of report_parasitic_annotation or of a session's summary can't be
+  parsed, or a session ends without its summary,
+* any slack judged in the table above is negative, either the worst slack
+  of the session or that of a path across an engine's boundary.
+
+Each session writes summary.txt with the worst slack and TNS of each check,
+the five worst paths into and out of the engines by check, with their
+start and end points, and the annotation counts. The full paths are in
+setup.rpt, hold.rpt and CHECK_DIRECTION_engines.rpt. At 4 x 161,495 engine
+cells and the top, a session takes about 7 minutes and 9 GB, most of it in
+reading the parasitics twice and in finding the mean clock arrival.
+
+The run has been seen to fail on three bad inputs: the engine's SPEF given
+as the top's (``FLAT_TOP_SPEF``), an engine netlist that does not exist,
+and a netlist without the module ame_engine (``FLAT_ENGINE_NETLIST``).

@@ -78,6 +78,7 @@ Other targets:
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
 | `make four-state` | Four-state reset simulation of the RTL in Icarus (verification plan, section 6.1) |
 | `make scan-shift` | Shift through the placed engine's scan chains in Icarus (verification plan, section 6.2) |
+| `make flat-timing` | Top and four engines timed flat in OpenSTA from both levels' netlists and SPEF (timing constraints, section 6) |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder.
