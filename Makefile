@@ -168,31 +168,39 @@ FLAT_MAX_UNANNOTATED  ?= 10
 FLAT_CLOCK_TREE_BUILT ?= 1
 
 # A level given as a database gets its netlist and SPEF written here.
-# PARASITICS is extract on a routed database, or placement or
-# global_routing for estimates.
-FLAT_ENGINE_ODB ?=
-FLAT_TOP_ODB    ?=
-FLAT_PARASITICS ?= extract
-FLAT_PREPARE     = FLOW_ROOT=$(CURDIR) PARASITICS=$(FLAT_PARASITICS) $(OPENROAD) scripts/flat_prepare.tcl
+# Its parasitics are extracted from a routed database, or estimated with
+# placement or global_routing.
+FLAT_ENGINE_ODB        ?=
+FLAT_TOP_ODB           ?=
+FLAT_PARASITICS        ?= extract
+FLAT_ENGINE_PARASITICS ?= $(FLAT_PARASITICS)
+FLAT_TOP_PARASITICS    ?= $(FLAT_PARASITICS)
+FLAT_PREPARE            = FLOW_ROOT=$(CURDIR) $(OPENROAD) scripts/flat_prepare.tcl
 
 ifneq ($(FLAT_ENGINE_ODB),)
 FLAT_ENGINE_NETLIST := $(FLAT_DIR)/inputs/ame_engine.v
 FLAT_ENGINE_SPEF    := $(FLAT_DIR)/inputs/ame_engine.spef
 
-$(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) &: $(FLAT_ENGINE_ODB) scripts/flat_prepare.tcl | $(PLATFORM_DIR)/config.mk
+$(FLAT_DIR)/inputs/ame_engine.sha256: FORCE
+	@$(STAMP) $@ $(FLAT_ENGINE_ODB) scripts/flat_prepare.tcl --text "$(FLAT_ENGINE_PARASITICS)"
+
+$(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) &: $(FLAT_DIR)/inputs/ame_engine.sha256 | $(PLATFORM_DIR)/config.mk
 	@mkdir -p $(FLAT_DIR)/inputs
-	ODB=$(abspath $<) NETLIST=$(abspath $(FLAT_ENGINE_NETLIST)) SPEF=$(abspath $(FLAT_ENGINE_SPEF)) \
-	  MACROS=fakeram7_256x32 $(FLAT_PREPARE) 2>&1 | tee $(FLAT_DIR)/inputs/ame_engine.log
+	ODB=$(abspath $(FLAT_ENGINE_ODB)) NETLIST=$(abspath $(FLAT_ENGINE_NETLIST)) SPEF=$(abspath $(FLAT_ENGINE_SPEF)) \
+	  MACROS=fakeram7_256x32 PARASITICS=$(FLAT_ENGINE_PARASITICS) $(FLAT_PREPARE) 2>&1 | tee $(FLAT_DIR)/inputs/ame_engine.log
 endif
 
 ifneq ($(FLAT_TOP_ODB),)
 FLAT_TOP_NETLIST := $(FLAT_DIR)/inputs/ame_top.v
 FLAT_TOP_SPEF    := $(FLAT_DIR)/inputs/ame_top.spef
 
-$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) &: $(FLAT_TOP_ODB) scripts/flat_prepare.tcl | $(PLATFORM_DIR)/config.mk
+$(FLAT_DIR)/inputs/ame_top.sha256: FORCE
+	@$(STAMP) $@ $(FLAT_TOP_ODB) scripts/flat_prepare.tcl --text "$(FLAT_TOP_PARASITICS)"
+
+$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) &: $(FLAT_DIR)/inputs/ame_top.sha256 | $(PLATFORM_DIR)/config.mk
 	@mkdir -p $(FLAT_DIR)/inputs
-	ODB=$(abspath $<) NETLIST=$(abspath $(FLAT_TOP_NETLIST)) SPEF=$(abspath $(FLAT_TOP_SPEF)) \
-	  MACROS=fakeram_256x128 $(FLAT_PREPARE) 2>&1 | tee $(FLAT_DIR)/inputs/ame_top.log
+	ODB=$(abspath $(FLAT_TOP_ODB)) NETLIST=$(abspath $(FLAT_TOP_NETLIST)) SPEF=$(abspath $(FLAT_TOP_SPEF)) \
+	  MACROS=fakeram_256x128 PARASITICS=$(FLAT_TOP_PARASITICS) $(FLAT_PREPARE) 2>&1 | tee $(FLAT_DIR)/inputs/ame_top.log
 endif
 
 # Missing inputs are left to the script, which fails on them by name.

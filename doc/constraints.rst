@@ -248,11 +248,12 @@ The SDC is read between two reads of the parasitics. The first read gives
 the mean clock arrival its wire delays, and the second makes the SDC's
 output loads count. The SDC names only ports, clocks, library cells and,
 through the reference pin of its port delays, the clock pin of one
-register, so it reads unchanged on the flat netlist. The mean clock arrival
-is taken over every register of the flat design, the engines' included, so
-port paths are referred to another register than in the top's own sign-off
-and are judged there, not here. The reference pin of each clock is listed
-in the summary.
+register, so it reads unchanged on the flat netlist. Note that the mean
+clock arrival is taken over every register of the flat design, the
+engines' included, and in OpenSTA also over the SRAMs' clock pins. Port
+paths are therefore referred to another register than in the top's own
+sign-off, and can differ from it by the offset between the two means. The
+reference pin of each clock is listed in the summary.
 
 The inputs are make variables, given in the following table.
 
@@ -266,16 +267,20 @@ FLAT_TOP_SPEF              build/flow/ame_top/6_final.spef       Top parasitics
 FLAT_ENGINE_ODB            empty                                 Engine database; replaces the first two
 FLAT_TOP_ODB               empty                                 Top database; replaces the next two
 FLAT_PARASITICS            extract                               extract, global_routing or placement
+FLAT_ENGINE_PARASITICS     FLAT_PARASITICS                       The same for the engine's database alone
+FLAT_TOP_PARASITICS        FLAT_PARASITICS                       The same for the top's database alone
 FLAT_MAX_UNANNOTATED       10                                    Loaded drivers allowed without full parasitics
 FLAT_CLOCK_TREE_BUILT      1                                     0 for a database before the clock tree
 FLAT_DIR                   build/flat_timing                     Reports, one folder a corner and mode
 =========================  ====================================  ==============================================
 
 A level given as a database gets its netlist and SPEF written by
-``scripts/flat_prepare.tcl`` in OpenROAD. A routed database is extracted
-with the platform's rules (rcx_patterns.rules). A database that is only
-placed or globally routed must be named with FLAT_PARASITICS set to
-``placement`` or ``global_routing``, and its slack is an estimate only.
+``scripts/flat_prepare.tcl`` in OpenROAD, again whenever the database or
+the kind of parasitics changes. A routed database is extracted with the
+platform's rules (rcx_patterns.rules), and a database without routed wires
+is refused. A database that is only placed or globally routed must be named
+with ``placement`` or ``global_routing`` as its parasitics, and its slack is
+then an estimate only.
 
 The run fails, with a FAIL line and a non-zero exit, in the cases below:
 
@@ -292,13 +297,18 @@ The run fails, with a FAIL line and a non-zero exit, in the cases below:
 * any slack judged in the table above is negative, either the worst slack
   of the session or that of a path across an engine's boundary.
 
-Each session writes summary.txt with the worst slack and TNS of each check,
-the five worst paths into and out of the engines by check, with their
+Each session writes summary.txt in its folder (for example
+build/flat_timing/WC_func). It holds the worst slack and TNS of each check,
+the five worst paths into and out of the engines for each check, with their
 start and end points, and the annotation counts. The full paths are in
-setup.rpt, hold.rpt and CHECK_DIRECTION_engines.rpt. At 4 x 161,495 engine
-cells and the top, a session takes about 7 minutes and 9 GB, most of it in
-reading the parasitics twice and in finding the mean clock arrival.
+setup.rpt and hold.rpt, and those across the engines' pins in
+setup_into_engines.rpt, hold_out_of_engines.rpt and the like. At 4 x
+161,495 engine cells and the top, a session takes 6 to 7 minutes and 9 GB
+in one thread, most of it in reading the parasitics twice and in finding
+the mean clock arrival.
 
-The run has been seen to fail on three bad inputs: the engine's SPEF given
-as the top's (``FLAT_TOP_SPEF``), an engine netlist that does not exist,
-and a netlist without the module ame_engine (``FLAT_ENGINE_NETLIST``).
+The run has been seen to fail on four bad inputs: the engine's SPEF given
+as the top's (``FLAT_TOP_SPEF``), an engine netlist that does not exist, a
+netlist without the module ame_engine (``FLAT_ENGINE_NETLIST``), and a
+globally routed database given for extraction (``FLAT_ENGINE_ODB`` with
+``FLAT_PARASITICS=extract``).

@@ -20,6 +20,20 @@ read_platform_libs WC $::env(MACROS)
 read_db $odb
 set block [ord::get_db_block]
 
+# Extraction needs the router's wires.
+if { $parasitics eq "extract" } {
+  set routed 0
+  foreach net [$block getNets] {
+    if { [$net getWire] ne "NULL" } {
+      set routed 1
+      break
+    }
+  }
+  if { !$routed } {
+    utl::error FLW 202 "$odb holds no routed wire, so it can't be extracted"
+  }
+}
+
 # ============================================================================
 # Netlist
 # ============================================================================
@@ -41,18 +55,7 @@ write_verilog -remove_cells $physical_cells $netlist.partial
 # ============================================================================
 # Parasitics
 # ============================================================================
-set routed 0
-foreach net [$block getNets] {
-  if { [$net getWire] ne "NULL" } {
-    set routed 1
-    break
-  }
-}
-
 if { $parasitics eq "extract" } {
-  if { !$routed } {
-    utl::error FLW 202 "$odb holds no routed wire, so it can't be extracted"
-  }
   # ASAP7 has one set of extraction rules, used for both corners.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
