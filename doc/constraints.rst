@@ -292,15 +292,21 @@ The run fails, with a FAIL line and a non-zero exit, in the cases below:
 * more than FLAT_MAX_UNANNOTATED drivers with a load lack full parasitics
   (drivers without a load, such as clock-tree dummy loads and unused inputs,
   are counted apart),
-* a line of report_parasitic_annotation or of a session's summary can't be
-  parsed, or a session ends without its summary,
+* an endpoint is unconstrained in func,
+* a line of report_parasitic_annotation, check_setup or a session's summary
+  can't be parsed, or a session ends without its summary,
 * any slack judged in the table above is negative, either the worst slack
   of the session or that of a path across an engine's boundary.
+
+In scan_shift, OpenSTA leaves the registers behind the engines' clock gates
+unconstrained (section 5), so their shift paths are not timed by this run.
+The number of unconstrained endpoints is given in the summary, and they are
+listed in unconstrained.rpt.
 
 Each session writes summary.txt in its folder (for example
 build/flat_timing/WC_func). It holds the worst slack and TNS of each check,
 the five worst paths into and out of the engines for each check, with their
-start and end points, and the annotation counts. The full paths are in
+start and end points, and the annotation and unconstrained counts. The full paths are in
 setup.rpt and hold.rpt, and those across the engines' pins in
 setup_into_engines.rpt, hold_out_of_engines.rpt and the like. At 4 x
 161,495 engine cells and the top, a session takes 6 to 7 minutes and 9 GB

@@ -59,6 +59,8 @@ for session in $sessions; do
       :
     elif [[ $line =~ ^"$tag "reference\ (core_clk|fabric_clk)\ [^\ ]+$ ]]; then
       :
+    elif [[ $line =~ ^"$tag "unconstrained\ [0-9]+$ ]]; then
+      :
     elif [[ $line =~ ^"$tag "annotation\ unannotated\ [0-9]+\ partial\ [0-9]+\ without_load\ [0-9]+$ ]]; then
       :
     elif [[ $line =~ ^"$tag "(setup|hold)\ wns\ ($number)\ tns\ ($number)$ ]]; then

@@ -217,6 +217,29 @@ if { $unannotated + $partial > $max_unannotated } {
 }
 
 # ============================================================================
+# Unconstrained endpoints
+# ============================================================================
+# In scan_shift the clock gates' SE is held at 1, and OpenSTA then leaves
+# the registers behind them without a check. They are counted there, and
+# none may be left in func.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained_report [sta::redirect_string_end]
+set file [open $report_dir/unconstrained.rpt w]
+puts -nonewline $file $unconstrained_report
+close $file
+
+set unconstrained 0
+if { $unconstrained_report ne ""
+     && ![regexp {There (?:are|is) (\d+) unconstrained endpoints?} $unconstrained_report -> unconstrained] } {
+  fail "check_setup: no count of unconstrained endpoints"
+}
+record "unconstrained $unconstrained"
+if { $mode eq "func" && $unconstrained > 0 } {
+  fail "$unconstrained unconstrained endpoints in func"
+}
+
+# ============================================================================
 # Slack
 # ============================================================================
 # Setup is judged at WC only, hold at both corners.
