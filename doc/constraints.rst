@@ -299,7 +299,8 @@ The run fails, with a FAIL line and a non-zero exit, in the cases below:
   of the session or that of a path across an engine's boundary.
 
 In scan_shift, OpenSTA leaves the registers behind the engines' clock gates
-unconstrained (section 5), so their shift paths are not timed by this run.
+unconstrained (section 5), and with them every chain segment that they
+launch, so those shift paths are not timed by this run.
 The number of unconstrained endpoints is given in the summary, and they are
 listed in unconstrained.rpt.
 
@@ -309,7 +310,7 @@ the five worst paths into and out of the engines for each check, with their
 start and end points, and the annotation and unconstrained counts. The full paths are in
 setup.rpt and hold.rpt, and those across the engines' pins in
 setup_into_engines.rpt, hold_out_of_engines.rpt and the like. At 4 x
-161,495 engine cells and the top, a session takes 6 to 7 minutes and 9 GB
+161,495 engine cells and the top, a session takes 6 to 8 minutes and 9 GB
 in one thread, most of it in reading the parasitics twice and in finding
 the mean clock arrival.
 

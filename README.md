@@ -45,7 +45,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Floorplan targets (own check) | all | all held on the placed engine | CI trial, 93946e8 check on b8e3b4f database | met |
 | Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, RTL of 768a0a8 | met |
 | Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass, 2,439 to 2,440 flops a chain | `make scan-shift`, placed engine of the RTL of 768a0a8 | met |
-| Flat timing, top with its four engines (own check) | no negative slack | WC func setup WNS -10,054 ps, hold WNS -10,142 ps, BC func hold WNS -6,469 ps, on estimated parasitics; the top's tree puts 377 delay buffers ahead of its registers | `make flat-timing` on the globally routed databases of both back-end trials, 026f955 scripts | open: not run on routed databases |
+| Flat timing, top with its four engines (own check) | no negative slack | WC func setup WNS -10,054 ps, hold WNS -10,142 ps, BC func hold WNS -6,469 ps, on estimated parasitics; the top's tree puts 377 delay buffers ahead of its registers | `make flat-timing` on the globally routed databases of both back-end trials, d33aae8 scripts | open: not run on routed databases |
 | Setup, hold, routing, DRC, LVS, IR, power | signoff | not run | | open |
 | Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | run 8, 0156067 | met |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI | met |
