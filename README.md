@@ -45,6 +45,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Floorplan targets (own check) | all | all held on the placed engine | CI trial, 93946e8 check on b8e3b4f database | met |
 | Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, RTL of 768a0a8 | met |
 | Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass, 2,439 to 2,440 flops a chain | `make scan-shift`, placed engine of the RTL of 768a0a8 | met |
+| Flat timing, top with its four engines (own check) | no negative slack | WC func setup WNS -10,054 ps, hold WNS -10,142 ps, BC func hold WNS -6,469 ps, on estimated parasitics; the top's tree puts 377 delay buffers ahead of its registers | `make flat-timing` on the globally routed databases of both back-end trials, d33aae8 scripts | open: not run on routed databases |
 | Setup, hold, routing, DRC, LVS, IR, power | signoff | not run | | open |
 | Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | run 8, 0156067 | met |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI | met |
@@ -85,6 +86,7 @@ Other targets:
 | `make bank-map-engine` | Which SRAM instance holds which bits of the context and capture words |
 | `make check-slvt-engine`, `make check-utilization-engine`, `make check-clock-engine` | Own back-end checks |
 | `make check-channels-bad-input` | Row check on its bad input, which must fail |
+| `make flat-timing` | Top and four engines timed flat in OpenSTA from both levels' netlists and SPEF (timing constraints, section 6) |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder.
