@@ -346,9 +346,14 @@ module ame_tb_export (
         expected_count[lane][v] = 0;
   end
 
+  bit clock_seen;
+
+  always @(posedge core_clk) clock_seen <= 1'b1;
+
   always @(posedge core_clk) begin
+    // judged from the second edge of the run, as in the lane checker
     if (!core_rst_n) begin
-      if (exp_tvalid && !reset_valid_reported) begin
+      if (clock_seen && exp_tvalid && !reset_valid_reported) begin
         $display("ERROR export: exp_tvalid high during core reset at %0t", $realtime);
         errors++;
         reset_valid_reported = 1'b1;

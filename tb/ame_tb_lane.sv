@@ -249,6 +249,10 @@ module ame_tb_lane #(
     errors = 0;
   end
 
+  bit clock_seen;
+
+  always @(posedge core_clk) clock_seen <= 1'b1;
+
   always @(posedge core_clk) begin
     bit accepted;
     bit was_after_tlast;
@@ -258,9 +262,10 @@ module ame_tb_lane #(
     after_tlast     = 1'b0;
     token_valid    <= 1'b0;
 
-    // core reset
+    // core reset, judged from the second edge of the run: a reset held low
+    // from time zero has had no edge yet at the first one
     if (!core_rst_n) begin
-      if (tready && !reset_tready_reported) begin
+      if (clock_seen && tready && !reset_tready_reported) begin
         $display("ERROR lane %0d: tready high during core reset at %0t", LANE, $realtime);
         errors++;
         reset_tready_reported = 1'b1;
