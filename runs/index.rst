@@ -45,6 +45,10 @@ before the clock tree. A dash means the stage did not produce the figure.
                     timing without wires                                                                      write-back buffer of 9 entries
    14   ame_engine  global route; detailed  b927d7f      -2,413   -21,661  fail  0         .    23,159        Repair bounded; detailed route
                     route stopped                                                                             killed at 39 GB, 80% of pass 0
+   15   ame_engine  synthesis, netlist      040b162      -429     -210     .     .         .    14,417        108,946 cells, 99,091 without
+                    timing without wires                                                                      buffers; SLVT 32.6%
+   16   ame_engine  detailed placement      040b162      -2,490   -21,919  .     .         .    20,869        Reg to reg -1,995 ps; 55%
+                                            RTL                                                               utilization
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -554,3 +558,46 @@ before it can be routed on this 47 GB machine beside other work. No routed
 database, SPEF, GDS or hand-off view of the engine exists yet, and the top's
 views of the engine are written from the globally routed database
 (``make early-views-engine``), on estimated wires.
+
+2.14 Runs 15 and 16: the merged RTL through placement
+-----------------------------------------------------
+
+The record builder and the smaller ingress were merged onto the reworked
+units, so the RTL of 040b162 holds all of them (later commits change only
+scripts, documents and the bench). ``make synth-engine synth-timing-engine``
+gave 108,946 cells, 99,091 of them without buffers and ties by the sign-off
+size check, against at most 81,000:
+
+.. code-block:: text
+
+   u_beat_buffer        ame_beat_buffer         14462
+   u_http_scanner       ame_http_scanner         7438
+   u_ingress            ame_ingress             14888
+   u_matcher            ame_matcher             17006
+   u_record_builder     ame_record_builder      12211
+   u_tls_walker         ame_tls_walker          11609
+   total                ame_engine             108946
+   SLVT cells 35516 of 108946 (32.6%)
+
+   unit                           worst_ps    failing
+   g_dns[0].u_dns_walker             -56.7         20
+   u_beat_buffer                    -106.1         43
+   u_record_builder                 -428.7        522
+   u_tls_walker                      -61.5         14
+   tns max -209712.50
+
+The record builder's window loads are the one group still far from the
+clock, and the SLVT share at synthesis has passed the 32% limit, which is
+judged on the final database. Placed with ``make place-engine`` (run 16):
+
+.. code-block:: text
+
+   3_place timing at SS with OCV: WNS -2489.9 ps, TNS -21918542.3 ps
+     register to register WNS  -1995.4 ps
+     input to register    WNS  -2489.9 ps
+     register to output   WNS     -6.3 ps
+   Design area 20869 um^2 55% utilization.
+
+As in run 11, the input figure is ``scan_en`` before any buffering, and the
+register paths grow by about 1.5 ns from the netlist without wires, through
+fanouts of 35 to 60 on the builder's event and window selects.
