@@ -15,8 +15,8 @@ module ame_tb;
 
   logic core_clk     = 1'b0;
   logic fabric_clk   = 1'b0;
-  logic core_rst_n   = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  logic core_rst_n   = 1'b1;
+  logic fabric_rst_n = 1'b1;
   real  core_period_ns;
 
   logic [63:0] cycle = '0;
@@ -914,8 +914,12 @@ module ame_tb;
     $readmemh($sformatf("tb/vectors/%s_tables.hex", test), table_memory);
     shadow_clear();
 
-    // power-up reset
-    #100.0;
+    // power-up reset, asserted by an edge so that asynchronous resets act
+    // before the first clock edge whatever the start state
+    #0.1;
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    #99.9;
     reset_edge_time();
     fabric_rst_n = 1'b1;
     core_rst_n   = 1'b1;
