@@ -49,6 +49,8 @@ before the clock tree. A dash means the stage did not produce the figure.
                     timing without wires                                                                      buffers; SLVT 32.6%
    16   ame_engine  detailed placement      040b162      -2,490   -21,919  .     .         .    20,869        Reg to reg -1,995 ps; 55%
                                             RTL                                                               utilization
+   17   ame_engine  global route; detailed  040b162      -2,201   -20,854  fail  0         .    21,650        Detailed route stopped at 28 GB,
+                    route stopped           RTL                                                               30% of pass 0
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -601,3 +603,29 @@ judged on the final database. Placed with ``make place-engine`` (run 16):
 As in run 11, the input figure is ``scan_en`` before any buffering, and the
 register paths grow by about 1.5 ns from the netlist without wires, through
 fanouts of 35 to 60 on the builder's event and window selects.
+
+2.15 Run 17: the merged engine through global route
+---------------------------------------------------
+
+The engine of run 16 was taken through the clock tree and global route with
+the bounded repair of run 14. Global route found no overflow (36.4% of the
+resources used) and inserted 352 hold buffers at the cap:
+
+.. code-block:: text
+
+   Total          4484488       1629959           36.35%             0 /  0 /  0
+   5_grt timing at SS with OCV: WNS -2200.9 ps, TNS -20853636.8 ps
+     register to register WNS  -2200.9 ps
+     input to register    WNS  -2052.0 ps
+
+Detailed routing was started again and stopped by hand before the machine ran
+out of memory, since its memory grew by about 3 GB for each tenth of the
+first pass:
+
+.. code-block:: text
+
+   Completing 30% with 12093 violations.
+   elapsed time = 00:05:34, memory = 27600.70 (MB).
+
+The views that the top reads were written from this globally routed database
+(``make early-views-engine``).
