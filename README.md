@@ -10,45 +10,48 @@ fabric clock, as four hardened engine partitions (`ame_engine`, 12 x
 fakeram7_256x32 each) under a top (`ame_top`, 4 x fakeram_256x128). The
 withdrawn 256x64 macro is used nowhere.
 
-![Placed top with the four engine partitions](runs/ame_top_grt.png)
+![Engine partition after global route: twelve SRAM macros in facing pairs along the long edges](runs/ame_engine_grt.png)
 
-The picture is the top's global-route trial (run 3 in runs/index.rst),
-placed around engine abstracts of the first-estimate size; the real engine
-is twice as wide (run 2).
+The picture is the engine after global route (run 17 in runs/index.rst,
+RTL of 040b162): 136.5 x 283.5 um, the twelve fakeram7_256x32 in facing
+pairs along both long edges, context pairs to the south.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels, the testbench and
-reference model, the constraints by mode and the flow through placement exist
-at full size. No level has been routed, and no whole `signoff run` has been
-made. What is closed and what is open is listed below; every miss stands in
-`signoff/pending`.
+The design is **not signed off**. The RTL of both levels, the testbench,
+reference model and constraints exist at full size, and both levels have been
+placed and globally routed at 960 ps. Neither level has a detailed route, GDS
+or hand-off views from a routed database, so no whole `signoff run` has been
+made on a finished layout. The engine is 1.2 times over its size ceiling and
+misses the clock by about 2 ns after placement. Every miss stands in
+`signoff/pending` with its figure.
 
 The following table gives the targets against what was measured, with the run
 and commit of each figure. Runs are recorded in `runs/index.rst`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, 12 runs on RTL | all pass | 9 of 12 pass | CI trial, b8e3b4f | open: 3 runs stall the lane (signoff/pending) |
-| Ingress extra stall cycles (workload) | 0 | 479 | CI trial, b8e3b4f | open |
-| Export cycles per record | 2.0 | 1.994 | CI trial, b8e3b4f | met |
+| Bench, 12 runs on RTL | all pass | 9 of 12 pass; workload, dns and tls fail on lane stalls only | bench at 918ba1e (CI) | open |
+| Ingress extra stall cycles (workload) | 0 | 429 (dns run 62, tls run 96) | bench, RTL of 040b162 | open |
+| Export cycles per record | 2.0 | 2.000 | bench, RTL of 040b162 | met, at the limit |
+| Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | RTL of 040b162 | met |
 | KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
-| Engine cells | 27,000 planned, 54,000 ceiling | 178,153 at KW_COUNT 16; 161,789 at 8; 108,493 with the rebuilt ingress and 9 write-back entries | runs 1, 4 and 13, a534203 for run 13 | open: four times the plan |
-| Top own cells | 17,000 planned | 16,988 (typical cells, engines as black boxes, before the time stamp) | top RTL check, 1f1c612 | near plan |
-| Engine outline at 53% | derived | 154.7 x 319.7 um die, 52.9% | run 4, b8e3b4f | derived; follows the size |
-| Top outline, 2:1 | derived | 473.0 x 236.5 um on first-estimate engines | run 3, tree after 6e2a61b | to be derived again from the real engine |
-| Top global-route overflow | 0 | 0 on M2 to M7 | run 3, tree after 6e2a61b | met on the trial only |
-| Placed WNS, engine | -48 ps or better | -3,466 ps (TNS -42,953 ns), worst path inside u_record_builder | run 6, 2828ae8 scripts and RTL | open: needs RTL pipelining |
-| Placed WNS, top | -48 ps or better | not measured around the real engine | | open |
-| SLVT share | 32% of cells | 21.8% of synthesized engine cells | run 4, b8e3b4f | met at synthesis |
-| Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI trial, b8e3b4f | met |
-| Floorplan targets (own check) | all | all held on the placed engine | CI trial, 93946e8 check on b8e3b4f database | met |
-| Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, RTL of 768a0a8 | met |
-| Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass, 2,439 to 2,440 flops a chain | `make scan-shift`, placed engine of the RTL of 768a0a8 | met |
-| Flat timing, top with its four engines (own check) | no negative slack | WC func setup WNS -10,054 ps, hold WNS -10,142 ps, BC func hold WNS -6,469 ps, on estimated parasitics; the top's tree puts 377 delay buffers ahead of its registers | `make flat-timing` on the globally routed databases of both back-end trials, d33aae8 scripts | open: not run on routed databases |
-| Setup, hold, routing, DRC, LVS, IR, power | signoff | not run | | open |
-| Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | run 8, 0156067 | met |
-| No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI | met |
+| Engine cells (sign-off size check) | at most 81,000 without buffers (1.5 x 54,000) | 99,091 without buffers, 108,946 with them (161,789 at the start of run 7) | run 15, 040b162 | open |
+| Engine setup, netlist without wires | 0 ps | WNS -429 ps, TNS -210 ns, record builder's window loads | run 15, 040b162 | open |
+| Placed WNS, engine | -48 ps or better | -2,490 ps (`scan_en`), register to register -1,995 ps | run 16, 040b162 | open |
+| Engine global route | no overflow | none, 36.4% of resources | run 17, 040b162 | met |
+| Engine detailed route | clean | stopped at 30% of the first pass for memory (27.6 GB, 12,093 violations) | run 17, 040b162 | open |
+| Engine outline at 53% | derived | 136.5 x 283.5 um, 55% after placement | run 16, 040b162 | derived |
+| Top outline, 2:1 | derived | 671.8 x 335.9 um around the run-17 engine, channels 10.368 um | run 18, 040b162 | derived |
+| SLVT share | 32% of cells | 32.6% of synthesized engine cells | run 15, 040b162 | open: to be judged on the final database |
+| Gate-level bench | all runs, all starts | stall runs fail; all other runs fail from the all-ones start on top-level assertions before reset | `signoff run --only gatesim`, 1_synth.v of 040b162 | open |
+| Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI, 918ba1e | met |
+| Floorplan targets (own check) | all | all held on the globally placed engine | CI, 918ba1e | met |
+| Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, CI at 918ba1e | met |
+| Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass | `make scan-shift` on the globally placed engine, CI at 918ba1e | met |
+| Flat timing, top with its four engines (own check) | no negative slack | only run on trial databases of the earlier netlist, where it fails | `make flat-timing`, 879fc58 | open |
+| Setup, hold, DRC, LVS, IR, power at sign-off | signoff | not judged: no routed database | | open |
+| No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 918ba1e | met |
 
 ## Building and testing
 
@@ -56,16 +59,17 @@ The test command is
 
     make ci
 
-which runs `scripts/ci.sh`: `signoff run --only lock,design,bench` on both
-levels, the engine's technology set-up, synthesis and stages through global
-placement with their checks, the 256x64 check, the floorplan check, synthesis
-of the top, and `signoff run --early` on both levels. It ends with a line of
-passed and failed steps. CI places the engine without the timing-driven and
-routability passes (`PLACE_QUICK=1`), which take over an hour at the engine's
-present size. A failing bench run that is listed in `signoff/pending` leaves the
-verdict OPEN, which passes. On a clean clone of 1d2980f the whole run gave
-`10 passed, 0 failed` in about 30 minutes, most of it the engine's
-synthesis (11 minutes) and the early sign-off runs.
+which runs `scripts/ci.sh`: the project's own checks on their bad inputs
+(each must fail), the four-state simulation, `signoff run --only
+lock,design,bench` and the restore latency testbench, the engine's technology
+set-up, synthesis and stages through global placement with the 256x64,
+floorplan and scan shift checks, synthesis of the top, and `signoff run
+--early` on both levels. It ends with a line of passed and failed steps. CI
+places the engine without the timing-driven and routability passes
+(`PLACE_QUICK=1`). A failing bench run that is listed in `signoff/pending`
+leaves the verdict OPEN, which passes. Mutants and coverage are not in CI,
+because they need every bench run to pass. On a clean clone of 918ba1e the
+whole run gave `17 passed, 0 failed` in about 20 minutes.
 
 Other targets:
 
@@ -94,8 +98,9 @@ Every stage reruns when the content of its inputs changes, not their dates.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
-OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
-Yosys with `read_slang`, Verilator and Python 3. Only SIGNOFF PASS counts as
+OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD and
+OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
+Python 3. Only SIGNOFF PASS counts as
 signed off.
 
 ## Layout of the repository
