@@ -37,6 +37,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | RTL of 040b162 | met |
 | KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
 | Engine cells (sign-off size check) | at most 81,000 without buffers (1.5 x 54,000) | 99,091 without buffers, 108,946 with them (161,789 at the start of run 7) | run 15, 040b162 | open |
+| Top own cells | 17,000 planned, at most 51,000 (1.5 x 34,000) | 36,026 instances in the top's netlist, of them 4 engines, 4 FIFO macros and 3,156 buffers and ties | `make synth-top`, RTL of 040b162 | within the ceiling, twice the plan |
 | Engine setup, netlist without wires | 0 ps | WNS -429 ps, TNS -210 ns, record builder's window loads | run 15, 040b162 | open |
 | Placed WNS, engine | -48 ps or better | -2,490 ps (`scan_en`), register to register -1,995 ps | run 16, 040b162 | open |
 | Engine global route | no overflow | none, 36.4% of resources | run 17, 040b162 | met |
