@@ -67,7 +67,8 @@ $(TOP_NETLIST): $(TOP_DIR)/stamps/1_synth.sha256 | $(PLATFORM_DIR)/config.mk
 # fast view too.
 ENGINE_LIB_BC := $(ENGINE_VIEWS)/ame_engine_BC.lib
 TOP_INPUTS := flow/ame_top/settings.tcl flow/ame_top/corners.tcl $(TOP_SDC_ALL) $(ENGINE_LEF) $(ENGINE_LIB) $(ENGINE_LIB_BC)
-TOP_ENV    := SDC_FILE=$(abspath $(TOP_SDC)) NETLIST=$(abspath $(TOP_NETLIST)) \
+HOLD_BUFFER_PERCENT ?=
+TOP_ENV    := SDC_FILE=$(abspath $(TOP_SDC)) NETLIST=$(abspath $(TOP_NETLIST)) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
               ENGINE_LEF=$(abspath $(ENGINE_LEF)) ENGINE_LIB=$(abspath $(ENGINE_LIB)) \
               ENGINE_LIB_WC=$(abspath $(ENGINE_LIB)) ENGINE_LIB_BC=$(abspath $(ENGINE_LIB_BC))
 
@@ -89,7 +90,7 @@ $(eval $(call openroad_stage,$(TOP_DIR),2_pdn,flow/ame_top/pdn.tcl,2_pins,$(TOP_
 $(eval $(call openroad_stage,$(TOP_DIR),3_gpl,flow/ame_top/global_place.tcl,2_pdn,$(TOP_DIR)/2_pdn.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),3_place,flow/ame_top/detail_place.tcl,3_gpl,$(TOP_DIR)/3_gpl.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),4_cts,flow/ame_top/cts.tcl,3_place,$(TOP_DIR)/3_place.odb,$(TOP_INPUTS),$(TOP_ENV)))
-$(eval $(call openroad_stage,$(TOP_DIR),4_repair,flow/ame_top/repair.tcl,4_cts,$(TOP_DIR)/4_cts.odb,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),4_repair,flow/ame_top/repair.tcl,4_cts,$(TOP_DIR)/4_cts.odb,$(TOP_INPUTS) --text hold_buffer_percent=$(HOLD_BUFFER_PERCENT),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),5_grt,flow/ame_top/global_route.tcl,4_repair,$(TOP_DIR)/4_repair.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),5_route,flow/ame_top/detail_route.tcl,5_grt,$(TOP_DIR)/5_grt.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),5_fill,flow/ame_top/fill.tcl,5_route,$(TOP_DIR)/5_route.odb,$(TOP_INPUTS),$(TOP_ENV)))
