@@ -51,6 +51,8 @@ before the clock tree. A dash means the stage did not produce the figure.
                                             RTL                                                               utilization
    17   ame_engine  global route; detailed  040b162      -2,201   -20,854  fail  0         .    21,650        Detailed route stopped at 28 GB,
                     route stopped           RTL                                                               30% of pass 0
+   18   ame_top     global route            d40e874      -2,475   -101     fail  0         .    166,633 die   Engines of run 17; worst setup
+                                            scripts                                                           is scan_en into the engines
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -629,3 +631,54 @@ first pass:
 
 The views that the top reads were written from this globally routed database
 (``make early-views-engine``).
+
+2.16 Run 18: the top around the engine of run 17
+------------------------------------------------
+
+The top was placed, given its clock tree and routed globally around the
+engine's views written from the globally routed engine of run 17 (abstract
+and one Liberty model a corner, each in a session of its own), with the RTL
+of 040b162 and the top's scripts of d40e874. Hold repair ran with the trial
+cap of 10% buffers, which it reached. The outline was derived from the
+engine's abstract and the strips:
+
+.. code-block:: text
+
+   engine              136.512 x  283.500 um, from its abstract
+   height              335.880 um = 14.040 + 283.500 + 36.180 + 2 x 1.08 margin
+   width               671.760 um = 2 x height
+   engine row          581.256 um = 4.10 edge + 4 x 136.512 + 3 x 10.368 channels
+   merger column        74.344 um, 592.336 to 666.680, after a 10.00 um channel
+
+Global route found no overflow on any layer. M7 alone runs over the engines
+and carries 0.4% of its resources:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1870635        253215           13.54%             0 /  0 /  0
+   M3             2337057        277957           11.89%             0 /  0 /  0
+   M4             1793266        191782           10.69%             0 /  0 /  0
+   M5             1767320         99915            5.65%             0 /  0 /  0
+   M6             1208204        110656            9.16%             0 /  0 /  0
+   M7             1250104          5137            0.41%             0 /  0 /  0
+   Total         10226586        938662            9.18%             0 /  0 /  0
+
+This is review finding R9 with the engine at its present size: the four
+record buses reach the merger across the 36 um north strip without overflow.
+The top's own register paths met setup after placement (+352 ps register to
+register, +908 ps input to register, -144 ps register to output). After
+global route the worst setup paths end at the engines' ``scan_en`` pins,
+whose requirement in the engine's model comes from the engine's unbuffered
+``scan_en`` net (sign-off holds ``scan_en`` at 0 in func mode), and hold
+misses by up to 446 ps into the engines' lane inputs:
+
+.. code-block:: text
+
+   5_grt timing at WC with OCV: setup WNS -2474.5 ps, TNS -101444.4 ps, hold WNS -428.3 ps
+   5_grt timing at BC with OCV: setup WNS -1638.2 ps, TNS -7297.5 ps, hold WNS -446.0 ps
+
+The hold misses at the engines' inputs follow from the engine's clock
+insertion delay (about 450 ps at its flops, run 17) against the top's lane
+slices, and are the next work for the top's tree. Detailed routing of the top
+was not started. The picture ``ame_top_run18.png`` is of this run.

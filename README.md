@@ -43,7 +43,9 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Engine global route | no overflow | none, 36.4% of resources | run 17, 040b162 | met |
 | Engine detailed route | clean | stopped at 30% of the first pass for memory (27.6 GB, 12,093 violations) | run 17, 040b162 | open |
 | Engine outline at 53% | derived | 136.5 x 283.5 um, 55% after placement | run 16, 040b162 | derived |
-| Top outline, 2:1 | derived | 671.8 x 335.9 um around the run-17 engine, channels 10.368 um | run 18, 040b162 | derived |
+| Top outline, 2:1 | derived | 671.8 x 335.9 um around the run-17 engine, channels 10.368 um | run 18, d40e874 scripts, RTL of 040b162 | derived |
+| Top global route (R9) | no overflow | none; M2 13.5%, M4 10.7%, M6 9.2%, M7 0.4% over the engines | run 18, d40e874 | met |
+| Top timing after global route | -48 ps or better | own register paths +352 ps after placement; setup -2,475 ps at the engines' scan_en pins, hold -446 ps into the engines | run 18, d40e874 | open |
 | SLVT share | 32% of cells | 32.6% of synthesized engine cells | run 15, 040b162 | open: to be judged on the final database |
 | Gate-level bench | all runs, all starts | stall runs fail; all other runs fail from the all-ones start on top-level assertions before reset | `signoff run --only gatesim`, 1_synth.v of 040b162 | open |
 | Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI, 918ba1e | met |
