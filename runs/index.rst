@@ -666,6 +666,19 @@ and carries 0.4% of its resources:
 
 This is review finding R9 with the engine at its present size: the four
 record buses reach the merger across the 36 um north strip without overflow.
+The demand in the north strip against all its tracks
+(``make report-congestion-top``, the router's track adjustment not taken off):
+
+.. code-block:: text
+
+   region         layer     demand_um    tracks_um    usage
+   north strip    M2           160985       541369    29.7%
+   north strip    M3            67104       580038    11.6%
+   north strip    M4            99182       435173    22.8%
+   north strip    M5            13622       435028     3.1%
+   north strip    M6            54805       326091    16.8%
+   over engines   M7              331      2418822     0.0%
+
 The top's own register paths met setup after placement (+352 ps register to
 register, +908 ps input to register, -144 ps register to output). After
 global route the worst setup paths end at the engines' ``scan_en`` pins,
