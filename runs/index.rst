@@ -695,3 +695,28 @@ The hold misses at the engines' inputs follow from the engine's clock
 insertion delay (about 450 ps at its flops, run 17) against the top's lane
 slices, and are the next work for the top's tree. Detailed routing of the top
 was not started. The picture ``ame_top_run18.png`` is of this run.
+
+2.17 Run 19: whole sign-off runs of both levels
+-----------------------------------------------
+
+``signoff run signoff/ame_engine.toml --record`` and the same for
+``ame_top`` were run on the RTL of 040b162 and the builds of runs 15 to 18,
+so that every remaining problem is listed. Neither level has a final
+database, so every layout, timing and equivalence check ends with an error
+that names the missing file, and the top's timing checks also miss the
+engine's views from a final database:
+
+.. code-block:: text
+
+   ame_engine: SIGNOFF FAIL: 2 passed; failed: coverage, mutants, equiv, rtl,
+     structure, crossings, placement, macros, grid, routing, antenna, power, ir,
+     drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+     exceptions; open: bench, gatesim, size
+     error run: files.odb: there is no file build/flow/ame_engine/6_final.odb
+   ame_top: SIGNOFF FAIL: 2 passed; failed: coverage, mutants, gatesim, equiv, ...
+     error run: corner SS: there is no file build/flow/ame_engine/views/ame_engine_slow.lib
+
+Of the checks that could run, lock and design pass; bench, size and the
+engine's gate-level runs are open with their causes listed; coverage and
+mutants refuse to start while the workload run fails. The figures went to
+runs/signoff.csv. No check was waived.
