@@ -53,7 +53,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, CI at 918ba1e | met |
 | Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass | `make scan-shift` on the globally placed engine, CI at 918ba1e | met |
 | Flat timing, top with its four engines (own check) | no negative slack | only run on trial databases of the earlier netlist, where it fails | `make flat-timing`, 879fc58 | open |
-| Setup, hold, DRC, LVS, IR, power at sign-off | signoff | not judged: no routed database | | open |
+| Whole `signoff run`, both levels | SIGNOFF PASS | FAIL: lock and design pass; bench, size and engine gate-level runs open; every layout, timing and equivalence check errors for want of a final database | run 19, RTL of 040b162 | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 918ba1e | met |
 
 ## Building and testing
