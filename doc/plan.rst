@@ -41,11 +41,12 @@ not depend on it.
 
 The first synthesis gave 178,153 engine cells at ``KW_COUNT`` 16, with the
 matcher at 38,022, so ``KW_COUNT`` is set to 8, the count nearest the plan.
-The engine stays far above 27,000 cells. The excess lies in the matcher,
-in the shared beat buffer's read ports, in the walkers' private beat
-windows and in the ingress unit. The ingress unit's write-back buffer holds
-no capture copies, and its five unit views and per-entry parse state remain
-its largest parts (section 2.4). The planned size is kept, and the size is
+The engine stays far above 27,000 cells. After the units were reworked for
+size and timing it has 108,946 cells, 99,091 of them without buffers and
+ties, against a ceiling of 81,000 (1.5 times the 54,000 limit). The largest
+parts are the matcher (17,000), the beat buffer (14,500), the ingress unit
+(14,900), the record builder (12,200) and the four walkers with their beat
+windows (about 10,000 each). The planned size is kept, and the size is
 listed as open.
 
 2 Engine
