@@ -630,7 +630,9 @@ first pass:
    elapsed time = 00:05:34, memory = 27600.70 (MB).
 
 The views that the top reads were written from this globally routed database
-(``make early-views-engine``).
+(``make early-views-engine``). The project's SLVT check on the same database
+counted 29,312 SLVT cells of 111,370 (26.3%), against 32.6% at synthesis, since
+repair and the tree add LVT and RVT cells.
 
 2.16 Run 18: the top around the engine of run 17
 ------------------------------------------------
