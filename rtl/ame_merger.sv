@@ -4,6 +4,7 @@
 module ame_merger (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  checks_on,
 
   // engine record streams, two beats a record
   input  logic [3:0][191:0]     rec_tdata,
@@ -103,7 +104,7 @@ module ame_merger (
     assign candidate[e] = {352{grant[e]}} & {stage_second, stage_first, 2'(e)};
 
     // beats of a record alternate first and second
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       ~main_valid | (main_beat[192] == first_held));
 
   end

@@ -4,6 +4,7 @@
 module ame_record_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         checks_on,
 
   // write side
   input  logic         write_valid,
@@ -91,6 +92,6 @@ module ame_record_fifo (
   );
 
   // read data is always taken
-  assert property (@(posedge clk) disable iff (!rst_n) ~read_valid | read_room);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) ~read_valid | read_room);
 
 endmodule

@@ -83,6 +83,7 @@ module ame_top
   logic                  core_reset_sync_n;
   logic                  core_reset_stage_n;
   logic                  core_reset_n;
+  logic                  core_checks_on;
   logic [3:0]            engine_reset_n;
   logic                  fabric_reset_sync_n;
   logic                  fabric_reset_stage_n;
@@ -152,6 +153,11 @@ module ame_top
     core_reset_n       <= core_reset_stage_n;
     engine_reset_n     <= {4{core_reset_stage_n}};
   end
+
+  // Assertions below the top are judged only once the synchronizer and both
+  // stage flops are out of reset. Until the first edge the stage flops hold
+  // their start state, which the asynchronous reset has not reached.
+  assign core_checks_on = core_reset_sync_n & core_reset_stage_n & core_reset_n;
 
   ame_reset_sync u_fabric_reset_sync (
     .clk         (fabric_clk),
@@ -388,6 +394,7 @@ module ame_top
   ame_merger u_merger (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .checks_on   (core_checks_on),
     .rec_tdata   (rec_tdata),
     .rec_tlast   (rec_tlast),
     .rec_tvalid  (rec_tvalid),
@@ -401,6 +408,7 @@ module ame_top
   ame_record_fifo u_record_fifo (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .checks_on   (core_checks_on),
     .write_valid (merged_valid),
     .write_data  ({96'd0, merged_stamp, 32'd0, merged_data}),
     .write_ready (merged_ready),
