@@ -722,3 +722,13 @@ Of the checks that could run, lock and design pass; bench, size and the
 engine's gate-level runs are open with their causes listed; coverage and
 mutants refuse to start while the workload run fails. The figures went to
 runs/signoff.csv. No check was waived.
+
+After run 19, concurrent assertions in the top's record FIFO and merger were
+given a disable that also sees the core reset synchronizer and both stage
+flops (26cdab4), and the bench asserts both resets by an edge just after time
+zero. From the all-ones start those assertions had fired on the first clock
+edges, before the reset reached them. ``signoff run signoff/ame_engine.toml
+--only gatesim`` on the netlist of run 15 then passed 9 of its 13 items: every
+bench run from three random starts and from all ones, except workload, dns and
+tls, which fail on their stall figures as on RTL, and the final netlist, which
+does not exist yet.

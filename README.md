@@ -47,7 +47,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Top global route (R9) | no overflow | none; M2 13.5%, M4 10.7%, M6 9.2%, M7 0.4% over the engines | run 18, d40e874 | met |
 | Top timing after global route | -48 ps or better | own register paths +352 ps after placement; setup -2,475 ps at the engines' scan_en pins, hold -446 ps into the engines | run 18, d40e874 | open |
 | SLVT share | 32% of cells | 32.6% of synthesized engine cells; 26.3% of 111,370 cells after global route (`check_slvt.tcl`) | runs 15 and 17, 040b162 | met after global route; open until the final database |
-| Gate-level bench | all runs, all starts | stall runs fail; all other runs fail from the all-ones start on top-level assertions before reset | `signoff run --only gatesim`, 1_synth.v of 040b162 | open |
+| Gate-level bench, engine netlist | all runs, all starts | 9 of 12 runs pass from three random starts and all ones; workload, dns and tls fail on their stalls | `signoff run --only gatesim`, 26cdab4 with the netlist of run 15 | open |
 | Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI, 918ba1e | met |
 | Floorplan targets (own check) | all | all held on the globally placed engine | CI, 918ba1e | met |
 | Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, CI at 918ba1e | met |
