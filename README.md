@@ -31,7 +31,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, 12 runs on RTL | all pass | 9 of 12 pass; workload, dns and tls fail on lane stalls only | bench at 918ba1e (CI) | open |
+| Bench, 12 runs on RTL | all pass | 9 of 12 pass; workload, dns and tls fail on lane stalls only | bench in CI at 0faad96 | open |
 | Ingress extra stall cycles (workload) | 0 | 429 (dns run 62, tls run 96) | bench, RTL of 040b162 | open |
 | Export cycles per record | 2.0 | 2.000 | bench, RTL of 040b162 | met, at the limit |
 | Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | RTL of 040b162 | met |
@@ -48,13 +48,13 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Top timing after global route | -48 ps or better | own register paths +352 ps after placement; setup -2,475 ps at the engines' scan_en pins, hold -446 ps into the engines | run 18, d40e874 | open |
 | SLVT share | 32% of cells | 32.6% of synthesized engine cells; 26.3% of 111,370 cells after global route (`check_slvt.tcl`) | runs 15 and 17, 040b162 | met after global route; open until the final database |
 | Gate-level bench, engine netlist | all runs, all starts | 9 of 12 runs pass from three random starts and all ones; workload, dns and tls fail on their stalls | `signoff run --only gatesim`, 26cdab4 with the netlist of run 15 | open |
-| Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI, 918ba1e | met |
-| Floorplan targets (own check) | all | all held on the globally placed engine | CI, 918ba1e | met |
-| Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, CI at 918ba1e | met |
-| Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass | `make scan-shift` on the globally placed engine, CI at 918ba1e | met |
+| Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI, 0faad96 | met |
+| Floorplan targets (own check) | all | all held on the globally placed engine | CI, 0faad96 | met |
+| Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, CI at 0faad96 | met |
+| Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass | `make scan-shift` on the globally placed engine, CI at 0faad96 | met |
 | Flat timing, top with its four engines (own check) | no negative slack | only run on trial databases of the earlier netlist, where it fails | `make flat-timing`, 879fc58 | open |
 | Whole `signoff run`, both levels | SIGNOFF PASS | FAIL: lock and design pass; bench, size and engine gate-level runs open; every layout, timing and equivalence check errors for want of a final database | run 19, RTL of 040b162 | open |
-| No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 918ba1e | met |
+| No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 0faad96 | met |
 
 ## Building and testing
 
@@ -71,7 +71,7 @@ floorplan and scan shift checks, synthesis of the top, and `signoff run
 places the engine without the timing-driven and routability passes
 (`PLACE_QUICK=1`). A failing bench run that is listed in `signoff/pending`
 leaves the verdict OPEN, which passes. Mutants and coverage are not in CI,
-because they need every bench run to pass. On a clean clone of d0c161f the
+because they need every bench run to pass. On a clean clone of 0faad96 the
 whole run gave `17 passed, 0 failed` in about 19 minutes.
 
 Other targets:
