@@ -30,7 +30,9 @@ $(PLATFORM_DIR)/config.mk: $(PLATFORM_STAMP)
 # ame_engine
 # ============================================================================
 ENGINE_DIR     := build/flow/ame_engine
-ENGINE_RTL     ?= $(sort $(wildcard rtl/*.sv))
+# The engine's sources are the file list of its sign-off design file, so an
+# edit of a top-only file leaves the engine's stages alone
+ENGINE_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ame_engine.json"))["files"]))')
 ENGINE_SDC     ?= flow/sdc/ame_engine.sdc
 ENGINE_NETLIST := $(ENGINE_DIR)/1_synth.v
 ENGINE_ORFS    := $(ENGINE_DIR)/orfs
@@ -79,7 +81,12 @@ synth-timing-engine: $(ENGINE_NETLIST)
 floorplan-engine: $(ENGINE_DIR)/2_pdn.odb
 place-engine: $(ENGINE_DIR)/3_place.odb
 
-$(eval $(call openroad_stage,$(ENGINE_DIR),2_floorplan,flow/ame_engine/floorplan.tcl,1_synth,$(ENGINE_NETLIST),$(ENGINE_INPUTS),$(ENGINE_ENV)))
+# The floorplan follows the netlist's content, not synthesis's inputs, so a
+# synthesis rerun that gives the same netlist leaves the layout stages alone
+$(ENGINE_DIR)/stamps/1_netlist.sha256: $(ENGINE_NETLIST) FORCE
+	@$(STAMP) $@ $(ENGINE_NETLIST)
+
+$(eval $(call openroad_stage,$(ENGINE_DIR),2_floorplan,flow/ame_engine/floorplan.tcl,1_netlist,$(ENGINE_NETLIST),$(ENGINE_INPUTS),$(ENGINE_ENV)))
 $(eval $(call openroad_stage,$(ENGINE_DIR),2_macros,flow/ame_engine/macros.tcl,2_floorplan,$(ENGINE_DIR)/2_floorplan.odb,$(ENGINE_INPUTS),$(ENGINE_ENV)))
 $(eval $(call openroad_stage,$(ENGINE_DIR),2_pins,flow/ame_engine/pins.tcl,2_macros,$(ENGINE_DIR)/2_macros.odb,$(ENGINE_INPUTS),$(ENGINE_ENV)))
 $(eval $(call openroad_stage,$(ENGINE_DIR),2_pdn,flow/ame_engine/pdn.tcl,2_pins,$(ENGINE_DIR)/2_pins.odb,$(ENGINE_INPUTS),$(ENGINE_ENV)))

@@ -81,7 +81,11 @@ groute-top: $(TOP_DIR)/5_grt.odb $(TOP_DIR)/reports/ame_top_grt.png
 route-top: $(TOP_DIR)/5_route.odb
 final-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds top-views
 
-$(eval $(call openroad_stage,$(TOP_DIR),2_floorplan,flow/ame_top/floorplan.tcl,1_synth,$(TOP_NETLIST),$(TOP_INPUTS),$(TOP_ENV)))
+# The floorplan follows the netlist's content, as at the engine
+$(TOP_DIR)/stamps/1_netlist.sha256: $(TOP_NETLIST) FORCE
+	@$(STAMP) $@ $(TOP_NETLIST)
+
+$(eval $(call openroad_stage,$(TOP_DIR),2_floorplan,flow/ame_top/floorplan.tcl,1_netlist,$(TOP_NETLIST),$(TOP_INPUTS),$(TOP_ENV)))
 $(TOP_DIR)/stamps/2_floorplan.sha256: $(ENGINE_LEF) $(ENGINE_LIB) $(ENGINE_LIB_BC)
 
 $(eval $(call openroad_stage,$(TOP_DIR),2_macros,flow/ame_top/macros.tcl,2_floorplan,$(TOP_DIR)/2_floorplan.odb,$(TOP_INPUTS),$(TOP_ENV)))
