@@ -345,7 +345,7 @@ flat-timing: $(filter $(FLAT_DIR)/%,$(FLAT_ENGINE_NETLIST) $(FLAT_TOP_NETLIST)) 
 # ============================================================================
 # Function, early sign-off and continuous integration
 # ============================================================================
-.PHONY: vectors ci
+.PHONY: vectors ci signoff
 
 vectors:
 	python3 model/make_vectors.py
@@ -354,3 +354,8 @@ vectors:
 # within its time, into its own build folder.
 ci:
 	scripts/ci.sh
+
+# Both levels from the committed sources to GDS, then the sign-off command
+# and the project's own checks on them. Hours long, so outside CI.
+signoff:
+	scripts/signoff.sh

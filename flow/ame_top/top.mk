@@ -13,17 +13,20 @@ TOP_YOSYS    := $(TOP_ORFS)/results/asap7/ame_top/base/1_2_yosys.v
 # ----------------------------------------------------------------------------
 # Engine views
 # ----------------------------------------------------------------------------
-# The engine enters the top as an abstract LEF and one Liberty model a
-# corner, each model written in a session of its own.
+# The engine enters the top as the hand-off views of its final database:
+# the abstract and one Liberty model a corner, each written in a session of
+# its own. Trials may point ENGINE_LEF, ENGINE_LIB and ENGINE_LIB_BC at the
+# views of an earlier stage (engine-views below, from ENGINE_ABSTRACT).
 ENGINE_VIEWS    := $(TOP_DIR)/engine
 ENGINE_ABSTRACT ?= $(ENGINE_DIR)/3_place.odb
-ENGINE_LEF      ?= $(ENGINE_VIEWS)/ame_engine.lef
-ENGINE_LIB      ?= $(ENGINE_VIEWS)/ame_engine_WC.lib
+ENGINE_LEF      ?= $(ENGINE_VIEW_DIR)/ame_engine.lef
+ENGINE_LIB      ?= $(ENGINE_VIEW_DIR)/ame_engine_slow.lib
+ENGINE_LIB_BC   ?= $(ENGINE_VIEW_DIR)/ame_engine_fast.lib
 ENGINE_VIEW_ENV  = FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(ENGINE_DIR) ODB=$(abspath $(ENGINE_ABSTRACT)) \
                    SDC_FILE=$(abspath $(ENGINE_SDC)) VIEW_DIR=$(CURDIR)/$(ENGINE_VIEWS)
 
 .PHONY: engine-views
-engine-views: $(ENGINE_LEF) $(ENGINE_LIB) $(ENGINE_VIEWS)/ame_engine_BC.lib
+engine-views: $(ENGINE_VIEWS)/ame_engine.lef $(ENGINE_VIEWS)/ame_engine_WC.lib $(ENGINE_VIEWS)/ame_engine_BC.lib
 
 $(ENGINE_VIEWS)/ame_engine.lef $(ENGINE_VIEWS)/ame_engine_WC.lib &: $(ENGINE_ABSTRACT) flow/ame_top/engine_views.tcl $(ENGINE_SDC) flow/sdc/ame_engine_common.sdc
 	@mkdir -p $(ENGINE_VIEWS) $(TOP_DIR)/logs
@@ -65,7 +68,6 @@ $(TOP_NETLIST): $(TOP_DIR)/stamps/1_synth.sha256 | $(PLATFORM_DIR)/config.mk
 # ----------------------------------------------------------------------------
 # From the clock tree on, stages open both corners and need the engine's
 # fast view too.
-ENGINE_LIB_BC := $(ENGINE_VIEWS)/ame_engine_BC.lib
 TOP_INPUTS := flow/ame_top/settings.tcl flow/ame_top/corners.tcl $(TOP_SDC_ALL) $(ENGINE_LEF) $(ENGINE_LIB) $(ENGINE_LIB_BC)
 HOLD_BUFFER_PERCENT ?=
 TOP_ENV    := SDC_FILE=$(abspath $(TOP_SDC)) NETLIST=$(abspath $(TOP_NETLIST)) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
@@ -111,8 +113,7 @@ $(TOP_DIR)/reports/ame_top_grt.png: $(TOP_DIR)/5_grt.odb flow/ame_top/image.tcl
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
-# The engines' GDS comes from the engine's own flow. Until it exists the
-# engines stay empty cells, and the merge says so. The fakeram macros
+# The engines' GDS comes from the engine's own flow. The fakeram macros
 # have no GDS in the kit.
 ENGINE_GDS := $(ENGINE_DIR)/6_final.gds
 TOP_LYT    := $(TOP_DIR)/ame_top.lyt
@@ -128,17 +129,12 @@ $(TOP_LYT): $(ENGINE_LEF) $(PLATFORM_DIR)/config.mk
 	  --lef-files $(TOP_LEFS) \
 	  --reference-dir $(TOP_DIR)
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_LYT) $(wildcard $(ENGINE_GDS))
-	@if [ -f $(ENGINE_GDS) ]; then \
-	  echo "engine GDS merged from $(ENGINE_GDS)"; \
-	else \
-	  echo "engine GDS absent ($(ENGINE_GDS)): ame_engine stays an empty cell"; \
-	fi
-	GDS_ALLOW_EMPTY='fakeram_256x128$(if $(wildcard $(ENGINE_GDS)),,|ame_engine)' \
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_LYT) $(ENGINE_GDS)
+	GDS_ALLOW_EMPTY='fakeram_256x128' \
 	  klayout -zz \
 	  -rd design_name=ame_top \
 	  -rd in_def=$(abspath $(TOP_DIR)/6_final.def) \
-	  -rd in_files="$(TOP_GDS_IN) $(abspath $(wildcard $(ENGINE_GDS)))" \
+	  -rd in_files="$(TOP_GDS_IN) $(abspath $(ENGINE_GDS))" \
 	  -rd seal_file= \
 	  -rd out_file=$(abspath $@).partial \
 	  -rd tech_file=$(abspath $(TOP_LYT)) \
@@ -170,8 +166,8 @@ $(TOP_VIEWS)/ame_top_BC.lib: $(TOP_DIR)/6_final.odb flow/ame_top/top_views.tcl
 # Top checks
 # ============================================================================
 # Engine row against the plan, on any database from the macro stage on.
-CHANNEL_ODB ?= $(TOP_DIR)/2_macros.odb
-CLOCK_ODB   ?= $(TOP_DIR)/4_cts.odb
+CHANNEL_ODB   ?= $(TOP_DIR)/2_macros.odb
+TOP_CLOCK_ODB ?= $(TOP_DIR)/6_final.odb
 
 .PHONY: check-channels-top check-channels-bad-input report-clock-top report-congestion-top
 check-channels-top: $(CHANNEL_ODB)
@@ -189,7 +185,7 @@ report-congestion-top: $(TOP_DIR)/5_grt.odb
 
 # Clock arrival at the top's registers, FIFO macros and engines, one
 # corner a session as sign-off times them.
-report-clock-top: $(CLOCK_ODB)
+report-clock-top: $(TOP_CLOCK_ODB)
 	@mkdir -p $(TOP_DIR)/reports
 	for corner in WC BC; do \
 	  FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(TOP_DIR) ODB=$(abspath $<) CORNER=$$corner \
