@@ -309,17 +309,22 @@ def parse_dns_udp(stream):
 
 
 def parse_dns_tcp(stream):
+    # Names closed before the offset limit keep their records, and a name
+    # still open at the limit is dropped.
     fields = []
     message = 0
-    while need(stream, message + 1):
-        size = stream.word(message)
-        end = message + 2 + size
-        if size > 12:
-            name = walk_dns_name(stream, message + 14, end)
-            fields.append(name)
-            if name.end is None:
-                break
-        message = end
+    try:
+        while need(stream, message + 1):
+            size = stream.word(message)
+            end = message + 2 + size
+            if size > 12:
+                name = walk_dns_name(stream, message + 14, end)
+                fields.append(name)
+                if name.end is None:
+                    break
+            message = end
+    except Stop:
+        pass
     return fields, False
 
 

@@ -7,11 +7,12 @@ import argparse
 import os
 import random
 import string
+import struct
 import sys
 
 from ame_model import (
     BEAT_BYTES, CLASS_COUNT, CLASS_HOST, CLASS_METHOD, CLASS_STATUS, HINT_DNS_TCP,
-    HINT_DNS_UDP, HINT_HTTP, HINT_NONE, HINT_TLS, KW_COUNT, LANES, TABLE_WORDS, Engine,
+    HINT_DNS_UDP, HINT_HTTP, HINT_NONE, HINT_TLS, KW_COUNT, LANES, SEGMENT_BYTES, TABLE_WORDS, Engine,
     KeywordTable, Segment, dns_name, dns_query, dns_steps, dns_tcp, filler_bytes,
     http_request, http_response, split, standard_table, sweep_table, tls_client_hello, tls_extension,
     tls_server_name, tls_steps)
@@ -315,6 +316,24 @@ def interleave(rng, streams):
     return out
 
 
+def limit_stream(lane, flow, hint, head, tail, seq, tail_at=63600, beyond=300):
+    # A stream that passes offset 65,535: head from offset 0, plain filler up
+    # to tail_at, tail from there, and one more segment that starts past the
+    # limit. The filler and the last segment carry the stream's hint.
+    assert len(head) <= SEGMENT_BYTES and len(tail) <= SEGMENT_BYTES
+    assert tail_at + len(tail) > 65536
+    segments = [Segment(lane, flow, 0, seq, hint, head)]
+    offset = len(head)
+    while offset < tail_at:
+        length = min(SEGMENT_BYTES, tail_at - offset)
+        segments.append(filler(lane, flow, length, seq + offset, (seq + offset) & 0xFFFFFFFF, hint))
+        offset += length
+    segments.append(Segment(lane, flow, 0, (seq + offset) & 0xFFFFFFFF, hint, tail))
+    offset += len(tail)
+    segments.append(filler(lane, flow, beyond, seq ^ offset, (seq + offset) & 0xFFFFFFFF, hint))
+    return segments
+
+
 def random_cuts(rng, length, pieces):
     if pieces <= 1 or length < pieces + 1:
         return []
@@ -612,6 +631,25 @@ def build_dns(library):
         segments.insert(middle, udp(lane, segments[middle].flow, dns_query(dns_name("udp.between"), 9)))
         tcp_segments += segments
 
+    # names without a root label that end exactly at their message's end,
+    # after a long last label, with the next message behind them
+    for lane in range(LANES):
+        streams = []
+        for number in range(4):
+            messages = []
+            for _ in range(3):
+                name = bytearray()
+                for _ in range(rng.randint(0, 3)):
+                    size = rng.randint(1, 20)
+                    name += bytes([size]) + word(rng, size, size).encode()
+                size = rng.randint(40, 63)
+                name += bytes([size]) + word(rng, size, size).encode()
+                messages.append(header + bytes(name))
+            data = dns_tcp(messages)
+            cuts = random_cuts(rng, len(data), rng.randint(1, 2))
+            streams.append(stream(lane, 20 + number, 0, HINT_DNS_TCP, data, cuts, rng.getrandbits(32)))
+        tcp_segments += interleave(rng, streams)
+
     # a gap drops an open name, a changed hint starts a new stream
     data = dns_tcp([dns_query(dns_name("x" * 40 + ".gap.example"), 1)])
     first, second = data[:30], data[30:]
@@ -697,6 +735,10 @@ def build_tls(library):
         lane = index % LANES
         cut_segments += stream(lane, 120 + index // LANES, 0, HINT_TLS, hello, [offset],
                                rng.getrandbits(32))
+
+    # the same ClientHello in one-byte segments up to its server name
+    name_at = hello.index(b"www.cut-anywhere")
+    cut_segments += stream(0, 190, 0, HINT_TLS, hello, [1] * name_at + [7, 1, 30], rng.getrandbits(32))
     cut_phase = scenario.phase(cut_segments)
 
     # F1, G1, F2 with the export held
@@ -766,8 +808,10 @@ def build_tls(library):
     scenario.play(big_phase)
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_STALL_STOP, STALL_NOTE)
+    scenario.op(OP_BUBBLES, 40, 0)
     scenario.play(odd_phase)
     scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_BUBBLES, 0, 0)
     scenario.op(OP_COUNTER_CHECK)
     return scenario
 
@@ -929,7 +973,45 @@ def build_flows(library):
     longest.append(filler(2, 31, 2048, 99, 0))
     longest_phase = scenario.phase(longest)
 
-    for number in (continuity_phase, back_to_back_phase, all_flows_phase, longest_phase):
+    # streams past offset 65,535: a DNS name open at the limit is dropped, a
+    # message length past it stops the walk, a TLS extension past it ends the
+    # ClientHello without a record, and later segments are not parsed
+    tail_at = 63600
+    head = struct.pack(">H", 65504) + dns_query(dns_name("limit-a.example"), 1)
+    tail = bytearray(65506 - tail_at) + struct.pack(">H", 200) + dns_query(b"", 2)[:12]
+    tail += b"\x03abc\x04defg\x28" + b"x" * 40 + bytes(60)
+    dns_open = limit_stream(0, 90, HINT_DNS_TCP, head.ljust(SEGMENT_BYTES, b"\0"), bytes(tail), 0x1000)
+    head = struct.pack(">H", 65000) + dns_query(dns_name("limit-b.example"), 3)
+    tail = bytearray(65002 - tail_at) + struct.pack(">H", 532)
+    tail += dns_query(dns_name("before.limit.example"), 4).ljust(532, b"\0")
+    tail += dns_tcp([dns_query(dns_name("past.limit.example"), 5)])
+    dns_length = limit_stream(1, 91, HINT_DNS_TCP, head.ljust(SEGMENT_BYTES, b"\0"), bytes(tail),
+                              0xFFFF8000)
+    hello = tls_client_hello([tls_extension(0x5000, b"")], session=32, suites=4)
+    extensions_at = 44 + 32 + 2 + 8 + 2 + 2
+    assert len(hello) == extensions_at + 4
+    head = bytearray(hello[:extensions_at - 2]) + struct.pack(">H", 65535)
+    head += struct.pack(">HH", 0x5000, 65504 - extensions_at - 4)
+    tail = bytearray(65504 - tail_at) + tls_extension(0x5001, bytes(40))
+    tail += tls_server_name("past.limit.example") + bytes(64)
+    tls_past = limit_stream(2, 92, HINT_TLS, bytes(head), bytes(tail), 0x7000)
+    limit_phase = scenario.phase(dns_open + dns_length + tls_past)
+
+    # DNS over TCP cut between the two bytes of every message length
+    messages = [dns_query(dns_name("split%d.length.example" % index), index, extra=bytes(13 * index))
+                for index in range(6)]
+    data = dns_tcp(messages)
+    cuts = []
+    start = 0
+    for message in messages:
+        cuts.append(start + 1 - sum(cuts))
+        start += 2 + len(message)
+    length_split = stream(3, 93, 0, HINT_DNS_TCP, data, cuts, 0x9000)
+    length_split += stream(3, 94, 0, HINT_DNS_TCP, data, [1, 1] + [BEAT_BYTES] * 20, 0xA000)
+    length_split_phase = scenario.phase(length_split)
+
+    for number in (continuity_phase, back_to_back_phase, all_flows_phase, longest_phase, limit_phase,
+                   length_split_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
@@ -1201,6 +1283,37 @@ def build_table(library):
     ]
     full_phase = scenario.phase(plain_set(full_texts))
 
+    # entries of one byte, so that a stream's first segment of 1 to 3 bytes
+    # already holds the SP after the method or ahead of the status
+    short_table = KeywordTable.build([
+        ("A", bytes([0xFF, 0, 0, 0]), CLASS_METHOD),
+        ("S", bytes([0xFF, 0, 0, 0]), CLASS_STATUS),
+        ("Host", 0xDF, CLASS_HOST),
+        ("GET ", 0xFF, CLASS_METHOD),
+        ("HTTP", 0xFF, CLASS_STATUS),
+    ])
+    # (first segment length, direction, stream); the second segment is one byte
+    short_cases = [
+        (3, 0, b"A /one-letter HTTP/1.1\r\nHost: a.short.example\r\n\r\n"),
+        (1, 0, b"AB /two-letters HTTP/1.1\r\nHost: ab.short.example\r\n\r\n"),
+        (3, 0, b"AB /two-letters HTTP/1.1\r\nHost: ab.short.example\r\n\r\n"),
+        (1, 0, b"ABC /three HTTP/1.1\r\nHost: abc.short.example\r\n\r\n"),
+        (2, 0, b"ABC /three HTTP/1.1\r\nHost: abc.short.example\r\n\r\n"),
+        (3, 0, b"ABC /three HTTP/1.1\r\nHost: abc.short.example\r\n\r\n"),
+        (1, 1, b"S 250 OK\r\n\r\n"),
+        (1, 1, b"SI 251 Fine\r\n\r\n"),
+        (2, 1, b"SI 251 Fine\r\n\r\n"),
+        (3, 1, b"SI 251 Fine\r\n\r\n"),
+        (1, 1, b"SIP 252 Fine\r\n\r\n"),
+        (2, 1, b"SIP 252 Fine\r\n\r\n"),
+        (3, 1, b"SIP 252 Fine\r\n\r\n"),
+        (1, 1, b"S  253\r\n\r\n"),
+    ]
+    short = []
+    for index, (first, direction, data) in enumerate(short_cases):
+        short += stream(index % LANES, 200 + index, direction, HINT_HTTP, data, [first, 1], rng.getrandbits(32))
+    short_phase = scenario.phase(short)
+
     # one-beat requests while the Host entry is disabled and enabled again
     without_host = standard_table()
     without_host.set_entry(4, "Host", 0x00, CLASS_HOST)
@@ -1231,6 +1344,10 @@ def build_table(library):
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
     scenario.op(OP_TABLE_CHECK)
+    scenario.load_table(short_table)
+    scenario.play(short_phase)
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
 
     scenario.load_table(standard_table())
     scenario.play(opening)

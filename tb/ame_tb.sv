@@ -673,6 +673,7 @@ module ame_tb;
     int          first_id;
     int          span;
     int          points;
+    int          lead_points;
     bit          core_hit;
     bit          fabric_hit;
 
@@ -687,6 +688,11 @@ module ame_tb;
     span   = int'(u_ahb.results[id].end_cycle - u_ahb.results[id].start_cycle);
     points = span + 2 * int'(FABRIC_PERIOD_NS / core_period_ns) + 2;
     if (kind == SWEEP_ORDERED) points = 8;
+
+    // A core reset may also meet a transfer that starts while the reset is
+    // still on its way through the fabric synchronizer.
+    lead_points = (kind == SWEEP_CORE) ? 3 * int'(FABRIC_PERIOD_NS / core_period_ns) + 2 : 0;
+    points += lead_points;
     $display("NOTE reset sweep %0d: crossing transfer of %0d core cycles, %0d points", kind, span, points);
 
     core_hit   = (kind != SWEEP_FABRIC);
@@ -703,15 +709,25 @@ module ame_tb;
       is_write = (point % 2 == 0) || kind == SWEEP_ORDERED;
       lead     = (point % 2 == 0) ? 10.0 : -10.0;
 
-      // transfer, then the reset point cycles after it was queued
+      // transfer, then the reset point cycles after it was queued, or the
+      // reset first and the transfer up to lead_points cycles after it
       @(posedge fabric_clk);
-      if (is_write) id = u_ahb.push(KIND_SLAVE, 1'b1, 12'(4 * SWEEP_WORD), value);
-      else          id = u_ahb.push(KIND_SLAVE, 1'b0, ADDR_COUNT, '0);
-      repeat (kind == SWEEP_ORDERED ? 3 * point : point) @(negedge core_clk);
+      if (point >= lead_points) begin
+        if (is_write) id = u_ahb.push(KIND_SLAVE, 1'b1, 12'(4 * SWEEP_WORD), value);
+        else          id = u_ahb.push(KIND_SLAVE, 1'b0, ADDR_COUNT, '0);
+        repeat (kind == SWEEP_ORDERED ? 3 * point : point - lead_points) @(negedge core_clk);
+      end else begin
+        @(negedge core_clk);
+      end
       #0.1;
       fork
         reset_pulse(kind, lead);
         begin
+          if (point < lead_points) begin
+            repeat (lead_points - point) @(negedge core_clk);
+            if (is_write) id = u_ahb.push(KIND_SLAVE, 1'b1, 12'(4 * SWEEP_WORD), value);
+            else          id = u_ahb.push(KIND_SLAVE, 1'b0, ADDR_COUNT, '0);
+          end
           if (fabric_hit) begin
             wait (!fabric_rst_n);
             #1.0;
