@@ -90,3 +90,11 @@ output_pct = [0.0, 60.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "ame_clock_gate"
+signal = ["scan_en"]
+reason = "scan_en is 0 in function (interface specification, section 2.1); the clock gates' test enable is exercised by the scan shift simulation only"

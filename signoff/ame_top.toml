@@ -46,3 +46,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "ame_clock_gate"
+signal = ["scan_en"]
+reason = "scan_en is 0 in function (interface specification, section 2.1); the clock gates' test enable is exercised by the scan shift simulation only"
