@@ -53,6 +53,8 @@ before the clock tree. A dash means the stage did not produce the figure.
                     route stopped           RTL                                                               30% of pass 0
    18   ame_top     global route            d40e874      -2,475   -101     fail  0         .    166,633 die   Engines of run 17; worst setup
                                             scripts                                                           is scan_en into the engines
+   20   both        coverage and mutants,   aa4d594      .        .        .     .         .    .             Neither check starts while the
+                    not judged                                                                                workload run fails
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -732,3 +734,46 @@ edges, before the reset reached them. ``signoff run signoff/ame_engine.toml
 bench run from three random starts and from all ones, except workload, dns and
 tls, which fail on their stall figures as on RTL, and the final netlist, which
 does not exist yet.
+
+2.18 Run 20: coverage and mutants of the bench
+----------------------------------------------
+
+``signoff run --only coverage`` and ``--only mutants`` were run on both
+levels on branch ``cover`` at aa4d594. Neither check judged anything, because
+both need every bench run to pass and the workload run fails on its stall
+figure:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 48 s
+           error run: run test=workload of ame_tb does not pass: BENCH FAIL, after:
+           ERROR 429 extra stall cycles within the rate limits at 6623040
+   ERROR mutants      0 of 1 items passed, 174 s
+           error run: with no mutant on, run test=workload of ame_tb does not pass
+           on the RTL as Yosys reads it
+
+In the mutant check's own build of the RTL as Yosys reads it, the nine other
+runs passed twice and dns and tls failed on their stall figures alone. The
+coverage data that the check wrote for all twelve runs before it stopped were
+read with Verilator's point counts. At 82d289f they showed the offset limit
+of every walker, split DNS lengths, split TLS fields, short HTTP starts and a
+core reset ahead of a transfer unreached. Tests for these were added to the
+flows, dns, tls, table and reset_sweep runs (verification plan, section 8.4),
+and the DNS model was corrected so that names closed before the offset limit
+keep their records. The following table gives the figures, which are
+estimates and not sign-off figures.
+
+==========  ==================  ==================  ==================  ==================
+Level       Lines, 82d289f      Branches, 82d289f   Lines, aa4d594      Branches, aa4d594
+==========  ==================  ==================  ==================  ==================
+ame_top     96.5%               98.2%               99.5%               99.8%
+ame_engine  96.5%               97.9%               99.7%               99.8%
+==========  ==================  ==================  ==================  ==================
+
+The bench keeps its results: nine runs pass, and workload, dns and tls fail
+on 429, 62 and 96 extra stall cycles only. The runs' simulation time went
+from 9.9 s to 14.1 s, most of it in the flows run's streams past offset
+65,535. Three kinds of new table run case failed on the RTL and were left out:
+HTTP streams whose first four bytes arrive over several segments with the SP
+among them (``http_short_start`` in the pending list). Coverage and mutants
+stay out of CI. No toggle figure was judged, and no mutant was drawn.

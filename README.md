@@ -47,6 +47,8 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Top global route (R9) | no overflow | none; M2 13.5%, M4 10.7%, M6 9.2%, M7 0.4% over the engines | run 18, d40e874 | met |
 | Top timing after global route | -48 ps or better | own register paths +352 ps after placement; setup -2,475 ps at the engines' scan_en pins, hold -446 ps into the engines | run 18, d40e874 | open |
 | SLVT share | 32% of cells | 32.6% of synthesized engine cells; 26.3% of 111,370 cells after global route (`check_slvt.tcl`) | runs 15 and 17, 040b162 | met after global route; open until the final database |
+| Coverage, all runs together | 90% of lines and branches, 85% toggles | not judged, the check stops at the failing workload run; estimated 99.5% of lines and 99.8% of branches at the top | run 20, aa4d594 | open |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | not drawn, the check stops at the failing workload run | run 20, aa4d594 | open |
 | Gate-level bench, engine netlist | all runs, all starts | 9 of 12 runs pass from three random starts and all ones; workload, dns and tls fail on their stalls | `signoff run --only gatesim`, 26cdab4 with the netlist of run 15 | open |
 | Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI, 0faad96 | met |
 | Floorplan targets (own check) | all | all held on the globally placed engine | CI, 0faad96 | met |
