@@ -389,9 +389,9 @@ ame_top      415 of 430 (96.5%)      558 of 568 (98.2%)      428 of 430 (99.5%) 
 ame_engine   361 of 374 (96.5%)      472 of 482 (97.9%)      373 of 374 (99.7%)      481 of 482 (99.8%)
 ===========  ======================  ======================  ======================  ======================
 
-A toggle build of the bench, made before the tests of section 8.4 were
-added, gives every named bit of the toggle modules high and then low, except
-the clock gate's ``scan_en``, which is 0 in function. It is excluded at both
+A toggle build of the same bench and vectors gives every named bit of the
+toggle modules high and then low, except the clock gate's ``scan_en``, which
+is 0 in function. It is excluded at both
 levels, with that reason, in the sign-off configurations. Without the
 exclusion the clock gate has 3 of its 4 bits.
 
