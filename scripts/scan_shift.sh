@@ -1,18 +1,35 @@
 #!/usr/bin/env bash
 # ============================================================================
-# scan_shift.sh : scan shift simulation of a placed engine netlist
+# scan_shift.sh : scan shift simulation of a placed engine or top netlist
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Engine chains 0 to 7 by default; --top takes the top's own chains 32 to
+# 39, with the engines as black boxes
+level=engine
+if [ "${1:-}" = "--top" ]; then
+  level=top
+  shift
+fi
 if [ "$#" -lt 1 ]; then
-  echo "usage: scan_shift.sh NETLIST [PLUSARG...]" >&2
+  echo "usage: scan_shift.sh [--top] NETLIST [PLUSARG...]" >&2
   exit 2
 fi
 netlist="$1"
 shift
 
-work=build/scan_shift
+if [ "${level}" = "top" ]; then
+  work=build/scan_shift_top
+  bench=ame_top_scan_shift_tb
+  trace_args=(--first 32 --chains 8)
+  models=(tb/models/fakeram_256x128.sv tb/models/ame_engine_shell.sv)
+else
+  work=build/scan_shift
+  bench=ame_scan_shift_tb
+  trace_args=(--chains 8)
+  models=(tb/models/fakeram7_256x32.sv)
+fi
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "${work}"
 start=${SECONDS}
@@ -25,7 +42,7 @@ fi
 # ============================================================================
 # Chains in the netlist
 # ============================================================================
-python3 scripts/trace_scan_chains.py "${netlist}" | tee "${work}/chains.txt"
+python3 scripts/trace_scan_chains.py "${trace_args[@]}" "${netlist}" | tee "${work}/chains.txt"
 if grep -q "^TRACE FAIL" "${work}/chains.txt"; then
   echo "SCAN-SHIFT FAIL: chains do not trace (${work}/chains.txt)"
   exit 1
@@ -41,9 +58,9 @@ sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' "${netlist}" > "${work}/netlist_rvt.v"
 
 # The project's clock gate model replaces the kit's ICG cells, which are
 # filtered out of the kit's file as it is read.
-if ! iverilog -g2012 -o "${work}/ame_scan_shift_tb.vvp" -s ame_scan_shift_tb \
-    tb/ame_scan_shift_tb.sv "${work}/netlist_rvt.v" \
-    tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+if ! iverilog -g2012 -o "${work}/${bench}.vvp" -s "${bench}" \
+    "tb/${bench}.sv" "${work}/netlist_rvt.v" \
+    "${models[@]}" tb/models/ICGx1_ASAP7_75t_R.sv \
     "${cells}/asap7sc7p5t_AO_RVT_TT_201020.v" \
     "${cells}/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
     "${cells}/asap7sc7p5t_OA_RVT_TT_201020.v" \
@@ -62,7 +79,7 @@ echo "compiled in $((SECONDS - start)) s"
 # Shift
 # ============================================================================
 # Plusargs given here come first, so they override the traced values.
-vvp -n "${work}/ame_scan_shift_tb.vvp" "$@" ${expected} > "${work}/run.log" 2>&1
+vvp -n "${work}/${bench}.vvp" "$@" ${expected} > "${work}/run.log" 2>&1
 grep -E "^(NOTE|chain|SCAN-SHIFT)" "${work}/run.log"
 echo "elapsed $((SECONDS - start)) s"
 

@@ -3,6 +3,8 @@
 # trace_scan_chains.py : scan chain lengths and inversions from a netlist
 # ============================================================================
 """Trace every scan chain of a flat netlist from scan_in[i] to scan_out[i]."""
+# A chain fails when it breaks, forks, mixes clocks or ends on a
+# synchronizer's first stage, and so does a scan flop on no chain.
 
 import argparse
 import re
@@ -16,6 +18,7 @@ ASSIGN   = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;",
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER    = re.compile(r"^(BUF|HB\d)")
 INVERTER  = re.compile(r"^INV")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 def net_name(text):
@@ -41,8 +44,10 @@ def read_netlist(path):
             net = alias[net]
         return net
 
-    loads = {}
-    flops = 0
+    loads   = {}
+    sources = {}
+    clocks  = {}
+    flops   = 0
     for master, name, pins in INSTANCE.findall(body):
         if master in ("module", "input", "output", "wire", "assign"):
             continue
@@ -50,14 +55,29 @@ def read_netlist(path):
         kind = None
         if SCAN_FLOP.match(master):
             kind, into, out = "flop", connections.get("SI"), connections.get("QN")
+            clocks[net_name(name)] = connections.get("CLK")
             flops += 1
         elif BUFFER.match(master):
             kind, into, out = "buffer", connections.get("A"), connections.get("Y")
         elif INVERTER.match(master):
             kind, into, out = "inverter", connections.get("A"), connections.get("Y")
+        elif CLOCK_GATE.match(master):
+            sources[connections.get("GCLK")] = connections.get("CLK")
+        if kind in ("buffer", "inverter"):
+            sources[out] = into
         if kind and into:
             loads.setdefault(into, []).append((kind, net_name(name), out))
-    return loads, resolve, flops
+
+    # clock of each scan flop, traced back through repeaters and clock gates
+    def root(net):
+        seen = set()
+        while net in sources and net not in seen:
+            seen.add(net)
+            net = sources[net]
+        return net
+
+    clocks = {name: root(net) for name, net in clocks.items()}
+    return loads, resolve, flops, clocks
 
 
 def trace(loads, resolve, chain, prefix_in, prefix_out):
@@ -113,15 +133,19 @@ def leads_on(loads, net, end, depth=8):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
+    parser.add_argument("--first", type=int, default=0, help="index of the first chain")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--sync-first-stage", default=r"sync\.meta",
+                        help="pattern of synchronizer first stages, which must not end a chain")
     args = parser.parse_args()
 
-    loads, resolve, flop_count = read_netlist(args.netlist)
+    loads, resolve, flop_count, clocks = read_netlist(args.netlist)
+    sync_first_stage = re.compile(args.sync_first_stage)
     chained = 0
     failed  = False
-    for chain in range(args.chains):
+    for chain in range(args.first, args.first + args.chains):
         try:
             length, inverts, members = trace(loads, resolve, chain, args.scan_in, args.scan_out)
         except ValueError as error:
@@ -130,8 +154,16 @@ def main():
             continue
         chained += length
 
+        chain_clocks = sorted({str(clocks.get(member)) for member in members})
+        if len(chain_clocks) != 1:
+            print(f"TRACE FAIL chain {chain}: flops on {len(chain_clocks)} clocks ({', '.join(chain_clocks)})")
+            failed = True
+        if members and sync_first_stage.search(members[-1]):
+            print(f"TRACE FAIL chain {chain}: ends on synchronizer stage {members[-1]}")
+            failed = True
+
         # scan_shift.sh reads these lines
-        print(f"chain {chain} length {length} inversions {inverts}")
+        print(f"chain {chain} length {length} inversions {inverts} clock {chain_clocks[0] if chain_clocks else '-'}")
 
     print(f"flops {flop_count} chained {chained}")
     if chained != flop_count:

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl : timing-driven placement around the fixed macros
+# global_place.tcl : timing-driven placement, scan stitching by clock
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl
@@ -7,7 +7,9 @@ source $::env(FLOW_ROOT)/flow/common/checks.tcl
 source $::env(FLOW_ROOT)/flow/ame_top/settings.tcl
 
 read_liberty $::env(ENGINE_LIB)
-load_stage 2_pdn.odb $design_macros
+load_stage 2_scan.odb $design_macros
+
+set block [ord::get_db_block]
 
 # ============================================================================
 # Global placement
@@ -19,6 +21,159 @@ global_placement -timing_driven -routability_driven -density $placement_density
 
 # Timing-driven placement adds buffers, whose supply pins are still open.
 global_connect
+
+# ============================================================================
+# Scan stitching by clock and location
+# ============================================================================
+# A chain keeps to one clock. The clocks share the top's chains in
+# proportion to their flops, at least one each. Within a clock the flops
+# are cut into vertical strips of equal count, one a chain, and each chain
+# runs south down its strip's west half and back north up its east half,
+# so both ends lie near the test pins on the north edge.
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port { net } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|HB|INV)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+    if { $net eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+set clocks [lsort -unique $scan_chain_clocks]
+foreach clock $clocks {
+  set flops($clock) {}
+}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  if { ![info exists flops($clock)] } {
+    utl::error FLW 82 "scan flop [$inst getName] is clocked from '$clock', which has no chain"
+  }
+  lassign [$inst getLocation] x y
+  lappend flops($clock) [list $x $y $inst]
+}
+
+# Chains by clock: the share of the flops, rounded down but at least
+# one, with the chains left over going to the largest remainders
+set chain_count [llength $top_chains]
+set flop_total  0
+foreach clock $clocks {
+  incr flop_total [llength $flops($clock)]
+}
+set assigned 0
+foreach clock $clocks {
+  set quota($clock) [expr { double($chain_count) * [llength $flops($clock)] / $flop_total }]
+  set share($clock) [expr { max(1, int($quota($clock))) }]
+  incr assigned $share($clock)
+}
+while { $assigned < $chain_count } {
+  set pick [lindex [lsort -real -decreasing -index 1 [lmap clock $clocks {
+    list $clock [expr { $quota($clock) - $share($clock) }] }]] 0 0]
+  incr share($pick)
+  incr assigned
+}
+while { $assigned > $chain_count } {
+  set pick [lindex [lsort -integer -decreasing -index 1 [lmap clock $clocks {
+    list $clock $share($clock) }]] 0 0]
+  incr share($pick) -1
+  incr assigned -1
+}
+foreach clock $clocks {
+  set constrained [llength [lsearch -all $scan_chain_clocks $clock]]
+  puts [format "  %-10s %5d flops, %d chains" $clock [llength $flops($clock)] $share($clock)]
+  if { $share($clock) != $constrained } {
+    utl::error FLW 83 "$clock needs $share($clock) chains, the SDC and settings give it $constrained"
+  }
+}
+
+proc output_net { inst } {
+  global block
+  set iterm [$inst findITerm QN]
+  if { [$iterm getNet] eq "NULL" } {
+    $iterm connect [odb::dbNet_create $block [$inst getName]__qn]
+  }
+  return [$iterm getNet]
+}
+
+foreach clock $clocks {
+  set strips($clock) 0
+  set flops($clock) [lsort -integer -index 0 $flops($clock)]
+}
+
+foreach chain $top_chains clock $scan_chain_clocks {
+  set strip      $strips($clock)
+  set flop_count [llength $flops($clock)]
+  set first      [expr { $strip * $flop_count / $share($clock) }]
+  set last       [expr { ($strip + 1) * $flop_count / $share($clock) - 1 }]
+  set members    [lrange $flops($clock) $first $last]
+  set half       [expr { [llength $members] / 2 }]
+  set order      [concat \
+    [lsort -integer -decreasing -index 1 [lrange $members 0 [expr { $half - 1 }]]] \
+    [lsort -integer -increasing -index 1 [lrange $members $half end]]]
+  incr strips($clock)
+
+  # A chain must not end on a synchronizer's first stage
+  set members {}
+  foreach entry $order {
+    lappend members [lindex $entry 2]
+  }
+  set tail [llength $members]
+  while { $tail > 0 && [string match $sync_first_stage [[lindex $members [expr { $tail - 1 }]] getName]] } {
+    incr tail -1
+  }
+  if { $tail > 0 && $tail < [llength $members] } {
+    set moved   [lindex $members [expr { $tail - 1 }]]
+    set members [concat [lreplace $members [expr { $tail - 1 }] [expr { $tail - 1 }]] [list $moved]]
+  }
+
+  # scan_in, then each QN into the next SI, then scan_out
+  set previous [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+  foreach flop $members {
+    [$flop findITerm SI] connect $previous
+    set previous [output_net $flop]
+  }
+
+  set scan_out [$block findBTerm "$scan_out_port\[$chain\]"]
+  set old_net  [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+
+  # Drop the buffer or tie cell that held scan_out low in the RTL
+  if { [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1 } {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if { [regexp {^(BUF|TIE)} [[$driver getMaster] getName]] } {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+  puts [format "  chain %d: %4d flops on %s, %s to %s" $chain [llength $members] $clock \
+    "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"]
+}
 
 # ============================================================================
 # Timing

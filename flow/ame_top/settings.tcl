@@ -102,6 +102,25 @@ set m8_resistance         8.4e-3
 set m9_resistance         8.9e-3
 
 # ============================================================================
+# Scan
+# ============================================================================
+set scan_enable_port      scan_en
+set scan_in_port          scan_in
+set scan_out_port         scan_out
+
+# The top's chains by clock, in the order of top_chains. The SDC times
+# chains 32 to 38 on core_clk and 39 on fabric_clk, and stitching fails
+# when the flop counts call for another split.
+set scan_chain_clocks     {core_clk core_clk core_clk core_clk core_clk core_clk core_clk fabric_clk}
+
+# Reset synchronizer flops keep their asynchronous reset, which no ASAP7
+# scan flop has, so they stay off the chains.
+set unscanned_flops       {u_core_reset_sync.stage* u_fabric_reset_sync.stage*}
+
+# First stages of the two-flop synchronizers, which must not end a chain
+set sync_first_stage      *sync.meta*
+
+# ============================================================================
 # Placement
 # ============================================================================
 set routing_top_layer     M7

@@ -91,7 +91,8 @@ $(TOP_DIR)/stamps/2_floorplan.sha256: $(ENGINE_LEF) $(ENGINE_LIB) $(ENGINE_LIB_B
 $(eval $(call openroad_stage,$(TOP_DIR),2_macros,flow/ame_top/macros.tcl,2_floorplan,$(TOP_DIR)/2_floorplan.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),2_pins,flow/ame_top/pins.tcl,2_macros,$(TOP_DIR)/2_macros.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),2_pdn,flow/ame_top/pdn.tcl,2_pins,$(TOP_DIR)/2_pins.odb,$(TOP_INPUTS),$(TOP_ENV)))
-$(eval $(call openroad_stage,$(TOP_DIR),3_gpl,flow/ame_top/global_place.tcl,2_pdn,$(TOP_DIR)/2_pdn.odb,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),2_scan,flow/ame_top/scan.tcl,2_pdn,$(TOP_DIR)/2_pdn.odb,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),3_gpl,flow/ame_top/global_place.tcl,2_scan,$(TOP_DIR)/2_scan.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),3_place,flow/ame_top/detail_place.tcl,3_gpl,$(TOP_DIR)/3_gpl.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),4_cts,flow/ame_top/cts.tcl,3_place,$(TOP_DIR)/3_place.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),4_repair,flow/ame_top/repair.tcl,4_cts,$(TOP_DIR)/4_cts.odb,$(TOP_INPUTS) --text hold_buffer_percent=$(HOLD_BUFFER_PERCENT),$(TOP_ENV)))
@@ -197,3 +198,22 @@ report-clock-top: $(CLOCK_ODB)
 	    SPEF=$(if $(filter %6_final.odb,$<),$(abspath $(TOP_DIR)/6_final.spef)) \
 	    $(OPENROAD) flow/ame_top/clock_report.tcl || exit 1; \
 	done 2>&1 | tee $(TOP_DIR)/reports/clock_$(basename $(notdir $<)).rpt
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+# Shift through the top's own chains 32 to 39, with the engines as black
+# boxes. The netlist is written from the placed database unless
+# SCAN_TOP_NETLIST names one.
+SCAN_TOP_ODB     ?= $(TOP_DIR)/3_place.odb
+SCAN_TOP_NETLIST ?= build/scan_shift_top/ame_top_placed.v
+SCAN_TOP_ARGS    ?=
+
+.PHONY: scan-shift-top
+scan-shift-top:
+ifeq ($(origin SCAN_TOP_NETLIST),file)
+	@mkdir -p $(dir $(SCAN_TOP_NETLIST))
+	ODB=$(abspath $(SCAN_TOP_ODB)) NETLIST=$(abspath $(SCAN_TOP_NETLIST)) \
+	  $(OPENROAD) scripts/write_netlist.tcl
+endif
+	scripts/scan_shift.sh --top $(SCAN_TOP_NETLIST) $(SCAN_TOP_ARGS)
