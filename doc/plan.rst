@@ -466,6 +466,54 @@ report sums the global route's guides by layer over the north and south
 strips, each channel, the merger column and the engines, against every track
 of the region.
 
+4.4 Top scan
+------------
+
+Each level has its own chains on its own pins. The engines keep their 8
+chains each, stitched in the engine's layout, and ``scan_in[8e+7:8e]`` and
+``scan_out[8e+7:8e]`` of the top are wired to the pins of engine ``e`` in
+the RTL. Their pins on the top's north edge stand straight above the engine's
+own. The top's own flops form chains 32 to 39. The engines' chains are not
+concatenated into the top's, because an engine chain already holds about
+2,440 flops and the top's core chains about 1,230, so a joined chain would
+lengthen the shift by half. ``scan_en`` and ``test_mode`` are shared by the
+top and all four engines.
+
+Scan is added in the layout, as in the engine. After the power grid the
+stage ``2_scan`` rebuilds every DFFHQN flop as its SDFH twin with ``SE`` on
+``scan_en``. The four flops of the two reset synchronizers keep their
+asynchronous reset and stay off the chains, since no ASAP7 scan flop has a
+reset. The top has no clock gates. The stage fails on any other register
+without a scan twin and on a clock gate whose ``SE`` is not ``scan_en``.
+
+The chains are stitched in ``3_gpl`` after global placement. No chain
+crosses clocks. Each clock gets its share of the 8 chains in proportion to
+its flops, rounded down but at least one, and chains left over go to the
+largest remainders. Within a clock the flops are cut into vertical strips of
+equal count, one a chain, and each chain runs south down the west half of
+its strip and back north up the east half, so both ends lie near the test
+pins at the middle of the north edge. A chain whose last flop would be the
+first stage of a synchronizer ends on the flop before it. The stitching
+stage fails when the split differs from the one that the settings and the
+SDC give, which is 7 chains on ``core_clk`` and chain 39 on ``fabric_clk``.
+
+The chains of the synthesized top are given in the following table.
+
+.. table:: Table 10: top scan chains
+
+   ======  ==========  =====  ======================================
+   Chains  Clock       Flops  Flops a chain
+   ======  ==========  =====  ======================================
+   32-38   core_clk    8,629  1,232 or 1,233 (share 7.90 of 8)
+   39      fabric_clk  103    103 (share 0.10 of 8, raised to 1)
+   ======  ==========  =====  ======================================
+
+``scan_en`` drives about 8,730 scan enables and the four engines' pins, and
+changes only at the 10 ns tester clock. The flow's constraints therefore bound
+it to 6 ns from the port in place of one core period. That is the 10 ns
+shift period less the shift mode's 4 ns input delay. Hold is still repaired
+on it.
+
 5 Power grid
 ============
 

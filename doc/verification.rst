@@ -246,7 +246,7 @@ the tests avoid the cases where another reading would give other results.
 =================
 
 Sign-off runs no four-state simulation and does not trace scan chains, so the
-project runs two short simulations of its own in Icarus Verilog
+project runs short simulations of its own in Icarus Verilog
 (``iverilog -g2012``). Each ends with a PASS or FAIL line and exits non-zero
 on FAIL or when no verdict is printed. Each has been seen to fail on a bad
 input, given below.
@@ -334,6 +334,43 @@ tied low, and a wrong expected value on the command line, for example
 ``SCAN_ARGS="+length3=2441"``, which comes ahead of the traced values.
 Capture mode and fault coverage are not simulated.
 
+The trace also fails on a chain whose flops are clocked from more than one
+clock port, traced back through buffers and clock gates, and on a chain that
+ends on the first stage of a synchronizer (``sync.meta`` in the flop's name).
+
+6.3 Top scan shift
+------------------
+
+``make scan-shift-top`` does the same for the top's own chains 32 to 39
+(implementation plan, section 4.4). It writes the netlist of the placed top
+(``SCAN_TOP_ODB``, by default build/flow/ame_top/3_place.odb) or takes the
+one named by ``SCAN_TOP_NETLIST``, and runs ``scripts/scan_shift.sh --top``
+on it, which traces chains 32 to 39 and runs ``ame_top_scan_shift_tb``
+(tb/ame_top_scan_shift_tb.sv). The testbench drives ``core_clk`` and
+``fabric_clk`` from one 100 MHz tester clock, holds both resets inactive and
+checks each chain as in section 6.2. The engines are hardened blocks, so the
+top's netlist holds them as instances of ``ame_engine``, and the testbench
+binds them to tb/models/ame_engine_shell.sv, whose outputs are unknown. The
+engines' chains 0 to 31 are shifted by the engine's own run of section 6.2.
+
+On the placed top of run 20 all 8 chains pass, in about 80 s:
+
+.. code-block:: text
+
+   chain 32: 1232 flops, 1232 inversions, first known after 1232 shifts, 1299 bits checked: PASS
+   ...
+   chain 38: 1233 flops, 1233 inversions, first known after 1233 shifts, 1298 bits checked: PASS
+   chain 39: 103 flops, 103 inversions, first known after 103 shifts, 2428 bits checked: PASS
+   SCAN-SHIFT PASS
+
+Two bad inputs make it fail. In tests/cases/top_scan_flop_without_enable.v
+chain 36 holds a flop with SE tied low, and the run reports ``SCAN-SHIFT
+FAIL: 1 of 8 chains``. In tests/cases/top_scan_chain_across_clocks.v chain
+35 holds a flop on ``fabric_clk``, and the trace fails with ``chain 35:
+flops on 2 clocks``. CI runs both bad inputs, which need no database. The
+run on the placed top is not in CI, because CI builds only the top's
+synthesis.
+
 7 Restore latency
 =================
 
@@ -354,7 +391,8 @@ that it does.
 
 The top-level testbench cannot see inside the engine, so the restore latency
 is measured by the engine's own testbench of section 7, and scan shift and
-the four-state start by the simulations of section 6. Scan capture, fault
+the four-state start by the simulations of section 6. No simulation shifts
+through the engines' chains from the top's pins. Scan capture, fault
 coverage and a gate-level start from unknown flops are not simulated. The
 four-state run passes also without a fabric reset, since the AHB-Lite outputs
 settle once the bus is idle, so it does not show a missing fabric reset.

@@ -107,6 +107,13 @@ set_input_delay  {*}$core_outside -min 0                $core_scan_inputs
 set_output_delay {*}$core_outside -max $core_scan_delay $core_scan_outputs
 set_output_delay {*}$core_outside -min 0                $core_scan_outputs
 
+# scan_en reaches every scan flop and engine and changes only at the 10 ns
+# tester clock, so the flow gives it the shift budget in place of a core
+# period, and hold is still repaired on it.
+if {$sdc_mode eq "flow"} {
+    set_max_delay 6000 -from [get_ports scan_en]
+}
+
 # ============================================================================
 # fabric_clk interfaces
 # ============================================================================

@@ -80,7 +80,7 @@ Other targets:
 |---|---|
 | `make platform` | Run-time copy of the ASAP7 platform in build/platform without the 256x64 macro |
 | `make synth-engine`, `make place-engine` | Engine synthesis (ORFS) and own stages through detailed placement |
-| `make synth-top`, `make place-top`, `make cts-top`, `make groute-top` | Top synthesis, placement, clock tree with repair at WC and BC, and global route around the engine views |
+| `make synth-top`, `make place-top`, `make cts-top`, `make groute-top` | Top synthesis, scan insertion and placement, clock tree with repair at WC and BC, and global route around the engine views |
 | `make route-top`, `make final-top` | Top detailed route, fill, final database, DEF, netlist, SPEF, GDS and the top's own views |
 | `make check-channels-top`, `make report-clock-top`, `make report-congestion-top` | Engine row against the plan, clock insertion delay and skew by sink group, global route usage by region |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
@@ -88,6 +88,7 @@ Other targets:
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
 | `make four-state` | Four-state reset simulation of the RTL in Icarus (verification plan, section 6.1) |
 | `make scan-shift` | Shift through the placed engine's scan chains in Icarus (verification plan, section 6.2) |
+| `make scan-shift-top` | Shift through the placed top's own chains 32 to 39 in Icarus (verification plan, section 6.3) |
 | `make cts-engine`, `make groute-engine`, `make route-engine`, `make final-engine` | Engine clock tree, global route, detailed route, and final database with SPEF and GDS (doc/engine_backend.rst) |
 | `make views-engine` | Engine abstract, Liberty at WC, BC and TC, netlist, SPEF and SDC in build/flow/ame_engine/views |
 | `make bank-map-engine` | Which SRAM instance holds which bits of the context and capture words |
