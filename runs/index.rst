@@ -53,6 +53,8 @@ before the clock tree. A dash means the stage did not produce the figure.
                     route stopped           RTL                                                               30% of pass 0
    18   ame_top     global route            d40e874      -2,475   -101     fail  0         .    166,633 die   Engines of run 17; worst setup
                                             scripts                                                           is scan_en into the engines
+   20   ame_top     global route, top scan  ce33aa5      -597     -85      fail  0         .    167,395       8,732 scan flops in 7 core and
+                                            scripts                                                           1 fabric chain; scan_en at 6 ns
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -732,3 +734,101 @@ edges, before the reset reached them. ``signoff run signoff/ame_engine.toml
 bench run from three random starts and from all ones, except workload, dns and
 tls, which fail on their stall figures as on RTL, and the final netlist, which
 does not exist yet.
+
+2.18 Run 20: scan at the top
+----------------------------
+
+The top was given its own scan chains (implementation plan, section 4.4) and
+taken through detailed placement, then on through global route, on the
+``topscan`` branch with the scripts of ce33aa5 and the RTL of 82d289f. The
+engine views were those of the globally routed engine of run 17, as in run
+18. Stage ``2_scan`` swapped 8,732 flops to SDFH and left the four reset
+synchronizer flops off the chains. Stitching after global placement gave:
+
+.. code-block:: text
+
+   core_clk    8629 flops, 7 chains
+   fabric_clk   103 flops, 1 chains
+   chain 32: 1232 flops on core_clk, scan_in[32] to scan_out[32]
+   ...
+   chain 38: 1233 flops on core_clk, scan_in[38] to scan_out[38]
+   chain 39:  103 flops on fabric_clk, scan_in[39] to scan_out[39]
+
+With the flow's constraints unchanged, ``scan_en`` was timed against one core
+period. Its new load of 8,732 scan enables was buffered in global placement
+as a chain of about 70 buffers, so placed WNS fell to -3,657 ps (TNS -9,328
+ns) from ``scan_en`` to the ingress slices, and input to register went from
++908 ps to -743 ps. The flow SDC now bounds ``scan_en`` to 6 ns from the port,
+which is the shift mode's budget, and hold is still repaired on it. The same
+bound also clears the engines' ``scan_en`` pins, which had been the worst
+setup paths of run 18. The worst placed path is now ``exp_tvalid`` out of the
+top, a register to output path that was -144 ps in run 18.
+
+The following table compares the placed top of run 18 with this run, both at
+SS with OCV and ideal clocks, from ``make place-top``.
+
+.. table:: Table 9: placed top without and with scan
+
+   ======================  ===========  ================  ===================
+   Figure                  Run 18       Scan, flow SDC    Scan, ``scan_en``
+                                        unchanged         bounded to 6 ns
+   ======================  ===========  ================  ===================
+   WNS                     -1,873 ps    -3,657 ps         -265 ps
+   TNS                     -7.5 ns      -9,328 ns         -0.7 ns
+   Register to register    +352 ps      +207 ps           +349 ps
+   Input to register       +908 ps      -743 ps           +840 ps
+   Register to output      -144 ps      -241 ps           -265 ps
+   Cells placed            36,546       36,983            36,983
+   Instance area           166,109 um2  166,903 um2       166,875 um2
+   ======================  ===========  ================  ===================
+
+The placed database was also timed in both sign-off modes with its estimated
+wires. Shift mode meets setup with 349 ps (the crossing bound between the
+clocks) and hold with 3.6 ps at a scan input, before any hold repair:
+
+.. code-block:: text
+
+   scan_shift: setup WNS 348.9 ps, TNS 0.0 ps; hold WNS 3.6 ps
+   func: setup WNS -265.1 ps, TNS -734.8 ps; hold WNS 3.6 ps
+
+``make scan-shift-top`` on the placed top passed all eight chains in 75 s.
+With ``SE`` of ``u_merger.write_data[100]`` tied low in a copy of that
+netlist, chain 36 never became known and the run failed with ``SCAN-SHIFT
+FAIL: 1 of 8 chains``.
+
+The clock tree and repair stages were run after it. Hold repair reached its
+cap of 10% buffers (5,440 buffers, hold WNS -174.6 ps to -82.7 ps at WC), as
+in run 18 (5,399 buffers), and the stage stops there unless the trial cap is
+given. With ``HOLD_BUFFER_PERCENT=10`` it went on:
+
+.. code-block:: text
+
+   4_cts timing at WC with OCV: setup WNS -241.8 ps, TNS -3761.2 ps, hold WNS -179.4 ps
+   4_repair timing at WC with OCV: setup WNS -172.8 ps, TNS -8014.7 ps, hold WNS -78.6 ps
+   4_repair timing at BC with OCV: setup WNS 20.1 ps, TNS 0.0 ps, hold WNS -98.7 ps
+
+Global route found no overflow. Usage rose from 9.18% to 11.88% of all
+resources, and M7 over the engines from 0.41% to 0.75%:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1837036        306613           16.69%             0 /  0 /  0
+   M3             2337057        328204           14.04%             0 /  0 /  0
+   M4             1793266        284296           15.85%             0 /  0 /  0
+   M5             1767320        125342            7.09%             0 /  0 /  0
+   M6             1208204        157517           13.04%             0 /  0 /  0
+   M7             1250104          9315            0.75%             0 /  0 /  0
+   Total         10192987       1211287           11.88%             0 /  0 /  0
+
+   5_grt timing at WC with OCV: setup WNS -597.0 ps, TNS -84825.4 ps, hold WNS -548.2 ps
+   5_grt timing at BC with OCV: setup WNS -91.7 ps, TNS -214.5 ps, hold WNS -551.8 ps
+
+The worst setup paths after global route now run from the merger's
+``rec_tready`` registers and the lane slices into the engines, and the worst
+hold paths from the engines into the merger, both across the top's clock
+tree against the engines' models, as listed under the top's clock balance.
+No scan path is among them. Detailed routing, the final database and the
+whole sign-off run were not attempted. The engines' own chains were not
+shifted from the top's pins, and the shift-mode timing after the clock tree
+was not measured.

@@ -52,6 +52,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Floorplan targets (own check) | all | all held on the globally placed engine | CI, 0faad96 | met |
 | Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, CI at 0faad96 | met |
 | Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass | `make scan-shift` on the globally placed engine, CI at 0faad96 | met |
+| Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (8,732 flops, chains 32 to 39) | `make scan-shift-top` on the placed top of run 20, ce33aa5 | met |
 | Flat timing, top with its four engines (own check) | no negative slack | only run on trial databases of the earlier netlist, where it fails | `make flat-timing`, 879fc58 | open |
 | Whole `signoff run`, both levels | SIGNOFF PASS | FAIL: lock and design pass; bench, size and engine gate-level runs open; every layout, timing and equivalence check errors for want of a final database | run 19, RTL of 040b162 | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 0faad96 | met |
