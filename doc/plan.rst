@@ -475,8 +475,9 @@ chains each, stitched in the engine's layout, and ``scan_in[8e+7:8e]`` and
 the RTL. Their pins on the top's north edge stand straight above the engine's
 own. The top's own flops form chains 32 to 39. The engines' chains are not
 concatenated into the top's, because an engine chain already holds about
-2,440 flops and the top's core chains about 1,230, so a joined chain would
-lengthen the shift by half. ``scan_en`` and ``test_mode`` are shared by the
+2,090 flops (16,694 scan flops on the globally placed engine) and a top core
+chain about 1,230, so a joined chain would lengthen the shift by more than
+half. ``scan_en`` and ``test_mode`` are shared by the
 top and all four engines.
 
 Scan is added in the layout, as in the engine. After the power grid the
