@@ -795,6 +795,14 @@ clocks) and hold with 3.6 ps at a scan input, before any hold repair:
 With ``SE`` of ``u_merger.write_data[100]`` tied low in a copy of that
 netlist, chain 36 never became known and the run failed with ``SCAN-SHIFT
 FAIL: 1 of 8 chains``.
+The trace now also checks each chain's clock and last flop, so ``make
+scan-shift`` was repeated on the netlist of the globally placed engine from
+the build of 82d289f: 8 of 8 chains of 2,086 or 2,087 flops (16,694 in all)
+pass, in 205 s.
+``signoff run signoff/ame_top.toml --early`` on the placed top passed its
+placement, sdc, constrained and exceptions checks, and ``--only
+design,bench`` gave the bench of 82d289f: 9 of 12 runs pass, and workload,
+dns and tls fail on their listed stall figures of 429, 62 and 96 cycles.
 
 The clock tree and repair stages were run after it. Hold repair reached its
 cap of 10% buffers (5,440 buffers, hold WNS -174.6 ps to -82.7 ps at WC), as
