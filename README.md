@@ -54,6 +54,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Floorplan targets (own check) | all | all held on the globally placed engine | CI, 0faad96 | met |
 | Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, CI at 0faad96 | met |
 | Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass | `make scan-shift` on the globally placed engine, CI at 0faad96 | met |
+| Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (8,732 flops, chains 32 to 39) | `make scan-shift-top` on the placed top of run 21, ce33aa5 | met |
 | Flat timing, top with its four engines (own check) | no negative slack | only run on trial databases of the earlier netlist, where it fails | `make flat-timing`, 879fc58 | open |
 | Whole `signoff run`, both levels | SIGNOFF PASS | FAIL: lock and design pass; bench, size and engine gate-level runs open; every layout, timing and equivalence check errors for want of a final database | run 19, RTL of 040b162 | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 0faad96 | met |
@@ -82,7 +83,7 @@ Other targets:
 |---|---|
 | `make platform` | Run-time copy of the ASAP7 platform in build/platform without the 256x64 macro |
 | `make synth-engine`, `make place-engine` | Engine synthesis (ORFS) and own stages through detailed placement |
-| `make synth-top`, `make place-top`, `make cts-top`, `make groute-top` | Top synthesis, placement, clock tree with repair at WC and BC, and global route around the engine views |
+| `make synth-top`, `make place-top`, `make cts-top`, `make groute-top` | Top synthesis, scan insertion and placement, clock tree with repair at WC and BC, and global route around the engine views |
 | `make route-top`, `make final-top` | Top detailed route, fill, final database, DEF, netlist, SPEF, GDS and the top's own views |
 | `make check-channels-top`, `make report-clock-top`, `make report-congestion-top` | Engine row against the plan, clock insertion delay and skew by sink group, global route usage by region |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
@@ -90,6 +91,7 @@ Other targets:
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
 | `make four-state` | Four-state reset simulation of the RTL in Icarus (verification plan, section 6.1) |
 | `make scan-shift` | Shift through the placed engine's scan chains in Icarus (verification plan, section 6.2) |
+| `make scan-shift-top` | Shift through the placed top's own chains 32 to 39 in Icarus (verification plan, section 6.3) |
 | `make cts-engine`, `make groute-engine`, `make route-engine`, `make final-engine` | Engine clock tree, global route, detailed route, and final database with SPEF and GDS (doc/engine_backend.rst) |
 | `make views-engine` | Engine abstract, Liberty at WC, BC and TC, netlist, SPEF and SDC in build/flow/ame_engine/views |
 | `make bank-map-engine` | Which SRAM instance holds which bits of the context and capture words |
