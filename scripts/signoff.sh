@@ -28,29 +28,30 @@ step() {
 }
 
 # ============================================================================
-# Engine
+# Layout of both levels
 # ============================================================================
 step engine_final        make final-engine
 step engine_views        make views-engine
 step engine_bank_map     make bank-map-engine
+step top_final           make final-top
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+step engine_signoff      signoff run signoff/ame_engine.toml
+step top_signoff         signoff run signoff/ame_top.toml
+
+# ============================================================================
+# Own checks
+# ============================================================================
 step engine_no_256x64    make check-no-256x64
 step engine_utilization  make check-utilization-engine
 step engine_slvt         make check-slvt-engine
 step engine_clock        make check-clock-engine
 step engine_scan_shift   make SCAN_ODB=build/flow/ame_engine/6_final.odb scan-shift
-step engine_signoff      signoff run signoff/ame_engine.toml
-
-# ============================================================================
-# Top
-# ============================================================================
-step top_final           make final-top
 step top_channels        make CHANNEL_ODB=build/flow/ame_top/6_final.odb check-channels-top
 step top_clock           make report-clock-top
-step top_signoff         signoff run signoff/ame_top.toml
-
-# ============================================================================
-# Across levels and RTL
-# ============================================================================
+step top_scan_shift      make SCAN_TOP_ODB=build/flow/ame_top/6_final.odb scan-shift-top
 step flat_timing         make flat-timing
 step restore_latency     make restore-latency
 step four_state          make four-state
