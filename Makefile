@@ -132,8 +132,8 @@ $(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.def scripts/merge_gds.py
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	        $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 	  --gds $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --abstract fakeram7_ --out $@.partial 2>&1 | tee $(ENGINE_DIR)/logs/6_gds.log
-	mv $@.partial $@
+	  --abstract fakeram7_ --out $(@:.gds=.partial.gds) 2>&1 | tee $(ENGINE_DIR)/logs/6_gds.log
+	mv $(@:.gds=.partial.gds) $@
 
 # ----------------------------------------------------------------------------
 # Hand-off views

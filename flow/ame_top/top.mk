@@ -137,11 +137,11 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_LYT) $(ENGINE_GDS)
 	  -rd in_def=$(abspath $(TOP_DIR)/6_final.def) \
 	  -rd in_files="$(TOP_GDS_IN) $(abspath $(ENGINE_GDS))" \
 	  -rd seal_file= \
-	  -rd out_file=$(abspath $@).partial \
+	  -rd out_file=$(abspath $(@:.gds=.partial.gds)) \
 	  -rd tech_file=$(abspath $(TOP_LYT)) \
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/logs/6_gds.log
-	mv $@.partial $@
+	mv $(@:.gds=.partial.gds) $@
 
 # ----------------------------------------------------------------------------
 # Hand-off views
