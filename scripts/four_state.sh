@@ -16,7 +16,7 @@ start=${SECONDS}
 # Icarus has no concurrent assertions, so they are skipped here. Its
 # warnings on constant selects in always_comb only widen sensitivity.
 if ! iverilog -g2012 -gsupported-assertions -o "${work}/ame_four_state_tb.vvp" \
-    -s ame_four_state_tb ${rtl} tb/models/*.sv tb/ame_four_state_tb.sv \
+    -s ame_four_state_tb ${rtl} tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/ame_four_state_tb.sv \
     > "${work}/compile.log" 2>&1; then
   grep -v "constant selects in always_" "${work}/compile.log" | head -20
   echo "FOUR-STATE FAIL: compile error (${work}/compile.log)"
