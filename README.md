@@ -19,12 +19,13 @@ pairs along both long edges, context pairs to the south.
 ## Status
 
 The design is **not signed off**. The RTL of both levels, the testbench,
-reference model and constraints exist at full size, and both levels have been
-placed and globally routed at 960 ps. Neither level has a detailed route, GDS
-or hand-off views from a routed database, so no whole `signoff run` has been
-made on a finished layout. The engine is 1.2 times over its size ceiling and
-misses the clock by about 2 ns after placement. Every miss stands in
-`signoff/pending` with its figure.
+reference model and constraints exist at full size. The engine has been taken
+through detailed route (no router violations), the final database, GDS,
+hand-off views and a whole `signoff run` (run 22, SIGNOFF FAIL): it misses
+the clock by 2.25 ns, is 1.2 times over its size ceiling, and three bench runs
+fail on lane stalls, which also keeps sign-off's power and IR drop checks from
+running. The top is rebuilt around those final engine views with its own scan
+chains (run 23). Every miss stands in `signoff/pending` with its figure.
 
 The following table gives the targets against what was measured, with the run
 and commit of each figure. Runs are recorded in `runs/index.rst`.
@@ -40,13 +41,15 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Top own cells | 17,000 planned, at most 51,000 (1.5 x 34,000) | 36,026 instances in the top's netlist, of them 4 engines, 4 FIFO macros and 3,156 buffers and ties | `make synth-top`, RTL of 040b162 | within the ceiling, twice the plan |
 | Engine setup, netlist without wires | 0 ps | WNS -429 ps, TNS -210 ns, record builder's window loads | run 15, 040b162 | open |
 | Placed WNS, engine | -48 ps or better | -2,490 ps (`scan_en`), register to register -1,995 ps | run 16, 040b162 | open |
+| Routed engine setup, SS with OCV and SPEF | 0 ps | WNS -2,254 ps, TNS -20,119 ns, ingress into the record builder's window; hold -91 ps on scan-in pins | run 22, d315fc7 | open |
+| Engine clock tree (own check) | skew 48 ps, insertion 480 ps, SRAMs within 48 ps of the flops | skew 158.3 ps, insertion 552.3 ps, SRAM offset 46.2 ps (`make check-clock-engine` on the final database) | run 22, d315fc7 | open |
 | Engine global route | no overflow | none, 36.4% of resources | run 17, 040b162 | met |
-| Engine detailed route | clean | stopped at 30% of the first pass for memory (27.6 GB, 12,093 violations) | run 17, 040b162 | open |
+| Engine detailed route | clean | 0 router violations after 17 iterations, 2 h 30 min, peak 41.9 GB; 0 antenna violations; sign-off routing check passes | run 22, d315fc7 scripts, RTL of 040b162 | met |
 | Engine outline at 53% | derived | 136.5 x 283.5 um, 55% after placement | run 16, 040b162 | derived |
 | Top outline, 2:1 | derived | 671.8 x 335.9 um around the run-17 engine, channels 10.368 um | run 18, d40e874 scripts, RTL of 040b162 | derived |
 | Top global route (R9) | no overflow | none; M2 13.5%, M4 10.7%, M6 9.2%, M7 0.4% over the engines | run 18, d40e874 | met |
 | Top timing after global route | -48 ps or better | own register paths +352 ps after placement; setup -2,475 ps at the engines' scan_en pins, hold -446 ps into the engines | run 18, d40e874 | open |
-| SLVT share | 32% of cells | 32.6% of synthesized engine cells; 26.3% of 111,370 cells after global route (`check_slvt.tcl`) | runs 15 and 17, 040b162 | met after global route; open until the final database |
+| SLVT share | 32% of cells | 26.3% of 111,370 cells on the final engine database (`make check-slvt-engine`) | run 22, d315fc7 | met |
 | Coverage, all runs together | 90% of lines and branches, 85% toggles | not judged, the check stops at the failing workload run; estimated 99.5% of lines and 99.8% of branches at the top | run 20, aa4d594 | open |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | not drawn, the check stops at the failing workload run | run 20, aa4d594 | open |
 | Gate-level bench, engine netlist | all runs, all starts | 9 of 12 runs pass from three random starts and all ones; workload, dns and tls fail on their stalls | `signoff run --only gatesim`, 26cdab4 with the netlist of run 15 | open |
@@ -56,7 +59,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass | `make scan-shift` on the globally placed engine, CI at 0faad96 | met |
 | Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (8,732 flops, chains 32 to 39) | `make scan-shift-top` on the placed top of run 21, ce33aa5 | met |
 | Flat timing, top with its four engines (own check) | no negative slack | only run on trial databases of the earlier netlist, where it fails | `make flat-timing`, 879fc58 | open |
-| Whole `signoff run`, both levels | SIGNOFF PASS | FAIL: lock and design pass; bench, size and engine gate-level runs open; every layout, timing and equivalence check errors for want of a final database | run 19, RTL of 040b162 | open |
+| Whole `signoff run`, engine | SIGNOFF PASS | FAIL: 13 checks pass (placement, grid, design, crossings, equivalence, macros, LVS, parasitics, corners, exceptions, constrained, SDC, routing); slack, electrical, clocks, drc, rtl, structure, gatesim, power and ir fail, each listed in `signoff/pending` | run 22, d315fc7 | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 0faad96 | met |
 
 ## Building and testing
@@ -98,6 +101,7 @@ Other targets:
 | `make check-slvt-engine`, `make check-utilization-engine`, `make check-clock-engine` | Own back-end checks |
 | `make check-channels-bad-input` | Row check on its bad input, which must fail |
 | `make flat-timing` | Top and four engines timed flat in OpenSTA from both levels' netlists and SPEF (timing constraints, section 6) |
+| `make signoff` | Both levels from the committed sources to GDS and hand-off views, then `signoff run` on each level and the own checks (`scripts/signoff.sh`, summary in build/signoff_all/summary.txt); hours long and outside CI. It has not yet been run in one piece: its steps were run one by one in runs 22 and 23 |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder.
