@@ -10,7 +10,12 @@ read_liberty $::env(ENGINE_LIB)
 load_stage 5_route.odb $design_macros
 
 # Only fillers without metal go in after routing, since decaps there can
-# break spacing to the wires.
+# break spacing to the wires. Each row takes the implant of its own Vt, so
+# the fillers come in all three.
+set fill_masters {}
+foreach vt {L R SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fill_masters
 check_placement -verbose
 global_connect
