@@ -24,8 +24,9 @@ through detailed route (no router violations), the final database, GDS,
 hand-off views and a whole `signoff run` (run 22, SIGNOFF FAIL): it misses
 the clock by 2.25 ns, is 1.2 times over its size ceiling, and three bench runs
 fail on lane stalls, which also keeps sign-off's power and IR drop checks from
-running. The top is rebuilt around those final engine views with its own scan
-chains (run 23). Every miss stands in `signoff/pending` with its figure.
+running. The top has been rebuilt around those final engine views with its
+own scan chains and routed without violations (run 23), 1.4 ns short of the
+clock on long wires that its flow does not yet repair after global route. Every miss stands in `signoff/pending` with its figure.
 
 The following table gives the targets against what was measured, with the run
 and commit of each figure. Runs are recorded in `runs/index.rst`.
@@ -48,7 +49,8 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Engine outline at 53% | derived | 136.5 x 283.5 um, 55% after placement | run 16, 040b162 | derived |
 | Top outline, 2:1 | derived | 671.8 x 335.9 um around the run-17 engine, channels 10.368 um | run 18, d40e874 scripts, RTL of 040b162 | derived |
 | Top global route (R9) | no overflow | none; M2 13.5%, M4 10.7%, M6 9.2%, M7 0.4% over the engines | run 18, d40e874 | met |
-| Top timing after global route | -48 ps or better | own register paths +352 ps after placement; setup -2,475 ps at the engines' scan_en pins, hold -446 ps into the engines | run 18, d40e874 | open |
+| Top timing, routed around the final engine views | -48 ps or better | setup -1,382 ps at WC (merger into the FIFO macros over long wires), hold -424 ps at BC; after repair and before global route -160 ps and -54 ps | run 23, 88ffc10 | open |
+| Top detailed route | clean | 0 router violations in 35 min, global route without overflow (12.39%) | run 23, 88ffc10 | met |
 | SLVT share | 32% of cells | 26.3% of 111,370 cells on the final engine database (`make check-slvt-engine`) | run 22, d315fc7 | met |
 | Coverage, all runs together | 90% of lines and branches, 85% toggles | not judged, the check stops at the failing workload run; estimated 99.5% of lines and 99.8% of branches at the top | run 20, aa4d594 | open |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | not drawn, the check stops at the failing workload run | run 20, aa4d594 | open |
