@@ -62,7 +62,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (8,732 flops, chains 32 to 39) | `make scan-shift-top` on the placed top of run 21, ce33aa5 | met |
 | Flat timing, top with its four engines (own check) | no negative slack | WC func setup -2,253.6 ps, hold -267.0 ps; WC scan_shift setup +198.0 ps, hold -211.6 ps; BC func hold -307.1 ps | `make flat-timing` on the final databases of runs 22 and 23, 88ffc10 | open |
 | Whole `signoff run`, engine | SIGNOFF PASS | FAIL: 13 checks pass (placement, grid, design, crossings, equivalence, macros, LVS, parasitics, corners, exceptions, constrained, SDC, routing); slack, electrical, clocks, drc, rtl, structure, gatesim, power and ir fail, each listed in `signoff/pending` | run 22, d315fc7 | open |
-| Whole `signoff run`, top | SIGNOFF PASS | not finished when recorded; design, equivalence, RTL, grid, LVS, placement, macros, parasitics and corners pass; structure, gate-level runs, crossings, electrical, slack and drc fail, each listed in `signoff/pending` | run 23, 88ffc10 | open |
+| Whole `signoff run`, top | SIGNOFF PASS | FAIL: 13 checks pass (design, equivalence, RTL, grid, LVS, placement, macros, parasitics, corners, routing, SDC, exceptions, constrained); structure, gate-level runs, crossings, electrical, slack, clocks, drc, levels, goals, record, power and ir fail, each listed in `signoff/pending` | run 23, 88ffc10 | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 0faad96 | met |
 
 ## Building and testing
