@@ -49,6 +49,7 @@ module ame_beat_window
   output logic [6:0]              passed,
 
   // walker controls
+  input  logic                    early,
   input  logic                    pop,
   input  logic                    retire
 );
@@ -124,18 +125,45 @@ module ame_beat_window
   logic [SEGMENT_BITS-1:0] fetch_segment;
   logic                    skip;
   logic                    arriving;
+  logic                    normal_request;
+  logic                    early_request;
+  logic                    early_flight;
+  logic                    early_done;
+  logic                    early_taken;
+  logic                    landed_early;
+  logic [BEAT_BITS-1:0]    early_slot;
+  logic [SEGMENT_BITS-1:0] early_segment;
+  logic                    early_known;
+  logic [3:0]              early_from;
+  logic [BEAT_BITS-1:0]    advance_slot;
 
   assign fetch_following = fetch_position + 4'd1;
   assign skip            = retire && fetch_position == queue_head;
   assign arriving        = hand_in && fetch_following == queue_tail;
   assign slot_segment    = queue[fetch_following];
-  assign read_slot       = fetch_slot;
-  assign read_segment    = fetch_segment;
-  assign read_index      = fetch_index;
 
   // Room counts the landing register and the beat in flight.
-  assign read_request = fetch_position != queue_tail
-                     && 2'(held) + 2'(landed) + 2'(read_valid) < 2'd3;
+  //
+  // In early mode the landing register is kept for the first beat of the
+  // next segment, fetched while both entries hold beats of this one. A UDP
+  // query ends long before its last beat, so the beats after its name would
+  // otherwise fill the window and hold the next query's first beat back
+  // until the retire. The normal fetch then fills the entries alone, and it
+  // waits while the early beat has not yet moved into the ring.
+  assign normal_request = fetch_position != queue_tail
+                       && !(landed && landed_early && fetch_position != queue_head)
+                       && ((early && fetch_position == queue_head)
+                           ? 2'(held) + 2'(landed) + 2'(read_valid) < 2'd2
+                           : 2'(held) + 2'(landed) + 2'(read_valid) < 2'd3);
+  assign early_request  = early && !early_done && !landed
+                       && early_known && early_from == fetch_position && fetch_position == queue_head
+                       && 2'(held) + 2'(read_valid) == 2'd2;
+  assign read_request   = normal_request || early_request;
+  assign read_slot      = normal_request ? fetch_slot : early_slot;
+  assign read_segment   = normal_request ? fetch_segment : early_segment;
+  assign read_index     = normal_request ? fetch_index : 6'd0;
+  assign early_taken    = early_done || (read_grant && !normal_request);
+  assign advance_slot   = arriving ? handed_slot : slot_first;
 
   // The request is kept in registers. The next segment's first slot comes
   // from the ingress, or from the hand-out while the fetch waits for it.
@@ -143,17 +171,37 @@ module ame_beat_window
     if (rst) begin
       fetch_position <= '0;
       fetch_index    <= '0;
-    end else if (skip || (read_grant && read_grant_last)) begin
-      fetch_position <= fetch_following;
-      fetch_index    <= '0;
-      fetch_slot     <= arriving ? handed_slot : slot_first;
-      fetch_segment  <= arriving ? handed_segment : queue[fetch_following];
-    end else if (read_grant) begin
-      fetch_index <= fetch_index + 6'd1;
-      fetch_slot  <= fetch_slot + 1'b1;
-    end else if (hand_in && fetch_position == queue_tail) begin
-      fetch_slot    <= handed_slot;
-      fetch_segment <= handed_segment;
+      early_done     <= 1'b0;
+      early_flight   <= 1'b0;
+    end else begin
+      early_flight <= read_grant && !normal_request;
+      if (skip || (read_grant && normal_request && read_grant_last)) begin
+        fetch_position <= fetch_following;
+        fetch_index    <= early_taken ? 6'd1 : 6'd0;
+        fetch_slot     <= early_taken ? advance_slot + 1'b1 : advance_slot;
+        fetch_segment  <= arriving ? handed_segment : queue[fetch_following];
+        early_done     <= 1'b0;
+      end else if (read_grant && normal_request) begin
+        fetch_index <= fetch_index + 6'd1;
+        fetch_slot  <= fetch_slot + 1'b1;
+      end else if (read_grant) begin
+        early_done <= 1'b1;
+      end else if (hand_in && fetch_position == queue_tail) begin
+        fetch_slot    <= handed_slot;
+        fetch_segment <= handed_segment;
+      end
+    end
+    early_slot    <= slot_first;
+    early_segment <= queue[fetch_following];
+    early_from    <= fetch_position;
+  end
+
+  // The next segment's first slot is registered before it is asked for.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_known <= 1'b0;
+    end else begin
+      early_known <= fetch_following != queue_tail;
     end
   end
 
@@ -170,6 +218,8 @@ module ame_beat_window
   beat_t                   landing;
   beat_t                   source;
   logic                    landing_clk;
+  logic                    early_in;
+  logic                    early_swap;
 
   // A beat granted before its segment retired is dropped on delivery.
   assign stale = (retire && read_beat.segment == head_segment)
@@ -180,11 +230,18 @@ module ame_beat_window
   // while both entries are held. Room is taken from registers only, so an
   // entry dropped in this cycle is filled from the landing register in the
   // next one.
-  assign move   = landed && held != 2'd2;
-  assign direct = read_valid && !landed && held != 2'd2;
+  assign move   = landed && held != 2'd2 && (!landed_early || landing.segment == head_segment);
+  assign direct = read_valid && !early_flight && held != 2'd2
+               && (!landed || (landed_early && landing.segment != head_segment));
   assign land   = read_valid && !direct;
   assign load   = move || (direct && !stale);
-  assign source = move ? landing : read_beat;
+  // An early beat enters the ring in the cycle of the retire, unless a beat
+  // is delivered then, so the next query starts without a bubble. Every
+  // entry then holds a beat of the retiring segment, so both are loaded
+  // and the new low entry alone is marked.
+  assign early_in   = landed && landed_early && landing.segment == next_segment;
+  assign early_swap = early_in && !read_valid;
+  assign source     = (move || early_swap) ? landing : read_beat;
 
   always_comb begin
     drop              = '0;
@@ -201,8 +258,10 @@ module ame_beat_window
   logic       last_next  [2];
   logic [11:0] end_next  [2];
   logic [11:0] source_end;
+  logic [11:0] landing_end;
 
-  assign source_end = {source.index, 5'd0} + 12'(source.count);
+  assign source_end  = {source.index, 5'd0} + 12'(source.count);
+  assign landing_end = {landing.index, 5'd0} + 12'(landing.count);
 
   assign pointer_next = low_pointer ^ (drop[0] ^ drop[1]);
 
@@ -218,7 +277,10 @@ module ame_beat_window
         last_next[e]  = source.last;
         end_next[e]   = source_end;
       end
-      if (load && tail_pointer == 1'(e)) begin
+      if (retire && early_swap) begin
+        filled_next[e] = pointer_next == 1'(e);
+        owned_next[e]  = pointer_next == 1'(e);
+      end else if (load && tail_pointer == 1'(e)) begin
         filled_next[e] = !(retire && source.segment == head_segment);
         owned_next[e]  = source.segment == owner;
       end else if (drop[e]) begin
@@ -232,13 +294,14 @@ module ame_beat_window
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      filled      <= '0;
-      owned       <= '0;
-      low_pointer <= 1'b0;
-      landed      <= 1'b0;
-      retired     <= 1'b0;
-      passed      <= '0;
-      popped      <= 1'b0;
+      filled       <= '0;
+      owned        <= '0;
+      low_pointer  <= 1'b0;
+      landed       <= 1'b0;
+      landed_early <= 1'b0;
+      retired      <= 1'b0;
+      passed       <= '0;
+      popped       <= 1'b0;
     end else begin
       retired         <= retire;
       retired_segment <= head_segment;
@@ -247,8 +310,9 @@ module ame_beat_window
       owned           <= owned_next;
 
       if (land) begin
-        landed <= !stale;
-      end else if (move || (retire && landing.segment == head_segment)) begin
+        landed       <= !stale;
+        landed_early <= early_flight;
+      end else if (move || (retire && (early_swap || landing.segment == head_segment))) begin
         landed <= 1'b0;
       end
 
@@ -326,24 +390,37 @@ module ame_beat_window
         end
       end
 
-      formed.low_valid   = kept[low];
-      formed.high_valid  = kept[!low];
-      formed.end_known   = (kept[low] && last_next[low]) || (kept[!low] && last_next[!low]);
-      formed.low_last    = last_next[low];
-      formed.low_base    = start_of[low];
-      formed.high_base   = after_of[low];
-      formed.segment_end = last_next[low] ? end_next[low] : end_next[!low];
-      formed.ring_flip   = low ^ index_next[low][0];
-      if (!kept[low]) begin
-        formed.present_end = start_of[low];
-      end else if (last_next[low]) begin
-        formed.present_end = end_next[low];
-      end else if (!kept[!low]) begin
-        formed.present_end = after_of[low];
-      end else if (last_next[!low]) begin
-        formed.present_end = end_next[!low];
+      // an early beat taken in at the retire is the whole view
+      if (retiring && early_swap) begin
+        formed.low_valid   = 1'b1;
+        formed.high_valid  = 1'b0;
+        formed.end_known   = landing.last;
+        formed.low_last    = landing.last;
+        formed.low_base    = {1'b0, landing.index, 5'd0};
+        formed.high_base   = {7'(landing.index) + 7'd1, 5'd0};
+        formed.segment_end = landing_end;
+        formed.present_end = landing.last ? landing_end : formed.high_base;
+        formed.ring_flip   = low ^ landing.index[0];
       end else begin
-        formed.present_end = beyond_of[low];
+        formed.low_valid   = kept[low];
+        formed.high_valid  = kept[!low];
+        formed.end_known   = (kept[low] && last_next[low]) || (kept[!low] && last_next[!low]);
+        formed.low_last    = last_next[low];
+        formed.low_base    = start_of[low];
+        formed.high_base   = after_of[low];
+        formed.segment_end = last_next[low] ? end_next[low] : end_next[!low];
+        formed.ring_flip   = low ^ index_next[low][0];
+        if (!kept[low]) begin
+          formed.present_end = start_of[low];
+        end else if (last_next[low]) begin
+          formed.present_end = end_next[low];
+        end else if (!kept[!low]) begin
+          formed.present_end = after_of[low];
+        end else if (last_next[!low]) begin
+          formed.present_end = end_next[!low];
+        end else begin
+          formed.present_end = beyond_of[low];
+        end
       end
       view_next[c] = formed;
     end
@@ -385,7 +462,7 @@ module ame_beat_window
 
     ame_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((move || direct) && tail_pointer == 1'(e)),
+      .enable    (((move || direct) && tail_pointer == 1'(e)) || (retire && early_swap)),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );

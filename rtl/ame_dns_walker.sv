@@ -75,6 +75,7 @@ module ame_dns_walker
   logic [6:0]              passed;
   logic                    pop;
   logic                    retire;
+  logic                    udp;
 
   ame_beat_window #(
     .UNIT (UNIT)
@@ -111,6 +112,7 @@ module ame_dns_walker
     .segment_end     (end_offset),
     .present_end     (present_offset),
     .passed          (passed),
+    .early           (udp),
     .pop             (pop),
     .retire          (retire)
   );
@@ -119,7 +121,6 @@ module ame_dns_walker
   // Walk registers
   // ==========================================================================
   logic        active;
-  logic        udp;
   logic        opened;
   logic [1:0]  phase;
   logic [16:0] start;
@@ -446,6 +447,7 @@ module ame_dns_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
+      udp    <= 1'b0;
     end else if (begin_udp || begin_idle) begin
       active    <= 1'b1;
       udp       <= 1'b1;

@@ -808,7 +808,7 @@ module ame_ingress
     assign bypass = result_valid[u] && |(result_target[u] & origin_select);
 
     // fields in the order of unit_view_t
-    assign view[u] = {ready, udp, dir, fresh, start, bypass ? result_value[u] : state};
+    assign view[u] = {ready, udp, dir, fresh, origin, start, bypass ? result_value[u] : state};
   end
 
   for (genvar r = 0; r < READERS; r++) begin : g_slot

@@ -59,12 +59,13 @@ package ame_pkg;
 
   // segment as seen by a parse unit
   typedef struct packed {
-    logic                  ready;
-    logic                  udp;
-    logic                  dir;
-    logic                  fresh;
-    logic [16:0]           start;
-    logic [STATE_BITS-1:0] state;
+    logic                    ready;
+    logic                    udp;
+    logic                    dir;
+    logic                    fresh;
+    logic [SEGMENT_BITS-1:0] origin;
+    logic [16:0]             start;
+    logic [STATE_BITS-1:0]   state;
   } unit_view_t;
 
   // segment as seen by the record builder

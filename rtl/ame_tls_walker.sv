@@ -64,8 +64,8 @@ module ame_tls_walker
   // ==========================================================================
   logic                    head_valid;
   logic [SEGMENT_BITS-1:0] head_segment;
-  logic                    unused_next_valid;
-  logic [SEGMENT_BITS-1:0] unused_next_segment;
+  logic                    next_valid;
+  logic [SEGMENT_BITS-1:0] next_segment;
   logic [1:0][255:0]       entry_data;
   logic                    ring_flip;
   logic                    low_valid;
@@ -102,8 +102,8 @@ module ame_tls_walker
     .read_beat       (read_beat),
     .head_valid      (head_valid),
     .head_segment    (head_segment),
-    .next_valid      (unused_next_valid),
-    .next_segment    (unused_next_segment),
+    .next_valid      (next_valid),
+    .next_segment    (next_segment),
     .entry_data      (entry_data),
     .ring_flip       (ring_flip),
     .low_valid       (low_valid),
@@ -115,6 +115,7 @@ module ame_tls_walker
     .segment_end     (end_offset),
     .present_end     (present_offset),
     .passed          (passed),
+    .early           (1'b0),
     .pop             (pop),
     .retire          (retire)
   );
@@ -160,7 +161,7 @@ module ame_tls_walker
   // ==========================================================================
   // Field read: up to four bytes, split across a segment end
   // ==========================================================================
-  logic [4:0]  fetch_reach;
+  logic [8:0]  fetch_reach;
   logic        fetch_inside;
   logic        fetch_passed;
   logic [511:0] ring;
@@ -173,6 +174,11 @@ module ame_tls_walker
   logic        type_nonzero;
   logic [15:0] value;
   logic [15:0] size;
+  logic [5:0]  far_at [3];
+  logic [7:0]  far_byte [3];
+  logic        both_types;
+  logic        size_here;
+  logic [15:0] name_size;
 
   assign ring = {entry_data[1], entry_data[0]};
 
@@ -187,7 +193,7 @@ module ame_tls_walker
 
     // bytes present from read_at + got, against thresholds formed from
     // registers beside the compare
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 9; k++) begin
       fetch_reach[k] = read_at < present_end - position_t'(got) - position_t'(k);
     end
     fetch_inside = read_at >= low_base - position_t'(got);
@@ -197,6 +203,19 @@ module ame_tls_walker
       ring_at[i]    = 6'(read_at[5:0] + 6'(i)) ^ {ring_flip, 5'd0};
       fresh_byte[i] = ring[8*ring_at[i] +: 8];
     end
+
+    // The handshake type at byte 5 and a host name length at p + 7 are
+    // read in the step before them when they are present, which saves a
+    // step on every ClientHello.
+    far_at[0]   = 6'(read_at[5:0] + 6'd5) ^ {ring_flip, 5'd0};
+    far_at[1]   = 6'(read_at[5:0] + 6'd7) ^ {ring_flip, 5'd0};
+    far_at[2]   = 6'(read_at[5:0] + 6'd8) ^ {ring_flip, 5'd0};
+    for (int i = 0; i < 3; i++) begin
+      far_byte[i] = ring[8*far_at[i] +: 8];
+    end
+    name_size  = {far_byte[1], far_byte[2]};
+    both_types = phase == PHASE_RECORD && low_valid && fetch_inside && fetch_reach[5];
+    size_here  = phase == PHASE_EXTENSION && got == 2'd0 && low_valid && fetch_inside && fetch_reach[8];
 
     if (!low_valid || !fetch_inside || !fetch_reach[0]) begin
       ready_count = 3'd0;
@@ -311,9 +330,15 @@ module ame_tls_walker
         next_type_set = 1'b0;
         case (phase)
           PHASE_RECORD: begin
-            next_read_at = read_at + 19'sd5;
-            next_phase   = PHASE_HANDSHAKE;
-            leave        = cross_gap <= 19'sd5;
+            if (both_types) begin
+              next_read_at = read_at + 19'sd43;
+              next_phase   = PHASE_SESSION;
+              leave        = cross_gap <= 19'sd43;
+            end else begin
+              next_read_at = read_at + 19'sd5;
+              next_phase   = PHASE_HANDSHAKE;
+              leave        = cross_gap <= 19'sd5;
+            end
           end
           PHASE_HANDSHAKE: begin
             next_read_at = read_at + 19'sd38;
@@ -345,6 +370,13 @@ module ame_tls_walker
             if (type_nonzero) begin
               next_read_at = read_at + 19'sd4 + position_t'(size);
               leave        = covers(size, cross_gap - 19'sd4);
+            end else if (size_here) begin
+              next_read_at = read_at + 19'sd7;
+              next_name_at = read_at + 19'sd9;
+              next_end_at  = read_at + 19'sd8 + position_t'(name_size);
+              next_opened  = 1'b0;
+              next_phase   = (name_size == 16'd0) ? PHASE_DONE : PHASE_NAME;
+              leave        = cross_gap <= 19'sd7;
             end else begin
               next_read_at = read_at + 19'sd7;
               next_phase   = PHASE_NAME_SIZE;
@@ -365,6 +397,7 @@ module ame_tls_walker
 
         // a bad start ends the stream's parse at once
         if ((phase == PHASE_RECORD && value[7:0] != 8'h16)
+         || (phase == PHASE_RECORD && both_types && far_byte[0] != 8'h01)
          || (phase == PHASE_HANDSHAKE && value[7:0] != 8'h01)) begin
           push              = 1'b1;
           step_event.bad    = 1'b1;
@@ -410,26 +443,45 @@ module ame_tls_walker
   logic [16:0] save_position;
   logic [16:0] save_end;
 
-  logic        begin_walk;
-  unit_view_t  taken;
-  logic        taken_valid;
+  logic                    begin_idle;
+  logic                    begin_next;
+  logic                    own_origin;
+  unit_view_t              taken;
+  logic                    taken_idle;
+  logic                    taken_next;
+  logic [SEGMENT_BITS-1:0] taken_segment;
+  position_t               shift;
 
-  assign view_segment = head_segment;
-
-  // A segment starts from a view taken one cycle earlier, so the restore
-  // arithmetic starts from registers. A view read while the queue was empty
-  // or in the cycle of a retire may belong to an older segment or predate
-  // the walker's own state write, and is not used.
+  // The segment whose view is read is registered, so the ingress lookup
+  // starts from a register, and every view taken is tagged with it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      taken_valid <= 1'b0;
-    end else begin
-      taken_valid <= !active && head_valid;
-    end
-    taken <= view;
+    view_segment <= active ? next_segment : head_segment;
   end
 
-  assign begin_walk = !active && head_valid && taken_valid && taken.ready;
+  // A segment starts from a view taken one cycle earlier, so the restore
+  // arithmetic starts from registers. The next segment starts in the cycle
+  // of the retire when its view was taken while this one was walked.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_idle <= 1'b0;
+      taken_next <= 1'b0;
+    end else begin
+      taken_idle <= !active && head_valid && view_segment == head_segment;
+      taken_next <= active && next_valid && view_segment == next_segment;
+    end
+    taken         <= view;
+    taken_segment <= view_segment;
+  end
+
+  assign begin_idle = !active && head_valid && taken_idle && taken.ready;
+  assign begin_next = active && retire && next_valid && taken_next && taken_segment == next_segment
+                   && taken.ready;
+
+  // A view taken before the retire lacks the state written back now. A
+  // continuing segment whose origin is the retiring one takes that state
+  // from the walker's own registers instead.
+  assign own_origin = !taken.fresh && taken.origin == head_segment;
+  assign shift      = position_t'(start) - position_t'(taken.start);
 
   assign {restored_phase, restored_position, restored_end, restored_got,
           restored_saved, restored_type_set} = taken.state[STATE_BITS-1:3];
@@ -447,7 +499,7 @@ module ame_tls_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-    end else if (begin_walk) begin
+    end else if (begin_idle || begin_next) begin
       active   <= 1'b1;
       opened   <= 1'b0;
       start    <= taken.start;
@@ -462,6 +514,14 @@ module ame_tls_walker
         got      <= '0;
         saved    <= '0;
         type_set <= 1'b0;
+      end else if (begin_next && own_origin) begin
+        phase    <= save_phase;
+        read_at  <= ((phase == PHASE_NAME) ? name_at : read_at) + shift;
+        name_at  <= ((phase == PHASE_NAME) ? name_at : read_at) + shift;
+        end_at   <= end_at + shift;
+        got      <= next_got;
+        saved    <= next_saved;
+        type_set <= next_type_set;
       end else begin
         phase    <= restored_phase;
         read_at  <= position_t'(restored_position) - position_t'(taken.start);
@@ -505,7 +565,7 @@ module ame_tls_walker
   // view fields and window flags this walker does not read
   logic unused_tags;
 
-  assign unused_tags = ^{view.udp, view.dir, taken.udp, taken.dir, taken.state[2:0], unused_next_valid, unused_next_segment, high_valid};
+  assign unused_tags = ^{view.udp, view.dir, taken.udp, taken.dir, taken.state[2:0], high_valid};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;
