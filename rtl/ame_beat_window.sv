@@ -33,6 +33,8 @@ module ame_beat_window
   output logic [SEGMENT_BITS-1:0] head_segment,
   output logic                    next_valid,
   output logic [SEGMENT_BITS-1:0] next_segment,
+  output logic                    later_valid,
+  output logic [SEGMENT_BITS-1:0] later_segment,
 
   // window on the head segment, entries in a ring of two, position p held
   // in entry p[5] ^ ring_flip, bytes from low_base up to present_end held
@@ -80,6 +82,8 @@ module ame_beat_window
   assign head_segment = queue[queue_head];
   assign next_valid   = head_valid && (queue_head + 4'd1) != queue_tail;
   assign next_segment = queue[queue_head + 4'd1];
+  assign later_valid   = next_valid && (queue_head + 4'd2) != queue_tail;
+  assign later_segment = queue[queue_head + 4'd2];
 
   always_ff @(posedge clk) begin
     if (rst) begin

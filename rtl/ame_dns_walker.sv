@@ -76,6 +76,8 @@ module ame_dns_walker
   logic                    pop;
   logic                    retire;
   logic                    udp;
+  logic                    unused_later_valid;
+  logic [SEGMENT_BITS-1:0] unused_later_segment;
 
   ame_beat_window #(
     .UNIT (UNIT)
@@ -101,6 +103,8 @@ module ame_dns_walker
     .head_segment    (head_segment),
     .next_valid      (next_valid),
     .next_segment    (next_segment),
+    .later_valid     (unused_later_valid),
+    .later_segment   (unused_later_segment),
     .entry_data      (entry_data),
     .ring_flip       (ring_flip),
     .low_valid       (low_valid),
@@ -515,7 +519,7 @@ module ame_dns_walker
   // view fields and window flags this walker does not read
   logic unused_tags;
 
-  assign unused_tags = ^{taken.dir, high_valid};
+  assign unused_tags = ^{taken.dir, taken.origin, high_valid, unused_later_valid, unused_later_segment};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;

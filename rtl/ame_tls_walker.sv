@@ -66,6 +66,8 @@ module ame_tls_walker
   logic [SEGMENT_BITS-1:0] head_segment;
   logic                    next_valid;
   logic [SEGMENT_BITS-1:0] next_segment;
+  logic                    later_valid;
+  logic [SEGMENT_BITS-1:0] later_segment;
   logic [1:0][255:0]       entry_data;
   logic                    ring_flip;
   logic                    low_valid;
@@ -104,6 +106,8 @@ module ame_tls_walker
     .head_segment    (head_segment),
     .next_valid      (next_valid),
     .next_segment    (next_segment),
+    .later_valid     (later_valid),
+    .later_segment   (later_segment),
     .entry_data      (entry_data),
     .ring_flip       (ring_flip),
     .low_valid       (low_valid),
@@ -445,43 +449,62 @@ module ame_tls_walker
 
   logic                    begin_idle;
   logic                    begin_next;
+  logic                    begin_after;
   logic                    own_origin;
+  logic                    last_origin;
   unit_view_t              taken;
   logic                    taken_idle;
   logic                    taken_next;
+  logic                    taken_after;
+  logic [SEGMENT_BITS-1:0] last_segment;
   logic [SEGMENT_BITS-1:0] taken_segment;
   position_t               shift;
 
   // The segment whose view is read is registered, so the ingress lookup
-  // starts from a register, and every view taken is tagged with it.
+  // starts from a register, and every view taken is tagged with it. A
+  // retire moves the view on to the segment after the next one.
   always_ff @(posedge clk) begin
-    view_segment <= active ? next_segment : head_segment;
+    if (!active) begin
+      view_segment <= head_segment;
+    end else if (retire && later_valid) begin
+      view_segment <= later_segment;
+    end else begin
+      view_segment <= next_segment;
+    end
   end
 
   // A segment starts from a view taken one cycle earlier, so the restore
   // arithmetic starts from registers. The next segment starts in the cycle
-  // of the retire when its view was taken while this one was walked.
+  // of the retire when its view was taken while this one was walked, or in
+  // the cycle after the retire when its view was taken in the retire cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      taken_idle <= 1'b0;
-      taken_next <= 1'b0;
+      taken_idle  <= 1'b0;
+      taken_next  <= 1'b0;
+      taken_after <= 1'b0;
     end else begin
-      taken_idle <= !active && head_valid && view_segment == head_segment;
-      taken_next <= active && next_valid && view_segment == next_segment;
+      taken_idle  <= !active && head_valid && view_segment == head_segment;
+      taken_next  <= active && next_valid && view_segment == next_segment;
+      taken_after <= active && retire && !begin_next && next_valid && view_segment == next_segment;
     end
     taken         <= view;
     taken_segment <= view_segment;
+    if (retire) begin
+      last_segment <= head_segment;
+    end
   end
 
-  assign begin_idle = !active && head_valid && taken_idle && taken.ready;
-  assign begin_next = active && retire && next_valid && taken_next && taken_segment == next_segment
-                   && taken.ready;
+  assign begin_idle  = !active && head_valid && taken_idle && taken.ready;
+  assign begin_next  = active && retire && next_valid && taken_next && taken_segment == next_segment
+                    && taken.ready;
+  assign begin_after = !active && head_valid && taken_after && taken.ready;
 
-  // A view taken before the retire lacks the state written back now. A
-  // continuing segment whose origin is the retiring one takes that state
-  // from the walker's own registers instead.
-  assign own_origin = !taken.fresh && taken.origin == head_segment;
-  assign shift      = position_t'(start) - position_t'(taken.start);
+  // A view taken before or in the cycle of a retire lacks the state that
+  // the retire writes back. A continuing segment whose origin is that
+  // segment takes the state from the walker's own registers instead.
+  assign own_origin  = !taken.fresh && taken.origin == head_segment;
+  assign last_origin = !taken.fresh && taken.origin == last_segment;
+  assign shift       = position_t'(start) - position_t'(taken.start);
 
   assign {restored_phase, restored_position, restored_end, restored_got,
           restored_saved, restored_type_set} = taken.state[STATE_BITS-1:3];
@@ -499,7 +522,7 @@ module ame_tls_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-    end else if (begin_idle || begin_next) begin
+    end else if (begin_idle || begin_next || begin_after) begin
       active   <= 1'b1;
       opened   <= 1'b0;
       start    <= taken.start;
@@ -522,6 +545,10 @@ module ame_tls_walker
         got      <= next_got;
         saved    <= next_saved;
         type_set <= next_type_set;
+      end else if (begin_after && last_origin) begin
+        read_at  <= read_at + shift;
+        name_at  <= read_at + shift;
+        end_at   <= end_at + shift;
       end else begin
         phase    <= restored_phase;
         read_at  <= position_t'(restored_position) - position_t'(taken.start);
@@ -532,7 +559,13 @@ module ame_tls_walker
         type_set <= restored_type_set;
       end
     end else if (retire) begin
-      active <= 1'b0;
+      // the saved state is kept for a start in the next cycle
+      active   <= 1'b0;
+      phase    <= save_phase;
+      read_at  <= (phase == PHASE_NAME) ? name_at : read_at;
+      got      <= next_got;
+      saved    <= next_saved;
+      type_set <= next_type_set;
     end else begin
       opened   <= next_opened;
       phase    <= next_phase;
