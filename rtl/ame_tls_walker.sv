@@ -210,8 +210,9 @@ module ame_tls_walker
 
     // The handshake type at byte 5 and a host name length at p + 7 are
     // read in the step before them when they are present, which saves a
-    // step on every ClientHello.
-    far_at[0]   = 6'(read_at[5:0] + 6'd5) ^ {ring_flip, 5'd0};
+    // step on every ClientHello. A record step inside the window is always
+    // at stream byte 0, so byte 5 has a fixed place in the ring.
+    far_at[0]   = 6'd5 ^ {ring_flip, 5'd0};
     far_at[1]   = 6'(read_at[5:0] + 6'd7) ^ {ring_flip, 5'd0};
     far_at[2]   = 6'(read_at[5:0] + 6'd8) ^ {ring_flip, 5'd0};
     for (int i = 0; i < 3; i++) begin
