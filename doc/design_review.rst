@@ -99,4 +99,9 @@ entered in the following table.
    W2    A slow PTR query holds a DNS walker while later segments arrive,    medium    9 entries, with ``in_tready`` low while the buffer is full. An       ``flows``, ``workload``, ``table``
          as in R3, and a buffer smaller than the backlog holds                         entry leaves in the cycle of its store write, not two cycles after
          ``in_tready`` low                                                             it, and 9 entries give the stall figures of 10 in every run
+   W3    Three-beat UDP queries at 12 steps back to back: the walker's       high      A UDP walker fetches the next query's first beat into its landing    ``dns``, ``tls``, ``workload``
+         window fills with beats after the name, and the next query's                  register and starts the query in the retire cycle. A TLS walker      (still failing on their stall
+         first beat comes only after the retire, three cycles or more a                takes the next views while it walks, takes its own state for a       figures)
+         query. A TLS walker idles two cycles after every retire, because              segment whose origin it has just retired (the view carries the
+         its next view predates its own write-back                                     origin) and reads the handshake type and name length a step early
    ====  ==================================================================  ========  ===================================================================  =====================================

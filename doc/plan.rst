@@ -272,13 +272,12 @@ without it reads its flow again.
 ---------------------------
 
 Each beat is written at the lookup stage into the beat buffer, which holds 16
-beats in arrival order. Beats are freed in order once the record builder has
-passed them or has retired their segment, and a beat of a segment retired in a
-cycle is freed in that cycle. The builder reads the buffer through its own
-port. The four walkers share a second port, which grants one request a cycle
-in round robin among the readers whose beat is present and delivers the beat in
-the next cycle from a registered one-hot select. Both ports are AND-OR
-multiplexers over the 16 slots.
+beats in arrival order. Beats are freed in order, one a cycle, once the record
+builder has passed them or has retired their segment. The builder reads the
+buffer through its own port. The four walkers share a second port, which
+grants one request a cycle in round robin among the readers whose beat is
+present and delivers the beat in the next cycle from a registered one-hot
+select. Both ports are AND-OR multiplexers over the 16 slots.
 
 Each walker holds the beats it walks in two entries, used as a ring, and a
 landing register. A walker asks for the next beat of its segment queue while
@@ -289,6 +288,17 @@ by a pop is filled from the landing register in the next cycle. A beat left
 behind is therefore replaced two cycles after the pop, as it would be by a
 request made in the pop's own cycle. A beat granted before its segment retired
 is dropped on delivery.
+
+A DNS walker on a UDP query fetches in early mode. A query's name ends long
+before its last beat, and the beats after it would otherwise fill the window
+and keep the next query's first beat out until the retire, which cost three
+cycles or more a query. In early mode the current segment's beats go to the
+two entries only. Once both are held, the landing register takes the first
+beat of the next queued segment, and that beat enters the ring in the cycle of
+the retire. The next query's first step then follows the retire directly,
+or one cycle later when a beat is delivered in the retire cycle. A beat of the
+current segment that is needed after a pop is fetched on demand, two cycles
+after the pop.
 
 The walk takes one field a cycle. The following table gives what is done in
 the step and what is kept out of it.
@@ -308,17 +318,58 @@ the step and what is kept out of it.
    Field events    Written in every cycle into the free entry of a two-entry queue, so the
                    push only moves the pointer
    Segment start   From a view registered a cycle earlier and tagged with its segment; a UDP
-                   query starts in the cycle of the previous retire, a TCP or TLS segment from
-                   a view taken after the walker went idle
+                   query starts in the cycle of the previous retire, a TLS segment in the
+                   cycle of the retire or the cycle after it, a TCP segment from a view taken
+                   after the walker went idle
    ==============  ==========================================================================
 
 A DNS walker reads a two-byte TCP message length in one step and the first
 label of the name in the next. A TLS walker reads up to four field bytes a
 step and pops its low beat in the same step when the next field starts past
-it. The state a walker writes back is taken from its registers, because no
-position moves in a step that retires the segment. The count of beats passed,
-which the builder uses to release beats and issue records, takes a pop one
-cycle late, which only holds the builder back.
+it. Its first step also checks the handshake type at stream byte 5, and the
+step of the server_name extension also reads the host name length at
+``p + 7``, whenever those bytes are in the window. A ClientHello then takes
+its walk steps of table 1 of the specification plus two cycles: the record
+check and the step that finishes the segment without moving.
+
+The state a walker writes back is taken from its registers, because no
+position moves in a step that retires the segment. A TLS walker takes the
+view of its next segment while it walks the current one, and after a retire
+the view of the segment after that. The unit view carries the segment's
+origin, so a continuing segment whose origin is the segment just retired
+takes the state from the walker's own registers, which the view does not yet
+hold. The count of beats passed, which the builder uses to release beats and
+issue records, takes a pop one cycle late, which only holds the builder back.
+
+The depth of the beat buffer follows from the residence of a beat. A beat is
+counted by the ingress from its acceptance at the port until the release
+reaches the ingress. For a UDP query of ``n`` beats walked by an idle walker,
+that is 1 cycle to the lookup stage, 5 cycles to the first step, one cycle a
+step and 3 cycles from the retire to the release count. Three DNS walkers
+take queries in rotation, so at the limit of table 1 (``3n + 3`` steps, with a
+query every ``n + 1`` cycles) every walker is busy and the residence stays at
+``3n + 12`` cycles. The buffer must then hold ``(3n + 12) n / (n + 1)`` beats,
+as the following table gives.
+
+.. table:: Table 8: beat buffer depth at the DNS over UDP limit of table 1
+
+   ========  ==========  ==============  ========================================
+   Beats n   Steps       Beats held      Met by 16 beats
+   ========  ==========  ==============  ========================================
+   1         6           8               yes
+   2         9           12              yes
+   3         12          16              at the limit (dns run: 3 stall cycles)
+   4         15          20              no (dns run: 15 stall cycles)
+   6         21          26              no (dns run: 40 stall cycles)
+   64        195         201             no
+   ========  ==========  ==============  ========================================
+
+A depth of 16 beats therefore meets the UDP limit up to three-beat queries.
+The TLS limit (steps of a segment at most its beats plus 8) has no averaging
+window. A TLS walker needs its steps plus at least one cycle a segment
+against the lane's beats plus one, so back-to-back segments at that limit
+fall behind by at least 8 cycles each, which no depth absorbs. Both limits
+are listed as open.
 
 2.7 Record builder
 ------------------
@@ -330,7 +381,7 @@ segment. The event is the late input of that cycle. Its work is therefore
 prepared from the builder's registers, and the taken event only selects among
 the results. The following table gives the parts of the cycle.
 
-.. table:: Table 8: record builder cycle
+.. table:: Table 9: record builder cycle
 
    ==============  ==========================================================================
    Part            Work
@@ -363,7 +414,7 @@ not beat aligned, before its bytes are known to reach it.
 The clocks are listed in the following table. SDC clock names equal the port
 names in both modes.
 
-.. table:: Table 9: clocks
+.. table:: Table 10: clocks
 
    ===========  ==========  ====================  ===========================
    Clock        Period      Uncertainty (setup)   Relation
@@ -427,7 +478,7 @@ takes what the row leaves at the east end, from 50 to 80 um.
 
 The stages after placement are given in the following table.
 
-.. table:: Table 6: top stages after placement
+.. table:: Table 11: top stages after placement
 
    ===========  ===================================================================
    Stage        Work

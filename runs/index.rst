@@ -53,6 +53,8 @@ before the clock tree. A dash means the stage did not produce the figure.
                     route stopped           RTL                                                               30% of pass 0
    18   ame_top     global route            d40e874      -2,475   -101     fail  0         .    166,633 die   Engines of run 17; worst setup
                                             scripts                                                           is scan_en into the engines
+   20   ame_engine  RTL bench               d5d8a6e      .        .        .     .         .    .             Stall figures 215, 58, 40;
+                                            (stalls)                                                          not synthesized
    ===  ==========  ======================  ===========  =======  =======  ====  ========  ===  ============  ===============================
 
 "After 6e2a61b" means the working tree between commits 6e2a61b and 7bb795d,
@@ -732,3 +734,40 @@ edges, before the reset reached them. ``signoff run signoff/ame_engine.toml
 bench run from three random starts and from all ones, except workload, dns and
 tls, which fail on their stall figures as on RTL, and the final netlist, which
 does not exist yet.
+
+2.18 Run 20: walker start and refill cycles
+-------------------------------------------
+
+This run was made on the stalls branch at d5d8a6e. A private trace of the dns
+and tls runs showed where the walkers lose cycles while ``in_tready`` is low.
+Every name step takes one cycle. A DNS walker on a three- or four-beat UDP
+query held the query's later beats in its window and fetched the next query's
+first beat only after the retire, three to four cycles later with the walker
+port's round robin. A TLS walker idled two cycles after every retire, spent
+one step on the record check and one on the host name length, and took 19
+cycles for a split ClientHello of 10 walk steps.
+
+The fix is in the walkers and their windows (implementation plan, section
+2.6). A UDP walker fetches the next query's first beat early, and a TLS walker
+starts its next segment in or right after the retire cycle. The unit view
+gained the origin segment (``unit_view_t`` and one line of ``ame_ingress``).
+A split ClientHello now takes 14 cycles. The bench gave:
+
+.. code-block:: text
+
+   run        before (040b162)           after (d5d8a6e)
+   workload   429  BENCH FAIL            215 (79 0 72 64)  BENCH FAIL
+   dns         62  (18 0 4 40)            58 (15 0 3 40)   BENCH FAIL
+   tls         96  (24 24 24 24)          40 (10 10 10 10) BENCH FAIL
+   other 9    BENCH PASS                 BENCH PASS
+
+The ingress limit was then raised in a private copy with a deeper buffer.
+The dns run passes from 26 beats, as table 8 of the plan predicts. The tls
+run keeps 1 stall cycle a lane at any depth, on the 9 write-back entries.
+The workload run keeps 48 cycles on lane 2, on the HTTP scanner's 8-beat
+credit, and 5 on lane 3. The buffer was therefore not deepened.
+
+``make four-state`` and ``make restore-latency`` (4 cycles) pass. Engine
+synthesis, netlist timing, the gate-level runs and mutants were not run, so
+the size and timing effect of the change is not measured.
+
