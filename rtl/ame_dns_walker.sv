@@ -75,6 +75,9 @@ module ame_dns_walker
   logic [6:0]              passed;
   logic                    pop;
   logic                    retire;
+  logic                    udp;
+  logic                    unused_later_valid;
+  logic [SEGMENT_BITS-1:0] unused_later_segment;
 
   ame_beat_window #(
     .UNIT (UNIT)
@@ -100,6 +103,8 @@ module ame_dns_walker
     .head_segment    (head_segment),
     .next_valid      (next_valid),
     .next_segment    (next_segment),
+    .later_valid     (unused_later_valid),
+    .later_segment   (unused_later_segment),
     .entry_data      (entry_data),
     .ring_flip       (ring_flip),
     .low_valid       (low_valid),
@@ -111,6 +116,7 @@ module ame_dns_walker
     .segment_end     (end_offset),
     .present_end     (present_offset),
     .passed          (passed),
+    .early           (udp),
     .pop             (pop),
     .retire          (retire)
   );
@@ -119,7 +125,6 @@ module ame_dns_walker
   // Walk registers
   // ==========================================================================
   logic        active;
-  logic        udp;
   logic        opened;
   logic [1:0]  phase;
   logic [16:0] start;
@@ -446,6 +451,7 @@ module ame_dns_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
+      udp    <= 1'b0;
     end else if (begin_udp || begin_idle) begin
       active    <= 1'b1;
       udp       <= 1'b1;
@@ -513,7 +519,7 @@ module ame_dns_walker
   // view fields and window flags this walker does not read
   logic unused_tags;
 
-  assign unused_tags = ^{taken.dir, high_valid};
+  assign unused_tags = ^{taken.dir, taken.origin, high_valid, unused_later_valid, unused_later_segment};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;
