@@ -17,6 +17,7 @@
     "rtl/ame_lane_match.sv",
     "rtl/ame_matcher.sv",
     "rtl/ame_record_builder.sv",
+    "rtl/ame_shift_row.sv",
     "rtl/ame_sram_256x32.sv",
     "rtl/ame_sync.sv",
     "rtl/ame_tls_walker.sv",

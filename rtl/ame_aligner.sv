@@ -8,17 +8,50 @@ module ame_aligner (
   output logic [255:0] aligned
 );
 
-  logic [511:0] stage [6];
+  // Each row keeps only the bytes that the rows below it can still reach.
+  // The rows are modules of their own, so synthesis maps one multiplexer a
+  // bit instead of merging the five rows for delay, which tripled the cells.
+  logic [8*47-1:0] row16;
+  logic [8*39-1:0] row8;
+  logic [8*35-1:0] row4;
+  logic [8*33-1:0] row2;
+  logic [4:0]      keep;
 
-  // five rows of 2:1 byte muxes, 16 bytes first
-  assign stage[0] = {high_beat, low_beat};
+  assign keep = ~shift;
 
-  for (genvar s = 0; s < 5; s++) begin : g_row
-    localparam int STEP = 8 << (4 - s);
+  ame_shift_row #(.BYTES (47), .STEP (16)) u_row16 (
+    .data_in  ({high_beat[8*31-1:0], low_beat}),
+    .shift    (shift[4]),
+    .keep     (keep[4]),
+    .data_out (row16)
+  );
 
-    assign stage[s+1] = shift[4-s] ? (stage[s] >> STEP) : stage[s];
-  end
+  ame_shift_row #(.BYTES (39), .STEP (8)) u_row8 (
+    .data_in  (row16),
+    .shift    (shift[3]),
+    .keep     (keep[3]),
+    .data_out (row8)
+  );
 
-  assign aligned = stage[5][255:0];
+  ame_shift_row #(.BYTES (35), .STEP (4)) u_row4 (
+    .data_in  (row8),
+    .shift    (shift[2]),
+    .keep     (keep[2]),
+    .data_out (row4)
+  );
+
+  ame_shift_row #(.BYTES (33), .STEP (2)) u_row2 (
+    .data_in  (row4),
+    .shift    (shift[1]),
+    .keep     (keep[1]),
+    .data_out (row2)
+  );
+
+  ame_shift_row #(.BYTES (32), .STEP (1)) u_row1 (
+    .data_in  (row2),
+    .shift    (shift[0]),
+    .keep     (keep[0]),
+    .data_out (aligned)
+  );
 
 endmodule
