@@ -138,11 +138,19 @@ module ame_beat_window
   logic [BEAT_BITS-1:0]    early_slot;
   logic [SEGMENT_BITS-1:0] early_segment;
   logic                    early_known;
-  logic [3:0]              early_from;
+  logic                    steady;
+  logic                    at_head;
+  logic                    advance;
+  logic                    early_mode;
   logic [BEAT_BITS-1:0]    advance_slot;
 
+  // A port tie-off does not reach into a kept module, so the TLS window
+  // drops its early fetch through this parameter instead.
+  localparam bit EARLY_FETCH = UNIT != UNIT_TLS;
+
+  assign early_mode      = EARLY_FETCH && early;
   assign fetch_following = fetch_position + 4'd1;
-  assign skip            = retire && fetch_position == queue_head;
+  assign skip            = retire && at_head;
   assign arriving        = hand_in && fetch_following == queue_tail;
   assign slot_segment    = queue[fetch_following];
 
@@ -154,19 +162,25 @@ module ame_beat_window
   // otherwise fill the window and hold the next query's first beat back
   // until the retire. The normal fetch then fills the entries alone, and it
   // waits while the early beat has not yet moved into the ring.
+  //
+  // The request and its address feed the beat buffer's grant, which comes
+  // back to the fetch registers in the same cycle. Every term is therefore
+  // a register or a flag kept beside one, and the address is chosen by the
+  // early request, since the two requests never coincide.
   assign normal_request = fetch_position != queue_tail
-                       && !(landed && landed_early && fetch_position != queue_head)
-                       && ((early && fetch_position == queue_head)
+                       && !(landed && landed_early && !at_head)
+                       && ((early_mode && at_head)
                            ? 2'(held) + 2'(landed) + 2'(read_valid) < 2'd2
                            : 2'(held) + 2'(landed) + 2'(read_valid) < 2'd3);
-  assign early_request  = early && !early_done && !landed
-                       && early_known && early_from == fetch_position && fetch_position == queue_head
+  assign early_request  = early_mode && !early_done && !landed
+                       && early_known && steady && at_head
                        && 2'(held) + 2'(read_valid) == 2'd2;
   assign read_request   = normal_request || early_request;
-  assign read_slot      = normal_request ? fetch_slot : early_slot;
-  assign read_segment   = normal_request ? fetch_segment : early_segment;
-  assign read_index     = normal_request ? fetch_index : 6'd0;
-  assign early_taken    = early_done || (read_grant && !normal_request);
+  assign read_slot      = early_request ? early_slot : fetch_slot;
+  assign read_segment   = early_request ? early_segment : fetch_segment;
+  assign read_index     = early_request ? 6'd0 : fetch_index;
+  assign early_taken    = early_done || (read_grant && early_request);
+  assign advance        = skip || (read_grant && normal_request && read_grant_last);
   assign advance_slot   = arriving ? handed_slot : slot_first;
 
   // The request is kept in registers. The next segment's first slot comes
@@ -178,8 +192,8 @@ module ame_beat_window
       early_done     <= 1'b0;
       early_flight   <= 1'b0;
     end else begin
-      early_flight <= read_grant && !normal_request;
-      if (skip || (read_grant && normal_request && read_grant_last)) begin
+      early_flight <= read_grant && early_request;
+      if (advance) begin
         fetch_position <= fetch_following;
         fetch_index    <= early_taken ? 6'd1 : 6'd0;
         fetch_slot     <= early_taken ? advance_slot + 1'b1 : advance_slot;
@@ -197,15 +211,28 @@ module ame_beat_window
     end
     early_slot    <= slot_first;
     early_segment <= queue[fetch_following];
-    early_from    <= fetch_position;
   end
 
-  // The next segment's first slot is registered before it is asked for.
+  // The next segment's first slot is registered before it is asked for,
+  // and is used only while the fetch stays on the same segment.
   always_ff @(posedge clk) begin
     if (rst) begin
       early_known <= 1'b0;
+      steady      <= 1'b0;
     end else begin
       early_known <= fetch_following != queue_tail;
+      steady      <= !advance;
+    end
+  end
+
+  // fetch at the queue head, kept as a flag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      at_head <= 1'b1;
+    end else if (advance && !retire) begin
+      at_head <= fetch_following == queue_head;
+    end else if (retire && !advance) begin
+      at_head <= fetch_position == queue_head + 4'd1;
     end
   end
 
