@@ -113,8 +113,8 @@ module ame_beat_window
   logic [1:0]              held;
   logic                    landed;
   logic                    tail_pointer;
-  logic                    load;
-  logic [1:0]              drop;
+  logic                    both_held;
+  logic                    any_held;
 
   assign held         = {1'b0, filled[0]} + {1'b0, filled[1]};
   assign tail_pointer = low_pointer ^ filled[low_pointer];
@@ -142,6 +142,7 @@ module ame_beat_window
   logic                    at_head;
   logic                    advance;
   logic                    early_mode;
+  logic                    early_select;
   logic [BEAT_BITS-1:0]    advance_slot;
 
   // A port tie-off does not reach into a kept module, so the TLS window
@@ -164,9 +165,11 @@ module ame_beat_window
   // waits while the early beat has not yet moved into the ring.
   //
   // The request and its address feed the beat buffer's grant, which comes
-  // back to the fetch registers in the same cycle. Every term is therefore
-  // a register or a flag kept beside one, and the address is chosen by the
-  // early request, since the two requests never coincide.
+  // back to the fetch registers in the same cycle, so every term is a
+  // register or a flag kept beside one. The address is chosen by the early
+  // request's room test alone, on two flags with few loads (both entries
+  // held, any entry held). Wherever it differs from the early request, no
+  // request is made.
   assign normal_request = fetch_position != queue_tail
                        && !(landed && landed_early && !at_head)
                        && ((early_mode && at_head)
@@ -175,10 +178,11 @@ module ame_beat_window
   assign early_request  = early_mode && !early_done && !landed
                        && early_known && steady && at_head
                        && 2'(held) + 2'(read_valid) == 2'd2;
+  assign early_select   = early_mode && at_head && !landed && (both_held || (any_held && read_valid));
   assign read_request   = normal_request || early_request;
-  assign read_slot      = early_request ? early_slot : fetch_slot;
-  assign read_segment   = early_request ? early_segment : fetch_segment;
-  assign read_index     = early_request ? 6'd0 : fetch_index;
+  assign read_slot      = early_select ? early_slot : fetch_slot;
+  assign read_segment   = early_select ? early_segment : fetch_segment;
+  assign read_index     = early_select ? 6'd0 : fetch_index;
   assign early_taken    = early_done || (read_grant && early_request);
   assign advance        = skip || (read_grant && normal_request && read_grant_last);
   assign advance_slot   = arriving ? handed_slot : slot_first;
@@ -241,7 +245,6 @@ module ame_beat_window
   // ==========================================================================
   logic                    retired;
   logic [SEGMENT_BITS-1:0] retired_segment;
-  logic [SEGMENT_BITS-1:0] owner;
   logic                    stale;
   logic                    land;
   logic                    move;
@@ -255,7 +258,6 @@ module ame_beat_window
   // A beat granted before its segment retired is dropped on delivery.
   assign stale = (retire && read_beat.segment == head_segment)
               || (retired && read_beat.segment == retired_segment);
-  assign owner = retire ? next_segment : head_segment;
 
   // A delivered beat goes to a free entry, or waits in the landing register
   // while both entries are held. Room is taken from registers only, so an
@@ -265,7 +267,6 @@ module ame_beat_window
   assign direct = read_valid && !early_flight && held != 2'd2
                && (!landed || (landed_early && landing.segment != head_segment));
   assign land   = read_valid && !direct;
-  assign load   = move || (direct && !stale);
   // An early beat enters the ring in the cycle of the retire, unless a beat
   // is delivered then, so the next query starts without a bubble. Every
   // entry then holds a beat of the retiring segment, so both are loaded
@@ -274,59 +275,99 @@ module ame_beat_window
   assign early_swap = early_in && !read_valid;
   assign source     = (move || early_swap) ? landing : read_beat;
 
-  always_comb begin
-    drop              = '0;
-    drop[low_pointer] = filled[low_pointer] && (pop || (retire && owned[low_pointer]));
-    drop[!low_pointer] = filled[!low_pointer] && retire && owned[!low_pointer];
-  end
-
   // next state of the entries
-  logic [1:0] filled_next;
-  logic [1:0] owned_next;
-  logic       pointer_next;
-  logic       popped;
-  logic [5:0] index_next [2];
-  logic       last_next  [2];
-  logic [11:0] end_next  [2];
-  logic [11:0] source_end;
-  logic [11:0] landing_end;
+  typedef struct packed {
+    logic [1:0] filled;
+    logic [1:0] owned;
+    logic       pointer;
+    logic       both_held;
+    logic       any_held;
+  } entries_t;
+
+  entries_t [3:0] entries_next;
+  entries_t       entries_taken;
+  logic           popped;
+  logic [5:0]     index_next [2];
+  logic           last_next  [2];
+  logic [11:0]    end_next   [2];
+  logic [11:0]    source_end;
+  logic [11:0]    landing_end;
 
   assign source_end  = {source.index, 5'd0} + 12'(source.count);
   assign landing_end = {landing.index, 5'd0} + 12'(landing.count);
 
-  assign pointer_next = low_pointer ^ (drop[0] ^ drop[1]);
-
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      filled_next[e] = filled[e];
-      owned_next[e]  = owned[e];
-      index_next[e]  = tag_index[e];
-      last_next[e]   = tag_last[e];
-      end_next[e]    = tag_end[e];
+      index_next[e] = tag_index[e];
+      last_next[e]  = tag_last[e];
+      end_next[e]   = tag_end[e];
       if ((move || direct) && tail_pointer == 1'(e)) begin
         index_next[e] = source.index;
         last_next[e]  = source.last;
         end_next[e]   = source_end;
       end
-      if (retire && early_swap) begin
-        filled_next[e] = pointer_next == 1'(e);
-        owned_next[e]  = pointer_next == 1'(e);
-      end else if (load && tail_pointer == 1'(e)) begin
-        filled_next[e] = !(retire && source.segment == head_segment);
-        owned_next[e]  = source.segment == owner;
-      end else if (drop[e]) begin
-        filled_next[e] = 1'b0;
-        owned_next[e]  = 1'b0;
-      end else if (retire) begin
-        owned_next[e] = filled[e] && tag_segment[e] == next_segment;
-      end
     end
   end
+
+  // Flags, owners and the ring pointer are formed for each value of pop and
+  // retire and chosen by them at the end, as the view is.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic       popping;
+      logic       retiring;
+      logic [1:0] gone;
+      logic       pointer;
+      logic       dropped;
+      logic       taken_in;
+      logic [1:0] filled_case;
+      logic [1:0] owned_case;
+
+      popping            = c[1];
+      retiring           = c[0];
+      gone               = '0;
+      gone[low_pointer]  = filled[low_pointer] && (popping || (retiring && owned[low_pointer]));
+      gone[!low_pointer] = filled[!low_pointer] && retiring && owned[!low_pointer];
+      pointer            = low_pointer ^ (gone[0] ^ gone[1]);
+      dropped            = (retiring && read_beat.segment == head_segment)
+                        || (retired && read_beat.segment == retired_segment);
+      taken_in           = move || (direct && !dropped);
+
+      for (int e = 0; e < 2; e++) begin
+        filled_case[e] = filled[e];
+        owned_case[e]  = owned[e];
+        if (retiring && early_swap) begin
+          filled_case[e] = pointer == 1'(e);
+          owned_case[e]  = pointer == 1'(e);
+        end else if (taken_in && tail_pointer == 1'(e)) begin
+          filled_case[e] = !(retiring && source.segment == head_segment);
+          owned_case[e]  = source.segment == (retiring ? next_segment : head_segment);
+        end else if (gone[e]) begin
+          filled_case[e] = 1'b0;
+          owned_case[e]  = 1'b0;
+        end else if (retiring) begin
+          owned_case[e] = filled[e] && tag_segment[e] == next_segment;
+        end
+      end
+
+      // fields in the order of entries_t
+      entries_next[c] = {filled_case, owned_case, pointer, &filled_case, |filled_case};
+    end
+  end
+
+  ame_late_select #(
+    .WIDTH ($bits(entries_t))
+  ) u_entries_select (
+    .choice (entries_next),
+    .select ({pop, retire}),
+    .chosen (entries_taken)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       filled       <= '0;
       owned        <= '0;
+      both_held    <= 1'b0;
+      any_held     <= 1'b0;
       low_pointer  <= 1'b0;
       landed       <= 1'b0;
       landed_early <= 1'b0;
@@ -336,9 +377,11 @@ module ame_beat_window
     end else begin
       retired         <= retire;
       retired_segment <= head_segment;
-      low_pointer     <= pointer_next;
-      filled          <= filled_next;
-      owned           <= owned_next;
+      low_pointer     <= entries_taken.pointer;
+      filled          <= entries_taken.filled;
+      owned           <= entries_taken.owned;
+      both_held       <= entries_taken.both_held;
+      any_held        <= entries_taken.any_held;
 
       if (land) begin
         landed       <= !stale;
@@ -377,11 +420,11 @@ module ame_beat_window
     logic        ring_flip;
   } view_t;
 
-  logic [11:0] start_of  [2];
-  logic [11:0] after_of  [2];
-  logic [11:0] beyond_of [2];
-  view_t       view_next [4];
-  view_t       view_taken;
+  logic [11:0]     start_of  [2];
+  logic [11:0]     after_of  [2];
+  logic [11:0]     beyond_of [2];
+  view_t [3:0]     view_next;
+  view_t           view_taken;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -455,9 +498,19 @@ module ame_beat_window
       end
       view_next[c] = formed;
     end
-
-    view_taken = view_next[{pop, retire}];
   end
+
+  // The select is a module of its own, so synthesis keeps pop and retire at
+  // the last gate ahead of the view registers. Merged into the cone above,
+  // they were placed several gates deep, since synthesis sees every input of
+  // the window arrive at the clock edge.
+  ame_late_select #(
+    .WIDTH ($bits(view_t))
+  ) u_view_select (
+    .choice (view_next),
+    .select ({pop, retire}),
+    .chosen (view_taken)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
