@@ -50,8 +50,8 @@ module ame_beat_window
   output logic [11:0]             present_end,
   output logic [6:0]              passed,
 
-  // walker controls
-  input  logic                    early,
+  // walker controls, early fetch mode from the next cycle
+  input  logic                    early_next,
   input  logic                    pop,
   input  logic                    retire
 );
@@ -149,7 +149,16 @@ module ame_beat_window
   // drops its early fetch through this parameter instead.
   localparam bit EARLY_FETCH = UNIT != UNIT_TLS;
 
-  assign early_mode      = EARLY_FETCH && early;
+  // The walker's mode is registered here as well, since the walker's own
+  // copy has many loads and would lead the request's address select.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_mode <= 1'b0;
+    end else begin
+      early_mode <= EARLY_FETCH && early_next;
+    end
+  end
+
   assign fetch_following = fetch_position + 4'd1;
   assign skip            = retire && at_head;
   assign arriving        = hand_in && fetch_following == queue_tail;

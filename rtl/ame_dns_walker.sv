@@ -76,6 +76,7 @@ module ame_dns_walker
   logic                    pop;
   logic                    retire;
   logic                    udp;
+  logic                    udp_next;
   logic                    unused_later_valid;
   logic [SEGMENT_BITS-1:0] unused_later_segment;
 
@@ -116,7 +117,7 @@ module ame_dns_walker
     .segment_end     (end_offset),
     .present_end     (present_offset),
     .passed          (passed),
-    .early           (udp),
+    .early_next      (udp_next),
     .pop             (pop),
     .retire          (retire)
   );
@@ -420,6 +421,7 @@ module ame_dns_walker
   assign begin_idle = !active && head_valid && taken_queued && taken_segment == head_segment
                    && taken.ready && taken.udp;
   assign begin_tcp  = !active && head_valid && taken_valid && taken.ready && !taken.udp;
+  assign udp_next   = begin_udp || begin_idle || (udp && !begin_tcp);
 
   // Positions do not move in a step that retires, so the saved state is
   // taken from the registers.

@@ -119,7 +119,7 @@ module ame_tls_walker
     .segment_end     (end_offset),
     .present_end     (present_offset),
     .passed          (passed),
-    .early           (1'b0),
+    .early_next      (1'b0),
     .pop             (pop),
     .retire          (retire)
   );
