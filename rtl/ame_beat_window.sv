@@ -114,7 +114,6 @@ module ame_beat_window
   logic                    landed;
   logic                    tail_pointer;
   logic                    both_held;
-  logic                    any_held;
 
   assign held         = {1'b0, filled[0]} + {1'b0, filled[1]};
   assign tail_pointer = low_pointer ^ filled[low_pointer];
@@ -175,19 +174,16 @@ module ame_beat_window
   //
   // The request and its address feed the beat buffer's grant, which comes
   // back to the fetch registers in the same cycle, so every term is a
-  // register or a flag kept beside one. The address is chosen by the early
-  // request's room test alone, on two flags with few loads (both entries
-  // held, any entry held). Wherever it differs from the early request, no
-  // request is made.
+  // register or a flag kept beside one. The early request waits until both
+  // entries are held and no beat is in flight, so its address is chosen on
+  // registers alone, and no normal request is made while it is chosen.
   assign normal_request = fetch_position != queue_tail
                        && !(landed && landed_early && !at_head)
                        && ((early_mode && at_head)
                            ? 2'(held) + 2'(landed) + 2'(read_valid) < 2'd2
                            : 2'(held) + 2'(landed) + 2'(read_valid) < 2'd3);
-  assign early_request  = early_mode && !early_done && !landed
-                       && early_known && steady && at_head
-                       && 2'(held) + 2'(read_valid) == 2'd2;
-  assign early_select   = early_mode && at_head && !landed && (both_held || (any_held && read_valid));
+  assign early_select   = early_mode && at_head && !landed && both_held;
+  assign early_request  = early_select && !read_valid && !early_done && early_known && steady;
   assign read_request   = normal_request || early_request;
   assign read_slot      = early_select ? early_slot : fetch_slot;
   assign read_segment   = early_select ? early_segment : fetch_segment;
@@ -290,7 +286,6 @@ module ame_beat_window
     logic [1:0] owned;
     logic       pointer;
     logic       both_held;
-    logic       any_held;
   } entries_t;
 
   entries_t [3:0] entries_next;
@@ -359,7 +354,7 @@ module ame_beat_window
       end
 
       // fields in the order of entries_t
-      entries_next[c] = {filled_case, owned_case, pointer, &filled_case, |filled_case};
+      entries_next[c] = {filled_case, owned_case, pointer, &filled_case};
     end
   end
 
@@ -376,7 +371,6 @@ module ame_beat_window
       filled       <= '0;
       owned        <= '0;
       both_held    <= 1'b0;
-      any_held     <= 1'b0;
       low_pointer  <= 1'b0;
       landed       <= 1'b0;
       landed_early <= 1'b0;
@@ -390,7 +384,6 @@ module ame_beat_window
       filled          <= entries_taken.filled;
       owned           <= entries_taken.owned;
       both_held       <= entries_taken.both_held;
-      any_held        <= entries_taken.any_held;
 
       if (land) begin
         landed       <= !stale;
