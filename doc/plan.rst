@@ -66,12 +66,14 @@ The engine contains the units below, one module per file.
    Context store                    ame_context_store       256 flows x 128 bits on 4 x fakeram7_256x32
    Capture store                    ame_capture_store       256 flows x 256 bits on 8 x fakeram7_256x32, the builder's own
    Segment aligner                  ame_aligner             Five-stage byte funnel shifter over a two-beat window
+   Aligner row                      ame_shift_row (5)       One row of the funnel, keeping only the bytes later rows reach
    Keyword and delimiter matcher    ame_matcher             ``KW_COUNT`` keywords and 4 delimiters at 32 start positions
    Lane compare                     ame_lane_match (35)     One byte against the table, for 32 beat lanes and 3 carried bytes
    Beat buffer                      ame_beat_buffer         16 beats in arrival order, a builder port and a walker port
    DNS walkers                      ame_dns_walker (3)      Query name labels, one a cycle each
    TLS walker                       ame_tls_walker          ClientHello fields up to server_name, one a cycle
    Walker window                    ame_beat_window         Segment queue, beat fetch and two-beat window of a walker
+   Late select                      ame_late_select (8)     View and entry flags of a walker window, chosen by pop and retire
    Walker event queue               ame_walker_events       Field events of a walker, two entries
    HTTP scanner                     ame_http_scanner        Method, target, Host value, status code
    Capture and record builder       ame_record_builder      Field bytes to records, chained records, record queue
@@ -300,6 +302,14 @@ or one cycle later when a beat is delivered in the retire cycle. A beat of the
 current segment that is needed after a pop is fetched on demand, two cycles
 after the pop.
 
+The request and its address reach the beat buffer's grant, which returns to
+the fetch registers in the same cycle, so both are formed from registers. The
+window keeps as flags whether the fetch stands at the queue head and whether
+it stayed on its segment in the last cycle, and it registers its own copy of
+the walker's mode. The early request is made only while both entries are held
+and no beat is in flight, so its address is chosen on registers alone, and no
+normal request is made while it is chosen. The TLS window has no early mode.
+
 The walk takes one field a cycle. The following table gives what is done in
 the step and what is kept out of it.
 
@@ -313,8 +323,10 @@ the step and what is kept out of it.
    Step            Byte at the current position from the 64 bytes of the ring, compared with
                    the distances to the limit, the message end and the next beat, which are
                    formed from registers beside the multiplexer; next position
-   Pop, retire     Drive register inputs (window entries and view, segment queue, fetch
-                   pointer, beats passed) and the state write-back to the ingress
+   Pop, retire     Choose among the window's view and entry flags formed for each of their
+                   four values, in a select module of its own, so they stay at the last
+                   gate; drive the segment queue, fetch pointer, beats passed and the state
+                   write-back to the ingress
    Field events    Written in every cycle into the free entry of a two-entry queue, so the
                    push only moves the pointer
    Segment start   From a view registered a cycle earlier and tagged with its segment; a UDP
