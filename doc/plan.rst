@@ -383,7 +383,11 @@ output passes two more flops before it drives any synchronous reset. Every
 other flop has a synchronous reset, because ASAP7 scan flops have none. The
 engines take a registered copy of the synchronized core reset. The keyword
 table's master copy sits in the core domain, and AHB accesses reach it through
-a four-phase handshake with held data.
+a four-phase handshake with held data. An address phase that arrives while the
+fabric reset is being released is held and served after the release. The hold
+outlives a low synchronizer output only in the two cycles after its address
+phase, so a hold that a new fabric reset meets, or a state that comes up as
+HOLD at power-up, returns to idle during the reset.
 
 4 Floorplan
 ===========

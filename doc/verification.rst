@@ -126,9 +126,10 @@ The fabric clock runs 0.13 ns behind, so no reset edge meets a clock edge.
 Each run is one set of plusargs, with ``+period_ns=0.96`` added last. Every
 run begins with a power-up reset of 100 ns and ends with ``BENCH PASS`` when
 all its checks passed, and ``BENCH FAIL`` otherwise. A watchdog ends a run
-that outlives its program's time limit. The runs are listed in the following
-table, with the findings of the review (section 1 of the review document)
-that they cover.
+that outlives its program's time limit.
+
+The runs are listed in the following table, with the findings of the review
+(section 1 of the review document) that they cover.
 
 ==================  =============================================================  ===============  ========
 Plusargs            What is driven and checked                                     Specification    Review
@@ -188,8 +189,11 @@ Plusargs            What is driven and checked                                  
                     FIFO dropped by a reset.
 +test=fabric_reset  Three table rewrites during traffic, then a fabric reset of    7.2              R7
                     32 ns with an access in the first fabric cycle after it; one
-                    more rewrite and a reset of 200 ns; table, traffic and
-                    counters untouched.
+                    more rewrite and a reset of 200 ns; a counter read in the
+                    first fabric cycle after a third reset, which a fourth
+                    reset cuts two cycles later, ends aborted and is not
+                    served after the release; table, traffic and counters
+                    untouched.
 +test=reset_sweep   Fabric, core and both resets at 32 ns, asserted at every core  7.1, 7.2, 7.3    R7
                     cycle across one table write or counter read crossing to the
                     core domain, after random traffic; the core reset also up to
@@ -303,7 +307,9 @@ cycle.
 
 Note that RTL simulation is optimistic where an unknown condition selects an
 ``if`` branch, so an unknown can be hidden there. A gate-level start from
-unknown values is not run.
+unknown values is not run. This hid an AHB-Lite slave whose state came up as
+HOLD and stayed there through the fabric reset, which sign-off's gate-level
+runs from random starts showed.
 
 6.2 Scan shift
 --------------

@@ -1170,6 +1170,7 @@ def build_fabric_reset(library):
     scenario.op(OP_WAIT_CYCLES, 60)
     scenario.op(OP_TABLE_REWRITE, 1)
     scenario.op(OP_FABRIC_RESET, 200000, 2)
+    scenario.op(OP_FABRIC_RESET, RESET_MINIMUM_PS, 4)
     scenario.op(OP_EXPORTED_LIVE)
     scenario.op(OP_TABLE_CHECK)
     scenario.op(OP_WAIT_IDLE)

@@ -6,6 +6,7 @@ module ame_ahb_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_sync_n,
 
   // AHB-Lite slave
   input  logic        ahb_hsel,
@@ -49,6 +50,8 @@ module ame_ahb_regs
   logic        core_active;
   logic        acknowledge_sync;
   logic        address_phase;
+  logic [1:0]  phase_recent;
+  logic        hold_kept;
   logic [9:0]  phase_address;
   logic        phase_write;
   logic        phase_size_ok;
@@ -92,6 +95,16 @@ module ame_ahb_regs
       phase_size_ok <= ahb_hsize == 3'd2;
     end
   end
+
+  // A hold outlives a low synchronizer output only for two cycles after its
+  // address phase, the synchronizer's own delay after the pin rises. Any
+  // other hold in reset is dropped, because the pin has fallen again since
+  // its address phase or the state came up as HOLD at power-up.
+  always_ff @(posedge clk) begin
+    phase_recent <= {phase_recent[0], address_phase};
+  end
+
+  assign hold_kept = address_phase || (state == HOLD && (reset_sync_n || |phase_recent));
 
   // transfer decode
   assign start_address = (state == HOLD) ? phase_address : ahb_haddr[11:2];
@@ -206,7 +219,7 @@ module ame_ahb_regs
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= 32'd0;
       request       <= 1'b0;
-      if (address_phase || state == HOLD) begin
+      if (hold_kept) begin
         state         <= HOLD;
         ahb_hreadyout <= 1'b0;
       end else begin

@@ -439,6 +439,7 @@ module ame_top
   ame_ahb_regs u_ahb_regs (
     .clk             (fabric_clk),
     .rst_n           (fabric_reset_n),
+    .reset_sync_n    (fabric_reset_sync_n),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),

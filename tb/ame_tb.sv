@@ -600,8 +600,24 @@ module ame_tb;
     reset_edge_time();
     fabric_rst_n = 1'b0;
     if (flags[1]) id = u_ahb.push(KIND_SLAVE, 1'b0, ADDR_ID, '0, 3'd2, 2'd2, ARM_FABRIC);
+    if (flags[2]) id = u_ahb.push(KIND_SLAVE, 1'b0, ADDR_COUNT, '0, 3'd2, 2'd2, ARM_FABRIC);
     #(real'(length_ps) / 1000.0);
     fabric_rst_n = 1'b1;
+
+    // A second reset cuts the first transfer after the release while the
+    // slave is still in its own reset. The transfer ends aborted, and the
+    // bus monitor catches a slave that serves it after the second release.
+    if (flags[2]) begin
+      repeat (2) @(posedge fabric_clk);
+      reset_edge_time();
+      fabric_rst_n = 1'b0;
+      #(RESET_MINIMUM_NS);
+      fabric_rst_n = 1'b1;
+      wait_transfer(id, resp, rdata);
+      if (resp != RESP_ABORTED)
+        fail($sformatf("transfer cut by a second fabric reset answered %0d", resp));
+      repeat (16) @(posedge fabric_clk);
+    end
     if (flags[1]) begin
       wait_transfer(id, resp, rdata);
       if (resp != RESP_OKAY || rdata !== ID_VALUE)
