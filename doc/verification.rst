@@ -128,6 +128,11 @@ run begins with a power-up reset of 100 ns and ends with ``BENCH PASS`` when
 all its checks passed, and ``BENCH FAIL`` otherwise. A watchdog ends a run
 that outlives its program's time limit.
 
+The RTL's assertions are switched off until the end of the power-up reset. An
+engine's reset passes three flops of the top and one of its own, so in a
+gate-level run from a random start the engines' first core edges see their
+start state with the reset still low.
+
 The runs are listed in the following table, with the findings of the review
 (section 1 of the review document) that they cover.
 

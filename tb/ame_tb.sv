@@ -948,10 +948,16 @@ module ame_tb;
 
     // power-up reset, asserted by an edge so that asynchronous resets act
     // before the first clock edge whatever the start state
+    //
+    // Assertions are off until the reset has reached every flop. An engine's
+    // reset passes three flops of the top and one of its own, so the engine's
+    // first edges see its start state with its reset low.
+    $assertoff;
     #0.1;
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
     #99.9;
+    $asserton;
     reset_edge_time();
     fabric_rst_n = 1'b1;
     core_rst_n   = 1'b1;
