@@ -41,13 +41,18 @@ module ame_matcher
   logic [KW_COUNT-1:0] select [4];
   logic [31:0]         equal [KW_COUNT][4];
   logic [31:0]         match [KW_COUNT];
-  logic [2:0]          partial_next [KW_COUNT];
-  logic [2:0]          partial [KW_COUNT];
   logic                partial_valid;
   logic [2:0]          suffix [KW_COUNT];
   logic [31:0]         class_hit [4];
   logic [31:0]         role_hit [4];
   logic [31:0]         delimiters_n;
+
+  // Partial matches are a flat vector, so that synthesis keeps them as plain
+  // flops. As an unpacked array they were taken as a memory and widened to
+  // two words of 12 bits, whose flop names clash with the RTL's indices in
+  // the equivalence check.
+  logic [3*KW_COUNT-1:0] partial_next;
+  logic [3*KW_COUNT-1:0] partial;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -104,15 +109,15 @@ module ame_matcher
         end
         if (e < 3) begin
           suffix[k][e] = match[k][e];
-          match[k][e]  = match[k][e] & partial[k][e] & partial_valid & !beat_first;
+          match[k][e]  = match[k][e] & partial[3*k+e] & partial_valid & !beat_first;
         end
       end
 
       for (int e = 0; e < 3; e++) begin
-        partial_next[k][e] = 1'b1;
+        partial_next[3*k+e] = 1'b1;
         for (int j = 0; j < 3; j++) begin
           if (j + e < 3) begin
-            partial_next[k][e] = partial_next[k][e] & equal[k][j][29+e+j];
+            partial_next[3*k+e] = partial_next[3*k+e] & equal[k][j][29+e+j];
           end
         end
       end
@@ -194,9 +199,7 @@ module ame_matcher
     count_lanes_stage <= count_lanes_next;
     method_stage      <= class_hit[1][3:0];
     status_stage      <= class_hit[3][3:0];
-    for (int k = 0; k < KW_COUNT; k++) begin
-      partial[k] <= partial_next[k];
-    end
+    partial           <= partial_next;
   end
 
   always_ff @(posedge clk) begin
