@@ -96,10 +96,10 @@ module ame_ahb_regs
     end
   end
 
-  // A hold outlives a low synchronizer output only for two cycles after its
-  // address phase, the synchronizer's own delay after the pin rises. Any
-  // other hold in reset is dropped, because the pin has fallen again since
-  // its address phase or the state came up as HOLD at power-up.
+  // While the synchronizer output is low, a hold is kept only in the two
+  // cycles after its address phase, which cover the synchronizer's delay
+  // after the pin rises. An older hold is dropped, since the pin has fallen
+  // again after its address phase or the state came up as HOLD.
   always_ff @(posedge clk) begin
     phase_recent <= {phase_recent[0], address_phase};
   end
