@@ -100,6 +100,10 @@ scan_in                 in     8       Scan chain inputs
 scan_out                out    8       Scan chain outputs
 ======================  =====  ======  ===============================================
 
+The engine does not read ``test_mode``. It has one clock, a synchronous reset
+and clock gates whose test enable is ``scan_en``, so it holds no asynchronous
+reset, clock mux or other test bypass for the port to switch.
+
 3 Ingress lanes
 ===============
 
@@ -388,6 +392,9 @@ on bits 191:160, and ``rec_tlast`` high.
 The registers are 32 bits wide, at the byte addresses below, and take only
 word transfers (``ahb_hsize`` 2) at word-aligned addresses. A transfer starts
 in a cycle with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ.
+Because AHB-Lite aligns a word transfer's address to 4 bytes, ``ahb_haddr``
+bits 1:0 are not decoded. NONSEQ and SEQ are served alike, and IDLE and BUSY
+start no transfer, so only ``ahb_htrans`` bit 1 is decoded.
 
 Registers in the fabric domain answer with no wait state. Registers in the core
 domain (the keyword table, counters and the counter clear) answer after the

@@ -92,6 +92,14 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the engine has one clock, a synchronous reset and clock gates whose test enable is scan_en, so test_mode has nothing to switch in it (interface specification, section 2.2)"
+
+# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 [[coverage.exclude]]

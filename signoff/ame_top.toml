@@ -48,6 +48,41 @@ stage  = "layout"
 reason = "flops are swapped to scan flops and stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = [
+  "exp_tdata[416]", "exp_tdata[417]", "exp_tdata[418]", "exp_tdata[419]", "exp_tdata[420]", "exp_tdata[421]",
+  "exp_tdata[422]", "exp_tdata[423]", "exp_tdata[424]", "exp_tdata[425]", "exp_tdata[426]", "exp_tdata[427]",
+  "exp_tdata[428]", "exp_tdata[429]", "exp_tdata[430]", "exp_tdata[431]", "exp_tdata[432]", "exp_tdata[433]",
+  "exp_tdata[434]", "exp_tdata[435]", "exp_tdata[436]", "exp_tdata[437]", "exp_tdata[438]", "exp_tdata[439]",
+  "exp_tdata[440]", "exp_tdata[441]", "exp_tdata[442]", "exp_tdata[443]", "exp_tdata[444]", "exp_tdata[445]",
+  "exp_tdata[446]", "exp_tdata[447]", "exp_tdata[448]", "exp_tdata[449]", "exp_tdata[450]", "exp_tdata[451]",
+  "exp_tdata[452]", "exp_tdata[453]", "exp_tdata[454]", "exp_tdata[455]", "exp_tdata[456]", "exp_tdata[457]",
+  "exp_tdata[458]", "exp_tdata[459]", "exp_tdata[460]", "exp_tdata[461]", "exp_tdata[462]", "exp_tdata[463]",
+  "exp_tdata[464]", "exp_tdata[465]", "exp_tdata[466]", "exp_tdata[467]", "exp_tdata[468]", "exp_tdata[469]",
+  "exp_tdata[470]", "exp_tdata[471]", "exp_tdata[472]", "exp_tdata[473]", "exp_tdata[474]", "exp_tdata[475]",
+  "exp_tdata[476]", "exp_tdata[477]", "exp_tdata[478]", "exp_tdata[479]", "exp_tdata[480]", "exp_tdata[481]",
+  "exp_tdata[482]", "exp_tdata[483]", "exp_tdata[484]", "exp_tdata[485]", "exp_tdata[486]", "exp_tdata[487]",
+  "exp_tdata[488]", "exp_tdata[489]", "exp_tdata[490]", "exp_tdata[491]", "exp_tdata[492]", "exp_tdata[493]",
+  "exp_tdata[494]", "exp_tdata[495]", "exp_tdata[496]", "exp_tdata[497]", "exp_tdata[498]", "exp_tdata[499]",
+  "exp_tdata[500]", "exp_tdata[501]", "exp_tdata[502]", "exp_tdata[503]", "exp_tdata[504]", "exp_tdata[505]",
+  "exp_tdata[506]", "exp_tdata[507]", "exp_tdata[508]", "exp_tdata[509]", "exp_tdata[510]", "exp_tdata[511]"
+]
+reason = "record bits 511:416 are zero by the export format (interface specification, section 5.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "the registers take word transfers at word-aligned addresses only, so address bits 1:0 are not decoded (interface specification, section 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are served alike and IDLE and BUSY start no transfer, so only htrans bit 1 is decoded (interface specification, section 6.1)"
+
+# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 [[coverage.exclude]]
