@@ -83,6 +83,46 @@ names  = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ are served alike and IDLE and BUSY start no transfer, so only htrans bit 1 is decoded (interface specification, section 6.1)"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# resets, asserted at the pins and released through two flops in their domain
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage"]
+modes  = ["func"]
+reason = "core reset pin into its own ame_reset_sync, which releases it on core_clk after two flops and drives no synchronous reset before two more"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["u_fabric_reset_sync.stage"]
+modes  = ["func"]
+reason = "fabric reset pin into its own ame_reset_sync, which releases it on fabric_clk after two flops and drives no synchronous reset before two more"
+
+# each domain's reset read as a status by the other
+[[crossing]]
+scheme = "synchroniser"
+from   = ["engine_reset_n[0]", "fabric_reset_n"]
+reason = "the registered reset of each domain is held low for at least 32 ns and enters the other domain through a two-flop ame_sync as core_active and fabric_active (interface specification, sections 7.1 and 7.2). Synthesis merges core_reset_n with its twin engine_reset_n[0]"
+
+# register access handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.request", "u_core_regs.acknowledge"]
+reason = "four-phase handshake, in which each side holds its level until the other's answer has come back through a two-flop ame_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.held_address", "u_ahb_regs.held_write", "u_ahb_regs.held_write_data"]
+reason = "held data is loaded only while request and acknowledge are both low, two fabric cycles before request rises, and the core takes it only in the cycle in which the synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.read_data"]
+reason = "read data is loaded one core cycle before acknowledge rises and not again before the next request, and the fabric side takes it only when the synchronized acknowledge ends the transfer"
+
+# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 [[coverage.exclude]]
