@@ -19,11 +19,13 @@
     "rtl/ame_ingress_slice.sv",
     "rtl/ame_keyword_table.sv",
     "rtl/ame_lane_match.sv",
+    "rtl/ame_late_select.sv",
     "rtl/ame_matcher.sv",
     "rtl/ame_merger.sv",
     "rtl/ame_record_builder.sv",
     "rtl/ame_record_fifo.sv",
     "rtl/ame_reset_sync.sv",
+    "rtl/ame_shift_row.sv",
     "rtl/ame_sram_256x128.sv",
     "rtl/ame_sram_256x32.sv",
     "rtl/ame_sync.sv",

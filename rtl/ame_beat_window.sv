@@ -33,6 +33,8 @@ module ame_beat_window
   output logic [SEGMENT_BITS-1:0] head_segment,
   output logic                    next_valid,
   output logic [SEGMENT_BITS-1:0] next_segment,
+  output logic                    later_valid,
+  output logic [SEGMENT_BITS-1:0] later_segment,
 
   // window on the head segment, entries in a ring of two, position p held
   // in entry p[5] ^ ring_flip, bytes from low_base up to present_end held
@@ -48,7 +50,8 @@ module ame_beat_window
   output logic [11:0]             present_end,
   output logic [6:0]              passed,
 
-  // walker controls
+  // walker controls, early fetch mode from the next cycle
+  input  logic                    early_next,
   input  logic                    pop,
   input  logic                    retire
 );
@@ -79,6 +82,8 @@ module ame_beat_window
   assign head_segment = queue[queue_head];
   assign next_valid   = head_valid && (queue_head + 4'd1) != queue_tail;
   assign next_segment = queue[queue_head + 4'd1];
+  assign later_valid   = next_valid && (queue_head + 4'd2) != queue_tail;
+  assign later_segment = queue[queue_head + 4'd2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -108,8 +113,7 @@ module ame_beat_window
   logic [1:0]              held;
   logic                    landed;
   logic                    tail_pointer;
-  logic                    load;
-  logic [1:0]              drop;
+  logic                    both_held;
 
   assign held         = {1'b0, filled[0]} + {1'b0, filled[1]};
   assign tail_pointer = low_pointer ^ filled[low_pointer];
@@ -124,18 +128,69 @@ module ame_beat_window
   logic [SEGMENT_BITS-1:0] fetch_segment;
   logic                    skip;
   logic                    arriving;
+  logic                    normal_request;
+  logic                    early_request;
+  logic                    early_flight;
+  logic                    early_done;
+  logic                    early_taken;
+  logic                    landed_early;
+  logic [BEAT_BITS-1:0]    early_slot;
+  logic [SEGMENT_BITS-1:0] early_segment;
+  logic                    early_known;
+  logic                    steady;
+  logic                    at_head;
+  logic                    advance;
+  logic                    early_mode;
+  logic                    early_select;
+  logic [BEAT_BITS-1:0]    advance_slot;
+
+  // A port tie-off does not reach into a kept module, so the TLS window
+  // drops its early fetch through this parameter instead.
+  localparam bit EARLY_FETCH = UNIT != UNIT_TLS;
+
+  // The walker's mode is registered here as well, since the walker's own
+  // copy has many loads and would lead the request's address select.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_mode <= 1'b0;
+    end else begin
+      early_mode <= EARLY_FETCH && early_next;
+    end
+  end
 
   assign fetch_following = fetch_position + 4'd1;
-  assign skip            = retire && fetch_position == queue_head;
+  assign skip            = retire && at_head;
   assign arriving        = hand_in && fetch_following == queue_tail;
   assign slot_segment    = queue[fetch_following];
-  assign read_slot       = fetch_slot;
-  assign read_segment    = fetch_segment;
-  assign read_index      = fetch_index;
 
   // Room counts the landing register and the beat in flight.
-  assign read_request = fetch_position != queue_tail
-                     && 2'(held) + 2'(landed) + 2'(read_valid) < 2'd3;
+  //
+  // In early mode the landing register is kept for the first beat of the
+  // next segment, fetched while both entries hold beats of this one. A UDP
+  // query ends long before its last beat, so the beats after its name would
+  // otherwise fill the window and hold the next query's first beat back
+  // until the retire. The normal fetch then fills the entries alone, and it
+  // waits while the early beat has not yet moved into the ring.
+  //
+  // The request and its address feed the beat buffer's grant, which comes
+  // back to the fetch registers in the same cycle, so every term is a
+  // register or a flag kept beside one. The early request waits until both
+  // entries are held and no beat is in flight, so its address is chosen on
+  // registers alone, and no normal request is made while it is chosen.
+  assign normal_request = fetch_position != queue_tail
+                       && !(landed && landed_early && !at_head)
+                       && ((early_mode && at_head)
+                           ? 2'(held) + 2'(landed) + 2'(read_valid) < 2'd2
+                           : 2'(held) + 2'(landed) + 2'(read_valid) < 2'd3);
+  assign early_select   = early_mode && at_head && !landed && both_held;
+  assign early_request  = early_select && !read_valid && !early_done && early_known && steady;
+  assign read_request   = normal_request || early_request;
+  assign read_slot      = early_select ? early_slot : fetch_slot;
+  assign read_segment   = early_select ? early_segment : fetch_segment;
+  assign read_index     = early_select ? 6'd0 : fetch_index;
+  assign early_taken    = early_done || (read_grant && early_request);
+  assign advance        = skip || (read_grant && normal_request && read_grant_last);
+  assign advance_slot   = arriving ? handed_slot : slot_first;
 
   // The request is kept in registers. The next segment's first slot comes
   // from the ingress, or from the hand-out while the fetch waits for it.
@@ -143,17 +198,50 @@ module ame_beat_window
     if (rst) begin
       fetch_position <= '0;
       fetch_index    <= '0;
-    end else if (skip || (read_grant && read_grant_last)) begin
-      fetch_position <= fetch_following;
-      fetch_index    <= '0;
-      fetch_slot     <= arriving ? handed_slot : slot_first;
-      fetch_segment  <= arriving ? handed_segment : queue[fetch_following];
-    end else if (read_grant) begin
-      fetch_index <= fetch_index + 6'd1;
-      fetch_slot  <= fetch_slot + 1'b1;
-    end else if (hand_in && fetch_position == queue_tail) begin
-      fetch_slot    <= handed_slot;
-      fetch_segment <= handed_segment;
+      early_done     <= 1'b0;
+      early_flight   <= 1'b0;
+    end else begin
+      early_flight <= read_grant && early_request;
+      if (advance) begin
+        fetch_position <= fetch_following;
+        fetch_index    <= early_taken ? 6'd1 : 6'd0;
+        fetch_slot     <= early_taken ? advance_slot + 1'b1 : advance_slot;
+        fetch_segment  <= arriving ? handed_segment : queue[fetch_following];
+        early_done     <= 1'b0;
+      end else if (read_grant && normal_request) begin
+        fetch_index <= fetch_index + 6'd1;
+        fetch_slot  <= fetch_slot + 1'b1;
+      end else if (read_grant) begin
+        early_done <= 1'b1;
+      end else if (hand_in && fetch_position == queue_tail) begin
+        fetch_slot    <= handed_slot;
+        fetch_segment <= handed_segment;
+      end
+    end
+    early_slot    <= slot_first;
+    early_segment <= queue[fetch_following];
+  end
+
+  // The next segment's first slot is registered before it is asked for,
+  // and is used only while the fetch stays on the same segment.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_known <= 1'b0;
+      steady      <= 1'b0;
+    end else begin
+      early_known <= fetch_following != queue_tail;
+      steady      <= !advance;
+    end
+  end
+
+  // fetch at the queue head, kept as a flag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      at_head <= 1'b1;
+    end else if (advance && !retire) begin
+      at_head <= fetch_following == queue_head;
+    end else if (retire && !advance) begin
+      at_head <= fetch_position == queue_head + 4'd1;
     end
   end
 
@@ -162,7 +250,6 @@ module ame_beat_window
   // ==========================================================================
   logic                    retired;
   logic [SEGMENT_BITS-1:0] retired_segment;
-  logic [SEGMENT_BITS-1:0] owner;
   logic                    stale;
   logic                    land;
   logic                    move;
@@ -170,85 +257,138 @@ module ame_beat_window
   beat_t                   landing;
   beat_t                   source;
   logic                    landing_clk;
+  logic                    early_in;
+  logic                    early_swap;
 
   // A beat granted before its segment retired is dropped on delivery.
   assign stale = (retire && read_beat.segment == head_segment)
               || (retired && read_beat.segment == retired_segment);
-  assign owner = retire ? next_segment : head_segment;
 
   // A delivered beat goes to a free entry, or waits in the landing register
   // while both entries are held. Room is taken from registers only, so an
   // entry dropped in this cycle is filled from the landing register in the
   // next one.
-  assign move   = landed && held != 2'd2;
-  assign direct = read_valid && !landed && held != 2'd2;
+  assign move   = landed && held != 2'd2 && (!landed_early || landing.segment == head_segment);
+  assign direct = read_valid && !early_flight && held != 2'd2
+               && (!landed || (landed_early && landing.segment != head_segment));
   assign land   = read_valid && !direct;
-  assign load   = move || (direct && !stale);
-  assign source = move ? landing : read_beat;
-
-  always_comb begin
-    drop              = '0;
-    drop[low_pointer] = filled[low_pointer] && (pop || (retire && owned[low_pointer]));
-    drop[!low_pointer] = filled[!low_pointer] && retire && owned[!low_pointer];
-  end
+  // An early beat enters the ring in the cycle of the retire, unless a beat
+  // is delivered then, so the next query starts without a bubble. Every
+  // entry then holds a beat of the retiring segment, so both are loaded
+  // and the new low entry alone is marked.
+  assign early_in   = landed && landed_early && landing.segment == next_segment;
+  assign early_swap = early_in && !read_valid;
+  assign source     = (move || early_swap) ? landing : read_beat;
 
   // next state of the entries
-  logic [1:0] filled_next;
-  logic [1:0] owned_next;
-  logic       pointer_next;
-  logic       popped;
-  logic [5:0] index_next [2];
-  logic       last_next  [2];
-  logic [11:0] end_next  [2];
-  logic [11:0] source_end;
+  typedef struct packed {
+    logic [1:0] filled;
+    logic [1:0] owned;
+    logic       pointer;
+    logic       both_held;
+  } entries_t;
 
-  assign source_end = {source.index, 5'd0} + 12'(source.count);
+  entries_t [3:0] entries_next;
+  entries_t       entries_taken;
+  logic           popped;
+  logic [5:0]     index_next [2];
+  logic           last_next  [2];
+  logic [11:0]    end_next   [2];
+  logic [11:0]    source_end;
+  logic [11:0]    landing_end;
 
-  assign pointer_next = low_pointer ^ (drop[0] ^ drop[1]);
+  assign source_end  = {source.index, 5'd0} + 12'(source.count);
+  assign landing_end = {landing.index, 5'd0} + 12'(landing.count);
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      filled_next[e] = filled[e];
-      owned_next[e]  = owned[e];
-      index_next[e]  = tag_index[e];
-      last_next[e]   = tag_last[e];
-      end_next[e]    = tag_end[e];
+      index_next[e] = tag_index[e];
+      last_next[e]  = tag_last[e];
+      end_next[e]   = tag_end[e];
       if ((move || direct) && tail_pointer == 1'(e)) begin
         index_next[e] = source.index;
         last_next[e]  = source.last;
         end_next[e]   = source_end;
       end
-      if (load && tail_pointer == 1'(e)) begin
-        filled_next[e] = !(retire && source.segment == head_segment);
-        owned_next[e]  = source.segment == owner;
-      end else if (drop[e]) begin
-        filled_next[e] = 1'b0;
-        owned_next[e]  = 1'b0;
-      end else if (retire) begin
-        owned_next[e] = filled[e] && tag_segment[e] == next_segment;
-      end
     end
   end
 
+  // Flags, owners and the ring pointer are formed for each value of pop and
+  // retire and chosen by them at the end, as the view is.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic       popping;
+      logic       retiring;
+      logic [1:0] gone;
+      logic       pointer;
+      logic       dropped;
+      logic       taken_in;
+      logic [1:0] filled_case;
+      logic [1:0] owned_case;
+
+      popping            = c[1];
+      retiring           = c[0];
+      gone               = '0;
+      gone[low_pointer]  = filled[low_pointer] && (popping || (retiring && owned[low_pointer]));
+      gone[!low_pointer] = filled[!low_pointer] && retiring && owned[!low_pointer];
+      pointer            = low_pointer ^ (gone[0] ^ gone[1]);
+      dropped            = (retiring && read_beat.segment == head_segment)
+                        || (retired && read_beat.segment == retired_segment);
+      taken_in           = move || (direct && !dropped);
+
+      for (int e = 0; e < 2; e++) begin
+        filled_case[e] = filled[e];
+        owned_case[e]  = owned[e];
+        if (retiring && early_swap) begin
+          filled_case[e] = pointer == 1'(e);
+          owned_case[e]  = pointer == 1'(e);
+        end else if (taken_in && tail_pointer == 1'(e)) begin
+          filled_case[e] = !(retiring && source.segment == head_segment);
+          owned_case[e]  = source.segment == (retiring ? next_segment : head_segment);
+        end else if (gone[e]) begin
+          filled_case[e] = 1'b0;
+          owned_case[e]  = 1'b0;
+        end else if (retiring) begin
+          owned_case[e] = filled[e] && tag_segment[e] == next_segment;
+        end
+      end
+
+      // fields in the order of entries_t
+      entries_next[c] = {filled_case, owned_case, pointer, &filled_case};
+    end
+  end
+
+  ame_late_select #(
+    .WIDTH ($bits(entries_t))
+  ) u_entries_select (
+    .choice (entries_next),
+    .select ({pop, retire}),
+    .chosen (entries_taken)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      filled      <= '0;
-      owned       <= '0;
-      low_pointer <= 1'b0;
-      landed      <= 1'b0;
-      retired     <= 1'b0;
-      passed      <= '0;
-      popped      <= 1'b0;
+      filled       <= '0;
+      owned        <= '0;
+      both_held    <= 1'b0;
+      low_pointer  <= 1'b0;
+      landed       <= 1'b0;
+      landed_early <= 1'b0;
+      retired      <= 1'b0;
+      passed       <= '0;
+      popped       <= 1'b0;
     end else begin
       retired         <= retire;
       retired_segment <= head_segment;
-      low_pointer     <= pointer_next;
-      filled          <= filled_next;
-      owned           <= owned_next;
+      low_pointer     <= entries_taken.pointer;
+      filled          <= entries_taken.filled;
+      owned           <= entries_taken.owned;
+      both_held       <= entries_taken.both_held;
 
       if (land) begin
-        landed <= !stale;
-      end else if (move || (retire && landing.segment == head_segment)) begin
+        landed       <= !stale;
+        landed_early <= early_flight;
+      end else if (move || (retire && (early_swap || landing.segment == head_segment))) begin
         landed <= 1'b0;
       end
 
@@ -282,11 +422,11 @@ module ame_beat_window
     logic        ring_flip;
   } view_t;
 
-  logic [11:0] start_of  [2];
-  logic [11:0] after_of  [2];
-  logic [11:0] beyond_of [2];
-  view_t       view_next [4];
-  view_t       view_taken;
+  logic [11:0]     start_of  [2];
+  logic [11:0]     after_of  [2];
+  logic [11:0]     beyond_of [2];
+  view_t [3:0]     view_next;
+  view_t           view_taken;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -326,30 +466,53 @@ module ame_beat_window
         end
       end
 
-      formed.low_valid   = kept[low];
-      formed.high_valid  = kept[!low];
-      formed.end_known   = (kept[low] && last_next[low]) || (kept[!low] && last_next[!low]);
-      formed.low_last    = last_next[low];
-      formed.low_base    = start_of[low];
-      formed.high_base   = after_of[low];
-      formed.segment_end = last_next[low] ? end_next[low] : end_next[!low];
-      formed.ring_flip   = low ^ index_next[low][0];
-      if (!kept[low]) begin
-        formed.present_end = start_of[low];
-      end else if (last_next[low]) begin
-        formed.present_end = end_next[low];
-      end else if (!kept[!low]) begin
-        formed.present_end = after_of[low];
-      end else if (last_next[!low]) begin
-        formed.present_end = end_next[!low];
+      // an early beat taken in at the retire is the whole view
+      if (retiring && early_swap) begin
+        formed.low_valid   = 1'b1;
+        formed.high_valid  = 1'b0;
+        formed.end_known   = landing.last;
+        formed.low_last    = landing.last;
+        formed.low_base    = {1'b0, landing.index, 5'd0};
+        formed.high_base   = {7'(landing.index) + 7'd1, 5'd0};
+        formed.segment_end = landing_end;
+        formed.present_end = landing.last ? landing_end : formed.high_base;
+        formed.ring_flip   = low ^ landing.index[0];
       end else begin
-        formed.present_end = beyond_of[low];
+        formed.low_valid   = kept[low];
+        formed.high_valid  = kept[!low];
+        formed.end_known   = (kept[low] && last_next[low]) || (kept[!low] && last_next[!low]);
+        formed.low_last    = last_next[low];
+        formed.low_base    = start_of[low];
+        formed.high_base   = after_of[low];
+        formed.segment_end = last_next[low] ? end_next[low] : end_next[!low];
+        formed.ring_flip   = low ^ index_next[low][0];
+        if (!kept[low]) begin
+          formed.present_end = start_of[low];
+        end else if (last_next[low]) begin
+          formed.present_end = end_next[low];
+        end else if (!kept[!low]) begin
+          formed.present_end = after_of[low];
+        end else if (last_next[!low]) begin
+          formed.present_end = end_next[!low];
+        end else begin
+          formed.present_end = beyond_of[low];
+        end
       end
       view_next[c] = formed;
     end
-
-    view_taken = view_next[{pop, retire}];
   end
+
+  // The select is a module of its own, so synthesis keeps pop and retire at
+  // the last gate ahead of the view registers. Merged into the cone above,
+  // they were placed several gates deep, since synthesis sees every input of
+  // the window arrive at the clock edge.
+  ame_late_select #(
+    .WIDTH ($bits(view_t))
+  ) u_view_select (
+    .choice (view_next),
+    .select ({pop, retire}),
+    .chosen (view_taken)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -385,7 +548,7 @@ module ame_beat_window
 
     ame_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((move || direct) && tail_pointer == 1'(e)),
+      .enable    (((move || direct) && tail_pointer == 1'(e)) || (retire && early_swap)),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
