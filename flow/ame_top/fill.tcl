@@ -7,7 +7,7 @@ source $::env(FLOW_ROOT)/flow/common/checks.tcl
 source $::env(FLOW_ROOT)/flow/ame_top/settings.tcl
 
 read_liberty $::env(ENGINE_LIB)
-load_stage 5_route.odb $design_macros
+load_stage 5_eco.odb $design_macros
 
 # Only fillers without metal go in after routing, since decaps there can
 # break spacing to the wires. Each row takes the implant of its own Vt, so

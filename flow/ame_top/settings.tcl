@@ -152,4 +152,9 @@ set hold_buffer_percent   10
 # Detailed route, fill and views
 # ============================================================================
 set route_end_iteration   64
-set fill_masters          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# The repair on extracted wires keeps a tenth of the slew and load limits
+# clear, since its own new nets are only estimated until they are routed.
+set eco_slew_margin       10
+set eco_cap_margin        10
+set eco_hold_buffer_percent 2

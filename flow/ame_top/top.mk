@@ -74,13 +74,14 @@ TOP_ENV    := SDC_FILE=$(abspath $(TOP_SDC)) NETLIST=$(abspath $(TOP_NETLIST)) H
               ENGINE_LEF=$(abspath $(ENGINE_LEF)) ENGINE_LIB=$(abspath $(ENGINE_LIB)) \
               ENGINE_LIB_WC=$(abspath $(ENGINE_LIB)) ENGINE_LIB_BC=$(abspath $(ENGINE_LIB_BC))
 
-.PHONY: floorplan-top place-top cts-top repair-top groute-top route-top final-top
+.PHONY: floorplan-top place-top cts-top repair-top groute-top route-top eco-top final-top
 floorplan-top: $(TOP_DIR)/2_pdn.odb
 place-top: $(TOP_DIR)/3_place.odb
 cts-top: $(TOP_DIR)/4_cts.odb
 repair-top: $(TOP_DIR)/4_repair.odb
 groute-top: $(TOP_DIR)/5_grt.odb $(TOP_DIR)/reports/ame_top_grt.png
 route-top: $(TOP_DIR)/5_route.odb
+eco-top: $(TOP_DIR)/5_eco.odb
 final-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds top-views
 
 # The floorplan follows the netlist's content, as at the engine
@@ -100,7 +101,8 @@ $(eval $(call openroad_stage,$(TOP_DIR),4_cts,flow/ame_top/cts.tcl,3_place,$(TOP
 $(eval $(call openroad_stage,$(TOP_DIR),4_repair,flow/ame_top/repair.tcl,4_cts,$(TOP_DIR)/4_cts.odb,$(TOP_INPUTS) --text hold_buffer_percent=$(HOLD_BUFFER_PERCENT),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),5_grt,flow/ame_top/global_route.tcl,4_repair,$(TOP_DIR)/4_repair.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),5_route,flow/ame_top/detail_route.tcl,5_grt,$(TOP_DIR)/5_grt.odb,$(TOP_INPUTS),$(TOP_ENV)))
-$(eval $(call openroad_stage,$(TOP_DIR),5_fill,flow/ame_top/fill.tcl,5_route,$(TOP_DIR)/5_route.odb,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),5_eco,flow/ame_top/eco.tcl,5_route,$(TOP_DIR)/5_route.odb,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),5_fill,flow/ame_top/fill.tcl,5_eco,$(TOP_DIR)/5_eco.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),6_final,flow/ame_top/final.tcl,5_fill,$(TOP_DIR)/5_fill.odb,$(TOP_INPUTS),$(TOP_ENV)))
 
 # ----------------------------------------------------------------------------
