@@ -21,20 +21,42 @@ report_checks -path_delay max -group_path_count $paths -endpoint_path_count 1 -f
 report_checks -path_delay max -fields {fanout} -digits 1
 
 # ----------------------------------------------------------------------------
-# Worst slack and failing endpoints by unit
+# Worst slack and failing endpoints by unit, and by unit pair
 # ----------------------------------------------------------------------------
-set worst [dict create]
-set count [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-  set pin   [get_full_name [get_property $path endpoint]]
-  set unit  [lindex [split $pin /] 0]
-  set slack [get_property $path slack]
-  if { ![dict exists $worst $unit] || $slack < [dict get $worst $unit] } {
-    dict set worst $unit $slack
+# The pair table names the unit of the startpoint as well, so a path that
+# crosses units is seen apart from the paths inside its endpoint's unit.
+proc unit_of { pin } {
+  set parts [split $pin /]
+  if { [llength $parts] == 1 } {
+    return port
   }
-  dict incr count $unit
+  return [lindex $parts 0]
+}
+
+set worst       [dict create]
+set count       [dict create]
+set pair_worst  [dict create]
+set pair_count  [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set end   [unit_of [get_full_name [get_property $path endpoint]]]
+  set start [unit_of [get_full_name [get_property $path startpoint]]]
+  set pair  "$start -> $end"
+  set slack [get_property $path slack]
+  if { ![dict exists $worst $end] || $slack < [dict get $worst $end] } {
+    dict set worst $end $slack
+  }
+  if { ![dict exists $pair_worst $pair] || $slack < [dict get $pair_worst $pair] } {
+    dict set pair_worst $pair $slack
+  }
+  dict incr count $end
+  dict incr pair_count $pair
 }
 puts [format "%-28s %10s %10s" unit worst_ps failing]
 foreach unit [lsort [dict keys $worst]] {
   puts [format "%-28s %10.1f %10d" $unit [dict get $worst $unit] [dict get $count $unit]]
+}
+puts ""
+puts [format "%-56s %10s %10s" "start unit -> end unit" worst_ps failing]
+foreach pair [lsort [dict keys $pair_worst]] {
+  puts [format "%-56s %10.1f %10d" $pair [dict get $pair_worst $pair] [dict get $pair_count $pair]]
 }
