@@ -308,6 +308,7 @@ module ame_record_builder
   logic         issue_record;
   logic         issue_tail;
   logic         retire_now;
+  logic         field_done;
   logic         capture_pending;
   logic         tail_kept;
   logic         carried_valid;
@@ -469,7 +470,71 @@ module ame_record_builder
     end
   end
 
-  assign read_index = fetch_index[5:0];
+  // The buffer port is read with an index registered in the previous
+  // cycle, so the beat of the next cycle's load is guessed from this
+  // cycle's work: the beat behind the one just loaded or held while a field
+  // is open, and the first beat of the head event or the unit's present
+  // beat once it is done. In the first cycle of a segment the head event's
+  // first beat is read instead, since its event was not known before. A
+  // continued field takes its low beat from the carried bytes, so beat 0 is
+  // read. A beat that was not named is named again.
+  logic [6:0] head_beat;
+  logic [6:0] guess_beat;
+  logic       guess_held;
+  logic [6:0] idle_beat;
+  logic [6:0] request;
+  logic [6:0] requested;
+  logic [6:0] named;
+  logic       restart;
+  logic       beat_here;
+
+  assign head_beat = event_now.cont ? 7'd0 : {1'b0, event_now.start[10:5]};
+  assign named     = restart ? head_beat : requested;
+  assign beat_here = read_present && named == fetch_index;
+
+  // the low beat of the next field, or the high one when the window holds it
+  always_comb begin
+    if (event_here) begin
+      guess_beat = head_beat;
+    end else if (progress_valid[view.unit] && progress_segment[view.unit] == build_segment) begin
+      guess_beat = progress_now;
+    end else begin
+      guess_beat = 7'd0;
+    end
+    guess_held = (low_valid && low_index == guess_beat) || (high_valid && high_index == guess_beat);
+
+    if (event_here && open_tail) begin
+      idle_beat = (start_beat != tail_beat || low_at_tail || high_at_tail) ? tail_next : tail_beat;
+    end else begin
+      idle_beat = guess_held ? guess_beat + 7'd1 : guess_beat;
+    end
+  end
+
+  always_comb begin
+    if (!field_active || field_done) begin
+      request = idle_beat;
+    end else if ((low_from_buffer || load_high) && !beat_here) begin
+      request = fetch_index;
+    end else if (low_from_buffer || load_high) begin
+      request = fetch_index + 7'd1;
+    end else if (issue_record) begin
+      request = next_at_position ? position_next + 7'd1 : position_next;
+    end else if (load_low) begin
+      request = wanted_next;
+    end else if (low_at_position && next_at_position) begin
+      request = position_next + 7'd1;
+    end else begin
+      request = fetch_index;
+    end
+  end
+
+  // The registered retire has no reset, as the ingress's own copy.
+  always_ff @(posedge clk) begin
+    requested <= request;
+    restart   <= retire_now;
+  end
+
+  assign read_index = named[5:0];
 
   ame_clock_gate u_low_gate (
     .clk       (clk),
@@ -480,7 +545,7 @@ module ame_record_builder
 
   ame_clock_gate u_high_gate (
     .clk       (clk),
-    .enable    (load_high && read_present),
+    .enable    (load_high && beat_here),
     .scan_en   (scan_en),
     .gated_clk (high_clk)
   );
@@ -502,10 +567,10 @@ module ame_record_builder
         low_valid <= 1'b1;
         low_index <= 7'h7f;
       end else if (load_low) begin
-        low_valid <= !low_from_buffer || read_present;
+        low_valid <= !low_from_buffer || beat_here;
         low_index <= wanted;
       end
-      if (load_high && read_present) begin
+      if (load_high && beat_here) begin
         high_valid <= 1'b1;
         high_index <= fetch_index;
       end else if (low_from_high) begin
@@ -535,8 +600,6 @@ module ame_record_builder
   // ==========================================================================
   // Segment retire
   // ==========================================================================
-  logic field_done;
-
   assign field_done = !field_active || empty_field || (issue_record && record_last) || issue_tail
                    || (ends_empty && !open_take);
   assign retire_now = ready && field_finished && field_done && can_retire
