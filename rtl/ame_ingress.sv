@@ -827,11 +827,14 @@ module ame_ingress
   // ==========================================================================
   // Builder view, registered for this segment and the next
   // ==========================================================================
-  // The builder moves on in the cycle after a retire, so both views are kept
-  // and the registered retire picks one. Each view takes this cycle's ready,
-  // length and received updates, so it equals the entry in the cycle it is
-  // used. A segment allocated in this cycle is seen a cycle later, which
-  // costs nothing, since it is not ready before its select.
+  // The builder moves on in the cycle after a retire, so the next
+  // segment's view is kept beside the builder's own, and the retire loads
+  // it into the builder's view. The builder's whole cycle hangs on its view,
+  // so the select is made ahead of the register rather than behind it. Each
+  // view takes this cycle's ready, length and received updates, so it
+  // equals the entry in the cycle it is used. A segment allocated in this
+  // cycle is seen a cycle later, which costs nothing, since it is not ready
+  // before its select.
   build_view_t              view_here;
   build_view_t              view_after;
   build_view_t              here_next;
@@ -891,11 +894,11 @@ module ame_ingress
   end
 
   // The view of the segment being built needs no select. It is taken from
-  // the next segment's view after a move, and follows the writes to its
+  // the next segment's view at a retire, and follows the writes to its
   // entry. An allocation is seen a cycle late from the read stage, and a
   // release from a register, as both would be seen from the entry.
   always_comb begin
-    here_next = moved ? view_after : view_here;
+    here_next = view_here;
     if (read_valid && read_first && read_segment == build_segment) begin
       here_next.valid      = 1'b1;
       here_next.ready      = 1'b0;
@@ -924,7 +927,7 @@ module ame_ingress
   // Only the flags are reset, since no field is used while its segment is
   // not valid.
   always_ff @(posedge clk) begin
-    view_here   <= here_next;
+    view_here   <= retire_valid ? entry_view(after_select, build_after) : here_next;
     view_after  <= entry_view(after_select, build_after);
     later_valid <= |(later_select & entry_valid);
     later_udp   <= later_view.udp;
@@ -956,7 +959,7 @@ module ame_ingress
     freed_entry <= head;
   end
 
-  assign build_view       = moved ? view_after : view_here;
+  assign build_view       = view_here;
   // the segment after next, for the builder's read of carried bytes
   assign build_next_valid = moved ? later_valid : view_after.valid;
   assign build_next_udp   = moved ? later_udp : view_after.udp;
