@@ -346,9 +346,10 @@ the results. The following table gives the parts of the cycle.
    Beat release    The beat buffer registers its oldest beat index. The builder compares it
                    with every release limit and sends one release bit, and the buffer
                    checks the segment
-   Builder port    Each slot compares its distance from the segment's first slot with the
-                   beat index, so no adder lies ahead of the AND-OR multiplexer. Only the
-                   high index bits of a selected slot are compared with the late index
+   Builder port    Read with a beat index registered in the previous cycle, so the cycle's
+                   load decision selects only among the window's sources. Each slot compares
+                   its distance from the segment's first slot with the index, so no adder
+                   lies ahead of the AND-OR multiplexer
    ==============  ==========================================================================
 
 A field opened in a cycle issues no record in that cycle, because every
@@ -356,6 +357,24 @@ bound is taken against the registered position. Its first beat is loaded in
 the opening cycle, or the tail's beats if the event also finishes the segment
 short of a record. A record loads its high beat whenever its first byte is
 not beat aligned, before its bytes are known to reach it.
+
+The beat index of the builder port is chosen a cycle before the load, from
+that cycle's work. While a field is open it names the beat behind the one
+just loaded or held, which is the next record's high beat after a record.
+Once the field is done it names the head event's first beat, the tail's
+beats for an event that ends the segment short of a record, or the unit's
+present beat while no event is queued. A continued field names beat 0,
+because its low beat comes from the carried bytes. In the first cycle of a
+segment the head event of the new unit was not known a cycle earlier, so its
+first beat is read directly from the event queue's head register. A load
+whose beat was not named waits a cycle and names it. With these guesses the
+workload run stalls 418 cycles against 429 with the unregistered port, and
+the dns and tls runs keep their figures and run lengths.
+
+The builder's view is a register loaded with the next segment's view at a
+retire, so the builder's cycle starts at flops. The ingress keeps the
+registered retire (``moved``) only for the write-back and the view of the
+segment after next.
 
 3 Clocks, resets and modes
 ==========================

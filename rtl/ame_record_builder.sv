@@ -472,57 +472,48 @@ module ame_record_builder
 
   // The buffer port is read with an index registered in the previous
   // cycle, so the beat of the next cycle's load is guessed from this
-  // cycle's work: the beat behind the one just loaded or held while a field
-  // is open, and the first beat of the head event or the unit's present
-  // beat once it is done. In the first cycle of a segment the head event's
-  // first beat is read instead, since its event was not known before. A
-  // continued field takes its low beat from the carried bytes, so beat 0 is
-  // read. A beat that was not named is named again.
+  // cycle's work. While a field is open the beat behind the one just loaded
+  // or held is named, and once it is done the first beat of the head event,
+  // the tail's beats of an event that ends the segment short of a record,
+  // or the unit's present beat. A continued field takes its low beat from
+  // the carried bytes, so beat 0 is named. The first cycle of a segment
+  // reads the head event's first beat directly, since its unit's event was
+  // not at hand a cycle earlier. A beat that was not named is named again.
   logic [6:0] head_beat;
-  logic [6:0] guess_beat;
-  logic       guess_held;
   logic [6:0] idle_beat;
+  logic [6:0] position_later;
   logic [6:0] request;
   logic [6:0] requested;
   logic [6:0] named;
   logic       restart;
   logic       beat_here;
 
-  assign head_beat = event_now.cont ? 7'd0 : {1'b0, event_now.start[10:5]};
-  assign named     = restart ? head_beat : requested;
-  assign beat_here = read_present && named == fetch_index;
+  assign head_beat      = event_now.cont ? 7'd0 : {1'b0, event_now.start[10:5]};
+  assign position_later = position_beat + 7'd2;
+  assign named          = restart ? head_beat : requested;
+  assign beat_here      = read_present && named == fetch_index;
 
-  // the low beat of the next field, or the high one when the window holds it
   always_comb begin
-    if (event_here) begin
-      guess_beat = head_beat;
-    end else if (progress_valid[view.unit] && progress_segment[view.unit] == build_segment) begin
-      guess_beat = progress_now;
-    end else begin
-      guess_beat = 7'd0;
-    end
-    guess_held = (low_valid && low_index == guess_beat) || (high_valid && high_index == guess_beat);
-
     if (event_here && open_tail) begin
       idle_beat = (start_beat != tail_beat || low_at_tail || high_at_tail) ? tail_next : tail_beat;
+    end else if (event_here) begin
+      idle_beat = head_beat;
+    end else if (progress_valid[view.unit] && progress_segment[view.unit] == build_segment) begin
+      idle_beat = progress_now;
     end else begin
-      idle_beat = guess_held ? guess_beat + 7'd1 : guess_beat;
+      idle_beat = 7'd0;
     end
   end
 
   always_comb begin
     if (!field_active || field_done) begin
       request = idle_beat;
-    end else if ((low_from_buffer || load_high) && !beat_here) begin
-      request = fetch_index;
-    end else if (low_from_buffer || load_high) begin
-      request = fetch_index + 7'd1;
     end else if (issue_record) begin
-      request = next_at_position ? position_next + 7'd1 : position_next;
-    end else if (load_low) begin
+      request = next_at_position ? position_later : position_next;
+    end else if (load_low && !(low_from_buffer && !beat_here)) begin
       request = wanted_next;
     end else if (low_at_position && next_at_position) begin
-      request = position_next + 7'd1;
+      request = position_later;
     end else begin
       request = fetch_index;
     end
