@@ -459,14 +459,25 @@ module ame_record_builder
     end
 
     load_low = low_from_high || low_from_carried || low_from_tail || low_from_buffer;
-    if (forward || low_from_tail) begin
-      low_next = aligned;
-    end else if (low_from_high) begin
+  end
+
+  // The low beat's source is chosen from what the field wants, and the
+  // cycle's late load decision only enables the clock. A field that wants a
+  // beat of its own always loads it, because no record or tail issues while
+  // its low beat is missing, so a kept tail or carried bytes never compete.
+  logic wants_beat;
+
+  assign wants_beat = ready && field_active && low_needed && !low_fits && !wanted_carried;
+
+  always_comb begin
+    if (wants_beat && high_fits) begin
       low_next = high_data;
-    end else if (low_from_carried || preload) begin
-      low_next = capture_read;
-    end else begin
+    end else if (wants_beat) begin
       low_next = read_beat.data;
+    end else if (tail_here) begin
+      low_next = aligned;
+    end else begin
+      low_next = capture_read;
     end
   end
 
