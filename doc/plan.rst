@@ -361,8 +361,7 @@ not beat aligned, before its bytes are known to reach it.
 The beat index of the builder port is chosen a cycle before the load, from
 that cycle's work. While a field is open it names the beat behind the one
 just loaded or held, which is the next record's high beat after a record.
-Once the field is done it names the head event's first beat, the tail's
-beats for an event that ends the segment short of a record, or the unit's
+Once the field is done it names the head event's first beat, or the unit's
 present beat while no event is queued. A continued field names beat 0,
 because its low beat comes from the carried bytes. In the first cycle of a
 segment the head event of the new unit was not known a cycle earlier, so its

@@ -484,8 +484,7 @@ module ame_record_builder
   // The buffer port is read with an index registered in the previous
   // cycle, so the beat of the next cycle's load is guessed from this
   // cycle's work. While a field is open the beat behind the one just loaded
-  // or held is named, and once it is done the first beat of the head event,
-  // the tail's beats of an event that ends the segment short of a record,
+  // or held is named, and once it is done the first beat of the head event
   // or the unit's present beat. A continued field takes its low beat from
   // the carried bytes, so beat 0 is named. The first cycle of a segment
   // reads the head event's first beat directly, since its unit's event was
@@ -505,9 +504,7 @@ module ame_record_builder
   assign beat_here      = read_present && named == fetch_index;
 
   always_comb begin
-    if (event_here && open_tail) begin
-      idle_beat = (start_beat != tail_beat || low_at_tail || high_at_tail) ? tail_next : tail_beat;
-    end else if (event_here) begin
+    if (event_here) begin
       idle_beat = head_beat;
     end else if (progress_valid[view.unit] && progress_segment[view.unit] == build_segment) begin
       idle_beat = progress_now;
