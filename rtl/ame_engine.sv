@@ -121,6 +121,7 @@ module ame_engine
   logic [UNITS-1:0][STATE_BITS-1:0]     state_value;
   logic [SEGMENT_BITS-1:0]              build_segment;
   build_view_t                          build_view;
+  logic [UNITS-1:0]                     build_unit_select;
   logic                                 build_next_valid;
   logic                                 build_next_udp;
   logic [7:0]                           build_next_flow;
@@ -183,6 +184,7 @@ module ame_engine
     .state_value          (state_value),
     .build_segment        (build_segment),
     .build_view           (build_view),
+    .build_unit_select    (build_unit_select),
     .build_next_valid     (build_next_valid),
     .build_next_udp       (build_next_udp),
     .build_next_flow      (build_next_flow),
@@ -421,6 +423,7 @@ module ame_engine
     .scan_en              (scan_en),
     .build_segment        (build_segment),
     .view                 (build_view),
+    .unit_select          (build_unit_select),
     .next_valid           (build_next_valid),
     .next_udp             (build_next_udp),
     .next_flow            (build_next_flow),

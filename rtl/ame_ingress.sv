@@ -75,6 +75,7 @@ module ame_ingress
   // record builder
   input  logic [SEGMENT_BITS-1:0]              build_segment,
   output build_view_t                          build_view,
+  output logic [UNITS-1:0]                     build_unit_select,
   output logic                                 build_next_valid,
   output logic                                 build_next_udp,
   output logic [7:0]                           build_next_flow,
@@ -849,6 +850,8 @@ module ame_ingress
   logic                     later_valid;
   logic                     later_udp;
   logic [7:0]               later_flow;
+  logic [2:0]               after_unit;
+  logic [2:0]               unit_next;
 
   assign build_after  = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
   assign build_select = entry_select(build_segment);
@@ -884,6 +887,17 @@ module ame_ingress
       entry_view.length = port_length;
     end
   endfunction
+
+  // The builder's unit is also kept one-hot, since it selects every event
+  // field of the cycle.
+  always_comb begin
+    after_unit = '0;
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      after_unit = after_unit | (after_select[e] ? entry_unit[e] : '0);
+    end
+  end
+
+  assign unit_next = retire_valid ? after_unit : here_next.unit;
 
   always_comb begin
     later_view = '0;
@@ -929,6 +943,9 @@ module ame_ingress
   always_ff @(posedge clk) begin
     view_here   <= retire_valid ? entry_view(after_select, build_after) : here_next;
     view_after  <= entry_view(after_select, build_after);
+    for (int u = 0; u < UNITS; u++) begin
+      build_unit_select[u] <= unit_next == 3'(u);
+    end
     later_valid <= |(later_select & entry_valid);
     later_udp   <= later_view.udp;
     later_flow  <= later_view.flow;

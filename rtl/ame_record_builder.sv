@@ -11,6 +11,7 @@ module ame_record_builder
   // segment in build
   output logic [SEGMENT_BITS-1:0]             build_segment,
   input  build_view_t                         view,
+  input  logic [UNITS-1:0]                    unit_select,
   input  logic                                next_valid,
   input  logic                                next_udp,
   input  logic [7:0]                          next_flow,
@@ -88,17 +89,15 @@ module ame_record_builder
   span_t        start_position;
   span_t        event_last;
 
-  logic [UNITS-1:0] unit_select;
   logic             take_ready;
 
-  assign owned      = ready && view.unit != UNIT_NONE;
+  assign owned      = ready && |unit_select;
   assign ready      = view.valid && view.ready;
   assign take_ready = ready && !finished && !(active && closed);
 
   always_comb begin
     event_now = '0;
     for (int u = 0; u < UNITS; u++) begin
-      unit_select[u] = view.unit == 3'(u);
       if (unit_select[u]) begin
         event_now = event_now | event_head[u];
       end
@@ -225,14 +224,23 @@ module ame_record_builder
   logic       event_passed;
   logic       unit_passed;
   logic       progress_here;
+  logic       progress_same;
   logic [6:0] progress_now;
 
   assign length_span   = span_t'(view.length);
   assign length_some   = length_span > position;
   assign length_wanted = length_span > wanted_end;
-  assign progress_now  = progress_passed[view.unit];
-  assign progress_here = owned && !event_valid[view.unit] && progress_valid[view.unit]
-                      && progress_segment[view.unit] == build_segment;
+  always_comb begin
+    progress_now  = '0;
+    progress_same = 1'b0;
+    for (int u = 0; u < UNITS; u++) begin
+      progress_now  = progress_now | (unit_select[u] ? progress_passed[u] : '0);
+      progress_same = progress_same
+                   || (unit_select[u] && progress_valid[u] && progress_segment[u] == build_segment);
+    end
+  end
+
+  assign progress_here = owned && !event_here && progress_same;
   assign kept_passed   = span_t'({taken_passed, 5'd0}) > wanted_end;
   assign event_passed  = span_t'({event_now.passed, 5'd0}) > wanted_end;
   assign unit_passed   = span_t'({progress_now, 5'd0}) > wanted_end;
@@ -506,7 +514,7 @@ module ame_record_builder
   always_comb begin
     if (event_here) begin
       idle_beat = head_beat;
-    end else if (progress_valid[view.unit] && progress_segment[view.unit] == build_segment) begin
+    end else if (progress_same) begin
       idle_beat = progress_now;
     end else begin
       idle_beat = 7'd0;
