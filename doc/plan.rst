@@ -371,9 +371,10 @@ workload run stalls 418 cycles against 429 with the unregistered port, and
 the dns and tls runs keep their figures and run lengths.
 
 The builder's view is a register loaded with the next segment's view at a
-retire, so the builder's cycle starts at flops. The ingress keeps the
-registered retire (``moved``) only for the write-back and the view of the
-segment after next.
+retire, so the builder's cycle starts at flops. Its unit is also kept
+one-hot in a register of its own, because it selects every event and
+progress field of the cycle. The ingress keeps the registered retire
+(``moved``) only for the write-back and the view of the segment after next.
 
 3 Clocks, resets and modes
 ==========================

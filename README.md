@@ -34,7 +34,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Bench, 12 runs on RTL | all pass | 9 of 12 pass; workload, dns and tls fail on lane stalls only | bench in CI at 0faad96 | open |
-| Ingress extra stall cycles (workload) | 0 | 429 (dns run 62, tls run 96) | bench, RTL of 040b162 | open |
+| Ingress extra stall cycles (workload) | 0 | 418 (dns run 62, tls run 96) | bench, RTL of 43711d6 | open |
 | Export cycles per record | 2.0 | 2.000 | bench, RTL of 040b162 | met, at the limit |
 | Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | RTL of 040b162 | met |
 | KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
