@@ -75,6 +75,7 @@ module ame_ingress
   // record builder
   input  logic [SEGMENT_BITS-1:0]              build_segment,
   output build_view_t                          build_view,
+  output logic [UNITS-1:0]                     build_unit_select,
   output logic                                 build_next_valid,
   output logic                                 build_next_udp,
   output logic [7:0]                           build_next_flow,
@@ -827,11 +828,14 @@ module ame_ingress
   // ==========================================================================
   // Builder view, registered for this segment and the next
   // ==========================================================================
-  // The builder moves on in the cycle after a retire, so both views are kept
-  // and the registered retire picks one. Each view takes this cycle's ready,
-  // length and received updates, so it equals the entry in the cycle it is
-  // used. A segment allocated in this cycle is seen a cycle later, which
-  // costs nothing, since it is not ready before its select.
+  // The builder moves on in the cycle after a retire, so the next
+  // segment's view is kept beside the builder's own, and the retire loads
+  // it into the builder's view. The builder's whole cycle hangs on its view,
+  // so the select is made ahead of the register rather than behind it. Each
+  // view takes this cycle's ready, length and received updates, so it
+  // equals the entry in the cycle it is used. A segment allocated in this
+  // cycle is seen a cycle later, which costs nothing, since it is not ready
+  // before its select.
   build_view_t              view_here;
   build_view_t              view_after;
   build_view_t              here_next;
@@ -846,6 +850,8 @@ module ame_ingress
   logic                     later_valid;
   logic                     later_udp;
   logic [7:0]               later_flow;
+  logic [2:0]               after_unit;
+  logic [2:0]               unit_next;
 
   assign build_after  = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
   assign build_select = entry_select(build_segment);
@@ -882,6 +888,17 @@ module ame_ingress
     end
   endfunction
 
+  // The builder's unit is also kept one-hot, since it selects every event
+  // field of the cycle.
+  always_comb begin
+    after_unit = '0;
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      after_unit = after_unit | (after_select[e] ? entry_unit[e] : '0);
+    end
+  end
+
+  assign unit_next = retire_valid ? after_unit : here_next.unit;
+
   always_comb begin
     later_view = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
@@ -891,11 +908,11 @@ module ame_ingress
   end
 
   // The view of the segment being built needs no select. It is taken from
-  // the next segment's view after a move, and follows the writes to its
+  // the next segment's view at a retire, and follows the writes to its
   // entry. An allocation is seen a cycle late from the read stage, and a
   // release from a register, as both would be seen from the entry.
   always_comb begin
-    here_next = moved ? view_after : view_here;
+    here_next = view_here;
     if (read_valid && read_first && read_segment == build_segment) begin
       here_next.valid      = 1'b1;
       here_next.ready      = 1'b0;
@@ -924,8 +941,11 @@ module ame_ingress
   // Only the flags are reset, since no field is used while its segment is
   // not valid.
   always_ff @(posedge clk) begin
-    view_here   <= here_next;
+    view_here   <= retire_valid ? entry_view(after_select, build_after) : here_next;
     view_after  <= entry_view(after_select, build_after);
+    for (int u = 0; u < UNITS; u++) begin
+      build_unit_select[u] <= unit_next == 3'(u);
+    end
     later_valid <= |(later_select & entry_valid);
     later_udp   <= later_view.udp;
     later_flow  <= later_view.flow;
@@ -956,7 +976,7 @@ module ame_ingress
     freed_entry <= head;
   end
 
-  assign build_view       = moved ? view_after : view_here;
+  assign build_view       = view_here;
   // the segment after next, for the builder's read of carried bytes
   assign build_next_valid = moved ? later_valid : view_after.valid;
   assign build_next_udp   = moved ? later_udp : view_after.udp;

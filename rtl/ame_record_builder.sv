@@ -11,6 +11,7 @@ module ame_record_builder
   // segment in build
   output logic [SEGMENT_BITS-1:0]             build_segment,
   input  build_view_t                         view,
+  input  logic [UNITS-1:0]                    unit_select,
   input  logic                                next_valid,
   input  logic                                next_udp,
   input  logic [7:0]                          next_flow,
@@ -88,17 +89,15 @@ module ame_record_builder
   span_t        start_position;
   span_t        event_last;
 
-  logic [UNITS-1:0] unit_select;
   logic             take_ready;
 
-  assign owned      = ready && view.unit != UNIT_NONE;
+  assign owned      = ready && |unit_select;
   assign ready      = view.valid && view.ready;
   assign take_ready = ready && !finished && !(active && closed);
 
   always_comb begin
     event_now = '0;
     for (int u = 0; u < UNITS; u++) begin
-      unit_select[u] = view.unit == 3'(u);
       if (unit_select[u]) begin
         event_now = event_now | event_head[u];
       end
@@ -225,14 +224,23 @@ module ame_record_builder
   logic       event_passed;
   logic       unit_passed;
   logic       progress_here;
+  logic       progress_same;
   logic [6:0] progress_now;
 
   assign length_span   = span_t'(view.length);
   assign length_some   = length_span > position;
   assign length_wanted = length_span > wanted_end;
-  assign progress_now  = progress_passed[view.unit];
-  assign progress_here = owned && !event_valid[view.unit] && progress_valid[view.unit]
-                      && progress_segment[view.unit] == build_segment;
+  always_comb begin
+    progress_now  = '0;
+    progress_same = 1'b0;
+    for (int u = 0; u < UNITS; u++) begin
+      progress_now  = progress_now | (unit_select[u] ? progress_passed[u] : '0);
+      progress_same = progress_same
+                   || (unit_select[u] && progress_valid[u] && progress_segment[u] == build_segment);
+    end
+  end
+
+  assign progress_here = owned && !event_here && progress_same;
   assign kept_passed   = span_t'({taken_passed, 5'd0}) > wanted_end;
   assign event_passed  = span_t'({event_now.passed, 5'd0}) > wanted_end;
   assign unit_passed   = span_t'({progress_now, 5'd0}) > wanted_end;
@@ -308,6 +316,7 @@ module ame_record_builder
   logic         issue_record;
   logic         issue_tail;
   logic         retire_now;
+  logic         field_done;
   logic         capture_pending;
   logic         tail_kept;
   logic         carried_valid;
@@ -458,18 +467,81 @@ module ame_record_builder
     end
 
     load_low = low_from_high || low_from_carried || low_from_tail || low_from_buffer;
-    if (forward || low_from_tail) begin
-      low_next = aligned;
-    end else if (low_from_high) begin
+  end
+
+  // The low beat's source is chosen from what the field wants, and the
+  // cycle's late load decision only enables the clock. A field that wants a
+  // beat of its own always loads it, because no record or tail issues while
+  // its low beat is missing, so a kept tail or carried bytes never compete.
+  logic wants_beat;
+
+  assign wants_beat = ready && field_active && low_needed && !low_fits && !wanted_carried;
+
+  always_comb begin
+    if (wants_beat && high_fits) begin
       low_next = high_data;
-    end else if (low_from_carried || preload) begin
-      low_next = capture_read;
-    end else begin
+    end else if (wants_beat) begin
       low_next = read_beat.data;
+    end else if (tail_here) begin
+      low_next = aligned;
+    end else begin
+      low_next = capture_read;
     end
   end
 
-  assign read_index = fetch_index[5:0];
+  // The buffer port is read with an index registered in the previous
+  // cycle, so the beat of the next cycle's load is guessed from this
+  // cycle's work. While a field is open the beat behind the one just loaded
+  // or held is named, and once it is done the first beat of the head event
+  // or the unit's present beat. A continued field takes its low beat from
+  // the carried bytes, so beat 0 is named. The first cycle of a segment
+  // reads the head event's first beat directly, since its unit's event was
+  // not at hand a cycle earlier. A beat that was not named is named again.
+  logic [6:0] head_beat;
+  logic [6:0] idle_beat;
+  logic [6:0] position_later;
+  logic [6:0] request;
+  logic [6:0] requested;
+  logic [6:0] named;
+  logic       restart;
+  logic       beat_here;
+
+  assign head_beat      = event_now.cont ? 7'd0 : {1'b0, event_now.start[10:5]};
+  assign position_later = position_beat + 7'd2;
+  assign named          = restart ? head_beat : requested;
+  assign beat_here      = read_present && named == fetch_index;
+
+  always_comb begin
+    if (event_here) begin
+      idle_beat = head_beat;
+    end else if (progress_same) begin
+      idle_beat = progress_now;
+    end else begin
+      idle_beat = 7'd0;
+    end
+  end
+
+  always_comb begin
+    if (!field_active || field_done) begin
+      request = idle_beat;
+    end else if (issue_record) begin
+      request = next_at_position ? position_later : position_next;
+    end else if (load_low && !(low_from_buffer && !beat_here)) begin
+      request = wanted_next;
+    end else if (low_at_position && next_at_position) begin
+      request = position_later;
+    end else begin
+      request = fetch_index;
+    end
+  end
+
+  // The registered retire has no reset, as the ingress's own copy.
+  always_ff @(posedge clk) begin
+    requested <= request;
+    restart   <= retire_now;
+  end
+
+  assign read_index = named[5:0];
 
   ame_clock_gate u_low_gate (
     .clk       (clk),
@@ -480,7 +552,7 @@ module ame_record_builder
 
   ame_clock_gate u_high_gate (
     .clk       (clk),
-    .enable    (load_high && read_present),
+    .enable    (load_high && beat_here),
     .scan_en   (scan_en),
     .gated_clk (high_clk)
   );
@@ -502,10 +574,10 @@ module ame_record_builder
         low_valid <= 1'b1;
         low_index <= 7'h7f;
       end else if (load_low) begin
-        low_valid <= !low_from_buffer || read_present;
+        low_valid <= !low_from_buffer || beat_here;
         low_index <= wanted;
       end
-      if (load_high && read_present) begin
+      if (load_high && beat_here) begin
         high_valid <= 1'b1;
         high_index <= fetch_index;
       end else if (low_from_high) begin
@@ -535,8 +607,6 @@ module ame_record_builder
   // ==========================================================================
   // Segment retire
   // ==========================================================================
-  logic field_done;
-
   assign field_done = !field_active || empty_field || (issue_record && record_last) || issue_tail
                    || (ends_empty && !open_take);
   assign retire_now = ready && field_finished && field_done && can_retire
