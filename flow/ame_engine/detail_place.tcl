@@ -11,10 +11,11 @@ load_stage 3_gpl.odb $design_macros
 set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
 
 # ============================================================================
-# Slew, capacitance and fanout
+# Port buffers, slew, capacitance and fanout
 # ============================================================================
 estimate_parasitics -placement
-repair_design
+buffer_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_connect
 
 # ============================================================================

@@ -87,3 +87,11 @@ set scan_out_port         scan_out
 # ============================================================================
 set routing_top_layer     M6
 set placement_density     0.62
+
+# ============================================================================
+# Design repair
+# ============================================================================
+# Extracted slew at SS ran up to a third over the global-route estimate, so
+# repair aims 25% under the Liberty limit at every stage.
+set slew_margin           25
+set cap_margin            10
