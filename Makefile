@@ -117,7 +117,7 @@ groute-engine: $(ENGINE_DIR)/5_grt.odb
 route-engine: $(ENGINE_DIR)/5_route.odb
 final-engine: $(ENGINE_DIR)/6_final.gds
 
-$(eval $(call openroad_stage,$(ENGINE_DIR),4_cts,flow/ame_engine/clock_tree.tcl,3_place,$(ENGINE_DIR)/3_place.odb,$(ROUTE_INPUTS) flow/ame_engine/clock_figures.tcl,$(ROUTE_ENV)))
+$(eval $(call openroad_stage,$(ENGINE_DIR),4_cts,flow/ame_engine/clock_tree.tcl,3_place,$(ENGINE_DIR)/3_place.odb,$(ROUTE_INPUTS) flow/ame_engine/clock_figures.tcl flow/ame_engine/clock_balance.tcl,$(ROUTE_ENV)))
 $(eval $(call openroad_stage,$(ENGINE_DIR),5_grt,flow/ame_engine/global_route.tcl,4_cts,$(ENGINE_DIR)/4_cts.odb,$(ROUTE_INPUTS),$(ROUTE_ENV)))
 $(eval $(call openroad_stage,$(ENGINE_DIR),5_route,flow/ame_engine/detail_route.tcl,5_grt,$(ENGINE_DIR)/5_grt.odb,$(ROUTE_INPUTS) --text route_iterations=$(ROUTE_ITERATIONS),$(ROUTE_ENV)))
 $(eval $(call openroad_stage,$(ENGINE_DIR),6_final,flow/ame_engine/final.tcl,5_route,$(ENGINE_DIR)/5_route.odb,$(ROUTE_INPUTS),$(ROUTE_ENV)))

@@ -6,6 +6,7 @@ source $::env(FLOW_ROOT)/flow/common/stage.tcl
 source $::env(FLOW_ROOT)/flow/common/corners.tcl
 source $::env(FLOW_ROOT)/flow/ame_engine/settings.tcl
 source $::env(FLOW_ROOT)/flow/ame_engine/settings_route.tcl
+source $::env(FLOW_ROOT)/flow/ame_engine/clock_balance.tcl
 
 load_stage_corners 3_place.odb $design_macros
 
@@ -173,9 +174,26 @@ estimate_parasitics -placement
 detailed_placement
 
 # ============================================================================
+# Clock balance
+# ============================================================================
+# The tree builder puts the clock gates on a tree of their own and pads
+# whole branches of it, and the register tree's root, with delay buffers
+# to match the gated subtrees. That match is rough, with gated subtrees up
+# to 100 ps apart, so early subtrees get delay cells up to the latest.
+read_built_tree_sdc
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+set delay_cells [balance_clock_tree [[$block findBTerm core_clk] getNet] \
+  $clock_delay_cell $clock_delay_step $clock_balance_rounds]
+puts "  $delay_cells delay cells in the clock tree"
+global_connect
+detailed_placement
+
+# ============================================================================
 # Setup and hold repair
 # ============================================================================
-# Port budgets now count from the tree's mean arrival.
+# Port budgets now count from the balanced tree's mean arrival.
 read_built_tree_sdc
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -191,6 +209,7 @@ check_placement -verbose
 # ============================================================================
 estimate_parasitics -placement
 report_stage_timing 4_cts
+report_hold_and_limits 4_cts
 report_clock_skew -digits 1
 source $::env(FLOW_ROOT)/flow/ame_engine/clock_figures.tcl
 write_clock_figures $::env(DESIGN_DIR)/reports/4_cts_clock.rpt

@@ -14,6 +14,12 @@ set sram_clock_pin        clk
 set sram_clock_buffer     BUFx12f_ASAP7_75t_L
 set sram_pair_distance    15.0
 
+# BUFx2 delays about 31 ps at SS ahead of a tree buffer, and the step is
+# measured again after each round
+set clock_delay_cell      BUFx2_ASAP7_75t_L
+set clock_delay_step      31.0
+set clock_balance_rounds  6
+
 # ============================================================================
 # Timing repair
 # ============================================================================
