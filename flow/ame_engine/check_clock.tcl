@@ -19,11 +19,15 @@ foreach { name variable } {CLOCK_SKEW_LIMIT clock_skew_limit SRAM_OFFSET_LIMIT s
 load_stage_corners [file tail $::env(ODB)] $design_macros
 read_built_tree_sdc
 
-# Extracted parasitics where the database is routed, else estimates
+# Extracted parasitics where the database is routed, global-route
+# estimates where it is routed globally, else placement estimates
 if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
   foreach corner {WC BC} {
     read_spef -corner $corner $::env(SPEF)
   }
+} elseif { [file tail $::env(ODB)] eq "5_grt.odb" } {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement

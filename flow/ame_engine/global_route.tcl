@@ -52,7 +52,7 @@ if { $failed } {
 # Repair on global-route parasitics
 # ============================================================================
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 global_route -start_incremental
 detailed_placement
@@ -64,6 +64,15 @@ repair_setup_hold $setup_margin $hold_margin $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_repair_timing.rpt
+
+# Timing repair resizes and buffers without the slew margin, so design
+# repair runs once more on the rerouted nets
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_repair_slew.rpt
 check_placement -verbose
 
 # ============================================================================
@@ -78,5 +87,6 @@ check_antennas -report_file $report_dir/5_grt_antennas.rpt
 # ============================================================================
 estimate_parasitics -global_routing
 report_stage_timing 5_grt
+report_hold_and_limits 5_grt
 
 save_stage 5_grt

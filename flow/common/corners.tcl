@@ -61,3 +61,15 @@ proc repair_setup_hold { setup_margin hold_margin hold_percent } {
     puts "trial hold repair stopped at its cap of $hold_percent% buffers: $message"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Hold and electrical figures
+# ----------------------------------------------------------------------------
+proc report_hold_and_limits { stage } {
+  foreach corner {WC BC} {
+    puts [format "%s hold at %s with OCV: WNS %.1f ps, TNS %.1f ps" $stage $corner \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+  puts [format "%s limits: %d slew and %d capacitance violations" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
