@@ -48,6 +48,29 @@ depth of a leaf buffer, so the pair is clocked with the flops around it. A
 pin hung straight on a leaf net tens of microns away was clocked up to 60 ps
 late.
 
+The tree builder also treats the 145 clock gates as macros. They are put on
+a tree of their own with the core_clk root, and the registers that no gate
+drives (2,880) on a second tree below it. The builder then pads branches of
+the gates' tree, and the root of the register tree, with BUFx24 delay
+buffers (delaybuf_*), to bring each side to the latest gated subtree. The
+padding is set by whole branches of up to four gates, whose own subtrees
+differ by up to 100 ps, so before further work the flops' arrivals spread
+by about 100 ps at WC.
+
+Each subtree is therefore padded again after the SRAM pins are hung on. The
+latest mean arrival of each group of flops on one leaf net is taken as the
+target, and every clock cell (buffer or gate) whose latest group below it is
+early by a whole delay cell gets BUFx2 cells in series at its input. Padding
+goes in at the highest cell that lags, so that few cells are added, and the
+rounds end when no cell lags by a whole cell. The delay of a BUFx2 ahead of
+a tree buffer is about 31 ps at SS, and is measured after each round.
+
+The padding is judged on placement estimates. Each of the beat buffer's 16
+slot subtrees spreads over about 200 um, with twelve leaf buffers on one
+level-1 net. On global-route estimates the far leaves of such a net arrive
+up to 180 ps after its driver, which the placement estimate does not show,
+so those subtrees end up the latest and the padding around them falls short.
+
 The SDC is then read again with the built tree, so that port budgets count
 from the mean arrival at the registers, and setup and hold are repaired.
 
@@ -61,7 +84,15 @@ The repair settings are given in the following table.
    Setup margin               0 ps       Uncertainty and derates are in the SDC
    Hold margin                5 ps       Block hold reads 4 to 6 ps worse flat
    Hold buffers               20%        Of the cell count, at most
+   Slew margin                25%        Extracted slew at SS reads up to 1.33
+                                         times the global-route estimate
+   Capacitance margin         10%        Of the Liberty limit
    =========================  =========  ===========================================
+
+Every port that switches gets a buffer in detailed placement (buffer_ports),
+so that each input meets one buffer and each output is driven by one. The
+slew and capacitance margins apply there and at global route. Hold repair
+covers the scan-in pins too, because the flow SDC leaves ``scan_en`` free.
 
 Trial runs on a netlist that is far from timing can bound setup repair on
 make's command line, by the percentage of failing endpoints (``REPAIR_TNS``)
@@ -78,7 +109,9 @@ Signals route on M2 to M6 and clocks on M4 to M6. M1 carries only cell pins
 and rails, and nothing is routed above M6, which the top keeps for its own
 grid. Global routing reduces every layer's capacity by 25%, as placement
 assumed. It stops on overflow, and detailed routing starts only from a
-global route without it.
+global route without it. On the global-route parasitics, design repair runs
+before and again after setup and hold repair, since timing repair resizes
+and buffers without the slew margin.
 
 Decap and filler cells fill every free site before detailed routing, because
 decap placed after routing can break spacing to the wires. The database, DEF
@@ -89,7 +122,10 @@ one SPEF, which both corners read.
 The GDS is streamed from the final DEF with the platform's layer map. The
 standard cells come from the platform's GDS. The platform has no GDS of
 fakeram7_256x32, so its cells keep the pins of its LEF and stand as black
-boxes.
+boxes. In that LEF, 19 signal pins of each macro (rd_out, wd_in and addr_in
+bits, and we_in) end 24 nm from the end of an M4 supply bar, against the
+40 nm of rule M4.S.2. The GDS therefore has 228 such places inside
+the twelve macros, whatever the routing, grid or fill around them.
 
 4 Hand-off views
 ================
@@ -149,7 +185,9 @@ floorplan stage, where scan flops and taps are in and hold buffers are not.
 
 The clock check times the database with both corners and reports the
 insertion delay at the flops and at each SRAM clock pin, late at WC and early
-at BC. Spread and offset are held to 5% of the period, as sign-off holds the
+at BC. The final database is timed on its SPEF, the globally routed one
+(``CLOCK_ODB=build/flow/ame_engine/5_grt.odb``) on global-route estimates,
+and earlier ones on placement estimates. Spread and offset are held to 5% of the period, as sign-off holds the
 registers on port paths, and insertion delay to half the period. The limits
 are given in the following table.
 
