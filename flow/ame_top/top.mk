@@ -74,6 +74,11 @@ TOP_ENV    := SDC_FILE=$(abspath $(TOP_SDC)) NETLIST=$(abspath $(TOP_NETLIST)) H
               ENGINE_LEF=$(abspath $(ENGINE_LEF)) ENGINE_LIB=$(abspath $(ENGINE_LIB)) \
               ENGINE_LIB_WC=$(abspath $(ENGINE_LIB)) ENGINE_LIB_BC=$(abspath $(ENGINE_LIB_BC))
 
+# The region trees on a placed trunk (cts_regions.tcl) balance the engines
+# and FIFO macros but overflowed global route in their trial (run 29), so
+# the stock tree stays the default.
+TOP_CTS_SCRIPT ?= flow/ame_top/cts.tcl
+
 .PHONY: floorplan-top place-top cts-top repair-top groute-top route-top eco-top final-top
 floorplan-top: $(TOP_DIR)/2_pdn.odb
 place-top: $(TOP_DIR)/3_place.odb
@@ -97,7 +102,7 @@ $(eval $(call openroad_stage,$(TOP_DIR),2_pdn,flow/ame_top/pdn.tcl,2_pins,$(TOP_
 $(eval $(call openroad_stage,$(TOP_DIR),2_scan,flow/ame_top/scan.tcl,2_pdn,$(TOP_DIR)/2_pdn.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),3_gpl,flow/ame_top/global_place.tcl,2_scan,$(TOP_DIR)/2_scan.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),3_place,flow/ame_top/detail_place.tcl,3_gpl,$(TOP_DIR)/3_gpl.odb,$(TOP_INPUTS),$(TOP_ENV)))
-$(eval $(call openroad_stage,$(TOP_DIR),4_cts,flow/ame_top/cts.tcl,3_place,$(TOP_DIR)/3_place.odb,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),4_cts,$(TOP_CTS_SCRIPT),3_place,$(TOP_DIR)/3_place.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),4_repair,flow/ame_top/repair.tcl,4_cts,$(TOP_DIR)/4_cts.odb,$(TOP_INPUTS) --text hold_buffer_percent=$(HOLD_BUFFER_PERCENT),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),5_grt,flow/ame_top/global_route.tcl,4_repair,$(TOP_DIR)/4_repair.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),5_route,flow/ame_top/detail_route.tcl,5_grt,$(TOP_DIR)/5_grt.odb,$(TOP_INPUTS),$(TOP_ENV)))
