@@ -34,14 +34,14 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Bench, 12 runs on RTL | all pass | 9 of 12 pass; workload, dns and tls fail on lane stalls only | bench in CI at 0faad96 | open |
-| Ingress extra stall cycles (workload) | 0 | 219 (dns run 58, tls run 40); 16 buffer beats meet the DNS over UDP limit only up to three-beat messages (plan, table 8) | bench, RTL of ebe24e4 | open |
+| Ingress extra stall cycles (workload) | 0 | 219 (dns run 58, tls run 40); 16 buffer beats meet the DNS over UDP limit only up to three-beat messages (plan, table 8) | bench, RTL of 7d23e80 (runs 25, 26) | open |
 | Export cycles per record | 2.0 | 2.000 | bench, RTL of 040b162 | met, at the limit |
 | Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | RTL of 040b162 | met |
 | KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
-| Engine cells (sign-off size check) | at most 81,000 without buffers (1.5 x 54,000) | 99,091 without buffers, 108,946 with them (161,789 at the start of run 7) | run 15, 040b162 | open |
+| Engine cells (sign-off size check) | at most 81,000 without buffers (1.5 x 54,000) | 102,490 without buffers, 112,345 with them (99,091 in run 15, 161,789 at the start of run 7) | run 27, 7d23e80 | open |
 | Top own cells | 17,000 planned, at most 51,000 (1.5 x 34,000) | 36,026 instances in the top's netlist, of them 4 engines, 4 FIFO macros and 3,156 buffers and ties | `make synth-top`, RTL of 040b162 | within the ceiling, twice the plan |
-| Engine setup, netlist without wires | 0 ps | WNS -429 ps, TNS -210 ns, record builder's window loads | run 15, 040b162 | open |
-| Placed WNS, engine | -48 ps or better | -2,490 ps (`scan_en`), register to register -1,995 ps | run 16, 040b162 | open |
+| Engine setup, netlist without wires | 0 ps | WNS -88 ps (record builder from the HTTP scanner), -429 ps in run 15 | run 27, 7d23e80 | open |
+| Placed WNS, engine | -48 ps or better | -2,827 ps (`scan_en` before its buffer), register to register -1,523 ps (-1,995 ps in run 16) | run 27, 7d23e80 | open |
 | Routed engine setup, SS with OCV and SPEF | 0 ps | WNS -2,254 ps, TNS -20,119 ns, ingress into the record builder's window; hold -91 ps on scan-in pins | run 22, d315fc7 | open |
 | Engine clock tree (own check) | skew 48 ps, insertion 480 ps, SRAMs within 48 ps of the flops | skew 158.3 ps, insertion 552.3 ps, SRAM offset 46.2 ps (`make check-clock-engine` on the final database) | run 22, d315fc7 | open |
 | Engine global route | no overflow | none, 36.4% of resources | run 17, 040b162 | met |
@@ -61,8 +61,8 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass | `make scan-shift` on the globally placed engine, CI at 0faad96 | met |
 | Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (8,732 flops, chains 32 to 39) | `make scan-shift-top` on the placed top of run 21, ce33aa5 | met |
 | Flat timing, top with its four engines (own check) | no negative slack | WC func setup -2,253.6 ps, hold -267.0 ps; WC scan_shift setup +198.0 ps, hold -211.6 ps; BC func hold -307.1 ps | `make flat-timing` on the final databases of runs 22 and 23, 88ffc10 | open |
-| Whole `signoff run`, engine | SIGNOFF PASS | FAIL: 13 checks pass (placement, grid, design, crossings, equivalence, macros, LVS, parasitics, corners, exceptions, constrained, SDC, routing); slack, electrical, clocks, drc, rtl, structure, gatesim, power and ir fail, each listed in `signoff/pending` | run 22, d315fc7 | open |
-| Whole `signoff run`, top | SIGNOFF PASS | FAIL: 13 checks pass (design, equivalence, RTL, grid, LVS, placement, macros, parasitics, corners, routing, SDC, exceptions, constrained); structure, gate-level runs, crossings, electrical, slack, clocks, drc, levels, goals, record, power and ir fail, each listed in `signoff/pending` | run 23, 88ffc10 | open |
+| Whole `signoff run`, engine | SIGNOFF PASS | FAIL: 13 checks pass (placement, grid, design, crossings, equivalence, macros, LVS, parasitics, corners, exceptions, constrained, SDC, routing); slack, electrical, clocks, drc, rtl, structure, gatesim, power and ir fail, each listed in `signoff/pending`; since then structure passes with its entries and rtl passes on the same database with the matcher's flat vector (run 24) | run 22, d315fc7; run 24, 4e31f47 | open |
+| Whole `signoff run`, top | SIGNOFF PASS | FAIL: 13 checks pass (design, equivalence, RTL, grid, LVS, placement, macros, parasitics, corners, routing, SDC, exceptions, constrained); structure, gate-level runs, crossings, electrical, slack, clocks, drc, levels, goals, record, power and ir fail, each listed in `signoff/pending`; since then structure and crossings pass with their entries (run 24), and the gate-level misses were traced to the bench's power-up assertions and an AHB reset defect, fixed in the RTL | run 23, 88ffc10; run 24, 338d394 | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 0faad96 | met |
 
 ## Building and testing
@@ -90,7 +90,7 @@ Other targets:
 | `make platform` | Run-time copy of the ASAP7 platform in build/platform without the 256x64 macro |
 | `make synth-engine`, `make place-engine` | Engine synthesis (ORFS) and own stages through detailed placement |
 | `make synth-top`, `make place-top`, `make cts-top`, `make groute-top` | Top synthesis, scan insertion and placement, clock tree with repair at WC and BC, and global route around the engine views |
-| `make route-top`, `make final-top` | Top detailed route, fill, final database, DEF, netlist, SPEF, GDS and the top's own views |
+| `make route-top`, `make eco-top`, `make final-top` | Top detailed route, repair on the extracted wires with the changes routed again, fill, final database, DEF, netlist, SPEF, GDS and the top's own views. `TOP_CTS_SCRIPT=flow/ame_top/cts_regions.tcl` selects the trial region clock trees of run 29 |
 | `make check-channels-top`, `make report-clock-top`, `make report-congestion-top` | Engine row against the plan, clock insertion delay and skew by sink group, global route usage by region |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make restore-latency` | Restore latency of every segment, from the engine's own testbench in tb/restore |
