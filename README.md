@@ -81,7 +81,7 @@ places the engine without the timing-driven and routability passes
 (`PLACE_QUICK=1`). A failing bench run that is listed in `signoff/pending`
 leaves the verdict OPEN, which passes. Mutants and coverage are not in CI,
 because they need every bench run to pass. On a clean clone of f1c10d0 the
-whole run gave `19 passed, 0 failed` in about 22 minutes, beside other jobs.
+whole run gave `19 passed, 0 failed` in about 19 minutes, beside other jobs.
 
 Other targets:
 
