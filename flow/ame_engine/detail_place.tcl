@@ -15,7 +15,10 @@ set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
 # ============================================================================
 estimate_parasitics -placement
 buffer_ports
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Slew repair alone strings the walkers' byte selects (700 loads over 200 um)
+# into chains of 40 buffers, so high-fanout nets get gain-based trees first.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -buffer_gain $buffer_gain
 global_connect
 
 # ============================================================================

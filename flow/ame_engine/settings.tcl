@@ -95,3 +95,4 @@ set placement_density     0.62
 # repair aims 25% under the Liberty limit at every stage.
 set slew_margin           25
 set cap_margin            10
+set buffer_gain           4.0
