@@ -17,22 +17,25 @@ TOP_YOSYS    := $(TOP_ORFS)/results/asap7/ame_top/base/1_2_yosys.v
 # the abstract and one Liberty model a corner, each written in a session of
 # its own. Trials may point ENGINE_LEF, ENGINE_LIB and ENGINE_LIB_BC at the
 # views of an earlier stage (engine-views below, from ENGINE_ABSTRACT).
+# Views of a placed engine without its tree gave a clock-tree path of
+# 938 ps, and the top's tree then padded its root with 220 buffers, so
+# trial views start at the clock tree.
 ENGINE_VIEWS    := $(TOP_DIR)/engine
-ENGINE_ABSTRACT ?= $(ENGINE_DIR)/3_place.odb
+ENGINE_ABSTRACT ?= $(ENGINE_DIR)/4_cts.odb
 ENGINE_LEF      ?= $(ENGINE_VIEW_DIR)/ame_engine.lef
 ENGINE_LIB      ?= $(ENGINE_VIEW_DIR)/ame_engine_slow.lib
 ENGINE_LIB_BC   ?= $(ENGINE_VIEW_DIR)/ame_engine_fast.lib
 ENGINE_VIEW_ENV  = FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(ENGINE_DIR) ODB=$(abspath $(ENGINE_ABSTRACT)) \
-                   SDC_FILE=$(abspath $(ENGINE_SDC)) VIEW_DIR=$(CURDIR)/$(ENGINE_VIEWS)
+                   SDC_FILE=$(abspath $(VIEW_SDC)) VIEW_DIR=$(CURDIR)/$(ENGINE_VIEWS)
 
 .PHONY: engine-views
 engine-views: $(ENGINE_VIEWS)/ame_engine.lef $(ENGINE_VIEWS)/ame_engine_WC.lib $(ENGINE_VIEWS)/ame_engine_BC.lib
 
-$(ENGINE_VIEWS)/ame_engine.lef $(ENGINE_VIEWS)/ame_engine_WC.lib &: $(ENGINE_ABSTRACT) flow/ame_top/engine_views.tcl $(ENGINE_SDC) flow/sdc/ame_engine_common.sdc
+$(ENGINE_VIEWS)/ame_engine.lef $(ENGINE_VIEWS)/ame_engine_WC.lib &: $(ENGINE_ABSTRACT) flow/ame_top/engine_views.tcl $(VIEW_SDC) flow/sdc/ame_engine_common.sdc
 	@mkdir -p $(ENGINE_VIEWS) $(TOP_DIR)/logs
 	$(ENGINE_VIEW_ENV) CORNER=WC $(OPENROAD) flow/ame_top/engine_views.tcl 2>&1 | tee $(TOP_DIR)/logs/engine_views_WC.log
 
-$(ENGINE_VIEWS)/ame_engine_BC.lib: $(ENGINE_ABSTRACT) flow/ame_top/engine_views.tcl $(ENGINE_SDC) flow/sdc/ame_engine_common.sdc
+$(ENGINE_VIEWS)/ame_engine_BC.lib: $(ENGINE_ABSTRACT) flow/ame_top/engine_views.tcl $(VIEW_SDC) flow/sdc/ame_engine_common.sdc
 	@mkdir -p $(ENGINE_VIEWS) $(TOP_DIR)/logs
 	$(ENGINE_VIEW_ENV) CORNER=BC $(OPENROAD) flow/ame_top/engine_views.tcl 2>&1 | tee $(TOP_DIR)/logs/engine_views_BC.log
 
