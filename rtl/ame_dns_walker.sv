@@ -193,8 +193,8 @@ module ame_dns_walker
 
   // byte at read_at from the ring of two entries
   logic [511:0] ring;
-  logic [5:0]   ring_at;
-  logic [5:0]   second_at;
+  ring_select_t byte_select;
+  ring_select_t second_select;
   logic [7:0]   second_byte;
   logic         second_present;
   position_t    present_last;
@@ -207,10 +207,8 @@ module ame_dns_walker
   logic         end_passable;
 
   assign ring        = {entry_data[1], entry_data[0]};
-  assign ring_at     = {ring_flip ^ read_at[5], read_at[4:0]};
-  assign second_at   = ring_at + 6'd1;
-  assign read_byte   = ring[8*ring_at +: 8];
-  assign second_byte = ring[8*second_at +: 8];
+  assign read_byte   = ring_byte(ring, byte_select, ring_flip);
+  assign second_byte = ring_byte(ring_ahead(ring, 1), second_select, ring_flip);
 
   // Compares against the step's target use distances taken from the
   // registers (a + ~b is a - b - 1), so that only the byte and one 8-bit
@@ -460,7 +458,6 @@ module ame_dns_walker
       opened    <= 1'b0;
       phase     <= PHASE_NAME;
       start     <= '0;
-      read_at   <= 19'sd12;
       name_at   <= 19'sd12;
       end_at    <= '0;
       limit_at  <= 19'sd65536;
@@ -476,28 +473,70 @@ module ame_dns_walker
         phase <= PHASE_STOP;
       end else if (taken.fresh) begin
         phase   <= PHASE_LENGTH;
-        read_at <= '0;
         name_at <= 19'sd14;
         end_at  <= '0;
       end else begin
         phase   <= restored_phase;
         name_at <= message_at + 19'sd14;
         end_at  <= message_at + position_t'(restored_length) + 19'sd2;
-        case (restored_phase)
-          PHASE_NAME:   read_at <= position_t'(restored_position) - position_t'(taken.start);
-          PHASE_LOW:    read_at <= message_at + 19'sd1;
-          default:      read_at <= message_at;
-        endcase
       end
     end else if (retire) begin
       active <= 1'b0;
     end else begin
       opened    <= next_opened;
       phase     <= next_phase;
-      read_at   <= next_read_at;
       name_at   <= next_name_at;
       end_at    <= next_end_at;
       high_byte <= next_high_byte;
+    end
+  end
+
+  // ==========================================================================
+  // Read position and its ring select copies
+  // ==========================================================================
+  logic      read_at_load;
+  position_t read_at_next;
+
+  always_comb begin
+    read_at_load = 1'b1;
+    read_at_next = next_read_at;
+    if (rst) begin
+      read_at_load = 1'b0;
+    end else if (begin_udp || begin_idle) begin
+      read_at_next = 19'sd12;
+    end else if (begin_tcp) begin
+      if (taken.start[16]) begin
+        read_at_load = 1'b0;
+      end else if (taken.fresh) begin
+        read_at_next = '0;
+      end else begin
+        case (restored_phase)
+          PHASE_NAME: read_at_next = position_t'(restored_position) - position_t'(taken.start);
+          PHASE_LOW:  read_at_next = message_at + 19'sd1;
+          default:    read_at_next = message_at;
+        endcase
+      end
+    end else if (retire) begin
+      read_at_load = 1'b0;
+    end
+  end
+
+  // Each byte select has its own copy of read_at[5:0], split by ring group,
+  // so read_at keeps only the position arithmetic. All of them carry keep,
+  // the original too, because Yosys merges identical flops and the merged
+  // flop would take every load back.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (read_at_load) begin
+      read_at <= read_at_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (read_at_load) begin
+      byte_select   <= ring_select(read_at_next[5:0]);
+      second_select <= ring_select(read_at_next[5:0]);
     end
   end
 

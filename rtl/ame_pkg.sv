@@ -128,4 +128,35 @@ package ame_pkg;
     logic [31:0] sp;
   } hits_t;
 
+  // ring byte select, one low select copy per 16-byte group
+  localparam int RING_GROUPS = 4;
+
+  typedef struct packed {
+    logic [1:0]               high;
+    logic [4*RING_GROUPS-1:0] low;
+  } ring_select_t;
+
+  function automatic ring_select_t ring_select(input logic [5:0] at);
+    ring_select.high = at[5:4];
+    ring_select.low  = {RING_GROUPS{at[3:0]}};
+  endfunction
+
+  // The flip is the top position bit of the ring, so it lands on the group
+  // index and not on the copies.
+  function automatic logic [7:0] ring_byte(input logic [511:0] ring, input ring_select_t select,
+                                           input logic flip);
+    logic [4*RING_GROUPS-1:0] low;
+    logic [8*RING_GROUPS-1:0] group;
+    low = select.low;
+    for (int g = 0; g < RING_GROUPS; g++) begin
+      group[8*g +: 8] = ring[128*g + 8*low[4*g +: 4] +: 8];
+    end
+    ring_byte = group[8*{select.high[1] ^ flip, select.high[0]} +: 8];
+  endfunction
+
+  // ring turned down by a whole number of bytes, so that byte k reads k + n
+  function automatic logic [511:0] ring_ahead(input logic [511:0] ring, input int bytes);
+    ring_ahead = 512'({ring, ring} >> (8 * bytes));
+  endfunction
+
 endpackage

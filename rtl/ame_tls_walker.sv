@@ -169,7 +169,7 @@ module ame_tls_walker
   logic        fetch_inside;
   logic        fetch_passed;
   logic [511:0] ring;
-  logic [5:0]  ring_at [4];
+  ring_select_t [3:0] fresh_select;
   logic [7:0]  fresh_byte [4];
   logic [2:0]  width;
   logic [2:0]  need;
@@ -178,7 +178,8 @@ module ame_tls_walker
   logic        type_nonzero;
   logic [15:0] value;
   logic [15:0] size;
-  logic [5:0]  far_at [3];
+  logic [5:0]  type_at;
+  ring_select_t [1:0] far_select;
   logic [7:0]  far_byte [3];
   logic        both_types;
   logic        size_here;
@@ -203,21 +204,19 @@ module ame_tls_walker
     fetch_inside = read_at >= low_base - position_t'(got);
     fetch_passed = low_valid && !low_last && read_at >= high_base - position_t'(got);
     need         = width - 3'(got);
-    for (int i = 0; i < 4; i++) begin
-      ring_at[i]    = 6'(read_at[5:0] + 6'(i)) ^ {ring_flip, 5'd0};
-      fresh_byte[i] = ring[8*ring_at[i] +: 8];
-    end
+    fresh_byte[0] = ring_byte(ring, fresh_select[0], ring_flip);
+    fresh_byte[1] = ring_byte(ring_ahead(ring, 1), fresh_select[1], ring_flip);
+    fresh_byte[2] = ring_byte(ring_ahead(ring, 2), fresh_select[2], ring_flip);
+    fresh_byte[3] = ring_byte(ring_ahead(ring, 3), fresh_select[3], ring_flip);
 
     // The handshake type at byte 5 and a host name length at p + 7 are
     // read in the step before them when they are present, which saves a
     // step on every ClientHello. A record step inside the window is always
     // at stream byte 0, so byte 5 has a fixed place in the ring.
-    far_at[0]   = 6'd5 ^ {ring_flip, 5'd0};
-    far_at[1]   = 6'(read_at[5:0] + 6'd7) ^ {ring_flip, 5'd0};
-    far_at[2]   = 6'(read_at[5:0] + 6'd8) ^ {ring_flip, 5'd0};
-    for (int i = 0; i < 3; i++) begin
-      far_byte[i] = ring[8*far_at[i] +: 8];
-    end
+    type_at     = 6'd5 ^ {ring_flip, 5'd0};
+    far_byte[0] = ring[8*type_at +: 8];
+    far_byte[1] = ring_byte(ring_ahead(ring, 7), far_select[0], ring_flip);
+    far_byte[2] = ring_byte(ring_ahead(ring, 8), far_select[1], ring_flip);
     name_size  = {far_byte[1], far_byte[2]};
     both_types = phase == PHASE_RECORD && low_valid && fetch_inside && fetch_reach[5];
     size_here  = phase == PHASE_EXTENSION && got == 2'd0 && low_valid && fetch_inside && fetch_reach[8];
@@ -532,7 +531,6 @@ module ame_tls_walker
         phase <= PHASE_DONE;
       end else if (taken.fresh) begin
         phase    <= PHASE_RECORD;
-        read_at  <= '0;
         end_at   <= '0;
         name_at  <= '0;
         got      <= '0;
@@ -540,19 +538,16 @@ module ame_tls_walker
         type_set <= 1'b0;
       end else if (begin_next && own_origin) begin
         phase    <= save_phase;
-        read_at  <= ((phase == PHASE_NAME) ? name_at : read_at) + shift;
         name_at  <= ((phase == PHASE_NAME) ? name_at : read_at) + shift;
         end_at   <= end_at + shift;
         got      <= next_got;
         saved    <= next_saved;
         type_set <= next_type_set;
       end else if (begin_after && last_origin) begin
-        read_at  <= read_at + shift;
         name_at  <= read_at + shift;
         end_at   <= end_at + shift;
       end else begin
         phase    <= restored_phase;
-        read_at  <= position_t'(restored_position) - position_t'(taken.start);
         name_at  <= position_t'(restored_position) - position_t'(taken.start);
         end_at   <= position_t'(restored_end) - position_t'(taken.start);
         got      <= restored_got;
@@ -563,19 +558,68 @@ module ame_tls_walker
       // the saved state is kept for a start in the next cycle
       active   <= 1'b0;
       phase    <= save_phase;
-      read_at  <= (phase == PHASE_NAME) ? name_at : read_at;
       got      <= next_got;
       saved    <= next_saved;
       type_set <= next_type_set;
     end else begin
       opened   <= next_opened;
       phase    <= next_phase;
-      read_at  <= next_read_at;
       end_at   <= next_end_at;
       name_at  <= next_name_at;
       got      <= next_got;
       saved    <= next_saved;
       type_set <= next_type_set;
+    end
+  end
+
+  // ==========================================================================
+  // Read position and its ring select copies
+  // ==========================================================================
+  logic      read_at_load;
+  position_t read_at_next;
+
+  always_comb begin
+    read_at_load = 1'b1;
+    read_at_next = next_read_at;
+    if (rst) begin
+      read_at_load = 1'b0;
+    end else if (begin_idle || begin_next || begin_after) begin
+      if (taken.start[16]) begin
+        read_at_load = 1'b0;
+      end else if (taken.fresh) begin
+        read_at_next = '0;
+      end else if (begin_next && own_origin) begin
+        read_at_next = ((phase == PHASE_NAME) ? name_at : read_at) + shift;
+      end else if (begin_after && last_origin) begin
+        read_at_next = read_at + shift;
+      end else begin
+        read_at_next = position_t'(restored_position) - position_t'(taken.start);
+      end
+    end else if (retire) begin
+      read_at_next = (phase == PHASE_NAME) ? name_at : read_at;
+    end
+  end
+
+  // Each of the six ring reads has its own copy of read_at[5:0], split by
+  // ring group, so read_at keeps only the position arithmetic. All of them
+  // carry keep, the original too, because Yosys merges identical flops and
+  // the merged flop would take every load back.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (read_at_load) begin
+      read_at <= read_at_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (read_at_load) begin
+      for (int i = 0; i < 4; i++) begin
+        fresh_select[i] <= ring_select(read_at_next[5:0]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        far_select[i] <= ring_select(read_at_next[5:0]);
+      end
     end
   end
 
