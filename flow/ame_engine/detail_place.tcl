@@ -16,9 +16,22 @@ set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
 estimate_parasitics -placement
 buffer_ports
 
-# Slew repair alone strings the walkers' byte selects (700 loads over 200 um)
-# into chains of 40 buffers, so high-fanout nets get gain-based trees first.
+# Slew repair alone strings high-fanout selects (700 loads over 200 um) into
+# chains of 40 buffers, so those nets get gain-based trees first. Gain trees
+# on every net added 34% of wire and overflowed global route after the clock
+# tree, so smaller nets are held out of that pass.
+set small_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [llength [$net getITerms]] <= $gain_fanout_min && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend small_nets $net
+  }
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -buffer_gain $buffer_gain
+foreach net $small_nets {
+  $net setDoNotTouch 0
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_connect
 
 # ============================================================================

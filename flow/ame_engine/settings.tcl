@@ -96,3 +96,4 @@ set placement_density     0.62
 set slew_margin           25
 set cap_margin            10
 set buffer_gain           4.0
+set gain_fanout_min       64
