@@ -38,10 +38,10 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Export cycles per record | 2.0 | 2.000 | bench, RTL of 040b162 | met, at the limit |
 | Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | RTL of 040b162 | met |
 | KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
-| Engine cells (sign-off size check) | at most 81,000 without buffers (1.5 x 54,000) | 102,490 without buffers, 112,345 with them (99,091 in run 15, 161,789 at the start of run 7) | run 27, 7d23e80 | open |
+| Engine cells (sign-off size check) | at most 81,000 without buffers (1.5 x 54,000) | 102,490 without buffers, 112,345 with them (99,091 in run 15, 161,789 at the start of run 7); 114,993 with them after the walkers' select copies | run 27, 7d23e80; run 31, c591cdd | open |
 | Top own cells | 17,000 planned, at most 51,000 (1.5 x 34,000) | 36,026 instances in the top's netlist, of them 4 engines, 4 FIFO macros and 3,156 buffers and ties | `make synth-top`, RTL of 040b162 | within the ceiling, twice the plan |
-| Engine setup, netlist without wires | 0 ps | WNS -88 ps (record builder from the HTTP scanner), -429 ps in run 15 | run 27, 7d23e80 | open |
-| Placed WNS, engine | -48 ps or better | -2,827 ps (`scan_en` before its buffer), register to register -1,523 ps (-1,995 ps in run 16) | run 27, 7d23e80 | open |
+| Engine setup, netlist without wires | 0 ps | WNS -108.5 ps, -88 ps before the select copies, -429 ps in run 15 | `make synth-timing-engine`, c591cdd (run 33) | open |
+| Placed WNS, engine | -48 ps or better | -829.6 ps, all register to register (walk loop); -1,911.8 ps with slew repair alone on the RTL of 7d23e80 | run 33, f3c0482 (RTL of c591cdd); run 30 | open |
 | Routed engine setup, SS with OCV and SPEF | 0 ps | WNS -2,254 ps, TNS -20,119 ns, ingress into the record builder's window; hold -91 ps on scan-in pins | run 22, d315fc7 | open |
 | Engine clock tree (own check) | skew 48 ps, insertion 480 ps, SRAMs within 48 ps of the flops | skew 158.3 ps, insertion 552.3 ps, SRAM offset 46.2 ps (`make check-clock-engine` on the final database) | run 22, d315fc7 | open |
 | Engine global route | no overflow | none, 36.4% of resources | run 17, 040b162 | met |
@@ -80,8 +80,8 @@ floorplan and scan shift checks, synthesis of the top, and `signoff run
 places the engine without the timing-driven and routability passes
 (`PLACE_QUICK=1`). A failing bench run that is listed in `signoff/pending`
 leaves the verdict OPEN, which passes. Mutants and coverage are not in CI,
-because they need every bench run to pass. On a clean clone of f1c10d0 the
-whole run gave `19 passed, 0 failed` in about 19 minutes, beside other jobs.
+because they need every bench run to pass. On a clean clone of f3c0482 the
+whole run gave `19 passed, 0 failed` in 21 minutes, beside other jobs.
 
 Other targets:
 
