@@ -28,6 +28,17 @@ running. The top has been rebuilt around those final engine views with its
 own scan chains and routed without violations (run 23), 1.4 ns short of the
 clock on long wires that its flow does not yet repair after global route. Every miss stands in `signoff/pending` with its figure.
 
+Runs 30 to 33 were made on a new machine, without the routed databases of
+runs 22 and 23, which no longer exist. Gain-based buffer trees on
+high-fanout nets and kept copies of the walkers' ring selects took the
+engine's placed register-to-register slack from -1,912 to -830 ps; what
+remains is the walk loop's own logic. Trees on every net overflowed global
+route after the clock tree (run 30), so they are now built only on nets of
+more than 64 loads (run 33). The top was routed again on trial views of the
+engine after its clock tree (run 32): its new repair on extracted wires
+improved hold but worsened setup after the second route. No level has a
+final database on this machine, so no sign-off run was made in these runs.
+
 The following table gives the targets against what was measured, with the run
 and commit of each figure. Runs are recorded in `runs/index.rst`.
 
@@ -50,6 +61,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Top outline, 2:1 | derived | 671.8 x 335.9 um around the run-17 engine, channels 10.368 um | run 18, d40e874 scripts, RTL of 040b162 | derived |
 | Top global route (R9) | no overflow | none; M2 13.5%, M4 10.7%, M6 9.2%, M7 0.4% over the engines | run 18, d40e874 | met |
 | Top timing, routed around the final engine views | -48 ps or better | setup -1,382 ps at WC (merger into the FIFO macros over long wires), hold -424 ps at BC; after repair and before global route -160 ps and -54 ps | run 23, 88ffc10 | open |
+| Top timing after repair on extracted wires, trial engine views | -48 ps or better | setup -4,368 ps at WC (-3,212 ps before the repair, merger into the FIFO macros), hold -317 ps at WC and -280 ps at BC (-412 and -402 ps before) | run 32, 449b206 | open |
 | Top detailed route | clean | 0 router violations in 35 min, global route without overflow (12.39%) | run 23, 88ffc10 | met |
 | SLVT share | 32% of cells | 26.3% of 111,370 cells on the final engine database (`make check-slvt-engine`) | run 22, d315fc7 | met |
 | Coverage, all runs together | 90% of lines and branches, 85% toggles | not judged, the check stops at the failing workload run; estimated 99.5% of lines and 99.8% of branches at the top | run 20, aa4d594 | open |
