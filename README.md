@@ -54,8 +54,8 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Engine setup, netlist without wires | 0 ps | WNS -108.5 ps, -88 ps before the select copies, -429 ps in run 15 | `make synth-timing-engine`, c591cdd (run 33) | open |
 | Placed WNS, engine | -48 ps or better | -829.6 ps, all register to register (walk loop); -1,911.8 ps with slew repair alone on the RTL of 7d23e80 | run 33, f3c0482 (RTL of c591cdd); run 30 | open |
 | Routed engine setup, SS with OCV and SPEF | 0 ps | WNS -2,254 ps, TNS -20,119 ns, ingress into the record builder's window; hold -91 ps on scan-in pins | run 22, d315fc7 | open |
-| Engine clock tree (own check) | skew 48 ps, insertion 480 ps, SRAMs within 48 ps of the flops | skew 158.3 ps, insertion 552.3 ps, SRAM offset 46.2 ps (`make check-clock-engine` on the final database) | run 22, d315fc7 | open |
-| Engine global route | no overflow | none, 36.4% of resources | run 17, 040b162 | met |
+| Engine clock tree (own check) | skew 48 ps, insertion 480 ps, SRAMs within 48 ps of the flops | skew 158.3 ps, insertion 552.3 ps, SRAM offset 46.2 ps (`make check-clock-engine` on the final database); after the tree of run 33, on placement estimates, flop spread 52.8 ps and latest arrival 523.9 ps | run 22, d315fc7; run 33, f3c0482 | open |
+| Engine global route | no overflow | none, 47.9% of resources with the select copies and gain trees (382 overflows with trees on every net, run 30); none, 36.4%, in run 17 | run 33, f3c0482 (RTL of c591cdd) | met |
 | Engine detailed route | clean | 0 router violations after 17 iterations, 2 h 30 min, peak 41.9 GB; 0 antenna violations; sign-off routing check passes | run 22, d315fc7 scripts, RTL of 040b162 | met |
 | Engine outline at 53% | derived | 136.5 x 283.5 um, 55% after placement | run 16, 040b162 | derived |
 | Top outline, 2:1 | derived | 671.8 x 335.9 um around the run-17 engine, channels 10.368 um | run 18, d40e874 scripts, RTL of 040b162 | derived |
