@@ -100,8 +100,29 @@ entered in the following table.
          as in R3, and a buffer smaller than the backlog holds                         entry leaves in the cycle of its store write, not two cycles after
          ``in_tready`` low                                                             it, and 9 entries give the stall figures of 10 in every run
    W3    Three-beat UDP queries at 12 steps back to back: the walker's       high      A UDP walker fetches the next query's first beat into its landing    ``dns``, ``tls``, ``workload``
-         window fills with beats after the name, and the next query's                  register and starts the query in the retire cycle. A TLS walker      (still failing on their stall
-         first beat comes only after the retire, three cycles or more a                takes the next views while it walks, takes its own state for a       figures)
+         window fills with beats after the name, and the next query's                  register and starts the query in the retire cycle. A TLS walker      (stall figures met after the
+         first beat comes only after the retire, three cycles or more a                takes the next views while it walks, takes its own state for a       depth change of table 4)
          query. A TLS walker idles two cycles after every retire, because              segment whose origin it has just retired (the view carries the
          its next view predates its own write-back                                     origin) and reads the handshake type and name length a step early
+   ====  ==================================================================  ========  ===================================================================  =====================================
+
+4 Buffer depth change
+=====================
+
+The beat buffer, the segment entries of the write-back buffer and the HTTP
+scanner's hits queue were deepened after the bench's stall figures
+(implementation plan, sections 2.1, 2.4 and 2.6). The cases behind the change
+are entered in the following table.
+
+.. table:: Table 4: cases of the buffer depth change
+
+   ====  ==================================================================  ========  ===================================================================  =====================================
+   ID    Failing case                                                        Severity  Fix                                                                  Covered by
+   ====  ==================================================================  ========  ===================================================================  =====================================
+   D1    Four- to six-beat UDP queries at 3n + 3 steps keep each beat        high      32 beats, which holds queries of up to eight beats at the limit;     ``dns``, ``workload``
+         3n + 12 cycles, so 20 to 26 beats are held against 16                         longer queries at the limit stay open
+   D2    Back-to-back one-beat split ClientHellos at beats plus 8 steps      high      12 segment entries; a long enough sequence at the limit still        ``tls``
+         fill the 9 segment entries before the beats                                   holds the lane, since that limit has no averaging window
+   D3    Seven HTTP segments of three flows in a row (14 beats) fill the     medium    16 HTTP beats in flight, 15 hits entries                             ``workload``
+         8 HTTP beats in flight that the scanner's queue holds
    ====  ==================================================================  ========  ===================================================================  =====================================

@@ -69,7 +69,7 @@ The engine contains the units below, one module per file.
    Aligner row                      ame_shift_row (5)       One row of the funnel, keeping only the bytes later rows reach
    Keyword and delimiter matcher    ame_matcher             ``KW_COUNT`` keywords and 4 delimiters at 32 start positions
    Lane compare                     ame_lane_match (35)     One byte against the table, for 32 beat lanes and 3 carried bytes
-   Beat buffer                      ame_beat_buffer         16 beats in arrival order, a builder port and a walker port
+   Beat buffer                      ame_beat_buffer         32 beats in arrival order, a builder port and a walker port
    DNS walkers                      ame_dns_walker (3)      Query name labels, one a cycle each
    TLS walker                       ame_tls_walker          ClientHello fields up to server_name, one a cycle
    Walker window                    ame_beat_window         Segment queue, beat fetch and two-beat window of a walker
@@ -95,8 +95,11 @@ before the name) and header ends (CR after LF). A beat that continues a
 segment takes the previous beat's flags for its first lanes, and the scanner
 completes those lanes of a segment's first beat from the stream's history.
 
-The HTTP scanner reads its beats from a head register behind a queue of seven
-hits entries, so the eight beats that the ingress allows in flight are held.
+The HTTP scanner reads its beats from a head register behind a queue of 15
+hits entries, so the 16 beats that the ingress allows in flight are held.
+With 8 beats in flight, a run of seven HTTP segments of three flows (14
+beats) held lane 2 for 4 cycles at its last segment, in each of the 16 plays
+of the workload run's mixed traffic.
 The mark is kept as a thermometer of the head beat's lanes at or past it, so
 every search is a masked pick of the first set lane. The mark is saved
 relative to the segment end, which lets the next segment of the stream start
@@ -219,10 +222,13 @@ The write register holds the flow, expected sequence number, hint, offset
 and tail. The parse state goes to the store from the entry itself, which is
 not written after the unit's result. The earlier buffer had the walkers'
 backlog plus two entries (review finding R3) and kept a written entry
-searchable for two more cycles (finding S6). The buffer has 9 entries. With
-9 entries every bench run gives the results and stall figures of 10 entries
-(437, 68 and 96 extra stall cycles in the workload, dns and tls runs), and
-with 8 the ``table`` run loses an HTTP Host record, as in run 5.
+searchable for two more cycles (finding S6). The buffer has 12 entries.
+With the 16-beat buffer, 9 entries gave the results and stall figures of 10
+entries (437, 68 and 96 extra stall cycles in the workload, dns and tls
+runs), and with 8 the ``table`` run loses an HTTP Host record, as in run 5.
+With 32 beats, 9 entries left 1 stall cycle a lane in the ``tls`` run, where
+back-to-back one-beat segments fill the entries before the beats, and 12
+entries leave none.
 
 The hazards and their handling are given in the following table.
 
@@ -366,22 +372,26 @@ as the following table gives.
 .. table:: Table 8: beat buffer depth at the DNS over UDP limit of table 1
 
    ========  ==========  ==============  ========================================
-   Beats n   Steps       Beats held      Met by 16 beats
+   Beats n   Steps       Beats held      Met by 32 beats
    ========  ==========  ==============  ========================================
    1         6           8               yes
    2         9           12              yes
-   3         12          16              at the limit (dns run: 3 stall cycles)
-   4         15          20              no (dns run: 15 stall cycles)
-   6         21          26              no (dns run: 40 stall cycles)
+   3         12          16              yes (3 stall cycles with 16 beats)
+   4         15          20              yes (15 stall cycles with 16 beats)
+   6         21          26              yes (40 stall cycles with 16 beats)
+   8         27          32              at the limit
+   9         30          36              no
    64        195         201             no
    ========  ==========  ==============  ========================================
 
-A depth of 16 beats therefore meets the UDP limit up to three-beat queries.
-The TLS limit (steps of a segment at most its beats plus 8) has no averaging
-window. A TLS walker needs its steps plus at least one cycle a segment
-against the lane's beats plus one, so back-to-back segments at that limit
-fall behind by at least 8 cycles each, which no depth absorbs. Both limits
-are listed as open.
+The buffer has 32 beats, which meets the UDP limit up to eight-beat (256-byte)
+queries. Longer queries at ``3n + 3`` steps are not met, and no bench run
+sends them. The TLS limit (steps of a segment at most its beats plus 8) has no
+averaging window. A TLS walker needs its steps plus at least one cycle a
+segment against the lane's beats plus one, so back-to-back segments at that
+limit fall behind by up to 8 cycles each. The buffer absorbs the ``tls``
+run's bursts of split ClientHellos, but a long enough sequence at the limit
+would still hold the lane. Both cases are listed as open.
 
 2.7 Record builder
 ------------------

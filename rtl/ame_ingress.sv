@@ -200,14 +200,14 @@ module ame_ingress
   // ==========================================================================
   // Ready, with room held for every beat and segment accepted
   // ==========================================================================
-  logic [4:0]  beats_held;
-  logic [4:0]  beats_held_next;
+  logic [5:0]  beats_held;
+  logic [5:0]  beats_held_next;
   logic [3:0]  segments_held;
   logic [3:0]  segments_held_next;
-  logic [3:0]  http_held;
+  logic [4:0]  http_held;
   logic        take;
   logic        take_http;
-  logic [3:0]  http_taken;
+  logic [4:0]  http_taken;
   logic        in_segment_next;
   logic        http_next;
   logic        ready_other;
@@ -216,14 +216,14 @@ module ame_ingress
   assign take      = accept && !syncing;
   assign take_http = take && (in_segment ? accept_http : in_hint == HINT_HTTP);
 
-  assign beats_held_next    = beats_held + 5'(take) - 5'(beat_freed);
+  assign beats_held_next    = beats_held + 6'(take) - 6'(beat_freed);
   assign segments_held_next = segments_held + 4'(take && !in_segment) - 4'(free_now);
-  assign http_taken         = http_held + 4'(take_http);
+  assign http_taken         = http_held + 5'(take_http);
   assign in_segment_next    = accept ? !in_tlast : in_segment;
   assign http_next          = (accept && !in_segment) ? in_hint == HINT_HTTP : accept_http;
 
   assign ready_other    = !(accept && in_tlast)
-                       && beats_held_next < 5'(BEAT_SLOTS)
+                       && beats_held_next < 6'(BEAT_SLOTS)
                        && (in_segment_next || segments_held_next < 4'(SEGMENT_SLOTS));
   assign http_free_room = in_segment_next && !http_next;
 
@@ -239,11 +239,11 @@ module ame_ingress
       // The scanner's release comes late in the cycle, so it only picks
       // between values worked out without it.
       if (http_freed) begin
-        http_held <= http_taken - 4'd1;
-        in_tready <= ready_other && (http_free_room || http_taken <= 4'(HTTP_SLOTS));
+        http_held <= http_taken - 5'd1;
+        in_tready <= ready_other && (http_free_room || http_taken <= 5'(HTTP_SLOTS));
       end else begin
         http_held <= http_taken;
-        in_tready <= ready_other && (http_free_room || http_taken < 4'(HTTP_SLOTS));
+        in_tready <= ready_other && (http_free_room || http_taken < 5'(HTTP_SLOTS));
       end
     end
   end

@@ -24,12 +24,12 @@ package ame_pkg;
   localparam logic [3:0] FIELD_HTTP_STATUS = 4'd6;
 
   // engine buffers
-  localparam int SEGMENT_SLOTS = 9;
+  localparam int SEGMENT_SLOTS = 12;
   localparam int SEGMENT_BITS  = 4;
-  localparam int BEAT_SLOTS    = 16;
-  localparam int BEAT_BITS     = 4;
-  localparam int HTTP_SLOTS    = 8;
-  localparam int HTTP_BITS     = 3;
+  localparam int BEAT_SLOTS    = 32;
+  localparam int BEAT_BITS     = 5;
+  localparam int HTTP_SLOTS    = 16;
+  localparam int HTTP_BITS     = 4;
   localparam int EVENT_SLOTS   = 4;
   localparam int WALKER_EVENTS = 2;
   localparam int QUEUE_SLOTS   = 16;
