@@ -96,9 +96,9 @@ entered in the following table.
          and no entry keeps F1's tail bytes. F2 must start from F1's state             its store write. The builder writes a tail from its window, takes
          and carried bytes in every case                                               it from there for a next segment of the same flow, and reads other
                                                                                        flows' tails from the capture store after any waiting write
-   W2    A slow PTR query holds a DNS walker while later segments arrive,    medium    9 entries, with ``in_tready`` low while the buffer is full. An       ``flows``, ``workload``, ``table``
-         as in R3, and a buffer smaller than the backlog holds                         entry leaves in the cycle of its store write, not two cycles after
-         ``in_tready`` low                                                             it, and 9 entries give the stall figures of 10 in every run
+   W2    A slow PTR query holds a DNS walker while later segments arrive,    medium    12 entries (9 before the change of table 4), with ``in_tready``      ``flows``, ``workload``, ``table``
+         as in R3, and a buffer smaller than the backlog holds                         low while the buffer is full. An entry leaves in the cycle of its
+         ``in_tready`` low                                                             store write, not two cycles after it
    W3    Three-beat UDP queries at 12 steps back to back: the walker's       high      A UDP walker fetches the next query's first beat into its landing    ``dns``, ``tls``, ``workload``
          window fills with beats after the name, and the next query's                  register and starts the query in the retire cycle. A TLS walker      (stall figures met after the
          first beat comes only after the retire, three cycles or more a                takes the next views while it walks, takes its own state for a       depth change of table 4)
@@ -112,17 +112,34 @@ entered in the following table.
 The beat buffer, the segment entries of the write-back buffer and the HTTP
 scanner's hits queue were deepened after the bench's stall figures
 (implementation plan, sections 2.1, 2.4 and 2.6). The cases behind the change
-are entered in the following table.
+are entered in the following table. D1 to D3 were found by the bench's stall
+figures. The review of the change worked D4 to D9 through a probe run outside
+the bench, in which every record matched the reference model, and they stay
+open.
 
 .. table:: Table 4: cases of the buffer depth change
 
    ====  ==================================================================  ========  ===================================================================  =====================================
    ID    Failing case                                                        Severity  Fix                                                                  Covered by
    ====  ==================================================================  ========  ===================================================================  =====================================
-   D1    Four- to six-beat UDP queries at 3n + 3 steps keep each beat        high      32 beats, which holds queries of up to eight beats at the limit;     ``dns``, ``workload``
-         3n + 12 cycles, so 20 to 26 beats are held against 16                         longer queries at the limit stay open
+   D1    Four- to six-beat UDP queries at 3n + 3 steps keep each beat        high      32 beats, which holds queries of up to seven beats at the limit;     ``dns``, ``workload``
+         3n + 12 cycles, so 20 to 26 beats are held against 16                         longer queries at the limit stay open (D9)
    D2    Back-to-back one-beat split ClientHellos at beats plus 8 steps      high      12 segment entries; a long enough sequence at the limit still        ``tls``
          fill the 9 segment entries before the beats                                   holds the lane, since that limit has no averaging window
    D3    Seven HTTP segments of three flows in a row (14 beats) fill the     medium    16 HTTP beats in flight, 15 hits entries                             ``workload``
          8 HTTP beats in flight that the scanner's queue holds
+   D4    DNS over TCP segments of 8 beats holding 128 messages of 12 bytes   high      Open. Table 1 of the interface specification does not count the      probe, 918 stall cycles in 12
+         or less: no name, so no walk step within table 1, but the walker              message length step as a walk step                                   segments
+         takes one length step a message
+   D5    DNS over TCP at one walk step a beat: 8-beat segments of four       high      Open, as D4                                                          probe, 43 stall cycles in 11
+         64-byte messages of two labels need 12 walker cycles against 9                                                                                     segments
+   D6    One long DNS over TCP message in one-beat segments with 3 walk      high      Open. Each segment costs the walker about 3 cycles against the       probe, 24 stall cycles in 47
+         steps: the per-segment cost of the walker exceeds the lane's                  lane's 2, which no depth absorbs                                     segments, 71 in 94
+   D7    HTTP, which has no limit, in one-beat segments of 438-byte          high      Open. The scanner needs more than 2 cycles a segment, and the 16     probe, 22 stall cycles with 4
+         requests over 4 and 8 flows                                                   beats in flight only postpone the stall                              flows, 50 with 8
+   D8    One-beat UDP queries at 6 steps interleaved with a TCP flow of      medium    Open. The UDP rotation still gives the TCP flow's walker every       probe, 14 stall cycles
+         4-beat segments without steps, each of which alone keeps the                  third query
+         lane rate
+   D9    Back-to-back eight-beat UDP queries at 27 steps hold a peak of 32   medium    Table 8 corrected: 32 beats meet the limit up to seven beats         probe, 3 stall cycles in 24
+         beats, and a peak equal to the depth stalls                                                                                                        queries
    ====  ==================================================================  ========  ===================================================================  =====================================

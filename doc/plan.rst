@@ -279,13 +279,13 @@ without it reads its flow again.
 2.6 Beat buffer and walkers
 ---------------------------
 
-Each beat is written at the lookup stage into the beat buffer, which holds 16
+Each beat is written at the lookup stage into the beat buffer, which holds 32
 beats in arrival order. Beats are freed in order, one a cycle, once the record
 builder has passed them or has retired their segment. The builder reads the
 buffer through its own port. The four walkers share a second port, which
 grants one request a cycle in round robin among the readers whose beat is
 present and delivers the beat in the next cycle from a registered one-hot
-select. Both ports are AND-OR multiplexers over the 16 slots.
+select. Both ports are AND-OR multiplexers over the 32 slots.
 
 Each walker holds the beats it walks in two entries, used as a ring, and a
 landing register. A walker asks for the next beat of its segment queue while
@@ -379,14 +379,18 @@ as the following table gives.
    3         12          16              yes (3 stall cycles with 16 beats)
    4         15          20              yes (15 stall cycles with 16 beats)
    6         21          26              yes (40 stall cycles with 16 beats)
-   8         27          32              at the limit
+   7         24          29              yes
+   8         27          32              no (3 stall cycles at the full depth)
    9         30          36              no
    64        195         201             no
    ========  ==========  ==============  ========================================
 
-The buffer has 32 beats, which meets the UDP limit up to eight-beat (256-byte)
-queries. Longer queries at ``3n + 3`` steps are not met, and no bench run
-sends them. The TLS limit (steps of a segment at most its beats plus 8) has no
+The figure is the peak number of beats held, and a peak equal to the depth
+already stalls the lane. The buffer has 32 beats, which meets the UDP limit up
+to seven-beat (224-byte) queries. Back-to-back eight-beat queries at 27 steps
+stalled the lane for 3 cycles in 24 queries in a probe outside the bench,
+longer queries more. No bench run sends queries of eight beats or more at
+the limit. The TLS limit (steps of a segment at most its beats plus 8) has no
 averaging window. A TLS walker needs its steps plus at least one cycle a
 segment against the lane's beats plus one, so back-to-back segments at that
 limit fall behind by up to 8 cycles each. The buffer absorbs the ``tls``
@@ -571,7 +575,7 @@ chains each, stitched in the engine's layout, and ``scan_in[8e+7:8e]`` and
 the RTL. Their pins on the top's north edge stand straight above the engine's
 own. The top's own flops form chains 32 to 39. The engines' chains are not
 concatenated into the top's, because an engine chain already holds about
-2,090 flops (16,694 scan flops on the globally placed engine) and a top core
+2,920 flops (23,374 flops in the synthesized engine of run 34) and a top core
 chain about 1,230, so a joined chain would lengthen the shift by more than
 half. ``scan_en`` and ``test_mode`` are shared by the
 top and all four engines.

@@ -52,11 +52,16 @@ expect_failure scan_trace_top_bad_input make scan-shift-top SCAN_TOP_NETLIST=tes
 
 # four-state simulation after both resets
 step four_state      make four-state
-
-# function: lock, design, bench
-step function_top    signoff run signoff/ame_top.toml --only lock,design,bench
-step function_engine signoff run signoff/ame_engine.toml --only lock,design,bench
 step restore_latency make restore-latency
+
+# function: lock, design, bench, coverage and mutants, beside the flow below
+function_started=$(date +%s)
+signoff run signoff/ame_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so_function_top \
+  > build/ci/function_top.log 2>&1 &
+function_top_pid=$!
+signoff run signoff/ame_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/so_function_engine \
+  > build/ci/function_engine.log 2>&1 &
+function_engine_pid=$!
 
 # engine flow through global placement, with its checks
 step platform        make platform
@@ -70,6 +75,25 @@ step scan_shift      make PLACE_QUICK=1 SCAN_ODB=build/flow/ame_engine/3_gpl.odb
 step synth_top       make synth-top
 step early_engine    signoff run signoff/ame_engine.toml --early build/flow/ame_engine/3_gpl.odb
 step early_top       signoff run signoff/ame_top.toml --early build/flow/ame_top/1_synth.v
+
+# collect the function checks
+collect() {
+  local name="$1"
+  local pid="$2"
+  echo "=== ${name}: signoff run --only lock,design,bench,coverage,mutants"
+  if wait "${pid}"; then
+    echo "ok   ${name}"
+    passed=$((passed + 1))
+  else
+    echo "FAIL ${name} (build/ci/${name}.log)"
+    tail -30 "build/ci/${name}.log"
+    failed=$((failed + 1))
+  fi
+  grep -E "^(PASS|FAIL|OPEN|SIGNOFF) " "build/ci/${name}.log" || true
+}
+collect function_top    "${function_top_pid}"
+collect function_engine "${function_engine_pid}"
+echo "function checks took $(( $(date +%s) - function_started )) s"
 
 echo "${passed} passed, ${failed} failed"
 [ "${failed}" -eq 0 ]

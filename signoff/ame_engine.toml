@@ -98,11 +98,3 @@ load_ff = 5.0
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the engine has one clock, a synchronous reset and clock gates whose test enable is scan_en, so test_mode has nothing to switch in it (interface specification, section 2.2)"
-
-# ----------------------------------------------------------------------------
-# Coverage
-# ----------------------------------------------------------------------------
-[[coverage.exclude]]
-module = "ame_clock_gate"
-signal = ["scan_en"]
-reason = "scan_en is 0 in function (interface specification, section 2.1); the clock gates' test enable is exercised by the scan shift simulation only"

@@ -121,11 +121,3 @@ reason = "held data is loaded only while request and acknowledge are both low, t
 scheme = "qualified"
 from   = ["u_core_regs.read_data"]
 reason = "read data is loaded one core cycle before acknowledge rises and not again before the next request, and the fabric side takes it only when the synchronized acknowledge ends the transfer"
-
-# ----------------------------------------------------------------------------
-# Coverage
-# ----------------------------------------------------------------------------
-[[coverage.exclude]]
-module = "ame_clock_gate"
-signal = ["scan_en"]
-reason = "scan_en is 0 in function (interface specification, section 2.1); the clock gates' test enable is exercised by the scan shift simulation only"
