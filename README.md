@@ -44,29 +44,29 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, 12 runs on RTL | all pass | 9 of 12 pass; workload, dns and tls fail on lane stalls only | bench in CI at 0faad96 | open |
-| Ingress extra stall cycles (workload) | 0 | 219 (dns run 58, tls run 40); 16 buffer beats meet the DNS over UDP limit only up to three-beat messages (plan, table 8) | bench, RTL of 7d23e80 (runs 25, 26) | open |
+| Bench, 12 runs on RTL | all pass | 12 of 12 pass | `signoff run --only lock,design,bench`, 29ad261 (run 34) | met |
+| Ingress extra stall cycles (workload) | 0 | 0, and 0 in the dns and tls runs, with 32 buffer beats, 12 segment entries and 16 HTTP beats in flight (219, 58 and 40 before); six rate cases outside the bench still stall (review, table 4, D4 to D9) | bench, 29ad261 (run 34) | met in the bench, cases listed |
 | Export cycles per record | 2.0 | 2.000 | bench, RTL of 040b162 | met, at the limit |
 | Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | RTL of 040b162 | met |
 | KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
-| Engine cells (sign-off size check) | at most 81,000 without buffers (1.5 x 54,000) | 102,490 without buffers, 112,345 with them (99,091 in run 15, 161,789 at the start of run 7); 114,993 with them after the walkers' select copies | run 27, 7d23e80; run 31, c591cdd | open |
+| Engine cells (sign-off size check) | at most 81,000 without buffers (1.5 x 54,000) | 134,149 with buffers and ties after the buffer depth change (beat buffer 27,831); 114,993 before it, 112,345 in run 27 | run 34, 29ad261; run 31, c591cdd | open |
 | Top own cells | 17,000 planned, at most 51,000 (1.5 x 34,000) | 36,026 instances in the top's netlist, of them 4 engines, 4 FIFO macros and 3,156 buffers and ties | `make synth-top`, RTL of 040b162 | within the ceiling, twice the plan |
-| Engine setup, netlist without wires | 0 ps | WNS -108.5 ps, -88 ps before the select copies, -429 ps in run 15 | `make synth-timing-engine`, c591cdd (run 33) | open |
-| Placed WNS, engine | -48 ps or better | -829.6 ps, all register to register (walk loop); -1,911.8 ps with slew repair alone on the RTL of 7d23e80 | run 33, f3c0482 (RTL of c591cdd); run 30 | open |
+| Engine setup, netlist without wires | 0 ps | WNS -144.7 ps through the builder's beat port; -108.5 ps before the buffer depth change, -429 ps in run 15 | `make synth-timing-engine`, 29ad261 (run 34) | open |
+| Placed WNS, engine | -48 ps or better | -1,038.9 ps register to register, from the HTTP scanner's events through the builder's 32-slot beat port; -829.6 ps with 16 slots (run 33) | run 34, 29ad261 | open |
 | Routed engine setup, SS with OCV and SPEF | 0 ps | WNS -2,254 ps, TNS -20,119 ns, ingress into the record builder's window; hold -91 ps on scan-in pins | run 22, d315fc7 | open |
 | Engine clock tree (own check) | skew 48 ps, insertion 480 ps, SRAMs within 48 ps of the flops | skew 158.3 ps, insertion 552.3 ps, SRAM offset 46.2 ps (`make check-clock-engine` on the final database); after the tree of run 33, on placement estimates, flop spread 52.8 ps and latest arrival 523.9 ps | run 22, d315fc7; run 33, f3c0482 | open |
 | Engine global route | no overflow | none, 47.9% of resources with the select copies and gain trees (382 overflows with trees on every net, run 30); none, 36.4%, in run 17 | run 33, f3c0482 (RTL of c591cdd) | met |
 | Engine detailed route | clean | 0 router violations after 17 iterations, 2 h 30 min, peak 41.9 GB; 0 antenna violations; sign-off routing check passes | run 22, d315fc7 scripts, RTL of 040b162 | met |
-| Engine outline at 53% | derived | 136.5 x 283.5 um, 55% after placement | run 16, 040b162 | derived |
+| Engine outline at 53% | derived | 149.0 x 310.5 um core, 58% after placement (136.5 x 283.5 um before the buffer depth change) | run 34, 29ad261 | derived |
 | Top outline, 2:1 | derived | 671.8 x 335.9 um around the run-17 engine, channels 10.368 um | run 18, d40e874 scripts, RTL of 040b162 | derived |
 | Top global route (R9) | no overflow | none; M2 13.5%, M4 10.7%, M6 9.2%, M7 0.4% over the engines | run 18, d40e874 | met |
 | Top timing, routed around the final engine views | -48 ps or better | setup -1,382 ps at WC (merger into the FIFO macros over long wires), hold -424 ps at BC; after repair and before global route -160 ps and -54 ps | run 23, 88ffc10 | open |
 | Top timing after repair on extracted wires, trial engine views | -48 ps or better | setup -4,368 ps at WC (-3,212 ps before the repair, merger into the FIFO macros), hold -317 ps at WC and -280 ps at BC (-412 and -402 ps before) | run 32, 449b206 | open |
 | Top detailed route | clean | 0 router violations in 35 min, global route without overflow (12.39%) | run 23, 88ffc10 | met |
 | SLVT share | 32% of cells | 26.3% of 111,370 cells on the final engine database (`make check-slvt-engine`) | run 22, d315fc7 | met |
-| Coverage, all runs together | 90% of lines and branches, 85% toggles | not judged, the check stops at the failing workload run; estimated 99.5% of lines and 99.8% of branches at the top | run 20, aa4d594 | open |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | not drawn, the check stops at the failing workload run | run 20, aa4d594 | open |
-| Gate-level bench, engine netlist | all runs, all starts | 9 of 12 runs pass from three random starts and all ones; workload, dns and tls fail on their stalls | `signoff run --only gatesim`, 26cdab4 with the netlist of run 15 | open |
+| Coverage, all runs together | 90% of lines and branches, 85% toggles | top 99.7% of lines, 99.3% of branches; engine 99.8% and 99.3% | `signoff run --only coverage`, 3d4c635 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | engine 26 of 30 and 15 of 20 (met); top 21 of 30 (open) and 17 of 20 | `signoff run --only mutants`, 29ad261 | open at the top |
+| Gate-level bench, engine netlist | all runs, all starts | not run on the netlist of run 34; 9 of 12 runs passed on the netlist of run 15, failing only on the stalls since removed | `signoff run --only gatesim`, 26cdab4 with the netlist of run 15 | open |
 | Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI, 0faad96 | met |
 | Floorplan targets (own check) | all | all held on the globally placed engine | CI, 0faad96 | met |
 | Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, CI at 0faad96 | met |
@@ -84,16 +84,17 @@ The test command is
     make ci
 
 which runs `scripts/ci.sh`: the project's own checks on their bad inputs
-(each must fail), the four-state simulation, `signoff run --only
-lock,design,bench` and the restore latency testbench, the engine's technology
+(each must fail), the four-state simulation, the restore latency testbench,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+engine's technology
 set-up, synthesis and stages through global placement with the 256x64,
 floorplan and scan shift checks, synthesis of the top, and `signoff run
 --early` on both levels. It ends with a line of passed and failed steps. CI
 places the engine without the timing-driven and routability passes
 (`PLACE_QUICK=1`). A failing bench run that is listed in `signoff/pending`
-leaves the verdict OPEN, which passes. Mutants and coverage are not in CI,
-because they need every bench run to pass. On a clean clone of f3c0482 the
-whole run gave `19 passed, 0 failed` in 21 minutes, beside other jobs.
+leaves the verdict OPEN, which passes. The function checks run beside the
+engine flow. On a clean clone of f3c0482, before coverage and mutants joined,
+the whole run gave `19 passed, 0 failed` in 21 minutes, beside other jobs.
 
 Other targets:
 
