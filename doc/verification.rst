@@ -215,7 +215,10 @@ Plusargs            What is driven and checked                                  
                     disabled entries; methods and status keywords of one byte,
                     with first segments of 1 to 3 bytes; single-beat requests
                     while the Host entry is disabled and enabled again during
-                    traffic, once with the export holding records back.
+                    traffic, once with the export holding records back; eight
+                    counted entries (four random patterns and their
+                    complements) met at every lane by near misses with one
+                    bit flipped and by one hit a beat.
 +test=random        Mixed traffic with random tvalid gaps, random descriptors on   3.1, 3.2
   +seed=7           later beats and random bytes past tkeep, export ready at 60%.
 ==================  =============================================================  ===============  ========

@@ -490,6 +490,55 @@ def mixed_phases(scenario, cycles, weights, flows, limit=None):
 
 
 # ============================================================================
+# Keyword compares at every byte lane
+# ============================================================================
+
+def lane_sweep_table(rng):
+    # Four random patterns and their complements, all counted, so that every
+    # pattern bit is one in some entry and zero in another
+    while True:
+        patterns = [bytes(rng.getrandbits(8) for _ in range(4)) for _ in range(4)]
+        patterns += [bytes(value ^ 0xFF for value in pattern) for pattern in patterns]
+        if len(set(b for pattern in patterns for b in pattern)) == 32:
+            return patterns, KeywordTable.build([(pattern, 0xFF, CLASS_COUNT) for pattern in patterns])
+
+
+def near_miss_payload(pattern, offset):
+    # 256 copies of the pattern, each with one bit flipped, after offset pad
+    # bytes. Over the copies every pattern byte and bit meets every lane.
+    flips = [(byte, bit) for byte in range(4) for bit in range(8)]
+    data = bytearray(offset)
+    for turn in range(8):
+        for slot in range(32):
+            byte, bit = flips[(slot + turn) % 32]
+            window = bytearray(pattern)
+            window[byte] ^= 1 << bit
+            data += window
+    return bytes(data)
+
+
+def hit_payload(pattern):
+    # one match in each of 32 beats, its last byte on lane 0 to 31
+    data = bytearray(33 * BEAT_BYTES)
+    for beat in range(1, 33):
+        last = BEAT_BYTES * beat + beat - 1
+        data[last - 3:last + 1] = pattern
+    return bytes(data)
+
+
+def lane_sweep_segments(rng, patterns):
+    segments = []
+    for lane in range(LANES):
+        flow = 0
+        for pattern in patterns:
+            payloads = [near_miss_payload(pattern, offset) for offset in range(4)] + [hit_payload(pattern)]
+            for payload in payloads:
+                segments.append(Segment(lane, 100 + flow, 0, rng.getrandbits(32), HINT_NONE, payload))
+                flow += 1
+    return segments
+
+
+# ============================================================================
 # Run: workload
 # ============================================================================
 
@@ -1370,6 +1419,19 @@ def build_table(library):
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
     scenario.op(OP_TABLE_CHECK)
+
+    # near misses and single hits of every entry at every lane
+    patterns, sweep = lane_sweep_table(rng)
+    sweep_segments = lane_sweep_segments(rng, patterns)
+    probe = Engine(0)
+    for segment in sweep_segments[:len(sweep_segments) // LANES]:
+        hits = probe.process(segment, sweep)[1][2]
+        assert hits == (32 if segment.length == 33 * BEAT_BYTES else 0), "a near miss matches"
+    sweep_phase = scenario.phase(sweep_segments)
+    scenario.load_table(sweep)
+    scenario.play(sweep_phase)
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
     return scenario
 
 
