@@ -172,7 +172,10 @@ Plusargs            What is driven and checked                                  
                     responses; a request cut at 23 places; chained fields on
                     two lanes at once on the same flow ID; the two directions of
                     a connection on two flow IDs; count keywords across segment
-                    boundaries and across a gap.
+                    boundaries and across a gap; 64 targets a lane cut with 1 to
+                    32 bytes of an open record left and continued after 63
+                    other flows, the tails holding every bit both ways on every
+                    byte.
 +test=flows         Back-to-back 32-byte segments of one flow; a real gap, a       4.1              R2, R6
                     reused flow ID, a changed hint, a sequence number wrapping
                     past 2^32; one-beat and one-byte segments of one flow back to
@@ -215,10 +218,12 @@ Plusargs            What is driven and checked                                  
                     disabled entries; methods and status keywords of one byte,
                     with first segments of 1 to 3 bytes; single-beat requests
                     while the Host entry is disabled and enabled again during
-                    traffic, once with the export holding records back; eight
-                    counted entries (four random patterns and their
-                    complements) met at every lane by near misses with one
-                    bit flipped and by one hit a beat.
+                    traffic, once with the export holding records back; the SP
+                    after a method of one or two bytes ahead of the segment that
+                    completes the first four bytes; eight counted entries
+                    (four random patterns and their complements) met at every
+                    lane by near misses with one bit flipped and by one hit a
+                    beat.
 +test=random        Mixed traffic with random tvalid gaps, random descriptors on   3.1, 3.2
   +seed=7           later beats and random bytes past tkeep, export ready at 60%.
 ==================  =============================================================  ===============  ========

@@ -952,7 +952,35 @@ def build_http(library):
     counting += [Segment(1, 91, 0, 3000, HINT_NONE, b"Us"), Segment(1, 91, 0, 4000, HINT_NONE, b"er")]
     counting_phase = scenario.phase(counting)
 
-    for number in (whole_phase, cut_phase, chained_phase, directions_phase, counting_phase):
+    # Targets cut with 1 to 32 bytes of their open record left at the segment
+    # end, continued only after 63 other flows' segments, so that every tail
+    # passes the capture store. Tail i + 32 holds the complement of tail i,
+    # which puts both values of every bit on every stored byte.
+    carried = []
+    methods = ["GET", "POST", "HEAD", "PUT", "DELETE"]
+    for lane in range(LANES):
+        firsts = []
+        seconds = []
+        for index in range(64):
+            length = 1 + index % 32
+            values = [(37 * (index % 32) + 11 * position + 5 * lane) & 0xFF for position in range(32)]
+            if index >= 32:
+                values = [value ^ 0xFF for value in values]
+            values = [value ^ 0x40 if value in (0x20, 0x0D) else value for value in values]
+            method = methods[index % len(methods)]
+            lead = bytes(rng.choice(b"abcdefgh") for _ in range(32 * (index % 3)))
+            head = f"{method} /".encode() + lead[1:] + bytes(values[:length])
+            tail = bytes(values[length:]) + b" HTTP/1.1\r\nHost: carried.example\r\n\r\n"
+            if not lead:
+                head = f"{method} ".encode() + bytes(values[:length])
+            flow = 100 + index
+            seq = rng.getrandbits(32)
+            firsts.append(Segment(lane, flow, 0, seq, HINT_HTTP, head))
+            seconds.append(Segment(lane, flow, 0, (seq + len(head)) & 0xFFFFFFFF, HINT_HTTP, tail))
+        carried += firsts + seconds
+    carried_phase = scenario.phase(carried)
+
+    for number in (whole_phase, cut_phase, chained_phase, directions_phase, counting_phase, carried_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
@@ -1419,6 +1447,22 @@ def build_table(library):
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
     scenario.op(OP_TABLE_CHECK)
+
+    # The SP after a one- or two-byte method arrives ahead of the segment
+    # that completes the first four bytes, which holds the target's SP on
+    # any lane.
+    early = []
+    for index in range(32):
+        method = "A" if index % 2 == 0 else "AB"
+        target = "/" + word(rng, index, index, string.ascii_lowercase + string.digits)
+        data = f"{method} {target} HTTP/1.1\r\nHost: early{index}.example\r\n\r\n".encode()
+        early += stream(index % LANES, 232 + index // LANES, 0, HINT_HTTP, data, [len(method) + 1],
+                        rng.getrandbits(32))
+    early_phase = scenario.phase(early)
+    scenario.load_table(short_table)
+    scenario.play(early_phase)
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
 
     # near misses and single hits of every entry at every lane
     patterns, sweep = lane_sweep_table(rng)
