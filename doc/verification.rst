@@ -155,7 +155,10 @@ Plusargs            What is driven and checked                                  
                     that end at the message end after a label of 40 to 63 bytes,
                     a UDP query inside a TCP stream, a gap and a changed hint; a
                     two-beat PTR query of 7 steps followed by one-beat HTTP
-                    segments of four flows.
+                    segments of four flows; names of 70 to 110 bytes, each
+                    followed by three one-beat queries, so that every walker
+                    holds its next query while its name runs two beats past
+                    the window.
 +test=tls           ClientHellos cut after a beat of five to seven short           4.4, 4.6         R2
                     extensions, B directly behind A and with another flow's
                     segment between; one ClientHello cut at every third byte, and

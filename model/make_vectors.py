@@ -736,7 +736,25 @@ def build_dns(library):
     scenario.play(beyond)
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_STALL_STOP, STALL_NOTE)
-    for number in (edge_phase, tcp_phase, catch_up_phase):
+    # A long name, then three one-beat queries, so that the walker of the
+    # long name already holds its next query while the name still runs
+    # two or more beats ahead of its window. The long names turn through
+    # the three walkers.
+    ahead = []
+    for lane in range(LANES):
+        for index in range(24):
+            steps = rng.randint(6, 12)
+            total = rng.randint(70, 110)
+            ahead.append(udp(lane, rng.randrange(256),
+                             dns_query(labels_name(rng, steps, total), index, extra=bytes(rng.randint(0, 40))),
+                             rng.getrandbits(32)))
+            for _ in range(3):
+                ahead.append(udp(lane, rng.randrange(256),
+                                 dns_query(labels_name(rng, 2, rng.randint(3, 12)), index),
+                                 rng.getrandbits(32)))
+    ahead_phase = scenario.phase(ahead)
+
+    for number in (edge_phase, tcp_phase, catch_up_phase, ahead_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
