@@ -158,7 +158,9 @@ Plusargs            What is driven and checked                                  
                     segments of four flows; names of 70 to 110 bytes, each
                     followed by three one-beat queries, so that every walker
                     holds its next query while its name runs two beats past
-                    the window.
+                    the window; DNS over TCP streams of all three walkers in
+                    pieces of 3 to 40 bytes, each piece followed by one or two
+                    new streams.
 +test=tls           ClientHellos cut after a beat of five to seven short           4.4, 4.6         R2
                     extensions, B directly behind A and with another flow's
                     segment between; one ClientHello cut at every third byte, and
@@ -168,7 +170,10 @@ Plusargs            What is driven and checked                                  
                     it; names of 1 to 200 bytes, an empty name, no server_name, a
                     bad record type, a bad handshake type, the name past the
                     extensions' end, two ClientHellos in one stream, a
-                    continuation after a gap, these with random tvalid gaps.
+                    continuation after a gap, these with random tvalid gaps; a
+                    70-byte name cut at every offset from one byte ahead of it
+                    to its last byte on every lane, the first parts sent ahead
+                    of all second parts.
 +test=http          Requests with every method of the table, targets of 1 to       4.2, 4.5, 4.6    R5
                     121 bytes, Host headers in any case, after other headers,
                     with spaces, empty, after the header section, ``Hostname``;

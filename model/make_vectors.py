@@ -58,7 +58,7 @@ SWEEP_ORDERED = 3
 
 RESET_MINIMUM_PS = 32000
 
-SEGMENT_LIMIT = 4096
+SEGMENT_LIMIT = 8192
 PAYLOAD_LIMIT = 16384
 RECORD_LIMIT  = 16384
 PROGRAM_LIMIT = 4096
@@ -754,7 +754,31 @@ def build_dns(library):
                                  rng.getrandbits(32)))
     ahead_phase = scenario.phase(ahead)
 
-    for number in (edge_phase, tcp_phase, catch_up_phase, ahead_phase):
+    # DNS over TCP streams of all three walkers in short pieces, each piece
+    # followed by one or two new streams, so that pieces that continue a
+    # stream meet new streams in every other segment entry
+    among = []
+    for lane in range(LANES):
+        streams = []
+        for flow in range(30, 36):
+            messages = [dns_query(labels_name(rng, rng.randint(2, 5), rng.randint(9, 40)), rng.randrange(65536),
+                                  extra=bytes(rng.randint(0, 10))) for _ in range(3)]
+            data = dns_tcp(messages)
+            sizes = []
+            while sum(sizes) < len(data):
+                sizes.append(rng.randint(3, 40))
+            streams.append(stream(lane, flow, 0, HINT_DNS_TCP, data, sizes, rng.getrandbits(32)))
+        for segment in interleave(rng, streams):
+            among.append(segment)
+            for _ in range(rng.randint(1, 2)):
+                if rng.random() < 0.5:
+                    among.append(udp(lane, rng.randrange(256), dns_query(labels_name(rng, 2, 6), 1)))
+                else:
+                    among.append(filler(lane, 40 + rng.randrange(200), rng.randint(1, 40), rng.getrandbits(32),
+                                        rng.getrandbits(32)))
+    among_phase = scenario.phase(among)
+
+    for number in (edge_phase, tcp_phase, catch_up_phase, ahead_phase, among_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
@@ -857,6 +881,24 @@ def build_tls(library):
             Segment(3, 170, 0, 161, HINT_TLS, gap_hello[60:])]
     odd_phase = scenario.phase(odd)
 
+    # a 70-byte server name cut at every offset from one byte ahead of it to
+    # its last byte, on every lane, each first part held back behind the
+    # others, so that whole records ahead of the cut meet every prior count
+    long_name = "n" * 31 + "." + "m" * 30 + ".example"
+    assert len(long_name) == 70
+    long_hello = tls_client_hello([tls_extension(10, bytes(6)), tls_server_name(long_name)], suites=5)
+    name_start = long_hello.index(long_name.encode())
+    every_cut = []
+    for lane in range(LANES):
+        firsts = []
+        seconds = []
+        for index, offset in enumerate(range(name_start - 1, name_start + len(long_name))):
+            first, second = stream(lane, index, 0, HINT_TLS, long_hello, [offset], rng.getrandbits(32))
+            firsts.append(first)
+            seconds.append(second)
+        every_cut += firsts + seconds
+    every_cut_phase = scenario.phase(every_cut)
+
     scenario.op(OP_STALL_START)
     scenario.play(split_phase)
     scenario.op(OP_WAIT_IDLE)
@@ -879,6 +921,9 @@ def build_tls(library):
     scenario.play(odd_phase)
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_BUBBLES, 0, 0)
+    scenario.op(OP_COUNTER_CHECK)
+    scenario.play(every_cut_phase)
+    scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
     return scenario
 

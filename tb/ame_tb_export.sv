@@ -22,7 +22,7 @@ module ame_tb_export (
   // ==========================================================================
 
   localparam int SEGMENT_WORDS = 8;
-  localparam int SEGMENT_LIMIT = 4096;
+  localparam int SEGMENT_LIMIT = 8192;
   localparam int RECORD_LIMIT  = 16384;
 
   logic [31:0]  segment_memory [0:SEGMENT_WORDS*SEGMENT_LIMIT-1];

@@ -30,7 +30,7 @@ module ame_tb_lane #(
   // ==========================================================================
 
   localparam int SEGMENT_WORDS = 8;
-  localparam int SEGMENT_LIMIT = 4096;
+  localparam int SEGMENT_LIMIT = 8192;
   localparam int PAYLOAD_LIMIT = 16384;
   localparam int FLUSH         = -1;
 
