@@ -513,11 +513,77 @@ Stream and first segment                 Expected                      Received
 9 Mutants
 =========
 
+9.1 Figures
+-----------
+
 Sign-off's mutant check must see 26 of 30 drawn mutants and 14 of 20 in
 control logic caught by the runs, and it too starts only when every run
-passes with no mutant on. At aa4d594 it stops at the workload run for both
-levels, so no mutant has been drawn and no survivor is known. Mutants stay
-out of CI until every bench run passes.
+passes with no mutant on. The draw follows the text of the RTL, so every
+check of the same RTL draws the same mutants. It takes about 8 minutes for
+``ame_top`` and is not run in CI. The figures below are from
+``signoff run signoff/ame_top.toml --only mutants`` on the RTL of 29ad261.
+
+===========================  ======================  ======================
+Bench                        All modules             Control logic
+===========================  ======================  ======================
+29ad261                      21 of 30 (70.0%)        17 of 20 (85.0%)
+With the tests of 9.2        25 of 30 (83.3%)        20 of 20 (100%)
+===========================  ======================  ======================
+
+The check could not try the survivors for changes that no output uses,
+because the design is too large for its proof, so every survivor of
+section 9.3 counts against the bar.
+
+9.2 Tests added for mutants
+---------------------------
+
+The tests in the following table were written from the specification's
+rules for the survivors of the first draw. Each covers every lane, bit or
+walker of its kind and every engine, since the draw picks those at random.
+
+==========  ==========================================================  ================================
+Run         Test                                                        Mutants caught
+==========  ==========================================================  ================================
+table       Near misses with one bit flipped and single hits of eight   4, 11 (keyword compare of one
+            counted entries at every lane                               lane and bit)
+http        Target tails of 1 to 32 bytes carried through the capture   18 (capture store write data)
+            store, every bit both ways on every byte
+dns         Long UDP names, each followed by three one-beat queries     3 (walker window fetch), 96
+dns         DNS over TCP pieces of all three walkers among new streams  97 (fresh flag of a unit view)
+tls         A 70-byte server name cut at every offset                   104 (field kind in the builder)
+table       SP of a short method ahead of the segment that completes    None, see mutant 7 below
+            the first four bytes, the target's SP on every lane
+==========  ==========================================================  ================================
+
+9.3 Survivors
+-------------
+
+The five survivors of the draw over all modules are listed below. No
+test can catch the first four, since none of them changes an output for
+any input. The last shows only when ``scan_en`` rises, which the
+functional bench never does.
+
+======  ===========================================  ====================================================
+Mutant  Change                                       Reason it changes no output
+======  ===========================================  ====================================================
+7       HTTP scanner, the first arm of the phase     Outside PHASE_REQUEST and PHASE_RESPONSE the arm
+        case always chosen for ``last_kind``         gives LAST_LANE, the default, because its LAST_MARK
+                                                     term also needs PHASE_REQUEST.
+9       AHB slave, enable of ``held_address``        The register then copies ``phase_address`` in the
+        inverted                                     other cycles. That changes only in IDLE or during
+                                                     the slave's reset, and the core takes the address
+                                                     within three core cycles of the request, before
+                                                     the next fabric edge.
+16      HTTP event queue, ``count`` bit 1 inverted   A push needs room, so the count stays within 0 to
+        in the room compare                          4, where the inverted bit gives the same result.
+19      Core registers, hold path of                 The command write flag is read only in LOAD, the
+        ``command_write`` inverted                   cycle after the start that loaded it.
+24      Clock gate of a DNS walker window, test      Shows only with ``scan_en`` high, which is 0 in
+        enable stuck at 0                            function. Scan shift is simulated on its own.
+======  ===========================================  ====================================================
+
+Since the draw is fixed by the RTL's text, the bar over all modules is out
+of reach of any test at this RTL, and the check stays open at 25 of 30.
 
 10 Not covered
 ==============
