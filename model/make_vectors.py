@@ -494,18 +494,16 @@ def mixed_phases(scenario, cycles, weights, flows, limit=None):
 # ============================================================================
 
 def lane_sweep_table(rng):
-    # Four random patterns and their complements, all counted, so that every
-    # pattern bit is one in some entry and zero in another
+    # four random patterns and their complements
     while True:
         patterns = [bytes(rng.getrandbits(8) for _ in range(4)) for _ in range(4)]
         patterns += [bytes(value ^ 0xFF for value in pattern) for pattern in patterns]
-        if len(set(b for pattern in patterns for b in pattern)) == 32:
+        if len(set(value for pattern in patterns for value in pattern)) == 32:
             return patterns, KeywordTable.build([(pattern, 0xFF, CLASS_COUNT) for pattern in patterns])
 
 
 def near_miss_payload(pattern, offset):
-    # 256 copies of the pattern, each with one bit flipped, after offset pad
-    # bytes. Over the copies every pattern byte and bit meets every lane.
+    # one-bit near misses, each byte and bit on every lane
     flips = [(byte, bit) for byte in range(4) for bit in range(8)]
     data = bytearray(offset)
     for turn in range(8):
@@ -518,7 +516,7 @@ def near_miss_payload(pattern, offset):
 
 
 def hit_payload(pattern):
-    # one match in each of 32 beats, its last byte on lane 0 to 31
+    # one hit a beat, ending on lanes 0 to 31
     data = bytearray(33 * BEAT_BYTES)
     for beat in range(1, 33):
         last = BEAT_BYTES * beat + beat - 1
@@ -736,10 +734,9 @@ def build_dns(library):
     scenario.play(beyond)
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_STALL_STOP, STALL_NOTE)
-    # A long name, then three one-beat queries, so that the walker of the
-    # long name already holds its next query while the name still runs
-    # two or more beats ahead of its window. The long names turn through
-    # the three walkers.
+
+    # Each long name has three one-beat queries behind it, so that its walker
+    # fetches the next query early while the name still needs later beats.
     ahead = []
     for lane in range(LANES):
         for index in range(24):
@@ -754,9 +751,7 @@ def build_dns(library):
                                  rng.getrandbits(32)))
     ahead_phase = scenario.phase(ahead)
 
-    # DNS over TCP streams of all three walkers in short pieces, each piece
-    # followed by one or two new streams, so that pieces that continue a
-    # stream meet new streams in every other segment entry
+    # DNS over TCP pieces among new streams
     among = []
     for lane in range(LANES):
         streams = []
@@ -881,9 +876,7 @@ def build_tls(library):
             Segment(3, 170, 0, 161, HINT_TLS, gap_hello[60:])]
     odd_phase = scenario.phase(odd)
 
-    # a 70-byte server name cut at every offset from one byte ahead of it to
-    # its last byte, on every lane, each first part held back behind the
-    # others, so that whole records ahead of the cut meet every prior count
+    # a long server name cut at every offset
     long_name = "n" * 31 + "." + "m" * 30 + ".example"
     assert len(long_name) == 70
     long_hello = tls_client_hello([tls_extension(10, bytes(6)), tls_server_name(long_name)], suites=5)
@@ -1015,10 +1008,8 @@ def build_http(library):
     counting += [Segment(1, 91, 0, 3000, HINT_NONE, b"Us"), Segment(1, 91, 0, 4000, HINT_NONE, b"er")]
     counting_phase = scenario.phase(counting)
 
-    # Targets cut with 1 to 32 bytes of their open record left at the segment
-    # end, continued only after 63 other flows' segments, so that every tail
-    # passes the capture store. Tail i + 32 holds the complement of tail i,
-    # which puts both values of every bit on every stored byte.
+    # Each target continues only after 63 other flows' segments, so that its
+    # tail of 1 to 32 bytes is read back from the capture store.
     carried = []
     methods = ["GET", "POST", "HEAD", "PUT", "DELETE"]
     for lane in range(LANES):
@@ -1032,10 +1023,11 @@ def build_http(library):
             values = [value ^ 0x40 if value in (0x20, 0x0D) else value for value in values]
             method = methods[index % len(methods)]
             lead = bytes(rng.choice(b"abcdefgh") for _ in range(32 * (index % 3)))
-            head = f"{method} /".encode() + lead[1:] + bytes(values[:length])
-            tail = bytes(values[length:]) + b" HTTP/1.1\r\nHost: carried.example\r\n\r\n"
-            if not lead:
+            if lead:
+                head = f"{method} /".encode() + lead[1:] + bytes(values[:length])
+            else:
                 head = f"{method} ".encode() + bytes(values[:length])
+            tail = bytes(values[length:]) + b" HTTP/1.1\r\nHost: carried.example\r\n\r\n"
             flow = 100 + index
             seq = rng.getrandbits(32)
             firsts.append(Segment(lane, flow, 0, seq, HINT_HTTP, head))
@@ -1511,9 +1503,7 @@ def build_table(library):
     scenario.op(OP_COUNTER_CHECK)
     scenario.op(OP_TABLE_CHECK)
 
-    # The SP after a one- or two-byte method arrives ahead of the segment
-    # that completes the first four bytes, which holds the target's SP on
-    # any lane.
+    # SP ahead of the first four bytes
     early = []
     for index in range(32):
         method = "A" if index % 2 == 0 else "AB"
