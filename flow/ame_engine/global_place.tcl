@@ -41,7 +41,7 @@ set flops {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    lappend flops [list $x $y $inst [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 set flops      [lsort -integer -index 0 $flops]
@@ -64,6 +64,27 @@ for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
   set order [concat \
     [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr { $half - 1 }]]] \
     [lsort -integer -increasing -index 1 [lrange $strip $half end]]]
+
+  # Flops behind one clock gate follow each other, in the order of their
+  # first flop along the strip (lsort keeps equal keys in order). A shift
+  # from a flop of another gate meets the skew between the gated subtrees,
+  # which left scan inputs up to 86 ps short of hold after the clock tree
+  # when chains ran by location alone.
+  set group_rank [dict create]
+  foreach entry $order {
+    set clock_net [lindex $entry 3]
+    if { ![dict exists $group_rank $clock_net] } {
+      dict set group_rank $clock_net [dict size $group_rank]
+    }
+  }
+  set ranked {}
+  foreach entry $order {
+    lappend ranked [list [dict get $group_rank [lindex $entry 3]] $entry]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 $ranked] {
+    lappend order [lindex $item 1]
+  }
 
   # A chain must not end on a synchronizer's first stage
   set members {}
