@@ -65,7 +65,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Top detailed route | clean | 0 router violations in 35 min, global route without overflow (12.39%) | run 23, 88ffc10 | met |
 | SLVT share | 32% of cells | 26.3% of 111,370 cells on the final engine database (`make check-slvt-engine`) | run 22, d315fc7 | met |
 | Coverage, all runs together | 90% of lines and branches, 85% toggles | top 99.7% of lines, 99.3% of branches; engine 99.8% and 99.3% | `signoff run --only coverage`, 3d4c635 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | engine 26 of 30 and 15 of 20 (met); top 21 of 30 (open) and 17 of 20 | `signoff run --only mutants`, 29ad261 | open at the top |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | engine 26 of 30 and 15 of 20 (met); top 25 of 30 (open, one short) and 20 of 20 | `signoff run --only mutants`, 29ad261 (engine) and 94a821d (top) | open at the top |
 | Gate-level bench, engine netlist | all runs, all starts | not run on the netlist of run 34; 9 of 12 runs passed on the netlist of run 15, failing only on the stalls since removed | `signoff run --only gatesim`, 26cdab4 with the netlist of run 15 | open |
 | Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI, 0faad96 | met |
 | Floorplan targets (own check) | all | all held on the globally placed engine | CI, 0faad96 | met |
