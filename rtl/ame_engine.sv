@@ -122,6 +122,7 @@ module ame_engine
   logic [SEGMENT_BITS-1:0]              build_segment;
   build_view_t                          build_view;
   logic [UNITS-1:0]                     build_unit_select;
+  logic [UNITS-1:0]                     build_next_select;
   logic                                 build_next_valid;
   logic                                 build_next_udp;
   logic [7:0]                           build_next_flow;
@@ -185,6 +186,7 @@ module ame_engine
     .build_segment        (build_segment),
     .build_view           (build_view),
     .build_unit_select    (build_unit_select),
+    .build_next_select    (build_next_select),
     .build_next_valid     (build_next_valid),
     .build_next_udp       (build_next_udp),
     .build_next_flow      (build_next_flow),
@@ -309,6 +311,8 @@ module ame_engine
 
   logic [UNITS-1:0]                   event_valid;
   field_event_t [UNITS-1:0]           event_head;
+  logic [UNITS-1:0]                   event_next_valid;
+  logic [UNITS-1:0][6:0]              event_next_beat;
   logic [UNITS-1:0]                   event_pop;
   logic [UNITS-1:0]                   progress_valid;
   logic [UNITS-1:0][SEGMENT_BITS-1:0] progress_segment;
@@ -343,6 +347,8 @@ module ame_engine
       .event_pop        (event_pop[w]),
       .event_valid      (event_valid[w]),
       .event_head       (event_head[w]),
+      .event_next_valid (event_next_valid[w]),
+      .event_next_beat  (event_next_beat[w]),
       .progress_valid   (progress_valid[w]),
       .progress_segment (progress_segment[w]),
       .progress_passed  (progress_passed[w])
@@ -375,6 +381,8 @@ module ame_engine
     .event_pop        (event_pop[UNIT_TLS]),
     .event_valid      (event_valid[UNIT_TLS]),
     .event_head       (event_head[UNIT_TLS]),
+    .event_next_valid (event_next_valid[UNIT_TLS]),
+    .event_next_beat  (event_next_beat[UNIT_TLS]),
     .progress_valid   (progress_valid[UNIT_TLS]),
     .progress_segment (progress_segment[UNIT_TLS]),
     .progress_passed  (progress_passed[UNIT_TLS])
@@ -403,6 +411,8 @@ module ame_engine
     .event_pop        (event_pop[UNIT_HTTP]),
     .event_valid      (event_valid[UNIT_HTTP]),
     .event_head       (event_head[UNIT_HTTP]),
+    .event_next_valid (event_next_valid[UNIT_HTTP]),
+    .event_next_beat  (event_next_beat[UNIT_HTTP]),
     .progress_valid   (progress_valid[UNIT_HTTP]),
     .progress_segment (progress_segment[UNIT_HTTP]),
     .progress_passed  (progress_passed[UNIT_HTTP])
@@ -424,6 +434,7 @@ module ame_engine
     .build_segment        (build_segment),
     .view                 (build_view),
     .unit_select          (build_unit_select),
+    .next_select          (build_next_select),
     .next_valid           (build_next_valid),
     .next_udp             (build_next_udp),
     .next_flow            (build_next_flow),
@@ -435,6 +446,8 @@ module ame_engine
     .capture_read         (capture_read),
     .event_valid          (event_valid),
     .event_head           (event_head),
+    .event_next_valid     (event_next_valid),
+    .event_next_beat      (event_next_beat),
     .event_pop            (event_pop),
     .progress_valid       (progress_valid),
     .progress_segment     (progress_segment),

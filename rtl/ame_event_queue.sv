@@ -11,10 +11,13 @@ module ame_event_queue
   output logic         room,
   input  logic         pop,
   output logic         head_valid,
-  output field_event_t head_event
+  output field_event_t head_event,
+  output logic         next_valid,
+  output logic [6:0]   next_beat
 );
 
   field_event_t entry [EVENT_SLOTS];
+  field_event_t behind;
   logic [1:0]   read_pointer;
   logic [1:0]   write_pointer;
   logic [2:0]   count;
@@ -22,6 +25,11 @@ module ame_event_queue
   assign room       = count < 3'(EVENT_SLOTS);
   assign head_valid = count != 3'd0;
   assign head_event = entry[read_pointer];
+
+  // first beat of the event behind the head
+  assign behind     = entry[read_pointer + 2'd1];
+  assign next_valid = count > 3'd1;
+  assign next_beat  = behind.cont ? 7'd0 : {1'b0, behind.start[10:5]};
 
   // The free entry at the write pointer takes the event in every cycle, so
   // a late push only moves the pointer.

@@ -76,6 +76,7 @@ module ame_ingress
   input  logic [SEGMENT_BITS-1:0]              build_segment,
   output build_view_t                          build_view,
   output logic [UNITS-1:0]                     build_unit_select,
+  output logic [UNITS-1:0]                     build_next_select,
   output logic                                 build_next_valid,
   output logic                                 build_next_udp,
   output logic [7:0]                           build_next_flow,
@@ -852,6 +853,7 @@ module ame_ingress
   logic [7:0]               later_flow;
   logic [2:0]               after_unit;
   logic [2:0]               unit_next;
+  logic [2:0]               unit_after_next;
 
   assign build_after  = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
   assign build_select = entry_select(build_segment);
@@ -889,7 +891,8 @@ module ame_ingress
   endfunction
 
   // The builder's unit is also kept one-hot, since it selects every event
-  // field of the cycle.
+  // field of the cycle. So is the unit of the segment after it, whose head
+  // event names the builder's first read of that segment a cycle ahead.
   always_comb begin
     after_unit = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
@@ -897,12 +900,14 @@ module ame_ingress
     end
   end
 
-  assign unit_next = retire_valid ? after_unit : here_next.unit;
+  assign unit_next       = retire_valid ? after_unit : here_next.unit;
+  assign unit_after_next = retire_valid ? later_view.unit : after_unit;
 
   always_comb begin
     later_view = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
       later_view.udp  = later_view.udp || (later_select[e] && entry_udp[e]);
+      later_view.unit = later_view.unit | (later_select[e] ? entry_unit[e] : '0);
       later_view.flow = later_view.flow | (later_select[e] ? entry_flow[e] : '0);
     end
   end
@@ -945,6 +950,7 @@ module ame_ingress
     view_after  <= entry_view(after_select, build_after);
     for (int u = 0; u < UNITS; u++) begin
       build_unit_select[u] <= unit_next == 3'(u);
+      build_next_select[u] <= unit_after_next == 3'(u);
     end
     later_valid <= |(later_select & entry_valid);
     later_udp   <= later_view.udp;

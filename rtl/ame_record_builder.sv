@@ -12,6 +12,7 @@ module ame_record_builder
   output logic [SEGMENT_BITS-1:0]             build_segment,
   input  build_view_t                         view,
   input  logic [UNITS-1:0]                    unit_select,
+  input  logic [UNITS-1:0]                    next_select,
   input  logic                                next_valid,
   input  logic                                next_udp,
   input  logic [7:0]                          next_flow,
@@ -27,6 +28,8 @@ module ame_record_builder
   // field events and progress of the parse units
   input  logic [UNITS-1:0]                    event_valid,
   input  field_event_t [UNITS-1:0]            event_head,
+  input  logic [UNITS-1:0]                    event_next_valid,
+  input  logic [UNITS-1:0][6:0]               event_next_beat,
   output logic [UNITS-1:0]                    event_pop,
   input  logic [UNITS-1:0]                    progress_valid,
   input  logic [UNITS-1:0][SEGMENT_BITS-1:0]  progress_segment,
@@ -494,22 +497,27 @@ module ame_record_builder
   // cycle's work. While a field is open the beat behind the one just loaded
   // or held is named, and once it is done the first beat of the head event
   // or the unit's present beat. A continued field takes its low beat from
-  // the carried bytes, so beat 0 is named. The first cycle of a segment
-  // reads the head event's first beat directly, since its unit's event was
-  // not at hand a cycle earlier. A beat that was not named is named again.
+  // the carried bytes, so beat 0 is named. A retire names the first beat of
+  // the event that heads the next segment's unit in the following cycle,
+  // which is the event behind the head if this cycle pops that unit. An
+  // event pushed in the retire cycle is not at hand, so beat 0 is named. A
+  // beat that was not named is named again.
   logic [6:0] head_beat;
   logic [6:0] idle_beat;
+  logic [6:0] restart_beat;
   logic [6:0] position_later;
   logic [6:0] request;
-  logic [6:0] requested;
-  logic [6:0] named;
-  logic       restart;
+  logic [6:0] request_next;
   logic       beat_here;
+
+  // The index has one copy for the buffer port and one for the compare
+  // below. Both carry keep, because Yosys merges identical flops.
+  (* keep *) logic [6:0] requested;
+  (* keep *) logic [5:0] port_index;
 
   assign head_beat      = event_now.cont ? 7'd0 : {1'b0, event_now.start[10:5]};
   assign position_later = position_beat + 7'd2;
-  assign named          = restart ? head_beat : requested;
-  assign beat_here      = read_present && named == fetch_index;
+  assign beat_here      = read_present && requested == fetch_index;
 
   always_comb begin
     if (event_here) begin
@@ -518,6 +526,19 @@ module ame_record_builder
       idle_beat = progress_now;
     end else begin
       idle_beat = 7'd0;
+    end
+  end
+
+  // first beat of the next segment's head event
+  always_comb begin
+    restart_beat = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      if (next_select[u] && event_pop[u] && event_next_valid[u]) begin
+        restart_beat = restart_beat | event_next_beat[u];
+      end
+      if (next_select[u] && !event_pop[u] && event_valid[u] && !event_head[u].cont) begin
+        restart_beat = restart_beat | {1'b0, event_head[u].start[10:5]};
+      end
     end
   end
 
@@ -535,13 +556,15 @@ module ame_record_builder
     end
   end
 
-  // The registered retire has no reset, as the ingress's own copy.
+  assign request_next = retire_now ? restart_beat : request;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    requested <= request;
-    restart   <= retire_now;
+    requested  <= request_next;
+    port_index <= request_next[5:0];
   end
 
-  assign read_index = named[5:0];
+  assign read_index = port_index;
 
   ame_clock_gate u_low_gate (
     .clk       (clk),

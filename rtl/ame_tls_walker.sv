@@ -39,6 +39,8 @@ module ame_tls_walker
   input  logic                    event_pop,
   output logic                    event_valid,
   output field_event_t            event_head,
+  output logic                    event_next_valid,
+  output logic [6:0]              event_next_beat,
 
   // progress
   output logic                    progress_valid,
@@ -637,7 +639,9 @@ module ame_tls_walker
     .room       (room),
     .pop        (event_pop),
     .head_valid (event_valid),
-    .head_event (event_head)
+    .head_event (event_head),
+    .next_valid (event_next_valid),
+    .next_beat  (event_next_beat)
   );
 
   // view fields and window flags this walker does not read

@@ -14,7 +14,9 @@ module ame_walker_events
   output logic         room,
   input  logic         pop,
   output logic         head_valid,
-  output field_event_t head_event
+  output field_event_t head_event,
+  output logic         next_valid,
+  output logic [6:0]   next_beat
 );
 
   // event bits that a walker sets
@@ -35,6 +37,7 @@ module ame_walker_events
   stored_t    entry [WALKER_EVENTS];
   stored_t    incoming;
   stored_t    head;
+  stored_t    behind;
   logic       read_pointer;
   logic       write_pointer;
   logic [1:0] count;
@@ -97,7 +100,8 @@ module ame_walker_events
   // ==========================================================================
   // Head, with the walker's constant fields
   // ==========================================================================
-  assign head = entry[read_pointer];
+  assign head   = entry[read_pointer];
+  assign behind = entry[!read_pointer];
 
   always_comb begin
     head_event        = '0;
@@ -114,6 +118,10 @@ module ame_walker_events
     head_event.trunc  = head.trunc;
     head_event.passed = head.passed;
   end
+
+  // first beat of the event behind the head
+  assign next_valid = count == 2'd2;
+  assign next_beat  = behind.cont ? 7'd0 : {1'b0, behind.start[10:5]};
 
   // a walker leaves the HTTP fields at zero
   logic unused_event;
