@@ -440,18 +440,25 @@ that cycle's work. While a field is open it names the beat behind the one
 just loaded or held, which is the next record's high beat after a record.
 Once the field is done it names the head event's first beat, or the unit's
 present beat while no event is queued. A continued field names beat 0,
-because its low beat comes from the carried bytes. In the first cycle of a
-segment the head event of the new unit was not known a cycle earlier, so its
-first beat is read directly from the event queue's head register. A load
-whose beat was not named waits a cycle and names it. With these guesses the
-workload run stalls 418 cycles against 429 with the unregistered port, and
-the dns and tls runs keep their figures and run lengths.
+because its low beat comes from the carried bytes. A retire names the first
+beat of the event that heads the next segment's unit in the following cycle.
+Each event queue gives the first beat of the event behind its head as well
+as the head itself, so the beat is that of the head event, or of the event
+behind it when the retire cycle pops the same unit. An event pushed in the
+retire cycle is not at hand, and beat 0 is named instead. A load whose beat
+was not named waits a cycle and names it. The index register has a copy of
+its own for the port, so the port's path runs from a flop through the slot
+compare and the AND-OR multiplexer to the window's registers in every cycle.
+With these guesses the workload run has no extra stall cycles and the
+export keeps its rate of one record in 2 cycles.
 
 The builder's view is a register loaded with the next segment's view at a
 retire, so the builder's cycle starts at flops. Its unit is also kept
 one-hot in a register of its own, because it selects every event and
-progress field of the cycle. The ingress keeps the registered retire
-(``moved``) only for the write-back and the view of the segment after next.
+progress field of the cycle. The unit of the segment after it is kept
+one-hot beside it for the index named at a retire. The ingress keeps the
+registered retire (``moved``) only for the write-back and the view of the
+segment after next.
 
 3 Clocks, resets and modes
 ==========================

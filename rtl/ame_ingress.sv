@@ -853,7 +853,8 @@ module ame_ingress
   logic [7:0]               later_flow;
   logic [2:0]               after_unit;
   logic [2:0]               unit_next;
-  logic [2:0]               unit_after_next;
+  logic [UNITS-1:0]         after_unit_select;
+  logic [UNITS-1:0]         later_unit_select;
 
   assign build_after  = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
   assign build_select = entry_select(build_segment);
@@ -891,8 +892,9 @@ module ame_ingress
   endfunction
 
   // The builder's unit is also kept one-hot, since it selects every event
-  // field of the cycle. So is the unit of the segment after it, whose head
-  // event names the builder's first read of that segment a cycle ahead.
+  // field of the cycle. So are the units of the two segments after it, for
+  // the builder's first read of the next segment, which is named a cycle
+  // ahead.
   always_comb begin
     after_unit = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
@@ -900,8 +902,7 @@ module ame_ingress
     end
   end
 
-  assign unit_next       = retire_valid ? after_unit : here_next.unit;
-  assign unit_after_next = retire_valid ? later_view.unit : after_unit;
+  assign unit_next = retire_valid ? after_unit : here_next.unit;
 
   always_comb begin
     later_view = '0;
@@ -950,7 +951,8 @@ module ame_ingress
     view_after  <= entry_view(after_select, build_after);
     for (int u = 0; u < UNITS; u++) begin
       build_unit_select[u] <= unit_next == 3'(u);
-      build_next_select[u] <= unit_after_next == 3'(u);
+      after_unit_select[u] <= after_unit == 3'(u);
+      later_unit_select[u] <= later_view.unit == 3'(u);
     end
     later_valid <= |(later_select & entry_valid);
     later_udp   <= later_view.udp;
@@ -982,11 +984,13 @@ module ame_ingress
     freed_entry <= head;
   end
 
-  assign build_view       = view_here;
-  // the segment after next, for the builder's read of carried bytes
-  assign build_next_valid = moved ? later_valid : view_after.valid;
-  assign build_next_udp   = moved ? later_udp : view_after.udp;
-  assign build_next_flow  = moved ? later_flow : view_after.flow;
+  assign build_view        = view_here;
+  // the segment after next, for the builder's read of carried bytes and the
+  // first beat it names at a retire
+  assign build_next_valid  = moved ? later_valid : view_after.valid;
+  assign build_next_udp    = moved ? later_udp : view_after.udp;
+  assign build_next_flow   = moved ? later_flow : view_after.flow;
+  assign build_next_select = moved ? later_unit_select : after_unit_select;
 
   // ==========================================================================
   // Write-back in build order, one store write at a time
