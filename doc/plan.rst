@@ -271,10 +271,10 @@ beat. While it builds a segment, the builder reads the capture word of the
 next segment's flow in every cycle that the store is free, so the read of
 the retire cycle serves the next segment at once. The macro's output is
 valid for one cycle after a read only, so the word is taken into the
-window's empty low beat as beat -1, unless the window still keeps a tail. A
-next segment of the same flow as the tail takes the tail from the window
-instead, since its read came before the write. A segment that wants beat -1
-without it reads its flow again.
+window's carried register as low beat -1, unless the window still keeps a
+tail. A next segment of the same flow as the tail takes the tail from the
+window instead, since its read came before the write. A segment that wants
+beat -1 without it reads its flow again.
 
 2.6 Beat buffer and walkers
 ---------------------------
@@ -423,10 +423,11 @@ the results. The following table gives the parts of the cycle.
    Beat release    The beat buffer registers its oldest beat index. The builder compares it
                    with every release limit and sends one release bit, and the buffer
                    checks the segment
-   Builder port    Read with a beat index registered in the previous cycle, so the cycle's
-                   load decision selects only among the window's sources. Each slot compares
-                   its distance from the segment's first slot with the index, so no adder
-                   lies ahead of the AND-OR multiplexer
+   Builder port    Read with a beat index registered in the previous cycle. Each slot
+                   compares its distance from the segment's first slot with the index, so no
+                   adder lies ahead of the AND-OR multiplexer
+   Window load     Each window register has one source, so the cycle's load decision only
+                   enables the clocks and sets the roles of the registers
    ==============  ==========================================================================
 
 A field opened in a cycle issues no record in that cycle, because every
@@ -434,6 +435,15 @@ bound is taken against the registered position. Its first beat is loaded in
 the opening cycle, or the tail's beats if the event also finishes the segment
 short of a record. A record loads its high beat whenever its first byte is
 not beat aligned, before its bytes are known to reach it.
+
+The window holds the beats from the buffer in a pair of registers and the
+carried bytes, read from the store or forwarded from a kept tail, in a
+third, the carried register. A beat from the buffer is written into the
+pair register that does not hold the high beat. A high beat taken as the
+low one keeps its register, and the two registers of the pair swap roles.
+A flag for the high register of the pair and a flag for a carried low beat
+select the aligner's inputs, and each 64-bit group of the window has its
+own copy of both flags.
 
 The beat index of the builder port is chosen a cycle before the load, from
 that cycle's work. While a field is open it names the beat behind the one

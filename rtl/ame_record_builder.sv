@@ -303,17 +303,24 @@ module ame_record_builder
   // ==========================================================================
   // Window of two beats, the low one possibly the carried bytes
   // ==========================================================================
+  localparam int WINDOW_GROUPS = 4;
+  localparam int GROUP_BITS    = 256 / WINDOW_GROUPS;
+
   logic [255:0] low_data;
   logic [255:0] high_data;
+  logic [255:0] pair_data [2];
+  logic [255:0] carried_data;
   logic         low_valid;
   logic         high_valid;
   logic [6:0]   low_index;
   logic [6:0]   high_index;
-  logic         low_clk;
-  logic         high_clk;
   logic         load_low;
   logic         load_high;
-  logic [255:0] low_next;
+  logic         load_carried;
+  logic         fill_pair;
+  logic         high_load;
+  logic         carried_clk;
+  logic [255:0] carried_next;
   logic [6:0]   fetch_index;
   logic         queue_room;
   logic         issue_record;
@@ -329,6 +336,9 @@ module ame_record_builder
   logic         carried_wanted;
   logic [7:0]   capture_flow;
   logic [4:0]   shift;
+
+  (* keep *) logic [WINDOW_GROUPS-1:0] high_slot;
+  (* keep *) logic [WINDOW_GROUPS-1:0] low_carried;
 
   // beats of the three operations against the window
   logic [6:0] start_beat;
@@ -472,25 +482,14 @@ module ame_record_builder
     load_low = low_from_high || low_from_carried || low_from_tail || low_from_buffer;
   end
 
-  // The low beat's source is chosen from what the field wants, and the
-  // cycle's late load decision only enables the clock. A field that wants a
-  // beat of its own always loads it, because no record or tail issues while
-  // its low beat is missing, so a kept tail or carried bytes never compete.
-  logic wants_beat;
-
-  assign wants_beat = ready && field_active && low_needed && !low_fits && !wanted_carried;
-
-  always_comb begin
-    if (wants_beat && high_fits) begin
-      low_next = high_data;
-    end else if (wants_beat) begin
-      low_next = read_beat.data;
-    end else if (tail_here) begin
-      low_next = aligned;
-    end else begin
-      low_next = capture_read;
-    end
-  end
+  // Beats from the buffer go to the pair register that does not hold the
+  // high beat, and a high beat taken as the low one only swaps the roles.
+  // Carried bytes and a kept tail go to a register of their own. No
+  // register's data therefore waits on the cycle's late load decision,
+  // which only enables the clocks and sets the roles.
+  assign fill_pair    = !high_slot[0];
+  assign load_carried = low_from_carried || low_from_tail || forward || preload;
+  assign carried_next = tail_here ? aligned : capture_read;
 
   // The buffer port is read with an index registered in the previous
   // cycle, so the beat of the next cycle's load is guessed from this
@@ -565,27 +564,73 @@ module ame_record_builder
   end
 
   assign read_index = port_index;
+  assign high_load  = load_high && beat_here;
 
-  ame_clock_gate u_low_gate (
-    .clk       (clk),
-    .enable    (load_low || forward || preload),
-    .scan_en   (scan_en),
-    .gated_clk (low_clk)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_pair
+    logic load;
+    logic gated_clk;
 
-  ame_clock_gate u_high_gate (
-    .clk       (clk),
-    .enable    (load_high && beat_here),
-    .scan_en   (scan_en),
-    .gated_clk (high_clk)
-  );
+    assign load = (fill_pair == 1'(e)) ? low_from_buffer || (low_from_high && high_load)
+                                       : high_load && !low_from_high;
 
-  always_ff @(posedge low_clk) begin
-    low_data <= low_next;
+    ame_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    logic [255:0] stored;
+
+    always_ff @(posedge gated_clk) begin
+      stored <= read_beat.data;
+    end
+
+    assign pair_data[e] = stored;
   end
 
-  always_ff @(posedge high_clk) begin
-    high_data <= read_beat.data;
+  ame_clock_gate u_carried_gate (
+    .clk       (clk),
+    .enable    (load_carried),
+    .scan_en   (scan_en),
+    .gated_clk (carried_clk)
+  );
+
+  always_ff @(posedge carried_clk) begin
+    carried_data <= carried_next;
+  end
+
+  // Each group of window bits has its own copy of the roles, so no role
+  // flop drives the whole width. All copies carry keep, because Yosys
+  // merges identical flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < WINDOW_GROUPS; g++) begin
+      if (rst) begin
+        high_slot[g]   <= 1'b0;
+        low_carried[g] <= 1'b0;
+      end else begin
+        if (low_from_high) begin
+          high_slot[g] <= !high_slot[g];
+        end
+        if (low_from_high || low_from_buffer) begin
+          low_carried[g] <= 1'b0;
+        end else if (load_carried) begin
+          low_carried[g] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < WINDOW_GROUPS; g++) begin
+      high_data[GROUP_BITS*g +: GROUP_BITS] = pair_data[high_slot[g]][GROUP_BITS*g +: GROUP_BITS];
+      if (low_carried[g]) begin
+        low_data[GROUP_BITS*g +: GROUP_BITS] = carried_data[GROUP_BITS*g +: GROUP_BITS];
+      end else begin
+        low_data[GROUP_BITS*g +: GROUP_BITS] = pair_data[!high_slot[g]][GROUP_BITS*g +: GROUP_BITS];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
