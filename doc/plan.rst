@@ -405,7 +405,10 @@ owns the segment in build, and in the same cycle may issue a record or a
 carried tail, load a beat into its window, release a beat and retire the
 segment. The event is the late input of that cycle. Its work is therefore
 prepared from the builder's registers, and the taken event only selects among
-the results. The following table gives the parts of the cycle.
+the results. Each event queue keeps its head in a register of its own, which
+follows the entry under the read pointer and the write into it, so the event
+starts at a flop rather than behind the pointer's fan-out. The following
+table gives the parts of the cycle.
 
 .. table:: Table 9: record builder cycle
 

@@ -17,14 +17,16 @@ module ame_event_queue
 );
 
   field_event_t entry [EVENT_SLOTS];
+  field_event_t head;
   field_event_t behind;
   logic [1:0]   read_pointer;
+  logic [1:0]   read_after;
   logic [1:0]   write_pointer;
   logic [2:0]   count;
 
   assign room       = count < 3'(EVENT_SLOTS);
   assign head_valid = count != 3'd0;
-  assign head_event = entry[read_pointer];
+  assign head_event = head;
 
   // first beat of the event behind the head
   assign behind     = entry[read_pointer + 2'd1];
@@ -49,6 +51,19 @@ module ame_event_queue
         read_pointer <= read_pointer + 2'd1;
       end
       count <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // The head is a register of its own that follows the entry under the read
+  // pointer, including the write into it, so the builder's event starts at
+  // a flop rather than behind the pointer's fan-out.
+  assign read_after = pop ? read_pointer + 2'd1 : read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst && room && write_pointer == read_after) begin
+      head <= push_event;
+    end else begin
+      head <= entry[read_after];
     end
   end
 

@@ -39,6 +39,7 @@ module ame_walker_events
   stored_t    head;
   stored_t    behind;
   logic       read_pointer;
+  logic       read_after;
   logic       write_pointer;
   logic [1:0] count;
   logic [1:0] count_up;
@@ -100,8 +101,19 @@ module ame_walker_events
   // ==========================================================================
   // Head, with the walker's constant fields
   // ==========================================================================
-  assign head   = entry[read_pointer];
-  assign behind = entry[!read_pointer];
+  // The head is a register of its own that follows the entry under the read
+  // pointer, including the write into it, so the builder's event starts at
+  // a flop rather than behind the pointer's fan-out.
+  assign read_after = pop ? !read_pointer : read_pointer;
+  assign behind     = entry[!read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (room && write_pointer == read_after) begin
+      head <= incoming;
+    end else begin
+      head <= entry[read_after];
+    end
+  end
 
   always_comb begin
     head_event        = '0;
