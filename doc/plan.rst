@@ -427,8 +427,9 @@ table gives the parts of the cycle.
                    with every release limit and sends one release bit, and the buffer
                    checks the segment
    Builder port    Read with a beat index registered in the previous cycle. Each slot
-                   compares its distance from the segment's first slot with the index, so no
-                   adder lies ahead of the AND-OR multiplexer
+                   compares its distance from the segment's first slot with the index for the
+                   present check, so no adder lies ahead of it. The data is selected by the
+                   slot number, registered once for each 32-bit group and decoded there
    Window load     Each window register has one source, so the cycle's load decision only
                    enables the clocks and sets the roles of the registers
    ==============  ==========================================================================
@@ -460,8 +461,13 @@ as the head itself, so the beat is that of the head event, or of the event
 behind it when the retire cycle pops the same unit. An event pushed in the
 retire cycle is not at hand, and beat 0 is named instead. A load whose beat
 was not named waits a cycle and names it. The index register has a copy of
-its own for the port, so the port's path runs from a flop through the slot
-compare and the AND-OR multiplexer to the window's registers in every cycle.
+its own for the port's present check. The slot that the index names is
+registered as well, counted from the first slot that the view holds in the
+next cycle, which the ingress gives both for a retire and without one. The
+slot register has a copy for each 32-bit group of the data, so each group
+decodes its own slot and every select drives 32 bits. The port's paths thus
+run from flops through the compare or decode and the AND-OR multiplexer to
+the window's registers in every cycle.
 With these guesses the workload run has no extra stall cycles and the
 export keeps its rate of one record in 2 cycles.
 

@@ -31,6 +31,7 @@ module ame_beat_buffer
   input  logic [BEAT_BITS-1:0]                 build_first,
   input  logic [SEGMENT_BITS-1:0]              build_segment,
   input  logic [5:0]                           build_index,
+  input  port_slot_t                           build_slot,
   output logic                                 build_present,
   output beat_t                                build_beat,
 
@@ -225,7 +226,6 @@ module ame_beat_buffer
   logic [BEAT_SLOTS-1:0] build_round;
 
   always_comb begin
-    build_beat = '0;
     for (int s = 0; s < BEAT_SLOTS; s++) begin
       logic [BEAT_BITS-1:0] distance;
 
@@ -234,12 +234,36 @@ module ame_beat_buffer
       build_held[s]   = occupied[s] && slot_segment[s] == build_segment
                      && slot_index[s][BEAT_BITS-1:0] == distance;
       build_round[s]  = slot_index[s][5:BEAT_BITS] == build_index[5:BEAT_BITS];
-      if (build_select[s]) begin
-        build_beat.data = build_beat.data | slot_data[s];
-      end
     end
   end
 
   assign build_present = |(build_select & build_held & build_round);
+
+  // The data takes the same slot by its number, which the builder registers
+  // once for each group of data bits. Each group decodes its own copy, so
+  // every select drives only its group's bits.
+  localparam int PORT_BITS = 256 / PORT_GROUPS;
+
+  logic [255:0] port_data;
+
+  always_comb begin
+    port_data = '0;
+    for (int g = 0; g < PORT_GROUPS; g++) begin
+      for (int s = 0; s < BEAT_SLOTS; s++) begin
+        if (build_slot[g] == BEAT_BITS'(s)) begin
+          port_data[PORT_BITS*g +: PORT_BITS] = port_data[PORT_BITS*g +: PORT_BITS]
+                                              | slot_data[s][PORT_BITS*g +: PORT_BITS];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    build_beat      = '0;
+    build_beat.data = port_data;
+  end
+
+  port_slot : assert property (@(posedge clk) disable iff (rst)
+    (BEAT_SLOTS'(1) << build_slot[0]) == build_select);
 
 endmodule

@@ -123,6 +123,8 @@ module ame_engine
   build_view_t                          build_view;
   logic [UNITS-1:0]                     build_unit_select;
   logic [UNITS-1:0]                     build_next_select;
+  logic [BEAT_BITS-1:0]                 build_stay_first;
+  logic [BEAT_BITS-1:0]                 build_next_first;
   logic                                 build_next_valid;
   logic                                 build_next_udp;
   logic [7:0]                           build_next_flow;
@@ -187,6 +189,8 @@ module ame_engine
     .build_view           (build_view),
     .build_unit_select    (build_unit_select),
     .build_next_select    (build_next_select),
+    .build_stay_first     (build_stay_first),
+    .build_next_first     (build_next_first),
     .build_next_valid     (build_next_valid),
     .build_next_udp       (build_next_udp),
     .build_next_flow      (build_next_flow),
@@ -266,6 +270,7 @@ module ame_engine
   logic [READERS-1:0]                   read_valid;
   beat_t                                read_beat;
   logic [5:0]                           build_index;
+  port_slot_t                           build_slot;
   logic                                 build_present;
   beat_t                                build_beat;
   logic [5:0]                           oldest_index;
@@ -294,6 +299,7 @@ module ame_engine
     .build_first     (build_view.first_slot),
     .build_segment   (build_segment),
     .build_index     (build_index),
+    .build_slot      (build_slot),
     .build_present   (build_present),
     .build_beat      (build_beat),
     .free_segment    (build_segment),
@@ -435,6 +441,8 @@ module ame_engine
     .view                 (build_view),
     .unit_select          (build_unit_select),
     .next_select          (build_next_select),
+    .stay_first           (build_stay_first),
+    .next_first           (build_next_first),
     .next_valid           (build_next_valid),
     .next_udp             (build_next_udp),
     .next_flow            (build_next_flow),
@@ -453,6 +461,7 @@ module ame_engine
     .progress_segment     (progress_segment),
     .progress_passed      (progress_passed),
     .read_index           (build_index),
+    .read_slot            (build_slot),
     .read_present         (build_present),
     .read_beat            (build_beat),
     .oldest_index         (oldest_index),

@@ -77,6 +77,8 @@ module ame_ingress
   output build_view_t                          build_view,
   output logic [UNITS-1:0]                     build_unit_select,
   output logic [UNITS-1:0]                     build_next_select,
+  output logic [BEAT_BITS-1:0]                 build_stay_first,
+  output logic [BEAT_BITS-1:0]                 build_next_first,
   output logic                                 build_next_valid,
   output logic                                 build_next_udp,
   output logic [7:0]                           build_next_flow,
@@ -852,6 +854,7 @@ module ame_ingress
   logic                     later_udp;
   logic [7:0]               later_flow;
   logic [2:0]               after_unit;
+  logic [BEAT_BITS-1:0]     after_first;
   logic [2:0]               unit_next;
   logic [UNITS-1:0]         after_unit_select;
   logic [UNITS-1:0]         later_unit_select;
@@ -896,9 +899,11 @@ module ame_ingress
   // the builder's first read of the next segment, which is named a cycle
   // ahead.
   always_comb begin
-    after_unit = '0;
+    after_unit  = '0;
+    after_first = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
-      after_unit = after_unit | (after_select[e] ? entry_unit[e] : '0);
+      after_unit  = after_unit | (after_select[e] ? entry_unit[e] : '0);
+      after_first = after_first | (after_select[e] ? entry_slot[e] : '0);
     end
   end
 
@@ -991,6 +996,11 @@ module ame_ingress
   assign build_next_udp    = moved ? later_udp : view_after.udp;
   assign build_next_flow   = moved ? later_flow : view_after.flow;
   assign build_next_select = moved ? later_unit_select : after_unit_select;
+
+  // first slot of the builder's view in the next cycle, without and with a
+  // retire, for the slot of the builder's next read
+  assign build_stay_first = here_next.first_slot;
+  assign build_next_first = after_first;
 
   // ==========================================================================
   // Write-back in build order, one store write at a time

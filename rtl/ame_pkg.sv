@@ -28,12 +28,16 @@ package ame_pkg;
   localparam int SEGMENT_BITS  = 4;
   localparam int BEAT_SLOTS    = 32;
   localparam int BEAT_BITS     = 5;
+  localparam int PORT_GROUPS   = 8;
   localparam int HTTP_SLOTS    = 16;
   localparam int HTTP_BITS     = 4;
   localparam int EVENT_SLOTS   = 4;
   localparam int WALKER_EVENTS = 2;
   localparam int QUEUE_SLOTS   = 16;
   localparam int RECORD_SLOTS  = 2;
+
+  // slot of the builder's read, one copy for each group of data bits
+  typedef logic [PORT_GROUPS-1:0][BEAT_BITS-1:0] port_slot_t;
 
   // parse units
   localparam int         UNITS     = 5;

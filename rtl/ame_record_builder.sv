@@ -13,6 +13,8 @@ module ame_record_builder
   input  build_view_t                         view,
   input  logic [UNITS-1:0]                    unit_select,
   input  logic [UNITS-1:0]                    next_select,
+  input  logic [BEAT_BITS-1:0]                stay_first,
+  input  logic [BEAT_BITS-1:0]                next_first,
   input  logic                                next_valid,
   input  logic                                next_udp,
   input  logic [7:0]                          next_flow,
@@ -37,6 +39,7 @@ module ame_record_builder
 
   // beat buffer
   output logic [5:0]                          read_index,
+  output port_slot_t                          read_slot,
   input  logic                                read_present,
   input  beat_t                               read_beat,
   input  logic [5:0]                          oldest_index,
@@ -508,11 +511,14 @@ module ame_record_builder
   logic [6:0] request;
   logic [6:0] request_next;
   logic       beat_here;
+  logic [4:0] slot_next;
 
   // The index has one copy for the buffer port and one for the compare
-  // below. Both carry keep, because Yosys merges identical flops.
+  // below, and the slot it names has one copy for each group of data bits.
+  // All carry keep, because Yosys merges identical flops.
   (* keep *) logic [6:0] requested;
   (* keep *) logic [5:0] port_index;
+  (* keep *) port_slot_t port_slot;
 
   assign head_beat      = event_now.cont ? 7'd0 : {1'b0, event_now.start[10:5]};
   assign position_later = position_beat + 7'd2;
@@ -555,15 +561,21 @@ module ame_record_builder
     end
   end
 
+  // the slot is counted from the view's first slot of the next cycle
   assign request_next = retire_now ? restart_beat : request;
+  assign slot_next    = retire_now ? next_first + restart_beat[4:0] : stay_first + request[4:0];
 
   (* keep *)
   always_ff @(posedge clk) begin
     requested  <= request_next;
     port_index <= request_next[5:0];
+    for (int g = 0; g < PORT_GROUPS; g++) begin
+      port_slot[g] <= slot_next;
+    end
   end
 
   assign read_index = port_index;
+  assign read_slot  = port_slot;
   assign high_load  = load_high && beat_here;
 
   for (genvar e = 0; e < 2; e++) begin : g_pair
