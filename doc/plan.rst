@@ -460,16 +460,19 @@ Each event queue gives the first beat of the event behind its head as well
 as the head itself, so the beat is that of the head event, or of the event
 behind it when the retire cycle pops the same unit. An event pushed in the
 retire cycle is not at hand, and beat 0 is named instead. A load whose beat
-was not named waits a cycle and names it. The index register has a copy of
-its own for the port's present check. The slot that the index names is
-registered as well, counted from the first slot that the view holds in the
-next cycle, which the ingress gives both for a retire and without one. The
-slot register has a copy for each 32-bit group of the data, so each group
-decodes its own slot and every select drives 32 bits. The port's paths thus
-run from flops through the compare or decode and the AND-OR multiplexer to
-the window's registers in every cycle.
-With these guesses the workload run has no extra stall cycles and the
-export keeps its rate of one record in 2 cycles.
+was not named waits a cycle and names it. With these guesses the workload
+run has no extra stall cycles and the export keeps its rate of one record in
+2 cycles.
+
+The index register has a copy of its own for the port's present check. The
+slot that the index names is registered as well, counted from the first slot
+that the view holds in the next cycle, which the ingress gives both for a
+retire and without one. Each candidate index is counted before the late
+choice among them, so no adder follows that choice. The slot register has a
+copy for each 32-bit group of the data, so each group decodes its own slot
+and every select drives 32 bits. The port's paths thus run from flops
+through the compare or decode and the AND-OR multiplexer to the window's
+registers in every cycle.
 
 The builder's view is a register loaded with the next segment's view at a
 retire, so the builder's cycle starts at flops. Its unit is also kept

@@ -325,6 +325,7 @@ module ame_record_builder
   logic         carried_clk;
   logic [255:0] carried_next;
   logic [6:0]   fetch_index;
+  logic [4:0]   fetch_slot;
   logic         queue_room;
   logic         issue_record;
   logic         issue_tail;
@@ -408,6 +409,8 @@ module ame_record_builder
   // to reach it.
   logic [6:0] wanted;
   logic [6:0] wanted_next;
+  logic [4:0] wanted_slot;
+  logic [4:0] wanted_next_slot;
   logic       wanted_high;
   logic       wanted_carried;
   logic       low_needed;
@@ -452,6 +455,9 @@ module ame_record_builder
     wanted_carried = wanted == 7'h7f;
   end
 
+  assign wanted_slot      = stay_first + wanted[4:0];
+  assign wanted_next_slot = stay_first + wanted_next[4:0];
+
   always_comb begin
     low_from_high    = 1'b0;
     low_from_carried = 1'b0;
@@ -460,6 +466,7 @@ module ame_record_builder
     carried_wanted   = 1'b0;
     load_high        = 1'b0;
     fetch_index      = wanted;
+    fetch_slot       = wanted_slot;
 
     if (ready && field_active && !issue_record && !issue_tail) begin
       if (low_needed && !low_fits) begin
@@ -467,18 +474,21 @@ module ame_record_builder
           low_from_high = 1'b1;
           load_high     = wanted_high;
           fetch_index   = wanted_next;
+          fetch_slot    = wanted_next_slot;
         end else if (wanted_carried) begin
           low_from_tail    = tail_here;
           low_from_carried = carried_valid && !tail_here;
           carried_wanted   = !carried_valid && !tail_here;
           load_high        = wanted_high && (carried_valid || tail_here);
           fetch_index      = 7'd0;
+          fetch_slot       = stay_first;
         end else begin
           low_from_buffer = 1'b1;
         end
       end else if (wanted_high && !next_fits) begin
         load_high   = 1'b1;
         fetch_index = wanted_next;
+        fetch_slot  = wanted_next_slot;
       end
     end
 
@@ -511,6 +521,7 @@ module ame_record_builder
   logic [6:0] request;
   logic [6:0] request_next;
   logic       beat_here;
+  logic [4:0] request_slot;
   logic [4:0] slot_next;
 
   // The index has one copy for the buffer port and one for the compare
@@ -547,23 +558,30 @@ module ame_record_builder
     end
   end
 
+  // The slot is counted from the view's first slot of the next cycle. Each
+  // candidate is counted before the choice, so no adder follows the late
+  // decisions.
   always_comb begin
     if (!field_active || field_done) begin
-      request = idle_beat;
+      request      = idle_beat;
+      request_slot = stay_first + idle_beat[4:0];
     end else if (issue_record) begin
-      request = next_at_position ? position_later : position_next;
+      request      = next_at_position ? position_later : position_next;
+      request_slot = stay_first + (next_at_position ? position_later[4:0] : position_next[4:0]);
     end else if (load_low && !(low_from_buffer && !beat_here)) begin
-      request = wanted_next;
+      request      = wanted_next;
+      request_slot = wanted_next_slot;
     end else if (low_at_position && next_at_position) begin
-      request = position_later;
+      request      = position_later;
+      request_slot = stay_first + position_later[4:0];
     end else begin
-      request = fetch_index;
+      request      = fetch_index;
+      request_slot = fetch_slot;
     end
   end
 
-  // the slot is counted from the view's first slot of the next cycle
   assign request_next = retire_now ? restart_beat : request;
-  assign slot_next    = retire_now ? next_first + restart_beat[4:0] : stay_first + request[4:0];
+  assign slot_next    = retire_now ? next_first + restart_beat[4:0] : request_slot;
 
   (* keep *)
   always_ff @(posedge clk) begin
