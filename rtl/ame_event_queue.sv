@@ -23,14 +23,18 @@ module ame_event_queue
   logic [1:0]   read_after;
   logic [1:0]   write_pointer;
   logic [2:0]   count;
+  logic [2:0]   count_next;
+
+  // The behind pointer is a copy of the read pointer for the builder's next
+  // index alone, and carries keep because Yosys merges identical flops.
+  (* keep *) logic [1:0] behind_pointer;
 
   assign room       = count < 3'(EVENT_SLOTS);
-  assign head_valid = count != 3'd0;
+  assign count_next = count + 3'(push) - 3'(pop);
   assign head_event = head;
 
   // first beat of the event behind the head
-  assign behind     = entry[read_pointer + 2'd1];
-  assign next_valid = count > 3'd1;
+  assign behind     = entry[behind_pointer];
   assign next_beat  = behind.cont ? 7'd0 : {1'b0, behind.start[10:5]};
 
   // The free entry at the write pointer takes the event in every cycle, so
@@ -50,7 +54,28 @@ module ame_event_queue
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      count <= count + 3'(push) - 3'(pop);
+      count <= count_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      behind_pointer <= 2'd1;
+    end else if (pop) begin
+      behind_pointer <= behind_pointer + 2'd1;
+    end
+  end
+
+  // The count enables every entry write, so the builder takes the queue's
+  // fill from flags of its own.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      head_valid <= count_next != 3'd0;
+      next_valid <= count_next > 3'd1;
     end
   end
 
