@@ -38,16 +38,27 @@ module ame_event_queue
   assign next_beat  = behind.cont ? 7'd0 : {1'b0, behind.start[10:5]};
 
   // The free entry at the write pointer takes the event in every cycle, so
-  // a late push only moves the pointer.
+  // a late push only moves the pointer. The entries are registers of their
+  // own rather than an array, because Yosys would turn the head register
+  // behind an array read into a registered address.
+  for (genvar e = 0; e < EVENT_SLOTS; e++) begin : g_entry
+    field_event_t stored;
+
+    always_ff @(posedge clk) begin
+      if (!rst && room && write_pointer == 2'(e)) begin
+        stored <= push_event;
+      end
+    end
+
+    assign entry[e] = stored;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer  <= '0;
       write_pointer <= '0;
       count         <= '0;
     end else begin
-      if (room) begin
-        entry[write_pointer] <= push_event;
-      end
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
       end
