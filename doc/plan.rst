@@ -447,7 +447,7 @@ pair register that does not hold the high beat. A high beat taken as the
 low one keeps its register, and the two registers of the pair swap roles.
 A flag for the high register of the pair and a flag for a carried low beat
 select the aligner's inputs, and each 64-bit group of the window has its
-own copy of both flags.
+own copy of the first.
 
 The beat index of the builder port is chosen a cycle before the load, from
 that cycle's work. While a field is open it names the beat behind the one

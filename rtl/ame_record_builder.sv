@@ -342,7 +342,7 @@ module ame_record_builder
   logic [4:0]   shift;
 
   (* keep *) logic [WINDOW_GROUPS-1:0] high_slot;
-  (* keep *) logic [WINDOW_GROUPS-1:0] low_carried;
+  logic                                low_carried;
 
   // beats of the three operations against the window
   logic [6:0] start_beat;
@@ -630,32 +630,34 @@ module ame_record_builder
     carried_data <= carried_next;
   end
 
-  // Each group of window bits has its own copy of the roles, so no role
-  // flop drives the whole width. All copies carry keep, because Yosys
-  // merges identical flops.
+  // Each group of window bits has its own copy of the high register flag,
+  // so no flag drives both registers of the pair over the whole width. All
+  // copies carry keep, because Yosys merges identical flops.
   (* keep *)
   always_ff @(posedge clk) begin
     for (int g = 0; g < WINDOW_GROUPS; g++) begin
       if (rst) begin
-        high_slot[g]   <= 1'b0;
-        low_carried[g] <= 1'b0;
-      end else begin
-        if (low_from_high) begin
-          high_slot[g] <= !high_slot[g];
-        end
-        if (low_from_high || low_from_buffer) begin
-          low_carried[g] <= 1'b0;
-        end else if (load_carried) begin
-          low_carried[g] <= 1'b1;
-        end
+        high_slot[g] <= 1'b0;
+      end else if (low_from_high) begin
+        high_slot[g] <= !high_slot[g];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_carried <= 1'b0;
+    end else if (low_from_high || low_from_buffer) begin
+      low_carried <= 1'b0;
+    end else if (load_carried) begin
+      low_carried <= 1'b1;
     end
   end
 
   always_comb begin
     for (int g = 0; g < WINDOW_GROUPS; g++) begin
       high_data[GROUP_BITS*g +: GROUP_BITS] = pair_data[high_slot[g]][GROUP_BITS*g +: GROUP_BITS];
-      if (low_carried[g]) begin
+      if (low_carried) begin
         low_data[GROUP_BITS*g +: GROUP_BITS] = carried_data[GROUP_BITS*g +: GROUP_BITS];
       end else begin
         low_data[GROUP_BITS*g +: GROUP_BITS] = pair_data[!high_slot[g]][GROUP_BITS*g +: GROUP_BITS];
