@@ -19,25 +19,28 @@ pairs along both long edges, context pairs to the south.
 ## Status
 
 The design is **not signed off**. The RTL of both levels, the testbench,
-reference model and constraints exist at full size. The engine has been taken
-through detailed route (no router violations), the final database, GDS,
-hand-off views and a whole `signoff run` (run 22, SIGNOFF FAIL): it misses
-the clock by 2.25 ns, is 1.2 times over its size ceiling, and three bench runs
-fail on lane stalls, which also keeps sign-off's power and IR drop checks from
-running. The top has been rebuilt around those final engine views with its
-own scan chains and routed without violations (run 23), 1.4 ns short of the
-clock on long wires that its flow does not yet repair after global route. Every miss stands in `signoff/pending` with its figure.
+reference model and constraints exist at full size. On an earlier RTL the
+engine was taken through detailed route, the final database, GDS, hand-off
+views and a whole `signoff run` (run 22, SIGNOFF FAIL), and the top was
+routed around those views (run 23). Those databases no longer exist, and no
+level has a final database on this machine, so no whole sign-off run was
+made since.
 
-Runs 30 to 33 were made on a new machine, without the routed databases of
-runs 22 and 23, which no longer exist. Gain-based buffer trees on
-high-fanout nets and kept copies of the walkers' ring selects took the
-engine's placed register-to-register slack from -1,912 to -830 ps; what
-remains is the walk loop's own logic. Trees on every net overflowed global
-route after the clock tree (run 30), so they are now built only on nets of
-more than 64 loads (run 33). The top was routed again on trial views of the
-engine after its clock tree (run 32): its new repair on extracted wires
-improved hold but worsened setup after the second route. No level has a
-final database on this machine, so no sign-off run was made in these runs.
+Every bench run now passes (run 34): the beat buffer holds 32 beats, the
+write-back buffer 12 segments and the HTTP scanner 16 beats in flight, which
+took the stall figure from 219 to 0. Coverage passes at both levels and the
+engine's mutants pass; the top's draw catches 25 of 30, one short. A review
+of the change found six rate cases outside the bench that still stall the
+lane; they are listed. The deeper buffers made the engine 137,436 cells and
+congested: its global route at 32 beats did not converge (run 35). Scan
+chains grouped by clock gate cut the engine's hold buffers from 16,995 to
+3,627. The builder's beat port now starts from registers, which took the
+engine's placed register-to-register slack from -1,039 to -833 ps (run 36);
+the walk loops, the builder's request and retire logic and the DNS walkers'
+shared port remain. The top routes globally without overflow around the
+32-beat engine (run 37), but its merger's write data still reach the FIFO
+macros over a 1 mm detour. Every miss stands in `signoff/pending` with its
+figure.
 
 The following table gives the targets against what was measured, with the run
 and commit of each figure. Runs are recorded in `runs/index.rst`.
@@ -49,19 +52,20 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Export cycles per record | 2.0 | 2.000 | bench, RTL of 040b162 | met, at the limit |
 | Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | RTL of 040b162 | met |
 | KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
-| Engine cells (sign-off size check) | at most 81,000 without buffers (1.5 x 54,000) | 134,149 with buffers and ties after the buffer depth change (beat buffer 27,831); 114,993 before it, 112,345 in run 27 | run 34, 29ad261; run 31, c591cdd | open |
+| Engine cells (sign-off size check) | at most 81,000 without buffers (1.5 x 54,000) | 137,436 with buffers and ties (beat buffer 27,641); 134,149 before the builder port change, 114,993 before the buffer depth change | run 36, e0d27bf; run 34, 29ad261 | open |
 | Top own cells | 17,000 planned, at most 51,000 (1.5 x 34,000) | 36,026 instances in the top's netlist, of them 4 engines, 4 FIFO macros and 3,156 buffers and ties | `make synth-top`, RTL of 040b162 | within the ceiling, twice the plan |
-| Engine setup, netlist without wires | 0 ps | WNS -144.7 ps through the builder's beat port; -108.5 ps before the buffer depth change, -429 ps in run 15 | `make synth-timing-engine`, 29ad261 (run 34) | open |
-| Placed WNS, engine | -48 ps or better | -1,038.9 ps register to register, from the HTTP scanner's events through the builder's 32-slot beat port; -829.6 ps with 16 slots (run 33) | run 34, 29ad261 | open |
+| Engine setup, netlist without wires | 0 ps | WNS -150.3 ps in the DNS walkers; -144.7 ps at 29ad261, -429 ps in run 15 | `make synth-timing-engine`, e0d27bf (run 36) | open |
+| Placed WNS, engine | -48 ps or better | -832.9 ps register to register, a DNS walker into the walker port; -1,038.9 ps before the builder port change (run 34), -829.6 ps with 16 beats (run 33) | run 36, e0d27bf | open |
 | Routed engine setup, SS with OCV and SPEF | 0 ps | WNS -2,254 ps, TNS -20,119 ns, ingress into the record builder's window; hold -91 ps on scan-in pins | run 22, d315fc7 | open |
-| Engine clock tree (own check) | skew 48 ps, insertion 480 ps, SRAMs within 48 ps of the flops | skew 158.3 ps, insertion 552.3 ps, SRAM offset 46.2 ps (`make check-clock-engine` on the final database); after the tree of run 33, on placement estimates, flop spread 52.8 ps and latest arrival 523.9 ps | run 22, d315fc7; run 33, f3c0482 | open |
-| Engine global route | no overflow | none, 47.9% of resources with the select copies and gain trees (382 overflows with trees on every net, run 30); none, 36.4%, in run 17 | run 33, f3c0482 (RTL of c591cdd) | met |
+| Engine clock tree (own check) | skew 48 ps, insertion 480 ps, SRAMs within 48 ps of the flops | skew 158.3 ps, insertion 552.3 ps, SRAM offset 46.2 ps (`make check-clock-engine` on the final database); after the tree of run 35, on placement estimates, flop spread 79.1 ps and latest arrival 570.9 ps | run 22, d315fc7; run 35, dc89015 | open |
+| Engine global route | no overflow | not converging at 32 beats: 170,814 overflow before rip-up (57.6%), stage stopped after 100 minutes; none at 16 beats (47.9%, run 33) | run 35, dc89015 | open |
 | Engine detailed route | clean | 0 router violations after 17 iterations, 2 h 30 min, peak 41.9 GB; 0 antenna violations; sign-off routing check passes | run 22, d315fc7 scripts, RTL of 040b162 | met |
 | Engine outline at 53% | derived | 149.0 x 310.5 um core, 58% after placement (136.5 x 283.5 um before the buffer depth change) | run 34, 29ad261 | derived |
-| Top outline, 2:1 | derived | 671.8 x 335.9 um around the run-17 engine, channels 10.368 um | run 18, d40e874 scripts, RTL of 040b162 | derived |
-| Top global route (R9) | no overflow | none; M2 13.5%, M4 10.7%, M6 9.2%, M7 0.4% over the engines | run 18, d40e874 | met |
+| Top outline, 2:1 | derived | 730.1 x 365.0 um around the 32-beat engine, channels 10.368 um, merger column 73.9 um | run 37, dc89015 | derived |
+| Top global route (R9) | no overflow | none, 12.10% of resources, M7 over the engines 0.69% | run 37, dc89015 (trial engine views) | met |
 | Top timing, routed around the final engine views | -48 ps or better | setup -1,382 ps at WC (merger into the FIFO macros over long wires), hold -424 ps at BC; after repair and before global route -160 ps and -54 ps | run 23, 88ffc10 | open |
 | Top timing after repair on extracted wires, trial engine views | -48 ps or better | setup -4,368 ps at WC (-3,212 ps before the repair, merger into the FIFO macros), hold -317 ps at WC and -280 ps at BC (-412 and -402 ps before) | run 32, 449b206 | open |
+| Top timing at global route, trial views of the 32-beat engine | -48 ps or better | setup -4,282.5 ps at WC (merger write data to the FIFO macros over a 1 mm detour), hold -477.9 ps at WC and -423.3 ps at BC | run 37, dc89015 | open |
 | Top detailed route | clean | 0 router violations in 35 min, global route without overflow (12.39%) | run 23, 88ffc10 | met |
 | SLVT share | 32% of cells | 26.3% of 111,370 cells on the final engine database (`make check-slvt-engine`) | run 22, d315fc7 | met |
 | Coverage, all runs together | 90% of lines and branches, 85% toggles | top 99.7% of lines, 99.3% of branches; engine 99.8% and 99.3% | `signoff run --only coverage`, 3d4c635 | met |
