@@ -58,7 +58,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Placed WNS, engine | -48 ps or better | -832.9 ps register to register, a DNS walker into the walker port; -1,038.9 ps before the builder port change (run 34), -829.6 ps with 16 beats (run 33) | run 36, e0d27bf | open |
 | Routed engine setup, SS with OCV and SPEF | 0 ps | WNS -2,254 ps, TNS -20,119 ns, ingress into the record builder's window; hold -91 ps on scan-in pins | run 22, d315fc7 | open |
 | Engine clock tree (own check) | skew 48 ps, insertion 480 ps, SRAMs within 48 ps of the flops | skew 158.3 ps, insertion 552.3 ps, SRAM offset 46.2 ps (`make check-clock-engine` on the final database); after the tree of run 35, on placement estimates, flop spread 79.1 ps and latest arrival 570.9 ps | run 22, d315fc7; run 35, dc89015 | open |
-| Engine global route | no overflow | not converging at 32 beats: 170,814 overflow before rip-up (57.6%), stage stopped after 100 minutes; none at 16 beats (47.9%, run 33) | run 35, dc89015 | open |
+| Engine global route | no overflow | not converging at 32 beats: 170,814 overflow before rip-up (57.6%), stage stopped after 100 minutes (run 35); 28,237 before rip-up (49.6%) once the builder port starts from registers, not yet routed with its iterations (run 36); none at 16 beats (47.9%, run 33) | runs 35, 36 | open |
 | Engine detailed route | clean | 0 router violations after 17 iterations, 2 h 30 min, peak 41.9 GB; 0 antenna violations; sign-off routing check passes | run 22, d315fc7 scripts, RTL of 040b162 | met |
 | Engine outline at 53% | derived | 149.0 x 310.5 um core, 58% after placement (136.5 x 283.5 um before the buffer depth change) | run 34, 29ad261 | derived |
 | Top outline, 2:1 | derived | 730.1 x 365.0 um around the 32-beat engine, channels 10.368 um, merger column 73.9 um | run 37, dc89015 | derived |
