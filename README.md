@@ -68,8 +68,8 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Top timing at global route, trial views of the 32-beat engine | -48 ps or better | setup -4,282.5 ps at WC (merger write data to the FIFO macros over a 1 mm detour), hold -477.9 ps at WC and -423.3 ps at BC | run 37, dc89015 | open |
 | Top detailed route | clean | 0 router violations in 35 min, global route without overflow (12.39%) | run 23, 88ffc10 | met |
 | SLVT share | 32% of cells | 26.3% of 111,370 cells on the final engine database (`make check-slvt-engine`) | run 22, d315fc7 | met |
-| Coverage, all runs together | 90% of lines and branches, 85% toggles | top 99.7% of lines, 99.3% of branches; engine 99.8% and 99.3% | `signoff run --only coverage`, 3d4c635 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | engine 26 of 30 and 15 of 20 (met); top 25 of 30 (open, one short) and 20 of 20 | `signoff run --only mutants`, 29ad261 (engine) and 94a821d (top) | open at the top |
+| Coverage, all runs together | 90% of lines and branches, 85% toggles | top 99.7% of lines, 99.3% of branches; engine 99.9% and 99.6% | `signoff run --only coverage`, 871e407 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | engine 29 of 30 and 15 of 20 (met); top 25 of 30 (open, one short) and 20 of 20 | `signoff run --only mutants`, 871e407 | open at the top |
 | Gate-level bench, engine netlist | all runs, all starts | not run on the netlist of run 34; 9 of 12 runs passed on the netlist of run 15, failing only on the stalls since removed | `signoff run --only gatesim`, 26cdab4 with the netlist of run 15 | open |
 | Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI, 0faad96 | met |
 | Floorplan targets (own check) | all | all held on the globally placed engine | CI, 0faad96 | met |
@@ -97,8 +97,8 @@ floorplan and scan shift checks, synthesis of the top, and `signoff run
 places the engine without the timing-driven and routability passes
 (`PLACE_QUICK=1`). A failing bench run that is listed in `signoff/pending`
 leaves the verdict OPEN, which passes. The function checks run beside the
-engine flow. On a clean clone of f3c0482, before coverage and mutants joined,
-the whole run gave `19 passed, 0 failed` in 21 minutes, beside other jobs.
+engine flow. On a clean clone of a985cfa the whole run gave `19 passed, 0
+failed` in 22 minutes, with the top's mutants open (25 of 30) and listed.
 
 Other targets:
 
