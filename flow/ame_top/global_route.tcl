@@ -46,6 +46,24 @@ foreach line [split $output "\n"] {
 close $table
 
 # ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+# M7, the only layer over the engines, runs north-south, so a net from the
+# engine row to the merger column crosses over the strips and can run a
+# millimetre on M2 to M4. Placement estimates do not see those routes.
+# Hold is left to the repair on extracted wires, since hold repair on
+# global-route parasitics made no step in 30 minutes here.
+estimate_parasitics -global_routing
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# ============================================================================
 # Timing
 # ============================================================================
 estimate_parasitics -global_routing
