@@ -41,7 +41,7 @@ shared port remain. The top routes globally without overflow around the
 32-beat engine (run 37). Its merger's write data reach the FIFO macros over
 a 1 mm detour, since M7 over the engines runs north-south; repair on the
 global-route parasitics now buffers those routes, which took the top's
-setup at global route from -4,283 to -430 ps (run 38). Every miss stands in `signoff/pending` with its
+setup at global route from -4,283 to -478 ps (run 38). Every miss stands in `signoff/pending` with its
 figure.
 
 The following table gives the targets against what was measured, with the run
@@ -67,7 +67,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Top global route (R9) | no overflow | none, 12.10% of resources, M7 over the engines 0.69% | run 37, dc89015 (trial engine views) | met |
 | Top timing, routed around the final engine views | -48 ps or better | setup -1,382 ps at WC (merger into the FIFO macros over long wires), hold -424 ps at BC; after repair and before global route -160 ps and -54 ps | run 23, 88ffc10 | open |
 | Top timing after repair on extracted wires, trial engine views | -48 ps or better | setup -4,368 ps at WC (-3,212 ps before the repair, merger into the FIFO macros), hold -317 ps at WC and -280 ps at BC (-412 and -402 ps before) | run 32, 449b206 | open |
-| Top timing at global route, trial views of the 32-beat engine | -48 ps or better | setup -4,282.5 ps at WC before repair (merger write data to the FIFO macros over a 1 mm detour), -430.2 ps after slew and setup repair on the routes (engine 3's record handshake); hold -477.9 ps at WC, -423.3 ps at BC | runs 37 and 38, 7d6ca1d | open |
+| Top timing at global route, trial views of the 32-beat engine | -48 ps or better | setup -4,282.5 ps at WC before repair (merger write data to the FIFO macros over a 1 mm detour), -477.7 ps after slew and setup repair on the routes and the changed nets' second route (engine 3's record handshake); hold -534.7 ps at WC, -467.1 ps at BC | runs 37 and 38, 7d6ca1d | open |
 | Top detailed route | clean | 0 router violations in 35 min, global route without overflow (12.39%) | run 23, 88ffc10 | met |
 | SLVT share | 32% of cells | 26.3% of 111,370 cells on the final engine database (`make check-slvt-engine`) | run 22, d315fc7 | met |
 | Coverage, all runs together | 90% of lines and branches, 85% toggles | top 99.7% of lines, 99.3% of branches; engine 99.9% and 99.6% | `signoff run --only coverage`, 871e407 | met |
