@@ -99,7 +99,7 @@ floorplan and scan shift checks, synthesis of the top, and `signoff run
 places the engine without the timing-driven and routability passes
 (`PLACE_QUICK=1`). A failing bench run that is listed in `signoff/pending`
 leaves the verdict OPEN, which passes. The function checks run beside the
-engine flow. On a clean clone of a985cfa the whole run gave `19 passed, 0
+engine flow. On a clean clone of 8034b52 the whole run gave `19 passed, 0
 failed` in 22 minutes, with the top's mutants open (25 of 30) and listed.
 
 Other targets:
