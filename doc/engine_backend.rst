@@ -26,8 +26,8 @@ The stages are listed in the following table.
    ==========  ====================  ==============================================
    4_cts       clock_tree.tcl        Tree, SRAM clock pins, setup and hold repair
    5_grt       global_route.tcl      Global route, repair on routed wires, antennas
-   5_route     detail_route.tcl      Decap and filler, detailed route, antennas
-   6_final     final.tcl             Database, DEF, netlist, SPEF, final timing
+   5_route     detail_route.tcl      Detailed route, antennas
+   6_final     final.tcl             Fill, database, DEF, netlist, SPEF, final timing
    6_final     scripts/merge_gds.py  GDS streamed by KLayout
    ==========  ====================  ==============================================
 
@@ -122,8 +122,12 @@ global route without it. On the global-route parasitics, design repair runs
 before and again after setup and hold repair, since timing repair resizes
 and buffers without the slew margin.
 
-Decap and filler cells fill every free site before detailed routing, because
-decap placed after routing can break spacing to the wires. The database, DEF
+The free sites stay empty through detailed routing, and the final stage
+fills them with filler cells alone, which have no metal, as the top does.
+Run 39 placed 174,502 decap and filler cells before the router, whose first
+iteration then left 170,290 violations at a peak of 46 GB; the decaps' M1
+shapes stand beside the cells' pins. Decap placed after routing can break
+spacing to the wires, so the engine has none. The database, DEF
 and netlist are written before extraction, which drops the router's patches.
 Parasitics are extracted with the platform's rules (rcx_patterns.rules) into
 one SPEF, which both corners read.

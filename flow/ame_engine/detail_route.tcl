@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl : decap and filler, detailed route, antennas
+# detail_route.tcl : detailed route, antennas
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl
@@ -11,20 +11,12 @@ load_stage 5_grt.odb $design_macros
 set report_dir $::env(DESIGN_DIR)/reports
 
 # ============================================================================
-# Decap and filler
+# Free sites
 # ============================================================================
-# Decap placed after routing can break spacing to wires, so every gap is
-# filled here and the router sees the cells.
-set filler_masters {}
-foreach vt $vt_list {
-  foreach cell $filler_cells {
-    lappend filler_masters ${cell}_ASAP7_75t_[string map {VT ""} $vt]
-  }
-}
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
-
+# The free sites stay empty for the router. Run 39 placed 174,502 decap and
+# filler cells here; the decaps' M1 shapes sat beside the pins, and the
+# router's first iteration left 170,290 violations at a peak of 46 GB. The
+# final stage fills the sites after routing with cells that have no metal.
 # ============================================================================
 # Detailed route
 # ============================================================================

@@ -1,5 +1,5 @@
 # ============================================================================
-# final.tcl : final database, DEF, netlist, extraction, signed timing
+# final.tcl : fill, final database, DEF, netlist, extraction, signed timing
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl
@@ -9,6 +9,21 @@ source $::env(FLOW_ROOT)/flow/ame_engine/settings_route.tcl
 
 load_stage_corners 5_route.odb $design_macros
 read_built_tree_sdc
+
+# ============================================================================
+# Fill
+# ============================================================================
+# Only fillers without metal go in after routing, since decaps there can
+# break spacing to the wires. Each row takes the implant of its own Vt, so
+# the fillers come in all three.
+set fill_masters {}
+foreach vt $vt_list {
+  foreach cell $fill_cells {
+    lappend fill_masters ${cell}_ASAP7_75t_[string map {VT ""} $vt]
+  }
+}
+filler_placement $fill_masters
+check_placement -verbose
 
 set design_dir $::env(DESIGN_DIR)
 

@@ -39,7 +39,8 @@ set route_end_iteration   64
 # ============================================================================
 # Fill and extraction
 # ============================================================================
-# Each row needs fill of every Vt implant, so these come in all three
-set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+# Each row needs fill of every Vt implant, so these come in all three. The
+# fill goes in after routing, so it holds no decap (final.tcl).
+set fill_cells {FILLER FILLERxp5}
 set extraction_rules      rcx_patterns.rules
 
