@@ -35,8 +35,7 @@ if { [info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK) } {
 # Scan stitching by location
 # ============================================================================
 # The flops are cut into vertical strips of equal count, one a chain.
-# Each chain runs south down the strip's west half and back north up its
-# east half, so both ends lie near the test pins on the north edge.
+# Each chain starts and ends near the test pins on the north edge.
 set flops {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
@@ -56,6 +55,105 @@ proc output_net { inst } {
   return [$iterm getNet]
 }
 
+# Sum of the Manhattan lengths of a chain's links, in um
+proc chain_length { entries } {
+  global dbu
+  set length 0
+  set previous {}
+  foreach entry $entries {
+    if { $previous ne {} } {
+      set length [expr { $length + abs([lindex $entry 0] - [lindex $previous 0]) \
+                                 + abs([lindex $entry 1] - [lindex $previous 1]) }]
+    }
+    set previous $entry
+  }
+  return [expr { double($length) / $dbu }]
+}
+
+# Groups by clock net in the order of each group's first flop along the
+# strip's snake, the stitch of runs 35 to 39, kept for the comparison below
+proc order_by_first_flop { entries } {
+  set group_rank [dict create]
+  foreach entry $entries {
+    set clock_net [lindex $entry 3]
+    if { ![dict exists $group_rank $clock_net] } {
+      dict set group_rank $clock_net [dict size $group_rank]
+    }
+  }
+  set ranked {}
+  foreach entry $entries {
+    lappend ranked [list [dict get $group_rank [lindex $entry 3]] $entry]
+  }
+  set result {}
+  foreach item [lsort -integer -index 0 $ranked] {
+    lappend result [lindex $item 1]
+  }
+  return $result
+}
+
+# Groups by clock net, west-half groups north to south and then east-half
+# groups south to north, each walked by nearest neighbour
+proc order_by_group { entries } {
+  set groups [dict create]
+  set x_min  [lindex [lindex $entries 0] 0]
+  set x_max  $x_min
+  set y_max  [lindex [lindex $entries 0] 1]
+  foreach entry $entries {
+    dict lappend groups [lindex $entry 3] $entry
+    set x_min [expr { min($x_min, [lindex $entry 0]) }]
+    set x_max [expr { max($x_max, [lindex $entry 0]) }]
+    set y_max [expr { max($y_max, [lindex $entry 1]) }]
+  }
+  set x_mid [expr { ($x_min + $x_max) / 2 }]
+  set west {}
+  set east {}
+  dict for {clock_net members} $groups {
+    set sx 0
+    set sy 0
+    foreach entry $members {
+      incr sx [lindex $entry 0]
+      incr sy [lindex $entry 1]
+    }
+    set n [llength $members]
+    set item [list [expr { $sx / $n }] [expr { $sy / $n }] $clock_net]
+    if { [lindex $item 0] < $x_mid } {
+      lappend west $item
+    } else {
+      lappend east $item
+    }
+  }
+  set sequence [concat [lsort -integer -decreasing -index 1 $west] \
+                       [lsort -integer -increasing -index 1 $east]]
+  # The walk starts at the strip's north end, where the test pins are
+  set cx $x_min
+  set cy $y_max
+  set result {}
+  foreach item $sequence {
+    set left [dict get $groups [lindex $item 2]]
+    while { [llength $left] > 0 } {
+      set best      0
+      set best_dist -1
+      set i 0
+      foreach entry $left {
+        set d [expr { abs([lindex $entry 0] - $cx) + abs([lindex $entry 1] - $cy) }]
+        if { $best_dist < 0 || $d < $best_dist } {
+          set best_dist $d
+          set best $i
+        }
+        incr i
+      }
+      set entry [lindex $left $best]
+      lappend result $entry
+      set cx [lindex $entry 0]
+      set cy [lindex $entry 1]
+      set left [lreplace $left $best $best]
+    }
+  }
+  return $result
+}
+
+set dbu [$block getDbUnitsPerMicron]
+
 for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
   set first [expr { $chain * $flop_count / $scan_chain_count }]
   set last  [expr { ($chain + 1) * $flop_count / $scan_chain_count - 1 }]
@@ -64,27 +162,19 @@ for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
   set order [concat \
     [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr { $half - 1 }]]] \
     [lsort -integer -increasing -index 1 [lrange $strip $half end]]]
+  set snake $order
 
-  # Flops behind one clock gate follow each other, in the order of their
-  # first flop along the strip (lsort keeps equal keys in order). A shift
-  # from a flop of another gate meets the skew between the gated subtrees,
-  # which left scan inputs up to 86 ps short of hold after the clock tree
-  # when chains ran by location alone.
-  set group_rank [dict create]
-  foreach entry $order {
-    set clock_net [lindex $entry 3]
-    if { ![dict exists $group_rank $clock_net] } {
-      dict set group_rank $clock_net [dict size $group_rank]
-    }
-  }
-  set ranked {}
-  foreach entry $order {
-    lappend ranked [list [dict get $group_rank [lindex $entry 3]] $entry]
-  }
-  set order {}
-  foreach item [lsort -integer -index 0 $ranked] {
-    lappend order [lindex $item 1]
-  }
+  # Flops behind one clock gate follow each other, since a shift from a
+  # flop of another gate meets the skew between the gated subtrees (scan
+  # inputs up to 86 ps short of hold after the clock tree when chains ran
+  # by location alone, run 35). Each gate's flops in the strip form one
+  # group. Groups whose centre lies in the strip's west half come first,
+  # north to south, then those of the east half, south to north, and each
+  # group is walked from the flop nearest the chain's last one to its
+  # nearest neighbour in turn, so the chain passes each group's span once.
+  set order [order_by_group $snake]
+  puts [format "  chain %d: links %.0f um by location alone, %.0f um by first flop, %.0f um by group walk" \
+    $chain [chain_length $snake] [chain_length [order_by_first_flop $snake]] [chain_length $order]]
 
   # A chain must not end on a synchronizer's first stage
   set members {}
