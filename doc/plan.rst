@@ -609,6 +609,15 @@ chain about 1,230, so a joined chain would lengthen the shift by more than
 half. ``scan_en`` and ``test_mode`` are shared by the
 top and all four engines.
 
+In the engine the flops are cut into 8 vertical strips of equal count after
+global placement. Within a strip the flops of each clock gate stay
+together, so that a chain passes between gated subtrees about once a gate;
+the gates whose flops centre in the strip's west half come first, north to
+south, then those of the east half, south to north, and each gate's flops
+are walked by nearest neighbour from the chain's last flop. The beat
+buffer's slot gates each drive flops spread over most of the core, so the
+links still add about 15% to the placed wire (run 40).
+
 Scan is added in the layout, as in the engine. After the power grid the
 stage ``2_scan`` rebuilds every DFFHQN flop as its SDFH twin with ``SE`` on
 ``scan_en``. The four flops of the two reset synchronizers keep their
