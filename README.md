@@ -20,17 +20,18 @@ pairs along both long edges, context pairs to the south.
 
 The design is **not signed off**. The RTL is frozen at 871e407 (plan,
 section 7), with the engine's die at 152.928 x 315.900 um and the top's at
-736.560 x 368.280 um. Run 39 is the first full pass of the frozen RTL: both
-levels were placed, given their clock trees and globally routed. The top,
-on trial engine views, is routed in detail with 69 violations left after
-five iterations and has its final database; the engine's first detailed
-route left 170,290 violations after one iteration of 78 minutes, and a
-second route with two iterations was 60% through its second when the
-session ended, so the engine has no routed database of the frozen RTL. The pass is dirty on purpose. The engine's
-global route keeps 445 overflow with lighter derating above M2, and both
-levels skip the repair on global-route parasitics, which did not finish on
-routes with overflow left. No whole sign-off run has been made on the
-frozen RTL yet.
+736.560 x 368.280 um. Run 40 is the first full pass of the frozen RTL to
+GDS at both levels, dirty on purpose: it was made on a new machine from the
+committed sources (scripts of 9fd66c2). The engine's global route keeps 498
+overflow, its detailed route ran one iteration and left 170,847 violations
+(69 minutes, 47.7 GB), and neither level repairs after global route; the
+engine has its final database, GDS and hand-off views from that route. The
+top was laid out on trial views of the engine's clock-tree database, routed
+in two iterations (2,160 violations left) and has its final database and
+GDS with the final engine's GDS in it. A whole `signoff run` was made on
+each level in both modes (run 40); every miss is in `signoff/pending`. The
+engine does not route cleanly because of its size and the beat buffer's
+wiring (section 2.38 of runs/index.rst), which needs an architecture change.
 On an earlier RTL the engine was taken through its final database, views
 and a whole `signoff run` (run 22, SIGNOFF FAIL) and the top was routed
 around those views (run 23).
@@ -43,14 +44,16 @@ of the change found six rate cases outside the bench that still stall the
 lane; they are listed. The deeper buffers made the engine 137,482 cells and
 congested: before its rip-up, global route finds 78,630 overflow over the
 beat buffer, matcher and record builder (run 39). The engine's placed
-register-to-register slack is -747 ps and -592 ps after its clock tree
-(run 39), against -48 ps. The top's merger write data reach the FIFO macros
+register-to-register slack is -716 ps and -602 ps after its clock tree
+(run 40), against -48 ps. The top's merger write data reach the FIFO macros
 over a 1 mm detour, since M7 over the engines runs north-south (runs 37 and
-38). The project's own static IR check finds the top's grid short of straps
-on the rows next to the engines (VSS 93.4% on the final top of run 32); a
-grid that keeps out only one row pair above and below the engines and FIFO
-macros closes that gap (VSS 4.93% on a placed top) and is in the flow since
-run 39's top was laid out, so that top still has the gap. Every miss stands in
+38). The project's own static IR check found the top's grid short of straps
+on the rows next to the engines (VSS 114.7% on the final top of run 39); the
+grid now keeps out only one row pair above and below the engines and FIFO
+macros, and the final top of run 40 reads 6.06% VDD and 5.69% VSS, still
+over the 1.5% share, from the M7 to M9 grid and the bump pitch. The gate-level
+bench now passes on the engine's synthesized and final netlists and on the
+top's (run 40). Every miss stands in
 `signoff/pending` with its figure.
 
 The following table gives the targets against what was measured, with the run
@@ -66,29 +69,29 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Engine cells (sign-off size check) | at most 81,000 without buffers (1.5 x 54,000) | 137,482 with buffers and ties in the frozen RTL (SLVT 31.8%); 114,993 before the buffer depth change | run 39, 871e407 RTL; run 31 | open |
 | Top own cells | 17,000 planned, at most 51,000 (1.5 x 34,000) | 36,026 instances in the top's netlist, of them 4 engines, 4 FIFO macros and 3,156 buffers and ties | `make synth-top`, RTL of 040b162 | within the ceiling, twice the plan |
 | Engine setup, netlist without wires | 0 ps | WNS -150.3 ps in the DNS walkers; -144.7 ps at 29ad261, -429 ps in run 15 | `make synth-timing-engine`, e0d27bf (run 36) | open |
-| Placed WNS, engine | -48 ps or better | -747.3 ps register to register after placement, -592.3 ps after the clock tree, -805.9 ps at global route without repair; -832.9 ps in run 36 | run 39, RTL 871e407, scripts c114663 | open |
-| Routed engine setup, SS with OCV and SPEF | 0 ps | WNS -2,254 ps, TNS -20,119 ns, ingress into the record builder's window; hold -91 ps on scan-in pins | run 22, d315fc7 | open |
-| Engine clock tree (own check) | skew 48 ps, insertion 480 ps, SRAMs within 48 ps of the flops | after the tree of run 39, on placement estimates: flops late 458.3 to 554.8 ps (spread 96.4 ps), SRAMs 521.7 to 555.6 ps; on the final database of run 22 skew 158.3 ps, insertion 552.3 ps | run 39, c114663; run 22, d315fc7 | open |
-| Engine global route | no overflow | 445 overflow after 15 rip-up iterations (M5 393, 51.5%) with M3 and M4 derated 15% and M5 and M6 10%; with 25% on every layer 78,630 before the rip-up (54.8%) and not converging, over the beat buffer, matcher and record builder | run 39, 8b791bc | open |
-| Engine detailed route | clean | first pass: 170,290 violations after one iteration (78 min, peak 46.0 GB); routed again with one iteration and no antenna rounds for the dirty pass; on the 16-beat engine 0 violations after 17 iterations (run 22) | run 39, 3a5fddd; run 22 | open |
+| Placed WNS, engine | -48 ps or better | -716.2 ps register to register after placement, -601.8 ps after the clock tree, -846.4 ps at global route without repair (run 40); -747.3 and -592.3 ps in run 39 | run 40, RTL 871e407, scripts 9fd66c2 | open |
+| Routed engine setup, SS with OCV and SPEF | 0 ps | sign-off: WNS -1,043.5 ps at SS (8,632 of 48,247 endpoints, beat buffer select into a DNS walker window), hold -75.6 ps at SS and -82.7 ps at FF on scan inputs in a beat buffer slot, on a route of one iteration without repair after global route | run 40, 9fd66c2 | open |
+| Engine clock tree (own check) | skew 48 ps, insertion 480 ps, SRAMs within 48 ps of the flops | on the final database of run 40: flop skew 143.0 ps, insertion 623.9 ps, SRAMs 25.5 ps from the flops' mean (met); after the tree, on placement estimates, flops 460.2 to 531.7 ps (spread 71.5 ps) | run 40, 9fd66c2 | open |
+| Engine global route | no overflow | 498 overflow after 15 rip-up iterations (M5 457, 49.75%) with M3 and M4 derated 15% and M5 and M6 10%; with 25% on every layer 78,630 before the rip-up (run 39) and not converging, over the beat buffer, matcher and record builder | run 40, 9fd66c2; run 39 | open |
+| Engine detailed route | clean | 170,847 violations after one iteration (69 min, peak 47.7 GB), with the free sites empty (170,290 in run 39 with decap and filler placed first); the dirty pass's final database, GDS and views come from it; on the 16-beat engine 0 violations after 17 iterations (run 22) | run 40, 9fd66c2 | open |
 | Engine outline at 53% | derived | die 152.928 x 315.900 um, core 150.768 x 313.740 um at 52.9%; 58% after placement, 61% after the clock tree | run 39, RTL freeze (plan, section 7) | derived |
 | Top outline, 2:1 | derived | die 736.560 x 368.280 um around the frozen engine, engine row 646.920 um, merger column 73.480 um | run 39, RTL freeze (plan, section 7) | derived |
-| Top global route (R9) | no overflow | 643 overflow after 50 iterations (12.61%), 628 of it in the north strip over engines 2 and 3 on the merger's write data; none around the trial views of run 35 (run 37) | run 39, trial views | open |
+| Top global route (R9) | no overflow | 1,314 overflow after 50 iterations (12.43%), most in the north strip over engines 2 and 3 (x 440 to 520 um), on the merger's write data; 643 in run 39 | run 40, trial views | open |
 | Top timing, routed around the final engine views | -48 ps or better | setup -1,382 ps at WC (merger into the FIFO macros over long wires), hold -424 ps at BC; after repair and before global route -160 ps and -54 ps | run 23, 88ffc10 | open |
 | Top timing after repair on extracted wires, trial engine views | -48 ps or better | setup -4,368 ps at WC (-3,212 ps before the repair, merger into the FIFO macros), hold -317 ps at WC and -280 ps at BC (-412 and -402 ps before) | run 32, 449b206 | open |
-| Top timing, final database of the first pass, trial views | -48 ps or better | WC setup -3,370.9 ps, hold -267.8 ps; BC hold -280.3 ps, with no repair after global route (dirty pass) and 69 router violations; registers' clock skew 377.5 ps at WC (`make report-clock-top`) | run 39, 3a5fddd | open |
+| Top timing, final database of the first pass, trial views | -48 ps or better | WC setup -2,392.4 ps, hold -393.3 ps; BC setup -1,998.6 ps, hold -387.1 ps, with no repair after global route (dirty pass) and 2,160 router violations; registers' clock skew 544.8 ps at WC (`make report-clock-top`) | run 40, 9fd66c2 | open |
 | Top timing at global route, trial views of the 32-beat engine | -48 ps or better | setup -4,282.5 ps at WC before repair (merger write data to the FIFO macros over a 1 mm detour), -477.7 ps after slew and setup repair on the routes and the changed nets' second route (engine 3's record handshake); hold -534.7 ps at WC, -467.1 ps at BC | runs 37 and 38, 7d6ca1d | open |
 | Top detailed route | clean | 0 router violations in 35 min, global route without overflow (12.39%) | run 23, 88ffc10 | met |
-| SLVT share | 32% of cells | 26.3% of 111,370 cells on the final engine database (`make check-slvt-engine`) | run 22, d315fc7 | met |
-| Static IR drop (own check, default activity) | 1.5% of 0.7 V a level | engine 1.47% VDD, 1.42% VSS on a placed engine of the builder change (met, by 0.03 points); top 5.67% VDD and 93.4% VSS on the final top of run 32, from rails beside the engines that reach M5 only in the channels; with the grid keeping out one row pair above and below the engines and FIFO macros, 5.36% and 4.93% on a placed top | `make check-ir-engine`, `make check-ir-top`, 250d4e3 | open at the top |
+| SLVT share | 32% of cells | 24.2% of 150,918 cells on the final engine database (`make check-slvt-engine`) | run 40, 9fd66c2 | met |
+| Static IR drop (own check, default activity) | 1.5% of 0.7 V a level | engine 1.64% VDD, 1.70% VSS on its final database (1.47% and 1.42% on a placed engine of the builder change); top 6.06% VDD, 5.69% VSS on its final database with the grid fix (114.7% VSS on run 39's top without it), set by the M7 to M9 grid and the 43.2 um bump pitch | `make check-ir-engine`, `make check-ir-top`, run 40, 9fd66c2 | open |
 | Coverage, all runs together | 90% of lines and branches, 85% toggles | top 99.7% of lines, 99.3% of branches; engine 99.9% and 99.6% | `signoff run --only coverage`, 871e407 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | engine 29 of 30 and 15 of 20 (met); top 25 of 30 (open, one short) and 20 of 20 | `signoff run --only mutants`, 871e407 | open at the top |
-| Gate-level bench, engine netlist | all runs, all starts | not run on the netlist of run 34; 9 of 12 runs passed on the netlist of run 15, failing only on the stalls since removed | `signoff run --only gatesim`, 26cdab4 with the netlist of run 15 | open |
+| Gate-level bench, engine netlist | all runs, all starts | every run from every start on the synthesized and final netlists, and on the top's | `signoff run` gatesim of both levels, run 40, 9fd66c2 | met |
 | Early sign-off, both levels | PARTIAL | PARTIAL (placement, sdc, constrained, exceptions pass) | CI, 0faad96 | met |
 | Floorplan targets (own check) | all | all held on the globally placed engine | CI, 0faad96 | met |
 | Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, CI at 0faad96 | met |
-| Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass | `make scan-shift` on the globally placed engine, CI at 0faad96 | met |
-| Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (8,734 flops, chains 32 to 39) on the final top, after the trace's lookahead went from 8 to 64 repeaters | `make scan-shift-top` on the final top of run 39, 95f366e | met |
+| Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass on the final engine (2,973 or 2,974 flops a chain) | `make scan-shift` on the final engine of run 40, 9fd66c2 | met |
+| Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (chains 32 to 39, 1,232 or 1,233 flops on core_clk, 105 on fabric_clk) on the final top | `make scan-shift-top` on the final top of run 40, 9fd66c2 | met |
 | Flat timing, top with its four engines (own check) | no negative slack | WC func setup -2,253.6 ps, hold -267.0 ps; WC scan_shift setup +198.0 ps, hold -211.6 ps; BC func hold -307.1 ps | `make flat-timing` on the final databases of runs 22 and 23, 88ffc10 | open |
 | Whole `signoff run`, engine | SIGNOFF PASS | FAIL: 13 checks pass (placement, grid, design, crossings, equivalence, macros, LVS, parasitics, corners, exceptions, constrained, SDC, routing); slack, electrical, clocks, drc, rtl, structure, gatesim, power and ir fail, each listed in `signoff/pending`; since then structure passes with its entries and rtl passes on the same database with the matcher's flat vector (run 24) | run 22, d315fc7; run 24, 4e31f47 | open |
 | Whole `signoff run`, top | SIGNOFF PASS | FAIL: 13 checks pass (design, equivalence, RTL, grid, LVS, placement, macros, parasitics, corners, routing, SDC, exceptions, constrained); structure, gate-level runs, crossings, electrical, slack, clocks, drc, levels, goals, record, power and ir fail, each listed in `signoff/pending`; since then structure and crossings pass with their entries (run 24), and the gate-level misses were traced to the bench's power-up assertions and an AHB reset defect, fixed in the RTL | run 23, 88ffc10; run 24, 338d394 | open |
