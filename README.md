@@ -28,8 +28,9 @@ overflow, its detailed route ran one iteration and left 170,847 violations
 engine has its final database, GDS and hand-off views from that route. The
 top was laid out on trial views of the engine's clock-tree database, routed
 in two iterations (2,160 violations left) and has its final database and
-GDS with the final engine's GDS in it. A whole `signoff run` was made on
-each level in both modes (run 40); every miss is in `signoff/pending`. The
+GDS with the final engine's GDS in it. A whole `signoff run` was started on
+each level in both modes (run 40); the checks that had ended are in table
+40 of runs/index.rst, and every miss among them is in `signoff/pending`. The
 engine does not route cleanly because of its size and the beat buffer's
 wiring (section 2.38 of runs/index.rst), which needs an architecture change.
 On an earlier RTL the engine was taken through its final database, views
