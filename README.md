@@ -115,10 +115,12 @@ places the engine without the timing-driven and routability passes
 leaves the verdict OPEN, which passes. The function checks run beside the
 engine flow. The bad inputs include a flat netlist with one FIFO write bit
 cut from its macro (bank map) and a block with its straps cut (static IR
-drop). On a clean clone of 4ec3cd5 the whole run gave `22 passed, 0 failed`
-in 31 minutes beside the engine's detailed route on the same machine (22
-minutes alone, at 8034b52), with the top's mutants open (25 of 30) and
-listed.
+drop). On a clean clone of 1617951 the whole run gave `22 passed, 0 failed`
+in 41 minutes beside both levels' sign-off runs on the same machine (35
+minutes on 9fd66c2 beside the engine's flow; 22 minutes alone, at 8034b52),
+with the top's mutants open (25 of 30) and listed. Later commits change
+documents and pending texts; `signoff run --only lock,design,mutants` on the
+engine at bd3c271's pending list gave PARTIAL with all three passing.
 
 Other targets:
 
