@@ -120,7 +120,7 @@ in 41 minutes beside both levels' sign-off runs on the same machine (35
 minutes on 9fd66c2 beside the engine's flow; 22 minutes alone, at 8034b52),
 with the top's mutants open (25 of 30) and listed. Later commits change
 documents and pending texts; `signoff run --only lock,design,mutants` on the
-engine at bd3c271's pending list gave PARTIAL with all three passing.
+engine at 901766b's pending list gave PARTIAL with all three passing.
 
 Other targets:
 
