@@ -95,7 +95,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (chains 32 to 39, 1,232 or 1,233 flops on core_clk, 105 on fabric_clk) on the final top | `make scan-shift-top` on the final top of run 40, 9fd66c2 | met |
 | Flat timing, top with its four engines (own check) | no negative slack | WC func setup -2,253.6 ps, hold -267.0 ps; WC scan_shift setup +198.0 ps, hold -211.6 ps; BC func hold -307.1 ps | `make flat-timing` on the final databases of runs 22 and 23, 88ffc10 | open |
 | Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL (run 40): 17 checks pass (lock, structure, bench, design, coverage, equiv, mutants, placement, rtl, grid, macros, parasitics, corners, crossings, exceptions, constrained, sdc); gatesim, power and ir pass their items and failed only on pending rows that had nothing left to hold (removed); routing (127,491 violations) and lvs (3,806 shorts) fail and are listed; size, drc, slack, clocks, electrical and record open (runs/index.rst, table 40). Run 22: SIGNOFF FAIL | run 40, 9fd66c2; run 22, d315fc7 | open |
-| Whole `signoff run`, top | SIGNOFF PASS | run 40, no verdict read at the time of writing: lock, size, equiv, structure, design, bench, coverage, placement, grid and crossings pass; gatesim and rtl pass their items (pending rows removed); mutants, slack (setup -2,392.4 ps, hold -393.3 ps at SS) and electrical open; parasitics, corners, exceptions, constrained and sdc pass, clocks open (port register skew 332.5 ps), power passes its items (pending row removed); lvs and macros fail, since the top was laid out on trial engine views (listed); drc, ir, levels and goals were still running (runs/index.rst, table 40). Run 23: SIGNOFF FAIL | run 40, 9fd66c2; run 23, 88ffc10 | open |
+| Whole `signoff run`, top | SIGNOFF PASS | run 40, no verdict read at the time of writing: lock, size, equiv, structure, design, bench, coverage, placement, grid and crossings pass; gatesim and rtl pass their items (pending rows removed); mutants, slack (setup -2,392.4 ps, hold -393.3 ps at SS) and electrical open; parasitics, corners, exceptions, constrained and sdc pass, clocks open (port register skew 332.5 ps), power passes its items (pending row removed); lvs and macros fail, since the top was laid out on trial engine views (listed); ir open (2.21% and 2.32% static drop); drc, levels and goals were still running (runs/index.rst, table 40). Run 23: SIGNOFF FAIL | run 40, 9fd66c2; run 23, 88ffc10 | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 0faad96 | met |
 
 ## Building and testing
