@@ -107,8 +107,9 @@ global route stage (``GRT_SKIP_REPAIR=1``), whose incremental routes take
 long with overflow left. The flow leaves all seven empty. At the top,
 ``TOP_DIRTY_PASS=1`` does the same for its global route, lets detailed route
 start with overflow and end with violations, and keeps the routed database
-without the repair on extracted wires; ``ROUTE_ITERATIONS`` bounds the top's
-detailed route too.
+without the repair on extracted wires; ``TOP_ROUTE_ITERATIONS`` bounds the
+top's detailed route, and takes ``ROUTE_ITERATIONS`` when it is not given, so
+that one make call can hold the engine to one bound and the top to another.
 
 3 Routing and final
 ===================

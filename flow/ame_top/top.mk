@@ -74,10 +74,13 @@ $(TOP_NETLIST): $(TOP_DIR)/stamps/1_synth.sha256 | $(PLATFORM_DIR)/config.mk
 TOP_INPUTS := flow/ame_top/settings.tcl flow/ame_top/corners.tcl $(TOP_SDC_ALL) $(ENGINE_LEF) $(ENGINE_LIB) $(ENGINE_LIB_BC)
 HOLD_BUFFER_PERCENT ?=
 TOP_DIRTY_PASS      ?=
+# The top's own router cut, apart from the engine's, so that one make call
+# can keep the engine's dirty pass and give the top another
+TOP_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
 TOP_ENV    := SDC_FILE=$(abspath $(TOP_SDC)) NETLIST=$(abspath $(TOP_NETLIST)) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
               ENGINE_LEF=$(abspath $(ENGINE_LEF)) ENGINE_LIB=$(abspath $(ENGINE_LIB)) \
               ENGINE_LIB_WC=$(abspath $(ENGINE_LIB)) ENGINE_LIB_BC=$(abspath $(ENGINE_LIB_BC)) \
-              TOP_DIRTY_PASS=$(TOP_DIRTY_PASS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+              TOP_DIRTY_PASS=$(TOP_DIRTY_PASS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 
 # The region trees on a placed trunk (cts_regions.tcl) balance the engines
 # and FIFO macros but overflowed global route in their trial (run 29), so
@@ -110,7 +113,7 @@ $(eval $(call openroad_stage,$(TOP_DIR),3_place,flow/ame_top/detail_place.tcl,3_
 $(eval $(call openroad_stage,$(TOP_DIR),4_cts,$(TOP_CTS_SCRIPT),3_place,$(TOP_DIR)/3_place.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),4_repair,flow/ame_top/repair.tcl,4_cts,$(TOP_DIR)/4_cts.odb,$(TOP_INPUTS) --text hold_buffer_percent=$(HOLD_BUFFER_PERCENT),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),5_grt,flow/ame_top/global_route.tcl,4_repair,$(TOP_DIR)/4_repair.odb,$(TOP_INPUTS) --text dirty_pass=$(TOP_DIRTY_PASS),$(TOP_ENV)))
-$(eval $(call openroad_stage,$(TOP_DIR),5_route,flow/ame_top/detail_route.tcl,5_grt,$(TOP_DIR)/5_grt.odb,$(TOP_INPUTS) --text dirty_pass=$(TOP_DIRTY_PASS) --text route_iterations=$(ROUTE_ITERATIONS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),5_route,flow/ame_top/detail_route.tcl,5_grt,$(TOP_DIR)/5_grt.odb,$(TOP_INPUTS) --text dirty_pass=$(TOP_DIRTY_PASS) --text route_iterations=$(TOP_ROUTE_ITERATIONS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),5_eco,flow/ame_top/eco.tcl,5_route,$(TOP_DIR)/5_route.odb,$(TOP_INPUTS) --text dirty_pass=$(TOP_DIRTY_PASS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),5_fill,flow/ame_top/fill.tcl,5_eco,$(TOP_DIR)/5_eco.odb,$(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),6_final,flow/ame_top/final.tcl,5_fill,$(TOP_DIR)/5_fill.odb,$(TOP_INPUTS),$(TOP_ENV)))
