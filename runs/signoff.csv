@@ -1,4 +1,15 @@
 name,figure,value
-ame_engine,bench_cycles,7977
-ame_engine,synth_cells,108946
+ame_engine,bench_cycles,10427
+ame_engine,bench_export_cycles_per_record,2
+ame_engine,bench_ingress_extra_stall_cycles,0
+ame_engine,cell_area_um2,24497.3
+ame_engine,core_area_um2,47302
+ame_engine,die_area_um2,48310
+ame_engine,excepted_endpoints,0
+ame_engine,exceptions,4
+ame_engine,hold_slack_ns,-0.08271
+ame_engine,period_ns,0.96
+ame_engine,power_mw,74.2545
+ame_engine,setup_slack_ns,-1.04349
+ame_engine,synth_cells,137482
 ame_top,bench_cycles,7977
