@@ -25,13 +25,14 @@ GDS at both levels, dirty on purpose: it was made on a new machine from the
 committed sources (scripts of 9fd66c2). The engine's global route keeps 498
 overflow, its detailed route ran one iteration and left 170,847 violations
 (69 minutes, 47.7 GB), and neither level repairs after global route; the
-engine has its final database, GDS and hand-off views from that route. The
-top was laid out on trial views of the engine's clock-tree database, routed
-in two iterations (2,160 violations left) and has its final database and
-GDS with the final engine's GDS in it. A whole `signoff run` was started on
-each level in both modes (run 40); the checks that had ended are in table
-40 of runs/index.rst, and every miss among them is in `signoff/pending`. The
-engine does not route cleanly because of its size and the beat buffer's
+engine has its final database, GDS and hand-off views from that route. In
+run 41 the top was laid out again on those final engine views, with the same
+dirty-pass bounds: global route keeps 502 overflow in the north strip, two
+router iterations leave 2,290 violations there, and the final database and
+GDS hold the final engine's GDS. A whole `signoff run` was made on the
+engine in both modes (run 40, SIGNOFF FAIL) and on the top of run 41 in both
+modes (section 2.39 of runs/index.rst); every miss is in `signoff/pending`.
+The engine does not route cleanly because of its size and the beat buffer's
 wiring (section 2.38 of runs/index.rst), which needs an architecture change.
 On an earlier RTL the engine was taken through its final database, views
 and a whole `signoff run` (run 22, SIGNOFF FAIL) and the top was routed
@@ -77,14 +78,15 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Engine detailed route | clean | 170,847 violations after one iteration (69 min, peak 47.7 GB), with the free sites empty (170,290 in run 39 with decap and filler placed first); the dirty pass's final database, GDS and views come from it; on the 16-beat engine 0 violations after 17 iterations (run 22) | run 40, 9fd66c2 | open |
 | Engine outline at 53% | derived | die 152.928 x 315.900 um, core 150.768 x 313.740 um at 52.9%; 58% after placement, 61% after the clock tree | run 39, RTL freeze (plan, section 7) | derived |
 | Top outline, 2:1 | derived | die 736.560 x 368.280 um around the frozen engine, engine row 646.920 um, merger column 73.480 um | run 39, RTL freeze (plan, section 7) | derived |
-| Top global route (R9) | no overflow | 1,314 overflow after 50 iterations (12.43%), most in the north strip over engines 2 and 3 (x 440 to 520 um), on the merger's write data; 643 in run 39 | run 40, trial views | open |
+| Top global route (R9) | no overflow | 502 overflow (13.29%) on the final engine views, most in the north strip over engine 3 (M3 207, M2 142, M5 82); 1,314 on the trial views of run 40, 643 in run 39 | run 41, 9fd66c2 scripts | open |
 | Top timing, routed around the final engine views | -48 ps or better | setup -1,382 ps at WC (merger into the FIFO macros over long wires), hold -424 ps at BC; after repair and before global route -160 ps and -54 ps | run 23, 88ffc10 | open |
 | Top timing after repair on extracted wires, trial engine views | -48 ps or better | setup -4,368 ps at WC (-3,212 ps before the repair, merger into the FIFO macros), hold -317 ps at WC and -280 ps at BC (-412 and -402 ps before) | run 32, 449b206 | open |
 | Top timing, final database of the first pass, trial views | -48 ps or better | WC setup -2,392.4 ps, hold -393.3 ps; BC setup -1,998.6 ps, hold -387.1 ps, with no repair after global route (dirty pass) and 2,160 router violations; registers' clock skew 544.8 ps at WC (`make report-clock-top`) | run 40, 9fd66c2 | open |
+| Top timing, final database on the final engine views | -48 ps or better | WC setup -2,987.8 ps (record FIFO write slot into the merger's write data, a 2,887 ps gate on the dirty route), hold -385.9 ps; BC setup -2,599.0 ps, hold -419.3 ps, with no repair after global route (dirty pass) and 2,290 router violations; registers' clock skew 701.5 ps at WC (`make report-clock-top`) | run 41, 9fd66c2 scripts | open |
 | Top timing at global route, trial views of the 32-beat engine | -48 ps or better | setup -4,282.5 ps at WC before repair (merger write data to the FIFO macros over a 1 mm detour), -477.7 ps after slew and setup repair on the routes and the changed nets' second route (engine 3's record handshake); hold -534.7 ps at WC, -467.1 ps at BC | runs 37 and 38, 7d6ca1d | open |
-| Top detailed route | clean | 0 router violations in 35 min, global route without overflow (12.39%) | run 23, 88ffc10 | met |
+| Top detailed route | clean | 2,290 violations after two iterations (37 min, peak 16.4 GB), 795 of them at x 480 to 560 um in the north strip (dirty pass); 0 router violations in 35 min on run 23's top, whose global route had no overflow | run 41, 9fd66c2 scripts; run 23, 88ffc10 | open |
 | SLVT share | 32% of cells | 24.2% of 150,918 cells on the final engine database (`make check-slvt-engine`) | run 40, 9fd66c2 | met |
-| Static IR drop (own check, default activity) | 1.5% of 0.7 V a level | engine 1.64% VDD, 1.70% VSS on its final database (1.47% and 1.42% on a placed engine of the builder change); top 6.06% VDD, 5.69% VSS on its final database with the grid fix (114.7% VSS on run 39's top without it), set by the M7 to M9 grid and the 43.2 um bump pitch | `make check-ir-engine`, `make check-ir-top`, run 40, 9fd66c2 | open |
+| Static IR drop (own check, default activity) | 1.5% of 0.7 V a level | engine 1.64% VDD, 1.70% VSS on its final database (1.47% and 1.42% on a placed engine of the builder change); top 6.16% VDD, 5.84% VSS on the final top of run 41 (6.06% and 5.69% in run 40) with the grid fix (114.7% VSS on run 39's top without it), set by the M7 to M9 grid and the 43.2 um bump pitch | `make check-ir-engine`, run 40; `make check-ir-top`, run 41; 9fd66c2 scripts | open |
 | Coverage, all runs together | 90% of lines and branches, 85% toggles | top 99.7% of lines, 99.3% of branches; engine 99.9% and 99.6% | `signoff run --only coverage`, 871e407 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | engine 29 of 30 and 15 of 20 (met); top 25 of 30 (open, one short) and 20 of 20 | `signoff run --only mutants`, 871e407 | open at the top |
 | Gate-level bench, engine netlist | all runs, all starts | every run from every start on the synthesized and final netlists, and on the top's | `signoff run` gatesim of both levels, run 40, 9fd66c2 | met |
@@ -92,8 +94,8 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Floorplan targets (own check) | all | all held on the globally placed engine | CI, 0faad96 | met |
 | Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, CI at 0faad96 | met |
 | Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass on the final engine (2,973 or 2,974 flops a chain) | `make scan-shift` on the final engine of run 40, 9fd66c2 | met |
-| Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (chains 32 to 39, 1,232 or 1,233 flops on core_clk, 105 on fabric_clk) on the final top | `make scan-shift-top` on the final top of run 40, 9fd66c2 | met |
-| Flat timing, top with its four engines (own check) | no negative slack | WC func setup -2,253.6 ps, hold -267.0 ps; WC scan_shift setup +198.0 ps, hold -211.6 ps; BC func hold -307.1 ps | `make flat-timing` on the final databases of runs 22 and 23, 88ffc10 | open |
+| Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (chains 32 to 39, 1,232 or 1,233 flops on core_clk, 105 on fabric_clk) on the final tops of runs 40 and 41 | `make scan-shift-top`, runs 40 and 41, 9fd66c2 scripts | met |
+| Flat timing, top with its four engines (own check) | no negative slack | on run 40's final databases (42 failures): WC func setup -2,392.4 ps (merger into the FIFO macros), hold -480.6 ps (exp_tready into the export slice); WC scan_shift setup +166.5 ps, hold -420.3 ps; BC func hold -436.3 ps; across the engines' edges setup -257.2 ps in, hold -298.3 ps out at BC. Runs 22 and 23: WC setup -2,253.6 ps, hold -267.0 ps | `make flat-timing`, run 40, 9fd66c2 | open |
 | Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL (run 40): 17 checks pass (lock, structure, bench, design, coverage, equiv, mutants, placement, rtl, grid, macros, parasitics, corners, crossings, exceptions, constrained, sdc); gatesim, power and ir pass their items and failed only on pending rows that had nothing left to hold (removed); routing (127,491 violations) and lvs (3,806 shorts) fail and are listed; size, drc, slack, clocks, electrical and record open (runs/index.rst, table 40). Run 22: SIGNOFF FAIL | run 40, 9fd66c2; run 22, d315fc7 | open |
 | Whole `signoff run`, top | SIGNOFF PASS | run 40, no verdict read at the time of writing: lock, size, equiv, structure, design, bench, coverage, placement, grid and crossings pass; gatesim and rtl pass their items (pending rows removed); mutants, slack (setup -2,392.4 ps, hold -393.3 ps at SS) and electrical open; parasitics, corners, exceptions, constrained and sdc pass, clocks open (port register skew 332.5 ps), power passes its items (pending row removed); lvs and macros fail, since the top was laid out on trial engine views (listed); ir open (2.21% and 2.32% static drop); drc, levels and goals were still running (runs/index.rst, table 40). Run 23: SIGNOFF FAIL | run 40, 9fd66c2; run 23, 88ffc10 | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 0faad96 | met |
