@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--abstract", default="",
                         help="prefix of cells kept from their LEF, having no GDS")
+    parser.add_argument("--empty", default="",
+                        help="prefix of cells left empty, having no GDS")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -45,8 +47,13 @@ def main():
         if args.abstract and cell.name.startswith(args.abstract):
             continue
         cell.clear()
+    # A cell that a later GDS holds too (a kit cell inside a hardened
+    # block's GDS) replaces the earlier copy instead of adding its shapes
+    # to it, so that no shape is drawn twice
+    gds_options = db.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for gds in args.gds:
-        layout.read(gds)
+        layout.read(gds, gds_options)
 
     merged = db.Layout()
     merged.dbu = layout.dbu
@@ -55,6 +62,9 @@ def main():
     errors = 0
     for cell in merged.each_cell():
         if cell.is_empty():
+            if args.empty and cell.name.startswith(args.empty):
+                print(f"cell {cell.name} left empty, having no GDS")
+                continue
             print(f"ERROR cell {cell.name} has no layout")
             errors += 1
         elif cell.name != args.top and cell.parent_cells() == 0:

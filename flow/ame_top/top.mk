@@ -132,30 +132,17 @@ $(TOP_DIR)/reports/ame_top_grt.png: $(TOP_DIR)/5_grt.odb flow/ame_top/image.tcl
 # The engines' GDS comes from the engine's own flow. The fakeram macros
 # have no GDS in the kit.
 ENGINE_GDS := $(ENGINE_DIR)/6_final.gds
-TOP_LYT    := $(TOP_DIR)/ame_top.lyt
 TOP_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(ENGINE_LEF))
 TOP_GDS_IN := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TOP_LYT): $(ENGINE_LEF) $(PLATFORM_DIR)/config.mk
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $@ \
-	  --lef-files $(TOP_LEFS) \
-	  --reference-dir $(TOP_DIR)
-
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_LYT) $(ENGINE_GDS)
-	GDS_ALLOW_EMPTY='fakeram_256x128' \
-	  klayout -zz \
-	  -rd design_name=ame_top \
-	  -rd in_def=$(abspath $(TOP_DIR)/6_final.def) \
-	  -rd in_files="$(TOP_GDS_IN) $(abspath $(ENGINE_GDS))" \
-	  -rd seal_file= \
-	  -rd out_file=$(abspath $(@:.gds=.partial.gds)) \
-	  -rd tech_file=$(abspath $(TOP_LYT)) \
-	  -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/logs/6_gds.log
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(ENGINE_GDS) scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --top ame_top --def $(TOP_DIR)/6_final.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_LEFS) \
+	  --gds $(TOP_GDS_IN) $(ENGINE_GDS) \
+	  --empty fakeram_256x128 --out $(@:.gds=.partial.gds) 2>&1 | tee $(TOP_DIR)/logs/6_gds.log
 	mv $(@:.gds=.partial.gds) $@
 
 # ----------------------------------------------------------------------------
