@@ -580,10 +580,13 @@ timing, and hold buffers may add at most 10% to the instances.
 
 Over the engines the abstracts block M1 to M6, so only M7 passes. Fill uses
 filler cells alone, since decaps added after routing can break spacing to the
-wires. The GDS is merged in KLayout from the DEF, the cells' GDS and the
-engine's GDS once the engine flow has written it. Until then the engines
-stay empty cells, and the merge says so. The fakeram macros have no GDS in
-the kit. The top's own views are an abstract and one Liberty model a corner,
+wires. The GDS is merged in KLayout (``scripts/merge_gds.py``, as at the
+engine) from the DEF, the cells' GDS and the engine's GDS, which holds its
+own copies of the kit cells: a cell read again replaces the earlier copy,
+since adding its shapes to it drew every kit cell twice and made the
+engine's cell differ from its library (run 41). The engine's GDS must exist,
+and a cell without layout stops the merge. The fakeram macros have no GDS in
+the kit and stay empty cells. The top's own views are an abstract and one Liberty model a corner,
 each written in a session of its own from the final database and its SPEF,
 with the input drivers left out of the SDC.
 

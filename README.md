@@ -97,7 +97,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (chains 32 to 39, 1,232 or 1,233 flops on core_clk, 105 on fabric_clk) on the final tops of runs 40 and 41 | `make scan-shift-top`, runs 40 and 41, 9fd66c2 scripts | met |
 | Flat timing, top with its four engines (own check) | no negative slack | on run 40's final databases (42 failures): WC func setup -2,392.4 ps (merger into the FIFO macros), hold -480.6 ps (exp_tready into the export slice); WC scan_shift setup +166.5 ps, hold -420.3 ps; BC func hold -436.3 ps; across the engines' edges setup -257.2 ps in, hold -298.3 ps out at BC. Runs 22 and 23: WC setup -2,253.6 ps, hold -267.0 ps | `make flat-timing`, run 40, 9fd66c2 | open |
 | Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL (run 40): 17 checks pass (lock, structure, bench, design, coverage, equiv, mutants, placement, rtl, grid, macros, parasitics, corners, crossings, exceptions, constrained, sdc); gatesim, power and ir pass their items and failed only on pending rows that had nothing left to hold (removed); routing (127,491 violations) and lvs (3,806 shorts) fail and are listed; size, drc, slack, clocks, electrical and record open (runs/index.rst, table 40). Run 22: SIGNOFF FAIL | run 40, 9fd66c2; run 22, d315fc7 | open |
-| Whole `signoff run`, top | SIGNOFF PASS | run 40, no verdict read at the time of writing: lock, size, equiv, structure, design, bench, coverage, placement, grid and crossings pass; gatesim and rtl pass their items (pending rows removed); mutants, slack (setup -2,392.4 ps, hold -393.3 ps at SS) and electrical open; parasitics, corners, exceptions, constrained and sdc pass, clocks open (port register skew 332.5 ps), power passes its items (pending row removed); lvs and macros fail, since the top was laid out on trial engine views (listed); ir open (2.21% and 2.32% static drop); drc, levels and goals were still running (runs/index.rst, table 40). Run 23: SIGNOFF FAIL | run 40, 9fd66c2; run 23, 88ffc10 | open |
+| Whole `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL (run 41, on the final engine views): 18 checks pass (lock, size, equiv, structure, design, bench, coverage, gatesim, rtl, placement, crossings, grid, parasitics, corners, constrained, exceptions, sdc, power); macros, goals and record pass their items and failed only on pending rows (removed); routing fails (39,418 router-rule violations, listed); mutants (25 of 30), slack (setup -2,987.8 ps, hold -419.3 ps), electrical, clocks (port register skew 431.5 ps), ir (2.81% and 2.61%), drc (46,504 markers), lvs and levels open. lvs: the run's GDS drew every kit cell twice; on a GDS merged by the fixed script (3593068) lvs traces 53 shorts and 4 missing wire ends (runs/index.rst, table 41). Run 40: no verdict (stopped); run 23: SIGNOFF FAIL | run 41, 9fd66c2 scripts; 3593068 for the traced lvs | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 0faad96 | met |
 
 ## Building and testing
