@@ -95,7 +95,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Control outputs after reset, four-state RTL (own check) | never unknown | none unknown in 1,125 core and 270 fabric cycles | `make four-state`, CI at 0faad96 | met |
 | Scan shift through 8 engine chains (own check) | all chains | 8 of 8 pass on the final engine (2,973 or 2,974 flops a chain) | `make scan-shift` on the final engine of run 40, 9fd66c2 | met |
 | Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (chains 32 to 39, 1,232 or 1,233 flops on core_clk, 105 on fabric_clk) on the final tops of runs 40 and 41 | `make scan-shift-top`, runs 40 and 41, 9fd66c2 scripts | met |
-| Flat timing, top with its four engines (own check) | no negative slack | on run 40's final databases (42 failures): WC func setup -2,392.4 ps (merger into the FIFO macros), hold -480.6 ps (exp_tready into the export slice); WC scan_shift setup +166.5 ps, hold -420.3 ps; BC func hold -436.3 ps; across the engines' edges setup -257.2 ps in, hold -298.3 ps out at BC. Runs 22 and 23: WC setup -2,253.6 ps, hold -267.0 ps | `make flat-timing`, run 40, 9fd66c2 | open |
+| Flat timing, top with its four engines (own check) | no negative slack | engine of run 40 with the top of run 41 (41 failures): WC func setup -2,987.8 ps (record FIFO into the merger), hold -592.6 ps (exp_tready into the export slice); WC scan_shift setup +29.9 ps, hold -516.8 ps; BC func hold -547.6 ps; across the engines' edges setup -458.2 ps in, hold -432.3 ps out at BC. Run 40's databases: WC setup -2,392.4 ps, hold -480.6 ps (42 failures) | `make flat-timing`, runs 40 and 41, 9fd66c2 scripts | open |
 | Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL (run 40): 17 checks pass (lock, structure, bench, design, coverage, equiv, mutants, placement, rtl, grid, macros, parasitics, corners, crossings, exceptions, constrained, sdc); gatesim, power and ir pass their items and failed only on pending rows that had nothing left to hold (removed); routing (127,491 violations) and lvs (3,806 shorts) fail and are listed; size, drc, slack, clocks, electrical and record open (runs/index.rst, table 40). Run 22: SIGNOFF FAIL | run 40, 9fd66c2; run 22, d315fc7 | open |
 | Whole `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL (run 41, on the final engine views): 18 checks pass (lock, size, equiv, structure, design, bench, coverage, gatesim, rtl, placement, crossings, grid, parasitics, corners, constrained, exceptions, sdc, power); macros, goals and record pass their items and failed only on pending rows (removed); routing fails (39,418 router-rule violations, listed); mutants (25 of 30), slack (setup -2,987.8 ps, hold -419.3 ps), electrical, clocks (port register skew 431.5 ps), ir (2.81% and 2.61%), drc (46,504 markers), lvs and levels open. lvs: the run's GDS drew every kit cell twice; on a GDS merged by the fixed script (3593068) lvs traces 53 shorts and 4 missing wire ends (runs/index.rst, table 41). Run 40: no verdict (stopped); run 23: SIGNOFF FAIL | run 41, 9fd66c2 scripts; 3593068 for the traced lvs | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 0faad96 | met |
@@ -149,7 +149,7 @@ Other targets:
 | `make check-ir-engine`, `make check-ir-top` | Static IR drop of each level against its 1.5% share of 0.7 V, at OpenSTA's default activity, fed where the level is fed (implementation plan, section 5.1) |
 | `make check-ir-bad-input` | IR check on a flop block whose M5 straps are cut, which must fail on its measured drop |
 | `make flat-timing` | Top and four engines timed flat in OpenSTA from both levels' netlists and SPEF (timing constraints, section 6) |
-| `make signoff` | Both levels from the committed sources to GDS and hand-off views, then `signoff run` on each level and the own checks (`scripts/signoff.sh`, summary in build/signoff_all/summary.txt); hours long and outside CI. It has not yet been run in one piece: its steps were run one by one in runs 22 and 23 |
+| `make signoff` | Both levels from the committed sources to GDS and hand-off views, then `signoff run` on each level and the own checks (`scripts/signoff.sh`, summary in build/signoff_all/summary.txt); hours long and outside CI. Variables given on its command line reach every step, so the dirty pass of runs 40 and 41 is `make signoff REPAIR_TNS=0 REPAIR_PASSES=10 GRT_ALLOW_CONGESTION=1 GRT_ITERATIONS=15 GRT_SKIP_REPAIR=1 ROUTE_ITERATIONS=0 ROUTE_SKIP_ANTENNAS=1 TOP_DIRTY_PASS=1 TOP_ROUTE_ITERATIONS=1`. It has not yet been run in one piece: its steps were run one by one in runs 40 and 41 (about 5 hours of layout at both levels and about 5 hours of sign-off runs and own checks, one after the other), and in runs 22 and 23 before |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder.
