@@ -31,7 +31,11 @@ dirty-pass bounds: global route keeps 502 overflow in the north strip, two
 router iterations leave 2,290 violations there, and the final database and
 GDS hold the final engine's GDS. A whole `signoff run` was made on the
 engine in both modes (run 40, SIGNOFF FAIL) and on the top of run 41 in both
-modes (section 2.39 of runs/index.rst); every miss is in `signoff/pending`.
+modes (section 2.39 of runs/index.rst, SIGNOFF FAIL with 18 checks passed);
+every miss is in `signoff/pending`. Until 3593068 the top's GDS drew every
+kit cell twice, so sign-off found the engine unlike its library; merged
+again by the fixed script, the top's lvs traces 53 shorts from the dirty
+route and four wire ends that KLayout's DEF reader drops.
 The engine does not route cleanly because of its size and the beat buffer's
 wiring (section 2.38 of runs/index.rst), which needs an architecture change.
 On an earlier RTL the engine was taken through its final database, views
