@@ -4,9 +4,67 @@
 # ============================================================================
 import argparse
 import os
+import re
 import sys
+import tempfile
 
 import klayout.db as db
+
+
+# A path whose last segment is shorter than the wire's half width and has no
+# extension, as in "( 46740 * ) ( 46737 * 0 )", is joined by KLayout's DEF
+# reader, and the joined path ends without the half width that the database
+# gives the segment before it. Dropping that last point keeps the segment
+# before it with its extension, which covers the short segment.
+SHORT_END = re.compile(
+    r"\( (?P<a>-?\d+) \* \)(?P<gap>\s+)\( (?P<b>-?\d+) \* 0 \)(?=\s*(?:NEW\b|;|\+))"
+    r"|\( \* (?P<c>-?\d+) \)(?P<gap2>\s+)\( \* (?P<d>-?\d+) 0 \)(?=\s*(?:NEW\b|;|\+))")
+HALF_WIDTH_DBU = 9  # at 1,000 units a micron: half of M1 to M3's 18 nm, the narrowest
+
+
+def drop_short_ends(statement):
+    count = 0
+
+    def repl(match):
+        nonlocal count
+        if match.group("a") is not None:
+            first, last, kept = int(match.group("a")), int(match.group("b")), f"( {match.group('a')} * )"
+        else:
+            first, last, kept = int(match.group("c")), int(match.group("d")), f"( * {match.group('c')} )"
+        if abs(first - last) >= HALF_WIDTH_DBU:
+            return match.group(0)
+        count += 1
+        return kept
+
+    return SHORT_END.sub(repl, statement), count
+
+
+def def_without_short_ends(def_file, out_file):
+    """Copy of the DEF with the short last segments dropped; their count."""
+    total = 0
+    in_nets = False
+    statement = []
+    with open(def_file) as src, open(out_file, "w") as dst:
+        for line in src:
+            if not in_nets:
+                dst.write(line)
+                if line.startswith("NETS "):
+                    in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                dst.write("".join(statement))
+                statement = []
+                dst.write(line)
+                in_nets = False
+                continue
+            statement.append(line)
+            if line.rstrip().endswith(";"):
+                text, count = drop_short_ends("".join(statement))
+                total += count
+                dst.write(text)
+                statement = []
+        dst.write("".join(statement))
+    return total
 
 
 def main():
@@ -37,7 +95,11 @@ def main():
     options.lefdef_config = config
 
     layout = db.Layout()
-    layout.read(args.def_file, options)
+    with tempfile.TemporaryDirectory() as scratch:
+        def_copy = os.path.join(scratch, os.path.basename(args.def_file))
+        dropped = def_without_short_ends(args.def_file, def_copy)
+        print(f"{dropped} short path ends dropped from the DEF")
+        layout.read(def_copy, options)
     top_index = layout.cell(args.top).cell_index()
 
     # Cells with a GDS are emptied and read again from it
