@@ -584,7 +584,11 @@ wires. The GDS is merged in KLayout (``scripts/merge_gds.py``, as at the
 engine) from the DEF, the cells' GDS and the engine's GDS, which holds its
 own copies of the kit cells: a cell read again replaces the earlier copy,
 since adding its shapes to it drew every kit cell twice and made the
-engine's cell differ from its library (run 41). The engine's GDS must exist,
+engine's cell differ from its library (run 41). A path that ends in a
+segment shorter than its half width and without extension loses its last
+point before KLayout reads the DEF, since KLayout's reader joins such a path
+and drops the end that the database's segment before it covers with its
+extension (four wire ends of run 41's top). The engine's GDS must exist,
 and a cell without layout stops the merge. The fakeram macros have no GDS in
 the kit and stay empty cells. The top's own views are an abstract and one Liberty model a corner,
 each written in a session of its own from the final database and its SPEF,

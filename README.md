@@ -121,12 +121,12 @@ places the engine without the timing-driven and routability passes
 leaves the verdict OPEN, which passes. The function checks run beside the
 engine flow. The bad inputs include a flat netlist with one FIFO write bit
 cut from its macro (bank map) and a block with its straps cut (static IR
-drop). On a clean clone of 1617951 the whole run gave `22 passed, 0 failed`
-in 41 minutes beside both levels' sign-off runs on the same machine (35
-minutes on 9fd66c2 beside the engine's flow; 22 minutes alone, at 8034b52),
-with the top's mutants open (25 of 30) and listed. Later commits change
-documents and pending texts; `signoff run --only lock,design,mutants` on the
-engine at 901766b's pending list gave PARTIAL with all three passing.
+drop). On a clean clone of 8c2e55d the whole run gave `22 passed, 0 failed`
+in 28 minutes beside the GDS merges and flat timing on the same machine (41
+minutes on 1617951 beside both levels' sign-off runs, 22 minutes alone at
+8034b52), with the top's mutants open (25 of 30) and listed. Later commits
+change documents, the pending list and the GDS merge script, which CI does
+not run.
 
 Other targets:
 
