@@ -33,9 +33,10 @@ GDS hold the final engine's GDS. A whole `signoff run` was made on the
 engine in both modes (run 40, SIGNOFF FAIL) and on the top of run 41 in both
 modes (section 2.39 of runs/index.rst, SIGNOFF FAIL with 18 checks passed);
 every miss is in `signoff/pending`. Until 3593068 the top's GDS drew every
-kit cell twice, so sign-off found the engine unlike its library; merged
-again by the fixed script, the top's lvs traces 53 shorts from the dirty
-route and four wire ends that KLayout's DEF reader drops.
+kit cell twice, so sign-off found the engine unlike its library, and KLayout's
+DEF reader dropped four wire ends (fixed in 9dfb566); on the GDS merged
+again, every lvs item of the top passes but the 53 shorts of the dirty
+route.
 The engine does not route cleanly because of its size and the beat buffer's
 wiring (section 2.38 of runs/index.rst), which needs an architecture change.
 On an earlier RTL the engine was taken through its final database, views
@@ -101,7 +102,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Scan shift through the top's 8 own chains (own check) | all chains | 8 of 8 pass (chains 32 to 39, 1,232 or 1,233 flops on core_clk, 105 on fabric_clk) on the final tops of runs 40 and 41 | `make scan-shift-top`, runs 40 and 41, 9fd66c2 scripts | met |
 | Flat timing, top with its four engines (own check) | no negative slack | engine of run 40 with the top of run 41 (41 failures): WC func setup -2,987.8 ps (record FIFO into the merger), hold -592.6 ps (exp_tready into the export slice); WC scan_shift setup +29.9 ps, hold -516.8 ps; BC func hold -547.6 ps; across the engines' edges setup -458.2 ps in, hold -432.3 ps out at BC. Run 40's databases: WC setup -2,392.4 ps, hold -480.6 ps (42 failures) | `make flat-timing`, runs 40 and 41, 9fd66c2 scripts | open |
 | Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL (run 40): 17 checks pass (lock, structure, bench, design, coverage, equiv, mutants, placement, rtl, grid, macros, parasitics, corners, crossings, exceptions, constrained, sdc); gatesim, power and ir pass their items and failed only on pending rows that had nothing left to hold (removed); routing (127,491 violations) and lvs (3,806 shorts) fail and are listed; size, drc, slack, clocks, electrical and record open (runs/index.rst, table 40). Run 22: SIGNOFF FAIL | run 40, 9fd66c2; run 22, d315fc7 | open |
-| Whole `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL (run 41, on the final engine views): 18 checks pass (lock, size, equiv, structure, design, bench, coverage, gatesim, rtl, placement, crossings, grid, parasitics, corners, constrained, exceptions, sdc, power); macros, goals and record pass their items and failed only on pending rows (removed); routing fails (39,418 router-rule violations, listed); mutants (25 of 30), slack (setup -2,987.8 ps, hold -419.3 ps), electrical, clocks (port register skew 431.5 ps), ir (2.81% and 2.61%), drc (46,504 markers), lvs and levels open. lvs: the run's GDS drew every kit cell twice; on a GDS merged by the fixed script (3593068) lvs traces 53 shorts and 4 missing wire ends (runs/index.rst, table 41). Run 40: no verdict (stopped); run 23: SIGNOFF FAIL | run 41, 9fd66c2 scripts; 3593068 for the traced lvs | open |
+| Whole `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL (run 41, on the final engine views): 18 checks pass (lock, size, equiv, structure, design, bench, coverage, gatesim, rtl, placement, crossings, grid, parasitics, corners, constrained, exceptions, sdc, power); macros, goals and record pass their items and failed only on pending rows (removed); routing fails (39,418 router-rule violations, listed); mutants (25 of 30), slack (setup -2,987.8 ps, hold -419.3 ps), electrical, clocks (port register skew 431.5 ps), ir (2.81% and 2.61%), drc (46,504 markers), lvs and levels open. lvs: the run's GDS drew every kit cell twice; on a GDS merged by the fixed script (3593068) every lvs item passes but 53 shorts from the dirty route, on the GDS merged again at 9dfb566 (runs/index.rst, table 41). Run 40: no verdict (stopped); run 23: SIGNOFF FAIL | run 41, 9fd66c2 scripts; 9dfb566 for the traced lvs | open |
 | No 256x64 in netlists and LEFs | none | none (`make check-no-256x64`) | CI, 0faad96 | met |
 
 ## Building and testing
