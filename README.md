@@ -122,12 +122,11 @@ places the engine without the timing-driven and routability passes
 leaves the verdict OPEN, which passes. The function checks run beside the
 engine flow. The bad inputs include a flat netlist with one FIFO write bit
 cut from its macro (bank map) and a block with its straps cut (static IR
-drop). On a clean clone of 8c2e55d the whole run gave `22 passed, 0 failed`
-in 28 minutes beside the GDS merges and flat timing on the same machine (41
+drop). On clean clones of 8c2e55d and 8e26b40 the whole run gave `22 passed, 0 failed`
+in 25 and 30 minutes beside flat timing and sign-off runs on the same machine (41
 minutes on 1617951 beside both levels' sign-off runs, 22 minutes alone at
 8034b52), with the top's mutants open (25 of 30) and listed. Later commits
-change documents, the pending list and the GDS merge script, which CI does
-not run.
+change documents and the pending list only.
 
 Other targets:
 
