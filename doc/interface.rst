@@ -134,28 +134,42 @@ high. ``tready`` may be low while ``tvalid`` is low. ``tready`` is low:
   ``core_rst_n`` is released,
 * while the engine's buffers are full.
 
-Buffers fill only past the limits of table 1, or when the export is stalled.
-Within those limits a lane takes one beat a cycle plus one idle cycle a
-segment, and the engine adds no other low cycle of ``tready``.
+Buffers fill only past the tolerance of table 1, or when the export is
+held. Within it a lane takes one beat a cycle plus one idle cycle a segment,
+and the engine adds no other low cycle of ``tready``. Past it the lane
+stalls, and no segment, field or record is lost or changed.
 
-The following table gives the workload limits within which an engine keeps
-the full lane rate.
+The tolerance is counted as backlogs over elapsed lane cycles. Each of the
+four walkers and the record builder has one. A backlog grows by the cycles
+that its unit needs for the traffic, falls by one every core cycle (idle
+cycles included) and never goes below zero. UDP queries are given to the
+three DNS walkers in rotation, starting at walker 0 after a core reset, and
+a DNS over TCP flow always to walker ``flow mod 3``. A walk step is one label
+of a DNS name (the terminating zero label included), the two-byte message
+length of DNS over TCP, or one field of the TLS walk (section 4.4). A window
+load is counted for each beat that a walk enters past the first two beats of
+its segment. A step's cost is added when the beat that holds the step's
+first byte is accepted, a window load's when the entered beat is accepted,
+and a segment's when its first beat is accepted. The following table gives
+the costs and bounds.
 
-.. table:: Table 1: rate limits of one engine
+.. table:: Table 1: burst tolerance of one engine
 
-   ============================  ===============================================================
-   Traffic                       Limit that keeps the lane rate
-   ============================  ===============================================================
-   DNS over UDP                  6 walk steps in a one-beat message, 9 in a two-beat message,
-                                 3 times the beats plus 3 in a longer one
-   DNS over TCP                  one walk step a beat on average over 8 beats
-   TLS                           walk steps of a segment at most its beats plus 8
-   HTTP                          none
-   Records                       one record every 2 cycles on average over 16 records
-   ============================  ===============================================================
+   ============================  ===============================================  ===============
+   Backlog                       Grows by                                          Bound
+   ============================  ===============================================  ===============
+   DNS walker 0, 1 or 2          1 a walk step, 2 a segment, 2 a window load       12 beats
+   TLS walker                    1 a walk step, 2 a segment, 2 a window load       12 beats
+   Record builder                2 a record                                        12 beats
+   Engine records                1 a record, falls by 1 every 2 cycles             4 records
+   Block records                 1 a record of any lane, falls by 1 every 2        256 records
+                                 cycles in which ``exp_tready`` is high
+   ============================  ===============================================  ===============
 
-A walk step is one label of a DNS name (the terminating zero label included)
-or one field of the TLS walk (section 4.4).
+The lane rate holds while every backlog of its engine and the block's
+record backlog stay within their bounds. HTTP segments and segments without
+a parser hint add only records. The 12-beat bound is the 16 beats that an
+engine stores less the 4 beats between its port and its units.
 
 4 Flows and parsing
 ===================

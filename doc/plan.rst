@@ -755,18 +755,22 @@ engine's own port budgets are derived in the constraints document.
 7 RTL freeze
 ============
 
-The RTL is frozen at 871e407, the last commit that changed ``rtl/``. Later
-RTL changes need a reason from a report, a review or a failing test, and each
-names it in its commit. The frozen RTL leaves known misses open, among them
-the engine's size and placed slack and the rate cases of the review's table 4,
-and each stands in the pending list with its figure.
+The RTL was frozen at 871e407 for the first full pass (runs 39 to 41). The
+freeze is lifted for the engine revision of section 8, because the first
+pass left the engine at 124,960 cells by sign-off's size count against at
+most 81,000, its global route at 78,630 overflow before rip-up, and its
+placed register-to-register slack at -716 ps (the ``ame_engine:size``,
+``engine_congestion`` and ``ame_engine:slack`` rows of the pending list).
+The top's RTL changes only where the engine's ports change or a listed fault
+needs it. Every RTL change names its reason from a report, a review or a
+failing test in its commit.
 
-The outlines that follow from the frozen RTL are given in the following
-table. The engine's core holds the first synthesis at 53% (cells with scan
-flops plus macros), and the top is twice as wide as it is high around four
-engines of that outline.
+The outlines of the first pass are given in the following table. The
+engine's core held the first synthesis at 53% (cells with scan flops plus
+macros), and the top is twice as wide as it is high around four engines of
+that outline. Both are derived again from the revised engine's synthesis.
 
-.. table:: Table 13: outlines at the RTL freeze
+.. table:: Table 13: outlines of the first pass
 
    ==========  ===================  ===================  =====================================
    Level       Die (um)             Core (um)            Source
@@ -777,3 +781,214 @@ engines of that outline.
 
 Both come from the floorplan stage of run 39 (``make place-engine`` and
 ``make place-top`` at c114663).
+
+8 Engine revision
+=================
+
+Most of the first pass's cells hold or select beats, to absorb the rate
+limits of the first table 1 of the interface specification: the 32-beat
+buffer (27,641 cells at synthesis), four walkers with two-entry rings and
+landing registers (35,105 cells for the three DNS walkers, 15,987 for the TLS
+walker), the HTTP scanner with 16 beats in flight (10,597) and the ingress
+with 12 segment entries (18,562). The revision keeps every unit, both stores
+and their bank map, the 4-cycle restore, the ports and their names, the
+record format and rate, three DNS walkers and ``KW_COUNT`` 8. It changes how
+many beats are stored and how they are selected, and it restates the rate
+promise as a burst tolerance that the testbench checks.
+
+8.1 Cell budget
+---------------
+
+The budget is counted as sign-off's size check counts, with buffers and tie
+cells aside, at ``KW_COUNT`` 8. The matcher alone takes about 17,000 cells at
+8 keywords, so the planned engine size of section 1 becomes 65,000 cells. The
+total may never pass 81,000 (1.5 times the 54,000 limit). Units may trade
+within the total, and each trade is recorded in runs/ with its reason. The
+following table gives the budget against the first pass.
+
+.. table:: Table 14: engine cell budget by unit
+
+   ======================================  ===============  ======
+   Unit                                    First pass (39)  Budget
+   ======================================  ===============  ======
+   Matcher and keyword table copy                   18,656  19,000
+   Ingress, restore and write-back buffer           18,562   8,000
+   Beat buffer with two read ports                  27,641  12,000
+   DNS walkers with windows (3)                     35,105   9,000
+   TLS walker with window                           15,987   3,000
+   HTTP scanner                                     10,597   4,000
+   Aligner and record builder                       10,880   8,000
+   Remainder (clock gates, glue)                        54   2,000
+   Engine                                          137,482  65,000
+   ======================================  ===============  ======
+
+The first-pass column is the synthesis of run 39 with buffers and ties in.
+A second TLS walker (3,000 cells) is added only if the workload of section
+8.6 overloads one, and the total then stays within budget by a trade.
+
+8.2 Beat buffer
+---------------
+
+The beat buffer holds at most 16 beats. Each slot holds the 256 data bits,
+the byte count, the last flag and a tag (segment entry and beat index in the
+segment), and sits behind its own clock gate. A beat is written at the
+lookup stage into the lowest free slot. Beats of a segment without a walker
+or scanner that reads the buffer (hint none) are not written, because only
+the matcher reads them, and it takes them from the lookup stage.
+
+The buffer has two read ports. The record builder has one. The four walkers
+share the other, which grants one slot a cycle in round robin among the
+walkers that request a beat, and delivers that beat to every walker that
+requested the same slot. A request is a registered tag (segment entry and
+beat index). Each slot compares its tag with the request, and the one-hot
+hit is registered, so the read is an AND-OR select of 16 slots from flops,
+and the beat reaches the window two cycles after the request is registered.
+
+A slot is freed as soon as no unit can still need its beat. Each slot keeps
+one need bit for the unit of its segment and one for the builder. A walker
+clears the need bit of a beat when its walk passes the beat or retires the
+segment, the HTTP scanner when it has scanned the beat, and the builder when
+its capture position passes the beat or its segment has no open field and
+no queued event that starts in the beat. A slot with both bits clear is free
+in the next cycle. The free mask, not arrival order, therefore decides which
+slots are reused.
+
+8.3 Windows and the walk loop
+-----------------------------
+
+A walker keeps only a two-beat window (low and high beat), and the builder
+keeps its own two-beat window and the carried bytes. There are no landing
+registers, rings or copies of beats beyond these. When the walk passes the
+low beat, the high beat becomes the low one and the beat after it is
+requested at once, so a sequential walk meets its next beat without a wait.
+A step whose next position lies past the window requests the beat that holds
+that position directly, skipping the beats between.
+
+Inside the one-cycle loop are only the byte select at the current position
+from the 64 bytes of the window, the add of the length byte to the position
+and the compare of the result with the window's end and with the segment
+and field limits. Window loads, pops, the retire, event pushes and the
+write-back are registered decisions taken in the next cycle. The loop is
+estimated at 400 ps at SS (a 64-to-1 byte multiplexer of 6 levels with its
+select fan-out, about 200 ps, an 8-bit add, about 90 ps, and a compare,
+about 40 ps, between flops of about 70 ps of clock to output and setup),
+against about 750 ps available in a stage (section 6). The loop's path is
+reported from the synthesized netlist in every run record of the revision.
+
+The HTTP scanner takes one beat a cycle from the matcher's flags at a fixed
+distance behind the lookup stage. It reads no beat from the buffer, keeps no
+beats in flight beyond its pipeline registers, and its rate does not depend
+on content. The field bytes that it finds are captured by the builder from
+the buffer.
+
+8.4 Segment entries
+-------------------
+
+The write-back buffer keeps at most 8 segment entries, allocated in arrival
+order at each first beat. An entry holds the descriptor, the parse state and
+the carried bytes only. Each unit writes its retired state into its
+segment's entry, and a later segment of the flow takes the newest earlier
+entry of its flow as its origin (section 2.4). An entry is released when its
+store write is made. The lost HTTP Host record of the table run with 8
+entries (the pending row ``writeback_full_hazard``) is a fault in the full
+path, which is found and fixed at its cause before the entry count is
+lowered. Eight entries cover one-beat segments, one every two lane cycles,
+over a backlog of 12 cycles and the restore depth.
+
+8.5 Ingress ready
+-----------------
+
+``in_tready`` is low in a cycle when any of the following holds, and is
+otherwise high:
+
+* the cycle follows an accepted beat with ``tlast``,
+* the engine's logic is in reset, or the reset ended less than 8 cycles ago,
+* the beat buffer has no free slot for the next beat, counting the beats
+  between the port and the lookup stage,
+* the next beat is a first beat and all 8 segment entries are held,
+* the next beat is a first beat and its unit's segment queue is full.
+
+Each condition is taken from registers. A full record queue holds the
+builder, whose beats then fill the buffer, so record back-pressure reaches
+the lane through the third condition. The testbench reports stall cycles
+during which the export or a record queue is held apart from the others.
+
+8.6 Burst tolerance
+-------------------
+
+The lane rate is promised as a burst tolerance, which the interface
+specification states in its table 1 and the reference model computes for
+every test. For each walker a backlog is counted over elapsed lane cycles.
+It grows by every cycle that the walker needs: one for each walk step (a DNS
+label with the zero label, a DNS over TCP message length, a TLS field), two
+for each segment (start and retire), and two for each beat that the walk
+enters past the first two beats of its segment (the window load). It falls
+by one every lane cycle, idle cycles included, and never below zero. UDP
+queries are given to the three DNS walkers in rotation and a DNS over TCP
+flow to walker ``flow mod 3``, as in the first pass, so each walker's backlog
+follows from the traffic alone.
+
+A beat is held from its lookup stage until every unit that reads it has
+passed it. Units pass their beats in order, so every beat held belongs to
+the last ``B`` lane cycles, where ``B`` is the largest backlog, and with the
+4 beats of the restore depth (from the port to the walker input), 16 slots
+hold every beat while ``B`` is at most ``D = 16 - 4 = 12`` beats. The lane rate therefore holds
+while every walker's backlog stays within 12 beats and the builder's within
+12 beats as well.
+
+The builder's backlog grows by two cycles for each record and falls by one
+each lane cycle. Records keep the first pass's row: at most one record every
+two cycles for each engine and for the block. The burst room in records is
+the record queue of the engine (2 records) and the top's staging for the
+engine (2 records), 4 in all for one engine, and the record FIFO (256
+records) for the block while the export takes a record every second cycle.
+Past any bound the lane stalls, and nothing is lost or changed.
+
+The workload run is a sustained mix at full lane rate on all four lanes:
+DNS names of two to five labels, ClientHellos of 250 to 1,800 bytes with 8 to
+20 extensions ahead of server_name, HTTP requests and responses and plain
+payload, with a record density below the export rate and traffic at the
+tolerance mixed in. Its limit is 0 extra stall cycles. A 334-byte ClientHello
+with 20 extensions ahead of server_name (11 beats, about 27 walk steps)
+needs at least 29 walker cycles in its 12 lane cycles, so the TLS walker's
+backlog passes 12 during that message. The lane stalls only if beats that
+other units need fill the slots meanwhile, and plain payload after it is not
+stored. The model reports each walker's peak
+backlog for each run, and a second TLS walker is added if the workload's TLS
+backlog passes 12.
+
+8.7 Timing budget
+-----------------
+
+Sign-off needs 0 ps or better at SS on the extracted netlist, so the budget
+runs back from there, as the following table gives.
+
+.. table:: Table 15: register-to-register slack budget at SS
+
+   ====================================================  =============
+   Stage                                                 Worst slack
+   ====================================================  =============
+   Synthesized netlist without wires                     +250 ps
+   Placement (ideal clocks, OCV and uncertainty in)      0 ps
+   Sign-off (extracted wires, propagated clocks, OCV)    0 ps
+   ====================================================  =============
+
+The loss from synthesis to placement and from placement to sign-off is
+measured on the first placed and routed revision, and the synthesis margin
+is raised if the loss is larger. The first pass lost 566 ps from synthesis
+to placement, most of it on the 32-way selects of the beat buffer, which the
+16-slot registered select removes. A read of the beat buffer selects among
+at most 16 slots from registers.
+
+8.8 Floorplans
+--------------
+
+The engine's outline is derived again at 53% from the revised synthesis, with
+the macros placed as in section 4.1. The top's outline follows the revised
+engine at 2:1, with channels of at most 12 um. At the top, the first pass's
+causes are fixed in the floorplan and the clock plan: the FIFO macros stand
+beside the merger with their pins facing it, so the write data never leave
+the merger column; the north strip's height comes from its wires, with
+global route at no overflow; the top's register tree is balanced against the
+engines' insertion delay from their views; and the top's grid is sized for
+its 1.5% share with sources at the bump pitch.
