@@ -143,3 +143,81 @@ open.
    D9    Back-to-back eight-beat UDP queries at 27 steps hold a peak of 32   medium    Table 8 corrected: 32 beats meet the limit up to seven beats         probe, 3 stall cycles in 24
          beats, and a peak equal to the depth stalls                                                                                                        queries
    ====  ==================================================================  ========  ===================================================================  =====================================
+
+5 Engine revision
+=================
+
+The engine revision of the implementation plan (section 8) was read against
+the requirements in two steps. A draft of the revision was found to have
+dropped the per-segment entries and to promise rates that could not be
+checked, which V1 to V5 record. The revised plan and the interface
+specification's new table 1 were then given, with the requirements only, to
+a reviewer who had no part in them, who worked concrete cases through them
+and showed the faults E1 to E11. The plan and the specification were fixed
+for each before the revision's RTL was written. The following table gives
+the findings.
+
+.. table:: Table 5: findings on the engine revision
+
+   ====  ==============================================================  ========  ==============================================================  ====================================
+   ID    Failing case                                                    Severity  Fix                                                             Covered by
+   ====  ==============================================================  ========  ==============================================================  ====================================
+   V1    HTTP segment A of flow F ends inside "Ho", B of flow G          high      The per-segment write-back entries are kept (plan, section      Bench: A, B, C with 1 to 8 segments
+         follows, then C of F with "st: www.example.com". The scanner              8.4): each unit writes its retired state into its segment's     of other flows between A and C,
+         starts C before the builder retires A, so C would take F's                entry, and a later segment takes the newest earlier entry of    export idle and held
+         state from before A and lose the Host record                              its flow
+   V2    A 334-byte ClientHello with 20 extensions ahead of server_name  high      The tolerance is a backlog over elapsed lane cycles with every  Bench: that ClientHello followed by
+         is far slower than the lane, and a tolerance counted per                  cost counted and idle time credited (plan, section 8.6); slots  plain payload at full lane rate, 0
+         segment never credits idle time and leaves out window loads               are freed by a free mask; a full buffer is an in_tready         extra stall cycles
+         and port waits                                                            condition
+   V3    256-byte GET requests on four lanes give 8 records in 9 cycles  high      Records keep their own rows in the tolerance, and the           Bench: the workload (0 extra stall
+         against the export's one in 2, and two-beat DNS queries on                workload's record density stays below the export rate; stalls   cycles) and a run past the record
+         four lanes 4 records in 3 cycles                                          while the export or a record queue is held are reported apart   rate (stall without loss)
+   V4    150 ps of slack at synthesis aimed at -48 ps after placement,   medium    +250 ps at synthesis without wires and 0 ps placed (plan,       Synthesized-netlist timing and the
+         while the first pass lost 566 ps from synthesis to placement              section 8.7), with the losses measured on the first placed and  placed slack of the revision, in
+                                                                                   routed revision                                                 runs/
+   V5    Back-to-back 56-byte EDNS queries with a name from byte 12 to   medium    The builder has a port of its own and the walkers share a       Bench: back-to-back two-beat EDNS
+         byte 40 need 4 reads in 3 lane cycles from one read port                  second one, a read delivered to every window that asked for     queries whose name crosses byte 32,
+                                                                                   the slot (plan, section 8.2)                                    0 extra stall cycles
+   E1    Three-beat UDP queries of 8 steps every 4 cycles keep each      high      The bound is the largest walker backlog plus twice the          Bench: the tolerance runs at and
+         walker's backlog at 12, inside a bound of 12, yet a beat also             engine's record backlog, at most 16 - 8 = 8 beats (plan,        past the bound
+         waits for the builder and about 8 cycles of fixed latency, so             section 8.6; interface specification, table 1)
+         28 beats are held against 16
+   E2    One-beat queries of 4 steps every 2 cycles: the hardware needs  high      Segment 3 cycles, window load 6 cycles (3 for the fetch and up  Bench: one-beat queries of 4 steps
+         3 idle cycles a segment (retire decision, registered request,             to 3 behind the other walkers on the shared port), plan table   every 2 cycles on one lane
+         two-cycle delivery) and 3 for a direct load, against 2                    16
+         charged, and port waits are charged nowhere, so a walker falls
+         one cycle behind a query
+   E3    A one-beat TLS continuation at a backlog of 12 followed by      high      With the combined bound of 8 cycles, 8 entries hold one-beat    Bench: entry fill runs with the
+         one-beat plain segments every 2 cycles fills the 8 entries,               segments every 2 cycles (plan, section 8.4); past it the lane   export idle and held
+         since an entry also lives through the retire, the builder and             stalls without loss
+         the store write
+   E4    The 256-record FIFO cannot absorb a record rate excess while    high      The block has a row for records ahead of the FIFO (bound 4)     Bench: record-rate run on four lanes
+         the export runs, since it fills at the export's own rate; one-            and one for the FIFO's fill (bound 256), interface              past the bound, stall without loss
+         beat HTTP responses on four lanes fill the engines' 4-record              specification, table 1
+         rooms by about cycle 11
+   E5    An 1,800-byte ClientHello whose walk ends in beat 5: later      high      A finished walk passes every later beat of its segment, and     Bench: long ClientHellos and UDP
+         beats keep a need bit that no walk clears, so the slots fill              the ingress writes those beats with the unit's need bit clear   queries of 17 beats or more
+         before the last beat and the engine deadlocks; the same for a             (plan, section 8.2)
+         UDP query of 17 beats or more
+   E6    A full unit queue needs the next segment's hint, which arrives  medium    Unit queues of 8 segments and an HTTP event queue of 24         Bench: every run's tready checks
+         on that beat; the HTTP events have no queue size; an engine-              events, so the entry condition covers them; the reset           after a core reset
+         side count of 8 cycles after reset adds to the top's 5 cycles             condition is only the engine's reset, and the top keeps its
+         of reset stages                                                           8-cycle bound (plan, section 8.5)
+   E7    The 334-byte ClientHello takes 25 steps and 8 window loads,     medium    Count corrected (76 cycles with the costs of table 16); such    The model's backlog figure for each
+         far more than the 29 cycles first stated, and every                       traffic is stated to be past the tolerance; a second walker,    ClientHello of the bench
+         ClientHello of the workload's range is past the tolerance; a              if needed, takes TLS flows by flow mod 2 (plan, section 8.6)
+         second TLS walker cannot shorten one message
+   E8    The cost of a record has no time; a step that reads across a    medium    A record's cost is added when its deciding byte's beat is       The reference model's tolerance
+         beat edge and then jumps loads two beats but one was counted;             accepted; a load is counted for every beat holding a byte a     figures
+         the builder row of 2 cycles a record could never bind beside              step reads; the builder row is replaced by twice the record
+         the engine's 4 records                                                    backlog in the combined bound
+   E9    A DNS over UDP entry of flow F between two TLS segments of F    low       DNS over UDP entries are never marked latest (plan, section     Bench: TLS, UDP and TLS segments of
+         would become the second TLS segment's origin, start a new                 8.4)                                                            one flow back to back
+         stream and lose the server name
+   E10   The walk-loop estimate covered only the DNS step; the TLS step  low       The TLS compare works on the registered distance to the limit;  Synthesized-netlist timing of the
+         selects up to six bytes and adds and compares 16 and 17 bits,             both loops are reported from the synthesized netlist (plan,     revision
+         about 530 ps at SS                                                        section 8.3)
+   E11   The planned size table still gave 27,000 cells an engine and    low       Planned size 65,000 an engine and 277,000 for the block, with   Plan, table 1
+         125,000 for the block against a 65,000-cell engine budget                 the reason (plan, section 1)
+   ====  ==============================================================  ========  ==============================================================  ====================================

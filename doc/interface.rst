@@ -139,37 +139,39 @@ held. Within it a lane takes one beat a cycle plus one idle cycle a segment,
 and the engine adds no other low cycle of ``tready``. Past it the lane
 stalls, and no segment, field or record is lost or changed.
 
-The tolerance is counted as backlogs over elapsed lane cycles. Each of the
-four walkers and the record builder has one. A backlog grows by the cycles
-that its unit needs for the traffic, falls by one every core cycle (idle
-cycles included) and never goes below zero. UDP queries are given to the
-three DNS walkers in rotation, starting at walker 0 after a core reset, and
-a DNS over TCP flow always to walker ``flow mod 3``. A walk step is one label
+The tolerance is counted as backlogs over elapsed lane cycles. A backlog
+grows by the cycles or records that the traffic asks for, falls at a fixed
+rate every core cycle (idle cycles included) and never goes below zero. Each
+of the four walkers has a backlog in cycles. UDP queries are given to the
+three DNS walkers in rotation, starting at walker 0 after a core reset, and a
+DNS over TCP flow always to walker ``flow mod 3``. A walk step is one label
 of a DNS name (the terminating zero label included), the two-byte message
 length of DNS over TCP, or one field of the TLS walk (section 4.4). A window
-load is counted for each beat that a walk enters past the first two beats of
-its segment. A step's cost is added when the beat that holds the step's
-first byte is accepted, a window load's when the entered beat is accepted,
-and a segment's when its first beat is accepted. The following table gives
-the costs and bounds.
+load is counted for each beat, past the first two beats of its segment, that
+holds a byte that a step reads. A step's cost is added when the beat that
+holds the step's first byte is accepted, a window load's when its beat is
+accepted, a segment's when its first beat is accepted, and a record's when
+the beat that holds the byte that decides the record (section 4.6) is
+accepted. The following table gives the backlogs.
 
-.. table:: Table 1: burst tolerance of one engine
+.. table:: Table 1: backlogs of the burst tolerance
 
-   ============================  ===============================================  ===============
-   Backlog                       Grows by                                          Bound
-   ============================  ===============================================  ===============
-   DNS walker 0, 1 or 2          1 a walk step, 2 a segment, 2 a window load       12 beats
-   TLS walker                    1 a walk step, 2 a segment, 2 a window load       12 beats
-   Record builder                2 a record                                        12 beats
-   Engine records                1 a record, falls by 1 every 2 cycles             4 records
-   Block records                 1 a record of any lane, falls by 1 every 2        256 records
-                                 cycles in which ``exp_tready`` is high
-   ============================  ===============================================  ===============
+   ======================  =====================================================  ======================
+   Backlog                 Grows by                                               Falls by
+   ======================  =====================================================  ======================
+   Walker, each of four    1 a walk step, 3 a segment, 6 a window load            1 a cycle
+   Engine records (E)      1 a record of the engine                               1 every 2 cycles
+   Records ahead of FIFO   1 a record of any lane                                 1 every 2 cycles
+   FIFO fill               1 every 2 cycles while records are ahead of the FIFO   1 every 2 cycles with
+                                                                                  ``exp_tready`` high
+   ======================  =====================================================  ======================
 
-The lane rate holds while every backlog of its engine and the block's
-record backlog stay within their bounds. HTTP segments and segments without
-a parser hint add only records. The 12-beat bound is the 16 beats that an
-engine stores less the 4 beats between its port and its units.
+An engine keeps the lane rate while, in every cycle, its largest walker
+backlog plus twice its record backlog ``E`` is at most 8 beats, the block's
+records ahead of the FIFO are at most 4 and the FIFO fill is at most 256.
+HTTP segments and segments without a parser hint add only records. The
+8-beat bound is the 16 beats that an engine stores less about 8 cycles of
+fixed latency between its port, its units and its record builder.
 
 4 Flows and parsing
 ===================
@@ -531,3 +533,13 @@ fabric cycle after ``fabric_rst_n`` rises.
 Both resets may be asserted together, in either order and overlapping. Each
 domain leaves reset on its own. Core-domain registers answer ERROR until the
 core domain is out of reset as seen by the fabric domain (STATUS bit 0 low).
+
+7.4 Resets in test mode
+-----------------------
+
+While ``test_mode`` is high, the output of each reset synchronizer follows
+its reset pin (``core_rst_n`` or ``fabric_rst_n``) directly, so the
+synchronized resets are controlled from the scan ports during capture. The
+synchronizer's own flops have an asynchronous reset and are on no chain.
+``test_mode`` is low in function, and the resets then behave as sections 7.1
+to 7.3 give.

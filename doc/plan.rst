@@ -29,9 +29,9 @@ The planned size is given in the following table.
    ===================  =============  ===============================================  ======
    Level                Planned cells  Macros                                           Copies
    ===================  =============  ===============================================  ======
-   ame_engine           27,000         12 x fakeram7_256x32                             4
+   ame_engine           65,000         12 x fakeram7_256x32                             4
    ame_top, own logic   17,000         4 x fakeram_256x128, 4 x ame_engine              1
-   Block                125,000        52 SRAM macros
+   Block                277,000        52 SRAM macros
    ===================  =============  ===============================================  ======
 
 The keyword count ``KW_COUNT`` sets the engine's size, since a keyword is
@@ -46,8 +46,12 @@ size and timing it has 108,946 cells, 99,091 of them without buffers and
 ties, against a ceiling of 81,000 (1.5 times the 54,000 limit). The largest
 parts are the matcher (17,000), the beat buffer (14,500), the ingress unit
 (14,900), the record builder (12,200) and the four walkers with their beat
-windows (about 10,000 each). The planned size is kept, and the size is
-listed as open.
+windows (about 10,000 each). The first pass kept the planned 27,000 cells
+and listed the size as open. The engine revision of section 8 sets the
+planned size to 65,000 cells, because the matcher alone takes about 17,000 at
+8 keywords, and the block's to 277,000. Sign-off's size check keeps its own
+limit of 54,000 cells for the engine with a ceiling of 81,000, which the
+revision must stay under.
 
 2 Engine
 ========
@@ -849,9 +853,13 @@ one need bit for the unit of its segment and one for the builder. A walker
 clears the need bit of a beat when its walk passes the beat or retires the
 segment, the HTTP scanner when it has scanned the beat, and the builder when
 its capture position passes the beat or its segment has no open field and
-no queued event that starts in the beat. A slot with both bits clear is free
-in the next cycle. The free mask, not arrival order, therefore decides which
-slots are reused.
+no queued event that starts in the beat. A walker that finishes its walk
+before the segment's last beat passes every later beat of that segment at
+once: it clears the unit need bit of those beats in the buffer, and the
+ingress writes the segment's later beats with that bit clear, so a long
+segment never holds slots for a finished walk. A slot with both bits clear is
+free in the next cycle. The free mask, not arrival order, therefore decides
+which slots are reused.
 
 8.3 Windows and the walk loop
 -----------------------------
@@ -872,8 +880,12 @@ write-back are registered decisions taken in the next cycle. The loop is
 estimated at 400 ps at SS (a 64-to-1 byte multiplexer of 6 levels with its
 select fan-out, about 200 ps, an 8-bit add, about 90 ps, and a compare,
 about 40 ps, between flops of about 70 ps of clock to output and setup),
-against about 750 ps available in a stage (section 6). The loop's path is
-reported from the synthesized netlist in every run record of the revision.
+against about 750 ps available in a stage (section 6). The TLS step is
+longer: it selects up to six bytes, adds a 16-bit length (``p + 4 + n``) and
+compares 17-bit results, about 530 ps at SS. Its compare therefore works on
+the distance to the limit (``e - p - 4``) kept in a register beside the
+position. Both loops' paths are reported from the synthesized netlist in every
+run record of the revision.
 
 The HTTP scanner takes one beat a cycle from the matcher's flags at a fixed
 distance behind the lookup stage. It reads no beat from the buffer, keeps no
@@ -886,14 +898,20 @@ the buffer.
 
 The write-back buffer keeps at most 8 segment entries, allocated in arrival
 order at each first beat. An entry holds the descriptor, the parse state and
-the carried bytes only. Each unit writes its retired state into its
+the carried bytes only. A DNS over UDP segment neither reads nor writes its
+flow's context, so its entry is never marked latest and is never the origin
+of a later segment. Each unit writes its retired state into its
 segment's entry, and a later segment of the flow takes the newest earlier
 entry of its flow as its origin (section 2.4). An entry is released when its
 store write is made. The lost HTTP Host record of the table run with 8
 entries (the pending row ``writeback_full_hazard``) is a fault in the full
 path, which is found and fixed at its cause before the entry count is
-lowered. Eight entries cover one-beat segments, one every two lane cycles,
-over a backlog of 12 cycles and the restore depth.
+lowered. An entry lives from the segment's lookup to its store write, about
+8 cycles of fixed latency plus the backlog ahead of it, so 8 entries hold
+one-beat segments, one every two lane cycles, within the combined bound of 8
+cycles of section 8.6. Each unit's segment queue and the HTTP scanner's
+event queue are sized to what 8 entries can hold (8 segments and 24 events),
+so neither needs a condition of its own.
 
 8.5 Ingress ready
 -----------------
@@ -902,13 +920,16 @@ over a backlog of 12 cycles and the restore depth.
 otherwise high:
 
 * the cycle follows an accepted beat with ``tlast``,
-* the engine's logic is in reset, or the reset ended less than 8 cycles ago,
+* the engine's logic is in reset,
 * the beat buffer has no free slot for the next beat, counting the beats
   between the port and the lookup stage,
-* the next beat is a first beat and all 8 segment entries are held,
-* the next beat is a first beat and its unit's segment queue is full.
+* the next beat is a first beat and all 8 segment entries are held.
 
-Each condition is taken from registers. A full record queue holds the
+Each condition is taken from registers. The idle cycle after ``tlast`` makes
+the next first beat known from a register, and beats in flight are counted
+conservatively. The top keeps each lane's ``tready`` low for at most 8 cycles
+after ``core_rst_n`` is released, as the interface specification gives. A
+full record queue holds the
 builder, whose beats then fill the buffer, so record back-pressure reaches
 the lane through the third condition. The testbench reports stall cycles
 during which the export or a record queue is held apart from the others.
@@ -918,44 +939,65 @@ during which the export or a record queue is held apart from the others.
 
 The lane rate is promised as a burst tolerance, which the interface
 specification states in its table 1 and the reference model computes for
-every test. For each walker a backlog is counted over elapsed lane cycles.
-It grows by every cycle that the walker needs: one for each walk step (a DNS
-label with the zero label, a DNS over TCP message length, a TLS field), two
-for each segment (start and retire), and two for each beat that the walk
-enters past the first two beats of its segment (the window load). It falls
-by one every lane cycle, idle cycles included, and never below zero. UDP
-queries are given to the three DNS walkers in rotation and a DNS over TCP
-flow to walker ``flow mod 3``, as in the first pass, so each walker's backlog
-follows from the traffic alone.
+every test. For each walker a backlog is counted over elapsed lane cycles. It
+grows by every cycle that the walker needs and falls by one every lane cycle,
+idle cycles included, never below zero. The cycles are counted from the
+hardware of sections 8.2 and 8.3, as the following table gives.
 
-A beat is held from its lookup stage until every unit that reads it has
-passed it. Units pass their beats in order, so every beat held belongs to
-the last ``B`` lane cycles, where ``B`` is the largest backlog, and with the
-4 beats of the restore depth (from the port to the walker input), 16 slots
-hold every beat while ``B`` is at most ``D = 16 - 4 = 12`` beats. The lane rate therefore holds
-while every walker's backlog stays within 12 beats and the builder's within
-12 beats as well.
+.. table:: Table 16: walker cycles counted in the backlog
 
-The builder's backlog grows by two cycles for each record and falls by one
-each lane cycle. Records keep the first pass's row: at most one record every
-two cycles for each engine and for the block. The burst room in records is
-the record queue of the engine (2 records) and the top's staging for the
-engine (2 records), 4 in all for one engine, and the record FIFO (256
-records) for the block while the export takes a record every second cycle.
-Past any bound the lane stalls, and nothing is lost or changed.
+   ==============  ======  ==================================================================
+   Work            Cycles  Reason
+   ==============  ======  ==================================================================
+   Walk step       1       The one-cycle loop
+   Segment         3       Retire decided a cycle after the last step, request registered,
+                           beat in the window two cycles later
+   Window load     6       The same 3 cycles, and up to 3 cycles behind the other walkers'
+                           requests on the shared port
+   ==============  ======  ==================================================================
 
-The workload run is a sustained mix at full lane rate on all four lanes:
-DNS names of two to five labels, ClientHellos of 250 to 1,800 bytes with 8 to
-20 extensions ahead of server_name, HTTP requests and responses and plain
-payload, with a record density below the export rate and traffic at the
-tolerance mixed in. Its limit is 0 extra stall cycles. A 334-byte ClientHello
-with 20 extensions ahead of server_name (11 beats, about 27 walk steps)
-needs at least 29 walker cycles in its 12 lane cycles, so the TLS walker's
-backlog passes 12 during that message. The lane stalls only if beats that
-other units need fill the slots meanwhile, and plain payload after it is not
-stored. The model reports each walker's peak
-backlog for each run, and a second TLS walker is added if the workload's TLS
-backlog passes 12.
+A window load is counted for each beat, past the first two of its segment,
+that holds a byte a step reads, so a step that reads across a beat edge and
+then jumps counts two. UDP queries are given to the three DNS walkers in
+rotation and a DNS over TCP flow to walker ``flow mod 3``, as in the first
+pass, so each walker's backlog follows from the traffic alone.
+
+A beat is held from its lookup stage until its unit has passed it and the
+builder, which builds segments in arrival order because each lane's records
+leave in order, has passed it too. At one beat a cycle the beats held are
+therefore at least the largest walker backlog, plus the builder's backlog,
+plus about 8 cycles of fixed latency (4 from the port to the walker input, 1
+for the retire, 2 for the builder's capture and 1 for the free). The
+builder's backlog is two cycles for each record waiting in the engine. The
+lane rate therefore holds while the largest walker backlog plus twice the
+engine's record backlog stays within ``D = 16 - 8 = 8`` beats. The same bound
+keeps the 8 segment entries sufficient (section 8.4).
+
+Records keep the first pass's row: at most one record every two cycles for
+each engine and for the block. An engine's record backlog grows by one for
+each record, when the beat that holds the record's deciding byte is accepted,
+and falls by one every two cycles. The record FIFO takes at most one record
+every two cycles, which equals the export rate, so its 256 records absorb only
+a held export. The block therefore has two record rows: records ahead of the
+FIFO, which grow by one for each record of any lane and fall by one every two
+cycles while the FIFO has room, bounded by 4; and the FIFO's fill, which
+grows by that drain and falls by one every two cycles in which
+``exp_tready`` is high, bounded by 256. Past any bound the lane may stall, and
+nothing is lost or changed.
+
+Typical ClientHellos are past the tolerance. A 334-byte ClientHello with 20
+extensions ahead of server_name (session ID and cipher suites of 32 bytes
+each) takes 25 walk steps, 8 window loads into beats 2 to 9 and the segment,
+76 cycles in its 11 lane cycles, and a 250-byte ClientHello with 8
+extensions about 52 cycles in 9. The lane stalls behind such a ClientHello
+once the segments after it fill the 8 entries or their beats fill the slots,
+so one followed by plain payload in long segments keeps the lane rate, and one
+followed by one-beat segments of other flows stalls. The workload run of
+the verification plan mixes ClientHellos with other traffic at
+full lane rate, and its limit stays 0 extra stall cycles. A second TLS walker
+would not shorten one message's walk. It is added only if the workload
+stalls because one TLS walker is still busy with an earlier ClientHello when
+the next arrives, and TLS flows then go to walker ``flow mod 2``.
 
 8.7 Timing budget
 -----------------

@@ -1,9 +1,10 @@
 // ============================================================================
-// ame_reset_sync.sv : reset synchronizer, asynchronous assertion, synchronous release
+// ame_reset_sync.sv : reset synchronizer with test bypass
 // ============================================================================
 module ame_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
+  input  logic test_mode,
   output logic sync_rst_n
 );
 
@@ -17,6 +18,8 @@ module ame_reset_sync (
     end
   end
 
-  assign sync_rst_n = stage[1];
+  // The stage flops have an asynchronous reset and stay off the chains, so
+  // in test mode the reset pin drives the output and scan controls it.
+  assign sync_rst_n = test_mode ? async_rst_n : stage[1];
 
 endmodule

@@ -145,6 +145,7 @@ module ame_top
   ame_reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
+    .test_mode   (test_mode),
     .sync_rst_n  (core_reset_sync_n)
   );
 
@@ -162,6 +163,7 @@ module ame_top
   ame_reset_sync u_fabric_reset_sync (
     .clk         (fabric_clk),
     .async_rst_n (fabric_rst_n),
+    .test_mode   (test_mode),
     .sync_rst_n  (fabric_reset_sync_n)
   );
 
