@@ -481,27 +481,18 @@ module ame_engine
   // ==========================================================================
   // Event pulses
   // ==========================================================================
-  // Field events are taken from the first beat of a field's first record on
-  // the record port, whose header is registered, rather than from the
-  // builder's issue decision.
-  logic       header_beat;
-  logic [3:0] header_field;
-  logic       header_first;
-  logic       unused_found;
+  logic unused_found;
 
-  assign header_beat  = rec_tvalid && rec_tready && !rec_tlast;
-  assign header_field = rec_tdata[46:43];
-  assign header_first = rec_tdata[52:47] == 6'd0;
-  assign unused_found = ^{dns_event, tls_event, http_event, edge_head};
+  assign unused_found = ^edge_head;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
       evt_pulse <= '0;
     end else begin
       evt_pulse[3:0] <= {restart_event, count_event, record_event, segment_event};
-      evt_pulse[4]   <= header_beat && header_first && header_field == FIELD_DNS_QNAME;
-      evt_pulse[5]   <= header_beat && header_first && header_field == FIELD_TLS_SNI;
-      evt_pulse[6]   <= header_beat && header_first && header_field >= FIELD_HTTP_METHOD;
+      evt_pulse[4]   <= dns_event;
+      evt_pulse[5]   <= tls_event;
+      evt_pulse[6]   <= http_event;
       evt_pulse[7]   <= bad_event;
     end
   end
