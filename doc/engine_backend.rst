@@ -182,8 +182,10 @@ pin of the four fakeram_256x128 macros is traced through buffers and
 inverters to the nets of the FIFO's write and read words. Pins tied off for
 the word's constant bits count only where the word holds that constant. The
 map fails on a word bit without a macro pin, a net it cannot trace and a
-netlist line it cannot parse, and ``make bank-map-top-bad-input`` shows it
-failing on a write bit tied off at its macro.
+netlist statement it cannot parse, and ``make bank-map-top-bad-input`` shows
+it failing on a write bit tied off at its macro. The same script reads
+OpenROAD's final netlists, in which the engine's flattened names join the
+hierarchy with slashes, so the hand-off maps every store from them.
 
 5 Checks
 ========

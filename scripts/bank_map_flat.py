@@ -11,10 +11,10 @@ TOKEN = re.compile(rf"{NAME}|\d+'[sS]?[bhdoBHDO][0-9a-fA-FxzXZ?_]+|\d+|[\[\]{{}}
 CONSTANT = re.compile(r"(\d+)'[sS]?([bhdoBHDO])([0-9a-fA-FxzXZ?_]+)")
 
 COMMENT = re.compile(r"^(\(\*.*\*\)|/\*.*\*/|//.*)?$")
-MODULE = re.compile(rf"^module\s+({NAME})\s*\(")
+MODULE = re.compile(rf"^module\s+({NAME})\s*\((.*)\)\s*;$")
 DECLARATION = re.compile(rf"^(input|output|inout|wire|reg)\s+(?:signed\s+)?(?:\[(\d+):(\d+)\]\s+)?({NAME})\s*;$")
-INSTANCE = re.compile(rf"^({NAME})\s+({NAME})\s*\($")
-CONNECTION = re.compile(rf"^\.({NAME})\s*\((.*)\)\s*,?$")
+INSTANCE = re.compile(rf"^({NAME})\s+({NAME})\s*\((.*)\)\s*;$")
+CONNECTION = re.compile(rf"\.({NAME})\s*\(([^()]*)\)\s*(?:,\s*|$)")
 ASSIGN = re.compile(r"^assign\s+(.+?)\s*=\s*(.+?)\s*;$")
 
 # ASAP7 cells followed on the way to a macro pin, input A and output Y
@@ -137,70 +137,88 @@ def item_bits(tokens, position, widths, where):
 # ============================================================================
 # Netlist
 # ============================================================================
+# Yosys writes one connection a line and OpenROAD several, so a statement is
+# read up to its semicolon whatever its lines.
+def statements(path):
+    """Statements of a netlist with the line each starts on, comments dropped."""
+    lines = []
+    start = None
+    with open(path) as netlist:
+        for number, raw in enumerate(netlist, 1):
+            line = raw.strip()
+            if COMMENT.match(line):
+                continue
+            if start is None:
+                start = number
+            lines.append(line)
+            if line.endswith(";") or line == "endmodule":
+                yield start, " ".join(lines)
+                lines = []
+                start = None
+    if lines:
+        raise NetlistError(f"{path}:{start}: statement without its semicolon")
+
+
+def connections(text, where):
+    """{pin: (expression, where)} of an instance's named connections."""
+    pins = {}
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        match = CONNECTION.match(text, position)
+        if match is None:
+            raise NetlistError(f"{where}: cannot parse connection '{text[position:position + 60]}'")
+        pins[match.group(1).lstrip("\\")] = (match.group(2).strip(), where)
+        position = match.end()
+    return pins
+
+
 def read_netlist(path, top):
-    """Declarations and instances of module top, every line accounted for."""
+    """Declarations and instances of module top, every statement accounted for."""
     widths = {}
     scalars = set()
     instances = []
     assigns = []
-    state = "outside"
     module = None
-    instance = None
     found = False
-    with open(path) as netlist:
-        for number, raw in enumerate(netlist, 1):
-            line = raw.strip()
-            where = f"{path}:{number}"
+    for number, statement in statements(path):
+        where = f"{path}:{number}"
+        if module is None:
+            match = MODULE.match(statement)
+            if match is None:
+                raise NetlistError(f"{where}: cannot parse '{statement[:80]}'")
             # Port widths are read from the body, so a header that declares
             # them is refused rather than read as scalars.
-            if state == "header" or (state == "outside" and MODULE.match(line)):
-                if state == "outside":
-                    module = MODULE.match(line).group(1).lstrip("\\")
-                    found = found or module == top
-                if re.search(r"\b(input|output|inout)\b", line):
-                    raise NetlistError(f"{where}: ports declared in the module header are not read")
-                state = "body" if line.endswith(");") else "header"
-                continue
-            if COMMENT.match(line):
-                continue
-            if state == "outside":
-                raise NetlistError(f"{where}: cannot parse '{line[:80]}'")
-            if state == "instance":
-                match = CONNECTION.match(line)
-                if match:
-                    instance["pins"][match.group(1).lstrip("\\")] = (match.group(2), where)
-                elif line == ");":
-                    state = "body"
-                else:
-                    raise NetlistError(f"{where}: cannot parse '{line[:80]}'")
-                continue
-            if line == "endmodule":
-                state = "outside"
-                continue
-            if module != top:
-                continue
-            match = DECLARATION.match(line)
-            if match:
-                _, high, low, name = match.groups()
-                name = name.lstrip("\\")
-                if high is None:
-                    scalars.add(name)
-                else:
-                    widths[name] = (int(high), int(low))
-                continue
-            match = INSTANCE.match(line)
-            if match:
-                instance = {"type": match.group(1).lstrip("\\"), "name": match.group(2).lstrip("\\"),
-                            "pins": {}, "where": where}
-                instances.append(instance)
-                state = "instance"
-                continue
-            match = ASSIGN.match(line)
-            if match:
-                assigns.append((match.group(1), match.group(2), where))
-                continue
-            raise NetlistError(f"{where}: cannot parse '{line[:80]}'")
-    if state != "outside":
+            if re.search(r"\b(input|output|inout)\b", match.group(2)):
+                raise NetlistError(f"{where}: ports declared in the module header are not read")
+            module = match.group(1).lstrip("\\")
+            found = found or module == top
+            continue
+        if statement == "endmodule":
+            module = None
+            continue
+        if module != top:
+            continue
+        match = DECLARATION.match(statement)
+        if match:
+            _, high, low, name = match.groups()
+            name = name.lstrip("\\")
+            if high is None:
+                scalars.add(name)
+            else:
+                widths[name] = (int(high), int(low))
+            continue
+        match = INSTANCE.match(statement)
+        if match:
+            instances.append({"type": match.group(1).lstrip("\\"), "name": match.group(2).lstrip("\\"),
+                              "pins": connections(match.group(3), where), "where": where})
+            continue
+        match = ASSIGN.match(statement)
+        if match:
+            assigns.append((match.group(1), match.group(2), where))
+            continue
+        raise NetlistError(f"{where}: cannot parse '{statement[:80]}'")
+    if module is not None:
         raise NetlistError(f"{path}: ends inside a module")
     if not found:
         raise NetlistError(f"{path}: no module {top}")
@@ -354,8 +372,10 @@ def bank_map(netlist, store, write_word, read_word):
         for low, high in ranges(missing):
             failures.append(f"{name}{span(low, high)} names nets the netlist does not declare")
 
+    # Synthesis joins hierarchy with dots, OpenROAD's flattened names with slashes
     macros = [item for item in netlist["instances"]
-              if item["name"].startswith(store + ".") and WRITE_PIN in item["bits"] and READ_PIN in item["bits"]]
+              if item["name"].startswith((store + ".", store + "/"))
+              and WRITE_PIN in item["bits"] and READ_PIN in item["bits"]]
     summary["macros"] = len(macros)
     if not macros:
         failures.append(f"no macro with {WRITE_PIN} and {READ_PIN} under {store}")
@@ -449,7 +469,8 @@ def main():
     parser.add_argument("--read-word", required=True, help="concatenation of the top's nets")
     args = parser.parse_args()
 
-    print(f"SRAM bank map of {args.store} in {args.top}, from {args.netlist}")
+    print(f"Generated by scripts/bank_map_flat.py from {args.netlist}")
+    print(f"SRAM bank map of {args.store} in {args.top}")
     print()
     try:
         netlist = read_netlist(args.netlist, args.top)
