@@ -389,6 +389,11 @@ flat-timing: $(filter $(FLAT_DIR)/%,$(FLAT_ENGINE_NETLIST) $(FLAT_TOP_NETLIST)) 
 	  scripts/flat_timing.sh $(FLAT_DIR) 2>&1 | tee $(FLAT_DIR).log
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+include flow/handoff/handoff.mk
+
+# ============================================================================
 # Function, early sign-off and continuous integration
 # ============================================================================
 .PHONY: vectors ci signoff

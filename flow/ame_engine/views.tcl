@@ -37,9 +37,11 @@ if { $::env(SPEF) ne "" } {
   estimate_parasitics -global_routing
 }
 
+# Named as the SDC read, so each mode's file keeps its name
 if { $view eq "sdc" } {
-  write_sdc -no_timestamp $view_dir/ame_engine.sdc
-  puts "constraints written at corner $corner"
+  set sdc_name [file tail $::env(SDC_FILE)]
+  write_sdc -no_timestamp $view_dir/$sdc_name
+  puts "constraints $sdc_name written at corner $corner"
   exit
 }
 

@@ -25,6 +25,7 @@ ENGINE_ABSTRACT ?= $(ENGINE_DIR)/4_cts.odb
 ENGINE_LEF      ?= $(ENGINE_VIEW_DIR)/ame_engine.lef
 ENGINE_LIB      ?= $(ENGINE_VIEW_DIR)/ame_engine_slow.lib
 ENGINE_LIB_BC   ?= $(ENGINE_VIEW_DIR)/ame_engine_fast.lib
+ENGINE_LIB_TC   ?= $(ENGINE_VIEW_DIR)/ame_engine_typical.lib
 ENGINE_VIEW_ENV  = FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(ENGINE_DIR) ODB=$(abspath $(ENGINE_ABSTRACT)) \
                    SDC_FILE=$(abspath $(VIEW_SDC)) VIEW_DIR=$(CURDIR)/$(ENGINE_VIEWS)
 
@@ -152,18 +153,19 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(ENGINE_GDS) scripts/merge_gds.p
 # abstract, from the final database and its SPEF.
 TOP_VIEWS    := $(TOP_DIR)/views
 TOP_VIEW_ENV  = FLOW_ROOT=$(CURDIR) DESIGN_DIR=$(CURDIR)/$(TOP_DIR) VIEW_DIR=$(CURDIR)/$(TOP_VIEWS) \
-                SDC_FILE=$(abspath $(TOP_SDC)) ENGINE_LIB_WC=$(abspath $(ENGINE_LIB)) ENGINE_LIB_BC=$(abspath $(ENGINE_LIB_BC))
+                SDC_FILE=$(abspath $(TOP_SDC)) ENGINE_LIB_WC=$(abspath $(ENGINE_LIB)) ENGINE_LIB_BC=$(abspath $(ENGINE_LIB_BC)) \
+                ENGINE_LIB_TC=$(abspath $(ENGINE_LIB_TC))
 
 .PHONY: top-views
-top-views: $(TOP_VIEWS)/ame_top.lef $(TOP_VIEWS)/ame_top_WC.lib $(TOP_VIEWS)/ame_top_BC.lib
+top-views: $(TOP_VIEWS)/ame_top.lef $(TOP_VIEWS)/ame_top_WC.lib $(TOP_VIEWS)/ame_top_TC.lib $(TOP_VIEWS)/ame_top_BC.lib
 
 $(TOP_VIEWS)/ame_top.lef $(TOP_VIEWS)/ame_top_WC.lib &: $(TOP_DIR)/6_final.odb flow/ame_top/top_views.tcl
 	@mkdir -p $(TOP_VIEWS)
 	$(TOP_VIEW_ENV) CORNER=WC $(OPENROAD) flow/ame_top/top_views.tcl 2>&1 | tee $(TOP_DIR)/logs/top_views_WC.log
 
-$(TOP_VIEWS)/ame_top_BC.lib: $(TOP_DIR)/6_final.odb flow/ame_top/top_views.tcl
+$(TOP_VIEWS)/ame_top_BC.lib $(TOP_VIEWS)/ame_top_TC.lib: $(TOP_VIEWS)/ame_top_%.lib: $(TOP_DIR)/6_final.odb flow/ame_top/top_views.tcl
 	@mkdir -p $(TOP_VIEWS)
-	$(TOP_VIEW_ENV) CORNER=BC $(OPENROAD) flow/ame_top/top_views.tcl 2>&1 | tee $(TOP_DIR)/logs/top_views_BC.log
+	$(TOP_VIEW_ENV) CORNER=$* $(OPENROAD) flow/ame_top/top_views.tcl 2>&1 | tee $(TOP_DIR)/logs/top_views_$*.log
 
 # ============================================================================
 # Top checks
