@@ -241,6 +241,16 @@ check-floorplan-engine-gpl: $(ENGINE_DIR)/3_gpl.odb
 restore-latency:
 	scripts/restore_latency.sh build/restore
 
+# The same testbench on the final netlist with the kit's cell models. The
+# netlist is read, never made, so a missing one fails the run.
+RESTORE_NETLIST     ?= $(ENGINE_DIR)/6_final.v
+RESTORE_NETLIST_DIR ?= build/handoff/restore_netlist
+RESTORE_ARGS        ?=
+
+.PHONY: restore-latency-netlist
+restore-latency-netlist:
+	scripts/restore_latency.sh $(RESTORE_NETLIST_DIR) --netlist $(RESTORE_NETLIST) -j 4 $(RESTORE_ARGS)
+
 # ============================================================================
 # Own simulations
 # ============================================================================

@@ -417,11 +417,32 @@ same simulator with ``make restore-latency``. It sends 410 segments back to
 back on random flows and hints, with one flow three times in a row and flows
 that return while their write-back is still in the buffer. For every segment
 it counts the cycles from the accept edge of its first beat to the first edge
-at which its context is ready at the unit views. It prints ``FIGURE
-restore_latency_max`` and fails above 4 cycles (implementation plan, section
-2.3), or when a segment is never restored. Run with ``-GCONTEXT_DELAY=1``,
-which sees the ready flags a cycle late, it reports 5 and fails, and CI checks
-that it does.
+at which its context is ready at the unit views. It reads the ingress's
+entry flags from their registers: an entry's valid flag rises at the edge
+that allocates it, which also clears its ready flag. It prints each
+segment's latency, the number of segments at each latency and ``FIGURE
+restore_latency_max``, and fails above 4 cycles (implementation plan, section
+2.3), when a segment is never restored, or when the flags are not clear after
+reset. Run with ``-GCONTEXT_DELAY=1``, which sees the ready flags a cycle
+late, it reports 5 and fails, and CI checks that it does.
+
+``make restore-latency-netlist`` runs the same testbench on the final engine
+netlist, or on the one that ``RESTORE_NETLIST`` names, with the kit's Verilog
+cell models from the platform copy, LVT and SLVT cells mapped onto their RVT
+twins. The SRAM, the clock gate and the scan flop take the project's models
+in tb/models. The kit's scan flop drives its output from a primitive as the
+clock edge arrives, so without cell delays a flop behind a deeper clock
+buffer takes its neighbour's new value: with it, the final engine kept the
+segment that a reset discards and stalled after twelve segments. The
+project's model changes the output only after every flop has sampled. The
+entry flags are read from the flops that synthesis named after them,
+through their QN outputs, and the build fails when one is missing. The C++
+model is built without optimization, in about 4 minutes on four jobs.
+
+On the final engine of run 40 every one of the 410 segments is restored in
+4 cycles, the same figures segment by segment as on the RTL, and the run
+ends at the same cycle (1,447). Run with ``RESTORE_ARGS=-GCONTEXT_DELAY=1``
+it reports 5 and fails.
 
 8 Coverage
 ==========

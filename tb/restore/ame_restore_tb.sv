@@ -146,26 +146,42 @@ module ame_restore_tb
   end
 
   // ==========================================================================
+  // Entry flags
+  // ==========================================================================
+  // The final netlist keeps the ingress's entry flags only as flops, so both
+  // builds read the registers. An entry's valid flag rises at the edge that
+  // allocates it, and that edge clears its ready flag.
+  logic [SEGMENT_SLOTS-1:0] entry_valid;
+  logic [SEGMENT_SLOTS-1:0] entry_ready;
+  logic [SEGMENT_SLOTS-1:0] entry_linked;
+
+`ifdef GATE_LEVEL
+  `include "restore_probes.svh"
+`else
+  assign entry_valid  = dut.u_ingress.entry_valid;
+  assign entry_ready  = dut.u_ingress.entry_ready;
+  assign entry_linked = dut.u_ingress.entry_linked;
+`endif
+
+  // ==========================================================================
   // Latency: accept edge of the first beat to the first edge at which the
   // segment's context is ready at the parse unit views
   // ==========================================================================
   int                        accepted [$];
+  int                        accepted_segment [$];
   int                        started  [SEGMENT_SLOTS];
+  int                        started_segment [SEGMENT_SLOTS];
   logic [SEGMENT_SLOTS-1:0]  waiting = '0;
+  logic [SEGMENT_SLOTS-1:0]  valid_seen = '0;
   logic [SEGMENT_SLOTS-1:0]  ready_seen [CONTEXT_DELAY+1];
   logic                      first_beat = 1'b1;
   int                        measured = 0;
   int                        worst = 0;
   int                        best = 1000;
   int                        linked = 0;
+  int                        by_latency [int];
 
-  // An entry being allocated still shows its last segment's flag.
-  always_comb begin
-    ready_seen[0] = dut.u_ingress.entry_ready;
-    if (dut.u_ingress.allocate) begin
-      ready_seen[0][dut.u_ingress.tail] = 1'b0;
-    end
-  end
+  assign ready_seen[0] = entry_ready;
 
   for (genvar d = 1; d <= CONTEXT_DELAY; d++) begin : g_delay
     always @(posedge clk) begin
@@ -174,11 +190,15 @@ module ame_restore_tb
   end
 
   always @(posedge clk) begin
+    valid_seen <= entry_valid;
     if (rst_n) begin
       for (int s = 0; s < SEGMENT_SLOTS; s++) begin
         if (waiting[s] && ready_seen[CONTEXT_DELAY][s]) begin
           waiting[s] <= 1'b0;
           measured   <= measured + 1;
+          by_latency[cycle - started[s]]++;
+          $display("SEGMENT %0d flow %0d hint %0d entry %0d latency %0d", started_segment[s],
+                   schedule[started_segment[s]].flow, schedule[started_segment[s]].hint, s, cycle - started[s]);
           if (cycle - started[s] > worst) begin
             worst <= cycle - started[s];
           end
@@ -186,17 +206,19 @@ module ame_restore_tb
             best <= cycle - started[s];
           end
         end
-      end
-      if (dut.u_ingress.allocate) begin
-        waiting[dut.u_ingress.tail] <= 1'b1;
-        started[dut.u_ingress.tail] <= accepted.pop_front();
-        if (dut.u_ingress.match_found) begin
-          linked <= linked + 1;
+        if (entry_valid[s] && !valid_seen[s]) begin
+          waiting[s]         <= 1'b1;
+          started[s]         <= accepted.pop_front();
+          started_segment[s] <= accepted_segment.pop_front();
+          if (entry_linked[s]) begin
+            linked <= linked + 1;
+          end
         end
       end
       if (in_tvalid && in_tready) begin
         if (first_beat && segment != 0) begin
           accepted.push_back(cycle);
+          accepted_segment.push_back(segment);
         end
         first_beat <= in_tlast;
       end
@@ -211,11 +233,23 @@ module ame_restore_tb
       next_seq[f] = 32'(f) << 20;
     end
     repeat (8) @(posedge clk);
+
+    // Flags left set by the reset, or probes of the wrong sense, would pass
+    // segments that were never restored.
+    if (entry_valid != '0 || entry_ready != '0 || entry_linked != '0) begin
+      $display("ERROR entry flags not clear after reset: valid %b ready %b linked %b",
+               entry_valid, entry_ready, entry_linked);
+      $display("FAIL");
+      $fatal(1);
+    end
     #0.1 rst_n = 1'b1;
     wait (segment == schedule.size());
     repeat (200) @(posedge clk);
     $display("NOTE %0d segments sent, %0d measured", schedule.size() - 1, measured);
     $display("NOTE %0d segments took the state of an older entry of their flow", linked);
+    foreach (by_latency[latency]) begin
+      $display("NOTE %0d segments restored in %0d cycles", by_latency[latency], latency);
+    end
     $display("NOTE restore latency at least %0d cycles, run ended at cycle %0d", best, cycle);
     $display("FIGURE restore_latency_max %0d", worst);
     if (measured != schedule.size() - 1 || worst > LIMIT || waiting != '0) begin
