@@ -71,7 +71,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Bench, 12 runs on RTL | all pass | 12 of 12 pass | `signoff run --only lock,design,bench`, 29ad261 (run 34) | met |
 | Ingress extra stall cycles (workload) | 0 | 0, and 0 in the dns and tls runs, with 32 buffer beats, 12 segment entries and 16 HTTP beats in flight (219, 58 and 40 before); six rate cases outside the bench still stall (review, table 4, D4 to D9) | bench, 29ad261 (run 34) | met in the bench, cases listed |
 | Export cycles per record | 2.0 | 2.000 | bench, RTL of 040b162 | met, at the limit |
-| Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | RTL of 040b162 | met |
+| Context restore latency | 4 cycles | 4 cycles, every segment of 410, on the RTL and on the final engine netlist (`make restore-latency`, `make restore-latency-netlist`) | RTL of 040b162; final engine of run 40 | met |
 | KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
 | Engine cells (sign-off size check) | at most 81,000 without buffers (1.5 x 54,000) | 137,482 with buffers and ties in the frozen RTL (SLVT 31.8%); 114,993 before the buffer depth change | run 39, 871e407 RTL; run 31 | open |
 | Top own cells | 17,000 planned, at most 51,000 (1.5 x 34,000) | 36,026 instances in the top's netlist, of them 4 engines, 4 FIFO macros and 3,156 buffers and ties | `make synth-top`, RTL of 040b162 | within the ceiling, twice the plan |
@@ -139,12 +139,15 @@ Other targets:
 | `make check-channels-top`, `make report-clock-top`, `make report-congestion-top` | Engine row against the plan, clock insertion delay and skew by sink group, global route usage by region |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make restore-latency` | Restore latency of every segment, from the engine's own testbench in tb/restore |
+| `make restore-latency-netlist` | The same testbench on the final engine netlist with the kit's cell models (`RESTORE_NETLIST` names another); fails above 4 cycles |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
 | `make four-state` | Four-state reset simulation of the RTL in Icarus (verification plan, section 6.1) |
 | `make scan-shift` | Shift through the placed engine's scan chains in Icarus (verification plan, section 6.2) |
 | `make scan-shift-top` | Shift through the placed top's own chains 32 to 39 in Icarus (verification plan, section 6.3) |
 | `make cts-engine`, `make groute-engine`, `make route-engine`, `make final-engine` | Engine clock tree, global route, detailed route, and final database with SPEF and GDS (doc/engine_backend.rst) |
 | `make views-engine` | Engine abstract, Liberty at WC, BC and TC, netlist, SPEF and SDC in build/flow/ame_engine/views |
+| `make handoff` | Both levels from their final databases into build/handoff: GDS, abstract, Liberty and SPEF at WC, TC and BC, netlist, SDC of func and scan_shift, pin file and bank map (integration datasheet); reads the databases without rebuilding them |
+| `make check-no-256x64-handoff` | 256x64 check on every netlist and abstract of the hand-off, run by `make handoff` |
 | `make bank-map-engine` | Which SRAM instance holds which bits of the context and capture words |
 | `make bank-map-top` | Which FIFO macro pins carry which bits of the record FIFO's write and read words, traced through the top's flat netlist |
 | `make bank-map-top-bad-input` | FIFO bank map on a netlist with one write bit tied off, which must fail |
@@ -171,9 +174,9 @@ signed off.
 | Folder | Holds |
 |---|---|
 | rtl/ | SystemVerilog of both levels, one module per file |
-| tb/ | Testbench, macro and clock-gate models, generated vectors |
+| tb/ | Testbench, macro, clock-gate and scan-flop models, generated vectors |
 | model/ | Reference model and vector generator |
-| doc/ | Specification (interface.rst), plan, constraints, verification plan, review table |
+| doc/ | Specification (interface.rst), plan, constraints, verification plan, review table, integration datasheet |
 | flow/ | SDC by mode, ORFS settings, own OpenROAD stages of both levels |
 | signoff/ | Locked limits, sign-off configurations, pending list |
 | scripts/ | Platform copy, stamps, checks, CI |
