@@ -34,7 +34,7 @@ run (runs/index.rst) and the commit it comes from.
 | Bench on RTL | all runs pass | 16 of 16 items | bench, 5a10b43 | met |
 | Ingress extra stall cycles, workload | 0 | 0 | bench, 5a10b43 | met |
 | Export cycles per record | 2.0 | 2.000 | bench, 5a10b43 | met |
-| Context restore latency | 4 cycles | 4, every segment of 410 | `make restore-latency`, 040b162 | met |
+| Context restore latency | 4 cycles | 4, every segment of 410, on RTL and on the final engine netlist | `make restore-latency`, 040b162; `make restore-latency-netlist`, run 40 | met |
 | Engine cells, sign-off size count | at most 81,000 | 124,960 | run 40, 9fd66c2 | open |
 | Engine cells, synthesis | 65,000 budget (plan, table 14) | 137,482 | run 39, 871e407 | open |
 | Engine setup, netlist without wires | +250 ps | -144.7 ps | run 34, 29ad261 | open |
@@ -92,12 +92,15 @@ Other targets:
 | `make check-channels-top`, `make report-clock-top`, `make report-congestion-top` | Engine row against the plan, clock insertion delay and skew by sink group, global route usage by region |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make restore-latency` | Restore latency of every segment, from the engine's own testbench in tb/restore |
+| `make restore-latency-netlist` | The same testbench on the final engine netlist with the kit's cell models (`RESTORE_NETLIST` names another); fails above 4 cycles |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
 | `make four-state` | Four-state reset simulation of the RTL in Icarus (verification plan, section 6.1) |
 | `make scan-shift` | Shift through the placed engine's scan chains in Icarus (verification plan, section 6.2) |
 | `make scan-shift-top` | Shift through the placed top's own chains 32 to 39 in Icarus (verification plan, section 6.3) |
 | `make cts-engine`, `make groute-engine`, `make route-engine`, `make final-engine` | Engine clock tree, global route, detailed route, and final database with SPEF and GDS (doc/engine_backend.rst) |
 | `make views-engine` | Engine abstract, Liberty at WC, BC and TC, netlist, SPEF and SDC in build/flow/ame_engine/views |
+| `make handoff` | Both levels from their final databases into build/handoff: GDS, abstract, Liberty and SPEF at WC, TC and BC, netlist, SDC of func and scan_shift, pin file and bank map (integration datasheet); reads the databases without rebuilding them |
+| `make check-no-256x64-handoff` | 256x64 check on every netlist and abstract of the hand-off, run by `make handoff` |
 | `make bank-map-engine` | Which SRAM instance holds which bits of the context and capture words |
 | `make bank-map-top` | Which FIFO macro pins carry which bits of the record FIFO's write and read words, traced through the top's flat netlist |
 | `make bank-map-top-bad-input` | FIFO bank map on a netlist with one write bit tied off, which must fail |
@@ -124,9 +127,9 @@ signed off.
 | Folder | Holds |
 |---|---|
 | rtl/ | SystemVerilog of both levels, one module per file |
-| tb/ | Testbench, macro and clock-gate models, generated vectors |
+| tb/ | Testbench, macro, clock-gate and scan-flop models, generated vectors |
 | model/ | Reference model and vector generator |
-| doc/ | Specification (interface.rst), plan, constraints, verification plan, review table |
+| doc/ | Specification (interface.rst), plan, constraints, verification plan, review table, integration datasheet |
 | flow/ | SDC by mode, ORFS settings, own OpenROAD stages of both levels |
 | signoff/ | Locked limits, sign-off configurations, pending list |
 | scripts/ | Platform copy, stamps, checks, CI |
