@@ -5,7 +5,7 @@
 import bisect
 import copy
 import struct
-from dataclasses import dataclass
+from dataclasses import dataclass, field as data_field
 
 # ============================================================================
 # Sizes and codes
@@ -163,6 +163,7 @@ class Record:
     data: bytes
     last: bool
     truncated: bool
+    decided: int = data_field(default=0, compare=False)
 
     def header(self):
         value = self.lane & 3
@@ -438,6 +439,144 @@ def parse_stream(stream):
         fields, bad = [], False
     return [field for field in fields if field.end is None or field.end >= field.start], bad
 
+# ============================================================================
+# Burst tolerance
+# ============================================================================
+
+@dataclass(frozen=True)
+class Tolerance:
+    # costs and bounds of table 1 of the interface specification
+    step: int = 1
+    segment: int = 2
+    window_load: int = 2
+    window_beats: int = 2
+    record_build: int = 2
+    record_cycles: int = 2
+    walker_bound: int = 12
+    builder_bound: int = 12
+    engine_record_bound: int = 4
+    block_record_bound: int = 256
+    dns_walkers: int = 3
+
+
+TOLERANCE = Tolerance()
+
+WALKERS = ("dns0", "dns1", "dns2", "tls")
+BACKLOGS = WALKERS + ("builder", "records")
+
+
+def backlog_bound(name, tolerance=TOLERANCE):
+    if name in WALKERS:
+        return tolerance.walker_bound
+    if name == "builder":
+        return tolerance.builder_bound
+    if name == "records":
+        return tolerance.engine_record_bound
+    return tolerance.block_record_bound
+
+
+def backlog_fall(name, tolerance=TOLERANCE):
+    # per core cycle
+    if name in ("records", "block"):
+        return 1.0 / tolerance.record_cycles
+    return 1.0
+
+
+def present(stream, first, last):
+    return last < len(stream.data) and last <= OFFSET_LIMIT and first >= 0
+
+
+def trace_dns_name(stream, start, end, steps):
+    # True once the name has ended, False while it waits for bytes
+    position = start
+    while position < end:
+        if not present(stream, position, position):
+            return False
+        steps.append((position, (position,)))
+        length = stream.byte(position)
+        if length == 0 or length >= 64:
+            return True
+        position += length + 1
+    return True
+
+
+def trace_tls(stream, steps):
+    data = stream.data
+    if (len(data) >= 1 and data[0] != 0x16) or (len(data) >= 6 and data[5] != 0x01):
+        return
+    if not present(stream, 43, 43):
+        return
+    steps.append((43, (43,)))
+    position = 44 + stream.byte(43)
+    if not present(stream, position, position + 1):
+        return
+    steps.append((position, (position, position + 1)))
+    position += 2 + stream.word(position)
+    if not present(stream, position, position):
+        return
+    steps.append((position, (position,)))
+    position += 1 + stream.byte(position)
+    if not present(stream, position, position + 1):
+        return
+    steps.append((position, (position, position + 1)))
+    end = position + 2 + stream.word(position)
+    position += 2
+    while position + 4 <= end:
+        if not present(stream, position, position + 3):
+            return
+        reads = tuple(range(position, position + 4))
+        if stream.word(position) == 0:
+            # the host name length is read in the same step
+            steps.append((position, reads + (position + 7, position + 8)))
+            return
+        steps.append((position, reads))
+        position += 4 + stream.word(position + 2)
+
+
+def walk_trace(stream):
+    # (first byte, bytes read) of every walk step over the bytes present
+    steps = []
+    if stream.hint == HINT_DNS_UDP:
+        if len(stream.data) > 12:
+            trace_dns_name(stream, 12, len(stream.data), steps)
+    elif stream.hint == HINT_DNS_TCP:
+        message = 0
+        while present(stream, message, message + 1):
+            steps.append((message, (message, message + 1)))
+            size = stream.word(message)
+            end = message + 2 + size
+            if size > 12 and not trace_dns_name(stream, message + 14, end, steps):
+                break
+            message = end
+    elif stream.hint == HINT_TLS:
+        trace_tls(stream, steps)
+    return [step for step in steps if all(read <= OFFSET_LIMIT for read in step[1])]
+
+
+def walk_costs(stream, start, length, walker, tolerance=TOLERANCE):
+    # (beat, backlog, cost) of one segment's walk, beats counted in the segment
+    costs = [(0, walker, tolerance.segment)]
+    entered = set()
+    for first, reads in walk_trace(stream):
+        if start <= first < start + length:
+            costs.append(((first - start) // BEAT_BYTES, walker, tolerance.step))
+        for read in reads:
+            if start <= read < start + length:
+                entered.add((read - start) // BEAT_BYTES)
+    for beat in sorted(entered):
+        if beat >= tolerance.window_beats:
+            costs.append((beat, walker, tolerance.window_load))
+    return costs
+
+
+def record_decided(field, first, final):
+    # the byte that completes a record (section 4.6)
+    if not final:
+        return first + RECORD_BYTES
+    if field.field_type in (FIELD_HTTP_METHOD, FIELD_HTTP_TARGET, FIELD_HTTP_HOST):
+        return field.end + 1
+    return field.end
+
 
 # ============================================================================
 # Engine
@@ -473,12 +612,27 @@ class Context:
 
 class Engine:
 
-    def __init__(self, lane):
+    def __init__(self, lane, tolerance=TOLERANCE):
         self.lane = lane
+        self.tolerance = tolerance
         self.contexts = {}
+        self.rotation = 0
+        self.costs = []
 
     def reset(self):
         self.contexts = {}
+        self.rotation = 0
+
+    def walker_of(self, segment):
+        if segment.hint == HINT_DNS_UDP:
+            walker = f"dns{self.rotation}"
+            self.rotation = (self.rotation + 1) % self.tolerance.dns_walkers
+            return walker
+        if segment.hint == HINT_DNS_TCP:
+            return f"dns{segment.flow % self.tolerance.dns_walkers}"
+        if segment.hint == HINT_TLS:
+            return "tls"
+        return None
 
     def copy(self):
         return copy.deepcopy(self)
@@ -525,11 +679,19 @@ class Engine:
                 final = total is not None and chunk == total - 1
                 records.append(Record(self.lane, segment.flow, direction, seq, field.field_type,
                                       chunk % 64, bytes(stream.data[first:last + 1]), final,
-                                      final and field.truncated))
+                                      final and field.truncated, record_decided(field, first, final)))
                 if chunk == 0:
                     events[field_event(field.field_type)] += 1
             stream.sent[key] = max(done, ready)
         events[EVENT_RECORD] = len(records)
+
+        # backlog costs, by beat of the segment
+        walker = self.walker_of(segment)
+        self.costs = [] if walker is None else walk_costs(stream, start, segment.length, walker, self.tolerance)
+        for record in records:
+            beat = min(max(record.decided - start, 0) // BEAT_BYTES, segment.beats - 1)
+            self.costs += [(beat, "builder", self.tolerance.record_build), (beat, "records", 1),
+                           (beat, "block", 1)]
         return records, events
 
 
