@@ -41,6 +41,7 @@ payload.hex                  Payload bytes of all segments, 32 bytes a line
 records.hex                  Expected records, header and field bytes (352 bits a line)
 RUN_program.hex              Steps of run RUN: play, wait, reset, table, counter, export
 RUN_tables.hex               Keyword tables that run RUN loads, 64 words each
+tolerance.txt                Peak backlogs of table 1 by run, stall window, play and lane
 ===========================  ================================================================
 
 Segments of plain payload are not stored: the lane driver and the model build
@@ -108,7 +109,7 @@ Check                                                                  Specifica
 ``ahb_hreadyout`` high and ``ahb_hresp`` low outside a data phase      6.1, 7.2
 ERROR in two cycles, the first with ``ahb_hreadyout`` low              6.1
 Every AHB transfer ends within 2,000 fabric cycles                     6.1
-Extra stall cycles within the rate limits, where a run states them     3.2, table 1
+No extra stall cycle in a stall window inside the tolerance            3.2, table 1
 =====================================================================  =======================
 
 The lane drivers hold the descriptor on every beat of a segment, or drive
@@ -119,6 +120,37 @@ segment. No token is issued for either, so a record from them fails.
 
 Core resets and their releases fall 0.1 ns after a falling core clock edge.
 The fabric clock runs 0.13 ns behind, so no reset edge meets a clock edge.
+
+2.5 Burst tolerance
+-------------------
+
+The reference model counts the backlogs of table 1 of the specification for
+every engine, and the block's record backlog, over the nominal cycles of each
+run. A lane takes one beat a cycle and one idle cycle a segment from the
+moment its segment is queued, after the gap that the vectors give. Each cost
+is added in the cycle of the beat that the specification names. Waits for
+register transfers are not counted, so every backlog is taken at its
+highest. The costs and bounds are held together in the model's
+``Tolerance`` constants.
+
+A stall window opens with the first play after the lanes have drained and
+closes at the next wait for the lanes or for idle, or ahead of a reset. The
+generator marks a window inside the tolerance when every backlog of its
+plays stays within its bound and the export is ready throughout. The bench
+then fails on any extra stall cycle in that window. A window past the
+tolerance prints its figure as ``NOTE ingress_extra_stall_cycles``, and its
+records are checked in full. The generator prints how many windows of each
+run are inside, and tolerance.txt gives the peak of every backlog by window,
+play and lane.
+
+A stall cycle counts as held when a record has waited at a held export since
+the FIFO last ran empty, or when the export gave a record in each of its last
+four two-cycle slots, so that records queue behind its rate. The bench
+prints held stall cycles apart from the others.
+
+The lane stall figure of section 4 sums the windows of the workload's
+single-lane and mixed phases, and its limit of 0 holds whatever the windows'
+marks.
 
 3 Runs
 ======
@@ -139,15 +171,16 @@ The runs are listed in the following table, with the findings of the review
 ==================  =============================================================  ===============  ========
 Plusargs            What is driven and checked                                     Specification    Review
 ==================  =============================================================  ===============  ========
-+test=workload      Mixed traffic on all lanes within table 1 (DNS over UDP at     3.2, 4, 5.2,     R1, R4
-                    the label limits, DNS over TCP, TLS, HTTP, plain), back-to-    6.4
-                    back segments of one flow, export always ready, played 16
-                    times; one lane of one-beat queries at 6 steps with the
-                    others idle; a pile of 160 records behind a held export,
-                    then released. Prints both figures of section 4.
++test=workload      Mixed traffic on all lanes (DNS over UDP of 2 to 12 steps,     3.2, 4, 5.2,     R1, R4
+                    DNS over TCP, TLS, HTTP, plain), back-to-back segments of      6.4
+                    one flow, export always ready, played 16 times; one lane of
+                    one-beat queries at 6 steps with the others idle; a pile of
+                    160 records behind a held export, then released. Prints
+                    both figures of section 4, whose stall limit of 0 holds
+                    although both measured phases pass table 1.
 +test=dns           Back-to-back queries at 6, 9, 12, 15 and 21 steps in 1 to 6    3.2, 4.3         R1, R3
-                    beats, no extra stall; IPv6 reverse names and one-beat names
-                    of 8 steps beyond the limits, stall reported, no loss; names
+                    beats, past table 1, stall reported; IPv6 reverse names and
+                    one-beat names of 8 steps, stall reported, no loss; names
                     of 1 to 255 bytes, pointers, bad labels, names ending at the
                     message end, messages of 12 bytes or less, a 2,000-byte
                     message; DNS over TCP with lengths and names cut at random
@@ -276,6 +309,20 @@ the tests avoid the cases where another reading would give other results.
   message.
 * Unmapped addresses answer OKAY also during a core reset. The read value of
   COUNT_CLEAR is not checked.
+* A record's costs of table 1 are added in the cycle of the beat that holds
+  the byte that completes the record (section 4.6), or of the last beat of
+  the segment that sends it when that byte comes later.
+* A compression pointer or bad label byte that ends a name is a walk step, as
+  a label is.
+* A walk enters the beats that hold the bytes it reads: label lengths,
+  message lengths, the fields of section 4.4 and the host name length of
+  server_name. The name bytes are taken by the record builder and enter no
+  walker window.
+* Every segment given to a walker costs 2, also a DNS over UDP message of 12
+  bytes or less and a TLS segment after the walk has ended.
+* A stall window in which the export is held or random is past the
+  tolerance, since the specification lets the buffers fill while the export
+  is held.
 
 6 Own simulations
 =================

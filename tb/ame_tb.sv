@@ -69,6 +69,7 @@ module ame_tb;
   logic [31:0]  ahb_hrdata;
 
   logic [39:0]  scan_out;
+  logic         record_held;
 
   ame_top dut (
     .core_clk      (core_clk),
@@ -148,6 +149,7 @@ module ame_tb;
       .hint          (lane_hint[n]),
       .tvalid        (lane_tvalid[n]),
       .tready        (lane_tready[n]),
+      .record_held   (record_held),
       .token_valid   (token_valid[n]),
       .token_segment (token_segment[n]),
       .token_cycle   (token_cycle[n])
@@ -163,7 +165,8 @@ module ame_tb;
     .exp_tready    (exp_tready),
     .token_valid   (token_valid),
     .token_segment (token_segment),
-    .token_cycle   (token_cycle)
+    .token_cycle   (token_cycle),
+    .record_held   (record_held)
   );
 
   ame_tb_ahb u_ahb (
@@ -503,8 +506,16 @@ module ame_tb;
     g_lane[3].u_lane.stall_start();
   endtask
 
-  task automatic stall_stop(int report);
+  localparam int STALL_CHECK   = 1;
+  localparam int WINDOW_FIGURE = 1;
+
+  int figure_cycles = 0;
+
+  // A window inside the tolerance of table 1 must have no extra stall
+  // cycle. Past it the figure is printed, split by the record path's state.
+  task automatic stall_stop(int mode, int window, int flags);
     int total;
+    int held;
     @(negedge core_clk);
     g_lane[0].u_lane.stall_stop();
     g_lane[1].u_lane.stall_stop();
@@ -512,17 +523,25 @@ module ame_tb;
     g_lane[3].u_lane.stall_stop();
     total = g_lane[0].u_lane.stall_cycles + g_lane[1].u_lane.stall_cycles
           + g_lane[2].u_lane.stall_cycles + g_lane[3].u_lane.stall_cycles;
-    $display("NOTE stall cycles by lane %0d %0d %0d %0d",
+    held  = g_lane[0].u_lane.held_cycles + g_lane[1].u_lane.held_cycles
+          + g_lane[2].u_lane.held_cycles + g_lane[3].u_lane.held_cycles;
+    $display("NOTE stall window %0d: stall cycles by lane %0d %0d %0d %0d", window,
              g_lane[0].u_lane.stall_cycles, g_lane[1].u_lane.stall_cycles,
              g_lane[2].u_lane.stall_cycles, g_lane[3].u_lane.stall_cycles);
-    case (report)
-      0: $display("NOTE ingress_extra_stall_cycles %0d beyond the rate limits", total);
-      1: if (total != 0) fail($sformatf("%0d extra stall cycles within the rate limits", total));
-      default: begin
-        $display("FIGURE ingress_extra_stall_cycles %0d", total);
-        if (total != 0) fail($sformatf("%0d extra stall cycles within the rate limits", total));
-      end
-    endcase
+    if (mode == STALL_CHECK) begin
+      if (total != 0)
+        fail($sformatf("%0d extra stall cycles inside the tolerance in window %0d, %0d with the export or a record queue held",
+                       total, window, held));
+    end else begin
+      $display("NOTE ingress_extra_stall_cycles %0d past the tolerance in window %0d, %0d with the export or a record queue held, %0d others",
+               total, window, held, total - held);
+    end
+    if (flags & WINDOW_FIGURE) figure_cycles += total;
+  endtask
+
+  task automatic stall_figure();
+    $display("FIGURE ingress_extra_stall_cycles %0d", figure_cycles);
+    if (figure_cycles != 0) fail($sformatf("%0d extra stall cycles in the workload's measured phases", figure_cycles));
   endtask
 
   task automatic export_mode(int mode, int percent);
@@ -923,6 +942,7 @@ module ame_tb;
   localparam int OP_TABLE_REWRITE  = 20;
   localparam int OP_BUBBLES        = 21;
   localparam int OP_WATCHDOG       = 22;
+  localparam int OP_STALL_FIGURE   = 23;
 
   realtime watchdog_limit = 200000.0;
 
@@ -987,7 +1007,8 @@ module ame_tb;
         OP_EXPORT:        export_mode(a, b);
         OP_EXPORT_RATE:   export_rate();
         OP_STALL_START:   stall_start();
-        OP_STALL_STOP:    stall_stop(a);
+        OP_STALL_STOP:    stall_stop(a, b, c);
+        OP_STALL_FIGURE:  stall_figure();
         OP_TABLE_LIVE:    table_write_live(a);
         OP_REGISTERS:     register_test();
         OP_RESET_SWEEP:   reset_sweep(a);

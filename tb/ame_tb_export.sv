@@ -14,7 +14,8 @@ module ame_tb_export (
 
   input  logic [3:0]       token_valid,
   input  logic [3:0][15:0] token_segment,
-  input  logic [3:0][63:0] token_cycle
+  input  logic [3:0][63:0] token_cycle,
+  output logic             record_held
 );
 
   // ==========================================================================
@@ -317,6 +318,12 @@ module ame_tb_export (
   bit           waiting;
   logic [511:0] waiting_data;
 
+  // Record path held: a record waits at a held export, from then until the
+  // FIFO has run empty, or the export gave a record in each of the last
+  // four two-cycle slots, so records queue behind its rate.
+  bit         export_held;
+  logic [7:0] transfers;
+
   initial begin
     exp_tready = 1'b0;
     mode = MODE_READY;
@@ -341,6 +348,9 @@ module ame_tb_export (
     release_cycle = '0;
     waiting = 1'b0;
     waiting_data = '0;
+    export_held = 1'b0;
+    transfers = '0;
+    record_held = 1'b0;
     for (int lane = 0; lane < 4; lane++)
       for (int v = 0; v < 8; v++)
         expected_count[lane][v] = 0;
@@ -364,6 +374,8 @@ module ame_tb_export (
         clear_counts();
       end
       waiting = 1'b0;
+      export_held = 1'b0;
+      transfers = '0;
     end else begin
       if (in_reset) begin
         release_cycle = cycle;
@@ -371,6 +383,11 @@ module ame_tb_export (
       end
       in_reset = 1'b0;
       reset_valid_reported = 1'b0;
+
+      // record path
+      if (exp_tvalid && !exp_tready) export_held = 1'b1;
+      else if (!exp_tvalid)          export_held = 1'b0;
+      transfers = {transfers[6:0], exp_tvalid && exp_tready};
 
       // AXI4-Stream stability while stalled
       if (waiting && (!exp_tvalid || exp_tdata != waiting_data)) begin
@@ -404,6 +421,8 @@ module ame_tb_export (
       waiting      = exp_tvalid && !exp_tready;
       waiting_data = exp_tdata;
     end
+
+    record_held <= export_held || $countones(transfers) >= 4;
 
     case (mode)
       MODE_READY: exp_tready <= 1'b1;

@@ -19,6 +19,7 @@ module ame_tb_lane #(
   output logic [2:0]   hint,
   output logic         tvalid,
   input  logic         tready,
+  input  logic         record_held,
 
   output logic         token_valid,
   output logic [15:0]  token_segment,
@@ -62,6 +63,7 @@ module ame_tb_lane #(
   bit scramble_all;
   bit measuring;
   int stall_cycles;
+  int held_cycles;
   int beats_accepted;
   int segments_accepted;
   int errors;
@@ -81,6 +83,7 @@ module ame_tb_lane #(
   function automatic void stall_start();
     measuring    = 1'b1;
     stall_cycles = 0;
+    held_cycles  = 0;
   endfunction
 
   function automatic void stall_stop();
@@ -244,6 +247,7 @@ module ame_tb_lane #(
     scramble_all   = 1'b0;
     measuring      = 1'b0;
     stall_cycles   = 0;
+    held_cycles    = 0;
     beats_accepted = 0;
     segments_accepted = 0;
     errors = 0;
@@ -298,8 +302,10 @@ module ame_tb_lane #(
         $display("ERROR lane %0d: tready still low 9 cycles after core reset release", LANE);
         errors++;
       end
-      if (measuring && tvalid && !tready && !was_after_tlast && release_edges > 8)
+      if (measuring && tvalid && !tready && !was_after_tlast && release_edges > 8) begin
         stall_cycles++;
+        if (record_held) held_cycles++;
+      end
     end
 
     // accepted beat
