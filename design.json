@@ -83,7 +83,11 @@
       "+test=reset_sweep",
       "+test=ahb",
       "+test=table",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=tolerance",
+      "+test=revision",
+      "+test=entries",
+      "+test=rates"
     ]
   },
   "spec": "doc/interface.rst",

@@ -72,7 +72,11 @@
       "+test=reset_sweep",
       "+test=ahb",
       "+test=table",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=tolerance",
+      "+test=revision",
+      "+test=entries",
+      "+test=rates"
     ]
   },
   "spec": "doc/interface.rst",

@@ -122,24 +122,24 @@ open.
    ====  ==================================================================  ========  ===================================================================  =====================================
    ID    Failing case                                                        Severity  Fix                                                                  Covered by
    ====  ==================================================================  ========  ===================================================================  =====================================
-   D1    Four- to six-beat UDP queries at 3n + 3 steps keep each beat        high      32 beats, which holds queries of up to seven beats at the limit;     ``dns``, ``workload``
+   D1    Four- to six-beat UDP queries at 3n + 3 steps keep each beat        high      32 beats, which holds queries of up to seven beats at the limit;     ``dns``, ``workload``, ``rates``
          3n + 12 cycles, so 20 to 26 beats are held against 16                         longer queries at the limit stay open (D9)
-   D2    Back-to-back one-beat split ClientHellos at beats plus 8 steps      high      12 segment entries; a long enough sequence at the limit still        ``tls``
+   D2    Back-to-back one-beat split ClientHellos at beats plus 8 steps      high      12 segment entries; a long enough sequence at the limit still        ``tls``, ``rates``
          fill the 9 segment entries before the beats                                   holds the lane, since that limit has no averaging window
-   D3    Seven HTTP segments of three flows in a row (14 beats) fill the     medium    16 HTTP beats in flight, 15 hits entries                             ``workload``
+   D3    Seven HTTP segments of three flows in a row (14 beats) fill the     medium    16 HTTP beats in flight, 15 hits entries                             ``workload``, ``rates``
          8 HTTP beats in flight that the scanner's queue holds
-   D4    DNS over TCP segments of 8 beats holding 128 messages of 12 bytes   high      Open. Table 1 of the interface specification does not count the      probe, 918 stall cycles in 12
-         or less: no name, so no walk step within table 1, but the walker              message length step as a walk step                                   segments
+   D4    DNS over TCP segments of 8 beats holding 128 messages of 12 bytes   high      Open. Table 1 of the interface specification does not count the      ``rates``; probe, 918 stall cycles in
+         or less: no name, so no walk step within table 1, but the walker              message length step as a walk step                                   12 segments
          takes one length step a message
-   D5    DNS over TCP at one walk step a beat: 8-beat segments of four       high      Open, as D4                                                          probe, 43 stall cycles in 11
-         64-byte messages of two labels need 12 walker cycles against 9                                                                                     segments
-   D6    One long DNS over TCP message in one-beat segments with 3 walk      high      Open. Each segment costs the walker about 3 cycles against the       probe, 24 stall cycles in 47
-         steps: the per-segment cost of the walker exceeds the lane's                  lane's 2, which no depth absorbs                                     segments, 71 in 94
-   D7    HTTP, which has no limit, in one-beat segments of 438-byte          high      Open. The scanner needs more than 2 cycles a segment, and the 16     probe, 22 stall cycles with 4
-         requests over 4 and 8 flows                                                   beats in flight only postpone the stall                              flows, 50 with 8
-   D8    One-beat UDP queries at 6 steps interleaved with a TCP flow of      medium    Open. The UDP rotation still gives the TCP flow's walker every       probe, 14 stall cycles
+   D5    DNS over TCP at one walk step a beat: 8-beat segments of four       high      Open, as D4                                                          ``rates``; probe, 43 stall cycles in
+         64-byte messages of two labels need 12 walker cycles against 9                                                                                     11 segments
+   D6    One long DNS over TCP message in one-beat segments with 3 walk      high      Open. Each segment costs the walker about 3 cycles against the       ``rates``; probe, 24 stall cycles in
+         steps: the per-segment cost of the walker exceeds the lane's                  lane's 2, which no depth absorbs                                     47 segments, 71 in 94
+   D7    HTTP, which has no limit, in one-beat segments of 438-byte          high      Open. The scanner needs more than 2 cycles a segment, and the 16     ``rates``; probe, 22 stall cycles
+         requests over 4 and 8 flows                                                   beats in flight only postpone the stall                              with 4 flows, 50 with 8
+   D8    One-beat UDP queries at 6 steps interleaved with a TCP flow of      medium    Open. The UDP rotation still gives the TCP flow's walker every       ``rates``; probe, 14 stall cycles
          4-beat segments without steps, each of which alone keeps the                  third query
          lane rate
-   D9    Back-to-back eight-beat UDP queries at 27 steps hold a peak of 32   medium    Table 8 corrected: 32 beats meet the limit up to seven beats         probe, 3 stall cycles in 24
-         beats, and a peak equal to the depth stalls                                                                                                        queries
+   D9    Back-to-back eight-beat UDP queries at 27 steps hold a peak of 32   medium    Table 8 corrected: 32 beats meet the limit up to seven beats         ``rates``; probe, 3 stall cycles in
+         beats, and a peak equal to the depth stalls                                                                                                        24 queries
    ====  ==================================================================  ========  ===================================================================  =====================================

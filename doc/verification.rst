@@ -139,7 +139,9 @@ generator marks a window inside the tolerance when every backlog of its
 plays stays within its bound and the export is ready throughout. The bench
 then fails on any extra stall cycle in that window. A window past the
 tolerance prints its figure as ``NOTE ingress_extra_stall_cycles``, and its
-records are checked in full. The generator prints how many windows of each
+records are checked in full. One window of the ``revision`` run is held to 0
+extra stall cycles although it is past the tolerance, as the implementation
+plan (section 8.6) requires. The generator prints how many windows of each
 run are inside, and tolerance.txt gives the peak of every backlog by window,
 play and lane.
 
@@ -151,6 +153,10 @@ prints held stall cycles apart from the others.
 The lane stall figure of section 4 sums the windows of the workload's
 single-lane and mixed phases, and its limit of 0 holds whatever the windows'
 marks.
+
+The ``tolerance`` run states the peak it means to reach in every play, and the
+generator stops when the model gives another. A step cost of 2 in place of 1
+stops it with ``dns0 peak 50.0 on lane 0, 12 intended``.
 
 3 Runs
 ======
@@ -267,6 +273,36 @@ Plusargs            What is driven and checked                                  
                     beat.
 +test=random        Mixed traffic with random tvalid gaps, random descriptors on   3.1, 3.2
   +seed=7           later beats and random bytes past tkeep, export ready at 60%.
++test=tolerance     One-beat queries in rotation that take DNS walker 0, 1 or 2    3.2, table 1,    R1
+                    to a peak backlog of exactly 12 beats, and of 13, each         4.3, 4.4, 4.6
+                    walker on every lane; ClientHellos of 148 and 152 bytes that
+                    take the TLS walker to 12 and 13, each followed by plain
+                    payload; one-beat HTTP segments of 1 to 3 records that take
+                    the engine records to 4 and 5 and the record builder to 12
+                    and 14. One lane at a time, from empty backlogs.
++test=revision      A request of flow F cut inside ``Host``, then B of flow G      3.2, table 1,
+                    and 0 to 7 more segments of other flows, then the rest of      4.1, 4.3, 4.4,
+                    F's request, on all lanes with the export ready and held;      4.5, 4.6
+                    a 334-byte ClientHello with 20 extensions ahead of
+                    server_name followed by plain payload at the full lane rate,
+                    0 extra stall cycles; 256-byte requests on four lanes past
+                    the record rate; two-beat queries on four lanes within
+                    table 1; back-to-back 56-byte EDNS queries whose name runs
+                    from byte 12 to byte 40, a lane at a time.
++test=entries       Flows that return after 1 to 8 segments of others, behind an   3.2, 4.1, 4.5    R3, W2
+                    8-beat DNS over TCP segment of 128 empty messages that holds
+                    its walker, with one-beat others that fill the segment
+                    entries first and four-beat others that fill the beat
+                    buffer first, with the export ready and held. Every Host
+                    record must arrive.
++test=rates         The rate cases of table 4 of the review, each on one lane      3.2, table 1     D1 to D9
+                    and marked by the model: four- to six-beat and eight-beat
+                    queries at 3n + 3 steps, ClientHellos of empty extensions in
+                    one-beat segments, HTTP segments of three flows in a row,
+                    DNS over TCP of empty messages and of two-label messages,
+                    one long DNS over TCP name in 47 and 94 one-beat segments,
+                    438-byte requests in one-beat segments over 4 and 8 flows,
+                    one-beat queries between 4-beat DNS over TCP segments.
 ==================  =============================================================  ===============  ========
 
 4 Figures

@@ -11,7 +11,7 @@ import struct
 import sys
 
 from ame_model import (
-    BACKLOGS, BEAT_BYTES, CLASS_COUNT, CLASS_HOST, CLASS_METHOD, CLASS_STATUS, HINT_DNS_TCP,
+    BACKLOGS, BEAT_BYTES, RECORD_BYTES, CLASS_COUNT, CLASS_HOST, CLASS_METHOD, CLASS_STATUS, HINT_DNS_TCP,
     HINT_DNS_UDP, HINT_HTTP, HINT_NONE, HINT_TLS, KW_COUNT, LANES, SEGMENT_BYTES, TABLE_WORDS, TOLERANCE,
     Engine, KeywordTable, Segment, backlog_bound, backlog_fall, dns_name, dns_query, dns_steps, dns_tcp,
     filler_bytes, http_request, http_response, split, standard_table, sweep_table, tls_client_hello,
@@ -336,6 +336,17 @@ class Scenario:
                 swapped = self.process(index, step)
         self.window["plays"].append((step, number, repeats))
         self.program.append((OP_PLAY, number, repeats, int(swapped)))
+        return step
+
+    def peaks(self, step):
+        for window in self.windows:
+            for play in window["plays"]:
+                if play["step"] == step:
+                    return play["peaks"]
+        raise KeyError(f"{self.name}: play {step} is in no closed window")
+
+    def window_of(self, step):
+        return next(window for window in self.windows if any(play["step"] == step for play in window["plays"]))
 
     def process(self, index, step):
         entry = self.library.entries[index]
@@ -1711,6 +1722,389 @@ def build_random(library):
 
 
 # ============================================================================
+# Traffic at the bounds of table 1
+# ============================================================================
+
+def short_query(rng, lane, steps, ident):
+    # one-beat query without the question's type and class
+    total = rng.randint(2 * steps - 1, BEAT_BYTES - 12)
+    message = dns_query(labels_name(rng, steps, total), ident)[:-4]
+    assert len(message) <= BEAT_BYTES
+    return udp(lane, rng.randrange(256), message, rng.getrandbits(32))
+
+
+def rotation_burst(rng, lane, walker, rotation, costs, light=4):
+    # One-beat queries in rotation. The walker's own queries cost what costs
+    # gives, the others light, so only that walker nears its bound.
+    segments = []
+    own = 0
+    while own < len(costs):
+        if (rotation + len(segments)) % TOLERANCE.dns_walkers == walker:
+            cost = costs[own]
+            own += 1
+        else:
+            cost = light
+        segments.append(short_query(rng, lane, cost - TOLERANCE.segment, len(segments)))
+    return segments
+
+
+def bound_hello(extensions):
+    # 148 bytes with 3 extensions, 152 with 4
+    shorts = [tls_extension(0x4000 + index, b"") for index in range(extensions)]
+    return tls_client_hello(shorts + [tls_server_name("bound.example")], session=32, suites=16)
+
+
+def tls_burst(rng, lane, extensions, count=6):
+    # each ClientHello from an empty backlog, plain payload behind it
+    segments = []
+    for index in range(count):
+        segments.append(Segment(lane, 60 + index, 0, rng.getrandbits(32), HINT_TLS, bound_hello(extensions)))
+        segments.append(filler(lane, 90 + index, 12 * BEAT_BYTES, rng.getrandbits(32), rng.getrandbits(32)))
+    return segments
+
+
+def record_segment(rng, lane, records, index):
+    # one-beat HTTP segment of a new stream with 1 to 3 records
+    flow = 100 + index
+    if records == 1:
+        return Segment(lane, flow, 1, rng.getrandbits(32), HINT_HTTP, http_response(200 + index, "OK"))
+    if records == 2:
+        data = f"GET /{index} HTTP/1.1\r\n\r\n".encode()
+    else:
+        data = http_request("GET", f"/{index}", "h")
+    assert len(data) <= BEAT_BYTES
+    return Segment(lane, flow, 0, rng.getrandbits(32), HINT_HTTP, data)
+
+
+def record_burst(rng, lane, counts):
+    return [record_segment(rng, lane, records, index) for index, records in enumerate(counts)]
+
+
+def expect_peak(scenario, step, lane, name, value):
+    found = scenario.peaks(step).get((name, lane), 0.0)
+    assert found == value, f"{scenario.name}: {name} peak {found} on lane {lane}, {value} intended"
+
+
+# ============================================================================
+# Run: tolerance
+# ============================================================================
+
+WALKER_AT_BOUND = [12] + [6] * 7
+WALKER_PAST     = [12, 7] + [6] * 6
+RECORDS_AT_BOUND = [3, 2] + [1] * 8
+RECORDS_PAST     = [3, 3] + [1] * 8
+BUILDER_AT_BOUND = [3, 3, 2] + [1] * 8
+BUILDER_PAST     = [3, 3, 2, 2] + [1] * 8
+
+
+def build_tolerance(library):
+    scenario = Scenario("tolerance", 1313, library)
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 150000)
+    scenario.load_table(standard_table())
+
+    # Each case runs on one lane at a time, from empty backlogs, so that the
+    # record rate of the block stays out of it.
+    def run(segments, name, value):
+        lane = segments[0].lane
+        step = scenario.play(scenario.phase(segments))
+        scenario.op(OP_WAIT_IDLE)
+        expect_peak(scenario, step, lane, name, value)
+
+    # DNS walkers 0 to 2 through the rotation, at the bound and one past it
+    for costs, peak in ((WALKER_AT_BOUND, 12), (WALKER_PAST, 13)):
+        for lane in range(LANES):
+            for walker in range(TOLERANCE.dns_walkers):
+                rotation = scenario.engines[lane].rotation
+                run(rotation_burst(rng, lane, walker, rotation, costs), f"dns{walker}", peak)
+
+    # TLS walker
+    for extensions, peak in ((3, 12), (4, 13)):
+        for lane in range(LANES):
+            run(tls_burst(rng, lane, extensions), "tls", peak)
+
+    # engine records and the record builder, whose backlog is twice the first
+    for counts, name, peak in ((RECORDS_AT_BOUND, "records", 4), (RECORDS_PAST, "records", 5),
+                               (BUILDER_AT_BOUND, "builder", 12), (BUILDER_PAST, "builder", 14)):
+        for lane in range(LANES):
+            run(record_burst(rng, lane, counts), name, peak)
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+# ============================================================================
+# Run: revision
+# ============================================================================
+
+def host_split(lane, flow, seq, host="www.example.com"):
+    # A ends inside the Host header name, C holds the rest of the request
+    request = http_request("GET", f"/split/{flow}", host)
+    cut = request.index(b"Host") + 2
+    return (Segment(lane, flow, 0, seq, HINT_HTTP, request[:cut]),
+            Segment(lane, flow, 0, (seq + cut) & 0xFFFFFFFF, HINT_HTTP, request[cut:]))
+
+
+def other_segment(rng, lane, flow, index, beats=1):
+    # one segment of another flow, a new stream of each kind in turn
+    kind = index % 3
+    if kind == 0:
+        data = http_request("GET", "/o" + "x" * max(0, 32 * beats - 29), "o")
+        return Segment(lane, flow, 0, rng.getrandbits(32), HINT_HTTP, data[:32 * beats])
+    if kind == 1:
+        extra = bytes(max(0, 32 * beats - 40))
+        return udp(lane, flow, dns_query(dns_name(f"other{index}.example"), index, extra=extra),
+                   rng.getrandbits(32))
+    return filler(lane, flow, 32 * beats, rng.getrandbits(32), rng.getrandbits(32))
+
+
+def returning_flow(rng, lane, first_flow, slow=None, beats=1):
+    # F's segment A, G's segment B and others, then F's segment C, for 1 to 8 between
+    segments = []
+    flow = first_flow
+    for between in range(1, 9):
+        own = flow
+        flow += 1
+        if slow is not None:
+            segments.append(slow(lane, flow))
+            flow += 1
+        first, last = host_split(lane, own, rng.getrandbits(32))
+        segments.append(first)
+        for index in range(between):
+            if index == 0:
+                segments.append(Segment(lane, flow, 0, rng.getrandbits(32), HINT_HTTP,
+                                        http_request("GET", f"/g{between}", "g.example")[:32 * beats]))
+            else:
+                segments.append(other_segment(rng, lane, flow, index, beats))
+            flow += 1
+        segments.append(last)
+    return segments
+
+
+def sized_hello(length, extensions, name="www.example.com"):
+    # extension bodies grown until the ClientHello has the length given
+    bodies = [8] * extensions
+    index = 0
+    while True:
+        hello = tls_client_hello([tls_extension(0x4000 + number, bytes(size)) for number, size in enumerate(bodies)]
+                                 + [tls_server_name(name)], session=0, suites=8)
+        if len(hello) >= length:
+            assert len(hello) == length
+            return hello
+        bodies[index % extensions] += 1
+        index += 1
+
+
+def edns_query(rng, ident):
+    # 56 bytes: the name from byte 12 to byte 40, then the question and an OPT record
+    name = dns_name("www.crossing-beat32.example")
+    assert len(name) == 29
+    opt = b"\x00" + struct.pack(">HHIH", 41, 4096, 0, 0)
+    message = dns_query(name, ident, extra=opt)
+    assert len(message) == 56
+    return message
+
+
+def build_revision(library):
+    scenario = Scenario("revision", 1414, library)
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 150000)
+    scenario.load_table(standard_table())
+
+    # V1: A of F ends inside the Host name, B of G and others follow, then C of F
+    returning = []
+    for lane in range(LANES):
+        returning += returning_flow(rng, lane, 10)
+    returning_phase = scenario.phase(returning)
+    scenario.play(returning_phase)
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
+    held = []
+    for lane in range(LANES):
+        held += returning_flow(rng, lane, 60)
+    held_phase = scenario.phase(held)
+    scenario.op(OP_EXPORT, EXPORT_HOLD)
+    scenario.play(held_phase)
+    scenario.op(OP_WAIT_CYCLES, 600)
+    scenario.op(OP_EXPORT, EXPORT_READY)
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
+
+    # V2: a 334-byte ClientHello with 20 extensions ahead of server_name, then
+    # plain payload at the full lane rate, which the implementation plan holds
+    # to 0 stall cycles although the TLS backlog passes its bound
+    hello = sized_hello(334, 20)
+    assert tls_steps(hello) == 25
+    long_hello = []
+    for lane in range(LANES):
+        for index in range(4):
+            long_hello.append(Segment(lane, 110 + index, 0, rng.getrandbits(32), HINT_TLS, hello))
+            long_hello += [filler(lane, 120 + index, 20 * BEAT_BYTES, rng.getrandbits(32), rng.getrandbits(32))
+                           for _ in range(2)]
+    step = scenario.play(scenario.phase(long_hello), require=True)
+    scenario.op(OP_WAIT_IDLE)
+    assert scenario.peaks(step)[("tls", 0)] > TOLERANCE.walker_bound
+
+    # V3: 256-byte requests on four lanes, past the record rate
+    requests = []
+    for lane in range(LANES):
+        for index in range(8):
+            target = "/" + word(rng, 200, 200, string.ascii_lowercase)
+            request = http_request("GET", target, "v3.example")
+            request = request[:-4] + b"\r\nX: " + b"y" * (256 - len(request) - 5) + b"\r\n\r\n"
+            assert len(request) == 256
+            requests.append(Segment(lane, 130 + index, 0, rng.getrandbits(32), HINT_HTTP, request))
+    step = scenario.play(scenario.phase(requests))
+    scenario.op(OP_WAIT_IDLE)
+    assert scenario.window_of(step)["past"]
+
+    # V3: two-beat queries on four lanes, within table 1
+    two_beat = []
+    for lane in range(LANES):
+        for index in range(48):
+            steps = rng.randint(3, 5)
+            name = labels_name(rng, steps, rng.randint(20, RECORD_BYTES))
+            message = dns_query(name, index, extra=bytes(rng.randint(0, 64 - 16 - len(name))))
+            assert BEAT_BYTES < len(message) <= 2 * BEAT_BYTES
+            two_beat.append(udp(lane, rng.randrange(256), message, rng.getrandbits(32)))
+    step = scenario.play(scenario.phase(two_beat))
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
+
+    # V5: back-to-back 56-byte EDNS queries whose name crosses byte 32, a lane at a time
+    for lane in range(LANES):
+        edns = [udp(lane, rng.randrange(256), edns_query(rng, index), rng.getrandbits(32)) for index in range(48)]
+        step = scenario.play(scenario.phase(edns))
+        scenario.op(OP_WAIT_IDLE)
+        assert not scenario.window_of(step)["past"]
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+# ============================================================================
+# Run: entries
+# ============================================================================
+
+def build_entries(library):
+    scenario = Scenario("entries", 1515, library)
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 150000)
+    scenario.load_table(standard_table())
+
+    # An 8-beat DNS over TCP segment of 128 empty messages holds its walker
+    # for about 130 cycles, so the segments behind it keep their entries and
+    # beats. Others of one beat fill the segment entries first, others of four
+    # beats the beat buffer.
+    def slow(lane, flow):
+        return Segment(lane, flow, 0, rng.getrandbits(32), HINT_DNS_TCP, dns_tcp([b""] * 128))
+
+    for mode in (EXPORT_READY, EXPORT_HOLD):
+        for beats in (1, 4):
+            segments = []
+            for lane in range(LANES):
+                segments += returning_flow(rng, lane, 10 + 100 * (beats // 4), slow, beats)
+            number = scenario.phase(segments)
+            scenario.op(OP_EXPORT, mode)
+            scenario.play(number)
+            if mode == EXPORT_HOLD:
+                scenario.op(OP_WAIT_CYCLES, 1500)
+                scenario.op(OP_EXPORT, EXPORT_READY)
+            scenario.op(OP_WAIT_IDLE)
+            scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+# ============================================================================
+# Run: rates
+# ============================================================================
+
+def long_query(rng, lane, beats, steps, ident):
+    # a query of the beats given, its name as short as its steps allow
+    name = labels_name(rng, steps, 2 * steps - 1)
+    message = dns_query(name, ident, extra=bytes(BEAT_BYTES * beats - 16 - len(name)))
+    assert len(message) == BEAT_BYTES * beats
+    return udp(lane, rng.randrange(256), message, rng.getrandbits(32))
+
+
+def build_rates(library):
+    scenario = Scenario("rates", 1616, library)
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 150000)
+    scenario.load_table(standard_table())
+    cases = []
+
+    # D1: four- to six-beat queries at 3n + 3 steps
+    for beats in (4, 5, 6):
+        cases.append([long_query(rng, 0, beats, 3 * beats + 3, index) for index in range(12)])
+
+    # D2: ClientHellos of empty extensions in one-beat segments, 8 steps a segment
+    split_hellos = []
+    for index in range(4):
+        hello = tls_client_hello([tls_extension(0x4000 + number, b"") for number in range(64)]
+                                 + [tls_server_name(f"split{index}.example")], session=32, suites=4)
+        split_hellos += stream(1, 20 + index, 0, HINT_TLS, hello, [BEAT_BYTES] * 40, rng.getrandbits(32))
+    cases.append(split_hellos)
+
+    # D3: seven two-beat HTTP segments of three flows in a row
+    requests = {flow: http_request("GET", "/" + word(rng, 150, 150), "d3.example") for flow in range(30, 33)}
+    seqs = {flow: rng.getrandbits(32) for flow in requests}
+    in_a_row = []
+    for index in range(7):
+        flow = 30 + index % 3
+        offset = 64 * (index // 3)
+        in_a_row.append(Segment(2, flow, 0, (seqs[flow] + offset) & 0xFFFFFFFF, HINT_HTTP,
+                                requests[flow][offset:offset + 64]))
+    cases.append(in_a_row)
+
+    # D4: 8-beat DNS over TCP segments of 128 empty messages
+    cases.append(stream(3, 40, 0, HINT_DNS_TCP, dns_tcp([b""] * (128 * 12)), [8 * BEAT_BYTES] * 12,
+                        rng.getrandbits(32)))
+
+    # D5: 8-beat segments of four 64-byte messages of two labels
+    messages = []
+    for index in range(44):
+        name = dns_name(word(rng, 8, 8) + "." + word(rng, 7, 7))
+        messages.append(dns_query(name, index, extra=bytes(62 - 16 - len(name))))
+    assert all(len(message) == 62 for message in messages)
+    cases.append(stream(0, 41, 0, HINT_DNS_TCP, dns_tcp(messages), [8 * BEAT_BYTES] * 11, rng.getrandbits(32)))
+
+    # D6: one long DNS over TCP message in one-beat segments of 3 walk steps
+    for count in (47, 94):
+        labels = ".".join(word(rng, 10, 10) for _ in range(count * 3))
+        data = dns_tcp([dns_query(b"", 1)[:12] + dns_name(labels)])
+        cases.append(stream(1, 42 + count % 2, 0, HINT_DNS_TCP, data[:count * BEAT_BYTES], [BEAT_BYTES] * count,
+                            rng.getrandbits(32)))
+
+    # D7: 438-byte requests in one-beat segments over 4 and 8 flows
+    for flows in (4, 8):
+        streams = []
+        for flow in range(flows):
+            request = http_request("GET", "/" + word(rng, 380, 380), "d7.example", ["Accept: */*"])
+            request = request[:-2] + b"X-Pad: " + b"p" * (438 - len(request) - 9) + b"\r\n\r\n"
+            assert len(request) == 438
+            streams.append(stream(2, 50 + flow, 0, HINT_HTTP, request, [BEAT_BYTES] * 14, rng.getrandbits(32)))
+        cases.append([segment for row in zip(*streams) for segment in row])
+
+    # D8: one-beat queries at 6 steps between 4-beat DNS over TCP segments without steps
+    message = dns_query(dns_name("d8.example"), 1, extra=bytes(40 * 4 * BEAT_BYTES))
+    tcp = stream(3, 60, 0, HINT_DNS_TCP, dns_tcp([message])[:40 * 4 * BEAT_BYTES], [4 * BEAT_BYTES] * 40,
+                 rng.getrandbits(32))
+    mixed = []
+    for index, segment in enumerate(tcp):
+        mixed.append(segment)
+        mixed.append(short_query(rng, 3, 6, index))
+    cases.append(mixed)
+
+    # D9: eight-beat queries at 27 steps
+    cases.append([long_query(rng, 0, 8, 27, index) for index in range(24)])
+
+    for segments in cases:
+        scenario.play(scenario.phase(segments))
+        scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -1727,6 +2121,10 @@ BUILDERS = {
     "ahb":          build_ahb,
     "table":        build_table,
     "random":       build_random,
+    "tolerance":    build_tolerance,
+    "revision":     build_revision,
+    "entries":      build_entries,
+    "rates":        build_rates,
 }
 
 
