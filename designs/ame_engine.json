@@ -76,7 +76,8 @@
       "+test=tolerance",
       "+test=revision",
       "+test=entries",
-      "+test=rates"
+      "+test=rates",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

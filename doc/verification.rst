@@ -158,6 +158,42 @@ The ``tolerance`` run states the peak it means to reach in every play, and the
 generator stops when the model gives another. A step cost of 2 in place of 1
 stops it with ``dns0 peak 50.0 on lane 0, 12 intended``.
 
+2.6 Scan ports
+--------------
+
+The specification gives ``scan_en`` and ``test_mode`` as 0 in function and
+the engines' clock gates as taking ``scan_en`` for their test enable. It does
+not say what the ports do while ``scan_en`` is high. The bench assumes the
+following.
+
+* ``test_mode`` alone changes no output.
+* While ``scan_en`` is high every clock gate is open, so every register behind
+  one loads in every cycle. Outputs, parse state, the keyword table and the
+  counters are then undefined until a core and a fabric reset have followed
+  the fall of ``scan_en``. The bench does not judge the ports in that time,
+  and the RTL's assertions are off.
+* The four engines are identical. Lanes driven alike from alike states give
+  alike records, take alike beats and count alike events after ``scan_en``
+  has been high, though not those of the model.
+
+The last item makes a clock gate whose test enable is cut visible at the
+ports, since its engine then no longer matches the others. Every flow context
+is first written alike on all lanes, because a register that ``scan_en``
+opens may read any of them. Records may wait only for the record rate of
+their own engine when ``scan_en`` rises, since the merger serves the engines
+in turn and would leave them in different states. With the scan chains
+stitched, ``scan_en`` high shifts the top's flops as well, so once ``scan_out``
+has shown a chain the bench leaves the lanes uncompared and says so.
+
+A copy of the clock gate wrapper that ties the test enable of one instance
+low at a time showed which gates the ``scan`` run sees on the RTL of 0f50640.
+It fails for 18 of an engine's 193 gates: the two window entries of each DNS
+walker, the first window entry of the TLS walker, the record builder's window
+pair, four keyword table words, two flow gates and three beat buffer slots.
+It passes with the other 175, among them the walkers' landing registers and
+event queues, because a single cycle of open gates leaves most units in the
+same state whether or not that one gate opened.
+
 3 Runs
 ======
 
@@ -303,6 +339,15 @@ Plusargs            What is driven and checked                                  
                     one long DNS over TCP name in 47 and 94 one-beat segments,
                     438-byte requests in one-beat segments over 4 and 8 flows,
                     one-beat queries between 4-beat DNS over TCP segments.
++test=scan          ``test_mode`` high over mixed traffic; ``scan_en`` high for    2.1, 2.2, 7.1,
+                    200 cycles in mid-traffic, then both resets, with table and    7.2
+                    counters read back as cleared; every flow context written
+                    alike on all lanes, then four lanes driven alike from a
+                    core reset with ``scan_en`` high for one cycle between two
+                    plays, in mid-traffic, and while one walker at a time walks
+                    a 2,000-byte name or a ClientHello of 480 extensions, whose
+                    records, beats and counters must agree lane by lane
+                    (section 2.6); mixed traffic again after both resets.
 ==================  =============================================================  ===============  ========
 
 4 Figures

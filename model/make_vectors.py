@@ -43,6 +43,13 @@ OP_TABLE_REWRITE = 20
 OP_BUBBLES       = 21
 OP_WATCHDOG      = 22
 OP_STALL_FIGURE  = 23
+OP_SCAN          = 24
+OP_COUNTER_ALIKE = 25
+OP_ALIKE         = 26
+
+SCAN_ENABLE = 1
+SCAN_TEST   = 2
+SCAN_QUIET  = 4
 
 EXPORT_READY  = 0
 EXPORT_HOLD   = 1
@@ -60,7 +67,7 @@ SWEEP_ORDERED = 3
 
 RESET_MINIMUM_PS = 32000
 
-SEGMENT_LIMIT = 8192
+SEGMENT_LIMIT = 16384
 PAYLOAD_LIMIT = 16384
 RECORD_LIMIT  = 16384
 PROGRAM_LIMIT = 4096
@@ -259,6 +266,7 @@ class Scenario:
         self.timeline = Timeline()
         self.window = None
         self.windows = []
+        self.scan_quiet = False
 
     def op(self, code, a=0, b=0, c=0):
         if code in (OP_CORE_RESET, OP_RESET_SWEEP):
@@ -279,13 +287,17 @@ class Scenario:
             self.timeline.set_export(EXPORT_READY)
         elif code == OP_CORE_RESET or (code == OP_RESET_SWEEP and a != SWEEP_FABRIC):
             self.timeline.reset()
+        elif code == OP_SCAN:
+            self.scan_quiet = bool(a & SCAN_QUIET)
+            if self.window is not None:
+                self.window["quiet"] |= self.scan_quiet
 
     # stall windows, one from the first play after a drain to the next drain
     def open_window(self, require, figure):
         if self.window is None:
             self.program.append((OP_STALL_START, 0, 0, 0))
             self.timeline.open()
-            self.window = {"plays": [], "require": False, "figure": False}
+            self.window = {"plays": [], "require": False, "figure": False, "quiet": self.scan_quiet}
         self.window["require"] |= require
         self.window["figure"] |= figure
 
@@ -303,7 +315,7 @@ class Scenario:
                 merged[key] = max(merged.get(key, 0.0), value)
             plays.append({"step": step, "phase": number, "repeats": repeats, "peaks": found,
                           "past": past_bounds(found)})
-        past = past_bounds(merged) + (["export held"] if held else [])
+        past = past_bounds(merged) + (["export held"] if held else []) + (["scan_en high"] if window["quiet"] else [])
         record = {"number": len(self.windows), "plays": plays, "past": past,
                   "require": window["require"], "figure": window["figure"]}
         self.windows.append(record)
@@ -2105,6 +2117,157 @@ def build_rates(library):
 
 
 # ============================================================================
+# Run: scan
+# ============================================================================
+
+ALIKE_PULSES = [20, 50, 90]
+WALK_PULSES  = [200, 250]
+
+
+def alike_traffic(lane, first_flow=0):
+    # the same segments on every lane, records spread out
+    rng = random.Random(1818)
+    segments = []
+    for round_number in range(3):
+        base = first_flow + 10 * round_number
+        for flow in range(3):
+            segments.append(Segment(lane, base + flow, 0, 0x1000 * flow, HINT_DNS_TCP, dns_tcp([b""] * 64)))
+            if flow == 0:
+                hello = tls_client_hello([tls_extension(0x4000 + index, b"") for index in range(40)]
+                                         + [tls_server_name(f"alike{round_number}." + word(rng, 20, 30))],
+                                         session=32, suites=4)
+                segments.append(Segment(lane, base + 3, 0, 0x5000, HINT_TLS, hello))
+            if flow == 1:
+                segments.append(udp(lane, base + 4, dns_query(labels_name(rng, 6, 50), round_number), 0x6000))
+            if flow == 2:
+                segments.append(Segment(lane, base + 5, 0, 0x7000, HINT_HTTP,
+                                        http_request("GET", "/" + word(rng, 40, 60), word(rng, 10, 20) + ".example")))
+        for flow in range(3):
+            messages = [dns_query(labels_name(rng, 4, 40), index) for index in range(3)]
+            segments.append(Segment(lane, base + flow, 0, 0x1000 * flow + 128, HINT_DNS_TCP, dns_tcp(messages)))
+    return segments
+
+
+def build_scan(library):
+    scenario = Scenario("scan", 1717, library)
+    scenario.op(OP_WATCHDOG, 120000)
+    scenario.load_table(standard_table())
+    opening, traffic = shared_traffic(scenario)
+    scenario.play(opening)
+    scenario.op(OP_WAIT_IDLE)
+
+    # test_mode alone changes nothing
+    scenario.op(OP_SCAN, SCAN_TEST)
+    scenario.play(traffic)
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
+    scenario.op(OP_TABLE_CHECK)
+
+    # scan_en high in mid-traffic, then both resets
+    scenario.play(traffic)
+    scenario.op(OP_WAIT_CYCLES, 80)
+    scenario.op(OP_SCAN, SCAN_ENABLE | SCAN_TEST | SCAN_QUIET)
+    scenario.op(OP_WAIT_CYCLES, 200)
+    scenario.op(OP_SCAN, SCAN_TEST | SCAN_QUIET)
+    scenario.op(OP_WAIT_CYCLES, 20)
+    scan_resets(scenario)
+    scenario.op(OP_TABLE_CHECK)
+    scenario.op(OP_COUNTER_CHECK)
+
+    # Four lanes driven alike from a core reset, with scan_en high for single
+    # cycles while every unit works. The engines are identical, so they stay
+    # alike to each other though not to the model.
+    # Every flow context and carried field is first written alike on all
+    # lanes, since a register that scan_en opens may read any of them.
+    scenario.load_table(standard_table())
+    prefill = [Segment(lane, flow, 0, 0x100 * flow, HINT_HTTP, b"GET /" + bytes([0x61 + flow % 26]) * 27)
+               for lane in range(LANES) for flow in range(256)]
+    scenario.play(scenario.phase(prefill))
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
+    scan_resets(scenario)
+    scenario.load_table(standard_table())
+    first = scenario.phase([segment for lane in range(LANES) for segment in alike_traffic(lane)])
+    second = scenario.phase([segment for lane in range(LANES) for segment in alike_traffic(lane, 100)])
+    scenario.op(OP_ALIKE, 1)
+    scenario.play(first)
+    scenario.op(OP_WAIT_LANES)
+    scenario.op(OP_WAIT_CYCLES, 1500)
+    scan_pulse(scenario)
+    scenario.play(second)
+    scenario.op(OP_WAIT_CYCLES, 3000)
+    scenario.op(OP_ALIKE, 0)
+    scenario.op(OP_COUNTER_ALIKE)
+    scan_resets(scenario)
+
+    # the same with scan_en high for one cycle while the units work
+    for wait in ALIKE_PULSES:
+        scenario.load_table(standard_table())
+        scenario.op(OP_ALIKE, 1)
+        scenario.play(first)
+        scenario.op(OP_WAIT_CYCLES, wait)
+        scan_pulse(scenario)
+        scenario.op(OP_WAIT_CYCLES, 1500)
+        scenario.op(OP_ALIKE, 0)
+        scenario.op(OP_COUNTER_ALIKE)
+        scan_resets(scenario)
+
+    # One walker at a time walks a long name or ClientHello with the lane
+    # idle, and scan_en rises while its window holds the beats it walks.
+    for number in walk_phases(scenario):
+        for wait in WALK_PULSES:
+            scenario.load_table(standard_table())
+            scenario.op(OP_ALIKE, 1)
+            scenario.play(number)
+            scenario.op(OP_WAIT_CYCLES, wait)
+            scan_pulse(scenario)
+            scenario.op(OP_WAIT_CYCLES, 1500)
+            scenario.op(OP_ALIKE, 0)
+            scenario.op(OP_COUNTER_ALIKE)
+            scan_resets(scenario)
+
+    # function again after both resets
+    scenario.load_table(standard_table())
+    scenario.play(opening)
+    scenario.play(traffic)
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
+    scenario.op(OP_TABLE_CHECK)
+    return scenario
+
+
+def walk_phases(scenario):
+    # A long query reaches walker 0, 1 or 2 after as many short ones, and
+    # three more queue behind it, so that its walker holds the next one.
+    long_name = dns_name(".".join(string.ascii_lowercase[index % 26] for index in range(990)))
+    phases = []
+    for walker in range(TOLERANCE.dns_walkers):
+        segments = []
+        for lane in range(LANES):
+            segments += [udp(lane, 8 + index, dns_query(dns_name("lead"), index)) for index in range(walker)]
+            segments.append(udp(lane, 7, dns_query(long_name, 1)))
+            segments += [udp(lane, 12 + index, dns_query(dns_name(f"behind{index}"), index)) for index in range(3)]
+        phases.append(scenario.phase(segments))
+    hello = tls_client_hello([tls_extension(0x4000 + index, b"") for index in range(480)]
+                             + [tls_server_name("walks.example")], session=32, suites=4)
+    phases.append(scenario.phase([segment for lane in range(LANES)
+                                  for segment in (Segment(lane, 20, 0, 0, HINT_TLS, hello),
+                                                  Segment(lane, 21, 0, 0, HINT_TLS, hello))]))
+    return phases
+
+
+def scan_pulse(scenario):
+    scenario.op(OP_SCAN, SCAN_ENABLE | SCAN_TEST | SCAN_QUIET)
+    scenario.op(OP_SCAN, SCAN_TEST | SCAN_QUIET)
+
+
+def scan_resets(scenario):
+    scenario.core_reset()
+    scenario.op(OP_FABRIC_RESET, RESET_MINIMUM_PS, 0)
+    scenario.op(OP_SCAN, 0)
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -2125,6 +2288,7 @@ BUILDERS = {
     "revision":     build_revision,
     "entries":      build_entries,
     "rates":        build_rates,
+    "scan":         build_scan,
 }
 
 

@@ -68,6 +68,9 @@ module ame_tb;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
 
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [39:0]  scan_in   = '0;
   logic [39:0]  scan_out;
   logic         record_held;
 
@@ -125,9 +128,9 @@ module ame_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
-    .scan_in       (40'h0),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
@@ -420,6 +423,27 @@ module ame_tb;
     end
   endtask
 
+  // With the four lanes driven alike, every engine counts alike.
+  task automatic counter_alike();
+    int          resp;
+    logic [31:0] rdata;
+    int          ids [32];
+    logic [31:0] values [32];
+    for (int i = 0; i < 32; i++) ids[i] = u_ahb.push(KIND_SLAVE, 1'b0, ADDR_COUNT + 12'(4 * i), '0);
+    for (int i = 0; i < 32; i++) begin
+      wait_transfer(ids[i], resp, rdata);
+      values[i] = rdata;
+      if (resp != RESP_OKAY) fail($sformatf("alike counters: COUNT[%0d][%0d] read answered %0d", i / 8, i % 8, resp));
+    end
+    for (int v = 0; v < 8; v++) begin
+      $display("NOTE alike counters, event %0d: %0d %0d %0d %0d", v, values[v], values[8 + v], values[16 + v], values[24 + v]);
+      for (int e = 1; e < 4 && !chains_seen; e++)
+        if (values[8 * e + v] !== values[v])
+          fail($sformatf("engines driven alike count event %0d apart: engine %0d %0d, engine 0 %0d",
+                         v, e, values[8 * e + v], values[v]));
+    end
+  endtask
+
   task automatic counter_clear();
     write_expect(ADDR_COUNT_CLEAR, 32'h1, "COUNT_CLEAR");
     u_export.clear_counts();
@@ -542,6 +566,68 @@ module ame_tb;
   task automatic stall_figure();
     $display("FIGURE ingress_extra_stall_cycles %0d", figure_cycles);
     if (figure_cycles != 0) fail($sformatf("%0d extra stall cycles in the workload's measured phases", figure_cycles));
+  endtask
+
+  // ==========================================================================
+  // Scan ports
+  // ==========================================================================
+
+  localparam int SCAN_ENABLE = 1;
+  localparam int SCAN_TEST   = 2;
+  localparam int SCAN_QUIET  = 4;
+
+  // Outputs are not judged from the rise of scan_en until the program has
+  // applied both resets, since the registers behind the clock gates load
+  // in every cycle while scan_en is high. The RTL's assertions are off for
+  // as long, as they are during the power-up reset.
+  task automatic scan_ports(int flags);
+    @(negedge core_clk);
+    if (flags & SCAN_QUIET) $assertoff;
+    else                    $asserton;
+    scan_en   = (flags & SCAN_ENABLE) != 0;
+    test_mode = (flags & SCAN_TEST) != 0;
+    u_export.set_quiet((flags & SCAN_QUIET) != 0);
+    u_ahb.set_quiet((flags & SCAN_QUIET) != 0);
+    g_lane[0].u_lane.set_quiet((flags & SCAN_QUIET) != 0);
+    g_lane[1].u_lane.set_quiet((flags & SCAN_QUIET) != 0);
+    g_lane[2].u_lane.set_quiet((flags & SCAN_QUIET) != 0);
+    g_lane[3].u_lane.set_quiet((flags & SCAN_QUIET) != 0);
+    $display("NOTE scan_en %0d test_mode %0d at core cycle %0d", scan_en, test_mode, cycle);
+  endtask
+
+  always @(negedge core_clk) if (scan_en) scan_in <= {8'($urandom), $urandom};
+
+  // With the scan chains stitched, scan_en high shifts every flop of the
+  // engines and the top, and lanes driven alike no longer stay alike. The
+  // chains show at scan_out, which the RTL ties low.
+  bit chains_seen = 1'b0;
+
+  always @(posedge core_clk) if (scan_en && scan_out != '0) chains_seen = 1'b1;
+
+  // Four lanes driven alike give alike records and take alike beats.
+  int alike_first [4];
+
+  task automatic alike(int start);
+    int beats [4];
+    @(negedge core_clk);
+    if (start) begin
+      u_export.alike_start();
+      alike_first = '{g_lane[0].u_lane.beats_accepted, g_lane[1].u_lane.beats_accepted,
+                      g_lane[2].u_lane.beats_accepted, g_lane[3].u_lane.beats_accepted};
+      return;
+    end
+    if (chains_seen) begin
+      void'(u_export.alike_stop());
+      $display("NOTE scan chains seen at scan_out, lanes driven alike not compared");
+      return;
+    end
+    if (u_export.alike_stop() != 0) fail("lanes driven alike gave other records");
+    beats = '{g_lane[0].u_lane.beats_accepted - alike_first[0], g_lane[1].u_lane.beats_accepted - alike_first[1],
+              g_lane[2].u_lane.beats_accepted - alike_first[2], g_lane[3].u_lane.beats_accepted - alike_first[3]};
+    $display("NOTE alike beats accepted by lane %0d %0d %0d %0d", beats[0], beats[1], beats[2], beats[3]);
+    for (int lane = 1; lane < 4; lane++)
+      if (beats[lane] != beats[0]) fail($sformatf("lane %0d took %0d beats, lane 0 %0d, with the lanes driven alike",
+                                                  lane, beats[lane], beats[0]));
   endtask
 
   task automatic export_mode(int mode, int percent);
@@ -943,6 +1029,9 @@ module ame_tb;
   localparam int OP_BUBBLES        = 21;
   localparam int OP_WATCHDOG       = 22;
   localparam int OP_STALL_FIGURE   = 23;
+  localparam int OP_SCAN           = 24;
+  localparam int OP_COUNTER_ALIKE  = 25;
+  localparam int OP_ALIKE          = 26;
 
   realtime watchdog_limit = 200000.0;
 
@@ -1009,6 +1098,9 @@ module ame_tb;
         OP_STALL_START:   stall_start();
         OP_STALL_STOP:    stall_stop(a, b, c);
         OP_STALL_FIGURE:  stall_figure();
+        OP_SCAN:          scan_ports(a);
+        OP_COUNTER_ALIKE: counter_alike();
+        OP_ALIKE:         alike(a);
         OP_TABLE_LIVE:    table_write_live(a);
         OP_REGISTERS:     register_test();
         OP_RESET_SWEEP:   reset_sweep(a);

@@ -65,6 +65,11 @@ module ame_tb_ahb (
   int       next_id;
   int       errors;
   int       transfers;
+  bit       quiet;
+
+  function automatic void set_quiet(bit value);
+    quiet = value;
+  endfunction
 
   function automatic int push(int kind, logic write, logic [11:0] addr, logic [31:0] wdata,
                               logic [2:0] size = 3'd2, logic [1:0] trans = TRANS_NONSEQ,
@@ -159,6 +164,7 @@ module ame_tb_ahb (
     next_id       = 0;
     errors        = 0;
     transfers     = 0;
+    quiet         = 1'b0;
     address_valid = 1'b0;
     data_valid    = 1'b0;
     armed         = 1'b0;
@@ -202,15 +208,17 @@ module ame_tb_ahb (
       slave_data  = data_valid && data.kind == KIND_SLAVE;
 
       // two-cycle ERROR, the first with hreadyout low
-      if (error_first && !(hresp && hreadyout)) begin
+      if (quiet) begin
+        // ports undefined while scan_en is high
+      end else if (error_first && !(hresp && hreadyout)) begin
         $display("ERROR ahb: second ERROR cycle missing at %0t", $realtime);
         errors++;
       end
-      if (slave_data && hresp && hreadyout && !error_first) begin
+      if (!quiet && slave_data && hresp && hreadyout && !error_first) begin
         $display("ERROR ahb: one-cycle ERROR response at %0t", $realtime);
         errors++;
       end
-      if (!slave_data && (!hreadyout || hresp)) begin
+      if (!quiet && !slave_data && (!hreadyout || hresp)) begin
         $display("ERROR ahb: hreadyout low or hresp high with no transfer at %0t (haddr %03h)",
                  $realtime, data.addr);
         errors++;

@@ -23,7 +23,7 @@ module ame_tb_export (
   // ==========================================================================
 
   localparam int SEGMENT_WORDS = 8;
-  localparam int SEGMENT_LIMIT = 8192;
+  localparam int SEGMENT_LIMIT = 16384;
   localparam int RECORD_LIMIT  = 16384;
 
   logic [31:0]  segment_memory [0:SEGMENT_WORDS*SEGMENT_LIMIT-1];
@@ -317,12 +317,50 @@ module ame_tb_export (
   bit           reset_valid_reported;
   bit           waiting;
   logic [511:0] waiting_data;
+  bit           quiet;
+
+  function automatic void set_quiet(bit value);
+    quiet = value;
+  endfunction
 
   // Record path held: a record waits at a held export, from then until the
   // FIFO has run empty, or the export gave a record in each of the last
   // four two-cycle slots, so records queue behind its rate.
   bit         export_held;
   logic [7:0] transfers;
+
+  // Lanes driven alike: records are kept by lane and compared with each
+  // other instead of the model's.
+  bit           alike;
+  logic [351:0] alike_records [4][$];
+
+  function automatic void alike_start();
+    alike = 1'b1;
+    for (int lane = 0; lane < 4; lane++) alike_records[lane].delete();
+  endfunction
+
+  function automatic int alike_stop();
+    int differences;
+    differences = 0;
+    alike = 1'b0;
+    $display("NOTE alike records by lane %0d %0d %0d %0d", alike_records[0].size(), alike_records[1].size(),
+             alike_records[2].size(), alike_records[3].size());
+    for (int lane = 1; lane < 4; lane++) begin
+      if (alike_records[lane].size() != alike_records[0].size()) begin
+        $display("ERROR export: lane %0d gave %0d records, lane 0 %0d, with the lanes driven alike",
+                 lane, alike_records[lane].size(), alike_records[0].size());
+        differences++;
+      end
+      foreach (alike_records[lane][i])
+        if (i < alike_records[0].size() && alike_records[lane][i] !== alike_records[0][i]) begin
+          $display("ERROR export: lane %0d record %0d %s", lane, i, describe(alike_records[lane][i]));
+          $display("ERROR export:        lane 0 record %0d %s", i, describe(alike_records[0][i]));
+          differences++;
+          break;
+        end
+    end
+    return differences;
+  endfunction
 
   initial begin
     exp_tready = 1'b0;
@@ -348,6 +386,8 @@ module ame_tb_export (
     release_cycle = '0;
     waiting = 1'b0;
     waiting_data = '0;
+    quiet = 1'b0;
+    alike = 1'b0;
     export_held = 1'b0;
     transfers = '0;
     record_held = 1'b0;
@@ -390,14 +430,16 @@ module ame_tb_export (
       transfers = {transfers[6:0], exp_tvalid && exp_tready};
 
       // AXI4-Stream stability while stalled
-      if (waiting && (!exp_tvalid || exp_tdata != waiting_data)) begin
+      if (quiet) begin
+        // ports undefined while scan_en is high
+      end else if (waiting && (!exp_tvalid || exp_tdata != waiting_data)) begin
         $display("ERROR export: record changed or withdrawn while exp_tready low at %0t", $realtime);
         errors++;
       end
 
       // tokens of segments accepted in the previous cycle
       for (int lane = 0; lane < 4; lane++) begin
-        if (token_valid[lane]) begin
+        if (token_valid[lane] && !alike) begin
           token_t token;
           token.segment  = int'(token_segment[lane]);
           token.accepted = token_cycle[lane];
@@ -408,7 +450,12 @@ module ame_tb_export (
       end
 
       // transfer
-      if (exp_tvalid && exp_tready) begin
+      if (exp_tvalid && exp_tready && alike) begin
+        alike_records[exp_tdata[1:0]].push_back({exp_tdata[351:2], 2'b00});
+        stamp_seen = 1'b0;
+      end else if (exp_tvalid && exp_tready && quiet) begin
+        stamp_seen = 1'b0;
+      end else if (exp_tvalid && exp_tready) begin
         check_record(exp_tdata);
         exported++;
         last_record_cycle = cycle;

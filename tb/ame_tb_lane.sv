@@ -31,7 +31,7 @@ module ame_tb_lane #(
   // ==========================================================================
 
   localparam int SEGMENT_WORDS = 8;
-  localparam int SEGMENT_LIMIT = 8192;
+  localparam int SEGMENT_LIMIT = 16384;
   localparam int PAYLOAD_LIMIT = 16384;
   localparam int FLUSH         = -1;
 
@@ -62,6 +62,7 @@ module ame_tb_lane #(
   int bubble_percent;
   bit scramble_all;
   bit measuring;
+  bit quiet;
   int stall_cycles;
   int held_cycles;
   int beats_accepted;
@@ -84,6 +85,10 @@ module ame_tb_lane #(
     measuring    = 1'b1;
     stall_cycles = 0;
     held_cycles  = 0;
+  endfunction
+
+  function automatic void set_quiet(bit value);
+    quiet = value;
   endfunction
 
   function automatic void stall_stop();
@@ -246,6 +251,7 @@ module ame_tb_lane #(
     bubble_percent = 0;
     scramble_all   = 1'b0;
     measuring      = 1'b0;
+    quiet          = 1'b0;
     stall_cycles   = 0;
     held_cycles    = 0;
     beats_accepted = 0;
@@ -294,7 +300,9 @@ module ame_tb_lane #(
       if (release_edges < 1000) release_edges++;
 
       // handshake rules
-      if (was_after_tlast && tready) begin
+      if (quiet) begin
+        // ports undefined while scan_en is high
+      end else if (was_after_tlast && tready) begin
         $display("ERROR lane %0d: tready high in the cycle after tlast at %0t", LANE, $realtime);
         errors++;
       end
