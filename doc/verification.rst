@@ -688,8 +688,10 @@ table       SP of a short method ahead of the segment that completes    None, se
 
 The five survivors of the draw over all modules are listed below. No
 test can catch the first four, since none of them changes an output for
-any input. The last shows only when ``scan_en`` rises, which the
-functional bench never does.
+any input. The last shows only when ``scan_en`` rises, which the bench
+did not do at 29ad261. The ``scan`` run now raises it, and of the walker
+windows' gates it sees the entries but not the landing registers (section
+2.6).
 
 ======  ===========================================  ====================================================
 Mutant  Change                                       Reason it changes no output

@@ -43,12 +43,14 @@ On an earlier RTL the engine was taken through its final database, views
 and a whole `signoff run` (run 22, SIGNOFF FAIL) and the top was routed
 around those views (run 23).
 
-Every bench run passes (run 34): the beat buffer holds 32 beats, the
-write-back buffer 12 segments and the HTTP scanner 16 beats in flight, which
-took the stall figure from 219 to 0. Coverage passes at both levels and the
-engine's mutants pass; the top's draw catches 25 of 30, one short. A review
-of the change found six rate cases outside the bench that still stall the
-lane; they are listed. The deeper buffers made the engine 137,482 cells and
+Every bench run of the first pass passed (run 34): the beat buffer holds 32
+beats, the write-back buffer 12 segments and the HTTP scanner 16 beats in
+flight, which took the stall figure from 219 to 0. Coverage passed at both
+levels and the engine's mutants passed; the top's draw catches 25 of 30, one
+short. The bench now marks every stall window inside or past the burst
+tolerance of the specification's table 1 and has five more runs, among them
+the review's rate cases; on the first-pass RTL 12 of 17 runs pass, and the
+misses are listed. The deeper buffers made the engine 137,482 cells and
 congested: before its rip-up, global route finds 78,630 overflow over the
 beat buffer, matcher and record builder (run 39). The engine's placed
 register-to-register slack is -716 ps and -602 ps after its clock tree
@@ -68,8 +70,8 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, 12 runs on RTL | all pass | 12 of 12 pass | `signoff run --only lock,design,bench`, 29ad261 (run 34) | met |
-| Ingress extra stall cycles (workload) | 0 | 0, and 0 in the dns and tls runs, with 32 buffer beats, 12 segment entries and 16 HTTP beats in flight (219, 58 and 40 before); six rate cases outside the bench still stall (review, table 4, D4 to D9) | bench, 29ad261 (run 34) | met in the bench, cases listed |
+| Bench, 17 runs on RTL | all pass | 12 of 17 pass on the first-pass RTL: dns, flows, table, revision and rates stall inside table 1 (listed); 12 of 12 at 29ad261 | `signoff run --only bench`, 7dfd906 | open |
+| Ingress extra stall cycles (workload) | 0 | 0, and 0 in the dns and tls runs, with 32 buffer beats, 12 segment entries and 16 HTTP beats in flight (219, 58 and 40 before); the review's rate cases D1 to D9 are in the bench's rates run, where D8 stalls 34 cycles inside table 1 (7dfd906) | bench, 29ad261 (run 34) | met in the bench, cases listed |
 | Export cycles per record | 2.0 | 2.000 | bench, RTL of 040b162 | met, at the limit |
 | Context restore latency | 4 cycles | 4 cycles, every segment of 410 (`make restore-latency`) | RTL of 040b162 | met |
 | KW_COUNT | 8 to 24, nearest 27,000 cells | 8 | run 1, f7a7558 | set |
