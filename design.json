@@ -83,7 +83,12 @@
       "+test=reset_sweep",
       "+test=ahb",
       "+test=table",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=tolerance",
+      "+test=revision",
+      "+test=entries",
+      "+test=rates",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -72,7 +72,12 @@
       "+test=reset_sweep",
       "+test=ahb",
       "+test=table",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=tolerance",
+      "+test=revision",
+      "+test=entries",
+      "+test=rates",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

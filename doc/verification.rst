@@ -41,6 +41,7 @@ payload.hex                  Payload bytes of all segments, 32 bytes a line
 records.hex                  Expected records, header and field bytes (352 bits a line)
 RUN_program.hex              Steps of run RUN: play, wait, reset, table, counter, export
 RUN_tables.hex               Keyword tables that run RUN loads, 64 words each
+tolerance.txt                Peak backlogs of table 1 by run, stall window, play and lane
 ===========================  ================================================================
 
 Segments of plain payload are not stored: the lane driver and the model build
@@ -108,7 +109,7 @@ Check                                                                  Specifica
 ``ahb_hreadyout`` high and ``ahb_hresp`` low outside a data phase      6.1, 7.2
 ERROR in two cycles, the first with ``ahb_hreadyout`` low              6.1
 Every AHB transfer ends within 2,000 fabric cycles                     6.1
-Extra stall cycles within the rate limits, where a run states them     3.2, table 1
+No extra stall cycle in a stall window inside the tolerance            3.2, table 1
 =====================================================================  =======================
 
 The lane drivers hold the descriptor on every beat of a segment, or drive
@@ -119,6 +120,79 @@ segment. No token is issued for either, so a record from them fails.
 
 Core resets and their releases fall 0.1 ns after a falling core clock edge.
 The fabric clock runs 0.13 ns behind, so no reset edge meets a clock edge.
+
+2.5 Burst tolerance
+-------------------
+
+The reference model counts the backlogs of table 1 of the specification for
+every engine, and the block's record backlog, over the nominal cycles of each
+run. A lane takes one beat a cycle and one idle cycle a segment from the
+moment its segment is queued, after the gap that the vectors give. Each cost
+is added in the cycle of the beat that the specification names. Waits for
+register transfers are not counted, so every backlog is taken at its
+highest. The costs and bounds are held together in the model's
+``Tolerance`` constants.
+
+A stall window opens with the first play after the lanes have drained and
+closes at the next wait for the lanes or for idle, or ahead of a reset. The
+generator marks a window inside the tolerance when every backlog of its
+plays stays within its bound and the export is ready throughout. The bench
+then fails on any extra stall cycle in that window. A window past the
+tolerance prints its figure as ``NOTE ingress_extra_stall_cycles``, and its
+records are checked in full. One window of the ``revision`` run is held to 0
+extra stall cycles although it is past the tolerance, as the implementation
+plan (section 8.6) requires. The generator prints how many windows of each
+run are inside, and tolerance.txt gives the peak of every backlog by window,
+play and lane.
+
+A stall cycle counts as held when a record has waited at a held export since
+the FIFO last ran empty, or when the export gave a record in each of its last
+four two-cycle slots, so that records queue behind its rate. The bench
+prints held stall cycles apart from the others.
+
+The lane stall figure of section 4 sums the windows of the workload's
+single-lane and mixed phases, and its limit of 0 holds whatever the windows'
+marks.
+
+The ``tolerance`` run states the peak it means to reach in every play, and the
+generator stops when the model gives another. A step cost of 2 in place of 1
+stops it with ``dns0 peak 50.0 on lane 0, 12 intended``.
+
+2.6 Scan ports
+--------------
+
+The specification gives ``scan_en`` and ``test_mode`` as 0 in function and
+the engines' clock gates as taking ``scan_en`` for their test enable. It does
+not say what the ports do while ``scan_en`` is high. The bench assumes the
+following.
+
+* ``test_mode`` alone changes no output.
+* While ``scan_en`` is high every clock gate is open, so every register behind
+  one loads in every cycle. Outputs, parse state, the keyword table and the
+  counters are then undefined until a core and a fabric reset have followed
+  the fall of ``scan_en``. The bench does not judge the ports in that time,
+  and the RTL's assertions are off.
+* The four engines are identical. Lanes driven alike from alike states give
+  alike records, take alike beats and count alike events after ``scan_en``
+  has been high, though not those of the model.
+
+The last item makes a clock gate whose test enable is cut visible at the
+ports, since its engine then no longer matches the others. Every flow context
+is first written alike on all lanes, because a register that ``scan_en``
+opens may read any of them. Records may wait only for the record rate of
+their own engine when ``scan_en`` rises, since the merger serves the engines
+in turn and would leave them in different states. With the scan chains
+stitched, ``scan_en`` high shifts the top's flops as well, so once ``scan_out``
+has shown a chain the bench leaves the lanes uncompared and says so.
+
+A copy of the clock gate wrapper that ties the test enable of one instance
+low at a time showed which gates the ``scan`` run sees on the RTL of 0f50640.
+It fails for 18 of an engine's 193 gates: the two window entries of each DNS
+walker, the first window entry of the TLS walker, the record builder's window
+pair, four keyword table words, two flow gates and three beat buffer slots.
+It passes with the other 175, among them the walkers' landing registers and
+event queues, because a single cycle of open gates leaves most units in the
+same state whether or not that one gate opened.
 
 3 Runs
 ======
@@ -139,15 +213,16 @@ The runs are listed in the following table, with the findings of the review
 ==================  =============================================================  ===============  ========
 Plusargs            What is driven and checked                                     Specification    Review
 ==================  =============================================================  ===============  ========
-+test=workload      Mixed traffic on all lanes within table 1 (DNS over UDP at     3.2, 4, 5.2,     R1, R4
-                    the label limits, DNS over TCP, TLS, HTTP, plain), back-to-    6.4
-                    back segments of one flow, export always ready, played 16
-                    times; one lane of one-beat queries at 6 steps with the
-                    others idle; a pile of 160 records behind a held export,
-                    then released. Prints both figures of section 4.
++test=workload      Mixed traffic on all lanes (DNS over UDP of 2 to 12 steps,     3.2, 4, 5.2,     R1, R4
+                    DNS over TCP, TLS, HTTP, plain), back-to-back segments of      6.4
+                    one flow, export always ready, played 16 times; one lane of
+                    one-beat queries at 6 steps with the others idle; a pile of
+                    160 records behind a held export, then released. Prints
+                    both figures of section 4, whose stall limit of 0 holds
+                    although both measured phases pass table 1.
 +test=dns           Back-to-back queries at 6, 9, 12, 15 and 21 steps in 1 to 6    3.2, 4.3         R1, R3
-                    beats, no extra stall; IPv6 reverse names and one-beat names
-                    of 8 steps beyond the limits, stall reported, no loss; names
+                    beats, past table 1, stall reported; IPv6 reverse names and
+                    one-beat names of 8 steps, stall reported, no loss; names
                     of 1 to 255 bytes, pointers, bad labels, names ending at the
                     message end, messages of 12 bytes or less, a 2,000-byte
                     message; DNS over TCP with lengths and names cut at random
@@ -234,6 +309,45 @@ Plusargs            What is driven and checked                                  
                     beat.
 +test=random        Mixed traffic with random tvalid gaps, random descriptors on   3.1, 3.2
   +seed=7           later beats and random bytes past tkeep, export ready at 60%.
++test=tolerance     One-beat queries in rotation that take DNS walker 0, 1 or 2    3.2, table 1,    R1
+                    to a peak backlog of exactly 12 beats, and of 13, each         4.3, 4.4, 4.6
+                    walker on every lane; ClientHellos of 148 and 152 bytes that
+                    take the TLS walker to 12 and 13, each followed by plain
+                    payload; one-beat HTTP segments of 1 to 3 records that take
+                    the engine records to 4 and 5 and the record builder to 12
+                    and 14. One lane at a time, from empty backlogs.
++test=revision      A request of flow F cut inside ``Host``, then B of flow G      3.2, table 1,
+                    and 0 to 7 more segments of other flows, then the rest of      4.1, 4.3, 4.4,
+                    F's request, on all lanes with the export ready and held;      4.5, 4.6
+                    a 334-byte ClientHello with 20 extensions ahead of
+                    server_name followed by plain payload at the full lane rate,
+                    0 extra stall cycles; 256-byte requests on four lanes past
+                    the record rate; two-beat queries on four lanes within
+                    table 1; back-to-back 56-byte EDNS queries whose name runs
+                    from byte 12 to byte 40, a lane at a time.
++test=entries       Flows that return after 1 to 8 segments of others, behind an   3.2, 4.1, 4.5    R3, W2
+                    8-beat DNS over TCP segment of 128 empty messages that holds
+                    its walker, with one-beat others that fill the segment
+                    entries first and four-beat others that fill the beat
+                    buffer first, with the export ready and held. Every Host
+                    record must arrive.
++test=rates         The rate cases of table 4 of the review, each on one lane      3.2, table 1     D1 to D9
+                    and marked by the model: four- to six-beat and eight-beat
+                    queries at 3n + 3 steps, ClientHellos of empty extensions in
+                    one-beat segments, HTTP segments of three flows in a row,
+                    DNS over TCP of empty messages and of two-label messages,
+                    one long DNS over TCP name in 47 and 94 one-beat segments,
+                    438-byte requests in one-beat segments over 4 and 8 flows,
+                    one-beat queries between 4-beat DNS over TCP segments.
++test=scan          ``test_mode`` high over mixed traffic; ``scan_en`` high for    2.1, 2.2, 7.1,
+                    200 cycles in mid-traffic, then both resets, with table and    7.2
+                    counters read back as cleared; every flow context written
+                    alike on all lanes, then four lanes driven alike from a
+                    core reset with ``scan_en`` high for one cycle between two
+                    plays, in mid-traffic, and while one walker at a time walks
+                    a 2,000-byte name or a ClientHello of 480 extensions, whose
+                    records, beats and counters must agree lane by lane
+                    (section 2.6); mixed traffic again after both resets.
 ==================  =============================================================  ===============  ========
 
 4 Figures
@@ -276,6 +390,20 @@ the tests avoid the cases where another reading would give other results.
   message.
 * Unmapped addresses answer OKAY also during a core reset. The read value of
   COUNT_CLEAR is not checked.
+* A record's costs of table 1 are added in the cycle of the beat that holds
+  the byte that completes the record (section 4.6), or of the last beat of
+  the segment that sends it when that byte comes later.
+* A compression pointer or bad label byte that ends a name is a walk step, as
+  a label is.
+* A walk enters the beats that hold the bytes it reads: label lengths,
+  message lengths, the fields of section 4.4 and the host name length of
+  server_name. The name bytes are taken by the record builder and enter no
+  walker window.
+* Every segment given to a walker costs 2, also a DNS over UDP message of 12
+  bytes or less and a TLS segment after the walk has ended.
+* A stall window in which the export is held or random is past the
+  tolerance, since the specification lets the buffers fill while the export
+  is held.
 
 6 Own simulations
 =================
@@ -581,8 +709,10 @@ table       SP of a short method ahead of the segment that completes    None, se
 
 The five survivors of the draw over all modules are listed below. No
 test can catch the first four, since none of them changes an output for
-any input. The last shows only when ``scan_en`` rises, which the
-functional bench never does.
+any input. The last shows only when ``scan_en`` rises, which the bench
+did not do at 29ad261. The ``scan`` run now raises it, and of the walker
+windows' gates it sees the entries but not the landing registers (section
+2.6).
 
 ======  ===========================================  ====================================================
 Mutant  Change                                       Reason it changes no output

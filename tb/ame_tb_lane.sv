@@ -19,6 +19,7 @@ module ame_tb_lane #(
   output logic [2:0]   hint,
   output logic         tvalid,
   input  logic         tready,
+  input  logic         record_held,
 
   output logic         token_valid,
   output logic [15:0]  token_segment,
@@ -30,7 +31,7 @@ module ame_tb_lane #(
   // ==========================================================================
 
   localparam int SEGMENT_WORDS = 8;
-  localparam int SEGMENT_LIMIT = 8192;
+  localparam int SEGMENT_LIMIT = 16384;
   localparam int PAYLOAD_LIMIT = 16384;
   localparam int FLUSH         = -1;
 
@@ -61,7 +62,9 @@ module ame_tb_lane #(
   int bubble_percent;
   bit scramble_all;
   bit measuring;
+  bit quiet;
   int stall_cycles;
+  int held_cycles;
   int beats_accepted;
   int segments_accepted;
   int errors;
@@ -81,6 +84,11 @@ module ame_tb_lane #(
   function automatic void stall_start();
     measuring    = 1'b1;
     stall_cycles = 0;
+    held_cycles  = 0;
+  endfunction
+
+  function automatic void set_quiet(bit value);
+    quiet = value;
   endfunction
 
   function automatic void stall_stop();
@@ -243,7 +251,9 @@ module ame_tb_lane #(
     bubble_percent = 0;
     scramble_all   = 1'b0;
     measuring      = 1'b0;
+    quiet          = 1'b0;
     stall_cycles   = 0;
+    held_cycles    = 0;
     beats_accepted = 0;
     segments_accepted = 0;
     errors = 0;
@@ -290,7 +300,9 @@ module ame_tb_lane #(
       if (release_edges < 1000) release_edges++;
 
       // handshake rules
-      if (was_after_tlast && tready) begin
+      if (quiet) begin
+        // ports undefined while scan_en is high
+      end else if (was_after_tlast && tready) begin
         $display("ERROR lane %0d: tready high in the cycle after tlast at %0t", LANE, $realtime);
         errors++;
       end
@@ -298,8 +310,10 @@ module ame_tb_lane #(
         $display("ERROR lane %0d: tready still low 9 cycles after core reset release", LANE);
         errors++;
       end
-      if (measuring && tvalid && !tready && !was_after_tlast && release_edges > 8)
+      if (measuring && tvalid && !tready && !was_after_tlast && release_edges > 8) begin
         stall_cycles++;
+        if (record_held) held_cycles++;
+      end
     end
 
     // accepted beat
