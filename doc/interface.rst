@@ -74,6 +74,13 @@ The scan ports are declared in the RTL, where ``scan_out`` is tied low. The
 chains are stitched in the layout: 8 in each engine and 8 at the top, with
 chains 8e to 8e+7 in engine ``e`` and chains 32 to 39 at the top.
 
+While ``scan_en`` is high, every clock gate passes the clock, so every
+register behind a gate loads in every cycle, or shifts along its chain once
+the chains are stitched. After ``scan_en`` has been high, the outputs, the
+parse state, the keyword table and the counters are undefined until a core
+reset and a fabric reset have followed. ``test_mode`` only switches the reset
+synchronizers (section 7.4).
+
 2.2 Engine partition
 --------------------
 
