@@ -23,7 +23,11 @@ module ame_core_regs
   // keyword table broadcast
   output logic            cfg_valid,
   output logic [5:0]      cfg_addr,
-  output logic [31:0]     cfg_data
+  output logic [31:0]     cfg_data,
+
+  // beats that the lanes held at the start of an access
+  output logic            table_mark,
+  input  logic            lanes_clear
 );
 
   typedef enum logic [1:0] {
@@ -48,6 +52,9 @@ module ame_core_regs
   logic [31:0]  counter_read [0:63];
   logic [31:0]  read_value;
   logic [32:0]  event_q;
+  logic         table_write;
+  logic [1:0]   settle;
+  logic         settled;
 
   // ==========================================================================
   // Synchronizers from the fabric domain
@@ -67,7 +74,10 @@ module ame_core_regs
   // ==========================================================================
   // Access sequence
   // ==========================================================================
-  assign start = (state == IDLE) & request_sync & fabric_active;
+  assign start       = (state == IDLE) & request_sync & fabric_active;
+  assign table_mark  = start;
+  assign table_write = command_write & (command_page == 4'h0) & word_present[command_word];
+  assign settled     = settle == 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,9 +96,11 @@ module ame_core_regs
         end
 
         LOAD: begin
-          state          <= EXECUTE;
-          cfg_valid      <= command_write & (command_page == 4'h0) & word_present[command_word];
-          clear_counters <= command_write & (command_address == 10'h0C0);
+          if (!table_write || settled) begin
+            state          <= EXECUTE;
+            cfg_valid      <= table_write;
+            clear_counters <= command_write & (command_address == 10'h0C0);
+          end
         end
 
         EXECUTE: begin
@@ -103,6 +115,18 @@ module ame_core_regs
           end
         end
       endcase
+    end
+  end
+
+  // A table write waits until the beats that the lanes held at its start
+  // have entered their engines and passed the walker input stage, where the
+  // carried bytes of a first beat are matched. Those beats may have been
+  // accepted before the write's transfer, so they must meet the old table.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      settle <= 2'd0;
+    end else if (state == LOAD && lanes_clear && !settled) begin
+      settle <= settle + 2'd1;
     end
   end
 

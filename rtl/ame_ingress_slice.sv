@@ -25,7 +25,11 @@ module ame_ingress_slice (
   output logic [31:0]  out_seq,
   output logic [2:0]   out_hint,
   output logic         out_tvalid,
-  input  logic         out_tready
+  input  logic         out_tready,
+
+  // beats held at the start of a table write
+  input  logic         table_mark,
+  output logic         table_wait
 );
 
   localparam int WIDTH = 333;
@@ -38,6 +42,7 @@ module ame_ingress_slice (
   logic             skid_next;
   logic             accept;
   logic             advance;
+  logic [1:0]       before_count;
 
   assign in_beat = {in_tdata, in_tkeep, in_tlast, in_flow, in_dir, in_seq, in_hint};
   assign accept  = in_tvalid & in_tready;
@@ -72,6 +77,21 @@ module ame_ingress_slice (
       skid_beat <= in_beat;
     end
   end
+
+  // A table write waits until the beats held here at its start have entered
+  // the engine. They may have been accepted before its transfer, and the
+  // engine can hold them for as long as its buffers are full.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      before_count <= 2'd0;
+    end else if (table_mark) begin
+      before_count <= 2'(skid_valid) + 2'(main_valid & ~out_tready);
+    end else if (main_valid && out_tready && before_count != 2'd0) begin
+      before_count <= before_count - 2'd1;
+    end
+  end
+
+  assign table_wait = before_count != 2'd0;
 
   assign {out_tdata, out_tkeep, out_tlast, out_flow, out_dir, out_seq, out_hint} = main_beat;
   assign out_tvalid = main_valid;

@@ -110,6 +110,8 @@ module ame_top
   logic [31:0]           cfg_data;
 
   logic [3:0]            slice_tready;
+  logic                  table_mark;
+  logic [3:0]            lane_wait;
   logic                  export_valid;
   logic                  slave_ready;
   logic                  slave_response;
@@ -211,7 +213,9 @@ module ame_top
     .out_seq    (engine_seq[0]),
     .out_hint   (engine_hint[0]),
     .out_tvalid (engine_tvalid[0]),
-    .out_tready (engine_tready[0])
+    .out_tready (engine_tready[0]),
+    .table_mark (table_mark),
+    .table_wait (lane_wait[0])
   );
 
   ame_ingress_slice u_ingress1 (
@@ -234,7 +238,9 @@ module ame_top
     .out_seq    (engine_seq[1]),
     .out_hint   (engine_hint[1]),
     .out_tvalid (engine_tvalid[1]),
-    .out_tready (engine_tready[1])
+    .out_tready (engine_tready[1]),
+    .table_mark (table_mark),
+    .table_wait (lane_wait[1])
   );
 
   ame_ingress_slice u_ingress2 (
@@ -257,7 +263,9 @@ module ame_top
     .out_seq    (engine_seq[2]),
     .out_hint   (engine_hint[2]),
     .out_tvalid (engine_tvalid[2]),
-    .out_tready (engine_tready[2])
+    .out_tready (engine_tready[2]),
+    .table_mark (table_mark),
+    .table_wait (lane_wait[2])
   );
 
   ame_ingress_slice u_ingress3 (
@@ -280,7 +288,9 @@ module ame_top
     .out_seq    (engine_seq[3]),
     .out_hint   (engine_hint[3]),
     .out_tvalid (engine_tvalid[3]),
-    .out_tready (engine_tready[3])
+    .out_tready (engine_tready[3]),
+    .table_mark (table_mark),
+    .table_wait (lane_wait[3])
   );
 
   // ==========================================================================
@@ -475,7 +485,9 @@ module ame_top
     .exported        (exported),
     .cfg_valid       (cfg_valid),
     .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data)
+    .cfg_data        (cfg_data),
+    .table_mark      (table_mark),
+    .lanes_clear     (lane_wait == 4'd0)
   );
 
   // ==========================================================================
