@@ -94,9 +94,9 @@ module ame_ingress
   // ==========================================================================
   entry_set_t                 entry_valid;
   entry_set_t                 entry_latest;
-  entry_set_t                 entry_held;
+  entry_set_t                 entry_waiting;
+  entry_set_t                 entry_stated;
   entry_set_t                 entry_built;
-  entry_set_t                 entry_written;
   entry_set_t                 entry_received;
   entry_set_t                 entry_ready;
   logic [7:0]                 entry_flow   [SEGMENT_SLOTS];
@@ -106,7 +106,6 @@ module ame_ingress
   logic [2:0]                 entry_unit   [SEGMENT_SLOTS];
   logic                       entry_udp    [SEGMENT_SLOTS];
   logic [BEAT_BITS-1:0]       entry_slot   [SEGMENT_SLOTS];
-  entry_set_t                 entry_linked;
   logic [SEGMENT_BITS-1:0]    entry_origin [SEGMENT_SLOTS];
   logic [11:0]                entry_length [SEGMENT_SLOTS];
   logic [23:0]                entry_tail   [SEGMENT_SLOTS];
@@ -116,9 +115,22 @@ module ame_ingress
 
   logic [SEGMENT_BITS-1:0]    head;
   logic [SEGMENT_BITS-1:0]    tail;
+  entry_set_t                 head_select;
   logic                       free_now;
-  logic [SEGMENT_BITS-1:0]    write_pointer;
-  entry_set_t                 write_select;
+
+  logic                       head_udp;
+  logic                       match_found;
+
+  // write register, searchable until its store write is made
+  logic                       write_pending;
+  logic                       write_done;
+  logic                       write_latest;
+  logic [7:0]                 write_flow;
+  logic [31:0]                write_expected;
+  logic [2:0]                 write_hint;
+  logic [16:0]                write_offset;
+  logic [23:0]                write_tail;
+  logic [STATE_BITS-1:0]      write_state;
 
   logic [FLOWS-1:0]           flow_valid;
   logic [15:0]                flow_row;
@@ -130,7 +142,6 @@ module ame_ingress
   logic          accept;
   logic          syncing;
   logic          in_segment;
-  logic          accept_http;
   logic          port_clk;
   logic          port_valid;
   logic          port_first;
@@ -180,19 +191,15 @@ module ame_ingress
   // and including the first tlast.
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_valid  <= 1'b0;
-      port_first  <= 1'b0;
-      syncing     <= 1'b1;
-      in_segment  <= 1'b0;
-      accept_http <= 1'b0;
+      port_valid <= 1'b0;
+      port_first <= 1'b0;
+      syncing    <= 1'b1;
+      in_segment <= 1'b0;
     end else begin
       port_valid <= accept && !syncing;
       if (accept) begin
         port_first <= !in_segment;
         in_segment <= !in_tlast;
-        if (!in_segment) begin
-          accept_http <= in_hint == HINT_HTTP;
-        end
         if (in_tlast) begin
           syncing <= 1'b0;
         end
@@ -207,48 +214,89 @@ module ame_ingress
   logic [5:0]  beats_held_next;
   logic [3:0]  segments_held;
   logic [3:0]  segments_held_next;
-  logic [4:0]  http_held;
   logic        take;
-  logic        take_http;
-  logic [4:0]  http_taken;
   logic        in_segment_next;
-  logic        http_next;
   logic        ready_other;
-  logic        http_free_room;
+  logic        ready_entry;
+  logic        ready_entry_early;
+  logic        http_room;
+  logic        early_ready;
+  logic        early_release;
+  logic        released_early;
 
-  assign take      = accept && !syncing;
-  assign take_http = take && (in_segment ? accept_http : in_hint == HINT_HTTP);
+  assign take = accept && !syncing;
 
   assign beats_held_next    = beats_held + 6'(take) - 6'(beat_freed);
-  assign segments_held_next = segments_held + 4'(take && !in_segment) - 4'(free_now);
-  assign http_taken         = http_held + 5'(take_http);
+  assign segments_held_next = segments_held + 4'(take && !in_segment) - 4'(free_now && !released_early);
   assign in_segment_next    = accept ? !in_tlast : in_segment;
-  assign http_next          = (accept && !in_segment) ? in_hint == HINT_HTTP : accept_http;
 
-  assign ready_other    = !(accept && in_tlast)
-                       && beats_held_next < 6'(BEAT_SLOTS)
-                       && (in_segment_next || segments_held_next < 4'(SEGMENT_SLOTS));
-  assign http_free_room = in_segment_next && !http_next;
+  assign ready_other       = !(accept && in_tlast) && beats_held_next < 6'(BEAT_SLOTS);
+  assign ready_entry       = in_segment_next || segments_held_next < 4'(SEGMENT_SLOTS);
+  assign ready_entry_early = in_segment_next || segments_held_next <= 4'(SEGMENT_SLOTS);
+
+  // The builder's retire of the head entry counts it free a cycle before
+  // its release, when nothing can hold its write-back load in the next
+  // cycle: no segment of the flow reads the entry port then, and the write
+  // register is free. A segment taken on that count is allocated a cycle
+  // after the load.
+  assign early_ready   = build_segment == head
+                      && |(head_select & entry_valid & entry_stated)
+                      && (head_udp || (!match_found && (!write_pending || write_done)));
+  assign early_release = retire_valid && early_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beats_held    <= '0;
       segments_held <= '0;
-      http_held     <= '0;
       in_tready     <= 1'b0;
     end else begin
       beats_held    <= beats_held_next;
-      segments_held <= segments_held_next;
-      // The scanner's release comes late in the cycle, so it only picks
+      // The builder's retire comes late in the cycle, so it only picks
       // between values worked out without it.
-      if (http_freed) begin
-        http_held <= http_taken - 5'd1;
-        in_tready <= ready_other && (http_free_room || http_taken <= 5'(HTTP_SLOTS));
+      segments_held <= early_release ? segments_held_next - 4'd1 : segments_held_next;
+      in_tready     <= ready_other && http_room
+                    && (early_release ? ready_entry_early : ready_entry);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    released_early <= early_release;
+  end
+
+  // The scanner keeps a hits entry for each HTTP beat it has not scanned,
+  // and each such beat is held in the beat buffer, so a buffer of no more
+  // beats than its entries needs no count of its own.
+  if (BEAT_SLOTS > HTTP_SLOTS) begin : g_http_room
+    logic       accept_http;
+    logic       take_http;
+    logic       http_next;
+    logic       free_room;
+    logic [4:0] http_held;
+    logic [4:0] http_taken;
+
+    assign take_http  = take && (in_segment ? accept_http : in_hint == HINT_HTTP);
+    assign http_taken = http_held + 5'(take_http);
+    assign http_next  = (accept && !in_segment) ? in_hint == HINT_HTTP : accept_http;
+    assign free_room  = in_segment_next && !http_next;
+
+    // The scanner's release comes late in the cycle, so it only picks
+    // between values worked out without it.
+    assign http_room = http_freed ? free_room || http_taken <= 5'(HTTP_SLOTS)
+                                  : free_room || http_taken < 5'(HTTP_SLOTS);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        accept_http <= 1'b0;
+        http_held   <= '0;
       end else begin
-        http_held <= http_taken;
-        in_tready <= ready_other && (http_free_room || http_taken < 5'(HTTP_SLOTS));
+        if (accept && !in_segment) begin
+          accept_http <= in_hint == HINT_HTTP;
+        end
+        http_held <= http_freed ? http_taken - 5'd1 : http_taken;
       end
     end
+  end else begin : g_http_free
+    assign http_room = 1'b1;
   end
 
   // ==========================================================================
@@ -272,8 +320,8 @@ module ame_ingress
   logic [31:0]             low_word;
   logic [63:0]             tail_window;
   entry_set_t              match;
-  logic                    match_found;
   logic [SEGMENT_BITS-1:0] match_index;
+  logic                    write_hit;
 
   assign port_udp  = port_hint == HINT_DNS_UDP;
   assign allocate  = port_valid && port_first;
@@ -366,6 +414,10 @@ module ame_ingress
     end
   end
 
+  // An entry leaves at its write-back load, so until the store write is made
+  // the write register stands in for it.
+  assign write_hit = port_read && write_pending && write_latest && write_flow == port_flow;
+
   // ==========================================================================
   // Read stage: store data, fields of the older entry of the flow
   // ==========================================================================
@@ -387,6 +439,7 @@ module ame_ingress
   logic [5:0]              read_head_count;
   logic [23:0]             read_tail;
   logic                    read_linked;
+  logic                    read_write_hit;
   entry_set_t              read_match;
 
   always_ff @(posedge clk) begin
@@ -413,6 +466,7 @@ module ame_ingress
     read_head_count <= port_count;
     read_tail       <= port_tail;
     read_linked     <= match_found;
+    read_write_hit  <= write_hit;
     read_match      <= match;
   end
 
@@ -421,8 +475,9 @@ module ame_ingress
   // ==========================================================================
   // A segment with an older entry of its flow reads that entry at the read
   // stage, and a write-back load in the same cycle waits for the next. The
-  // older entry is final here: its last beat and its select lie at least one
-  // cycle back.
+  // older entry's fields are final here: its last beat and its select lie at
+  // least one cycle back. Its parse state is final only once its unit's
+  // result has come, and a later result is passed on to the newer entry.
   entry_set_t              access_select;
   logic [7:0]              access_flow;
   logic [31:0]             access_seq;
@@ -430,10 +485,11 @@ module ame_ingress
   logic [2:0]              access_hint;
   logic [16:0]             access_start;
   logic [23:0]             access_tail;
+  logic [STATE_BITS-1:0]   access_state;
   logic [31:0]             access_expected;
   logic [16:0]             access_offset;
 
-  assign access_select = read_linked ? read_match : write_select;
+  assign access_select = read_linked ? read_match : head_select;
 
   always_comb begin
     access_flow   = '0;
@@ -442,6 +498,7 @@ module ame_ingress
     access_hint   = '0;
     access_start  = '0;
     access_tail   = '0;
+    access_state  = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
       access_flow   = access_flow | (access_select[e] ? entry_flow[e] : '0);
       access_seq    = access_seq | (access_select[e] ? entry_seq[e] : '0);
@@ -449,6 +506,7 @@ module ame_ingress
       access_hint   = access_hint | (access_select[e] ? entry_hint[e] : '0);
       access_start  = access_start | (access_select[e] ? entry_start[e] : '0);
       access_tail   = access_tail | (access_select[e] ? entry_tail[e] : '0);
+      access_state  = access_state | (access_select[e] ? entry_state[e] : '0);
     end
   end
 
@@ -498,7 +556,7 @@ module ame_ingress
     select_http       <= read_http;
     select_segment    <= read_segment;
     select_written    <= read_written;
-    select_pred_found <= read_linked;
+    select_pred_found <= read_linked || read_write_hit;
     select_head       <= read_head;
     select_head_count <= read_head_count;
     select_count_hit  <= match_count_hit;
@@ -511,14 +569,20 @@ module ame_ingress
     .gated_clk (restore_clk)
   );
 
-  // The older entry of the flow, else the store word below the parse state
-  // as context_t, compared with the new descriptor before it is registered.
+  // The older entry of the flow, else the write register, else the store
+  // word below the parse state as context_t, compared with the new
+  // descriptor before it is registered.
   always_comb begin
     if (read_linked) begin
       read_expected    = access_expected;
       read_source_hint = access_hint;
       read_offset      = access_offset;
       read_source_tail = access_tail;
+    end else if (read_write_hit) begin
+      read_expected    = write_expected;
+      read_source_hint = write_hint;
+      read_offset      = write_offset;
+      read_source_tail = write_tail;
     end else begin
       {read_source_tail, read_offset, read_source_hint, read_expected} = context_read[75:0];
     end
@@ -622,12 +686,23 @@ module ame_ingress
   logic                    short_write;
   logic [23:0]             tail_next;
   logic [STATE_BITS-1:0]   restore_state;
-  logic                    restore_store;
+  entry_set_t              result_landed;
 
-  assign select_write  = select_valid && select_first;
-  assign short_write   = select_write && select_single && !select_udp && select_head_count < 6'd3;
-  assign restore_state = context_read[CONTEXT_BITS-1 -: STATE_BITS];
-  assign restore_store = restore_write && !read_linked;
+  assign select_write = select_valid && select_first;
+  assign short_write  = select_write && select_single && !select_udp && select_head_count < 6'd3;
+
+  // An entry without a unit keeps an empty parse state.
+  always_comb begin
+    if (read_unit == UNIT_NONE) begin
+      restore_state = '0;
+    end else if (read_linked) begin
+      restore_state = access_state;
+    end else if (read_write_hit) begin
+      restore_state = write_state;
+    end else begin
+      restore_state = context_read[CONTEXT_BITS-1 -: STATE_BITS];
+    end
+  end
 
   // A tail of three bytes or more is written at the read stage of the last
   // beat, a shorter one at select. The two never meet in one cycle, because
@@ -641,6 +716,7 @@ module ame_ingress
     logic                    here_tail;
     logic                    here_restore;
     logic [UNITS-1:0]        here_result;
+    logic [UNITS-1:0]        here_own;
     logic                    allocate_clk;
     logic                    tail_clk;
     logic                    select_clk;
@@ -666,11 +742,16 @@ module ame_ingress
     assign here_select   = select_write && select_segment == SEGMENT_BITS'(e);
     assign here_tail     = (read_tail_write && read_segment == SEGMENT_BITS'(e))
                         || (short_write && select_segment == SEGMENT_BITS'(e));
-    assign here_restore  = restore_store && read_segment == SEGMENT_BITS'(e);
+    assign here_restore  = restore_write && read_segment == SEGMENT_BITS'(e);
 
+    // its own result, or its origin's while it waits for that
     for (genvar u = 0; u < UNITS; u++) begin : g_result
-      assign here_result[u] = result_valid[u] && result_target[u][e];
+      assign here_result[u] = result_valid[u] && (result_target[u][e]
+                           || (entry_waiting[e] && result_target[u][origin]));
+      assign here_own[u]    = result_valid[u] && result_target[u][e];
     end
+
+    assign result_landed[e] = |here_own;
 
     // descriptor at allocation
     ame_clock_gate u_allocate_gate (
@@ -728,14 +809,17 @@ module ame_ingress
       start <= start_offset;
     end
 
-    // Parse state: restored from the store, then the unit's result. A
-    // segment with an older entry of its flow starts from that entry's state
-    // and keeps nothing here until its own result. The restore comes before
-    // the unit can start the segment, so the two never meet.
+    // Parse state: restored from the store or copied from the older entry
+    // of the flow at the read stage, then its unit's result. The origin's
+    // result, when it comes later, replaces the copy, and takes priority over
+    // it in the same cycle.
     always_comb begin
-      state_next = here_restore ? restore_state : '0;
+      state_next = '0;
       for (int u = 0; u < UNITS; u++) begin
         state_next = state_next | (here_result[u] ? result_value[u] : '0);
+      end
+      if (!(|here_result)) begin
+        state_next = restore_state;
       end
     end
 
@@ -768,15 +852,15 @@ module ame_ingress
   // ==========================================================================
   // Unit views
   // ==========================================================================
-  // A view takes its parse state from the segment's origin, which is the
-  // older entry of its flow or the segment itself. The origin is held until
-  // the segment is built, and its unit has returned its result before it
-  // starts this segment. The state a unit returned last cycle is not yet in
-  // the entry, so it is passed around.
+  // A view takes its parse state from the segment's own entry. Its unit has
+  // returned the origin's result before it starts this segment, and a
+  // result returned last cycle is not yet in the entry, so it is passed
+  // around while the segment waits for it.
   for (genvar u = 0; u < UNITS; u++) begin : g_view
     entry_set_t              select;
     entry_set_t              origin_select;
     logic [SEGMENT_BITS-1:0] origin;
+    logic                    waiting;
     logic                    ready;
     logic                    udp;
     logic                    dir;
@@ -797,6 +881,7 @@ module ame_ingress
       state  = '0;
       for (int e = 0; e < SEGMENT_SLOTS; e++) begin
         origin = origin | (select[e] ? entry_origin[e] : '0);
+        state  = state | (select[e] ? entry_state[e] : '0);
         ready  = ready || (select[e] && entry_ready[e]);
         udp    = udp || (select[e] && entry_udp[e]);
         dir    = dir || (select[e] && entry_dir[e]);
@@ -804,12 +889,10 @@ module ame_ingress
         start  = start | (select[e] ? entry_start[e] : '0);
       end
       origin_select = entry_select(origin);
-      for (int e = 0; e < SEGMENT_SLOTS; e++) begin
-        state = state | (origin_select[e] ? entry_state[e] : '0);
-      end
     end
 
-    assign bypass = result_valid[u] && |(result_target[u] & origin_select);
+    assign waiting = |(select & entry_waiting);
+    assign bypass  = result_valid[u] && waiting && |(result_target[u] & origin_select);
 
     // fields in the order of unit_view_t
     assign view[u] = {ready, udp, dir, fresh, origin, start, bypass ? result_value[u] : state};
@@ -1005,61 +1088,51 @@ module ame_ingress
   // ==========================================================================
   // Write-back in build order, one store write at a time
   // ==========================================================================
+  // The head entry leaves at its write-back load, once it is built and holds
+  // its unit's result, and the write register stands in for it until the
+  // store write is made. A UDP entry leaves without a write.
   logic [SEGMENT_BITS-1:0] built_segment;
+  logic                    head_ready;
   logic                    write_load;
   logic                    write_skip;
-  logic                    write_pending;
-  logic                    write_done;
-  logic                    write_ready;
-  logic [SEGMENT_BITS-1:0] write_entry;
-  entry_set_t              write_entry_select;
   logic                    write_clk;
-  logic [7:0]              write_flow;
-  logic [31:0]             write_expected;
-  logic [2:0]              write_hint;
-  logic [16:0]             write_offset;
-  logic [23:0]             write_tail;
-  logic [STATE_BITS-1:0]   write_state;
-  logic [SEGMENT_BITS-1:0] write_next;
-  logic                    pointer_udp;
-  logic                    pointer_written;
-  logic                    pointer_built;
-
 
   always_ff @(posedge clk) begin
     built_segment <= build_segment;
   end
 
-  assign write_select = entry_select(write_pointer);
+  assign head_select = entry_select(head);
 
   always_comb begin
-    pointer_udp     = 1'b0;
-    pointer_written = |(write_select & entry_written);
-    pointer_built   = |(write_select & entry_built);
+    head_udp = 1'b0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
-      pointer_udp = pointer_udp || (write_select[e] && entry_udp[e]);
+      head_udp = head_udp || (head_select[e] && entry_udp[e]);
     end
   end
 
-  assign write_next  = (write_pointer == SEGMENT_BITS'(LAST_SLOT)) ? '0 : write_pointer + 1'b1;
-  assign write_ready = !pointer_written && (pointer_built || (moved && built_segment == write_pointer));
-  assign write_done  = write_pending && !port_read;
-  assign write_skip  = write_ready && pointer_udp;
-  assign write_load  = write_ready && !pointer_udp && (!write_pending || write_done) && !read_linked;
+  assign head_ready = |(head_select & entry_valid & entry_stated)
+                   && (|(head_select & entry_built) || (moved && built_segment == head));
+  assign write_done = write_pending && !port_read;
+  assign write_skip = head_ready && head_udp;
+  assign write_load = head_ready && !head_udp && (!write_pending || write_done) && !read_linked;
+  assign free_now   = write_skip || write_load;
 
+  // A segment of the flow looked up in the cycle of the load takes the
+  // entry, so the register is not the newest of its flow.
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
       write_pending <= 1'b0;
     end else begin
-      if (write_skip || write_load) begin
-        write_pointer <= write_next;
-      end
       if (write_load) begin
         write_pending <= 1'b1;
       end else if (write_done) begin
         write_pending <= 1'b0;
       end
+    end
+    if (write_load) begin
+      write_latest <= |(head_select & entry_latest & ~(port_read ? match : '0));
+    end else if (write_hit) begin
+      write_latest <= 1'b0;
     end
   end
 
@@ -1071,25 +1144,12 @@ module ame_ingress
   );
 
   always_ff @(posedge write_clk) begin
-    write_entry    <= write_pointer;
     write_flow     <= access_flow;
     write_expected <= access_expected;
     write_hint     <= access_hint;
     write_offset   <= access_offset;
     write_tail     <= access_tail;
-  end
-
-  // The parse state is read from the entry at the store write, since
-  // nothing writes it after the unit's result and the entry is released no
-  // earlier than that cycle. An entry without a unit writes back an empty
-  // parse state.
-  assign write_entry_select = entry_select(write_entry);
-
-  always_comb begin
-    write_state = '0;
-    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
-      write_state = write_state | ((write_entry_select[e] && entry_unit[e] != UNIT_NONE) ? entry_state[e] : '0);
-    end
+    write_state    <= access_state;
   end
 
   // Port reads take the store first. A write waits in its register.
@@ -1141,56 +1201,59 @@ module ame_ingress
   // ==========================================================================
   // Entry status
   // ==========================================================================
-  // An entry leaves in the cycle of its store write, and a search in the
-  // same cycle keeps it.
-  entry_set_t tail_set;
-  entry_set_t latest_next;
-  entry_set_t held_next;
+  entry_set_t              tail_set;
+  entry_set_t              latest_next;
+  entry_set_t              origin_stated;
+  logic [2:0]              match_unit;
+  logic                    match_stated;
+  logic                    waits;
 
   assign tail_set = entry_set_t'(1) << tail;
-  assign free_now = entry_valid[head] && !entry_held[head] && !(port_read && match[head])
-                 && (entry_written[head] || (write_done && write_entry == head)
-                  || (write_skip && write_pointer == head));
 
-  // the older entry is held until this segment is built
   always_comb begin
     latest_next = entry_latest;
-    held_next   = entry_held;
     if (allocate) begin
       latest_next = (latest_next & ~tail_set) | (port_udp ? '0 : tail_set);
-      held_next   = held_next & ~tail_set;
     end
     if (port_read) begin
       latest_next = latest_next & ~match;
-      held_next   = held_next | match;
     end
-    if (moved) begin
-      held_next = held_next & ~(entry_linked[built_segment] ? entry_set_t'(1) << entry_origin[built_segment] : '0);
+  end
+
+  // A segment waits for its origin's result only when the same unit takes
+  // both, since a segment of another unit starts a new stream.
+  always_comb begin
+    match_unit = '0;
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      match_unit       = match_unit | (match[e] ? entry_unit[e] : '0);
+      origin_stated[e] = entry_stated[entry_origin[e]];
     end
+    match_stated = |(match & entry_stated);
+    waits        = match_found && !match_stated && match_unit == port_unit;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid    <= '0;
-      entry_linked   <= '0;
       entry_latest   <= '0;
-      entry_held     <= '0;
+      entry_waiting  <= '0;
+      entry_stated   <= '0;
       entry_built    <= '0;
-      entry_written  <= '0;
       entry_received <= '0;
       entry_ready    <= '0;
       head           <= '0;
       tail           <= '0;
     end else begin
-      entry_latest <= latest_next;
-      entry_held   <= held_next;
+      entry_latest  <= latest_next;
+      entry_waiting <= entry_waiting & ~origin_stated;
+      entry_stated  <= entry_stated | result_landed;
 
       // allocation at the first beat
       if (allocate) begin
         entry_valid[tail]    <= 1'b1;
-        entry_linked[tail]   <= match_found;
+        entry_waiting[tail]  <= waits;
+        entry_stated[tail]   <= port_udp || port_unit == UNIT_NONE;
         entry_built[tail]    <= 1'b0;
-        entry_written[tail]  <= 1'b0;
         entry_received[tail] <= 1'b0;
         entry_ready[tail]    <= 1'b0;
         tail                 <= (tail == SEGMENT_BITS'(LAST_SLOT)) ? '0 : tail + 1'b1;
@@ -1206,14 +1269,6 @@ module ame_ingress
 
       if (moved) begin
         entry_built[built_segment] <= 1'b1;
-      end
-
-      if (write_skip) begin
-        entry_written[write_pointer] <= 1'b1;
-      end
-
-      if (write_done) begin
-        entry_written[write_entry] <= 1'b1;
       end
 
       // release in order
@@ -1243,13 +1298,16 @@ module ame_ingress
   buffer_overflow : assert property (@(posedge clk) disable iff (rst)
     !(allocate && entry_valid[tail]));
 
-  pred_once : assert property (@(posedge clk) disable iff (rst)
-    !(port_read && |(match & entry_held)));
-
   pred_finished : assert property (@(posedge clk) disable iff (rst)
     !(read_linked && !(|(read_match & entry_received & entry_ready))));
 
   tail_once : assert property (@(posedge clk) disable iff (rst)
     !(read_tail_write && short_write));
+
+  early_load : assert property (@(posedge clk) disable iff (rst)
+    !(released_early && !free_now));
+
+  result_once : assert property (@(posedge clk) disable iff (rst)
+    !(|(result_landed & entry_stated)));
 
 endmodule

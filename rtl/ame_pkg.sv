@@ -24,7 +24,7 @@ package ame_pkg;
   localparam logic [3:0] FIELD_HTTP_STATUS = 4'd6;
 
   // engine buffers
-  localparam int SEGMENT_SLOTS = 12;
+  localparam int SEGMENT_SLOTS = 9;
   localparam int SEGMENT_BITS  = 4;
   localparam int BEAT_SLOTS    = 32;
   localparam int BEAT_BITS     = 5;
