@@ -19,6 +19,7 @@
     "rtl/ame_ingress_slice.sv",
     "rtl/ame_keyword_table.sv",
     "rtl/ame_lane_match.sv",
+    "rtl/ame_late_pick.sv",
     "rtl/ame_late_select.sv",
     "rtl/ame_matcher.sv",
     "rtl/ame_merger.sv",

@@ -15,6 +15,7 @@
     "rtl/ame_ingress.sv",
     "rtl/ame_keyword_table.sv",
     "rtl/ame_lane_match.sv",
+    "rtl/ame_late_pick.sv",
     "rtl/ame_late_select.sv",
     "rtl/ame_matcher.sv",
     "rtl/ame_record_builder.sv",

@@ -210,19 +210,21 @@ module ame_ingress
   // ==========================================================================
   // Ready, with room held for every beat and segment accepted
   // ==========================================================================
-  logic [5:0]  beats_held;
-  logic [5:0]  beats_held_next;
-  logic [3:0]  segments_held;
-  logic [3:0]  segments_held_next;
-  logic        take;
-  logic        in_segment_next;
-  logic        ready_other;
-  logic        ready_entry;
-  logic        ready_entry_early;
-  logic        http_room;
-  logic        early_ready;
-  logic        early_release;
-  logic        released_early;
+  logic [5:0]       beats_held;
+  logic [5:0]       beats_held_next;
+  logic [3:0]       segments_held;
+  logic [3:0]       segments_held_next;
+  logic             take;
+  logic             in_segment_next;
+  logic             ready_other;
+  logic             ready_entry;
+  logic             ready_entry_early;
+  logic             http_room;
+  logic             http_room_freed;
+  logic             early_ready;
+  logic             released_early;
+  logic [3:0][4:0]  ready_choice;
+  logic [4:0]       ready_chosen;
 
   assign take = accept && !syncing;
 
@@ -242,7 +244,29 @@ module ame_ingress
   assign early_ready   = build_segment == head
                       && |(head_select & entry_valid & entry_stated)
                       && (head_udp || (!match_found && (!write_pending || write_done)));
-  assign early_release = retire_valid && early_ready;
+
+  // The scanner's release and the builder's retire come late in the cycle,
+  // so they only pick between values worked out without them, in a select
+  // module of its own. Each value is {in_tready, segments_held}.
+  always_comb begin
+    ready_choice[0] = {ready_other && http_room && ready_entry, segments_held_next};
+    ready_choice[2] = {ready_other && http_room_freed && ready_entry, segments_held_next};
+    if (early_ready) begin
+      ready_choice[1] = {ready_other && http_room && ready_entry_early, segments_held_next - 4'd1};
+      ready_choice[3] = {ready_other && http_room_freed && ready_entry_early, segments_held_next - 4'd1};
+    end else begin
+      ready_choice[1] = ready_choice[0];
+      ready_choice[3] = ready_choice[2];
+    end
+  end
+
+  ame_late_select #(
+    .WIDTH (5)
+  ) u_ready_select (
+    .choice (ready_choice),
+    .select ({http_freed, retire_valid}),
+    .chosen (ready_chosen)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -250,17 +274,13 @@ module ame_ingress
       segments_held <= '0;
       in_tready     <= 1'b0;
     end else begin
-      beats_held    <= beats_held_next;
-      // The builder's retire comes late in the cycle, so it only picks
-      // between values worked out without it.
-      segments_held <= early_release ? segments_held_next - 4'd1 : segments_held_next;
-      in_tready     <= ready_other && http_room
-                    && (early_release ? ready_entry_early : ready_entry);
+      beats_held                 <= beats_held_next;
+      {in_tready, segments_held} <= ready_chosen;
     end
   end
 
   always_ff @(posedge clk) begin
-    released_early <= early_release;
+    released_early <= retire_valid && early_ready;
   end
 
   // The scanner keeps a hits entry for each HTTP beat it has not scanned,
@@ -279,10 +299,8 @@ module ame_ingress
     assign http_next  = (accept && !in_segment) ? in_hint == HINT_HTTP : accept_http;
     assign free_room  = in_segment_next && !http_next;
 
-    // The scanner's release comes late in the cycle, so it only picks
-    // between values worked out without it.
-    assign http_room = http_freed ? free_room || http_taken <= 5'(HTTP_SLOTS)
-                                  : free_room || http_taken < 5'(HTTP_SLOTS);
+    assign http_room       = free_room || http_taken < 5'(HTTP_SLOTS);
+    assign http_room_freed = free_room || http_taken <= 5'(HTTP_SLOTS);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -296,7 +314,8 @@ module ame_ingress
       end
     end
   end else begin : g_http_free
-    assign http_room = 1'b1;
+    assign http_room       = 1'b1;
+    assign http_room_freed = 1'b1;
   end
 
   // ==========================================================================
@@ -938,9 +957,17 @@ module ame_ingress
   logic [7:0]               later_flow;
   logic [2:0]               after_unit;
   logic [BEAT_BITS-1:0]     after_first;
-  logic [2:0]               unit_next;
+  build_view_t              after_view;
+  logic [UNITS-1:0]         here_unit_select;
+  logic [UNITS-1:0]         after_unit_next;
   logic [UNITS-1:0]         after_unit_select;
   logic [UNITS-1:0]         later_unit_select;
+
+  // builder view and unit select, without and with a retire
+  localparam int CHOICE_BITS = $bits(build_view_t) + UNITS;
+
+  logic [1:0][CHOICE_BITS-1:0] build_choice;
+  logic [CHOICE_BITS-1:0]      build_chosen;
 
   assign build_after  = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
   assign build_select = entry_select(build_segment);
@@ -990,7 +1017,9 @@ module ame_ingress
     end
   end
 
-  assign unit_next = retire_valid ? after_unit : here_next.unit;
+  always_comb begin
+    after_view = entry_view(after_select, build_after);
+  end
 
   always_comb begin
     later_view = '0;
@@ -1032,14 +1061,32 @@ module ame_ingress
     here_next.finished = here_next.received && here_next.ready;
   end
 
+  // The builder's retire picks the next view in a select module of its own,
+  // so it stays at the last gate of the builder's retire loop.
+  always_comb begin
+    for (int u = 0; u < UNITS; u++) begin
+      here_unit_select[u] = here_next.unit == 3'(u);
+      after_unit_next[u]  = after_unit == 3'(u);
+    end
+    build_choice[0] = {here_next, here_unit_select};
+    build_choice[1] = {after_view, after_unit_next};
+  end
+
+  ame_late_pick #(
+    .WIDTH (CHOICE_BITS)
+  ) u_build_select (
+    .choice (build_choice),
+    .select (retire_valid),
+    .chosen (build_chosen)
+  );
+
   // Only the flags are reset, since no field is used while its segment is
   // not valid.
   always_ff @(posedge clk) begin
-    view_here   <= retire_valid ? entry_view(after_select, build_after) : here_next;
-    view_after  <= entry_view(after_select, build_after);
+    {view_here, build_unit_select} <= build_chosen;
+    view_after <= after_view;
     for (int u = 0; u < UNITS; u++) begin
-      build_unit_select[u] <= unit_next == 3'(u);
-      after_unit_select[u] <= after_unit == 3'(u);
+      after_unit_select[u] <= after_unit_next[u];
       later_unit_select[u] <= later_view.unit == 3'(u);
     end
     later_valid <= |(later_select & entry_valid);
