@@ -178,36 +178,41 @@ parse state. It holds no capture bytes, which only the builder uses
    Field                Bits    Written at             Used by
    ===================  ======  =====================  ==========================================
    Descriptor, slot     52      Lookup                 Views, write-back, buffer search
-   Origin, linked       5       Lookup                 Views, hold release
+   Origin               4       Lookup                 Views, origin's result
    Length, received     13      Last beat              Builder view, write-back, next segment
    Tail bytes           24      Read stage of the      Write-back, carried match bytes
                                 last beat, or select
                                 below three bytes
    Start, fresh, ready  19      Select                 Views, write-back
-   Parse state          52      Read stage, result     Unit view, write-back
-   Latest, held,        4       Lookup, build,         Buffer search, release
-   built, written               write-back
+   Parse state          52      Read stage, results    Unit view, next segment, write-back
+   Latest, waiting,     4       Lookup, result,        Buffer search, origin's result, release
+   stated, built                build
    ===================  ======  =====================  ==========================================
 
 The buffer is searched once a segment, at the lookup stage, in the same
 cycle as the store read. Only the newest entry of each flow is marked
 latest, so the search compares the flow ID of the marked entries and finds
-one entry at most. The new segment takes that entry as its origin, clears
-its mark and holds it until the new segment is built. A segment without an
-origin is its own origin and takes the store's word.
+one entry at most. The new segment takes that entry as its origin and clears
+its mark. A segment without an origin is its own origin and takes the
+store's word, or the write register's while that holds the flow's newest
+state (below).
 
-The parse state of a segment without an origin is restored from the store
-at the read stage. A segment with an origin keeps no parse state until its
-unit's result. Its unit view reads the parse state of the origin, which
-its unit has returned before it starts this segment, because one unit
-works through its segments in order. A result is registered on arrival
-with a one-hot entry select and written a cycle later, and a view of that
-cycle takes the registered result directly.
+Every segment keeps its own parse state. At the read stage it is restored
+from the store, or copied from the origin's entry or the write register. A
+result is registered on arrival with a one-hot entry select and written a
+cycle later. A segment whose origin is taken by the same unit and has not
+yet had its result waits for it: the origin's result is written into both
+entries, and it takes priority over the copy in the same cycle. The origin
+is therefore never held for its successor. A unit view reads the parse state
+of its own segment, and a view of the cycle before the write takes the
+registered result of the origin directly. An entry is stated once its own
+result is written, or at allocation for a UDP segment or a segment without a
+unit, which return none.
 
 The expected sequence number and the next stream offset are not stored.
 They are added from the sequence number, start and length by one adder pair
 behind a single entry read port, which serves the read stage of a segment
-with an origin and the write-back. The read stage has priority, and a
+with an origin and the write-back load. The read stage has priority, and a
 write-back load in the same cycle waits one cycle. The expected sequence
 number and the hint are compared with the new descriptor at the read stage,
 so only the match, the offset and the tail are registered for select.
@@ -218,21 +223,28 @@ being built is selected in the same way. The view of the segment being
 built is not selected. It is taken from the other view after a move and
 follows the writes to its entry as they are made, with an allocation seen
 from the read stage a cycle late, so it equals a select of the entry in
-every cycle.
+every cycle. The builder's retire picks between the two in a select module
+of its own, so the pick stays at the last gate of the builder's loop.
 
-A segment is written back when the builder has retired it, in build order,
-one at a time, and the entry is released in the cycle of its store write.
-The write register holds the flow, expected sequence number, hint, offset
-and tail. The parse state goes to the store from the entry itself, which is
-not written after the unit's result. The earlier buffer had the walkers'
-backlog plus two entries (review finding R3) and kept a written entry
-searchable for two more cycles (finding S6). The buffer has 12 entries.
-With the 16-beat buffer, 9 entries gave the results and stall figures of 10
-entries (437, 68 and 96 extra stall cycles in the workload, dns and tls
-runs), and with 8 the ``table`` run loses an HTTP Host record, as in run 5.
-With 32 beats, 9 entries left 1 stall cycle a lane in the ``tls`` run, where
-back-to-back one-beat segments fill the entries before the beats, and 12
-entries leave none.
+A segment is written back when the builder has retired it and its entry is
+stated, in build order, one at a time. Its entry leaves at the write-back
+load, into a write register that holds the flow, expected sequence number,
+hint, offset, tail and parse state until the store write is made. The write
+register is searched beside the entries until then, as the flow's newest
+state while no newer segment of the flow has taken it. A UDP entry leaves
+without a write. The entry count that ``in_tready`` uses counts the head
+entry free at the builder's retire, a cycle before its load, when nothing
+can hold that load: no segment of the flow reads the entry port in the next
+cycle and the write register is free.
+
+The earlier buffers had the walkers' backlog plus two entries (review
+finding R3), kept a written entry searchable for two more cycles (finding
+S6), and held an origin until its successor was built. The buffer has 9
+entries. With the first-pass units and 32 beats, 9 entries keep the stall
+figures of 12 (0 extra stall cycles in the workload run, tls unchanged), and
+8 entries leave 2 extra stall cycles in the workload run, where 8 segments
+of lane 0 wait for the builder's records. The ``table`` run's lost HTTP Host
+record of run 5 was no fault of the buffer (section 8.4).
 
 The hazards and their handling are given in the following table.
 
@@ -241,20 +253,20 @@ The hazards and their handling are given in the following table.
    ===============================================  ==============================================================
    Case                                             Handling
    ===============================================  ==============================================================
-   Segment of flow F looked up in the cycle that    The release waits a cycle, so the segment still finds the
-   F's last entry would be released                 entry. A release one cycle earlier has written the store
-   Origin's result arrives in the new segment's     The new segment's view reads the origin's entry, so it sees
-   read stage, or later                             the result once it is written
-   Unit starts in the cycle its own result for      The view takes the registered result instead of the entry
-   the origin is being written
-   Origin and new segment taken by different units  Not continuing, since the hint differs. The new segment starts
-                                                    fresh and the origin's state is not used
-   Origin entry reused after the new segment is     The origin is held until the new segment is built, and the
-   built, before its write-back                     view is read only before the segment starts
+   Segment of flow F looked up in the cycle of      The segment finds the entry, and reads it at its read stage,
+   F's last entry's write-back load                 before the slot can be allocated again
+   Segment of flow F looked up while F's store      The segment finds the write register, whose values replace
+   write waits in the write register                the store's stale word at the read stage
+   Origin's result arrives in the new segment's     The result is written into both entries, and takes priority
+   read stage, or later                             over the copy from the origin
+   Unit starts in the cycle its origin's result is  The view takes the registered result instead of the entry
+   being written
+   Origin and new segment taken by different units  Not continuing, since the hint differs. The new segment does
+                                                    not wait for the origin's result and starts fresh
    Write-back load in the cycle of a read-stage     The load waits a cycle, since the read stage has priority on
    access to the entry read port                    the entry read port
-   Store write waiting behind port reads            The entry stays searchable until the write is made, and the
-                                                    flow-valid bit is set in the same cycle
+   Entry counted free at the retire, before its     Counted only when the load cannot wait; a segment taken on
+   load                                             that count is allocated a cycle after the load
    ===============================================  ==============================================================
 
 2.5 Carried bytes
@@ -900,18 +912,29 @@ The write-back buffer keeps at most 8 segment entries, allocated in arrival
 order at each first beat. An entry holds the descriptor, the parse state and
 the carried bytes only. A DNS over UDP segment neither reads nor writes its
 flow's context, so its entry is never marked latest and is never the origin
-of a later segment. Each unit writes its retired state into its
-segment's entry, and a later segment of the flow takes the newest earlier
-entry of its flow as its origin (section 2.4). An entry is released when its
-store write is made. The lost HTTP Host record of the table run with 8
-entries (the pending row ``writeback_full_hazard``) is a fault in the full
-path, which is found and fixed at its cause before the entry count is
-lowered. An entry lives from the segment's lookup to its store write, about
-8 cycles of fixed latency plus the backlog ahead of it, so 8 entries hold
+of a later segment. Each unit writes its retired state into its segment's
+entry, and a later segment of the flow takes the newest earlier entry of its
+flow as its origin (section 2.4). An entry is released at its write-back
+load, and the write register stands in for it until the store write.
+
+The lost HTTP Host record of the table run with 8 entries (runs 5 and 8)
+came from the full path outside the buffer. A beat accepted two cycles
+before a keyword-table write's transfer waited 31 cycles in its lane's
+register slice while the engine held ``in_tready`` low with all entries
+held, and reached the matcher after the write, so it was matched against the
+new table. A table write now waits in the core registers until every lane
+slice has passed on the beats it held when the write's request arrived, and
+two cycles more for their carried bytes at the walker input stage.
+
+An entry lives from the segment's lookup to its write-back load, about 8
+cycles of fixed latency plus the backlog ahead of it, so 8 entries hold
 one-beat segments, one every two lane cycles, within the combined bound of 8
-cycles of section 8.6. Each unit's segment queue and the HTTP scanner's
-event queue are sized to what 8 entries can hold (8 segments and 24 events),
-so neither needs a condition of its own.
+cycles of section 8.6. With the first-pass units, 8 entries leave 2 extra
+stall cycles in the workload run, where 8 segments of one lane wait for the
+builder's records, and 9 entries leave none, so the buffer keeps 9 entries
+until the revised units are in. Each unit's segment queue and the HTTP
+scanner's event queue are sized to what 8 entries can hold (8 segments and
+24 events), so neither needs a condition of its own.
 
 8.5 Ingress ready
 -----------------
@@ -924,6 +947,12 @@ otherwise high:
 * the beat buffer has no free slot for the next beat, counting the beats
   between the port and the lookup stage,
 * the next beat is a first beat and all 8 segment entries are held.
+
+The HTTP scanner's hits count is a condition of its own only while the beat
+buffer holds more beats than the scanner has hits entries. The entry count
+takes the builder's retire of the head entry a cycle before its release
+(section 2.4), and the retire and the scanner's release pick the registered
+values in a select module of their own.
 
 Each condition is taken from registers. The idle cycle after ``tlast`` makes
 the next first beat known from a register, and beats in flight are counted
