@@ -477,6 +477,13 @@ start of the write's transfer and 16 core cycles after its end may be parsed
 with either table, beat by beat. Records of segments accepted outside that
 window follow the table in force.
 
+A beat accepted at a lane before a write's transfer starts may wait in the
+block behind a full engine. The write therefore takes effect only once every
+lane has passed on the beats that it held when the write's request reached
+the core domain, and the transfer's ``ahb_hreadyout`` stays low until then.
+While the export is held and an engine is full, a table write waits until
+the export moves.
+
 6.4 Events and counters
 -----------------------
 
