@@ -47,36 +47,63 @@ module ame_http_scanner
   output logic [6:0]              progress_passed
 );
 
-  typedef logic signed [18:0] position_t;
+  // Byte position in a segment, negative before its first byte
+  typedef logic signed [12:0] place_t;
 
-  localparam logic [3:0] PHASE_REQUEST  = 4'd0;
-  localparam logic [3:0] PHASE_RESPONSE = 4'd1;
-  localparam logic [3:0] PHASE_METHOD   = 4'd2;
-  localparam logic [3:0] PHASE_TARGET   = 4'd3;
-  localparam logic [3:0] PHASE_HEADERS  = 4'd4;
-  localparam logic [3:0] PHASE_SKIP     = 4'd5;
-  localparam logic [3:0] PHASE_VALUE    = 4'd6;
-  localparam logic [3:0] PHASE_SEEK     = 4'd7;
-  localparam logic [3:0] PHASE_STATUS   = 4'd8;
-  localparam logic [3:0] PHASE_DONE     = 4'd9;
+  localparam logic [3:0] PHASE_CHECK   = 4'd0;
+  localparam logic [3:0] PHASE_METHOD  = 4'd1;
+  localparam logic [3:0] PHASE_TARGET  = 4'd2;
+  localparam logic [3:0] PHASE_HEADERS = 4'd3;
+  localparam logic [3:0] PHASE_SKIP    = 4'd4;
+  localparam logic [3:0] PHASE_VALUE   = 4'd5;
+  localparam logic [3:0] PHASE_SEEK    = 4'd6;
+  localparam logic [3:0] PHASE_STATUS  = 4'd7;
+  localparam logic [3:0] PHASE_DONE    = 4'd8;
 
-  // Parallel-prefix sum
-  function automatic position_t add(input position_t a, input position_t b, input logic carry);
-    logic [19:0] generate_term;
-    logic [19:0] propagate_term;
-    logic [18:0] half;
+  // One field slot triple for each segment entry, so that no traffic can
+  // overfill them.
+  localparam int SLOTS      = SEGMENT_SLOTS;
+  localparam int SLOTS_BITS = SEGMENT_BITS;
 
-    half           = a ^ b;
-    generate_term  = {a & b, carry};
-    propagate_term = {half, 1'b0};
-    for (int span = 1; span < 20; span = span * 2) begin
-      for (int i = 19; i >= span; i--) begin
-        generate_term[i]  = generate_term[i] | (propagate_term[i] & generate_term[i-span]);
-        propagate_term[i] = propagate_term[i] & propagate_term[i-span];
-      end
-    end
-    add = half ^ generate_term[18:0];
-  endfunction
+  // Beat flags as the pipeline carries them
+  typedef struct packed {
+    logic                    first;
+    logic                    last;
+    logic [5:0]              count;
+    logic [SEGMENT_BITS-1:0] segment;
+    logic [3:0]              method_low;
+    logic [3:0]              status_low;
+    logic [3:1]              colon_low;
+    logic                    host_last;
+    logic [4:0]              lf_tail;
+    logic [31:0]             sp;
+    logic [31:0]             cr;
+    logic [31:0]             host_colon;
+    logic [31:0]             header_end;
+  } flags_t;
+
+  // Saved parse state. The body holds the prior bytes of the open field, or
+  // while the first four bytes are incomplete the early byte flags.
+  typedef struct packed {
+    logic [3:0]  phase;
+    logic [16:0] body;
+    logic [3:0]  near;
+    logic [4:0]  lf;
+    logic        host;
+    logic [10:0] length;
+    logic        dir;
+    logic        mode;
+    logic [7:0]  spare;
+  } saved_t;
+
+  // Early bytes: SP and CR at stream offsets 0 to 2, segment starts at 1
+  // and 2, and the direction label of each byte
+  typedef struct packed {
+    logic [2:0] sp;
+    logic [2:0] cr;
+    logic [2:1] starts;
+    logic [2:0] dir;
+  } early_t;
 
   // Inclusive prefix OR
   function automatic logic [31:0] prefix_or(input logic [31:0] vector);
@@ -88,7 +115,10 @@ module ame_http_scanner
     end
   endfunction
 
-  function automatic logic [4:0] lane_of(input logic [31:0] first);
+  // Lane of the first set lane of a thermometer
+  function automatic logic [4:0] lane_of(input logic [31:0] upto);
+    logic [31:0] first;
+    first   = upto & ~{upto[30:0], 1'b0};
     lane_of = '0;
     for (int i = 0; i < 32; i++) begin
       if (first[i]) begin
@@ -97,796 +127,1240 @@ module ame_http_scanner
     end
   endfunction
 
-  // The head register holds one beat, so the queue takes one fewer than the
-  // ingress allows in flight.
-  localparam int QUEUE_DEPTH = HTTP_SLOTS - 1;
-
-  // Bits that carried-byte hits can set
-  typedef struct packed {
-    logic [2:0] method;
-    logic [2:0] status;
-    logic [3:1] host_colon;
-    logic       host_last;
-  } edge_bits_t;
-
-  function automatic edge_bits_t edge_bits(input hits_t value);
-    edge_bits.method     = value.method_low[2:0];
-    edge_bits.status     = value.status_low[2:0];
-    edge_bits.host_colon = value.host_colon[3:1];
-    edge_bits.host_last  = value.host_last;
-  endfunction
-
-  function automatic edge_bits_t merged(input edge_bits_t bits, input hits_t value, input logic [2:0] method,
-                                        input logic [2:0] host, input logic [2:0] status);
-    merged        = bits;
-    merged.method = bits.method | method;
-    merged.status = bits.status | status;
-    merged.host_colon = bits.host_colon | (value.colon_low[3:1] & host);
-    for (int e = 0; e < 3; e++) begin
-      if (value.count == 6'(e + 1)) begin
-        merged.host_last = bits.host_last | host[e];
-      end
-    end
-  endfunction
-
-  function automatic hits_t with_edge(input hits_t value, input edge_bits_t bits);
-    with_edge                  = value;
-    with_edge.method_low[2:0]  = bits.method;
-    with_edge.status_low[2:0]  = bits.status;
-    with_edge.host_colon[3:1]  = bits.host_colon;
-    with_edge.host_last        = bits.host_last;
-  endfunction
-
   // ==========================================================================
-  // Hits queue
+  // Flags pipeline up to the scan stage
   // ==========================================================================
-  hits_t                  entry [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] entry_first;
-  logic [HTTP_BITS-1:0]   write_pointer;
-  logic [HTTP_BITS-1:0]   read_pointer;
-  logic [HTTP_BITS:0]     count;
-  logic                   first_pending;
-  logic [HTTP_BITS-1:0]   first_slot_read;
-  logic                   first_ready;
-  logic [HTTP_BITS-1:0]   first_slot;
-  logic                   merge;
-  logic                   load;
-  logic                   pop;
-
-  assign merge = edge_valid && edge_http && first_ready;
-
-  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-    logic       write;
-    logic       merge_here;
-    logic       write_clk;
-    logic       edge_clk;
-    hits_t      stored;
-    edge_bits_t stored_edge;
-    logic       first;
-
-    assign write      = hits_valid && write_pointer == HTTP_BITS'(e);
-    assign merge_here = merge && first_slot == HTTP_BITS'(e);
-
-    ame_clock_gate u_write_gate (
-      .clk       (clk),
-      .enable    (write),
-      .scan_en   (scan_en),
-      .gated_clk (write_clk)
-    );
-
-    ame_clock_gate u_edge_gate (
-      .clk       (clk),
-      .enable    (write || merge_here),
-      .scan_en   (scan_en),
-      .gated_clk (edge_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-      stored <= hits;
-    end
-
-    always_ff @(posedge edge_clk) begin
-      if (write) begin
-        stored_edge <= edge_bits(hits);
-        first       <= hits_first;
-      end else begin
-        stored_edge <= merged(stored_edge, stored, edge_method, edge_host, edge_status);
-        first       <= 1'b0;
-      end
-    end
-
-    assign entry[e]       = with_edge(stored, stored_edge);
-    assign entry_first[e] = first;
-  end
-
-  function automatic logic [HTTP_BITS-1:0] next_slot(input logic [HTTP_BITS-1:0] slot);
-    next_slot = (slot == HTTP_BITS'(QUEUE_DEPTH - 1)) ? '0 : slot + 1'b1;
-  endfunction
+  // The scan stage sits where the segment's view is valid, 3 cycles behind
+  // the read stage, so the flags wait in plain registers.
+  logic [SEGMENT_BITS-1:0] hand_held;
+  flags_t                  read_flags;
+  logic                    read_clk;
+  logic                    middle_clk;
+  logic                    scan_clk;
+  logic                    read_valid;
+  logic                    middle_valid;
+  logic                    scan_valid;
+  flags_t                  read_stage;
+  flags_t                  middle_stage;
+  flags_t                  scan_stage;
+  logic [31:0]             space_upto;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
-      first_pending <= 1'b0;
-      first_ready   <= 1'b0;
-    end else begin
-      if (hits_valid) begin
-        write_pointer <= next_slot(write_pointer);
-      end
-      if (load) begin
-        read_pointer <= next_slot(read_pointer);
-      end
-      count         <= count + (HTTP_BITS+1)'(hits_valid) - (HTTP_BITS+1)'(load);
-      first_pending <= hits_valid && hits_first;
-      first_ready   <= first_pending;
+    if (hand_valid) begin
+      hand_held <= hand_segment;
     end
-    first_slot_read <= write_pointer;
-    first_slot      <= first_slot_read;
   end
 
-  // ==========================================================================
-  // Head beat
-  // ==========================================================================
-  // Carried-byte hits reach a first beat in the queue, in the head register
-  // or on its way between them. A first beat awaits them until merged, so a
-  // reused slot number cannot take another beat's hits.
-  hits_t                head;
-  hits_t                head_bulk;
-  edge_bits_t           head_edge;
-  logic                 head_first;
-  logic                 head_present;
-  logic [HTTP_BITS-1:0] head_slot;
-  hits_t                queue_head;
-  logic                 head_merge;
-  logic                 head_clk;
-  logic                 head_edge_clk;
-
-  assign load       = count != '0 && (!head_present || pop);
-  // one-hot read, an AND-OR per bit
   always_comb begin
-    queue_head = '0;
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (read_pointer == HTTP_BITS'(e)) begin
-        queue_head = queue_head | entry[e];
-      end
-    end
+    read_flags            = '0;
+    read_flags.first      = hits_first;
+    read_flags.last       = hits.last;
+    read_flags.count      = hits.count;
+    read_flags.segment    = hits_first ? hand_held : read_stage.segment;
+    read_flags.method_low = hits.method_low;
+    read_flags.status_low = hits.status_low;
+    read_flags.colon_low  = hits.colon_low;
+    read_flags.host_last  = hits.host_last;
+    read_flags.lf_tail    = hits.lf_tail;
+    read_flags.sp         = hits.sp;
+    read_flags.cr         = hits.cr;
+    read_flags.host_colon = hits.host_colon;
+    read_flags.header_end = hits.header_end;
   end
-  assign head_merge = merge && first_slot == head_slot && head_present && head_first;
 
-  ame_clock_gate u_head_gate (
+  ame_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (hits_valid),
     .scan_en   (scan_en),
-    .gated_clk (head_clk)
+    .gated_clk (read_clk)
   );
 
-  ame_clock_gate u_head_edge_gate (
+  ame_clock_gate u_middle_gate (
     .clk       (clk),
-    .enable    (load || head_merge),
+    .enable    (read_valid),
     .scan_en   (scan_en),
-    .gated_clk (head_edge_clk)
+    .gated_clk (middle_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    head_bulk <= queue_head;
-    head_slot <= read_pointer;
+  ame_clock_gate u_scan_gate (
+    .clk       (clk),
+    .enable    (middle_valid),
+    .scan_en   (scan_en),
+    .gated_clk (scan_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_stage <= read_flags;
   end
 
-  always_ff @(posedge head_edge_clk) begin
-    if (!load) begin
-      head_edge  <= merged(head_edge, head_bulk, edge_method, edge_host, edge_status);
-      head_first <= 1'b0;
-    end else if (merge && first_slot == read_pointer) begin
-      head_edge  <= merged(edge_bits(queue_head), queue_head, edge_method, edge_host, edge_status);
-      head_first <= 1'b0;
-    end else begin
-      head_edge  <= edge_bits(queue_head);
-      head_first <= entry_first[read_pointer];
-    end
+  always_ff @(posedge middle_clk) begin
+    middle_stage <= read_stage;
   end
 
-  assign head = with_edge(head_bulk, head_edge);
+  // the first SP of the beat is found a stage early
+  always_ff @(posedge scan_clk) begin
+    scan_stage <= middle_stage;
+    space_upto <= prefix_or(middle_stage.sp);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_present <= 1'b0;
+      read_valid   <= 1'b0;
+      middle_valid <= 1'b0;
+      scan_valid   <= 1'b0;
       hits_freed   <= 1'b0;
     end else begin
-      head_present <= load || (head_present && !pop);
-      hits_freed   <= pop;
+      read_valid   <= hits_valid;
+      middle_valid <= read_valid;
+      scan_valid   <= middle_valid;
+      hits_freed   <= hits_valid;
     end
   end
 
   // ==========================================================================
-  // Segment queue
+  // Segment view, taken a cycle ahead of the first beat's scan
   // ==========================================================================
-  logic [SEGMENT_BITS-1:0] queue [QUEUE_SLOTS];
-  logic [3:0]              queue_head_index;
-  logic [3:0]              queue_tail;
-  logic [3:0]              queue_head_next;
-  logic                    retire;
+  logic                    middle_start;
+  logic                    restore_own;
+  logic                    restore_fresh;
+  logic                    restore_stop;
+  logic                    restore_dir;
+  logic [16:0]             restore_start;
+  saved_t                  restore_state;
+  logic [2:0]              edge_method_held;
+  logic [2:0]              edge_host_held;
+  logic [2:0]              edge_status_held;
+  logic                    seen;
+  logic [SEGMENT_BITS-1:0] scan_segment;
 
-  assign queue_head_next = queue_head_index + 4'(retire);
+  assign middle_start = middle_valid && middle_stage.first;
 
-  // The head segment is registered, so the view lookup starts at a flop.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_head_index <= '0;
-      queue_tail       <= '0;
-    end else begin
-      if (hand_valid) begin
-        queue[queue_tail] <= hand_segment;
-        queue_tail        <= queue_tail + 4'd1;
-      end
-      queue_head_index <= queue_head_next;
+    if (read_valid && read_stage.first) begin
+      view_segment <= read_stage.segment;
     end
-    if (hand_valid && queue_tail == queue_head_next) begin
-      view_segment <= hand_segment;
-    end else begin
-      view_segment <= '0;
-      for (int q = 0; q < QUEUE_SLOTS; q++) begin
-        if (queue_head_next == 4'(q)) begin
-          view_segment <= queue[q];
-        end
-      end
+  end
+
+  // A segment whose origin is the last segment scanned takes the state from
+  // the scanner's registers, since the origin's result may not have reached
+  // its entry yet.
+  always_ff @(posedge clk) begin
+    if (middle_start) begin
+      restore_own   <= seen && !view.fresh && view.origin == scan_segment;
+      restore_fresh <= view.fresh;
+      restore_stop  <= view.start[16];
+      restore_dir   <= view.dir;
+      restore_start <= view.start;
+      restore_state <= view.state;
+    end
+    if (edge_valid && edge_http) begin
+      edge_method_held <= edge_method;
+      edge_host_held   <= edge_host;
+      edge_status_held <= edge_status;
     end
   end
 
   // ==========================================================================
-  // Scan registers
+  // Scan stage: check, method, target and Host header
   // ==========================================================================
-  // Near marks the lanes at or past the mark, from four lanes before the head
-  // beat to four past it, so that no search needs the mark's value.
-  logic        active;
-  logic        finished;
-  logic        opened;
-  logic        dir;
-  logic [3:0]  phase;
-  logic [16:0] start;
-  position_t   mark;
-  logic [40:0] near;
-  logic        first_beat;
-  logic [4:0]  lf_history;
-  logic        host_before;
-  logic        space_seen;
-  logic [10:0] prev_length;
-  logic        prev_dir;
-  logic [6:0]  passed;
+  flags_t                  beat;
+  logic                    first;
+  logic [SLOTS_BITS-1:0]   write_slot;
 
-  // A new stream or a stream past offset 65,535 replaces the restored state
-  // until the first step writes it back. The view is loaded as it comes, so
-  // nothing but a flop follows the ingress's view multiplexers.
-  logic        initial_pending;
-  logic        fresh_pending;
-  logic        first_step;
-  logic [17:0] view_mark;
-  logic [4:0]  view_history;
-  logic        view_host;
-  logic [10:0] view_length;
-  logic        view_dir;
-  logic        check_enable;
-  logic        view_clk;
-  logic [3:0]  initial_phase;
-  logic [3:0]  phase_now;
-  position_t   mark_now;
-  logic [40:0] near_now;
-  logic [4:0]  lf_now;
-  logic        host_now;
-  logic        space_now;
-  logic [10:0] prev_length_now;
-  logic        prev_dir_now;
+  assign beat  = scan_stage;
+  assign first = beat.first;
+
+  // registers of the scan stage
+  logic [3:0]              scan_phase;
+  logic                    scan_mode;
+  logic                    scan_dir;
+  logic [16:0]             scan_start;
+  logic [16:0]             scan_prior;
+  logic                    scan_carried;
+  place_t                  scan_open;
+  place_t                  scan_status_last;
+  logic [3:0]              scan_near;
+  logic [4:0]              scan_lf;
+  logic                    scan_host;
+  early_t                  scan_early;
+  logic [5:0]              scan_index;
+  logic [SLOTS_BITS-1:0]   scan_slot;
+  logic [16:0]             scan_prior_end;
+  logic [10:0]             scan_length;
+
+  // registers of the value stage, read at a segment's start
+  logic [3:0]              value_phase;
+  logic [16:0]             value_prior_end;
+
+  // state at the beat's start
+  logic [3:0]              entry_phase;
+  logic                    entry_mode;
+  logic [16:0]             entry_prior;
+  logic [16:0]             entry_body;
+  logic [3:0]              entry_near;
+  logic [4:0]              entry_lf;
+  logic                    entry_host;
+  early_t                  entry_early;
+  logic [10:0]             entry_length;
+  logic                    entry_dir;
+  logic [16:0]             start;
+  logic                    carried_in;
+  place_t                  open_in;
+  place_t                  status_in;
 
   always_comb begin
-    phase_now       = initial_pending ? initial_phase : phase;
-    mark_now        = !first_step ? mark : fresh_pending ? '0 : position_t'(signed'(view_mark));
-    near_now        = {near[40:4], fresh_pending ? 4'd0 : near[3:0]};
-    lf_now          = !first_step ? lf_history : fresh_pending ? '0 : view_history;
-    host_now        = !first_step ? host_before : view_host && !fresh_pending;
-    space_now       = space_seen && !fresh_pending;
-    prev_length_now = !first_step ? prev_length : fresh_pending ? '0 : view_length;
-    prev_dir_now    = !first_step ? prev_dir : view_dir && !fresh_pending;
+    logic [3:0] source_phase;
+
+    if (restore_own) begin
+      source_phase = scan_phase;
+      entry_body   = scan_phase == PHASE_CHECK ? {scan_early, 6'd0}
+                   : (scan_phase == PHASE_SKIP || scan_phase == PHASE_VALUE) ? value_prior_end : scan_prior_end;
+      entry_near   = scan_near;
+      entry_lf     = scan_lf;
+      entry_host   = scan_host;
+      entry_length = scan_length;
+      entry_dir    = scan_dir;
+      entry_mode   = scan_mode;
+    end else begin
+      source_phase = restore_state.phase;
+      entry_body   = restore_state.body;
+      entry_near   = restore_state.near;
+      entry_lf     = restore_state.lf;
+      entry_host   = restore_state.host;
+      entry_length = restore_state.length;
+      entry_dir    = restore_state.dir;
+      entry_mode   = restore_state.mode;
+    end
+    if (restore_own && (scan_phase == PHASE_SKIP || scan_phase == PHASE_VALUE)) begin
+      source_phase = value_phase;
+    end
+
+    start = first ? restore_start : scan_start;
+
+    if (!first) begin
+      entry_phase = scan_phase;
+      entry_mode  = scan_mode;
+      entry_near  = scan_near;
+      entry_lf    = scan_lf;
+      entry_host  = scan_host;
+      entry_early = scan_early;
+      entry_prior = scan_prior;
+      carried_in  = scan_carried;
+      open_in     = scan_open;
+      status_in   = scan_status_last;
+    end else begin
+      if (restore_fresh) begin
+        entry_phase = PHASE_CHECK;
+        entry_mode  = restore_dir;
+        entry_near  = '0;
+        entry_lf    = '0;
+        entry_host  = 1'b0;
+        entry_early = '0;
+      end else begin
+        entry_phase = restore_stop ? PHASE_DONE : source_phase;
+        entry_early = entry_body[16:6];
+      end
+      entry_prior = (entry_phase == PHASE_CHECK || entry_phase == PHASE_METHOD) ? restore_start : entry_body;
+      carried_in  = entry_prior != '0;
+      open_in     = '0;
+      status_in   = 13'sd2 - place_t'(signed'({1'b0, entry_body[2:0]}));
+    end
   end
 
-  // ==========================================================================
-  // Searches within the head beat
-  // ==========================================================================
-  logic [31:0] valid_lanes;
-  logic [31:0] from_mark;
-  logic [31:0] from_host;
-  logic [31:0] from_status;
-  logic [31:0] host_colon;
-  logic [31:0] header_end;
-  logic [31:0] search;
-  logic [31:0] search_upto;
-  logic [31:0] end_upto;
-  logic        found;
-  logic [4:0]  lane;
-  logic        end_found;
-  logic        host_ok;
-  logic        mark_here;
-  logic        status_here;
-  logic        space_found;
-  logic        check_here;
-  logic        check_pass;
+  // ---------------------------------------------------------------------------
+  // Check of the first four bytes and the bytes before the segment
+  // ---------------------------------------------------------------------------
   logic [1:0]  check_lane;
   logic [3:0]  check_bits;
+  logic        check_here;
+  logic        check_pass;
+  logic [2:0]  early_sp;
+  logic [2:0]  early_delimiter;
+  logic [2:0]  early_after;
+  logic        early_space;
+  logic [1:0]  early_space_at;
+  logic        early_end;
+  logic [1:0]  early_end_at;
+  logic [3:0]  phase_checked;
 
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      valid_lanes[i] = 6'(i) < head.count;
-    end
-
-    from_mark   = near_now[35:4];
-    from_host   = near_now[31:0];
-    from_status = near_now[33:2];
-
-    // the first beat looks back into the stream's history
-    host_colon = head.host_colon;
-    header_end = head.header_end;
-    if (first_beat) begin
-      host_colon[0]   = host_colon[0] && host_now && lf_now[0];
-      host_colon[4:1] = host_colon[4:1] & lf_now[4:1];
-      header_end[0]   = header_end[0] && lf_now[4];
-    end
-
-    case (phase_now)
-      PHASE_TARGET:  search = (head.sp | head.cr) & from_mark;
-      PHASE_VALUE:   search = head.cr & from_mark;
-      PHASE_HEADERS: search = host_colon & from_host;
-      PHASE_SKIP:    search = valid_lanes & ~head.sp & from_mark;
-      default:       search = head.sp;
-    endcase
-
-    search_upto = prefix_or(search);
-    found       = search_upto[31];
-    lane        = lane_of(search & ~{search_upto[30:0], 1'b0});
-    space_found = |head.sp;
-
-    // a Host header counts when its name starts before the header end
-    end_upto  = prefix_or(header_end & from_mark);
-    end_found = end_upto[31];
-    host_ok   = |(search & ~{end_upto[27:0], 4'd0});
-
-    mark_here   = |(valid_lanes & from_mark);
-    status_here = |(valid_lanes & from_status);
+    logic [2:0] present;
 
     check_lane = 2'd3 - start[1:0];
-    check_here = first_beat && check_enable && head.count > {4'd0, check_lane};
-    check_bits = (phase_now == PHASE_REQUEST) ? head.method_low : head.status_low;
+    check_bits = entry_mode ? beat.status_low | {1'b0, edge_status_held} : beat.method_low | {1'b0, edge_method_held};
+    check_here = entry_phase == PHASE_CHECK && beat.count > {4'd0, check_lane};
     check_pass = check_bits[check_lane];
-  end
 
-  // ==========================================================================
-  // Step, one event a cycle
-  // ==========================================================================
-  localparam logic [1:0] MOVE_KEEP   = 2'd0;
-  localparam logic [1:0] MOVE_AFTER  = 2'd1;
-  localparam logic [1:0] MOVE_AT     = 2'd2;
-  localparam logic [1:0] MOVE_NEXT   = 2'd3;
+    for (int j = 0; j < 3; j++) begin
+      present[j] = 2'(j) < start[1:0];
+    end
+    early_sp        = entry_early.sp & present;
+    early_delimiter = (entry_early.sp | entry_early.cr) & present;
 
-  logic         room;
-  logic         go;
-  logic         push;
-  logic         advance;
-  logic [3:0]   next_phase;
-  logic         next_opened;
-  logic         next_space_seen;
-  logic [1:0]   move;
-  logic [1:0]   last_kind;
-  logic         open_event;
-  logic         close_event;
-  logic         bad_event;
-  logic         field_here;
-  logic         field_start_here;
+    early_space    = |early_sp;
+    early_space_at = early_sp[0] ? 2'd0 : early_sp[1] ? 2'd1 : 2'd2;
+    for (int j = 0; j < 3; j++) begin
+      early_after[j] = 2'(j) > early_space_at;
+    end
+    early_end    = early_space && |(early_delimiter & early_after);
+    early_end_at = (early_delimiter[1] && early_after[1]) ? 2'd1 : 2'd2;
 
-  localparam logic [1:0] LAST_LANE   = 2'd0;
-  localparam logic [1:0] LAST_MARK   = 2'd1;
-  localparam logic [1:0] LAST_STATUS = 2'd2;
-
-  assign go = active && !finished && head_present && room;
-
-  always_comb begin
-    case (phase_now)
-      PHASE_REQUEST, PHASE_METHOD, PHASE_TARGET, PHASE_VALUE, PHASE_STATUS: field_here = 1'b1;
-      default:                                                              field_here = 1'b0;
-    endcase
-    field_start_here = (phase_now == PHASE_REQUEST || phase_now == PHASE_METHOD) || mark_here;
-  end
-
-  always_comb begin
-    push            = 1'b0;
-    advance         = 1'b0;
-    open_event      = 1'b0;
-    close_event     = 1'b0;
-    bad_event       = 1'b0;
-    last_kind       = LAST_LANE;
-    move            = MOVE_KEEP;
-    next_phase      = phase_now;
-    next_opened     = opened;
-    next_space_seen = space_now;
-
-    case (phase_now)
-      PHASE_REQUEST, PHASE_RESPONSE: begin
-        if (check_here && !check_pass) begin
-          push       = 1'b1;
-          bad_event  = 1'b1;
-          next_phase = PHASE_DONE;
-        end else if (check_here && phase_now == PHASE_REQUEST) begin
-          push        = 1'b1;
-          open_event  = 1'b1;
-          next_opened = 1'b0;
-          if (space_now) begin
-            close_event = 1'b1;
-            last_kind   = LAST_MARK;
-            move        = MOVE_NEXT;
-            next_phase  = PHASE_TARGET;
-          end else if (space_found) begin
-            close_event = 1'b1;
-            move        = MOVE_AFTER;
-            next_phase  = PHASE_TARGET;
-          end else begin
-            next_opened = 1'b1;
-            next_phase  = PHASE_METHOD;
-            advance     = 1'b1;
-          end
-        end else if (check_here) begin
-          if (space_now) begin
-            next_phase = PHASE_STATUS;
-          end else if (space_found) begin
-            move       = MOVE_AFTER;
-            next_phase = PHASE_STATUS;
-          end else begin
-            next_phase = PHASE_SEEK;
-            advance    = 1'b1;
-          end
-        end else begin
-          // stream still shorter than four bytes
-          if (!space_now && space_found) begin
-            next_space_seen = 1'b1;
-            move            = (phase_now == PHASE_RESPONSE) ? MOVE_AFTER : MOVE_AT;
-          end
-          advance = 1'b1;
-        end
-      end
-
-      PHASE_METHOD: begin
-        push        = !opened || space_found;
-        open_event  = !opened;
-        next_opened = 1'b1;
-        if (space_found) begin
-          close_event = 1'b1;
-          move        = MOVE_AFTER;
-          next_opened = 1'b0;
-          next_phase  = PHASE_TARGET;
-        end else begin
-          advance = 1'b1;
-        end
-      end
-
-      PHASE_TARGET, PHASE_VALUE: begin
-        open_event  = !opened;
-        next_opened = 1'b1;
-        if (found) begin
-          push        = 1'b1;
-          close_event = 1'b1;
-          move        = MOVE_AT;
-          next_opened = 1'b0;
-          next_phase  = (phase_now == PHASE_TARGET) ? PHASE_HEADERS : PHASE_DONE;
-        end else begin
-          push    = !opened && mark_here;
-          advance = 1'b1;
-        end
-      end
-
-      PHASE_HEADERS: begin
-        if (host_ok) begin
-          move       = MOVE_AFTER;
-          next_phase = PHASE_SKIP;
-        end else if (end_found) begin
-          next_phase = PHASE_DONE;
-        end else begin
-          advance = 1'b1;
-        end
-      end
-
-      PHASE_SKIP: begin
-        if (found) begin
-          move       = MOVE_AT;
-          next_phase = PHASE_VALUE;
-        end else begin
-          advance = 1'b1;
-        end
-      end
-
-      PHASE_SEEK: begin
-        if (space_found) begin
-          move       = MOVE_AFTER;
-          next_phase = PHASE_STATUS;
-        end else begin
-          advance = 1'b1;
-        end
-      end
-
-      PHASE_STATUS: begin
-        open_event  = !opened;
-        next_opened = 1'b1;
-        if (status_here) begin
-          push        = 1'b1;
-          close_event = 1'b1;
-          last_kind   = LAST_STATUS;
-          next_opened = 1'b0;
-          next_phase  = PHASE_DONE;
-        end else begin
-          push    = !opened && mark_here;
-          advance = 1'b1;
-        end
-      end
-
-      default: begin
-        advance = 1'b1;
-      end
-    endcase
-  end
-
-  // ==========================================================================
-  // Advance, finish and drain
-  // ==========================================================================
-  logic finish_now;
-  logic drain;
-
-  // The segment's parse ends with its last beat, or at once when done.
-  assign finish_now = go && ((advance && head.last) || (next_phase == PHASE_DONE && !push));
-  assign drain      = active && finished && head_present;
-  assign pop        = (go && advance) || drain;
-  assign retire     = (finish_now && head.last && advance) || (drain && head.last);
-
-  // ==========================================================================
-  // Mark and near_now lanes
-  // ==========================================================================
-  position_t   next_mark;
-  logic [11:0] lane_after;
-  logic [11:0] lane_before;
-  logic [40:0] near_moved;
-  logic [40:0] near_next;
-
-  // positions next to a lane, without a carry chain through the beat count
-  assign lane_after  = (lane == 5'd31) ? {passed + 7'd1, 5'd0} : {passed, lane + 5'd1};
-  assign lane_before = (lane == 5'd0) ? {passed - 7'd1, 5'd31} : {passed, lane - 5'd1};
-
-  always_comb begin
-    case (move)
-      MOVE_AFTER: begin
-        next_mark  = position_t'(lane_after);
-        near_moved = {4'hf, search_upto, 5'd0};
-      end
-      MOVE_AT: begin
-        next_mark  = position_t'({passed, lane});
-        near_moved = {5'h1f, search_upto, 4'd0};
-      end
-      MOVE_NEXT: begin
-        next_mark  = mark_now + 19'sd1;
-        near_moved = {near_now[39:0], near_now[0]};
-      end
-      default: begin
-        next_mark  = mark_now;
-        near_moved = near_now;
-      end
-    endcase
-
-    near_next = advance ? {32'hffffffff, near_moved[40:32]} : near_moved;
-  end
-
-  // ==========================================================================
-  // Events
-  // ==========================================================================
-  field_event_t step_event;
-  field_event_t push_event;
-  logic [11:0]  mark_last;
-
-  always_comb begin
-    case (phase_now)
-      PHASE_REQUEST, PHASE_METHOD: step_event.kind = 3'(FIELD_HTTP_METHOD);
-      PHASE_TARGET:                step_event.kind = 3'(FIELD_HTTP_TARGET);
-      PHASE_VALUE:                 step_event.kind = 3'(FIELD_HTTP_HOST);
-      default:                     step_event.kind = 3'(FIELD_HTTP_STATUS);
-    endcase
-
-    mark_last = 12'(mark_now) + ((last_kind == LAST_STATUS) ? 12'd2 : 12'hfff);
-
-    step_event.open        = open_event;
-    step_event.close       = close_event;
-    step_event.drop        = 1'b0;
-    step_event.finish      = 1'b0;
-    step_event.bad         = bad_event;
-    // the method starts at stream offset 0, the other fields at the mark_now
-    if (phase_now == PHASE_REQUEST || phase_now == PHASE_METHOD) begin
-      step_event.cont  = start != '0;
-      step_event.prior = start;
-      step_event.start = '0;
+    if (entry_phase != PHASE_CHECK) begin
+      phase_checked = entry_phase;
+    end else if (!check_here) begin
+      phase_checked = PHASE_CHECK;
+    end else if (!check_pass) begin
+      phase_checked = PHASE_DONE;
+    end else if (entry_mode) begin
+      phase_checked = early_space ? PHASE_STATUS : PHASE_SEEK;
     end else begin
-      step_event.cont  = mark_now < 0;
-      step_event.prior = 17'(-mark_now);
-      step_event.start = mark_now[10:0];
-    end
-    step_event.last        = (last_kind == LAST_LANE) ? lane_before : mark_last;
-    step_event.trunc       = 1'b0;
-    step_event.passed      = passed;
-    step_event.prev_length = prev_length_now;
-    step_event.prev_dir    = prev_dir_now;
-
-    // an open field is reported at the finish so that its bytes are carried
-    push_event = step_event;
-    if (finish_now) begin
-      push_event.finish = 1'b1;
-      if (!push) begin
-        push_event.open = next_phase != PHASE_DONE && field_here && !opened && field_start_here;
-      end
+      phase_checked = !early_space ? PHASE_METHOD : !early_end ? PHASE_TARGET : PHASE_HEADERS;
     end
   end
 
-  ame_event_queue u_events (
-    .clk        (clk),
-    .rst        (rst),
-    .push       (go && (push || finish_now)),
-    .push_event (push_event),
-    .room       (room),
-    .pop        (event_pop),
-    .head_valid (event_valid),
-    .head_event (event_head),
-    .next_valid (event_next_valid),
-    .next_beat  (event_next_beat)
-  );
+  // ---------------------------------------------------------------------------
+  // Method, target and Host header within the beat
+  // ---------------------------------------------------------------------------
+  place_t      base;
+  place_t      beat_end;
+  logic        from_early;
+  logic        space_found;
+  logic [4:0]  space_lane;
+  logic [31:0] target_from;
+  logic [31:0] target_upto;
+  logic        target_open;
+  logic        target_found;
+  logic [4:0]  target_lane;
+  logic        headers;
+  logic [31:0] host_from;
+  logic [3:0]  near_in;
+  logic [35:0] host_reach;
+  logic [31:0] host_colon;
+  logic [31:0] header_end;
+  logic [31:0] end_upto;
+  logic [31:0] colon_ok;
+  logic [31:0] colon_upto;
+  logic        colon_found;
+  logic        end_found;
 
-  // ==========================================================================
-  // Stream history and saved state
-  // ==========================================================================
-  // The mark_now is saved relative to the segment end, which is where the next
-  // segment of the stream starts.
+  assign base       = place_t'({1'b0, first ? 6'd0 : scan_index, 5'd0});
+  assign beat_end   = base + place_t'({1'b0, beat.count});
+  assign from_early = first && entry_phase == PHASE_CHECK;
+
+  always_comb begin
+    space_found = space_upto[31] && (phase_checked == PHASE_METHOD || phase_checked == PHASE_SEEK);
+    space_lane  = lane_of(space_upto);
+
+    case (phase_checked)
+      PHASE_METHOD: target_from = space_found ? {space_upto[30:0], 1'b0} : '0;
+      PHASE_TARGET: target_from = '1;
+      default:      target_from = '0;
+    endcase
+    target_open  = (phase_checked == PHASE_METHOD && space_found) || phase_checked == PHASE_TARGET;
+    target_upto  = prefix_or((beat.sp | beat.cr) & target_from);
+    target_found = target_upto[31];
+    target_lane  = lane_of(target_upto);
+
+    // Host search from the byte after the target's end
+    headers = phase_checked == PHASE_HEADERS || (target_open && target_found);
+    if (phase_checked == PHASE_HEADERS) begin
+      host_from = '1;
+      if (from_early) begin
+        for (int j = 0; j < 4; j++) begin
+          near_in[j] = place_t'(j) - 13'sd4 >= place_t'({1'b0, early_end_at}) + 13'sd1 - place_t'({1'b0, start[1:0]});
+        end
+      end else begin
+        near_in = entry_near;
+      end
+    end else begin
+      host_from = headers ? {target_upto[30:0], 1'b0} : '0;
+      near_in   = '0;
+    end
+    host_reach = {host_from, near_in};
+
+    // the first beat's lanes that look back into the stream's history
+    host_colon = beat.host_colon;
+    header_end = beat.header_end;
+    if (first) begin
+      host_colon[3:1] = host_colon[3:1] | (beat.colon_low & edge_host_held);
+      host_colon[0]   = host_colon[0] && entry_host && entry_lf[0];
+      host_colon[4:1] = host_colon[4:1] & entry_lf[4:1];
+      header_end[0]   = header_end[0] && entry_lf[4];
+    end
+
+    // A Host header counts when its name starts before the header end.
+    end_upto = prefix_or(header_end & host_from);
+    for (int c = 0; c < 32; c++) begin
+      colon_ok[c] = host_colon[c] && host_reach[c] && !(c >= 4 && end_upto[(c >= 4) ? c - 4 : 0]);
+    end
+    colon_upto  = prefix_or(colon_ok);
+    colon_found = colon_upto[31];
+    end_found   = end_upto[31] && !colon_found;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status code
+  // ---------------------------------------------------------------------------
+  logic   status_open;
+  logic   status_edge;
+  place_t status_last;
+  logic   status_close;
+
+  always_comb begin
+    status_open = phase_checked == PHASE_STATUS || (phase_checked == PHASE_SEEK && space_found);
+    if (phase_checked == PHASE_SEEK) begin
+      status_last = base + place_t'({1'b0, space_lane}) + 13'sd3;
+    end else if (from_early) begin
+      status_last = place_t'({1'b0, early_space_at}) + 13'sd3 - place_t'({1'b0, start[1:0]});
+    end else begin
+      status_last = status_in;
+    end
+    // an SP that ends the segment opens the status in the next one
+    status_edge  = phase_checked == PHASE_SEEK && beat.last && space_lane == 5'(beat.count - 6'd1);
+    status_close = status_open && status_last < beat_end;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Field writes of the scan stage
+  // ---------------------------------------------------------------------------
+  logic        method_open;
+  logic        method_close;
+  place_t      method_last;
+  logic        target_new;
+  logic        target_edge;
+  logic        target_close;
+  place_t      target_last;
+  logic        f0_open;
+  logic        f0_close;
+  logic        f0_carried;
+  logic        f0_bad;
+  logic        f0_label;
+  logic        f0_write;
+  place_t      f0_place;
+  logic        f1_open;
+  logic        f1_close;
+  logic        f1_carried;
+  logic        f1_label;
+  logic        f1_write;
+  place_t      f1_place;
+  logic [2:0]  label0;
+  logic [2:0]  label1;
+
+  // the segment start and direction of the early byte at an offset
+  function automatic logic [2:0] early_label(input early_t early, input logic [1:0] offset,
+                                             input logic [1:0] segment_start);
+    logic [1:0] from;
+    logic [2:0] dir;
+    from        = (offset == 2'd2 && early.starts[2]) ? 2'd2 : (offset != 2'd0 && early.starts[1]) ? 2'd1 : 2'd0;
+    dir         = early.dir >> offset;
+    early_label = {dir[0], 2'(segment_start - from - 2'd1)};
+  endfunction
+
+  always_comb begin
+    method_open  = entry_phase == PHASE_METHOD
+                || (from_early && !entry_mode && check_here && check_pass && !(early_space && early_space_at == 2'd0));
+    method_close = (phase_checked == PHASE_METHOD && space_found)
+                || (from_early && !entry_mode && check_here && check_pass && early_space);
+    method_last  = (phase_checked == PHASE_METHOD) ? base + place_t'({1'b0, space_lane}) - 13'sd1
+                                                   : place_t'({1'b0, early_space_at}) - 13'sd1 - place_t'({1'b0, start[1:0]});
+
+    target_edge  = beat.last && space_lane == 5'(beat.count - 6'd1);
+    target_new   = method_close && !(phase_checked == PHASE_METHOD && target_edge);
+    target_close = (target_open && target_found)
+                || (from_early && phase_checked == PHASE_HEADERS);
+    target_last  = (target_open && target_found) ? base + place_t'({1'b0, target_lane}) - 13'sd1
+                                                 : place_t'({1'b0, early_end_at}) - 13'sd1 - place_t'({1'b0, start[1:0]});
+
+    label0 = early_label(entry_early, early_space_at - 2'd1, start[1:0]);
+    label1 = early_label(entry_early, early_end_at - 2'd1, start[1:0]);
+
+    f0_bad     = check_here && !check_pass;
+    f0_label   = from_early && method_close && phase_checked != PHASE_METHOD;
+    f1_label   = from_early && phase_checked == PHASE_HEADERS;
+    if (!entry_mode) begin
+      f0_carried = first && carried_in && (entry_phase == PHASE_CHECK || entry_phase == PHASE_METHOD);
+    end else begin
+      f0_carried = first && carried_in && (entry_phase == PHASE_STATUS || phase_checked == PHASE_CHECK);
+    end
+    f1_carried = first && carried_in && entry_phase == PHASE_TARGET;
+
+    if (!entry_mode) begin
+      f0_open  = first && (phase_checked == PHASE_CHECK || method_open);
+      f0_close = method_close && !(from_early && early_space && early_space_at == 2'd0);
+      f0_write = method_close;
+      f0_place = method_last;
+    end else begin
+      f0_open  = (first && (phase_checked == PHASE_CHECK || entry_phase == PHASE_STATUS))
+              || (phase_checked == PHASE_SEEK && space_found && !status_edge)
+              || (from_early && phase_checked == PHASE_STATUS);
+      f0_close = status_close;
+      f0_write = (first && entry_phase == PHASE_STATUS) || (phase_checked == PHASE_SEEK && space_found)
+              || (from_early && phase_checked == PHASE_STATUS);
+      f0_place = status_last - 13'sd2;
+    end
+    if (phase_checked == PHASE_DONE || f0_bad) begin
+      f0_open  = f0_open && !f0_bad && entry_phase != PHASE_DONE;
+      f0_close = f0_close && !f0_bad;
+    end
+
+    // A target that starts with the segment has no method close to count from.
+    f1_open  = target_new || (first && entry_phase == PHASE_TARGET);
+    f1_close = target_close && !entry_mode;
+    f1_write = target_close;
+    f1_place = target_last;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scan stage next state
+  // ---------------------------------------------------------------------------
+  logic [3:0]  phase_next;
+  logic        carried_next;
+  place_t      open_next;
+  logic [3:0]  near_next;
   logic [4:0]  lf_next;
-  logic [5:0]  last_lane;
-  logic [11:0] segment_end;
-  position_t   saved_mark;
-  logic [3:0]  saved_near;
-  logic [40:0] near_final;
-
-  assign lf_next     = (first_beat && head.count < 6'd5) ? head.lf_tail | (lf_now >> head.count) : head.lf_tail;
-  assign last_lane   = head.count - 6'd1;
-  assign segment_end = head.count[5] ? {passed + 7'd1, 5'd0} : {passed, head.count[4:0]};
-  assign near_final  = (move == MOVE_KEEP) ? near_now : near_moved;
+  logic        host_next;
+  early_t      early_next;
+  logic [2:0]  early_written;
+  logic [2:0]  early_sp_new;
+  logic [2:0]  early_cr_new;
+  logic [16:0] prior_end;
 
   always_comb begin
-    saved_near = '0;
+    if (phase_checked == PHASE_CHECK || phase_checked == PHASE_DONE) begin
+      phase_next = phase_checked;
+    end else if (entry_mode) begin
+      phase_next = status_close ? PHASE_DONE : status_open ? PHASE_STATUS : PHASE_SEEK;
+    end else if (headers) begin
+      phase_next = colon_found ? PHASE_SKIP : end_found ? PHASE_DONE : PHASE_HEADERS;
+    end else if (target_open) begin
+      phase_next = PHASE_TARGET;
+    end else begin
+      phase_next = phase_checked;
+    end
+
+    // the X field open at the beat's end
+    if (method_close) begin
+      carried_next = 1'b0;
+      open_next    = method_last + 13'sd2;
+    end else if (phase_checked == PHASE_SEEK && space_found) begin
+      carried_next = 1'b0;
+      open_next    = status_last - 13'sd2;
+    end else if (from_early && phase_checked == PHASE_STATUS) begin
+      carried_next = 1'b0;
+      open_next    = status_last - 13'sd2;
+    end else begin
+      carried_next = carried_in;
+      open_next    = open_in;
+    end
+    if (carried_next) begin
+      prior_end = entry_prior + 17'(beat_end);
+    end else begin
+      prior_end = 17'(beat_end - open_next);
+    end
+
+    near_next = '0;
     for (int c = 1; c <= 32; c++) begin
-      if (head.count == 6'(c)) begin
-        saved_near = saved_near | near_final[c +: 4];
+      if (beat.count == 6'(c)) begin
+        near_next = host_reach[c +: 4];
       end
     end
-  end
 
-  // A finish either keeps the mark_now or sets it in the last beat.
-  always_comb begin
-    logic signed [7:0] short_mark;
-
-    short_mark = signed'({3'd0, lane}) + ((move == MOVE_AFTER) ? 8'sd1 : 8'sd0) - signed'({2'd0, head.count});
-    if (move == MOVE_KEEP) begin
-      saved_mark = add(mark_now, ~position_t'({7'd0, segment_end}), 1'b1);
-    end else begin
-      saved_mark = position_t'(short_mark);
+    lf_next   = (first && beat.count < 6'd5) ? beat.lf_tail | (entry_lf >> beat.count) : beat.lf_tail;
+    host_next = beat.host_last;
+    if (first) begin
+      for (int e = 0; e < 3; e++) begin
+        if (beat.count == 6'(e + 1)) begin
+          host_next = host_next | edge_host_held[e];
+        end
+      end
     end
+
+    // bytes of a segment that leaves the first four bytes incomplete
+    early_sp_new = 3'(beat.sp[2:0] << start[1:0]);
+    early_cr_new = 3'(beat.cr[2:0] << start[1:0]);
+    for (int j = 0; j < 3; j++) begin
+      early_written[j] = first && phase_checked == PHASE_CHECK
+                      && 2'(j) >= start[1:0] && 6'(j) < 6'(start[1:0]) + beat.count;
+    end
+    early_next.sp     = (entry_early.sp & ~early_written) | (early_sp_new & early_written);
+    early_next.cr     = (entry_early.cr & ~early_written) | (early_cr_new & early_written);
+    early_next.dir    = (entry_early.dir & ~early_written) | ({3{restore_dir}} & early_written);
+    early_next.starts = entry_early.starts | {early_written[2] && start[1:0] == 2'd2, early_written[1] && start[1:0] == 2'd1};
   end
 
-  assign state_valid   = finish_now;
-  assign state_segment = view_segment;
-  assign state_value   = {next_phase, saved_mark[17:0], saved_near,
-                          pop ? lf_next : lf_now,
-                          pop ? head.host_last : host_now,
-                          next_space_seen, passed[5:0], last_lane[4:0], dir,
-                          7'd0};
-
-  // ==========================================================================
-  // Segment start and step registers
-  // ==========================================================================
-  logic [3:0]  restored_phase;
-  logic [17:0] restored_mark;
-  logic [3:0]  restored_near;
-  logic [4:0]  restored_history;
-  logic        restored_host;
-  logic        restored_space;
-  logic [10:0] restored_length;
-  logic        restored_dir;
-  logic [6:0]  restored_unused;
-
-  assign {restored_phase, restored_mark, restored_near, restored_history, restored_host,
-          restored_space, restored_length, restored_dir, restored_unused} = view.state;
-
-  // An idle scanner loads the head segment's view every cycle, so only the
-  // active flag waits for the view to be ready.
+  // ---------------------------------------------------------------------------
+  // Scan stage registers
+  // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      active   <= 1'b0;
-      finished <= 1'b0;
-    end else if (!active) begin
-      active   <= queue_head_index != queue_tail && view.ready;
-      finished <= 1'b0;
-    end else begin
-      if (retire) begin
-        active <= 1'b0;
-      end
-      if (finish_now) begin
-        finished <= 1'b1;
-      end
+      seen <= 1'b0;
+    end else if (scan_valid) begin
+      seen <= 1'b1;
     end
-  end
-
-  // Restored fields that the step does not test at once have their own
-  // clock gate, so no multiplexer follows the ingress's view to their flops.
-  ame_clock_gate u_view_gate (
-    .clk       (clk),
-    .enable    (!active),
-    .scan_en   (scan_en),
-    .gated_clk (view_clk)
-  );
-
-  always_ff @(posedge view_clk) begin
-    view_mark    <= restored_mark;
-    view_history <= restored_history;
-    view_host    <= restored_host;
-    view_length  <= restored_length;
-    view_dir     <= restored_dir;
   end
 
   always_ff @(posedge clk) begin
-    if (!active) begin
-      opened          <= 1'b0;
-      first_beat      <= 1'b1;
-      dir             <= view.dir;
-      start           <= view.start;
-      passed          <= '0;
-      initial_pending <= view.fresh || view.start[16];
-      fresh_pending   <= view.fresh;
-      initial_phase   <= !view.fresh ? PHASE_DONE : view.dir ? PHASE_RESPONSE : PHASE_REQUEST;
-      first_step      <= 1'b1;
-      phase           <= restored_phase;
-      near            <= {37'h1fffffffff, restored_near};
-      check_enable    <= view.start < 17'd4;
-      space_seen      <= restored_space;
-    end else begin
-      if (go) begin
-        initial_pending <= 1'b0;
-        fresh_pending   <= 1'b0;
-        first_step      <= 1'b0;
-        phase           <= next_phase;
-        mark            <= next_mark;
-        near            <= near_next;
-        opened          <= next_opened;
-        space_seen      <= next_space_seen;
-        lf_history      <= lf_now;
-        host_before     <= host_now;
-        prev_length     <= prev_length_now;
-        prev_dir        <= prev_dir_now;
-      end
-      if (pop) begin
-        first_beat  <= 1'b0;
-        passed      <= passed + 7'd1;
-        lf_history  <= lf_next;
-        host_before <= head.host_last;
+    if (scan_valid) begin
+      scan_phase       <= phase_next;
+      scan_mode        <= entry_mode;
+      scan_start       <= start;
+      scan_prior       <= entry_prior;
+      scan_carried     <= carried_next;
+      scan_open        <= open_next;
+      scan_status_last <= status_last;
+      scan_near        <= near_next;
+      scan_lf          <= lf_next;
+      scan_host        <= host_next;
+      scan_early       <= early_next;
+      scan_index       <= (first ? 6'd0 : scan_index) + 6'd1;
+      scan_slot        <= first ? write_slot : scan_slot;
+      scan_segment     <= beat.segment;
+      scan_prior_end   <= prior_end;
+      scan_length      <= 11'(beat_end - 13'sd1);
+      if (first) begin
+        scan_dir <= restore_dir;
       end
     end
   end
+
+  // ==========================================================================
+  // Value stage: Host value
+  // ==========================================================================
+  logic                    value_valid;
+  logic                    value_clk;
+  logic                    value_first;
+  logic                    value_last;
+  logic [5:0]              value_count;
+  logic [5:0]              value_index;
+  logic [SLOTS_BITS-1:0]   value_slot;
+  logic [SEGMENT_BITS-1:0] value_segment;
+  logic [31:0]             value_sp;
+  logic [31:0]             value_cr;
+  logic [31:0]             value_from_colon;
+  logic                    value_colon;
+  logic                    value_own;
+  logic [3:0]              value_restored_phase;
+  logic [16:0]             value_restored_prior;
+
+  ame_clock_gate u_value_gate (
+    .clk       (clk),
+    .enable    (scan_valid),
+    .scan_en   (scan_en),
+    .gated_clk (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    value_first          <= first;
+    value_last           <= beat.last;
+    value_count          <= beat.count;
+    value_index          <= first ? 6'd0 : scan_index;
+    value_slot           <= first ? write_slot : scan_slot;
+    value_segment        <= beat.segment;
+    value_sp             <= beat.sp;
+    value_cr             <= beat.cr;
+    value_from_colon     <= {colon_upto[30:0], 1'b0};
+    value_colon          <= headers && colon_found;
+    value_own            <= restore_own;
+    value_restored_phase <= (restore_fresh || restore_stop) ? PHASE_DONE : restore_state.phase;
+    value_restored_prior <= restore_state.body;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      value_valid <= 1'b0;
+    end else begin
+      value_valid <= scan_valid;
+    end
+  end
+
+  logic [3:0]  value_entry;
+  logic [16:0] value_prior_in;
+  logic        value_carried_in;
+  place_t      value_open_in;
+  logic [16:0] value_prior;
+  logic        value_carried;
+  place_t      value_open;
+  place_t      value_base;
+  place_t      value_end;
+  logic [31:0] value_lanes;
+  logic [31:0] skip_from;
+  logic [31:0] start_upto;
+  logic        start_found;
+  logic [31:0] close_from;
+  logic [31:0] close_upto;
+  logic        close_found;
+  logic [3:0]  value_phase_next;
+  logic        value_carried_next;
+  place_t      value_open_next;
+  logic [16:0] value_prior_next;
+  logic        f2_open;
+  logic        f2_close;
+  logic        f2_carried;
+  place_t      f2_start;
+  place_t      f2_last;
+
+  always_comb begin
+    if (!value_first) begin
+      value_entry      = value_phase;
+      value_prior_in   = value_prior;
+      value_carried_in = value_carried;
+      value_open_in    = value_open;
+    end else if (value_own) begin
+      value_entry      = value_phase;
+      value_prior_in   = value_prior_end;
+      value_carried_in = 1'b1;
+      value_open_in    = '0;
+    end else begin
+      value_entry      = value_restored_phase;
+      value_prior_in   = value_restored_prior;
+      value_carried_in = 1'b1;
+      value_open_in    = '0;
+    end
+
+    value_base = place_t'({1'b0, value_index, 5'd0});
+    value_end  = value_base + place_t'({1'b0, value_count});
+    for (int i = 0; i < 32; i++) begin
+      value_lanes[i] = 6'(i) < value_count;
+    end
+
+    // value start, the first byte after the colon that is not SP
+    if (value_colon) begin
+      skip_from = value_from_colon;
+    end else begin
+      skip_from = (value_entry == PHASE_SKIP) ? '1 : '0;
+    end
+    start_upto  = prefix_or(value_lanes & ~value_sp & skip_from);
+    start_found = start_upto[31];
+
+    // value end, the next CR
+    if (start_found) begin
+      close_from = start_upto;
+    end else begin
+      close_from = (value_entry == PHASE_VALUE) ? '1 : '0;
+    end
+    close_upto  = prefix_or(value_cr & close_from);
+    close_found = close_upto[31];
+
+    f2_open    = start_found || (value_first && value_entry == PHASE_VALUE);
+    f2_carried = !start_found && value_first && value_entry == PHASE_VALUE;
+    f2_close   = close_found;
+    f2_start   = value_base + place_t'({1'b0, lane_of(start_upto)});
+    f2_last    = value_base + place_t'({1'b0, lane_of(close_upto)}) - 13'sd1;
+
+    if (close_found) begin
+      value_phase_next = PHASE_DONE;
+    end else if (start_found || value_entry == PHASE_VALUE) begin
+      value_phase_next = PHASE_VALUE;
+    end else if (value_colon || value_entry == PHASE_SKIP) begin
+      value_phase_next = PHASE_SKIP;
+    end else begin
+      value_phase_next = value_entry;
+    end
+
+    value_carried_next = start_found ? 1'b0 : value_carried_in;
+    value_open_next    = start_found ? f2_start : value_open_in;
+    if (value_carried_next) begin
+      value_prior_next = value_prior_in + 17'(value_end);
+    end else begin
+      value_prior_next = 17'(value_end - value_open_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (value_valid) begin
+      value_phase     <= value_phase_next;
+      value_prior     <= value_prior_in;
+      value_carried   <= value_carried_next;
+      value_open      <= value_open_next;
+      value_prior_end <= value_prior_next;
+    end
+  end
+
+  // ==========================================================================
+  // Parse state at the segment's last beat
+  // ==========================================================================
+  saved_t saved;
+
+  always_comb begin
+    saved        = '0;
+    saved.phase  = (scan_phase == PHASE_SKIP || scan_phase == PHASE_VALUE) ? value_phase_next : scan_phase;
+    if (scan_phase == PHASE_CHECK) begin
+      saved.body = {scan_early, 6'd0};
+    end else if (value_phase_next == PHASE_VALUE) begin
+      saved.body = value_prior_next;
+    end else begin
+      saved.body = scan_prior_end;
+    end
+    saved.near   = scan_near;
+    saved.lf     = scan_lf;
+    saved.host   = scan_host;
+    saved.length = scan_length;
+    saved.dir    = scan_dir;
+    saved.mode   = scan_mode;
+  end
+
+  assign state_valid   = value_valid && value_last;
+  assign state_segment = value_segment;
+  assign state_value   = saved;
+
+  // ==========================================================================
+  // Field slots
+  // ==========================================================================
+  // Each segment has three field slots: method or status, target and Host
+  // value. The scan stage writes the first two, the value stage the third
+  // and the segment's end.
+  logic [SLOTS-1:0]        slot_f0_open;
+  logic [SLOTS-1:0]        slot_f0_close;
+  logic [SLOTS-1:0]        slot_f0_carried;
+  logic [SLOTS-1:0]        slot_f0_bad;
+  logic [SLOTS-1:0]        slot_f0_label;
+  logic [SLOTS-1:0]        slot_f1_open;
+  logic [SLOTS-1:0]        slot_f1_close;
+  logic [SLOTS-1:0]        slot_f1_carried;
+  logic [SLOTS-1:0]        slot_f1_label;
+  logic [SLOTS-1:0]        slot_f2_open;
+  logic [SLOTS-1:0]        slot_f2_close;
+  logic [SLOTS-1:0]        slot_f2_carried;
+  logic [SLOTS-1:0]        slot_finished;
+  logic                    slot_mode    [SLOTS];
+  logic [16:0]             slot_prior   [SLOTS];
+  logic [10:0]             slot_length  [SLOTS];
+  logic                    slot_dir     [SLOTS];
+  logic [2:0]              slot_label0  [SLOTS];
+  logic [2:0]              slot_label1  [SLOTS];
+  logic [11:0]             slot_place0  [SLOTS];
+  logic [11:0]             slot_place1  [SLOTS];
+  logic [10:0]             slot_place2  [SLOTS];
+  logic [11:0]             slot_place3  [SLOTS];
+  logic [6:0]              slot_beats   [SLOTS];
+  logic [SLOTS_BITS-1:0]   read_slot;
+  logic [SLOTS_BITS:0]     slots_held;
+  logic                    release_slot;
+  logic [SLOTS_BITS-1:0]   scan_here;
+
+  assign scan_here = first ? write_slot : scan_slot;
+
+  for (genvar e = 0; e < SLOTS; e++) begin : g_slot
+    logic scan_write;
+    logic allocate;
+    logic value_write;
+    logic header_clk;
+    logic place0_clk;
+    logic place1_clk;
+    logic place2_clk;
+    logic place3_clk;
+    logic beats_clk;
+
+    assign scan_write  = scan_valid && scan_here == SLOTS_BITS'(e);
+    assign allocate    = scan_write && first;
+    assign value_write = value_valid && value_slot == SLOTS_BITS'(e);
+
+    always_ff @(posedge clk) begin
+      if (allocate) begin
+        slot_f0_open[e]    <= f0_open;
+        slot_f0_close[e]   <= f0_close;
+        slot_f0_carried[e] <= f0_carried;
+        slot_f0_bad[e]     <= f0_bad;
+        slot_f0_label[e]   <= f0_label;
+        slot_f1_open[e]    <= f1_open;
+        slot_f1_close[e]   <= f1_close;
+        slot_f1_carried[e] <= f1_carried;
+        slot_f1_label[e]   <= f1_label;
+      end else if (scan_write) begin
+        slot_f0_open[e]    <= slot_f0_open[e] | f0_open;
+        slot_f0_close[e]   <= slot_f0_close[e] | f0_close;
+        slot_f1_open[e]    <= slot_f1_open[e] | f1_open;
+        slot_f1_close[e]   <= slot_f1_close[e] | f1_close;
+      end
+      if (allocate) begin
+        slot_f2_open[e]    <= 1'b0;
+        slot_f2_close[e]   <= 1'b0;
+        slot_f2_carried[e] <= 1'b0;
+        slot_finished[e]   <= 1'b0;
+      end else if (value_write) begin
+        slot_f2_open[e]    <= slot_f2_open[e] | f2_open;
+        slot_f2_close[e]   <= slot_f2_close[e] | f2_close;
+        slot_f2_carried[e] <= slot_f2_carried[e] | f2_carried;
+        slot_finished[e]   <= value_last;
+      end
+    end
+
+    ame_clock_gate u_header_gate (
+      .clk       (clk),
+      .enable    (allocate),
+      .scan_en   (scan_en),
+      .gated_clk (header_clk)
+    );
+
+    ame_clock_gate u_place0_gate (
+      .clk       (clk),
+      .enable    (scan_write && (f0_write || (first && entry_phase == PHASE_TARGET))),
+      .scan_en   (scan_en),
+      .gated_clk (place0_clk)
+    );
+
+    ame_clock_gate u_place1_gate (
+      .clk       (clk),
+      .enable    (scan_write && f1_write),
+      .scan_en   (scan_en),
+      .gated_clk (place1_clk)
+    );
+
+    ame_clock_gate u_place2_gate (
+      .clk       (clk),
+      .enable    (value_write && start_found),
+      .scan_en   (scan_en),
+      .gated_clk (place2_clk)
+    );
+
+    ame_clock_gate u_place3_gate (
+      .clk       (clk),
+      .enable    (value_write && close_found),
+      .scan_en   (scan_en),
+      .gated_clk (place3_clk)
+    );
+
+    ame_clock_gate u_beats_gate (
+      .clk       (clk),
+      .enable    (value_write && value_last),
+      .scan_en   (scan_en),
+      .gated_clk (beats_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      slot_mode[e]   <= entry_mode;
+      slot_prior[e]  <= entry_prior;
+      slot_length[e] <= entry_length;
+      slot_dir[e]    <= entry_dir;
+    end
+
+    // A target that starts with the segment counts from place -2.
+    always_ff @(posedge place0_clk) begin
+      slot_place0[e] <= f0_write ? 12'(f0_place) : 12'hffe;
+      slot_label0[e] <= label0;
+    end
+
+    always_ff @(posedge place1_clk) begin
+      slot_place1[e] <= 12'(f1_place);
+      slot_label1[e] <= label1;
+    end
+
+    always_ff @(posedge place2_clk) begin
+      slot_place2[e] <= 11'(f2_start);
+    end
+
+    always_ff @(posedge place3_clk) begin
+      slot_place3[e] <= 12'(f2_last);
+    end
+
+    always_ff @(posedge beats_clk) begin
+      slot_beats[e] <= 7'(value_index) + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= '0;
+      slots_held <= '0;
+    end else begin
+      if (scan_valid && first) begin
+        write_slot <= (write_slot == SLOTS_BITS'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
+      end
+      slots_held <= slots_held + (SLOTS_BITS+1)'(scan_valid && first) - (SLOTS_BITS+1)'(release_slot);
+    end
+  end
+
+  // ==========================================================================
+  // Event head
+  // ==========================================================================
+  // The head is registered from the slot under the read pointer. A pop
+  // leaves a cycle without a head, so the pop only enables registers.
+  logic        taken_open [3];
+  logic        taken_close [3];
+  logic        taken_bad;
+  logic [1:0]  head_field;
+  logic        head_open;
+  logic        head_close;
+  logic        head_bad;
+  logic        head_finish;
+
+  logic        held_f0_open;
+  logic        held_f0_close;
+  logic        held_f0_carried;
+  logic        held_f0_bad;
+  logic        held_f0_label;
+  logic        held_f1_open;
+  logic        held_f1_close;
+  logic        held_f1_carried;
+  logic        held_f1_label;
+  logic        held_f2_open;
+  logic        held_f2_close;
+  logic        held_f2_carried;
+  logic        held_finished;
+  logic        held_mode;
+  logic [16:0] held_prior;
+  logic [10:0] held_length;
+  logic        held_dir;
+  logic [2:0]  held_label0;
+  logic [2:0]  held_label1;
+  logic [11:0] held_place0;
+  logic [11:0] held_place1;
+  logic [10:0] held_place2;
+  logic [11:0] held_place3;
+  logic [6:0]  held_beats;
+
+  // one-hot read, an AND-OR per bit
+  always_comb begin
+    held_f0_open    = 1'b0;
+    held_f0_close   = 1'b0;
+    held_f0_carried = 1'b0;
+    held_f0_bad     = 1'b0;
+    held_f0_label   = 1'b0;
+    held_f1_open    = 1'b0;
+    held_f1_close   = 1'b0;
+    held_f1_carried = 1'b0;
+    held_f1_label   = 1'b0;
+    held_f2_open    = 1'b0;
+    held_f2_close   = 1'b0;
+    held_f2_carried = 1'b0;
+    held_finished   = 1'b0;
+    held_mode       = 1'b0;
+    held_prior      = '0;
+    held_length     = '0;
+    held_dir        = 1'b0;
+    held_label0     = '0;
+    held_label1     = '0;
+    held_place0     = '0;
+    held_place1     = '0;
+    held_place2     = '0;
+    held_place3     = '0;
+    held_beats      = '0;
+    for (int e = 0; e < SLOTS; e++) begin
+      if (read_slot == SLOTS_BITS'(e)) begin
+        held_f0_open    = held_f0_open | slot_f0_open[e];
+        held_f0_close   = held_f0_close | slot_f0_close[e];
+        held_f0_carried = held_f0_carried | slot_f0_carried[e];
+        held_f0_bad     = held_f0_bad | slot_f0_bad[e];
+        held_f0_label   = held_f0_label | slot_f0_label[e];
+        held_f1_open    = held_f1_open | slot_f1_open[e];
+        held_f1_close   = held_f1_close | slot_f1_close[e];
+        held_f1_carried = held_f1_carried | slot_f1_carried[e];
+        held_f1_label   = held_f1_label | slot_f1_label[e];
+        held_f2_open    = held_f2_open | slot_f2_open[e];
+        held_f2_close   = held_f2_close | slot_f2_close[e];
+        held_f2_carried = held_f2_carried | slot_f2_carried[e];
+        held_finished   = held_finished | slot_finished[e];
+        held_mode       = held_mode | slot_mode[e];
+        held_prior      = held_prior | slot_prior[e];
+        held_length     = held_length | slot_length[e];
+        held_dir        = held_dir | slot_dir[e];
+        held_label0     = held_label0 | slot_label0[e];
+        held_label1     = held_label1 | slot_label1[e];
+        held_place0     = held_place0 | slot_place0[e];
+        held_place1     = held_place1 | slot_place1[e];
+        held_place2     = held_place2 | slot_place2[e];
+        held_place3     = held_place3 | slot_place3[e];
+        held_beats      = held_beats | slot_beats[e];
+      end
+    end
+  end
+
+  // Next event of the head segment
+  logic         pending [3];
+  logic         next_valid;
+  logic [1:0]   next_field;
+  logic         next_open;
+  logic         next_close;
+  logic         next_bad;
+  logic         next_finish;
+  field_event_t next_event;
+
+  always_comb begin
+    logic   field_open;
+    logic   field_close;
+    logic   field_carried;
+    logic   field_label;
+    logic   later_open;
+    place_t open_place;
+    place_t last_place;
+    place_t decide;
+
+    pending[0] = (held_f0_open && !taken_open[0]) || (held_f0_close && !taken_close[0]) || (held_f0_bad && !taken_bad);
+    pending[1] = (held_f1_open && !taken_open[1]) || (held_f1_close && !taken_close[1]);
+    pending[2] = (held_f2_open && !taken_open[2]) || (held_f2_close && !taken_close[2]);
+
+    if (pending[0]) begin
+      next_field = 2'd0;
+    end else if (pending[1]) begin
+      next_field = 2'd1;
+    end else begin
+      next_field = 2'd2;
+    end
+
+    case (next_field)
+      2'd0: begin
+        field_open    = held_f0_open;
+        field_close   = held_f0_close;
+        field_carried = held_f0_carried;
+        field_label   = held_f0_label;
+        later_open    = held_f1_open || held_f2_open;
+        open_place    = held_mode ? place_t'(signed'(held_place0)) : '0;
+        last_place    = held_mode ? place_t'(signed'(held_place0)) + 13'sd2 : place_t'(signed'(held_place0));
+      end
+      2'd1: begin
+        field_open    = held_f1_open;
+        field_close   = held_f1_close;
+        field_carried = held_f1_carried;
+        field_label   = held_f1_label;
+        later_open    = held_f2_open;
+        open_place    = place_t'(signed'(held_place0)) + 13'sd2;
+        last_place    = place_t'(signed'(held_place1));
+      end
+      default: begin
+        field_open    = held_f2_open;
+        field_close   = held_f2_close;
+        field_carried = held_f2_carried;
+        field_label   = 1'b0;
+        later_open    = 1'b0;
+        open_place    = place_t'({2'd0, held_place2});
+        last_place    = place_t'(signed'(held_place3));
+      end
+    endcase
+
+    next_open   = field_open && !taken_open[next_field];
+    next_close  = field_close && !taken_close[next_field];
+    next_bad    = next_field == 2'd0 && held_f0_bad && !taken_bad;
+    next_finish = held_finished && !later_open;
+    next_valid  = slots_held != '0 && (pending[next_field] || held_finished);
+
+    // the byte that decides a close: the delimiter, or a status's last byte
+    decide = (next_field == 2'd0 && held_mode) ? last_place : last_place + 13'sd1;
+
+    next_event             = '0;
+    next_event.open        = next_open;
+    next_event.close       = next_close;
+    next_event.finish      = next_finish;
+    next_event.bad         = next_bad;
+    case (next_field)
+      2'd0:    next_event.kind = held_mode ? 3'(FIELD_HTTP_STATUS) : 3'(FIELD_HTTP_METHOD);
+      2'd1:    next_event.kind = 3'(FIELD_HTTP_TARGET);
+      default: next_event.kind = 3'(FIELD_HTTP_HOST);
+    endcase
+    next_event.cont        = field_carried || open_place < 0;
+    next_event.prior       = field_carried ? held_prior : 17'(-open_place);
+    next_event.start       = next_event.cont ? '0 : open_place[10:0];
+    next_event.last        = 12'(last_place);
+    if (next_finish) begin
+      next_event.passed = held_beats;
+    end else if (next_close) begin
+      next_event.passed = decide < 0 ? 7'd0 : 7'(decide[12:5]);
+    end else begin
+      next_event.passed = next_event.cont ? 7'd0 : 7'(open_place[12:5]);
+    end
+    if (field_label) begin
+      next_event.prev_length = {9'd0, next_field == 2'd0 ? held_label0[1:0] : held_label1[1:0]};
+      next_event.prev_dir    = next_field == 2'd0 ? held_label0[2] : held_label1[2];
+    end else begin
+      next_event.prev_length = held_length;
+      next_event.prev_dir    = held_dir;
+    end
+    if (!pending[next_field]) begin
+      next_event.open  = 1'b0;
+      next_event.close = 1'b0;
+      next_event.bad   = 1'b0;
+    end
+  end
+
+  assign release_slot = event_pop && head_finish;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_valid <= 1'b0;
+      read_slot   <= '0;
+      taken_bad   <= 1'b0;
+      for (int f = 0; f < 3; f++) begin
+        taken_open[f]  <= 1'b0;
+        taken_close[f] <= 1'b0;
+      end
+    end else if (event_pop) begin
+      event_valid <= 1'b0;
+      if (head_finish) begin
+        read_slot <= (read_slot == SLOTS_BITS'(SLOTS - 1)) ? '0 : read_slot + 1'b1;
+        taken_bad <= 1'b0;
+        for (int f = 0; f < 3; f++) begin
+          taken_open[f]  <= 1'b0;
+          taken_close[f] <= 1'b0;
+        end
+      end else begin
+        taken_bad <= taken_bad | head_bad;
+        for (int f = 0; f < 3; f++) begin
+          if (head_field == 2'(f)) begin
+            taken_open[f]  <= taken_open[f] | head_open;
+            taken_close[f] <= taken_close[f] | head_close;
+          end
+        end
+      end
+    end else begin
+      event_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!event_pop) begin
+      event_head  <= next_event;
+      head_field  <= next_field;
+      head_open   <= next_open && pending[next_field];
+      head_close  <= next_close && pending[next_field];
+      head_bad    <= next_bad;
+      head_finish <= next_finish;
+    end
+  end
+
+  assign event_next_valid = 1'b0;
+  assign event_next_beat  = '0;
 
   // ==========================================================================
   // Progress
   // ==========================================================================
+  // Reported two cycles after the value stage, when the events of the beat
+  // have reached the head. The builder frees beats by the progress while no
+  // event is at the head, so no progress is shown in the cycle without a
+  // head that follows a pop.
+  logic                    progress_delay_valid;
+  logic [SEGMENT_BITS-1:0] progress_delay_segment;
+  logic [6:0]              progress_delay_passed;
+  logic                    progress_shown;
+  logic                    popped;
+
+  assign progress_valid = progress_shown && !popped;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      progress_delay_valid <= 1'b0;
+      progress_shown       <= 1'b0;
+      popped               <= 1'b0;
+    end else begin
+      if (value_valid) begin
+        progress_delay_valid <= 1'b1;
+      end
+      progress_shown <= progress_delay_valid;
+      popped         <= event_pop;
+    end
+    if (value_valid) begin
+      progress_delay_segment <= value_segment;
+      progress_delay_passed  <= 7'(value_index) + 7'd1;
+    end
+    progress_segment <= progress_delay_segment;
+    progress_passed  <= progress_delay_passed;
+  end
+
   logic unused_view;
 
-  assign unused_view = ^{view.udp, restored_unused};
+  assign unused_view = ^{view.ready, view.udp, restore_state.spare};
 
-  assign progress_valid   = active && !finished;
-  assign progress_segment = view_segment;
-  assign progress_passed  = passed;
+  view_ready : assert property (@(posedge clk) disable iff (rst) !(middle_start && !view.ready));
 
-  hits_overflow : assert property (@(posedge clk) disable iff (rst)
-    !(hits_valid && count == (HTTP_BITS+1)'(QUEUE_DEPTH) && !load));
+  slots_overflow : assert property (@(posedge clk) disable iff (rst)
+    !(scan_valid && first && slots_held == (SLOTS_BITS+1)'(SLOTS) && !release_slot));
 
 endmodule
