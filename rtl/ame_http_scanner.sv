@@ -243,10 +243,11 @@ module ame_http_scanner
 
   // A segment whose origin is the last segment scanned takes the state from
   // the scanner's registers, since the origin's result may not have reached
-  // its entry yet.
+  // its entry yet. A segment without an origin names itself, possibly in the
+  // released entry of the last segment scanned, and takes its view.
   always_ff @(posedge clk) begin
     if (middle_start) begin
-      restore_own   <= seen && !view.fresh && view.origin == scan_segment;
+      restore_own   <= seen && !view.fresh && view.origin == scan_segment && view.origin != view_segment;
       restore_fresh <= view.fresh;
       restore_stop  <= view.start[16];
       restore_dir   <= view.dir;
@@ -1325,7 +1326,8 @@ module ame_http_scanner
   // Reported two cycles after the value stage, when the events of the beat
   // have reached the head. The builder frees beats by the progress while no
   // event is at the head, so no progress is shown in the cycle without a
-  // head that follows a pop.
+  // head that follows a pop. A finished segment shows none either, since its
+  // entry may be reused before the next HTTP segment.
   logic                    progress_delay_valid;
   logic [SEGMENT_BITS-1:0] progress_delay_segment;
   logic [6:0]              progress_delay_passed;
@@ -1341,7 +1343,7 @@ module ame_http_scanner
       popped               <= 1'b0;
     end else begin
       if (value_valid) begin
-        progress_delay_valid <= 1'b1;
+        progress_delay_valid <= !value_last;
       end
       progress_shown <= progress_delay_valid;
       popped         <= event_pop;
