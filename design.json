@@ -12,7 +12,6 @@
     "rtl/ame_core_regs.sv",
     "rtl/ame_dns_walker.sv",
     "rtl/ame_engine.sv",
-    "rtl/ame_event_queue.sv",
     "rtl/ame_export_slice.sv",
     "rtl/ame_http_scanner.sv",
     "rtl/ame_ingress.sv",

@@ -10,7 +10,6 @@
     "rtl/ame_context_store.sv",
     "rtl/ame_dns_walker.sv",
     "rtl/ame_engine.sv",
-    "rtl/ame_event_queue.sv",
     "rtl/ame_http_scanner.sv",
     "rtl/ame_ingress.sv",
     "rtl/ame_keyword_table.sv",

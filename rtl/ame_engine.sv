@@ -103,7 +103,6 @@ module ame_engine
   logic [2:0]                           edge_status;
   logic                                 count_hit;
   logic                                 beat_freed;
-  logic                                 hits_freed;
   logic                                 segment_event;
   logic                                 count_event;
   logic                                 restart_event;
@@ -169,7 +168,6 @@ module ame_engine
     .edge_count_hit       (edge_count),
     .match_count_hit      (count_hit),
     .beat_freed           (beat_freed),
-    .http_freed           (hits_freed),
     .segment_event        (segment_event),
     .count_event          (count_event),
     .restart_event        (restart_event),
@@ -405,7 +403,6 @@ module ame_engine
     .hits_valid       (hits_valid),
     .hits_first       (hits_first),
     .hits             (hits),
-    .hits_freed       (hits_freed),
     .edge_valid       (edge_valid),
     .edge_http        (edge_http),
     .edge_method      (edge_method),

@@ -20,7 +20,6 @@ module ame_http_scanner
   input  logic                    hits_valid,
   input  logic                    hits_first,
   input  hits_t                   hits,
-  output logic                    hits_freed,
 
   // hits that start in the carried bytes, at the walker input stage
   input  logic                    edge_valid,
@@ -87,7 +86,7 @@ module ame_http_scanner
   typedef struct packed {
     logic [3:0]  phase;
     logic [16:0] body;
-    logic [3:0]  near;
+    logic [3:0]  lookback;
     logic [4:0]  lf;
     logic        host;
     logic [10:0] length;
@@ -208,12 +207,10 @@ module ame_http_scanner
       read_valid   <= 1'b0;
       middle_valid <= 1'b0;
       scan_valid   <= 1'b0;
-      hits_freed   <= 1'b0;
     end else begin
       read_valid   <= hits_valid;
       middle_valid <= read_valid;
       scan_valid   <= middle_valid;
-      hits_freed   <= hits_valid;
     end
   end
 
@@ -325,7 +322,7 @@ module ame_http_scanner
     end else begin
       source_phase = restore_state.phase;
       entry_body   = restore_state.body;
-      entry_near   = restore_state.near;
+      entry_near   = restore_state.lookback;
       entry_lf     = restore_state.lf;
       entry_host   = restore_state.host;
       entry_length = restore_state.length;
@@ -892,12 +889,12 @@ module ame_http_scanner
     end else begin
       saved.body = scan_prior_end;
     end
-    saved.near   = scan_near;
-    saved.lf     = scan_lf;
-    saved.host   = scan_host;
-    saved.length = scan_length;
-    saved.dir    = scan_dir;
-    saved.mode   = scan_mode;
+    saved.lookback = scan_near;
+    saved.lf       = scan_lf;
+    saved.host     = scan_host;
+    saved.length   = scan_length;
+    saved.dir      = scan_dir;
+    saved.mode     = scan_mode;
   end
 
   assign state_valid   = value_valid && value_last;
@@ -923,17 +920,17 @@ module ame_http_scanner
   logic [SLOTS-1:0]        slot_f2_close;
   logic [SLOTS-1:0]        slot_f2_carried;
   logic [SLOTS-1:0]        slot_finished;
-  logic                    slot_mode    [SLOTS];
-  logic [16:0]             slot_prior   [SLOTS];
-  logic [10:0]             slot_length  [SLOTS];
-  logic                    slot_dir     [SLOTS];
-  logic [2:0]              slot_label0  [SLOTS];
-  logic [2:0]              slot_label1  [SLOTS];
-  logic [11:0]             slot_place0  [SLOTS];
-  logic [11:0]             slot_place1  [SLOTS];
-  logic [10:0]             slot_place2  [SLOTS];
-  logic [11:0]             slot_place3  [SLOTS];
-  logic [6:0]              slot_beats   [SLOTS];
+  logic [SLOTS-1:0]        slot_mode;
+  logic [SLOTS-1:0][16:0]  slot_prior;
+  logic [SLOTS-1:0][10:0]  slot_length;
+  logic [SLOTS-1:0]        slot_dir;
+  logic [SLOTS-1:0][2:0]   slot_label0;
+  logic [SLOTS-1:0][2:0]   slot_label1;
+  logic [SLOTS-1:0][11:0]  slot_place0;
+  logic [SLOTS-1:0][11:0]  slot_place1;
+  logic [SLOTS-1:0][10:0]  slot_place2;
+  logic [SLOTS-1:0][11:0]  slot_place3;
+  logic [SLOTS-1:0][6:0]   slot_beats;
   logic [SLOTS_BITS-1:0]   read_slot;
   logic [SLOTS_BITS:0]     slots_held;
   logic                    release_slot;
@@ -1028,35 +1025,61 @@ module ame_http_scanner
       .gated_clk (beats_clk)
     );
 
+    // Registers of their own rather than an array, which Yosys would take
+    // for a memory with a write port on every gated clock.
+    logic        mode;
+    logic [16:0] prior;
+    logic [10:0] length;
+    logic        dir;
+    logic [2:0]  label0_held;
+    logic [2:0]  label1_held;
+    logic [11:0] place0;
+    logic [11:0] place1;
+    logic [10:0] place2;
+    logic [11:0] place3;
+    logic [6:0]  beats;
+
     always_ff @(posedge header_clk) begin
-      slot_mode[e]   <= entry_mode;
-      slot_prior[e]  <= entry_prior;
-      slot_length[e] <= entry_length;
-      slot_dir[e]    <= entry_dir;
+      mode   <= entry_mode;
+      prior  <= entry_prior;
+      length <= entry_length;
+      dir    <= entry_dir;
     end
 
     // A target that starts with the segment counts from place -2.
     always_ff @(posedge place0_clk) begin
-      slot_place0[e] <= f0_write ? 12'(f0_place) : 12'hffe;
-      slot_label0[e] <= label0;
+      place0      <= f0_write ? 12'(f0_place) : 12'hffe;
+      label0_held <= label0;
     end
 
     always_ff @(posedge place1_clk) begin
-      slot_place1[e] <= 12'(f1_place);
-      slot_label1[e] <= label1;
+      place1      <= 12'(f1_place);
+      label1_held <= label1;
     end
 
     always_ff @(posedge place2_clk) begin
-      slot_place2[e] <= 11'(f2_start);
+      place2 <= 11'(f2_start);
     end
 
     always_ff @(posedge place3_clk) begin
-      slot_place3[e] <= 12'(f2_last);
+      place3 <= 12'(f2_last);
     end
 
     always_ff @(posedge beats_clk) begin
-      slot_beats[e] <= 7'(value_index) + 7'd1;
+      beats <= 7'(value_index) + 7'd1;
     end
+
+    assign slot_mode[e]   = mode;
+    assign slot_prior[e]  = prior;
+    assign slot_length[e] = length;
+    assign slot_dir[e]    = dir;
+    assign slot_label0[e] = label0_held;
+    assign slot_label1[e] = label1_held;
+    assign slot_place0[e] = place0;
+    assign slot_place1[e] = place1;
+    assign slot_place2[e] = place2;
+    assign slot_place3[e] = place3;
+    assign slot_beats[e]  = beats;
   end
 
   always_ff @(posedge clk) begin
@@ -1076,8 +1099,8 @@ module ame_http_scanner
   // ==========================================================================
   // The head is registered from the slot under the read pointer. A pop
   // leaves a cycle without a head, so the pop only enables registers.
-  logic        taken_open [3];
-  logic        taken_close [3];
+  logic [2:0]  taken_open;
+  logic [2:0]  taken_close;
   logic        taken_bad;
   logic [1:0]  head_field;
   logic        head_open;
@@ -1167,7 +1190,7 @@ module ame_http_scanner
   end
 
   // Next event of the head segment
-  logic         pending [3];
+  logic [2:0]   pending;
   logic         next_valid;
   logic [1:0]   next_field;
   logic         next_open;

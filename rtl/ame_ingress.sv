@@ -47,7 +47,6 @@ module ame_ingress
 
   // buffer releases
   input  logic                                 beat_freed,
-  input  logic                                 http_freed,
 
   // events
   output logic                                 segment_event,
@@ -130,7 +129,6 @@ module ame_ingress
   logic          accept;
   logic          syncing;
   logic          in_segment;
-  logic          accept_http;
   logic          port_clk;
   logic          port_valid;
   logic          port_first;
@@ -184,15 +182,11 @@ module ame_ingress
       port_first  <= 1'b0;
       syncing     <= 1'b1;
       in_segment  <= 1'b0;
-      accept_http <= 1'b0;
     end else begin
       port_valid <= accept && !syncing;
       if (accept) begin
         port_first <= !in_segment;
         in_segment <= !in_tlast;
-        if (!in_segment) begin
-          accept_http <= in_hint == HINT_HTTP;
-        end
         if (in_tlast) begin
           syncing <= 1'b0;
         end
@@ -207,47 +201,29 @@ module ame_ingress
   logic [5:0]  beats_held_next;
   logic [3:0]  segments_held;
   logic [3:0]  segments_held_next;
-  logic [4:0]  http_held;
   logic        take;
-  logic        take_http;
-  logic [4:0]  http_taken;
   logic        in_segment_next;
-  logic        http_next;
   logic        ready_other;
-  logic        http_free_room;
 
-  assign take      = accept && !syncing;
-  assign take_http = take && (in_segment ? accept_http : in_hint == HINT_HTTP);
+  assign take = accept && !syncing;
 
   assign beats_held_next    = beats_held + 6'(take) - 6'(beat_freed);
   assign segments_held_next = segments_held + 4'(take && !in_segment) - 4'(free_now);
-  assign http_taken         = http_held + 5'(take_http);
   assign in_segment_next    = accept ? !in_tlast : in_segment;
-  assign http_next          = (accept && !in_segment) ? in_hint == HINT_HTTP : accept_http;
 
-  assign ready_other    = !(accept && in_tlast)
-                       && beats_held_next < 6'(BEAT_SLOTS)
-                       && (in_segment_next || segments_held_next < 4'(SEGMENT_SLOTS));
-  assign http_free_room = in_segment_next && !http_next;
+  assign ready_other = !(accept && in_tlast)
+                    && beats_held_next < 6'(BEAT_SLOTS)
+                    && (in_segment_next || segments_held_next < 4'(SEGMENT_SLOTS));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beats_held    <= '0;
       segments_held <= '0;
-      http_held     <= '0;
       in_tready     <= 1'b0;
     end else begin
       beats_held    <= beats_held_next;
       segments_held <= segments_held_next;
-      // The scanner's release comes late in the cycle, so it only picks
-      // between values worked out without it.
-      if (http_freed) begin
-        http_held <= http_taken - 5'd1;
-        in_tready <= ready_other && (http_free_room || http_taken <= 5'(HTTP_SLOTS));
-      end else begin
-        http_held <= http_taken;
-        in_tready <= ready_other && (http_free_room || http_taken < 5'(HTTP_SLOTS));
-      end
+      in_tready     <= ready_other;
     end
   end
 
