@@ -99,18 +99,38 @@ before the name) and header ends (CR after LF). A beat that continues a
 segment takes the previous beat's flags for its first lanes, and the scanner
 completes those lanes of a segment's first beat from the stream's history.
 
-The HTTP scanner reads its beats from a head register behind a queue of 15
-hits entries, so the 16 beats that the ingress allows in flight are held.
-With 8 beats in flight, a run of seven HTTP segments of three flows (14
-beats) held lane 2 for 4 cycles at its last segment, in each of the 16 plays
-of the workload run's mixed traffic.
-The mark is kept as a thermometer of the head beat's lanes at or past it, so
-every search is a masked pick of the first set lane. The mark is saved
-relative to the segment end, which lets the next segment of the stream start
-from the context view without an adder. The view reaches the scanner's flops
-without further logic, and the first step of a new stream reads the initial
-state in place of the restored one. Carried-byte matches are merged into a
-first beat wherever it is held when they arrive at the walker input stage.
+The HTTP scanner takes the matcher's flags of every HTTP beat at a fixed
+distance behind the lookup stage, one beat a cycle whatever the content, and
+holds no beat beyond its pipeline registers. The flags wait three cycles in
+plain registers, until the segment's view is valid, and the first SP of each
+beat is found in the last of them. The scan stage then checks the first four
+bytes and finds the method, the target and the Host header's colon in the
+beat, and the value stage a cycle later finds the Host value. Every search is
+a masked pick of the first set lane from a thermometer of the lanes at or past
+its start. Each stage keeps its own part of the stream's state, and the parse
+state leaves with the value stage's last beat. The view of a segment is taken
+a cycle before its first beat is scanned, when the result of an origin scanned
+just before it has not reached the origin's entry, so a segment whose origin
+is the last segment scanned takes the scanner's own registers instead. A
+segment without an origin names its own entry, which may be the reused entry
+of the last segment scanned, and takes its view.
+
+Events are kept in three field slots for each segment entry (method or status,
+target and Host value), so no traffic can overfill them. The scan stage writes
+the first two and the value stage the third and the segment's end. A field
+that opens and closes in one segment gives one event, and a field that spans
+beats gives its open and its close as two. The head event is registered from
+the slot under the read pointer, and a pop leaves one cycle without a head, so
+the builder's pop only enables registers. The builder frees beats by the
+scanner's progress while no event is at its head, so progress is shown two
+cycles after the value stage, when the beat's events have reached the head,
+only while a segment is scanned and not in the cycle after a pop.
+
+While a stream's first four bytes are incomplete, its bytes are kept as an open
+field, so that the builder carries them, and the state keeps the SP and CR
+flags, the segment starts and the direction labels of stream bytes 0 to 2. The
+segment that completes the four bytes gives the method, target or status from
+those bytes with the right labels, or event 7 without a record.
 
 Events 4 to 6 are taken from the header beat of a record with chain index 0
 on the record port. A field of more than 64 records (2,048 bytes) would

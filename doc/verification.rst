@@ -492,15 +492,18 @@ table           One-byte method and status entries, short first segments  HTTP s
 reset_sweep     Core reset up to 14 core cycles ahead of a transfer       ERROR from the core wait state
 ==============  ========================================================  ==================================
 
-The table run holds only those short first segments whose records the RTL
-gets right. When the first four bytes of an HTTP stream arrive over more than
-one segment with the SP among them, the cases in the following table give
-wrong records. They are left out of the bench until the HTTP scanner is
-corrected, and are listed as ``http_short_start`` in the pending list. Each
-stream is sent as the first segment given, a one-byte segment and the rest.
+The table run holds only those short first segments whose records the first
+pass got right. When the first four bytes of an HTTP stream arrived over more
+than one segment with the SP among them, the cases in the following table gave
+wrong records. The revised HTTP scanner keeps a stream's bytes as an open field
+until its first four bytes are complete (implementation plan, section 2.1),
+and a probe outside the bench sent each stream of the table with every split
+of its first six bytes and matched the model. The cases are not yet in the
+bench. Each stream is sent as the first segment given, a one-byte segment and
+the rest.
 
 =======================================  ============================  ==================================================
-Stream and first segment                 Expected                      Received
+Stream and first segment                 Expected                      First pass
 =======================================  ============================  ==================================================
 ``A /...``, ``A`` or ``A`` SP            Method with the first seq     Seq of the segment before the one that completes
                                                                        the first four bytes
