@@ -126,6 +126,30 @@ module ame_http_scanner
     end
   endfunction
 
+  // Place of a lane in a beat
+  function automatic place_t place_at(input logic [5:0] index, input logic [4:0] lane);
+    place_at = place_t'({2'd0, index, lane});
+  endfunction
+
+  // Place of the byte before the first set lane of a thermometer, without an
+  // adder behind the pick
+  function automatic place_t place_before(input logic [31:0] upto, input logic [5:0] index,
+                                         input logic [6:0] index_before);
+    if (upto[0]) begin
+      place_before = place_t'(signed'({index_before, 5'd31}));
+    end else begin
+      place_before = place_at(index, lane_of({1'b0, upto[31:1]}));
+    end
+  endfunction
+
+  // Place of a lane plus a small step, the index counted up a stage early
+  function automatic place_t place_after(input logic [4:0] lane, input logic [2:0] step,
+                                        input logic [5:0] index, input logic [5:0] index_after);
+    logic [5:0] sum;
+    sum         = {1'b0, lane} + {3'd0, step};
+    place_after = place_at(sum[5] ? index_after : index, sum[4:0]);
+  endfunction
+
   // ==========================================================================
   // Flags pipeline up to the scan stage
   // ==========================================================================
@@ -214,60 +238,6 @@ module ame_http_scanner
     end
   end
 
-  // ==========================================================================
-  // Segment view, taken a cycle ahead of the first beat's scan
-  // ==========================================================================
-  logic                    middle_start;
-  logic                    restore_own;
-  logic                    restore_fresh;
-  logic                    restore_stop;
-  logic                    restore_dir;
-  logic [16:0]             restore_start;
-  saved_t                  restore_state;
-  logic [2:0]              edge_method_held;
-  logic [2:0]              edge_host_held;
-  logic [2:0]              edge_status_held;
-  logic                    seen;
-  logic [SEGMENT_BITS-1:0] scan_segment;
-
-  assign middle_start = middle_valid && middle_stage.first;
-
-  always_ff @(posedge clk) begin
-    if (read_valid && read_stage.first) begin
-      view_segment <= read_stage.segment;
-    end
-  end
-
-  // A segment whose origin is the last segment scanned takes the state from
-  // the scanner's registers, since the origin's result may not have reached
-  // its entry yet. A segment without an origin names itself, possibly in the
-  // released entry of the last segment scanned, and takes its view.
-  always_ff @(posedge clk) begin
-    if (middle_start) begin
-      restore_own   <= seen && !view.fresh && view.origin == scan_segment && view.origin != view_segment;
-      restore_fresh <= view.fresh;
-      restore_stop  <= view.start[16];
-      restore_dir   <= view.dir;
-      restore_start <= view.start;
-      restore_state <= view.state;
-    end
-    if (edge_valid && edge_http) begin
-      edge_method_held <= edge_method;
-      edge_host_held   <= edge_host;
-      edge_status_held <= edge_status;
-    end
-  end
-
-  // ==========================================================================
-  // Scan stage: check, method, target and Host header
-  // ==========================================================================
-  flags_t                  beat;
-  logic                    first;
-  logic [SLOTS_BITS-1:0]   write_slot;
-
-  assign beat  = scan_stage;
-  assign first = beat.first;
-
   // registers of the scan stage
   logic [3:0]              scan_phase;
   logic                    scan_mode;
@@ -283,59 +253,175 @@ module ame_http_scanner
   early_t                  scan_early;
   logic [5:0]              scan_index;
   logic [SLOTS_BITS-1:0]   scan_slot;
-  logic [16:0]             scan_prior_end;
+  place_t                  scan_end;
   logic [10:0]             scan_length;
 
   // registers of the value stage, read at a segment's start
   logic [3:0]              value_phase;
   logic [16:0]             value_prior_end;
 
+  // ==========================================================================
+  // Segment view, taken a cycle ahead of the first beat's scan
+  // ==========================================================================
+  logic                    middle_start;
+  logic                    restore_own;
+  logic                    restore_passed;
+  logic                    restore_fresh;
+  logic                    restore_stop;
+  logic                    restore_dir;
+  logic [16:0]             restore_start;
+  logic [3:0]              restore_phase;
+  logic [3:0]              restore_value_phase;
+  logic [16:0]             restore_body;
+  logic [16:0]             restore_prior;
+  logic                    restore_carried;
+  logic [3:0]              restore_near;
+  logic [4:0]              restore_lf;
+  logic                    restore_host;
+  early_t                  restore_early;
+  logic [10:0]             restore_length;
+  logic                    restore_segment_dir;
+  logic                    restore_mode;
+  logic [1:0]              restore_status;
+  logic                    restore_check_here;
+  logic                    restore_check_pass;
+  logic [2:0]              edge_host_held;
+  logic                    seen;
+  logic [SEGMENT_BITS-1:0] scan_segment;
+
+  assign middle_start = middle_valid && middle_stage.first;
+
+  always_ff @(posedge clk) begin
+    if (read_valid && read_stage.first) begin
+      view_segment <= read_stage.segment;
+    end
+  end
+
+  // The first beat's state is chosen a cycle ahead of its scan, while the
+  // view is valid and the scan stage is idle. A segment whose origin is the
+  // last segment scanned takes the scan stage's registers, since the origin's
+  // result may not have reached its entry yet. A segment without an origin
+  // names itself, possibly in the released entry of the last segment
+  // scanned, and takes its view.
+  logic        own_now;
+  logic        own_passed;
+  saved_t      viewed;
+  saved_t      source;
+  logic [3:0]  phase_now;
+  logic        mode_now;
+  logic [1:0]  check_lane_now;
+  logic [3:0]  check_bits_now;
+  logic [16:0] scan_prior_end;
+
+  // prior bytes of the open field at the last scanned beat's end
+  assign scan_prior_end = scan_carried ? scan_prior + 17'(scan_end) : 17'(scan_end - scan_open);
+
+  assign viewed = view.state;
+
+  always_comb begin
+    own_now    = seen && !view.fresh && view.origin == scan_segment && view.origin != view_segment;
+    own_passed = scan_phase == PHASE_SKIP || scan_phase == PHASE_VALUE;
+    source     = viewed;
+    if (own_now) begin
+      source.phase    = own_passed ? PHASE_SKIP : scan_phase;
+      source.body     = (scan_phase == PHASE_CHECK) ? {scan_early, 6'd0} : scan_prior_end;
+      source.lookback = scan_near;
+      source.lf       = scan_lf;
+      source.host     = scan_host;
+      source.length   = scan_length;
+      source.dir      = scan_dir;
+      source.mode     = scan_mode;
+    end
+    // the check of the first four bytes, at stream offset 3
+    mode_now       = view.fresh ? view.dir : source.mode;
+    check_lane_now = 2'd3 - view.start[1:0];
+    if (mode_now) begin
+      check_bits_now = middle_stage.status_low | {1'b0, edge_status};
+    end else begin
+      check_bits_now = middle_stage.method_low | {1'b0, edge_method};
+    end
+
+    if (view.fresh) begin
+      phase_now = PHASE_CHECK;
+    end else if (view.start[16]) begin
+      phase_now = PHASE_DONE;
+    end else begin
+      phase_now = source.phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (middle_start) begin
+      restore_own         <= own_now;
+      restore_passed      <= own_now && own_passed;
+      restore_fresh       <= view.fresh;
+      restore_stop        <= view.start[16];
+      restore_dir         <= view.dir;
+      restore_start       <= view.start;
+      restore_phase       <= phase_now;
+      restore_value_phase <= (view.fresh || view.start[16]) ? PHASE_DONE : viewed.phase;
+      restore_body        <= viewed.body;
+      restore_mode        <= mode_now;
+      restore_check_here  <= phase_now == PHASE_CHECK && middle_stage.count > {4'd0, check_lane_now};
+      restore_check_pass  <= check_bits_now[check_lane_now];
+      restore_near        <= view.fresh ? '0 : source.lookback;
+      restore_lf          <= view.fresh ? '0 : source.lf;
+      restore_host        <= !view.fresh && source.host;
+      restore_early       <= view.fresh ? '0 : source.body[16:6];
+      restore_length      <= source.length;
+      restore_segment_dir <= source.dir;
+      restore_status      <= 2'd2 - source.body[1:0];
+      if (phase_now == PHASE_CHECK || phase_now == PHASE_METHOD) begin
+        restore_prior   <= view.start;
+        restore_carried <= view.start != '0;
+      end else begin
+        restore_prior   <= source.body;
+        restore_carried <= source.body != '0;
+      end
+    end
+    if (edge_valid && edge_http) begin
+      edge_host_held <= edge_host;
+    end
+  end
+
+  // ==========================================================================
+  // Scan stage: check, method, target and Host header
+  // ==========================================================================
+  flags_t                  beat;
+  logic                    first;
+  logic [SLOTS_BITS-1:0]   write_slot;
+
+  assign beat  = scan_stage;
+  assign first = beat.first;
+
   // state at the beat's start
   logic [3:0]              entry_phase;
   logic                    entry_mode;
   logic [16:0]             entry_prior;
-  logic [16:0]             entry_body;
   logic [3:0]              entry_near;
   logic [4:0]              entry_lf;
   logic                    entry_host;
   early_t                  entry_early;
-  logic [10:0]             entry_length;
-  logic                    entry_dir;
   logic [16:0]             start;
   logic                    carried_in;
   place_t                  open_in;
   place_t                  status_in;
 
   always_comb begin
-    logic [3:0] source_phase;
-
-    if (restore_own) begin
-      source_phase = scan_phase;
-      entry_body   = scan_phase == PHASE_CHECK ? {scan_early, 6'd0}
-                   : (scan_phase == PHASE_SKIP || scan_phase == PHASE_VALUE) ? value_prior_end : scan_prior_end;
-      entry_near   = scan_near;
-      entry_lf     = scan_lf;
-      entry_host   = scan_host;
-      entry_length = scan_length;
-      entry_dir    = scan_dir;
-      entry_mode   = scan_mode;
+    if (first) begin
+      start       = restore_start;
+      entry_phase = restore_phase;
+      entry_mode  = restore_mode;
+      entry_near  = restore_near;
+      entry_lf    = restore_lf;
+      entry_host  = restore_host;
+      entry_early = restore_early;
+      entry_prior = restore_prior;
+      carried_in  = restore_carried;
+      open_in     = '0;
+      status_in   = place_t'({1'b0, restore_status});
     end else begin
-      source_phase = restore_state.phase;
-      entry_body   = restore_state.body;
-      entry_near   = restore_state.lookback;
-      entry_lf     = restore_state.lf;
-      entry_host   = restore_state.host;
-      entry_length = restore_state.length;
-      entry_dir    = restore_state.dir;
-      entry_mode   = restore_state.mode;
-    end
-    if (restore_own && (scan_phase == PHASE_SKIP || scan_phase == PHASE_VALUE)) begin
-      source_phase = value_phase;
-    end
-
-    start = first ? restore_start : scan_start;
-
-    if (!first) begin
+      start       = scan_start;
       entry_phase = scan_phase;
       entry_mode  = scan_mode;
       entry_near  = scan_near;
@@ -346,30 +432,12 @@ module ame_http_scanner
       carried_in  = scan_carried;
       open_in     = scan_open;
       status_in   = scan_status_last;
-    end else begin
-      if (restore_fresh) begin
-        entry_phase = PHASE_CHECK;
-        entry_mode  = restore_dir;
-        entry_near  = '0;
-        entry_lf    = '0;
-        entry_host  = 1'b0;
-        entry_early = '0;
-      end else begin
-        entry_phase = restore_stop ? PHASE_DONE : source_phase;
-        entry_early = entry_body[16:6];
-      end
-      entry_prior = (entry_phase == PHASE_CHECK || entry_phase == PHASE_METHOD) ? restore_start : entry_body;
-      carried_in  = entry_prior != '0;
-      open_in     = '0;
-      status_in   = 13'sd2 - place_t'(signed'({1'b0, entry_body[2:0]}));
     end
   end
 
   // ---------------------------------------------------------------------------
   // Check of the first four bytes and the bytes before the segment
   // ---------------------------------------------------------------------------
-  logic [1:0]  check_lane;
-  logic [3:0]  check_bits;
   logic        check_here;
   logic        check_pass;
   logic [2:0]  early_sp;
@@ -384,10 +452,8 @@ module ame_http_scanner
   always_comb begin
     logic [2:0] present;
 
-    check_lane = 2'd3 - start[1:0];
-    check_bits = entry_mode ? beat.status_low | {1'b0, edge_status_held} : beat.method_low | {1'b0, edge_method_held};
-    check_here = entry_phase == PHASE_CHECK && beat.count > {4'd0, check_lane};
-    check_pass = check_bits[check_lane];
+    check_here = first && restore_check_here;
+    check_pass = restore_check_pass;
 
     for (int j = 0; j < 3; j++) begin
       present[j] = 2'(j) < start[1:0];
@@ -419,6 +485,10 @@ module ame_http_scanner
   // ---------------------------------------------------------------------------
   // Method, target and Host header within the beat
   // ---------------------------------------------------------------------------
+  logic [31:0] beat_lanes;
+  logic [5:0]  index_now;
+  logic [6:0]  index_before;
+  logic [5:0]  index_after;
   place_t      base;
   place_t      beat_end;
   logic        from_early;
@@ -441,8 +511,17 @@ module ame_http_scanner
   logic        colon_found;
   logic        end_found;
 
-  assign base       = place_t'({1'b0, first ? 6'd0 : scan_index, 5'd0});
-  assign beat_end   = base + place_t'({1'b0, beat.count});
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      beat_lanes[i] = 6'(i) < beat.count;
+    end
+  end
+
+  assign index_now    = first ? 6'd0 : scan_index;
+  assign index_before = first ? 7'h7f : {1'b0, scan_index} - 7'd1;
+  assign index_after  = first ? 6'd1 : scan_index + 6'd1;
+  assign base         = place_at(index_now, 5'd0);
+  assign beat_end     = beat.count[5] ? place_at(index_after, 5'd0) : place_at(index_now, beat.count[4:0]);
   assign from_early = first && entry_phase == PHASE_CHECK;
 
   always_comb begin
@@ -502,16 +581,25 @@ module ame_http_scanner
   logic   status_open;
   logic   status_edge;
   place_t status_last;
+  place_t status_from;
   logic   status_close;
 
   always_comb begin
     status_open = phase_checked == PHASE_STATUS || (phase_checked == PHASE_SEEK && space_found);
     if (phase_checked == PHASE_SEEK) begin
-      status_last = base + place_t'({1'b0, space_lane}) + 13'sd3;
+      status_last = place_after(space_lane, 3'd3, index_now, index_after);
     end else if (from_early) begin
       status_last = place_t'({1'b0, early_space_at}) + 13'sd3 - place_t'({1'b0, start[1:0]});
     end else begin
       status_last = status_in;
+    end
+    // the byte after the first SP, where the target or the status starts
+    if (from_early && early_space) begin
+      status_from = place_t'({1'b0, early_space_at}) + 13'sd1 - place_t'({1'b0, start[1:0]});
+    end else if (phase_checked == PHASE_METHOD || phase_checked == PHASE_SEEK) begin
+      status_from = place_after(space_lane, 3'd1, index_now, index_after);
+    end else begin
+      status_from = status_in - 13'sd2;
     end
     // an SP that ends the segment opens the status in the next one
     status_edge  = phase_checked == PHASE_SEEK && beat.last && space_lane == 5'(beat.count - 6'd1);
@@ -559,14 +647,14 @@ module ame_http_scanner
                 || (from_early && !entry_mode && check_here && check_pass && !(early_space && early_space_at == 2'd0));
     method_close = (phase_checked == PHASE_METHOD && space_found)
                 || (from_early && !entry_mode && check_here && check_pass && early_space);
-    method_last  = (phase_checked == PHASE_METHOD) ? base + place_t'({1'b0, space_lane}) - 13'sd1
+    method_last  = (phase_checked == PHASE_METHOD) ? place_before(space_upto, index_now, index_before)
                                                    : place_t'({1'b0, early_space_at}) - 13'sd1 - place_t'({1'b0, start[1:0]});
 
     target_edge  = beat.last && space_lane == 5'(beat.count - 6'd1);
     target_new   = method_close && !(phase_checked == PHASE_METHOD && target_edge);
     target_close = (target_open && target_found)
                 || (from_early && phase_checked == PHASE_HEADERS);
-    target_last  = (target_open && target_found) ? base + place_t'({1'b0, target_lane}) - 13'sd1
+    target_last  = (target_open && target_found) ? place_before(target_upto, index_now, index_before)
                                                  : place_t'({1'b0, early_end_at}) - 13'sd1 - place_t'({1'b0, start[1:0]});
 
     label0 = early_label(entry_early, early_space_at - 2'd1, start[1:0]);
@@ -594,7 +682,7 @@ module ame_http_scanner
       f0_close = status_close;
       f0_write = (first && entry_phase == PHASE_STATUS) || (phase_checked == PHASE_SEEK && space_found)
               || (from_early && phase_checked == PHASE_STATUS);
-      f0_place = status_last - 13'sd2;
+      f0_place = status_from;
     end
     if (phase_checked == PHASE_DONE || f0_bad) begin
       f0_open  = f0_open && !f0_bad && entry_phase != PHASE_DONE;
@@ -621,7 +709,6 @@ module ame_http_scanner
   logic [2:0]  early_written;
   logic [2:0]  early_sp_new;
   logic [2:0]  early_cr_new;
-  logic [16:0] prior_end;
 
   always_comb begin
     if (phase_checked == PHASE_CHECK || phase_checked == PHASE_DONE) begin
@@ -637,23 +724,12 @@ module ame_http_scanner
     end
 
     // the X field open at the beat's end
-    if (method_close) begin
+    if (method_close || (phase_checked == PHASE_SEEK && space_found) || (from_early && phase_checked == PHASE_STATUS)) begin
       carried_next = 1'b0;
-      open_next    = method_last + 13'sd2;
-    end else if (phase_checked == PHASE_SEEK && space_found) begin
-      carried_next = 1'b0;
-      open_next    = status_last - 13'sd2;
-    end else if (from_early && phase_checked == PHASE_STATUS) begin
-      carried_next = 1'b0;
-      open_next    = status_last - 13'sd2;
+      open_next    = status_from;
     end else begin
       carried_next = carried_in;
       open_next    = open_in;
-    end
-    if (carried_next) begin
-      prior_end = entry_prior + 17'(beat_end);
-    end else begin
-      prior_end = 17'(beat_end - open_next);
     end
 
     near_next = '0;
@@ -713,8 +789,8 @@ module ame_http_scanner
       scan_index       <= (first ? 6'd0 : scan_index) + 6'd1;
       scan_slot        <= first ? write_slot : scan_slot;
       scan_segment     <= beat.segment;
-      scan_prior_end   <= prior_end;
-      scan_length      <= 11'(beat_end - 13'sd1);
+      scan_end         <= beat_end;
+      scan_length      <= {index_now[5:0], 5'(beat.count - 6'd1)};
       if (first) begin
         scan_dir <= restore_dir;
       end
@@ -732,13 +808,14 @@ module ame_http_scanner
   logic [5:0]              value_index;
   logic [SLOTS_BITS-1:0]   value_slot;
   logic [SEGMENT_BITS-1:0] value_segment;
-  logic [31:0]             value_sp;
+  logic [31:0]             value_text;
   logic [31:0]             value_cr;
   logic [31:0]             value_from_colon;
   logic                    value_colon;
   logic                    value_own;
   logic [3:0]              value_restored_phase;
   logic [16:0]             value_restored_prior;
+  place_t                  value_finish;
 
   ame_clock_gate u_value_gate (
     .clk       (clk),
@@ -754,13 +831,13 @@ module ame_http_scanner
     value_index          <= first ? 6'd0 : scan_index;
     value_slot           <= first ? write_slot : scan_slot;
     value_segment        <= beat.segment;
-    value_sp             <= beat.sp;
+    value_text           <= beat_lanes & ~beat.sp;
     value_cr             <= beat.cr;
     value_from_colon     <= {colon_upto[30:0], 1'b0};
     value_colon          <= headers && colon_found;
     value_own            <= restore_own;
-    value_restored_phase <= (restore_fresh || restore_stop) ? PHASE_DONE : restore_state.phase;
-    value_restored_prior <= restore_state.body;
+    value_restored_phase <= restore_value_phase;
+    value_restored_prior <= restore_body;
   end
 
   always_ff @(posedge clk) begin
@@ -778,9 +855,9 @@ module ame_http_scanner
   logic [16:0] value_prior;
   logic        value_carried;
   place_t      value_open;
-  place_t      value_base;
   place_t      value_end;
-  logic [31:0] value_lanes;
+  logic [6:0]  value_before;
+  logic [5:0]  value_after;
   logic [31:0] skip_from;
   logic [31:0] start_upto;
   logic        start_found;
@@ -790,7 +867,6 @@ module ame_http_scanner
   logic [3:0]  value_phase_next;
   logic        value_carried_next;
   place_t      value_open_next;
-  logic [16:0] value_prior_next;
   logic        f2_open;
   logic        f2_close;
   logic        f2_carried;
@@ -815,11 +891,9 @@ module ame_http_scanner
       value_open_in    = '0;
     end
 
-    value_base = place_t'({1'b0, value_index, 5'd0});
-    value_end  = value_base + place_t'({1'b0, value_count});
-    for (int i = 0; i < 32; i++) begin
-      value_lanes[i] = 6'(i) < value_count;
-    end
+    value_before = {1'b0, value_index} - 7'd1;
+    value_after  = value_index + 6'd1;
+    value_end    = value_count[5] ? place_at(value_after, 5'd0) : place_at(value_index, value_count[4:0]);
 
     // value start, the first byte after the colon that is not SP
     if (value_colon) begin
@@ -827,7 +901,7 @@ module ame_http_scanner
     end else begin
       skip_from = (value_entry == PHASE_SKIP) ? '1 : '0;
     end
-    start_upto  = prefix_or(value_lanes & ~value_sp & skip_from);
+    start_upto  = prefix_or(value_text & skip_from);
     start_found = start_upto[31];
 
     // value end, the next CR
@@ -842,8 +916,8 @@ module ame_http_scanner
     f2_open    = start_found || (value_first && value_entry == PHASE_VALUE);
     f2_carried = !start_found && value_first && value_entry == PHASE_VALUE;
     f2_close   = close_found;
-    f2_start   = value_base + place_t'({1'b0, lane_of(start_upto)});
-    f2_last    = value_base + place_t'({1'b0, lane_of(close_upto)}) - 13'sd1;
+    f2_start   = place_t'({2'd0, value_index, lane_of(start_upto)});
+    f2_last    = place_before(close_upto, value_index, value_before);
 
     if (close_found) begin
       value_phase_next = PHASE_DONE;
@@ -857,35 +931,46 @@ module ame_http_scanner
 
     value_carried_next = start_found ? 1'b0 : value_carried_in;
     value_open_next    = start_found ? f2_start : value_open_in;
-    if (value_carried_next) begin
-      value_prior_next = value_prior_in + 17'(value_end);
-    end else begin
-      value_prior_next = 17'(value_end - value_open_next);
-    end
   end
 
   always_ff @(posedge clk) begin
     if (value_valid) begin
-      value_phase     <= value_phase_next;
-      value_prior     <= value_prior_in;
-      value_carried   <= value_carried_next;
-      value_open      <= value_open_next;
-      value_prior_end <= value_prior_next;
+      value_phase   <= value_phase_next;
+      value_prior   <= value_prior_in;
+      value_carried <= value_carried_next;
+      value_open    <= value_open_next;
+      value_finish  <= value_end;
     end
   end
 
+  assign value_prior_end = value_carried ? value_prior + 17'(value_finish) : 17'(value_finish - value_open);
+
   // ==========================================================================
-  // Parse state at the segment's last beat
+  // Parse state, a cycle after the segment's last beat
   // ==========================================================================
-  saved_t saved;
+  // Both stages hold the segment's end state in that cycle, since the next
+  // segment's first beat is at most in the scan stage, and the state is
+  // taken from registers alone.
+  saved_t                  saved;
+  logic                    state_pending;
+  logic [SEGMENT_BITS-1:0] state_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_pending <= 1'b0;
+    end else begin
+      state_pending <= value_valid && value_last;
+    end
+    state_held <= value_segment;
+  end
 
   always_comb begin
     saved        = '0;
-    saved.phase  = (scan_phase == PHASE_SKIP || scan_phase == PHASE_VALUE) ? value_phase_next : scan_phase;
+    saved.phase  = (scan_phase == PHASE_SKIP || scan_phase == PHASE_VALUE) ? value_phase : scan_phase;
     if (scan_phase == PHASE_CHECK) begin
       saved.body = {scan_early, 6'd0};
-    end else if (value_phase_next == PHASE_VALUE) begin
-      saved.body = value_prior_next;
+    end else if (value_phase == PHASE_VALUE) begin
+      saved.body = value_prior_end;
     end else begin
       saved.body = scan_prior_end;
     end
@@ -897,8 +982,8 @@ module ame_http_scanner
     saved.mode     = scan_mode;
   end
 
-  assign state_valid   = value_valid && value_last;
-  assign state_segment = value_segment;
+  assign state_valid   = state_pending;
+  assign state_segment = state_held;
   assign state_value   = saved;
 
   // ==========================================================================
@@ -930,8 +1015,7 @@ module ame_http_scanner
   logic [SLOTS-1:0][11:0]  slot_place1;
   logic [SLOTS-1:0][10:0]  slot_place2;
   logic [SLOTS-1:0][11:0]  slot_place3;
-  logic [SLOTS-1:0][6:0]   slot_beats;
-  logic [SLOTS_BITS-1:0]   read_slot;
+  logic [SLOTS-1:0]        read_slot;
   logic [SLOTS_BITS:0]     slots_held;
   logic                    release_slot;
   logic [SLOTS_BITS-1:0]   scan_here;
@@ -947,7 +1031,6 @@ module ame_http_scanner
     logic place1_clk;
     logic place2_clk;
     logic place3_clk;
-    logic beats_clk;
 
     assign scan_write  = scan_valid && scan_here == SLOTS_BITS'(e);
     assign allocate    = scan_write && first;
@@ -1018,13 +1101,6 @@ module ame_http_scanner
       .gated_clk (place3_clk)
     );
 
-    ame_clock_gate u_beats_gate (
-      .clk       (clk),
-      .enable    (value_write && value_last),
-      .scan_en   (scan_en),
-      .gated_clk (beats_clk)
-    );
-
     // Registers of their own rather than an array, which Yosys would take
     // for a memory with a write port on every gated clock.
     logic        mode;
@@ -1037,13 +1113,12 @@ module ame_http_scanner
     logic [11:0] place1;
     logic [10:0] place2;
     logic [11:0] place3;
-    logic [6:0]  beats;
 
     always_ff @(posedge header_clk) begin
       mode   <= entry_mode;
-      prior  <= entry_prior;
-      length <= entry_length;
-      dir    <= entry_dir;
+      prior  <= restore_passed ? value_prior_end : entry_prior;
+      length <= restore_length;
+      dir    <= restore_segment_dir;
     end
 
     // A target that starts with the segment counts from place -2.
@@ -1065,10 +1140,6 @@ module ame_http_scanner
       place3 <= 12'(f2_last);
     end
 
-    always_ff @(posedge beats_clk) begin
-      beats <= 7'(value_index) + 7'd1;
-    end
-
     assign slot_mode[e]   = mode;
     assign slot_prior[e]  = prior;
     assign slot_length[e] = length;
@@ -1079,7 +1150,6 @@ module ame_http_scanner
     assign slot_place1[e] = place1;
     assign slot_place2[e] = place2;
     assign slot_place3[e] = place3;
-    assign slot_beats[e]  = beats;
   end
 
   always_ff @(posedge clk) begin
@@ -1131,7 +1201,6 @@ module ame_http_scanner
   logic [11:0] held_place1;
   logic [10:0] held_place2;
   logic [11:0] held_place3;
-  logic [6:0]  held_beats;
 
   // one-hot read, an AND-OR per bit
   always_comb begin
@@ -1158,9 +1227,8 @@ module ame_http_scanner
     held_place1     = '0;
     held_place2     = '0;
     held_place3     = '0;
-    held_beats      = '0;
     for (int e = 0; e < SLOTS; e++) begin
-      if (read_slot == SLOTS_BITS'(e)) begin
+      if (read_slot[e]) begin
         held_f0_open    = held_f0_open | slot_f0_open[e];
         held_f0_close   = held_f0_close | slot_f0_close[e];
         held_f0_carried = held_f0_carried | slot_f0_carried[e];
@@ -1184,7 +1252,6 @@ module ame_http_scanner
         held_place1     = held_place1 | slot_place1[e];
         held_place2     = held_place2 | slot_place2[e];
         held_place3     = held_place3 | slot_place3[e];
-        held_beats      = held_beats | slot_beats[e];
       end
     end
   end
@@ -1207,7 +1274,6 @@ module ame_http_scanner
     logic   later_open;
     place_t open_place;
     place_t last_place;
-    place_t decide;
 
     pending[0] = (held_f0_open && !taken_open[0]) || (held_f0_close && !taken_close[0]) || (held_f0_bad && !taken_bad);
     pending[1] = (held_f1_open && !taken_open[1]) || (held_f1_close && !taken_close[1]);
@@ -1257,9 +1323,6 @@ module ame_http_scanner
     next_finish = held_finished && !later_open;
     next_valid  = slots_held != '0 && (pending[next_field] || held_finished);
 
-    // the byte that decides a close: the delimiter, or a status's last byte
-    decide = (next_field == 2'd0 && held_mode) ? last_place : last_place + 13'sd1;
-
     next_event             = '0;
     next_event.open        = next_open;
     next_event.close       = next_close;
@@ -1271,13 +1334,15 @@ module ame_http_scanner
       default: next_event.kind = 3'(FIELD_HTTP_HOST);
     endcase
     next_event.cont        = field_carried || open_place < 0;
-    next_event.prior       = field_carried ? held_prior : 17'(-open_place);
+    next_event.prior       = field_carried ? held_prior : {15'd0, 2'(-open_place[1:0])};
     next_event.start       = next_event.cont ? '0 : open_place[10:0];
     next_event.last        = 12'(last_place);
+    // A finish makes the builder take the segment's length, so it passes no
+    // beat count.
     if (next_finish) begin
-      next_event.passed = held_beats;
+      next_event.passed = '0;
     end else if (next_close) begin
-      next_event.passed = decide < 0 ? 7'd0 : 7'(decide[12:5]);
+      next_event.passed = last_place < 0 ? 7'd0 : 7'(last_place[11:5]);
     end else begin
       next_event.passed = next_event.cont ? 7'd0 : 7'(open_place[12:5]);
     end
@@ -1300,7 +1365,7 @@ module ame_http_scanner
   always_ff @(posedge clk) begin
     if (rst) begin
       event_valid <= 1'b0;
-      read_slot   <= '0;
+      read_slot   <= SLOTS'(1);
       taken_bad   <= 1'b0;
       for (int f = 0; f < 3; f++) begin
         taken_open[f]  <= 1'b0;
@@ -1309,7 +1374,7 @@ module ame_http_scanner
     end else if (event_pop) begin
       event_valid <= 1'b0;
       if (head_finish) begin
-        read_slot <= (read_slot == SLOTS_BITS'(SLOTS - 1)) ? '0 : read_slot + 1'b1;
+        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
         taken_bad <= 1'b0;
         for (int f = 0; f < 3; f++) begin
           taken_open[f]  <= 1'b0;
@@ -1381,7 +1446,7 @@ module ame_http_scanner
 
   logic unused_view;
 
-  assign unused_view = ^{view.ready, view.udp, restore_state.spare};
+  assign unused_view = ^{view.ready, view.udp, viewed.spare};
 
   view_ready : assert property (@(posedge clk) disable iff (rst) !(middle_start && !view.ready));
 
