@@ -108,12 +108,14 @@ bytes and finds the method, the target and the Host header's colon in the
 beat, and the value stage a cycle later finds the Host value. Every search is
 a masked pick of the first set lane from a thermometer of the lanes at or past
 its start. Each stage keeps its own part of the stream's state, and the parse
-state leaves with the value stage's last beat. The view of a segment is taken
-a cycle before its first beat is scanned, when the result of an origin scanned
-just before it has not reached the origin's entry, so a segment whose origin
-is the last segment scanned takes the scanner's own registers instead. A
-segment without an origin names its own entry, which may be the reused entry
-of the last segment scanned, and takes its view.
+state leaves a cycle after the value stage's last beat, from registers alone.
+The first beat's state and the check of the first four bytes are chosen a
+cycle before the beat is scanned, from the view, while the scan stage is idle.
+The result of an origin scanned just before has not reached the origin's
+entry then, so a segment whose origin is the last segment scanned takes the
+scanner's own registers instead. A segment without an origin names its own
+entry, which may be the reused entry of the last segment scanned, and takes
+its view.
 
 Events are kept in three field slots for each segment entry (method or status,
 target and Host value), so no traffic can overfill them. The scan stage writes

@@ -273,8 +273,7 @@ module ame_http_scanner
   logic [3:0]              restore_phase;
   logic [3:0]              restore_value_phase;
   logic [16:0]             restore_body;
-  logic [16:0]             restore_prior;
-  logic                    restore_carried;
+  logic [16:0]             restore_carry;
   logic [3:0]              restore_near;
   logic [4:0]              restore_lf;
   logic                    restore_host;
@@ -283,8 +282,9 @@ module ame_http_scanner
   logic                    restore_segment_dir;
   logic                    restore_mode;
   logic [1:0]              restore_status;
-  logic                    restore_check_here;
-  logic                    restore_check_pass;
+  logic                    restore_check_room;
+  logic                    restore_method_pass;
+  logic                    restore_status_pass;
   logic [2:0]              edge_host_held;
   logic                    seen;
   logic [SEGMENT_BITS-1:0] scan_segment;
@@ -308,9 +308,9 @@ module ame_http_scanner
   saved_t      viewed;
   saved_t      source;
   logic [3:0]  phase_now;
-  logic        mode_now;
   logic [1:0]  check_lane_now;
-  logic [3:0]  check_bits_now;
+  logic [3:0]  method_bits_now;
+  logic [3:0]  status_bits_now;
   logic [16:0] scan_prior_end;
 
   // prior bytes of the open field at the last scanned beat's end
@@ -332,14 +332,10 @@ module ame_http_scanner
       source.dir      = scan_dir;
       source.mode     = scan_mode;
     end
-    // the check of the first four bytes, at stream offset 3
-    mode_now       = view.fresh ? view.dir : source.mode;
-    check_lane_now = 2'd3 - view.start[1:0];
-    if (mode_now) begin
-      check_bits_now = middle_stage.status_low | {1'b0, edge_status};
-    end else begin
-      check_bits_now = middle_stage.method_low | {1'b0, edge_method};
-    end
+    // the check of the first four bytes, at stream offset 3, for both modes
+    check_lane_now  = 2'd3 - view.start[1:0];
+    method_bits_now = middle_stage.method_low | {1'b0, edge_method};
+    status_bits_now = middle_stage.status_low | {1'b0, edge_status};
 
     if (view.fresh) begin
       phase_now = PHASE_CHECK;
@@ -361,9 +357,10 @@ module ame_http_scanner
       restore_phase       <= phase_now;
       restore_value_phase <= (view.fresh || view.start[16]) ? PHASE_DONE : viewed.phase;
       restore_body        <= viewed.body;
-      restore_mode        <= mode_now;
-      restore_check_here  <= phase_now == PHASE_CHECK && middle_stage.count > {4'd0, check_lane_now};
-      restore_check_pass  <= check_bits_now[check_lane_now];
+      restore_mode        <= view.fresh ? view.dir : source.mode;
+      restore_check_room  <= middle_stage.count > {4'd0, check_lane_now};
+      restore_method_pass <= method_bits_now[check_lane_now];
+      restore_status_pass <= status_bits_now[check_lane_now];
       restore_near        <= view.fresh ? '0 : source.lookback;
       restore_lf          <= view.fresh ? '0 : source.lf;
       restore_host        <= !view.fresh && source.host;
@@ -371,13 +368,7 @@ module ame_http_scanner
       restore_length      <= source.length;
       restore_segment_dir <= source.dir;
       restore_status      <= 2'd2 - source.body[1:0];
-      if (phase_now == PHASE_CHECK || phase_now == PHASE_METHOD) begin
-        restore_prior   <= view.start;
-        restore_carried <= view.start != '0;
-      end else begin
-        restore_prior   <= source.body;
-        restore_carried <= source.body != '0;
-      end
+      restore_carry       <= source.body;
     end
     if (edge_valid && edge_http) begin
       edge_host_held <= edge_host;
@@ -416,8 +407,13 @@ module ame_http_scanner
       entry_lf    = restore_lf;
       entry_host  = restore_host;
       entry_early = restore_early;
-      entry_prior = restore_prior;
-      carried_in  = restore_carried;
+      // a method or the bytes before the check start with the stream
+      if (restore_phase == PHASE_CHECK || restore_phase == PHASE_METHOD) begin
+        entry_prior = restore_start;
+      end else begin
+        entry_prior = restore_carry;
+      end
+      carried_in  = entry_prior != '0;
       open_in     = '0;
       status_in   = place_t'({1'b0, restore_status});
     end else begin
@@ -452,8 +448,8 @@ module ame_http_scanner
   always_comb begin
     logic [2:0] present;
 
-    check_here = first && restore_check_here;
-    check_pass = restore_check_pass;
+    check_here = first && restore_check_room;
+    check_pass = entry_mode ? restore_status_pass : restore_method_pass;
 
     for (int j = 0; j < 3; j++) begin
       present[j] = 2'(j) < start[1:0];
@@ -660,7 +656,7 @@ module ame_http_scanner
     label0 = early_label(entry_early, early_space_at - 2'd1, start[1:0]);
     label1 = early_label(entry_early, early_end_at - 2'd1, start[1:0]);
 
-    f0_bad     = check_here && !check_pass;
+    f0_bad     = from_early && check_here && !check_pass;
     f0_label   = from_early && method_close && phase_checked != PHASE_METHOD;
     f1_label   = from_early && phase_checked == PHASE_HEADERS;
     if (!entry_mode) begin
