@@ -109,11 +109,11 @@ beat, and the value stage a cycle later finds the Host value. Every search is
 a masked pick of the first set lane from a thermometer of the lanes at or past
 its start. Each stage keeps its own part of the stream's state, and the parse
 state leaves a cycle after the value stage's last beat, from registers alone.
-The first beat's state and the check of the first four bytes are chosen a
-cycle before the beat is scanned, from the view, while the scan stage is idle.
+The view is registered without further logic a cycle before the first beat
+is scanned, together with the check of the first four bytes for both modes.
 The result of an origin scanned just before has not reached the origin's
 entry then, so a segment whose origin is the last segment scanned takes the
-scanner's own registers instead. A segment without an origin names its own
+scan stage's registers instead, which still hold that segment's end state. A segment without an origin names its own
 entry, which may be the reused entry of the last segment scanned, and takes
 its view.
 

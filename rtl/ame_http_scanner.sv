@@ -265,23 +265,11 @@ module ame_http_scanner
   // ==========================================================================
   logic                    middle_start;
   logic                    restore_own;
-  logic                    restore_passed;
   logic                    restore_fresh;
   logic                    restore_stop;
   logic                    restore_dir;
   logic [16:0]             restore_start;
-  logic [3:0]              restore_phase;
-  logic [3:0]              restore_value_phase;
-  logic [16:0]             restore_body;
-  logic [16:0]             restore_carry;
-  logic [3:0]              restore_near;
-  logic [4:0]              restore_lf;
-  logic                    restore_host;
-  early_t                  restore_early;
-  logic [10:0]             restore_length;
-  logic                    restore_segment_dir;
-  logic                    restore_mode;
-  logic [1:0]              restore_status;
+  saved_t                  restore_state;
   logic                    restore_check_room;
   logic                    restore_method_pass;
   logic                    restore_status_pass;
@@ -297,17 +285,13 @@ module ame_http_scanner
     end
   end
 
-  // The first beat's state is chosen a cycle ahead of its scan, while the
-  // view is valid and the scan stage is idle. A segment whose origin is the
-  // last segment scanned takes the scan stage's registers, since the origin's
-  // result may not have reached its entry yet. A segment without an origin
-  // names itself, possibly in the released entry of the last segment
-  // scanned, and takes its view.
-  logic        own_now;
-  logic        own_passed;
-  saved_t      viewed;
-  saved_t      source;
-  logic [3:0]  phase_now;
+  // The view is registered a cycle ahead of the first beat's scan without
+  // further logic. A segment whose origin is the last segment scanned takes
+  // the scan stage's registers instead, since the origin's result may not
+  // have reached its entry yet. A segment without an origin names itself,
+  // possibly in the released entry of the last segment scanned, and takes
+  // its view. The check of the first four bytes at stream offset 3 is
+  // registered for both modes, since it needs the start alone.
   logic [1:0]  check_lane_now;
   logic [3:0]  method_bits_now;
   logic [3:0]  status_bits_now;
@@ -316,59 +300,23 @@ module ame_http_scanner
   // prior bytes of the open field at the last scanned beat's end
   assign scan_prior_end = scan_carried ? scan_prior + 17'(scan_end) : 17'(scan_end - scan_open);
 
-  assign viewed = view.state;
-
   always_comb begin
-    own_now    = seen && !view.fresh && view.origin == scan_segment && view.origin != view_segment;
-    own_passed = scan_phase == PHASE_SKIP || scan_phase == PHASE_VALUE;
-    source     = viewed;
-    if (own_now) begin
-      source.phase    = own_passed ? PHASE_SKIP : scan_phase;
-      source.body     = (scan_phase == PHASE_CHECK) ? {scan_early, 6'd0} : scan_prior_end;
-      source.lookback = scan_near;
-      source.lf       = scan_lf;
-      source.host     = scan_host;
-      source.length   = scan_length;
-      source.dir      = scan_dir;
-      source.mode     = scan_mode;
-    end
-    // the check of the first four bytes, at stream offset 3, for both modes
     check_lane_now  = 2'd3 - view.start[1:0];
     method_bits_now = middle_stage.method_low | {1'b0, edge_method};
     status_bits_now = middle_stage.status_low | {1'b0, edge_status};
-
-    if (view.fresh) begin
-      phase_now = PHASE_CHECK;
-    end else if (view.start[16]) begin
-      phase_now = PHASE_DONE;
-    end else begin
-      phase_now = source.phase;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (middle_start) begin
-      restore_own         <= own_now;
-      restore_passed      <= own_now && own_passed;
+      restore_own         <= seen && !view.fresh && view.origin == scan_segment && view.origin != view_segment;
       restore_fresh       <= view.fresh;
       restore_stop        <= view.start[16];
       restore_dir         <= view.dir;
       restore_start       <= view.start;
-      restore_phase       <= phase_now;
-      restore_value_phase <= (view.fresh || view.start[16]) ? PHASE_DONE : viewed.phase;
-      restore_body        <= viewed.body;
-      restore_mode        <= view.fresh ? view.dir : source.mode;
+      restore_state       <= view.state;
       restore_check_room  <= middle_stage.count > {4'd0, check_lane_now};
       restore_method_pass <= method_bits_now[check_lane_now];
       restore_status_pass <= status_bits_now[check_lane_now];
-      restore_near        <= view.fresh ? '0 : source.lookback;
-      restore_lf          <= view.fresh ? '0 : source.lf;
-      restore_host        <= !view.fresh && source.host;
-      restore_early       <= view.fresh ? '0 : source.body[16:6];
-      restore_length      <= source.length;
-      restore_segment_dir <= source.dir;
-      restore_status      <= 2'd2 - source.body[1:0];
-      restore_carry       <= source.body;
     end
     if (edge_valid && edge_http) begin
       edge_host_held <= edge_host;
@@ -398,36 +346,58 @@ module ame_http_scanner
   place_t                  open_in;
   place_t                  status_in;
 
+  // A first beat takes the view, or the initial state of a new stream;
+  // otherwise the scan stage's registers, which hold the last segment
+  // scanned during a first beat's scan.
+  logic viewed;
+
+  assign viewed = first && (!restore_own || restore_stop);
+
   always_comb begin
-    if (first) begin
-      start       = restore_start;
-      entry_phase = restore_phase;
-      entry_mode  = restore_mode;
-      entry_near  = restore_near;
-      entry_lf    = restore_lf;
-      entry_host  = restore_host;
-      entry_early = restore_early;
-      // a method or the bytes before the check start with the stream
-      if (restore_phase == PHASE_CHECK || restore_phase == PHASE_METHOD) begin
-        entry_prior = restore_start;
-      end else begin
-        entry_prior = restore_carry;
-      end
-      carried_in  = entry_prior != '0;
-      open_in     = '0;
-      status_in   = place_t'({1'b0, restore_status});
-    end else begin
-      start       = scan_start;
+    start = first ? restore_start : scan_start;
+
+    if (!viewed) begin
       entry_phase = scan_phase;
       entry_mode  = scan_mode;
       entry_near  = scan_near;
       entry_lf    = scan_lf;
       entry_host  = scan_host;
       entry_early = scan_early;
+    end else if (restore_fresh) begin
+      entry_phase = PHASE_CHECK;
+      entry_mode  = restore_dir;
+      entry_near  = '0;
+      entry_lf    = '0;
+      entry_host  = 1'b0;
+      entry_early = '0;
+    end else begin
+      entry_phase = restore_stop ? PHASE_DONE : restore_state.phase;
+      entry_mode  = restore_state.mode;
+      entry_near  = restore_state.lookback;
+      entry_lf    = restore_state.lf;
+      entry_host  = restore_state.host;
+      entry_early = restore_state.body[16:6];
+    end
+
+    // a method or the bytes before the check start with the stream
+    if (!first) begin
       entry_prior = scan_prior;
-      carried_in  = scan_carried;
-      open_in     = scan_open;
-      status_in   = scan_status_last;
+    end else if (entry_phase == PHASE_CHECK || entry_phase == PHASE_METHOD) begin
+      entry_prior = restore_start;
+    end else if (restore_own) begin
+      entry_prior = scan_prior_end;
+    end else begin
+      entry_prior = restore_state.body;
+    end
+
+    if (first) begin
+      carried_in = entry_prior != '0;
+      open_in    = '0;
+      status_in  = place_t'({1'b0, 2'd2 - entry_prior[1:0]});
+    end else begin
+      carried_in = scan_carried;
+      open_in    = scan_open;
+      status_in  = scan_status_last;
     end
   end
 
@@ -831,9 +801,9 @@ module ame_http_scanner
     value_cr             <= beat.cr;
     value_from_colon     <= {colon_upto[30:0], 1'b0};
     value_colon          <= headers && colon_found;
-    value_own            <= restore_own;
-    value_restored_phase <= restore_value_phase;
-    value_restored_prior <= restore_body;
+    value_own            <= restore_own && !restore_stop;
+    value_restored_phase <= (restore_fresh || restore_stop) ? PHASE_DONE : restore_state.phase;
+    value_restored_prior <= restore_state.body;
   end
 
   always_ff @(posedge clk) begin
@@ -1112,9 +1082,9 @@ module ame_http_scanner
 
     always_ff @(posedge header_clk) begin
       mode   <= entry_mode;
-      prior  <= restore_passed ? value_prior_end : entry_prior;
-      length <= restore_length;
-      dir    <= restore_segment_dir;
+      prior  <= (!viewed && (scan_phase == PHASE_SKIP || scan_phase == PHASE_VALUE)) ? value_prior_end : entry_prior;
+      length <= viewed ? restore_state.length : scan_length;
+      dir    <= viewed ? restore_state.dir : scan_dir;
     end
 
     // A target that starts with the segment counts from place -2.
@@ -1442,7 +1412,7 @@ module ame_http_scanner
 
   logic unused_view;
 
-  assign unused_view = ^{view.ready, view.udp, viewed.spare};
+  assign unused_view = ^{view.ready, view.udp, restore_state.spare};
 
   view_ready : assert property (@(posedge clk) disable iff (rst) !(middle_start && !view.ready));
 
