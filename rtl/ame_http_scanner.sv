@@ -273,6 +273,7 @@ module ame_http_scanner
   logic                    restore_check_room;
   logic                    restore_method_pass;
   logic                    restore_status_pass;
+  logic                    viewed;
   logic [2:0]              edge_host_held;
   logic                    seen;
   logic [SEGMENT_BITS-1:0] scan_segment;
@@ -306,9 +307,18 @@ module ame_http_scanner
     status_bits_now = middle_stage.status_low | {1'b0, edge_status};
   end
 
+  logic own_now;
+
+  assign own_now = seen && !view.fresh && view.origin == scan_segment && view.origin != view_segment;
+
+  // set for the scan of a first beat that takes the view
+  always_ff @(posedge clk) begin
+    viewed <= middle_start && (!own_now || view.start[16]);
+  end
+
   always_ff @(posedge clk) begin
     if (middle_start) begin
-      restore_own         <= seen && !view.fresh && view.origin == scan_segment && view.origin != view_segment;
+      restore_own         <= own_now;
       restore_fresh       <= view.fresh;
       restore_stop        <= view.start[16];
       restore_dir         <= view.dir;
@@ -349,10 +359,6 @@ module ame_http_scanner
   // A first beat takes the view, or the initial state of a new stream;
   // otherwise the scan stage's registers, which hold the last segment
   // scanned during a first beat's scan.
-  logic viewed;
-
-  assign viewed = first && (!restore_own || restore_stop);
-
   always_comb begin
     start = first ? restore_start : scan_start;
 
@@ -778,7 +784,7 @@ module ame_http_scanner
   logic [31:0]             value_cr;
   logic [31:0]             value_from_colon;
   logic                    value_colon;
-  logic                    value_own;
+  logic                    value_viewed;
   logic [3:0]              value_restored_phase;
   logic [16:0]             value_restored_prior;
   place_t                  value_finish;
@@ -801,7 +807,7 @@ module ame_http_scanner
     value_cr             <= beat.cr;
     value_from_colon     <= {colon_upto[30:0], 1'b0};
     value_colon          <= headers && colon_found;
-    value_own            <= restore_own && !restore_stop;
+    value_viewed         <= viewed;
     value_restored_phase <= (restore_fresh || restore_stop) ? PHASE_DONE : restore_state.phase;
     value_restored_prior <= restore_state.body;
   end
@@ -840,19 +846,15 @@ module ame_http_scanner
   place_t      f2_last;
 
   always_comb begin
+    // the value stage's registers hold the last segment's end state during
+    // the first beat of a segment that continues it
+    value_entry = value_viewed ? value_restored_phase : value_phase;
     if (!value_first) begin
-      value_entry      = value_phase;
       value_prior_in   = value_prior;
       value_carried_in = value_carried;
       value_open_in    = value_open;
-    end else if (value_own) begin
-      value_entry      = value_phase;
-      value_prior_in   = value_prior_end;
-      value_carried_in = 1'b1;
-      value_open_in    = '0;
     end else begin
-      value_entry      = value_restored_phase;
-      value_prior_in   = value_restored_prior;
+      value_prior_in   = value_viewed ? value_restored_prior : value_prior_end;
       value_carried_in = 1'b1;
       value_open_in    = '0;
     end
