@@ -113,9 +113,11 @@ The view is registered without further logic a cycle before the first beat
 is scanned, together with the check of the first four bytes for both modes.
 The result of an origin scanned just before has not reached the origin's
 entry then, so a segment whose origin is the last segment scanned takes the
-scan stage's registers instead, which still hold that segment's end state. A segment without an origin names its own
-entry, which may be the reused entry of the last segment scanned, and takes
-its view.
+scan stage's registers instead, which still hold that segment's end state. A
+segment without an origin names its own entry, which may be the reused entry
+of the last segment scanned, and takes its view. At 8 segment entries the
+scanner synthesizes to 7,149 cells against the 4,000 of table 14: 768 flops
+hold the field slots and about 520 the flags of the three waiting beats.
 
 Events are kept in three field slots for each segment entry (method or status,
 target and Host value), so no traffic can overfill them. The scan stage writes
