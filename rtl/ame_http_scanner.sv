@@ -466,7 +466,8 @@ module ame_http_scanner
   logic        from_early;
   logic        space_found;
   logic [4:0]  space_lane;
-  logic [31:0] target_from;
+  logic [31:0] after_space_upto;
+  logic [31:0] from_start_upto;
   logic [31:0] target_upto;
   logic        target_open;
   logic        target_found;
@@ -500,13 +501,16 @@ module ame_http_scanner
     space_found = space_upto[31] && (phase_checked == PHASE_METHOD || phase_checked == PHASE_SEEK);
     space_lane  = lane_of(space_upto);
 
+    // The target's end is searched from both starts it can have, so that
+    // the phase only picks the result.
+    after_space_upto = prefix_or((beat.sp | beat.cr) & {space_upto[30:0], 1'b0});
+    from_start_upto  = prefix_or(beat.sp | beat.cr);
     case (phase_checked)
-      PHASE_METHOD: target_from = space_found ? {space_upto[30:0], 1'b0} : '0;
-      PHASE_TARGET: target_from = '1;
-      default:      target_from = '0;
+      PHASE_METHOD: target_upto = space_found ? after_space_upto : '0;
+      PHASE_TARGET: target_upto = from_start_upto;
+      default:      target_upto = '0;
     endcase
     target_open  = (phase_checked == PHASE_METHOD && space_found) || phase_checked == PHASE_TARGET;
-    target_upto  = prefix_or((beat.sp | beat.cr) & target_from);
     target_found = target_upto[31];
     target_lane  = lane_of(target_upto);
 
