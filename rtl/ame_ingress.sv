@@ -47,7 +47,6 @@ module ame_ingress
 
   // buffer releases
   input  logic                                 beat_freed,
-  input  logic                                 http_freed,
 
   // events
   output logic                                 segment_event,
@@ -219,11 +218,9 @@ module ame_ingress
   logic             ready_other;
   logic             ready_entry;
   logic             ready_entry_early;
-  logic             http_room;
-  logic             http_room_freed;
   logic             early_ready;
   logic             released_early;
-  logic [3:0][4:0]  ready_choice;
+  logic [1:0][4:0]  ready_choice;
   logic [4:0]       ready_chosen;
 
   assign take = accept && !syncing;
@@ -245,26 +242,23 @@ module ame_ingress
                       && |(head_select & entry_valid & entry_stated)
                       && (head_udp || (!match_found && (!write_pending || write_done)));
 
-  // The scanner's release and the builder's retire come late in the cycle,
-  // so they only pick between values worked out without them, in a select
-  // module of its own. Each value is {in_tready, segments_held}.
+  // The builder's retire comes late in the cycle, so it only picks between
+  // values worked out without it, in a select module of its own. Each value
+  // is {in_tready, segments_held}.
   always_comb begin
-    ready_choice[0] = {ready_other && http_room && ready_entry, segments_held_next};
-    ready_choice[2] = {ready_other && http_room_freed && ready_entry, segments_held_next};
+    ready_choice[0] = {ready_other && ready_entry, segments_held_next};
     if (early_ready) begin
-      ready_choice[1] = {ready_other && http_room && ready_entry_early, segments_held_next - 4'd1};
-      ready_choice[3] = {ready_other && http_room_freed && ready_entry_early, segments_held_next - 4'd1};
+      ready_choice[1] = {ready_other && ready_entry_early, segments_held_next - 4'd1};
     end else begin
       ready_choice[1] = ready_choice[0];
-      ready_choice[3] = ready_choice[2];
     end
   end
 
-  ame_late_select #(
+  ame_late_pick #(
     .WIDTH (5)
   ) u_ready_select (
     .choice (ready_choice),
-    .select ({http_freed, retire_valid}),
+    .select (retire_valid),
     .chosen (ready_chosen)
   );
 
@@ -281,41 +275,6 @@ module ame_ingress
 
   always_ff @(posedge clk) begin
     released_early <= retire_valid && early_ready;
-  end
-
-  // The scanner keeps a hits entry for each HTTP beat it has not scanned,
-  // and each such beat is held in the beat buffer, so a buffer of no more
-  // beats than its entries needs no count of its own.
-  if (BEAT_SLOTS > HTTP_SLOTS) begin : g_http_room
-    logic       accept_http;
-    logic       take_http;
-    logic       http_next;
-    logic       free_room;
-    logic [4:0] http_held;
-    logic [4:0] http_taken;
-
-    assign take_http  = take && (in_segment ? accept_http : in_hint == HINT_HTTP);
-    assign http_taken = http_held + 5'(take_http);
-    assign http_next  = (accept && !in_segment) ? in_hint == HINT_HTTP : accept_http;
-    assign free_room  = in_segment_next && !http_next;
-
-    assign http_room       = free_room || http_taken < 5'(HTTP_SLOTS);
-    assign http_room_freed = free_room || http_taken <= 5'(HTTP_SLOTS);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        accept_http <= 1'b0;
-        http_held   <= '0;
-      end else begin
-        if (accept && !in_segment) begin
-          accept_http <= in_hint == HINT_HTTP;
-        end
-        http_held <= http_freed ? http_taken - 5'd1 : http_taken;
-      end
-    end
-  end else begin : g_http_free
-    assign http_room       = 1'b1;
-    assign http_room_freed = 1'b1;
   end
 
   // ==========================================================================
