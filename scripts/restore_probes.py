@@ -6,8 +6,9 @@ import argparse
 import re
 import sys
 
-FLAGS = ("valid", "ready", "linked")
+FLAGS = ("valid", "ready")
 FLOP = re.compile(r"^\s*((?:SDFH|DFFHQN)\w*)\s+(\\u_ingress/entry_(\w+)\[(\d+)\]\S*)\s+\(")
+LINKED = re.compile(r"^\s*((?:SDFH|DFFHQN)\w*)\s+(\\u_ingress/read_linked\S*)\s+\(")
 
 
 def main():
@@ -17,8 +18,11 @@ def main():
     args = parser.parse_args()
 
     found = {}
+    linked = []
     with open(args.netlist) as netlist:
         for line in netlist:
+            if LINKED.match(line):
+                linked.append(LINKED.match(line).group(2))
             match = FLOP.match(line)
             if match and match.group(3) in FLAGS:
                 key = (match.group(3), int(match.group(4)))
@@ -37,6 +41,11 @@ def main():
         extra = sorted(slot for name, slot in found if name == flag and slot >= args.slots)
         if extra:
             failures.append(f"entry_{flag} has flops past slot {args.slots - 1}: {extra[:4]}")
+
+    if len(linked) != 1:
+        failures.append(f"read_linked: {len(linked)} flops")
+    else:
+        lines.append(f"assign read_linked = ~dut.{linked[0]} .QN;")
 
     if failures:
         for failure in failures[:20]:

@@ -153,14 +153,14 @@ module ame_restore_tb
   // allocates it, and that edge clears its ready flag.
   logic [SEGMENT_SLOTS-1:0] entry_valid;
   logic [SEGMENT_SLOTS-1:0] entry_ready;
-  logic [SEGMENT_SLOTS-1:0] entry_linked;
+  logic                     read_linked;
 
 `ifdef GATE_LEVEL
   `include "restore_probes.svh"
 `else
   assign entry_valid  = dut.u_ingress.entry_valid;
   assign entry_ready  = dut.u_ingress.entry_ready;
-  assign entry_linked = dut.u_ingress.entry_linked;
+  assign read_linked  = dut.u_ingress.read_linked;
 `endif
 
   // ==========================================================================
@@ -210,10 +210,10 @@ module ame_restore_tb
           waiting[s]         <= 1'b1;
           started[s]         <= accepted.pop_front();
           started_segment[s] <= accepted_segment.pop_front();
-          if (entry_linked[s]) begin
-            linked <= linked + 1;
-          end
         end
+      end
+      if (read_linked) begin
+        linked <= linked + 1;
       end
       if (in_tvalid && in_tready) begin
         if (first_beat && segment != 0) begin
@@ -236,9 +236,9 @@ module ame_restore_tb
 
     // Flags left set by the reset, or probes of the wrong sense, would pass
     // segments that were never restored.
-    if (entry_valid != '0 || entry_ready != '0 || entry_linked != '0) begin
+    if (entry_valid != '0 || entry_ready != '0 || read_linked != 1'b0) begin
       $display("ERROR entry flags not clear after reset: valid %b ready %b linked %b",
-               entry_valid, entry_ready, entry_linked);
+               entry_valid, entry_ready, read_linked);
       $display("FAIL");
       $fatal(1);
     end
