@@ -124,26 +124,38 @@ The fabric clock runs 0.13 ns behind, so no reset edge meets a clock edge.
 2.5 Burst tolerance
 -------------------
 
-The reference model counts the backlogs of table 1 of the specification for
-every engine, and the block's record backlog, over the nominal cycles of each
-run. A lane takes one beat a cycle and one idle cycle a segment from the
+The reference model counts the backlogs of table 1 of the specification over
+the nominal cycles of each run: the four walkers and the record backlog
+``E`` of every engine, and the block's records ahead of the FIFO and FIFO
+fill. A lane takes one beat a cycle and one idle cycle a segment from the
 moment its segment is queued, after the gap that the vectors give. Each cost
 is added in the cycle of the beat that the specification names. Waits for
 register transfers are not counted, so every backlog is taken at its
 highest. The costs and bounds are held together in the model's
 ``Tolerance`` constants.
 
+The bounds are checked in every cycle in which a backlog grows, since all of
+them fall in between. The following table gives what is bounded.
+
+==========================================  ==========  ======================================
+Quantity                                    Bound       Fall
+==========================================  ==========  ======================================
+Largest walker backlog plus ``2E``          8 beats     1 a cycle for each walker, 1/2 for E
+Records ahead of the FIFO                   4 records   1/2 a cycle while the FIFO has room
+FIFO fill                                   256         1/2 a cycle with ``exp_tready`` high
+==========================================  ==========  ======================================
+
 A stall window opens with the first play after the lanes have drained and
 closes at the next wait for the lanes or for idle, or ahead of a reset. The
-generator marks a window inside the tolerance when every backlog of its
-plays stays within its bound and the export is ready throughout. The bench
-then fails on any extra stall cycle in that window. A window past the
-tolerance prints its figure as ``NOTE ingress_extra_stall_cycles``, and its
-records are checked in full. One window of the ``revision`` run is held to 0
-extra stall cycles although it is past the tolerance, as the implementation
-plan (section 8.6) requires. The generator prints how many windows of each
-run are inside, and tolerance.txt gives the peak of every backlog by window,
-play and lane.
+generator marks a window inside the tolerance when every bound holds in all
+its plays and the export is never random. The bench then fails on any extra
+stall cycle in that window. A window past the tolerance prints its figure as
+``NOTE ingress_extra_stall_cycles``, and its records are checked in full.
+One window of the ``revision`` run is held to 0 extra stall cycles although
+it is past the tolerance, as the implementation plan (section 8.6) requires.
+The generator prints how many windows of each run are inside, and
+tolerance.txt gives the peak of every backlog and of the combined figure by
+window, play and lane.
 
 A stall cycle counts as held when a record has waited at a held export since
 the FIFO last ran empty, or when the export gave a record in each of its last
@@ -154,9 +166,11 @@ The lane stall figure of section 4 sums the windows of the workload's
 single-lane and mixed phases, and its limit of 0 holds whatever the windows'
 marks.
 
-The ``tolerance`` run states the peak it means to reach in every play, and the
-generator stops when the model gives another. A step cost of 2 in place of 1
-stops it with ``dns0 peak 50.0 on lane 0, 12 intended``.
+The ``tolerance`` run states the combined peak it means to reach in every
+play, and the generator stops when the model gives another. A step cost of 2
+in place of 1 stops it with ``engine peak 32.0 on lane 0, 8 intended``, a
+segment cost of 2 in place of 3 with ``engine peak 7.0``, and a window load
+of 2 in place of 6 with ``engine peak 4.0``.
 
 2.6 Scan ports
 --------------
@@ -310,12 +324,17 @@ Plusargs            What is driven and checked                                  
 +test=random        Mixed traffic with random tvalid gaps, random descriptors on   3.1, 3.2
   +seed=7           later beats and random bytes past tkeep, export ready at 60%.
 +test=tolerance     One-beat queries in rotation that take DNS walker 0, 1 or 2    3.2, table 1,    R1
-                    to a peak backlog of exactly 12 beats, and of 13, each         4.3, 4.4, 4.6
-                    walker on every lane; ClientHellos of 148 and 152 bytes that
-                    take the TLS walker to 12 and 13, each followed by plain
-                    payload; one-beat HTTP segments of 1 to 3 records that take
-                    the engine records to 4 and 5 and the record builder to 12
-                    and 14. One lane at a time, from empty backlogs.
+                    to exactly 6 beats with one record (combined 8) and to 7       4.3, 4.4, 4.6
+                    (9), each walker on every lane; ClientHellos whose five
+                    steps fall in beat 1 and whose server name ends in beat 2
+                    (8) or beat 1 (9); ClientHellos that load beats 9, 17 and
+                    25 into an empty TLS walker (8 and 9); one-beat queries of
+                    4 steps every 2 cycles (past); one-beat HTTP segments of 1
+                    to 3 records that take E to 4 and 4.5; responses on four
+                    lanes at once that take the records ahead of the FIFO to 4
+                    and 4.5; 260 and 261 records behind a held export, which
+                    fill the FIFO and leave 4 and 5 ahead of it. One lane at a
+                    time for the engine rows, from empty backlogs.
 +test=revision      A request of flow F cut inside ``Host``, then B of flow G      3.2, table 1,
                     and 0 to 7 more segments of other flows, then the rest of      4.1, 4.3, 4.4,
                     F's request, on all lanes with the export ready and held;      4.5, 4.6
@@ -399,11 +418,14 @@ the tests avoid the cases where another reading would give other results.
   message lengths, the fields of section 4.4 and the host name length of
   server_name. The name bytes are taken by the record builder and enter no
   walker window.
-* Every segment given to a walker costs 2, also a DNS over UDP message of 12
+* Every segment given to a walker costs 3, also a DNS over UDP message of 12
   bytes or less and a TLS segment after the walk has ended.
-* A stall window in which the export is held or random is past the
-  tolerance, since the specification lets the buffers fill while the export
-  is held.
+* A held export is counted by the FIFO fill row of table 1, so a window with
+  a held export is inside while the FIFO and the records ahead of it stay
+  within their bounds. A window with a random export is past the tolerance,
+  since the cycles of its ``exp_tready`` are not known ahead.
+* Backlogs fall as fractions of a record, 1/2 a cycle, rather than by whole
+  records every second cycle.
 
 6 Own simulations
 =================

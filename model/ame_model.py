@@ -447,39 +447,44 @@ def parse_stream(stream):
 class Tolerance:
     # costs and bounds of table 1 of the interface specification
     step: int = 1
-    segment: int = 2
-    window_load: int = 2
+    segment: int = 3
+    window_load: int = 6
     window_beats: int = 2
-    record_build: int = 2
     record_cycles: int = 2
-    walker_bound: int = 12
-    builder_bound: int = 12
-    engine_record_bound: int = 4
-    block_record_bound: int = 256
+    record_weight: int = 2
+    engine_bound: int = 8
+    ahead_bound: int = 4
+    fifo_bound: int = 256
     dns_walkers: int = 3
 
 
 TOLERANCE = Tolerance()
 
 WALKERS = ("dns0", "dns1", "dns2", "tls")
-BACKLOGS = WALKERS + ("builder", "records")
+BACKLOGS = WALKERS + ("records", "engine")
+BLOCK_BACKLOGS = ("ahead", "fifo")
 
 
 def backlog_bound(name, tolerance=TOLERANCE):
-    if name in WALKERS:
-        return tolerance.walker_bound
-    if name == "builder":
-        return tolerance.builder_bound
-    if name == "records":
-        return tolerance.engine_record_bound
-    return tolerance.block_record_bound
+    # Walkers and engine records have no bound of their own, only their sum.
+    if name == "engine":
+        return tolerance.engine_bound
+    if name == "ahead":
+        return tolerance.ahead_bound
+    if name == "fifo":
+        return tolerance.fifo_bound
+    return None
 
 
 def backlog_fall(name, tolerance=TOLERANCE):
     # per core cycle
-    if name in ("records", "block"):
+    if name in ("records", "ahead", "fifo"):
         return 1.0 / tolerance.record_cycles
     return 1.0
+
+
+def engine_backlog(walkers, records, tolerance=TOLERANCE):
+    return max(walkers, default=0.0) + tolerance.record_weight * records
 
 
 def present(stream, first, last):
@@ -690,8 +695,7 @@ class Engine:
         self.costs = [] if walker is None else walk_costs(stream, start, segment.length, walker, self.tolerance)
         for record in records:
             beat = min(max(record.decided - start, 0) // BEAT_BYTES, segment.beats - 1)
-            self.costs += [(beat, "builder", self.tolerance.record_build), (beat, "records", 1),
-                           (beat, "block", 1)]
+            self.costs += [(beat, "records", 1), (beat, "ahead", 1)]
         return records, events
 
 
