@@ -77,17 +77,12 @@
       "+test=tls",
       "+test=http",
       "+test=flows",
-      "+test=export",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=reset_sweep",
+      "+test=export +seed=7",
+      "+test=resets",
       "+test=ahb",
       "+test=table",
-      "+test=random +seed=7",
       "+test=tolerance",
       "+test=revision",
-      "+test=entries",
-      "+test=rates",
       "+test=scan"
     ]
   },

@@ -31,10 +31,10 @@ runs of the verification plan (``+test=NAME``).
          export's half
    R5    Round robin interleaves chained records of two lanes between        high      No export ``tlast``. Every record carries lane, flow, field,         ``export``
          ``tlast`` marks, and identical engines cannot name their lane                 chain index and last-of-field
-   R6    A first segment reads an unwritten word, and a reset in             high      A flow-valid vector in flops, own SRAM models in which a write       ``core_reset``
+   R6    A first segment reads an unwritten word, and a reset in             high      A flow-valid vector in flops, own SRAM models in which a write       ``resets``
          mid-segment lets a middle beat pass as a first beat                           replaces the word, and a discard through the first ``tlast``
-   R7    A counter read during core reset hangs the bus, a fabric reset      high      Four-phase handshakes whose idle state is the reset state, each      ``fabric_reset``, ``reset_sweep``,
-         after odd table writes makes a false write, a core reset alone                domain's reset state crossed to the other, ERROR during core         ``core_reset``
+   R7    A counter read during core reset hangs the bus, a fabric reset      high      Four-phase handshakes whose idle state is the reset state, each      ``resets``
+         after odd table writes makes a false write, a core reset alone                domain's reset state crossed to the other, ERROR during core
          leaves old readback                                                           reset, master table in the core domain
    R8    16 keywords at 32 positions need about 2,000 byte compares, and     medium    Engine outline from the first synthesis, ``KW_COUNT`` set from the   First synthesis record in runs/
          the matcher alone fills the 27,000-cell engine                                cell count, planned size corrected if still off
@@ -61,7 +61,7 @@ resolution in the design.
          real gap the walker keeps its own old state                                   initial state
    S3    A 45-beat ClientHello of empty extensions needs eight steps a       medium    The beat buffer's fill is part of the ``in_tready`` conditions,      ``tls``
          beat, and the beat buffer overflows while ``in_tready`` stays high            with room for beats already accepted
-   S4    An asynchronous reset assertion lands inside the setup window of    high      Each reset synchronizer's output passes two ordinary flops, and      ``reset_sweep``
+   S4    An asynchronous reset assertion lands inside the setup window of    high      Each reset synchronizer's output passes two ordinary flops, and      ``resets``
          synchronous-reset flops, so a request flop keeps a request whose              every synchronous reset comes from the second
          data was cleared
    S5    Both directions of a connection on one flow ID share one context    medium    Each direction has its own flow ID, and ``dir`` only labels          ``flows``
@@ -122,26 +122,26 @@ open.
    ====  ==================================================================  ========  ===================================================================  =====================================
    ID    Failing case                                                        Severity  Fix                                                                  Covered by
    ====  ==================================================================  ========  ===================================================================  =====================================
-   D1    Four- to six-beat UDP queries at 3n + 3 steps keep each beat        high      32 beats, which holds queries of up to seven beats at the limit;     ``dns``, ``workload``, ``rates``
+   D1    Four- to six-beat UDP queries at 3n + 3 steps keep each beat        high      32 beats, which holds queries of up to seven beats at the limit;     ``dns``, ``workload``, ``tolerance``
          3n + 12 cycles, so 20 to 26 beats are held against 16                         longer queries at the limit stay open (D9)
-   D2    Back-to-back one-beat split ClientHellos at beats plus 8 steps      high      12 segment entries; a long enough sequence at the limit still        ``tls``, ``rates``
+   D2    Back-to-back one-beat split ClientHellos at beats plus 8 steps      high      12 segment entries; a long enough sequence at the limit still        ``tls``, ``tolerance``
          fill the 9 segment entries before the beats                                   holds the lane, since that limit has no averaging window
-   D3    Seven HTTP segments of three flows in a row (14 beats) fill the     medium    16 HTTP beats in flight, 15 hits entries                             ``workload``, ``rates``
+   D3    Seven HTTP segments of three flows in a row (14 beats) fill the     medium    16 HTTP beats in flight, 15 hits entries                             ``workload``, ``tolerance``
          8 HTTP beats in flight that the scanner's queue holds
-   D4    DNS over TCP segments of 8 beats holding 128 messages of 12 bytes   high      Open. Table 1 of the interface specification does not count the      ``rates``; probe, 918 stall cycles in
-         or less: no name, so no walk step within table 1, but the walker              message length step as a walk step                                   12 segments
+   D4    DNS over TCP segments of 8 beats holding 128 messages of 12 bytes   high      Open. Table 1 of the interface specification does not count the      ``tolerance``; probe, 918 stall
+         or less: no name, so no walk step within table 1, but the walker              message length step as a walk step                                   cycles in 12 segments
          takes one length step a message
-   D5    DNS over TCP at one walk step a beat: 8-beat segments of four       high      Open, as D4                                                          ``rates``; probe, 43 stall cycles in
-         64-byte messages of two labels need 12 walker cycles against 9                                                                                     11 segments
-   D6    One long DNS over TCP message in one-beat segments with 3 walk      high      Open. Each segment costs the walker about 3 cycles against the       ``rates``; probe, 24 stall cycles in
-         steps: the per-segment cost of the walker exceeds the lane's                  lane's 2, which no depth absorbs                                     47 segments, 71 in 94
-   D7    HTTP, which has no limit, in one-beat segments of 438-byte          high      Open. The scanner needs more than 2 cycles a segment, and the 16     ``rates``; probe, 22 stall cycles
+   D5    DNS over TCP at one walk step a beat: 8-beat segments of four       high      Open, as D4                                                          ``tolerance``; probe, 43 stall cycles
+         64-byte messages of two labels need 12 walker cycles against 9                                                                                     in 11 segments
+   D6    One long DNS over TCP message in one-beat segments with 3 walk      high      Open. Each segment costs the walker about 3 cycles against the       ``tolerance``; probe, 24 stall cycles
+         steps: the per-segment cost of the walker exceeds the lane's                  lane's 2, which no depth absorbs                                     in 47 segments, 71 in 94
+   D7    HTTP, which has no limit, in one-beat segments of 438-byte          high      Open. The scanner needs more than 2 cycles a segment, and the 16     ``tolerance``; probe, 22 stall cycles
          requests over 4 and 8 flows                                                   beats in flight only postpone the stall                              with 4 flows, 50 with 8
-   D8    One-beat UDP queries at 6 steps interleaved with a TCP flow of      medium    Open. The UDP rotation still gives the TCP flow's walker every       ``rates``; probe, 14 stall cycles
+   D8    One-beat UDP queries at 6 steps interleaved with a TCP flow of      medium    Open. The UDP rotation still gives the TCP flow's walker every       ``tolerance``; probe, 14 stall cycles
          4-beat segments without steps, each of which alone keeps the                  third query
          lane rate
-   D9    Back-to-back eight-beat UDP queries at 27 steps hold a peak of 32   medium    Table 8 corrected: 32 beats meet the limit up to seven beats         ``rates``; probe, 3 stall cycles in
-         beats, and a peak equal to the depth stalls                                                                                                        24 queries
+   D9    Back-to-back eight-beat UDP queries at 27 steps hold a peak of 32   medium    Table 8 corrected: 32 beats meet the limit up to seven beats         ``tolerance``; probe, 3 stall cycles
+         beats, and a peak equal to the depth stalls                                                                                                        in 24 queries
    ====  ==================================================================  ========  ===================================================================  =====================================
 
 5 Engine revision
@@ -162,43 +162,43 @@ the findings.
    ====  ==============================================================  ========  ==============================================================  ====================================
    ID    Failing case                                                    Severity  Fix                                                             Covered by
    ====  ==============================================================  ========  ==============================================================  ====================================
-   V1    HTTP segment A of flow F ends inside "Ho", B of flow G          high      The per-segment write-back entries are kept (plan, section      Bench: A, B, C with 1 to 8 segments
-         follows, then C of F with "st: www.example.com". The scanner              8.4): each unit writes its retired state into its segment's     of other flows between A and C,
-         starts C before the builder retires A, so C would take F's                entry, and a later segment takes the newest earlier entry of    export idle and held
+   V1    HTTP segment A of flow F ends inside "Ho", B of flow G          high      The per-segment write-back entries are kept (plan, section      ``revision``: A, B, C with 1 to 8
+         follows, then C of F with "st: www.example.com". The scanner              8.4): each unit writes its retired state into its segment's     segments of other flows between A
+         starts C before the builder retires A, so C would take F's                entry, and a later segment takes the newest earlier entry of    and C, export idle and held
          state from before A and lose the Host record                              its flow
-   V2    A 334-byte ClientHello with 20 extensions ahead of server_name  high      The tolerance is a backlog over elapsed lane cycles with every  Bench: that ClientHello followed by
-         is far slower than the lane, and a tolerance counted per                  cost counted and idle time credited (plan, section 8.6); slots  plain payload at full lane rate, 0
-         segment never credits idle time and leaves out window loads               are freed by a free mask; a full buffer is an in_tready         extra stall cycles
+   V2    A 334-byte ClientHello with 20 extensions ahead of server_name  high      The tolerance is a backlog over elapsed lane cycles with every  ``revision``: that ClientHello
+         is far slower than the lane, and a tolerance counted per                  cost counted and idle time credited (plan, section 8.6); slots  followed by plain payload at full
+         segment never credits idle time and leaves out window loads               are freed by a free mask; a full buffer is an in_tready         lane rate, 0 extra stall cycles
          and port waits                                                            condition
-   V3    256-byte GET requests on four lanes give 8 records in 9 cycles  high      Records keep their own rows in the tolerance, and the           Bench: the workload (0 extra stall
-         against the export's one in 2, and two-beat DNS queries on                workload's record density stays below the export rate; stalls   cycles) and a run past the record
+   V3    256-byte GET requests on four lanes give 8 records in 9 cycles  high      Records keep their own rows in the tolerance, and the           ``workload`` (0 extra stall cycles)
+         against the export's one in 2, and two-beat DNS queries on                workload's record density stays below the export rate; stalls   and ``revision``, past the record
          four lanes 4 records in 3 cycles                                          while the export or a record queue is held are reported apart   rate (stall without loss)
    V4    150 ps of slack at synthesis aimed at -48 ps after placement,   medium    +250 ps at synthesis without wires and 0 ps placed (plan,       Synthesized-netlist timing and the
          while the first pass lost 566 ps from synthesis to placement              section 8.7), with the losses measured on the first placed and  placed slack of the revision, in
                                                                                    routed revision                                                 runs/
-   V5    Back-to-back 56-byte EDNS queries with a name from byte 12 to   medium    The builder has a port of its own and the walkers share a       Bench: back-to-back two-beat EDNS
-         byte 40 need 4 reads in 3 lane cycles from one read port                  second one, a read delivered to every window that asked for     queries whose name crosses byte 32,
-                                                                                   the slot (plan, section 8.2)                                    0 extra stall cycles
-   E1    Three-beat UDP queries of 8 steps every 4 cycles keep each      high      The bound is the largest walker backlog plus twice the          Bench: the tolerance runs at and
-         walker's backlog at 12, inside a bound of 12, yet a beat also             engine's record backlog, at most 16 - 8 = 8 beats (plan,        past the bound
+   V5    Back-to-back 56-byte EDNS queries with a name from byte 12 to   medium    The builder has a port of its own and the walkers share a       ``revision``: back-to-back two-beat
+         byte 40 need 4 reads in 3 lane cycles from one read port                  second one, a read delivered to every window that asked for     EDNS queries whose name crosses byte
+                                                                                   the slot (plan, section 8.2)                                    32, 0 extra stall cycles
+   E1    Three-beat UDP queries of 8 steps every 4 cycles keep each      high      The bound is the largest walker backlog plus twice the          ``tolerance``: every walker at and
+         walker's backlog at 12, inside a bound of 12, yet a beat also             engine's record backlog, at most 16 - 8 = 8 beats (plan,        past the combined bound
          waits for the builder and about 8 cycles of fixed latency, so             section 8.6; interface specification, table 1)
          28 beats are held against 16
-   E2    One-beat queries of 4 steps every 2 cycles: the hardware needs  high      Segment 3 cycles, window load 6 cycles (3 for the fetch and up  Bench: one-beat queries of 4 steps
-         3 idle cycles a segment (retire decision, registered request,             to 3 behind the other walkers on the shared port), plan table   every 2 cycles on one lane
+   E2    One-beat queries of 4 steps every 2 cycles: the hardware needs  high      Segment 3 cycles, window load 6 cycles (3 for the fetch and up  ``tolerance``: one-beat queries of 4
+         3 idle cycles a segment (retire decision, registered request,             to 3 behind the other walkers on the shared port), plan table   steps every 2 cycles on one lane
          two-cycle delivery) and 3 for a direct load, against 2                    16
          charged, and port waits are charged nowhere, so a walker falls
          one cycle behind a query
-   E3    A one-beat TLS continuation at a backlog of 12 followed by      high      With the combined bound of 8 cycles, 8 entries hold one-beat    Bench: entry fill runs with the
+   E3    A one-beat TLS continuation at a backlog of 12 followed by      high      With the combined bound of 8 cycles, 8 entries hold one-beat    ``revision``: entry fill with the
          one-beat plain segments every 2 cycles fills the 8 entries,               segments every 2 cycles (plan, section 8.4); past it the lane   export idle and held
          since an entry also lives through the retire, the builder and             stalls without loss
          the store write
-   E4    The 256-record FIFO cannot absorb a record rate excess while    high      The block has a row for records ahead of the FIFO (bound 4)     Bench: record-rate run on four lanes
-         the export runs, since it fills at the export's own rate; one-            and one for the FIFO's fill (bound 256), interface              past the bound, stall without loss
-         beat HTTP responses on four lanes fill the engines' 4-record              specification, table 1
-         rooms by about cycle 11
-   E5    An 1,800-byte ClientHello whose walk ends in beat 5: later      high      A finished walk passes every later beat of its segment, and     Bench: long ClientHellos and UDP
-         beats keep a need bit that no walk clears, so the slots fill              the ingress writes those beats with the unit's need bit clear   queries of 17 beats or more
-         before the last beat and the engine deadlocks; the same for a             (plan, section 8.2)
+   E4    The 256-record FIFO cannot absorb a record rate excess while    high      The block has a row for records ahead of the FIFO (bound 4)     ``revision``: 256-byte requests on
+         the export runs, since it fills at the export's own rate; one-            and one for the FIFO's fill (bound 256), interface              four lanes past the bound, stall
+         beat HTTP responses on four lanes fill the engines' 4-record              specification, table 1                                          without loss; ``tolerance``: records
+         rooms by about cycle 11                                                                                                                   ahead of the FIFO at 4 and 4.5
+   E5    An 1,800-byte ClientHello whose walk ends in beat 5: later      high      A finished walk passes every later beat of its segment, and     ``revision``: an 1,800-byte
+         beats keep a need bit that no walk clears, so the slots fill              the ingress writes those beats with the unit's need bit clear   ClientHello whose walk ends in beat
+         before the last beat and the engine deadlocks; the same for a             (plan, section 8.2)                                             5, UDP queries of 17 and 20 beats
          UDP query of 17 beats or more
    E6    A full unit queue needs the next segment's hint, which arrives  medium    Unit queues of 8 segments and an HTTP event queue of 24         Bench: every run's tready checks
          on that beat; the HTTP events have no queue size; an engine-              events, so the entry condition covers them; the reset           after a core reset
@@ -212,8 +212,8 @@ the findings.
          beat edge and then jumps loads two beats but one was counted;             accepted; a load is counted for every beat holding a byte a     figures
          the builder row of 2 cycles a record could never bind beside              step reads; the builder row is replaced by twice the record
          the engine's 4 records                                                    backlog in the combined bound
-   E9    A DNS over UDP entry of flow F between two TLS segments of F    low       DNS over UDP entries are never marked latest (plan, section     Bench: TLS, UDP and TLS segments of
-         would become the second TLS segment's origin, start a new                 8.4)                                                            one flow back to back
+   E9    A DNS over UDP entry of flow F between two TLS segments of F    low       DNS over UDP entries are never marked latest (plan, section     ``revision``: TLS, UDP and TLS
+         would become the second TLS segment's origin, start a new                 8.4)                                                            segments of one flow back to back
          stream and lose the server name
    E10   The walk-loop estimate covered only the DNS step; the TLS step  low       The TLS compare works on the registered distance to the limit;  Synthesized-netlist timing of the
          selects up to six bytes and adds and compares 16 and 17 bits,             both loops are reported from the synthesized netlist (plan,     revision

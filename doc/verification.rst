@@ -114,7 +114,7 @@ No extra stall cycle in a stall window inside the tolerance            3.2, tabl
 
 The lane drivers hold the descriptor on every beat of a segment, or drive
 random values on all beats but the first and random bytes past ``tkeep`` in
-the ``random`` run. After a core reset each lane finishes the segment it had
+the random part of the ``export`` run. After a core reset each lane finishes the segment it had
 started, which the block discards, or sends a one-beat DNS query as a flush
 segment. No token is issued for either, so a record from them fails.
 
@@ -214,15 +214,18 @@ same state whether or not that one gate opened.
 Each run is one set of plusargs, with ``+period_ns=0.96`` added last. Every
 run begins with a power-up reset of 100 ns and ends with ``BENCH PASS`` when
 all its checks passed, and ``BENCH FAIL`` otherwise. A watchdog ends a run
-that outlives its program's time limit.
+that outlives its program's time limit. Sign-off takes at most twelve runs,
+so some runs play several parts in turn. Between two parts the bench waits
+for idle and applies a core and a fabric reset, and each part draws its
+traffic from its own seed, so it is played as it would be alone.
 
 The RTL's assertions are switched off until the end of the power-up reset. An
 engine's reset passes three flops of the top and one of its own, so in a
 gate-level run from a random start the engines' first core edges see their
 start state with the reset still low.
 
-The runs are listed in the following table, with the findings of the review
-(section 1 of the review document) that they cover.
+The runs are listed in the following table, with the findings and cases of
+the design review that they cover.
 
 ==================  =============================================================  ===============  ========
 Plusargs            What is driven and checked                                     Specification    Review
@@ -281,31 +284,32 @@ Plusargs            What is driven and checked                                  
                     65,535 (a name open at the limit, a message length and an
                     extension past it, segments that start past it); DNS over TCP
                     cut between the two bytes of every message length.
-+test=export        Mixed traffic with exp_tready random at 30% and 75%; 280       5.2              R4
-                    one-beat queries at 50%; the same behind a held export, more
-                    than the FIFO holds.
-+test=core_reset    First segments of unwritten flows with the power-up table;     7.1, 3.1         R6, R7
-                    a core reset with two lanes held in mid-segment and two
-                    idle, checks during it (STATUS, ERROR on counters, table and
-                    COUNT_CLEAR, ID and unmapped reads), an access in the first
-                    fabric cycle after it, table and counters read back as
-                    zero; old flows continue as new streams; HTTP with the empty
-                    table; a reset at 32 ns in mid-traffic; records held in the
-                    FIFO dropped by a reset.
-+test=fabric_reset  Three table rewrites during traffic, then a fabric reset of    7.2              R7
-                    32 ns with an access in the first fabric cycle after it; one
-                    more rewrite and a reset of 200 ns; a counter read in the
-                    first fabric cycle after a third reset, which a fourth
-                    reset cuts two cycles later, ends aborted and is not
-                    served after the release; table, traffic and counters
-                    untouched.
-+test=reset_sweep   Fabric, core and both resets at 32 ns, asserted at every core  7.1, 7.2, 7.3    R7
-                    cycle across one table write or counter read crossing to the
-                    core domain, after random traffic; the core reset also up to
-                    14 core cycles ahead of the transfer; both resets 10 ns apart
-                    in either order; after each: the transfer ends, the first
-                    access after the release, the write applied whole or not at
-                    all, the table cleared by a core reset.
++test=export        Export part: mixed traffic with exp_tready random at 30% and   3.1, 3.2, 5.2    R4, R5
+  +seed=7           75%; 280 one-beat queries at 50%; the same behind a held
+                    export, more than the FIFO holds. Random part: mixed traffic
+                    with random tvalid gaps, random descriptors on later beats
+                    and random bytes past tkeep, export ready at 60%.
++test=resets        Core reset part: first segments of unwritten flows with the    3.1, 7.1, 7.2,   R6, R7,
+                    power-up table; a core reset with two lanes held in mid-       7.3              S4
+                    segment and two idle, checks during it (STATUS, ERROR on
+                    counters, table and COUNT_CLEAR, ID and unmapped reads), an
+                    access in the first fabric cycle after it, table and counters
+                    read back as zero; old flows continue as new streams; HTTP
+                    with the empty table; a reset at 32 ns in mid-traffic;
+                    records held in the FIFO dropped by a reset. Fabric reset
+                    part: three table rewrites during traffic, then a fabric
+                    reset of 32 ns with an access in the first fabric cycle after
+                    it; one more rewrite and a reset of 200 ns; a counter read in
+                    the first fabric cycle after a third reset, which a fourth
+                    reset cuts two cycles later, ends aborted and is not served
+                    after the release; table, traffic and counters untouched.
+                    Sweep part: fabric, core and both resets at 32 ns, asserted
+                    at every core cycle across one table write or counter read
+                    crossing to the core domain, after random traffic; the core
+                    reset also up to 14 core cycles ahead of the transfer; both
+                    resets 10 ns apart in either order; after each: the transfer
+                    ends, the first access after the release, the write applied
+                    whole or not at all, the table cleared by a core reset.
 +test=ahb           Every register, writes to read-only registers, unmapped        6.1, 6.2, 6.4
                     addresses, every hsize but 2 at four addresses, all 64 table
                     words in three patterns written and read back to back, a
@@ -321,43 +325,43 @@ Plusargs            What is driven and checked                                  
                     (four random patterns and their complements) met at every
                     lane by near misses with one bit flipped and by one hit a
                     beat.
-+test=random        Mixed traffic with random tvalid gaps, random descriptors on   3.1, 3.2
-  +seed=7           later beats and random bytes past tkeep, export ready at 60%.
-+test=tolerance     One-beat queries in rotation that take DNS walker 0, 1 or 2    3.2, table 1,    R1
-                    to exactly 6 beats with one record (combined 8) and to 7       4.3, 4.4, 4.6
-                    (9), each walker on every lane; ClientHellos whose five
-                    steps fall in beat 1 and whose server name ends in beat 2
-                    (8) or beat 1 (9); ClientHellos that load beats 9, 17 and
-                    25 into an empty TLS walker (8 and 9); one-beat queries of
-                    4 steps every 2 cycles (past); one-beat HTTP segments of 1
++test=tolerance     Tolerance part: one-beat queries in rotation that take DNS     3.2, table 1,    R1, E1,
+                    walker 0, 1 or 2 to exactly 6 beats with one record (combined  4.3, 4.4, 4.6    E2, E4,
+                    8) and to 7 (9), each walker on every lane; ClientHellos                        D1 to D9
+                    whose five steps fall in beat 1 and whose server name ends in
+                    beat 2 (8) or beat 1 (9); ClientHellos that load beats 9, 17
+                    and 25 into an empty TLS walker (8 and 9); one-beat queries
+                    of 4 steps every 2 cycles (past); one-beat HTTP segments of 1
                     to 3 records that take E to 4 and 4.5; responses on four
                     lanes at once that take the records ahead of the FIFO to 4
-                    and 4.5; 260 and 261 records behind a held export, which
-                    fill the FIFO and leave 4 and 5 ahead of it. One lane at a
-                    time for the engine rows, from empty backlogs.
-+test=revision      A request of flow F cut inside ``Host``, then B of flow G      3.2, table 1,
-                    and 0 to 7 more segments of other flows, then the rest of      4.1, 4.3, 4.4,
-                    F's request, on all lanes with the export ready and held;      4.5, 4.6
-                    a 334-byte ClientHello with 20 extensions ahead of
+                    and 4.5; 260 and 261 records behind a held export, which fill
+                    the FIFO and leave 4 and 5 ahead of it. One lane at a time
+                    for the engine rows, from empty backlogs. Rate part: the
+                    cases D1 to D9 of the review, each on one lane and marked by
+                    the model: four- to six-beat and eight-beat queries at 3n + 3
+                    steps, ClientHellos of empty extensions in one-beat segments,
+                    HTTP segments of three flows in a row, DNS over TCP of empty
+                    messages and of two-label messages, one long DNS over TCP
+                    name in 47 and 94 one-beat segments, 438-byte requests in
+                    one-beat segments over 4 and 8 flows, one-beat queries
+                    between 4-beat DNS over TCP segments.
++test=revision      Revision part: a request of flow F cut inside ``Host``, then   3.2, table 1,    R3, W2,
+                    B of flow G and 0 to 7 more segments of other flows, then the  4.1, 4.3, 4.4,   V1 to V5,
+                    rest of F's request, on all lanes with the export ready and    4.5, 4.6         E3, E4,
+                    held; a 334-byte ClientHello with 20 extensions ahead of                        E5, E9
                     server_name followed by plain payload at the full lane rate,
                     0 extra stall cycles; 256-byte requests on four lanes past
-                    the record rate; two-beat queries on four lanes within
-                    table 1; back-to-back 56-byte EDNS queries whose name runs
-                    from byte 12 to byte 40, a lane at a time.
-+test=entries       Flows that return after 1 to 8 segments of others, behind an   3.2, 4.1, 4.5    R3, W2
-                    8-beat DNS over TCP segment of 128 empty messages that holds
-                    its walker, with one-beat others that fill the segment
-                    entries first and four-beat others that fill the beat
-                    buffer first, with the export ready and held. Every Host
-                    record must arrive.
-+test=rates         The rate cases of table 4 of the review, each on one lane      3.2, table 1     D1 to D9
-                    and marked by the model: four- to six-beat and eight-beat
-                    queries at 3n + 3 steps, ClientHellos of empty extensions in
-                    one-beat segments, HTTP segments of three flows in a row,
-                    DNS over TCP of empty messages and of two-label messages,
-                    one long DNS over TCP name in 47 and 94 one-beat segments,
-                    438-byte requests in one-beat segments over 4 and 8 flows,
-                    one-beat queries between 4-beat DNS over TCP segments.
+                    the record rate; two-beat queries on four lanes past the
+                    records ahead of the FIFO; back-to-back 56-byte EDNS queries
+                    whose name runs from byte 12 to byte 40, a lane at a time;
+                    1,800-byte ClientHellos whose walk ends in beat 5 and UDP
+                    queries of 17 and 20 beats on every lane; TLS, UDP and TLS
+                    segments of one flow back to back. Entry part: flows that
+                    return after 1 to 8 segments of others, behind an 8-beat DNS
+                    over TCP segment of 128 empty messages that holds its walker,
+                    with one-beat others that fill the segment entries first and
+                    four-beat others that fill the beat buffer first, with the
+                    export ready and held. Every Host record must arrive.
 +test=scan          ``test_mode`` high over mixed traffic; ``scan_en`` high for    2.1, 2.2, 7.1,
                     200 cycles in mid-traffic, then both resets, with table and    7.2
                     counters read back as cleared; every flow context written
@@ -660,7 +664,7 @@ flows           DNS over TCP cut between the two bytes of a length        The DN
 dns             Names ending at the message end after a long label        DNS walker wait at a far end
 tls             ClientHello in one-byte segments, odd cases with gaps     Split fields, empty window wait
 table           One-byte method and status entries, short first segments  HTTP scanner's early SP
-reset_sweep     Core reset up to 14 core cycles ahead of a transfer       ERROR from the core wait state
+resets          Core reset up to 14 core cycles ahead of a transfer       ERROR from the core wait state
 ==============  ========================================================  ==================================
 
 The table run holds only those short first segments whose records the RTL

@@ -1399,7 +1399,7 @@ def export_phases(scenario):
 
 
 # ============================================================================
-# Run: core_reset
+# Run resets: core reset part
 # ============================================================================
 
 def core_reset_phases(scenario):
@@ -1492,7 +1492,7 @@ def core_reset_phases(scenario):
 
 
 # ============================================================================
-# Run: fabric_reset
+# Run resets: fabric reset part
 # ============================================================================
 
 def fabric_reset_phases(scenario):
@@ -1520,7 +1520,7 @@ def fabric_reset_phases(scenario):
 
 
 # ============================================================================
-# Run: reset_sweep
+# Run resets: sweep part
 # ============================================================================
 
 def reset_sweep_phases(scenario):
@@ -1738,7 +1738,7 @@ def table_phases(scenario):
 
 
 # ============================================================================
-# Run: random
+# Run export: random part
 # ============================================================================
 
 def random_phases(scenario):
@@ -2054,11 +2054,36 @@ def revision_phases(scenario):
         assert not scenario.window_of(step)["past"]
     scenario.op(OP_COUNTER_CHECK)
 
+    # E5: walks that end early in long segments, whose later beats no walk passes
+    padded = []
+    for lane in range(LANES):
+        head = [tls_extension(0x4000 + index, bytes(20)) for index in range(3)] + [tls_server_name("e5.example")]
+        size = len(tls_client_hello(head + [tls_extension(0x15, b"")]))
+        hello = tls_client_hello(head + [tls_extension(0x15, bytes(1800 - size))])
+        assert len(hello) == 1800 and tls_steps(hello) == 8
+        padded.append(Segment(lane, 140, 0, rng.getrandbits(32), HINT_TLS, hello))
+        padded += [long_query(rng, lane, beats, 4, beats) for beats in (17, 20)]
+        padded.append(Segment(lane, 141, 0, rng.getrandbits(32), HINT_TLS, hello))
+        padded.append(short_query(rng, lane, 3, 1))
+    scenario.play(scenario.phase(padded))
+    scenario.op(OP_WAIT_IDLE)
+
+    # E9: TLS, UDP and TLS segments of one flow back to back
+    between = []
+    for lane in range(LANES):
+        hello = tls_client_hello([tls_server_name(f"e9.lane{lane}.example")])
+        seq = rng.getrandbits(32)
+        between.append(Segment(lane, 150, 0, seq, HINT_TLS, hello[:40]))
+        between.append(udp(lane, 150, dns_query(dns_name("between.example"), lane), rng.getrandbits(32)))
+        between.append(Segment(lane, 150, 0, (seq + 40) & 0xFFFFFFFF, HINT_TLS, hello[40:]))
+    scenario.play(scenario.phase(between))
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
     return scenario
 
 
 # ============================================================================
-# Run: entries
+# Run revision: entry part
 # ============================================================================
 
 def entries_phases(scenario):
@@ -2090,7 +2115,7 @@ def entries_phases(scenario):
 
 
 # ============================================================================
-# Run: rates
+# Run tolerance: rate part
 # ============================================================================
 
 def long_query(rng, lane, beats, steps, ident):
@@ -2336,23 +2361,18 @@ def scan_resets(scenario):
 # Each run plays its parts in order, with both resets between them, and each
 # part draws from its own seed.
 RUNS = {
-    "workload":     [(workload_phases, 101)],
-    "dns":          [(dns_phases, 202)],
-    "tls":          [(tls_phases, 303)],
-    "http":         [(http_phases, 404)],
-    "flows":        [(flows_phases, 505)],
-    "export":       [(export_phases, 606)],
-    "core_reset":   [(core_reset_phases, 707)],
-    "fabric_reset": [(fabric_reset_phases, 808)],
-    "reset_sweep":  [(reset_sweep_phases, 909)],
-    "ahb":          [(ahb_phases, 1010)],
-    "table":        [(table_phases, 1111)],
-    "random":       [(random_phases, 1212)],
-    "tolerance":    [(tolerance_phases, 1313)],
-    "revision":     [(revision_phases, 1414)],
-    "entries":      [(entries_phases, 1515)],
-    "rates":        [(rates_phases, 1616)],
-    "scan":         [(scan_phases, 1717)],
+    "workload":    [(workload_phases, 101)],
+    "dns":         [(dns_phases, 202)],
+    "tls":         [(tls_phases, 303)],
+    "http":        [(http_phases, 404)],
+    "flows":       [(flows_phases, 505)],
+    "export":      [(export_phases, 606), (random_phases, 1212)],
+    "resets":      [(core_reset_phases, 707), (fabric_reset_phases, 808), (reset_sweep_phases, 909)],
+    "ahb":         [(ahb_phases, 1010)],
+    "table":       [(table_phases, 1111)],
+    "tolerance":   [(tolerance_phases, 1313), (rates_phases, 1616)],
+    "revision":    [(revision_phases, 1414), (entries_phases, 1515)],
+    "scan":        [(scan_phases, 1717)],
 }
 
 
