@@ -237,10 +237,10 @@ Plusargs            What is driven and checked                                  
                     160 records behind a held export, then released. Prints
                     both figures of section 4, whose stall limit of 0 holds
                     although both measured phases pass table 1.
-+test=dns           Back-to-back queries at 6, 9, 12, 15 and 21 steps in 1 to 6    3.2, 4.3         R1, R3
++test=dns           Back-to-back queries at 6, 9, 12, 15 and 21 steps in 1 to 6    3.2, 4.3, 6.4    R1, R3
                     beats, past table 1, stall reported; IPv6 reverse names and
-                    one-beat names of 8 steps, stall reported, no loss; names
-                    of 1 to 255 bytes, pointers, bad labels, names ending at the
+                    one-beat names of 8 steps, stall reported, no loss; names of
+                    1 to 255 bytes, pointers, bad labels, names ending at the
                     message end, messages of 12 bytes or less, a 2,000-byte
                     message; DNS over TCP with lengths and names cut at random
                     places, several flows interleaved, names without a root label
@@ -249,10 +249,11 @@ Plusargs            What is driven and checked                                  
                     two-beat PTR query of 7 steps followed by one-beat HTTP
                     segments of four flows; names of 70 to 110 bytes, each
                     followed by three one-beat queries, so that every walker
-                    holds its next query while its name runs two beats past
-                    the window; DNS over TCP streams of all three walkers in
-                    pieces of 3 to 40 bytes, each piece followed by one or two
-                    new streams.
+                    holds its next query while its name runs two beats past the
+                    window; DNS over TCP streams of all three walkers in pieces
+                    of 3 to 40 bytes, each piece followed by one or two new
+                    streams. A DNS over TCP name of 2,211 bytes (70 records) in
+                    512-byte segments on every lane, counted once in event 4.
 +test=tls           ClientHellos cut after a beat of five to seven short           4.4, 4.6         R2
                     extensions, B directly behind A and with another flow's
                     segment between; one ClientHello cut at every third byte, and
@@ -266,16 +267,17 @@ Plusargs            What is driven and checked                                  
                     70-byte name cut at every offset from one byte ahead of it
                     to its last byte on every lane, the first parts sent ahead
                     of all second parts.
-+test=http          Requests with every method of the table, targets of 1 to       4.2, 4.5, 4.6    R5
-                    121 bytes, Host headers in any case, after other headers,
-                    with spaces, empty, after the header section, ``Hostname``;
-                    responses; a request cut at 23 places; chained fields on
-                    two lanes at once on the same flow ID; the two directions of
-                    a connection on two flow IDs; count keywords across segment
++test=http          Requests with every method of the table, targets of 1 to 121   4.2, 4.5, 4.6,   R5
+                    bytes, Host headers in any case, after other headers, with     6.4
+                    spaces, empty, after the header section, ``Hostname``;
+                    responses; a request cut at 23 places; chained fields on two
+                    lanes at once on the same flow ID; the two directions of a
+                    connection on two flow IDs; count keywords across segment
                     boundaries and across a gap; 64 targets a lane cut with 1 to
-                    32 bytes of an open record left and continued after 63
-                    other flows, the tails holding every bit both ways on every
-                    byte.
+                    32 bytes of an open record left and continued after 63 other
+                    flows, the tails holding every bit both ways on every byte.
+                    Targets of 2,080 and 4,200 bytes (66 and 132 records) in
+                    segments of up to 1,460 bytes, counted once each in event 6.
 +test=flows         Back-to-back 32-byte segments of one flow; a real gap, a       4.1              R2, R6
                     reused flow ID, a changed hint, a sequence number wrapping
                     past 2^32; one-beat and one-byte segments of one flow back to

@@ -991,7 +991,17 @@ def dns_phases(scenario):
                                         rng.getrandbits(32)))
     among_phase = scenario.phase(among)
 
-    for number in (edge_phase, tcp_phase, catch_up_phase, ahead_phase, among_phase):
+    # a DNS over TCP name of 2,211 bytes (70 records) in 512-byte segments
+    long_name = dns_name(".".join(word(rng, 63, 63) for _ in range(34)) + "." + word(rng, 33, 33))
+    assert len(long_name) > 64 * RECORD_BYTES
+    message = dns_tcp([dns_query(long_name, 7)])
+    long_names = []
+    for lane in range(LANES):
+        long_names += stream(lane, 70 + lane, 0, HINT_DNS_TCP, message, [512] * (len(message) // 512),
+                             rng.getrandbits(32))
+    long_phase = scenario.phase(long_names)
+
+    for number in (edge_phase, tcp_phase, catch_up_phase, ahead_phase, among_phase, long_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
@@ -1247,7 +1257,17 @@ def http_phases(scenario):
         carried += firsts + seconds
     carried_phase = scenario.phase(carried)
 
-    for number in (whole_phase, cut_phase, chained_phase, directions_phase, counting_phase, carried_phase):
+    # targets of 2,080 and 4,200 bytes (66 and 132 records) in segments of up to 1,460 bytes
+    long_targets = []
+    for lane in range(LANES):
+        size = (2080, 4200)[lane % 2]
+        request = http_request("GET", "/" + word(rng, size - 1, size - 1), "long.example")
+        long_targets += stream(lane, 80 + lane, 0, HINT_HTTP, request, [1460] * (len(request) // 1460),
+                               rng.getrandbits(32))
+    long_phase = scenario.phase(long_targets)
+
+    for number in (whole_phase, cut_phase, chained_phase, directions_phase, counting_phase, carried_phase,
+                   long_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
