@@ -254,13 +254,19 @@ restore-latency-netlist:
 # ============================================================================
 # Own simulations
 # ============================================================================
-.PHONY: four-state scan-shift
+.PHONY: four-state scan-shift bench-cut-gate
 
 # Reset simulation of the RTL from unknown flops, in Icarus
 FOUR_STATE_ARGS ?=
 
 four-state:
 	scripts/four_state.sh $(FOUR_STATE_ARGS)
+
+# The scan run with the test enable of the clock gates named by CUT_GATE cut
+CUT_GATE ?= u_engine1.g_dns[0].u_dns_walker.u_window.g_entry[0].u_gate
+
+bench-cut-gate:
+	scripts/bench_cut_gate.sh '$(CUT_GATE)'
 
 # Shift through the engine's chains. The netlist is written from the placed
 # database unless SCAN_NETLIST names one.

@@ -176,19 +176,25 @@ of 2 in place of 6 with ``engine peak 4.0``.
 --------------
 
 The specification gives ``scan_en`` and ``test_mode`` as 0 in function and
-the engines' clock gates as taking ``scan_en`` for their test enable. It does
-not say what the ports do while ``scan_en`` is high. The bench assumes the
-following.
+states what each does when it is high (sections 2.1 and 7.4). The bench
+checks the following.
 
-* ``test_mode`` alone changes no output.
-* While ``scan_en`` is high every clock gate is open, so every register behind
-  one loads in every cycle. Outputs, parse state, the keyword table and the
-  counters are then undefined until a core and a fabric reset have followed
-  the fall of ``scan_en``. The bench does not judge the ports in that time,
-  and the RTL's assertions are off.
+* ``test_mode`` only switches the reset synchronizers, so with both reset
+  pins high it changes no output. Traffic, records, counters and the table
+  are checked in full while it is high.
+* With ``test_mode`` high each synchronized reset follows its pin without the
+  synchronizer's delay. A core and a fabric reset of 32 ns in test mode are
+  judged by every port check of section 2.4, which then hold with margin, and
+  the table and counters must read back as cleared.
+* While ``scan_en`` is high every clock gate passes the clock, so every
+  register behind one loads in every cycle. Outputs, parse state, the keyword
+  table and the counters are undefined until a core and a fabric reset have
+  followed. The bench does not judge the ports in that time, and the RTL's
+  assertions are off.
 * The four engines are identical. Lanes driven alike from alike states give
   alike records, take alike beats and count alike events after ``scan_en``
-  has been high, though not those of the model.
+  has been high, though not those of the model. This is the bench's reading
+  of section 2.1 rather than a rule of the specification.
 
 The last item makes a clock gate whose test enable is cut visible at the
 ports, since its engine then no longer matches the others. Every flow context
@@ -199,14 +205,33 @@ in turn and would leave them in different states. With the scan chains
 stitched, ``scan_en`` high shifts the top's flops as well, so once ``scan_out``
 has shown a chain the bench leaves the lanes uncompared and says so.
 
-A copy of the clock gate wrapper that ties the test enable of one instance
-low at a time showed which gates the ``scan`` run sees on the RTL of 0f50640.
-It fails for 18 of an engine's 193 gates: the two window entries of each DNS
-walker, the first window entry of the TLS walker, the record builder's window
-pair, four keyword table words, two flow gates and three beat buffer slots.
-It passes with the other 175, among them the walkers' landing registers and
-event queues, because a single cycle of open gates leaves most units in the
-same state whether or not that one gate opened.
+``make bench-cut-gate`` builds the bench with tests/cases/icg_test_enable_cut.sv
+in place of the kit's clock gate model. The copy cuts the test enable of every
+gate whose instance path holds the text of ``CUT_GATE``, by default the first
+window entry of DNS walker 0 in engine 1, and runs the ``scan`` run, which
+must fail. CI runs it as a bad input. With no gate cut the same build passes.
+Cut one gate at a time, the run fails for 18 of an engine's 193 gates, as the
+following table gives by unit. The others pass because a single cycle of open
+gates leaves most units in the same state whether or not that one gate opened.
+
+===========================================  ======  =====
+Clock gates of engine 1                      Caught  Gates
+===========================================  ======  =====
+DNS walkers, window entries                  6       6
+DNS walkers, landing registers               0       3
+DNS walkers, event queue entries             0       6
+TLS walker, window entries                   1       2
+TLS walker, landing register and events      0       3
+Record builder, window pair                  2       2
+Record builder, records and carried bytes    0       3
+Keyword table words                          4       18
+Beat buffer slots                            3       32
+Ingress flow gates                           2       16
+Ingress entries, results, port and store     0       68
+HTTP scanner                                 0       33
+Matcher hits                                 0       1
+Total                                        18      193
+===========================================  ======  =====
 
 3 Runs
 ======
@@ -364,15 +389,17 @@ Plusargs            What is driven and checked                                  
                     with one-beat others that fill the segment entries first and
                     four-beat others that fill the beat buffer first, with the
                     export ready and held. Every Host record must arrive.
-+test=scan          ``test_mode`` high over mixed traffic; ``scan_en`` high for    2.1, 2.2, 7.1,
-                    200 cycles in mid-traffic, then both resets, with table and    7.2
++test=scan          ``test_mode`` high over mixed traffic, then a core and a       2.1, 2.2, 7.1,
+                    fabric reset in test mode with every port check on and table   7.2, 7.4
+                    and counters read back as cleared; ``scan_en`` high for 200
+                    cycles in mid-traffic, then both resets, with table and
                     counters read back as cleared; every flow context written
-                    alike on all lanes, then four lanes driven alike from a
-                    core reset with ``scan_en`` high for one cycle between two
-                    plays, in mid-traffic, and while one walker at a time walks
-                    a 2,000-byte name or a ClientHello of 480 extensions, whose
-                    records, beats and counters must agree lane by lane
-                    (section 2.6); mixed traffic again after both resets.
+                    alike on all lanes, then four lanes driven alike from a core
+                    reset with ``scan_en`` high for one cycle between two plays,
+                    in mid-traffic, and while one walker at a time walks a
+                    2,000-byte name or a ClientHello of 480 extensions, whose
+                    records, beats and counters must agree lane by lane (section
+                    2.6); mixed traffic again after both resets.
 ==================  =============================================================  ===============  ========
 
 4 Figures

@@ -2270,6 +2270,17 @@ def scan_phases(scenario):
     scenario.op(OP_COUNTER_CHECK)
     scenario.op(OP_TABLE_CHECK)
 
+    # With test_mode high each synchronized reset follows its pin, so both
+    # resets act without the synchronizers' delay and every port check holds.
+    scenario.core_reset()
+    scenario.op(OP_FABRIC_RESET, RESET_MINIMUM_PS, 0)
+    scenario.op(OP_TABLE_CHECK)
+    scenario.op(OP_COUNTER_CHECK)
+    scenario.op(OP_SCAN, 0)
+    scenario.load_table(standard_table())
+    scenario.play(opening)
+    scenario.op(OP_WAIT_IDLE)
+
     # scan_en high in mid-traffic, then both resets
     scenario.play(traffic)
     scenario.op(OP_WAIT_CYCLES, 80)
