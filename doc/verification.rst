@@ -208,8 +208,9 @@ has shown a chain the bench leaves the lanes uncompared and says so.
 ``make bench-cut-gate`` builds the bench with tests/cases/icg_test_enable_cut.sv
 in place of the kit's clock gate model. The copy cuts the test enable of every
 gate whose instance path holds the text of ``CUT_GATE``, by default the first
-window entry of DNS walker 0 in engine 1, and runs the ``scan`` run, which
-must fail. CI runs it as a bad input. With no gate cut the same build passes.
+window entry of DNS walker 0 in engine 1. It runs the ``scan`` run with no
+gate cut and then with the cut, and passes only when the first passes and the
+second fails. CI runs it.
 Cut one gate at a time, the run fails for 18 of an engine's 193 gates, as the
 following table gives by unit. The others pass because a single cycle of open
 gates leaves most units in the same state whether or not that one gate opened.

@@ -46,7 +46,6 @@ expect_failure() {
 expect_failure no_256x64_bad_input scripts/check_no_256x64.sh tests/cases/netlist_with_256x64.v
 expect_failure restore_bad_input  scripts/restore_latency.sh build/restore_bad -GCONTEXT_DELAY=1
 expect_failure four_state_bad_input make four-state FOUR_STATE_ARGS=+core_reset_ns=0
-expect_failure scan_cut_gate_bad_input make bench-cut-gate
 expect_failure scan_shift_bad_input make scan-shift SCAN_NETLIST=tests/cases/scan_flop_without_enable.v
 expect_failure scan_shift_top_bad_input make scan-shift-top SCAN_TOP_NETLIST=tests/cases/top_scan_flop_without_enable.v
 expect_failure scan_trace_top_bad_input make scan-shift-top SCAN_TOP_NETLIST=tests/cases/top_scan_chain_across_clocks.v
@@ -54,6 +53,7 @@ expect_failure bank_map_top_bad_input make bank-map-top-bad-input
 
 # four-state simulation after both resets
 step four_state      make four-state
+step scan_cut_gate   make bench-cut-gate
 step restore_latency make restore-latency
 
 # function: lock, design, bench, coverage and mutants, beside the flow below
