@@ -262,7 +262,7 @@ Plusargs            What is driven and checked                                  
                     one-beat queries at 6 steps with the others idle; a pile of
                     160 records behind a held export, then released. Prints
                     both figures of section 4, whose stall limit of 0 holds
-                    although both measured phases pass table 1.
+                    although both measured phases are past table 1.
 +test=dns           Back-to-back queries at 6, 9, 12, 15 and 21 steps in 1 to 6    3.2, 4.3, 6.4    R1, R3
                     beats, past table 1, stall reported; IPv6 reverse names and
                     one-beat names of 8 steps, stall reported, no loss; names of
@@ -318,8 +318,8 @@ Plusargs            What is driven and checked                                  
                     with random tvalid gaps, random descriptors on later beats
                     and random bytes past tkeep, export ready at 60%.
 +test=resets        Core reset part: first segments of unwritten flows with the    3.1, 7.1, 7.2,   R6, R7,
-                    power-up table; a core reset with two lanes held in mid-       7.3              S4
-                    segment and two idle, checks during it (STATUS, ERROR on
+                    power-up table; a core reset with two lanes held in            7.3              S4
+                    mid-segment and two idle, checks during it (STATUS, ERROR on
                     counters, table and COUNT_CLEAR, ID and unmapped reads), an
                     access in the first fabric cycle after it, table and counters
                     read back as zero; old flows continue as new streams; HTTP

@@ -31,9 +31,9 @@ run (runs/index.rst) and the commit it comes from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 16 of 16 items | bench, 5a10b43 | met |
-| Ingress extra stall cycles, workload | 0 | 0 | bench, 5a10b43 | met |
-| Export cycles per record | 2.0 | 2.000 | bench, 5a10b43 | met |
+| Bench on RTL | all runs pass | 11 of 12 runs; the tolerance run's held export at the FIFO's bound stalls 476 cycles inside table 1 | bench, 861d484 | open |
+| Ingress extra stall cycles, workload | 0 | 0 | bench, 861d484 | met |
+| Export cycles per record | 2.0 | 1.994 | bench, 861d484 | met |
 | Context restore latency | 4 cycles | 4, every segment of 410, on RTL and on the final engine netlist | `make restore-latency`, 040b162; `make restore-latency-netlist`, run 40 | met |
 | Engine cells, sign-off size count | at most 81,000 | 124,960 | run 40, 9fd66c2 | open |
 | Engine cells, synthesis | 65,000 budget (plan, table 14) | 137,482 | run 39, 871e407 | open |
