@@ -1874,8 +1874,8 @@ def tolerance_phases(scenario):
     scenario.load_table(standard_table())
 
     # Each engine case runs on one lane at a time, from empty backlogs.
-    def run(segments, name, value, lane=None):
-        lane = segments[0].lane if lane is None and name != "ahead" else lane
+    def run(segments, name, value):
+        lane = None if name == "ahead" else segments[0].lane
         step = scenario.play(scenario.phase(segments))
         scenario.op(OP_WAIT_IDLE)
         expect_peak(scenario, step, lane, name, value)
