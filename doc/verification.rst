@@ -114,7 +114,7 @@ No extra stall cycle in a stall window inside the tolerance            3.2, tabl
 
 The lane drivers hold the descriptor on every beat of a segment, or drive
 random values on all beats but the first and random bytes past ``tkeep`` in
-the ``random`` run. After a core reset each lane finishes the segment it had
+the random part of the ``export`` run. After a core reset each lane finishes the segment it had
 started, which the block discards, or sends a one-beat DNS query as a flush
 segment. No token is issued for either, so a record from them fails.
 
@@ -124,26 +124,38 @@ The fabric clock runs 0.13 ns behind, so no reset edge meets a clock edge.
 2.5 Burst tolerance
 -------------------
 
-The reference model counts the backlogs of table 1 of the specification for
-every engine, and the block's record backlog, over the nominal cycles of each
-run. A lane takes one beat a cycle and one idle cycle a segment from the
+The reference model counts the backlogs of table 1 of the specification over
+the nominal cycles of each run: the four walkers and the record backlog
+``E`` of every engine, and the block's records ahead of the FIFO and FIFO
+fill. A lane takes one beat a cycle and one idle cycle a segment from the
 moment its segment is queued, after the gap that the vectors give. Each cost
 is added in the cycle of the beat that the specification names. Waits for
 register transfers are not counted, so every backlog is taken at its
 highest. The costs and bounds are held together in the model's
 ``Tolerance`` constants.
 
+The bounds are checked in every cycle in which a backlog grows, since all of
+them fall in between. The following table gives what is bounded.
+
+==========================================  ==========  ======================================
+Quantity                                    Bound       Fall
+==========================================  ==========  ======================================
+Largest walker backlog plus ``2E``          8 beats     1 a cycle for each walker, 1/2 for E
+Records ahead of the FIFO                   4 records   1/2 a cycle while the FIFO has room
+FIFO fill                                   256         1/2 a cycle with ``exp_tready`` high
+==========================================  ==========  ======================================
+
 A stall window opens with the first play after the lanes have drained and
 closes at the next wait for the lanes or for idle, or ahead of a reset. The
-generator marks a window inside the tolerance when every backlog of its
-plays stays within its bound and the export is ready throughout. The bench
-then fails on any extra stall cycle in that window. A window past the
-tolerance prints its figure as ``NOTE ingress_extra_stall_cycles``, and its
-records are checked in full. One window of the ``revision`` run is held to 0
-extra stall cycles although it is past the tolerance, as the implementation
-plan (section 8.6) requires. The generator prints how many windows of each
-run are inside, and tolerance.txt gives the peak of every backlog by window,
-play and lane.
+generator marks a window inside the tolerance when every bound holds in all
+its plays and the export is never random. The bench then fails on any extra
+stall cycle in that window. A window past the tolerance prints its figure as
+``NOTE ingress_extra_stall_cycles``, and its records are checked in full.
+One window of the ``revision`` run is held to 0 extra stall cycles although
+it is past the tolerance, as the implementation plan (section 8.6) requires.
+The generator prints how many windows of each run are inside, and
+tolerance.txt gives the peak of every backlog and of the combined figure by
+window, play and lane.
 
 A stall cycle counts as held when a record has waited at a held export since
 the FIFO last ran empty, or when the export gave a record in each of its last
@@ -154,27 +166,35 @@ The lane stall figure of section 4 sums the windows of the workload's
 single-lane and mixed phases, and its limit of 0 holds whatever the windows'
 marks.
 
-The ``tolerance`` run states the peak it means to reach in every play, and the
-generator stops when the model gives another. A step cost of 2 in place of 1
-stops it with ``dns0 peak 50.0 on lane 0, 12 intended``.
+The ``tolerance`` run states the combined peak it means to reach in every
+play, and the generator stops when the model gives another. A step cost of 2
+in place of 1 stops it with ``engine peak 32.0 on lane 0, 8 intended``, a
+segment cost of 2 in place of 3 with ``engine peak 7.0``, and a window load
+of 2 in place of 6 with ``engine peak 4.0``.
 
 2.6 Scan ports
 --------------
 
 The specification gives ``scan_en`` and ``test_mode`` as 0 in function and
-the engines' clock gates as taking ``scan_en`` for their test enable. It does
-not say what the ports do while ``scan_en`` is high. The bench assumes the
-following.
+states what each does when it is high (sections 2.1 and 7.4). The bench
+checks the following.
 
-* ``test_mode`` alone changes no output.
-* While ``scan_en`` is high every clock gate is open, so every register behind
-  one loads in every cycle. Outputs, parse state, the keyword table and the
-  counters are then undefined until a core and a fabric reset have followed
-  the fall of ``scan_en``. The bench does not judge the ports in that time,
-  and the RTL's assertions are off.
+* ``test_mode`` only switches the reset synchronizers, so with both reset
+  pins high it changes no output. Traffic, records, counters and the table
+  are checked in full while it is high.
+* With ``test_mode`` high each synchronized reset follows its pin without the
+  synchronizer's delay. A core and a fabric reset of 32 ns in test mode are
+  judged by every port check of section 2.4, which then hold with margin, and
+  the table and counters must read back as cleared.
+* While ``scan_en`` is high every clock gate passes the clock, so every
+  register behind one loads in every cycle. Outputs, parse state, the keyword
+  table and the counters are undefined until a core and a fabric reset have
+  followed. The bench does not judge the ports in that time, and the RTL's
+  assertions are off.
 * The four engines are identical. Lanes driven alike from alike states give
   alike records, take alike beats and count alike events after ``scan_en``
-  has been high, though not those of the model.
+  has been high, though not those of the model. This is the bench's reading
+  of section 2.1 rather than a rule of the specification.
 
 The last item makes a clock gate whose test enable is cut visible at the
 ports, since its engine then no longer matches the others. Every flow context
@@ -185,14 +205,34 @@ in turn and would leave them in different states. With the scan chains
 stitched, ``scan_en`` high shifts the top's flops as well, so once ``scan_out``
 has shown a chain the bench leaves the lanes uncompared and says so.
 
-A copy of the clock gate wrapper that ties the test enable of one instance
-low at a time showed which gates the ``scan`` run sees on the RTL of 0f50640.
-It fails for 18 of an engine's 193 gates: the two window entries of each DNS
-walker, the first window entry of the TLS walker, the record builder's window
-pair, four keyword table words, two flow gates and three beat buffer slots.
-It passes with the other 175, among them the walkers' landing registers and
-event queues, because a single cycle of open gates leaves most units in the
-same state whether or not that one gate opened.
+``make bench-cut-gate`` builds the bench with tests/cases/icg_test_enable_cut.sv
+in place of the kit's clock gate model. The copy cuts the test enable of every
+gate whose instance path holds the text of ``CUT_GATE``, by default the first
+window entry of DNS walker 0 in engine 1. It runs the ``scan`` run with no
+gate cut and then with the cut, and passes only when the first passes and the
+second fails. CI runs it.
+Cut one gate at a time, the run fails for 18 of an engine's 193 gates, as the
+following table gives by unit. The others pass because a single cycle of open
+gates leaves most units in the same state whether or not that one gate opened.
+
+===========================================  ======  =====
+Clock gates of engine 1                      Caught  Gates
+===========================================  ======  =====
+DNS walkers, window entries                  6       6
+DNS walkers, landing registers               0       3
+DNS walkers, event queue entries             0       6
+TLS walker, window entries                   1       2
+TLS walker, landing register and events      0       3
+Record builder, window pair                  2       2
+Record builder, records and carried bytes    0       3
+Keyword table words                          4       18
+Beat buffer slots                            3       32
+Ingress flow gates                           2       16
+Ingress entries, results, port and store     0       68
+HTTP scanner                                 0       33
+Matcher hits                                 0       1
+Total                                        18      193
+===========================================  ======  =====
 
 3 Runs
 ======
@@ -200,15 +240,18 @@ same state whether or not that one gate opened.
 Each run is one set of plusargs, with ``+period_ns=0.96`` added last. Every
 run begins with a power-up reset of 100 ns and ends with ``BENCH PASS`` when
 all its checks passed, and ``BENCH FAIL`` otherwise. A watchdog ends a run
-that outlives its program's time limit.
+that outlives its program's time limit. Sign-off takes at most twelve runs,
+so some runs play several parts in turn. Between two parts the bench waits
+for idle and applies a core and a fabric reset, and each part draws its
+traffic from its own seed, so it is played as it would be alone.
 
 The RTL's assertions are switched off until the end of the power-up reset. An
 engine's reset passes three flops of the top and one of its own, so in a
 gate-level run from a random start the engines' first core edges see their
 start state with the reset still low.
 
-The runs are listed in the following table, with the findings of the review
-(section 1 of the review document) that they cover.
+The runs are listed in the following table, with the findings and cases of
+the design review that they cover.
 
 ==================  =============================================================  ===============  ========
 Plusargs            What is driven and checked                                     Specification    Review
@@ -219,11 +262,11 @@ Plusargs            What is driven and checked                                  
                     one-beat queries at 6 steps with the others idle; a pile of
                     160 records behind a held export, then released. Prints
                     both figures of section 4, whose stall limit of 0 holds
-                    although both measured phases pass table 1.
-+test=dns           Back-to-back queries at 6, 9, 12, 15 and 21 steps in 1 to 6    3.2, 4.3         R1, R3
+                    although both measured phases are past table 1.
++test=dns           Back-to-back queries at 6, 9, 12, 15 and 21 steps in 1 to 6    3.2, 4.3, 6.4    R1, R3
                     beats, past table 1, stall reported; IPv6 reverse names and
-                    one-beat names of 8 steps, stall reported, no loss; names
-                    of 1 to 255 bytes, pointers, bad labels, names ending at the
+                    one-beat names of 8 steps, stall reported, no loss; names of
+                    1 to 255 bytes, pointers, bad labels, names ending at the
                     message end, messages of 12 bytes or less, a 2,000-byte
                     message; DNS over TCP with lengths and names cut at random
                     places, several flows interleaved, names without a root label
@@ -232,10 +275,11 @@ Plusargs            What is driven and checked                                  
                     two-beat PTR query of 7 steps followed by one-beat HTTP
                     segments of four flows; names of 70 to 110 bytes, each
                     followed by three one-beat queries, so that every walker
-                    holds its next query while its name runs two beats past
-                    the window; DNS over TCP streams of all three walkers in
-                    pieces of 3 to 40 bytes, each piece followed by one or two
-                    new streams.
+                    holds its next query while its name runs two beats past the
+                    window; DNS over TCP streams of all three walkers in pieces
+                    of 3 to 40 bytes, each piece followed by one or two new
+                    streams. A DNS over TCP name of 2,211 bytes (70 records) in
+                    512-byte segments on every lane, counted once in event 4.
 +test=tls           ClientHellos cut after a beat of five to seven short           4.4, 4.6         R2
                     extensions, B directly behind A and with another flow's
                     segment between; one ClientHello cut at every third byte, and
@@ -249,16 +293,17 @@ Plusargs            What is driven and checked                                  
                     70-byte name cut at every offset from one byte ahead of it
                     to its last byte on every lane, the first parts sent ahead
                     of all second parts.
-+test=http          Requests with every method of the table, targets of 1 to       4.2, 4.5, 4.6    R5
-                    121 bytes, Host headers in any case, after other headers,
-                    with spaces, empty, after the header section, ``Hostname``;
-                    responses; a request cut at 23 places; chained fields on
-                    two lanes at once on the same flow ID; the two directions of
-                    a connection on two flow IDs; count keywords across segment
++test=http          Requests with every method of the table, targets of 1 to 121   4.2, 4.5, 4.6,   R5
+                    bytes, Host headers in any case, after other headers, with     6.4
+                    spaces, empty, after the header section, ``Hostname``;
+                    responses; a request cut at 23 places; chained fields on two
+                    lanes at once on the same flow ID; the two directions of a
+                    connection on two flow IDs; count keywords across segment
                     boundaries and across a gap; 64 targets a lane cut with 1 to
-                    32 bytes of an open record left and continued after 63
-                    other flows, the tails holding every bit both ways on every
-                    byte.
+                    32 bytes of an open record left and continued after 63 other
+                    flows, the tails holding every bit both ways on every byte.
+                    Targets of 2,080 and 4,200 bytes (66 and 132 records) in
+                    segments of up to 1,460 bytes, counted once each in event 6.
 +test=flows         Back-to-back 32-byte segments of one flow; a real gap, a       4.1              R2, R6
                     reused flow ID, a changed hint, a sequence number wrapping
                     past 2^32; one-beat and one-byte segments of one flow back to
@@ -267,31 +312,32 @@ Plusargs            What is driven and checked                                  
                     65,535 (a name open at the limit, a message length and an
                     extension past it, segments that start past it); DNS over TCP
                     cut between the two bytes of every message length.
-+test=export        Mixed traffic with exp_tready random at 30% and 75%; 280       5.2              R4
-                    one-beat queries at 50%; the same behind a held export, more
-                    than the FIFO holds.
-+test=core_reset    First segments of unwritten flows with the power-up table;     7.1, 3.1         R6, R7
-                    a core reset with two lanes held in mid-segment and two
-                    idle, checks during it (STATUS, ERROR on counters, table and
-                    COUNT_CLEAR, ID and unmapped reads), an access in the first
-                    fabric cycle after it, table and counters read back as
-                    zero; old flows continue as new streams; HTTP with the empty
-                    table; a reset at 32 ns in mid-traffic; records held in the
-                    FIFO dropped by a reset.
-+test=fabric_reset  Three table rewrites during traffic, then a fabric reset of    7.2              R7
-                    32 ns with an access in the first fabric cycle after it; one
-                    more rewrite and a reset of 200 ns; a counter read in the
-                    first fabric cycle after a third reset, which a fourth
-                    reset cuts two cycles later, ends aborted and is not
-                    served after the release; table, traffic and counters
-                    untouched.
-+test=reset_sweep   Fabric, core and both resets at 32 ns, asserted at every core  7.1, 7.2, 7.3    R7
-                    cycle across one table write or counter read crossing to the
-                    core domain, after random traffic; the core reset also up to
-                    14 core cycles ahead of the transfer; both resets 10 ns apart
-                    in either order; after each: the transfer ends, the first
-                    access after the release, the write applied whole or not at
-                    all, the table cleared by a core reset.
++test=export        Export part: mixed traffic with exp_tready random at 30% and   3.1, 3.2, 5.2    R4, R5
+  +seed=7           75%; 280 one-beat queries at 50%; the same behind a held
+                    export, more than the FIFO holds. Random part: mixed traffic
+                    with random tvalid gaps, random descriptors on later beats
+                    and random bytes past tkeep, export ready at 60%.
++test=resets        Core reset part: first segments of unwritten flows with the    3.1, 7.1, 7.2,   R6, R7,
+                    power-up table; a core reset with two lanes held in            7.3              S4
+                    mid-segment and two idle, checks during it (STATUS, ERROR on
+                    counters, table and COUNT_CLEAR, ID and unmapped reads), an
+                    access in the first fabric cycle after it, table and counters
+                    read back as zero; old flows continue as new streams; HTTP
+                    with the empty table; a reset at 32 ns in mid-traffic;
+                    records held in the FIFO dropped by a reset. Fabric reset
+                    part: three table rewrites during traffic, then a fabric
+                    reset of 32 ns with an access in the first fabric cycle after
+                    it; one more rewrite and a reset of 200 ns; a counter read in
+                    the first fabric cycle after a third reset, which a fourth
+                    reset cuts two cycles later, ends aborted and is not served
+                    after the release; table, traffic and counters untouched.
+                    Sweep part: fabric, core and both resets at 32 ns, asserted
+                    at every core cycle across one table write or counter read
+                    crossing to the core domain, after random traffic; the core
+                    reset also up to 14 core cycles ahead of the transfer; both
+                    resets 10 ns apart in either order; after each: the transfer
+                    ends, the first access after the release, the write applied
+                    whole or not at all, the table cleared by a core reset.
 +test=ahb           Every register, writes to read-only registers, unmapped        6.1, 6.2, 6.4
                     addresses, every hsize but 2 at four addresses, all 64 table
                     words in three patterns written and read back to back, a
@@ -307,47 +353,54 @@ Plusargs            What is driven and checked                                  
                     (four random patterns and their complements) met at every
                     lane by near misses with one bit flipped and by one hit a
                     beat.
-+test=random        Mixed traffic with random tvalid gaps, random descriptors on   3.1, 3.2
-  +seed=7           later beats and random bytes past tkeep, export ready at 60%.
-+test=tolerance     One-beat queries in rotation that take DNS walker 0, 1 or 2    3.2, table 1,    R1
-                    to a peak backlog of exactly 12 beats, and of 13, each         4.3, 4.4, 4.6
-                    walker on every lane; ClientHellos of 148 and 152 bytes that
-                    take the TLS walker to 12 and 13, each followed by plain
-                    payload; one-beat HTTP segments of 1 to 3 records that take
-                    the engine records to 4 and 5 and the record builder to 12
-                    and 14. One lane at a time, from empty backlogs.
-+test=revision      A request of flow F cut inside ``Host``, then B of flow G      3.2, table 1,
-                    and 0 to 7 more segments of other flows, then the rest of      4.1, 4.3, 4.4,
-                    F's request, on all lanes with the export ready and held;      4.5, 4.6
-                    a 334-byte ClientHello with 20 extensions ahead of
++test=tolerance     Tolerance part: one-beat queries in rotation that take DNS     3.2, table 1,    R1, E1,
+                    walker 0, 1 or 2 to exactly 6 beats with one record (combined  4.3, 4.4, 4.6    E2, E4,
+                    8) and to 7 (9), each walker on every lane; ClientHellos                        D1 to D9
+                    whose five steps fall in beat 1 and whose server name ends in
+                    beat 2 (8) or beat 1 (9); ClientHellos that load beats 9, 17
+                    and 25 into an empty TLS walker (8 and 9); one-beat queries
+                    of 4 steps every 2 cycles (past); one-beat HTTP segments of 1
+                    to 3 records that take E to 4 and 4.5; responses on four
+                    lanes at once that take the records ahead of the FIFO to 4
+                    and 4.5; 260 and 261 records behind a held export, which fill
+                    the FIFO and leave 4 and 5 ahead of it. One lane at a time
+                    for the engine rows, from empty backlogs. Rate part: the
+                    cases D1 to D9 of the review, each on one lane and marked by
+                    the model: four- to six-beat and eight-beat queries at 3n + 3
+                    steps, ClientHellos of empty extensions in one-beat segments,
+                    HTTP segments of three flows in a row, DNS over TCP of empty
+                    messages and of two-label messages, one long DNS over TCP
+                    name in 47 and 94 one-beat segments, 438-byte requests in
+                    one-beat segments over 4 and 8 flows, one-beat queries
+                    between 4-beat DNS over TCP segments.
++test=revision      Revision part: a request of flow F cut inside ``Host``, then   3.2, table 1,    R3, W2,
+                    B of flow G and 0 to 7 more segments of other flows, then the  4.1, 4.3, 4.4,   V1 to V5,
+                    rest of F's request, on all lanes with the export ready and    4.5, 4.6         E3, E4,
+                    held; a 334-byte ClientHello with 20 extensions ahead of                        E5, E9
                     server_name followed by plain payload at the full lane rate,
                     0 extra stall cycles; 256-byte requests on four lanes past
-                    the record rate; two-beat queries on four lanes within
-                    table 1; back-to-back 56-byte EDNS queries whose name runs
-                    from byte 12 to byte 40, a lane at a time.
-+test=entries       Flows that return after 1 to 8 segments of others, behind an   3.2, 4.1, 4.5    R3, W2
-                    8-beat DNS over TCP segment of 128 empty messages that holds
-                    its walker, with one-beat others that fill the segment
-                    entries first and four-beat others that fill the beat
-                    buffer first, with the export ready and held. Every Host
-                    record must arrive.
-+test=rates         The rate cases of table 4 of the review, each on one lane      3.2, table 1     D1 to D9
-                    and marked by the model: four- to six-beat and eight-beat
-                    queries at 3n + 3 steps, ClientHellos of empty extensions in
-                    one-beat segments, HTTP segments of three flows in a row,
-                    DNS over TCP of empty messages and of two-label messages,
-                    one long DNS over TCP name in 47 and 94 one-beat segments,
-                    438-byte requests in one-beat segments over 4 and 8 flows,
-                    one-beat queries between 4-beat DNS over TCP segments.
-+test=scan          ``test_mode`` high over mixed traffic; ``scan_en`` high for    2.1, 2.2, 7.1,
-                    200 cycles in mid-traffic, then both resets, with table and    7.2
+                    the record rate; two-beat queries on four lanes past the
+                    records ahead of the FIFO; back-to-back 56-byte EDNS queries
+                    whose name runs from byte 12 to byte 40, a lane at a time;
+                    1,800-byte ClientHellos whose walk ends in beat 5 and UDP
+                    queries of 17 and 20 beats on every lane; TLS, UDP and TLS
+                    segments of one flow back to back. Entry part: flows that
+                    return after 1 to 8 segments of others, behind an 8-beat DNS
+                    over TCP segment of 128 empty messages that holds its walker,
+                    with one-beat others that fill the segment entries first and
+                    four-beat others that fill the beat buffer first, with the
+                    export ready and held. Every Host record must arrive.
++test=scan          ``test_mode`` high over mixed traffic, then a core and a       2.1, 2.2, 7.1,
+                    fabric reset in test mode with every port check on and table   7.2, 7.4
+                    and counters read back as cleared; ``scan_en`` high for 200
+                    cycles in mid-traffic, then both resets, with table and
                     counters read back as cleared; every flow context written
-                    alike on all lanes, then four lanes driven alike from a
-                    core reset with ``scan_en`` high for one cycle between two
-                    plays, in mid-traffic, and while one walker at a time walks
-                    a 2,000-byte name or a ClientHello of 480 extensions, whose
-                    records, beats and counters must agree lane by lane
-                    (section 2.6); mixed traffic again after both resets.
+                    alike on all lanes, then four lanes driven alike from a core
+                    reset with ``scan_en`` high for one cycle between two plays,
+                    in mid-traffic, and while one walker at a time walks a
+                    2,000-byte name or a ClientHello of 480 extensions, whose
+                    records, beats and counters must agree lane by lane (section
+                    2.6); mixed traffic again after both resets.
 ==================  =============================================================  ===============  ========
 
 4 Figures
@@ -399,11 +452,14 @@ the tests avoid the cases where another reading would give other results.
   message lengths, the fields of section 4.4 and the host name length of
   server_name. The name bytes are taken by the record builder and enter no
   walker window.
-* Every segment given to a walker costs 2, also a DNS over UDP message of 12
+* Every segment given to a walker costs 3, also a DNS over UDP message of 12
   bytes or less and a TLS segment after the walk has ended.
-* A stall window in which the export is held or random is past the
-  tolerance, since the specification lets the buffers fill while the export
-  is held.
+* A held export is counted by the FIFO fill row of table 1, so a window with
+  a held export is inside while the FIFO and the records ahead of it stay
+  within their bounds. A window with a random export is past the tolerance,
+  since the cycles of its ``exp_tready`` are not known ahead.
+* Backlogs fall as fractions of a record, 1/2 a cycle, rather than by whole
+  records every second cycle.
 
 6 Own simulations
 =================
@@ -638,7 +694,7 @@ flows           DNS over TCP cut between the two bytes of a length        The DN
 dns             Names ending at the message end after a long label        DNS walker wait at a far end
 tls             ClientHello in one-byte segments, odd cases with gaps     Split fields, empty window wait
 table           One-byte method and status entries, short first segments  HTTP scanner's early SP
-reset_sweep     Core reset up to 14 core cycles ahead of a transfer       ERROR from the core wait state
+resets          Core reset up to 14 core cycles ahead of a transfer       ERROR from the core wait state
 ==============  ========================================================  ==================================
 
 The table run holds only those short first segments whose records the first

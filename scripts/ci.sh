@@ -53,6 +53,7 @@ expect_failure bank_map_top_bad_input make bank-map-top-bad-input
 
 # four-state simulation after both resets
 step four_state      make four-state
+step scan_cut_gate   make bench-cut-gate
 step restore_latency make restore-latency
 
 # function: lock, design, bench, coverage and mutants, beside the flow below

@@ -31,9 +31,9 @@ run (runs/index.rst) and the commit it comes from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 16 of 16 items | bench, 5a10b43 | met |
-| Ingress extra stall cycles, workload | 0 | 0 | bench, 5a10b43 | met |
-| Export cycles per record | 2.0 | 2.000 | bench, 5a10b43 | met |
+| Bench on RTL | all runs pass | 11 of 12 runs; the tolerance run's held export at the FIFO's bound stalls 476 cycles inside table 1 | bench, 861d484 | open |
+| Ingress extra stall cycles, workload | 0 | 0 | bench, 861d484 | met |
+| Export cycles per record | 2.0 | 1.994 | bench, 861d484 | met |
 | Context restore latency | 4 cycles | 4, every segment of 410, on RTL and on the final engine netlist | `make restore-latency`, 040b162; `make restore-latency-netlist`, run 40 | met |
 | Engine cells, sign-off size count | at most 81,000 | 124,960 | run 40, 9fd66c2 | open |
 | Engine cells, synthesis | 65,000 budget (plan, table 14) | 137,482 | run 39, 871e407 | open |
@@ -95,6 +95,7 @@ Other targets:
 | `make restore-latency-netlist` | The same testbench on the final engine netlist with the kit's cell models (`RESTORE_NETLIST` names another); fails above 4 cycles |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
 | `make four-state` | Four-state reset simulation of the RTL in Icarus (verification plan, section 6.1) |
+| `make bench-cut-gate` | The scan run with and without one clock gate's test enable cut; passes when only the cut build fails (verification plan, section 2.6) |
 | `make scan-shift` | Shift through the placed engine's scan chains in Icarus (verification plan, section 6.2) |
 | `make scan-shift-top` | Shift through the placed top's own chains 32 to 39 in Icarus (verification plan, section 6.3) |
 | `make cts-engine`, `make groute-engine`, `make route-engine`, `make final-engine` | Engine clock tree, global route, detailed route, and final database with SPEF and GDS (doc/engine_backend.rst) |
