@@ -3,7 +3,7 @@
 **Not signed off.** Both levels fail their whole `signoff run` (engine run
 40, top run 41), and `make signoff` has not run in one piece. Open at the
 engine: size, routing, lvs, drc, slack, clocks, electrical. Open at the top:
-routing, slack, electrical, clocks, ir, drc, lvs, mutants, levels. The
+routing, slack, electrical, clocks, ir, drc, lvs, levels. The
 engine is under revision (implementation plan, section 8), so the RTL freeze
 of the first pass is lifted. Every miss stands in `signoff/pending` with its
 figure.
@@ -31,13 +31,13 @@ run (runs/index.rst) and the commit it comes from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 11 of 12 runs; the tolerance run's held export at the FIFO's bound stalls 476 cycles inside table 1 | bench, 861d484 | open |
-| Ingress extra stall cycles, workload | 0 | 0 | bench, 861d484 | met |
-| Export cycles per record | 2.0 | 1.994 | bench, 861d484 | met |
+| Bench on RTL | all runs pass | 12 of 12 runs (16 of 16 items at the top, 15 of 15 at the engine) | bench, cb846fe | met |
+| Ingress extra stall cycles, workload | 0 | 0 | bench, cb846fe | met |
+| Export cycles per record | 2.0 | 2.000 | bench, cb846fe | met |
 | Context restore latency | 4 cycles | 4, every segment of 410, on RTL and on the final engine netlist | `make restore-latency`, 040b162; `make restore-latency-netlist`, run 40 | met |
 | Engine cells, sign-off size count | at most 81,000 | 124,960 | run 40, 9fd66c2 | open |
-| Engine cells, synthesis | 65,000 budget (plan, table 14) | 137,482 | run 39, 871e407 | open |
-| Engine setup, netlist without wires | +250 ps | -144.7 ps | run 34, 29ad261 | open |
+| Engine cells, synthesis | 65,000 budget (plan, table 14) | 131,485 (137,482 at the freeze) | run 42, 665ec9a | open |
+| Engine setup, netlist without wires | +250 ps | -136.8 ps | run 42, 665ec9a | open |
 | Engine placed WNS, register to register | 0 ps | -716.2 ps | run 40, 9fd66c2 | open |
 | Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -75.6 ps, -82.7 ps | run 40, 9fd66c2 | open |
@@ -55,8 +55,8 @@ run (runs/index.rst) and the commit it comes from.
 | Top port register skew, sign-off | 48 ps | 431.5 ps | run 41, 9fd66c2 | open |
 | Static IR drop, top (own check) | 1.5% a rail | 6.16% VDD, 5.84% VSS | run 41, 9fd66c2 | open |
 | Flat timing (own check) | no negative slack | setup -2,987.8 ps, hold -592.6 ps | runs 40 and 41, 9fd66c2 | open |
-| Coverage | 90% lines and branches | top 99.7%, 99.3%; engine 99.9%, 99.6% | CI, 871e407 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | engine 29, 15; top 25, 20 | CI, 871e407 | open at the top |
+| Coverage | 90% lines and branches | top 99.6%, 98.7%; engine 99.7%, 98.7% | `signoff run --only coverage`, cb846fe | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28, 19; engine 27, 14 | `signoff run --only mutants`, cb846fe | met |
 | Gate-level bench | all runs | all pass on both levels' netlists | run 40, 9fd66c2 | met |
 | Scan shift, 8 engine and 8 top chains (own check) | all chains | 8 of 8 each | runs 40 and 41, 9fd66c2 | met |
 | Four-state reset simulation (own check) | no unknown control output | none | `make four-state`, 5a10b43 | met |
