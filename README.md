@@ -78,8 +78,8 @@ engine's platform copy, synthesis and stages through global placement with
 the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
 A failing bench run that is listed in `signoff/pending` leaves the verdict
-OPEN, which passes. On a clean clone of 8e26b40 it gave `22 passed, 0
-failed` in 30 minutes.
+OPEN, which passes. On a clean clone of b11e1c8 it gave `23 passed, 0
+failed` in 34 minutes, beside layout runs on the same machine.
 
 Other targets:
 
