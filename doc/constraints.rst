@@ -88,8 +88,9 @@ exceptions of section 4.
 
 The engine's budgets follow from the top's floorplan. Each lane is
 registered in a slice in the 14 um south strip directly under its engine.
-Record beats leave from registers at the engine's north edge and cross the
-36 um north strip, with repeaters, to the merger register at the east end.
+Record beats leave from registers at the engine's north edge and run along
+the north strip (33.5 um high, plan section 4.3), with repeaters, to the
+merger register in the merger column at the east end.
 The keyword table and the event counters sit at the west end of the same
 strip. Each engine's reset comes from a register of its own in the north
 strip above it. The top's test pins for an engine's chains lie on the north
@@ -137,7 +138,7 @@ rec_tready               in     Merger register, 400 um                         
 cfg_valid to cfg_data    in     Table register at the west end, up to 400 um     560         576 (60%)    354
 evt_pulse                out    Up to 400 um to the counters, with setup         500         576 (60%)    354
 core_rst_n               in     Engine's reset register, up to 100 um            201         384 (40%)    546
-scan_in, scan_out        both   Port budget of 384 and 36 um straight up         456         576 (60%)    354
+scan_in, scan_out        both   Port budget of 384 and 34 um straight up         456         576 (60%)    354
 scan_en, test_mode       in     Port budget of 384 and up to 200 um              635         672 (70%)    258
 =======================  =====  ===============================================  ==========  ===========  ========
 

@@ -38,7 +38,7 @@ runs of the verification plan (``+test=NAME``).
          leaves old readback                                                           reset, master table in the core domain
    R8    16 keywords at 32 positions need about 2,000 byte compares, and     medium    Engine outline from the first synthesis, ``KW_COUNT`` set from the   First synthesis record in runs/
          the matcher alone fills the 27,000-cell engine                                cell count, planned size corrected if still off
-   R9    East of engine 3 the record buses need more tracks than a 20 um     medium    North strip height derived from its wires (about 36 um), outline     Top global-route record in runs/
+   R9    East of engine 3 the record buses need more tracks than a 20 um     medium    North strip height derived from its wires (33.5 um), outline         Top global-route record in runs/
          strip has on M4 and M6                                                        derived again
    ====  ==================================================================  ========  ===================================================================  =====================================
 

@@ -535,8 +535,9 @@ clock and test pins on the north edge. Engines route on M1 to M6.
 
 The top is a 2:1 rectangle with its long edge to the south. From west to east
 the four engines stand in one row in lane order, with channels of 10 um, and
-the merger column holds the four 256x128 macros as two face-to-face pairs, the
-merger and the export slice. A south strip holds each lane's register slice
+the merger column at the east end holds the merger and the export slice with
+the four 256x128 macros in one column against its east side, their pin edges
+facing west to the merger. A south strip holds each lane's register slice
 under its engine, so no lane crosses another engine. A north strip carries the
 record buses east to the merger, the configuration broadcast and the event
 wires, with the AHB-Lite block, table and counters at its west end. Top
@@ -554,9 +555,52 @@ engines stand at a pitch of their width plus the channel, snapped to a grid
 of 0.432 um that both the sites and the M5 tracks hold, and the merger column
 takes what the row leaves at the east end, from 50 to 80 um.
 
+The north strip is as high as its wires need. Over engine 3 it carries side
+by side the four record ports of 195 wires (192 data bits, last, valid and
+ready), the configuration broadcast of 39 wires and the four engines' 8 event
+wires, 851 wires in all, each counted by the floorplan stage from the
+engine's abstract. They run along M4 and M6, and M2 is left to the strip's
+own cells and their pins. Global route derates every layer by 25%, and the
+grid's M6 straps (two of 0.288 um with 0.096 um between them every 5.4 um)
+take 14.2% of M6, as the following table shows.
+
+.. table:: Table 11: north strip tracks
+
+   =====  ========  ==============  ============  ===============
+   Layer  Pitch um  Tracks per um   After 25%     After straps
+   =====  ========  ==============  ============  ===============
+   M4     0.048     20.8            15.6          15.6
+   M6     0.064     15.6            11.7          10.1
+   Sum                                            25.7
+   =====  ========  ==============  ============  ===============
+
+The strip thus needs 851 / 25.7 = 33.1 um, and 33.48 um once the die's
+height is snapped to a row pair. With the 14.04 um south strip and the
+engine's 315.90 um the die is 731.160 x 365.580 um, the engine row 646.920 um
+with channels of 10.368 um, and the merger column 68.080 um wide. Run 41's
+strip of 36.18 um was set by hand.
+
+The FIFO macros stand in one column against the merger column's east side,
+bank 0 to the south, each turned so that its pin edge faces west, with the
+two macro halos between neighbours (a pitch of 86.40 um). The merger, the
+record FIFO's control and the export slice take the 50 um west of them, so
+the write data run from the merger's register east into the pins, and the
+read data leave from the same edge. Left free, the placer spread the
+merger's pipeline along the north strip towards the engines, and the write
+data reached the macros over a 1 mm detour (run 37). Global placement
+therefore keeps these three blocks in a fence over the merger column. Only
+registers keep their module's name in the flat netlist, so the fence takes
+their registers by name and the gates of their input cones by connectivity,
+each gate only while every load it drives is inside the fence, a FIFO macro
+or an export port (4,215 registers and 10,941 gates, 2,553 um2 in the
+column's 26,195 um2). The fence is removed after global placement, since
+repair and clock buffers join no group and the legalizer would push them
+out of it. Detailed placement then checks that every write data net keeps
+all its cells in the column.
+
 The stages after placement are given in the following table.
 
-.. table:: Table 11: top stages after placement
+.. table:: Table 12: top stages after placement
 
    ===========  ===================================================================
    Stage        Work
@@ -645,7 +689,7 @@ SDC give, which is 7 chains on ``core_clk`` and chain 39 on ``fabric_clk``.
 
 The chains of the synthesized top are given in the following table.
 
-.. table:: Table 12: top scan chains
+.. table:: Table 13: top scan chains
 
    ======  ==========  =====  ======================================
    Chains  Clock       Flops  Flops a chain
@@ -704,7 +748,7 @@ them the extraction rules' values, as the top's grid stage does.
 
 Each level is fed as it is fed in the chip, as the following table shows.
 
-.. table:: Table 13: supply points of the IR check
+.. table:: Table 14: supply points of the IR check
 
    ==========  ==================================================  =======  ================
    Level       Supply points                                       Pitch    Size
@@ -766,7 +810,7 @@ table. The engine's core holds the first synthesis at 53% (cells with scan
 flops plus macros), and the top is twice as wide as it is high around four
 engines of that outline.
 
-.. table:: Table 13: outlines at the RTL freeze
+.. table:: Table 15: outlines at the RTL freeze
 
    ==========  ===================  ===================  =====================================
    Level       Die (um)             Core (um)            Source

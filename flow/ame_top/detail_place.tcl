@@ -32,7 +32,45 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing 3_place
 
+# ============================================================================
+# Write data in the merger column
+# ============================================================================
+# Every net into a FIFO macro's write data pins keeps all its cells in the
+# merger column. The unused bits are tied low and not counted.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set column_x0 [expr { round([[odb::dbDoubleProperty_find $block merger_x0_um] getValue] * $dbu) }]
+set nets      0
+set leaving   {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $sram_master } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![string match $sram_write_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    incr nets
+    foreach other [[$iterm getNet] getITerms] {
+      if { [[[$other getInst] getBBox] xMin] < $column_x0 } {
+        lappend leaving [[$iterm getNet] getName]
+        break
+      }
+    }
+  }
+}
+puts [format "  write data: %d nets into the FIFO macros, %d with a cell outside the merger column" \
+  $nets [llength $leaving]]
+
 set failures 0
+if { [llength $leaving] > 0 } {
+  puts "  write data nets leaving the merger column: [lrange $leaving 0 9]"
+  incr failures
+}
 incr failures [check_macros 1]
 incr failures [check_supplies {VDD VSS} 1]
 incr failures [check_tap_reach $tap_reach_limit]

@@ -40,6 +40,44 @@ if { [llength $engines] != 4 } {
 }
 
 # ============================================================================
+# North strip
+# ============================================================================
+# The strip carries each engine's record port east to the merger, the
+# configuration broadcast and each engine's events, all side by side over
+# engine 3 at worst. Its height gives every one of these wires a track on
+# the strip's long layers, after the global router's derating and the
+# share of M6 that the supply straps take.
+set record_wires 0
+set config_wires 0
+set event_wires  0
+foreach mterm [$engine getMTerms] {
+  switch -glob -- [$mterm getName] {
+    rec_* { incr record_wires }
+    cfg_* { incr config_wires }
+    evt_* { incr event_wires }
+  }
+}
+set engine_count [llength $engines]
+set strip_wires  [expr { $engine_count * $record_wires + $config_wires + $engine_count * $event_wires }]
+
+set tech          [$db getTech]
+set strap_share   [expr { 2.0 * ($strap_m6_width + $strap_m6_spacing) / $strap_m6_pitch }]
+set tracks_per_um 0.0
+puts "North strip derivation"
+foreach layer_name $north_strip_layers {
+  set pitch  [expr { double([[$tech findLayer $layer_name] getPitch]) / $dbu }]
+  set share  [expr { $layer_name eq "M6" ? $strap_share : 0.0 }]
+  set usable [expr { (1.0 - $layer_adjustment) * (1.0 - $share) / $pitch }]
+  set tracks_per_um [expr { $tracks_per_um + $usable }]
+  puts [format "  %-4s pitch %.3f um, %.1f tracks per um after %.0f%% derating and %.1f%% straps" \
+    $layer_name $pitch $usable [expr { 100.0 * $layer_adjustment }] [expr { 100.0 * $share }]]
+}
+set north_strip [expr { $strip_wires / $tracks_per_um }]
+puts [format "  wires %d = %d x %d record + %d configuration + %d x %d events" \
+  $strip_wires $engine_count $record_wires $config_wires $engine_count $event_wires]
+puts [format "  height %.3f um = %d wires / %.1f tracks per um" $north_strip $strip_wires $tracks_per_um]
+
+# ============================================================================
 # Outline
 # ============================================================================
 # Height: south strip, the engine row and the north strip. The 2:1 ratio

@@ -12,12 +12,147 @@ load_stage 2_scan.odb $design_macros
 set block [ord::get_db_block]
 
 # ============================================================================
+# Merger fence
+# ============================================================================
+# The merger, the record FIFO's control and the export slice are placed in
+# the merger column, beside the FIFO macros, so that the write data never
+# leave it. Left free, the placer spread the merger's pipeline along the
+# north strip towards the engines (run 37). Only registers keep their
+# module's name in the flat netlist, so the gates of their input cones
+# join them, each only while every load it drives is inside the fence.
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc figure { name } {
+  global block
+  return [[odb::dbDoubleProperty_find $block $name] getValue]
+}
+
+proc in_fence { inst } {
+  global merger_cells
+  foreach pattern $merger_cells {
+    if { [string match $pattern [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set fenced  [dict create]
+set sinks   [dict create]
+set visited [dict create]
+set queue   {}
+foreach inst [$block getInsts] {
+  if { ![in_fence $inst] } {
+    continue
+  }
+  if { [[$inst getMaster] isBlock] } {
+    dict set sinks $inst 1
+  } else {
+    dict set fenced $inst register
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend queue [$iterm getNet]
+    }
+  }
+}
+foreach port $export_ports {
+  foreach bterm [$block getBTerms] {
+    if { [string match "${port}*" [$bterm getName]] && [$bterm getNet] ne "NULL" } {
+      lappend queue [$bterm getNet]
+    }
+  }
+}
+
+# Input cones back to registers, macros and ports
+while { [llength $queue] > 0 } {
+  set net   [lindex $queue end]
+  set queue [lreplace $queue end end]
+  if { [dict exists $visited $net] || [$net getSigType] in {CLOCK POWER GROUND} } {
+    continue
+  }
+  dict set visited $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isOutputSignal] || [dict exists $fenced $inst] } {
+      continue
+    }
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isSequential] } {
+      continue
+    }
+    dict set fenced $inst gate
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+}
+
+# Gates that also drive logic outside leave again
+set changed 1
+while { $changed } {
+  set changed 0
+  dict for { inst kind } $fenced {
+    if { $kind ne "gate" } {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+        continue
+      }
+      set net [$output getNet]
+      set outside [expr { [llength [$net getBTerms]] > 0 && ![string match exp_* [[lindex [$net getBTerms] 0] getName]] }]
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        if { [$load isInputSignal] && ![dict exists $fenced $other] && ![dict exists $sinks $other] } {
+          set outside 1
+        }
+      }
+      if { $outside } {
+        dict unset fenced $inst
+        set changed 1
+        break
+      }
+    }
+  }
+}
+
+set region [odb::dbRegion_create $block merger_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr { round([figure merger_x0_um] * $dbu) }] [$core yMin] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $block merger_fence]
+$region addGroup $group
+set area 0.0
+dict for { inst kind } $fenced {
+  $group addInst $inst
+  set master [$inst getMaster]
+  set area [expr { $area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+}
+set fence_area [expr { double([$core xMax] - round([figure merger_x0_um] * $dbu)) * ([$core yMax] - [$core yMin]) / $dbu / $dbu }]
+puts [format "  merger fence: %d registers and %d gates, %.0f um2 in %.0f um2 of the merger column" \
+  [llength [lsearch -all [dict values $fenced] register]] [llength [lsearch -all [dict values $fenced] gate]] \
+  $area $fence_area]
+
+# ============================================================================
 # Global placement
 # ============================================================================
 set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
 set_global_routing_layer_adjustment M2-$routing_top_layer $layer_adjustment
 
-global_placement -timing_driven -routability_driven -density $placement_density
+# The timing-driven passes keep none of the resizer's buffers, which join
+# no group and would be placed outside the fence, next to it (12 write
+# data buffers in the merger channel, run 42). Repair buffers come from
+# the next stage, once the fence is gone.
+global_placement -timing_driven -routability_driven -density $placement_density \
+  -keep_resize_below_overflow 0
+
+# Later repair buffers join no group, so the fence goes once the merger
+# has its place.
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # Timing-driven placement adds buffers, whose supply pins are still open.
 global_connect

@@ -1,5 +1,5 @@
 # ============================================================================
-# macros.tcl : engine row, FIFO pairs in the merger column, taps
+# macros.tcl : engine row, FIFO column beside the merger, taps
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl
@@ -67,12 +67,13 @@ foreach name $engines {
 }
 
 # ============================================================================
-# FIFO macros, two face-to-face pairs
+# FIFO macros, one column facing the merger
 # ============================================================================
-# Each pair is MY to the west and R0 to the east, so the M4 pin edges face
-# a shared channel. The pairs stand against the column's east side and are
-# centred in height, which leaves the merger to their west and the export
-# slice under them, next to its pins.
+# The macros stand in one column against the merger column's east side,
+# banks in order from south to north, turned so that their pin edge faces
+# west to the merger. The write data then run from the merger's register
+# straight east into the pins, and the read data from the same edge to the
+# export slice under them, so neither leaves the merger column.
 set srams [instances_of $sram_master]
 if { [llength $srams] == 0 || [llength $srams] > 4 } {
   utl::error FLW 65 "expected 4 $sram_master macros, found [llength $srams]"
@@ -89,36 +90,40 @@ set core_x0     [um [$core xMin]]
 set core_y0     [um [$core yMin]]
 set core_y1     [um [$core yMax]]
 
-set east_x   [expr { $core_x0 + [snap_down [expr { [figure merger_x1_um] - $sram_width - $core_x0 }] $site_width] }]
-set west_x   [expr { $core_x0 + [snap_down [expr { $east_x - $sram_pin_channel - $sram_width - $core_x0 }] $site_width] }]
-set stack    [expr { 2 * $sram_height + $sram_pair_gap }]
-set lower_y  [snap_down [expr { ($core_y0 + $core_y1 - $stack) / 2.0 }] $engine_y_grid]
-set upper_y  [snap_down [expr { $lower_y + $sram_height + $sram_pair_gap }] $engine_y_grid]
+# Pin edge of the master, from its signal pins
+set pin_x  0.0
+set pins   0
+foreach mterm [$sram getMTerms] {
+  if { [$mterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    set box   [$mpin getBBox]
+    set pin_x [expr { $pin_x + [um [expr { [$box xMin] + [$box xMax] }]] / 2.0 }]
+    incr pins
+  }
+}
+set orient [expr { $pin_x / $pins < $sram_width / 2.0 ? "R0" : "MY" }]
 
-if { $west_x - $macro_halo < [figure merger_x0_um] } {
-  utl::error FLW 66 "FIFO pairs do not fit in the merger column"
+set column_x [expr { $core_x0 + [snap_down [expr { [figure merger_x1_um] - $sram_width - $core_x0 }] $site_width] }]
+set pitch    [expr { ceil(($sram_height + 2 * $macro_halo) / $row_pair - 1e-6) * $row_pair }]
+set stack    [expr { 3 * $pitch + $sram_height }]
+set bottom_y [snap_down [expr { ($core_y0 + $core_y1 - $stack) / 2.0 }] $engine_y_grid]
+
+if { $column_x - $macro_halo < [figure merger_x0_um] } {
+  utl::error FLW 66 "FIFO column does not fit in the merger column"
+}
+if { $bottom_y < $core_y0 + $macro_halo } {
+  utl::error FLW 68 [format "FIFO column of %.3f um does not fit in the core's height" $stack]
 }
 
-set slots [list [list $west_x $lower_y MY] [list $east_x $lower_y R0] \
-               [list $west_x $upper_y MY] [list $east_x $upper_y R0]]
-foreach name $srams slot [lrange $slots 0 [expr { [llength $srams] - 1 }]] {
-  fix_macro $name {*}$slot $macro_halo
+set slot 0
+foreach name $srams {
+  fix_macro $name $column_x [expr { $bottom_y + $slot * $pitch }] $orient $macro_halo
+  incr slot
 }
-
-# ============================================================================
-# Pin channel blockages
-# ============================================================================
-# The channels take the FIFO macros' hold buffers after the clock tree,
-# so the global placer may fill them only partly. The blockage stops short
-# of the end caps, which the placement check rejects inside one.
-set cap_width [um [[$db findMaster $tap_master] getWidth]]
-set inset     [expr { $macro_halo + 2 * $cap_width }]
-foreach y [list $lower_y $upper_y] {
-  create_blockage \
-    -region      [list [expr { $west_x + $sram_width + $inset }] $y \
-                       [expr { $east_x - $inset }] [expr { $y + $sram_height }]] \
-    -max_density $channel_max_density
-}
+puts [format "  FIFO column pins face %s, %.3f um wide for the merger to their west" \
+  [expr { $orient eq "R0" ? "west" : "east" }] [expr { $column_x - $macro_halo - [figure merger_x0_um] }]]
 
 # ============================================================================
 # Taps

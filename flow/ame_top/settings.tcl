@@ -20,7 +20,10 @@ set engine_x_grid         0.432
 set engine_y_grid         2.16
 
 set south_strip           14.0
-set north_strip           36.0
+
+# The north strip's height follows from its wires on these layers. M2 is
+# left to the strip's own cells.
+set north_strip_layers    {M4 M6}
 set engine_channel        10.0
 set engine_channel_max    12.0
 set west_edge             4.0
@@ -33,11 +36,9 @@ set merger_column_max     80.0
 # Macros
 # ============================================================================
 set sram_master           fakeram_256x128
-set sram_pin_channel      10.0
-set sram_pair_gap         10.0
+set sram_write_pins       wd_in*
 set macro_halo            1.08
 set engine_halo           1.08
-set channel_max_density   60
 set tap_distance          25.0
 set tap_master            TAPCELL_ASAP7_75t_R
 set tap_reach_limit       30.0
@@ -133,6 +134,10 @@ set sync_first_stage      *sync.meta*
 set routing_top_layer     M7
 set placement_density     0.60
 set layer_adjustment      0.25
+
+# Registers kept in the merger column during global placement, with the
+# gates of their input cones
+set merger_cells          {u_merger.* u_record_fifo.* u_export_slice.*}
 
 # Layers whose route usage is summed by region
 set congestion_layers     {M2 M3 M4 M5 M6 M7}
