@@ -561,8 +561,8 @@ ready), the configuration broadcast of 39 wires and the four engines' 8 event
 wires, 851 wires in all, each counted by the floorplan stage from the
 engine's abstract. They run along M4 and M6, and M2 is left to the strip's
 own cells and their pins. Global route derates every layer by 25%, and the
-grid's M6 straps (two of 0.288 um with 0.096 um between them every 5.4 um)
-take 14.2% of M6, as the following table shows.
+grid's M6 straps (two of 0.544 um with 0.096 um between them every 5.4 um,
+section 5) take 23.7% of M6, as the following table shows.
 
 .. table:: Table 11: north strip tracks
 
@@ -570,20 +570,21 @@ take 14.2% of M6, as the following table shows.
    Layer  Pitch um  Tracks per um   After 25%     After straps
    =====  ========  ==============  ============  ===============
    M4     0.048     20.8            15.6          15.6
-   M6     0.064     15.6            11.7          10.1
-   Sum                                            25.7
+   M6     0.064     15.6            11.7          8.9
+   Sum                                            24.6
    =====  ========  ==============  ============  ===============
 
-The strip thus needs 851 / 25.7 = 33.1 um, and 33.48 um once the die's
+The strip thus needs 851 / 24.6 = 34.6 um, and 35.10 um once the die's
 height is snapped to a row pair. With the 14.04 um south strip and the
-engine's 315.90 um the die is 731.160 x 365.580 um, the engine row 646.920 um
-with channels of 10.368 um, and the merger column 68.080 um wide. Run 41's
-strip of 36.18 um was set by hand.
+engine's 315.90 um the die is 734.400 x 367.200 um, the engine row 646.920 um
+with channels of 10.368 um, and the merger column 71.320 um wide. Run 41's
+strip of 36.18 um was set by hand; with run 41's narrower M6 straps the
+same count gave 33.48 um (run 42).
 
 The FIFO macros stand in one column against the merger column's east side,
 bank 0 to the south, each turned so that its pin edge faces west, with the
 two macro halos between neighbours (a pitch of 86.40 um). The merger, the
-record FIFO's control and the export slice take the 50 um west of them, so
+record FIFO's control and the export slice take the 53.5 um west of them, so
 the write data run from the merger's register east into the pins, and the
 read data leave from the same edge. Left free, the placer spread the
 merger's pipeline along the north strip towards the engines, and the write
@@ -708,10 +709,9 @@ on it.
 ============
 
 The engine has M1 and M2 rails and M5 and M6 straps, with its supply pins on
-M6. The top has the same grid in its own regions, sparse M7 straps that join
-M8 to the engines' and its own M6, and M8 and M9 straps with its supply pins on
-M9. Each channel between engines holds one M7 strap of each net, which pdngen
-adds where the 21.6 um pitch misses the channel.
+M6. The top has the same grid in its own regions, M7 straps that join M8 to
+the engines' and its own M6, and M8 and M9 straps with its supply pins on M9.
+Each channel between engines holds at least one M7 strap of each net.
 
 The top's grid keeps the 1.08 um halo beside the engines and the FIFO macros,
 but only one row pair of 0.54 um above and below them. A rail on the edge of
@@ -723,6 +723,52 @@ an M5 strap at least every 5.4 um, and no strap below M7 lies over an engine.
 The 3% static drop is shared as 1.5% inside each engine and 1.5% from the
 top's pins to the engines' pins. IR analysis assumes 1.5 mW for each 256x32
 and 4 mW for each 256x128, each reading every cycle.
+
+The top's share is set by M7 to M9 and, in the strips, by M5 and M6, sized
+as the following table gives. Each strap of the table is one net's, with
+the other net's strap beside it at the spacing given.
+
+.. table:: Table 14: top straps
+
+   =====  ==========  =====================  =============  ================================
+   Layer  Direction   Width, spacing, pitch  Run 41         Use
+   =====  ==========  =====================  =============  ================================
+   M5     vertical    0.120, 0.072, 2.7 um   0.120 at 5.4   Rails to M6 in the top's regions
+   M6     horizontal  0.544, 0.096, 5.4 um   0.288 at 5.4   Lowest pair a row pair above the
+                                                            engines' keep-out
+   M7     vertical    0.544, 0.256, 10.8 um  0.544 at 21.6  Engines' M6 pins to M8, 13% of
+                                                            M7's tracks
+   M8     horizontal  2.000, 1.000, 6.0 um   1.600 at 21.6  At M8's maximum width
+   M9     vertical    4.400, 1.000, 10.8 um  1.600 at 21.6  Supply pins under the bumps
+   =====  ==========  =====================  =============  ================================
+
+Most of run 41's drop (6.16%) was spreading in M8 and M9 around each bump.
+An engine draws 233 mW, 333 mA a net over its 153 x 316 um, or 6.9 uA a
+um2, and a bump of one net feeds 2 x 43.2 x 43.2 = 3,732 um2 of it, 26 mA.
+M8 and M9 act as a sheet of the strap's resistance times the pitch over the
+width: M9 at 0.356 ohm a square, 1.6 um every 21.6 um, is 4.8 ohm a square
+along the straps, and M8 4.5 ohm across them. Current I spreading in a sheet
+of R ohm a square from a pad of radius r to the edge of a share of radius R
+drops about I R / 2 pi x (ln(R / r) - 1/2), here 26 mA x 4.1 / 2 pi x 1.65
+= 28 mV (R 34.5 um, r about 4 um), against 27 mV on average at the engines'
+loads in run 41. M9 at 4.4 um every 10.8 um gives 0.87 ohm a square and M8
+at 2.0 um every 6.0 um 1.01, with M7 in parallel to M9, which brings the
+estimate under 5 mV. M8 at 6.0 um also shortens each M7 run between its
+straps, whose drop grows with the square of the run, to 0.3 mV, and M7 at
+10.8 um halves the current in each via stack onto the engines' M6 pins. The
+crossings at 21.6 um, where the engine's own check is fed, remain among
+them. Loaded with the engines alone, the first of these grids (M8 at 7.2 um
+and M9 at 4.0 um) read 0.79% on VDD and 0.91% on VSS.
+
+The strips hold the top's own logic on its own rails, M5 and M6, and the
+bumps stop 43 um short of the north edge, so the north strip is fed from
+one side. With the first grid on run 42's placement the drop peaked at
+2.21% (15.5 mV) in the first 6 um of the strip above engine 0, where 1,544
+cells fill 53% of 50 x 9 um, with 108 long-wire buffers of x16 and x24
+drive; its rows there hung on M5 stubs below the first M6 strap 5.6 um up.
+M5 at 2.7 um doubles the via stacks from the rails, M6 at 0.544 um doubles
+the cuts to M5 and M7, and the lowest M6 pair now lies a row pair above the
+engines' keep-out.
 
 5.1 Static IR check
 -------------------
@@ -748,7 +794,7 @@ them the extraction rules' values, as the top's grid stage does.
 
 Each level is fed as it is fed in the chip, as the following table shows.
 
-.. table:: Table 14: supply points of the IR check
+.. table:: Table 15: supply points of the IR check
 
    ==========  ==================================================  =======  ================
    Level       Supply points                                       Pitch    Size
@@ -810,7 +856,7 @@ table. The engine's core holds the first synthesis at 53% (cells with scan
 flops plus macros), and the top is twice as wide as it is high around four
 engines of that outline.
 
-.. table:: Table 15: outlines at the RTL freeze
+.. table:: Table 16: outlines at the RTL freeze
 
    ==========  ===================  ===================  =====================================
    Level       Die (um)             Core (um)            Source

@@ -24,6 +24,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Top grid
 # ============================================================================
+# The north strip's lowest M6 pair lies a row pair above the engines'
+# keep-out, so that its first rows do not hang on M5 stubs.
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set core_y0     [expr { double([[$block getCoreArea] yMin]) / $dbu }]
+set engine_y    [[odb::dbDoubleProperty_find $block engine_y_um] getValue]
+set engine_h    [expr { double([[[ord::get_db] findMaster $engine_master] getHeight]) / $dbu }]
+set strip_floor [expr { $engine_y + $engine_h + $grid_halo_y + $row_pair }]
+set strap_m6_offset [expr { fmod($strip_floor - $core_y0, $strap_m6_pitch) }]
+
 # Rails and the M5 and M6 straps stop at the engines, whose M1 to M6 are
 # their own. M7 to M9 run over the whole die.
 define_pdn_grid -name core -voltage_domains CORE -pins M9

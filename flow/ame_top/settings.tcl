@@ -70,14 +70,15 @@ set top_chains            {32 33 34 35 36 37 38 39}
 # ============================================================================
 set rail_width            0.018
 set rail_pitch            0.540
+# The strips' dense logic at the north edge of engine 0 set the drop of
+# run 42, so M5 stands at twice the engine's density and M6 at its widest.
 set strap_m5_width        0.120
 set strap_m5_spacing      0.072
-set strap_m5_pitch        5.400
+set strap_m5_pitch        2.700
 set strap_m5_offset       0.300
-set strap_m6_width        0.288
+set strap_m6_width        0.544
 set strap_m6_spacing      0.096
 set strap_m6_pitch        5.400
-set strap_m6_offset       0.513
 set macro_strap_pitch     2.160
 
 # Above and below the engines and FIFO macros the grid keeps out only a
@@ -87,18 +88,21 @@ set macro_strap_pitch     2.160
 # obstructions stop 1.08 um inside its east and west edges.
 set grid_halo_y           0.54
 
-# M7 is also the only signal layer over the engines, so its straps stay sparse.
+# M7 is also the only signal layer over the engines, so its straps take
+# 13% of its tracks. M8 stands at its maximum width, and M8 and M9 at the
+# wide-metal spacing; both are sized for the static drop from the bumps
+# (plan, section 5).
 set strap_m7_width        0.544
 set strap_m7_spacing      0.256
-set strap_m7_pitch        21.6
+set strap_m7_pitch        10.8
 set strap_m7_offset       2.0
-set strap_m8_width        1.600
-set strap_m8_spacing      0.800
-set strap_m8_pitch        21.6
+set strap_m8_width        2.000
+set strap_m8_spacing      1.000
+set strap_m8_pitch        6.0
 set strap_m8_offset       4.0
-set strap_m9_width        1.600
-set strap_m9_spacing      0.800
-set strap_m9_pitch        21.6
+set strap_m9_width        4.400
+set strap_m9_spacing      1.000
+set strap_m9_pitch        10.8
 set strap_m9_offset       6.0
 
 # The deck's V6 and V8 spacing needs wider via pitches than pdngen's default.
