@@ -594,10 +594,22 @@ registers keep their module's name in the flat netlist, so the fence takes
 their registers by name and the gates of their input cones by connectivity,
 each gate only while every load it drives is inside the fence, a FIFO macro
 or an export port (4,215 registers and 10,941 gates, 2,553 um2 in the
-column's 26,195 um2). The fence is removed after global placement, since
+column's 27,495 um2). The fence is removed after global placement, since
 repair and clock buffers join no group and the legalizer would push them
 out of it. Detailed placement then checks that every write data net keeps
 all its cells in the column.
+
+No cell stands in the channels between engines, which carry only the
+supply straps: the macro stage cuts every row narrower than the widest
+channel allowed (12 um), which also drops the slivers beside engine 0 and
+east of the FIFO column. Repair set long-wire repeaters on straight lines
+between the engines' record pins and the merger's input registers, partly
+over engine 3, and legalization moved 297 of them, with clock tree buffers,
+into the channel between engines 2 and 3. Their nets ran 20 um down the
+channel and back, and global route overflowed 4,623 times there (run 42).
+Without the channels a cell set over an engine can lie up to half the
+engine's height from a legal site, so legalization may move a cell up to
+600 um.
 
 The stages after placement are given in the following table.
 

@@ -110,7 +110,7 @@ foreach entry $held_clocks {
 # Legal placement of the tree
 # ============================================================================
 estimate_parasitics -placement
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 global_connect
 
 # ============================================================================

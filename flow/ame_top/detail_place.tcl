@@ -22,7 +22,7 @@ global_connect
 # ============================================================================
 # Legal placement
 # ============================================================================
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose
 

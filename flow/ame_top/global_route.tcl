@@ -65,7 +65,7 @@ if { $dirty_pass } {
   repair_timing -setup -setup_margin $setup_margin
 
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement $legal_displacement
   global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_repair.rpt
   check_placement -verbose
   global_connect

@@ -35,7 +35,7 @@ if { [catch {
 } hold_message] } {
   utl::warn FLW 92 "hold repair stopped at its cap of $hold_buffer_percent% buffers: $hold_message"
 }
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -143,6 +143,11 @@ set layer_adjustment      0.25
 # gates of their input cones
 set merger_cells          {u_merger.* u_record_fifo.* u_export_slice.*}
 
+# The engines fill the row's height and no cell stands in the channels, so
+# a repeater that repair sets over an engine can lie half an engine's
+# height, 158 um, from a legal site. The limits are in um, x then y.
+set legal_displacement    {500 600}
+
 # Layers whose route usage is summed by region
 set congestion_layers     {M2 M3 M4 M5 M6 M7}
 
