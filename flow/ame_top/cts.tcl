@@ -48,9 +48,12 @@ clock_tree_synthesis \
 # ============================================================================
 # FIFO macros onto the register tree
 # ============================================================================
-# Each macro takes the leaf net of its own clock whose driver stands
-# nearest to its clock pin. Only tree buffers lie between the root and
-# the clock pins, so every cell passed on the way is one.
+# Each macro takes the leaf net that clocks most of the registers behind
+# its write data pins, so that launch and capture share a leaf. Hung on
+# the leaf whose driver stood nearest, bank 0 was clocked 1.1 ns after
+# its write data registers (hold -1,125 ps, run 43). A macro without such
+# registers takes the nearest leaf. Only tree buffers lie between the
+# root and the clock pins, so every cell passed on the way is one.
 proc tree_leaf_nets { root_name } {
   set block  [ord::get_db_block]
   set leaves {}
@@ -81,10 +84,45 @@ proc tree_leaf_nets { root_name } {
   return $leaves
 }
 
+proc write_data_leaf { macro } {
+  global sram_write_pins
+  set count [dict create]
+  foreach iterm [$macro getITerms] {
+    if { ![string match $sram_write_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    for { set depth 0 } { $driver ne "NULL" && $depth < 16 } { incr depth } {
+      set inst   [$driver getInst]
+      set master [$inst getMaster]
+      if { [$master isSequential] } {
+        dict incr count [[$inst findITerm CLK] getNet]
+        break
+      }
+      if { ![regexp {^(BUF|HB|INV)} [$master getName]] || [[$inst findITerm A] getNet] eq "NULL" } {
+        break
+      }
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+  }
+  set best ""
+  dict for { net registers } $count {
+    if { $best eq "" || $registers > [dict get $count $best] } {
+      set best $net
+    }
+  }
+  return $best
+}
+
 foreach entry $held_clocks {
   lassign $entry iterm root_name
+  set best [write_data_leaf [$iterm getInst]]
+  if { $best ne "" } {
+    $iterm connect $best
+    puts [format "  %-34s on %-36s with its write data registers" [[$iterm getInst] getName] [$best getName]]
+    continue
+  }
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best      ""
   set best_dist 0
   foreach net [tree_leaf_nets $root_name] {
     set driver [$net getFirstOutput]

@@ -62,8 +62,9 @@ FIFO macros meet setup at global route (+309 ps, -2,825 ps in run 41). The
 top's grid was sized again (M5 to M9), and the own static IR check reads
 0.94% VDD and 1.02% VSS on the placed top of run 43 (6.16% and 5.84% on run
 41's final top). The register clock tree now sets the top's worst paths:
-its arrivals spread 1,055 ps, and the export ports and the FIFO macros'
-write data at hold miss by 1.1 to 1.4 ns at global route. The gate-level
+its arrivals spread 1,055 ps, and the export ports miss by 1.2 to 1.5 ns at
+global route; with each FIFO macro on its write data registers' leaf (run
+44) their hold into the macros is -60 ps, from -1,125 ps. The gate-level
 bench now passes on the engine's synthesized and final netlists and on the
 top's (run 40). Every miss stands in
 `signoff/pending` with its figure.
@@ -93,7 +94,7 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Top timing after repair on extracted wires, trial engine views | -48 ps or better | setup -4,368 ps at WC (-3,212 ps before the repair, merger into the FIFO macros), hold -317 ps at WC and -280 ps at BC (-412 and -402 ps before) | run 32, 449b206 | open |
 | Top timing, final database of the first pass, trial views | -48 ps or better | WC setup -2,392.4 ps, hold -393.3 ps; BC setup -1,998.6 ps, hold -387.1 ps, with no repair after global route (dirty pass) and 2,160 router violations; registers' clock skew 544.8 ps at WC (`make report-clock-top`) | run 40, 9fd66c2 | open |
 | Top timing, final database on the final engine views | -48 ps or better | WC setup -2,987.8 ps (record FIFO write slot into the merger's write data, a 2,887 ps gate on the dirty route), hold -385.9 ps; BC setup -2,599.0 ps, hold -419.3 ps, with no repair after global route (dirty pass) and 2,290 router violations; registers' clock skew 701.5 ps at WC (`make report-clock-top`) | run 41, 9fd66c2 scripts | open |
-| Top timing at global route, final engine views | -48 ps or better | WC setup -1,105.1 ps (export slice into exp_tdata), hold -1,376.5 ps (exp_tready into the export slice), BC hold -1,240.7 ps, set by the register tree (arrivals spread 1,055.0 ps); merger into the FIFO macros setup +309.2 ps, hold -1,125.0 ps (dirty pass) | run 43, 6e02203 | open |
+| Top timing at global route, final engine views | -48 ps or better | WC setup -1,105.1 ps (export slice into exp_tdata), hold -1,376.5 ps (exp_tready into the export slice), BC hold -1,240.7 ps, set by the register tree (arrivals spread 1,055.0 ps); merger into the FIFO macros setup +309.2 ps, hold -1,125.0 ps (dirty pass); run 44 with each FIFO macro on its write data registers' leaf: WC setup -1,195.1 ps, hold -1,464.5 ps, into the FIFO macros setup +45.2 ps, hold -60.1 ps | runs 43 (6e02203) and 44 | open |
 | Top timing at global route, trial views of the 32-beat engine | -48 ps or better | setup -4,282.5 ps at WC before repair (merger write data to the FIFO macros over a 1 mm detour), -477.7 ps after slew and setup repair on the routes and the changed nets' second route (engine 3's record handshake); hold -534.7 ps at WC, -467.1 ps at BC | runs 37 and 38, 7d6ca1d | open |
 | Top detailed route | clean | 2,290 violations after two iterations (37 min, peak 16.4 GB), 795 of them at x 480 to 560 um in the north strip (dirty pass); 0 router violations in 35 min on run 23's top, whose global route had no overflow | run 41, 9fd66c2 scripts; run 23, 88ffc10 | open |
 | SLVT share | 32% of cells | 24.2% of 150,918 cells on the final engine database (`make check-slvt-engine`) | run 40, 9fd66c2 | met |
