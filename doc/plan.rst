@@ -579,7 +579,7 @@ height is snapped to a row pair. With the 14.04 um south strip and the
 engine's 315.90 um the die is 734.400 x 367.200 um, the engine row 646.920 um
 with channels of 10.368 um, and the merger column 71.320 um wide. Run 41's
 strip of 36.18 um was set by hand; with run 41's narrower M6 straps the
-same count gave 33.48 um (run 42).
+same count gave 33.48 um (run 44).
 
 The FIFO macros stand in one column against the merger column's east side,
 bank 0 to the south, each turned so that its pin edge faces west, with the
@@ -606,7 +606,7 @@ east of the FIFO column. Repair set long-wire repeaters on straight lines
 between the engines' record pins and the merger's input registers, partly
 over engine 3, and legalization moved 297 of them, with clock tree buffers,
 into the channel between engines 2 and 3. Their nets ran 20 um down the
-channel and back, and global route overflowed 4,623 times there (run 42).
+channel and back, and global route overflowed 4,623 times there (run 44).
 Without the channels a cell set over an engine can lie up to half the
 engine's height from a legal site, so legalization may move a cell up to
 600 um.
@@ -774,7 +774,7 @@ and M9 at 4.0 um) read 0.79% on VDD and 0.91% on VSS.
 
 The strips hold the top's own logic on its own rails, M5 and M6, and the
 bumps stop 43 um short of the north edge, so the north strip is fed from
-one side. With the first grid on run 42's placement the drop peaked at
+one side. With the first grid on run 44's placement the drop peaked at
 2.21% (15.5 mV) in the first 6 um of the strip above engine 0, where 1,544
 cells fill 53% of 50 x 9 um, with 108 long-wire buffers of x16 and x24
 drive; its rows there hung on M5 stubs below the first M6 strap 5.6 um up.

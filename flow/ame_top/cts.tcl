@@ -51,7 +51,7 @@ clock_tree_synthesis \
 # Each macro takes the leaf net that clocks most of the registers behind
 # its write data pins, so that launch and capture share a leaf. Hung on
 # the leaf whose driver stood nearest, bank 0 was clocked 1.1 ns after
-# its write data registers (hold -1,125 ps, run 43). A macro without such
+# its write data registers (hold -1,125 ps, run 45). A macro without such
 # registers takes the nearest leaf. Only tree buffers lie between the
 # root and the clock pins, so every cell passed on the way is one.
 proc tree_leaf_nets { root_name } {

@@ -144,7 +144,7 @@ set_global_routing_layer_adjustment M2-$routing_top_layer $layer_adjustment
 
 # The timing-driven passes keep none of the resizer's buffers, which join
 # no group and would be placed outside the fence, next to it (12 write
-# data buffers in the merger channel, run 42). Repair buffers come from
+# data buffers in the merger channel, run 44). Repair buffers come from
 # the next stage, once the fence is gone.
 global_placement -timing_driven -routability_driven -density $placement_density \
   -keep_resize_below_overflow 0

@@ -71,7 +71,7 @@ set top_chains            {32 33 34 35 36 37 38 39}
 set rail_width            0.018
 set rail_pitch            0.540
 # The strips' dense logic at the north edge of engine 0 set the drop of
-# run 42, so M5 stands at twice the engine's density and M6 at its widest.
+# run 44, so M5 stands at twice the engine's density and M6 at its widest.
 set strap_m5_width        0.120
 set strap_m5_spacing      0.072
 set strap_m5_pitch        2.700

@@ -20,7 +20,7 @@ pairs along both long edges, context pairs to the south.
 
 The design is **not signed off**. The RTL is frozen at 871e407 (plan,
 section 7), with the engine's die at 152.928 x 315.900 um and the top's at
-734.400 x 367.200 um (run 43; 736.560 x 368.280 um at the freeze). Run 40
+734.400 x 367.200 um (run 45; 736.560 x 368.280 um at the freeze). Run 40
 is the first full pass of the frozen RTL to GDS at both levels, dirty on purpose: it was made on a new machine from the
 committed sources (scripts of 9fd66c2). The engine's global route keeps 498
 overflow, its detailed route ran one iteration and left 170,847 violations
@@ -52,7 +52,7 @@ lane; they are listed. The deeper buffers made the engine 137,482 cells and
 congested: before its rip-up, global route finds 78,630 overflow over the
 beat buffer, matcher and record builder (run 39). The engine's placed
 register-to-register slack is -716 ps and -602 ps after its clock tree
-(run 40), against -48 ps. Runs 42 and 43 laid the top out again through global route
+(run 40), against -48 ps. Runs 44 and 45 laid the top out again through global route
 (dirty pass, no detailed route): the north strip's height is derived from
 its 851 wires, the FIFO macros stand in one column with their pins facing
 the merger, which global placement keeps in the merger column, and the
@@ -60,7 +60,7 @@ channels between engines hold no rows. Global route has no overflow, no
 write data net leaves the merger column and the merger's paths into the
 FIFO macros meet setup at global route (+309 ps, -2,825 ps in run 41). The
 top's grid was sized again (M5 to M9), and the own static IR check reads
-0.94% VDD and 1.02% VSS on the placed top of run 43 (6.16% and 5.84% on run
+0.94% VDD and 1.02% VSS on the placed top of run 45 (6.16% and 5.84% on run
 41's final top). The register clock tree now sets the top's worst paths:
 its arrivals spread 1,055 ps, and the export ports miss by 1.2 to 1.5 ns at
 global route; with each FIFO macro on its write data registers' leaf (run
@@ -88,17 +88,17 @@ and commit of each figure. Runs are recorded in `runs/index.rst`.
 | Engine global route | no overflow | 498 overflow after 15 rip-up iterations (M5 457, 49.75%) with M3 and M4 derated 15% and M5 and M6 10%; with 25% on every layer 78,630 before the rip-up (run 39) and not converging, over the beat buffer, matcher and record builder | run 40, 9fd66c2; run 39 | open |
 | Engine detailed route | clean | 170,847 violations after one iteration (69 min, peak 47.7 GB), with the free sites empty (170,290 in run 39 with decap and filler placed first); the dirty pass's final database, GDS and views come from it; on the 16-beat engine 0 violations after 17 iterations (run 22) | run 40, 9fd66c2 | open |
 | Engine outline at 53% | derived | die 152.928 x 315.900 um, core 150.768 x 313.740 um at 52.9%; 58% after placement, 61% after the clock tree | run 39, RTL freeze (plan, section 7) | derived |
-| Top outline, 2:1 | derived | die 734.400 x 367.200 um around the frozen engine, north strip 35.10 um from its 851 wires, engine row 646.920 um with channels of 10.368 um, merger column 71.320 um (736.560 x 368.280 um at the RTL freeze) | run 43, 6e02203 (plan, section 4.3) | derived |
-| Top global route (R9) | no overflow | 0 overflow at 14.40% of the resources, channels under 2% (run 43); 4,623 in run 42 in the channel between engines 2 and 3, 502 in run 41 in the north strip over engine 3 | run 43, 6e02203 | met at global route |
+| Top outline, 2:1 | derived | die 734.400 x 367.200 um around the frozen engine, north strip 35.10 um from its 851 wires, engine row 646.920 um with channels of 10.368 um, merger column 71.320 um (736.560 x 368.280 um at the RTL freeze) | run 45, 6e02203 (plan, section 4.3) | derived |
+| Top global route (R9) | no overflow | 0 overflow at 14.40% of the resources, channels under 2% (run 45); 4,623 in run 44 in the channel between engines 2 and 3, 502 in run 41 in the north strip over engine 3 | run 45, 6e02203 | met at global route |
 | Top timing, routed around the final engine views | -48 ps or better | setup -1,382 ps at WC (merger into the FIFO macros over long wires), hold -424 ps at BC; after repair and before global route -160 ps and -54 ps | run 23, 88ffc10 | open |
 | Top timing after repair on extracted wires, trial engine views | -48 ps or better | setup -4,368 ps at WC (-3,212 ps before the repair, merger into the FIFO macros), hold -317 ps at WC and -280 ps at BC (-412 and -402 ps before) | run 32, 449b206 | open |
 | Top timing, final database of the first pass, trial views | -48 ps or better | WC setup -2,392.4 ps, hold -393.3 ps; BC setup -1,998.6 ps, hold -387.1 ps, with no repair after global route (dirty pass) and 2,160 router violations; registers' clock skew 544.8 ps at WC (`make report-clock-top`) | run 40, 9fd66c2 | open |
 | Top timing, final database on the final engine views | -48 ps or better | WC setup -2,987.8 ps (record FIFO write slot into the merger's write data, a 2,887 ps gate on the dirty route), hold -385.9 ps; BC setup -2,599.0 ps, hold -419.3 ps, with no repair after global route (dirty pass) and 2,290 router violations; registers' clock skew 701.5 ps at WC (`make report-clock-top`) | run 41, 9fd66c2 scripts | open |
-| Top timing at global route, final engine views | -48 ps or better | WC setup -1,105.1 ps (export slice into exp_tdata), hold -1,376.5 ps (exp_tready into the export slice), BC hold -1,240.7 ps, set by the register tree (arrivals spread 1,055.0 ps); merger into the FIFO macros setup +309.2 ps, hold -1,125.0 ps (dirty pass); run 44 with each FIFO macro on its write data registers' leaf: WC setup -1,195.1 ps, hold -1,464.5 ps, into the FIFO macros setup +45.2 ps, hold -60.1 ps | runs 43 (6e02203) and 44 | open |
+| Top timing at global route, final engine views | -48 ps or better | WC setup -1,105.1 ps (export slice into exp_tdata), hold -1,376.5 ps (exp_tready into the export slice), BC hold -1,240.7 ps, set by the register tree (arrivals spread 1,055.0 ps); merger into the FIFO macros setup +309.2 ps, hold -1,125.0 ps (dirty pass); run 46 with each FIFO macro on its write data registers' leaf: WC setup -1,195.1 ps, hold -1,464.5 ps, into the FIFO macros setup +45.2 ps, hold -60.1 ps | runs 45 (6e02203) and 46 | open |
 | Top timing at global route, trial views of the 32-beat engine | -48 ps or better | setup -4,282.5 ps at WC before repair (merger write data to the FIFO macros over a 1 mm detour), -477.7 ps after slew and setup repair on the routes and the changed nets' second route (engine 3's record handshake); hold -534.7 ps at WC, -467.1 ps at BC | runs 37 and 38, 7d6ca1d | open |
 | Top detailed route | clean | 2,290 violations after two iterations (37 min, peak 16.4 GB), 795 of them at x 480 to 560 um in the north strip (dirty pass); 0 router violations in 35 min on run 23's top, whose global route had no overflow | run 41, 9fd66c2 scripts; run 23, 88ffc10 | open |
 | SLVT share | 32% of cells | 24.2% of 150,918 cells on the final engine database (`make check-slvt-engine`) | run 40, 9fd66c2 | met |
-| Static IR drop (own check, default activity) | 1.5% of 0.7 V a level | engine 1.64% VDD, 1.70% VSS on its final database (1.47% and 1.42% on a placed engine of the builder change); top 0.94% VDD, 1.02% VSS on the placed top of run 43 with the grid of b6dc208 (6.16% and 5.84% on the final top of run 41), not yet read on a final top | `make check-ir-engine`, run 40; `make check-ir-top IR_TOP_ODB=build/flow/ame_top/3_place.odb`, run 43, 6e02203 | open (engine; top met when placed) |
+| Static IR drop (own check, default activity) | 1.5% of 0.7 V a level | engine 1.64% VDD, 1.70% VSS on its final database (1.47% and 1.42% on a placed engine of the builder change); top 0.94% VDD, 1.02% VSS on the placed top of run 45 with the grid of b6dc208 (6.16% and 5.84% on the final top of run 41), not yet read on a final top | `make check-ir-engine`, run 40; `make check-ir-top IR_TOP_ODB=build/flow/ame_top/3_place.odb`, run 45, 6e02203 | open (engine; top met when placed) |
 | Coverage, all runs together | 90% of lines and branches, 85% toggles | top 99.7% of lines, 99.3% of branches; engine 99.9% and 99.6% | `signoff run --only coverage`, 871e407 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | engine 29 of 30 and 15 of 20 (met); top 25 of 30 (open, one short) and 20 of 20 | `signoff run --only mutants`, 871e407 | open at the top |
 | Gate-level bench, engine netlist | all runs, all starts | every run from every start on the synthesized and final netlists, and on the top's | `signoff run` gatesim of both levels, run 40, 9fd66c2 | met |
