@@ -38,7 +38,7 @@ runs of the verification plan (``+test=NAME``).
          leaves old readback                                                           reset, master table in the core domain
    R8    16 keywords at 32 positions need about 2,000 byte compares, and     medium    Engine outline from the first synthesis, ``KW_COUNT`` set from the   First synthesis record in runs/
          the matcher alone fills the 27,000-cell engine                                cell count, planned size corrected if still off
-   R9    East of engine 3 the record buses need more tracks than a 20 um     medium    North strip height derived from its wires (about 36 um), outline     Top global-route record in runs/
+   R9    East of engine 3 the record buses need more tracks than a 20 um     medium    North strip height derived from its wires (33.5 um), outline         Top global-route record in runs/
          strip has on M4 and M6                                                        derived again
    ====  ==================================================================  ========  ===================================================================  =====================================
 
@@ -185,7 +185,7 @@ the findings.
          28 beats are held against 16
    E2    One-beat queries of 4 steps every 2 cycles: the hardware needs  high      Segment 3 cycles, window load 6 cycles (3 for the fetch and up  ``tolerance``: one-beat queries of 4
          3 idle cycles a segment (retire decision, registered request,             to 3 behind the other walkers on the shared port), plan table   steps every 2 cycles on one lane
-         two-cycle delivery) and 3 for a direct load, against 2                    16
+         two-cycle delivery) and 3 for a direct load, against 2                    18
          charged, and port waits are charged nowhere, so a walker falls
          one cycle behind a query
    E3    A one-beat TLS continuation at a backlog of 12 followed by      high      With the combined bound of 8 cycles, 8 entries hold one-beat    ``revision``: entry fill with the
@@ -204,7 +204,7 @@ the findings.
          on that beat; the HTTP events have no queue size; an engine-              events, so the entry condition covers them; the reset           after a core reset
          side count of 8 cycles after reset adds to the top's 5 cycles             condition is only the engine's reset, and the top keeps its
          of reset stages                                                           8-cycle bound (plan, section 8.5)
-   E7    The 334-byte ClientHello takes 25 steps and 8 window loads,     medium    Count corrected (76 cycles with the costs of table 16); such    The model's backlog figure for each
+   E7    The 334-byte ClientHello takes 25 steps and 8 window loads,     medium    Count corrected (76 cycles with the costs of table 18); such    The model's backlog figure for each
          far more than the 29 cycles first stated, and every                       traffic is stated to be past the tolerance; a second walker,    ClientHello of the bench
          ClientHello of the workload's range is past the tolerance; a              if needed, takes TLS flows by flow mod 2 (plan, section 8.6)
          second TLS walker cannot shorten one message

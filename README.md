@@ -47,13 +47,14 @@ run (runs/index.rst) and the commit it comes from.
 | Engine clock skew, insertion (own check) | 48 ps, 480 ps | 143.0 ps, 623.9 ps | run 40, 9fd66c2 | open |
 | SLVT share, engine | at most 32% | 24.2% | run 40, 9fd66c2 | met |
 | Static IR drop, engine (own check) | 1.5% a rail | 1.64% VDD, 1.70% VSS | run 40, 9fd66c2 | open |
-| Top channels | at most 12 um | 10.368 um | run 39, 871e407 | met |
-| Top global route | no overflow | 502 | run 41, 9fd66c2 | open |
+| Top channels | at most 12 um | 10.368 um | run 45, 6e02203 | met |
+| Top global route | no overflow | 0 (502 in run 41) | run 45, 6e02203 | met at global route |
+| Top setup and hold at global route, WC | 0 ps | -1,195.1 ps, -1,464.5 ps (register tree spread 1,055 ps); merger into the FIFO macros +45.2 ps, -60.1 ps | run 46, 2c9cece | open |
 | Top detailed route | 0 violations | 2,290 after two iterations | run 41, 9fd66c2 | open |
 | Top setup at SS, sign-off | 0 ps | -2,987.8 ps | run 41, 9fd66c2 | open |
 | Top hold at SS and FF, sign-off | 0 ps | -386.0 ps, -419.3 ps | run 41, 9fd66c2 | open |
 | Top port register skew, sign-off | 48 ps | 431.5 ps | run 41, 9fd66c2 | open |
-| Static IR drop, top (own check) | 1.5% a rail | 6.16% VDD, 5.84% VSS | run 41, 9fd66c2 | open |
+| Static IR drop, top (own check) | 1.5% a rail | 0.94% VDD, 1.02% VSS on the placed top; 6.16%, 5.84% on the final top of run 41 | run 45, 6e02203 | open until read on a final top |
 | Flat timing (own check) | no negative slack | setup -2,987.8 ps, hold -592.6 ps | runs 40 and 41, 9fd66c2 | open |
 | Coverage | 90% lines and branches | top 99.6%, 98.7%; engine 99.7%, 98.7% | `signoff run --only coverage`, cb846fe | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28, 19; engine 27, 14 | `signoff run --only mutants`, cb846fe | met |
