@@ -1,5 +1,5 @@
 // ============================================================================
-// ame_beat_buffer.sv : shared beat buffer for the walkers and the builder
+// ame_beat_buffer.sv : beat slots with need bits and two read ports
 // ============================================================================
 module ame_beat_buffer
   import ame_pkg::*;
@@ -10,38 +10,41 @@ module ame_beat_buffer
 
   // write at the lookup stage
   input  logic                                 write_valid,
+  input  logic                                 write_first,
+  input  logic                                 write_handed,
+  input  logic                                 write_http,
   input  logic [255:0]                         write_data,
   input  logic [5:0]                           write_count,
   input  logic                                 write_last,
   input  logic [SEGMENT_BITS-1:0]              write_segment,
   input  logic [5:0]                           write_index,
-  output logic [BEAT_BITS-1:0]                 write_slot,
+  output logic [2:0]                           room,
 
-  // walker read port, one grant a cycle, beat delivered in the next cycle
+  // walker port, one slot granted a cycle, beat delivered in the next cycle
   input  logic [READERS-1:0]                   read_request,
-  input  logic [READERS-1:0][BEAT_BITS-1:0]    read_slot,
   input  logic [READERS-1:0][SEGMENT_BITS-1:0] read_segment,
   input  logic [READERS-1:0][5:0]              read_index,
+  input  logic [READERS-1:0][6:0]              read_needed,
+  input  logic [READERS-1:0][6:0]              read_gap,
+  input  logic [READERS-1:0]                   read_between,
   output logic [READERS-1:0]                   read_grant,
   output logic                                 read_grant_last,
   output logic [READERS-1:0]                   read_valid,
   output beat_t                                read_beat,
 
-  // builder read port, beats counted from the segment's first slot
-  input  logic [BEAT_BITS-1:0]                 build_first,
+  // walker releases, a whole finished segment
+  input  logic [READERS-1:0]                   finish_valid,
+  input  logic [READERS-1:0]                   finish_quiet,
+  input  logic [READERS-1:0][SEGMENT_BITS-1:0] finish_segment,
+
+  // builder port and releases
   input  logic [SEGMENT_BITS-1:0]              build_segment,
   input  logic [5:0]                           build_index,
-  input  port_slot_t                           build_slot,
   output logic                                 build_present,
   output beat_t                                build_beat,
-
-  // release by the builder
-  input  logic [SEGMENT_BITS-1:0]              free_segment,
-  output logic [5:0]                           oldest_index,
-  input  logic                                 free_valid,
-  input  logic                                 kill_valid,
-  input  logic [SEGMENT_BITS-1:0]              kill_segment,
-  output logic                                 beat_freed
+  output logic [BEAT_SLOTS-1:0]                build_held,
+  output logic [BEAT_SLOTS-1:0][5:0]           build_slot_index,
+  input  logic [BEAT_SLOTS-1:0]                build_free
 );
 
   logic [255:0]            slot_data    [BEAT_SLOTS];
@@ -49,10 +52,94 @@ module ame_beat_buffer
   logic                    slot_last    [BEAT_SLOTS];
   logic [SEGMENT_BITS-1:0] slot_segment [BEAT_SLOTS];
   logic [5:0]              slot_index   [BEAT_SLOTS];
+  logic [BEAT_SLOTS-1:0]   unit_need;
+  logic [BEAT_SLOTS-1:0]   build_need;
   logic [BEAT_SLOTS-1:0]   occupied;
-  logic [BEAT_SLOTS-1:0]   dead;
-  logic [BEAT_BITS-1:0]    oldest;
-  logic                    free_now;
+  logic [BEAT_SLOTS-1:0]   select;
+  logic [BEAT_SLOTS-1:0]   write_select;
+  logic [BEAT_SLOTS-1:0]   written;
+
+  assign occupied = unit_need | build_need;
+
+  // ==========================================================================
+  // Segment kind, taken at the first beat
+  // ==========================================================================
+  // Beats of a segment without a unit are not kept, since only the matcher
+  // reads them, at the lookup stage. HTTP beats are kept for the builder
+  // alone, because the scanner reads the matcher's hits.
+  logic                     kept_segment;
+  logic                     walked_segment;
+  logic                     write_kept;
+  logic                     write_walked;
+  logic [SEGMENT_SLOTS-1:0] finished;
+  logic [SEGMENT_SLOTS-1:0] quiet;
+  logic                     finished_now;
+  logic                     quiet_now;
+  logic                     write_unit;
+  logic                     write_build;
+
+  assign write_kept   = write_first ? write_handed : kept_segment;
+  assign write_walked = write_first ? write_handed && !write_http : walked_segment;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kept_segment   <= 1'b0;
+      walked_segment <= 1'b0;
+    end else if (write_valid) begin
+      kept_segment   <= write_kept;
+      walked_segment <= write_walked;
+    end
+  end
+
+  // A walk that finished before its segment's last beat passes every later
+  // beat, so those beats are written without the unit's need bit, and
+  // without the builder's when no field was open at the finish. The flags
+  // of a first beat are left from the entry's earlier segment.
+  always_comb begin
+    finished_now = !write_first && finished[write_segment];
+    quiet_now    = !write_first && quiet[write_segment];
+    for (int r = 0; r < READERS; r++) begin
+      if (finish_valid[r] && finish_segment[r] == write_segment) begin
+        finished_now = 1'b1;
+        quiet_now    = quiet_now || finish_quiet[r];
+      end
+    end
+  end
+
+  assign write_unit  = write_walked && !finished_now;
+  assign write_build = !(write_walked && quiet_now);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finished <= '0;
+      quiet    <= '0;
+    end else begin
+      for (int r = 0; r < READERS; r++) begin
+        if (finish_valid[r]) begin
+          finished[finish_segment[r]] <= 1'b1;
+          quiet[finish_segment[r]]    <= finish_quiet[r];
+        end
+      end
+      if (write_valid && write_first) begin
+        finished[write_segment] <= 1'b0;
+        quiet[write_segment]    <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Write into the lowest free slot
+  // ==========================================================================
+  always_comb begin
+    write_select = '0;
+    for (int s = BEAT_SLOTS - 1; s >= 0; s--) begin
+      if (!occupied[s]) begin
+        write_select = BEAT_SLOTS'(1) << s;
+      end
+    end
+  end
+
+  assign written = (write_valid && write_kept && (write_unit || write_build)) ? write_select : '0;
 
   // ==========================================================================
   // Slot storage, one clock gate each
@@ -62,7 +149,7 @@ module ame_beat_buffer
 
     ame_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_valid && write_slot == BEAT_BITS'(s)),
+      .enable    (written[s]),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -85,101 +172,131 @@ module ame_beat_buffer
   end
 
   // ==========================================================================
-  // Occupancy, written in order and released in order
+  // Need bits
   // ==========================================================================
-  // A slot of a segment killed in this cycle is released at once. The
-  // builder decides a release from the oldest index alone, and the segment
-  // is checked here.
-  assign free_now = occupied[oldest]
-                 && (dead[oldest]
-                  || (kill_valid && slot_segment[oldest] == kill_segment)
-                  || (free_valid && slot_segment[oldest] == free_segment));
+  // A slot is free once both bits are clear. The unit's bit is cleared when
+  // the beat is delivered, since the walker's window keeps its own copy,
+  // when the walk moves past the beat and when it finishes the segment. The
+  // builder's bit is cleared by the builder's free mask.
+  //
+  // The segment's last beat is kept for the walk, which takes the segment
+  // end from it.
+  //
+  // A walker also clears the builder's bit of a beat that holds no field
+  // byte: between its last field and its position, and from its last field
+  // on at a finish without an open field.
+  logic [BEAT_SLOTS-1:0][READERS-1:0] mine;
+  logic [BEAT_SLOTS-1:0][READERS-1:0] hit;
+  logic [BEAT_SLOTS-1:0]              unit_clear;
+  logic [BEAT_SLOTS-1:0]              build_clear;
 
-  // The oldest index is registered for the builder's compares, from the
-  // slot that is oldest in the next cycle or the beat written into it.
-  logic [BEAT_BITS-1:0] oldest_after;
-  logic [5:0]           index_here;
-  logic [5:0]           index_after;
+  for (genvar s = 0; s < BEAT_SLOTS; s++) begin : g_release
+    logic [READERS-1:0] ended;
+    logic [READERS-1:0] below;
+    logic [READERS-1:0] past_gap;
+    logic [READERS-1:0] field_free;
 
-  assign oldest_after = oldest + 1'b1;
-  assign index_here   = (write_valid && write_slot == oldest) ? write_index : slot_index[oldest];
-  assign index_after  = (write_valid && write_slot == oldest_after) ? write_index : slot_index[oldest_after];
+    for (genvar r = 0; r < READERS; r++) begin : g_reader
+      assign mine[s][r]       = slot_segment[s] == read_segment[r];
+      assign ended[r]         = finish_valid[r] && slot_segment[s] == finish_segment[r];
+      assign below[r]         = mine[s][r] && {1'b0, slot_index[s]} < read_needed[r] && !slot_last[s];
+      assign past_gap[r]      = {1'b0, slot_index[s]} >= read_gap[r];
+      assign field_free[r]    = past_gap[r] && ((read_between[r] && below[r]) || (finish_quiet[r] && ended[r]));
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      oldest_index <= '0;
-    end else begin
-      oldest_index <= free_now ? index_after : index_here;
+      // A request past the segment's last beat takes that beat, so a walk
+      // that skips to a position beyond the segment still finds its end.
+      assign hit[s][r] = occupied[s] && mine[s][r]
+                      && (slot_index[s] == read_index[r] || (slot_last[s] && slot_index[s] < read_index[r]));
+    end
+
+    assign unit_clear[s]  = select[s] || |below || |ended;
+    assign build_clear[s] = |field_free;
+  end
+
+  // Free slots in the next cycle for the ingress ready, one, two and three
+  // or more. The walkers' releases are formed from registers and are
+  // counted. The builder's come late in the cycle and are not.
+  logic [BEAT_SLOTS-1:0] held_next;
+  logic [BEAT_BITS:0]    free_count;
+
+  always_comb begin
+    held_next  = (unit_need & ~unit_clear) | (build_need & ~build_clear);
+    free_count = '0;
+    for (int s = 0; s < BEAT_SLOTS; s++) begin
+      free_count = free_count + (BEAT_BITS + 1)'(!held_next[s]);
     end
   end
 
+  assign room = {free_count >= 3, free_count >= 2, free_count >= 1};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      occupied   <= '0;
-      dead       <= '0;
-      oldest     <= '0;
-      write_slot <= '0;
-      beat_freed <= 1'b0;
+      unit_need  <= '0;
+      build_need <= '0;
     end else begin
-      beat_freed <= free_now;
-
       for (int s = 0; s < BEAT_SLOTS; s++) begin
-        if (kill_valid && occupied[s] && slot_segment[s] == kill_segment) begin
-          dead[s] <= 1'b1;
+        if (written[s]) begin
+          unit_need[s]  <= write_unit;
+          build_need[s] <= write_build;
+        end else begin
+          unit_need[s]  <= unit_need[s] && !unit_clear[s];
+          build_need[s] <= build_need[s] && !build_clear[s] && !build_free[s];
         end
       end
-
-      if (free_now) begin
-        occupied[oldest] <= 1'b0;
-        dead[oldest]     <= 1'b0;
-        oldest           <= oldest + 1'b1;
-      end
-
-      if (write_valid) begin
-        occupied[write_slot] <= 1'b1;
-        dead[write_slot]     <= 1'b0;
-        write_slot           <= write_slot + 1'b1;
-      end
     end
+  end
+
+  for (genvar s = 0; s < BEAT_SLOTS; s++) begin : g_held
+    assign build_held[s]       = build_need[s] && slot_segment[s] == build_segment;
+    assign build_slot_index[s] = slot_index[s];
   end
 
   // ==========================================================================
   // Walker port: round robin among readers whose beat is present
   // ==========================================================================
-  logic [READERS-1:0]    present;
-  logic [READERS-1:0]    last_tag;
-  logic [READERS-1:0]    priority_mask;
-  logic [READERS-1:0]    masked;
-  logic [BEAT_BITS-1:0]  granted_slot;
-  logic [BEAT_SLOTS-1:0] select;
+  logic [READERS-1:0][BEAT_SLOTS-1:0] wanted;
+  logic [READERS-1:0]                 present;
+  logic [READERS-1:0]                 priority_mask;
+  logic [READERS-1:0]                 masked;
+  logic [READERS-1:0]                 first_pick;
+  logic [BEAT_SLOTS-1:0]              granted;
+
+  for (genvar r = 0; r < READERS; r++) begin : g_wanted
+    for (genvar s = 0; s < BEAT_SLOTS; s++) begin : g_slot
+      assign wanted[r][s] = hit[s][r];
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < READERS; r++) begin
-      present[r]  = read_request[r]
-                 && occupied[read_slot[r]]
-                 && !dead[read_slot[r]]
-                 && slot_segment[read_slot[r]] == read_segment[r]
-                 && slot_index[read_slot[r]] == read_index[r];
-      last_tag[r] = slot_last[read_slot[r]];
+      present[r] = read_request[r] && |wanted[r];
     end
 
-    masked          = present & priority_mask;
-    read_grant      = '0;
-    granted_slot    = '0;
-    read_grant_last = 1'b0;
+    masked     = present & priority_mask;
+    first_pick = '0;
     for (int r = READERS - 1; r >= 0; r--) begin
       if (present[r]) begin
-        read_grant      = READERS'(1) << r;
-        granted_slot    = read_slot[r];
-        read_grant_last = last_tag[r];
+        first_pick = READERS'(1) << r;
       end
     end
     for (int r = READERS - 1; r >= 0; r--) begin
       if (masked[r]) begin
-        read_grant      = READERS'(1) << r;
-        granted_slot    = read_slot[r];
-        read_grant_last = last_tag[r];
+        first_pick = READERS'(1) << r;
       end
+    end
+
+    granted = '0;
+    for (int r = 0; r < READERS; r++) begin
+      granted = granted | (first_pick[r] ? wanted[r] : '0);
+    end
+
+    // every reader that asked for the granted slot takes the beat
+    for (int r = 0; r < READERS; r++) begin
+      read_grant[r] = present[r] && |(wanted[r] & granted);
+    end
+    read_grant_last = 1'b0;
+    for (int s = 0; s < BEAT_SLOTS; s++) begin
+      read_grant_last = read_grant_last || (granted[s] && slot_last[s]);
     end
   end
 
@@ -190,16 +307,17 @@ module ame_beat_buffer
       select        <= '0;
     end else begin
       read_valid <= read_grant;
-      select     <= (|read_grant) ? BEAT_SLOTS'(1) << granted_slot : '0;
-      if (|read_grant) begin
+      select     <= granted;
+      if (|first_pick) begin
         for (int r = 0; r < READERS; r++) begin
-          priority_mask[r] <= (READERS'(1) << r) > read_grant;
+          priority_mask[r] <= (READERS'(1) << r) > first_pick;
         end
       end
     end
   end
 
-  // The delivery multiplexer is an AND-OR over a registered one-hot select.
+  // The delivery is an AND-OR over the registered one-hot select. The
+  // windows know the segment they asked for, so it is left at zero.
   always_comb begin
     read_beat = '0;
     for (int s = 0; s < BEAT_SLOTS; s++) begin
@@ -207,7 +325,6 @@ module ame_beat_buffer
         read_beat.data    = read_beat.data    | slot_data[s];
         read_beat.count   = read_beat.count   | slot_count[s];
         read_beat.last    = read_beat.last    | slot_last[s];
-        read_beat.segment = read_beat.segment | slot_segment[s];
         read_beat.index   = read_beat.index   | slot_index[s];
       end
     end
@@ -216,54 +333,30 @@ module ame_beat_buffer
   // ==========================================================================
   // Builder port
   // ==========================================================================
-  // Each slot compares its distance from the segment's first slot with the
-  // beat index, so no adder lies ahead of the select. The low index bits of
-  // a selected slot equal that distance, so only the high bits are compared
-  // with the late index. The builder takes the data alone and checks the
-  // tags through build_present, so the tags are left at zero.
-  logic [BEAT_SLOTS-1:0] build_select;
-  logic [BEAT_SLOTS-1:0] build_held;
-  logic [BEAT_SLOTS-1:0] build_round;
+  // The builder registers its segment and beat index, and each slot compares
+  // its tag with them. The builder takes the data alone and checks the beat
+  // through build_present, so the tags are left at zero.
+  logic [BEAT_SLOTS-1:0] build_hit;
 
   always_comb begin
     for (int s = 0; s < BEAT_SLOTS; s++) begin
-      logic [BEAT_BITS-1:0] distance;
-
-      distance        = BEAT_BITS'(s) - build_first;
-      build_select[s] = distance == build_index[BEAT_BITS-1:0];
-      build_held[s]   = occupied[s] && slot_segment[s] == build_segment
-                     && slot_index[s][BEAT_BITS-1:0] == distance;
-      build_round[s]  = slot_index[s][5:BEAT_BITS] == build_index[5:BEAT_BITS];
+      build_hit[s] = occupied[s] && slot_segment[s] == build_segment && slot_index[s] == build_index;
     end
-  end
 
-  assign build_present = |(build_select & build_held & build_round);
-
-  // The data takes the same slot by its number, which the builder registers
-  // once for each group of data bits. Each group decodes its own copy, so
-  // every select drives only its group's bits.
-  localparam int PORT_BITS = 256 / PORT_GROUPS;
-
-  logic [255:0] port_data;
-
-  always_comb begin
-    port_data = '0;
-    for (int g = 0; g < PORT_GROUPS; g++) begin
-      for (int s = 0; s < BEAT_SLOTS; s++) begin
-        if (build_slot[g] == BEAT_BITS'(s)) begin
-          port_data[PORT_BITS*g +: PORT_BITS] = port_data[PORT_BITS*g +: PORT_BITS]
-                                              | slot_data[s][PORT_BITS*g +: PORT_BITS];
-        end
+    build_beat = '0;
+    for (int s = 0; s < BEAT_SLOTS; s++) begin
+      if (build_hit[s]) begin
+        build_beat.data = build_beat.data | slot_data[s];
       end
     end
   end
 
-  always_comb begin
-    build_beat      = '0;
-    build_beat.data = port_data;
-  end
+  assign build_present = |build_hit;
 
-  port_slot : assert property (@(posedge clk) disable iff (rst)
-    (BEAT_SLOTS'(1) << build_slot[0]) == build_select);
+  write_room : assert property (@(posedge clk) disable iff (rst)
+    !(write_valid && write_kept && (write_unit || write_build) && !(|write_select)));
+
+  one_hit : assert property (@(posedge clk) disable iff (rst)
+    $onehot0(build_hit));
 
 endmodule

@@ -14,23 +14,25 @@ module ame_dns_walker
   input  logic                    hand_valid,
   input  logic [2:0]              hand_unit,
   input  logic [SEGMENT_BITS-1:0] hand_segment,
-  input  logic [BEAT_BITS-1:0]    hand_slot,
 
   // segment view
   output logic [SEGMENT_BITS-1:0] view_segment,
   input  unit_view_t              view,
 
   // beat buffer port
-  output logic [SEGMENT_BITS-1:0] slot_segment,
-  input  logic [BEAT_BITS-1:0]    slot_first,
   output logic                    read_request,
-  output logic [BEAT_BITS-1:0]    read_slot,
   output logic [SEGMENT_BITS-1:0] read_segment,
   output logic [5:0]              read_index,
+  output logic [6:0]              read_needed,
+  output logic [6:0]              read_gap,
+  output logic                    read_between,
   input  logic                    read_grant,
   input  logic                    read_grant_last,
   input  logic                    read_valid,
   input  beat_t                   read_beat,
+  output logic                    finish_valid,
+  output logic                    finish_quiet,
+  output logic [SEGMENT_BITS-1:0] finish_segment,
 
   // parse state at retire
   output logic                    state_valid,
@@ -76,9 +78,13 @@ module ame_dns_walker
   logic [11:0]             present_offset;
   logic [6:0]              passed;
   logic                    pop;
+  logic [6:0]              need_beat;
+  logic [6:0]              walk_gap;
+  logic [6:0]              finish_gap;
+  logic                    between;
+  logic                    quiet;
   logic                    retire;
   logic                    udp;
-  logic                    udp_next;
   logic                    unused_later_valid;
   logic [SEGMENT_BITS-1:0] unused_later_segment;
 
@@ -91,17 +97,19 @@ module ame_dns_walker
     .hand_valid      (hand_valid),
     .hand_unit       (hand_unit),
     .hand_segment    (hand_segment),
-    .hand_slot       (hand_slot),
-    .slot_segment    (slot_segment),
-    .slot_first      (slot_first),
     .read_request    (read_request),
-    .read_slot       (read_slot),
     .read_segment    (read_segment),
     .read_index      (read_index),
     .read_grant      (read_grant),
     .read_grant_last (read_grant_last),
     .read_valid      (read_valid),
     .read_beat       (read_beat),
+    .read_needed     (read_needed),
+    .read_gap        (read_gap),
+    .read_between    (read_between),
+    .finish_valid    (finish_valid),
+    .finish_quiet    (finish_quiet),
+    .finish_segment  (finish_segment),
     .head_valid      (head_valid),
     .head_segment    (head_segment),
     .next_valid      (next_valid),
@@ -119,7 +127,11 @@ module ame_dns_walker
     .segment_end     (end_offset),
     .present_end     (present_offset),
     .passed          (passed),
-    .early_next      (udp_next),
+    .need_beat       (need_beat),
+    .walk_gap        (walk_gap),
+    .between         (between),
+    .finish_gap      (finish_gap),
+    .quiet           (quiet),
     .pop             (pop),
     .retire          (retire)
   );
@@ -149,6 +161,42 @@ module ame_dns_walker
   assign high_base   = position_t'(high_offset);
   assign segment_end = position_t'(end_offset);
   assign present_end = position_t'(present_offset);
+
+  // Bytes below the read position are not read again, except the message
+  // end that a name step overshoots. Between names, no byte from the beat
+  // after the last name up to the position is a field byte.
+  logic [6:0] read_at_beat;
+  logic [6:0] end_at_beat;
+  logic [6:0] gap_beat;
+  logic [6:0] close_gap;
+
+  assign read_at_beat = beat_of(read_at);
+  assign end_at_beat  = beat_of(end_at);
+  assign need_beat    = !active ? 7'd0
+                      : (phase == PHASE_NAME && !udp && end_at_beat < read_at_beat) ? end_at_beat : read_at_beat;
+  assign between   = active && (phase == PHASE_LENGTH || phase == PHASE_LOW);
+
+  // beat holding a position, within the beat indices
+  function automatic logic [6:0] beat_of(input position_t at);
+    if (at < 0) begin
+      beat_of = 7'd0;
+    end else if (at >= 19'sd2048) begin
+      beat_of = 7'd64;
+    end else begin
+      beat_of = 7'(at[10:5]);
+    end
+  endfunction
+
+  // beat after the one holding a position
+  function automatic logic [6:0] beat_after(input position_t at);
+    if (at < 0) begin
+      beat_after = 7'd0;
+    end else if (at >= 19'sd2048) begin
+      beat_after = 7'd64;
+    end else begin
+      beat_after = 7'(at[10:5]) + 7'd1;
+    end
+  endfunction
 
   function automatic logic present(input position_t at);
     present = low_valid && at >= low_base && at < present_end;
@@ -195,8 +243,6 @@ module ame_dns_walker
 
   // byte at read_at from the ring of two entries
   logic [511:0] ring;
-  ring_select_t byte_select;
-  ring_select_t second_select;
   logic [7:0]   second_byte;
   logic         second_present;
   position_t    present_last;
@@ -209,8 +255,8 @@ module ame_dns_walker
   logic         end_passable;
 
   assign ring        = {entry_data[1], entry_data[0]};
-  assign read_byte   = ring_byte(ring, byte_select, ring_flip);
-  assign second_byte = ring_byte(ring_ahead(ring, 1), second_select, ring_flip);
+  assign read_byte   = ring_byte(ring, read_at[5:0], ring_flip);
+  assign second_byte = ring_byte(ring_ahead(ring, 1), read_at[5:0], ring_flip);
 
   // Compares against the step's target use distances taken from the
   // registers (a + ~b is a - b - 1), so that only the byte and one 8-bit
@@ -251,6 +297,7 @@ module ame_dns_walker
     step_event.passed = passed;
     step_event.open   = !opened;
 
+    close_gap      = beat_after(udp ? segment_last : end_at - 19'sd1);
     push           = 1'b0;
     pop            = 1'b0;
     retire         = 1'b0;
@@ -293,6 +340,7 @@ module ame_dns_walker
               push             = 1'b1;
               step_event.close = 1'b1;
               step_event.last  = read_at[11:0];
+              close_gap        = beat_after(read_at);
               step_event.trunc = read_byte != 8'h00;
               next_opened      = 1'b0;
               next_phase       = PHASE_LENGTH;
@@ -420,8 +468,13 @@ module ame_dns_walker
                    && taken.ready && taken.udp;
   assign begin_idle = !active && head_valid && taken_queued && taken_segment == head_segment
                    && taken.ready && taken.udp;
-  assign begin_tcp  = !active && head_valid && taken_valid && taken.ready && !taken.udp;
-  assign udp_next   = begin_udp || begin_idle || (udp && !begin_tcp);
+  // A TCP segment that starts a new stream restores nothing, so it starts
+  // as a UDP query does.
+  assign begin_tcp  = (!active && head_valid && taken_valid && taken.ready && !taken.udp)
+                   || (active && retire && next_valid && taken_queued && taken_segment == next_segment
+                       && taken.ready && !taken.udp && taken.fresh)
+                   || (!active && head_valid && taken_queued && taken_segment == head_segment
+                       && taken.ready && !taken.udp && taken.fresh);
 
   // Positions do not move in a step that retires, so the saved state is
   // taken from the registers.
@@ -446,6 +499,11 @@ module ame_dns_walker
     endcase
   end
 
+  // The gap of a name closed in the step of a retire is passed on at once.
+  assign walk_gap   = gap_beat;
+  assign finish_gap = (push && step_event.close) ? close_gap : gap_beat;
+  assign quiet      = next_phase == PHASE_LENGTH || next_phase == PHASE_LOW;
+
   assign state_valid   = retire && !udp;
   assign state_segment = head_segment;
   assign state_value   = {next_phase, save_message, save_length, save_position};
@@ -458,6 +516,7 @@ module ame_dns_walker
       active    <= 1'b1;
       udp       <= 1'b1;
       opened    <= 1'b0;
+      gap_beat  <= '0;
       phase     <= PHASE_NAME;
       start     <= '0;
       name_at   <= 19'sd12;
@@ -468,6 +527,7 @@ module ame_dns_walker
       active    <= 1'b1;
       udp       <= 1'b0;
       opened    <= 1'b0;
+      gap_beat  <= '0;
       start     <= taken.start;
       limit_at  <= 19'sd65536 - position_t'(taken.start);
       high_byte <= restored_length[15:8];
@@ -485,6 +545,9 @@ module ame_dns_walker
     end else if (retire) begin
       active <= 1'b0;
     end else begin
+      if (push && step_event.close) begin
+        gap_beat <= close_gap;
+      end
       opened    <= next_opened;
       phase     <= next_phase;
       name_at   <= next_name_at;
@@ -494,7 +557,7 @@ module ame_dns_walker
   end
 
   // ==========================================================================
-  // Read position and its ring select copies
+  // Read position
   // ==========================================================================
   logic      read_at_load;
   position_t read_at_next;
@@ -523,22 +586,9 @@ module ame_dns_walker
     end
   end
 
-  // Each byte select has its own copy of read_at[5:0], split by ring group,
-  // so read_at keeps only the position arithmetic. All of them carry keep,
-  // the original too, because Yosys merges identical flops and the merged
-  // flop would take every load back.
-  (* keep *)
   always_ff @(posedge clk) begin
     if (read_at_load) begin
       read_at <= read_at_next;
-    end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (read_at_load) begin
-      byte_select   <= ring_select(read_at_next[5:0]);
-      second_select <= ring_select(read_at_next[5:0]);
     end
   end
 

@@ -87,7 +87,7 @@ module ame_engine
   logic                                 beat_http;
   logic [SEGMENT_BITS-1:0]              beat_segment;
   logic [5:0]                           beat_index;
-  logic [BEAT_BITS-1:0]                 beat_slot;
+  logic [2:0]                           beat_room;
   logic                                 hand_valid;
   logic [2:0]                           hand_unit;
   logic [SEGMENT_BITS-1:0]              hand_segment;
@@ -102,7 +102,6 @@ module ame_engine
   logic [2:0]                           edge_host;
   logic [2:0]                           edge_status;
   logic                                 count_hit;
-  logic                                 beat_freed;
   logic                                 hits_freed;
   logic                                 segment_event;
   logic                                 count_event;
@@ -114,8 +113,6 @@ module ame_engine
   logic [CONTEXT_BITS-1:0]              context_read;
   logic [UNITS-1:0][SEGMENT_BITS-1:0]   view_segment;
   unit_view_t [UNITS-1:0]               view;
-  logic [READERS-1:0][SEGMENT_BITS-1:0] slot_segment;
-  logic [READERS-1:0][BEAT_BITS-1:0]    slot_first;
   logic [UNITS-1:0]                     state_valid;
   logic [UNITS-1:0][SEGMENT_BITS-1:0]   state_segment;
   logic [UNITS-1:0][STATE_BITS-1:0]     state_value;
@@ -123,8 +120,6 @@ module ame_engine
   build_view_t                          build_view;
   logic [UNITS-1:0]                     build_unit_select;
   logic [UNITS-1:0]                     build_next_select;
-  logic [BEAT_BITS-1:0]                 build_stay_first;
-  logic [BEAT_BITS-1:0]                 build_next_first;
   logic                                 build_next_valid;
   logic                                 build_next_udp;
   logic [7:0]                           build_next_flow;
@@ -156,7 +151,7 @@ module ame_engine
     .beat_http            (beat_http),
     .beat_segment         (beat_segment),
     .beat_index           (beat_index),
-    .beat_slot            (beat_slot),
+    .beat_room            (beat_room),
     .hand_valid           (hand_valid),
     .hand_unit            (hand_unit),
     .hand_segment         (hand_segment),
@@ -168,7 +163,6 @@ module ame_engine
     .edge_head_count      (edge_head_count),
     .edge_count_hit       (edge_count),
     .match_count_hit      (count_hit),
-    .beat_freed           (beat_freed),
     .http_freed           (hits_freed),
     .segment_event        (segment_event),
     .count_event          (count_event),
@@ -180,8 +174,6 @@ module ame_engine
     .context_read         (context_read),
     .view_segment         (view_segment),
     .view                 (view),
-    .slot_segment         (slot_segment),
-    .slot_first           (slot_first),
     .state_valid          (state_valid),
     .state_segment        (state_segment),
     .state_value          (state_value),
@@ -189,8 +181,6 @@ module ame_engine
     .build_view           (build_view),
     .build_unit_select    (build_unit_select),
     .build_next_select    (build_next_select),
-    .build_stay_first     (build_stay_first),
-    .build_next_first     (build_next_first),
     .build_next_valid     (build_next_valid),
     .build_next_udp       (build_next_udp),
     .build_next_flow      (build_next_flow),
@@ -262,52 +252,59 @@ module ame_engine
   // Beat buffer
   // ==========================================================================
   logic [READERS-1:0]                   read_request;
-  logic [READERS-1:0][BEAT_BITS-1:0]    read_slot;
   logic [READERS-1:0][SEGMENT_BITS-1:0] read_segment;
   logic [READERS-1:0][5:0]              read_index;
+  logic [READERS-1:0][6:0]              read_needed;
+  logic [READERS-1:0][6:0]              read_gap;
+  logic [READERS-1:0]                   read_between;
+  logic [READERS-1:0]                   finish_quiet;
   logic [READERS-1:0]                   read_grant;
   logic                                 read_grant_last;
   logic [READERS-1:0]                   read_valid;
   beat_t                                read_beat;
+  logic [READERS-1:0]                   finish_valid;
+  logic [READERS-1:0][SEGMENT_BITS-1:0] finish_segment;
   logic [5:0]                           build_index;
-  port_slot_t                           build_slot;
   logic                                 build_present;
   beat_t                                build_beat;
-  logic [5:0]                           oldest_index;
-  logic                                 free_valid;
-  logic                                 kill_valid;
+  logic [BEAT_SLOTS-1:0]                build_held;
+  logic [BEAT_SLOTS-1:0][5:0]           build_slot_index;
+  logic [BEAT_SLOTS-1:0]                build_free;
 
   ame_beat_buffer u_beat_buffer (
-    .clk             (core_clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .write_valid     (beat_valid),
-    .write_data      (beat_data),
-    .write_count     (beat_count),
-    .write_last      (beat_last),
-    .write_segment   (beat_segment),
-    .write_index     (beat_index),
-    .write_slot      (beat_slot),
-    .read_request    (read_request),
-    .read_slot       (read_slot),
-    .read_segment    (read_segment),
-    .read_index      (read_index),
-    .read_grant      (read_grant),
-    .read_grant_last (read_grant_last),
-    .read_valid      (read_valid),
-    .read_beat       (read_beat),
-    .build_first     (build_view.first_slot),
-    .build_segment   (build_segment),
-    .build_index     (build_index),
-    .build_slot      (build_slot),
-    .build_present   (build_present),
-    .build_beat      (build_beat),
-    .free_segment    (build_segment),
-    .oldest_index    (oldest_index),
-    .free_valid      (free_valid),
-    .kill_valid      (kill_valid),
-    .kill_segment    (build_segment),
-    .beat_freed      (beat_freed)
+    .clk              (core_clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .write_valid      (beat_valid),
+    .write_first      (beat_first),
+    .write_handed     (hand_valid),
+    .write_http       (beat_http),
+    .write_data       (beat_data),
+    .write_count      (beat_count),
+    .write_last       (beat_last),
+    .write_segment    (beat_segment),
+    .write_index      (beat_index),
+    .room             (beat_room),
+    .read_request     (read_request),
+    .read_segment     (read_segment),
+    .read_index       (read_index),
+    .read_needed      (read_needed),
+    .read_gap         (read_gap),
+    .read_between     (read_between),
+    .read_grant       (read_grant),
+    .read_grant_last  (read_grant_last),
+    .read_valid       (read_valid),
+    .read_beat        (read_beat),
+    .finish_valid     (finish_valid),
+    .finish_quiet     (finish_quiet),
+    .finish_segment   (finish_segment),
+    .build_segment    (build_segment),
+    .build_index      (build_index),
+    .build_present    (build_present),
+    .build_beat       (build_beat),
+    .build_held       (build_held),
+    .build_slot_index (build_slot_index),
+    .build_free       (build_free)
   );
 
   // ==========================================================================
@@ -334,19 +331,21 @@ module ame_engine
       .hand_valid       (hand_valid),
       .hand_unit        (hand_unit),
       .hand_segment     (hand_segment),
-      .hand_slot        (beat_slot),
       .view_segment     (view_segment[w]),
       .view             (view[w]),
-      .slot_segment     (slot_segment[w]),
-      .slot_first       (slot_first[w]),
       .read_request     (read_request[w]),
-      .read_slot        (read_slot[w]),
       .read_segment     (read_segment[w]),
       .read_index       (read_index[w]),
       .read_grant       (read_grant[w]),
       .read_grant_last  (read_grant_last),
       .read_valid       (read_valid[w]),
       .read_beat        (read_beat),
+      .read_needed      (read_needed[w]),
+      .read_gap         (read_gap[w]),
+      .read_between     (read_between[w]),
+      .finish_valid     (finish_valid[w]),
+      .finish_quiet     (finish_quiet[w]),
+      .finish_segment   (finish_segment[w]),
       .state_valid      (state_valid[w]),
       .state_segment    (state_segment[w]),
       .state_value      (state_value[w]),
@@ -368,19 +367,21 @@ module ame_engine
     .hand_valid       (hand_valid),
     .hand_unit        (hand_unit),
     .hand_segment     (hand_segment),
-    .hand_slot        (beat_slot),
     .view_segment     (view_segment[UNIT_TLS]),
     .view             (view[UNIT_TLS]),
-    .slot_segment     (slot_segment[TLS_READER]),
-    .slot_first       (slot_first[TLS_READER]),
     .read_request     (read_request[TLS_READER]),
-    .read_slot        (read_slot[TLS_READER]),
     .read_segment     (read_segment[TLS_READER]),
     .read_index       (read_index[TLS_READER]),
     .read_grant       (read_grant[TLS_READER]),
     .read_grant_last  (read_grant_last),
     .read_valid       (read_valid[TLS_READER]),
     .read_beat        (read_beat),
+    .read_needed      (read_needed[TLS_READER]),
+    .read_gap         (read_gap[TLS_READER]),
+    .read_between     (read_between[TLS_READER]),
+    .finish_valid     (finish_valid[TLS_READER]),
+    .finish_quiet     (finish_quiet[TLS_READER]),
+    .finish_segment   (finish_segment[TLS_READER]),
     .state_valid      (state_valid[UNIT_TLS]),
     .state_segment    (state_segment[UNIT_TLS]),
     .state_value      (state_value[UNIT_TLS]),
@@ -441,8 +442,6 @@ module ame_engine
     .view                 (build_view),
     .unit_select          (build_unit_select),
     .next_select          (build_next_select),
-    .stay_first           (build_stay_first),
-    .next_first           (build_next_first),
     .next_valid           (build_next_valid),
     .next_udp             (build_next_udp),
     .next_flow            (build_next_flow),
@@ -461,12 +460,11 @@ module ame_engine
     .progress_segment     (progress_segment),
     .progress_passed      (progress_passed),
     .read_index           (build_index),
-    .read_slot            (build_slot),
     .read_present         (build_present),
     .read_beat            (build_beat),
-    .oldest_index         (oldest_index),
-    .free_valid           (free_valid),
-    .kill_valid           (kill_valid),
+    .slot_held            (build_held),
+    .slot_index           (build_slot_index),
+    .free_mask            (build_free),
     .rec_tdata            (rec_tdata),
     .rec_tlast            (rec_tlast),
     .rec_tvalid           (rec_tvalid),

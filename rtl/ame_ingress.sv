@@ -28,7 +28,7 @@ module ame_ingress
   output logic                                 beat_http,
   output logic [SEGMENT_BITS-1:0]              beat_segment,
   output logic [5:0]                           beat_index,
-  input  logic [BEAT_BITS-1:0]                 beat_slot,
+  input  logic [2:0]                           beat_room,
 
   // segment hand-out to the parse units
   output logic                                 hand_valid,
@@ -46,7 +46,6 @@ module ame_ingress
   input  logic                                 match_count_hit,
 
   // buffer releases
-  input  logic                                 beat_freed,
   input  logic                                 http_freed,
 
   // events
@@ -64,8 +63,6 @@ module ame_ingress
   // parse unit views
   input  logic [UNITS-1:0][SEGMENT_BITS-1:0]   view_segment,
   output unit_view_t [UNITS-1:0]               view,
-  input  logic [READERS-1:0][SEGMENT_BITS-1:0] slot_segment,
-  output logic [READERS-1:0][BEAT_BITS-1:0]    slot_first,
 
   // parse state results
   input  logic [UNITS-1:0]                     state_valid,
@@ -77,8 +74,6 @@ module ame_ingress
   output build_view_t                          build_view,
   output logic [UNITS-1:0]                     build_unit_select,
   output logic [UNITS-1:0]                     build_next_select,
-  output logic [BEAT_BITS-1:0]                 build_stay_first,
-  output logic [BEAT_BITS-1:0]                 build_next_first,
   output logic                                 build_next_valid,
   output logic                                 build_next_udp,
   output logic [7:0]                           build_next_flow,
@@ -105,7 +100,6 @@ module ame_ingress
   logic [2:0]                 entry_hint   [SEGMENT_SLOTS];
   logic [2:0]                 entry_unit   [SEGMENT_SLOTS];
   logic                       entry_udp    [SEGMENT_SLOTS];
-  logic [BEAT_BITS-1:0]       entry_slot   [SEGMENT_SLOTS];
   entry_set_t                 entry_linked;
   logic [SEGMENT_BITS-1:0]    entry_origin [SEGMENT_SLOTS];
   logic [11:0]                entry_length [SEGMENT_SLOTS];
@@ -203,8 +197,7 @@ module ame_ingress
   // ==========================================================================
   // Ready, with room held for every beat and segment accepted
   // ==========================================================================
-  logic [5:0]  beats_held;
-  logic [5:0]  beats_held_next;
+  logic        beat_room_next;
   logic [3:0]  segments_held;
   logic [3:0]  segments_held_next;
   logic [4:0]  http_held;
@@ -219,25 +212,32 @@ module ame_ingress
   assign take      = accept && !syncing;
   assign take_http = take && (in_segment ? accept_http : in_hint == HINT_HTTP);
 
-  assign beats_held_next    = beats_held + 6'(take) - 6'(beat_freed);
   assign segments_held_next = segments_held + 4'(take && !in_segment) - 4'(free_now);
   assign http_taken         = http_held + 5'(take_http);
   assign in_segment_next    = accept ? !in_tlast : in_segment;
   assign http_next          = (accept && !in_segment) ? in_hint == HINT_HTTP : accept_http;
 
+  // The beat buffer's free slots are counted from its registers, so the
+  // beat at the lookup stage and the one taken now are still to be written.
+  always_comb begin
+    case ({port_valid, take})
+      2'b00:   beat_room_next = beat_room[0];
+      2'b11:   beat_room_next = beat_room[2];
+      default: beat_room_next = beat_room[1];
+    endcase
+  end
+
   assign ready_other    = !(accept && in_tlast)
-                       && beats_held_next < 6'(BEAT_SLOTS)
+                       && beat_room_next
                        && (in_segment_next || segments_held_next < 4'(SEGMENT_SLOTS));
   assign http_free_room = in_segment_next && !http_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beats_held    <= '0;
       segments_held <= '0;
       http_held     <= '0;
       in_tready     <= 1'b0;
     end else begin
-      beats_held    <= beats_held_next;
       segments_held <= segments_held_next;
       // The scanner's release comes late in the cycle, so it only picks
       // between values worked out without it.
@@ -379,7 +379,6 @@ module ame_ingress
   logic [7:0]              read_flow;
   logic                    read_dir;
   logic [2:0]              read_unit;
-  logic [BEAT_BITS-1:0]    read_slot;
   logic [31:0]             read_seq;
   logic [2:0]              read_hint;
   logic                    read_written;
@@ -405,7 +404,6 @@ module ame_ingress
     read_flow       <= port_flow;
     read_dir        <= port_dir;
     read_unit       <= port_unit;
-    read_slot       <= beat_slot;
     read_seq        <= port_seq;
     read_hint       <= port_hint;
     read_written    <= flow_written;
@@ -653,7 +651,6 @@ module ame_ingress
     logic [2:0]              hint;
     logic [2:0]              unit;
     logic                    udp;
-    logic [BEAT_BITS-1:0]    slot;
     logic [SEGMENT_BITS-1:0] origin;
     logic [11:0]             length;
     logic [23:0]             tail_bytes;
@@ -687,7 +684,6 @@ module ame_ingress
       hint   <= port_hint;
       unit   <= port_unit;
       udp    <= port_udp;
-      slot   <= beat_slot;
       origin <= match_found ? match_index : SEGMENT_BITS'(e);
     end
 
@@ -756,7 +752,6 @@ module ame_ingress
     assign entry_hint[e]   = hint;
     assign entry_unit[e]   = unit;
     assign entry_udp[e]    = udp;
-    assign entry_slot[e]   = slot;
     assign entry_origin[e] = origin;
     assign entry_length[e] = length;
     assign entry_tail[e]   = tail_bytes;
@@ -815,19 +810,6 @@ module ame_ingress
     assign view[u] = {ready, udp, dir, fresh, origin, start, bypass ? result_value[u] : state};
   end
 
-  for (genvar r = 0; r < READERS; r++) begin : g_slot
-    entry_set_t select;
-
-    assign select = entry_select(slot_segment[r]);
-
-    always_comb begin
-      slot_first[r] = '0;
-      for (int e = 0; e < SEGMENT_SLOTS; e++) begin
-        slot_first[r] = slot_first[r] | (select[e] ? entry_slot[e] : '0);
-      end
-    end
-  end
-
   // ==========================================================================
   // Builder view, registered for this segment and the next
   // ==========================================================================
@@ -854,7 +836,6 @@ module ame_ingress
   logic                     later_udp;
   logic [7:0]               later_flow;
   logic [2:0]               after_unit;
-  logic [BEAT_BITS-1:0]     after_first;
   logic [2:0]               unit_next;
   logic [UNITS-1:0]         after_unit_select;
   logic [UNITS-1:0]         later_unit_select;
@@ -884,7 +865,6 @@ module ame_ingress
       entry_view.flow       = entry_view.flow | (select[e] ? entry_flow[e] : '0);
       entry_view.dir        = entry_view.dir || (select[e] && entry_dir[e]);
       entry_view.seq        = entry_view.seq | (select[e] ? entry_seq[e] : '0);
-      entry_view.first_slot = entry_view.first_slot | (select[e] ? entry_slot[e] : '0);
     end
     if (here_select) begin
       entry_view.fresh = !continuing;
@@ -900,10 +880,8 @@ module ame_ingress
   // ahead.
   always_comb begin
     after_unit  = '0;
-    after_first = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
       after_unit  = after_unit | (after_select[e] ? entry_unit[e] : '0);
-      after_first = after_first | (after_select[e] ? entry_slot[e] : '0);
     end
   end
 
@@ -933,7 +911,6 @@ module ame_ingress
       here_next.flow       = read_flow;
       here_next.dir        = read_dir;
       here_next.seq        = read_seq;
-      here_next.first_slot = read_slot;
     end
     if (freed_last && freed_entry == build_segment) begin
       here_next.valid = 1'b0;
@@ -996,11 +973,6 @@ module ame_ingress
   assign build_next_udp    = moved ? later_udp : view_after.udp;
   assign build_next_flow   = moved ? later_flow : view_after.flow;
   assign build_next_select = moved ? later_unit_select : after_unit_select;
-
-  // first slot of the builder's view in the next cycle, without and with a
-  // retire, for the slot of the builder's next read
-  assign build_stay_first = here_next.first_slot;
-  assign build_next_first = after_first;
 
   // ==========================================================================
   // Write-back in build order, one store write at a time

@@ -26,18 +26,14 @@ package ame_pkg;
   // engine buffers
   localparam int SEGMENT_SLOTS = 12;
   localparam int SEGMENT_BITS  = 4;
-  localparam int BEAT_SLOTS    = 32;
-  localparam int BEAT_BITS     = 5;
-  localparam int PORT_GROUPS   = 8;
+  localparam int BEAT_SLOTS    = 16;
+  localparam int BEAT_BITS     = 4;
   localparam int HTTP_SLOTS    = 16;
   localparam int HTTP_BITS     = 4;
   localparam int EVENT_SLOTS   = 4;
-  localparam int WALKER_EVENTS = 2;
+  localparam int WALKER_EVENTS = 4;
   localparam int QUEUE_SLOTS   = 16;
   localparam int RECORD_SLOTS  = 2;
-
-  // slot of the builder's read, one copy for each group of data bits
-  typedef logic [PORT_GROUPS-1:0][BEAT_BITS-1:0] port_slot_t;
 
   // parse units
   localparam int         UNITS     = 5;
@@ -85,7 +81,6 @@ package ame_pkg;
     logic                  dir;
     logic [31:0]           seq;
     logic [11:0]           length;
-    logic [BEAT_BITS-1:0]  first_slot;
   } build_view_t;
 
   // field event from a parse unit to the record builder, applied in the
@@ -132,30 +127,11 @@ package ame_pkg;
     logic [31:0] sp;
   } hits_t;
 
-  // ring byte select, one low select copy per 16-byte group
-  localparam int RING_GROUPS = 4;
-
-  typedef struct packed {
-    logic [1:0]               high;
-    logic [4*RING_GROUPS-1:0] low;
-  } ring_select_t;
-
-  function automatic ring_select_t ring_select(input logic [5:0] at);
-    ring_select.high = at[5:4];
-    ring_select.low  = {RING_GROUPS{at[3:0]}};
-  endfunction
-
-  // The flip is the top position bit of the ring, so it lands on the group
-  // index and not on the copies.
-  function automatic logic [7:0] ring_byte(input logic [511:0] ring, input ring_select_t select,
+  // Byte at a window position. The flip is the top position bit of the
+  // ring, so it lands on the beat index.
+  function automatic logic [7:0] ring_byte(input logic [511:0] ring, input logic [5:0] at,
                                            input logic flip);
-    logic [4*RING_GROUPS-1:0] low;
-    logic [8*RING_GROUPS-1:0] group;
-    low = select.low;
-    for (int g = 0; g < RING_GROUPS; g++) begin
-      group[8*g +: 8] = ring[128*g + 8*low[4*g +: 4] +: 8];
-    end
-    ring_byte = group[8*{select.high[1] ^ flip, select.high[0]} +: 8];
+    ring_byte = ring[8*{at[5] ^ flip, at[4:0]} +: 8];
   endfunction
 
   // ring turned down by a whole number of bytes, so that byte k reads k + n

@@ -13,8 +13,6 @@ module ame_record_builder
   input  build_view_t                         view,
   input  logic [UNITS-1:0]                    unit_select,
   input  logic [UNITS-1:0]                    next_select,
-  input  logic [BEAT_BITS-1:0]                stay_first,
-  input  logic [BEAT_BITS-1:0]                next_first,
   input  logic                                next_valid,
   input  logic                                next_udp,
   input  logic [7:0]                          next_flow,
@@ -39,12 +37,11 @@ module ame_record_builder
 
   // beat buffer
   output logic [5:0]                          read_index,
-  output port_slot_t                          read_slot,
   input  logic                                read_present,
   input  beat_t                               read_beat,
-  input  logic [5:0]                          oldest_index,
-  output logic                                free_valid,
-  output logic                                kill_valid,
+  input  logic [BEAT_SLOTS-1:0]               slot_held,
+  input  logic [BEAT_SLOTS-1:0][5:0]          slot_index,
+  output logic [BEAT_SLOTS-1:0]               free_mask,
 
   // record port
   output logic [191:0]                        rec_tdata,
@@ -325,7 +322,6 @@ module ame_record_builder
   logic         carried_clk;
   logic [255:0] carried_next;
   logic [6:0]   fetch_index;
-  logic [4:0]   fetch_slot;
   logic         queue_room;
   logic         issue_record;
   logic         issue_tail;
@@ -409,8 +405,6 @@ module ame_record_builder
   // to reach it.
   logic [6:0] wanted;
   logic [6:0] wanted_next;
-  logic [4:0] wanted_slot;
-  logic [4:0] wanted_next_slot;
   logic       wanted_high;
   logic       wanted_carried;
   logic       low_needed;
@@ -455,9 +449,6 @@ module ame_record_builder
     wanted_carried = wanted == 7'h7f;
   end
 
-  assign wanted_slot      = stay_first + wanted[4:0];
-  assign wanted_next_slot = stay_first + wanted_next[4:0];
-
   always_comb begin
     low_from_high    = 1'b0;
     low_from_carried = 1'b0;
@@ -466,7 +457,6 @@ module ame_record_builder
     carried_wanted   = 1'b0;
     load_high        = 1'b0;
     fetch_index      = wanted;
-    fetch_slot       = wanted_slot;
 
     if (ready && field_active && !issue_record && !issue_tail) begin
       if (low_needed && !low_fits) begin
@@ -474,21 +464,18 @@ module ame_record_builder
           low_from_high = 1'b1;
           load_high     = wanted_high;
           fetch_index   = wanted_next;
-          fetch_slot    = wanted_next_slot;
         end else if (wanted_carried) begin
           low_from_tail    = tail_here;
           low_from_carried = carried_valid && !tail_here;
           carried_wanted   = !carried_valid && !tail_here;
           load_high        = wanted_high && (carried_valid || tail_here);
           fetch_index      = 7'd0;
-          fetch_slot       = stay_first;
         end else begin
           low_from_buffer = 1'b1;
         end
       end else if (wanted_high && !next_fits) begin
         load_high   = 1'b1;
         fetch_index = wanted_next;
-        fetch_slot  = wanted_next_slot;
       end
     end
 
@@ -521,15 +508,11 @@ module ame_record_builder
   logic [6:0] request;
   logic [6:0] request_next;
   logic       beat_here;
-  logic [4:0] request_slot;
-  logic [4:0] slot_next;
 
   // The index has one copy for the buffer port and one for the compare
-  // below, and the slot it names has one copy for each group of data bits.
-  // All carry keep, because Yosys merges identical flops.
+  // below. Both carry keep, because Yosys merges identical flops.
   (* keep *) logic [6:0] requested;
   (* keep *) logic [5:0] port_index;
-  (* keep *) port_slot_t port_slot;
 
   assign head_beat      = event_now.cont ? 7'd0 : {1'b0, event_now.start[10:5]};
   assign position_later = position_beat + 7'd2;
@@ -558,42 +541,29 @@ module ame_record_builder
     end
   end
 
-  // The slot is counted from the view's first slot of the next cycle. Each
-  // candidate is counted before the choice, so no adder follows the late
-  // decisions.
   always_comb begin
     if (!field_active || field_done) begin
-      request      = idle_beat;
-      request_slot = stay_first + idle_beat[4:0];
+      request = idle_beat;
     end else if (issue_record) begin
-      request      = next_at_position ? position_later : position_next;
-      request_slot = stay_first + (next_at_position ? position_later[4:0] : position_next[4:0]);
+      request = next_at_position ? position_later : position_next;
     end else if (load_low && !(low_from_buffer && !beat_here)) begin
-      request      = wanted_next;
-      request_slot = wanted_next_slot;
+      request = wanted_next;
     end else if (low_at_position && next_at_position) begin
-      request      = position_later;
-      request_slot = stay_first + position_later[4:0];
+      request = position_later;
     end else begin
-      request      = fetch_index;
-      request_slot = fetch_slot;
+      request = fetch_index;
     end
   end
 
   assign request_next = retire_now ? restart_beat : request;
-  assign slot_next    = retire_now ? next_first + restart_beat[4:0] : request_slot;
 
   (* keep *)
   always_ff @(posedge clk) begin
     requested  <= request_next;
     port_index <= request_next[5:0];
-    for (int g = 0; g < PORT_GROUPS; g++) begin
-      port_slot[g] <= slot_next;
-    end
   end
 
   assign read_index = port_index;
-  assign read_slot  = port_slot;
   assign high_load  = load_high && beat_here;
 
   for (genvar e = 0; e < 2; e++) begin : g_pair
@@ -713,7 +683,6 @@ module ame_record_builder
                    && !(want_tail && !issue_tail);
 
   assign retire_valid = retire_now;
-  assign kill_valid   = retire_now;
 
 
   // ==========================================================================
@@ -795,35 +764,33 @@ module ame_record_builder
     end
   end
 
-  // The oldest beat is released when it lies below the first byte still
-  // wanted and below the beats passed. Every limit is compared with the
-  // oldest index on its own, so the event only selects among the results.
-  logic [UNITS-1:0] passed_frees;
-  logic [UNITS-1:0] start_frees;
-  logic [UNITS-1:0] progress_frees;
-  logic             below_need;
-  logic             below_passed;
-
+  // A beat of the segment is released when it lies below the first byte
+  // still wanted and below the beats passed, and every beat at the retire.
+  // Each slot compares its index with every limit on its own, so the event
+  // only selects among the results.
   always_comb begin
-    for (int u = 0; u < UNITS; u++) begin
-      passed_frees[u]   = 7'(oldest_index) < event_head[u].passed;
-      start_frees[u]    = !event_head[u].cont && oldest_index < event_head[u].start[10:5];
-      progress_frees[u] = 7'(oldest_index) < progress_passed[u];
+    for (int s = 0; s < BEAT_SLOTS; s++) begin
+      logic [6:0] index;
+      logic       below_need;
+      logic       below_passed;
+
+      index = {1'b0, slot_index[s]};
+
+      if (!field_active) begin
+        below_need = 1'b1;
+      end else if (open_take) begin
+        below_need = !event_now.cont && slot_index[s] < event_now.start[10:5];
+      end else begin
+        below_need = position >= 0 && index < position_beat;
+      end
+
+      below_passed = index < taken_passed
+                  || (take && index < event_now.passed)
+                  || (progress_here && index < progress_now);
+
+      free_mask[s] = slot_held[s]
+                  && (retire_now || (ready && below_need && (!owned || field_finished || below_passed)));
     end
-
-    if (!field_active) begin
-      below_need = 1'b1;
-    end else if (open_take) begin
-      below_need = |(unit_select & start_frees);
-    end else begin
-      below_need = position >= 0 && 7'(oldest_index) < position_beat;
-    end
-
-    below_passed = 7'(oldest_index) < taken_passed
-                || (take && |(unit_select & passed_frees))
-                || (progress_here && |(unit_select & progress_frees));
-
-    free_valid = ready && below_need && (!owned || field_finished || below_passed);
   end
 
   // ==========================================================================
@@ -951,7 +918,7 @@ module ame_record_builder
   // the slot tag is checked by the buffer
   logic unused_beat;
 
-  assign unused_beat = ^{view.fresh, view.first_slot, read_beat.segment, read_beat.index, read_beat.count, read_beat.last};
+  assign unused_beat = ^{view.fresh, read_beat.segment, read_beat.index, read_beat.count, read_beat.last};
 
   open_on_open : assert property (@(posedge clk) disable iff (rst)
     !(take && event_now.open && active && !closed));

@@ -12,23 +12,25 @@ module ame_tls_walker
   input  logic                    hand_valid,
   input  logic [2:0]              hand_unit,
   input  logic [SEGMENT_BITS-1:0] hand_segment,
-  input  logic [BEAT_BITS-1:0]    hand_slot,
 
   // segment view
   output logic [SEGMENT_BITS-1:0] view_segment,
   input  unit_view_t              view,
 
   // beat buffer port
-  output logic [SEGMENT_BITS-1:0] slot_segment,
-  input  logic [BEAT_BITS-1:0]    slot_first,
   output logic                    read_request,
-  output logic [BEAT_BITS-1:0]    read_slot,
   output logic [SEGMENT_BITS-1:0] read_segment,
   output logic [5:0]              read_index,
+  output logic [6:0]              read_needed,
+  output logic [6:0]              read_gap,
+  output logic                    read_between,
   input  logic                    read_grant,
   input  logic                    read_grant_last,
   input  logic                    read_valid,
   input  beat_t                   read_beat,
+  output logic                    finish_valid,
+  output logic                    finish_quiet,
+  output logic [SEGMENT_BITS-1:0] finish_segment,
 
   // parse state at retire
   output logic                    state_valid,
@@ -82,6 +84,11 @@ module ame_tls_walker
   logic [11:0]             present_offset;
   logic [6:0]              passed;
   logic                    pop;
+  logic [6:0]              need_beat;
+  logic [6:0]              walk_gap;
+  logic [6:0]              finish_gap;
+  logic                    between;
+  logic                    quiet;
   logic                    retire;
 
   ame_beat_window #(
@@ -93,17 +100,19 @@ module ame_tls_walker
     .hand_valid      (hand_valid),
     .hand_unit       (hand_unit),
     .hand_segment    (hand_segment),
-    .hand_slot       (hand_slot),
-    .slot_segment    (slot_segment),
-    .slot_first      (slot_first),
     .read_request    (read_request),
-    .read_slot       (read_slot),
     .read_segment    (read_segment),
     .read_index      (read_index),
     .read_grant      (read_grant),
     .read_grant_last (read_grant_last),
     .read_valid      (read_valid),
     .read_beat       (read_beat),
+    .read_needed     (read_needed),
+    .read_gap        (read_gap),
+    .read_between    (read_between),
+    .finish_valid    (finish_valid),
+    .finish_quiet    (finish_quiet),
+    .finish_segment  (finish_segment),
     .head_valid      (head_valid),
     .head_segment    (head_segment),
     .next_valid      (next_valid),
@@ -121,7 +130,11 @@ module ame_tls_walker
     .segment_end     (end_offset),
     .present_end     (present_offset),
     .passed          (passed),
-    .early_next      (1'b0),
+    .need_beat       (need_beat),
+    .walk_gap        (walk_gap),
+    .between         (between),
+    .finish_gap      (finish_gap),
+    .quiet           (quiet),
     .pop             (pop),
     .retire          (retire)
   );
@@ -154,6 +167,38 @@ module ame_tls_walker
   assign segment_end = position_t'(end_offset);
   assign present_end = position_t'(present_offset);
 
+  // Bytes below the read position are not read again. A name is walked by
+  // its end alone once it is opened, since the beats passed let the builder
+  // release the name's beats. No byte ahead of the name is a field byte.
+  position_t need_at;
+
+  assign need_at   = (phase != PHASE_NAME) ? read_at : opened ? end_at : name_at;
+  assign need_beat = !active ? 7'd0 : beat_of(need_at);
+  assign between   = active && phase < PHASE_NAME;
+
+  // beat holding a position, within the beat indices
+  function automatic logic [6:0] beat_of(input position_t at);
+    if (at < 0) begin
+      beat_of = 7'd0;
+    end else if (at >= 19'sd2048) begin
+      beat_of = 7'd64;
+    end else begin
+      beat_of = 7'(at[10:5]);
+    end
+  endfunction
+
+  // beat after the one holding a position
+  function automatic logic [6:0] beat_after(input position_t at);
+    if (at < 0) begin
+      beat_after = 7'd0;
+    end else if (at >= 19'sd2048) begin
+      beat_after = 7'd64;
+    end else begin
+      beat_after = 7'(at[10:5]) + 7'd1;
+    end
+  endfunction
+
+
   // A step of value bytes, plus a constant already taken off gap, reaches a
   // position gap bytes ahead.
   function automatic logic covers(input logic [15:0] value, input position_t gap);
@@ -171,7 +216,6 @@ module ame_tls_walker
   logic        fetch_inside;
   logic        fetch_passed;
   logic [511:0] ring;
-  ring_select_t [3:0] fresh_select;
   logic [7:0]  fresh_byte [4];
   logic [2:0]  width;
   logic [2:0]  need;
@@ -181,7 +225,6 @@ module ame_tls_walker
   logic [15:0] value;
   logic [15:0] size;
   logic [5:0]  type_at;
-  ring_select_t [1:0] far_select;
   logic [7:0]  far_byte [3];
   logic        both_types;
   logic        size_here;
@@ -206,10 +249,10 @@ module ame_tls_walker
     fetch_inside = read_at >= low_base - position_t'(got);
     fetch_passed = low_valid && !low_last && read_at >= high_base - position_t'(got);
     need         = width - 3'(got);
-    fresh_byte[0] = ring_byte(ring, fresh_select[0], ring_flip);
-    fresh_byte[1] = ring_byte(ring_ahead(ring, 1), fresh_select[1], ring_flip);
-    fresh_byte[2] = ring_byte(ring_ahead(ring, 2), fresh_select[2], ring_flip);
-    fresh_byte[3] = ring_byte(ring_ahead(ring, 3), fresh_select[3], ring_flip);
+    fresh_byte[0] = ring_byte(ring, read_at[5:0], ring_flip);
+    fresh_byte[1] = ring_byte(ring_ahead(ring, 1), read_at[5:0], ring_flip);
+    fresh_byte[2] = ring_byte(ring_ahead(ring, 2), read_at[5:0], ring_flip);
+    fresh_byte[3] = ring_byte(ring_ahead(ring, 3), read_at[5:0], ring_flip);
 
     // The handshake type at byte 5 and a host name length at p + 7 are
     // read in the step before them when they are present, which saves a
@@ -217,8 +260,8 @@ module ame_tls_walker
     // at stream byte 0, so byte 5 has a fixed place in the ring.
     type_at     = 6'd5 ^ {ring_flip, 5'd0};
     far_byte[0] = ring[8*type_at +: 8];
-    far_byte[1] = ring_byte(ring_ahead(ring, 7), far_select[0], ring_flip);
-    far_byte[2] = ring_byte(ring_ahead(ring, 8), far_select[1], ring_flip);
+    far_byte[1] = ring_byte(ring_ahead(ring, 7), read_at[5:0], ring_flip);
+    far_byte[2] = ring_byte(ring_ahead(ring, 8), read_at[5:0], ring_flip);
     name_size  = {far_byte[1], far_byte[2]};
     both_types = phase == PHASE_RECORD && low_valid && fetch_inside && fetch_reach[5];
     size_here  = phase == PHASE_EXTENSION && got == 2'd0 && low_valid && fetch_inside && fetch_reach[8];
@@ -517,6 +560,13 @@ module ame_tls_walker
   assign save_end      = 17'(start + 17'(end_at));
 
   assign save_phase    = beyond_limit ? PHASE_DONE : next_phase;
+
+  // A name is closed in the step that retires, and the bytes after it, or
+  // of a segment without a name, hold no field.
+  assign walk_gap   = 7'd0;
+  assign finish_gap = (push && step_event.close) ? beat_after(last_at) : 7'd0;
+  assign quiet      = save_phase != PHASE_NAME && (!opened || (push && step_event.close));
+
   assign state_valid   = retire;
   assign state_segment = head_segment;
   assign state_value   = {save_phase, save_position, save_end, next_got, next_saved, next_type_set, 3'b000};
@@ -575,7 +625,7 @@ module ame_tls_walker
   end
 
   // ==========================================================================
-  // Read position and its ring select copies
+  // Read position
   // ==========================================================================
   logic      read_at_load;
   position_t read_at_next;
@@ -602,26 +652,9 @@ module ame_tls_walker
     end
   end
 
-  // Each of the six ring reads has its own copy of read_at[5:0], split by
-  // ring group, so read_at keeps only the position arithmetic. All of them
-  // carry keep, the original too, because Yosys merges identical flops and
-  // the merged flop would take every load back.
-  (* keep *)
   always_ff @(posedge clk) begin
     if (read_at_load) begin
       read_at <= read_at_next;
-    end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (read_at_load) begin
-      for (int i = 0; i < 4; i++) begin
-        fresh_select[i] <= ring_select(read_at_next[5:0]);
-      end
-      for (int i = 0; i < 2; i++) begin
-        far_select[i] <= ring_select(read_at_next[5:0]);
-      end
     end
   end
 

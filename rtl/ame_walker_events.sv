@@ -34,21 +34,27 @@ module ame_walker_events
     logic [6:0]  passed;
   } stored_t;
 
-  stored_t    entry [WALKER_EVENTS];
-  stored_t    incoming;
-  stored_t    head;
-  stored_t    behind;
-  logic       read_pointer;
-  logic       read_after;
-  logic       write_pointer;
-  logic [1:0] count;
-  logic [1:0] count_up;
-  logic [1:0] count_down;
+  localparam int POINTER_BITS = $clog2(WALKER_EVENTS);
+  localparam int COUNT_BITS   = $clog2(WALKER_EVENTS + 1);
 
-  assign room       = count < 2'(WALKER_EVENTS);
-  assign count_up   = count + 2'd1;
-  assign count_down = count - 2'd1;
-  assign head_valid = count != 2'd0;
+  typedef logic [POINTER_BITS-1:0] pointer_t;
+  typedef logic [COUNT_BITS-1:0]   count_t;
+
+  stored_t  entry [WALKER_EVENTS];
+  stored_t  incoming;
+  stored_t  head;
+  stored_t  behind;
+  pointer_t read_pointer;
+  pointer_t read_after;
+  pointer_t write_pointer;
+  count_t   count;
+  count_t   count_up;
+  count_t   count_down;
+
+  assign room       = count < count_t'(WALKER_EVENTS);
+  assign count_up   = count + count_t'(1);
+  assign count_down = count - count_t'(1);
+  assign head_valid = count != '0;
 
   assign incoming = {push_event.open, push_event.close, push_event.drop, push_event.finish,
                      push_event.bad, push_event.cont, push_event.prior, push_event.start,
@@ -64,7 +70,7 @@ module ame_walker_events
 
     ame_clock_gate u_gate (
       .clk       (clk),
-      .enable    (room && write_pointer == 1'(e)),
+      .enable    (room && write_pointer == pointer_t'(e)),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -85,10 +91,10 @@ module ame_walker_events
       count         <= '0;
     end else begin
       if (push) begin
-        write_pointer <= !write_pointer;
+        write_pointer <= write_pointer + pointer_t'(1);
       end
       if (pop) begin
-        read_pointer <= !read_pointer;
+        read_pointer <= read_pointer + pointer_t'(1);
       end
       case ({push, pop})
         2'b10:   count <= count_up;
@@ -104,8 +110,8 @@ module ame_walker_events
   // The head is a register of its own that follows the entry under the read
   // pointer, including the write into it, so the builder's event starts at
   // a flop rather than behind the pointer's fan-out.
-  assign read_after = pop ? !read_pointer : read_pointer;
-  assign behind     = entry[!read_pointer];
+  assign read_after = pop ? read_pointer + pointer_t'(1) : read_pointer;
+  assign behind     = entry[read_pointer + pointer_t'(1)];
 
   always_ff @(posedge clk) begin
     if (room && write_pointer == read_after) begin
@@ -132,7 +138,7 @@ module ame_walker_events
   end
 
   // first beat of the event behind the head
-  assign next_valid = count == 2'd2;
+  assign next_valid = count >= count_t'(2);
   assign next_beat  = behind.cont ? 7'd0 : {1'b0, behind.start[10:5]};
 
   // a walker leaves the HTTP fields at zero
