@@ -189,6 +189,8 @@ module ame_beat_buffer
   logic [BEAT_SLOTS-1:0][READERS-1:0] hit;
   logic [BEAT_SLOTS-1:0]              unit_clear;
   logic [BEAT_SLOTS-1:0]              build_clear;
+  logic [BEAT_SLOTS-1:0]              unit_done;
+  logic [BEAT_SLOTS-1:0]              build_done;
 
   for (genvar s = 0; s < BEAT_SLOTS; s++) begin : g_release
     logic [READERS-1:0] ended;
@@ -211,16 +213,20 @@ module ame_beat_buffer
 
     assign unit_clear[s]  = select[s] || |below || |ended;
     assign build_clear[s] = |field_free;
+    assign unit_done[s]   = select[s] || |ended;
+    assign build_done[s]  = |(past_gap & finish_quiet & ended);
   end
 
   // Free slots in the next cycle for the ingress ready, one, two and three
-  // or more. The walkers' releases are formed from registers and are
-  // counted. The builder's come late in the cycle and are not.
+  // or more. Deliveries and finishes are counted, since they come from
+  // registers. Releases below a walker's position follow the walker's
+  // position logic and the builder's come late in the cycle, so both are
+  // counted a cycle later, from the need bits.
   logic [BEAT_SLOTS-1:0] held_next;
   logic [BEAT_BITS:0]    free_count;
 
   always_comb begin
-    held_next  = (unit_need & ~unit_clear) | (build_need & ~build_clear);
+    held_next  = (unit_need & ~unit_done) | (build_need & ~build_done);
     free_count = '0;
     for (int s = 0; s < BEAT_SLOTS; s++) begin
       free_count = free_count + (BEAT_BITS + 1)'(!held_next[s]);
@@ -358,5 +364,8 @@ module ame_beat_buffer
 
   one_hit : assert property (@(posedge clk) disable iff (rst)
     $onehot0(build_hit));
+
+  one_grant : assert property (@(posedge clk) disable iff (rst)
+    $onehot0(granted));
 
 endmodule

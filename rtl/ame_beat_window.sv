@@ -87,12 +87,48 @@ module ame_beat_window
     handed_segment <= hand_segment;
   end
 
-  assign head_valid    = queue_head != queue_tail;
-  assign head_segment  = queue[queue_head];
-  assign next_valid    = head_valid && (queue_head + 4'd1) != queue_tail;
-  assign next_segment  = queue[queue_head + 4'd1];
-  assign later_valid   = next_valid && (queue_head + 4'd2) != queue_tail;
-  assign later_segment = queue[queue_head + 4'd2];
+  assign head_valid  = queue_head != queue_tail;
+  assign next_valid  = head_valid && (queue_head + 4'd1) != queue_tail;
+  assign later_valid = next_valid && (queue_head + 4'd2) != queue_tail;
+
+  // The segments at the head are registered from the queue's next state,
+  // so the units and the builder compare them at flops. The retire only
+  // picks between the queue's entries.
+  logic [SEGMENT_BITS-1:0] head_stay;
+  logic [SEGMENT_BITS-1:0] next_stay;
+  logic [SEGMENT_BITS-1:0] later_stay;
+  logic [SEGMENT_BITS-1:0] later_move;
+  logic [3:0]              head_plus [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      head_plus[k] = queue_head + 4'(k);
+    end
+    head_stay  = (hand_in && queue_tail == head_plus[0]) ? handed_segment : queue[head_plus[0]];
+    next_stay  = (hand_in && queue_tail == head_plus[1]) ? handed_segment : queue[head_plus[1]];
+    later_stay = (hand_in && queue_tail == head_plus[2]) ? handed_segment : queue[head_plus[2]];
+    later_move = (hand_in && queue_tail == head_plus[3]) ? handed_segment : queue[head_plus[3]];
+  end
+
+  logic [3:0][3*SEGMENT_BITS-1:0] heads_next;
+  logic [3*SEGMENT_BITS-1:0]      heads_taken;
+
+  assign heads_next[0] = {head_stay, next_stay, later_stay};
+  assign heads_next[1] = {next_stay, later_stay, later_move};
+  assign heads_next[2] = heads_next[0];
+  assign heads_next[3] = heads_next[1];
+
+  ame_late_select #(
+    .WIDTH (3 * SEGMENT_BITS)
+  ) u_head_select (
+    .choice (heads_next),
+    .select ({1'b0, retire}),
+    .chosen (heads_taken)
+  );
+
+  always_ff @(posedge clk) begin
+    {head_segment, next_segment, later_segment} <= heads_taken;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -213,9 +249,12 @@ module ame_beat_window
     logic        ring_flip;
   } view_t;
 
-  logic [5:0]  index_next [2];
-  logic        last_next  [2];
-  logic [11:0] end_next   [2];
+  logic [5:0]  index_next  [2];
+  logic        last_next   [2];
+  logic [11:0] end_next    [2];
+  logic [11:0] base_next   [2];
+  logic [11:0] after_next  [2];
+  logic [11:0] beyond_next [2];
   ring_t [3:0] ring_next;
   ring_t       ring_taken;
   view_t [3:0] view_next;
@@ -231,6 +270,9 @@ module ame_beat_window
         last_next[e]  = read_beat.last;
         end_next[e]   = beat_end;
       end
+      base_next[e]   = {1'b0, index_next[e], 5'd0};
+      after_next[e]  = {7'(index_next[e]) + 7'd1, 5'd0};
+      beyond_next[e] = {7'(index_next[e]) + 7'd2, 5'd0};
     end
 
     for (int c = 0; c < 4; c++) begin
@@ -277,8 +319,8 @@ module ame_beat_window
       formed.high_valid  = kept[high];
       formed.end_known   = (kept[low] && last_next[low]) || (kept[high] && last_next[high]);
       formed.low_last    = last_next[low];
-      formed.low_base    = {1'b0, index_next[low], 5'd0};
-      formed.high_base   = {7'(index_next[low]) + 7'd1, 5'd0};
+      formed.low_base    = base_next[low];
+      formed.high_base   = after_next[low];
       formed.segment_end = last_next[low] ? end_next[low] : end_next[high];
       formed.ring_flip   = low ^ index_next[low][0];
       if (!kept[low]) begin
@@ -290,7 +332,7 @@ module ame_beat_window
       end else if (last_next[high]) begin
         formed.present_end = end_next[high];
       end else begin
-        formed.present_end = {7'(index_next[low]) + 7'd2, 5'd0};
+        formed.present_end = beyond_next[low];
       end
       view_next[c] = formed;
     end

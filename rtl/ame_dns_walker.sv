@@ -164,37 +164,38 @@ module ame_dns_walker
 
   // Bytes below the read position are not read again, except the message
   // end that a name step overshoots. Between names, no byte from the beat
-  // after the last name up to the position is a field byte.
+  // after the last name up to the position is a field byte. The beats of
+  // the position and the message end are registered beside them, and the
+  // overshoot is kept as a flag.
   logic [6:0] read_at_beat;
   logic [6:0] end_at_beat;
+  logic       overshot;
+  logic       next_overshot;
   logic [6:0] gap_beat;
   logic [6:0] close_gap;
 
-  assign read_at_beat = beat_of(read_at);
-  assign end_at_beat  = beat_of(end_at);
-  assign need_beat    = !active ? 7'd0
-                      : (phase == PHASE_NAME && !udp && end_at_beat < read_at_beat) ? end_at_beat : read_at_beat;
+  assign need_beat    = !active ? 7'd0 : (phase == PHASE_NAME && overshot) ? end_at_beat : read_at_beat;
   assign between   = active && (phase == PHASE_LENGTH || phase == PHASE_LOW);
 
-  // beat holding a position, within the beat indices
+  // beat holding a position, within the beat indices, by bit tests alone
   function automatic logic [6:0] beat_of(input position_t at);
-    if (at < 0) begin
+    if (at[18]) begin
       beat_of = 7'd0;
-    end else if (at >= 19'sd2048) begin
+    end else if (|at[17:11]) begin
       beat_of = 7'd64;
     end else begin
-      beat_of = 7'(at[10:5]);
+      beat_of = {1'b0, at[10:5]};
     end
   endfunction
 
   // beat after the one holding a position
   function automatic logic [6:0] beat_after(input position_t at);
-    if (at < 0) begin
+    if (at[18]) begin
       beat_after = 7'd0;
-    end else if (at >= 19'sd2048) begin
+    end else if (|at[17:11]) begin
       beat_after = 7'd64;
     end else begin
-      beat_after = 7'(at[10:5]) + 7'd1;
+      beat_after = {1'b0, at[10:5]} + 7'd1;
     end
   endfunction
 
@@ -243,6 +244,7 @@ module ame_dns_walker
 
   // byte at read_at from the ring of two entries
   logic [511:0] ring;
+  logic [71:0]  ahead_bytes;
   logic [7:0]   second_byte;
   logic         second_present;
   position_t    present_last;
@@ -255,8 +257,9 @@ module ame_dns_walker
   logic         end_passable;
 
   assign ring        = {entry_data[1], entry_data[0]};
-  assign read_byte   = ring_byte(ring, read_at[5:0], ring_flip);
-  assign second_byte = ring_byte(ring_ahead(ring, 1), read_at[5:0], ring_flip);
+  assign ahead_bytes = ring_bytes(ring, read_at[5:0], ring_flip);
+  assign read_byte   = ahead_bytes[7:0];
+  assign second_byte = ahead_bytes[15:8];
 
   // Compares against the step's target use distances taken from the
   // registers (a + ~b is a - b - 1), so that only the byte and one 8-bit
@@ -298,6 +301,7 @@ module ame_dns_walker
     step_event.open   = !opened;
 
     close_gap      = beat_after(udp ? segment_last : end_at - 19'sd1);
+    next_overshot  = overshot;
     push           = 1'b0;
     pop            = 1'b0;
     retire         = 1'b0;
@@ -356,10 +360,11 @@ module ame_dns_walker
               step_event.drop = 1'b1;
               next_phase      = PHASE_STOP;
             end else begin
-              push         = !opened;
-              next_opened  = 1'b1;
-              next_read_at = step_to;
-              pop          = (udp || step_inside) ? step_cross : passable(end_at);
+              push          = !opened;
+              next_opened   = 1'b1;
+              next_read_at  = step_to;
+              next_overshot = !udp && !step_inside;
+              pop           = (udp || step_inside) ? step_cross : passable(end_at);
             end
           end else if (at_end) begin
             push              = 1'b1;
@@ -513,20 +518,23 @@ module ame_dns_walker
       active <= 1'b0;
       udp    <= 1'b0;
     end else if (begin_udp || begin_idle) begin
-      active    <= 1'b1;
-      udp       <= 1'b1;
-      opened    <= 1'b0;
-      gap_beat  <= '0;
-      phase     <= PHASE_NAME;
-      start     <= '0;
-      name_at   <= 19'sd12;
-      end_at    <= '0;
-      limit_at  <= 19'sd65536;
-      high_byte <= '0;
+      active      <= 1'b1;
+      udp         <= 1'b1;
+      opened      <= 1'b0;
+      overshot    <= 1'b0;
+      gap_beat    <= '0;
+      phase       <= PHASE_NAME;
+      start       <= '0;
+      name_at     <= 19'sd12;
+      end_at      <= '0;
+      end_at_beat <= '0;
+      limit_at    <= 19'sd65536;
+      high_byte   <= '0;
     end else if (begin_tcp) begin
       active    <= 1'b1;
       udp       <= 1'b0;
       opened    <= 1'b0;
+      overshot  <= 1'b0;
       gap_beat  <= '0;
       start     <= taken.start;
       limit_at  <= 19'sd65536 - position_t'(taken.start);
@@ -534,13 +542,17 @@ module ame_dns_walker
       if (taken.start[16]) begin
         phase <= PHASE_STOP;
       end else if (taken.fresh) begin
-        phase   <= PHASE_LENGTH;
-        name_at <= 19'sd14;
-        end_at  <= '0;
+        phase       <= PHASE_LENGTH;
+        name_at     <= 19'sd14;
+        end_at      <= '0;
+        end_at_beat <= '0;
       end else begin
-        phase   <= restored_phase;
-        name_at <= message_at + 19'sd14;
-        end_at  <= message_at + position_t'(restored_length) + 19'sd2;
+        phase       <= restored_phase;
+        name_at     <= message_at + 19'sd14;
+        end_at      <= message_at + position_t'(restored_length) + 19'sd2;
+        end_at_beat <= beat_of(message_at + position_t'(restored_length) + 19'sd2);
+        overshot    <= restored_phase == PHASE_NAME
+                    && {1'b0, restored_position} > {1'b0, restored_message} + 18'(restored_length) + 18'd2;
       end
     end else if (retire) begin
       active <= 1'b0;
@@ -548,11 +560,13 @@ module ame_dns_walker
       if (push && step_event.close) begin
         gap_beat <= close_gap;
       end
-      opened    <= next_opened;
-      phase     <= next_phase;
-      name_at   <= next_name_at;
-      end_at    <= next_end_at;
-      high_byte <= next_high_byte;
+      overshot    <= next_overshot && next_phase == PHASE_NAME;
+      opened      <= next_opened;
+      phase       <= next_phase;
+      name_at     <= next_name_at;
+      end_at      <= next_end_at;
+      end_at_beat <= beat_of(next_end_at);
+      high_byte   <= next_high_byte;
     end
   end
 
@@ -589,6 +603,7 @@ module ame_dns_walker
   always_ff @(posedge clk) begin
     if (read_at_load) begin
       read_at <= read_at_next;
+      read_at_beat <= beat_of(read_at_next);
     end
   end
 
@@ -614,7 +629,8 @@ module ame_dns_walker
   // view fields and window flags this walker does not read
   logic unused_tags;
 
-  assign unused_tags = ^{taken.dir, taken.origin, high_valid, unused_later_valid, unused_later_segment};
+  assign unused_tags = ^{taken.dir, taken.origin, high_valid, unused_later_valid, unused_later_segment,
+                         ahead_bytes[71:16]};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;

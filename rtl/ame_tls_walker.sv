@@ -170,31 +170,38 @@ module ame_tls_walker
   // Bytes below the read position are not read again. A name is walked by
   // its end alone once it is opened, since the beats passed let the builder
   // release the name's beats. No byte ahead of the name is a field byte.
-  position_t need_at;
-
-  assign need_at   = (phase != PHASE_NAME) ? read_at : opened ? end_at : name_at;
-  assign need_beat = !active ? 7'd0 : beat_of(need_at);
+  always_comb begin
+    if (!active) begin
+      need_beat = 7'd0;
+    end else if (phase != PHASE_NAME) begin
+      need_beat = beat_of(read_at);
+    end else if (opened) begin
+      need_beat = beat_of(end_at);
+    end else begin
+      need_beat = beat_of(name_at);
+    end
+  end
   assign between   = active && phase < PHASE_NAME;
 
-  // beat holding a position, within the beat indices
+  // beat holding a position, within the beat indices, by bit tests alone
   function automatic logic [6:0] beat_of(input position_t at);
-    if (at < 0) begin
+    if (at[18]) begin
       beat_of = 7'd0;
-    end else if (at >= 19'sd2048) begin
+    end else if (|at[17:11]) begin
       beat_of = 7'd64;
     end else begin
-      beat_of = 7'(at[10:5]);
+      beat_of = {1'b0, at[10:5]};
     end
   endfunction
 
   // beat after the one holding a position
   function automatic logic [6:0] beat_after(input position_t at);
-    if (at < 0) begin
+    if (at[18]) begin
       beat_after = 7'd0;
-    end else if (at >= 19'sd2048) begin
+    end else if (|at[17:11]) begin
       beat_after = 7'd64;
     end else begin
-      beat_after = 7'(at[10:5]) + 7'd1;
+      beat_after = {1'b0, at[10:5]} + 7'd1;
     end
   endfunction
 
@@ -216,6 +223,7 @@ module ame_tls_walker
   logic        fetch_inside;
   logic        fetch_passed;
   logic [511:0] ring;
+  logic [71:0]  ahead_bytes;
   logic [7:0]  fresh_byte [4];
   logic [2:0]  width;
   logic [2:0]  need;
@@ -249,10 +257,11 @@ module ame_tls_walker
     fetch_inside = read_at >= low_base - position_t'(got);
     fetch_passed = low_valid && !low_last && read_at >= high_base - position_t'(got);
     need         = width - 3'(got);
-    fresh_byte[0] = ring_byte(ring, read_at[5:0], ring_flip);
-    fresh_byte[1] = ring_byte(ring_ahead(ring, 1), read_at[5:0], ring_flip);
-    fresh_byte[2] = ring_byte(ring_ahead(ring, 2), read_at[5:0], ring_flip);
-    fresh_byte[3] = ring_byte(ring_ahead(ring, 3), read_at[5:0], ring_flip);
+    ahead_bytes   = ring_bytes(ring, read_at[5:0], ring_flip);
+    fresh_byte[0] = ahead_bytes[7:0];
+    fresh_byte[1] = ahead_bytes[15:8];
+    fresh_byte[2] = ahead_bytes[23:16];
+    fresh_byte[3] = ahead_bytes[31:24];
 
     // The handshake type at byte 5 and a host name length at p + 7 are
     // read in the step before them when they are present, which saves a
@@ -260,8 +269,8 @@ module ame_tls_walker
     // at stream byte 0, so byte 5 has a fixed place in the ring.
     type_at     = 6'd5 ^ {ring_flip, 5'd0};
     far_byte[0] = ring[8*type_at +: 8];
-    far_byte[1] = ring_byte(ring_ahead(ring, 7), read_at[5:0], ring_flip);
-    far_byte[2] = ring_byte(ring_ahead(ring, 8), read_at[5:0], ring_flip);
+    far_byte[1] = ahead_bytes[63:56];
+    far_byte[2] = ahead_bytes[71:64];
     name_size  = {far_byte[1], far_byte[2]};
     both_types = phase == PHASE_RECORD && low_valid && fetch_inside && fetch_reach[5];
     size_here  = phase == PHASE_EXTENSION && got == 2'd0 && low_valid && fetch_inside && fetch_reach[8];
@@ -680,7 +689,8 @@ module ame_tls_walker
   // view fields and window flags this walker does not read
   logic unused_tags;
 
-  assign unused_tags = ^{view.udp, view.dir, taken.udp, taken.dir, taken.state[2:0], high_valid};
+  assign unused_tags = ^{view.udp, view.dir, taken.udp, taken.dir, taken.state[2:0], high_valid,
+                         ahead_bytes[55:32]};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;

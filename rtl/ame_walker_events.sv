@@ -54,7 +54,6 @@ module ame_walker_events
   assign room       = count < count_t'(WALKER_EVENTS);
   assign count_up   = count + count_t'(1);
   assign count_down = count - count_t'(1);
-  assign head_valid = count != '0;
 
   assign incoming = {push_event.open, push_event.close, push_event.drop, push_event.finish,
                      push_event.bad, push_event.cont, push_event.prior, push_event.start,
@@ -89,6 +88,7 @@ module ame_walker_events
       read_pointer  <= '0;
       write_pointer <= '0;
       count         <= '0;
+      head_valid    <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + pointer_t'(1);
@@ -96,10 +96,19 @@ module ame_walker_events
       if (pop) begin
         read_pointer <= read_pointer + pointer_t'(1);
       end
+      // the head flag is kept beside the count for the builder
       case ({push, pop})
-        2'b10:   count <= count_up;
-        2'b01:   count <= count_down;
-        default: count <= count;
+        2'b10: begin
+          count      <= count_up;
+          head_valid <= 1'b1;
+        end
+        2'b01: begin
+          count      <= count_down;
+          head_valid <= count != count_t'(1);
+        end
+        default: begin
+          count <= count;
+        end
       endcase
     end
   end
