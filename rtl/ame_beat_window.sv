@@ -184,29 +184,18 @@ module ame_beat_window
   // ==========================================================================
   logic       fetch_ahead;
   logic       granted;
-  logic       granted_kept;
   logic       fetch_done;
   logic       fetch_done_next;
-  logic       fetch_valid_next;
   logic       move_ahead;
   logic [5:0] index_after;
   logic [5:0] needed_index;
 
   assign granted         = read_request && read_grant;
-  assign granted_kept    = granted && (fetch_ahead || !retire);
   assign fetch_done_next = fetch_done || (granted && read_grant_last);
 
   // The fetch moves to the next segment in the cycle that asks for the
   // head's last beat. A retire then leaves the fetch where it is.
   assign move_ahead = !fetch_ahead && !retire && fetch_done_next && next_valid;
-
-  always_comb begin
-    if (retire) begin
-      fetch_valid_next = fetch_ahead || next_valid;
-    end else begin
-      fetch_valid_next = fetch_ahead || move_ahead || head_valid;
-    end
-  end
 
   // A walk that moves past every beat fetched empties the window and asks
   // for the beat at its position, skipping the beats between, which the
@@ -235,6 +224,7 @@ module ame_beat_window
     logic [1:0] filled;
     logic [1:0] ahead;
     logic       low;
+    logic       request;
   } ring_t;
 
   typedef struct packed {
@@ -278,6 +268,9 @@ module ame_beat_window
     for (int c = 0; c < 4; c++) begin
       logic       popping;
       logic       retiring;
+      logic       moving;
+      logic       fetching;
+      logic       done_after;
       logic [1:0] full;
       logic [1:0] later;
       logic       low;
@@ -310,10 +303,18 @@ module ame_beat_window
       kept = full & ~later;
       high = !low;
 
-      formed_ring.filled = full;
-      formed_ring.ahead  = later;
-      formed_ring.low    = low;
-      ring_next[c]       = formed_ring;
+      // The next request is formed for each case as well, so the entries
+      // it counts need not wait for the late select.
+      moving     = !fetch_ahead && !retiring && fetch_done_next && next_valid;
+      fetching   = retiring ? fetch_ahead || next_valid : fetch_ahead || moving || head_valid;
+      done_after = ((retiring && !fetch_ahead) || moving) ? 1'b0 : fetch_done_next;
+
+      formed_ring.filled  = full;
+      formed_ring.ahead   = later;
+      formed_ring.low     = low;
+      formed_ring.request = fetching && !done_after
+                         && 2'($countones(full)) + 2'(granted && (fetch_ahead || !retiring)) < 2'd2;
+      ring_next[c]        = formed_ring;
 
       formed.low_valid   = kept[low];
       formed.high_valid  = kept[high];
@@ -376,8 +377,7 @@ module ame_beat_window
       low_pointer  <= ring_taken.low;
       stale        <= retire && granted && !fetch_ahead;
       flight_ahead <= granted && fetch_ahead && !retire;
-      read_request <= fetch_valid_next && !(fetch_done_next && !move_ahead && !(retire && !fetch_ahead))
-                   && 2'($countones(ring_taken.filled)) + 2'(granted_kept) < 2'd2;
+      read_request <= ring_taken.request;
 
 
       if (retire && !fetch_ahead) begin
