@@ -30,7 +30,7 @@ package ame_pkg;
   localparam int BEAT_BITS     = 4;
   localparam int WALKER_EVENTS = 4;
   localparam int QUEUE_SLOTS   = 16;
-  localparam int RECORD_SLOTS  = 2;
+  localparam int RECORD_SLOTS  = 4;
 
   // parse units
   localparam int         UNITS     = 5;

@@ -828,18 +828,20 @@ module ame_record_builder
   // ==========================================================================
   // Record queue and port
   // ==========================================================================
-  logic [95:0]  header;
-  logic         carried_record;
-  logic [31:0]  record_seq;
-  logic         record_dir;
+  localparam int RECORD_BITS = $clog2(RECORD_SLOTS);
 
-  logic [351:0] record [RECORD_SLOTS];
-  logic         record_clk [RECORD_SLOTS];
-  logic [1:0]   record_count;
-  logic         record_write;
-  logic         record_read;
-  logic         half;
-  logic         take_out;
+  logic [95:0]            header;
+  logic                   carried_record;
+  logic [31:0]            record_seq;
+  logic                   record_dir;
+
+  logic [351:0]           record [RECORD_SLOTS];
+  logic                   record_clk [RECORD_SLOTS];
+  logic [RECORD_BITS:0]   record_count;
+  logic [RECORD_BITS-1:0] record_write;
+  logic [RECORD_BITS-1:0] record_read;
+  logic                   half;
+  logic                   take_out;
 
   // a record whose last byte came in the previous segment takes its label
   assign carried_record = position_end < 0 || (now_closed && now_negative);
@@ -857,12 +859,12 @@ module ame_record_builder
                    view.flow,
                    2'b00};
 
-  assign queue_room = record_count < 2'(RECORD_SLOTS);
+  assign queue_room = record_count < (RECORD_BITS + 1)'(RECORD_SLOTS);
 
   for (genvar r = 0; r < RECORD_SLOTS; r++) begin : g_record
     ame_clock_gate u_gate (
       .clk       (clk),
-      .enable    (issue_record && record_write == 1'(r)),
+      .enable    (issue_record && record_write == RECORD_BITS'(r)),
       .scan_en   (scan_en),
       .gated_clk (record_clk[r])
     );
@@ -881,24 +883,25 @@ module ame_record_builder
   always_ff @(posedge clk) begin
     if (rst) begin
       record_count <= '0;
-      record_write <= 1'b0;
-      record_read  <= 1'b0;
+      record_write <= '0;
+      record_read  <= '0;
       half         <= 1'b0;
       rec_tvalid   <= 1'b0;
       rec_tlast    <= 1'b0;
     end else begin
       if (issue_record) begin
-        record_write <= !record_write;
+        record_write <= (record_write == RECORD_BITS'(RECORD_SLOTS - 1)) ? '0 : record_write + 1'b1;
       end
-      record_count <= record_count + 2'(issue_record) - 2'(take_out && record_count != 2'd0 && half);
+      record_count <= record_count + (RECORD_BITS + 1)'(issue_record)
+                    - (RECORD_BITS + 1)'(take_out && record_count != '0 && half);
       if (take_out) begin
-        if (record_count != 2'd0) begin
+        if (record_count != '0) begin
           rec_tvalid <= 1'b1;
           rec_tlast  <= half;
           half       <= !half;
           if (half) begin
             rec_tdata   <= {32'd0, record[record_read][351:192]};
-            record_read <= !record_read;
+            record_read <= (record_read == RECORD_BITS'(RECORD_SLOTS - 1)) ? '0 : record_read + 1'b1;
           end else begin
             rec_tdata <= record[record_read][191:0];
           end
