@@ -211,6 +211,8 @@ module ame_ingress
   logic             ready_entry_early;
   logic             early_ready;
   logic             released_early;
+  logic             entry_chosen;
+  logic [3:0]       segments_chosen;
   logic [1:0][4:0]  ready_choice;
   logic [4:0]       ready_chosen;
 
@@ -244,11 +246,12 @@ module ame_ingress
 
   // The builder's retire comes late in the cycle, so it only picks between
   // values worked out without it, in a select module of its own. Each value
-  // is {in_tready, segments_held}.
+  // is {entry ready, segments_held}. The buffer's room comes as late, from
+  // the walkers' finishes, so it is applied behind the pick.
   always_comb begin
-    ready_choice[0] = {ready_other && ready_entry, segments_held_next};
+    ready_choice[0] = {ready_entry, segments_held_next};
     if (early_ready) begin
-      ready_choice[1] = {ready_other && ready_entry_early, segments_held_next - 4'd1};
+      ready_choice[1] = {ready_entry_early, segments_held_next - 4'd1};
     end else begin
       ready_choice[1] = ready_choice[0];
     end
@@ -262,12 +265,15 @@ module ame_ingress
     .chosen (ready_chosen)
   );
 
+  assign {entry_chosen, segments_chosen} = ready_chosen;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       segments_held <= '0;
       in_tready     <= 1'b0;
     end else begin
-      {in_tready, segments_held} <= ready_chosen;
+      segments_held <= segments_chosen;
+      in_tready     <= ready_other && entry_chosen;
     end
   end
 
