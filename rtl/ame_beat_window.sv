@@ -314,7 +314,7 @@ module ame_beat_window
       formed_ring.low     = low;
       formed_ring.request = fetching && !done_after
                          && 2'($countones(full)) + 2'(granted && (fetch_ahead || !retiring)) < 2'd2;
-      ring_next[c]        = formed_ring;
+      ring_next[c]        = rst ? '0 : formed_ring;
 
       formed.low_valid   = kept[low];
       formed.high_valid  = kept[high];
@@ -334,6 +334,11 @@ module ame_beat_window
         formed.present_end = end_next[high];
       end else begin
         formed.present_end = beyond_next[low];
+      end
+      if (rst) begin
+        formed.low_valid  = 1'b0;
+        formed.high_valid = 1'b0;
+        formed.end_known  = 1'b0;
       end
       view_next[c] = formed;
     end
@@ -357,28 +362,31 @@ module ame_beat_window
     .chosen (view_taken)
   );
 
+  // The reset is applied to the choices, so no gate follows the late
+  // select ahead of these registers.
+  always_ff @(posedge clk) begin
+    filled       <= ring_taken.filled;
+    ahead        <= ring_taken.ahead;
+    low_pointer  <= ring_taken.low;
+    read_request <= ring_taken.request;
+    low_valid    <= view_taken.low_valid;
+    high_valid   <= view_taken.high_valid;
+    end_known    <= view_taken.end_known;
+  end
+
   // The request is a register, so the buffer's compare and grant start from
   // flops. A beat granted for the head in the cycle of its retire is
   // dropped on delivery, and one granted ahead belongs to the new head.
   always_ff @(posedge clk) begin
     if (rst) begin
-      filled       <= '0;
-      ahead        <= '0;
-      low_pointer  <= 1'b0;
       fetch_ahead  <= 1'b0;
       fetch_done   <= 1'b0;
-      read_request <= 1'b0;
       read_index   <= '0;
       stale        <= 1'b0;
       flight_ahead <= 1'b0;
     end else begin
-      filled       <= ring_taken.filled;
-      ahead        <= ring_taken.ahead;
-      low_pointer  <= ring_taken.low;
       stale        <= retire && granted && !fetch_ahead;
       flight_ahead <= granted && fetch_ahead && !retire;
-      read_request <= ring_taken.request;
-
 
       if (retire && !fetch_ahead) begin
         read_index <= '0;
@@ -409,15 +417,6 @@ module ame_beat_window
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      low_valid  <= 1'b0;
-      high_valid <= 1'b0;
-      end_known  <= 1'b0;
-    end else begin
-      low_valid  <= view_taken.low_valid;
-      high_valid <= view_taken.high_valid;
-      end_known  <= view_taken.end_known;
-    end
     low_last    <= view_taken.low_last;
     low_base    <= view_taken.low_base;
     high_base   <= view_taken.high_base;
