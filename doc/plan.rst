@@ -319,42 +319,46 @@ beat -1 without it reads its flow again.
 2.6 Beat buffer and walkers
 ---------------------------
 
-Each beat is written at the lookup stage into the beat buffer, which holds 32
-beats in arrival order. Beats are freed in order, one a cycle, once the record
-builder has passed them or has retired their segment. The builder reads the
-buffer through its own port. The four walkers share a second port, which
-grants one request a cycle in round robin among the readers whose beat is
-present and delivers the beat in the next cycle from a registered one-hot
-select. Both ports are AND-OR multiplexers over the 32 slots.
+Each beat of a segment that a walker or the HTTP scanner parses is written at
+the lookup stage into the lowest free slot of the beat buffer, which holds 16
+beats. Beats of segments without a parser hint are not written, since only
+the matcher reads them, at the lookup stage. Each slot sits behind its own
+clock gate and keeps the beat with its tag (segment entry and beat index)
+and two need bits, one for the segment's unit and one for the record
+builder. A slot whose bits are both clear is free in the next cycle, so the
+free mask, not arrival order, decides which slots are reused. ``in_tready``
+is taken from a registered count of free slots that counts the beat at the
+lookup stage and the beat just accepted.
 
-Each walker holds the beats it walks in two entries, used as a ring, and a
-landing register. A walker asks for the next beat of its segment queue while
-its entries, its landing register and the beat in flight leave room, so the
-request is formed from registers alone. A delivered beat goes to a free entry,
-or to the landing register while both entries are held, and an entry dropped
-by a pop is filled from the landing register in the next cycle. A beat left
-behind is therefore replaced two cycles after the pop, as it would be by a
-request made in the pop's own cycle. A beat granted before its segment retired
-is dropped on delivery.
+The builder reads the buffer through its own port, by tag. The four walkers
+share a second port. A walker asks for a beat by segment entry and beat
+index, each slot compares its tag with every request, and the port grants one
+slot a cycle in round robin from a registered one-hot select. The beat is
+delivered to every window that asked for that slot. Neither port has an
+adder ahead of its select, which is an AND-OR multiplexer over 16 slots.
 
-A DNS walker on a UDP query fetches in early mode. A query's name ends long
-before its last beat, and the beats after it would otherwise fill the window
-and keep the next query's first beat out until the retire, which cost three
-cycles or more a query. In early mode the current segment's beats go to the
-two entries only. Once both are held, the landing register takes the first
-beat of the next queued segment, and that beat enters the ring in the cycle of
-the retire. The next query's first step then follows the retire directly,
-or one cycle later when a beat is delivered in the retire cycle. A beat of the
-current segment that is needed after a pop is fetched on demand, two cycles
-after the pop.
+The need bits are cleared as the following table gives.
 
-The request and its address reach the beat buffer's grant, which returns to
-the fetch registers in the same cycle, so both are formed from registers. The
-window keeps as flags whether the fetch stands at the queue head and whether
-it stayed on its segment in the last cycle, and it registers its own copy of
-the walker's mode. The early request is made only while both entries are held
-and no beat is in flight, so its address is chosen on registers alone, and no
-normal request is made while it is chosen. The TLS window has no early mode.
+.. table:: Table 8: beat buffer need bits
+
+   ============  ==========================================================================
+   Bit           Cleared when
+   ============  ==========================================================================
+   Unit          The beat is delivered to the unit's window, which keeps its own copy; the
+                 walk moves past the beat; the walk finishes its segment before the last
+                 beat, which clears the bit of every later beat of that segment (review,
+                 table 5, E5)
+   Builder       The builder's free mask releases the beat; a walker declares that the beat
+                 holds no field byte
+   ============  ==========================================================================
+
+Each walker keeps a window of two beats and no other copy of a beat. A walker
+asks for the next beat of its segment queue while an entry is free, so the
+request is formed from registers alone, and a walk that moves past every
+beat already fetched jumps straight to the beat of its position. Once the
+head segment is fetched to its end, the next segment's first beats go into
+the free entries, so a short query's successor is at hand at the retire.
+There is no landing register and no early mode.
 
 The walk takes one field a cycle. The following table gives what is done in
 the step and what is kept out of it.
@@ -364,16 +368,16 @@ the step and what is kept out of it.
    ==============  ==========================================================================
    Part            Work
    ==============  ==========================================================================
-   Window view     Beat bases, segment end, end of the present bytes, valid flags and ring
-                   select, registered from the window's next state
-   Step            Byte at the current position from the 64 bytes of the ring, compared with
+   Window view     Beat bases, segment end, end of the present bytes, valid flags and entry
+                   roles, registered from the window's next state
+   Step            Byte at the current position from the 64 bytes of the window, compared with
                    the distances to the limit, the message end and the next beat, which are
                    formed from registers beside the multiplexer; next position
    Pop, retire     Choose among the window's view and entry flags formed for each of their
                    four values, in a select module of its own, so they stay at the last
                    gate; drive the segment queue, fetch pointer, beats passed and the state
                    write-back to the ingress
-   Field events    Written in every cycle into the free entry of a two-entry queue, so the
+   Field events    Written in every cycle into the free entry of a four-entry queue, so the
                    push only moves the pointer
    Segment start   From a view registered a cycle earlier and tagged with its segment; a UDP
                    query starts in the cycle of the previous retire, a TLS segment in the
@@ -399,43 +403,10 @@ takes the state from the walker's own registers, which the view does not yet
 hold. The count of beats passed, which the builder uses to release beats and
 issue records, takes a pop one cycle late, which only holds the builder back.
 
-The depth of the beat buffer follows from the residence of a beat. A beat is
-counted by the ingress from its acceptance at the port until the release
-reaches the ingress. For a UDP query of ``n`` beats walked by an idle walker,
-that is 1 cycle to the lookup stage, 5 cycles to the first step, one cycle a
-step and 3 cycles from the retire to the release count. Three DNS walkers
-take queries in rotation, so at the limit of table 1 (``3n + 3`` steps, with a
-query every ``n + 1`` cycles) every walker is busy and the residence stays at
-``3n + 12`` cycles. The buffer must then hold ``(3n + 12) n / (n + 1)`` beats,
-as the following table gives.
-
-.. table:: Table 8: beat buffer depth at the DNS over UDP limit of table 1
-
-   ========  ==========  ==============  ========================================
-   Beats n   Steps       Beats held      Met by 32 beats
-   ========  ==========  ==============  ========================================
-   1         6           8               yes
-   2         9           12              yes
-   3         12          16              yes (3 stall cycles with 16 beats)
-   4         15          20              yes (15 stall cycles with 16 beats)
-   6         21          26              yes (40 stall cycles with 16 beats)
-   7         24          29              yes
-   8         27          32              no (3 stall cycles at the full depth)
-   9         30          36              no
-   64        195         201             no
-   ========  ==========  ==============  ========================================
-
-The figure is the peak number of beats held, and a peak equal to the depth
-already stalls the lane. The buffer has 32 beats, which meets the UDP limit up
-to seven-beat (224-byte) queries. Back-to-back eight-beat queries at 27 steps
-stalled the lane for 3 cycles in 24 queries in a probe outside the bench,
-longer queries more. No bench run sends queries of eight beats or more at
-the limit. The TLS limit (steps of a segment at most its beats plus 8) has no
-averaging window. A TLS walker needs its steps plus at least one cycle a
-segment against the lane's beats plus one, so back-to-back segments at that
-limit fall behind by up to 8 cycles each. The buffer absorbs the ``tls``
-run's bursts of split ClientHellos, but a long enough sequence at the limit
-would still hold the lane. Both cases are listed as open.
+Each walker's field events wait in a queue of four entries, and the builder's
+record queue holds four records. With two records the workload run stalled
+the lane for 3 cycles, where a 13-beat DNS over TCP segment arrived behind
+beats that the builder still held while its records waited for the merger.
 
 2.7 Record builder
 ------------------
@@ -463,13 +434,10 @@ table gives the parts of the cycle.
                    record of the field and the need for the high beat
    Window fetch    The window's beats are compared with the first beat of each operation
                    (opened field, tail, record) before the operation is chosen
-   Beat release    The beat buffer registers its oldest beat index. The builder compares it
-                   with every release limit and sends one release bit, and the buffer
-                   checks the segment
-   Builder port    Read with a beat index registered in the previous cycle. Each slot
-                   compares its distance from the segment's first slot with the index for the
-                   present check, so no adder lies ahead of it. The data is selected by the
-                   slot number, registered once for each 32-bit group and decoded there
+   Beat release    The builder compares each slot's tag with its release limits and sends a
+                   free mask of 16 bits, which clears the slots' builder need bits
+   Builder port    Read by tag (segment entry and beat index) registered in the previous
+                   cycle; each slot compares its tag, and the one-hot hit selects the data
    Window load     Each window register has one source, so the cycle's load decision only
                    enables the clocks and sets the roles of the registers
    ==============  ==========================================================================
@@ -504,15 +472,9 @@ was not named waits a cycle and names it. With these guesses the workload
 run has no extra stall cycles and the export keeps its rate of one record in
 2 cycles.
 
-The index register has a copy of its own for the port's present check. The
-slot that the index names is registered as well, counted from the first slot
-that the view holds in the next cycle, which the ingress gives both for a
-retire and without one. Each candidate index is counted before the late
-choice among them, so no adder follows that choice. The slot register has a
-copy for each 32-bit group of the data, so each group decodes its own slot
-and every select drives 32 bits. The port's paths thus run from flops
-through the compare or decode and the AND-OR multiplexer to the window's
-registers in every cycle.
+Each candidate index is counted before the late choice among them, so no
+adder follows that choice. The port's paths run from flops through the tag
+compare and the AND-OR multiplexer to the window's registers in every cycle.
 
 The builder's view is a register loaded with the next segment's view at a
 retire, so the builder's cycle starts at flops. Its unit is also kept
@@ -1034,7 +996,7 @@ the buffer.
 8.4 Segment entries
 -------------------
 
-The write-back buffer keeps at most 8 segment entries, allocated in arrival
+The write-back buffer is planned at 8 segment entries, allocated in arrival
 order at each first beat. An entry holds the descriptor, the parse state and
 the carried bytes only. A DNS over UDP segment neither reads nor writes its
 flow's context, so its entry is never marked latest and is never the origin
@@ -1057,10 +1019,10 @@ cycles of fixed latency plus the backlog ahead of it, so 8 entries hold
 one-beat segments, one every two lane cycles, within the combined bound of 8
 cycles of section 8.6. With the first-pass units, 8 entries leave 2 extra
 stall cycles in the workload run, where 8 segments of one lane wait for the
-builder's records, and 9 entries leave none, so the buffer keeps 9 entries
-until the revised units are in. Each unit's segment queue and the HTTP
-scanner's event queue are sized to what 8 entries can hold (8 segments and
-24 events), so neither needs a condition of its own.
+builder's records, and 9 entries leave none. The RTL keeps 9 entries, and 8
+is tried again once the walkers release beats sooner. Each unit's segment
+queue and the HTTP scanner's event queue are sized to what the entries can
+hold (3 events a segment), so neither needs a condition of its own.
 
 8.5 Ingress ready
 -----------------
@@ -1072,21 +1034,18 @@ otherwise high:
 * the engine's logic is in reset,
 * the beat buffer has no free slot for the next beat, counting the beats
   between the port and the lookup stage,
-* the next beat is a first beat and all 8 segment entries are held.
+* the next beat is a first beat and all segment entries are held.
 
-The HTTP scanner's hits count is a condition of its own only while the beat
-buffer holds more beats than the scanner has hits entries. The entry count
-takes the builder's retire of the head entry a cycle before its release
-(section 2.4), and the retire and the scanner's release pick the registered
-values in a select module of their own.
+The entry count takes the builder's retire of the head entry a cycle before
+its release (section 2.4), and the retire picks the registered values in a
+select module of its own, behind which the beat buffer's room is applied.
 
 Each condition is taken from registers. The idle cycle after ``tlast`` makes
 the next first beat known from a register, and beats in flight are counted
 conservatively. The top keeps each lane's ``tready`` low for at most 8 cycles
 after ``core_rst_n`` is released, as the interface specification gives. A
-full record queue holds the
-builder, whose beats then fill the buffer, so record back-pressure reaches
-the lane through the third condition. The testbench reports stall cycles
+full record queue holds the builder, whose beats then fill the buffer, so
+record back-pressure reaches the lane through the third condition. The testbench reports stall cycles
 during which the export or a record queue is held apart from the others.
 
 8.6 Burst tolerance
