@@ -393,50 +393,47 @@ run 41.
 9 Open items
 ============
 
-The open items below are those of the pending list (signoff/pending) at
-commit 711a154, each with its latest figure. Runs 40 and 41 are described
-in the run table (runs, sections 2.38 and 2.39).
+The open items below are those of the pending list (signoff/pending) at the
+commit of this document, each with its latest figure. The runs are
+described in the run table (runs, sections 2.38 to 2.42).
 
-.. table:: Table 14: open items at 711a154
+.. table:: Table 14: open items
 
    ========================  ===========================================================================
    Item                      Figure
    ========================  ===========================================================================
-   ame_engine:size           124,960 cells without buffers and ties on the final engine of run 40,
-                             against at most 81,000
-   ame_engine:slack          Setup -1,043.5 ps at SS, hold -82.7 ps at FF (run 40)
-   ame_engine:electrical     Slew over 0.32 ns on 2,402 pins at SS, worst 1.80 ns (run 40)
-   ame_engine:clocks         Clock slew 123.5 ps against 60 ps, flop skew 143.0 ps and insertion
-                             623.9 ps against 48 and 480 ps (run 40)
-   ame_engine:drc            17 rules that stock blocks keep broken on 103 of 512 windows, M4.S.2 1,695
-                             markers (run 40)
-   ame_engine:lvs            3,806 shorts (run 40)
-   ame_engine:routing        127,491 router-rule violations after one iteration (run 40)
-   ame_top:slack             Setup -2,987.8 ps at SS, hold -419.3 ps at FF (run 41)
-   ame_top:electrical        Slew over 0.32 ns on 906 pins at SS, worst 15.54 ns, and 11 capacitance
-                             misses up to 169.6 fF against 92.16 fF (run 41)
+   ame_engine:size           Revised engine 114,430 cells at synthesis (run 47); 124,960 by sign-off's
+                             size count on the first pass, against at most 81,000
+   ame_engine:slack          First pass: setup -1,043.5 ps at SS, hold -82.7 ps at FF (run 40)
+   ame_engine:electrical     First pass: slew over 0.32 ns on 2,402 pins at SS, worst 1.80 ns (run 40)
+   ame_engine:clocks         First pass: clock slew 123.5 ps against 60 ps; flop skew 143.0 ps and
+                             insertion 623.9 ps against 48 and 480 ps (run 40)
+   ame_engine:drc            First pass: 17 rules that stock blocks keep broken on 103 of 512 windows
+                             (run 40)
+   ame_engine:lvs            First pass: 3,806 shorts (run 40)
+   ame_engine:routing        First pass: 127,491 router-rule violations after one iteration (run 40)
+   engine_congestion         First pass: 78,630 overflow before rip-up (run 39)
+   ame_top:slack             Setup -2,987.8 ps at SS, hold -419.3 ps at FF (run 41); at global route on
+                             the new floorplan -1,195.1 ps and -1,464.5 ps at WC (run 46)
+   ame_top:electrical        Slew over 0.32 ns on 906 pins at SS, 11 capacitance misses (run 41)
    ame_top:clocks            Port register skew 431.5 ps at SS against 48 ps (run 41)
-   ame_top:ir                Static drop 2.81% VDD and 2.61% VSS against 1.5% (run 41)
-   ame_top:drc               46,498 markers in 24 rules that stock blocks keep (run 41, GDS of 9dfb566)
+   top_clock_balance         Register arrivals spread 1,055 ps at WC at global route (run 46)
+   ame_top:ir                Sign-off static drop 2.81% VDD and 2.61% VSS against 1.5% (run 41)
+   ir_drop                   Own check 0.94% VDD and 1.02% VSS on the placed top of run 45, not yet on a
+                             final top; engine 1.64% and 1.70% (run 40)
+   ame_top:drc               46,498 markers in 24 rules that stock blocks keep (run 41)
    ame_top:lvs               53 shorts (run 41)
    ame_top:routing           39,418 router-rule violations after two iterations (run 41)
-   ame_top:mutants           25 of 30 mutants caught, against 26
-   ame_top:levels            The engine's own sign-off fails (run 40)
-   flat_timing               41 failures, WC func setup -2,987.8 ps and hold -592.6 ps (engine of run
-                             40, top of run 41)
-   ir_drop                   Own check 1.64% and 1.70% in the engine, 6.16% and 5.84% in the top
-   top_clock_balance         Register skew 701.5 ps at WC (run 41)
-   engine_congestion         78,630 overflow before rip-up, 445 after 15 iterations with derating
-   utilization_channels      Engine 52.9% and channels 10.368 um, both met, open until the utilization
-                             check runs on the final engine
-   udp_long_query_rate       3 stall cycles in 24 back-to-back eight-beat UDP queries
-   tcp_length_steps          918 stall cycles in 12 eight-beat segments of 128 messages without names
-   tcp_segment_rate          24 stall cycles in 47 one-beat segments of one message
-   http_segment_rate         22 stall cycles over 4 flows of one-beat segments
-   mixed_unit_rate           14 stall cycles, one-beat UDP queries beside a TCP flow
-   tls_sequence_rate         Up to 8 cycles behind a segment at the step limit
-   writeback_full_hazard     An HTTP Host record lost with 8 write-back entries (run 5)
-   field_event_chain_wrap    A field of more than 64 records would count again, and no test holds one
-   http_short_start          HTTP starts split over segments, kept out of the table run
-   scan_reset_control        Reset synchronizer outputs have no test bypass, and nothing reads test_mode
+   ame_top:levels            The engine's own sign-off fails
+   flat_timing               41 failures, WC func setup -2,987.8 ps, hold -592.6 ps (runs 40 and 41)
+   utilization_channels      Engine 52.9% and channels 10.368 um, both met, open until checked on a
+                             final engine
+   writeback_full_hazard     A probe at 8 entries loses a carried HTTP target's bytes on the first-pass
+                             ingress; not rerun on the revised one
+   http_short_start          Fixed in the scanner at its cause; the cases are not yet in the bench
+   http_offset_limit         A field that closes in the segment crossing offset 65,535 keeps its record,
+                             where the model drops it
+   table_write_order_test    No bench run catches a table write overtaking held beats at 9 entries
+   scan_reset_control        Test bypass of the reset synchronizers in the RTL; the top not yet
+                             synthesized and checked with it
    ========================  ===========================================================================

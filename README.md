@@ -31,21 +31,21 @@ run (runs/index.rst) and the commit it comes from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 12 of 12 runs (16 of 16 items at the top, 15 of 15 at the engine) | bench, cb846fe | met |
-| Ingress extra stall cycles, workload | 0 | 0 | bench, cb846fe | met |
-| Export cycles per record | 2.0 | 2.000 | bench, cb846fe | met |
-| Context restore latency | 4 cycles | 4, every segment of 410, on RTL and on the final engine netlist | `make restore-latency`, 040b162; `make restore-latency-netlist`, run 40 | met |
+| Bench on RTL | all runs pass | 12 of 12 runs (16 of 16 items at the top, 15 of 15 at the engine) | bench, a5be73a | met |
+| Ingress extra stall cycles, workload | 0 | 0 | bench, a5be73a | met |
+| Export cycles per record | 2.0 | 1.994 | bench, a5be73a | met |
+| Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, a5be73a; `make restore-latency-netlist`, run 40 | met |
 | Engine cells, sign-off size count | at most 81,000 | 124,960 | run 40, 9fd66c2 | open |
-| Engine cells, synthesis | 65,000 budget (plan, table 14) | 131,485 (137,482 at the freeze) | run 42, 665ec9a | open |
-| Engine setup, netlist without wires | +250 ps | -136.8 ps | run 42, 665ec9a | open |
-| Engine placed WNS, register to register | 0 ps | -716.2 ps | run 40, 9fd66c2 | open |
+| Engine cells, synthesis | 65,000 budget (plan, table 17) | 114,430 (137,482 at the freeze) | run 47, a5be73a | open |
+| Engine setup, netlist without wires | +250 ps | -37.5 ps | run 47, a5be73a | open |
+| Engine placed WNS, register to register | 0 ps | -650.2 ps | run 47, a5be73a | open |
 | Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -75.6 ps, -82.7 ps | run 40, 9fd66c2 | open |
 | Engine global route | no overflow | 498 | run 40, 9fd66c2 | open |
 | Engine detailed route | 0 violations | 170,847 after one iteration | run 40, 9fd66c2 | open |
-| Engine utilization | 53% | 52.9% | run 39, 871e407 | met |
+| Engine utilization | 53% | 53.0% at the floorplan, core 137.376 x 287.280 um | run 47, a5be73a | met |
 | Engine clock skew, insertion (own check) | 48 ps, 480 ps | 143.0 ps, 623.9 ps | run 40, 9fd66c2 | open |
-| SLVT share, engine | at most 32% | 24.2% | run 40, 9fd66c2 | met |
+| SLVT share, engine | at most 32% | 32.0% at synthesis; 24.2% on the final first-pass engine | run 47, a5be73a; run 40 | met at the bar |
 | Static IR drop, engine (own check) | 1.5% a rail | 1.64% VDD, 1.70% VSS | run 40, 9fd66c2 | open |
 | Top channels | at most 12 um | 10.368 um | run 45, 6e02203 | met |
 | Top global route | no overflow | 0 (502 in run 41) | run 45, 6e02203 | met at global route |
@@ -60,7 +60,7 @@ run (runs/index.rst) and the commit it comes from.
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28, 19; engine 27, 14 | `signoff run --only mutants`, cb846fe | met |
 | Gate-level bench | all runs | all pass on both levels' netlists | run 40, 9fd66c2 | met |
 | Scan shift, 8 engine and 8 top chains (own check) | all chains | 8 of 8 each | runs 40 and 41, 9fd66c2 | met |
-| Four-state reset simulation (own check) | no unknown control output | none | `make four-state`, 5a10b43 | met |
+| Four-state reset simulation (own check) | no unknown control output | none | `make four-state`, a5be73a | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
 | Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass | run 40, 9fd66c2 | open |
 | Whole `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass | run 41, 9fd66c2 | open |
