@@ -412,7 +412,6 @@ described in the run table (runs, sections 2.38 to 2.42).
                              (run 40)
    ame_engine:lvs            First pass: 3,806 shorts (run 40)
    ame_engine:routing        First pass: 127,491 router-rule violations after one iteration (run 40)
-   engine_congestion         First pass: 78,630 overflow before rip-up (run 39)
    ame_top:slack             Setup -2,987.8 ps at SS, hold -419.3 ps at FF (run 41); at global route on
                              the new floorplan -1,195.1 ps and -1,464.5 ps at WC (run 46)
    ame_top:electrical        Slew over 0.32 ns on 906 pins at SS, 11 capacitance misses (run 41)

@@ -41,7 +41,7 @@ run (runs/index.rst) and the commit it comes from.
 | Engine placed WNS, register to register | 0 ps | -650.2 ps | run 47, a5be73a | open |
 | Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -75.6 ps, -82.7 ps | run 40, 9fd66c2 | open |
-| Engine global route | no overflow | 498 | run 40, 9fd66c2 | open |
+| Engine global route | no overflow | 0 after 4 extra iterations (498 on the first pass, run 40) | run 47, a5be73a | met at global route |
 | Engine detailed route | 0 violations | 170,847 after one iteration | run 40, 9fd66c2 | open |
 | Engine utilization | 53% | 53.0% at the floorplan, core 137.376 x 287.280 um | run 47, a5be73a | met |
 | Engine clock skew, insertion (own check) | 48 ps, 480 ps | 143.0 ps, 623.9 ps | run 40, 9fd66c2 | open |
