@@ -57,7 +57,7 @@ run (runs/index.rst) and the commit it comes from.
 | Static IR drop, top (own check) | 1.5% a rail | 0.94% VDD, 1.02% VSS on the placed top; 6.16%, 5.84% on the final top of run 41 | run 45, 6e02203 | open until read on a final top |
 | Flat timing (own check) | no negative slack | setup -2,987.8 ps, hold -592.6 ps | runs 40 and 41, 9fd66c2 | open |
 | Coverage | 90% lines and branches | top 99.6%, 98.7%; engine 99.7%, 98.7% | `signoff run --only coverage`, cb846fe | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28, 19; engine 27, 14 | `signoff run --only mutants`, cb846fe | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28, 19 (met); engine 27, 12 (open) | CI, c153748 | open at the engine |
 | Gate-level bench | all runs | all pass on both levels' netlists | run 40, 9fd66c2 | met |
 | Scan shift, 8 engine and 8 top chains (own check) | all chains | 8 of 8 each | runs 40 and 41, 9fd66c2 | met |
 | Four-state reset simulation (own check) | no unknown control output | none | `make four-state`, a5be73a | met |
@@ -79,8 +79,9 @@ engine's platform copy, synthesis and stages through global placement with
 the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
 A failing bench run that is listed in `signoff/pending` leaves the verdict
-OPEN, which passes. On a clean clone of b11e1c8 it gave `23 passed, 0
-failed` in 34 minutes, beside layout runs on the same machine.
+OPEN, which passes. On a clean clone of c153748 it gave `23 passed, 0
+failed` in 25 minutes, beside layout runs on the same machine, with the
+engine's control mutants open (12 of 20, listed).
 
 Other targets:
 
