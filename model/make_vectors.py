@@ -1097,6 +1097,11 @@ def tls_phases(scenario):
     for index, data in enumerate([empty_name, no_name, bytes(bad_type), bytes(bad_hello), bytes(short_end), two]):
         odd.append(Segment(index % LANES, 160 + index, 0, rng.getrandbits(32), HINT_TLS, data))
 
+    # server_name's header in the last four bytes of the extensions, its body past their end
+    edge_end = bytearray(tls_client_hello([tls_extension(10, bytes(4)), tls_server_name("edge.example")]))
+    edge_end[extensions_at:extensions_at + 2] = (12).to_bytes(2, "big")
+    odd.append(Segment(2, 166, 0, 0x2400, HINT_TLS, bytes(edge_end)))
+
     # a continuation after a gap is a new stream that does not start as a ClientHello
     gap_hello = tls_client_hello([tls_server_name("gap.example")])
     odd += [Segment(3, 170, 0, 100, HINT_TLS, gap_hello[:60]),
