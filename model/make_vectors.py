@@ -2222,6 +2222,14 @@ def rates_phases(scenario):
     # D9: eight-beat queries at 27 steps
     cases.append([long_query(rng, 0, 8, 27, index) for index in range(24)])
 
+    # D10: 438-byte requests of two flows in turn, one-beat segments two idle cycles apart
+    streams = []
+    for flow in range(2):
+        request = http_request("GET", "/" + word(rng, 380, 380), "d10.example", ["Accept: */*"])
+        request = request[:-2] + b"X-Pad: " + b"p" * (438 - len(request) - 9) + b"\r\n\r\n"
+        streams.append(stream(1, 70 + flow, 0, HINT_HTTP, request, [BEAT_BYTES] * 14, rng.getrandbits(32), 2))
+    cases.append([segment for row in zip(*streams) for segment in row])
+
     for segments in cases:
         scenario.play(scenario.phase(segments))
         scenario.op(OP_WAIT_IDLE)
