@@ -2222,7 +2222,18 @@ def rates_phases(scenario):
     # D9: eight-beat queries at 27 steps
     cases.append([long_query(rng, 0, 8, 27, index) for index in range(24)])
 
-    # D10: 438-byte requests of two flows in turn, one-beat segments two idle cycles apart
+    # D10: one-beat queries between DNS over TCP segments without steps, of 1 to 7, 9 and 5 beats in turn
+    for cycle, count in ((7, 24), (9, 36), (5, 20)):
+        sizes = [(1 + index % cycle) * BEAT_BYTES for index in range(count)]
+        message = dns_query(dns_name("d10.example"), 1, extra=bytes(sum(sizes)))
+        tcp = stream(3, 61, 0, HINT_DNS_TCP, dns_tcp([message])[:sum(sizes)], sizes, rng.getrandbits(32))
+        mixed = []
+        for index, segment in enumerate(tcp):
+            mixed.append(segment)
+            mixed.append(short_query(rng, 3, 6 if cycle == 7 else 4 + index % 3, index))
+        cases.append(mixed)
+
+    # D11: 438-byte requests of two flows in turn, one-beat segments two idle cycles apart
     streams = []
     for flow in range(2):
         request = http_request("GET", "/" + word(rng, 380, 380), "d10.example", ["Accept: */*"])
