@@ -1097,6 +1097,11 @@ def tls_phases(scenario):
     for index, data in enumerate([empty_name, no_name, bytes(bad_type), bytes(bad_hello), bytes(short_end), two]):
         odd.append(Segment(index % LANES, 160 + index, 0, rng.getrandbits(32), HINT_TLS, data))
 
+    # server_name's header in the last four bytes of the extensions, its body past their end
+    edge_end = bytearray(tls_client_hello([tls_extension(10, bytes(4)), tls_server_name("edge.example")]))
+    edge_end[extensions_at:extensions_at + 2] = (12).to_bytes(2, "big")
+    odd.append(Segment(2, 166, 0, 0x2400, HINT_TLS, bytes(edge_end)))
+
     # a continuation after a gap is a new stream that does not start as a ClientHello
     gap_hello = tls_client_hello([tls_server_name("gap.example")])
     odd += [Segment(3, 170, 0, 100, HINT_TLS, gap_hello[:60]),
@@ -2216,6 +2221,25 @@ def rates_phases(scenario):
 
     # D9: eight-beat queries at 27 steps
     cases.append([long_query(rng, 0, 8, 27, index) for index in range(24)])
+
+    # D10: one-beat queries between DNS over TCP segments without steps, of 1 to 7, 9 and 5 beats in turn
+    for cycle, count in ((7, 24), (9, 36), (5, 20)):
+        sizes = [(1 + index % cycle) * BEAT_BYTES for index in range(count)]
+        message = dns_query(dns_name("d10.example"), 1, extra=bytes(sum(sizes)))
+        tcp = stream(3, 61, 0, HINT_DNS_TCP, dns_tcp([message])[:sum(sizes)], sizes, rng.getrandbits(32))
+        mixed = []
+        for index, segment in enumerate(tcp):
+            mixed.append(segment)
+            mixed.append(short_query(rng, 3, 6 if cycle == 7 else 4 + index % 3, index))
+        cases.append(mixed)
+
+    # D11: 438-byte requests of two flows in turn, one-beat segments two idle cycles apart
+    streams = []
+    for flow in range(2):
+        request = http_request("GET", "/" + word(rng, 380, 380), "d10.example", ["Accept: */*"])
+        request = request[:-2] + b"X-Pad: " + b"p" * (438 - len(request) - 9) + b"\r\n\r\n"
+        streams.append(stream(1, 70 + flow, 0, HINT_HTTP, request, [BEAT_BYTES] * 14, rng.getrandbits(32), 2))
+    cases.append([segment for row in zip(*streams) for segment in row])
 
     for segments in cases:
         scenario.play(scenario.phase(segments))
