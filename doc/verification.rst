@@ -766,34 +766,41 @@ table       SP of a short method ahead of the segment that completes    None, se
 9.3 Survivors
 -------------
 
-The five survivors of the draw over all modules are listed below. No
-test can catch the first four, since none of them changes an output for
-any input. The last shows only when ``scan_en`` rises, which the bench
-did not do at 29ad261. The ``scan`` run now raises it, and of the walker
-windows' gates it sees the entries but not the landing registers (section
-2.6).
+The engine's draw on the revised RTL (a5be73a) left 8 of 20 mutants in
+control logic alive, against a bar of 14 caught. Cases were added for three
+of them, each shown failing its run with the mutant applied by hand to a
+copy of the RTL, and the check then caught 15 of 20 (27 of 30 over all
+modules). The survivors and their outcome are listed in the following
+table. The equivalence reasons come from reading the RTL, not from a proof.
 
-======  ===========================================  ====================================================
-Mutant  Change                                       Reason it changes no output
-======  ===========================================  ====================================================
-7       HTTP scanner, the first arm of the phase     Outside PHASE_REQUEST and PHASE_RESPONSE the arm
-        case always chosen for ``last_kind``         gives LAST_LANE, the default, because its LAST_MARK
-                                                     term also needs PHASE_REQUEST.
-9       AHB slave, enable of ``held_address``        The register then copies ``phase_address`` in the
-        inverted                                     other cycles. That changes only in IDLE or during
-                                                     the slave's reset, and the core takes the address
-                                                     within three core cycles of the request, before
-                                                     the next fabric edge.
-16      HTTP event queue, ``count`` bit 1 inverted   A push needs room, so the count stays within 0 to
-        in the room compare                          4, where the inverted bit gives the same result.
-19      Core registers, hold path of                 The command write flag is read only in LOAD, the
-        ``command_write`` inverted                   cycle after the start that loaded it.
-24      Clock gate of a DNS walker window, test      Shows only with ``scan_en`` high, which is 0 in
-        enable stuck at 0                            function. Scan shift is simulated on its own.
-======  ===========================================  ====================================================
+======  =============================================  ==============================================================
+Mutant  Change                                         Outcome
+======  =============================================  ==============================================================
+91      Record builder, same-flow tail compare stuck   Caught by the tolerance run (case D11)
+        at 1
+93      Beat buffer, last-beat grant lost in one slot  Caught by the tolerance run (case D10) at slots 0 to 3 and 6
+                                                       to 14; at slots 4, 5 and 15 no run catches it, and the draw
+                                                       does not name the slot
+95      Ingress, reset value of later_valid            Open: no cycle differs in any run nor in trial cases of back-
+                                                       to-back retires, and no proof that it is equivalent
+99      TLS walker, extensions arm of next_end_at      Caught by the tls run (a server_name header in the last four
+                                                       bytes of the extensions)
+102     HTTP scanner, reset value of seen inverted     Equivalent: seen is read only for a continuing segment whose
+                                                       origin this scanner scanned since the core reset, so it is
+                                                       already 1
+104     DNS walker, read_at bit 6 in the length step   Equivalent: read_at + 1 is formed only in a step that retires,
+                                                       and a retire never loads it into read_at
+108     TLS walker, begin_after stuck at 1             Equivalent: taken_after is set only by a retire without
+                                                       begin_next, after which the walker is idle with that segment
+                                                       at its queue head
+109     DNS walker, default of read_at_load stuck at   Equivalent: a segment past offset 65,535 retires in its first
+        1                                              step, and the read_at it loads reaches no later segment of its
+                                                       stream
+======  =============================================  ==============================================================
 
-Since the draw is fixed by the RTL's text, the bar over all modules is out
-of reach of any test at this RTL, and the check stays open at 25 of 30.
+The top's draw catches 27 of 30 and 19 of 20 in control logic (CI on
+c153748). The ``scan`` run raises ``scan_en``, which catches a walker
+window's clock gate whose test enable is cut.
 
 10 Not covered
 ==============
