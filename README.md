@@ -1,12 +1,14 @@
 # Labuan-AME application metadata extractor
 
 **Not signed off.** Both levels fail their whole `signoff run` (engine run
-40, top run 41), and `make signoff` has not run in one piece. Open at the
-engine: size, routing, lvs, drc, slack, clocks, electrical. Open at the top:
-routing, slack, electrical, clocks, ir, drc, lvs, levels. The
-engine is under revision (implementation plan, section 8), so the RTL freeze
-of the first pass is lifted. Every miss stands in `signoff/pending` with its
-figure.
+40, top run 41, the first pass), and `make signoff` has not run in one piece.
+Open at the engine: size, routing, lvs, drc, slack, clocks, electrical. Open
+at the top: routing, slack, electrical, clocks, ir, drc, lvs, levels. The
+engine is being revised (implementation plan, section 8): the revised RTL
+passes the bench, routes globally without overflow and is 114,430 cells
+against a budget of 65,000 (run 47); it has not been routed or signed off.
+The top's new floorplan and grid route globally without overflow (run 45).
+Every miss stands in `signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
 reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
