@@ -58,8 +58,8 @@ run (runs/index.rst) and the commit it comes from.
 | Top port register skew, sign-off | 48 ps | 431.5 ps | run 41, 9fd66c2 | open |
 | Static IR drop, top (own check) | 1.5% a rail | 0.94% VDD, 1.02% VSS on the placed top; 6.16%, 5.84% on the final top of run 41 | run 45, 6e02203 | open until read on a final top |
 | Flat timing (own check) | no negative slack | setup -2,987.8 ps, hold -592.6 ps | runs 40 and 41, 9fd66c2 | open |
-| Coverage | 90% lines and branches | top 99.4%, 98.5%; engine 99.5%, 98.5% | CI, c153748 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 27, 19 (CI, c153748); engine 27, 15 (with the cases for survivors 91, 93 and 99) | `signoff run --only mutants` on 0680a61, merged at 6db1685 | met |
+| Coverage | 90% lines and branches | top 99.4%, 98.5%; engine 99.5%, 98.5% | CI, d1b579c | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 27, 19; engine 27, 15 | CI, d1b579c | met |
 | Gate-level bench | all runs | all pass on both levels' netlists | run 40, 9fd66c2 | met |
 | Scan shift, 8 engine and 8 top chains (own check) | all chains | 8 of 8 each | runs 40 and 41, 9fd66c2 | met |
 | Four-state reset simulation (own check) | no unknown control output | none | `make four-state`, a5be73a | met |
@@ -81,9 +81,8 @@ engine's platform copy, synthesis and stages through global placement with
 the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
 A failing bench run that is listed in `signoff/pending` leaves the verdict
-OPEN, which passes. On a clean clone of c153748 it gave `23 passed, 0
-failed` in 25 minutes, beside layout runs on the same machine, with the
-engine's control mutants open (12 of 20, listed).
+OPEN, which passes. On a clean clone of d1b579c it gave `23 passed, 0
+failed` in 23 minutes. Later commits change documents only.
 
 Other targets:
 
