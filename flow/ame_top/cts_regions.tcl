@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_regions.tcl : trial region clock trees on a placed trunk
+# cts_regions.tcl : region clock trees on a placed trunk
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl
@@ -19,14 +19,15 @@ estimate_parasitics -placement
 # ============================================================================
 # Trunk settings
 # ============================================================================
-# The engines' port registers are clocked 400 ps after their clock pin at
-# WC and 270 ps at BC (in_tdata 395 and 261 ps, rec_tdata 417 and 284 ps on
-# the final engine), earlier than the middle of the view's clock tree paths
-# (428 and 302 ps), so the pins are balanced against those figures.
+# The engines' port registers are clocked 535 ps after their clock pin at
+# WC and 367 ps at BC for the 895 behind the inputs, and 694 and 502 ps for
+# the 202 ahead of the outputs (the revised engine's tree of run 47). The
+# pins are balanced against the mean of both, weighted by their count.
 set trunk_buffer          BUFx12f_ASAP7_75t_L
 set trunk_step            80.0
+set trunk_inset           3.0
 set delay_buffer          BUFx4_ASAP7_75t_L
-set engine_port_latency   {WC 400.0 BC 270.0}
+set engine_port_latency   {WC 565.0 BC 392.0}
 set delay_step            {WC 24.0 BC 15.0}
 set balance_rounds        6
 
@@ -52,7 +53,10 @@ set channels {}
 foreach west [lrange $engines 0 end-1] east [lrange $engines 1 end] {
   lappend channels [expr { ([[$west getBBox] xMax] + [[$east getBBox] xMin]) / (2.0 * $dbu) }]
 }
-set east_channel [expr { $row_east + $merger_channel / 2.0 }]
+
+# No rows stand in the channels, so the trunk runs along the strips and
+# down the merger column just east of the channel beside it.
+set column_x [expr { $row_east + $merger_channel + $trunk_inset }]
 
 set die     [$block getDieArea]
 set die_top [expr { [$die yMax] / double($dbu) }]
@@ -195,15 +199,10 @@ foreach inst [$block getInsts] {
 # Register regions
 # ============================================================================
 # The engines block the middle of the die, so the registers fall into the
-# strips north and south of the row and the merger column below and beside
-# the FIFO macros. The few in the channels lie near their north ends and
-# join the north strip, since a tree of their own crowded the channel
-# mouths in global route. Each region gets its own tree from a tap that
+# strips north and south of the row and the merger column, which is split
+# at half the die's height. Each region gets its own tree from a tap that
 # the trunk feeds.
-set fifo_bottom 1e9
-foreach iterm $fifo_pins {
-  set fifo_bottom [expr { min($fifo_bottom, [[[$iterm getInst] getBBox] yMin] / double($dbu)) }]
-}
+set die_middle [expr { ([$die yMin] + [$die yMax]) / (2.0 * $dbu) }]
 
 set clock_net [$clock_port getNet]
 set regions [dict create]
@@ -214,14 +213,12 @@ foreach iterm [$clock_net getITerms] {
   lassign [$iterm getAvgXY] found x y
   set x [expr { $x / double($dbu) }]
   set y [expr { $y / double($dbu) }]
-  if { $y <= $row_south } {
+  if { $x >= $row_east } {
+    set region [expr { $y < $die_middle ? "column_south" : "column_north" }]
+  } elseif { $y <= $row_south } {
     set region south
-  } elseif { $x < $row_east } {
-    set region north
-  } elseif { $y < $fifo_bottom } {
-    set region east
   } else {
-    set region column
+    set region north
   }
   dict lappend regions $region $iterm
   set region_of([[$iterm getInst] getName]) $region
@@ -254,32 +251,25 @@ set tap_nets [dict create]
 set tap_input(north) $root_net
 set tap_at(north)    [list $port_x [expr { $root_y - 4.0 }]]
 
-# South strip and the channel it passes: down the channel nearest the port
-set south_channel 0
-for { set index 0 } { $index < [llength $channels] } { incr index } {
-  if { abs($port_x - [lindex $channels $index]) < abs($port_x - [lindex $channels $south_channel]) } {
-    set south_channel $index
-  }
-}
-set south_x [lindex $channels $south_channel]
-set south_line [buffer_path clk_trunk_south $root_net [list \
-  [list $port_x $root_y] [list $south_x $strip_y] [list $south_x [expr { $row_south + 4.0 }]]]]
-set tap_input(south) [lindex $south_line end]
-set tap_at(south)    [list $south_x [lindex $center(south) 1]]
-
-# East column: along the north strip, then down the east channel
+# Merger column: along the north strip, then down the column to the south
+# strip, with the column's taps off the line where their registers lie
 set east_line [buffer_path clk_trunk_east $root_net [list \
-  [list $port_x $root_y] [list $east_channel $strip_y] [list $east_channel [lindex $center(east) 1]]]]
-set tap_input(east) [lindex $east_line end]
-set tap_at(east)    [list $east_channel [lindex $center(east) 1]]
+  [list $port_x $root_y] [list $column_x $strip_y] [list $column_x [lindex $center(south) 1]]]]
+foreach region {column_south column_north} {
+  set y [lindex $center($region) 1]
+  set tap_input($region) [nearest_net $east_line $column_x $y]
+  set tap_at($region)    [list $column_x $y]
+}
 
-# Merger column beside and above the FIFO macros: off the east line
-set column_y [lindex $center(column) 1]
-set tap_input(column) [nearest_net $east_line $east_channel $column_y]
-set tap_at(column)    [list $east_channel $column_y]
+# South strip: on from the column's foot to the middle of its registers
+set south_y    [lindex $center(south) 1]
+set south_line [buffer_path clk_trunk_south [lindex $east_line end] [list \
+  [list $column_x $south_y] [list [lindex $center(south) 0] $south_y]]]
+set tap_input(south) [lindex $south_line end]
+set tap_at(south)    $center(south)
 
-# FIFO macros: each facing pair gets a tap between its clock pins, off the
-# east line, so that it can be balanced alone
+# FIFO macros: each gets a tap beside its clock pin, off the east line, so
+# that it can be balanced alone
 set fifo_groups [dict create]
 foreach iterm $fifo_pins {
   lassign [$iterm getAvgXY] found x y
@@ -296,7 +286,8 @@ foreach pin_y [lsort -integer [dict keys $fifo_groups]] {
   }
   set x [expr { $sum_x / [llength $iterms] }]
   set y [expr { $pin_y / double($dbu) + 1.0 }]
-  set net [place_buffer clk_tap_$group $trunk_buffer $x $y [nearest_net $east_line $east_channel $y]]
+  set x   [expr { $x - $trunk_inset }]
+  set net [place_buffer clk_tap_$group $trunk_buffer $x $y [nearest_net $east_line $column_x $y]]
   foreach iterm $iterms {
     $iterm connect $net
   }

@@ -78,13 +78,27 @@ puts [format "  wires %d = %d x %d record + %d configuration + %d x %d events" \
 puts [format "  height %.3f um = %d wires / %.1f tracks per um" $north_strip $strip_wires $tracks_per_um]
 
 # ============================================================================
+# FIFO column
+# ============================================================================
+# The four FIFO macros stand in one column at the pitch of the macro stage,
+# which centres the column on a grid of engine_y_grid.
+set sram        [$db findMaster $sram_master]
+set sram_height [expr { double([$sram getHeight]) / $dbu }]
+set sram_pitch  [snap_up [expr { $sram_height + 2 * $macro_halo }] $row_pair]
+set fifo_column [expr { 3 * $sram_pitch + $sram_height + 2 * $macro_halo + $engine_y_grid }]
+
+# ============================================================================
 # Outline
 # ============================================================================
-# Height: south strip, the engine row and the north strip. The 2:1 ratio
-# then fixes the width, and the merger column takes what the row leaves.
+# Height: south strip, the engine row and the north strip, or the FIFO
+# column where that is taller, and then the north strip takes the rest.
+# The 2:1 ratio then fixes the width, and the merger column takes what the
+# row leaves.
 set engine_y     [snap_up [expr { $core_margin + $south_strip }] $engine_y_grid]
 set engine_top   [expr { $engine_y + $engine_height }]
-set die_height   [snap_up [expr { $engine_top + $north_strip + $core_margin }] $row_pair]
+set strip_height [expr { $engine_top + $north_strip + $core_margin }]
+set fifo_height  [expr { $fifo_column + 2 * $core_margin }]
+set die_height   [snap_up [expr { max($strip_height, $fifo_height) }] $row_pair]
 set die_width    [expr { 2.0 * $die_height }]
 set north_height [expr { $die_height - $core_margin - $engine_top }]
 
@@ -102,6 +116,8 @@ puts [format "  south strip        %8.3f um of rows under the engines" [expr { $
 puts [format "  north strip        %8.3f um of rows over the engines" $north_height]
 puts [format "  height             %8.3f um = %.3f + %.3f + %.3f + 2 x %.2f margin" $die_height \
   [expr { $engine_y - $core_margin }] $engine_height $north_height $core_margin]
+puts [format "  FIFO column        %8.3f um = 4 x %.3f macros at a %.3f um pitch, halos and grid" \
+  $fifo_column $sram_height $sram_pitch]
 puts [format "  width              %8.3f um = 2 x height" $die_width]
 puts [format "  engine row         %8.3f um = %.2f edge + 4 x %.3f + 3 x %.3f channels" \
   [expr { $row_end - $core_margin }] [expr { $engine_x - $core_margin }] $engine_width $channel]

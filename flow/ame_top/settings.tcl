@@ -30,7 +30,7 @@ set west_edge             4.0
 set merger_channel        10.0
 set east_edge             4.0
 set merger_column_min     50.0
-set merger_column_max     80.0
+set merger_column_max     100.0
 
 # ============================================================================
 # Macros
