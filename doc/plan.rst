@@ -552,10 +552,16 @@ power.
 The top is laid out around an abstract of the placed engine and one Liberty
 model of it a corner. Its outline follows from the abstract, so it moves
 with the engine's size. The height is the south strip, the engine and the
-north strip with the core margins, and the width is twice the height. The
-engines stand at a pitch of their width plus the channel, snapped to a grid
-of 0.432 um that both the sites and the M5 tracks hold, and the merger column
-takes what the row leaves at the east end, from 50 to 80 um.
+north strip with the core margins, or the column of FIFO macros described
+below with its halos where that is taller, and the width is twice the
+height. The engines stand at a pitch of their width plus the channel,
+snapped to a grid of 0.432 um that both the sites and the M5 tracks hold,
+and the merger column takes what the row leaves at the east end, from 50 to
+100 um. The revised engine (289.44 um high) is shorter than the FIFO column
+of four 84.0 um macros at an 86.40 um pitch (347.52 um with halos and the
+column's grid), so the column sets the height of 349.92 um, the north strip
+takes the 9.18 um left over (44.28 um in all) and the merger column is
+90.33 um wide.
 
 The north strip is as high as its wires need. Over engine 3 it carries side
 by side the four record ports of 195 wires (192 data bits, last, valid and
