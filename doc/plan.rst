@@ -586,7 +586,7 @@ The strip thus needs 851 / 24.6 = 34.6 um, and 35.10 um once the die's
 height is snapped to a row pair. With the 14.04 um south strip and the
 engine's 315.90 um the die is 734.400 x 367.200 um, the engine row 646.920 um
 with channels of 10.368 um, and the merger column 71.320 um wide. Run 41's
-strip of 36.18 um was set by hand; with run 41's narrower M6 straps the
+strip of 36.18 um was a fixed setting, not derived; with run 41's narrower M6 straps the
 same count gave 33.48 um (run 44).
 
 The FIFO macros stand in one column against the merger column's east side,
