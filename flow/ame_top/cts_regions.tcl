@@ -199,10 +199,12 @@ foreach inst [$block getInsts] {
 # Register regions
 # ============================================================================
 # The engines block the middle of the die, so the registers fall into the
-# strips north and south of the row and the merger column, which is split
-# at half the die's height. Each region gets its own tree from a tap that
-# the trunk feeds.
+# strips north and south of the row and the merger column. The column is
+# split at half the die's height and each strip at the clock port, since a
+# tree over a whole strip of 600 um left a far register on a long wire.
+# Each region gets its own tree from a tap that the trunk feeds.
 set die_middle [expr { ([$die yMin] + [$die yMax]) / (2.0 * $dbu) }]
+set strip_split [expr { ([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / (2.0 * $dbu) }]
 
 set clock_net [$clock_port getNet]
 set regions [dict create]
@@ -216,9 +218,9 @@ foreach iterm [$clock_net getITerms] {
   if { $x >= $row_east } {
     set region [expr { $y < $die_middle ? "column_south" : "column_north" }]
   } elseif { $y <= $row_south } {
-    set region south
+    set region [expr { $x < $strip_split ? "south_west" : "south_east" }]
   } else {
-    set region north
+    set region [expr { $x < $strip_split ? "north_west" : "north_east" }]
   }
   dict lappend regions $region $iterm
   set region_of([[$iterm getInst] getName]) $region
@@ -240,33 +242,46 @@ dict for { region iterms } $regions {
 # Trunk
 # ============================================================================
 # Root at the clock port, then buffered lines along the north strip and
-# down the channels to each region's tap.
+# down the merger column to each region's tap.
 set strip_y  [expr { $row_north + 2.0 }]
 set root_y   [expr { $die_top - 6.0 }]
 set root_net [place_buffer clk_root $clock_root_buffer $port_x $root_y $clock_net]
 
 set tap_nets [dict create]
 
-# North strip: tap beside the root
-set tap_input(north) $root_net
-set tap_at(north)    [list $port_x [expr { $root_y - 4.0 }]]
-
 # Merger column: along the north strip, then down the column to the south
 # strip, with the column's taps off the line where their registers lie
+set south_y   [lindex $center(south_west) 1]
 set east_line [buffer_path clk_trunk_east $root_net [list \
-  [list $port_x $root_y] [list $column_x $strip_y] [list $column_x [lindex $center(south) 1]]]]
+  [list $port_x $root_y] [list $column_x $strip_y] [list $column_x $south_y]]]
 foreach region {column_south column_north} {
   set y [lindex $center($region) 1]
   set tap_input($region) [nearest_net $east_line $column_x $y]
   set tap_at($region)    [list $column_x $y]
 }
 
-# South strip: on from the column's foot to the middle of its registers
-set south_y    [lindex $center(south) 1]
+# North strip: west along the strip from the root, and east off the line
+# to the column
+set west_x    [lindex $center(north_west) 0]
+set west_line [buffer_path clk_trunk_west $root_net [list \
+  [list $port_x $root_y] [list $west_x $strip_y]]]
+set tap_input(north_west) [lindex $west_line end]
+set tap_at(north_west)    $center(north_west)
+if { [info exists center(north_east)] } {
+  set tap_input(north_east) [nearest_net $east_line [lindex $center(north_east) 0] $strip_y]
+  set tap_at(north_east)    $center(north_east)
+}
+
+# South strip: west from the column's foot, the east half's tap off the
+# line and the west half's at its end
 set south_line [buffer_path clk_trunk_south [lindex $east_line end] [list \
-  [list $column_x $south_y] [list [lindex $center(south) 0] $south_y]]]
-set tap_input(south) [lindex $south_line end]
-set tap_at(south)    $center(south)
+  [list $column_x $south_y] [list [lindex $center(south_west) 0] $south_y]]]
+if { [info exists center(south_east)] } {
+  set tap_input(south_east) [nearest_net $south_line [lindex $center(south_east) 0] $south_y]
+  set tap_at(south_east)    $center(south_east)
+}
+set tap_input(south_west) [lindex $south_line end]
+set tap_at(south_west)    $center(south_west)
 
 # FIFO macros: each gets a tap beside its clock pin, off the east line, so
 # that it can be balanced alone
@@ -339,6 +354,19 @@ clock_tree_synthesis \
 # ============================================================================
 # Delay buffers go ahead of the early taps, so that every region's mean
 # arrival, the engines' port registers and the FIFO macros meet at WC and BC.
+# The tree builder may clone a tap for a far sink (clone_N_clk_tap_REGION),
+# so the delay goes ahead of the tap and of every clone of it. A clone left
+# on the trunk clocked one register 720 ps early.
+proc tap_inputs { tap net } {
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match "*[$tap getName]" [[$iterm getInst] getName]] } {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
 proc insert_delay { region tap } {
   global block dbu delay_buffer delay_chain
   if { ![info exists delay_chain($region)] } {
@@ -347,23 +375,28 @@ proc insert_delay { region tap } {
   set index [llength $delay_chain($region)]
   lassign [$tap getLocation] x y
   set input [[$tap findITerm A] getNet]
+  set taps  [tap_inputs $tap $input]
   set net   [odb::dbNet_create $block clk_delay_${region}_${index}_net]
   $net setSigType CLOCK
   set name  clk_delay_${region}_$index
   place_buffer $name $delay_buffer [expr { $x / double($dbu) }] \
     [expr { $y / double($dbu) + 0.27 * (1 + $index % 8) }] $input $net
-  [$tap findITerm A] disconnect
-  [$tap findITerm A] connect $net
+  foreach iterm $taps {
+    $iterm disconnect
+    $iterm connect $net
+  }
   lappend delay_chain($region) [$block findInst $name]
 }
 
 proc remove_delay { region tap } {
   global delay_chain
-  set cell [lindex $delay_chain($region) end]
+  set cell  [lindex $delay_chain($region) end]
   set input [[$cell findITerm A] getNet]
   set net   [[$cell findITerm Y] getNet]
-  [$tap findITerm A] disconnect
-  [$tap findITerm A] connect $input
+  foreach iterm [tap_inputs $tap $net] {
+    $iterm disconnect
+    $iterm connect $input
+  }
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $net
   set delay_chain($region) [lrange $delay_chain($region) 0 end-1]

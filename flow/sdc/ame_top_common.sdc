@@ -114,6 +114,13 @@ if {$sdc_mode eq "flow"} {
     set_max_delay 6000 -from [get_ports scan_en]
 }
 
+# In test mode the reset ports drive the synchronized resets directly, and
+# test_mode itself is held static. Those paths exist in scan_shift alone,
+# so the flow gives them the shift budget too.
+if {$sdc_mode eq "flow"} {
+    set_max_delay 6000 -from [get_ports {test_mode core_rst_n fabric_rst_n}]
+}
+
 # ============================================================================
 # fabric_clk interfaces
 # ============================================================================
@@ -145,13 +152,13 @@ set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
 
 # core_rst_n asserts the core reset synchronizer asynchronously and is
 # released through its two stages, so it is bounded to one core period.
-set_max_delay 960 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 960 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells {u_core_reset_sync.stage*}]
 
 # Removal is not checked at an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # fabric_rst_n enters the fabric reset synchronizer in the same way.
-set_max_delay 960 -ignore_clock_latency -from [get_ports fabric_rst_n]
+set_max_delay 960 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_cells {u_fabric_reset_sync.stage*}]
 
 # Removal is not checked at an asynchronous input.
 set_false_path -hold -from [get_ports fabric_rst_n]
