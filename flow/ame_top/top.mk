@@ -83,10 +83,10 @@ TOP_ENV    := SDC_FILE=$(abspath $(TOP_SDC)) NETLIST=$(abspath $(TOP_NETLIST)) H
               ENGINE_LIB_WC=$(abspath $(ENGINE_LIB)) ENGINE_LIB_BC=$(abspath $(ENGINE_LIB_BC)) \
               TOP_DIRTY_PASS=$(TOP_DIRTY_PASS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 
-# The region trees on a placed trunk (cts_regions.tcl) balance the engines
-# and FIFO macros but overflowed global route in their trial (run 29), so
-# the stock tree stays the default.
-TOP_CTS_SCRIPT ?= flow/ame_top/cts.tcl
+# Region trees on a placed trunk, balanced against the engines' port
+# registers and the FIFO macros. The stock tree (cts.tcl) spread the
+# registers' arrivals over 636 ps on the same placement (run 49).
+TOP_CTS_SCRIPT ?= flow/ame_top/cts_regions.tcl
 
 .PHONY: floorplan-top place-top cts-top repair-top groute-top route-top eco-top final-top
 floorplan-top: $(TOP_DIR)/2_pdn.odb
