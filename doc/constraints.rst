@@ -179,7 +179,8 @@ case analysis, scan_en and test_mode at 0          both    func mode: scan muxes
 case analysis, scan_en and test_mode at 1          both    scan_shift mode: every scan mux passes
                                                            scan_in and test bypasses are on
 max delay 960, ignoring clock latency, from        top     Asynchronous assertion at the reset
-core_rst_n and from fabric_rst_n                           synchronizer, release through its two stages
+core_rst_n and from fabric_rst_n to the stages             synchronizer, release through its two stages
+of their reset synchronizers
 false path for hold from core_rst_n and            top     As above; removal is not checked at an
 fabric_rst_n                                               asynchronous input
 max delay of the AHB output budget plus 960,       top     fabric_rst_n forces ahb_hreadyout and
@@ -190,6 +191,16 @@ core_clk to fabric_clk and back                            two-flop synchronizer
 false path for hold from core_clk to fabric_clk    top     Asynchronous clocks, no hold relation
 and back
 =================================================  ======  ==============================================
+
+The reset bounds end at the synchronizers' stages. In test mode each reset
+port also drives its synchronized reset directly (interface specification,
+section 7.4), and those paths, for example from core_rst_n to the lanes'
+tready, exist only in the scan_shift mode, where the scan clock's period
+times them. The flow's own constraints, which hold neither test control by
+case analysis, bound the paths from test_mode, core_rst_n and fabric_rst_n
+at 6 ns, as they do for scan_en. With the 960 ps bound on every path from
+core_rst_n, the flow read -1,254.7 ps after repair at the clock tree on
+the bypass into exp_tvalid (run 49).
 
 The crossing bound is one core period, 960 ps. Handshake data is held from
 before the request until the acknowledge returns, and the receiving side
