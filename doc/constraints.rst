@@ -16,26 +16,30 @@ the ASAP7 Liberty. SDC clock names equal the clock port names.
 
 The clocks are given in the following table.
 
-============  ==========  ==========  ==============  =============  ======
-Clock         func        scan_shift  Setup uncert.   Hold uncert.   Level
-============  ==========  ==========  ==============  =============  ======
-core_clk      960         10000       30              8              both
-fabric_clk    4000        10000       120             8              top
-============  ==========  ==========  ==============  =============  ======
+.. table:: Table 1: clocks, in ps
+
+   ============  ==========  ==========  ==============  =============  ======
+   Clock         func        scan_shift  Setup uncert.   Hold uncert.   Level
+   ============  ==========  ==========  ==============  =============  ======
+   core_clk      960         10000       30              8              both
+   fabric_clk    4000        10000       120             8              top
+   ============  ==========  ==========  ==============  =============  ======
 
 The two clocks are asynchronous to each other. They are not placed in clock
 groups, because every path between them keeps a bound (section 4).
 
 The modes hold the test inputs as given in the following table.
 
-============  =========  ===========  ===================================================
-Mode          scan_en    test_mode    Use
-============  =========  ===========  ===================================================
-func          0          0            Sign-off, functional operation
-scan_shift    1          1            Sign-off, shift through the chains at 100 MHz
-flow          free       free         Synthesis and layout, so that shift paths get hold
-                                      repair at the functional clock
-============  =========  ===========  ===================================================
+.. table:: Table 2: modes
+
+   ============  =========  ===========  ===================================================
+   Mode          scan_en    test_mode    Use
+   ============  =========  ===========  ===================================================
+   func          0          0            Sign-off, functional operation
+   scan_shift    1          1            Sign-off, shift through the chains at 100 MHz
+   flow          free       free         Synthesis and layout, so that shift paths get hold
+                                         repair at the functional clock
+   ============  =========  ===========  ===================================================
 
 The following settings are common to every mode of both levels:
 
@@ -58,21 +62,23 @@ driver to every arc of the model.
 The top's port budgets are those of the specification. The maximum delays
 are given in the following table. Every minimum delay is 0.
 
-==============================  ==========  =========  ===========  ==============
-Ports                           Clock       Direction  func         scan_shift
-==============================  ==========  =========  ===========  ==============
-laneN_tdata to laneN_tvalid     core_clk    in         384          4000
-laneN_tready                    core_clk    out        384          4000
-exp_tdata, exp_tvalid           core_clk    out        432          4000
-exp_tready                      core_clk    in         432          4000
-ahb_* inputs                    fabric_clk  in         2000         4000
-ahb_* outputs                   fabric_clk  out        2000         4000
-scan_en, test_mode              core_clk    in         384          4000
-scan_in[38:0], scan_out[38:0]   core_clk    in, out    384          4000
-scan_in[39], scan_out[39]       fabric_clk  in, out    1600         4000
-core_rst_n                      core_clk    in         0, bounded   0, bounded
-fabric_rst_n                    fabric_clk  in         0, bounded   0, bounded
-==============================  ==========  =========  ===========  ==============
+.. table:: Table 3: top port budgets, maximum delay in ps
+
+   ==============================  ==========  =========  ===========  ==============
+   Ports                           Clock       Direction  func         scan_shift
+   ==============================  ==========  =========  ===========  ==============
+   laneN_tdata to laneN_tvalid     core_clk    in         384          4000
+   laneN_tready                    core_clk    out        384          4000
+   exp_tdata, exp_tvalid           core_clk    out        432          4000
+   exp_tready                      core_clk    in         432          4000
+   ahb_* inputs                    fabric_clk  in         2000         4000
+   ahb_* outputs                   fabric_clk  out        2000         4000
+   scan_en, test_mode              core_clk    in         384          4000
+   scan_in[38:0], scan_out[38:0]   core_clk    in, out    384          4000
+   scan_in[39], scan_out[39]       fabric_clk  in, out    1600         4000
+   core_rst_n                      core_clk    in         0, bounded   0, bounded
+   fabric_rst_n                    fabric_clk  in         0, bounded   0, bounded
+   ==============================  ==========  =========  ===========  ==============
 
 Scan budgets are 40% of the period of the chain's clock. Chains 0 to 31 are
 the engines' own, chains 32 to 38 hold the top's core_clk registers, and
@@ -89,9 +95,9 @@ exceptions of section 4.
 The engine's budgets follow from the top's floorplan. Each lane is
 registered in a slice in the 14 um south strip directly under its engine.
 Record beats leave from registers at the engine's north edge and run along
-the north strip (33.5 um high, plan section 4.3), with repeaters, to the
-merger register in the merger column at the east end.
-The keyword table and the event counters sit at the west end of the same
+the north strip (35.10 um high, implementation plan, section 4.3), with
+repeaters, to the merger register in the merger column at the east end. The
+keyword table and the event counters sit at the west end of the same
 strip. Each engine's reset comes from a register of its own in the north
 strip above it. The top's test pins for an engine's chains lie on the north
 edge straight above the engine, and scan_en and test_mode enter at the
@@ -103,16 +109,18 @@ with RVT cells, a DFFHQNx2 at each end and BUFx4 repeaters every 80 to
 Each figure runs from the launching clock edge to the capturing register's
 D pin, and the capturing register's setup time is listed apart.
 
-============  ===========  ==========
-Distance      Arrival      Setup
-============  ===========  ==========
-20 um         93           30
-40 um         111          33
-100 um        163          43
-150 um        244          33
-240 um        346          33
-400 um        505          35
-============  ===========  ==========
+.. table:: Table 4: wire estimates at SS, in ps
+
+   ============  ===========  ==========
+   Distance      Arrival      Setup
+   ============  ===========  ==========
+   20 um         93           30
+   40 um         111          33
+   100 um        163          43
+   150 um        244          33
+   240 um        346          33
+   400 um        505          35
+   ============  ===========  ==========
 
 The same 400 um with LVT cells arrives at 386 ps. The figures hold no clock
 tree, so each budget adds a 30 ps allowance for the offset between the two
@@ -128,25 +136,26 @@ uncertainty. The budgets and their derivation are given in the following
 table. All minimum delays are 0, and in scan_shift every budget keeps its
 fraction of the 10 ns period.
 
-=======================  =====  ===============================================  ==========  ===========  ========
-Engine ports             Dir    Top's path                                       Top's need  Budget       Engine
-=======================  =====  ===============================================  ==========  ===========  ========
-in_tdata to in_tvalid    in     Slice register, up to 40 um                      147         192 (20%)    738
-in_tready                out    20 um, load enable of the slice's 670 flops      about 240   384 (40%)    546
-rec_tdata to rec_tvalid  out    400 um to the merger register, with setup        500         576 (60%)    354
-rec_tready               in     Merger register, 400 um                          560         576 (60%)    354
-cfg_valid to cfg_data    in     Table register at the west end, up to 400 um     560         576 (60%)    354
-evt_pulse                out    Up to 400 um to the counters, with setup         500         576 (60%)    354
-core_rst_n               in     Engine's reset register, up to 100 um            201         384 (40%)    546
-scan_in, scan_out        both   Port budget of 384 and 34 um straight up         456         576 (60%)    354
-scan_en, test_mode       in     Port budget of 384 and up to 200 um              635         672 (70%)    258
-=======================  =====  ===============================================  ==========  ===========  ========
+.. table:: Table 5: engine port budgets, maximum delay in ps
 
-The top's need is the arrival from the table in section 3.1 times 1.05,
-plus 30 ps. Where the engine launches, the launching register's own share
-(93 ps, the 20 um figure) is taken off, and the top's capturing register's
-setup is added. The
-in_tready figure is an estimate for a buffer tree of four levels and has not
+   =======================  =====  ===============================================  ==========  ===========  ========
+   Engine ports             Dir    Top's path                                       Top's need  Budget       Engine
+   =======================  =====  ===============================================  ==========  ===========  ========
+   in_tdata to in_tvalid    in     Slice register, up to 40 um                      147         192 (20%)    738
+   in_tready                out    20 um, load enable of the slice's 670 flops      about 240   384 (40%)    546
+   rec_tdata to rec_tvalid  out    400 um to the merger register, with setup        500         576 (60%)    354
+   rec_tready               in     Merger register, 400 um                          560         576 (60%)    354
+   cfg_valid to cfg_data    in     Table register at the west end, up to 400 um     560         576 (60%)    354
+   evt_pulse                out    Up to 400 um to the counters, with setup         500         576 (60%)    354
+   core_rst_n               in     Engine's reset register, up to 100 um            201         384 (40%)    546
+   scan_in, scan_out        both   Port budget of 384 and 34 um straight up         456         576 (60%)    354
+   scan_en, test_mode       in     Port budget of 384 and up to 200 um              635         672 (70%)    258
+   =======================  =====  ===============================================  ==========  ===========  ========
+
+The top's need is the arrival from table 4 times 1.05, plus 30 ps. Where
+the engine launches, the launching register's own share (93 ps, the 20 um
+figure) is taken off, and the top's capturing register's setup is added.
+The in_tready figure is an estimate for a buffer tree of four levels and has not
 been timed. The reset budget leaves room for the engine's own reset tree,
 and holds the top's register for an engine within about 200 um of its pin.
 
@@ -161,8 +170,8 @@ Two rules follow for the engine. An input must not reach an output through
 logic alone, because the two budgets then sum to more than the period (for
 example rec_tready at 576 and in_tready at 384). Every record output, every
 evt_pulse bit and every scan_out bit must come from a register next to its
-pin, because only 354 ps remain for it. scan_en and test_mode are held constant in both
-sign-off modes, so their 258 ps is judged only in the flow.
+pin, because only 354 ps remain for it. scan_en and test_mode are held
+constant in both sign-off modes, so their 258 ps is judged only in the flow.
 
 4 Exceptions
 ============
@@ -171,25 +180,27 @@ Only the top has timing exceptions beyond case analysis. There is no
 multicycle path, no false path inside one clock and no clock group. The
 exceptions are listed in the following table.
 
-=================================================  ======  ==============================================
-Exception                                          Level   Reason
-=================================================  ======  ==============================================
-case analysis, scan_en and test_mode at 0          both    func mode: scan muxes pass functional data
-                                                           and test bypasses are off
-case analysis, scan_en and test_mode at 1          both    scan_shift mode: every scan mux passes
-                                                           scan_in and test bypasses are on
-max delay 960, ignoring clock latency, from        top     Asynchronous assertion at the reset
-core_rst_n and from fabric_rst_n                           synchronizer, release through its two stages
-false path for hold from core_rst_n and            top     As above; removal is not checked at an
-fabric_rst_n                                               asynchronous input
-max delay of the AHB output budget plus 960,       top     fabric_rst_n forces ahb_hreadyout and
-from fabric_rst_n to ahb_hreadyout and ahb_hresp           ahb_hresp idle through one gate, and the
-                                                           output delay counts inside the bound
-max delay 960, ignoring clock latency, from        top     Four-phase handshakes with held data and
-core_clk to fabric_clk and back                            two-flop synchronizers (below)
-false path for hold from core_clk to fabric_clk    top     Asynchronous clocks, no hold relation
-and back
-=================================================  ======  ==============================================
+.. table:: Table 6: timing exceptions
+
+   =================================================  ======  ==============================================
+   Exception                                          Level   Reason
+   =================================================  ======  ==============================================
+   case analysis, scan_en and test_mode at 0          both    func mode: scan muxes pass functional data
+                                                              and test bypasses are off
+   case analysis, scan_en and test_mode at 1          both    scan_shift mode: every scan mux passes
+                                                              scan_in and test bypasses are on
+   max delay 960, ignoring clock latency, from        top     Asynchronous assertion at the reset
+   core_rst_n and from fabric_rst_n                           synchronizer, release through its two stages
+   false path for hold from core_rst_n and            top     As above; removal is not checked at an
+   fabric_rst_n                                               asynchronous input
+   max delay of the AHB output budget plus 960,       top     fabric_rst_n forces ahb_hreadyout and
+   from fabric_rst_n to ahb_hreadyout and ahb_hresp           ahb_hresp idle through one gate, and the
+                                                              output delay counts inside the bound
+   max delay 960, ignoring clock latency, from        top     Four-phase handshakes with held data and
+   core_clk to fabric_clk and back                            two-flop synchronizers (below)
+   false path for hold from core_clk to fabric_clk    top     Asynchronous clocks, no hold relation
+   and back
+   =================================================  ======  ==============================================
 
 The crossing bound is one core period, 960 ps. Handshake data is held from
 before the request until the acknowledge returns, and the receiving side
@@ -236,14 +247,16 @@ Each corner and mode is timed in an OpenSTA session of its own, as given in
 the following table. The derates and uncertainties are those of the top's
 SDC for the mode.
 
-==========  ============  ==========  ==============
-Corner      Liberty       Mode        Checks judged
-==========  ============  ==========  ==============
-WC          SS, 0.63 V    func        setup, hold
-WC          SS, 0.63 V    scan_shift  setup, hold
-BC          FF            func        hold
-BC          FF            scan_shift  hold
-==========  ============  ==========  ==============
+.. table:: Table 7: flat timing sessions
+
+   ==========  ============  ==========  ==============
+   Corner      Liberty       Mode        Checks judged
+   ==========  ============  ==========  ==============
+   WC          SS, 0.63 V    func        setup, hold
+   WC          SS, 0.63 V    scan_shift  setup, hold
+   BC          FF            func        hold
+   BC          FF            scan_shift  hold
+   ==========  ============  ==========  ==============
 
 The SDC is read between two reads of the parasitics. The first read gives
 the mean clock arrival its wire delays, and the second makes the SDC's
@@ -258,22 +271,24 @@ reference pin of each clock is listed in the summary.
 
 The inputs are make variables, given in the following table.
 
-=========================  ====================================  ==============================================
-Variable                   Default                               Use
-=========================  ====================================  ==============================================
-FLAT_ENGINE_NETLIST        build/flow/ame_engine/6_final.v       Engine netlist, without taps and fillers
-FLAT_ENGINE_SPEF           build/flow/ame_engine/6_final.spef    Engine parasitics
-FLAT_TOP_NETLIST           build/flow/ame_top/6_final.v          Top netlist, engines as instances of ame_engine
-FLAT_TOP_SPEF              build/flow/ame_top/6_final.spef       Top parasitics
-FLAT_ENGINE_ODB            empty                                 Engine database; replaces the first two
-FLAT_TOP_ODB               empty                                 Top database; replaces the next two
-FLAT_PARASITICS            extract                               extract, global_routing or placement
-FLAT_ENGINE_PARASITICS     FLAT_PARASITICS                       The same for the engine's database alone
-FLAT_TOP_PARASITICS        FLAT_PARASITICS                       The same for the top's database alone
-FLAT_MAX_UNANNOTATED       10                                    Loaded drivers allowed without full parasitics
-FLAT_CLOCK_TREE_BUILT      1                                     0 for a database before the clock tree
-FLAT_DIR                   build/flat_timing                     Reports, one folder a corner and mode
-=========================  ====================================  ==============================================
+.. table:: Table 8: flat timing variables
+
+   =========================  ====================================  ==============================================
+   Variable                   Default                               Use
+   =========================  ====================================  ==============================================
+   FLAT_ENGINE_NETLIST        build/flow/ame_engine/6_final.v       Engine netlist, without taps and fillers
+   FLAT_ENGINE_SPEF           build/flow/ame_engine/6_final.spef    Engine parasitics
+   FLAT_TOP_NETLIST           build/flow/ame_top/6_final.v          Top netlist, engines as instances of ame_engine
+   FLAT_TOP_SPEF              build/flow/ame_top/6_final.spef       Top parasitics
+   FLAT_ENGINE_ODB            empty                                 Engine database; replaces the first two
+   FLAT_TOP_ODB               empty                                 Top database; replaces the next two
+   FLAT_PARASITICS            extract                               extract, global_routing or placement
+   FLAT_ENGINE_PARASITICS     FLAT_PARASITICS                       The same for the engine's database alone
+   FLAT_TOP_PARASITICS        FLAT_PARASITICS                       The same for the top's database alone
+   FLAT_MAX_UNANNOTATED       10                                    Loaded drivers allowed without full parasitics
+   FLAT_CLOCK_TREE_BUILT      1                                     0 for a database before the clock tree
+   FLAT_DIR                   build/flat_timing                     Reports, one folder a corner and mode
+   =========================  ====================================  ==============================================
 
 A level given as a database gets its netlist and SPEF written by
 ``scripts/flat_prepare.tcl`` in OpenROAD, again whenever the database or
@@ -296,7 +311,7 @@ The run fails, with a FAIL line and a non-zero exit, in the cases below:
 * an endpoint is unconstrained in func,
 * a line of report_parasitic_annotation, check_setup or a session's summary
   can't be parsed, or a session ends without its summary,
-* any slack judged in the table above is negative, either the worst slack
+* any slack judged in table 7 is negative, either the worst slack
   of the session or that of a path across an engine's boundary.
 
 In scan_shift, OpenSTA leaves the registers behind the engines' clock gates
@@ -308,8 +323,8 @@ listed in unconstrained.rpt.
 Each session writes summary.txt in its folder (for example
 build/flat_timing/WC_func). It holds the worst slack and TNS of each check,
 the five worst paths into and out of the engines for each check, with their
-start and end points, and the annotation and unconstrained counts. The full paths are in
-setup.rpt and hold.rpt, and those across the engines' pins in
+start and end points, and the annotation and unconstrained counts. The full
+paths are in setup.rpt and hold.rpt, and those across the engines' pins in
 setup_into_engines.rpt, hold_out_of_engines.rpt and the like. At 4 x
 161,495 engine cells and the top, a session takes 6 to 8 minutes and 9 GB
 in one thread, most of it in reading the parasitics twice and in finding
