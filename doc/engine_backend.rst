@@ -94,22 +94,34 @@ so that each input meets one buffer and each output is driven by one. The
 slew and capacitance margins apply there and at global route. Hold repair
 covers the scan-in pins too, because the flow SDC leaves ``scan_en`` free.
 
-Trial runs on a netlist that is far from timing can bound setup repair on
-make's command line, by the percentage of failing endpoints (``REPAIR_TNS``)
-and the passes on each (``REPAIR_PASSES``). Either one also skips the last
-gasp, which visits every failing endpoint again. ``HOLD_BUFFER_PERCENT`` caps
-the hold buffers of a trial, whose repair then stops at the cap.
-``ROUTE_ITERATIONS`` stops detailed routing early, and its violations then
-stand in the router's report. A first pass through a congested engine may
-bound global route's rip-up (``GRT_ITERATIONS``), keep its overflow
-(``GRT_ALLOW_CONGESTION=1``) and skip the repair and antenna steps of the
-global route stage (``GRT_SKIP_REPAIR=1``), whose incremental routes take
-long with overflow left. The flow leaves all seven empty. At the top,
-``TOP_DIRTY_PASS=1`` does the same for its global route, lets detailed route
-start with overflow and end with violations, and keeps the routed database
-without the repair on extracted wires; ``TOP_ROUTE_ITERATIONS`` bounds the
-top's detailed route, and takes ``ROUTE_ITERATIONS`` when it is not given, so
-that one make call can hold the engine to one bound and the top to another.
+Trial runs on a netlist that is far from timing can bound the flow from
+make's command line with the variables in the following table. The flow
+leaves all of them empty.
+
+.. table:: Table 3: trial-run variables
+
+   ======================  =================================================================
+   Variable                Effect
+   ======================  =================================================================
+   REPAIR_TNS              Setup repair limited to this percentage of failing endpoints
+   REPAIR_PASSES           Setup repair passes on each endpoint
+   HOLD_BUFFER_PERCENT     Cap on the hold buffers, at which hold repair stops
+   ROUTE_ITERATIONS        Detailed route stopped early, its violations left in the
+                           router's report
+   GRT_ITERATIONS          Rip-up of global route bounded
+   GRT_ALLOW_CONGESTION    1 keeps the overflow of global route
+   GRT_SKIP_REPAIR         1 skips the repair and antenna steps of the global route stage
+   TOP_DIRTY_PASS          1 at the top treats global route in the same way, starts detailed
+                           route with overflow, ends it with violations and keeps the routed
+                           database without the repair on extracted wires
+   TOP_ROUTE_ITERATIONS    Detailed route of the top bounded, ROUTE_ITERATIONS when not given
+   ======================  =================================================================
+
+Either of the two setup repair bounds also skips the last gasp, which visits
+every failing endpoint again. A first pass through a congested engine may
+skip the repair and antenna steps after global route, because their
+incremental routes take long with overflow left. The top's own route bound
+lets one make call hold the engine to one bound and the top to another.
 
 3 Routing and final
 ===================
@@ -118,18 +130,19 @@ Signals route on M2 to M6 and clocks on M4 to M6. M1 carries only cell pins
 and rails, and nothing is routed above M6, which the top keeps for its own
 grid. Global routing reduces M2's capacity by 25%, as placement assumed,
 M3 and M4 by 15% and M5 and M6 by 10%, since with 25% on every layer the
-32-beat engine's rip-up did not converge (run 39). It stops on overflow, and detailed routing starts only from a
-global route without it. On the global-route parasitics, design repair runs
-before and again after setup and hold repair, since timing repair resizes
-and buffers without the slew margin.
+32-beat engine's rip-up did not converge (run 39). It stops on overflow, and
+detailed routing starts only from a global route without it. On the
+global-route parasitics, design repair runs before and again after setup and
+hold repair, since timing repair resizes and buffers without the slew
+margin.
 
 The free sites stay empty through detailed routing, and the final stage
 fills them with filler cells alone, which have no metal, as the top does.
 Run 39 placed 174,502 decap and filler cells before the router, whose first
-iteration then left 170,290 violations at a peak of 46 GB; the decaps' M1
+iteration then left 170,290 violations at a peak of 46 GB. The decaps' M1
 shapes stand beside the cells' pins. Decap placed after routing can break
-spacing to the wires, so the engine has none. The database, DEF
-and netlist are written before extraction, which drops the router's patches.
+spacing to the wires, so the engine has none. The database, DEF and netlist
+are written before extraction, which drops the router's patches.
 Parasitics are extracted with the platform's rules (rcx_patterns.rules) into
 one SPEF, which both corners read.
 
@@ -146,13 +159,13 @@ the twelve macros, whatever the routing, grid or fill around them.
 
 Each view is written from the final database in a session of its own, and
 each timing model with one corner loaded, because with several corners loaded
-the fast model takes the slow corner's clock-to-output. The models are written from an
-SDC without input drivers (ame_engine_view.sdc), because write_timing_model
-adds the clock port's driving cell to every arc.
+the fast model takes the slow corner's clock-to-output. The models are
+written from an SDC without input drivers (ame_engine_view.sdc), because
+write_timing_model adds the clock port's driving cell to every arc.
 
 The views in build/flow/ame_engine/views are listed in the following table.
 
-.. table:: Table 3: hand-off views
+.. table:: Table 4: hand-off views
 
    ======================  ======  =================================================
    File                    Corner  Content
@@ -191,10 +204,10 @@ hierarchy with slashes, so the hand-off maps every store from them.
 ========
 
 Three checks that sign-off does not make are run by make targets, with their
-limits in check_limits.tcl. A limit can also be set on make's command line,
-which is how each is shown failing.
+limits in check_limits.tcl. A limit can also be set on make's command line.
+The checks are given in the following table.
 
-.. table:: Table 4: back-end checks
+.. table:: Table 5: back-end checks
 
    ===========================  ==============  ===================  ===================
    Target                       Database        Limit                Command-line limit
@@ -212,11 +225,11 @@ The clock check times the database with both corners and reports the
 insertion delay at the flops and at each SRAM clock pin, late at WC and early
 at BC. The final database is timed on its SPEF, the globally routed one
 (``CLOCK_ODB=build/flow/ame_engine/5_grt.odb``) on global-route estimates,
-and earlier ones on placement estimates. Spread and offset are held to 5% of the period, as sign-off holds the
-registers on port paths, and insertion delay to half the period. The limits
-are given in the following table.
+and earlier ones on placement estimates. Spread and offset are held to 5% of
+the period, as sign-off holds the registers on port paths, and insertion
+delay to half the period. The limits are given in the following table.
 
-.. table:: Table 5: clock limits
+.. table:: Table 6: clock limits
 
    ============================================  ======  ===================
    Figure                                        Limit   Command-line limit
@@ -229,20 +242,17 @@ are given in the following table.
 6 Status
 ========
 
-The stages through global route, the early views, the bank map and the three
-checks have run on the 161,789-cell netlist, with setup repair bounded and
-hold buffers capped as section 2 allows for trial runs. That netlist misses
-timing by more than 3 ns, so its slack says nothing about the flow.
+The first pass of the frozen RTL (137,482 cells at synthesis) has run
+through every stage as a dirty pass, with setup repair bounded, global
+route kept with 498 overflow and one detailed-route iteration (run 40). The
+router left 170,847 violations at a peak of 47.7 GB, and the final database
+misses setup by 1,043.5 ps at SS. The final stage, the GDS, the views and
+the checks of section 5 ran on that pass. Utilization and the SLVT share
+pass. The clock check fails, because the flops' arrivals spread by 143.0 ps
+and the latest insertion delay is 623.9 ps. The SRAMs are clocked within
+25.5 ps of the flops' mean.
 
-Detailed routing of that netlist was stopped in its first pass, because the
-router's memory grew with the routed share and would have exceeded the
-machine's. It grew at the same rate on two threads as on eight, so fewer
-threads do not help. The final stage, the GDS of a routed database and the views from
-6_final have therefore not run. The GDS script was run on the globally routed
-database's DEF, where the standard cells came from the platform's GDS and the
-SRAMs from their LEF. Whether the halved netlist routes within the machine's
-memory is still to be seen.
-
-The clock check fails on the trial database, because the flops' arrivals
-spread by more than 5% of the period. The SRAMs are clocked within 30 ps of
-the flops' mean.
+An earlier netlist (RTL of 040b162) routed in 17 iterations with 0
+violations at a peak of 41.9 GB (run 22). The revised engine of 114,430
+cells has reached global route without overflow and has not been routed
+(run 47).
