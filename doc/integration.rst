@@ -395,31 +395,33 @@ run 41.
 
 The open items below are those of the pending list (signoff/pending) at the
 commit of this document, each with its latest figure. The runs are
-described in the run table (runs, sections 2.38 to 2.42).
+described in the run table (runs, sections 2.38 to 2.43).
 
 .. table:: Table 14: open items
 
    ========================  ===========================================================================
    Item                      Figure
    ========================  ===========================================================================
-   ame_engine:size           Revised engine 114,430 cells at synthesis (run 47); 124,960 by sign-off's
-                             size count on the first pass, against at most 81,000
-   ame_engine:slack          First pass: setup -1,043.5 ps at SS, hold -82.7 ps at FF (run 40)
-   ame_engine:electrical     First pass: slew over 0.32 ns on 2,402 pins at SS, worst 1.80 ns (run 40)
-   ame_engine:clocks         First pass: clock slew 123.5 ps against 60 ps; flop skew 143.0 ps and
-                             insertion 623.9 ps against 48 and 480 ps (run 40)
-   ame_engine:drc            First pass: 17 rules that stock blocks keep broken on 103 of 512 windows
+   ame_engine:size           Revised engine 114,430 cells at synthesis, 104,240 by sign-off's size
+                             count, against at most 81,000 (runs 47 and 48)
+   ame_engine:slack          Setup -1,043.5 ps at SS, hold -82.7 ps at FF on the first pass (run 40)
+   ame_engine:electrical     Slew over 0.32 ns on 2,402 pins at SS, worst 1.80 ns, on the first pass
                              (run 40)
-   ame_engine:lvs            First pass: 3,806 shorts (run 40)
-   ame_engine:routing        First pass: 127,491 router-rule violations after one iteration (run 40)
-   ame_top:slack             Setup -2,987.8 ps at SS, hold -419.3 ps at FF (run 41); at global route on
+   ame_engine:clocks         Clock slew 123.5 ps against 60 ps, flop skew 143.0 ps and insertion
+                             623.9 ps against 48 and 480 ps, on the first pass (run 40)
+   ame_engine:drc            17 rules that stock blocks keep broken on 103 of 512 windows on the
+                             first pass (run 40)
+   ame_engine:lvs            3,806 shorts on the first pass (run 40)
+   ame_engine:routing        127,491 router-rule violations after one iteration on the first pass
+                             (run 40)
+   ame_top:slack             Setup -2,987.8 ps at SS, hold -419.3 ps at FF (run 41). At global route on
                              the new floorplan -1,195.1 ps and -1,464.5 ps at WC (run 46)
    ame_top:electrical        Slew over 0.32 ns on 906 pins at SS, 11 capacitance misses (run 41)
    ame_top:clocks            Port register skew 431.5 ps at SS against 48 ps (run 41)
    top_clock_balance         Register arrivals spread 1,055 ps at WC at global route (run 46)
    ame_top:ir                Sign-off static drop 2.81% VDD and 2.61% VSS against 1.5% (run 41)
    ir_drop                   Own check 0.94% VDD and 1.02% VSS on the placed top of run 45, not yet on a
-                             final top; engine 1.64% and 1.70% (run 40)
+                             final top. Engine 1.64% and 1.70% (run 40)
    ame_top:drc               46,498 markers in 24 rules that stock blocks keep (run 41)
    ame_top:lvs               53 shorts (run 41)
    ame_top:routing           39,418 router-rule violations after two iterations (run 41)
@@ -428,11 +430,14 @@ described in the run table (runs, sections 2.38 to 2.42).
    utilization_channels      Engine 52.9% and channels 10.368 um, both met, open until checked on a
                              final engine
    writeback_full_hazard     A probe at 8 entries loses a carried HTTP target's bytes on the first-pass
-                             ingress; not rerun on the revised one
-   http_short_start          Fixed in the scanner at its cause; the cases are not yet in the bench
+                             ingress, not rerun on the revised one
+   http_short_start          Fixed in the scanner at its cause, with the cases not yet in the bench
    http_offset_limit         A field that closes in the segment crossing offset 65,535 keeps its record,
                              where the model drops it
    table_write_order_test    No bench run catches a table write overtaking held beats at 9 entries
-   scan_reset_control        Test bypass of the reset synchronizers in the RTL; the top not yet
+   tolerance_http_turns      Two HTTP flows in turn in one-beat segments stall lane 1 for 23 cycles on
+                             the RTL inside the window of table 1 of the interface specification,
+                             not in the bench
+   scan_reset_control        Test bypass of the reset synchronizers in the RTL. The top is not yet
                              synthesized and checked with it
    ========================  ===========================================================================
