@@ -185,13 +185,13 @@ exceptions are listed in the following table.
    =================================================  ======  ==============================================
    Exception                                          Level   Reason
    =================================================  ======  ==============================================
-   case analysis, scan_en and test_mode at 0          both    func mode: scan muxes pass functional data
+   case analysis, scan_en and test_mode at 0          both    In func mode scan muxes pass functional data
                                                               and test bypasses are off
-   case analysis, scan_en and test_mode at 1          both    scan_shift mode: every scan mux passes
+   case analysis, scan_en and test_mode at 1          both    In scan_shift mode every scan mux passes
                                                               scan_in and test bypasses are on
    max delay 960, ignoring clock latency, from        top     Asynchronous assertion at the reset
    core_rst_n and from fabric_rst_n                           synchronizer, release through its two stages
-   false path for hold from core_rst_n and            top     As above; removal is not checked at an
+   false path for hold from core_rst_n and            top     As above. Removal is not checked at an
    fabric_rst_n                                               asynchronous input
    max delay of the AHB output budget plus 960,       top     fabric_rst_n forces ahb_hreadyout and
    from fabric_rst_n to ahb_hreadyout and ahb_hresp           ahb_hresp idle through one gate, and the
@@ -280,8 +280,8 @@ The inputs are make variables, given in the following table.
    FLAT_ENGINE_SPEF           build/flow/ame_engine/6_final.spef    Engine parasitics
    FLAT_TOP_NETLIST           build/flow/ame_top/6_final.v          Top netlist, engines as instances of ame_engine
    FLAT_TOP_SPEF              build/flow/ame_top/6_final.spef       Top parasitics
-   FLAT_ENGINE_ODB            empty                                 Engine database; replaces the first two
-   FLAT_TOP_ODB               empty                                 Top database; replaces the next two
+   FLAT_ENGINE_ODB            empty                                 Engine database, in place of the first two
+   FLAT_TOP_ODB               empty                                 Top database, in place of the next two
    FLAT_PARASITICS            extract                               extract, global_routing or placement
    FLAT_ENGINE_PARASITICS     FLAT_PARASITICS                       The same for the engine's database alone
    FLAT_TOP_PARASITICS        FLAT_PARASITICS                       The same for the top's database alone
