@@ -35,23 +35,23 @@ The planned size is given in the following table.
    ===================  =============  ===============================================  ======
 
 The keyword count ``KW_COUNT`` sets the engine's size, since a keyword is
-tried at all 32 start positions. It is accepted from 8 to 24 and is set after
-the first synthesis to bring the engine nearest 27,000 cells. Throughput does
-not depend on it.
+tried at all 32 start positions. It is accepted from 8 to 24, and throughput
+does not depend on it. The first synthesis gave 178,153 engine cells at
+``KW_COUNT`` 16, with the matcher at 38,022, against a plan of 27,000 cells,
+so ``KW_COUNT`` is set to 8, the count nearest that plan.
 
-The first synthesis gave 178,153 engine cells at ``KW_COUNT`` 16, with the
-matcher at 38,022, so ``KW_COUNT`` is set to 8, the count nearest the plan.
-The engine stays far above 27,000 cells. After the units were reworked for
-size and timing it has 108,946 cells, 99,091 of them without buffers and
-ties, against a ceiling of 81,000 (1.5 times the 54,000 limit). The largest
-parts are the matcher (17,000), the beat buffer (14,500), the ingress unit
-(14,900), the record builder (12,200) and the four walkers with their beat
-windows (about 10,000 each). The first pass kept the planned 27,000 cells
-and listed the size as open. The engine revision of section 8 sets the
-planned size to 65,000 cells, because the matcher alone takes about 17,000 at
-8 keywords, and the block's to 277,000. Sign-off's size check keeps its own
-limit of 54,000 cells for the engine with a ceiling of 81,000, which the
-revision must stay under.
+The engine stayed far above 27,000 cells. After the units were reworked for
+size and timing it had 108,946 cells in run 15, 99,091 of them without
+buffers and ties, against a ceiling of 81,000 (1.5 times the 54,000 limit).
+The largest parts were the matcher (17,000), the beat buffer (14,500), the
+ingress unit (14,900), the record builder (12,200) and the four walkers with
+their beat windows (about 10,000 each). The first pass kept the planned
+27,000 cells and listed the size as open. The engine revision of section 8
+sets the planned size to 65,000 cells, because the matcher alone takes about
+17,000 at 8 keywords, and the block's to 277,000. Sign-off's size check
+keeps its own limit of 54,000 cells for the engine with a ceiling of 81,000,
+which the revision must stay under. The revised engine has 114,430 cells at
+synthesis, 104,240 by sign-off's count (runs 47 and 48).
 
 2 Engine
 ========
@@ -116,8 +116,9 @@ entry then, so a segment whose origin is the last segment scanned takes the
 scan stage's registers instead, which still hold that segment's end state. A
 segment without an origin names its own entry, which may be the reused entry
 of the last segment scanned, and takes its view. At 8 segment entries the
-scanner synthesizes to 7,149 cells against the 4,000 of table 17: 768 flops
-hold the field slots and about 520 the flags of the three waiting beats.
+scanner synthesizes to 7,149 cells against the 4,000 of table 17 (section
+8.1). Of these, 768 flops hold the field slots and about 520 the flags of the
+three waiting beats.
 
 Events are kept in three field slots for each segment entry (method or status,
 target and Host value), so no traffic can overfill them. The scan stage writes
@@ -225,7 +226,7 @@ Every segment keeps its own parse state. At the read stage it is restored
 from the store, or copied from the origin's entry or the write register. A
 result is registered on arrival with a one-hot entry select and written a
 cycle later. A segment whose origin is taken by the same unit and has not
-yet had its result waits for it: the origin's result is written into both
+yet had its result waits for it. The origin's result is written into both
 entries, and it takes priority over the copy in the same cycle. The origin
 is therefore never held for its successor. A unit view reads the parse state
 of its own segment, and a view of the cycle before the write takes the
@@ -258,16 +259,17 @@ register is searched beside the entries until then, as the flow's newest
 state while no newer segment of the flow has taken it. A UDP entry leaves
 without a write. The entry count that ``in_tready`` uses counts the head
 entry free at the builder's retire, a cycle before its load, when nothing
-can hold that load: no segment of the flow reads the entry port in the next
-cycle and the write register is free.
+can hold that load, because no segment of the flow reads the entry port in
+the next cycle and the write register is free.
 
-The earlier buffers had the walkers' backlog plus two entries (review
-finding R3), kept a written entry searchable for two more cycles (finding
-S6), and held an origin until its successor was built. The buffer has 9
-entries. With the first-pass units and 32 beats, 9 entries keep the stall
-figures of 12 (0 extra stall cycles in the workload run, tls unchanged), and
-8 entries leave 2 extra stall cycles in the workload run, where 8 segments
-of lane 0 wait for the builder's records. The ``table`` run's lost HTTP Host
+The earlier buffers had the walkers' backlog plus two entries (review,
+section 1, finding R3), kept a written entry searchable for two more cycles
+(review, section 2, finding S6), and held an origin until its successor was
+built. The buffer has 9 entries. With the first-pass units and 32 beats,
+9 entries keep the stall figures of 12 entries (0 extra stall cycles in the
+workload run, tls unchanged), and 8 entries leave 2 extra stall cycles in
+the workload run, where 8 segments of lane 0 wait for the builder's
+records. The ``table`` run's lost HTTP Host
 record of run 5 was no fault of the buffer (section 8.4).
 
 The hazards and their handling are given in the following table.
@@ -289,7 +291,7 @@ The hazards and their handling are given in the following table.
                                                     not wait for the origin's result and starts fresh
    Write-back load in the cycle of a read-stage     The load waits a cycle, since the read stage has priority on
    access to the entry read port                    the entry read port
-   Entry counted free at the retire, before its     Counted only when the load cannot wait; a segment taken on
+   Entry counted free at the retire, before its     Counted only when the load cannot wait. A segment taken on
    load                                             that count is allocated a cycle after the load
    ===============================================  ==============================================================
 
@@ -344,12 +346,12 @@ The need bits are cleared as the following table gives.
    ============  ==========================================================================
    Bit           Cleared when
    ============  ==========================================================================
-   Unit          The beat is delivered to the unit's window, which keeps its own copy; the
-                 walk moves past the beat; the walk finishes its segment before the last
-                 beat, which clears the bit of every later beat of that segment (review,
-                 table 5, E5)
-   Builder       The builder's free mask releases the beat; a walker declares that the beat
-                 holds no field byte
+   Unit          The beat is delivered to the unit's window, which keeps its own copy, or
+                 the walk moves past the beat, or the walk finishes its segment before the
+                 last beat, which clears the bit of every later beat of that segment
+                 (review, section 5, finding E5)
+   Builder       The builder's free mask releases the beat, or a walker declares that the
+                 beat holds no field byte
    ============  ==========================================================================
 
 Each walker keeps a window of two beats and no other copy of a beat. A walker
@@ -372,14 +374,14 @@ the step and what is kept out of it.
                    roles, registered from the window's next state
    Step            Byte at the current position from the 64 bytes of the window, compared with
                    the distances to the limit, the message end and the next beat, which are
-                   formed from registers beside the multiplexer; next position
+                   formed from registers beside the multiplexer, and the next position
    Pop, retire     Choose among the window's view and entry flags formed for each of their
                    four values, in a select module of its own, so they stay at the last
-                   gate; drive the segment queue, fetch pointer, beats passed and the state
+                   gate, and drive the segment queue, fetch pointer, beats passed and the state
                    write-back to the ingress
    Field events    Written in every cycle into the free entry of a four-entry queue, so the
                    push only moves the pointer
-   Segment start   From a view registered a cycle earlier and tagged with its segment; a UDP
+   Segment start   From a view registered a cycle earlier and tagged with its segment. A UDP
                    query starts in the cycle of the previous retire, a TLS segment in the
                    cycle of the retire or the cycle after it, a TCP segment from a view taken
                    after the walker went idle
@@ -391,8 +393,9 @@ step and pops its low beat in the same step when the next field starts past
 it. Its first step also checks the handshake type at stream byte 5, and the
 step of the server_name extension also reads the host name length at
 ``p + 7``, whenever those bytes are in the window. A ClientHello then takes
-its walk steps of table 1 of the specification plus two cycles: the record
-check and the step that finishes the segment without moving.
+its walk steps of table 1 of the interface specification plus two cycles,
+one for the record check and one for the step that finishes the segment
+without moving.
 
 The state a walker writes back is taken from its registers, because no
 position moves in a step that retires the segment. A TLS walker takes the
@@ -437,7 +440,7 @@ table gives the parts of the cycle.
    Beat release    The builder compares each slot's tag with its release limits and sends a
                    free mask of 16 bits, which clears the slots' builder need bits
    Builder port    Read by tag (segment entry and beat index) registered in the previous
-                   cycle; each slot compares its tag, and the one-hot hit selects the data
+                   cycle. Each slot compares its tag, and the one-hot hit selects the data
    Window load     Each window register has one source, so the cycle's load decision only
                    enables the clocks and sets the roles of the registers
    ==============  ==========================================================================
@@ -672,13 +675,13 @@ own. The top's own flops form chains 32 to 39. The engines' chains are not
 concatenated into the top's, because an engine chain already holds about
 2,920 flops (23,374 flops in the synthesized engine of run 34) and a top core
 chain about 1,230, so a joined chain would lengthen the shift by more than
-half. ``scan_en`` and ``test_mode`` are shared by the
-top and all four engines.
+half. ``scan_en`` and ``test_mode`` are shared by the top and all four
+engines.
 
 In the engine the flops are cut into 8 vertical strips of equal count after
 global placement. Within a strip the flops of each clock gate stay
-together, so that a chain passes between gated subtrees about once a gate;
-the gates whose flops centre in the strip's west half come first, north to
+together, so that a chain passes between gated subtrees about once a gate.
+The gates whose flops centre in the strip's west half come first, north to
 south, then those of the east half, south to north, and each gate's flops
 are walked by nearest neighbour from the chain's last flop. The beat
 buffer's slot gates each drive flops spread over most of the core, so the
@@ -779,7 +782,7 @@ bumps stop 43 um short of the north edge, so the north strip is fed from
 one side. With the first grid on run 44's placement the drop peaked at
 2.21% (15.5 mV) in the first 6 um of the strip above engine 0, where 1,544
 cells fill 53% of 50 x 9 um, with 108 long-wire buffers of x16 and x24
-drive; its rows there hung on M5 stubs below the first M6 strap 5.6 um up.
+drive. Its rows there hung on M5 stubs below the first M6 strap 5.6 um up.
 M5 at 2.7 um doubles the via stacks from the rails, M6 at 0.544 um doubles
 the cuts to M5 and M7, and the lowest M6 pair now lies a row pair above the
 engines' keep-out.
@@ -848,13 +851,13 @@ at its pins there.
 
 A core-clock stage has about 750 ps of logic after uncertainty (30 ps), clock
 to output and setup of an ASAP7 flop at SS (about 90 ps together) and the 5%
-derate (about 45 ps). The walker loop needs about 400 ps at SS for a 32-to-1
+derate (about 45 ps). The walker loop needs about 400 ps at SS for a 64-to-1
 byte multiplexer, an 8-bit add and a compare. The SRAM read cycle takes about
 240 ps of clock to output plus the wire and the select multiplexer. Port
 budgets at the top are 384 ps (lanes in, tready out), 432 ps (export out,
 tready in) and 2.0 ns (AHB-Lite), each counted from the mean clock arrival.
 Every lane, export and AHB-Lite port is registered at the top's edge. The
-engine's own port budgets are derived in the constraints document.
+engine's own port budgets are derived in the timing constraints, section 3.
 
 7 RTL freeze
 ============
