@@ -2,7 +2,7 @@
 # ame_engine_common.sdc : engine clock and port budgets
 # ============================================================================
 
-# sdc_mode is flow, func or scan_shift, set by the file that sources this one
+# sdc_mode is flow, func or scan_shift, set by the file that sources this one.
 set scan_shift [expr {$sdc_mode eq "scan_shift"}]
 
 # ============================================================================
@@ -45,15 +45,15 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
 
 # The flow leaves both free, so that shift paths get hold repair.
 if {$sdc_mode eq "func"} {
-    # Functional mode: scan muxes pass functional data
+    # Functional data through the scan muxes
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode: clock gates out of test bypass
+    # Test bypasses off
     set_case_analysis 0 [get_ports test_mode]
 }
 if {$sdc_mode eq "scan_shift"} {
-    # Shift mode: every scan mux passes scan_in
+    # scan_in through every scan mux
     set_case_analysis 1 [get_ports scan_en]
-    # Shift mode: clock gates bypassed
+    # Test bypasses on
     set_case_analysis 1 [get_ports test_mode]
 }
 

@@ -2,7 +2,7 @@
 # ame_top_common.sdc : top clocks, ports and crossings
 # ============================================================================
 
-# sdc_mode is flow, func or scan_shift, set by the file that sources this one
+# sdc_mode is flow, func or scan_shift, set by the file that sources this one.
 set scan_shift [expr {$sdc_mode eq "scan_shift"}]
 
 # ============================================================================
@@ -52,15 +52,15 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
 
 # The flow leaves both free, so that shift paths get hold repair.
 if {$sdc_mode eq "func"} {
-    # Functional mode: scan muxes pass functional data
+    # Functional data through the scan muxes
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode: reset synchronizers and clock gates out of bypass
+    # Test bypasses off
     set_case_analysis 0 [get_ports test_mode]
 }
 if {$sdc_mode eq "scan_shift"} {
-    # Shift mode: every scan mux passes scan_in
+    # scan_in through every scan mux
     set_case_analysis 1 [get_ports scan_en]
-    # Shift mode: reset synchronizers and clock gates bypassed
+    # Test bypasses on
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -150,10 +150,9 @@ set_max_delay 960 -ignore_clock_latency -from [get_ports core_rst_n]
 # Removal is not checked at an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]
 
-# fabric_rst_n enters the fabric reset synchronizer in the same way.
+# fabric_rst_n enters the fabric reset synchronizer in the same way, with
+# the same bound and no removal check.
 set_max_delay 960 -ignore_clock_latency -from [get_ports fabric_rst_n]
-
-# Removal is not checked at an asynchronous input.
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # fabric_rst_n also forces ahb_hreadyout and ahb_hresp idle through one
@@ -175,8 +174,6 @@ set_max_delay 960 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # The same handshakes and the reset-state synchronizers in the other
-# direction, with the same bound.
+# direction, with the same bound and no hold check.
 set_max_delay 960 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-
-# The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
