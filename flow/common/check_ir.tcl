@@ -60,11 +60,10 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 # ----------------------------------------------------------------------------
 # Engine loads
 # ----------------------------------------------------------------------------
-# An abstract draws its whole current at the middle of each M6 pin, and
-# the current would then run along the pin to the top's straps. That part
-# of the drop is the engine's own, so each engine's power is spread over
-# small loads where the top's M7 straps cross its M6 pins instead, which
-# are the points that the engine's own check is fed at.
+# Each engine's power is spread over small loads where the top's M7 straps
+# cross its M6 pins, the points that feed the engine's own check. An
+# abstract alone would draw its current at the middle of each pin and count
+# the pin's own drop a second time.
 proc engine_crossings { inst net_name } {
   global ir_engine_pin_layer ir_engine_feed_layer
   set straps {}
@@ -256,8 +255,7 @@ proc write_sources { file_name points vertical voltage size_um } {
 # ============================================================================
 # Drop of each net
 # ============================================================================
-# A line that is missing or does not read as a number fails the check,
-# as does an analysis that stops, so no figure is ever taken on trust.
+# One line of the IR report as a number
 proc report_line { section label unit } {
   if { ![regexp -line "^$label *: *(.*)\$" $section -> text] } {
     error "no \"$label\" line"

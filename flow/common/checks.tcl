@@ -99,7 +99,7 @@ proc check_macros { with_cells } {
 # ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
-# Before legalization cells are off the rails, so only the grid is traced
+# Before legalization cells are off the rails, so only the grid is traced.
 proc check_supplies { nets legal } {
   set block    [ord::get_db_block]
   set failures 0

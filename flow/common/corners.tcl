@@ -21,7 +21,7 @@ proc load_stage_corners { odb macros } {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# The SDC counts port budgets from the built tree once this is set
+# SDC with the built tree
 proc read_built_tree_sdc { } {
   set ::clock_tree_built 1
   read_flow_sdc
@@ -30,11 +30,8 @@ proc read_built_tree_sdc { } {
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
-# Trial runs on a netlist far from timing bound setup repair by the share
-# of failing endpoints (REPAIR_TNS) and the passes on each (REPAIR_PASSES),
-# and skip the last gasp over every failing endpoint. They may also cap the
-# hold buffers (HOLD_BUFFER_PERCENT). Reaching that cap ends hold repair
-# with RSZ-0060, which a trial reports and passes over.
+# A trial's hold repair ends with RSZ-0060 when it reaches its buffer cap
+# (HOLD_BUFFER_PERCENT), so the error is reported and passed over there.
 proc repair_setup_hold { setup_margin hold_margin hold_percent } {
   set setup_limit {}
   foreach { name option } {REPAIR_TNS -repair_tns REPAIR_PASSES -max_passes} {

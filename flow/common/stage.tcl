@@ -44,7 +44,7 @@ proc report_stage_timing { stage } {
   puts [format "%s timing at SS with OCV: WNS %.1f ps, TNS %.1f ps" $stage $wns $tns]
 
   # Worst slack by kind of path, since port budgets and scan_en fan-out
-  # can hide the register-to-register figure
+  # can hide the register-to-register figure.
   foreach { kind from to } [list \
       "register to register" [all_registers -clock_pins] [all_registers -data_pins] \
       "input to register"    [all_inputs]                [all_registers -data_pins] \
