@@ -70,8 +70,8 @@ proc clock_subtree_latest { net } {
   return $result
 }
 
-# One pass over the tree: the delay cells that each clock cell's lag behind
-# the latest flop group is worth, less the padding already given above it
+# Delay cells that each clock cell's lag behind the latest flop group is
+# worth, less the padding already given above it
 proc clock_lags { net target step above } {
   upvar #0 clock_latest latest
   set lags {}

@@ -11,15 +11,11 @@ load_stage 5_grt.odb $design_macros
 set report_dir $::env(DESIGN_DIR)/reports
 
 # ============================================================================
-# Free sites
-# ============================================================================
-# The free sites stay empty for the router. Run 39 placed 174,502 decap and
-# filler cells here; the decaps' M1 shapes sat beside the pins, and the
-# router's first iteration left 170,290 violations at a peak of 46 GB. The
-# final stage fills the sites after routing with cells that have no metal.
-# ============================================================================
 # Detailed route
 # ============================================================================
+# The free sites stay empty for the router, because the decaps' M1 shapes
+# beside the pins left 170,290 violations after the first iteration in
+# run 39. The final stage fills them with cells that have no metal.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ROUTE_ITERATIONS cuts a trial run short, leaving its violations in the report
@@ -39,7 +35,7 @@ detailed_route {*}$route_args
 # Antennas
 # ============================================================================
 # ROUTE_SKIP_ANTENNAS=1 keeps a trial's route as the router left it, since
-# each round of antenna repair routes the whole engine again
+# each round of antenna repair routes the whole engine again.
 if { [info exists ::env(ROUTE_SKIP_ANTENNAS)] && $::env(ROUTE_SKIP_ANTENNAS) eq "1" } {
   set antenna_iterations 0
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# final.tcl : fill, final database, DEF, netlist, extraction, signed timing
+# final.tcl : fill, final database, DEF, netlist, SPEF, timing
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl

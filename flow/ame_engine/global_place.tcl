@@ -16,14 +16,14 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
 set_global_routing_layer_adjustment M2-$routing_top_layer 0.25
 
-# Synthesis buffers are rebuilt from placement, as the ORFS flow does
+# Synthesis buffers removed
 remove_buffers
 
-# Repair inside timing-driven placement stays virtual, and it runs once.
-# Each pass rebuffers every driver, about an hour at 180,000 cells, and
-# repair_design runs before legalization anyway.
-# CI places without the timing-driven and routability passes, which take
-# over an hour at this size; its checks below do not depend on them.
+# Repair inside timing-driven placement stays virtual and runs once,
+# because each pass rebuffers every driver (about an hour at 180,000 cells)
+# and repair_design follows before legalization. CI skips the timing-driven
+# and routability passes, which take over an hour at this size, since its
+# checks below do not depend on them.
 if { [info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK) } {
   global_placement -density $placement_density
 } else {
@@ -164,14 +164,10 @@ for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
     [lsort -integer -increasing -index 1 [lrange $strip $half end]]]
   set snake $order
 
-  # Flops behind one clock gate follow each other, since a shift from a
+  # Flops behind one clock gate follow each other, because a shift from a
   # flop of another gate meets the skew between the gated subtrees (scan
   # inputs up to 86 ps short of hold after the clock tree when chains ran
-  # by location alone, run 35). Each gate's flops in the strip form one
-  # group. Groups whose centre lies in the strip's west half come first,
-  # north to south, then those of the east half, south to north, and each
-  # group is walked from the flop nearest the chain's last one to its
-  # nearest neighbour in turn, so the chain passes each group's span once.
+  # by location alone, run 35).
   set order [order_by_group $snake]
   puts [format "  chain %d: links %.0f um by location alone, %.0f um by first flop, %.0f um by group walk" \
     $chain [chain_length $snake] [chain_length [order_by_first_flop $snake]] [chain_length $order]]

@@ -15,7 +15,7 @@ set report_dir $::env(DESIGN_DIR)/reports
 # ============================================================================
 # Global route
 # ============================================================================
-# Nothing is routed above M6, the engine's top layer under the top's grid
+# Nothing is routed above M6, the engine's top layer under the top's grid.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # M2 keeps the full derating for pin access. With 0.25 on every layer the
@@ -27,8 +27,8 @@ foreach {layer adjustment} [list M2 $layer_adjustment M3 0.15 M4 0.15 M5 0.10 M6
 }
 
 # GRT_ALLOW_CONGESTION=1 lets a trial run go on with overflow left after the
-# rip-up iterations, so that its later stages show what else fails; the
-# overflow stays in the report and the flow leaves the variable empty.
+# rip-up iterations, so that its later stages show what else fails. The
+# overflow stays in the report.
 set congestion_args {}
 if { [info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) eq "1" } {
   set congestion_args {-allow_congestion}
@@ -41,7 +41,7 @@ if { [info exists ::env(GRT_ITERATIONS)] && $::env(GRT_ITERATIONS) ne "" } {
 }
 
 # The router's lines go to the log as they come and are kept for the
-# overflow table
+# overflow table.
 proc route_globally { iterations report extra } {
   global_route \
     -congestion_iterations  $iterations \
@@ -76,7 +76,7 @@ if { $failed } {
 # Repair on global-route parasitics
 # ============================================================================
 # GRT_SKIP_REPAIR=1 leaves repair to later stages in a trial run, since on
-# the congested engine each incremental route after a repair takes long
+# the congested engine each incremental route after a repair takes long.
 set skip_repair [expr { [info exists ::env(GRT_SKIP_REPAIR)] && $::env(GRT_SKIP_REPAIR) eq "1" }]
 if { $skip_repair } {
   puts "global route: trial run, no repair on global-route parasitics"
@@ -96,7 +96,7 @@ if { $skip_repair } {
   global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_repair_timing.rpt
 
   # Timing repair resizes and buffers without the slew margin, so design
-  # repair runs once more on the rerouted nets
+  # repair runs once more on the rerouted nets.
   estimate_parasitics -global_routing
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 

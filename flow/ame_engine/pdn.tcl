@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl : M1 and M2 rails, M5 and M6 straps, SRAM grids
+# pdn.tcl : rails, M5 and M6 straps, SRAM grids
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl

@@ -5,7 +5,7 @@
 # ============================================================================
 # Clock tree
 # ============================================================================
-# The platform estimates clock wires at 51 ohm/um, while M5 has 19
+# The platform estimates clock wires at 51 ohm/um, while M5 has 19.
 set clock_wire_layer      M5
 set clock_root_buffer     BUFx24_ASAP7_75t_L
 set clock_buffers         {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -15,7 +15,7 @@ set sram_clock_buffer     BUFx12f_ASAP7_75t_L
 set sram_pair_distance    15.0
 
 # BUFx2 delays about 31 ps at SS ahead of a tree buffer, and the step is
-# measured again after each round
+# measured again after each round.
 set clock_delay_cell      BUFx2_ASAP7_75t_L
 set clock_delay_step      31.0
 set clock_balance_rounds  6

@@ -21,7 +21,7 @@ if { $view eq "lef" } {
 # ============================================================================
 # Timing model or constraints, one corner
 # ============================================================================
-# With several corners loaded, the fast model took the slow clock-to-output
+# With several corners loaded, the fast model took the slow clock-to-output.
 set corner [dict get {slow WC fast BC typical TC} $::env(ROLE)]
 read_platform_libs $corner $design_macros
 read_db $::env(ODB)
