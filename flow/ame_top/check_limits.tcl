@@ -15,6 +15,6 @@ set ir_source_pattern     bumps
 set ir_source_pitch       43.2
 set ir_source_size        16.0
 
-# The engines draw their power where the top's M7 straps cross their M6 pins
+# The engines draw their power where the top's M7 straps cross their M6 pins.
 set ir_engine_pin_layer   M6
 set ir_engine_feed_layer  M7

@@ -15,7 +15,6 @@ set core  [$block getCoreArea]
 # ============================================================================
 # Regions
 # ============================================================================
-# Review finding R9 is about the record buses crossing the north strip.
 # Each region is a list of boxes.
 set engines {}
 foreach inst [$block getInsts] {

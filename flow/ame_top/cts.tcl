@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock trees with the FIFO macros on the register tree
+# cts.tcl : clock trees, FIFO macros on the register tree
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl

@@ -63,7 +63,7 @@ set port_x [expr { ([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax])
 # ============================================================================
 # Procedures
 # ============================================================================
-# A buffer at (x, y) um between two nets; the output net is made if not given
+# A buffer at (x, y) um between two nets, with a new output net if none is given
 proc place_buffer { name master x y input { output "" } } {
   global block dbu
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -78,8 +78,8 @@ proc place_buffer { name master x y input { output "" } } {
   return $output
 }
 
-# Buffers along a path of points, at most trunk_step apart; returns the
-# net after each buffer
+# Buffers along a path of points at most trunk_step apart, and the net
+# after each buffer
 proc buffer_path { prefix input points } {
   global trunk_buffer trunk_step
   set nets  {}
@@ -250,11 +250,11 @@ set root_net [place_buffer clk_root $clock_root_buffer $port_x $root_y $clock_ne
 
 set tap_nets [dict create]
 
-# North strip: tap beside the root
+# North strip tap beside the root
 set tap_input(north) $root_net
 set tap_at(north)    [list $port_x [expr { $root_y - 4.0 }]]
 
-# South strip and the channel it passes: down the channel nearest the port
+# South strip, down the channel nearest the port
 set south_channel 0
 for { set index 0 } { $index < [llength $channels] } { incr index } {
   if { abs($port_x - [lindex $channels $index]) < abs($port_x - [lindex $channels $south_channel]) } {
@@ -267,19 +267,19 @@ set south_line [buffer_path clk_trunk_south $root_net [list \
 set tap_input(south) [lindex $south_line end]
 set tap_at(south)    [list $south_x [lindex $center(south) 1]]
 
-# East column: along the north strip, then down the east channel
+# East column, along the north strip and down the east channel
 set east_line [buffer_path clk_trunk_east $root_net [list \
   [list $port_x $root_y] [list $east_channel $strip_y] [list $east_channel [lindex $center(east) 1]]]]
 set tap_input(east) [lindex $east_line end]
 set tap_at(east)    [list $east_channel [lindex $center(east) 1]]
 
-# Merger column beside and above the FIFO macros: off the east line
+# Merger column beside and above the FIFO macros, off the east line
 set column_y [lindex $center(column) 1]
 set tap_input(column) [nearest_net $east_line $east_channel $column_y]
 set tap_at(column)    [list $east_channel $column_y]
 
-# FIFO macros: each facing pair gets a tap between its clock pins, off the
-# east line, so that it can be balanced alone
+# Each facing pair of FIFO macros gets a tap between its clock pins, off
+# the east line, so that it can be balanced alone.
 set fifo_groups [dict create]
 foreach iterm $fifo_pins {
   lassign [$iterm getAvgXY] found x y
@@ -317,7 +317,7 @@ foreach region [dict keys $regions] {
   dict set tap_nets $region $net
 }
 
-# Engines: an H from the root, one branch to each pair
+# Engines on an H from the root, one branch to each pair
 set pin_x {}
 foreach iterm $engine_pins {
   lassign [$iterm getAvgXY] found x y
@@ -378,8 +378,8 @@ proc remove_delay { region tap } {
   set delay_chain($region) [lrange $delay_chain($region) 0 end-1]
 }
 
-# Offset of each group from the registers' mean arrival; the engines count
-# from their port registers
+# Offset of each group from the registers' mean arrival, the engines
+# counted from their port registers
 proc balance_offsets { corner } {
   global engine_pins fifo_pins_of engine_port_latency
   set regions [region_arrivals $corner]
@@ -422,7 +422,7 @@ proc measure_tree { } {
   sta::worst_slack -max
 }
 
-# First round: every group up to the latest at WC
+# First round, every group up to the latest at WC
 measure_tree
 set offsets [balance_offsets WC]
 report_offsets "before balance at WC" $offsets
@@ -434,7 +434,7 @@ dict for { group offset } $offsets {
   }
 }
 
-# Later rounds: one buffer more or less where that brings the worse of the
+# Later rounds, one buffer more or less where that brings the worse of the
 # two corners nearer to the registers' mean
 for { set round 1 } { $round <= $balance_rounds } { incr round } {
   measure_tree

@@ -37,7 +37,7 @@ foreach corner {WC BC} {
 report_corner_timing 5_eco_routed
 
 # A dirty pass keeps the routed database as it is, since this stage
-# destroys and routes every wire again (80 minutes in run 32)
+# destroys and routes every wire again (80 minutes in run 32).
 if { $dirty_pass } {
   puts "eco: dirty pass, routed database kept without repair"
   save_stage 5_eco
@@ -85,6 +85,7 @@ if { [catch {
 } hold_message] } {
   utl::warn FLW 120 "hold repair on extracted wires stopped at its cap of $eco_hold_buffer_percent% buffers: $hold_message"
 }
+
 # Only new and resized cells are legalized, so that the rest keep their
 # wires. Cells that were there before are locked while the placer runs.
 set locked {}

@@ -7,7 +7,8 @@ source $::env(FLOW_ROOT)/flow/common/platform.tcl
 set corner   $::env(CORNER)
 set view_dir $::env(VIEW_DIR)
 
-# Only one corner is loaded, or every model would carry the slow clock-to-output.
+# Only one corner is loaded, or every model would carry the slow
+# clock-to-output.
 read_platform_libs $corner {fakeram7_256x32}
 read_db $::env(ODB)
 apply_dont_use

@@ -1,5 +1,5 @@
 # ============================================================================
-# fill.tcl : filler cells in the free sites of the routed top
+# fill.tcl : filler cells in the routed top's free sites
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl

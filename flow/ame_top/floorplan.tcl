@@ -80,8 +80,8 @@ puts [format "  height %.3f um = %d wires / %.1f tracks per um" $north_strip $st
 # ============================================================================
 # Outline
 # ============================================================================
-# Height: south strip, the engine row and the north strip. The 2:1 ratio
-# then fixes the width, and the merger column takes what the row leaves.
+# The height holds the south strip, the engine row and the north strip.
+# The 2:1 ratio then fixes the width, and the merger column takes what the row leaves.
 set engine_y     [snap_up [expr { $core_margin + $south_strip }] $engine_y_grid]
 set engine_top   [expr { $engine_y + $engine_height }]
 set die_height   [snap_up [expr { $engine_top + $north_strip + $core_margin }] $row_pair]

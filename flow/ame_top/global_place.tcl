@@ -213,8 +213,8 @@ foreach inst [$block getInsts] {
   lappend flops($clock) [list $x $y $inst]
 }
 
-# Chains by clock: the share of the flops, rounded down but at least
-# one, with the chains left over going to the largest remainders
+# Chains by clock, each clock's share of the flops rounded down but at
+# least one, and the chains left over to the largest remainders
 set chain_count [llength $top_chains]
 set flop_total  0
 foreach clock $clocks {

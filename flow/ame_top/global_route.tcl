@@ -54,9 +54,9 @@ close $table
 # millimetre on M2 to M4. Placement estimates do not see those routes.
 # Hold is left to the repair on extracted wires, since hold repair on
 # global-route parasitics made no step in 30 minutes here.
-# TOP_DIRTY_PASS=1 skips this repair: with overflow left, every repeater
-# reroutes its net incrementally over the whole overflow map, which took
-# more than an hour without finishing (run 39).
+# TOP_DIRTY_PASS=1 skips this repair, because with overflow left every
+# repeater reroutes its net incrementally over the whole overflow map, which
+# took more than an hour without finishing (run 39).
 if { $dirty_pass } {
   puts "global route: dirty pass, no repair on global-route parasitics"
 } else {

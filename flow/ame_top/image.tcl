@@ -4,7 +4,8 @@
 
 read_db $::env(ODB)
 
-# Without an explicit area the offscreen view has no size and no image is written.
+# Without an explicit area the offscreen view has no size and no image is
+# written.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set dbu   [$block getDbUnitsPerMicron]

@@ -128,8 +128,8 @@ puts [format "  FIFO column pins face %s, %.3f um wide for the merger to their w
 # ============================================================================
 # Rows
 # ============================================================================
-# No cell stands in the channels between engines, which carry only the
-# supply straps: rows narrower than the widest channel allowed are cut.
+# Rows narrower than the widest channel allowed are cut, so that the
+# channels between engines carry only the supply straps.
 # Repeaters that repair set on straight lines over the engines were
 # legalized into the channel between engines 2 and 3, and their nets' routes
 # then ran 20 um down it and overflowed global route 4,623 times (run 44).

@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl : rails to M6 in the top's own regions, M7 to M9 over all
+# pdn.tcl : rails to M6 in own regions, M7 to M9 everywhere
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl

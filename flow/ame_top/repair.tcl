@@ -1,5 +1,5 @@
 # ============================================================================
-# repair.tcl : setup and hold repair at WC and BC after the clock tree
+# repair.tcl : setup and hold repair after the clock tree
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl

@@ -53,12 +53,12 @@ set pin_width             0.024
 set pin_depth             0.240
 set pin_edge_keepout      1.0
 
-# South edge, west to east: each lane under its own engine, then the export
+# South edge west to east, each lane under its own engine, then the export
 set lane_fields           {tdata tkeep tlast flow dir seq hint tvalid tready}
 set export_ports          {exp_tdata exp_tvalid exp_tready}
 
-# North edge: the AHB-Lite block at the west end, each engine's chains
-# above it, clocks, resets and the shared test pins at the middle
+# North edge with the AHB-Lite block at the west end, each engine's chains
+# above it, and clocks, resets and the shared test pins at the middle
 set ahb_ports             {fabric_clk fabric_rst_n ahb_hsel ahb_haddr ahb_htrans ahb_hwrite
                            ahb_hsize ahb_hwdata ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata}
 set middle_ports          {core_clk core_rst_n scan_en test_mode}
@@ -90,8 +90,7 @@ set grid_halo_y           0.54
 
 # M7 is also the only signal layer over the engines, so its straps take
 # 13% of its tracks. M8 stands at its maximum width, and M8 and M9 at the
-# wide-metal spacing; both are sized for the static drop from the bumps
-# (plan, section 5).
+# wide-metal spacing. Both are sized for the static drop from the bumps.
 set strap_m7_width        0.544
 set strap_m7_spacing      0.256
 set strap_m7_pitch        10.8
@@ -109,7 +108,8 @@ set strap_m9_offset       6.0
 set cut_pitch_m6_m7       {0.34 0.08}
 set cut_pitch_m8_m9       {0.114 0.114}
 
-# The platform gives M8 and M9 no resistance, so the extraction rules' values are set.
+# The platform gives M8 and M9 no resistance, so the extraction rules'
+# values are set.
 set m8_resistance         8.4e-3
 set m9_resistance         8.9e-3
 

@@ -13,7 +13,7 @@ TOP_YOSYS    := $(TOP_ORFS)/results/asap7/ame_top/base/1_2_yosys.v
 # ----------------------------------------------------------------------------
 # Engine views
 # ----------------------------------------------------------------------------
-# The engine enters the top as the hand-off views of its final database:
+# The engine enters the top as the hand-off views of its final database,
 # the abstract and one Liberty model a corner, each written in a session of
 # its own. Trials may point ENGINE_LEF, ENGINE_LIB and ENGINE_LIB_BC at the
 # views of an earlier stage (engine-views below, from ENGINE_ABSTRACT).
@@ -76,7 +76,7 @@ TOP_INPUTS := flow/ame_top/settings.tcl flow/ame_top/corners.tcl $(TOP_SDC_ALL) 
 HOLD_BUFFER_PERCENT ?=
 TOP_DIRTY_PASS      ?=
 # The top's own router cut, apart from the engine's, so that one make call
-# can keep the engine's dirty pass and give the top another
+# can keep the engine's dirty pass and give the top another.
 TOP_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
 TOP_ENV    := SDC_FILE=$(abspath $(TOP_SDC)) NETLIST=$(abspath $(TOP_NETLIST)) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
               ENGINE_LEF=$(abspath $(ENGINE_LEF)) ENGINE_LIB=$(abspath $(ENGINE_LIB)) \
@@ -170,7 +170,8 @@ $(TOP_VIEWS)/ame_top_BC.lib $(TOP_VIEWS)/ame_top_TC.lib: $(TOP_VIEWS)/ame_top_%.
 # ============================================================================
 # Top checks
 # ============================================================================
-# Engine row against the plan, on any database from the macro stage on.
+# Engine row channels and edge distance, on any database from the macro
+# stage on
 CHANNEL_ODB   ?= $(TOP_DIR)/2_macros.odb
 TOP_CLOCK_ODB ?= $(TOP_DIR)/6_final.odb
 
