@@ -92,7 +92,7 @@ def item_bits(tokens, position, widths, where):
 
     token = take()
 
-    # concatenation and replication
+    # Concatenation and replication
     if token == "{":
         if tokens[position + 1:position + 2] == ["{"] and tokens[position].isdigit():
             count = int(take())
@@ -112,7 +112,7 @@ def item_bits(tokens, position, widths, where):
     if CONSTANT.fullmatch(token):
         return constant_bits(token, where), position
 
-    # net or part select
+    # Net or part select
     if re.fullmatch(NAME, token) and not token[0].isdigit():
         name = token[1:] if token.startswith("\\") else token
         if tokens[position:position + 1] == ["["]:
@@ -358,7 +358,7 @@ def bank_map(netlist, store, write_word, read_word):
     summary = {"macros": 0, "tied": 0, "cells": {}}
     cell_counts = summary["cells"]
 
-    # word bit of every named net, bit 0 the last
+    # Word bit of every named net, bit 0 the last
     write_index = {}
     read_index = {}
     for word, index, name in ((write_word, write_index, "write_data"), (read_word, read_index, "read_data")):
@@ -372,7 +372,8 @@ def bank_map(netlist, store, write_word, read_word):
         for low, high in ranges(missing):
             failures.append(f"{name}{span(low, high)} names nets the netlist does not declare")
 
-    # Synthesis joins hierarchy with dots, OpenROAD's flattened names with slashes
+    # Synthesis joins hierarchy with dots, OpenROAD's flattened names with
+    # slashes.
     macros = [item for item in netlist["instances"]
               if item["name"].startswith((store + ".", store + "/"))
               and WRITE_PIN in item["bits"] and READ_PIN in item["bits"]]
@@ -383,7 +384,7 @@ def bank_map(netlist, store, write_word, read_word):
     for macro in sorted(macros, key=lambda item: item["name"]):
         tied = []
 
-        # write side, from each wd_in bit back to the word
+        # Write side, from each wd_in bit back to the word
         connected = macro["bits"][WRITE_PIN]
         for order, net in enumerate(connected):
             macro_bit = len(connected) - 1 - order
@@ -418,7 +419,7 @@ def bank_map(netlist, store, write_word, read_word):
             summary["tied"] += 1
             bits.append((macro["name"], "write", word_bit, macro_bit, label, through_text(cells)))
 
-        # read side, from each rd_out bit on to the word
+        # Read side, from each rd_out bit on to the word
         connected = macro["bits"][READ_PIN]
         for order, net in enumerate(connected):
             macro_bit = len(connected) - 1 - order
@@ -430,7 +431,7 @@ def bank_map(netlist, store, write_word, read_word):
                 cell_counts[kind] = cell_counts.get(kind, 0) + 1
             bits.append((macro["name"], "read", read_index[target], macro_bit, target, through_text(cells)))
 
-    # coverage of both words
+    # Coverage of both words
     for side, word in (("write", write_word), ("read", read_word)):
         covered = {bit[2] for bit in bits if bit[1] == side}
         for low, high in ranges(set(range(len(word))) - covered):

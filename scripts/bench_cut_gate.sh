@@ -9,7 +9,7 @@ cut="${1:?usage: bench_cut_gate.sh PATH_TEXT}"
 out=build/bench_cut_gate
 mkdir -p "$out"
 
-# design and bench files of design.json, with the kit's gate replaced
+# Design and bench files of design.json, with the kit's gate replaced
 mapfile -t files < <(python3 -c '
 import json
 design = json.load(open("design.json"))
@@ -23,7 +23,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 fi
 
-# the same build with no gate cut, then with the gates named
+# The same build with no gate cut, then with the gates named
 verdict() { grep -E "^BENCH (PASS|FAIL)" "$1" | tail -1; }
 "$out/obj/bench" +test=scan +period_ns=0.96 > "$out/intact.log" 2>&1
 "$out/obj/bench" +test=scan +cut_gate="$cut" +period_ns=0.96 > "$out/cut.log" 2>&1

@@ -25,7 +25,7 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|SIGNOFF) " "build/ci/${name}.log" || true
 }
 
-# own check seen to fail on its bad input
+# Own check that must fail on its bad input
 expect_failure() {
   local name="$1"
   shift
@@ -51,12 +51,12 @@ expect_failure scan_shift_top_bad_input make scan-shift-top SCAN_TOP_NETLIST=tes
 expect_failure scan_trace_top_bad_input make scan-shift-top SCAN_TOP_NETLIST=tests/cases/top_scan_chain_across_clocks.v
 expect_failure bank_map_top_bad_input make bank-map-top-bad-input
 
-# four-state simulation after both resets
+# Four-state simulation after both resets
 step four_state      make four-state
 step scan_cut_gate   make bench-cut-gate
 step restore_latency make restore-latency
 
-# function: lock, design, bench, coverage and mutants, beside the flow below
+# Function checks in the background, beside the flow below
 function_started=$(date +%s)
 signoff run signoff/ame_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so_function_top \
   > build/ci/function_top.log 2>&1 &
@@ -65,10 +65,10 @@ signoff run signoff/ame_engine.toml --only lock,design,bench,coverage,mutants --
   > build/ci/function_engine.log 2>&1 &
 function_engine_pid=$!
 
-# engine flow through global placement, with its checks
+# Engine flow through global placement, with its checks
 step platform        make platform
 expect_failure channels_bad_input make check-channels-bad-input
-# the IR bad input must fail on a measured drop, not on a broken run
+# The IR bad input must fail on a measured drop, not on a broken run.
 expect_failure ir_bad_input make check-ir-bad-input
 step ir_bad_input_measured grep -qE "^FAIL (VDD|VSS) worst drop" build/ci/ir_bad_input.log
 step engine_gpl      make PLACE_QUICK=1 build/flow/ame_engine/3_gpl.odb
@@ -76,12 +76,12 @@ step no_256x64       make check-no-256x64
 step floorplan       make PLACE_QUICK=1 check-floorplan-engine-gpl
 step scan_shift      make PLACE_QUICK=1 SCAN_ODB=build/flow/ame_engine/3_gpl.odb scan-shift
 
-# early sign-off of both levels
+# Early sign-off of both levels
 step synth_top       make synth-top
 step early_engine    signoff run signoff/ame_engine.toml --early build/flow/ame_engine/3_gpl.odb
 step early_top       signoff run signoff/ame_top.toml --early build/flow/ame_top/1_synth.v
 
-# collect the function checks
+# Function check results
 collect() {
   local name="$1"
   local pid="$2"

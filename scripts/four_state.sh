@@ -27,7 +27,7 @@ vvp -n "${work}/ame_four_state_tb.vvp" "$@" > "${work}/run.log" 2>&1
 grep -E "^(NOTE|UNKNOWN|FOUR-STATE)" "${work}/run.log"
 echo "elapsed $((SECONDS - start)) s"
 
-# a run without a verdict line fails
+# A run without a verdict line fails.
 grep -q "^FOUR-STATE PASS$" "${work}/run.log" || {
   grep -q "^FOUR-STATE FAIL" "${work}/run.log" || echo "FOUR-STATE FAIL: no verdict (${work}/run.log)"
   exit 1

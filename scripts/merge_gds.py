@@ -19,7 +19,8 @@ import klayout.db as db
 SHORT_END = re.compile(
     r"\( (?P<a>-?\d+) \* \)(?P<gap>\s+)\( (?P<b>-?\d+) \* 0 \)(?=\s*(?:NEW\b|;|\+))"
     r"|\( \* (?P<c>-?\d+) \)(?P<gap2>\s+)\( \* (?P<d>-?\d+) 0 \)(?=\s*(?:NEW\b|;|\+))")
-HALF_WIDTH_DBU = 9  # at 1,000 units a micron: half of M1 to M3's 18 nm, the narrowest
+# Half of M1 to M3's 18 nm, the narrowest, at 1,000 units a micron
+HALF_WIDTH_DBU = 9
 
 
 def drop_short_ends(statement):
@@ -40,7 +41,7 @@ def drop_short_ends(statement):
 
 
 def def_without_short_ends(def_file, out_file):
-    """Copy of the DEF with the short last segments dropped; their count."""
+    """Copy of the DEF with the short last segments dropped, and their count."""
     total = 0
     in_nets = False
     statement = []
@@ -81,7 +82,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # KLayout counts LEF paths from the DEF's folder, so they are made whole
+    # KLayout counts LEF paths from the DEF's folder, so they are made whole.
     tech = db.Technology()
     tech.load(args.tech)
     options = tech.load_layout_options
@@ -89,7 +90,7 @@ def main():
     config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     config.read_lef_with_def = False
     # Cells are drawn from their LEF, so a macro without GDS keeps its
-    # outline and pins, and the others are replaced from GDS below
+    # outline and pins, and the others are replaced from GDS below.
     config.macro_resolution_mode = 1
     config.produce_lef_pins = True
     options.lefdef_config = config
@@ -111,7 +112,7 @@ def main():
         cell.clear()
     # A cell that a later GDS holds too (a kit cell inside a hardened
     # block's GDS) replaces the earlier copy instead of adding its shapes
-    # to it, so that no shape is drawn twice
+    # to it, so that no shape is drawn twice.
     gds_options = db.LoadLayoutOptions()
     gds_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for gds in args.gds:

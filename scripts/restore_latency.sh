@@ -44,7 +44,7 @@ else
     || { echo "FAIL: entry flags not found in $netlist"; exit 1; }
 
   # The project's models of the clock gate and the scan flop replace the
-  # kit's, which are filtered out of its file
+  # kit's, which are filtered out of its file.
   awk '/^module (ICG|SDFHx1_)/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' \
     "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/seq_cells.v"
   design=("$root"/rtl/ame_pkg.sv "$out/netlist_rvt.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"

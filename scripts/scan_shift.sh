@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # ============================================================================
-# scan_shift.sh : scan shift simulation of a placed engine or top netlist
+# scan_shift.sh : scan shift of a placed engine or top netlist
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Engine chains 0 to 7 by default; --top takes the top's own chains 32 to
-# 39, with the engines as black boxes
+# Engine chains 0 to 7 by default, or with --top the top's own chains 32
+# to 39 with the engines as black boxes
 level=engine
 if [ "${1:-}" = "--top" ]; then
   level=top

@@ -32,7 +32,7 @@ def read_netlist(path):
     start = text.find(");")
     body  = text[start + 2:]
 
-    # nets joined by assign statements are one net
+    # Nets joined by assign statements are one net
     alias = {}
     for left, right in ASSIGN.findall(body):
         alias[net_name(left)] = net_name(right)
@@ -68,7 +68,7 @@ def read_netlist(path):
         if kind and into:
             loads.setdefault(into, []).append((kind, net_name(name), out))
 
-    # clock of each scan flop, traced back through repeaters and clock gates
+    # Clock of each scan flop, traced back through repeaters and clock gates
     def root(net):
         seen = set()
         while net in sources and net not in seen:

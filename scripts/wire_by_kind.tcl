@@ -1,14 +1,7 @@
 # ============================================================================
-# wire_by_kind.tcl : half-perimeter wire of a placed database, and the share
-#                    that the scan chains add
+# wire_by_kind.tcl : placed half-perimeter wire and the scan links' share
 # ============================================================================
-# A report, not a check. For every signal net it sums the half perimeter of
-# the pins' bounding box, split into its horizontal and vertical parts. For
-# a net that feeds scan inputs (SI) it also takes the box without those
-# pins, so that the difference is the wire that the chain's links add. The
-# links are listed by length in classes.
-#
-#   ODB=<database> openroad -exit scripts/wire_by_kind.tcl
+# usage: ODB=<database> openroad -exit scripts/wire_by_kind.tcl
 
 read_db $::env(ODB)
 
@@ -75,6 +68,8 @@ foreach net [$block getNets] {
   lassign [box_spans $box] dx dy
   set all_x [expr { $all_x + $dx }]
   set all_y [expr { $all_y + $dy }]
+  # A scan link's wire is the growth of the net's box over its pins other
+  # than SI.
   if { $si_pins > 0 } {
     incr scan_nets
     lassign [box_spans $box_func] fx fy
