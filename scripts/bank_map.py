@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# bank_map.py : SRAM bank map of the engine's stores from the netlist
+# bank_map.py : SRAM bank map of the engine's stores
 # ============================================================================
 import argparse
 import re

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# bank_map_flat.py : SRAM bank map of a FIFO in a flat netlist
+# bank_map_flat.py : SRAM bank map of a flat netlist's FIFO
 # ============================================================================
 import argparse
 import re

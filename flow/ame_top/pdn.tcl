@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl : rails to M6 in own regions, M7 to M9 everywhere
+# pdn.tcl : regional rails to M6, M7 to M9 over the die
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl
