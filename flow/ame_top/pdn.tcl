@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl : regional rails to M6, M7 to M9 over the die
+# pdn.tcl : regional rails to M6, M7 to M9 over all
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl
