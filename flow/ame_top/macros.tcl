@@ -129,10 +129,9 @@ puts [format "  FIFO column pins face %s, %.3f um wide for the merger to their w
 # Rows
 # ============================================================================
 # Rows narrower than the widest channel allowed are cut, so that the
-# channels between engines carry only the supply straps.
-# Repeaters that repair set on straight lines over the engines were
-# legalized into the channel between engines 2 and 3, and their nets' routes
-# then ran 20 um down it and overflowed global route 4,623 times (run 44).
+# channels between engines carry only the supply straps. Repeaters
+# legalized into a channel overflowed global route there 4,623 times
+# (run 44).
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $engine_channel_max
 
 # ============================================================================
