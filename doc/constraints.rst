@@ -2,9 +2,9 @@
 .. constraints.rst : clocks, modes, port budgets and exceptions
 .. ============================================================================
 
-==================
-Timing constraints
-==================
+===================================================
+Labuan-AME metadata extractor: timing constraints
+===================================================
 
 1 Clocks and modes
 ==================
