@@ -505,8 +505,8 @@ names in both modes.
 
 Hold uncertainty is 8 ps on every clock. The modes are ``func`` (scan_en and
 test_mode at 0) and ``scan_shift`` (both at 1, 100 MHz). Sign-off times setup
-at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV derates and a further
-10% on the typical-only fakeram views.
+at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV derates, and with
+10% in place of 5% on the typical-only fakeram views.
 
 Each asynchronous reset enters a reset synchronizer in its own domain, and its
 output passes two more flops before it drives any synchronous reset. Every
