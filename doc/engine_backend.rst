@@ -92,7 +92,8 @@ The repair settings are given in the following table.
 Every port that switches gets a buffer in detailed placement (buffer_ports),
 so that each input meets one buffer and each output is driven by one. The
 slew and capacitance margins apply there and at global route. Hold repair
-covers the scan-in pins too, because the flow SDC leaves ``scan_en`` free.
+also sees the shift paths into the scan-in pins, because the flow SDC
+leaves ``scan_en`` free.
 
 Trial runs on a netlist that is far from timing can bound the flow from
 make's command line with the variables in the following table. The flow
