@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl : rails to M6 in the top's own regions, M7 to M9 over all
+# pdn.tcl : regional rails to M6, M7 to M9 over all
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/stage.tcl
