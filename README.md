@@ -37,7 +37,7 @@ run (runs/index.rst) and the commit it comes from.
 | Ingress extra stall cycles, workload | 0 | 0 | bench, a5be73a | met |
 | Export cycles per record | 2.0 | 1.994 | bench, a5be73a | met |
 | Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, a5be73a; `make restore-latency-netlist`, run 40 | met |
-| Engine cells, sign-off size count | at most 81,000 | 124,960 | run 40, 9fd66c2 | open |
+| Engine cells, sign-off size count | at most 81,000 | 104,240 (`signoff run --only size` on the revised netlist); other mappings 109,857 to 157,926 cells | runs 47 and 48, a5be73a and db45e99 | open |
 | Engine cells, synthesis | 65,000 budget (plan, table 17) | 114,430 (137,482 at the freeze) | run 47, a5be73a | open |
 | Engine setup, netlist without wires | +250 ps | -37.5 ps | run 47, a5be73a | open |
 | Engine placed WNS, register to register | 0 ps | -650.2 ps | run 47, a5be73a | open |
@@ -49,9 +49,10 @@ run (runs/index.rst) and the commit it comes from.
 | Engine clock skew, insertion (own check) | 48 ps, 480 ps | 143.0 ps, 623.9 ps | run 40, 9fd66c2 | open |
 | SLVT share, engine | at most 32% | 32.0% at synthesis; 24.2% on the final first-pass engine | run 47, a5be73a; run 40 | met at the bar |
 | Static IR drop, engine (own check) | 1.5% a rail | 1.64% VDD, 1.70% VSS | run 40, 9fd66c2 | open |
-| Top channels | at most 12 um | 10.368 um | run 45, 6e02203 | met |
-| Top global route | no overflow | 0 (502 in run 41) | run 45, 6e02203 | met at global route |
-| Top setup and hold at global route, WC | 0 ps | -1,195.1 ps, -1,464.5 ps (register tree spread 1,055 ps); merger into the FIFO macros +45.2 ps, -60.1 ps | run 46, 2c9cece | open |
+| Top channels | at most 12 um | 10.368 um, die 699.840 x 349.920 um around the revised engine | run 49, 058a5f1 | met |
+| Top global route | no overflow | 0 (502 in run 41) | run 49, 058a5f1 | met at global route |
+| Top setup and hold at global route, WC | 0 ps | -855.6 ps, -61.2 ps, no repair after global route, trial views of the revised engine | run 49, 058a5f1 | open |
+| Top register clock arrivals, WC (own reading) | within 48 ps | 42.4 ps with region trees (636 ps with the stock tree) on placement estimates | run 49, 058a5f1 | met at global route |
 | Top detailed route | 0 violations | 2,290 after two iterations | run 41, 9fd66c2 | open |
 | Top setup at SS, sign-off | 0 ps | -2,987.8 ps | run 41, 9fd66c2 | open |
 | Top hold at SS and FF, sign-off | 0 ps | -386.0 ps, -419.3 ps | run 41, 9fd66c2 | open |
@@ -91,7 +92,7 @@ Other targets:
 | `make platform` | Run-time copy of the ASAP7 platform in build/platform without the 256x64 macro |
 | `make synth-engine`, `make place-engine` | Engine synthesis (ORFS) and own stages through detailed placement |
 | `make synth-top`, `make place-top`, `make cts-top`, `make groute-top` | Top synthesis, scan insertion and placement, clock tree with repair at WC and BC, and global route around the engine views |
-| `make route-top`, `make eco-top`, `make final-top` | Top detailed route, repair on the extracted wires with the changes routed again, fill, final database, DEF, netlist, SPEF, GDS and the top's own views. `TOP_CTS_SCRIPT=flow/ame_top/cts_regions.tcl` selects the trial region clock trees of run 29 |
+| `make route-top`, `make eco-top`, `make final-top` | Top detailed route, repair on the extracted wires with the changes routed again, fill, final database, DEF, netlist, SPEF, GDS and the top's own views. The clock tree is the region trees of run 49; `TOP_CTS_SCRIPT=flow/ame_top/cts.tcl` selects the stock tree builder |
 | `make check-channels-top`, `make report-clock-top`, `make report-congestion-top` | Engine row against the plan, clock insertion delay and skew by sink group, global route usage by region |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make restore-latency` | Restore latency of every segment, from the engine's own testbench in tb/restore |
