@@ -212,6 +212,9 @@ and back
    max delay 960, ignoring clock latency, from        top     Asynchronous assertion at the reset
    core_rst_n and from fabric_rst_n to the stages             synchronizer, release through its two stages
    of their reset synchronizers
+   max delay, ignoring clock latency, from            top     The test bypass of each reset synchronizer
+   core_rst_n and from fabric_rst_n, 960 ps in                (below)
+   func and 6 ns in scan_shift
    false path for hold from core_rst_n and            top     As above. Removal is not checked at an
    fabric_rst_n                                               asynchronous input
    max delay of the AHB output budget plus 960,       top     fabric_rst_n forces ahb_hreadyout and
@@ -223,15 +226,18 @@ and back
    and back
    =================================================  ======  ==============================================
 
-The reset bounds end at the synchronizers' stages. In test mode each reset
-port also drives its synchronized reset directly (interface specification,
-section 7.4), and those paths, for example from core_rst_n to the lanes'
-tready, exist only in the scan_shift mode, where the scan clock's period
-times them. The flow's own constraints, which hold neither test control by
-case analysis, bound the paths from test_mode, core_rst_n and fabric_rst_n
-at 6 ns, as they do for scan_en. With the 960 ps bound on every path from
-core_rst_n, the flow read -1,254.7 ps after repair at the clock tree on
-the bypass into exp_tvalid (run 49).
+The 960 ps reset bounds end at the synchronizers' stages. In test mode each
+reset port also drives its synchronized reset directly (interface
+specification, section 7.4), and those paths, for example from core_rst_n
+to the lanes' tready, exist only in the scan_shift mode. Every other path
+from a reset port is therefore bounded at 6 ns in scan_shift and in the
+flow, counted with the output delay as for ahb_hreadyout, and at 960 ps in
+func, where no such path exists. The flow's own constraints also bound the
+paths from test_mode at 6 ns, as they do for scan_en. With the 960 ps bound
+on every path from core_rst_n, the flow read -1,254.7 ps after repair at
+the clock tree on the bypass into exp_tvalid (run 49). Both bounds cover
+every path from the reset ports, because sign-off requires an asynchronous
+input that is cut for hold to carry a maximum delay on all of its paths.
 
 The crossing bound is one core period, 960 ps. Handshake data is held from
 before the request until the acknowledge returns, and the receiving side

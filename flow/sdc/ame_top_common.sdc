@@ -114,11 +114,9 @@ if {$sdc_mode eq "flow"} {
     set_max_delay 6000 -from [get_ports scan_en]
 }
 
-# In test mode the reset ports drive the synchronized resets directly, and
-# test_mode itself is held static. Those paths exist in scan_shift alone,
-# so the flow gives them the shift budget too.
+# test_mode is held static and is a constant in both sign-off modes.
 if {$sdc_mode eq "flow"} {
-    set_max_delay 6000 -from [get_ports {test_mode core_rst_n fabric_rst_n}]
+    set_max_delay 6000 -from [get_ports test_mode]
 }
 
 # ============================================================================
@@ -150,15 +148,26 @@ set_output_delay {*}$fabric_outside -min 0                  [get_ports {scan_out
 set_input_delay {*}$core_outside   0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
 
+# In test mode each reset port drives its synchronized reset directly, for
+# example into the lanes' tready. Those paths exist in scan_shift alone, so
+# outside func they take the shift budget, counted with the output delay.
+set reset_bypass_delay [expr {$sdc_mode eq "func" ? 960 : 6000}]
+
 # core_rst_n asserts the core reset synchronizer asynchronously and is
 # released through its two stages, so it is bounded to one core period.
 set_max_delay 960 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells {u_core_reset_sync.stage*}]
+
+# Every other path from core_rst_n passes the test bypass.
+set_max_delay $reset_bypass_delay -ignore_clock_latency -from [get_ports core_rst_n]
 
 # Removal is not checked at an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # fabric_rst_n enters the fabric reset synchronizer in the same way.
 set_max_delay 960 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_cells {u_fabric_reset_sync.stage*}]
+
+# Every other path from fabric_rst_n but the one below passes the test bypass.
+set_max_delay $reset_bypass_delay -ignore_clock_latency -from [get_ports fabric_rst_n]
 
 # Removal is not checked at an asynchronous input.
 set_false_path -hold -from [get_ports fabric_rst_n]
