@@ -174,8 +174,12 @@ module ame_dns_walker
   logic [6:0] gap_beat;
   logic [6:0] close_gap;
 
-  assign need_beat    = !active ? 7'd0 : (phase == PHASE_NAME && overshot) ? end_at_beat : read_at_beat;
+  assign need_beat = !active ? 7'd0 : (phase == PHASE_NAME && overshot) ? end_at_beat : read_at_beat;
   assign between   = active && (phase == PHASE_LENGTH || phase == PHASE_LOW);
+
+  // The low beat is dropped once the registered need lies past it, so the
+  // pop starts from flops. A retire drops the segment's beats itself.
+  assign pop = active && !retire && low_valid && !low_last && need_beat > {1'b0, low_offset[10:5]};
 
   // beat holding a position, within the beat indices, by bit tests alone
   function automatic logic [6:0] beat_of(input position_t at);
@@ -218,6 +222,7 @@ module ame_dns_walker
   // ==========================================================================
   logic         room;
   logic         push;
+  logic         finish;
   field_event_t step_event;
   logic [7:0]   read_byte;
   logic         read_present;
@@ -226,14 +231,11 @@ module ame_dns_walker
   position_t    step_to;
   position_t    limit_short;
   position_t    end_short;
-  position_t    cross_short;
-  position_t    cross_gap;
   logic         past;
   logic         closable;
   logic         name_here;
   logic         step_limit;
   logic         step_inside;
-  logic         step_cross;
 
   logic         next_opened;
   logic [1:0]   next_phase;
@@ -252,9 +254,6 @@ module ame_dns_walker
   logic         at_end;
   logic         next_at_end;
   logic         close_passable;
-  logic         length_cross;
-  logic         name_start_cross;
-  logic         end_passable;
 
   assign ring        = {entry_data[1], entry_data[0]};
   assign ahead_bytes = ring_bytes(ring, read_at[5:0], ring_flip);
@@ -266,11 +265,8 @@ module ame_dns_walker
   // compare lie on the walk loop.
   assign limit_short = limit_at + ~read_at;
   assign end_short   = end_at + ~read_at;
-  assign cross_short = high_base + ~read_at;
-  assign cross_gap   = high_base - read_at;
   assign step_limit  = reaches(limit_short, read_byte);
   assign step_inside = !reaches(end_short, read_byte);
-  assign step_cross  = low_valid && !low_last && reaches(cross_short, read_byte);
 
   // Presence of the byte after read_at, and the segment end, are compared
   // with registers or their decrements.
@@ -280,9 +276,6 @@ module ame_dns_walker
   assign second_present = read_present && read_at != present_last;
   assign at_end         = end_known && read_at >= segment_end;
   assign next_at_end    = end_known && read_at >= segment_last;
-  assign length_cross   = position_t'(message_length) >= ((phase == PHASE_LOW) ? cross_short : cross_short - 19'sd1);
-  assign name_start_cross = ((phase == PHASE_LOW) ? 19'sd13 : 19'sd14) >= cross_gap;
-  assign end_passable   = !udp && passable(end_at);
   assign message_length = (phase == PHASE_LOW) ? {high_byte, read_byte} : {read_byte, second_byte};
   assign close_last     = udp ? 12'(segment_end - 19'sd1) : 12'(end_at - 19'sd1);
   assign step_to        = read_at + position_t'(read_byte) + 19'sd1;
@@ -303,8 +296,7 @@ module ame_dns_walker
     close_gap      = beat_after(udp ? segment_last : end_at - 19'sd1);
     next_overshot  = overshot;
     push           = 1'b0;
-    pop            = 1'b0;
-    retire         = 1'b0;
+    finish         = 1'b0;
     next_opened    = opened;
     next_phase     = phase;
     next_read_at   = read_at;
@@ -312,7 +304,7 @@ module ame_dns_walker
     next_end_at    = end_at;
     next_high_byte = high_byte;
 
-    if (active && room) begin
+    if (active && room && !retire) begin
       case (phase)
         PHASE_NAME: begin
           if (past) begin
@@ -324,19 +316,17 @@ module ame_dns_walker
               next_opened      = 1'b0;
               next_phase       = PHASE_LENGTH;
               next_read_at     = end_at;
-              pop              = end_passable;
               if (udp) begin
                 step_event.finish = 1'b1;
-                retire            = 1'b1;
+                finish            = 1'b1;
               end
             end else if (end_known) begin
               push              = 1'b1;
               step_event.open   = !opened && name_here;
               step_event.finish = 1'b1;
-              retire            = 1'b1;
+              finish            = 1'b1;
             end else if (close_passable) begin
               push        = !opened;
-              pop         = 1'b1;
               next_opened = 1'b1;
             end
           end else if (read_present) begin
@@ -349,10 +339,9 @@ module ame_dns_walker
               next_opened      = 1'b0;
               next_phase       = PHASE_LENGTH;
               next_read_at     = end_at;
-              pop              = end_passable;
               if (udp) begin
                 step_event.finish = 1'b1;
-                retire            = 1'b1;
+                finish            = 1'b1;
               end
             end else if (step_limit) begin
               push            = opened;
@@ -364,17 +353,15 @@ module ame_dns_walker
               next_opened   = 1'b1;
               next_read_at  = step_to;
               next_overshot = !udp && !step_inside;
-              pop           = (udp || step_inside) ? step_cross : passable(end_at);
             end
           end else if (at_end) begin
             push              = 1'b1;
             step_event.open   = !opened && name_here;
             step_event.finish = 1'b1;
-            retire            = 1'b1;
+            finish            = 1'b1;
           end else if (passable(read_at)) begin
             push        = !opened && name_at < high_base;
             next_opened = opened || name_at < high_base;
-            pop         = 1'b1;
           end
         end
 
@@ -389,11 +376,9 @@ module ame_dns_walker
             if (message_length <= 16'd12) begin
               next_phase   = PHASE_LENGTH;
               next_read_at = next_end_at;
-              pop          = low_valid && !low_last && length_cross;
             end else begin
               next_phase   = PHASE_NAME;
               next_read_at = next_name_at;
-              pop          = low_valid && !low_last && name_start_cross;
             end
           end else if (phase == PHASE_LENGTH && read_present && next_at_end) begin
             next_high_byte    = read_byte;
@@ -401,13 +386,11 @@ module ame_dns_walker
             next_read_at      = read_at + 19'sd1;
             push              = 1'b1;
             step_event.finish = 1'b1;
-            retire            = 1'b1;
+            finish            = 1'b1;
           end else if (at_end) begin
             push              = 1'b1;
             step_event.finish = 1'b1;
-            retire            = 1'b1;
-          end else if (passable(read_at)) begin
-            pop = 1'b1;
+            finish            = 1'b1;
           end
         end
 
@@ -415,7 +398,7 @@ module ame_dns_walker
           step_event.open   = 1'b0;
           push              = 1'b1;
           step_event.finish = 1'b1;
-          retire            = 1'b1;
+          finish            = 1'b1;
         end
       endcase
     end
@@ -481,8 +464,8 @@ module ame_dns_walker
                    || (!active && head_valid && taken_queued && taken_segment == head_segment
                        && taken.ready && !taken.udp && taken.fresh);
 
-  // Positions do not move in a step that retires, so the saved state is
-  // taken from the registers.
+  // The retire follows the finishing step by a cycle and takes no step of
+  // its own, so the saved state is taken from the registers.
   assign read_sum = start + read_at[16:0];
   assign name_sum = start + name_at[16:0] - 17'd14;
 
@@ -490,28 +473,35 @@ module ame_dns_walker
     save_message  = (phase == PHASE_LOW) ? read_sum - 17'd1 : read_sum;
     save_length   = '0;
     save_position = '0;
-    case (next_phase)
+    case (phase)
       PHASE_NAME: begin
         save_message  = name_sum;
         save_length   = 16'(end_at - name_at + 19'sd12);
         save_position = read_sum;
       end
       PHASE_LOW: begin
-        save_length = {next_high_byte, 8'h00};
+        save_length = {high_byte, 8'h00};
       end
       default: begin
       end
     endcase
   end
 
-  // The gap of a name closed in the step of a retire is passed on at once.
   assign walk_gap   = gap_beat;
-  assign finish_gap = (push && step_event.close) ? close_gap : gap_beat;
-  assign quiet      = next_phase == PHASE_LENGTH || next_phase == PHASE_LOW;
+  assign finish_gap = gap_beat;
+  assign quiet      = phase == PHASE_LENGTH || phase == PHASE_LOW;
 
   assign state_valid   = retire && !udp;
   assign state_segment = head_segment;
-  assign state_value   = {next_phase, save_message, save_length, save_position};
+  assign state_value   = {phase, save_message, save_length, save_position};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire <= 1'b0;
+    end else begin
+      retire <= finish;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
