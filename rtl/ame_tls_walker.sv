@@ -153,6 +153,7 @@ module ame_tls_walker
   logic [1:0]  got;
   logic [7:0]  saved;
   logic        type_set;
+  logic [6:0]  gap_beat;
 
   // ==========================================================================
   // Window positions
@@ -170,18 +171,12 @@ module ame_tls_walker
   // Bytes below the read position are not read again. A name is walked by
   // its end alone once it is opened, since the beats passed let the builder
   // release the name's beats. No byte ahead of the name is a field byte.
-  always_comb begin
-    if (!active) begin
-      need_beat = 7'd0;
-    end else if (phase != PHASE_NAME) begin
-      need_beat = beat_of(read_at);
-    end else if (opened) begin
-      need_beat = beat_of(end_at);
-    end else begin
-      need_beat = beat_of(name_at);
-    end
-  end
-  assign between   = active && phase < PHASE_NAME;
+  // The need beat is a register loaded beside the positions.
+  assign between = active && phase < PHASE_NAME;
+
+  // The low beat is dropped once the registered need lies past it, so the
+  // pop starts from flops. A retire drops the segment's beats itself.
+  assign pop = active && !retire && low_valid && !low_last && need_beat > {1'b0, low_offset[10:5]};
 
   // beat holding a position, within the beat indices, by bit tests alone
   function automatic logic [6:0] beat_of(input position_t at);
@@ -205,13 +200,6 @@ module ame_tls_walker
     end
   endfunction
 
-
-  // A step of value bytes, plus a constant already taken off gap, reaches a
-  // position gap bytes ahead.
-  function automatic logic covers(input logic [15:0] value, input position_t gap);
-    covers = gap <= 19'sd0 || (gap <= 19'sd65535 && value >= gap[15:0]);
-  endfunction
-
   function automatic logic passable(input position_t at);
     passable = low_valid && !low_last && at >= high_base;
   endfunction
@@ -221,7 +209,6 @@ module ame_tls_walker
   // ==========================================================================
   logic [8:0]  fetch_reach;
   logic        fetch_inside;
-  logic        fetch_passed;
   logic [511:0] ring;
   logic [71:0]  ahead_bytes;
   logic [7:0]  fresh_byte [4];
@@ -255,7 +242,6 @@ module ame_tls_walker
       fetch_reach[k] = read_at < present_end - position_t'(got) - position_t'(k);
     end
     fetch_inside = read_at >= low_base - position_t'(got);
-    fetch_passed = low_valid && !low_last && read_at >= high_base - position_t'(got);
     need         = width - 3'(got);
     ahead_bytes   = ring_bytes(ring, read_at[5:0], ring_flip);
     fresh_byte[0] = ahead_bytes[7:0];
@@ -308,11 +294,10 @@ module ame_tls_walker
   // ==========================================================================
   logic         room;
   logic         push;
+  logic         finish;
   field_event_t step_event;
   logic         complete;
   logic         beyond_limit;
-  logic         leave;
-  position_t    cross_gap;
   position_t    last_at;
 
   logic         next_opened;
@@ -324,8 +309,7 @@ module ame_tls_walker
   logic [7:0]   next_saved;
   logic         next_type_set;
 
-  assign complete  = ready_count >= need;
-  assign cross_gap = high_base - read_at;
+  assign complete = ready_count >= need;
   assign last_at  = end_at;
 
   // A step past offset 65,535 is stopped in the step that follows it, so the
@@ -342,8 +326,7 @@ module ame_tls_walker
     step_event.passed = passed;
 
     push          = 1'b0;
-    pop           = 1'b0;
-    retire        = 1'b0;
+    finish        = 1'b0;
     next_opened   = opened;
     next_phase    = phase;
     next_read_at  = read_at;
@@ -352,13 +335,12 @@ module ame_tls_walker
     next_got      = got;
     next_saved    = saved;
     next_type_set = type_set;
-    leave         = 1'b0;
 
-    if (active && room) begin
+    if (active && room && !retire) begin
       if (phase == PHASE_DONE) begin
         push              = 1'b1;
         step_event.finish = 1'b1;
-        retire            = 1'b1;
+        finish            = 1'b1;
       end else if (beyond_limit) begin
         next_phase = PHASE_DONE;
       end else if (phase == PHASE_NAME) begin
@@ -368,18 +350,20 @@ module ame_tls_walker
           step_event.close  = 1'b1;
           step_event.last   = last_at[11:0];
           step_event.finish = 1'b1;
+          next_opened       = 1'b0;
           next_phase        = PHASE_DONE;
-          retire            = 1'b1;
+          next_read_at      = name_at;
+          finish            = 1'b1;
         end else if (end_known) begin
           push              = 1'b1;
           step_event.open   = !opened && name_at < segment_end;
           step_event.finish = 1'b1;
-          retire            = 1'b1;
+          next_read_at      = name_at;
+          finish            = 1'b1;
         end else if (passable(last_at)) begin
-          push        = !opened && name_at < high_base;
+          push            = !opened && name_at < high_base;
           step_event.open = 1'b1;
-          next_opened = opened || name_at < high_base;
-          pop         = 1'b1;
+          next_opened     = opened || name_at < high_base;
         end
       end else if (phase == PHASE_EXTENSION && got == 2'd0 && read_at + 19'sd4 > end_at) begin
         next_phase = PHASE_DONE;
@@ -391,54 +375,44 @@ module ame_tls_walker
             if (both_types) begin
               next_read_at = read_at + 19'sd43;
               next_phase   = PHASE_SESSION;
-              leave        = cross_gap <= 19'sd43;
             end else begin
               next_read_at = read_at + 19'sd5;
               next_phase   = PHASE_HANDSHAKE;
-              leave        = cross_gap <= 19'sd5;
             end
           end
           PHASE_HANDSHAKE: begin
             next_read_at = read_at + 19'sd38;
             next_phase   = PHASE_SESSION;
-            leave        = cross_gap <= 19'sd38;
           end
           PHASE_SESSION: begin
             next_read_at = read_at + 19'sd1 + position_t'(value);
             next_phase   = PHASE_SUITES;
-            leave        = covers(value, cross_gap - 19'sd1);
           end
           PHASE_SUITES: begin
             next_read_at = read_at + 19'sd2 + position_t'(value);
             next_phase   = PHASE_METHODS;
-            leave        = covers(value, cross_gap - 19'sd2);
           end
           PHASE_METHODS: begin
             next_read_at = read_at + 19'sd1 + position_t'(value);
             next_phase   = PHASE_EXTENSIONS;
-            leave        = covers(value, cross_gap - 19'sd1);
           end
           PHASE_EXTENSIONS: begin
             next_end_at  = read_at + 19'sd2 + position_t'(value);
             next_read_at = read_at + 19'sd2;
             next_phase   = PHASE_EXTENSION;
-            leave        = cross_gap <= 19'sd2;
           end
           PHASE_EXTENSION: begin
             if (type_nonzero) begin
               next_read_at = read_at + 19'sd4 + position_t'(size);
-              leave        = covers(size, cross_gap - 19'sd4);
             end else if (size_here) begin
               next_read_at = read_at + 19'sd7;
               next_name_at = read_at + 19'sd9;
               next_end_at  = read_at + 19'sd8 + position_t'(name_size);
               next_opened  = 1'b0;
               next_phase   = (name_size == 16'd0) ? PHASE_DONE : PHASE_NAME;
-              leave        = cross_gap <= 19'sd7;
             end else begin
               next_read_at = read_at + 19'sd7;
               next_phase   = PHASE_NAME_SIZE;
-              leave        = cross_gap <= 19'sd7;
             end
           end
           default: begin
@@ -446,12 +420,8 @@ module ame_tls_walker
             next_end_at  = read_at + 19'sd1 + position_t'(value);
             next_opened  = 1'b0;
             next_phase   = (value == 16'd0) ? PHASE_DONE : PHASE_NAME;
-            leave        = cross_gap <= 19'sd0;
           end
         endcase
-
-        // the low beat is left behind when the next field starts past it
-        pop = low_valid && !low_last && leave;
 
         // a bad start ends the stream's parse at once
         if ((phase == PHASE_RECORD && value[7:0] != 8'h16)
@@ -461,7 +431,8 @@ module ame_tls_walker
           step_event.bad    = 1'b1;
           step_event.finish = 1'b1;
           next_phase        = PHASE_DONE;
-          retire            = 1'b1;
+          next_read_at      = read_at;
+          finish            = 1'b1;
         end
       end else if (end_known && fetch_inside && !fetch_reach[4]) begin
         // The field continues in the next segment. With the segment end in
@@ -481,9 +452,7 @@ module ame_tls_walker
         end
         push              = 1'b1;
         step_event.finish = 1'b1;
-        retire            = 1'b1;
-      end else if (fetch_passed) begin
-        pop = 1'b1;
+        finish            = 1'b1;
       end
     end
   end
@@ -497,7 +466,6 @@ module ame_tls_walker
   logic [1:0]  restored_got;
   logic [7:0]  restored_saved;
   logic        restored_type_set;
-  logic [3:0]  save_phase;
   logic [16:0] save_position;
   logic [16:0] save_end;
 
@@ -563,22 +531,29 @@ module ame_tls_walker
   assign {restored_phase, restored_position, restored_end, restored_got,
           restored_saved, restored_type_set} = taken.state[STATE_BITS-1:3];
 
-  // Positions do not move in a step that retires, or the walk is done, so
-  // the saved state is taken from the registers.
-  assign save_position = 17'(start + 17'((phase == PHASE_NAME) ? name_at : read_at));
+  // The retire follows the finishing step by a cycle and takes no step of
+  // its own. The finishing step leaves the position to be saved in read_at,
+  // so the saved state is taken from the registers.
+  assign save_position = 17'(start + 17'(read_at));
   assign save_end      = 17'(start + 17'(end_at));
 
-  assign save_phase    = beyond_limit ? PHASE_DONE : next_phase;
-
-  // A name is closed in the step that retires, and the bytes after it, or
-  // of a segment without a name, hold no field.
+  // A name is closed in the finishing step, and the bytes after it, or of a
+  // segment without a name, hold no field.
   assign walk_gap   = 7'd0;
-  assign finish_gap = (push && step_event.close) ? beat_after(last_at) : 7'd0;
-  assign quiet      = save_phase != PHASE_NAME && (!opened || (push && step_event.close));
+  assign finish_gap = gap_beat;
+  assign quiet      = phase != PHASE_NAME && !opened;
 
   assign state_valid   = retire;
   assign state_segment = head_segment;
-  assign state_value   = {save_phase, save_position, save_end, next_got, next_saved, next_type_set, 3'b000};
+  assign state_value   = {phase, save_position, save_end, got, saved, type_set, 3'b000};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire <= 1'b0;
+    end else begin
+      retire <= finish;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -586,6 +561,7 @@ module ame_tls_walker
     end else if (begin_idle || begin_next || begin_after) begin
       active   <= 1'b1;
       opened   <= 1'b0;
+      gap_beat <= '0;
       start    <= taken.start;
       limit_at <= 19'sd65536 - position_t'(taken.start);
       if (taken.start[16]) begin
@@ -597,16 +573,9 @@ module ame_tls_walker
         got      <= '0;
         saved    <= '0;
         type_set <= 1'b0;
-      end else if (begin_next && own_origin) begin
-        phase    <= save_phase;
-        name_at  <= ((phase == PHASE_NAME) ? name_at : read_at) + shift;
-        end_at   <= end_at + shift;
-        got      <= next_got;
-        saved    <= next_saved;
-        type_set <= next_type_set;
-      end else if (begin_after && last_origin) begin
-        name_at  <= read_at + shift;
-        end_at   <= end_at + shift;
+      end else if ((begin_next && own_origin) || (begin_after && last_origin)) begin
+        name_at <= read_at + shift;
+        end_at  <= end_at + shift;
       end else begin
         phase    <= restored_phase;
         name_at  <= position_t'(restored_position) - position_t'(taken.start);
@@ -617,11 +586,7 @@ module ame_tls_walker
       end
     end else if (retire) begin
       // the saved state is kept for a start in the next cycle
-      active   <= 1'b0;
-      phase    <= save_phase;
-      got      <= next_got;
-      saved    <= next_saved;
-      type_set <= next_type_set;
+      active <= 1'b0;
     end else begin
       opened   <= next_opened;
       phase    <= next_phase;
@@ -630,40 +595,57 @@ module ame_tls_walker
       got      <= next_got;
       saved    <= next_saved;
       type_set <= next_type_set;
+      gap_beat <= (push && step_event.close) ? beat_after(last_at) : 7'd0;
     end
   end
 
   // ==========================================================================
-  // Read position
+  // Read position and need beat
   // ==========================================================================
   logic      read_at_load;
   position_t read_at_next;
+  logic      starting;
+
+  assign starting = begin_idle || begin_next || begin_after;
 
   always_comb begin
     read_at_load = 1'b1;
     read_at_next = next_read_at;
     if (rst) begin
       read_at_load = 1'b0;
-    end else if (begin_idle || begin_next || begin_after) begin
+    end else if (starting) begin
       if (taken.start[16]) begin
         read_at_load = 1'b0;
       end else if (taken.fresh) begin
         read_at_next = '0;
-      end else if (begin_next && own_origin) begin
-        read_at_next = ((phase == PHASE_NAME) ? name_at : read_at) + shift;
-      end else if (begin_after && last_origin) begin
+      end else if ((begin_next && own_origin) || (begin_after && last_origin)) begin
         read_at_next = read_at + shift;
       end else begin
         read_at_next = position_t'(restored_position) - position_t'(taken.start);
       end
-    end else if (retire) begin
-      read_at_next = (phase == PHASE_NAME) ? name_at : read_at;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_at_load) begin
       read_at <= read_at_next;
+    end
+  end
+
+  // A segment starts with its name, if any, unopened at the read position.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      need_beat <= '0;
+    end else if (starting) begin
+      need_beat <= beat_of(read_at_load ? read_at_next : read_at);
+    end else if (!active || retire) begin
+      need_beat <= '0;
+    end else if (next_phase != PHASE_NAME) begin
+      need_beat <= beat_of(next_read_at);
+    end else if (next_opened) begin
+      need_beat <= beat_of(next_end_at);
+    end else begin
+      need_beat <= beat_of(next_name_at);
     end
   end
 
