@@ -373,12 +373,14 @@ the step and what is kept out of it.
    Step            Byte at the current position from the 64 bytes of the window, compared with
                    the distances to the limit, the message end and the next beat, which are
                    formed from registers beside the multiplexer; next position
-   Pop, retire     Choose among the window's view and entry flags formed for each of their
-                   four values, in a select module of its own, so they stay at the last
-                   gate; drive the segment queue, fetch pointer, beats passed and the state
-                   write-back to the ingress
-   Field events    Written in every cycle into the free entry of a four-entry queue, so the
-                   push only moves the pointer
+   Pop, retire     Registered decisions of the next cycle. The pop drops the low beat once
+                   the registered need beat lies past it and it is not the segment's last;
+                   the retire follows the finishing step from a register, takes no step,
+                   and drives the segment queue, fetch pointer, beats passed and the state
+                   write-back to the ingress from registers
+   Field events    Written in every cycle into the free entry of a four-entry queue; the
+                   write pointer, count and head flag are formed for both values of the
+                   push, which picks them at the last gate
    Segment start   From a view registered a cycle earlier and tagged with its segment; a UDP
                    query starts in the cycle of the previous retire, a TLS segment in the
                    cycle of the retire or the cycle after it, a TCP segment from a view taken
@@ -387,26 +389,37 @@ the step and what is kept out of it.
 
 A DNS walker reads a two-byte TCP message length in one step and the first
 label of the name in the next. A TLS walker reads up to four field bytes a
-step and pops its low beat in the same step when the next field starts past
-it. Its first step also checks the handshake type at stream byte 5, and the
-step of the server_name extension also reads the host name length at
-``p + 7``, whenever those bytes are in the window. A ClientHello then takes
-its walk steps of table 1 of the specification plus two cycles: the record
-check and the step that finishes the segment without moving.
+step, and its low beat is popped in the next cycle when the next field
+starts past it. Its first step also checks the handshake type at stream
+byte 5, and the step of the server_name extension also reads the host name
+length at ``p + 7``, whenever those bytes are in the window. A ClientHello
+then takes its walk steps of table 1 of the specification plus three cycles:
+the record check, the step that finishes the segment without moving and the
+retire.
 
-The state a walker writes back is taken from its registers, because no
-position moves in a step that retires the segment. A TLS walker takes the
-view of its next segment while it walks the current one, and after a retire
-the view of the segment after that. The unit view carries the segment's
-origin, so a continuing segment whose origin is the segment just retired
-takes the state from the walker's own registers, which the view does not yet
-hold. The count of beats passed, which the builder uses to release beats and
-issue records, takes a pop one cycle late, which only holds the builder back.
+The step that finishes a segment leaves the state to be saved in the walk
+registers, a TLS walker its saved position in the read position, and the
+retire takes the write-back from them a cycle later. No path therefore runs
+from the byte select to the ingress, the segment queue or the window's
+registers. A UDP query starts in the retire cycle and takes its first step
+in the next. A TLS walker takes the view of its next segment while it walks
+the current one, and after a retire the view of the segment after that. The
+unit view carries the segment's origin, so a continuing segment whose origin
+is the segment just retired takes the state from the walker's own registers,
+which the view does not yet hold. The count of beats passed, which the
+builder uses to release beats and issue records, takes a pop one cycle late,
+which only holds the builder back.
 
 Each walker's field events wait in a queue of four entries, and the builder's
 record queue holds four records. With two records the workload run stalled
 the lane for 3 cycles, where a 13-beat DNS over TCP segment arrived behind
 beats that the builder still held while its records waited for the merger.
+
+The event push stays in the step. Taking it into the queue a cycle later,
+with room counted against the event in flight, delays every field event by
+a cycle, and the workload run then stalled the lane for 1 cycle in its
+second window with a record queue held, with the TLS walker's events alone
+delayed as well as with all four.
 
 2.7 Record builder
 ------------------

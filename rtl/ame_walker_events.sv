@@ -83,33 +83,51 @@ module ame_walker_events
     assign entry[e] = stored;
   end
 
+  // The write pointer, count and head flag are formed for both values of
+  // the push and picked by it in a select module of its own, so the push
+  // stays at the last gate. The head flag is kept beside the count for the
+  // builder.
+  typedef struct packed {
+    pointer_t write_pointer;
+    count_t   count;
+    logic     head_valid;
+  } fill_t;
+
+  fill_t [1:0] fill_next;
+  fill_t       fill_taken;
+
+  always_comb begin
+    fill_next[0].write_pointer = write_pointer;
+    fill_next[0].count         = pop ? count_down : count;
+    fill_next[0].head_valid    = pop ? count != count_t'(1) : head_valid;
+    fill_next[1].write_pointer = write_pointer + pointer_t'(1);
+    fill_next[1].count         = pop ? count : count_up;
+    fill_next[1].head_valid    = pop ? head_valid : 1'b1;
+    if (rst) begin
+      fill_next = '0;
+    end
+  end
+
+  ame_late_pick #(
+    .WIDTH ($bits(fill_t))
+  ) u_fill_pick (
+    .choice (fill_next),
+    .select (push),
+    .chosen (fill_taken)
+  );
+
+  // The reset is applied to the choices, so no gate follows the pick.
+  always_ff @(posedge clk) begin
+    write_pointer <= fill_taken.write_pointer;
+    count         <= fill_taken.count;
+    head_valid    <= fill_taken.head_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pointer  <= '0;
-      write_pointer <= '0;
-      count         <= '0;
-      head_valid    <= 1'b0;
-    end else begin
-      if (push) begin
-        write_pointer <= write_pointer + pointer_t'(1);
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + pointer_t'(1);
-      end
-      // the head flag is kept beside the count for the builder
-      case ({push, pop})
-        2'b10: begin
-          count      <= count_up;
-          head_valid <= 1'b1;
-        end
-        2'b01: begin
-          count      <= count_down;
-          head_valid <= count != count_t'(1);
-        end
-        default: begin
-          count <= count;
-        end
-      endcase
+      read_pointer <= '0;
+    end else if (pop) begin
+      read_pointer <= read_pointer + pointer_t'(1);
     end
   end
 
