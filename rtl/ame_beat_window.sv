@@ -87,9 +87,29 @@ module ame_beat_window
     handed_segment <= hand_segment;
   end
 
-  assign head_valid  = queue_head != queue_tail;
-  assign next_valid  = head_valid && (queue_head + 4'd1) != queue_tail;
-  assign later_valid = next_valid && (queue_head + 4'd2) != queue_tail;
+  // The fill flags are registered from the queue's next pointers, so the
+  // walker's segment start is decided from flops.
+  logic [3:0] head_after;
+  logic [3:0] tail_after;
+  logic       head_after_valid;
+  logic       next_after_valid;
+
+  assign head_after       = queue_head + 4'(retire);
+  assign tail_after       = queue_tail + 4'(hand_in);
+  assign head_after_valid = head_after != tail_after;
+  assign next_after_valid = head_after_valid && (head_after + 4'd1) != tail_after;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid  <= 1'b0;
+      next_valid  <= 1'b0;
+      later_valid <= 1'b0;
+    end else begin
+      head_valid  <= head_after_valid;
+      next_valid  <= next_after_valid;
+      later_valid <= next_after_valid && (head_after + 4'd2) != tail_after;
+    end
+  end
 
   // The segments at the head are registered from the queue's next state,
   // so the units and the builder compare them at flops. The retire only
@@ -137,11 +157,9 @@ module ame_beat_window
     end else begin
       if (hand_in) begin
         queue[queue_tail] <= handed_segment;
-        queue_tail        <= queue_tail + 4'd1;
       end
-      if (retire) begin
-        queue_head <= queue_head + 4'd1;
-      end
+      queue_tail <= tail_after;
+      queue_head <= head_after;
     end
   end
 

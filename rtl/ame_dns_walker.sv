@@ -164,18 +164,13 @@ module ame_dns_walker
 
   // Bytes below the read position are not read again, except the message
   // end that a name step overshoots. Between names, no byte from the beat
-  // after the last name up to the position is a field byte. The beats of
-  // the position and the message end are registered beside them, and the
+  // after the last name up to the position is a field byte. The need beat
+  // and the between flag are registers loaded beside the positions, and the
   // overshoot is kept as a flag.
-  logic [6:0] read_at_beat;
-  logic [6:0] end_at_beat;
   logic       overshot;
   logic       next_overshot;
   logic [6:0] gap_beat;
   logic [6:0] close_gap;
-
-  assign need_beat = !active ? 7'd0 : (phase == PHASE_NAME && overshot) ? end_at_beat : read_at_beat;
-  assign between   = active && (phase == PHASE_LENGTH || phase == PHASE_LOW);
 
   // The low beat is dropped once the registered need lies past it, so the
   // pop starts from flops. A retire drops the segment's beats itself.
@@ -413,6 +408,8 @@ module ame_dns_walker
   logic [16:0]             read_sum;
   logic [16:0]             name_sum;
   position_t               message_at;
+  position_t               restored_end;
+  logic                    restored_overshot;
   logic [16:0]             restored_message;
   logic [15:0]             restored_length;
   logic [16:0]             restored_position;
@@ -450,7 +447,10 @@ module ame_dns_walker
   end
 
   assign {restored_phase, restored_message, restored_length, restored_position} = taken.state;
-  assign message_at = position_t'(restored_message) - position_t'(taken.start);
+  assign message_at        = position_t'(restored_message) - position_t'(taken.start);
+  assign restored_end      = message_at + position_t'(restored_length) + 19'sd2;
+  assign restored_overshot = restored_phase == PHASE_NAME
+                          && {1'b0, restored_position} > {1'b0, restored_message} + 18'(restored_length) + 18'd2;
 
   assign begin_udp  = active && retire && next_valid && taken_queued && taken_segment == next_segment
                    && taken.ready && taken.udp;
@@ -517,7 +517,6 @@ module ame_dns_walker
       start       <= '0;
       name_at     <= 19'sd12;
       end_at      <= '0;
-      end_at_beat <= '0;
       limit_at    <= 19'sd65536;
       high_byte   <= '0;
     end else if (begin_tcp) begin
@@ -532,17 +531,14 @@ module ame_dns_walker
       if (taken.start[16]) begin
         phase <= PHASE_STOP;
       end else if (taken.fresh) begin
-        phase       <= PHASE_LENGTH;
-        name_at     <= 19'sd14;
-        end_at      <= '0;
-        end_at_beat <= '0;
+        phase   <= PHASE_LENGTH;
+        name_at <= 19'sd14;
+        end_at  <= '0;
       end else begin
-        phase       <= restored_phase;
-        name_at     <= message_at + 19'sd14;
-        end_at      <= message_at + position_t'(restored_length) + 19'sd2;
-        end_at_beat <= beat_of(message_at + position_t'(restored_length) + 19'sd2);
-        overshot    <= restored_phase == PHASE_NAME
-                    && {1'b0, restored_position} > {1'b0, restored_message} + 18'(restored_length) + 18'd2;
+        phase    <= restored_phase;
+        name_at  <= message_at + 19'sd14;
+        end_at   <= restored_end;
+        overshot <= restored_overshot;
       end
     end else if (retire) begin
       active <= 1'b0;
@@ -550,13 +546,12 @@ module ame_dns_walker
       if (push && step_event.close) begin
         gap_beat <= close_gap;
       end
-      overshot    <= next_overshot && next_phase == PHASE_NAME;
-      opened      <= next_opened;
-      phase       <= next_phase;
-      name_at     <= next_name_at;
-      end_at      <= next_end_at;
-      end_at_beat <= beat_of(next_end_at);
-      high_byte   <= next_high_byte;
+      overshot  <= next_overshot && next_phase == PHASE_NAME;
+      opened    <= next_opened;
+      phase     <= next_phase;
+      name_at   <= next_name_at;
+      end_at    <= next_end_at;
+      high_byte <= next_high_byte;
     end
   end
 
@@ -593,7 +588,34 @@ module ame_dns_walker
   always_ff @(posedge clk) begin
     if (read_at_load) begin
       read_at <= read_at_next;
-      read_at_beat <= beat_of(read_at_next);
+    end
+  end
+
+  // need beat and between flag of the next state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      need_beat <= '0;
+      between   <= 1'b0;
+    end else if (begin_udp || begin_idle) begin
+      need_beat <= beat_of(19'sd12);
+      between   <= 1'b0;
+    end else if (begin_tcp) begin
+      if (taken.start[16]) begin
+        need_beat <= beat_of(read_at);
+        between   <= 1'b0;
+      end else if (taken.fresh) begin
+        need_beat <= '0;
+        between   <= 1'b1;
+      end else begin
+        need_beat <= restored_overshot ? beat_of(restored_end) : beat_of(read_at_next);
+        between   <= restored_phase == PHASE_LENGTH || restored_phase == PHASE_LOW;
+      end
+    end else if (!active || retire) begin
+      need_beat <= '0;
+      between   <= 1'b0;
+    end else begin
+      need_beat <= (next_phase == PHASE_NAME && next_overshot) ? beat_of(next_end_at) : beat_of(next_read_at);
+      between   <= next_phase == PHASE_LENGTH || next_phase == PHASE_LOW;
     end
   end
 
