@@ -358,7 +358,10 @@ request is formed from registers alone, and a walk that moves past every
 beat already fetched jumps straight to the beat of its position. Once the
 head segment is fetched to its end, the next segment's first beats go into
 the free entries, so a short query's successor is at hand at the retire.
-There is no landing register and no early mode.
+There is no landing register and no early mode. The queue's head, next and
+later flags are registered from its next pointers, so a walker decides a
+segment start from flops, and each walker's need beat is a register loaded
+beside its positions.
 
 The walk takes one field a cycle. The following table gives what is done in
 the step and what is kept out of it.
