@@ -164,18 +164,17 @@ module ame_dns_walker
 
   // Bytes below the read position are not read again, except the message
   // end that a name step overshoots. Between names, no byte from the beat
-  // after the last name up to the position is a field byte. The beats of
-  // the position and the message end are registered beside them, and the
+  // after the last name up to the position is a field byte. The need beat
+  // and the between flag are registers loaded beside the positions, and the
   // overshoot is kept as a flag.
-  logic [6:0] read_at_beat;
-  logic [6:0] end_at_beat;
   logic       overshot;
   logic       next_overshot;
   logic [6:0] gap_beat;
   logic [6:0] close_gap;
 
-  assign need_beat    = !active ? 7'd0 : (phase == PHASE_NAME && overshot) ? end_at_beat : read_at_beat;
-  assign between   = active && (phase == PHASE_LENGTH || phase == PHASE_LOW);
+  // The low beat is dropped once the registered need lies past it, so the
+  // pop starts from flops. A retire drops the segment's beats itself.
+  assign pop = active && !retire && low_valid && !low_last && need_beat > {1'b0, low_offset[10:5]};
 
   // beat holding a position, within the beat indices, by bit tests alone
   function automatic logic [6:0] beat_of(input position_t at);
@@ -218,6 +217,7 @@ module ame_dns_walker
   // ==========================================================================
   logic         room;
   logic         push;
+  logic         finish;
   field_event_t step_event;
   logic [7:0]   read_byte;
   logic         read_present;
@@ -226,14 +226,11 @@ module ame_dns_walker
   position_t    step_to;
   position_t    limit_short;
   position_t    end_short;
-  position_t    cross_short;
-  position_t    cross_gap;
   logic         past;
   logic         closable;
   logic         name_here;
   logic         step_limit;
   logic         step_inside;
-  logic         step_cross;
 
   logic         next_opened;
   logic [1:0]   next_phase;
@@ -252,9 +249,6 @@ module ame_dns_walker
   logic         at_end;
   logic         next_at_end;
   logic         close_passable;
-  logic         length_cross;
-  logic         name_start_cross;
-  logic         end_passable;
 
   assign ring        = {entry_data[1], entry_data[0]};
   assign ahead_bytes = ring_bytes(ring, read_at[5:0], ring_flip);
@@ -266,11 +260,8 @@ module ame_dns_walker
   // compare lie on the walk loop.
   assign limit_short = limit_at + ~read_at;
   assign end_short   = end_at + ~read_at;
-  assign cross_short = high_base + ~read_at;
-  assign cross_gap   = high_base - read_at;
   assign step_limit  = reaches(limit_short, read_byte);
   assign step_inside = !reaches(end_short, read_byte);
-  assign step_cross  = low_valid && !low_last && reaches(cross_short, read_byte);
 
   // Presence of the byte after read_at, and the segment end, are compared
   // with registers or their decrements.
@@ -280,9 +271,6 @@ module ame_dns_walker
   assign second_present = read_present && read_at != present_last;
   assign at_end         = end_known && read_at >= segment_end;
   assign next_at_end    = end_known && read_at >= segment_last;
-  assign length_cross   = position_t'(message_length) >= ((phase == PHASE_LOW) ? cross_short : cross_short - 19'sd1);
-  assign name_start_cross = ((phase == PHASE_LOW) ? 19'sd13 : 19'sd14) >= cross_gap;
-  assign end_passable   = !udp && passable(end_at);
   assign message_length = (phase == PHASE_LOW) ? {high_byte, read_byte} : {read_byte, second_byte};
   assign close_last     = udp ? 12'(segment_end - 19'sd1) : 12'(end_at - 19'sd1);
   assign step_to        = read_at + position_t'(read_byte) + 19'sd1;
@@ -303,8 +291,7 @@ module ame_dns_walker
     close_gap      = beat_after(udp ? segment_last : end_at - 19'sd1);
     next_overshot  = overshot;
     push           = 1'b0;
-    pop            = 1'b0;
-    retire         = 1'b0;
+    finish         = 1'b0;
     next_opened    = opened;
     next_phase     = phase;
     next_read_at   = read_at;
@@ -312,7 +299,7 @@ module ame_dns_walker
     next_end_at    = end_at;
     next_high_byte = high_byte;
 
-    if (active && room) begin
+    if (active && room && !retire) begin
       case (phase)
         PHASE_NAME: begin
           if (past) begin
@@ -324,19 +311,17 @@ module ame_dns_walker
               next_opened      = 1'b0;
               next_phase       = PHASE_LENGTH;
               next_read_at     = end_at;
-              pop              = end_passable;
               if (udp) begin
                 step_event.finish = 1'b1;
-                retire            = 1'b1;
+                finish            = 1'b1;
               end
             end else if (end_known) begin
               push              = 1'b1;
               step_event.open   = !opened && name_here;
               step_event.finish = 1'b1;
-              retire            = 1'b1;
+              finish            = 1'b1;
             end else if (close_passable) begin
               push        = !opened;
-              pop         = 1'b1;
               next_opened = 1'b1;
             end
           end else if (read_present) begin
@@ -349,10 +334,9 @@ module ame_dns_walker
               next_opened      = 1'b0;
               next_phase       = PHASE_LENGTH;
               next_read_at     = end_at;
-              pop              = end_passable;
               if (udp) begin
                 step_event.finish = 1'b1;
-                retire            = 1'b1;
+                finish            = 1'b1;
               end
             end else if (step_limit) begin
               push            = opened;
@@ -364,17 +348,15 @@ module ame_dns_walker
               next_opened   = 1'b1;
               next_read_at  = step_to;
               next_overshot = !udp && !step_inside;
-              pop           = (udp || step_inside) ? step_cross : passable(end_at);
             end
           end else if (at_end) begin
             push              = 1'b1;
             step_event.open   = !opened && name_here;
             step_event.finish = 1'b1;
-            retire            = 1'b1;
+            finish            = 1'b1;
           end else if (passable(read_at)) begin
             push        = !opened && name_at < high_base;
             next_opened = opened || name_at < high_base;
-            pop         = 1'b1;
           end
         end
 
@@ -389,11 +371,9 @@ module ame_dns_walker
             if (message_length <= 16'd12) begin
               next_phase   = PHASE_LENGTH;
               next_read_at = next_end_at;
-              pop          = low_valid && !low_last && length_cross;
             end else begin
               next_phase   = PHASE_NAME;
               next_read_at = next_name_at;
-              pop          = low_valid && !low_last && name_start_cross;
             end
           end else if (phase == PHASE_LENGTH && read_present && next_at_end) begin
             next_high_byte    = read_byte;
@@ -401,13 +381,11 @@ module ame_dns_walker
             next_read_at      = read_at + 19'sd1;
             push              = 1'b1;
             step_event.finish = 1'b1;
-            retire            = 1'b1;
+            finish            = 1'b1;
           end else if (at_end) begin
             push              = 1'b1;
             step_event.finish = 1'b1;
-            retire            = 1'b1;
-          end else if (passable(read_at)) begin
-            pop = 1'b1;
+            finish            = 1'b1;
           end
         end
 
@@ -415,7 +393,7 @@ module ame_dns_walker
           step_event.open   = 1'b0;
           push              = 1'b1;
           step_event.finish = 1'b1;
-          retire            = 1'b1;
+          finish            = 1'b1;
         end
       endcase
     end
@@ -430,6 +408,8 @@ module ame_dns_walker
   logic [16:0]             read_sum;
   logic [16:0]             name_sum;
   position_t               message_at;
+  position_t               restored_end;
+  logic                    restored_overshot;
   logic [16:0]             restored_message;
   logic [15:0]             restored_length;
   logic [16:0]             restored_position;
@@ -467,7 +447,10 @@ module ame_dns_walker
   end
 
   assign {restored_phase, restored_message, restored_length, restored_position} = taken.state;
-  assign message_at = position_t'(restored_message) - position_t'(taken.start);
+  assign message_at        = position_t'(restored_message) - position_t'(taken.start);
+  assign restored_end      = message_at + position_t'(restored_length) + 19'sd2;
+  assign restored_overshot = restored_phase == PHASE_NAME
+                          && {1'b0, restored_position} > {1'b0, restored_message} + 18'(restored_length) + 18'd2;
 
   assign begin_udp  = active && retire && next_valid && taken_queued && taken_segment == next_segment
                    && taken.ready && taken.udp;
@@ -481,8 +464,8 @@ module ame_dns_walker
                    || (!active && head_valid && taken_queued && taken_segment == head_segment
                        && taken.ready && !taken.udp && taken.fresh);
 
-  // Positions do not move in a step that retires, so the saved state is
-  // taken from the registers.
+  // The retire follows the finishing step by a cycle and takes no step of
+  // its own, so the saved state is taken from the registers.
   assign read_sum = start + read_at[16:0];
   assign name_sum = start + name_at[16:0] - 17'd14;
 
@@ -490,28 +473,35 @@ module ame_dns_walker
     save_message  = (phase == PHASE_LOW) ? read_sum - 17'd1 : read_sum;
     save_length   = '0;
     save_position = '0;
-    case (next_phase)
+    case (phase)
       PHASE_NAME: begin
         save_message  = name_sum;
         save_length   = 16'(end_at - name_at + 19'sd12);
         save_position = read_sum;
       end
       PHASE_LOW: begin
-        save_length = {next_high_byte, 8'h00};
+        save_length = {high_byte, 8'h00};
       end
       default: begin
       end
     endcase
   end
 
-  // The gap of a name closed in the step of a retire is passed on at once.
   assign walk_gap   = gap_beat;
-  assign finish_gap = (push && step_event.close) ? close_gap : gap_beat;
-  assign quiet      = next_phase == PHASE_LENGTH || next_phase == PHASE_LOW;
+  assign finish_gap = gap_beat;
+  assign quiet      = phase == PHASE_LENGTH || phase == PHASE_LOW;
 
   assign state_valid   = retire && !udp;
   assign state_segment = head_segment;
-  assign state_value   = {next_phase, save_message, save_length, save_position};
+  assign state_value   = {phase, save_message, save_length, save_position};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire <= 1'b0;
+    end else begin
+      retire <= finish;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -527,7 +517,6 @@ module ame_dns_walker
       start       <= '0;
       name_at     <= 19'sd12;
       end_at      <= '0;
-      end_at_beat <= '0;
       limit_at    <= 19'sd65536;
       high_byte   <= '0;
     end else if (begin_tcp) begin
@@ -542,17 +531,14 @@ module ame_dns_walker
       if (taken.start[16]) begin
         phase <= PHASE_STOP;
       end else if (taken.fresh) begin
-        phase       <= PHASE_LENGTH;
-        name_at     <= 19'sd14;
-        end_at      <= '0;
-        end_at_beat <= '0;
+        phase   <= PHASE_LENGTH;
+        name_at <= 19'sd14;
+        end_at  <= '0;
       end else begin
-        phase       <= restored_phase;
-        name_at     <= message_at + 19'sd14;
-        end_at      <= message_at + position_t'(restored_length) + 19'sd2;
-        end_at_beat <= beat_of(message_at + position_t'(restored_length) + 19'sd2);
-        overshot    <= restored_phase == PHASE_NAME
-                    && {1'b0, restored_position} > {1'b0, restored_message} + 18'(restored_length) + 18'd2;
+        phase    <= restored_phase;
+        name_at  <= message_at + 19'sd14;
+        end_at   <= restored_end;
+        overshot <= restored_overshot;
       end
     end else if (retire) begin
       active <= 1'b0;
@@ -560,13 +546,12 @@ module ame_dns_walker
       if (push && step_event.close) begin
         gap_beat <= close_gap;
       end
-      overshot    <= next_overshot && next_phase == PHASE_NAME;
-      opened      <= next_opened;
-      phase       <= next_phase;
-      name_at     <= next_name_at;
-      end_at      <= next_end_at;
-      end_at_beat <= beat_of(next_end_at);
-      high_byte   <= next_high_byte;
+      overshot  <= next_overshot && next_phase == PHASE_NAME;
+      opened    <= next_opened;
+      phase     <= next_phase;
+      name_at   <= next_name_at;
+      end_at    <= next_end_at;
+      high_byte <= next_high_byte;
     end
   end
 
@@ -603,7 +588,34 @@ module ame_dns_walker
   always_ff @(posedge clk) begin
     if (read_at_load) begin
       read_at <= read_at_next;
-      read_at_beat <= beat_of(read_at_next);
+    end
+  end
+
+  // need beat and between flag of the next state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      need_beat <= '0;
+      between   <= 1'b0;
+    end else if (begin_udp || begin_idle) begin
+      need_beat <= beat_of(19'sd12);
+      between   <= 1'b0;
+    end else if (begin_tcp) begin
+      if (taken.start[16]) begin
+        need_beat <= beat_of(read_at);
+        between   <= 1'b0;
+      end else if (taken.fresh) begin
+        need_beat <= '0;
+        between   <= 1'b1;
+      end else begin
+        need_beat <= restored_overshot ? beat_of(restored_end) : beat_of(read_at_next);
+        between   <= restored_phase == PHASE_LENGTH || restored_phase == PHASE_LOW;
+      end
+    end else if (!active || retire) begin
+      need_beat <= '0;
+      between   <= 1'b0;
+    end else begin
+      need_beat <= (next_phase == PHASE_NAME && next_overshot) ? beat_of(next_end_at) : beat_of(next_read_at);
+      between   <= next_phase == PHASE_LENGTH || next_phase == PHASE_LOW;
     end
   end
 
