@@ -304,6 +304,14 @@ Plusargs            What is driven and checked                                  
                     flows, the tails holding every bit both ways on every byte.
                     Targets of 2,080 and 4,200 bytes (66 and 132 records) in
                     segments of up to 1,460 bytes, counted once each in event 6.
+                    A 6,141-byte target and a 3,000-byte Host value continued
+                    over full segments of 64 beats, counted once in event 6.
+                    Short start part: with one-byte method and status entries,
+                    ten responses cut in their first six bytes in a fixed order
+                    on fresh flows of every lane; eleven streams whose SP or CR
+                    comes among the first four bytes, each with every split of
+                    its first six bytes into segments of 1 to 5 bytes and the
+                    rest in one more, interleaved by lane.
 +test=flows         Back-to-back 32-byte segments of one flow; a real gap, a       4.1              R2, R6
                     reused flow ID, a changed hint, a sequence number wrapping
                     past 2^32; one-beat and one-byte segments of one flow back to
@@ -402,6 +410,24 @@ Plusargs            What is driven and checked                                  
                     records, beats and counters must agree lane by lane (section
                     2.6); mixed traffic again after both resets.
 ==================  =============================================================  ===============  ========
+
+The cases in the following table close open items of the bench. Each gives
+its outcome on the RTL of the commit that added it.
+
+=========  ===========================================================  ================================================
+Run        Case                                                         Outcome on the RTL
+=========  ===========================================================  ================================================
+http       A target and a Host value continued over full segments of    Fail: event 6 counted again for each segment
+           64 beats                                                     that continues the field after a full one (2
+                                                                        extra on lane 0, 1 on lane 1), records correct
+http       Every split of the first six bytes of eleven streams whose   Fail: ``S 250 OK`` cut ``S 2``, ``50`` SP and
+           SP or CR comes among the first four bytes (section 8.4)      the rest on lane 0 flow 61 gives status 00 35
+                                                                        30, the first byte lost
+http       Ten responses cut in their first six bytes on fresh flows,   Fail on every lane: ``S  253`` cut ``S`` SP SP,
+           in a fixed order                                             ``25``, ``3`` and the rest (flow 84), its second
+                                                                        segment one segment behind its first, gives
+                                                                        status 00 32 35 for SP 32 35
+=========  ===========================================================  ================================================
 
 4 Figures
 =========
@@ -703,9 +729,13 @@ than one segment with the SP among them, the cases in the following table gave
 wrong records. The revised HTTP scanner keeps a stream's bytes as an open field
 until its first four bytes are complete (implementation plan, section 2.1),
 and a probe outside the bench sent each stream of the table with every split
-of its first six bytes and matched the model. The cases are not yet in the
-bench. Each stream is sent as the first segment given, a one-byte segment and
-the rest.
+of its first six bytes and matched the model. The short start part of the
+http run sends eleven such streams with every split of their first six bytes
+into segments of 1 to 5 bytes, the rest in one more, interleaved by lane. It
+fails: a status whose first byte lies in a segment ahead of the one that
+completes the first four bytes loses that byte in some orders of the streams
+on a lane, as in the first pass (section 3). In the table below each stream
+is sent as the first segment given, a one-byte segment and the rest.
 
 =======================================  ============================  ==================================================
 Stream and first segment                 Expected                      First pass

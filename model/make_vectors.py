@@ -1271,12 +1271,109 @@ def http_phases(scenario):
                                rng.getrandbits(32))
     long_phase = scenario.phase(long_targets)
 
+    # fields continued over full segments of 64 beats
+    full = []
+    request = b"GET /" + word(rng, 6140, 6140).encode() + b" HTTP/1.1\r\nHost: full.example\r\n\r\n"
+    full += stream(0, 170, 0, HINT_HTTP, request, [SEGMENT_BYTES] * 3, rng.getrandbits(32))
+    request = b"GET / HTTP/1.1\r\nHost: " + word(rng, 3000, 3000).encode() + b"\r\n\r\n"
+    full += stream(1, 170, 0, HINT_HTTP, request, [SEGMENT_BYTES], rng.getrandbits(32))
+    full_phase = scenario.phase(full)
+
     for number in (whole_phase, cut_phase, chained_phase, directions_phase, counting_phase, carried_phase,
-                   long_phase):
+                   long_phase, full_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+# ============================================================================
+# Run http: short start part
+# ============================================================================
+
+def short_start_phases(scenario):
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 40000)
+    scenario.load_table(short_start_table())
+
+    # Ten responses cut in their first six bytes, in an order whose fourth
+    # segment of flow 84 follows its second after one other, on fresh flows
+    # of every lane
+    ordered = []
+    for lane in range(LANES):
+        pieces = {flow: stream(lane, flow, 1, HINT_HTTP, data, sizes, rng.getrandbits(32))
+                  for flow, (data, sizes) in ORDERED_SPLITS.items()}
+        ordered += [pieces[flow].pop(0) for flow in ORDERED_FLOWS]
+    ordered_phase = scenario.phase(ordered)
+
+    # Every split of the first six bytes into segments of 1 to 5 bytes, the
+    # rest in one more, with the SP or CR among the first four bytes
+    short_start = [[] for _ in range(LANES)]
+    index = 0
+    for direction, data in SHORT_START_STREAMS:
+        for sizes in compositions(6, 5):
+            lane = index % LANES
+            short_start[lane].append(stream(lane, index // LANES, direction, HINT_HTTP, data, sizes,
+                                            rng.getrandbits(32)))
+            index += 1
+    short_start_phase = scenario.phase([segment for lane in range(LANES)
+                                        for segment in interleave(rng, short_start[lane])])
+
+    for number in (ordered_phase, short_start_phase):
+        scenario.play(number)
+        scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+ORDERED_SPLITS = {
+    63: (b"SI 251 Fine\r\n\r\n",  [1, 1, 2, 1, 1]),
+    73: (b"SIP 252 Fine\r\n\r\n", [1, 3, 2]),
+    75: (b"SI 251 Fine\r\n\r\n",  [2, 2, 2]),
+    76: (b"SIP 252 Fine\r\n\r\n", [3, 1, 2]),
+    77: (b"SIP 252 Fine\r\n\r\n", [4, 2]),
+    78: (b"S  253\r\n\r\n",       [1, 1, 1, 2, 1]),
+    80: (b"S  253\r\n\r\n",       [1, 2, 2, 1]),
+    81: (b"S  253\r\n\r\n",       [1, 4, 1]),
+    84: (b"S  253\r\n\r\n",       [3, 2, 1]),
+    85: (b"S  253\r\n\r\n",       [5, 1]),
+}
+
+ORDERED_FLOWS = [63, 78, 63, 73, 73, 81, 80, 77, 75, 78, 76, 63, 85, 84, 76, 84, 85, 73, 85, 73, 80, 78, 80, 76, 80,
+                 77, 80, 76, 75, 81, 84, 84, 78, 77, 81, 81, 75, 63, 75, 63, 63, 78, 78]
+
+SHORT_START_STREAMS = [
+    (0, b"A /one HTTP/1.1\r\nHost: a.split.example\r\n\r\n"),
+    (0, b"AB /two HTTP/1.1\r\nHost: ab.split.example\r\n\r\n"),
+    (0, b"ABC /three HTTP/1.1\r\nHost: abc.split.example\r\n\r\n"),
+    (0, b"A  /double HTTP/1.1\r\nHost: sp.split.example\r\n\r\n"),
+    (0, b"A /\r\nHost: cr.split.example\r\n\r\n"),
+    (0, b"AB \r\nHost: empty.split.example\r\n\r\n"),
+    (0, b"GET /get HTTP/1.1\r\nHost: get.split.example\r\n\r\n"),
+    (1, b"S 250 OK\r\n\r\n"),
+    (1, b"SI 251 Fine\r\n\r\n"),
+    (1, b"SIP 252 Fine\r\n\r\n"),
+    (1, b"S  253\r\n\r\n"),
+]
+
+
+def short_start_table():
+    # entries of one byte, so that the SP may come among the first four bytes
+    return KeywordTable.build([
+        ("A", bytes([0xFF, 0, 0, 0]), CLASS_METHOD),
+        ("S", bytes([0xFF, 0, 0, 0]), CLASS_STATUS),
+        ("Host", 0xDF, CLASS_HOST),
+        ("GET ", 0xFF, CLASS_METHOD),
+        ("HTTP", 0xFF, CLASS_STATUS),
+    ])
+
+
+def compositions(total, largest):
+    # every ordered split of total into parts of 1 to largest
+    if total == 0:
+        return [[]]
+    return [[first] + rest for first in range(1, min(total, largest) + 1)
+            for rest in compositions(total - first, largest)]
 
 
 # ============================================================================
@@ -2419,7 +2516,7 @@ RUNS = {
     "workload":    [(workload_phases, 101)],
     "dns":         [(dns_phases, 202)],
     "tls":         [(tls_phases, 303)],
-    "http":        [(http_phases, 404)],
+    "http":        [(http_phases, 404), (short_start_phases, 405)],
     "flows":       [(flows_phases, 505)],
     "export":      [(export_phases, 606), (random_phases, 1212)],
     "resets":      [(core_reset_phases, 707), (fabric_reset_phases, 808), (reset_sweep_phases, 909)],
