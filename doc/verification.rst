@@ -319,7 +319,13 @@ Plusargs            What is driven and checked                                  
                     a 64-beat segment; DNS over TCP and TLS streams past offset
                     65,535 (a name open at the limit, a message length and an
                     extension past it, segments that start past it); DNS over TCP
-                    cut between the two bytes of every message length.
+                    cut between the two bytes of every message length. HTTP
+                    streams past offset 65,535: a target whose SP is at 65,535,
+                    Host values whose CR is at 65,534, 65,535 and 65,536 and
+                    statuses whose last byte is there, all in a segment that
+                    crosses the limit; Host values open at the end of a segment
+                    that crosses the limit or ends at 65,535; a Host header and a
+                    status in a segment that starts past it.
 +test=export        Export part: mixed traffic with exp_tready random at 30% and   3.1, 3.2, 5.2    R4, R5
   +seed=7           75%; 280 one-beat queries at 50%; the same behind a held
                     export, more than the FIFO holds. Random part: mixed traffic
@@ -427,6 +433,12 @@ http       Ten responses cut in their first six bytes on fresh flows,   Fail on 
            in a fixed order                                             ``25``, ``3`` and the rest (flow 84), its second
                                                                         segment one segment behind its first, gives
                                                                         status 00 32 35 for SP 32 35
+flows      HTTP fields that end in the segment that crosses offset      Fail: the fields whose deciding byte is past
+           65,535, before, at and after the limit; fields open at the   65,535 keep their records: the Host value with
+           end of a segment that crosses it or ends at it; a segment    its CR at 65,536 (lane 1 flow 164), the status
+           that starts past it                                          ending at 65,536 (lane 3 flow 170) and the Host
+                                                                        value behind the target (lane 0 flow 160, from
+                                                                        65,552); the others pass
 =========  ===========================================================  ================================================
 
 4 Figures
@@ -467,6 +479,11 @@ the tests avoid the cases where another reading would give other results.
   closed before keep their records and an open one is dropped. No test field
   has bytes past that offset, and each step that passes it stays inside its
   message.
+* The HTTP scan needs the offset of every byte up to the end of its parse.
+  A field closed by a byte at offset 65,535 or below keeps its record, and
+  one that the limit finds open is dropped, with a status whose last byte
+  is past 65,535. The tests' fields that the limit finds open have 32 bytes
+  or less, so none of their records is decided ahead of it.
 * Unmapped addresses answer OKAY also during a core reset. The read value of
   COUNT_CLEAR is not checked.
 * A record's costs of table 1 are added in the cycle of the beat that holds

@@ -249,8 +249,11 @@ class Stream:
         return 0 <= position < len(self.roles) and bool(self.roles[position] >> role & 1)
 
     def find_role(self, start, roles):
+        # None while the stream ends ahead of the role; Stop when the search passes the limit
         mask = sum(1 << role for role in roles)
-        for position in range(start, min(len(self.roles), OFFSET_LIMIT + 1)):
+        for position in range(start, len(self.roles)):
+            if position > OFFSET_LIMIT:
+                raise Stop
             if self.roles[position] & mask:
                 return position
         return None
@@ -368,14 +371,25 @@ def open_field(stream, field_type, start):
 
 
 def parse_http_request(stream):
+    # Fields closed before the offset limit keep their records, and a field
+    # still open at the limit is dropped.
     if not need(stream, 3):
         return [], False
     if not stream.has_class(0, CLASS_METHOD):
         return [], True
     fields = []
+    try:
+        scan_request(stream, fields)
+    except Stop:
+        return [field for field in fields if field.end is not None], False
+    return fields, False
+
+
+def scan_request(stream, fields):
     space = stream.find_role(0, [ROLE_SP])
     if space is None:
-        return [open_field(stream, FIELD_HTTP_METHOD, 0)], False
+        fields.append(open_field(stream, FIELD_HTTP_METHOD, 0))
+        return
     fields.append(Field(FIELD_HTTP_METHOD, 0, space - 1))
 
     # request target
@@ -383,7 +397,7 @@ def parse_http_request(stream):
     target_end = stream.find_role(target, [ROLE_SP, ROLE_CR])
     if target_end is None:
         fields.append(open_field(stream, FIELD_HTTP_TARGET, target))
-        return fields, False
+        return
     fields.append(Field(FIELD_HTTP_TARGET, target, target_end - 1))
 
     # first Host header before the end of the header section
@@ -391,32 +405,32 @@ def parse_http_request(stream):
     while need(stream, position):
         if stream.has_role(position - 1, ROLE_LF):
             if stream.has_role(position, ROLE_CR):
-                return fields, False
+                return
             if not need(stream, position + 4):
-                return fields, False
+                return
             if stream.has_class(position, CLASS_HOST) and stream.has_role(position + 4, ROLE_COLON):
                 value = position + 5
                 while need(stream, value) and stream.has_role(value, ROLE_SP):
                     value += 1
                 if not need(stream, value):
-                    return fields, False
+                    return
                 value_end = stream.find_role(value, [ROLE_CR])
                 if value_end is None:
                     fields.append(open_field(stream, FIELD_HTTP_HOST, value))
                 else:
                     fields.append(Field(FIELD_HTTP_HOST, value, value_end - 1))
-                return fields, False
+                return
         position += 1
-    return fields, False
 
 
 def parse_http_response(stream):
+    # A status whose last byte is past the offset limit is dropped.
     if not need(stream, 3):
         return [], False
     if not stream.has_class(0, CLASS_STATUS):
         return [], True
     space = stream.find_role(0, [ROLE_SP])
-    if space is None:
+    if space is None or space + 3 > OFFSET_LIMIT:
         return [], False
     return [Field(FIELD_HTTP_STATUS, space + 1, space + 3)], False
 

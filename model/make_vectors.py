@@ -559,6 +559,37 @@ def limit_stream(lane, flow, hint, head, tail, seq, tail_at=63600, beyond=300):
     return segments
 
 
+def cut_at(lane, flow, direction, hint, data, cuts, seq, piece=SEGMENT_BYTES):
+    # segments of up to piece bytes ahead of the first cut, then one a cut
+    sizes = []
+    offset = 0
+    while offset < cuts[0]:
+        sizes.append(min(piece, cuts[0] - offset))
+        offset += sizes[-1]
+    for first, last in zip(cuts, cuts[1:]):
+        sizes.append(last - first)
+    assert len(data) - cuts[-1] <= SEGMENT_BYTES
+    return stream(lane, flow, direction, hint, data, sizes, seq)
+
+
+def limit_request(value, close_at, length):
+    # a request whose Host value ends with the CR at stream offset close_at,
+    # behind one header line that runs up to it
+    head = b"GET /limit HTTP/1.1\r\nX-Pad: "
+    line = b"\r\nHost: " + value
+    data = head + b"p" * (close_at - len(head) - len(line)) + line + b"\r\n\r\n"
+    assert data[close_at:close_at + 1] == b"\r" and data[close_at - len(value):close_at] == value
+    return data + b"b" * (length - len(data))
+
+
+def limit_response(code, last_at, length):
+    # a response whose status ends at stream offset last_at
+    head = b"HTTP/1.1"
+    data = head + b"x" * (last_at - 3 - len(head)) + b" " + code + b" OK\r\n\r\n"
+    assert data[last_at - 2:last_at + 1] == code
+    return data + b"b" * (length - len(data))
+
+
 def random_cuts(rng, length, pieces):
     if pieces <= 1 or length < pieces + 1:
         return []
@@ -1462,6 +1493,29 @@ def flows_phases(scenario):
     tls_past = limit_stream(2, 92, HINT_TLS, bytes(head), bytes(tail), 0x7000)
     limit_phase = scenario.phase(dns_open + dns_length + tls_past)
 
+    # HTTP streams past offset 65,535. A field that ends in the segment that
+    # crosses the limit keeps its record only when the byte that decides it
+    # is at 65,535 or below; a field open at the limit is dropped, and a
+    # segment that starts past it is not parsed. The long target comes in
+    # segments of 63 beats, which the case of full segments leaves apart.
+    crossing = [65504, 65600]
+    http_limit = []
+    request = b"GET /" + b"a" * (65535 - 5) + b" HTTP/1.1\r\nHost: target.example\r\n\r\n"
+    http_limit += cut_at(0, 160, 0, HINT_HTTP, request, crossing, rng.getrandbits(32), 63 * BEAT_BYTES)
+    response = limit_response(b"254", 65625, 65700)
+    http_limit += cut_at(0, 161, 1, HINT_HTTP, response, crossing, rng.getrandbits(32))
+    for index, close_at in enumerate((65534, 65535, 65536)):
+        request = limit_request(b"close%d.example" % close_at, close_at, 65664)
+        http_limit += cut_at(1, 162 + index, 0, HINT_HTTP, request, crossing, rng.getrandbits(32))
+    for index, (close_at, cuts) in enumerate(((65545, [65504, 65540]), (65536, [65504, 65536]),
+                                              (65640, crossing))):
+        request = limit_request(b"open%d.example" % close_at, close_at, 65700)
+        http_limit += cut_at(2, 165 + index, 0, HINT_HTTP, request, cuts, rng.getrandbits(32))
+    for index, last_at in enumerate((65534, 65535, 65536)):
+        response = limit_response(b"%d" % (251 + index), last_at, 65664)
+        http_limit += cut_at(3, 168 + index, 1, HINT_HTTP, response, crossing, rng.getrandbits(32))
+    http_limit_phase = scenario.phase(http_limit)
+
     # DNS over TCP cut between the two bytes of every message length
     messages = [dns_query(dns_name("split%d.length.example" % index), index, extra=bytes(13 * index))
                 for index in range(6)]
@@ -1476,7 +1530,7 @@ def flows_phases(scenario):
     length_split_phase = scenario.phase(length_split)
 
     for number in (continuity_phase, back_to_back_phase, all_flows_phase, longest_phase, limit_phase,
-                   length_split_phase):
+                   length_split_phase, http_limit_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
