@@ -82,6 +82,13 @@ after the second against the new, and one in between against either, as
 section 6.3 of the specification allows. The segments of such phases are
 single-beat HTTP requests, each a new stream, so one table applies to each.
 
+A write may also meet beats that a lane slice accepted before it and holds
+behind a full engine, which must still meet the old table. With the write's
+wait for the held beats removed from a copy of the RTL (``lanes_clear`` tied
+high in ``ame_top``), the write order part of the table run fails on every
+lane: the request in the slice (flow 108, accepted in cycle 24,259, before the
+window opened in cycle 24,294) arrives without its Host record.
+
 2.3 Counters
 ------------
 
@@ -366,7 +373,12 @@ Plusargs            What is driven and checked                                  
                     completes the first four bytes; eight counted entries
                     (four random patterns and their complements) met at every
                     lane by near misses with one bit flipped and by one hit a
-                    beat.
+                    beat. Write order part: on every lane an 8-beat DNS over
+                    TCP segment of 128 empty messages holds its walker while
+                    one-beat requests behind it fill the engine's 9 segment
+                    entries and the lane slice, and the Host entry is disabled
+                    60 cycles in, while the slices hold requests accepted
+                    before the write.
 +test=tolerance     Tolerance part: one-beat queries in rotation that take DNS     3.2, table 1,    R1, E1,
                     walker 0, 1 or 2 to exactly 6 beats with one record (combined  4.3, 4.4, 4.6    E2, E4,
                     8) and to 7 (9), each walker on every lane; ClientHellos                        D1 to D9
@@ -433,6 +445,8 @@ http       Ten responses cut in their first six bytes on fresh flows,   Fail on 
            in a fixed order                                             ``25``, ``3`` and the rest (flow 84), its second
                                                                         segment one segment behind its first, gives
                                                                         status 00 32 35 for SP 32 35
+table      A live table write while every lane slice holds a one-beat   Pass; fails on every lane with the wait for
+           request behind a full engine of 9 segment entries            the held beats removed (section 2.2)
 flows      HTTP fields that end in the segment that crosses offset      Fail: the fields whose deciding byte is past
            65,535, before, at and after the limit; fields open at the   65,535 keep their records: the Host value with
            end of a segment that crosses it or ends at it; a segment    its CR at 65,536 (lane 1 flow 164), the status
