@@ -416,6 +416,10 @@ Plusargs            What is driven and checked                                  
                     with one-beat others that fill the segment entries first and
                     four-beat others that fill the beat buffer first, with the
                     export ready and held. Every Host record must arrive.
+                    Requests of eight flows a lane, each cut at random places
+                    into 3 to 6 pieces with at least one cut inside its target,
+                    interleaved behind and between two such DNS over TCP
+                    segments, with the export ready and held.
 +test=scan          ``test_mode`` high over mixed traffic, then a core and a       2.1, 2.2, 7.1,
                     fabric reset in test mode with every port check on and table   7.2, 7.4
                     and counters read back as cleared; ``scan_en`` high for 200
@@ -443,16 +447,19 @@ http       Every split of the first six bytes of eleven streams whose   Fail: ``
                                                                         30, the first byte lost
 http       Ten responses cut in their first six bytes on fresh flows,   Fail on every lane: ``S  253`` cut ``S`` SP SP,
            in a fixed order                                             ``25``, ``3`` and the rest (flow 84), its second
-                                                                        segment one segment behind its first, gives
-                                                                        status 00 32 35 for SP 32 35
-table      A live table write while every lane slice holds a one-beat   Pass; fails on every lane with the wait for
-           request behind a full engine of 9 segment entries            the held beats removed (section 2.2)
+                                                                        segment behind one segment of another flow,
+                                                                        gives status 00 32 35 for 20 32 35
 flows      HTTP fields that end in the segment that crosses offset      Fail: the fields whose deciding byte is past
            65,535, before, at and after the limit; fields open at the   65,535 keep their records: the Host value with
            end of a segment that crosses it or ends at it; a segment    its CR at 65,536 (lane 1 flow 164), the status
            that starts past it                                          ending at 65,536 (lane 3 flow 170) and the Host
                                                                         value behind the target (lane 0 flow 160, from
                                                                         65,552); the others pass
+table      A live table write while every lane slice holds a one-beat   Pass; fails on every lane with the wait for
+           request behind a full engine of 9 segment entries            the held beats removed (section 2.2)
+revision   Requests of eight flows a lane cut at random places, each    Pass, also on a copy of the RTL with 8 segment
+           target split, interleaved behind slow segments that fill     entries; no carried byte is lost
+           the segment entries, with the export ready and held
 =========  ===========================================================  ================================================
 
 4 Figures

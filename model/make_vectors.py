@@ -2322,7 +2322,35 @@ def entries_phases(scenario):
                 scenario.op(OP_EXPORT, EXPORT_READY)
             scenario.op(OP_WAIT_IDLE)
             scenario.op(OP_COUNTER_CHECK)
+
+    # Requests of eight flows cut at random places, each target split at
+    # least once, interleaved behind and between two slow segments
+    for mode in (EXPORT_READY, EXPORT_HOLD):
+        segments = []
+        for lane in range(LANES):
+            streams = [cut_request(rng, lane, 200 + index) for index in range(8)]
+            mixed = interleave(rng, streams)
+            half = len(mixed) // 2
+            segments += [slow(lane, 230)] + mixed[:half] + [slow(lane, 231)] + mixed[half:]
+        number = scenario.phase(segments)
+        scenario.op(OP_EXPORT, mode)
+        scenario.play(number)
+        if mode == EXPORT_HOLD:
+            scenario.op(OP_WAIT_CYCLES, 600)
+            scenario.op(OP_EXPORT, EXPORT_READY)
+        scenario.op(OP_WAIT_IDLE)
+        scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+def cut_request(rng, lane, flow):
+    # a request in 3 to 6 pieces, one cut inside its target
+    target = "/" + word(rng, 8, 90, string.ascii_lowercase + string.digits)
+    request = http_request("GET", target, host_name(rng))
+    inside = rng.randint(5, 4 + len(target) - 1)
+    cuts = sorted(set([inside] + rng.sample(range(1, len(request)), rng.randint(2, 5))))
+    sizes = [b - a for a, b in zip([0] + cuts, cuts)]
+    return stream(lane, flow, 0, HINT_HTTP, request, sizes, rng.getrandbits(32))
 
 
 # ============================================================================
