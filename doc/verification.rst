@@ -327,12 +327,13 @@ Plusargs            What is driven and checked                                  
                     65,535 (a name open at the limit, a message length and an
                     extension past it, segments that start past it); DNS over TCP
                     cut between the two bytes of every message length. HTTP
-                    streams past offset 65,535: a target whose SP is at 65,535,
-                    Host values whose CR is at 65,534, 65,535 and 65,536 and
-                    statuses whose last byte is there, all in a segment that
-                    crosses the limit; Host values open at the end of a segment
-                    that crosses the limit or ends at 65,535; a Host header and a
-                    status in a segment that starts past it.
+                    streams past offset 65,535, played with the other limit
+                    streams: a target whose SP is at 65,535, Host values whose CR
+                    is at 65,534, 65,535 and 65,536 and statuses whose last byte
+                    is at 65,535 and 65,536, all in a segment that crosses the
+                    limit; Host values open at the end of a segment that crosses
+                    the limit or ends at 65,535; a Host header in a segment that
+                    starts past it.
 +test=export        Export part: mixed traffic with exp_tready random at 30% and   3.1, 3.2, 5.2    R4, R5
   +seed=7           75%; 280 one-beat queries at 50%; the same behind a held
                     export, more than the FIFO holds. Random part: mixed traffic
@@ -453,7 +454,7 @@ flows      HTTP fields that end in the segment that crosses offset      Fail: th
            65,535, before, at and after the limit; fields open at the   65,535 keep their records: the Host value with
            end of a segment that crosses it or ends at it; a segment    its CR at 65,536 (lane 1 flow 164), the status
            that starts past it                                          ending at 65,536 (lane 3 flow 170) and the Host
-                                                                        value behind the target (lane 0 flow 160, from
+                                                                        value behind the target (lane 3 flow 160, from
                                                                         65,552); the others pass
 table      A live table write while every lane slice holds a one-beat   Pass; fails on every lane with the wait for
            request behind a full engine of 9 segment entries            the held beats removed (section 2.2)

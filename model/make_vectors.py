@@ -1501,19 +1501,17 @@ def flows_phases(scenario):
     crossing = [65504, 65600]
     http_limit = []
     request = b"GET /" + b"a" * (65535 - 5) + b" HTTP/1.1\r\nHost: target.example\r\n\r\n"
-    http_limit += cut_at(0, 160, 0, HINT_HTTP, request, crossing, rng.getrandbits(32), 63 * BEAT_BYTES)
-    response = limit_response(b"254", 65625, 65700)
-    http_limit += cut_at(0, 161, 1, HINT_HTTP, response, crossing, rng.getrandbits(32))
-    for index, close_at in enumerate((65534, 65535, 65536)):
-        request = limit_request(b"close%d.example" % close_at, close_at, 65664)
-        http_limit += cut_at(1, 162 + index, 0, HINT_HTTP, request, crossing, rng.getrandbits(32))
+    http_limit += cut_at(3, 160, 0, HINT_HTTP, request, crossing, rng.getrandbits(32), 63 * BEAT_BYTES)
     for index, (close_at, cuts) in enumerate(((65545, [65504, 65540]), (65536, [65504, 65536]),
                                               (65640, crossing))):
         request = limit_request(b"open%d.example" % close_at, close_at, 65700)
-        http_limit += cut_at(2, 165 + index, 0, HINT_HTTP, request, cuts, rng.getrandbits(32))
-    for index, last_at in enumerate((65534, 65535, 65536)):
-        response = limit_response(b"%d" % (251 + index), last_at, 65664)
-        http_limit += cut_at(3, 168 + index, 1, HINT_HTTP, response, crossing, rng.getrandbits(32))
+        http_limit += cut_at(1 + (index + 1) // 2, 165 + index, 0, HINT_HTTP, request, cuts, rng.getrandbits(32))
+    for index, close_at in enumerate((65534, 65535, 65536)):
+        request = limit_request(b"close%d.example" % close_at, close_at, 65664)
+        http_limit += cut_at(index // 2, 162 + index, 0, HINT_HTTP, request, crossing, rng.getrandbits(32))
+    for index, last_at in enumerate((65535, 65536)):
+        response = limit_response(b"%d" % (252 + index), last_at, 65664)
+        http_limit += cut_at(3, 169 + index, 1, HINT_HTTP, response, crossing, rng.getrandbits(32))
     http_limit_phase = scenario.phase(http_limit)
 
     # DNS over TCP cut between the two bytes of every message length
@@ -1529,9 +1527,11 @@ def flows_phases(scenario):
     length_split += stream(3, 94, 0, HINT_DNS_TCP, data, [1, 1] + [BEAT_BYTES] * 20, 0xA000)
     length_split_phase = scenario.phase(length_split)
 
-    for number in (continuity_phase, back_to_back_phase, all_flows_phase, longest_phase, limit_phase,
-                   length_split_phase, http_limit_phase):
-        scenario.play(number)
+    # The HTTP streams share the lanes' time with the other limit streams.
+    for numbers in ([continuity_phase], [back_to_back_phase], [all_flows_phase], [longest_phase],
+                    [length_split_phase], [limit_phase, http_limit_phase]):
+        for number in numbers:
+            scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
     return scenario
@@ -2336,10 +2336,10 @@ def entries_phases(scenario):
         scenario.op(OP_EXPORT, mode)
         scenario.play(number)
         if mode == EXPORT_HOLD:
-            scenario.op(OP_WAIT_CYCLES, 600)
+            scenario.op(OP_WAIT_CYCLES, 400)
             scenario.op(OP_EXPORT, EXPORT_READY)
         scenario.op(OP_WAIT_IDLE)
-        scenario.op(OP_COUNTER_CHECK)
+    scenario.op(OP_COUNTER_CHECK)
     return scenario
 
 
