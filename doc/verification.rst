@@ -444,8 +444,10 @@ http       A target and a Host value continued over full segments of    Fail: ev
            64 beats                                                     that continues the field after a full one (2
                                                                         extra on lane 0, 1 on lane 1), records correct
 http       Every split of the first six bytes of eleven streams whose   Fail: ``S 250 OK`` cut ``S 2``, ``50`` SP and
-           SP or CR comes among the first four bytes (section 8.4)      the rest on lane 0 flow 61 gives status 00 35
-                                                                        30, the first byte lost
+           SP or CR comes among the first four bytes (section 8.4)      the rest (lane 0 flow 61) gives status 00 35
+                                                                        30 for 32 35 30, and ``S  253`` cut ``S`` SP
+                                                                        SP, ``2``, ``5``, ``3`` and the rest (lane 2
+                                                                        flow 83) 00 32 35 for 20 32 35
 http       Ten responses cut in their first six bytes on fresh flows,   Fail on every lane: ``S  253`` cut ``S`` SP SP,
            in a fixed order                                             ``25``, ``3`` and the rest (flow 84), its second
                                                                         segment behind one segment of another flow,

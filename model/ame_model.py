@@ -249,7 +249,7 @@ class Stream:
         return 0 <= position < len(self.roles) and bool(self.roles[position] >> role & 1)
 
     def find_role(self, start, roles):
-        # None while the stream ends ahead of the role; Stop when the search passes the limit
+        # A search that passes the offset limit stops the parse.
         mask = sum(1 << role for role in roles)
         for position in range(start, len(self.roles)):
             if position > OFFSET_LIMIT:

@@ -560,7 +560,7 @@ def limit_stream(lane, flow, hint, head, tail, seq, tail_at=63600, beyond=300):
 
 
 def cut_at(lane, flow, direction, hint, data, cuts, seq, piece=SEGMENT_BYTES):
-    # segments of up to piece bytes ahead of the first cut, then one a cut
+    # pieces up to the first cut, then one a cut
     sizes = []
     offset = 0
     while offset < cuts[0]:
@@ -573,8 +573,7 @@ def cut_at(lane, flow, direction, hint, data, cuts, seq, piece=SEGMENT_BYTES):
 
 
 def limit_request(value, close_at, length):
-    # a request whose Host value ends with the CR at stream offset close_at,
-    # behind one header line that runs up to it
+    # Host value closed by the CR at close_at
     head = b"GET /limit HTTP/1.1\r\nX-Pad: "
     line = b"\r\nHost: " + value
     data = head + b"p" * (close_at - len(head) - len(line)) + line + b"\r\n\r\n"
@@ -583,7 +582,7 @@ def limit_request(value, close_at, length):
 
 
 def limit_response(code, last_at, length):
-    # a response whose status ends at stream offset last_at
+    # status ending at last_at
     head = b"HTTP/1.1"
     data = head + b"x" * (last_at - 3 - len(head)) + b" " + code + b" OK\r\n\r\n"
     assert data[last_at - 2:last_at + 1] == code
@@ -1327,9 +1326,8 @@ def short_start_phases(scenario):
     scenario.op(OP_WATCHDOG, 40000)
     scenario.load_table(short_start_table())
 
-    # Ten responses cut in their first six bytes, in an order whose fourth
-    # segment of flow 84 follows its second after one other, on fresh flows
-    # of every lane
+    # Fixed order on fresh flows: flow 84's second segment follows its first
+    # behind one segment of another flow, which lost the status's first byte.
     ordered = []
     for lane in range(LANES):
         pieces = {flow: stream(lane, flow, 1, HINT_HTTP, data, sizes, rng.getrandbits(32))
@@ -1337,8 +1335,7 @@ def short_start_phases(scenario):
         ordered += [pieces[flow].pop(0) for flow in ORDERED_FLOWS]
     ordered_phase = scenario.phase(ordered)
 
-    # Every split of the first six bytes into segments of 1 to 5 bytes, the
-    # rest in one more, with the SP or CR among the first four bytes
+    # every split of the first six bytes
     short_start = [[] for _ in range(LANES)]
     index = 0
     for direction, data in SHORT_START_STREAMS:
@@ -1389,7 +1386,7 @@ SHORT_START_STREAMS = [
 
 
 def short_start_table():
-    # entries of one byte, so that the SP may come among the first four bytes
+    # one-byte method and status entries
     return KeywordTable.build([
         ("A", bytes([0xFF, 0, 0, 0]), CLASS_METHOD),
         ("S", bytes([0xFF, 0, 0, 0]), CLASS_STATUS),
@@ -1400,7 +1397,7 @@ def short_start_table():
 
 
 def compositions(total, largest):
-    # every ordered split of total into parts of 1 to largest
+    # ordered splits into parts of 1 to largest
     if total == 0:
         return [[]]
     return [[first] + rest for first in range(1, min(total, largest) + 1)
@@ -2323,8 +2320,7 @@ def entries_phases(scenario):
             scenario.op(OP_WAIT_IDLE)
             scenario.op(OP_COUNTER_CHECK)
 
-    # Requests of eight flows cut at random places, each target split at
-    # least once, interleaved behind and between two slow segments
+    # cut requests behind slow segments
     for mode in (EXPORT_READY, EXPORT_HOLD):
         segments = []
         for lane in range(LANES):
@@ -2344,7 +2340,7 @@ def entries_phases(scenario):
 
 
 def cut_request(rng, lane, flow):
-    # a request in 3 to 6 pieces, one cut inside its target
+    # 3 to 6 pieces, one inside the target
     target = "/" + word(rng, 8, 90, string.ascii_lowercase + string.digits)
     request = http_request("GET", target, host_name(rng))
     inside = rng.randint(5, 4 + len(target) - 1)

@@ -5,7 +5,8 @@
 Open at the engine: size, routing, lvs, drc, slack, clocks, electrical. Open
 at the top: routing, slack, electrical, clocks, ir, drc, lvs, levels. The
 engine is being revised (implementation plan, section 8): the revised RTL
-passes the bench, routes globally without overflow and is 114,430 cells
+fails two bench runs on new cases (HTTP short starts, 64-beat continuations
+and the offset limit), routes globally without overflow and is 114,430 cells
 against a budget of 65,000 (run 47); it has not been routed or signed off.
 The top's new floorplan and grid route globally without overflow (run 45).
 Every miss stands in `signoff/pending` with its figure.
@@ -33,7 +34,7 @@ run (runs/index.rst) and the commit it comes from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 12 of 12 runs (16 of 16 items at the top, 15 of 15 at the engine) | bench, a5be73a | met |
+| Bench on RTL | all runs pass | 10 of 12 runs: http and flows fail on RTL findings (14 of 16 items at the top, 13 of 15 at the engine) | bench, 631eb2c | open |
 | Ingress extra stall cycles, workload | 0 | 0 | bench, a5be73a | met |
 | Export cycles per record | 2.0 | 1.994 | bench, a5be73a | met |
 | Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, a5be73a; `make restore-latency-netlist`, run 40 | met |
