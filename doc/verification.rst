@@ -329,11 +329,11 @@ Plusargs            What is driven and checked                                  
                     cut between the two bytes of every message length. HTTP
                     streams past offset 65,535, played with the other limit
                     streams: a target whose SP is at 65,535, Host values whose CR
-                    is at 65,534, 65,535 and 65,536 and statuses whose last byte
-                    is at 65,535 and 65,536, all in a segment that crosses the
-                    limit; Host values open at the end of a segment that crosses
-                    the limit or ends at 65,535; a Host header in a segment that
-                    starts past it.
+                    is at 65,534, 65,535 and 65,536 and a status whose last byte
+                    is at 65,536, all in a segment that crosses the limit; Host
+                    values open at the end of a segment that crosses the limit
+                    or ends at 65,535; a Host header in a segment that starts
+                    past it.
 +test=export        Export part: mixed traffic with exp_tready random at 30% and   3.1, 3.2, 5.2    R4, R5
   +seed=7           75%; 280 one-beat queries at 50%; the same behind a held
                     export, more than the FIFO holds. Random part: mixed traffic

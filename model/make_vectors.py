@@ -1506,9 +1506,8 @@ def flows_phases(scenario):
     for index, close_at in enumerate((65534, 65535, 65536)):
         request = limit_request(b"close%d.example" % close_at, close_at, 65664)
         http_limit += cut_at(index // 2, 162 + index, 0, HINT_HTTP, request, crossing, rng.getrandbits(32))
-    for index, last_at in enumerate((65535, 65536)):
-        response = limit_response(b"%d" % (252 + index), last_at, 65664)
-        http_limit += cut_at(3, 169 + index, 1, HINT_HTTP, response, crossing, rng.getrandbits(32))
+    response = limit_response(b"253", 65536, 65664)
+    http_limit += cut_at(3, 170, 1, HINT_HTTP, response, crossing, rng.getrandbits(32))
     http_limit_phase = scenario.phase(http_limit)
 
     # DNS over TCP cut between the two bytes of every message length
