@@ -85,9 +85,9 @@ single-beat HTTP requests, each a new stream, so one table applies to each.
 A write may also meet beats that a lane slice accepted before it and holds
 behind a full engine, which must still meet the old table. With the write's
 wait for the held beats removed from a copy of the RTL (``lanes_clear`` tied
-high in ``ame_top``), the write order part of the table run fails on every
-lane: the request in the slice (flow 108, accepted in cycle 24,259, before the
-window opened in cycle 24,294) arrives without its Host record.
+high in ``ame_top``), the last case of the table run fails on every lane:
+the request in the slice (flow 189, accepted in cycle 23,784, before the
+window opened in cycle 23,819) arrives without its Host record.
 
 2.3 Counters
 ------------
@@ -374,12 +374,11 @@ Plusargs            What is driven and checked                                  
                     completes the first four bytes; eight counted entries
                     (four random patterns and their complements) met at every
                     lane by near misses with one bit flipped and by one hit a
-                    beat. Write order part: on every lane an 8-beat DNS over
-                    TCP segment of 128 empty messages holds its walker while
-                    one-beat requests behind it fill the engine's 9 segment
-                    entries and the lane slice, and the Host entry is disabled
-                    60 cycles in, while the slices hold requests accepted
-                    before the write.
+                    beat. On every lane an 8-beat DNS over TCP segment of 128
+                    empty messages holds its walker while one-beat requests
+                    behind it fill the engine's 9 segment entries and the lane
+                    slice, and the Host entry is disabled 60 cycles in, while
+                    the slices hold requests accepted before the write.
 +test=tolerance     Tolerance part: one-beat queries in rotation that take DNS     3.2, table 1,    R1, E1,
                     walker 0, 1 or 2 to exactly 6 beats with one record (combined  4.3, 4.4, 4.6    E2, E4,
                     8) and to 7 (9), each walker on every lane; ClientHellos                        D1 to D9

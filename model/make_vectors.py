@@ -1906,19 +1906,6 @@ def table_phases(scenario):
     scenario.play(sweep_phase)
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
-    return scenario
-
-
-# ============================================================================
-# Run table: write order part
-# ============================================================================
-
-def table_order_phases(scenario):
-    rng = scenario.random
-    scenario.op(OP_WATCHDOG, 40000)
-    scenario.load_table(standard_table())
-    without_host = standard_table()
-    without_host.set_entry(4, "Host", 0x00, CLASS_HOST)
 
     # An 8-beat DNS over TCP segment of 128 empty messages holds its walker
     # for about 130 cycles, so the one-beat requests behind it fill the
@@ -1926,15 +1913,16 @@ def table_order_phases(scenario):
     slow = []
     requests = []
     for lane in range(LANES):
-        slow.append(Segment(lane, 1, 0, rng.getrandbits(32), HINT_DNS_TCP, dns_tcp([b""] * 128)))
+        slow.append(Segment(lane, 180, 0, rng.getrandbits(32), HINT_DNS_TCP, dns_tcp([b""] * 128)))
         for index in range(16):
             request = http_request("GET", "/%d" % index, "o%d" % lane)
             assert len(request) <= BEAT_BYTES
-            requests.append(Segment(lane, 100 + index, 0, rng.getrandbits(32), HINT_HTTP, request))
+            requests.append(Segment(lane, 181 + index, 0, rng.getrandbits(32), HINT_HTTP, request))
     slow_phase = scenario.phase(slow)
     order_phase = scenario.phase(requests, alternative=(standard_table(), without_host))
 
     # The write comes while the slices hold requests accepted before it.
+    scenario.load_table(standard_table())
     scenario.play(slow_phase)
     scenario.play(order_phase)
     scenario.op(OP_WAIT_CYCLES, 60)
@@ -2633,7 +2621,7 @@ RUNS = {
     "export":      [(export_phases, 606), (random_phases, 1212)],
     "resets":      [(core_reset_phases, 707), (fabric_reset_phases, 808), (reset_sweep_phases, 909)],
     "ahb":         [(ahb_phases, 1010)],
-    "table":       [(table_phases, 1111), (table_order_phases, 1112)],
+    "table":       [(table_phases, 1111)],
     "tolerance":   [(tolerance_phases, 1313), (rates_phases, 1616)],
     "revision":    [(revision_phases, 1414), (entries_phases, 1515)],
     "scan":        [(scan_phases, 1717)],
