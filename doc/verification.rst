@@ -434,7 +434,7 @@ Plusargs            What is driven and checked                                  
 ==================  =============================================================  ===============  ========
 
 The cases in the following table close open items of the bench. Each gives
-its outcome on the RTL of the commit that added it.
+its outcome on the RTL of 2a92eec.
 
 =========  ===========================================================  ================================================
 Run        Case                                                         Outcome on the RTL
@@ -504,7 +504,7 @@ the tests avoid the cases where another reading would give other results.
   message.
 * The HTTP scan needs the offset of every byte up to the end of its parse.
   A field closed by a byte at offset 65,535 or below keeps its record, and
-  one that the limit finds open is dropped, with a status whose last byte
+  one that the limit finds open is dropped, as is a status whose last byte
   is past 65,535. The tests' fields that the limit finds open have 32 bytes
   or less, so none of their records is decided ahead of it.
 * Unmapped addresses answer OKAY also during a core reset. The read value of

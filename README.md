@@ -34,7 +34,7 @@ run (runs/index.rst) and the commit it comes from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 10 of 12 runs: http and flows fail on RTL findings (14 of 16 items at the top, 13 of 15 at the engine) | bench, 631eb2c | open |
+| Bench on RTL | all runs pass | 10 of 12 runs: http and flows fail on RTL findings (14 of 16 items at the top, 13 of 15 at the engine) | bench, 594dfa7 | open |
 | Ingress extra stall cycles, workload | 0 | 0 | bench, a5be73a | met |
 | Export cycles per record | 2.0 | 1.994 | bench, a5be73a | met |
 | Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, a5be73a; `make restore-latency-netlist`, run 40 | met |
