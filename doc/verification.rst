@@ -434,23 +434,30 @@ Plusargs            What is driven and checked                                  
 ==================  =============================================================  ===============  ========
 
 The cases in the following table close open items of the bench. Each gives
-its outcome on the RTL of 2a92eec.
+its outcome on the RTL of 2a92eec and, where that failed, the fix.
 
 =========  ===========================================================  ================================================
 Run        Case                                                         Outcome on the RTL
 =========  ===========================================================  ================================================
 http       A target and a Host value continued over full segments of    Fail: event 6 counted again for each segment
            64 beats                                                     that continues the field after a full one (2
-                                                                        extra on lane 0, 1 on lane 1), records correct
+                                                                        extra on lane 0, 1 on lane 1), records correct.
+                                                                        The beat index after beat 63 wrapped to 0 in
+                                                                        the scanner's end place; it is 7 bits wide now,
+                                                                        and the case passes
 http       Every split of the first six bytes of eleven streams whose   Fail: ``S 250 OK`` cut ``S 2``, ``50`` SP and
            SP or CR comes among the first four bytes (section 8.4)      the rest (lane 0 flow 61) gives status 00 35
                                                                         30 for 32 35 30, and ``S  253`` cut ``S`` SP
                                                                         SP, ``2``, ``5``, ``3`` and the rest (lane 2
-                                                                        flow 83) 00 32 35 for 20 32 35
+                                                                        flow 83) 00 32 35 for 20 32 35. The start
+                                                                        place of a response's open field was not
+                                                                        written in the check phase; it is now, and the
+                                                                        case passes
 http       Ten responses cut in their first six bytes on fresh flows,   Fail on every lane: ``S  253`` cut ``S`` SP SP,
            in a fixed order                                             ``25``, ``3`` and the rest (flow 84), its second
                                                                         segment behind one segment of another flow,
-                                                                        gives status 00 32 35 for 20 32 35
+                                                                        gives status 00 32 35 for 20 32 35. Passes
+                                                                        with the fix above
 flows      HTTP fields that end in the segment that crosses offset      Fail: the fields whose deciding byte is past
            65,535, before, at and after the limit; fields open at the   65,535 keep their records: the Host value with
            end of a segment that crosses it or ends at it; a segment    its CR at 65,536 (lane 1 flow 164), the status
@@ -771,11 +778,13 @@ until its first four bytes are complete (implementation plan, section 2.1),
 and a probe outside the bench sent each stream of the table with every split
 of its first six bytes and matched the model. The short start part of the
 http run sends eleven such streams with every split of their first six bytes
-into segments of 1 to 5 bytes, the rest in one more, interleaved by lane. It
-fails: a status whose first byte lies in a segment ahead of the one that
-completes the first four bytes loses that byte in some orders of the streams
-on a lane, as in the first pass (section 3). In the table below each stream
-is sent as the first segment given, a one-byte segment and the rest.
+into segments of 1 to 5 bytes, the rest in one more, interleaved by lane.
+It first failed on the revised scanner: a status whose first byte lies in a
+segment ahead of the one that completes the first four bytes lost that byte
+in some orders of the streams on a lane, as in the first pass, because the
+open field's start place was not written in the check phase of a response.
+With that write the run passes. In the table below each stream is sent as
+the first segment given, a one-byte segment and the rest.
 
 =======================================  ============================  ==================================================
 Stream and first segment                 Expected                      First pass

@@ -127,8 +127,8 @@ module ame_http_scanner
   endfunction
 
   // Place of a lane in a beat
-  function automatic place_t place_at(input logic [5:0] index, input logic [4:0] lane);
-    place_at = place_t'({2'd0, index, lane});
+  function automatic place_t place_at(input logic [6:0] index, input logic [4:0] lane);
+    place_at = place_t'({1'b0, index, lane});
   endfunction
 
   // Place of the byte before the first set lane of a thermometer, without an
@@ -138,16 +138,16 @@ module ame_http_scanner
     if (upto[0]) begin
       place_before = place_t'(signed'({index_before, 5'd31}));
     end else begin
-      place_before = place_at(index, lane_of({1'b0, upto[31:1]}));
+      place_before = place_at({1'b0, index}, lane_of({1'b0, upto[31:1]}));
     end
   endfunction
 
   // Place of a lane plus a small step, the index counted up a stage early
   function automatic place_t place_after(input logic [4:0] lane, input logic [2:0] step,
-                                        input logic [5:0] index, input logic [5:0] index_after);
+                                        input logic [5:0] index, input logic [6:0] index_after);
     logic [5:0] sum;
     sum         = {1'b0, lane} + {3'd0, step};
-    place_after = place_at(sum[5] ? index_after : index, sum[4:0]);
+    place_after = place_at(sum[5] ? index_after : {1'b0, index}, sum[4:0]);
   endfunction
 
   // ==========================================================================
@@ -460,7 +460,7 @@ module ame_http_scanner
   logic [31:0] beat_lanes;
   logic [5:0]  index_now;
   logic [6:0]  index_before;
-  logic [5:0]  index_after;
+  logic [6:0]  index_after;
   place_t      base;
   place_t      beat_end;
   logic        from_early;
@@ -492,9 +492,9 @@ module ame_http_scanner
 
   assign index_now    = first ? 6'd0 : scan_index;
   assign index_before = first ? 7'h7f : {1'b0, scan_index} - 7'd1;
-  assign index_after  = first ? 6'd1 : scan_index + 6'd1;
-  assign base         = place_at(index_now, 5'd0);
-  assign beat_end     = beat.count[5] ? place_at(index_after, 5'd0) : place_at(index_now, beat.count[4:0]);
+  assign index_after  = first ? 7'd1 : {1'b0, scan_index} + 7'd1;
+  assign base         = place_at({1'b0, index_now}, 5'd0);
+  assign beat_end     = beat.count[5] ? place_at(index_after, 5'd0) : place_at({1'b0, index_now}, beat.count[4:0]);
   assign from_early = first && entry_phase == PHASE_CHECK;
 
   always_comb begin
@@ -657,7 +657,7 @@ module ame_http_scanner
               || (from_early && phase_checked == PHASE_STATUS);
       f0_close = status_close;
       f0_write = (first && entry_phase == PHASE_STATUS) || (phase_checked == PHASE_SEEK && space_found)
-              || (from_early && phase_checked == PHASE_STATUS);
+              || (from_early && phase_checked == PHASE_STATUS) || (first && phase_checked == PHASE_CHECK);
       f0_place = status_from;
     end
     if (phase_checked == PHASE_DONE || f0_bad) begin
@@ -833,7 +833,7 @@ module ame_http_scanner
   place_t      value_open;
   place_t      value_end;
   logic [6:0]  value_before;
-  logic [5:0]  value_after;
+  logic [6:0]  value_after;
   logic [31:0] skip_from;
   logic [31:0] start_upto;
   logic        start_found;
@@ -864,8 +864,8 @@ module ame_http_scanner
     end
 
     value_before = {1'b0, value_index} - 7'd1;
-    value_after  = value_index + 6'd1;
-    value_end    = value_count[5] ? place_at(value_after, 5'd0) : place_at(value_index, value_count[4:0]);
+    value_after  = {1'b0, value_index} + 7'd1;
+    value_end    = value_count[5] ? place_at(value_after, 5'd0) : place_at({1'b0, value_index}, value_count[4:0]);
 
     // value start, the first byte after the colon that is not SP
     if (value_colon) begin
