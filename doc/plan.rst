@@ -448,6 +448,15 @@ the opening cycle, or the tail's beats if the event also finishes the segment
 short of a record. A record loads its high beat whenever its first byte is
 not beat aligned, before its bytes are known to reach it.
 
+A record that leaves only a tail in a finished segment issues the tail in
+the same cycle and retires the segment, when the tail's beats stay in the
+window once the record's low beat is dropped: the high beat becomes the low
+one, as in a load from the high beat. A one-beat segment that continues a
+field then takes two builder cycles, the take of its event and the record
+with its tail, which is the lane's rate. With the tail in a cycle of its own
+and the window's move before it, such a segment took four cycles, and two
+HTTP flows in turn in one-beat segments filled the 9 segment entries.
+
 The window holds the beats from the buffer in a pair of registers and the
 carried bytes, read from the store or forwarded from a kept tail, in a
 third, the carried register. A beat from the buffer is written into the

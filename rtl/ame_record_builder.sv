@@ -389,6 +389,30 @@ module ame_record_builder
   assign issue_tail   = ready && want_tail && tail_ready && can_retire && !tail_kept
                      && shift == tail_position[4:0];
 
+  // A record that leaves only a tail behind it in a finished segment issues
+  // the tail in the same cycle, when the tail's beats are in the window once
+  // the record's low beat is dropped. A one-beat segment that continues a
+  // field then takes two cycles, as the lane gives it.
+  span_t after_wanted_end;
+  logic  after_some;
+  logic  after_wanted;
+  logic  tail_swap_fits;
+  logic  tail_stay_fits;
+  logic  tail_behind;
+  logic  tail_swap;
+  logic  tail_out;
+
+  assign after_wanted_end = wanted_end + 14'sd32;
+  assign after_some       = length_span > position_after;
+  assign after_wanted     = length_span > after_wanted_end;
+  assign tail_swap_fits   = !tail_high && high_at_tail;
+  assign tail_stay_fits   = tail_high && next_at_tail;
+
+  assign tail_behind = issue_record && finished && !closed && can_retire && after_some && !after_wanted
+                    && (tail_swap_fits || tail_stay_fits);
+  assign tail_swap   = tail_behind && !tail_high;
+  assign tail_out    = issue_tail || tail_behind;
+
   // A field opened in this cycle that ends the segment short of a record
   // loads the tail's beats at once.
   span_t length_tail;
@@ -608,7 +632,7 @@ module ame_record_builder
     for (int g = 0; g < WINDOW_GROUPS; g++) begin
       if (rst) begin
         high_slot[g] <= 1'b0;
-      end else if (low_from_high) begin
+      end else if (low_from_high || tail_swap) begin
         high_slot[g] <= !high_slot[g];
       end
     end
@@ -617,7 +641,7 @@ module ame_record_builder
   always_ff @(posedge clk) begin
     if (rst) begin
       low_carried <= 1'b0;
-    end else if (low_from_high || low_from_buffer) begin
+    end else if (low_from_high || low_from_buffer || tail_swap) begin
       low_carried <= 1'b0;
     end else if (load_carried) begin
       low_carried <= 1'b1;
@@ -677,7 +701,7 @@ module ame_record_builder
   // ==========================================================================
   // Segment retire
   // ==========================================================================
-  assign field_done = !field_active || empty_field || (issue_record && record_last) || issue_tail
+  assign field_done = !field_active || empty_field || (issue_record && record_last) || tail_out
                    || (ends_empty && !open_take);
   assign retire_now = ready && field_finished && field_done && can_retire
                    && !(want_tail && !issue_tail);
@@ -705,15 +729,15 @@ module ame_record_builder
   assign capture_write  = capture_pending;
   assign current_read   = !capture_pending && prefetch_pending && view.valid && !view.udp;
   assign next_read      = !capture_pending && !prefetch_pending && next_valid && !next_udp;
-  assign same_flow_tail = issue_tail && next_flow == view.flow;
+  assign same_flow_tail = tail_out && next_flow == view.flow;
   assign tail_here      = tail_kept && view.valid && !view.udp && view.flow == capture_flow;
   assign forward        = tail_here && !load_low && !low_valid;
   assign preload        = carried_valid && !load_low && !low_valid && !forward && !tail_kept;
 
   // a kept tail holds its offset
   always_ff @(posedge clk) begin
-    if (issue_tail || !tail_kept || load_low || load_high || forward) begin
-      shift <= operation[4:0];
+    if (tail_out || !tail_kept || load_low || load_high || forward) begin
+      shift <= tail_behind ? tail_position[4:0] : operation[4:0];
     end
   end
 
@@ -724,8 +748,8 @@ module ame_record_builder
       prefetch_pending <= 1'b1;
       carried_valid    <= 1'b0;
     end else begin
-      capture_pending <= issue_tail && !view.udp;
-      if (issue_tail && !view.udp) begin
+      capture_pending <= tail_out && !view.udp;
+      if (tail_out && !view.udp) begin
         tail_kept <= 1'b1;
       end else if (load_low || load_high || forward) begin
         tail_kept <= 1'b0;
@@ -744,7 +768,7 @@ module ame_record_builder
         end
       end
     end
-    if (issue_tail) begin
+    if (tail_out) begin
       capture_flow  <= view.flow;
     end
   end
