@@ -136,6 +136,17 @@ flags, the segment starts and the direction labels of stream bytes 0 to 2. The
 segment that completes the four bytes gives the method, target or status from
 those bytes with the right labels, or event 7 without a record.
 
+A segment that starts at stream offset 65,536 or later takes the done phase
+at its view. In the segment that holds offset 65,535 the lanes past it are
+masked, from a limit worked out a stage ahead of the scan for the beat that
+enters it, and a segment that goes on past that offset stops the parse in
+the beat that holds it. The ingress flags a start of 65,504 or more in the
+unit view, so that a first beat's limit needs no compare behind the view. A field still open there is cut: its close carries
+the place of offset 65,535 with the drop flag, and the builder sends only
+the field's records whose deciding byte lies at or before it, none of them
+as the last. A status whose three bytes do not all lie at or before the
+offset is cut the same way and gives no record.
+
 Events 4 to 6 are taken from the header beat of a record with chain index 0
 on the record port. A field of more than 64 records (2,048 bytes) would
 therefore count again at every 64th record.
@@ -447,6 +458,11 @@ bound is taken against the registered position. Its first beat is loaded in
 the opening cycle, or the tail's beats if the event also finishes the segment
 short of a record. A record loads its high beat whenever its first byte is
 not beat aligned, before its bytes are known to reach it.
+
+A close that comes with the drop flag cuts the field at the close's last
+byte: a record issues only while that byte lies 32 or more bytes past the
+position, no record is the field's last and no tail is written. The HTTP
+scanner cuts a field this way at the offset limit.
 
 A record that leaves only a tail in a finished segment issues the tail in
 the same cycle and retires the segment, when the tail's beats stay in the

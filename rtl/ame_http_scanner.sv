@@ -220,12 +220,6 @@ module ame_http_scanner
     middle_stage <= read_stage;
   end
 
-  // the first SP of the beat is found a stage early
-  always_ff @(posedge scan_clk) begin
-    scan_stage <= middle_stage;
-    space_upto <= prefix_or(middle_stage.sp);
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid   <= 1'b0;
@@ -497,8 +491,90 @@ module ame_http_scanner
   assign beat_end     = beat.count[5] ? place_at(index_after, 5'd0) : place_at(index_now, beat.count[4:0]);
   assign from_early = first && entry_phase == PHASE_CHECK;
 
+  // Offset limit. Stream offset 65,535 lies in a segment that starts at
+  // 63,488 or more, at place ~start[10:0]. The beat entering the scan stage
+  // has its SP and CR flags masked past it, from the start and index that
+  // the scan stage takes in this cycle, and a segment that goes on past it
+  // stops the parse there and cuts the open field. A Host header or header
+  // end past it is left, since the stop ends the parse in that beat.
+  logic        here_first;
+  logic [31:0] in_first;
+  logic [16:0] start_next;
+  logic [5:0]  index_next;
+  logic        here_next;
+  logic [31:0] in_next;
+  logic        here_ahead;
+  logic [4:0]  lane_ahead;
+  logic [31:0] in_limit_ahead;
+  logic [31:0] present_ahead;
+  logic [31:0] beyond_ahead;
+  logic [31:0] space_ahead;
+  logic        space_first;
+  logic        space_next;
+  logic        stop_first;
+  logic        stop_next;
+  flags_t      middle_limited;
+  logic        space_inside;
+  logic        limit_here;
+  logic [4:0]  limit_lane;
+  logic        limit_stop;
+  logic [31:0] in_limit;
+  place_t      limit_place;
+
   always_comb begin
-    space_found = space_upto[31] && (phase_checked == PHASE_METHOD || phase_checked == PHASE_SEEK);
+    // the ingress flags a first beat that holds the limit, since the view comes late
+    here_first = view.limit_first;
+    start_next = scan_valid ? start : scan_start;
+    index_next = scan_valid ? index_after : scan_index;
+    here_next  = !start_next[16] && &start_next[15:11] && index_next == ~start_next[10:5];
+    for (int i = 0; i < 32; i++) begin
+      in_first[i]      = !here_first || 5'(i) <= ~view.start[4:0];
+      in_next[i]       = !here_next || 5'(i) <= ~start_next[4:0];
+      present_ahead[i] = 6'(i) < middle_stage.count;
+      beyond_ahead[i]  = 6'(i) + 6'd1 < middle_stage.count;
+    end
+
+    if (middle_stage.first) begin
+      here_ahead     = here_first;
+      lane_ahead     = ~view.start[4:0];
+      in_limit_ahead = in_first;
+    end else begin
+      here_ahead     = here_next;
+      lane_ahead     = ~start_next[4:0];
+      in_limit_ahead = in_next;
+    end
+
+    middle_limited    = middle_stage;
+    middle_limited.sp = middle_stage.sp & in_limit_ahead;
+    middle_limited.cr = middle_stage.cr & in_limit_ahead;
+  end
+
+  // the first SP of the beat is found a stage early
+  assign space_ahead = prefix_or(middle_stage.sp);
+
+  // A first beat's limit lane picks from the vectors, rather than masking
+  // them ahead of a reduction, so that the late view only drives selects.
+  always_comb begin
+    space_first = here_first ? space_ahead[~view.start[4:0]] : space_ahead[31];
+    stop_first  = here_first && (!middle_stage.last || beyond_ahead[~view.start[4:0]]);
+    space_next  = |(space_ahead & in_next);
+    stop_next   = here_next && (!middle_stage.last || |(present_ahead & ~in_next));
+  end
+
+  always_ff @(posedge scan_clk) begin
+    scan_stage   <= middle_limited;
+    space_upto   <= space_ahead;
+    space_inside <= middle_stage.first ? space_first : space_next;
+    limit_here   <= here_ahead;
+    limit_lane   <= lane_ahead;
+    limit_stop   <= middle_stage.first ? stop_first : stop_next;
+    in_limit     <= in_limit_ahead;
+  end
+
+  assign limit_place = place_at(index_now, limit_lane);
+
+  always_comb begin
+    space_found = space_inside && (phase_checked == PHASE_METHOD || phase_checked == PHASE_SEEK);
     space_lane  = lane_of(space_upto);
 
     // The target's end is searched from both starts it can have, so that
@@ -579,7 +655,7 @@ module ame_http_scanner
     end
     // an SP that ends the segment opens the status in the next one
     status_edge  = phase_checked == PHASE_SEEK && beat.last && space_lane == 5'(beat.count - 6'd1);
-    status_close = status_open && status_last < beat_end;
+    status_close = status_open && status_last < beat_end && !(limit_here && status_last > limit_place);
   end
 
   // ---------------------------------------------------------------------------
@@ -605,6 +681,10 @@ module ame_http_scanner
   logic        f1_label;
   logic        f1_write;
   place_t      f1_place;
+  logic        cut_method;
+  logic        cut_target;
+  logic        cut_status;
+  logic        scan_cut;
   logic [2:0]  label0;
   logic [2:0]  label1;
 
@@ -646,19 +726,26 @@ module ame_http_scanner
     end
     f1_carried = first && carried_in && entry_phase == PHASE_TARGET;
 
+    // field open at the offset limit
+    cut_method = limit_stop && !entry_mode && phase_checked == PHASE_METHOD && !space_found;
+    cut_target = limit_stop && !entry_mode && target_open && !target_found;
+    cut_status = limit_stop && entry_mode && status_open && !status_close;
+    scan_cut   = cut_method || cut_target || cut_status;
+
+    // A cut status is placed to end at the limit.
     if (!entry_mode) begin
       f0_open  = first && (phase_checked == PHASE_CHECK || method_open);
-      f0_close = method_close && !(from_early && early_space && early_space_at == 2'd0);
-      f0_write = method_close;
-      f0_place = method_last;
+      f0_close = (method_close && !(from_early && early_space && early_space_at == 2'd0)) || cut_method;
+      f0_write = method_close || cut_method;
+      f0_place = cut_method ? limit_place : method_last;
     end else begin
       f0_open  = (first && (phase_checked == PHASE_CHECK || entry_phase == PHASE_STATUS))
               || (phase_checked == PHASE_SEEK && space_found && !status_edge)
               || (from_early && phase_checked == PHASE_STATUS);
-      f0_close = status_close;
+      f0_close = status_close || cut_status;
       f0_write = (first && entry_phase == PHASE_STATUS) || (phase_checked == PHASE_SEEK && space_found)
-              || (from_early && phase_checked == PHASE_STATUS);
-      f0_place = status_from;
+              || (from_early && phase_checked == PHASE_STATUS) || cut_status;
+      f0_place = cut_status ? limit_place - 13'sd2 : status_from;
     end
     if (phase_checked == PHASE_DONE || f0_bad) begin
       f0_open  = f0_open && !f0_bad && entry_phase != PHASE_DONE;
@@ -667,9 +754,9 @@ module ame_http_scanner
 
     // A target that starts with the segment has no method close to count from.
     f1_open  = target_new || (first && entry_phase == PHASE_TARGET);
-    f1_close = target_close && !entry_mode;
-    f1_write = target_close;
-    f1_place = target_last;
+    f1_close = (target_close && !entry_mode) || cut_target;
+    f1_write = target_close || cut_target;
+    f1_place = cut_target ? limit_place : target_last;
   end
 
   // ---------------------------------------------------------------------------
@@ -697,6 +784,9 @@ module ame_http_scanner
       phase_next = PHASE_TARGET;
     end else begin
       phase_next = phase_checked;
+    end
+    if (limit_stop) begin
+      phase_next = PHASE_DONE;
     end
 
     // the X field open at the beat's end
@@ -791,6 +881,8 @@ module ame_http_scanner
   logic                    value_viewed;
   logic [3:0]              value_restored_phase;
   logic [16:0]             value_restored_prior;
+  logic                    value_stop;
+  logic [4:0]              value_limit_lane;
   place_t                  value_finish;
 
   ame_clock_gate u_value_gate (
@@ -807,13 +899,15 @@ module ame_http_scanner
     value_index          <= first ? 6'd0 : scan_index;
     value_slot           <= first ? write_slot : scan_slot;
     value_segment        <= beat.segment;
-    value_text           <= beat_lanes & ~beat.sp;
+    value_text           <= beat_lanes & ~beat.sp & in_limit;
     value_cr             <= beat.cr;
     value_from_colon     <= {colon_upto[30:0], 1'b0};
     value_colon          <= headers && colon_found;
     value_viewed         <= viewed;
     value_restored_phase <= (restore_fresh || restore_stop) ? PHASE_DONE : restore_state.phase;
     value_restored_prior <= restore_state.body;
+    value_stop           <= limit_stop;
+    value_limit_lane     <= limit_lane;
   end
 
   always_ff @(posedge clk) begin
@@ -845,6 +939,7 @@ module ame_http_scanner
   place_t      value_open_next;
   logic        f2_open;
   logic        f2_close;
+  logic        f2_cut;
   logic        f2_carried;
   place_t      f2_start;
   place_t      f2_last;
@@ -887,11 +982,12 @@ module ame_http_scanner
 
     f2_open    = start_found || (value_first && value_entry == PHASE_VALUE);
     f2_carried = !start_found && value_first && value_entry == PHASE_VALUE;
-    f2_close   = close_found;
+    f2_cut     = value_stop && !close_found && (start_found || value_entry == PHASE_VALUE);
+    f2_close   = close_found || f2_cut;
     f2_start   = place_t'({2'd0, value_index, lane_of(start_upto)});
-    f2_last    = place_before(close_upto, value_index, value_before);
+    f2_last    = f2_cut ? place_at(value_index, value_limit_lane) : place_before(close_upto, value_index, value_before);
 
-    if (close_found) begin
+    if (close_found || value_stop) begin
       value_phase_next = PHASE_DONE;
     end else if (start_found || value_entry == PHASE_VALUE) begin
       value_phase_next = PHASE_VALUE;
@@ -976,6 +1072,7 @@ module ame_http_scanner
   logic [SLOTS-1:0]        slot_f2_open;
   logic [SLOTS-1:0]        slot_f2_close;
   logic [SLOTS-1:0]        slot_f2_carried;
+  logic [SLOTS-1:0]        slot_cut;
   logic [SLOTS-1:0]        slot_finished;
   logic [SLOTS-1:0]        slot_mode;
   logic [SLOTS-1:0][16:0]  slot_prior;
@@ -1036,6 +1133,11 @@ module ame_http_scanner
         slot_f2_carried[e] <= slot_f2_carried[e] | f2_carried;
         slot_finished[e]   <= value_last;
       end
+      if (allocate) begin
+        slot_cut[e] <= scan_cut;
+      end else begin
+        slot_cut[e] <= slot_cut[e] | (scan_write && scan_cut) | (value_write && f2_cut);
+      end
     end
 
     ame_clock_gate u_header_gate (
@@ -1068,7 +1170,7 @@ module ame_http_scanner
 
     ame_clock_gate u_place3_gate (
       .clk       (clk),
-      .enable    (value_write && close_found),
+      .enable    (value_write && f2_close),
       .scan_en   (scan_en),
       .gated_clk (place3_clk)
     );
@@ -1163,6 +1265,7 @@ module ame_http_scanner
   logic        held_f2_close;
   logic        held_f2_carried;
   logic        held_finished;
+  logic        held_cut;
   logic        held_mode;
   logic [16:0] held_prior;
   logic [10:0] held_length;
@@ -1189,6 +1292,7 @@ module ame_http_scanner
     held_f2_close   = 1'b0;
     held_f2_carried = 1'b0;
     held_finished   = 1'b0;
+    held_cut        = 1'b0;
     held_mode       = 1'b0;
     held_prior      = '0;
     held_length     = '0;
@@ -1214,6 +1318,7 @@ module ame_http_scanner
         held_f2_close   = held_f2_close | slot_f2_close[e];
         held_f2_carried = held_f2_carried | slot_f2_carried[e];
         held_finished   = held_finished | slot_finished[e];
+        held_cut        = held_cut | slot_cut[e];
         held_mode       = held_mode | slot_mode[e];
         held_prior      = held_prior | slot_prior[e];
         held_length     = held_length | slot_length[e];
@@ -1300,6 +1405,7 @@ module ame_http_scanner
     next_event.close       = next_close;
     next_event.finish      = next_finish;
     next_event.bad         = next_bad;
+    next_event.drop        = next_close && held_cut && !later_open;
     case (next_field)
       2'd0:    next_event.kind = held_mode ? 3'(FIELD_HTTP_STATUS) : 3'(FIELD_HTTP_METHOD);
       2'd1:    next_event.kind = 3'(FIELD_HTTP_TARGET);
@@ -1329,6 +1435,7 @@ module ame_http_scanner
       next_event.open  = 1'b0;
       next_event.close = 1'b0;
       next_event.bad   = 1'b0;
+      next_event.drop  = 1'b0;
     end
   end
 

@@ -102,6 +102,7 @@ module ame_ingress
   logic [23:0]                entry_tail   [SEGMENT_SLOTS];
   logic                       entry_fresh  [SEGMENT_SLOTS];
   logic [16:0]                entry_start  [SEGMENT_SLOTS];
+  logic                       entry_limit  [SEGMENT_SLOTS];
   logic [STATE_BITS-1:0]      entry_state  [SEGMENT_SLOTS];
 
   logic [SEGMENT_BITS-1:0]    head;
@@ -714,6 +715,7 @@ module ame_ingress
     logic [23:0]             tail_bytes;
     logic                    fresh;
     logic [16:0]             start;
+    logic                    limit_first;
     logic [STATE_BITS-1:0]   state;
 
     assign here_allocate = allocate && tail == SEGMENT_BITS'(e);
@@ -782,9 +784,12 @@ module ame_ingress
       .gated_clk (select_clk)
     );
 
+    // Offset 65,535 in the first beat, for the HTTP scanner, whose view of
+    // the start comes too late for the compare.
     always_ff @(posedge select_clk) begin
-      fresh <= !continuing;
-      start <= start_offset;
+      fresh       <= !continuing;
+      start       <= start_offset;
+      limit_first <= !start_offset[16] && &start_offset[15:5];
     end
 
     // Parse state: restored from the store or copied from the older entry
@@ -823,6 +828,7 @@ module ame_ingress
     assign entry_tail[e]   = tail_bytes;
     assign entry_fresh[e]  = fresh;
     assign entry_start[e]  = start;
+    assign entry_limit[e]  = limit_first;
     assign entry_state[e]  = state;
   end
 
@@ -842,6 +848,7 @@ module ame_ingress
     logic                    udp;
     logic                    dir;
     logic                    fresh;
+    logic                    limit_first;
     logic [16:0]             start;
     logic [STATE_BITS-1:0]   state;
     logic                    bypass;
@@ -853,9 +860,10 @@ module ame_ingress
       ready  = 1'b0;
       udp    = 1'b0;
       dir    = 1'b0;
-      fresh  = 1'b0;
-      start  = '0;
-      state  = '0;
+      fresh       = 1'b0;
+      limit_first = 1'b0;
+      start       = '0;
+      state       = '0;
       for (int e = 0; e < SEGMENT_SLOTS; e++) begin
         origin = origin | (select[e] ? entry_origin[e] : '0);
         state  = state | (select[e] ? entry_state[e] : '0);
@@ -864,6 +872,7 @@ module ame_ingress
         dir    = dir || (select[e] && entry_dir[e]);
         fresh  = fresh || (select[e] && entry_fresh[e]);
         start  = start | (select[e] ? entry_start[e] : '0);
+        limit_first = limit_first || (select[e] && entry_limit[e]);
       end
       origin_select = entry_select(origin);
     end
@@ -872,7 +881,7 @@ module ame_ingress
     assign bypass  = result_valid[u] && waiting && |(result_target[u] & origin_select);
 
     // fields in the order of unit_view_t
-    assign view[u] = {ready, udp, dir, fresh, origin, start, bypass ? result_value[u] : state};
+    assign view[u] = {ready, udp, dir, fresh, limit_first, origin, start, bypass ? result_value[u] : state};
   end
 
   // ==========================================================================

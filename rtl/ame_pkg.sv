@@ -60,6 +60,7 @@ package ame_pkg;
     logic                    udp;
     logic                    dir;
     logic                    fresh;
+    logic                    limit_first;
     logic [SEGMENT_BITS-1:0] origin;
     logic [16:0]             start;
     logic [STATE_BITS-1:0]   state;
@@ -81,7 +82,8 @@ package ame_pkg;
   } build_view_t;
 
   // field event from a parse unit to the record builder, applied in the
-  // order open, close, drop, finish
+  // order open, close, drop, finish; a close with drop cuts the field at its
+  // last byte, so only records decided at or before it leave, none as last
   typedef struct packed {
     logic        open;
     logic        close;

@@ -67,6 +67,7 @@ module ame_record_builder
   logic [2:0]  kind;
   span_t       position;
   logic        closed;
+  logic        cut;
   span_t       last_byte;
   logic        trunc;
   logic [11:0] sent;
@@ -141,6 +142,7 @@ module ame_record_builder
   logic [2:0]   field_kind;
   span_t        field_position;
   logic         field_closed;
+  logic         field_cut;
   span_t        field_last;
   logic         field_trunc;
   logic [11:0]  field_sent;
@@ -154,6 +156,7 @@ module ame_record_builder
     field_kind        = kind;
     field_position    = position;
     field_closed      = closed;
+    field_cut         = cut;
     field_last        = last_byte;
     field_trunc       = trunc;
     field_sent        = sent;
@@ -168,6 +171,7 @@ module ame_record_builder
         field_kind        = event_now.kind;
         field_position    = start_position;
         field_closed      = 1'b0;
+        field_cut         = 1'b0;
         field_trunc       = 1'b0;
         field_sent        = carry_sent;
         field_prev_length = event_now.prev_length;
@@ -175,10 +179,11 @@ module ame_record_builder
       end
       if (event_now.close) begin
         field_closed = 1'b1;
+        field_cut    = event_now.drop;
         field_last   = event_last;
         field_trunc  = event_now.trunc;
       end
-      if (event_now.drop) begin
+      if (event_now.drop && !event_now.close) begin
         field_active = 1'b0;
       end
       if (event_now.finish) begin
@@ -257,6 +262,7 @@ module ame_record_builder
   logic        now_over;
   logic [5:0]  closed_reach;
   logic        now_negative;
+  logic        now_reach;
   logic [5:0]  closed_count;
   logic        want_record;
   logic        want_tail;
@@ -271,23 +277,24 @@ module ame_record_builder
   logic        can_retire;
 
   always_comb begin
-    now_active   = active && !(take && event_now.drop) && !open_take;
+    now_active   = active && !(take && event_now.drop && !event_now.close) && !open_take;
     now_closed   = closed || close_take;
     now_some     = close_take ? event_some : kept_some;
     now_over     = close_take ? event_over : kept_over;
+    now_reach    = close_take ? (event_now.drop ? event_over : event_some) : (cut ? kept_over : kept_some);
     now_negative = close_take ? event_now.last[11] : last_byte[13];
     closed_count = (close_take ? event_now.last[5:0] : last_byte[5:0]) - position[5:0] + 6'd1;
     closed_reach = closed_count + {1'b0, position[4:0]};
 
     if (now_closed) begin
-      want_record = now_active && now_some;
+      want_record = now_active && now_reach;
     end else if (field_finished) begin
       want_record = now_active && length_wanted;
     end else begin
       want_record = now_active && (kept_passed || (take && event_passed) || (progress_here && unit_passed));
     end
     want_tail   = now_active && !now_closed && field_finished && length_some && !length_wanted;
-    empty_field = now_active && now_closed && !now_some;
+    empty_field = now_active && now_closed && !now_reach;
     ends_empty  = field_finished && !now_closed && !length_some;
 
     count       = (!now_closed || now_over) ? 6'd32 : closed_count;
@@ -825,6 +832,7 @@ module ame_record_builder
       build_segment <= '0;
       active        <= 1'b0;
       closed        <= 1'b0;
+      cut           <= 1'b0;
       finished      <= 1'b0;
       taken_passed  <= '0;
     end else if (retire_now) begin
@@ -836,6 +844,7 @@ module ame_record_builder
       active       <= field_active && !field_done;
       kind         <= field_kind;
       closed       <= field_closed;
+      cut          <= field_cut;
       last_byte    <= field_last;
       trunc        <= field_trunc;
       prev_length  <= field_prev_length;
