@@ -140,8 +140,10 @@ A segment that starts at stream offset 65,536 or later takes the done phase
 at its view. In the segment that holds offset 65,535 the lanes past it are
 masked, from a limit worked out a stage ahead of the scan for the beat that
 enters it, and a segment that goes on past that offset stops the parse in
-the beat that holds it. The ingress flags a start of 65,504 or more in the
-unit view, so that a first beat's limit needs no compare behind the view. A field still open there is cut: its close carries
+the beat that holds it. The ingress registers at select whether a segment's
+first beat holds the offset, and in which lane, and the scanner takes that
+with the beat in the next cycle, where the unit view comes too late for the
+compare. A field still open there is cut: its close carries
 the place of offset 65,535 with the drop flag, and the builder sends only
 the field's records whose deciding byte lies at or before it, none of them
 as the last. A status whose three bytes do not all lie at or before the

@@ -91,6 +91,8 @@ module ame_engine
   logic                                 hand_valid;
   logic [2:0]                           hand_unit;
   logic [SEGMENT_BITS-1:0]              hand_segment;
+  logic                                 first_limit;
+  logic [4:0]                           first_limit_lane;
   logic                                 edge_valid;
   logic                                 edge_http;
   logic [23:0]                          edge_carry;
@@ -154,6 +156,8 @@ module ame_engine
     .hand_valid           (hand_valid),
     .hand_unit            (hand_unit),
     .hand_segment         (hand_segment),
+    .first_limit          (first_limit),
+    .first_limit_lane     (first_limit_lane),
     .edge_valid           (edge_valid),
     .edge_http            (edge_http),
     .edge_carry           (edge_carry),
@@ -401,6 +405,8 @@ module ame_engine
     .hand_segment     (beat_segment),
     .view_segment     (view_segment[UNIT_HTTP]),
     .view             (view[UNIT_HTTP]),
+    .first_limit      (first_limit),
+    .first_limit_lane (first_limit_lane),
     .hits_valid       (hits_valid),
     .hits_first       (hits_first),
     .hits             (hits),

@@ -16,6 +16,10 @@ module ame_http_scanner
   output logic [SEGMENT_BITS-1:0] view_segment,
   input  unit_view_t              view,
 
+  // offset limit in the first beat, with the view
+  input  logic                    first_limit,
+  input  logic [4:0]              first_limit_lane,
+
   // hits of HTTP beats at the read stage
   input  logic                    hits_valid,
   input  logic                    hits_first,
@@ -522,13 +526,12 @@ module ame_http_scanner
   place_t      limit_place;
 
   always_comb begin
-    // the ingress flags a first beat that holds the limit, since the view comes late
-    here_first = view.limit_first;
+    here_first = first_limit;
     start_next = scan_valid ? start : scan_start;
     index_next = scan_valid ? index_after : scan_index;
     here_next  = !start_next[16] && &start_next[15:11] && index_next == ~start_next[10:5];
     for (int i = 0; i < 32; i++) begin
-      in_first[i]      = !here_first || 5'(i) <= ~view.start[4:0];
+      in_first[i]      = !here_first || 5'(i) <= first_limit_lane;
       in_next[i]       = !here_next || 5'(i) <= ~start_next[4:0];
       present_ahead[i] = 6'(i) < middle_stage.count;
       beyond_ahead[i]  = 6'(i) + 6'd1 < middle_stage.count;
@@ -536,7 +539,7 @@ module ame_http_scanner
 
     if (middle_stage.first) begin
       here_ahead     = here_first;
-      lane_ahead     = ~view.start[4:0];
+      lane_ahead     = first_limit_lane;
       in_limit_ahead = in_first;
     end else begin
       here_ahead     = here_next;
@@ -552,11 +555,10 @@ module ame_http_scanner
   // the first SP of the beat is found a stage early
   assign space_ahead = prefix_or(middle_stage.sp);
 
-  // A first beat's limit lane picks from the vectors, rather than masking
-  // them ahead of a reduction, so that the late view only drives selects.
+  // a first beat's limit lane picks from the vectors
   always_comb begin
-    space_first = here_first ? space_ahead[~view.start[4:0]] : space_ahead[31];
-    stop_first  = here_first && (!middle_stage.last || beyond_ahead[~view.start[4:0]]);
+    space_first = here_first ? space_ahead[first_limit_lane] : space_ahead[31];
+    stop_first  = here_first && (!middle_stage.last || beyond_ahead[first_limit_lane]);
     space_next  = |(space_ahead & in_next);
     stop_next   = here_next && (!middle_stage.last || |(present_ahead & ~in_next));
   end
@@ -732,11 +734,13 @@ module ame_http_scanner
     cut_status = limit_stop && entry_mode && status_open && !status_close;
     scan_cut   = cut_method || cut_target || cut_status;
 
-    // A cut status is placed to end at the limit.
+    // A cut status is placed to end at the limit. A stop writes the place
+    // whenever the field may be cut, from registers, since a place written
+    // again without a cut is the one already held.
     if (!entry_mode) begin
       f0_open  = first && (phase_checked == PHASE_CHECK || method_open);
       f0_close = (method_close && !(from_early && early_space && early_space_at == 2'd0)) || cut_method;
-      f0_write = method_close || cut_method;
+      f0_write = method_close || (limit_stop && phase_checked == PHASE_METHOD);
       f0_place = cut_method ? limit_place : method_last;
     end else begin
       f0_open  = (first && (phase_checked == PHASE_CHECK || entry_phase == PHASE_STATUS))
@@ -744,7 +748,7 @@ module ame_http_scanner
               || (from_early && phase_checked == PHASE_STATUS);
       f0_close = status_close || cut_status;
       f0_write = (first && entry_phase == PHASE_STATUS) || (phase_checked == PHASE_SEEK && space_found)
-              || (from_early && phase_checked == PHASE_STATUS) || cut_status;
+              || (from_early && phase_checked == PHASE_STATUS) || limit_stop;
       f0_place = cut_status ? limit_place - 13'sd2 : status_from;
     end
     if (phase_checked == PHASE_DONE || f0_bad) begin
@@ -940,6 +944,7 @@ module ame_http_scanner
   logic        f2_open;
   logic        f2_close;
   logic        f2_cut;
+  logic        value_cut_able;
   logic        f2_carried;
   place_t      f2_start;
   place_t      f2_last;
@@ -983,9 +988,13 @@ module ame_http_scanner
     f2_open    = start_found || (value_first && value_entry == PHASE_VALUE);
     f2_carried = !start_found && value_first && value_entry == PHASE_VALUE;
     f2_cut     = value_stop && !close_found && (start_found || value_entry == PHASE_VALUE);
+
+    // A stop writes the cut's place whenever a value may be open, from
+    // registers, which is harmless when none opens.
+    value_cut_able = value_stop && (value_colon || value_entry == PHASE_SKIP || value_entry == PHASE_VALUE);
     f2_close   = close_found || f2_cut;
     f2_start   = place_t'({2'd0, value_index, lane_of(start_upto)});
-    f2_last    = f2_cut ? place_at(value_index, value_limit_lane) : place_before(close_upto, value_index, value_before);
+    f2_last    = close_found ? place_before(close_upto, value_index, value_before) : place_at(value_index, value_limit_lane);
 
     if (close_found || value_stop) begin
       value_phase_next = PHASE_DONE;
@@ -1170,7 +1179,7 @@ module ame_http_scanner
 
     ame_clock_gate u_place3_gate (
       .clk       (clk),
-      .enable    (value_write && f2_close),
+      .enable    (value_write && (close_found || value_cut_able)),
       .scan_en   (scan_en),
       .gated_clk (place3_clk)
     );
@@ -1528,6 +1537,9 @@ module ame_http_scanner
   assign unused_view = ^{view.ready, view.udp, restore_state.spare};
 
   view_ready : assert property (@(posedge clk) disable iff (rst) !(middle_start && !view.ready));
+
+  first_limit_view : assert property (@(posedge clk) disable iff (rst)
+    !(middle_start && (first_limit != (!view.start[16] && &view.start[15:5]) || first_limit_lane != ~view.start[4:0])));
 
   slots_overflow : assert property (@(posedge clk) disable iff (rst)
     !(scan_valid && first && slots_held == (SLOTS_BITS+1)'(SLOTS) && !release_slot));

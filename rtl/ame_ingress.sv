@@ -35,6 +35,10 @@ module ame_ingress
   output logic [2:0]                           hand_unit,
   output logic [SEGMENT_BITS-1:0]              hand_segment,
 
+  // offset limit in a segment's first beat
+  output logic                                 first_limit,
+  output logic [4:0]                           first_limit_lane,
+
   // carried bytes for matches across the segment start
   output logic                                 edge_valid,
   output logic                                 edge_http,
@@ -102,7 +106,6 @@ module ame_ingress
   logic [23:0]                entry_tail   [SEGMENT_SLOTS];
   logic                       entry_fresh  [SEGMENT_SLOTS];
   logic [16:0]                entry_start  [SEGMENT_SLOTS];
-  logic                       entry_limit  [SEGMENT_SLOTS];
   logic [STATE_BITS-1:0]      entry_state  [SEGMENT_SLOTS];
 
   logic [SEGMENT_BITS-1:0]    head;
@@ -672,6 +675,16 @@ module ame_ingress
   assign select_write = select_valid && select_first;
   assign short_write  = select_write && select_single && !select_udp && select_head_count < 6'd3;
 
+  // Offset 65,535 in the first beat, registered at select for the HTTP
+  // scanner, which takes it with that beat a cycle later, where the unit
+  // view comes too late for the compare.
+  always_ff @(posedge clk) begin
+    if (select_write) begin
+      first_limit      <= !start_offset[16] && &start_offset[15:5];
+      first_limit_lane <= ~start_offset[4:0];
+    end
+  end
+
   // An entry without a unit keeps an empty parse state.
   always_comb begin
     if (read_unit == UNIT_NONE) begin
@@ -715,7 +728,6 @@ module ame_ingress
     logic [23:0]             tail_bytes;
     logic                    fresh;
     logic [16:0]             start;
-    logic                    limit_first;
     logic [STATE_BITS-1:0]   state;
 
     assign here_allocate = allocate && tail == SEGMENT_BITS'(e);
@@ -784,12 +796,9 @@ module ame_ingress
       .gated_clk (select_clk)
     );
 
-    // Offset 65,535 in the first beat, for the HTTP scanner, whose view of
-    // the start comes too late for the compare.
     always_ff @(posedge select_clk) begin
-      fresh       <= !continuing;
-      start       <= start_offset;
-      limit_first <= !start_offset[16] && &start_offset[15:5];
+      fresh <= !continuing;
+      start <= start_offset;
     end
 
     // Parse state: restored from the store or copied from the older entry
@@ -828,7 +837,6 @@ module ame_ingress
     assign entry_tail[e]   = tail_bytes;
     assign entry_fresh[e]  = fresh;
     assign entry_start[e]  = start;
-    assign entry_limit[e]  = limit_first;
     assign entry_state[e]  = state;
   end
 
@@ -848,7 +856,6 @@ module ame_ingress
     logic                    udp;
     logic                    dir;
     logic                    fresh;
-    logic                    limit_first;
     logic [16:0]             start;
     logic [STATE_BITS-1:0]   state;
     logic                    bypass;
@@ -860,10 +867,9 @@ module ame_ingress
       ready  = 1'b0;
       udp    = 1'b0;
       dir    = 1'b0;
-      fresh       = 1'b0;
-      limit_first = 1'b0;
-      start       = '0;
-      state       = '0;
+      fresh  = 1'b0;
+      start  = '0;
+      state  = '0;
       for (int e = 0; e < SEGMENT_SLOTS; e++) begin
         origin = origin | (select[e] ? entry_origin[e] : '0);
         state  = state | (select[e] ? entry_state[e] : '0);
@@ -872,7 +878,6 @@ module ame_ingress
         dir    = dir || (select[e] && entry_dir[e]);
         fresh  = fresh || (select[e] && entry_fresh[e]);
         start  = start | (select[e] ? entry_start[e] : '0);
-        limit_first = limit_first || (select[e] && entry_limit[e]);
       end
       origin_select = entry_select(origin);
     end
@@ -881,7 +886,7 @@ module ame_ingress
     assign bypass  = result_valid[u] && waiting && |(result_target[u] & origin_select);
 
     // fields in the order of unit_view_t
-    assign view[u] = {ready, udp, dir, fresh, limit_first, origin, start, bypass ? result_value[u] : state};
+    assign view[u] = {ready, udp, dir, fresh, origin, start, bypass ? result_value[u] : state};
   end
 
   // ==========================================================================

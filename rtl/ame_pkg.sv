@@ -60,7 +60,6 @@ package ame_pkg;
     logic                    udp;
     logic                    dir;
     logic                    fresh;
-    logic                    limit_first;
     logic [SEGMENT_BITS-1:0] origin;
     logic [16:0]             start;
     logic [STATE_BITS-1:0]   state;
