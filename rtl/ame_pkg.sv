@@ -81,7 +81,8 @@ package ame_pkg;
   } build_view_t;
 
   // field event from a parse unit to the record builder, applied in the
-  // order open, close, drop, finish
+  // order open, close, drop, finish; a close with drop cuts the field at its
+  // last byte, so only records decided at or before it leave, none as last
   typedef struct packed {
     logic        open;
     logic        close;
