@@ -146,12 +146,17 @@ module ame_http_scanner
     end
   endfunction
 
+  // Place 2,048, past beat 63, where the six-bit index after it wraps
+  function automatic place_t place_beyond(input logic carry, input logic [5:0] index);
+    place_beyond = place_t'({1'b0, carry && index == 6'd63, 11'd0});
+  endfunction
+
   // Place of a lane plus a small step, the index counted up a stage early
   function automatic place_t place_after(input logic [4:0] lane, input logic [2:0] step,
                                         input logic [5:0] index, input logic [5:0] index_after);
     logic [5:0] sum;
     sum         = {1'b0, lane} + {3'd0, step};
-    place_after = place_at(sum[5] ? index_after : index, sum[4:0]);
+    place_after = place_at(sum[5] ? index_after : index, sum[4:0]) | place_beyond(sum[5], index);
   endfunction
 
   // ==========================================================================
@@ -492,7 +497,7 @@ module ame_http_scanner
   assign index_before = first ? 7'h7f : {1'b0, scan_index} - 7'd1;
   assign index_after  = first ? 6'd1 : scan_index + 6'd1;
   assign base         = place_at(index_now, 5'd0);
-  assign beat_end     = beat.count[5] ? place_at(index_after, 5'd0) : place_at(index_now, beat.count[4:0]);
+  assign beat_end     = beat.count[5] ? place_at(index_after, 5'd0) | place_beyond(1'b1, index_now) : place_at(index_now, beat.count[4:0]);
   assign from_early = first && entry_phase == PHASE_CHECK;
 
   // Offset limit. Stream offset 65,535 lies in a segment that starts at
@@ -965,7 +970,7 @@ module ame_http_scanner
 
     value_before = {1'b0, value_index} - 7'd1;
     value_after  = value_index + 6'd1;
-    value_end    = value_count[5] ? place_at(value_after, 5'd0) : place_at(value_index, value_count[4:0]);
+    value_end    = value_count[5] ? place_at(value_after, 5'd0) | place_beyond(1'b1, value_index) : place_at(value_index, value_count[4:0]);
 
     // value start, the first byte after the colon that is not SP
     if (value_colon) begin
