@@ -143,11 +143,11 @@ enters it, and a segment that goes on past that offset stops the parse in
 the beat that holds it. The ingress registers at select whether a segment's
 first beat holds the offset, and in which lane, and the scanner takes that
 with the beat in the next cycle, where the unit view comes too late for the
-compare. A field still open there is cut: its close carries
-the place of offset 65,535 with the drop flag, and the builder sends only
-the field's records whose deciding byte lies at or before it, none of them
-as the last. A status whose three bytes do not all lie at or before the
-offset is cut the same way and gives no record.
+compare. A field still open there is cut: its close carries the place of
+offset 65,535 with the drop flag, and the builder sends only the field's
+records whose deciding byte lies at or before it, none of them as the last.
+A status whose three bytes do not all lie at or before the offset is cut the
+same way and gives no record.
 
 Events 4 to 6 are taken from the header beat of a record with chain index 0
 on the record port. A field of more than 64 records (2,048 bytes) would
