@@ -137,6 +137,19 @@ flags, the segment starts and the direction labels of stream bytes 0 to 2. The
 segment that completes the four bytes gives the method, target or status from
 those bytes with the right labels, or event 7 without a record.
 
+A segment that starts at stream offset 65,536 or later takes the done phase
+at its view. In the segment that holds offset 65,535 the lanes past it are
+masked, from a limit worked out a stage ahead of the scan for the beat that
+enters it, and a segment that goes on past that offset stops the parse in
+the beat that holds it. The ingress registers at select whether a segment's
+first beat holds the offset, and in which lane, and the scanner takes that
+with the beat in the next cycle, where the unit view comes too late for the
+compare. A field still open there is cut: its close carries the place of
+offset 65,535 with the drop flag, and the builder sends only the field's
+records whose deciding byte lies at or before it, none of them as the last.
+A status whose three bytes do not all lie at or before the offset is cut the
+same way and gives no record.
+
 Events 4 to 6 are taken from the header beat of a record with chain index 0
 on the record port. A field of more than 64 records (2,048 bytes) would
 therefore count again at every 64th record.
@@ -465,6 +478,20 @@ bound is taken against the registered position. Its first beat is loaded in
 the opening cycle, or the tail's beats if the event also finishes the segment
 short of a record. A record loads its high beat whenever its first byte is
 not beat aligned, before its bytes are known to reach it.
+
+A close that comes with the drop flag cuts the field at the close's last
+byte: a record issues only while that byte lies 32 or more bytes past the
+position, no record is the field's last and no tail is written. The HTTP
+scanner cuts a field this way at the offset limit.
+
+A record that leaves only a tail in a finished segment issues the tail in
+the same cycle and retires the segment, when the tail's beats stay in the
+window once the record's low beat is dropped: the high beat becomes the low
+one, as in a load from the high beat. A one-beat segment that continues a
+field then takes two builder cycles, the take of its event and the record
+with its tail, which is the lane's rate. With the tail in a cycle of its own
+and the window's move before it, such a segment took four cycles, and two
+HTTP flows in turn in one-beat segments filled the 9 segment entries.
 
 The window holds the beats from the buffer in a pair of registers and the
 carried bytes, read from the store or forwarded from a kept tail, in a

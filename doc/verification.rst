@@ -82,6 +82,13 @@ after the second against the new, and one in between against either, as
 section 6.3 of the specification allows. The segments of such phases are
 single-beat HTTP requests, each a new stream, so one table applies to each.
 
+A write may also meet beats that a lane slice accepted before it and holds
+behind a full engine, which must still meet the old table. With the write's
+wait for the held beats removed from a copy of the RTL (``lanes_clear`` tied
+high in ``ame_top``), the last case of the table run fails on every lane:
+the request in the slice (flow 189, accepted in cycle 23,784, before the
+window opened in cycle 23,819) arrives without its Host record.
+
 2.3 Counters
 ------------
 
@@ -304,6 +311,14 @@ Plusargs            What is driven and checked                                  
                     flows, the tails holding every bit both ways on every byte.
                     Targets of 2,080 and 4,200 bytes (66 and 132 records) in
                     segments of up to 1,460 bytes, counted once each in event 6.
+                    A 6,141-byte target and a 3,000-byte Host value continued
+                    over full segments of 64 beats, counted once in event 6.
+                    Short start part: with one-byte method and status entries,
+                    ten responses cut in their first six bytes in a fixed order
+                    on fresh flows of every lane; eleven streams whose SP or CR
+                    comes among the first four bytes, each with every split of
+                    its first six bytes into segments of 1 to 5 bytes and the
+                    rest in one more, interleaved by lane.
 +test=flows         Back-to-back 32-byte segments of one flow; a real gap, a       4.1              R2, R6
                     reused flow ID, a changed hint, a sequence number wrapping
                     past 2^32; one-beat and one-byte segments of one flow back to
@@ -311,7 +326,14 @@ Plusargs            What is driven and checked                                  
                     a 64-beat segment; DNS over TCP and TLS streams past offset
                     65,535 (a name open at the limit, a message length and an
                     extension past it, segments that start past it); DNS over TCP
-                    cut between the two bytes of every message length.
+                    cut between the two bytes of every message length. HTTP
+                    streams past offset 65,535, played with the other limit
+                    streams: a target whose SP is at 65,535, Host values whose CR
+                    is at 65,534, 65,535 and 65,536 and a status whose last byte
+                    is at 65,536, all in a segment that crosses the limit; Host
+                    values open at the end of a segment that crosses the limit
+                    or ends at 65,535; a Host header in a segment that starts
+                    past it.
 +test=export        Export part: mixed traffic with exp_tready random at 30% and   3.1, 3.2, 5.2    R4, R5
   +seed=7           75%; 280 one-beat queries at 50%; the same behind a held
                     export, more than the FIFO holds. Random part: mixed traffic
@@ -352,7 +374,11 @@ Plusargs            What is driven and checked                                  
                     completes the first four bytes; eight counted entries
                     (four random patterns and their complements) met at every
                     lane by near misses with one bit flipped and by one hit a
-                    beat.
+                    beat. On every lane an 8-beat DNS over TCP segment of 128
+                    empty messages holds its walker while one-beat requests
+                    behind it fill the engine's 9 segment entries and the lane
+                    slice, and the Host entry is disabled 60 cycles in, while
+                    the slices hold requests accepted before the write.
 +test=tolerance     Tolerance part: one-beat queries in rotation that take DNS     3.2, table 1,    R1, E1,
                     walker 0, 1 or 2 to exactly 6 beats with one record (combined  4.3, 4.4, 4.6    E2, E4,
                     8) and to 7 (9), each walker on every lane; ClientHellos                        D1 to D9
@@ -390,6 +416,10 @@ Plusargs            What is driven and checked                                  
                     with one-beat others that fill the segment entries first and
                     four-beat others that fill the beat buffer first, with the
                     export ready and held. Every Host record must arrive.
+                    Requests of eight flows a lane, each cut at random places
+                    into 3 to 6 pieces with at least one cut inside its target,
+                    interleaved behind and between two such DNS over TCP
+                    segments, with the export ready and held.
 +test=scan          ``test_mode`` high over mixed traffic, then a core and a       2.1, 2.2, 7.1,
                     fabric reset in test mode with every port check on and table   7.2, 7.4
                     and counters read back as cleared; ``scan_en`` high for 200
@@ -402,6 +432,44 @@ Plusargs            What is driven and checked                                  
                     records, beats and counters must agree lane by lane (section
                     2.6); mixed traffic again after both resets.
 ==================  =============================================================  ===============  ========
+
+The cases in the following table close open items of the bench. Each gives
+its outcome on the RTL of 2a92eec and, where that failed, the fix.
+
+=========  ===========================================================  ================================================
+Run        Case                                                         Outcome on the RTL
+=========  ===========================================================  ================================================
+http       A target and a Host value continued over full segments of    Fail: event 6 counted again for each segment
+           64 beats                                                     that continues the field after a full one (2
+                                                                        extra on lane 0, 1 on lane 1), records correct.
+                                                                        The beat index after beat 63 wrapped to 0 in
+                                                                        the scanner's end place; it is 7 bits wide now,
+                                                                        and the case passes
+http       Every split of the first six bytes of eleven streams whose   Fail: ``S 250 OK`` cut ``S 2``, ``50`` SP and
+           SP or CR comes among the first four bytes (section 8.4)      the rest (lane 0 flow 61) gives status 00 35
+                                                                        30 for 32 35 30, and ``S  253`` cut ``S`` SP
+                                                                        SP, ``2``, ``5``, ``3`` and the rest (lane 2
+                                                                        flow 83) 00 32 35 for 20 32 35. The start
+                                                                        place of a response's open field was not
+                                                                        written in the check phase; it is now, and the
+                                                                        case passes
+http       Ten responses cut in their first six bytes on fresh flows,   Fail on every lane: ``S  253`` cut ``S`` SP SP,
+           in a fixed order                                             ``25``, ``3`` and the rest (flow 84), its second
+                                                                        segment behind one segment of another flow,
+                                                                        gives status 00 32 35 for 20 32 35. Passes
+                                                                        with the fix above
+flows      HTTP fields that end in the segment that crosses offset      Fail: the fields whose deciding byte is past
+           65,535, before, at and after the limit; fields open at the   65,535 keep their records: the Host value with
+           end of a segment that crosses it or ends at it; a segment    its CR at 65,536 (lane 1 flow 164), the status
+           that starts past it                                          ending at 65,536 (lane 3 flow 170) and the Host
+                                                                        value behind the target (lane 3 flow 160, from
+                                                                        65,552); the others pass
+table      A live table write while every lane slice holds a one-beat   Pass; fails on every lane with the wait for
+           request behind a full engine of 9 segment entries            the held beats removed (section 2.2)
+revision   Requests of eight flows a lane cut at random places, each    Pass, also on a copy of the RTL with 8 segment
+           target split, interleaved behind slow segments that fill     entries; no carried byte is lost
+           the segment entries, with the export ready and held
+=========  ===========================================================  ================================================
 
 4 Figures
 =========
@@ -441,6 +509,11 @@ the tests avoid the cases where another reading would give other results.
   closed before keep their records and an open one is dropped. No test field
   has bytes past that offset, and each step that passes it stays inside its
   message.
+* The HTTP scan needs the offset of every byte up to the end of its parse.
+  A field closed by a byte at offset 65,535 or below keeps its record, and
+  one that the limit finds open is dropped, as is a status whose last byte
+  is past 65,535. The tests' fields that the limit finds open have 32 bytes
+  or less, so none of their records is decided ahead of it.
 * Unmapped addresses answer OKAY also during a core reset. The read value of
   COUNT_CLEAR is not checked.
 * A record's costs of table 1 are added in the cycle of the beat that holds
@@ -703,9 +776,15 @@ than one segment with the SP among them, the cases in the following table gave
 wrong records. The revised HTTP scanner keeps a stream's bytes as an open field
 until its first four bytes are complete (implementation plan, section 2.1),
 and a probe outside the bench sent each stream of the table with every split
-of its first six bytes and matched the model. The cases are not yet in the
-bench. Each stream is sent as the first segment given, a one-byte segment and
-the rest.
+of its first six bytes and matched the model. The short start part of the
+http run sends eleven such streams with every split of their first six bytes
+into segments of 1 to 5 bytes, the rest in one more, interleaved by lane.
+It first failed on the revised scanner: a status whose first byte lies in a
+segment ahead of the one that completes the first four bytes lost that byte
+in some orders of the streams on a lane, as in the first pass, because the
+open field's start place was not written in the check phase of a response.
+With that write the run passes. In the table below each stream is sent as
+the first segment given, a one-byte segment and the rest.
 
 =======================================  ============================  ==================================================
 Stream and first segment                 Expected                      First pass

@@ -559,6 +559,36 @@ def limit_stream(lane, flow, hint, head, tail, seq, tail_at=63600, beyond=300):
     return segments
 
 
+def cut_at(lane, flow, direction, hint, data, cuts, seq, piece=SEGMENT_BYTES):
+    # pieces up to the first cut, then one a cut
+    sizes = []
+    offset = 0
+    while offset < cuts[0]:
+        sizes.append(min(piece, cuts[0] - offset))
+        offset += sizes[-1]
+    for first, last in zip(cuts, cuts[1:]):
+        sizes.append(last - first)
+    assert len(data) - cuts[-1] <= SEGMENT_BYTES
+    return stream(lane, flow, direction, hint, data, sizes, seq)
+
+
+def limit_request(value, close_at, length):
+    # Host value closed by the CR at close_at
+    head = b"GET /limit HTTP/1.1\r\nX-Pad: "
+    line = b"\r\nHost: " + value
+    data = head + b"p" * (close_at - len(head) - len(line)) + line + b"\r\n\r\n"
+    assert data[close_at:close_at + 1] == b"\r" and data[close_at - len(value):close_at] == value
+    return data + b"b" * (length - len(data))
+
+
+def limit_response(code, last_at, length):
+    # status ending at last_at
+    head = b"HTTP/1.1"
+    data = head + b"x" * (last_at - 3 - len(head)) + b" " + code + b" OK\r\n\r\n"
+    assert data[last_at - 2:last_at + 1] == code
+    return data + b"b" * (length - len(data))
+
+
 def random_cuts(rng, length, pieces):
     if pieces <= 1 or length < pieces + 1:
         return []
@@ -1271,12 +1301,107 @@ def http_phases(scenario):
                                rng.getrandbits(32))
     long_phase = scenario.phase(long_targets)
 
+    # fields continued over full segments of 64 beats
+    full = []
+    request = b"GET /" + word(rng, 6140, 6140).encode() + b" HTTP/1.1\r\nHost: full.example\r\n\r\n"
+    full += stream(0, 170, 0, HINT_HTTP, request, [SEGMENT_BYTES] * 3, rng.getrandbits(32))
+    request = b"GET / HTTP/1.1\r\nHost: " + word(rng, 3000, 3000).encode() + b"\r\n\r\n"
+    full += stream(1, 170, 0, HINT_HTTP, request, [SEGMENT_BYTES], rng.getrandbits(32))
+    full_phase = scenario.phase(full)
+
     for number in (whole_phase, cut_phase, chained_phase, directions_phase, counting_phase, carried_phase,
-                   long_phase):
+                   long_phase, full_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+# ============================================================================
+# Run http: short start part
+# ============================================================================
+
+def short_start_phases(scenario):
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 40000)
+    scenario.load_table(short_start_table())
+
+    # Fixed order on fresh flows: flow 84's second segment follows its first
+    # behind one segment of another flow, which lost the status's first byte.
+    ordered = []
+    for lane in range(LANES):
+        pieces = {flow: stream(lane, flow, 1, HINT_HTTP, data, sizes, rng.getrandbits(32))
+                  for flow, (data, sizes) in ORDERED_SPLITS.items()}
+        ordered += [pieces[flow].pop(0) for flow in ORDERED_FLOWS]
+    ordered_phase = scenario.phase(ordered)
+
+    # every split of the first six bytes
+    short_start = [[] for _ in range(LANES)]
+    index = 0
+    for direction, data in SHORT_START_STREAMS:
+        for sizes in compositions(6, 5):
+            lane = index % LANES
+            short_start[lane].append(stream(lane, index // LANES, direction, HINT_HTTP, data, sizes,
+                                            rng.getrandbits(32)))
+            index += 1
+    short_start_phase = scenario.phase([segment for lane in range(LANES)
+                                        for segment in interleave(rng, short_start[lane])])
+
+    for number in (ordered_phase, short_start_phase):
+        scenario.play(number)
+        scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+ORDERED_SPLITS = {
+    63: (b"SI 251 Fine\r\n\r\n",  [1, 1, 2, 1, 1]),
+    73: (b"SIP 252 Fine\r\n\r\n", [1, 3, 2]),
+    75: (b"SI 251 Fine\r\n\r\n",  [2, 2, 2]),
+    76: (b"SIP 252 Fine\r\n\r\n", [3, 1, 2]),
+    77: (b"SIP 252 Fine\r\n\r\n", [4, 2]),
+    78: (b"S  253\r\n\r\n",       [1, 1, 1, 2, 1]),
+    80: (b"S  253\r\n\r\n",       [1, 2, 2, 1]),
+    81: (b"S  253\r\n\r\n",       [1, 4, 1]),
+    84: (b"S  253\r\n\r\n",       [3, 2, 1]),
+    85: (b"S  253\r\n\r\n",       [5, 1]),
+}
+
+ORDERED_FLOWS = [63, 78, 63, 73, 73, 81, 80, 77, 75, 78, 76, 63, 85, 84, 76, 84, 85, 73, 85, 73, 80, 78, 80, 76, 80,
+                 77, 80, 76, 75, 81, 84, 84, 78, 77, 81, 81, 75, 63, 75, 63, 63, 78, 78]
+
+SHORT_START_STREAMS = [
+    (0, b"A /one HTTP/1.1\r\nHost: a.split.example\r\n\r\n"),
+    (0, b"AB /two HTTP/1.1\r\nHost: ab.split.example\r\n\r\n"),
+    (0, b"ABC /three HTTP/1.1\r\nHost: abc.split.example\r\n\r\n"),
+    (0, b"A  /double HTTP/1.1\r\nHost: sp.split.example\r\n\r\n"),
+    (0, b"A /\r\nHost: cr.split.example\r\n\r\n"),
+    (0, b"AB \r\nHost: empty.split.example\r\n\r\n"),
+    (0, b"GET /get HTTP/1.1\r\nHost: get.split.example\r\n\r\n"),
+    (1, b"S 250 OK\r\n\r\n"),
+    (1, b"SI 251 Fine\r\n\r\n"),
+    (1, b"SIP 252 Fine\r\n\r\n"),
+    (1, b"S  253\r\n\r\n"),
+]
+
+
+def short_start_table():
+    # one-byte method and status entries
+    return KeywordTable.build([
+        ("A", bytes([0xFF, 0, 0, 0]), CLASS_METHOD),
+        ("S", bytes([0xFF, 0, 0, 0]), CLASS_STATUS),
+        ("Host", 0xDF, CLASS_HOST),
+        ("GET ", 0xFF, CLASS_METHOD),
+        ("HTTP", 0xFF, CLASS_STATUS),
+    ])
+
+
+def compositions(total, largest):
+    # ordered splits into parts of 1 to largest
+    if total == 0:
+        return [[]]
+    return [[first] + rest for first in range(1, min(total, largest) + 1)
+            for rest in compositions(total - first, largest)]
 
 
 # ============================================================================
@@ -1365,6 +1490,26 @@ def flows_phases(scenario):
     tls_past = limit_stream(2, 92, HINT_TLS, bytes(head), bytes(tail), 0x7000)
     limit_phase = scenario.phase(dns_open + dns_length + tls_past)
 
+    # HTTP streams past offset 65,535. A field that ends in the segment that
+    # crosses the limit keeps its record only when the byte that decides it
+    # is at 65,535 or below; a field open at the limit is dropped, and a
+    # segment that starts past it is not parsed. The long target comes in
+    # segments of 63 beats, which the case of full segments leaves apart.
+    crossing = [65504, 65600]
+    http_limit = []
+    request = b"GET /" + b"a" * (65535 - 5) + b" HTTP/1.1\r\nHost: target.example\r\n\r\n"
+    http_limit += cut_at(3, 160, 0, HINT_HTTP, request, crossing, rng.getrandbits(32), 63 * BEAT_BYTES)
+    for index, (close_at, cuts) in enumerate(((65545, [65504, 65540]), (65536, [65504, 65536]),
+                                              (65640, crossing))):
+        request = limit_request(b"open%d.example" % close_at, close_at, 65700)
+        http_limit += cut_at(1 + (index + 1) // 2, 165 + index, 0, HINT_HTTP, request, cuts, rng.getrandbits(32))
+    for index, close_at in enumerate((65534, 65535, 65536)):
+        request = limit_request(b"close%d.example" % close_at, close_at, 65664)
+        http_limit += cut_at(index // 2, 162 + index, 0, HINT_HTTP, request, crossing, rng.getrandbits(32))
+    response = limit_response(b"253", 65536, 65664)
+    http_limit += cut_at(3, 170, 1, HINT_HTTP, response, crossing, rng.getrandbits(32))
+    http_limit_phase = scenario.phase(http_limit)
+
     # DNS over TCP cut between the two bytes of every message length
     messages = [dns_query(dns_name("split%d.length.example" % index), index, extra=bytes(13 * index))
                 for index in range(6)]
@@ -1378,9 +1523,11 @@ def flows_phases(scenario):
     length_split += stream(3, 94, 0, HINT_DNS_TCP, data, [1, 1] + [BEAT_BYTES] * 20, 0xA000)
     length_split_phase = scenario.phase(length_split)
 
-    for number in (continuity_phase, back_to_back_phase, all_flows_phase, longest_phase, limit_phase,
-                   length_split_phase):
-        scenario.play(number)
+    # The HTTP streams share the lanes' time with the other limit streams.
+    for numbers in ([continuity_phase], [back_to_back_phase], [all_flows_phase], [longest_phase],
+                    [length_split_phase], [limit_phase, http_limit_phase]):
+        for number in numbers:
+            scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
     return scenario
@@ -1757,6 +1904,29 @@ def table_phases(scenario):
     sweep_phase = scenario.phase(sweep_segments)
     scenario.load_table(sweep)
     scenario.play(sweep_phase)
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
+
+    # An 8-beat DNS over TCP segment of 128 empty messages holds its walker
+    # for about 130 cycles, so the one-beat requests behind it fill the
+    # engine's segment entries and wait in its lane slice.
+    slow = []
+    requests = []
+    for lane in range(LANES):
+        slow.append(Segment(lane, 180, 0, rng.getrandbits(32), HINT_DNS_TCP, dns_tcp([b""] * 128)))
+        for index in range(16):
+            request = http_request("GET", "/%d" % index, "o%d" % lane)
+            assert len(request) <= BEAT_BYTES
+            requests.append(Segment(lane, 181 + index, 0, rng.getrandbits(32), HINT_HTTP, request))
+    slow_phase = scenario.phase(slow)
+    order_phase = scenario.phase(requests, alternative=(standard_table(), without_host))
+
+    # The write comes while the slices hold requests accepted before it.
+    scenario.load_table(standard_table())
+    scenario.play(slow_phase)
+    scenario.play(order_phase)
+    scenario.op(OP_WAIT_CYCLES, 60)
+    scenario.table_live(without_host)
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
     return scenario
@@ -2136,7 +2306,34 @@ def entries_phases(scenario):
                 scenario.op(OP_EXPORT, EXPORT_READY)
             scenario.op(OP_WAIT_IDLE)
             scenario.op(OP_COUNTER_CHECK)
+
+    # cut requests behind slow segments
+    for mode in (EXPORT_READY, EXPORT_HOLD):
+        segments = []
+        for lane in range(LANES):
+            streams = [cut_request(rng, lane, 200 + index) for index in range(8)]
+            mixed = interleave(rng, streams)
+            half = len(mixed) // 2
+            segments += [slow(lane, 230)] + mixed[:half] + [slow(lane, 231)] + mixed[half:]
+        number = scenario.phase(segments)
+        scenario.op(OP_EXPORT, mode)
+        scenario.play(number)
+        if mode == EXPORT_HOLD:
+            scenario.op(OP_WAIT_CYCLES, 400)
+            scenario.op(OP_EXPORT, EXPORT_READY)
+        scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+def cut_request(rng, lane, flow):
+    # 3 to 6 pieces, one inside the target
+    target = "/" + word(rng, 8, 90, string.ascii_lowercase + string.digits)
+    request = http_request("GET", target, host_name(rng))
+    inside = rng.randint(5, 4 + len(target) - 1)
+    cuts = sorted(set([inside] + rng.sample(range(1, len(request)), rng.randint(2, 5))))
+    sizes = [b - a for a, b in zip([0] + cuts, cuts)]
+    return stream(lane, flow, 0, HINT_HTTP, request, sizes, rng.getrandbits(32))
 
 
 # ============================================================================
@@ -2419,7 +2616,7 @@ RUNS = {
     "workload":    [(workload_phases, 101)],
     "dns":         [(dns_phases, 202)],
     "tls":         [(tls_phases, 303)],
-    "http":        [(http_phases, 404)],
+    "http":        [(http_phases, 404), (short_start_phases, 405)],
     "flows":       [(flows_phases, 505)],
     "export":      [(export_phases, 606), (random_phases, 1212)],
     "resets":      [(core_reset_phases, 707), (fabric_reset_phases, 808), (reset_sweep_phases, 909)],

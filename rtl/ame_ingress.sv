@@ -35,6 +35,10 @@ module ame_ingress
   output logic [2:0]                           hand_unit,
   output logic [SEGMENT_BITS-1:0]              hand_segment,
 
+  // offset limit in a segment's first beat
+  output logic                                 first_limit,
+  output logic [4:0]                           first_limit_lane,
+
   // carried bytes for matches across the segment start
   output logic                                 edge_valid,
   output logic                                 edge_http,
@@ -670,6 +674,16 @@ module ame_ingress
 
   assign select_write = select_valid && select_first;
   assign short_write  = select_write && select_single && !select_udp && select_head_count < 6'd3;
+
+  // Offset 65,535 in the first beat, registered at select for the HTTP
+  // scanner, which takes it with that beat a cycle later, where the unit
+  // view comes too late for the compare.
+  always_ff @(posedge clk) begin
+    if (select_write) begin
+      first_limit      <= !start_offset[16] && &start_offset[15:5];
+      first_limit_lane <= ~start_offset[4:0];
+    end
+  end
 
   // An entry without a unit keeps an empty parse state.
   always_comb begin

@@ -67,6 +67,7 @@ module ame_record_builder
   logic [2:0]  kind;
   span_t       position;
   logic        closed;
+  logic        cut;
   span_t       last_byte;
   logic        trunc;
   logic [11:0] sent;
@@ -141,6 +142,7 @@ module ame_record_builder
   logic [2:0]   field_kind;
   span_t        field_position;
   logic         field_closed;
+  logic         field_cut;
   span_t        field_last;
   logic         field_trunc;
   logic [11:0]  field_sent;
@@ -154,6 +156,7 @@ module ame_record_builder
     field_kind        = kind;
     field_position    = position;
     field_closed      = closed;
+    field_cut         = cut;
     field_last        = last_byte;
     field_trunc       = trunc;
     field_sent        = sent;
@@ -168,6 +171,7 @@ module ame_record_builder
         field_kind        = event_now.kind;
         field_position    = start_position;
         field_closed      = 1'b0;
+        field_cut         = 1'b0;
         field_trunc       = 1'b0;
         field_sent        = carry_sent;
         field_prev_length = event_now.prev_length;
@@ -175,10 +179,11 @@ module ame_record_builder
       end
       if (event_now.close) begin
         field_closed = 1'b1;
+        field_cut    = event_now.drop;
         field_last   = event_last;
         field_trunc  = event_now.trunc;
       end
-      if (event_now.drop) begin
+      if (event_now.drop && !event_now.close) begin
         field_active = 1'b0;
       end
       if (event_now.finish) begin
@@ -257,6 +262,7 @@ module ame_record_builder
   logic        now_over;
   logic [5:0]  closed_reach;
   logic        now_negative;
+  logic        now_reach;
   logic [5:0]  closed_count;
   logic        want_record;
   logic        want_tail;
@@ -271,23 +277,24 @@ module ame_record_builder
   logic        can_retire;
 
   always_comb begin
-    now_active   = active && !(take && event_now.drop) && !open_take;
+    now_active   = active && !(take && event_now.drop && !event_now.close) && !open_take;
     now_closed   = closed || close_take;
     now_some     = close_take ? event_some : kept_some;
     now_over     = close_take ? event_over : kept_over;
+    now_reach    = close_take ? (event_now.drop ? event_over : event_some) : (cut ? kept_over : kept_some);
     now_negative = close_take ? event_now.last[11] : last_byte[13];
     closed_count = (close_take ? event_now.last[5:0] : last_byte[5:0]) - position[5:0] + 6'd1;
     closed_reach = closed_count + {1'b0, position[4:0]};
 
     if (now_closed) begin
-      want_record = now_active && now_some;
+      want_record = now_active && now_reach;
     end else if (field_finished) begin
       want_record = now_active && length_wanted;
     end else begin
       want_record = now_active && (kept_passed || (take && event_passed) || (progress_here && unit_passed));
     end
     want_tail   = now_active && !now_closed && field_finished && length_some && !length_wanted;
-    empty_field = now_active && now_closed && !now_some;
+    empty_field = now_active && now_closed && !now_reach;
     ends_empty  = field_finished && !now_closed && !length_some;
 
     count       = (!now_closed || now_over) ? 6'd32 : closed_count;
@@ -388,6 +395,30 @@ module ame_record_builder
                      && shift == position[4:0];
   assign issue_tail   = ready && want_tail && tail_ready && can_retire && !tail_kept
                      && shift == tail_position[4:0];
+
+  // A record that leaves only a tail behind it in a finished segment issues
+  // the tail in the same cycle, when the tail's beats are in the window once
+  // the record's low beat is dropped. A one-beat segment that continues a
+  // field then takes two cycles, as the lane gives it.
+  span_t after_wanted_end;
+  logic  after_some;
+  logic  after_wanted;
+  logic  tail_swap_fits;
+  logic  tail_stay_fits;
+  logic  tail_behind;
+  logic  tail_swap;
+  logic  tail_out;
+
+  assign after_wanted_end = wanted_end + 14'sd32;
+  assign after_some       = length_span > position_after;
+  assign after_wanted     = length_span > after_wanted_end;
+  assign tail_swap_fits   = !tail_high && high_at_tail;
+  assign tail_stay_fits   = tail_high && next_at_tail;
+
+  assign tail_behind = issue_record && finished && !closed && can_retire && after_some && !after_wanted
+                    && (tail_swap_fits || tail_stay_fits);
+  assign tail_swap   = tail_behind && !tail_high;
+  assign tail_out    = issue_tail || tail_behind;
 
   // A field opened in this cycle that ends the segment short of a record
   // loads the tail's beats at once.
@@ -608,7 +639,7 @@ module ame_record_builder
     for (int g = 0; g < WINDOW_GROUPS; g++) begin
       if (rst) begin
         high_slot[g] <= 1'b0;
-      end else if (low_from_high) begin
+      end else if (low_from_high || tail_swap) begin
         high_slot[g] <= !high_slot[g];
       end
     end
@@ -617,7 +648,7 @@ module ame_record_builder
   always_ff @(posedge clk) begin
     if (rst) begin
       low_carried <= 1'b0;
-    end else if (low_from_high || low_from_buffer) begin
+    end else if (low_from_high || low_from_buffer || tail_swap) begin
       low_carried <= 1'b0;
     end else if (load_carried) begin
       low_carried <= 1'b1;
@@ -677,7 +708,7 @@ module ame_record_builder
   // ==========================================================================
   // Segment retire
   // ==========================================================================
-  assign field_done = !field_active || empty_field || (issue_record && record_last) || issue_tail
+  assign field_done = !field_active || empty_field || (issue_record && record_last) || tail_out
                    || (ends_empty && !open_take);
   assign retire_now = ready && field_finished && field_done && can_retire
                    && !(want_tail && !issue_tail);
@@ -705,15 +736,15 @@ module ame_record_builder
   assign capture_write  = capture_pending;
   assign current_read   = !capture_pending && prefetch_pending && view.valid && !view.udp;
   assign next_read      = !capture_pending && !prefetch_pending && next_valid && !next_udp;
-  assign same_flow_tail = issue_tail && next_flow == view.flow;
+  assign same_flow_tail = tail_out && next_flow == view.flow;
   assign tail_here      = tail_kept && view.valid && !view.udp && view.flow == capture_flow;
   assign forward        = tail_here && !load_low && !low_valid;
   assign preload        = carried_valid && !load_low && !low_valid && !forward && !tail_kept;
 
   // a kept tail holds its offset
   always_ff @(posedge clk) begin
-    if (issue_tail || !tail_kept || load_low || load_high || forward) begin
-      shift <= operation[4:0];
+    if (tail_out || !tail_kept || load_low || load_high || forward) begin
+      shift <= tail_behind ? tail_position[4:0] : operation[4:0];
     end
   end
 
@@ -724,8 +755,8 @@ module ame_record_builder
       prefetch_pending <= 1'b1;
       carried_valid    <= 1'b0;
     end else begin
-      capture_pending <= issue_tail && !view.udp;
-      if (issue_tail && !view.udp) begin
+      capture_pending <= tail_out && !view.udp;
+      if (tail_out && !view.udp) begin
         tail_kept <= 1'b1;
       end else if (load_low || load_high || forward) begin
         tail_kept <= 1'b0;
@@ -744,7 +775,7 @@ module ame_record_builder
         end
       end
     end
-    if (issue_tail) begin
+    if (tail_out) begin
       capture_flow  <= view.flow;
     end
   end
@@ -801,6 +832,7 @@ module ame_record_builder
       build_segment <= '0;
       active        <= 1'b0;
       closed        <= 1'b0;
+      cut           <= 1'b0;
       finished      <= 1'b0;
       taken_passed  <= '0;
     end else if (retire_now) begin
@@ -812,6 +844,7 @@ module ame_record_builder
       active       <= field_active && !field_done;
       kind         <= field_kind;
       closed       <= field_closed;
+      cut          <= field_cut;
       last_byte    <= field_last;
       trunc        <= field_trunc;
       prev_length  <= field_prev_length;
