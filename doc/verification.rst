@@ -881,6 +881,32 @@ The top's draw catches 27 of 30 and 19 of 20 in control logic (CI on
 c153748). The ``scan`` run raises ``scan_en``, which catches a walker
 window's clock gate whose test enable is cut.
 
+The RTL of a3731b0 (registered walker decisions, the HTTP scanner stopped
+at offset 65,535, the builder's tail issued with its record) draws new
+mutants. ``signoff run --only bench,coverage,mutants`` on it caught 28 of 30
+and 18 of 20 in control logic at the top, and 27 of 30 and 16 of 20 at the
+engine, both within the bars. The survivors in control logic are listed in
+the following table. No case has been written for them yet and none has
+been read as equivalent.
+
+======  =====  ==============================================================
+Level   Draw   Change
+======  =====  ==============================================================
+top     107    HTTP scanner, value_valid stuck at 1 in the value stage's prior
+               count (engine 0)
+top     109    HTTP scanner, status_close inverted in the offset-limit cut of
+               a status (engine 2)
+engine  91     HTTP scanner, the stream-start bit of the next segment stuck
+               at 0 in the offset-limit place compare
+engine  93     Record builder, same-flow tail compare stuck at 1 (caught
+               before by the tolerance run's D11 case, which the faster
+               builder no longer stalls)
+engine  96     Ingress, reset value of later_valid stuck at 0 (mutant 95 of
+               the earlier draw)
+engine  104    HTTP scanner, reset value of seen inverted (mutant 102 of the
+               earlier draw, read as equivalent above)
+======  =====  ==============================================================
+
 10 Not covered
 ==============
 
