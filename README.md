@@ -1,15 +1,17 @@
 # Labuan-AME application metadata extractor
 
-**Not signed off.** Both levels fail their whole `signoff run` (engine run
-40, top run 41, the first pass), and `make signoff` has not run in one piece.
-Open at the engine: size, routing, lvs, drc, slack, clocks, electrical. Open
-at the top: routing, slack, electrical, clocks, ir, drc, lvs, levels. The
-engine is being revised (implementation plan, section 8): the revised RTL
-fails two bench runs on new cases (HTTP short starts, 64-beat continuations
-and the offset limit), routes globally without overflow and is 114,430 cells
-against a budget of 65,000 (run 47); it has not been routed or signed off.
-The top's new floorplan and grid route globally without overflow (run 45).
-Every miss stands in `signoff/pending` with its figure.
+**Not signed off.** Neither level passes its whole `signoff run`, and
+`make signoff` has not run in one piece. Open at the engine: size, slack,
+clocks, electrical, routing, drc, lvs. Open at the top: slack, clocks,
+electrical, routing, drc, lvs, ir, levels. The revised engine (implementation
+plan, section 8) passes the bench, takes its walkers' pops and retires from
+registers and places at -475.1 ps register to register (run 50), but it is
+about 104,000 cells by sign-off's count against 81,000, and no other mapping
+brings it there (run 48); it has not been detail-routed. The top around
+trial views of the revised engine routes globally without overflow, its
+region clock trees bring the registers' arrivals within 42.4 ps (run 49),
+and its detailed route ended with 0 violations (run 51); it has not been
+signed off. Every miss stands in `signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
 reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
@@ -21,11 +23,12 @@ AHB-Lite fabric clock, as four hardened engine partitions (`ame_engine`, 12 x
 fakeram7_256x32 each) under a top (`ame_top`, 4 x fakeram_256x128). The
 withdrawn 256x64 macro is used nowhere.
 
-![Top with its four engines, final database of run 41](runs/ame_top_final_run41.png)
+![Top with its four engines, routed in run 51](runs/ame_top_route_run51.png)
 
-The picture is the top's final database of run 41 (scripts of 9fd66c2): the
-four engines in a row in lane order, the merger column with the FIFO macros
-at the east end, die 736.560 x 368.280 um.
+The picture is the top of run 51 after detailed route (scripts of 0c7326a,
+trial views of the revised engine): the four engines in a row in lane
+order, the north and south strips, the merger column with the FIFO macros
+at the east end, die 699.840 x 349.920 um.
 
 ## Targets and results
 
@@ -34,34 +37,34 @@ run (runs/index.rst) and the commit it comes from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 10 of 12 runs: http and flows fail on RTL findings (14 of 16 items at the top, 13 of 15 at the engine) | bench, 594dfa7 | open |
-| Ingress extra stall cycles, workload | 0 | 0 | bench, a5be73a | met |
-| Export cycles per record | 2.0 | 1.994 | bench, a5be73a | met |
-| Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, a5be73a; `make restore-latency-netlist`, run 40 | met |
+| Bench on RTL | all runs pass | 12 of 12 runs (16 of 16 items at the top, 15 of 15 at the engine), with the HTTP short starts, offset limit, full segments, table write order and cut requests behind full entries | bench, a3731b0 | met |
+| Ingress extra stall cycles, workload | 0 | 0 | bench, a3731b0 | met |
+| Export cycles per record | 2.0 | 1.994 | bench, a3731b0 | met |
+| Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, a3731b0; `make restore-latency-netlist`, run 40 | met |
 | Engine cells, sign-off size count | at most 81,000 | 104,240 (`signoff run --only size` on the revised netlist); other mappings 109,857 to 157,926 cells | runs 47 and 48, a5be73a and db45e99 | open |
-| Engine cells, synthesis | 65,000 budget (plan, table 17) | 114,430 (137,482 at the freeze) | run 47, a5be73a | open |
-| Engine setup, netlist without wires | +250 ps | -37.5 ps | run 47, a5be73a | open |
-| Engine placed WNS, register to register | 0 ps | -650.2 ps | run 47, a5be73a | open |
+| Engine cells, synthesis | 65,000 budget (plan, table 17) | 113,482 (137,482 at the freeze) | run 50, 08a1414 | open |
+| Engine setup, netlist without wires | +250 ps | -3.7 ps | run 50, 08a1414 | open |
+| Engine placed WNS, register to register | 0 ps | -475.1 ps | run 50, 08a1414 | open |
 | Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -75.6 ps, -82.7 ps | run 40, 9fd66c2 | open |
-| Engine global route | no overflow | 0 after 4 extra iterations (498 on the first pass, run 40) | run 47, a5be73a | met at global route |
+| Engine global route | no overflow | 0 (498 on the first pass, run 40) | run 50, 08a1414 | met at global route |
 | Engine detailed route | 0 violations | 170,847 after one iteration | run 40, 9fd66c2 | open |
 | Engine utilization | 53% | 53.0% at the floorplan, core 137.376 x 287.280 um | run 47, a5be73a | met |
 | Engine clock skew, insertion (own check) | 48 ps, 480 ps | 143.0 ps, 623.9 ps | run 40, 9fd66c2 | open |
-| SLVT share, engine | at most 32% | 32.0% at synthesis; 24.2% on the final first-pass engine | run 47, a5be73a; run 40 | met at the bar |
+| SLVT share, engine | at most 32% | 32.3% at synthesis; 24.2% on the final first-pass engine | run 50, 08a1414; run 40 | open at synthesis |
 | Static IR drop, engine (own check) | 1.5% a rail | 1.64% VDD, 1.70% VSS | run 40, 9fd66c2 | open |
 | Top channels | at most 12 um | 10.368 um, die 699.840 x 349.920 um around the revised engine | run 49, 058a5f1 | met |
 | Top global route | no overflow | 0 (502 in run 41) | run 49, 058a5f1 | met at global route |
 | Top setup and hold at global route, WC | 0 ps | -855.6 ps, -61.2 ps, no repair after global route, trial views of the revised engine | run 49, 058a5f1 | open |
 | Top register clock arrivals, WC (own reading) | within 48 ps | 42.4 ps with region trees (636 ps with the stock tree) on placement estimates | run 49, 058a5f1 | met at global route |
-| Top detailed route | 0 violations | 2,290 after two iterations | run 41, 9fd66c2 | open |
+| Top detailed route | 0 violations | 0 after repair at global route (WC setup -262.9 ps, hold -60.4 ps there), trial views of the revised engine | run 51, 0c7326a | met on trial views |
 | Top setup at SS, sign-off | 0 ps | -2,987.8 ps | run 41, 9fd66c2 | open |
 | Top hold at SS and FF, sign-off | 0 ps | -386.0 ps, -419.3 ps | run 41, 9fd66c2 | open |
 | Top port register skew, sign-off | 48 ps | 431.5 ps | run 41, 9fd66c2 | open |
 | Static IR drop, top (own check) | 1.5% a rail | 0.94% VDD, 1.02% VSS on the placed top; 6.16%, 5.84% on the final top of run 41 | run 45, 6e02203 | open until read on a final top |
 | Flat timing (own check) | no negative slack | setup -2,987.8 ps, hold -592.6 ps | runs 40 and 41, 9fd66c2 | open |
-| Coverage | 90% lines and branches | top 99.4%, 98.5%; engine 99.5%, 98.5% | CI, d1b579c | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 27, 19; engine 27, 15 | CI, d1b579c | met |
+| Coverage | 90% lines and branches | top 99.6%, 98.8%; engine 99.7%, 98.8% | `signoff run --only bench,coverage,mutants`, a3731b0 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28, 18; engine 27, 16 | `signoff run --only bench,coverage,mutants`, a3731b0 | met |
 | Gate-level bench | all runs | all pass on both levels' netlists | run 40, 9fd66c2 | met |
 | Scan shift, 8 engine and 8 top chains (own check) | all chains | 8 of 8 each | runs 40 and 41, 9fd66c2 | met |
 | Four-state reset simulation (own check) | no unknown control output | none | `make four-state`, a5be73a | met |
