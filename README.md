@@ -42,8 +42,8 @@ run (runs/index.rst) and the commit it comes from.
 | Export cycles per record | 2.0 | 1.994 | bench, a3731b0 | met |
 | Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, a3731b0; `make restore-latency-netlist`, run 40 | met |
 | Engine cells, sign-off size count | at most 81,000 | 104,240 (`signoff run --only size` on the revised netlist); other mappings 109,857 to 157,926 cells | runs 47 and 48, a5be73a and db45e99 | open |
-| Engine cells, synthesis | 65,000 budget (plan, table 17) | 113,482 (137,482 at the freeze) | run 50, 08a1414 | open |
-| Engine setup, netlist without wires | +250 ps | -3.7 ps | run 50, 08a1414 | open |
+| Engine cells, synthesis | 65,000 budget (plan, table 17) | 114,235 with the HTTP offset limit (113,482 in run 50, 137,482 at the freeze) | synthesis of a3731b0 | open |
+| Engine setup, netlist without wires | +250 ps | +2.5 ps (-3.7 ps in run 50) | synthesis of a3731b0 | open |
 | Engine placed WNS, register to register | 0 ps | -475.1 ps | run 50, 08a1414 | open |
 | Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -75.6 ps, -82.7 ps | run 40, 9fd66c2 | open |
@@ -51,7 +51,7 @@ run (runs/index.rst) and the commit it comes from.
 | Engine detailed route | 0 violations | 170,847 after one iteration | run 40, 9fd66c2 | open |
 | Engine utilization | 53% | 53.0% at the floorplan, core 137.376 x 287.280 um | run 47, a5be73a | met |
 | Engine clock skew, insertion (own check) | 48 ps, 480 ps | 143.0 ps, 623.9 ps | run 40, 9fd66c2 | open |
-| SLVT share, engine | at most 32% | 32.3% at synthesis; 24.2% on the final first-pass engine | run 50, 08a1414; run 40 | open at synthesis |
+| SLVT share, engine | at most 32% | 31.7% at synthesis; 24.2% on the final first-pass engine | synthesis of a3731b0; run 40 | met at synthesis |
 | Static IR drop, engine (own check) | 1.5% a rail | 1.64% VDD, 1.70% VSS | run 40, 9fd66c2 | open |
 | Top channels | at most 12 um | 10.368 um, die 699.840 x 349.920 um around the revised engine | run 49, 058a5f1 | met |
 | Top global route | no overflow | 0 (502 in run 41) | run 49, 058a5f1 | met at global route |
