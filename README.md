@@ -86,8 +86,9 @@ engine's platform copy, synthesis and stages through global placement with
 the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
 A failing bench run that is listed in `signoff/pending` leaves the verdict
-OPEN, which passes. On a clean clone of d1b579c it gave `23 passed, 0
-failed` in 23 minutes. Later commits change documents only.
+OPEN, which passes. On a clean clone of 08db52b it gave `23 passed, 0
+failed` in 30 minutes, beside a top route on the same machine. Later
+commits change documents and run records only.
 
 Other targets:
 
