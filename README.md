@@ -6,7 +6,7 @@ clocks, electrical, routing, drc, lvs. Open at the top: slack, clocks,
 electrical, routing, drc, lvs, ir, levels. The revised engine (implementation
 plan, section 8) passes the bench, takes its walkers' pops and retires from
 registers and places at -475.1 ps register to register (run 50), but it is
-about 104,000 cells by sign-off's count against 81,000, and no other mapping
+103,983 cells by sign-off's count against 81,000, and no other mapping
 brings it there (run 48); it has not been detail-routed. The top around
 trial views of the revised engine routes globally without overflow, its
 region clock trees bring the registers' arrivals within 42.4 ps (run 49),
@@ -41,7 +41,7 @@ run (runs/index.rst) and the commit it comes from.
 | Ingress extra stall cycles, workload | 0 | 0 | bench, a3731b0 | met |
 | Export cycles per record | 2.0 | 1.994 | bench, a3731b0 | met |
 | Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, a3731b0; `make restore-latency-netlist`, run 40 | met |
-| Engine cells, sign-off size count | at most 81,000 | 104,240 (`signoff run --only size` on the revised netlist); other mappings 109,857 to 157,926 cells | runs 47 and 48, a5be73a and db45e99 | open |
+| Engine cells, sign-off size count | at most 81,000 | 103,983 (`signoff run --only size`); 104,240 in run 47; other mappings 109,857 to 157,926 cells (run 48) | synthesis of a3731b0 | open |
 | Engine cells, synthesis | 65,000 budget (plan, table 17) | 114,235 with the HTTP offset limit (113,482 in run 50, 137,482 at the freeze) | synthesis of a3731b0 | open |
 | Engine setup, netlist without wires | +250 ps | +2.5 ps (-3.7 ps in run 50) | synthesis of a3731b0 | open |
 | Engine placed WNS, register to register | 0 ps | -475.1 ps | run 50, 08a1414 | open |
