@@ -371,4 +371,5 @@ The run has been seen to fail on four bad inputs: the engine's SPEF given
 as the top's (``FLAT_TOP_SPEF``), an engine netlist that does not exist, a
 netlist without the module ame_engine (``FLAT_ENGINE_NETLIST``), and a
 globally routed database given for extraction (``FLAT_ENGINE_ODB`` with
-``FLAT_PARASITICS=extract``).
+``FLAT_PARASITICS=extract``). No CI step repeats these four runs, and no run
+record holds their logs.

@@ -116,8 +116,9 @@ entry then, so a segment whose origin is the last segment scanned takes the
 scan stage's registers instead, which still hold that segment's end state. A
 segment without an origin names its own entry, which may be the reused entry
 of the last segment scanned, and takes its view. At 8 segment entries the
-scanner synthesizes to 7,149 cells against the 4,000 of table 17 (section
-8.1). Of these, 768 flops hold the field slots and about 520 the flags of the
+scanner synthesized to 7,149 cells against the 4,000 of table 17 (section
+8.1). At 9 entries it was 7,322 cells (run 47), and the offset limit of
+interface specification section 4.1 added about 800 (run 50). Of these, 768 flops hold the field slots and about 520 the flags of the
 three waiting beats.
 
 Events are kept in three field slots for each segment entry (method or status,
@@ -914,8 +915,8 @@ The RTL was frozen at 871e407 for the first full pass (runs 39 to 41). The
 freeze is lifted for the engine revision of section 8, because the first
 pass left the engine at 124,960 cells by sign-off's size count against at
 most 81,000, its global route at 78,630 overflow before rip-up, and its
-placed register-to-register slack at -716 ps (the ``ame_engine:size``,
-``engine_congestion`` and ``ame_engine:slack`` rows of the pending list).
+placed register-to-register slack at -716 ps (the ``ame_engine:size`` and
+``ame_engine:slack`` rows of the pending list, and run 39's congestion).
 The top's RTL changes only where the engine's ports change or a listed fault
 needs it. Every RTL change names its reason from a report, a review or a
 failing test in its commit.
