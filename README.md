@@ -58,6 +58,7 @@ run (runs/index.rst) and the commit it comes from.
 | Top setup and hold at global route, WC | 0 ps | -855.6 ps, -61.2 ps, no repair after global route, trial views of the revised engine | run 49, 058a5f1 | open |
 | Top register clock arrivals, WC (own reading) | within 48 ps | 42.4 ps with region trees (636 ps with the stock tree) on placement estimates | run 49, 058a5f1 | met at global route |
 | Top detailed route | 0 violations | 0 after repair at global route (WC setup -262.9 ps, hold -60.4 ps there), trial views of the revised engine | run 51, 0c7326a | met on trial views |
+| Top setup and hold on extracted wires, WC (flow) | 0 ps | -507.1 ps, -71.3 ps on the routed top before its repair, trial views of the revised engine | run 51, 0c7326a | open |
 | Top setup at SS, sign-off | 0 ps | -2,987.8 ps | run 41, 9fd66c2 | open |
 | Top hold at SS and FF, sign-off | 0 ps | -386.0 ps, -419.3 ps | run 41, 9fd66c2 | open |
 | Top port register skew, sign-off | 48 ps | 431.5 ps | run 41, 9fd66c2 | open |
