@@ -180,26 +180,6 @@ Only the top has timing exceptions beyond case analysis. There is no
 multicycle path, no false path inside one clock and no clock group. The
 exceptions are listed in the following table.
 
-Exception                                          Level   Reason
-=================================================  ======  ==============================================
-case analysis, scan_en and test_mode at 0          both    func mode: scan muxes pass functional data
-                                                           and test bypasses are off
-case analysis, scan_en and test_mode at 1          both    scan_shift mode: every scan mux passes
-                                                           scan_in and test bypasses are on
-max delay 960, ignoring clock latency, from        top     Asynchronous assertion at the reset
-core_rst_n and from fabric_rst_n to the stages             synchronizer, release through its two stages
-of their reset synchronizers
-false path for hold from core_rst_n and            top     As above; removal is not checked at an
-fabric_rst_n                                               asynchronous input
-max delay of the AHB output budget plus 960,       top     fabric_rst_n forces ahb_hreadyout and
-from fabric_rst_n to ahb_hreadyout and ahb_hresp           ahb_hresp idle through one gate, and the
-                                                           output delay counts inside the bound
-max delay 960, ignoring clock latency, from        top     Four-phase handshakes with held data and
-core_clk to fabric_clk and back                            two-flop synchronizers (below)
-false path for hold from core_clk to fabric_clk    top     Asynchronous clocks, no hold relation
-and back
-=================================================  ======  ==============================================
-=======
 .. table:: Table 6: timing exceptions
 
    =================================================  ======  ==============================================
