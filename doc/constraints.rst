@@ -171,12 +171,14 @@ logic alone, because the two budgets then sum to more than the period (for
 example rec_tready at 576 and in_tready at 384). Every record output, every
 evt_pulse bit and every scan_out bit must come from a register next to its
 pin, because only 354 ps remain for it. scan_en and test_mode are held
-constant in both sign-off modes, so their 258 ps is judged only in the flow.
+constant in both sign-off modes, and the flow times them against the shift
+mode's budget rather than 258 ps (section 4).
 
 4 Exceptions
 ============
 
-Only the top has timing exceptions beyond case analysis. There is no
+The top has timing exceptions beyond case analysis in both sign-off
+modes, and each level has one more in the flow alone. There is no
 multicycle path, no false path inside one clock and no clock group. The
 exceptions are listed in the following table.
 
@@ -204,6 +206,10 @@ exceptions are listed in the following table.
    core_clk to fabric_clk and back                            two-flop synchronizers (below)
    false path for hold from core_clk to fabric_clk    top     Asynchronous clocks, no hold relation
    and back
+   max delay from scan_en and test_mode, in the       both    scan_en changes only at the 10 ns tester
+   flow only: 6 ns at the top, 3,672 ps (the input            clock and test_mode is static, so the flow
+   delay of 672 ps plus the shift mode's 3 ns) at             takes the shift mode's budget. Hold is
+   the engine                                                 still repaired on both
    =================================================  ======  ==============================================
 
 The 960 ps reset bounds end at the synchronizers' stages. In test mode each

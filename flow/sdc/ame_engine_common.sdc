@@ -107,6 +107,14 @@ set test_delay [expr {$scan_shift ? 7000 : 672}]
 set_input_delay {*}$outside -max $test_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0           [get_ports {scan_en test_mode}]
 
+# scan_en reaches every scan flop and changes only at the 10 ns tester
+# clock, and test_mode is held static, so the flow gives both the shift
+# mode's budget (its input delay of 7 ns against 10 ns) in place of 258 ps.
+# Hold is still repaired on them.
+if {$sdc_mode eq "flow" && !([info exists ::timing_model_view] && $::timing_model_view)} {
+    set_max_delay [expr {$test_delay + 10000 - 7000}] -from [get_ports {scan_en test_mode}]
+}
+
 # Scan chains from the top's pins above the engine
 set scan_delay [expr {$scan_shift ? 6000 : 576}]
 set_input_delay  {*}$outside -max $scan_delay [get_ports scan_in*]
