@@ -164,7 +164,12 @@ run along the north strip is longer than about 400 um. With LVT repeaters
 the same chain reaches 469 ps over 500 um and 559 ps over 600 um, so
 rec_tready and the cfg bus, which are launched at the far end of the strip,
 fit in 576 ps up to about 500 um. A larger engine that stretches the strip
-further needs a register stage in the strip or new budgets.
+further needs a register stage in the strip or new budgets. The top of
+run 49 is 699.840 x 349.920 um, and its north strip runs about 600 um from
+the merger column to engine 0. On the routed top of run 51, before the
+repair on extracted wires, the merger's rec_tready reaches engine 0 437 ps
+after its register's clock, for -195.3 ps at WC. No register stage has been
+added and the budgets have not been derived again (ame_top:slack).
 
 Two rules follow for the engine. An input must not reach an output through
 logic alone, because the two budgets then sum to more than the period (for

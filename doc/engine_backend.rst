@@ -48,7 +48,7 @@ depth of a leaf buffer, so the pair is clocked with the flops around it. A
 pin hung straight on a leaf net tens of microns away was clocked up to 60 ps
 late.
 
-The tree builder also treats the 145 clock gates as macros. They are put on
+The tree builder also treats the clock gates as macros. They are put on
 a tree of their own with the core_clk root, and the registers that no gate
 drives (2,880) on a second tree below it. The builder then pads branches of
 the gates' tree, and the root of the register tree, with BUFx24 delay

@@ -301,7 +301,7 @@ hand-off ends with SHA256SUMS, the digest of every file.
 
 Each level has one supply net, VDD, and one ground net, VSS, at 0.7 V. The
 top is fed on M9, and each engine on M6 from the top's M7 straps. Signals of
-the top route on M1 to M7, with M7 alone over the engines, and M8 and M9
+the top route on M2 to M7, with M7 alone over the engines, and M8 and M9
 carry power (implementation plan, sections 4.2 and 5). The supply pins are
 given in the following table, as the abstracts give them.
 
@@ -338,8 +338,8 @@ The block has 40 scan chains on their own pins, shifted at the 10 ns tester
 period with scan_en and test_mode high. Chains 8e to 8e+7 run through
 engine e, and the top's own flops form chains 32 to 39, none of which
 crosses clocks (implementation plan, section 4.4). The chains of the final
-netlists are given in the following table, as scripts/trace_scan_chains.py
-traces them.
+netlists of the first pass (the engine of run 40 and the top of run 41) are
+given in the following table, as scripts/trace_scan_chains.py traces them.
 
 .. table:: Table 12: scan chains of the final netlists
 
@@ -354,7 +354,7 @@ traces them.
 Every scan flop is an SDFH cell, whose only output is QN, so each flop
 inverts the data it passes on. A pattern leaves a chain of odd length
 inverted. scan_en selects the scan input of every scan flop and is the test
-enable of each engine's 193 clock gates. test_mode reaches only the
+enable of each engine's clock gates (184 on the RTL of a3731b0). test_mode reaches only the
 engines' test_mode pins, which nothing inside reads. The four flops of the
 two reset synchronizers keep their asynchronous reset and stay off the
 chains. Scan capture and fault coverage have not been simulated

@@ -576,7 +576,7 @@ pin channel, in one column of three pairs along each long edge. The context
 pairs are the southern ones, next to the port register and restore logic, and
 the capture pairs lie north of them next to the record builder. The lane pins
 are on the south edge in the lane's order, and the record, configuration,
-clock and test pins on the north edge. Engines route on M1 to M6.
+clock and test pins on the north edge. Engine signals route on M2 to M6.
 
 4.2 Top
 -------
@@ -589,7 +589,7 @@ facing west to the merger. A south strip holds each lane's register slice
 under its engine, so no lane crosses another engine. A north strip carries the
 record buses east to the merger, the configuration broadcast and the event
 wires, with the AHB-Lite block, table and counters at its west end. Top
-signals route on M1 to M7, with M7 alone over the engines. M8 and M9 carry
+signals route on M2 to M7, with M7 alone over the engines. M8 and M9 carry
 power.
 
 4.3 Top back end

@@ -218,8 +218,10 @@ gate whose instance path holds the text of ``CUT_GATE``, by default the first
 window entry of DNS walker 0 in engine 1. It runs the ``scan`` run with no
 gate cut and then with the cut, and passes only when the first passes and the
 second fails. CI runs it.
-Cut one gate at a time, the run fails for 18 of an engine's 193 gates, as the
-following table gives by unit. The others pass because a single cycle of open
+Cut one gate at a time on the first pass's RTL (32 beat slots, landing
+registers), the run failed for 18 of an engine's 193 gates, as the
+following table gives by unit. It has not been measured again on the
+revised engine, which has 184 gates (synthesis of a3731b0). The others pass because a single cycle of open
 gates leaves most units in the same state whether or not that one gate opened.
 
 ===========================================  ======  =====

@@ -19,8 +19,9 @@ set hold_buffers_per_pin  5
 set hold_buffer_master    BUFx2_ASAP7_75t_L
 
 # Four engines stand in one row of the top's 2:1 outline. Three 10 um
-# channels, the 60 um merger column and 18 um edges add 126 um to the
-# row, and the south and north strips add 50 um to the height.
+# channels, a 60 um merger column and 18 um edges add 126 um to the row,
+# and the south and north strips add 50 um to the height. The top of run
+# 49 adds 141.7 um and 61.0 um, which moves the engine's width by under 1 um.
 set top_row_extra         126.0
 set top_height_extra      50.0
 
