@@ -313,12 +313,18 @@ Plusargs            What is driven and checked                                  
                     segments of up to 1,460 bytes, counted once each in event 6.
                     A 6,141-byte target and a 3,000-byte Host value continued
                     over full segments of 64 beats, counted once in event 6.
-                    Short start part: with one-byte method and status entries,
-                    ten responses cut in their first six bytes in a fixed order
-                    on fresh flows of every lane; eleven streams whose SP or CR
-                    comes among the first four bytes, each with every split of
-                    its first six bytes into segments of 1 to 5 bytes and the
-                    rest in one more, interleaved by lane.
+                    Fields open at the end of a full segment: GET targets behind
+                    1 to 30 full segments (stream offsets 2,048 to 61,440) cut 2,
+                    2 and 600 bytes or 4 bytes further on, POST and DELETE
+                    targets cut 5 and 3 + 4 bytes further on, Host values that
+                    start 1 to 40 bytes before the end and statuses whose SP is
+                    one of the last four bytes of the first or second full
+                    segment. Short start part: with one-byte method and status
+                    entries, ten responses cut in their first six bytes in a
+                    fixed order on fresh flows of every lane; eleven streams
+                    whose SP or CR comes among the first four bytes, each with
+                    every split of its first six bytes into segments of 1 to 5
+                    bytes and the rest in one more, interleaved by lane.
 +test=flows         Back-to-back 32-byte segments of one flow; a real gap, a       4.1              R2, R6
                     reused flow ID, a changed hint, a sequence number wrapping
                     past 2^32; one-beat and one-byte segments of one flow back to
@@ -434,7 +440,8 @@ Plusargs            What is driven and checked                                  
 ==================  =============================================================  ===============  ========
 
 The cases in the following table close open items of the bench. Each gives
-its outcome on the RTL of 2a92eec and, where that failed, the fix.
+its outcome on the RTL of 2a92eec, or of the commit named, and, where that
+failed, the fix.
 
 =========  ===========================================================  ================================================
 Run        Case                                                         Outcome on the RTL
@@ -469,6 +476,15 @@ table      A live table write while every lane slice holds a one-beat   Pass; fa
 revision   Requests of eight flows a lane cut at random places, each    Pass, also on a copy of the RTL with 8 segment
            target split, interleaved behind slow segments that fill     entries; no carried byte is lost
            the segment entries, with the export ready and held
+http       Targets, Host values and statuses open at the end of a full  Pass at 77a501f. On a copy of the RTL whose beat
+           segment of 64 beats, cut so that a count short by 2,048      index after beat 63 wraps at 6 bits, 11 of the
+           passes through 0                                             19 streams fail: six targets restart at chain 0
+                                                                        without their carried bytes, three Host values
+                                                                        lose records, two statuses whose SP is the
+                                                                        fourth-last byte of a full segment come out as
+                                                                        7 bytes, and event 6 and the record counts
+                                                                        differ on every lane (event 6 28 over on
+                                                                        lane 2)
 =========  ===========================================================  ================================================
 
 4 Figures

@@ -69,7 +69,7 @@ RESET_MINIMUM_PS = 32000
 
 SEGMENT_LIMIT = 16384
 PAYLOAD_LIMIT = 16384
-RECORD_LIMIT  = 16384
+RECORD_LIMIT  = 32768
 PROGRAM_LIMIT = 4096
 TABLE_SETS    = 16
 PHASE_LIMIT   = 256
@@ -1308,13 +1308,80 @@ def http_phases(scenario):
     request = b"GET / HTTP/1.1\r\nHost: " + word(rng, 3000, 3000).encode() + b"\r\n\r\n"
     full += stream(1, 170, 0, HINT_HTTP, request, [SEGMENT_BYTES], rng.getrandbits(32))
     full_phase = scenario.phase(full)
+    segment_end_phase = scenario.phase(segment_end_streams(rng))
 
     for number in (whole_phase, cut_phase, chained_phase, directions_phase, counting_phase, carried_phase,
-                   long_phase, full_phase):
+                   long_phase, full_phase, segment_end_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+# ============================================================================
+# Run http: fields open at the end of a full segment
+# ============================================================================
+
+# Field bytes repeat every 64 stream offsets, so the full segments of a
+# stream after its first share one payload.
+SEGMENT_END_TEXT = (string.ascii_letters + string.digits + "-.").encode()
+
+# method, full segments, cuts behind them
+SEGMENT_END_TARGETS = [
+    ("GET",    1,  [2, 2, 600]),
+    ("GET",    2,  [2, 2, 600]),
+    ("GET",    30, [2, 2, 600]),
+    ("GET",    1,  [4]),
+    ("GET",    3,  [4]),
+    ("POST",   1,  [5]),
+    ("DELETE", 2,  [3, 4]),
+]
+
+# value bytes in the first full segment, full segments of value behind it
+SEGMENT_END_HOSTS = [(1, 1), (2, 0), (3, 0), (5, 1), (32, 0), (40, 1)]
+
+# place of the SP, full segments
+SEGMENT_END_STATUS = [(2044, 1), (2045, 1), (2046, 1), (2047, 1), (4094, 2), (4095, 2)]
+
+
+def segment_end_text(first, last):
+    return bytes(SEGMENT_END_TEXT[offset % len(SEGMENT_END_TEXT)] for offset in range(first, last))
+
+
+def segment_end_streams(rng):
+    streams = []
+
+    # targets
+    for method, full, cuts in SEGMENT_END_TARGETS:
+        head = f"{method} /".encode()
+        end = full * SEGMENT_BYTES + sum(cuts) + 100
+        data = head + segment_end_text(len(head), end) + b" HTTP/1.1\r\nHost: segment-end.example\r\n\r\n"
+        streams.append((data, [SEGMENT_BYTES] * full + cuts, 0))
+
+    # Host values
+    for inside, more in SEGMENT_END_HOSTS:
+        head = b"GET /host HTTP/1.1\r\nX-Pad: "
+        line = b"\r\nHost: "
+        start = SEGMENT_BYTES - inside
+        data = head + b"p" * (start - len(head) - len(line)) + line
+        data += segment_end_text(start, start + inside + more * SEGMENT_BYTES + 50) + b"\r\n\r\n"
+        assert data.index(b"Host: ") + 6 == start
+        streams.append((data, [SEGMENT_BYTES] * (1 + more), 0))
+
+    # statuses
+    for index, (space, full) in enumerate(SEGMENT_END_STATUS):
+        data = b"HTTP/1.1" + segment_end_text(8, space) + f" {231 + index} OK\r\n\r\n".encode()
+        assert data.index(b" ") == space
+        streams.append((data, [SEGMENT_BYTES] * full, 1))
+
+    by_lane = [[] for _ in range(LANES)]
+    for index, (data, sizes, direction) in enumerate(streams):
+        lane = index % LANES
+        by_lane[lane].append(stream(lane, 200 + index, direction, HINT_HTTP, data, sizes, rng.getrandbits(32)))
+    segments = []
+    for lane in range(LANES):
+        segments += interleave(rng, by_lane[lane])
+    return segments
 
 
 # ============================================================================

@@ -24,7 +24,7 @@ module ame_tb_export (
 
   localparam int SEGMENT_WORDS = 8;
   localparam int SEGMENT_LIMIT = 16384;
-  localparam int RECORD_LIMIT  = 16384;
+  localparam int RECORD_LIMIT  = 32768;
 
   logic [31:0]  segment_memory [0:SEGMENT_WORDS*SEGMENT_LIMIT-1];
   logic [351:0] record_memory  [0:RECORD_LIMIT-1];
