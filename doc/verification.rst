@@ -404,7 +404,15 @@ Plusargs            What is driven and checked                                  
                     messages and of two-label messages, one long DNS over TCP
                     name in 47 and 94 one-beat segments, 438-byte requests in
                     one-beat segments over 4 and 8 flows, one-beat queries
-                    between 4-beat DNS over TCP segments.
+                    between 4-beat DNS over TCP segments; D10, one-beat queries
+                    between DNS over TCP segments of 1 to 9 beats, and D11,
+                    438-byte requests of two flows in turn in one-beat segments
+                    two idle cycles apart. Turns: 439-byte requests of two and
+                    three flows in turn in one-beat segments, back to back (one
+                    idle cycle, the one after each tlast) and two idle cycles
+                    apart, and back to back with a one-beat plain segment
+                    behind each. The model places each of these windows inside
+                    table 1, so each must take 0 extra stall cycles.
 +test=revision      Revision part: a request of flow F cut inside ``Host``, then   3.2, table 1,    R3, W2,
                     B of flow G and 0 to 7 more segments of other flows, then the  4.1, 4.3, 4.4,   V1 to V5,
                     rest of F's request, on all lanes with the export ready and    4.5, 4.6         E3, E4,

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import itertools
 import os
 import random
 import string
@@ -2505,11 +2506,44 @@ def rates_phases(scenario):
         streams.append(stream(1, 70 + flow, 0, HINT_HTTP, request, [BEAT_BYTES] * 14, rng.getrandbits(32), 2))
     cases.append([segment for row in zip(*streams) for segment in row])
 
+    # 439-byte requests of two and three flows in turn, one-beat segments
+    turns = [turn_requests(rng, 1, 80, flows, gap, plain, size)
+             for flows, gap, plain, size in ((2, 0, False, 32), (2, 2, False, 32), (3, 0, False, 32),
+                                             (3, 2, False, 32), (2, 0, True, 32), (3, 0, True, 32))]
+
     for segments in cases:
         scenario.play(scenario.phase(segments))
         scenario.op(OP_WAIT_IDLE)
+    for segments in turns:
+        step = scenario.play(scenario.phase(segments))
+        scenario.op(OP_WAIT_IDLE)
+        assert not scenario.window_of(step)["past"], f"{scenario.name}: turn case past the tolerance"
     scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+def turn_requests(rng, lane, first_flow, flows, gap, plain, size, length=439):
+    # Gap 2 leaves one idle cycle more than the one after every tlast.
+    streams = []
+    for flow in range(flows):
+        request = http_request("GET", "/" + word(rng, 370, 370), "turns.example", ["Accept: */*"])
+        pad = length - len(request) - 9
+        assert pad > 0
+        request = request[:-2] + b"X-Pad: " + b"p" * pad + b"\r\n\r\n"
+        assert len(request) == length
+        streams.append(stream(lane, first_flow + flow, 0, HINT_HTTP, request, [size] * (length // size),
+                              rng.getrandbits(32), gap))
+    plain_seq = rng.getrandbits(32)
+    segments = []
+    for row in itertools.zip_longest(*streams):
+        for segment in row:
+            if segment is None:
+                continue
+            segments.append(segment)
+            if plain:
+                segments.append(filler(lane, first_flow + flows, BEAT_BYTES, plain_seq, plain_seq, gap=gap))
+                plain_seq = (plain_seq + BEAT_BYTES) & 0xFFFFFFFF
+    return segments
 
 
 # ============================================================================
