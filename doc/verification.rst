@@ -319,12 +319,14 @@ Plusargs            What is driven and checked                                  
                     targets cut 5 and 3 + 4 bytes further on, Host values that
                     start 1 to 40 bytes before the end and statuses whose SP is
                     one of the last four bytes of the first or second full
-                    segment. Short start part: with one-byte method and status
-                    entries, ten responses cut in their first six bytes in a
-                    fixed order on fresh flows of every lane; eleven streams
-                    whose SP or CR comes among the first four bytes, each with
-                    every split of its first six bytes into segments of 1 to 5
-                    bytes and the rest in one more, interleaved by lane.
+                    segment. Host values carried through one-beat segments of
+                    one flow, 2 to 11 idle cycles apart by lane. Short start
+                    part: with one-byte method and status entries, ten
+                    responses cut in their first six bytes in a fixed order on
+                    fresh flows of every lane; eleven streams whose SP or CR
+                    comes among the first four bytes, each with every split of
+                    its first six bytes into segments of 1 to 5 bytes and the
+                    rest in one more, interleaved by lane.
 +test=flows         Back-to-back 32-byte segments of one flow; a real gap, a       4.1              R2, R6
                     reused flow ID, a changed hint, a sequence number wrapping
                     past 2^32; one-beat and one-byte segments of one flow back to
@@ -339,7 +341,11 @@ Plusargs            What is driven and checked                                  
                     is at 65,536, all in a segment that crosses the limit; Host
                     values open at the end of a segment that crosses the limit
                     or ends at 65,535; a Host header in a segment that starts
-                    past it.
+                    past it. On every lane, Host values whose CR is at 65,535
+                    and 65,536 and statuses that end there, in a segment that
+                    crosses the limit in a later beat (beat 1, 20, 41 or 60 by
+                    lane), and a status that ends at 65,534 in a segment that
+                    crosses it in its first beat.
 +test=export        Export part: mixed traffic with exp_tready random at 30% and   3.1, 3.2, 5.2    R4, R5
   +seed=7           75%; 280 one-beat queries at 50%; the same behind a held
                     export, more than the FIFO holds. Random part: mixed traffic
@@ -909,27 +915,43 @@ The RTL of a3731b0 (registered walker decisions, the HTTP scanner stopped
 at offset 65,535, the builder's tail issued with its record) draws new
 mutants. ``signoff run --only bench,coverage,mutants`` on it caught 28 of 30
 and 18 of 20 in control logic at the top, and 27 of 30 and 16 of 20 at the
-engine, both within the bars. The survivors in control logic are listed in
-the following table. No case has been written for them yet and none has
-been read as equivalent.
+engine, both within the bars. The survivors in control logic and their
+outcome are listed in the following table. Each case was written from the
+specification and seen failing its run with the mutant applied by hand to a
+scratch copy of the RTL, in the engine that the draw names where it names
+one. The equivalence readings come from the RTL, not from a proof.
 
-======  =====  ==============================================================
-Level   Draw   Change
-======  =====  ==============================================================
-top     107    HTTP scanner, value_valid stuck at 1 in the value stage's prior
-               count (engine 0)
-top     109    HTTP scanner, status_close inverted in the offset-limit cut of
-               a status (engine 2)
-engine  91     HTTP scanner, the stream-start bit of the next segment stuck
-               at 0 in the offset-limit place compare
-engine  93     Record builder, same-flow tail compare stuck at 1 (caught
-               before by the tolerance run's D11 case, which the faster
-               builder no longer stalls)
-engine  96     Ingress, reset value of later_valid stuck at 0 (mutant 95 of
-               the earlier draw)
-engine  104    HTTP scanner, reset value of seen inverted (mutant 102 of the
-               earlier draw, read as equivalent above)
-======  =====  ==============================================================
+======  =====  ================================  ===================================================================
+Level   Draw   Change                            Outcome
+======  =====  ================================  ===================================================================
+top     107    HTTP scanner, value_valid stuck   Caught by the http run: Host values carried through one-beat
+               at 1 in the value stage's prior   segments of one flow, 2 to 11 idle cycles apart. After a one-beat
+               count (engine 0)                  segment the prior count takes the segment's end again in every
+                                                 idle cycle, and lane 0 sends the value's second record as chain 4
+top     109    HTTP scanner, status_close        Caught by the flows run: statuses that end at 65,534 or 65,535 in
+               inverted in the offset-limit cut  a segment that crosses the limit. On lane 2 the one ending at
+               of a status (engine 2)            65,535 is cut and lost, and the one ending at 65,536 runs on as
+                                                 an open field of 32-byte records
+engine  91     HTTP scanner, offset-limit place  Caught by the flows run: Host values and statuses decided at
+               compare of the beats after a      65,535 and 65,536 in a segment that crosses the limit in beat 1,
+               first beat, ``!start_next[16]``   20, 41 or 60. The limit is then seen in a first beat only, and
+               stuck at 0                        the status ending at 65,536 keeps its record on every lane
+engine  93     Record builder, same-flow tail    Caught by the tolerance run's turn windows: 23 extra stall cycles
+               compare stuck at 1                with two flows back to back, 51 with three, and 12 with three
+                                                 flows two idle cycles apart, each inside table 1
+engine  96     Ingress, reset of later_valid     Equivalent by reading: later_valid is loaded in every cycle from
+               lost (mutant 95 of the earlier    the entry valid flags, which the reset clears in its first cycle,
+               draw)                             so it is 0 from the second cycle on with or without its own reset.
+                                                 It is read only in the cycle after a retire, and the builder
+                                                 retires nothing from the second cycle of a reset, which lasts at
+                                                 least two cycles at the engine's port. No run fails with it
+engine  104    HTTP scanner, reset value of      Equivalent by reading: seen is read only for a segment that
+               seen inverted (mutant 102 of the  continues its stream. Such a segment is handed to the scanner only
+               earlier draw)                     after the scanner has returned its origin's parse state, and a
+                                                 continued stream was written since the core reset, so the origin
+                                                 was scanned after the reset and seen is already 1. No run fails
+                                                 with it
+======  =====  ================================  ===================================================================
 
 10 Not covered
 ==============

@@ -1311,8 +1311,16 @@ def http_phases(scenario):
     full_phase = scenario.phase(full)
     segment_end_phase = scenario.phase(segment_end_streams(rng))
 
+    # Host values carried through one-beat segments of one flow, idle cycles apart
+    spaced = []
+    for lane in range(LANES):
+        request = b"GET /spaced HTTP/1.1\r\nHost: " + word(rng, 150, 150).encode() + b"\r\nAccept: */*\r\n\r\n"
+        sizes = [request.index(b"Host: ") + 11, BEAT_BYTES, 20, BEAT_BYTES, 7, BEAT_BYTES, BEAT_BYTES]
+        spaced += stream(lane, 230 + lane, 0, HINT_HTTP, request, sizes, rng.getrandbits(32), 2 + 3 * lane)
+    spaced_phase = scenario.phase(spaced)
+
     for number in (whole_phase, cut_phase, chained_phase, directions_phase, counting_phase, carried_phase,
-                   long_phase, full_phase, segment_end_phase):
+                   long_phase, full_phase, segment_end_phase, spaced_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
@@ -1591,9 +1599,27 @@ def flows_phases(scenario):
     length_split += stream(3, 94, 0, HINT_DNS_TCP, data, [1, 1] + [BEAT_BYTES] * 20, 0xA000)
     length_split_phase = scenario.phase(length_split)
 
+    # HTTP fields decided at offsets 65,534 to 65,536 in a segment that
+    # crosses the limit in a later beat, and statuses kept in one that
+    # crosses it in its first beat
+    later_limit = []
+    for lane, beat in enumerate((1, 20, 41, 60)):
+        first = 65504 - BEAT_BYTES * beat
+        cuts = [first, first + BEAT_BYTES * (beat + 3)]
+        for last_at in (65535, 65536):
+            response = limit_response(b"%d" % (last_at - 65300 + lane), last_at, 65664)
+            later_limit += cut_at(lane, 180 + 2 * (last_at - 65535), 1, HINT_HTTP, response, cuts,
+                                  rng.getrandbits(32))
+            request = limit_request(b"later%d-%d.example" % (last_at, lane), last_at, 65700)
+            later_limit += cut_at(lane, 181 + 2 * (last_at - 65535), 0, HINT_HTTP, request, cuts,
+                                  rng.getrandbits(32))
+        response = limit_response(b"%d" % (lane + 271), 65534, 65664)
+        later_limit += cut_at(lane, 184, 1, HINT_HTTP, response, crossing, rng.getrandbits(32))
+    later_limit_phase = scenario.phase(later_limit)
+
     # The HTTP streams share the lanes' time with the other limit streams.
     for numbers in ([continuity_phase], [back_to_back_phase], [all_flows_phase], [longest_phase],
-                    [length_split_phase], [limit_phase, http_limit_phase]):
+                    [length_split_phase], [limit_phase, http_limit_phase], [later_limit_phase]):
         for number in numbers:
             scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
