@@ -939,12 +939,10 @@ engine  91     HTTP scanner, offset-limit place  Caught by the flows run: Host v
 engine  93     Record builder, same-flow tail    Caught by the tolerance run's turn windows: 23 extra stall cycles
                compare stuck at 1                with two flows back to back, 51 with three, and 12 with three
                                                  flows two idle cycles apart, each inside table 1
-engine  96     Ingress, reset of later_valid     Equivalent by reading: later_valid is loaded in every cycle from
-               lost (mutant 95 of the earlier    the entry valid flags, which the reset clears in its first cycle,
-               draw)                             so it is 0 from the second cycle on with or without its own reset.
-                                                 It is read only in the cycle after a retire, and the builder
-                                                 retires nothing from the second cycle of a reset, which lasts at
-                                                 least two cycles at the engine's port. No run fails with it
+engine  96     Ingress, later_valid stuck at 0   Caught by the tolerance run's turn windows: 1 extra stall cycle
+               behind its reset branch (mutant   with three flows back to back and a plain segment behind each.
+               95 of the earlier draw)           In the cycle after a retire the builder then takes the next
+                                                 segment as absent and skips its early read of carried bytes
 engine  104    HTTP scanner, reset value of      Equivalent by reading: seen is read only for a segment that
                seen inverted (mutant 102 of the  continues its stream. Such a segment is handed to the scanner only
                earlier draw)                     after the scanner has returned its origin's parse state, and a
