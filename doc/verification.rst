@@ -417,7 +417,8 @@ Plusargs            What is driven and checked                                  
                     three flows in turn in one-beat segments, back to back (one
                     idle cycle, the one after each tlast) and two idle cycles
                     apart, and back to back with a one-beat plain segment
-                    behind each. The model places each of these windows inside
+                    behind each; three flows in turn in 40-byte segments back
+                    to back. The model places each of these windows inside
                     table 1, so each must take 0 extra stall cycles.
 +test=revision      Revision part: a request of flow F cut inside ``Host``, then   3.2, table 1,    R3, W2,
                     B of flow G and 0 to 7 more segments of other flows, then the  4.1, 4.3, 4.4,   V1 to V5,
@@ -499,6 +500,13 @@ http       Targets, Host values and statuses open at the end of a full  Pass at 
                                                                         7 bytes, and event 6 and the record counts
                                                                         differ on every lane (event 6 28 over on
                                                                         lane 2)
+tolerance  439-byte requests of two and three flows in turn in          Fail at 77a501f in one window: three flows in
+           one-beat segments, back to back and two idle cycles apart,   40-byte segments back to back take 13 extra
+           with a plain segment behind each, and of three flows in      stall cycles on lane 1 (2 with a record queue
+           40-byte segments, each window inside table 1                 held), with every record and counter correct.
+                                                                        The six one-beat windows pass, and with 4
+                                                                        segment entries in a copy of the RTL they
+                                                                        take 2 to 78. Listed in the pending list
 =========  ===========================================================  ================================================
 
 4 Figures
@@ -950,6 +958,25 @@ engine  104    HTTP scanner, reset value of      Equivalent by reading: seen is 
                                                  was scanned after the reset and seen is already 1. No run fails
                                                  with it
 ======  =====  ================================  ===================================================================
+
+With these cases, ``signoff run --only bench,coverage,mutants`` on 98e666c
+gives the figures in the following table. The survivors over all modules are
+the AHB-Lite slave's held-address load and the core register's settle count
+at the top, and a DNS walker's high byte, an SRAM clock pin and the HTTP
+scanner's direction of slot 2 at the engine.
+
+==========  ====  ========  ============  ============  ===================  =====================
+Level       Runs  Items     Lines         Branches      Mutants, all         Mutants, control
+==========  ====  ========  ============  ============  ===================  =====================
+ame_top     12    16 of 16  99.6% (2684   98.8% (992    28 of 30             20 of 20
+                            of 2696)      of 1004)
+ame_engine  12    15 of 15  99.7% (2420   98.8% (870    27 of 30             19 of 20 (104 left)
+                            of 2428)      of 881)
+==========  ====  ========  ============  ============  ===================  =====================
+
+The tolerance run's window of three flows in 40-byte segments, added after
+98e666c, fails on the RTL (section 3), so the coverage and mutant checks are
+not judged until it passes.
 
 10 Not covered
 ==============

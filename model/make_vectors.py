@@ -2532,10 +2532,12 @@ def rates_phases(scenario):
         streams.append(stream(1, 70 + flow, 0, HINT_HTTP, request, [BEAT_BYTES] * 14, rng.getrandbits(32), 2))
     cases.append([segment for row in zip(*streams) for segment in row])
 
-    # 439-byte requests of two and three flows in turn, one-beat segments
+    # 439-byte requests of two and three flows in turn, one-beat segments,
+    # then three flows in 40-byte segments
     turns = [turn_requests(rng, 1, 80, flows, gap, plain, size)
              for flows, gap, plain, size in ((2, 0, False, 32), (2, 2, False, 32), (3, 0, False, 32),
-                                             (3, 2, False, 32), (2, 0, True, 32), (3, 0, True, 32))]
+                                             (3, 2, False, 32), (2, 0, True, 32), (3, 0, True, 32),
+                                             (3, 0, False, 40))]
 
     for segments in cases:
         scenario.play(scenario.phase(segments))
