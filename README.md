@@ -1,11 +1,13 @@
 # Labuan-AME application metadata extractor
 
 **Not signed off.** Neither level passes its whole `signoff run`, and
-`make signoff` has not run in one piece. Open at the engine: size, slack,
-clocks, electrical, routing, drc, lvs. Open at the top: slack, clocks,
-electrical, routing, drc, lvs, ir, levels. The revised engine (implementation
-plan, section 8) passes the bench, takes its walkers' pops and retires from
-registers and places at -475.1 ps register to register (run 50), but it is
+`make signoff` has not run in one piece. Open at the engine: bench,
+coverage, mutants, size, slack, clocks, electrical, routing, drc, lvs. Open
+at the top: bench, coverage, mutants, slack, clocks, electrical, routing,
+drc, lvs, ir, levels. The revised engine (implementation plan, section 8)
+passes every bench run but one window of the tolerance run (three HTTP
+flows in 40-byte segments, 13 extra stall cycles inside table 1), takes its
+walkers' pops and retires from registers and places at -475.1 ps register to register (run 50), but it is
 103,983 cells by sign-off's count against 81,000, and no other mapping
 brings it there (run 48); it has not been detail-routed. The top around
 trial views of the revised engine routes globally without overflow, its
@@ -37,7 +39,7 @@ run (runs/index.rst) and the commit it comes from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 12 of 12 runs (16 of 16 items at the top, 15 of 15 at the engine), with the HTTP short starts, offset limit, full segments, table write order and cut requests behind full entries | bench, a3731b0 | met |
+| Bench on RTL | all runs pass | 11 of 12 runs (15 of 16 items at the top, 14 of 15 at the engine): the tolerance run's window of three HTTP flows in 40-byte segments stalls 13 cycles inside table 1; 12 of 12 without that window, with the segment-end, offset-limit and turn cases | bench, 71b708a; 98e666c | open |
 | Ingress extra stall cycles, workload | 0 | 0 | bench, a3731b0 | met |
 | Export cycles per record | 2.0 | 1.994 | bench, a3731b0 | met |
 | Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, a3731b0; `make restore-latency-netlist`, run 40 | met |
@@ -64,8 +66,8 @@ run (runs/index.rst) and the commit it comes from.
 | Top port register skew, sign-off | 48 ps | 431.5 ps | run 41, 9fd66c2 | open |
 | Static IR drop, top (own check) | 1.5% a rail | 0.94% VDD, 1.02% VSS on the placed top; 6.16%, 5.84% on the final top of run 41 | run 45, 6e02203 | open until read on a final top |
 | Flat timing (own check) | no negative slack | setup -2,987.8 ps, hold -592.6 ps | runs 40 and 41, 9fd66c2 | open |
-| Coverage | 90% lines and branches | top 99.6%, 98.8%; engine 99.7%, 98.8% | `signoff run --only bench,coverage,mutants`, a3731b0 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28, 18; engine 27, 16 | `signoff run --only bench,coverage,mutants`, a3731b0 | met |
+| Coverage | 90% lines and branches | top 99.6%, 98.8%; engine 99.7%, 98.8%; not judged at 71b708a while the tolerance run fails | `signoff run --only bench,coverage,mutants`, 98e666c | open |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28, 20; engine 27, 19; not judged at 71b708a while the tolerance run fails | `signoff run --only bench,coverage,mutants`, 98e666c | open |
 | Gate-level bench | all runs | all pass on both levels' netlists | run 40, 9fd66c2 | met |
 | Scan shift, 8 engine and 8 top chains (own check) | all chains | 8 of 8 each | runs 40 and 41, 9fd66c2 | met |
 | Four-state reset simulation (own check) | no unknown control output | none | `make four-state`, a5be73a | met |
