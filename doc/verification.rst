@@ -315,9 +315,17 @@ Plusargs            What is driven and checked                                  
                     segments of up to 1,460 bytes, counted once each in event 6.
                     A 6,141-byte target and a 3,000-byte Host value continued
                     over full segments of 64 beats, counted once in event 6.
-                    Short start part: with one-byte method and status entries,
-                    ten responses cut in their first six bytes in a fixed order
-                    on fresh flows of every lane; eleven streams whose SP or CR
+                    Fields open at the end of a full segment: GET targets behind
+                    1 to 30 full segments (stream offsets 2,048 to 61,440) cut 2,
+                    2 and 600 bytes or 4 bytes further on, POST and DELETE
+                    targets cut 5 and 3 + 4 bytes further on, Host values that
+                    start 1 to 40 bytes before the end and statuses whose SP is
+                    one of the last four bytes of the first or second full
+                    segment. Host values carried through one-beat segments of
+                    one flow, 2 to 11 idle cycles apart by lane. Short start
+                    part: with one-byte method and status entries, ten
+                    responses cut in their first six bytes in a fixed order on
+                    fresh flows of every lane; eleven streams whose SP or CR
                     comes among the first four bytes, each with every split of
                     its first six bytes into segments of 1 to 5 bytes and the
                     rest in one more, interleaved by lane.
@@ -335,7 +343,11 @@ Plusargs            What is driven and checked                                  
                     is at 65,536, all in a segment that crosses the limit; Host
                     values open at the end of a segment that crosses the limit
                     or ends at 65,535; a Host header in a segment that starts
-                    past it.
+                    past it. On every lane, Host values whose CR is at 65,535
+                    and 65,536 and statuses that end there, in a segment that
+                    crosses the limit in a later beat (beat 1, 20, 41 or 60 by
+                    lane), and a status that ends at 65,534 in a segment that
+                    crosses it in its first beat.
 +test=export        Export part: mixed traffic with exp_tready random at 30% and   3.1, 3.2, 5.2    R4, R5
   +seed=7           75%; 280 one-beat queries at 50%; the same behind a held
                     export, more than the FIFO holds. Random part: mixed traffic
@@ -400,7 +412,16 @@ Plusargs            What is driven and checked                                  
                     messages and of two-label messages, one long DNS over TCP
                     name in 47 and 94 one-beat segments, 438-byte requests in
                     one-beat segments over 4 and 8 flows, one-beat queries
-                    between 4-beat DNS over TCP segments.
+                    between 4-beat DNS over TCP segments; D10, one-beat queries
+                    between DNS over TCP segments of 1 to 9 beats, and D11,
+                    438-byte requests of two flows in turn in one-beat segments
+                    two idle cycles apart. Turns: 439-byte requests of two and
+                    three flows in turn in one-beat segments, back to back (one
+                    idle cycle, the one after each tlast) and two idle cycles
+                    apart, and back to back with a one-beat plain segment
+                    behind each; three flows in turn in 40-byte segments back
+                    to back. The model places each of these windows inside
+                    table 1, so each must take 0 extra stall cycles.
 +test=revision      Revision part: a request of flow F cut inside ``Host``, then   3.2, table 1,    R3, W2,
                     B of flow G and 0 to 7 more segments of other flows, then the  4.1, 4.3, 4.4,   V1 to V5,
                     rest of F's request, on all lanes with the export ready and    4.5, 4.6         E3, E4,
@@ -436,7 +457,8 @@ Plusargs            What is driven and checked                                  
 ==================  =============================================================  ===============  ========
 
 The cases in the following table close open items of the bench. Each gives
-its outcome on the RTL of 2a92eec and, where that failed, the fix.
+its outcome on the RTL of 2a92eec, or of the commit named, and, where that
+failed, the fix.
 
 =========  ===========================================================  ================================================
 Run        Case                                                         Outcome on the RTL
@@ -471,6 +493,22 @@ table      A live table write while every lane slice holds a one-beat   Pass; fa
 revision   Requests of eight flows a lane cut at random places, each    Pass, also on a copy of the RTL with 8 segment
            target split, interleaved behind slow segments that fill     entries; no carried byte is lost
            the segment entries, with the export ready and held
+http       Targets, Host values and statuses open at the end of a full  Pass at 77a501f. On a copy of the RTL whose beat
+           segment of 64 beats, cut so that a count short by 2,048      index after beat 63 wraps at 6 bits, 11 of the
+           passes through 0                                             19 streams fail: six targets restart at chain 0
+                                                                        without their carried bytes, three Host values
+                                                                        lose records, two statuses whose SP is the
+                                                                        fourth-last byte of a full segment come out as
+                                                                        7 bytes, and event 6 and the record counts
+                                                                        differ on every lane (event 6 28 over on
+                                                                        lane 2)
+tolerance  439-byte requests of two and three flows in turn in          Fail at 77a501f in one window: three flows in
+           one-beat segments, back to back and two idle cycles apart,   40-byte segments back to back take 13 extra
+           with a plain segment behind each, and of three flows in      stall cycles on lane 1 (2 with a record queue
+           40-byte segments, each window inside table 1                 held), with every record and counter correct.
+                                                                        The six one-beat windows pass, and with 4
+                                                                        segment entries in a copy of the RTL they
+                                                                        take 2 to 78. Listed in the pending list
 =========  ===========================================================  ================================================
 
 4 Figures
@@ -887,27 +925,60 @@ The RTL of a3731b0 (registered walker decisions, the HTTP scanner stopped
 at offset 65,535, the builder's tail issued with its record) draws new
 mutants. ``signoff run --only bench,coverage,mutants`` on it caught 28 of 30
 and 18 of 20 in control logic at the top, and 27 of 30 and 16 of 20 at the
-engine, both within the bars. The survivors in control logic are listed in
-the following table. No case has been written for them yet and none has
-been read as equivalent.
+engine, both within the bars. The survivors in control logic and their
+outcome are listed in the following table. Each case was written from the
+specification and seen failing its run with the mutant applied by hand to a
+scratch copy of the RTL, in the engine that the draw names where it names
+one. The equivalence readings come from the RTL, not from a proof.
 
-======  =====  ==============================================================
-Level   Draw   Change
-======  =====  ==============================================================
-top     107    HTTP scanner, value_valid stuck at 1 in the value stage's prior
-               count (engine 0)
-top     109    HTTP scanner, status_close inverted in the offset-limit cut of
-               a status (engine 2)
-engine  91     HTTP scanner, the stream-start bit of the next segment stuck
-               at 0 in the offset-limit place compare
-engine  93     Record builder, same-flow tail compare stuck at 1 (caught
-               before by the tolerance run's D11 case, which the faster
-               builder no longer stalls)
-engine  96     Ingress, reset value of later_valid stuck at 0 (mutant 95 of
-               the earlier draw)
-engine  104    HTTP scanner, reset value of seen inverted (mutant 102 of the
-               earlier draw, read as equivalent above)
-======  =====  ==============================================================
+======  =====  ================================  ===================================================================
+Level   Draw   Change                            Outcome
+======  =====  ================================  ===================================================================
+top     107    HTTP scanner, value_valid stuck   Caught by the http run: Host values carried through one-beat
+               at 1 in the value stage's prior   segments of one flow, 2 to 11 idle cycles apart. After a one-beat
+               count (engine 0)                  segment the prior count takes the segment's end again in every
+                                                 idle cycle, and lane 0 sends the value's second record as chain 4
+top     109    HTTP scanner, status_close        Caught by the flows run: statuses that end at 65,534 or 65,535 in
+               inverted in the offset-limit cut  a segment that crosses the limit. On lane 2 the one ending at
+               of a status (engine 2)            65,535 is cut and lost, and the one ending at 65,536 runs on as
+                                                 an open field of 32-byte records
+engine  91     HTTP scanner, offset-limit place  Caught by the flows run: Host values and statuses decided at
+               compare of the beats after a      65,535 and 65,536 in a segment that crosses the limit in beat 1,
+               first beat, ``!start_next[16]``   20, 41 or 60. The limit is then seen in a first beat only, and
+               stuck at 0                        the status ending at 65,536 keeps its record on every lane
+engine  93     Record builder, same-flow tail    Caught by the tolerance run's turn windows: 23 extra stall cycles
+               compare stuck at 1                with two flows back to back, 51 with three, and 12 with three
+                                                 flows two idle cycles apart, each inside table 1
+engine  96     Ingress, later_valid stuck at 0   Caught by the tolerance run's turn windows: 1 extra stall cycle
+               behind its reset branch (mutant   with three flows back to back and a plain segment behind each.
+               95 of the earlier draw)           In the cycle after a retire the builder then takes the next
+                                                 segment as absent and skips its early read of carried bytes
+engine  104    HTTP scanner, reset value of      Equivalent by reading: seen is read only for a segment that
+               seen inverted (mutant 102 of the  continues its stream. Such a segment is handed to the scanner only
+               earlier draw)                     after the scanner has returned its origin's parse state, and a
+                                                 continued stream was written since the core reset, so the origin
+                                                 was scanned after the reset and seen is already 1. No run fails
+                                                 with it
+======  =====  ================================  ===================================================================
+
+With these cases, ``signoff run --only bench,coverage,mutants`` on 98e666c
+gives the figures in the following table. The survivors over all modules are
+the AHB-Lite slave's held-address load and the core register's settle count
+at the top, and a DNS walker's high byte, an SRAM clock pin and the HTTP
+scanner's direction of slot 2 at the engine.
+
+==========  ====  ========  ============  ============  ===================  =====================
+Level       Runs  Items     Lines         Branches      Mutants, all         Mutants, control
+==========  ====  ========  ============  ============  ===================  =====================
+ame_top     12    16 of 16  99.6% (2684   98.8% (992    28 of 30             20 of 20
+                            of 2696)      of 1004)
+ame_engine  12    15 of 15  99.7% (2420   98.8% (870    27 of 30             19 of 20 (104 left)
+                            of 2428)      of 881)
+==========  ====  ========  ============  ============  ===================  =====================
+
+The tolerance run's window of three flows in 40-byte segments, added after
+98e666c, fails on the RTL (section 3), so the coverage and mutant checks are
+not judged until it passes.
 
 10 Not covered
 ==============

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import itertools
 import os
 import random
 import string
@@ -69,7 +70,7 @@ RESET_MINIMUM_PS = 32000
 
 SEGMENT_LIMIT = 16384
 PAYLOAD_LIMIT = 16384
-RECORD_LIMIT  = 16384
+RECORD_LIMIT  = 32768
 PROGRAM_LIMIT = 4096
 TABLE_SETS    = 16
 PHASE_LIMIT   = 256
@@ -1308,13 +1309,88 @@ def http_phases(scenario):
     request = b"GET / HTTP/1.1\r\nHost: " + word(rng, 3000, 3000).encode() + b"\r\n\r\n"
     full += stream(1, 170, 0, HINT_HTTP, request, [SEGMENT_BYTES], rng.getrandbits(32))
     full_phase = scenario.phase(full)
+    segment_end_phase = scenario.phase(segment_end_streams(rng))
+
+    # Host values carried through one-beat segments of one flow, idle cycles apart
+    spaced = []
+    for lane in range(LANES):
+        request = b"GET /spaced HTTP/1.1\r\nHost: " + word(rng, 150, 150).encode() + b"\r\nAccept: */*\r\n\r\n"
+        sizes = [request.index(b"Host: ") + 11, BEAT_BYTES, 20, BEAT_BYTES, 7, BEAT_BYTES, BEAT_BYTES]
+        spaced += stream(lane, 230 + lane, 0, HINT_HTTP, request, sizes, rng.getrandbits(32), 2 + 3 * lane)
+    spaced_phase = scenario.phase(spaced)
 
     for number in (whole_phase, cut_phase, chained_phase, directions_phase, counting_phase, carried_phase,
-                   long_phase, full_phase):
+                   long_phase, full_phase, segment_end_phase, spaced_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+# ============================================================================
+# Run http: fields open at the end of a full segment
+# ============================================================================
+
+# Field bytes repeat every 64 stream offsets, so the full segments of a
+# stream after its first share one payload.
+SEGMENT_END_TEXT = (string.ascii_letters + string.digits + "-.").encode()
+
+# method, full segments, cuts behind them
+SEGMENT_END_TARGETS = [
+    ("GET",    1,  [2, 2, 600]),
+    ("GET",    2,  [2, 2, 600]),
+    ("GET",    30, [2, 2, 600]),
+    ("GET",    1,  [4]),
+    ("GET",    3,  [4]),
+    ("POST",   1,  [5]),
+    ("DELETE", 2,  [3, 4]),
+]
+
+# value bytes in the first full segment, full segments of value behind it
+SEGMENT_END_HOSTS = [(1, 1), (2, 0), (3, 0), (5, 1), (32, 0), (40, 1)]
+
+# place of the SP, full segments
+SEGMENT_END_STATUS = [(2044, 1), (2045, 1), (2046, 1), (2047, 1), (4094, 2), (4095, 2)]
+
+
+def segment_end_text(first, last):
+    return bytes(SEGMENT_END_TEXT[offset % len(SEGMENT_END_TEXT)] for offset in range(first, last))
+
+
+def segment_end_streams(rng):
+    streams = []
+
+    # targets
+    for method, full, cuts in SEGMENT_END_TARGETS:
+        head = f"{method} /".encode()
+        end = full * SEGMENT_BYTES + sum(cuts) + 100
+        data = head + segment_end_text(len(head), end) + b" HTTP/1.1\r\nHost: segment-end.example\r\n\r\n"
+        streams.append((data, [SEGMENT_BYTES] * full + cuts, 0))
+
+    # Host values
+    for inside, more in SEGMENT_END_HOSTS:
+        head = b"GET /host HTTP/1.1\r\nX-Pad: "
+        line = b"\r\nHost: "
+        start = SEGMENT_BYTES - inside
+        data = head + b"p" * (start - len(head) - len(line)) + line
+        data += segment_end_text(start, start + inside + more * SEGMENT_BYTES + 50) + b"\r\n\r\n"
+        assert data.index(b"Host: ") + 6 == start
+        streams.append((data, [SEGMENT_BYTES] * (1 + more), 0))
+
+    # statuses
+    for index, (space, full) in enumerate(SEGMENT_END_STATUS):
+        data = b"HTTP/1.1" + segment_end_text(8, space) + f" {231 + index} OK\r\n\r\n".encode()
+        assert data.index(b" ") == space
+        streams.append((data, [SEGMENT_BYTES] * full, 1))
+
+    by_lane = [[] for _ in range(LANES)]
+    for index, (data, sizes, direction) in enumerate(streams):
+        lane = index % LANES
+        by_lane[lane].append(stream(lane, 200 + index, direction, HINT_HTTP, data, sizes, rng.getrandbits(32)))
+    segments = []
+    for lane in range(LANES):
+        segments += interleave(rng, by_lane[lane])
+    return segments
 
 
 # ============================================================================
@@ -1523,9 +1599,27 @@ def flows_phases(scenario):
     length_split += stream(3, 94, 0, HINT_DNS_TCP, data, [1, 1] + [BEAT_BYTES] * 20, 0xA000)
     length_split_phase = scenario.phase(length_split)
 
+    # HTTP fields decided at offsets 65,534 to 65,536 in a segment that
+    # crosses the limit in a later beat, and statuses kept in one that
+    # crosses it in its first beat
+    later_limit = []
+    for lane, beat in enumerate((1, 20, 41, 60)):
+        first = 65504 - BEAT_BYTES * beat
+        cuts = [first, first + BEAT_BYTES * (beat + 3)]
+        for last_at in (65535, 65536):
+            response = limit_response(b"%d" % (last_at - 65300 + lane), last_at, 65664)
+            later_limit += cut_at(lane, 180 + 2 * (last_at - 65535), 1, HINT_HTTP, response, cuts,
+                                  rng.getrandbits(32))
+            request = limit_request(b"later%d-%d.example" % (last_at, lane), last_at, 65700)
+            later_limit += cut_at(lane, 181 + 2 * (last_at - 65535), 0, HINT_HTTP, request, cuts,
+                                  rng.getrandbits(32))
+        response = limit_response(b"%d" % (lane + 271), 65534, 65664)
+        later_limit += cut_at(lane, 184, 1, HINT_HTTP, response, crossing, rng.getrandbits(32))
+    later_limit_phase = scenario.phase(later_limit)
+
     # The HTTP streams share the lanes' time with the other limit streams.
     for numbers in ([continuity_phase], [back_to_back_phase], [all_flows_phase], [longest_phase],
-                    [length_split_phase], [limit_phase, http_limit_phase]):
+                    [length_split_phase], [limit_phase, http_limit_phase], [later_limit_phase]):
         for number in numbers:
             scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
@@ -2438,11 +2532,46 @@ def rates_phases(scenario):
         streams.append(stream(1, 70 + flow, 0, HINT_HTTP, request, [BEAT_BYTES] * 14, rng.getrandbits(32), 2))
     cases.append([segment for row in zip(*streams) for segment in row])
 
+    # 439-byte requests of two and three flows in turn, one-beat segments,
+    # then three flows in 40-byte segments
+    turns = [turn_requests(rng, 1, 80, flows, gap, plain, size)
+             for flows, gap, plain, size in ((2, 0, False, 32), (2, 2, False, 32), (3, 0, False, 32),
+                                             (3, 2, False, 32), (2, 0, True, 32), (3, 0, True, 32),
+                                             (3, 0, False, 40))]
+
     for segments in cases:
         scenario.play(scenario.phase(segments))
         scenario.op(OP_WAIT_IDLE)
+    for segments in turns:
+        step = scenario.play(scenario.phase(segments))
+        scenario.op(OP_WAIT_IDLE)
+        assert not scenario.window_of(step)["past"], f"{scenario.name}: turn case past the tolerance"
     scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+def turn_requests(rng, lane, first_flow, flows, gap, plain, size, length=439):
+    # Gap 2 leaves one idle cycle more than the one after every tlast.
+    streams = []
+    for flow in range(flows):
+        request = http_request("GET", "/" + word(rng, 370, 370), "turns.example", ["Accept: */*"])
+        pad = length - len(request) - 9
+        assert pad > 0
+        request = request[:-2] + b"X-Pad: " + b"p" * pad + b"\r\n\r\n"
+        assert len(request) == length
+        streams.append(stream(lane, first_flow + flow, 0, HINT_HTTP, request, [size] * (length // size),
+                              rng.getrandbits(32), gap))
+    plain_seq = rng.getrandbits(32)
+    segments = []
+    for row in itertools.zip_longest(*streams):
+        for segment in row:
+            if segment is None:
+                continue
+            segments.append(segment)
+            if plain:
+                segments.append(filler(lane, first_flow + flows, BEAT_BYTES, plain_seq, plain_seq, gap=gap))
+                plain_seq = (plain_seq + BEAT_BYTES) & 0xFFFFFFFF
+    return segments
 
 
 # ============================================================================
