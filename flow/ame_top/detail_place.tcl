@@ -12,8 +12,16 @@ load_stage 3_gpl.odb $design_macros
 set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
 
 # ============================================================================
-# Slew, capacitance and fanout
+# Tie cells, port buffers, slew, capacitance and fanout
 # ============================================================================
+# Synthesis ties every constant to one cell, which then drove the 96
+# buffers of exp_tdata[511:416] at 13.6 ns of slew (run 52), so each load
+# gets a tie of its own. Sign-off wants a buffer at every port that
+# switches.
+repair_tie_fanout -separation 1 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 1 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+buffer_ports
+
 # The strips carry nets of up to 400 um, which get their repeaters here.
 estimate_parasitics -placement
 repair_design

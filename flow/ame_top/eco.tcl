@@ -80,11 +80,13 @@ global_route -start_incremental
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
+unset_dont_use $hold_cells
 if { [catch {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_hold_buffer_percent -verbose
 } hold_message] } {
   utl::warn FLW 120 "hold repair on extracted wires stopped at its cap of $eco_hold_buffer_percent% buffers: $hold_message"
 }
+set_dont_use $hold_cells
 
 # Only new and resized cells are legalized, so that the rest keep their
 # wires. Cells that were there before are locked while the placer runs.

@@ -30,11 +30,13 @@ repair_timing -setup -setup_margin $setup_margin
 if { [info exists ::env(HOLD_BUFFER_PERCENT)] && $::env(HOLD_BUFFER_PERCENT) ne "" } {
   set hold_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 }
+unset_dont_use $hold_cells
 if { [catch {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 } hold_message] } {
   utl::warn FLW 92 "hold repair stopped at its cap of $hold_buffer_percent% buffers: $hold_message"
 }
+set_dont_use $hold_cells
 detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose

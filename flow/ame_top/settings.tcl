@@ -169,6 +169,12 @@ set setup_margin          0
 set hold_margin           10
 set hold_buffer_percent   10
 
+# Every lane input needs 60 to 75 ps of hold delay, since 5% derates on
+# 500 to 800 ps of clock insertion part the port reference from the slice
+# registers. The kit's hold buffers give that in one cell, where BUFx2
+# takes three or four, but the synthesis list bars them with every xp cell.
+set hold_cells            {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # ============================================================================
 # Detailed route, fill and views
 # ============================================================================
