@@ -26,18 +26,10 @@ estimate_parasitics -placement
 set trunk_buffer          BUFx12f_ASAP7_75t_L
 set trunk_step            80.0
 set trunk_inset           3.0
+set delay_buffer          BUFx4_ASAP7_75t_L
 set engine_port_latency   {WC 565.0 BC 392.0}
-
-# A lightly loaded BUFx4 is 0.58 times as fast at BC as at WC, and a
-# BUFx12f driving 60 to 80 um of wire 0.70 times, as is the engines' own
-# tree (0.69). Chains of BUFx4 alone balanced at WC left the engines 58 ps
-# late at BC (run 49), so the bulk of each delay is made of wire stages and
-# BUFx4 only trims.
-set delay_kinds           {wire trim}
-set delay_buffer          {wire BUFx12f_ASAP7_75t_L trim BUFx4_ASAP7_75t_L}
-set delay_step            {wire {WC 45.0 BC 31.0} trim {WC 24.0 BC 15.0}}
-set wire_stage_length     60.0
-set balance_rounds        8
+set delay_step            {WC 24.0 BC 15.0}
+set balance_rounds        6
 
 # ============================================================================
 # Floorplan figures
@@ -68,7 +60,6 @@ set column_x [expr { $row_east + $merger_channel + $trunk_inset }]
 
 set die     [$block getDieArea]
 set die_top [expr { [$die yMax] / double($dbu) }]
-set die_center [expr { ([$die xMin] + [$die xMax]) / (2.0 * $dbu) }]
 
 set clock_port [$block findBTerm core_clk]
 set port_x [expr { ([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / (2.0 * $dbu) }]
@@ -376,61 +367,39 @@ proc tap_inputs { tap net } {
   return $inputs
 }
 
-# A wire stage stands a stage length from the tap's input, alternately
-# along the strip or down the column, so that each of its nets is about
-# that long. A trim buffer is stacked at the tap.
-proc insert_delay { region tap kind } {
-  global block dbu delay_buffer delay_chain row_east wire_stage_length die_middle die_center
-  if { ![info exists delay_chain($region,$kind)] } {
-    set delay_chain($region,$kind) {}
+proc insert_delay { region tap } {
+  global block dbu delay_buffer delay_chain
+  if { ![info exists delay_chain($region)] } {
+    set delay_chain($region) {}
   }
-  set index [llength $delay_chain($region,$kind)]
+  set index [llength $delay_chain($region)]
   lassign [$tap getLocation] x y
-  set x [expr { $x / double($dbu) }]
-  set y [expr { $y / double($dbu) }]
-  if { $kind eq "wire" && $index % 2 == 0 } {
-    if { $x >= $row_east } {
-      set y [expr { $y + ($y > $die_middle ? -1 : 1) * $wire_stage_length }]
-    } else {
-      set x [expr { $x + ($x > $die_center ? -1 : 1) * $wire_stage_length }]
-    }
-  } elseif { $kind eq "trim" } {
-    set y [expr { $y + 0.27 * (1 + $index % 8) }]
-  }
   set input [[$tap findITerm A] getNet]
   set taps  [tap_inputs $tap $input]
-  set name  clk_delay_${region}_${kind}_$index
-  set net   [odb::dbNet_create $block ${name}_net]
+  set net   [odb::dbNet_create $block clk_delay_${region}_${index}_net]
   $net setSigType CLOCK
-  place_buffer $name [dict get $delay_buffer $kind] $x $y $input $net
+  set name  clk_delay_${region}_$index
+  place_buffer $name $delay_buffer [expr { $x / double($dbu) }] \
+    [expr { $y / double($dbu) + 0.27 * (1 + $index % 8) }] $input $net
   foreach iterm $taps {
     $iterm disconnect
     $iterm connect $net
   }
-  lappend delay_chain($region,$kind) [$block findInst $name]
+  lappend delay_chain($region) [$block findInst $name]
 }
 
-# The newest stage of a kind leaves the chain, and whatever it drove is
-# joined to its input.
-proc remove_delay { region kind } {
+proc remove_delay { region tap } {
   global delay_chain
-  set cell  [lindex $delay_chain($region,$kind) end]
+  set cell  [lindex $delay_chain($region) end]
   set input [[$cell findITerm A] getNet]
   set net   [[$cell findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm disconnect
-      $iterm connect $input
-    }
+  foreach iterm [tap_inputs $tap $net] {
+    $iterm disconnect
+    $iterm connect $input
   }
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $net
-  set delay_chain($region,$kind) [lrange $delay_chain($region,$kind) 0 end-1]
-}
-
-proc chain_length { region kind } {
-  global delay_chain
-  return [expr { [info exists delay_chain($region,$kind)] ? [llength $delay_chain($region,$kind)] : 0 }]
+  set delay_chain($region) [lrange $delay_chain($region) 0 end-1]
 }
 
 # Offset of each group from the registers' mean arrival; the engines count
@@ -477,21 +446,20 @@ proc measure_tree { } {
   sta::worst_slack -max
 }
 
-# First round: every group up to the latest at WC in wire stages
+# First round: every group up to the latest at WC
 measure_tree
 set offsets [balance_offsets WC]
 report_offsets "before balance at WC" $offsets
 set latest [tcl::mathfunc::max {*}[dict values $offsets]]
-set wire_step [dict get $delay_step wire WC]
 dict for { group offset } $offsets {
-  set count [expr { int(round(($latest - $offset) / $wire_step)) }]
+  set count [expr { int(round(($latest - $offset) / [dict get $delay_step WC])) }]
   for { set step 0 } { $step < $count } { incr step } {
-    insert_delay $group [group_tap $group] wire
+    insert_delay $group [group_tap $group]
   }
 }
 
-# Later rounds: one stage of either kind more or less where that brings the
-# worse of the two corners nearer to the registers' mean
+# Later rounds: one buffer more or less where that brings the worse of the
+# two corners nearer to the registers' mean
 for { set round 1 } { $round <= $balance_rounds } { incr round } {
   measure_tree
   set worst   [balance_offsets WC]
@@ -500,41 +468,22 @@ for { set round 1 } { $round <= $balance_rounds } { incr round } {
   report_offsets "round $round at BC" $best
   set moved 0
   dict for { group slow } $worst {
-    set fast   [dict get $best $group]
-    set now    [expr { max(abs($slow), abs($fast)) }]
-    set choice ""
-    set reach  [expr { $now - 2.0 }]
-    foreach kind $delay_kinds {
-      set step_slow [dict get $delay_step $kind WC]
-      set step_fast [dict get $delay_step $kind BC]
-      set up   [expr { max(abs($slow + $step_slow), abs($fast + $step_fast)) }]
-      set down [expr { max(abs($slow - $step_slow), abs($fast - $step_fast)) }]
-      if { $up < $reach } {
-        set reach  $up
-        set choice [list insert $kind]
-      }
-      if { $down < $reach && [chain_length $group $kind] > 0 } {
-        set reach  $down
-        set choice [list remove $kind]
-      }
+    set fast [dict get $best $group]
+    set now  [expr { max(abs($slow), abs($fast)) }]
+    set up   [expr { max(abs($slow + [dict get $delay_step WC]), abs($fast + [dict get $delay_step BC])) }]
+    set down [expr { max(abs($slow - [dict get $delay_step WC]), abs($fast - [dict get $delay_step BC])) }]
+    set length [expr { [info exists delay_chain($group)] ? [llength $delay_chain($group)] : 0 }]
+    if { $up < $now - 2.0 && $up <= $down } {
+      insert_delay $group [group_tap $group]
+      set moved 1
+    } elseif { $down < $now - 2.0 && $length > 0 } {
+      remove_delay $group [group_tap $group]
+      set moved 1
     }
-    if { $choice eq "" } {
-      continue
-    }
-    lassign $choice action kind
-    if { $action eq "insert" } {
-      insert_delay $group [group_tap $group] $kind
-    } else {
-      remove_delay $group $kind
-    }
-    set moved 1
   }
   if { !$moved } {
     break
   }
-}
-foreach group [dict keys $offsets] {
-  puts [format "  %-12s %2d wire stages, %2d trim buffers" $group [chain_length $group wire] [chain_length $group trim]]
 }
 
 # ============================================================================
