@@ -235,6 +235,20 @@ module ame_beat_buffer
 
   assign room = {free_count >= 3, free_count >= 2, free_count >= 1};
 
+  // The builder's releases come at the end of its cycle, behind its issue
+  // and retire, so they are registered and clear the need bits a cycle
+  // later. A slot written in that cycle was already freed by its walker,
+  // and the write takes precedence.
+  logic [BEAT_SLOTS-1:0] build_released;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      build_released <= '0;
+    end else begin
+      build_released <= build_free;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       unit_need  <= '0;
@@ -246,7 +260,7 @@ module ame_beat_buffer
           build_need[s] <= write_build;
         end else begin
           unit_need[s]  <= unit_need[s] && !unit_clear[s];
-          build_need[s] <= build_need[s] && !build_clear[s] && !build_free[s];
+          build_need[s] <= build_need[s] && !build_clear[s] && !build_released[s];
         end
       end
     end

@@ -118,8 +118,10 @@ module ame_engine
   logic [UNITS-1:0][SEGMENT_BITS-1:0]   state_segment;
   logic [UNITS-1:0][STATE_BITS-1:0]     state_value;
   logic [SEGMENT_BITS-1:0]              build_segment;
-  build_view_t                          build_view;
-  logic [UNITS-1:0]                     build_unit_select;
+  build_view_t                          build_view_here;
+  build_view_t                          build_view_after;
+  logic [UNITS-1:0]                     build_unit_here;
+  logic [UNITS-1:0]                     build_unit_after;
   logic [UNITS-1:0]                     build_next_select;
   logic                                 build_next_valid;
   logic                                 build_next_udp;
@@ -180,8 +182,10 @@ module ame_engine
     .state_segment        (state_segment),
     .state_value          (state_value),
     .build_segment        (build_segment),
-    .build_view           (build_view),
-    .build_unit_select    (build_unit_select),
+    .build_view_here      (build_view_here),
+    .build_view_after     (build_view_after),
+    .build_unit_here      (build_unit_here),
+    .build_unit_after     (build_unit_after),
     .build_next_select    (build_next_select),
     .build_next_valid     (build_next_valid),
     .build_next_udp       (build_next_udp),
@@ -442,8 +446,10 @@ module ame_engine
     .rst                  (rst),
     .scan_en              (scan_en),
     .build_segment        (build_segment),
-    .view                 (build_view),
-    .unit_select          (build_unit_select),
+    .view_here            (build_view_here),
+    .view_after           (build_view_after),
+    .unit_here            (build_unit_here),
+    .unit_after           (build_unit_after),
     .next_select          (build_next_select),
     .next_valid           (build_next_valid),
     .next_udp             (build_next_udp),

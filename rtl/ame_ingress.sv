@@ -72,8 +72,10 @@ module ame_ingress
 
   // record builder
   input  logic [SEGMENT_BITS-1:0]              build_segment,
-  output build_view_t                          build_view,
-  output logic [UNITS-1:0]                     build_unit_select,
+  output build_view_t                          build_view_here,
+  output build_view_t                          build_view_after,
+  output logic [UNITS-1:0]                     build_unit_here,
+  output logic [UNITS-1:0]                     build_unit_after,
   output logic [UNITS-1:0]                     build_next_select,
   output logic                                 build_next_valid,
   output logic                                 build_next_udp,
@@ -892,16 +894,19 @@ module ame_ingress
   // ==========================================================================
   // Builder view, registered for this segment and the next
   // ==========================================================================
-  // The builder moves on in the cycle after a retire, so the next
-  // segment's view is kept beside the builder's own, and the retire loads
-  // it into the builder's view. The builder's whole cycle hangs on its view,
-  // so the select is made ahead of the register rather than behind it. Each
+  // The builder moves on in the cycle after a retire, so it keeps its own
+  // view register and loads it with the next segment's view at a retire.
+  // Both values it picks from are formed here ahead of its register. Each
   // view takes this cycle's ready, length and received updates, so it
   // equals the entry in the cycle it is used. A segment allocated in this
   // cycle is seen a cycle later, which costs nothing, since it is not ready
   // before its select.
+  //
+  // The copy kept here follows the builder's view from the registered
+  // retire, so no path runs from the builder's retire into this register.
   build_view_t              view_here;
   build_view_t              view_after;
+  build_view_t              here_base;
   build_view_t              here_next;
   logic                     freed_last;
   logic [SEGMENT_BITS-1:0]  freed_entry;
@@ -920,12 +925,6 @@ module ame_ingress
   logic [UNITS-1:0]         after_unit_next;
   logic [UNITS-1:0]         after_unit_select;
   logic [UNITS-1:0]         later_unit_select;
-
-  // builder view and unit select, without and with a retire
-  localparam int CHOICE_BITS = $bits(build_view_t) + UNITS;
-
-  logic [1:0][CHOICE_BITS-1:0] build_choice;
-  logic [CHOICE_BITS-1:0]      build_chosen;
 
   assign build_after  = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
   assign build_select = entry_select(build_segment);
@@ -961,10 +960,10 @@ module ame_ingress
     end
   endfunction
 
-  // The builder's unit is also kept one-hot, since it selects every event
-  // field of the cycle. So are the units of the two segments after it, for
-  // the builder's first read of the next segment, which is named a cycle
-  // ahead.
+  // The builder keeps its unit one-hot, since it selects every event field
+  // of the cycle. The units of the two segments after it are kept one-hot
+  // here, for the builder's first read of the next segment, which is named a
+  // cycle ahead.
   always_comb begin
     after_unit  = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
@@ -986,11 +985,13 @@ module ame_ingress
   end
 
   // The view of the segment being built needs no select. It is taken from
-  // the next segment's view at a retire, and follows the writes to its
+  // the next segment's view after a retire, and follows the writes to its
   // entry. An allocation is seen a cycle late from the read stage, and a
   // release from a register, as both would be seen from the entry.
+  assign here_base = moved ? view_after : view_here;
+
   always_comb begin
-    here_next = view_here;
+    here_next = here_base;
     if (read_valid && read_first && read_segment == build_segment) begin
       here_next.valid      = 1'b1;
       here_next.ready      = 1'b0;
@@ -1015,29 +1016,17 @@ module ame_ingress
     here_next.finished = here_next.received && here_next.ready;
   end
 
-  // The builder's retire picks the next view in a select module of its own,
-  // so it stays at the last gate of the builder's retire loop.
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
       here_unit_select[u] = here_next.unit == 3'(u);
       after_unit_next[u]  = after_unit == 3'(u);
     end
-    build_choice[0] = {here_next, here_unit_select};
-    build_choice[1] = {after_view, after_unit_next};
   end
-
-  ame_late_pick #(
-    .WIDTH (CHOICE_BITS)
-  ) u_build_select (
-    .choice (build_choice),
-    .select (retire_valid),
-    .chosen (build_chosen)
-  );
 
   // Only the flags are reset, since no field is used while its segment is
   // not valid.
   always_ff @(posedge clk) begin
-    {view_here, build_unit_select} <= build_chosen;
+    view_here  <= here_next;
     view_after <= after_view;
     for (int u = 0; u < UNITS; u++) begin
       after_unit_select[u] <= after_unit_next[u];
@@ -1073,7 +1062,11 @@ module ame_ingress
     freed_entry <= head;
   end
 
-  assign build_view        = view_here;
+  assign build_view_here   = here_next;
+  assign build_view_after  = after_view;
+  assign build_unit_here   = here_unit_select;
+  assign build_unit_after  = after_unit_next;
+
   // the segment after next, for the builder's read of carried bytes and the
   // first beat it names at a retire
   assign build_next_valid  = moved ? later_valid : view_after.valid;

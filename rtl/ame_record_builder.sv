@@ -10,8 +10,10 @@ module ame_record_builder
 
   // segment in build
   output logic [SEGMENT_BITS-1:0]             build_segment,
-  input  build_view_t                         view,
-  input  logic [UNITS-1:0]                    unit_select,
+  input  build_view_t                         view_here,
+  input  build_view_t                         view_after,
+  input  logic [UNITS-1:0]                    unit_here,
+  input  logic [UNITS-1:0]                    unit_after,
   input  logic [UNITS-1:0]                    next_select,
   input  logic                                next_valid,
   input  logic                                next_udp,
@@ -58,6 +60,15 @@ module ame_record_builder
 );
 
   typedef logic signed [13:0] span_t;
+
+  // ==========================================================================
+  // Segment in build
+  // ==========================================================================
+  build_view_t             view;
+  logic [UNITS-1:0]        unit_select;
+  logic [SEGMENT_BITS-1:0] segment_after;
+  logic                    progress_same;
+  logic [6:0]              progress_now;
 
   // ==========================================================================
   // Field in build
@@ -232,21 +243,10 @@ module ame_record_builder
   logic       event_passed;
   logic       unit_passed;
   logic       progress_here;
-  logic       progress_same;
-  logic [6:0] progress_now;
 
   assign length_span   = span_t'(view.length);
   assign length_some   = length_span > position;
   assign length_wanted = length_span > wanted_end;
-  always_comb begin
-    progress_now  = '0;
-    progress_same = 1'b0;
-    for (int u = 0; u < UNITS; u++) begin
-      progress_now  = progress_now | (unit_select[u] ? progress_passed[u] : '0);
-      progress_same = progress_same
-                   || (unit_select[u] && progress_valid[u] && progress_segment[u] == build_segment);
-    end
-  end
 
   assign progress_here = owned && !event_here && progress_same;
   assign kept_passed   = span_t'({taken_passed, 5'd0}) > wanted_end;
@@ -825,6 +825,79 @@ module ame_record_builder
   end
 
   // ==========================================================================
+  // View and progress of the next cycle
+  // ==========================================================================
+  // The view is registered here, beside the logic it feeds, and the ingress
+  // forms both values ahead of it. The retire picks between them in a select
+  // module of its own, which keeps it at the last gate.
+  localparam int VIEW_BITS = $bits(build_view_t) + UNITS;
+
+  logic [1:0][VIEW_BITS-1:0] view_choice;
+  logic [VIEW_BITS-1:0]      view_chosen;
+
+  assign view_choice[0] = {view_here, unit_here};
+  assign view_choice[1] = {view_after, unit_after};
+
+  ame_late_pick #(
+    .WIDTH (VIEW_BITS)
+  ) u_view_select (
+    .choice (view_choice),
+    .select (retire_now),
+    .chosen (view_chosen)
+  );
+
+  always_ff @(posedge clk) begin
+    {view, unit_select} <= view_chosen;
+    if (rst) begin
+      view.valid    <= 1'b0;
+      view.ready    <= 1'b0;
+      view.received <= 1'b0;
+      view.finished <= 1'b0;
+    end
+  end
+
+  // The units' progress is taken a cycle late, compared with the segment
+  // of the next cycle and picked by its unit. A unit popped in this cycle
+  // shows none in the next, since its head may then be refilling while
+  // later events wait behind it.
+  logic [UNITS-1:0]      progress_usable;
+  logic [UNITS-1:0]      same_here;
+  logic [UNITS-1:0]      same_after;
+  logic [1:0][7:0]       progress_choice;
+  logic [7:0]            progress_chosen;
+
+  assign segment_after = (build_segment == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : build_segment + 1'b1;
+
+  always_comb begin
+    progress_choice = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      progress_usable[u] = progress_valid[u] && !event_pop[u];
+      same_here[u]       = progress_usable[u] && progress_segment[u] == build_segment;
+      same_after[u]      = progress_usable[u] && progress_segment[u] == segment_after;
+
+      progress_choice[0] = progress_choice[0] | (unit_here[u] ? {same_here[u], progress_passed[u]} : '0);
+      progress_choice[1] = progress_choice[1] | (unit_after[u] ? {same_after[u], progress_passed[u]} : '0);
+    end
+  end
+
+  ame_late_pick #(
+    .WIDTH (8)
+  ) u_progress_select (
+    .choice (progress_choice),
+    .select (retire_now),
+    .chosen (progress_chosen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      progress_same <= 1'b0;
+    end else begin
+      progress_same <= progress_chosen[7];
+    end
+    progress_now <= progress_chosen[6:0];
+  end
+
+  // ==========================================================================
   // Builder state
   // ==========================================================================
   always_ff @(posedge clk) begin
@@ -836,7 +909,7 @@ module ame_record_builder
       finished      <= 1'b0;
       taken_passed  <= '0;
     end else if (retire_now) begin
-      build_segment <= (build_segment == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : build_segment + 1'b1;
+      build_segment <= segment_after;
       active        <= 1'b0;
       finished      <= 1'b0;
       taken_passed  <= '0;
