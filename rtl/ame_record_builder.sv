@@ -105,10 +105,7 @@ module ame_record_builder
   span_t        event_last;
 
   logic             take_ready;
-
-  assign owned      = ready && |unit_select;
-  assign ready      = view.valid && view.ready;
-  assign take_ready = ready && !finished && !(active && closed);
+  logic             ready_state;
 
   always_comb begin
     event_now = '0;
@@ -825,18 +822,39 @@ module ame_record_builder
   end
 
   // ==========================================================================
-  // View and progress of the next cycle
+  // View and control terms of the next cycle
   // ==========================================================================
-  // The view is registered here, beside the logic it feeds, and the ingress
-  // forms both values ahead of it. The retire picks between them in a select
-  // module of its own, which keeps it at the last gate.
-  localparam int VIEW_BITS = $bits(build_view_t) + UNITS;
+  // The view is registered here, and the ingress forms both values ahead of
+  // it. The terms that start the builder's cycle (ready, owned and the
+  // event take's enable) have registers of their own, so no gate and no
+  // shared fan-out stand between them and their loads. The retire picks in
+  // a select module of its own, which keeps it at the last gate.
+  localparam int VIEW_BITS = $bits(build_view_t) + UNITS + 3;
 
+  logic                      here_ready;
+  logic                      after_ready;
+  logic                      finished_stay;
+  logic                      active_stay;
+  logic                      closed_stay;
   logic [1:0][VIEW_BITS-1:0] view_choice;
   logic [VIEW_BITS-1:0]      view_chosen;
+  logic                      ready_next;
+  logic                      owned_next;
+  logic                      take_next;
 
-  assign view_choice[0] = {view_here, unit_here};
-  assign view_choice[1] = {view_after, unit_after};
+  assign here_ready  = view_here.valid && view_here.ready;
+  assign after_ready = view_after.valid && view_after.ready;
+
+  // state kept without a retire
+  assign finished_stay = ready ? field_finished && owned : finished;
+  assign active_stay   = ready ? field_active && !field_done : active;
+  assign closed_stay   = ready ? field_closed : closed;
+
+  assign view_choice[0] = {here_ready, here_ready && |unit_here,
+                           here_ready && !finished_stay && !(active_stay && closed_stay),
+                           view_here, unit_here};
+  assign view_choice[1] = {after_ready, after_ready && |unit_after, after_ready,
+                           view_after, unit_after};
 
   ame_late_pick #(
     .WIDTH (VIEW_BITS)
@@ -846,13 +864,32 @@ module ame_record_builder
     .chosen (view_chosen)
   );
 
+  assign {ready_next, owned_next, take_next} = view_chosen[VIEW_BITS-1 -: 3];
+
   always_ff @(posedge clk) begin
-    {view, unit_select} <= view_chosen;
+    {view, unit_select} <= view_chosen[VIEW_BITS-4:0];
     if (rst) begin
       view.valid    <= 1'b0;
       view.ready    <= 1'b0;
       view.received <= 1'b0;
       view.finished <= 1'b0;
+    end
+  end
+
+  // The state registers' enable has its own copy of ready. It carries
+  // keep, because Yosys merges identical flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready       <= 1'b0;
+      ready_state <= 1'b0;
+      owned       <= 1'b0;
+      take_ready  <= 1'b0;
+    end else begin
+      ready       <= ready_next;
+      ready_state <= ready_next;
+      owned       <= owned_next;
+      take_ready  <= take_next;
     end
   end
 
@@ -913,7 +950,7 @@ module ame_record_builder
       active        <= 1'b0;
       finished      <= 1'b0;
       taken_passed  <= '0;
-    end else if (ready) begin
+    end else if (ready_state) begin
       active       <= field_active && !field_done;
       kind         <= field_kind;
       closed       <= field_closed;
