@@ -118,6 +118,7 @@ module ame_engine
   logic [UNITS-1:0][SEGMENT_BITS-1:0]   state_segment;
   logic [UNITS-1:0][STATE_BITS-1:0]     state_value;
   logic [SEGMENT_BITS-1:0]              build_segment;
+  build_view_t                          build_view;
   build_view_t                          build_view_here;
   build_view_t                          build_view_after;
   logic [UNITS-1:0]                     build_unit_here;
@@ -182,6 +183,7 @@ module ame_engine
     .state_segment        (state_segment),
     .state_value          (state_value),
     .build_segment        (build_segment),
+    .build_view           (build_view),
     .build_view_here      (build_view_here),
     .build_view_after     (build_view_after),
     .build_unit_here      (build_unit_here),
@@ -446,6 +448,7 @@ module ame_engine
     .rst                  (rst),
     .scan_en              (scan_en),
     .build_segment        (build_segment),
+    .view                 (build_view),
     .view_here            (build_view_here),
     .view_after           (build_view_after),
     .unit_here            (build_unit_here),

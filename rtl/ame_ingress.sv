@@ -72,6 +72,7 @@ module ame_ingress
 
   // record builder
   input  logic [SEGMENT_BITS-1:0]              build_segment,
+  input  build_view_t                          build_view,
   output build_view_t                          build_view_here,
   output build_view_t                          build_view_after,
   output logic [UNITS-1:0]                     build_unit_here,
@@ -901,12 +902,7 @@ module ame_ingress
   // equals the entry in the cycle it is used. A segment allocated in this
   // cycle is seen a cycle later, which costs nothing, since it is not ready
   // before its select.
-  //
-  // The copy kept here follows the builder's view from the registered
-  // retire, so no path runs from the builder's retire into this register.
-  build_view_t              view_here;
   build_view_t              view_after;
-  build_view_t              here_base;
   build_view_t              here_next;
   logic                     freed_last;
   logic [SEGMENT_BITS-1:0]  freed_entry;
@@ -984,14 +980,13 @@ module ame_ingress
     end
   end
 
-  // The view of the segment being built needs no select. It is taken from
-  // the next segment's view after a retire, and follows the writes to its
-  // entry. An allocation is seen a cycle late from the read stage, and a
-  // release from a register, as both would be seen from the entry.
-  assign here_base = moved ? view_after : view_here;
-
+  // The view of the segment being built needs no select. The builder's
+  // register takes the next segment's view at a retire, and this cycle's
+  // writes to its entry are applied to that register's value. An
+  // allocation is seen a cycle late from the read stage, and a release from
+  // a register, as both would be seen from the entry.
   always_comb begin
-    here_next = here_base;
+    here_next = build_view;
     if (read_valid && read_first && read_segment == build_segment) begin
       here_next.valid      = 1'b1;
       here_next.ready      = 1'b0;
@@ -1026,7 +1021,6 @@ module ame_ingress
   // Only the flags are reset, since no field is used while its segment is
   // not valid.
   always_ff @(posedge clk) begin
-    view_here  <= here_next;
     view_after <= after_view;
     for (int u = 0; u < UNITS; u++) begin
       after_unit_select[u] <= after_unit_next[u];
@@ -1036,10 +1030,6 @@ module ame_ingress
     later_udp   <= later_view.udp;
     later_flow  <= later_view.flow;
     if (rst) begin
-      view_here.valid     <= 1'b0;
-      view_here.ready     <= 1'b0;
-      view_here.received  <= 1'b0;
-      view_here.finished  <= 1'b0;
       view_after.valid    <= 1'b0;
       view_after.ready    <= 1'b0;
       view_after.received <= 1'b0;

@@ -10,6 +10,7 @@ module ame_record_builder
 
   // segment in build
   output logic [SEGMENT_BITS-1:0]             build_segment,
+  output build_view_t                         view,
   input  build_view_t                         view_here,
   input  build_view_t                         view_after,
   input  logic [UNITS-1:0]                    unit_here,
@@ -64,7 +65,6 @@ module ame_record_builder
   // ==========================================================================
   // Segment in build
   // ==========================================================================
-  build_view_t             view;
   logic [UNITS-1:0]        unit_select;
   logic [SEGMENT_BITS-1:0] segment_after;
   logic                    progress_same;
@@ -824,11 +824,12 @@ module ame_record_builder
   // ==========================================================================
   // View and control terms of the next cycle
   // ==========================================================================
-  // The view is registered here, and the ingress forms both values ahead of
-  // it. The terms that start the builder's cycle (ready, owned and the
-  // event take's enable) have registers of their own, so no gate and no
-  // shared fan-out stand between them and their loads. The retire picks in
-  // a select module of its own, which keeps it at the last gate.
+  // The view is registered here. The ingress applies this cycle's writes to
+  // it and forms the next segment's view, both ahead of the register. The
+  // terms that start the builder's cycle (ready, owned and the event take's
+  // enable) have registers of their own, so no gate and no shared fan-out
+  // stand between them and their loads. The retire picks in a select module
+  // of its own, which keeps it at the last gate.
   localparam int VIEW_BITS = $bits(build_view_t) + UNITS + 3;
 
   logic                      here_ready;
