@@ -118,6 +118,7 @@ module ame_engine
   logic [UNITS-1:0][SEGMENT_BITS-1:0]   state_segment;
   logic [UNITS-1:0][STATE_BITS-1:0]     state_value;
   logic [SEGMENT_BITS-1:0]              build_segment;
+  logic [SEGMENT_BITS-1:0]              port_segment;
   build_view_t                          build_view;
   build_view_t                          build_view_here;
   build_view_t                          build_view_after;
@@ -306,7 +307,7 @@ module ame_engine
     .finish_valid     (finish_valid),
     .finish_quiet     (finish_quiet),
     .finish_segment   (finish_segment),
-    .build_segment    (build_segment),
+    .build_segment    (port_segment),
     .build_index      (build_index),
     .build_present    (build_present),
     .build_beat       (build_beat),
@@ -448,6 +449,7 @@ module ame_engine
     .rst                  (rst),
     .scan_en              (scan_en),
     .build_segment        (build_segment),
+    .port_segment         (port_segment),
     .view                 (build_view),
     .view_here            (build_view_here),
     .view_after           (build_view_after),

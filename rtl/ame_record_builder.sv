@@ -10,6 +10,7 @@ module ame_record_builder
 
   // segment in build
   output logic [SEGMENT_BITS-1:0]             build_segment,
+  output logic [SEGMENT_BITS-1:0]             port_segment,
   output build_view_t                         view,
   input  build_view_t                         view_here,
   input  build_view_t                         view_after,
@@ -964,6 +965,19 @@ module ame_record_builder
       taken_passed <= field_passed;
       position     <= issue_record ? position_after : field_position;
       sent         <= issue_record ? sent + 12'd1 : field_sent;
+    end
+  end
+
+  // The beat buffer's builder port compares its slots' tags with a copy of
+  // the segment of its own, since the ingress's views pull the segment
+  // register away from the buffer. The copy carries keep, because Yosys
+  // merges identical flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_segment <= '0;
+    end else if (retire_now) begin
+      port_segment <= segment_after;
     end
   end
 
