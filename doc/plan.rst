@@ -259,11 +259,13 @@ so only the match, the offset and the tail are registered for select.
 Every unit view is an AND-OR select over the entries, decoded from the
 unit's segment number. The builder's view of the segment after the one
 being built is selected in the same way. The view of the segment being
-built is not selected. It is taken from the other view after a move and
-follows the writes to its entry as they are made, with an allocation seen
-from the read stage a cycle late, so it equals a select of the entry in
-every cycle. The builder's retire picks between the two in a select module
-of its own, so the pick stays at the last gate of the builder's loop.
+built is not selected. It is a register of the builder, which takes the
+other view at a retire, and the ingress applies the writes to its entry as
+they are made, with an allocation seen from the read stage a cycle late, so
+it equals a select of the entry in every cycle. Both values are formed ahead
+of the builder's register, and the builder's retire picks between them in a
+select module of its own, so the pick stays at the last gate of the
+builder's loop and no path runs from the retire into the ingress's views.
 
 A segment is written back when the builder has retired it and its entry is
 stated, in build order, one at a time. Its entry leaves at the write-back
@@ -364,8 +366,9 @@ The need bits are cleared as the following table gives.
                  the walk moves past the beat, or the walk finishes its segment before the
                  last beat, which clears the bit of every later beat of that segment
                  (review, section 5, finding E5)
-   Builder       The builder's free mask releases the beat, or a walker declares that the
-                 beat holds no field byte
+   Builder       The builder's free mask, registered in the buffer, releases the beat in the
+                 cycle after the builder's decision, or a walker declares that the beat
+                 holds no field byte
    ============  ==========================================================================
 
 Each walker keeps a window of two beats and no other copy of a beat. A walker
@@ -427,7 +430,8 @@ unit view carries the segment's origin, so a continuing segment whose origin
 is the segment just retired takes the state from the walker's own registers,
 which the view does not yet hold. The count of beats passed, which the
 builder uses to release beats and issue records, takes a pop one cycle late,
-which only holds the builder back.
+and the builder registers it once more (section 2.7). Both delays only hold
+the builder back.
 
 Each walker's field events wait in a queue of four entries, and the builder's
 record queue holds four records. With two records the workload run stalled
@@ -467,7 +471,8 @@ table gives the parts of the cycle.
    Window fetch    The window's beats are compared with the first beat of each operation
                    (opened field, tail, record) before the operation is chosen
    Beat release    The builder compares each slot's tag with its release limits and sends a
-                   free mask of 16 bits, which clears the slots' builder need bits
+                   free mask of 16 bits, which the beat buffer registers and applies to the
+                   slots' builder need bits in the next cycle
    Builder port    Read by tag (segment entry and beat index) registered in the previous
                    cycle. Each slot compares its tag, and the one-hot hit selects the data
    Window load     Each window register has one source, so the cycle's load decision only
@@ -521,14 +526,40 @@ run has no extra stall cycles and the export keeps its rate of one record in
 Each candidate index is counted before the late choice among them, so no
 adder follows that choice. The port's paths run from flops through the tag
 compare and the AND-OR multiplexer to the window's registers in every cycle.
+The port compares the slots' tags with a copy of the segment register of its
+own, because the ingress's views pull the builder's segment register away
+from the beat buffer.
 
-The builder's view is a register loaded with the next segment's view at a
-retire, so the builder's cycle starts at flops. Its unit is also kept
-one-hot in a register of its own, because it selects every event and
-progress field of the cycle. The unit of the segment after it is kept
-one-hot beside it for the index named at a retire. The ingress keeps the
-registered retire (``moved``) only for the write-back and the view of the
-segment after next.
+The builder's view is a register of the builder, loaded with the next
+segment's view at a retire and otherwise with its own value as the ingress
+updates it (section 2.4), so the builder's cycle starts at flops beside its
+logic. Its unit is also kept one-hot in a register of its own, because it
+selects every event field of the cycle. The terms that start the cycle
+(ready, owned and the enable of the event take) have registers of their
+own, loaded through the same pick from the ingress's values and the
+builder's next state, so no gate or shared fan-out stands between them and
+their loads. The state registers' enable has its own copy of ready. The unit
+of the segment after the one in build is kept one-hot in the ingress for the
+index named at a retire. The ingress keeps the registered retire
+(``moved``) only for the write-back and the view of the segment after next.
+
+The units' progress (valid flag, segment and beats passed) is taken into
+registers of the builder a cycle late. It is compared ahead of them with the
+segment that the builder will hold in the next cycle and picked by that
+segment's unit, with the retire's pick at the last gate. A unit popped in a
+cycle shows no progress in the next, because the HTTP scanner's queue has no
+head in the cycle after a pop. Progress therefore releases beats and issues
+the records of an open field a cycle later than the unit reports it.
+
+The free mask comes from the end of the builder's cycle, behind its issue
+and retire, and the beat buffer registers it before the need bits, so a
+beat that the builder releases is free two cycles after the decision. A slot
+that a walker frees in the meantime may be written again, and the write
+takes precedence over the registered release. With the progress and the
+release a cycle later, the workload run keeps 0 extra stall cycles, every
+window of the testbench inside the tolerance of table 1 of the interface
+specification keeps none, and the export keeps its rate of one record in 2
+cycles.
 
 3 Clocks, resets and modes
 ==========================
@@ -1133,7 +1164,9 @@ builder, which builds segments in arrival order because each lane's records
 leave in order, has passed it too. At one beat a cycle the beats held are
 therefore at least the largest walker backlog, plus the builder's backlog,
 plus about 8 cycles of fixed latency (4 from the port to the walker input, 1
-for the retire, 2 for the builder's capture and 1 for the free). The
+for the retire, 2 for the builder's capture and 1 for the free). A beat that
+the builder releases takes a second cycle for the free (section 2.7), which
+the testbench's tolerance windows absorb without extra stall cycles. The
 builder's backlog is two cycles for each record waiting in the engine. The
 lane rate therefore holds while the largest walker backlog plus twice the
 engine's record backlog stays within ``D = 16 - 8 = 8`` beats. The same bound
@@ -1187,6 +1220,43 @@ is raised if the loss is larger. The first pass lost 566 ps from synthesis
 to placement, most of it on the 32-way selects of the beat buffer, which the
 16-slot registered select removes. A read of the beat buffer selects among
 at most 16 slots from registers.
+
+The first placement of the revised RTL missed setup by about 500 ps. Its
+worst classes ran through the record builder, whose window and record queue
+lie in the north of the engine, from registers placed 100 to 170 um south of
+them: the walkers' progress flags and the builder's state through its issue
+and retire into the beat buffer's need bits, and the builder's view, then a
+register of the ingress, through the event take into the window's clock
+gates and the record queue. The builder now holds its view, unit select,
+the units' progress and the terms that start its cycle in registers of its
+own, the beat buffer registers the free mask, and the builder port compares
+its tags with a copy of the segment register of its own (section 2.7). The
+following table gives the worst placed class into each group of endpoints
+that the builder drives, each from one placement of the same flow.
+
+.. table:: Table 20: worst placed classes from the record builder at SS
+
+   ================================================  ========  ========
+   Endpoints                                         Before    After
+   ================================================  ========  ========
+   Beat buffer's need bits, registered free mask     -496.8    -300.7
+   Builder's state registers                         -471.4    -356.8
+   Ingress's view, ready and entry count             -427.3    -319.6
+   Record queue                                      -386.7    -250.7
+   Window's clock gates                              -340.7    -404.9
+   Carried bytes, clock gate and flag                -271.8    -334.5
+   ================================================  ========  ========
+
+No class from the ingress or from a walker into the builder is worse than
+-150 ps after the change. On the synthesized netlist without wires the
+builder's worst class is +105.6 ps, from its unit select to the window's
+clock gates, against +92.1 ps from the ingress's unit select into
+``in_tready`` before, so the builder is still short of the +250 ps of table
+19. What remains is the builder's own cycle of about 20 gate levels, from
+its registers through the event take, the record bounds and the issue to the
+window's clock gates, with its logic spread between the walkers' event
+queues and its data path. The added registers cost 270 cells at synthesis
+and 240 by sign-off's count (104,223 against 103,983).
 
 8.8 Floorplans
 --------------
