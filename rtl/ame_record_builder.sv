@@ -10,8 +10,12 @@ module ame_record_builder
 
   // segment in build
   output logic [SEGMENT_BITS-1:0]             build_segment,
-  input  build_view_t                         view,
-  input  logic [UNITS-1:0]                    unit_select,
+  output logic [SEGMENT_BITS-1:0]             port_segment,
+  output build_view_t                         view,
+  input  build_view_t                         view_here,
+  input  build_view_t                         view_after,
+  input  logic [UNITS-1:0]                    unit_here,
+  input  logic [UNITS-1:0]                    unit_after,
   input  logic [UNITS-1:0]                    next_select,
   input  logic                                next_valid,
   input  logic                                next_udp,
@@ -60,6 +64,14 @@ module ame_record_builder
   typedef logic signed [13:0] span_t;
 
   // ==========================================================================
+  // Segment in build
+  // ==========================================================================
+  logic [UNITS-1:0]        unit_select;
+  logic [SEGMENT_BITS-1:0] segment_after;
+  logic                    progress_same;
+  logic [6:0]              progress_now;
+
+  // ==========================================================================
   // Field in build
   // ==========================================================================
   logic [255:0] aligned;
@@ -94,10 +106,7 @@ module ame_record_builder
   span_t        event_last;
 
   logic             take_ready;
-
-  assign owned      = ready && |unit_select;
-  assign ready      = view.valid && view.ready;
-  assign take_ready = ready && !finished && !(active && closed);
+  logic             ready_state;
 
   always_comb begin
     event_now = '0;
@@ -232,21 +241,10 @@ module ame_record_builder
   logic       event_passed;
   logic       unit_passed;
   logic       progress_here;
-  logic       progress_same;
-  logic [6:0] progress_now;
 
   assign length_span   = span_t'(view.length);
   assign length_some   = length_span > position;
   assign length_wanted = length_span > wanted_end;
-  always_comb begin
-    progress_now  = '0;
-    progress_same = 1'b0;
-    for (int u = 0; u < UNITS; u++) begin
-      progress_now  = progress_now | (unit_select[u] ? progress_passed[u] : '0);
-      progress_same = progress_same
-                   || (unit_select[u] && progress_valid[u] && progress_segment[u] == build_segment);
-    end
-  end
 
   assign progress_here = owned && !event_here && progress_same;
   assign kept_passed   = span_t'({taken_passed, 5'd0}) > wanted_end;
@@ -825,6 +823,120 @@ module ame_record_builder
   end
 
   // ==========================================================================
+  // View and control terms of the next cycle
+  // ==========================================================================
+  // The view is registered here. The ingress applies this cycle's writes to
+  // it and forms the next segment's view, both ahead of the register. The
+  // terms that start the builder's cycle (ready, owned and the event take's
+  // enable) have registers of their own, so no gate and no shared fan-out
+  // stand between them and their loads. The retire picks in a select module
+  // of its own, which keeps it at the last gate.
+  localparam int VIEW_BITS = $bits(build_view_t) + UNITS + 3;
+
+  logic                      here_ready;
+  logic                      after_ready;
+  logic                      finished_stay;
+  logic                      active_stay;
+  logic                      closed_stay;
+  logic [1:0][VIEW_BITS-1:0] view_choice;
+  logic [VIEW_BITS-1:0]      view_chosen;
+  logic                      ready_next;
+  logic                      owned_next;
+  logic                      take_next;
+
+  assign here_ready  = view_here.valid && view_here.ready;
+  assign after_ready = view_after.valid && view_after.ready;
+
+  // state kept without a retire
+  assign finished_stay = ready ? field_finished && owned : finished;
+  assign active_stay   = ready ? field_active && !field_done : active;
+  assign closed_stay   = ready ? field_closed : closed;
+
+  assign view_choice[0] = {here_ready, here_ready && |unit_here,
+                           here_ready && !finished_stay && !(active_stay && closed_stay),
+                           view_here, unit_here};
+  assign view_choice[1] = {after_ready, after_ready && |unit_after, after_ready,
+                           view_after, unit_after};
+
+  ame_late_pick #(
+    .WIDTH (VIEW_BITS)
+  ) u_view_select (
+    .choice (view_choice),
+    .select (retire_now),
+    .chosen (view_chosen)
+  );
+
+  assign {ready_next, owned_next, take_next} = view_chosen[VIEW_BITS-1 -: 3];
+
+  always_ff @(posedge clk) begin
+    {view, unit_select} <= view_chosen[VIEW_BITS-4:0];
+    if (rst) begin
+      view.valid    <= 1'b0;
+      view.ready    <= 1'b0;
+      view.received <= 1'b0;
+      view.finished <= 1'b0;
+    end
+  end
+
+  // The state registers' enable has its own copy of ready. It carries
+  // keep, because Yosys merges identical flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready       <= 1'b0;
+      ready_state <= 1'b0;
+      owned       <= 1'b0;
+      take_ready  <= 1'b0;
+    end else begin
+      ready       <= ready_next;
+      ready_state <= ready_next;
+      owned       <= owned_next;
+      take_ready  <= take_next;
+    end
+  end
+
+  // The units' progress is taken a cycle late, compared with the segment
+  // of the next cycle and picked by its unit. A unit popped in this cycle
+  // shows none in the next, since its head may then be refilling while
+  // later events wait behind it.
+  logic [UNITS-1:0]      progress_usable;
+  logic [UNITS-1:0]      same_here;
+  logic [UNITS-1:0]      same_after;
+  logic [1:0][7:0]       progress_choice;
+  logic [7:0]            progress_chosen;
+
+  assign segment_after = (build_segment == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : build_segment + 1'b1;
+
+  always_comb begin
+    progress_choice = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      progress_usable[u] = progress_valid[u] && !event_pop[u];
+      same_here[u]       = progress_usable[u] && progress_segment[u] == build_segment;
+      same_after[u]      = progress_usable[u] && progress_segment[u] == segment_after;
+
+      progress_choice[0] = progress_choice[0] | (unit_here[u] ? {same_here[u], progress_passed[u]} : '0);
+      progress_choice[1] = progress_choice[1] | (unit_after[u] ? {same_after[u], progress_passed[u]} : '0);
+    end
+  end
+
+  ame_late_pick #(
+    .WIDTH (8)
+  ) u_progress_select (
+    .choice (progress_choice),
+    .select (retire_now),
+    .chosen (progress_chosen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      progress_same <= 1'b0;
+    end else begin
+      progress_same <= progress_chosen[7];
+    end
+    progress_now <= progress_chosen[6:0];
+  end
+
+  // ==========================================================================
   // Builder state
   // ==========================================================================
   always_ff @(posedge clk) begin
@@ -836,11 +948,11 @@ module ame_record_builder
       finished      <= 1'b0;
       taken_passed  <= '0;
     end else if (retire_now) begin
-      build_segment <= (build_segment == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : build_segment + 1'b1;
+      build_segment <= segment_after;
       active        <= 1'b0;
       finished      <= 1'b0;
       taken_passed  <= '0;
-    end else if (ready) begin
+    end else if (ready_state) begin
       active       <= field_active && !field_done;
       kind         <= field_kind;
       closed       <= field_closed;
@@ -853,6 +965,19 @@ module ame_record_builder
       taken_passed <= field_passed;
       position     <= issue_record ? position_after : field_position;
       sent         <= issue_record ? sent + 12'd1 : field_sent;
+    end
+  end
+
+  // The beat buffer's builder port compares its slots' tags with a copy of
+  // the segment of its own, since the ingress's views pull the segment
+  // register away from the buffer. The copy carries keep, because Yosys
+  // merges identical flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_segment <= '0;
+    end else if (retire_now) begin
+      port_segment <= segment_after;
     end
   end
 
