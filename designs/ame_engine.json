@@ -18,6 +18,7 @@
     "rtl/ame_late_select.sv",
     "rtl/ame_matcher.sv",
     "rtl/ame_record_builder.sv",
+    "rtl/ame_register_copy.sv",
     "rtl/ame_shift_row.sv",
     "rtl/ame_sram_256x32.sv",
     "rtl/ame_sync.sv",

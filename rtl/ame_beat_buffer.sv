@@ -20,17 +20,15 @@ module ame_beat_buffer
   input  logic [5:0]                           write_index,
   output logic [2:0]                           room,
 
-  // walker port, one slot granted a cycle, beat delivered in the next cycle
+  // walker port, one slot granted a cycle, beat and grant in the next cycle
   input  logic [READERS-1:0]                   read_request,
   input  logic [READERS-1:0][SEGMENT_BITS-1:0] read_segment,
   input  logic [READERS-1:0][5:0]              read_index,
   input  logic [READERS-1:0][6:0]              read_needed,
   input  logic [READERS-1:0][6:0]              read_gap,
   input  logic [READERS-1:0]                   read_between,
-  output logic [READERS-1:0]                   read_grant,
-  output logic                                 read_grant_last,
   output logic [READERS-1:0]                   read_valid,
-  output beat_t                                read_beat,
+  output beat_t [READERS-1:0]                  read_beat,
 
   // walker releases, a whole finished segment
   input  logic [READERS-1:0]                   finish_valid,
@@ -260,11 +258,15 @@ module ame_beat_buffer
   // ==========================================================================
   // Walker port: round robin among readers whose beat is present
   // ==========================================================================
+  // The grant is a register, delivered with the beat. A reader granted in
+  // the last cycle still shows the request it was granted for, so it is left
+  // out of this cycle's round.
   logic [READERS-1:0][BEAT_SLOTS-1:0] wanted;
   logic [READERS-1:0]                 present;
   logic [READERS-1:0]                 priority_mask;
   logic [READERS-1:0]                 masked;
   logic [READERS-1:0]                 first_pick;
+  logic [READERS-1:0]                 grant;
   logic [BEAT_SLOTS-1:0]              granted;
 
   for (genvar r = 0; r < READERS; r++) begin : g_wanted
@@ -275,7 +277,7 @@ module ame_beat_buffer
 
   always_comb begin
     for (int r = 0; r < READERS; r++) begin
-      present[r] = read_request[r] && |wanted[r];
+      present[r] = read_request[r] && !read_valid[r] && |wanted[r];
     end
 
     masked     = present & priority_mask;
@@ -298,11 +300,7 @@ module ame_beat_buffer
 
     // every reader that asked for the granted slot takes the beat
     for (int r = 0; r < READERS; r++) begin
-      read_grant[r] = present[r] && |(wanted[r] & granted);
-    end
-    read_grant_last = 1'b0;
-    for (int s = 0; s < BEAT_SLOTS; s++) begin
-      read_grant_last = read_grant_last || (granted[s] && slot_last[s]);
+      grant[r] = present[r] && |(wanted[r] & granted);
     end
   end
 
@@ -312,7 +310,7 @@ module ame_beat_buffer
       read_valid    <= '0;
       select        <= '0;
     end else begin
-      read_valid <= read_grant;
+      read_valid <= grant;
       select     <= granted;
       if (|first_pick) begin
         for (int r = 0; r < READERS; r++) begin
@@ -322,17 +320,60 @@ module ame_beat_buffer
     end
   end
 
-  // The delivery is an AND-OR over the registered one-hot select. The
-  // windows know the segment they asked for, so it is left at zero.
+  // Tags of the granted slot
+  typedef struct packed {
+    logic       last;
+    logic [5:0] count;
+    logic [5:0] index;
+  } tag_t;
+
+  tag_t granted_tag;
+
   always_comb begin
-    read_beat = '0;
+    granted_tag = '0;
+    for (int s = 0; s < BEAT_SLOTS; s++) begin
+      if (granted[s]) begin
+        granted_tag.last  = granted_tag.last  | slot_last[s];
+        granted_tag.count = granted_tag.count | slot_count[s];
+        granted_tag.index = granted_tag.index | slot_index[s];
+      end
+    end
+  end
+
+  // Each reader gets its own registered copy of the tags, so the windows'
+  // view logic starts at flops placed near them rather than behind the
+  // 16-slot select. The copies are instances, because Yosys merges equal
+  // flops within a module.
+  tag_t [READERS-1:0] read_tag;
+
+  for (genvar r = 0; r < READERS; r++) begin : g_tag
+    ame_register_copy #(
+      .WIDTH ($bits(tag_t))
+    ) u_tag (
+      .clk (clk),
+      .d   (granted_tag),
+      .q   (read_tag[r])
+    );
+  end
+
+  // The data are an AND-OR over the registered one-hot select. The windows
+  // know the segment they asked for, so it is left at zero.
+  logic [255:0] read_data;
+
+  always_comb begin
+    read_data = '0;
     for (int s = 0; s < BEAT_SLOTS; s++) begin
       if (select[s]) begin
-        read_beat.data    = read_beat.data    | slot_data[s];
-        read_beat.count   = read_beat.count   | slot_count[s];
-        read_beat.last    = read_beat.last    | slot_last[s];
-        read_beat.index   = read_beat.index   | slot_index[s];
+        read_data = read_data | slot_data[s];
       end
+    end
+
+    for (int r = 0; r < READERS; r++) begin
+      read_beat[r]         = '0;
+      read_beat[r].data    = read_data;
+      read_beat[r].last    = read_tag[r].last;
+      read_beat[r].count   = read_tag[r].count;
+      read_beat[r].index   = read_tag[r].index;
     end
   end
 

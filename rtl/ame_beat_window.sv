@@ -16,15 +16,14 @@ module ame_beat_window
   input  logic [SEGMENT_BITS-1:0] hand_segment,
 
   // beat buffer port; beats of the segment below read_needed are passed,
-  // and the builder's too from read_gap up while read_between is set
+  // and the builder's too from read_gap up while read_between is set. The
+  // grant arrives as read_valid, with the beat, a cycle after the request.
   output logic                    read_request,
   output logic [SEGMENT_BITS-1:0] read_segment,
   output logic [5:0]              read_index,
   output logic [6:0]              read_needed,
   output logic [6:0]              read_gap,
   output logic                    read_between,
-  input  logic                    read_grant,
-  input  logic                    read_grant_last,
   input  logic                    read_valid,
   input  beat_t                   read_beat,
 
@@ -200,16 +199,22 @@ module ame_beat_window
   // ==========================================================================
   // Fetch, one beat behind the other
   // ==========================================================================
+  // A grant is seen with its beat, a cycle after the request it answers.
+  // It counts for the fetch unless the fetch moved to another segment in
+  // that cycle, and it steps the index unless the index jumped as well.
   logic       fetch_ahead;
   logic       granted;
+  logic       kept_fetch;
+  logic       kept_index;
   logic       fetch_done;
   logic       fetch_done_next;
   logic       move_ahead;
+  logic       refetch;
   logic [5:0] index_after;
   logic [5:0] needed_index;
 
-  assign granted         = read_request && read_grant;
-  assign fetch_done_next = fetch_done || (granted && read_grant_last);
+  assign granted         = read_valid && kept_fetch;
+  assign fetch_done_next = fetch_done || (granted && read_beat.last);
 
   // The fetch moves to the next segment in the cycle that asks for the
   // head's last beat. A retire then leaves the fetch where it is.
@@ -219,8 +224,9 @@ module ame_beat_window
   // for the beat at its position, skipping the beats between, which the
   // buffer passes. A request past the segment's last beat takes that beat,
   // so the window still learns the segment end.
-  assign skip         = !fetch_ahead && !fetch_done && needed > {1'b0, read_index};
-  assign index_after  = read_index + 6'(granted);
+  assign skip         = !fetch_ahead && !fetch_done_next && needed > {1'b0, read_index};
+  assign refetch      = (retire && !fetch_ahead) || move_ahead;
+  assign index_after  = read_index + 6'(granted && kept_index);
   assign needed_index = needed[6] ? 6'd63 : needed[5:0];
 
   // The buffer passes beats of the fetched segment, so the walker's
@@ -330,8 +336,7 @@ module ame_beat_window
       formed_ring.filled  = full;
       formed_ring.ahead   = later;
       formed_ring.low     = low;
-      formed_ring.request = fetching && !done_after
-                         && 2'($countones(full)) + 2'(granted && (fetch_ahead || !retiring)) < 2'd2;
+      formed_ring.request = fetching && !done_after && full != 2'b11;
       ring_next[c]        = rst ? '0 : formed_ring;
 
       formed.low_valid   = kept[low];
@@ -402,9 +407,13 @@ module ame_beat_window
       read_index   <= '0;
       stale        <= 1'b0;
       flight_ahead <= 1'b0;
+      kept_fetch   <= 1'b0;
+      kept_index   <= 1'b0;
     end else begin
-      stale        <= retire && granted && !fetch_ahead;
-      flight_ahead <= granted && fetch_ahead && !retire;
+      stale        <= retire && !fetch_ahead;
+      flight_ahead <= fetch_ahead && !retire;
+      kept_fetch   <= !refetch;
+      kept_index   <= !refetch && !skip;
 
       if (retire && !fetch_ahead) begin
         read_index <= '0;

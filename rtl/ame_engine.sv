@@ -260,10 +260,8 @@ module ame_engine
   logic [READERS-1:0][6:0]              read_gap;
   logic [READERS-1:0]                   read_between;
   logic [READERS-1:0]                   finish_quiet;
-  logic [READERS-1:0]                   read_grant;
-  logic                                 read_grant_last;
   logic [READERS-1:0]                   read_valid;
-  beat_t                                read_beat;
+  beat_t [READERS-1:0]                  read_beat;
   logic [READERS-1:0]                   finish_valid;
   logic [READERS-1:0][SEGMENT_BITS-1:0] finish_segment;
   logic [5:0]                           build_index;
@@ -293,8 +291,6 @@ module ame_engine
     .read_needed      (read_needed),
     .read_gap         (read_gap),
     .read_between     (read_between),
-    .read_grant       (read_grant),
-    .read_grant_last  (read_grant_last),
     .read_valid       (read_valid),
     .read_beat        (read_beat),
     .finish_valid     (finish_valid),
@@ -338,10 +334,8 @@ module ame_engine
       .read_request     (read_request[w]),
       .read_segment     (read_segment[w]),
       .read_index       (read_index[w]),
-      .read_grant       (read_grant[w]),
-      .read_grant_last  (read_grant_last),
       .read_valid       (read_valid[w]),
-      .read_beat        (read_beat),
+      .read_beat        (read_beat[w]),
       .read_needed      (read_needed[w]),
       .read_gap         (read_gap[w]),
       .read_between     (read_between[w]),
@@ -374,10 +368,8 @@ module ame_engine
     .read_request     (read_request[TLS_READER]),
     .read_segment     (read_segment[TLS_READER]),
     .read_index       (read_index[TLS_READER]),
-    .read_grant       (read_grant[TLS_READER]),
-    .read_grant_last  (read_grant_last),
     .read_valid       (read_valid[TLS_READER]),
-    .read_beat        (read_beat),
+    .read_beat        (read_beat[TLS_READER]),
     .read_needed      (read_needed[TLS_READER]),
     .read_gap         (read_gap[TLS_READER]),
     .read_between     (read_between[TLS_READER]),

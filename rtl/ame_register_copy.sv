@@ -1,0 +1,16 @@
+// ============================================================================
+// ame_register_copy.sv : plain register kept apart from its twins
+// ============================================================================
+module ame_register_copy #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    q <= d;
+  end
+
+endmodule
