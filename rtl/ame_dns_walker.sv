@@ -161,8 +161,8 @@ module ame_dns_walker
   // Bytes below the read position are not read again, except the message
   // end that a name step overshoots. Between names, no byte from the beat
   // after the last name up to the position is a field byte. The need beat
-  // and the between flag are registers loaded beside the positions, and the
-  // overshoot is kept as a flag.
+  // and the between flag are formed from the walk registers in the cycle
+  // after the step, and the overshoot is kept as a flag.
   logic       overshot;
   logic       next_overshot;
   logic [6:0] gap_beat;
@@ -237,7 +237,6 @@ module ame_dns_walker
 
   // byte at read_at from the ring of two entries
   logic [511:0] ring;
-  logic [71:0]  ahead_bytes;
   logic [7:0]   second_byte;
   logic         second_present;
   position_t    present_last;
@@ -246,10 +245,48 @@ module ame_dns_walker
   logic         next_at_end;
   logic         close_passable;
 
-  assign ring        = {entry_data[1], entry_data[0]};
-  assign ahead_bytes = ring_bytes(ring, read_at[5:0], ring_flip);
-  assign read_byte   = ahead_bytes[7:0];
-  assign second_byte = ahead_bytes[15:8];
+  assign ring = {entry_data[1], entry_data[0]};
+
+  // The byte select takes the position from copies of its low bits, one for
+  // each group of eight ring bytes and one for the group pick, so no single
+  // flop drives the whole select. Each group also holds the first byte of
+  // the group after it, for the second byte of a message length.
+  localparam int GROUPS = 8;
+
+  position_t               read_at_kept;
+  logic [GROUPS-1:0][15:0] group_bytes;
+  logic [2:0]              pick_at;
+  logic [2:0]              group_pick;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [2:0]  group_at;
+    logic [71:0] group_ring;
+    logic [71:0] group_shifted;
+
+    ame_register_copy #(
+      .WIDTH (3)
+    ) u_at (
+      .clk (clk),
+      .d   (read_at_kept[2:0]),
+      .q   (group_at)
+    );
+
+    assign group_ring     = {ring[64 * ((g + 1) % GROUPS) +: 8], ring[64 * g +: 64]};
+    assign group_shifted  = group_ring >> {group_at, 3'd0};
+    assign group_bytes[g] = group_shifted[15:0];
+  end
+
+  ame_register_copy #(
+    .WIDTH (3)
+  ) u_pick_at (
+    .clk (clk),
+    .d   (read_at_kept[5:3]),
+    .q   (pick_at)
+  );
+
+  assign group_pick  = {pick_at[2] ^ ring_flip, pick_at[1:0]};
+  assign read_byte   = group_bytes[group_pick][7:0];
+  assign second_byte = group_bytes[group_pick][15:8];
 
   // Compares against the step's target use distances taken from the
   // registers (a + ~b is a - b - 1), so that only the byte and one 8-bit
@@ -581,39 +618,15 @@ module ame_dns_walker
     end
   end
 
+  assign read_at_kept = read_at_load ? read_at_next : read_at;
+
   always_ff @(posedge clk) begin
-    if (read_at_load) begin
-      read_at <= read_at_next;
-    end
+    read_at <= read_at_kept;
   end
 
-  // need beat and between flag of the next state
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      need_beat <= '0;
-      between   <= 1'b0;
-    end else if (begin_udp || begin_idle) begin
-      need_beat <= beat_of(19'sd12);
-      between   <= 1'b0;
-    end else if (begin_tcp) begin
-      if (taken.start[16]) begin
-        need_beat <= beat_of(read_at);
-        between   <= 1'b0;
-      end else if (taken.fresh) begin
-        need_beat <= '0;
-        between   <= 1'b1;
-      end else begin
-        need_beat <= restored_overshot ? beat_of(restored_end) : beat_of(read_at_next);
-        between   <= restored_phase == PHASE_LENGTH || restored_phase == PHASE_LOW;
-      end
-    end else if (!active || retire) begin
-      need_beat <= '0;
-      between   <= 1'b0;
-    end else begin
-      need_beat <= (next_phase == PHASE_NAME && next_overshot) ? beat_of(next_end_at) : beat_of(next_read_at);
-      between   <= next_phase == PHASE_LENGTH || next_phase == PHASE_LOW;
-    end
-  end
+  // An overshoot is only kept in the name phase.
+  assign need_beat = !active ? 7'd0 : overshot ? beat_of(end_at) : beat_of(read_at);
+  assign between   = active && (phase == PHASE_LENGTH || phase == PHASE_LOW);
 
   // ==========================================================================
   // Events and progress
@@ -637,8 +650,7 @@ module ame_dns_walker
   // view fields and window flags this walker does not read
   logic unused_tags;
 
-  assign unused_tags = ^{taken.dir, taken.origin, high_valid, unused_later_valid, unused_later_segment,
-                         ahead_bytes[71:16]};
+  assign unused_tags = ^{taken.dir, taken.origin, high_valid, unused_later_valid, unused_later_segment};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;
