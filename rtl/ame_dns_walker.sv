@@ -624,9 +624,19 @@ module ame_dns_walker
     read_at <= read_at_kept;
   end
 
-  // An overshoot is only kept in the name phase.
-  assign need_beat = !active ? 7'd0 : overshot ? beat_of(end_at) : beat_of(read_at);
-  assign between   = active && (phase == PHASE_LENGTH || phase == PHASE_LOW);
+  // The need beat is registered from the walk registers, a cycle behind the
+  // position, which only holds back pops and releases. A retire clears it,
+  // because the window and the buffer take it for the next segment. An
+  // overshoot is only kept in the name phase.
+  always_ff @(posedge clk) begin
+    if (rst || !active || retire) begin
+      need_beat <= '0;
+    end else begin
+      need_beat <= overshot ? beat_of(end_at) : beat_of(read_at);
+    end
+  end
+
+  assign between = active && (phase == PHASE_LENGTH || phase == PHASE_LOW);
 
   // ==========================================================================
   // Events and progress
