@@ -248,20 +248,20 @@ module ame_dns_walker
   assign ring = {entry_data[1], entry_data[0]};
 
   // The byte select takes the position from copies of its low bits, one for
-  // each group of eight ring bytes and one for the group pick, so no single
-  // flop drives the whole select. Each group also holds the first byte of
-  // the group after it, for the second byte of a message length.
-  localparam int GROUPS = 8;
+  // each group of eight ring bytes and one for each nibble of the pick among
+  // the groups, so no single flop drives the whole select. Each group also
+  // holds the first byte of the group after it, for the second byte of a
+  // message length.
+  localparam int GROUPS  = 8;
+  localparam int NIBBLES = 4;
 
   position_t               read_at_kept;
   logic [GROUPS-1:0][15:0] group_bytes;
-  logic [2:0]              pick_at;
-  logic [2:0]              group_pick;
+  logic [NIBBLES-1:0][3:0] picked;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [2:0]  group_at;
     logic [71:0] group_ring;
-    logic [71:0] group_shifted;
 
     ame_register_copy #(
       .WIDTH (3)
@@ -272,21 +272,27 @@ module ame_dns_walker
     );
 
     assign group_ring     = {ring[64 * ((g + 1) % GROUPS) +: 8], ring[64 * g +: 64]};
-    assign group_shifted  = group_ring >> {group_at, 3'd0};
-    assign group_bytes[g] = group_shifted[15:0];
+    assign group_bytes[g] = 16'(group_ring >> {group_at, 3'd0});
   end
 
-  ame_register_copy #(
-    .WIDTH (3)
-  ) u_pick_at (
-    .clk (clk),
-    .d   (read_at_kept[5:3]),
-    .q   (pick_at)
-  );
+  for (genvar n = 0; n < NIBBLES; n++) begin : g_pick
+    logic [2:0] pick_at;
+    logic [2:0] group_pick;
 
-  assign group_pick  = {pick_at[2] ^ ring_flip, pick_at[1:0]};
-  assign read_byte   = group_bytes[group_pick][7:0];
-  assign second_byte = group_bytes[group_pick][15:8];
+    ame_register_copy #(
+      .WIDTH (3)
+    ) u_at (
+      .clk (clk),
+      .d   (read_at_kept[5:3]),
+      .q   (pick_at)
+    );
+
+    assign group_pick = {pick_at[2] ^ ring_flip, pick_at[1:0]};
+    assign picked[n]  = group_bytes[group_pick][4 * n +: 4];
+  end
+
+  assign read_byte   = {picked[1], picked[0]};
+  assign second_byte = {picked[3], picked[2]};
 
   // Compares against the step's target use distances taken from the
   // registers (a + ~b is a - b - 1), so that only the byte and one 8-bit
