@@ -340,22 +340,6 @@ module ame_beat_buffer
     end
   end
 
-  // Each reader gets its own registered copy of the tags, so the windows'
-  // view logic starts at flops placed near them rather than behind the
-  // 16-slot select. The copies are instances, because Yosys merges equal
-  // flops within a module.
-  tag_t [READERS-1:0] read_tag;
-
-  for (genvar r = 0; r < READERS; r++) begin : g_tag
-    ame_register_copy #(
-      .WIDTH ($bits(tag_t))
-    ) u_tag (
-      .clk (clk),
-      .d   (granted_tag),
-      .q   (read_tag[r])
-    );
-  end
-
   // The data are an AND-OR over the registered one-hot select. The windows
   // know the segment they asked for, so it is left at zero.
   logic [255:0] read_data;
@@ -367,14 +351,33 @@ module ame_beat_buffer
         read_data = read_data | slot_data[s];
       end
     end
+  end
 
-    for (int r = 0; r < READERS; r++) begin
-      read_beat[r]         = '0;
-      read_beat[r].data    = read_data;
-      read_beat[r].last    = read_tag[r].last;
-      read_beat[r].count   = read_tag[r].count;
-      read_beat[r].index   = read_tag[r].index;
+  // Each reader gets its own registered copy of the tags, so the windows'
+  // view logic starts at flops placed near them rather than behind the
+  // 16-slot select. The copies are instances, because Yosys merges equal
+  // flops within a module.
+  for (genvar r = 0; r < READERS; r++) begin : g_tag
+    tag_t  tag;
+    beat_t delivered;
+
+    ame_register_copy #(
+      .WIDTH ($bits(tag_t))
+    ) u_tag (
+      .clk (clk),
+      .d   (granted_tag),
+      .q   (tag)
+    );
+
+    always_comb begin
+      delivered       = '0;
+      delivered.data  = read_data;
+      delivered.last  = tag.last;
+      delivered.count = tag.count;
+      delivered.index = tag.index;
     end
+
+    assign read_beat[r] = delivered;
   end
 
   // ==========================================================================

@@ -276,8 +276,9 @@ module ame_dns_walker
   end
 
   for (genvar n = 0; n < NIBBLES; n++) begin : g_pick
-    logic [2:0] pick_at;
-    logic [2:0] group_pick;
+    logic [2:0]  pick_at;
+    logic [2:0]  group_pick;
+    logic [15:0] group_word;
 
     ame_register_copy #(
       .WIDTH (3)
@@ -288,7 +289,8 @@ module ame_dns_walker
     );
 
     assign group_pick = {pick_at[2] ^ ring_flip, pick_at[1:0]};
-    assign picked[n]  = group_bytes[group_pick][4 * n +: 4];
+    assign group_word = group_bytes[group_pick];
+    assign picked[n]  = group_word[4 * n +: 4];
   end
 
   assign read_byte   = {picked[1], picked[0]};
