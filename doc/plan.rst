@@ -78,6 +78,7 @@ The engine contains the units below, one module per file.
    TLS walker                       ame_tls_walker          ClientHello fields up to server_name, one a cycle
    Walker window                    ame_beat_window         Segment queue, beat fetch and two-beat window of a walker
    Late select                      ame_late_select (8)     View and entry flags of a walker window, chosen by pop and retire
+   Register copy                    ame_register_copy (40)  Copy of a register that synthesis must not merge with its twins
    Walker event queue               ame_walker_events       Field events of a walker, two entries
    HTTP scanner                     ame_http_scanner        Method, target, Host value, status code
    Capture and record builder       ame_record_builder      Field bytes to records, chained records, record queue
@@ -349,9 +350,20 @@ lookup stage and the beat just accepted.
 The builder reads the buffer through its own port, by tag. The four walkers
 share a second port. A walker asks for a beat by segment entry and beat
 index, each slot compares its tag with every request, and the port grants one
-slot a cycle in round robin from a registered one-hot select. The beat is
-delivered to every window that asked for that slot. Neither port has an
-adder ahead of its select, which is an AND-OR multiplexer over 16 slots.
+slot a cycle in round robin. The grant and the one-hot select are registered,
+and the beat is delivered to every window that asked for that slot in the
+next cycle, together with the grant. Each window has its own register of the
+granted slot's beat index, byte count and last flag, loaded in the grant
+cycle, so its view logic starts from flops and not from the 16-slot select.
+Neither port has an adder ahead of its select, which is an AND-OR multiplexer
+over 16 slots.
+
+A window learns of its grant only when the beat arrives, and in that cycle
+its request register still holds the tag that was granted. The port leaves a
+reader out of the round in the cycle after its grant, so a window takes at
+most one beat every two cycles, and no window's request reaches another
+window's registers within a cycle. An empty window therefore fills its second
+entry a cycle later than with a combinational grant.
 
 The need bits are cleared as the following table gives.
 
@@ -376,8 +388,19 @@ head segment is fetched to its end, the next segment's first beats go into
 the free entries, so a short query's successor is at hand at the retire.
 There is no landing register and no early mode. The queue's head, next and
 later flags are registered from its next pointers, so a walker decides a
-segment start from flops, and each walker's need beat is a register loaded
-beside its positions.
+segment start from flops. The TLS walker's need beat is a register loaded
+beside its positions. The DNS walker registers its need beat from the walk
+registers, so it follows the position a cycle late, and a retire clears it
+because the window and the buffer apply it to the next segment at once. A
+late need beat is never past the true one, so it only delays pops, skips and
+releases by a cycle. The DNS between flag is decoded from the phase register.
+
+The registered grant and the late DNS need beat add no stall cycle inside the
+tolerance, and the workload run keeps 0 extra stall cycles at 1.994 export
+cycles a record. Past the tolerance they add 7 stall cycles to the dns run
+(5,828), 11 to tls (6,908), 5 to flows (2,090), 118 to tolerance (2,635) and
+4 to revision (19,229). Registering the TLS walker's need beat the same way
+added 849 stall cycles to the tls run, so it is not done.
 
 The walk takes one field a cycle. The following table gives what is done in
 the step and what is kept out of it.
@@ -391,7 +414,8 @@ the step and what is kept out of it.
                    roles, registered from the window's next state
    Step            Byte at the current position from the 64 bytes of the window, compared with
                    the distances to the limit, the message end and the next beat, which are
-                   formed from registers beside the multiplexer, and the next position
+                   formed from registers beside the multiplexer, and the next position. The
+                   DNS byte select takes the position's low bits from twelve copies of them
    Pop, retire     Registered decisions of the next cycle. The pop drops the low beat once
                    the registered need beat lies past it and it is not the segment's last.
                    The retire follows the finishing step from a register, takes no step,
@@ -997,8 +1021,10 @@ share the other, which grants one slot a cycle in round robin among the
 walkers that request a beat, and delivers that beat to every walker that
 requested the same slot. A request is a registered tag (segment entry and
 beat index). Each slot compares its tag with the request, and the one-hot
-hit is registered, so the read is an AND-OR select of 16 slots from flops,
-and the beat reaches the window two cycles after the request is registered.
+hit and the grant are registered, so the read is an AND-OR select of 16 slots
+from flops, and the beat reaches the window two cycles after the request is
+registered. The window sees its grant with the beat, and a reader granted in
+one cycle takes no part in the next cycle's round (section 2.6).
 
 A slot is freed as soon as no unit can still need its beat. Each slot keeps
 one need bit for the unit of its segment and one for the builder. A walker
@@ -1027,17 +1053,23 @@ that position directly, skipping the beats between.
 Inside the one-cycle loop are only the byte select at the current position
 from the 64 bytes of the window, the add of the length byte to the position
 and the compare of the result with the window's end and with the segment
-and field limits. Window loads, pops, the retire, event pushes and the
-write-back are registered decisions taken in the next cycle. The loop is
-estimated at 400 ps at SS (a 64-to-1 byte multiplexer of 6 levels with its
-select fan-out, about 200 ps, an 8-bit add, about 90 ps, and a compare,
-about 40 ps, between flops of about 70 ps of clock to output and setup),
-against about 750 ps available in a stage (section 6). The TLS step is
-longer: it selects up to six bytes, adds a 16-bit length (``p + 4 + n``) and
-compares 17-bit results, about 530 ps at SS. Its compare therefore works on
-the distance to the limit (``e - p - 4``) kept in a register beside the
-position. Both loops' paths are reported from the synthesized netlist in every
-run record of the revision.
+and field limits. Window loads, pops, the retire and the write-back are
+registered decisions taken in the next cycle. The event push stays in the
+step and moves only the event queue's pointers (section 2.6). The DNS
+walker's need beat, which drives the pop and the buffer's release, is
+registered from the walk registers a cycle after the step. The byte select's
+fan-out starts from copies of the position's low bits, one for each group of
+eight bytes of the window and four for the pick among the groups, one for
+each nibble of the two bytes read. Each copy is an instance of its own,
+because Yosys merges equal flops of one module. The loop is estimated at
+400 ps at SS (a 64-to-1 byte multiplexer of 6 levels with its select fan-out,
+about 200 ps, an 8-bit add, about 90 ps, and a compare, about 40 ps, between
+flops of about 70 ps of clock to output and setup), against about 750 ps
+available in a stage (section 6). The TLS step is longer: it selects up to
+six bytes, adds a 16-bit length (``p + 4 + n``) and compares 17-bit results,
+about 530 ps at SS. Its compare therefore works on the distance to the limit
+(``e - p - 4``) kept in a register beside the position. Both loops' paths are
+reported from the synthesized netlist in every run record of the revision.
 
 The HTTP scanner takes one beat a cycle from the matcher's flags at a fixed
 distance behind the lookup stage. It reads no beat from the buffer, keeps no
