@@ -216,14 +216,16 @@ module ame_beat_window
   assign granted         = read_valid && kept_fetch;
   assign fetch_done_next = fetch_done || (granted && read_beat.last);
 
-  // The fetch moves to the next segment in the cycle that asks for the
+  // The fetch moves to the next segment in the cycle that receives the
   // head's last beat. A retire then leaves the fetch where it is.
   assign move_ahead = !fetch_ahead && !retire && fetch_done_next && next_valid;
 
   // A walk that moves past every beat fetched empties the window and asks
   // for the beat at its position, skipping the beats between, which the
   // buffer passes. A request past the segment's last beat takes that beat,
-  // so the window still learns the segment end.
+  // so the window still learns the segment end. No skip is taken in the
+  // cycle that delivers the last beat, since the skip would empty the
+  // window of the only beat that gives the end.
   assign skip         = !fetch_ahead && !fetch_done_next && needed > {1'b0, read_index};
   assign refetch      = (retire && !fetch_ahead) || move_ahead;
   assign index_after  = read_index + 6'(granted && kept_index);
