@@ -1061,15 +1061,17 @@ registered from the walk registers a cycle after the step. The byte select's
 fan-out starts from copies of the position's low bits, one for each group of
 eight bytes of the window and four for the pick among the groups, one for
 each nibble of the two bytes read. Each copy is an instance of its own,
-because Yosys merges equal flops of one module. The loop is estimated at
-400 ps at SS (a 64-to-1 byte multiplexer of 6 levels with its select fan-out,
-about 200 ps, an 8-bit add, about 90 ps, and a compare, about 40 ps, between
-flops of about 70 ps of clock to output and setup), against about 750 ps
-available in a stage (section 6). The TLS step is longer: it selects up to
-six bytes, adds a 16-bit length (``p + 4 + n``) and compares 17-bit results,
-about 530 ps at SS. Its compare therefore works on the distance to the limit
-(``e - p - 4``) kept in a register beside the position. Both loops' paths are
-reported from the synthesized netlist in every run record of the revision.
+because Yosys merges equal flops of one module. The grouped select maps to
+about 1,000 cells more in each DNS walker than a byte shifter driven by the
+position register alone. The loop is estimated at 400 ps at SS (a 64-to-1
+byte multiplexer of 6 levels with its select fan-out, about 200 ps, an 8-bit
+add, about 90 ps, and a compare, about 40 ps, between flops of about 70 ps of
+clock to output and setup), against about 750 ps available in a stage
+(section 6). The TLS step is longer: it selects up to six bytes, adds a
+16-bit length (``p + 4 + n``) and compares 17-bit results, about 530 ps at
+SS. Its compare therefore works on the distance to the limit (``e - p - 4``)
+kept in a register beside the position. Both loops' paths are reported from
+the synthesized netlist in every run record of the revision.
 
 The HTTP scanner takes one beat a cycle from the matcher's flags at a fixed
 distance behind the lookup stage. It reads no beat from the buffer, keeps no
