@@ -347,7 +347,9 @@ and two need bits, one for the segment's unit and one for the record
 builder. A slot whose bits are both clear is free in the next cycle, so the
 free mask, not arrival order, decides which slots are reused. ``in_tready``
 is taken from a registered count of free slots that counts the beat at the
-lookup stage and the beat just accepted.
+lookup stage and the beat just accepted. The count takes a slot whose builder
+release is registered as free, because that release clears the need bit in
+the next cycle.
 
 The builder reads the buffer through its own port, by tag. The four walkers
 share a second port. A walker asks for a beat by segment entry and beat
@@ -579,11 +581,22 @@ The free mask comes from the end of the builder's cycle, behind its issue
 and retire, and the beat buffer registers it before the need bits, so a
 beat that the builder releases is free two cycles after the decision. A slot
 that a walker frees in the meantime may be written again, and the write
-takes precedence over the registered release. With the progress and the
-release a cycle later, the workload run keeps 0 extra stall cycles, every
-window of the testbench inside the tolerance of table 1 of the interface
-specification keeps none, and the export keeps its rate of one record in 2
-cycles.
+takes precedence over the registered release. The buffer's count of free
+slots for ``in_tready`` takes the registered release as free, so the lane
+sees a released beat's slot a cycle after the decision, as it did before the
+mask was registered. The count's slot term gains one input from a flop,
+beside the walkers' finishes that already end that path.
+
+With the walkers' registered grant and late DNS need beat, the release
+counted only from the need bits left 1 extra stall cycle in the workload
+run's second window. The builder held 14 beats behind a full record queue,
+and the buffer reported 2 free slots while its registered mask already held
+2 more, so ready fell for a cycle with a beat at the lookup stage and one
+accepted. With the registered release counted, the workload run keeps 0
+extra stall cycles, every window of the testbench inside the tolerance of
+table 1 of the interface specification keeps none apart from the 40-byte
+window of the tolerance run, and the export keeps its rate of one record in
+2 cycles.
 
 3 Clocks, resets and modes
 ==========================
@@ -1150,7 +1163,8 @@ otherwise high:
 * the cycle follows an accepted beat with ``tlast``,
 * the engine's logic is in reset,
 * the beat buffer has no free slot for the next beat, counting the beats
-  between the port and the lookup stage,
+  between the port and the lookup stage and taking the builder's registered
+  releases as free,
 * the next beat is a first beat and all segment entries are held.
 
 The entry count takes the builder's retire of the head entry a cycle before
@@ -1199,9 +1213,9 @@ leave in order, has passed it too. At one beat a cycle the beats held are
 therefore at least the largest walker backlog, plus the builder's backlog,
 plus about 8 cycles of fixed latency (4 from the port to the walker input, 1
 for the retire, 2 for the builder's capture and 1 for the free). A beat that
-the builder releases takes a second cycle for the free (section 2.7), which
-the testbench's tolerance windows absorb without extra stall cycles. The
-builder's backlog is two cycles for each record waiting in the engine. The
+the builder releases takes a second cycle for the free (section 2.7), but
+the ready count takes it as free after the first, so the bound is unchanged.
+The builder's backlog is two cycles for each record waiting in the engine. The
 lane rate therefore holds while the largest walker backlog plus twice the
 engine's record backlog stays within ``D = 16 - 8 = 8`` beats. The same bound
 keeps the 8 segment entries sufficient (section 8.4).

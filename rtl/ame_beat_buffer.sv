@@ -216,15 +216,16 @@ module ame_beat_buffer
   end
 
   // Free slots in the next cycle for the ingress ready, one, two and three
-  // or more. Deliveries and finishes are counted, since they come from
-  // registers. Releases below a walker's position follow the walker's
-  // position logic and the builder's come late in the cycle, so both are
-  // counted a cycle later, from the need bits.
+  // or more. Deliveries, finishes and the builder's registered releases are
+  // counted, since they come from registers. Releases below a walker's
+  // position follow the walker's position logic, so they are counted a
+  // cycle later, from the need bits.
   logic [BEAT_SLOTS-1:0] held_next;
   logic [BEAT_BITS:0]    free_count;
+  logic [BEAT_SLOTS-1:0] build_released;
 
   always_comb begin
-    held_next  = (unit_need & ~unit_done) | (build_need & ~build_done);
+    held_next  = (unit_need & ~unit_done) | (build_need & ~build_done & ~build_released);
     free_count = '0;
     for (int s = 0; s < BEAT_SLOTS; s++) begin
       free_count = free_count + (BEAT_BITS + 1)'(!held_next[s]);
@@ -237,8 +238,6 @@ module ame_beat_buffer
   // and retire, so they are registered and clear the need bits a cycle
   // later. A slot written in that cycle was already freed by its walker,
   // and the write takes precedence.
-  logic [BEAT_SLOTS-1:0] build_released;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       build_released <= '0;
