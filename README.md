@@ -3,17 +3,17 @@
 **Not signed off.** Neither level passes its whole `signoff run`, and
 `make signoff` has not run in one piece. Open at the engine: bench,
 coverage, mutants, size, slack, clocks, electrical, routing, drc, lvs. Open
-at the top: bench, coverage, mutants, slack, clocks, electrical, routing,
-drc, lvs, ir, levels. The revised engine (implementation plan, section 8)
-passes every bench run but one window of the tolerance run (three HTTP
-flows in 40-byte segments, 13 extra stall cycles inside table 1), takes its
-walkers' pops and retires from registers and places at -475.1 ps register to register (run 50), but it is
-103,983 cells by sign-off's count against 81,000, and no other mapping
-brings it there (run 48); it has not been detail-routed. The top around
-trial views of the revised engine routes globally without overflow, its
-region clock trees bring the registers' arrivals within 42.4 ps (run 49),
-and its detailed route ended with 0 violations (run 51); it has not been
-signed off. Every miss stands in `signoff/pending` with its figure.
+at the top: bench, coverage, mutants, slack, electrical, routing, drc, lvs,
+ir, levels. The revised engine (implementation plan, section 8) passes
+every bench run but one window of the tolerance run (three HTTP flows in
+40-byte segments, 13 extra stall cycles inside table 1). With its builder
+inputs and walker port registered it places at -372.1 ps register to
+register (run 54), and it is 106,070 cells by sign-off's count against
+81,000; it has not been detail-routed. The top around trial views of the
+revised engine was routed and signed off in part (run 52): setup -511.3 ps
+and hold -58.8 ps at SS against -2,987.8 and -386.0 ps in run 41, and its
+clocks check passes (port register skew 40.3 ps). The kit's hold buffers
+meet hold after the top's tree (runs 53 and 55). Every miss stands in `signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
 reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
@@ -39,31 +39,33 @@ run (runs/index.rst) and the commit it comes from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 11 of 12 runs (15 of 16 items at the top, 14 of 15 at the engine): the tolerance run's window of three HTTP flows in 40-byte segments stalls 13 cycles inside table 1; 12 of 12 without that window, with the segment-end, offset-limit and turn cases | bench, 71b708a; 98e666c | open |
-| Ingress extra stall cycles, workload | 0 | 0 | bench, a3731b0 | met |
-| Export cycles per record | 2.0 | 1.994 | bench, a3731b0 | met |
-| Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, a3731b0; `make restore-latency-netlist`, run 40 | met |
-| Engine cells, sign-off size count | at most 81,000 | 103,983 (`signoff run --only size`); 104,240 in run 47; other mappings 109,857 to 157,926 cells (run 48) | synthesis of a3731b0 | open |
-| Engine cells, synthesis | 65,000 budget (plan, table 17) | 114,235 with the HTTP offset limit (113,482 in run 50, 137,482 at the freeze) | synthesis of a3731b0 | open |
-| Engine setup, netlist without wires | +250 ps | +2.5 ps (-3.7 ps in run 50) | synthesis of a3731b0 | open |
-| Engine placed WNS, register to register | 0 ps | -475.1 ps | run 50, 08a1414 | open |
+| Bench on RTL | all runs pass | 11 of 12 runs (15 of 16 items at the top, 14 of 15 at the engine): the tolerance run's window of three HTTP flows in 40-byte segments stalls 13 cycles inside table 1; 12 of 12 without that window, with the segment-end, offset-limit and turn cases | bench, 08b5b75; 98e666c | open |
+| Ingress extra stall cycles, workload | 0 | 0 | bench, 08b5b75 | met |
+| Export cycles per record | 2.0 | 1.994 | bench, 08b5b75 | met |
+| Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, CI on 3670972; `make restore-latency-netlist`, run 40 | met |
+| Engine cells, sign-off size count | at most 81,000 | 106,070 (`signoff run --only size`); 103,983 on a3731b0; other mappings 109,857 to 157,926 cells (run 48) | run 54, 44ed856 | open |
+| Engine cells, synthesis | 65,000 budget (plan, table 17) | 117,194 (114,235 on a3731b0, 137,482 at the freeze) | run 54, 44ed856 | open |
+| Engine setup, netlist without wires | +250 ps | +90.0 ps, 1,055 endpoints under +250 ps (+2.5 ps and 1,609 on a3731b0) | run 54, 44ed856 | open |
+| Engine placed WNS, register to register | 0 ps | -372.1 ps (-475.1 ps in run 50) | run 54, 44ed856 | open |
 | Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -75.6 ps, -82.7 ps | run 40, 9fd66c2 | open |
 | Engine global route | no overflow | 0 (498 on the first pass, run 40) | run 50, 08a1414 | met at global route |
 | Engine detailed route | 0 violations | 170,847 after one iteration | run 40, 9fd66c2 | open |
 | Engine utilization | 53% | 53.0% at the floorplan, core 137.376 x 287.280 um | run 47, a5be73a | met |
 | Engine clock skew, insertion (own check) | 48 ps, 480 ps | 143.0 ps, 623.9 ps | run 40, 9fd66c2 | open |
-| SLVT share, engine | at most 32% | 31.7% at synthesis; 24.2% on the final first-pass engine | synthesis of a3731b0; run 40 | met at synthesis |
+| SLVT share, engine | at most 32% | 31.4% at synthesis; 24.2% on the final first-pass engine | run 54, 44ed856; run 40 | met at synthesis |
 | Static IR drop, engine (own check) | 1.5% a rail | 1.64% VDD, 1.70% VSS | run 40, 9fd66c2 | open |
 | Top channels | at most 12 um | 10.368 um, die 699.840 x 349.920 um around the revised engine | run 49, 058a5f1 | met |
 | Top global route | no overflow | 0 (502 in run 41) | run 49, 058a5f1 | met at global route |
 | Top setup and hold at global route, WC | 0 ps | -855.6 ps, -61.2 ps, no repair after global route, trial views of the revised engine | run 49, 058a5f1 | open |
 | Top register clock arrivals, WC (own reading) | within 48 ps | 42.4 ps with region trees (636 ps with the stock tree) on placement estimates | run 49, 058a5f1 | met at global route |
 | Top detailed route | 0 violations | 0 after repair at global route (WC setup -262.9 ps, hold -60.4 ps there), trial views of the revised engine | run 51, 0c7326a | met on trial views |
-| Top setup and hold on extracted wires, WC (flow) | 0 ps | -507.1 ps, -71.3 ps on the routed top before its repair, trial views of the revised engine | run 51, 0c7326a | open |
-| Top setup at SS, sign-off | 0 ps | -2,987.8 ps | run 41, 9fd66c2 | open |
-| Top hold at SS and FF, sign-off | 0 ps | -386.0 ps, -419.3 ps | run 41, 9fd66c2 | open |
-| Top port register skew, sign-off | 48 ps | 431.5 ps | run 41, 9fd66c2 | open |
+| Top setup and hold on extracted wires, WC (flow) | 0 ps | -511.3 ps, -57.4 ps after the repair on extracted wires (-507.1, -71.3 before), trial views of the revised engine | run 52, 0c7326a | open |
+| Top hold after the tree, WC and BC (flow) | 0 ps | +11.5 ps, +7.1 ps with 3,641 of the kit's hold buffers (-63.9, -70.0 ps with 5,009 BUFx2 at the cap in run 51) | run 55, 36e1302 flow | met after the tree |
+| Top setup at SS, sign-off | 0 ps | -511.3 ps, reset distribution across the die (-2,987.8 ps in run 41) | run 52, 0c7326a, trial views | open |
+| Top hold at SS and FF, sign-off | 0 ps | -58.8 ps, -57.4 ps at the lane inputs (-386.0, -419.3 ps in run 41) | run 52, 0c7326a, trial views | open |
+| Top port register skew, sign-off | 48 ps | 40.3 ps, clock slew 48.1 ps against 60 ps (431.5 ps in run 41) | run 52, 0c7326a, trial views | met on trial views |
+| Top slew, sign-off | 0.32 ns | 231 pins over, 13.58 ns behind one shared tie cell; 132 ports without a buffer | run 52, 0c7326a, trial views | open |
 | Static IR drop, top (own check) | 1.5% a rail | 0.94% VDD, 1.02% VSS on the placed top; 6.16%, 5.84% on the final top of run 41 | run 45, 6e02203 | open until read on a final top |
 | Flat timing (own check) | no negative slack | setup -2,987.8 ps, hold -592.6 ps | runs 40 and 41, 9fd66c2 | open |
 | Coverage | 90% lines and branches | top 99.6%, 98.8%; engine 99.7%, 98.8%; not judged at 71b708a while the tolerance run fails | `signoff run --only bench,coverage,mutants`, 98e666c | open |
@@ -89,9 +91,9 @@ engine's platform copy, synthesis and stages through global placement with
 the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
 A failing bench run that is listed in `signoff/pending` leaves the verdict
-OPEN, which passes. On a clean clone of 08db52b it gave `23 passed, 0
-failed` in 30 minutes, beside a top route on the same machine. Later
-commits change documents and run records only.
+OPEN, which passes. On a clean clone of 3670972 it gave `23 passed, 0
+failed` in 31 minutes, beside a top and an engine flow on the same
+machine. Later commits change documents and run records only.
 
 Other targets:
 
