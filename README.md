@@ -57,7 +57,7 @@ run (runs/index.rst) and the commit it comes from.
 | Static IR drop, engine (own check) | 1.5% a rail | 1.64% VDD, 1.70% VSS | run 40, 9fd66c2 | open |
 | Top channels | at most 12 um | 10.368 um, die 699.840 x 349.920 um around the revised engine | run 49, 058a5f1 | met |
 | Top global route | no overflow | 0 (502 in run 41) | run 49, 058a5f1 | met at global route |
-| Top setup and hold at global route, WC | 0 ps | -855.6 ps, -61.2 ps, no repair after global route, trial views of the revised engine | run 49, 058a5f1 | open |
+| Top setup and hold at global route, WC | 0 ps | -297.1 ps, +6.6 ps after repair at global route (BC hold -11.4 ps), trial views of the revised engine | run 55, 3670972 flow | open |
 | Top register clock arrivals, WC (own reading) | within 48 ps | 42.4 ps with region trees (636 ps with the stock tree) on placement estimates | run 49, 058a5f1 | met at global route |
 | Top detailed route | 0 violations | 0 after repair at global route (WC setup -262.9 ps, hold -60.4 ps there), trial views of the revised engine | run 51, 0c7326a | met on trial views |
 | Top setup and hold on extracted wires, WC (flow) | 0 ps | -511.3 ps, -57.4 ps after the repair on extracted wires (-507.1, -71.3 before), trial views of the revised engine | run 52, 0c7326a | open |
