@@ -398,11 +398,18 @@ module ame_record_builder
   // the tail in the same cycle, when the tail's beats are in the window once
   // the record's low beat is dropped. A one-beat segment that continues a
   // field then takes two cycles, as the lane gives it.
+  //
+  // While the low beat is the carried bytes, the pair register beside the
+  // high beat lies outside the window. It takes the tail's high beat
+  // whenever the port holds it, without waiting for the issue, so a tail
+  // over the high beat and the next one also leaves with the record. A
+  // two-beat segment with one record then takes two cycles.
   span_t after_wanted_end;
   logic  after_some;
   logic  after_wanted;
   logic  tail_swap_fits;
   logic  tail_stay_fits;
+  logic  tail_load_fits;
   logic  tail_behind;
   logic  tail_swap;
   logic  tail_out;
@@ -414,8 +421,8 @@ module ame_record_builder
   assign tail_stay_fits   = tail_high && next_at_tail;
 
   assign tail_behind = issue_record && finished && !closed && can_retire && after_some && !after_wanted
-                    && (tail_swap_fits || tail_stay_fits);
-  assign tail_swap   = tail_behind && !tail_high;
+                    && (tail_swap_fits || tail_stay_fits || tail_load_fits);
+  assign tail_swap   = tail_behind && (!tail_high || tail_load_fits);
   assign tail_out    = issue_tail || tail_behind;
 
   // A field opened in this cycle that ends the segment short of a record
@@ -525,7 +532,8 @@ module ame_record_builder
   // cycle's work. While a field is open the beat behind the one just loaded
   // or held is named, and once it is done the first beat of the head event
   // or the unit's present beat. A continued field takes its low beat from
-  // the carried bytes, so beat 0 is named. A retire names the first beat of
+  // the carried bytes, so beat 0 is named, and beat 1 once beat 0 is loaded
+  // beside them. A retire names the first beat of
   // the event that heads the next segment's unit in the following cycle,
   // which is the event behind the head if this cycle pops that unit. An
   // event pushed in the retire cycle is not at hand, so beat 0 is named. A
@@ -546,6 +554,7 @@ module ame_record_builder
   assign head_beat      = event_now.cont ? 7'd0 : {1'b0, event_now.start[10:5]};
   assign position_later = position_beat + 7'd2;
   assign beat_here      = read_present && requested == fetch_index;
+  assign tail_load_fits = tail_high && high_at_tail && low_carried && read_present && requested == tail_next;
 
   always_comb begin
     if (event_here) begin
@@ -576,7 +585,7 @@ module ame_record_builder
     end else if (issue_record) begin
       request = next_at_position ? position_later : position_next;
     end else if (load_low && !(low_from_buffer && !beat_here)) begin
-      request = wanted_next;
+      request = (wanted_carried && high_load) ? 7'd1 : wanted_next;
     end else if (low_at_position && next_at_position) begin
       request = position_later;
     end else begin
@@ -599,7 +608,7 @@ module ame_record_builder
     logic load;
     logic gated_clk;
 
-    assign load = (fill_pair == 1'(e)) ? low_from_buffer || (low_from_high && high_load)
+    assign load = (fill_pair == 1'(e)) ? low_from_buffer || (low_from_high && high_load) || tail_load_fits
                                        : high_load && !low_from_high;
 
     ame_clock_gate u_gate (
