@@ -1319,8 +1319,27 @@ def http_phases(scenario):
         spaced += stream(lane, 230 + lane, 0, HINT_HTTP, request, sizes, rng.getrandbits(32), 2 + 3 * lane)
     spaced_phase = scenario.phase(spaced)
 
+    # Targets and Host values whose last byte ends a segment labelled dir 1
+    # inside a request, so that their records take the label of the segment
+    # before the one that decides them. Twelve streams a lane pass every
+    # segment entry of the scanner.
+    relabelled = []
+    for lane in range(LANES):
+        streams = []
+        for index in range(12):
+            request = http_request("GET", "/label%02d" % index, "dir%02d.example" % index)
+            target_end = request.index(b" HTTP")
+            host_end = request.index(b"\r\n\r\n")
+            pieces = [6, target_end - 6, host_end - target_end, len(request) - host_end]
+            seq = rng.getrandbits(32)
+            parts = [Segment(lane, 120 + index, direction, (seq + offset) & 0xFFFFFFFF, HINT_HTTP, data)
+                     for direction, (offset, data) in zip((0, 1, 1, 0), split(request, pieces))]
+            streams.append(parts)
+        relabelled += [segment for row in zip(*streams) for segment in row]
+    relabelled_phase = scenario.phase(relabelled)
+
     for number in (whole_phase, cut_phase, chained_phase, directions_phase, counting_phase, carried_phase,
-                   long_phase, full_phase, segment_end_phase, spaced_phase):
+                   long_phase, full_phase, segment_end_phase, spaced_phase, relabelled_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
@@ -1597,6 +1616,21 @@ def flows_phases(scenario):
         start += 2 + len(message)
     length_split = stream(3, 93, 0, HINT_DNS_TCP, data, cuts, 0x9000)
     length_split += stream(3, 94, 0, HINT_DNS_TCP, data, [1, 1] + [BEAT_BYTES] * 20, 0xA000)
+
+    # the same cut with message lengths of 300 bytes and more, on all three
+    # DNS walkers (flows 95 to 97) of every lane
+    messages = [dns_query(dns_name("high%d.length.example" % index), index, extra=bytes(260 + 97 * index))
+                for index in range(3)]
+    assert all(len(message) >= 256 for message in messages)
+    data = dns_tcp(messages)
+    cuts = []
+    start = 0
+    for message in messages:
+        cuts.append(start + 1 - sum(cuts))
+        start += 2 + len(message)
+    for lane in range(LANES):
+        for flow in (95, 96, 97):
+            length_split += stream(lane, flow, 0, HINT_DNS_TCP, data, cuts, 0xB000 + 0x1000 * lane)
     length_split_phase = scenario.phase(length_split)
 
     # HTTP fields decided at offsets 65,534 to 65,536 in a segment that
