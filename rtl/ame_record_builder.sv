@@ -400,10 +400,13 @@ module ame_record_builder
   // field then takes two cycles, as the lane gives it.
   //
   // While the low beat is the carried bytes, the pair register beside the
-  // high beat lies outside the window. It takes the tail's high beat
-  // whenever the port holds it, without waiting for the issue, so a tail
-  // over the high beat and the next one also leaves with the record. A
-  // two-beat segment with one record then takes two cycles.
+  // high beat lies outside the window. It takes the port's beat whenever
+  // the port names the tail's high beat, without waiting for the issue, so
+  // a tail over the high beat and the next one also leaves with the record.
+  // A two-beat segment with one record then takes two cycles. The port's
+  // hit is not checked, because the tag compare would then lie ahead of
+  // the retire. The tail leaves only once the segment is received, and
+  // every beat of a received segment is in the buffer.
   span_t after_wanted_end;
   logic  after_some;
   logic  after_wanted;
@@ -554,7 +557,7 @@ module ame_record_builder
   assign head_beat      = event_now.cont ? 7'd0 : {1'b0, event_now.start[10:5]};
   assign position_later = position_beat + 7'd2;
   assign beat_here      = read_present && requested == fetch_index;
-  assign tail_load_fits = tail_high && high_at_tail && low_carried && read_present && requested == tail_next;
+  assign tail_load_fits = tail_high && high_at_tail && low_carried && requested == tail_next;
 
   always_comb begin
     if (event_here) begin
@@ -1089,6 +1092,9 @@ module ame_record_builder
   logic unused_beat;
 
   assign unused_beat = ^{view.fresh, read_beat.segment, read_beat.index, read_beat.count, read_beat.last};
+
+  tail_load_present : assert property (@(posedge clk) disable iff (rst)
+    !(tail_behind && tail_load_fits && !read_present));
 
   open_on_open : assert property (@(posedge clk) disable iff (rst)
     !(take && event_now.open && active && !closed));
