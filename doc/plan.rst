@@ -534,20 +534,42 @@ A flag for the high register of the pair and a flag for a carried low beat
 select the aligner's inputs, and each 64-bit group of the window has its
 own copy of the first.
 
+A tail may need the beat behind the high one as well. In a two-beat segment
+that continues a field with one record, the carried bytes and beat 0 give
+the record, and beats 0 and 1 the tail. While the low beat is the carried
+bytes, the pair register that does not hold the high beat lies outside the
+window, so it takes the port's beat whenever the port names the tail's high
+beat, without waiting for the issue. The tail leaves only at the retire,
+when every beat of the segment is in the buffer, so the port's hit is not
+checked, which keeps the buffer's tag compare out of the retire. An
+assertion checks the hit at every such tail. The record then issues the tail
+and retires the segment in its own cycle, and the high beat and the port's
+beat become the low and high ones. Such a segment takes two builder cycles,
+and one with two records takes four (take, record, window move, record with
+tail). Each is two cycles a record, the cost that table 1 of the interface
+specification gives. A builder that has caught up with the HTTP scanner may
+take the segment's open and finish as two events, and the segment then takes
+up to five cycles. That happens only when no segment was waiting for the
+builder, so the cycles come out of its idle time. Without the load the
+window's move and the tail took two cycles more, and three HTTP flows in
+turn in 40-byte segments needed four builder cycles for every three lane
+cycles, which stalled the lane for 13 cycles inside table 1.
+
 The beat index of the builder port is chosen a cycle before the load, from
 that cycle's work. While a field is open it names the beat behind the one
 just loaded or held, which is the next record's high beat after a record.
 Once the field is done it names the head event's first beat, or the unit's
 present beat while no event is queued. A continued field names beat 0,
-because its low beat comes from the carried bytes. A retire names the first
-beat of the event that heads the next segment's unit in the following cycle.
-Each event queue gives the first beat of the event behind its head as well
-as the head itself, so the beat is that of the head event, or of the event
-behind it when the retire cycle pops the same unit. An event pushed in the
-retire cycle is not at hand, and beat 0 is named instead. A load whose beat
-was not named waits a cycle and names it. With these guesses the workload
-run has no extra stall cycles and the export keeps its rate of one record in
-2 cycles.
+because its low beat comes from the carried bytes, and beat 1 once beat 0 is
+loaded beside them, so that the port holds the tail's high beat in the
+record's cycle. A retire names the first beat of the event that heads the
+next segment's unit in the following cycle. Each event queue gives the first
+beat of the event behind its head as well as the head itself, so the beat is
+that of the head event, or of the event behind it when the retire cycle pops
+the same unit. An event pushed in the retire cycle is not at hand, and beat 0
+is named instead. A load whose beat was not named waits a cycle and names it.
+With these guesses the workload run has no extra stall cycles and the export
+keeps its rate of one record in 2 cycles.
 
 Each candidate index is counted before the late choice among them, so no
 adder follows that choice. The port's paths run from flops through the tag
@@ -594,9 +616,8 @@ and the buffer reported 2 free slots while its registered mask already held
 2 more, so ready fell for a cycle with a beat at the lookup stage and one
 accepted. With the registered release counted, the workload run keeps 0
 extra stall cycles, every window of the testbench inside the tolerance of
-table 1 of the interface specification keeps none apart from the 40-byte
-window of the tolerance run, and the export keeps its rate of one record in
-2 cycles.
+table 1 of the interface specification keeps none, and the export keeps its
+rate of one record in 2 cycles.
 
 3 Clocks, resets and modes
 ==========================
@@ -1213,12 +1234,15 @@ leave in order, has passed it too. At one beat a cycle the beats held are
 therefore at least the largest walker backlog, plus the builder's backlog,
 plus about 8 cycles of fixed latency (4 from the port to the walker input, 1
 for the retire, 2 for the builder's capture and 1 for the free). A beat that
-the builder releases takes a second cycle for the free (section 2.7), but
-the ready count takes it as free after the first, so the bound is unchanged.
-The builder's backlog is two cycles for each record waiting in the engine. The
-lane rate therefore holds while the largest walker backlog plus twice the
-engine's record backlog stays within ``D = 16 - 8 = 8`` beats. The same bound
-keeps the 8 segment entries sufficient (section 8.4).
+the builder releases takes a second cycle for the free (section 2.7), but the
+ready count takes it as free after the first, so the bound is unchanged. The
+builder's backlog is two cycles for each record waiting in the engine. A one-
+or two-beat HTTP segment that continues a field takes the builder two cycles
+for each of its records, the take of its event included (section 2.7), so the
+record row also bounds the builder's time for such segments. The lane rate
+therefore holds while the largest walker backlog plus twice the engine's
+record backlog stays within ``D = 16 - 8 = 8`` beats. The same bound keeps
+the 8 segment entries sufficient (section 8.4).
 
 Records keep the first pass's row: at most one record every two cycles for
 each engine and for the block. An engine's record backlog grows by one for

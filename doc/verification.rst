@@ -321,9 +321,12 @@ Plusargs            What is driven and checked                                  
                     targets cut 5 and 3 + 4 bytes further on, Host values that
                     start 1 to 40 bytes before the end and statuses whose SP is
                     one of the last four bytes of the first or second full
-                    segment. Host values carried through one-beat segments of
-                    one flow, 2 to 11 idle cycles apart by lane. Short start
-                    part: with one-byte method and status entries, ten
+                    segment. Host values carried through one-beat segments of one
+                    flow, 2 to 11 idle cycles apart by lane. Targets and Host
+                    values of twelve requests a lane whose last byte ends a
+                    segment labelled ``dir`` 1, decided in the next segment, so
+                    that each record takes the earlier segment's label. Short
+                    start part: with one-byte method and status entries, ten
                     responses cut in their first six bytes in a fixed order on
                     fresh flows of every lane; eleven streams whose SP or CR
                     comes among the first four bytes, each with every split of
@@ -336,7 +339,9 @@ Plusargs            What is driven and checked                                  
                     a 64-beat segment; DNS over TCP and TLS streams past offset
                     65,535 (a name open at the limit, a message length and an
                     extension past it, segments that start past it); DNS over TCP
-                    cut between the two bytes of every message length. HTTP
+                    cut between the two bytes of every message length, also with
+                    lengths of 300 bytes and more on all three DNS walkers of
+                    every lane. HTTP
                     streams past offset 65,535, played with the other limit
                     streams: a target whose SP is at 65,535, Host values whose CR
                     is at 65,534, 65,535 and 65,536 and a status whose last byte
@@ -506,9 +511,14 @@ tolerance  439-byte requests of two and three flows in turn in          Fail at 
            one-beat segments, back to back and two idle cycles apart,   40-byte segments back to back take 13 extra
            with a plain segment behind each, and of three flows in      stall cycles on lane 1 (2 with a record queue
            40-byte segments, each window inside table 1                 held), with every record and counter correct.
-                                                                        The six one-beat windows pass, and with 4
-                                                                        segment entries in a copy of the RTL they
-                                                                        take 2 to 78. Listed in the pending list
+                                                                        The builder took four cycles for each segment of
+                                                                        one record (take, record, window move, tail)
+                                                                        against three lane cycles. With the tail's high
+                                                                        beat loaded beside the record (implementation
+                                                                        plan, section 2.7) the window takes 0 at
+                                                                        4495b8b. The six one-beat windows pass, and with
+                                                                        4 segment entries in a copy of the RTL they take
+                                                                        2 to 78
 =========  ===========================================================  ================================================
 
 4 Figures
@@ -750,10 +760,9 @@ it reports 5 and fails.
 Sign-off's coverage check counts all twelve runs together. It requires 90%
 of the RTL's lines and of its branches, and 85% toggles of the modules that
 have no procedure and no branch (the SRAM wrappers, both stores and the clock
-gate). The check starts only when every run passes. At aa4d594 it stops at
-the workload run's stall figure for both ``ame_top`` and ``ame_engine``, so
-no judged figure exists yet and coverage is listed as open. Up to that point
-it takes about 50 s a level.
+gate). The check starts only when every run passes. It passes at both
+levels on adcec6f, whose figures are given in section 9.3, and takes about
+2.5 minutes a level.
 
 8.2 Figures
 -----------
@@ -846,8 +855,9 @@ Stream and first segment                 Expected                      First pas
 Sign-off's mutant check must see 26 of 30 drawn mutants and 14 of 20 in
 control logic caught by the runs, and it too starts only when every run
 passes with no mutant on. The draw follows the text of the RTL, so every
-check of the same RTL draws the same mutants. It takes about 8 minutes for
-``ame_top`` and is not run in CI. The figures below are from
+check of the same RTL draws the same mutants. On adcec6f it takes about 17
+minutes for ``ame_top`` and 9 for ``ame_engine``, and CI runs it at both
+levels. The figures below are from
 ``signoff run signoff/ame_top.toml --only mutants`` on the RTL of 29ad261.
 
 ===========================  ======================  ======================
@@ -976,9 +986,54 @@ ame_engine  12    15 of 15  99.7% (2420   98.8% (870    27 of 30             19 
                             of 2428)      of 881)
 ==========  ====  ========  ============  ============  ===================  =====================
 
-The tolerance run's window of three flows in 40-byte segments, added after
-98e666c, fails on the RTL (section 3), so the coverage and mutant checks are
-not judged until it passes.
+The tolerance run's window of three flows in 40-byte segments failed on
+the RTL of 98e666c and its successors (section 3). The builder's tail load
+that fixes it (implementation plan, section 2.7) changes the builder's text,
+so the engine's draw on 4495b8b differs from the one above. With every run
+passing, that draw caught 26 of 30 and 19 of 20 in control logic. Two of its
+survivors were answered with cases, each seen failing its run with the
+mutant applied by hand to a scratch copy of the RTL. The engine's survivors
+and their outcome are listed in the following table. The equivalence
+readings come from the RTL, not from a proof.
+
+======  =================================  ================================================================
+Draw    Change                             Outcome
+======  =================================  ================================================================
+7       DNS walker 2, reset held in the    Caught by the flows run: DNS over TCP lengths of 300 bytes and
+        logic of ``high_byte``             more cut between their two bytes on flows 95 to 97 of every lane.
+                                           Walker 2 then keeps its power-up high byte, and the names of
+                                           flow 95 come out wrong
+17      Context store bank 1, macro clock  Open: no run fails with it. The bank's inputs come from flops,
+        pin inverted                       so its writes and reads take place half a cycle early, and no
+                                           case was found in which that changes a word that the restore
+                                           uses
+22      HTTP scanner, ``slot_dir[2]``      Caught by the http run: targets and Host values whose last byte
+        stuck at 0 in the held direction   ends a segment labelled ``dir`` 1 inside a request, twelve
+                                           streams a lane, so that every segment entry holds one. Their
+                                           records come out labelled 0
+26      Record builder, the TLS walker's   Equivalent by reading: a walker's event queue refills its head
+        ``!event_pop`` term of             in the cycle after a pop, so the builder takes a popped walker's
+        ``progress_usable`` stuck at 1     progress in that cycle only while none of its events waits, and
+                                           it then releases beats and issues records a cycle sooner on
+                                           beats that the walk has passed. With the term stuck for all
+                                           five units by hand, the http run hangs
+103     HTTP scanner, reset value of       Equivalent by reading, as mutant 104 of the earlier draw
+        ``seen`` inverted
+======  =================================  ================================================================
+
+With these cases, ``signoff run --only bench,coverage,mutants`` on adcec6f
+gives the figures in the following table. The top's survivors are the
+AHB-Lite slave's held-address load and the core register's settle count, as
+on 98e666c.
+
+==========  ====  ========  ============  ============  ===================  =====================
+Level       Runs  Items     Lines         Branches      Mutants, all         Mutants, control
+==========  ====  ========  ============  ============  ===================  =====================
+ame_top     12    16 of 16  99.6% (2710   98.9% (1006   28 of 30             20 of 20
+                            of 2722)      of 1017)
+ame_engine  12    15 of 15  99.7% (2446   98.9% (884    28 of 30             19 of 20 (103 left)
+                            of 2454)      of 894)
+==========  ====  ========  ============  ============  ===================  =====================
 
 10 Not covered
 ==============
