@@ -1,19 +1,16 @@
 # Labuan-AME application metadata extractor
 
 **Not signed off.** Neither level passes its whole `signoff run`, and
-`make signoff` has not run in one piece. Open at the engine: bench,
-coverage, mutants, size, slack, clocks, electrical, routing, drc, lvs. Open
-at the top: bench, coverage, mutants, slack, electrical, routing, drc, lvs,
-ir, levels. The revised engine (implementation plan, section 8) passes
-every bench run but one window of the tolerance run (three HTTP flows in
-40-byte segments, 13 extra stall cycles inside table 1). With its builder
-inputs and walker port registered it places at -372.1 ps register to
-register (run 54), and it is 106,070 cells by sign-off's count against
-81,000; it has not been detail-routed. The top around trial views of the
+`make signoff` has not run in one piece. Open at the engine: size, slack,
+clocks, electrical, routing, drc, lvs. Open at the top: slack, electrical,
+routing, drc, lvs, ir, levels. The bench passes every run at both levels,
+with coverage and mutants at their bars (aa8a8ba). The revised engine places
+at -372.1 ps register to register (run 54), is 106,070 cells by sign-off's
+count against 81,000, and its first detailed route left 84,088 violations
+after one iteration (run 56, stopped). The top around trial views of the
 revised engine was routed and signed off in part (run 52): setup -511.3 ps
-and hold -58.8 ps at SS against -2,987.8 and -386.0 ps in run 41, and its
-clocks check passes (port register skew 40.3 ps). The kit's hold buffers
-meet hold after the top's tree (runs 53 and 55). Every miss stands in `signoff/pending` with its figure.
+and hold -58.8 ps at SS, and its clocks check passes (port register skew
+40.3 ps). Every miss stands in `signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
 reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
@@ -39,9 +36,9 @@ run (runs/index.rst) and the commit it comes from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 11 of 12 runs (15 of 16 items at the top, 14 of 15 at the engine): the tolerance run's window of three HTTP flows in 40-byte segments stalls 13 cycles inside table 1; 12 of 12 without that window, with the segment-end, offset-limit and turn cases | bench, 08b5b75; 98e666c | open |
-| Ingress extra stall cycles, workload | 0 | 0 | bench, 08b5b75 | met |
-| Export cycles per record | 2.0 | 1.994 | bench, 08b5b75 | met |
+| Bench on RTL | all runs pass | 12 of 12 runs (16 of 16 items at the top, 15 of 15 at the engine) | bench, aa8a8ba | met |
+| Ingress extra stall cycles, workload | 0 | 0 | bench, aa8a8ba | met |
+| Export cycles per record | 2.0 | 1.994 | bench, aa8a8ba | met |
 | Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, CI on 3670972; `make restore-latency-netlist`, run 40 | met |
 | Engine cells, sign-off size count | at most 81,000 | 106,070 (`signoff run --only size`); 103,983 on a3731b0; other mappings 109,857 to 157,926 cells (run 48) | run 54, 44ed856 | open |
 | Engine cells, synthesis | 65,000 budget (plan, table 17) | 117,194 (114,235 on a3731b0, 137,482 at the freeze) | run 54, 44ed856 | open |
@@ -68,8 +65,8 @@ run (runs/index.rst) and the commit it comes from.
 | Top slew, sign-off | 0.32 ns | 231 pins over, 13.58 ns behind one shared tie cell; 132 ports without a buffer | run 52, 0c7326a, trial views | open |
 | Static IR drop, top (own check) | 1.5% a rail | 0.94% VDD, 1.02% VSS on the placed top; 6.16%, 5.84% on the final top of run 41 | run 45, 6e02203 | open until read on a final top |
 | Flat timing (own check) | no negative slack | setup -2,987.8 ps, hold -592.6 ps | runs 40 and 41, 9fd66c2 | open |
-| Coverage | 90% lines and branches | top 99.6%, 98.8%; engine 99.7%, 98.8%; not judged at 71b708a while the tolerance run fails | `signoff run --only bench,coverage,mutants`, 98e666c | open |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28, 20; engine 27, 19; not judged at 71b708a while the tolerance run fails | `signoff run --only bench,coverage,mutants`, 98e666c | open |
+| Coverage | 90% lines and branches | top 99.6%, 98.9%; engine 99.7%, 98.9% | `signoff run --only bench,coverage,mutants`, adcec6f | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28, 20; engine 28, 19 | `signoff run --only bench,coverage,mutants`, adcec6f | met |
 | Gate-level bench | all runs | all pass on both levels' netlists | run 40, 9fd66c2 | met |
 | Scan shift, 8 engine and 8 top chains (own check) | all chains | 8 of 8 each | runs 40 and 41, 9fd66c2 | met |
 | Four-state reset simulation (own check) | no unknown control output | none | `make four-state`, a5be73a | met |
