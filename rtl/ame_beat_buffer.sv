@@ -217,22 +217,46 @@ module ame_beat_buffer
 
   // Free slots in the next cycle for the ingress ready, one, two and three
   // or more. Deliveries, finishes and the builder's registered releases are
-  // counted, since they come from registers. Releases below a walker's
-  // position follow the walker's position logic, so they are counted a
-  // cycle later, from the need bits.
-  logic [BEAT_SLOTS-1:0] held_next;
-  logic [BEAT_BITS:0]    free_count;
+  // counted. Releases below a walker's position follow the walker's
+  // position logic, so they are counted a cycle later, from the need bits.
+  //
+  // A walker's finish reaches the buffer late from the far side of the
+  // engine, so the slots it frees are counted apart, saturated at three,
+  // and joined to the count from registers at the thresholds.
+  logic [BEAT_SLOTS-1:0] held_early;
+  logic [BEAT_SLOTS-1:0] freed_late;
+  logic [BEAT_BITS:0]    free_early;
+  logic [1:0]            free_late;
   logic [BEAT_SLOTS-1:0] build_released;
 
-  always_comb begin
-    held_next  = (unit_need & ~unit_done) | (build_need & ~build_done & ~build_released);
-    free_count = '0;
+  function automatic logic [1:0] count_three(input logic [BEAT_SLOTS-1:0] bits);
+    logic [2:0] total;
+    total = '0;
     for (int s = 0; s < BEAT_SLOTS; s++) begin
-      free_count = free_count + (BEAT_BITS + 1)'(!held_next[s]);
+      total = (total >= 3'd3) ? total : total + 3'(bits[s]);
     end
+    count_three = 2'(total);
+  endfunction
+
+  always_comb begin
+    logic [BEAT_SLOTS-1:0] unit_kept;
+    logic [BEAT_SLOTS-1:0] build_kept;
+
+    unit_kept  = unit_need & ~select;
+    build_kept = build_need & ~build_released;
+    held_early = unit_kept | build_kept;
+    freed_late = held_early & ~((unit_kept & ~unit_done) | (build_kept & ~build_done));
+    free_early = '0;
+    for (int s = 0; s < BEAT_SLOTS; s++) begin
+      free_early = free_early + (BEAT_BITS + 1)'(!held_early[s]);
+    end
+    free_late = count_three(freed_late);
   end
 
-  assign room = {free_count >= 3, free_count >= 2, free_count >= 1};
+  assign room[0] = free_early >= 1 || free_late >= 2'd1;
+  assign room[1] = free_early >= 2 || (free_early >= 1 && free_late >= 2'd1) || free_late >= 2'd2;
+  assign room[2] = free_early >= 3 || (free_early >= 2 && free_late >= 2'd1)
+                || (free_early >= 1 && free_late >= 2'd2) || free_late == 2'd3;
 
   // The builder's releases come at the end of its cycle, behind its issue
   // and retire, so they are registered and clear the need bits a cycle

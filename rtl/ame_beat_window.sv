@@ -40,6 +40,12 @@ module ame_beat_window
   output logic                    later_valid,
   output logic [SEGMENT_BITS-1:0] later_segment,
 
+  // the same two segments as they stand in the next cycle
+  output logic                    head_valid_next,
+  output logic [SEGMENT_BITS-1:0] head_segment_next,
+  output logic                    next_valid_next,
+  output logic [SEGMENT_BITS-1:0] next_segment_next,
+
   // window on the head segment, entries in a ring of two, position p held
   // in entry p[5] ^ ring_flip, bytes from low_base up to present_end held
   output logic [1:0][255:0]       entry_data,
@@ -149,6 +155,11 @@ module ame_beat_window
     {head_segment, next_segment, later_segment} <= heads_taken;
   end
 
+  assign head_valid_next   = !rst && head_after_valid;
+  assign next_valid_next   = !rst && next_after_valid;
+  assign head_segment_next = heads_taken[3*SEGMENT_BITS-1 -: SEGMENT_BITS];
+  assign next_segment_next = heads_taken[2*SEGMENT_BITS-1 -: SEGMENT_BITS];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head <= '0;
@@ -236,10 +247,11 @@ module ame_beat_window
   // finish the walk has just begun its next segment, whose gap is zero, so
   // the finish takes the gap port.
   logic [6:0] gap_kept;
+  logic       gap_finish;
 
   assign read_needed  = fetch_ahead ? 7'd0 : needed;
   assign read_between = between && !fetch_ahead;
-  assign read_gap     = finish_valid ? gap_kept : walk_gap;
+  assign read_gap     = gap_finish ? gap_kept : walk_gap;
 
   // ==========================================================================
   // Window update
@@ -488,6 +500,17 @@ module ame_beat_window
     finish_quiet   <= quiet;
     gap_kept       <= finish_gap;
   end
+
+  // The gap port's select takes a copy of the finish flag, since the flag
+  // itself fans out across the buffer's slots and reaches the ingress ready
+  // through the gap compare.
+  ame_register_copy #(
+    .WIDTH (1)
+  ) u_gap_finish (
+    .clk (clk),
+    .d   (!rst && retire),
+    .q   (gap_finish)
+  );
 
   // ==========================================================================
   // Entry storage, one clock gate each

@@ -85,6 +85,10 @@ module ame_dns_walker
   logic                    udp;
   logic                    unused_later_valid;
   logic [SEGMENT_BITS-1:0] unused_later_segment;
+  logic                    head_valid_next;
+  logic [SEGMENT_BITS-1:0] head_segment_next;
+  logic                    next_valid_next;
+  logic [SEGMENT_BITS-1:0] next_segment_next;
 
   ame_beat_window #(
     .UNIT (UNIT)
@@ -112,6 +116,10 @@ module ame_dns_walker
     .next_segment    (next_segment),
     .later_valid     (unused_later_valid),
     .later_segment   (unused_later_segment),
+    .head_valid_next   (head_valid_next),
+    .head_segment_next (head_segment_next),
+    .next_valid_next   (next_valid_next),
+    .next_segment_next (next_segment_next),
     .entry_data      (entry_data),
     .ring_flip       (ring_flip),
     .low_valid       (low_valid),
@@ -459,9 +467,10 @@ module ame_dns_walker
   logic                    begin_idle;
   logic                    begin_tcp;
   unit_view_t              taken;
-  logic                    taken_valid;
-  logic                    taken_queued;
-  logic [SEGMENT_BITS-1:0] taken_segment;
+  logic                    taken_queued_next;
+  logic                    idle_match;
+  logic                    head_match;
+  logic                    next_match;
 
   // The segment whose view is read is registered, so the ingress lookup
   // starts from a register, and every view taken is tagged with it.
@@ -474,17 +483,25 @@ module ame_dns_walker
   // or in the cycle of a retire may belong to an older segment or predate
   // the walker's own state write, and is not used. UDP queries need only the
   // view's flags, taken from the same register once its segment matches.
+  //
+  // The view's segment is compared ahead with the queue's head and next
+  // segments of the next cycle, so a start is decided from three flags and
+  // the view's own, and the queue's fill flags no longer reach the walk
+  // registers and the byte select's copies.
+  assign taken_queued_next = (next_valid && view_segment == next_segment)
+                          || (head_valid && view_segment == head_segment);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      taken_valid  <= 1'b0;
-      taken_queued <= 1'b0;
+      idle_match <= 1'b0;
+      head_match <= 1'b0;
+      next_match <= 1'b0;
     end else begin
-      taken_valid  <= !active && head_valid && view_segment == head_segment;
-      taken_queued <= (next_valid && view_segment == next_segment)
-                   || (head_valid && view_segment == head_segment);
+      idle_match <= head_valid_next && !active && head_valid && view_segment == head_segment;
+      head_match <= head_valid_next && taken_queued_next && view_segment == head_segment_next;
+      next_match <= next_valid_next && taken_queued_next && view_segment == next_segment_next;
     end
-    taken         <= view;
-    taken_segment <= view_segment;
+    taken <= view;
   end
 
   assign {restored_phase, restored_message, restored_length, restored_position} = taken.state;
@@ -493,17 +510,13 @@ module ame_dns_walker
   assign restored_overshot = restored_phase == PHASE_NAME
                           && {1'b0, restored_position} > {1'b0, restored_message} + 18'(restored_length) + 18'd2;
 
-  assign begin_udp  = active && retire && next_valid && taken_queued && taken_segment == next_segment
-                   && taken.ready && taken.udp;
-  assign begin_idle = !active && head_valid && taken_queued && taken_segment == head_segment
-                   && taken.ready && taken.udp;
+  assign begin_udp  = active && retire && next_match && taken.ready && taken.udp;
+  assign begin_idle = !active && head_match && taken.ready && taken.udp;
   // A TCP segment that starts a new stream restores nothing, so it starts
   // as a UDP query does.
-  assign begin_tcp  = (!active && head_valid && taken_valid && taken.ready && !taken.udp)
-                   || (active && retire && next_valid && taken_queued && taken_segment == next_segment
-                       && taken.ready && !taken.udp && taken.fresh)
-                   || (!active && head_valid && taken_queued && taken_segment == head_segment
-                       && taken.ready && !taken.udp && taken.fresh);
+  assign begin_tcp  = (!active && idle_match && taken.ready && !taken.udp)
+                   || (active && retire && next_match && taken.ready && !taken.udp && taken.fresh)
+                   || (!active && head_match && taken.ready && !taken.udp && taken.fresh);
 
   // The retire follows the finishing step by a cycle and takes no step of
   // its own, so the saved state is taken from the registers.

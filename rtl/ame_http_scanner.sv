@@ -336,10 +336,16 @@ module ame_http_scanner
   // ==========================================================================
   flags_t                  beat;
   logic                    first;
+  logic                    first_entry;
+  logic                    first_slot;
   logic [SLOTS_BITS-1:0]   write_slot;
+  logic [SLOTS_BITS-1:0]   scan_here;
+  logic [SLOTS-1:0]        slot_here;
+  logic [5:0]              index_now;
 
-  assign beat  = scan_stage;
-  assign first = beat.first;
+  assign beat      = scan_stage;
+  assign first     = beat.first;
+  assign scan_here = first_slot ? write_slot : scan_slot;
 
   // state at the beat's start
   logic [3:0]              entry_phase;
@@ -358,7 +364,7 @@ module ame_http_scanner
   // otherwise the scan stage's registers, which hold the last segment
   // scanned during a first beat's scan.
   always_comb begin
-    start = first ? restore_start : scan_start;
+    start = first_entry ? restore_start : scan_start;
 
     if (!viewed) begin
       entry_phase = scan_phase;
@@ -384,7 +390,7 @@ module ame_http_scanner
     end
 
     // a method or the bytes before the check start with the stream
-    if (!first) begin
+    if (!first_entry) begin
       entry_prior = scan_prior;
     end else if (entry_phase == PHASE_CHECK || entry_phase == PHASE_METHOD) begin
       entry_prior = restore_start;
@@ -394,7 +400,7 @@ module ame_http_scanner
       entry_prior = restore_state.body;
     end
 
-    if (first) begin
+    if (first_entry) begin
       carried_in = entry_prior != '0;
       open_in    = '0;
       status_in  = place_t'({1'b0, 2'd2 - entry_prior[1:0]});
@@ -422,7 +428,7 @@ module ame_http_scanner
   always_comb begin
     logic [2:0] present;
 
-    check_here = first && restore_check_room;
+    check_here = first_entry && restore_check_room;
     check_pass = entry_mode ? restore_status_pass : restore_method_pass;
 
     for (int j = 0; j < 3; j++) begin
@@ -456,7 +462,6 @@ module ame_http_scanner
   // Method, target and Host header within the beat
   // ---------------------------------------------------------------------------
   logic [31:0] beat_lanes;
-  logic [5:0]  index_now;
   logic [6:0]  index_before;
   logic [6:0]  index_after;
   place_t      base;
@@ -488,12 +493,11 @@ module ame_http_scanner
     end
   end
 
-  assign index_now    = first ? 6'd0 : scan_index;
-  assign index_before = first ? 7'h7f : {1'b0, scan_index} - 7'd1;
-  assign index_after  = first ? 7'd1 : {1'b0, scan_index} + 7'd1;
+  assign index_before = {1'b0, index_now} - 7'd1;
+  assign index_after  = {1'b0, index_now} + 7'd1;
   assign base         = place_at({1'b0, index_now}, 5'd0);
   assign beat_end     = beat.count[5] ? place_at(index_after, 5'd0) : place_at({1'b0, index_now}, beat.count[4:0]);
-  assign from_early = first && entry_phase == PHASE_CHECK;
+  assign from_early = first_entry && entry_phase == PHASE_CHECK;
 
   // Offset limit. Stream offset 65,535 lies in a segment that starts at
   // 63,488 or more, at place ~start[10:0]. The beat entering the scan stage
@@ -563,8 +567,48 @@ module ame_http_scanner
     stop_next   = here_next && (!middle_stage.last || |(present_ahead & ~in_next));
   end
 
+  // The first flag reaches most of the scan stage, so the entry selects and
+  // the slot writes take copies of their own, each an instance because
+  // Yosys merges equal flops of one module. The beat's index and its field
+  // slot, one-hot, are registered with the flags.
+  ame_register_copy #(
+    .WIDTH (1)
+  ) u_first_entry (
+    .clk (scan_clk),
+    .d   (middle_limited.first),
+    .q   (first_entry)
+  );
+
+  ame_register_copy #(
+    .WIDTH (1)
+  ) u_first_slot (
+    .clk (scan_clk),
+    .d   (middle_limited.first),
+    .q   (first_slot)
+  );
+
+  // slot of the beat entering the scan stage
+  logic [SLOTS_BITS-1:0] write_slot_after;
+  logic [SLOTS_BITS-1:0] slot_coming;
+
+  always_comb begin
+    write_slot_after = write_slot;
+    if (scan_valid && first_slot) begin
+      write_slot_after = (write_slot == SLOTS_BITS'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
+    end
+    if (middle_stage.first) begin
+      slot_coming = write_slot_after;
+    end else if (scan_valid) begin
+      slot_coming = scan_here;
+    end else begin
+      slot_coming = scan_slot;
+    end
+  end
+
   always_ff @(posedge scan_clk) begin
     scan_stage   <= middle_limited;
+    index_now    <= middle_stage.first ? 6'd0 : index_next;
+    slot_here    <= SLOTS'(1) << slot_coming;
     space_upto   <= space_ahead;
     space_inside <= middle_stage.first ? space_first : space_next;
     limit_here   <= here_ahead;
@@ -857,8 +901,8 @@ module ame_http_scanner
       scan_lf          <= lf_next;
       scan_host        <= host_next;
       scan_early       <= early_next;
-      scan_index       <= (first ? 6'd0 : scan_index) + 6'd1;
-      scan_slot        <= first ? write_slot : scan_slot;
+      scan_index       <= 6'(index_after);
+      scan_slot        <= scan_here;
       scan_segment     <= beat.segment;
       scan_end         <= beat_end;
       scan_length      <= {index_now[5:0], 5'(beat.count - 6'd1)};
@@ -901,8 +945,8 @@ module ame_http_scanner
     value_first          <= first;
     value_last           <= beat.last;
     value_count          <= beat.count;
-    value_index          <= first ? 6'd0 : scan_index;
-    value_slot           <= first ? write_slot : scan_slot;
+    value_index          <= index_now;
+    value_slot           <= scan_here;
     value_segment        <= beat.segment;
     value_text           <= beat_lanes & ~beat.sp & in_limit;
     value_cr             <= beat.cr;
@@ -1097,9 +1141,6 @@ module ame_http_scanner
   logic [SLOTS-1:0]        read_slot;
   logic [SLOTS_BITS:0]     slots_held;
   logic                    release_slot;
-  logic [SLOTS_BITS-1:0]   scan_here;
-
-  assign scan_here = first ? write_slot : scan_slot;
 
   for (genvar e = 0; e < SLOTS; e++) begin : g_slot
     logic scan_write;
@@ -1111,8 +1152,8 @@ module ame_http_scanner
     logic place2_clk;
     logic place3_clk;
 
-    assign scan_write  = scan_valid && scan_here == SLOTS_BITS'(e);
-    assign allocate    = scan_write && first;
+    assign scan_write  = scan_valid && slot_here[e];
+    assign allocate    = scan_write && first_slot;
     assign value_write = value_valid && value_slot == SLOTS_BITS'(e);
 
     always_ff @(posedge clk) begin
@@ -1159,7 +1200,7 @@ module ame_http_scanner
 
     ame_clock_gate u_place0_gate (
       .clk       (clk),
-      .enable    (scan_write && (f0_write || (first && entry_phase == PHASE_TARGET))),
+      .enable    (scan_write && (f0_write || (first_slot && entry_phase == PHASE_TARGET))),
       .scan_en   (scan_en),
       .gated_clk (place0_clk)
     );
@@ -1241,10 +1282,8 @@ module ame_http_scanner
       write_slot <= '0;
       slots_held <= '0;
     end else begin
-      if (scan_valid && first) begin
-        write_slot <= (write_slot == SLOTS_BITS'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
-      end
-      slots_held <= slots_held + (SLOTS_BITS+1)'(scan_valid && first) - (SLOTS_BITS+1)'(release_slot);
+      write_slot <= write_slot_after;
+      slots_held <= slots_held + (SLOTS_BITS+1)'(scan_valid && first_slot) - (SLOTS_BITS+1)'(release_slot);
     end
   end
 

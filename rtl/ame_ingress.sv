@@ -292,6 +292,8 @@ module ame_ingress
   // Lookup stage: beat out, entry allocated, store read, buffer search
   // ==========================================================================
   logic [SEGMENT_BITS-1:0] current_segment;
+  logic [SEGMENT_BITS-1:0] port_segment;
+  logic [SEGMENT_BITS-1:0] tail_after;
   logic [5:0]              current_index;
   logic                    current_http;
   logic [15:0]             current_tail;
@@ -335,7 +337,7 @@ module ame_ingress
   assign beat_first   = port_first;
   assign beat_last    = port_last;
   assign beat_http    = port_first ? port_hint == HINT_HTTP : current_http;
-  assign beat_segment = port_first ? tail : current_segment;
+  assign beat_segment = port_segment;
   assign beat_index   = port_first ? 6'd0 : current_index;
 
   assign hand_valid   = allocate && port_unit != UNIT_NONE;
@@ -366,6 +368,21 @@ module ame_ingress
 
     tail_window = {high_word, low_word};
     port_tail   = tail_window[8*(32'(last_byte[1:0]) + 2) +: 24];
+  end
+
+  // The beat's segment entry is registered at the port, so the beat buffer's
+  // slot writes and their clock gates do not wait for the first flag. A
+  // first beat takes the entry that the tail reaches in that cycle.
+  assign tail_after = (tail == SEGMENT_BITS'(LAST_SLOT)) ? '0 : tail + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      if (in_segment) begin
+        port_segment <= allocate ? tail : current_segment;
+      end else begin
+        port_segment <= allocate ? tail_after : tail;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1235,7 +1252,7 @@ module ame_ingress
         entry_built[tail]    <= 1'b0;
         entry_received[tail] <= 1'b0;
         entry_ready[tail]    <= 1'b0;
-        tail                 <= (tail == SEGMENT_BITS'(LAST_SLOT)) ? '0 : tail + 1'b1;
+        tail                 <= tail_after;
       end
 
       if (last_write) begin

@@ -125,23 +125,4 @@ package ame_pkg;
     logic [31:0] sp;
   } hits_t;
 
-  // Nine bytes of a walker's window from a position on. The flip is the top
-  // position bit of the ring, so it lands on the entry. The ring is turned
-  // down from the largest step to the smallest, so each step keeps only the
-  // bytes that later steps reach, and bytes a walker leaves unread are
-  // dropped in synthesis.
-  function automatic logic [71:0] ring_bytes(input logic [511:0] ring, input logic [5:0] at,
-                                             input logic flip);
-    logic [5:0]   start;
-    logic [583:0] wide;
-    start = {at[5] ^ flip, at[4:0]};
-    wide  = {ring[71:0], ring};
-    for (int j = 5; j >= 0; j--) begin
-      if (start[j]) begin
-        wide = wide >> (8 << j);
-      end
-    end
-    ring_bytes = wide[71:0];
-  endfunction
-
 endpackage

@@ -115,6 +115,10 @@ module ame_tls_walker
     .next_segment    (next_segment),
     .later_valid     (later_valid),
     .later_segment   (later_segment),
+    .head_valid_next   (),
+    .head_segment_next (),
+    .next_valid_next   (),
+    .next_segment_next (),
     .entry_data      (entry_data),
     .ring_flip       (ring_flip),
     .low_valid       (low_valid),
@@ -223,6 +227,48 @@ module ame_tls_walker
 
   assign ring = {entry_data[1], entry_data[0]};
 
+  // Nine bytes from read_at on, by a shifter turned from the largest step
+  // down, so each step keeps only the bytes that later steps reach. Each
+  // step takes its select from copies of one position bit, every copy
+  // driving its own span of the step, so no flop drives a whole step. The
+  // top bit lands on the entry through the ring flip.
+  localparam int STEPS     = 6;
+  localparam int TURN_BITS = 576;
+
+  position_t            read_at_kept;
+  wire [TURN_BITS-1:0]  turned [STEPS+1];
+
+  assign turned[STEPS] = TURN_BITS'({ring[63:0], ring});
+
+  for (genvar j = 0; j < STEPS; j++) begin : g_step
+    localparam int WIDTH  = 72 + 8 * ((1 << j) - 1);
+    localparam int SHIFT  = 8 << j;
+    localparam int COPIES = (j >= 4) ? j - 1 : (j >= 2) ? 2 : 1;
+
+    logic [COPIES-1:0] step_at;
+    wire  [WIDTH-1:0]  stepped;
+
+    for (genvar c = 0; c < COPIES; c++) begin : g_copy
+      logic at_copy;
+
+      ame_register_copy #(
+        .WIDTH (1)
+      ) u_at (
+        .clk (clk),
+        .d   (read_at_kept[j]),
+        .q   (at_copy)
+      );
+
+      assign step_at[c] = (j == STEPS - 1) ? at_copy ^ ring_flip : at_copy;
+    end
+
+    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+      assign stepped[i] = step_at[i * COPIES / WIDTH] ? turned[j+1][i + SHIFT] : turned[j+1][i];
+    end
+
+    assign turned[j] = TURN_BITS'(stepped);
+  end
+
   // Field byte i is read at read_at + i, where the part saved from the
   // previous segment is replaced below.
   always_comb begin
@@ -239,7 +285,7 @@ module ame_tls_walker
     end
     fetch_inside = read_at >= low_base - position_t'(got);
     need         = width - 3'(got);
-    ahead_bytes   = ring_bytes(ring, read_at[5:0], ring_flip);
+    ahead_bytes   = turned[0][71:0];
     fresh_byte[0] = ahead_bytes[7:0];
     fresh_byte[1] = ahead_bytes[15:8];
     fresh_byte[2] = ahead_bytes[23:16];
@@ -622,10 +668,10 @@ module ame_tls_walker
     end
   end
 
+  assign read_at_kept = read_at_load ? read_at_next : read_at;
+
   always_ff @(posedge clk) begin
-    if (read_at_load) begin
-      read_at <= read_at_next;
-    end
+    read_at <= read_at_kept;
   end
 
   // A segment starts with its name, if any, unopened at the read position.
@@ -633,7 +679,7 @@ module ame_tls_walker
     if (rst) begin
       need_beat <= '0;
     end else if (starting) begin
-      need_beat <= beat_of(read_at_load ? read_at_next : read_at);
+      need_beat <= beat_of(read_at_kept);
     end else if (!active || retire) begin
       need_beat <= '0;
     end else if (next_phase != PHASE_NAME) begin
