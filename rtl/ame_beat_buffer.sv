@@ -229,13 +229,20 @@ module ame_beat_buffer
   logic [1:0]            free_late;
   logic [BEAT_SLOTS-1:0] build_released;
 
+  // set bits, saturated at three, by a tree of pairs
   function automatic logic [1:0] count_three(input logic [BEAT_SLOTS-1:0] bits);
-    logic [2:0] total;
-    total = '0;
+    logic [BEAT_SLOTS-1:0][1:0] level;
+    logic [2:0]                 pair;
     for (int s = 0; s < BEAT_SLOTS; s++) begin
-      total = (total >= 3'd3) ? total : total + 3'(bits[s]);
+      level[s] = {1'b0, bits[s]};
     end
-    count_three = 2'(total);
+    for (int span = 1; span < BEAT_SLOTS; span = span * 2) begin
+      for (int s = 0; s + span < BEAT_SLOTS; s = s + 2 * span) begin
+        pair     = 3'(level[s]) + 3'(level[s + span]);
+        level[s] = (pair >= 3'd3) ? 2'd3 : 2'(pair);
+      end
+    end
+    count_three = level[0];
   endfunction
 
   always_comb begin
