@@ -229,9 +229,9 @@ module ame_tls_walker
 
   // Nine bytes from read_at on, by a shifter turned from the largest step
   // down, so each step keeps only the bytes that later steps reach. Each
-  // step takes its select from copies of one position bit, every copy
-  // driving its own span of the step, so no flop drives a whole step. The
-  // top bit lands on the entry through the ring flip.
+  // step takes its select from copies of one position bit, one for about
+  // 40 multiplexers, so no flop drives a whole step. The top bit lands on
+  // the entry through the ring flip.
   localparam int STEPS     = 6;
   localparam int TURN_BITS = 576;
 
@@ -243,24 +243,23 @@ module ame_tls_walker
   for (genvar j = 0; j < STEPS; j++) begin : g_step
     localparam int WIDTH  = 72 + 8 * ((1 << j) - 1);
     localparam int SHIFT  = 8 << j;
-    localparam int COPIES = (j >= 4) ? j - 1 : (j >= 2) ? 2 : 1;
+    localparam int COPIES = (WIDTH + 39) / 40;
 
+    logic [COPIES-1:0] at_copy;
     logic [COPIES-1:0] step_at;
     wire  [WIDTH-1:0]  stepped;
 
     for (genvar c = 0; c < COPIES; c++) begin : g_copy
-      logic at_copy;
-
       ame_register_copy #(
         .WIDTH (1)
       ) u_at (
         .clk (clk),
         .d   (read_at_kept[j]),
-        .q   (at_copy)
+        .q   (at_copy[c])
       );
-
-      assign step_at[c] = (j == STEPS - 1) ? at_copy ^ ring_flip : at_copy;
     end
+
+    assign step_at = (j == STEPS - 1) ? at_copy ^ {COPIES{ring_flip}} : at_copy;
 
     for (genvar i = 0; i < WIDTH; i++) begin : g_bit
       assign stepped[i] = step_at[i * COPIES / WIDTH] ? turned[j+1][i + SHIFT] : turned[j+1][i];
