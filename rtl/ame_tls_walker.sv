@@ -49,6 +49,7 @@ module ame_tls_walker
 );
 
   typedef logic signed [18:0] position_t;
+  typedef logic signed [19:0] distance_t;
 
   localparam logic [3:0] PHASE_RECORD     = 4'd0;
   localparam logic [3:0] PHASE_HANDSHAKE  = 4'd1;
@@ -209,6 +210,9 @@ module ame_tls_walker
   // ==========================================================================
   logic [8:0]  fetch_reach;
   logic        fetch_inside;
+  distance_t   present_left;
+  distance_t   low_left;
+  distance_t   end_left;
   logic [511:0] ring;
   logic [71:0]  ahead_bytes;
   logic [7:0]  fresh_byte [4];
@@ -277,12 +281,16 @@ module ame_tls_walker
       default:                                         width = 3'd1;
     endcase
 
-    // bytes present from read_at + got, against thresholds formed from
-    // registers beside the compare
+    // Bytes present from read_at + got. The distances from the position to
+    // the window's bounds are taken from the registers beside the select,
+    // so each reach is a compare with a constant.
+    present_left = distance_t'(present_end) - distance_t'(read_at) - distance_t'({1'b0, got});
+    low_left     = distance_t'(low_base) - distance_t'(read_at) - distance_t'({1'b0, got});
+    end_left     = distance_t'(end_at) - distance_t'(read_at);
     for (int k = 0; k < 9; k++) begin
-      fetch_reach[k] = read_at < present_end - position_t'(got) - position_t'(k);
+      fetch_reach[k] = present_left > distance_t'(k);
     end
-    fetch_inside = read_at >= low_base - position_t'(got);
+    fetch_inside = low_left <= distance_t'(0);
     need         = width - 3'(got);
     ahead_bytes   = turned[0][71:0];
     fresh_byte[0] = ahead_bytes[7:0];
@@ -406,7 +414,7 @@ module ame_tls_walker
           step_event.open = 1'b1;
           next_opened     = opened || name_at < high_base;
         end
-      end else if (phase == PHASE_EXTENSION && got == 2'd0 && read_at + 19'sd4 > end_at) begin
+      end else if (phase == PHASE_EXTENSION && got == 2'd0 && end_left < distance_t'(4)) begin
         next_phase = PHASE_DONE;
       end else if (complete) begin
         next_got      = '0;
