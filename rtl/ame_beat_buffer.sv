@@ -221,29 +221,14 @@ module ame_beat_buffer
   // position logic, so they are counted a cycle later, from the need bits.
   //
   // A walker's finish reaches the buffer late from the far side of the
-  // engine, so the slots it frees are counted apart, saturated at three,
-  // and joined to the count from registers at the thresholds.
+  // engine, so the slots it frees count as one at most, added at the
+  // thresholds behind the count of the others. Counting them all stalled
+  // no bench run less.
   logic [BEAT_SLOTS-1:0] held_early;
   logic [BEAT_SLOTS-1:0] freed_late;
   logic [BEAT_BITS:0]    free_early;
-  logic [1:0]            free_late;
+  logic                  free_late;
   logic [BEAT_SLOTS-1:0] build_released;
-
-  // set bits, saturated at three, by a tree of pairs
-  function automatic logic [1:0] count_three(input logic [BEAT_SLOTS-1:0] bits);
-    logic [BEAT_SLOTS-1:0][1:0] level;
-    logic [2:0]                 pair;
-    for (int s = 0; s < BEAT_SLOTS; s++) begin
-      level[s] = {1'b0, bits[s]};
-    end
-    for (int span = 1; span < BEAT_SLOTS; span = span * 2) begin
-      for (int s = 0; s + span < BEAT_SLOTS; s = s + 2 * span) begin
-        pair     = 3'(level[s]) + 3'(level[s + span]);
-        level[s] = (pair >= 3'd3) ? 2'd3 : 2'(pair);
-      end
-    end
-    count_three = level[0];
-  endfunction
 
   always_comb begin
     logic [BEAT_SLOTS-1:0] unit_kept;
@@ -257,13 +242,12 @@ module ame_beat_buffer
     for (int s = 0; s < BEAT_SLOTS; s++) begin
       free_early = free_early + (BEAT_BITS + 1)'(!held_early[s]);
     end
-    free_late = count_three(freed_late);
+    free_late = |freed_late;
   end
 
-  assign room[0] = free_early >= 1 || free_late >= 2'd1;
-  assign room[1] = free_early >= 2 || (free_early >= 1 && free_late >= 2'd1) || free_late >= 2'd2;
-  assign room[2] = free_early >= 3 || (free_early >= 2 && free_late >= 2'd1)
-                || (free_early >= 1 && free_late >= 2'd2) || free_late == 2'd3;
+  assign room[0] = free_early >= 1 || free_late;
+  assign room[1] = free_early >= 2 || (free_early >= 1 && free_late);
+  assign room[2] = free_early >= 3 || (free_early >= 2 && free_late);
 
   // The builder's releases come at the end of its cycle, behind its issue
   // and retire, so they are registered and clear the need bits a cycle
