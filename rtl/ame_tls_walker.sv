@@ -152,6 +152,7 @@ module ame_tls_walker
   position_t   name_at;
   position_t   limit_at;
   logic [1:0]  got;
+  logic [1:0]  got_near;
   logic [7:0]  saved;
   logic        type_set;
   logic [6:0]  gap_beat;
@@ -234,7 +235,7 @@ module ame_tls_walker
   // Nine bytes from read_at on, by a shifter turned from the largest step
   // down, so each step keeps only the bytes that later steps reach. Each
   // step takes its select from copies of one position bit, one for about
-  // 40 multiplexers, so no flop drives a whole step. The top bit lands on
+  // 20 multiplexers, so no flop drives a whole step. The top bit lands on
   // the entry through the ring flip.
   localparam int STEPS     = 6;
   localparam int TURN_BITS = 576;
@@ -247,7 +248,7 @@ module ame_tls_walker
   for (genvar j = 0; j < STEPS; j++) begin : g_step
     localparam int WIDTH  = 72 + 8 * ((1 << j) - 1);
     localparam int SHIFT  = 8 << j;
-    localparam int COPIES = (WIDTH + 39) / 40;
+    localparam int COPIES = (WIDTH + 19) / 20;
 
     logic [COPIES-1:0] at_copy;
     logic [COPIES-1:0] step_at;
@@ -284,8 +285,8 @@ module ame_tls_walker
     // Bytes present from read_at + got. The distances from the position to
     // the window's bounds are taken from the registers beside the select,
     // so each reach is a compare with a constant.
-    present_left = distance_t'(present_end) - distance_t'(read_at) - distance_t'({1'b0, got});
-    low_left     = distance_t'(low_base) - distance_t'(read_at) - distance_t'({1'b0, got});
+    present_left = distance_t'(present_end) - distance_t'(read_at) - distance_t'({1'b0, got_near});
+    low_left     = distance_t'(low_base) - distance_t'(read_at) - distance_t'({1'b0, got_near});
     end_left     = distance_t'(end_at) - distance_t'(read_at);
     for (int k = 0; k < 9; k++) begin
       fetch_reach[k] = present_left > distance_t'(k);
@@ -619,7 +620,6 @@ module ame_tls_walker
         phase    <= PHASE_RECORD;
         end_at   <= '0;
         name_at  <= '0;
-        got      <= '0;
         saved    <= '0;
         type_set <= 1'b0;
       end else if ((begin_next && own_origin) || (begin_after && last_origin)) begin
@@ -629,7 +629,6 @@ module ame_tls_walker
         phase    <= restored_phase;
         name_at  <= position_t'(restored_position) - position_t'(taken.start);
         end_at   <= position_t'(restored_end) - position_t'(taken.start);
-        got      <= restored_got;
         saved    <= restored_saved;
         type_set <= restored_type_set;
       end
@@ -641,7 +640,6 @@ module ame_tls_walker
       phase    <= next_phase;
       end_at   <= next_end_at;
       name_at  <= next_name_at;
-      got      <= next_got;
       saved    <= next_saved;
       type_set <= next_type_set;
       gap_beat <= (push && step_event.close) ? beat_after(last_at) : 7'd0;
@@ -680,6 +678,39 @@ module ame_tls_walker
   always_ff @(posedge clk) begin
     read_at <= read_at_kept;
   end
+
+  // The count of field bytes fetched is registered from its next value as
+  // well, so the distances take a copy of it of their own.
+  logic [1:0] got_kept;
+
+  always_comb begin
+    got_kept = got;
+    if (rst) begin
+      got_kept = got;
+    end else if (starting) begin
+      if (taken.start[16] || (begin_next && own_origin) || (begin_after && last_origin)) begin
+        got_kept = got;
+      end else if (taken.fresh) begin
+        got_kept = '0;
+      end else begin
+        got_kept = restored_got;
+      end
+    end else if (!retire) begin
+      got_kept = next_got;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    got <= got_kept;
+  end
+
+  ame_register_copy #(
+    .WIDTH (2)
+  ) u_got_near (
+    .clk (clk),
+    .d   (got_kept),
+    .q   (got_near)
+  );
 
   // A segment starts with its name, if any, unopened at the read position.
   always_ff @(posedge clk) begin
