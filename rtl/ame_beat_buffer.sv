@@ -189,6 +189,9 @@ module ame_beat_buffer
   logic [BEAT_SLOTS-1:0]              build_clear;
   logic [BEAT_SLOTS-1:0]              unit_done;
   logic [BEAT_SLOTS-1:0]              build_done;
+  logic [BEAT_SLOTS-1:0][READERS-1:0] gap_passed;
+  logic [BEAT_SLOTS-1:0][READERS-1:0] gap_passed_before;
+  logic [BEAT_SLOTS-1:0]              written_before;
 
   for (genvar s = 0; s < BEAT_SLOTS; s++) begin : g_release
     logic [READERS-1:0] ended;
@@ -209,10 +212,19 @@ module ame_beat_buffer
                       && (slot_index[s] == read_index[r] || (slot_last[s] && slot_index[s] < read_index[r]));
     end
 
+    assign gap_passed[s]  = past_gap;
     assign unit_clear[s]  = select[s] || |below || |ended;
     assign build_clear[s] = |field_free;
     assign unit_done[s]   = select[s] || |ended;
-    assign build_done[s]  = |(past_gap & finish_quiet & ended);
+    assign build_done[s]  = !written_before[s] && |(gap_passed_before[s] & finish_quiet & ended);
+  end
+
+  // A walker's gap port carries its finish gap in the cycle before the
+  // finish, so the count takes the slots past it from that cycle's compare.
+  // A slot written in that cycle is not counted.
+  always_ff @(posedge clk) begin
+    gap_passed_before <= gap_passed;
+    written_before    <= written;
   end
 
   // Free slots in the next cycle for the ingress ready, one, two and three

@@ -272,6 +272,7 @@ module ame_http_scanner
   logic                    restore_method_pass;
   logic                    restore_status_pass;
   logic                    viewed;
+  logic                    viewed_entry;
   logic [2:0]              edge_host_held;
   logic                    seen;
   logic [SEGMENT_BITS-1:0] scan_segment;
@@ -309,10 +310,23 @@ module ame_http_scanner
 
   assign own_now = seen && !view.fresh && view.origin == scan_segment && view.origin != view_segment;
 
-  // set for the scan of a first beat that takes the view
+  // set for the scan of a first beat that takes the view, with a copy for
+  // the entry selects
+  logic view_taken;
+
+  assign view_taken = middle_start && (!own_now || view.start[16]);
+
   always_ff @(posedge clk) begin
-    viewed <= middle_start && (!own_now || view.start[16]);
+    viewed <= view_taken;
   end
+
+  ame_register_copy #(
+    .WIDTH (1)
+  ) u_viewed_entry (
+    .clk (clk),
+    .d   (view_taken),
+    .q   (viewed_entry)
+  );
 
   always_ff @(posedge clk) begin
     if (middle_start) begin
@@ -366,7 +380,7 @@ module ame_http_scanner
   always_comb begin
     start = first_entry ? restore_start : scan_start;
 
-    if (!viewed) begin
+    if (!viewed_entry) begin
       entry_phase = scan_phase;
       entry_mode  = scan_mode;
       entry_near  = scan_near;

@@ -588,8 +588,10 @@ module ame_tls_walker
   assign save_end      = 17'(start + 17'(end_at));
 
   // A name is closed in the finishing step, and the bytes after it, or of a
-  // segment without a name, hold no field.
-  assign walk_gap   = 7'd0;
+  // segment without a name, hold no field. The gap is zero while the walk
+  // is between fields, so the walk port carries it as well, and the buffer
+  // sees the finish gap a cycle ahead of the finish.
+  assign walk_gap   = gap_beat;
   assign finish_gap = gap_beat;
   assign quiet      = phase != PHASE_NAME && !opened;
 
