@@ -78,7 +78,7 @@ The engine contains the units below, one module per file.
    TLS walker                       ame_tls_walker          ClientHello fields up to server_name, one a cycle
    Walker window                    ame_beat_window         Segment queue, beat fetch and two-beat window of a walker
    Late select                      ame_late_select (8)     View and entry flags of a walker window, chosen by pop and retire
-   Register copy                    ame_register_copy (40)  Copy of a register that synthesis must not merge with its twins
+   Register copy                    ame_register_copy (94)  Copy of a register that synthesis must not merge with its twins
    Walker event queue               ame_walker_events       Field events of a walker, two entries
    HTTP scanner                     ame_http_scanner        Method, target, Host value, status code
    Capture and record builder       ame_record_builder      Field bytes to records, chained records, record queue
@@ -112,6 +112,10 @@ its start. Each stage keeps its own part of the stream's state, and the parse
 state leaves a cycle after the value stage's last beat, from registers alone.
 The view is registered without further logic a cycle before the first beat
 is scanned, together with the check of the first four bytes for both modes.
+The scan stage also registers the beat's index and its field slot, one-hot,
+with the flags, and the entry selects and the slot writes take copies of
+the first-beat flag and of the view flag of their own, so the fan-out of
+those flags stays off the field places.
 The result of an origin scanned just before has not reached the origin's
 entry then, so a segment whose origin is the last segment scanned takes the
 scan stage's registers instead, which still hold that segment's end state. A
@@ -342,14 +346,24 @@ Each beat of a segment that a walker or the HTTP scanner parses is written at
 the lookup stage into the lowest free slot of the beat buffer, which holds 16
 beats. Beats of segments without a parser hint are not written, since only
 the matcher reads them, at the lookup stage. Each slot sits behind its own
-clock gate and keeps the beat with its tag (segment entry and beat index)
-and two need bits, one for the segment's unit and one for the record
-builder. A slot whose bits are both clear is free in the next cycle, so the
-free mask, not arrival order, decides which slots are reused. ``in_tready``
-is taken from a registered count of free slots that counts the beat at the
-lookup stage and the beat just accepted. The count takes a slot whose builder
+clock gate and keeps the beat with its tag (segment entry and beat index) and
+two need bits, one for the segment's unit and one for the record builder. A
+slot whose bits are both clear is free in the next cycle, so the free mask,
+not arrival order, decides which slots are reused. ``in_tready`` is taken
+from a registered count of free slots that counts the beat at the lookup
+stage and the beat just accepted. The count takes a slot whose builder
 release is registered as free, because that release clears the need bit in
-the next cycle.
+the next cycle. A walker's finish comes from a register placed with the
+walker, across the engine, so the slots it frees count as one at most, added
+at the three thresholds behind the count of the other slots. Counting every
+slot that a finish frees stalls no bench run less. A walker's gap is zero
+while it is between fields, so both walkers' gap ports carry the finish gap
+in the retire cycle, and the count takes a finish's builder releases from
+that cycle's registered gap compare, leaving out a slot written in that
+cycle. The window's gap port is selected by a copy of the finish flag of its
+own. The ingress registers the beat's segment entry at the port, so the slot
+writes and their clock gates start from registers and not from the first-beat
+flag.
 
 The builder reads the buffer through its own port, by tag. The four walkers
 share a second port. A walker asks for a beat by segment entry and beat
@@ -387,18 +401,22 @@ The need bits are cleared as the following table gives.
 
 Each walker keeps a window of two beats and no other copy of a beat. A walker
 asks for the next beat of its segment queue while an entry is free, so the
-request is formed from registers alone, and a walk that moves past every
-beat already fetched jumps straight to the beat of its position. Once the
-head segment is fetched to its end, the next segment's first beats go into
-the free entries, so a short query's successor is at hand at the retire.
-There is no landing register and no early mode. The queue's head, next and
-later flags are registered from its next pointers, so a walker decides a
-segment start from flops. The TLS walker's need beat is a register loaded
-beside its positions. The DNS walker registers its need beat from the walk
-registers, so it follows the position a cycle late, and a retire clears it
-because the window and the buffer apply it to the next segment at once. A
-late need beat is never past the true one, so it only delays pops, skips and
-releases by a cycle. The DNS between flag is decoded from the phase register.
+request is formed from registers alone, and a walk that moves past every beat
+already fetched jumps straight to the beat of its position. Once the head
+segment is fetched to its end, the next segment's first beats go into the
+free entries, so a short query's successor is at hand at the retire. There is
+no landing register and no early mode. The queue's head, next and later flags
+are registered from its next pointers, so a walker decides a segment start
+from flops. A DNS walker registers the compare of the view's segment with the
+queue's head and next segments of the next cycle, so a start is decided from
+three flags and the view's own, and the queue's fill flags do not reach the
+walk registers or the byte select's copies. The TLS walker's need beat is a
+register loaded beside its positions. The DNS walker registers its need beat
+from the walk registers, so it follows the position a cycle late, and a
+retire clears it because the window and the buffer apply it to the next
+segment at once. A late need beat is never past the true one, so it only
+delays pops, skips and releases by a cycle. The DNS between flag is decoded
+from the phase register.
 
 The registered grant and the late DNS need beat add no stall cycle inside the
 tolerance, and the workload run keeps 0 extra stall cycles at 1.994 export
@@ -420,7 +438,9 @@ the step and what is kept out of it.
    Step            Byte at the current position from the 64 bytes of the window, compared with
                    the distances to the limit, the message end and the next beat, which are
                    formed from registers beside the multiplexer, and the next position. The
-                   DNS byte select takes the position's low bits from twelve copies of them
+                   DNS byte select takes the position's low bits from twelve copies of them,
+                   and the TLS byte select from one copy for about 20 multiplexers of
+                   each shifter step
    Pop, retire     Registered decisions of the next cycle. The pop drops the low beat once
                    the registered need beat lies past it and it is not the segment's last.
                    The retire follows the finishing step from a register, takes no step,
@@ -1096,8 +1116,8 @@ that position directly, skipping the beats between.
 
 Inside the one-cycle loop are only the byte select at the current position
 from the 64 bytes of the window, the add of the length byte to the position
-and the compare of the result with the window's end and with the segment
-and field limits. Window loads, pops, the retire and the write-back are
+and the compare of the result with the window's end and with the segment and
+field limits. Window loads, pops, the retire and the write-back are
 registered decisions taken in the next cycle. The event push stays in the
 step and moves only the event queue's pointers (section 2.6). The DNS
 walker's need beat, which drives the pop and the buffer's release, is
@@ -1107,15 +1127,21 @@ eight bytes of the window and four for the pick among the groups, one for
 each nibble of the two bytes read. Each copy is an instance of its own,
 because Yosys merges equal flops of one module. The grouped select maps to
 about 1,000 cells more in each DNS walker than a byte shifter driven by the
-position register alone. The loop is estimated at 400 ps at SS (a 64-to-1
-byte multiplexer of 6 levels with its select fan-out, about 200 ps, an 8-bit
-add, about 90 ps, and a compare, about 40 ps, between flops of about 70 ps of
-clock to output and setup), against about 750 ps available in a stage
-(section 6). The TLS step is longer: it selects up to six bytes, adds a
-16-bit length (``p + 4 + n``) and compares 17-bit results, about 530 ps at
-SS. Its compare therefore works on the distance to the limit (``e - p - 4``)
-kept in a register beside the position. Both loops' paths are reported from
-the synthesized netlist in every run record of the revision.
+position register alone. The TLS walker keeps its six-step shifter and takes
+each step's select from copies of its bit, one for about 20 multiplexers (46
+copies), and the top step's copies are turned by the ring flip at the point
+of use. The loop is estimated at 400 ps at SS (a 64-to-1 byte multiplexer of
+6 levels with its select fan-out, about 200 ps, an 8-bit add, about 90 ps,
+and a compare, about 40 ps, between flops of about 70 ps of clock to output
+and setup), against about 750 ps available in a stage (section 6). The TLS
+step is longer: it selects up to six bytes, adds a 16-bit length
+(``p + 4 + n``) and compares 17-bit results, about 530 ps at SS. Its reach,
+inside and extension-end tests therefore work on the distances from the
+position to the window's bounds and to the extension end, formed from the
+registers beside the select and compared with constants, and the count of
+field bytes fetched reaches them from a copy of its own. Both loops' paths
+are reported from the synthesized netlist in every run record of the
+revision.
 
 The HTTP scanner takes one beat a cycle from the matcher's flags at a fixed
 distance behind the lookup stage. It reads no beat from the buffer, keeps no
@@ -1305,6 +1331,47 @@ its registers through the event take, the record bounds and the issue to the
 window's clock gates, with its logic spread between the walkers' event
 queues and its data path. The added registers cost 270 cells at synthesis
 and 240 by sign-off's count (104,223 against 103,983).
+
+The walkers' loops missed placement by 230 to 330 ps in run 54, each
+through a term that reached the loop from far away or through a wide
+fan-out: the DNS window's fill flags and head segment through the segment
+start into the byte select's copies, the TLS position's top bit through the
+ring flip and a buffer tree of about 320 loads, the HTTP scanner's
+first-beat flag through the beat index into the field places, the ingress's
+first-beat flag through the beat's segment into the beat buffer's slot
+writes and clock gates, and a DNS window's finish flag through the gap
+compare and the free count into ``in_tready``. Each of these terms now
+starts from registers (sections 2.1, 2.6 and 8.3), every walker keeps its
+step rate, and every bench figure and stall count is unchanged. The
+following table gives the worst placed class into each group of endpoints,
+in run 54 and on the revised RTL.
+
+.. table:: Table 21: worst placed walker classes at SS
+
+   ==================================================  ========  ========
+   Endpoints                                           Run 54    After
+   ==================================================  ========  ========
+   DNS walk registers and byte select copies           -328.1    -340.1
+   ``in_tready`` from a walker's finish                -313.0    above -150
+   TLS need beat, name and end positions               -323.8    -243.2
+   HTTP field places and slot flags                    -247.0    -266.0
+   Beat buffer's need bits and clock gates             -233.2    above -150
+   ==================================================  ========  ========
+
+Of the starts of run 54, only the DNS phase register (-198.9 ps into the
+group copies) and the TLS position (-160.0 ps into the saved byte) still
+begin classes under -150 ps. What remains is each loop's own length. The DNS
+class is the walk loop itself, from a group copy through the byte select and
+the step back to the copies, which are placed beside the window's bytes and
+are reached through about 150 ps of wire buffers. It was -191.1 ps in run 54
+and lay between -379.1 ps and better than -150 ps in three placements of the
+same DNS walker, so it moves with the placement more than the other classes.
+The TLS class runs from the ring flip through the select and the 19-bit add
+into the need beat, and the HTTP class from the registered view flags through
+the entry selects into the field places. The reset register's fan-out reaches
+the DNS walk registers at -239.0 ps in the placement of the table. The added
+registers cost 553 cells at synthesis (117,747 against 117,194) and 629 by
+sign-off's count (106,699 against 106,070).
 
 8.8 Floorplans
 --------------
