@@ -328,6 +328,38 @@ module ame_http_scanner
     .q   (viewed_entry)
   );
 
+  // The entry state of a segment that takes the view is decoded as the view
+  // is registered, so the scan stage picks it with one select.
+  saved_t     view_saved;
+  logic [3:0] restored_phase;
+  logic       restored_mode;
+  logic [3:0] restored_near;
+  logic [4:0] restored_lf;
+  logic       restored_host;
+  early_t     restored_early;
+
+  assign view_saved = saved_t'(view.state);
+
+  always_ff @(posedge clk) begin
+    if (middle_start) begin
+      if (view.fresh) begin
+        restored_phase <= PHASE_CHECK;
+        restored_mode  <= view.dir;
+        restored_near  <= '0;
+        restored_lf    <= '0;
+        restored_host  <= 1'b0;
+        restored_early <= '0;
+      end else begin
+        restored_phase <= view.start[16] ? PHASE_DONE : view_saved.phase;
+        restored_mode  <= view_saved.mode;
+        restored_near  <= view_saved.lookback;
+        restored_lf    <= view_saved.lf;
+        restored_host  <= view_saved.host;
+        restored_early <= view_saved.body[16:6];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (middle_start) begin
       restore_own         <= own_now;
@@ -387,20 +419,13 @@ module ame_http_scanner
       entry_lf    = scan_lf;
       entry_host  = scan_host;
       entry_early = scan_early;
-    end else if (restore_fresh) begin
-      entry_phase = PHASE_CHECK;
-      entry_mode  = restore_dir;
-      entry_near  = '0;
-      entry_lf    = '0;
-      entry_host  = 1'b0;
-      entry_early = '0;
     end else begin
-      entry_phase = restore_stop ? PHASE_DONE : restore_state.phase;
-      entry_mode  = restore_state.mode;
-      entry_near  = restore_state.lookback;
-      entry_lf    = restore_state.lf;
-      entry_host  = restore_state.host;
-      entry_early = restore_state.body[16:6];
+      entry_phase = restored_phase;
+      entry_mode  = restored_mode;
+      entry_near  = restored_near;
+      entry_lf    = restored_lf;
+      entry_host  = restored_host;
+      entry_early = restored_early;
     end
 
     // a method or the bytes before the check start with the stream
