@@ -189,6 +189,9 @@ module ame_beat_buffer
   logic [BEAT_SLOTS-1:0]              build_clear;
   logic [BEAT_SLOTS-1:0]              unit_done;
   logic [BEAT_SLOTS-1:0]              build_done;
+  logic [BEAT_SLOTS-1:0][READERS-1:0] gap_passed;
+  logic [BEAT_SLOTS-1:0][READERS-1:0] gap_passed_before;
+  logic [BEAT_SLOTS-1:0]              written_before;
 
   for (genvar s = 0; s < BEAT_SLOTS; s++) begin : g_release
     logic [READERS-1:0] ended;
@@ -209,30 +212,54 @@ module ame_beat_buffer
                       && (slot_index[s] == read_index[r] || (slot_last[s] && slot_index[s] < read_index[r]));
     end
 
+    assign gap_passed[s]  = past_gap;
     assign unit_clear[s]  = select[s] || |below || |ended;
     assign build_clear[s] = |field_free;
     assign unit_done[s]   = select[s] || |ended;
-    assign build_done[s]  = |(past_gap & finish_quiet & ended);
+    assign build_done[s]  = !written_before[s] && |(gap_passed_before[s] & finish_quiet & ended);
+  end
+
+  // A walker's gap port carries its finish gap in the cycle before the
+  // finish, so the count takes the slots past it from that cycle's compare.
+  // A slot written in that cycle is not counted.
+  always_ff @(posedge clk) begin
+    gap_passed_before <= gap_passed;
+    written_before    <= written;
   end
 
   // Free slots in the next cycle for the ingress ready, one, two and three
   // or more. Deliveries, finishes and the builder's registered releases are
-  // counted, since they come from registers. Releases below a walker's
-  // position follow the walker's position logic, so they are counted a
-  // cycle later, from the need bits.
-  logic [BEAT_SLOTS-1:0] held_next;
-  logic [BEAT_BITS:0]    free_count;
+  // counted. Releases below a walker's position follow the walker's
+  // position logic, so they are counted a cycle later, from the need bits.
+  //
+  // A walker's finish reaches the buffer late from the far side of the
+  // engine, so the slots it frees count as one at most, added at the
+  // thresholds behind the count of the others. Counting them all stalled
+  // no bench run less.
+  logic [BEAT_SLOTS-1:0] held_early;
+  logic [BEAT_SLOTS-1:0] freed_late;
+  logic [BEAT_BITS:0]    free_early;
+  logic                  free_late;
   logic [BEAT_SLOTS-1:0] build_released;
 
   always_comb begin
-    held_next  = (unit_need & ~unit_done) | (build_need & ~build_done & ~build_released);
-    free_count = '0;
+    logic [BEAT_SLOTS-1:0] unit_kept;
+    logic [BEAT_SLOTS-1:0] build_kept;
+
+    unit_kept  = unit_need & ~select;
+    build_kept = build_need & ~build_released;
+    held_early = unit_kept | build_kept;
+    freed_late = held_early & ~((unit_kept & ~unit_done) | (build_kept & ~build_done));
+    free_early = '0;
     for (int s = 0; s < BEAT_SLOTS; s++) begin
-      free_count = free_count + (BEAT_BITS + 1)'(!held_next[s]);
+      free_early = free_early + (BEAT_BITS + 1)'(!held_early[s]);
     end
+    free_late = |freed_late;
   end
 
-  assign room = {free_count >= 3, free_count >= 2, free_count >= 1};
+  assign room[0] = free_early >= 1 || free_late;
+  assign room[1] = free_early >= 2 || (free_early >= 1 && free_late);
+  assign room[2] = free_early >= 3 || (free_early >= 2 && free_late);
 
   // The builder's releases come at the end of its cycle, behind its issue
   // and retire, so they are registered and clear the need bits a cycle
