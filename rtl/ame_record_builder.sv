@@ -67,6 +67,9 @@ module ame_record_builder
   // Segment in build
   // ==========================================================================
   logic [UNITS-1:0]        unit_select;
+  logic [UNITS-1:0]        unit_start;
+  logic [UNITS-1:0]        unit_field;
+  logic                    unit_walker;
   logic [SEGMENT_BITS-1:0] segment_after;
   logic                    progress_same;
   logic [6:0]              progress_now;
@@ -77,6 +80,7 @@ module ame_record_builder
   logic [255:0] aligned;
   logic        active;
   logic [2:0]  kind;
+  logic        kind_walker;
   span_t       position;
   logic        closed;
   logic        cut;
@@ -101,6 +105,9 @@ module ame_record_builder
   logic [5:0]   carry_count;
   logic [11:0]  carry_sent;
   logic         dns_or_tls;
+  field_event_t event_take;
+  field_event_t event_start;
+  field_event_t event_field;
   logic         carry_full;
   span_t        start_position;
   span_t        event_last;
@@ -108,20 +115,42 @@ module ame_record_builder
   logic             take_ready;
   logic             ready_state;
 
+  // The unit select has three copies, one for the flags that decide the
+  // cycle, one for the start fields and one for the rest of the event, so
+  // no copy drives the whole event.
   always_comb begin
-    event_now = '0;
+    event_take  = '0;
+    event_start = '0;
+    event_field = '0;
     for (int u = 0; u < UNITS; u++) begin
       if (unit_select[u]) begin
-        event_now = event_now | event_head[u];
+        event_take = event_take | event_head[u];
+      end
+      if (unit_start[u]) begin
+        event_start = event_start | event_head[u];
+      end
+      if (unit_field[u]) begin
+        event_field = event_field | event_head[u];
       end
     end
+
+    event_now        = event_field;
+    event_now.open   = event_take.open;
+    event_now.close  = event_take.close;
+    event_now.drop   = event_take.drop;
+    event_now.finish = event_take.finish;
+    event_now.cont   = event_start.cont;
+    event_now.prior  = event_start.prior;
+    event_now.start  = event_start.start;
   end
 
   assign event_here = |(unit_select & event_valid);
   assign take       = take_ready && event_here;
   assign open_take  = take && event_now.open;
   assign close_take = take && event_now.close;
-  assign dns_or_tls = event_now.kind == 3'(FIELD_DNS_QNAME) || event_now.kind == 3'(FIELD_TLS_SNI);
+  // Every unit but the HTTP scanner is a DNS or TLS walker, so the event's
+  // kind class is known from a register of the unit select.
+  assign dns_or_tls = unit_walker;
   assign event_last = span_t'(signed'(event_now.last));
 
   // A DNS or TLS field is known to go on, so 32 carried bytes were already
@@ -149,6 +178,7 @@ module ame_record_builder
   // ==========================================================================
   logic         field_active;
   logic [2:0]   field_kind;
+  logic         field_kind_walker;
   span_t        field_position;
   logic         field_closed;
   logic         field_cut;
@@ -163,6 +193,7 @@ module ame_record_builder
   always_comb begin
     field_active      = active;
     field_kind        = kind;
+    field_kind_walker = kind_walker;
     field_position    = position;
     field_closed      = closed;
     field_cut         = cut;
@@ -178,6 +209,7 @@ module ame_record_builder
       if (event_now.open) begin
         field_active      = 1'b1;
         field_kind        = event_now.kind;
+        field_kind_walker = unit_walker;
         field_position    = start_position;
         field_closed      = 1'b0;
         field_cut         = 1'b0;
@@ -211,15 +243,37 @@ module ame_record_builder
   // every bound below is taken against the registered position. Each end
   // the field may have is compared with these thresholds in parallel, and
   // the event only selects among the results.
-  span_t      position_end;
-  span_t      position_after;
-  span_t      wanted_end;
-  logic [6:0] position_beat;
+  span_t             position_end;
+  span_t             position_after;
+  span_t             wanted_end;
+  logic signed [8:0] wanted_beat;
+  logic [6:0]        position_beat;
 
   assign position_end   = position + 14'sd31;
   assign position_after = position + 14'sd32;
-  assign wanted_end     = (kind == 3'(FIELD_DNS_QNAME) || kind == 3'(FIELD_TLS_SNI)) ? position_end : position_after;
+  assign wanted_end     = kind_walker ? position_end : position_after;
+  assign wanted_beat    = 9'(wanted_end >>> 5);
   assign position_beat  = 7'(position >>> 5);
+
+  // Each unit's head event is compared with the bounds before the select,
+  // so the compares run beside the select's fan-out. A count of beats
+  // passed lies past the wanted end when it is past the end's beat.
+  logic [UNITS-1:0] head_some;
+  logic [UNITS-1:0] head_over;
+  logic [UNITS-1:0] head_passed;
+  logic [UNITS-1:0] head_high;
+
+  always_comb begin
+    for (int u = 0; u < UNITS; u++) begin
+      span_t head_last;
+
+      head_last      = span_t'(signed'(event_head[u].last));
+      head_some[u]   = head_last >= position;
+      head_over[u]   = head_last >= position_after;
+      head_passed[u] = signed'({2'b00, event_head[u].passed}) > wanted_beat;
+      head_high[u]   = event_head[u].last[5] != position[5];
+    end
+  end
 
   // Closed field, last byte kept or from the event. A field of one to 32
   // bytes left is measured by the low bits of its byte count alone.
@@ -227,11 +281,13 @@ module ame_record_builder
   logic  kept_over;
   logic  event_some;
   logic  event_over;
+  logic  event_high;
 
   assign kept_some  = last_byte >= position;
   assign kept_over  = last_byte >= position_after;
-  assign event_some = event_last >= position;
-  assign event_over = event_last >= position_after;
+  assign event_some = |(unit_select & head_some);
+  assign event_over = |(unit_select & head_over);
+  assign event_high = |(unit_select & head_high);
 
   // open field, up to the segment end or to the beats passed
   span_t      length_span;
@@ -247,9 +303,9 @@ module ame_record_builder
   assign length_wanted = length_span > wanted_end;
 
   assign progress_here = owned && !event_here && progress_same;
-  assign kept_passed   = span_t'({taken_passed, 5'd0}) > wanted_end;
-  assign event_passed  = span_t'({event_now.passed, 5'd0}) > wanted_end;
-  assign unit_passed   = span_t'({progress_now, 5'd0}) > wanted_end;
+  assign kept_passed   = signed'({2'b00, taken_passed}) > wanted_beat;
+  assign event_passed  = |(unit_select & head_passed);
+  assign unit_passed   = signed'({2'b00, progress_now}) > wanted_beat;
 
   // ==========================================================================
   // Next record or carried tail
@@ -258,7 +314,7 @@ module ame_record_builder
   logic        now_closed;
   logic        now_some;
   logic        now_over;
-  logic [5:0]  closed_reach;
+  logic        now_high;
   logic        now_negative;
   logic        now_reach;
   logic [5:0]  closed_count;
@@ -282,7 +338,10 @@ module ame_record_builder
     now_reach    = close_take ? (event_now.drop ? event_over : event_some) : (cut ? kept_over : kept_some);
     now_negative = close_take ? event_now.last[11] : last_byte[13];
     closed_count = (close_take ? event_now.last[5:0] : last_byte[5:0]) - position[5:0] + 6'd1;
-    closed_reach = closed_count + {1'b0, position[4:0]};
+
+    // A last byte less than 32 bytes past the position lies in the
+    // position's beat or the next one, so bit 5 alone shows the high beat.
+    now_high     = close_take ? event_high : last_byte[5] != position[5];
 
     if (now_closed) begin
       want_record = now_active && now_reach;
@@ -297,7 +356,7 @@ module ame_record_builder
 
     count       = (!now_closed || now_over) ? 6'd32 : closed_count;
     record_last = now_closed && !now_over;
-    record_high = position[4:0] != 5'd0 && (!now_closed || now_over || closed_reach > 6'd32);
+    record_high = position[4:0] != 5'd0 && (!now_closed || now_over || now_high);
 
     tail_position = length_span - 14'sd32;
     tail_beat     = 7'(tail_position >>> 5);
@@ -342,8 +401,8 @@ module ame_record_builder
   logic [7:0]   capture_flow;
   logic [4:0]   shift;
 
-  (* keep *) logic [WINDOW_GROUPS-1:0] high_slot;
-  logic                                low_carried;
+  (* keep *) logic [WINDOW_GROUPS-1:0]      high_slot;
+  (* keep *) logic [WINDOW_GROUPS-1:0][2:0] low_pick;
 
   // beats of the three operations against the window
   logic [6:0] start_beat;
@@ -629,38 +688,49 @@ module ame_record_builder
     carried_data <= carried_next;
   end
 
-  // Each group of window bits has its own copy of the high register flag,
-  // so no flag drives both registers of the pair over the whole width. All
-  // copies carry keep, because Yosys merges identical flops.
+  // Each group of window bits has its own copy of the high register flag
+  // and of a one-hot select of the low beat (pair register 0, pair register
+  // 1, carried register), so no flag drives the whole width and the low beat
+  // is one AND-OR level from flops. All copies carry keep, because Yosys
+  // merges identical flops.
+  logic       high_next;
+  logic       low_carried;
+  logic       low_carried_next;
+  logic [2:0] low_pick_next;
+
+  assign low_carried = low_pick[0][2];
+  assign high_next   = high_slot[0] ^ (low_from_high || tail_swap);
+
+  always_comb begin
+    if (low_from_high || low_from_buffer || tail_swap) begin
+      low_carried_next = 1'b0;
+    end else if (load_carried) begin
+      low_carried_next = 1'b1;
+    end else begin
+      low_carried_next = low_carried;
+    end
+    low_pick_next = {low_carried_next, !low_carried_next && !high_next, !low_carried_next && high_next};
+  end
+
   (* keep *)
   always_ff @(posedge clk) begin
     for (int g = 0; g < WINDOW_GROUPS; g++) begin
       if (rst) begin
         high_slot[g] <= 1'b0;
-      end else if (low_from_high || tail_swap) begin
-        high_slot[g] <= !high_slot[g];
+        low_pick[g]  <= 3'b010;
+      end else begin
+        high_slot[g] <= high_next;
+        low_pick[g]  <= low_pick_next;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      low_carried <= 1'b0;
-    end else if (low_from_high || low_from_buffer || tail_swap) begin
-      low_carried <= 1'b0;
-    end else if (load_carried) begin
-      low_carried <= 1'b1;
     end
   end
 
   always_comb begin
     for (int g = 0; g < WINDOW_GROUPS; g++) begin
       high_data[GROUP_BITS*g +: GROUP_BITS] = pair_data[high_slot[g]][GROUP_BITS*g +: GROUP_BITS];
-      if (low_carried) begin
-        low_data[GROUP_BITS*g +: GROUP_BITS] = carried_data[GROUP_BITS*g +: GROUP_BITS];
-      end else begin
-        low_data[GROUP_BITS*g +: GROUP_BITS] = pair_data[!high_slot[g]][GROUP_BITS*g +: GROUP_BITS];
-      end
+      low_data[GROUP_BITS*g +: GROUP_BITS]  = ({GROUP_BITS{low_pick[g][0]}} & pair_data[0][GROUP_BITS*g +: GROUP_BITS])
+                                            | ({GROUP_BITS{low_pick[g][1]}} & pair_data[1][GROUP_BITS*g +: GROUP_BITS])
+                                            | ({GROUP_BITS{low_pick[g][2]}} & carried_data[GROUP_BITS*g +: GROUP_BITS]);
     end
   end
 
@@ -706,13 +776,32 @@ module ame_record_builder
   // ==========================================================================
   // Segment retire
   // ==========================================================================
-  assign field_done = !field_active || empty_field || (issue_record && record_last) || tail_out
-                   || (ends_empty && !open_take);
-  assign retire_now = ready && field_finished && field_done && can_retire
-                   && !(want_tail && !issue_tail);
+  // The retire is formed in copies with the field's end at the last gate,
+  // one for each half of the view pick and of the field state's pick, one
+  // for the rest of the builder and one for its ports, so no single net
+  // drives all their loads.
+  logic       retire_ready;
+  logic [5:0] retire_copy;
+  logic [1:0] retire_view;
+  logic [1:0] retire_state;
+  logic       retire_port;
 
-  assign retire_valid = retire_now;
+  assign field_done   = !field_active || empty_field || (issue_record && record_last) || tail_out
+                     || (ends_empty && !open_take);
+  assign retire_ready = ready && field_finished && can_retire && !(want_tail && !issue_tail);
 
+  for (genvar k = 0; k < 6; k++) begin : g_retire
+    ame_late_pick #(
+      .WIDTH (1)
+    ) u_retire (
+      .choice ({retire_ready, 1'b0}),
+      .select (field_done),
+      .chosen (retire_copy[k])
+    );
+  end
+
+  assign {retire_port, retire_now, retire_state, retire_view} = retire_copy;
+  assign retire_valid = retire_port;
 
   // ==========================================================================
   // Carried bytes through the capture store
@@ -759,7 +848,7 @@ module ame_record_builder
       end else if (load_low || load_high || forward) begin
         tail_kept <= 1'b0;
       end
-      if (retire_now) begin
+      if (retire_port) begin
         prefetch_pending <= !(next_valid && (next_read || same_flow_tail || next_udp));
         carried_valid    <= next_read && !same_flow_tail;
       end else begin
@@ -818,7 +907,7 @@ module ame_record_builder
                   || (progress_here && index < progress_now);
 
       free_mask[s] = slot_held[s]
-                  && (retire_now || (ready && below_need && (!owned || field_finished || below_passed)));
+                  && (retire_port || (ready && below_need && (!owned || field_finished || below_passed)));
     end
   end
 
@@ -831,7 +920,9 @@ module ame_record_builder
   // enable) have registers of their own, so no gate and no shared fan-out
   // stand between them and their loads. The retire picks in a select module
   // of its own, which keeps it at the last gate.
-  localparam int VIEW_BITS = $bits(build_view_t) + UNITS + 3;
+  localparam int               VIEW_BITS    = $bits(build_view_t) + UNITS + 4;
+  localparam int               VIEW_LOW     = VIEW_BITS / 2;
+  localparam logic [UNITS-1:0] WALKER_UNITS = ~(UNITS'(1) << UNIT_HTTP);
 
   logic                      here_ready;
   logic                      after_ready;
@@ -854,22 +945,48 @@ module ame_record_builder
 
   assign view_choice[0] = {here_ready, here_ready && |unit_here,
                            here_ready && !finished_stay && !(active_stay && closed_stay),
-                           view_here, unit_here};
+                           |(unit_here & WALKER_UNITS), view_here, unit_here};
   assign view_choice[1] = {after_ready, after_ready && |unit_after, after_ready,
-                           view_after, unit_after};
+                           |(unit_after & WALKER_UNITS), view_after, unit_after};
+
+  // each half of the pick has its own copy of the retire
+  ame_late_pick #(
+    .WIDTH (VIEW_BITS - VIEW_LOW)
+  ) u_view_select_high (
+    .choice ({view_choice[1][VIEW_BITS-1:VIEW_LOW], view_choice[0][VIEW_BITS-1:VIEW_LOW]}),
+    .select (retire_view[1]),
+    .chosen (view_chosen[VIEW_BITS-1:VIEW_LOW])
+  );
 
   ame_late_pick #(
-    .WIDTH (VIEW_BITS)
-  ) u_view_select (
-    .choice (view_choice),
-    .select (retire_now),
-    .chosen (view_chosen)
+    .WIDTH (VIEW_LOW)
+  ) u_view_select_low (
+    .choice ({view_choice[1][VIEW_LOW-1:0], view_choice[0][VIEW_LOW-1:0]}),
+    .select (retire_view[0]),
+    .chosen (view_chosen[VIEW_LOW-1:0])
   );
 
   assign {ready_next, owned_next, take_next} = view_chosen[VIEW_BITS-1 -: 3];
 
+  // unit select copies
+  ame_register_copy #(
+    .WIDTH (UNITS)
+  ) u_unit_start (
+    .clk (clk),
+    .d   (view_chosen[UNITS-1:0]),
+    .q   (unit_start)
+  );
+
+  ame_register_copy #(
+    .WIDTH (UNITS)
+  ) u_unit_field (
+    .clk (clk),
+    .d   (view_chosen[UNITS-1:0]),
+    .q   (unit_field)
+  );
+
   always_ff @(posedge clk) begin
-    {view, unit_select} <= view_chosen[VIEW_BITS-4:0];
+    {unit_walker, view, unit_select} <= view_chosen[VIEW_BITS-4:0];
     if (rst) begin
       view.valid    <= 1'b0;
       view.ready    <= 1'b0;
@@ -939,32 +1056,95 @@ module ame_record_builder
   // ==========================================================================
   // Builder state
   // ==========================================================================
+  // The field state's next value is formed with and without a retire and
+  // picked by the retire in select modules of their own, so the retire is
+  // the last gate ahead of the registers. The reset is applied to both
+  // choices.
+  typedef struct packed {
+    logic        active;
+    logic        closed;
+    logic        cut;
+    logic        finished;
+    logic [6:0]  taken_passed;
+    logic [2:0]  kind;
+    logic        kind_walker;
+    span_t       last_byte;
+    logic        trunc;
+    logic [10:0] prev_length;
+    logic        prev_dir;
+    span_t       position;
+    logic [11:0] sent;
+  } field_state_t;
+
+  field_state_t field_state;
+  field_state_t field_step;
+  field_state_t field_retired;
+  field_state_t field_chosen;
+
+  always_comb begin
+    field_step = field_state;
+    if (ready_state) begin
+      field_step.active       = field_active && !field_done;
+      field_step.kind         = field_kind;
+      field_step.kind_walker  = field_kind_walker;
+      field_step.closed       = field_closed;
+      field_step.cut          = field_cut;
+      field_step.last_byte    = field_last;
+      field_step.trunc        = field_trunc;
+      field_step.prev_length  = field_prev_length;
+      field_step.prev_dir     = field_prev_dir;
+      field_step.finished     = field_finished && owned;
+      field_step.taken_passed = field_passed;
+      field_step.position     = issue_record ? position_after : field_position;
+      field_step.sent         = issue_record ? sent + 12'd1 : field_sent;
+    end
+
+    field_retired              = field_state;
+    field_retired.active       = 1'b0;
+    field_retired.finished     = 1'b0;
+    field_retired.taken_passed = '0;
+
+    if (rst) begin
+      field_step              = field_state;
+      field_step.active       = 1'b0;
+      field_step.closed       = 1'b0;
+      field_step.cut          = 1'b0;
+      field_step.finished     = 1'b0;
+      field_step.taken_passed = '0;
+      field_retired           = field_step;
+    end
+  end
+
+  localparam int FIELD_LOW = $bits(field_state_t) / 2;
+
+  ame_late_pick #(
+    .WIDTH ($bits(field_state_t) - FIELD_LOW)
+  ) u_state_select_high (
+    .choice ({field_retired[$bits(field_state_t)-1:FIELD_LOW], field_step[$bits(field_state_t)-1:FIELD_LOW]}),
+    .select (retire_state[1]),
+    .chosen (field_chosen[$bits(field_state_t)-1:FIELD_LOW])
+  );
+
+  ame_late_pick #(
+    .WIDTH (FIELD_LOW)
+  ) u_state_select_low (
+    .choice ({field_retired[FIELD_LOW-1:0], field_step[FIELD_LOW-1:0]}),
+    .select (retire_state[0]),
+    .chosen (field_chosen[FIELD_LOW-1:0])
+  );
+
+  always_ff @(posedge clk) begin
+    field_state <= field_chosen;
+  end
+
+  assign {active, closed, cut, finished, taken_passed, kind, kind_walker, last_byte, trunc,
+          prev_length, prev_dir, position, sent} = field_state;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       build_segment <= '0;
-      active        <= 1'b0;
-      closed        <= 1'b0;
-      cut           <= 1'b0;
-      finished      <= 1'b0;
-      taken_passed  <= '0;
     end else if (retire_now) begin
       build_segment <= segment_after;
-      active        <= 1'b0;
-      finished      <= 1'b0;
-      taken_passed  <= '0;
-    end else if (ready_state) begin
-      active       <= field_active && !field_done;
-      kind         <= field_kind;
-      closed       <= field_closed;
-      cut          <= field_cut;
-      last_byte    <= field_last;
-      trunc        <= field_trunc;
-      prev_length  <= field_prev_length;
-      prev_dir     <= field_prev_dir;
-      finished     <= field_finished && owned;
-      taken_passed <= field_passed;
-      position     <= issue_record ? position_after : field_position;
-      sent         <= issue_record ? sent + 12'd1 : field_sent;
     end
   end
 
@@ -1080,6 +1260,9 @@ module ame_record_builder
   logic unused_beat;
 
   assign unused_beat = ^{view.fresh, read_beat.segment, read_beat.index, read_beat.count, read_beat.last};
+
+  walker_kind : assert property (@(posedge clk) disable iff (rst)
+    take |-> unit_walker == (event_now.kind == 3'(FIELD_DNS_QNAME) || event_now.kind == 3'(FIELD_TLS_SNI)));
 
   open_on_open : assert property (@(posedge clk) disable iff (rst)
     !(take && event_now.open && active && !closed));
