@@ -643,7 +643,13 @@ module ame_record_builder
     end
   end
 
-  assign request_next = retire_now ? restart_beat : request;
+  ame_late_pick #(
+    .WIDTH (7)
+  ) u_request_select (
+    .choice ({restart_beat, request}),
+    .select (retire_now),
+    .chosen (request_next)
+  );
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -734,25 +740,51 @@ module ame_record_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || retire_now) begin
-      low_valid  <= 1'b0;
-      high_valid <= 1'b0;
-    end else begin
-      if (forward || preload) begin
-        low_valid <= 1'b1;
-        low_index <= 7'h7f;
-      end else if (load_low) begin
-        low_valid <= !low_from_buffer || beat_here;
-        low_index <= wanted;
-      end
-      if (load_high && beat_here) begin
-        high_valid <= 1'b1;
-        high_index <= fetch_index;
-      end else if (low_from_high) begin
-        high_valid <= 1'b0;
-      end
+  // window tags, the retire at the last gate
+  logic [1:0][15:0] tags_choice;
+  logic [15:0]      tags_chosen;
+
+  always_comb begin
+    logic       low_valid_next;
+    logic [6:0] low_index_next;
+    logic       high_valid_next;
+    logic [6:0] high_index_next;
+
+    low_valid_next  = low_valid;
+    low_index_next  = low_index;
+    high_valid_next = high_valid;
+    high_index_next = high_index;
+    if (forward || preload) begin
+      low_valid_next = 1'b1;
+      low_index_next = 7'h7f;
+    end else if (load_low) begin
+      low_valid_next = !low_from_buffer || beat_here;
+      low_index_next = wanted;
     end
+    if (load_high && beat_here) begin
+      high_valid_next = 1'b1;
+      high_index_next = fetch_index;
+    end else if (low_from_high) begin
+      high_valid_next = 1'b0;
+    end
+
+    tags_choice[0] = {low_valid_next, low_index_next, high_valid_next, high_index_next};
+    tags_choice[1] = {1'b0, low_index, 1'b0, high_index};
+    if (rst) begin
+      tags_choice[0] = tags_choice[1];
+    end
+  end
+
+  ame_late_pick #(
+    .WIDTH (16)
+  ) u_tags_select (
+    .choice (tags_choice),
+    .select (retire_now),
+    .chosen (tags_chosen)
+  );
+
+  always_ff @(posedge clk) begin
+    {low_valid, low_index, high_valid, high_index} <= tags_chosen;
   end
 
   // ==========================================================================
@@ -776,26 +808,30 @@ module ame_record_builder
   // ==========================================================================
   // Segment retire
   // ==========================================================================
-  // The retire is formed in copies with the field's end at the last gate,
+  // The retire is formed in copies with the cycle's issue at the last gate,
   // one for each half of the view pick and of the field state's pick, one
   // for the rest of the builder and one for its ports, so no single net
-  // drives all their loads.
-  logic       retire_ready;
+  // drives all their loads. A record and a wanted tail never meet in one
+  // cycle, so an issue that ends the field leaves no tail waiting.
+  logic       field_ended;
+  logic       issue_done;
+  logic       retire_base;
   logic [5:0] retire_copy;
   logic [1:0] retire_view;
   logic [1:0] retire_state;
   logic       retire_port;
 
-  assign field_done   = !field_active || empty_field || (issue_record && record_last) || tail_out
-                     || (ends_empty && !open_take);
-  assign retire_ready = ready && field_finished && can_retire && !(want_tail && !issue_tail);
+  assign field_ended = !field_active || empty_field || (ends_empty && !open_take);
+  assign issue_done  = (issue_record && record_last) || tail_out;
+  assign field_done  = field_ended || issue_done;
+  assign retire_base = ready && field_finished && can_retire;
 
   for (genvar k = 0; k < 6; k++) begin : g_retire
     ame_late_pick #(
       .WIDTH (1)
     ) u_retire (
-      .choice ({retire_ready, 1'b0}),
-      .select (field_done),
+      .choice ({retire_base, retire_base && field_ended && !want_tail}),
+      .select (issue_done),
       .chosen (retire_copy[k])
     );
   end
@@ -886,6 +922,8 @@ module ame_record_builder
   // still wanted and below the beats passed, and every beat at the retire.
   // Each slot compares its index with every limit on its own, so the event
   // only selects among the results.
+  logic [BEAT_SLOTS-1:0] slot_released;
+
   always_comb begin
     for (int s = 0; s < BEAT_SLOTS; s++) begin
       logic [6:0] index;
@@ -906,10 +944,17 @@ module ame_record_builder
                   || (take && index < event_now.passed)
                   || (progress_here && index < progress_now);
 
-      free_mask[s] = slot_held[s]
-                  && (retire_port || (ready && below_need && (!owned || field_finished || below_passed)));
+      slot_released[s] = slot_held[s] && ready && below_need && (!owned || field_finished || below_passed);
     end
   end
+
+  ame_late_pick #(
+    .WIDTH (BEAT_SLOTS)
+  ) u_free_select (
+    .choice ({slot_held, slot_released}),
+    .select (retire_port),
+    .chosen (free_mask)
+  );
 
   // ==========================================================================
   // View and control terms of the next cycle
@@ -1140,25 +1185,28 @@ module ame_record_builder
   assign {active, closed, cut, finished, taken_passed, kind, kind_walker, last_byte, trunc,
           prev_length, prev_dir, position, sent} = field_state;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      build_segment <= '0;
-    end else if (retire_now) begin
-      build_segment <= segment_after;
-    end
-  end
-
   // The beat buffer's builder port compares its slots' tags with a copy of
   // the segment of its own, since the ingress's views pull the segment
   // register away from the buffer. The copy carries keep, because Yosys
   // merges identical flops.
+  logic [1:0][SEGMENT_BITS-1:0] segment_choice;
+  logic [SEGMENT_BITS-1:0]      segment_chosen;
+
+  assign segment_choice[0] = rst ? '0 : build_segment;
+  assign segment_choice[1] = rst ? '0 : segment_after;
+
+  ame_late_pick #(
+    .WIDTH (SEGMENT_BITS)
+  ) u_segment_select (
+    .choice (segment_choice),
+    .select (retire_now),
+    .chosen (segment_chosen)
+  );
+
   (* keep *)
   always_ff @(posedge clk) begin
-    if (rst) begin
-      port_segment <= '0;
-    end else if (retire_now) begin
-      port_segment <= segment_after;
-    end
+    build_segment <= segment_chosen;
+    port_segment  <= segment_chosen;
   end
 
   assign event_pop = take_ready ? unit_select & event_valid : '0;
@@ -1199,10 +1247,13 @@ module ame_record_builder
 
   assign queue_room = record_count < (RECORD_BITS + 1)'(RECORD_SLOTS);
 
+  // The free slot at the write pointer takes the cycle's record whenever the
+  // segment is ready, so its clock gate's enable comes from registers and
+  // the late issue only moves the pointer.
   for (genvar r = 0; r < RECORD_SLOTS; r++) begin : g_record
     ame_clock_gate u_gate (
       .clk       (clk),
-      .enable    (issue_record && record_write == RECORD_BITS'(r)),
+      .enable    (ready && queue_room && record_write == RECORD_BITS'(r)),
       .scan_en   (scan_en),
       .gated_clk (record_clk[r])
     );
@@ -1263,6 +1314,9 @@ module ame_record_builder
 
   walker_kind : assert property (@(posedge clk) disable iff (rst)
     take |-> unit_walker == (event_now.kind == 3'(FIELD_DNS_QNAME) || event_now.kind == 3'(FIELD_TLS_SNI)));
+
+  record_or_tail : assert property (@(posedge clk) disable iff (rst)
+    !(issue_record && want_tail));
 
   open_on_open : assert property (@(posedge clk) disable iff (rst)
     !(take && event_now.open && active && !closed));
