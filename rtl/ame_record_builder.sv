@@ -731,13 +731,13 @@ module ame_record_builder
     end
   end
 
-  always_comb begin
-    for (int g = 0; g < WINDOW_GROUPS; g++) begin
-      high_data[GROUP_BITS*g +: GROUP_BITS] = pair_data[high_slot[g]][GROUP_BITS*g +: GROUP_BITS];
-      low_data[GROUP_BITS*g +: GROUP_BITS]  = ({GROUP_BITS{low_pick[g][0]}} & pair_data[0][GROUP_BITS*g +: GROUP_BITS])
-                                            | ({GROUP_BITS{low_pick[g][1]}} & pair_data[1][GROUP_BITS*g +: GROUP_BITS])
-                                            | ({GROUP_BITS{low_pick[g][2]}} & carried_data[GROUP_BITS*g +: GROUP_BITS]);
-    end
+  for (genvar g = 0; g < WINDOW_GROUPS; g++) begin : g_group
+    localparam int LOW = GROUP_BITS * g;
+
+    assign high_data[LOW +: GROUP_BITS] = pair_data[high_slot[g]][LOW +: GROUP_BITS];
+    assign low_data[LOW +: GROUP_BITS]  = ({GROUP_BITS{low_pick[g][0]}} & pair_data[0][LOW +: GROUP_BITS])
+                                        | ({GROUP_BITS{low_pick[g][1]}} & pair_data[1][LOW +: GROUP_BITS])
+                                        | ({GROUP_BITS{low_pick[g][2]}} & carried_data[LOW +: GROUP_BITS]);
   end
 
   // window tags, the retire at the last gate
@@ -1313,7 +1313,7 @@ module ame_record_builder
   assign unused_beat = ^{view.fresh, read_beat.segment, read_beat.index, read_beat.count, read_beat.last};
 
   walker_kind : assert property (@(posedge clk) disable iff (rst)
-    take |-> unit_walker == (event_now.kind == 3'(FIELD_DNS_QNAME) || event_now.kind == 3'(FIELD_TLS_SNI)));
+    !take || unit_walker == (event_now.kind == 3'(FIELD_DNS_QNAME) || event_now.kind == 3'(FIELD_TLS_SNI)));
 
   record_or_tail : assert property (@(posedge clk) disable iff (rst)
     !(issue_record && want_tail));
