@@ -490,10 +490,15 @@ table gives the parts of the cycle.
    ==============  ==========================================================================
    Record bounds   Each end a field can have (the kept last byte, the event's last byte,
                    the segment end, the beats passed by the unit or its events) is compared
-                   with the registered position and with the position plus 31 and 32. A
-                   closed field with 32 bytes or fewer left is measured by the low bits of
-                   its byte count. The results give the issue, the byte count, the last
-                   record of the field and the need for the high beat
+                   with the registered position and with two registers loaded beside it,
+                   the position plus 32 and the wanted end (plus 31 for a DNS or TLS field,
+                   else plus 32). The head event of every unit is compared before the unit
+                   select, which only picks the results, and beats passed are compared with
+                   the beat of the wanted end. A closed field with 32 bytes or fewer left is
+                   measured by the low bits of its byte count, and it needs the high beat
+                   when bit 5 of its last byte differs from the position's. The results give
+                   the issue, the byte count, the last record of the field and the need for
+                   the high beat
    Window fetch    The window's beats are compared with the first beat of each operation
                    (opened field, tail, record) before the operation is chosen
    Beat release    The builder compares each slot's tag with its release limits and sends a
@@ -503,6 +508,9 @@ table gives the parts of the cycle.
                    cycle. Each slot compares its tag, and the one-hot hit selects the data
    Window load     Each window register has one source, so the cycle's load decision only
                    enables the clocks and sets the roles of the registers
+   Retire          Formed in six copies, each picking between two values by the cycle's
+                   issue. Each copy selects one group of next-state values that were formed
+                   with and without a retire
    ==============  ==========================================================================
 
 A field opened in a cycle issues no record in that cycle, because every
@@ -530,9 +538,10 @@ carried bytes, read from the store or forwarded from a kept tail, in a
 third, the carried register. A beat from the buffer is written into the
 pair register that does not hold the high beat. A high beat taken as the
 low one keeps its register, and the two registers of the pair swap roles.
-A flag for the high register of the pair and a flag for a carried low beat
-select the aligner's inputs, and each 64-bit group of the window has its
-own copy of the first.
+Each 64-bit group of the window has its own registered copies of the flag
+for the high register of the pair and of a one-hot select of the low beat
+(pair register 0, pair register 1 or the carried register), so the aligner's
+inputs are one AND-OR level from flops.
 
 The beat index of the builder port is chosen a cycle before the load, from
 that cycle's work. While a field is open it names the beat behind the one
@@ -560,14 +569,32 @@ The builder's view is a register of the builder, loaded with the next
 segment's view at a retire and otherwise with its own value as the ingress
 updates it (section 2.4), so the builder's cycle starts at flops beside its
 logic. Its unit is also kept one-hot in a register of its own, because it
-selects every event field of the cycle. The terms that start the cycle
-(ready, owned and the enable of the event take) have registers of their
-own, loaded through the same pick from the ingress's values and the
-builder's next state, so no gate or shared fan-out stands between them and
-their loads. The state registers' enable has its own copy of ready. The unit
-of the segment after the one in build is kept one-hot in the ingress for the
-index named at a retire. The ingress keeps the registered retire
-(``moved``) only for the write-back and the view of the segment after next.
+selects every event field of the cycle. The one-hot unit has three copies,
+one for the event's flags and the picks of the compare results, one for the
+start fields and one for the rest of the event. Every unit but the HTTP
+scanner is a DNS or TLS walker, so a register beside the unit holds the
+event's kind class, and a register beside the field's kind holds the class
+of the open field. The terms that start the cycle (ready, owned and the
+enable of the event take) have registers of their own, loaded through the
+same pick from the ingress's values and the builder's next state, so no gate
+or shared fan-out stands between them and their loads. The state registers'
+enable has its own copy of ready. The unit of the segment after the one in
+build is kept one-hot in the ingress for the index named at a retire. The
+ingress keeps the registered retire (``moved``) only for the write-back and
+the view of the segment after next.
+
+The view with the terms that start the cycle, the field state, the window's
+tags, the builder port's index, the segment registers and the free mask are
+each formed with and without a retire and picked by it in select modules of
+their own, so the retire is the last gate ahead of their registers. The
+retire is formed in six copies, one for each half of the view's pick and of
+the field state's pick, one for the rest of the builder and one for its
+ports. Each copy picks between two values by the cycle's issue, its latest
+term. A record and a wanted tail never meet in one cycle, which an assertion
+checks, so an issue that ends the field leaves no tail waiting. The record
+queue's free slot at the write pointer takes the cycle's record whenever the
+segment is ready, and the issue only moves the pointer, so the slots' clock
+gates are enabled from registers.
 
 The units' progress (valid flag, segment and beats passed) is taken into
 registers of the builder a cycle late. It is compared ahead of them with the

@@ -110,6 +110,8 @@ module ame_record_builder
   field_event_t event_field;
   logic         carry_full;
   span_t        start_position;
+  span_t        start_after;
+  span_t        start_wanted;
   span_t        event_last;
 
   logic             take_ready;
@@ -172,6 +174,8 @@ module ame_record_builder
   end
 
   assign start_position = event_now.cont ? -span_t'(carry_count) : span_t'(event_now.start);
+  assign start_after    = start_position + 14'sd32;
+  assign start_wanted   = dns_or_tls ? start_position + 14'sd31 : start_after;
 
   // ==========================================================================
   // Next field state
@@ -180,6 +184,8 @@ module ame_record_builder
   logic [2:0]   field_kind;
   logic         field_kind_walker;
   span_t        field_position;
+  span_t        field_position_after;
+  span_t        field_wanted_end;
   logic         field_closed;
   logic         field_cut;
   span_t        field_last;
@@ -191,47 +197,51 @@ module ame_record_builder
   logic [6:0]   field_passed;
 
   always_comb begin
-    field_active      = active;
-    field_kind        = kind;
-    field_kind_walker = kind_walker;
-    field_position    = position;
-    field_closed      = closed;
-    field_cut         = cut;
-    field_last        = last_byte;
-    field_trunc       = trunc;
-    field_sent        = sent;
-    field_prev_length = prev_length;
-    field_prev_dir    = prev_dir;
-    field_finished    = finished || !owned;
-    field_passed      = taken_passed;
+    field_active         = active;
+    field_kind           = kind;
+    field_kind_walker    = kind_walker;
+    field_position       = position;
+    field_position_after = position_after;
+    field_wanted_end     = wanted_end;
+    field_closed         = closed;
+    field_cut            = cut;
+    field_last           = last_byte;
+    field_trunc          = trunc;
+    field_sent           = sent;
+    field_prev_length    = prev_length;
+    field_prev_dir       = prev_dir;
+    field_finished       = finished || !owned;
+    field_passed         = taken_passed;
 
     if (take) begin
       if (event_now.open) begin
-        field_active      = 1'b1;
-        field_kind        = event_now.kind;
-        field_kind_walker = unit_walker;
-        field_position    = start_position;
-        field_closed      = 1'b0;
-        field_cut         = 1'b0;
-        field_trunc       = 1'b0;
-        field_sent        = carry_sent;
-        field_prev_length = event_now.prev_length;
-        field_prev_dir    = event_now.prev_dir;
+        field_active         = 1'b1;
+        field_kind           = event_now.kind;
+        field_kind_walker    = unit_walker;
+        field_position       = start_position;
+        field_position_after = start_after;
+        field_wanted_end     = start_wanted;
+        field_closed         = 1'b0;
+        field_cut            = 1'b0;
+        field_trunc          = 1'b0;
+        field_sent           = carry_sent;
+        field_prev_length    = event_now.prev_length;
+        field_prev_dir       = event_now.prev_dir;
       end
       if (event_now.close) begin
-        field_closed = 1'b1;
-        field_cut    = event_now.drop;
-        field_last   = event_last;
-        field_trunc  = event_now.trunc;
+        field_closed         = 1'b1;
+        field_cut            = event_now.drop;
+        field_last           = event_last;
+        field_trunc          = event_now.trunc;
       end
       if (event_now.drop && !event_now.close) begin
-        field_active = 1'b0;
+        field_active         = 1'b0;
       end
       if (event_now.finish) begin
-        field_finished = 1'b1;
+        field_finished       = 1'b1;
       end
       if (event_now.passed > taken_passed) begin
-        field_passed = event_now.passed;
+        field_passed         = event_now.passed;
       end
     end
   end
@@ -243,15 +253,14 @@ module ame_record_builder
   // every bound below is taken against the registered position. Each end
   // the field may have is compared with these thresholds in parallel, and
   // the event only selects among the results.
-  span_t             position_end;
+  // The position plus 32 and the wanted end (the position plus 31 for a DNS
+  // or TLS field, else 32) are registers beside the position, so no adder
+  // stands ahead of the compares.
   span_t             position_after;
   span_t             wanted_end;
   logic signed [8:0] wanted_beat;
   logic [6:0]        position_beat;
 
-  assign position_end   = position + 14'sd31;
-  assign position_after = position + 14'sd32;
-  assign wanted_end     = kind_walker ? position_end : position_after;
   assign wanted_beat    = 9'(wanted_end >>> 5);
   assign position_beat  = 7'(position >>> 5);
 
@@ -422,8 +431,8 @@ module ame_record_builder
 
   assign start_carried = event_now.cont && (dns_or_tls ? event_now.prior[4:0] != 5'd0 : event_now.prior != 17'd0);
   assign start_beat    = event_now.cont ? {7{start_carried}} : {1'b0, event_now.start[10:5]};
-  assign position_next = position_beat + 7'd1;
-  assign tail_next     = tail_beat + 7'd1;
+  assign position_next = 7'(position_after >>> 5);
+  assign tail_next     = 7'(length_span >>> 5);
   assign start_next    = start_beat + 7'd1;
 
   assign low_at_position  = low_valid && low_index == position_beat;
@@ -457,7 +466,6 @@ module ame_record_builder
   // the tail in the same cycle, when the tail's beats are in the window once
   // the record's low beat is dropped. A one-beat segment that continues a
   // field then takes two cycles, as the lane gives it.
-  span_t after_wanted_end;
   logic  after_some;
   logic  after_wanted;
   logic  tail_swap_fits;
@@ -466,9 +474,8 @@ module ame_record_builder
   logic  tail_swap;
   logic  tail_out;
 
-  assign after_wanted_end = wanted_end + 14'sd32;
   assign after_some       = length_span > position_after;
-  assign after_wanted     = length_span > after_wanted_end;
+  assign after_wanted     = tail_position > wanted_end;
   assign tail_swap_fits   = !tail_high && high_at_tail;
   assign tail_stay_fits   = tail_high && next_at_tail;
 
@@ -1118,6 +1125,8 @@ module ame_record_builder
     logic [10:0] prev_length;
     logic        prev_dir;
     span_t       position;
+    span_t       position_after;
+    span_t       wanted_end;
     logic [11:0] sent;
   } field_state_t;
 
@@ -1129,19 +1138,21 @@ module ame_record_builder
   always_comb begin
     field_step = field_state;
     if (ready_state) begin
-      field_step.active       = field_active && !field_done;
-      field_step.kind         = field_kind;
-      field_step.kind_walker  = field_kind_walker;
-      field_step.closed       = field_closed;
-      field_step.cut          = field_cut;
-      field_step.last_byte    = field_last;
-      field_step.trunc        = field_trunc;
-      field_step.prev_length  = field_prev_length;
-      field_step.prev_dir     = field_prev_dir;
-      field_step.finished     = field_finished && owned;
-      field_step.taken_passed = field_passed;
-      field_step.position     = issue_record ? position_after : field_position;
-      field_step.sent         = issue_record ? sent + 12'd1 : field_sent;
+      field_step.active         = field_active && !field_done;
+      field_step.kind           = field_kind;
+      field_step.kind_walker    = field_kind_walker;
+      field_step.closed         = field_closed;
+      field_step.cut            = field_cut;
+      field_step.last_byte      = field_last;
+      field_step.trunc          = field_trunc;
+      field_step.prev_length    = field_prev_length;
+      field_step.prev_dir       = field_prev_dir;
+      field_step.finished       = field_finished && owned;
+      field_step.taken_passed   = field_passed;
+      field_step.position       = issue_record ? position_after : field_position;
+      field_step.position_after = issue_record ? position_after + 14'sd32 : field_position_after;
+      field_step.wanted_end     = issue_record ? wanted_end + 14'sd32 : field_wanted_end;
+      field_step.sent           = issue_record ? sent + 12'd1 : field_sent;
     end
 
     field_retired              = field_state;
@@ -1183,7 +1194,7 @@ module ame_record_builder
   end
 
   assign {active, closed, cut, finished, taken_passed, kind, kind_walker, last_byte, trunc,
-          prev_length, prev_dir, position, sent} = field_state;
+          prev_length, prev_dir, position, position_after, wanted_end, sent} = field_state;
 
   // The beat buffer's builder port compares its slots' tags with a copy of
   // the segment of its own, since the ingress's views pull the segment
@@ -1230,7 +1241,7 @@ module ame_record_builder
   logic                   take_out;
 
   // a record whose last byte came in the previous segment takes its label
-  assign carried_record = position_end < 0 || (now_closed && now_negative);
+  assign carried_record = position_after <= 0 || (now_closed && now_negative);
   assign record_seq     = carried_record ? view.seq - 32'(prev_length) - 32'd1 : view.seq;
   assign record_dir     = carried_record ? prev_dir : view.dir;
 
@@ -1314,6 +1325,10 @@ module ame_record_builder
 
   walker_kind : assert property (@(posedge clk) disable iff (rst)
     !take || unit_walker == (event_now.kind == 3'(FIELD_DNS_QNAME) || event_now.kind == 3'(FIELD_TLS_SNI)));
+
+  bounds_kept : assert property (@(posedge clk) disable iff (rst)
+    !active || (position_after == position + 14'sd32
+                && wanted_end == position + (kind_walker ? 14'sd31 : 14'sd32)));
 
   record_or_tail : assert property (@(posedge clk) disable iff (rst)
     !(issue_record && want_tail));
