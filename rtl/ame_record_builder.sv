@@ -265,22 +265,27 @@ module ame_record_builder
   assign position_beat  = 7'(position >>> 5);
 
   // Each unit's head event is compared with the bounds before the select,
-  // so the compares run beside the select's fan-out. A count of beats
-  // passed lies past the wanted end when it is past the end's beat.
-  logic [UNITS-1:0] head_some;
-  logic [UNITS-1:0] head_over;
-  logic [UNITS-1:0] head_passed;
-  logic [UNITS-1:0] head_high;
+  // so the compares run beside the select's fan-out. They take the bounds
+  // from copies of their registers, which keeps the compares' fan-out off
+  // the position. A count of beats passed lies past the wanted end when it
+  // is past the end's beat.
+  span_t             head_position;
+  span_t             head_after;
+  logic signed [8:0] head_wanted_beat;
+  logic [UNITS-1:0]  head_some;
+  logic [UNITS-1:0]  head_over;
+  logic [UNITS-1:0]  head_passed;
+  logic [UNITS-1:0]  head_high;
 
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
       span_t head_last;
 
       head_last      = span_t'(signed'(event_head[u].last));
-      head_some[u]   = head_last >= position;
-      head_over[u]   = head_last >= position_after;
-      head_passed[u] = signed'({2'b00, event_head[u].passed}) > wanted_beat;
-      head_high[u]   = event_head[u].last[5] != position[5];
+      head_some[u]   = head_last >= head_position;
+      head_over[u]   = head_last >= head_after;
+      head_passed[u] = signed'({2'b00, event_head[u].passed}) > head_wanted_beat;
+      head_high[u]   = event_head[u].last[5] != head_position[5];
     end
   end
 
@@ -456,9 +461,30 @@ module ame_record_builder
   assign tail_ready      = (!tail_low_needed || low_at_tail) && (!tail_high || next_at_tail);
 
   // The aligner shifts by last cycle's offset, so an operation waits a cycle
-  // when its offset has just changed.
-  assign issue_record = ready && want_record && record_ready && queue_room && !tail_kept
-                     && shift == position[4:0];
+  // when its offset has just changed. The record's issue is formed twice,
+  // with the wanted record at the last gate. One copy decides the retire and
+  // the other drives the state's many loads.
+  logic issue_ready;
+  logic issue_retire;
+
+  assign issue_ready = ready && record_ready && queue_room && !tail_kept && shift == position[4:0];
+
+  ame_late_pick #(
+    .WIDTH (1)
+  ) u_issue (
+    .choice ({issue_ready, 1'b0}),
+    .select (want_record),
+    .chosen (issue_record)
+  );
+
+  ame_late_pick #(
+    .WIDTH (1)
+  ) u_issue_retire (
+    .choice ({issue_ready, 1'b0}),
+    .select (want_record),
+    .chosen (issue_retire)
+  );
+
   assign issue_tail   = ready && want_tail && tail_ready && can_retire && !tail_kept
                      && shift == tail_position[4:0];
 
@@ -470,19 +496,20 @@ module ame_record_builder
   logic  after_wanted;
   logic  tail_swap_fits;
   logic  tail_stay_fits;
+  logic  tail_behind_ready;
   logic  tail_behind;
   logic  tail_swap;
   logic  tail_out;
 
-  assign after_some       = length_span > position_after;
-  assign after_wanted     = tail_position > wanted_end;
-  assign tail_swap_fits   = !tail_high && high_at_tail;
-  assign tail_stay_fits   = tail_high && next_at_tail;
-
-  assign tail_behind = issue_record && finished && !closed && can_retire && after_some && !after_wanted
-                    && (tail_swap_fits || tail_stay_fits);
-  assign tail_swap   = tail_behind && !tail_high;
-  assign tail_out    = issue_tail || tail_behind;
+  assign after_some        = length_span > position_after;
+  assign after_wanted      = tail_position > wanted_end;
+  assign tail_swap_fits    = !tail_high && high_at_tail;
+  assign tail_stay_fits    = tail_high && next_at_tail;
+  assign tail_behind_ready = finished && !closed && can_retire && after_some && !after_wanted
+                          && (tail_swap_fits || tail_stay_fits);
+  assign tail_behind       = issue_record && tail_behind_ready;
+  assign tail_swap         = tail_behind && !tail_high;
+  assign tail_out          = issue_tail || tail_behind;
 
   // A field opened in this cycle that ends the segment short of a record
   // loads the tail's beats at once.
@@ -829,7 +856,7 @@ module ame_record_builder
   logic       retire_port;
 
   assign field_ended = !field_active || empty_field || (ends_empty && !open_take);
-  assign issue_done  = (issue_record && record_last) || tail_out;
+  assign issue_done  = (issue_retire && (record_last || tail_behind_ready)) || issue_tail;
   assign field_done  = field_ended || issue_done;
   assign retire_base = ready && field_finished && can_retire;
 
@@ -1192,6 +1219,14 @@ module ame_record_builder
   always_ff @(posedge clk) begin
     field_state <= field_chosen;
   end
+
+  ame_register_copy #(
+    .WIDTH (2 * $bits(span_t) + 9)
+  ) u_head_bounds (
+    .clk (clk),
+    .d   ({field_chosen.position, field_chosen.position_after, field_chosen.wanted_end[13:5]}),
+    .q   ({head_position, head_after, head_wanted_beat})
+  );
 
   assign {active, closed, cut, finished, taken_passed, kind, kind_walker, last_byte, trunc,
           prev_length, prev_dir, position, position_after, wanted_end, sent} = field_state;
