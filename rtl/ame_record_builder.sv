@@ -82,6 +82,8 @@ module ame_record_builder
   logic [2:0]  kind;
   logic        kind_walker;
   span_t       position;
+  span_t       position_after;
+  span_t       wanted_end;
   logic        closed;
   logic        cut;
   span_t       last_byte;
@@ -252,12 +254,9 @@ module ame_record_builder
   // A field opened in this cycle issues nothing before the next cycle, so
   // every bound below is taken against the registered position. Each end
   // the field may have is compared with these thresholds in parallel, and
-  // the event only selects among the results.
-  // The position plus 32 and the wanted end (the position plus 31 for a DNS
-  // or TLS field, else 32) are registers beside the position, so no adder
-  // stands ahead of the compares.
-  span_t             position_after;
-  span_t             wanted_end;
+  // the event only selects among the results. The position plus 32 and the
+  // wanted end (the position plus 31 for a DNS or TLS field, else 32) are
+  // registers of the field state, so no adder stands ahead of the compares.
   logic signed [8:0] wanted_beat;
   logic [6:0]        position_beat;
 
