@@ -119,9 +119,9 @@ module ame_record_builder
   logic             take_ready;
   logic             ready_state;
 
-  // The unit select has three copies, one for the flags that decide the
-  // cycle, one for the start fields and one for the rest of the event, so
-  // no copy drives the whole event.
+  // The unit select has three copies, one for the flags, last byte and beats
+  // passed that decide the cycle, one for the start fields and one for the
+  // rest of the event, so no copy drives the whole event.
   always_comb begin
     event_take  = '0;
     event_start = '0;
@@ -263,30 +263,6 @@ module ame_record_builder
   assign wanted_beat    = 9'(wanted_end >>> 5);
   assign position_beat  = 7'(position >>> 5);
 
-  // Each unit's head event is compared with the bounds before the select,
-  // so the compares run beside the select's fan-out. They take the bounds
-  // from copies of their registers, which keeps the compares' fan-out off
-  // the position. A count of beats passed lies past the wanted end when it
-  // is past the end's beat.
-  span_t             head_position;
-  span_t             head_after;
-  logic signed [8:0] head_wanted_beat;
-  logic [UNITS-1:0]  head_some;
-  logic [UNITS-1:0]  head_over;
-  logic [UNITS-1:0]  head_passed;
-  logic [UNITS-1:0]  head_high;
-
-  always_comb begin
-    for (int u = 0; u < UNITS; u++) begin
-      span_t head_last;
-
-      head_last      = span_t'(signed'(event_head[u].last));
-      head_some[u]   = head_last >= head_position;
-      head_over[u]   = head_last >= head_after;
-      head_passed[u] = signed'({2'b00, event_head[u].passed}) > head_wanted_beat;
-      head_high[u]   = event_head[u].last[5] != head_position[5];
-    end
-  end
 
   // Closed field, last byte kept or from the event. A field of one to 32
   // bytes left is measured by the low bits of its byte count alone.
@@ -298,9 +274,12 @@ module ame_record_builder
 
   assign kept_some  = last_byte >= position;
   assign kept_over  = last_byte >= position_after;
-  assign event_some = |(unit_select & head_some);
-  assign event_over = |(unit_select & head_over);
-  assign event_high = |(unit_select & head_high);
+  span_t event_bound;
+
+  assign event_bound = span_t'(signed'(event_take.last));
+  assign event_some  = event_bound >= position;
+  assign event_over  = event_bound >= position_after;
+  assign event_high  = event_take.last[5] != position[5];
 
   // open field, up to the segment end or to the beats passed
   span_t      length_span;
@@ -317,7 +296,7 @@ module ame_record_builder
 
   assign progress_here = owned && !event_here && progress_same;
   assign kept_passed   = signed'({2'b00, taken_passed}) > wanted_beat;
-  assign event_passed  = |(unit_select & head_passed);
+  assign event_passed  = signed'({2'b00, event_take.passed}) > wanted_beat;
   assign unit_passed   = signed'({2'b00, progress_now}) > wanted_beat;
 
   // ==========================================================================
@@ -1219,14 +1198,6 @@ module ame_record_builder
   always_ff @(posedge clk) begin
     field_state <= field_chosen;
   end
-
-  ame_register_copy #(
-    .WIDTH (2 * $bits(span_t) + 9)
-  ) u_head_bounds (
-    .clk (clk),
-    .d   ({field_chosen.position, field_chosen.position_after, field_chosen.wanted_end[13:5]}),
-    .q   ({head_position, head_after, head_wanted_beat})
-  );
 
   assign {active, closed, cut, finished, taken_passed, kind, kind_walker, last_byte, trunc,
           prev_length, prev_dir, position, position_after, wanted_end, sent} = field_state;
