@@ -115,7 +115,9 @@ is scanned, together with the check of the first four bytes for both modes.
 The scan stage also registers the beat's index and its field slot, one-hot,
 with the flags, and the entry selects and the slot writes take copies of
 the first-beat flag and of the view flag of their own, so the fan-out of
-those flags stays off the field places.
+those flags stays off the field places. The entry state of a segment that
+takes its view is decoded as the view is registered, so the scan stage
+picks it with one select.
 The result of an origin scanned just before has not reached the origin's
 entry then, so a segment whose origin is the last segment scanned takes the
 scan stage's registers instead, which still hold that segment's end state. A
@@ -1344,34 +1346,34 @@ compare and the free count into ``in_tready``. Each of these terms now
 starts from registers (sections 2.1, 2.6 and 8.3), every walker keeps its
 step rate, and every bench figure and stall count is unchanged. The
 following table gives the worst placed class into each group of endpoints,
-in run 54 and on the revised RTL.
+in run 54 and on the revised RTL, with the range over four placements of
+the revision's steps, of which the last is the revised RTL.
 
 .. table:: Table 21: worst placed walker classes at SS
 
-   ==================================================  ========  ========
-   Endpoints                                           Run 54    After
-   ==================================================  ========  ========
-   DNS walk registers and byte select copies           -328.1    -340.1
-   ``in_tready`` from a walker's finish                -313.0    above -150
-   TLS need beat, name and end positions               -323.8    -243.2
-   HTTP field places and slot flags                    -247.0    -266.0
-   Beat buffer's need bits and clock gates             -233.2    above -150
-   ==================================================  ========  ========
+   ===========================================  ========  ==========  ====================
+   Endpoints                                    Run 54    After       Four placements
+   ===========================================  ========  ==========  ====================
+   DNS walk registers and byte select copies    -328.1    -297.0      -156.7 to -379.1
+   ``in_tready`` from a walker's finish         -313.0    above -150  -270.7 to above -150
+   TLS need beat, name and end positions        -323.8    -337.3      -243.2 to -337.3
+   HTTP field places and slot flags             -247.0    above -150  -296.7 to above -150
+   Beat buffer's need bits and clock gates      -233.2    above -150  above -150
+   ===========================================  ========  ==========  ====================
 
-Of the starts of run 54, only the DNS phase register (-198.9 ps into the
-group copies) and the TLS position (-160.0 ps into the saved byte) still
-begin classes under -150 ps. What remains is each loop's own length. The DNS
+The starts of run 54 no longer begin these classes, apart from the TLS
+position, whose loop still runs through the byte select. What remains is
+each loop's own length, and placement moves it by more than 200 ps. The DNS
 class is the walk loop itself, from a group copy through the byte select and
 the step back to the copies, which are placed beside the window's bytes and
-are reached through about 150 ps of wire buffers. It was -191.1 ps in run 54
-and lay between -379.1 ps and better than -150 ps in three placements of the
-same DNS walker, so it moves with the placement more than the other classes.
-The TLS class runs from the ring flip through the select and the 19-bit add
-into the need beat, and the HTTP class from the registered view flags through
-the entry selects into the field places. The reset register's fan-out reaches
-the DNS walk registers at -239.0 ps in the placement of the table. The added
-registers cost 553 cells at synthesis (117,747 against 117,194) and 629 by
-sign-off's count (106,699 against 106,070).
+are reached through about 150 ps of wire buffers (-191.1 ps in run 54). The
+TLS class runs from the ring flip through the select and the 19-bit add into
+the need beat. The worst HTTP class is the view into the decoded entry
+registers (-173.7 ps). The reset register's fan-out reaches the DNS walk
+registers at -413.5 ps on the revised RTL (-367.1 ps to above -150 ps in the
+other placements), which sets the engine's register-to-register figure
+there. The changes cost 440 cells at synthesis (117,634 against 117,194) and
+529 by sign-off's count (106,599 against 106,070).
 
 8.8 Floorplans
 --------------
