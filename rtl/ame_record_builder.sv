@@ -439,30 +439,11 @@ module ame_record_builder
   assign tail_ready      = (!tail_low_needed || low_at_tail) && (!tail_high || next_at_tail);
 
   // The aligner shifts by last cycle's offset, so an operation waits a cycle
-  // when its offset has just changed. The record's issue is formed twice,
-  // with the wanted record at the last gate. One copy decides the retire,
-  // the tail and the window's loads, and the other drives the state's many
-  // loads.
+  // when its offset has just changed.
   logic issue_ready;
-  logic issue_decide;
 
-  assign issue_ready = ready && record_ready && queue_room && !tail_kept && shift == position[4:0];
-
-  ame_late_pick #(
-    .WIDTH (1)
-  ) u_issue (
-    .choice ({issue_ready, 1'b0}),
-    .select (want_record),
-    .chosen (issue_record)
-  );
-
-  ame_late_pick #(
-    .WIDTH (1)
-  ) u_issue_decide (
-    .choice ({issue_ready, 1'b0}),
-    .select (want_record),
-    .chosen (issue_decide)
-  );
+  assign issue_ready  = ready && record_ready && queue_room && !tail_kept && shift == position[4:0];
+  assign issue_record = issue_ready && want_record;
 
   assign issue_tail   = ready && want_tail && tail_ready && can_retire && !tail_kept
                      && shift == tail_position[4:0];
@@ -486,7 +467,7 @@ module ame_record_builder
   assign tail_stay_fits    = tail_high && next_at_tail;
   assign tail_behind_ready = finished && !closed && can_retire && after_some && !after_wanted
                           && (tail_swap_fits || tail_stay_fits);
-  assign tail_behind       = issue_decide && tail_behind_ready;
+  assign tail_behind       = issue_record && tail_behind_ready;
   assign tail_swap         = tail_behind && !tail_high;
   assign tail_out          = issue_tail || tail_behind;
 
@@ -559,7 +540,7 @@ module ame_record_builder
     load_high        = 1'b0;
     fetch_index      = wanted;
 
-    if (ready && field_active && !issue_decide && !issue_tail) begin
+    if (ready && field_active && !issue_record && !issue_tail) begin
       if (low_needed && !low_fits) begin
         if (high_fits) begin
           low_from_high = 1'b1;
@@ -645,7 +626,7 @@ module ame_record_builder
   always_comb begin
     if (!field_active || field_done) begin
       request = idle_beat;
-    end else if (issue_decide) begin
+    end else if (issue_record) begin
       request = next_at_position ? position_later : position_next;
     end else if (load_low && !(low_from_buffer && !beat_here)) begin
       request = wanted_next;
@@ -835,7 +816,7 @@ module ame_record_builder
   logic       retire_port;
 
   assign field_ended = !field_active || empty_field || (ends_empty && !open_take);
-  assign issue_done  = (issue_decide && (record_last || tail_behind_ready)) || issue_tail;
+  assign issue_done  = (issue_record && (record_last || tail_behind_ready)) || issue_tail;
   assign field_done  = field_ended || issue_done;
   assign retire_base = ready && field_finished && can_retire;
 
