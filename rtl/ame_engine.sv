@@ -41,12 +41,30 @@ module ame_engine
 
 
   // ==========================================================================
-  // Reset, registered once more for fanout
+  // Reset, registered once more for each unit
   // ==========================================================================
-  logic rst;
+  // Each unit takes its own copy, placed by its loads, so that no reset net
+  // spans the engine in one cycle. The copies load the same input, so every
+  // unit leaves reset on the same edge.
+  localparam int RESET_KEYWORDS = 0;
+  localparam int RESET_INGRESS  = 1;
+  localparam int RESET_MATCHER  = 2;
+  localparam int RESET_BUFFER   = 3;
+  localparam int RESET_DNS      = 4;
+  localparam int RESET_TLS      = 7;
+  localparam int RESET_HTTP     = 8;
+  localparam int RESET_BUILDER  = 9;
+  localparam int RESET_EVENTS   = 10;
+  localparam int RESET_COPIES   = 11;
 
-  always_ff @(posedge core_clk) begin
-    rst <= !core_rst_n;
+  logic [RESET_COPIES-1:0] reset_copy;
+
+  for (genvar r = 0; r < RESET_COPIES; r++) begin : g_reset
+    ame_register_copy u_reset (
+      .clk (core_clk),
+      .d   (!core_rst_n),
+      .q   (reset_copy[r])
+    );
   end
 
   // Chains are stitched in the layout, and test_mode has no use in the RTL.
@@ -65,7 +83,7 @@ module ame_engine
 
   ame_keyword_table u_keyword_table (
     .clk          (core_clk),
-    .rst          (rst),
+    .rst          (reset_copy[RESET_KEYWORDS]),
     .scan_en      (scan_en),
     .cfg_valid    (cfg_valid),
     .cfg_addr     (cfg_addr),
@@ -137,7 +155,7 @@ module ame_engine
 
   ame_ingress u_ingress (
     .clk                  (core_clk),
-    .rst                  (rst),
+    .rst                  (reset_copy[RESET_INGRESS]),
     .scan_en              (scan_en),
     .in_tdata             (in_tdata),
     .in_tkeep             (in_tkeep),
@@ -226,7 +244,7 @@ module ame_engine
 
   ame_matcher u_matcher (
     .clk              (core_clk),
-    .rst              (rst),
+    .rst              (reset_copy[RESET_MATCHER]),
     .scan_en          (scan_en),
     .must_one         (must_one),
     .must_zero        (must_zero),
@@ -249,7 +267,7 @@ module ame_engine
   );
 
   always_ff @(posedge core_clk) begin
-    if (rst) begin
+    if (reset_copy[RESET_EVENTS]) begin
       hits_valid <= 1'b0;
     end else begin
       hits_valid <= beat_valid && beat_http;
@@ -280,7 +298,7 @@ module ame_engine
 
   ame_beat_buffer u_beat_buffer (
     .clk              (core_clk),
-    .rst              (rst),
+    .rst              (reset_copy[RESET_BUFFER]),
     .scan_en          (scan_en),
     .write_valid      (beat_valid),
     .write_first      (beat_first),
@@ -331,7 +349,7 @@ module ame_engine
       .UNIT (3'(w))
     ) u_dns_walker (
       .clk              (core_clk),
-      .rst              (rst),
+      .rst              (reset_copy[RESET_DNS + w]),
       .scan_en          (scan_en),
       .hand_valid       (hand_valid),
       .hand_unit        (hand_unit),
@@ -365,7 +383,7 @@ module ame_engine
 
   ame_tls_walker u_tls_walker (
     .clk              (core_clk),
-    .rst              (rst),
+    .rst              (reset_copy[RESET_TLS]),
     .scan_en          (scan_en),
     .hand_valid       (hand_valid),
     .hand_unit        (hand_unit),
@@ -398,7 +416,7 @@ module ame_engine
 
   ame_http_scanner u_http_scanner (
     .clk              (core_clk),
-    .rst              (rst),
+    .rst              (reset_copy[RESET_HTTP]),
     .scan_en          (scan_en),
     .hand_valid       (beat_valid && beat_first && beat_http),
     .hand_segment     (beat_segment),
@@ -438,7 +456,7 @@ module ame_engine
 
   ame_record_builder u_record_builder (
     .clk                  (core_clk),
-    .rst                  (rst),
+    .rst                  (reset_copy[RESET_BUILDER]),
     .scan_en              (scan_en),
     .build_segment        (build_segment),
     .port_segment         (port_segment),
@@ -490,7 +508,7 @@ module ame_engine
   assign unused_found = ^edge_head;
 
   always_ff @(posedge core_clk) begin
-    if (rst) begin
+    if (reset_copy[RESET_EVENTS]) begin
       evt_pulse <= '0;
     end else begin
       evt_pulse[3:0] <= {restart_event, count_event, record_event, segment_event};
