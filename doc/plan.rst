@@ -1423,7 +1423,10 @@ the need beat. The worst HTTP class is the view into the decoded entry
 registers (-173.7 ps). The reset register's fan-out reaches the DNS walk
 registers at -413.5 ps on the revised RTL (-367.1 ps to above -150 ps in the
 other placements), which sets the engine's register-to-register figure
-there. The changes cost 440 cells at synthesis (117,634 against 117,194) and
+there. The engine's reset is therefore registered once for each unit (11
+copies, one for each walker, all loaded from the reset port in the same
+cycle), so each unit's reset tree starts beside its loads and every unit
+leaves reset on the same edge as before. The changes cost 440 cells at synthesis (117,634 against 117,194) and
 529 by sign-off's count (106,599 against 106,070).
 
 8.8 Floorplans
