@@ -147,7 +147,7 @@ fraction of the 10 ns period.
    rec_tready               in     Merger register, 400 um                          560         576 (60%)    354
    cfg_valid to cfg_data    in     Table register at the west end, up to 400 um     560         576 (60%)    354
    evt_pulse                out    Up to 400 um to the counters, with setup         500         576 (60%)    354
-   core_rst_n               in     Engine's reset registers, one a unit             201         384 (40%)    546
+   core_rst_n               in     Engine's reset registers, up to 100 um           201         384 (40%)    546
    scan_in, scan_out        both   Port budget of 384 and 34 um straight up         456         576 (60%)    354
    scan_en, test_mode       in     Port budget of 384 and up to 200 um              635         672 (70%)    258
    =======================  =====  ===============================================  ==========  ===========  ========
