@@ -492,13 +492,11 @@ table gives the parts of the cycle.
                    the segment end, the beats passed by the unit or its events) is compared
                    with the registered position and with two registers loaded beside it,
                    the position plus 32 and the wanted end (plus 31 for a DNS or TLS field,
-                   else plus 32). The head event of every unit is compared before the unit
-                   select, which only picks the results, and beats passed are compared with
-                   the beat of the wanted end. A closed field with 32 bytes or fewer left is
-                   measured by the low bits of its byte count, and it needs the high beat
-                   when bit 5 of its last byte differs from the position's. The results give
-                   the issue, the byte count, the last record of the field and the need for
-                   the high beat
+                   else plus 32). Beats passed are compared with the beat of the wanted
+                   end. A closed field with 32 bytes or fewer left is measured by the low
+                   bits of its byte count, and it needs the high beat when bit 5 of its last
+                   byte differs from the position's. The results give the issue, the byte
+                   count, the last record of the field and the need for the high beat
    Window fetch    The window's beats are compared with the first beat of each operation
                    (opened field, tail, record) before the operation is chosen
    Beat release    The builder compares each slot's tag with its release limits and sends a
@@ -570,18 +568,18 @@ segment's view at a retire and otherwise with its own value as the ingress
 updates it (section 2.4), so the builder's cycle starts at flops beside its
 logic. Its unit is also kept one-hot in a register of its own, because it
 selects every event field of the cycle. The one-hot unit has three copies,
-one for the event's flags and the picks of the compare results, one for the
-start fields and one for the rest of the event. Every unit but the HTTP
-scanner is a DNS or TLS walker, so a register beside the unit holds the
-event's kind class, and a register beside the field's kind holds the class
-of the open field. The terms that start the cycle (ready, owned and the
-enable of the event take) have registers of their own, loaded through the
-same pick from the ingress's values and the builder's next state, so no gate
-or shared fan-out stands between them and their loads. The state registers'
-enable has its own copy of ready. The unit of the segment after the one in
-build is kept one-hot in the ingress for the index named at a retire. The
-ingress keeps the registered retire (``moved``) only for the write-back and
-the view of the segment after next.
+one for the event's flags, last byte and beats passed, one for the start
+fields and one for the rest of the event. Every unit but the HTTP scanner is
+a DNS or TLS walker, so a register beside the unit holds the event's kind
+class, and a register beside the field's kind holds the class of the open
+field. The terms that start the cycle (ready, owned and the enable of the
+event take) have registers of their own, loaded through the same pick from
+the ingress's values and the builder's next state, so no gate or shared
+fan-out stands between them and their loads. The state registers' enable has
+its own copy of ready. The unit of the segment after the one in build is
+kept one-hot in the ingress for the index named at a retire. The ingress
+keeps the registered retire (``moved``) only for the write-back and the view
+of the segment after next.
 
 The view with the terms that start the cycle, the field state, the window's
 tags, the builder port's index, the segment registers and the free mask are
@@ -1332,6 +1330,49 @@ its registers through the event take, the record bounds and the issue to the
 window's clock gates, with its logic spread between the walkers' event
 queues and its data path. The added registers cost 270 cells at synthesis
 and 240 by sign-off's count (104,223 against 103,983).
+
+The builder's own cycle is restructured as section 2.7 describes. The
+event's kind class and the open field's class come from registers, the
+position plus 32 and the wanted end are registers, a closed field's high
+beat is taken from bit 5, the unit select has three copies, the retire picks
+its next states at the last gate, the window's low beat is picked by a
+registered one-hot in each group and the record slots' clock gates are
+enabled from registers. The bench's figures are unchanged cycle for cycle.
+The following table gives the engine before and after the restructure, both
+synthesized and placed at four threads with the same flow.
+
+.. table:: Table 21: engine before and after the builder's restructure
+
+   ===============================================  ==========  ==========
+   Figure                                           Before      After
+   ===============================================  ==========  ==========
+   Cells at synthesis                               117,114     116,664
+   Record builder cells at synthesis                13,741      13,279
+   Endpoints under +200 ps, netlist without wires   608         555
+   Builder's worst class, netlist without wires     +79.5 ps    +59.8 ps
+   Placed, register to register                     -413.2 ps   -428.0 ps
+   Placed, total negative slack                     -459.9 ns   -555.0 ns
+   ===============================================  ==========  ==========
+
+The placed figure does not move beyond the spread of one netlist's
+placements. The beat buffer's registered release (-363.2 to -288.8 ps), the
+window's clock gates (-289.9 to -194.0 ps) and the carried flag (-393.5 to
+-273.5 ps) improve, while the builder's cycle itself still ends at about
+-430 ps in ready, owned, the take enable and the view, now from the position
+bounds through the issue and the retire's pick. The view's pick and the
+field state's pick each end behind a buffer tree of about 300 ps after the
+retire, and the decision logic between them is spread over the builder's
+area.
+
+A select module stands only at the end of a path, where its output goes to
+registers, a port, the capture flags or the select of another pick.
+Synthesis keeps each module apart and times a select module's output from
+the start of the cycle, so logic behind a select module inside a path is
+built as if that signal came early. Copies of the record's issue made that
+way placed the retire's issue term seven gates behind them, and the engine
+placed at -555.6 to -781.7 ps. Comparing each unit's head event before the
+unit select placed no better than comparing the selected event, and it is
+not used.
 
 8.8 Floorplans
 --------------
