@@ -24,7 +24,9 @@
     "rtl/ame_merger.sv",
     "rtl/ame_record_builder.sv",
     "rtl/ame_record_fifo.sv",
+    "rtl/ame_record_stage.sv",
     "rtl/ame_register_copy.sv",
+    "rtl/ame_reset_copy.sv",
     "rtl/ame_reset_sync.sv",
     "rtl/ame_shift_row.sv",
     "rtl/ame_sram_256x128.sv",

@@ -53,7 +53,8 @@ module ame_core_regs
   logic [31:0]  read_value;
   logic [32:0]  event_q;
   logic         table_write;
-  logic [1:0]   settle;
+  logic         lanes_seen_clear;
+  logic [2:0]   settle;
   logic         settled;
 
   // ==========================================================================
@@ -77,7 +78,7 @@ module ame_core_regs
   assign start       = (state == IDLE) & request_sync & fabric_active;
   assign table_mark  = start;
   assign table_write = command_write & (command_page == 4'h0) & word_present[command_word];
-  assign settled     = settle == 2'd2;
+  assign settled     = settle == 3'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,11 +123,19 @@ module ame_core_regs
   // have entered their engines and passed the walker input stage, where the
   // carried bytes of a first beat are matched. Those beats may have been
   // accepted before the write's transfer, so they must meet the old table.
+  // The lanes' counts lie across the die and are registered here, so they
+  // take the mark a cycle after the start and show it a cycle after that.
+  // The first two cycles in LOAD are therefore counted whatever the lanes
+  // show, and the last two need them clear.
+  always_ff @(posedge clk) begin
+    lanes_seen_clear <= lanes_clear;
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
-      settle <= 2'd0;
-    end else if (state == LOAD && lanes_clear && !settled) begin
-      settle <= settle + 2'd1;
+      settle <= 3'd0;
+    end else if (state == LOAD && (lanes_seen_clear || settle < 3'd2) && !settled) begin
+      settle <= settle + 3'd1;
     end
   end
 

@@ -43,6 +43,7 @@ module ame_ingress_slice (
   logic             accept;
   logic             advance;
   logic [1:0]       before_count;
+  logic             mark;
 
   assign in_beat = {in_tdata, in_tkeep, in_tlast, in_flow, in_dir, in_seq, in_hint};
   assign accept  = in_tvalid & in_tready;
@@ -80,11 +81,22 @@ module ame_ingress_slice (
 
   // A table write waits until the beats held here at its start have entered
   // the engine. They may have been accepted before its transfer, and the
-  // engine can hold them for as long as its buffers are full.
+  // engine can hold them for as long as its buffers are full. The mark comes
+  // from the core registers across the die and is registered here first, so
+  // the count takes the beats held a cycle after the start, which still
+  // holds every beat held at the start that has not left.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark <= 1'b0;
+    end else begin
+      mark <= table_mark;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       before_count <= 2'd0;
-    end else if (table_mark) begin
+    end else if (mark) begin
       before_count <= 2'(skid_valid) + 2'(main_valid & ~out_tready);
     end else if (main_valid && out_tready && before_count != 2'd0) begin
       before_count <= before_count - 2'd1;

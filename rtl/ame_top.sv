@@ -81,10 +81,15 @@ module ame_top
   // Signals
   // ==========================================================================
   logic                  core_reset_sync_n;
-  logic                  core_reset_stage_n;
-  logic                  core_reset_n;
-  logic                  core_checks_on;
+  logic [3:0]            lane_sync_n;
+  logic [3:0]            lane_stage_n;
+  logic [3:0]            lane_reset_n;
   logic [3:0]            engine_reset_n;
+  logic                  export_sync_n;
+  logic                  export_reset_n;
+  logic                  merger_reset_n;
+  logic                  merger_checks_on;
+  logic                  register_reset_n;
   logic                  fabric_reset_sync_n;
   logic                  fabric_reset_stage_n;
   logic                  fabric_reset_n;
@@ -103,6 +108,10 @@ module ame_top
   logic [3:0]            rec_tlast;
   logic [3:0]            rec_tvalid;
   logic [3:0]            rec_tready;
+  logic [3:0][191:0]     merger_tdata;
+  logic [3:0]            merger_tlast;
+  logic [3:0]            merger_tvalid;
+  logic [3:0]            merger_tready;
   logic [3:0][7:0]       engine_events;
 
   logic                  cfg_valid;
@@ -142,8 +151,6 @@ module ame_top
   // ==========================================================================
   // Resets
   // ==========================================================================
-  // Each synchronized reset passes two more flops before it fans out, so an
-  // asynchronous assertion reaches every synchronous flop on the same edge.
   ame_reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
@@ -151,16 +158,86 @@ module ame_top
     .sync_rst_n  (core_reset_sync_n)
   );
 
-  always_ff @(posedge core_clk) begin
-    core_reset_stage_n <= core_reset_sync_n;
-    core_reset_n       <= core_reset_stage_n;
-    engine_reset_n     <= {4{core_reset_stage_n}};
-  end
+  // Reset tree
+  // Each region takes its own copy of the synchronized reset, so that the
+  // only wire across the die is the synchronizer's output into the copies,
+  // with a cycle of its own. Every copy sits at the same depth, so all
+  // regions leave reset on the same edge.
+  ame_reset_copy u_lane0_reset (
+    .clk         (core_clk),
+    .sync_rst_n  (core_reset_sync_n),
+    .test_mode   (test_mode),
+    .copy_rst_n  (lane_sync_n[0]),
+    .stage_rst_n (lane_stage_n[0]),
+    .rst_n       (lane_reset_n[0]),
+    .checks_on   ()
+  );
 
-  // Assertions below the top are judged only once the synchronizer and both
-  // stage flops are out of reset. Until the first edge the stage flops hold
-  // their start state, which the asynchronous reset has not reached.
-  assign core_checks_on = core_reset_sync_n & core_reset_stage_n & core_reset_n;
+  ame_reset_copy u_lane1_reset (
+    .clk         (core_clk),
+    .sync_rst_n  (core_reset_sync_n),
+    .test_mode   (test_mode),
+    .copy_rst_n  (lane_sync_n[1]),
+    .stage_rst_n (lane_stage_n[1]),
+    .rst_n       (lane_reset_n[1]),
+    .checks_on   ()
+  );
+
+  ame_reset_copy u_lane2_reset (
+    .clk         (core_clk),
+    .sync_rst_n  (core_reset_sync_n),
+    .test_mode   (test_mode),
+    .copy_rst_n  (lane_sync_n[2]),
+    .stage_rst_n (lane_stage_n[2]),
+    .rst_n       (lane_reset_n[2]),
+    .checks_on   ()
+  );
+
+  ame_reset_copy u_lane3_reset (
+    .clk         (core_clk),
+    .sync_rst_n  (core_reset_sync_n),
+    .test_mode   (test_mode),
+    .copy_rst_n  (lane_sync_n[3]),
+    .stage_rst_n (lane_stage_n[3]),
+    .rst_n       (lane_reset_n[3]),
+    .checks_on   ()
+  );
+
+  ame_reset_copy u_export_reset (
+    .clk         (core_clk),
+    .sync_rst_n  (core_reset_sync_n),
+    .test_mode   (test_mode),
+    .copy_rst_n  (export_sync_n),
+    .stage_rst_n (),
+    .rst_n       (export_reset_n),
+    .checks_on   ()
+  );
+
+  ame_reset_copy u_merger_reset (
+    .clk         (core_clk),
+    .sync_rst_n  (core_reset_sync_n),
+    .test_mode   (test_mode),
+    .copy_rst_n  (),
+    .stage_rst_n (),
+    .rst_n       (merger_reset_n),
+    .checks_on   (merger_checks_on)
+  );
+
+  ame_reset_copy u_register_reset (
+    .clk         (core_clk),
+    .sync_rst_n  (core_reset_sync_n),
+    .test_mode   (test_mode),
+    .copy_rst_n  (),
+    .stage_rst_n (),
+    .rst_n       (register_reset_n),
+    .checks_on   ()
+  );
+
+  // Each engine's reset register takes its lane's stage, so the engines
+  // and the top leave reset on the same edge.
+  always_ff @(posedge core_clk) begin
+    engine_reset_n <= lane_stage_n;
+  end
 
   ame_reset_sync u_fabric_reset_sync (
     .clk         (fabric_clk),
@@ -177,16 +254,16 @@ module ame_top
   // ==========================================================================
   // Port handshakes in reset
   // ==========================================================================
-  // The synchronized resets reach the port registers three cycles after the
-  // pins fall. Until then the handshakes are forced idle from the reset
-  // synchronizer (core) and from the pin itself (fabric). The fabric side
+  // The synchronized resets reach the port registers two cycles after the
+  // region copies fall. Until then the handshakes are forced idle from the
+  // region's copy (core) and from the pin itself (fabric). The fabric side
   // uses the pin because a transfer may start in the first cycle after it
   // rises, when the slave registers already hold their idle values.
-  assign lane0_tready  = slice_tready[0] & core_reset_sync_n;
-  assign lane1_tready  = slice_tready[1] & core_reset_sync_n;
-  assign lane2_tready  = slice_tready[2] & core_reset_sync_n;
-  assign lane3_tready  = slice_tready[3] & core_reset_sync_n;
-  assign exp_tvalid    = export_valid & core_reset_sync_n;
+  assign lane0_tready  = slice_tready[0] & lane_sync_n[0];
+  assign lane1_tready  = slice_tready[1] & lane_sync_n[1];
+  assign lane2_tready  = slice_tready[2] & lane_sync_n[2];
+  assign lane3_tready  = slice_tready[3] & lane_sync_n[3];
+  assign exp_tvalid    = export_valid & export_sync_n;
   assign ahb_hreadyout = slave_ready | ~fabric_rst_n;
   assign ahb_hresp     = slave_response & fabric_rst_n;
 
@@ -195,7 +272,7 @@ module ame_top
   // ==========================================================================
   ame_ingress_slice u_ingress0 (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (lane_reset_n[0]),
     .in_tdata   (lane0_tdata),
     .in_tkeep   (lane0_tkeep),
     .in_tlast   (lane0_tlast),
@@ -220,7 +297,7 @@ module ame_top
 
   ame_ingress_slice u_ingress1 (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (lane_reset_n[1]),
     .in_tdata   (lane1_tdata),
     .in_tkeep   (lane1_tkeep),
     .in_tlast   (lane1_tlast),
@@ -245,7 +322,7 @@ module ame_top
 
   ame_ingress_slice u_ingress2 (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (lane_reset_n[2]),
     .in_tdata   (lane2_tdata),
     .in_tkeep   (lane2_tkeep),
     .in_tlast   (lane2_tlast),
@@ -270,7 +347,7 @@ module ame_top
 
   ame_ingress_slice u_ingress3 (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (lane_reset_n[3]),
     .in_tdata   (lane3_tdata),
     .in_tkeep   (lane3_tkeep),
     .in_tlast   (lane3_tlast),
@@ -403,14 +480,36 @@ module ame_top
   // ==========================================================================
   // Record merger, FIFO and export
   // ==========================================================================
+  // Record stage on engine 0
+  // Engine 0's record pins lie about 600 um from the merger column, too far
+  // for rec_tready inside the engine's share of the period, so its record
+  // port is registered once more on the way.
+  ame_record_stage #(
+    .WIDTH (193)
+  ) u_record_stage0 (
+    .clk       (core_clk),
+    .rst_n     (merger_reset_n),
+    .in_valid  (rec_tvalid[0]),
+    .in_data   ({rec_tlast[0], rec_tdata[0]}),
+    .in_ready  (rec_tready[0]),
+    .out_valid (merger_tvalid[0]),
+    .out_data  ({merger_tlast[0], merger_tdata[0]}),
+    .out_ready (merger_tready[0])
+  );
+
+  assign merger_tdata[3:1]  = rec_tdata[3:1];
+  assign merger_tlast[3:1]  = rec_tlast[3:1];
+  assign merger_tvalid[3:1] = rec_tvalid[3:1];
+  assign rec_tready[3:1]    = merger_tready[3:1];
+
   ame_merger u_merger (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .checks_on   (core_checks_on),
-    .rec_tdata   (rec_tdata),
-    .rec_tlast   (rec_tlast),
-    .rec_tvalid  (rec_tvalid),
-    .rec_tready  (rec_tready),
+    .rst_n       (merger_reset_n),
+    .checks_on   (merger_checks_on),
+    .rec_tdata   (merger_tdata),
+    .rec_tlast   (merger_tlast),
+    .rec_tvalid  (merger_tvalid),
+    .rec_tready  (merger_tready),
     .write_valid (merged_valid),
     .write_data  (merged_data),
     .write_stamp (merged_stamp),
@@ -419,8 +518,8 @@ module ame_top
 
   ame_record_fifo u_record_fifo (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .checks_on   (core_checks_on),
+    .rst_n       (merger_reset_n),
+    .checks_on   (merger_checks_on),
     .write_valid (merged_valid),
     .write_data  ({96'd0, merged_stamp, 32'd0, merged_data}),
     .write_ready (merged_ready),
@@ -433,7 +532,7 @@ module ame_top
     .WIDTH (416)
   ) u_export_slice (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (export_reset_n),
     .in_valid  (fifo_valid),
     .in_data   (fifo_data[415:0]),
     .in_ready  (fifo_room),
@@ -462,7 +561,7 @@ module ame_top
     .ahb_hreadyout   (slave_ready),
     .ahb_hresp       (slave_response),
     .ahb_hrdata      (ahb_hrdata),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (register_reset_n),
     .request         (request),
     .held_address    (held_address),
     .held_write      (held_write),
@@ -473,7 +572,7 @@ module ame_top
 
   ame_core_regs u_core_regs (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (register_reset_n),
     .fabric_rst_n    (fabric_reset_n),
     .request         (request),
     .held_address    (held_address),

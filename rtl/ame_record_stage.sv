@@ -1,0 +1,54 @@
+// ============================================================================
+// ame_record_stage.sv : register slice on an engine's record port
+// ============================================================================
+module ame_record_stage #(
+  parameter int WIDTH = 193
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // beats from the engine
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             in_ready,
+
+  // beats to the merger
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_ready
+);
+
+  logic [WIDTH-1:0] skid_data;
+  logic             skid_valid;
+  logic             accept;
+  logic             advance;
+
+  assign accept   = in_valid & in_ready;
+  assign advance  = out_ready | ~out_valid;
+  assign in_ready = ~skid_valid;
+
+  // occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      out_valid  <= ~advance | skid_valid | accept;
+      skid_valid <= ~advance & (skid_valid | accept);
+    end
+  end
+
+  // beat registers
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= in_data;
+    end
+  end
+
+endmodule
