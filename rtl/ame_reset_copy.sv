@@ -17,6 +17,9 @@ module ame_reset_copy (
   // next edge after it. Like the synchronizer's stages it keeps its
   // asynchronous reset and stays off the chains, so in test mode the
   // synchronized reset, and with it the reset pin, drives the output.
+  // The top is flattened in synthesis, which would merge the copies of all
+  // regions into one flop, so the copy is kept.
+  (* keep *)
   always_ff @(posedge clk or negedge sync_rst_n) begin
     if (!sync_rst_n) begin
       copy <= 1'b0;
@@ -28,7 +31,9 @@ module ame_reset_copy (
   assign copy_rst_n = test_mode ? sync_rst_n : copy;
 
   // Two plain flops take the asynchronous assertion onto one edge for the
-  // region's synchronous resets.
+  // region's synchronous resets. They are kept for the same reason, since
+  // the last one has the same input as an engine's reset register.
+  (* keep *)
   always_ff @(posedge clk) begin
     stage_rst_n <= copy_rst_n;
     rst_n       <= stage_rst_n;

@@ -234,9 +234,14 @@ module ame_top
   );
 
   // Each engine's reset register takes its lane's stage, so the engines
-  // and the top leave reset on the same edge.
-  always_ff @(posedge core_clk) begin
-    engine_reset_n <= lane_stage_n;
+  // and the top leave reset on the same edge. It is kept apart from the
+  // lane's own reset register, which has the same input, because the two
+  // stand at opposite edges of the engine.
+  for (genvar e = 0; e < 4; e++) begin : g_engine_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      engine_reset_n[e] <= lane_stage_n[e];
+    end
   end
 
   ame_reset_sync u_fabric_reset_sync (
