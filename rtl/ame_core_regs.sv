@@ -76,9 +76,8 @@ module ame_core_regs
   // Access sequence
   // ==========================================================================
   assign start       = (state == IDLE) & request_sync & fabric_active;
-  assign table_mark  = start;
   assign table_write = command_write & (command_page == 4'h0) & word_present[command_word];
-  assign settled     = settle == 3'd4;
+  assign settled     = settle == 3'd5;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,10 +122,20 @@ module ame_core_regs
   // have entered their engines and passed the walker input stage, where the
   // carried bytes of a first beat are matched. Those beats may have been
   // accepted before the write's transfer, so they must meet the old table.
-  // The lanes' counts lie across the die and are registered here, so they
-  // take the mark a cycle after the start and show it a cycle after that.
-  // The first two cycles in LOAD are therefore counted whatever the lanes
+  // The lanes' counts lie up to 800 um away, with a run across the engine
+  // row where no repeater stands, so the mark is registered here and again
+  // in each lane, and the lanes' state is registered on its way back. The
+  // counts take the mark two cycles after the start and show it two cycles
+  // later, so the first three cycles in LOAD are counted whatever the lanes
   // show, and the last two need them clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_mark <= 1'b0;
+    end else begin
+      table_mark <= start;
+    end
+  end
+
   always_ff @(posedge clk) begin
     lanes_seen_clear <= lanes_clear;
   end
@@ -134,7 +143,7 @@ module ame_core_regs
   always_ff @(posedge clk) begin
     if (start) begin
       settle <= 3'd0;
-    end else if (state == LOAD && (lanes_seen_clear || settle < 3'd2) && !settled) begin
+    end else if (state == LOAD && (lanes_seen_clear || settle < 3'd3) && !settled) begin
       settle <= settle + 3'd1;
     end
   end

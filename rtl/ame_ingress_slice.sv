@@ -82,9 +82,10 @@ module ame_ingress_slice (
   // A table write waits until the beats held here at its start have entered
   // the engine. They may have been accepted before its transfer, and the
   // engine can hold them for as long as its buffers are full. The mark comes
-  // from the core registers across the die and is registered here first, so
-  // the count takes the beats held a cycle after the start, which still
-  // holds every beat held at the start that has not left.
+  // registered from the core registers across the die and is registered
+  // here again, so the count takes the beats held two cycles after the
+  // start. Those still include every beat held at the start that has not
+  // left, since the slice passes beats on in order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark <= 1'b0;
