@@ -137,6 +137,48 @@ puts [format "  merger fence: %d registers and %d gates, %.0f um2 in %.0f um2 of
   $area $fence_area]
 
 # ============================================================================
+# Core reset synchronizer fence
+# ============================================================================
+# The 960 ps bound from core_rst_n into the synchronizer's stages counts
+# from the mean clock arrival, which leaves about 100 ps for the port, its
+# buffer and the wire once the tree is built. Before the tree the bound is
+# loose, so global placement would not keep the stages near the pin. The
+# stages and the gates on the port's net are therefore held in a box at
+# the pin.
+set reset_port [$block findBTerm $reset_sync_port]
+set reset_pin  [$reset_port getBBox]
+set pin_x      [expr { ([$reset_pin xMin] + [$reset_pin xMax]) / 2 }]
+set half_width [expr { round($reset_sync_box_width * $dbu / 2) }]
+set box_height [expr { round($reset_sync_box_height * $dbu) }]
+
+set reset_cells {}
+foreach inst [$block getInsts] {
+  foreach pattern $reset_sync_flops {
+    if { [string match $pattern [$inst getName]] } {
+      lappend reset_cells $inst
+    }
+  }
+}
+foreach iterm [[$reset_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if { [$iterm isInputSignal] && ![[$inst getMaster] isSequential] && [lsearch -exact $reset_cells $inst] < 0 } {
+    lappend reset_cells $inst
+  }
+}
+
+set reset_region [odb::dbRegion_create $block reset_sync_fence]
+$reset_region setRegionType EXCLUSIVE
+odb::dbBox_create $reset_region [expr { $pin_x - $half_width }] [expr { [$core yMax] - $box_height }] \
+  [expr { $pin_x + $half_width }] [$core yMax]
+set reset_group [odb::dbGroup_create $block reset_sync_fence]
+$reset_region addGroup $reset_group
+foreach inst $reset_cells {
+  $reset_group addInst $inst
+}
+puts [format "  reset synchronizer fence: %d cells at %s, %.1f x %.1f um" [llength $reset_cells] \
+  $reset_sync_port $reset_sync_box_width $reset_sync_box_height]
+
+# ============================================================================
 # Global placement
 # ============================================================================
 set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
@@ -149,10 +191,12 @@ set_global_routing_layer_adjustment M2-$routing_top_layer $layer_adjustment
 global_placement -timing_driven -routability_driven -density $placement_density \
   -keep_resize_below_overflow 0
 
-# Later repair buffers join no group, so the fence goes once the merger
-# has its place.
+# Later repair buffers join no group, so the fences go once the merger
+# and the synchronizer have their places.
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+odb::dbGroup_destroy $reset_group
+odb::dbRegion_destroy $reset_region
 
 # Timing-driven placement adds buffers, whose supply pins are still open.
 global_connect

@@ -125,9 +125,10 @@ set scan_out_port         scan_out
 # when the flop counts call for another split.
 set scan_chain_clocks     {core_clk core_clk core_clk core_clk core_clk core_clk core_clk fabric_clk}
 
-# Reset synchronizer flops keep their asynchronous reset, which no ASAP7
-# scan flop has, so they stay off the chains.
-set unscanned_flops       {u_core_reset_sync.stage* u_fabric_reset_sync.stage*}
+# Reset synchronizer flops and the core reset's regional copies keep their
+# asynchronous reset, which no ASAP7 scan flop has, so they stay off the
+# chains.
+set unscanned_flops       {u_core_reset_sync.stage* u_fabric_reset_sync.stage* u_*_reset.copy*}
 
 # First stages of the two-flop synchronizers, which must not end a chain
 set sync_first_stage      *sync.meta*
@@ -142,6 +143,13 @@ set layer_adjustment      0.25
 # Registers kept in the merger column during global placement, with the
 # gates of their input cones
 set merger_cells          {u_merger.* u_record_fifo.* u_export_slice.*}
+
+# Core reset synchronizer held at its pin during global placement, with
+# the gates on the pin's net
+set reset_sync_port       core_rst_n
+set reset_sync_flops      {u_core_reset_sync.stage*}
+set reset_sync_box_width  16.0
+set reset_sync_box_height 5.4
 
 # The engines fill the row's height and no cell stands in the channels, so
 # a repeater that repair sets over an engine can lie half an engine's

@@ -163,6 +163,15 @@ set_max_delay $reset_bypass_delay -ignore_clock_latency -from [get_ports core_rs
 # Removal is not checked at an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]
 
+# The flow leaves test_mode free, so it sees the synchronizer's stages reach
+# the lanes' tready and exp_tvalid through a regional copy's test bypass.
+# That path needs test_mode low at the synchronizer and high at the copy,
+# so it exists in neither sign-off mode, where test_mode is a constant.
+if {$sdc_mode eq "flow"} {
+    set_false_path -from [get_cells {u_core_reset_sync.stage*}] \
+        -to [get_ports {lane*_tready exp_tvalid}]
+}
+
 # fabric_rst_n enters the fabric reset synchronizer in the same way.
 set_max_delay 960 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_cells {u_fabric_reset_sync.stage*}]
 
