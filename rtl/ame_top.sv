@@ -244,6 +244,8 @@ module ame_top
     end
   end
 
+  // The fabric reset passes two more flops before it fans out, so an
+  // asynchronous assertion reaches every synchronous flop on the same edge.
   ame_reset_sync u_fabric_reset_sync (
     .clk         (fabric_clk),
     .async_rst_n (fabric_rst_n),
@@ -259,11 +261,11 @@ module ame_top
   // ==========================================================================
   // Port handshakes in reset
   // ==========================================================================
-  // The synchronized resets reach the port registers two cycles after the
-  // region copies fall. Until then the handshakes are forced idle from the
-  // region's copy (core) and from the pin itself (fabric). The fabric side
-  // uses the pin because a transfer may start in the first cycle after it
-  // rises, when the slave registers already hold their idle values.
+  // The port registers see a reset two cycles after the region's copy
+  // (core) or the synchronizer (fabric) falls. Until then the handshakes are
+  // forced idle from the region's copy and from the pin itself. The fabric
+  // side uses the pin because a transfer may start in the first cycle after
+  // it rises, when the slave registers already hold their idle values.
   assign lane0_tready  = slice_tready[0] & lane_sync_n[0];
   assign lane1_tready  = slice_tready[1] & lane_sync_n[1];
   assign lane2_tready  = slice_tready[2] & lane_sync_n[2];
