@@ -159,10 +159,10 @@ module ame_top
   );
 
   // Reset tree
-  // Each region takes its own copy of the synchronized reset, so that the
-  // only wire across the die is the synchronizer's output into the copies,
-  // with a cycle of its own. Every copy sits at the same depth, so all
-  // regions leave reset on the same edge.
+  // Each region takes its own copy of the synchronized reset, so that every
+  // reset wire across the die runs from one flop to the next and has a cycle
+  // of its own. Every copy sits at the same depth, so all regions leave reset
+  // on the same edge.
   ame_reset_copy u_lane0_reset (
     .clk         (core_clk),
     .sync_rst_n  (core_reset_sync_n),
