@@ -168,8 +168,16 @@ further needs a register stage in the strip or new budgets. The top of
 run 49 is 699.840 x 349.920 um, and its north strip runs about 600 um from
 the merger column to engine 0. On the routed top of run 51, before the
 repair on extracted wires, the merger's rec_tready reaches engine 0 437 ps
-after its register's clock, for -195.3 ps at WC. No register stage has been
-added and the budgets have not been derived again (ame_top:slack).
+after its register's clock, for -195.3 ps at WC. Engine 0's record port
+therefore passes a register slice in the top (implementation plan, section
+8.9), so the run to the merger lies between two top registers. Global
+placement put the slice's ready register about 265 um east of engine 0's
+east edge, and after the tree and its repair it reaches the engine at
+-19.6 ps at WC, where the merger's register reached it at -196.8 ps at
+global route in run 55. The merger's ``rec_tready`` reaches engine 1 at
+-70.4 ps at the same stage. The cfg bus into engines 2 and 3 runs about
+450 and 600 um from the table register and has no such stage, and the
+budgets have not been derived again (ame_top:slack).
 
 Two rules follow for the engine. An input must not reach an output through
 logic alone, because the two budgets then sum to more than the period (for
@@ -183,9 +191,9 @@ mode's budget rather than 258 ps (section 4).
 ============
 
 The top has timing exceptions beyond case analysis in both sign-off
-modes, and each level has one more in the flow alone. There is no
-multicycle path, no false path inside one clock and no clock group. The
-exceptions are listed in the following table.
+modes. Each level has one more in the flow alone, and the top a second.
+Neither sign-off mode has a multicycle path, a false path inside one clock
+or a clock group. The exceptions are listed in the following table.
 
 .. table:: Table 6: timing exceptions
 
@@ -207,6 +215,9 @@ exceptions are listed in the following table.
    max delay of the AHB output budget plus 960,       top     fabric_rst_n forces ahb_hreadyout and
    from fabric_rst_n to ahb_hreadyout and ahb_hresp           ahb_hresp idle through one gate, and the
                                                               output delay counts inside the bound
+   false path, in the flow only, from the core        top     The path passes the test bypass of the
+   reset synchronizer's stages to laneN_tready and            synchronizer and of a regional copy, which
+   exp_tvalid                                                 need test_mode at 0 and at 1 (below)
    max delay 960, ignoring clock latency, from        top     Four-phase handshakes with held data and
    core_clk to fabric_clk and back                            two-flop synchronizers (below)
    false path for hold from core_clk to fabric_clk    top     Asynchronous clocks, no hold relation
@@ -229,6 +240,28 @@ on every path from core_rst_n, the flow read -1,254.7 ps after repair at
 the clock tree on the bypass into exp_tvalid (run 49). Both bounds cover
 every path from the reset ports, because sign-off requires an asynchronous
 input that is cut for hold to carry a maximum delay on all of its paths.
+
+The input delay of each reset port is referred to the register nearest
+the mean clock arrival, so once the tree is built the 960 ps bound into a
+synchronizer leaves only 960 ps less that arrival for the port, its buffer
+and the wire. Every port has a buffer from the placement stage on, and with
+it the core reset synchronizer, which stood behind two repeaters 198.5 ps
+from its pin on the placed top, missed its bound by 85.1 and 74.3 ps at
+global route (run 55). The synchronizer and the gates on its pin's net are
+therefore fenced at the pin during global placement (implementation plan,
+section 8.9), which leaves 33.1 ps from the pin to the stages. After the
+tree and its repair the bound is met with +80.4 ps at WC.
+
+The core reset reaches its regions through regional copies (implementation
+plan, section 3), each of which passes the synchronizer's output in test
+mode. The flow leaves ``test_mode`` free, so it also times the
+synchronizer's stages through a copy's bypass into ``laneN_tready`` and
+``exp_tvalid``. No such path exists in either sign-off mode. The
+synchronizer's stages reach its output only with ``test_mode`` at 0, and
+the copy passes that output to its port gate only with ``test_mode`` at 1.
+Both multiplexers are driven from the same port, so the flow alone cuts
+these paths. In func the port gates take the copies' own flops, and in
+scan_shift the reset pin.
 
 The crossing bound is one core period, 960 ps. Handshake data is held from
 before the request until the acknowledge returns, and the receiving side

@@ -520,6 +520,14 @@ flows start new streams), the keyword table in every copy, the counters, the
 FIFO and every record in flight. While it lasts, every ``laneN_tready`` and
 ``exp_tvalid`` is low.
 
+The release passes the reset synchronizer's two flops, a regional copy of the
+synchronized reset for each lane, the export, the merger and the registers,
+and two more flops in each region. The block's registers therefore leave
+reset at the fifth core clock edge at which ``core_rst_n`` is high, and
+``laneN_tready`` rises at the earliest after the sixth. The regional copies
+add one cycle to the release. They are cleared asynchronously, so they add
+nothing to the assertion.
+
 After the release, each lane discards the beats it accepts up to and including
 the first one with ``tlast``, because the lane may have been reset in the
 middle of a segment. Upstream sends a one-beat flush segment first where it
@@ -553,7 +561,9 @@ core domain is out of reset as seen by the fabric domain (STATUS bit 0 low).
 
 While ``test_mode`` is high, the output of each reset synchronizer follows
 its reset pin (``core_rst_n`` or ``fabric_rst_n``) directly, so the
-synchronized resets are controlled from the scan ports during capture. The
-synchronizer's own flops have an asynchronous reset and are on no chain.
+synchronized resets are controlled from the scan ports during capture. Each
+regional copy of the core reset passes the synchronizer's output in the same
+way, so it too follows ``core_rst_n``. The flops of the synchronizers and of
+the regional copies have an asynchronous reset and are on no chain.
 ``test_mode`` is low in function, and the resets then behave as sections 7.1
 to 7.3 give.

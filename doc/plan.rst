@@ -619,10 +619,24 @@ test_mode at 0) and ``scan_shift`` (both at 1, 100 MHz). Sign-off times setup
 at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV derates, and with
 10% in place of 5% on the typical-only fakeram views.
 
-Each asynchronous reset enters a reset synchronizer in its own domain, and its
-output passes two more flops before it drives any synchronous reset. Every
-other flop has a synchronous reset, because ASAP7 scan flops have none. The
-engines take a registered copy of the synchronized core reset. The keyword
+Each asynchronous reset enters a reset synchronizer in its own domain. The
+fabric reset's output passes two more flops before it drives any synchronous
+reset. The core reset is spread as a tree. Its synchronizer stands at the
+``core_rst_n`` pin and clears a regional copy for each lane slice, the export
+slice, the merger with the record FIFO, and the core registers, and each copy
+passes two more flops in its region before it drives any synchronous reset.
+A copy is cleared asynchronously and released on the edge after the
+synchronizer, so the tree adds one cycle to the release and none to the
+assertion. Every reset wire across the die then runs from one flop to the
+next without logic between, so it has a cycle of its own. The lanes' ``tready``
+and ``exp_tvalid`` are forced low from their region's copy. Every flop other
+than those of the synchronizers and the copies has a synchronous reset,
+because ASAP7 scan flops have none. Each engine has a reset register of its
+own, which takes the first stage flop of its lane's region, so the engines
+and the top leave reset on the same edge. Synthesis flattens the top and
+merges flops with the same inputs, which left one reset register for all
+four engines, so the copies, their stage flops and the engines' registers
+are kept. The keyword
 table's master copy sits in the core domain, and AHB accesses reach it through
 a four-phase handshake with held data. An address phase that arrives while the
 fabric reset is being released is held and served after the release. The hold
@@ -791,7 +805,7 @@ the RTL. Their pins on the top's north edge stand straight above the engine's
 own. The top's own flops form chains 32 to 39. The engines' chains are not
 concatenated into the top's, because an engine chain already holds about
 2,920 flops (23,374 flops in the synthesized engine of run 34) and a top core
-chain about 1,230, so a joined chain would lengthen the shift by more than
+chain about 1,290, so a joined chain would lengthen the shift by more than
 half. ``scan_en`` and ``test_mode`` are shared by the top and all four
 engines.
 
@@ -806,9 +820,9 @@ links still add about 15% to the placed wire (run 40).
 
 Scan is added in the layout, as in the engine. After the power grid the
 stage ``2_scan`` rebuilds every DFFHQN flop as its SDFH twin with ``SE`` on
-``scan_en``. The four flops of the two reset synchronizers keep their
-asynchronous reset and stay off the chains, since no ASAP7 scan flop has a
-reset. The top has no clock gates. The stage fails on any other register
+``scan_en``. The four flops of the two reset synchronizers and the seven
+regional copies of the core reset keep their asynchronous reset and stay off
+the chains, since no ASAP7 scan flop has a reset. The top has no clock gates. The stage fails on any other register
 without a scan twin and on a clock gate whose ``SE`` is not ``scan_en``.
 
 The chains are stitched in ``3_gpl`` after global placement. No chain
@@ -829,11 +843,11 @@ The chains of the synthesized top are given in the following table.
    ======  ==========  =====  ======================================
    Chains  Clock       Flops  Flops a chain
    ======  ==========  =====  ======================================
-   32-38   core_clk    8,629  1,232 or 1,233 (share 7.90 of 8)
-   39      fabric_clk  103    103 (share 0.10 of 8, raised to 1)
+   32-38   core_clk    9,050  1,292 or 1,293 (share 7.91 of 8)
+   39      fabric_clk  105    105 (share 0.09 of 8, raised to 1)
    ======  ==========  =====  ======================================
 
-``scan_en`` drives about 8,730 scan enables and the four engines' pins, and
+``scan_en`` drives about 9,160 scan enables and the four engines' pins, and
 changes only at the 10 ns tester clock. The flow's constraints therefore bound
 it to 6 ns from the port in place of one core period. That is the 10 ns
 shift period less the shift mode's 4 ns input delay. Hold is still repaired
@@ -1142,7 +1156,9 @@ register slice while the engine held ``in_tready`` low with all entries
 held, and reached the matcher after the write, so it was matched against the
 new table. A table write now waits in the core registers until every lane
 slice has passed on the beats it held when the write's request arrived, and
-two cycles more for their carried bytes at the walker input stage.
+two cycles more for their carried bytes at the walker input stage. The mark
+that starts each slice's count and the slices' clear state cross the die, so
+each is registered at its far end (section 8.9).
 
 An entry lives from the segment's lookup to its write-back load, about 8
 cycles of fixed latency plus the backlog ahead of it, so 8 entries hold
@@ -1318,3 +1334,112 @@ the merger column; the north strip's height comes from its wires, with
 global route at no overflow; the top's register tree is balanced against the
 engines' insertion delay from their views; and the top's grid is sized for
 its 1.5% share with sources at the bump pitch.
+
+8.9 Top paths across the die
+----------------------------
+
+At global route the top around trial views of the revised engine missed
+setup on paths that cross the die in one cycle with logic at one end (run
+55). The synchronized core reset drove ``exp_tvalid`` and the lanes'
+``tready`` through one gate from the synchronizer, and one register, shared
+by synthesis with the engines' reset, drove every synchronous reset of the
+top. The table mark ran from the core registers at the west end of the north
+strip into each lane's count, the lanes' clear state ran back into the
+settle count, and the merger's ``rec_tready`` ran about 600 um to engine 0.
+The 960 ps bound from ``core_rst_n`` into its synchronizer also missed, since
+the port's buffer and its wire lie on it.
+
+Each of these paths now has a register added on its way, so that its long
+wire shares a cycle with at most a gate:
+
+* The core reset is spread through regional copies (section 3), and each
+  port gate takes the copy of its own region.
+* The core registers register the table mark and each lane slice registers
+  it again before its count. The core registers also register the lanes'
+  clear state. A table write whose lanes hold no beat takes effect 3 cycles
+  later than before.
+* Engine 0's record port passes a register slice in the top
+  (``ame_record_stage``, 193 bits), which keeps record order and one beat a
+  cycle. Engines 1 to 3 lie within about 450 um of the merger column and
+  keep their direct port.
+* The core reset synchronizer and the gates on its pin's net are held in a
+  16 x 5.4 um fence at the ``core_rst_n`` pin during global placement.
+
+The following table gives the worst WC setup slack of each class on the
+placed top (``3_place``, placement estimates, ideal clocks, before any
+timing repair), from the flow of cd56a1c and of this revision on the same
+trial views at 4 threads.
+
+.. table:: Table 21: worst placed classes across the die, WC setup in ps
+
+   =====================================================  ==========  ==========
+   Class                                                  cd56a1c     cc24bf1
+   =====================================================  ==========  ==========
+   Core reset into ``exp_tvalid``                         -706.2      +32.9
+   Core reset into ``lane3_tready``                       -592.9      +180.2
+   Core reset into ``lane0_tready`` to ``lane2_tready``   -435.0      +198.8
+   Synchronizer into the regional copies                  .           +160.4
+   Reset registers into their loads                       -270.1      +222.8
+   Table mark into ingress 3's count                      -89.2       +477.6
+   Settle count                                           -328.7      +197.0
+   Lanes' clear state into the core registers             .           +381.2
+   ``rec_tready`` into engine 0                           -219.2      +134.7
+   ``rec_tready`` into engine 1                           +53.0       +56.1
+   ``core_rst_n`` into the synchronizer, arrival          198.5       33.1
+   Configuration into engine 3                            -309.7      -386.7
+   Configuration into engine 2                            -260.5      -337.0
+   Whole top, WNS                                         -706.2      -386.7
+   Whole top, TNS                                         -8,527.0    -4,647.5
+   =====================================================  ==========  ==========
+
+Every class that the changes address meets on the placed top. Before them
+the reset came from one register whose loads covered the die, and the
+synchronizer stood 198.5 ps from its pin behind two repeaters. Hold at BC
+is -4.7 ps at placement (-9.1 ps before), on the merger's write into the
+FIFO macros.
+
+The configuration bus from the table register at the west end into engines
+2 and 3 is now the worst class. It is not changed here, and it is 77 ps
+worse than on the placement before.
+
+The revision was taken on through the clock tree, its repair and global
+route with the same views and threads. The following table gives the flow's
+own figures by stage against run 55, which is the flow of cd56a1c.
+
+.. table:: Table 22: the top by stage, setup / hold in ps
+
+   ==========  ==========================  ==========================
+   Stage       Run 55                      cc24bf1
+   ==========  ==========================  ==========================
+   3_place     -706.2 (SS)                 -386.7 (SS)
+   4_cts       WC -707.5 / -60.2           WC -639.7 / -71.0
+               BC -258.5 / -83.1           BC -12.5 / -86.0
+   4_repair    WC -351.4 / +11.5           WC -184.4 / +10.5
+               BC -173.3 / +7.1            BC +225.7 / +5.9
+               (3,641 hold buffers)        (3,582 hold buffers)
+   5_grt       WC -297.1 / +6.6            WC -104.2 / not read
+               BC -107.5 / -11.4           (before its repair)
+   ==========  ==========================  ==========================
+
+Global route found no overflow (13.10% of the resources). On its
+parasitics, before the repair of that stage, setup at WC was -104.2 ps (TNS
+-7,347.5 ps, 140 endpoints), worst into engine 0's ``cfg_addr[1]``, against
+-297.1 ps for run 55 after its repair. The repair was stopped before it
+finished, so no class was read on the globally routed top, and hold there
+is not known.
+
+After the tree and its repair (``4_repair``, placement estimates,
+propagated clocks) the core reset reaches ``exp_tvalid`` at +41.1 ps and the
+lanes' ``tready`` at +188.1 ps or better, ``core_rst_n`` meets its bound into
+the synchronizer with +80.4 ps, the synchronizer reaches the copies at
++110.0 ps and the settle count is at +41.5 ps, all at WC. Four classes miss
+there:
+
+* the configuration bus into engines 3 and 2, -184.4 and -134.3 ps,
+* ``rec_tready`` into engine 1 from the merger, -70.4 ps,
+* the reset of the core registers' table mark register, -31.6 ps,
+* ``rec_tready`` into engine 0 from its record slice, -19.6 ps. Global
+  placement put the slice's ready register at x = 408.9 um, about 265 um
+  east of the engine's east edge, rather than at its record pins.
+
+None of these is fixed in this revision.
