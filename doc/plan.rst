@@ -1534,7 +1534,7 @@ placed top (``3_place``, placement estimates, ideal clocks, before any
 timing repair), from the flow of cd56a1c and of this revision on the same
 trial views at 4 threads.
 
-.. table:: Table 21: worst placed classes across the die, WC setup in ps
+.. table:: Table 23: worst placed classes across the die, WC setup in ps
 
    =====================================================  ==========  ==========
    Class                                                  cd56a1c     cc24bf1
@@ -1570,7 +1570,7 @@ The revision was taken on through the clock tree, its repair and global
 route with the same views and threads. The following table gives the flow's
 own figures by stage against run 55, which is the flow of cd56a1c.
 
-.. table:: Table 22: the top by stage, setup / hold in ps
+.. table:: Table 24: the top by stage, setup / hold in ps
 
    ==========  ==========================  ==========================
    Stage       Run 55                      cc24bf1
