@@ -78,7 +78,7 @@ The engine contains the units below, one module per file.
    TLS walker                       ame_tls_walker          ClientHello fields up to server_name, one a cycle
    Walker window                    ame_beat_window         Segment queue, beat fetch and two-beat window of a walker
    Late select                      ame_late_select (8)     View and entry flags of a walker window, chosen by pop and retire
-   Register copy                    ame_register_copy (40)  Copy of a register that synthesis must not merge with its twins
+   Register copy                    ame_register_copy (94)  Copy of a register that synthesis must not merge with its twins
    Walker event queue               ame_walker_events       Field events of a walker, two entries
    HTTP scanner                     ame_http_scanner        Method, target, Host value, status code
    Capture and record builder       ame_record_builder      Field bytes to records, chained records, record queue
@@ -112,6 +112,12 @@ its start. Each stage keeps its own part of the stream's state, and the parse
 state leaves a cycle after the value stage's last beat, from registers alone.
 The view is registered without further logic a cycle before the first beat
 is scanned, together with the check of the first four bytes for both modes.
+The scan stage also registers the beat's index and its field slot, one-hot,
+with the flags, and the entry selects and the slot writes take copies of
+the first-beat flag and of the view flag of their own, so the fan-out of
+those flags stays off the field places. The entry state of a segment that
+takes its view is decoded as the view is registered, so the scan stage
+picks it with one select.
 The result of an origin scanned just before has not reached the origin's
 entry then, so a segment whose origin is the last segment scanned takes the
 scan stage's registers instead, which still hold that segment's end state. A
@@ -342,14 +348,24 @@ Each beat of a segment that a walker or the HTTP scanner parses is written at
 the lookup stage into the lowest free slot of the beat buffer, which holds 16
 beats. Beats of segments without a parser hint are not written, since only
 the matcher reads them, at the lookup stage. Each slot sits behind its own
-clock gate and keeps the beat with its tag (segment entry and beat index)
-and two need bits, one for the segment's unit and one for the record
-builder. A slot whose bits are both clear is free in the next cycle, so the
-free mask, not arrival order, decides which slots are reused. ``in_tready``
-is taken from a registered count of free slots that counts the beat at the
-lookup stage and the beat just accepted. The count takes a slot whose builder
+clock gate and keeps the beat with its tag (segment entry and beat index) and
+two need bits, one for the segment's unit and one for the record builder. A
+slot whose bits are both clear is free in the next cycle, so the free mask,
+not arrival order, decides which slots are reused. ``in_tready`` is taken
+from a registered count of free slots that counts the beat at the lookup
+stage and the beat just accepted. The count takes a slot whose builder
 release is registered as free, because that release clears the need bit in
-the next cycle.
+the next cycle. A walker's finish comes from a register placed with the
+walker, across the engine, so the slots it frees count as one at most, added
+at the three thresholds behind the count of the other slots. Counting every
+slot that a finish frees stalls no bench run less. A walker's gap is zero
+while it is between fields, so both walkers' gap ports carry the finish gap
+in the retire cycle, and the count takes a finish's builder releases from
+that cycle's registered gap compare, leaving out a slot written in that
+cycle. The window's gap port is selected by a copy of the finish flag of its
+own. The ingress registers the beat's segment entry at the port, so the slot
+writes and their clock gates start from registers and not from the first-beat
+flag.
 
 The builder reads the buffer through its own port, by tag. The four walkers
 share a second port. A walker asks for a beat by segment entry and beat
@@ -387,18 +403,22 @@ The need bits are cleared as the following table gives.
 
 Each walker keeps a window of two beats and no other copy of a beat. A walker
 asks for the next beat of its segment queue while an entry is free, so the
-request is formed from registers alone, and a walk that moves past every
-beat already fetched jumps straight to the beat of its position. Once the
-head segment is fetched to its end, the next segment's first beats go into
-the free entries, so a short query's successor is at hand at the retire.
-There is no landing register and no early mode. The queue's head, next and
-later flags are registered from its next pointers, so a walker decides a
-segment start from flops. The TLS walker's need beat is a register loaded
-beside its positions. The DNS walker registers its need beat from the walk
-registers, so it follows the position a cycle late, and a retire clears it
-because the window and the buffer apply it to the next segment at once. A
-late need beat is never past the true one, so it only delays pops, skips and
-releases by a cycle. The DNS between flag is decoded from the phase register.
+request is formed from registers alone, and a walk that moves past every beat
+already fetched jumps straight to the beat of its position. Once the head
+segment is fetched to its end, the next segment's first beats go into the
+free entries, so a short query's successor is at hand at the retire. There is
+no landing register and no early mode. The queue's head, next and later flags
+are registered from its next pointers, so a walker decides a segment start
+from flops. A DNS walker registers the compare of the view's segment with the
+queue's head and next segments of the next cycle, so a start is decided from
+three flags and the view's own, and the queue's fill flags do not reach the
+walk registers or the byte select's copies. The TLS walker's need beat is a
+register loaded beside its positions. The DNS walker registers its need beat
+from the walk registers, so it follows the position a cycle late, and a
+retire clears it because the window and the buffer apply it to the next
+segment at once. A late need beat is never past the true one, so it only
+delays pops, skips and releases by a cycle. The DNS between flag is decoded
+from the phase register.
 
 The registered grant and the late DNS need beat add no stall cycle inside the
 tolerance, and the workload run keeps 0 extra stall cycles at 1.994 export
@@ -420,7 +440,9 @@ the step and what is kept out of it.
    Step            Byte at the current position from the 64 bytes of the window, compared with
                    the distances to the limit, the message end and the next beat, which are
                    formed from registers beside the multiplexer, and the next position. The
-                   DNS byte select takes the position's low bits from twelve copies of them
+                   DNS byte select takes the position's low bits from twelve copies of them,
+                   and the TLS byte select from one copy for about 20 multiplexers of
+                   each shifter step
    Pop, retire     Registered decisions of the next cycle. The pop drops the low beat once
                    the registered need beat lies past it and it is not the segment's last.
                    The retire follows the finishing step from a register, takes no step,
@@ -490,10 +512,13 @@ table gives the parts of the cycle.
    ==============  ==========================================================================
    Record bounds   Each end a field can have (the kept last byte, the event's last byte,
                    the segment end, the beats passed by the unit or its events) is compared
-                   with the registered position and with the position plus 31 and 32. A
-                   closed field with 32 bytes or fewer left is measured by the low bits of
-                   its byte count. The results give the issue, the byte count, the last
-                   record of the field and the need for the high beat
+                   with the registered position and with two registers loaded beside it,
+                   the position plus 32 and the wanted end (plus 31 for a DNS or TLS field,
+                   else plus 32). Beats passed are compared with the beat of the wanted
+                   end. A closed field with 32 bytes or fewer left is measured by the low
+                   bits of its byte count, and it needs the high beat when bit 5 of its last
+                   byte differs from the position's. The results give the issue, the byte
+                   count, the last record of the field and the need for the high beat
    Window fetch    The window's beats are compared with the first beat of each operation
                    (opened field, tail, record) before the operation is chosen
    Beat release    The builder compares each slot's tag with its release limits and sends a
@@ -503,6 +528,9 @@ table gives the parts of the cycle.
                    cycle. Each slot compares its tag, and the one-hot hit selects the data
    Window load     Each window register has one source, so the cycle's load decision only
                    enables the clocks and sets the roles of the registers
+   Retire          Formed in six copies, each picking between two values by the cycle's
+                   issue. Each copy selects one group of next-state values that were formed
+                   with and without a retire
    ==============  ==========================================================================
 
 A field opened in a cycle issues no record in that cycle, because every
@@ -530,9 +558,10 @@ carried bytes, read from the store or forwarded from a kept tail, in a
 third, the carried register. A beat from the buffer is written into the
 pair register that does not hold the high beat. A high beat taken as the
 low one keeps its register, and the two registers of the pair swap roles.
-A flag for the high register of the pair and a flag for a carried low beat
-select the aligner's inputs, and each 64-bit group of the window has its
-own copy of the first.
+Each 64-bit group of the window has its own registered copies of the flag
+for the high register of the pair and of a one-hot select of the low beat
+(pair register 0, pair register 1 or the carried register), so the aligner's
+inputs are one AND-OR level from flops.
 
 A tail may need the beat behind the high one as well. In a two-beat segment
 that continues a field with one record, the carried bytes and beat 0 give
@@ -582,14 +611,32 @@ The builder's view is a register of the builder, loaded with the next
 segment's view at a retire and otherwise with its own value as the ingress
 updates it (section 2.4), so the builder's cycle starts at flops beside its
 logic. Its unit is also kept one-hot in a register of its own, because it
-selects every event field of the cycle. The terms that start the cycle
-(ready, owned and the enable of the event take) have registers of their
-own, loaded through the same pick from the ingress's values and the
-builder's next state, so no gate or shared fan-out stands between them and
-their loads. The state registers' enable has its own copy of ready. The unit
-of the segment after the one in build is kept one-hot in the ingress for the
-index named at a retire. The ingress keeps the registered retire
-(``moved``) only for the write-back and the view of the segment after next.
+selects every event field of the cycle. The one-hot unit has three copies,
+one for the event's flags, last byte and beats passed, one for the start
+fields and one for the rest of the event. Every unit but the HTTP scanner is
+a DNS or TLS walker, so a register beside the unit holds the event's kind
+class, and a register beside the field's kind holds the class of the open
+field. The terms that start the cycle (ready, owned and the enable of the
+event take) have registers of their own, loaded through the same pick from
+the ingress's values and the builder's next state, so no gate or shared
+fan-out stands between them and their loads. The state registers' enable has
+its own copy of ready. The unit of the segment after the one in build is
+kept one-hot in the ingress for the index named at a retire. The ingress
+keeps the registered retire (``moved``) only for the write-back and the view
+of the segment after next.
+
+The view with the terms that start the cycle, the field state, the window's
+tags, the builder port's index, the segment registers and the free mask are
+each formed with and without a retire and picked by it in select modules of
+their own, so the retire is the last gate ahead of their registers. The
+retire is formed in six copies, one for each half of the view's pick and of
+the field state's pick, one for the rest of the builder and one for its
+ports. Each copy picks between two values by the cycle's issue, its latest
+term. A record and a wanted tail never meet in one cycle, which an assertion
+checks, so an issue that ends the field leaves no tail waiting. The record
+queue's free slot at the write pointer takes the cycle's record whenever the
+segment is ready, and the issue only moves the pointer, so the slots' clock
+gates are enabled from registers.
 
 The units' progress (valid flag, segment and beats passed) is taken into
 registers of the builder a cycle late. It is compared ahead of them with the
@@ -640,10 +687,24 @@ test_mode at 0) and ``scan_shift`` (both at 1, 100 MHz). Sign-off times setup
 at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV derates, and with
 10% in place of 5% on the typical-only fakeram views.
 
-Each asynchronous reset enters a reset synchronizer in its own domain, and its
-output passes two more flops before it drives any synchronous reset. Every
-other flop has a synchronous reset, because ASAP7 scan flops have none. The
-engines take a registered copy of the synchronized core reset. The keyword
+Each asynchronous reset enters a reset synchronizer in its own domain. The
+fabric reset's output passes two more flops before it drives any synchronous
+reset. The core reset is spread as a tree. Its synchronizer stands at the
+``core_rst_n`` pin and clears a regional copy for each lane slice, the export
+slice, the merger with the record FIFO, and the core registers, and each copy
+passes two more flops in its region before it drives any synchronous reset.
+A copy is cleared asynchronously and released on the edge after the
+synchronizer, so the tree adds one cycle to the release and none to the
+assertion. Every reset wire across the die then runs from one flop to the
+next without logic between, so it has a cycle of its own. The lanes' ``tready``
+and ``exp_tvalid`` are forced low from their region's copy. Every flop other
+than those of the synchronizers and the copies has a synchronous reset,
+because ASAP7 scan flops have none. Each engine has a reset register of its
+own, which takes the first stage flop of its lane's region, so the engines
+and the top leave reset on the same edge. Synthesis flattens the top and
+merges flops with the same inputs, which left one reset register for all
+four engines, so the copies, their stage flops and the engines' registers
+are kept. The keyword
 table's master copy sits in the core domain, and AHB accesses reach it through
 a four-phase handshake with held data. An address phase that arrives while the
 fabric reset is being released is held and served after the release. The hold
@@ -812,7 +873,7 @@ the RTL. Their pins on the top's north edge stand straight above the engine's
 own. The top's own flops form chains 32 to 39. The engines' chains are not
 concatenated into the top's, because an engine chain already holds about
 2,920 flops (23,374 flops in the synthesized engine of run 34) and a top core
-chain about 1,230, so a joined chain would lengthen the shift by more than
+chain about 1,290, so a joined chain would lengthen the shift by more than
 half. ``scan_en`` and ``test_mode`` are shared by the top and all four
 engines.
 
@@ -827,9 +888,9 @@ links still add about 15% to the placed wire (run 40).
 
 Scan is added in the layout, as in the engine. After the power grid the
 stage ``2_scan`` rebuilds every DFFHQN flop as its SDFH twin with ``SE`` on
-``scan_en``. The four flops of the two reset synchronizers keep their
-asynchronous reset and stay off the chains, since no ASAP7 scan flop has a
-reset. The top has no clock gates. The stage fails on any other register
+``scan_en``. The four flops of the two reset synchronizers and the seven
+regional copies of the core reset keep their asynchronous reset and stay off
+the chains, since no ASAP7 scan flop has a reset. The top has no clock gates. The stage fails on any other register
 without a scan twin and on a clock gate whose ``SE`` is not ``scan_en``.
 
 The chains are stitched in ``3_gpl`` after global placement. No chain
@@ -850,11 +911,11 @@ The chains of the synthesized top are given in the following table.
    ======  ==========  =====  ======================================
    Chains  Clock       Flops  Flops a chain
    ======  ==========  =====  ======================================
-   32-38   core_clk    8,629  1,232 or 1,233 (share 7.90 of 8)
-   39      fabric_clk  103    103 (share 0.10 of 8, raised to 1)
+   32-38   core_clk    9,050  1,292 or 1,293 (share 7.91 of 8)
+   39      fabric_clk  105    105 (share 0.09 of 8, raised to 1)
    ======  ==========  =====  ======================================
 
-``scan_en`` drives about 8,730 scan enables and the four engines' pins, and
+``scan_en`` drives about 9,160 scan enables and the four engines' pins, and
 changes only at the 10 ns tester clock. The flow's constraints therefore bound
 it to 6 ns from the port in place of one core period. That is the 10 ns
 shift period less the shift mode's 4 ns input delay. Hold is still repaired
@@ -1117,8 +1178,8 @@ that position directly, skipping the beats between.
 
 Inside the one-cycle loop are only the byte select at the current position
 from the 64 bytes of the window, the add of the length byte to the position
-and the compare of the result with the window's end and with the segment
-and field limits. Window loads, pops, the retire and the write-back are
+and the compare of the result with the window's end and with the segment and
+field limits. Window loads, pops, the retire and the write-back are
 registered decisions taken in the next cycle. The event push stays in the
 step and moves only the event queue's pointers (section 2.6). The DNS
 walker's need beat, which drives the pop and the buffer's release, is
@@ -1128,15 +1189,21 @@ eight bytes of the window and four for the pick among the groups, one for
 each nibble of the two bytes read. Each copy is an instance of its own,
 because Yosys merges equal flops of one module. The grouped select maps to
 about 1,000 cells more in each DNS walker than a byte shifter driven by the
-position register alone. The loop is estimated at 400 ps at SS (a 64-to-1
-byte multiplexer of 6 levels with its select fan-out, about 200 ps, an 8-bit
-add, about 90 ps, and a compare, about 40 ps, between flops of about 70 ps of
-clock to output and setup), against about 750 ps available in a stage
-(section 6). The TLS step is longer: it selects up to six bytes, adds a
-16-bit length (``p + 4 + n``) and compares 17-bit results, about 530 ps at
-SS. Its compare therefore works on the distance to the limit (``e - p - 4``)
-kept in a register beside the position. Both loops' paths are reported from
-the synthesized netlist in every run record of the revision.
+position register alone. The TLS walker keeps its six-step shifter and takes
+each step's select from copies of its bit, one for about 20 multiplexers (46
+copies), and the top step's copies are turned by the ring flip at the point
+of use. The loop is estimated at 400 ps at SS (a 64-to-1 byte multiplexer of
+6 levels with its select fan-out, about 200 ps, an 8-bit add, about 90 ps,
+and a compare, about 40 ps, between flops of about 70 ps of clock to output
+and setup), against about 750 ps available in a stage (section 6). The TLS
+step is longer: it selects up to six bytes, adds a 16-bit length
+(``p + 4 + n``) and compares 17-bit results, about 530 ps at SS. Its reach,
+inside and extension-end tests therefore work on the distances from the
+position to the window's bounds and to the extension end, formed from the
+registers beside the select and compared with constants, and the count of
+field bytes fetched reaches them from a copy of its own. Both loops' paths
+are reported from the synthesized netlist in every run record of the
+revision.
 
 The HTTP scanner takes one beat a cycle from the matcher's flags at a fixed
 distance behind the lookup stage. It reads no beat from the buffer, keeps no
@@ -1163,7 +1230,9 @@ register slice while the engine held ``in_tready`` low with all entries
 held, and reached the matcher after the write, so it was matched against the
 new table. A table write now waits in the core registers until every lane
 slice has passed on the beats it held when the write's request arrived, and
-two cycles more for their carried bytes at the walker input stage.
+two cycles more for their carried bytes at the walker input stage. The mark
+that starts each slice's count and the slices' clear state cross the die, so
+each is registered at its far end (section 8.9).
 
 An entry lives from the segment's lookup to its write-back load, about 8
 cycles of fixed latency plus the backlog ahead of it, so 8 entries hold
@@ -1330,6 +1399,93 @@ window's clock gates, with its logic spread between the walkers' event
 queues and its data path. The added registers cost 270 cells at synthesis
 and 240 by sign-off's count (104,223 against 103,983).
 
+The walkers' loops missed placement by 230 to 330 ps in run 54, each
+through a term that reached the loop from far away or through a wide
+fan-out: the DNS window's fill flags and head segment through the segment
+start into the byte select's copies, the TLS position's top bit through the
+ring flip and a buffer tree of about 320 loads, the HTTP scanner's
+first-beat flag through the beat index into the field places, the ingress's
+first-beat flag through the beat's segment into the beat buffer's slot
+writes and clock gates, and a DNS window's finish flag through the gap
+compare and the free count into ``in_tready``. Each of these terms now
+starts from registers (sections 2.1, 2.6 and 8.3), every walker keeps its
+step rate, and every bench figure and stall count is unchanged. The
+following table gives the worst placed class into each group of endpoints,
+in run 54 and on the revised RTL, with the range over four placements of
+the revision's steps, of which the last is the revised RTL.
+
+.. table:: Table 21: worst placed walker classes at SS
+
+   ===========================================  ========  ==========  =============
+   Endpoints                                    Run 54    After       Four placements
+   ===========================================  ========  ==========  ====================
+   DNS walk registers and byte select copies    -328.1    -297.0      -156.7 to -379.1
+   ``in_tready`` from a walker's finish         -313.0    above -150  -270.7 to above -150
+   TLS need beat, name and end positions        -323.8    -337.3      -243.2 to -337.3
+   HTTP field places and slot flags             -247.0    above -150  -296.7 to above -150
+   Beat buffer's need bits and clock gates      -233.2    above -150  above -150
+   ===========================================  ========  ==========  ====================
+
+The starts of run 54 no longer begin these classes, apart from the TLS
+position, whose loop still runs through the byte select. What remains is
+each loop's own length, and placement moves it by more than 200 ps. The DNS
+class is the walk loop itself, from a group copy through the byte select and
+the step back to the copies, which are placed beside the window's bytes and
+are reached through about 150 ps of wire buffers (-191.1 ps in run 54). The
+TLS class runs from the ring flip through the select and the 19-bit add into
+the need beat. The worst HTTP class is the view into the decoded entry
+registers (-173.7 ps). The reset register's fan-out reaches the DNS walk
+registers at -413.5 ps on the revised RTL (-367.1 ps to above -150 ps in the
+other placements), which sets the engine's register-to-register figure
+there. The engine's reset is therefore registered once for each unit (11
+copies, one for each walker, all loaded from the reset port in the same
+cycle), so each unit's reset tree starts beside its loads and every unit
+leaves reset on the same edge as before. The changes cost 440 cells at synthesis (117,634 against 117,194) and
+529 by sign-off's count (106,599 against 106,070).
+=======
+The builder's own cycle is restructured as section 2.7 describes. The
+event's kind class and the open field's class come from registers, the
+position plus 32 and the wanted end are registers, a closed field's high
+beat is taken from bit 5, the unit select has three copies, the retire picks
+its next states at the last gate, the window's low beat is picked by a
+registered one-hot in each group and the record slots' clock gates are
+enabled from registers. The bench's figures are unchanged cycle for cycle.
+The following table gives the engine before and after the restructure, both
+synthesized and placed at four threads with the same flow.
+
+.. table:: Table 22: engine before and after the builder's restructure
+
+   ===============================================  ==========  ==========
+   Figure                                           Before      After
+   ===============================================  ==========  ==========
+   Cells at synthesis                               117,114     116,664
+   Record builder cells at synthesis                13,741      13,279
+   Endpoints under +200 ps, netlist without wires   608         555
+   Builder's worst class, netlist without wires     +79.5 ps    +59.8 ps
+   Placed, register to register                     -413.2 ps   -428.0 ps
+   Placed, total negative slack                     -459.9 ns   -555.0 ns
+   ===============================================  ==========  ==========
+
+The placed figure does not move beyond the spread of one netlist's
+placements. The beat buffer's registered release (-363.2 to -288.8 ps), the
+window's clock gates (-289.9 to -194.0 ps) and the carried flag (-393.5 to
+-273.5 ps) improve, while the builder's cycle itself still ends at about
+-430 ps in ready, owned, the take enable and the view, now from the position
+bounds through the issue and the retire's pick. The view's pick and the
+field state's pick each end behind a buffer tree of about 300 ps after the
+retire, and the decision logic between them is spread over the builder's
+area.
+
+A select module stands only at the end of a path, where its output goes to
+registers, a port, the capture flags or the select of another pick.
+Synthesis keeps each module apart and times a select module's output from
+the start of the cycle, so logic behind a select module inside a path is
+built as if that signal came early. Copies of the record's issue made that
+way placed the retire's issue term seven gates behind them, and the engine
+placed at -555.6 to -781.7 ps. Comparing each unit's head event before the
+unit select placed no better than comparing the selected event, and it is
+not used.
+
 8.8 Floorplans
 --------------
 
@@ -1342,3 +1498,112 @@ the merger column; the north strip's height comes from its wires, with
 global route at no overflow; the top's register tree is balanced against the
 engines' insertion delay from their views; and the top's grid is sized for
 its 1.5% share with sources at the bump pitch.
+
+8.9 Top paths across the die
+----------------------------
+
+At global route the top around trial views of the revised engine missed
+setup on paths that cross the die in one cycle with logic at one end (run
+55). The synchronized core reset drove ``exp_tvalid`` and the lanes'
+``tready`` through one gate from the synchronizer, and one register, shared
+by synthesis with the engines' reset, drove every synchronous reset of the
+top. The table mark ran from the core registers at the west end of the north
+strip into each lane's count, the lanes' clear state ran back into the
+settle count, and the merger's ``rec_tready`` ran about 600 um to engine 0.
+The 960 ps bound from ``core_rst_n`` into its synchronizer also missed, since
+the port's buffer and its wire lie on it.
+
+Each of these paths now has a register added on its way, so that its long
+wire shares a cycle with at most a gate:
+
+* The core reset is spread through regional copies (section 3), and each
+  port gate takes the copy of its own region.
+* The core registers register the table mark and each lane slice registers
+  it again before its count. The core registers also register the lanes'
+  clear state. A table write whose lanes hold no beat takes effect 3 cycles
+  later than before.
+* Engine 0's record port passes a register slice in the top
+  (``ame_record_stage``, 193 bits), which keeps record order and one beat a
+  cycle. Engines 1 to 3 lie within about 450 um of the merger column and
+  keep their direct port.
+* The core reset synchronizer and the gates on its pin's net are held in a
+  16 x 5.4 um fence at the ``core_rst_n`` pin during global placement.
+
+The following table gives the worst WC setup slack of each class on the
+placed top (``3_place``, placement estimates, ideal clocks, before any
+timing repair), from the flow of cd56a1c and of this revision on the same
+trial views at 4 threads.
+
+.. table:: Table 23: worst placed classes across the die, WC setup in ps
+
+   =====================================================  ==========  ==========
+   Class                                                  cd56a1c     cc24bf1
+   =====================================================  ==========  ==========
+   Core reset into ``exp_tvalid``                         -706.2      +32.9
+   Core reset into ``lane3_tready``                       -592.9      +180.2
+   Core reset into ``lane0_tready`` to ``lane2_tready``   -435.0      +198.8
+   Synchronizer into the regional copies                  .           +160.4
+   Reset registers into their loads                       -270.1      +222.8
+   Table mark into ingress 3's count                      -89.2       +477.6
+   Settle count                                           -328.7      +197.0
+   Lanes' clear state into the core registers             .           +381.2
+   ``rec_tready`` into engine 0                           -219.2      +134.7
+   ``rec_tready`` into engine 1                           +53.0       +56.1
+   ``core_rst_n`` into the synchronizer, arrival          198.5       33.1
+   Configuration into engine 3                            -309.7      -386.7
+   Configuration into engine 2                            -260.5      -337.0
+   Whole top, WNS                                         -706.2      -386.7
+   Whole top, TNS                                         -8,527.0    -4,647.5
+   =====================================================  ==========  ==========
+
+Every class that the changes address meets on the placed top. Before them
+the reset came from one register whose loads covered the die, and the
+synchronizer stood 198.5 ps from its pin behind two repeaters. Hold at BC
+is -4.7 ps at placement (-9.1 ps before), on the merger's write into the
+FIFO macros.
+
+The configuration bus from the table register at the west end into engines
+2 and 3 is now the worst class. It is not changed here, and it is 77 ps
+worse than on the placement before.
+
+The revision was taken on through the clock tree, its repair and global
+route with the same views and threads. The following table gives the flow's
+own figures by stage against run 55, which is the flow of cd56a1c.
+
+.. table:: Table 24: the top by stage, setup / hold in ps
+
+   ==========  ==========================  ==========================
+   Stage       Run 55                      cc24bf1
+   ==========  ==========================  ==========================
+   3_place     -706.2 (SS)                 -386.7 (SS)
+   4_cts       WC -707.5 / -60.2           WC -639.7 / -71.0
+               BC -258.5 / -83.1           BC -12.5 / -86.0
+   4_repair    WC -351.4 / +11.5           WC -184.4 / +10.5
+               BC -173.3 / +7.1            BC +225.7 / +5.9
+               (3,641 hold buffers)        (3,582 hold buffers)
+   5_grt       WC -297.1 / +6.6            WC -104.2 / not read
+               BC -107.5 / -11.4           (before its repair)
+   ==========  ==========================  ==========================
+
+Global route found no overflow (13.10% of the resources). On its
+parasitics, before the repair of that stage, setup at WC was -104.2 ps (TNS
+-7,347.5 ps, 140 endpoints), worst into engine 0's ``cfg_addr[1]``, against
+-297.1 ps for run 55 after its repair. The repair was stopped before it
+finished, so no class was read on the globally routed top, and hold there
+is not known.
+
+After the tree and its repair (``4_repair``, placement estimates,
+propagated clocks) the core reset reaches ``exp_tvalid`` at +41.1 ps and the
+lanes' ``tready`` at +188.1 ps or better, ``core_rst_n`` meets its bound into
+the synchronizer with +80.4 ps, the synchronizer reaches the copies at
++110.0 ps and the settle count is at +41.5 ps, all at WC. Four classes miss
+there:
+
+* the configuration bus into engines 3 and 2, -184.4 and -134.3 ps,
+* ``rec_tready`` into engine 1 from the merger, -70.4 ps,
+* the reset of the core registers' table mark register, -31.6 ps,
+* ``rec_tready`` into engine 0 from its record slice, -19.6 ps. Global
+  placement put the slice's ready register at x = 408.9 um, about 265 um
+  east of the engine's east edge, rather than at its record pins.
+
+None of these is fixed in this revision.

@@ -49,6 +49,7 @@ module ame_tls_walker
 );
 
   typedef logic signed [18:0] position_t;
+  typedef logic signed [19:0] distance_t;
 
   localparam logic [3:0] PHASE_RECORD     = 4'd0;
   localparam logic [3:0] PHASE_HANDSHAKE  = 4'd1;
@@ -115,6 +116,10 @@ module ame_tls_walker
     .next_segment    (next_segment),
     .later_valid     (later_valid),
     .later_segment   (later_segment),
+    .head_valid_next   (),
+    .head_segment_next (),
+    .next_valid_next   (),
+    .next_segment_next (),
     .entry_data      (entry_data),
     .ring_flip       (ring_flip),
     .low_valid       (low_valid),
@@ -147,6 +152,7 @@ module ame_tls_walker
   position_t   name_at;
   position_t   limit_at;
   logic [1:0]  got;
+  logic [1:0]  got_near;
   logic [7:0]  saved;
   logic        type_set;
   logic [6:0]  gap_beat;
@@ -205,6 +211,9 @@ module ame_tls_walker
   // ==========================================================================
   logic [8:0]  fetch_reach;
   logic        fetch_inside;
+  distance_t   present_left;
+  distance_t   low_left;
+  distance_t   end_left;
   logic [511:0] ring;
   logic [71:0]  ahead_bytes;
   logic [7:0]  fresh_byte [4];
@@ -223,6 +232,47 @@ module ame_tls_walker
 
   assign ring = {entry_data[1], entry_data[0]};
 
+  // Nine bytes from read_at on, by a shifter turned from the largest step
+  // down, so each step keeps only the bytes that later steps reach. Each
+  // step takes its select from copies of one position bit, one for about
+  // 20 multiplexers, so no flop drives a whole step. The top bit lands on
+  // the entry through the ring flip.
+  localparam int STEPS     = 6;
+  localparam int TURN_BITS = 576;
+
+  position_t            read_at_kept;
+  wire [TURN_BITS-1:0]  turned [STEPS+1];
+
+  assign turned[STEPS] = TURN_BITS'({ring[63:0], ring});
+
+  for (genvar j = 0; j < STEPS; j++) begin : g_step
+    localparam int WIDTH  = 72 + 8 * ((1 << j) - 1);
+    localparam int SHIFT  = 8 << j;
+    localparam int COPIES = (WIDTH + 19) / 20;
+
+    logic [COPIES-1:0] at_copy;
+    logic [COPIES-1:0] step_at;
+    wire  [WIDTH-1:0]  stepped;
+
+    for (genvar c = 0; c < COPIES; c++) begin : g_copy
+      ame_register_copy #(
+        .WIDTH (1)
+      ) u_at (
+        .clk (clk),
+        .d   (read_at_kept[j]),
+        .q   (at_copy[c])
+      );
+    end
+
+    assign step_at = (j == STEPS - 1) ? at_copy ^ {COPIES{ring_flip}} : at_copy;
+
+    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+      assign stepped[i] = step_at[i * COPIES / WIDTH] ? turned[j+1][i + SHIFT] : turned[j+1][i];
+    end
+
+    assign turned[j] = TURN_BITS'(stepped);
+  end
+
   // Field byte i is read at read_at + i, where the part saved from the
   // previous segment is replaced below.
   always_comb begin
@@ -232,14 +282,18 @@ module ame_tls_walker
       default:                                         width = 3'd1;
     endcase
 
-    // bytes present from read_at + got, against thresholds formed from
-    // registers beside the compare
+    // Bytes present from read_at + got. The distances from the position to
+    // the window's bounds are taken from the registers beside the select,
+    // so each reach is a compare with a constant.
+    present_left = distance_t'(present_end) - distance_t'(read_at) - distance_t'({1'b0, got_near});
+    low_left     = distance_t'(low_base) - distance_t'(read_at) - distance_t'({1'b0, got_near});
+    end_left     = distance_t'(end_at) - distance_t'(read_at);
     for (int k = 0; k < 9; k++) begin
-      fetch_reach[k] = read_at < present_end - position_t'(got) - position_t'(k);
+      fetch_reach[k] = present_left > distance_t'(k);
     end
-    fetch_inside = read_at >= low_base - position_t'(got);
+    fetch_inside = low_left <= distance_t'(0);
     need         = width - 3'(got);
-    ahead_bytes   = ring_bytes(ring, read_at[5:0], ring_flip);
+    ahead_bytes   = turned[0][71:0];
     fresh_byte[0] = ahead_bytes[7:0];
     fresh_byte[1] = ahead_bytes[15:8];
     fresh_byte[2] = ahead_bytes[23:16];
@@ -361,7 +415,7 @@ module ame_tls_walker
           step_event.open = 1'b1;
           next_opened     = opened || name_at < high_base;
         end
-      end else if (phase == PHASE_EXTENSION && got == 2'd0 && read_at + 19'sd4 > end_at) begin
+      end else if (phase == PHASE_EXTENSION && got == 2'd0 && end_left < distance_t'(4)) begin
         next_phase = PHASE_DONE;
       end else if (complete) begin
         next_got      = '0;
@@ -534,8 +588,10 @@ module ame_tls_walker
   assign save_end      = 17'(start + 17'(end_at));
 
   // A name is closed in the finishing step, and the bytes after it, or of a
-  // segment without a name, hold no field.
-  assign walk_gap   = 7'd0;
+  // segment without a name, hold no field. The gap is zero while the walk
+  // is between fields, so the walk port carries it as well, and the buffer
+  // sees the finish gap a cycle ahead of the finish.
+  assign walk_gap   = gap_beat;
   assign finish_gap = gap_beat;
   assign quiet      = phase != PHASE_NAME && !opened;
 
@@ -566,7 +622,6 @@ module ame_tls_walker
         phase    <= PHASE_RECORD;
         end_at   <= '0;
         name_at  <= '0;
-        got      <= '0;
         saved    <= '0;
         type_set <= 1'b0;
       end else if ((begin_next && own_origin) || (begin_after && last_origin)) begin
@@ -576,7 +631,6 @@ module ame_tls_walker
         phase    <= restored_phase;
         name_at  <= position_t'(restored_position) - position_t'(taken.start);
         end_at   <= position_t'(restored_end) - position_t'(taken.start);
-        got      <= restored_got;
         saved    <= restored_saved;
         type_set <= restored_type_set;
       end
@@ -588,7 +642,6 @@ module ame_tls_walker
       phase    <= next_phase;
       end_at   <= next_end_at;
       name_at  <= next_name_at;
-      got      <= next_got;
       saved    <= next_saved;
       type_set <= next_type_set;
       gap_beat <= (push && step_event.close) ? beat_after(last_at) : 7'd0;
@@ -622,18 +675,51 @@ module ame_tls_walker
     end
   end
 
+  assign read_at_kept = read_at_load ? read_at_next : read_at;
+
   always_ff @(posedge clk) begin
-    if (read_at_load) begin
-      read_at <= read_at_next;
+    read_at <= read_at_kept;
+  end
+
+  // The count of field bytes fetched is registered from its next value as
+  // well, so the distances take a copy of it of their own.
+  logic [1:0] got_kept;
+
+  always_comb begin
+    got_kept = got;
+    if (rst) begin
+      got_kept = got;
+    end else if (starting) begin
+      if (taken.start[16] || (begin_next && own_origin) || (begin_after && last_origin)) begin
+        got_kept = got;
+      end else if (taken.fresh) begin
+        got_kept = '0;
+      end else begin
+        got_kept = restored_got;
+      end
+    end else if (!retire) begin
+      got_kept = next_got;
     end
   end
+
+  always_ff @(posedge clk) begin
+    got <= got_kept;
+  end
+
+  ame_register_copy #(
+    .WIDTH (2)
+  ) u_got_near (
+    .clk (clk),
+    .d   (got_kept),
+    .q   (got_near)
+  );
 
   // A segment starts with its name, if any, unopened at the read position.
   always_ff @(posedge clk) begin
     if (rst) begin
       need_beat <= '0;
     end else if (starting) begin
-      need_beat <= beat_of(read_at_load ? read_at_next : read_at);
+      need_beat <= beat_of(read_at_kept);
     end else if (!active || retire) begin
       need_beat <= '0;
     end else if (next_phase != PHASE_NAME) begin
