@@ -4,13 +4,15 @@
 `make signoff` has not run in one piece. Open at the engine: size, slack,
 clocks, electrical, routing, drc, lvs. Open at the top: slack, electrical,
 routing, drc, lvs, ir, levels. The bench passes every run at both levels,
-with coverage and mutants at their bars (aa8a8ba). The revised engine places
-at -372.1 ps register to register (run 54), is 106,070 cells by sign-off's
-count against 81,000, and its first detailed route left 84,088 violations
-after one iteration (run 56, stopped). The top around trial views of the
-revised engine was routed and signed off in part (run 52): setup -511.3 ps
-and hold -58.8 ps at SS, and its clocks check passes (port register skew
-40.3 ps). Every miss stands in `signoff/pending` with its figure.
+with coverage and mutants at their bars. The engine is 1.0598e+05 cells by
+sign-off's count against 81,000 and places at -444.1 ps register to
+register (run 57), set by the record builder's one-cycle decision, which
+three attempts have not closed; its first detailed route left 84,088
+violations after one iteration (run 56, stopped). The top around trial
+views of the revised engine misses setup by 184.4 ps after its tree and
+hold repair (run 58); its last sign-off reading is run 52 (setup -511.3 ps
+and hold -58.8 ps at SS, clocks pass). Every miss stands in
+`signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
 reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
@@ -32,48 +34,49 @@ at the east end, die 699.840 x 349.920 um.
 ## Targets and results
 
 The following table gives each target against its measured figure, with the
-run (runs/index.rst) and the commit it comes from.
+run (runs/index.rst) and the commit it comes from. Top figures rest on
+trial views of the revised engine.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 12 of 12 runs (16 of 16 items at the top, 15 of 15 at the engine) | bench, aa8a8ba | met |
-| Ingress extra stall cycles, workload | 0 | 0 | bench, aa8a8ba | met |
-| Export cycles per record | 2.0 | 1.994 | bench, aa8a8ba | met |
-| Context restore latency | 4 cycles | 4, every segment of 410; 4 on the final first-pass engine netlist | `make restore-latency`, CI on 3670972; `make restore-latency-netlist`, run 40 | met |
-| Engine cells, sign-off size count | at most 81,000 | 106,070 (`signoff run --only size`); 103,983 on a3731b0; other mappings 109,857 to 157,926 cells (run 48) | run 54, 44ed856 | open |
-| Engine cells, synthesis | 65,000 budget (plan, table 17) | 117,194 (114,235 on a3731b0, 137,482 at the freeze) | run 54, 44ed856 | open |
-| Engine setup, netlist without wires | +250 ps | +90.0 ps, 1,055 endpoints under +250 ps (+2.5 ps and 1,609 on a3731b0) | run 54, 44ed856 | open |
-| Engine placed WNS, register to register | 0 ps | -372.1 ps (-475.1 ps in run 50) | run 54, 44ed856 | open |
+| Bench on RTL | all runs pass | 12 of 12 runs at both levels | bench, af06ef5 | met |
+| Ingress extra stall cycles, workload | 0 | 0 | bench, af06ef5 | met |
+| Export cycles per record | 2.0 | 1.994 | bench, af06ef5 | met |
+| Coverage, lines and branches | 90% | top 99.6%, 98.9%; engine 99.7%, 98.9% | sign-off coverage, adcec6f | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28, 20; engine 28, 19 | sign-off mutants, adcec6f | met |
+| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI on 3670972; run 40 | met |
+| Four-state reset simulation | no unknown control output | none | `make four-state`, af06ef5 | met |
+| Engine cells, sign-off size count | at most 81,000 | 1.0598e+05 | run 57, af06ef5 | open |
+| Engine cells, synthesis | 65,000 budget | 117,018 | run 57, af06ef5 | open |
+| SLVT share, engine | at most 32% | 31.5% at synthesis | run 57, af06ef5 | met at synthesis |
+| Engine setup, netlist without wires | +250 ps | +90.0 ps | run 54, 44ed856 | open |
+| Engine placed WNS, register to register | 0 ps | -444.1 ps (-372.1 ps in run 54) | run 57, af06ef5 | open |
+| Engine global route overflow | 0 | 0 | run 56, 44ed856 | met |
+| Engine detailed route | 0 violations | 84,088 after iteration 0 | run 56, 44ed856 | open |
 | Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -75.6 ps, -82.7 ps | run 40, 9fd66c2 | open |
-| Engine global route | no overflow | 0 (498 on the first pass, run 40) | run 50, 08a1414 | met at global route |
-| Engine detailed route | 0 violations | 170,847 after one iteration | run 40, 9fd66c2 | open |
-| Engine utilization | 53% | 53.0% at the floorplan, core 137.376 x 287.280 um | run 47, a5be73a | met |
-| Engine clock skew, insertion (own check) | 48 ps, 480 ps | 143.0 ps, 623.9 ps | run 40, 9fd66c2 | open |
-| SLVT share, engine | at most 32% | 31.4% at synthesis; 24.2% on the final first-pass engine | run 54, 44ed856; run 40 | met at synthesis |
-| Static IR drop, engine (own check) | 1.5% a rail | 1.64% VDD, 1.70% VSS | run 40, 9fd66c2 | open |
-| Top channels | at most 12 um | 10.368 um, die 699.840 x 349.920 um around the revised engine | run 49, 058a5f1 | met |
-| Top global route | no overflow | 0 (502 in run 41) | run 49, 058a5f1 | met at global route |
-| Top setup and hold at global route, WC | 0 ps | -297.1 ps, +6.6 ps after repair at global route (BC hold -11.4 ps), trial views of the revised engine | run 55, 3670972 flow | open |
-| Top register clock arrivals, WC (own reading) | within 48 ps | 42.4 ps with region trees (636 ps with the stock tree) on placement estimates | run 49, 058a5f1 | met at global route |
-| Top detailed route | 0 violations | 0 after repair at global route (WC setup -262.9 ps, hold -60.4 ps there), trial views of the revised engine | run 51, 0c7326a | met on trial views |
-| Top setup and hold on extracted wires, WC (flow) | 0 ps | -511.3 ps, -57.4 ps after the repair on extracted wires (-507.1, -71.3 before), trial views of the revised engine | run 52, 0c7326a | open |
-| Top hold after the tree, WC and BC (flow) | 0 ps | +11.5 ps, +7.1 ps with 3,641 of the kit's hold buffers (-63.9, -70.0 ps with 5,009 BUFx2 at the cap in run 51) | run 55, 36e1302 flow | met after the tree |
-| Top setup at SS, sign-off | 0 ps | -511.3 ps, reset distribution across the die (-2,987.8 ps in run 41) | run 52, 0c7326a, trial views | open |
-| Top hold at SS and FF, sign-off | 0 ps | -58.8 ps, -57.4 ps at the lane inputs (-386.0, -419.3 ps in run 41) | run 52, 0c7326a, trial views | open |
-| Top port register skew, sign-off | 48 ps | 40.3 ps, clock slew 48.1 ps against 60 ps (431.5 ps in run 41) | run 52, 0c7326a, trial views | met on trial views |
-| Top slew, sign-off | 0.32 ns | 231 pins over, 13.58 ns behind one shared tie cell; 132 ports without a buffer | run 52, 0c7326a, trial views | open |
-| Static IR drop, top (own check) | 1.5% a rail | 0.94% VDD, 1.02% VSS on the placed top; 6.16%, 5.84% on the final top of run 41 | run 45, 6e02203 | open until read on a final top |
-| Flat timing (own check) | no negative slack | setup -2,987.8 ps, hold -592.6 ps | runs 40 and 41, 9fd66c2 | open |
-| Coverage | 90% lines and branches | top 99.6%, 98.9%; engine 99.7%, 98.9% | `signoff run --only bench,coverage,mutants`, adcec6f | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28, 20; engine 28, 19 | `signoff run --only bench,coverage,mutants`, adcec6f | met |
-| Gate-level bench | all runs | all pass on both levels' netlists | run 40, 9fd66c2 | met |
-| Scan shift, 8 engine and 8 top chains (own check) | all chains | 8 of 8 each | runs 40 and 41, 9fd66c2 | met |
-| Four-state reset simulation (own check) | no unknown control output | none | `make four-state`, a5be73a | met |
+| Engine utilization | 53% | 53.0% | run 47, a5be73a | met |
+| Engine clock skew, insertion | 48 ps, 480 ps | 143.0 ps, 623.9 ps | run 40, 9fd66c2 | open |
+| Static IR drop, engine | 1.5% a rail | 1.64% VDD, 1.70% VSS | run 40, 9fd66c2 | open |
+| Top channels | at most 12 um | 10.368 um | run 49, 058a5f1 | met |
+| Top global route overflow | 0 | 0 | run 55, 3670972 | met |
+| Top setup, WC, after the tree and hold repair | 0 ps | -184.4 ps | run 58, cc24bf1 | open |
+| Top setup, WC, at global route | 0 ps | -297.1 ps | run 55, 3670972 | open |
+| Top hold, WC and BC, at global route | 0 ps | +6.6 ps, -11.4 ps | run 55, 3670972 | open |
+| Top detailed route | 0 violations | 0 | run 51, 0c7326a | met on trial views |
+| Top setup at SS, sign-off | 0 ps | -511.3 ps | run 52, 0c7326a | open |
+| Top hold at SS and FF, sign-off | 0 ps | -58.8 ps, -57.4 ps | run 52, 0c7326a | open |
+| Top port register skew, sign-off | 48 ps | 40.3 ps | run 52, 0c7326a | met on trial views |
+| Top clock slew, sign-off | 60 ps | 48.1 ps | run 52, 0c7326a | met on trial views |
+| Top slew, sign-off | 0.32 ns | 231 pins over, worst 13.58 ns | run 52, 0c7326a | open |
+| Static IR drop, top | 1.5% a rail | 0.94% VDD, 1.02% VSS (placed) | run 45, 6e02203 | open |
+| Flat timing | no negative slack | setup -2,987.8 ps, hold -592.6 ps | runs 40 and 41, 9fd66c2 | open |
+| Gate-level bench | all runs | all pass | run 40, 9fd66c2 | met |
+| Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 40 and 41, 9fd66c2 | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
-| Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass | run 40, 9fd66c2 | open |
-| Whole `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass | run 41, 9fd66c2 | open |
-| `make signoff` in one piece | both levels SIGNOFF PASS | not run | . | open |
+| Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL | run 40, 9fd66c2 | open |
+| Whole `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL | run 41, 9fd66c2 | open |
+| `make signoff` in one piece | both levels pass | not run | . | open |
 
 ## Building and testing
 
