@@ -394,50 +394,48 @@ run 41.
 ============
 
 The open items below are those of the pending list (signoff/pending) at the
-commit of this document, each with its latest figure. The runs are
-described in the run table (runs, sections 2.38 to 2.43).
+commit of this document, each with its latest figure and the run that gave
+it (runs, section 2). Top figures rest on trial views of the revised
+engine.
 
 .. table:: Table 14: open items
 
    ========================  ===========================================================================
    Item                      Figure
    ========================  ===========================================================================
-   ame_engine:size           Revised engine 114,430 cells at synthesis, 104,240 by sign-off's size
-                             count, against at most 81,000 (runs 47 and 48)
-   ame_engine:slack          Setup -1,043.5 ps at SS, hold -82.7 ps at FF on the first pass (run 40)
+   ame_engine:size           117,018 cells at synthesis, 1.0598e+05 by sign-off's size count, against
+                             at most 81,000 (run 57)
+   ame_engine:slack          Register to register -444.1 ps placed at SS, the record builder's
+                             one-cycle decision (run 57); sign-off setup -1,043.5 ps and hold
+                             -82.7 ps at FF on the first pass (run 40)
    ame_engine:electrical     Slew over 0.32 ns on 2,402 pins at SS, worst 1.80 ns, on the first pass
                              (run 40)
    ame_engine:clocks         Clock slew 123.5 ps against 60 ps, flop skew 143.0 ps and insertion
                              623.9 ps against 48 and 480 ps, on the first pass (run 40)
+   ame_engine:routing        84,088 router-rule violations after iteration 0 of the revised engine's
+                             route, most on M2 and M3 (run 56, stopped)
    ame_engine:drc            17 rules that stock blocks keep broken on 103 of 512 windows on the
                              first pass (run 40)
    ame_engine:lvs            3,806 shorts on the first pass (run 40)
-   ame_engine:routing        127,491 router-rule violations after one iteration on the first pass
-                             (run 40)
-   ame_top:slack             Setup -2,987.8 ps at SS, hold -419.3 ps at FF (run 41). At global route on
-                             the new floorplan -1,195.1 ps and -1,464.5 ps at WC (run 46)
-   ame_top:electrical        Slew over 0.32 ns on 906 pins at SS, 11 capacitance misses (run 41)
-   ame_top:clocks            Port register skew 431.5 ps at SS against 48 ps (run 41)
-   top_clock_balance         Register arrivals spread 1,055 ps at WC at global route (run 46)
+   ame_top:slack             WC setup -184.4 ps after the tree and hold repair, the configuration bus
+                             into engines 3 and 2 (run 58); sign-off setup -511.3 ps and hold
+                             -58.8 ps at SS (run 52)
+   ame_top:electrical        Slew over 0.32 ns on 231 pins at SS, worst 13.58 ns behind one tie cell,
+                             and 132 ports without a buffer (run 52); tie and port buffers are in the
+                             flow since, not yet read by sign-off
+   top_clock_balance         Port register skew 40.3 ps and clock slew 48.1 ps pass (run 52), open
+                             until read on final engine views
    ame_top:ir                Sign-off static drop 2.81% VDD and 2.61% VSS against 1.5% (run 41)
-   ir_drop                   Own check 0.94% VDD and 1.02% VSS on the placed top of run 45, not yet on a
-                             final top. Engine 1.64% and 1.70% (run 40)
+   ir_drop                   Own check 0.94% VDD and 1.02% VSS on the placed top (run 45), not yet on
+                             a final top. Engine 1.64% and 1.70% (run 40)
+   ame_top:routing           0 router violations on the top of run 51, not yet read by sign-off
    ame_top:drc               46,498 markers in 24 rules that stock blocks keep (run 41)
    ame_top:lvs               53 shorts (run 41)
-   ame_top:routing           39,418 router-rule violations after two iterations (run 41)
    ame_top:levels            The engine's own sign-off fails
    flat_timing               41 failures, WC func setup -2,987.8 ps, hold -592.6 ps (runs 40 and 41)
    utilization_channels      Engine 52.9% and channels 10.368 um, both met, open until checked on a
                              final engine
-   writeback_full_hazard     A probe at 8 entries loses a carried HTTP target's bytes on the first-pass
-                             ingress, not rerun on the revised one
-   http_short_start          Fixed in the scanner at its cause, with the cases not yet in the bench
-   http_offset_limit         A field that closes in the segment crossing offset 65,535 keeps its record,
-                             where the model drops it
-   table_write_order_test    No bench run catches a table write overtaking held beats at 9 entries
-   tolerance_http_turns      Two HTTP flows in turn in one-beat segments stall lane 1 for 23 cycles on
-                             the RTL inside the window of table 1 of the interface specification,
-                             not in the bench
-   scan_reset_control        Test bypass of the reset synchronizers in the RTL. The top is not yet
-                             synthesized and checked with it
+   scan_reset_control        Test bypass of the reset synchronizers and their regional copies in the
+                             RTL; sign-off's crossings check and a scan capture run on a laid-out top
+                             have not run
    ========================  ===========================================================================
