@@ -1,10 +1,11 @@
 # Labuan-AME application metadata extractor
 
 **Not signed off.** Neither level passes its whole `signoff run`, and
-`make signoff` has not run in one piece. Open at the engine: size, slack,
-clocks, electrical, routing, drc, lvs. Open at the top: slack, electrical,
-routing, drc, lvs, ir, levels. The bench passes every run at both levels,
-with coverage and mutants at their bars. The engine is 1.0598e+05 cells by
+`make signoff` has not run in one piece. Open at the engine: mutants, size,
+slack, clocks, electrical, routing, drc, lvs. Open at the top: slack, electrical,
+routing, drc, lvs, ir, levels. The bench passes every run at both levels
+and coverage meets its bar. The engine's mutant draw of af06ef5 catches 25
+of 30 against 26 (five survivors without a catching case). The engine is 1.0598e+05 cells by
 sign-off's count against 81,000 and places at -444.1 ps register to
 register (run 57), set by the record builder's one-cycle decision, which
 three attempts have not closed; its first detailed route left 84,088
@@ -43,7 +44,7 @@ trial views of the revised engine.
 | Ingress extra stall cycles, workload | 0 | 0 | bench, af06ef5 | met |
 | Export cycles per record | 2.0 | 1.994 | bench, af06ef5 | met |
 | Coverage, lines and branches | 90% | top 99.6%, 98.9%; engine 99.7%, 98.9% | sign-off coverage, adcec6f | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28, 20; engine 28, 19 | sign-off mutants, adcec6f | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28, 20; engine 25, 18 | sign-off mutants, CI on efc001d | open at the engine |
 | Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI on 3670972; run 40 | met |
 | Four-state reset simulation | no unknown control output | none | `make four-state`, af06ef5 | met |
 | Engine cells, sign-off size count | at most 81,000 | 1.0598e+05 | run 57, af06ef5 | open |
