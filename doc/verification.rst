@@ -1035,6 +1035,46 @@ ame_engine  12    15 of 15  99.7% (2446   98.9% (884    28 of 30             19 
                             of 2454)      of 894)
 ==========  ====  ========  ============  ============  ===================  =====================
 
+The engine's draw on efc001d, after the builder's decision logic was
+restructured, caught 25 of 30 over all modules, one short of the bar, and 18
+of 20 in control logic. Its survivors over all modules are listed in the
+following table. Each beat buffer and builder mutant was applied by hand to a
+scratch copy of the RTL, in engine 0 only, and the stall cycles of each
+window were compared with those of the unchanged RTL in the runs that the
+table names. No case has been found
+for them yet, so the engine's mutant check is open. The two survivors in
+control logic, the HTTP scanner's reset value of ``seen`` and the TLS
+walker's ``begin_after``, are equivalent by the readings given above for the
+earlier draws.
+
+======  =================================  ================================================================
+Draw    Change                             Outcome
+======  =================================  ================================================================
+14      Context store bank 1, macro clock  Open, as mutant 17 of the draw on 4495b8b
+        pin inverted
+20      Beat buffer, ``written_before``    Open: only the free count for the ingress ready changes. A
+        of slot 7 stuck at 1               walker's quiet finish that frees slot 7 is not counted in that
+                                           cycle, and the need bit clears in the next, so the ready can
+                                           fall for one cycle at most, and only when the free count sits at
+                                           a threshold of the room bits. No window of the tolerance,
+                                           workload or dns run stalls more
+23      Record builder, ``!event_pop``     Open: the draw does not name the unit. By reading, as mutant 26
+        term of ``progress_usable`` stuck  of the draw on 4495b8b, a popped unit's progress is then taken a
+        at 1                               cycle early on beats that its walk has passed
+27      Record builder, bit 3 of the       Open: a slot 10 at beat 0 to 7 is held one cycle longer when a
+        index of slot 10 stuck at 1 in     field opens while another is active and its start beat lies 1 to
+        the open-take release compare      8 beats above the slot's. This happens once in the http run
+                                           (beat 0, start beat 1). No window of the workload, dns, tls,
+                                           http, flows, revision or tolerance run stalls more
+28      Beat buffer, DNS walker 2's gap    Open: walker 2 no longer frees the builder's need bit of slot 2,
+        compare of slot 2 stuck at 0       which then waits for the builder's own release. This happens in
+                                           the workload, flows and revision runs and in the tolerance run's
+                                           windows of six- and eight-beat queries, and no window of the
+                                           seven runs above stalls more. A slot held a few cycles longer
+                                           costs a ready cycle only where the buffer is close to full,
+                                           which the 8-beat bound of table 1 is meant to prevent
+======  =================================  ================================================================
+
 10 Not covered
 ==============
 
