@@ -45,7 +45,7 @@ trial views of the revised engine.
 | Export cycles per record | 2.0 | 1.994 | bench, af06ef5 | met |
 | Coverage, lines and branches | 90% | top 99.6%, 98.9%; engine 99.7%, 98.9% | sign-off coverage, adcec6f | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 28, 20; engine 25, 18 | sign-off mutants, CI on efc001d | open at the engine |
-| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI on 3670972; run 40 | met |
+| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI on c396ae9; run 40 | met |
 | Four-state reset simulation | no unknown control output | none | `make four-state`, af06ef5 | met |
 | Engine cells, sign-off size count | at most 81,000 | 1.0598e+05 | run 57, af06ef5 | open |
 | Engine cells, synthesis | 65,000 budget | 117,018 | run 57, af06ef5 | open |
@@ -91,10 +91,11 @@ which runs `scripts/ci.sh`: the project's own checks on their bad inputs
 engine's platform copy, synthesis and stages through global placement with
 the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
-A failing bench run that is listed in `signoff/pending` leaves the verdict
-OPEN, which passes. On a clean clone of 3670972 it gave `23 passed, 0
-failed` in 31 minutes, beside a top and an engine flow on the same
-machine. Later commits change documents and run records only.
+A failing check that is listed in `signoff/pending` leaves the verdict
+OPEN, which passes (the engine's mutants at present). On a clean clone of
+c396ae9 it gave `23 passed, 0 failed` in 37 minutes, beside an engine flow
+on the same machine. Later commits change documents, run records and
+pictures only.
 
 Other targets:
 
