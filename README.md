@@ -93,7 +93,7 @@ the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
 A failing check that is listed in `signoff/pending` leaves the verdict
 OPEN, which passes (the engine's mutants at present). On a clean clone of
-c396ae9 it gave `23 passed, 0 failed` in 37 minutes, beside an engine flow
+c396ae9 it gave `23 passed, 0 failed` in 36 minutes, beside an engine flow
 on the same machine. Later commits change documents, run records and
 pictures only.
 
