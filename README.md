@@ -52,7 +52,8 @@ trial views of the revised engine.
 | SLVT share, engine | at most 32% | 31.5% at synthesis | run 57, af06ef5 | met at synthesis |
 | Engine setup, netlist without wires | +250 ps | +90.0 ps | run 54, 44ed856 | open |
 | Engine placed WNS, register to register | 0 ps | -444.1 ps (-372.1 ps in run 54) | run 57, af06ef5 | open |
-| Engine global route overflow | 0 | 0 | run 56, 44ed856 | met |
+| Engine global route overflow | 0 | 0 | run 57, af06ef5 | met |
+| Engine setup at global route, register to register | 0 ps | -343.6 ps | run 57, af06ef5 | open |
 | Engine detailed route | 0 violations | 84,088 after iteration 0 | run 56, 44ed856 | open |
 | Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -75.6 ps, -82.7 ps | run 40, 9fd66c2 | open |
