@@ -37,21 +37,16 @@ The planned size is given in the following table.
 The keyword count ``KW_COUNT`` sets the engine's size, since a keyword is
 tried at all 32 start positions. It is accepted from 8 to 24, and throughput
 does not depend on it. The first synthesis gave 178,153 engine cells at
-``KW_COUNT`` 16, with the matcher at 38,022, against a plan of 27,000 cells,
-so ``KW_COUNT`` is set to 8, the count nearest that plan.
+``KW_COUNT`` 16, with the matcher at 38,022, against a first plan of 27,000
+cells (run 1), so ``KW_COUNT`` is set to 8.
 
-The engine stayed far above 27,000 cells. After the units were reworked for
-size and timing it had 108,946 cells in run 15, 99,091 of them without
-buffers and ties, against a ceiling of 81,000 (1.5 times the 54,000 limit).
-The largest parts were the matcher (17,000), the beat buffer (14,500), the
-ingress unit (14,900), the record builder (12,200) and the four walkers with
-their beat windows (about 10,000 each). The first pass kept the planned
-27,000 cells and listed the size as open. The engine revision of section 8
-sets the planned size to 65,000 cells, because the matcher alone takes about
-17,000 at 8 keywords, and the block's to 277,000. Sign-off's size check
-keeps its own limit of 54,000 cells for the engine with a ceiling of 81,000,
-which the revision must stay under. The revised engine has 114,430 cells at
-synthesis, 104,240 by sign-off's count (runs 47 and 48).
+The planned size of 65,000 cells an engine and 277,000 for the block comes
+from the engine revision of section 8, because the matcher alone takes
+about 17,000 cells at 8 keywords. Sign-off's size check keeps its own limit
+of 54,000 cells for the engine with a ceiling of 81,000 (1.5 times that
+limit), counted with buffers and ties aside. The engine of run 57 has
+117,018 cells at synthesis and 1.0598e+05 by sign-off's count, so the size
+is open (section 8.1).
 
 2 Engine
 ========
@@ -59,31 +54,33 @@ synthesis, 104,240 by sign-off's count (runs 47 and 48).
 2.1 Units
 ---------
 
-The engine contains the units below, one module per file.
+The engine contains the units below, one module per file. The counts in
+parentheses are the instances in one engine's RTL.
 
 .. table:: Table 2: engine units
 
-   ===============================  ======================  ====================================================================
-   Unit                             Module                  Function
-   ===============================  ======================  ====================================================================
-   Ingress and restore              ame_ingress             Port register, store read, flow-valid vector, write-back buffer
-   Context store                    ame_context_store       256 flows x 128 bits on 4 x fakeram7_256x32
-   Capture store                    ame_capture_store       256 flows x 256 bits on 8 x fakeram7_256x32, the builder's own
-   Segment aligner                  ame_aligner             Five-stage byte funnel shifter over a two-beat window
-   Aligner row                      ame_shift_row (5)       One row of the funnel, keeping only the bytes later rows reach
-   Keyword and delimiter matcher    ame_matcher             ``KW_COUNT`` keywords and 4 delimiters at 32 start positions
-   Lane compare                     ame_lane_match (35)     One byte against the table, for 32 beat lanes and 3 carried bytes
-   Beat buffer                      ame_beat_buffer         32 beats in arrival order, a builder port and a walker port
-   DNS walkers                      ame_dns_walker (3)      Query name labels, one a cycle each
-   TLS walker                       ame_tls_walker          ClientHello fields up to server_name, one a cycle
-   Walker window                    ame_beat_window         Segment queue, beat fetch and two-beat window of a walker
-   Late select                      ame_late_select (8)     View and entry flags of a walker window, chosen by pop and retire
-   Register copy                    ame_register_copy (94)  Copy of a register that synthesis must not merge with its twins
-   Walker event queue               ame_walker_events       Field events of a walker, two entries
-   HTTP scanner                     ame_http_scanner        Method, target, Host value, status code
-   Capture and record builder       ame_record_builder      Field bytes to records, chained records, record queue
-   Keyword table copy               ame_keyword_table       The engine's copy, written by the ``cfg_`` broadcast
-   ===============================  ======================  ====================================================================
+   ===============================  ========================  ====================================================================
+   Unit                             Module                    Function
+   ===============================  ========================  ====================================================================
+   Ingress and restore              ame_ingress               Port register, store read, flow-valid vector, write-back buffer
+   Context store                    ame_context_store         256 flows x 128 bits on 4 x fakeram7_256x32
+   Capture store                    ame_capture_store         256 flows x 256 bits on 8 x fakeram7_256x32, the builder's own
+   Segment aligner                  ame_aligner               Five-stage byte funnel shifter over a two-beat window
+   Aligner row                      ame_shift_row (5)         One row of the funnel, keeping only the bytes later rows reach
+   Keyword and delimiter matcher    ame_matcher               ``KW_COUNT`` keywords and 4 delimiters at 32 start positions
+   Lane compare                     ame_lane_match (35)       One byte against the table, for 32 beat lanes and 3 carried bytes
+   Beat buffer                      ame_beat_buffer           16 slots freed by need bits, a builder port and a walker port
+   DNS walkers                      ame_dns_walker (3)        Query name labels, one a cycle each
+   TLS walker                       ame_tls_walker            ClientHello fields up to server_name, one a cycle
+   Walker window                    ame_beat_window (4)       Segment queue, beat fetch and two-beat window of a walker
+   Late select                      ame_late_select (12)      View and entry flags of a walker window, chosen by pop and retire
+   Late pick                        ame_late_pick (20)        Pick between two values formed ahead, by a late term
+   Register copy                    ame_register_copy (107)   Copy of a register that synthesis must not merge with its twins
+   Walker event queue               ame_walker_events (4)     Field events of a walker, four entries
+   HTTP scanner                     ame_http_scanner          Method, target, Host value, status code
+   Capture and record builder       ame_record_builder        Field bytes to records, chained records, record queue
+   Keyword table copy               ame_keyword_table         The engine's copy, written by the ``cfg_`` broadcast
+   ===============================  ========================  ====================================================================
 
 Wrappers hide every SRAM (``ame_sram_256x32``, ``ame_sram_256x128``), clock
 gate (``ame_clock_gate`` on ICGx1, SE on ``scan_en``), synchronizer
@@ -122,11 +119,11 @@ The result of an origin scanned just before has not reached the origin's
 entry then, so a segment whose origin is the last segment scanned takes the
 scan stage's registers instead, which still hold that segment's end state. A
 segment without an origin names its own entry, which may be the reused entry
-of the last segment scanned, and takes its view. At 8 segment entries the
-scanner synthesized to 7,149 cells against the 4,000 of table 17 (section
-8.1). At 9 entries it was 7,322 cells (run 47), and the offset limit of
-interface specification section 4.1 added about 800 (run 50). Of these, 768 flops hold the field slots and about 520 the flags of the
-three waiting beats.
+of the last segment scanned, and takes its view. At 9 segment entries the
+scanner synthesized to 7,322 cells (run 47) against the 4,000 of table 17
+(section 8.1), and the offset limit of the interface specification, section
+4.1, added about 800 more (run 50). Of its flops, 768 hold the field slots
+and about 520 the flags of the three waiting beats.
 
 Events are kept in three field slots for each segment entry (method or status,
 target and Host value), so no traffic can overfill them. The scan stage writes
@@ -291,9 +288,9 @@ section 1, finding R3), kept a written entry searchable for two more cycles
 built. The buffer has 9 entries. With the first-pass units and 32 beats,
 9 entries keep the stall figures of 12 entries (0 extra stall cycles in the
 workload run, tls unchanged), and 8 entries leave 2 extra stall cycles in
-the workload run, where 8 segments of lane 0 wait for the builder's
-records. The ``table`` run's lost HTTP Host
-record of run 5 was no fault of the buffer (section 8.4).
+the workload run, where 8 segments of lane 0 wait for the builder's records
+(run 42). The ``table`` run's lost HTTP Host record of run 5 was no fault of
+the buffer (section 8.4).
 
 The hazards and their handling are given in the following table.
 
@@ -387,7 +384,7 @@ entry a cycle later than with a combinational grant.
 
 The need bits are cleared as the following table gives.
 
-.. table:: Table 8: beat buffer need bits
+.. table:: Table 7: beat buffer need bits
 
    ============  ==========================================================================
    Bit           Cleared when
@@ -422,15 +419,15 @@ from the phase register.
 
 The registered grant and the late DNS need beat add no stall cycle inside the
 tolerance, and the workload run keeps 0 extra stall cycles at 1.994 export
-cycles a record. Past the tolerance they add 7 stall cycles to the dns run
-(5,828), 11 to tls (6,908), 5 to flows (2,090), 118 to tolerance (2,635) and
-4 to revision (19,229). Registering the TLS walker's need beat the same way
-added 849 stall cycles to the tls run, so it is not done.
+cycles a record. Past the tolerance they add up to 118 stall cycles a run,
+the tolerance run's going from 2,517 to 2,636 (run 54). Registering the TLS
+walker's need beat the same way added 849 stall cycles to the tls run, so it
+is not done.
 
 The walk takes one field a cycle. The following table gives what is done in
 the step and what is kept out of it.
 
-.. table:: Table 7: walker step
+.. table:: Table 8: walker step
 
    ==============  ==========================================================================
    Part            Work
@@ -463,7 +460,8 @@ step, and its low beat is popped in the next cycle when the next field
 starts past it. Its first step also checks the handshake type at stream
 byte 5, and the step of the server_name extension also reads the host name
 length at ``p + 7``, whenever those bytes are in the window. A ClientHello
-then takes its walk steps of table 1 of the interface specification plus three cycles:
+then takes its walk steps of the interface specification's table 1 plus
+three cycles:
 the record check, the step that finishes the segment without moving and the
 retire.
 
@@ -483,8 +481,9 @@ the builder back.
 
 Each walker's field events wait in a queue of four entries, and the builder's
 record queue holds four records. With two records the workload run stalled
-the lane for 3 cycles, where a 13-beat DNS over TCP segment arrived behind
-beats that the builder still held while its records waited for the merger.
+the lane for 3 cycles (run 47), where a 13-beat DNS over TCP segment arrived
+behind beats that the builder still held while its records waited for the
+merger.
 
 The event push stays in the step. Taking it into the queue a cycle later,
 with room counted against the event in flight, delays every field event by
@@ -745,19 +744,22 @@ power.
 4.3 Top back end
 ----------------
 
-The top is laid out around an abstract of the placed engine and one Liberty
-model of it a corner. Its outline follows from the abstract, so it moves
-with the engine's size. The height is the south strip, the engine and the
-north strip with the core margins, or the column of FIFO macros described
-below with its halos where that is taller, and the width is twice the
-height. The engines stand at a pitch of their width plus the channel,
-snapped to a grid of 0.432 um that both the sites and the M5 tracks hold,
-and the merger column takes what the row leaves at the east end, from 50 to
-100 um. The revised engine (289.44 um high) is shorter than the FIFO column
-of four 84.0 um macros at an 86.40 um pitch (347.52 um with halos and the
-column's grid), so the column sets the height of 349.92 um, the north strip
-takes the 9.18 um left over (44.28 um in all) and the merger column is
-90.33 um wide.
+The top is laid out around an abstract of the engine and one Liberty model
+of it a corner. Its outline follows from the abstract, so it moves with the
+engine's size. The height is the south strip, the engine and the north
+strip with the core margins, or the column of FIFO macros described below
+with its halos where that is taller, and the width is twice the height. The
+engines stand at a pitch of their width plus the 10 um channel, snapped to
+a grid of 0.432 um that both the sites and the M5 tracks hold, and the
+merger column takes what the row leaves at the east end, from 50 to 100 um.
+
+The revised engine's abstract is 139.536 x 289.440 um (the clock-tree
+database of run 47). It is shorter than the FIFO column of four 84.0 um
+macros at an 86.40 um pitch (347.52 um with halos and the column's grid),
+so the column sets the die's height of 349.92 um and the width of
+699.84 um. The north strip takes what the engine row leaves, 44.28 um, the
+engines stand at a pitch of 149.904 um with channels of 10.368 um, and the
+merger column is 90.33 um wide (run 49).
 
 The north strip is as high as its wires need. Over engine 3 it carries side
 by side the four record ports of 195 wires (192 data bits, last, valid and
@@ -778,17 +780,15 @@ section 5) take 23.7% of M6, as the following table shows.
    Sum                                            24.6
    =====  ========  ==============  ============  ===============
 
-The strip thus needs 851 / 24.6 = 34.6 um, and 35.10 um once the die's
-height is snapped to a row pair. With the 14.04 um south strip and the
-engine's 315.90 um the die is 734.400 x 367.200 um, the engine row 646.920 um
-with channels of 10.368 um, and the merger column 71.320 um wide. Run 41's
-strip of 36.18 um was a fixed setting, not derived; with run 41's narrower M6 straps the
-same count gave 33.48 um (run 44).
+The strip thus needs 851 / 24.6 = 34.6 um. Around the revised engine it has
+44.28 um, since the FIFO column sets the height. Around the first pass's
+engine (315.90 um high) the wires set it, at 35.10 um once the die's height
+was snapped to a row pair, for a die of 734.400 x 367.200 um (run 45).
 
 The FIFO macros stand in one column against the merger column's east side,
 bank 0 to the south, each turned so that its pin edge faces west, with the
 two macro halos between neighbours (a pitch of 86.40 um). The merger, the
-record FIFO's control and the export slice take the 53.5 um west of them, so
+record FIFO's control and the export slice take the 72.5 um west of them, so
 the write data run from the merger's register east into the pins, and the
 read data leave from the same edge. Left free, the placer spread the
 merger's pipeline along the north strip towards the engines, and the write
@@ -797,8 +797,8 @@ therefore keeps these three blocks in a fence over the merger column. Only
 registers keep their module's name in the flat netlist, so the fence takes
 their registers by name and the gates of their input cones by connectivity,
 each gate only while every load it drives is inside the fence, a FIFO macro
-or an export port (4,215 registers and 10,941 gates, 2,553 um2 in the
-column's 27,495 um2). The fence is removed after global placement, since
+or an export port (4,215 registers and 10,941 gates, 2,553 um2, run 44). The
+fence is removed after global placement, since
 repair and clock buffers join no group and the legalizer would push them
 out of it. Detailed placement then checks that every write data net keeps
 all its cells in the column.
@@ -822,22 +822,42 @@ The stages after placement are given in the following table.
    ===========  ===================================================================
    Stage        Work
    ===========  ===================================================================
-   4_cts        Clock trees; the FIFO macros are taken off the tree builder and
-                hung on the nearest leaf of the register tree
+   4_cts        Region clock trees on a placed trunk, balanced at WC and BC
    4_repair     Design repair, setup repair at WC, hold repair at WC and BC
-   5_grt        Global route, overflow by layer, usage by region
+   5_grt        Global route, overflow by layer, usage by region; slew,
+                capacitance and setup repaired on the global-route parasitics
+                and the changed nets routed again
    5_route      Detailed route on M2 to M7, started only without overflow
+   5_eco        Repair on the extracted wires, the changed nets routed again
    5_fill       Filler cells
-   6_final      Final database, DEF, netlist, SPEF and routed timing at WC and BC
+   6_final      Final database, DEF, netlist, SPEF, routed timing at WC and BC,
+                GDS and the top's own views
    ===========  ===================================================================
 
-The engines are macro sinks of the core clock tree, balanced against the
-minimum and maximum clock tree paths that their models give. This balance
-means something only once the engine has a tree of its own, because a model
-written from a database without one shows the whole clock net's load at the
-pin. Clock wires are estimated on M5. Hold is repaired to 10 ps, because a
-model written with input drivers reads hold up to 25 ps better than flat
-timing, and hold buffers may add at most 10% to the instances.
+The engine row blocks the middle of the die, so the core clock's registers
+fall into six regions: the north and south strips, each split at the clock
+port, and the merger column, split at half the die's height. The engines'
+pins and the FIFO macros are taken off the clock net. A trunk of BUFx12f at
+most 80 um apart runs from a root at the clock port along the north strip
+and down the merger column, and each region, each FIFO macro and the
+engines (through an H from the root) get a tap of their own. The tree
+builder then builds each region's tree from its tap, and BUFx4 delay
+buffers ahead of the early taps bring every group to the same mean arrival
+at WC and BC. An engine's pin is balanced against its port registers'
+latency, which the script holds as 565 ps at WC and 392 ps at BC, the
+count-weighted mean of the revised engine's input and output registers
+(the clock-tree database of run 47). These two figures must follow the
+engine. The stock tree builder (``cts.tcl``, with the FIFO macros hung on
+the leaf that clocks most of their write data registers) spread the
+registers' arrivals over 636 ps on the placement of run 49, against 42.4 ps
+with the region trees.
+
+Clock wires are estimated on M5. Hold is repaired to 10 ps, because a model
+written with input drivers reads hold up to 25 ps better than flat timing,
+with the kit's hold buffers (HB1xp67 to HB4xp67), which give a lane input's
+60 to 75 ps in one cell. Hold buffers may add at most 10% to the instances
+after the tree and 2% in the repair on extracted wires. Run 55 met hold at
+WC and BC after the tree with 3,641 of them.
 
 Over the engines the abstracts block M1 to M6, so only M7 passes. Fill uses
 filler cells alone, since decaps added after routing can break spacing to the
@@ -851,9 +871,9 @@ point before KLayout reads the DEF, since KLayout's reader joins such a path
 and drops the end that the database's segment before it covers with its
 extension (four wire ends of run 41's top). The engine's GDS must exist,
 and a cell without layout stops the merge. The fakeram macros have no GDS in
-the kit and stay empty cells. The top's own views are an abstract and one Liberty model a corner,
-each written in a session of its own from the final database and its SPEF,
-with the input drivers left out of the SDC.
+the kit and stay empty cells. The top's own views are an abstract and one
+Liberty model a corner, each written in a session of its own from the final
+database and its SPEF, with the input drivers left out of the SDC.
 
 The row check measures each channel between engines and engine 0's distance
 from the core's west edge against 12 um, and reports the strips. The clock
@@ -871,11 +891,10 @@ chains each, stitched in the engine's layout, and ``scan_in[8e+7:8e]`` and
 ``scan_out[8e+7:8e]`` of the top are wired to the pins of engine ``e`` in
 the RTL. Their pins on the top's north edge stand straight above the engine's
 own. The top's own flops form chains 32 to 39. The engines' chains are not
-concatenated into the top's, because an engine chain already holds about
-2,920 flops (23,374 flops in the synthesized engine of run 34) and a top core
-chain about 1,290, so a joined chain would lengthen the shift by more than
-half. ``scan_en`` and ``test_mode`` are shared by the top and all four
-engines.
+concatenated into the top's, because on the first pass an engine chain held
+2,973 or 2,974 flops (run 40) and a top core chain 1,232 or 1,233 (run 41),
+so a joined chain would lengthen the shift by about 40%. ``scan_en`` and
+``test_mode`` are shared by the top and all four engines.
 
 In the engine the flops are cut into 8 vertical strips of equal count after
 global placement. Within a strip the flops of each clock gate stay
@@ -890,8 +909,9 @@ Scan is added in the layout, as in the engine. After the power grid the
 stage ``2_scan`` rebuilds every DFFHQN flop as its SDFH twin with ``SE`` on
 ``scan_en``. The four flops of the two reset synchronizers and the seven
 regional copies of the core reset keep their asynchronous reset and stay off
-the chains, since no ASAP7 scan flop has a reset. The top has no clock gates. The stage fails on any other register
-without a scan twin and on a clock gate whose ``SE`` is not ``scan_en``.
+the chains, since no ASAP7 scan flop has a reset. The top has no clock
+gates. The stage fails on any other register without a scan twin and on a
+clock gate whose ``SE`` is not ``scan_en``.
 
 The chains are stitched in ``3_gpl`` after global placement. No chain
 crosses clocks. Each clock gets its share of the 8 chains in proportion to
@@ -904,19 +924,21 @@ first stage of a synchronizer ends on the flop before it. The stitching
 stage fails when the split differs from the one that the settings and the
 SDC give, which is 7 chains on ``core_clk`` and chain 39 on ``fabric_clk``.
 
-The chains of the synthesized top are given in the following table.
+The chains of the first pass's final top are given in the following table,
+as the shift simulation traced them (run 41). The top around the revised
+engine has not been traced.
 
 .. table:: Table 13: top scan chains
 
-   ======  ==========  =====  ======================================
-   Chains  Clock       Flops  Flops a chain
-   ======  ==========  =====  ======================================
-   32-38   core_clk    9,050  1,292 or 1,293 (share 7.91 of 8)
-   39      fabric_clk  105    105 (share 0.09 of 8, raised to 1)
-   ======  ==========  =====  ======================================
+   ======  ==========  ======================================
+   Chains  Clock       Flops a chain
+   ======  ==========  ======================================
+   32-38   core_clk    1,232 or 1,233
+   39      fabric_clk  105 (a share under one chain, raised to 1)
+   ======  ==========  ======================================
 
-``scan_en`` drives about 9,160 scan enables and the four engines' pins, and
-changes only at the 10 ns tester clock. The flow's constraints therefore bound
+``scan_en`` drives about 8,700 scan enables (run 21) and the four engines'
+pins, and changes only at the 10 ns tester clock. The flow's constraints therefore bound
 it to 6 ns from the port in place of one core period. That is the 10 ns
 shift period less the shift mode's 4 ns input delay. Hold is still repaired
 on it.
@@ -959,32 +981,31 @@ the other net's strap beside it at the spacing given.
    =====  ==========  =====================  =============  ================================
 
 Most of run 41's drop (6.16%) was spreading in M8 and M9 around each bump.
-An engine draws 233 mW, 333 mA a net over its 153 x 316 um, or 6.9 uA a
-um2, and a bump of one net feeds 2 x 43.2 x 43.2 = 3,732 um2 of it, 26 mA.
+The first pass's engine draws 233 mW at default activity (run 40), 333 mA a
+net over its 153 x 316 um, or 6.9 uA a um2, and a bump of one net feeds 2 x 43.2 x 43.2 = 3,732 um2 of it, 26 mA.
 M8 and M9 act as a sheet of the strap's resistance times the pitch over the
 width: M9 at 0.356 ohm a square, 1.6 um every 21.6 um, is 4.8 ohm a square
 along the straps, and M8 4.5 ohm across them. Current I spreading in a sheet
 of R ohm a square from a pad of radius r to the edge of a share of radius R
 drops about I R / 2 pi x (ln(R / r) - 1/2), here 26 mA x 4.1 / 2 pi x 1.65
-= 28 mV (R 34.5 um, r about 4 um), against 27 mV on average at the engines'
-loads in run 41. M9 at 4.4 um every 10.8 um gives 0.87 ohm a square and M8
+= 28 mV (R 34.5 um, r about 4 um). M9 at 4.4 um every 10.8 um gives 0.87 ohm a square and M8
 at 2.0 um every 6.0 um 1.01, with M7 in parallel to M9, which brings the
 estimate under 5 mV. M8 at 6.0 um also shortens each M7 run between its
 straps, whose drop grows with the square of the run, to 0.3 mV, and M7 at
 10.8 um halves the current in each via stack onto the engines' M6 pins. The
 crossings at 21.6 um, where the engine's own check is fed, remain among
 them. Loaded with the engines alone, the first of these grids (M8 at 7.2 um
-and M9 at 4.0 um) read 0.79% on VDD and 0.91% on VSS.
+and M9 at 4.0 um) read 0.79% on VDD and 0.91% on VSS (run 44).
 
 The strips hold the top's own logic on its own rails, M5 and M6, and the
 bumps stop 43 um short of the north edge, so the north strip is fed from
 one side. With the first grid on run 44's placement the drop peaked at
-2.21% (15.5 mV) in the first 6 um of the strip above engine 0, where 1,544
-cells fill 53% of 50 x 9 um, with 108 long-wire buffers of x16 and x24
-drive. Its rows there hung on M5 stubs below the first M6 strap 5.6 um up.
-M5 at 2.7 um doubles the via stacks from the rails, M6 at 0.544 um doubles
-the cuts to M5 and M7, and the lowest M6 pair now lies a row pair above the
-engines' keep-out.
+2.21% (15.5 mV) in the strip above engine 0, whose rows there hung on M5
+stubs below the first M6 strap 5.6 um up. M5 at 2.7 um doubles the via
+stacks from the rails, M6 at 0.544 um doubles the cuts to M5 and M7, and the
+lowest M6 pair now lies a row pair above the engines' keep-out. With the
+grid of table 14 the placed top of run 45 reads 0.94% on VDD and 1.02% on
+VSS. The drop of a final top with this grid has not been read.
 
 5.1 Static IR check
 -------------------
@@ -1034,8 +1055,8 @@ voltage at every cell terminal are written beside it, and the log names the
 cell terminal with the worst voltage. ``make check-ir-bad-input`` builds a
 block of 3,840 flops on the engine's grid in which all but the west pair of
 M5 straps are cut (tests/cases/ir_cut_straps.tcl), and CI requires the check
-to fail on that block's measured drop. With its straps the same block drops
-0.34% and passes.
+to fail on that block's measured drop. With its straps the same block
+passes.
 
 The check stands in for a static figure until sign-off's ir check can run,
 which loads the grid with the activity of the workload run on the final
@@ -1052,21 +1073,19 @@ A core-clock stage has about 750 ps of logic after uncertainty (30 ps), clock
 to output and setup of an ASAP7 flop at SS (about 90 ps together) and the 5%
 derate (about 45 ps). The walker loop needs about 400 ps at SS for a 64-to-1
 byte multiplexer, an 8-bit add and a compare. The SRAM read cycle takes about
-240 ps of clock to output plus the wire and the select multiplexer. Port
-budgets at the top are 384 ps (lanes in, tready out), 432 ps (export out,
-tready in) and 2.0 ns (AHB-Lite), each counted from the mean clock arrival.
-Every lane, export and AHB-Lite port is registered at the top's edge. The
-engine's own port budgets are derived in the timing constraints, section 3.
+240 ps of clock to output plus the wire and the select multiplexer. Every
+lane, export and AHB-Lite port is registered at the top's edge. The port
+budgets of both levels, counted from the mean clock arrival, are given and
+derived in the timing constraints, sections 2 and 3.
 
 7 RTL freeze
 ============
 
 The RTL was frozen at 871e407 for the first full pass (runs 39 to 41). The
-freeze is lifted for the engine revision of section 8, because the first
+freeze was lifted for the engine revision of section 8, because the first
 pass left the engine at 124,960 cells by sign-off's size count against at
-most 81,000, its global route at 78,630 overflow before rip-up, and its
-placed register-to-register slack at -716 ps (the ``ame_engine:size`` and
-``ame_engine:slack`` rows of the pending list, and run 39's congestion).
+most 81,000 (run 40), its global route at 78,630 overflow before rip-up
+(run 39), and its placed register-to-register slack at -716.2 ps (run 40).
 The top's RTL changes only where the engine's ports change or a listed fault
 needs it. Every RTL change names its reason from a report, a review or a
 failing test in its commit.
@@ -1074,7 +1093,8 @@ failing test in its commit.
 The outlines of the first pass are given in the following table. The
 engine's core held the first synthesis at 53% (cells with scan flops plus
 macros), and the top is twice as wide as it is high around four engines of
-that outline. Both are derived again from the revised engine's synthesis.
+that outline. Both were derived again from the revised engine's synthesis
+(section 8.8).
 
 .. table:: Table 16: outlines of the first pass
 
@@ -1091,66 +1111,70 @@ Both come from the floorplan stage of run 39 (``make place-engine`` and
 8 Engine revision
 =================
 
-Most of the first pass's cells hold or select beats, to absorb the rate
+Most of the first pass's cells held or selected beats, to absorb the rate
 limits of the first table 1 of the interface specification: the 32-beat
 buffer (27,641 cells at synthesis), four walkers with two-entry rings and
 landing registers (35,105 cells for the three DNS walkers, 15,987 for the TLS
 walker), the HTTP scanner with 16 beats in flight (10,597) and the ingress
-with 12 segment entries (18,562). The revision keeps every unit, both stores
-and their bank map, the 4-cycle restore, the ports and their names, the
-record format and rate, three DNS walkers and ``KW_COUNT`` 8. It changes how
-many beats are stored and how they are selected, and it restates the rate
-promise as a burst tolerance that the testbench checks.
+with 12 segment entries (18,562), all in run 39. The revision kept every
+unit, both stores and their bank map, the 4-cycle restore, the ports and
+their names, the record format and rate, three DNS walkers and ``KW_COUNT``
+8. It changed how many beats are stored and how they are selected, and it
+restated the rate promise as a burst tolerance that the testbench checks.
+
+The revision is built. Its RTL was merged in steps (runs 42, 47, 50, 54 and
+57), and sections 2 and 3 describe it. This section gives its budgets and
+the reasons for its structure, each with its outcome.
 
 8.1 Cell budget
 ---------------
 
 The budget is counted as sign-off's size check counts, with buffers and tie
 cells aside, at ``KW_COUNT`` 8. The matcher alone takes about 17,000 cells at
-8 keywords, so the planned engine size of section 1 becomes 65,000 cells. The
-total may never pass 81,000 (1.5 times the 54,000 limit). Units may trade
-within the total, and each trade is recorded in runs/ with its reason. The
-following table gives the budget against the first pass.
+8 keywords, so the planned engine size of section 1 is 65,000 cells. The
+total must not pass 81,000 (1.5 times the 54,000 limit). Units may trade
+within the total, and each trade is recorded in the run records with its
+reason. The following table gives the budget against the first pass and the
+revised engine's first full synthesis, both with buffers and ties in.
 
 .. table:: Table 17: engine cell budget by unit
 
-   ======================================  ===============  ======
-   Unit                                    First pass (39)  Budget
-   ======================================  ===============  ======
-   Matcher and keyword table copy                   18,656  19,000
-   Ingress, restore and write-back buffer           18,562   8,000
-   Beat buffer with two read ports                  27,641  12,000
-   DNS walkers with windows (3)                     35,105   9,000
-   TLS walker with window                           15,987   3,000
-   HTTP scanner                                     10,597   4,000
-   Aligner and record builder                       10,880   8,000
-   Remainder (clock gates, glue)                        54   2,000
-   Engine                                          137,482  65,000
-   ======================================  ===============  ======
+   ======================================  ===============  =============  ======
+   Unit                                    First pass (39)  Revision (47)  Budget
+   ======================================  ===============  =============  ======
+   Matcher and keyword table copy                   18,656         18,620  19,000
+   Ingress, restore and write-back buffer           18,562         16,261   8,000
+   Beat buffer with two read ports                  27,641         16,323  12,000
+   DNS walkers with windows (3)                     35,105         31,076   9,000
+   TLS walker with window                           15,987         11,602   3,000
+   HTTP scanner                                     10,597          7,322   4,000
+   Aligner and record builder                       10,880         13,184   8,000
+   Remainder (clock gates, glue)                        54              .   2,000
+   Engine                                          137,482        114,430  65,000
+   ======================================  ===============  =============  ======
 
-The first-pass column is the synthesis of run 39 with buffers and ties in.
-A second TLS walker (3,000 cells) is added only if the workload of section
-8.6 overloads one, and the total then stays within budget by a trade.
+The revision stays far over its budget. The engine of run 57 has 117,018
+cells at synthesis and 1.0598e+05 by sign-off's count, against the ceiling
+of 81,000. Each walker's walk logic (about 5,500 mapped cells with its step
+decisions, byte selects and compares) and its window, the ingress's unit
+views and result writes (about 3,200) and the builder's four-record queue
+(about 2,000) hold it there (runs 47 and 48). Other mappings of the netlist
+give 109,857 to 157,926 cells (run 48), so the mapping is not the cause, and
+the size stays open as an architecture limit. No second TLS walker was
+added, since the workload run keeps 0 extra stall cycles with one (run 47).
 
 8.2 Beat buffer
 ---------------
 
-The beat buffer holds at most 16 beats. Each slot holds the 256 data bits,
-the byte count, the last flag and a tag (segment entry and beat index in the
-segment), and sits behind its own clock gate. A beat is written at the
-lookup stage into the lowest free slot. Beats of a segment without a walker
-or scanner that reads the buffer (hint none) are not written, because only
-the matcher reads them, and it takes them from the lookup stage.
-
-The buffer has two read ports. The record builder has one. The four walkers
-share the other, which grants one slot a cycle in round robin among the
-walkers that request a beat, and delivers that beat to every walker that
-requested the same slot. A request is a registered tag (segment entry and
-beat index). Each slot compares its tag with the request, and the one-hot
-hit and the grant are registered, so the read is an AND-OR select of 16 slots
-from flops, and the beat reaches the window two cycles after the request is
-registered. The window sees its grant with the beat, and a reader granted in
-one cycle takes no part in the next cycle's round (section 2.6).
+The beat buffer holds at most 16 beats, against the first pass's 32. Each
+slot holds the 256 data bits, the byte count, the last flag and a tag
+(segment entry and beat index in the segment), and sits behind its own clock
+gate. Beats of a segment without a walker or scanner that reads the buffer
+(hint none) are not written, because only the matcher reads them, and it
+takes them from the lookup stage. The two read ports, the walkers' grant and
+the need bits are given in section 2.6. Every read is an AND-OR select of 16
+slots from flops, and a walker's beat reaches its window two cycles after
+the request is registered.
 
 A slot is freed as soon as no unit can still need its beat. Each slot keeps
 one need bit for the unit of its segment and one for the builder. A walker
@@ -1214,8 +1238,8 @@ the buffer.
 8.4 Segment entries
 -------------------
 
-The write-back buffer is planned at 8 segment entries, allocated in arrival
-order at each first beat. An entry holds the descriptor, the parse state and
+The write-back buffer keeps 9 segment entries, allocated in arrival order at
+each first beat. An entry holds the descriptor, the parse state and
 the carried bytes only. A DNS over UDP segment neither reads nor writes its
 flow's context, so its entry is never marked latest and is never the origin
 of a later segment. Each unit writes its retired state into its segment's
@@ -1237,11 +1261,10 @@ each is registered at its far end (section 8.9).
 An entry lives from the segment's lookup to its write-back load, about 8
 cycles of fixed latency plus the backlog ahead of it, so 8 entries hold
 one-beat segments, one every two lane cycles, within the combined bound of 8
-cycles of section 8.6. With the first-pass units, 8 entries leave 2 extra
-stall cycles in the workload run, where 8 segments of one lane wait for the
-builder's records, and 9 entries leave none. The RTL keeps 9 entries, and 8
-is tried again once the walkers release beats sooner. Each unit's segment
-queue and the HTTP scanner's event queue are sized to what the entries can
+cycles of section 8.6. With the first-pass units, 8 entries left 2 extra
+stall cycles in the workload run and 9 left none (section 2.4), so the RTL
+keeps 9. Eight entries have not been tried again on the revised units. Each
+unit's segment queue and the HTTP scanner's event queue are sized to what the entries can
 hold (3 events a segment), so neither needs a condition of its own.
 
 8.5 Ingress ready
@@ -1266,8 +1289,9 @@ the next first beat known from a register, and beats in flight are counted
 conservatively. The top keeps each lane's ``tready`` low for at most 8 cycles
 after ``core_rst_n`` is released, as the interface specification gives. A
 full record queue holds the builder, whose beats then fill the buffer, so
-record back-pressure reaches the lane through the third condition. The testbench reports stall cycles
-during which the export or a record queue is held apart from the others.
+record back-pressure reaches the lane through the third condition. The
+testbench reports stall cycles during which the export or a record queue is
+held apart from the others.
 
 8.6 Burst tolerance
 -------------------
@@ -1333,8 +1357,8 @@ extensions about 52 cycles in 9. The lane stalls behind such a ClientHello
 once the segments after it fill the 8 entries or their beats fill the slots,
 so one followed by plain payload in long segments keeps the lane rate, and one
 followed by one-beat segments of other flows stalls. The workload run of
-the verification plan mixes ClientHellos with other traffic at
-full lane rate, and its limit stays 0 extra stall cycles. A second TLS walker
+the verification test plan mixes ClientHellos with other traffic at full
+lane rate, and its limit stays 0 extra stall cycles. A second TLS walker
 would not shorten one message's walk. It is added only if the workload
 stalls because one TLS walker is still busy with an earlier ClientHello when
 the next arrives, and TLS flows then go to walker ``flow mod 2``.
@@ -1362,6 +1386,16 @@ to placement, most of it on the 32-way selects of the beat buffer, which the
 16-slot registered select removes. A read of the beat buffer selects among
 at most 16 slots from registers.
 
+The revision lost 613 ps from synthesis to placement in its first full
+placement (run 47). No revised engine has been routed (run 56 stopped its
+detailed route after iteration 0), so the loss from placement to sign-off
+is not measured. The merged engine of run 57 places at -444.1 ps register
+to register and reaches -343.6 ps at global route with bounded repair, and
+the netlist without wires last read +90.0 ps (run 54), so the budget of
+table 19 is not met at any stage. Its worst class is the record builder's
+one-cycle decision, from its unit select through the retire's pick and the
+view select into its own ready, owned and view registers (run 57).
+
 The first placement of the revised RTL missed setup by about 500 ps. Its
 worst classes ran through the record builder, whose window and record queue
 lie in the north of the engine, from registers placed 100 to 170 um south of
@@ -1373,7 +1407,9 @@ the units' progress and the terms that start its cycle in registers of its
 own, the beat buffer registers the free mask, and the builder port compares
 its tags with a copy of the segment register of its own (section 2.7). The
 following table gives the worst placed class into each group of endpoints
-that the builder drives, each from one placement of the same flow.
+that the builder drives, each from one placement of the same flow on the
+builder's branch before its merge. The merged RTL placed at -372.1 ps
+register to register (run 54).
 
 .. table:: Table 20: worst placed classes from the record builder at SS
 
@@ -1411,13 +1447,14 @@ compare and the free count into ``in_tready``. Each of these terms now
 starts from registers (sections 2.1, 2.6 and 8.3), every walker keeps its
 step rate, and every bench figure and stall count is unchanged. The
 following table gives the worst placed class into each group of endpoints,
-in run 54 and on the revised RTL, with the range over four placements of
-the revision's steps, of which the last is the revised RTL.
+in run 54 and on the walkers' branch (2a6a72d, whose whole engine placed at
+-413.5 ps in run 57), with the range over four placements of the branch's
+steps, of which the last is 2a6a72d.
 
 .. table:: Table 21: worst placed walker classes at SS
 
-   ===========================================  ========  ==========  =============
-   Endpoints                                    Run 54    After       Four placements
+   ===========================================  ========  ==========  ====================
+   Endpoints                                    Run 54    2a6a72d     Four placements
    ===========================================  ========  ==========  ====================
    DNS walk registers and byte select copies    -328.1    -297.0      -156.7 to -379.1
    ``in_tready`` from a walker's finish         -313.0    above -150  -270.7 to above -150
@@ -1490,14 +1527,18 @@ not used.
 --------------
 
 The engine's outline is derived again at 53% from the revised synthesis, with
-the macros placed as in section 4.1. The top's outline follows the revised
-engine at 2:1, with channels of at most 12 um. At the top, the first pass's
-causes are fixed in the floorplan and the clock plan: the FIFO macros stand
-beside the merger with their pins facing it, so the write data never leave
-the merger column; the north strip's height comes from its wires, with
-global route at no overflow; the top's register tree is balanced against the
-engines' insertion delay from their views; and the top's grid is sized for
-its 1.5% share with sources at the bump pitch.
+the macros placed as in section 4.1. For the engine of run 47 the core came
+to 137.376 x 287.280 um and the abstract to 139.536 x 289.440 um. The top's
+outline follows the revised engine at 2:1, with channels of at most 12 um,
+and came to 699.840 x 349.920 um (section 4.3, run 49).
+
+At the top, the first pass's causes are fixed in the floorplan and the
+clock plan. The FIFO macros stand beside the merger with their pins facing
+it, so the write data never leave the merger column. The north strip's
+height covers its wires, and global route ends without overflow (runs 45
+and 49). The region trees balance the top's registers against the engines'
+port registers (section 4.3). The top's grid is sized for its 1.5% share
+with sources at the bump pitch (section 5).
 
 8.9 Top paths across the die
 ----------------------------
@@ -1531,8 +1572,8 @@ wire shares a cycle with at most a gate:
 
 The following table gives the worst WC setup slack of each class on the
 placed top (``3_place``, placement estimates, ideal clocks, before any
-timing repair), from the flow of cd56a1c and of this revision on the same
-trial views at 4 threads.
+timing repair), from the flow of cd56a1c and of this revision (cc24bf1, run
+58) on the same trial views at 4 threads.
 
 .. table:: Table 23: worst placed classes across the die, WC setup in ps
 
@@ -1556,7 +1597,7 @@ trial views at 4 threads.
    Whole top, TNS                                         -8,527.0    -4,647.5
    =====================================================  ==========  ==========
 
-Every class that the changes address meets on the placed top. Before them
+Every class that the changes address meets on the placed top (run 58). Before them
 the reset came from one register whose loads covered the die, and the
 synchronizer stood 198.5 ps from its pin behind two repeaters. Hold at BC
 is -4.7 ps at placement (-9.1 ps before), on the merger's write into the
@@ -1567,8 +1608,9 @@ The configuration bus from the table register at the west end into engines
 worse than on the placement before.
 
 The revision was taken on through the clock tree, its repair and global
-route with the same views and threads. The following table gives the flow's
-own figures by stage against run 55, which is the flow of cd56a1c.
+route with the same views and threads (run 58). The following table gives
+the flow's own figures by stage against run 55, which is the flow of
+cd56a1c.
 
 .. table:: Table 24: the top by stage, setup / hold in ps
 
