@@ -95,7 +95,8 @@ exceptions of section 4.
 The engine's budgets follow from the top's floorplan. Each lane is
 registered in a slice in the 14 um south strip directly under its engine.
 Record beats leave from registers at the engine's north edge and run along
-the north strip (35.10 um high, implementation plan, section 4.3), with
+the north strip (44.28 um high around the revised engine, implementation
+plan, section 4.3), with
 repeaters, to the merger register in the merger column at the east end. The
 keyword table and the event counters sit at the west end of the same
 strip. Each engine's reset comes from a register of its own in the north
@@ -166,18 +167,17 @@ rec_tready and the cfg bus, which are launched at the far end of the strip,
 fit in 576 ps up to about 500 um. A larger engine that stretches the strip
 further needs a register stage in the strip or new budgets. The top of
 run 49 is 699.840 x 349.920 um, and its north strip runs about 600 um from
-the merger column to engine 0. On the routed top of run 51, before the
-repair on extracted wires, the merger's rec_tready reaches engine 0 437 ps
-after its register's clock, for -195.3 ps at WC. Engine 0's record port
-therefore passes a register slice in the top (implementation plan, section
-8.9), so the run to the merger lies between two top registers. Global
-placement put the slice's ready register about 265 um east of engine 0's
-east edge, and after the tree and its repair it reaches the engine at
--19.6 ps at WC, where the merger's register reached it at -196.8 ps at
-global route in run 55. The merger's ``rec_tready`` reaches engine 1 at
--70.4 ps at the same stage. The cfg bus into engines 2 and 3 runs about
-450 and 600 um from the table register and has no such stage, and the
-budgets have not been derived again (ame_top:slack).
+the merger column to engine 0, where the merger's rec_tready arrived at
+-196.8 ps at WC at global route (run 55). Engine 0's record port therefore
+passes a register slice in the top (implementation plan, section 8.9), so
+the run to the merger lies between two top registers. After the tree and
+its repair the slice's ready register, which global placement put about
+265 um east of engine 0's east edge, reaches the engine at -19.6 ps at WC,
+and the merger's ``rec_tready`` reaches engine 1 at -70.4 ps (run 58). The
+cfg bus into engines 2 and 3 runs about 450 and 600 um from the table
+register, has no such stage and misses by 134.3 and 184.4 ps at the same
+stage (run 58). The budgets have not been derived again for this outline
+(ame_top:slack in the pending list).
 
 Two rules follow for the engine. An input must not reach an output through
 logic alone, because the two budgets then sum to more than the period (for
@@ -250,7 +250,7 @@ from its pin on the placed top, missed its bound by 85.1 and 74.3 ps at
 global route (run 55). The synchronizer and the gates on its pin's net are
 therefore fenced at the pin during global placement (implementation plan,
 section 8.9), which leaves 33.1 ps from the pin to the stages. After the
-tree and its repair the bound is met with +80.4 ps at WC.
+tree and its repair the bound is met with +80.4 ps at WC (run 58).
 
 The core reset reaches its regions through regional copies (implementation
 plan, section 3), each of which passes the synchronizer's output in test
@@ -386,10 +386,9 @@ build/flat_timing/WC_func). It holds the worst slack and TNS of each check,
 the five worst paths into and out of the engines for each check, with their
 start and end points, and the annotation and unconstrained counts. The full
 paths are in setup.rpt and hold.rpt, and those across the engines' pins in
-setup_into_engines.rpt, hold_out_of_engines.rpt and the like. At 4 x
-161,495 engine cells and the top, a session takes 6 to 8 minutes and 9 GB
-in one thread, most of it in reading the parasitics twice and in finding
-the mean clock arrival.
+setup_into_engines.rpt, hold_out_of_engines.rpt and the like. With the
+first pass's engine (150,930 cells a copy) and its top, each of the four
+sessions took 12 to 14 minutes (run 41).
 
 The run has been seen to fail on four bad inputs: the engine's SPEF given
 as the top's (``FLAT_TOP_SPEF``), an engine netlist that does not exist, a
