@@ -50,12 +50,11 @@ late.
 
 The tree builder also treats the clock gates as macros. They are put on
 a tree of their own with the core_clk root, and the registers that no gate
-drives (2,880) on a second tree below it. The builder then pads branches of
-the gates' tree, and the root of the register tree, with BUFx24 delay
-buffers (delaybuf_*), to bring each side to the latest gated subtree. The
-padding is set by whole branches of up to four gates, whose own subtrees
-differ by up to 100 ps, so before further work the flops' arrivals spread
-by about 100 ps at WC.
+drives on a second tree below it. The builder then pads branches of the
+gates' tree, and the root of the register tree, with BUFx24 delay buffers
+(delaybuf_*), to bring each side to the latest gated subtree. The padding
+is set by whole branches of up to four gates, so the gated subtrees are left
+up to 100 ps apart at WC (run 28).
 
 Each subtree is therefore padded again after the SRAM pins are hung on. The
 latest mean arrival of each group of flops on one leaf net is taken as the
@@ -65,11 +64,11 @@ goes in at the highest cell that lags, so that few cells are added, and the
 rounds end when no cell lags by a whole cell. The delay of a BUFx2 ahead of
 a tree buffer is about 31 ps at SS, and is measured after each round.
 
-The padding is judged on placement estimates. Each of the beat buffer's 16
-slot subtrees spreads over about 200 um, with twelve leaf buffers on one
-level-1 net. On global-route estimates the far leaves of such a net arrive
-up to 180 ps after its driver, which the placement estimate does not show,
-so those subtrees end up the latest and the padding around them falls short.
+The padding is judged on placement estimates. Each of the beat buffer's
+slot subtrees spreads over about 200 um under one level-1 buffer. On
+global-route estimates the far leaves of such a subtree arrive up to 180 ps
+after its driver, which the placement estimate does not show, so those
+subtrees end up the latest and the padding around them falls short (run 28).
 
 The SDC is then read again with the built tree, so that port budgets count
 from the mean arrival at the registers, and setup and hold are repaired.
@@ -107,8 +106,9 @@ leaves all of them empty.
    REPAIR_TNS              Setup repair limited to this percentage of failing endpoints
    REPAIR_PASSES           Setup repair passes on each endpoint
    HOLD_BUFFER_PERCENT     Cap on the hold buffers, at which hold repair stops
-   ROUTE_ITERATIONS        Detailed route stopped early, its violations left in the
-                           router's report
+   ROUTE_ITERATIONS        Index of detailed route's last iteration (1 gives two), its
+                           violations left in the router's report
+   ROUTE_SKIP_ANTENNAS     1 skips the antenna rounds after detailed route
    GRT_ITERATIONS          Rip-up of global route bounded
    GRT_ALLOW_CONGESTION    1 keeps the overflow of global route
    GRT_SKIP_REPAIR         1 skips the repair and antenna steps of the global route stage
@@ -139,10 +139,11 @@ margin.
 
 The free sites stay empty through detailed routing, and the final stage
 fills them with filler cells alone, which have no metal, as the top does.
-Run 39 placed 174,502 decap and filler cells before the router, whose first
-iteration then left 170,290 violations at a peak of 46 GB. The decaps' M1
-shapes stand beside the cells' pins. Decap placed after routing can break
-spacing to the wires, so the engine has none. The database, DEF and netlist
+Decap placed after routing can break spacing to the wires, so the engine has
+none. The router's memory and violations do not depend on it: run 39, with
+174,502 decap and filler cells placed before the router, and run 40, with
+the sites empty, both left about 170,000 violations after the first
+iteration at a peak of 46 to 48 GB. The database, DEF and netlist
 are written before extraction, which drops the router's patches.
 Parasitics are extracted with the platform's rules (rcx_patterns.rules) into
 one SPEF, which both corners read.
@@ -243,17 +244,24 @@ delay to half the period. The limits are given in the following table.
 6 Status
 ========
 
-The first pass of the frozen RTL (137,482 cells at synthesis) has run
-through every stage as a dirty pass, with setup repair bounded, global
-route kept with 498 overflow and one detailed-route iteration (run 40). The
-router left 170,847 violations at a peak of 47.7 GB, and the final database
-misses setup by 1,043.5 ps at SS. The final stage, the GDS, the views and
-the checks of section 5 ran on that pass. Utilization and the SLVT share
-pass. The clock check fails, because the flops' arrivals spread by 143.0 ps
-and the latest insertion delay is 623.9 ps. The SRAMs are clocked within
-25.5 ps of the flops' mean.
+The revised engine of run 57 (RTL of af06ef5, 117,018 cells at synthesis)
+has reached global route without overflow, at 40.28% of the resources with
+M2 at 51.6% and M3 at 58.3%. With setup repair bounded it reads -343.6 ps
+register to register at SS, and hold +5.3 ps at WC and -8.8 ps at BC, with
+88 slew violations. After its tree the flops arrive 433.3 to 495.8 ps late
+on placement estimates, 62.5 ps apart, against the limits of table 6. The
+revised engine's first detailed route (run 56, RTL of 44ed856) left 84,088
+violations after iteration 0, most on M2 and M3, at a peak of 40.0 GB, and
+was stopped. No revised engine has a final database, GDS or hand-off views.
 
-An earlier netlist (RTL of 040b162) routed in 17 iterations with 0
-violations at a peak of 41.9 GB (run 22). The revised engine of 114,430
-cells has reached global route without overflow and has not been routed
-(run 47).
+The only final database is that of the first pass of the frozen RTL
+(137,482 cells at synthesis), a dirty pass with setup repair bounded,
+global route kept with 498 overflow and one detailed-route iteration (run
+40). Its router left 170,847 violations at a peak of 47.7 GB, and the final
+database misses setup by 1,043.5 ps at SS. The final stage, the GDS, the
+views and the checks of section 5 ran on that pass. Utilization and the
+SLVT share pass. The clock check fails, because the flops' arrivals spread
+by 143.0 ps and the latest insertion delay is 623.9 ps. The SRAMs are
+clocked within 25.5 ps of the flops' mean. An earlier netlist (RTL of
+040b162) routed in 17 iterations with 0 violations at a peak of 41.9 GB
+(run 22).
