@@ -79,7 +79,7 @@ register behind a gate loads in every cycle, or shifts along its chain once
 the chains are stitched. After ``scan_en`` has been high, the outputs, the
 parse state, the keyword table and the counters are undefined until a core
 reset and a fabric reset have followed. ``test_mode`` only switches the reset
-synchronizers (section 7.4).
+synchronizers and the regional copies of the core reset (section 7.4).
 
 2.2 Engine partition
 --------------------
@@ -227,7 +227,8 @@ Entry ``k`` matches at stream position ``s`` when positions ``s`` to ``s+3``
 all lie in the stream and, for ``j`` from 0 to 3, the byte at ``s+j`` equals
 pattern byte ``j`` in every bit where mask byte ``j`` is one. A match that
 spans segments is found with the bytes carried from the previous segment. A
-match belongs to the beat that holds its last byte. The classes are:
+match belongs to the beat that holds its last byte. The classes are given in
+the following table.
 
 =====  ==================  ===========================================
 Class  Name                Use
@@ -369,7 +370,7 @@ Bits    Width  Field
 95:61   35     Zero
 ======  =====  ============================================================
 
-The field types are:
+The field types are given in the following table.
 
 ====  ==================
 Type  Field
