@@ -79,7 +79,7 @@ of both tables. The bench notes the core cycle in which a live table write is
 queued and the cycle in which its transfer ends. A segment accepted before
 the first is checked against the old table, one accepted more than 16 cycles
 after the second against the new, and one in between against either, as
-section 6.3 of the specification allows. The segments of such phases are
+the interface specification, section 6.3, allows. The segments of such phases are
 single-beat HTTP requests, each a new stream, so one table applies to each.
 
 A write may also meet beats that a lane slice accepted before it and holds
@@ -131,7 +131,8 @@ The fabric clock runs 0.13 ns behind, so no reset edge meets a clock edge.
 2.5 Burst tolerance
 -------------------
 
-The reference model counts the backlogs of table 1 of the specification over
+The reference model counts the backlogs of the interface specification's
+table 1 over
 the nominal cycles of each run: the four walkers and the record backlog
 ``E`` of every engine, and the block's records ahead of the FIFO and FIFO
 fill. A lane takes one beat a cycle and one idle cycle a segment from the
@@ -159,7 +160,7 @@ its plays and the export is never random. The bench then fails on any extra
 stall cycle in that window. A window past the tolerance prints its figure as
 ``NOTE ingress_extra_stall_cycles``, and its records are checked in full.
 One window of the ``revision`` run is held to 0 extra stall cycles although
-it is past the tolerance, as the implementation plan (section 8.6) requires.
+it is past the tolerance, as the implementation plan, section 8.6, requires.
 The generator prints how many windows of each run are inside, and
 tolerance.txt gives the peak of every backlog and of the combined figure by
 window, play and lane.
@@ -182,12 +183,13 @@ of 2 in place of 6 with ``engine peak 4.0``.
 2.6 Scan ports
 --------------
 
-The specification gives ``scan_en`` and ``test_mode`` as 0 in function and
-states what each does when it is high (sections 2.1 and 7.4). The bench
+The interface specification gives ``scan_en`` and ``test_mode`` as 0 in
+function and states what each does when it is high (sections 2.1 and 7.4). The bench
 checks the following.
 
-* ``test_mode`` only switches the reset synchronizers, so with both reset
-  pins high it changes no output. Traffic, records, counters and the table
+* ``test_mode`` only switches the reset synchronizers and the regional
+  copies of the core reset, so with both reset pins high it changes no
+  output. Traffic, records, counters and the table
   are checked in full while it is high.
 * With ``test_mode`` high each synchronized reset follows its pin without the
   synchronizer's delay. A core and a fabric reset of 32 ns in test mode are
@@ -218,11 +220,13 @@ gate whose instance path holds the text of ``CUT_GATE``, by default the first
 window entry of DNS walker 0 in engine 1. It runs the ``scan`` run with no
 gate cut and then with the cut, and passes only when the first passes and the
 second fails. CI runs it.
-Cut one gate at a time on the first pass's RTL (32 beat slots, landing
+
+With one gate cut at a time on the first pass's RTL (32 beat slots, landing
 registers), the run failed for 18 of an engine's 193 gates, as the
-following table gives by unit. It has not been measured again on the
-revised engine, which has 184 gates (synthesis of a3731b0). The others pass because a single cycle of open
-gates leaves most units in the same state whether or not that one gate opened.
+following table gives by unit. The others pass because a single cycle of
+open gates leaves most units in the same state whether or not that one gate
+opened. The count has not been measured again on the revised engine, whose
+RTL has 184 gates.
 
 ===========================================  ======  =====
 Clock gates of engine 1                      Caught  Gates
@@ -255,9 +259,10 @@ for idle and applies a core and a fabric reset, and each part draws its
 traffic from its own seed, so it is played as it would be alone.
 
 The RTL's assertions are switched off until the end of the power-up reset. An
-engine's reset passes three flops of the top and one of its own, so in a
-gate-level run from a random start the engines' first core edges see their
-start state with the reset still low.
+engine's reset passes five flops of the top (the synchronizer's two, its
+region's copy and first stage flop, and the engine's reset register) and
+one of its own, so in a gate-level run from a random start the engines'
+first core edges see their start state with the reset still low.
 
 The runs are listed in the following table, with the findings and cases of
 the design review that they cover.
@@ -524,7 +529,7 @@ tolerance  439-byte requests of two and three flows in turn in          Fail at 
 4 Figures
 =========
 
-The workload run prints the two figures below, which signoff compares with
+The workload run prints the two figures below, which sign-off compares with
 the goals in the block's limits. Every run also prints ``FIGURE cycles`` with
 its length in core cycles.
 
@@ -601,8 +606,9 @@ input, given below.
 models of tb/models, and runs ``ame_four_state_tb`` (tb/ame_four_state_tb.sv).
 Every register and SRAM word starts unknown. Both clocks run from time zero.
 Both resets are held low for the 32 ns minimum of the interface
-specification (section 7) and released together 0.1 ns after a falling core edge, at
-32.74 ns, so that 34 core and 8 fabric rising edges fall inside them.
+specification, section 7, and released together 0.1 ns after a falling
+core edge, at 32.74 ns, so that 34 core and 8 fabric rising edges fall
+inside them.
 
 After the release the inputs stay idle for 300 core cycles. The keyword table
 is then written over AHB (GET, Host in any case, HTTP and the standard
@@ -671,8 +677,8 @@ modules are filtered out as its file is read. Like the kit's cell, the
 project's ICG model latches ``ENA | SE`` while the clock is low, so every
 clock gate is open in shift.
 
-At 19,518 scan flops in 8 chains the run takes about 4 minutes, most of it
-in simulation. Two bad inputs make it fail: the netlist
+On the globally placed engine of 82d289f, with 16,694 scan flops in 8
+chains, the run took 205 s (run 21). Two bad inputs make it fail: the netlist
 tests/cases/scan_flop_without_enable.v, whose chain 5 holds a flop with SE
 tied low, and a wrong expected value on the command line, for example
 ``SCAN_ARGS="+length3=2441"``, which comes ahead of the traced values.
@@ -697,7 +703,7 @@ top's netlist holds them as instances of ``ame_engine``, and the testbench
 binds them to tb/models/ame_engine_shell.sv, whose outputs are unknown. The
 engines' chains 0 to 31 are shifted by the engine's own run of section 6.2.
 
-On the placed top of run 21 all 8 chains pass, in about 80 s:
+On the placed top of run 21 all 8 chains pass, in 75 s:
 
 .. code-block:: text
 
@@ -768,7 +774,7 @@ levels on adcec6f, whose figures are given in section 9.3, and takes about
 -----------
 
 The figures below are read from the coverage data that the check wrote for
-all twelve runs at aa4d594 before it stopped. They are Verilator's own line
+all twelve runs at aa4d594 before it stopped (run 20). They are Verilator's own line
 and branch points, with the instances of a module counted as one and the
 keyword table's constant function left out, and they are estimates, not
 sign-off figures. The engine figures count the engine's modules alone.
@@ -858,7 +864,8 @@ passes with no mutant on. The draw follows the text of the RTL, so every
 check of the same RTL draws the same mutants. On adcec6f it takes about 17
 minutes for ``ame_top`` and 9 for ``ame_engine``, and CI runs it at both
 levels. The figures below are from
-``signoff run signoff/ame_top.toml --only mutants`` on the RTL of 29ad261.
+``signoff run signoff/ame_top.toml --only mutants`` on the RTL of 29ad261
+(run 34) and with the tests of section 9.2.
 
 ===========================  ======================  ======================
 Bench                        All modules             Control logic
