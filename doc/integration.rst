@@ -57,9 +57,12 @@ The pin stage spreads each group of pins evenly over the free tracks of its
 layers within a span. The spans of sections 2.2 and 2.3 follow from the
 pin script and the floorplan of runs 49 to 58: the engines stand at
 x = 5.184 um with a pitch of 149.904 um and a width of 139.536 um, and the
-merger column runs from 604.432 to 694.760 um. Each span keeps 1.0 um clear
-at both ends. No run record holds a pin file of this floorplan, so the exact
-positions are those of the pin file that the hand-off writes.
+merger column runs from 604.432 to 694.760 um. A lane's span keeps 1.0 um
+clear of its engine's edges and the export's of the column's edges. The
+AHB-Lite span runs from 1.0 um inside engine 0's west edge over 60% of its
+width, and the middle span 10 um either side of the die's middle. No run
+record holds a pin file of this floorplan, so the exact positions are those
+of the pin file that the hand-off writes.
 
 2.2 South edge
 --------------
