@@ -757,11 +757,11 @@ The revised engine's abstract is 139.536 x 289.440 um (the clock-tree
 database of run 47). It is shorter than the FIFO column of four 84.0 um
 macros at an 86.40 um pitch (347.52 um with halos and the column's grid),
 so the column sets the die's height of 349.92 um and the width of
-699.84 um. The north strip takes what the engine row leaves, 44.28 um, the
-engines stand at a pitch of 149.904 um with channels of 10.368 um, and the
-merger column is 90.33 um wide (run 49).
+699.84 um. The north strip takes the height above the engine row, 44.28 um.
+The engines stand at a pitch of 149.904 um with channels of 10.368 um, and
+the merger column is 90.33 um wide (run 49).
 
-The north strip is as high as its wires need. Over engine 3 it carries side
+The north strip is at least as high as its wires need. Over engine 3 it carries side
 by side the four record ports of 195 wires (192 data bits, last, valid and
 ready), the configuration broadcast of 39 wires and the four engines' 8 event
 wires, 851 wires in all, each counted by the floorplan stage from the
@@ -798,9 +798,8 @@ registers keep their module's name in the flat netlist, so the fence takes
 their registers by name and the gates of their input cones by connectivity,
 each gate only while every load it drives is inside the fence, a FIFO macro
 or an export port (4,215 registers and 10,941 gates, 2,553 um2, run 44). The
-fence is removed after global placement, since
-repair and clock buffers join no group and the legalizer would push them
-out of it. Detailed placement then checks that every write data net keeps
+fence is removed after global placement, since repair and clock buffers
+join no group and the legalizer would push them out of it. Detailed placement then checks that every write data net keeps
 all its cells in the column.
 
 No cell stands in the channels between engines, which carry only the
