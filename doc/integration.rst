@@ -490,9 +490,9 @@ in the following table.
    utilization_channels      Engine 53.0% on the first pass's floorplan (run 40) and every channel
                              10.368 um against 12 um (run 41), both met, open until checked on a
                              final revised engine
-   scan_reset_control        Test bypass of the reset synchronizers and their regional copies in the
-                             RTL; sign-off's crossings check and a scan capture run on a laid-out top
-                             have not run
+   scan_reset_control        Test bypass of the reset synchronizers in the top laid out to global
+                             route (run 49) and of the regional copies (run 58); sign-off's crossings
+                             check and a scan capture run on a laid-out top have not run
    ========================  ===========================================================================
 
 The channels of the floorplan of runs 49 to 58 are 10.368 um by derivation
