@@ -1478,7 +1478,7 @@ copies, one for each walker, all loaded from the reset port in the same
 cycle), so each unit's reset tree starts beside its loads and every unit
 leaves reset on the same edge as before. The changes cost 440 cells at synthesis (117,634 against 117,194) and
 529 by sign-off's count (106,599 against 106,070).
-=======
+
 The builder's own cycle is restructured as section 2.7 describes. The
 event's kind class and the open field's class come from registers, the
 position plus 32 and the wanted end are registers, a closed field's high
