@@ -34,6 +34,7 @@
     "rtl/ame_sync.sv",
     "rtl/ame_tls_walker.sv",
     "rtl/ame_top.sv",
+    "rtl/ame_unit_pick.sv",
     "rtl/ame_walker_events.sv"
   ],
   "inc": [],

@@ -23,6 +23,7 @@
     "rtl/ame_sram_256x32.sv",
     "rtl/ame_sync.sv",
     "rtl/ame_tls_walker.sv",
+    "rtl/ame_unit_pick.sv",
     "rtl/ame_walker_events.sv"
   ],
   "inc": [],

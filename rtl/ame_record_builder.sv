@@ -70,6 +70,8 @@ module ame_record_builder
   logic [UNITS-1:0]        unit_start;
   logic [UNITS-1:0]        unit_field;
   logic                    unit_walker;
+  logic [UNITS:0]          decision_select;
+  logic [UNITS:0]          mask_select;
   logic [SEGMENT_BITS-1:0] segment_after;
   logic                    progress_same;
   logic [6:0]              progress_now;
@@ -119,9 +121,11 @@ module ame_record_builder
   logic             take_ready;
   logic             ready_state;
 
-  // The unit select has three copies, one for the flags, last byte and beats
-  // passed that decide the cycle, one for the start fields and one for the
-  // rest of the event, so no copy drives the whole event.
+  // The unit select has three copies for the selected event, one for the
+  // flags, one for the start fields and one for the rest, so no copy drives
+  // the whole event. The selected event feeds only the next field state, the
+  // window's fetch and the record's data, since the cycle's decision is
+  // formed for each unit below.
   always_comb begin
     event_take  = '0;
     event_start = '0;
@@ -264,29 +268,22 @@ module ame_record_builder
   assign position_beat  = 7'(position >>> 5);
 
 
-  // Closed field, last byte kept or from the event. A field of one to 32
-  // bytes left is measured by the low bits of its byte count alone.
+  // closed field, last byte kept
   logic  kept_some;
   logic  kept_over;
-  logic  event_some;
-  logic  event_over;
-  logic  event_high;
+  logic  kept_reach;
+  logic  kept_high;
 
   assign kept_some  = last_byte >= position;
   assign kept_over  = last_byte >= position_after;
-  span_t event_bound;
-
-  assign event_bound = span_t'(signed'(event_take.last));
-  assign event_some  = event_bound >= position;
-  assign event_over  = event_bound >= position_after;
-  assign event_high  = event_take.last[5] != position[5];
+  assign kept_reach = cut ? kept_over : kept_some;
+  assign kept_high  = last_byte[5] != position[5];
 
   // open field, up to the segment end or to the beats passed
   span_t      length_span;
   logic       length_some;
   logic       length_wanted;
   logic       kept_passed;
-  logic       event_passed;
   logic       unit_passed;
   logic       progress_here;
 
@@ -296,65 +293,28 @@ module ame_record_builder
 
   assign progress_here = owned && !event_here && progress_same;
   assign kept_passed   = signed'({2'b00, taken_passed}) > wanted_beat;
-  assign event_passed  = signed'({2'b00, event_take.passed}) > wanted_beat;
   assign unit_passed   = signed'({2'b00, progress_now}) > wanted_beat;
 
   // ==========================================================================
   // Next record or carried tail
   // ==========================================================================
-  logic        now_active;
   logic        now_closed;
-  logic        now_some;
-  logic        now_over;
-  logic        now_high;
   logic        now_negative;
-  logic        now_reach;
-  logic [5:0]  closed_count;
-  logic        want_record;
   logic        want_tail;
-  logic        empty_field;
-  logic        ends_empty;
   logic [5:0]  count;
+  logic [31:0] count_bytes;
   logic        record_last;
-  logic        record_high;
   span_t       tail_position;
   logic [6:0]  tail_beat;
   logic        tail_high;
   logic        can_retire;
 
-  always_comb begin
-    now_active   = active && !(take && event_now.drop && !event_now.close) && !open_take;
-    now_closed   = closed || close_take;
-    now_some     = close_take ? event_some : kept_some;
-    now_over     = close_take ? event_over : kept_over;
-    now_reach    = close_take ? (event_now.drop ? event_over : event_some) : (cut ? kept_over : kept_some);
-    now_negative = close_take ? event_now.last[11] : last_byte[13];
-    closed_count = (close_take ? event_now.last[5:0] : last_byte[5:0]) - position[5:0] + 6'd1;
-
-    // A last byte less than 32 bytes past the position lies in the
-    // position's beat or the next one, so bit 5 alone shows the high beat.
-    now_high     = close_take ? event_high : last_byte[5] != position[5];
-
-    if (now_closed) begin
-      want_record = now_active && now_reach;
-    end else if (field_finished) begin
-      want_record = now_active && length_wanted;
-    end else begin
-      want_record = now_active && (kept_passed || (take && event_passed) || (progress_here && unit_passed));
-    end
-    want_tail   = now_active && !now_closed && field_finished && length_some && !length_wanted;
-    empty_field = now_active && now_closed && !now_reach;
-    ends_empty  = field_finished && !now_closed && !length_some;
-
-    count       = (!now_closed || now_over) ? 6'd32 : closed_count;
-    record_last = now_closed && !now_over;
-    record_high = position[4:0] != 5'd0 && (!now_closed || now_over || now_high);
-
-    tail_position = length_span - 14'sd32;
-    tail_beat     = 7'(tail_position >>> 5);
-    tail_high     = view.length[4:0] != 5'd0;
-    can_retire    = view.received && (view.udp || view.finished);
-  end
+  assign now_closed    = closed || close_take;
+  assign now_negative  = close_take ? event_now.last[11] : last_byte[13];
+  assign tail_position = length_span - 14'sd32;
+  assign tail_beat     = 7'(tail_position >>> 5);
+  assign tail_high     = view.length[4:0] != 5'd0;
+  assign can_retire    = view.received && (view.udp || view.finished);
 
   // ==========================================================================
   // Window of two beats, the low one possibly the carried bytes
@@ -431,22 +391,18 @@ module ame_record_builder
   // The carried tail keeps only the bytes from the field's first pending
   // byte, so its low beat may be one already released.
   logic tail_low_needed;
-  logic record_ready;
   logic tail_ready;
 
   assign tail_low_needed = position_beat == tail_beat;
-  assign record_ready    = low_at_position && (!record_high || next_at_position);
   assign tail_ready      = (!tail_low_needed || low_at_tail) && (!tail_high || next_at_tail);
 
   // The aligner shifts by last cycle's offset, so an operation waits a cycle
   // when its offset has just changed.
   logic issue_ready;
+  logic tail_issue_ready;
 
-  assign issue_ready  = ready && record_ready && queue_room && !tail_kept && shift == position[4:0];
-  assign issue_record = issue_ready && want_record;
-
-  assign issue_tail   = ready && want_tail && tail_ready && can_retire && !tail_kept
-                     && shift == tail_position[4:0];
+  assign issue_ready      = ready && low_at_position && queue_room && !tail_kept && shift == position[4:0];
+  assign tail_issue_ready = ready && tail_ready && can_retire && !tail_kept && shift == tail_position[4:0];
 
   // A record that leaves only a tail behind it in a finished segment issues
   // the tail in the same cycle, when the tail's beats are in the window once
@@ -808,42 +764,185 @@ module ame_record_builder
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      masked[8*i +: 8] = (6'(i) < count) ? aligned[8*i +: 8] : 8'h00;
+      masked[8*i +: 8] = count_bytes[i] ? aligned[8*i +: 8] : 8'h00;
+    end
+  end
+
+  // ==========================================================================
+  // Decision of each unit
+  // ==========================================================================
+  // The cycle's issue, retire and record length are formed once for each
+  // unit from its own head event, and once more for a segment without a
+  // unit, and a one-hot copy of the unit select picks among the results at
+  // the end. No unit select stands ahead of the bounds' compares.
+  localparam int DECISIONS = UNITS + 1;
+
+  logic [DECISIONS-1:0]       each_issue;
+  logic [DECISIONS-1:0]       each_tail;
+  logic [DECISIONS-1:0]       each_done;
+  logic [DECISIONS-1:0]       each_want_tail;
+  logic [DECISIONS-1:0]       each_retire;
+  logic [DECISIONS-1:0]       each_last;
+  logic [DECISIONS-1:0][5:0]  each_count;
+  logic [DECISIONS-1:0][31:0] each_bytes;
+
+  for (genvar u = 0; u < DECISIONS; u++) begin : g_decision
+    field_event_t head;
+    logic         head_valid;
+
+    if (u < UNITS) begin : g_unit
+      assign head       = event_head[u];
+      assign head_valid = event_valid[u];
+    end else begin : g_none
+      assign head       = '0;
+      assign head_valid = 1'b0;
+    end
+
+    // bounds of the head event
+    span_t head_bound;
+    logic  head_some;
+    logic  head_over;
+    logic  head_high;
+    logic  head_passed;
+
+    assign head_bound  = span_t'(signed'(head.last));
+    assign head_some   = head_bound >= position;
+    assign head_over   = head_bound >= position_after;
+    assign head_high   = head.last[5] != position[5];
+    assign head_passed = signed'({2'b00, head.passed}) > wanted_beat;
+
+    // field after the head event
+    logic took;
+    logic opened;
+    logic closing;
+    logic dropped;
+    logic ends_field;
+    logic stays_active;
+    logic was_active;
+    logic was_closed;
+    logic reach;
+    logic over;
+    logic high;
+    logic from_progress;
+
+    assign took          = take_ready && head_valid;
+    assign opened        = took && head.open;
+    assign closing       = took && head.close;
+    assign dropped       = took && head.drop && !head.close;
+    assign ends_field    = finished || !owned || (took && head.finish);
+    assign stays_active  = !dropped && (active || opened);
+    assign was_active    = active && !dropped && !opened;
+    assign was_closed    = closed || closing;
+    assign reach         = closing ? (head.drop ? head_over : head_some) : kept_reach;
+    assign over          = closing ? head_over : kept_over;
+    assign high          = closing ? head_high : kept_high;
+    assign from_progress = owned && !head_valid && progress_same;
+
+    // record, tail and retire
+    logic       wanted_record;
+    logic       wanted_tail;
+    logic       empty;
+    logic       ends_empty;
+    logic       last;
+    logic       needs_high;
+    logic       issue;
+    logic       tail;
+    logic       done;
+    logic       ended;
+    logic       retire_base;
+    logic [5:0] closed_count;
+
+    always_comb begin
+      if (was_closed) begin
+        wanted_record = was_active && reach;
+      end else if (ends_field) begin
+        wanted_record = was_active && length_wanted;
+      end else begin
+        wanted_record = was_active && (kept_passed || (took && head_passed) || (from_progress && unit_passed));
+      end
+    end
+
+    assign wanted_tail = was_active && !was_closed && ends_field && length_some && !length_wanted;
+    assign empty       = was_active && was_closed && !reach;
+    assign ends_empty  = ends_field && !was_closed && !length_some;
+    assign last        = was_closed && !over;
+
+    // A last byte less than 32 bytes past the position lies in the
+    // position's beat or the next one, so bit 5 alone shows the high beat.
+    assign needs_high  = position[4:0] != 5'd0 && (!was_closed || over || high);
+
+    assign issue       = issue_ready && (!needs_high || next_at_position) && wanted_record;
+    assign tail        = tail_issue_ready && wanted_tail;
+    assign done        = (issue && (last || tail_behind_ready)) || tail;
+    assign ended       = !stays_active || empty || (ends_empty && !opened);
+    assign retire_base = ready && ends_field && can_retire;
+
+    // A record and a wanted tail never meet in one cycle, so an issue that
+    // ends the field leaves no tail waiting.
+    assign each_issue[u]     = issue;
+    assign each_tail[u]      = tail;
+    assign each_done[u]      = ended || done;
+    assign each_want_tail[u] = wanted_tail;
+    assign each_retire[u]    = done ? retire_base : retire_base && ended && !wanted_tail;
+    assign each_last[u]      = last;
+
+    // A field of one to 32 bytes left is measured by the low bits of its
+    // byte count alone.
+    assign closed_count  = (closing ? head.last[5:0] : last_byte[5:0]) - position[5:0] + 6'd1;
+    assign each_count[u] = (!was_closed || over) ? 6'd32 : closed_count;
+
+    for (genvar i = 0; i < 32; i++) begin : g_byte
+      assign each_bytes[u][i] = 6'(i) < each_count[u];
+    end
+  end
+
+  // decision of the unit in build
+  always_comb begin
+    issue_record = 1'b0;
+    issue_tail   = 1'b0;
+    field_done   = 1'b0;
+    want_tail    = 1'b0;
+    record_last  = 1'b0;
+    count        = '0;
+    count_bytes  = '0;
+    for (int u = 0; u < DECISIONS; u++) begin
+      issue_record = issue_record | (decision_select[u] && each_issue[u]);
+      issue_tail   = issue_tail | (decision_select[u] && each_tail[u]);
+      field_done   = field_done | (decision_select[u] && each_done[u]);
+      want_tail    = want_tail | (decision_select[u] && each_want_tail[u]);
+      record_last  = record_last | (mask_select[u] && each_last[u]);
+      count        = count | (mask_select[u] ? each_count[u] : '0);
+      count_bytes  = count_bytes | (mask_select[u] ? each_bytes[u] : '0);
     end
   end
 
   // ==========================================================================
   // Segment retire
   // ==========================================================================
-  // The retire is formed in copies with the cycle's issue at the last gate,
-  // one for each half of the view pick and of the field state's pick, one
+  // The retire is picked in copies, one for the cycle's flags, one for each
+  // quarter of the view pick and each half of the field state's pick, one
   // for the rest of the builder and one for its ports, so no single net
-  // drives all their loads. A record and a wanted tail never meet in one
-  // cycle, so an issue that ends the field leaves no tail waiting.
-  logic       field_ended;
-  logic       issue_done;
-  logic       retire_base;
-  logic [5:0] retire_copy;
-  logic [1:0] retire_view;
-  logic [1:0] retire_state;
-  logic       retire_port;
+  // drives all their loads.
+  localparam int RETIRE_COPIES = 9;
 
-  assign field_ended = !field_active || empty_field || (ends_empty && !open_take);
-  assign issue_done  = (issue_record && (record_last || tail_behind_ready)) || issue_tail;
-  assign field_done  = field_ended || issue_done;
-  assign retire_base = ready && field_finished && can_retire;
+  logic [RETIRE_COPIES-1:0] retire_copy;
+  logic                     retire_flags;
+  logic [3:0]               retire_view;
+  logic [1:0]               retire_state;
+  logic                     retire_port;
 
-  for (genvar k = 0; k < 6; k++) begin : g_retire
-    ame_late_pick #(
-      .WIDTH (1)
+  for (genvar k = 0; k < RETIRE_COPIES; k++) begin : g_retire
+    ame_unit_pick #(
+      .WIDTH (1),
+      .WAYS  (DECISIONS)
     ) u_retire (
-      .choice ({retire_base, retire_base && field_ended && !want_tail}),
-      .select (issue_done),
+      .choice (each_retire),
+      .select (decision_select),
       .chosen (retire_copy[k])
     );
   end
 
-  assign {retire_port, retire_now, retire_state, retire_view} = retire_copy;
+  assign {retire_port, retire_now, retire_state, retire_view, retire_flags} = retire_copy;
   assign retire_valid = retire_port;
 
   // ==========================================================================
@@ -968,12 +1067,13 @@ module ame_record_builder
   // ==========================================================================
   // The view is registered here. The ingress applies this cycle's writes to
   // it and forms the next segment's view, both ahead of the register. The
-  // terms that start the builder's cycle (ready, owned and the event take's
-  // enable) have registers of their own, so no gate and no shared fan-out
-  // stand between them and their loads. The retire picks in a select module
-  // of its own, which keeps it at the last gate.
-  localparam int               VIEW_BITS    = $bits(build_view_t) + UNITS + 4;
-  localparam int               VIEW_LOW     = VIEW_BITS / 2;
+  // terms that start the builder's cycle (ready, owned, the event take's
+  // enable and the unit select) have registers of their own, loaded through
+  // a small pick with its own copy of the retire, so the wide view pick's
+  // select tree stays off their paths.
+  localparam int               VIEW_BITS    = $bits(build_view_t);
+  localparam int               VIEW_PARTS   = 4;
+  localparam int               FLAG_BITS    = DECISIONS + 4;
   localparam logic [UNITS-1:0] WALKER_UNITS = ~(UNITS'(1) << UNIT_HTTP);
 
   logic                      here_ready;
@@ -981,11 +1081,16 @@ module ame_record_builder
   logic                      finished_stay;
   logic                      active_stay;
   logic                      closed_stay;
-  logic [1:0][VIEW_BITS-1:0] view_choice;
+  logic [1:0][FLAG_BITS-1:0] flags_choice;
+  logic [FLAG_BITS-1:0]      flags_chosen;
+  logic [VIEW_BITS-1:0]      view_here_bits;
+  logic [VIEW_BITS-1:0]      view_after_bits;
   logic [VIEW_BITS-1:0]      view_chosen;
   logic                      ready_next;
   logic                      owned_next;
   logic                      take_next;
+  logic                      walker_next;
+  logic [UNITS:0]            unit_next;
 
   assign here_ready  = view_here.valid && view_here.ready;
   assign after_ready = view_after.valid && view_after.ready;
@@ -995,37 +1100,46 @@ module ame_record_builder
   assign active_stay   = ready ? field_active && !field_done : active;
   assign closed_stay   = ready ? field_closed : closed;
 
-  assign view_choice[0] = {here_ready, here_ready && |unit_here,
-                           here_ready && !finished_stay && !(active_stay && closed_stay),
-                           |(unit_here & WALKER_UNITS), view_here, unit_here};
-  assign view_choice[1] = {after_ready, after_ready && |unit_after, after_ready,
-                           |(unit_after & WALKER_UNITS), view_after, unit_after};
-
-  // each half of the pick has its own copy of the retire
-  ame_late_pick #(
-    .WIDTH (VIEW_BITS - VIEW_LOW)
-  ) u_view_select_high (
-    .choice ({view_choice[1][VIEW_BITS-1:VIEW_LOW], view_choice[0][VIEW_BITS-1:VIEW_LOW]}),
-    .select (retire_view[1]),
-    .chosen (view_chosen[VIEW_BITS-1:VIEW_LOW])
-  );
+  // cycle flags and the one-hot unit, none at the top
+  assign flags_choice[0] = {here_ready, here_ready && |unit_here,
+                            here_ready && !finished_stay && !(active_stay && closed_stay),
+                            |(unit_here & WALKER_UNITS), !(|unit_here), unit_here};
+  assign flags_choice[1] = {after_ready, after_ready && |unit_after, after_ready,
+                            |(unit_after & WALKER_UNITS), !(|unit_after), unit_after};
 
   ame_late_pick #(
-    .WIDTH (VIEW_LOW)
-  ) u_view_select_low (
-    .choice ({view_choice[1][VIEW_LOW-1:0], view_choice[0][VIEW_LOW-1:0]}),
-    .select (retire_view[0]),
-    .chosen (view_chosen[VIEW_LOW-1:0])
+    .WIDTH (FLAG_BITS)
+  ) u_flags_select (
+    .choice (flags_choice),
+    .select (retire_flags),
+    .chosen (flags_chosen)
   );
 
-  assign {ready_next, owned_next, take_next} = view_chosen[VIEW_BITS-1 -: 3];
+  assign {ready_next, owned_next, take_next, walker_next, unit_next} = flags_chosen;
+
+  // each quarter of the view pick has its own copy of the retire
+  assign view_here_bits  = view_here;
+  assign view_after_bits = view_after;
+
+  for (genvar p = 0; p < VIEW_PARTS; p++) begin : g_view
+    localparam int LOW  = VIEW_BITS * p / VIEW_PARTS;
+    localparam int HIGH = VIEW_BITS * (p + 1) / VIEW_PARTS;
+
+    ame_late_pick #(
+      .WIDTH (HIGH - LOW)
+    ) u_view_select (
+      .choice ({view_after_bits[HIGH-1:LOW], view_here_bits[HIGH-1:LOW]}),
+      .select (retire_view[p]),
+      .chosen (view_chosen[HIGH-1:LOW])
+    );
+  end
 
   // unit select copies
   ame_register_copy #(
     .WIDTH (UNITS)
   ) u_unit_start (
     .clk (clk),
-    .d   (view_chosen[UNITS-1:0]),
+    .d   (unit_next[UNITS-1:0]),
     .q   (unit_start)
   );
 
@@ -1033,12 +1147,30 @@ module ame_record_builder
     .WIDTH (UNITS)
   ) u_unit_field (
     .clk (clk),
-    .d   (view_chosen[UNITS-1:0]),
+    .d   (unit_next[UNITS-1:0]),
     .q   (unit_field)
   );
 
+  ame_register_copy #(
+    .WIDTH (DECISIONS)
+  ) u_decision_select (
+    .clk (clk),
+    .d   (unit_next),
+    .q   (decision_select)
+  );
+
+  ame_register_copy #(
+    .WIDTH (DECISIONS)
+  ) u_mask_select (
+    .clk (clk),
+    .d   (unit_next),
+    .q   (mask_select)
+  );
+
   always_ff @(posedge clk) begin
-    {unit_walker, view, unit_select} <= view_chosen[VIEW_BITS-4:0];
+    unit_walker <= walker_next;
+    unit_select <= unit_next[UNITS-1:0];
+    view        <= view_chosen;
     if (rst) begin
       view.valid    <= 1'b0;
       view.ready    <= 1'b0;
