@@ -72,6 +72,7 @@ module ame_record_builder
   logic                    unit_walker;
   logic [UNITS:0]          decision_select;
   logic [UNITS:0]          mask_select;
+  logic [11:0]             view_length;
   logic [SEGMENT_BITS-1:0] segment_after;
   logic                    progress_same;
   logic [6:0]              progress_now;
@@ -287,7 +288,7 @@ module ame_record_builder
   logic       unit_passed;
   logic       progress_here;
 
-  assign length_span   = span_t'(view.length);
+  assign length_span   = span_t'(view_length);
   assign length_some   = length_span > position;
   assign length_wanted = length_span > wanted_end;
 
@@ -313,7 +314,7 @@ module ame_record_builder
   assign now_negative  = close_take ? event_now.last[11] : last_byte[13];
   assign tail_position = length_span - 14'sd32;
   assign tail_beat     = 7'(tail_position >>> 5);
-  assign tail_high     = view.length[4:0] != 5'd0;
+  assign tail_high     = view_length[4:0] != 5'd0;
   assign can_retire    = view.received && (view.udp || view.finished);
 
   // ==========================================================================
@@ -358,7 +359,6 @@ module ame_record_builder
 
   // beats of the three operations against the window
   logic [6:0] start_beat;
-  logic       start_carried;
   logic [6:0] position_next;
   logic [6:0] tail_next;
   logic [6:0] start_next;
@@ -372,21 +372,15 @@ module ame_record_builder
   logic       next_at_tail;
   logic       next_at_start;
 
-  assign start_carried = event_now.cont && (dns_or_tls ? event_now.prior[4:0] != 5'd0 : event_now.prior != 17'd0);
-  assign start_beat    = event_now.cont ? {7{start_carried}} : {1'b0, event_now.start[10:5]};
   assign position_next = 7'(position_after >>> 5);
   assign tail_next     = 7'(length_span >>> 5);
-  assign start_next    = start_beat + 7'd1;
 
   assign low_at_position  = low_valid && low_index == position_beat;
   assign low_at_tail      = low_valid && low_index == tail_beat;
-  assign low_at_start     = low_valid && low_index == start_beat;
   assign high_at_position = high_valid && high_index == position_beat;
   assign high_at_tail     = high_valid && high_index == tail_beat;
-  assign high_at_start    = high_valid && high_index == start_beat;
   assign next_at_position = high_valid && high_index == position_next;
   assign next_at_tail     = high_valid && high_index == tail_next;
-  assign next_at_start    = high_valid && high_index == start_next;
 
   // The carried tail keeps only the bytes from the field's first pending
   // byte, so its low beat may be one already released.
@@ -438,13 +432,11 @@ module ame_record_builder
   assign tail_out          = issue_tail || tail_behind;
 
   // A field opened in this cycle that ends the segment short of a record
-  // loads the tail's beats at once.
-  span_t length_tail;
-  logic  open_tail;
-
-  assign length_tail = length_span - (dns_or_tls ? 14'sd31 : 14'sd32);
-  assign open_tail   = event_now.finish && !event_now.close && !event_now.drop
-                    && start_position < length_span && start_position >= length_tail;
+  // loads the tail's beats at once. The opened field's beats and its tail
+  // test are formed for each unit with the cycle's decision.
+  logic       open_tail;
+  logic [4:0] start_offset;
+  logic       start_at_tail;
 
   // Beats for the next operation are loaded in cycles that issue nothing.
   // The low beat comes from the buffer, from the high beat or, before the
@@ -469,17 +461,17 @@ module ame_record_builder
     if (open_take && !open_tail) begin
       wanted      = start_beat;
       wanted_next = start_next;
-      wanted_high = start_position[4:0] != 5'd0;
+      wanted_high = start_offset != 5'd0;
       low_needed  = 1'b1;
       low_fits    = low_at_start;
       high_fits   = high_at_start;
       next_fits   = next_at_start;
-      operation   = start_position[4:0];
+      operation   = start_offset;
     end else if (open_take || want_tail) begin
       wanted      = tail_beat;
       wanted_next = tail_next;
       wanted_high = tail_high;
-      low_needed  = open_take ? start_beat == tail_beat : tail_low_needed;
+      low_needed  = open_take ? start_at_tail : tail_low_needed;
       low_fits    = low_at_tail;
       high_fits   = high_at_tail;
       next_fits   = next_at_tail;
@@ -537,7 +529,20 @@ module ame_record_builder
   // which only enables the clocks and sets the roles.
   assign fill_pair    = !high_slot[0];
   assign load_carried = low_from_carried || low_from_tail || forward || preload;
-  assign carried_next = tail_here ? aligned : capture_read;
+
+  // Each group of the carried register takes its source select from a copy
+  // of the kept tail flag of its own, so no single net drives all 256 bits.
+  // The copies carry keep, because Yosys merges identical flops.
+  (* keep *) logic [WINDOW_GROUPS-1:0] group_tail_kept;
+
+  for (genvar g = 0; g < WINDOW_GROUPS; g++) begin : g_carried
+    localparam int LOW = GROUP_BITS * g;
+
+    logic tail_group;
+
+    assign tail_group = group_tail_kept[g] && view.valid && !view.udp && view.flow == capture_flow;
+    assign carried_next[LOW +: GROUP_BITS] = tail_group ? aligned[LOW +: GROUP_BITS] : capture_read[LOW +: GROUP_BITS];
+  end
 
   // The buffer port is read with an index registered in the previous
   // cycle, so the beat of the next cycle's load is guessed from this
@@ -775,7 +780,8 @@ module ame_record_builder
   // unit from its own head event, and once more for a segment without a
   // unit, and a one-hot copy of the unit select picks among the results at
   // the end. No unit select stands ahead of the bounds' compares.
-  localparam int DECISIONS = UNITS + 1;
+  localparam int               DECISIONS    = UNITS + 1;
+  localparam logic [UNITS-1:0] WALKER_UNITS = ~(UNITS'(1) << UNIT_HTTP);
 
   logic [DECISIONS-1:0]       each_issue;
   logic [DECISIONS-1:0]       each_tail;
@@ -785,17 +791,38 @@ module ame_record_builder
   logic [DECISIONS-1:0]       each_last;
   logic [DECISIONS-1:0][5:0]  each_count;
   logic [DECISIONS-1:0][31:0] each_bytes;
+  logic [DECISIONS-1:0][6:0]  each_start_beat;
+  logic [DECISIONS-1:0][6:0]  each_start_next;
+  logic [DECISIONS-1:0][4:0]  each_start_offset;
+  logic [DECISIONS-1:0]       each_low_at_start;
+  logic [DECISIONS-1:0]       each_high_at_start;
+  logic [DECISIONS-1:0]       each_next_at_start;
+  logic [DECISIONS-1:0]       each_start_at_tail;
+  logic [DECISIONS-1:0]       each_open_tail;
+
+  // record length of a kept last byte
+  logic [5:0]  kept_count;
+  logic [31:0] kept_bytes;
+
+  assign kept_count = last_byte[5:0] - position[5:0] + 6'd1;
+
+  for (genvar i = 0; i < 32; i++) begin : g_kept_byte
+    assign kept_bytes[i] = 6'(i) < kept_count;
+  end
 
   for (genvar u = 0; u < DECISIONS; u++) begin : g_decision
     field_event_t head;
     logic         head_valid;
+    logic         head_walker;
 
     if (u < UNITS) begin : g_unit
-      assign head       = event_head[u];
-      assign head_valid = event_valid[u];
+      assign head        = event_head[u];
+      assign head_valid  = event_valid[u];
+      assign head_walker = WALKER_UNITS[u];
     end else begin : g_none
-      assign head       = '0;
-      assign head_valid = 1'b0;
+      assign head        = '0;
+      assign head_valid  = 1'b0;
+      assign head_walker = 1'b0;
     end
 
     // bounds of the head event
@@ -888,12 +915,49 @@ module ame_record_builder
 
     // A field of one to 32 bytes left is measured by the low bits of its
     // byte count alone.
-    assign closed_count  = (closing ? head.last[5:0] : last_byte[5:0]) - position[5:0] + 6'd1;
-    assign each_count[u] = (!was_closed || over) ? 6'd32 : closed_count;
+    logic [31:0] head_bytes;
+
+    assign closed_count = head.last[5:0] - position[5:0] + 6'd1;
 
     for (genvar i = 0; i < 32; i++) begin : g_byte
-      assign each_bytes[u][i] = 6'(i) < each_count[u];
+      assign head_bytes[i] = 6'(i) < closed_count;
     end
+
+    assign each_count[u] = (was_closed && !over) ? (closing ? closed_count : kept_count) : 6'd32;
+    assign each_bytes[u] = (was_closed && !over) ? (closing ? head_bytes : kept_bytes) : '1;
+
+    // beats of a field opened by the head event
+    logic       carry_whole;
+    logic [5:0] carried_bytes;
+    span_t      head_start;
+    logic       head_carried;
+    logic [6:0] head_beat_first;
+
+    assign carry_whole = head.prior[4:0] == 5'd0 && head.prior != 17'd0;
+
+    always_comb begin
+      if (!head.cont) begin
+        carried_bytes = '0;
+      end else if (head_walker || !carry_whole) begin
+        carried_bytes = {1'b0, head.prior[4:0]};
+      end else begin
+        carried_bytes = 6'd32;
+      end
+    end
+
+    assign head_start      = head.cont ? -span_t'(carried_bytes) : span_t'(head.start);
+    assign head_carried    = head.cont && (head_walker ? head.prior[4:0] != 5'd0 : head.prior != 17'd0);
+    assign head_beat_first = head.cont ? {7{head_carried}} : {1'b0, head.start[10:5]};
+
+    assign each_start_beat[u]    = head_beat_first;
+    assign each_start_next[u]    = head_beat_first + 7'd1;
+    assign each_start_offset[u]  = head_start[4:0];
+    assign each_low_at_start[u]  = low_valid && low_index == head_beat_first;
+    assign each_high_at_start[u] = high_valid && high_index == head_beat_first;
+    assign each_next_at_start[u] = high_valid && high_index == head_beat_first + 7'd1;
+    assign each_start_at_tail[u] = head_beat_first == tail_beat;
+    assign each_open_tail[u]     = head.finish && !head.close && !head.drop && head_start < length_span
+                                && head_start >= length_span - (head_walker ? 14'sd31 : 14'sd32);
   end
 
   // decision of the unit in build
@@ -905,6 +969,14 @@ module ame_record_builder
     record_last  = 1'b0;
     count        = '0;
     count_bytes  = '0;
+    start_beat    = '0;
+    start_next    = '0;
+    start_offset  = '0;
+    low_at_start  = 1'b0;
+    high_at_start = 1'b0;
+    next_at_start = 1'b0;
+    start_at_tail = 1'b0;
+    open_tail     = 1'b0;
     for (int u = 0; u < DECISIONS; u++) begin
       issue_record = issue_record | (decision_select[u] && each_issue[u]);
       issue_tail   = issue_tail | (decision_select[u] && each_tail[u]);
@@ -913,6 +985,15 @@ module ame_record_builder
       record_last  = record_last | (mask_select[u] && each_last[u]);
       count        = count | (mask_select[u] ? each_count[u] : '0);
       count_bytes  = count_bytes | (mask_select[u] ? each_bytes[u] : '0);
+
+      start_beat    = start_beat | (decision_select[u] ? each_start_beat[u] : '0);
+      start_next    = start_next | (decision_select[u] ? each_start_next[u] : '0);
+      start_offset  = start_offset | (decision_select[u] ? each_start_offset[u] : '0);
+      low_at_start  = low_at_start | (decision_select[u] && each_low_at_start[u]);
+      high_at_start = high_at_start | (decision_select[u] && each_high_at_start[u]);
+      next_at_start = next_at_start | (decision_select[u] && each_next_at_start[u]);
+      start_at_tail = start_at_tail | (decision_select[u] && each_start_at_tail[u]);
+      open_tail     = open_tail | (decision_select[u] && each_open_tail[u]);
     end
   end
 
@@ -920,15 +1001,15 @@ module ame_record_builder
   // Segment retire
   // ==========================================================================
   // The retire is picked in copies, one for the cycle's flags, one for each
-  // quarter of the view pick and each half of the field state's pick, one
-  // for the rest of the builder and one for its ports, so no single net
-  // drives all their loads.
-  localparam int RETIRE_COPIES = 9;
+  // quarter of the view pick and of the field state's pick, one for the
+  // rest of the builder and one for its ports, so no single net drives all
+  // their loads.
+  localparam int RETIRE_COPIES = 11;
 
   logic [RETIRE_COPIES-1:0] retire_copy;
   logic                     retire_flags;
   logic [3:0]               retire_view;
-  logic [1:0]               retire_state;
+  logic [3:0]               retire_state;
   logic                     retire_port;
 
   for (genvar k = 0; k < RETIRE_COPIES; k++) begin : g_retire
@@ -1009,6 +1090,20 @@ module ame_record_builder
     end
   end
 
+  // copies of the kept tail flag for the carried register's groups
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < WINDOW_GROUPS; g++) begin
+      if (rst) begin
+        group_tail_kept[g] <= 1'b0;
+      end else if (tail_out && !view.udp) begin
+        group_tail_kept[g] <= 1'b1;
+      end else if (load_low || load_high || forward) begin
+        group_tail_kept[g] <= 1'b0;
+      end
+    end
+  end
+
   // A read whose segment is not yet known, or is a UDP query, is not used.
   assign capture_select  = capture_pending || prefetch_pending || (next_valid && !next_udp);
   assign capture_data    = aligned;
@@ -1071,10 +1166,9 @@ module ame_record_builder
   // enable and the unit select) have registers of their own, loaded through
   // a small pick with its own copy of the retire, so the wide view pick's
   // select tree stays off their paths.
-  localparam int               VIEW_BITS    = $bits(build_view_t);
-  localparam int               VIEW_PARTS   = 4;
-  localparam int               FLAG_BITS    = DECISIONS + 4;
-  localparam logic [UNITS-1:0] WALKER_UNITS = ~(UNITS'(1) << UNIT_HTTP);
+  localparam int VIEW_BITS  = $bits(build_view_t);
+  localparam int VIEW_PARTS = 4;
+  localparam int FLAG_BITS  = DECISIONS + 4;
 
   logic                      here_ready;
   logic                      after_ready;
@@ -1165,6 +1259,20 @@ module ame_record_builder
     .clk (clk),
     .d   (unit_next),
     .q   (mask_select)
+  );
+
+  // The bounds take the segment length from a copy of their own, because
+  // the view register also drives the ingress and its load is slow.
+  build_view_t view_next;
+
+  assign view_next = view_chosen;
+
+  ame_register_copy #(
+    .WIDTH (12)
+  ) u_view_length (
+    .clk (clk),
+    .d   (view_next.length),
+    .q   (view_length)
   );
 
   always_ff @(posedge clk) begin
@@ -1303,23 +1411,22 @@ module ame_record_builder
     end
   end
 
-  localparam int FIELD_LOW = $bits(field_state_t) / 2;
+  // each quarter of the pick has its own copy of the retire
+  localparam int FIELD_BITS  = $bits(field_state_t);
+  localparam int FIELD_PARTS = 4;
 
-  ame_late_pick #(
-    .WIDTH ($bits(field_state_t) - FIELD_LOW)
-  ) u_state_select_high (
-    .choice ({field_retired[$bits(field_state_t)-1:FIELD_LOW], field_step[$bits(field_state_t)-1:FIELD_LOW]}),
-    .select (retire_state[1]),
-    .chosen (field_chosen[$bits(field_state_t)-1:FIELD_LOW])
-  );
+  for (genvar p = 0; p < FIELD_PARTS; p++) begin : g_state
+    localparam int LOW  = FIELD_BITS * p / FIELD_PARTS;
+    localparam int HIGH = FIELD_BITS * (p + 1) / FIELD_PARTS;
 
-  ame_late_pick #(
-    .WIDTH (FIELD_LOW)
-  ) u_state_select_low (
-    .choice ({field_retired[FIELD_LOW-1:0], field_step[FIELD_LOW-1:0]}),
-    .select (retire_state[0]),
-    .chosen (field_chosen[FIELD_LOW-1:0])
-  );
+    ame_late_pick #(
+      .WIDTH (HIGH - LOW)
+    ) u_state_select (
+      .choice ({field_retired[HIGH-1:LOW], field_step[HIGH-1:LOW]}),
+      .select (retire_state[p]),
+      .chosen (field_chosen[HIGH-1:LOW])
+    );
+  end
 
   always_ff @(posedge clk) begin
     field_state <= field_chosen;
