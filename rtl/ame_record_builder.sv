@@ -72,7 +72,7 @@ module ame_record_builder
   logic                    unit_walker;
   logic [UNITS:0]          decision_select;
   logic [UNITS:0]          mask_select;
-  logic [11:0]             view_length;
+  logic [11:0]             open_length;
   logic [SEGMENT_BITS-1:0] segment_after;
   logic                    progress_same;
   logic [6:0]              progress_now;
@@ -288,7 +288,7 @@ module ame_record_builder
   logic       unit_passed;
   logic       progress_here;
 
-  assign length_span   = span_t'(view_length);
+  assign length_span   = span_t'(view.length);
   assign length_some   = length_span > position;
   assign length_wanted = length_span > wanted_end;
 
@@ -314,7 +314,7 @@ module ame_record_builder
   assign now_negative  = close_take ? event_now.last[11] : last_byte[13];
   assign tail_position = length_span - 14'sd32;
   assign tail_beat     = 7'(tail_position >>> 5);
-  assign tail_high     = view_length[4:0] != 5'd0;
+  assign tail_high     = view.length[4:0] != 5'd0;
   assign can_retire    = view.received && (view.udp || view.finished);
 
   // ==========================================================================
@@ -443,83 +443,106 @@ module ame_record_builder
   // segment start, from the carried bytes. A record loads its high beat
   // whenever its first byte is not beat aligned, before its bytes are known
   // to reach it.
+  // Each operation's fetch (opened field, tail at the opening, tail, record)
+  // is formed before the operation is chosen, so the choice and the cycle's
+  // issue only pick and gate the results.
+  typedef struct packed {
+    logic [6:0] wanted;
+    logic [6:0] wanted_next;
+    logic [4:0] operation;
+    logic       carried;
+    logic       low_from_high;
+    logic       low_from_carried;
+    logic       low_from_tail;
+    logic       low_from_buffer;
+    logic       carried_wanted;
+    logic       load_high;
+    logic [6:0] fetch_index;
+  } fetch_t;
+
+  function automatic fetch_t fetch_of(logic [6:0] beat, logic [6:0] beat_next, logic [4:0] offset,
+                                      logic needed, logic low_fits, logic high_fits, logic next_fits,
+                                      logic tail_in, logic carried_in);
+    fetch_t f;
+    logic   high;
+
+    high          = offset != 5'd0;
+    f             = '0;
+    f.wanted      = beat;
+    f.wanted_next = beat_next;
+    f.operation   = offset;
+    f.carried     = beat == 7'h7f;
+    f.fetch_index = beat;
+
+    if (needed && !low_fits) begin
+      if (high_fits) begin
+        f.low_from_high = 1'b1;
+        f.load_high     = high;
+        f.fetch_index   = beat_next;
+      end else if (f.carried) begin
+        f.low_from_tail    = tail_in;
+        f.low_from_carried = carried_in && !tail_in;
+        f.carried_wanted   = !carried_in && !tail_in;
+        f.load_high        = high && (carried_in || tail_in);
+        f.fetch_index      = 7'd0;
+      end else begin
+        f.low_from_buffer = 1'b1;
+      end
+    end else if (high && !next_fits) begin
+      f.load_high   = 1'b1;
+      f.fetch_index = beat_next;
+    end
+    return f;
+  endfunction
+
+  fetch_t     fetch_start;
+  fetch_t     fetch_open_tail;
+  fetch_t     fetch_tail;
+  fetch_t     fetch_position;
+  fetch_t     fetch_chosen;
+  logic       fetch_go;
   logic [6:0] wanted;
   logic [6:0] wanted_next;
-  logic       wanted_high;
   logic       wanted_carried;
-  logic       low_needed;
-  logic       low_fits;
-  logic       high_fits;
-  logic       next_fits;
   logic [4:0] operation;
   logic       low_from_high;
   logic       low_from_carried;
   logic       low_from_tail;
   logic       low_from_buffer;
 
+  assign fetch_start     = fetch_of(start_beat, start_next, start_offset, 1'b1,
+                                    low_at_start, high_at_start, next_at_start, tail_here, carried_valid);
+  assign fetch_open_tail = fetch_of(tail_beat, tail_next, tail_position[4:0], start_at_tail,
+                                    low_at_tail, high_at_tail, next_at_tail, tail_here, carried_valid);
+  assign fetch_tail      = fetch_of(tail_beat, tail_next, tail_position[4:0], tail_low_needed,
+                                    low_at_tail, high_at_tail, next_at_tail, tail_here, carried_valid);
+  assign fetch_position  = fetch_of(position_beat, position_next, position[4:0], 1'b1,
+                                    low_at_position, high_at_position, next_at_position, tail_here, carried_valid);
+
   always_comb begin
     if (open_take && !open_tail) begin
-      wanted      = start_beat;
-      wanted_next = start_next;
-      wanted_high = start_offset != 5'd0;
-      low_needed  = 1'b1;
-      low_fits    = low_at_start;
-      high_fits   = high_at_start;
-      next_fits   = next_at_start;
-      operation   = start_offset;
-    end else if (open_take || want_tail) begin
-      wanted      = tail_beat;
-      wanted_next = tail_next;
-      wanted_high = tail_high;
-      low_needed  = open_take ? start_at_tail : tail_low_needed;
-      low_fits    = low_at_tail;
-      high_fits   = high_at_tail;
-      next_fits   = next_at_tail;
-      operation   = tail_position[4:0];
+      fetch_chosen = fetch_start;
+    end else if (open_take) begin
+      fetch_chosen = fetch_open_tail;
+    end else if (want_tail) begin
+      fetch_chosen = fetch_tail;
     end else begin
-      wanted      = position_beat;
-      wanted_next = position_next;
-      wanted_high = position[4:0] != 5'd0;
-      low_needed  = 1'b1;
-      low_fits    = low_at_position;
-      high_fits   = high_at_position;
-      next_fits   = next_at_position;
-      operation   = position[4:0];
-    end
-    wanted_carried = wanted == 7'h7f;
-  end
-
-  always_comb begin
-    low_from_high    = 1'b0;
-    low_from_carried = 1'b0;
-    low_from_tail    = 1'b0;
-    low_from_buffer  = 1'b0;
-    carried_wanted   = 1'b0;
-    load_high        = 1'b0;
-    fetch_index      = wanted;
-
-    if (ready && field_active && !issue_record && !issue_tail) begin
-      if (low_needed && !low_fits) begin
-        if (high_fits) begin
-          low_from_high = 1'b1;
-          load_high     = wanted_high;
-          fetch_index   = wanted_next;
-        end else if (wanted_carried) begin
-          low_from_tail    = tail_here;
-          low_from_carried = carried_valid && !tail_here;
-          carried_wanted   = !carried_valid && !tail_here;
-          load_high        = wanted_high && (carried_valid || tail_here);
-          fetch_index      = 7'd0;
-        end else begin
-          low_from_buffer = 1'b1;
-        end
-      end else if (wanted_high && !next_fits) begin
-        load_high   = 1'b1;
-        fetch_index = wanted_next;
-      end
+      fetch_chosen = fetch_position;
     end
 
-    load_low = low_from_high || low_from_carried || low_from_tail || low_from_buffer;
+    fetch_go         = ready && field_active && !issue_record && !issue_tail;
+    wanted           = fetch_chosen.wanted;
+    wanted_next      = fetch_chosen.wanted_next;
+    wanted_carried   = fetch_chosen.carried;
+    operation        = fetch_chosen.operation;
+    low_from_high    = fetch_go && fetch_chosen.low_from_high;
+    low_from_carried = fetch_go && fetch_chosen.low_from_carried;
+    low_from_tail    = fetch_go && fetch_chosen.low_from_tail;
+    low_from_buffer  = fetch_go && fetch_chosen.low_from_buffer;
+    carried_wanted   = fetch_go && fetch_chosen.carried_wanted;
+    load_high        = fetch_go && fetch_chosen.load_high;
+    fetch_index      = fetch_go ? fetch_chosen.fetch_index : fetch_chosen.wanted;
+    load_low         = low_from_high || low_from_carried || low_from_tail || low_from_buffer;
   end
 
   // Beats from the buffer go to the pair register that does not hold the
@@ -956,8 +979,8 @@ module ame_record_builder
     assign each_high_at_start[u] = high_valid && high_index == head_beat_first;
     assign each_next_at_start[u] = high_valid && high_index == head_beat_first + 7'd1;
     assign each_start_at_tail[u] = head_beat_first == tail_beat;
-    assign each_open_tail[u]     = head.finish && !head.close && !head.drop && head_start < length_span
-                                && head_start >= length_span - (head_walker ? 14'sd31 : 14'sd32);
+    assign each_open_tail[u]     = head.finish && !head.close && !head.drop && head_start < span_t'(open_length)
+                                && head_start >= span_t'(open_length) - (head_walker ? 14'sd31 : 14'sd32);
   end
 
   // decision of the unit in build
@@ -1261,18 +1284,18 @@ module ame_record_builder
     .q   (mask_select)
   );
 
-  // The bounds take the segment length from a copy of their own, because
-  // the view register also drives the ingress and its load is slow.
+  // The units' tail tests at an opening take the segment length from a copy
+  // of their own, so their compares stay off the bounds' length register.
   build_view_t view_next;
 
   assign view_next = view_chosen;
 
   ame_register_copy #(
     .WIDTH (12)
-  ) u_view_length (
+  ) u_open_length (
     .clk (clk),
     .d   (view_next.length),
-    .q   (view_length)
+    .q   (open_length)
   );
 
   always_ff @(posedge clk) begin
