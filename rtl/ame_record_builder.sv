@@ -1373,8 +1373,8 @@ module ame_record_builder
   // ==========================================================================
   // The field state's next value is formed with and without a retire and
   // picked by the retire in select modules of their own, so the retire is
-  // the last gate ahead of the registers. The reset is applied to both
-  // choices.
+  // the last gate ahead of the registers. The reset is applied to every
+  // choice.
   typedef struct packed {
     logic        active;
     logic        closed;
@@ -1395,6 +1395,7 @@ module ame_record_builder
 
   field_state_t field_state;
   field_state_t field_step;
+  field_state_t field_issued;
   field_state_t field_retired;
   field_state_t field_chosen;
 
@@ -1412,11 +1413,17 @@ module ame_record_builder
       field_step.prev_dir       = field_prev_dir;
       field_step.finished       = field_finished && owned;
       field_step.taken_passed   = field_passed;
-      field_step.position       = issue_record ? position_after : field_position;
-      field_step.position_after = issue_record ? position_after + 14'sd32 : field_position_after;
-      field_step.wanted_end     = issue_record ? wanted_end + 14'sd32 : field_wanted_end;
-      field_step.sent           = issue_record ? sent + 12'd1 : field_sent;
+      field_step.position       = field_position;
+      field_step.position_after = field_position_after;
+      field_step.wanted_end     = field_wanted_end;
+      field_step.sent           = field_sent;
     end
+
+    field_issued                = field_step;
+    field_issued.position       = position_after;
+    field_issued.position_after = position_after + 14'sd32;
+    field_issued.wanted_end     = wanted_end + 14'sd32;
+    field_issued.sent           = sent + 12'd1;
 
     field_retired              = field_state;
     field_retired.active       = 1'b0;
@@ -1430,25 +1437,52 @@ module ame_record_builder
       field_step.cut          = 1'b0;
       field_step.finished     = 1'b0;
       field_step.taken_passed = '0;
+      field_issued            = field_step;
       field_retired           = field_step;
     end
   end
 
-  // each quarter of the pick has its own copy of the retire
+  // Each quarter of the pick has its own copy of the retire. The quarters
+  // that hold the position, its bounds and the record count also take the
+  // record's issue at the last gate, from copies of their own, since one
+  // issue net ran to all of them through about 300 ps of buffers.
   localparam int FIELD_BITS  = $bits(field_state_t);
   localparam int FIELD_PARTS = 4;
+  localparam int ISSUE_BITS  = 3 * $bits(span_t) + 12;
 
   for (genvar p = 0; p < FIELD_PARTS; p++) begin : g_state
     localparam int LOW  = FIELD_BITS * p / FIELD_PARTS;
     localparam int HIGH = FIELD_BITS * (p + 1) / FIELD_PARTS;
 
-    ame_late_pick #(
-      .WIDTH (HIGH - LOW)
-    ) u_state_select (
-      .choice ({field_retired[HIGH-1:LOW], field_step[HIGH-1:LOW]}),
-      .select (retire_state[p]),
-      .chosen (field_chosen[HIGH-1:LOW])
-    );
+    if (LOW < ISSUE_BITS) begin : g_issued
+      logic issue_copy;
+
+      ame_unit_pick #(
+        .WIDTH (1),
+        .WAYS  (DECISIONS)
+      ) u_issue (
+        .choice (each_issue),
+        .select (decision_select),
+        .chosen (issue_copy)
+      );
+
+      ame_late_select #(
+        .WIDTH (HIGH - LOW)
+      ) u_state_select (
+        .choice ({field_retired[HIGH-1:LOW], field_retired[HIGH-1:LOW],
+                  field_issued[HIGH-1:LOW], field_step[HIGH-1:LOW]}),
+        .select ({retire_state[p], issue_copy}),
+        .chosen (field_chosen[HIGH-1:LOW])
+      );
+    end else begin : g_plain
+      ame_late_pick #(
+        .WIDTH (HIGH - LOW)
+      ) u_state_select (
+        .choice ({field_retired[HIGH-1:LOW], field_step[HIGH-1:LOW]}),
+        .select (retire_state[p]),
+        .chosen (field_chosen[HIGH-1:LOW])
+      );
+    end
   end
 
   always_ff @(posedge clk) begin
