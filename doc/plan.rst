@@ -499,28 +499,32 @@ The record builder takes at most one field event a cycle from the unit that
 owns the segment in build, and in the same cycle may issue a record or a
 carried tail, load a beat into its window, release a beat and retire the
 segment. The event is the late input of that cycle. Its work is therefore
-prepared from the builder's registers, and the taken event only selects among
-the results. Each event queue keeps its head in a register of its own, which
-follows the entry under the read pointer and the write into it, so the event
-starts at a flop rather than behind the pointer's fan-out. The following
-table gives the parts of the cycle.
+prepared from the builder's registers and formed for each unit from that
+unit's head event, and the unit select only picks among the results. Each
+event queue keeps its head in a register of its own, which follows the entry
+under the read pointer and the write into it, so the event starts at a flop
+rather than behind the pointer's fan-out. The following table gives the
+parts of the cycle.
 
 .. table:: Table 9: record builder cycle
 
    ==============  ==========================================================================
    Part            Work
    ==============  ==========================================================================
-   Record bounds   Each end a field can have (the kept last byte, the event's last byte,
-                   the segment end, the beats passed by the unit or its events) is compared
-                   with the registered position and with two registers loaded beside it,
-                   the position plus 32 and the wanted end (plus 31 for a DNS or TLS field,
-                   else plus 32). Beats passed are compared with the beat of the wanted
-                   end. A closed field with 32 bytes or fewer left is measured by the low
-                   bits of its byte count, and it needs the high beat when bit 5 of its last
-                   byte differs from the position's. The results give the issue, the byte
-                   count, the last record of the field and the need for the high beat
+   Record bounds   Each end a field can have (the kept last byte, each unit's event's last
+                   byte, the segment end, the beats passed by the unit or its events) is
+                   compared with the registered position and with two registers loaded
+                   beside it, the position plus 32 and the wanted end (plus 31 for a DNS or
+                   TLS field, else plus 32). Beats passed are compared with the beat of the
+                   wanted end. A closed field with 32 bytes or fewer left is measured by the
+                   low bits of its byte count, and it needs the high beat when bit 5 of its
+                   last byte differs from the position's. The results give, for each unit,
+                   the issue, the byte count, the last record of the field and the need for
+                   the high beat
    Window fetch    The window's beats are compared with the first beat of each operation
-                   (opened field, tail, record) before the operation is chosen
+                   (opened field, tail, record) before the operation is chosen. Each
+                   operation's load is formed from these compares, and the choice and
+                   the cycle's issue only pick and gate it
    Beat release    The builder compares each slot's tag with its release limits and sends a
                    free mask of 16 bits, which the beat buffer registers and applies to the
                    slots' builder need bits in the next cycle
@@ -528,9 +532,9 @@ table gives the parts of the cycle.
                    cycle. Each slot compares its tag, and the one-hot hit selects the data
    Window load     Each window register has one source, so the cycle's load decision only
                    enables the clocks and sets the roles of the registers
-   Retire          Formed in six copies, each picking between two values by the cycle's
-                   issue. Each copy selects one group of next-state values that were formed
-                   with and without a retire
+   Retire          Formed for each unit and picked by the one-hot unit in 11 copies. Each
+                   copy selects one group of next-state values that were formed with and
+                   without a retire
    ==============  ==========================================================================
 
 A field opened in a cycle issues no record in that cycle, because every
@@ -561,7 +565,9 @@ low one keeps its register, and the two registers of the pair swap roles.
 Each 64-bit group of the window has its own registered copies of the flag
 for the high register of the pair and of a one-hot select of the low beat
 (pair register 0, pair register 1 or the carried register), so the aligner's
-inputs are one AND-OR level from flops.
+inputs are one AND-OR level from flops. Each group also has its own copy of
+the kept tail flag, which chooses the carried register's source between a
+kept tail and the capture store.
 
 A tail may need the beat behind the high one as well. In a two-beat segment
 that continues a field with one record, the carried bytes and beat 0 give
@@ -607,36 +613,55 @@ The port compares the slots' tags with a copy of the segment register of its
 own, because the ingress's views pull the builder's segment register away
 from the beat buffer.
 
+The cycle's decision is formed once for each of the five units from that
+unit's own head event and valid flag, and once more for a segment without a
+unit. Each of the six forms takes the event's flags, compares its last byte
+with the position and the position plus 32 and its beats passed with the
+wanted end's beat, and gives the record's issue, the tail's issue, the end
+of the field, the retire, the record's byte count and its byte mask. It also
+gives the first beat of a field that the event opens, that beat's compares
+with the window's tags and the test for a tail loaded at the opening. A
+one-hot copy of the unit select, with a sixth bit for a segment without a
+unit, picks among the six results at the end of the cycle, so no unit select
+stands ahead of the compares. The start fields and the rest of the event are
+still selected by the unit, since they feed only the next field state, the
+beat release, the port's index and the record's data. The units' tail tests
+at an opening take the segment length from a register copy of their own, so
+their compares stay off the view register.
+
 The builder's view is a register of the builder, loaded with the next
 segment's view at a retire and otherwise with its own value as the ingress
 updates it (section 2.4), so the builder's cycle starts at flops beside its
-logic. Its unit is also kept one-hot in a register of its own, because it
-selects every event field of the cycle. The one-hot unit has three copies,
-one for the event's flags, last byte and beats passed, one for the start
-fields and one for the rest of the event. Every unit but the HTTP scanner is
-a DNS or TLS walker, so a register beside the unit holds the event's kind
-class, and a register beside the field's kind holds the class of the open
-field. The terms that start the cycle (ready, owned and the enable of the
-event take) have registers of their own, loaded through the same pick from
-the ingress's values and the builder's next state, so no gate or shared
-fan-out stands between them and their loads. The state registers' enable has
-its own copy of ready. The unit of the segment after the one in build is
-kept one-hot in the ingress for the index named at a retire. The ingress
-keeps the registered retire (``moved``) only for the write-back and the view
-of the segment after next.
+logic. Its unit is also kept one-hot in registers of its own. Three copies
+select the event's flags, its start fields and the rest of the event, and
+two copies with the bit for no unit pick the decisions and the record's
+byte count and mask. Every unit but the HTTP scanner is a DNS or TLS
+walker, so a register beside the unit holds the event's kind class, and a
+register beside the field's kind holds the class of the open field. The
+terms that start the cycle (ready, owned, the enable of the event take and
+the unit's copies) have registers of their own, loaded through a small pick
+from the ingress's values and the builder's next state. That pick has its
+own copy of the retire, so the view's wide pick and its select tree stay
+off these paths. The state registers' enable has its own copy of ready. The
+unit of the segment after the one in build is kept one-hot in the ingress
+for the index named at a retire. The ingress keeps the registered retire
+(``moved``) only for the write-back and the view of the segment after next.
 
-The view with the terms that start the cycle, the field state, the window's
+The view, the terms that start the cycle, the field state, the window's
 tags, the builder port's index, the segment registers and the free mask are
 each formed with and without a retire and picked by it in select modules of
 their own, so the retire is the last gate ahead of their registers. The
-retire is formed in six copies, one for each half of the view's pick and of
-the field state's pick, one for the rest of the builder and one for its
-ports. Each copy picks between two values by the cycle's issue, its latest
-term. A record and a wanted tail never meet in one cycle, which an assertion
-checks, so an issue that ends the field leaves no tail waiting. The record
-queue's free slot at the write pointer takes the cycle's record whenever the
-segment is ready, and the issue only moves the pointer, so the slots' clock
-gates are enabled from registers.
+field state's quarters that hold the position, its bounds and the record
+count are also formed with and without the record's issue, and three issue
+picks of their own select them beside the retire. The retire is picked from
+the six decisions in 11 copies, one for the pick of the terms that start the
+cycle, one for each quarter of the view's pick and of the field state's
+pick, one for the rest of the builder and one for its ports. A record and a
+wanted tail never meet in one cycle, which an assertion checks, so an issue
+that ends the field leaves no tail waiting. The record queue's free slot at
+the write pointer takes the cycle's record whenever the segment is ready,
+and the issue only moves the pointer, so the slots' clock gates are enabled
+from registers.
 
 The units' progress (valid flag, segment and beats passed) is taken into
 registers of the builder a cycle late. It is compared ahead of them with the
@@ -1416,7 +1441,7 @@ the revision's steps, of which the last is the revised RTL.
 
 .. table:: Table 21: worst placed walker classes at SS
 
-   ===========================================  ========  ==========  =============
+   ===========================================  ========  ==========  ====================
    Endpoints                                    Run 54    After       Four placements
    ===========================================  ========  ==========  ====================
    DNS walk registers and byte select copies    -328.1    -297.0      -156.7 to -379.1
@@ -1442,7 +1467,7 @@ copies, one for each walker, all loaded from the reset port in the same
 cycle), so each unit's reset tree starts beside its loads and every unit
 leaves reset on the same edge as before. The changes cost 440 cells at synthesis (117,634 against 117,194) and
 529 by sign-off's count (106,599 against 106,070).
-=======
+
 The builder's own cycle is restructured as section 2.7 describes. The
 event's kind class and the open field's class come from registers, the
 position plus 32 and the wanted end are registers, a closed field's high
@@ -1482,9 +1507,52 @@ Synthesis keeps each module apart and times a select module's output from
 the start of the cycle, so logic behind a select module inside a path is
 built as if that signal came early. Copies of the record's issue made that
 way placed the retire's issue term seven gates behind them, and the engine
-placed at -555.6 to -781.7 ps. Comparing each unit's head event before the
-unit select placed no better than comparing the selected event, and it is
-not used.
+placed at -555.6 to -781.7 ps. Comparing only each unit's bounds ahead of
+the unit select, with the decision behind it, placed no better than
+comparing the selected event.
+
+The builder's decision is therefore formed whole for each unit and picked
+at the end of the cycle, as section 2.7 describes. The form was reached in
+four steps, each checked cycle for cycle against the builder of run 57 by a
+miter of the two modules from reset, and each synthesized and placed at
+four threads with the same flow. The first formed the decision for each
+unit and gave the cycle's flags a pick of their own. The second formed the
+opened field's window terms for each unit, chose each unit's byte mask
+after its subtract, gave each carried group its own kept tail flag and
+split the field state's pick in quarters, but took the length for every
+bound from one register copy, which placed worse. The third formed each
+operation's window load before the choice and kept a length copy for the
+units' opening tests only. The fourth takes the record's issue into the
+field state's pick at the last gate. The following table gives the placed
+endpoints of run 57's builder classes, worst slack in ps at WC with the
+endpoint count in brackets.
+
+.. table:: Table 23: builder endpoints before and after the decision for each unit
+
+   =================================  ==============  ==============  =============  ==============  ==============
+   Endpoints                          Run 57          Step 1          Step 2         Step 3          Step 4
+   =================================  ==============  ==============  =============  ==============  ==============
+   Owned, ready and the take enable   -444.1          -103.0          -232.0         -153.6          -183.8
+   View                               -403.3 (58)     -180.1 (58)     -302.5 (58)    -195.7 (58)     -221.5 (58)
+   Record slots                       -327.9 (1008)   -226.0 (1084)   -100.7 (952)   -128.5 (1018)   -165.7 (1000)
+   Beat buffer's release              -262.8 (16)     -153.7 (16)     -275.9 (16)    -134.9 (16)     -87.6 (16)
+   Window's low select                -264.2 (12)     -342.3 (12)     -472.7 (12)    -192.5 (12)     -134.6 (12)
+   Position and its bounds            -321.9 (42)     -233.2 (42)     -268.1 (42)    -338.6 (42)     -88.1 (42)
+   Builder's worst endpoint           -444.1          -342.3          -472.7         -338.6          -308.1
+   Engine, register to register       -444.1          -342.3          -472.7         -454.0          -402.1
+   Cells at synthesis                 117,018         118,319         119,828        120,149         120,490
+   Record builder cells               .               14,562          16,020         16,256          16,719
+   =================================  ==============  ==============  =============  ==============  ==============
+
+The builder no longer sets the engine's figure. Its worst endpoint after
+the fourth step is the units' progress flag (-308.1 ps), from the segment
+register through the progress compares. The flags now end behind the
+ingress's next view rather than behind the retire. The view still ends
+behind the retire, which reaches it at about 800 ps and then drives a
+quarter of the view pick through about 280 ps of buffers. The engine's
+figure is the DNS walk loop, which ranged from -310.3 to -454.0 ps over
+these five placements of an unchanged walker. The four steps cost 3,472
+cells at synthesis, 1,301 of them in the first.
 
 8.8 Floorplans
 --------------
@@ -1534,7 +1602,7 @@ placed top (``3_place``, placement estimates, ideal clocks, before any
 timing repair), from the flow of cd56a1c and of this revision on the same
 trial views at 4 threads.
 
-.. table:: Table 23: worst placed classes across the die, WC setup in ps
+.. table:: Table 24: worst placed classes across the die, WC setup in ps
 
    =====================================================  ==========  ==========
    Class                                                  cd56a1c     cc24bf1
@@ -1570,7 +1638,7 @@ The revision was taken on through the clock tree, its repair and global
 route with the same views and threads. The following table gives the flow's
 own figures by stage against run 55, which is the flow of cd56a1c.
 
-.. table:: Table 24: the top by stage, setup / hold in ps
+.. table:: Table 25: the top by stage, setup / hold in ps
 
    ==========  ==========================  ==========================
    Stage       Run 55                      cc24bf1
