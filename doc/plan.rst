@@ -1545,9 +1545,10 @@ endpoint count in brackets.
    =================================  ==============  ==============  =============  ==============  ==============
 
 The builder no longer sets the engine's figure. Its worst endpoint after
-the fourth step is the units' progress flag (-308.1 ps), from the segment
-register through the progress compares. The flags now end behind the
-ingress's next view rather than behind the retire. The view still ends
+the fourth step is the units' progress flag (-308.1 ps), which like the
+flags (-183.8 ps) now ends behind the ingress's next unit and view, from
+the builder's segment register through the ingress, rather than behind
+the retire. The view still ends
 behind the retire, which reaches it at about 800 ps and then drives a
 quarter of the view pick through about 280 ps of buffers. The engine's
 figure is the DNS walk loop, which ranged from -310.3 to -454.0 ps over
