@@ -1544,16 +1544,15 @@ endpoint count in brackets.
    Record builder cells               .               14,562          16,020         16,256          16,719
    =================================  ==============  ==============  =============  ==============  ==============
 
-The builder no longer sets the engine's figure. Its worst endpoint after
-the fourth step is the units' progress flag (-308.1 ps), which like the
-flags (-183.8 ps) now ends behind the ingress's next unit and view, from
-the builder's segment register through the ingress, rather than behind
-the retire. The view still ends
-behind the retire, which reaches it at about 800 ps and then drives a
-quarter of the view pick through about 280 ps of buffers. The engine's
-figure is the DNS walk loop, which ranged from -310.3 to -454.0 ps over
-these five placements of an unchanged walker. The four steps cost 3,472
-cells at synthesis, 1,301 of them in the first.
+The builder no longer sets the engine's figure. Its worst endpoint after the
+fourth step is the units' progress flag (-308.1 ps), which like the flags
+(-183.8 ps) now ends behind the ingress's next unit and view, from the
+builder's segment register through the ingress, rather than behind the
+retire. The view still ends behind the retire, which reaches it at about 800
+ps and then drives a quarter of the view pick through about 280 ps of
+buffers. The engine's figure is the DNS walk loop, which ranged from -310.3
+to -454.0 ps over these five placements of an unchanged walker. The four
+steps cost 3,472 cells at synthesis, 1,301 of them in the first.
 
 8.8 Floorplans
 --------------
