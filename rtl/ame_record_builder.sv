@@ -70,6 +70,9 @@ module ame_record_builder
   logic [UNITS-1:0]        unit_start;
   logic [UNITS-1:0]        unit_field;
   logic                    unit_walker;
+  logic [UNITS:0]          decision_select;
+  logic [UNITS:0]          mask_select;
+  logic [11:0]             open_length;
   logic [SEGMENT_BITS-1:0] segment_after;
   logic                    progress_same;
   logic [6:0]              progress_now;
@@ -119,9 +122,11 @@ module ame_record_builder
   logic             take_ready;
   logic             ready_state;
 
-  // The unit select has three copies, one for the flags, last byte and beats
-  // passed that decide the cycle, one for the start fields and one for the
-  // rest of the event, so no copy drives the whole event.
+  // The unit select has three copies for the selected event, one for the
+  // flags, one for the start fields and one for the rest, so no copy drives
+  // the whole event. The selected event feeds only the next field state, the
+  // window's fetch and the record's data, since the cycle's decision is
+  // formed for each unit below.
   always_comb begin
     event_take  = '0;
     event_start = '0;
@@ -264,29 +269,22 @@ module ame_record_builder
   assign position_beat  = 7'(position >>> 5);
 
 
-  // Closed field, last byte kept or from the event. A field of one to 32
-  // bytes left is measured by the low bits of its byte count alone.
+  // closed field, last byte kept
   logic  kept_some;
   logic  kept_over;
-  logic  event_some;
-  logic  event_over;
-  logic  event_high;
+  logic  kept_reach;
+  logic  kept_high;
 
   assign kept_some  = last_byte >= position;
   assign kept_over  = last_byte >= position_after;
-  span_t event_bound;
-
-  assign event_bound = span_t'(signed'(event_take.last));
-  assign event_some  = event_bound >= position;
-  assign event_over  = event_bound >= position_after;
-  assign event_high  = event_take.last[5] != position[5];
+  assign kept_reach = cut ? kept_over : kept_some;
+  assign kept_high  = last_byte[5] != position[5];
 
   // open field, up to the segment end or to the beats passed
   span_t      length_span;
   logic       length_some;
   logic       length_wanted;
   logic       kept_passed;
-  logic       event_passed;
   logic       unit_passed;
   logic       progress_here;
 
@@ -296,65 +294,28 @@ module ame_record_builder
 
   assign progress_here = owned && !event_here && progress_same;
   assign kept_passed   = signed'({2'b00, taken_passed}) > wanted_beat;
-  assign event_passed  = signed'({2'b00, event_take.passed}) > wanted_beat;
   assign unit_passed   = signed'({2'b00, progress_now}) > wanted_beat;
 
   // ==========================================================================
   // Next record or carried tail
   // ==========================================================================
-  logic        now_active;
   logic        now_closed;
-  logic        now_some;
-  logic        now_over;
-  logic        now_high;
   logic        now_negative;
-  logic        now_reach;
-  logic [5:0]  closed_count;
-  logic        want_record;
   logic        want_tail;
-  logic        empty_field;
-  logic        ends_empty;
   logic [5:0]  count;
+  logic [31:0] count_bytes;
   logic        record_last;
-  logic        record_high;
   span_t       tail_position;
   logic [6:0]  tail_beat;
   logic        tail_high;
   logic        can_retire;
 
-  always_comb begin
-    now_active   = active && !(take && event_now.drop && !event_now.close) && !open_take;
-    now_closed   = closed || close_take;
-    now_some     = close_take ? event_some : kept_some;
-    now_over     = close_take ? event_over : kept_over;
-    now_reach    = close_take ? (event_now.drop ? event_over : event_some) : (cut ? kept_over : kept_some);
-    now_negative = close_take ? event_now.last[11] : last_byte[13];
-    closed_count = (close_take ? event_now.last[5:0] : last_byte[5:0]) - position[5:0] + 6'd1;
-
-    // A last byte less than 32 bytes past the position lies in the
-    // position's beat or the next one, so bit 5 alone shows the high beat.
-    now_high     = close_take ? event_high : last_byte[5] != position[5];
-
-    if (now_closed) begin
-      want_record = now_active && now_reach;
-    end else if (field_finished) begin
-      want_record = now_active && length_wanted;
-    end else begin
-      want_record = now_active && (kept_passed || (take && event_passed) || (progress_here && unit_passed));
-    end
-    want_tail   = now_active && !now_closed && field_finished && length_some && !length_wanted;
-    empty_field = now_active && now_closed && !now_reach;
-    ends_empty  = field_finished && !now_closed && !length_some;
-
-    count       = (!now_closed || now_over) ? 6'd32 : closed_count;
-    record_last = now_closed && !now_over;
-    record_high = position[4:0] != 5'd0 && (!now_closed || now_over || now_high);
-
-    tail_position = length_span - 14'sd32;
-    tail_beat     = 7'(tail_position >>> 5);
-    tail_high     = view.length[4:0] != 5'd0;
-    can_retire    = view.received && (view.udp || view.finished);
-  end
+  assign now_closed    = closed || close_take;
+  assign now_negative  = close_take ? event_now.last[11] : last_byte[13];
+  assign tail_position = length_span - 14'sd32;
+  assign tail_beat     = 7'(tail_position >>> 5);
+  assign tail_high     = view.length[4:0] != 5'd0;
+  assign can_retire    = view.received && (view.udp || view.finished);
 
   // ==========================================================================
   // Window of two beats, the low one possibly the carried bytes
@@ -398,7 +359,6 @@ module ame_record_builder
 
   // beats of the three operations against the window
   logic [6:0] start_beat;
-  logic       start_carried;
   logic [6:0] position_next;
   logic [6:0] tail_next;
   logic [6:0] start_next;
@@ -412,41 +372,31 @@ module ame_record_builder
   logic       next_at_tail;
   logic       next_at_start;
 
-  assign start_carried = event_now.cont && (dns_or_tls ? event_now.prior[4:0] != 5'd0 : event_now.prior != 17'd0);
-  assign start_beat    = event_now.cont ? {7{start_carried}} : {1'b0, event_now.start[10:5]};
   assign position_next = 7'(position_after >>> 5);
   assign tail_next     = 7'(length_span >>> 5);
-  assign start_next    = start_beat + 7'd1;
 
   assign low_at_position  = low_valid && low_index == position_beat;
   assign low_at_tail      = low_valid && low_index == tail_beat;
-  assign low_at_start     = low_valid && low_index == start_beat;
   assign high_at_position = high_valid && high_index == position_beat;
   assign high_at_tail     = high_valid && high_index == tail_beat;
-  assign high_at_start    = high_valid && high_index == start_beat;
   assign next_at_position = high_valid && high_index == position_next;
   assign next_at_tail     = high_valid && high_index == tail_next;
-  assign next_at_start    = high_valid && high_index == start_next;
 
   // The carried tail keeps only the bytes from the field's first pending
   // byte, so its low beat may be one already released.
   logic tail_low_needed;
-  logic record_ready;
   logic tail_ready;
 
   assign tail_low_needed = position_beat == tail_beat;
-  assign record_ready    = low_at_position && (!record_high || next_at_position);
   assign tail_ready      = (!tail_low_needed || low_at_tail) && (!tail_high || next_at_tail);
 
   // The aligner shifts by last cycle's offset, so an operation waits a cycle
   // when its offset has just changed.
   logic issue_ready;
+  logic tail_issue_ready;
 
-  assign issue_ready  = ready && record_ready && queue_room && !tail_kept && shift == position[4:0];
-  assign issue_record = issue_ready && want_record;
-
-  assign issue_tail   = ready && want_tail && tail_ready && can_retire && !tail_kept
-                     && shift == tail_position[4:0];
+  assign issue_ready      = ready && low_at_position && queue_room && !tail_kept && shift == position[4:0];
+  assign tail_issue_ready = ready && tail_ready && can_retire && !tail_kept && shift == tail_position[4:0];
 
   // A record that leaves only a tail behind it in a finished segment issues
   // the tail in the same cycle, when the tail's beats are in the window once
@@ -482,96 +432,117 @@ module ame_record_builder
   assign tail_out          = issue_tail || tail_behind;
 
   // A field opened in this cycle that ends the segment short of a record
-  // loads the tail's beats at once.
-  span_t length_tail;
-  logic  open_tail;
-
-  assign length_tail = length_span - (dns_or_tls ? 14'sd31 : 14'sd32);
-  assign open_tail   = event_now.finish && !event_now.close && !event_now.drop
-                    && start_position < length_span && start_position >= length_tail;
+  // loads the tail's beats at once. The opened field's beats and its tail
+  // test are formed for each unit with the cycle's decision.
+  logic       open_tail;
+  logic [4:0] start_offset;
+  logic       start_at_tail;
 
   // Beats for the next operation are loaded in cycles that issue nothing.
   // The low beat comes from the buffer, from the high beat or, before the
   // segment start, from the carried bytes. A record loads its high beat
   // whenever its first byte is not beat aligned, before its bytes are known
   // to reach it.
+  // Each operation's fetch (opened field, tail at the opening, tail, record)
+  // is formed before the operation is chosen, so the choice and the cycle's
+  // issue only pick and gate the results.
+  typedef struct packed {
+    logic [6:0] wanted;
+    logic [6:0] wanted_next;
+    logic [4:0] operation;
+    logic       carried;
+    logic       low_from_high;
+    logic       low_from_carried;
+    logic       low_from_tail;
+    logic       low_from_buffer;
+    logic       carried_wanted;
+    logic       load_high;
+    logic [6:0] fetch_index;
+  } fetch_t;
+
+  function automatic fetch_t fetch_of(logic [6:0] beat, logic [6:0] beat_next, logic [4:0] offset,
+                                      logic needed, logic low_fits, logic high_fits, logic next_fits,
+                                      logic tail_in, logic carried_in);
+    fetch_t f;
+    logic   high;
+
+    high          = offset != 5'd0;
+    f             = '0;
+    f.wanted      = beat;
+    f.wanted_next = beat_next;
+    f.operation   = offset;
+    f.carried     = beat == 7'h7f;
+    f.fetch_index = beat;
+
+    if (needed && !low_fits) begin
+      if (high_fits) begin
+        f.low_from_high = 1'b1;
+        f.load_high     = high;
+        f.fetch_index   = beat_next;
+      end else if (f.carried) begin
+        f.low_from_tail    = tail_in;
+        f.low_from_carried = carried_in && !tail_in;
+        f.carried_wanted   = !carried_in && !tail_in;
+        f.load_high        = high && (carried_in || tail_in);
+        f.fetch_index      = 7'd0;
+      end else begin
+        f.low_from_buffer = 1'b1;
+      end
+    end else if (high && !next_fits) begin
+      f.load_high   = 1'b1;
+      f.fetch_index = beat_next;
+    end
+    return f;
+  endfunction
+
+  fetch_t     fetch_start;
+  fetch_t     fetch_open_tail;
+  fetch_t     fetch_tail;
+  fetch_t     fetch_position;
+  fetch_t     fetch_chosen;
+  logic       fetch_go;
   logic [6:0] wanted;
   logic [6:0] wanted_next;
-  logic       wanted_high;
   logic       wanted_carried;
-  logic       low_needed;
-  logic       low_fits;
-  logic       high_fits;
-  logic       next_fits;
   logic [4:0] operation;
   logic       low_from_high;
   logic       low_from_carried;
   logic       low_from_tail;
   logic       low_from_buffer;
 
+  assign fetch_start     = fetch_of(start_beat, start_next, start_offset, 1'b1,
+                                    low_at_start, high_at_start, next_at_start, tail_here, carried_valid);
+  assign fetch_open_tail = fetch_of(tail_beat, tail_next, tail_position[4:0], start_at_tail,
+                                    low_at_tail, high_at_tail, next_at_tail, tail_here, carried_valid);
+  assign fetch_tail      = fetch_of(tail_beat, tail_next, tail_position[4:0], tail_low_needed,
+                                    low_at_tail, high_at_tail, next_at_tail, tail_here, carried_valid);
+  assign fetch_position  = fetch_of(position_beat, position_next, position[4:0], 1'b1,
+                                    low_at_position, high_at_position, next_at_position, tail_here, carried_valid);
+
   always_comb begin
     if (open_take && !open_tail) begin
-      wanted      = start_beat;
-      wanted_next = start_next;
-      wanted_high = start_position[4:0] != 5'd0;
-      low_needed  = 1'b1;
-      low_fits    = low_at_start;
-      high_fits   = high_at_start;
-      next_fits   = next_at_start;
-      operation   = start_position[4:0];
-    end else if (open_take || want_tail) begin
-      wanted      = tail_beat;
-      wanted_next = tail_next;
-      wanted_high = tail_high;
-      low_needed  = open_take ? start_beat == tail_beat : tail_low_needed;
-      low_fits    = low_at_tail;
-      high_fits   = high_at_tail;
-      next_fits   = next_at_tail;
-      operation   = tail_position[4:0];
+      fetch_chosen = fetch_start;
+    end else if (open_take) begin
+      fetch_chosen = fetch_open_tail;
+    end else if (want_tail) begin
+      fetch_chosen = fetch_tail;
     end else begin
-      wanted      = position_beat;
-      wanted_next = position_next;
-      wanted_high = position[4:0] != 5'd0;
-      low_needed  = 1'b1;
-      low_fits    = low_at_position;
-      high_fits   = high_at_position;
-      next_fits   = next_at_position;
-      operation   = position[4:0];
-    end
-    wanted_carried = wanted == 7'h7f;
-  end
-
-  always_comb begin
-    low_from_high    = 1'b0;
-    low_from_carried = 1'b0;
-    low_from_tail    = 1'b0;
-    low_from_buffer  = 1'b0;
-    carried_wanted   = 1'b0;
-    load_high        = 1'b0;
-    fetch_index      = wanted;
-
-    if (ready && field_active && !issue_record && !issue_tail) begin
-      if (low_needed && !low_fits) begin
-        if (high_fits) begin
-          low_from_high = 1'b1;
-          load_high     = wanted_high;
-          fetch_index   = wanted_next;
-        end else if (wanted_carried) begin
-          low_from_tail    = tail_here;
-          low_from_carried = carried_valid && !tail_here;
-          carried_wanted   = !carried_valid && !tail_here;
-          load_high        = wanted_high && (carried_valid || tail_here);
-          fetch_index      = 7'd0;
-        end else begin
-          low_from_buffer = 1'b1;
-        end
-      end else if (wanted_high && !next_fits) begin
-        load_high   = 1'b1;
-        fetch_index = wanted_next;
-      end
+      fetch_chosen = fetch_position;
     end
 
-    load_low = low_from_high || low_from_carried || low_from_tail || low_from_buffer;
+    fetch_go         = ready && field_active && !issue_record && !issue_tail;
+    wanted           = fetch_chosen.wanted;
+    wanted_next      = fetch_chosen.wanted_next;
+    wanted_carried   = fetch_chosen.carried;
+    operation        = fetch_chosen.operation;
+    low_from_high    = fetch_go && fetch_chosen.low_from_high;
+    low_from_carried = fetch_go && fetch_chosen.low_from_carried;
+    low_from_tail    = fetch_go && fetch_chosen.low_from_tail;
+    low_from_buffer  = fetch_go && fetch_chosen.low_from_buffer;
+    carried_wanted   = fetch_go && fetch_chosen.carried_wanted;
+    load_high        = fetch_go && fetch_chosen.load_high;
+    fetch_index      = fetch_go ? fetch_chosen.fetch_index : fetch_chosen.wanted;
+    load_low         = low_from_high || low_from_carried || low_from_tail || low_from_buffer;
   end
 
   // Beats from the buffer go to the pair register that does not hold the
@@ -581,7 +552,20 @@ module ame_record_builder
   // which only enables the clocks and sets the roles.
   assign fill_pair    = !high_slot[0];
   assign load_carried = low_from_carried || low_from_tail || forward || preload;
-  assign carried_next = tail_here ? aligned : capture_read;
+
+  // Each group of the carried register takes its source select from a copy
+  // of the kept tail flag of its own, so no single net drives all 256 bits.
+  // The copies carry keep, because Yosys merges identical flops.
+  (* keep *) logic [WINDOW_GROUPS-1:0] group_tail_kept;
+
+  for (genvar g = 0; g < WINDOW_GROUPS; g++) begin : g_carried
+    localparam int LOW = GROUP_BITS * g;
+
+    logic tail_group;
+
+    assign tail_group = group_tail_kept[g] && view.valid && !view.udp && view.flow == capture_flow;
+    assign carried_next[LOW +: GROUP_BITS] = tail_group ? aligned[LOW +: GROUP_BITS] : capture_read[LOW +: GROUP_BITS];
+  end
 
   // The buffer port is read with an index registered in the previous
   // cycle, so the beat of the next cycle's load is guessed from this
@@ -808,42 +792,261 @@ module ame_record_builder
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      masked[8*i +: 8] = (6'(i) < count) ? aligned[8*i +: 8] : 8'h00;
+      masked[8*i +: 8] = count_bytes[i] ? aligned[8*i +: 8] : 8'h00;
+    end
+  end
+
+  // ==========================================================================
+  // Decision of each unit
+  // ==========================================================================
+  // The cycle's issue, retire and record length are formed once for each
+  // unit from its own head event, and once more for a segment without a
+  // unit, and a one-hot copy of the unit select picks among the results at
+  // the end. No unit select stands ahead of the bounds' compares.
+  localparam int               DECISIONS    = UNITS + 1;
+  localparam logic [UNITS-1:0] WALKER_UNITS = ~(UNITS'(1) << UNIT_HTTP);
+
+  logic [DECISIONS-1:0]       each_issue;
+  logic [DECISIONS-1:0]       each_tail;
+  logic [DECISIONS-1:0]       each_done;
+  logic [DECISIONS-1:0]       each_want_tail;
+  logic [DECISIONS-1:0]       each_retire;
+  logic [DECISIONS-1:0]       each_last;
+  logic [DECISIONS-1:0][5:0]  each_count;
+  logic [DECISIONS-1:0][31:0] each_bytes;
+  logic [DECISIONS-1:0][6:0]  each_start_beat;
+  logic [DECISIONS-1:0][6:0]  each_start_next;
+  logic [DECISIONS-1:0][4:0]  each_start_offset;
+  logic [DECISIONS-1:0]       each_low_at_start;
+  logic [DECISIONS-1:0]       each_high_at_start;
+  logic [DECISIONS-1:0]       each_next_at_start;
+  logic [DECISIONS-1:0]       each_start_at_tail;
+  logic [DECISIONS-1:0]       each_open_tail;
+
+  // record length of a kept last byte
+  logic [5:0]  kept_count;
+  logic [31:0] kept_bytes;
+
+  assign kept_count = last_byte[5:0] - position[5:0] + 6'd1;
+
+  for (genvar i = 0; i < 32; i++) begin : g_kept_byte
+    assign kept_bytes[i] = 6'(i) < kept_count;
+  end
+
+  for (genvar u = 0; u < DECISIONS; u++) begin : g_decision
+    field_event_t head;
+    logic         head_valid;
+    logic         head_walker;
+
+    if (u < UNITS) begin : g_unit
+      assign head        = event_head[u];
+      assign head_valid  = event_valid[u];
+      assign head_walker = WALKER_UNITS[u];
+    end else begin : g_none
+      assign head        = '0;
+      assign head_valid  = 1'b0;
+      assign head_walker = 1'b0;
+    end
+
+    // bounds of the head event
+    span_t head_bound;
+    logic  head_some;
+    logic  head_over;
+    logic  head_high;
+    logic  head_passed;
+
+    assign head_bound  = span_t'(signed'(head.last));
+    assign head_some   = head_bound >= position;
+    assign head_over   = head_bound >= position_after;
+    assign head_high   = head.last[5] != position[5];
+    assign head_passed = signed'({2'b00, head.passed}) > wanted_beat;
+
+    // field after the head event
+    logic took;
+    logic opened;
+    logic closing;
+    logic dropped;
+    logic ends_field;
+    logic stays_active;
+    logic was_active;
+    logic was_closed;
+    logic reach;
+    logic over;
+    logic high;
+    logic from_progress;
+
+    assign took          = take_ready && head_valid;
+    assign opened        = took && head.open;
+    assign closing       = took && head.close;
+    assign dropped       = took && head.drop && !head.close;
+    assign ends_field    = finished || !owned || (took && head.finish);
+    assign stays_active  = !dropped && (active || opened);
+    assign was_active    = active && !dropped && !opened;
+    assign was_closed    = closed || closing;
+    assign reach         = closing ? (head.drop ? head_over : head_some) : kept_reach;
+    assign over          = closing ? head_over : kept_over;
+    assign high          = closing ? head_high : kept_high;
+    assign from_progress = owned && !head_valid && progress_same;
+
+    // record, tail and retire
+    logic       wanted_record;
+    logic       wanted_tail;
+    logic       empty;
+    logic       ends_empty;
+    logic       last;
+    logic       needs_high;
+    logic       issue;
+    logic       tail;
+    logic       done;
+    logic       ended;
+    logic       retire_base;
+    logic [5:0] closed_count;
+
+    always_comb begin
+      if (was_closed) begin
+        wanted_record = was_active && reach;
+      end else if (ends_field) begin
+        wanted_record = was_active && length_wanted;
+      end else begin
+        wanted_record = was_active && (kept_passed || (took && head_passed) || (from_progress && unit_passed));
+      end
+    end
+
+    assign wanted_tail = was_active && !was_closed && ends_field && length_some && !length_wanted;
+    assign empty       = was_active && was_closed && !reach;
+    assign ends_empty  = ends_field && !was_closed && !length_some;
+    assign last        = was_closed && !over;
+
+    // A last byte less than 32 bytes past the position lies in the
+    // position's beat or the next one, so bit 5 alone shows the high beat.
+    assign needs_high  = position[4:0] != 5'd0 && (!was_closed || over || high);
+
+    assign issue       = issue_ready && (!needs_high || next_at_position) && wanted_record;
+    assign tail        = tail_issue_ready && wanted_tail;
+    assign done        = (issue && (last || tail_behind_ready)) || tail;
+    assign ended       = !stays_active || empty || (ends_empty && !opened);
+    assign retire_base = ready && ends_field && can_retire;
+
+    // A record and a wanted tail never meet in one cycle, so an issue that
+    // ends the field leaves no tail waiting.
+    assign each_issue[u]     = issue;
+    assign each_tail[u]      = tail;
+    assign each_done[u]      = ended || done;
+    assign each_want_tail[u] = wanted_tail;
+    assign each_retire[u]    = done ? retire_base : retire_base && ended && !wanted_tail;
+    assign each_last[u]      = last;
+
+    // A field of one to 32 bytes left is measured by the low bits of its
+    // byte count alone.
+    logic [31:0] head_bytes;
+
+    assign closed_count = head.last[5:0] - position[5:0] + 6'd1;
+
+    for (genvar i = 0; i < 32; i++) begin : g_byte
+      assign head_bytes[i] = 6'(i) < closed_count;
+    end
+
+    assign each_count[u] = (was_closed && !over) ? (closing ? closed_count : kept_count) : 6'd32;
+    assign each_bytes[u] = (was_closed && !over) ? (closing ? head_bytes : kept_bytes) : '1;
+
+    // beats of a field opened by the head event
+    logic       carry_whole;
+    logic [5:0] carried_bytes;
+    span_t      head_start;
+    logic       head_carried;
+    logic [6:0] head_beat_first;
+
+    assign carry_whole = head.prior[4:0] == 5'd0 && head.prior != 17'd0;
+
+    always_comb begin
+      if (!head.cont) begin
+        carried_bytes = '0;
+      end else if (head_walker || !carry_whole) begin
+        carried_bytes = {1'b0, head.prior[4:0]};
+      end else begin
+        carried_bytes = 6'd32;
+      end
+    end
+
+    assign head_start      = head.cont ? -span_t'(carried_bytes) : span_t'(head.start);
+    assign head_carried    = head.cont && (head_walker ? head.prior[4:0] != 5'd0 : head.prior != 17'd0);
+    assign head_beat_first = head.cont ? {7{head_carried}} : {1'b0, head.start[10:5]};
+
+    assign each_start_beat[u]    = head_beat_first;
+    assign each_start_next[u]    = head_beat_first + 7'd1;
+    assign each_start_offset[u]  = head_start[4:0];
+    assign each_low_at_start[u]  = low_valid && low_index == head_beat_first;
+    assign each_high_at_start[u] = high_valid && high_index == head_beat_first;
+    assign each_next_at_start[u] = high_valid && high_index == head_beat_first + 7'd1;
+    assign each_start_at_tail[u] = head_beat_first == tail_beat;
+    assign each_open_tail[u]     = head.finish && !head.close && !head.drop && head_start < span_t'(open_length)
+                                && head_start >= span_t'(open_length) - (head_walker ? 14'sd31 : 14'sd32);
+  end
+
+  // decision of the unit in build
+  always_comb begin
+    issue_record = 1'b0;
+    issue_tail   = 1'b0;
+    field_done   = 1'b0;
+    want_tail    = 1'b0;
+    record_last  = 1'b0;
+    count        = '0;
+    count_bytes  = '0;
+    start_beat    = '0;
+    start_next    = '0;
+    start_offset  = '0;
+    low_at_start  = 1'b0;
+    high_at_start = 1'b0;
+    next_at_start = 1'b0;
+    start_at_tail = 1'b0;
+    open_tail     = 1'b0;
+    for (int u = 0; u < DECISIONS; u++) begin
+      issue_record = issue_record | (decision_select[u] && each_issue[u]);
+      issue_tail   = issue_tail | (decision_select[u] && each_tail[u]);
+      field_done   = field_done | (decision_select[u] && each_done[u]);
+      want_tail    = want_tail | (decision_select[u] && each_want_tail[u]);
+      record_last  = record_last | (mask_select[u] && each_last[u]);
+      count        = count | (mask_select[u] ? each_count[u] : '0);
+      count_bytes  = count_bytes | (mask_select[u] ? each_bytes[u] : '0);
+
+      start_beat    = start_beat | (decision_select[u] ? each_start_beat[u] : '0);
+      start_next    = start_next | (decision_select[u] ? each_start_next[u] : '0);
+      start_offset  = start_offset | (decision_select[u] ? each_start_offset[u] : '0);
+      low_at_start  = low_at_start | (decision_select[u] && each_low_at_start[u]);
+      high_at_start = high_at_start | (decision_select[u] && each_high_at_start[u]);
+      next_at_start = next_at_start | (decision_select[u] && each_next_at_start[u]);
+      start_at_tail = start_at_tail | (decision_select[u] && each_start_at_tail[u]);
+      open_tail     = open_tail | (decision_select[u] && each_open_tail[u]);
     end
   end
 
   // ==========================================================================
   // Segment retire
   // ==========================================================================
-  // The retire is formed in copies with the cycle's issue at the last gate,
-  // one for each half of the view pick and of the field state's pick, one
-  // for the rest of the builder and one for its ports, so no single net
-  // drives all their loads. A record and a wanted tail never meet in one
-  // cycle, so an issue that ends the field leaves no tail waiting.
-  logic       field_ended;
-  logic       issue_done;
-  logic       retire_base;
-  logic [5:0] retire_copy;
-  logic [1:0] retire_view;
-  logic [1:0] retire_state;
-  logic       retire_port;
+  // The retire is picked in copies, one for the cycle's flags, one for each
+  // quarter of the view pick and of the field state's pick, one for the
+  // rest of the builder and one for its ports, so no single net drives all
+  // their loads.
+  localparam int RETIRE_COPIES = 11;
 
-  assign field_ended = !field_active || empty_field || (ends_empty && !open_take);
-  assign issue_done  = (issue_record && (record_last || tail_behind_ready)) || issue_tail;
-  assign field_done  = field_ended || issue_done;
-  assign retire_base = ready && field_finished && can_retire;
+  logic [RETIRE_COPIES-1:0] retire_copy;
+  logic                     retire_flags;
+  logic [3:0]               retire_view;
+  logic [3:0]               retire_state;
+  logic                     retire_port;
 
-  for (genvar k = 0; k < 6; k++) begin : g_retire
-    ame_late_pick #(
-      .WIDTH (1)
+  for (genvar k = 0; k < RETIRE_COPIES; k++) begin : g_retire
+    ame_unit_pick #(
+      .WIDTH (1),
+      .WAYS  (DECISIONS)
     ) u_retire (
-      .choice ({retire_base, retire_base && field_ended && !want_tail}),
-      .select (issue_done),
+      .choice (each_retire),
+      .select (decision_select),
       .chosen (retire_copy[k])
     );
   end
 
-  assign {retire_port, retire_now, retire_state, retire_view} = retire_copy;
+  assign {retire_port, retire_now, retire_state, retire_view, retire_flags} = retire_copy;
   assign retire_valid = retire_port;
 
   // ==========================================================================
@@ -910,6 +1113,20 @@ module ame_record_builder
     end
   end
 
+  // copies of the kept tail flag for the carried register's groups
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < WINDOW_GROUPS; g++) begin
+      if (rst) begin
+        group_tail_kept[g] <= 1'b0;
+      end else if (tail_out && !view.udp) begin
+        group_tail_kept[g] <= 1'b1;
+      end else if (load_low || load_high || forward) begin
+        group_tail_kept[g] <= 1'b0;
+      end
+    end
+  end
+
   // A read whose segment is not yet known, or is a UDP query, is not used.
   assign capture_select  = capture_pending || prefetch_pending || (next_valid && !next_udp);
   assign capture_data    = aligned;
@@ -968,24 +1185,29 @@ module ame_record_builder
   // ==========================================================================
   // The view is registered here. The ingress applies this cycle's writes to
   // it and forms the next segment's view, both ahead of the register. The
-  // terms that start the builder's cycle (ready, owned and the event take's
-  // enable) have registers of their own, so no gate and no shared fan-out
-  // stand between them and their loads. The retire picks in a select module
-  // of its own, which keeps it at the last gate.
-  localparam int               VIEW_BITS    = $bits(build_view_t) + UNITS + 4;
-  localparam int               VIEW_LOW     = VIEW_BITS / 2;
-  localparam logic [UNITS-1:0] WALKER_UNITS = ~(UNITS'(1) << UNIT_HTTP);
+  // terms that start the builder's cycle (ready, owned, the event take's
+  // enable and the unit select) have registers of their own, loaded through
+  // a small pick with its own copy of the retire, so the wide view pick's
+  // select tree stays off their paths.
+  localparam int VIEW_BITS  = $bits(build_view_t);
+  localparam int VIEW_PARTS = 4;
+  localparam int FLAG_BITS  = DECISIONS + 4;
 
   logic                      here_ready;
   logic                      after_ready;
   logic                      finished_stay;
   logic                      active_stay;
   logic                      closed_stay;
-  logic [1:0][VIEW_BITS-1:0] view_choice;
+  logic [1:0][FLAG_BITS-1:0] flags_choice;
+  logic [FLAG_BITS-1:0]      flags_chosen;
+  logic [VIEW_BITS-1:0]      view_here_bits;
+  logic [VIEW_BITS-1:0]      view_after_bits;
   logic [VIEW_BITS-1:0]      view_chosen;
   logic                      ready_next;
   logic                      owned_next;
   logic                      take_next;
+  logic                      walker_next;
+  logic [UNITS:0]            unit_next;
 
   assign here_ready  = view_here.valid && view_here.ready;
   assign after_ready = view_after.valid && view_after.ready;
@@ -995,37 +1217,46 @@ module ame_record_builder
   assign active_stay   = ready ? field_active && !field_done : active;
   assign closed_stay   = ready ? field_closed : closed;
 
-  assign view_choice[0] = {here_ready, here_ready && |unit_here,
-                           here_ready && !finished_stay && !(active_stay && closed_stay),
-                           |(unit_here & WALKER_UNITS), view_here, unit_here};
-  assign view_choice[1] = {after_ready, after_ready && |unit_after, after_ready,
-                           |(unit_after & WALKER_UNITS), view_after, unit_after};
-
-  // each half of the pick has its own copy of the retire
-  ame_late_pick #(
-    .WIDTH (VIEW_BITS - VIEW_LOW)
-  ) u_view_select_high (
-    .choice ({view_choice[1][VIEW_BITS-1:VIEW_LOW], view_choice[0][VIEW_BITS-1:VIEW_LOW]}),
-    .select (retire_view[1]),
-    .chosen (view_chosen[VIEW_BITS-1:VIEW_LOW])
-  );
+  // cycle flags and the one-hot unit, none at the top
+  assign flags_choice[0] = {here_ready, here_ready && |unit_here,
+                            here_ready && !finished_stay && !(active_stay && closed_stay),
+                            |(unit_here & WALKER_UNITS), !(|unit_here), unit_here};
+  assign flags_choice[1] = {after_ready, after_ready && |unit_after, after_ready,
+                            |(unit_after & WALKER_UNITS), !(|unit_after), unit_after};
 
   ame_late_pick #(
-    .WIDTH (VIEW_LOW)
-  ) u_view_select_low (
-    .choice ({view_choice[1][VIEW_LOW-1:0], view_choice[0][VIEW_LOW-1:0]}),
-    .select (retire_view[0]),
-    .chosen (view_chosen[VIEW_LOW-1:0])
+    .WIDTH (FLAG_BITS)
+  ) u_flags_select (
+    .choice (flags_choice),
+    .select (retire_flags),
+    .chosen (flags_chosen)
   );
 
-  assign {ready_next, owned_next, take_next} = view_chosen[VIEW_BITS-1 -: 3];
+  assign {ready_next, owned_next, take_next, walker_next, unit_next} = flags_chosen;
+
+  // each quarter of the view pick has its own copy of the retire
+  assign view_here_bits  = view_here;
+  assign view_after_bits = view_after;
+
+  for (genvar p = 0; p < VIEW_PARTS; p++) begin : g_view
+    localparam int LOW  = VIEW_BITS * p / VIEW_PARTS;
+    localparam int HIGH = VIEW_BITS * (p + 1) / VIEW_PARTS;
+
+    ame_late_pick #(
+      .WIDTH (HIGH - LOW)
+    ) u_view_select (
+      .choice ({view_after_bits[HIGH-1:LOW], view_here_bits[HIGH-1:LOW]}),
+      .select (retire_view[p]),
+      .chosen (view_chosen[HIGH-1:LOW])
+    );
+  end
 
   // unit select copies
   ame_register_copy #(
     .WIDTH (UNITS)
   ) u_unit_start (
     .clk (clk),
-    .d   (view_chosen[UNITS-1:0]),
+    .d   (unit_next[UNITS-1:0]),
     .q   (unit_start)
   );
 
@@ -1033,12 +1264,44 @@ module ame_record_builder
     .WIDTH (UNITS)
   ) u_unit_field (
     .clk (clk),
-    .d   (view_chosen[UNITS-1:0]),
+    .d   (unit_next[UNITS-1:0]),
     .q   (unit_field)
   );
 
+  ame_register_copy #(
+    .WIDTH (DECISIONS)
+  ) u_decision_select (
+    .clk (clk),
+    .d   (unit_next),
+    .q   (decision_select)
+  );
+
+  ame_register_copy #(
+    .WIDTH (DECISIONS)
+  ) u_mask_select (
+    .clk (clk),
+    .d   (unit_next),
+    .q   (mask_select)
+  );
+
+  // The units' tail tests at an opening take the segment length from a copy
+  // of their own, so their compares stay off the bounds' length register.
+  build_view_t view_next;
+
+  assign view_next = view_chosen;
+
+  ame_register_copy #(
+    .WIDTH (12)
+  ) u_open_length (
+    .clk (clk),
+    .d   (view_next.length),
+    .q   (open_length)
+  );
+
   always_ff @(posedge clk) begin
-    {unit_walker, view, unit_select} <= view_chosen[VIEW_BITS-4:0];
+    unit_walker <= walker_next;
+    unit_select <= unit_next[UNITS-1:0];
+    view        <= view_chosen;
     if (rst) begin
       view.valid    <= 1'b0;
       view.ready    <= 1'b0;
@@ -1110,8 +1373,8 @@ module ame_record_builder
   // ==========================================================================
   // The field state's next value is formed with and without a retire and
   // picked by the retire in select modules of their own, so the retire is
-  // the last gate ahead of the registers. The reset is applied to both
-  // choices.
+  // the last gate ahead of the registers. The reset is applied to every
+  // choice.
   typedef struct packed {
     logic        active;
     logic        closed;
@@ -1132,6 +1395,7 @@ module ame_record_builder
 
   field_state_t field_state;
   field_state_t field_step;
+  field_state_t field_issued;
   field_state_t field_retired;
   field_state_t field_chosen;
 
@@ -1149,11 +1413,17 @@ module ame_record_builder
       field_step.prev_dir       = field_prev_dir;
       field_step.finished       = field_finished && owned;
       field_step.taken_passed   = field_passed;
-      field_step.position       = issue_record ? position_after : field_position;
-      field_step.position_after = issue_record ? position_after + 14'sd32 : field_position_after;
-      field_step.wanted_end     = issue_record ? wanted_end + 14'sd32 : field_wanted_end;
-      field_step.sent           = issue_record ? sent + 12'd1 : field_sent;
+      field_step.position       = field_position;
+      field_step.position_after = field_position_after;
+      field_step.wanted_end     = field_wanted_end;
+      field_step.sent           = field_sent;
     end
+
+    field_issued                = field_step;
+    field_issued.position       = position_after;
+    field_issued.position_after = position_after + 14'sd32;
+    field_issued.wanted_end     = wanted_end + 14'sd32;
+    field_issued.sent           = sent + 12'd1;
 
     field_retired              = field_state;
     field_retired.active       = 1'b0;
@@ -1167,27 +1437,53 @@ module ame_record_builder
       field_step.cut          = 1'b0;
       field_step.finished     = 1'b0;
       field_step.taken_passed = '0;
+      field_issued            = field_step;
       field_retired           = field_step;
     end
   end
 
-  localparam int FIELD_LOW = $bits(field_state_t) / 2;
+  // Each quarter of the pick has its own copy of the retire. The quarters
+  // that hold the position, its bounds and the record count also take the
+  // record's issue at the last gate, from copies of their own, since one
+  // issue net ran to all of them through about 300 ps of buffers.
+  localparam int FIELD_BITS  = $bits(field_state_t);
+  localparam int FIELD_PARTS = 4;
+  localparam int ISSUE_BITS  = 3 * $bits(span_t) + 12;
 
-  ame_late_pick #(
-    .WIDTH ($bits(field_state_t) - FIELD_LOW)
-  ) u_state_select_high (
-    .choice ({field_retired[$bits(field_state_t)-1:FIELD_LOW], field_step[$bits(field_state_t)-1:FIELD_LOW]}),
-    .select (retire_state[1]),
-    .chosen (field_chosen[$bits(field_state_t)-1:FIELD_LOW])
-  );
+  for (genvar p = 0; p < FIELD_PARTS; p++) begin : g_state
+    localparam int LOW  = FIELD_BITS * p / FIELD_PARTS;
+    localparam int HIGH = FIELD_BITS * (p + 1) / FIELD_PARTS;
 
-  ame_late_pick #(
-    .WIDTH (FIELD_LOW)
-  ) u_state_select_low (
-    .choice ({field_retired[FIELD_LOW-1:0], field_step[FIELD_LOW-1:0]}),
-    .select (retire_state[0]),
-    .chosen (field_chosen[FIELD_LOW-1:0])
-  );
+    if (LOW < ISSUE_BITS) begin : g_issued
+      logic issue_copy;
+
+      ame_unit_pick #(
+        .WIDTH (1),
+        .WAYS  (DECISIONS)
+      ) u_issue (
+        .choice (each_issue),
+        .select (decision_select),
+        .chosen (issue_copy)
+      );
+
+      ame_late_select #(
+        .WIDTH (HIGH - LOW)
+      ) u_state_select (
+        .choice ({field_retired[HIGH-1:LOW], field_retired[HIGH-1:LOW],
+                  field_issued[HIGH-1:LOW], field_step[HIGH-1:LOW]}),
+        .select ({retire_state[p], issue_copy}),
+        .chosen (field_chosen[HIGH-1:LOW])
+      );
+    end else begin : g_plain
+      ame_late_pick #(
+        .WIDTH (HIGH - LOW)
+      ) u_state_select (
+        .choice ({field_retired[HIGH-1:LOW], field_step[HIGH-1:LOW]}),
+        .select (retire_state[p]),
+        .chosen (field_chosen[HIGH-1:LOW])
+      );
+    end
+  end
 
   always_ff @(posedge clk) begin
     field_state <= field_chosen;
