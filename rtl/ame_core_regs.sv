@@ -128,12 +128,16 @@ module ame_core_regs
   // counts take the mark two cycles after the start and show it two cycles
   // later, so the first three cycles in LOAD are counted whatever the lanes
   // show, and the last two need them clear.
+  //
+  // The mark has no reset, whose wire from the registers' reset copy had no
+  // room in the cycle once placement drew the mark towards the lanes. Its
+  // value is still defined. In reset the state is IDLE, so start, and with
+  // it the mark, follows a waiting request, and no access starts. Such a
+  // mark only sets the lanes' counts, which nothing reads outside LOAD, and
+  // the access that the request starts at the release sends its own mark,
+  // which takes them again before LOAD reads them.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      table_mark <= 1'b0;
-    end else begin
-      table_mark <= start;
-    end
+    table_mark <= start;
   end
 
   always_ff @(posedge clk) begin
