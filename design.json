@@ -8,6 +8,7 @@
     "rtl/ame_beat_window.sv",
     "rtl/ame_capture_store.sv",
     "rtl/ame_clock_gate.sv",
+    "rtl/ame_config_stage.sv",
     "rtl/ame_context_store.sv",
     "rtl/ame_core_regs.sv",
     "rtl/ame_dns_walker.sv",

@@ -53,6 +53,7 @@ module ame_core_regs
   logic [31:0]  read_value;
   logic [32:0]  event_q;
   logic         table_write;
+  logic         table_taken;
   logic         lanes_seen_clear;
   logic [2:0]   settle;
   logic         settled;
@@ -103,9 +104,13 @@ module ame_core_regs
           end
         end
 
+        // A table write passes a register stage beside each engine, so the
+        // access waits a cycle more and ends as the engines take the word.
         EXECUTE: begin
-          state       <= DONE;
-          acknowledge <= 1'b1;
+          if (!cfg_valid) begin
+            state       <= DONE;
+            acknowledge <= 1'b1;
+          end
         end
 
         DONE: begin
@@ -165,6 +170,16 @@ module ame_core_regs
   assign cfg_addr = command_word;
   assign cfg_data = command_data;
 
+  // The master copy takes the word on the same edge as the engines' copies,
+  // one cycle after cfg_valid. The command holds until the next start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_taken <= 1'b0;
+    end else begin
+      table_taken <= cfg_valid;
+    end
+  end
+
   // Read data has no reset and changes only between acknowledges, because
   // the fabric side may still be sampling it when a core reset asserts.
   always_ff @(posedge clk) begin
@@ -215,8 +230,8 @@ module ame_core_regs
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           value <= 32'd0;
-        end else if (cfg_valid && cfg_addr == 6'(w)) begin
-          value <= cfg_data & BITS;
+        end else if (table_taken && command_word == 6'(w)) begin
+          value <= command_data & BITS;
         end
       end
 

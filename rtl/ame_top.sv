@@ -117,6 +117,9 @@ module ame_top
   logic                  cfg_valid;
   logic [5:0]            cfg_addr;
   logic [31:0]           cfg_data;
+  logic [3:0]            engine_cfg_valid;
+  logic [3:0][5:0]       engine_cfg_addr;
+  logic [3:0][31:0]      engine_cfg_data;
 
   logic [3:0]            slice_tready;
   logic                  table_mark;
@@ -378,6 +381,24 @@ module ame_top
   );
 
   // ==========================================================================
+  // Configuration stages
+  // ==========================================================================
+  // The table register at the west end lies up to 600 um from an engine's
+  // configuration pins, so the broadcast is registered once more beside
+  // each engine. The core registers count the extra cycle in the access.
+  for (genvar e = 0; e < 4; e++) begin : g_config
+    ame_config_stage u_stage (
+      .clk       (core_clk),
+      .in_valid  (cfg_valid),
+      .in_addr   (cfg_addr),
+      .in_data   (cfg_data),
+      .out_valid (engine_cfg_valid[e]),
+      .out_addr  (engine_cfg_addr[e]),
+      .out_data  (engine_cfg_data[e])
+    );
+  end
+
+  // ==========================================================================
   // Engines
   // ==========================================================================
   ame_engine u_engine0 (
@@ -396,9 +417,9 @@ module ame_top
     .rec_tlast  (rec_tlast[0]),
     .rec_tvalid (rec_tvalid[0]),
     .rec_tready (rec_tready[0]),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
+    .cfg_valid  (engine_cfg_valid[0]),
+    .cfg_addr   (engine_cfg_addr[0]),
+    .cfg_data   (engine_cfg_data[0]),
     .evt_pulse  (engine_events[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -422,9 +443,9 @@ module ame_top
     .rec_tlast  (rec_tlast[1]),
     .rec_tvalid (rec_tvalid[1]),
     .rec_tready (rec_tready[1]),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
+    .cfg_valid  (engine_cfg_valid[1]),
+    .cfg_addr   (engine_cfg_addr[1]),
+    .cfg_data   (engine_cfg_data[1]),
     .evt_pulse  (engine_events[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -448,9 +469,9 @@ module ame_top
     .rec_tlast  (rec_tlast[2]),
     .rec_tvalid (rec_tvalid[2]),
     .rec_tready (rec_tready[2]),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
+    .cfg_valid  (engine_cfg_valid[2]),
+    .cfg_addr   (engine_cfg_addr[2]),
+    .cfg_data   (engine_cfg_data[2]),
     .evt_pulse  (engine_events[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -474,9 +495,9 @@ module ame_top
     .rec_tlast  (rec_tlast[3]),
     .rec_tvalid (rec_tvalid[3]),
     .rec_tready (rec_tready[3]),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
+    .cfg_valid  (engine_cfg_valid[3]),
+    .cfg_addr   (engine_cfg_addr[3]),
+    .cfg_data   (engine_cfg_data[3]),
     .evt_pulse  (engine_events[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
