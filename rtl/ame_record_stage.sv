@@ -23,18 +23,21 @@ module ame_record_stage #(
   logic             accept;
   logic             advance;
 
-  assign accept   = in_valid & in_ready;
-  assign advance  = out_ready | ~out_valid;
-  assign in_ready = ~skid_valid;
+  assign accept  = in_valid & in_ready;
+  assign advance = out_ready | ~out_valid;
 
-  // occupancy
+  // The engine's ready has a register of its own, the inverse of skid_valid
+  // outside reset, so that the wire to the engine's pin leaves the load of
+  // the data registers' enables and select behind.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
     end else begin
       out_valid  <= ~advance | skid_valid | accept;
       skid_valid <= ~advance & (skid_valid | accept);
+      in_ready   <= advance | ~(skid_valid | accept);
     end
   end
 

@@ -508,27 +508,29 @@ module ame_top
   // ==========================================================================
   // Record merger, FIFO and export
   // ==========================================================================
-  // Record stage on engine 0
-  // Engine 0's record pins lie about 600 um from the merger column, too far
-  // for rec_tready inside the engine's share of the period, so its record
-  // port is registered once more on the way.
-  ame_record_stage #(
-    .WIDTH (193)
-  ) u_record_stage0 (
-    .clk       (core_clk),
-    .rst_n     (merger_reset_n),
-    .in_valid  (rec_tvalid[0]),
-    .in_data   ({rec_tlast[0], rec_tdata[0]}),
-    .in_ready  (rec_tready[0]),
-    .out_valid (merger_tvalid[0]),
-    .out_data  ({merger_tlast[0], merger_tdata[0]}),
-    .out_ready (merger_tready[0])
-  );
+  // Record stages on engines 0 and 1
+  // The record pins of engines 0 and 1 lie about 600 and 450 um from the
+  // merger column, too far for rec_tready inside the engine's share of the
+  // period, so their record ports are registered once more on the way.
+  for (genvar e = 0; e < 2; e++) begin : g_record
+    ame_record_stage #(
+      .WIDTH (193)
+    ) u_stage (
+      .clk       (core_clk),
+      .rst_n     (merger_reset_n),
+      .in_valid  (rec_tvalid[e]),
+      .in_data   ({rec_tlast[e], rec_tdata[e]}),
+      .in_ready  (rec_tready[e]),
+      .out_valid (merger_tvalid[e]),
+      .out_data  ({merger_tlast[e], merger_tdata[e]}),
+      .out_ready (merger_tready[e])
+    );
+  end
 
-  assign merger_tdata[3:1]  = rec_tdata[3:1];
-  assign merger_tlast[3:1]  = rec_tlast[3:1];
-  assign merger_tvalid[3:1] = rec_tvalid[3:1];
-  assign rec_tready[3:1]    = merger_tready[3:1];
+  assign merger_tdata[3:2]  = rec_tdata[3:2];
+  assign merger_tlast[3:2]  = rec_tlast[3:2];
+  assign merger_tvalid[3:2] = rec_tvalid[3:2];
+  assign rec_tready[3:2]    = merger_tready[3:2];
 
   ame_merger u_merger (
     .clk         (core_clk),
