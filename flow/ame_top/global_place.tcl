@@ -202,6 +202,80 @@ odb::dbRegion_destroy $reset_region
 global_connect
 
 # ============================================================================
+# Registers at the engines' pins
+# ============================================================================
+# The configuration stages and the record stages' ready registers drive
+# an engine pin from inputs that cross the die, so the placer may leave
+# them anywhere on the way, as it did engine 0's ready register 265 um
+# from its pin (run 58). The engine's share of the period leaves about
+# 350 ps from the register to the pin, so each register and the inverters
+# to its pin are set straight above the pin, past the engine's halo, for
+# the legalizer. Fences of about 100 um2 round the pins kept their
+# overflow near 0.3 and made global placement diverge.
+proc pin_driver { iterm { depth 0 } } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" || $depth > 2 } {
+    return {}
+  }
+  foreach driver [$net getITerms] {
+    if { ![$driver isOutputSignal] } {
+      continue
+    }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    if { [$master isSequential] } {
+      return [list $inst]
+    }
+    if { [regexp {^(BUF|HB|INV)} [$master getName]] } {
+      set chain [pin_driver [$inst findITerm A] [expr { $depth + 1 }]]
+      if { [llength $chain] > 0 } {
+        return [concat $chain [list $inst]]
+      }
+    }
+    return {}
+  }
+  return {}
+}
+
+set row_height [expr { round($row_pair / 2 * $dbu) }]
+set halo       [expr { round($engine_halo * $dbu) }]
+foreach { engine_name pin_patterns } $engine_pin_registers {
+  set engine [$block findInst $engine_name]
+  set moved  0
+  set index  0
+  foreach iterm [$engine getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    set wanted   0
+    foreach pattern $pin_patterns {
+      if { [string match $pattern $pin_name] } {
+        set wanted 1
+      }
+    }
+    if { !$wanted || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set chain [pin_driver $iterm]
+    if { [llength $chain] == 0 } {
+      utl::error FLW 84 "$engine_name/$pin_name is not driven by a register"
+    }
+
+    # Registers on the first rows, staggered, and their inverters above
+    set box  [$iterm getBBox]
+    set x    [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set row  [expr { $index % $pin_register_rows }]
+    foreach inst $chain {
+      set y [expr { [$box yMax] + $halo + $row * $row_height }]
+      $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y
+      $inst setPlacementStatus PLACED
+      incr row $pin_register_rows
+      incr moved
+    }
+    incr index
+  }
+  puts [format "  %s: %d cells set above %d pins (%s)" $engine_name $moved $index $pin_patterns]
+}
+
+# ============================================================================
 # Scan stitching by clock and location
 # ============================================================================
 # A chain keeps to one clock. The clocks share the top's chains in

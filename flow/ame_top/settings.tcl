@@ -151,6 +151,17 @@ set reset_sync_flops      {u_core_reset_sync.stage*}
 set reset_sync_box_width  16.0
 set reset_sync_box_height 5.4
 
+# Registers set beside an engine's pins after global placement, found as
+# the drivers of these pins through at most two inverters or buffers, on
+# this many staggered rows
+set engine_pin_registers  {
+  u_engine0 {cfg_* rec_tready}
+  u_engine1 {cfg_* rec_tready}
+  u_engine2 {cfg_*}
+  u_engine3 {cfg_*}
+}
+set pin_register_rows     4
+
 # The engines fill the row's height and no cell stands in the channels, so
 # a repeater that repair sets over an engine can lie half an engine's
 # height, 158 um, from a legal site. The limits are in um, x then y.
