@@ -26,19 +26,25 @@ module ame_record_stage #(
   assign accept  = in_valid & in_ready;
   assign advance = out_ready | ~out_valid;
 
-  // The engine's ready has a register of its own, the inverse of skid_valid
-  // outside reset, so that the wire to the engine's pin leaves the load of
-  // the data registers' enables and select behind.
+  // occupancy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
-      in_ready   <= 1'b0;
     end else begin
       out_valid  <= ~advance | skid_valid | accept;
       skid_valid <= ~advance & (skid_valid | accept);
-      in_ready   <= advance | ~(skid_valid | accept);
     end
+  end
+
+  // The engine's ready has a register of its own beside the engine's pin,
+  // the inverse of skid_valid, so that its wire leaves the data registers'
+  // enables and selects behind. It has no reset, whose wire from the
+  // merger column would cross the die. In reset out_valid is low, so
+  // advance is high and the register is set from the second edge on, as
+  // skid_valid is cleared, and both take the same terms from then on.
+  always_ff @(posedge clk) begin
+    in_ready <= advance | ~(skid_valid | accept);
   end
 
   // beat registers
