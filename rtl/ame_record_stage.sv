@@ -20,13 +20,15 @@ module ame_record_stage #(
 
   logic [WIDTH-1:0] skid_data;
   logic             skid_valid;
+  logic             valid_copy;
   logic             accept;
   logic             advance;
 
-  assign accept  = in_valid & in_ready;
-  assign advance = out_ready | ~out_valid;
+  assign accept  = in_valid & ~skid_valid;
+  assign advance = out_ready | ~valid_copy;
 
   // occupancy
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
@@ -37,12 +39,24 @@ module ame_record_stage #(
     end
   end
 
+  // out_valid is placed at the merger, which it feeds, up to 300 um from
+  // the beat registers, so their enables take a copy of their own. Both
+  // are kept, since synthesis merges the two into the kept one otherwise.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_copy <= 1'b0;
+    end else begin
+      valid_copy <= ~advance | skid_valid | accept;
+    end
+  end
+
   // The engine's ready has a register of its own beside the engine's pin,
-  // the inverse of skid_valid, so that its wire leaves the data registers'
-  // enables and selects behind. It has no reset, whose wire from the
-  // merger column would cross the die. In reset out_valid is low, so
-  // advance is high and the register is set from the second edge on, as
-  // skid_valid is cleared, and both take the same terms from then on.
+  // its only load, and holds the inverse of skid_valid. It has no reset,
+  // whose wire from the merger column would cross the die. In reset the
+  // valid copy is low, so advance is high and the register is set from the
+  // second edge on, as skid_valid is cleared, and both take the same terms
+  // from then on.
   always_ff @(posedge clk) begin
     in_ready <= advance | ~(skid_valid | accept);
   end
