@@ -145,8 +145,8 @@ fraction of the 10 ns period.
    in_tdata to in_tvalid    in     Slice register, up to 40 um                      147         192 (20%)    738
    in_tready                out    20 um, load enable of the slice's 670 flops      about 240   384 (40%)    546
    rec_tdata to rec_tvalid  out    400 um to the merger register, with setup        500         576 (60%)    354
-   rec_tready               in     Merger register, 400 um                          560         576 (60%)    354
-   cfg_valid to cfg_data    in     Table register at the west end, up to 400 um     560         576 (60%)    354
+   rec_tready               in     Slice or merger register, up to 400 um           560         576 (60%)    354
+   cfg_valid to cfg_data    in     Stage register above the engine, up to 40 um     147         576 (60%)    354
    evt_pulse                out    Up to 400 um to the counters, with setup         500         576 (60%)    354
    core_rst_n               in     Engine's reset registers, up to 100 um           201         384 (40%)    546
    scan_in, scan_out        both   Port budget of 384 and 34 um straight up         456         576 (60%)    354
@@ -169,14 +169,18 @@ further needs a register stage in the strip or new budgets. The top of
 run 49 is 699.840 x 349.920 um, and its north strip runs about 600 um from
 the merger column to engine 0, where the merger's rec_tready arrived at
 -196.8 ps at WC at global route (run 55). Engine 0's record port therefore
-passes a register slice in the top (implementation plan, section 8.9), so
-the run to the merger lies between two top registers. After the tree and
-its repair the slice's ready register, which global placement put about
-265 um east of engine 0's east edge, reaches the engine at -19.6 ps at WC,
-and the merger's ``rec_tready`` reaches engine 1 at -70.4 ps (run 58). The
-cfg bus into engines 2 and 3 runs about 450 and 600 um from the table
-register, has no such stage and misses by 134.3 and 184.4 ps at the same
-stage (run 58). The budgets have not been derived again for this outline
+passed a register slice in the top, but global placement put the slice's
+ready register about 265 um east of the engine, and after the tree and its
+repair it reached the engine at -19.6 ps, the merger's rec_tready reached
+engine 1 at -70.4 ps and the cfg bus from the table register reached
+engines 2 and 3 at -134.3 and -184.4 ps at WC (run 58). Engines 0 and 1
+now send their records through a register slice, and the cfg bus passes a
+register stage above each engine (implementation plan, section 8.9), so
+each long run lies between two top registers. The flow sets the registers
+that drive these pins straight above them after global placement. On the
+placed top of run 59 rec_tready reaches engines 0 and 1 at +386.3 and +386.1 ps
+and the cfg pins of every engine at +376.8 ps or better, at WC with ideal
+clocks. The budgets have not been derived again for this outline
 (ame_top:slack in the pending list).
 
 Two rules follow for the engine. An input must not reach an output through

@@ -737,7 +737,10 @@ the four 256x128 macros in one column against its east side, their pin edges
 facing west to the merger. A south strip holds each lane's register slice
 under its engine, so no lane crosses another engine. A north strip carries the
 record buses east to the merger, the configuration broadcast and the event
-wires, with the AHB-Lite block, table and counters at its west end. Top
+wires, with the AHB-Lite block, table and counters at its west end. The
+broadcast is registered again above each engine, and engines 0 and 1, the
+farthest from the merger, send their records through a register slice
+(section 8.9). Top
 signals route on M2 to M7, with M7 alone over the engines. M8 and M9 carry
 power.
 
@@ -1648,3 +1651,60 @@ there:
   east of the engine's east edge, rather than at its record pins.
 
 None of these is fixed in this revision.
+
+The next revision (run 59) takes each of them at its cause:
+
+* The configuration broadcast passes a register stage above each engine
+  (``ame_config_stage``, 39 bits), and the four stages are kept apart
+  through synthesis. A table write's access waits one cycle more before
+  its acknowledge, and the master copy takes the word on the same edge as
+  the engines' copies, so a write still reaches every copy in one cycle
+  and before its transfer ends. The settle count is unchanged, since the
+  stage only delays the write further behind the beats that the count
+  waits for. A table write takes effect one cycle later than in run 58.
+* Engine 1's record port passes a record slice like engine 0's. In each
+  slice the engine's ready has a register of its own without reset, with
+  the engine's pin as its only load, and the beat registers' enables take
+  a copy of the slice's valid flag, whose own register stands at the
+  merger.
+* The core registers' table mark register has no reset. In reset a mark
+  can only follow a waiting request, and it sets lane counts that nothing
+  reads before the access's own mark takes them again.
+* After global placement the flow sets each stage register that drives an
+  engine pin, and each slice's ready register, straight above its pin for
+  the legalizer. Fences of about 100 um2 at the pins made global placement
+  diverge.
+
+The following table gives the worst WC setup slack of each class on the
+placed top (``3_place``, placement estimates, ideal clocks), for run 58
+and run 59, both read by the same class script on the same trial views.
+
+.. table:: Table 25: placed classes before and after the stages, WC setup in ps
+
+   =====================================================  ==========  ==========
+   Class                                                  Run 58      Run 59
+   =====================================================  ==========  ==========
+   Configuration into engine 3                            -386.7      +378.4
+   Configuration into engine 2                            -337.0      +378.1
+   Configuration into engines 0 and 1                     -189.0      +376.8
+   Core registers into the configuration stages           .           +58.0
+   ``rec_tready`` into engine 0                           +134.7      +386.3
+   ``rec_tready`` into engine 1                           +56.1       +386.1
+   ``rec_tready`` into engines 2 and 3                    +237.5      +249.4
+   Merger into the record slices                          .           +198.7
+   Into the table mark register                           +160.8      +27.6
+   Table mark into ingress 3's mark                       +477.6      +476.4
+   Settle count                                           +197.0      +293.4
+   Core reset into ``exp_tvalid``                         +32.9       +134.1
+   Whole top, WNS                                         -386.7      +27.6
+   Whole top, TNS                                         -4,647.5    0.0
+   =====================================================  ==========  ==========
+
+The placed top of run 59 meets setup at WC with ideal clocks. Every class
+into the engines' configuration and ``rec_tready`` pins has +376 ps or
+more, and the registers that drive them stand within 2.1 um of their pins.
+The slimmest classes are the table mark register's own input (+27.6 ps)
+and the run from the table register to engine 3's stage (+58.0 ps), whose
+600 um now has a cycle of its own. The clock tree and its repair were not
+run on this placement, so the figures after the tree are those of run 58.
+

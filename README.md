@@ -11,8 +11,10 @@ register (run 57), set by the record builder's one-cycle decision, which
 three attempts have not closed; its first detailed route left 84,088
 violations after one iteration (run 56, stopped). The top around trial
 views of the revised engine misses setup by 184.4 ps after its tree and
-hold repair (run 58); its last sign-off reading is run 52 (setup -511.3 ps
-and hold -58.8 ps at SS, clocks pass). Every miss stands in
+hold repair (run 58), and with configuration stages and a second record
+slice it places with +27.6 ps of setup at WC (run 59, ideal clocks); its
+last sign-off reading is run 52 (setup -511.3 ps and hold -58.8 ps at SS,
+clocks pass). Every miss stands in
 `signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
@@ -63,6 +65,7 @@ trial views of the revised engine.
 | Top channels | at most 12 um | 10.368 um | run 49, 058a5f1 | met |
 | Top global route overflow | 0 | 0 | run 55, 3670972 | met |
 | Top setup, WC, after the tree and hold repair | 0 ps | -184.4 ps | run 58, cc24bf1 | open |
+| Top setup, WC, placed, ideal clocks | 0 ps | +27.6 ps | run 59, 9286667 | met, not yet after the tree |
 | Top setup, WC, at global route | 0 ps | -297.1 ps | run 55, 3670972 | open |
 | Top hold, WC and BC, at global route | 0 ps | +6.6 ps, -11.4 ps | run 55, 3670972 | open |
 | Top detailed route | 0 violations | 0 | run 51, 0c7326a | met on trial views |
