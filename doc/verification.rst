@@ -426,7 +426,14 @@ Plusargs            What is driven and checked                                  
                     apart, and back to back with a one-beat plain segment
                     behind each; three flows in turn in 40-byte segments back
                     to back. The model places each of these windows inside
-                    table 1, so each must take 0 extra stall cycles.
+                    table 1, so each must take 0 extra stall cycles. Margin
+                    part: four bursts on lane 0, each from a core reset, of
+                    ClientHellos whose five steps fall in beat 1 with server
+                    names of 4 to 40 bytes, back to back with DNS queries of 2
+                    to 4 beats whose one-label name ends in beat 0 and with
+                    HTTP segments of 1 to 4 beats. The TLS walker peaks at 7
+                    and the engine at 8, and the beat buffer fills to 15 or 16
+                    of its slots, so each must take 0 extra stall cycles.
 +test=revision      Revision part: a request of flow F cut inside ``Host``, then   3.2, table 1,    R3, W2,
                     B of flow G and 0 to 7 more segments of other flows, then the  4.1, 4.3, 4.4,   V1 to V5,
                     rest of F's request, on all lanes with the export ready and    4.5, 4.6         E3, E4,

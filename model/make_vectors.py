@@ -2609,6 +2609,81 @@ def turn_requests(rng, lane, first_flow, flows, gap, plain, size, length=439):
 
 
 # ============================================================================
+# Run tolerance: buffer margin part
+# ============================================================================
+
+# ClientHellos of bound_hello back to back with DNS queries or HTTP
+# segments, each case from a core reset with the TLS walker at 7 and the
+# engine at 8. These mixes fill the beat buffer to 15 or 16 of its slots
+# with no stall, so a slot that the engine frees a cycle late stalls the
+# lane. The kinds, sizes and gaps decide that, so a change to any of them
+# can lose the stall.
+MARGIN_CASES = [
+    # quiet finish freeing slot 7
+    [("hello", 27, 0), ("query", (2, 4), 0), ("hello", 29, 2), ("hello", 17, 5), ("hello", 20, 5),
+     ("hello", 30, 5), ("hello", 29, 5), ("hello", 31, 5), ("hello", 20, 7), ("hello", 24, 5),
+     ("hello", 30, 5), ("query", (2, 11), 0), ("hello", 29, 3), ("status", 0, 0), ("hello", 30, 3),
+     ("query", (2, 6), 0), ("hello", 27, 6), ("pair", 0, 0)],
+
+    # field opened above a beat in slot 5
+    [("hello", 13, 0), ("hello", 7, 5), ("query", (2, 9), 0), ("pair", 0, 0), ("hello", 6, 0),
+     ("hello", 36, 5), ("hello", 9, 5), ("hello", 28, 5), ("hello", 17, 5), ("hello", 6, 5),
+     ("status", 0, 0), ("request", 85, 0), ("hello", 21, 14), ("request", 88, 0), ("status", 0, 0),
+     ("hello", 9, 4), ("hello", 37, 5), ("request", 66, 0)],
+    [("hello", 4, 3), ("hello", 9, 5), ("hello", 40, 5), ("triple", 0, 2), ("hello", 36, 3),
+     ("hello", 32, 4), ("hello", 21, 5), ("hello", 39, 5), ("pair", 0, 0), ("request", 56, 3),
+     ("request", 71, 6), ("pair", 0, 3), ("hello", 7, 5), ("status", 0, 0), ("hello", 27, 3),
+     ("hello", 4, 5), ("request", 20, 0), ("hello", 19, 2)],
+
+    # walker 2's query tail in slot 2
+    [("hello", 27, 0), ("request", 27, 0), ("hello", 36, 3), ("hello", 38, 4), ("hello", 36, 4),
+     ("query", (2, 11), 2), ("hello", 8, 0), ("query", (4, 11), 0), ("query", (3, 5), 0),
+     ("hello", 16, 0), ("query", (4, 10), 0), ("hello", 32, 0)],
+]
+
+MARGIN_RECORDS = {"status": 1, "pair": 2, "triple": 3}
+
+
+def margin_query(rng, lane, beats, name_bytes, ident):
+    # one-label name in the first beat, the message padded to the beats given
+    name = dns_name(word(rng, name_bytes - 2, name_bytes - 2))
+    pad = BEAT_BYTES * beats - 16 - len(name)
+    assert pad > 0 and len(name) <= BEAT_BYTES - 12
+    return udp(lane, rng.randrange(256), dns_query(name, ident, extra=bytes(pad)), rng.getrandbits(32))
+
+
+def margin_segment(rng, lane, item, position):
+    kind, size, gap = item
+    if kind == "hello":
+        segment = Segment(lane, 160 + position, 0, rng.getrandbits(32), HINT_TLS, bound_hello(size))
+    elif kind == "request":
+        request = http_request("GET", "/" + word(rng, size, size), "q.example")
+        segment = Segment(lane, 230 + position % 20, 0, rng.getrandbits(32), HINT_HTTP, request)
+    elif kind in MARGIN_RECORDS:
+        segment = record_segment(rng, lane, MARGIN_RECORDS[kind], position)
+    else:
+        segment = margin_query(rng, lane, *size, position)
+    segment.gap = gap
+    return segment
+
+
+def margin_phases(scenario):
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 10000)
+    for items in MARGIN_CASES:
+        scenario.core_reset()
+        scenario.load_table(standard_table())
+        step = scenario.play(scenario.phase([margin_segment(rng, 0, item, position)
+                                             for position, item in enumerate(items)]))
+        scenario.op(OP_WAIT_IDLE)
+        assert not scenario.window_of(step)["past"], f"{scenario.name}: margin case past the tolerance"
+        expect_peak(scenario, step, 0, "tls", 7)
+        expect_peak(scenario, step, 0, "engine", 8)
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+# ============================================================================
 # Run: scan
 # ============================================================================
 
@@ -2785,7 +2860,7 @@ RUNS = {
     "resets":      [(core_reset_phases, 707), (fabric_reset_phases, 808), (reset_sweep_phases, 909)],
     "ahb":         [(ahb_phases, 1010)],
     "table":       [(table_phases, 1111)],
-    "tolerance":   [(tolerance_phases, 1313), (rates_phases, 1616)],
+    "tolerance":   [(tolerance_phases, 1313), (rates_phases, 1616), (margin_phases, 1919)],
     "revision":    [(revision_phases, 1414), (entries_phases, 1515)],
     "scan":        [(scan_phases, 1717)],
 }
