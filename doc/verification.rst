@@ -1044,43 +1044,77 @@ ame_engine  12    15 of 15  99.7% (2446   98.9% (884    28 of 30             19 
 
 The engine's draw on efc001d, after the builder's decision logic was
 restructured, caught 25 of 30 over all modules, one short of the bar, and 18
-of 20 in control logic. Its survivors over all modules are listed in the
-following table. Each beat buffer and builder mutant was applied by hand to a
-scratch copy of the RTL, in engine 0 only, and the stall cycles of each
-window were compared with those of the unchanged RTL in the runs that the
-table names. No case has been found
-for them yet, so the engine's mutant check is open. The two survivors in
-control logic, the HTTP scanner's reset value of ``seen`` and the TLS
-walker's ``begin_after``, are equivalent by the readings given above for the
-earlier draws.
+of 20 in control logic. Its survivors over all modules and their outcome are
+listed in the following table. Three of them, 20, 27 and 28, free a beat
+buffer slot a cycle or more late, which costs a ready cycle only when the
+buffer is nearly full. ClientHellos back to back with DNS queries or HTTP
+segments at the bound of table 1 fill the buffer to 15 or 16 of its slots
+with no stall, so the tolerance run's margin part plays four such bursts
+(section 3). Each burst was seen failing the tolerance run with its mutant
+applied by hand to a scratch copy of the RTL in engine 0, and with the
+mutant of sign-off's draw, and passing on the unchanged RTL. The two
+survivors in control logic, the HTTP scanner's reset value of ``seen`` and
+the TLS walker's ``begin_after``, are equivalent by the readings given above
+for the earlier draws. The equivalence readings come from the RTL, not from
+a proof.
 
 ======  =================================  ================================================================
 Draw    Change                             Outcome
 ======  =================================  ================================================================
-14      Context store bank 1, macro clock  Open, as mutant 17 of the draw on 4495b8b
-        pin inverted
-20      Beat buffer, ``written_before``    Open: only the free count for the ingress ready changes. A
-        of slot 7 stuck at 1               walker's quiet finish that frees slot 7 is not counted in that
-                                           cycle, and the need bit clears in the next, so the ready can
-                                           fall for one cycle at most, and only when the free count sits at
-                                           a threshold of the room bits. No window of the tolerance,
-                                           workload or dns run stalls more
-23      Record builder, ``!event_pop``     Open: the draw does not name the unit. By reading, as mutant 26
-        term of ``progress_usable`` stuck  of the draw on 4495b8b, a popped unit's progress is then taken a
-        at 1                               cycle early on beats that its walk has passed
-27      Record builder, bit 3 of the       Open: a slot 10 at beat 0 to 7 is held one cycle longer when a
-        index of slot 10 stuck at 1 in     field opens while another is active and its start beat lies 1 to
-        the open-take release compare      8 beats above the slot's. This happens once in the http run
-                                           (beat 0, start beat 1). No window of the workload, dns, tls,
-                                           http, flows, revision or tolerance run stalls more
-28      Beat buffer, DNS walker 2's gap    Open: walker 2 no longer frees the builder's need bit of slot 2,
-        compare of slot 2 stuck at 0       which then waits for the builder's own release. This happens in
-                                           the workload, flows and revision runs and in the tolerance run's
-                                           windows of six- and eight-beat queries, and no window of the
-                                           seven runs above stalls more. A slot held a few cycles longer
-                                           costs a ready cycle only where the buffer is close to full,
-                                           which the 8-beat bound of table 1 is meant to prevent
+14      Context store bank 1, macro clock  Equivalent by reading: the bank's inputs come from flops, so
+        pin inverted                       with the pin inverted each access takes place half a cycle
+                                           early and the word stands on the read port half a cycle sooner.
+                                           A read is made only for a segment's first beat, and the ready
+                                           falls for the cycle after every tlast, so two reads are at least
+                                           two cycles apart. The restore takes each word at the second
+                                           rising edge after its address in either case, before the next
+                                           read, and a write leaves the read port as it is. With
+                                           ``scan_en`` high the port registers load in every cycle, but no
+                                           output is judged then
+20      Beat buffer, ``written_before``    Caught by the tolerance run's margin part (first burst): DNS
+        of slot 7 stuck at 1               walker 2's quiet finish frees slot 7 with 15 slots held, the
+                                           free count misses it for that cycle, and the lane takes 1 extra
+                                           stall cycle
+23      Record builder, ``!event_pop``     Equivalent by reading, as mutant 26 of the draw on 4495b8b. The
+        term of ``progress_usable`` stuck  mutated netlist ties the term of unit 3, the TLS walker. The
+        at 1                               builder then takes that walker's progress in the cycle after a
+                                           pop of its last queued event, a cycle sooner, and releases beats
+                                           and issues records on beats that the walk has passed. The
+                                           walker's passed beat never lies past the beat of a name end that
+                                           it has yet to report, so no record changes, and an early release
+                                           can only raise the ready. Applied by hand, the term differs in
+                                           882 cycles of the twelve runs and every run passes
+27      Record builder, bit 3 of the       Caught by the tolerance run's margin part (second and third
+        index of slot 5 stuck at 1 in the  bursts): a field opens above an earlier beat of its segment in
+        open-take release compare          slot 5 (a request's Host value in beat 2 or 3, or a server name
+                                           in beat 1), the slot is freed a cycle late with 14 or 15 slots
+                                           held, and the lane takes 1 extra stall cycle. The draw's text
+                                           names bit 63 of the flattened index, which the mutated netlist
+                                           takes from slot 5's index register, since the index array is
+                                           unpacked and its slot 0 takes the top bits
+28      Beat buffer, DNS walker 2's gap    Caught by the tolerance run's margin part (fourth burst):
+        compare of slot 2 stuck at 0       walker 2 finishes a three-beat query whose second beat sits in
+                                           slot 2 while the builder still works on the segments ahead of
+                                           it. The slot waits 19 cycles for the builder's own release, the
+                                           buffer reaches 16 slots, and the lane takes 2 extra stall cycles
 ======  =================================  ================================================================
+
+With the margin part, ``signoff run --only bench,coverage,mutants`` on
+98329c7 gives the figures in the following table. The engine's survivors
+over all modules are 14 and 23, both equivalent by the readings above. The
+top's survivors are the AHB-Lite slave's held-address load and, in control
+logic, a builder's ``field_last`` select in engine 2 and a DNS walker's
+``begin_udp`` in engine 0. The last two survive the runs also with the
+vectors of 3d1aeec.
+
+==========  ====  ========  ============  ============  ===================  =====================
+Level       Runs  Items     Lines         Branches      Mutants, all         Mutants, control
+==========  ====  ========  ============  ============  ===================  =====================
+ame_top     12    16 of 16  99.6% (2822   99.0% (1040   29 of 30             18 of 20
+                            of 2834)      of 1051)
+ame_engine  12    15 of 15  99.7% (2525   98.9% (902    28 of 30             18 of 20 (101 and
+                            of 2533)      of 912)                            109 left)
+==========  ====  ========  ============  ============  ===================  =====================
 
 10 Not covered
 ==============
