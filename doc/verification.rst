@@ -1123,6 +1123,25 @@ ame_engine  12    15 of 15  99.7% (2525   98.9% (902    28 of 30             18 
                             of 2533)      of 912)                            109 left)
 ==========  ====  ========  ============  ============  ===================  =====================
 
+9.4 Windows inside table 1 that stall
+-------------------------------------
+
+The cases of the margin part were found by a random search of burst mixes
+fitted to the bound of table 1 on the RTL of 3d1aeec, then shortened. The
+same search showed that the unchanged engine stalls in some windows that
+the reference model places inside table 1: 5 to 15% of the windows that mix
+back-to-back ClientHellos with DNS queries or HTTP segments stalled by 1
+to 36 cycles. One such window is three-beat ClientHellos alternating with
+three-beat DNS queries and no idle cycles between them, which stalls the
+lane 10 cycles with the TLS walker's queue at 7. The search and its windows
+are not part of the bench, so no committed run fails on them, and the
+bench's pass does not show that table 1 holds for every mix. The TLS
+walker's rate for back-to-back ClientHellos, or table 1's bound for such
+mixes, must change before the tolerance can be claimed. The margin part's
+bursts sit at the buffer's edge, with catches of 1 and 2 stall cycles, so
+a change of the engine's timing can lose a catch or make the unchanged
+engine stall in one of them.
+
 10 Not covered
 ==============
 

@@ -1,21 +1,23 @@
 # Labuan-AME application metadata extractor
 
 **Not signed off.** Neither level passes its whole `signoff run`, and
-`make signoff` has not run in one piece. Open at the engine: mutants, size,
-slack, clocks, electrical, routing, drc, lvs. Open at the top: slack, electrical,
-routing, drc, lvs, ir, levels. The bench passes every run at both levels
-and coverage meets its bar. The engine's mutant draw of af06ef5 catches 25
-of 30 against 26 (five survivors without a catching case). The engine is 1.0598e+05 cells by
-sign-off's count against 81,000 and places at -444.1 ps register to
-register (run 57), set by the record builder's one-cycle decision, which
-three attempts have not closed; its first detailed route left 84,088
-violations after one iteration (run 56, stopped). The top around trial
-views of the revised engine misses setup by 184.4 ps after its tree and
-hold repair (run 58), and with configuration stages and a second record
-slice it places with +27.6 ps of setup at WC (run 62, ideal clocks); its
-last sign-off reading is run 52 (setup -511.3 ps and hold -58.8 ps at SS,
-clocks pass). Every miss stands in
-`signoff/pending` with its figure.
+`make signoff` has not run in one piece. Open at the engine: size, slack,
+clocks, electrical, routing, drc, lvs. Open at the top: slack, electrical,
+routing, drc, lvs, ir, levels. Open at both: burst mixes inside the
+specification's tolerance that stall the engine (verification plan,
+section 9.4). The bench passes every run at both levels,
+and coverage and mutants meet their bars. The engine is 1.0908e+05 cells by
+sign-off's count against 81,000 and places at -402.1 ps register to
+register (run 61), now set by the DNS walk loop after the builder's
+decision was formed for each unit (builder -308.1 ps, run 57 -444.1 ps).
+Its detailed route goes from 81,801 violations after the first pass to
+27,254 after the second, at more than an hour and 40 GB a pass, and was
+stopped there (run 60). The top around trial views of the revised engine misses setup
+by 184.4 ps after its tree and hold repair (run 58), and with
+configuration stages and a second record slice it places with +27.6 ps at
+WC (run 62, ideal clocks), not yet taken through its tree. Its last
+sign-off reading is run 52 (setup -511.3 ps and hold -58.8 ps at SS, clocks
+pass). Every miss stands in `signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
 reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
@@ -46,17 +48,17 @@ trial views of the revised engine.
 | Ingress extra stall cycles, workload | 0 | 0 | bench, af06ef5 | met |
 | Export cycles per record | 2.0 | 1.994 | bench, af06ef5 | met |
 | Coverage, lines and branches | 90% | top 99.6%, 98.9%; engine 99.7%, 98.9% | sign-off coverage, adcec6f | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28, 20; engine 25, 18 | sign-off mutants, CI on efc001d | open at the engine |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28, 20 (CI on efc001d); engine 27, 17 | sign-off mutants, 26e96e9 | met |
 | Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI on c396ae9; run 40 | met |
 | Four-state reset simulation | no unknown control output | none | `make four-state`, af06ef5 | met |
-| Engine cells, sign-off size count | at most 81,000 | 1.0598e+05 | run 57, af06ef5 | open |
-| Engine cells, synthesis | 65,000 budget | 117,018 | run 57, af06ef5 | open |
-| SLVT share, engine | at most 32% | 31.5% at synthesis | run 57, af06ef5 | met at synthesis |
+| Engine cells, sign-off size count | at most 81,000 | 1.0908e+05 | run 61, 025cc32 | open |
+| Engine cells, synthesis | 65,000 budget | 120,490 | run 61, 025cc32 | open |
+| SLVT share, engine | at most 32% | 31.9% at synthesis | run 61, 025cc32 | met at synthesis |
 | Engine setup, netlist without wires | +250 ps | +90.0 ps | run 54, 44ed856 | open |
-| Engine placed WNS, register to register | 0 ps | -444.1 ps (-372.1 ps in run 54) | run 57, af06ef5 | open |
+| Engine placed WNS, register to register | 0 ps | -402.1 ps (-444.1 ps in run 57) | run 61, 025cc32 | open |
 | Engine global route overflow | 0 | 0 | run 57, af06ef5 | met |
 | Engine setup at global route, register to register | 0 ps | -343.6 ps | run 57, af06ef5 | open |
-| Engine detailed route | 0 violations | 84,088 after iteration 0 | run 56, 44ed856 | open |
+| Engine detailed route | 0 violations | 81,801 after iteration 0, 27,254 after iteration 1 (stopped) | run 60, af06ef5 | open |
 | Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -75.6 ps, -82.7 ps | run 40, 9fd66c2 | open |
 | Engine utilization | 53% | 53.0% | run 47, a5be73a | met |
