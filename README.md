@@ -12,10 +12,10 @@ register (run 61), now set by the DNS walk loop after the builder's
 decision was formed for each unit (builder -308.1 ps, run 57 -444.1 ps).
 Its detailed route goes from 81,801 violations after the first pass to
 27,254 after the second, at more than an hour and 40 GB a pass, and was
-stopped there (run 60). The top around trial views of the revised engine misses setup
-by 184.4 ps after its tree and hold repair (run 58), and with
-configuration stages and a second record slice it places with +27.6 ps at
-WC (run 62, ideal clocks), not yet taken through its tree. Its last
+stopped there (run 60). The top around trial views of the revised engine, with
+configuration stages and a second record slice, places with +27.6 ps at
+WC (run 62, ideal clocks) and misses setup by 99.6 ps after its tree and
+hold repair (run 63), on one register. Its last
 sign-off reading is run 52 (setup -511.3 ps and hold -58.8 ps at SS, clocks
 pass). Every miss stands in `signoff/pending` with its figure.
 
@@ -66,8 +66,8 @@ trial views of the revised engine.
 | Static IR drop, engine | 1.5% a rail | 1.64% VDD, 1.70% VSS | run 40, 9fd66c2 | open |
 | Top channels | at most 12 um | 10.368 um | run 49, 058a5f1 | met |
 | Top global route overflow | 0 | 0 | run 55, 3670972 | met |
-| Top setup, WC, after the tree and hold repair | 0 ps | -184.4 ps | run 58, cc24bf1 | open |
-| Top setup, WC, placed, ideal clocks | 0 ps | +27.6 ps | run 62, 9286667 | met, not yet after the tree |
+| Top setup, WC, after the tree and hold repair | 0 ps | -99.6 ps (hold +9.5 WC, +8.1 BC) | run 63, 9286667 | open |
+| Top setup, WC, placed, ideal clocks | 0 ps | +27.6 ps | run 62, 9286667 | met before the tree |
 | Top setup, WC, at global route | 0 ps | -297.1 ps | run 55, 3670972 | open |
 | Top hold, WC and BC, at global route | 0 ps | +6.6 ps, -11.4 ps | run 55, 3670972 | open |
 | Top detailed route | 0 violations | 0 | run 51, 0c7326a | met on trial views |
