@@ -1123,6 +1123,41 @@ ame_engine  12    15 of 15  99.7% (2525   98.9% (902    28 of 30             18 
                             of 2533)      of 912)                            109 left)
 ==========  ====  ========  ============  ============  ===================  =====================
 
+The builder's decision formed for each unit and the top's configuration
+stages and second record slice (RTL of 5b735d5) draw new mutants. In CI on
+5b735d5 the engine's draw catches 28 of 30 and 17 of 20 in control logic,
+and the top's 27 of 30 and 19 of 20, all within the bars. The survivors are
+listed in the following table. Those marked as not analysed have had no
+case tried and no reading made.
+
+======  =====  =================================  ==============================================================
+Level   Draw   Change                             Outcome
+======  =====  =================================  ==============================================================
+engine  16     Context store bank 1, macro clock  Equivalent by the reading of mutant 14 above
+               pin inverted
+engine  27     Record builder, ``!event_pop``     Equivalent by the reading of mutant 23 above
+               term of ``progress_usable`` stuck
+               at 1
+engine  90     Record builder, ``length_wanted``  Not analysed. The decision copy for a segment without a unit
+               stuck at 1 in the decision for a
+               segment without a unit
+engine  105    HTTP scanner, reset value of       Equivalent by the reading of mutant 104 of the draw on
+               ``seen`` inverted                  a3731b0
+engine  107    Record builder, ``retire_base``    Not analysed. The decision copy for a segment without a unit
+               stuck at 1 in the decision for a
+               segment without a unit
+top     1      Engine 3's builder, reset value    Not analysed
+               of the window's low pick
+top     7      AHB-Lite slave, held-address load  Not analysed, a survivor of earlier top draws too
+               condition inverted
+top     14     Engine 1's builder, one select of  Not analysed
+               the field state's issued quarter
+               stuck at 0
+top     99     Engine 0's DNS walker, ``taken``   Not analysed
+               ready term of ``begin_udp`` stuck
+               at 1
+======  =====  =================================  ==============================================================
+
 9.4 Windows inside table 1 that stall
 -------------------------------------
 

@@ -48,7 +48,7 @@ trial views of the revised engine.
 | Ingress extra stall cycles, workload | 0 | 0 | bench, af06ef5 | met |
 | Export cycles per record | 2.0 | 1.994 | bench, af06ef5 | met |
 | Coverage, lines and branches | 90% | top 99.6%, 98.9%; engine 99.7%, 98.9% | sign-off coverage, adcec6f | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28, 20 (CI on efc001d); engine 27, 17 | sign-off mutants, 26e96e9 | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 28, 17 | sign-off mutants, CI on 5b735d5 | met |
 | Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI on c396ae9; run 40 | met |
 | Four-state reset simulation | no unknown control output | none | `make four-state`, af06ef5 | met |
 | Engine cells, sign-off size count | at most 81,000 | 1.0908e+05 | run 61, 025cc32 | open |
@@ -98,10 +98,10 @@ engine's platform copy, synthesis and stages through global placement with
 the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
 A failing check that is listed in `signoff/pending` leaves the verdict
-OPEN, which passes (the engine's mutants at present). On a clean clone of
-c396ae9 it gave `23 passed, 0 failed` in 36 minutes, beside an engine flow
-on the same machine. Later commits change documents, run records and
-pictures only.
+OPEN, which passes. On a clean clone of 5b735d5 it gave `23 passed, 0
+failed` in 34 minutes, beside a top clock tree and an engine global route
+on the same machine. Later commits change documents, run records and the
+pending list's text only.
 
 Other targets:
 
