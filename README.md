@@ -57,7 +57,7 @@ trial views of the revised engine.
 | Engine setup, netlist without wires | +250 ps | +90.0 ps | run 54, 44ed856 | open |
 | Engine placed WNS, register to register | 0 ps | -402.1 ps (-444.1 ps in run 57) | run 61, 025cc32 | open |
 | Engine global route overflow | 0 | 0 | run 57, af06ef5 | met |
-| Engine setup at global route, register to register | 0 ps | -343.6 ps | run 57, af06ef5 | open |
+| Engine setup at global route, register to register | 0 ps | -326.5 ps (hold +6.3 WC, +1.7 BC) | run 61, 025cc32 | open |
 | Engine detailed route | 0 violations | 81,801 after iteration 0, 27,254 after iteration 1 (stopped) | run 60, af06ef5 | open |
 | Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -75.6 ps, -82.7 ps | run 40, 9fd66c2 | open |
