@@ -454,24 +454,22 @@ in the following table.
    ========================  ===========================================================================
    Item                      Figure
    ========================  ===========================================================================
-   ame_engine:size           117,018 cells at synthesis, 1.0598e+05 by sign-off's size count, against
-                             at most 81,000 (run 57)
-   ame_engine:slack          Register to register -444.1 ps placed at SS, the record builder's
-                             one-cycle decision, and -343.6 ps at global route (run 57); sign-off
-                             setup -1,043.5 ps and hold -82.7 ps at FF on the first pass (run 40)
-   ame_engine:mutants        25 of 30 caught against 26, 18 of 20 in control logic, in CI on efc001d
-                             (run 57)
+   ame_engine:size           120,490 cells at synthesis, 1.0908e+05 by sign-off's size count, against
+                             at most 81,000 (run 61)
+   ame_engine:slack          Register to register -402.1 ps placed at SS, the DNS walk loop, and
+                             -326.5 ps at global route (run 61); sign-off setup -1,043.5 ps and
+                             hold -82.7 ps at FF on the first pass (run 40)
    ame_engine:electrical     Slew over 0.32 ns on 2,402 pins at SS, worst 1.80 ns, on the first pass
                              (run 40)
    ame_engine:clocks         Clock slew 123.5 ps against 60 ps, flop skew 143.0 ps and insertion
                              623.9 ps against 48 and 480 ps, on the first pass (run 40)
-   ame_engine:routing        84,088 router-rule violations after iteration 0 of the revised engine's
-                             route, most on M2 and M3 (run 56, stopped)
+   ame_engine:routing        27,254 router-rule violations after iteration 1 of the revised engine's
+                             route (81,801 after iteration 0), most on M2 and M3 (run 60, stopped)
    ame_engine:drc            17 rules that stock blocks keep broken on 103 of 512 windows on the
                              first pass (run 40)
    ame_engine:lvs            3,806 shorts on the first pass (run 40)
-   ame_top:slack             WC setup -184.4 ps after the tree and hold repair, the configuration bus
-                             into engines 3 and 2 (run 58); sign-off setup -511.3 ps and hold
+   ame_top:slack             WC setup -99.6 ps after the tree and hold repair, the fabric reset into
+                             the table mark register (run 63); sign-off setup -511.3 ps and hold
                              -58.8 ps at SS (run 52)
    ame_top:electrical        Slew over 0.32 ns on 231 pins at SS, worst 13.58 ns behind one tie cell,
                              and 132 ports without a buffer (run 52); tie cells and port buffers are
@@ -490,6 +488,9 @@ in the following table.
    utilization_channels      Engine 53.0% on the first pass's floorplan (run 40) and every channel
                              10.368 um against 12 um (run 41), both met, open until checked on a
                              final revised engine
+   tolerance_mix             Burst mixes inside table 1 of the interface specification that stall
+                             the engine 1 to 36 cycles, found by a search outside the bench
+                             (verification plan, section 9.4)
    scan_reset_control        Test bypass of the reset synchronizers in the top laid out to global
                              route (run 49) and of the regional copies (run 58); sign-off's crossings
                              check and a scan capture run on a laid-out top have not run
