@@ -44,19 +44,19 @@ trial views of the revised engine.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 12 of 12 runs at both levels | bench, af06ef5 | met |
-| Ingress extra stall cycles, workload | 0 | 0 | bench, af06ef5 | met |
-| Export cycles per record | 2.0 | 1.994 | bench, af06ef5 | met |
-| Coverage, lines and branches | 90% | top 99.6%, 98.9%; engine 99.7%, 98.9% | sign-off coverage, adcec6f | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 28, 17 | sign-off mutants, CI on 5b735d5 | met |
-| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI on c396ae9; run 40 | met |
-| Four-state reset simulation | no unknown control output | none | `make four-state`, af06ef5 | met |
+| Bench on RTL | all runs pass | 12 of 12 runs at both levels | sign-off bench, CI on ebd4cfd | met |
+| Ingress extra stall cycles, workload | 0 | 0 | sign-off bench, CI on ebd4cfd | met |
+| Export cycles per record | 2.0 | 1.994 | sign-off bench, CI on ebd4cfd | met |
+| Coverage, lines and branches | 90% | top 99.6%, 99.0%; engine 99.7%, 98.9% | sign-off coverage, CI on ebd4cfd | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 28, 17 | sign-off mutants, CI on ebd4cfd | met |
+| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI on ebd4cfd; run 40 | met |
+| Four-state reset simulation | no unknown control output | none | `make four-state`, CI on ebd4cfd | met |
 | Engine cells, sign-off size count | at most 81,000 | 1.0908e+05 | run 61, 025cc32 | open |
 | Engine cells, synthesis | 65,000 budget | 120,490 | run 61, 025cc32 | open |
 | SLVT share, engine | at most 32% | 31.9% at synthesis | run 61, 025cc32 | met at synthesis |
 | Engine setup, netlist without wires | +250 ps | +90.0 ps | run 54, 44ed856 | open |
 | Engine placed WNS, register to register | 0 ps | -402.1 ps (-444.1 ps in run 57) | run 61, 025cc32 | open |
-| Engine global route overflow | 0 | 0 | run 57, af06ef5 | met |
+| Engine global route overflow | 0 | 0 | run 61, 025cc32 | met |
 | Engine setup at global route, register to register | 0 ps | -326.5 ps (hold +6.3 WC, +1.7 BC) | run 61, 025cc32 | open |
 | Engine detailed route | 0 violations | 81,801 after iteration 0, 27,254 after iteration 1 (stopped) | run 60, af06ef5 | open |
 | Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
@@ -98,10 +98,8 @@ engine's platform copy, synthesis and stages through global placement with
 the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
 A failing check that is listed in `signoff/pending` leaves the verdict
-OPEN, which passes. On a clean clone of 5b735d5 it gave `23 passed, 0
-failed` in 34 minutes, beside a top clock tree and an engine global route
-on the same machine. Later commits change documents, run records and the
-pending list's text only.
+OPEN, which passes. On a clean clone of ebd4cfd it gave `23 passed, 0
+failed` in 31 minutes. Later commits change the README only.
 
 Other targets:
 
