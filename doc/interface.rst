@@ -339,13 +339,14 @@ only once it is known whether it is the field's last, so a field of exactly
 32 bytes, for the next segment of its stream.
 
 A record is complete when the byte that decides it has arrived. For a record
-that is not its field's last, that is the field's next byte. For a field's last
-record it is the byte that ends the field: the terminating label byte of a DNS
-name (or the message's last byte), the SP or CR after an HTTP field, and the
-field's own last byte for a TLS server name and an HTTP status. An engine sends
-its records in the order of the segments that complete them, and within a
-segment in the order of the fields' first bytes. Records of
-different lanes interleave at the export in any order.
+that is not its field's last, that is the field's next byte, or for a DNS name
+or a TLS server name its own last byte once the walk has shown that the name
+goes on past it. For a field's last record it is the byte that ends the field:
+the terminating label byte of a DNS name (or the message's last byte), the SP
+or CR after an HTTP field, and the field's own last byte for a TLS server name
+and an HTTP status. An engine sends its records in the order of the segments
+that complete them, and within a segment in the order of the fields' first
+bytes. Records of different lanes interleave at the export in any order.
 
 5 Records
 =========
@@ -420,11 +421,18 @@ Because AHB-Lite aligns a word transfer's address to 4 bytes, ``ahb_haddr``
 bits 1:0 are not decoded. NONSEQ and SEQ are served alike, and IDLE and BUSY
 start no transfer, so only ``ahb_htrans`` bit 1 is decoded.
 
-Registers in the fabric domain answer with no wait state. Registers in the core
-domain (the keyword table, counters and the counter clear) answer after the
-access has crossed to the core domain and back, with ``ahb_hreadyout`` low in
-between. A write has taken effect in the core domain when its transfer ends, so
-a read that follows sees it.
+Registers in the fabric domain answer with no wait state, except in a transfer
+held after a fabric reset (below). Registers in the core domain (the keyword
+table, counters and the counter clear) answer after the access has crossed to
+the core domain and back, with ``ahb_hreadyout`` low in between. A write has
+taken effect in the core domain when its transfer ends, so a read that follows
+sees it.
+
+A transfer whose address phase ends at one of the first four fabric edges at
+which ``fabric_rst_n`` is high is held until the slave leaves reset, and is
+then served as any other. The hold adds up to 4 wait states, 4 when the
+address phase ends at the first of those edges and one fewer for each edge
+after it.
 
 A transfer ends with a two-cycle ERROR response when:
 
@@ -548,7 +556,8 @@ the AHB-Lite slave to idle, with ``ahb_hreadyout`` high and ``ahb_hresp`` low,
 and leaves the core domain untouched: the table, counters and traffic go on. A
 write in flight when the fabric reset asserts is either applied completely or
 not at all. The first transfer after the release may start in the first
-fabric cycle after ``fabric_rst_n`` rises.
+fabric cycle after ``fabric_rst_n`` rises, and then waits until the slave
+leaves reset (section 6.1).
 
 7.3 Both resets
 ---------------
