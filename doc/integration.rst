@@ -177,18 +177,19 @@ reset passes its synchronizer and two more flops.
 
 While the core domain is in reset every laneN_tready and exp_tvalid is low.
 After the release laneN_tready rises at the earliest after the sixth core
-edge and stays low for at most 8 core cycles. Each lane then discards the
-beats it accepts up to and including the first one with tlast, so upstream
-sends a one-beat flush segment first where no segment may be lost.
+edge and stays low for at most 8 core cycles, so with tvalid high it is high
+by the ninth core edge at which core_rst_n is high. Each lane then discards
+the beats it accepts up to and including the first one with tlast, so
+upstream sends a one-beat flush segment first where no segment may be lost.
 Core-domain registers answer ERROR until the fabric domain sees the core
 domain out of reset in STATUS bit 0. The first AHB-Lite transfer after a
-fabric reset may start in the first fabric cycle after the release, and
-then waits until the slave leaves reset. A transfer whose address phase
-ends at one of the first four fabric edges at which fabric_rst_n is high
-has up to 4 wait states for that reason. The resets may be asserted
-together, in either order (interface specification, sections 3.2, 6.1 and
-7). In test mode each synchronizer and each regional copy passes its reset
-pin through (section 7).
+fabric reset may start in the first fabric cycle after the release, and then
+waits until the slave leaves reset. A transfer whose address phase ends at
+one of the first four fabric edges at which fabric_rst_n is high has up to 4
+wait states for that reason. The resets may be asserted together, in either
+order (interface specification, sections 3.2, 6.1 and 7). In test mode each
+synchronizer and each regional copy passes its reset pin through (section
+7).
 
 4 Port budgets
 ==============

@@ -138,7 +138,8 @@ high. ``tready`` may be low while ``tvalid`` is low. ``tready`` is low:
 
 * for exactly one cycle after every accepted beat with ``tlast``,
 * while the core domain is in reset, and for at most 8 core cycles after
-  ``core_rst_n`` is released,
+  ``core_rst_n`` is released, so with ``tvalid`` high it is high by the ninth
+  core edge at which ``core_rst_n`` is high,
 * while the engine's buffers are full.
 
 Buffers fill only past the tolerance of table 1, or when the export is
@@ -208,9 +209,16 @@ sequence number ``seq + L`` (modulo 2^32), the hint, the parse state and the
 last three bytes of the stream. DNS over UDP segments neither read nor write
 the context.
 
-Stream offsets count from 0 at the stream's first byte. A parser stops for the
-rest of the stream when an offset it needs passes 65,535, and a field still
-open then is dropped without a record.
+Stream offsets count from 0 at the stream's first byte. The HTTP scan stops
+for the rest of the stream when an offset it needs passes 65,535, and a field
+still open then is dropped without a record. A walk stops as soon as a
+position that it computes passes 65,535, before the byte there arrives, and a
+name open then is dropped. The positions checked are the start of each
+segment, the first byte of each DNS message length and of each TLS field, the
+position that a label length leads to, and a server name's last byte. A DNS
+name's first byte is not checked, so in a segment that starts at or below
+offset 65,535 a zero or a byte of 64 or more past that offset still gives a
+name of one byte and its record.
 
 Segments of one flow may be in the engine together, back to back. Each is
 parsed with the state left by the one before it, exactly as if they had
@@ -301,8 +309,9 @@ Record-layer headers inside the ClientHello are not skipped.
 4.5 HTTP
 --------
 
-With hint 1 and ``dir`` 0 the stream is parsed as a request, with ``dir`` 1
-as a response. Only the first request or response of a stream is parsed.
+With hint 1 the stream is parsed as a request when its first segment has
+``dir`` 0, and as a response when it has ``dir`` 1. Only the first request or
+response of a stream is parsed.
 SP, CR, LF and colon below are the delimiter roles of section 4.2.
 
 Request. An enabled class 1 entry must match at stream offset 0, or the
@@ -325,6 +334,8 @@ the target's end.
 Response. An enabled class 3 entry must match at stream offset 0, or the
 stream raises event 7. The status (field type 6) is the three bytes after the
 first SP.
+
+A stream that ends before its fourth byte raises no event 7.
 
 A field of no bytes gives no record.
 
@@ -356,12 +367,12 @@ bytes. Records of different lanes interleave at the export in any order.
 
 Each record carries a 96-bit header, laid out as follows.
 
-======  =====  ============================================================
+======  =====  ==================================================================
 Bits    Width  Field
-======  =====  ============================================================
+======  =====  ==================================================================
 1:0     2      Lane, written by the merger (0 on the engine's port)
 9:2     8      Flow ID
-10      1      Direction label of the segment
+10      1      Direction label of the segment that holds the record's last byte
 42:11   32     ``seq`` of the segment that holds the record's last byte
 46:43   4      Field type (table below)
 52:47   6      Chain index
@@ -369,7 +380,7 @@ Bits    Width  Field
 59      1      Last of field
 60      1      Truncated, on a DNS name's last record only (section 4.3)
 95:61   35     Zero
-======  =====  ============================================================
+======  =====  ==================================================================
 
 The field types are given in the following table.
 
@@ -389,16 +400,17 @@ Type  Field
 
 ``exp_tdata`` bits 95:0 hold the header and bits 351:96 the 32 field bytes,
 field byte ``i`` on bits 96+8i+7:96+8i. Bits 415:384 hold the export time
-stamp, which is the merger's core cycle count (modulo 2^32, from 0 at the
-release of the core reset) in the cycle the record entered the FIFO. Bytes past
-the byte count, bits 383:352 and bits 511:416 are zero. Because the FIFO takes
-at most one record every 2 cycles, the time stamp grows by 2 or more from each
-record to the next, modulo 2^32. There is no ``tlast``: each transfer is one record. The
-consumer joins the records of a field by lane, flow and field type, in chain
-order.
+stamp, which is the merger's core cycle count (modulo 2^32) in the cycle the
+record entered the FIFO. The count is 0 in the cycle after the fifth core edge
+at which ``core_rst_n`` is high. Bytes past the byte count, bits 383:352 and
+bits 511:416 are zero. Because the FIFO takes at most one record every 2
+cycles, the time stamp grows by 2 or more from each record to the next, modulo
+2^32. There is no ``tlast``: each transfer is one record. The consumer joins
+the records of a field by lane, flow and field type, in chain order.
 
 While the FIFO holds records and ``exp_tready`` is high, the export gives one
-record every 2 cycles. The FIFO holds 256 records.
+record every 2 cycles on average. After a cycle with ``exp_tready`` low, two
+records may leave in consecutive cycles. The FIFO holds 256 records.
 
 5.3 Engine record port
 ----------------------
@@ -440,9 +452,9 @@ A transfer ends with a two-cycle ERROR response when:
 * it addresses a core-domain register while the core domain is in reset, as
   seen by the fabric domain through its synchronizer (STATUS bit 0).
 
-Other addresses read 0 and ignore writes, with an OKAY response, also during
-a core reset. Writes to read-only registers are ignored with OKAY, and a read of
-COUNT_CLEAR returns 0.
+Other addresses read 0 and ignore writes, with an OKAY response and, like the
+fabric-domain registers, no wait state, also during a core reset. Writes to
+read-only registers are ignored with OKAY, and a read of COUNT_CLEAR returns 0.
 
 6.2 Register map
 ----------------
@@ -462,7 +474,8 @@ Address          Name          Access  Domain  Content
 ===============  ============  ======  ======  ==============================================
 
 The keyword table words are laid out as follows. Words of entries at or above
-``KW_COUNT`` and the reserved words read 0 and ignore writes.
+``KW_COUNT`` and the reserved words read 0 and ignore writes, as do the class
+bits of those entries in words 48 and 49.
 
 ======  ==========================================================
 Word    Content
@@ -557,7 +570,8 @@ and leaves the core domain untouched: the table, counters and traffic go on. A
 write in flight when the fabric reset asserts is either applied completely or
 not at all. The first transfer after the release may start in the first
 fabric cycle after ``fabric_rst_n`` rises, and then waits until the slave
-leaves reset (section 6.1).
+leaves reset (section 6.1). Outside a reset, ``fabric_clk`` may stop while no
+transfer is in progress.
 
 7.3 Both resets
 ---------------
