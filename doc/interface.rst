@@ -150,17 +150,21 @@ stalls, and no segment, field or record is lost or changed.
 The tolerance is counted as backlogs over elapsed lane cycles. A backlog
 grows by the cycles or records that the traffic asks for, falls at a fixed
 rate every core cycle (idle cycles included) and never goes below zero. Each
-of the four walkers has a backlog in cycles. UDP queries are given to the
-three DNS walkers in rotation, starting at walker 0 after a core reset, and a
-DNS over TCP flow always to walker ``flow mod 3``. A walk step is one label
-of a DNS name (the terminating zero label included), the two-byte message
-length of DNS over TCP, or one field of the TLS walk (section 4.4). A window
-load is counted for each beat, past the first two beats of its segment, that
-holds a byte that a step reads. A step's cost is added when the beat that
-holds the step's first byte is accepted, a window load's when its beat is
-accepted, a segment's when its first beat is accepted, and a record's when
-the beat that holds the byte that decides the record (section 4.6) is
-accepted. The following table gives the backlogs.
+of the four walkers has a backlog in cycles. Every DNS over UDP segment, also
+one of 12 bytes or less, takes the next of the three DNS walkers in rotation,
+starting at walker 0 after a core reset, and a DNS over TCP flow always takes
+walker ``flow mod 3``. Every segment given to a walker costs 3, also a DNS
+over UDP message of 12 bytes or less and a TLS segment after its walk has
+ended. A walk step is one label of a DNS name (the terminating zero label
+included), the two-byte message length of DNS over TCP, or one field of the
+TLS walk (section 4.4). A compression pointer or a bad label byte that ends a
+name is a walk step, and the server_name step also reads the host name length
+at ``p + 7``. A window load is counted for each beat, past the first two beats
+of its segment, that holds a byte that a step reads. A step's cost is added
+when the beat that holds the step's first byte is accepted, a window load's
+when its beat is accepted, a segment's when its first beat is accepted, and a
+record's when the beat that holds the byte that decides the record (section
+4.6) is accepted. The following table gives the backlogs.
 
 .. table:: Table 1: backlogs of the burst tolerance
 
@@ -168,16 +172,18 @@ accepted. The following table gives the backlogs.
    Backlog                 Grows by                                               Falls by
    ======================  =====================================================  ======================
    Walker, each of four    1 a walk step, 3 a segment, 6 a window load            1 a cycle
-   Engine records (E)      1 a record of the engine                               1 every 2 cycles
-   Records ahead of FIFO   1 a record of any lane                                 1 every 2 cycles
-   FIFO fill               1 every 2 cycles while records are ahead of the FIFO   1 every 2 cycles with
+   Engine records (E)      1 a record of the engine                               1/2 a cycle
+   Records ahead of FIFO   1 a record of any lane                                 1/2 a cycle
+   FIFO fill               1/2 a cycle while records are ahead of the FIFO        1/2 a cycle with
                                                                                   ``exp_tready`` high
    ======================  =====================================================  ======================
 
 An engine keeps the lane rate while, in every cycle, its largest walker
 backlog plus twice its record backlog ``E`` is at most 8 beats, the block's
 records ahead of the FIFO are at most 4 and the FIFO fill is at most 256.
-HTTP segments and segments without a parser hint add only records. The
+Once a bound has been passed, the lane rate is promised again from the first
+cycle in which every backlog of the engine and of the block is zero. HTTP
+segments and segments without a parser hint add only records. The
 8-beat bound is the 16 beats that an engine stores less about 8 cycles of
 fixed latency between its port, its units and its record builder.
 
