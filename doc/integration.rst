@@ -184,9 +184,9 @@ upstream sends a one-beat flush segment first where no segment may be lost.
 Core-domain registers answer ERROR until the fabric domain sees the core
 domain out of reset in STATUS bit 0. The first AHB-Lite transfer after a
 fabric reset may start in the first fabric cycle after the release, and then
-waits until the slave leaves reset. A transfer whose address phase ends at
-one of the first four fabric edges at which fabric_rst_n is high has up to 4
-wait states for that reason. The resets may be asserted together, in either
+waits until the slave leaves reset. The wait adds up to 4 wait states to a
+transfer whose address phase ends at one of the first four fabric edges at
+which fabric_rst_n is high. The resets may be asserted together, in either
 order (interface specification, sections 3.2, 6.1 and 7). In test mode each
 synchronizer and each regional copy passes its reset pin through (section
 7).
