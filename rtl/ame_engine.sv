@@ -259,6 +259,7 @@ module ame_engine
     .count_hit        (count_hit),
     .edge_carry       (edge_carry),
     .edge_carry_count (edge_carry_count),
+    .edge_head        (edge_head),
     .edge_head_count  (edge_head_count),
     .edge_method      (edge_method),
     .edge_host        (edge_host),
@@ -503,10 +504,6 @@ module ame_engine
   // ==========================================================================
   // Event pulses
   // ==========================================================================
-  logic unused_found;
-
-  assign unused_found = ^edge_head;
-
   always_ff @(posedge core_clk) begin
     if (reset_copy[RESET_EVENTS]) begin
       evt_pulse <= '0;

@@ -4,6 +4,7 @@
 module ame_lane_match
   import ame_pkg::*;
 #(
+  parameter int FIRST = 0,
   parameter int BYTES = 4,
   parameter bit ROLES = 1'b1
 ) (
@@ -22,7 +23,7 @@ module ame_lane_match
   always_comb begin
     equal = '0;
     for (int k = 0; k < KW_COUNT; k++) begin
-      for (int j = 0; j < BYTES; j++) begin
+      for (int j = FIRST; j < FIRST + BYTES; j++) begin
         equal[4*k+j] = ~|((value_n & must_one[32*k+8*j +: 8]) | (value & must_zero[32*k+8*j +: 8]));
       end
     end

@@ -28,6 +28,7 @@ module ame_matcher
   // matches that start in the carried bytes, at the walker input stage
   input  logic [23:0]            edge_carry,
   input  logic [1:0]             edge_carry_count,
+  input  logic [23:0]            edge_head,
   input  logic [5:0]             edge_head_count,
   output logic [2:0]             edge_method,
   output logic [2:0]             edge_host,
@@ -35,24 +36,16 @@ module ame_matcher
   output logic                   edge_count
 );
 
-  localparam int WALKER_DELAY = 3;
-
   logic [31:0]         lane_valid;
   logic [KW_COUNT-1:0] select [4];
   logic [31:0]         equal [KW_COUNT][4];
   logic [31:0]         match [KW_COUNT];
-  logic                partial_valid;
-  logic [2:0]          suffix [KW_COUNT];
+  logic [23:0]         tail;
+  logic                tail_valid;
+  logic [2:0]          tail_equal [KW_COUNT][3];
   logic [31:0]         class_hit [4];
   logic [31:0]         role_hit [4];
   logic [31:0]         delimiters_n;
-
-  // Partial matches are a flat vector, so that synthesis keeps them as plain
-  // flops. As an unpacked array they were taken as a memory and widened to
-  // two words of 12 bits, whose flop names clash with the RTL's indices in
-  // the equivalence check.
-  logic [3*KW_COUNT-1:0] partial_next;
-  logic [3*KW_COUNT-1:0] partial;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -95,6 +88,34 @@ module ame_matcher
     end
   end
 
+  // The previous beat's last three bytes are held and compared with this
+  // cycle's table, so that a match across two beats meets one table even
+  // when a write lands between them. Byte i can only be pattern bytes 0 to i.
+  for (genvar i = 0; i < 3; i++) begin : g_tail
+    logic [KW_COUNT*4-1:0] tail_lane;
+    logic [3:0]            unused_role;
+
+    ame_lane_match #(
+      .BYTES (i + 1),
+      .ROLES (1'b0)
+    ) u_lane (
+      .value        (tail[8*i +: 8]),
+      .value_n      (~tail[8*i +: 8]),
+      .must_one     (must_one),
+      .must_zero    (must_zero),
+      .delimiters   (delimiters),
+      .delimiters_n (delimiters_n),
+      .equal        (tail_lane),
+      .role         (unused_role)
+    );
+
+    always_comb begin
+      for (int k = 0; k < KW_COUNT; k++) begin
+        tail_equal[k][i] = tail_lane[4*k +: 3];
+      end
+    end
+  end
+
   // ==========================================================================
   // Four-byte matches, by the lane of the last byte
   // ==========================================================================
@@ -105,20 +126,12 @@ module ame_matcher
         for (int j = 0; j < 4; j++) begin
           if (e - 3 + j >= 0) begin
             match[k][e] = match[k][e] & equal[k][j][e-3+j];
+          end else begin
+            match[k][e] = match[k][e] & tail_equal[k][e+j][j];
           end
         end
         if (e < 3) begin
-          suffix[k][e] = match[k][e];
-          match[k][e]  = match[k][e] & partial[3*k+e] & partial_valid & !beat_first;
-        end
-      end
-
-      for (int e = 0; e < 3; e++) begin
-        partial_next[3*k+e] = 1'b1;
-        for (int j = 0; j < 3; j++) begin
-          if (j + e < 3) begin
-            partial_next[3*k+e] = partial_next[3*k+e] & equal[k][j][29+e+j];
-          end
+          match[k][e] = match[k][e] & tail_valid & !beat_first;
         end
       end
     end
@@ -199,17 +212,17 @@ module ame_matcher
     count_lanes_stage <= count_lanes_next;
     method_stage      <= class_hit[1][3:0];
     status_stage      <= class_hit[3][3:0];
-    partial           <= partial_next;
+    tail              <= beat_data[255:232];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid   <= 1'b0;
-      partial_valid <= 1'b0;
+      stage_valid <= 1'b0;
+      tail_valid  <= 1'b0;
     end else begin
       stage_valid <= beat_valid;
       if (beat_valid) begin
-        partial_valid <= 1'b1;
+        tail_valid <= 1'b1;
       end
     end
   end
@@ -250,21 +263,12 @@ module ame_matcher
   // ==========================================================================
   // Matches across a segment boundary
   // ==========================================================================
-  // The head bytes were compared at the lookup stage. Their results follow the
-  // beat to the walker input stage, where the carried bytes are known.
-  logic [2:0] suffix_delay [WALKER_DELAY][KW_COUNT];
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < KW_COUNT; k++) begin
-      suffix_delay[0][k] <= suffix[k];
-      for (int s = 1; s < WALKER_DELAY; s++) begin
-        suffix_delay[s][k] <= suffix_delay[s-1][k];
-      end
-    end
-  end
-
+  // The head bytes of a segment's first beat are compared here with the
+  // carried bytes, against this cycle's table, so that both parts of a match
+  // meet one table.
   logic [2:0] carry_valid;
   logic [2:0] carry_equal [KW_COUNT][3];
+  logic [3:0] head_equal [KW_COUNT][3];
   logic [2:0] edge_match [KW_COUNT];
   logic [2:0] edge_class [4];
 
@@ -294,6 +298,33 @@ module ame_matcher
     end
   end
 
+  // head byte h can only be pattern bytes h+1 to 3 of a match
+  for (genvar h = 0; h < 3; h++) begin : g_head
+    logic [KW_COUNT*4-1:0] head_lane;
+    logic [3:0]            unused_role;
+
+    ame_lane_match #(
+      .FIRST (h + 1),
+      .BYTES (3 - h),
+      .ROLES (1'b0)
+    ) u_lane (
+      .value        (edge_head[8*h +: 8]),
+      .value_n      (~edge_head[8*h +: 8]),
+      .must_one     (must_one),
+      .must_zero    (must_zero),
+      .delimiters   (delimiters),
+      .delimiters_n (delimiters_n),
+      .equal        (head_lane),
+      .role         (unused_role)
+    );
+
+    always_comb begin
+      for (int k = 0; k < KW_COUNT; k++) begin
+        head_equal[k][h] = head_lane[4*k +: 4];
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       carry_valid[i] = 2'(i) >= 2'd3 - edge_carry_count;
@@ -301,7 +332,10 @@ module ame_matcher
 
     for (int k = 0; k < KW_COUNT; k++) begin
       for (int e = 0; e < 3; e++) begin
-        edge_match[k][e] = suffix_delay[WALKER_DELAY-1][k][e] && 6'(e) < edge_head_count;
+        edge_match[k][e] = 6'(e) < edge_head_count;
+        for (int h = 0; h <= e; h++) begin
+          edge_match[k][e] = edge_match[k][e] && head_equal[k][h][3-e+h];
+        end
         for (int j = 0; j < 3 - e; j++) begin
           edge_match[k][e] = edge_match[k][e] && carry_valid[e+j] && carry_equal[k][e+j][j];
         end
