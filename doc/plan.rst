@@ -68,7 +68,7 @@ parentheses are the instances in one engine's RTL.
    Segment aligner                  ame_aligner               Five-stage byte funnel shifter over a two-beat window
    Aligner row                      ame_shift_row (5)         One row of the funnel, keeping only the bytes later rows reach
    Keyword and delimiter matcher    ame_matcher               ``KW_COUNT`` keywords and 4 delimiters at 32 start positions
-   Lane compare                     ame_lane_match (35)       One byte against the table, for 32 beat lanes and 3 carried bytes
+   Lane compare                     ame_lane_match (41)       One byte against the table, for 32 beat lanes and 9 held bytes
    Beat buffer                      ame_beat_buffer           16 slots freed by need bits, a builder port and a walker port
    DNS walkers                      ame_dns_walker (3)        Query name labels, one a cycle each
    TLS walker                       ame_tls_walker            ClientHello fields up to server_name, one a cycle
@@ -91,11 +91,17 @@ because the kit's models OR the write data into the old word.
 The keyword table copy gives the matcher two terms for every pattern bit,
 must-be-one (pattern and mask) and must-be-zero (inverted pattern and mask),
 and a select for each class. A masked bit test in a lane compare unit is then
-one AND-OR term of the lane bit and its inverse. The matcher also forms the
-HTTP scanner's Host header candidates (a colon after a Host name with LF
-before the name) and header ends (CR after LF). A beat that continues a
-segment takes the previous beat's flags for its first lanes, and the scanner
-completes those lanes of a segment's first beat from the stream's history.
+one AND-OR term of the lane bit and its inverse. Every match is formed from
+compares against the table of one cycle, so that a table write between two
+beats cannot mix two tables in one match. For a match that ends in lanes 0 to
+2, the matcher holds the previous beat's last three bytes and compares them
+with the current table. A match across a segment start compares the carried
+bytes and the first three bytes of the segment's first beat together at the
+walker input stage. The matcher also forms the HTTP scanner's Host header
+candidates (a colon after a Host name with LF before the name) and header ends
+(CR after LF). A beat that continues a segment takes the previous beat's flags
+for its first lanes, and the scanner completes those lanes of a segment's
+first beat from the stream's history.
 
 The HTTP scanner takes the matcher's flags of every HTTP beat at a fixed
 distance behind the lookup stage, one beat a cycle whatever the content, and
