@@ -612,7 +612,12 @@ class Segment:
     gap: int = 0
     hold: int = 0
     filler: int = 0
+    spacing: int = 0
+    beyond: bytes = b""
 
+    # The lane driver leaves spacing idle cycles after every beat but the
+    # last, and puts beyond in the last beat's lanes past tkeep, which are
+    # no payload (interface specification, section 3.1).
     @property
     def length(self):
         return len(self.payload)
@@ -620,6 +625,13 @@ class Segment:
     @property
     def beats(self):
         return (len(self.payload) + BEAT_BYTES - 1) // BEAT_BYTES
+
+    @property
+    def cycles(self):
+        return self.beats + (self.beats - 1) * self.spacing
+
+    def beat_cycle(self, beat):
+        return beat * (1 + self.spacing)
 
 
 class Context:

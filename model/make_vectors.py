@@ -93,13 +93,20 @@ class Library:
         number = len(self.phases)
         indices = []
         for segment in segments:
+            assert not (segment.filler and segment.beyond)
             entry = {"segment": segment, "phase": number, "tables": alternative,
                      "results": None}
             if not segment.filler:
-                position = self.pool.find(segment.payload)
+                stored = segment.payload
+                if segment.beyond:
+                    # the last beat's lanes past tkeep, zero past the bytes given
+                    room = -segment.length % BEAT_BYTES
+                    assert len(segment.beyond) <= room
+                    stored += segment.beyond.ljust(room, b"\0")
+                position = self.pool.find(stored)
                 if position < 0:
                     position = len(self.pool)
-                    self.pool += segment.payload
+                    self.pool += stored
                 entry["payload"] = position
             indices.append(len(self.entries))
             self.entries.append(entry)
@@ -125,7 +132,9 @@ class Library:
                 starts.append((written[values], len(records), events))
             if len(starts) == 1:
                 starts.append(None)
-            word0 = (segment.lane | entry["phase"] << 8 | segment.flow << 16
+            assert segment.spacing < 16
+            word0 = (segment.lane | int(bool(segment.beyond)) << 2 | segment.spacing << 4
+                     | entry["phase"] << 8 | segment.flow << 16
                      | segment.direction << 24 | segment.hint << 25
                      | int(entry["tables"] is not None) << 28
                      | int(bool(segment.filler)) << 30 | 1 << 31)
@@ -182,8 +191,8 @@ class Timeline:
         lane = segment.lane
         first = max(self.cursor[lane], self.now) + max(0, segment.gap - 1)
         for beat, name, amount in costs:
-            self.events.append((first + beat, lane, name, amount, play))
-        self.cursor[lane] = first + segment.beats + 1
+            self.events.append((first + segment.beat_cycle(beat), lane, name, amount, play))
+        self.cursor[lane] = first + segment.cycles + 1
 
     def wait(self, cycles):
         self.now += cycles
@@ -362,15 +371,19 @@ class Scenario:
     def phase(self, segments, alternative=None):
         return self.library.phase(segments, alternative)
 
-    # tables
+    # tables, each set stored once a run
+    def table_set(self, table):
+        words = list(table.words)
+        if words not in self.tables:
+            self.tables.append(words)
+        return self.tables.index(words)
+
     def load_table(self, table):
-        self.tables.append(list(table.words))
-        self.op(OP_TABLE_LOAD, len(self.tables) - 1)
+        self.op(OP_TABLE_LOAD, self.table_set(table))
         self.table = table.copy()
 
     def table_live(self, table):
-        self.tables.append(list(table.words))
-        self.op(OP_TABLE_LIVE, len(self.tables) - 1)
+        self.op(OP_TABLE_LIVE, self.table_set(table))
         self.table = table.copy()
 
     # traffic
@@ -418,7 +431,10 @@ class Scenario:
             other = engine.copy()
             results = [other.process(segment, first), engine.process(segment, second)]
             costs = max(other.costs, engine.costs, key=len)
-            self.split_flows.add(key)
+            if results[0] != results[1] or not same_context(other, engine, segment):
+                self.split_flows.add(key)
+            else:
+                self.split_flows.discard(key)
         self.timeline.segment(segment, costs, step)
         if entry["results"] is None:
             entry["results"] = results
@@ -464,6 +480,15 @@ class Scenario:
             for row in range(0, TABLE_WORDS, 8):
                 table_lines.append(" ".join(f"{word:08x}" for word in words[row:row + 8]))
         write_lines(prefix + "_tables.hex", table_lines)
+
+
+def same_context(first, second, segment):
+    # a stream may go on past a segment that both tables leave alike
+    if segment.hint == HINT_DNS_UDP:
+        return True
+    one = first.contexts[segment.flow]
+    other = second.contexts[segment.flow]
+    return one.expected == other.expected and vars(one.stream) == vars(other.stream)
 
 
 def pack_events(counts):

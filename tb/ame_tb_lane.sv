@@ -109,6 +109,9 @@ module ame_tb_lane #(
   bit          held;
   bit          filler;
   bit          scramble;
+  bit          beyond;
+  int          spacing;
+  int          pause;
   logic [31:0] filler_state;
   logic [31:0] item_seq;
   logic [7:0]  item_flow;
@@ -131,6 +134,7 @@ module ame_tb_lane #(
     item   = index;
     beat   = 0;
     held   = 1'b0;
+    pause  = 0;
     hold_release = 1'b0;
     if (index == FLUSH) begin
       length    = 23;
@@ -138,6 +142,8 @@ module ame_tb_lane #(
       hold      = 0;
       filler    = 1'b0;
       scramble  = 1'b0;
+      beyond    = 1'b0;
+      spacing   = 0;
       item_seq  = 32'hF1F1_0000;
       item_flow = 8'hFF;
       item_dir  = 1'b0;
@@ -148,6 +154,8 @@ module ame_tb_lane #(
       gap           = int'(field(index, 2)[31:20]);
       filler        = field(index, 0)[30];
       scramble      = scramble_all;
+      beyond        = field(index, 0)[2];
+      spacing       = int'(field(index, 0)[7:4]);
       filler_state  = field(index, 3);
       payload_index = int'(field(index, 3));
       item_seq      = field(index, 1);
@@ -189,8 +197,10 @@ module ame_tb_lane #(
       offset = payload_index + 32 * beat;
       data = 256'({payload_memory[offset / 32 + 1], payload_memory[offset / 32]} >> (8 * (offset % 32)));
     end
-    for (int i = count; i < 32; i++)
-      data[8*i +: 8] = scramble ? 8'($urandom) : 8'h00;
+    // The vectors may give the bytes past tkeep of a last beat.
+    if (!beyond)
+      for (int i = count; i < 32; i++)
+        data[8*i +: 8] = scramble ? 8'($urandom) : 8'h00;
     return data;
   endfunction
 
@@ -240,6 +250,9 @@ module ame_tb_lane #(
     held   = 1'b0;
     filler = 1'b0;
     scramble = 1'b0;
+    beyond   = 1'b0;
+    spacing  = 0;
+    pause    = 0;
     filler_state  = '0;
     payload_index = 0;
     discard       = 1'b0;
@@ -330,6 +343,8 @@ module ame_tb_lane #(
         active      = 1'b0;
         if (discard) discard = 1'b0;
         else segments_accepted++;
+      end else begin
+        pause = spacing;
       end
     end
 
@@ -342,6 +357,8 @@ module ame_tb_lane #(
       if (active) begin
         if (gap > 0) begin
           gap--;
+        end else if (pause > 0) begin
+          pause--;
         end else if (hold > 0 && beat == hold && !hold_release) begin
           held = 1'b1;
         end else if (bubble_percent > 0 && $urandom_range(99) < bubble_percent) begin
