@@ -1061,7 +1061,35 @@ def dns_phases(scenario):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
+
+    # a label past the end of a one-byte last beat
+    scenario.play(scenario.phase(past_keep_names()))
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+# Bytes that the lane drives past tkeep of a segment's last beat
+PAST_KEEP = bytes(range(0xE1, 0xEB))
+
+
+def past_keep_names():
+    # The second name's 55-byte label runs from byte 43 past the 65-byte
+    # first segment, whose last beat holds 0xe1 to 0xea in lanes 1 to 10.
+    # Its first record takes bytes 43 to 74 in the second segment.
+    data = dns_tcp([dns_query(dns_name("first.dns"), 1),
+                    dns_query(dns_name((string.ascii_lowercase * 3)[:55]), 2, extra=bytes(42))])
+    assert len(data) == 146 and data[29:31] == b"\x00\x73" and data[43] == 55 and data[99] == 0
+    segments = []
+    for lane in range(LANES):
+        segments += [Segment(lane, 77, 0, 1000, HINT_DNS_TCP, data[:65], beyond=PAST_KEEP),
+                     Segment(lane, 77, 0, 1065, HINT_DNS_TCP, data[65:])]
+
+    probe = Engine(0)
+    records = probe.process(segments[0], standard_table())[0] + probe.process(segments[1], standard_table())[0]
+    assert [(record.chain, record.seq, record.data, record.last) for record in records[1:]] == \
+        [(0, 1065, data[43:75], False), (1, 1065, data[75:100], True)]
+    return segments
 
 
 # ============================================================================
@@ -1202,7 +1230,33 @@ def tls_phases(scenario):
     scenario.play(every_cut_phase)
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
+
+    # a server name past the end of a 17-byte last beat, beats two and three cycles apart
+    scenario.play(scenario.phase(past_keep_hellos(rng)))
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+def past_keep_hellos(rng):
+    # The 291-byte name starts at byte 155, so its chain 4 runs from byte 283
+    # past the 305-byte first segment to lane 26 of that segment's last beat,
+    # where the lane drives 0xe1 to 0xea past tkeep.
+    name = (string.ascii_lowercase * 12)[:291]
+    hello = tls_client_hello([tls_extension(13, bytes(44)), tls_server_name(name)])
+    assert hello.index(name.encode()) == 155
+    segments = []
+    for lane in range(LANES):
+        for spacing in (1, 2):
+            seq = rng.getrandbits(32)
+            segments += [Segment(lane, 209 + spacing, 0, seq, HINT_TLS, hello[:305], spacing=spacing, beyond=PAST_KEEP),
+                         Segment(lane, 209 + spacing, 0, (seq + 305) & 0xFFFFFFFF, HINT_TLS, hello[305:338])]
+
+    probe = Engine(0)
+    records = probe.process(segments[0], standard_table())[0] + probe.process(segments[1], standard_table())[0]
+    assert [(record.chain, record.seq, record.data) for record in records[4:]] == \
+        [(4, segments[1].seq, hello[283:315])] and len(records) == 5
+    return segments
 
 
 # ============================================================================
