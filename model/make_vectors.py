@@ -14,6 +14,7 @@ import sys
 from ame_model import (
     BACKLOGS, BLOCK_BACKLOGS, BEAT_BYTES, RECORD_BYTES, CLASS_COUNT, CLASS_HOST, CLASS_METHOD, CLASS_STATUS, HINT_DNS_TCP,
     HINT_DNS_UDP, HINT_HTTP, HINT_NONE, HINT_TLS, KW_COUNT, LANES, SEGMENT_BYTES, TABLE_WORDS, TOLERANCE, WALKERS,
+    WORD_MASK,
     Engine, KeywordTable, Segment, backlog_bound, backlog_fall, dns_name, dns_query, dns_steps, dns_tcp,
     engine_backlog, filler_bytes, http_request, http_response, split, standard_table, sweep_table,
     tls_client_hello, tls_extension, tls_server_name, tls_steps)
@@ -2136,7 +2137,64 @@ def table_phases(scenario):
     scenario.table_live(without_host)
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
+
+    # Writes that enable an entry whose old mask is zero, during full-rate
+    # traffic. Old and new table agree on every segment, so the records and
+    # counters are those of either. Each write reaches the engines about 100
+    # cycles after the play, in the middle of the second segment.
+    keep = standard_table()
+    keep.set_entry(5, "keep", 0x00, CLASS_COUNT)
+    keep.set_entry(7, "keep", 0x00, CLASS_COUNT)
+    for index, (entry, mask) in enumerate(KEEP_MASKS):
+        enabled = keep.copy()
+        enabled.write(WORD_MASK + entry, mask)
+        segments = [Segment(lane, 250 + index, 0, (seq * SEGMENT_BYTES) & 0xFFFFFFFF, HINT_NONE, b"z" * SEGMENT_BYTES)
+                    for lane in range(LANES) for seq in range(3)]
+        scenario.load_table(keep)
+        scenario.play(agreeing_phase(scenario, segments, keep, enabled))
+        scenario.op(OP_WAIT_CYCLES, 70)
+        scenario.table_live(enabled)
+        scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
+
+    # Requests cut after "GE" while "GEX " is enabled, the only method entry.
+    # The lanes start a cycle apart, so that they meet the write at each of
+    # the four cycles of a request.
+    gex = standard_table()
+    gex.set_entry(0, "GEX ", 0x00, CLASS_METHOD)
+    for entry in (1, 2, 3):
+        gex.write(WORD_MASK + entry, 0)
+    enabled = gex.copy()
+    enabled.write(WORD_MASK, 0xFFFFFFFF)
+    request = b"GET /x HTTP/1.1\r\n\r\n"
+    segments = []
+    for lane in range(LANES):
+        pieces = []
+        for index in range(40):
+            pieces += stream(lane, 40 + index, 0, HINT_HTTP, request, [2], rng.getrandbits(32))
+        pieces[0].gap = lane
+        segments += pieces
+    scenario.load_table(gex)
+    scenario.play(agreeing_phase(scenario, segments, gex, enabled))
+    scenario.op(OP_WAIT_CYCLES, 40)
+    scenario.table_live(enabled)
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+# entry and mask word of each write from a zero mask
+KEEP_MASKS = [(5, 0x0000FFFF), (5, 0x00FFFFFF), (5, 0x000000FF), (7, 0x0000FFFF)]
+
+
+def agreeing_phase(scenario, segments, old, new):
+    # a phase whose every segment gives the same records and events under both tables
+    probe = [scenario.engines[lane].copy() for lane in range(LANES)]
+    other = [engine.copy() for engine in probe]
+    for segment in segments:
+        assert probe[segment.lane].process(segment, old) == other[segment.lane].process(segment, new), \
+            f"{scenario.name}: the tables disagree on a segment"
+    return scenario.phase(segments, alternative=(old, new))
 
 
 # ============================================================================
