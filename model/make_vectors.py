@@ -2188,11 +2188,14 @@ KEEP_MASKS = [(5, 0x0000FFFF), (5, 0x00FFFFFF), (5, 0x000000FF), (7, 0x0000FFFF)
 
 
 def agreeing_phase(scenario, segments, old, new):
-    # a phase whose every segment gives the same records and events under both tables
+    # A phase whose every segment gives the same records, events and stream
+    # state under both tables. The state holds the classes found at every
+    # stream position, so a table chosen beat by beat gives the same as well.
     probe = [scenario.engines[lane].copy() for lane in range(LANES)]
     other = [engine.copy() for engine in probe]
     for segment in segments:
-        assert probe[segment.lane].process(segment, old) == other[segment.lane].process(segment, new), \
+        one, two = probe[segment.lane], other[segment.lane]
+        assert one.process(segment, old) == two.process(segment, new) and same_context(one, two, segment), \
             f"{scenario.name}: the tables disagree on a segment"
     return scenario.phase(segments, alternative=(old, new))
 
