@@ -36,8 +36,10 @@ and table sets for each run. They are listed in the following table.
 ===========================  ================================================================
 File                         Content
 ===========================  ================================================================
-segments.hex                 Descriptor, payload offset, gap, hold, expected records and events
-payload.hex                  Payload bytes of all segments, 32 bytes a line
+segments.hex                 Descriptor, payload offset, gap, hold, beat spacing, expected records
+                             and events
+payload.hex                  Payload bytes of all segments and the bytes that some give past
+                             ``tkeep``, 32 bytes a line
 records.hex                  Expected records, header and field bytes (352 bits a line)
 RUN_program.hex              Steps of run RUN: play, wait, reset, table, counter, export
 RUN_tables.hex               Keyword tables that run RUN loads, 64 words each
@@ -79,8 +81,16 @@ of both tables. The bench notes the core cycle in which a live table write is
 queued and the cycle in which its transfer ends. A segment accepted before
 the first is checked against the old table, one accepted more than 16 cycles
 after the second against the new, and one in between against either, as
-the interface specification, section 6.3, allows. The segments of such phases are
+the interface specification, section 6.3, allows. The segments of most such phases are
 single-beat HTTP requests, each a new stream, so one table applies to each.
+
+The last five phases of the table run instead write a table while streams
+go on across beats and segments. For every segment of these phases the
+generator asserts that the old and the new table give the same records,
+events and stream state, which holds the keyword classes found at every
+stream position. Because a match belongs to the beat that holds its last
+byte, a table chosen beat by beat within the window gives the same outcome,
+so the bench checks only what both tables agree on.
 
 A write may also meet beats that a lane slice accepted before it and holds
 behind a full engine, which must still meet the old table. With the write's
@@ -121,9 +131,12 @@ No extra stall cycle in a stall window inside the tolerance            3.2, tabl
 
 The lane drivers hold the descriptor on every beat of a segment, or drive
 random values on all beats but the first and random bytes past ``tkeep`` in
-the random part of the ``export`` run. After a core reset each lane finishes the segment it had
-started, which the block discards, or sends a one-beat DNS query as a flush
-segment. No token is issued for either, so a record from them fails.
+the random part of the ``export`` run. A segment of the vectors may also
+leave idle cycles between its beats and give the bytes past ``tkeep`` of its
+last beat, which are no payload (interface specification, section 3.1).
+After a core reset each lane finishes the segment it had started, which the
+block discards, or sends a one-beat DNS query as a flush segment. No token
+is issued for either, so a record from them fails.
 
 Core resets and their releases fall 0.1 ns after a falling core clock edge.
 The fabric clock runs 0.13 ns behind, so no reset edge meets a clock edge.
@@ -294,6 +307,9 @@ Plusargs            What is driven and checked                                  
                     of 3 to 40 bytes, each piece followed by one or two new
                     streams. A DNS over TCP name of 2,211 bytes (70 records) in
                     512-byte segments on every lane, counted once in event 4.
+                    On every lane a DNS over TCP name whose 55-byte label runs
+                    from byte 43 past a 65-byte first segment, with 0xe1 to
+                    0xea past ``tkeep`` in lanes 1 to 10 of its last beat.
 +test=tls           ClientHellos cut after a beat of five to seven short           4.4, 4.6         R2
                     extensions, B directly behind A and with another flow's
                     segment between; one ClientHello cut at every third byte, and
@@ -306,7 +322,10 @@ Plusargs            What is driven and checked                                  
                     continuation after a gap, these with random tvalid gaps; a
                     70-byte name cut at every offset from one byte ahead of it
                     to its last byte on every lane, the first parts sent ahead
-                    of all second parts.
+                    of all second parts. A 291-byte server name from byte 155
+                    past a 305-byte first segment, with 0xe1 to 0xea past
+                    ``tkeep`` in lanes 17 to 26 of its last beat and the
+                    beats two or three cycles apart, on every lane.
 +test=http          Requests with every method of the table, targets of 1 to 121   4.2, 4.5, 4.6,   R5
                     bytes, Host headers in any case, after other headers, with     6.4
                     spaces, empty, after the header section, ``Hostname``;
@@ -402,7 +421,13 @@ Plusargs            What is driven and checked                                  
                     empty messages holds its walker while one-beat requests
                     behind it fill the engine's 9 segment entries and the lane
                     slice, and the Host entry is disabled 60 cycles in, while
-                    the slices hold requests accepted before the write.
+                    the slices hold requests accepted before the write. Live
+                    writes from a zero mask, checked where both tables agree:
+                    class 0 entries ``keep`` (mask words 29 and 31) enabled
+                    while every lane streams 2,048-byte segments of ``z`` at
+                    the full rate, and the only method entry, ``GEX`` and a
+                    space (word 24), enabled while requests cut after ``GE``
+                    arrive.
 +test=tolerance     Tolerance part: one-beat queries in rotation that take DNS     3.2, table 1,    R1, E1,
                     walker 0, 1 or 2 to exactly 6 beats with one record (combined  4.3, 4.4, 4.6    E2, E4,
                     8) and to 7 (9), each walker on every lane; ClientHellos                        D1 to D9
@@ -531,6 +556,30 @@ tolerance  439-byte requests of two and three flows in turn in          Fail at 
                                                                         4495b8b. The six one-beat windows pass, and with
                                                                         4 segment entries in a copy of the RTL they take
                                                                         2 to 78
+dns        A DNS over TCP name whose 55-byte label runs from byte 43    Fail at d378a38 on every lane: chain 0 leaves
+           past a 65-byte first segment (flow 77, 1 byte in its last    with the first segment, seq 1000, bytes 43 to 64
+           beat), with 0xe1 to 0xea past ``tkeep`` in lanes 1 to 10     followed by 0xe1 to 0xea, then again with seq
+                                                                        1065 and its first 22 bytes zero; events 1 and 4
+                                                                        one over on every engine. Passes on a copy of
+                                                                        the RTL whose builder issues a record from the
+                                                                        beats passed only while the segment is not yet
+                                                                        received or holds the record's last byte
+tls        A 291-byte server name from byte 155 past a 305-byte first   Fail at d378a38 on every lane for flow 211:
+           segment (17 bytes in its last beat), with 0xe1 to 0xea past  chain 4 leaves with the first segment's seq,
+           ``tkeep`` in lanes 17 to 26, beats two cycles apart (flow    bytes 283 to 304 followed by 0xe1 to 0xea, then
+           210) and three (flow 211)                                    again with the second segment's seq and its
+                                                                        first 22 bytes zero; event 1 one over. Flow 210
+                                                                        is right. Passes on the copy of the RTL above
+table      Live writes from a zero mask during full-rate traffic: mask  Fail at d378a38: after the four writes
+           words 29 and 31 of the class 0 entries ``keep`` during       COUNT[e][2] is 4 over on every engine, one for
+           2,048-byte segments of ``z``, and word 24 of the only        each write; lanes 0 to 2 send a method record
+           method entry, ``GEX`` and a space, during requests cut       ``GET`` and a target ``/x`` for flow 55, with
+           after ``GE``, lanes a cycle apart                            event 7 one short. Passes on a copy of the RTL
+                                                                        whose matcher compares the previous beat's last
+                                                                        three bytes and the head bytes against the table
+                                                                        of the cycle that forms the match. With the
+                                                                        first of the two alone the writes during ``z``
+                                                                        pass and the requests still fail
 =========  ===========================================================  ================================================
 
 4 Figures
