@@ -1058,12 +1058,14 @@ def dns_phases(scenario):
                              rng.getrandbits(32))
     long_phase = scenario.phase(long_names)
 
-    for number in (edge_phase, tcp_phase, catch_up_phase, ahead_phase, among_phase, long_phase):
+    for number in (edge_phase, tcp_phase, catch_up_phase, ahead_phase, among_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
 
-    # a label past the end of a one-byte last beat
+    # a label past the end of a one-byte last beat, counted with the long names
+    scenario.play(long_phase)
+    scenario.op(OP_WAIT_IDLE)
     scenario.play(scenario.phase(past_keep_names()))
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
@@ -1230,9 +1232,8 @@ def tls_phases(scenario):
     scenario.op(OP_COUNTER_CHECK)
     scenario.play(every_cut_phase)
     scenario.op(OP_WAIT_IDLE)
-    scenario.op(OP_COUNTER_CHECK)
 
-    # a server name past the end of a 17-byte last beat, beats two and three cycles apart
+    # a server name past the end of a 17-byte last beat, beats two to four cycles apart
     scenario.play(scenario.phase(past_keep_hellos(rng)))
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
@@ -1248,7 +1249,7 @@ def past_keep_hellos(rng):
     assert hello.index(name.encode()) == 155
     segments = []
     for lane in range(LANES):
-        for spacing in (1, 2):
+        for spacing in (2, 3, 1):
             seq = rng.getrandbits(32)
             segments += [Segment(lane, 209 + spacing, 0, seq, HINT_TLS, hello[:305], spacing=spacing, beyond=PAST_KEEP),
                          Segment(lane, 209 + spacing, 0, (seq + 305) & 0xFFFFFFFF, HINT_TLS, hello[305:338])]
@@ -2155,11 +2156,10 @@ def table_phases(scenario):
         scenario.op(OP_WAIT_CYCLES, 70)
         scenario.table_live(enabled)
         scenario.op(OP_WAIT_IDLE)
-    scenario.op(OP_COUNTER_CHECK)
 
     # Requests cut after "GE" while "GEX " is enabled, the only method entry.
     # The lanes start a cycle apart, so that they meet the write at each of
-    # the four cycles of a request.
+    # the four cycles of a request. One counter check follows both cases.
     gex = standard_table()
     gex.set_entry(0, "GEX ", 0x00, CLASS_METHOD)
     for entry in (1, 2, 3):
