@@ -325,7 +325,7 @@ Plusargs            What is driven and checked                                  
                     of all second parts. A 291-byte server name from byte 155
                     past a 305-byte first segment, with 0xe1 to 0xea past
                     ``tkeep`` in lanes 17 to 26 of its last beat and the
-                    beats two or three cycles apart, on every lane.
+                    beats two, three or four cycles apart, on every lane.
 +test=http          Requests with every method of the table, targets of 1 to 121   4.2, 4.5, 4.6,   R5
                     bytes, Host headers in any case, after other headers, with     6.4
                     spaces, empty, after the header section, ``Hostname``;
@@ -564,11 +564,11 @@ dns        A DNS over TCP name whose 55-byte label runs from byte 43    Fail at 
                                                                         the RTL whose builder issues a record from the
                                                                         beats passed only while the segment is not yet
                                                                         received or holds the record's last byte
-tls        A 291-byte server name from byte 155 past a 305-byte first   Fail at d378a38 on every lane for flow 211:
-           segment (17 bytes in its last beat), with 0xe1 to 0xea past  chain 4 leaves with the first segment's seq,
-           ``tkeep`` in lanes 17 to 26, beats two cycles apart (flow    bytes 283 to 304 followed by 0xe1 to 0xea, then
-           210) and three (flow 211)                                    again with the second segment's seq and its
-                                                                        first 22 bytes zero; event 1 one over. Flow 210
+tls        A 291-byte server name from byte 155 past a 305-byte first   Fail at d378a38 on every lane for flows 211 and
+           segment (17 bytes in its last beat), with 0xe1 to 0xea past  212: chain 4 leaves with the first segment's
+           ``tkeep`` in lanes 17 to 26, beats two (flow 210), three     seq, bytes 283 to 304 followed by 0xe1 to 0xea,
+           (211) and four (212) cycles apart                            then again with the second segment's seq and its
+                                                                        first 22 bytes zero; event 1 two over. Flow 210
                                                                         is right. Passes on the copy of the RTL above
 table      Live writes from a zero mask during full-rate traffic: mask  Fail at d378a38: after the four writes
            words 29 and 31 of the class 0 entries ``keep`` during       COUNT[e][2] is 4 over on every engine, one for
