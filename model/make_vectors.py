@@ -14,6 +14,7 @@ import sys
 from ame_model import (
     BACKLOGS, BLOCK_BACKLOGS, BEAT_BYTES, RECORD_BYTES, CLASS_COUNT, CLASS_HOST, CLASS_METHOD, CLASS_STATUS, HINT_DNS_TCP,
     HINT_DNS_UDP, HINT_HTTP, HINT_NONE, HINT_TLS, KW_COUNT, LANES, SEGMENT_BYTES, TABLE_WORDS, TOLERANCE, WALKERS,
+    WORD_MASK,
     Engine, KeywordTable, Segment, backlog_bound, backlog_fall, dns_name, dns_query, dns_steps, dns_tcp,
     engine_backlog, filler_bytes, http_request, http_response, split, standard_table, sweep_table,
     tls_client_hello, tls_extension, tls_server_name, tls_steps)
@@ -93,13 +94,20 @@ class Library:
         number = len(self.phases)
         indices = []
         for segment in segments:
+            assert not (segment.filler and segment.beyond)
             entry = {"segment": segment, "phase": number, "tables": alternative,
                      "results": None}
             if not segment.filler:
-                position = self.pool.find(segment.payload)
+                stored = segment.payload
+                if segment.beyond:
+                    # the last beat's lanes past tkeep, zero past the bytes given
+                    room = -segment.length % BEAT_BYTES
+                    assert len(segment.beyond) <= room
+                    stored += segment.beyond.ljust(room, b"\0")
+                position = self.pool.find(stored)
                 if position < 0:
                     position = len(self.pool)
-                    self.pool += segment.payload
+                    self.pool += stored
                 entry["payload"] = position
             indices.append(len(self.entries))
             self.entries.append(entry)
@@ -125,7 +133,9 @@ class Library:
                 starts.append((written[values], len(records), events))
             if len(starts) == 1:
                 starts.append(None)
-            word0 = (segment.lane | entry["phase"] << 8 | segment.flow << 16
+            assert segment.spacing < 16
+            word0 = (segment.lane | int(bool(segment.beyond)) << 2 | segment.spacing << 4
+                     | entry["phase"] << 8 | segment.flow << 16
                      | segment.direction << 24 | segment.hint << 25
                      | int(entry["tables"] is not None) << 28
                      | int(bool(segment.filler)) << 30 | 1 << 31)
@@ -182,8 +192,8 @@ class Timeline:
         lane = segment.lane
         first = max(self.cursor[lane], self.now) + max(0, segment.gap - 1)
         for beat, name, amount in costs:
-            self.events.append((first + beat, lane, name, amount, play))
-        self.cursor[lane] = first + segment.beats + 1
+            self.events.append((first + segment.beat_cycle(beat), lane, name, amount, play))
+        self.cursor[lane] = first + segment.cycles + 1
 
     def wait(self, cycles):
         self.now += cycles
@@ -362,15 +372,19 @@ class Scenario:
     def phase(self, segments, alternative=None):
         return self.library.phase(segments, alternative)
 
-    # tables
+    # tables, each set stored once a run
+    def table_set(self, table):
+        words = list(table.words)
+        if words not in self.tables:
+            self.tables.append(words)
+        return self.tables.index(words)
+
     def load_table(self, table):
-        self.tables.append(list(table.words))
-        self.op(OP_TABLE_LOAD, len(self.tables) - 1)
+        self.op(OP_TABLE_LOAD, self.table_set(table))
         self.table = table.copy()
 
     def table_live(self, table):
-        self.tables.append(list(table.words))
-        self.op(OP_TABLE_LIVE, len(self.tables) - 1)
+        self.op(OP_TABLE_LIVE, self.table_set(table))
         self.table = table.copy()
 
     # traffic
@@ -418,7 +432,10 @@ class Scenario:
             other = engine.copy()
             results = [other.process(segment, first), engine.process(segment, second)]
             costs = max(other.costs, engine.costs, key=len)
-            self.split_flows.add(key)
+            if results[0] != results[1] or not same_context(other, engine, segment):
+                self.split_flows.add(key)
+            else:
+                self.split_flows.discard(key)
         self.timeline.segment(segment, costs, step)
         if entry["results"] is None:
             entry["results"] = results
@@ -464,6 +481,15 @@ class Scenario:
             for row in range(0, TABLE_WORDS, 8):
                 table_lines.append(" ".join(f"{word:08x}" for word in words[row:row + 8]))
         write_lines(prefix + "_tables.hex", table_lines)
+
+
+def same_context(first, second, segment):
+    # a stream may go on past a segment that both tables leave alike
+    if segment.hint == HINT_DNS_UDP:
+        return True
+    one = first.contexts[segment.flow]
+    other = second.contexts[segment.flow]
+    return one.expected == other.expected and vars(one.stream) == vars(other.stream)
 
 
 def pack_events(counts):
@@ -1032,11 +1058,41 @@ def dns_phases(scenario):
                              rng.getrandbits(32))
     long_phase = scenario.phase(long_names)
 
-    for number in (edge_phase, tcp_phase, catch_up_phase, ahead_phase, among_phase, long_phase):
+    for number in (edge_phase, tcp_phase, catch_up_phase, ahead_phase, among_phase):
         scenario.play(number)
         scenario.op(OP_WAIT_IDLE)
         scenario.op(OP_COUNTER_CHECK)
+
+    # a label past the end of a one-byte last beat, counted with the long names
+    scenario.play(long_phase)
+    scenario.op(OP_WAIT_IDLE)
+    scenario.play(scenario.phase(past_keep_names()))
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+# Bytes that the lane drives past tkeep of a segment's last beat
+PAST_KEEP = bytes(range(0xE1, 0xEB))
+
+
+def past_keep_names():
+    # The second name's 55-byte label runs from byte 43 past the 65-byte
+    # first segment, whose last beat holds 0xe1 to 0xea in lanes 1 to 10.
+    # Its first record takes bytes 43 to 74 in the second segment.
+    data = dns_tcp([dns_query(dns_name("first.dns"), 1),
+                    dns_query(dns_name((string.ascii_lowercase * 3)[:55]), 2, extra=bytes(42))])
+    assert len(data) == 146 and data[29:31] == b"\x00\x73" and data[43] == 55 and data[99] == 0
+    segments = []
+    for lane in range(LANES):
+        segments += [Segment(lane, 77, 0, 1000, HINT_DNS_TCP, data[:65], beyond=PAST_KEEP),
+                     Segment(lane, 77, 0, 1065, HINT_DNS_TCP, data[65:])]
+
+    probe = Engine(0)
+    records = probe.process(segments[0], standard_table())[0] + probe.process(segments[1], standard_table())[0]
+    assert [(record.chain, record.seq, record.data, record.last) for record in records[1:]] == \
+        [(0, 1065, data[43:75], False), (1, 1065, data[75:100], True)]
+    return segments
 
 
 # ============================================================================
@@ -1176,8 +1232,33 @@ def tls_phases(scenario):
     scenario.op(OP_COUNTER_CHECK)
     scenario.play(every_cut_phase)
     scenario.op(OP_WAIT_IDLE)
+
+    # a server name past the end of a 17-byte last beat, beats two to four cycles apart
+    scenario.play(scenario.phase(past_keep_hellos(rng)))
+    scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+def past_keep_hellos(rng):
+    # The 291-byte name starts at byte 155, so its chain 4 runs from byte 283
+    # past the 305-byte first segment to lane 26 of that segment's last beat,
+    # where the lane drives 0xe1 to 0xea past tkeep.
+    name = (string.ascii_lowercase * 12)[:291]
+    hello = tls_client_hello([tls_extension(13, bytes(44)), tls_server_name(name)])
+    assert hello.index(name.encode()) == 155
+    segments = []
+    for lane in range(LANES):
+        for spacing in (2, 3, 1):
+            seq = rng.getrandbits(32)
+            segments += [Segment(lane, 209 + spacing, 0, seq, HINT_TLS, hello[:305], spacing=spacing, beyond=PAST_KEEP),
+                         Segment(lane, 209 + spacing, 0, (seq + 305) & 0xFFFFFFFF, HINT_TLS, hello[305:338])]
+
+    probe = Engine(0)
+    records = probe.process(segments[0], standard_table())[0] + probe.process(segments[1], standard_table())[0]
+    assert [(record.chain, record.seq, record.data) for record in records[4:]] == \
+        [(4, segments[1].seq, hello[283:315])] and len(records) == 5
+    return segments
 
 
 # ============================================================================
@@ -2057,7 +2138,66 @@ def table_phases(scenario):
     scenario.table_live(without_host)
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
+
+    # Writes that enable an entry whose old mask is zero, during full-rate
+    # traffic. Old and new table agree on every segment, so the records and
+    # counters are those of either. Each write reaches the engines about 100
+    # cycles after the play, in the middle of the second segment.
+    keep = standard_table()
+    keep.set_entry(5, "keep", 0x00, CLASS_COUNT)
+    keep.set_entry(7, "keep", 0x00, CLASS_COUNT)
+    for index, (entry, mask) in enumerate(KEEP_MASKS):
+        enabled = keep.copy()
+        enabled.write(WORD_MASK + entry, mask)
+        segments = [Segment(lane, 250 + index, 0, (seq * SEGMENT_BYTES) & 0xFFFFFFFF, HINT_NONE, b"z" * SEGMENT_BYTES)
+                    for lane in range(LANES) for seq in range(3)]
+        scenario.load_table(keep)
+        scenario.play(agreeing_phase(scenario, segments, keep, enabled))
+        scenario.op(OP_WAIT_CYCLES, 70)
+        scenario.table_live(enabled)
+        scenario.op(OP_WAIT_IDLE)
+
+    # Requests cut after "GE" while "GEX " is enabled, the only method entry.
+    # The lanes start a cycle apart, so that they meet the write at each of
+    # the four cycles of a request. One counter check follows both cases.
+    gex = standard_table()
+    gex.set_entry(0, "GEX ", 0x00, CLASS_METHOD)
+    for entry in (1, 2, 3):
+        gex.write(WORD_MASK + entry, 0)
+    enabled = gex.copy()
+    enabled.write(WORD_MASK, 0xFFFFFFFF)
+    request = b"GET /x HTTP/1.1\r\n\r\n"
+    segments = []
+    for lane in range(LANES):
+        pieces = []
+        for index in range(40):
+            pieces += stream(lane, 40 + index, 0, HINT_HTTP, request, [2], rng.getrandbits(32))
+        pieces[0].gap = lane
+        segments += pieces
+    scenario.load_table(gex)
+    scenario.play(agreeing_phase(scenario, segments, gex, enabled))
+    scenario.op(OP_WAIT_CYCLES, 40)
+    scenario.table_live(enabled)
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
     return scenario
+
+
+# entry and mask word of each write from a zero mask
+KEEP_MASKS = [(5, 0x0000FFFF), (5, 0x00FFFFFF), (5, 0x000000FF), (7, 0x0000FFFF)]
+
+
+def agreeing_phase(scenario, segments, old, new):
+    # A phase whose every segment gives the same records, events and stream
+    # state under both tables. The state holds the classes found at every
+    # stream position, so a table chosen beat by beat gives the same as well.
+    probe = [scenario.engines[lane].copy() for lane in range(LANES)]
+    other = [engine.copy() for engine in probe]
+    for segment in segments:
+        one, two = probe[segment.lane], other[segment.lane]
+        assert one.process(segment, old) == two.process(segment, new) and same_context(one, two, segment), \
+            f"{scenario.name}: the tables disagree on a segment"
+    return scenario.phase(segments, alternative=(old, new))
 
 
 # ============================================================================
