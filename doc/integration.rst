@@ -182,10 +182,12 @@ beats it accepts up to and including the first one with tlast, so upstream
 sends a one-beat flush segment first where no segment may be lost.
 Core-domain registers answer ERROR until the fabric domain sees the core
 domain out of reset in STATUS bit 0. The first AHB-Lite transfer after a
-fabric reset may start in the first fabric cycle after the release. The
-resets may be asserted together, in either order (interface specification,
-sections 3.2 and 7). In test mode each synchronizer and each regional copy
-passes its reset pin through (section 7).
+fabric reset may start in the first fabric cycle after the release, and a
+core-domain transfer waits until the core domain has ended any access that
+the reset cut. The resets may be asserted together, in either order
+(interface specification, sections 3.2 and 7). In test mode each
+synchronizer and each regional copy passes its reset pin through
+(section 7).
 
 4 Port budgets
 ==============
@@ -427,7 +429,9 @@ as the following table gives (implementation plan, section 3).
    Registered reset of each domain           Synchronizer  Held low at least 32 ns, enters the other domain through
                                                            a two-flop synchronizer
    Access request and acknowledge            Synchronizer  Four-phase handshake, each side holding its level until
-                                                           the other's answer has passed a two-flop synchronizer
+                                                           the other's answer has passed a two-flop synchronizer.
+                                                           An access that a fabric reset cuts holds acknowledge
+                                                           high until it ends
    Held address, write flag and write data   Qualified     Loaded while request and acknowledge are low, taken when
                                                            the synchronized request starts an access
    Core read data                            Qualified     Loaded a core cycle before acknowledge rises, taken when

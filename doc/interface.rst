@@ -548,7 +548,9 @@ the AHB-Lite slave to idle, with ``ahb_hreadyout`` high and ``ahb_hresp`` low,
 and leaves the core domain untouched: the table, counters and traffic go on. A
 write in flight when the fabric reset asserts is either applied completely or
 not at all. The first transfer after the release may start in the first
-fabric cycle after ``fabric_rst_n`` rises.
+fabric cycle after ``fabric_rst_n`` rises, and a core-domain transfer then
+waits, with ``ahb_hreadyout`` low, until the core domain has ended any access
+that the reset cut.
 
 7.3 Both resets
 ---------------

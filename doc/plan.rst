@@ -730,11 +730,14 @@ merges flops with the same inputs, which left one reset register for all
 four engines, so the copies, their stage flops and the engines' registers
 are kept. The keyword
 table's master copy sits in the core domain, and AHB accesses reach it through
-a four-phase handshake with held data. An address phase that arrives while the
-fabric reset is being released is held and served after the release. The hold
-outlives a low synchronizer output only in the two cycles after its address
-phase, so a hold that a new fabric reset meets, or a state that comes up as
-HOLD at power-up, returns to idle during the reset.
+a four-phase handshake with held data. When a fabric reset cuts a request
+before its acknowledge, the core raises the acknowledge at once and holds it
+until the access has ended, so the next request waits for that access. An
+address phase that arrives while the fabric reset is being released is held
+and served after the release. The hold outlives a low synchronizer output
+only in the two cycles after its address phase, so a hold that a new fabric
+reset meets, or a state that comes up as HOLD at power-up, returns to idle
+during the reset.
 
 4 Floorplan
 ===========

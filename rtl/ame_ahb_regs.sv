@@ -146,7 +146,9 @@ module ame_ahb_regs
 
       // The request rises two cycles after the held data is loaded. A fabric
       // reset reaches this logic two cycles after the pin, so a write whose
-      // data was taken from a master already in reset never launches.
+      // data was taken from a master already in reset never launches. After
+      // a fabric reset, acknowledge stays high until the core has ended the
+      // access that the reset cut, so the launch waits for that access.
       CORE_WAIT: begin
         if (!core_active) begin
           state_next    = ERROR;

@@ -96,11 +96,18 @@ module ame_core_regs
           end
         end
 
+        // A request that falls before its acknowledge was cut by a fabric
+        // reset. The access still runs to its end, and acknowledge rises
+        // at once and stays high until then, so the fabric side launches
+        // no new request into it.
         LOAD: begin
           if (!table_write || settled) begin
             state          <= EXECUTE;
             cfg_valid      <= table_write;
             clear_counters <= command_write & (command_address == 10'h0C0);
+          end
+          if (!request_sync) begin
+            acknowledge <= 1'b1;
           end
         end
 
@@ -183,7 +190,7 @@ module ame_core_regs
   // Read data has no reset and changes only between acknowledges, because
   // the fabric side may still be sampling it when a core reset asserts.
   always_ff @(posedge clk) begin
-    if (state == LOAD) begin
+    if (state == LOAD && request_sync) begin
       read_data <= read_value;
     end
   end

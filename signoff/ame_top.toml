@@ -110,7 +110,7 @@ reason = "the registered reset of each domain is held low for at least 32 ns and
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_regs.request", "u_core_regs.acknowledge"]
-reason = "four-phase handshake, in which each side holds its level until the other's answer has come back through a two-flop ame_sync"
+reason = "four-phase handshake, in which each side holds its level until the other's answer has come back through a two-flop ame_sync. An access that a fabric reset cuts holds acknowledge high until it ends, so the fabric side launches no request into it"
 
 [[crossing]]
 scheme = "qualified"
