@@ -103,8 +103,8 @@ reason = "fabric reset pin into its own ame_reset_sync, which releases it on fab
 # each domain's reset read as a status by the other
 [[crossing]]
 scheme = "synchroniser"
-from   = ["engine_reset_n[0]", "fabric_reset_n"]
-reason = "the registered reset of each domain is held low for at least 32 ns and enters the other domain through a two-flop ame_sync as core_active and fabric_active (interface specification, sections 7.1 and 7.2). Synthesis merges core_reset_n with its twin engine_reset_n[0]"
+from   = ["u_register_reset.rst_n", "fabric_reset_n"]
+reason = "the registered reset of each domain is held low for at least 32 ns and enters the other domain through a two-flop ame_sync as core_active and fabric_active (interface specification, sections 7.1 and 7.2). The core side's is the last flop of the core registers' reset copy, which also resets ame_core_regs"
 
 # register access handshake
 [[crossing]]
