@@ -576,8 +576,10 @@ and leaves the core domain untouched: the table, counters and traffic go on. A
 write in flight when the fabric reset asserts is either applied completely or
 not at all. The first transfer after the release may start in the first
 fabric cycle after ``fabric_rst_n`` rises, and then waits until the slave
-leaves reset (section 6.1). Outside a reset, ``fabric_clk`` may stop while no
-transfer is in progress.
+leaves reset (section 6.1). A core-domain transfer then also waits, with
+``ahb_hreadyout`` low, until the core domain has ended any access that the
+reset cut. Outside a reset, ``fabric_clk`` may stop while no transfer is in
+progress.
 
 7.3 Both resets
 ---------------
