@@ -2580,6 +2580,22 @@ def rates_phases(scenario):
         step = scenario.play(scenario.phase(segments))
         scenario.op(OP_WAIT_IDLE)
         assert not scenario.window_of(step)["past"], f"{scenario.name}: turn case past the tolerance"
+
+    # mixes on lane 0 that the model places inside table 1, each from empty backlogs
+    requests = plain_turns(rng, 0, 100)
+    step = scenario.play(scenario.phase(requests))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("engine", 0): 4, ("ahead", None): 2})
+
+    labels = label_streams(rng, 0, (3, 6))
+    step = scenario.play(scenario.phase(labels))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("dns0", 0): 4, ("engine", 0): 4})
+
+    hello = skipped_hello(rng, 0, 40)
+    step = scenario.play(scenario.phase(hello))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("tls", 0): 5, ("engine", 0): 7})
     scenario.op(OP_COUNTER_CHECK)
     return scenario
 
@@ -2606,6 +2622,65 @@ def turn_requests(rng, lane, first_flow, flows, gap, plain, size, length=439):
                 segments.append(filler(lane, first_flow + flows, BEAT_BYTES, plain_seq, plain_seq, gap=gap))
                 plain_seq = (plain_seq + BEAT_BYTES) & 0xFFFFFFFF
     return segments
+
+
+# ============================================================================
+# Run tolerance: mixes inside table 1
+# ============================================================================
+
+def plain_turns(rng, lane, first_flow, count=60):
+    # A request of a method and a target record, then a plain segment, each
+    # on a flow of its own. A plain segment costs no backlog.
+    segments = []
+    for index in range(count):
+        flow = first_flow + 2 * index
+        segments.append(Segment(lane, flow, 0, rng.getrandbits(32), HINT_HTTP, b"GET /a HTTP/1.1\r\n\r\n"))
+        segments.append(filler(lane, flow + 1, BEAT_BYTES, rng.getrandbits(32), rng.getrandbits(32)))
+    return segments
+
+
+def label_streams(rng, lane, flows, inside=30):
+    # DNS over TCP streams of one walker in one-byte segments, each a message
+    # of 4096 bytes whose name opens with a label of 63 at stream byte 14.
+    # The bytes up to the label length, which carry the walk's two steps,
+    # go 4 cycles apart, so the walker is back at 3 when the label starts.
+    # Inside the label each segment costs 3 and comes 3 cycles after the last.
+    assert len({flow % TOLERANCE.dns_walkers for flow in flows}) == 1
+    data = {flow: dns_tcp([dns_query(b"", flow)[:12] + bytes([63]) + word(rng, 63, 63).encode()
+                           + bytes(4096 - 76)]) for flow in flows}
+    seqs = {flow: rng.getrandbits(32) for flow in flows}
+    segments = []
+    for offset in range(15 + inside):
+        for flow in flows:
+            segments.append(Segment(lane, flow, 0, (seqs[flow] + offset) & 0xFFFFFFFF, HINT_DNS_TCP,
+                                    data[flow][offset:offset + 1], gap=3 if offset < 15 else 2))
+    return segments
+
+
+# Two- and three-beat pieces of a cipher suite list, each 3 by table 1,
+# and the lane's 3 or 4 cycles for it
+SKIPPED_PIECES = [2, 3, 2, 2, 3] * 6
+
+
+def skipped_hello(rng, lane, flow):
+    # The first two beats hold the session and cipher suite lengths, every
+    # later piece lies inside the suite list, and the last segment reads
+    # the compression, extensions and server_name fields in its beat 1.
+    inside = BEAT_BYTES * sum(SKIPPED_PIECES)
+    suites = (2 * BEAT_BYTES + inside + BEAT_BYTES - 46) // 2
+    hello = tls_client_hello([tls_server_name("skipped.example")], session=0, suites=suites)
+    list_end = 46 + 2 * suites
+    assert list_end == 3 * BEAT_BYTES + inside and len(hello) - list_end < BEAT_BYTES
+    sizes = [2 * BEAT_BYTES] + [BEAT_BYTES * beats for beats in SKIPPED_PIECES]
+    return stream(lane, flow, 0, HINT_TLS, hello, sizes, rng.getrandbits(32))
+
+
+def expect_inside(scenario, step, peaks):
+    window = scenario.window_of(step)
+    assert not window["past"], f"{scenario.name}: mix past the tolerance ({'; '.join(window['past'])})"
+    for (name, lane), value in peaks.items():
+        found = scenario.peaks(step).get((name, lane), 0.0)
+        assert found == value, f"{scenario.name}: {name} peak {found} on lane {lane}, {value} intended"
 
 
 # ============================================================================
