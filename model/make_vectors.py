@@ -47,6 +47,7 @@ OP_STALL_FIGURE  = 23
 OP_SCAN          = 24
 OP_COUNTER_ALIKE = 25
 OP_ALIKE         = 26
+OP_HELD_RESET    = 28
 
 SCAN_ENABLE = 1
 SCAN_TEST   = 2
@@ -320,7 +321,7 @@ class Scenario:
             self.timeline.drain()
         elif code == OP_EXPORT:
             self.timeline.set_export(a, b)
-        elif code == OP_EXPORT_RATE:
+        elif code in (OP_EXPORT_RATE, OP_HELD_RESET):
             self.timeline.set_export(EXPORT_READY)
         elif code == OP_CORE_RESET or (code == OP_RESET_SWEEP and a != SWEEP_FABRIC):
             self.timeline.reset()
@@ -1816,7 +1817,41 @@ def fabric_reset_phases(scenario):
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
     scenario.op(OP_TABLE_CHECK)
+
+    # A table write waits behind full engines and a held export, a fabric
+    # reset cuts it, and the first transfer after the release is a write of
+    # another word with a read behind it, or a read.
+    scenario.load_table(held_table())
+    for variant, (held_value, first_value) in enumerate(HELD_WRITES):
+        requests = [record_segment(rng, lane, 3, HELD_REQUESTS * variant + index)
+                    for lane in range(LANES) for index in range(HELD_REQUESTS)]
+        number = scenario.phase(requests)
+        scenario.op(OP_EXPORT, EXPORT_HOLD)
+        scenario.play(number)
+        scenario.op(OP_HELD_RESET, variant, held_value, first_value)
+        scenario.op(OP_WAIT_IDLE)
+        scenario.op(OP_COUNTER_CHECK)
+        scenario.op(OP_TABLE_CHECK)
     return scenario
+
+
+# TABLE[7] written behind the held export, then TABLE[6] written or TABLE[5] read
+HELD_WRITES   = [(0x12340000, 0xAB010316), (0x56780000, 0)]
+HELD_REQUESTS = 48
+
+
+def held_table():
+    # Entries 6 and 7 are disabled, so writes to their patterns change no parse.
+    table = KeywordTable.build([
+        ("GET ", 0xFF, CLASS_METHOD),
+        ("POST", 0xFF, CLASS_METHOD),
+        ("HEAD", 0xFF, CLASS_METHOD),
+        ("PUT ", 0xFF, CLASS_METHOD),
+        ("Host", 0xDF, CLASS_HOST),
+        ("HTTP", 0xFF, CLASS_STATUS),
+    ])
+    table.set_entry(6, bytes.fromhex("16030100"), 0, CLASS_COUNT)
+    return table
 
 
 # ============================================================================

@@ -893,6 +893,120 @@ module ame_tb;
   endtask
 
   // ==========================================================================
+  // Fabric reset over a table write held by full engines
+  // ==========================================================================
+
+  localparam int HELD_WORD    = 7;
+  localparam int FIRST_WORD   = 6;
+  localparam int READ_WORD    = 5;
+  localparam int STILL_CYCLES = 100;
+
+  task automatic wait_lanes_still();
+    int beats;
+    int last_beats;
+    int quiet;
+    last_beats = -1;
+    quiet      = 0;
+    for (int waited = 0; waited < WAIT_TIMEOUT && quiet < STILL_CYCLES; waited++) begin
+      @(negedge core_clk);
+      beats = g_lane[0].u_lane.beats_accepted + g_lane[1].u_lane.beats_accepted
+            + g_lane[2].u_lane.beats_accepted + g_lane[3].u_lane.beats_accepted;
+      quiet      = (beats == last_beats) ? quiet + 1 : 0;
+      last_beats = beats;
+    end
+    if (quiet < STILL_CYCLES) fail("held write: the lanes still move behind the held export");
+  endtask
+
+  // The held export fills the block until no lane moves, so a write of
+  // TABLE[7] waits (interface specification, section 6.3). A fabric reset
+  // cuts it, and the transfer armed for the release, a write of TABLE[6]
+  // with a read behind it or a read of TABLE[5], starts in the first fabric
+  // cycle after it. The export moves again once those have started.
+  task automatic held_reset(int variant, logic [31:0] held_value, logic [31:0] first_value);
+    int          resp;
+    int          write_resp;
+    int          read_resp;
+    logic [31:0] rdata;
+    int          held_id;
+    int          first_id;
+    int          read_id;
+    logic [31:0] old_held;
+    logic [31:0] old_first;
+    logic [31:0] expected;
+    int          span;
+    int          later [2] = '{FIRST_WORD, READ_WORD};
+
+    wait_lanes_still();
+    if (!lanes_busy()) fail("held write: the lanes drained behind the held export");
+    $display("NOTE held write: lanes still with %0d %0d %0d %0d segments waiting", g_lane[0].u_lane.waiting(),
+             g_lane[1].u_lane.waiting(), g_lane[2].u_lane.waiting(), g_lane[3].u_lane.waiting());
+    old_held  = shadow[HELD_WORD];
+    old_first = shadow[FIRST_WORD];
+
+    @(posedge fabric_clk);
+    held_id = u_ahb.push(KIND_SLAVE, 1'b1, 12'(4 * HELD_WORD), held_value);
+    repeat (20) @(posedge fabric_clk);
+    if (u_ahb.done(held_id)) fail("held write: TABLE[7] write ended with the export held and the engines full");
+
+    reset_edge_time();
+    fabric_rst_n = 1'b0;
+    if (variant == 0) begin
+      first_id = u_ahb.push(KIND_SLAVE, 1'b1, 12'(4 * FIRST_WORD), first_value, 3'd2, 2'd2, ARM_FABRIC);
+      read_id  = u_ahb.push(KIND_SLAVE, 1'b0, 12'(4 * FIRST_WORD), '0);
+    end else begin
+      first_id = u_ahb.push(KIND_SLAVE, 1'b0, 12'(4 * READ_WORD), '0, 3'd2, 2'd2, ARM_FABRIC);
+    end
+    #(RESET_MINIMUM_NS);
+    fabric_rst_n = 1'b1;
+
+    repeat (16) @(posedge fabric_clk);
+    u_export.set_mode(0, 100);
+    wait_transfer(held_id, resp, rdata);
+    wait_transfer(first_id, resp, rdata);
+    if (u_ahb.results[first_id].start_cycle == 0) fail("held write: first transfer after the fabric reset did not start");
+    span = int'(u_ahb.results[first_id].end_cycle - u_ahb.results[first_id].start_cycle);
+
+    // An ERROR leaves the word as it was or written whole.
+    if (variant == 0) begin
+      write_resp = resp;
+      wait_transfer(read_id, read_resp, rdata);
+      $display("NOTE held write: TABLE[6] write answered %0d in %0d core cycles, the read behind it %0d with %08h",
+               write_resp, span, read_resp, rdata);
+      if (write_resp == RESP_OKAY || rdata === first_value) expected = first_value;
+      else                                                  expected = old_first;
+      if (write_resp == RESP_ABORTED) fail("held write: TABLE[6] write after the fabric reset never ended");
+      if (read_resp != RESP_OKAY)
+        fail($sformatf("held write: read of TABLE[6] behind the write answered %0d", read_resp));
+      else if (rdata !== expected)
+        fail($sformatf("held write: TABLE[6] write after the fabric reset answered %0d, the read behind it gave %08h, expected %08h",
+                       write_resp, rdata, expected));
+      shadow[FIRST_WORD] = expected;
+    end else begin
+      $display("NOTE held write: TABLE[5] read answered %0d in %0d core cycles with %08h", resp, span, rdata);
+      if (resp == RESP_ABORTED) fail("held write: TABLE[5] read after the fabric reset never ended");
+      if (resp == RESP_OKAY && rdata !== shadow[READ_WORD])
+        fail($sformatf("held write: TABLE[5] read after the fabric reset gave %08h, expected %08h",
+                       rdata, shadow[READ_WORD]));
+    end
+
+    // The words again once the lanes have drained. Later checks take them
+    // as read, so that a lost write is reported here alone.
+    wait_lanes();
+    foreach (later[i]) begin
+      access(1'b0, 12'(4 * later[i]), '0, 3'd2, resp, rdata);
+      if (resp != RESP_OKAY || rdata !== shadow[later[i]])
+        fail($sformatf("held write: later read of TABLE[%0d] answered %0d with %08h, expected %08h",
+                       later[i], resp, rdata, shadow[later[i]]));
+      if (resp == RESP_OKAY) shadow[later[i]] = rdata;
+    end
+    access(1'b0, 12'(4 * HELD_WORD), '0, 3'd2, resp, rdata);
+    if (resp != RESP_OKAY || (rdata !== old_held && rdata !== held_value))
+      fail($sformatf("held write: TABLE[7] answered %0d with %08h, expected %08h or %08h",
+                     resp, rdata, old_held, held_value));
+    shadow[HELD_WORD] = rdata;
+  endtask
+
+  // ==========================================================================
   // Register map
   // ==========================================================================
 
@@ -1032,6 +1146,7 @@ module ame_tb;
   localparam int OP_SCAN           = 24;
   localparam int OP_COUNTER_ALIKE  = 25;
   localparam int OP_ALIKE          = 26;
+  localparam int OP_HELD_RESET     = 28;
 
   realtime watchdog_limit = 200000.0;
 
@@ -1108,6 +1223,7 @@ module ame_tb;
         OP_TABLE_REWRITE: table_rewrite(a);
         OP_BUBBLES:       bubbles(a, b[0]);
         OP_WATCHDOG:      watchdog_limit = real'(a);
+        OP_HELD_RESET:    held_reset(a, b, c);
         default:          fail($sformatf("unknown program step %0d", op));
       endcase
     end

@@ -126,6 +126,10 @@ module ame_tb_lane #(
     return (active || queue.size() != 0) && !held;
   endfunction
 
+  function automatic int waiting();
+    return queue.size();
+  endfunction
+
   function automatic void load_item(int index);
     active = 1'b1;
     item   = index;
