@@ -254,7 +254,7 @@ restore-latency-netlist:
 # ============================================================================
 # Own simulations
 # ============================================================================
-.PHONY: four-state scan-shift bench-cut-gate
+.PHONY: four-state scan-shift bench-cut-gate lane-rate
 
 # Reset simulation of the RTL from unknown flops, in Icarus
 FOUR_STATE_ARGS ?=
@@ -267,6 +267,11 @@ CUT_GATE ?= u_engine1.g_dns[0].u_dns_walker.u_window.g_entry[0].u_gate
 
 bench-cut-gate:
 	scripts/bench_cut_gate.sh '$(CUT_GATE)'
+
+# Lane cycles per one-beat segment by kind, from the bench's rate program,
+# which is not one of sign-off's runs
+lane-rate:
+	scripts/lane_rate.sh
 
 # Shift through the engine's chains. The netlist is written from the placed
 # database unless SCAN_NETLIST names one.

@@ -47,6 +47,7 @@ OP_STALL_FIGURE  = 23
 OP_SCAN          = 24
 OP_COUNTER_ALIKE = 25
 OP_ALIKE         = 26
+OP_LANE_RATE     = 27
 OP_HELD_RESET    = 28
 
 SCAN_ENABLE = 1
@@ -2955,6 +2956,55 @@ def scan_resets(scenario):
 
 
 # ============================================================================
+# Lane rate, a measurement outside sign-off's runs
+# ============================================================================
+
+RATE_SEGMENTS = 300
+RATE_BYTES    = 16
+
+RATE_PLAIN      = 0
+RATE_TLS_NEW    = 1
+RATE_TLS_STREAM = 2
+RATE_DNS_STREAM = 3
+RATE_TLS_SUITES = 4
+
+
+def rate_segments(rng, kind, lane=0):
+    # one-beat segments of 16 bytes, each offered in the cycle after the last tlast
+    count = RATE_SEGMENTS
+    sizes = [RATE_BYTES] * count
+    refused = b"\x17\x03\x03" + bytes(RATE_BYTES - 3)
+    if kind == RATE_PLAIN:
+        return [filler(lane, index % 256, RATE_BYTES, rng.getrandbits(32), rng.getrandbits(32))
+                for index in range(count)]
+    if kind == RATE_TLS_NEW:
+        # byte 0 is not 0x16, so each stream ends its walk at once
+        return [Segment(lane, index % 256, 0, rng.getrandbits(32), HINT_TLS, refused) for index in range(count)]
+    if kind == RATE_TLS_STREAM:
+        # the same refused stream, going on
+        return stream(lane, 2, 0, HINT_TLS, refused * count, sizes, rng.getrandbits(32))
+    if kind == RATE_TLS_SUITES:
+        # every segment past the first three lies inside the cipher suite list
+        hello = tls_client_hello([tls_server_name("rate.example")], session=0, suites=RATE_BYTES * count // 2)
+        return stream(lane, 1, 0, HINT_TLS, hello[:RATE_BYTES * count], sizes, rng.getrandbits(32))
+    # every segment past the first two lies behind the name, inside its message
+    data = dns_tcp([dns_query(dns_name("a"), 1, extra=bytes(RATE_BYTES * count))])
+    return stream(lane, 3, 0, HINT_DNS_TCP, data[:RATE_BYTES * count], sizes, rng.getrandbits(32))
+
+
+def rate_phases(scenario):
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 60000)
+    scenario.load_table(standard_table())
+    for kind in (RATE_PLAIN, RATE_TLS_NEW, RATE_TLS_STREAM, RATE_DNS_STREAM, RATE_TLS_SUITES):
+        scenario.play(scenario.phase(rate_segments(rng, kind)))
+        scenario.op(OP_WAIT_IDLE)
+        scenario.op(OP_LANE_RATE, 0, kind)
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -2973,6 +3023,7 @@ RUNS = {
     "tolerance":   [(tolerance_phases, 1313), (rates_phases, 1616), (margin_phases, 1919)],
     "revision":    [(revision_phases, 1414), (entries_phases, 1515)],
     "scan":        [(scan_phases, 1717)],
+    "rate":        [(rate_phases, 2020)],
 }
 
 

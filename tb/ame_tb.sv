@@ -563,6 +563,43 @@ module ame_tb;
     if (flags & WINDOW_FIGURE) figure_cycles += total;
   endtask
 
+  // Cycles from the first beat of a window's first segment on one lane to
+  // that of its last, over the segments less one
+  task automatic lane_rate(int lane, int kind);
+    string       names [5] = '{"plain", "tls_new_flow", "tls_one_flow", "dns_tcp_one_flow", "tls_one_flow_in_suites"};
+    int          segments;
+    logic [63:0] first;
+    logic [63:0] last;
+    case (lane)
+      0: begin
+        segments = g_lane[0].u_lane.window_segments;
+        first    = g_lane[0].u_lane.window_first;
+        last     = g_lane[0].u_lane.window_last;
+      end
+      1: begin
+        segments = g_lane[1].u_lane.window_segments;
+        first    = g_lane[1].u_lane.window_first;
+        last     = g_lane[1].u_lane.window_last;
+      end
+      2: begin
+        segments = g_lane[2].u_lane.window_segments;
+        first    = g_lane[2].u_lane.window_first;
+        last     = g_lane[2].u_lane.window_last;
+      end
+      default: begin
+        segments = g_lane[3].u_lane.window_segments;
+        first    = g_lane[3].u_lane.window_first;
+        last     = g_lane[3].u_lane.window_last;
+      end
+    endcase
+    if (segments < 2) begin
+      fail($sformatf("lane rate %s: %0d segments on lane %0d", names[kind], segments, lane));
+      return;
+    end
+    $display("NOTE lane_cycles_per_segment %0.2f %s, lane %0d, %0d segments",
+             real'(last - first) / real'(segments - 1), names[kind], lane, segments);
+  endtask
+
   task automatic stall_figure();
     $display("FIGURE ingress_extra_stall_cycles %0d", figure_cycles);
     if (figure_cycles != 0) fail($sformatf("%0d extra stall cycles in the workload's measured phases", figure_cycles));
@@ -1146,6 +1183,7 @@ module ame_tb;
   localparam int OP_SCAN           = 24;
   localparam int OP_COUNTER_ALIKE  = 25;
   localparam int OP_ALIKE          = 26;
+  localparam int OP_LANE_RATE      = 27;
   localparam int OP_HELD_RESET     = 28;
 
   realtime watchdog_limit = 200000.0;
@@ -1223,6 +1261,7 @@ module ame_tb;
         OP_TABLE_REWRITE: table_rewrite(a);
         OP_BUBBLES:       bubbles(a, b[0]);
         OP_WATCHDOG:      watchdog_limit = real'(a);
+        OP_LANE_RATE:     lane_rate(a, b);
         OP_HELD_RESET:    held_reset(a, b, c);
         default:          fail($sformatf("unknown program step %0d", op));
       endcase

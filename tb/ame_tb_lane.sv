@@ -67,6 +67,9 @@ module ame_tb_lane #(
   int held_cycles;
   int beats_accepted;
   int segments_accepted;
+  int window_segments;
+  logic [63:0] window_first;
+  logic [63:0] window_last;
   int errors;
 
   function automatic void play(int phase, int repeats);
@@ -82,9 +85,10 @@ module ame_tb_lane #(
   endfunction
 
   function automatic void stall_start();
-    measuring    = 1'b1;
-    stall_cycles = 0;
-    held_cycles  = 0;
+    measuring       = 1'b1;
+    stall_cycles    = 0;
+    held_cycles     = 0;
+    window_segments = 0;
   endfunction
 
   function automatic void set_quiet(bit value);
@@ -260,6 +264,9 @@ module ame_tb_lane #(
     held_cycles    = 0;
     beats_accepted = 0;
     segments_accepted = 0;
+    window_segments = 0;
+    window_first = '0;
+    window_last  = '0;
     errors = 0;
   end
 
@@ -327,6 +334,11 @@ module ame_tb_lane #(
         token_valid   <= 1'b1;
         token_segment <= 16'(item);
         token_cycle   <= cycle;
+        if (measuring) begin
+          if (window_segments == 0) window_first = cycle;
+          window_last = cycle;
+          window_segments++;
+        end
       end
       beat++;
       if (tlast) begin
