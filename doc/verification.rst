@@ -363,8 +363,8 @@ Plusargs            What is driven and checked                                  
                     export, more than the FIFO holds. Random part: mixed traffic
                     with random tvalid gaps, random descriptors on later beats
                     and random bytes past tkeep, export ready at 60%.
-+test=resets        Core reset part: first segments of unwritten flows with the    3.1, 7.1, 7.2,   R6, R7,
-                    power-up table; a core reset with two lanes held in            7.3              S4
++test=resets        Core reset part: first segments of unwritten flows with the    3.1, 6.1, 6.3,   R6, R7,
+                    power-up table; a core reset with two lanes held in            7.1, 7.2, 7.3    S4
                     mid-segment and two idle, checks during it (STATUS, ERROR on
                     counters, table and COUNT_CLEAR, ID and unmapped reads), an
                     access in the first fabric cycle after it, table and counters
@@ -376,9 +376,16 @@ Plusargs            What is driven and checked                                  
                     it; one more rewrite and a reset of 200 ns; a counter read in
                     the first fabric cycle after a third reset, which a fourth
                     reset cuts two cycles later, ends aborted and is not served
-                    after the release; table, traffic and counters untouched.
-                    Sweep part: fabric, core and both resets at 32 ns, asserted
-                    at every core cycle across one table write or counter read
+                    after the release; table, traffic and counters untouched. A
+                    write of TABLE[7] that waits behind full engines and a held
+                    export, cut by a fabric reset, with a write of TABLE[6] and a
+                    read behind it, or a read of TABLE[5], armed for the first
+                    fabric cycle after the release and the export moving 16
+                    fabric cycles later: the write takes effect by the end of its
+                    transfer or ends with ERROR, the reads and later reads see
+                    the words, and TABLE[7] holds its old or its new value. Sweep
+                    part: fabric, core and both resets at 32 ns, asserted at
+                    every core cycle across one table write or counter read
                     crossing to the core domain, after random traffic; the core
                     reset also up to 14 core cycles ahead of the transfer; both
                     resets 10 ns apart in either order; after each: the transfer
@@ -428,17 +435,23 @@ Plusargs            What is driven and checked                                  
                     two idle cycles apart. Turns: 439-byte requests of two and
                     three flows in turn in one-beat segments, back to back (one
                     idle cycle, the one after each tlast) and two idle cycles
-                    apart, and back to back with a one-beat plain segment
-                    behind each; three flows in turn in 40-byte segments back
-                    to back. The model places each of these windows inside
-                    table 1, so each must take 0 extra stall cycles. Margin
-                    part: four bursts on lane 0, each from a core reset, of
-                    ClientHellos whose five steps fall in beat 1 with server
-                    names of 4 to 40 bytes, back to back with DNS queries of 2
-                    to 4 beats whose one-label name ends in beat 0 and with
-                    HTTP segments of 1 to 4 beats. The TLS walker peaks at 7
-                    and the engine at 8, and the beat buffer fills to 15 or 16
-                    of its slots, so each must take 0 extra stall cycles.
+                    apart, and back to back with a one-beat plain segment behind
+                    each; three flows in turn in 40-byte segments back to back.
+                    Mixes on lane 0: one-beat requests of a method and a target
+                    record, each followed by a one-beat plain segment, 60 times,
+                    each segment on a flow of its own; two DNS over TCP streams
+                    of walker 0 (flows 3 and 6) in one-byte segments, 3 cycles
+                    apart inside a label of 63; a ClientHello cut into pieces of
+                    2 and 3 beats that lie inside a cipher suite list of 2,354
+                    bytes. The model places each of these windows inside table 1,
+                    so each must take 0 extra stall cycles. Margin part: four
+                    bursts on lane 0, each from a core reset, of ClientHellos
+                    whose five steps fall in beat 1 with server names of 4 to 40
+                    bytes, back to back with DNS queries of 2 to 4 beats whose
+                    one-label name ends in beat 0 and with HTTP segments of 1 to
+                    4 beats. The TLS walker peaks at 7 and the engine at 8, and
+                    the beat buffer fills to 15 or 16 of its slots, so each must
+                    take 0 extra stall cycles.
 +test=revision      Revision part: a request of flow F cut inside ``Host``, then   3.2, table 1,    R3, W2,
                     B of flow G and 0 to 7 more segments of other flows, then the  4.1, 4.3, 4.4,   V1 to V5,
                     rest of F's request, on all lanes with the export ready and    4.5, 4.6         E3, E4,
@@ -475,7 +488,7 @@ Plusargs            What is driven and checked                                  
 
 The cases in the following table close open items of the bench. Each gives
 its outcome on the RTL of 2a92eec, or of the commit named, and, where that
-failed, the fix.
+failed, the fix. A case marked open still fails its run.
 
 =========  ===========================================================  ================================================
 Run        Case                                                         Outcome on the RTL
@@ -531,7 +544,30 @@ tolerance  439-byte requests of two and three flows in turn in          Fail at 
                                                                         4495b8b. The six one-beat windows pass, and with
                                                                         4 segment entries in a copy of the RTL they take
                                                                         2 to 78
+tolerance  One-beat requests of a method and a target record, each      Fail at ad3e667: 45 extra stall cycles in window
+           followed by a one-beat plain segment, 60 times on lane 0,    77, none with a record queue held, records and
+           inside table 1 with E at 2 and 2 records ahead of the FIFO   counters correct. Engine 0 sends its records 2
+                                                                        and 3 cycles apart, 2 records in 5 cycles
+                                                                        against the 4 lane cycles of a pair. Open
+tolerance  Two DNS over TCP streams of walker 0 in one-byte segments,   Fail at ad3e667: 33 extra stall cycles in window
+           3 cycles apart inside a label of 63, the walker at 3         78. DNS walker 0 finishes one segment every 4
+                                                                        cycles against 3 lane cycles. Open
+tolerance  A ClientHello cut into 2- and 3-beat pieces that lie inside  Fail at ad3e667: 20 extra stall cycles in window
+           its cipher suite list, the TLS walker at 5 and the engine    79. The TLS walker finishes the pieces 4 to 6
+           at 7                                                         cycles apart against 3 or 4 lane cycles. Open
+resets     A write of TABLE[7] held by full engines and cut by a        Fail at ad3e667: the write ends OKAY in 137 core
+           fabric reset, then a write of TABLE[6] with a read behind    cycles, and the read behind it and a later read
+           it in the first fabric cycle after the release               give 00010316 for ab010316. Open
+resets     The same with a read of TABLE[5] as the first transfer       Fail at ad3e667: the read ends OKAY with
+           after the release                                            12340000, the old word of TABLE[7], for
+                                                                        50545448. Open
 =========  ===========================================================  ================================================
+
+The walker and record spacings of the open rows were read with probes in a
+scratch copy of the bench, which is not committed, because the bench drives
+and watches the ports only. On a scratch copy of the RTL whose core side
+drops an access that a fabric reset cuts while it waits, both resets cases
+pass. That copy is not committed either.
 
 4 Figures
 =========
@@ -595,15 +631,18 @@ the tests avoid the cases where another reading would give other results.
   since the cycles of its ``exp_tready`` are not known ahead.
 * Backlogs fall as fractions of a record, 1/2 a cycle, rather than by whole
   records every second cycle.
+* A transfer that starts right after a fabric reset, while the core domain
+  still ends an access that the reset cut, may end with ERROR. The bench
+  accepts that, and a write that ends so may then have taken effect or not.
 
 6 Own simulations
 =================
 
 Sign-off runs no four-state simulation and does not trace scan chains, so the
 project runs short simulations of its own in Icarus Verilog
-(``iverilog -g2012``). Each ends with a PASS or FAIL line and exits non-zero
-on FAIL or when no verdict is printed. Each has been seen to fail on a bad
-input, given below.
+(``iverilog -g2012``), and the lane rate of section 6.4 in Verilator. Each
+ends with a PASS or FAIL line and exits non-zero on FAIL or when no verdict
+is printed. Each has been seen to fail on a bad input, given below.
 
 6.1 Four-state reset
 --------------------
@@ -727,6 +766,39 @@ FAIL: 1 of 8 chains``. In tests/cases/top_scan_chain_across_clocks.v chain
 flops on 2 clocks``. CI runs both bad inputs, which need no database. The
 run on the placed top is not in CI, because CI builds only the top's
 synthesis.
+
+6.4 Lane rate
+-------------
+
+``make lane-rate`` runs ``scripts/lane_rate.sh``. It builds the bench in
+Verilator from the files of design.json, as sign-off's bench does, and runs
+the rate program (``+test=rate``), which is not one of sign-off's twelve
+runs. The program plays five windows on lane 0 with the export ready, each of
+300 one-beat segments of 16 bytes whose first beats are offered in the cycle
+after the last ``tlast``. For each window the bench prints ``NOTE
+lane_cycles_per_segment``, the cycles from the first beat of its first
+segment to that of its last, over 299. The script fails when the run fails or
+a figure is missing.
+
+The figures on the RTL of ad3e667 are given in the following table.
+
+========================  ====================================================  ======
+Window                    Segments                                              Cycles
+========================  ====================================================  ======
+plain                     Hint 0, a new stream each                             2.00
+tls_new_flow              Hint 2, a new stream each, byte 0 0x17                2.93
+tls_one_flow              Hint 2, one stream, refused at byte 0                 2.93
+dns_tcp_one_flow          Hint 4, one stream, inside a message behind its name  3.91
+tls_one_flow_in_suites    Hint 2, one ClientHello, inside its cipher suites     2.46
+========================  ====================================================  ======
+
+Table 1 charges every TLS and DNS segment 3 walker cycles against the 2 lane
+cycles of a one-beat segment, so these four windows are past the tolerance
+and print their stall figures as well. The plain window is inside it and is
+checked for extra stall cycles as every such window is. The run takes about
+1 s after a build of about 40 s at 3 jobs. With the rate program moved away
+the run plays nothing, and the script fails with ``LANE-RATE FAIL: 0 of 5
+figures``.
 
 7 Restore latency
 =================
@@ -1168,14 +1240,22 @@ the reference model places inside table 1: 5 to 15% of the windows that mix
 back-to-back ClientHellos with DNS queries or HTTP segments stalled by 1
 to 36 cycles. One such window is three-beat ClientHellos alternating with
 three-beat DNS queries and no idle cycles between them, which stalls the
-lane 10 cycles with the TLS walker's queue at 7. The search and its windows
-are not part of the bench, so no committed run fails on them, and the
-bench's pass does not show that table 1 holds for every mix. The TLS
+lane 10 cycles with the TLS walker's queue at 7. That search and its
+windows are not part of the bench, so no committed run fails on them, and a
+pass of the bench would not show that table 1 holds for every mix. The TLS
 walker's rate for back-to-back ClientHellos, or table 1's bound for such
-mixes, must change before the tolerance can be claimed. The margin part's
-bursts sit at the buffer's edge, with catches of 1 and 2 stall cycles, so
-a change of the engine's timing can lose a catch or make the unchanged
-engine stall in one of them.
+mixes, must change before the tolerance can be claimed.
+
+Three other causes of stalls inside table 1 are held by the mixes of the
+tolerance run's rate part (section 3): a plain segment behind each request
+of two records, DNS over TCP segments that continue a stream inside a label,
+and TLS segments that lie inside a cipher suite list. On the RTL of ad3e667
+they take 45, 33 and 20 extra stall cycles, so the tolerance run fails until
+the engine needs no more cycles for them than table 1 counts.
+
+The margin part's bursts sit at the buffer's edge, with catches of 1 and 2
+stall cycles, so a change of the engine's timing can lose a catch or make
+the unchanged engine stall in one of them.
 
 10 Not covered
 ==============
