@@ -563,6 +563,13 @@ resets     The same with a read of TABLE[5] as the first transfer       Fail at 
                                                                         50545448. Open
 =========  ===========================================================  ================================================
 
+The model's costs for the three mixes were checked by hand against table 1.
+Each request adds its two records in beat 0 and a plain segment adds
+nothing. Each one-byte DNS over TCP segment adds 3 to walker 0 (flow mod 3),
+and 1 more at stream bytes 0 and 14. Each ClientHello piece adds 3, the first
+segment 2 steps in its beat 1 and the last segment 3 steps and the server
+name's record in its beat 1, with no window load.
+
 The walker and record spacings of the open rows were read with probes in a
 scratch copy of the bench, which is not committed, because the bench drives
 and watches the ports only. On a scratch copy of the RTL whose core side

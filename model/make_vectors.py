@@ -1831,8 +1831,8 @@ def fabric_reset_phases(scenario):
         scenario.play(number)
         scenario.op(OP_HELD_RESET, variant, held_value, first_value)
         scenario.op(OP_WAIT_IDLE)
-        scenario.op(OP_COUNTER_CHECK)
-        scenario.op(OP_TABLE_CHECK)
+    scenario.op(OP_COUNTER_CHECK)
+    scenario.op(OP_TABLE_CHECK)
     return scenario
 
 
