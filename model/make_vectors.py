@@ -48,6 +48,8 @@ OP_STALL_FIGURE  = 23
 OP_SCAN          = 24
 OP_COUNTER_ALIKE = 25
 OP_ALIKE         = 26
+OP_LANE_RATE     = 27
+OP_HELD_RESET    = 28
 
 SCAN_ENABLE = 1
 SCAN_TEST   = 2
@@ -330,7 +332,7 @@ class Scenario:
             self.timeline.drain()
         elif code == OP_EXPORT:
             self.timeline.set_export(a, b)
-        elif code == OP_EXPORT_RATE:
+        elif code in (OP_EXPORT_RATE, OP_HELD_RESET):
             self.timeline.set_export(EXPORT_READY)
         elif code == OP_CORE_RESET or (code == OP_RESET_SWEEP and a != SWEEP_FABRIC):
             self.timeline.reset()
@@ -1897,7 +1899,41 @@ def fabric_reset_phases(scenario):
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
     scenario.op(OP_TABLE_CHECK)
+
+    # A table write waits behind full engines and a held export, a fabric
+    # reset cuts it, and the first transfer after the release is a write of
+    # another word with a read behind it, or a read.
+    scenario.load_table(held_table())
+    for variant, (held_value, first_value) in enumerate(HELD_WRITES):
+        requests = [record_segment(rng, lane, 3, HELD_REQUESTS * variant + index)
+                    for lane in range(LANES) for index in range(HELD_REQUESTS)]
+        number = scenario.phase(requests)
+        scenario.op(OP_EXPORT, EXPORT_HOLD)
+        scenario.play(number)
+        scenario.op(OP_HELD_RESET, variant, held_value, first_value)
+        scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
+    scenario.op(OP_TABLE_CHECK)
     return scenario
+
+
+# TABLE[7] written behind the held export, then TABLE[6] written or TABLE[5] read
+HELD_WRITES   = [(0x12340000, 0xAB010316), (0x56780000, 0)]
+HELD_REQUESTS = 48
+
+
+def held_table():
+    # Entries 6 and 7 are disabled, so writes to their patterns change no parse.
+    table = KeywordTable.build([
+        ("GET ", 0xFF, CLASS_METHOD),
+        ("POST", 0xFF, CLASS_METHOD),
+        ("HEAD", 0xFF, CLASS_METHOD),
+        ("PUT ", 0xFF, CLASS_METHOD),
+        ("Host", 0xDF, CLASS_HOST),
+        ("HTTP", 0xFF, CLASS_STATUS),
+    ])
+    table.set_entry(6, bytes.fromhex("16030100"), 0, CLASS_COUNT)
+    return table
 
 
 # ============================================================================
@@ -2720,6 +2756,22 @@ def rates_phases(scenario):
         step = scenario.play(scenario.phase(segments))
         scenario.op(OP_WAIT_IDLE)
         assert not scenario.window_of(step)["past"], f"{scenario.name}: turn case past the tolerance"
+
+    # mixes on lane 0 that the model places inside table 1, each from empty backlogs
+    requests = plain_turns(rng, 0, 100)
+    step = scenario.play(scenario.phase(requests))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("engine", 0): 4, ("ahead", None): 2})
+
+    labels = label_streams(rng, 0, (3, 6))
+    step = scenario.play(scenario.phase(labels))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("dns0", 0): 4, ("engine", 0): 4})
+
+    hello = skipped_hello(rng, 0, 40)
+    step = scenario.play(scenario.phase(hello))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("tls", 0): 5, ("engine", 0): 7})
     scenario.op(OP_COUNTER_CHECK)
     return scenario
 
@@ -2746,6 +2798,65 @@ def turn_requests(rng, lane, first_flow, flows, gap, plain, size, length=439):
                 segments.append(filler(lane, first_flow + flows, BEAT_BYTES, plain_seq, plain_seq, gap=gap))
                 plain_seq = (plain_seq + BEAT_BYTES) & 0xFFFFFFFF
     return segments
+
+
+# ============================================================================
+# Run tolerance: mixes inside table 1
+# ============================================================================
+
+def plain_turns(rng, lane, first_flow, count=60):
+    # A request of a method and a target record, then a plain segment, each
+    # on a flow of its own. A plain segment costs no backlog.
+    segments = []
+    for index in range(count):
+        flow = first_flow + 2 * index
+        segments.append(Segment(lane, flow, 0, rng.getrandbits(32), HINT_HTTP, b"GET /a HTTP/1.1\r\n\r\n"))
+        segments.append(filler(lane, flow + 1, BEAT_BYTES, rng.getrandbits(32), rng.getrandbits(32)))
+    return segments
+
+
+def label_streams(rng, lane, flows, inside=30):
+    # DNS over TCP streams of one walker in one-byte segments, each a message
+    # of 4096 bytes whose name opens with a label of 63 at stream byte 14.
+    # The bytes up to the label length, which carry the walk's two steps,
+    # go 4 cycles apart, so the walker is back at 3 when the label starts.
+    # Inside the label each segment costs 3 and comes 3 cycles after the last.
+    assert len({flow % TOLERANCE.dns_walkers for flow in flows}) == 1
+    data = {flow: dns_tcp([dns_query(b"", flow)[:12] + bytes([63]) + word(rng, 63, 63).encode()
+                           + bytes(4096 - 76)]) for flow in flows}
+    seqs = {flow: rng.getrandbits(32) for flow in flows}
+    segments = []
+    for offset in range(15 + inside):
+        for flow in flows:
+            segments.append(Segment(lane, flow, 0, (seqs[flow] + offset) & 0xFFFFFFFF, HINT_DNS_TCP,
+                                    data[flow][offset:offset + 1], gap=3 if offset < 15 else 2))
+    return segments
+
+
+# Two- and three-beat pieces of a cipher suite list, each 3 by table 1,
+# and the lane's 3 or 4 cycles for it
+SKIPPED_PIECES = [2, 3, 2, 2, 3] * 6
+
+
+def skipped_hello(rng, lane, flow):
+    # The first two beats hold the session and cipher suite lengths, every
+    # later piece lies inside the suite list, and the last segment reads
+    # the compression, extensions and server_name fields in its beat 1.
+    inside = BEAT_BYTES * sum(SKIPPED_PIECES)
+    suites = (2 * BEAT_BYTES + inside + BEAT_BYTES - 46) // 2
+    hello = tls_client_hello([tls_server_name("skipped.example")], session=0, suites=suites)
+    list_end = 46 + 2 * suites
+    assert list_end == 3 * BEAT_BYTES + inside and len(hello) - list_end < BEAT_BYTES
+    sizes = [2 * BEAT_BYTES] + [BEAT_BYTES * beats for beats in SKIPPED_PIECES]
+    return stream(lane, flow, 0, HINT_TLS, hello, sizes, rng.getrandbits(32))
+
+
+def expect_inside(scenario, step, peaks):
+    window = scenario.window_of(step)
+    assert not window["past"], f"{scenario.name}: mix past the tolerance ({'; '.join(window['past'])})"
+    for (name, lane), value in peaks.items():
+        found = scenario.peaks(step).get((name, lane), 0.0)
+        assert found == value, f"{scenario.name}: {name} peak {found} on lane {lane}, {value} intended"
 
 
 # ============================================================================
@@ -2985,6 +3096,55 @@ def scan_resets(scenario):
 
 
 # ============================================================================
+# Lane rate, a measurement outside sign-off's runs
+# ============================================================================
+
+RATE_SEGMENTS = 300
+RATE_BYTES    = 16
+
+RATE_PLAIN      = 0
+RATE_TLS_NEW    = 1
+RATE_TLS_STREAM = 2
+RATE_DNS_STREAM = 3
+RATE_TLS_SUITES = 4
+
+
+def rate_segments(rng, kind, lane=0):
+    # one-beat segments of 16 bytes, each offered in the cycle after the last tlast
+    count = RATE_SEGMENTS
+    sizes = [RATE_BYTES] * count
+    refused = b"\x17\x03\x03" + bytes(RATE_BYTES - 3)
+    if kind == RATE_PLAIN:
+        return [filler(lane, index % 256, RATE_BYTES, rng.getrandbits(32), rng.getrandbits(32))
+                for index in range(count)]
+    if kind == RATE_TLS_NEW:
+        # byte 0 is not 0x16, so each stream ends its walk at once
+        return [Segment(lane, index % 256, 0, rng.getrandbits(32), HINT_TLS, refused) for index in range(count)]
+    if kind == RATE_TLS_STREAM:
+        # the same refused stream, going on
+        return stream(lane, 2, 0, HINT_TLS, refused * count, sizes, rng.getrandbits(32))
+    if kind == RATE_TLS_SUITES:
+        # every segment past the first three lies inside the cipher suite list
+        hello = tls_client_hello([tls_server_name("rate.example")], session=0, suites=RATE_BYTES * count // 2)
+        return stream(lane, 1, 0, HINT_TLS, hello[:RATE_BYTES * count], sizes, rng.getrandbits(32))
+    # every segment past the first two lies behind the name, inside its message
+    data = dns_tcp([dns_query(dns_name("a"), 1, extra=bytes(RATE_BYTES * count))])
+    return stream(lane, 3, 0, HINT_DNS_TCP, data[:RATE_BYTES * count], sizes, rng.getrandbits(32))
+
+
+def rate_phases(scenario):
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 60000)
+    scenario.load_table(standard_table())
+    for kind in (RATE_PLAIN, RATE_TLS_NEW, RATE_TLS_STREAM, RATE_DNS_STREAM, RATE_TLS_SUITES):
+        scenario.play(scenario.phase(rate_segments(rng, kind)))
+        scenario.op(OP_WAIT_IDLE)
+        scenario.op(OP_LANE_RATE, 0, kind)
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -3003,6 +3163,7 @@ RUNS = {
     "tolerance":   [(tolerance_phases, 1313), (rates_phases, 1616), (margin_phases, 1919)],
     "revision":    [(revision_phases, 1414), (entries_phases, 1515)],
     "scan":        [(scan_phases, 1717)],
+    "rate":        [(rate_phases, 2020)],
 }
 
 
