@@ -515,7 +515,9 @@ parts of the cycle.
                    compared with the registered position and with two registers loaded
                    beside it, the position plus 32 and the wanted end (plus 31 for a DNS or
                    TLS field, else plus 32). Beats passed are compared with the beat of the
-                   wanted end. A closed field with 32 bytes or fewer left is measured by the
+                   wanted end, and once the segment is received the wanted end must also lie
+                   below the segment end, because a walker's need beat can lie past the
+                   last beat. A closed field with 32 bytes or fewer left is measured by the
                    low bits of its byte count, and it needs the high beat when bit 5 of its
                    last byte differs from the position's. The results give, for each unit,
                    the issue, the byte count, the last record of the field and the need for

@@ -284,6 +284,7 @@ module ame_record_builder
   span_t      length_span;
   logic       length_some;
   logic       length_wanted;
+  logic       passed_inside;
   logic       kept_passed;
   logic       unit_passed;
   logic       progress_here;
@@ -291,6 +292,11 @@ module ame_record_builder
   assign length_span   = span_t'(view.length);
   assign length_some   = length_span > position;
   assign length_wanted = length_span > wanted_end;
+
+  // Once the segment is received, a record from beats passed also needs its
+  // wanted end inside the segment, because a walker's need beat lies past
+  // the last beat when a label or server name runs on into the next segment.
+  assign passed_inside = !view.received || length_wanted;
 
   assign progress_here = owned && !event_here && progress_same;
   assign kept_passed   = signed'({2'b00, taken_passed}) > wanted_beat;
@@ -908,7 +914,8 @@ module ame_record_builder
       end else if (ends_field) begin
         wanted_record = was_active && length_wanted;
       end else begin
-        wanted_record = was_active && (kept_passed || (took && head_passed) || (from_progress && unit_passed));
+        wanted_record = was_active && passed_inside
+                     && (kept_passed || (took && head_passed) || (from_progress && unit_passed));
       end
     end
 
