@@ -261,8 +261,8 @@ number and the hint are compared with the new descriptor at the read stage,
 so only the match, the offset and the tail are registered for select.
 
 Every unit view is an AND-OR select over the entries, decoded from the
-unit's segment number. The builder's view of the segment after the one
-being built is selected in the same way. The view of the segment being
+unit's segment number. The builder's view of the segment that its next
+retire moves to is selected in the same way. The view of the segment being
 built is not selected. It is a register of the builder, which takes the
 other view at a retire, and the ingress applies the writes to its entry as
 they are made, with an allocation seen from the read stage a cycle late, so
@@ -271,8 +271,9 @@ of the builder's register, and the builder's retire picks between them in a
 select module of its own, so the pick stays at the last gate of the
 builder's loop and no path runs from the retire into the ingress's views.
 
-A segment is written back when the builder has retired it and its entry is
-stated, in build order, one at a time. Its entry leaves at the write-back
+A segment is written back when the builder has retired it, or passed it at
+the retire before (section 2.7), and its entry is stated, in build order, one
+at a time. Its entry leaves at the write-back
 load, into a write register that holds the flow, expected sequence number,
 hint, offset, tail and parse state until the store write is made. The write
 register is searched beside the entries until then, as the flow's newest
@@ -646,7 +647,25 @@ own copy of the retire, so the view's wide pick and its select tree stay
 off these paths. The state registers' enable has its own copy of ready. The
 unit of the segment after the one in build is kept one-hot in the ingress
 for the index named at a retire. The ingress keeps the registered retire
-(``moved``) only for the write-back and the view of the segment after next.
+(``moved``) only for the write-back, the skip below and the view of the
+segment after next.
+
+A segment without a unit has no beats in the buffer and no events, so the
+builder passes over it. When the segment behind the one in build is
+received and selected and has no unit, the builder's retire moves its
+segment register on by two and its view to the segment after the skipped
+one, and the ingress marks both entries built. The ingress registers the
+test from the entries' flags, and it holds the test off in the cycle after a
+retire and while either of the two segments is the head entry, because the
+head is then built and waits for its write-back. The skip picks the view's
+entry select, which gains one multiplexer level, and the next unit takes it
+on the entries' side of its select, so the unit's path from the build
+segment, which ends at the units' progress and the terms that start the
+cycle, gains no gate. A retire that skips shows
+no progress in the next cycle. A one-beat HTTP request with two records and
+a one-beat segment without a hint in turn thus take the builder 4 cycles a
+pair, the lane's rate, where the segment without a hint took a fifth cycle
+of its own and stalled the lane once every 4 cycles.
 
 The view, the terms that start the cycle, the field state, the window's
 tags, the builder port's index, the segment registers and the free mask are
@@ -1362,7 +1381,9 @@ ready count takes it as free after the first, so the bound is unchanged. The
 builder's backlog is two cycles for each record waiting in the engine. A one-
 or two-beat HTTP segment that continues a field takes the builder two cycles
 for each of its records, the take of its event included (section 2.7), so the
-record row also bounds the builder's time for such segments. The lane rate
+record row also bounds the builder's time for such segments. A segment
+without a unit that is received when the segment ahead of it retires takes
+no builder cycle (section 2.7). The lane rate
 therefore holds while the largest walker backlog plus twice the engine's
 record backlog stays within ``D = 16 - 8 = 8`` beats. The same bound keeps
 the 8 segment entries sufficient (section 8.4).

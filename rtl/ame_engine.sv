@@ -146,6 +146,7 @@ module ame_engine
   logic                                 build_next_valid;
   logic                                 build_next_udp;
   logic [7:0]                           build_next_flow;
+  logic                                 build_skip;
   logic                                 retire_valid;
   logic                                 capture_select;
   logic                                 capture_write;
@@ -211,6 +212,7 @@ module ame_engine
     .build_next_valid     (build_next_valid),
     .build_next_udp       (build_next_udp),
     .build_next_flow      (build_next_flow),
+    .build_skip           (build_skip),
     .retire_valid         (retire_valid)
   );
 
@@ -469,6 +471,7 @@ module ame_engine
     .next_valid           (build_next_valid),
     .next_udp             (build_next_udp),
     .next_flow            (build_next_flow),
+    .skip                 (build_skip),
     .retire_valid         (retire_valid),
     .capture_select       (capture_select),
     .capture_write        (capture_write),

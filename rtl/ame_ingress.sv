@@ -81,6 +81,7 @@ module ame_ingress
   output logic                                 build_next_valid,
   output logic                                 build_next_udp,
   output logic [7:0]                           build_next_flow,
+  output logic                                 build_skip,
   input  logic                                 retire_valid
 );
 
@@ -925,9 +926,19 @@ module ame_ingress
   logic [SEGMENT_BITS-1:0]  freed_entry;
   logic                     moved;
   logic [SEGMENT_BITS-1:0]  build_after;
+  logic [SEGMENT_BITS-1:0]  build_beyond;
+  logic [SEGMENT_BITS-1:0]  target_index;
   entry_set_t               build_select;
   entry_set_t               after_select;
+  entry_set_t               beyond_select;
+  entry_set_t               target_select;
   entry_set_t               later_select;
+  entry_set_t               entry_plain;
+  logic                     skip_found;
+  logic                     skip_held;
+  logic                     skip;
+  logic                     skip_last;
+  logic                     next_later;
   build_view_t              later_view;
   logic                     later_valid;
   logic                     later_udp;
@@ -939,10 +950,39 @@ module ame_ingress
   logic [UNITS-1:0]         after_unit_select;
   logic [UNITS-1:0]         later_unit_select;
 
-  assign build_after  = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
-  assign build_select = entry_select(build_segment);
-  assign after_select = {build_select[SEGMENT_SLOTS-2:0], build_select[LAST_SLOT]};
-  assign later_select = {after_select[SEGMENT_SLOTS-2:0], after_select[LAST_SLOT]};
+  assign build_after   = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
+  assign build_beyond  = (build_after == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_after + 1'b1;
+  assign build_select  = entry_select(build_segment);
+  assign after_select  = {build_select[SEGMENT_SLOTS-2:0], build_select[LAST_SLOT]};
+  assign beyond_select = {after_select[SEGMENT_SLOTS-2:0], after_select[LAST_SLOT]};
+
+  // A finished segment without a unit right behind the one in build is
+  // built at that one's retire, and the builder moves on past it. The test
+  // is registered, and it is held off while either segment is the head
+  // entry, because the head is then built and waits for its write-back.
+  always_comb begin
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      entry_plain[e] = entry_valid[e] && entry_received[e] && entry_ready[e] && entry_unit[e] == UNIT_NONE;
+    end
+  end
+
+  assign skip_found = |(after_select & entry_plain) && !(|(head_select & (after_select | beyond_select)));
+  assign skip       = skip_held && !moved;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skip_held <= 1'b0;
+      skip_last <= 1'b0;
+    end else begin
+      skip_held <= skip_found;
+      skip_last <= skip;
+    end
+  end
+
+  // segment that a retire moves the builder to, and the one after it
+  assign target_select = skip ? beyond_select : after_select;
+  assign target_index  = skip ? build_beyond : build_after;
+  assign later_select  = {target_select[SEGMENT_SLOTS-2:0], target_select[LAST_SLOT]};
 
   function automatic build_view_t entry_view(input entry_set_t select, input logic [SEGMENT_BITS-1:0] index);
     logic here_last;
@@ -976,16 +1016,17 @@ module ame_ingress
   // The builder keeps its unit one-hot, since it selects every event field
   // of the cycle. The units of the two segments after it are kept one-hot
   // here, for the builder's first read of the next segment, which is named a
-  // cycle ahead.
+  // cycle ahead. The next unit takes the skip on the entries' side of its
+  // select, so the skip stays off the path from the build segment.
   always_comb begin
     after_unit  = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
-      after_unit  = after_unit | (after_select[e] ? entry_unit[e] : '0);
+      after_unit  = after_unit | (after_select[e] ? entry_unit[skip ? (e + 1) % SEGMENT_SLOTS : e] : '0);
     end
   end
 
   always_comb begin
-    after_view = entry_view(after_select, build_after);
+    after_view = entry_view(target_select, target_index);
   end
 
   always_comb begin
@@ -1074,12 +1115,17 @@ module ame_ingress
   assign build_unit_here   = here_unit_select;
   assign build_unit_after  = after_unit_next;
 
-  // the segment after next, for the builder's read of carried bytes and the
-  // first beat it names at a retire
-  assign build_next_valid  = moved ? later_valid : view_after.valid;
-  assign build_next_udp    = moved ? later_udp : view_after.udp;
-  assign build_next_flow   = moved ? later_flow : view_after.flow;
-  assign build_next_select = moved ? later_unit_select : after_unit_select;
+  assign build_skip        = skip;
+
+  // The segment after next serves the carried bytes' read and the beat named
+  // at a retire. The registered target view is a cycle old after a retire
+  // and in the cycle in which the skip sets, and the later registers stand
+  // in then.
+  assign next_later        = moved || (skip && !skip_last);
+  assign build_next_valid  = next_later ? later_valid : view_after.valid;
+  assign build_next_udp    = next_later ? later_udp : view_after.udp;
+  assign build_next_flow   = next_later ? later_flow : view_after.flow;
+  assign build_next_select = next_later ? later_unit_select : after_unit_select;
 
   // ==========================================================================
   // Write-back in build order, one store write at a time
@@ -1088,6 +1134,7 @@ module ame_ingress
   // its unit's result, and the write register stands in for it until the
   // store write is made. A UDP entry leaves without a write.
   logic [SEGMENT_BITS-1:0] built_segment;
+  logic [SEGMENT_BITS-1:0] built_skipped;
   logic                    head_ready;
   logic                    write_load;
   logic                    write_skip;
@@ -1095,6 +1142,7 @@ module ame_ingress
 
   always_ff @(posedge clk) begin
     built_segment <= build_segment;
+    built_skipped <= build_after;
   end
 
   assign head_select = entry_select(head);
@@ -1266,6 +1314,9 @@ module ame_ingress
       if (moved) begin
         entry_built[built_segment] <= 1'b1;
       end
+      if (moved && skip_last) begin
+        entry_built[built_skipped] <= 1'b1;
+      end
 
       // release in order
       if (free_now) begin
@@ -1305,5 +1356,8 @@ module ame_ingress
 
   result_once : assert property (@(posedge clk) disable iff (rst)
     !(|(result_landed & entry_stated)));
+
+  skip_until_retire : assert property (@(posedge clk) disable iff (rst)
+    !(skip_last && !skip && !moved));
 
 endmodule

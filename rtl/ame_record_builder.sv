@@ -20,6 +20,7 @@ module ame_record_builder
   input  logic                                next_valid,
   input  logic                                next_udp,
   input  logic [7:0]                          next_flow,
+  input  logic                                skip,
   output logic                                retire_valid,
 
   // capture store, the open field's bytes at the end of a segment
@@ -74,6 +75,7 @@ module ame_record_builder
   logic [UNITS:0]          mask_select;
   logic [11:0]             open_length;
   logic [SEGMENT_BITS-1:0] segment_after;
+  logic [SEGMENT_BITS-1:0] segment_beyond;
   logic                    progress_same;
   logic [6:0]              progress_now;
 
@@ -1337,21 +1339,23 @@ module ame_record_builder
   // The units' progress is taken a cycle late, compared with the segment
   // of the next cycle and picked by its unit. A unit popped in this cycle
   // shows none in the next, since its head may then be refilling while
-  // later events wait behind it.
+  // later events wait behind it. A retire that skips a segment also shows
+  // none, since the compare is made with the segment after this one.
   logic [UNITS-1:0]      progress_usable;
   logic [UNITS-1:0]      same_here;
   logic [UNITS-1:0]      same_after;
   logic [1:0][7:0]       progress_choice;
   logic [7:0]            progress_chosen;
 
-  assign segment_after = (build_segment == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : build_segment + 1'b1;
+  assign segment_after  = (build_segment == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : build_segment + 1'b1;
+  assign segment_beyond = (segment_after == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : segment_after + 1'b1;
 
   always_comb begin
     progress_choice = '0;
     for (int u = 0; u < UNITS; u++) begin
       progress_usable[u] = progress_valid[u] && !event_pop[u];
       same_here[u]       = progress_usable[u] && progress_segment[u] == build_segment;
-      same_after[u]      = progress_usable[u] && progress_segment[u] == segment_after;
+      same_after[u]      = progress_usable[u] && !skip && progress_segment[u] == segment_after;
 
       progress_choice[0] = progress_choice[0] | (unit_here[u] ? {same_here[u], progress_passed[u]} : '0);
       progress_choice[1] = progress_choice[1] | (unit_after[u] ? {same_after[u], progress_passed[u]} : '0);
@@ -1507,7 +1511,7 @@ module ame_record_builder
   logic [SEGMENT_BITS-1:0]      segment_chosen;
 
   assign segment_choice[0] = rst ? '0 : build_segment;
-  assign segment_choice[1] = rst ? '0 : segment_after;
+  assign segment_choice[1] = rst ? '0 : (skip ? segment_beyond : segment_after);
 
   ame_late_pick #(
     .WIDTH (SEGMENT_BITS)
