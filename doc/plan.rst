@@ -651,21 +651,20 @@ for the index named at a retire. The ingress keeps the registered retire
 segment after next.
 
 A segment without a unit has no beats in the buffer and no events, so the
-builder passes over it. When the segment behind the one in build is
-received and selected and has no unit, the builder's retire moves its
-segment register on by two and its view to the segment after the skipped
-one, and the ingress marks both entries built. The ingress registers the
-test from the entries' flags, and it holds the test off in the cycle after a
-retire and while either of the two segments is the head entry, because the
-head is then built and waits for its write-back. The skip picks the view's
-entry select, which gains one multiplexer level, and the next unit takes it
-on the entries' side of its select, so the unit's path from the build
-segment, which ends at the units' progress and the terms that start the
-cycle, gains no gate. A retire that skips shows
-no progress in the next cycle. A one-beat HTTP request with two records and
-a one-beat segment without a hint in turn thus take the builder 4 cycles a
-pair, the lane's rate, where the segment without a hint took a fifth cycle
-of its own and stalled the lane once every 4 cycles.
+builder passes over it. The builder keeps the segment that its next retire
+moves to in a target register, picked by the retire like its segment
+register. Without a retire the target is the segment after the one in
+build, or the one after that when the ingress finds the segment in between
+received, selected and without a unit, and neither of the two is the head
+entry, which is then built and waits for its write-back. After a retire it
+is the segment after the new one. The ingress selects the next view and
+unit by the target register, and the units' progress is compared with it,
+so the skip adds no gate to these paths, and the segment registers take the
+target without an adder. At a retire that skips, the ingress marks both
+entries built. A one-beat HTTP request with two records and a one-beat
+segment without a hint in turn thus take the builder 4 cycles a pair, the
+lane's rate, where the segment without a hint took a fifth cycle of its own
+and stalled the lane once in every 4 cycles.
 
 The view, the terms that start the cycle, the field state, the window's
 tags, the builder port's index, the segment registers and the free mask are

@@ -137,6 +137,7 @@ module ame_engine
   logic [UNITS-1:0][STATE_BITS-1:0]     state_value;
   logic [SEGMENT_BITS-1:0]              build_segment;
   logic [SEGMENT_BITS-1:0]              port_segment;
+  logic [SEGMENT_BITS-1:0]              target_segment;
   build_view_t                          build_view;
   build_view_t                          build_view_here;
   build_view_t                          build_view_after;
@@ -203,6 +204,7 @@ module ame_engine
     .state_segment        (state_segment),
     .state_value          (state_value),
     .build_segment        (build_segment),
+    .build_target         (target_segment),
     .build_view           (build_view),
     .build_view_here      (build_view_here),
     .build_view_after     (build_view_after),
@@ -462,6 +464,7 @@ module ame_engine
     .scan_en              (scan_en),
     .build_segment        (build_segment),
     .port_segment         (port_segment),
+    .target_segment       (target_segment),
     .view                 (build_view),
     .view_here            (build_view_here),
     .view_after           (build_view_after),

@@ -72,6 +72,7 @@ module ame_ingress
 
   // record builder
   input  logic [SEGMENT_BITS-1:0]              build_segment,
+  input  logic [SEGMENT_BITS-1:0]              build_target,
   input  build_view_t                          build_view,
   output build_view_t                          build_view_here,
   output build_view_t                          build_view_after,
@@ -926,8 +927,6 @@ module ame_ingress
   logic [SEGMENT_BITS-1:0]  freed_entry;
   logic                     moved;
   logic [SEGMENT_BITS-1:0]  build_after;
-  logic [SEGMENT_BITS-1:0]  build_beyond;
-  logic [SEGMENT_BITS-1:0]  target_index;
   entry_set_t               build_select;
   entry_set_t               after_select;
   entry_set_t               beyond_select;
@@ -951,15 +950,15 @@ module ame_ingress
   logic [UNITS-1:0]         later_unit_select;
 
   assign build_after   = (build_segment == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_segment + 1'b1;
-  assign build_beyond  = (build_after == SEGMENT_BITS'(LAST_SLOT)) ? '0 : build_after + 1'b1;
   assign build_select  = entry_select(build_segment);
   assign after_select  = {build_select[SEGMENT_SLOTS-2:0], build_select[LAST_SLOT]};
   assign beyond_select = {after_select[SEGMENT_SLOTS-2:0], after_select[LAST_SLOT]};
 
   // A finished segment without a unit right behind the one in build is
-  // built at that one's retire, and the builder moves on past it. The test
-  // is registered, and it is held off while either segment is the head
-  // entry, because the head is then built and waits for its write-back.
+  // built at that one's retire, and the builder moves on past it. The
+  // builder registers the test in its target segment, and the test is held
+  // off while either segment is the head entry, because the head is then
+  // built and waits for its write-back.
   always_comb begin
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
       entry_plain[e] = entry_valid[e] && entry_received[e] && entry_ready[e] && entry_unit[e] == UNIT_NONE;
@@ -980,8 +979,7 @@ module ame_ingress
   end
 
   // segment that a retire moves the builder to, and the one after it
-  assign target_select = skip ? beyond_select : after_select;
-  assign target_index  = skip ? build_beyond : build_after;
+  assign target_select = entry_select(build_target);
   assign later_select  = {target_select[SEGMENT_SLOTS-2:0], target_select[LAST_SLOT]};
 
   function automatic build_view_t entry_view(input entry_set_t select, input logic [SEGMENT_BITS-1:0] index);
@@ -1016,17 +1014,16 @@ module ame_ingress
   // The builder keeps its unit one-hot, since it selects every event field
   // of the cycle. The units of the two segments after it are kept one-hot
   // here, for the builder's first read of the next segment, which is named a
-  // cycle ahead. The next unit takes the skip on the entries' side of its
-  // select, so the skip stays off the path from the build segment.
+  // cycle ahead.
   always_comb begin
     after_unit  = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
-      after_unit  = after_unit | (after_select[e] ? entry_unit[skip ? (e + 1) % SEGMENT_SLOTS : e] : '0);
+      after_unit  = after_unit | (target_select[e] ? entry_unit[e] : '0);
     end
   end
 
   always_comb begin
-    after_view = entry_view(target_select, target_index);
+    after_view = entry_view(target_select, build_target);
   end
 
   always_comb begin
@@ -1115,7 +1112,7 @@ module ame_ingress
   assign build_unit_here   = here_unit_select;
   assign build_unit_after  = after_unit_next;
 
-  assign build_skip        = skip;
+  assign build_skip        = skip_found;
 
   // The segment after next serves the carried bytes' read and the beat named
   // at a retire. The registered target view is a cycle old after a retire

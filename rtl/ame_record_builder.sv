@@ -11,6 +11,7 @@ module ame_record_builder
   // segment in build
   output logic [SEGMENT_BITS-1:0]             build_segment,
   output logic [SEGMENT_BITS-1:0]             port_segment,
+  output logic [SEGMENT_BITS-1:0]             target_segment,
   output build_view_t                         view,
   input  build_view_t                         view_here,
   input  build_view_t                         view_after,
@@ -1339,8 +1340,7 @@ module ame_record_builder
   // The units' progress is taken a cycle late, compared with the segment
   // of the next cycle and picked by its unit. A unit popped in this cycle
   // shows none in the next, since its head may then be refilling while
-  // later events wait behind it. A retire that skips a segment also shows
-  // none, since the compare is made with the segment after this one.
+  // later events wait behind it.
   logic [UNITS-1:0]      progress_usable;
   logic [UNITS-1:0]      same_here;
   logic [UNITS-1:0]      same_after;
@@ -1355,7 +1355,7 @@ module ame_record_builder
     for (int u = 0; u < UNITS; u++) begin
       progress_usable[u] = progress_valid[u] && !event_pop[u];
       same_here[u]       = progress_usable[u] && progress_segment[u] == build_segment;
-      same_after[u]      = progress_usable[u] && !skip && progress_segment[u] == segment_after;
+      same_after[u]      = progress_usable[u] && progress_segment[u] == target_segment;
 
       progress_choice[0] = progress_choice[0] | (unit_here[u] ? {same_here[u], progress_passed[u]} : '0);
       progress_choice[1] = progress_choice[1] | (unit_after[u] ? {same_after[u], progress_passed[u]} : '0);
@@ -1511,7 +1511,7 @@ module ame_record_builder
   logic [SEGMENT_BITS-1:0]      segment_chosen;
 
   assign segment_choice[0] = rst ? '0 : build_segment;
-  assign segment_choice[1] = rst ? '0 : (skip ? segment_beyond : segment_after);
+  assign segment_choice[1] = rst ? '0 : target_segment;
 
   ame_late_pick #(
     .WIDTH (SEGMENT_BITS)
@@ -1525,6 +1525,30 @@ module ame_record_builder
   always_ff @(posedge clk) begin
     build_segment <= segment_chosen;
     port_segment  <= segment_chosen;
+  end
+
+  // The segment that a retire moves to is a register, the one after this
+  // segment or, when the ingress finds that one finished and without a
+  // unit, the one after that. The ingress selects the next view and unit by
+  // it, so the skip puts no gate on their paths.
+  logic [1:0][SEGMENT_BITS-1:0] target_choice;
+  logic [SEGMENT_BITS-1:0]      target_after;
+  logic [SEGMENT_BITS-1:0]      target_chosen;
+
+  assign target_after     = (target_segment == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : target_segment + 1'b1;
+  assign target_choice[0] = rst ? SEGMENT_BITS'(1) : (skip ? segment_beyond : segment_after);
+  assign target_choice[1] = rst ? SEGMENT_BITS'(1) : target_after;
+
+  ame_late_pick #(
+    .WIDTH (SEGMENT_BITS)
+  ) u_target_select (
+    .choice (target_choice),
+    .select (retire_now),
+    .chosen (target_chosen)
+  );
+
+  always_ff @(posedge clk) begin
+    target_segment <= target_chosen;
   end
 
   assign event_pop = take_ready ? unit_select & event_valid : '0;
