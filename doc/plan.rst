@@ -267,8 +267,8 @@ number and the hint are compared with the new descriptor at the read stage,
 so only the match, the offset and the tail are registered for select.
 
 Every unit view is an AND-OR select over the entries, decoded from the
-unit's segment number. The builder's view of the segment after the one
-being built is selected in the same way. The view of the segment being
+unit's segment number. The builder's view of the segment that its next
+retire moves to is selected in the same way. The view of the segment being
 built is not selected. It is a register of the builder, which takes the
 other view at a retire, and the ingress applies the writes to its entry as
 they are made, with an allocation seen from the read stage a cycle late, so
@@ -277,8 +277,9 @@ of the builder's register, and the builder's retire picks between them in a
 select module of its own, so the pick stays at the last gate of the
 builder's loop and no path runs from the retire into the ingress's views.
 
-A segment is written back when the builder has retired it and its entry is
-stated, in build order, one at a time. Its entry leaves at the write-back
+A segment is written back when the builder has retired it, or passed it at
+the retire before (section 2.7), and its entry is stated, in build order, one
+at a time. Its entry leaves at the write-back
 load, into a write register that holds the flow, expected sequence number,
 hint, offset, tail and parse state until the store write is made. The write
 register is searched beside the entries until then, as the flow's newest
@@ -521,7 +522,9 @@ parts of the cycle.
                    compared with the registered position and with two registers loaded
                    beside it, the position plus 32 and the wanted end (plus 31 for a DNS or
                    TLS field, else plus 32). Beats passed are compared with the beat of the
-                   wanted end. A closed field with 32 bytes or fewer left is measured by the
+                   wanted end, and once the segment is received the wanted end must also lie
+                   below the segment end, because a walker's need beat can lie past the
+                   last beat. A closed field with 32 bytes or fewer left is measured by the
                    low bits of its byte count, and it needs the high beat when bit 5 of its
                    last byte differs from the position's. The results give, for each unit,
                    the issue, the byte count, the last record of the field and the need for
@@ -650,7 +653,24 @@ own copy of the retire, so the view's wide pick and its select tree stay
 off these paths. The state registers' enable has its own copy of ready. The
 unit of the segment after the one in build is kept one-hot in the ingress
 for the index named at a retire. The ingress keeps the registered retire
-(``moved``) only for the write-back and the view of the segment after next.
+(``moved``) only for the write-back, the skip below and the view of the
+segment after next.
+
+A segment without a unit has no beats in the buffer and no events, so the
+builder passes over it. The builder keeps the segment that its next retire
+moves to in a target register, picked by the retire like its segment
+register. Without a retire the target is the segment after the one in
+build, or the one after that when the ingress finds the segment in between
+received, selected and without a unit, and neither of the two is the head
+entry, which is then built and waits for its write-back. After a retire it
+is the segment after the new one. The ingress selects the next view and
+unit by the target register, and the units' progress is compared with it,
+so the skip adds no gate to these paths, and the segment registers take the
+target without an adder. At a retire that skips, the ingress marks both
+entries built. A one-beat HTTP request with two records and a one-beat
+segment without a hint in turn thus take the builder 4 cycles a pair, the
+lane's rate, where the segment without a hint took a fifth cycle of its own
+and stalled the lane once in every 4 cycles.
 
 The view, the terms that start the cycle, the field state, the window's
 tags, the builder port's index, the segment registers and the free mask are
@@ -1369,7 +1389,9 @@ ready count takes it as free after the first, so the bound is unchanged. The
 builder's backlog is two cycles for each record waiting in the engine. A one-
 or two-beat HTTP segment that continues a field takes the builder two cycles
 for each of its records, the take of its event included (section 2.7), so the
-record row also bounds the builder's time for such segments. The lane rate
+record row also bounds the builder's time for such segments. A segment
+without a unit that is received when the segment ahead of it retires takes
+no builder cycle (section 2.7). The lane rate
 therefore holds while the largest walker backlog plus twice the engine's
 record backlog stays within ``D = 16 - 8 = 8`` beats. The same bound keeps
 the 8 segment entries sufficient (section 8.4).

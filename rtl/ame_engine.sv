@@ -137,6 +137,7 @@ module ame_engine
   logic [UNITS-1:0][STATE_BITS-1:0]     state_value;
   logic [SEGMENT_BITS-1:0]              build_segment;
   logic [SEGMENT_BITS-1:0]              port_segment;
+  logic [SEGMENT_BITS-1:0]              target_segment;
   build_view_t                          build_view;
   build_view_t                          build_view_here;
   build_view_t                          build_view_after;
@@ -146,6 +147,7 @@ module ame_engine
   logic                                 build_next_valid;
   logic                                 build_next_udp;
   logic [7:0]                           build_next_flow;
+  logic                                 build_skip;
   logic                                 retire_valid;
   logic                                 capture_select;
   logic                                 capture_write;
@@ -202,6 +204,7 @@ module ame_engine
     .state_segment        (state_segment),
     .state_value          (state_value),
     .build_segment        (build_segment),
+    .build_target         (target_segment),
     .build_view           (build_view),
     .build_view_here      (build_view_here),
     .build_view_after     (build_view_after),
@@ -211,6 +214,7 @@ module ame_engine
     .build_next_valid     (build_next_valid),
     .build_next_udp       (build_next_udp),
     .build_next_flow      (build_next_flow),
+    .build_skip           (build_skip),
     .retire_valid         (retire_valid)
   );
 
@@ -461,6 +465,7 @@ module ame_engine
     .scan_en              (scan_en),
     .build_segment        (build_segment),
     .port_segment         (port_segment),
+    .target_segment       (target_segment),
     .view                 (build_view),
     .view_here            (build_view_here),
     .view_after           (build_view_after),
@@ -470,6 +475,7 @@ module ame_engine
     .next_valid           (build_next_valid),
     .next_udp             (build_next_udp),
     .next_flow            (build_next_flow),
+    .skip                 (build_skip),
     .retire_valid         (retire_valid),
     .capture_select       (capture_select),
     .capture_write        (capture_write),

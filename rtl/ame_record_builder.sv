@@ -11,6 +11,7 @@ module ame_record_builder
   // segment in build
   output logic [SEGMENT_BITS-1:0]             build_segment,
   output logic [SEGMENT_BITS-1:0]             port_segment,
+  output logic [SEGMENT_BITS-1:0]             target_segment,
   output build_view_t                         view,
   input  build_view_t                         view_here,
   input  build_view_t                         view_after,
@@ -20,6 +21,7 @@ module ame_record_builder
   input  logic                                next_valid,
   input  logic                                next_udp,
   input  logic [7:0]                          next_flow,
+  input  logic                                skip,
   output logic                                retire_valid,
 
   // capture store, the open field's bytes at the end of a segment
@@ -74,6 +76,7 @@ module ame_record_builder
   logic [UNITS:0]          mask_select;
   logic [11:0]             open_length;
   logic [SEGMENT_BITS-1:0] segment_after;
+  logic [SEGMENT_BITS-1:0] segment_beyond;
   logic                    progress_same;
   logic [6:0]              progress_now;
 
@@ -284,6 +287,7 @@ module ame_record_builder
   span_t      length_span;
   logic       length_some;
   logic       length_wanted;
+  logic       passed_inside;
   logic       kept_passed;
   logic       unit_passed;
   logic       progress_here;
@@ -291,6 +295,11 @@ module ame_record_builder
   assign length_span   = span_t'(view.length);
   assign length_some   = length_span > position;
   assign length_wanted = length_span > wanted_end;
+
+  // Once the segment is received, a record from beats passed also needs its
+  // wanted end inside the segment, because a walker's need beat lies past
+  // the last beat when a label or server name runs on into the next segment.
+  assign passed_inside = !view.received || length_wanted;
 
   assign progress_here = owned && !event_here && progress_same;
   assign kept_passed   = signed'({2'b00, taken_passed}) > wanted_beat;
@@ -908,7 +917,8 @@ module ame_record_builder
       end else if (ends_field) begin
         wanted_record = was_active && length_wanted;
       end else begin
-        wanted_record = was_active && (kept_passed || (took && head_passed) || (from_progress && unit_passed));
+        wanted_record = was_active && passed_inside
+                     && (kept_passed || (took && head_passed) || (from_progress && unit_passed));
       end
     end
 
@@ -1337,14 +1347,15 @@ module ame_record_builder
   logic [1:0][7:0]       progress_choice;
   logic [7:0]            progress_chosen;
 
-  assign segment_after = (build_segment == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : build_segment + 1'b1;
+  assign segment_after  = (build_segment == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : build_segment + 1'b1;
+  assign segment_beyond = (segment_after == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : segment_after + 1'b1;
 
   always_comb begin
     progress_choice = '0;
     for (int u = 0; u < UNITS; u++) begin
       progress_usable[u] = progress_valid[u] && !event_pop[u];
       same_here[u]       = progress_usable[u] && progress_segment[u] == build_segment;
-      same_after[u]      = progress_usable[u] && progress_segment[u] == segment_after;
+      same_after[u]      = progress_usable[u] && progress_segment[u] == target_segment;
 
       progress_choice[0] = progress_choice[0] | (unit_here[u] ? {same_here[u], progress_passed[u]} : '0);
       progress_choice[1] = progress_choice[1] | (unit_after[u] ? {same_after[u], progress_passed[u]} : '0);
@@ -1500,7 +1511,7 @@ module ame_record_builder
   logic [SEGMENT_BITS-1:0]      segment_chosen;
 
   assign segment_choice[0] = rst ? '0 : build_segment;
-  assign segment_choice[1] = rst ? '0 : segment_after;
+  assign segment_choice[1] = rst ? '0 : target_segment;
 
   ame_late_pick #(
     .WIDTH (SEGMENT_BITS)
@@ -1514,6 +1525,30 @@ module ame_record_builder
   always_ff @(posedge clk) begin
     build_segment <= segment_chosen;
     port_segment  <= segment_chosen;
+  end
+
+  // The segment that a retire moves to is a register, the one after this
+  // segment or, when the ingress finds that one finished and without a
+  // unit, the one after that. The ingress selects the next view and unit by
+  // it, so the skip puts no gate on their paths.
+  logic [1:0][SEGMENT_BITS-1:0] target_choice;
+  logic [SEGMENT_BITS-1:0]      target_after;
+  logic [SEGMENT_BITS-1:0]      target_chosen;
+
+  assign target_after     = (target_segment == SEGMENT_BITS'(SEGMENT_SLOTS - 1)) ? '0 : target_segment + 1'b1;
+  assign target_choice[0] = rst ? SEGMENT_BITS'(1) : (skip ? segment_beyond : segment_after);
+  assign target_choice[1] = rst ? SEGMENT_BITS'(1) : target_after;
+
+  ame_late_pick #(
+    .WIDTH (SEGMENT_BITS)
+  ) u_target_select (
+    .choice (target_choice),
+    .select (retire_now),
+    .chosen (target_chosen)
+  );
+
+  always_ff @(posedge clk) begin
+    target_segment <= target_chosen;
   end
 
   assign event_pop = take_ready ? unit_select & event_valid : '0;
