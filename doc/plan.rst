@@ -449,9 +449,10 @@ the step and what is kept out of it.
                    write pointer, count and head flag are formed for both values of the
                    push, which picks them at the last gate
    Segment start   From a view registered a cycle earlier and tagged with its segment. A UDP
-                   query starts in the cycle of the previous retire, a TLS segment in the
-                   cycle of the retire or the cycle after it, a TCP segment from a view taken
-                   after the walker went idle
+                   query and a TCP segment of a new stream start in the cycle of the previous
+                   retire, a TLS segment in that cycle or the next, and a TCP segment that
+                   continues a stream in the cycle after the retire, or from a view taken once
+                   the walker is idle
    ==============  ==========================================================================
 
 A DNS walker reads a two-byte TCP message length in one step and the first
@@ -471,13 +472,17 @@ retire takes the write-back from them a cycle later. No path therefore runs
 from the byte select to the ingress, the segment queue or the window's
 registers. A UDP query starts in the retire cycle and takes its first step
 in the next. A TLS walker takes the view of its next segment while it walks
-the current one, and after a retire the view of the segment after that. The
-unit view carries the segment's origin, so a continuing segment whose origin
-is the segment just retired takes the state from the walker's own registers,
-which the view does not yet hold. The count of beats passed, which the
-builder uses to release beats and issue records, takes a pop one cycle late,
-and the builder registers it once more (section 2.7). Both delays only hold
-the builder back.
+the current one, and after a retire the view of the segment after that. A
+DNS walker moves its view to the next segment in the cycle that starts a
+segment, so the view is at hand when a segment walked in one cycle retires.
+The unit view carries the segment's origin, so a continuing segment whose
+origin is the segment just retired takes the state from the walker, which
+the view does not yet hold. A TLS walker takes it from its walk registers. A
+DNS walker compares the origin in the retire cycle and takes the state in
+the next cycle from a register that copies the saved state. The count of
+beats passed, which the builder uses to release beats and issue records,
+takes a pop one cycle late, and the builder registers it once more (section
+2.7). Both delays only hold the builder back.
 
 Each walker's field events wait in a queue of four entries, and the builder's
 record queue holds four records. With two records the workload run stalled

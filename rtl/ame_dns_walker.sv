@@ -466,23 +466,32 @@ module ame_dns_walker
   logic                    begin_udp;
   logic                    begin_idle;
   logic                    begin_tcp;
+  logic                    starting;
   unit_view_t              taken;
   logic                    taken_queued_next;
   logic                    idle_match;
   logic                    head_match;
   logic                    next_match;
+  logic                    origin_known;
+  logic                    own_origin;
+  logic [STATE_BITS-1:0]   kept_state;
+  logic [STATE_BITS-1:0]   restored_state;
 
   // The segment whose view is read is registered, so the ingress lookup
-  // starts from a register, and every view taken is tagged with it.
+  // starts from a register, and every view taken is tagged with it. The
+  // view moves on to the next segment in the cycle of a start, so a segment
+  // walked in one cycle has its successor's view by its retire.
   always_ff @(posedge clk) begin
-    view_segment <= active ? next_segment : head_segment;
+    view_segment <= (active || starting) ? next_segment : head_segment;
   end
 
   // A TCP segment starts from a view taken one cycle earlier, so the restore
   // arithmetic starts from registers. A view read while the queue was empty
-  // or in the cycle of a retire may belong to an older segment or predate
-  // the walker's own state write, and is not used. UDP queries need only the
-  // view's flags, taken from the same register once its segment matches.
+  // may belong to an older segment and is not used. One read in the cycle of
+  // a retire predates the walker's own state write, so a continuing segment
+  // whose origin is the segment just retired takes that state from a copy
+  // kept in the walker. UDP queries need only the view's flags, taken from
+  // the same register once its segment matches.
   //
   // The view's segment is compared ahead with the queue's head and next
   // segments of the next cycle, so a start is decided from three flags and
@@ -504,7 +513,25 @@ module ame_dns_walker
     taken <= view;
   end
 
-  assign {restored_phase, restored_message, restored_length, restored_position} = taken.state;
+  // The origin of the segment after a retire is compared in the retire
+  // cycle, from the view taken while this one was walked, so the start in
+  // the next cycle picks its state by a flag alone. The copy of the saved
+  // state is read only in the cycle after a retire, so it loads in every
+  // cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      origin_known <= 1'b0;
+      own_origin   <= 1'b0;
+    end else begin
+      origin_known <= retire && next_match && taken.ready;
+      own_origin   <= retire && next_match && taken.ready && !taken.fresh && taken.origin == head_segment;
+    end
+    kept_state <= state_value;
+  end
+
+  assign restored_state = own_origin ? kept_state : taken.state;
+
+  assign {restored_phase, restored_message, restored_length, restored_position} = restored_state;
   assign message_at        = position_t'(restored_message) - position_t'(taken.start);
   assign restored_end      = message_at + position_t'(restored_length) + 19'sd2;
   assign restored_overshot = restored_phase == PHASE_NAME
@@ -513,10 +540,13 @@ module ame_dns_walker
   assign begin_udp  = active && retire && next_match && taken.ready && taken.udp;
   assign begin_idle = !active && head_match && taken.ready && taken.udp;
   // A TCP segment that starts a new stream restores nothing, so it starts
-  // as a UDP query does.
+  // as a UDP query does. One that continues a stream starts in the cycle
+  // after the retire.
   assign begin_tcp  = (!active && idle_match && taken.ready && !taken.udp)
                    || (active && retire && next_match && taken.ready && !taken.udp && taken.fresh)
-                   || (!active && head_match && taken.ready && !taken.udp && taken.fresh);
+                   || (!active && head_match && taken.ready && !taken.udp && (taken.fresh || origin_known));
+
+  assign starting = begin_udp || begin_idle || begin_tcp;
 
   // The retire follows the finishing step by a cycle and takes no step of
   // its own, so the saved state is taken from the registers.
@@ -681,7 +711,7 @@ module ame_dns_walker
   // view fields and window flags this walker does not read
   logic unused_tags;
 
-  assign unused_tags = ^{taken.dir, taken.origin, high_valid, unused_later_valid, unused_later_segment};
+  assign unused_tags = ^{taken.dir, high_valid, unused_later_valid, unused_later_segment};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;
