@@ -403,19 +403,28 @@ asks for the next beat of its segment queue while an entry is free, so the
 request is formed from registers alone, and a walk that moves past every beat
 already fetched jumps straight to the beat of its position. Once the head
 segment is fetched to its end, the next segment's first beats go into the
-free entries, so a short query's successor is at hand at the retire. There is
-no landing register and no early mode. The queue's head, next and later flags
-are registered from its next pointers, so a walker decides a segment start
-from flops. A DNS walker registers the compare of the view's segment with the
-queue's head and next segments of the next cycle, so a start is decided from
-three flags and the view's own, and the queue's fill flags do not reach the
-walk registers or the byte select's copies. The TLS walker's need beat is a
-register loaded beside its positions. The DNS walker registers its need beat
-from the walk registers, so it follows the position a cycle late, and a
-retire clears it because the window and the buffer apply it to the next
-segment at once. A late need beat is never past the true one, so it only
-delays pops, skips and releases by a cycle. The DNS between flag is decoded
-from the phase register.
+free entries, so a short query's successor is at hand at the retire. The
+buffer also gives each window the end of one segment, registered from the
+tags of the slot that holds the segment's last beat. A window asks for its
+head's end until it is known and then for the next segment's, which the head
+takes at the retire. A walk whose position lies past every byte of a segment
+therefore finishes the segment without fetching its beats, and the fetch
+moves on to the next segment once the need beat lies past the reported last
+beat. The window keeps the flag of an end seen in an entry apart, since the
+TLS walker saves a field that continues into the next segment from the
+present bytes, and does so only when they run up to the segment end or when
+the field lies past an end known from the tags. There is no landing register
+and no early mode. The queue's head, next and later flags are registered from
+its next pointers, so a walker decides a segment start from flops. A DNS
+walker registers the compare of the view's segment with the queue's head and
+next segments of the next cycle, so a start is decided from three flags and
+the view's own, and the queue's fill flags do not reach the walk registers or
+the byte select's copies. The TLS walker's need beat is a register loaded
+beside its positions. The DNS walker registers its need beat from the walk
+registers, so it follows the position a cycle late, and a retire clears it
+because the window and the buffer apply it to the next segment at once. A
+late need beat is never past the true one, so it only delays pops, skips and
+releases by a cycle. The DNS between flag is decoded from the phase register.
 
 The registered grant and the late DNS need beat add no stall cycle inside the
 tolerance, and the workload run keeps 0 extra stall cycles at 1.994 export
@@ -1207,7 +1216,9 @@ gate. Beats of a segment without a walker or scanner that reads the buffer
 takes them from the lookup stage. The two read ports, the walkers' grant and
 the need bits are given in section 2.6. Every read is an AND-OR select of 16
 slots from flops, and a walker's beat reaches its window two cycles after
-the request is registered.
+the request is registered. Each walker names one segment whose end the
+buffer returns, from the tags of the slot that holds its last beat, a cycle
+later.
 
 A slot is freed as soon as no unit can still need its beat. Each slot keeps
 one need bit for the unit of its segment and one for the builder. A walker

@@ -30,6 +30,12 @@ module ame_beat_buffer
   output logic [READERS-1:0]                   read_valid,
   output beat_t [READERS-1:0]                  read_beat,
 
+  // end of a segment each walker names, a cycle later
+  input  logic [READERS-1:0][SEGMENT_BITS-1:0] end_segment,
+  output logic [READERS-1:0]                   end_valid,
+  output logic [READERS-1:0][5:0]              end_index,
+  output logic [READERS-1:0][5:0]              end_count,
+
   // walker releases, a whole finished segment
   input  logic [READERS-1:0]                   finish_valid,
   input  logic [READERS-1:0]                   finish_quiet,
@@ -418,6 +424,44 @@ module ame_beat_buffer
     end
 
     assign read_beat[r] = delivered;
+  end
+
+  // ==========================================================================
+  // Segment ends
+  // ==========================================================================
+  // The tags of the slot that holds a segment's last beat give its end, so
+  // a walk whose position lies past a segment learns where the segment ends
+  // without fetching its beats. Each reader names one segment, and the tags
+  // are registered at the buffer.
+  for (genvar r = 0; r < READERS; r++) begin : g_end
+    logic [BEAT_SLOTS-1:0] ending;
+    logic [5:0]            index;
+    logic [5:0]            count;
+
+    always_comb begin
+      index = '0;
+      count = '0;
+      for (int s = 0; s < BEAT_SLOTS; s++) begin
+        ending[s] = occupied[s] && slot_last[s] && slot_segment[s] == end_segment[r];
+        if (ending[s]) begin
+          index = index | slot_index[s];
+          count = count | slot_count[s];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        end_valid[r] <= 1'b0;
+      end else begin
+        end_valid[r] <= |ending;
+      end
+      end_index[r] <= index;
+      end_count[r] <= count;
+    end
+
+    one_end : assert property (@(posedge clk) disable iff (rst)
+      $onehot0(ending));
   end
 
   // ==========================================================================

@@ -27,6 +27,12 @@ module ame_beat_window
   input  logic                    read_valid,
   input  beat_t                   read_beat,
 
+  // end of the named segment from the buffer's tags, a cycle later
+  output logic [SEGMENT_BITS-1:0] end_segment,
+  input  logic                    end_valid,
+  input  logic [5:0]              end_index,
+  input  logic [5:0]              end_count,
+
   // releases to the beat buffer
   output logic                    finish_valid,
   output logic                    finish_quiet,
@@ -47,13 +53,16 @@ module ame_beat_window
   output logic [SEGMENT_BITS-1:0] next_segment_next,
 
   // window on the head segment, entries in a ring of two, position p held
-  // in entry p[5] ^ ring_flip, bytes from low_base up to present_end held
+  // in entry p[5] ^ ring_flip, bytes from low_base up to present_end held;
+  // the segment end is known from the last beat in an entry (end_present)
+  // or from the buffer's tags
   output logic [1:0][255:0]       entry_data,
   output logic                    ring_flip,
   output logic                    low_valid,
   output logic                    low_last,
   output logic                    high_valid,
   output logic                    end_known,
+  output logic                    end_present,
   output logic [11:0]             low_base,
   output logic [11:0]             high_base,
   output logic [11:0]             segment_end,
@@ -208,6 +217,37 @@ module ame_beat_window
   assign beat_end     = {read_beat.index, 5'd0} + 12'(read_beat.count);
 
   // ==========================================================================
+  // Segment end from the buffer's tags
+  // ==========================================================================
+  // The buffer is asked for the end of the head until it is known, then for
+  // the next segment's, which the head takes at the retire. A walk whose
+  // position lies past the head's beats then meets the segment end without
+  // fetching them. The answer belongs to the segment named a cycle earlier,
+  // and counts only if that segment was in the queue.
+  logic [SEGMENT_BITS-1:0] named_segment;
+  logic                    named_valid;
+  logic                    report_head;
+  logic                    report_next;
+  logic [11:0]             report_end;
+  logic                    end_reported;
+  logic [11:0]             reported_end;
+  logic [5:0]              reported_beat;
+
+  assign end_segment = end_known ? next_segment : head_segment;
+  assign report_head = named_valid && end_valid && named_segment == head_segment;
+  assign report_next = named_valid && end_valid && named_segment == next_segment;
+  assign report_end  = {end_index, 5'd0} + 12'(end_count);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      named_valid <= 1'b0;
+    end else begin
+      named_valid <= end_known ? next_valid : head_valid;
+    end
+    named_segment <= end_segment;
+  end
+
+  // ==========================================================================
   // Fetch, one beat behind the other
   // ==========================================================================
   // A grant is seen with its beat, a cycle after the request it answers.
@@ -224,11 +264,17 @@ module ame_beat_window
   logic [5:0] index_after;
   logic [5:0] needed_index;
 
+  // A head whose need beat lies past its reported last beat needs no more
+  // beats, so its fetch is done as well.
+  logic past_reported;
+
+  assign past_reported   = end_reported && needed > {1'b0, reported_beat};
   assign granted         = read_valid && kept_fetch;
-  assign fetch_done_next = fetch_done || (granted && read_beat.last);
+  assign fetch_done_next = fetch_done || (granted && read_beat.last) || (!fetch_ahead && past_reported);
 
   // The fetch moves to the next segment in the cycle that receives the
-  // head's last beat. A retire then leaves the fetch where it is.
+  // head's last beat, or once the head needs no more. A retire then leaves
+  // the fetch where it is.
   assign move_ahead = !fetch_ahead && !retire && fetch_done_next && next_valid;
 
   // A walk that moves past every beat fetched empties the window and asks
@@ -269,6 +315,10 @@ module ame_beat_window
     logic        low_valid;
     logic        high_valid;
     logic        end_known;
+    logic        end_present;
+    logic        reported;
+    logic [11:0] reported_end;
+    logic [5:0]  reported_beat;
     logic        low_last;
     logic [11:0] low_base;
     logic [11:0] high_base;
@@ -353,14 +403,31 @@ module ame_beat_window
       formed_ring.request = fetching && !done_after && full != 2'b11;
       ring_next[c]        = rst ? '0 : formed_ring;
 
+      // An end reported for the head holds until the retire, which takes
+      // the one reported for the next segment.
+      if (retiring) begin
+        formed.reported      = next_valid && report_next;
+        formed.reported_end  = report_end;
+        formed.reported_beat = end_index;
+      end else begin
+        formed.reported      = head_valid && (end_reported || report_head);
+        formed.reported_end  = end_reported ? reported_end : report_end;
+        formed.reported_beat = end_reported ? reported_beat : end_index;
+      end
+
       formed.low_valid   = kept[low];
       formed.high_valid  = kept[high];
-      formed.end_known   = (kept[low] && last_next[low]) || (kept[high] && last_next[high]);
+      formed.end_present = (kept[low] && last_next[low]) || (kept[high] && last_next[high]);
+      formed.end_known   = formed.end_present || formed.reported;
       formed.low_last    = last_next[low];
       formed.low_base    = base_next[low];
       formed.high_base   = after_next[low];
-      formed.segment_end = last_next[low] ? end_next[low] : end_next[high];
       formed.ring_flip   = low ^ index_next[low][0];
+      if (formed.reported) begin
+        formed.segment_end = formed.reported_end;
+      end else begin
+        formed.segment_end = last_next[low] ? end_next[low] : end_next[high];
+      end
       if (!kept[low]) begin
         formed.present_end = formed.low_base;
       end else if (last_next[low]) begin
@@ -373,9 +440,11 @@ module ame_beat_window
         formed.present_end = beyond_next[low];
       end
       if (rst) begin
-        formed.low_valid  = 1'b0;
-        formed.high_valid = 1'b0;
-        formed.end_known  = 1'b0;
+        formed.low_valid   = 1'b0;
+        formed.high_valid  = 1'b0;
+        formed.end_known   = 1'b0;
+        formed.end_present = 1'b0;
+        formed.reported    = 1'b0;
       end
       view_next[c] = formed;
     end
@@ -409,6 +478,8 @@ module ame_beat_window
     low_valid    <= view_taken.low_valid;
     high_valid   <= view_taken.high_valid;
     end_known    <= view_taken.end_known;
+    end_present  <= view_taken.end_present;
+    end_reported <= view_taken.reported;
   end
 
   // The request is a register, so the buffer's compare and grant start from
@@ -458,12 +529,14 @@ module ame_beat_window
   end
 
   always_ff @(posedge clk) begin
-    low_last    <= view_taken.low_last;
-    low_base    <= view_taken.low_base;
-    high_base   <= view_taken.high_base;
-    segment_end <= view_taken.segment_end;
-    present_end <= view_taken.present_end;
-    ring_flip   <= view_taken.ring_flip;
+    low_last      <= view_taken.low_last;
+    low_base      <= view_taken.low_base;
+    high_base     <= view_taken.high_base;
+    segment_end   <= view_taken.segment_end;
+    present_end   <= view_taken.present_end;
+    ring_flip     <= view_taken.ring_flip;
+    reported_end  <= view_taken.reported_end;
+    reported_beat <= view_taken.reported_beat;
   end
 
   // ==========================================================================

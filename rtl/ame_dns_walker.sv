@@ -28,6 +28,10 @@ module ame_dns_walker
   output logic                    read_between,
   input  logic                    read_valid,
   input  beat_t                   read_beat,
+  output logic [SEGMENT_BITS-1:0] end_segment,
+  input  logic                    end_valid,
+  input  logic [5:0]              end_index,
+  input  logic [5:0]              end_count,
   output logic                    finish_valid,
   output logic                    finish_quiet,
   output logic [SEGMENT_BITS-1:0] finish_segment,
@@ -70,6 +74,7 @@ module ame_dns_walker
   logic                    low_last;
   logic                    high_valid;
   logic                    end_known;
+  logic                    end_present;
   logic [11:0]             low_offset;
   logic [11:0]             high_offset;
   logic [11:0]             end_offset;
@@ -107,6 +112,10 @@ module ame_dns_walker
     .read_needed     (read_needed),
     .read_gap        (read_gap),
     .read_between    (read_between),
+    .end_segment     (end_segment),
+    .end_valid       (end_valid),
+    .end_index       (end_index),
+    .end_count       (end_count),
     .finish_valid    (finish_valid),
     .finish_quiet    (finish_quiet),
     .finish_segment  (finish_segment),
@@ -126,6 +135,7 @@ module ame_dns_walker
     .low_last        (low_last),
     .high_valid      (high_valid),
     .end_known       (end_known),
+    .end_present     (end_present),
     .low_base        (low_offset),
     .high_base       (high_offset),
     .segment_end     (end_offset),
@@ -711,7 +721,7 @@ module ame_dns_walker
   // view fields and window flags this walker does not read
   logic unused_tags;
 
-  assign unused_tags = ^{taken.dir, high_valid, unused_later_valid, unused_later_segment};
+  assign unused_tags = ^{taken.dir, high_valid, end_present, unused_later_valid, unused_later_segment};
 
   assign progress_valid   = active;
   assign progress_segment = head_segment;

@@ -287,6 +287,10 @@ module ame_engine
   logic [READERS-1:0]                   finish_quiet;
   logic [READERS-1:0]                   read_valid;
   beat_t [READERS-1:0]                  read_beat;
+  logic [READERS-1:0][SEGMENT_BITS-1:0] end_segment;
+  logic [READERS-1:0]                   end_valid;
+  logic [READERS-1:0][5:0]              end_index;
+  logic [READERS-1:0][5:0]              end_count;
   logic [READERS-1:0]                   finish_valid;
   logic [READERS-1:0][SEGMENT_BITS-1:0] finish_segment;
   logic [5:0]                           build_index;
@@ -318,6 +322,10 @@ module ame_engine
     .read_between     (read_between),
     .read_valid       (read_valid),
     .read_beat        (read_beat),
+    .end_segment      (end_segment),
+    .end_valid        (end_valid),
+    .end_index        (end_index),
+    .end_count        (end_count),
     .finish_valid     (finish_valid),
     .finish_quiet     (finish_quiet),
     .finish_segment   (finish_segment),
@@ -361,6 +369,10 @@ module ame_engine
       .read_index       (read_index[w]),
       .read_valid       (read_valid[w]),
       .read_beat        (read_beat[w]),
+      .end_segment      (end_segment[w]),
+      .end_valid        (end_valid[w]),
+      .end_index        (end_index[w]),
+      .end_count        (end_count[w]),
       .read_needed      (read_needed[w]),
       .read_gap         (read_gap[w]),
       .read_between     (read_between[w]),
@@ -395,6 +407,10 @@ module ame_engine
     .read_index       (read_index[TLS_READER]),
     .read_valid       (read_valid[TLS_READER]),
     .read_beat        (read_beat[TLS_READER]),
+    .end_segment      (end_segment[TLS_READER]),
+    .end_valid        (end_valid[TLS_READER]),
+    .end_index        (end_index[TLS_READER]),
+    .end_count        (end_count[TLS_READER]),
     .read_needed      (read_needed[TLS_READER]),
     .read_gap         (read_gap[TLS_READER]),
     .read_between     (read_between[TLS_READER]),

@@ -26,6 +26,10 @@ module ame_tls_walker
   output logic                    read_between,
   input  logic                    read_valid,
   input  beat_t                   read_beat,
+  output logic [SEGMENT_BITS-1:0] end_segment,
+  input  logic                    end_valid,
+  input  logic [5:0]              end_index,
+  input  logic [5:0]              end_count,
   output logic                    finish_valid,
   output logic                    finish_quiet,
   output logic [SEGMENT_BITS-1:0] finish_segment,
@@ -77,6 +81,7 @@ module ame_tls_walker
   logic                    low_last;
   logic                    high_valid;
   logic                    end_known;
+  logic                    end_present;
   logic [11:0]             low_offset;
   logic [11:0]             high_offset;
   logic [11:0]             end_offset;
@@ -107,6 +112,10 @@ module ame_tls_walker
     .read_needed     (read_needed),
     .read_gap        (read_gap),
     .read_between    (read_between),
+    .end_segment     (end_segment),
+    .end_valid       (end_valid),
+    .end_index       (end_index),
+    .end_count       (end_count),
     .finish_valid    (finish_valid),
     .finish_quiet    (finish_quiet),
     .finish_segment  (finish_segment),
@@ -126,6 +135,7 @@ module ame_tls_walker
     .low_last        (low_last),
     .high_valid      (high_valid),
     .end_known       (end_known),
+    .end_present     (end_present),
     .low_base        (low_offset),
     .high_base       (high_offset),
     .segment_end     (end_offset),
@@ -214,6 +224,7 @@ module ame_tls_walker
   distance_t   present_left;
   distance_t   low_left;
   distance_t   end_left;
+  distance_t   segment_left;
   logic [511:0] ring;
   logic [71:0]  ahead_bytes;
   logic [7:0]  fresh_byte [4];
@@ -287,6 +298,7 @@ module ame_tls_walker
     // so each reach is a compare with a constant.
     present_left = distance_t'(present_end) - distance_t'(read_at) - distance_t'({1'b0, got_near});
     low_left     = distance_t'(low_base) - distance_t'(read_at) - distance_t'({1'b0, got_near});
+    segment_left = distance_t'(segment_end) - distance_t'(read_at) - distance_t'({1'b0, got_near});
     end_left     = distance_t'(end_at) - distance_t'(read_at);
     for (int k = 0; k < 9; k++) begin
       fetch_reach[k] = present_left > distance_t'(k);
@@ -484,9 +496,10 @@ module ame_tls_walker
           next_read_at      = read_at;
           finish            = 1'b1;
         end
-      end else if (end_known && fetch_inside && !fetch_reach[4]) begin
+      end else if ((end_present && fetch_inside && !fetch_reach[4]) || (end_known && segment_left <= distance_t'(0))) begin
         // The field continues in the next segment. With the segment end in
-        // the window, the present bytes run up to it.
+        // the window, the present bytes run up to it. An end known from the
+        // buffer's tags alone ends the segment once the field lies past it.
         next_got = got + 2'(ready_count);
         if (ready_count != 3'd0) begin
           if (got == 2'd0) begin
