@@ -417,14 +417,15 @@ the field lies past an end known from the tags. There is no landing register
 and no early mode. The queue's head, next and later flags are registered from
 its next pointers, so a walker decides a segment start from flops. A DNS
 walker registers the compare of the view's segment with the queue's head and
-next segments of the next cycle, so a start is decided from three flags and
-the view's own, and the queue's fill flags do not reach the walk registers or
-the byte select's copies. The TLS walker's need beat is a register loaded
-beside its positions. The DNS walker registers its need beat from the walk
-registers, so it follows the position a cycle late, and a retire clears it
-because the window and the buffer apply it to the next segment at once. A
-late need beat is never past the true one, so it only delays pops, skips and
-releases by a cycle. The DNS between flag is decoded from the phase register.
+next segments of the next cycle, so a start is decided from registered flags
+and the view's own, and the queue's fill flags do not reach the walk
+registers or the byte select's copies. The TLS walker's need beat is a
+register loaded beside its positions. The DNS walker registers its need beat
+from the walk registers, so it follows the position a cycle late, and a
+retire clears it because the window and the buffer apply it to the next
+segment at once. A late need beat is never past the true one, so it only
+delays pops, skips and releases by a cycle. The DNS between flag is decoded
+from the phase register.
 
 The registered grant and the late DNS need beat add no stall cycle inside the
 tolerance, and the workload run keeps 0 extra stall cycles at 1.994 export

@@ -188,8 +188,9 @@ module ame_beat_window
   // Beats come in segment order into a ring of two entries, so the high
   // entry is filled only behind a filled low one, and a delivered beat goes
   // to the entry after the low one. Once the head segment's last beat is
-  // asked for, the next segment's first beats are fetched into the entries
-  // left free, marked ahead, and the walker sees them from the retire on.
+  // received, or the head needs no more beats, the next segment's first
+  // beats are fetched into the entries left free, marked ahead, and the
+  // walker sees them from the retire on.
   logic                 low_pointer;
   logic [1:0]           filled;
   logic [1:0]           ahead;

@@ -504,8 +504,8 @@ module ame_dns_walker
   // the same register once its segment matches.
   //
   // The view's segment is compared ahead with the queue's head and next
-  // segments of the next cycle, so a start is decided from three flags and
-  // the view's own, and the queue's fill flags no longer reach the walk
+  // segments of the next cycle, so a start is decided from registered flags
+  // and the view's own, and the queue's fill flags no longer reach the walk
   // registers and the byte select's copies.
   assign taken_queued_next = (next_valid && view_segment == next_segment)
                           || (head_valid && view_segment == head_segment);
