@@ -410,13 +410,23 @@ asks for the next beat of its segment queue while an entry is free, so the
 request is formed from registers alone, and a walk that moves past every beat
 already fetched jumps straight to the beat of its position. Once the head
 segment is fetched to its end, the next segment's first beats go into the
-free entries, so a short query's successor is at hand at the retire. There is
-no landing register and no early mode. The queue's head, next and later flags
-are registered from its next pointers, so a walker decides a segment start
-from flops. A DNS walker registers the compare of the view's segment with the
-queue's head and next segments of the next cycle, so a start is decided from
-three flags and the view's own, and the queue's fill flags do not reach the
-walk registers or the byte select's copies. The TLS walker's need beat is a
+free entries, so a short query's successor is at hand at the retire. The
+buffer also gives each window the end of one segment, registered from the
+tags of the slot that holds the segment's last beat. A window asks for its
+head's end until it is known and then for the next segment's, which the head
+takes at the retire. A walk whose position lies past every byte of a segment
+therefore finishes the segment without fetching its beats, and the fetch
+moves on to the next segment once the need beat lies past the reported last
+beat. The window keeps the flag of an end seen in an entry apart, since the
+TLS walker saves a field that continues into the next segment from the
+present bytes, and does so only when they run up to the segment end or when
+the field lies past an end known from the tags. There is no landing register
+and no early mode. The queue's head, next and later flags are registered from
+its next pointers, so a walker decides a segment start from flops. A DNS
+walker registers the compare of the view's segment with the queue's head and
+next segments of the next cycle, so a start is decided from registered flags
+and the view's own, and the queue's fill flags do not reach the walk
+registers or the byte select's copies. The TLS walker's need beat is a
 register loaded beside its positions. The DNS walker registers its need beat
 from the walk registers, so it follows the position a cycle late, and a
 retire clears it because the window and the buffer apply it to the next
@@ -456,9 +466,10 @@ the step and what is kept out of it.
                    write pointer, count and head flag are formed for both values of the
                    push, which picks them at the last gate
    Segment start   From a view registered a cycle earlier and tagged with its segment. A UDP
-                   query starts in the cycle of the previous retire, a TLS segment in the
-                   cycle of the retire or the cycle after it, a TCP segment from a view taken
-                   after the walker went idle
+                   query and a TCP segment of a new stream start in the cycle of the previous
+                   retire, a TLS segment in that cycle or the next, and a TCP segment that
+                   continues a stream in the cycle after the retire, or from a view taken once
+                   the walker is idle
    ==============  ==========================================================================
 
 A DNS walker reads a two-byte TCP message length in one step and the first
@@ -478,13 +489,17 @@ retire takes the write-back from them a cycle later. No path therefore runs
 from the byte select to the ingress, the segment queue or the window's
 registers. A UDP query starts in the retire cycle and takes its first step
 in the next. A TLS walker takes the view of its next segment while it walks
-the current one, and after a retire the view of the segment after that. The
-unit view carries the segment's origin, so a continuing segment whose origin
-is the segment just retired takes the state from the walker's own registers,
-which the view does not yet hold. The count of beats passed, which the
-builder uses to release beats and issue records, takes a pop one cycle late,
-and the builder registers it once more (section 2.7). Both delays only hold
-the builder back.
+the current one, and after a retire the view of the segment after that. A
+DNS walker moves its view to the next segment in the cycle that starts a
+segment, so the view is at hand when a segment walked in one cycle retires.
+The unit view carries the segment's origin, so a continuing segment whose
+origin is the segment just retired takes the state from the walker, which
+the view does not yet hold. A TLS walker takes it from its walk registers. A
+DNS walker compares the origin in the retire cycle and takes the state in
+the next cycle from a register that copies the saved state. The count of
+beats passed, which the builder uses to release beats and issue records,
+takes a pop one cycle late, and the builder registers it once more (section
+2.7). Both delays only hold the builder back.
 
 Each walker's field events wait in a queue of four entries, and the builder's
 record queue holds four records. With two records the workload run stalled
@@ -1231,7 +1246,9 @@ gate. Beats of a segment without a walker or scanner that reads the buffer
 takes them from the lookup stage. The two read ports, the walkers' grant and
 the need bits are given in section 2.6. Every read is an AND-OR select of 16
 slots from flops, and a walker's beat reaches its window two cycles after
-the request is registered.
+the request is registered. Each walker names one segment whose end the
+buffer returns, from the tags of the slot that holds its last beat, a cycle
+later.
 
 A slot is freed as soon as no unit can still need its beat. Each slot keeps
 one need bit for the unit of its segment and one for the builder. A walker
