@@ -155,10 +155,10 @@ set reset_sync_box_height 5.4
 # the drivers of these pins through at most two inverters or buffers, on
 # this many staggered rows
 set engine_pin_registers  {
-  u_engine0 {cfg_* rec_tready}
-  u_engine1 {cfg_* rec_tready}
-  u_engine2 {cfg_*}
-  u_engine3 {cfg_*}
+  u_engine0 {cfg_* rec_tready core_rst_n}
+  u_engine1 {cfg_* rec_tready core_rst_n}
+  u_engine2 {cfg_* core_rst_n}
+  u_engine3 {cfg_* core_rst_n}
 }
 set pin_register_rows     4
 
