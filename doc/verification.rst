@@ -1291,27 +1291,36 @@ top     99     Engine 0's DNS walker, ``taken``   Not analysed
 
 The cases of the margin part were found by a random search of burst mixes
 fitted to the bound of table 1 on the RTL of 3d1aeec, then shortened. The
-same search showed that the unchanged engine stalls in some windows that
+same search showed that the engine of that RTL stalled in some windows that
 the reference model places inside table 1: 5 to 15% of the windows that mix
-back-to-back ClientHellos with DNS queries or HTTP segments stalled by 1
-to 36 cycles. One such window is three-beat ClientHellos alternating with
-three-beat DNS queries and no idle cycles between them, which stalls the
-lane 10 cycles with the TLS walker's queue at 7. That search and its
-windows are not part of the bench, so no committed run fails on them, and a
-pass of the bench would not show that table 1 holds for every mix. The TLS
-walker's rate for back-to-back ClientHellos, or table 1's bound for such
-mixes, must change before the tolerance can be claimed.
+back-to-back ClientHellos with DNS queries or HTTP segments stalled by 1 to
+36 cycles, for example three-beat ClientHellos alternating with three-beat
+DNS queries and no idle cycles between them (10 stall cycles, the TLS
+walker's queue at 7). That search has not been repeated on the current RTL,
+and its windows are not part of the bench.
 
-Three other causes of stalls inside table 1 are held by the mixes of the
-tolerance run's rate part (section 3): a plain segment behind each request
-of two records, DNS over TCP segments that continue a stream inside a label,
-and TLS segments that lie inside a cipher suite list. On the RTL of ad3e667
-they take 45, 33 and 20 extra stall cycles, so the tolerance run fails until
-the engine needs no more cycles for them than table 1 counts.
+Three causes of such stalls are held by the mixes of the tolerance run's
+rate part (section 3): a plain segment behind each request of two records,
+DNS over TCP segments that continue a stream inside a label, and TLS
+segments that lie inside a cipher suite list. They took 45, 33 and 20 extra
+stall cycles on the RTL of ad3e667 and take none on the current RTL.
+
+Probes outside the bench, on the current RTL, still find two kinds of
+window inside table 1 that stall, and no committed run holds either:
+
+* Of 17 random mixes on four lanes paced inside table 1, one lane in four
+  stalls 1 or 2 cycles behind the first segment of a ClientHello, which
+  takes the TLS walker 7 or 8 cycles where table 1 counts 6.
+* One-beat segments that continue an HTTP stream already parsed,
+  alternating with requests, lose 105 lane cycles in 60 pairs. Each takes a
+  builder cycle, and the HTTP scanner's queue shows no head in the cycle
+  after a pop, while table 1 counts such segments nothing.
+
+So a pass of the bench does not show that table 1 holds for every mix.
 
 The margin part's bursts sit at the buffer's edge, with catches of 1 and 2
 stall cycles, so a change of the engine's timing can lose a catch or make
-the unchanged engine stall in one of them.
+the engine stall in one of them.
 
 10 Not covered
 ==============
@@ -1323,3 +1332,29 @@ through the engines' chains from the top's pins. Scan capture, fault
 coverage and a gate-level start from unknown flops are not simulated. The
 four-state run passes also without a fabric reset, since the AHB-Lite outputs
 settle once the bus is idle, so it does not show a missing fabric reset.
+
+The following weaknesses were found by reading the RTL and by probes
+outside the bench. None has a committed test.
+
+* On a segment's first beat, the matches that end in lanes 3 and up are
+  compared at the lookup stage, and those that end in lanes 0 to 2, which
+  need the carried bytes, three cycles later at the walker input stage.
+  Each match meets one table, but event 2 of that beat is the OR of both
+  kinds, so a write that moves a class 0 match between the two within
+  those three cycles can lose a count that either table alone would give.
+* The reference model adds the table 1 cost of a DNS or TLS record that is
+  not its field's last at the beat of the field's next byte. Section 4.6 of
+  the interface specification decides such a record by its own last byte
+  once the walk shows that the name goes on, so where that byte ends a beat
+  other than the segment's last, the model counts the cost one beat late.
+* A retire can move the record builder onto the head entry while that
+  entry still waits for its write-back, and whether the builder can then
+  take the entry's old view as finished has not been worked out. The bench
+  never reaches the line that holds the builder off in that case.
+* The resets run cuts a held table write and a held table read by a fabric
+  reset. A COUNT_CLEAR or a counter read cut in the same way is not run,
+  because counter values are not defined while the export drains.
+* A run whose program file is missing plays nothing and ends with BENCH
+  PASS. Only ``make lane-rate`` checks that its figures were printed.
+* The twelve runs take 46 to 55 s on this machine, over the 40 s that
+  sign-off asks for, which makes gate-level runs and mutants slower.
