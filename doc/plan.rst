@@ -499,7 +499,13 @@ DNS walker compares the origin in the retire cycle and takes the state in
 the next cycle from a register that copies the saved state. The count of
 beats passed, which the builder uses to release beats and issue records,
 takes a pop one cycle late, and the builder registers it once more (section
-2.7). Both delays only hold the builder back.
+2.7). Both delays only hold the builder back. A DNS segment that continues a
+name starts with the name unopened at a restored position, which can lie
+past beats that hold the name. While the builder holds no open field it
+releases every beat below the beats passed, so the window passes no beat
+until the walker has pushed the name's first event. The TLS walker needs no
+such hold, because its need beat stays on the name's first beat until the
+name is opened.
 
 Each walker's field events wait in a queue of four entries, and the builder's
 record queue holds four records. With two records the workload run stalled

@@ -71,8 +71,10 @@ module ame_beat_window
 
   // walker controls: beats below need_beat are no longer read, beats from
   // walk_gap up to need_beat hold no field byte while between is set, and
-  // beats from finish_gap up none at a retire with quiet set
+  // beats from finish_gap up none at a retire with quiet set. No beat is
+  // passed while hold_passed is set.
   input  logic [6:0]              need_beat,
+  input  logic                    hold_passed,
   input  logic [6:0]              walk_gap,
   input  logic                    between,
   input  logic [6:0]              finish_gap,
@@ -561,7 +563,7 @@ module ame_beat_window
       // The beats passed follow a pop a cycle late, which only holds the
       // builder back, and the position when the walk skips beats. A retire
       // clears them at once.
-      if (retire || retired) begin
+      if (retire || retired || hold_passed) begin
         passed <= '0;
       end else if (popped && pass_after > passed && pass_after >= needed) begin
         passed <= pass_after;

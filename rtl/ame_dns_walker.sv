@@ -82,6 +82,7 @@ module ame_dns_walker
   logic [6:0]              passed;
   logic                    pop;
   logic [6:0]              need_beat;
+  logic                    name_held;
   logic [6:0]              walk_gap;
   logic [6:0]              finish_gap;
   logic                    between;
@@ -142,6 +143,7 @@ module ame_dns_walker
     .present_end     (present_offset),
     .passed          (passed),
     .need_beat       (need_beat),
+    .hold_passed     (name_held),
     .walk_gap        (walk_gap),
     .between         (between),
     .finish_gap      (finish_gap),
@@ -185,6 +187,12 @@ module ame_dns_walker
   logic       next_overshot;
   logic [6:0] gap_beat;
   logic [6:0] close_gap;
+
+  // A segment that continues a name starts with the name unopened at a
+  // restored position, which may lie past beats that hold the name. No beat
+  // is passed until the name's first event is pushed, since the builder
+  // releases beats below the beats passed while it holds no open field.
+  assign name_held = phase == PHASE_NAME && !opened && name_at < 0;
 
   // The low beat is dropped once the registered need lies past it, so the
   // pop starts from flops. A retire drops the segment's beats itself.

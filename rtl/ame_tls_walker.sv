@@ -142,6 +142,7 @@ module ame_tls_walker
     .present_end     (present_offset),
     .passed          (passed),
     .need_beat       (need_beat),
+    .hold_passed     (1'b0),
     .walk_gap        (walk_gap),
     .between         (between),
     .finish_gap      (finish_gap),
