@@ -270,8 +270,10 @@ bench-cut-gate:
 
 # Lane cycles per one-beat segment by kind, from the bench's rate program,
 # which is not one of sign-off's runs
+RATE_TEST ?= rate
+
 lane-rate:
-	scripts/lane_rate.sh
+	RATE_TEST=$(RATE_TEST) scripts/lane_rate.sh
 
 # Shift through the engine's chains. The netlist is written from the placed
 # database unless SCAN_NETLIST names one.

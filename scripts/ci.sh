@@ -55,6 +55,8 @@ expect_failure bank_map_top_bad_input make bank-map-top-bad-input
 step four_state      make four-state
 step scan_cut_gate   make bench-cut-gate
 step restore_latency make restore-latency
+expect_failure lane_rate_bad_input make lane-rate RATE_TEST=table
+step lane_rate       make lane-rate
 
 # Function checks in the background, beside the flow below
 function_started=$(date +%s)

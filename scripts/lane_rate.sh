@@ -23,7 +23,9 @@ fi
 
 # The rate program is not one of sign-off's runs. Its plain window is inside
 # the tolerance and checked, the others are past it and only measured.
-"$out/obj/bench" +test=rate +period_ns=0.96 > "$out/rate.log" 2>&1
+# RATE_TEST names another program, for the check's bad input
+program="${RATE_TEST:-rate}"
+"$out/obj/bench" +test="$program" +period_ns=0.96 > "$out/rate.log" 2>&1
 grep -E "^NOTE (lane_cycles_per_segment|ingress_extra_stall_cycles)" "$out/rate.log"
 verdict=$(grep -E "^BENCH (PASS|FAIL)" "$out/rate.log" | tail -1)
 figures=$(grep -c "^NOTE lane_cycles_per_segment" "$out/rate.log")
