@@ -1286,6 +1286,16 @@ top     99     Engine 0's DNS walker, ``taken``   Not analysed
                at 1
 ======  =====  =================================  ==============================================================
 
+The mends of the name records, the matcher, the register handshake and
+the stalls inside table 1 (RTL of e962464) keep the draws of 5b735d5 apart
+from one mutant. In a CI run on a clean clone of e962464 the engine's draw catches 28 of 30 and 16
+of 20 in control logic, and the top's 27 of 30 and 19 of 20, all within the
+bars, with the survivors of the table above. The engine adds mutant 96, the
+ingress's ``later_valid`` with its reset value stuck at 0, which the
+tolerance run's turn windows caught before through one extra stall cycle.
+The builder now passes over a segment without a unit at the retire before
+it, which removes that cycle, and no case has yet been tried for it.
+
 9.4 Windows inside table 1 that stall
 -------------------------------------
 
