@@ -1,23 +1,29 @@
 # Labuan-AME application metadata extractor
 
 **Not signed off.** Neither level passes its whole `signoff run`, and
-`make signoff` has not run in one piece. Open at the engine: size, slack,
+`make signoff` has not run in one piece. The RTL of e962464 mends five
+faults of the laid-out design, each with a bench case that failed before
+its mend: DNS and TLS name records that took bytes past `tkeep`, matches
+of neither table during a keyword-table write, a register access lost after
+a fabric reset, three causes of stalls inside the burst tolerance, and the
+top's crossing entry for the core reset state. That RTL has been laid out
+to global route at the engine (run 67) and the top has been laid out with
+its own mend on trial views of the mended engine (run 68); neither level
+has been routed or run through `signoff run` since, so the sign-off figures
+below are those of runs 40, 41 and 52. Open at the engine: size, slack,
 clocks, electrical, routing, drc, lvs. Open at the top: slack, electrical,
-routing, drc, lvs, ir, levels. Open at both: burst mixes inside the
-specification's tolerance that stall the engine (verification plan,
-section 9.4). The bench passes every run at both levels,
-and coverage and mutants meet their bars. The engine is 1.0908e+05 cells by
-sign-off's count against 81,000 and places at -402.1 ps register to
-register (run 61), now set by the DNS walk loop after the builder's
-decision was formed for each unit (builder -308.1 ps, run 57 -444.1 ps).
-Its detailed route goes from 81,801 violations after the first pass to
-27,254 after the second, at more than an hour and 40 GB a pass, and was
-stopped there (run 60). The top around trial views of the revised engine, with
-configuration stages and a second record slice, places with +27.6 ps at
-WC (run 62, ideal clocks) and misses setup by 99.6 ps after its tree and
-hold repair (run 63), on one register. Its last
-sign-off reading is run 52 (setup -511.3 ps and hold -58.8 ps at SS, clocks
-pass). Every miss stands in `signoff/pending` with its figure.
+routing, drc, lvs, ir, levels, and the crossings check of the mended entry,
+which needs final views. Open at both: the lane rate of one-beat TLS and
+DNS over TCP segments, 2.93 and 2.94 lane cycles a segment against the
+requirements' 2 (`make lane-rate`, pending row lane_rate), and windows
+inside the interface specification's tolerance that still stall
+(verification plan, section 9.4). The bench passes every run at both
+levels, and coverage and mutants meet their bars. The engine is 1.1298e+05
+cells by sign-off's count against 81,000 and places at -353.2 ps register
+to register (run 67). Its detailed route went from 81,801 violations after
+the first pass to 27,254 after the second, at more than an hour and 40 GB a
+pass, and was stopped there (run 60). Every miss stands in
+`signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
 reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
@@ -44,18 +50,19 @@ trial views of the revised engine.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 12 of 12 runs at both levels | sign-off bench, CI on ebd4cfd | met |
-| Ingress extra stall cycles, workload | 0 | 0 | sign-off bench, CI on ebd4cfd | met |
-| Export cycles per record | 2.0 | 1.994 | sign-off bench, CI on ebd4cfd | met |
-| Coverage, lines and branches | 90% | top 99.6%, 99.0%; engine 99.7%, 98.9% | sign-off coverage, CI on ebd4cfd | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 28, 17 | sign-off mutants, CI on ebd4cfd | met |
-| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI on ebd4cfd; run 40 | met |
-| Four-state reset simulation | no unknown control output | none | `make four-state`, CI on ebd4cfd | met |
-| Engine cells, sign-off size count | at most 81,000 | 1.0908e+05 | run 61, 025cc32 | open |
-| Engine cells, synthesis | 65,000 budget | 120,490 | run 61, 025cc32 | open |
-| SLVT share, engine | at most 32% | 31.9% at synthesis | run 61, 025cc32 | met at synthesis |
+| Bench on RTL | all runs pass | 12 of 12 runs at both levels | sign-off bench, CI run on e962464 | met |
+| Ingress extra stall cycles, workload | 0 | 0 | sign-off bench, CI run on e962464 | met |
+| Lane rate, one-beat segments (requirements: one beat a cycle plus one idle cycle a segment) | 2.00 lane cycles a segment | hint 0 2.00; TLS 2.93; DNS over TCP 2.94; TLS inside a cipher suite list 2.00 | `make lane-rate`, e962464 | open |
+| Export cycles per record | 2.0 | 1.994 | sign-off bench, CI run on e962464 | met |
+| Coverage, lines and branches | 90% | top 99.6%, 99.0%; engine 99.7%, 98.9% | sign-off coverage, CI run on e962464 | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 28, 16 | sign-off mutants, CI run on e962464 | met |
+| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on e962464; run 40 | met |
+| Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on e962464 | met |
+| Engine cells, sign-off size count | at most 81,000 | 1.1298e+05 | run 67, e962464 | open |
+| Engine cells, synthesis | 65,000 budget | 124,890 | run 67, e962464 | open |
+| SLVT share, engine | at most 32% | 26.4% placed (`make check-slvt-engine` on 3_place) | run 67, e962464 | met when placed |
 | Engine setup, netlist without wires | +250 ps | +90.0 ps | run 54, 44ed856 | open |
-| Engine placed WNS, register to register | 0 ps | -402.1 ps (-444.1 ps in run 57) | run 61, 025cc32 | open |
+| Engine placed WNS, register to register | 0 ps | -353.2 ps (-402.1 ps in run 61) | run 67, e962464 | open |
 | Engine global route overflow | 0 | 0 | run 61, 025cc32 | met |
 | Engine setup at global route, register to register | 0 ps | -326.5 ps (hold +6.3 WC, +1.7 BC) | run 61, 025cc32 | open |
 | Engine detailed route | 0 violations | 81,801 after iteration 0, 27,254 after iteration 1 (stopped) | run 60, af06ef5 | open |
