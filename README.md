@@ -100,13 +100,14 @@ The test command is
 
 which runs `scripts/ci.sh`: the project's own checks on their bad inputs
 (each must fail), the four-state simulation, the restore latency testbench,
+the lane rate measurement,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 engine's platform copy, synthesis and stages through global placement with
 the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
 A failing check that is listed in `signoff/pending` leaves the verdict
-OPEN, which passes. On a clean clone of ebd4cfd it gave `23 passed, 0
-failed` in 31 minutes. Later commits change the README only.
+OPEN, which passes. On a clean clone of 188992e it gave `25 passed, 0
+failed` in 22 minutes. Later commits change documents and run records only.
 
 Other targets:
 
@@ -119,6 +120,7 @@ Other targets:
 | `make check-channels-top`, `make report-clock-top`, `make report-congestion-top` | Engine row against the plan, clock insertion delay and skew by sink group, global route usage by region |
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make restore-latency` | Restore latency of every segment, from the engine's own testbench in tb/restore |
+| `make lane-rate` | Lane cycles per one-beat segment by kind, from the bench's rate program (`RATE_TEST` names another program, which must fail) |
 | `make restore-latency-netlist` | The same testbench on the final engine netlist with the kit's cell models (`RESTORE_NETLIST` names another); fails above 4 cycles |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
 | `make four-state` | Four-state reset simulation of the RTL in Icarus (verification plan, section 6.1) |
