@@ -7,10 +7,11 @@ its mend: DNS and TLS name records that took bytes past `tkeep`, matches
 of neither table during a keyword-table write, a register access lost after
 a fabric reset, three causes of stalls inside the burst tolerance, and the
 top's crossing entry for the core reset state. That RTL has been laid out
-to global route at the engine (run 67) and the top has been laid out with
-its own mend on trial views of the mended engine (run 68); neither level
-has been routed or run through `signoff run` since, so the sign-off figures
-below are those of runs 40, 41 and 52. Open at the engine: size, slack,
+to global route at the engine (run 67), and the top with its own mend
+through its clock tree and repair on trial views of the mended engine (run
+68, whose global route overflowed by 313). Neither level has been routed
+or run through `signoff run` since, so the sign-off figures below are those
+of runs 40, 41 and 52. Open at the engine: size, slack,
 clocks, electrical, routing, drc, lvs. Open at the top: slack, electrical,
 routing, drc, lvs, ir, levels, and the crossings check of the mended entry,
 which needs final views. Open at both: the lane rate of one-beat TLS and
@@ -20,8 +21,9 @@ inside the interface specification's tolerance that still stall
 (verification plan, section 9.4). The bench passes every run at both
 levels, and coverage and mutants meet their bars. The engine is 1.1298e+05
 cells by sign-off's count against 81,000 and places at -353.2 ps register
-to register (run 67). Its detailed route went from 81,801 violations after
-the first pass to 27,254 after the second, at more than an hour and 40 GB a
+to register (run 67). The engine's detailed route (run 60, RTL of
+af06ef5) went from 81,801 violations after the first pass to 27,254 after
+the second, at more than an hour and 40 GB a
 pass, and was stopped there (run 60). Every miss stands in
 `signoff/pending` with its figure.
 
@@ -63,8 +65,8 @@ trial views of the revised engine.
 | SLVT share, engine | at most 32% | 26.4% placed (`make check-slvt-engine` on 3_place) | run 67, e962464 | met when placed |
 | Engine setup, netlist without wires | +250 ps | +90.0 ps | run 54, 44ed856 | open |
 | Engine placed WNS, register to register | 0 ps | -353.2 ps (-402.1 ps in run 61) | run 67, e962464 | open |
-| Engine global route overflow | 0 | 0 | run 61, 025cc32 | met |
-| Engine setup at global route, register to register | 0 ps | -326.5 ps (hold +6.3 WC, +1.7 BC) | run 61, 025cc32 | open |
+| Engine global route overflow | 0 | 0 | run 67, e962464 | met |
+| Engine setup at global route, register to register | 0 ps | -286.6 ps (all endpoints -424.3 ps; hold +8.7 WC, -1.9 BC) | run 67, e962464 | open |
 | Engine detailed route | 0 violations | 81,801 after iteration 0, 27,254 after iteration 1 (stopped) | run 60, af06ef5 | open |
 | Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -75.6 ps, -82.7 ps | run 40, 9fd66c2 | open |
@@ -72,11 +74,11 @@ trial views of the revised engine.
 | Engine clock skew, insertion | 48 ps, 480 ps | 143.0 ps, 623.9 ps | run 40, 9fd66c2 | open |
 | Static IR drop, engine | 1.5% a rail | 1.64% VDD, 1.70% VSS | run 40, 9fd66c2 | open |
 | Top channels | at most 12 um | 10.368 um | run 49, 058a5f1 | met |
-| Top global route overflow | 0 | 0 | run 55, 3670972 | met |
-| Top setup, WC, after the tree and hold repair | 0 ps | -99.6 ps (hold +9.5 WC, +8.1 BC) | run 63, 9286667 | open |
-| Top setup, WC, placed, ideal clocks | 0 ps | +27.6 ps | run 62, 9286667 | met before the tree |
-| Top setup, WC, at global route | 0 ps | -297.1 ps | run 55, 3670972 | open |
-| Top hold, WC and BC, at global route | 0 ps | +6.6 ps, -11.4 ps | run 55, 3670972 | open |
+| Top global route overflow | 0 | 0 in run 65; 313 in run 68 | runs 65 (da14e46) and 68 (6b0a77e) | open |
+| Top setup, WC, after the tree and hold repair | 0 ps | -127.3 ps (hold +11.7 WC, +8.7 BC) | run 68, 6b0a77e | open |
+| Top setup, WC, placed, ideal clocks | 0 ps | -17.5 ps (+27.6 ps in run 62) | run 68, 6b0a77e | open |
+| Top setup, WC, at global route | 0 ps | -94.1 ps | run 65, da14e46 | open |
+| Top hold, WC and BC, at global route | 0 ps | +8.6 ps, -32.6 ps | run 65, da14e46 | open |
 | Top detailed route | 0 violations | 0 | run 51, 0c7326a | met on trial views |
 | Top setup at SS, sign-off | 0 ps | -511.3 ps | run 52, 0c7326a | open |
 | Top hold at SS and FF, sign-off | 0 ps | -58.8 ps, -57.4 ps | run 52, 0c7326a | open |
