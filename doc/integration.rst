@@ -453,7 +453,7 @@ and the crossing check has not read a top that holds them
 
 The open items below are those of the pending list at the commit of this
 document, each with its latest figure and the run that gave it. Top figures
-of runs 49 to 58 rest on trial views of the revised engine. They are given
+of runs 49 to 68 rest on trial views of the revised engine. They are given
 in the following table.
 
 .. table:: Table 15: open items
@@ -461,11 +461,11 @@ in the following table.
    ========================  ===========================================================================
    Item                      Figure
    ========================  ===========================================================================
-   ame_engine:size           120,490 cells at synthesis, 1.0908e+05 by sign-off's size count, against
-                             at most 81,000 (run 61)
-   ame_engine:slack          Register to register -402.1 ps placed at SS, the DNS walk loop, and
-                             -326.5 ps at global route (run 61); sign-off setup -1,043.5 ps and
-                             hold -82.7 ps at FF on the first pass (run 40)
+   ame_engine:size           124,890 cells at synthesis, 1.1298e+05 by sign-off's size count, against
+                             at most 81,000 (run 67)
+   ame_engine:slack          Register to register -353.2 ps placed at SS and -286.6 ps at global
+                             route, -424.3 ps on clock gate enables (run 67); sign-off setup
+                             -1,043.5 ps and hold -82.7 ps at FF on the first pass (run 40)
    ame_engine:electrical     Slew over 0.32 ns on 2,402 pins at SS, worst 1.80 ns, on the first pass
                              (run 40)
    ame_engine:clocks         Clock slew 123.5 ps against 60 ps, flop skew 143.0 ps and insertion
@@ -475,9 +475,11 @@ in the following table.
    ame_engine:drc            17 rules that stock blocks keep broken on 103 of 512 windows on the
                              first pass (run 40)
    ame_engine:lvs            3,806 shorts on the first pass (run 40)
-   ame_top:slack             WC setup -99.6 ps after the tree and hold repair, the fabric reset into
-                             the table mark register (run 63); sign-off setup -511.3 ps and hold
+   ame_top:slack             WC setup -127.3 ps after the tree and hold repair, the lanes' clear flag
+                             into the core registers (run 68); sign-off setup -511.3 ps and hold
                              -58.8 ps at SS (run 52)
+   ame_top:crossings         The crossing entry of the core reset state, mended, not yet judged by
+                             sign-off, which needs the final top
    ame_top:electrical        Slew over 0.32 ns on 231 pins at SS, worst 13.58 ns behind one tie cell,
                              and 132 ports without a buffer (run 52); tie cells and port buffers are
                              placed since run 55, not yet read by sign-off
@@ -495,9 +497,12 @@ in the following table.
    utilization_channels      Engine 53.0% on the first pass's floorplan (run 40) and every channel
                              10.368 um against 12 um (run 41), both met, open until checked on a
                              final revised engine
-   tolerance_mix             Burst mixes inside table 1 of the interface specification that stall
-                             the engine 1 to 36 cycles, found by a search outside the bench
-                             (verification plan, section 9.4)
+   tolerance_mix             Windows inside table 1 of the interface specification that stall the
+                             engine 1 or 2 cycles behind a ClientHello's first segment, and
+                             continued HTTP segments that lose 105 cycles in 60 pairs, found by
+                             probes outside the bench (verification plan, section 9.4)
+   lane_rate                 One-beat TLS and DNS over TCP segments take 2.93 and 2.94 lane cycles
+                             a segment against the requirements' 2 (make lane-rate, e962464)
    scan_reset_control        Test bypass of the reset synchronizers in the top laid out to global
                              route (run 49) and of the regional copies (run 58); sign-off's crossings
                              check and a scan capture run on a laid-out top have not run

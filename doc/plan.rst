@@ -44,8 +44,8 @@ The planned size of 65,000 cells an engine and 277,000 for the block comes
 from the engine revision of section 8, because the matcher alone takes
 about 17,000 cells at 8 keywords. Sign-off's size check keeps its own limit
 of 54,000 cells for the engine with a ceiling of 81,000 (1.5 times that
-limit), counted with buffers and ties aside. The engine of run 61 has
-120,490 cells at synthesis and 1.0908e+05 by sign-off's count, so the size
+limit), counted with buffers and ties aside. The engine of run 67 has
+124,890 cells at synthesis and 1.1298e+05 by sign-off's count, so the size
 is open (section 8.1).
 
 2 Engine
@@ -1230,10 +1230,10 @@ revised engine's first full synthesis, both with buffers and ties in.
    Engine                                          137,482        114,430  65,000
    ======================================  ===============  =============  ======
 
-The revision stays far over its budget. The engine of run 61 has 120,490
-cells at synthesis and 1.0908e+05 by sign-off's count, against the ceiling
-of 81,000 (run 57: 117,018 and 1.0598e+05, before the builder's decision
-was formed for each unit). Each walker's walk logic (about 5,500 mapped cells with its step
+The revision stays far over its budget. The engine of run 67 has 124,890
+cells at synthesis and 1.1298e+05 by sign-off's count, against the ceiling
+of 81,000 (run 61: 120,490 and 1.0908e+05, before the mends of the name
+records, the matcher and the stalls inside table 1). Each walker's walk logic (about 5,500 mapped cells with its step
 decisions, byte selects and compares) and its window, the ingress's unit
 views and result writes (about 3,200) and the builder's four-record queue
 (about 2,000) hold it there (runs 47 and 48). Other mappings of the netlist
@@ -1471,12 +1471,12 @@ at most 16 slots from registers.
 The revision lost 613 ps from synthesis to placement in its first full
 placement (run 47). No revised engine has been routed to the end (run 60
 stopped its detailed route after iteration 1 with 27,254 violations), so
-the loss from placement to sign-off is not measured. The engine of run 61
-places at -402.1 ps register to register and reaches -326.5 ps at global
+the loss from placement to sign-off is not measured. The engine of run 67
+places at -353.2 ps register to register and reaches -286.6 ps at global
 route with bounded repair, and the netlist without wires last read +90.0 ps
-(run 54), so the budget of table 19 is not met at any stage. Its worst
-class is now the DNS walk loop, and the record builder's worst is -308.1 ps
-(run 57: -444.1 ps, the builder's one-cycle decision).
+(run 54), so the budget of table 19 is not met at any stage. At global
+route its worst endpoints are clock gate enables (-424.3 ps), whose gates
+are clocked 255 ps ahead of the registers that launch their enables.
 
 The first placement of the revised RTL missed setup by about 500 ps. Its
 worst classes ran through the record builder, whose window and record queue
