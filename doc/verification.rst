@@ -1266,14 +1266,18 @@ engine  16     Context store bank 1, macro clock  Equivalent by the reading of m
 engine  27     Record builder, ``!event_pop``     Equivalent by the reading of mutant 23 above
                term of ``progress_usable`` stuck
                at 1
-engine  90     Record builder, ``length_wanted``  Not analysed. The decision copy for a segment without a unit
-               stuck at 1 in the decision for a
-               segment without a unit
+engine  90     Record builder, ``length_wanted``  Equivalent. This decision is selected only for a segment
+               stuck at 1 in the decision for a   without a unit, whose unit is set at allocation while
+               segment without a unit             ``ready`` is low. Such a segment takes no event, and the reset
+                                                  and every retire clear ``active``, so ``was_active`` is 0
+                                                  whenever the decision is selected and ``wanted_record`` is 0
+                                                  with either ``length_wanted``
 engine  105    HTTP scanner, reset value of       Equivalent by the reading of mutant 104 of the draw on
                ``seen`` inverted                  a3731b0
-engine  107    Record builder, ``retire_base``    Not analysed. The decision copy for a segment without a unit
-               stuck at 1 in the decision for a
-               segment without a unit
+engine  107    Record builder, ``retire_base``    Equivalent. The mutated netlist changes only the arm taken
+               stuck at 1 in the decision for a   while ``done`` is set. ``done`` needs an issue or a tail, both
+               segment without a unit             of which need ``was_active``, and that is 0 for this decision
+                                                  by the reading of draw 90
 top     1      Engine 3's builder, reset value    Not analysed
                of the window's low pick
 top     7      AHB-Lite slave, held-address load  Not analysed, a survivor of earlier top draws too
