@@ -1278,16 +1278,37 @@ engine  107    Record builder, ``retire_base``    Equivalent. The mutated netlis
                stuck at 1 in the decision for a   while ``done`` is set. ``done`` needs an issue or a tail, both
                segment without a unit             of which need ``was_active``, and that is 0 for this decision
                                                   by the reading of draw 90
-top     1      Engine 3's builder, reset value    Not analysed
-               of the window's low pick
+top     1      Engine 3's builder, reset value    Equivalent. One group's pick resets to both pair registers
+               of the window's low pick           instead of pair register 1, and loads ``low_pick_next`` from
+                                                  the first cycle after the reset. Until then the low beat
+                                                  reaches only the record slots (written while ``ready``), the
+                                                  capture store (written while ``capture_pending``) and the
+                                                  carried register (loaded from it while ``group_tail_kept``).
+                                                  The reset clears all three flags, and they are still 0 in the
+                                                  first cycle after it
 top     7      AHB-Lite slave, held-address load  Not analysed, a survivor of earlier top draws too
                condition inverted
-top     14     Engine 1's builder, one select of  Not analysed
-               the field state's issued quarter
-               stuck at 0
-top     99     Engine 0's DNS walker, ``taken``   Not analysed
-               ready term of ``begin_udp`` stuck
-               at 1
+top     14     Engine 1's builder, one select of  Equivalent. The mutated netlist puts the term in quarter 0's
+               the field state's issued quarter   retire copy (``sent`` and bits 11 to 0 of ``wanted_end``), so
+               stuck at 0                         at the retire of a segment without a unit that quarter takes
+                                                  ``field_step`` instead of ``field_retired``. Both equal
+                                                  ``field_state`` there, since such a segment takes no event,
+                                                  and the quarter's issue copy is 0 by the reading of engine
+                                                  draw 90
+top     99     Engine 0's DNS walker, ``taken``   Open, no case tried. The other terms of ``begin_udp`` can hold
+               ready term of ``begin_udp`` stuck  with ``taken.ready`` at 0 only 3 cycles after the cycle that
+               at 1                               allocates a UDP query's first beat, when ``next_match`` is set
+                                                  but ``taken`` was read a cycle before the query's select. That
+                                                  needs ``view_segment`` to hold the query's entry a cycle
+                                                  before the walker's queue shows it, so it must have been
+                                                  loaded from a queue slot (the queue has no reset) that still
+                                                  holds that entry from an earlier hand-out or from power-up. If
+                                                  the walked segment retires in that cycle, the mutant starts
+                                                  the query a cycle before the start from idle. A UDP start
+                                                  reads only ``udp`` from the view, so the walk should be the
+                                                  same one cycle earlier (not simulated). A case needs that
+                                                  timing and a check that sees the shift, such as the tolerance
+                                                  run's stall count
 ======  =====  =================================  ==============================================================
 
 The mends of the name records, the matcher, the register handshake and
