@@ -2772,6 +2772,11 @@ def rates_phases(scenario):
     step = scenario.play(scenario.phase(hello))
     scenario.op(OP_WAIT_IDLE)
     expect_inside(scenario, step, {("tls", 0): 5, ("engine", 0): 7})
+
+    requests = closed_turns(rng, 1, 130, 3)
+    step = scenario.play(scenario.phase(requests))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("engine", 1): 6, ("ahead", None): 3})
     scenario.op(OP_COUNTER_CHECK)
     return scenario
 
@@ -2812,6 +2817,32 @@ def plain_turns(rng, lane, first_flow, count=60):
         flow = first_flow + 2 * index
         segments.append(Segment(lane, flow, 0, rng.getrandbits(32), HINT_HTTP, b"GET /a HTTP/1.1\r\n\r\n"))
         segments.append(filler(lane, flow + 1, BEAT_BYTES, rng.getrandbits(32), rng.getrandbits(32)))
+    return segments
+
+
+def closed_turns(rng, lane, first_flow, flows):
+    # One-beat segments of requests with long targets in turn, each followed
+    # by a whole short request and two plain segments, every short request
+    # on a flow of its own. The second plain segment retires in the cycle
+    # after the short request, which leaves no tail, so the next target
+    # piece must have its carried bytes read in that cycle.
+    streams = []
+    for flow in range(flows):
+        request = http_request("GET", "/" + word(rng, 370, 370), "turns.example", ["Accept: */*"])
+        streams.append(stream(lane, first_flow + flow, 0, HINT_HTTP, request, [BEAT_BYTES] * (len(request) // BEAT_BYTES),
+                              rng.getrandbits(32)))
+    plain_flow = first_flow + flows
+    short_flow = plain_flow + 1
+    segments = []
+    for row in itertools.zip_longest(*streams):
+        for segment in row:
+            if segment is None:
+                continue
+            segments.append(segment)
+            segments.append(Segment(lane, short_flow, 0, rng.getrandbits(32), HINT_HTTP, b"GET /a HTTP/1.1\r\n\r\n"))
+            short_flow += 1
+            for _ in range(2):
+                segments.append(filler(lane, plain_flow, BEAT_BYTES, rng.getrandbits(32), rng.getrandbits(32)))
     return segments
 
 
