@@ -468,15 +468,19 @@ Plusargs            What is driven and checked                                  
                     of walker 0 (flows 3 and 6) in one-byte segments, 3 cycles
                     apart inside a label of 63; a ClientHello cut into pieces of
                     2 and 3 beats that lie inside a cipher suite list of 2,354
-                    bytes. The model places each of these windows inside table 1,
-                    so each must take 0 extra stall cycles. Margin part: four
-                    bursts on lane 0, each from a core reset, of ClientHellos
-                    whose five steps fall in beat 1 with server names of 4 to 40
-                    bytes, back to back with DNS queries of 2 to 4 beats whose
-                    one-label name ends in beat 0 and with HTTP segments of 1 to
-                    4 beats. The TLS walker peaks at 7 and the engine at 8, and
-                    the beat buffer fills to 15 or 16 of its slots, so each must
-                    take 0 extra stall cycles.
+                    bytes. Closed turns on lane 1: requests with 371-byte
+                    targets of three flows in turn in one-beat segments, each
+                    piece followed by a whole one-beat request on a flow of its
+                    own and two one-beat plain segments, with E at 3 and 3
+                    records ahead of the FIFO. The model places each of these
+                    windows inside table 1, so each must take 0 extra stall
+                    cycles. Margin part: four bursts on lane 0, each from a core
+                    reset, of ClientHellos whose five steps fall in beat 1 with
+                    server names of 4 to 40 bytes, back to back with DNS queries
+                    of 2 to 4 beats whose one-label name ends in beat 0 and with
+                    HTTP segments of 1 to 4 beats. The TLS walker peaks at 7 and
+                    the engine at 8, and the beat buffer fills to 15 or 16 of
+                    its slots, so each must take 0 extra stall cycles.
 +test=revision      Revision part: a request of flow F cut inside ``Host``, then   3.2, table 1,    R3, W2,
                     B of flow G and 0 to 7 more segments of other flows, then the  4.1, 4.3, 4.4,   V1 to V5,
                     rest of F's request, on all lanes with the export ready and    4.5, 4.6         E3, E4,
@@ -1291,10 +1295,33 @@ the stalls inside table 1 (RTL of e962464) keep the draws of 5b735d5 apart
 from one mutant. In a CI run on a clean clone of e962464 the engine's draw catches 28 of 30 and 16
 of 20 in control logic, and the top's 27 of 30 and 19 of 20, all within the
 bars, with the survivors of the table above. The engine adds mutant 96, the
-ingress's ``later_valid`` with its reset value stuck at 0, which the
+ingress's ``later_valid`` held at 0 behind its reset branch, which the
 tolerance run's turn windows caught before through one extra stall cycle.
 The builder now passes over a segment without a unit at the retire before
-it, which removes that cycle, and no case has yet been tried for it.
+it, which removes that cycle.
+
+The register is read only in the cycle after a retire and in the first
+cycle of a skip, and it matters only when the builder retires again in that
+cycle. The read of the next segment's carried bytes is then made at once
+only if the capture store is free, which needs a retire before it that left
+no tail. The turn windows never give that order, because each request piece
+retires with its tail. The closed turns of the tolerance run were written
+for it (section 3), and the outcome is given in the following table.
+
+======  =====  =================================  ==============================================================
+Level   Draw   Change                             Outcome
+======  =====  =================================  ==============================================================
+engine  96     Ingress, ``later_valid`` held at   Caught by the tolerance run's closed turns: 3 extra stall
+               0 behind its reset branch          cycles on lane 1 in window 80, inside table 1. The short
+                                                  request retires without a tail, the builder passes over the
+                                                  first plain segment and retires the second in the next
+                                                  cycle, and the next target piece's carried bytes are then
+                                                  read a cycle late
+======  =====  =================================  ==============================================================
+
+The case was seen failing with the mutant applied by hand to a scratch copy
+of the RTL and with the sign-off bench's own mutant 96, and it passes on the
+RTL of 1e5adaa. The mutant check has not been repeated on these vectors.
 
 9.4 Windows inside table 1 that stall
 -------------------------------------
