@@ -1321,7 +1321,10 @@ engine  96     Ingress, ``later_valid`` held at   Caught by the tolerance run's 
 
 The case was seen failing with the mutant applied by hand to a scratch copy
 of the RTL and with the sign-off bench's own mutant 96, and it passes on the
-RTL of 1e5adaa. The mutant check has not been repeated on these vectors.
+RTL of 1e5adaa. With these vectors, ``signoff run
+signoff/ame_engine.toml --only mutants`` catches 28 of 30 and 17 of 20 in
+control logic, leaving 90, 105 and 107 in control logic. The top's mutant
+check has not been repeated on them.
 
 9.4 Windows inside table 1 that stall
 -------------------------------------
