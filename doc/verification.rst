@@ -1304,8 +1304,9 @@ The register is read only in the cycle after a retire and in the first
 cycle of a skip, and it matters only when the builder retires again in that
 cycle. The read of the next segment's carried bytes is then made at once
 only if the capture store is free, which needs a retire before it that left
-no tail. The turn windows never give that order, because each request piece
-retires with its tail. The closed turns of the tolerance run were written
+no tail. In the turn windows each request piece retires with its tail, so
+the read waits for the tail's write either way, and the mutant there only
+moves retires by one or two cycles with no stall. The closed turns of the tolerance run were written
 for it (section 3), and the outcome is given in the following table.
 
 ======  =====  =================================  ==============================================================
