@@ -1317,9 +1317,9 @@ top     99     Engine 0's DNS walker, ``taken``   Open, no case tried. The other
 
 The mends of the name records, the matcher, the register handshake and
 the stalls inside table 1 (RTL of e962464) keep the draws of 5b735d5 apart
-from one mutant. In a CI run on a clean clone of e962464 the engine's draw catches 28 of 30 and 16
-of 20 in control logic, and the top's 27 of 30 and 19 of 20, all within the
-bars, with the survivors of the table above. The engine adds mutant 96, the
+from one mutant. In a CI run on a clean clone of e962464 the engine's draw
+catches 28 of 30 and 16 of 20 in control logic, and the top's 27 of 30 and
+19 of 20, all within the bars, with the survivors of the table above. The engine adds mutant 96, the
 ingress's ``later_valid`` held at 0 behind its reset branch, which the
 tolerance run's turn windows caught before through one extra stall cycle.
 The builder now passes over a segment without a unit at the retire before
@@ -1331,8 +1331,9 @@ cycle. The read of the next segment's carried bytes is then made at once
 only if the capture store is free, which needs a retire before it that left
 no tail. In the turn windows each request piece retires with its tail, so
 the read waits for the tail's write either way, and the mutant there only
-moves retires by one or two cycles with no stall. The closed turns of the tolerance run were written
-for it (section 3), and the outcome is given in the following table.
+moves retires by one or two cycles with no stall. The closed turns of the
+tolerance run were written for it (section 3), and the outcome is given in
+the following table.
 
 ======  =====  =================================  ==============================================================
 Level   Draw   Change                             Outcome
