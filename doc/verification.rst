@@ -1350,8 +1350,9 @@ The case was seen failing with the mutant applied by hand to a scratch copy
 of the RTL and with the sign-off bench's own mutant 96, and it passes on the
 RTL of 1e5adaa. With these vectors, ``signoff run
 signoff/ame_engine.toml --only mutants`` catches 28 of 30 and 17 of 20 in
-control logic, leaving 90, 105 and 107 in control logic. The top's mutant
-check has not been repeated on them.
+control logic, leaving 90, 105 and 107 in control logic. In a CI run on a
+clean clone of e5b7a75 the top's draw catches 27 of 30 and 19 of 20 with
+these vectors, and the engine's 28 of 30 and 17 of 20.
 
 9.4 Windows inside table 1 that stall
 -------------------------------------
@@ -1423,5 +1424,5 @@ outside the bench. None has a committed test.
   because counter values are not defined while the export drains.
 * A run whose program file is missing plays nothing and ends with BENCH
   PASS. Only ``make lane-rate`` checks that its figures were printed.
-* The twelve runs take 46 to 55 s on this machine, over the 40 s that
+* The twelve runs take 46 to 67 s on this machine, over the 40 s that
   sign-off asks for, which makes gate-level runs and mutants slower.

@@ -52,14 +52,14 @@ trial views of the revised engine.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 12 of 12 runs at both levels | sign-off bench, CI run on e962464 | met |
-| Ingress extra stall cycles, workload | 0 | 0 | sign-off bench, CI run on e962464 | met |
+| Bench on RTL | all runs pass | 12 of 12 runs at both levels | sign-off bench, CI run on e5b7a75 | met |
+| Ingress extra stall cycles, workload | 0 | 0 | sign-off bench, CI run on e5b7a75 | met |
 | Lane rate, one-beat segments (requirements: one beat a cycle plus one idle cycle a segment) | 2.00 lane cycles a segment | hint 0 2.00; TLS 2.93; DNS over TCP 2.94; TLS inside a cipher suite list 2.00 | `make lane-rate`, e962464 | open |
-| Export cycles per record | 2.0 | 1.994 | sign-off bench, CI run on e962464 | met |
-| Coverage, lines and branches | 90% | top 99.6%, 99.0%; engine 99.7%, 98.9% | sign-off coverage, CI run on e962464 | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 28, 16 | sign-off mutants, CI run on e962464 | met |
-| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on e962464; run 40 | met |
-| Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on e962464 | met |
+| Export cycles per record | 2.0 | 1.994 | sign-off bench, CI run on e5b7a75 | met |
+| Coverage, lines and branches | 90% | top 99.6%, 99.0%; engine 99.7%, 98.9% | sign-off coverage, CI run on e5b7a75 | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 28, 17 | sign-off mutants, CI run on e5b7a75 | met |
+| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on e5b7a75; run 40 | met |
+| Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on e5b7a75 | met |
 | Engine cells, sign-off size count | at most 81,000 | 1.1298e+05 | run 67, e962464 | open |
 | Engine cells, synthesis | 65,000 budget | 124,890 | run 67, e962464 | open |
 | SLVT share, engine | at most 32% | 26.4% placed (`make check-slvt-engine` on 3_place) | run 67, e962464 | met when placed |
@@ -108,8 +108,8 @@ engine's platform copy, synthesis and stages through global placement with
 the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
 A failing check that is listed in `signoff/pending` leaves the verdict
-OPEN, which passes. On a clean clone of 188992e it gave `25 passed, 0
-failed` in 22 minutes. Later commits change documents and run records only.
+OPEN, which passes. On a clean clone of e5b7a75 it gave `25 passed, 0
+failed` in 25 minutes. Later commits change documents and run records only.
 
 Other targets:
 
