@@ -109,7 +109,8 @@ the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
 A failing check that is listed in `signoff/pending` leaves the verdict
 OPEN, which passes. On a clean clone of e5b7a75 it gave `25 passed, 0
-failed` in 25 minutes. Later commits change documents and run records only.
+failed` in 25 minutes. Later commits change documents, run records and the
+text of pending rows only.
 
 Other targets:
 
