@@ -1,12 +1,13 @@
 # Labuan-AME application metadata extractor
 
 **Not signed off.** Neither level passes its whole `signoff run`, and
-`make signoff` has not run in one piece. The RTL of e962464 mends five
+`make signoff` has not run in one piece. The RTL of e962464 mends four
 faults of the laid-out design, each with a bench case that failed before
 its mend: DNS and TLS name records that took bytes past `tkeep`, matches
 of neither table during a keyword-table write, a register access lost after
-a fabric reset, three causes of stalls inside the burst tolerance, and the
-top's crossing entry for the core reset state. That RTL has been laid out
+a fabric reset, and three causes of stalls inside the burst tolerance. The
+top's crossing entry for the core reset state names its true register. That
+RTL has been laid out
 to global route at the engine (run 67), and the top with its own mend
 through its clock tree and repair on trial views of the mended engine (run
 68, whose global route overflowed by 313). Neither level has been routed
