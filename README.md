@@ -1,32 +1,30 @@
 # Labuan-AME application metadata extractor
 
-**Not signed off.** Neither level passes its whole `signoff run`, and
-`make signoff` has not run in one piece. The RTL of e962464 mends four
-faults of the laid-out design, each with a bench case that failed before
-its mend: DNS and TLS name records that took bytes past `tkeep`, matches
-of neither table during a keyword-table write, a register access lost after
-a fabric reset, and three causes of stalls inside the burst tolerance. The
-top's crossing entry for the core reset state names its true register. That
-RTL has been laid out
-to global route at the engine (run 67), and the top with its own mend
-through its clock tree and repair on trial views of the mended engine (run
-68, whose global route overflowed by 313). Neither level has been routed
-or run through `signoff run` since, so the sign-off figures below are those
-of runs 40, 41 and 52. Open at the engine: size, slack,
-clocks, electrical, routing, drc, lvs. Open at the top: slack, electrical,
-routing, drc, lvs, ir, levels, and the crossings check of the mended entry,
-which needs final views. Open at both: the lane rate of one-beat TLS and
-DNS over TCP segments, 2.93 and 2.94 lane cycles a segment against the
-requirements' 2 (`make lane-rate`, pending row lane_rate), and windows
-inside the interface specification's tolerance that still stall
-(verification plan, section 9.4). The bench passes every run at both
-levels, and coverage and mutants meet their bars. The engine is 1.1298e+05
-cells by sign-off's count against 81,000 and places at -353.2 ps register
-to register (run 67). The engine's detailed route (run 60, RTL of
-af06ef5) went from 81,801 violations after the first pass to 27,254 after
-the second, at more than an hour and 40 GB a
-pass, and was stopped there (run 60). Every miss stands in
-`signoff/pending` with its figure.
+**Not signed off.** Neither level passes its whole `signoff run`, and `make
+signoff` has not run in one piece. The RTL of e962464 mends four faults of
+the laid-out design, each with a bench case that failed before its mend: DNS
+and TLS name records that took bytes past `tkeep`, matches of neither table
+during a keyword-table write, a register access lost after a fabric reset,
+and three causes of stalls inside the burst tolerance. The top's crossing
+entry for the core reset state names its true register. That RTL has been
+laid out to global route at the engine (run 67), and the top with its own
+mend through its clock tree and repair on trial views of the mended engine
+(run 68, whose global route overflowed by 313). Neither level has been
+routed or run through `signoff run` since, so the sign-off figures below are
+those of runs 40, 41 and 52. Open at the engine: size, slack, clocks,
+electrical, routing, drc, lvs. Open at the top: slack, electrical, routing,
+drc, lvs, ir, levels, and the crossings check of the mended entry, which
+needs final views. Open at both: the lane rate of one-beat TLS and DNS over
+TCP segments, 2.93 and 2.94 lane cycles a segment against the requirements'
+2 (`make lane-rate`, pending row lane_rate), and windows inside the
+interface specification's tolerance that still stall (verification plan,
+section 9.4). The bench passes every run at both levels, and coverage and
+mutants meet their bars. The engine is 1.1298e+05 cells by sign-off's count
+against 81,000 and places at -353.2 ps register to register (run 67). The
+engine's detailed route (run 60, RTL of af06ef5) went from 81,801 violations
+after the first pass to 27,254 after the second, at more than an hour and 40
+GB a pass, and was stopped there. Every miss stands in `signoff/pending`
+with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
 reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
