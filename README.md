@@ -6,25 +6,22 @@ the laid-out design, each with a bench case that failed before its mend: DNS
 and TLS name records that took bytes past `tkeep`, matches of neither table
 during a keyword-table write, a register access lost after a fabric reset,
 and three causes of stalls inside the burst tolerance. The top's crossing
-entry for the core reset state names its true register. That RTL has been
-laid out to global route at the engine (run 67), and the top with its own
-mend through its clock tree and repair on trial views of the mended engine
-(run 68, whose global route overflowed by 313). Neither level has been
-routed or run through `signoff run` since, so the sign-off figures below are
-those of runs 40, 41 and 52. Open at the engine: size, slack, clocks,
-electrical, routing, drc, lvs. Open at the top: slack, electrical, routing,
-drc, lvs, ir, levels, and the crossings check of the mended entry, which
-needs final views. Open at both: the lane rate of one-beat TLS and DNS over
-TCP segments, 2.93 and 2.94 lane cycles a segment against the requirements'
-2 (`make lane-rate`, pending row lane_rate), and windows inside the
-interface specification's tolerance that still stall (verification plan,
-section 9.4). The bench passes every run at both levels, and coverage and
-mutants meet their bars. The engine is 1.1298e+05 cells by sign-off's count
-against 81,000 and places at -353.2 ps register to register (run 67). The
-engine's detailed route (run 60, RTL of af06ef5) went from 81,801 violations
-after the first pass to 27,254 after the second, at more than an hour and 40
-GB a pass, and was stopped there. Every miss stands in `signoff/pending`
-with its figure.
+entry for the core reset state names its true register. The engine of that
+RTL was routed with one detailed-route iteration, finished and run through
+`signoff run` (run 69): SIGNOFF FAIL with 20 checks passed, open size
+(1.1298e+05 cells against 81,000), slack (setup -461.3 ps at SS, hold -8.6
+ps at FF), electrical (65 pins over the slew limit at SS), routing (77,187
+router-rule violations), drc and lvs (3,424 shorts), and failed clocks only
+on a pending row with nothing left to hold, since removed. The top's figures
+below are still those of runs 41, 52 and 68, laid out on earlier engine
+views. Open at the top: slack, electrical, routing, drc, lvs, ir, levels,
+and the crossings check of the mended entry. Open at both: the lane rate of
+one-beat TLS and DNS over TCP segments, 2.93 and 2.94 lane cycles a segment
+against the requirements' 2 (`make lane-rate`, pending row lane_rate), and
+windows inside the interface specification's tolerance that still stall
+(verification plan, section 9.4). The bench passes every run at both levels,
+and coverage and mutants meet their bars. Every miss stands in
+`signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
 reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
@@ -59,19 +56,19 @@ trial views of the revised engine.
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 28, 17 | sign-off mutants, CI run on e5b7a75 | met |
 | Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on e5b7a75; run 40 | met |
 | Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on e5b7a75 | met |
-| Engine cells, sign-off size count | at most 81,000 | 1.1298e+05 | run 67, e962464 | open |
+| Engine cells, sign-off size count | at most 81,000 | 1.1298e+05 | run 69 sign-off, e962464 | open |
 | Engine cells, synthesis | 65,000 budget | 124,890 | run 67, e962464 | open |
-| SLVT share, engine | at most 32% | 26.4% placed (`make check-slvt-engine` on 3_place) | run 67, e962464 | met when placed |
+| SLVT share, engine | at most 32% | 26.5% of 135,083 cells (`make check-slvt-engine` on 6_final) | run 69, e962464 | met |
 | Engine setup, netlist without wires | +250 ps | +90.0 ps | run 54, 44ed856 | open |
 | Engine placed WNS, register to register | 0 ps | -353.2 ps (-402.1 ps in run 61) | run 67, e962464 | open |
 | Engine global route overflow | 0 | 0 | run 67, e962464 | met |
 | Engine setup at global route, register to register | 0 ps | -286.6 ps (all endpoints -424.3 ps; hold +8.7 WC, -1.9 BC) | run 67, e962464 | open |
-| Engine detailed route | 0 violations | 81,801 after iteration 0, 27,254 after iteration 1 (stopped) | run 60, af06ef5 | open |
-| Engine setup at SS, sign-off | 0 ps | -1,043.5 ps | run 40, 9fd66c2 | open |
-| Engine hold at SS and FF, sign-off | 0 ps | -75.6 ps, -82.7 ps | run 40, 9fd66c2 | open |
-| Engine utilization | 53% | 53.0% | run 47, a5be73a | met |
-| Engine clock skew, insertion | 48 ps, 480 ps | 143.0 ps, 623.9 ps | run 40, 9fd66c2 | open |
-| Static IR drop, engine | 1.5% a rail | 1.64% VDD, 1.70% VSS | run 40, 9fd66c2 | open |
+| Engine detailed route | 0 violations | 90,374 after one iteration (sign-off: 77,187 router-rule violations, 14,349 shorts) | run 69, e962464 | open |
+| Engine setup at SS, sign-off | 0 ps | -461.3 ps (TT -66.1 ps, FF +34.8 ps) | run 69, e962464 | open |
+| Engine hold at SS and FF, sign-off | 0 ps | +5.0 ps, -8.6 ps (TT -1.9 ps) | run 69, e962464 | open |
+| Engine utilization | 53% | 52.9% (`make check-utilization-engine` on 2_scan) | run 69, e962464 | met |
+| Engine clock skew, insertion | 48 ps, 480 ps | 62.0 ps, 496.3 ps (`make check-clock-engine`); sign-off's clocks check passes (port skew 37.3 ps, clock slew 44.4 ps) | run 69, e962464 | open |
+| Static IR drop, engine | 1.5% a rail | 1.80% VDD, 1.79% VSS (`make check-ir-engine`, 214 mW at default activity); sign-off's ir check 0.47% VDD, 0.61% VSS with ideal supplies at the M6 pins | run 69, e962464 | open |
 | Top channels | at most 12 um | 10.368 um | run 49, 058a5f1 | met |
 | Top global route overflow | 0 | 0 in run 65; 313 in run 68 | runs 65 (da14e46) and 68 (6b0a77e) | open |
 | Top setup, WC, after the tree and hold repair | 0 ps | -127.3 ps (hold +11.7 WC, +8.7 BC) | run 68, 6b0a77e | open |
@@ -86,10 +83,10 @@ trial views of the revised engine.
 | Top slew, sign-off | 0.32 ns | 231 pins over, worst 13.58 ns | run 52, 0c7326a | open |
 | Static IR drop, top | 1.5% a rail | 0.94% VDD, 1.02% VSS (placed) | run 45, 6e02203 | open |
 | Flat timing | no negative slack | setup -2,987.8 ps, hold -592.6 ps | runs 40 and 41, 9fd66c2 | open |
-| Gate-level bench | all runs | all pass | run 40, 9fd66c2 | met |
+| Gate-level bench | all runs | all pass (engine: sign-off gatesim, 24 of 24) | run 69, e962464 | met |
 | Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 40 and 41, 9fd66c2 | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
-| Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL | run 40, 9fd66c2 | open |
+| Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; failed clocks (only its pending row, since removed); open size, routing, drc, lvs, slack, electrical | run 69, e962464 | open |
 | Whole `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL | run 41, 9fd66c2 | open |
 | `make signoff` in one piece | both levels pass | not run | . | open |
 
