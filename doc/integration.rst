@@ -26,11 +26,12 @@ engine into build/handoff/ame_engine. The chip integrates the top. The
 engine's views are those the top was closed on, and they serve flat timing
 and analysis inside the top.
 
-The block is not signed off. The engine's one final database is that of the
-first pass (run 40, a dirty pass with one detailed-route iteration), and the
-top's latest final database (run 52) was laid out on trial views of the
-revised engine, so no hand-off has yet paired the two levels. The open items
-are listed in section 9.
+The block is not signed off. The engine's final database is that of run 69
+(RTL of e962464, one detailed-route iteration and no repair after the
+route), and the top's final database (run 70) was laid out on that engine's
+hand-off views, so the two levels pair; neither passes its sign-off run, and
+``make handoff`` has not been run on them. The open items are listed in
+section 9.
 
 2 Pins
 ======
@@ -443,18 +444,18 @@ as the following table gives (implementation plan, section 3).
 
 Every path between the clocks is bounded to 960 ps ignoring clock latency,
 and hold is not checked across them (timing constraints, section 4).
-Sign-off's crossing check passed on the engine of run 40 and on the top of
-run 41. The top's regional reset copies and their test bypass came later,
-and the crossing check has not read a top that holds them
-(scan_reset_control in section 9).
+Sign-off's crossing check passes on the engine of run 69 and on the top of
+run 70, which holds the regional reset copies, their test bypass and the
+crossing entry of the core reset state at u_register_reset.rst_n. No scan
+capture run on a laid-out top has run (scan_reset_control in section 9).
 
 9 Open items
 ============
 
 The open items below are those of the pending list at the commit of this
 document, each with its latest figure and the run that gave it. Top figures
-of runs 49 to 68 rest on trial views of the revised engine. They are given
-in the following table.
+of run 70 rest on the final views of run 69's engine. They are given in the
+following table.
 
 .. table:: Table 15: open items
 
@@ -462,54 +463,40 @@ in the following table.
    Item                      Figure
    ========================  ===========================================================================
    ame_engine:size           124,890 cells at synthesis, 1.1298e+05 by sign-off's size count, against
-                             at most 81,000 (run 67)
-   ame_engine:slack          Register to register -353.2 ps placed at SS and -286.6 ps at global
-                             route, -424.3 ps on clock gate enables (run 67); sign-off setup
-                             -1,043.5 ps and hold -82.7 ps at FF on the first pass (run 40)
-   ame_engine:electrical     Slew over 0.32 ns on 2,402 pins at SS, worst 1.80 ns, on the first pass
-                             (run 40)
-   ame_engine:clocks         Clock slew 123.5 ps against 60 ps, flop skew 143.0 ps and insertion
-                             623.9 ps against 48 and 480 ps, on the first pass (run 40)
-   ame_engine:routing        27,254 router-rule violations after iteration 1 of the revised engine's
-                             route (81,801 after iteration 0), most on M2 and M3 (run 60, stopped)
-   ame_engine:drc            17 rules that stock blocks keep broken on 103 of 512 windows on the
-                             first pass (run 40)
-   ame_engine:lvs            3,806 shorts on the first pass (run 40)
-   ame_top:slack             WC setup -127.3 ps after the tree and hold repair, the lanes' clear flag
-                             into the core registers (run 68); sign-off setup -511.3 ps and hold
-                             -58.8 ps at SS (run 52)
-   ame_top:crossings         The crossing entry of the core reset state, mended, not yet judged by
-                             sign-off, which needs the final top
-   ame_top:electrical        Slew over 0.32 ns on 231 pins at SS, worst 13.58 ns behind one tie cell,
-                             and 132 ports without a buffer (run 52); tie cells and port buffers are
-                             placed since run 55, not yet read by sign-off
-   top_clock_balance         Port register skew 40.3 ps and clock slew 48.1 ps, within 48 and 60 ps,
-                             on the final top (run 52), open until read around the final engine's
-                             views
-   ame_top:ir                Sign-off static drop 2.81% VDD and 2.61% VSS against 1.5% (run 41)
-   ir_drop                   Own check 0.94% VDD and 1.02% VSS on the placed top (run 45), not yet on
-                             a final top; engine 1.64% and 1.70% (run 40)
-   ame_top:routing           0 router violations on the top of run 51, not yet read by sign-off
-   ame_top:drc               46,498 markers in 24 rules that stock blocks keep (run 41)
-   ame_top:lvs               53 shorts (run 41)
-   ame_top:levels            The engine's own sign-off fails (run 40)
-   flat_timing               41 failures, WC func setup -2,987.8 ps and hold -592.6 ps (runs 40 and 41)
-   utilization_channels      Engine 53.0% on the first pass's floorplan (run 40) and every channel
-                             10.368 um against 12 um (run 41), both met, open until checked on a
-                             final revised engine
+                             at most 81,000 (run 69)
+   ame_engine:slack          Sign-off setup -461.3 ps at SS and -66.1 ps at TT, hold -8.6 ps at FF on a
+                             scan input, after one router iteration and no repair after global route
+                             (run 69)
+   ame_engine:electrical     Slew over 0.32 ns on 65 pins at SS, worst 0.94 ns (run 69)
+   ame_engine:routing        77,187 router-rule violations and 14,349 shorts after one router
+                             iteration (run 69)
+   ame_engine:drc            1,652 markers in 13 rules that stock blocks keep on 90 of 450 windows
+                             (run 69)
+   ame_engine:lvs            3,424 shorts (run 69)
+   ame_top:slack             Sign-off setup -1,014.1 ps at SS on long nets left without repair,
+                             recovery -75.8 ps, hold -3.7 ps at FF (run 70)
+   ame_top:electrical        Slew over 0.32 ns on 333 pins at SS, worst 3.25 ns (run 70)
+   top_clock_balance         Sign-off's clocks check on the final top of run 70 (see runs/index.rst)
+   ir_drop                   Own check: engine 1.80% VDD and 1.79% VSS against 1.5% (run 69); top
+                             0.88% and 1.03%, met (run 70)
+   ame_top:routing           9,829 router violations after three iterations (run 70)
+   ame_top:drc               Markers in 22 rules that stock blocks keep on 490 of 2,450 windows
+                             (run 70)
+   ame_top:lvs               451 shorts (run 70)
+   ame_top:levels            The engine's own sign-off fails (run 69)
+   flat_timing               16 failures, WC func setup -1,014.1 ps and hold -62.6 ps (runs 69 and 70)
    tolerance_mix             Windows inside table 1 of the interface specification that stall the
                              engine 1 or 2 cycles behind a ClientHello's first segment, and
                              continued HTTP segments that lose 105 cycles in 60 pairs, found by
                              probes outside the bench (verification plan, section 9.4)
    lane_rate                 One-beat TLS and DNS over TCP segments take 2.93 and 2.94 lane cycles
                              a segment against the requirements' 2 (make lane-rate, e962464)
-   scan_reset_control        Test bypass of the reset synchronizers in the top laid out to global
-                             route (run 49) and of the regional copies (run 58); sign-off's crossings
-                             check and a scan capture run on a laid-out top have not run
+   scan_reset_control        Test bypass of the reset synchronizers; sign-off's crossings check
+                             passes on the final top (run 70), and a scan capture run on a laid-out
+                             top has not run
    ========================  ===========================================================================
 
-The channels of the floorplan of runs 49 to 58 are 10.368 um by derivation
-(the engine pitch of 149.904 um less the engine's 139.536 um). The clock
-balance of the region trees rests on the revised engine's port register
-latency from its trial views (implementation plan, section 4.3), which
-must be read again from the final engine.
+The channels of the top of run 70 are 10.368 um (the engine pitch of
+154.224 um less the engine's 143.856 um, ``make check-channels-top``). The
+clock balance of its region trees rests on the port register latency of the
+final engine's views (implementation plan, section 4.3).

@@ -6,22 +6,26 @@ the laid-out design, each with a bench case that failed before its mend: DNS
 and TLS name records that took bytes past `tkeep`, matches of neither table
 during a keyword-table write, a register access lost after a fabric reset,
 and three causes of stalls inside the burst tolerance. The top's crossing
-entry for the core reset state names its true register. The engine of that
-RTL was routed with one detailed-route iteration, finished and run through
-`signoff run` (run 69): SIGNOFF FAIL with 20 checks passed, open size
-(1.1298e+05 cells against 81,000), slack (setup -461.3 ps at SS, hold -8.6
-ps at FF), electrical (65 pins over the slew limit at SS), routing (77,187
-router-rule violations), drc and lvs (3,424 shorts), and failed clocks only
-on a pending row with nothing left to hold, since removed. The top's figures
-below are still those of runs 41, 52 and 68, laid out on earlier engine
-views. Open at the top: slack, electrical, routing, drc, lvs, ir, levels,
-and the crossings check of the mended entry. Open at both: the lane rate of
-one-beat TLS and DNS over TCP segments, 2.93 and 2.94 lane cycles a segment
-against the requirements' 2 (`make lane-rate`, pending row lane_rate), and
-windows inside the interface specification's tolerance that still stall
-(verification plan, section 9.4). The bench passes every run at both levels,
-and coverage and mutants meet their bars. Every miss stands in
-`signoff/pending` with its figure.
+entry for the core reset state names its true register. Both levels of that
+RTL were laid out to GDS as a dirty pass and run through `signoff run`: the
+engine with one detailed-route iteration and no repair after global route
+(run 69), the top on that engine's final views with three router
+iterations and no repair after global route (run 70). The engine ends in
+SIGNOFF FAIL with 20 checks passed; open are size (1.1298e+05 cells against
+81,000), slack (setup -461.3 ps at SS, hold -8.6 ps at FF), electrical,
+routing (77,187 router-rule violations), drc and lvs (3,424 shorts). At the
+top the macros, crossings (with the mended entry) and ir checks pass, and
+slack (setup -1,014.1 ps at SS on long unrepaired nets), electrical, lvs
+(451 shorts) and drc are open; its routing and clocks checks had not
+ended when this status was written (runs/index.rst, run 70). The
+own flat timing fails with 16 failures, and the top's own static drop meets
+its share (0.88% and 1.03%) while the engine's does not (1.80%). Open at
+both: the lane rate of one-beat TLS and DNS over TCP segments, 2.93 and
+2.94 lane cycles a segment against the requirements' 2 (`make lane-rate`,
+pending row lane_rate), and windows inside the interface specification's
+tolerance that still stall (verification plan, section 9.4). The bench
+passes every run at both levels, and coverage and mutants meet their bars.
+Every miss stands in `signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
 reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
@@ -33,18 +37,20 @@ AHB-Lite fabric clock, as four hardened engine partitions (`ame_engine`, 12 x
 fakeram7_256x32 each) under a top (`ame_top`, 4 x fakeram_256x128). The
 withdrawn 256x64 macro is used nowhere.
 
-![Top with its four engines, routed in run 51](runs/ame_top_route_run51.png)
+![Top with its four engines, final database of run 70](runs/ame_top_final_run70.png)
 
-The picture is the top of run 51 after detailed route (scripts of 0c7326a,
-trial views of the revised engine): the four engines in a row in lane
-order, the north and south strips, the merger column with the FIFO macros
-at the east end, die 699.840 x 349.920 um.
+The picture is the final top of run 70 (flow of 7b08894 on the final views
+of run 69's engine, drawn by flow/ame_top/image.tcl and scaled to 600
+pixels wide): the four engines in a row in lane order, the north and south
+strips, the merger column with the FIFO macros at the east end, die 699.840
+x 349.920 um. The final engine of run 69 is runs/ame_engine_final_run69.png.
 
 ## Targets and results
 
 The following table gives each target against its measured figure, with the
-run (runs/index.rst) and the commit it comes from. Top figures rest on
-trial views of the revised engine.
+run (runs/index.rst) and the commit it comes from. Top figures of run 70
+rest on the final views of run 69's engine, those of earlier runs on trial
+views.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -69,22 +75,22 @@ trial views of the revised engine.
 | Engine utilization | 53% | 52.9% (`make check-utilization-engine` on 2_scan) | run 69, e962464 | met |
 | Engine clock skew, insertion | 48 ps, 480 ps | 62.0 ps, 496.3 ps (`make check-clock-engine`); sign-off's clocks check passes (port skew 37.3 ps, clock slew 44.4 ps) | run 69, e962464 | open |
 | Static IR drop, engine | 1.5% a rail | 1.80% VDD, 1.79% VSS (`make check-ir-engine`, 214 mW at default activity); sign-off's ir check 0.47% VDD, 0.61% VSS with ideal supplies at the M6 pins | run 69, e962464 | open |
-| Top channels | at most 12 um | 10.368 um | run 49, 058a5f1 | met |
-| Top global route overflow | 0 | 0 in run 65; 313 in run 68 | runs 65 (da14e46) and 68 (6b0a77e) | open |
-| Top setup, WC, after the tree and hold repair | 0 ps | -127.3 ps (hold +11.7 WC, +8.7 BC) | run 68, 6b0a77e | open |
-| Top setup, WC, placed, ideal clocks | 0 ps | -17.5 ps (+27.6 ps in run 62) | run 68, 6b0a77e | open |
-| Top setup, WC, at global route | 0 ps | -94.1 ps | run 65, da14e46 | open |
-| Top hold, WC and BC, at global route | 0 ps | +8.6 ps, -32.6 ps | run 65, da14e46 | open |
-| Top detailed route | 0 violations | 0 | run 51, 0c7326a | met on trial views |
-| Top setup at SS, sign-off | 0 ps | -511.3 ps | run 52, 0c7326a | open |
-| Top hold at SS and FF, sign-off | 0 ps | -58.8 ps, -57.4 ps | run 52, 0c7326a | open |
+| Top channels | at most 12 um | 10.368 um, west edge 4.104 um (`make check-channels-top` on 6_final) | run 70, 7b08894 | met |
+| Top global route overflow | 0 | 26 (M4 18, M6 6, M2 2) | run 70, 7b08894 | open |
+| Top setup, WC, after the tree and hold repair | 0 ps | -133.6 ps (hold +12.9 WC, +7.2 BC) | run 70, 7b08894 | open |
+| Top setup, WC, placed, ideal clocks | 0 ps | -7.1 ps | run 70, 7b08894 | open |
+| Top setup, WC, at global route | 0 ps | -931.4 ps without repair (dirty pass); -94.1 ps with it in run 65 | run 70, 7b08894; run 65, da14e46 | open |
+| Top hold, WC and BC, at global route | 0 ps | +11.4 ps, -9.1 ps | run 70, 7b08894 | open |
+| Top detailed route | 0 violations | 9,829 after three iterations (dirty pass); 0 in run 51 on trial views | run 70, 7b08894 | open |
+| Top setup at SS, sign-off | 0 ps | -1,014.1 ps (TT -811.7 ps, FF -641.4 ps; recovery -75.8 ps) | run 70, 7b08894 | open |
+| Top hold at SS and FF, sign-off | 0 ps | met at SS, -3.7 ps at FF | run 70, 7b08894 | open |
 | Top port register skew, sign-off | 48 ps | 40.3 ps | run 52, 0c7326a | met on trial views |
 | Top clock slew, sign-off | 60 ps | 48.1 ps | run 52, 0c7326a | met on trial views |
-| Top slew, sign-off | 0.32 ns | 231 pins over, worst 13.58 ns | run 52, 0c7326a | open |
-| Static IR drop, top | 1.5% a rail | 0.94% VDD, 1.02% VSS (placed) | run 45, 6e02203 | open |
-| Flat timing | no negative slack | setup -2,987.8 ps, hold -592.6 ps | runs 40 and 41, 9fd66c2 | open |
+| Top slew, sign-off | 0.32 ns | 333 pins over at SS, worst 3.25 ns | run 70, 7b08894 | open |
+| Static IR drop, top | 1.5% a rail | 0.88% VDD, 1.03% VSS (`make check-ir-top` on 6_final, 967 mW) | run 70, 7b08894 | met |
+| Flat timing | no negative slack | setup -1,014.1 ps, hold -62.6 ps (16 failures) | runs 69 and 70, `make flat-timing` on 7b08894 | open |
 | Gate-level bench | all runs | all pass (engine: sign-off gatesim, 24 of 24) | run 69, e962464 | met |
-| Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 40 and 41, 9fd66c2 | met |
+| Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 69 (e962464) and 70 (7b08894) | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
 | Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; failed clocks (only its pending row, since removed); open size, routing, drc, lvs, slack, electrical | run 69, e962464 | open |
 | Whole `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL | run 41, 9fd66c2 | open |
