@@ -476,7 +476,8 @@ following table.
    ame_top:slack             Sign-off setup -1,014.1 ps at SS on long nets left without repair,
                              recovery -75.8 ps, hold -3.7 ps at FF (run 70)
    ame_top:electrical        Slew over 0.32 ns on 333 pins at SS, worst 3.25 ns (run 70)
-   top_clock_balance         Sign-off's clocks check on the final top of run 70 (see runs/index.rst)
+   top_clock_balance         Sign-off's clocks check had not ended on the final top of run 70; it
+                             passed on the top of run 52 (trial views)
    ir_drop                   Own check: engine 1.80% VDD and 1.79% VSS against 1.5% (run 69); top
                              0.88% and 1.03%, met (run 70)
    ame_top:routing           9,829 router violations after three iterations (run 70)

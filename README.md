@@ -16,8 +16,9 @@ SIGNOFF FAIL with 20 checks passed; open are size (1.1298e+05 cells against
 routing (77,187 router-rule violations), drc and lvs (3,424 shorts). At the
 top the macros, crossings (with the mended entry) and ir checks pass, and
 slack (setup -1,014.1 ps at SS on long unrepaired nets), electrical, lvs
-(451 shorts) and drc are open; its routing and clocks checks had not
-ended when this status was written (runs/index.rst, run 70). The
+(451 shorts) and drc are open; its run was ended with the session
+after 100 minutes, before its routing and clocks checks and its verdict
+(runs/index.rst, run 70). The
 own flat timing fails with 16 failures, and the top's own static drop meets
 its share (0.88% and 1.03%) while the engine's does not (1.80%). Open at
 both: the lane rate of one-beat TLS and DNS over TCP segments, 2.93 and
@@ -84,8 +85,8 @@ views.
 | Top detailed route | 0 violations | 9,829 after three iterations (dirty pass); 0 in run 51 on trial views | run 70, 7b08894 | open |
 | Top setup at SS, sign-off | 0 ps | -1,014.1 ps (TT -811.7 ps, FF -641.4 ps; recovery -75.8 ps) | run 70, 7b08894 | open |
 | Top hold at SS and FF, sign-off | 0 ps | met at SS, -3.7 ps at FF | run 70, 7b08894 | open |
-| Top port register skew, sign-off | 48 ps | 40.3 ps | run 52, 0c7326a | met on trial views |
-| Top clock slew, sign-off | 60 ps | 48.1 ps | run 52, 0c7326a | met on trial views |
+| Top port register skew, sign-off | 48 ps | 40.3 ps (not judged on run 70) | run 52, 0c7326a | met on trial views |
+| Top clock slew, sign-off | 60 ps | 48.1 ps (not judged on run 70) | run 52, 0c7326a | met on trial views |
 | Top slew, sign-off | 0.32 ns | 333 pins over at SS, worst 3.25 ns | run 70, 7b08894 | open |
 | Static IR drop, top | 1.5% a rail | 0.88% VDD, 1.03% VSS (`make check-ir-top` on 6_final, 967 mW) | run 70, 7b08894 | met |
 | Flat timing | no negative slack | setup -1,014.1 ps, hold -62.6 ps (16 failures) | runs 69 and 70, `make flat-timing` on 7b08894 | open |
@@ -93,7 +94,7 @@ views.
 | Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 69 (e962464) and 70 (7b08894) | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
 | Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; failed clocks (only its pending row, since removed); open size, routing, drc, lvs, slack, electrical | run 69, e962464 | open |
-| Whole `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL | run 41, 9fd66c2 | open |
+| Whole `signoff run`, top | SIGNOFF PASS | no verdict: ended after 100 minutes, before routing and clocks; macros, crossings and ir pass, slack, electrical, lvs and drc open | run 70, 7b08894 | open |
 | `make signoff` in one piece | both levels pass | not run | . | open |
 
 ## Building and testing
