@@ -406,10 +406,14 @@ module ame_dns_walker
                 finish            = 1'b1;
               end
             end else if (step_limit) begin
-              push            = opened;
-              step_event.open = 1'b0;
-              step_event.drop = 1'b1;
-              next_phase      = PHASE_STOP;
+              // The name is cut at this label length, so the builder still
+              // sends the records that end below it. A continued name that
+              // is not yet opened opens here, for its carried bytes.
+              push             = opened || step_event.cont;
+              step_event.close = 1'b1;
+              step_event.drop  = 1'b1;
+              step_event.last  = read_at[11:0];
+              next_phase       = PHASE_STOP;
             end else begin
               push          = !opened;
               next_opened   = 1'b1;
