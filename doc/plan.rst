@@ -575,7 +575,10 @@ not beat aligned, before its bytes are known to reach it.
 A close that comes with the drop flag cuts the field at the close's last
 byte: a record issues only while that byte lies 32 or more bytes past the
 position, no record is the field's last and no tail is written. The HTTP
-scanner cuts a field this way at the offset limit.
+scanner cuts a field this way at the offset limit. A DNS walker cuts a name
+this way at the label length whose step passes the limit, so the records
+that end below that byte still leave. A continued name that is not yet
+opened is opened by the same event, for its carried bytes.
 
 A record that leaves only a tail in a finished segment issues the tail in
 the same cycle and retires the segment, when the tail's beats stay in the
