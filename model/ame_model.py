@@ -295,6 +295,11 @@ def walk_dns_name(stream, start, end):
     while True:
         if position >= end:
             return Field(FIELD_DNS_NAME, start, min(position, end) - 1, truncated=True)
+        if position > OFFSET_LIMIT and position != start:
+            # A label that leads past the offset limit stops the walk. The name
+            # is known up to that label's length byte, so the records that end
+            # before it are complete and stay, and the rest is dropped.
+            return Field(FIELD_DNS_NAME, start, None, known=step)
         if not need(stream, position):
             return Field(FIELD_DNS_NAME, start, None, known=position)
         length = stream.byte(position)
@@ -302,6 +307,7 @@ def walk_dns_name(stream, start, end):
             return Field(FIELD_DNS_NAME, start, position)
         if length >= 64:
             return Field(FIELD_DNS_NAME, start, position, truncated=True)
+        step = position
         position += length + 1
 
 
