@@ -394,6 +394,46 @@ module ame_tb;
     else fail("live table write found no word to change");
   endtask
 
+  // The words in which two sets differ, written to the second set and back
+  // count times during traffic, with 0 to 5 idle fabric cycles between the
+  // pipelined transfers. The first set must be in force.
+  task automatic table_toggle(int first_set, int second_set, int count);
+    int          resp;
+    logic [31:0] rdata;
+    int          ids[$];
+    int          words[$];
+    logic [63:0] start;
+
+    for (int w = 0; w < 64; w++)
+      if ((table_memory[64 * first_set + w] & table_word_mask(w)) !== shadow[w])
+        fail($sformatf("table toggle: TABLE[%0d] is not that of set %0d", w, first_set));
+
+    start = cycle;
+    u_export.window_open(cycle);
+    for (int i = 0; i < 2 * count; i++) begin
+      int set;
+      set = (i % 2 == 0) ? second_set : first_set;
+      for (int w = 0; w < 64; w++) begin
+        logic [31:0] value;
+        value = table_memory[64 * set + w] & table_word_mask(w);
+        if (value !== shadow[w]) begin
+          if (ids.size() != 0)
+            repeat ((5 * ids.size() + 2) % 6) void'(u_ahb.push(KIND_IDLE, 1'b0, 12'h000, '0));
+          ids.push_back(u_ahb.push(KIND_SLAVE, 1'b1, 12'(4 * w), value));
+          words.push_back(w);
+          shadow[w] = value;
+        end
+      end
+    end
+    if (ids.size() == 0) fail("table toggle found no word to change");
+    foreach (ids[i]) begin
+      wait_transfer(ids[i], resp, rdata);
+      if (resp != RESP_OKAY) fail($sformatf("toggled TABLE[%0d] write answered %0d", words[i], resp));
+    end
+    u_export.window_finish(cycle);
+    $display("NOTE table toggle: %0d writes in core cycles %0d to %0d", ids.size(), start, cycle);
+  endtask
+
   task automatic table_rewrite(int count);
     int words[3] = '{0, 24, 48};
     for (int i = 0; i < count; i++)
@@ -1185,6 +1225,7 @@ module ame_tb;
   localparam int OP_ALIKE          = 26;
   localparam int OP_LANE_RATE      = 27;
   localparam int OP_HELD_RESET     = 28;
+  localparam int OP_TABLE_TOGGLE   = 29;
 
   realtime watchdog_limit = 200000.0;
 
@@ -1263,6 +1304,7 @@ module ame_tb;
         OP_WATCHDOG:      watchdog_limit = real'(a);
         OP_LANE_RATE:     lane_rate(a, b);
         OP_HELD_RESET:    held_reset(a, b, c);
+        OP_TABLE_TOGGLE:  table_toggle(a, b, c);
         default:          fail($sformatf("unknown program step %0d", op));
       endcase
     end
