@@ -50,6 +50,7 @@ OP_COUNTER_ALIKE = 25
 OP_ALIKE         = 26
 OP_LANE_RATE     = 27
 OP_HELD_RESET    = 28
+OP_TABLE_TOGGLE  = 29
 
 SCAN_ENABLE = 1
 SCAN_TEST   = 2
@@ -2216,6 +2217,7 @@ def table_phases(scenario):
     scenario.table_live(enabled)
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
+    toggle_phase(scenario)
     return scenario
 
 
@@ -2234,6 +2236,68 @@ def agreeing_phase(scenario, segments, old, new):
         assert one.process(segment, old) == two.process(segment, new) and same_context(one, two, segment), \
             f"{scenario.name}: the tables disagree on a segment"
     return scenario.phase(segments, alternative=(old, new))
+
+
+# ============================================================================
+# Run table: event 2 while a pattern word is rewritten
+# ============================================================================
+
+# (bytes of "keep" at the end of the first segment, lane of the last "z" in
+# the second) of each pair
+TOGGLE_PAIRS   = [(1, 7), (2, 28), (3, 15), (1, 22), (2, 10), (3, 28)]
+TOGGLE_REPEATS = 25
+TOGGLE_WRITES  = 14
+TOGGLE_ROUNDS  = 2
+TOGGLE_FLOW    = 170
+
+
+def toggle_segments(lane):
+    # Each pair is a new stream of two one-beat segments. With "keep" in
+    # entry 5 the second segment matches in lanes 0 to 2 with the carried
+    # bytes, with "zzzz" in lanes 7 to 28, and the first matches neither.
+    base = 0x6000_0000 + 0x0100_0000 * lane
+    segments = []
+    for index, (head, last) in enumerate(TOGGLE_PAIRS):
+        first = b"y" * (BEAT_BYTES - head) + b"keep"[:head]
+        second = b"keep"[head:] + b"y" * (last - 3 - (4 - head)) + b"zzzz" + b"y" * (BEAT_BYTES - 1 - last)
+        assert len(first) == len(second) == BEAT_BYTES
+        seq = base + 0x1000 * index
+        segments += [Segment(lane, TOGGLE_FLOW, 0, seq, HINT_NONE, first),
+                     Segment(lane, TOGGLE_FLOW, 0, seq + BEAT_BYTES, HINT_NONE, second)]
+    return segments
+
+
+def toggle_phase(scenario):
+    keep = standard_table()
+    keep.set_entry(5, "keep", 0xFF, CLASS_COUNT)
+    other = keep.copy()
+    other.write(5, int.from_bytes(b"zzzz", "little"))
+    assert keep.words[5] == 0x7065656B and keep.words[WORD_MASK + 5] == 0xFFFFFFFF
+
+    # Every segment has one beat and the same records and events with either
+    # table, so a write anywhere in the traffic leaves them alike and the
+    # phase is stored with one outcome.
+    segments = []
+    for lane in range(LANES):
+        pieces = toggle_segments(lane)
+        probe = [scenario.engines[lane].copy() for _ in range(2)]
+        for piece in pieces:
+            one = probe[0].process(piece, keep)
+            two = probe[1].process(piece, other)
+            assert one == two and one[1][2] == (piece.seq % (2 * BEAT_BYTES) != 0), \
+                f"{scenario.name}: the tables disagree on event 2 of a pair"
+        segments += pieces
+    opening = scenario.phase([Segment(lane, TOGGLE_FLOW, 0, 0x5F00_0000, HINT_NONE, b"y") for lane in range(LANES)])
+    pairs = scenario.phase(segments)
+
+    scenario.load_table(keep)
+    scenario.play(opening)
+    scenario.op(OP_WAIT_IDLE)
+    for _ in range(TOGGLE_ROUNDS):
+        scenario.play(pairs, TOGGLE_REPEATS)
+        scenario.op(OP_TABLE_TOGGLE, scenario.table_set(keep), scenario.table_set(other), TOGGLE_WRITES)
+        scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
 
 
 # ============================================================================
