@@ -1072,6 +1072,7 @@ def dns_phases(scenario):
     scenario.play(scenario.phase(past_keep_names()))
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
+    limit_name_phase(scenario)
     return scenario
 
 
@@ -1096,6 +1097,57 @@ def past_keep_names():
     assert [(record.chain, record.seq, record.data, record.last) for record in records[1:]] == \
         [(0, 1065, data[43:75], False), (1, 1065, data[75:100], True)]
     return segments
+
+
+# ============================================================================
+# Run dns: a name that the offset limit cuts
+# ============================================================================
+
+# (first segment, label lengths of message 1's name) by lane. The segments
+# after the first are 2,048 bytes long. On lanes 0, 1 and 3 the last label
+# length read lies inside a beat, at a beat's start and inside a beat, and on
+# lane 2 it starts a segment.
+LIMIT_NAME_CASES = [(1000, (63, 63)), (998, (63, 63)), (1990, (63, 63)), (1000, (63, 40, 60))]
+LIMIT_NAME_START = 65414
+
+
+def limit_name_stream(labels):
+    # Message 0 of 65,398 bytes holds a root name, so message 1 starts at
+    # 65,400 and its name at 65,414. The last label leads past 65,535.
+    first = dns_query(b"\0", 1)
+    first += bytes(65398 - len(first))
+    name = b"".join(bytes([size]) + bytes([0x61 + index]) * size for index, size in enumerate(labels))
+    second = dns_query(b"", 2)[:12] + name
+    second += b"q" * (200 - len(second))
+    data = dns_tcp([first, second])
+    assert len(data) == 65602 and data[14] == 0 and data[65400:65402] == b"\x00\xc8"
+    return data
+
+
+def limit_name_phase(scenario):
+    segments = []
+    for lane, (first, labels) in enumerate(LIMIT_NAME_CASES):
+        data = limit_name_stream(labels)
+        seq = 0x5000_0000 + 0x0100_0000 * lane
+        pieces = stream(lane, 120 + lane, 0, HINT_DNS_TCP, data, [first] + [SEGMENT_BYTES] * 40, seq)
+
+        # The root name, then every record that ends before the length byte
+        # of the label that leads past the limit (interface specification,
+        # sections 4.1 and 4.6).
+        last_label = LIMIT_NAME_START + sum(size + 1 for size in labels[:-1])
+        assert last_label + labels[-1] + 1 > 65535 >= last_label
+        expected = [(0, data[14:15], True)]
+        for chain in range((last_label - LIMIT_NAME_START) // RECORD_BYTES):
+            begin = LIMIT_NAME_START + RECORD_BYTES * chain
+            expected.append((chain, data[begin:begin + RECORD_BYTES], False))
+        probe = Engine(lane)
+        records = [record for piece in pieces for record in probe.process(piece, scenario.table)[0]]
+        assert [(record.chain, record.data, record.last) for record in records] == expected, \
+            f"lane {lane}: the model cuts the name at the offset limit otherwise"
+        segments += pieces
+    scenario.play(scenario.phase(segments))
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_COUNTER_CHECK)
 
 
 # ============================================================================
