@@ -84,13 +84,21 @@ after the second against the new, and one in between against either, as
 the interface specification, section 6.3, allows. The segments of most such phases are
 single-beat HTTP requests, each a new stream, so one table applies to each.
 
-The last five phases of the table run instead write a table while streams
-go on across beats and segments. For every segment of these phases the
+Five later phases of the table run instead write a table while streams go
+on across beats and segments. For every segment of these phases the
 generator asserts that the old and the new table give the same records,
 events and stream state, which holds the keyword classes found at every
 stream position. Because a match belongs to the beat that holds its last
 byte, a table chosen beat by beat within the window gives the same outcome,
 so the bench checks only what both tables agree on.
+
+The table run's last phase rewrites one pattern word 28 times in each of
+two rounds, with 0 to 5 idle fabric cycles between the pipelined transfers.
+A round's traffic lasts about 600 core cycles and its writes about 1,360, so
+about the first 12 writes meet segments. The segments have one beat each,
+and the generator asserts that both tables give every segment the same
+records and events, so the phase is stored with one outcome and a table
+chosen beat by beat gives the same counts.
 
 A write may also meet beats that a lane slice accepted before it and holds
 behind a full engine, which must still meet the old table. With the write's
@@ -310,6 +318,10 @@ Plusargs            What is driven and checked                                  
                     On every lane a DNS over TCP name whose 55-byte label runs
                     from byte 43 past a 65-byte first segment, with 0xe1 to
                     0xea past ``tkeep`` in lanes 1 to 10 of its last beat.
+                    On every lane a DNS over TCP name at 65,414 whose last
+                    label length leads past 65,535, with that length byte
+                    inside a beat, at a beat's start or at a segment's start
+                    and one or two complete records ahead of it.
 +test=tls           ClientHellos cut after a beat of five to seven short           4.4, 4.6         R2
                     extensions, B directly behind A and with another flow's
                     segment between; one ClientHello cut at every third byte, and
@@ -434,7 +446,10 @@ Plusargs            What is driven and checked                                  
                     while every lane streams 2,048-byte segments of ``z`` at
                     the full rate, and the only method entry, ``GEX`` and a
                     space (word 24), enabled while requests cut after ``GE``
-                    arrive.
+                    arrive. Word 5, a class 0 entry, written from ``keep`` to
+                    ``zzzz`` and back 14 times each while every lane sends
+                    one-beat pairs whose second segment matches either
+                    pattern, twice, with event 2 counted exactly.
 +test=tolerance     Tolerance part: one-beat queries in rotation that take DNS     3.2, table 1,    R1, E1,
                     walker 0, 1 or 2 to exactly 6 beats with one record (combined  4.3, 4.4, 4.6    E2, E4,
                     8) and to 7 (9), each walker on every lane; ClientHellos                        D1 to D9
@@ -614,6 +629,21 @@ resets     A write of TABLE[7] held by full engines and cut by a        Fail at 
 resets     The same with a read of TABLE[5] as the first transfer       Fail at ad3e667: the read ends OKAY with
            after the release                                            12340000, the old word of TABLE[7], for
                                                                         50545448. Open
+table      Word 5 (class 0) written from ``keep`` to ``zzzz`` and back  Fail at 0112507: COUNT[e][2] is 12 short on
+           14 times each, 0 to 5 fabric cycles apart, while every lane  every engine over the two rounds (546 for 558
+           sends 300 one-beat segments of flow 170 in pairs: 1 to 3     on engine 0). By reading of the RTL, on a
+           bytes of ``keep`` at the end of the first, the rest of it    segment's first beat the matches ending in
+           in lanes 0 to 2 and ``zzzz`` ending in lane 7 to 28 in the   lanes 3 and up meet the table at the lookup
+           second. Two rounds                                           stage and those ending in lanes 0 to 2 three
+                                                                        cycles later, so a write between the two
+                                                                        gives neither. Open
+dns        A DNS over TCP name at 65,414 behind a 65,398-byte message   Fail at 0112507 on lanes 0, 1 and 3: chain 1
+           whose last label length, at 65,478 (lanes 0 to 2) or 65,519  (lanes 0 and 1) or chain 2 (lane 3) never
+           (lane 3), leads past 65,535. First segment of 1,000, 998,    leaves, and COUNT[e][1] is one short there.
+           1,990 and 1,000 bytes by lane, then 2,048-byte segments      Lane 2 passes. By reading of the RTL, the
+                                                                        walker's drop at the stopping label takes
+                                                                        the complete record that the builder has not
+                                                                        issued yet. Open
 =========  ===========================================================  ================================================
 
 The model's costs for the three mixes were checked by hand against table 1.
@@ -664,9 +694,11 @@ the tests avoid the cases where another reading would give other results.
   arrives. Every TLS test stream has six bytes or more in its first segment.
 * Beats discarded after a core reset raise no event.
 * When a walk needs an offset past 65,535, the names of the stream that were
-  closed before keep their records and an open one is dropped. No test field
-  has bytes past that offset, and each step that passes it stays inside its
-  message.
+  closed before keep their records and an open one is dropped. The open
+  name's records that end before the length byte of the label that leads
+  past the limit are complete (section 4.6 of the interface specification)
+  and are sent. No test field has bytes past that offset, and each step that
+  passes it stays inside its message.
 * The HTTP scan needs the offset of every byte up to the end of its parse.
   A field closed by a byte at offset 65,535 or below keeps its record, and
   one that the limit finds open is dropped, as is a status whose last byte
@@ -1402,7 +1434,7 @@ four-state run passes also without a fabric reset, since the AHB-Lite outputs
 settle once the bus is idle, so it does not show a missing fabric reset.
 
 The following weaknesses were found by reading the RTL and by probes
-outside the bench. None has a committed test.
+outside the bench. Only the first has a committed test.
 
 * On a segment's first beat, the matches that end in lanes 3 and up are
   compared at the lookup stage, and those that end in lanes 0 to 2, which
@@ -1410,6 +1442,8 @@ outside the bench. None has a committed test.
   Each match meets one table, but event 2 of that beat is the OR of both
   kinds, so a write that moves a class 0 match between the two within
   those three cycles can lose a count that either table alone would give.
+  The table run's last phase (section 3) holds this case, and it fails on
+  the RTL of 0112507.
 * The reference model adds the table 1 cost of a DNS or TLS record that is
   not its field's last at the beat of the field's next byte. Section 4.6 of
   the interface specification decides such a record by its own last byte
