@@ -50,6 +50,7 @@ OP_COUNTER_ALIKE = 25
 OP_ALIKE         = 26
 OP_LANE_RATE     = 27
 OP_HELD_RESET    = 28
+OP_PROMISE       = 29
 
 SCAN_ENABLE = 1
 SCAN_TEST   = 2
@@ -2966,6 +2967,113 @@ def margin_phases(scenario):
 
 
 # ============================================================================
+# Run tolerance: stalls inside table 1
+# ============================================================================
+
+SHORT_REQUEST = b"GET /a HTTP/1.1\r\n\r\n"
+
+# Half records a beat of fill_request's stream
+FILL_STEP = 2
+
+
+def continued_pairs(rng, lane, count=30):
+    # Each stream's request is parsed from an idle lane first. Then a new
+    # request and a one-beat segment that continues a parsed stream go in
+    # turn, each pair 2 records in 4 cycles.
+    requests = []
+    seqs = []
+    for flow in range(count):
+        seqs.append(rng.getrandbits(32))
+        requests.append(Segment(lane, flow, 0, seqs[-1], HINT_HTTP, SHORT_REQUEST, gap=6))
+    pairs = []
+    for index in range(count):
+        pairs.append(Segment(lane, 100 + index, 0, rng.getrandbits(32), HINT_HTTP, SHORT_REQUEST))
+        pairs.append(Segment(lane, index, 0, (seqs[index] + len(SHORT_REQUEST)) & 0xFFFFFFFF, HINT_HTTP, b"body"))
+    return requests, pairs
+
+
+def start_hellos(rng, lane, first_flow, count=30):
+    # First segments of ClientHellos without extensions, 50 bytes, whose
+    # three walk steps read bytes 43, 44 and 48, one every 6 cycles. Each
+    # flow already holds a stream, so every play of them starts new ones.
+    segments = []
+    for flow in range(first_flow, first_flow + count):
+        hello = (bytes.fromhex("16 03 01 00 3b 01 00 00 37 03 03") + rng.randbytes(32)
+                 + bytes.fromhex("00 00 02 13 01 01 00"))
+        assert len(hello) == 50
+        segments.append(Segment(lane, flow, 0, rng.getrandbits(32), HINT_TLS, hello, gap=4))
+    return segments
+
+
+def fill_request(rng, lane, flow):
+    # A request whose 6,140-byte target decides a record in every beat, in
+    # 512-byte segments back to back, twice the record rate of table 1
+    request = b"GET /" + word(rng, 6139, 6139).encode() + b" HTTP/1.1\r\n\r\n"
+    assert len(request) == 12 * 512 + 13
+    return stream(lane, flow, 0, HINT_HTTP, request, [512] * 12 + [13], rng.getrandbits(32))
+
+
+def segment_costs(scenario, segments):
+    # costs of table 1 by segment, from a copy of the lane's engine
+    engine = scenario.engines[segments[0].lane].copy()
+    found = []
+    for segment in segments:
+        engine.process(segment, scenario.table)
+        found.append(sorted(engine.costs))
+    return found
+
+
+def record_beats(scenario, segments):
+    # records by beat of each segment
+    found = []
+    for segment, costs in zip(segments, segment_costs(scenario, segments)):
+        beats = [0] * segment.beats
+        for beat, name, amount in costs:
+            if name == "records":
+                beats[beat] += amount
+        found.append(beats)
+    return found
+
+
+def table_stall_phases(scenario):
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 20000)
+    scenario.load_table(standard_table())
+
+    # parsed HTTP streams continued between new requests
+    requests, pairs = continued_pairs(rng, 0)
+    assert record_beats(scenario, requests) == [[2]] * len(requests)
+    step = scenario.play(scenario.phase(requests))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("engine", 0): 4, ("ahead", None): 2})
+    assert record_beats(scenario, pairs) == [[2], [0]] * (len(pairs) // 2)
+    step = scenario.play(scenario.phase(pairs))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("engine", 0): 4, ("ahead", None): 2, ("fifo", None): 0.5})
+
+    # ClientHello starts, 6 cycles of the TLS walker each, on the flows of
+    # the requests above
+    hellos = start_hellos(rng, 0, 100)
+    assert segment_costs(scenario, hellos) == [[(0, "tls", 3)] + [(1, "tls", 1)] * 3] * len(hellos)
+    step = scenario.play(scenario.phase(hellos), repeats=4)
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("tls", 0): 5, ("engine", 0): 5})
+
+    # The fill request passes table 1 at once. The bench follows E from the
+    # beats as they are taken and allows no stall after E has run to zero
+    # until the bound is passed again.
+    segments = fill_request(rng, 0, 200)
+    assert all(beats == [1] * len(beats) for beats in record_beats(scenario, segments))
+    scenario.op(OP_PROMISE, FILL_STEP, 0)
+    step = scenario.play(scenario.phase(segments))
+    scenario.op(OP_WAIT_IDLE)
+    scenario.op(OP_PROMISE, 0, 0)
+    assert scenario.window_of(step)["past"]
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+# ============================================================================
 # Run: scan
 # ============================================================================
 
@@ -3191,7 +3299,8 @@ RUNS = {
     "resets":      [(core_reset_phases, 707), (fabric_reset_phases, 808), (reset_sweep_phases, 909)],
     "ahb":         [(ahb_phases, 1010)],
     "table":       [(table_phases, 1111)],
-    "tolerance":   [(tolerance_phases, 1313), (rates_phases, 1616), (margin_phases, 1919)],
+    "tolerance":   [(tolerance_phases, 1313), (rates_phases, 1616), (margin_phases, 1919),
+                    (table_stall_phases, 2121)],
     "revision":    [(revision_phases, 1414), (entries_phases, 1515)],
     "scan":        [(scan_phases, 1717)],
     "rate":        [(rate_phases, 2020)],

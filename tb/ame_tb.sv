@@ -563,6 +563,31 @@ module ame_tb;
     if (flags & WINDOW_FIGURE) figure_cycles += total;
   endtask
 
+  // Lane rate owed once E of table 1 has run to zero, started with the half
+  // records a beat and checked with 0
+  task automatic promise(int step);
+    int total;
+    @(negedge core_clk);
+    if (step > 0) begin
+      g_lane[0].u_lane.promise_start(step);
+      g_lane[1].u_lane.promise_start(step);
+      g_lane[2].u_lane.promise_start(step);
+      g_lane[3].u_lane.promise_start(step);
+      return;
+    end
+    total = g_lane[0].u_lane.promise_stalls + g_lane[1].u_lane.promise_stalls
+          + g_lane[2].u_lane.promise_stalls + g_lane[3].u_lane.promise_stalls;
+    $display("NOTE stall cycles with E run to zero by lane %0d %0d %0d %0d",
+             g_lane[0].u_lane.promise_stalls, g_lane[1].u_lane.promise_stalls,
+             g_lane[2].u_lane.promise_stalls, g_lane[3].u_lane.promise_stalls);
+    if (total != 0)
+      fail($sformatf("%0d stall cycles after the engine's records of table 1 ran to zero, inside its bound", total));
+    g_lane[0].u_lane.promise_start(0);
+    g_lane[1].u_lane.promise_start(0);
+    g_lane[2].u_lane.promise_start(0);
+    g_lane[3].u_lane.promise_start(0);
+  endtask
+
   // Cycles from the first beat of a window's first segment on one lane to
   // that of its last, over the segments less one
   task automatic lane_rate(int lane, int kind);
@@ -1185,6 +1210,7 @@ module ame_tb;
   localparam int OP_ALIKE          = 26;
   localparam int OP_LANE_RATE      = 27;
   localparam int OP_HELD_RESET     = 28;
+  localparam int OP_PROMISE        = 29;
 
   realtime watchdog_limit = 200000.0;
 
@@ -1263,6 +1289,7 @@ module ame_tb;
         OP_WATCHDOG:      watchdog_limit = real'(a);
         OP_LANE_RATE:     lane_rate(a, b);
         OP_HELD_RESET:    held_reset(a, b, c);
+        OP_PROMISE:       promise(a);
         default:          fail($sformatf("unknown program step %0d", op));
       endcase
     end

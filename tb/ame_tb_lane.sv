@@ -91,6 +91,23 @@ module ame_tb_lane #(
     window_segments = 0;
   endfunction
 
+  // E of table 1 in half records, from the beats as they are taken, for a
+  // stream that decides promise_step half records a beat. The lane rate is
+  // owed from the first cycle with E at zero until E passes its bound.
+  localparam int PROMISE_BOUND = 8;
+
+  int promise_step;
+  int promise_level;
+  bit promise_owed;
+  int promise_stalls;
+
+  function automatic void promise_start(int step);
+    promise_step   = step;
+    promise_level  = 0;
+    promise_owed   = 1'b1;
+    promise_stalls = 0;
+  endfunction
+
   function automatic void set_quiet(bit value);
     quiet = value;
   endfunction
@@ -278,6 +295,10 @@ module ame_tb_lane #(
     beats_accepted = 0;
     segments_accepted = 0;
     window_segments = 0;
+    promise_step   = 0;
+    promise_level  = 0;
+    promise_owed   = 1'b0;
+    promise_stalls = 0;
     window_first = '0;
     window_last  = '0;
     errors = 0;
@@ -337,6 +358,12 @@ module ame_tb_lane #(
       if (measuring && tvalid && !tready && !was_after_tlast && release_edges > 8) begin
         stall_cycles++;
         if (record_held) held_cycles++;
+      end
+      if (promise_step > 0) begin
+        if (promise_owed && tvalid && !tready && !was_after_tlast) promise_stalls++;
+        promise_level = (promise_level > 0 ? promise_level - 1 : 0) + (accepted ? promise_step : 0);
+        if (promise_level > PROMISE_BOUND) promise_owed = 1'b0;
+        else if (promise_level == 0) promise_owed = 1'b1;
       end
     end
 
