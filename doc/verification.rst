@@ -187,6 +187,19 @@ The lane stall figure of section 4 sums the windows of the workload's
 single-lane and mixed phases, and its limit of 0 holds whatever the windows'
 marks.
 
+Past the tolerance the specification owes the lane rate again from the
+first cycle in which every backlog is zero. The model counts nominal cycles
+and cannot place that cycle, so for a stream of records alone the bench
+follows ``E`` itself from the beats as they are taken (step 29 of the
+program, with the half records that each beat decides). The lane rate is
+owed from the start and from every cycle that ends with ``E`` at zero, until
+``2E`` passes 8 again, and the bench fails on a stall cycle in that time.
+With a single lane busy and the export ready the records ahead of the FIFO
+equal ``E`` and the FIFO fill stays at zero, so ``E`` stands for every
+backlog. An engine that keeps 1/2 record a cycle while its lane is stalled
+never brings ``E`` to zero before the stream ends. The generator asserts
+from the model that every beat of the stream decides exactly one record.
+
 The ``tolerance`` run states the combined peak it means to reach in every
 play, and the generator stops when the model gives another. A step cost of 2
 in place of 1 stops it with ``engine peak 32.0 on lane 0, 8 intended``, a
@@ -480,7 +493,15 @@ Plusargs            What is driven and checked                                  
                     of 2 to 4 beats whose one-label name ends in beat 0 and with
                     HTTP segments of 1 to 4 beats. The TLS walker peaks at 7 and
                     the engine at 8, and the beat buffer fills to 15 or 16 of
-                    its slots, so each must take 0 extra stall cycles.
+                    its slots, so each must take 0 extra stall cycles. Stall
+                    part, on lane 0: 30 one-beat requests 6 idle cycles apart,
+                    then 30 pairs of a new request and a 4-byte segment that
+                    continues one of those streams (E at 2); 30 first segments
+                    of 50-byte ClientHellos on flows that hold streams, played
+                    4 times, one every 6 cycles (TLS walker at 5); both inside
+                    table 1. Then a 6,157-byte request whose target decides a
+                    record every beat, in 512-byte segments back to back, past
+                    table 1 and held by the check of E at zero (section 2.5).
 +test=revision      Revision part: a request of flow F cut inside ``Host``, then   3.2, table 1,    R3, W2,
                     B of flow G and 0 to 7 more segments of other flows, then the  4.1, 4.3, 4.4,   V1 to V5,
                     rest of F's request, on all lanes with the export ready and    4.5, 4.6         E3, E4,
@@ -614,6 +635,16 @@ resets     A write of TABLE[7] held by full engines and cut by a        Fail at 
 resets     The same with a read of TABLE[5] as the first transfer       Fail at ad3e667: the read ends OKAY with
            after the release                                            12340000, the old word of TABLE[7], for
                                                                         50545448. Open
+tolerance  30 pairs on lane 0 of a new one-beat request and a 4-byte    Fail at 0112507: 39 extra stall cycles in window
+           segment that continues a parsed request's stream, each       86, none with a record queue held. Open
+           offered in the cycle after the last ``tlast``, E at 2
+tolerance  First segments of 50-byte ClientHellos without extensions,   Fail at 0112507: 71 extra stall cycles in window
+           three steps in beat 1, one every 6 cycles on lane 0, 120     87. Open
+           in all, the TLS walker at 5
+tolerance  A 6,157-byte request in 12 segments of 512 bytes and one of  Fail at 0112507: 13 stall cycles on lane 0 after
+           13, back to back on lane 0, whose target decides a record    ``E`` had run to zero, inside its bound; the
+           every beat, past table 1                                     window itself, past table 1, takes 181. With
+                                                                        256-byte segments the check gives 0. Open
 =========  ===========================================================  ================================================
 
 The model's costs for the three mixes were checked by hand against table 1.
@@ -622,6 +653,15 @@ nothing. Each one-byte DNS over TCP segment adds 3 to walker 0 (flow mod 3),
 and 1 more at stream bytes 0 and 14. Each ClientHello piece adds 3, the first
 segment 2 steps in its beat 1 and the last segment 3 steps and the server
 name's record in its beat 1, with no window load.
+
+The generator asserts the model's costs of the stall part against table 1.
+Each short request adds its method and target records in beat 0 and each
+continuing 4-byte segment adds nothing. Each ClientHello start adds 3 and
+its three steps (bytes 43, 44 and 48) in beat 1, with no record. Every beat
+of the long request decides one record, the method's SP in beat 0, and each
+target record the byte after it. The model's FIFO fill reads 0.5 in these
+windows because it counts a cycle's move into the FIFO before that cycle's
+fall, which leaves the bound of 256 far away.
 
 The walker and record spacings of the open rows were read with probes in a
 scratch copy of the bench, which is not committed, because the bench drives
@@ -1373,16 +1413,25 @@ DNS over TCP segments that continue a stream inside a label, and TLS
 segments that lie inside a cipher suite list. They took 45, 33 and 20 extra
 stall cycles on the RTL of ad3e667 and take none on the current RTL.
 
-Probes outside the bench, on the current RTL, still find two kinds of
-window inside table 1 that stall, and no committed run holds either:
+Probes outside the bench found two kinds of window inside table 1 that
+stall, and the tolerance run's stall part (section 3) now holds both. On the
+RTL of 0112507 both cases fail:
 
 * Of 17 random mixes on four lanes paced inside table 1, one lane in four
   stalls 1 or 2 cycles behind the first segment of a ClientHello, which
-  takes the TLS walker 7 or 8 cycles where table 1 counts 6.
+  takes the TLS walker 7 or 8 cycles where table 1 counts 6. The case of
+  120 ClientHello starts one every 6 cycles takes 71 extra stall cycles.
 * One-beat segments that continue an HTTP stream already parsed,
   alternating with requests, lose 105 lane cycles in 60 pairs. Each takes a
   builder cycle, and the HTTP scanner's queue shows no head in the cycle
-  after a pop, while table 1 counts such segments nothing.
+  after a pop, while table 1 counts such segments nothing. The case of 30
+  pairs takes 39 extra stall cycles.
+
+A third case of the stall part holds the lane rate after ``E`` has run to
+zero past table 1 (section 2.5). Segments that fill the beat buffer were
+found to lose a record slot at each segment start, 16 records in 34 cycles,
+so ``E`` reaches zero while the engine still holds 16 beats. On the RTL of
+0112507 the case fails with 13 stall cycles inside the bound.
 
 So a pass of the bench does not show that table 1 holds for every mix.
 
@@ -1424,5 +1473,5 @@ outside the bench. None has a committed test.
   because counter values are not defined while the export drains.
 * A run whose program file is missing plays nothing and ends with BENCH
   PASS. Only ``make lane-rate`` checks that its figures were printed.
-* The twelve runs take 46 to 67 s on this machine, over the 40 s that
+* The twelve runs take 46 to 75 s on this machine, over the 40 s that
   sign-off asks for, which makes gate-level runs and mutants slower.
