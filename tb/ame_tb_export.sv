@@ -23,7 +23,7 @@ module ame_tb_export (
   // ==========================================================================
 
   localparam int SEGMENT_WORDS = 8;
-  localparam int SEGMENT_LIMIT = 16384;
+  localparam int SEGMENT_LIMIT = 32768;
   localparam int RECORD_LIMIT  = 32768;
 
   logic [31:0]  segment_memory [0:SEGMENT_WORDS*SEGMENT_LIMIT-1];
