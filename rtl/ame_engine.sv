@@ -80,18 +80,26 @@ module ame_engine
   logic [KW_COUNT*32-1:0] must_zero;
   logic [4*KW_COUNT-1:0]  class_select;
   logic [31:0]            delimiters;
+  logic [4*KW_COUNT-1:0]  edge_select;
+  logic [KW_COUNT-1:0]    prior_entry;
+  logic [31:0]            prior_must_one;
+  logic [31:0]            prior_must_zero;
 
   ame_keyword_table u_keyword_table (
-    .clk          (core_clk),
-    .rst          (reset_copy[RESET_KEYWORDS]),
-    .scan_en      (scan_en),
-    .cfg_valid    (cfg_valid),
-    .cfg_addr     (cfg_addr),
-    .cfg_data     (cfg_data),
-    .must_one     (must_one),
-    .must_zero    (must_zero),
-    .class_select (class_select),
-    .delimiters   (delimiters)
+    .clk             (core_clk),
+    .rst             (reset_copy[RESET_KEYWORDS]),
+    .scan_en         (scan_en),
+    .cfg_valid       (cfg_valid),
+    .cfg_addr        (cfg_addr),
+    .cfg_data        (cfg_data),
+    .must_one        (must_one),
+    .must_zero       (must_zero),
+    .class_select    (class_select),
+    .delimiters      (delimiters),
+    .edge_select     (edge_select),
+    .prior_entry     (prior_entry),
+    .prior_must_one  (prior_must_one),
+    .prior_must_zero (prior_must_zero)
   );
 
   // ==========================================================================
@@ -261,6 +269,10 @@ module ame_engine
     .beat_last        (beat_last),
     .hits             (hits),
     .count_hit        (count_hit),
+    .edge_select      (edge_select),
+    .prior_entry      (prior_entry),
+    .prior_must_one   (prior_must_one),
+    .prior_must_zero  (prior_must_zero),
     .edge_carry       (edge_carry),
     .edge_carry_count (edge_carry_count),
     .edge_head        (edge_head),

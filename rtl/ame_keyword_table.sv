@@ -13,7 +13,13 @@ module ame_keyword_table
   output logic [KW_COUNT*32-1:0]   must_one,
   output logic [KW_COUNT*32-1:0]   must_zero,
   output logic [4*KW_COUNT-1:0]    class_select,
-  output logic [31:0]              delimiters
+  output logic [31:0]              delimiters,
+
+  // table of three cycles back, for the walker input stage
+  output logic [4*KW_COUNT-1:0]    edge_select,
+  output logic [KW_COUNT-1:0]      prior_entry,
+  output logic [31:0]              prior_must_one,
+  output logic [31:0]              prior_must_zero
 );
 
   localparam int WORDS = 2 * KW_COUNT + 2;
@@ -119,6 +125,77 @@ module ame_keyword_table
       end
     end
     delimiters = word[2 * KW_COUNT + 1];
+  end
+
+  // ==========================================================================
+  // Table of three cycles back
+  // ==========================================================================
+  // A first beat's carried matches are compared at the walker input stage,
+  // three cycles after its other lanes, so that stage gets the table of the
+  // beat's lookup cycle. The class selects are held, and an entry written
+  // in the last three cycles is given with its terms from before the write.
+  // Table writes lie far more than three cycles apart.
+  logic [KW_COUNT-1:0] written_entry;
+  logic                entry_write;
+  logic [1:0]          write_age;
+  logic                prior_clk;
+  logic                select_clk;
+  logic [31:0]         prior_one_next;
+  logic [31:0]         prior_zero_next;
+
+  always_comb begin
+    written_entry = '0;
+    for (int k = 0; k < KW_COUNT; k++) begin
+      written_entry[k] = load[k] | load[KW_COUNT + k];
+    end
+  end
+
+  assign entry_write = |written_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_age   <= '0;
+      prior_entry <= '0;
+    end else begin
+      write_age <= {write_age[0], cfg_valid};
+      if (cfg_valid) begin
+        prior_entry <= written_entry;
+      end else if (write_age == 2'b00) begin
+        prior_entry <= '0;
+      end
+    end
+  end
+
+  ame_clock_gate u_prior_gate (
+    .clk       (clk),
+    .enable    (entry_write),
+    .scan_en   (scan_en),
+    .gated_clk (prior_clk)
+  );
+
+  always_comb begin
+    prior_one_next  = '0;
+    prior_zero_next = '0;
+    for (int k = 0; k < KW_COUNT; k++) begin
+      prior_one_next  = prior_one_next | (written_entry[k] ? must_one[32*k +: 32] : 32'd0);
+      prior_zero_next = prior_zero_next | (written_entry[k] ? must_zero[32*k +: 32] : 32'd0);
+    end
+  end
+
+  always_ff @(posedge prior_clk) begin
+    prior_must_one  <= prior_one_next;
+    prior_must_zero <= prior_zero_next;
+  end
+
+  ame_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (write_age == 2'b00),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    edge_select <= class_select;
   end
 
 endmodule

@@ -26,6 +26,10 @@ module ame_matcher
   output logic                   count_hit,
 
   // matches that start in the carried bytes, at the walker input stage
+  input  logic [4*KW_COUNT-1:0]  edge_select,
+  input  logic [KW_COUNT-1:0]    prior_entry,
+  input  logic [31:0]            prior_must_one,
+  input  logic [31:0]            prior_must_zero,
   input  logic [23:0]            edge_carry,
   input  logic [1:0]             edge_carry_count,
   input  logic [23:0]            edge_head,
@@ -54,6 +58,10 @@ module ame_matcher
   end
 
   assign delimiters_n = ~delimiters;
+
+  function automatic logic byte_fits(logic [7:0] value, logic [7:0] one, logic [7:0] zero);
+    return ~|((~value & one) | (value & zero));
+  endfunction
 
   // ==========================================================================
   // Byte compares, one unit a lane
@@ -264,12 +272,14 @@ module ame_matcher
   // Matches across a segment boundary
   // ==========================================================================
   // The head bytes of a segment's first beat are compared here with the
-  // carried bytes, against this cycle's table, so that both parts of a match
-  // meet one table.
+  // carried bytes, against the table of the beat's lookup cycle, so that
+  // every lane of the beat meets one table. An entry written since then is
+  // compared with its earlier terms in a unit of its own.
   logic [2:0] carry_valid;
   logic [2:0] carry_equal [KW_COUNT][3];
   logic [3:0] head_equal [KW_COUNT][3];
   logic [2:0] edge_match [KW_COUNT];
+  logic [2:0] prior_match;
   logic [2:0] edge_class [4];
 
   // carried byte i can only be pattern bytes 0 to i of a match
@@ -342,10 +352,23 @@ module ame_matcher
       end
     end
 
+    // written entry, terms from before the write
+    for (int e = 0; e < 3; e++) begin
+      prior_match[e] = 6'(e) < edge_head_count;
+      for (int h = 0; h <= e; h++) begin
+        prior_match[e] = prior_match[e] && byte_fits(edge_head[8*h +: 8], prior_must_one[8*(3-e+h) +: 8],
+                                                     prior_must_zero[8*(3-e+h) +: 8]);
+      end
+      for (int j = 0; j < 3 - e; j++) begin
+        prior_match[e] = prior_match[e] && carry_valid[e+j]
+                      && byte_fits(edge_carry[8*(e+j) +: 8], prior_must_one[8*j +: 8], prior_must_zero[8*j +: 8]);
+      end
+    end
+
     for (int c = 0; c < 4; c++) begin
-      edge_class[c] = '0;
+      edge_class[c] = prior_match & {3{|(prior_entry & edge_select[c*KW_COUNT +: KW_COUNT])}};
       for (int k = 0; k < KW_COUNT; k++) begin
-        edge_class[c] = edge_class[c] | (edge_match[k] & {3{select[c][k]}});
+        edge_class[c] = edge_class[c] | (edge_match[k] & {3{edge_select[c*KW_COUNT+k] && !prior_entry[k]}});
       end
     end
 
