@@ -97,7 +97,11 @@ beats cannot mix two tables in one match. For a match that ends in lanes 0 to
 2, the matcher holds the previous beat's last three bytes and compares them
 with the current table. A match across a segment start compares the carried
 bytes and the first three bytes of the segment's first beat together at the
-walker input stage. The matcher also forms the HTTP scanner's Host header
+walker input stage, three cycles after the beat's other lanes, and that
+compare uses the table of the beat's lookup cycle. For the three cycles after
+a write the table copy holds the old class selects and the written entry's
+old terms, and the matcher compares that entry's old terms in a compare unit
+of its own. The matcher also forms the HTTP scanner's Host header
 candidates (a colon after a Host name with LF before the name) and header ends
 (CR after LF). A beat that continues a segment takes the previous beat's flags
 for its first lanes, and the scanner completes those lanes of a segment's
