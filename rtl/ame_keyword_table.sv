@@ -132,70 +132,57 @@ module ame_keyword_table
   // ==========================================================================
   // A first beat's carried matches are compared at the walker input stage,
   // three cycles after its other lanes, so that stage gets the table of the
-  // beat's lookup cycle. The class selects are held, and an entry written
-  // in the last three cycles is given with its terms from before the write.
-  // Table writes lie far more than three cycles apart.
-  logic [KW_COUNT-1:0] written_entry;
-  logic                entry_write;
+  // beat's lookup cycle. For three cycles after a write the class selects
+  // are held, and the written entry is given with its terms from before the
+  // write. Table writes lie far more than three cycles apart.
+  //
+  // The core registers hold the broadcast address from the start of an
+  // access, several cycles ahead of cfg_valid, so the written entry is
+  // decoded from the address of the cycle before, off the cfg_ input paths.
+  logic [KW_COUNT-1:0] address_next;
+  logic [KW_COUNT-1:0] address_entry;
   logic [1:0]          write_age;
-  logic                prior_clk;
-  logic                select_clk;
+  logic                held_clk;
   logic [31:0]         prior_one_next;
   logic [31:0]         prior_zero_next;
 
   always_comb begin
-    written_entry = '0;
     for (int k = 0; k < KW_COUNT; k++) begin
-      written_entry[k] = load[k] | load[KW_COUNT + k];
+      address_next[k] = cfg_addr == 6'(k) || cfg_addr == 6'(24 + k);
     end
   end
 
-  assign entry_write = |written_entry;
+  always_comb begin
+    prior_one_next  = '0;
+    prior_zero_next = '0;
+    for (int k = 0; k < KW_COUNT; k++) begin
+      prior_one_next  = prior_one_next | (address_entry[k] ? must_one[32*k +: 32] : 32'd0);
+      prior_zero_next = prior_zero_next | (address_entry[k] ? must_zero[32*k +: 32] : 32'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_age   <= '0;
       prior_entry <= '0;
     end else begin
-      write_age <= {write_age[0], cfg_valid};
-      if (cfg_valid) begin
-        prior_entry <= written_entry;
-      end else if (write_age == 2'b00) begin
-        prior_entry <= '0;
-      end
+      write_age   <= {write_age[0], cfg_valid};
+      prior_entry <= (cfg_valid || write_age != 2'b00) ? address_entry : '0;
     end
   end
 
-  ame_clock_gate u_prior_gate (
-    .clk       (clk),
-    .enable    (entry_write),
-    .scan_en   (scan_en),
-    .gated_clk (prior_clk)
-  );
-
-  always_comb begin
-    prior_one_next  = '0;
-    prior_zero_next = '0;
-    for (int k = 0; k < KW_COUNT; k++) begin
-      prior_one_next  = prior_one_next | (written_entry[k] ? must_one[32*k +: 32] : 32'd0);
-      prior_zero_next = prior_zero_next | (written_entry[k] ? must_zero[32*k +: 32] : 32'd0);
-    end
-  end
-
-  always_ff @(posedge prior_clk) begin
-    prior_must_one  <= prior_one_next;
-    prior_must_zero <= prior_zero_next;
-  end
-
-  ame_clock_gate u_select_gate (
+  ame_clock_gate u_held_gate (
     .clk       (clk),
     .enable    (write_age == 2'b00),
     .scan_en   (scan_en),
-    .gated_clk (select_clk)
+    .gated_clk (held_clk)
   );
 
-  always_ff @(posedge select_clk) begin
-    edge_select <= class_select;
+  always_ff @(posedge held_clk) begin
+    address_entry   <= address_next;
+    edge_select     <= class_select;
+    prior_must_one  <= prior_one_next;
+    prior_must_zero <= prior_zero_next;
   end
 
 endmodule
