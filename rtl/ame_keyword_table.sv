@@ -13,7 +13,13 @@ module ame_keyword_table
   output logic [KW_COUNT*32-1:0]   must_one,
   output logic [KW_COUNT*32-1:0]   must_zero,
   output logic [4*KW_COUNT-1:0]    class_select,
-  output logic [31:0]              delimiters
+  output logic [31:0]              delimiters,
+
+  // table of three cycles back, for the walker input stage
+  output logic [4*KW_COUNT-1:0]    edge_select,
+  output logic [KW_COUNT-1:0]      prior_entry,
+  output logic [31:0]              prior_must_one,
+  output logic [31:0]              prior_must_zero
 );
 
   localparam int WORDS = 2 * KW_COUNT + 2;
@@ -119,6 +125,64 @@ module ame_keyword_table
       end
     end
     delimiters = word[2 * KW_COUNT + 1];
+  end
+
+  // ==========================================================================
+  // Table of three cycles back
+  // ==========================================================================
+  // A first beat's carried matches are compared at the walker input stage,
+  // three cycles after its other lanes, so that stage gets the table of the
+  // beat's lookup cycle. For three cycles after a write the class selects
+  // are held, and the written entry is given with its terms from before the
+  // write. Table writes lie far more than three cycles apart.
+  //
+  // The core registers hold the broadcast address from the start of an
+  // access, several cycles ahead of cfg_valid, so the written entry is
+  // decoded from the address of the cycle before, off the cfg_ input paths.
+  logic [KW_COUNT-1:0] address_next;
+  logic [KW_COUNT-1:0] address_entry;
+  logic [1:0]          write_age;
+  logic                held_clk;
+  logic [31:0]         prior_one_next;
+  logic [31:0]         prior_zero_next;
+
+  always_comb begin
+    for (int k = 0; k < KW_COUNT; k++) begin
+      address_next[k] = cfg_addr == 6'(k) || cfg_addr == 6'(24 + k);
+    end
+  end
+
+  always_comb begin
+    prior_one_next  = '0;
+    prior_zero_next = '0;
+    for (int k = 0; k < KW_COUNT; k++) begin
+      prior_one_next  = prior_one_next | (address_entry[k] ? must_one[32*k +: 32] : 32'd0);
+      prior_zero_next = prior_zero_next | (address_entry[k] ? must_zero[32*k +: 32] : 32'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_age   <= '0;
+      prior_entry <= '0;
+    end else begin
+      write_age   <= {write_age[0], cfg_valid};
+      prior_entry <= (cfg_valid || write_age != 2'b00) ? address_entry : '0;
+    end
+  end
+
+  ame_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (write_age == 2'b00),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    address_entry   <= address_next;
+    edge_select     <= class_select;
+    prior_must_one  <= prior_one_next;
+    prior_must_zero <= prior_zero_next;
   end
 
 endmodule
