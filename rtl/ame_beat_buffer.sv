@@ -48,7 +48,11 @@ module ame_beat_buffer
   output beat_t                                build_beat,
   output logic [BEAT_SLOTS-1:0]                build_held,
   output logic [BEAT_SLOTS-1:0][5:0]           build_slot_index,
-  input  logic [BEAT_SLOTS-1:0]                build_free
+  input  logic [BEAT_SLOTS-1:0]                build_free,
+
+  // HTTP segment finished with nothing for the builder
+  input  logic                                 empty_valid,
+  input  logic [SEGMENT_BITS-1:0]              empty_segment
 );
 
   logic [255:0]            slot_data    [BEAT_SLOTS];
@@ -290,7 +294,8 @@ module ame_beat_buffer
           build_need[s] <= write_build;
         end else begin
           unit_need[s]  <= unit_need[s] && !unit_clear[s];
-          build_need[s] <= build_need[s] && !build_clear[s] && !build_released[s];
+          build_need[s] <= build_need[s] && !build_clear[s] && !build_released[s]
+                        && !(empty_valid && slot_segment[s] == empty_segment);
         end
       end
     end
@@ -495,5 +500,8 @@ module ame_beat_buffer
 
   one_grant : assert property (@(posedge clk) disable iff (rst)
     $onehot0(granted));
+
+  empty_after_write : assert property (@(posedge clk) disable iff (rst)
+    !(empty_valid && write_valid && write_segment == empty_segment));
 
 endmodule

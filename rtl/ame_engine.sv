@@ -135,6 +135,8 @@ module ame_engine
   logic [UNITS-1:0]                     state_valid;
   logic [UNITS-1:0][SEGMENT_BITS-1:0]   state_segment;
   logic [UNITS-1:0][STATE_BITS-1:0]     state_value;
+  logic                                 empty_valid;
+  logic [SEGMENT_BITS-1:0]              empty_segment;
   logic [SEGMENT_BITS-1:0]              build_segment;
   logic [SEGMENT_BITS-1:0]              port_segment;
   logic [SEGMENT_BITS-1:0]              target_segment;
@@ -203,6 +205,8 @@ module ame_engine
     .state_valid          (state_valid),
     .state_segment        (state_segment),
     .state_value          (state_value),
+    .empty_valid          (empty_valid),
+    .empty_segment        (empty_segment),
     .build_segment        (build_segment),
     .build_target         (target_segment),
     .build_view           (build_view),
@@ -340,7 +344,9 @@ module ame_engine
     .build_beat       (build_beat),
     .build_held       (build_held),
     .build_slot_index (build_slot_index),
-    .build_free       (build_free)
+    .build_free       (build_free),
+    .empty_valid      (empty_valid),
+    .empty_segment    (empty_segment)
   );
 
   // ==========================================================================
@@ -461,6 +467,8 @@ module ame_engine
     .event_head       (event_head[UNIT_HTTP]),
     .event_next_valid (event_next_valid[UNIT_HTTP]),
     .event_next_beat  (event_next_beat[UNIT_HTTP]),
+    .empty_valid      (empty_valid),
+    .empty_segment    (empty_segment),
     .progress_valid   (progress_valid[UNIT_HTTP]),
     .progress_segment (progress_segment[UNIT_HTTP]),
     .progress_passed  (progress_passed[UNIT_HTTP])

@@ -44,6 +44,10 @@ module ame_http_scanner
   output logic                    event_next_valid,
   output logic [6:0]              event_next_beat,
 
+  // segment finished with nothing for the builder
+  output logic                    empty_valid,
+  output logic [SEGMENT_BITS-1:0] empty_segment,
+
   // progress
   output logic                    progress_valid,
   output logic [SEGMENT_BITS-1:0] progress_segment,
@@ -1167,6 +1171,7 @@ module ame_http_scanner
   logic [SLOTS-1:0]        slot_f2_carried;
   logic [SLOTS-1:0]        slot_cut;
   logic [SLOTS-1:0]        slot_finished;
+  logic [SLOTS-1:0]        slot_empty;
   logic [SLOTS-1:0]        slot_mode;
   logic [SLOTS-1:0][16:0]  slot_prior;
   logic [SLOTS-1:0][10:0]  slot_length;
@@ -1180,6 +1185,8 @@ module ame_http_scanner
   logic [SLOTS-1:0]        read_slot;
   logic [SLOTS_BITS:0]     slots_held;
   logic                    release_slot;
+  logic                    release_two;
+  logic [SLOTS-1:0]        ends_empty;
 
   for (genvar e = 0; e < SLOTS; e++) begin : g_slot
     logic scan_write;
@@ -1194,6 +1201,19 @@ module ame_http_scanner
     assign scan_write  = scan_valid && slot_here[e];
     assign allocate    = scan_write && first_slot;
     assign value_write = value_valid && value_slot == SLOTS_BITS'(e);
+
+    assign ends_empty[e] = value_write && value_last
+                        && !(slot_f0_open[e] || slot_f0_close[e] || slot_f0_bad[e] || slot_f1_open[e]
+                             || slot_f1_close[e] || slot_f2_open[e] || slot_f2_close[e] || slot_cut[e]
+                             || f2_open || f2_close);
+
+    always_ff @(posedge clk) begin
+      if (allocate) begin
+        slot_empty[e] <= 1'b0;
+      end else if (value_write) begin
+        slot_empty[e] <= ends_empty[e];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (allocate) begin
@@ -1322,8 +1342,20 @@ module ame_http_scanner
       slots_held <= '0;
     end else begin
       write_slot <= write_slot_after;
-      slots_held <= slots_held + (SLOTS_BITS+1)'(scan_valid && first_slot) - (SLOTS_BITS+1)'(release_slot);
+      slots_held <= slots_held + (SLOTS_BITS+1)'(scan_valid && first_slot) - (SLOTS_BITS+1)'(release_slot)
+                  - (SLOTS_BITS+1)'(release_two);
     end
+  end
+
+  // The ingress takes a segment that leaves the builder nothing for one
+  // without a unit, so its slot never shows a head.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      empty_valid <= 1'b0;
+    end else begin
+      empty_valid <= |ends_empty;
+    end
+    empty_segment <= value_segment;
   end
 
   // ==========================================================================
@@ -1421,6 +1453,18 @@ module ame_http_scanner
     end
   end
 
+  // Slots that leave the builder nothing are passed over, the one behind
+  // the head at the head's last pop, so the next head follows without a gap
+  logic [SLOTS-1:0] read_next;
+  logic [SLOTS-1:0] read_after;
+  logic             held_empty;
+  logic             next_empty;
+
+  assign read_next  = {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+  assign read_after = {read_next[SLOTS-2:0], read_next[SLOTS-1]};
+  assign held_empty = slots_held != '0 && |(read_slot & slot_empty);
+  assign next_empty = slots_held > (SLOTS_BITS+1)'(1) && |(read_next & slot_empty);
+
   // Next event of the head segment
   logic [2:0]   pending;
   logic         next_valid;
@@ -1486,7 +1530,7 @@ module ame_http_scanner
     next_close  = field_close && !taken_close[next_field];
     next_bad    = next_field == 2'd0 && held_f0_bad && !taken_bad;
     next_finish = held_finished && !later_open;
-    next_valid  = slots_held != '0 && (pending[next_field] || held_finished);
+    next_valid  = slots_held != '0 && !held_empty && (pending[next_field] || held_finished);
 
     next_event             = '0;
     next_event.open        = next_open;
@@ -1527,7 +1571,8 @@ module ame_http_scanner
     end
   end
 
-  assign release_slot = event_pop && head_finish;
+  assign release_slot = (event_pop && head_finish) || (!event_pop && held_empty);
+  assign release_two  = event_pop && head_finish && next_empty;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1541,7 +1586,7 @@ module ame_http_scanner
     end else if (event_pop) begin
       event_valid <= 1'b0;
       if (head_finish) begin
-        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+        read_slot <= next_empty ? read_after : read_next;
         taken_bad <= 1'b0;
         for (int f = 0; f < 3; f++) begin
           taken_open[f]  <= 1'b0;
@@ -1558,6 +1603,9 @@ module ame_http_scanner
       end
     end else begin
       event_valid <= next_valid;
+      if (held_empty) begin
+        read_slot <= read_next;
+      end
     end
   end
 
@@ -1621,6 +1669,6 @@ module ame_http_scanner
     !(middle_start && (first_limit != (!view.start[16] && &view.start[15:5]) || first_limit_lane != ~view.start[4:0])));
 
   slots_overflow : assert property (@(posedge clk) disable iff (rst)
-    !(scan_valid && first && slots_held == (SLOTS_BITS+1)'(SLOTS) && !release_slot));
+    !(scan_valid && first && slots_held == (SLOTS_BITS+1)'(SLOTS) && !release_slot && !release_two));
 
 endmodule

@@ -70,6 +70,10 @@ module ame_ingress
   input  logic [UNITS-1:0][SEGMENT_BITS-1:0]   state_segment,
   input  logic [UNITS-1:0][STATE_BITS-1:0]     state_value,
 
+  // HTTP segment finished with nothing for the builder
+  input  logic                                 empty_valid,
+  input  logic [SEGMENT_BITS-1:0]              empty_segment,
+
   // record builder
   input  logic [SEGMENT_BITS-1:0]              build_segment,
   input  logic [SEGMENT_BITS-1:0]              build_target,
@@ -933,6 +937,9 @@ module ame_ingress
   entry_set_t               target_select;
   entry_set_t               later_select;
   entry_set_t               entry_plain;
+  entry_set_t               entry_empty;
+  logic                     empty_new;
+  logic [SEGMENT_BITS-1:0]  empty_index;
   logic                     skip_found;
   logic                     skip_held;
   logic                     skip;
@@ -954,6 +961,26 @@ module ame_ingress
   assign after_select  = {build_select[SEGMENT_SLOTS-2:0], build_select[LAST_SLOT]};
   assign beyond_select = {after_select[SEGMENT_SLOTS-2:0], after_select[LAST_SLOT]};
 
+  // An HTTP segment whose scan left the builder nothing is shown to the
+  // builder as one without a unit, since the scanner passes over its event
+  // slot. The flag is registered, and the scanner's next head comes a cycle
+  // after the builder has seen it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_empty <= '0;
+      empty_new   <= 1'b0;
+    end else begin
+      if (allocate) begin
+        entry_empty[tail] <= 1'b0;
+      end
+      if (empty_valid) begin
+        entry_empty[empty_segment] <= 1'b1;
+      end
+      empty_new <= empty_valid;
+    end
+    empty_index <= empty_segment;
+  end
+
   // A finished segment without a unit right behind the one in build is
   // built at that one's retire, and the builder moves on past it. The
   // builder registers the test in its target segment, and the test is held
@@ -961,7 +988,8 @@ module ame_ingress
   // built and waits for its write-back.
   always_comb begin
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
-      entry_plain[e] = entry_valid[e] && entry_received[e] && entry_ready[e] && entry_unit[e] == UNIT_NONE;
+      entry_plain[e] = entry_valid[e] && entry_received[e] && entry_ready[e]
+                    && (entry_unit[e] == UNIT_NONE || entry_empty[e]);
     end
   end
 
@@ -998,7 +1026,7 @@ module ame_ingress
       entry_view.fresh      = entry_view.fresh || (select[e] && entry_fresh[e]);
       entry_view.length     = entry_view.length | (select[e] ? entry_length[e] : '0);
       entry_view.udp        = entry_view.udp || (select[e] && entry_udp[e]);
-      entry_view.unit       = entry_view.unit | (select[e] ? entry_unit[e] : '0);
+      entry_view.unit       = entry_view.unit | (select[e] ? (entry_empty[e] ? UNIT_NONE : entry_unit[e]) : '0);
       entry_view.flow       = entry_view.flow | (select[e] ? entry_flow[e] : '0);
       entry_view.dir        = entry_view.dir || (select[e] && entry_dir[e]);
       entry_view.seq        = entry_view.seq | (select[e] ? entry_seq[e] : '0);
@@ -1018,7 +1046,7 @@ module ame_ingress
   always_comb begin
     after_unit  = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
-      after_unit  = after_unit | (target_select[e] ? entry_unit[e] : '0);
+      after_unit  = after_unit | (target_select[e] ? (entry_empty[e] ? UNIT_NONE : entry_unit[e]) : '0);
     end
   end
 
@@ -1030,7 +1058,7 @@ module ame_ingress
     later_view = '0;
     for (int e = 0; e < SEGMENT_SLOTS; e++) begin
       later_view.udp  = later_view.udp || (later_select[e] && entry_udp[e]);
-      later_view.unit = later_view.unit | (later_select[e] ? entry_unit[e] : '0);
+      later_view.unit = later_view.unit | (later_select[e] ? (entry_empty[e] ? UNIT_NONE : entry_unit[e]) : '0);
       later_view.flow = later_view.flow | (later_select[e] ? entry_flow[e] : '0);
     end
   end
@@ -1062,6 +1090,9 @@ module ame_ingress
     if (last_write && beat_segment == build_segment) begin
       here_next.received = 1'b1;
       here_next.length   = port_length;
+    end
+    if (empty_new && empty_index == build_segment) begin
+      here_next.unit = UNIT_NONE;
     end
     here_next.finished = here_next.received && here_next.ready;
   end
