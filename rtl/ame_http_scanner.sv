@@ -1185,7 +1185,8 @@ module ame_http_scanner
   logic [SLOTS-1:0]        read_slot;
   logic [SLOTS_BITS:0]     slots_held;
   logic                    release_slot;
-  logic                    release_two;
+  logic [SLOTS_BITS:0]     held_popped;
+  logic [SLOTS_BITS:0]     held_passed;
   logic [SLOTS-1:0]        ends_empty;
 
   for (genvar e = 0; e < SLOTS; e++) begin : g_slot
@@ -1342,13 +1343,13 @@ module ame_http_scanner
       slots_held <= '0;
     end else begin
       write_slot <= write_slot_after;
-      slots_held <= slots_held + (SLOTS_BITS+1)'(scan_valid && first_slot) - (SLOTS_BITS+1)'(release_slot)
-                  - (SLOTS_BITS+1)'(release_two);
+      slots_held <= event_pop ? held_popped : held_passed;
     end
   end
 
-  // The ingress takes a segment that leaves the builder nothing for one
-  // without a unit, so its slot never shows a head.
+  // A segment that ends with no field event is reported to the ingress and
+  // the beat buffer, which take it for one without a unit. Its slot never
+  // shows a head.
   always_ff @(posedge clk) begin
     if (rst) begin
       empty_valid <= 1'b0;
@@ -1453,8 +1454,8 @@ module ame_http_scanner
     end
   end
 
-  // Slots that leave the builder nothing are passed over, the one behind
-  // the head at the head's last pop, so the next head follows without a gap
+  // A slot without events is passed over. The head's last pop also passes
+  // an empty slot behind it, so the next head follows without a gap.
   logic [SLOTS-1:0] read_next;
   logic [SLOTS-1:0] read_after;
   logic             held_empty;
@@ -1571,8 +1572,11 @@ module ame_http_scanner
     end
   end
 
-  assign release_slot = (event_pop && head_finish) || (!event_pop && held_empty);
-  assign release_two  = event_pop && head_finish && next_empty;
+  // The pop picks the slot count last, since it comes late from the builder.
+  assign release_slot = event_pop ? head_finish : held_empty;
+  assign held_popped  = slots_held + (SLOTS_BITS+1)'(scan_valid && first_slot) - (SLOTS_BITS+1)'(head_finish)
+                      - (SLOTS_BITS+1)'(head_finish && next_empty);
+  assign held_passed  = slots_held + (SLOTS_BITS+1)'(scan_valid && first_slot) - (SLOTS_BITS+1)'(held_empty);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1669,6 +1673,6 @@ module ame_http_scanner
     !(middle_start && (first_limit != (!view.start[16] && &view.start[15:5]) || first_limit_lane != ~view.start[4:0])));
 
   slots_overflow : assert property (@(posedge clk) disable iff (rst)
-    !(scan_valid && first && slots_held == (SLOTS_BITS+1)'(SLOTS) && !release_slot && !release_two));
+    !(scan_valid && first && slots_held == (SLOTS_BITS+1)'(SLOTS) && !release_slot));
 
 endmodule

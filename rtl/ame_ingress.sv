@@ -961,10 +961,11 @@ module ame_ingress
   assign after_select  = {build_select[SEGMENT_SLOTS-2:0], build_select[LAST_SLOT]};
   assign beyond_select = {after_select[SEGMENT_SLOTS-2:0], after_select[LAST_SLOT]};
 
-  // An HTTP segment whose scan left the builder nothing is shown to the
-  // builder as one without a unit, since the scanner passes over its event
-  // slot. The flag is registered, and the scanner's next head comes a cycle
-  // after the builder has seen it.
+  // An HTTP segment whose scan gave no field event is shown to the builder
+  // as one without a unit, since the scanner never shows a head for it. The
+  // flag is set a cycle after the scanner's report, and the builder's own
+  // view drops the unit in that cycle, so the builder holds no HTTP unit for
+  // the segment by the time the scanner's next slot can show a head.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_empty <= '0;
