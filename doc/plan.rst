@@ -137,7 +137,14 @@ the first two and the value stage the third and the segment's end. A field
 that opens and closes in one segment gives one event, and a field that spans
 beats gives its open and its close as two. The head event is registered from
 the slot under the read pointer, and a pop leaves one cycle without a head, so
-the builder's pop only enables registers. The builder frees beats by the
+the builder's pop only enables registers. A segment that ends with no event
+in its slot, such as one after the header section or a piece of the headers
+ahead of the Host header, gives the builder nothing. Its slot is marked
+empty at the value stage of its last beat, and the segment entry is reported
+to the ingress and the beat buffer in the next cycle. The head never shows
+an empty slot. The read pointer passes it, and the last pop of the slot
+ahead passes both slots when the one behind is already empty, so the next
+head is not delayed by the empty slot. The builder frees beats by the
 scanner's progress while no event is at its head, so progress is shown two
 cycles after the value stage, when the beat's events have reached the head,
 only while a segment is scanned and not in the cycle after a pop.
@@ -692,6 +699,14 @@ entries built. A one-beat HTTP request with two records and a one-beat
 segment without a hint in turn thus take the builder 4 cycles a pair, the
 lane's rate, where the segment without a hint took a fifth cycle of its own
 and stalled the lane once in every 4 cycles.
+
+An HTTP segment that the scanner reports empty is passed over the same way.
+The ingress shows its entry without a unit from the cycle after the report,
+and the builder's own view drops the unit in that cycle, before the
+scanner's next slot can show a head. The beat buffer clears the builder need
+bits of the entry's beats at the report. A one-beat HTTP request with two
+records and a one-beat segment that continues a parsed stream in turn thus
+take the builder 4 cycles a pair, the lane's rate.
 
 The view, the terms that start the cycle, the field state, the window's
 tags, the builder port's index, the segment registers and the free mask are
