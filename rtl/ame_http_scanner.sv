@@ -1185,9 +1185,12 @@ module ame_http_scanner
   logic [SLOTS-1:0]        read_slot;
   logic [SLOTS_BITS:0]     slots_held;
   logic                    release_slot;
+  logic                    value_host;
   logic [SLOTS_BITS:0]     held_popped;
   logic [SLOTS_BITS:0]     held_passed;
   logic [SLOTS-1:0]        ends_empty;
+
+  assign value_host = value_colon || value_entry == PHASE_SKIP || value_entry == PHASE_VALUE;
 
   for (genvar e = 0; e < SLOTS; e++) begin : g_slot
     logic scan_write;
@@ -1203,10 +1206,11 @@ module ame_http_scanner
     assign allocate    = scan_write && first_slot;
     assign value_write = value_valid && value_slot == SLOTS_BITS'(e);
 
-    assign ends_empty[e] = value_write && value_last
+    // A last beat that may hold a Host value counts as an event, which keeps
+    // the value search out of the test.
+    assign ends_empty[e] = value_write && value_last && !value_host
                         && !(slot_f0_open[e] || slot_f0_close[e] || slot_f0_bad[e] || slot_f1_open[e]
-                             || slot_f1_close[e] || slot_f2_open[e] || slot_f2_close[e] || slot_cut[e]
-                             || f2_open || f2_close);
+                             || slot_f1_close[e] || slot_f2_open[e] || slot_f2_close[e] || slot_cut[e]);
 
     always_ff @(posedge clk) begin
       if (allocate) begin
