@@ -717,6 +717,18 @@ cycle shows no progress in the next, because the HTTP scanner's queue has no
 head in the cycle after a pop. Progress therefore releases beats and issues
 the records of an open field a cycle later than the unit reports it.
 
+A popped head that opens a field and leaves it open (no close, drop or
+finish) is the exception, and its unit's progress for the segment in build
+is kept. The HTTP scanner puts a close of that field below the beats passed
+into the same event as the open, and a walker's queue refills its head in
+the cycle of the pop, so no event of those beats is missed. A field
+continued from the previous segment then issues its first record in the
+cycle after its open, and a segment of 16 beats that fills the beat buffer
+keeps one record in 2 cycles across its start. Without the kept progress
+that record waited two more cycles, and an HTTP target in 512-byte segments
+took 34 cycles for every 16 records. The kept flag is formed from the head
+event's registered flags, beside the pop, and adds no gate to the take.
+
 The free mask comes from the end of the builder's cycle, behind its issue
 and retire, and the beat buffer registers it before the need bits, so a
 beat that the builder releases is free two cycles after the decision. A slot

@@ -1340,8 +1340,14 @@ module ame_record_builder
   // The units' progress is taken a cycle late, compared with the segment
   // of the next cycle and picked by its unit. A unit popped in this cycle
   // shows none in the next, since its head may then be refilling while
-  // later events wait behind it.
+  // later events wait behind it. A popped head that opens a field and
+  // leaves it open keeps the progress for the segment in build. The HTTP
+  // scanner puts a close of that field below the beats passed into the
+  // same event, and a walker's queue refills its head at once, so no event
+  // is missed. A continued field's first record then issues in the cycle
+  // after its open.
   logic [UNITS-1:0]      progress_usable;
+  logic [UNITS-1:0]      progress_kept;
   logic [UNITS-1:0]      same_here;
   logic [UNITS-1:0]      same_after;
   logic [1:0][7:0]       progress_choice;
@@ -1354,7 +1360,9 @@ module ame_record_builder
     progress_choice = '0;
     for (int u = 0; u < UNITS; u++) begin
       progress_usable[u] = progress_valid[u] && !event_pop[u];
-      same_here[u]       = progress_usable[u] && progress_segment[u] == build_segment;
+      progress_kept[u]   = event_head[u].open && !event_head[u].close && !event_head[u].drop && !event_head[u].finish;
+      same_here[u]       = progress_valid[u] && (!event_pop[u] || progress_kept[u])
+                        && progress_segment[u] == build_segment;
       same_after[u]      = progress_usable[u] && progress_segment[u] == target_segment;
 
       progress_choice[0] = progress_choice[0] | (unit_here[u] ? {same_here[u], progress_passed[u]} : '0);
