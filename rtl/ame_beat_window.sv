@@ -206,6 +206,8 @@ module ame_beat_window
   logic                 drop;
   logic                 skip;
   logic [11:0]          beat_end;
+  logic                 request_kept;
+  logic                 retire_fetch;
 
   // A beat below the walker's position is passed on delivery without
   // taking an entry. The segment's last beat is always taken, because it
@@ -312,6 +314,7 @@ module ame_beat_window
     logic [1:0] ahead;
     logic       low;
     logic       request;
+    logic       retire_fetch;
   } ring_t;
 
   typedef struct packed {
@@ -404,6 +407,10 @@ module ame_beat_window
       formed_ring.ahead   = later;
       formed_ring.low     = low;
       formed_ring.request = fetching && !done_after && full != 2'b11;
+
+      // fetch ahead held back by the head's entries alone
+      formed_ring.retire_fetch = !retiring && (fetch_ahead || moving) && !done_after
+                              && full == 2'b11 && later != 2'b11;
       ring_next[c]        = rst ? '0 : formed_ring;
 
       // An end reported for the head holds until the retire, which takes
@@ -477,7 +484,8 @@ module ame_beat_window
     filled       <= ring_taken.filled;
     ahead        <= ring_taken.ahead;
     low_pointer  <= ring_taken.low;
-    read_request <= ring_taken.request;
+    request_kept <= ring_taken.request;
+    retire_fetch <= ring_taken.retire_fetch;
     low_valid    <= view_taken.low_valid;
     high_valid   <= view_taken.high_valid;
     end_known    <= view_taken.end_known;
@@ -488,6 +496,11 @@ module ame_beat_window
   // The request is a register, so the buffer's compare and grant start from
   // flops. A beat granted for the head in the cycle of its retire is
   // dropped on delivery, and one granted ahead belongs to the new head.
+  // A fetch waiting on the head's entries also asks in the retire cycle,
+  // through one gate on registers. The buffer skips the ring's repeat in
+  // the next cycle, since the grant is then in flight.
+  assign read_request = request_kept || (retire && retire_fetch);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_ahead  <= 1'b0;
