@@ -410,7 +410,14 @@ asks for the next beat of its segment queue while an entry is free, so the
 request is formed from registers alone, and a walk that moves past every beat
 already fetched jumps straight to the beat of its position. Once the head
 segment is fetched to its end, the next segment's first beats go into the
-free entries, so a short query's successor is at hand at the retire. The
+free entries, so a short query's successor is at hand at the retire. A fetch
+ahead that has filled every free entry also asks in the retire cycle, through
+one gate on a registered flag and the retire, because the retire frees the
+head's entries before the grant arrives. A retire whose next segment is
+already fetched to its end moves the fetch on to the segment after it. The
+next segment's second beat is therefore delivered in the cycle after the
+retire, in time for the second step of a walk that starts at the retire, such
+as the step at byte 43 of a ClientHello after its record check. The
 buffer also gives each window the end of one segment, registered from the
 tags of the slot that holds the segment's last beat. A window asks for its
 head's end until it is known and then for the next segment's, which the head

@@ -265,6 +265,8 @@ module ame_beat_window
   logic       fetch_done;
   logic       fetch_done_next;
   logic       move_ahead;
+  logic       shifting;
+  logic       retire_move;
   logic       refetch;
   logic [5:0] index_after;
   logic [5:0] needed_index;
@@ -278,9 +280,12 @@ module ame_beat_window
   assign fetch_done_next = fetch_done || (granted && read_beat.last) || (!fetch_ahead && past_reported);
 
   // The fetch moves to the next segment in the cycle that receives the
-  // head's last beat, or once the head needs no more. A retire then leaves
-  // the fetch where it is.
-  assign move_ahead = !fetch_ahead && !retire && fetch_done_next && next_valid;
+  // head's last beat, or once the head needs no more. A retire leaves the
+  // fetch where it is, unless the next segment is fetched to its end, when
+  // the fetch moves on to the segment after it.
+  assign move_ahead  = !fetch_ahead && !retire && fetch_done_next && next_valid;
+  assign shifting    = fetch_ahead && fetch_done_next && later_valid;
+  assign retire_move = retire && shifting;
 
   // A walk that moves past every beat fetched empties the window and asks
   // for the beat at its position, skipping the beats between, which the
@@ -289,7 +294,7 @@ module ame_beat_window
   // cycle that delivers the last beat, since the skip would empty the
   // window of the only beat that gives the end.
   assign skip         = !fetch_ahead && !fetch_done_next && needed > {1'b0, read_index};
-  assign refetch      = (retire && !fetch_ahead) || move_ahead;
+  assign refetch      = (retire && !fetch_ahead) || move_ahead || retire_move;
   assign index_after  = read_index + 6'(granted && kept_index);
   assign needed_index = needed[6] ? 6'd63 : needed[5:0];
 
@@ -365,6 +370,7 @@ module ame_beat_window
       logic       moving;
       logic       fetching;
       logic       done_after;
+      logic       fetch_after;
       logic [1:0] full;
       logic [1:0] later;
       logic       low;
@@ -401,7 +407,8 @@ module ame_beat_window
       // it counts need not wait for the late select.
       moving     = !fetch_ahead && !retiring && fetch_done_next && next_valid;
       fetching   = retiring ? fetch_ahead || next_valid : fetch_ahead || moving || head_valid;
-      done_after = ((retiring && !fetch_ahead) || moving) ? 1'b0 : fetch_done_next;
+      done_after = ((retiring && (!fetch_ahead || shifting)) || moving) ? 1'b0 : fetch_done_next;
+      fetch_after = retiring ? shifting : fetch_ahead || moving;
 
       formed_ring.filled  = full;
       formed_ring.ahead   = later;
@@ -409,8 +416,7 @@ module ame_beat_window
       formed_ring.request = fetching && !done_after && full != 2'b11;
 
       // fetch ahead held back by the head's entries alone
-      formed_ring.retire_fetch = !retiring && (fetch_ahead || moving) && !done_after
-                              && full == 2'b11 && later != 2'b11;
+      formed_ring.retire_fetch = fetch_after && !done_after && full == 2'b11 && later != 2'b11;
       ring_next[c]        = rst ? '0 : formed_ring;
 
       // An end reported for the head holds until the retire, which takes
@@ -519,7 +525,7 @@ module ame_beat_window
       if (retire && !fetch_ahead) begin
         read_index <= '0;
         fetch_done <= 1'b0;
-      end else if (move_ahead) begin
+      end else if (move_ahead || retire_move) begin
         read_index <= '0;
         fetch_done <= 1'b0;
       end else if (skip) begin
@@ -531,7 +537,7 @@ module ame_beat_window
       end
 
       if (retire) begin
-        fetch_ahead <= 1'b0;
+        fetch_ahead <= retire_move;
       end else if (move_ahead) begin
         fetch_ahead <= 1'b1;
       end
@@ -541,6 +547,8 @@ module ame_beat_window
       read_segment <= next_segment;
     end else if (!fetch_ahead) begin
       read_segment <= head_segment;
+    end else if (retire_move) begin
+      read_segment <= later_segment;
     end
   end
 
