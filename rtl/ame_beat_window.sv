@@ -499,7 +499,7 @@ module ame_beat_window
     end_reported <= view_taken.reported;
   end
 
-  // The request is a register, so the buffer's compare and grant start from
+  // The request uses registers, so the buffer's compare and grant start from
   // flops. A beat granted for the head in the cycle of its retire is
   // dropped on delivery, and one granted ahead belongs to the new head.
   // A fetch waiting on the head's entries also asks in the retire cycle,
