@@ -553,7 +553,7 @@ Plusargs            What is driven and checked                                  
 
 The cases in the following table close open items of the bench. Each gives
 its outcome on the RTL of 2a92eec, or of the commit named, and, where that
-failed, the fix. A case marked open still fails its run.
+failed, the fix.
 
 =========  ===========================================================  ================================================
 Run        Case                                                         Outcome on the RTL
@@ -637,19 +637,21 @@ tolerance  One-beat requests of a method and a target record, each      Fail at 
            followed by a one-beat plain segment, 60 times on lane 0,    77, none with a record queue held, records and
            inside table 1 with E at 2 and 2 records ahead of the FIFO   counters correct. Engine 0 sends its records 2
                                                                         and 3 cycles apart, 2 records in 5 cycles
-                                                                        against the 4 lane cycles of a pair. Open
+                                                                        against the 4 lane cycles of a pair.
+                                                                        Passes at bee49d3
 tolerance  Two DNS over TCP streams of walker 0 in one-byte segments,   Fail at ad3e667: 33 extra stall cycles in window
            3 cycles apart inside a label of 63, the walker at 3         78. DNS walker 0 finishes one segment every 4
-                                                                        cycles against 3 lane cycles. Open
+                                                                        cycles against 3 lane cycles. Passes at bee49d3
 tolerance  A ClientHello cut into 2- and 3-beat pieces that lie inside  Fail at ad3e667: 20 extra stall cycles in window
            its cipher suite list, the TLS walker at 5 and the engine    79. The TLS walker finishes the pieces 4 to 6
-           at 7                                                         cycles apart against 3 or 4 lane cycles. Open
+           at 7                                                         cycles apart against 3 or 4 lane cycles.
+                                                                        Passes at bee49d3
 resets     A write of TABLE[7] held by full engines and cut by a        Fail at ad3e667: the write ends OKAY in 137 core
            fabric reset, then a write of TABLE[6] with a read behind    cycles, and the read behind it and a later read
-           it in the first fabric cycle after the release               give 00010316 for ab010316. Open
+           it in the first fabric cycle after the release               give 00010316 for ab010316. Passes at bee49d3
 resets     The same with a read of TABLE[5] as the first transfer       Fail at ad3e667: the read ends OKAY with
            after the release                                            12340000, the old word of TABLE[7], for
-                                                                        50545448. Open
+                                                                        50545448. Passes at bee49d3
 table      Word 5 (class 0) written from ``keep`` to ``zzzz`` and back  Fail at 0112507: COUNT[e][2] is 12 short on
            14 times each, 0 to 5 fabric cycles apart, while every lane  every engine over the two rounds (546 for 558
            sends 300 one-beat segments of flow 170 in pairs: 1 to 3     on engine 0). By reading of the RTL, on a
@@ -657,24 +659,25 @@ table      Word 5 (class 0) written from ``keep`` to ``zzzz`` and back  Fail at 
            in lanes 0 to 2 and ``zzzz`` ending in lane 7 to 28 in the   lanes 3 and up meet the table at the lookup
            second. Two rounds                                           stage and those ending in lanes 0 to 2 three
                                                                         cycles later, so a write between the two
-                                                                        gives neither. Open
+                                                                        gives neither. Passes at bee49d3
 dns        A DNS over TCP name at 65,414 behind a 65,398-byte message   Fail at 0112507 on lanes 0, 1 and 3: chain 1
            whose last label length, at 65,478 (lanes 0 to 2) or 65,519  (lanes 0 and 1) or chain 2 (lane 3) never
            (lane 3), leads past 65,535. First segment of 1,000, 998,    leaves, and COUNT[e][1] is one short there.
            1,990 and 1,000 bytes by lane, then 2,048-byte segments      Lane 2 passes. By reading of the RTL, the
                                                                         walker's drop at the stopping label takes
                                                                         the complete record that the builder has not
-                                                                        issued yet. Open
+                                                                        issued yet. Passes at bee49d3
 tolerance  30 pairs on lane 0 of a new one-beat request and a 4-byte    Fail at 0112507: 39 extra stall cycles in window
-           segment that continues a parsed request's stream, each       86, none with a record queue held. Open
-           offered in the cycle after the last ``tlast``, E at 2
+           segment that continues a parsed request's stream, each       86, none with a record queue held.
+           offered in the cycle after the last ``tlast``, E at 2        Passes at bee49d3
 tolerance  First segments of 50-byte ClientHellos without extensions,   Fail at 0112507: 71 extra stall cycles in window
-           three steps in beat 1, one every 6 cycles on lane 0, 120     87. Open
+           three steps in beat 1, one every 6 cycles on lane 0, 120     87. Passes at bee49d3
            in all, the TLS walker at 5
 tolerance  A 6,157-byte request in 12 segments of 512 bytes and one of  Fail at 0112507: 13 stall cycles on lane 0 after
            13, back to back on lane 0, whose target decides a record    ``E`` had run to zero, inside its bound; the
            every beat, past table 1                                     window itself, past table 1, takes 181. With
-                                                                        256-byte segments the check gives 0. Open
+                                                                        256-byte segments the check gives 0.
+                                                                        Passes at bee49d3
 =========  ===========================================================  ================================================
 
 The model's costs for the three mixes were checked by hand against table 1.
@@ -1445,25 +1448,25 @@ DNS over TCP segments that continue a stream inside a label, and TLS
 segments that lie inside a cipher suite list. They took 45, 33 and 20 extra
 stall cycles on the RTL of ad3e667 and take none on the current RTL.
 
-Probes outside the bench found two kinds of window inside table 1 that
-stall, and the tolerance run's stall part (section 3) now holds both. On the
-RTL of 0112507 both cases fail:
+The stall part of the tolerance run (section 3) holds three more causes,
+each of which passes on the RTL of bee49d3: one-beat segments that continue
+a parsed HTTP stream between requests (30 pairs), first segments of
+ClientHellos whose walk starts in their second beat (120, one every 6
+cycles), and segments of 16 beats whose every beat decides a record, whose
+lane must keep the lane rate once ``E`` has run to zero past table 1
+(section 2.5).
 
-* Of 17 random mixes on four lanes paced inside table 1, one lane in four
-  stalls 1 or 2 cycles behind the first segment of a ClientHello, which
-  takes the TLS walker 7 or 8 cycles where table 1 counts 6. The case of
-  120 ClientHello starts one every 6 cycles takes 71 extra stall cycles.
-* One-beat segments that continue an HTTP stream already parsed,
-  alternating with requests, lose 105 lane cycles in 60 pairs. Each takes a
-  builder cycle, and the HTTP scanner's queue shows no head in the cycle
-  after a pop, while table 1 counts such segments nothing. The case of 30
-  pairs takes 39 extra stall cycles.
+Reading of the RTL and probes outside the bench leave these windows inside
+table 1 that may cost a cycle that table 1 does not count, with no case in
+the bench:
 
-A third case of the stall part holds the lane rate after ``E`` has run to
-zero past table 1 (section 2.5). Segments that fill the beat buffer were
-found to lose a record slot at each segment start, 16 records in 34 cycles,
-so ``E`` reaches zero while the engine still holds 16 beats. On the RTL of
-0112507 the case fails with 13 stall cycles inside the bound.
+* An HTTP segment that leaves the builder nothing still takes a builder
+  cycle when its last beat lies in a Host value search (a colon found, or
+  the skip or value phase of the Host header).
+* A ClientHello without server_name spends a step on the end test of its
+  extension list (``p + 4 > e``), which table 1 does not count.
+* Whether a DNS walker's continued segment whose first step lies in its
+  second beat waits as the TLS walker's did has not been measured.
 
 So a pass of the bench does not show that table 1 holds for every mix.
 
@@ -1483,16 +1486,23 @@ four-state run passes also without a fabric reset, since the AHB-Lite outputs
 settle once the bus is idle, so it does not show a missing fabric reset.
 
 The following weaknesses were found by reading the RTL and by probes
-outside the bench. Only the first has a committed test.
+outside the bench. None has a committed test.
 
-* On a segment's first beat, the matches that end in lanes 3 and up are
-  compared at the lookup stage, and those that end in lanes 0 to 2, which
-  need the carried bytes, three cycles later at the walker input stage.
-  Each match meets one table, but event 2 of that beat is the OR of both
-  kinds, so a write that moves a class 0 match between the two within
-  those three cycles can lose a count that either table alone would give.
-  The table run's last phase (section 3) holds this case, and it fails on
-  the RTL of 0112507.
+* The walker input stage compares a first beat's carried matches against
+  the table of three cycles back, which holds only while table writes lie
+  more than three core cycles apart and the broadcast address is stable in
+  the cycle before ``cfg_valid``. Both follow from the core registers'
+  access sequence, and no assertion checks them.
+* The HTTP scanner shows the head after an empty slot no earlier than the
+  cycle in which the builder has dropped the HTTP unit of that segment, and
+  the builder keeps a unit's progress over the pop of an event that opens a
+  field and leaves it open. Both were argued from the RTL and hold in every
+  bench run, and no assertion checks them.
+* The reference model ends a DNS over TCP name at its message end before it
+  applies the offset limit, so a label that leads past both gives a cut
+  name with bytes past 65,535 where section 4.1 of the interface
+  specification stops the walk. A name whose first byte lies past 65,535
+  gives no record in the model. No case reaches either.
 * The reference model adds the table 1 cost of a DNS or TLS record that is
   not its field's last at the beat of the field's next byte. Section 4.6 of
   the interface specification decides such a record by its own last byte
