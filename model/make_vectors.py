@@ -459,8 +459,8 @@ class Scenario:
         self.table = KeywordTable()
         self.split_flows = set()
 
-    def reset_sweep(self, kind):
-        self.op(OP_RESET_SWEEP, kind)
+    def reset_sweep(self, kind, data_drop=False):
+        self.op(OP_RESET_SWEEP, kind, int(data_drop))
         if kind != SWEEP_FABRIC:
             self.reset_model()
 
@@ -2005,6 +2005,11 @@ def reset_sweep_phases(scenario):
     scenario.op(OP_EXPORT, EXPORT_RANDOM, 70)
     scenario.play(running, 10)
     scenario.reset_sweep(SWEEP_FABRIC)
+
+    # The master's HWDATA may fall with the pin, two fabric edges ahead of the
+    # slave's reset. A write whose request rises in that window must still
+    # carry the word of its data phase.
+    scenario.reset_sweep(SWEEP_FABRIC, data_drop=True)
     scenario.op(OP_WAIT_IDLE)
     scenario.op(OP_COUNTER_CHECK)
     scenario.op(OP_TABLE_CHECK)

@@ -889,7 +889,7 @@ module ame_tb;
     endcase
   endtask
 
-  task automatic reset_sweep(int kind);
+  task automatic reset_sweep(int kind, bit data_drop);
     int          resp;
     logic [31:0] rdata;
     int          id;
@@ -899,6 +899,7 @@ module ame_tb;
     int          lead_points;
     bit          core_hit;
     bit          fabric_hit;
+    string       note;
 
     if (shadow[24 + SWEEP_WORD] !== 32'h0) fail("sweep word belongs to an enabled entry");
 
@@ -916,7 +917,9 @@ module ame_tb;
     // still on its way through the fabric synchronizer.
     lead_points = (kind == SWEEP_CORE) ? 3 * int'(FABRIC_PERIOD_NS / core_period_ns) + 2 : 0;
     points += lead_points;
-    $display("NOTE reset sweep %0d: crossing transfer of %0d core cycles, %0d points", kind, span, points);
+    note = data_drop ? ", HWDATA dropped at the pin" : "";
+    $display("NOTE reset sweep %0d: crossing transfer of %0d core cycles, %0d points%s", kind, span, points, note);
+    u_ahb.set_data_drop(data_drop);
 
     core_hit   = (kind != SWEEP_FABRIC);
     fabric_hit = (kind != SWEEP_CORE);
@@ -929,7 +932,7 @@ module ame_tb;
 
       value    = 32'hC0DE_0000 | 32'(point);
       old      = shadow[SWEEP_WORD];
-      is_write = (point % 2 == 0) || kind == SWEEP_ORDERED;
+      is_write = (point % 2 == 0) || kind == SWEEP_ORDERED || data_drop;
       lead     = (point % 2 == 0) ? 10.0 : -10.0;
 
       // transfer, then the reset point cycles after it was queued, or the
@@ -992,6 +995,7 @@ module ame_tb;
         shadow[SWEEP_WORD] = rdata;
       end
     end
+    u_ahb.set_data_drop(1'b0);
   endtask
 
   // ==========================================================================
@@ -1323,7 +1327,7 @@ module ame_tb;
         OP_ALIKE:         alike(a);
         OP_TABLE_LIVE:    table_write_live(a);
         OP_REGISTERS:     register_test();
-        OP_RESET_SWEEP:   reset_sweep(a);
+        OP_RESET_SWEEP:   reset_sweep(a, b[0]);
         OP_EXPORTED_LIVE: exported_live();
         OP_TABLE_REWRITE: table_rewrite(a);
         OP_BUBBLES:       bubbles(a, b[0]);

@@ -71,6 +71,18 @@ module ame_tb_ahb (
     quiet = value;
   endfunction
 
+  // With data_drop set, HWDATA falls to zero with the reset pin, as from a
+  // master whose data flop has an asynchronous reset. The slave's own reset
+  // comes two edges later.
+  bit          data_drop;
+  logic [31:0] data_word;
+
+  function automatic void set_data_drop(bit value);
+    data_drop = value;
+  endfunction
+
+  assign hwdata = (data_drop && !fabric_rst_n) ? '0 : data_word;
+
   function automatic int push(int kind, logic write, logic [11:0] addr, logic [31:0] wdata,
                               logic [2:0] size = 3'd2, logic [1:0] trans = TRANS_NONSEQ,
                               int arm = ARM_NONE, int waits = 0);
@@ -160,7 +172,8 @@ module ame_tb_ahb (
   endfunction
 
   initial begin
-    hwdata        = '0;
+    data_word     = '0;
+    data_drop     = 1'b0;
     next_id       = 0;
     errors        = 0;
     transfers     = 0;
@@ -201,7 +214,7 @@ module ame_tb_ahb (
       address_valid = 1'b0;
       data_valid    = 1'b0;
       error_first   = 1'b0;
-      hwdata       <= '0;
+      data_word    <= '0;
     end else begin
       reset_edges = 0;
       bus_ready   = hready;
@@ -251,7 +264,7 @@ module ame_tb_ahb (
         data_valid = 1'b1;
         results[shown.id].start_cycle = cycle;
         other_waits = shown.waits;
-        hwdata <= shown.wdata;
+        data_word <= shown.wdata;
         if (!address_valid) armed = 1'b0;
         address_valid = 1'b0;
       end else if (showing && !address_valid) begin
