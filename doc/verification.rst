@@ -432,9 +432,11 @@ Plusargs            What is driven and checked                                  
                     every core cycle across one table write or counter read
                     crossing to the core domain, after random traffic; the core
                     reset also up to 14 core cycles ahead of the transfer; both
-                    resets 10 ns apart in either order; after each: the transfer
-                    ends, the first access after the release, the write applied
-                    whole or not at all, the table cleared by a core reset.
+                    resets 10 ns apart in either order; the fabric sweep again
+                    with writes only and HWDATA dropped as the pin falls; after
+                    each: the transfer ends, the first access after the
+                    release, the write applied whole or not at all, the table
+                    cleared by a core reset.
 +test=ahb           Every register, writes to read-only registers, unmapped        6.1, 6.2, 6.4
                     addresses, every hsize but 2 at four addresses, all 64 table
                     words in three patterns written and read back to back, a
@@ -1428,6 +1430,44 @@ signoff/ame_engine.toml --only mutants`` catches 28 of 30 and 17 of 20 in
 control logic, leaving 90, 105 and 107 in control logic. In a CI run on a
 clean clone of e5b7a75 the top's draw catches 27 of 30 and 19 of 20 with
 these vectors, and the engine's 28 of 30 and 17 of 20.
+
+The top's mutant 7 on c4b470e inverts the condition under which the AHB-Lite
+slave loads ``held_address``, ``held_write`` and ``held_write_data``, so they
+load in every fabric cycle but the load cycle. Outside a reset the reload
+gives the same word, because the phase registers change only in IDLE and the
+master holds HWDATA through the wait states, and the word is complete one
+cycle before the request rises. The core takes it in the third core cycle
+after the request rises, at most 2.88 ns later, before the next fabric edge.
+The bench's master otherwise clears HWDATA at its first edge in reset. The
+mutated word takes that zero one edge later, when the slave's own reset
+falls, and a request that rises at that edge is never started, since the
+core sees it in the same cycle as the fall of ``fabric_active``.
+
+A master whose HWDATA flop has an asynchronous reset drops the word as the
+pin falls. If the pin falls in the fabric cycle before the request rises,
+the slave's reset arrives two edges later, so the request rises and the core
+starts the write, and the mutated word has taken the zero at that same edge.
+The interface specification, section 7.2, requires such a write to be
+applied whole or not at all. The resets run therefore repeats its fabric
+sweep with the master in that mode and a write at every point, which adds
+6 us of simulated time to the run (77 to 83 us). The outcome is given in the
+following table.
+
+======  =====  =================================  ==============================================================
+Level   Draw   Change                             Outcome
+======  =====  =================================  ==============================================================
+top     7      AHB-Lite slave, held-data load     Caught by the resets run's second fabric sweep: ``ERROR sweep
+               condition inverted                 point 13: TABLE[7] is 00000000 after fabric reset, expected
+                                                  5a5a0000 or c0de000d``. The sweep then takes the zero as the
+                                                  old word, so the later points of the window report nothing
+======  =====  =================================  ==============================================================
+
+The case was seen failing with the mutant applied by hand to a scratch copy
+of the RTL, and both levels' benches pass on the unchanged RTL (16 of 16 and
+15 of 15 items). Before the case, the mutant also failed the resets run with
+the core clock slowed to 2.0 ns, outside the clocks of the interface
+specification, and passed at 1.5 ns. The sign-off mutant check has not been run with these
+vectors.
 
 9.4 Windows inside table 1 that stall
 -------------------------------------
