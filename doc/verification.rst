@@ -1429,6 +1429,51 @@ control logic, leaving 90, 105 and 107 in control logic. In a CI run on a
 clean clone of e5b7a75 the top's draw catches 27 of 30 and 19 of 20 with
 these vectors, and the engine's 28 of 30 and 17 of 20.
 
+The RTL of c4b470e (the beat window's fetch moved on at a retire, and the
+mends of section 9.4) draws at the engine 27 of 30 and 17 of 20 in control
+logic, within the bars, as reported by sign-off's mutant check on that
+commit. The check was not repeated for the readings below. Two survivors
+over all modules were drawn before, and their outcome on this RTL is listed
+in the following table. The readings come from the RTL, not from a proof.
+
+======  =================================  ================================================================
+Draw    Change                             Outcome
+======  =================================  ================================================================
+16      Context store bank 1, macro clock  Equivalent by the reading of mutant 14 of the draw on efc001d,
+        pin inverted                       read again on c4b470e. The store's select, write enable, address
+                                           and write data still come from registers (the port stage and
+                                           the write register), a read is still made only for a TCP
+                                           segment's first beat, and the ready still falls for the cycle
+                                           after every tlast, so two reads lie at least two cycles apart.
+                                           Bank 1 holds bits 63 to 32 of the context word (the source hint,
+                                           the offset and the low bits of the tail), which reach only the
+                                           restore registers, loaded at the end of the read stage. With
+                                           ``scan_en`` high these also load at the end of the cycle that
+                                           issues a read, where the word differs, but the select stage of
+                                           the next cycle is empty, and the read stage loads them again
+21      Beat buffer, ``written_before``    Open: no case found, and not equivalent. The mutant drops slot 7
+        of slot 7 stuck at 1               from the late free count when a walker's quiet finish frees it
+                                           while the builder still holds it, which can cost a ready cycle
+                                           only when the early count equals the beats in flight at the
+                                           ingress. The margin part's first burst caught it as draw 20 of
+                                           98329c7 and no longer reaches that state. See below
+======  =================================  ================================================================
+
+For draw 21, variations of the first burst (kinds, sizes, gaps and order
+of its segments changed, each from a core reset on lane 0) were played on
+scratch builds of the testbench, outside the bench. Of 985 variations that
+the reference model places inside table 1, 800 were also played with the
+mutant applied by hand to all four engines. A probe on a scratch copy of the
+RTL showed that the count misses slot 7 at the threshold in use, while a
+beat that is not a tlast is taken, in 31 of 140 probed variations. In none
+of the 800 did the mutant add a stall cycle, and in one it removed one. Why
+the lane does not see the lost ready cycle was not traced.
+
+The same variations show that table 1 does not hold for every mix on
+c4b470e (section 9.4). In 29 of the 985, all close to the first burst, the
+unchanged RTL takes 1 to 4 extra stall cycles on lane 0. None of them is
+in the bench.
+
 9.4 Windows inside table 1 that stall
 -------------------------------------
 
