@@ -1461,16 +1461,16 @@ Draw    Change                             Outcome
 
 For draw 21, variations of the first burst (kinds, sizes, gaps and order
 of its segments changed, each from a core reset on lane 0) were played on
-scratch builds of the testbench, outside the bench. Of 985 variations that
-the reference model places inside table 1, 800 were also played with the
+scratch builds of the testbench, outside the bench. Of 1,020 variations that
+the reference model places inside table 1, 880 were also played with the
 mutant applied by hand to all four engines. A probe on a scratch copy of the
 RTL showed that the count misses slot 7 at the threshold in use, while a
 beat that is not a tlast is taken, in 31 of 140 probed variations. In none
-of the 800 did the mutant add a stall cycle, and in one it removed one. Why
+of the 880 did the mutant add a stall cycle, and in two it removed one. Why
 the lane does not see the lost ready cycle was not traced.
 
 The same variations show that table 1 does not hold for every mix on
-c4b470e (section 9.4). In 29 of the 985, all close to the first burst, the
+c4b470e (section 9.4). In 29 of the 1,020, all close to the first burst, the
 unchanged RTL takes 1 to 4 extra stall cycles on lane 0. None of them is
 in the bench.
 
