@@ -1453,7 +1453,7 @@ sweep with the master in that mode and a write at every point, which adds
 6 us of simulated time to the run (77 to 83 us). The outcome is given in the
 following table.
 
-======  =====  =================================  ==============================================================
+======  =====  =================================  =======================================================
 Level   Draw   Change                             Outcome
 ======  =====  =================================  ==============================================================
 top     7      AHB-Lite slave, held-data load     Caught by the resets run's second fabric sweep: ``ERROR sweep
@@ -1468,6 +1468,51 @@ of the RTL, and both levels' benches pass on the unchanged RTL (16 of 16 and
 the core clock slowed to 2.0 ns, outside the clocks of the interface
 specification, and passed at 1.5 ns. The sign-off mutant check has not been run with these
 vectors.
+=======
+The RTL of c4b470e (the beat window's fetch moved on at a retire, and the
+mends of section 9.4) draws at the engine 27 of 30 and 17 of 20 in control
+logic, within the bars, as reported by sign-off's mutant check on that
+commit. The check was not repeated for the readings below. Two survivors
+over all modules were drawn before, and their outcome on this RTL is listed
+in the following table. The readings come from the RTL, not from a proof.
+
+======  =================================  ================================================================
+Draw    Change                             Outcome
+======  =================================  ================================================================
+16      Context store bank 1, macro clock  Equivalent by the reading of mutant 14 of the draw on efc001d,
+        pin inverted                       read again on c4b470e. The store's select, write enable, address
+                                           and write data still come from registers (the port stage and
+                                           the write register), a read is still made only for a TCP
+                                           segment's first beat, and the ready still falls for the cycle
+                                           after every tlast, so two reads lie at least two cycles apart.
+                                           Bank 1 holds bits 63 to 32 of the context word (the source hint,
+                                           the offset and the low bits of the tail), which reach only the
+                                           restore registers, loaded at the end of the read stage. With
+                                           ``scan_en`` high these also load at the end of the cycle that
+                                           issues a read, where the word differs, but the select stage of
+                                           the next cycle is empty, and the read stage loads them again
+21      Beat buffer, ``written_before``    Open: no case found, and not equivalent. The mutant drops slot 7
+        of slot 7 stuck at 1               from the late free count when a walker's quiet finish frees it
+                                           while the builder still holds it, which can cost a ready cycle
+                                           only when the early count equals the beats in flight at the
+                                           ingress. The margin part's first burst caught it as draw 20 of
+                                           98329c7 and no longer reaches that state. See below
+======  =================================  ================================================================
+
+For draw 21, variations of the first burst (kinds, sizes, gaps and order
+of its segments changed, each from a core reset on lane 0) were played on
+scratch builds of the testbench, outside the bench. Of 1,020 variations that
+the reference model places inside table 1, 880 were also played with the
+mutant applied by hand to all four engines. A probe on a scratch copy of the
+RTL showed that the count misses slot 7 at the threshold in use, while a
+beat that is not a tlast is taken, in 31 of 140 probed variations. In none
+of the 880 did the mutant add a stall cycle, and in two it removed one. Why
+the lane does not see the lost ready cycle was not traced.
+
+The same variations show that table 1 does not hold for every mix on
+c4b470e (section 9.4). In 29 of the 1,020, all close to the first burst, the
+unchanged RTL takes 1 to 4 extra stall cycles on lane 0. None of them is
+in the bench.
 
 9.4 Windows inside table 1 that stall
 -------------------------------------
@@ -1507,6 +1552,9 @@ the bench:
   extension list (``p + 4 > e``), which table 1 does not count.
 * Whether a DNS walker's continued segment whose first step lies in its
   second beat waits as the TLS walker's did has not been measured.
+* Of 1,020 variations of the margin part's first burst that the model
+  places inside table 1, 29 take 1 to 4 extra stall cycles on lane 0 on the
+  RTL of c4b470e (section 9.3). The cause has not been traced.
 
 So a pass of the bench does not show that table 1 holds for every mix.
 
