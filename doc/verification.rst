@@ -1453,7 +1453,7 @@ sweep with the master in that mode and a write at every point, which adds
 6 us of simulated time to the run (77 to 83 us). The outcome is given in the
 following table.
 
-======  =====  =================================  =======================================================
+======  =====  =================================  ==============================================================
 Level   Draw   Change                             Outcome
 ======  =====  =================================  ==============================================================
 top     7      AHB-Lite slave, held-data load     Caught by the resets run's second fabric sweep: ``ERROR sweep
