@@ -1466,9 +1466,9 @@ The case was seen failing with the mutant applied by hand to a scratch copy
 of the RTL, and both levels' benches pass on the unchanged RTL (16 of 16 and
 15 of 15 items). Before the case, the mutant also failed the resets run with
 the core clock slowed to 2.0 ns, outside the clocks of the interface
-specification, and passed at 1.5 ns. The sign-off mutant check has not been run with these
-vectors.
-=======
+specification, and passed at 1.5 ns. The sign-off mutant check has not
+been run with these vectors.
+
 The RTL of c4b470e (the beat window's fetch moved on at a retire, and the
 mends of section 9.4) draws at the engine 27 of 30 and 17 of 20 in control
 logic, within the bars, as reported by sign-off's mutant check on that
