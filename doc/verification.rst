@@ -1429,6 +1429,40 @@ control logic, leaving 90, 105 and 107 in control logic. In a CI run on a
 clean clone of e5b7a75 the top's draw catches 27 of 30 and 19 of 20 with
 these vectors, and the engine's 28 of 30 and 17 of 20.
 
+The engine's draw on c4b470e catches 27 of 30 and 17 of 20 in control logic,
+within the bars. Among its survivors over all modules, draw 27 is once more
+the builder's ``!event_pop`` term of ``progress_usable`` stuck at 1, and the
+mutated netlist again ties the term of unit 3, the TLS walker. Its outcome
+is given in the following table. The reading comes from the RTL and is not a
+proof.
+
+======  =================================  ================================================================
+Draw    Change                             Outcome
+======  =================================  ================================================================
+27      Record builder, ``!event_pop``     Equivalent by reading. The term matters only in a cycle in which
+        term of ``progress_usable`` stuck  the builder retires, pops an event of the TLS walker and moves
+        at 1                               to a segment that the walker is walking. The walker's event
+                                           queue loads its head at the pop from the entry behind it or from
+                                           a push of the same cycle, so in the next cycle its head flag is
+                                           set whenever an event waits. The builder takes a unit's progress
+                                           only with no event at that head, and in every cycle without a
+                                           pop it already takes the progress of the cycle before. The
+                                           walker loads ``passed`` from its need beat a cycle after the
+                                           step that sets that beat and pushes its events, so the progress
+                                           of any cycle covers no event that is not yet queued. With the
+                                           term stuck the builder takes the progress of the pop's cycle in
+                                           the same way, a cycle sooner. What the progress decides (the
+                                           release of walked beats, the beat fetched next and a record that
+                                           waits for the walk) then comes a cycle earlier, which should
+                                           only remove stall cycles, and the bench fails only on stall
+                                           cycles added. Applied by hand to a scratch copy of the RTL,
+                                           where it acts in all four engines, the term changes
+                                           ``progress_same`` in 199 cycles of the twelve runs (151 of them
+                                           with the segment owned and no event at the head), never with a
+                                           field active and never in the tolerance run, and every run
+                                           passes
+======  =================================  ================================================================
+
 9.4 Windows inside table 1 that stall
 -------------------------------------
 
