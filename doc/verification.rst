@@ -1514,8 +1514,7 @@ c4b470e (section 9.4). In 29 of the 1,020, all close to the first burst, the
 unchanged RTL takes 1 to 4 extra stall cycles on lane 0. None of them is
 in the bench.
 
-The engine's draw on c4b470e catches 27 of 30 and 17 of 20 in control logic,
-within the bars. Among its survivors over all modules, draw 27 is once more
+Among the survivors of that draw over all modules, draw 27 is once more
 the builder's ``!event_pop`` term of ``progress_usable`` stuck at 1, and the
 mutated netlist again ties the term of unit 3, the TLS walker. Its outcome
 is given in the following table. The reading comes from the RTL and is not a
