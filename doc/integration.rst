@@ -486,12 +486,11 @@ following table.
    ame_top:lvs               451 shorts (run 70)
    ame_top:levels            The engine's own sign-off fails (run 69)
    flat_timing               16 failures, WC func setup -1,014.1 ps and hold -62.6 ps (runs 69 and 70)
-   tolerance_mix             Windows inside table 1 of the interface specification that stall the
-                             engine 1 or 2 cycles behind a ClientHello's first segment, and
-                             continued HTTP segments that lose 105 cycles in 60 pairs, found by
-                             probes outside the bench (verification plan, section 9.4)
+   tolerance_mix             29 of 1,020 burst mixes inside table 1 of the interface specification
+                             stall 1 to 4 cycles, found by probes outside the bench, and three
+                             kinds of window found by reading (verification plan, section 9.4)
    lane_rate                 One-beat TLS and DNS over TCP segments take 2.93 and 2.94 lane cycles
-                             a segment against the requirements' 2 (make lane-rate, e962464)
+                             a segment against the requirements' 2 (make lane-rate, bee49d3)
    scan_reset_control        Test bypass of the reset synchronizers; sign-off's crossings check
                              passes on the final top (run 70), and a scan capture run on a laid-out
                              top has not run
