@@ -1431,17 +1431,25 @@ control logic, leaving 90, 105 and 107 in control logic. In a CI run on a
 clean clone of e5b7a75 the top's draw catches 27 of 30 and 19 of 20 with
 these vectors, and the engine's 28 of 30 and 17 of 20.
 
-The top's mutant 7 on c4b470e inverts the condition under which the AHB-Lite
-slave loads ``held_address``, ``held_write`` and ``held_write_data``, so they
-load in every fabric cycle but the load cycle. Outside a reset the reload
-gives the same word, because the phase registers change only in IDLE and the
-master holds HWDATA through the wait states, and the word is complete one
-cycle before the request rises. The core takes it in the third core cycle
-after the request rises, at most 2.88 ns later, before the next fabric edge.
-The bench's master otherwise clears HWDATA at its first edge in reset. The
-mutated word takes that zero one edge later, when the slave's own reset
-falls, and a request that rises at that edge is never started, since the
-core sees it in the same cycle as the fall of ``fabric_active``.
+The top's mutant 7 inverts the condition ``load_held && rst_n`` of the
+AHB-Lite slave's held-data load. In the netlist that sign-off's mutant check
+reads from the RTL, the condition selects the next value of each held
+register through a multiplexer of its own, and the mutant inverts it only at
+the multiplexer of ``held_address``. ``held_write`` and ``held_write_data``
+load as the RTL gives. The case below was written for a broader mutant,
+applied by hand to a scratch copy of the RTL, which inverts the condition for
+all three registers.
+
+With the broader mutant the three registers load in every fabric cycle but
+the load cycle. Outside a reset the reload gives the same word, because the
+phase registers change only in IDLE and the master holds HWDATA through the
+wait states, and the word is complete one cycle before the request rises.
+The core takes it in the third core cycle after the request rises, at most
+2.88 ns later, before the next fabric edge. The bench's master otherwise
+clears HWDATA at its first edge in reset. The mutated word takes that zero
+one edge later, when the slave's own reset falls, and a request that rises
+at that edge is never started, since the core sees it in the same cycle as
+the fall of ``fabric_active``.
 
 A master whose HWDATA flop has an asynchronous reset drops the word as the
 pin falls. If the pin falls in the fabric cycle before the request rises,
@@ -1450,24 +1458,71 @@ starts the write, and the mutated word has taken the zero at that same edge.
 The interface specification, section 7.2, requires such a write to be
 applied whole or not at all. The resets run therefore repeats its fabric
 sweep with the master in that mode and a write at every point, which adds
-6 us of simulated time to the run (77 to 83 us). The outcome is given in the
-following table.
+6 us of simulated time to the run (77 to 83 us). The outcome for both
+mutants is given in the following table.
 
 ======  =====  =================================  ==============================================================
 Level   Draw   Change                             Outcome
 ======  =====  =================================  ==============================================================
 top     7      AHB-Lite slave, held-data load     Caught by the resets run's second fabric sweep: ``ERROR sweep
-               condition inverted                 point 13: TABLE[7] is 00000000 after fabric reset, expected
-                                                  5a5a0000 or c0de000d``. The sweep then takes the zero as the
+               condition inverted for all three   point 13: TABLE[7] is 00000000 after fabric reset, expected
+               held registers, by hand            5a5a0000 or c0de000d``. The sweep then takes the zero as the
                                                   old word, so the later points of the window report nothing
+top     7      AHB-Lite slave, held-data load     Survived in sign-off's mutant check, where every run passes
+               condition inverted for             with it, the resets run included. No input within the clocks
+               ``held_address`` only, as          of the interface specification shows it (reading below)
+               sign-off's check draws it
 ======  =====  =================================  ==============================================================
 
-The case was seen failing with the mutant applied by hand to a scratch copy
-of the RTL, and both levels' benches pass on the unchanged RTL (16 of 16 and
-15 of 15 items). Before the case, the mutant also failed the resets run with
-the core clock slowed to 2.0 ns, outside the clocks of the interface
-specification, and passed at 1.5 ns. The sign-off mutant check has not
-been run with these vectors.
+The broader mutant was seen failing with the case, and both levels' benches
+pass on the unchanged RTL (16 of 16 and 15 of 15 items). Before the case,
+it also failed the resets run with the core clock slowed to 2.0 ns, outside
+the clocks of the interface specification, and passed at 1.5 ns. In a CI
+run of sign-off's mutant check on a clean clone of f8c77eb, which holds the
+case, the top catches 27 of 30 over all modules and 19 of 20 in control
+logic, and draw 7 is reported as survived. The case therefore catches the
+broader mutant only.
+
+The following reading of the RTL finds no input that shows sign-off's
+mutant 7. It is a reading and not a proof. With the load inverted on
+``held_address`` alone, the register takes ``phase_address`` at every fabric
+edge except the load edge, where it keeps its value. The phase registers
+change only in IDLE, or in a fabric reset with an address phase. A transfer
+from IDLE takes its address phase one edge before the load or earlier. In
+the first case the mutated register keeps the previous address at the load
+edge and takes the new one at the next edge, and the request rises one edge
+after that, so the address is correct before the core can see the request.
+A transfer held through a fabric reset loads at least two edges after its
+last address phase, so the register already holds that address at the load.
+
+A fabric reset clears the request at the first edge with the slave in
+reset. The address of an address phase in that cycle reaches
+``held_address`` one edge later, at the earliest two fabric cycles (8.0 ns)
+after ``fabric_reset_n`` falls. The core takes ``held_address`` only at a
+start, which needs ``request_sync`` and ``fabric_active`` as sampled two
+core edges before, and ``fabric_active`` follows ``fabric_reset_n``. A
+start that takes the changed address would need two core cycles longer than
+8.0 ns, so a core period above 4.0 ns, against the 960 ps of the interface
+specification, section 2.1. Every start obeys the same bound, in a core reset or out of it.
+
+The bench that CI built on sign-off's mutated netlist was also run alone in
+the resets run, with mutant 7 on and with no mutant on (number 150). The
+outcome is given in the following table. The slowed clocks are outside the
+interface specification and test the reading only. At 9.0 ns the netlist
+fails without a mutant too, on a STATUS read during the core reset, so that
+pair shows nothing about the mutant.
+
+==========  =========================  ==========================================
+Core clock  Netlist                    Resets run
+==========  =========================  ==========================================
+0.96 ns     mutant 7                   BENCH PASS, 4379 records, 0 errors
+5.0 ns      no mutant                  BENCH PASS, 4335 records, 0 errors
+5.0 ns      mutant 7                   BENCH PASS, 4335 records, 0 errors
+9.0 ns      no mutant                  BENCH FAIL, ``ERROR STATUS during core
+                                       reset: read of 108 gave 00000000,
+                                       expected 00000001``
+9.0 ns      mutant 7                   BENCH FAIL, the same error
+==========  =========================  ==========================================
 
 The RTL of c4b470e (the beat window's fetch moved on at a retire, and the
 mends of section 9.4) draws at the engine 27 of 30 and 17 of 20 in control
