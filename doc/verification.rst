@@ -1503,7 +1503,8 @@ start, which needs ``request_sync`` and ``fabric_active`` as sampled two
 core edges before, and ``fabric_active`` follows ``fabric_reset_n``. A
 start that takes the changed address would need two core cycles longer than
 8.0 ns, so a core period above 4.0 ns, against the 960 ps of the interface
-specification, section 2.1. Every start obeys the same bound, in a core reset or out of it.
+specification, section 2.1. Every start obeys the same bound, in a core
+reset or out of it.
 
 The bench that CI built on sign-off's mutated netlist was also run alone in
 the resets run, with mutant 7 on and with no mutant on (number 150). The
