@@ -462,29 +462,30 @@ following table.
    ========================  ===========================================================================
    Item                      Figure
    ========================  ===========================================================================
-   ame_engine:size           124,890 cells at synthesis, 1.1298e+05 by sign-off's size count, against
-                             at most 81,000 (run 69)
-   ame_engine:slack          Sign-off setup -461.3 ps at SS and -66.1 ps at TT, hold -8.6 ps at FF on a
-                             scan input, after one router iteration and no repair after global route
-                             (run 69)
-   ame_engine:electrical     Slew over 0.32 ns on 65 pins at SS, worst 0.94 ns (run 69)
-   ame_engine:routing        77,187 router-rule violations and 14,349 shorts after one router
-                             iteration (run 69)
-   ame_engine:drc            1,652 markers in 13 rules that stock blocks keep on 90 of 450 windows
-                             (run 69)
-   ame_engine:lvs            3,424 shorts (run 69)
+   ame_engine:size           125,919 cells at synthesis, 1.1406e+05 by sign-off's size count, against
+                             at most 81,000 (run 71)
+   ame_engine:slack          Sign-off setup -515.3 ps at SS, -111.0 ps at TT and -6.0 ps at FF, hold
+                             -6.6 ps at FF, after one router iteration and no repair after global
+                             route (run 71)
+   ame_engine:electrical     Slew over 0.32 ns on 96 pins at SS, worst 0.54 ns (run 71)
+   ame_engine:routing        103,384 router violations after one router iteration (run 71)
+   ame_engine:drc            Markers in 14 rules that stock blocks keep on 90 of 450 windows
+                             (run 71)
+   ame_engine:lvs            3,434 shorts (run 71)
+   ame_engine:rtl            The HTTP scanner's event_valid differs from the RTL in sign-off's rtl
+                             check, 6 registers undecided; equiv and gatesim pass (run 71)
    ame_top:slack             Sign-off setup -1,014.1 ps at SS on long nets left without repair,
                              recovery -75.8 ps, hold -3.7 ps at FF (run 70)
    ame_top:electrical        Slew over 0.32 ns on 333 pins at SS, worst 3.25 ns (run 70)
    top_clock_balance         Sign-off's clocks check had not ended on the final top of run 70; it
                              passed on the top of run 52 (trial views)
-   ir_drop                   Own check: engine 1.80% VDD and 1.79% VSS against 1.5% (run 69); top
+   ir_drop                   Own check: engine 1.77% VDD and 1.99% VSS against 1.5% (run 71); top
                              0.88% and 1.03%, met (run 70)
    ame_top:routing           9,829 router violations after three iterations (run 70)
    ame_top:drc               Markers in 22 rules that stock blocks keep on 490 of 2,450 windows
                              (run 70)
    ame_top:lvs               451 shorts (run 70)
-   ame_top:levels            The engine's own sign-off fails (run 69)
+   ame_top:levels            The engine's own sign-off has no pass (run 71)
    flat_timing               16 failures, WC func setup -1,014.1 ps and hold -62.6 ps (runs 69 and 70)
    tolerance_mix             29 of 1,020 burst mixes inside table 1 of the interface specification
                              stall 1 to 4 cycles, found by probes outside the bench, and three
@@ -497,6 +498,8 @@ following table.
    ========================  ===========================================================================
 
 The channels of the top of run 70 are 10.368 um (the engine pitch of
-154.224 um less the engine's 143.856 um, ``make check-channels-top``). The
+154.224 um less the engine's 143.856 um of run 69, ``make
+check-channels-top``). The engine of run 71 is 144.288 x 298.62 um, so a top
+on its views has its channels at 9.936 um at this pitch. The
 clock balance of its region trees rests on the port register latency of the
 final engine's views (implementation plan, section 4.3).

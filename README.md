@@ -1,29 +1,25 @@
 # Labuan-AME application metadata extractor
 
 **Not signed off.** Neither level passes its whole `signoff run`, and `make
-signoff` has not run in one piece. The RTL of e962464 mends four faults of
-the laid-out design, each with a bench case that failed before its mend: DNS
-and TLS name records that took bytes past `tkeep`, matches of neither table
-during a keyword-table write, a register access lost after a fabric reset,
-and three causes of stalls inside the burst tolerance. The top's crossing
-entry for the core reset state names its true register. Both levels of that
-RTL were laid out to GDS as a dirty pass and run through `signoff run`: the
-engine with one detailed-route iteration and no repair after global route
-(run 69), the top on that engine's final views with three router
-iterations and no repair after global route (run 70). The engine ends in
-SIGNOFF FAIL with 20 checks passed; open are size (1.1298e+05 cells against
-81,000), slack (setup -461.3 ps at SS, hold -8.6 ps at FF), electrical,
-routing (77,187 router-rule violations), drc and lvs (3,424 shorts). At the
-top the macros, crossings (with the mended entry) and ir checks pass, and
-slack (setup -1,014.1 ps at SS on long unrepaired nets), electrical, lvs
-(451 shorts) and drc are open; its run was ended with the session
-after 100 minutes, before its routing and clocks checks and its verdict
-(runs/index.rst, run 70). The
-own flat timing fails with 16 failures, and the top's own static drop meets
-its share (0.88% and 1.03%) while the engine's does not (1.80%). Open at
-both: the lane rate of one-beat TLS and DNS over TCP segments, 2.93 and
+signoff` has not run in one piece. The RTL of bee49d3 mends nine faults of
+the laid-out design, each with a bench case that failed before its mend:
+DNS and TLS name records that took bytes past `tkeep`, matches of neither
+table during a keyword-table write, a register access lost after a fabric
+reset, three causes of stalls inside the burst tolerance, event 2 of a
+first beat during a table write, one-beat HTTP segments that continue a
+parsed stream, the TLS walker's wait for a segment's second beat, a record
+slot lost at each start of a segment that fills the beat buffer, and a
+complete DNS name record lost at the offset limit. The engine of that RTL
+was laid out to GDS as a dirty pass (one detailed-route iteration, no
+repair after global route, run 71) and run through `signoff run`:
+SIGNOFF FAIL with 20 checks passed; rtl failed (the HTTP scanner's event_valid differs from the RTL while equiv and gatesim pass), and size (1.1406e+05 cells against 81,000), slack (setup -515.3 ps at SS, hold -6.6 ps at FF), electrical, routing, drc and lvs (3,434 shorts) are open (runs/index.rst, run 71). The top's RTL is unchanged, but its last layout (run 70) rests on
+run 69's engine, whose abstract is 0.432 x 0.54 um smaller, and has no
+sign-off verdict, since both of its whole runs ended before their routing
+check did. No top has been laid out or signed off on run 71's engine, and
+no ECO or metal-change script exists for any earlier layout. Open at both
+levels: the lane rate of one-beat TLS and DNS over TCP segments, 2.93 and
 2.94 lane cycles a segment against the requirements' 2 (`make lane-rate`,
-pending row lane_rate), and windows inside the interface specification's
+pending row lane_rate), and mixes inside the interface specification's
 tolerance that still stall (verification plan, section 9.4). The bench
 passes every run at both levels, and coverage and mutants meet their bars.
 Every miss stands in `signoff/pending` with its figure.
@@ -44,7 +40,8 @@ The picture is the final top of run 70 (flow of 7b08894 on the final views
 of run 69's engine, drawn by flow/ame_top/image.tcl and scaled to 600
 pixels wide): the four engines in a row in lane order, the north and south
 strips, the merger column with the FIFO macros at the east end, die 699.840
-x 349.920 um. The final engine of run 69 is runs/ame_engine_final_run69.png.
+x 349.920 um. The final engine of run 71 is runs/ame_engine_final_run71.png
+(run 69's is runs/ame_engine_final_run69.png).
 
 ## Targets and results
 
@@ -55,27 +52,27 @@ views.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 12 of 12 runs at both levels | sign-off bench, CI run on e5b7a75 | met |
-| Ingress extra stall cycles, workload | 0 | 0 | sign-off bench, CI run on e5b7a75 | met |
-| Lane rate, one-beat segments (requirements: one beat a cycle plus one idle cycle a segment) | 2.00 lane cycles a segment | hint 0 2.00; TLS 2.93; DNS over TCP 2.94; TLS inside a cipher suite list 2.00 | `make lane-rate`, e962464 | open |
-| Export cycles per record | 2.0 | 1.994 | sign-off bench, CI run on e5b7a75 | met |
-| Coverage, lines and branches | 90% | top 99.6%, 99.0%; engine 99.7%, 98.9% | sign-off coverage, CI run on e5b7a75 | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 28, 17 | sign-off mutants, CI run on e5b7a75 | met |
-| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on e5b7a75; run 40 | met |
-| Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on e5b7a75 | met |
-| Engine cells, sign-off size count | at most 81,000 | 1.1298e+05 | run 69 sign-off, e962464 | open |
-| Engine cells, synthesis | 65,000 budget | 124,890 | run 67, e962464 | open |
-| SLVT share, engine | at most 32% | 26.5% of 135,083 cells (`make check-slvt-engine` on 6_final) | run 69, e962464 | met |
+| Bench on RTL | all runs pass | 12 of 12 runs at both levels | sign-off bench, CI run on f8c77eb | met |
+| Ingress extra stall cycles, workload | 0 | 0 | sign-off bench, CI run on f8c77eb | met |
+| Lane rate, one-beat segments (requirements: one beat a cycle plus one idle cycle a segment) | 2.00 lane cycles a segment | hint 0 2.00; TLS 2.93; DNS over TCP 2.94; TLS inside a cipher suite list 2.00 | `make lane-rate`, bee49d3 | open |
+| Export cycles per record | 2.0 | 1.994 | sign-off bench, CI run on f8c77eb | met |
+| Coverage, lines and branches | 90% | top 99.5%, 98.9%; engine 99.6%, 98.9% | sign-off coverage, CI run on f8c77eb | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 27, 17 | sign-off mutants, CI run on f8c77eb | met |
+| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on f8c77eb; run 40 | met |
+| Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on f8c77eb | met |
+| Engine cells, sign-off size count | at most 81,000 | 1.1406e+05 | run 71 sign-off, bee49d3 | open |
+| Engine cells, synthesis | 65,000 budget | 125,919 | run 71, bee49d3 | open |
+| SLVT share, engine | at most 32% | 25.9% of 137,240 cells (`make check-slvt-engine` on 6_final) | run 71, bee49d3 | met |
 | Engine setup, netlist without wires | +250 ps | +90.0 ps | run 54, 44ed856 | open |
-| Engine placed WNS, register to register | 0 ps | -353.2 ps (-402.1 ps in run 61) | run 67, e962464 | open |
-| Engine global route overflow | 0 | 0 | run 67, e962464 | met |
-| Engine setup at global route, register to register | 0 ps | -286.6 ps (all endpoints -424.3 ps; hold +8.7 WC, -1.9 BC) | run 67, e962464 | open |
-| Engine detailed route | 0 violations | 90,374 after one iteration (sign-off: 77,187 router-rule violations, 14,349 shorts) | run 69, e962464 | open |
-| Engine setup at SS, sign-off | 0 ps | -461.3 ps (TT -66.1 ps, FF +34.8 ps) | run 69, e962464 | open |
-| Engine hold at SS and FF, sign-off | 0 ps | +5.0 ps, -8.6 ps (TT -1.9 ps) | run 69, e962464 | open |
-| Engine utilization | 53% | 52.9% (`make check-utilization-engine` on 2_scan) | run 69, e962464 | met |
-| Engine clock skew, insertion | 48 ps, 480 ps | 62.0 ps, 496.3 ps (`make check-clock-engine`); sign-off's clocks check passes (port skew 37.3 ps, clock slew 44.4 ps) | run 69, e962464 | open |
-| Static IR drop, engine | 1.5% a rail | 1.80% VDD, 1.79% VSS (`make check-ir-engine`, 214 mW at default activity); sign-off's ir check 0.47% VDD, 0.61% VSS with ideal supplies at the M6 pins | run 69, e962464 | open |
+| Engine placed WNS, register to register | 0 ps | -593.9 ps (-353.2 ps in run 67) | run 71, bee49d3 | open |
+| Engine global route overflow | 0 | 0 | run 71, bee49d3 | met |
+| Engine setup at global route, register to register | 0 ps | -428.9 ps (all endpoints -484.9 ps; hold +7.4 WC, +4.5 BC) | run 71, bee49d3 | open |
+| Engine detailed route | 0 violations | 103,384 after one iteration (90,374 in run 69) | run 71, bee49d3 | open |
+| Engine setup at SS, sign-off | 0 ps | -515.3 ps (TT -111.0 ps, FF -6.0 ps) | run 71, bee49d3 | open |
+| Engine hold at SS and FF, sign-off | 0 ps | -4.2 ps, -6.6 ps (TT -0.7 ps) | run 71, bee49d3 | open |
+| Engine utilization | 53% | 53.0% (`make check-utilization-engine` on 2_scan) | run 71, bee49d3 | met |
+| Engine clock skew, insertion | 48 ps, 480 ps | 58.1 ps, 529.5 ps (`make check-clock-engine`); sign-off's clocks check passes | run 71, bee49d3 | open |
+| Static IR drop, engine | 1.5% a rail | 1.77% VDD, 1.99% VSS (`make check-ir-engine`, 212 mW at default activity); sign-off's ir check passes with ideal supplies at the M6 pins | run 71, bee49d3 | open |
 | Top channels | at most 12 um | 10.368 um, west edge 4.104 um (`make check-channels-top` on 6_final) | run 70, 7b08894 | met |
 | Top global route overflow | 0 | 26 (M4 18, M6 6, M2 2) | run 70, 7b08894 | open |
 | Top setup, WC, after the tree and hold repair | 0 ps | -133.6 ps (hold +12.9 WC, +7.2 BC) | run 70, 7b08894 | open |
@@ -90,11 +87,11 @@ views.
 | Top slew, sign-off | 0.32 ns | 333 pins over at SS, worst 3.25 ns | run 70, 7b08894 | open |
 | Static IR drop, top | 1.5% a rail | 0.88% VDD, 1.03% VSS (`make check-ir-top` on 6_final, 967 mW) | run 70, 7b08894 | met |
 | Flat timing | no negative slack | setup -1,014.1 ps, hold -62.6 ps (16 failures) | runs 69 and 70, `make flat-timing` on 7b08894 | open |
-| Gate-level bench | all runs | all pass (engine: sign-off gatesim, 24 of 24) | run 69, e962464 | met |
-| Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 69 (e962464) and 70 (7b08894) | met |
+| Gate-level bench | all runs | all pass (engine: sign-off gatesim, 24 of 24) | run 71, bee49d3 | met |
+| Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 71 (bee49d3) and 70 (7b08894) | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
-| Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; failed clocks (only its pending row, since removed); open size, routing, drc, lvs, slack, electrical | run 69, e962464 | open |
-| Whole `signoff run`, top | SIGNOFF PASS | no verdict: ended after 100 minutes, before routing and clocks; macros, crossings and ir pass, slack, electrical, lvs and drc open | run 70, 7b08894 | open |
+| Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; failed rtl; open size, routing, drc, lvs, slack, electrical | run 71, bee49d3 | open |
+| Whole `signoff run`, top | SIGNOFF PASS | no verdict on run 70: two runs ended before their routing check did (after 100 and 116 minutes); macros, crossings and ir pass, slack, electrical, lvs and drc open; no top laid out on run 71's engine | run 70, 7b08894 | open |
 | `make signoff` in one piece | both levels pass | not run | . | open |
 
 ## Building and testing
@@ -111,9 +108,9 @@ engine's platform copy, synthesis and stages through global placement with
 the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
 run --early` on both levels. It ends with a line of passed and failed steps.
 A failing check that is listed in `signoff/pending` leaves the verdict
-OPEN, which passes. On a clean clone of e5b7a75 it gave `25 passed, 0
-failed` in 25 minutes. Later commits change documents, run records and the
-text of pending rows only.
+OPEN, which passes. On a clean clone of f8c77eb it gave `25 passed, 0
+failed` in 40 minutes, beside run 71's final stage and sign-off run. Later
+commits change documents, run records and the text of pending rows only.
 
 Other targets:
 
