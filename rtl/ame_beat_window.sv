@@ -267,7 +267,11 @@ module ame_beat_window
   logic       move_ahead;
   logic       shifting;
   logic       retire_move;
+  logic       retire_ask;
+  logic       asked;
   logic       refetch;
+  logic [SEGMENT_BITS-1:0] fetch_segment;
+  logic [5:0] fetch_index;
   logic [5:0] index_after;
   logic [5:0] needed_index;
 
@@ -287,15 +291,27 @@ module ame_beat_window
   assign shifting    = fetch_ahead && fetch_done_next && later_valid;
   assign retire_move = retire && shifting;
 
+  // A retire that leaves the head before its end asks for the next
+  // segment's first beat in the retire cycle, on the port alone, since the
+  // fetch registers still name the head. The ask is decided from flops, so
+  // the port mux is one gate behind the retire. After such a retire the
+  // new head's second beat is asked for a cycle after its first arrives,
+  // because a grant in the walk's first step keeps the ask of a retire in
+  // the next cycle out of the buffer's round.
+  assign retire_ask = retire && !fetch_ahead && next_valid;
+
+  assign read_segment = retire_ask ? next_segment : fetch_segment;
+  assign read_index   = retire_ask ? 6'd0 : fetch_index;
+
   // A walk that moves past every beat fetched empties the window and asks
   // for the beat at its position, skipping the beats between, which the
   // buffer passes. A request past the segment's last beat takes that beat,
   // so the window still learns the segment end. No skip is taken in the
   // cycle that delivers the last beat, since the skip would empty the
   // window of the only beat that gives the end.
-  assign skip         = !fetch_ahead && !fetch_done_next && needed > {1'b0, read_index};
+  assign skip         = !fetch_ahead && !fetch_done_next && needed > {1'b0, fetch_index};
   assign refetch      = (retire && !fetch_ahead) || move_ahead || retire_move;
-  assign index_after  = read_index + 6'(granted && kept_index);
+  assign index_after  = fetch_index + 6'(granted && kept_index);
   assign needed_index = needed[6] ? 6'd63 : needed[5:0];
 
   // The buffer passes beats of the fetched segment, so the walker's
@@ -305,7 +321,7 @@ module ame_beat_window
   logic [6:0] gap_kept;
   logic       gap_finish;
 
-  assign read_needed  = fetch_ahead ? 7'd0 : needed;
+  assign read_needed  = (fetch_ahead || retire_ask) ? 7'd0 : needed;
   assign read_between = between && !fetch_ahead;
   assign read_gap     = gap_finish ? gap_kept : walk_gap;
 
@@ -371,6 +387,7 @@ module ame_beat_window
       logic       fetching;
       logic       done_after;
       logic       fetch_after;
+      logic       holding;
       logic [1:0] full;
       logic [1:0] later;
       logic       low;
@@ -409,11 +426,12 @@ module ame_beat_window
       fetching   = retiring ? fetch_ahead || next_valid : fetch_ahead || moving || head_valid;
       done_after = ((retiring && (!fetch_ahead || shifting)) || moving) ? 1'b0 : fetch_done_next;
       fetch_after = retiring ? shifting : fetch_ahead || moving;
+      holding     = asked && read_valid && !retiring && !fetch_after;
 
       formed_ring.filled  = full;
       formed_ring.ahead   = later;
       formed_ring.low     = low;
-      formed_ring.request = fetching && !done_after && full != 2'b11;
+      formed_ring.request = fetching && !done_after && full != 2'b11 && !holding;
 
       // fetch ahead held back by the head's entries alone
       formed_ring.retire_fetch = fetch_after && !done_after && full == 2'b11 && later != 2'b11;
@@ -505,35 +523,37 @@ module ame_beat_window
   // A fetch waiting on the head's entries also asks in the retire cycle,
   // through one gate on registers. The buffer skips the ring's repeat in
   // the next cycle, since the grant is then in flight.
-  assign read_request = request_kept || (retire && retire_fetch);
+  assign read_request = request_kept || (retire && retire_fetch) || retire_ask;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_ahead  <= 1'b0;
       fetch_done   <= 1'b0;
-      read_index   <= '0;
+      fetch_index  <= '0;
       stale        <= 1'b0;
       flight_ahead <= 1'b0;
       kept_fetch   <= 1'b0;
       kept_index   <= 1'b0;
+      asked        <= 1'b0;
     end else begin
-      stale        <= retire && !fetch_ahead;
+      stale        <= retire && !fetch_ahead && !retire_ask;
       flight_ahead <= fetch_ahead && !retire;
-      kept_fetch   <= !refetch;
-      kept_index   <= !refetch && !skip;
+      kept_fetch   <= !refetch || retire_ask;
+      kept_index   <= (!refetch && !skip) || retire_ask;
+      asked        <= retire ? retire_ask : asked && !read_valid;
 
       if (retire && !fetch_ahead) begin
-        read_index <= '0;
-        fetch_done <= 1'b0;
+        fetch_index <= '0;
+        fetch_done  <= 1'b0;
       end else if (move_ahead || retire_move) begin
-        read_index <= '0;
-        fetch_done <= 1'b0;
+        fetch_index <= '0;
+        fetch_done  <= 1'b0;
       end else if (skip) begin
-        read_index <= needed_index;
-        fetch_done <= fetch_done_next;
+        fetch_index <= needed_index;
+        fetch_done  <= fetch_done_next;
       end else begin
-        read_index <= index_after;
-        fetch_done <= fetch_done_next;
+        fetch_index <= index_after;
+        fetch_done  <= fetch_done_next;
       end
 
       if (retire) begin
@@ -544,11 +564,11 @@ module ame_beat_window
     end
 
     if ((retire && !fetch_ahead) || move_ahead) begin
-      read_segment <= next_segment;
+      fetch_segment <= next_segment;
     end else if (!fetch_ahead) begin
-      read_segment <= head_segment;
+      fetch_segment <= head_segment;
     end else if (retire_move) begin
-      read_segment <= later_segment;
+      fetch_segment <= later_segment;
     end
   end
 
