@@ -430,10 +430,21 @@ head's entries before the grant arrives. A retire whose next segment is
 already fetched to its end moves the fetch on to the segment after it. The
 next segment's second beat is therefore delivered in the cycle after the
 retire, in time for the second step of a walk that starts at the retire, such
-as the step at byte 43 of a ClientHello after its record check. The
-buffer also gives each window the end of one segment, registered from the
-tags of the slot that holds the segment's last beat. A window asks for its
-head's end until it is known and then for the next segment's, which the head
+as the step at byte 43 of a ClientHello after its record check. A retire that
+leaves the head before it is fetched to its end, because the walk ends or its
+position lies past the segment end, asks for the next segment's first beat in
+the retire cycle. The ask goes to the read port through one multiplexer
+selected by the retire and two registered flags, while the fetch registers
+still name the head, so the beat is in the window two cycles after the retire.
+Because a window is granted at most one beat every two cycles, the new head's
+second beat is then asked for a cycle after its first arrives. A walk that
+ends in its first step, such as a TLS segment that is no handshake record,
+therefore leaves the next retire's ask free, and such two-beat segments take 3
+walker cycles each. The second beat arrives in the same cycle as it would
+without the ask, three cycles after the first. The buffer also gives each
+window the end of one segment, registered from the tags of the slot that holds
+the segment's last beat. A window asks for its head's end until it is known
+and then for the next segment's, which the head
 takes at the retire. A walk whose position lies past every byte of a segment
 therefore finishes the segment without fetching its beats, and the fetch
 moves on to the next segment once the need beat lies past the reported last
