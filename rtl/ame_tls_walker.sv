@@ -429,7 +429,12 @@ module ame_tls_walker
           next_opened     = opened || name_at < high_base;
         end
       end else if (phase == PHASE_EXTENSION && got == 2'd0 && end_left < distance_t'(4)) begin
-        next_phase = PHASE_DONE;
+        // The end test of the extension list is no walk step, so the walk
+        // finishes in the same cycle.
+        push              = 1'b1;
+        step_event.finish = 1'b1;
+        next_phase        = PHASE_DONE;
+        finish            = 1'b1;
       end else if (complete) begin
         next_got      = '0;
         next_type_set = 1'b0;
