@@ -501,7 +501,8 @@ length at ``p + 7``, whenever those bytes are in the window. A ClientHello
 then takes its walk steps of the interface specification's table 1 plus
 three cycles:
 the record check, the step that finishes the segment without moving and the
-retire.
+retire. A ClientHello without server_name finishes in the step that finds
+the end of its extension list, and that end test takes no cycle of its own.
 
 The step that finishes a segment leaves the state to be saved in the walk
 registers, a TLS walker its saved position in the read position, and the
