@@ -14,7 +14,7 @@ import sys
 from ame_model import (
     BACKLOGS, BLOCK_BACKLOGS, BEAT_BYTES, RECORD_BYTES, CLASS_COUNT, CLASS_HOST, CLASS_METHOD, CLASS_STATUS, HINT_DNS_TCP,
     HINT_DNS_UDP, HINT_HTTP, HINT_NONE, HINT_TLS, KW_COUNT, LANES, SEGMENT_BYTES, TABLE_WORDS, TOLERANCE, WALKERS,
-    WORD_MASK,
+    FIELD_HTTP_METHOD, FIELD_HTTP_TARGET, WORD_MASK,
     Engine, KeywordTable, Segment, backlog_bound, backlog_fall, dns_name, dns_query, dns_steps, dns_tcp,
     engine_backlog, filler_bytes, http_request, http_response, split, standard_table, sweep_table,
     tls_client_hello, tls_extension, tls_server_name, tls_steps)
@@ -3195,6 +3195,86 @@ def table_stall_phases(scenario):
 
 
 # ============================================================================
+# Run tolerance: open Host values and extension list ends
+# ============================================================================
+
+OPEN_HOST_REQUEST = b"GET /a HTTP/1.1\r\nHost: x"
+REQUEST_RECORDS = [[(FIELD_HTTP_METHOD, b"GET"), (FIELD_HTTP_TARGET, b"/a")]]
+
+
+def open_host_pairs(rng, lane, count=60):
+    # Each stream is parsed up to an open Host value from an idle lane. Then
+    # a new request and a one-byte piece of an open value go in turn, each
+    # pair 2 records in 4 cycles.
+    requests = []
+    seqs = []
+    for flow in range(count):
+        seqs.append(rng.getrandbits(32))
+        requests.append(Segment(lane, flow, 0, seqs[-1], HINT_HTTP, OPEN_HOST_REQUEST, gap=6))
+    pairs = []
+    for index in range(count):
+        pairs.append(Segment(lane, 100 + index, 0, rng.getrandbits(32), HINT_HTTP, SHORT_REQUEST))
+        seq = (seqs[index] + len(OPEN_HOST_REQUEST)) & 0xFFFFFFFF
+        pairs.append(Segment(lane, index, 0, seq, HINT_HTTP, b"y"))
+    return requests, pairs
+
+
+def bare_hellos(rng, lane, first_flow, count=120):
+    # First segments of ClientHellos whose extension list is empty, 52
+    # bytes, one every 7 cycles on new flows. The four steps read bytes 43,
+    # 44, 48 and 50, and the list ends at 52 with no step read.
+    segments = []
+    for flow in range(first_flow, first_flow + count):
+        hello = (bytes.fromhex("16 03 01 00 2f 01 00 00 2b 03 03") + rng.randbytes(32)
+                 + bytes.fromhex("00 00 02 13 01 01 00 00 00"))
+        assert len(hello) == 52
+        segments.append(Segment(lane, flow, 0, rng.getrandbits(32), HINT_TLS, hello, gap=5))
+    return segments
+
+
+def segment_records(scenario, segments):
+    # (type, bytes) of each segment's records, from a copy of the lane's engine
+    engine = scenario.engines[segments[0].lane].copy()
+    found = []
+    for segment in segments:
+        records, _ = engine.process(segment, scenario.table)
+        found.append([(record.field_type, record.data) for record in records])
+    return found
+
+
+def open_end_phases(scenario):
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 8000)
+    scenario.load_table(standard_table())
+
+    # streams parsed up to an open Host value
+    requests, pairs = open_host_pairs(rng, 0)
+    assert segment_records(scenario, requests) == REQUEST_RECORDS * len(requests)
+    assert record_beats(scenario, requests) == [[2]] * len(requests)
+    step = scenario.play(scenario.phase(requests))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("engine", 0): 4, ("ahead", None): 2})
+
+    # pieces of the open values between new requests
+    assert segment_records(scenario, pairs) == (REQUEST_RECORDS + [[]]) * len(requests)
+    assert record_beats(scenario, pairs) == [[2], [0]] * len(requests)
+    step = scenario.play(scenario.phase(pairs))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("engine", 0): 4, ("ahead", None): 2, ("fifo", None): 0.5})
+
+    # ClientHellos with an empty extension list, 7 cycles of the TLS walker
+    # each, no record
+    hellos = bare_hellos(rng, 0, 0)
+    assert segment_records(scenario, hellos) == [[]] * len(hellos)
+    assert segment_costs(scenario, hellos) == [[(0, "tls", 3)] + [(1, "tls", 1)] * 4] * len(hellos)
+    step = scenario.play(scenario.phase(hellos))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("tls", 0): 6, ("engine", 0): 6})
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+# ============================================================================
 # Run: scan
 # ============================================================================
 
@@ -3421,7 +3501,7 @@ RUNS = {
     "ahb":         [(ahb_phases, 1010)],
     "table":       [(table_phases, 1111)],
     "tolerance":   [(tolerance_phases, 1313), (rates_phases, 1616), (margin_phases, 1919),
-                    (table_stall_phases, 2121)],
+                    (table_stall_phases, 2121), (open_end_phases, 2222)],
     "revision":    [(revision_phases, 1414), (entries_phases, 1515)],
     "scan":        [(scan_phases, 1717)],
     "rate":        [(rate_phases, 2020)],
