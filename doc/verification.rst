@@ -466,7 +466,7 @@ Plusargs            What is driven and checked                                  
                     one-beat pairs whose second segment matches either
                     pattern, twice, with event 2 counted exactly.
 +test=tolerance     Tolerance part: one-beat queries in rotation that take DNS     3.2, table 1,    R1, E1,
-                    walker 0, 1 or 2 to exactly 6 beats with one record (combined  4.3, 4.4, 4.6    E2, E4,
+                    walker 0, 1 or 2 to exactly 6 beats with one record (combined  4.3 to 4.6       E2, E4,
                     8) and to 7 (9), each walker on every lane; ClientHellos                        D1 to D9
                     whose five steps fall in beat 1 and whose server name ends in
                     beat 2 (8) or beat 1 (9); ClientHellos that load beats 9, 17
@@ -519,6 +519,12 @@ Plusargs            What is driven and checked                                  
                     table 1. Then a 6,157-byte request whose target decides a
                     record every beat, in 512-byte segments back to back, past
                     table 1 and held by the check of E at zero (section 2.5).
+                    Open value part, on lane 0: 60 one-beat requests cut in an
+                    open Host value (``Host: x``) 6 idle cycles apart, then 60
+                    pairs of a new request and the one byte ``y`` that continues
+                    one of those values (E at 2); 120 first segments of 52-byte
+                    ClientHellos with an empty extension list on new flows, one
+                    every 7 cycles (TLS walker at 6); all inside table 1.
 +test=revision      Revision part: a request of flow F cut inside ``Host``, then   3.2, table 1,    R3, W2,
                     B of flow G and 0 to 7 more segments of other flows, then the  4.1, 4.3, 4.4,   V1 to V5,
                     rest of F's request, on all lanes with the export ready and    4.5, 4.6         E3, E4,
@@ -680,6 +686,14 @@ tolerance  A 6,157-byte request in 12 segments of 512 bytes and one of  Fail at 
            every beat, past table 1                                     window itself, past table 1, takes 181. With
                                                                         256-byte segments the check gives 0.
                                                                         Passes at bee49d3
+tolerance  60 pairs on lane 0 of a new one-beat request and a one-byte  Fail at bee49d3: 99 extra stall cycles in window
+           segment that continues an open Host value, each offered in   90, none with a record queue held. By reading
+           the cycle after the last ``tlast``, E at 2                   of the RTL, the piece decides no record but
+                                                                        still takes a builder cycle
+tolerance  First segments of 52-byte ClientHellos with an empty         Fail at bee49d3: 64 extra stall cycles in window
+           extension list, four steps in beat 1, one every 7 cycles on  91, none with a record queue held. By reading
+           lane 0, 120 on new flows, the TLS walker at 6                of the RTL, the walker spends a step on the
+                                                                        end test of the list
 =========  ===========================================================  ================================================
 
 The model's costs for the three mixes were checked by hand against table 1.
@@ -703,6 +717,14 @@ scratch copy of the bench, which is not committed, because the bench drives
 and watches the ports only. On a scratch copy of the RTL whose core side
 drops an access that a fabric reset cuts while it waits, both resets cases
 pass. That copy is not committed either.
+
+The generator asserts the records and costs of the open value part as well.
+Each request cut in its Host value gives its method ``GET`` and target ``/a``
+in beat 0 and leaves the value open, and each one-byte piece gives no record
+and adds nothing. Each ClientHello start adds 3 and its four steps (bytes 43,
+44, 48 and 50) in beat 1, so 7 walker cycles in 7 lane cycles. The list ends
+at byte 52, where the loop of the interface specification, section 4.4 step
+5, reads no field, and the ClientHello gives no record.
 
 4 Figures
 =========
@@ -1630,15 +1652,24 @@ cycles), and segments of 16 beats whose every beat decides a record, whose
 lane must keep the lane rate once ``E`` has run to zero past table 1
 (section 2.5).
 
+Two more causes were found by reading the RTL, and the open value part of
+the tolerance run holds a case for each. Both cases fail on the RTL of
+bee49d3.
+
+* An HTTP segment that leaves the builder nothing still takes a builder
+  cycle when its last beat lies in a Host value search (a colon found, or
+  the skip or value phase of the Host header). One-byte pieces of open Host
+  values between new requests take 99 extra stall cycles in 60 pairs.
+* A ClientHello without server_name spends a step on the end test of its
+  extension list (``p + 4 > e``), which table 1 does not count. ClientHellos
+  with an empty list, one every 7 cycles, take 64 extra stall cycles in 120.
+  An extension list that ends after other extensions takes the same step,
+  and no case holds that.
+
 Reading of the RTL and probes outside the bench leave these windows inside
 table 1 that may cost a cycle that table 1 does not count, with no case in
 the bench:
 
-* An HTTP segment that leaves the builder nothing still takes a builder
-  cycle when its last beat lies in a Host value search (a colon found, or
-  the skip or value phase of the Host header).
-* A ClientHello without server_name spends a step on the end test of its
-  extension list (``p + 4 > e``), which table 1 does not count.
 * Whether a DNS walker's continued segment whose first step lies in its
   second beat waits as the TLS walker's did has not been measured.
 * Of 1,020 variations of the margin part's first burst that the model

@@ -20,8 +20,11 @@ no ECO or metal-change script exists for any earlier layout. Open at both
 levels: the lane rate of one-beat TLS and DNS over TCP segments, 2.93 and
 2.94 lane cycles a segment against the requirements' 2 (`make lane-rate`,
 pending row lane_rate), and mixes inside the interface specification's
-tolerance that still stall (verification plan, section 9.4). The bench
-passes every run at both levels, and coverage and mutants meet their bars.
+tolerance that still stall (verification plan, section 9.4). Two of these,
+an open Host value continued in one-byte pieces and ClientHellos with an
+empty extension list, have cases in the tolerance run that fail on the RTL
+of bee49d3. The bench passes every other run at both levels, and coverage
+and mutants met their bars before those cases were added.
 Every miss stands in `signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
