@@ -1666,6 +1666,11 @@ bee49d3.
   An extension list that ends after other extensions takes the same step,
   and no case holds that.
 
+In scratch vectors that are not committed, the same pairs take 0 extra
+stall cycles with the piece ``X-A: b`` CR LF of another header on streams
+parsed up to the request line, and the same ClientHellos take 0 at one
+every 8 cycles.
+
 Reading of the RTL and probes outside the bench leave these windows inside
 table 1 that may cost a cycle that table 1 does not count, with no case in
 the bench:
