@@ -3195,6 +3195,75 @@ def table_stall_phases(scenario):
 
 
 # ============================================================================
+# Run tolerance: walks that leave their segment early
+# ============================================================================
+
+# Lane cycles from one ClientHello's first beat to the next one's
+LEAVE_PERIODS = (12, 11)
+LEAVE_HELLOS  = 60
+LEAVE_CUT     = 120
+REFUSED_COUNT = 150
+
+
+def leaving_hello():
+    # 147 bytes whose first walk steps read bytes 43 and 44 in beat 1 and
+    # whose next field lies at 126, past a first segment of 120 bytes
+    hello = tls_client_hello([tls_server_name("abcdefgh")], session=0, suites=40)
+    assert len(hello) == 147 and hello[43] == 0 and hello[44:46] == b"\x00\x50"
+    assert hello[126:130] == b"\x01\x00\x00\x11" and hello[130:139] == bytes.fromhex("00 00 00 0d 00 0b 00 00 08")
+    assert hello[139:] == b"abcdefgh"
+    return hello
+
+
+def leaving_hellos(rng, lane, first_flow, period):
+    # Four beats, then the rest in one beat two cycles later. The gap puts
+    # the next ClientHello's first beat period cycles after this one's.
+    hello = leaving_hello()
+    segments = []
+    for index in range(LEAVE_HELLOS):
+        pieces = stream(lane, first_flow + index, 0, HINT_TLS, hello, [LEAVE_CUT], rng.getrandbits(32))
+        if index:
+            pieces[0].gap = period - 6
+        segments += pieces
+    return segments
+
+
+def refused_starts(rng, lane, first_flow):
+    # Two-beat first segments of hint 2 that are no TLS handshake, each
+    # offered in the cycle after the last tlast. Their walk ends at byte 0.
+    segments = []
+    for index in range(REFUSED_COUNT):
+        payload = b"\x17\x03\x03" + rng.randbytes(2 * BEAT_BYTES - 3)
+        segments.append(Segment(lane, (first_flow + index) % 256, 0, rng.getrandbits(32), HINT_TLS, payload))
+    return segments
+
+
+def walk_leave_phases(scenario):
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 20000)
+    scenario.load_table(standard_table())
+
+    # the walk leaves the first segment at byte 44 for byte 126
+    first_costs = [(0, "tls", 3), (1, "tls", 1), (1, "tls", 1)]
+    second_costs = [(0, "ahead", 1), (0, "records", 1)] + [(0, "tls", 1)] * 3 + [(0, "tls", 3)]
+    for number, period in enumerate(LEAVE_PERIODS):
+        hellos = leaving_hellos(rng, 0, LEAVE_HELLOS * number, period)
+        assert segment_costs(scenario, hellos) == [first_costs, second_costs] * LEAVE_HELLOS
+        step = scenario.play(scenario.phase(hellos))
+        scenario.op(OP_WAIT_IDLE)
+        expect_inside(scenario, step, {("tls", 0): 6, ("engine", 0): 8})
+
+    # the walk ends at byte 0, 3 walker cycles in 3 lane cycles
+    refused = refused_starts(rng, 0, LEAVE_HELLOS * len(LEAVE_PERIODS))
+    assert segment_costs(scenario, refused) == [[(0, "tls", 3)]] * REFUSED_COUNT
+    step = scenario.play(scenario.phase(refused))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("tls", 0): 3, ("engine", 0): 3})
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+# ============================================================================
 # Run: scan
 # ============================================================================
 
@@ -3421,7 +3490,7 @@ RUNS = {
     "ahb":         [(ahb_phases, 1010)],
     "table":       [(table_phases, 1111)],
     "tolerance":   [(tolerance_phases, 1313), (rates_phases, 1616), (margin_phases, 1919),
-                    (table_stall_phases, 2121)],
+                    (table_stall_phases, 2121), (walk_leave_phases, 2222)],
     "revision":    [(revision_phases, 1414), (entries_phases, 1515)],
     "scan":        [(scan_phases, 1717)],
     "rate":        [(rate_phases, 2020)],
