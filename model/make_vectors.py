@@ -3241,7 +3241,9 @@ def refused_starts(rng, lane, first_flow):
 def walk_leave_phases(scenario):
     rng = scenario.random
     scenario.op(OP_WATCHDOG, 20000)
-    scenario.load_table(standard_table())
+
+    # TLS parsing reads no keyword table, so the part keeps the empty one
+    # that its core reset leaves and saves the load.
 
     # the walk leaves the first segment at byte 44 for byte 126
     first_costs = [(0, "tls", 3), (1, "tls", 1), (1, "tls", 1)]
