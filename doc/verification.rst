@@ -519,6 +519,13 @@ Plusargs            What is driven and checked                                  
                     table 1. Then a 6,157-byte request whose target decides a
                     record every beat, in 512-byte segments back to back, past
                     table 1 and held by the check of E at zero (section 2.5).
+                    Walk-leave part, on lane 0: 60 ClientHellos of 147 bytes one
+                    every 12 cycles and 60 one every 11, each on a flow of its
+                    own and cut after byte 119 into four beats and one, so that
+                    the walk leaves the first segment at byte 44 for byte 126
+                    (TLS walker at 6, engine at 8); 150 two-beat first segments
+                    of hint 2 that start 17 03 03, back to back (TLS walker at
+                    3). All three windows are inside table 1.
 +test=revision      Revision part: a request of flow F cut inside ``Host``, then   3.2, table 1,    R3, W2,
                     B of flow G and 0 to 7 more segments of other flows, then the  4.1, 4.3, 4.4,   V1 to V5,
                     rest of F's request, on all lanes with the export ready and    4.5, 4.6         E3, E4,
@@ -680,6 +687,20 @@ tolerance  A 6,157-byte request in 12 segments of 512 bytes and one of  Fail at 
            every beat, past table 1                                     window itself, past table 1, takes 181. With
                                                                         256-byte segments the check gives 0.
                                                                         Passes at bee49d3
+tolerance  60 ClientHellos of 147 bytes on lane 0, each on a flow of    Fail at bee49d3: 29 extra stall cycles in window
+           its own, cut into bytes 0 to 119 (4 beats) and 120 to 146    89, none with a record queue held, records and
+           (one beat), one every 12 cycles. The walk leaves the first   counters correct. By reading of the RTL, the
+           segment at byte 44 for byte 126, the TLS walker at 6 and     beat window moves its fetch to the next segment
+           the engine at 8                                              only once the head segment is fetched to its
+                                                                        end, or at a retire whose next segment is, so
+                                                                        the second segment's first beat reaches the
+                                                                        walker only after the first segment's retire
+tolerance  The same ClientHellos one every 11 cycles                    Fail at bee49d3: 88 extra stall cycles in window
+                                                                        90, none with a record queue held
+tolerance  150 two-beat first segments of hint 2 on lane 0 that start   Fail at bee49d3: 124 extra stall cycles in
+           17 03 03, each offered in the cycle after the last tlast, 3  window 91, none with a record queue held,
+           walker cycles in 3 lane cycles                               records and counters correct. The walk ends at
+                                                                        byte 0, before the segment is fetched to its end
 =========  ===========================================================  ================================================
 
 The model's costs for the three mixes were checked by hand against table 1.
@@ -697,6 +718,17 @@ of the long request decides one record, the method's SP in beat 0, and each
 target record the byte after it. The model's FIFO fill reads 0.5 in these
 windows because it counts a cycle's move into the FIFO before that cycle's
 fall, which leaves the bound of 256 far away.
+
+The generator asserts the costs of the walk-leave part in the same way. Each
+ClientHello's first segment adds 3 and its two steps (bytes 43 and 44) in
+beat 1, and its second segment adds 3, its three steps (bytes 126, 128 and
+130) and the server name's record in beat 0, with no window load, so a
+ClientHello costs the TLS walker 11 cycles. Each segment that starts ``17 03
+03`` adds 3 and nothing else. The model's records and events were checked by
+hand for the first two ClientHellos and the first two refused segments: one
+record of ``abcdefgh`` with the second segment's label for each ClientHello,
+and event 7 once for each refused stream, as sections 4.4 and 5.1 of the
+interface specification require. The model was left unchanged.
 
 The walker and record spacings of the open rows were read with probes in a
 scratch copy of the bench, which is not committed, because the bench drives
@@ -1629,6 +1661,15 @@ ClientHellos whose walk starts in their second beat (120, one every 6
 cycles), and segments of 16 beats whose every beat decides a record, whose
 lane must keep the lane rate once ``E`` has run to zero past table 1
 (section 2.5).
+
+The walk-leave part of the tolerance run (section 3) holds one more cause,
+which fails on the RTL of bee49d3. The TLS walk leaves its segment before
+the segment's last beat is fetched, by a position past the segment's end or
+by a walk that ends. ClientHellos whose walk leaves a four-beat first
+segment at byte 44 for byte 126 take 29 extra stall cycles one every 12
+cycles and 88 one every 11, and two-beat hint 2 segments refused at byte 0
+take 124 when offered back to back. The DNS walkers were not tried in these
+shapes.
 
 Reading of the RTL and probes outside the bench leave these windows inside
 table 1 that may cost a cycle that table 1 does not count, with no case in
