@@ -145,9 +145,13 @@ the builder's pop only enables registers. A segment that ends with no event
 in its slot, such as one after the header section or a piece of the headers
 ahead of the Host header, gives the builder nothing. Its slot is marked
 empty at the value stage of its last beat, and the segment entry is reported
-to the ingress and the beat buffer in the next cycle. A last beat that may
-hold a Host value (a colon found in it, or the skip or value phase) counts
-as an event, so the value search stays out of the test. The head never shows
+to the ingress and the beat buffer in the next cycle. A last beat in which
+the Host value starts, or that lies inside an open Host value, counts as an
+event. The test takes the value stage's start search but not its close
+search, because a close or a cut needs an open value. A piece inside the
+Host value search that holds only SP, or a colon with no value byte after
+it, is therefore empty. A piece inside an open Host value is not, because
+the builder carries its bytes to the capture store. The head never shows
 an empty slot. The read pointer passes it, and the last pop of the slot
 ahead passes both slots when the one behind is already empty, so the next
 head is not delayed by the empty slot. The builder frees beats by the

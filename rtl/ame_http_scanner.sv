@@ -1190,7 +1190,7 @@ module ame_http_scanner
   logic [SLOTS_BITS:0]     held_passed;
   logic [SLOTS-1:0]        ends_empty;
 
-  assign value_host = value_colon || value_entry == PHASE_SKIP || value_entry == PHASE_VALUE;
+  assign value_host = start_found || value_entry == PHASE_VALUE;
 
   for (genvar e = 0; e < SLOTS; e++) begin : g_slot
     logic scan_write;
@@ -1206,8 +1206,9 @@ module ame_http_scanner
     assign allocate    = scan_write && first_slot;
     assign value_write = value_valid && value_slot == SLOTS_BITS'(e);
 
-    // A last beat that may hold a Host value counts as an event, which keeps
-    // the value search out of the test.
+    // A last beat in which a Host value starts or stays open counts as an
+    // event. Only the start search feeds the test, since the close and the
+    // cut need an open value.
     assign ends_empty[e] = value_write && value_last && !value_host
                         && !(slot_f0_open[e] || slot_f0_close[e] || slot_f0_bad[e] || slot_f1_open[e]
                              || slot_f1_close[e] || slot_f2_open[e] || slot_f2_close[e] || slot_cut[e]);
