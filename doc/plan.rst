@@ -148,16 +148,17 @@ empty at the value stage of its last beat, and the segment entry is reported
 to the ingress and the beat buffer in the next cycle. A last beat in which
 the Host value starts, or that lies inside an open Host value, counts as an
 event. The test takes the value stage's start search but not its close
-search, because a close or a cut needs an open value. A piece inside the
-Host value search that holds only SP, or a colon with no value byte after
-it, is therefore empty. A piece inside an open Host value is not, because
-the builder carries its bytes to the capture store. The head never shows
-an empty slot. The read pointer passes it, and the last pop of the slot
-ahead passes both slots when the one behind is already empty, so the next
-head is not delayed by the empty slot. The builder frees beats by the
-scanner's progress while no event is at its head, so progress is shown two
-cycles after the value stage, when the beat's events have reached the head,
-only while a segment is scanned and not in the cycle after a pop.
+search, because a close or a cut needs an open value. A piece of the Host
+value search that holds no value byte, such as a run of SP or a Host header
+that ends at its colon, therefore gives the builder nothing. A piece inside
+an open Host value is an event, because the builder carries its bytes to the
+capture store. The head never shows an empty slot. The read pointer passes it,
+and the last pop of the slot ahead passes both slots when the one behind is
+already empty, so the next head is not delayed by the empty slot. The builder
+frees beats by the scanner's progress while no event is at its head, so
+progress is shown two cycles after the value stage, when the beat's events
+have reached the head, only while a segment is scanned and not in the cycle
+after a pop.
 
 While a stream's first four bytes are incomplete, its bytes are kept as an open
 field, so that the builder carries them, and the state keeps the SP and CR
