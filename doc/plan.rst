@@ -145,15 +145,20 @@ the builder's pop only enables registers. A segment that ends with no event
 in its slot, such as one after the header section or a piece of the headers
 ahead of the Host header, gives the builder nothing. Its slot is marked
 empty at the value stage of its last beat, and the segment entry is reported
-to the ingress and the beat buffer in the next cycle. A last beat that may
-hold a Host value (a colon found in it, or the skip or value phase) counts
-as an event, so the value search stays out of the test. The head never shows
-an empty slot. The read pointer passes it, and the last pop of the slot
-ahead passes both slots when the one behind is already empty, so the next
-head is not delayed by the empty slot. The builder frees beats by the
-scanner's progress while no event is at its head, so progress is shown two
-cycles after the value stage, when the beat's events have reached the head,
-only while a segment is scanned and not in the cycle after a pop.
+to the ingress and the beat buffer in the next cycle. A last beat in which
+the Host value starts, or that lies inside an open Host value, counts as an
+event. The test takes the value stage's start search but not its close
+search, because a close or a cut needs an open value. A piece of the Host
+value search that holds no value byte, such as a run of SP or a Host header
+that ends at its colon, therefore gives the builder nothing. A piece inside
+an open Host value is an event, because the builder carries its bytes to the
+capture store. The head never shows an empty slot. The read pointer passes it,
+and the last pop of the slot ahead passes both slots when the one behind is
+already empty, so the next head is not delayed by the empty slot. The builder
+frees beats by the scanner's progress while no event is at its head, so
+progress is shown two cycles after the value stage, when the beat's events
+have reached the head, only while a segment is scanned and not in the cycle
+after a pop.
 
 While a stream's first four bytes are incomplete, its bytes are kept as an open
 field, so that the builder carries them, and the state keeps the SP and CR
