@@ -1460,16 +1460,16 @@ module ame_http_scanner
   end
 
   // A slot without events is passed over. The head's last pop also passes
-  // an empty slot behind it, so the next head follows without a gap.
-  logic [SLOTS-1:0] read_next;
-  logic [SLOTS-1:0] read_after;
-  logic             held_empty;
-  logic             next_empty;
+  // an empty slot behind it, so the next head follows without a gap. The
+  // rotations of the read slot stay expressions and get no wire of their
+  // own, because a wire that holds the register's bits under another name
+  // can give the register that name in a netlist read of the RTL.
+  logic held_empty;
+  logic next_empty;
 
-  assign read_next  = {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
-  assign read_after = {read_next[SLOTS-2:0], read_next[SLOTS-1]};
   assign held_empty = slots_held != '0 && |(read_slot & slot_empty);
-  assign next_empty = slots_held > (SLOTS_BITS+1)'(1) && |(read_next & slot_empty);
+  assign next_empty = slots_held > (SLOTS_BITS+1)'(1)
+                      && |({read_slot[SLOTS-2:0], read_slot[SLOTS-1]} & slot_empty);
 
   // Next event of the head segment
   logic [2:0]   pending;
@@ -1595,7 +1595,8 @@ module ame_http_scanner
     end else if (event_pop) begin
       event_valid <= 1'b0;
       if (head_finish) begin
-        read_slot <= next_empty ? read_after : read_next;
+        read_slot <= next_empty ? {read_slot[SLOTS-3:0], read_slot[SLOTS-1:SLOTS-2]}
+                                : {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
         taken_bad <= 1'b0;
         for (int f = 0; f < 3; f++) begin
           taken_open[f]  <= 1'b0;
@@ -1613,7 +1614,7 @@ module ame_http_scanner
     end else begin
       event_valid <= next_valid;
       if (held_empty) begin
-        read_slot <= read_next;
+        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
       end
     end
   end
