@@ -3181,8 +3181,8 @@ def table_stall_phases(scenario):
     expect_inside(scenario, step, {("tls", 0): 5, ("engine", 0): 5})
 
     # The fill request passes table 1 at once. The bench follows E from the
-    # beats as they are taken and allows no stall after E has run to zero
-    # until the bound is passed again.
+    # beats as they are taken and allows no stall ahead of the pass, nor
+    # after a run of cycles with E at zero until the bound is passed again.
     segments = fill_request(rng, 0, 200)
     assert all(beats == [1] * len(beats) for beats in record_beats(scenario, segments))
     scenario.op(OP_PROMISE, FILL_STEP, 0)

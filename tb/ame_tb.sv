@@ -603,8 +603,8 @@ module ame_tb;
     if (flags & WINDOW_FIGURE) figure_cycles += total;
   endtask
 
-  // Lane rate owed once E of table 1 has run to zero, started with the half
-  // records a beat and checked with 0
+  // Lane rate owed by E of table 1, started with the half records a beat
+  // and checked with 0
   task automatic promise(int step);
     int total;
     @(negedge core_clk);
@@ -617,11 +617,11 @@ module ame_tb;
     end
     total = g_lane[0].u_lane.promise_stalls + g_lane[1].u_lane.promise_stalls
           + g_lane[2].u_lane.promise_stalls + g_lane[3].u_lane.promise_stalls;
-    $display("NOTE stall cycles with E run to zero by lane %0d %0d %0d %0d",
+    $display("NOTE stall cycles with the lane rate owed by lane %0d %0d %0d %0d",
              g_lane[0].u_lane.promise_stalls, g_lane[1].u_lane.promise_stalls,
              g_lane[2].u_lane.promise_stalls, g_lane[3].u_lane.promise_stalls);
     if (total != 0)
-      fail($sformatf("%0d stall cycles after the engine's records of table 1 ran to zero, inside its bound", total));
+      fail($sformatf("%0d stall cycles while the engine's records of table 1 owed the lane rate", total));
     g_lane[0].u_lane.promise_start(0);
     g_lane[1].u_lane.promise_start(0);
     g_lane[2].u_lane.promise_start(0);

@@ -93,19 +93,23 @@ module ame_tb_lane #(
 
   // E of table 1 in half records, from the beats as they are taken, for a
   // stream that decides promise_step half records a beat. The lane rate is
-  // owed from the first cycle with E at zero until E passes its bound.
+  // owed from the start, and again after PROMISE_RUN cycles in a row that
+  // end with E at zero, until E passes its bound.
   localparam int PROMISE_BOUND = 8;
+  localparam int PROMISE_RUN   = 20;
 
   int promise_step;
   int promise_level;
+  int promise_zero_run;
   bit promise_owed;
   int promise_stalls;
 
   function automatic void promise_start(int step);
-    promise_step   = step;
-    promise_level  = 0;
-    promise_owed   = 1'b1;
-    promise_stalls = 0;
+    promise_step     = step;
+    promise_level    = 0;
+    promise_zero_run = 0;
+    promise_owed     = 1'b1;
+    promise_stalls   = 0;
   endfunction
 
   function automatic void set_quiet(bit value);
@@ -295,10 +299,11 @@ module ame_tb_lane #(
     beats_accepted = 0;
     segments_accepted = 0;
     window_segments = 0;
-    promise_step   = 0;
-    promise_level  = 0;
-    promise_owed   = 1'b0;
-    promise_stalls = 0;
+    promise_step     = 0;
+    promise_level    = 0;
+    promise_zero_run = 0;
+    promise_owed     = 1'b0;
+    promise_stalls   = 0;
     window_first = '0;
     window_last  = '0;
     errors = 0;
@@ -362,8 +367,15 @@ module ame_tb_lane #(
       if (promise_step > 0) begin
         if (promise_owed && tvalid && !tready && !was_after_tlast) promise_stalls++;
         promise_level = (promise_level > 0 ? promise_level - 1 : 0) + (accepted ? promise_step : 0);
-        if (promise_level > PROMISE_BOUND) promise_owed = 1'b0;
-        else if (promise_level == 0) promise_owed = 1'b1;
+        if (promise_level > PROMISE_BOUND) begin
+          promise_owed     = 1'b0;
+          promise_zero_run = 0;
+        end else if (promise_level == 0) begin
+          if (promise_zero_run < PROMISE_RUN) promise_zero_run++;
+          if (promise_zero_run >= PROMISE_RUN) promise_owed = 1'b1;
+        end else begin
+          promise_zero_run = 0;
+        end
       end
     end
 
