@@ -181,11 +181,15 @@ record's when the beat that holds the byte that decides the record (section
 An engine keeps the lane rate while, in every cycle, its largest walker
 backlog plus twice its record backlog ``E`` is at most 8 beats, the block's
 records ahead of the FIFO are at most 4 and the FIFO fill is at most 256.
-Once a bound has been passed, the lane rate is promised again from the first
-cycle in which every backlog of the engine and of the block is zero. HTTP
-segments and segments without a parser hint add only records. The
-8-beat bound is the 16 beats that an engine stores less about 8 cycles of
-fixed latency between its port, its units and its record builder.
+Once a bound has been passed, the lane rate is promised again from the cycle
+after 20 cycles in a row in which every backlog of the engine and of the
+block is zero. The wait covers the fixed latency of about 20 cycles between
+a record's deciding beat and the export, because the backlogs count a record
+from that beat while the record and the beats queued behind it still hold
+the engine's beat slots. HTTP segments and segments without a parser hint
+add only records. The 8-beat bound is the 16 beats that an engine stores
+less about 8 cycles of fixed latency between its port, its units and its
+record builder.
 
 4 Flows and parsing
 ===================

@@ -195,18 +195,20 @@ The lane stall figure of section 4 sums the windows of the workload's
 single-lane and mixed phases, and its limit of 0 holds whatever the windows'
 marks.
 
-Past the tolerance the specification owes the lane rate again from the
-first cycle in which every backlog is zero. The model counts nominal cycles
-and cannot place that cycle, so for a stream of records alone the bench
-follows ``E`` itself from the beats as they are taken (step 29 of the
-program, with the half records that each beat decides). The lane rate is
-owed from the start and from every cycle that ends with ``E`` at zero, until
-``2E`` passes 8 again, and the bench fails on a stall cycle in that time.
-With a single lane busy and the export ready the records ahead of the FIFO
-equal ``E`` and the FIFO fill stays at zero, so ``E`` stands for every
-backlog. An engine that keeps 1/2 record a cycle while its lane is stalled
-never brings ``E`` to zero before the stream ends. The generator asserts
-from the model that every beat of the stream decides exactly one record.
+Past the tolerance the specification owes the lane rate again after a run
+of cycles in which every backlog is zero, of the length that its section
+3.2 gives. The model counts nominal cycles and cannot place that run, so for
+a stream of records alone the bench follows ``E`` itself from the beats as
+they are taken (step 29 of the program, with the half records that each beat
+decides). The lane rate is owed from the start, and again from the cycle
+after that many cycles in a row that end with ``E`` at zero, until ``2E``
+passes 8. The bench fails on a stall cycle in that time. With a single lane
+busy and the export ready the records ahead of the FIFO equal ``E`` and the
+FIFO fill stays at zero, so ``E`` stands for every backlog. An engine that
+keeps 1/2 record a cycle while its lane is stalled never brings ``E`` to
+zero before the stream ends, so the committed stream is checked from its
+start up to the pass. The generator asserts from the model that every beat
+of the stream decides exactly one record.
 
 The ``tolerance`` run states the combined peak it means to reach in every
 play, and the generator stops when the model gives another. A step cost of 2
@@ -1627,8 +1629,8 @@ each of which passes on the RTL of bee49d3: one-beat segments that continue
 a parsed HTTP stream between requests (30 pairs), first segments of
 ClientHellos whose walk starts in their second beat (120, one every 6
 cycles), and segments of 16 beats whose every beat decides a record, whose
-lane must keep the lane rate once ``E`` has run to zero past table 1
-(section 2.5).
+lane must keep the lane rate up to the pass of table 1 and again after a run
+of cycles with ``E`` at zero (section 2.5).
 
 Reading of the RTL and probes outside the bench leave these windows inside
 table 1 that may cost a cycle that table 1 does not count, with no case in
