@@ -14,7 +14,7 @@ import sys
 from ame_model import (
     BACKLOGS, BLOCK_BACKLOGS, BEAT_BYTES, RECORD_BYTES, CLASS_COUNT, CLASS_HOST, CLASS_METHOD, CLASS_STATUS, HINT_DNS_TCP,
     HINT_DNS_UDP, HINT_HTTP, HINT_NONE, HINT_TLS, KW_COUNT, LANES, SEGMENT_BYTES, TABLE_WORDS, TOLERANCE, WALKERS,
-    FIELD_HTTP_METHOD, FIELD_HTTP_TARGET, WORD_MASK,
+    FIELD_HTTP_HOST, FIELD_HTTP_METHOD, FIELD_HTTP_TARGET, WORD_MASK,
     Engine, KeywordTable, Segment, backlog_bound, backlog_fall, dns_name, dns_query, dns_steps, dns_tcp,
     engine_backlog, filler_bytes, http_request, http_response, split, standard_table, sweep_table,
     tls_client_hello, tls_extension, tls_server_name, tls_steps)
@@ -3242,6 +3242,59 @@ def segment_records(scenario, segments):
     return found
 
 
+# Requests cut in the Host value search, each with the one byte that
+# continues it and holds no value byte, and the segment that closes it
+SEARCH_CUTS  = [(b"GET /a HTTP/1.1\r\nHost:", b" "), (b"GET /a HTTP/1.1\r\nHost", b":")]
+SEARCH_CLOSE = b"x\r\n\r\n"
+
+
+def host_search_streams(rng, lane, count=60):
+    # Each stream is parsed up to its Host value search from an idle lane.
+    # Then a new request and a one-byte piece of the search go in turn,
+    # each pair 2 records in 4 cycles. The closing segments come 6 idle
+    # cycles apart. Even flows end at the colon, odd ones ahead of it.
+    cuts = []
+    pairs = []
+    closes = []
+    for flow in range(count):
+        head, piece = SEARCH_CUTS[flow % 2]
+        seq = rng.getrandbits(32)
+        cuts.append(Segment(lane, flow, 0, seq, HINT_HTTP, head, gap=6))
+        pairs.append(Segment(lane, 100 + flow, 0, rng.getrandbits(32), HINT_HTTP, SHORT_REQUEST))
+        seq = (seq + len(head)) & 0xFFFFFFFF
+        pairs.append(Segment(lane, flow, 0, seq, HINT_HTTP, piece))
+        seq = (seq + len(piece)) & 0xFFFFFFFF
+        closes.append(Segment(lane, flow, 0, seq, HINT_HTTP, SEARCH_CLOSE, gap=6))
+    return cuts, pairs, closes
+
+
+def host_search_phases(scenario):
+    rng = scenario.random
+    scenario.op(OP_WATCHDOG, 3000)
+
+    # streams parsed up to the Host value search
+    cuts, pairs, closes = host_search_streams(rng, 0)
+    assert segment_records(scenario, cuts) == REQUEST_RECORDS * len(cuts)
+    assert record_beats(scenario, cuts) == [[2]] * len(cuts)
+    step = scenario.play(scenario.phase(cuts))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("engine", 0): 4, ("ahead", None): 2})
+
+    # pieces of the search between new requests
+    assert segment_records(scenario, pairs) == (REQUEST_RECORDS + [[]]) * len(cuts)
+    assert record_beats(scenario, pairs) == [[2], [0]] * len(cuts)
+    step = scenario.play(scenario.phase(pairs))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("engine", 0): 4, ("ahead", None): 2, ("fifo", None): 0.5})
+
+    # every Host value closed, one record each
+    assert segment_records(scenario, closes) == [[(FIELD_HTTP_HOST, b"x")]] * len(closes)
+    assert record_beats(scenario, closes) == [[1]] * len(closes)
+    step = scenario.play(scenario.phase(closes))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {("engine", 0): 2, ("ahead", None): 1})
+
+
 def open_end_phases(scenario):
     rng = scenario.random
     scenario.op(OP_WATCHDOG, 8000)
@@ -3270,6 +3323,13 @@ def open_end_phases(scenario):
     step = scenario.play(scenario.phase(hellos))
     scenario.op(OP_WAIT_IDLE)
     expect_inside(scenario, step, {("tls", 0): 6, ("engine", 0): 6})
+
+    host_search_phases(scenario)
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
+
+
+# ============================================================================
 # Run tolerance: walks that leave their segment early
 # ============================================================================
 
