@@ -524,7 +524,13 @@ Plusargs            What is driven and checked                                  
                     pairs of a new request and the one byte ``y`` that continues
                     one of those values (E at 2); 120 first segments of 52-byte
                     ClientHellos with an empty extension list on new flows, one
-                    every 7 cycles (TLS walker at 6); all inside table 1.
+                    every 7 cycles (TLS walker at 6); 60 one-beat requests cut in
+                    the Host value search (``Host:`` or ``Host``) 6 idle cycles
+                    apart, then 60 pairs of a new request and the one byte (SP or
+                    the colon) that continues one of those searches with no value
+                    byte (E at 2), and ``x`` CR LF CR LF on each of those flows 6
+                    idle cycles apart, whose Host record must arrive; all inside
+                    table 1.
                     Walk-leave part, on lane 0: 60 ClientHellos of 147 bytes one
                     every 12 cycles and 60 one every 11, each on a flow of its
                     own and cut after byte 119 into four beats and one, so that
@@ -715,6 +721,10 @@ tolerance  150 two-beat first segments of hint 2 on lane 0 that start   Fail at 
            17 03 03, each offered in the cycle after the last tlast, 3  window 91, none with a record queue held,
            walker cycles in 3 lane cycles                               records and counters correct. The walk ends at
                                                                         byte 0, before the segment is fetched to its end
+tolerance  60 pairs on lane 0 of a new one-beat request and a one-byte  Fail at bee49d3: 99 extra stall cycles in window
+           segment that continues a Host value search with no value     93, none with a record queue held, records and
+           byte (SP after ``Host:``, or the colon after ``Host``),      counters correct. Passes at 15c57b4
+           each offered in the cycle after the last ``tlast``, E at 2
 =========  ===========================================================  ================================================
 
 The model's costs for the three mixes were checked by hand against table 1.
@@ -757,6 +767,12 @@ and adds nothing. Each ClientHello start adds 3 and its four steps (bytes 43,
 44, 48 and 50) in beat 1, so 7 walker cycles in 7 lane cycles. The list ends
 at byte 52, where the loop of the interface specification, section 4.4 step
 5, reads no field, and the ClientHello gives no record.
+Each request cut in the Host value search gives the same two records, each
+piece of the search gives no record and adds nothing, and each closing
+segment gives the Host value ``x`` with its own ``seq``, decided by the CR
+in beat 0. The model's records and events were checked by hand for the first
+four streams, on fresh flow contexts, against sections 4.5 and 5.1 of the
+interface specification, and the model was left unchanged.
 
 4 Figures
 =========
@@ -1702,6 +1718,12 @@ In scratch vectors that are not committed, the same pairs take 0 extra
 stall cycles with the piece ``X-A: b`` CR LF of another header on streams
 parsed up to the request line, and the same ClientHellos take 0 at one
 every 8 cycles.
+
+The open value part also holds one-byte pieces of the Host value search with
+no value byte (SP after the colon, or the colon itself) between new
+requests. They take 99 extra stall cycles in 60 pairs on the RTL of bee49d3
+(window 93) and 0 at 15c57b4.
+
 The walk-leave part of the tolerance run (section 3) holds one more cause,
 which fails on the RTL of bee49d3. The TLS walk leaves its segment before
 the segment's last beat is fetched, by a position past the segment's end or
