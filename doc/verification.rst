@@ -701,28 +701,33 @@ tolerance  A 6,157-byte request in 12 segments of 512 bytes and one of  Fail at 
            every beat, past table 1                                     window itself, past table 1, takes 181. With
                                                                         256-byte segments the check gives 0.
                                                                         Passes at bee49d3
-tolerance  60 pairs on lane 0 of a new one-beat request and a one-byte  Fail at bee49d3: 99 extra stall cycles in window
-           segment that continues an open Host value, each offered in   90, none with a record queue held. By reading
-           the cycle after the last ``tlast``, E at 2                   of the RTL, the piece decides no record but
-                                                                        still takes a builder cycle
+tolerance  60 pairs on lane 0 of a new one-beat request and a one-byte  Fail at bee49d3 and at 15c57b4: 99 extra stall
+           segment that continues an open Host value, each offered in   cycles in window 90, none with a record queue
+           the cycle after the last ``tlast``, E at 2                   held, records and counters correct. By a trace
+                                                                        of the builder, the piece decides no record but
+                                                                        takes two builder cycles, and the scanner's head
+                                                                        follows every second cycle
 tolerance  First segments of 52-byte ClientHellos with an empty         Fail at bee49d3: 64 extra stall cycles in window
-           extension list, four steps in beat 1, one every 7 cycles on  91, none with a record queue held. By reading
-           lane 0, 120 on new flows, the TLS walker at 6                of the RTL, the walker spends a step on the
-                                                                        end test of the list
+           extension list, four steps in beat 1, one every 7 cycles on  91, none with a record queue held. By reading of
+           lane 0, 120 on new flows, the TLS walker at 6                the RTL, the walker spends a step on the end
+                                                                        test of the list. Passes at 15c57b4
 tolerance  60 ClientHellos of 147 bytes on lane 0, each on a flow of    Fail at bee49d3: 29 extra stall cycles in window
-           its own, cut into bytes 0 to 119 (4 beats) and 120 to 146    89, none with a record queue held, records and
+           its own, cut into bytes 0 to 119 (4 beats) and 120 to 146    95, none with a record queue held, records and
            (one beat), one every 12 cycles. The walk leaves the first   counters correct. By reading of the RTL, the
            segment at byte 44 for byte 126, the TLS walker at 6 and     beat window moves its fetch to the next segment
            the engine at 8                                              only once the head segment is fetched to its
                                                                         end, or at a retire whose next segment is, so
                                                                         the second segment's first beat reaches the
-                                                                        walker only after the first segment's retire
+                                                                        walker only after the first segment's retire.
+                                                                        Passes at 15c57b4
 tolerance  The same ClientHellos one every 11 cycles                    Fail at bee49d3: 88 extra stall cycles in window
-                                                                        90, none with a record queue held
+                                                                        96, none with a record queue held. Passes at
+                                                                        15c57b4
 tolerance  150 two-beat first segments of hint 2 on lane 0 that start   Fail at bee49d3: 124 extra stall cycles in
-           17 03 03, each offered in the cycle after the last tlast, 3  window 91, none with a record queue held,
+           17 03 03, each offered in the cycle after the last tlast, 3  window 97, none with a record queue held,
            walker cycles in 3 lane cycles                               records and counters correct. The walk ends at
-                                                                        byte 0, before the segment is fetched to its end
+                                                                        byte 0, before the segment is fetched to its
+                                                                        end. Passes at 15c57b4
 tolerance  60 pairs on lane 0 of a new one-beat request and a one-byte  Fail at bee49d3: 99 extra stall cycles in window
            segment that continues a Host value search with no value     93, none with a record queue held, records and
            byte (SP after ``Host:``, or the colon after ``Host``),      counters correct. Passes at 15c57b4
@@ -1702,38 +1707,46 @@ cycles), and segments of 16 beats whose every beat decides a record, whose
 lane must keep the lane rate up to the pass of table 1 and again after a run
 of cycles with ``E`` at zero (section 2.5).
 
-Two more causes were found by reading the RTL, and the open value part of
-the tolerance run holds a case for each. Both cases fail on the RTL of
-bee49d3.
+The open value part and the walk-leave part of the tolerance run (section
+3) hold four more causes. Three of them fail on the RTL of bee49d3 and pass
+at 15c57b4.
 
-* An HTTP segment that leaves the builder nothing still takes a builder
-  cycle when its last beat lies in a Host value search (a colon found, or
-  the skip or value phase of the Host header). One-byte pieces of open Host
-  values between new requests take 99 extra stall cycles in 60 pairs.
-* A ClientHello without server_name spends a step on the end test of its
+* A one-byte HTTP piece of the Host value search with no value byte (SP
+  after the colon, or the colon itself) took a builder cycle, since the
+  scanner reported a segment that leaves the builder nothing only when its
+  last beat could hold no Host value. 60 such pieces between new requests
+  took 99 extra stall cycles (window 93).
+* A ClientHello without server_name spent a step on the end test of its
   extension list (``p + 4 > e``), which table 1 does not count. ClientHellos
-  with an empty list, one every 7 cycles, take 64 extra stall cycles in 120.
-  An extension list that ends after other extensions takes the same step,
-  and no case holds that.
+  with an empty list, one every 7 cycles, took 64 extra stall cycles in 120
+  (window 91). An extension list that ends after other extensions took the
+  same step, and no committed case holds that shape.
+* The beat window moved its fetch to the next segment only once the head
+  segment was fetched to its end, so a TLS walk that leaves its segment
+  early waited 3 cycles for the next segment's first beat. ClientHellos
+  whose walk leaves a four-beat first segment at byte 44 for byte 126 took
+  29 extra stall cycles one every 12 cycles and 88 one every 11 (windows 95
+  and 96), and two-beat hint 2 segments refused at byte 0 took 124 back to
+  back (window 97). The DNS walkers share the window and were not tried in
+  these shapes.
+
+The fourth fails also at 15c57b4. A one-beat HTTP segment that continues an
+open field (method, target or Host value) and leaves it open decides no
+record, so table 1 counts nothing for it, but its bytes must join the
+field's tail in the capture store. It takes the builder two cycles (the take
+of its event and the tail), and the scanner's head follows every second
+cycle, so a request of two records with such a piece takes 6 builder cycles
+against its 4 lane cycles. 60 one-byte pieces of open Host values between
+new requests take 99 extra stall cycles (window 90), and scratch probes
+outside the bench give the same for open methods and targets and for pieces
+of up to 20 bytes. Passing the piece at the previous segment's retire would
+need a tail path of its own beside the builder's window (about 512 flops
+and 1,100 to 1,300 cells by estimate), which has not been built.
 
 In scratch vectors that are not committed, the same pairs take 0 extra
-stall cycles with the piece ``X-A: b`` CR LF of another header on streams
-parsed up to the request line, and the same ClientHellos take 0 at one
-every 8 cycles.
-
-The open value part also holds one-byte pieces of the Host value search with
-no value byte (SP after the colon, or the colon itself) between new
-requests. They take 99 extra stall cycles in 60 pairs on the RTL of bee49d3
-(window 93) and 0 at 15c57b4.
-
-The walk-leave part of the tolerance run (section 3) holds one more cause,
-which fails on the RTL of bee49d3. The TLS walk leaves its segment before
-the segment's last beat is fetched, by a position past the segment's end or
-by a walk that ends. ClientHellos whose walk leaves a four-beat first
-segment at byte 44 for byte 126 take 29 extra stall cycles one every 12
-cycles and 88 one every 11, and two-beat hint 2 segments refused at byte 0
-take 124 when offered back to back. The DNS walkers were not tried in these
-shapes.
+stall cycles on the RTL of bee49d3 with the piece ``X-A: b`` CR LF of
+another header on streams parsed up to the request line, and the same
+ClientHellos take 0 at one every 8 cycles.
 
 Reading of the RTL and probes outside the bench leave these windows inside
 table 1 that may cost a cycle that table 1 does not count, with no case in
