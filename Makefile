@@ -251,6 +251,20 @@ RESTORE_ARGS        ?=
 restore-latency-netlist:
 	scripts/restore_latency.sh $(RESTORE_NETLIST_DIR) --netlist $(RESTORE_NETLIST) -j 4 $(RESTORE_ARGS)
 
+# The HTTP scanner's RTL and its synthesized netlist in lockstep from reset
+# on free random inputs. It stands in for the part of sign-off's rtl check
+# that fails on the scanner (signoff/pending, ame_engine:rtl). The netlist is
+# read, never made, so a missing one fails the run; the bad input swaps one
+# gate of the netlist and must fail.
+LOCKSTEP_NETLIST ?= $(ENGINE_NETLIST)
+
+.PHONY: rtl-lockstep rtl-lockstep-bad-input
+rtl-lockstep:
+	scripts/rtl_lockstep.sh build/lockstep $(LOCKSTEP_NETLIST)
+
+rtl-lockstep-bad-input:
+	LOCKSTEP_CYCLES=20000 scripts/rtl_lockstep.sh build/lockstep_bad $(LOCKSTEP_NETLIST) --break
+
 # ============================================================================
 # Own simulations
 # ============================================================================

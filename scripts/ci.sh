@@ -74,6 +74,8 @@ expect_failure channels_bad_input make check-channels-bad-input
 expect_failure ir_bad_input make check-ir-bad-input
 step ir_bad_input_measured grep -qE "^FAIL (VDD|VSS) worst drop" build/ci/ir_bad_input.log
 step engine_gpl      make PLACE_QUICK=1 build/flow/ame_engine/3_gpl.odb
+step rtl_lockstep    make rtl-lockstep
+expect_failure rtl_lockstep_bad_input make rtl-lockstep-bad-input
 step no_256x64       make check-no-256x64
 step floorplan       make PLACE_QUICK=1 check-floorplan-engine-gpl
 step scan_shift      make PLACE_QUICK=1 SCAN_ODB=build/flow/ame_engine/3_gpl.odb scan-shift
