@@ -1014,6 +1014,28 @@ checked for extra stall cycles as every such window is. The run takes about
 the run plays nothing, and the script fails with ``LANE-RATE FAIL: 0 of 5
 figures``.
 
+6.5 HTTP scanner against its netlist
+------------------------------------
+
+``make rtl-lockstep`` runs ``scripts/rtl_lockstep.sh``. It builds the HTTP
+scanner's RTL and the scanner's modules of the synthesized engine netlist
+side by side in Verilator, with the project's models of the clock gate and
+the flops, and drives both alike from reset. Every input bit is free in
+every cycle, so the runs also reach states that the engine never gives, such
+as a slot count past its 9 entries. Each cycle compares the control outputs,
+and the data outputs while their valid is high, since registers without a
+reset start apart. Three runs of 500,000 cycles differ in the rate of new
+segments and of pops. The check fails on any difference, a missing netlist
+or a build error.
+
+It stands in for the part of sign-off's rtl check that fails on the
+scanner (signoff/pending, ``ame_engine:rtl``). On the netlist of run 72
+(RTL of 15c57b4) the three runs give no difference, and the same holds for
+run 71's netlist against the RTL of bee49d3. ``make rtl-lockstep-bad-input``
+turns one NAND2 of the scanner's netlist into a NOR2, and the check then
+fails within a few hundred cycles. Random inputs are no proof, and no other
+unit is run this way.
+
 7 Restore latency
 =================
 
