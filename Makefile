@@ -268,7 +268,7 @@ rtl-lockstep-bad-input:
 # ============================================================================
 # Own simulations
 # ============================================================================
-.PHONY: four-state scan-shift bench-cut-gate lane-rate
+.PHONY: four-state scan-shift bench-cut-gate lane-rate lane-promise lane-promise-bad-input
 
 # Reset simulation of the RTL from unknown flops, in Icarus
 FOUR_STATE_ARGS ?=
@@ -288,6 +288,15 @@ RATE_TEST ?= rate
 
 lane-rate:
 	RATE_TEST=$(RATE_TEST) scripts/lane_rate.sh
+
+# Run of zero backlogs after which the lane rate holds again past table 1,
+# held to PROMISE_RUN of the bench's lane driver. The bad input holds the
+# cases to a run of 8, shorter than the RTL needs, and must fail.
+lane-promise:
+	scripts/lane_promise.py --out build/lane_promise
+
+lane-promise-bad-input:
+	scripts/lane_promise.py --out build/lane_promise_bad_input --run 8
 
 # Shift through the engine's chains. The netlist is written from the placed
 # database unless SCAN_NETLIST names one.
