@@ -1036,6 +1036,79 @@ turns one NAND2 of the scanner's netlist into a NOR2, and the check then
 fails within a few hundred cycles. Random inputs are no proof, and no other
 unit is run this way.
 
+6.6 Lane rate after a pass
+--------------------------
+
+``make lane-promise`` runs ``scripts/lane_promise.py``. It measures how many
+cycles in a row with every backlog at zero the RTL needs before it keeps the
+lane rate again, once a bound of table 1 has been passed. The interface
+specification, section 3.2, promises the rate after 20 such cycles, and the
+script takes that figure from ``PROMISE_RUN`` in tb/ame_tb_lane.sv, which
+step 29 of the bench also uses. It fails when that value cannot be read.
+
+The script writes its own programs and vectors with the reference model's
+generator into build/lane_promise. It builds the bench in Verilator at 2
+jobs from the files of design.json, with ``ame_lane_promise_tb``
+(tb/ame_lane_promise_tb.sv) on top, and runs every case once. The top prints
+lane 0's handshake in every cycle with ``tvalid`` high and every record taken
+from the export. From the beats as taken and the model's costs of each
+segment, the script follows the four walker backlogs, ``E`` and the records
+ahead of the FIFO cycle by cycle. The FIFO fill is not followed, because it
+stays at zero with one lane busy and the export ready. For a run length N the
+lane rate is owed from the start and again after N zero cycles in a row,
+until a bound is passed, and any stall cycle in that time counts against N.
+The smallest N with no such stall is the figure of the case.
+
+Every case runs on lane 0 with the export ready, as the following table
+gives.
+
+================  =====  ==========================================================================
+Case              Count  Traffic
+================  =====  ==========================================================================
+``pad_T_V``       45     HTTP request with a T-byte target and an ``X-Pad`` value of V bytes,
+                         in 2048-byte segments (five fixed pairs, 40 drawn with T from 3000 to
+                         14,000 and V from 200 to 9000)
+``limit_T``       5      HTTP request whose target of 65,600 to 75,000 bytes runs past the
+                         offset limit
+``random_S``      10     HTTP request with a target of 3000 to 4500 bytes, then about 900
+                         cycles of mixed segments on 24 flows, seed S from 1 to 10
+``check_gap_G``   3      Step 29 on the fill request, with 12, 24 or 40 idle cycles ahead of
+                         its seventh segment
+``check_step_1``  1      The same with 1 half record a beat stated where the stream decides 2,
+                         so the bench must fail
+================  =====  ==========================================================================
+
+The check fails when a case needs a run longer than ``PROMISE_RUN``, when a
+traffic case never passes a bound, when a bench run fails (or
+``check_step_1`` passes), when a figure is missing or when a build fails. A
+second bench is built with ``PROMISE_RUN`` at 0 and runs the four step 29
+cases, which it prints without judging them. On it the three gap cases
+still pass with no stall cycle owed, so these streams alone do not tell a
+run of 20 from one of 0.
+
+On the RTL of 4915899 every bench run ends as expected, and the smallest run
+kept by every case is 15 cycles against the specification's 20. The figures
+by group are given in the following table.
+
+=========  =====  ==================================================================
+Cases      Count  Smallest run, cycles
+=========  =====  ==================================================================
+pad        45     5 to 15 (13 in 39 cases, 15 in pad_11748_7894 and pad_3575_1055)
+limit      5      1 to 11
+random     10     1 to 3
+check      4      1
+=========  =====  ==================================================================
+
+The first record leaves the export 20 cycles after its deciding beat in every
+traffic case and 19 cycles after it in the step 29 cases. The run takes about
+5 minutes from an empty build folder, nearly all of it in the two builds, and
+about 1.5 minutes when Verilator's objects are kept. It is not part of CI.
+``make lane-promise-bad-input`` holds the same cases to a run of 8 in
+build/lane_promise_bad_input, and the check then names the 48 cases that
+need more and fails with ``LANE-PROMISE FAIL: 48 failures, longest run needed
+15, run length 8``. Only lane 0 is driven, so a longer run with other lanes
+busy or the export held is not excluded.
+
 7 Restore latency
 =================
 

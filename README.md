@@ -127,6 +127,7 @@ Other targets:
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make restore-latency` | Restore latency of every segment, from the engine's own testbench in tb/restore |
 | `make lane-rate` | Lane cycles per one-beat segment by kind, from the bench's rate program (`RATE_TEST` names another program, which must fail) |
+| `make lane-promise`, `make lane-promise-bad-input` | Run of zero backlogs after which the RTL keeps the lane rate past table 1, held to the bench's `PROMISE_RUN` (verification plan, section 6.6); the bad input holds it to 8 and must fail |
 | `make restore-latency-netlist` | The same testbench on the final engine netlist with the kit's cell models (`RESTORE_NETLIST` names another); fails above 4 cycles |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
 | `make four-state` | Four-state reset simulation of the RTL in Icarus (verification plan, section 6.1) |
