@@ -854,7 +854,7 @@ the tests avoid the cases where another reading would give other results.
 
 Sign-off runs no four-state simulation and does not trace scan chains, so the
 project runs short simulations of its own in Icarus Verilog
-(``iverilog -g2012``), and the lane rate of section 6.4 in Verilator. Each
+(``iverilog -g2012``), and those of sections 6.4 to 6.6 in Verilator. Each
 ends with a PASS or FAIL line and exits non-zero on FAIL or when no verdict
 is printed. Each has been seen to fail on a bad input, given below.
 
