@@ -1,31 +1,35 @@
 # Labuan-AME application metadata extractor
 
 **Not signed off.** Neither level passes its whole `signoff run`, and `make
-signoff` has not run in one piece. The RTL of bee49d3 mends nine faults of
-the laid-out design, each with a bench case that failed before its mend:
-DNS and TLS name records that took bytes past `tkeep`, matches of neither
-table during a keyword-table write, a register access lost after a fabric
-reset, three causes of stalls inside the burst tolerance, event 2 of a
-first beat during a table write, one-beat HTTP segments that continue a
-parsed stream, the TLS walker's wait for a segment's second beat, a record
-slot lost at each start of a segment that fills the beat buffer, and a
-complete DNS name record lost at the offset limit. The engine of that RTL
-was laid out to GDS as a dirty pass (one detailed-route iteration, no
-repair after global route, run 71) and run through `signoff run`:
-SIGNOFF FAIL with 20 checks passed; rtl failed (the HTTP scanner's event_valid differs from the RTL while equiv and gatesim pass), and size (1.1406e+05 cells against 81,000), slack (setup -515.3 ps at SS, hold -6.6 ps at FF), electrical, routing, drc and lvs (3,434 shorts) are open (runs/index.rst, run 71). The top's RTL is unchanged, but its last layout (run 70) rests on
-run 69's engine, whose abstract is 0.432 x 0.54 um smaller, and has no
-sign-off verdict, since both of its whole runs ended before their routing
-check did. No top has been laid out or signed off on run 71's engine, and
-no ECO or metal-change script exists for any earlier layout. Open at both
-levels: the lane rate of one-beat TLS and DNS over TCP segments, 2.93 and
-2.94 lane cycles a segment against the requirements' 2 (`make lane-rate`,
-pending row lane_rate), and mixes inside the interface specification's
-tolerance that still stall (verification plan, section 9.4). Two of these,
-an open Host value continued in one-byte pieces and ClientHellos with an
-empty extension list, have cases in the tolerance run that fail on the RTL
-of bee49d3. The bench passes every other run at both levels, and coverage
-and mutants met their bars before those cases were added.
-Every miss stands in `signoff/pending` with its figure.
+signoff` has not run in one piece. The RTL of 15c57b4 mends eleven faults of
+the laid-out design and two more stall causes, each with a bench case that
+failed before its mend: DNS and TLS name records that took bytes past
+`tkeep`, matches of neither table during a keyword-table write, a register
+access lost after a fabric reset, event 2 of a first beat during a table
+write, a record slot lost at each start of a segment that fills the beat
+buffer, a complete DNS name record lost at the offset limit, and stalls
+inside the burst tolerance from one-beat HTTP segments that continue a
+parsed stream or a Host value search, the TLS walker's wait for a
+segment's second beat or for the next segment after a walk that leaves its
+segment early, and the end test of a TLS extension list. One stall cause
+is not mended: a one-beat HTTP segment that continues an open field and
+leaves it open takes the record builder two cycles that table 1 does not
+count, so the tolerance run fails in one window at both levels (99 extra
+stall cycles in 60 pairs), and with it sign-off's bench, coverage, mutants
+and gatesim checks, which need every run to pass (verification plan,
+section 9.4). Sign-off's rtl check fails on the HTTP scanner with its
+registers left without partner; `make rtl-lockstep` stands in for it and
+finds the scanner's RTL and netlist equal from reset (pending row
+`ame_engine:rtl`, a tool row). The last engine layout with a sign-off
+verdict is run 71 (RTL of bee49d3, a dirty pass: SIGNOFF FAIL, 20 checks
+passed, size, slack, electrical, routing, drc and lvs open; runs/index.rst).
+The top's RTL is unchanged, its last layout (run 70) rests on run 69's
+engine and has no sign-off verdict, and no top has been laid out on a later
+engine. No ECO or metal-change script exists for any earlier layout. Open
+at both levels besides: the lane rate of one-beat TLS and DNS over TCP
+segments, 2.93 and 2.94 lane cycles a segment against the requirements' 2
+(`make lane-rate`, pending row lane_rate). Every miss stands in
+`signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
 reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
@@ -55,14 +59,15 @@ views.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 12 of 12 runs at both levels | sign-off bench, CI run on f8c77eb | met |
-| Ingress extra stall cycles, workload | 0 | 0 | sign-off bench, CI run on f8c77eb | met |
-| Lane rate, one-beat segments (requirements: one beat a cycle plus one idle cycle a segment) | 2.00 lane cycles a segment | hint 0 2.00; TLS 2.93; DNS over TCP 2.94; TLS inside a cipher suite list 2.00 | `make lane-rate`, bee49d3 | open |
-| Export cycles per record | 2.0 | 1.994 | sign-off bench, CI run on f8c77eb | met |
-| Coverage, lines and branches | 90% | top 99.5%, 98.9%; engine 99.6%, 98.9% | sign-off coverage, CI run on f8c77eb | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 27, 17 | sign-off mutants, CI run on f8c77eb | met |
-| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on f8c77eb; run 40 | met |
-| Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on f8c77eb | met |
+| Bench on RTL | all runs pass | 11 of 12 runs at both levels; the tolerance run fails in window 90 (open HTTP field pieces, 99 extra stall cycles) | sign-off bench, CI run on d3928f5 | open |
+| Ingress extra stall cycles, workload | 0 | 0 | sign-off bench, CI run on d3928f5 | met |
+| Lane rate, one-beat segments (requirements: one beat a cycle plus one idle cycle a segment) | 2.00 lane cycles a segment | hint 0 2.00; TLS 2.93; DNS over TCP 2.94; TLS inside a cipher suite list 2.00 | `make lane-rate`, CI run on d3928f5 | open |
+| Export cycles per record | 2.0 | 1.994 | sign-off bench, CI run on d3928f5 | met |
+| Lane rate owed again after a pass of table 1 (interface specification, section 3.2) | after 20 cycles with every backlog at zero | every case keeps it after 15 | `make lane-promise`, 4915899 | met |
+| Coverage, lines and branches | 90% | not measured on 15c57b4 (the check needs every run to pass); top 99.5%, 98.9%, engine 99.6%, 98.9% on bee49d3 | sign-off coverage, CI runs on d3928f5 and f8c77eb | open |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | not judged on 15c57b4 (the check needs every run to pass); top 27, 19, engine 27, 17 on bee49d3 | sign-off mutants, CI runs on d3928f5 and f8c77eb | open |
+| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on d3928f5; run 40 | met |
+| Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on d3928f5 | met |
 | Engine cells, sign-off size count | at most 81,000 | 1.1406e+05 | run 71 sign-off, bee49d3 | open |
 | Engine cells, synthesis | 65,000 budget | 125,919 | run 71, bee49d3 | open |
 | SLVT share, engine | at most 32% | 25.9% of 137,240 cells (`make check-slvt-engine` on 6_final) | run 71, bee49d3 | met |
@@ -90,7 +95,8 @@ views.
 | Top slew, sign-off | 0.32 ns | 333 pins over at SS, worst 3.25 ns | run 70, 7b08894 | open |
 | Static IR drop, top | 1.5% a rail | 0.88% VDD, 1.03% VSS (`make check-ir-top` on 6_final, 967 mW) | run 70, 7b08894 | met |
 | Flat timing | no negative slack | setup -1,014.1 ps, hold -62.6 ps (16 failures) | runs 69 and 70, `make flat-timing` on 7b08894 | open |
-| Gate-level bench | all runs | all pass (engine: sign-off gatesim, 24 of 24) | run 71, bee49d3 | met |
+| Gate-level bench | all runs | not run on 15c57b4 (the tolerance run fails on the RTL); all pass on run 71 (engine: sign-off gatesim, 24 of 24) | run 71, bee49d3 | open |
+| HTTP scanner netlist against RTL, from reset (stands in for sign-off's rtl check) | no difference | none in 1.5 million cycles; fails on one swapped gate | `make rtl-lockstep`, CI run on d3928f5 | met |
 | Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 71 (bee49d3) and 70 (7b08894) | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
 | Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; failed rtl; open size, routing, drc, lvs, slack, electrical | run 71, bee49d3 | open |
@@ -108,12 +114,14 @@ which runs `scripts/ci.sh`: the project's own checks on their bad inputs
 the lane rate measurement,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 engine's platform copy, synthesis and stages through global placement with
-the 256x64, floorplan and scan checks, synthesis of the top, and `signoff
-run --early` on both levels. It ends with a line of passed and failed steps.
-A failing check that is listed in `signoff/pending` leaves the verdict
-OPEN, which passes. On a clean clone of f8c77eb it gave `25 passed, 0
-failed` in 40 minutes, beside run 71's final stage and sign-off run. Later
-commits change documents, run records and the text of pending rows only.
+the HTTP scanner's lockstep against the synthesized netlist and the 256x64,
+floorplan and scan checks, synthesis of the top, and `signoff run --early`
+on both levels. It ends with a line of passed and failed steps. A failing
+check that is listed in `signoff/pending` leaves the verdict OPEN, which
+passes. On a clean clone of d3928f5 it gave `27 passed, 0 failed` in 26
+minutes for the function checks and about 45 minutes in all, beside run
+72's global and detailed route. Later commits add `make lane-promise`,
+which CI does not run, and change documents only.
 
 Other targets:
 
@@ -127,6 +135,7 @@ Other targets:
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make restore-latency` | Restore latency of every segment, from the engine's own testbench in tb/restore |
 | `make lane-rate` | Lane cycles per one-beat segment by kind, from the bench's rate program (`RATE_TEST` names another program, which must fail) |
+| `make rtl-lockstep`, `make rtl-lockstep-bad-input` | The HTTP scanner's RTL and its synthesized netlist in lockstep from reset on free random inputs (verification plan, section 6.5); the bad input swaps one gate of the netlist and must fail |
 | `make lane-promise`, `make lane-promise-bad-input` | Run of zero backlogs after which the RTL keeps the lane rate past table 1, held to the bench's `PROMISE_RUN` (verification plan, section 6.6); the bad input holds it to 8 and must fail |
 | `make restore-latency-netlist` | The same testbench on the final engine netlist with the kit's cell models (`RESTORE_NETLIST` names another); fails above 4 cycles |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
