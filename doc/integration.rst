@@ -472,8 +472,12 @@ following table.
    ame_engine:drc            Markers in 14 rules that stock blocks keep on 90 of 450 windows
                              (run 71)
    ame_engine:lvs            3,434 shorts (run 71)
-   ame_engine:rtl            The HTTP scanner's event_valid differs from the RTL in sign-off's rtl
-                             check, 6 registers undecided; equiv and gatesim pass (run 71)
+   ame_engine:rtl            Sign-off's rtl check leaves the HTTP scanner's registers without
+                             partner and reports event_valid different (runs 71 and 72); make
+                             rtl-lockstep finds the scanner's RTL and netlist equal from reset
+   ame_engine:bench          The tolerance run fails in one window inside table 1: one-beat HTTP
+                             segments that continue an open field take two builder cycles
+                             (RTL of 15c57b4); coverage, mutants and gatesim wait on it
    ame_top:slack             Sign-off setup -1,014.1 ps at SS on long nets left without repair,
                              recovery -75.8 ps, hold -3.7 ps at FF (run 70)
    ame_top:electrical        Slew over 0.32 ns on 333 pins at SS, worst 3.25 ns (run 70)
@@ -488,10 +492,10 @@ following table.
    ame_top:levels            The engine's own sign-off has no pass (run 71)
    flat_timing               16 failures, WC func setup -1,014.1 ps and hold -62.6 ps (runs 69 and 70)
    tolerance_mix             29 of 1,020 burst mixes inside table 1 of the interface specification
-                             stall 1 to 4 cycles, found by probes outside the bench, and three
-                             kinds of window found by reading (verification plan, section 9.4)
+                             stall 1 to 4 cycles, found by probes outside the bench, and shapes
+                             that no committed case holds (verification plan, section 9.4)
    lane_rate                 One-beat TLS and DNS over TCP segments take 2.93 and 2.94 lane cycles
-                             a segment against the requirements' 2 (make lane-rate, bee49d3)
+                             a segment against the requirements' 2 (make lane-rate, 15c57b4)
    scan_reset_control        Test bypass of the reset synchronizers; sign-off's crossings check
                              passes on the final top (run 70), and a scan capture run on a laid-out
                              top has not run

@@ -118,9 +118,8 @@ the HTTP scanner's lockstep against the synthesized netlist and the 256x64,
 floorplan and scan checks, synthesis of the top, and `signoff run --early`
 on both levels. It ends with a line of passed and failed steps. A failing
 check that is listed in `signoff/pending` leaves the verdict OPEN, which
-passes. On a clean clone of d3928f5 it gave `27 passed, 0 failed` in 26
-minutes for the function checks and about 45 minutes in all, beside run
-72's global and detailed route. Later commits add `make lane-promise`,
+passes. On a clean clone of d3928f5 it gave `27 passed, 0 failed` in 31
+minutes, beside run 72's global and detailed route. Later commits add `make lane-promise`,
 which CI does not run, and change documents only.
 
 Other targets:
