@@ -49,9 +49,11 @@ module ame_beat_buffer
   output logic [BEAT_SLOTS-1:0]                build_held,
   output logic [BEAT_SLOTS-1:0][5:0]           build_slot_index,
   input  logic [BEAT_SLOTS-1:0]                build_free,
+  input  logic                                 build_take,
 
-  // HTTP segment finished with nothing for the builder
+  // HTTP segment finished with nothing for the builder, or with a tail alone
   input  logic                                 empty_valid,
+  input  logic                                 empty_tail,
   input  logic [SEGMENT_BITS-1:0]              empty_segment
 );
 
@@ -66,6 +68,8 @@ module ame_beat_buffer
   logic [BEAT_SLOTS-1:0]   select;
   logic [BEAT_SLOTS-1:0]   write_select;
   logic [BEAT_SLOTS-1:0]   written;
+  logic [BEAT_SLOTS-1:0]   build_hit;
+  logic [BEAT_SLOTS-1:0]   build_lent;
 
   assign occupied = unit_need | build_need;
 
@@ -283,26 +287,34 @@ module ame_beat_buffer
     end
   end
 
+  // The beat of a segment with a tail alone is lent to the builder once,
+  // after the builder has passed the segment, so it is kept out of the
+  // builder's held slots and only the lending read frees it.
   always_ff @(posedge clk) begin
     if (rst) begin
       unit_need  <= '0;
       build_need <= '0;
+      build_lent <= '0;
     end else begin
       for (int s = 0; s < BEAT_SLOTS; s++) begin
         if (written[s]) begin
           unit_need[s]  <= write_unit;
           build_need[s] <= write_build;
+          build_lent[s] <= 1'b0;
         end else begin
           unit_need[s]  <= unit_need[s] && !unit_clear[s];
-          build_need[s] <= build_need[s] && !build_clear[s] && !build_released[s]
-                        && !(empty_valid && slot_segment[s] == empty_segment);
+          build_need[s] <= build_need[s] && !build_clear[s] && !build_released[s] && !(build_take && build_hit[s])
+                        && !(empty_valid && !empty_tail && slot_segment[s] == empty_segment);
+          if (empty_valid && empty_tail && slot_segment[s] == empty_segment) begin
+            build_lent[s] <= 1'b1;
+          end
         end
       end
     end
   end
 
   for (genvar s = 0; s < BEAT_SLOTS; s++) begin : g_held
-    assign build_held[s]       = build_need[s] && slot_segment[s] == build_segment;
+    assign build_held[s]       = build_need[s] && !build_lent[s] && slot_segment[s] == build_segment;
     assign build_slot_index[s] = slot_index[s];
   end
 
@@ -475,8 +487,6 @@ module ame_beat_buffer
   // The builder registers its segment and beat index, and each slot compares
   // its tag with them. The builder takes the data alone and checks the beat
   // through build_present, so the tags are left at zero.
-  logic [BEAT_SLOTS-1:0] build_hit;
-
   always_comb begin
     for (int s = 0; s < BEAT_SLOTS; s++) begin
       build_hit[s] = occupied[s] && slot_segment[s] == build_segment && slot_index[s] == build_index;
@@ -503,5 +513,8 @@ module ame_beat_buffer
 
   empty_after_write : assert property (@(posedge clk) disable iff (rst)
     !(empty_valid && write_valid && write_segment == empty_segment));
+
+  lent_present : assert property (@(posedge clk) disable iff (rst)
+    !build_take || |(build_hit & build_lent));
 
 endmodule

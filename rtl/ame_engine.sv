@@ -144,6 +144,7 @@ module ame_engine
   logic [UNITS-1:0][SEGMENT_BITS-1:0]   state_segment;
   logic [UNITS-1:0][STATE_BITS-1:0]     state_value;
   logic                                 empty_valid;
+  logic                                 empty_tail;
   logic [SEGMENT_BITS-1:0]              empty_segment;
   logic [SEGMENT_BITS-1:0]              build_segment;
   logic [SEGMENT_BITS-1:0]              port_segment;
@@ -158,6 +159,11 @@ module ame_engine
   logic                                 build_next_udp;
   logic [7:0]                           build_next_flow;
   logic                                 build_skip;
+  logic                                 build_piece_here;
+  logic                                 build_piece_skip;
+  logic [7:0]                           build_piece_flow;
+  logic [4:0]                           build_piece_length;
+  logic                                 build_take;
   logic                                 retire_valid;
   logic                                 capture_select;
   logic                                 capture_write;
@@ -214,6 +220,7 @@ module ame_engine
     .state_segment        (state_segment),
     .state_value          (state_value),
     .empty_valid          (empty_valid),
+    .empty_tail           (empty_tail),
     .empty_segment        (empty_segment),
     .build_segment        (build_segment),
     .build_target         (target_segment),
@@ -227,6 +234,10 @@ module ame_engine
     .build_next_udp       (build_next_udp),
     .build_next_flow      (build_next_flow),
     .build_skip           (build_skip),
+    .build_piece_here     (build_piece_here),
+    .build_piece_skip     (build_piece_skip),
+    .build_piece_flow     (build_piece_flow),
+    .build_piece_length   (build_piece_length),
     .retire_valid         (retire_valid)
   );
 
@@ -357,7 +368,9 @@ module ame_engine
     .build_held       (build_held),
     .build_slot_index (build_slot_index),
     .build_free       (build_free),
+    .build_take       (build_take),
     .empty_valid      (empty_valid),
+    .empty_tail       (empty_tail),
     .empty_segment    (empty_segment)
   );
 
@@ -480,6 +493,7 @@ module ame_engine
     .event_next_valid (event_next_valid[UNIT_HTTP]),
     .event_next_beat  (event_next_beat[UNIT_HTTP]),
     .empty_valid      (empty_valid),
+    .empty_tail       (empty_tail),
     .empty_segment    (empty_segment),
     .progress_valid   (progress_valid[UNIT_HTTP]),
     .progress_segment (progress_segment[UNIT_HTTP]),
@@ -513,6 +527,10 @@ module ame_engine
     .next_flow            (build_next_flow),
     .skip                 (build_skip),
     .retire_valid         (retire_valid),
+    .piece_here           (build_piece_here),
+    .piece_skip           (build_piece_skip),
+    .piece_skip_flow      (build_piece_flow),
+    .piece_skip_length    (build_piece_length),
     .capture_select       (capture_select),
     .capture_write        (capture_write),
     .capture_address      (capture_address),
@@ -532,6 +550,7 @@ module ame_engine
     .slot_held            (build_held),
     .slot_index           (build_slot_index),
     .free_mask            (build_free),
+    .read_take            (build_take),
     .rec_tdata            (rec_tdata),
     .rec_tlast            (rec_tlast),
     .rec_tvalid           (rec_tvalid),

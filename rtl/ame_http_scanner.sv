@@ -44,8 +44,9 @@ module ame_http_scanner
   output logic                    event_next_valid,
   output logic [6:0]              event_next_beat,
 
-  // segment finished with nothing for the builder
+  // segment finished with nothing for the builder, or with a tail alone
   output logic                    empty_valid,
+  output logic                    empty_tail,
   output logic [SEGMENT_BITS-1:0] empty_segment,
 
   // progress
@@ -1189,6 +1190,7 @@ module ame_http_scanner
   logic [SLOTS_BITS:0]     held_popped;
   logic [SLOTS_BITS:0]     held_passed;
   logic [SLOTS-1:0]        ends_empty;
+  logic [SLOTS-1:0]        ends_tail;
 
   assign value_host = start_found || value_entry == PHASE_VALUE;
 
@@ -1213,11 +1215,31 @@ module ame_http_scanner
                         && !(slot_f0_open[e] || slot_f0_close[e] || slot_f0_bad[e] || slot_f1_open[e]
                              || slot_f1_close[e] || slot_f2_open[e] || slot_f2_close[e] || slot_cut[e]);
 
+    // A one-beat segment that continues an open field and leaves it open
+    // with 32 carried bytes or fewer holds no record, only the field's new
+    // tail. It gives the builder no event either, and the builder writes
+    // the tail as it passes the segment.
+    logic carry_fits;
+    logic f0_alone;
+    logic f1_alone;
+    logic f2_alone;
+
+    assign carry_fits = slot_prior[e][4:0] != 5'd0 && {2'b00, slot_prior[e][4:0]} + {1'b0, value_count} <= 7'd32;
+    assign f0_alone   = slot_f0_open[e] && slot_f0_carried[e] && !slot_f0_close[e]
+                     && !slot_f1_open[e] && !slot_f1_close[e] && !f2_open && !f2_close;
+    assign f1_alone   = slot_f1_open[e] && slot_f1_carried[e] && !slot_f1_close[e]
+                     && !slot_f0_open[e] && !slot_f0_close[e] && !f2_open && !f2_close;
+    assign f2_alone   = f2_open && f2_carried && !f2_close
+                     && !slot_f0_open[e] && !slot_f0_close[e] && !slot_f1_open[e] && !slot_f1_close[e];
+
+    assign ends_tail[e] = value_write && value_first && value_last && !value_stop && carry_fits
+                       && !slot_mode[e] && !slot_cut[e] && !slot_f0_bad[e] && (f0_alone || f1_alone || f2_alone);
+
     always_ff @(posedge clk) begin
       if (allocate) begin
         slot_empty[e] <= 1'b0;
       end else if (value_write) begin
-        slot_empty[e] <= ends_empty[e];
+        slot_empty[e] <= ends_empty[e] || ends_tail[e];
       end
     end
 
@@ -1354,13 +1376,15 @@ module ame_http_scanner
 
   // A segment that ends with no field event is reported to the ingress and
   // the beat buffer, which take it for one without a unit. Its slot never
-  // shows a head.
+  // shows a head. The tail flag keeps the beat of a tail alone for the
+  // builder.
   always_ff @(posedge clk) begin
     if (rst) begin
       empty_valid <= 1'b0;
     end else begin
-      empty_valid <= |ends_empty;
+      empty_valid <= |ends_empty || |ends_tail;
     end
+    empty_tail    <= |ends_tail;
     empty_segment <= value_segment;
   end
 

@@ -70,8 +70,9 @@ module ame_ingress
   input  logic [UNITS-1:0][SEGMENT_BITS-1:0]   state_segment,
   input  logic [UNITS-1:0][STATE_BITS-1:0]     state_value,
 
-  // HTTP segment finished with nothing for the builder
+  // HTTP segment finished with nothing for the builder, or with a tail alone
   input  logic                                 empty_valid,
+  input  logic                                 empty_tail,
   input  logic [SEGMENT_BITS-1:0]              empty_segment,
 
   // record builder
@@ -87,6 +88,10 @@ module ame_ingress
   output logic                                 build_next_udp,
   output logic [7:0]                           build_next_flow,
   output logic                                 build_skip,
+  output logic                                 build_piece_here,
+  output logic                                 build_piece_skip,
+  output logic [7:0]                           build_piece_flow,
+  output logic [4:0]                           build_piece_length,
   input  logic                                 retire_valid
 );
 
@@ -938,6 +943,8 @@ module ame_ingress
   entry_set_t               later_select;
   entry_set_t               entry_plain;
   entry_set_t               entry_empty;
+  entry_set_t               entry_piece;
+  logic                     piece_built;
   logic                     empty_new;
   logic [SEGMENT_BITS-1:0]  empty_index;
   logic                     skip_found;
@@ -969,13 +976,16 @@ module ame_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_empty <= '0;
+      entry_piece <= '0;
       empty_new   <= 1'b0;
     end else begin
       if (allocate) begin
         entry_empty[tail] <= 1'b0;
+        entry_piece[tail] <= 1'b0;
       end
       if (empty_valid) begin
         entry_empty[empty_segment] <= 1'b1;
+        entry_piece[empty_segment] <= empty_tail;
       end
       empty_new <= empty_valid;
     end
@@ -994,8 +1004,25 @@ module ame_ingress
     end
   end
 
-  assign skip_found = |(after_select & entry_plain) && !(|(head_select & (after_select | beyond_select)));
-  assign skip       = skip_held && !moved;
+  // The builder writes the tail of one passed segment at a time, so a
+  // segment with a tail alone is not skipped behind another one.
+  assign piece_built = |(build_select & entry_piece);
+  assign skip_found  = |(after_select & entry_plain & ~(entry_piece & {SEGMENT_SLOTS{piece_built}}))
+                    && !(|(head_select & (after_select | beyond_select)));
+  assign skip        = skip_held && !moved;
+
+  // the passed segment with a tail alone
+  always_comb begin
+    build_piece_flow   = '0;
+    build_piece_length = '0;
+    for (int e = 0; e < SEGMENT_SLOTS; e++) begin
+      build_piece_flow   = build_piece_flow | (after_select[e] ? entry_flow[e] : '0);
+      build_piece_length = build_piece_length | (after_select[e] ? entry_length[e][4:0] : '0);
+    end
+  end
+
+  assign build_piece_here = piece_built;
+  assign build_piece_skip = skip && |(after_select & entry_piece);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -24,6 +24,12 @@ module ame_record_builder
   input  logic                                skip,
   output logic                                retire_valid,
 
+  // passed segment with a tail alone
+  input  logic                                piece_here,
+  input  logic                                piece_skip,
+  input  logic [7:0]                          piece_skip_flow,
+  input  logic [4:0]                          piece_skip_length,
+
   // capture store, the open field's bytes at the end of a segment
   output logic                                capture_select,
   output logic                                capture_write,
@@ -48,6 +54,7 @@ module ame_record_builder
   input  logic [BEAT_SLOTS-1:0]               slot_held,
   input  logic [BEAT_SLOTS-1:0][5:0]          slot_index,
   output logic [BEAT_SLOTS-1:0]               free_mask,
+  output logic                                read_take,
 
   // record port
   output logic [191:0]                        rec_tdata,
@@ -305,6 +312,24 @@ module ame_record_builder
   assign kept_passed   = signed'({2'b00, taken_passed}) > wanted_beat;
   assign unit_passed   = signed'({2'b00, progress_now}) > wanted_beat;
 
+  // tail of a passed segment
+  logic                    piece_pass;
+  logic                    piece_busy;
+  logic                    piece_ask;
+  logic                    piece_lent;
+  logic                    piece_read;
+  logic                    piece_asked;
+  logic                    piece_word_ready;
+  logic                    piece_beat_ready;
+  logic                    piece_go;
+  logic                    piece_go_next;
+  logic                    piece_stale;
+  logic [7:0]              piece_flow;
+  logic [4:0]              piece_shift;
+  logic [SEGMENT_BITS-1:0] piece_segment;
+  logic [255:0]            piece_word;
+  logic [255:0]            piece_beat;
+
   // ==========================================================================
   // Next record or carried tail
   // ==========================================================================
@@ -324,7 +349,7 @@ module ame_record_builder
   assign tail_position = length_span - 14'sd32;
   assign tail_beat     = 7'(tail_position >>> 5);
   assign tail_high     = view.length[4:0] != 5'd0;
-  assign can_retire    = view.received && (view.udp || view.finished);
+  assign can_retire    = view.received && (view.udp || view.finished) && !piece_busy;
 
   // ==========================================================================
   // Window of two beats, the low one possibly the carried bytes
@@ -365,6 +390,7 @@ module ame_record_builder
 
   (* keep *) logic [WINDOW_GROUPS-1:0]      high_slot;
   (* keep *) logic [WINDOW_GROUPS-1:0][2:0] low_pick;
+  (* keep *) logic [WINDOW_GROUPS-1:0]      group_piece;
 
   // beats of the three operations against the window
   logic [6:0] start_beat;
@@ -404,7 +430,7 @@ module ame_record_builder
   logic issue_ready;
   logic tail_issue_ready;
 
-  assign issue_ready      = ready && low_at_position && queue_room && !tail_kept && shift == position[4:0];
+  assign issue_ready      = ready && low_at_position && queue_room && !tail_kept && !piece_go && shift == position[4:0];
   assign tail_issue_ready = ready && tail_ready && can_retire && !tail_kept && shift == tail_position[4:0];
 
   // A record that leaves only a tail behind it in a finished segment issues
@@ -539,7 +565,7 @@ module ame_record_builder
       fetch_chosen = fetch_position;
     end
 
-    fetch_go         = ready && field_active && !issue_record && !issue_tail;
+    fetch_go         = ready && field_active && !issue_record && !issue_tail && !(tail_here && (piece_go || piece_stale));
     wanted           = fetch_chosen.wanted;
     wanted_next      = fetch_chosen.wanted_next;
     wanted_carried   = fetch_chosen.carried;
@@ -573,7 +599,8 @@ module ame_record_builder
     logic tail_group;
 
     assign tail_group = group_tail_kept[g] && view.valid && !view.udp && view.flow == capture_flow;
-    assign carried_next[LOW +: GROUP_BITS] = tail_group ? aligned[LOW +: GROUP_BITS] : capture_read[LOW +: GROUP_BITS];
+    assign carried_next[LOW +: GROUP_BITS] = (tail_group || group_piece[g]) ? aligned[LOW +: GROUP_BITS]
+                                                                          : capture_read[LOW +: GROUP_BITS];
   end
 
   // The buffer port is read with an index registered in the previous
@@ -602,7 +629,7 @@ module ame_record_builder
 
   assign head_beat      = event_now.cont ? 7'd0 : {1'b0, event_now.start[10:5]};
   assign position_later = position_beat + 7'd2;
-  assign beat_here      = read_present && requested == fetch_index;
+  assign beat_here      = read_present && !piece_lent && requested == fetch_index;
 
   always_comb begin
     if (event_here) begin
@@ -649,10 +676,21 @@ module ame_record_builder
     .chosen (request_next)
   );
 
+  // The port lends its next cycle to a passed segment's beat 0.
+  logic [5:0] port_index_next;
+
+  ame_late_pick #(
+    .WIDTH (6)
+  ) u_port_index_select (
+    .choice ({piece_ask ? 6'd0 : restart_beat[5:0], piece_ask ? 6'd0 : request[5:0]}),
+    .select (retire_now),
+    .chosen (port_index_next)
+  );
+
   (* keep *)
   always_ff @(posedge clk) begin
     requested  <= request_next;
-    port_index <= request_next[5:0];
+    port_index <= port_index_next;
   end
 
   assign read_index = port_index;
@@ -705,7 +743,7 @@ module ame_record_builder
   assign low_carried = low_pick[0][2];
   assign high_next   = high_slot[0] ^ (low_from_high || tail_swap);
 
-  assign tail_load_fits = tail_high && high_at_tail && low_carried && requested == tail_next;
+  assign tail_load_fits = tail_high && high_at_tail && low_carried && !piece_lent && requested == tail_next;
 
   always_comb begin
     if (low_from_high || low_from_buffer || tail_swap) begin
@@ -731,13 +769,20 @@ module ame_record_builder
     end
   end
 
+  // A passed segment's tail takes the aligner from its own registers.
   for (genvar g = 0; g < WINDOW_GROUPS; g++) begin : g_group
     localparam int LOW = GROUP_BITS * g;
 
-    assign high_data[LOW +: GROUP_BITS] = pair_data[high_slot[g]][LOW +: GROUP_BITS];
-    assign low_data[LOW +: GROUP_BITS]  = ({GROUP_BITS{low_pick[g][0]}} & pair_data[0][LOW +: GROUP_BITS])
-                                        | ({GROUP_BITS{low_pick[g][1]}} & pair_data[1][LOW +: GROUP_BITS])
-                                        | ({GROUP_BITS{low_pick[g][2]}} & carried_data[LOW +: GROUP_BITS]);
+    logic [2:0] low_own;
+
+    assign low_own = group_piece[g] ? 3'b000 : low_pick[g];
+
+    assign high_data[LOW +: GROUP_BITS] = group_piece[g] ? piece_beat[LOW +: GROUP_BITS]
+                                                         : pair_data[high_slot[g]][LOW +: GROUP_BITS];
+    assign low_data[LOW +: GROUP_BITS]  = ({GROUP_BITS{low_own[0]}} & pair_data[0][LOW +: GROUP_BITS])
+                                        | ({GROUP_BITS{low_own[1]}} & pair_data[1][LOW +: GROUP_BITS])
+                                        | ({GROUP_BITS{low_own[2]}} & carried_data[LOW +: GROUP_BITS])
+                                        | ({GROUP_BITS{group_piece[g]}} & piece_word[LOW +: GROUP_BITS]);
   end
 
   // window tags, the retire at the last gate
@@ -795,7 +840,7 @@ module ame_record_builder
   ame_aligner u_aligner (
     .low_beat  (low_data),
     .high_beat (high_data),
-    .shift     (shift),
+    .shift     (piece_go ? piece_shift : shift),
     .aligned   (aligned)
   );
 
@@ -1073,15 +1118,19 @@ module ame_record_builder
   logic       current_read;
   logic       next_read;
   logic       same_flow_tail;
+  logic       same_flow_piece;
+  logic       piece_forward;
 
   // The window keeps the last tail until it takes a beat, so a later
-  // segment of that flow takes the tail from the window.
-  assign capture_write  = capture_pending;
-  assign current_read   = !capture_pending && prefetch_pending && view.valid && !view.udp;
-  assign next_read      = !capture_pending && !prefetch_pending && next_valid && !next_udp;
-  assign same_flow_tail = tail_out && next_flow == view.flow;
+  // segment of that flow takes the tail from the window. A read of a
+  // passed segment's flow waits until its tail is written.
+  assign capture_write   = capture_pending || piece_go;
+  assign current_read    = !capture_pending && prefetch_pending && view.valid && !view.udp && !piece_busy;
+  assign next_read       = !capture_pending && !prefetch_pending && next_valid && !next_udp && !piece_read && !piece_go;
+  assign same_flow_tail  = tail_out && next_flow == view.flow;
+  assign same_flow_piece = (piece_here || piece_skip) && next_flow == (piece_here ? view.flow : piece_skip_flow);
   assign tail_here      = tail_kept && view.valid && !view.udp && view.flow == capture_flow;
-  assign forward        = tail_here && !load_low && !low_valid;
+  assign forward        = tail_here && !load_low && !low_valid && !piece_go && !piece_stale;
   assign preload        = carried_valid && !load_low && !low_valid && !forward && !tail_kept;
 
   // a kept tail holds its offset
@@ -1101,15 +1150,15 @@ module ame_record_builder
       capture_pending <= tail_out && !view.udp;
       if (tail_out && !view.udp) begin
         tail_kept <= 1'b1;
-      end else if (load_low || load_high || forward) begin
+      end else if (load_low || load_high || forward || (piece_go && piece_flow == capture_flow)) begin
         tail_kept <= 1'b0;
       end
       if (retire_port) begin
-        prefetch_pending <= !(next_valid && (next_read || same_flow_tail || next_udp));
-        carried_valid    <= next_read && !same_flow_tail;
+        prefetch_pending <= same_flow_piece || !(next_valid && (next_read || same_flow_tail || next_udp));
+        carried_valid    <= next_read && !same_flow_tail && !same_flow_piece;
       end else begin
-        carried_valid <= current_read;
-        if (current_read) begin
+        carried_valid <= current_read || piece_forward;
+        if (current_read || piece_forward) begin
           prefetch_pending <= 1'b0;
         end else if (carried_wanted) begin
           prefetch_pending <= 1'b1;
@@ -1131,25 +1180,113 @@ module ame_record_builder
         group_tail_kept[g] <= 1'b0;
       end else if (tail_out && !view.udp) begin
         group_tail_kept[g] <= 1'b1;
-      end else if (load_low || load_high || forward) begin
+      end else if (load_low || load_high || forward || (piece_go && piece_flow == capture_flow)) begin
         group_tail_kept[g] <= 1'b0;
       end
     end
   end
 
   // A read whose segment is not yet known, or is a UDP query, is not used.
-  assign capture_select  = capture_pending || prefetch_pending || (next_valid && !next_udp);
+  assign capture_select  = capture_pending || piece_go || piece_read || prefetch_pending || (next_valid && !next_udp);
   assign capture_data    = aligned;
 
   // the address is picked by registers only
   always_comb begin
     if (capture_pending) begin
       capture_address = capture_flow;
+    end else if (piece_go || piece_read) begin
+      capture_address = piece_flow;
     end else if (prefetch_pending) begin
       capture_address = view.flow;
     end else begin
       capture_address = next_flow;
     end
+  end
+
+  // ==========================================================================
+  // Tail of a passed segment
+  // ==========================================================================
+  // A one-beat segment that continues an open field and leaves it open
+  // with no record is passed at the retire before it, or retired at once
+  // when it is in build. Its new tail is the aligner's output over the
+  // flow's capture word and the segment's beat, shifted by its length, and
+  // is written in a cycle of its own without a record or a window tail.
+  // The word is read once the store holds the flow's last tail, and the
+  // beat is read through the builder port in a cycle lent to it. No
+  // segment retires until the tail is written, so no other tail and no
+  // read of the flow comes in between. A segment in build of the same flow
+  // takes the new tail as its carried bytes, in place of a store read.
+  assign piece_pass    = retire_port && (piece_here || piece_skip);
+  assign piece_read    = piece_busy && !piece_asked && !piece_word_ready && !capture_pending && !piece_go;
+  assign piece_stale   = piece_busy && piece_flow == capture_flow;
+  assign piece_go_next = piece_busy && !piece_go && (piece_word_ready || piece_asked) && (piece_beat_ready || piece_lent);
+  assign piece_forward = piece_go_next && view.valid && !view.udp && view.flow == piece_flow;
+  assign read_take     = piece_lent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      piece_busy       <= 1'b0;
+      piece_ask        <= 1'b0;
+      piece_lent       <= 1'b0;
+      piece_asked      <= 1'b0;
+      piece_word_ready <= 1'b0;
+      piece_beat_ready <= 1'b0;
+      piece_go         <= 1'b0;
+    end else begin
+      piece_busy       <= piece_pass || (piece_busy && !piece_go);
+      piece_ask        <= piece_pass;
+      piece_lent       <= piece_ask;
+      piece_asked      <= piece_read;
+      piece_word_ready <= !piece_go && (piece_word_ready || piece_asked);
+      piece_beat_ready <= !piece_go && (piece_beat_ready || piece_lent);
+      piece_go         <= piece_go_next;
+    end
+  end
+
+  // copies of the tail's flag for the aligner's groups
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < WINDOW_GROUPS; g++) begin
+      if (rst) begin
+        group_piece[g] <= 1'b0;
+      end else begin
+        group_piece[g] <= piece_go_next;
+      end
+    end
+  end
+
+  // the segment's flow, length and entry, held from its pass
+  always_ff @(posedge clk) begin
+    if (!piece_busy) begin
+      piece_flow    <= piece_here ? view.flow : piece_skip_flow;
+      piece_shift   <= piece_here ? view.length[4:0] : piece_skip_length;
+      piece_segment <= piece_here ? build_segment : segment_after;
+    end
+  end
+
+  logic piece_word_clk;
+  logic piece_beat_clk;
+
+  ame_clock_gate u_piece_word_gate (
+    .clk       (clk),
+    .enable    (piece_asked),
+    .scan_en   (scan_en),
+    .gated_clk (piece_word_clk)
+  );
+
+  ame_clock_gate u_piece_beat_gate (
+    .clk       (clk),
+    .enable    (piece_lent),
+    .scan_en   (scan_en),
+    .gated_clk (piece_beat_clk)
+  );
+
+  always_ff @(posedge piece_word_clk) begin
+    piece_word <= capture_read;
+  end
+
+  always_ff @(posedge piece_beat_clk) begin
+    piece_beat <= read_beat.data;
   end
 
   // A beat of the segment is released when it lies below the first byte
@@ -1529,10 +1666,25 @@ module ame_record_builder
     .chosen (segment_chosen)
   );
 
+  // The port's copy names a passed segment in the cycle before its lent read.
+  logic [1:0][SEGMENT_BITS-1:0] port_choice;
+  logic [SEGMENT_BITS-1:0]      port_chosen;
+
+  assign port_choice[0] = rst ? '0 : (piece_ask ? piece_segment : build_segment);
+  assign port_choice[1] = rst ? '0 : (piece_ask ? piece_segment : target_segment);
+
+  ame_late_pick #(
+    .WIDTH (SEGMENT_BITS)
+  ) u_port_select (
+    .choice (port_choice),
+    .select (retire_port),
+    .chosen (port_chosen)
+  );
+
   (* keep *)
   always_ff @(posedge clk) begin
     build_segment <= segment_chosen;
-    port_segment  <= segment_chosen;
+    port_segment  <= port_chosen;
   end
 
   // The segment that a retire moves to is a register, the one after this
@@ -1677,5 +1829,8 @@ module ame_record_builder
 
   open_on_open : assert property (@(posedge clk) disable iff (rst)
     !(take && event_now.open && active && !closed));
+
+  piece_alone : assert property (@(posedge clk) disable iff (rst)
+    !(piece_go && (capture_pending || issue_record)) && !(piece_pass && piece_here && piece_skip));
 
 endmodule
