@@ -151,8 +151,13 @@ event. The test takes the value stage's start search but not its close
 search, because a close or a cut needs an open value. A piece of the Host
 value search that holds no value byte, such as a run of SP or a Host header
 that ends at its colon, therefore gives the builder nothing. A piece inside
-an open Host value is an event, because the builder carries its bytes to the
-capture store. The head never shows an empty slot. The read pointer passes it,
+an open field is an event, because the builder carries its bytes to the
+capture store, except a tail alone. That is a one-beat segment that
+continues an open method, target or Host value and leaves it open, with the
+field's carried bytes and its own 32 or fewer, so that it holds no record.
+Its slot is marked empty as well, and the report flags it, so that the beat
+buffer keeps its beat for the builder's tail write (section 2.7). The head
+never shows an empty slot. The read pointer passes it,
 and the last pop of the slot ahead passes both slots when the one behind is
 already empty, so the next head is not delayed by the empty slot. The builder
 frees beats by the scanner's progress while no event is at its head, so
@@ -361,7 +366,9 @@ valid for one cycle after a read only, so the word is taken into the
 window's carried register as low beat -1, unless the window still keeps a
 tail. A next segment of the same flow as the tail takes the tail from the
 window instead, since its read came before the write. A segment that wants
-beat -1 without it reads its flow again.
+beat -1 without it reads its flow again. The tail of a segment passed as a
+tail alone is written in a cycle of its own after the passing retire
+(section 2.7).
 
 2.6 Beat buffer and walkers
 ---------------------------
@@ -420,7 +427,8 @@ The need bits are cleared as the following table gives.
                  (review, section 5, finding E5)
    Builder       The builder's free mask, registered in the buffer, releases the beat in the
                  cycle after the builder's decision, or a walker declares that the beat
-                 holds no field byte
+                 holds no field byte. The beat of a tail alone is kept out of the free
+                 mask's held slots and is freed by the builder's lent read of it
    ============  ==========================================================================
 
 Each walker keeps a window of two beats and no other copy of a beat. A walker
@@ -740,6 +748,40 @@ scanner's next slot can show a head. The beat buffer clears the builder need
 bits of the entry's beats at the report. A one-beat HTTP request with two
 records and a one-beat segment that continues a parsed stream in turn thus
 take the builder 4 cycles a pair, the lane's rate.
+
+A segment that the scanner reports as a tail alone (section 2.1) is passed
+over in the same way, skipped at the retire before it or retired at once
+while it is in build, and its tail is written afterwards in cycles that need
+no take or record. The new tail is the aligner's output over the flow's
+capture word as the low beat and the segment's beat as the high one, shifted
+by the segment's length. The word and the beat are held in two registers of
+their own, each behind a clock gate enabled from a registered flag, and each
+aligner input group selects them by a registered copy of the write flag. The
+window's registers and clock gates are therefore left as they were, and the
+retire gains only the picks of the port's tag registers. The cycles after
+the passing retire R are used as follows.
+
+* R+1: the capture store reads the flow's word, or a cycle later when the
+  window's tail of the retire is written in R+1. The port's tag registers
+  are loaded with the segment's entry and beat 0.
+* R+2: the word is registered. The port lends this cycle to the segment's
+  beat, which is registered and freed, and the builder's own loads from the
+  port wait a cycle.
+* R+3: the aligner forms the tail from the two registers and the capture
+  store writes it. No record issues and no kept tail is moved in this cycle.
+
+No segment retires while a tail is pending, so no other tail is written and
+no later segment reads the flow before the write. A read of the flow made at
+the passing retire for the next segment is dropped, and the kept tail of the
+flow in the window is given up at the write. A segment of the flow in build
+takes the new tail from the aligner as its carried bytes in the write cycle,
+as it would take a store read. A one-beat HTTP request with two records and
+a tail alone in turn thus take the builder 4 cycles a pair, the lane's rate,
+because R+2 falls on the next request's first record, which needs no port
+read, and R+3 on the take of its target. With the piece's event taken
+instead, the pair took 6 builder cycles and the lane stalled. The ingress
+does not skip a tail alone behind another one in build, so two in a row take
+the builder about as many cycles as two one-beat segments with events.
 
 The view, the terms that start the cycle, the field state, the window's
 tags, the builder port's index, the segment registers and the free mask are
