@@ -1191,6 +1191,8 @@ module ame_http_scanner
   logic [SLOTS_BITS:0]     held_passed;
   logic [SLOTS-1:0]        ends_empty;
   logic [SLOTS-1:0]        ends_tail;
+  logic [4:0]              value_carry;
+  logic                    carry_fits;
 
   assign value_host = start_found || value_entry == PHASE_VALUE;
 
@@ -1219,12 +1221,10 @@ module ame_http_scanner
     // with 32 carried bytes or fewer holds no record, only the field's new
     // tail. It gives the builder no event either, and the builder writes
     // the tail as it passes the segment.
-    logic carry_fits;
     logic f0_alone;
     logic f1_alone;
     logic f2_alone;
 
-    assign carry_fits = slot_prior[e][4:0] != 5'd0 && {2'b00, slot_prior[e][4:0]} + {1'b0, value_count} <= 7'd32;
     assign f0_alone   = slot_f0_open[e] && slot_f0_carried[e] && !slot_f0_close[e]
                      && !slot_f1_open[e] && !slot_f1_close[e] && !f2_open && !f2_close;
     assign f1_alone   = slot_f1_open[e] && slot_f1_carried[e] && !slot_f1_close[e]
@@ -1363,6 +1363,18 @@ module ame_http_scanner
     assign slot_place2[e] = place2;
     assign slot_place3[e] = place3;
   end
+
+  // carried bytes of the value stage's slot and the beat's, 32 or fewer
+  always_comb begin
+    value_carry = '0;
+    for (int e = 0; e < SLOTS; e++) begin
+      if (value_slot == SLOTS_BITS'(e)) begin
+        value_carry = value_carry | slot_prior[e][4:0];
+      end
+    end
+  end
+
+  assign carry_fits = value_carry != 5'd0 && {2'b00, value_carry} + {1'b0, value_count} <= 7'd32;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -324,6 +324,7 @@ module ame_record_builder
   logic                    piece_go;
   logic                    piece_go_next;
   logic                    piece_stale;
+  logic                    piece_kept;
   logic [7:0]              piece_flow;
   logic [4:0]              piece_shift;
   logic [SEGMENT_BITS-1:0] piece_segment;
@@ -565,7 +566,7 @@ module ame_record_builder
       fetch_chosen = fetch_position;
     end
 
-    fetch_go         = ready && field_active && !issue_record && !issue_tail && !(tail_here && (piece_go || piece_stale));
+    fetch_go         = ready && field_active && !issue_record && !issue_tail && !(tail_here && piece_go);
     wanted           = fetch_chosen.wanted;
     wanted_next      = fetch_chosen.wanted_next;
     wanted_carried   = fetch_chosen.carried;
@@ -1123,15 +1124,16 @@ module ame_record_builder
 
   // The window keeps the last tail until it takes a beat, so a later
   // segment of that flow takes the tail from the window. A read of a
-  // passed segment's flow waits until its tail is written.
+  // passed segment's flow waits until its tail is written, and a kept tail
+  // of that flow is stale from the pass on.
   assign capture_write   = capture_pending || piece_go;
   assign current_read    = !capture_pending && prefetch_pending && view.valid && !view.udp && !piece_busy;
   assign next_read       = !capture_pending && !prefetch_pending && next_valid && !next_udp && !piece_read && !piece_go;
   assign same_flow_tail  = tail_out && next_flow == view.flow;
   assign same_flow_piece = (piece_here || piece_skip) && next_flow == (piece_here ? view.flow : piece_skip_flow);
-  assign tail_here      = tail_kept && view.valid && !view.udp && view.flow == capture_flow;
-  assign forward        = tail_here && !load_low && !low_valid && !piece_go && !piece_stale;
-  assign preload        = carried_valid && !load_low && !low_valid && !forward && !tail_kept;
+  assign tail_here      = tail_kept && !piece_stale && view.valid && !view.udp && view.flow == capture_flow;
+  assign forward        = tail_here && !load_low && !low_valid && !piece_go;
+  assign preload        = carried_valid && !load_low && !low_valid && !forward && (!tail_kept || piece_stale);
 
   // a kept tail holds its offset
   always_ff @(posedge clk) begin
@@ -1211,14 +1213,15 @@ module ame_record_builder
   // when it is in build. Its new tail is the aligner's output over the
   // flow's capture word and the segment's beat, shifted by its length, and
   // is written in a cycle of its own without a record or a window tail.
-  // The word is read once the store holds the flow's last tail, and the
-  // beat is read through the builder port in a cycle lent to it. No
+  // The word is read once the store holds the flow's last tail, or taken
+  // from the window as that tail is written, and the beat is read through the builder port in a cycle lent to it. No
   // segment retires until the tail is written, so no other tail and no
   // read of the flow comes in between. A segment in build of the same flow
   // takes the new tail as its carried bytes, in place of a store read.
   assign piece_pass    = retire_port && (piece_here || piece_skip);
   assign piece_read    = piece_busy && !piece_asked && !piece_word_ready && !capture_pending && !piece_go;
   assign piece_stale   = piece_busy && piece_flow == capture_flow;
+  assign piece_kept    = piece_stale && capture_pending && !piece_word_ready;
   assign piece_go_next = piece_busy && !piece_go && (piece_word_ready || piece_asked) && (piece_beat_ready || piece_lent);
   assign piece_forward = piece_go_next && view.valid && !view.udp && view.flow == piece_flow;
   assign read_take     = piece_lent;
@@ -1237,7 +1240,7 @@ module ame_record_builder
       piece_ask        <= piece_pass;
       piece_lent       <= piece_ask;
       piece_asked      <= piece_read;
-      piece_word_ready <= !piece_go && (piece_word_ready || piece_asked);
+      piece_word_ready <= !piece_go && (piece_word_ready || piece_asked || piece_kept);
       piece_beat_ready <= !piece_go && (piece_beat_ready || piece_lent);
       piece_go         <= piece_go_next;
     end
@@ -1269,7 +1272,7 @@ module ame_record_builder
 
   ame_clock_gate u_piece_word_gate (
     .clk       (clk),
-    .enable    (piece_asked),
+    .enable    (piece_asked || piece_kept),
     .scan_en   (scan_en),
     .gated_clk (piece_word_clk)
   );
@@ -1281,8 +1284,9 @@ module ame_record_builder
     .gated_clk (piece_beat_clk)
   );
 
+  // The flow's tail written in this cycle is taken as the word at once.
   always_ff @(posedge piece_word_clk) begin
-    piece_word <= capture_read;
+    piece_word <= capture_pending ? aligned : capture_read;
   end
 
   always_ff @(posedge piece_beat_clk) begin
