@@ -761,9 +761,10 @@ window's registers and clock gates are therefore left as they were, and the
 retire gains only the picks of the port's tag registers. The cycles after
 the passing retire R are used as follows.
 
-* R+1: the capture store reads the flow's word, or a cycle later when the
-  window's tail of the retire is written in R+1. The port's tag registers
-  are loaded with the segment's entry and beat 0.
+* R+1: the capture store reads the flow's word. When the window's tail of
+  the retire is written in R+1, the word is that tail if it is the flow's,
+  and is otherwise read a cycle later. The port's tag registers are loaded
+  with the segment's entry and beat 0.
 * R+2: the word is registered. The port lends this cycle to the segment's
   beat, which is registered and freed, and the builder's own loads from the
   port wait a cycle.
@@ -772,16 +773,17 @@ the passing retire R are used as follows.
 
 No segment retires while a tail is pending, so no other tail is written and
 no later segment reads the flow before the write. A read of the flow made at
-the passing retire for the next segment is dropped, and the kept tail of the
-flow in the window is given up at the write. A segment of the flow in build
-takes the new tail from the aligner as its carried bytes in the write cycle,
-as it would take a store read. A one-beat HTTP request with two records and
-a tail alone in turn thus take the builder 4 cycles a pair, the lane's rate,
-because R+2 falls on the next request's first record, which needs no port
-read, and R+3 on the take of its target. With the piece's event taken
-instead, the pair took 6 builder cycles and the lane stalled. The ingress
-does not skip a tail alone behind another one in build, so two in a row take
-the builder about as many cycles as two one-beat segments with events.
+the passing retire for the next segment is dropped, and a kept tail of the
+flow in the window is not used from the pass and is given up at the write. A
+segment of the flow in build takes the new tail from the aligner as its
+carried bytes in the write cycle, as it would take a store read. A one-beat
+HTTP request with two records and a tail alone in turn thus take the builder
+4 cycles a pair, the lane's rate, because R+2 falls on the next request's
+first record, which needs no port read, and R+3 on the take of its target.
+With the piece's event taken instead, the pair took 6 builder cycles and the
+lane stalled. The ingress does not skip a tail alone behind another one in
+build, so two in a row take the builder about as many cycles as two one-beat
+segments with events.
 
 The view, the terms that start the cycle, the field state, the window's
 tags, the builder port's index, the segment registers and the free mask are
