@@ -1191,7 +1191,7 @@ module ame_http_scanner
   logic [SLOTS_BITS:0]     held_passed;
   logic [SLOTS-1:0]        ends_empty;
   logic [SLOTS-1:0]        ends_tail;
-  logic [4:0]              value_carry;
+  logic [16:0]             value_carry;
   logic                    carry_fits;
 
   assign value_host = start_found || value_entry == PHASE_VALUE;
@@ -1369,12 +1369,12 @@ module ame_http_scanner
     value_carry = '0;
     for (int e = 0; e < SLOTS; e++) begin
       if (value_slot == SLOTS_BITS'(e)) begin
-        value_carry = value_carry | slot_prior[e][4:0];
+        value_carry = value_carry | slot_prior[e];
       end
     end
   end
 
-  assign carry_fits = value_carry != 5'd0 && {2'b00, value_carry} + {1'b0, value_count} <= 7'd32;
+  assign carry_fits = value_carry[4:0] != 5'd0 && {2'b00, value_carry[4:0]} + {1'b0, value_count} <= 7'd32;
 
   always_ff @(posedge clk) begin
     if (rst) begin
