@@ -40,6 +40,7 @@ module ame_lockstep_tb;
   logic [6:0]              rtl_event_next_beat,  net_event_next_beat;
   logic                    rtl_empty_valid,      net_empty_valid;
   logic [SEGMENT_BITS-1:0] rtl_empty_segment,    net_empty_segment;
+  logic                    rtl_empty_tail,       net_empty_tail;
   logic                    rtl_progress_valid,   net_progress_valid;
   logic [SEGMENT_BITS-1:0] rtl_progress_segment, net_progress_segment;
   logic [6:0]              rtl_progress_passed,  net_progress_passed;
@@ -58,6 +59,7 @@ module ame_lockstep_tb;
     .event_next_beat  (rtl_event_next_beat),
     .empty_valid      (rtl_empty_valid),
     .empty_segment    (rtl_empty_segment),
+    .empty_tail       (rtl_empty_tail),
     .progress_valid   (rtl_progress_valid),
     .progress_segment (rtl_progress_segment),
     .progress_passed  (rtl_progress_passed)
@@ -77,6 +79,7 @@ module ame_lockstep_tb;
     .event_next_beat  (net_event_next_beat),
     .empty_valid      (net_empty_valid),
     .empty_segment    (net_empty_segment),
+    .empty_tail       (net_empty_tail),
     .progress_valid   (net_progress_valid),
     .progress_segment (net_progress_segment),
     .progress_passed  (net_progress_passed)
@@ -141,7 +144,8 @@ module ame_lockstep_tb;
     if (rtl_event_next_valid !== net_event_next_valid) differ(cycle, "event_next_valid");
     else if (rtl_event_next_valid && rtl_event_next_beat !== net_event_next_beat) differ(cycle, "event_next_beat");
     if (rtl_empty_valid !== net_empty_valid) differ(cycle, "empty_valid");
-    else if (rtl_empty_valid && rtl_empty_segment !== net_empty_segment) differ(cycle, "empty_segment");
+    else if (rtl_empty_valid && {rtl_empty_segment, rtl_empty_tail} !== {net_empty_segment, net_empty_tail})
+      differ(cycle, "empty_segment, empty_tail");
     if (rtl_progress_valid !== net_progress_valid) differ(cycle, "progress_valid");
     else if (rtl_progress_valid && {rtl_progress_segment, rtl_progress_passed} !== {net_progress_segment, net_progress_passed})
       differ(cycle, "progress_segment, progress_passed");
