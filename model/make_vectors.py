@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import itertools
 import os
 import random
@@ -1634,6 +1635,199 @@ def compositions(total, largest):
         return [[]]
     return [[first] + rest for first in range(1, min(total, largest) + 1)
             for rest in compositions(total - first, largest)]
+
+
+# ============================================================================
+# Run http: one-beat pieces that leave an open field open
+# ============================================================================
+
+PIECE_LETTERS = string.ascii_letters.encode()
+PIECE_GARBAGE = b" \r\n:\r\n\r\n" * 4
+PIECE_KINDS   = ("method", "target", "host")
+PIECE_SHAPES  = ("forward", "twice", "kept", "idle", "closed", "late")
+PIECE_GROUPS  = 16
+
+# head of the stream ahead of the field, and the rest of the request
+PIECE_HEADS   = {"method": b"", "target": b"GET ", "host": b"GET /a HTTP/1.1\r\nHost: "}
+PIECE_CLOSERS = {"method": b" /m HTTP/1.1\r\nHost: h\r\n\r\n", "target": b" HTTP/1.1\r\nHost: h\r\n\r\n",
+                 "host": b"\r\n\r\n"}
+
+
+class PieceStream:
+
+    # A request whose method, target or Host value holds known bytes and is
+    # open at the end of its first segment. An open method starts with a
+    # whole keyword, so that its stream's first four bytes are complete.
+    def __init__(self, rng, lane, flow, kind, known):
+        self.rng = rng
+        self.lane = lane
+        self.flow = flow
+        self.kind = kind
+        if kind == "method":
+            assert known >= 4
+            field = b"POST" + self.letters(known - 4)
+        elif kind == "target":
+            field = b"/" + self.letters(known - 1)
+        else:
+            field = self.letters(known)
+        self.data = PIECE_HEADS[kind] + field
+        self.seq = rng.getrandbits(32)
+        self.segments = [Segment(lane, flow, 0, self.seq, HINT_HTTP, self.data, gap=6)]
+
+    def letters(self, count):
+        return bytes(self.rng.choice(PIECE_LETTERS) for _ in range(count))
+
+    def carried(self):
+        known = len(self.data) - len(PIECE_HEADS[self.kind])
+        return known - BEAT_BYTES * ((known - 1) // BEAT_BYTES)
+
+    def add(self, payload, gap, beyond=b""):
+        seq = (self.seq + len(self.data)) & 0xFFFFFFFF
+        self.data += payload
+        self.segments.append(Segment(self.lane, self.flow, 0, seq, HINT_HTTP, payload, gap=gap, beyond=beyond))
+        return self.segments[-1]
+
+    def piece(self, length, gap=0, garbage=False):
+        beyond = PIECE_GARBAGE[:BEAT_BYTES - length] if garbage else b""
+        return self.add(self.letters(length), gap, beyond)
+
+    def closer(self, gap=0):
+        return self.add(PIECE_CLOSERS[self.kind], gap)
+
+    def closed(self):
+        return self.data.endswith(b"\r\n\r\n")
+
+    # (segment that completes it, type, chain, bytes, last, seq) of every
+    # record, from the request's text and cuts alone
+    def expected(self):
+        data = self.data
+        method_end = data.index(b" ")
+        target_end = data.index(b" ", method_end + 1)
+        host = data.index(b"Host: ") + 6
+        fields = [(FIELD_HTTP_METHOD, 0, method_end), (FIELD_HTTP_TARGET, method_end + 1, target_end),
+                  (FIELD_HTTP_HOST, host, data.index(b"\r", host))]
+        starts = list(itertools.accumulate(segment.length for segment in self.segments))
+        records = []
+        for field_type, first, end in fields:
+            count = (end - first + RECORD_BYTES - 1) // RECORD_BYTES
+            for chain in range(count):
+                low = first + RECORD_BYTES * chain
+                high = min(low + RECORD_BYTES, end)
+                holder = self.segments[bisect.bisect_right(starts, high - 1)]
+                records.append((bisect.bisect_right(starts, high), field_type, chain, data[low:high],
+                                chain == count - 1, holder.seq))
+        return sorted(records, key=lambda record: record[:2])
+
+
+def check_pieces(scenario, streams, order):
+    # the model's records in play order against each stream's own
+    engine = scenario.engines[order[0].lane].copy()
+    owners = {id(segment): (stream, index) for stream in streams for index, segment in enumerate(stream.segments)}
+    found = {id(stream): [] for stream in streams}
+    for segment in order:
+        records, _ = engine.process(segment, scenario.table)
+        if id(segment) not in owners:
+            assert [(record.field_type, record.data) for record in records] == REQUEST_RECORDS[0]
+            continue
+        stream, index = owners[id(segment)]
+        for record in records:
+            assert (record.lane, record.flow, record.direction) == (segment.lane, segment.flow, 0)
+            found[id(stream)].append((index, record.field_type, record.chain, record.data, record.last, record.seq))
+    for stream in streams:
+        assert found[id(stream)] == stream.expected(), f"{scenario.name}: flow {stream.flow} records differ"
+
+
+def piece_play(scenario, segments):
+    step = scenario.play(scenario.phase(segments))
+    scenario.op(OP_WAIT_IDLE)
+    expect_inside(scenario, step, {})
+
+
+def piece_sizes():
+    # (kind, known bytes, piece bytes, over): every piece of 1 to 31 bytes
+    # with 32 carried bytes or fewer in all, and three that pass 32
+    sizes = []
+    for kind in PIECE_KINDS:
+        for length in range(1, BEAT_BYTES):
+            room = BEAT_BYTES - length
+            carried = (room, 1, (room + 1) // 2)[length % 3]
+            longer = length % 4 == 0 or (kind == "method" and carried < 4)
+            sizes.append((kind, carried + BEAT_BYTES * longer, length, False))
+        sizes += [(kind, 20, 13, True), (kind, 32, 1, True), (kind, 40, 25, True)]
+    return sizes
+
+
+def piece_size_phases(scenario, lane=0):
+    # Openers from an idle lane, then a new request and a piece in turn,
+    # each pair 2 records in 4 cycles, then a closer for every stream. The
+    # pieces of odd length carry delimiters past tkeep.
+    rng = scenario.random
+    sizes = piece_sizes()
+    streams = [PieceStream(rng, lane, flow, kind, known) for flow, (kind, known, _, _) in enumerate(sizes)]
+    pairs = []
+    for stream, (_, _, length, over) in zip(streams, sizes):
+        # A piece that passes 32 carried bytes decides a record, so its pair
+        # takes 2 more cycles and the record backlog stays flat.
+        assert over == (stream.carried() + length > BEAT_BYTES)
+        pairs.append(Segment(lane, 128 + stream.flow, 0, rng.getrandbits(32), HINT_HTTP, SHORT_REQUEST,
+                             gap=3 if over else 0))
+        pairs.append(stream.piece(length, garbage=length % 2 == 1))
+    openers = [stream.segments[0] for stream in streams]
+    closers = [stream.closer(gap=6) for stream in streams]
+    check_pieces(scenario, streams, openers + pairs + closers)
+    for segments in (openers, pairs, closers):
+        piece_play(scenario, segments)
+
+
+def piece_shape_phases(scenario, shape, lane=0):
+    # Groups of segments back to back, each group from an idle lane, with
+    # the openers of other flows ahead and a closer for every stream still
+    # open behind, each part a window of its own
+    rng = scenario.random
+    streams = []
+    openers = []
+    segments = []
+    for number in range(PIECE_GROUPS):
+        kind = PIECE_KINDS[number % 3]
+        first = PieceStream(rng, lane, 2 * number, kind, 4 + number)
+        streams.append(first)
+        if shape == "forward":
+            # piece behind the opener that wrote its flow's tail
+            segments += [first.segments[0], first.piece(1 + number % 9)]
+        elif shape == "twice":
+            segments += [first.segments[0], first.piece(2 + number % 7), first.piece(1 + number % 5)]
+        elif shape == "kept":
+            # The builder keeps the opener's tail past the pass of its own
+            # flow's piece and of another flow's piece, so the closer must
+            # take the piece's new tail instead.
+            other = PieceStream(rng, lane, 2 * number + 1, kind, 6 + number)
+            streams.append(other)
+            openers.append(other.segments[0])
+            segments += [first.segments[0], first.piece(3 + number % 8), other.piece(1 + number % 6),
+                         first.closer()]
+        elif shape == "idle":
+            openers.append(first.segments[0])
+            segments.append(first.piece(1 + number % 11, gap=6))
+        elif shape == "closed":
+            segments += [first.segments[0], first.piece(4 + number % 10), first.closer()]
+        else:
+            # piece 4 idle cycles behind the opener of its flow
+            segments += [first.segments[0], first.piece(1 + number % 9, gap=4)]
+    closers = [stream.closer(gap=6) for stream in streams if not stream.closed()]
+    check_pieces(scenario, streams, openers + segments + closers)
+    for part in (openers, segments, closers):
+        if part:
+            piece_play(scenario, part)
+
+
+def open_piece_phases(scenario):
+    scenario.op(OP_WATCHDOG, 30000)
+    scenario.load_table(standard_table())
+    piece_size_phases(scenario)
+    for shape in PIECE_SHAPES:
+        piece_shape_phases(scenario, shape)
+    scenario.op(OP_COUNTER_CHECK)
+    return scenario
 
 
 # ============================================================================
@@ -3620,7 +3814,7 @@ RUNS = {
     "workload":    [(workload_phases, 101)],
     "dns":         [(dns_phases, 202)],
     "tls":         [(tls_phases, 303)],
-    "http":        [(http_phases, 404), (short_start_phases, 405)],
+    "http":        [(http_phases, 404), (short_start_phases, 405), (open_piece_phases, 406)],
     "flows":       [(flows_phases, 505)],
     "export":      [(export_phases, 606), (random_phases, 1212)],
     "resets":      [(core_reset_phases, 707), (fabric_reset_phases, 808), (reset_sweep_phases, 909)],
