@@ -383,6 +383,20 @@ Plusargs            What is driven and checked                                  
                     comes among the first four bytes, each with every split of
                     its first six bytes into segments of 1 to 5 bytes and the
                     rest in one more, interleaved by lane.
+                    Pieces part, on lane 0: requests cut in an open method,
+                    target or Host value, continued by one-beat pieces that leave
+                    the field open and then closed, so that every record of the
+                    field must arrive with its bytes, chain index, ``seq`` and
+                    last-of-field flag: pieces of 1 to 31 bytes with 32 carried
+                    bytes or fewer in all and three of each field that pass 32,
+                    each between new requests (E at 2), those of odd length with
+                    SP, CR, LF and colon past ``tkeep``. Then 16 streams each of
+                    a piece right behind the opener that wrote its flow's tail,
+                    two pieces of one flow back to back, a piece behind its
+                    opener followed by a piece of another flow and by its own
+                    closer, a piece that reaches an idle builder, a piece
+                    followed at once by its closer, and a piece 4 idle cycles
+                    behind its opener. Every window is inside table 1.
 +test=flows         Back-to-back 32-byte segments of one flow; a real gap, a       4.1              R2, R6
                     reused flow ID, a changed hint, a sequence number wrapping
                     past 2^32; one-beat and one-byte segments of one flow back to
@@ -732,6 +746,33 @@ tolerance  60 pairs on lane 0 of a new one-beat request and a one-byte  Fail at 
            segment that continues a Host value search with no value     93, none with a record queue held, records and
            byte (SP after ``Host:``, or the colon after ``Host``),      counters correct. Passes at 15c57b4
            each offered in the cycle after the last ``tlast``, E at 2
+http       Pieces of 1 to 31 bytes on lane 0 that continue an open      Pass at fb057e7. Fail at aeb8d5a: 169 extra
+           method, target or Host value and leave it open, 32 carried   stall cycles in window 14 (6 with a record queue
+           bytes or fewer in all, each between new requests (E at 2),   held), records and counters correct
+           odd lengths with delimiters past ``tkeep``, and three of
+           each field that pass 32; every stream closed
+http       16 streams each of a piece right behind the opener that      Pass at fb057e7 and at aeb8d5a. On a scratch
+           wrote its flow's tail, two pieces of one flow back to back,  copy of the RTL whose passed tail always takes
+           a piece behind its opener followed by a piece of another     the capture store's word, the four fail (windows
+           flow and its own closer, and a piece followed at once by     17, 19, 21 and 26), and so does the short start
+           its closer, each group from an idle lane                     part (window 12). On a copy whose kept tail of
+                                                                        the passed flow stays in use, the piece followed
+                                                                        by its closer fails (window 26)
+http       16 pieces on lane 0 that each reach an idle builder, 6 idle  Fail at fb057e7: in window 25 the first two
+           cycles behind the segment ahead, after the openers of their  streams go wrong and the others are right.
+           flows                                                        Flow 0 (method ``POST`` and the piece
+                                                                        ``z``) loses its method and target records, and
+                                                                        flow 2's target ``/Wondmx`` arrives as
+                                                                        ``ondmxmx``. COUNT[0][1] and COUNT[0][6] are 2
+                                                                        short. Pass at aeb8d5a. Not mended
+http       16 pieces on lane 0 each 4 idle cycles behind the opener of  Fail at fb057e7: openers lose their records
+           its own flow                                                 (``GET`` of flows 2, 8, 14 and 20, the target
+                                                                        ``/a`` of flow 4), and new tails take the
+                                                                        piece's bytes twice, so ``/lnwPKv`` arrives as
+                                                                        ``nwPKvKv`` and ``POSTglihZBJ`` as
+                                                                        ``glihZBJhZBJ`` (windows 27 and 28). COUNT[0][1]
+                                                                        and COUNT[0][6] are 11 short. Pass at aeb8d5a.
+                                                                        Not mended
 =========  ===========================================================  ================================================
 
 The model's costs for the three mixes were checked by hand against table 1.
@@ -780,6 +821,18 @@ segment gives the Host value ``x`` with its own ``seq``, decided by the CR
 in beat 0. The model's records and events were checked by hand for the first
 four streams, on fresh flow contexts, against sections 4.5 and 5.1 of the
 interface specification, and the model was left unchanged.
+
+For the pieces part of the http run the generator works out every record of
+each stream from the request's text and its cuts alone, as sections 4.5, 4.6
+and 5.1 of the interface specification give them: the field's bytes in
+records of 32, the chain index, the last-of-field flag on the last record,
+the ``seq`` of the segment that holds the record's last byte and the
+segment whose byte decides the record. It asserts that the model gives
+exactly these records in play order, and that each new request between the
+pieces gives ``GET`` and ``/a``. A piece adds nothing to table 1 unless
+it passes 32 carried bytes, when it decides one record, so the pair
+around such a piece is given 2 idle cycles more. The model gave the same
+records for every stream and was left unchanged.
 
 4 Figures
 =========
@@ -1834,9 +1887,24 @@ cycle, so a request of two records with such a piece takes 6 builder cycles
 against its 4 lane cycles. 60 one-byte pieces of open Host values between
 new requests take 99 extra stall cycles (window 90), and scratch probes
 outside the bench give the same for open methods and targets and for pieces
-of up to 20 bytes. Passing the piece at the previous segment's retire would
-need a tail path of its own beside the builder's window (about 512 flops
-and 1,100 to 1,300 cells by estimate), which has not been built.
+of up to 20 bytes.
+
+The RTL of fb057e7 passes such a piece at the retire of the segment ahead
+and writes its tail in cycles of its own (implementation plan, sections 2.5
+to 2.7), and window 90 takes 0 extra stall cycles there. The pieces part of
+the http run (section 3) holds the path's shapes with records checked in
+full. Pieces of 1 to 31 bytes between new requests take 0 at fb057e7 and
+169 in 102 pairs at aeb8d5a (window 14 of the http run). The shapes that
+the model places inside table 1 and that stall at fb057e7 are held there
+only from an idle lane, one group at a time. In probes outside the bench,
+60 groups on lane 0 of a new one-beat request and two pieces of one flow
+back to back take 106 extra stall cycles, and 60 groups of a new request, a
+piece of an open Host value and its closer take 106, none with a record
+queue held and records and counters correct. The model places both inside
+table 1 (E at 2), so both are weaknesses found by a probe, and neither is
+in the committed vectors. A piece that reaches an idle builder, or that
+comes 4 idle cycles behind its opener, gives wrong records at fb057e7
+(section 3), which is a fault of function and not of rate.
 
 In scratch vectors that are not committed, the same pairs take 0 extra
 stall cycles on the RTL of bee49d3 with the piece ``X-A: b`` CR LF of
