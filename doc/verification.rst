@@ -720,7 +720,7 @@ tolerance  60 pairs on lane 0 of a new one-beat request and a one-byte  Fail at 
            the cycle after the last ``tlast``, E at 2                   held, records and counters correct. By a trace
                                                                         of the builder, the piece decides no record but
                                                                         takes two builder cycles, and the scanner's head
-                                                                        follows every second cycle
+                                                                        follows every second cycle. Passes at 2884992
 tolerance  First segments of 52-byte ClientHellos with an empty         Fail at bee49d3: 64 extra stall cycles in window
            extension list, four steps in beat 1, one every 7 cycles on  91, none with a record queue held. By reading of
            lane 0, 120 on new flows, the TLS walker at 6                the RTL, the walker spends a step on the end
