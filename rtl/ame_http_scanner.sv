@@ -1173,6 +1173,7 @@ module ame_http_scanner
   logic [SLOTS-1:0]        slot_cut;
   logic [SLOTS-1:0]        slot_finished;
   logic [SLOTS-1:0]        slot_empty;
+  logic [SLOTS-1:0]        slot_wait;
   logic [SLOTS-1:0]        slot_mode;
   logic [SLOTS-1:0][16:0]  slot_prior;
   logic [SLOTS-1:0][10:0]  slot_length;
@@ -1193,8 +1194,12 @@ module ame_http_scanner
   logic [SLOTS-1:0]        ends_tail;
   logic [16:0]             value_carry;
   logic                    carry_fits;
+  logic                    piece_scanned;
 
   assign value_host = start_found || value_entry == PHASE_VALUE;
+
+  // possible tail alone, as scanned
+  assign piece_scanned = beat.last && ((f0_carried && !f0_close) || (f1_carried && !f1_close));
 
   for (genvar e = 0; e < SLOTS; e++) begin : g_slot
     logic scan_write;
@@ -1240,6 +1245,17 @@ module ame_http_scanner
         slot_empty[e] <= 1'b0;
       end else if (value_write) begin
         slot_empty[e] <= ends_empty[e] || ends_tail[e];
+      end
+    end
+
+    // The method and target flags are written a stage ahead of the tail
+    // test, so the slot of a possible tail alone shows no head until its
+    // value stage has passed, to keep an idle builder from taking its open.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_wait[e] <= 1'b0;
+      end else begin
+        slot_wait[e] <= allocate && piece_scanned;
       end
     end
 
@@ -1501,9 +1517,11 @@ module ame_http_scanner
   // own, because a wire that holds the register's bits under another name
   // can give the register that name in a netlist read of the RTL.
   logic held_empty;
+  logic held_wait;
   logic next_empty;
 
   assign held_empty = slots_held != '0 && |(read_slot & slot_empty);
+  assign held_wait  = |(read_slot & slot_wait);
   assign next_empty = slots_held > (SLOTS_BITS+1)'(1)
                       && |({read_slot[SLOTS-2:0], read_slot[SLOTS-1]} & slot_empty);
 
@@ -1572,7 +1590,7 @@ module ame_http_scanner
     next_close  = field_close && !taken_close[next_field];
     next_bad    = next_field == 2'd0 && held_f0_bad && !taken_bad;
     next_finish = held_finished && !later_open;
-    next_valid  = slots_held != '0 && !held_empty && (pending[next_field] || held_finished);
+    next_valid  = slots_held != '0 && !held_empty && !held_wait && (pending[next_field] || held_finished);
 
     next_event             = '0;
     next_event.open        = next_open;
