@@ -156,7 +156,11 @@ capture store, except a tail alone. That is a one-beat segment that
 continues an open method, target or Host value and leaves it open, with the
 field's carried bytes and its own 32 or fewer, so that it holds no record.
 Its slot is marked empty as well, and the report flags it, so that the beat
-buffer keeps its beat for the builder's tail write (section 2.7). The head
+buffer keeps its beat for the builder's tail write (section 2.7). The scan
+stage writes the method and target flags a cycle ahead of the value stage's
+tail test, so the slot of a one-beat segment that continues an open method or
+target without closing it shows no head until its value stage has passed. An
+idle builder would otherwise take the open of a tail alone. The head
 never shows an empty slot. The read pointer passes it,
 and the last pop of the slot ahead passes both slots when the one behind is
 already empty, so the next head is not delayed by the empty slot. The builder
