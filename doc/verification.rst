@@ -746,12 +746,12 @@ tolerance  60 pairs on lane 0 of a new one-beat request and a one-byte  Fail at 
            segment that continues a Host value search with no value     93, none with a record queue held, records and
            byte (SP after ``Host:``, or the colon after ``Host``),      counters correct. Passes at 15c57b4
            each offered in the cycle after the last ``tlast``, E at 2
-http       Pieces of 1 to 31 bytes on lane 0 that continue an open      Pass at fb057e7. Fail at aeb8d5a: 169 extra
-           method, target or Host value and leave it open, 32 carried   stall cycles in window 14 (6 with a record queue
-           bytes or fewer in all, each between new requests (E at 2),   held), records and counters correct
+http       Pieces of 1 to 31 bytes on lane 0 that continue an open      Pass at fb057e7 and d4cea45. Fail at aeb8d5a: 169
+           method, target or Host value and leave it open, 32 carried   extra stall cycles in window 14 (6 with a record
+           bytes or fewer in all, each between new requests (E at 2),   queue held), records and counters correct
            odd lengths with delimiters past ``tkeep``, and three of
            each field that pass 32; every stream closed
-http       16 streams each of a piece right behind the opener that      Pass at fb057e7 and at aeb8d5a. On a scratch
+http       16 streams each of a piece right behind the opener that      Pass at fb057e7, d4cea45 and aeb8d5a. On a scratch
            wrote its flow's tail, two pieces of one flow back to back,  copy of the RTL whose passed tail always takes
            a piece behind its opener followed by a piece of another     the capture store's word, the four fail (windows
            flow and its own closer, and a piece followed at once by     17, 19, 21 and 26), and so does the short start
@@ -764,15 +764,15 @@ http       16 pieces on lane 0 that each reach an idle builder, 6 idle  Fail at 
                                                                         ``z``) loses its method and target records, and
                                                                         flow 2's target ``/Wondmx`` arrives as
                                                                         ``ondmxmx``. COUNT[0][1] and COUNT[0][6] are 2
-                                                                        short. Pass at aeb8d5a. Not mended
+                                                                        short. Pass at aeb8d5a and at d4cea45
 http       16 pieces on lane 0 each 4 idle cycles behind the opener of  Fail at fb057e7: openers lose their records
            its own flow                                                 (``GET`` of flows 2, 8, 14 and 20, the target
                                                                         ``/a`` of flow 4), and new tails take the
                                                                         piece's bytes twice, so ``/lnwPKv`` arrives as
                                                                         ``nwPKvKv`` and ``POSTglihZBJ`` as
                                                                         ``glihZBJhZBJ`` (windows 27 and 28). COUNT[0][1]
-                                                                        and COUNT[0][6] are 11 short. Pass at aeb8d5a.
-                                                                        Not mended
+                                                                        and COUNT[0][6] are 11 short. Pass at aeb8d5a
+                                                                        and at d4cea45
 =========  ===========================================================  ================================================
 
 The model's costs for the three mixes were checked by hand against table 1.
@@ -1904,7 +1904,11 @@ queue held and records and counters correct. The model places both inside
 table 1 (E at 2), so both are weaknesses found by a probe, and neither is
 in the committed vectors. A piece that reaches an idle builder, or that
 comes 4 idle cycles behind its opener, gives wrong records at fb057e7
-(section 3), which is a fault of function and not of rate.
+(section 3), which is a fault of function and not of rate. The scan stage
+writes a slot's method and target flags a cycle before the value stage
+decides that the segment is a tail alone, so the scanner showed the piece's
+open event to an idle builder in that cycle. At d4cea45 such a slot shows
+no head before its value stage, and both shapes pass.
 
 In scratch vectors that are not committed, the same pairs take 0 extra
 stall cycles on the RTL of bee49d3 with the piece ``X-A: b`` CR LF of
