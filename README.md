@@ -1,35 +1,33 @@
 # Labuan-AME application metadata extractor
 
 **Not signed off.** Neither level passes its whole `signoff run`, and `make
-signoff` has not run in one piece. The RTL of 15c57b4 mends eleven faults of
-the laid-out design and two more stall causes, each with a bench case that
-failed before its mend: DNS and TLS name records that took bytes past
-`tkeep`, matches of neither table during a keyword-table write, a register
-access lost after a fabric reset, event 2 of a first beat during a table
-write, a record slot lost at each start of a segment that fills the beat
-buffer, a complete DNS name record lost at the offset limit, and stalls
-inside the burst tolerance from one-beat HTTP segments that continue a
-parsed stream or a Host value search, the TLS walker's wait for a
-segment's second beat or for the next segment after a walk that leaves its
-segment early, and the end test of a TLS extension list. One stall cause
-is not mended: a one-beat HTTP segment that continues an open field and
-leaves it open takes the record builder two cycles that table 1 does not
-count, so the tolerance run fails in one window at both levels (99 extra
-stall cycles in 60 pairs), and with it sign-off's bench, coverage, mutants
-and gatesim checks, which need every run to pass (verification plan,
-section 9.4). Sign-off's rtl check fails on the HTTP scanner with its
-registers left without partner; `make rtl-lockstep` stands in for it and
-finds the scanner's RTL and netlist equal from reset (pending row
-`ame_engine:rtl`, a tool row). The last engine layout with a sign-off
-verdict is run 71 (RTL of bee49d3, a dirty pass: SIGNOFF FAIL, 20 checks
-passed, size, slack, electrical, routing, drc and lvs open; runs/index.rst).
-The top's RTL is unchanged, its last layout (run 70) rests on run 69's
-engine and has no sign-off verdict, and no top has been laid out on a later
-engine. No ECO or metal-change script exists for any earlier layout. Open
-at both levels besides: the lane rate of one-beat TLS and DNS over TCP
-segments, 2.93 and 2.94 lane cycles a segment against the requirements' 2
-(`make lane-rate`, pending row lane_rate). Every miss stands in
-`signoff/pending` with its figure.
+signoff` has not run in one piece. The RTL of d4cea45 mends every fault
+found in the laid-out design so far, each with a bench case that failed
+before its mend: DNS and TLS name records that took bytes past `tkeep`,
+matches of neither table during a keyword-table write, a register access
+lost after a fabric reset, event 2 of a first beat during a table write, a
+record slot lost at each start of a segment that fills the beat buffer, a
+complete DNS name record lost at the offset limit, and stalls inside the
+burst tolerance from one-beat HTTP segments that continue a parsed stream,
+a Host value search or an open field, the TLS walker's wait for a segment's
+second beat or for the next segment after a walk that leaves its segment
+early, and the end test of a TLS extension list. The bench passes every run
+at both levels, and coverage and mutants meet their bars. Two shapes found
+by probes still stall inside the tolerance (verification plan, section
+9.4, pending row tolerance_mix). Sign-off's rtl check fails on the HTTP
+scanner with its registers left without partner; `make rtl-lockstep`
+stands in for it and finds the scanner's RTL and netlist equal from reset
+(pending row `ame_engine:rtl`, a tool row). No layout of this RTL has
+ended: the last engine with a sign-off verdict is run 71 (RTL of bee49d3,
+a dirty pass: SIGNOFF FAIL, 20 checks passed, size, slack, electrical,
+routing, drc and lvs open), and runs 72 and 73 on later RTL were stopped at
+detailed and global route (runs/index.rst). The top's RTL is unchanged, its
+last layout (run 70) rests on run 69's engine and has no sign-off verdict,
+and no top has been laid out on a later engine. No ECO or metal-change
+script exists for any earlier layout. Open at both levels besides: the lane
+rate of one-beat TLS and DNS over TCP segments, 2.93 and 2.94 lane cycles a
+segment against the requirements' 2 (`make lane-rate`, pending row
+lane_rate). Every miss stands in `signoff/pending` with its figure.
 
 The application metadata extractor (AME) of a packet broker chip takes
 reassembled TCP and UDP payload on four 256-bit AXI4-Stream lanes, walks DNS
