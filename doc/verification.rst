@@ -1828,6 +1828,15 @@ Draw    Change                             Outcome
                                            passes
 ======  =================================  ================================================================
 
+The RTL of d4cea45 draws at the engine 27 of 30 and 17 of 20 in control
+logic, and at the top 27 of 30 and 19 of 20, as sign-off's mutant check
+reported on that commit. Its engine survivors are draws 16, 22, 29, 90,
+105 and 107, and those of the top 1, 7, 14 and 99. Draw 22 is the beat
+buffer's ``written_before`` of slot 7 stuck at 1 (draw 21 above, open) and
+draw 29 the builder's ``!event_pop`` term of ``progress_usable`` stuck at 1
+(draw 27 above, equivalent by reading). The other survivors are the draws
+of the same numbers on bee49d3. The readings were not repeated on this RTL.
+
 9.4 Windows inside table 1 that stall
 -------------------------------------
 
