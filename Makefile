@@ -254,8 +254,8 @@ restore-latency-netlist:
 # The HTTP scanner's RTL and its synthesized netlist in lockstep from reset
 # on free random inputs. It stands in for the part of sign-off's rtl check
 # that fails on the scanner (signoff/pending, ame_engine:rtl). The netlist is
-# read, never made, so a missing one fails the run; the bad input swaps one
-# gate of the netlist and must fail.
+# read, never made, so a missing one fails the run; the bad input turns
+# every twentieth NAND2 of the netlist into a NOR2 and must fail.
 LOCKSTEP_NETLIST ?= $(ENGINE_NETLIST)
 
 .PHONY: rtl-lockstep rtl-lockstep-bad-input

@@ -1082,12 +1082,15 @@ segments and of pops. The check fails on any difference, a missing netlist
 or a build error.
 
 It stands in for the part of sign-off's rtl check that fails on the
-scanner (signoff/pending, ``ame_engine:rtl``). On the netlist of run 72
-(RTL of 15c57b4) the three runs give no difference, and the same holds for
-run 71's netlist against the RTL of bee49d3. ``make rtl-lockstep-bad-input``
-turns one NAND2 of the scanner's netlist into a NOR2, and the check then
-fails within a few hundred cycles. Random inputs are no proof, and no other
-unit is run this way.
+scanner (signoff/pending, ``ame_engine:rtl``). The three runs give no
+difference on the synthesized netlists of runs 71 to 74 against their RTL
+(bee49d3, 15c57b4, 2884992 and d4cea45). ``make rtl-lockstep-bad-input``
+turns every twentieth NAND2 of the scanner's netlist into a NOR2, and the
+check then fails in its first cycles (24,169 differences in 20,000 cycles
+on d4cea45). With one NAND2 turned, the first of the module, the netlist of
+d4cea45 showed no difference in 20,000 cycles, so a single changed gate can
+lie where free random inputs do not reach it. Random inputs are no proof,
+and no other unit is run this way.
 
 6.6 Lane rate after a pass
 --------------------------
@@ -1140,7 +1143,8 @@ still pass with no stall cycle owed, so these streams alone do not tell a
 run of 20 from one of 0.
 
 On the RTL of 4915899 every bench run ends as expected, and the smallest run
-kept by every case is 15 cycles against the specification's 20. The figures
+kept by every case is 15 cycles against the specification's 20. The RTL of
+d4cea45 gives the same smallest run. The figures
 by group are given in the following table.
 
 =========  =====  ==================================================================

@@ -34,8 +34,8 @@ mkdir -p "$out"
 # Scanner modules of the netlist
 # ============================================================================
 # LVT and SLVT cells are mapped onto the RVT models, which have the same
-# function. --break swaps one NAND2 of the scanner for a NOR2, the bad
-# input on which the check must fail.
+# function. --break turns every twentieth NAND2 of the scanner into a NOR2,
+# the bad input on which the check must fail.
 python3 - "$netlist" "$out/scanner_netlist.v" "$broken" <<'PY' || { echo "FAIL: no HTTP scanner in $netlist"; exit 1; }
 import re
 import sys
@@ -51,8 +51,11 @@ if not scanner:
 text = re.sub(r"(_ASAP7_75t_)(SL|L)\b", r"\1R", "\n".join(kept))
 if broken == "--break":
     head = text.index("module \\ame_http_scanner$ame_engine.u_http_scanner ")
-    gate = text.index("NAND2x1_ASAP7_75t_R", head)
-    text = text[:gate] + "NOR2x1_ASAP7_75t_R" + text[gate + len("NAND2x1_ASAP7_75t_R"):]
+    tail = text.index("endmodule", head)
+    body = text[head:tail].split("NAND2x1_ASAP7_75t_R")
+    body = "".join(part + ("NOR2x1_ASAP7_75t_R" if index % 20 == 0 else "NAND2x1_ASAP7_75t_R")
+                   for index, part in enumerate(body[:-1])) + body[-1]
+    text = text[:head] + body + text[tail:]
 open(target, "w").write(text)
 print(f"{len(kept)} modules of the scanner taken from {source}")
 PY

@@ -61,7 +61,7 @@ views.
 | Ingress extra stall cycles, workload | 0 | 0 | sign-off bench on d4cea45 | met |
 | Lane rate, one-beat segments (requirements: one beat a cycle plus one idle cycle a segment) | 2.00 lane cycles a segment | hint 0 2.00; TLS 2.93; DNS over TCP 2.94; TLS inside a cipher suite list 2.00 | `make lane-rate`, CI run on d3928f5 | open |
 | Export cycles per record | 2.0 | 1.994 | sign-off bench on d4cea45 | met |
-| Lane rate owed again after a pass of table 1 (interface specification, section 3.2) | after 20 cycles with every backlog at zero | every case keeps it after 15 | `make lane-promise`, 4915899 | met |
+| Lane rate owed again after a pass of table 1 (interface specification, section 3.2) | after 20 cycles with every backlog at zero | every case keeps it after 15 | `make lane-promise`, d4cea45 | met |
 | Coverage, lines and branches | 90% | top 99.5%, 99.0%; engine 99.6%, 98.9% | sign-off coverage on d4cea45 | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 27, 17 | sign-off mutants on d4cea45 | met |
 | Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on d3928f5; run 40 | met |
@@ -94,7 +94,7 @@ views.
 | Static IR drop, top | 1.5% a rail | 0.88% VDD, 1.03% VSS (`make check-ir-top` on 6_final, 967 mW) | run 70, 7b08894 | met |
 | Flat timing | no negative slack | setup -1,014.1 ps, hold -62.6 ps (16 failures) | runs 69 and 70, `make flat-timing` on 7b08894 | open |
 | Gate-level bench | all runs | not run on d4cea45 (no netlist of it has been laid out); all pass on run 71 (engine: sign-off gatesim, 24 of 24) | run 71, bee49d3 | open |
-| HTTP scanner netlist against RTL, from reset (stands in for sign-off's rtl check) | no difference | none in 1.5 million cycles on the netlists of runs 71 to 73; fails on one swapped gate | `make rtl-lockstep`, CI run on d3928f5 | met |
+| HTTP scanner netlist against RTL, from reset (stands in for sign-off's rtl check) | no difference | none in 1.5 million cycles on the netlists of runs 71 to 74; fails with every twentieth NAND2 turned into a NOR2 | `make rtl-lockstep`, CI run on d3928f5 | met |
 | Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 71 (bee49d3) and 70 (7b08894) | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
 | Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; failed rtl; open size, routing, drc, lvs, slack, electrical | run 71, bee49d3 | open |
@@ -132,7 +132,7 @@ Other targets:
 | `make vectors` | Regenerates the bench's vectors from the reference model |
 | `make restore-latency` | Restore latency of every segment, from the engine's own testbench in tb/restore |
 | `make lane-rate` | Lane cycles per one-beat segment by kind, from the bench's rate program (`RATE_TEST` names another program, which must fail) |
-| `make rtl-lockstep`, `make rtl-lockstep-bad-input` | The HTTP scanner's RTL and its synthesized netlist in lockstep from reset on free random inputs (verification plan, section 6.5); the bad input swaps one gate of the netlist and must fail |
+| `make rtl-lockstep`, `make rtl-lockstep-bad-input` | The HTTP scanner's RTL and its synthesized netlist in lockstep from reset on free random inputs (verification plan, section 6.5); the bad input turns every twentieth NAND2 of the netlist into a NOR2 and must fail |
 | `make lane-promise`, `make lane-promise-bad-input` | Run of zero backlogs after which the RTL keeps the lane rate past table 1, held to the bench's `PROMISE_RUN` (verification plan, section 6.6); the bad input holds it to 8 and must fail |
 | `make restore-latency-netlist` | The same testbench on the final engine netlist with the kit's cell models (`RESTORE_NETLIST` names another); fails above 4 cycles |
 | `make check-no-256x64`, `make check-floorplan-engine` | Own checks |
