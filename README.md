@@ -59,13 +59,13 @@ views.
 |---|---|---|---|---|
 | Bench on RTL | all runs pass | 12 of 12 runs at both levels | sign-off bench on d4cea45 (`--only design,bench,coverage,mutants`) | met |
 | Ingress extra stall cycles, workload | 0 | 0 | sign-off bench on d4cea45 | met |
-| Lane rate, one-beat segments (requirements: one beat a cycle plus one idle cycle a segment) | 2.00 lane cycles a segment | hint 0 2.00; TLS 2.93; DNS over TCP 2.94; TLS inside a cipher suite list 2.00 | `make lane-rate`, CI run on d3928f5 | open |
+| Lane rate, one-beat segments (requirements: one beat a cycle plus one idle cycle a segment) | 2.00 lane cycles a segment | hint 0 2.00; TLS 2.93; DNS over TCP 2.94; TLS inside a cipher suite list 2.00 | `make lane-rate`, CI run on 4745712 | open |
 | Export cycles per record | 2.0 | 1.994 | sign-off bench on d4cea45 | met |
 | Lane rate owed again after a pass of table 1 (interface specification, section 3.2) | after 20 cycles with every backlog at zero | every case keeps it after 15 | `make lane-promise`, d4cea45 | met |
 | Coverage, lines and branches | 90% | top 99.5%, 99.0%; engine 99.6%, 98.9% | sign-off coverage on d4cea45 | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 27, 17 | sign-off mutants on d4cea45 | met |
-| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on d3928f5; run 40 | met |
-| Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on d3928f5 | met |
+| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on 4745712; run 40 | met |
+| Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on 4745712 | met |
 | Engine cells, sign-off size count | at most 81,000 | 1.1406e+05 | run 71 sign-off, bee49d3 | open |
 | Engine cells, synthesis | 65,000 budget | 125,919 | run 71, bee49d3 | open |
 | SLVT share, engine | at most 32% | 25.9% of 137,240 cells (`make check-slvt-engine` on 6_final) | run 71, bee49d3 | met |
@@ -94,7 +94,7 @@ views.
 | Static IR drop, top | 1.5% a rail | 0.88% VDD, 1.03% VSS (`make check-ir-top` on 6_final, 967 mW) | run 70, 7b08894 | met |
 | Flat timing | no negative slack | setup -1,014.1 ps, hold -62.6 ps (16 failures) | runs 69 and 70, `make flat-timing` on 7b08894 | open |
 | Gate-level bench | all runs | not run on d4cea45 (no netlist of it has been laid out); all pass on run 71 (engine: sign-off gatesim, 24 of 24) | run 71, bee49d3 | open |
-| HTTP scanner netlist against RTL, from reset (stands in for sign-off's rtl check) | no difference | none in 1.5 million cycles on the netlists of runs 71 to 74; fails with every twentieth NAND2 turned into a NOR2 | `make rtl-lockstep`, CI run on d3928f5 | met |
+| HTTP scanner netlist against RTL, from reset (stands in for sign-off's rtl check) | no difference | none in 1.5 million cycles on the netlists of runs 71 to 74; fails with every twentieth NAND2 turned into a NOR2 | `make rtl-lockstep`, CI run on 4745712 | met |
 | Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 71 (bee49d3) and 70 (7b08894) | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
 | Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; failed rtl; open size, routing, drc, lvs, slack, electrical | run 71, bee49d3 | open |
@@ -116,9 +116,9 @@ the HTTP scanner's lockstep against the synthesized netlist and the 256x64,
 floorplan and scan checks, synthesis of the top, and `signoff run --early`
 on both levels. It ends with a line of passed and failed steps. A failing
 check that is listed in `signoff/pending` leaves the verdict OPEN, which
-passes. On a clean clone of d3928f5 it gave `27 passed, 0 failed` in 31
-minutes, beside run 72's global and detailed route. Later commits add `make lane-promise`,
-which CI does not run, and change documents only.
+passes. On a clean clone of 4745712 it gave `27 passed, 0 failed` in 30
+minutes, beside run 74's synthesis and placement. Later commits change
+documents only.
 
 Other targets:
 
