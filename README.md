@@ -17,11 +17,13 @@ by probes still stall inside the tolerance (verification plan, section
 9.4, pending row tolerance_mix). Sign-off's rtl check fails on the HTTP
 scanner with its registers left without partner; `make rtl-lockstep`
 stands in for it and finds the scanner's RTL and netlist equal from reset
-(pending row `ame_engine:rtl`, a tool row). No layout of this RTL has
-ended: the last engine with a sign-off verdict is run 71 (RTL of bee49d3,
-a dirty pass: SIGNOFF FAIL, 20 checks passed, size, slack, electrical,
-routing, drc and lvs open), and runs 72 and 73 on later RTL were stopped at
-detailed and global route (runs/index.rst). The top's RTL is unchanged, its
+(pending row `ame_engine:rtl`, a tool row). The engine of this RTL was
+laid out to GDS as a dirty pass (run 74: one detailed-route iteration with
+106,584 violations, final setup -543.5 ps at SS) and has not been through
+`signoff run`. The last engine with a sign-off verdict is run 71 (RTL of
+bee49d3, a dirty pass: SIGNOFF FAIL, 20 checks passed, size, slack,
+electrical, routing, drc and lvs open), and runs 72 and 73 on intermediate
+RTL were stopped at detailed and global route (runs/index.rst). The top's RTL is unchanged, its
 last layout (run 70) rests on run 69's engine and has no sign-off verdict,
 and no top has been laid out on a later engine. No ECO or metal-change
 script exists for any earlier layout. Open at both levels besides: the lane
@@ -45,7 +47,7 @@ The picture is the final top of run 70 (flow of 7b08894 on the final views
 of run 69's engine, drawn by flow/ame_top/image.tcl and scaled to 600
 pixels wide): the four engines in a row in lane order, the north and south
 strips, the merger column with the FIFO macros at the east end, die 699.840
-x 349.920 um. The final engine of run 71 is runs/ame_engine_final_run71.png
+x 349.920 um. The final engine of run 74 is runs/ame_engine_final_run74.png, that of run 71 runs/ame_engine_final_run71.png
 (run 69's is runs/ame_engine_final_run69.png).
 
 ## Targets and results
