@@ -47,8 +47,9 @@ The picture is the final top of run 70 (flow of 7b08894 on the final views
 of run 69's engine, drawn by flow/ame_top/image.tcl and scaled to 600
 pixels wide): the four engines in a row in lane order, the north and south
 strips, the merger column with the FIFO macros at the east end, die 699.840
-x 349.920 um. The final engine of run 74 is runs/ame_engine_final_run74.png, that of run 71 runs/ame_engine_final_run71.png
-(run 69's is runs/ame_engine_final_run69.png).
+x 349.920 um. The final engine of run 74 is runs/ame_engine_final_run74.png
+(runs 71 and 69 are runs/ame_engine_final_run71.png and
+runs/ame_engine_final_run69.png).
 
 ## Targets and results
 
@@ -69,13 +70,13 @@ views.
 | Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on 4745712; run 40 | met |
 | Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on 4745712 | met |
 | Engine cells, sign-off size count | at most 81,000 | 1.1406e+05 | run 71 sign-off, bee49d3 | open |
-| Engine cells, synthesis | 65,000 budget | 125,919 | run 71, bee49d3 | open |
+| Engine cells, synthesis | 65,000 budget | 128,847 (125,919 in run 71) | run 74, d4cea45 | open |
 | SLVT share, engine | at most 32% | 25.9% of 137,240 cells (`make check-slvt-engine` on 6_final) | run 71, bee49d3 | met |
 | Engine setup, netlist without wires | +250 ps | +90.0 ps | run 54, 44ed856 | open |
-| Engine placed WNS, register to register | 0 ps | -593.9 ps (-353.2 ps in run 67) | run 71, bee49d3 | open |
-| Engine global route overflow | 0 | 0 | run 71, bee49d3 | met |
-| Engine setup at global route, register to register | 0 ps | -428.9 ps (all endpoints -484.9 ps; hold +7.4 WC, +4.5 BC) | run 71, bee49d3 | open |
-| Engine detailed route | 0 violations | 103,384 after one iteration (90,374 in run 69) | run 71, bee49d3 | open |
+| Engine placed WNS, register to register | 0 ps | -624.1 ps (-593.9 ps in run 71) | run 74, d4cea45 | open |
+| Engine global route overflow | 0 | 0 | run 74, d4cea45 | met |
+| Engine setup at global route, register to register | 0 ps | -468.3 ps (all endpoints -474.5 ps; hold +11.5 WC, -10.3 BC) | run 74, d4cea45 | open |
+| Engine detailed route | 0 violations | 106,584 after one iteration (103,384 in run 71) | run 74, d4cea45 | open |
 | Engine setup at SS, sign-off | 0 ps | -515.3 ps (TT -111.0 ps, FF -6.0 ps) | run 71, bee49d3 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -4.2 ps, -6.6 ps (TT -0.7 ps) | run 71, bee49d3 | open |
 | Engine utilization | 53% | 53.0% (`make check-utilization-engine` on 2_scan) | run 71, bee49d3 | met |
