@@ -71,7 +71,7 @@ views.
 | Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on 4745712 | met |
 | Engine cells, sign-off size count | at most 81,000 | 1.1406e+05 | run 71 sign-off, bee49d3 | open |
 | Engine cells, synthesis | 65,000 budget | 128,847 (125,919 in run 71) | run 74, d4cea45 | open |
-| SLVT share, engine | at most 32% | 25.9% of 137,240 cells (`make check-slvt-engine` on 6_final) | run 71, bee49d3 | met |
+| SLVT share, engine | at most 32% | 24.9% of 141,399 cells (`make check-slvt-engine` on 6_final) | run 74, d4cea45 | met |
 | Engine setup, netlist without wires | +250 ps | +90.0 ps | run 54, 44ed856 | open |
 | Engine placed WNS, register to register | 0 ps | -624.1 ps (-593.9 ps in run 71) | run 74, d4cea45 | open |
 | Engine global route overflow | 0 | 0 | run 74, d4cea45 | met |
@@ -79,9 +79,9 @@ views.
 | Engine detailed route | 0 violations | 106,584 after one iteration (103,384 in run 71) | run 74, d4cea45 | open |
 | Engine setup at SS, sign-off | 0 ps | -515.3 ps (TT -111.0 ps, FF -6.0 ps) | run 71, bee49d3 | open |
 | Engine hold at SS and FF, sign-off | 0 ps | -4.2 ps, -6.6 ps (TT -0.7 ps) | run 71, bee49d3 | open |
-| Engine utilization | 53% | 53.0% (`make check-utilization-engine` on 2_scan) | run 71, bee49d3 | met |
-| Engine clock skew, insertion | 48 ps, 480 ps | 58.1 ps, 529.5 ps (`make check-clock-engine`); sign-off's clocks check passes | run 71, bee49d3 | open |
-| Static IR drop, engine | 1.5% a rail | 1.77% VDD, 1.99% VSS (`make check-ir-engine`, 212 mW at default activity); sign-off's ir check passes with ideal supplies at the M6 pins | run 71, bee49d3 | open |
+| Engine utilization | 53% | 52.9% (`make check-utilization-engine` on 2_scan) | run 74, d4cea45 | met |
+| Engine clock skew, insertion | 48 ps, 480 ps | 132.5 ps, 530.0 ps (`make check-clock-engine`; 58.1 ps and 529.5 ps in run 71, where sign-off's clocks check passed) | run 74, d4cea45 | open |
+| Static IR drop, engine | 1.5% a rail | 2.26% VDD, 2.56% VSS (`make check-ir-engine`, 221 mW at default activity); sign-off's ir check passed on run 71 with ideal supplies at the M6 pins | run 74, d4cea45 | open |
 | Top channels | at most 12 um | 10.368 um, west edge 4.104 um (`make check-channels-top` on 6_final) | run 70, 7b08894 | met |
 | Top global route overflow | 0 | 26 (M4 18, M6 6, M2 2) | run 70, 7b08894 | open |
 | Top setup, WC, after the tree and hold repair | 0 ps | -133.6 ps (hold +12.9 WC, +7.2 BC) | run 70, 7b08894 | open |
