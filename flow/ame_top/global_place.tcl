@@ -28,113 +28,149 @@ proc figure { name } {
   return [[odb::dbDoubleProperty_find $block $name] getValue]
 }
 
-proc in_fence { inst } {
-  global merger_cells
-  foreach pattern $merger_cells {
-    if { [string match $pattern [$inst getName]] } {
-      return 1
-    }
-  }
-  return 0
-}
-
-set fenced  [dict create]
-set sinks   [dict create]
-set visited [dict create]
-set queue   {}
-foreach inst [$block getInsts] {
-  if { ![in_fence $inst] } {
-    continue
-  }
-  if { [[$inst getMaster] isBlock] } {
-    dict set sinks $inst 1
-  } else {
-    dict set fenced $inst register
-  }
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-      lappend queue [$iterm getNet]
-    }
-  }
-}
-foreach port $export_ports {
-  foreach bterm [$block getBTerms] {
-    if { [string match "${port}*" [$bterm getName]] && [$bterm getNet] ne "NULL" } {
-      lappend queue [$bterm getNet]
-    }
-  }
-}
-
-# Input cones back to registers, macros and ports
-while { [llength $queue] > 0 } {
-  set net   [lindex $queue end]
-  set queue [lreplace $queue end end]
-  if { [dict exists $visited $net] || [$net getSigType] in {CLOCK POWER GROUND} } {
-    continue
-  }
-  dict set visited $net 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { ![$iterm isOutputSignal] || [dict exists $fenced $inst] } {
-      continue
-    }
-    set master [$inst getMaster]
-    if { [$master isBlock] || [$master isSequential] } {
-      continue
-    }
-    dict set fenced $inst gate
-    foreach input [$inst getITerms] {
-      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
-        lappend queue [$input getNet]
-      }
-    }
-  }
-}
-
-# Gates that also drive logic outside leave again
-set changed 1
-while { $changed } {
-  set changed 0
-  dict for { inst kind } $fenced {
-    if { $kind ne "gate" } {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
-        continue
-      }
-      set net [$output getNet]
-      set outside [expr { [llength [$net getBTerms]] > 0 && ![string match exp_* [[lindex [$net getBTerms] 0] getName]] }]
-      foreach load [$net getITerms] {
-        set other [$load getInst]
-        if { [$load isInputSignal] && ![dict exists $fenced $other] && ![dict exists $sinks $other] } {
-          set outside 1
-        }
-      }
-      if { $outside } {
-        dict unset fenced $inst
-        set changed 1
+# Registers whose names match the patterns, with the gates of their input
+# cones, each gate only while every load it drives is inside the fence.
+# Nets of the seed ports are walked too; a port whose name matches
+# inside_ports counts as inside, any other port as outside.
+proc cone_fence { patterns seed_ports inside_ports } {
+  global block
+  set fenced  [dict create]
+  set sinks   [dict create]
+  set visited [dict create]
+  set queue   {}
+  foreach inst [$block getInsts] {
+    set match 0
+    foreach pattern $patterns {
+      if { [string match $pattern [$inst getName]] } {
+        set match 1
         break
       }
     }
+    if { !$match } {
+      continue
+    }
+    if { [[$inst getMaster] isBlock] } {
+      dict set sinks $inst 1
+    } else {
+      dict set fenced $inst register
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend queue [$iterm getNet]
+      }
+    }
   }
+  foreach port $seed_ports {
+    foreach bterm [$block getBTerms] {
+      if { [string match "${port}*" [$bterm getName]] && [$bterm getNet] ne "NULL" } {
+        lappend queue [$bterm getNet]
+      }
+    }
+  }
+
+  # Input cones back to registers, macros and ports
+  while { [llength $queue] > 0 } {
+    set net   [lindex $queue end]
+    set queue [lreplace $queue end end]
+    if { [dict exists $visited $net] || [$net getSigType] in {CLOCK POWER GROUND} } {
+      continue
+    }
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isOutputSignal] || [dict exists $fenced $inst] } {
+        continue
+      }
+      set master [$inst getMaster]
+      if { [$master isBlock] || [$master isSequential] } {
+        continue
+      }
+      dict set fenced $inst gate
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+
+  # Gates that also drive logic outside leave again
+  set changed 1
+  while { $changed } {
+    set changed 0
+    dict for { inst kind } $fenced {
+      if { $kind ne "gate" } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+          continue
+        }
+        set net [$output getNet]
+        set outside 0
+        foreach bterm [$net getBTerms] {
+          if { $inside_ports eq "" || ![string match $inside_ports [$bterm getName]] } {
+            set outside 1
+          }
+        }
+        foreach load [$net getITerms] {
+          set other [$load getInst]
+          if { [$load isInputSignal] && ![dict exists $fenced $other] && ![dict exists $sinks $other] } {
+            set outside 1
+          }
+        }
+        if { $outside } {
+          dict unset fenced $inst
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  return $fenced
 }
 
-set region [odb::dbRegion_create $block merger_fence]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr { round([figure merger_x0_um] * $dbu) }] [$core yMin] [$core xMax] [$core yMax]
-set group [odb::dbGroup_create $block merger_fence]
-$region addGroup $group
-set area 0.0
-dict for { inst kind } $fenced {
-  $group addInst $inst
-  set master [$inst getMaster]
-  set area [expr { $area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+# An exclusive region of one box holding the cells of a fence
+proc make_fence { name fenced x0 y0 x1 y1 } {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $block $name]
+  $region addGroup $group
+  set area 0.0
+  dict for { inst kind } $fenced {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr { $area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  }
+  set box_area [expr { double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu }]
+  puts [format "  %s: %d registers and %d gates, %.0f um2 in %.0f um2" $name \
+    [llength [lsearch -all [dict values $fenced] register]] [llength [lsearch -all [dict values $fenced] gate]] \
+    $area $box_area]
+  return [list $group $region]
 }
-set fence_area [expr { double([$core xMax] - round([figure merger_x0_um] * $dbu)) * ([$core yMax] - [$core yMin]) / $dbu / $dbu }]
-puts [format "  merger fence: %d registers and %d gates, %.0f um2 in %.0f um2 of the merger column" \
-  [llength [lsearch -all [dict values $fenced] register]] [llength [lsearch -all [dict values $fenced] gate]] \
-  $area $fence_area]
+
+set fenced [cone_fence $merger_cells $export_ports exp_*]
+lassign [make_fence merger_fence $fenced [expr { round([figure merger_x0_um] * $dbu) }] [$core yMin] \
+  [$core xMax] [$core yMax]] group region
+
+# ============================================================================
+# Register block fence
+# ============================================================================
+# The register block's pins are the AHB-Lite port at the west end of the
+# north edge, but the configuration broadcast and the engines' event pins
+# pulled it, left free, to the north-east corner of engine 0, the mouth of
+# the channel to engine 1, where the north strip carries engine 0's record
+# bus east. Its 1,400 um2 of registers and gates there left the strip's
+# horizontal tracks short (runs 68, 70 and 75: 26 to 313 global-route
+# overflow, all at x 136 to 150 um). It is held at the west end of the
+# strip, over its port, where engine 0's record bus has not yet gathered.
+set engine_top [expr { round([figure engine_y_um] * $dbu) + [[[ord::get_db] findMaster $engine_master] getHeight] }]
+set engine_width_um [expr { double([[[ord::get_db] findMaster $engine_master] getWidth]) / $dbu }]
+set regs_x1 [expr { round(([figure engine_x_um] + $register_fence_share * $engine_width_um) * $dbu) }]
+set fenced [cone_fence $register_cells {} ""]
+lassign [make_fence register_fence $fenced [$core xMin] $engine_top $regs_x1 [$core yMax]] regs_group regs_region
 
 # ============================================================================
 # Core reset synchronizer fence
@@ -195,6 +231,8 @@ global_placement -timing_driven -routability_driven -density $placement_density 
 # and the synchronizer have their places.
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+odb::dbGroup_destroy $regs_group
+odb::dbRegion_destroy $regs_region
 odb::dbGroup_destroy $reset_group
 odb::dbRegion_destroy $reset_region
 

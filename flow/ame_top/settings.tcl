@@ -144,6 +144,12 @@ set layer_adjustment      0.25
 # gates of their input cones
 set merger_cells          {u_merger.* u_record_fifo.* u_export_slice.*}
 
+# Registers kept at the west end of the north strip during global
+# placement, with the gates of their input cones: from the core's west
+# edge to this share of engine 0's width, over the AHB-Lite pins
+set register_cells        {u_core_regs.*}
+set register_fence_share  0.6
+
 # Core reset synchronizer held at its pin during global placement, with
 # the gates on the pin's net
 set reset_sync_port       core_rst_n
