@@ -2,18 +2,18 @@ name,figure,value
 ame_engine,bench_cycles,10527
 ame_engine,bench_export_cycles_per_record,1.994
 ame_engine,bench_ingress_extra_stall_cycles,0
-ame_engine,cell_area_um2,20946.7
-ame_engine,core_area_um2,42135.3
-ame_engine,die_area_um2,43087.3
+ame_engine,cell_area_um2,21525.9
+ame_engine,core_area_um2,42984.2
+ame_engine,die_area_um2,43946
 ame_engine,excepted_endpoints,0
 ame_engine,exceptions,4
-ame_engine,hold_slack_ns,-0.006585
+ame_engine,hold_slack_ns,-0.008548
 ame_engine,period_ns,0.96
-ame_engine,power_mw,74.4389
-ame_engine,setup_slack_ns,-0.51526
-ame_engine,synth_cells,125919
-ame_engine,timed_endpoints,75006
-ame_engine,wire_length_um,1.40882e+06
+ame_engine,power_mw,74.3385
+ame_engine,setup_slack_ns,-0.543539
+ame_engine,synth_cells,128847
+ame_engine,timed_endpoints,77310
+ame_engine,wire_length_um,1.47532e+06
 ame_top,bench_cycles,10427
 ame_top,bench_export_cycles_per_record,2
 ame_top,bench_ingress_extra_stall_cycles,0

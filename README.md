@@ -19,11 +19,10 @@ scanner with its registers left without partner; `make rtl-lockstep`
 stands in for it and finds the scanner's RTL and netlist equal from reset
 (pending row `ame_engine:rtl`, a tool row). The engine of this RTL was
 laid out to GDS as a dirty pass (run 74: one detailed-route iteration with
-106,584 violations, final setup -543.5 ps at SS) and has not been through
-`signoff run`. The last engine with a sign-off verdict is run 71 (RTL of
-bee49d3, a dirty pass: SIGNOFF FAIL, 20 checks passed, size, slack,
-electrical, routing, drc and lvs open), and runs 72 and 73 on intermediate
-RTL were stopped at detailed and global route (runs/index.rst). The top's RTL is unchanged, its
+106,584 violations) and its `signoff run` ends SIGNOFF OPEN: 20 checks
+pass (gatesim 24 of 24 runs among them), and size, rtl (the tool row),
+slack (-543.5 ps at SS), electrical, routing, drc and lvs are open
+(runs/074_engine_signoff.txt). The top's RTL is unchanged, its
 last layout (run 70) rests on run 69's engine and has no sign-off verdict,
 and no top has been laid out on a later engine. No ECO or metal-change
 script exists for any earlier layout. Open at both levels besides: the lane
@@ -69,7 +68,7 @@ views.
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 27, 17 | sign-off mutants on d4cea45 | met |
 | Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on 4745712; run 40 | met |
 | Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on 4745712 | met |
-| Engine cells, sign-off size count | at most 81,000 | 1.1406e+05 | run 71 sign-off, bee49d3 | open |
+| Engine cells, sign-off size count | at most 81,000 | 1.1673e+05 (1.1406e+05 in run 71) | run 74 sign-off, d4cea45 | open |
 | Engine cells, synthesis | 65,000 budget | 128,847 (125,919 in run 71) | run 74, d4cea45 | open |
 | SLVT share, engine | at most 32% | 24.9% of 141,399 cells (`make check-slvt-engine` on 6_final) | run 74, d4cea45 | met |
 | Engine setup, netlist without wires | +250 ps | +90.0 ps | run 54, 44ed856 | open |
@@ -77,11 +76,11 @@ views.
 | Engine global route overflow | 0 | 0 | run 74, d4cea45 | met |
 | Engine setup at global route, register to register | 0 ps | -468.3 ps (all endpoints -474.5 ps; hold +11.5 WC, -10.3 BC) | run 74, d4cea45 | open |
 | Engine detailed route | 0 violations | 106,584 after one iteration (103,384 in run 71) | run 74, d4cea45 | open |
-| Engine setup at SS, sign-off | 0 ps | -515.3 ps (TT -111.0 ps, FF -6.0 ps) | run 71, bee49d3 | open |
-| Engine hold at SS and FF, sign-off | 0 ps | -4.2 ps, -6.6 ps (TT -0.7 ps) | run 71, bee49d3 | open |
+| Engine setup at SS, sign-off | 0 ps | -543.5 ps (TT -262.1 ps, FF -93.4 ps; run 71 -515.3 ps) | run 74, d4cea45 | open |
+| Engine hold at SS and FF, sign-off | 0 ps | -1.9 ps, -8.5 ps (TT -4.2 ps) | run 74, d4cea45 | open |
 | Engine utilization | 53% | 52.9% (`make check-utilization-engine` on 2_scan) | run 74, d4cea45 | met |
-| Engine clock skew, insertion | 48 ps, 480 ps | 132.5 ps, 530.0 ps (`make check-clock-engine`; 58.1 ps and 529.5 ps in run 71, where sign-off's clocks check passed) | run 74, d4cea45 | open |
-| Static IR drop, engine | 1.5% a rail | 2.26% VDD, 2.56% VSS (`make check-ir-engine`, 221 mW at default activity); sign-off's ir check passed on run 71 with ideal supplies at the M6 pins | run 74, d4cea45 | open |
+| Engine clock skew, insertion | 48 ps, 480 ps | 132.5 ps, 530.0 ps (`make check-clock-engine`; 58.1 ps and 529.5 ps in run 71); sign-off's clocks check passed on runs 71 and 74 | run 74, d4cea45 | open |
+| Static IR drop, engine | 1.5% a rail | 2.26% VDD, 2.56% VSS (`make check-ir-engine`, 221 mW at default activity); sign-off's ir check passed on runs 71 and 74 with ideal supplies at the M6 pins | run 74, d4cea45 | open |
 | Top channels | at most 12 um | 10.368 um, west edge 4.104 um (`make check-channels-top` on 6_final) | run 70, 7b08894 | met |
 | Top global route overflow | 0 | 26 (M4 18, M6 6, M2 2) | run 70, 7b08894 | open |
 | Top setup, WC, after the tree and hold repair | 0 ps | -133.6 ps (hold +12.9 WC, +7.2 BC) | run 70, 7b08894 | open |
@@ -96,11 +95,11 @@ views.
 | Top slew, sign-off | 0.32 ns | 333 pins over at SS, worst 3.25 ns | run 70, 7b08894 | open |
 | Static IR drop, top | 1.5% a rail | 0.88% VDD, 1.03% VSS (`make check-ir-top` on 6_final, 967 mW) | run 70, 7b08894 | met |
 | Flat timing | no negative slack | setup -1,014.1 ps, hold -62.6 ps (16 failures) | runs 69 and 70, `make flat-timing` on 7b08894 | open |
-| Gate-level bench | all runs | not run on d4cea45 (no netlist of it has been laid out); all pass on run 71 (engine: sign-off gatesim, 24 of 24) | run 71, bee49d3 | open |
+| Gate-level bench, engine | all runs | 24 of 24 (sign-off gatesim on the synthesized and final netlists) | run 74, d4cea45 | met |
 | HTTP scanner netlist against RTL, from reset (stands in for sign-off's rtl check) | no difference | none in 1.5 million cycles on the netlists of runs 71 to 74; fails with every twentieth NAND2 turned into a NOR2 | `make rtl-lockstep`, CI run on 4745712 | met |
 | Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 71 (bee49d3) and 70 (7b08894) | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
-| Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; failed rtl; open size, routing, drc, lvs, slack, electrical | run 71, bee49d3 | open |
+| Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; open size, rtl (a tool row), routing, drc, lvs, slack, electrical (runs/074_engine_signoff.txt) | run 74, d4cea45 | open |
 | Whole `signoff run`, top | SIGNOFF PASS | no verdict on run 70: two runs ended before their routing check did (after 100 and 116 minutes); macros, crossings and ir pass, slack, electrical, lvs and drc open; no top laid out on run 71's engine | run 70, 7b08894 | open |
 | `make signoff` in one piece | both levels pass | not run | . | open |
 
