@@ -71,10 +71,14 @@ proc clock_subtree_latest { net } {
 }
 
 # Delay cells that each clock cell's lag behind the latest flop group is
-# worth, less the padding already given above it
+# worth, less the padding already given above it. Flops that share a net
+# with clock cells form a group of their own, which the tree builder can
+# leave a buffer or two above its neighbours: such a group that lags is
+# listed with the net, to be moved behind delay cells of its own.
 proc clock_lags { net target step above } {
   upvar #0 clock_latest latest
   set lags {}
+  set mixed 0
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
@@ -83,16 +87,65 @@ proc clock_lags { net target step above } {
     if { ![info exists latest($name)] } {
       continue
     }
+    set mixed 1
     set cells [expr { int(floor(($target - $latest($name) - $above) / $step)) }]
     if { $cells > 0 } {
-      lappend lags [list $iterm $cells]
+      lappend lags [list pin $iterm $cells]
     } else {
       set cells 0
     }
     set below [[clock_output [$iterm getInst]] getNet]
     set lags [concat $lags [clock_lags $below $target $step [expr { $above + $cells * $step }]]]
   }
+  if { $mixed } {
+    set mean [clock_flop_mean $net]
+    if { $mean ne "" } {
+      set cells [expr { int(floor(($target - $mean - $above) / $step)) }]
+      if { $cells > 0 } {
+        lappend lags [list group $net $cells]
+      }
+    }
+  }
   return $lags
+}
+
+# Delay cells in series from a net, placed at the mean place of the flops
+# on it, which move to the chain's end
+proc clock_insert_group_delay { net cells master } {
+  global clock_delay_index
+  set block [ord::get_db_block]
+  set flops {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] eq "CLK" && [clock_is_flop $inst] } {
+      lappend flops $iterm
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set x [expr { $sum_x / [llength $flops] }]
+  set y [expr { $sum_y / [llength $flops] }]
+  foreach iterm $flops {
+    $iterm disconnect
+  }
+  for { set i 0 } { $i < $cells } { incr i } {
+    set cell [odb::dbInst_create $block $master clock_delay_$clock_delay_index]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_delay_net_$clock_delay_index]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    set net $output
+    incr clock_delay_index
+  }
+  foreach iterm $flops {
+    $iterm connect $net
+  }
+  return [llength $flops]
 }
 
 # Delay cells in series ahead of one input pin, placed on its cell
@@ -149,13 +202,20 @@ proc balance_clock_tree { root_net master_name step rounds } {
     set top  [clock_subtree_latest $root_net]
     set lags [clock_lags $root_net $top $step 0.0]
     set inserted 0
+    set groups 0
+    set moved  0
     foreach lag $lags {
-      lassign $lag iterm cells
-      clock_insert_delay $iterm $cells $master
+      lassign $lag kind object cells
+      if { $kind eq "group" } {
+        incr moved [clock_insert_group_delay $object $cells $master]
+        incr groups
+      } else {
+        clock_insert_delay $object $cells $master
+      }
       incr inserted $cells
     }
-    puts [format "  clock balance round %d: latest group %.1f ps, step %.1f ps, %d cells padded with %d delay cells" \
-      $round $top $step [llength $lags] $inserted]
+    puts [format "  clock balance round %d: latest group %.1f ps, step %.1f ps, %d cells and %d flop groups (%d flops) padded with %d delay cells" \
+      $round $top $step [expr { [llength $lags] - $groups }] $groups $moved $inserted]
     incr added $inserted
     if { $inserted == 0 } {
       break
