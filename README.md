@@ -23,8 +23,10 @@ laid out to GDS as a dirty pass (run 74: one detailed-route iteration with
 pass (gatesim 24 of 24 runs among them), and size, rtl (the tool row),
 slack (-543.5 ps at SS), electrical, routing, drc and lvs are open
 (runs/074_engine_signoff.txt). The top's RTL is unchanged, its
-last layout (run 70) rests on run 69's engine and has no sign-off verdict,
-and no top has been laid out on a later engine. No ECO or metal-change
+last finished layout (run 70) rests on run 69's engine and has no sign-off
+verdict; run 75 lays the top out on run 74's final views and reached
+global route with no overflow (-113.8 ps at WC after its repair), its
+detailed route running at this commit. No ECO or metal-change
 script exists for any earlier layout. Open at both levels besides: the lane
 rate of one-beat TLS and DNS over TCP segments, 2.93 and 2.94 lane cycles a
 segment against the requirements' 2 (`make lane-rate`, pending row
@@ -82,11 +84,11 @@ views.
 | Engine clock skew, insertion | 48 ps, 480 ps | 132.5 ps, 530.0 ps (`make check-clock-engine`; 58.1 ps and 529.5 ps in run 71); sign-off's clocks check passed on runs 71 and 74 | run 74, d4cea45 | open |
 | Static IR drop, engine | 1.5% a rail | 2.26% VDD, 2.56% VSS (`make check-ir-engine`, 221 mW at default activity); sign-off's ir check passed on runs 71 and 74 with ideal supplies at the M6 pins | run 74, d4cea45 | open |
 | Top channels | at most 12 um | 10.368 um, west edge 4.104 um (`make check-channels-top` on 6_final) | run 70, 7b08894 | met |
-| Top global route overflow | 0 | 26 (M4 18, M6 6, M2 2) | run 70, 7b08894 | open |
-| Top setup, WC, after the tree and hold repair | 0 ps | -133.6 ps (hold +12.9 WC, +7.2 BC) | run 70, 7b08894 | open |
-| Top setup, WC, placed, ideal clocks | 0 ps | -7.1 ps | run 70, 7b08894 | open |
-| Top setup, WC, at global route | 0 ps | -931.4 ps without repair (dirty pass); -94.1 ps with it in run 65 | run 70, 7b08894; run 65, da14e46 | open |
-| Top hold, WC and BC, at global route | 0 ps | +11.4 ps, -9.1 ps | run 70, 7b08894 | open |
+| Top global route overflow | 0 | 0 (31 before the register block's fence) | run 75, 939950a | met |
+| Top setup, WC, after the tree and hold repair | 0 ps | -109.0 ps (hold +10.1 WC, +6.5 BC) | run 75, 939950a | open |
+| Top setup, WC, placed, ideal clocks | 0 ps | -56.6 ps | run 75, 939950a | open |
+| Top setup, WC, at global route | 0 ps | -113.8 ps after its repair (the engines' input ports) | run 75, 939950a | open |
+| Top hold, WC and BC, at global route | 0 ps | -30.5 ps, -6.3 ps (left to the repair on extracted wires) | run 75, 939950a | open |
 | Top detailed route | 0 violations | 9,829 after three iterations (dirty pass); 0 in run 51 on trial views | run 70, 7b08894 | open |
 | Top setup at SS, sign-off | 0 ps | -1,014.1 ps (TT -811.7 ps, FF -641.4 ps; recovery -75.8 ps) | run 70, 7b08894 | open |
 | Top hold at SS and FF, sign-off | 0 ps | met at SS, -3.7 ps at FF | run 70, 7b08894 | open |
