@@ -24,9 +24,10 @@ pass (gatesim 24 of 24 runs among them), and size, rtl (the tool row),
 slack (-543.5 ps at SS), electrical, routing, drc and lvs are open
 (runs/074_engine_signoff.txt). The top's RTL is unchanged, its
 last finished layout (run 70) rests on run 69's engine and has no sign-off
-verdict; run 75 lays the top out on run 74's final views and reached
-global route with no overflow (-113.8 ps at WC after its repair), its
-detailed route running at this commit. No ECO or metal-change
+verdict; run 75 lays the top out on run 74's final views: global route
+with no overflow (-113.8 ps at WC after its repair) and detailed route
+with no violation; its repair on extracted wires and final stages were
+running at this commit. No ECO or metal-change
 script exists for any earlier layout. Open at both levels besides: the lane
 rate of one-beat TLS and DNS over TCP segments, 2.93 and 2.94 lane cycles a
 segment against the requirements' 2 (`make lane-rate`, pending row
@@ -89,7 +90,7 @@ views.
 | Top setup, WC, placed, ideal clocks | 0 ps | -56.6 ps | run 75, 939950a | open |
 | Top setup, WC, at global route | 0 ps | -113.8 ps after its repair (the engines' input ports) | run 75, 939950a | open |
 | Top hold, WC and BC, at global route | 0 ps | -30.5 ps, -6.3 ps (left to the repair on extracted wires) | run 75, 939950a | open |
-| Top detailed route | 0 violations | 9,829 after three iterations (dirty pass); 0 in run 51 on trial views | run 70, 7b08894 | open |
+| Top detailed route | 0 violations | 0 after 7 iterations, 0 antenna violations | run 75, 939950a | met |
 | Top setup at SS, sign-off | 0 ps | -1,014.1 ps (TT -811.7 ps, FF -641.4 ps; recovery -75.8 ps) | run 70, 7b08894 | open |
 | Top hold at SS and FF, sign-off | 0 ps | met at SS, -3.7 ps at FF | run 70, 7b08894 | open |
 | Top port register skew, sign-off | 48 ps | 40.3 ps (not judged on run 70) | run 52, 0c7326a | met on trial views |
