@@ -1081,8 +1081,12 @@ reset start apart. Three runs of 500,000 cycles differ in the rate of new
 segments and of pops. The check fails on any difference, a missing netlist
 or a build error.
 
-It stands in for the part of sign-off's rtl check that fails on the
-scanner (signoff/pending, ``ame_engine:rtl``). The three runs give no
+It runs beside sign-off's rtl check. That check failed on run 74's
+engine, whose synthesis recoded the scanner's head_field one-hot under the
+same register names (runs 71 and 72 failed alike on event_valid, and their
+netlists were not read for the cause); the RTL keeps that register's
+encoding since, and the check passes on a scan-stage netlist of it
+(signoff/pending, ``ame_engine:rtl``; run 77). The three runs give no
 difference on the synthesized netlists of runs 71 to 74 against their RTL
 (bee49d3, 15c57b4, 2884992 and d4cea45). ``make rtl-lockstep-bad-input``
 turns every twentieth NAND2 of the scanner's netlist into a NOR2, and the

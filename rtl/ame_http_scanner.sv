@@ -1424,6 +1424,9 @@ module ame_http_scanner
   logic [2:0]  taken_open;
   logic [2:0]  taken_close;
   logic        taken_bad;
+  // Kept in its binary encoding, so that the netlist's register bits are
+  // the RTL's: synthesis otherwise recodes it one-hot under the same name.
+  (* fsm_encoding = "none" *)
   logic [1:0]  head_field;
   logic        head_open;
   logic        head_close;

@@ -14,13 +14,14 @@ second beat or for the next segment after a walk that leaves its segment
 early, and the end test of a TLS extension list. The bench passes every run
 at both levels, and coverage and mutants meet their bars. Two shapes found
 by probes still stall inside the tolerance (verification plan, section
-9.4, pending row tolerance_mix). Sign-off's rtl check fails on the HTTP
-scanner with its registers left without partner; `make rtl-lockstep`
-stands in for it and finds the scanner's RTL and netlist equal from reset
-(pending row `ame_engine:rtl`, a tool row). The engine of this RTL was
+9.4, pending row tolerance_mix). Sign-off's rtl check fails on the laid-out engine
+because synthesis recoded the HTTP scanner's head_field one-hot under the
+same register names; the RTL now keeps its encoding, and the check passes
+on a scan-stage netlist of it (run 77; pending row `ame_engine:rtl` until
+an engine of it is laid out). The engine of this RTL was
 laid out to GDS as a dirty pass (run 74: one detailed-route iteration with
 106,584 violations) and its `signoff run` ends SIGNOFF OPEN: 20 checks
-pass (gatesim 24 of 24 runs among them), and size, rtl (the tool row),
+pass (gatesim 24 of 24 runs among them), and size, rtl (the recoded register),
 slack (-543.5 ps at SS), electrical, routing, drc and lvs are open
 (runs/074_engine_signoff.txt). The top's RTL is unchanged, its
 last finished layout (run 70) rests on run 69's engine and has no sign-off
@@ -99,10 +100,10 @@ views.
 | Static IR drop, top | 1.5% a rail | 0.88% VDD, 1.03% VSS (`make check-ir-top` on 6_final, 967 mW) | run 70, 7b08894 | met |
 | Flat timing | no negative slack | setup -1,014.1 ps, hold -62.6 ps (16 failures) | runs 69 and 70, `make flat-timing` on 7b08894 | open |
 | Gate-level bench, engine | all runs | 24 of 24 (sign-off gatesim on the synthesized and final netlists) | run 74, d4cea45 | met |
-| HTTP scanner netlist against RTL, from reset (stands in for sign-off's rtl check) | no difference | none in 1.5 million cycles on the netlists of runs 71 to 74; fails with every twentieth NAND2 turned into a NOR2 | `make rtl-lockstep`, CI run on 0ace243 | met |
+| HTTP scanner netlist against RTL, from reset (beside sign-off's rtl check) | no difference | none in 1.5 million cycles on the netlists of runs 71 to 74; fails with every twentieth NAND2 turned into a NOR2 | `make rtl-lockstep`, CI run on 0ace243 | met |
 | Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 71 (bee49d3) and 70 (7b08894) | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
-| Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; open size, rtl (a tool row), routing, drc, lvs, slack, electrical (runs/074_engine_signoff.txt) | run 74, d4cea45 | open |
+| Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; open size, rtl (the recoded register), routing, drc, lvs, slack, electrical (runs/074_engine_signoff.txt) | run 74, d4cea45 | open |
 | Whole `signoff run`, top | SIGNOFF PASS | no verdict on run 70: two runs ended before their routing check did (after 100 and 116 minutes); macros, crossings and ir pass, slack, electrical, lvs and drc open; no top laid out on run 71's engine | run 70, 7b08894 | open |
 | `make signoff` in one piece | both levels pass | not run | . | open |
 
