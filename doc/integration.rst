@@ -462,40 +462,39 @@ following table.
    ========================  ===========================================================================
    Item                      Figure
    ========================  ===========================================================================
-   ame_engine:size           125,919 cells at synthesis, 1.1406e+05 by sign-off's size count, against
-                             at most 81,000 (run 71)
-   ame_engine:slack          Sign-off setup -515.3 ps at SS, -111.0 ps at TT and -6.0 ps at FF, hold
-                             -6.6 ps at FF, after one router iteration and no repair after global
-                             route (run 71)
-   ame_engine:electrical     Slew over 0.32 ns on 96 pins at SS, worst 0.54 ns (run 71)
-   ame_engine:routing        103,384 router violations after one router iteration (run 71)
-   ame_engine:drc            Markers in 14 rules that stock blocks keep on 90 of 450 windows
-                             (run 71)
-   ame_engine:lvs            3,434 shorts (run 71)
-   ame_engine:rtl            Sign-off's rtl check leaves the HTTP scanner's registers without
-                             partner and reports event_valid different (runs 71 and 72); make
-                             rtl-lockstep finds the scanner's RTL and netlist equal from reset
-   ame_engine:bench          The tolerance run fails in one window inside table 1: one-beat HTTP
-                             segments that continue an open field take two builder cycles
-                             (RTL of 15c57b4); coverage, mutants and gatesim wait on it
+   ame_engine:size           128,847 cells at synthesis, 1.1673e+05 by sign-off's size count, against
+                             at most 81,000 (run 74)
+   ame_engine:slack          Sign-off setup -543.5 ps at SS, -262.1 ps at TT and -93.4 ps at FF, hold
+                             -8.5 ps at FF, after one router iteration and no repair after global
+                             route (run 74)
+   ame_engine:electrical     Slew over 0.32 ns on 131 pins at SS, worst 0.44 ns (run 74)
+   ame_engine:routing        106,584 router violations after one router iteration (run 74)
+   ame_engine:drc            Markers in 16 rules that stock blocks keep on 93 of 465 windows
+                             (run 74)
+   ame_engine:lvs            3,677 shorts (run 74)
+   ame_engine:rtl            Sign-off's rtl check fails on run 74's netlist, where synthesis recoded
+                             the HTTP scanner's head_field; it passes on a scan-stage netlist of
+                             the RTL that keeps that encoding (run 77)
    ame_top:slack             Sign-off setup -1,014.1 ps at SS on long nets left without repair,
                              recovery -75.8 ps, hold -3.7 ps at FF (run 70)
    ame_top:electrical        Slew over 0.32 ns on 333 pins at SS, worst 3.25 ns (run 70)
    top_clock_balance         Sign-off's clocks check had not ended on the final top of run 70; it
                              passed on the top of run 52 (trial views)
-   ir_drop                   Own check: engine 1.77% VDD and 1.99% VSS against 1.5% (run 71); top
+   ir_drop                   Own check: engine 2.26% VDD and 2.56% VSS against 1.5% (run 74); top
                              0.88% and 1.03%, met (run 70)
-   ame_top:routing           9,829 router violations after three iterations (run 70)
+   ame_top:routing           9,829 router violations after three iterations (run 70); run 75 on
+                             run 74's views routed with none, and no sign-off run has read it
    ame_top:drc               Markers in 22 rules that stock blocks keep on 490 of 2,450 windows
                              (run 70)
    ame_top:lvs               451 shorts (run 70)
-   ame_top:levels            The engine's own sign-off has no pass (run 71)
+   ame_top:levels            The engine's own sign-off has no pass (run 74)
    flat_timing               16 failures, WC func setup -1,014.1 ps and hold -62.6 ps (runs 69 and 70)
-   tolerance_mix             29 of 1,020 burst mixes inside table 1 of the interface specification
-                             stall 1 to 4 cycles, found by probes outside the bench, and shapes
-                             that no committed case holds (verification plan, section 9.4)
+   tolerance_mix             Two shapes that probes outside the bench place inside table 1 of the
+                             interface specification stall there: two one-byte pieces of one flow
+                             back to back, and a piece followed by its closer, 106 extra stall
+                             cycles in 60 groups each (verification plan, section 9.4)
    lane_rate                 One-beat TLS and DNS over TCP segments take 2.93 and 2.94 lane cycles
-                             a segment against the requirements' 2 (make lane-rate, 15c57b4)
+                             a segment against the requirements' 2 (make lane-rate, d4cea45)
    scan_reset_control        Test bypass of the reset synchronizers; sign-off's crossings check
                              passes on the final top (run 70), and a scan capture run on a laid-out
                              top has not run
@@ -503,7 +502,8 @@ following table.
 
 The channels of the top of run 70 are 10.368 um (the engine pitch of
 154.224 um less the engine's 143.856 um of run 69, ``make
-check-channels-top``). The engine of run 71 is 144.288 x 298.62 um, so a top
-on its views has its channels at 9.936 um at this pitch. The
+check-channels-top``). The floorplan of run 75 follows the engine of run
+74, 145.584 x 301.86 um, at a pitch of 155.952 um, with its channels at
+10.368 um again. The
 clock balance of its region trees rests on the port register latency of the
 final engine's views (implementation plan, section 4.3).

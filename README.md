@@ -101,6 +101,7 @@ views.
 | Flat timing | no negative slack | setup -1,014.1 ps, hold -62.6 ps (16 failures) | runs 69 and 70, `make flat-timing` on 7b08894 | open |
 | Gate-level bench, engine | all runs | 24 of 24 (sign-off gatesim on the synthesized and final netlists) | run 74, d4cea45 | met |
 | HTTP scanner netlist against RTL, from reset (beside sign-off's rtl check) | no difference | none in 1.5 million cycles on the netlists of runs 71 to 74; fails with every twentieth NAND2 turned into a NOR2 | `make rtl-lockstep`, CI run on 0ace243 | met |
+| Sign-off's rtl check, engine | pass | fails on run 74's final netlist (head_field recoded one-hot by synthesis); 7 of 7 items on the scan-stage netlist of the RTL that keeps its encoding | run 74, d4cea45; run 77, fe01dc7 | open until an engine of it is laid out |
 | Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 71 (bee49d3) and 70 (7b08894) | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
 | Whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; open size, rtl (the recoded register), routing, drc, lvs, slack, electrical (runs/074_engine_signoff.txt) | run 74, d4cea45 | open |
