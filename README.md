@@ -26,9 +26,10 @@ slack (-543.5 ps at SS), electrical, routing, drc and lvs are open
 (runs/074_engine_signoff.txt). The top's RTL is unchanged, its
 last finished layout (run 70) rests on run 69's engine and has no sign-off
 verdict; run 75 lays the top out on run 74's final views: global route
-with no overflow (-113.8 ps at WC after its repair) and detailed route
-with no violation; its repair on extracted wires and final stages were
-running at this commit. No ECO or metal-change
+with no overflow, detailed route with no violation, and its repair on
+extracted wires routed again with none, at -453.4 ps WC on one path
+(ingress 0 into the fenced register block) and -74.5 ps on the next; its
+fill and final stages were running at this commit. No ECO or metal-change
 script exists for any earlier layout. Open at both levels besides: the lane
 rate of one-beat TLS and DNS over TCP segments, 2.93 and 2.94 lane cycles a
 segment against the requirements' 2 (`make lane-rate`, pending row
