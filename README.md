@@ -16,9 +16,10 @@ at both levels, and coverage and mutants meet their bars. Two shapes found
 by probes still stall inside the tolerance (verification plan, section
 9.4, pending row tolerance_mix). Sign-off's rtl check fails on the laid-out engine
 because synthesis recoded the HTTP scanner's head_field one-hot under the
-same register names; the RTL now keeps its encoding, and the check passes
-on a scan-stage netlist of it (run 77; pending row `ame_engine:rtl` until
-an engine of it is laid out). The engine of this RTL was
+same register names; the RTL of fe01dc7 keeps its encoding (its only
+change against d4cea45), and the check passes on a scan-stage netlist of
+it (run 77; pending row `ame_engine:rtl` until an engine of it is laid
+out). The engine of this RTL was
 laid out to GDS as a dirty pass (run 74: one detailed-route iteration with
 106,584 violations) and its `signoff run` ends SIGNOFF OPEN: 20 checks
 pass (gatesim 24 of 24 runs among them), and size, rtl (the recoded register),
