@@ -67,13 +67,13 @@ views.
 |---|---|---|---|---|
 | Bench on RTL | all runs pass | 12 of 12 runs at both levels | sign-off bench on d4cea45 (`--only design,bench,coverage,mutants`) | met |
 | Ingress extra stall cycles, workload | 0 | 0 | sign-off bench on d4cea45 | met |
-| Lane rate, one-beat segments (requirements: one beat a cycle plus one idle cycle a segment) | 2.00 lane cycles a segment | hint 0 2.00; TLS 2.93; DNS over TCP 2.94; TLS inside a cipher suite list 2.00 | `make lane-rate`, CI run on 0ace243 | open |
+| Lane rate, one-beat segments (requirements: one beat a cycle plus one idle cycle a segment) | 2.00 lane cycles a segment | hint 0 2.00; TLS 2.93; DNS over TCP 2.94; TLS inside a cipher suite list 2.00 | `make lane-rate`, CI run on fe01dc7 | open |
 | Export cycles per record | 2.0 | 1.994 | sign-off bench on d4cea45 | met |
 | Lane rate owed again after a pass of table 1 (interface specification, section 3.2) | after 20 cycles with every backlog at zero | every case keeps it after 15 | `make lane-promise`, d4cea45 | met |
 | Coverage, lines and branches | 90% | top 99.5%, 99.0%; engine 99.6%, 98.9% | sign-off coverage on d4cea45 | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 27, 19; engine 27, 17 | sign-off mutants on d4cea45 | met |
-| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on 0ace243; run 40 | met |
-| Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on 0ace243 | met |
+| Context restore latency | 4 cycles | 4 (RTL); 4 (first-pass netlist) | `make restore-latency`, CI run on fe01dc7; run 40 | met |
+| Four-state reset simulation | no unknown control output | none | `make four-state`, CI run on fe01dc7 | met |
 | Engine cells, sign-off size count | at most 81,000 | 1.1673e+05 (1.1406e+05 in run 71) | run 74 sign-off, d4cea45 | open |
 | Engine cells, synthesis | 65,000 budget | 128,847 (125,919 in run 71) | run 74, d4cea45 | open |
 | SLVT share, engine | at most 32% | 24.9% of 141,399 cells (`make check-slvt-engine` on 6_final) | run 74, d4cea45 | met |
@@ -102,7 +102,7 @@ views.
 | Static IR drop, top | 1.5% a rail | 0.88% VDD, 1.03% VSS (`make check-ir-top` on 6_final, 967 mW) | run 70, 7b08894 | met |
 | Flat timing | no negative slack | setup -1,014.1 ps, hold -62.6 ps (16 failures) | runs 69 and 70, `make flat-timing` on 7b08894 | open |
 | Gate-level bench, engine | all runs | 24 of 24 (sign-off gatesim on the synthesized and final netlists) | run 74, d4cea45 | met |
-| HTTP scanner netlist against RTL, from reset (beside sign-off's rtl check) | no difference | none in 1.5 million cycles on the netlists of runs 71 to 74; fails with every twentieth NAND2 turned into a NOR2 | `make rtl-lockstep`, CI run on 0ace243 | met |
+| HTTP scanner netlist against RTL, from reset (beside sign-off's rtl check) | no difference | none in 1.5 million cycles on the netlists of runs 71 to 74; fails with every twentieth NAND2 turned into a NOR2 | `make rtl-lockstep`, CI run on fe01dc7 | met |
 | Sign-off's rtl check, engine | pass | fails on run 74's final netlist (head_field recoded one-hot by synthesis); 7 of 7 items on the scan-stage netlist of the RTL that keeps its encoding | run 74, d4cea45; run 77, fe01dc7 | open until an engine of it is laid out |
 | Scan shift, engine and top chains | 8 and 8 | 8 and 8 | runs 71 (bee49d3) and 70 (7b08894) | met |
 | No 256x64 in netlists and LEFs | none | none | CI, 0faad96 | met |
@@ -125,9 +125,9 @@ the HTTP scanner's lockstep against the synthesized netlist and the 256x64,
 floorplan and scan checks, synthesis of the top, and `signoff run --early`
 on both levels. It ends with a line of passed and failed steps. A failing
 check that is listed in `signoff/pending` leaves the verdict OPEN, which
-passes. On a clean clone of 0ace243 it gave `27 passed, 0 failed` in 36
-minutes, beside run 75's detailed route of the top (and on 6eb9d94 in 31
-minutes, beside run 74's sign-off).
+passes. On a clean clone of fe01dc7 it gave `27 passed, 0 failed` in 39
+minutes, beside run 75's repair route of the top (and on 0ace243 in 36
+minutes); later commits change documents and pending rows only.
 
 Other targets:
 
