@@ -28,9 +28,9 @@ slack (-543.5 ps at SS), electrical, routing, drc and lvs are open
 last finished layout (run 70) rests on run 69's engine and has no sign-off
 verdict; run 75 lays the top out on run 74's final views: global route
 with no overflow, detailed route with no violation, and its repair on
-extracted wires routed again with none, at -453.4 ps WC on one path
-(ingress 0 into the fenced register block) and -74.5 ps on the next; its
-fill and final stages were running at this commit. No ECO or metal-change
+extracted wires routed again with none; the final top is at -453.4 ps
+WC on one path (ingress 0 into the fenced register block) and -74.5 ps on
+the next, and no sign-off run has read it yet. No ECO or metal-change
 script exists for any earlier layout. Open at both levels besides: the lane
 rate of one-beat TLS and DNS over TCP segments, 2.93 and 2.94 lane cycles a
 segment against the requirements' 2 (`make lane-rate`, pending row
@@ -46,15 +46,16 @@ AHB-Lite fabric clock, as four hardened engine partitions (`ame_engine`, 12 x
 fakeram7_256x32 each) under a top (`ame_top`, 4 x fakeram_256x128). The
 withdrawn 256x64 macro is used nowhere.
 
-![Top with its four engines, final database of run 70](runs/ame_top_final_run70.png)
+![Top with its four engines, final database of run 75](runs/ame_top_final_run75.png)
 
-The picture is the final top of run 70 (flow of 7b08894 on the final views
-of run 69's engine, drawn by flow/ame_top/image.tcl and scaled to 600
+The picture is the final top of run 75 (flow of 939950a on the final views
+of run 74's engine, drawn by flow/ame_top/image.tcl and scaled to 600
 pixels wide): the four engines in a row in lane order, the north and south
-strips, the merger column with the FIFO macros at the east end, die 699.840
-x 349.920 um. The final engine of run 74 is runs/ame_engine_final_run74.png
-(runs 71 and 69 are runs/ame_engine_final_run71.png and
-runs/ame_engine_final_run69.png).
+strips with the register block at the west end of the north strip, the
+merger column with the FIFO macros at the east end, die 706.320 x 353.160
+um. Run 70's top is runs/ame_top_final_run70.png; the final engine of run
+74 is runs/ame_engine_final_run74.png (runs 71 and 69 are
+runs/ame_engine_final_run71.png and runs/ame_engine_final_run69.png).
 
 ## Targets and results
 
