@@ -88,11 +88,12 @@ views.
 | Engine utilization | 53% | 52.9% (`make check-utilization-engine` on 2_scan) | run 74, d4cea45 | met |
 | Engine clock skew, insertion | 48 ps, 480 ps | 132.5 ps, 530.0 ps (`make check-clock-engine`; 58.1 ps and 529.5 ps in run 71); sign-off's clocks check passed on runs 71 and 74 | run 74, d4cea45 | open |
 | Static IR drop, engine | 1.5% a rail | 2.26% VDD, 2.56% VSS (`make check-ir-engine`, 221 mW at default activity); sign-off's ir check passed on runs 71 and 74 with ideal supplies at the M6 pins | run 74, d4cea45 | open |
-| Top channels | at most 12 um | 10.368 um, west edge 4.104 um (`make check-channels-top` on 6_final) | run 70, 7b08894 | met |
+| Top channels | at most 12 um | 10.368 um, west edge 4.104 um (`make check-channels-top` on 6_final) | run 75, 939950a | met |
 | Top global route overflow | 0 | 0 (31 before the register block's fence) | run 75, 939950a | met |
 | Top setup, WC, after the tree and hold repair | 0 ps | -109.0 ps (hold +10.1 WC, +6.5 BC) | run 75, 939950a | open |
 | Top setup, WC, placed, ideal clocks | 0 ps | -56.6 ps | run 75, 939950a | open |
 | Top setup, WC, at global route | 0 ps | -113.8 ps after its repair (the engines' input ports) | run 75, 939950a | open |
+| Top setup and hold, final database (flow's figures, extracted wires) | 0 ps | WC setup -453.4 ps on one path (-74.5 ps on the next), hold +2.9 ps; BC setup -143.2 ps, hold -1.1 ps | run 75, 939950a | open |
 | Top hold, WC and BC, at global route | 0 ps | -30.5 ps, -6.3 ps (left to the repair on extracted wires) | run 75, 939950a | open |
 | Top detailed route | 0 violations | 0 after 7 iterations, 0 antenna violations | run 75, 939950a | met |
 | Top setup at SS, sign-off | 0 ps | -1,014.1 ps (TT -811.7 ps, FF -641.4 ps; recovery -75.8 ps) | run 70, 7b08894 | open |
