@@ -60,9 +60,9 @@ runs/ame_engine_final_run71.png and runs/ame_engine_final_run69.png).
 ## Targets and results
 
 The following table gives each target against its measured figure, with the
-run (runs/index.rst) and the commit it comes from. Top figures of run 70
-rest on the final views of run 69's engine, those of earlier runs on trial
-views.
+run (runs/index.rst) and the commit it comes from. Top figures of run 75
+rest on the final views of run 74's engine, those of run 70 on run 69's,
+those of earlier runs on trial views.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
