@@ -101,7 +101,7 @@ those of earlier runs on trial views.
 | Top port register skew, sign-off | 48 ps | 40.3 ps (not judged on run 70) | run 52, 0c7326a | met on trial views |
 | Top clock slew, sign-off | 60 ps | 48.1 ps (not judged on run 70) | run 52, 0c7326a | met on trial views |
 | Top slew, sign-off | 0.32 ns | 333 pins over at SS, worst 3.25 ns | run 70, 7b08894 | open |
-| Static IR drop, top | 1.5% a rail | 0.88% VDD, 1.03% VSS (`make check-ir-top` on 6_final, 967 mW) | run 70, 7b08894 | met |
+| Static IR drop, top | 1.5% a rail | 1.06% VDD, 1.25% VSS (`make check-ir-top` on 6_final, 998 mW with run 74's engine power) | run 75, 939950a | met |
 | Flat timing | no negative slack | setup -1,014.1 ps, hold -62.6 ps (16 failures) | runs 69 and 70, `make flat-timing` on 7b08894 | open |
 | Gate-level bench, engine | all runs | 24 of 24 (sign-off gatesim on the synthesized and final netlists) | run 74, d4cea45 | met |
 | HTTP scanner netlist against RTL, from reset (beside sign-off's rtl check) | no difference | none in 1.5 million cycles on the netlists of runs 71 to 74; fails with every twentieth NAND2 turned into a NOR2 | `make rtl-lockstep`, CI run on fe01dc7 | met |
